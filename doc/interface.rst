@@ -1,0 +1,192 @@
+Interfaces
+==========
+
+This document lists what you see at the ports and registers of the engine and
+of the shell units, and what happens when two requests meet on one address or
+resource. Signal names are those of the RTL. A handshake transfers on a clock
+edge at which both ``valid`` and ``ready`` are high. Once ``valid`` is high it
+stays high, with its data unchanged, until the transfer. No port accepts a
+transfer while the logic behind it is in reset.
+
+Match lane (``dfl_lane``)
+-------------------------
+
+All signals are in the core clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, low active, asserted and released synchronously
+   * - ``blk_valid``, ``blk_ready``
+     - in, out
+     - 1
+     - block start handshake; ``blk_ready`` stays low during the epoch sweep
+   * - ``blk_len``
+     - in
+     - 17
+     - block length, 1 to 65,536
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - 1
+     - input data handshake
+   * - ``in_data``
+     - in
+     - 32
+     - four block bytes, byte ``4k`` in bits 7 to 0 of beat ``k``; the
+       unused bytes of the last beat are ignored
+   * - ``tok_valid``, ``tok_ready``
+     - out, in
+     - 1
+     - token handshake
+   * - ``tok_kind``
+     - out
+     - 2
+     - 0 literal, 1 match, 2 end of block
+   * - ``tok_lit``
+     - out
+     - 8
+     - literal byte
+   * - ``tok_len``
+     - out
+     - 9
+     - match length
+   * - ``tok_dist``
+     - out
+     - 13
+     - match distance
+   * - ``busy``
+     - out
+     - 1
+     - high from the block handshake to the end-of-block token
+
+A lane takes a new block handshake only after the end-of-block token of the
+previous block has been accepted. The ``ceil(N / 4)`` data beats of a block
+follow its block handshake, and the lane may take them at any rate.
+
+Encoder and packer (``dfl_encoder``)
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock and reset
+   * - ``tok_*``
+     - in
+     - as the lane
+     - token stream from the lane
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - 1
+     - packed word handshake
+   * - ``out_data``
+     - out
+     - 64
+     - eight stream bytes, byte 0 in bits 7 to 0
+   * - ``out_last``
+     - out
+     - 1
+     - last word of the block
+   * - ``out_bytes``
+     - out
+     - 4
+     - valid bytes in the word, 1 to 8, always 8 unless ``out_last``
+   * - ``out_total``
+     - out
+     - 17
+     - compressed length of the block in bytes, valid with ``out_last``
+
+Spool port
+----------
+
+Each SDRAM user has one port of this form in its own clock domain. Addresses
+are burst numbers, byte address bits 26 to 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``req_valid``, ``req_ready``
+     - out, in
+     - 1
+     - burst request handshake
+   * - ``req_write``
+     - out
+     - 1
+     - 1 for a write burst
+   * - ``req_addr``
+     - out
+     - 21
+     - burst address
+   * - ``wd_valid``, ``wd_ready``
+     - out, in
+     - 1
+     - write data handshake, eight beats per write request, in request order
+   * - ``wd_data``, ``wd_mask``
+     - out
+     - 64, 8
+     - write beat and its byte enables, 1 writes the byte
+   * - ``rd_valid``, ``rd_ready``
+     - in, out
+     - 1
+     - read data handshake, eight beats per read request, in request order
+   * - ``rd_data``
+     - in
+     - 64
+     - read beat
+   * - ``wr_ack``
+     - in
+     - 1
+     - one-cycle pulse per write request, in request order, once its last
+       beat has been issued to the memory
+
+Requests of one port are served in order. A read from one port that is
+issued after another port's write acknowledge returns the written data.
+Otherwise the order between ports is free, and a read that meets an
+unacknowledged write to the same burst may return old or new bytes.
+
+Macro wrappers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - ASIC view
+     - FPGA view
+   * - ``dfl_sram_dp``
+     - behavioral two-port RAM, random contents at start
+     - DP16KD block RAMs, output register on
+   * - ``dfl_clock_gate``
+     - latch-based clock gate, ``ce`` tied high
+     - clock passes through, enable becomes ``ce``
+   * - ``dfl_clock_div2``
+     - divide-by-two flip-flop, ``phase`` tied high
+     - clock passes through, ``phase`` toggles every cycle
+
+``dfl_sram_dp`` has parameters ``WIDTH`` and ``DEPTH`` and two ports, A and
+B, each with ``en``, ``we``, ``addr``, ``wdata`` and ``rdata``. Read data
+appears two cycles after the address (one cycle of array read and one of
+output register). When one port writes an address that the other port reads
+in the same cycle, the read data is undefined, and the ASIC view returns X.
+The engine never relies on it.
