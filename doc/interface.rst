@@ -190,3 +190,101 @@ appears two cycles after the address (one cycle of array read and one of
 output register). When one port writes an address that the other port reads
 in the same cycle, the read data is undefined, and the ASIC view returns X.
 The engine never relies on it.
+
+Register bus
+------------
+
+The host reaches every register through the USB FIFO bridge. The host port
+in the ``usb`` domain serves the reset and identification registers itself
+and passes every other access through a handshake crossing to the target
+domain. A target port has these signals, all in the target's clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``rb_req_valid``, ``rb_req_ready``
+     - in, out
+     - 1
+     - request handshake
+   * - ``rb_req_write``
+     - in
+     - 1
+     - 1 for a write
+   * - ``rb_req_addr``
+     - in
+     - 16
+     - byte address, bits 1 to 0 are zero
+   * - ``rb_req_wdata``
+     - in
+     - 32
+     - write data
+   * - ``rb_rsp_valid``
+     - out
+     - 1
+     - one-cycle response strobe, exactly one per accepted request
+   * - ``rb_rsp_rdata``
+     - out
+     - 32
+     - read data, zero for a write
+   * - ``rb_rsp_error``
+     - out
+     - 1
+     - the address is not decoded
+
+A target answers every accepted request within 16 cycles of its own clock
+and has at most one request outstanding. The host port answers with an error
+and read data 0xDEAD_0000 plus the target number when the target domain is in
+reset, when its clock has stopped, or when no response arrives within 1,024
+``usb`` cycles. Each crossing carries a one-bit tag that toggles per request,
+and a response whose tag does not match the request outstanding is dropped.
+
+.. list-table:: Address map
+   :header-rows: 1
+
+   * - Addresses
+     - Target
+     - Domain
+   * - 0x0000 to 0x0FFF
+     - host port: identification, reset control, clock and reset status
+     - ``usb``
+   * - 0x1000 to 0x1FFF
+     - engine
+     - ``core``
+   * - 0x2000 to 0x2FFF
+     - trace
+     - ``core``
+   * - 0x3000 to 0x3FFF
+     - SDRAM controller and spool pointers
+     - ``mem``
+   * - 0x4000 to 0x4FFF
+     - MAC transmit
+     - ``tx``
+   * - 0x5000 to 0x5FFF
+     - MAC receive, link and MDIO
+     - ``rx``
+
+Trace events
+------------
+
+Units report events to the trace front end in the ``core`` domain on an
+event port: ``ev_valid`` (1), ``ev_source`` (4), ``ev_code`` (4) and
+``ev_data`` (16). Events of other domains are carried into ``core`` first. A
+trace record is 64 bits.
+
+.. list-table:: Trace record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63 to 24
+     - timestamp, core cycles since the core reset was released
+   * - 23 to 20
+     - source
+   * - 19 to 16
+     - event code
+   * - 15 to 0
+     - event data
