@@ -532,9 +532,14 @@ is, and both sides stay not ready until both have left reset.
    * - ``mem``
      - The SDRAM pins go to deselect with DQM high and DQ released. The
        controller restarts with PRECHARGE ALL, refresh and a mode-register
-       load. Requests in flight are lost, and the ring pointers are kept in
-       their owners' domains, so the rings resume. SDRAM contents survive
-       the restart.
+       load. SDRAM contents survive the restart. Every spool port drops its
+       ``port_up`` flag, and a request that was accepted but not completed
+       is lost. Each port user then restarts its current operation from its
+       own pointers, which live in its own domain: MAC receive aborts the
+       open stream, the engine restarts as after a core reset (the trace
+       timestamp runs on), MAC transmit cuts the frame in flight and resends
+       from the oldest unacknowledged block, and the trace writer drops the
+       records in flight.
    * - ``tx``
      - The frame in flight is cut, and the host sees a bad FCS or a short
        frame. Transmission resumes from the oldest unacknowledged slot.
