@@ -1,0 +1,169 @@
+Design Review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who had only the requirements and the plan. A second review of the plan
+followed. Each row below is a fault that was shown with a concrete case, the
+fix that the specification now contains, and the test or run that covers it.
+A test named here that does not exist yet, or that fails, is listed in the
+known issues of the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Every position was fetched, compared and extended, and covered results
+       were dropped only at the selector. An all-zero 64 KB block ran at
+       about 0.015 bytes per cycle per lane, and text with 16-byte repeats at
+       about 0.36.
+     - serious
+     - The greedy selector decides each token before later positions extend
+       and feeds the match end back to fetch. Covered positions only hash
+       and insert, and covered positions in flight are dropped before they
+       use a history port. Only the emitted position extends.
+     - ``lane-rate`` on every rate-corpus file (at least 0.625 bytes per
+       cycle each), ``unit-tb-full`` token comparison on the same files
+   * - R2
+     - Bucket epochs survived a core reset, so the first block after it read
+       buckets of an earlier block as valid. Random SRAM contents at ASIC
+       power-up had the same effect.
+     - serious
+     - The epoch RAM is swept to the unused value 0 after every core reset
+       and at every epoch wrap, and the lane is not ready until the sweep
+       ends.
+     - lane tests ``random_sram``, ``epoch_wrap`` and ``reset_between_blocks``;
+       top-level test ``core_reset_between_blocks``
+   * - R3
+     - An abort in frame 20 of a 45-frame block left 19 frames in the input
+       ring. The scheduler waited for ever or took the next stream's bytes
+       as the rest of the block, and 28 KB of credit was lost.
+     - serious
+     - The scheduler sees only the block-commit pointer ``in_commit``. An
+       abort rewinds ``in_write`` to it, and credit restarts with each
+       stream.
+     - top-level test ``link_loss_frame20``; spool model ``spool.m``
+   * - R4
+     - An asynchronously asserted mem reset changed SDRAM command pins at an
+       arbitrary point of the clock, and the restart assumed idle banks.
+     - moderate
+     - Pin registers park synchronously in deselect with DQM high and DQ
+       released, and every restart begins with PRECHARGE ALL, refresh and a
+       mode-register load.
+     - top-level test ``mem_reset_midtraffic`` against the SDRAM model's
+       command checks; SDRAM unit test of a mid-traffic reset
+   * - R5
+     - A bad FCS on the last frame of the last block was rewound silently,
+       so the stream never aborted and the host waited for output.
+     - moderate
+     - A bad, truncated, out-of-sequence or uncredited input frame aborts
+       the open stream with status, and so does a partial block that gets
+       no frame for 100 ms.
+     - top-level tests ``bad_fcs_last_frame`` and ``stalled_partial_block``
+   * - R6
+     - The incompressible input limit was taken from the wire rate as
+       111 MB/s, ignoring the frame overhead.
+     - moderate
+     - The specification derives 106.5 MB/s from 1,472-byte payloads and
+       batches credit frames.
+     - full-length run on incompressible data at the top level (not yet
+       built)
+   * - R7
+     - Inputs captured on pin clocks had no hold budget. Bridge data that
+       changes 1.0 ns after its clock needs an insertion delay of at most
+       0.74 ns, which is not assured.
+     - moderate
+     - DELAYG on every source-synchronous input, the PHY in RGMII-ID on
+       receive with TXC shifted 90 degrees here, and every budget counting
+       the insertion delay as an assumed figure until the routed report
+       gives it.
+     - interface timing budgets in the pin plan, closed with routed figures
+   * - R8
+     - A core reset set through the register bus could never be released,
+       because the bus lives in core.
+     - moderate
+     - Each domain reset is a fixed-length pulse timed in ``ref``, started
+       from the reset control register in the ``usb`` side of the host port.
+     - top-level test ``core_reset_register_access``
+
+Lesser observations of the first review that need a test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Observation
+     - Rule
+     - Covered by
+   * - The history lead must be stated exactly and tied to the compared
+       position.
+     - ``LEAD`` 272 bytes and ``DIST_MAX`` 7,920 in the specification
+     - model test at distances 7,920 and 7,921, lane model ``lane.m``
+   * - Bursts need byte masks for frame and block tails.
+     - every spool write carries ``wd_mask``
+     - SDRAM unit test with masks; top-level tests with odd block lengths
+   * - A handshake crossing that times out must discard a late
+       acknowledge.
+     - one-bit tag per register-bus crossing
+     - top-level test ``core_reset_register_access``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A short block's only output burst waited in the slot-write crossing
+       while reassembly released the slot, and the transmit side read the
+       previous lap of the ring with a good FCS.
+     - serious
+     - Every spool port acknowledges a write once its last beat is issued
+       to the memory. A slot completes, and a block commits, only on the
+       acknowledge of its last write.
+     - spool model ``spool.m``; top-level test ``slot_write_before_read``
+   * - S2
+     - An rx reset cleared the mem125 side of the crossing FIFO
+       asynchronously while the ring writer ran, and a mem reset cleared the
+       controller while the pin registers sampled it, so a half-changed
+       command could reach the SDRAM.
+     - serious
+     - A reset is asserted synchronously to its own clock while that clock
+       runs, and asynchronously only when it has stopped. Pin registers park
+       one cycle before the logic behind them is reset.
+     - top-level tests of each domain reset in mid-traffic
+   * - S3
+     - Blocks completed while the link was down were sent into the dead
+       link and their slots reused, so the host lost them.
+     - serious
+     - The transmit side sends nothing while the link is down, keeps every
+       slot until the host acknowledges it, and resends from the oldest
+       unacknowledged block when the link returns.
+     - spool model ``spool.m``; top-level test ``output_resend_after_link``
+   * - S4
+     - After recovery the only credit frame was lost, and with an empty ring
+       no later credit frame followed, so both sides waited for ever.
+     - moderate
+     - Credit frames repeat at least every millisecond while the link is up.
+     - spool model ``spool.m``; top-level test ``credit_frame_lost``
+   * - S5
+     - Credit spent on lost and discarded frames was never granted again,
+       so about 220 aborts left the host without credit.
+     - moderate
+     - Credit counts restart at every new stream from the free space of the
+       ring, and frames of an old stream are dropped without an abort.
+     - spool model ``spool.m``; top-level test ``abort_credit_restart``
