@@ -1,0 +1,98 @@
+// Asynchronous FIFO
+
+`default_nettype none
+
+module dfl_cdc_fifo #(
+    parameter WIDTH = 8,
+    parameter DEPTH = 16
+) (
+    input  wire                   wr_clk,
+    input  wire                   wr_rst_n,
+    output wire                   wr_up,
+    input  wire                   wr_valid,
+    output wire                   wr_ready,
+    input  wire [WIDTH-1:0]       wr_data,
+    output wire [$clog2(DEPTH):0] wr_count,
+
+    input  wire                   rd_clk,
+    input  wire                   rd_rst_n,
+    output wire                   rd_up,
+    output wire                   rd_valid,
+    input  wire                   rd_ready,
+    output wire [WIDTH-1:0]       rd_data,
+    output wire [$clog2(DEPTH):0] rd_count
+);
+
+    localparam ADDR_BITS = $clog2(DEPTH);
+    localparam [ADDR_BITS:0] FULL = DEPTH;
+
+    wire                 wr_rst_all_n;
+    wire                 rd_rst_all_n;
+    reg  [ADDR_BITS:0]   wr_ptr;
+    reg  [ADDR_BITS:0]   rd_ptr;
+    wire [ADDR_BITS:0]   wr_ptr_seen;
+    wire [ADDR_BITS:0]   rd_ptr_seen;
+    reg  [WIDTH-1:0]     storage [0:DEPTH-1];
+
+    // Reset both sides together
+    dfl_cdc_pair u_pair (
+        .a_clk       (wr_clk),
+        .a_rst_n     (wr_rst_n),
+        .a_rst_all_n (wr_rst_all_n),
+        .a_up        (wr_up),
+        .b_clk       (rd_clk),
+        .b_rst_n     (rd_rst_n),
+        .b_rst_all_n (rd_rst_all_n),
+        .b_up        (rd_up)
+    );
+
+    // Write side
+    assign wr_count = wr_ptr - rd_ptr_seen;
+    assign wr_ready = wr_up && (wr_count != FULL);
+
+    always @(posedge wr_clk or negedge wr_rst_all_n) begin
+        if (!wr_rst_all_n)
+            wr_ptr <= {(ADDR_BITS + 1){1'b0}};
+        else if (wr_valid && wr_ready)
+            wr_ptr <= wr_ptr + 1'b1;
+    end
+
+    always @(posedge wr_clk) begin
+        if (wr_valid && wr_ready)
+            storage[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
+    end
+
+    // Read side
+    assign rd_count = wr_ptr_seen - rd_ptr;
+    assign rd_valid = rd_up && (rd_count != {(ADDR_BITS + 1){1'b0}});
+    assign rd_data  = storage[rd_ptr[ADDR_BITS-1:0]];
+
+    always @(posedge rd_clk or negedge rd_rst_all_n) begin
+        if (!rd_rst_all_n)
+            rd_ptr <= {(ADDR_BITS + 1){1'b0}};
+        else if (rd_valid && rd_ready)
+            rd_ptr <= rd_ptr + 1'b1;
+    end
+
+    // Cross the pointers
+    dfl_cdc_gray #(.WIDTH(ADDR_BITS + 1)) u_wr_ptr (
+        .src_clk   (wr_clk),
+        .src_rst_n (wr_rst_all_n),
+        .src_value (wr_ptr),
+        .dst_clk   (rd_clk),
+        .dst_rst_n (rd_rst_all_n),
+        .dst_value (wr_ptr_seen)
+    );
+
+    dfl_cdc_gray #(.WIDTH(ADDR_BITS + 1)) u_rd_ptr (
+        .src_clk   (rd_clk),
+        .src_rst_n (rd_rst_all_n),
+        .src_value (rd_ptr),
+        .dst_clk   (wr_clk),
+        .dst_rst_n (wr_rst_all_n),
+        .dst_value (rd_ptr_seen)
+    );
+
+endmodule
+
+`default_nettype wire
