@@ -6,6 +6,7 @@ MODEL_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -Werror
 DFLC := $(BUILD)/model/dflc
 
 .PHONY: model-bin model-test model-cases model-ratio
+test: model-test
 
 model-bin: $(DFLC)
 

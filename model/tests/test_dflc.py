@@ -288,6 +288,19 @@ class Directed(Scratch, unittest.TestCase):
         self.assertEqual(int(lines[2][1]), 2000)
         self.assertEqual(int(lines[2][2]), int(lines[0][2]) + int(lines[1][2]))
 
+    def test_inflate_check(self):
+        tool = ROOT / "model" / "tools" / "inflate_check.py"
+        data = generate.text(generate.Random(20), 3000)
+        original = self.write(data)
+        run_dflc("compress", original, "--block", 1000, "--out", self.path / "out")
+        for index, stream, status in ((1, "out.1.bin", 0), (2, "out.1.bin", 1)):
+            with self.subTest(index=index):
+                result = subprocess.run([sys.executable, str(tool), str(self.path / stream),
+                                         str(original), "--block", "1000",
+                                         "--index", str(index)],
+                                        capture_output=True, text=True)
+                self.assertEqual(result.returncode, status, result.stdout)
+
     def test_bad_arguments(self):
         data = self.write(b"abc")
         empty = self.write(b"", "empty.bin")
