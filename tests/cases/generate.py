@@ -140,7 +140,7 @@ def records(rng, size):
     day = datetime.date(2019, 1, 1).toordinal() + rng.below(1500)
     out = bytearray()
 
-    # Fill 64-byte records: id, table, flags, name, date, quantity, amount, status
+    # Fill 64-byte records
     while len(out) < size:
         if rng.below(40) == 0:
             day += 1
@@ -474,24 +474,23 @@ def main():
         return 0
 
     # Check every file and flag strays
-    failures = 0
+    matching = 0
     for name, data in outputs:
         path = HERE / name
         if not path.exists():
             print(f"missing {name}")
-            failures += 1
         elif path.read_bytes() != data:
             print(f"differs {name}")
-            failures += 1
         else:
             print(f"same {name}")
+            matching += 1
     known = {name for name, _ in outputs} | {pathlib.Path(__file__).name}
-    for path in sorted(HERE.iterdir()):
-        if path.is_file() and path.name not in known:
-            print(f"not generated {path.name}")
-            failures += 1
-    print(f"{len(outputs) - failures} of {len(outputs)} files match")
-    return 1 if failures else 0
+    strays = [path.name for path in sorted(HERE.iterdir())
+              if path.is_file() and path.name not in known]
+    for name in strays:
+        print(f"not generated {name}")
+    print(f"{matching} of {len(outputs)} files match, {len(strays)} not generated")
+    return 0 if matching == len(outputs) and not strays else 1
 
 
 if __name__ == "__main__":
