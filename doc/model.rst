@@ -58,7 +58,10 @@ is replayed and compared as well. The directed tests are listed below.
    * - bucket depth
      - a triple found behind seven colliding triples, lost behind eight
    * - tie and length
-     - ``abcXabcYabcZ`` gives ``M 3 4`` twice, ``abcdXabcYabcdZ`` gives ``M 4 9``
+     - ``abcXabcYabcZ`` gives ``M 3 4`` twice. In ``abcdXabcdYabcZabcdW``
+       the nearer of two 4-byte candidates wins over a newer 3-byte one
+       (``M 4 9``), and in ``abcdXabcYabcdZ`` the longer, farther candidate
+       wins (``M 4 9``).
    * - hash
      - every ``h(p)`` of 4 KiB of text against the formula
    * - arguments

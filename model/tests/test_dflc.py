@@ -265,6 +265,10 @@ class Directed(Scratch, unittest.TestCase):
         self.assert_token_at(tokens, 4, ("M", 3, 4))
         self.assert_token_at(tokens, 8, ("M", 3, 4))
 
+    def test_tie_behind_shorter(self):
+        tokens = self.tokens(b"abcdXabcdYabcZabcdW")[0]
+        self.assert_token_at(tokens, 14, ("M", 4, 9))
+
     def test_longest_beats_nearest(self):
         tokens = self.tokens(b"abcdXabcYabcdZ")[0]
         self.assert_token_at(tokens, 9, ("M", 4, 9))
