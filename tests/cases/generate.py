@@ -278,6 +278,8 @@ def collision_block(rng, size, depths):
             expected.append((position, ("L", first[0], None)))
 
     # Pad with fresh colliders
+    if len(body) > size:
+        raise ValueError(f"collision groups take {len(body)} bytes, more than {size}")
     while len(body) < size:
         body += collider(body)
     return bytes(body[:size]), expected
