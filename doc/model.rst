@@ -64,6 +64,9 @@ is replayed and compared as well. The directed tests are listed below.
        wins (``M 4 9``).
    * - hash
      - every ``h(p)`` of 4 KiB of text against the formula
+   * - code coverage
+     - every literal, every length from 3 to 258 and both ends of every
+       distance code up to 7,920 occur in the case files
    * - arguments
      - bad arguments and empty files give an error and no output
 

@@ -179,6 +179,29 @@ class CaseFiles(Scratch, unittest.TestCase):
                         self.assert_token_at(tokens[index], position, expected)
 
 
+    def test_code_coverage(self):
+        literals = set()
+        lengths = set()
+        distances = set()
+        for row in generate.read_manifest():
+            output = run_dflc("tokens", CASES / row["file"], "--block", row["block"])
+            for stream in parse_tokens(output):
+                for kind, first, second in stream:
+                    if kind == "L":
+                        literals.add(first)
+                    else:
+                        lengths.add(first)
+                        distances.add(second)
+
+        # Expect every literal, every length and both ends of every distance code
+        bases = [1, 2, 3, 4, 5, 7, 9, 13, 17, 25, 33, 49, 65, 97, 129, 193, 257, 385,
+                 513, 769, 1025, 1537, 2049, 3073, 4097, 6145]
+        ends = [base - 1 for base in bases[1:]] + [DIST_MAX]
+        self.assertEqual(sorted(set(range(256)) - literals), [])
+        self.assertEqual(sorted(set(range(3, LEN_MAX + 1)) - lengths), [])
+        self.assertEqual(sorted(set(bases + ends) - distances), [])
+
+
 EDGE_CASES = generate.edge_cases()
 
 
