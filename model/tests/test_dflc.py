@@ -14,7 +14,8 @@ CASES = ROOT / "tests" / "cases"
 DFLC = os.environ.get("DFLC", str(ROOT / "build" / "model" / "dflc"))
 
 sys.path.insert(0, str(CASES))
-import generate  # noqa: E402
+generate = None
+EDGE_CASES = []
 
 DIST_MAX = 7920
 LEN_MAX = 258
@@ -202,19 +203,19 @@ class CaseFiles(Scratch, unittest.TestCase):
         self.assertEqual(sorted(set(bases + ends) - distances), [])
 
 
-EDGE_CASES = generate.edge_cases()
-
-
-def add_case_tests():
-    for row in generate.read_manifest():
+def load_cases():
+    global generate, EDGE_CASES
+    import generate
+    EDGE_CASES = generate.edge_cases()
+    rows = generate.read_manifest()
+    if not rows:
+        raise ValueError("the manifest lists no files")
+    for row in rows:
         stem = row["file"].rsplit(".", 1)[0]
         setattr(CaseFiles, f"test_roundtrip_{stem}",
                 lambda self, row=row: self.check_roundtrip(row))
         setattr(CaseFiles, f"test_tokens_{stem}",
                 lambda self, row=row: self.check_tokens(row))
-
-
-add_case_tests()
 
 
 class Directed(Scratch, unittest.TestCase):
@@ -349,6 +350,12 @@ class Directed(Scratch, unittest.TestCase):
 def main():
     if not os.access(DFLC, os.X_OK):
         print(f"dflc not found at {DFLC}")
+        print("0 passed, 1 failed")
+        return 1
+    try:
+        load_cases()
+    except (OSError, ImportError, ValueError) as error:
+        print(f"cannot load the test cases: {error}")
         print("0 passed, 1 failed")
         return 1
 
