@@ -121,7 +121,7 @@ class Scratch:
 
 
 class CaseFiles(Scratch, unittest.TestCase):
-    """Every file of tests/cases, added below as one pair of tests each."""
+    """Every file of tests/cases, as one pair of tests each."""
 
     def check_roundtrip(self, row):
         path = CASES / row["file"]
