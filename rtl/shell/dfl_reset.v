@@ -1,0 +1,190 @@
+// Reset sequencer
+
+`default_nettype none
+
+module dfl_reset #(
+    parameter POWER_ON_CYCLES = 255,
+    parameter LOCK_CYCLES = 250,
+    parameter PULSE_CYCLES = 64
+) (
+    input  wire       clk_ref,
+    input  wire       reset_pin_n,
+
+    output wire       ref_rst,
+    output wire       pll_reset,
+    input  wire       pll_lock,
+
+    input  wire       rx_clock_lost,
+    input  wire       rx_clock_stable,
+    input  wire       usb_clock_lost,
+    input  wire       usb_clock_stable,
+
+    // One toggle per domain from the host port: core, mem, tx, rx, usb
+    input  wire [4:0] request_toggle,
+
+    output wire [4:0] hold,
+    output wire [4:0] stopped,
+    output wire       pll_locked,
+
+    // Event toggles for the host port counters
+    input  wire       rx_lost_event,
+    output reg        rx_loss_toggle,
+    output reg        pll_loss_toggle
+);
+
+    localparam CORE = 0;
+    localparam MEM = 1;
+    localparam TX = 2;
+    localparam RX = 3;
+    localparam USB = 4;
+
+    localparam POWER_BITS = $clog2(POWER_ON_CYCLES + 1);
+    localparam LOCK_BITS = $clog2(LOCK_CYCLES + 1);
+    localparam PULSE_BITS = $clog2(PULSE_CYCLES + 1);
+
+    // Synchronize the reset pin
+    reg pin_cdc_meta;
+    reg pin_sync_n;
+
+    initial begin
+        pin_cdc_meta = 1'b0;
+        pin_sync_n = 1'b0;
+    end
+
+    always @(posedge clk_ref) begin
+        pin_cdc_meta <= reset_pin_n;
+        pin_sync_n   <= pin_cdc_meta;
+    end
+
+    // Stretch the pin and power-up into the ref reset
+    reg [POWER_BITS-1:0] power_count;
+    reg ref_rst_q;
+
+    initial begin
+        power_count = {POWER_BITS{1'b0}};
+        ref_rst_q = 1'b1;
+    end
+
+    always @(posedge clk_ref) begin
+        if (!pin_sync_n)
+            power_count <= {POWER_BITS{1'b0}};
+        else if (power_count != POWER_ON_CYCLES[POWER_BITS-1:0])
+            power_count <= power_count + 1'b1;
+        ref_rst_q <= !pin_sync_n || power_count != POWER_ON_CYCLES[POWER_BITS-1:0];
+    end
+
+    assign ref_rst = ref_rst_q;
+    assign pll_reset = ref_rst_q;
+
+    // Wait for a settled PLL lock
+    reg lock_cdc_meta;
+    reg lock_sync;
+    reg pll_down;
+    reg [LOCK_BITS-1:0] lock_count;
+
+    initial begin
+        lock_cdc_meta = 1'b0;
+        lock_sync = 1'b0;
+        pll_down = 1'b1;
+        lock_count = {LOCK_BITS{1'b0}};
+    end
+
+    always @(posedge clk_ref) begin
+        lock_cdc_meta <= pll_lock;
+        lock_sync     <= lock_cdc_meta;
+        pll_down      <= ref_rst_q || !lock_sync;
+        if (ref_rst_q || !lock_sync)
+            lock_count <= {LOCK_BITS{1'b0}};
+        else if (lock_count != LOCK_CYCLES[LOCK_BITS-1:0])
+            lock_count <= lock_count + 1'b1;
+    end
+
+    wire pll_settled = lock_count == LOCK_CYCLES[LOCK_BITS-1:0];
+    assign pll_locked = pll_settled;
+
+    // Count each loss of lock and of the receive clock
+    reg settled_last;
+
+    initial begin
+        settled_last = 1'b0;
+        rx_loss_toggle = 1'b0;
+        pll_loss_toggle = 1'b0;
+    end
+
+    always @(posedge clk_ref) begin
+        settled_last <= pll_settled;
+        if (settled_last && !pll_settled)
+            pll_loss_toggle <= !pll_loss_toggle;
+        if (rx_lost_event)
+            rx_loss_toggle <= !rx_loss_toggle;
+    end
+
+    // Detect host requests
+    reg [4:0] request_cdc_meta;
+    reg [4:0] request_sync;
+    reg [4:0] request_last;
+
+    initial begin
+        request_cdc_meta = 5'd0;
+        request_sync = 5'd0;
+        request_last = 5'd0;
+    end
+
+    always @(posedge clk_ref) begin
+        request_cdc_meta <= request_toggle;
+        request_sync     <= request_cdc_meta;
+        request_last     <= request_sync;
+    end
+
+    wire [4:0] request = request_sync ^ request_last;
+
+    // Time one fixed pulse per domain
+    reg [5*PULSE_BITS-1:0] pulse_count;
+    reg [4:0] pulse_active;
+    integer domain;
+
+    initial begin
+        pulse_count = {5*PULSE_BITS{1'b0}};
+        pulse_active = 5'd0;
+    end
+
+    always @(posedge clk_ref) begin
+        for (domain = 0; domain < 5; domain = domain + 1) begin
+            if (ref_rst_q || request[domain])
+                pulse_count[domain*PULSE_BITS +: PULSE_BITS] <= PULSE_CYCLES[PULSE_BITS-1:0];
+            else if (pulse_count[domain*PULSE_BITS +: PULSE_BITS] != {PULSE_BITS{1'b0}})
+                pulse_count[domain*PULSE_BITS +: PULSE_BITS] <= pulse_count[domain*PULSE_BITS +: PULSE_BITS] - 1'b1;
+            pulse_active[domain] <= ref_rst_q || request[domain]
+                                    || pulse_count[domain*PULSE_BITS +: PULSE_BITS] > 1;
+        end
+    end
+
+    // Combine the causes of each domain
+    reg [4:0] hold_q;
+    reg [4:0] stopped_q;
+
+    initial begin
+        hold_q = 5'h1F;
+        stopped_q = 5'h1F;
+    end
+
+    always @(posedge clk_ref) begin
+        hold_q[CORE] <= pulse_active[CORE] || !pll_settled;
+        hold_q[MEM]  <= pulse_active[MEM]  || !pll_settled;
+        hold_q[TX]   <= pulse_active[TX]   || !pll_settled;
+        hold_q[RX]   <= pulse_active[RX]   || !rx_clock_stable;
+        hold_q[USB]  <= pulse_active[USB]  || !usb_clock_stable;
+
+        stopped_q[CORE] <= pll_down;
+        stopped_q[MEM]  <= pll_down;
+        stopped_q[TX]   <= pll_down;
+        stopped_q[RX]   <= rx_clock_lost;
+        stopped_q[USB]  <= usb_clock_lost;
+    end
+
+    assign hold = hold_q;
+    assign stopped = stopped_q;
+
+endmodule
+
+`default_nettype wire

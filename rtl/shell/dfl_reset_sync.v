@@ -1,0 +1,48 @@
+// Domain reset synchronizer
+
+`default_nettype none
+
+module dfl_reset_sync (
+    input  wire clk,
+    input  wire hold,
+    input  wire stopped,
+    output wire park,
+    output wire rst_n
+);
+
+    reg hold_cdc_meta;
+    reg hold_sync;
+    reg park_q;
+    reg reset_q;
+
+    initial begin
+        hold_cdc_meta = 1'b1;
+        hold_sync = 1'b1;
+        park_q = 1'b1;
+        reset_q = 1'b1;
+    end
+
+    // Follow hold on the domain clock, parking the pins one cycle ahead.
+    // stopped sets every stage at once because this clock no longer runs.
+    // hold covers stopped and outlasts it, so the release is always
+    // synchronous whatever the recovery time of the set.
+    always @(posedge clk or posedge stopped) begin
+        if (stopped) begin
+            hold_cdc_meta <= 1'b1;
+            hold_sync     <= 1'b1;
+            park_q        <= 1'b1;
+            reset_q       <= 1'b1;
+        end else begin
+            hold_cdc_meta <= hold;
+            hold_sync     <= hold_cdc_meta;
+            park_q        <= hold_sync;
+            reset_q       <= park_q;
+        end
+    end
+
+    assign park = park_q;
+    assign rst_n = ~reset_q;
+
+endmodule
+
+`default_nettype wire

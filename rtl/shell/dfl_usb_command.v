@@ -1,0 +1,281 @@
+// USB command decoder
+
+`default_nettype none
+
+module dfl_usb_command (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        rx_valid,
+    output reg         rx_ready,
+    input  wire [31:0] rx_data,
+
+    output reg         tx_valid,
+    input  wire        tx_ready,
+    output reg  [31:0] tx_data,
+
+    output reg         bus_req_valid,
+    input  wire        bus_req_ready,
+    output reg         bus_req_write,
+    output reg  [15:0] bus_req_addr,
+    output reg  [31:0] bus_req_wdata,
+    input  wire        bus_rsp_valid,
+    input  wire [31:0] bus_rsp_rdata,
+    input  wire [7:0]  bus_rsp_status,
+
+    // Trace offload read port
+    input  wire        port_up,
+    output wire        req_valid,
+    input  wire        req_ready,
+    output wire [20:0] req_addr,
+    input  wire        rd_valid,
+    output reg         rd_ready,
+    input  wire [63:0] rd_data
+);
+
+    localparam [7:0] OP_ECHO = 8'h00;
+    localparam [7:0] OP_READ = 8'h01;
+    localparam [7:0] OP_WRITE = 8'h02;
+    localparam [7:0] OP_OFFLOAD = 8'h03;
+    localparam [7:0] REPLY_TRAILER = 8'h84;
+    localparam [7:0] REPLY_BAD = 8'hFF;
+
+    localparam [7:0] STATUS_OK = 8'h00;
+    localparam [7:0] STATUS_BAD_OPCODE = 8'h05;
+    localparam [7:0] STATUS_BAD_RANGE = 8'h06;
+    localparam [7:0] STATUS_MEMORY_RESET = 8'h07;
+
+    localparam HEADER = 4'd0;
+    localparam WRITE_DATA = 4'd1;
+    localparam BUS_ISSUE = 4'd2;
+    localparam BUS_WAIT = 4'd3;
+    localparam REPLY = 4'd4;
+    localparam REPLY_DATA = 4'd5;
+    localparam OFFLOAD_ADDRESS = 4'd6;
+    localparam OFFLOAD_HEADER = 4'd7;
+    localparam OFFLOAD_COUNT = 4'd8;
+    localparam OFFLOAD_DATA = 4'd9;
+    localparam OFFLOAD_TRAILER = 4'd10;
+
+    reg [3:0]  state;
+    reg [7:0]  opcode;
+    reg [7:0]  tag;
+    reg [15:0] field;
+    reg [7:0]  status;
+    reg [31:0] reply_data;
+
+    // Offload progress
+    reg [20:0] next_burst;
+    reg [15:0] bursts_left;
+    reg [18:0] beats_left;
+    reg [1:0]  outstanding;
+    reg [2:0]  beat_in_burst;
+    reg        upper_half;
+    reg        abandoned;
+    reg [31:0] beats_read;
+
+    wire range_ok = rx_data[31:20] == 12'h001 && field != 16'd0;
+
+    assign req_valid = state == OFFLOAD_DATA && !abandoned && port_up
+                       && bursts_left != 16'd0 && outstanding != 2'd2;
+    assign req_addr = next_burst;
+
+    wire burst_taken = req_valid && req_ready;
+    wire beat_source = !abandoned && port_up;
+    wire beat_sent = state == OFFLOAD_DATA && tx_valid && tx_ready && upper_half;
+    wire burst_done = beat_sent && beat_source && beat_in_burst == 3'd7;
+
+    always @(*) begin
+        rx_ready = 1'b0;
+        tx_valid = 1'b0;
+        tx_data  = 32'd0;
+        rd_ready = 1'b0;
+        case (state)
+            HEADER, WRITE_DATA, OFFLOAD_ADDRESS:
+                rx_ready = 1'b1;
+            REPLY, OFFLOAD_HEADER: begin
+                tx_valid = 1'b1;
+                tx_data  = {opcode | 8'h80, tag, status, 8'd0};
+            end
+            REPLY_DATA, OFFLOAD_COUNT: begin
+                tx_valid = 1'b1;
+                tx_data  = reply_data;
+            end
+            OFFLOAD_DATA: begin
+                tx_valid = beat_source ? rd_valid : 1'b1;
+                tx_data  = !beat_source ? 32'd0 : upper_half ? rd_data[63:32] : rd_data[31:0];
+                rd_ready = beat_source && upper_half && tx_ready;
+            end
+            OFFLOAD_TRAILER: begin
+                tx_valid = 1'b1;
+                tx_data  = upper_half ? beats_read : {REPLY_TRAILER, tag, status, 8'd0};
+            end
+            default: ;
+        endcase
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state         <= HEADER;
+            opcode        <= 8'd0;
+            tag           <= 8'd0;
+            field         <= 16'd0;
+            status        <= STATUS_OK;
+            reply_data    <= 32'd0;
+            bus_req_valid <= 1'b0;
+            bus_req_write <= 1'b0;
+            bus_req_addr  <= 16'd0;
+            bus_req_wdata <= 32'd0;
+            next_burst    <= 21'd0;
+            bursts_left   <= 16'd0;
+            beats_left    <= 19'd0;
+            outstanding   <= 2'd0;
+            beat_in_burst <= 3'd0;
+            upper_half    <= 1'b0;
+            abandoned     <= 1'b0;
+            beats_read    <= 32'd0;
+        end else begin
+            case (state)
+                // Decode a command
+                HEADER:
+                    if (rx_valid) begin
+                        opcode <= rx_data[31:24];
+                        tag    <= rx_data[23:16];
+                        field  <= rx_data[15:0];
+                        status <= STATUS_OK;
+                        bus_req_addr  <= rx_data[15:0];
+                        bus_req_write <= rx_data[31:24] == OP_WRITE;
+                        bus_req_wdata <= 32'd0;
+                        case (rx_data[31:24])
+                            OP_ECHO: begin
+                                reply_data <= {16'd0, rx_data[15:0]};
+                                state      <= REPLY;
+                            end
+                            OP_READ: begin
+                                bus_req_valid <= 1'b1;
+                                state         <= BUS_ISSUE;
+                            end
+                            OP_WRITE:
+                                state <= WRITE_DATA;
+                            OP_OFFLOAD:
+                                state <= OFFLOAD_ADDRESS;
+                            default: begin
+                                opcode     <= REPLY_BAD;
+                                status     <= STATUS_BAD_OPCODE;
+                                reply_data <= {24'd0, rx_data[31:24]};
+                                state      <= REPLY;
+                            end
+                        endcase
+                    end
+
+                WRITE_DATA:
+                    if (rx_valid) begin
+                        bus_req_wdata <= rx_data;
+                        bus_req_valid <= 1'b1;
+                        state         <= BUS_ISSUE;
+                    end
+
+                // Access a register
+                BUS_ISSUE:
+                    if (bus_req_ready) begin
+                        bus_req_valid <= 1'b0;
+                        state         <= BUS_WAIT;
+                    end
+
+                BUS_WAIT:
+                    if (bus_rsp_valid) begin
+                        status     <= bus_rsp_status;
+                        reply_data <= bus_rsp_rdata;
+                        state      <= REPLY;
+                    end
+
+                REPLY:
+                    if (tx_ready)
+                        state <= REPLY_DATA;
+
+                REPLY_DATA:
+                    if (tx_ready)
+                        state <= HEADER;
+
+                // Read trace bursts from SDRAM
+                OFFLOAD_ADDRESS:
+                    if (rx_valid) begin
+                        next_burst    <= rx_data[20:0];
+                        outstanding   <= 2'd0;
+                        beat_in_burst <= 3'd0;
+                        upper_half    <= 1'b0;
+                        abandoned     <= 1'b0;
+                        beats_read    <= 32'd0;
+                        if (!range_ok) begin
+                            status      <= STATUS_BAD_RANGE;
+                            bursts_left <= 16'd0;
+                            beats_left  <= 19'd0;
+                            reply_data  <= 32'd0;
+                        end else if (!port_up) begin
+                            status      <= STATUS_MEMORY_RESET;
+                            bursts_left <= 16'd0;
+                            beats_left  <= 19'd0;
+                            reply_data  <= 32'd0;
+                        end else begin
+                            bursts_left <= field;
+                            beats_left  <= {field, 3'd0};
+                            reply_data  <= {16'd0, field};
+                        end
+                        state <= OFFLOAD_HEADER;
+                    end
+
+                OFFLOAD_HEADER:
+                    if (tx_ready)
+                        state <= OFFLOAD_COUNT;
+
+                OFFLOAD_COUNT:
+                    if (tx_ready)
+                        state <= beats_left == 19'd0 ? OFFLOAD_TRAILER : OFFLOAD_DATA;
+
+                OFFLOAD_DATA: begin
+                    // Pad the rest with zero after a memory reset, because
+                    // the requests in flight are lost with it
+                    if (!port_up && !abandoned) begin
+                        abandoned <= 1'b1;
+                        status    <= STATUS_MEMORY_RESET;
+                    end
+
+                    if (burst_taken) begin
+                        next_burst  <= {1'b1, next_burst[19:0] + 20'd1};
+                        bursts_left <= bursts_left - 1'b1;
+                    end
+                    if (burst_taken && !burst_done)
+                        outstanding <= outstanding + 1'b1;
+                    else if (!burst_taken && burst_done)
+                        outstanding <= outstanding - 1'b1;
+
+                    if (tx_valid && tx_ready) begin
+                        upper_half <= !upper_half;
+                        if (upper_half) begin
+                            beats_left <= beats_left - 1'b1;
+                            if (beat_source) begin
+                                beat_in_burst <= beat_in_burst + 1'b1;
+                                beats_read    <= beats_read + 1'b1;
+                            end
+                            if (beats_left == 19'd1)
+                                state <= OFFLOAD_TRAILER;
+                        end
+                    end
+                end
+
+                OFFLOAD_TRAILER:
+                    if (tx_ready) begin
+                        upper_half <= !upper_half;
+                        if (upper_half)
+                            state <= HEADER;
+                    end
+
+                default:
+                    state <= HEADER;
+            endcase
+        end
+    end
+
+endmodule
+
+`default_nettype wire
