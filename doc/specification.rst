@@ -277,8 +277,8 @@ in either view. No multicycle constraint is used, so on the FPGA the packer
 must meet the full core clock.
 
 The packer emits 64-bit words, byte 0 of the stream in bits 7 to 0. The last
-word of a block may be partly filled, and the byte count of the stream comes
-with it. The compressed stream of a block is at most ``ceil((9N + 10) / 8)``
+word of a block may be partly filled. Its unused bytes are zero, and the
+byte count of the stream comes with it. The compressed stream of a block is at most ``ceil((9N + 10) / 8)``
 bytes.
 
 Framing
