@@ -1,0 +1,205 @@
+// Trace front end
+
+module dfl_trace #(
+    parameter SOURCES = 8
+) (
+    input  wire                   clk,
+    input  wire                   rst_n,
+
+    input  wire [SOURCES-1:0]     ev_valid,
+    input  wire [4*SOURCES-1:0]   ev_source,
+    input  wire [4*SOURCES-1:0]   ev_code,
+    input  wire [16*SOURCES-1:0]  ev_data,
+
+    output reg                    rec_valid,
+    input  wire                   rec_ready,
+    output reg  [63:0]            rec_data,
+    output reg                    rec_first,
+
+    input  wire [22:0]            written,
+
+    input  wire                   rb_req_valid,
+    output wire                   rb_req_ready,
+    input  wire                   rb_req_write,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [15:0]            rb_req_addr,
+    input  wire [31:0]            rb_req_wdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg                    rb_rsp_valid,
+    output reg  [31:0]            rb_rsp_rdata,
+    output reg                    rb_rsp_error,
+
+    output wire [39:0]            timestamp
+);
+
+    reg  [39:0] time_count;
+    assign timestamp = time_count;
+
+    // Count core cycles since reset
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            time_count <= 40'd0;
+        else
+            time_count <= time_count + 40'd1;
+
+    // Hold one event per source
+    reg  [SOURCES-1:0]    held;
+    reg  [23:0]           held_event [0:SOURCES-1];
+    wire [SOURCES-1:0]    take;
+    reg  [31:0]           dropped;
+    integer               source;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            held <= {SOURCES{1'b0}};
+            dropped <= 32'd0;
+        end else begin
+            for (source = 0; source < SOURCES; source = source + 1) begin
+                if (ev_valid[source] && (!held[source] || take[source])) begin
+                    held[source] <= 1'b1;
+                    held_event[source] <= {ev_source[4*source +: 4], ev_code[4*source +: 4],
+                                           ev_data[16*source +: 16]};
+                end else if (take[source])
+                    held[source] <= 1'b0;
+            end
+            if (|(ev_valid & held & ~take))
+                dropped <= dropped + 32'd1;
+        end
+
+    // Pick a source round robin, one record per four cycles
+    localparam INDEX = $clog2(SOURCES);
+
+    reg  [1:0]         slot;
+    reg  [INDEX-1:0]   last;
+    reg  [INDEX-1:0]   pick;
+    reg  [INDEX-1:0]   next;
+    reg                found;
+    integer            step;
+
+    always @(*) begin
+        found = 1'b0;
+        pick = last;
+        for (step = SOURCES; step >= 1; step = step - 1) begin
+            next = last + step[INDEX-1:0];
+            if (held[next]) begin
+                found = 1'b1;
+                pick = next;
+            end
+        end
+    end
+
+    wire issue = (slot == 2'd0) && found && (!rec_valid || rec_ready);
+    assign take = issue ? ({{(SOURCES-1){1'b0}}, 1'b1} << pick) : {SOURCES{1'b0}};
+
+    // Control registers
+    reg         armed;
+    reg         triggered;
+    reg         done;
+    reg  [23:0] trigger_value;
+    reg  [23:0] trigger_mask;
+    reg  [22:0] pre_count;
+    reg  [22:0] post_count;
+    reg  [22:0] issued;
+    reg  [22:0] trigger_index;
+    reg  [22:0] after_trigger;
+    reg  [31:0] overflow;
+
+    wire [23:0] event_word = held_event[pick];
+    wire        match = ((event_word ^ trigger_value) & trigger_mask) == 24'd0;
+    wire        capture = issue && armed && !done;
+    wire        stopping = triggered && (after_trigger == post_count);
+    wire        arm_write = rb_req_valid && rb_req_write && rb_req_addr[11:0] == 12'h000 &&
+                            rb_req_wdata[0];
+
+    // Issue records
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            slot <= 2'd0;
+            last <= {$clog2(SOURCES){1'b0}};
+            rec_valid <= 1'b0;
+            rec_data <= 64'd0;
+            rec_first <= 1'b0;
+            issued <= 23'd0;
+            triggered <= 1'b0;
+            done <= 1'b0;
+            trigger_index <= 23'd0;
+            after_trigger <= 23'd0;
+            overflow <= 32'd0;
+        end else begin
+            if (slot != 2'd0 || issue)
+                slot <= slot + 2'd1;
+            if (rec_valid && rec_ready)
+                rec_valid <= 1'b0;
+            if (issue)
+                last <= pick;
+            if (capture && !stopping) begin
+                rec_valid <= 1'b1;
+                rec_data <= {time_count, event_word};
+                rec_first <= issued == 23'd0;
+                issued <= issued + 23'd1;
+                if (triggered)
+                    after_trigger <= after_trigger + 23'd1;
+                else if (match) begin
+                    triggered <= 1'b1;
+                    trigger_index <= issued;
+                end
+            end
+            if (stopping)
+                done <= 1'b1;
+            if (slot == 2'd0 && found && rec_valid && !rec_ready && armed)
+                overflow <= overflow + 32'd1;
+            if (arm_write) begin
+                issued <= 23'd0;
+                triggered <= 1'b0;
+                done <= 1'b0;
+                after_trigger <= 23'd0;
+            end
+        end
+
+    // Register bus target
+    wire [22:0] before_trigger = (trigger_index < pre_count) ? trigger_index : pre_count;
+    assign rb_req_ready = 1'b1;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            armed <= 1'b0;
+            trigger_value <= 24'd0;
+            trigger_mask <= 24'd0;
+            pre_count <= 23'd0;
+            post_count <= 23'd0;
+            rb_rsp_valid <= 1'b0;
+            rb_rsp_rdata <= 32'd0;
+            rb_rsp_error <= 1'b0;
+        end else begin
+            rb_rsp_valid <= rb_req_valid;
+            rb_rsp_rdata <= 32'd0;
+            rb_rsp_error <= 1'b0;
+            if (rb_req_valid && rb_req_write)
+                case (rb_req_addr[11:0])
+                    12'h000: armed <= rb_req_wdata[0];
+                    12'h004: trigger_value <= rb_req_wdata[23:0];
+                    12'h008: trigger_mask <= rb_req_wdata[23:0];
+                    12'h00C: pre_count <= rb_req_wdata[22:0];
+                    12'h010: post_count <= rb_req_wdata[22:0];
+                    default: rb_rsp_error <= 1'b1;
+                endcase
+            else if (rb_req_valid)
+                case (rb_req_addr[11:0])
+                    12'h000: rb_rsp_rdata <= {29'd0, done, triggered, armed};
+                    12'h004: rb_rsp_rdata <= {8'd0, trigger_value};
+                    12'h008: rb_rsp_rdata <= {8'd0, trigger_mask};
+                    12'h00C: rb_rsp_rdata <= {9'd0, pre_count};
+                    12'h010: rb_rsp_rdata <= {9'd0, post_count};
+                    12'h014: rb_rsp_rdata <= {9'd0, issued};
+                    12'h018: rb_rsp_rdata <= {9'd0, trigger_index};
+                    12'h01C: rb_rsp_rdata <= {9'd0, trigger_index - before_trigger};
+                    12'h020: rb_rsp_rdata <= {9'd0, written};
+                    12'h024: rb_rsp_rdata <= dropped;
+                    12'h028: rb_rsp_rdata <= overflow;
+                    12'h02C: rb_rsp_rdata <= time_count[31:0];
+                    12'h030: rb_rsp_rdata <= {24'd0, time_count[39:32]};
+                    default: rb_rsp_error <= 1'b1;
+                endcase
+        end
+
+endmodule
