@@ -29,3 +29,6 @@ unit-tb-full: $(DFLC) $(UNIT_TB_SIMULATORS)
 
 lane-rate: $(DFLC) $(UNIT_TB)/asic_lane/simulator $(UNIT_TB)/fpga_lane/simulator
 	$(UNIT_TB_RUN) rate --build $(UNIT_TB) --dflc $(DFLC) --record $(UNIT_TB)/lane_rate_table.rst
+
+unit-tb-faults: $(DFLC)
+	python3 tb/unit/faults.py run --build $(UNIT_TB) --dflc $(DFLC)

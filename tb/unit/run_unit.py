@@ -317,7 +317,7 @@ def load_manifest():
     return cases
 
 
-def plan_runs(plan, views, work_root):
+def plan_runs(plan, views, work_root, kind="lane"):
     """List (build, kind, case, seed, settings, rate) for a plan."""
     manifest = load_manifest()
     if plan == "rate":
@@ -326,6 +326,17 @@ def plan_runs(plan, views, work_root):
             raise CheckError("the manifest lists no rate cases")
         return [(f"{view}_lane", "lane", case, 1, {"timeout": 200000}, True)
                 for view in views for case in rate_cases]
+
+    if plan == "faults":
+        cases = [case for case, group in manifest if group in ("ci", "edge")]
+        runs = [(f"asic_{kind}", kind, case, 1, STRESS, False) for case in cases]
+        multi_block = [case for case in cases if len(case.load()) >= 3 * case.block and case.block >= 64]
+        runs += [(f"asic_{kind}", kind, case, 2, dict(STRESS, reset_every=2, mid_every=3), False)
+                 for case in multi_block]
+        if kind == "lane":
+            runs.append(("asic_lane_epoch2", "lane", repeated_case(manifest, work_root / "derived", 8), 1, STRESS,
+                         False))
+        return runs
 
     if plan == "short":
         cases = [case for case, group in manifest if group in ("ci", "edge")]
@@ -361,8 +372,9 @@ def plan_runs(plan, views, work_root):
     return runs
 
 
-def execute(runs, build_root, dflc, work_root):
-    passed = failed = 0
+def execute(runs, build_root, dflc, work_root, stop_first=False):
+    """Run every entry, print one result line each and return the results and the failure count."""
+    results = []
     failures = []
     for number, (build_name, kind, case, seed, settings, rate) in enumerate(runs, 1):
         options = " ".join(f"{key} {value}" for key, value in settings.items() if key != "timeout")
@@ -372,6 +384,7 @@ def execute(runs, build_root, dflc, work_root):
         try:
             result = run_case(build_root / build_name, kind, case, seed, settings, dflc,
                               work_root / "runs" / tag, rate=rate, echo=rate)
+            results.append((build_name, case, result))
             note = f"{result['tokens']} tokens"
             if "blocks" in result:
                 note += f", {result['blocks']} blocks inflate"
@@ -380,18 +393,17 @@ def execute(runs, build_root, dflc, work_root):
                 if result["rate"] < RATE_TARGET:
                     raise CheckError(f"{result['rate']:.4f} bytes per cycle is below {RATE_TARGET}")
             log(f"    pass ({note}, {result['seconds']:.1f} s)")
-            passed += 1
-            yield (build_name, case, seed, settings, result)
         except (CheckError, OSError) as error:
             log(f"    FAIL {error}")
-            failed += 1
             failures.append(f"{title}: {error}")
+            if stop_first:
+                break
     log("")
     for failure in failures:
         log(f"failed: {failure}")
-    log(f"{passed} passed, {failed} failed")
-    if failed or not passed:
-        raise SystemExit(1)
+    passed = len(results) - sum(1 for _b, _c, result in results if result.get("rate", 1) < RATE_TARGET)
+    log(f"{passed} passed, {len(failures)} failed")
+    return results, len(failures)
 
 
 def main():
@@ -406,11 +418,12 @@ def main():
     build_parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
     build_parser.add_argument("--out", required=True)
 
-    for name in ("short", "full", "rate"):
+    for name in ("short", "full", "rate", "faults"):
         plan_parser = sub.add_parser(name)
         plan_parser.add_argument("--build", required=True)
         plan_parser.add_argument("--dflc", required=True)
         plan_parser.add_argument("--views", default="asic,fpga")
+        plan_parser.add_argument("--kind", choices=["lane", "encoder"], default="lane")
         plan_parser.add_argument("--record", help="write the rate table here")
 
     arguments = parser.parse_args()
@@ -420,14 +433,17 @@ def main():
                   arguments.simulator)
             return
         build_root = Path(arguments.build)
-        runs = plan_runs(arguments.command, arguments.views.split(","), build_root)
-        results = list(execute(runs, build_root, Path(arguments.dflc), build_root / arguments.command))
+        runs = plan_runs(arguments.command, arguments.views.split(","), build_root, arguments.kind)
+        results, failed = execute(runs, build_root, Path(arguments.dflc), build_root / arguments.command,
+                                  stop_first=arguments.command == "faults")
     except CheckError as error:
         log(f"error: {error}")
         log("0 passed, 1 failed")
         raise SystemExit(1)
     if arguments.command == "rate" and arguments.record:
         write_rate_table(results, Path(arguments.record))
+    if failed or not results:
+        raise SystemExit(1)
 
 
 def write_rate_table(results, path):
@@ -435,15 +451,14 @@ def write_rate_table(results, path):
                             capture_output=True, text=True, cwd=ROOT).stdout.strip()
     dirty = subprocess.run(["git", "status", "--porcelain", "--", "rtl/engine", "rtl/wrappers"],
                            capture_output=True, text=True, cwd=ROOT).stdout.strip()
-    rows = []
-    for build_name, case, _seed, _settings, result in results:
-        rows.append((case.label, build_name.split("_")[0], result["bytes"], result["cycles"], result["rate"]))
+    rows = [(case.label, build_name.split("_")[0], result["bytes"], result["cycles"], result["rate"])
+            for build_name, case, result in results]
     lines = [f"RTL commit {commit or 'none'}{' with uncommitted changes' if dirty else ''}", ""]
     lines += [".. list-table::", "   :header-rows: 1", "",
-              "   * - File", "     - View", "     - Bytes", "     - Cycles", "     - Bytes per cycle"]
+              "   * - File", "     - View", "     - Bytes", "     - Cycles", "     - Bytes per cycle", "     - Result"]
     for label, view, size, cycles, rate in rows:
         lines += [f"   * - ``{label}``", f"     - {view}", f"     - {size:,}", f"     - {cycles:,}",
-                  f"     - {rate:.4f}"]
+                  f"     - {rate:.4f}", f"     - {'met' if rate >= RATE_TARGET else 'missed'}"]
     path.write_text("\n".join(lines) + "\n")
     log(f"rate table written to {path}")
 

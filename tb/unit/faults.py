@@ -1,0 +1,267 @@
+#!/usr/bin/env python3
+"""Planted faults in copies of the lane and encoder RTL."""
+
+import argparse
+import hashlib
+import random
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+TABLE = ROOT / "tb" / "unit" / "faults.tsv"
+COLUMNS = ["id", "file", "line", "operator", "occurrence", "line_sha"]
+TARGET_FILES = ["engine/dfl_lane*.v", "engine/dfl_encoder*.v", "engine/dfl_packer*.v"]
+
+# Each operator rewrites one occurrence of its pattern in the right-hand side of a line
+OPERATORS = {
+    "ge_to_gt": (r">=", ">"),
+    "gt_to_ge": (r"(?<![-=>])>(?![>=])", ">="),
+    "le_to_lt": (r"<=", "<"),
+    "lt_to_le": (r"(?<![<])<(?![<=])", "<="),
+    "eq_to_ne": (r"==", "!="),
+    "ne_to_eq": (r"!=", "=="),
+    "and_to_or": (r"&&", "||"),
+    "or_to_and": (r"\|\|", "&&"),
+    "const_plus_one": (r"(?<![\w'.])(\d+)(?![\w'.])", None),
+    "invert_if": (r"\bif\s*\(", None),
+}
+
+
+def log(message):
+    print(message, flush=True)
+
+
+def sha(text):
+    return hashlib.sha1(text.strip().encode()).hexdigest()[:12]
+
+
+def code_part(line):
+    """Return (start, end) of the part of a line that a fault may change."""
+    end = line.find("//")
+    end = len(line) if end < 0 else end
+    start = 0
+    statement = re.match(r"\s*(assign\s+)?[\w\[\]:.{}, ]+?\s*(<=|=)(?!=)", line[:end])
+    if statement:
+        start = statement.end()
+    return start, end
+
+
+def sites(line, operator):
+    pattern, _ = OPERATORS[operator]
+    stripped = line.strip()
+    if not stripped or stripped.startswith(("//", "/*", "*", "`", "module", "input", "output", "parameter")):
+        return []
+    if re.match(r"(wire|reg|logic|integer|genvar)\b", stripped) and "=" not in stripped:
+        return []
+    start, end = code_part(line)
+    if operator == "invert_if":
+        start = 0
+    found = [match for match in re.finditer(pattern, line[:end]) if match.start() >= start]
+    if operator == "le_to_lt":
+        found = [match for match in found if not nonblocking(line, match.start())]
+    return found
+
+
+def nonblocking(line, position):
+    """Tell a nonblocking assignment from a less-or-equal by what stands before it."""
+    before = re.split(r"\)|;|\bbegin\b|\belse\b", line[:position])[-1]
+    return re.fullmatch(r"\s*[\w\[\]:.{}, +-]+\s*", before) is not None
+
+
+def mutate(line, operator, occurrence):
+    matches = sites(line, operator)
+    if occurrence >= len(matches):
+        return None
+    match = matches[occurrence]
+    if operator == "const_plus_one":
+        replacement = str(int(match.group(1)) + 1)
+    elif operator == "invert_if":
+        close = matching_paren(line, match.end() - 1)
+        if close is None:
+            return None
+        return line[:match.end()] + "!(" + line[match.end():close] + ")" + line[close:]
+    else:
+        replacement = OPERATORS[operator][1]
+    return line[:match.start()] + replacement + line[match.end():]
+
+
+def matching_paren(line, opening):
+    depth = 0
+    for index in range(opening, len(line)):
+        depth += {"(": 1, ")": -1}.get(line[index], 0)
+        if depth == 0:
+            return index
+    return None
+
+
+def target_files(rtl):
+    files = sorted({path for pattern in TARGET_FILES for path in rtl.glob(pattern)})
+    if not files:
+        raise SystemExit("faults: no lane or encoder RTL to plant faults in")
+    return files
+
+
+def read_table(table):
+    if not table.exists():
+        return []
+    lines = table.read_text().splitlines()
+    return [dict(zip(COLUMNS, line.split("\t"))) for line in lines[1:] if line.strip()]
+
+
+def draw(rtl, table, count, seed):
+    """Add count rows drawn at random from every site of every operator."""
+    rows = read_table(table)
+    taken = {(row["file"], row["line"], row["operator"], row["occurrence"]) for row in rows}
+    candidates = []
+    for path in target_files(rtl):
+        relative = str(path.relative_to(rtl.parent))
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            for operator in OPERATORS:
+                for occurrence in range(len(sites(line, operator))):
+                    key = (relative, str(number), operator, str(occurrence))
+                    if key not in taken:
+                        candidates.append((key, sha(line)))
+    # Pick the operator first, so that constants, which are the most common site, do not crowd out the rest
+    generator = random.Random(seed)
+    chosen = []
+    while len(chosen) < count and candidates:
+        operator = generator.choice(sorted({key[2] for key, _line_sha in candidates}))
+        pick = generator.choice([candidate for candidate in candidates if candidate[0][2] == operator])
+        candidates.remove(pick)
+        chosen.append(pick)
+    next_id = max([int(row["id"]) for row in rows] + [0]) + 1
+    for (relative, number, operator, occurrence), line_sha in chosen:
+        rows.append(dict(zip(COLUMNS, [str(next_id), relative, number, operator, occurrence, line_sha])))
+        log(f"faults: drew {next_id}: {relative}:{number} {operator} #{occurrence}")
+        next_id += 1
+    write_table(table, rows)
+    log(f"faults: {len(rows)} rows in {table}, {len(candidates)} sites left undrawn")
+
+
+def add(rtl, table, contains, operator):
+    """Add a row for the first line that holds a given text, such as a limit from the specification."""
+    rows = read_table(table)
+    for path in target_files(rtl):
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            found = sites(line, operator)
+            if contains not in line or not found:
+                continue
+            occurrence = next((index for index, match in enumerate(found) if contains in match.group(0)), 0)
+            row_id = str(max([int(row["id"]) for row in rows] + [0]) + 1)
+            relative = str(path.relative_to(rtl.parent))
+            rows.append(dict(zip(COLUMNS, [row_id, relative, str(number), operator, str(occurrence), sha(line)])))
+            write_table(table, rows)
+            log(f"faults: added {row_id}: {relative}:{number} {operator} #{occurrence}")
+            return
+    raise SystemExit(f"faults: no line holds {contains!r} with a site for {operator}")
+
+
+def write_table(table, rows):
+    table.write_text("\t".join(COLUMNS) + "\n" + "".join("\t".join(row[c] for c in COLUMNS) + "\n" for row in rows))
+
+
+def plant(rtl, row, destination):
+    """Copy the RTL and apply one row; return None or the reason that it cannot be planted."""
+    if destination.exists():
+        shutil.rmtree(destination)
+    shutil.copytree(rtl, destination)
+    path = destination.joinpath(*Path(row["file"]).parts[1:])
+    if not path.exists():
+        return "file is gone"
+    lines = path.read_text().splitlines(keepends=True)
+    number = int(row["line"])
+    if number > len(lines) or sha(lines[number - 1]) != row["line_sha"]:
+        return "line is gone"
+    changed = mutate(lines[number - 1], row["operator"], int(row["occurrence"]))
+    if changed is None or changed == lines[number - 1]:
+        return "operator no longer applies"
+    lines[number - 1] = changed
+    path.write_text("".join(lines))
+    return None
+
+
+def run(rtl, table, build_root, dflc, only):
+    rows = [row for row in read_table(table) if not only or row["id"] in only]
+    if not rows:
+        raise SystemExit("faults: the fault table is empty, draw rows first")
+    caught = missed = 0
+    results = []
+    for row in rows:
+        label = f"fault {row['id']}: {row['file']}:{row['line']} {row['operator']} #{row['occurrence']}"
+        log(label)
+        work = build_root / "faults" / row["id"]
+        reason = plant(rtl, row, work / "rtl")
+        if reason:
+            log(f"    not planted: {reason}")
+            results.append((row, "not planted", reason))
+            continue
+        kind = "encoder" if "lane" not in Path(row["file"]).name else "lane"
+        outcome, detail = detect(work, kind, dflc)
+        log(f"    {outcome}: {detail}")
+        results.append((row, outcome, detail))
+        if outcome == "missed":
+            missed += 1
+        elif outcome == "caught":
+            caught += 1
+    summary = build_root / "faults" / "results.tsv"
+    summary.write_text("".join(f"{row['id']}\t{row['file']}:{row['line']}\t{row['operator']}\t{outcome}\t{detail}\n"
+                               for row, outcome, detail in results))
+    log(f"faults: results in {summary}")
+    log(f"faults: {caught} caught, {missed} missed, {len(results) - caught - missed} not built or no longer present")
+    log(f"{caught} passed, {missed} failed")
+    if missed or not caught:
+        raise SystemExit(1)
+
+
+def detect(work, kind, dflc):
+    """Build the faulty copy and run the fault plan until the first failure."""
+    runner = [sys.executable, str(ROOT / "tb" / "unit" / "run_unit.py")]
+    names = {"lane": ["lane", "lane_epoch2"], "encoder": ["encoder"]}[kind]
+    for name in names:
+        build = subprocess.run(runner + ["build", "--view", "asic", "--kind", "encoder" if name == "encoder" else "lane",
+                                         "--epoch-bits", "2" if name.endswith("epoch2") else "16",
+                                         "--rtl", str(work / "rtl"), "--out", str(work / f"asic_{name}")],
+                               capture_output=True, text=True)
+        if build.returncode != 0:
+            return "no build", "the faulty copy does not build"
+    plan = subprocess.run(runner + ["faults", "--build", str(work), "--dflc", str(dflc), "--views", "asic",
+                                    "--kind", kind], capture_output=True, text=True)
+    failures = [line.strip() for line in plan.stdout.splitlines() if line.strip().startswith("FAIL")]
+    if plan.returncode != 0 and failures:
+        return "caught", failures[0][len("FAIL "):]
+    if plan.returncode != 0:
+        return "caught", (plan.stdout.strip().splitlines() or ["runner error"])[-1]
+    return "missed", plan.stdout.strip().splitlines()[-1]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    sub = parser.add_subparsers(dest="command", required=True)
+    draw_parser = sub.add_parser("draw")
+    draw_parser.add_argument("--count", type=int, required=True)
+    draw_parser.add_argument("--seed", type=int, required=True)
+    run_parser = sub.add_parser("run")
+    run_parser.add_argument("--build", required=True)
+    run_parser.add_argument("--dflc", required=True)
+    run_parser.add_argument("--only", nargs="*")
+    add_parser = sub.add_parser("add")
+    add_parser.add_argument("--contains", required=True)
+    add_parser.add_argument("--operator", choices=sorted(OPERATORS), required=True)
+    for each in (draw_parser, run_parser, add_parser):
+        each.add_argument("--rtl", default=str(ROOT / "rtl"))
+        each.add_argument("--table", default=str(TABLE))
+    arguments = parser.parse_args()
+    rtl, table = Path(arguments.rtl).resolve(), Path(arguments.table)
+    if arguments.command == "draw":
+        draw(rtl, table, arguments.count, arguments.seed)
+    elif arguments.command == "add":
+        add(rtl, table, arguments.contains, arguments.operator)
+    else:
+        run(rtl, table, Path(arguments.build), Path(arguments.dflc), arguments.only)
+
+
+if __name__ == "__main__":
+    main()
