@@ -1,0 +1,454 @@
+// SDRAM command sequencer
+
+`default_nettype none
+
+module dfl_sdram_ctrl #(
+    parameter INIT_WAIT        = 25000,
+    parameter INIT_REFRESHES   = 8,
+    parameter REFRESH_INTERVAL = 960,
+    parameter CAPTURE_DELAY    = 4
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // Request from the arbiter
+    input  wire        req_valid,
+    output wire        req_ready,
+    input  wire        req_write,
+    input  wire [20:0] req_addr,
+    input  wire [2:0]  req_port,
+
+    // Write beats from the granted port
+    output wire        wd_pop,
+    output wire [2:0]  wd_port,
+    input  wire [63:0] wd_data,
+    input  wire [7:0]  wd_mask,
+
+    // Read beats to the granted port
+    output reg         rd_push,
+    output reg  [2:0]  rd_port,
+    output reg  [63:0] rd_data,
+
+    // Write acknowledge
+    output wire        ack_valid,
+    output wire [2:0]  ack_port,
+
+    // Next pin values
+    output reg  [3:0]  pin_command,
+    output reg  [12:0] pin_addr,
+    output reg  [1:0]  pin_bank,
+    output reg  [7:0]  pin_dqm,
+    output reg  [63:0] pin_dq,
+    output reg         pin_dq_oe,
+    input  wire [63:0] pin_dq_in,
+
+    // Status
+    output wire        running,
+    output wire        refresh_strobe,
+    output wire        refresh_late
+);
+
+    // Commands as {cs_n, ras_n, cas_n, we_n}
+    localparam [3:0] CMD_DESELECT  = 4'b1111;
+    localparam [3:0] CMD_NOP       = 4'b0111;
+    localparam [3:0] CMD_ACTIVE    = 4'b0011;
+    localparam [3:0] CMD_READ      = 4'b0101;
+    localparam [3:0] CMD_WRITE     = 4'b0100;
+    localparam [3:0] CMD_PRECHARGE = 4'b0010;
+    localparam [3:0] CMD_REFRESH   = 4'b0001;
+    localparam [3:0] CMD_MODE      = 4'b0000;
+
+    // Burst of 8, sequential, CAS latency 3, burst writes
+    localparam [12:0] MODE_WORD = 13'h033;
+
+    // Timing in 8 ns cycles, each the spacing from one command to the next
+    localparam [3:0] T_RCD = 4'd3;
+    localparam [3:0] T_RP  = 4'd3;
+    localparam [3:0] T_RAS = 4'd6;
+    localparam [3:0] T_RC  = 4'd8;
+    localparam [3:0] T_RRD = 4'd2;
+    localparam [3:0] T_RFC = 4'd9;
+    localparam [3:0] T_MRD = 4'd2;
+    localparam [3:0] BURST = 4'd8;
+    localparam [3:0] READ_TO_PRECHARGE  = BURST;
+    localparam [3:0] WRITE_TO_PRECHARGE = BURST + 4'd1;
+    // A write waits four cycles after the last read beat so that the
+    // memory has released DQ before the pins drive it
+    localparam [3:0] READ_TO_WRITE = 4'd12;
+
+    localparam READ_DELAY = 2 + CAPTURE_DELAY;
+
+    localparam [2:0] S_POWER     = 3'd0;
+    localparam [2:0] S_PRECHARGE = 3'd1;
+    localparam [2:0] S_REFRESH   = 3'd2;
+    localparam [2:0] S_MODE      = 3'd3;
+    localparam [2:0] S_SETTLE    = 3'd4;
+    localparam [2:0] S_RUN       = 3'd5;
+
+    localparam WAIT_BITS  = $clog2(INIT_WAIT + 1);
+    localparam TIMER_BITS = $clog2(REFRESH_INTERVAL);
+    localparam [TIMER_BITS-1:0] TIMER_LAST = REFRESH_INTERVAL - 1;
+
+    integer i;
+    integer b;
+    integer r;
+
+    // Power-up flag, kept through a mem reset
+    reg cold;
+
+    initial cold = 1'b1;
+
+    reg [2:0]           state;
+    reg [WAIT_BITS-1:0] init_count;
+    reg [3:0]           init_refreshes;
+
+    // Bank state
+    reg [3:0]  bank_open;
+    reg [12:0] bank_row [0:3];
+    reg [3:0]  act_wait [0:3];
+    reg [3:0]  pre_wait [0:3];
+    reg [3:0]  col_wait [0:3];
+    reg [3:0]  rrd_wait;
+    reg [3:0]  read_wait;
+    reg [3:0]  write_wait;
+
+    // Head request
+    reg        head_valid;
+    reg        head_write;
+    reg [2:0]  head_port;
+    reg [1:0]  head_bank;
+    reg [12:0] head_row;
+    reg [5:0]  head_column;
+
+    // Refresh debt
+    reg [TIMER_BITS-1:0] refresh_timer;
+    reg [3:0]  refresh_owed;
+    reg        refresh_late_q;
+
+    // Beat sequencing
+    reg [3:0]  write_beats;
+    reg [2:0]  write_port;
+    reg [READ_DELAY-1:0] read_launch;
+    reg [2:0]  read_launch_port [0:READ_DELAY-1];
+    reg [3:0]  read_beats;
+    reg [1:0]  ack_delay;
+    reg [2:0]  ack_port_q [0:1];
+
+    // Map the burst address with the ring bits folded into the bank
+    wire [1:0]  addr_bank   = req_addr[7:6] ^ req_addr[20:19];
+    wire [12:0] addr_row    = req_addr[20:8];
+    wire [5:0]  addr_column = req_addr[5:0];
+
+    // Decide the command of this cycle
+    wire head_open      = bank_open[head_bank];
+    wire head_hit       = head_open && bank_row[head_bank] == head_row;
+    wire column_ready   = col_wait[head_bank] == 4'd0 &&
+                          (head_write ? write_wait == 4'd0 : read_wait == 4'd0);
+    wire refresh_due    = refresh_owed != 4'd0;
+    wire any_open       = bank_open != 4'd0;
+    reg  all_precharge_ready;
+    reg  all_active_ready;
+
+    always @(*) begin
+        all_precharge_ready = 1'b1;
+        all_active_ready    = 1'b1;
+        for (b = 0; b < 4; b = b + 1) begin
+            if (bank_open[b] && pre_wait[b] != 4'd0)
+                all_precharge_ready = 1'b0;
+            if (act_wait[b] != 4'd0)
+                all_active_ready = 1'b0;
+        end
+    end
+
+    wire run            = state == S_RUN;
+    wire issue_pre_all  = run && refresh_due && any_open && all_precharge_ready;
+    wire issue_refresh  = run && refresh_due && !any_open && all_active_ready;
+    wire head_turn      = run && !refresh_due && head_valid;
+    wire issue_column   = head_turn && head_hit && column_ready;
+    wire issue_pre      = head_turn && head_open && !head_hit && pre_wait[head_bank] == 4'd0;
+    wire issue_active   = head_turn && !head_open && act_wait[head_bank] == 4'd0 && rrd_wait == 4'd0;
+    wire issue_write    = issue_column && head_write;
+    wire issue_read     = issue_column && !head_write;
+
+    assign req_ready      = run && (!head_valid || issue_column);
+    assign running        = run;
+    assign refresh_strobe = issue_refresh;
+    assign refresh_late   = refresh_late_q;
+
+    // Pop the write beats of the burst being issued
+    assign wd_pop  = issue_write || write_beats != 4'd0;
+    assign wd_port = issue_write ? head_port : write_port;
+
+    // Sequence power-up, restart and refresh
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state          <= S_POWER;
+            init_count     <= {WAIT_BITS{1'b0}};
+            init_refreshes <= 4'd0;
+        end else begin
+            case (state)
+                S_POWER: begin
+                    init_count <= init_count + 1'b1;
+                    if (!cold || init_count == INIT_WAIT[WAIT_BITS-1:0]) begin
+                        init_count <= {WAIT_BITS{1'b0}};
+                        state      <= S_PRECHARGE;
+                    end
+                end
+                S_PRECHARGE: begin
+                    init_count <= init_count + 1'b1;
+                    if (init_count == {{(WAIT_BITS - 4){1'b0}}, T_RP - 4'd1}) begin
+                        init_count <= {WAIT_BITS{1'b0}};
+                        state      <= S_REFRESH;
+                    end
+                end
+                S_REFRESH: begin
+                    init_count <= init_count + 1'b1;
+                    if (init_count == {{(WAIT_BITS - 4){1'b0}}, T_RFC - 4'd1}) begin
+                        init_count     <= {WAIT_BITS{1'b0}};
+                        init_refreshes <= init_refreshes + 1'b1;
+                        if (init_refreshes == INIT_REFRESHES - 1)
+                            state <= S_MODE;
+                    end
+                end
+                S_MODE: begin
+                    init_count <= {WAIT_BITS{1'b0}};
+                    state      <= S_SETTLE;
+                end
+                S_SETTLE: begin
+                    init_count <= init_count + 1'b1;
+                    if (init_count == {{(WAIT_BITS - 4){1'b0}}, T_MRD - 4'd2})
+                        state <= S_RUN;
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        if (state == S_PRECHARGE)
+            cold <= 1'b0;
+    end
+
+    // Count refresh debt
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            refresh_timer  <= {TIMER_BITS{1'b0}};
+            refresh_owed   <= 4'd0;
+            refresh_late_q <= 1'b0;
+        end else begin
+            refresh_late_q <= 1'b0;
+            if (run) begin
+                if (refresh_timer == TIMER_LAST)
+                    refresh_timer <= {TIMER_BITS{1'b0}};
+                else
+                    refresh_timer <= refresh_timer + 1'b1;
+                if (refresh_timer == TIMER_LAST && !issue_refresh)
+                    refresh_owed <= refresh_owed + 1'b1;
+                else if (refresh_timer != TIMER_LAST && issue_refresh)
+                    refresh_owed <= refresh_owed - 1'b1;
+                if (refresh_owed == 4'd8)
+                    refresh_late_q <= 1'b1;
+            end
+        end
+    end
+
+    // Load the head request
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_valid  <= 1'b0;
+            head_write  <= 1'b0;
+            head_port   <= 3'd0;
+            head_bank   <= 2'd0;
+            head_row    <= 13'd0;
+            head_column <= 6'd0;
+        end else if (req_ready) begin
+            head_valid  <= req_valid;
+            head_write  <= req_write;
+            head_port   <= req_port;
+            head_bank   <= addr_bank;
+            head_row    <= addr_row;
+            head_column <= addr_column;
+        end
+    end
+
+    // Track banks and timing
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_open  <= 4'd0;
+            rrd_wait   <= 4'd0;
+            read_wait  <= 4'd0;
+            write_wait <= 4'd0;
+            for (i = 0; i < 4; i = i + 1) begin
+                bank_row[i] <= 13'd0;
+                act_wait[i] <= 4'd0;
+                pre_wait[i] <= 4'd0;
+                col_wait[i] <= 4'd0;
+            end
+        end else begin
+            if (rrd_wait != 4'd0)
+                rrd_wait <= rrd_wait - 1'b1;
+            if (read_wait != 4'd0)
+                read_wait <= read_wait - 1'b1;
+            if (write_wait != 4'd0)
+                write_wait <= write_wait - 1'b1;
+            for (i = 0; i < 4; i = i + 1) begin
+                if (act_wait[i] != 4'd0)
+                    act_wait[i] <= act_wait[i] - 1'b1;
+                if (pre_wait[i] != 4'd0)
+                    pre_wait[i] <= pre_wait[i] - 1'b1;
+                if (col_wait[i] != 4'd0)
+                    col_wait[i] <= col_wait[i] - 1'b1;
+            end
+
+            // Start from idle banks after the restart sequence
+            if ((state == S_PRECHARGE && init_count == {WAIT_BITS{1'b0}}) || issue_pre_all) begin
+                bank_open <= 4'd0;
+                for (i = 0; i < 4; i = i + 1)
+                    act_wait[i] <= T_RP - 1'b1;
+            end
+            if (issue_refresh) begin
+                for (i = 0; i < 4; i = i + 1)
+                    act_wait[i] <= T_RFC - 1'b1;
+            end
+            if (issue_active) begin
+                bank_open[head_bank] <= 1'b1;
+                bank_row[head_bank]  <= head_row;
+                act_wait[head_bank]  <= T_RC - 1'b1;
+                pre_wait[head_bank]  <= T_RAS - 1'b1;
+                col_wait[head_bank]  <= T_RCD - 1'b1;
+                rrd_wait             <= T_RRD - 1'b1;
+            end
+            if (issue_pre) begin
+                bank_open[head_bank] <= 1'b0;
+                act_wait[head_bank]  <= T_RP - 1'b1;
+            end
+            if (issue_read) begin
+                pre_wait[head_bank] <= READ_TO_PRECHARGE - 1'b1;
+                read_wait           <= BURST - 1'b1;
+                write_wait          <= READ_TO_WRITE - 1'b1;
+            end
+            if (issue_write) begin
+                pre_wait[head_bank] <= WRITE_TO_PRECHARGE - 1'b1;
+                read_wait           <= BURST - 1'b1;
+                write_wait          <= BURST - 1'b1;
+            end
+        end
+    end
+
+    // Drive the command, address and write data
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pin_command <= CMD_DESELECT;
+            pin_addr    <= 13'd0;
+            pin_bank    <= 2'd0;
+            pin_dqm     <= 8'hFF;
+            pin_dq      <= 64'd0;
+            pin_dq_oe   <= 1'b0;
+        end else begin
+            pin_command <= CMD_NOP;
+            pin_dq_oe   <= wd_pop;
+            pin_dqm     <= wd_pop ? ~wd_mask : {8{state != S_RUN}};
+            if (wd_pop)
+                pin_dq <= wd_data;
+
+            case (state)
+                S_POWER: begin
+                    pin_command <= CMD_NOP;
+                end
+                S_PRECHARGE: begin
+                    if (init_count == {WAIT_BITS{1'b0}}) begin
+                        pin_command <= CMD_PRECHARGE;
+                        pin_addr    <= 13'h0400;
+                    end
+                end
+                S_REFRESH: begin
+                    if (init_count == {WAIT_BITS{1'b0}})
+                        pin_command <= CMD_REFRESH;
+                end
+                S_MODE: begin
+                    pin_command <= CMD_MODE;
+                    pin_addr    <= MODE_WORD;
+                    pin_bank    <= 2'd0;
+                end
+                S_RUN: begin
+                    if (issue_pre_all) begin
+                        pin_command <= CMD_PRECHARGE;
+                        pin_addr    <= 13'h0400;
+                    end else if (issue_refresh) begin
+                        pin_command <= CMD_REFRESH;
+                    end else if (issue_column) begin
+                        pin_command <= head_write ? CMD_WRITE : CMD_READ;
+                        pin_addr    <= {4'd0, head_column, 3'd0};
+                        pin_bank    <= head_bank;
+                    end else if (issue_pre) begin
+                        pin_command <= CMD_PRECHARGE;
+                        pin_addr    <= 13'h0000;
+                        pin_bank    <= head_bank;
+                    end else if (issue_active) begin
+                        pin_command <= CMD_ACTIVE;
+                        pin_addr    <= head_row;
+                        pin_bank    <= head_bank;
+                    end
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    // Count the write beats and acknowledge after the last one is on the pins
+    assign ack_valid = ack_delay[1];
+    assign ack_port  = ack_port_q[1];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_beats   <= 4'd0;
+            write_port    <= 3'd0;
+            ack_delay     <= 2'd0;
+            ack_port_q[0] <= 3'd0;
+            ack_port_q[1] <= 3'd0;
+        end else begin
+            if (issue_write) begin
+                write_beats <= BURST - 1'b1;
+                write_port  <= head_port;
+            end else if (write_beats != 4'd0) begin
+                write_beats <= write_beats - 1'b1;
+            end
+            ack_delay[0]  <= write_beats == 4'd1;
+            ack_port_q[0] <= write_port;
+            ack_delay[1]  <= ack_delay[0];
+            ack_port_q[1] <= ack_port_q[0];
+        end
+    end
+
+    // Return read beats once CAS latency and the capture registers have passed
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_launch <= {READ_DELAY{1'b0}};
+            read_beats  <= 4'd0;
+            rd_push     <= 1'b0;
+            rd_port     <= 3'd0;
+            rd_data     <= 64'd0;
+            for (r = 0; r < READ_DELAY; r = r + 1)
+                read_launch_port[r] <= 3'd0;
+        end else begin
+            read_launch         <= {read_launch[READ_DELAY-2:0], issue_read};
+            read_launch_port[0] <= head_port;
+            for (r = 1; r < READ_DELAY; r = r + 1)
+                read_launch_port[r] <= read_launch_port[r-1];
+
+            rd_data <= pin_dq_in;
+            rd_push <= 1'b0;
+            if (read_launch[READ_DELAY-1]) begin
+                read_beats <= BURST - 1'b1;
+                rd_push    <= 1'b1;
+                rd_port    <= read_launch_port[READ_DELAY-1];
+            end else if (read_beats != 4'd0) begin
+                read_beats <= read_beats - 1'b1;
+                rd_push    <= 1'b1;
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,455 @@
+// SDR SDRAM model, four x16 chips
+
+`timescale 1ns / 1ps
+
+module sdram_model #(
+    parameter real T_POWER   = 100000.0,
+    parameter      INIT_REFRESHES = 2,
+    parameter real T_CK_MIN  = 7.0,
+    parameter real T_RCD     = 20.0,
+    parameter real T_RP      = 20.0,
+    parameter real T_RAS     = 42.0,
+    parameter real T_RAS_MAX = 100000.0,
+    parameter real T_RC      = 63.0,
+    parameter real T_RRD     = 14.0,
+    parameter real T_WR      = 14.0,
+    parameter real T_RFC     = 66.0,
+    parameter      T_MRD_CK  = 2,
+    parameter real T_REFI    = 7812.5,
+    parameter real T_AC      = 5.4,
+    parameter real T_OH      = 2.7,
+    parameter real T_IS      = 1.5,
+    parameter real T_IH      = 0.8,
+    parameter      HASH_BITS = 17,
+    parameter      STOP_ON_ERROR = 0
+) (
+    input  wire        clk,
+    input  wire        cke,
+    input  wire        cs_n,
+    input  wire        ras_n,
+    input  wire        cas_n,
+    input  wire        we_n,
+    input  wire [1:0]  ba,
+    input  wire [12:0] a,
+    input  wire [7:0]  dqm,
+    inout  wire [63:0] dq
+);
+
+    localparam CL = 3;
+    localparam BL = 8;
+    localparam SIZE = 1 << HASH_BITS;
+    localparam [12:0] MODE_EXPECTED = 13'h033;
+
+    // Error reporting
+    integer errors;
+    integer commands;
+    integer columns;
+
+    task fail;
+        input [8*64-1:0] message;
+        begin
+            errors = errors + 1;
+            $display("sdram_model: ERROR at %0t: %0s", $realtime, message);
+            if (STOP_ON_ERROR)
+                $fatal(1, "sdram_model: stopping at the first error");
+        end
+    endtask
+
+    // Sparse storage, open addressing on the 24-bit word address
+    reg [23:0] keys [0:SIZE-1];
+    reg [63:0] words [0:SIZE-1];
+    reg        used [0:SIZE-1];
+    integer    stored;
+    integer    n;
+
+    initial begin
+        errors = 0;
+        commands = 0;
+        columns = 0;
+        stored = 0;
+        for (n = 0; n < SIZE; n = n + 1)
+            used[n] = 1'b0;
+    end
+
+    function integer slot_of;
+        input [23:0] key;
+        integer index;
+        integer probes;
+        begin
+            index = (key ^ (key >> 9) ^ (key >> 17)) & (SIZE - 1);
+            probes = 0;
+            while (used[index] && keys[index] != key && probes < SIZE) begin
+                index = (index + 1) & (SIZE - 1);
+                probes = probes + 1;
+            end
+            slot_of = index;
+        end
+    endfunction
+
+    task write_word;
+        input [23:0] key;
+        input [63:0] value;
+        input [7:0]  mask;
+        integer slot;
+        integer byte_index;
+        begin
+            slot = slot_of(key);
+            if (!used[slot]) begin
+                if (stored >= SIZE - 1)
+                    $fatal(1, "sdram_model: storage table is full");
+                used[slot] = 1'b1;
+                keys[slot] = key;
+                words[slot] = {64{1'bx}};
+                stored = stored + 1;
+            end
+            for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1)
+                if (!mask[byte_index])
+                    words[slot][8*byte_index +: 8] = value[8*byte_index +: 8];
+        end
+    endtask
+
+    function [63:0] read_word;
+        input [23:0] key;
+        integer slot;
+        begin
+            slot = slot_of(key);
+            if (used[slot])
+                read_word = words[slot];
+            else
+                read_word = {64{1'bx}};
+        end
+    endfunction
+
+    // Command decode
+    localparam [3:0] CMD_NOP       = 4'b0111;
+    localparam [3:0] CMD_ACTIVE    = 4'b0011;
+    localparam [3:0] CMD_READ      = 4'b0101;
+    localparam [3:0] CMD_WRITE     = 4'b0100;
+    localparam [3:0] CMD_PRECHARGE = 4'b0010;
+    localparam [3:0] CMD_REFRESH   = 4'b0001;
+    localparam [3:0] CMD_MODE      = 4'b0000;
+    localparam [3:0] CMD_TERMINATE = 4'b0110;
+
+    wire [3:0] command = {cs_n, ras_n, cas_n, we_n};
+
+    // Device state
+    real       first_edge;
+    real       last_edge;
+    real       last_refresh;
+    real       last_mode;
+    real       last_active_any;
+    real       last_active [0:3];
+    real       last_precharge [0:3];
+    real       last_write_data [0:3];
+    integer    last_read_cycle [0:3];
+    reg  [3:0] bank_open;
+    reg [12:0] bank_row [0:3];
+    integer    cycle;
+    integer    mode_cycle;
+    reg        powered;
+    reg        precharged;
+    integer    init_refreshes;
+    reg        mode_set;
+    reg        ready;
+    reg [12:0] mode_word;
+
+    // Burst state
+    integer    read_cycle;
+    reg [1:0]  read_bank;
+    reg [12:0] read_row;
+    reg [8:0]  read_column;
+    integer    older_cycle;
+    reg [1:0]  older_bank;
+    reg [12:0] older_row;
+    reg [8:0]  older_column;
+    integer    write_cycle;
+    reg [1:0]  write_bank;
+    reg [12:0] write_row;
+    reg [8:0]  write_column;
+    integer    column_cycle;
+    reg [7:0]  dqm_last;
+
+    // Output drive
+    reg [63:0] dq_out;
+    reg [63:0] next_beat;
+    reg        next_valid;
+    reg        beat_ends;
+
+    assign dq = dq_out;
+
+    integer b;
+    initial begin
+        dq_out = {64{1'bz}};
+        cycle = 0;
+        powered = 1'b0;
+        precharged = 1'b0;
+        init_refreshes = 0;
+        mode_set = 1'b0;
+        ready = 1'b0;
+        bank_open = 4'd0;
+        read_cycle = -100;
+        older_cycle = -100;
+        write_cycle = -100;
+        column_cycle = -100;
+        mode_cycle = -100;
+        first_edge = -1.0;
+        last_edge = -1.0;
+        last_refresh = -1.0e9;
+        last_mode = -1.0e9;
+        last_active_any = -1.0e9;
+        next_valid = 1'b0;
+        beat_ends = 1'b0;
+        dqm_last = 8'hFF;
+        for (b = 0; b < 4; b = b + 1) begin
+            last_active[b] = -1.0e9;
+            last_precharge[b] = -1.0e9;
+            last_write_data[b] = -1.0e9;
+            last_read_cycle[b] = -100;
+            bank_row[b] = 13'd0;
+        end
+    end
+
+    // Setup and hold of the command, address and mask pins
+    real last_change;
+    real edge_time;
+
+    initial begin
+        last_change = -1.0e9;
+        edge_time = -1.0e9;
+    end
+
+    always @(cs_n or ras_n or cas_n or we_n or ba or a or dqm or cke) begin
+        last_change = $realtime;
+        if (powered && $realtime - edge_time < T_IH && $realtime > edge_time)
+            fail("hold violation on command, address or DQM pins");
+    end
+
+    // Precharge checks of one bank
+    task check_precharge;
+        input integer bank;
+        input real now;
+        begin
+            if (bank_open[bank]) begin
+                if (now - last_active[bank] < T_RAS)
+                    fail("PRECHARGE before tRAS");
+                if (now - last_active[bank] > T_RAS_MAX)
+                    fail("row open longer than tRAS max");
+                if (now - last_write_data[bank] < T_WR)
+                    fail("PRECHARGE before tWR after write data");
+                if (cycle - last_read_cycle[bank] < BL)
+                    fail("PRECHARGE truncates a read burst");
+                last_precharge[bank] = now;
+            end
+            bank_open[bank] = 1'b0;
+        end
+    endtask
+
+    // Column command checks
+    task check_column;
+        input integer bank;
+        input real now;
+        begin
+            if (!ready)
+                fail("READ or WRITE before the initialization sequence");
+            if (!bank_open[bank])
+                fail("READ or WRITE to a closed bank");
+            if (now - last_active[bank] < T_RCD)
+                fail("READ or WRITE before tRCD");
+            if (cycle - column_cycle < BL)
+                fail("READ or WRITE interrupts a burst");
+            if (a[10])
+                fail("auto precharge is not used by this design");
+        end
+    endtask
+
+    integer k;
+    integer beat;
+    real    now;
+
+    always @(posedge clk) begin
+        now = $realtime;
+        edge_time = now;
+
+        // Clock and power-up
+        if (first_edge < 0.0)
+            first_edge = now;
+        if (last_edge >= 0.0 && now - last_edge < T_CK_MIN)
+            fail("clock period below tCK min");
+        last_edge = now;
+        if (!powered && now - first_edge >= T_POWER)
+            powered = 1'b1;
+
+        if (now - last_change < T_IS && last_change > first_edge)
+            fail("setup violation on command, address or DQM pins");
+        if (cke !== 1'b1)
+            fail("CKE low or unknown, power-down is not used by this design");
+        if (^{cs_n} === 1'bx || (!cs_n && ^{ras_n, cas_n, we_n} === 1'bx))
+            fail("unknown command");
+        if (!cs_n && ^{command} !== 1'bx && command != CMD_NOP &&
+            (command == CMD_ACTIVE || command == CMD_READ || command == CMD_WRITE ||
+             command == CMD_PRECHARGE || command == CMD_MODE) && ^{ba, a} === 1'bx)
+            fail("unknown bank or address");
+
+        // Write beats of the burst in progress
+        beat = cycle - write_cycle;
+        if (beat >= 1 && beat < BL) begin
+            for (k = 0; k < 8; k = k + 1)
+                if (dqm[k] === 1'b0 && ^dq[8*k +: 8] === 1'bx)
+                    fail("unknown write data under a low DQM");
+            if (^dqm === 1'bx)
+                fail("unknown DQM during a write");
+            write_word({write_bank, write_row, write_column[8:3], write_column[2:0] + beat[2:0]}, dq, dqm);
+            last_write_data[write_bank] = now;
+        end
+
+        // Command
+        if (!cs_n && command != CMD_NOP && ^{command} !== 1'bx) begin
+            commands = commands + 1;
+            if (!powered)
+                fail("command before the power-up wait has passed");
+            if (cycle - mode_cycle < T_MRD_CK)
+                fail("command before tMRD after LOAD MODE");
+            case (command)
+                CMD_ACTIVE: begin
+                    if (!ready)
+                        fail("ACTIVE before the initialization sequence");
+                    if (bank_open[ba])
+                        fail("ACTIVE to an open bank");
+                    if (now - last_precharge[ba] < T_RP)
+                        fail("ACTIVE before tRP");
+                    if (now - last_active[ba] < T_RC)
+                        fail("ACTIVE before tRC");
+                    if (now - last_active_any < T_RRD)
+                        fail("ACTIVE before tRRD");
+                    if (now - last_refresh < T_RFC)
+                        fail("ACTIVE before tRFC");
+                    bank_open[ba] = 1'b1;
+                    bank_row[ba] = a;
+                    last_active[ba] = now;
+                    last_active_any = now;
+                end
+                CMD_READ: begin
+                    check_column(ba, now);
+                    columns = columns + 1;
+                    older_cycle = read_cycle;
+                    older_bank = read_bank;
+                    older_row = read_row;
+                    older_column = read_column;
+                    read_cycle = cycle;
+                    read_bank = ba;
+                    read_row = bank_row[ba];
+                    read_column = a[8:0];
+                    column_cycle = cycle;
+                    last_read_cycle[ba] = cycle;
+                end
+                CMD_WRITE: begin
+                    check_column(ba, now);
+                    columns = columns + 1;
+                    if (cycle - read_cycle < CL + BL)
+                        fail("WRITE while read data is on DQ");
+                    write_cycle = cycle;
+                    write_bank = ba;
+                    write_row = bank_row[ba];
+                    write_column = a[8:0];
+                    column_cycle = cycle;
+                    for (k = 0; k < 8; k = k + 1)
+                        if (dqm[k] === 1'b0 && ^dq[8*k +: 8] === 1'bx)
+                            fail("unknown write data under a low DQM");
+                    write_word({ba, bank_row[ba], a[8:3], a[2:0]}, dq, dqm);
+                    last_write_data[ba] = now;
+                end
+                CMD_PRECHARGE: begin
+                    if (a[10]) begin
+                        for (k = 0; k < 4; k = k + 1)
+                            check_precharge(k, now);
+                        for (k = 0; k < 4; k = k + 1)
+                            last_precharge[k] = now;
+                        if (!ready)
+                            precharged = 1'b1;
+                    end else begin
+                        check_precharge(ba, now);
+                        last_precharge[ba] = now;
+                    end
+                end
+                CMD_REFRESH: begin
+                    if (bank_open != 4'd0)
+                        fail("REFRESH with a bank open");
+                    for (k = 0; k < 4; k = k + 1) begin
+                        if (now - last_precharge[k] < T_RP)
+                            fail("REFRESH before tRP");
+                        if (now - last_active[k] < T_RC)
+                            fail("REFRESH before tRC");
+                    end
+                    if (now - last_refresh < T_RFC)
+                        fail("REFRESH before tRFC");
+                    if (ready && now - last_refresh > 8.0 * T_REFI)
+                        fail("more than eight refreshes postponed");
+                    if (!ready && !precharged)
+                        fail("REFRESH before the initial PRECHARGE ALL");
+                    if (!ready)
+                        init_refreshes = init_refreshes + 1;
+                    last_refresh = now;
+                end
+                CMD_MODE: begin
+                    if (bank_open != 4'd0)
+                        fail("LOAD MODE with a bank open");
+                    for (k = 0; k < 4; k = k + 1)
+                        if (now - last_precharge[k] < T_RP)
+                            fail("LOAD MODE before tRP");
+                    if (now - last_refresh < T_RFC)
+                        fail("LOAD MODE before tRFC");
+                    if (a !== MODE_EXPECTED || ba !== 2'b00)
+                        fail("mode word other than burst 8, CAS latency 3");
+                    if (!ready && init_refreshes < INIT_REFRESHES)
+                        fail("LOAD MODE before the initial refreshes");
+                    mode_word = a;
+                    mode_cycle = cycle;
+                    last_mode = now;
+                    if (!ready && precharged && init_refreshes >= INIT_REFRESHES) begin
+                        ready = 1'b1;
+                        $display("sdram_model: initialized at %0t", $realtime);
+                    end
+                end
+                CMD_TERMINATE: fail("BURST TERMINATE is not used by this design");
+                default: fail("illegal command");
+            endcase
+        end
+
+        // Refresh starvation while idle
+        if (ready && now - last_refresh > 8.0 * T_REFI + 1000.0 && last_refresh > 0.0) begin
+            fail("refresh starved");
+            last_refresh = now;
+        end
+
+        // Schedule the read beat that is sampled at the next edge
+        beat_ends = next_valid;
+        beat = cycle + 1 - read_cycle - CL;
+        next_valid = beat >= 0 && beat < BL;
+        if (next_valid) begin
+            next_beat = read_word({read_bank, read_row, read_column[8:3], read_column[2:0] + beat[2:0]});
+        end else begin
+            // The burst before the last READ still finishes
+            beat = cycle + 1 - older_cycle - CL;
+            next_valid = beat >= 0 && beat < BL;
+            if (next_valid)
+                next_beat = read_word({older_bank, older_row, older_column[8:3], older_column[2:0] + beat[2:0]});
+        end
+        if (next_valid) begin
+            for (k = 0; k < 8; k = k + 1)
+                if (dqm_last[k] !== 1'b0)
+                    next_beat[8*k +: 8] = 8'hzz;
+        end
+        dqm_last = dqm;
+        cycle = cycle + 1;
+    end
+
+    // Hold the old beat for tOH and show the next one after tAC
+    always @(posedge clk) begin
+        #(T_OH);
+        if (beat_ends)
+            dq_out = {64{1'bx}};
+        #(T_AC - T_OH);
+        dq_out = next_valid ? next_beat : {64{1'bz}};
+    end
+
+endmodule
