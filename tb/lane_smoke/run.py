@@ -59,6 +59,37 @@ def run(binary, data, block, tokens, extra=()):
     return result.returncode, rate, result.stdout + result.stderr
 
 
+def xcheck(dflc, out, name, block):
+    """Four-state run in Icarus: tokens and no X or Z on the control outputs."""
+    data = os.path.join(CASES, name)
+    raw = open(data, "rb").read()
+    data_hex = os.path.join(out, name + ".hex")
+    token_hex = os.path.join(out, name + ".%d.tok.hex" % block)
+    with open(data_hex, "w") as handle:
+        handle.write("".join("%02x\n" % b for b in raw))
+    words = []
+    with open(expected(dflc, out, data, block)) as handle:
+        for line in handle:
+            field = line.split()
+            if field[0] == "L":
+                words.append(int(field[1], 16) << 22)
+            elif field[0] == "M":
+                words.append(1 << 30 | int(field[1]) << 13 | int(field[2]))
+            else:
+                words.append(2 << 30)
+    with open(token_hex, "w") as handle:
+        handle.write("".join("%08x\n" % w for w in words))
+    image = os.path.join(out, "xcheck.vvp")
+    sources = [os.path.join(ROOT, "tb", "lane_smoke", "lane_xcheck_tb.v")] + [os.path.join(ROOT, f) for f in RTL]
+    if subprocess.run(["iverilog", "-g2005", "-o", image] + sources).returncode != 0:
+        return False, "iverilog failed"
+    result = subprocess.run(["vvp", "-n", image, "+data=" + data_hex, "+tokens=" + token_hex,
+                             "+bytes=%d" % len(raw), "+block=%d" % block, "+count=%d" % len(words)],
+                            capture_output=True, text=True, timeout=1800)
+    passed = "lane-xcheck: PASS" in result.stdout
+    return passed, result.stdout[-1500:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dflc", required=True)
@@ -118,6 +149,14 @@ def main():
         if verdict != "pass":
             failures.append(label)
             sys.stdout.write(text[-2000:])
+
+    for name, block in (("ci_mix_4k.bin", 1500), ("edge_collide.bin", 4096)):
+        passed, text = xcheck(args.dflc, args.out, name, block)
+        say("%-60s %s" % (name + " four-state in Icarus", "pass" if passed else "FAIL"))
+        if not passed:
+            failures.append(name + " four-state")
+            sys.stdout.write(text)
+    runs += [None, None]
 
     if failures:
         say("FAIL %d of %d: %s" % (len(failures), len(runs) + 1, "; ".join(failures)))
