@@ -19,7 +19,7 @@ BANK_PLAN = [
     (r"led\[\d+\]", {0}),
 ]
 
-BANK_VCCIO = {0: 3.3, 1: 3.3, 2: 3.3, 3: 2.5, 4: 3.3, 6: 3.3, 7: 3.3}
+BANK_VCCIO = {0: 3.3, 1: 3.3, 3: 2.5, 4: 3.3, 6: 3.3, 7: 3.3}
 
 IO_TYPE_VOLTS = {"LVCMOS33": 3.3, "LVCMOS25": 2.5, "LVCMOS18": 1.8, "LVCMOS15": 1.5, "LVCMOS12": 1.2}
 
@@ -109,6 +109,20 @@ def top_ports(path):
     return ports
 
 
+def read_plan(path):
+    rows = {}
+    row = re.compile(r"^(\S+)\s+([A-Z]+[0-9]+)\s+([0-9])\s+(LVCMOS[0-9]+)\b")
+    with open(path) as handle:
+        for line in handle:
+            match = row.match(line)
+            if match:
+                port, ball, bank, io_type = match.groups()
+                if port in rows and rows[port] != (ball, int(bank), io_type):
+                    raise SystemExit(f"pins: {path} gives {port} twice, differently")
+                rows[port] = (ball, int(bank), io_type)
+    return rows
+
+
 def planned_banks(port):
     for pattern, banks in BANK_PLAN:
         if re.fullmatch(pattern, port):
@@ -119,6 +133,7 @@ def planned_banks(port):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lpf")
+    parser.add_argument("--plan", help="pin plan document whose tables the LPF must match")
     parser.add_argument("--netlist", help="synthesized JSON whose top ports must all be constrained")
     args = parser.parse_args()
 
@@ -171,6 +186,22 @@ def main():
             errors.append(f"{clock}: no FREQUENCY")
         elif frequencies[clock] != mhz:
             errors.append(f"{clock}: FREQUENCY {frequencies[clock]} MHz, needs {mhz} MHz")
+
+    # Compare with the board plan
+    if args.plan:
+        plan = read_plan(args.plan)
+        print(f"pins: {len(plan)} ports in the plan {args.plan}")
+        if not plan:
+            errors.append(f"{args.plan}: no pin table found")
+        for port, (ball, bank, io_type) in sorted(plan.items()):
+            if locates.get(port) != ball:
+                errors.append(f"{port}: LPF site {locates.get(port)}, plan {ball}")
+            if io_types.get(port) != io_type:
+                errors.append(f"{port}: LPF IO_TYPE {io_types.get(port)}, plan {io_type}")
+            if ball in sites and sites[ball][0] != bank:
+                errors.append(f"{port}: plan puts ball {ball} in bank {bank}, the package in bank {sites[ball][0]}")
+        for port in sorted(set(locates) - set(plan)):
+            errors.append(f"{port}: in the LPF, not in the plan")
 
     # Compare with the ports of the synthesized top
     if args.netlist:

@@ -21,12 +21,16 @@ FAULTS = [
     ("missing IO_TYPE", 'IOBUF PORT "led[2]" IO_TYPE=LVCMOS33;', '', "LOCATE without IO_TYPE"),
     ("wrong frequency", 'FREQUENCY PORT "usb_clk" 100 MHZ;', 'FREQUENCY PORT "usb_clk" 50 MHZ;', "needs 100.0 MHz"),
     ("missing frequency", 'FREQUENCY NET "clk_core" 50 MHZ;', '', "clk_core: no FREQUENCY"),
+    ("pin moved within its bank", 'COMP "usb_data[3]" SITE "E16"', 'COMP "usb_data[3]" SITE "B10"', "plan E16"),
     ("unparsed line", 'FREQUENCY NET "clk_txc" 125 MHZ;', 'FREQUENCY NET "clk_txc" 125 MHZ; LOCATE', "not understood"),
 ]
 
 
+PLAN = os.path.join(HERE, "..", "doc", "pins.rst")
+
+
 def run(path):
-    result = subprocess.run([sys.executable, os.path.join(HERE, "check_pins.py"), path],
+    result = subprocess.run([sys.executable, os.path.join(HERE, "check_pins.py"), path, "--plan", PLAN],
                             capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 

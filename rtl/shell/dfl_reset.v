@@ -24,7 +24,8 @@ module dfl_reset #(
 
     output wire [4:0] hold,
     output wire [4:0] stopped,
-    output wire       pll_locked,
+    output wire [4:0] in_reset,
+    output reg        pll_locked,
 
     // Event toggles for the host port counters
     input  wire       rx_lost_event,
@@ -100,7 +101,11 @@ module dfl_reset #(
     end
 
     wire pll_settled = lock_count == LOCK_CYCLES[LOCK_BITS-1:0];
-    assign pll_locked = pll_settled;
+
+    initial pll_locked = 1'b0;
+
+    always @(posedge clk_ref)
+        pll_locked <= pll_settled;
 
     // Count each loss of lock and of the receive clock
     reg settled_last;
@@ -160,30 +165,36 @@ module dfl_reset #(
     end
 
     // Combine the causes of each domain
+    wire [4:0] hold_next = {
+        pulse_active[USB] || !usb_clock_stable,
+        pulse_active[RX]  || !rx_clock_stable,
+        pulse_active[TX]  || !pll_settled,
+        pulse_active[MEM] || !pll_settled,
+        pulse_active[CORE] || !pll_settled
+    };
+    wire [4:0] stopped_next = {usb_clock_lost, rx_clock_lost, pll_down, pll_down, pll_down};
+
+    // Keep a registered copy of either cause for the status registers,
+    // because a gate between two flops must not feed a synchronizer
     reg [4:0] hold_q;
     reg [4:0] stopped_q;
+    reg [4:0] in_reset_q;
 
     initial begin
         hold_q = 5'h1F;
         stopped_q = 5'h1F;
+        in_reset_q = 5'h1F;
     end
 
     always @(posedge clk_ref) begin
-        hold_q[CORE] <= pulse_active[CORE] || !pll_settled;
-        hold_q[MEM]  <= pulse_active[MEM]  || !pll_settled;
-        hold_q[TX]   <= pulse_active[TX]   || !pll_settled;
-        hold_q[RX]   <= pulse_active[RX]   || !rx_clock_stable;
-        hold_q[USB]  <= pulse_active[USB]  || !usb_clock_stable;
-
-        stopped_q[CORE] <= pll_down;
-        stopped_q[MEM]  <= pll_down;
-        stopped_q[TX]   <= pll_down;
-        stopped_q[RX]   <= rx_clock_lost;
-        stopped_q[USB]  <= usb_clock_lost;
+        hold_q     <= hold_next;
+        stopped_q  <= stopped_next;
+        in_reset_q <= hold_next | stopped_next;
     end
 
     assign hold = hold_q;
     assign stopped = stopped_q;
+    assign in_reset = in_reset_q;
 
 endmodule
 

@@ -106,6 +106,7 @@ module dfl_top #(
     // Reset sequencer
     wire [4:0] hold;
     wire [4:0] stopped;
+    wire [4:0] in_reset;
     wire [4:0] request_toggle;
     wire       pll_locked;
     wire       rx_loss_toggle;
@@ -124,6 +125,7 @@ module dfl_top #(
         .request_toggle   (request_toggle),
         .hold             (hold),
         .stopped          (stopped),
+        .in_reset         (in_reset),
         .pll_locked       (pll_locked),
         .rx_lost_event    (rx_lost_event),
         .rx_loss_toggle   (rx_loss_toggle),
@@ -170,6 +172,12 @@ module dfl_top #(
     );
 
     // Register-bus targets: engine, trace, SDRAM, MAC transmit, MAC receive
+    localparam ENGINE_TARGET = 0;
+    localparam TRACE_TARGET = 1;
+    localparam SDRAM_TARGET = 2;
+    localparam MAC_TX_TARGET = 3;
+    localparam MAC_RX_TARGET = 4;
+
     wire [4:0]   target_clk = {clk_rx, clk_mem125, clk_mem125, clk_core, clk_core};
     wire [4:0]   target_rst_n = {rx_rst_n, tx_rst_n, mem_rst_n, core_rst_n, core_rst_n};
     wire [4:0]   target_req_valid;
@@ -203,7 +211,7 @@ module dfl_top #(
         .usb_rd_n          (usb_rd_n),
         .usb_oe_n          (usb_oe_n),
         .usb_gpio          (usb_gpio),
-        .domain_in_reset   (hold | stopped),
+        .domain_in_reset   (in_reset),
         .domain_stopped    (stopped),
         .pll_locked        (pll_locked),
         .rx_clock_stable   (rx_stable),
@@ -229,30 +237,150 @@ module dfl_top #(
         .offload_rd_data   (offload_rd_data)
     );
 
+    // Trace write port
+    wire        trace_wr_up;
+    wire        trace_wr_req_valid;
+    wire        trace_wr_req_ready;
+    wire [20:0] trace_wr_req_addr;
+    wire        trace_wr_wd_valid;
+    wire        trace_wr_wd_ready;
+    wire [63:0] trace_wr_wd_data;
+    wire [7:0]  trace_wr_wd_mask;
+    wire        trace_wr_ack;
+    wire [39:0] trace_timestamp;
+
+    // Trace unit, with every event source tied off until the engine is in
+    dfl_trace_unit #(.SOURCES(8)) u_trace (
+        .core_clk     (clk_core),
+        .core_rst_n   (core_rst_n),
+        .mem_clk      (clk_mem125),
+        .mem_rst_n    (mem_rst_n),
+        .ev_valid     (8'd0),
+        .ev_source    (32'd0),
+        .ev_code      (32'd0),
+        .ev_data      (128'd0),
+        .rb_req_valid (target_req_valid[TRACE_TARGET]),
+        .rb_req_ready (target_req_ready[TRACE_TARGET]),
+        .rb_req_write (target_req_write[TRACE_TARGET]),
+        .rb_req_addr  (target_req_addr[16*TRACE_TARGET +: 16]),
+        .rb_req_wdata (target_req_wdata[32*TRACE_TARGET +: 32]),
+        .rb_rsp_valid (target_rsp_valid[TRACE_TARGET]),
+        .rb_rsp_rdata (target_rsp_rdata[32*TRACE_TARGET +: 32]),
+        .rb_rsp_error (target_rsp_error[TRACE_TARGET]),
+        .port_up      (trace_wr_up),
+        .req_valid    (trace_wr_req_valid),
+        .req_ready    (trace_wr_req_ready),
+        .req_addr     (trace_wr_req_addr),
+        .wd_valid     (trace_wr_wd_valid),
+        .wd_ready     (trace_wr_wd_ready),
+        .wd_data      (trace_wr_wd_data),
+        .wd_mask      (trace_wr_wd_mask),
+        .wr_ack       (trace_wr_ack),
+        .timestamp    (trace_timestamp)
+    );
+
+    // SDRAM controller and spool ports. The MAC and engine ports stay idle
+    // until those units are in.
+    /* verilator lint_off PINCONNECTEMPTY */
+    dfl_sdram u_sdram (
+        .mem_clk            (clk_mem125),
+        .mem_rst_n          (mem_rst_n),
+        .mem_park           (mem_park),
+        .clk_sdram          (clk_sdram),
+        .tx_rst_n           (tx_rst_n),
+        .rx_clk             (clk_rx),
+        .rx_rst_n           (rx_rst_n),
+        .core_clk           (clk_core),
+        .core_rst_n         (core_rst_n),
+        .usb_clk            (clk_usb),
+        .usb_rst_n          (usb_rst_n),
+
+        .in_wr_port_up      (),
+        .in_wr_req_valid    (1'b0),
+        .in_wr_req_ready    (),
+        .in_wr_req_addr     (21'd0),
+        .in_wr_wd_valid     (1'b0),
+        .in_wr_wd_ready     (),
+        .in_wr_wd_data      (64'd0),
+        .in_wr_wd_mask      (8'd0),
+        .in_wr_wr_ack       (),
+
+        .out_rd_port_up     (),
+        .out_rd_req_valid   (1'b0),
+        .out_rd_req_ready   (),
+        .out_rd_req_addr    (21'd0),
+        .out_rd_rd_valid    (),
+        .out_rd_rd_ready    (1'b1),
+        .out_rd_rd_data     (),
+
+        .trace_wr_port_up   (trace_wr_up),
+        .trace_wr_req_valid (trace_wr_req_valid),
+        .trace_wr_req_ready (trace_wr_req_ready),
+        .trace_wr_req_addr  (trace_wr_req_addr),
+        .trace_wr_wd_valid  (trace_wr_wd_valid),
+        .trace_wr_wd_ready  (trace_wr_wd_ready),
+        .trace_wr_wd_data   (trace_wr_wd_data),
+        .trace_wr_wd_mask   (trace_wr_wd_mask),
+        .trace_wr_wr_ack    (trace_wr_ack),
+
+        .in_rd_port_up      (),
+        .in_rd_req_valid    (1'b0),
+        .in_rd_req_ready    (),
+        .in_rd_req_addr     (21'd0),
+        .in_rd_rd_valid     (),
+        .in_rd_rd_ready     (1'b1),
+        .in_rd_rd_data      (),
+
+        .out_wr_port_up     (),
+        .out_wr_req_valid   (1'b0),
+        .out_wr_req_ready   (),
+        .out_wr_req_addr    (21'd0),
+        .out_wr_wd_valid    (1'b0),
+        .out_wr_wd_ready    (),
+        .out_wr_wd_data     (64'd0),
+        .out_wr_wd_mask     (8'd0),
+        .out_wr_wr_ack      (),
+
+        .trace_rd_port_up   (offload_up),
+        .trace_rd_req_valid (offload_req_valid),
+        .trace_rd_req_ready (offload_req_ready),
+        .trace_rd_req_addr  (offload_req_addr),
+        .trace_rd_rd_valid  (offload_rd_valid),
+        .trace_rd_rd_ready  (offload_rd_ready),
+        .trace_rd_rd_data   (offload_rd_data),
+
+        .rb_req_valid       (target_req_valid[SDRAM_TARGET]),
+        .rb_req_ready       (target_req_ready[SDRAM_TARGET]),
+        .rb_req_write       (target_req_write[SDRAM_TARGET]),
+        .rb_req_addr        (target_req_addr[16*SDRAM_TARGET +: 16]),
+        .rb_req_wdata       (target_req_wdata[32*SDRAM_TARGET +: 32]),
+        .rb_rsp_valid       (target_rsp_valid[SDRAM_TARGET]),
+        .rb_rsp_rdata       (target_rsp_rdata[32*SDRAM_TARGET +: 32]),
+        .rb_rsp_error       (target_rsp_error[SDRAM_TARGET]),
+
+        .sdram_clk          (sdram_clk),
+        .sdram_cke          (sdram_cke),
+        .sdram_cs_n         (sdram_cs_n),
+        .sdram_ras_n        (sdram_ras_n),
+        .sdram_cas_n        (sdram_cas_n),
+        .sdram_we_n         (sdram_we_n),
+        .sdram_ba           (sdram_ba),
+        .sdram_a            (sdram_a),
+        .sdram_dqm          (sdram_dqm),
+        .sdram_dq           (sdram_dq)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
     // Answer for units not yet in the top level: every access is an error
-    assign target_req_ready = 5'h1F;
-    assign target_rsp_valid = target_req_valid;
-    assign target_rsp_rdata = 160'd0;
-    assign target_rsp_error = 5'h1F;
+    assign target_req_ready[ENGINE_TARGET] = 1'b1;
+    assign target_rsp_valid[ENGINE_TARGET] = target_req_valid[ENGINE_TARGET];
+    assign target_rsp_rdata[32*ENGINE_TARGET +: 32] = 32'd0;
+    assign target_rsp_error[ENGINE_TARGET] = 1'b1;
 
-    // Trace unit, not yet built
-    assign offload_up = 1'b0;
-    assign offload_req_ready = 1'b0;
-    assign offload_rd_valid = 1'b0;
-    assign offload_rd_data = 64'd0;
-
-    // SDRAM pins held at deselect until the controller is in
-    ODDRX1F u_sdram_clk0 (.SCLK(clk_sdram), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk[0]));
-    ODDRX1F u_sdram_clk1 (.SCLK(clk_sdram), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk[1]));
-    assign sdram_cke = 1'b0;
-    assign sdram_cs_n = 1'b1;
-    assign sdram_ras_n = 1'b1;
-    assign sdram_cas_n = 1'b1;
-    assign sdram_we_n = 1'b1;
-    assign sdram_ba = 2'd0;
-    assign sdram_a = 13'd0;
-    assign sdram_dqm = 8'hFF;
-    assign sdram_dq = {64{1'bz}};
+    assign target_req_ready[MAC_RX_TARGET:MAC_TX_TARGET] = 2'b11;
+    assign target_rsp_valid[MAC_RX_TARGET:MAC_TX_TARGET] = target_req_valid[MAC_RX_TARGET:MAC_TX_TARGET];
+    assign target_rsp_rdata[32*MAC_TX_TARGET +: 64] = 64'd0;
+    assign target_rsp_error[MAC_RX_TARGET:MAC_TX_TARGET] = 2'b11;
 
     // RGMII pins idle until the MAC is in
     ODDRX1F u_rgmii_txc (.SCLK(clk_txc), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));

@@ -1,0 +1,3 @@
+`verilator_config
+lint_off -rule ZERODLY -file "*ecp5_sim.v"
+lint_off -file "*ecp5_sim.v"

@@ -1,0 +1,71 @@
+# Synthesis, packing, place and route and bitstream of the whole design
+
+FLOW_DIR := $(BUILD)/flow
+TOP_RTL := $(sort $(wildcard rtl/top/*.v rtl/shell/*.v rtl/engine/*.v rtl/wrappers/fpga/*.v))
+TOP_LPF := constraints/dfl_top.lpf
+TOP_NETLIST := $(FLOW_DIR)/synth/dfl_top.json
+NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8
+
+# The committed seed, and the three others run beside it
+PNR_SEED := 1
+PNR_OTHER_SEEDS := 2 3 4
+
+.PHONY: synth pack pins pnr pnr-seeds bitstream check-constraints check-flow
+
+# Synthesize
+$(eval $(call stamp,synth,$(TOP_RTL) flow/synth.sh flow/check_report.py,$(TOP_RTL)))
+
+$(TOP_NETLIST): $(BUILD)/stamps/synth.sha
+	flow/synth.sh $(@D) $(TOP_RTL) || { rm -f $@; exit 1; }
+
+synth: $(TOP_NETLIST)
+
+# Pack for the device
+$(eval $(call stamp,pack,$(TOP_LPF) flow/check_report.py,$(NEXTPNR)))
+
+$(FLOW_DIR)/pack/report.json: $(TOP_NETLIST) $(BUILD)/stamps/pack.sha
+	@mkdir -p $(@D)
+	@echo "pack: packing $(TOP_NETLIST), log in $(@D)/pack.log"
+	$(NEXTPNR) --json $(TOP_NETLIST) --lpf $(TOP_LPF) --pack-only --report $@.new --log $(@D)/pack.log -q
+	python3 flow/check_report.py --report $@.new --log $(@D)/pack.log
+	mv $@.new $@
+
+pack: $(FLOW_DIR)/pack/report.json
+
+# Check pins against the package and the board plan
+pins: $(TOP_NETLIST)
+	python3 flow/check_pins.py $(TOP_LPF) --plan doc/pins.rst --netlist $(TOP_NETLIST)
+	python3 flow/test_check_pins.py
+
+check-constraints:
+	python3 flow/check_pins.py $(TOP_LPF) --plan doc/pins.rst
+	python3 flow/test_check_pins.py
+
+check-flow:
+	python3 flow/check_flow.py
+
+# Place and route on the committed seed
+$(eval $(call stamp,pnr,$(TOP_LPF) flow/pnr.sh flow/check_report.py flow/timing_report.py,$(NEXTPNR)))
+
+$(FLOW_DIR)/pnr/report.json: $(TOP_NETLIST) $(BUILD)/stamps/pnr.sha
+	flow/pnr.sh $(TOP_NETLIST) $(TOP_LPF) $(@D) $(PNR_SEED) || { rm -f $@; exit 1; }
+
+pnr: $(FLOW_DIR)/pnr/report.json
+	python3 flow/cdc_report.py --netlist $(TOP_NETLIST) --report $< --lpf $(TOP_LPF)
+	python3 flow/placement_plot.py $(FLOW_DIR)/pnr/routed.json $(FLOW_DIR)/pnr/placement.png
+
+# Compare the committed seed with three others, two at a time
+$(FLOW_DIR)/seed-%/status: $(TOP_NETLIST) $(BUILD)/stamps/pnr.sha
+	@mkdir -p $(@D)
+	flow/pnr.sh $(TOP_NETLIST) $(TOP_LPF) $(@D) $* > $(@D)/summary.txt 2>&1; echo $$? > $@
+	@echo "pnr-seeds: seed $* finished with status $$(cat $@)"
+
+pnr-seeds:
+	$(MAKE) --no-print-directory -j2 $(foreach seed,$(PNR_SEED) $(PNR_OTHER_SEEDS),$(FLOW_DIR)/seed-$(seed)/status)
+	python3 flow/seed_table.py --committed $(PNR_SEED) $(foreach seed,$(PNR_SEED) $(PNR_OTHER_SEEDS),$(FLOW_DIR)/seed-$(seed))
+
+# Pack the bitstream
+$(FLOW_DIR)/dfl_top.bit: $(FLOW_DIR)/pnr/report.json
+	ecppack --compress $(FLOW_DIR)/pnr/dfl_top.config $@
+
+bitstream: $(FLOW_DIR)/dfl_top.bit

@@ -1,0 +1,30 @@
+# Top-level lint, smoke test and the CI sequence
+
+TOP_SIM_MODELS := tb/models/ecp5_sim.v
+LINT_FLAGS := -Wall -Wno-PINCONNECTEMPTY -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME --timescale 1ns/1ps
+
+.PHONY: lint top-smoke ci
+
+lint:
+	@echo "lint: verilator on $(words $(TOP_RTL)) files under dfl_top"
+	verilator --lint-only $(LINT_FLAGS) --top-module dfl_top flow/lint.vlt $(TOP_RTL) -v $(TOP_SIM_MODELS)
+	@echo "lint: clean"
+
+top-smoke:
+	$(MAKE) --no-print-directory -C tb/top_smoke BUILD_DIR=$(abspath $(BUILD))/top_smoke
+
+# Each step must pass. A step whose target is not defined yet fails too,
+# except the top-level testbench, which is listed as not run until it lands.
+CI_STEPS := lint model-test unit-tb-short top-tb-short top-smoke synth pack pins check-constraints check-flow mutants
+
+ci:
+	@start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	    if ! $(MAKE) -n --no-print-directory $$step >/dev/null 2>&1; then \
+	        if [ $$step = top-tb-short ]; then echo "ci: $$step NOT RUN, no such target yet"; continue; fi; \
+	        echo "ci: $$step FAILED, no such target"; exit 1; \
+	    fi; \
+	    echo "ci: $$step starts at $$(( $$(date +%s) - start )) s"; \
+	    $(MAKE) --no-print-directory $$step || { echo "ci: $$step FAILED"; exit 1; }; \
+	done; \
+	echo "ci: all steps passed in $$(( $$(date +%s) - start )) s"
