@@ -1,0 +1,140 @@
+// Top-level testbench harness
+
+`timescale 1ns / 1ps
+`default_nettype none
+
+module harness #(
+    parameter LOSS_CYCLES = 250,
+    parameter STABLE_CYCLES = 2500,
+    parameter real SDRAM_POWER_NS = 100000.0
+) (
+    // Board
+    input  wire        clk_ref,
+    input  wire        reset_n,
+    output wire [5:0]  led,
+
+    // RGMII PHY
+    output wire        rgmii_txc,
+    output wire [3:0]  rgmii_txd,
+    output wire        rgmii_tx_ctl,
+    input  wire        rgmii_rxc,
+    input  wire [3:0]  rgmii_rxd,
+    input  wire        rgmii_rx_ctl,
+    output wire        phy_mdc,
+    input  wire        phy_mdio_drive,
+    input  wire        phy_mdio_out,
+    output wire        phy_mdio_in,
+    output wire        phy_reset_n,
+    input  wire        phy_int_n,
+
+    // USB FIFO bridge
+    input  wire        usb_clk,
+    input  wire        usb_drive,
+    input  wire [31:0] usb_data_out,
+    input  wire [3:0]  usb_be_out,
+    output wire [31:0] usb_data_in,
+    output wire [3:0]  usb_be_in,
+    input  wire        usb_txe_n,
+    input  wire        usb_rxf_n,
+    output wire        usb_wr_n,
+    output wire        usb_rd_n,
+    output wire        usb_oe_n,
+    output wire        usb_reset_n,
+    output wire        usb_wakeup_n,
+    input  wire [1:0]  usb_gpio,
+
+    // SDRAM pins and model checks
+    output wire        sdram_cke,
+    output wire        sdram_cs_n,
+    output wire [7:0]  sdram_dqm,
+    output wire [31:0] sdram_errors,
+    output wire [31:0] sdram_commands
+);
+
+    wire [1:0]  sdram_clk;
+    wire        sdram_ras_n;
+    wire        sdram_cas_n;
+    wire        sdram_we_n;
+    wire [1:0]  sdram_ba;
+    wire [12:0] sdram_a;
+    wire [63:0] sdram_dq;
+    wire        phy_mdio;
+    wire [31:0] usb_data;
+    wire [3:0]  usb_be;
+
+    // Open-drain MDIO with the board pull-up
+    assign phy_mdio = phy_mdio_drive ? phy_mdio_out : 1'bz;
+    pullup (phy_mdio);
+    assign phy_mdio_in = phy_mdio;
+
+    // Bridge side of the FIFO data bus
+    assign usb_data = usb_drive ? usb_data_out : 32'bz;
+    assign usb_be = usb_drive ? usb_be_out : 4'bz;
+    assign usb_data_in = usb_data;
+    assign usb_be_in = usb_be;
+
+    // A netlist carries the simulation values from synthesis
+`ifdef NETLIST
+    dfl_top u_top (
+`else
+    dfl_top #(
+        .LOSS_CYCLES   (LOSS_CYCLES),
+        .STABLE_CYCLES (STABLE_CYCLES)
+    ) u_top (
+`endif
+        .clk_ref      (clk_ref),
+        .reset_n      (reset_n),
+        .led          (led),
+        .rgmii_txc    (rgmii_txc),
+        .rgmii_txd    (rgmii_txd),
+        .rgmii_tx_ctl (rgmii_tx_ctl),
+        .rgmii_rxc    (rgmii_rxc),
+        .rgmii_rxd    (rgmii_rxd),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .phy_mdc      (phy_mdc),
+        .phy_mdio     (phy_mdio),
+        .phy_reset_n  (phy_reset_n),
+        .phy_int_n    (phy_int_n),
+        .sdram_clk    (sdram_clk),
+        .sdram_cke    (sdram_cke),
+        .sdram_cs_n   (sdram_cs_n),
+        .sdram_ras_n  (sdram_ras_n),
+        .sdram_cas_n  (sdram_cas_n),
+        .sdram_we_n   (sdram_we_n),
+        .sdram_ba     (sdram_ba),
+        .sdram_a      (sdram_a),
+        .sdram_dqm    (sdram_dqm),
+        .sdram_dq     (sdram_dq),
+        .usb_clk      (usb_clk),
+        .usb_data     (usb_data),
+        .usb_be       (usb_be),
+        .usb_txe_n    (usb_txe_n),
+        .usb_rxf_n    (usb_rxf_n),
+        .usb_wr_n     (usb_wr_n),
+        .usb_rd_n     (usb_rd_n),
+        .usb_oe_n     (usb_oe_n),
+        .usb_reset_n  (usb_reset_n),
+        .usb_wakeup_n (usb_wakeup_n),
+        .usb_gpio     (usb_gpio)
+    );
+
+    // Four x16 chips behind one clock pin
+    sdram_model #(.T_POWER(SDRAM_POWER_NS)) u_sdram (
+        .clk   (sdram_clk[0]),
+        .cke   (sdram_cke),
+        .cs_n  (sdram_cs_n),
+        .ras_n (sdram_ras_n),
+        .cas_n (sdram_cas_n),
+        .we_n  (sdram_we_n),
+        .ba    (sdram_ba),
+        .a     (sdram_a),
+        .dqm   (sdram_dqm),
+        .dq    (sdram_dq)
+    );
+
+    assign sdram_errors = u_sdram.errors;
+    assign sdram_commands = u_sdram.commands;
+
+endmodule
+
+`default_nettype wire
