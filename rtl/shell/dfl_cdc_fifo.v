@@ -46,32 +46,53 @@ module dfl_cdc_fifo #(
         .b_up        (rd_up)
     );
 
-    // Write side
+    // Write side, with ready registered from the next pointer
+    reg                wr_ready_q;
+    wire [ADDR_BITS:0] wr_ptr_step = wr_ptr + 1'b1;
+    wire               wr_push     = wr_valid && wr_ready_q;
+    wire               room_now    = wr_ptr - rd_ptr_seen != FULL;
+    wire               room_after  = wr_ptr_step - rd_ptr_seen != FULL;
+
     assign wr_count = wr_ptr - rd_ptr_seen;
-    assign wr_ready = wr_up && (wr_count != FULL);
+    assign wr_ready = wr_ready_q;
 
     always @(posedge wr_clk or negedge wr_rst_all_n) begin
-        if (!wr_rst_all_n)
-            wr_ptr <= {(ADDR_BITS + 1){1'b0}};
-        else if (wr_valid && wr_ready)
-            wr_ptr <= wr_ptr + 1'b1;
+        if (!wr_rst_all_n) begin
+            wr_ptr     <= {(ADDR_BITS + 1){1'b0}};
+            wr_ready_q <= 1'b0;
+        end else begin
+            // Both outcomes are prepared so that the push only selects
+            if (wr_push)
+                wr_ptr <= wr_ptr_step;
+            wr_ready_q <= wr_up && (wr_push ? room_after : room_now);
+        end
     end
 
     always @(posedge wr_clk) begin
-        if (wr_valid && wr_ready)
+        if (wr_push)
             storage[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
     end
 
-    // Read side
+    // Read side, with valid registered from the next pointer
+    reg                rd_valid_q;
+    wire [ADDR_BITS:0] rd_ptr_step = rd_ptr + 1'b1;
+    wire               rd_pop      = rd_valid_q && rd_ready;
+    wire               data_now    = wr_ptr_seen != rd_ptr;
+    wire               data_after  = wr_ptr_seen != rd_ptr_step;
+
     assign rd_count = wr_ptr_seen - rd_ptr;
-    assign rd_valid = rd_up && (rd_count != {(ADDR_BITS + 1){1'b0}});
+    assign rd_valid = rd_valid_q;
     assign rd_data  = storage[rd_ptr[ADDR_BITS-1:0]];
 
     always @(posedge rd_clk or negedge rd_rst_all_n) begin
-        if (!rd_rst_all_n)
-            rd_ptr <= {(ADDR_BITS + 1){1'b0}};
-        else if (rd_valid && rd_ready)
-            rd_ptr <= rd_ptr + 1'b1;
+        if (!rd_rst_all_n) begin
+            rd_ptr     <= {(ADDR_BITS + 1){1'b0}};
+            rd_valid_q <= 1'b0;
+        end else begin
+            if (rd_pop)
+                rd_ptr <= rd_ptr_step;
+            rd_valid_q <= rd_up && (rd_pop ? data_after : data_now);
+        end
     end
 
     // Cross the pointers

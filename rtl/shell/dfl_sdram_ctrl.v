@@ -90,7 +90,6 @@ module dfl_sdram_ctrl #(
     localparam [TIMER_BITS-1:0] TIMER_LAST = REFRESH_INTERVAL - 1;
 
     integer i;
-    integer b;
     integer r;
 
     // Power-up flag, kept through a mem reset
@@ -102,15 +101,21 @@ module dfl_sdram_ctrl #(
     reg [WAIT_BITS-1:0] init_count;
     reg [3:0]           init_refreshes;
 
-    // Bank state
+    // Bank state, each wait counter with a flag that it has run out
     reg [3:0]  bank_open;
     reg [12:0] bank_row [0:3];
     reg [3:0]  act_wait [0:3];
     reg [3:0]  pre_wait [0:3];
     reg [3:0]  col_wait [0:3];
+    reg [3:0]  act_ready;
+    reg [3:0]  pre_ready;
+    reg [3:0]  col_ready;
     reg [3:0]  rrd_wait;
     reg [3:0]  read_wait;
     reg [3:0]  write_wait;
+    reg        rrd_ready;
+    reg        read_ready;
+    reg        write_ready;
 
     // Head request
     reg        head_valid;
@@ -119,14 +124,18 @@ module dfl_sdram_ctrl #(
     reg [1:0]  head_bank;
     reg [12:0] head_row;
     reg [5:0]  head_column;
+    reg        head_open;
+    reg        head_hit;
 
     // Refresh debt
     reg [TIMER_BITS-1:0] refresh_timer;
     reg [3:0]  refresh_owed;
+    reg        refresh_due;
     reg        refresh_late_q;
 
     // Beat sequencing
     reg [3:0]  write_beats;
+    reg        write_busy;
     reg [2:0]  write_port;
     reg [READ_DELAY-1:0] read_launch;
     reg [2:0]  read_launch_port [0:READ_DELAY-1];
@@ -139,45 +148,31 @@ module dfl_sdram_ctrl #(
     wire [12:0] addr_row    = req_addr[20:8];
     wire [5:0]  addr_column = req_addr[5:0];
 
-    // Decide the command of this cycle
-    wire head_open      = bank_open[head_bank];
-    wire head_hit       = head_open && bank_row[head_bank] == head_row;
-    wire column_ready   = col_wait[head_bank] == 4'd0 &&
-                          (head_write ? write_wait == 4'd0 : read_wait == 4'd0);
-    wire refresh_due    = refresh_owed != 4'd0;
-    wire any_open       = bank_open != 4'd0;
-    reg  all_precharge_ready;
-    reg  all_active_ready;
+    // Decide the command of this cycle from registered flags only
+    wire column_ready  = col_ready[head_bank] && (head_write ? write_ready : read_ready);
+    wire any_open      = bank_open != 4'd0;
+    wire all_pre_ready = (pre_ready | ~bank_open) == 4'hF;
+    wire all_act_ready = act_ready == 4'hF;
 
-    always @(*) begin
-        all_precharge_ready = 1'b1;
-        all_active_ready    = 1'b1;
-        for (b = 0; b < 4; b = b + 1) begin
-            if (bank_open[b] && pre_wait[b] != 4'd0)
-                all_precharge_ready = 1'b0;
-            if (act_wait[b] != 4'd0)
-                all_active_ready = 1'b0;
-        end
-    end
+    wire run           = state == S_RUN;
+    wire issue_pre_all = run && refresh_due && any_open && all_pre_ready;
+    wire issue_refresh = run && refresh_due && !any_open && all_act_ready;
+    wire head_turn     = run && !refresh_due && head_valid;
+    wire issue_column  = head_turn && head_hit && column_ready;
+    wire issue_pre     = head_turn && head_open && !head_hit && pre_ready[head_bank];
+    wire issue_active  = head_turn && !head_open && act_ready[head_bank] && rrd_ready;
+    wire issue_write   = issue_column && head_write;
+    wire issue_read    = issue_column && !head_write;
+    wire init_pre_all  = state == S_PRECHARGE && init_count == {WAIT_BITS{1'b0}};
 
-    wire run            = state == S_RUN;
-    wire issue_pre_all  = run && refresh_due && any_open && all_precharge_ready;
-    wire issue_refresh  = run && refresh_due && !any_open && all_active_ready;
-    wire head_turn      = run && !refresh_due && head_valid;
-    wire issue_column   = head_turn && head_hit && column_ready;
-    wire issue_pre      = head_turn && head_open && !head_hit && pre_wait[head_bank] == 4'd0;
-    wire issue_active   = head_turn && !head_open && act_wait[head_bank] == 4'd0 && rrd_wait == 4'd0;
-    wire issue_write    = issue_column && head_write;
-    wire issue_read     = issue_column && !head_write;
-
-    assign req_ready      = run && (!head_valid || issue_column);
+    assign req_ready      = run && !head_valid;
     assign running        = run;
     assign refresh_strobe = issue_refresh;
     assign refresh_late   = refresh_late_q;
 
     // Pop the write beats of the burst being issued
-    assign wd_pop  = issue_write || write_beats != 4'd0;
-    assign wd_port = issue_write ? head_port : write_port;
+    assign wd_pop  = issue_write || write_busy;
+    assign wd_port = write_busy ? write_port : head_port;
 
     // Sequence power-up, restart and refresh
     always @(posedge clk or negedge rst_n) begin
@@ -230,24 +225,31 @@ module dfl_sdram_ctrl #(
     end
 
     // Count refresh debt
+    reg [3:0] owed_next;
+
+    always @(*) begin
+        owed_next = refresh_owed;
+        if (run && refresh_timer == TIMER_LAST && !issue_refresh)
+            owed_next = refresh_owed + 1'b1;
+        else if (run && refresh_timer != TIMER_LAST && issue_refresh)
+            owed_next = refresh_owed - 1'b1;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             refresh_timer  <= {TIMER_BITS{1'b0}};
             refresh_owed   <= 4'd0;
+            refresh_due    <= 1'b0;
             refresh_late_q <= 1'b0;
         end else begin
-            refresh_late_q <= 1'b0;
+            refresh_owed   <= owed_next;
+            refresh_due    <= owed_next != 4'd0;
+            refresh_late_q <= run && refresh_owed == 4'd8;
             if (run) begin
                 if (refresh_timer == TIMER_LAST)
                     refresh_timer <= {TIMER_BITS{1'b0}};
                 else
                     refresh_timer <= refresh_timer + 1'b1;
-                if (refresh_timer == TIMER_LAST && !issue_refresh)
-                    refresh_owed <= refresh_owed + 1'b1;
-                else if (refresh_timer != TIMER_LAST && issue_refresh)
-                    refresh_owed <= refresh_owed - 1'b1;
-                if (refresh_owed == 4'd8)
-                    refresh_late_q <= 1'b1;
             end
         end
     end
@@ -261,23 +263,47 @@ module dfl_sdram_ctrl #(
             head_bank   <= 2'd0;
             head_row    <= 13'd0;
             head_column <= 6'd0;
-        end else if (req_ready) begin
-            head_valid  <= req_valid;
-            head_write  <= req_write;
-            head_port   <= req_port;
-            head_bank   <= addr_bank;
-            head_row    <= addr_row;
-            head_column <= addr_column;
+            head_open   <= 1'b0;
+            head_hit    <= 1'b0;
+        end else begin
+            if (req_ready) begin
+                head_valid  <= req_valid;
+                head_write  <= req_write;
+                head_port   <= req_port;
+                head_bank   <= addr_bank;
+                head_row    <= addr_row;
+                head_column <= addr_column;
+                head_open   <= bank_open[addr_bank] && !issue_pre_all;
+                head_hit    <= bank_open[addr_bank] && !issue_pre_all && bank_row[addr_bank] == addr_row;
+            end else begin
+                if (issue_active) begin
+                    head_open <= 1'b1;
+                    head_hit  <= 1'b1;
+                end
+                if (issue_pre || issue_pre_all) begin
+                    head_open <= 1'b0;
+                    head_hit  <= 1'b0;
+                end
+            end
+            if (issue_column)
+                head_valid <= 1'b0;
         end
     end
 
-    // Track banks and timing
+    // Track banks and timing. A wait counter set to N - 1 allows the next
+    // command N cycles later, and its flag is the registered "counter is zero".
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bank_open  <= 4'd0;
-            rrd_wait   <= 4'd0;
-            read_wait  <= 4'd0;
-            write_wait <= 4'd0;
+            bank_open   <= 4'd0;
+            act_ready   <= 4'hF;
+            pre_ready   <= 4'hF;
+            col_ready   <= 4'hF;
+            rrd_wait    <= 4'd0;
+            read_wait   <= 4'd0;
+            write_wait  <= 4'd0;
+            rrd_ready   <= 1'b1;
+            read_ready  <= 1'b1;
+            write_ready <= 1'b1;
             for (i = 0; i < 4; i = i + 1) begin
                 bank_row[i] <= 13'd0;
                 act_wait[i] <= 4'd0;
@@ -291,6 +317,9 @@ module dfl_sdram_ctrl #(
                 read_wait <= read_wait - 1'b1;
             if (write_wait != 4'd0)
                 write_wait <= write_wait - 1'b1;
+            rrd_ready   <= rrd_wait <= 4'd1;
+            read_ready  <= read_wait <= 4'd1;
+            write_ready <= write_wait <= 4'd1;
             for (i = 0; i < 4; i = i + 1) begin
                 if (act_wait[i] != 4'd0)
                     act_wait[i] <= act_wait[i] - 1'b1;
@@ -298,17 +327,24 @@ module dfl_sdram_ctrl #(
                     pre_wait[i] <= pre_wait[i] - 1'b1;
                 if (col_wait[i] != 4'd0)
                     col_wait[i] <= col_wait[i] - 1'b1;
+                act_ready[i] <= act_wait[i] <= 4'd1;
+                pre_ready[i] <= pre_wait[i] <= 4'd1;
+                col_ready[i] <= col_wait[i] <= 4'd1;
             end
 
             // Start from idle banks after the restart sequence
-            if ((state == S_PRECHARGE && init_count == {WAIT_BITS{1'b0}}) || issue_pre_all) begin
+            if (init_pre_all || issue_pre_all) begin
                 bank_open <= 4'd0;
-                for (i = 0; i < 4; i = i + 1)
-                    act_wait[i] <= T_RP - 1'b1;
+                for (i = 0; i < 4; i = i + 1) begin
+                    act_wait[i]  <= T_RP - 1'b1;
+                    act_ready[i] <= 1'b0;
+                end
             end
             if (issue_refresh) begin
-                for (i = 0; i < 4; i = i + 1)
-                    act_wait[i] <= T_RFC - 1'b1;
+                for (i = 0; i < 4; i = i + 1) begin
+                    act_wait[i]  <= T_RFC - 1'b1;
+                    act_ready[i] <= 1'b0;
+                end
             end
             if (issue_active) begin
                 bank_open[head_bank] <= 1'b1;
@@ -316,21 +352,32 @@ module dfl_sdram_ctrl #(
                 act_wait[head_bank]  <= T_RC - 1'b1;
                 pre_wait[head_bank]  <= T_RAS - 1'b1;
                 col_wait[head_bank]  <= T_RCD - 1'b1;
+                act_ready[head_bank] <= 1'b0;
+                pre_ready[head_bank] <= 1'b0;
+                col_ready[head_bank] <= 1'b0;
                 rrd_wait             <= T_RRD - 1'b1;
+                rrd_ready            <= 1'b0;
             end
             if (issue_pre) begin
                 bank_open[head_bank] <= 1'b0;
                 act_wait[head_bank]  <= T_RP - 1'b1;
+                act_ready[head_bank] <= 1'b0;
             end
             if (issue_read) begin
-                pre_wait[head_bank] <= READ_TO_PRECHARGE - 1'b1;
-                read_wait           <= BURST - 1'b1;
-                write_wait          <= READ_TO_WRITE - 1'b1;
+                pre_wait[head_bank]  <= READ_TO_PRECHARGE - 1'b1;
+                pre_ready[head_bank] <= 1'b0;
+                read_wait            <= BURST - 1'b1;
+                write_wait           <= READ_TO_WRITE - 1'b1;
+                read_ready           <= 1'b0;
+                write_ready          <= 1'b0;
             end
             if (issue_write) begin
-                pre_wait[head_bank] <= WRITE_TO_PRECHARGE - 1'b1;
-                read_wait           <= BURST - 1'b1;
-                write_wait          <= BURST - 1'b1;
+                pre_wait[head_bank]  <= WRITE_TO_PRECHARGE - 1'b1;
+                pre_ready[head_bank] <= 1'b0;
+                read_wait            <= BURST - 1'b1;
+                write_wait           <= BURST - 1'b1;
+                read_ready           <= 1'b0;
+                write_ready          <= 1'b0;
             end
         end
     end
@@ -402,6 +449,7 @@ module dfl_sdram_ctrl #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_beats   <= 4'd0;
+            write_busy    <= 1'b0;
             write_port    <= 3'd0;
             ack_delay     <= 2'd0;
             ack_port_q[0] <= 3'd0;
@@ -409,9 +457,11 @@ module dfl_sdram_ctrl #(
         end else begin
             if (issue_write) begin
                 write_beats <= BURST - 1'b1;
+                write_busy  <= 1'b1;
                 write_port  <= head_port;
             end else if (write_beats != 4'd0) begin
                 write_beats <= write_beats - 1'b1;
+                write_busy  <= write_beats != 4'd1;
             end
             ack_delay[0]  <= write_beats == 4'd1;
             ack_port_q[0] <= write_port;

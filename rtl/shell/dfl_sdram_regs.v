@@ -40,12 +40,8 @@ module dfl_sdram_regs #(
     input  wire             ack
 );
 
-    localparam [11:0] REG_STATUS      = 12'h000;
-    localparam [11:0] REG_REFRESHES   = 12'h004;
     localparam [11:0] REG_ERRORS      = 12'h008;
     localparam [11:0] REG_CONTROL     = 12'h00C;
-    localparam [11:0] REG_CYCLES      = 12'h010;
-    localparam [11:0] REG_BEATS       = 12'h014;
     localparam [11:0] REG_ACCESS_ADDR = 12'h040;
     localparam [11:0] REG_ACCESS_LOW  = 12'h044;
     localparam [11:0] REG_ACCESS_HIGH = 12'h048;
@@ -163,6 +159,40 @@ module dfl_sdram_regs #(
         end
     end
 
+    // Select the read word
+    reg [31:0] read_word;
+    reg        read_known;
+
+    always @(*) begin
+        read_word  = 32'd0;
+        read_known = 1'b1;
+        case (offset[6:2])
+            5'h00: read_word = {15'd0, busy, {(8 - PORTS){1'b0}}, port_up, 7'd0, running};
+            5'h01: read_word = refreshes;
+            5'h02: read_word = {{(24 - PORTS){1'b0}}, error_lost, 7'd0, error_refresh};
+            5'h04: read_word = cycles;
+            5'h05: read_word = beats;
+            5'h08: read_word = requests[0];
+            5'h09: read_word = requests[1];
+            5'h0A: read_word = requests[2];
+            5'h0B: read_word = requests[3];
+            5'h0C: read_word = requests[4];
+            5'h0D: read_word = requests[5];
+            5'h0E: read_word = requests[6];
+            5'h10: read_word = {8'd0, word_addr};
+            5'h11: read_word = word[31:0];
+            5'h12: read_word = word[63:32];
+            5'h13: read_word = {31'd0, busy};
+            default: read_known = 1'b0;
+        endcase
+        if (offset[11:7] != 5'd0 || offset[1:0] != 2'd0)
+            read_known = 1'b0;
+    end
+
+    // Writable registers
+    wire write_known = offset == REG_ERRORS || offset == REG_CONTROL || offset == REG_ACCESS_ADDR ||
+                       offset == REG_ACCESS_LOW || offset == REG_ACCESS_HIGH || offset == REG_ACCESS_CMD;
+
     // Answer in the next cycle
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -171,35 +201,8 @@ module dfl_sdram_regs #(
             rb_rsp_error <= 1'b0;
         end else begin
             rb_rsp_valid <= take;
-            rb_rsp_rdata <= 32'd0;
-            rb_rsp_error <= 1'b0;
-            if (take && !mine) begin
-                rb_rsp_error <= 1'b1;
-            end else if (take && !rb_req_write) begin
-                case (offset)
-                    REG_STATUS:      rb_rsp_rdata <= {15'd0, busy, {(8 - PORTS){1'b0}}, port_up, 7'd0, running};
-                    REG_REFRESHES:   rb_rsp_rdata <= refreshes;
-                    REG_ERRORS:      rb_rsp_rdata <= {{(24 - PORTS){1'b0}}, error_lost, 7'd0, error_refresh};
-                    REG_CYCLES:      rb_rsp_rdata <= cycles;
-                    REG_BEATS:       rb_rsp_rdata <= beats;
-                    REG_ACCESS_ADDR: rb_rsp_rdata <= {8'd0, word_addr};
-                    REG_ACCESS_LOW:  rb_rsp_rdata <= word[31:0];
-                    REG_ACCESS_HIGH: rb_rsp_rdata <= word[63:32];
-                    REG_ACCESS_CMD:  rb_rsp_rdata <= {31'd0, busy};
-                    default: begin
-                        if (offset >= 12'h020 && offset < 12'h020 + 4 * PORTS && offset[1:0] == 2'b00)
-                            rb_rsp_rdata <= requests[offset[4:2]];
-                        else
-                            rb_rsp_error <= 1'b1;
-                    end
-                endcase
-            end else if (take) begin
-                case (offset)
-                    REG_ERRORS, REG_CONTROL, REG_ACCESS_ADDR, REG_ACCESS_LOW,
-                    REG_ACCESS_HIGH, REG_ACCESS_CMD: ;
-                    default: rb_rsp_error <= 1'b1;
-                endcase
-            end
+            rb_rsp_rdata <= (take && mine && !rb_req_write && read_known) ? read_word : 32'd0;
+            rb_rsp_error <= take && (!mine || (rb_req_write ? !write_known : !read_known));
         end
     end
 

@@ -7,48 +7,45 @@ module dfl_spool_arbiter #(
     parameter DEPTH = 16,
     parameter BATCH = 4
 ) (
-    input  wire                        clk,
-    input  wire                        rst_n,
+    input  wire                                 clk,
+    input  wire                                 rst_n,
 
     // Port heads, counts as seen on the mem side
-    input  wire [PORTS-1:0]            port_up,
-    input  wire [PORTS-1:0]            head_valid,
-    input  wire [PORTS-1:0]            head_write,
-    input  wire [PORTS*21-1:0]         head_addr,
-    output wire [PORTS-1:0]            head_pop,
-    input  wire [PORTS*($clog2(DEPTH)+1)-1:0] beats_held,
-    input  wire [PORTS*($clog2(DEPTH)+1)-1:0] read_held,
+    input  wire [PORTS-1:0]                     port_up,
+    input  wire [PORTS-1:0]                     head_valid,
+    input  wire [PORTS-1:0]                     head_write,
+    input  wire [PORTS*21-1:0]                  head_addr,
+    output wire [PORTS-1:0]                     head_pop,
+    input  wire [PORTS*($clog2(DEPTH)+1)-1:0]   beats_held,
+    input  wire [PORTS*($clog2(DEPTH)+1)-1:0]   read_held,
 
-    // Controller side
-    output wire                        req_valid,
-    input  wire                        req_ready,
-    output wire                        req_write,
-    output wire [20:0]                 req_addr,
-    output wire [2:0]                  req_port,
-    input  wire                        wd_pop,
-    input  wire [2:0]                  wd_port,
-    input  wire                        rd_push,
-    input  wire [2:0]                  rd_port,
-    input  wire                        ack_valid,
-    input  wire [2:0]                  ack_port,
+    // Offer to the controller
+    output reg                                  req_valid,
+    input  wire                                 req_ready,
+    output reg                                  req_write,
+    output reg  [20:0]                          req_addr,
+    output reg  [2:0]                           req_port,
+    input  wire                                 wd_pop,
+    input  wire [2:0]                           wd_port,
+    input  wire                                 rd_push,
+    input  wire [2:0]                           rd_port,
+    input  wire                                 ack_valid,
+    input  wire [2:0]                           ack_port,
 
     // Gated strobes to the ports
-    output wire [PORTS-1:0]            beat_pop,
-    output wire [PORTS-1:0]            read_push,
-    output wire [PORTS-1:0]            ack,
+    output wire [PORTS-1:0]                     beat_pop,
+    output wire [PORTS-1:0]                     read_push,
+    output wire [PORTS-1:0]                     ack,
 
     // Statistics
-    output wire [PORTS-1:0]            granted,
-    output reg  [PORTS-1:0]            lost
+    output wire [PORTS-1:0]                     granted,
+    output reg  [PORTS-1:0]                     lost
 );
 
     localparam COUNT_BITS = $clog2(DEPTH) + 1;
-    localparam [PORTS-1:0] LINE_PORTS = 7'b0000111;
-    localparam [PORTS-1:0] LANE_PORTS = 7'b0011000;
-    localparam [PORTS-1:0] SLOW_PORTS = 7'b1100000;
     localparam [COUNT_BITS-1:0] BURST = 8;
     localparam [COUNT_BITS-1:0] ROOM  = DEPTH - 8;
-    localparam [PORTS-1:0] ONE = 1;
+    localparam [PORTS-1:0]      ONE   = 1;
 
     integer p;
     integer q;
@@ -57,76 +54,129 @@ module dfl_spool_arbiter #(
     reg [COUNT_BITS-1:0] reserved [0:PORTS-1];
     reg [2:0]            writes_open [0:PORTS-1];
     reg [PORTS-1:0]      flush;
-    reg [2:0]            last;
-    reg                  last_write;
-    reg [1:0]            batch_left;
-    reg [2:0]            guard_count;
-    reg [2:0]            guard_last;
 
-    // Find which ports can start a burst now
-    reg [PORTS-1:0] eligible;
-    reg [COUNT_BITS-1:0] beats;
-    reg [COUNT_BITS-1:0] held;
+    // Register which ports could start a burst. A count that is one or two
+    // cycles old only understates the room of a port, except for the port
+    // last granted, which is why grants are three cycles apart.
+    reg [PORTS-1:0]    eligible;
+    reg [PORTS-1:0]    eligible_q;
+    reg [COUNT_BITS:0] needed;
+    reg [COUNT_BITS:0] held;
 
+    // Compare one bit wider, since a late count can briefly exceed the fill
     always @(*) begin
         for (q = 0; q < PORTS; q = q + 1) begin
-            beats = beats_held[q*COUNT_BITS +: COUNT_BITS] - claimed[q];
-            held  = read_held[q*COUNT_BITS +: COUNT_BITS] + reserved[q];
+            needed = {1'b0, claimed[q]} + {1'b0, BURST};
+            held   = {1'b0, read_held[q*COUNT_BITS +: COUNT_BITS]} + {1'b0, reserved[q]};
             eligible[q] = port_up[q] && !flush[q] && head_valid[q] &&
-                          (head_write[q] ? beats >= BURST : held <= ROOM);
+                          (head_write[q] ? {1'b0, beats_held[q*COUNT_BITS +: COUNT_BITS]} >= needed
+                                         : held <= {1'b0, ROOM});
         end
     end
 
-    // Pick the first port of a mask after a given one
-    function [2:0] first_after;
-        input [PORTS-1:0] mask;
-        input [2:0]       after;
-        integer k;
-        reg [3:0] index;
-        reg       found;
-        begin
-            first_after = 3'd0;
-            found = 1'b0;
-            for (k = 1; k <= PORTS; k = k + 1) begin
-                index = {1'b0, after} + k[3:0];
-                if (index >= PORTS)
-                    index = index - PORTS;
-                if (!found && mask[index[2:0]]) begin
-                    first_after = index[2:0];
-                    found = 1'b1;
-                end
-            end
-        end
-    endfunction
+    // Choose the next port. Line-rate ports and the trace writer (0 to 2)
+    // go first in fixed order, the two lane ports (3, 4) alternate, and
+    // offload and register access (5, 6) go last. A port keeps the grant for
+    // up to BATCH bursts in one direction, and every eighth grant goes to a
+    // rotating port if it can start, so no port waits forever.
+    reg  [PORTS-1:0] choice;
+    reg  [PORTS-1:0] choice_q;
+    reg  [PORTS-1:0] last;
+    reg              last_write;
+    reg  [1:0]       batch_left;
+    reg  [2:0]       guard_count;
+    reg  [PORTS-1:0] guard_port;
+    reg              lane_turn;
+    reg  [1:0]       cooldown;
 
-    // Serve line-rate ports first, lanes next, offload and registers last.
-    // Every eighth grant goes round robin over all ports, and a port keeps
-    // the grant for up to BATCH bursts in one direction.
-    wire       guard_turn = &guard_count;
-    wire       sticky     = batch_left != 2'd0 && eligible[last] && head_write[last] == last_write;
-    reg  [2:0] choice;
+    wire sticky = batch_left != 2'd0 && (eligible_q & last) != 0 &&
+                  ((head_write & last) != 0) == last_write;
 
     always @(*) begin
-        if (guard_turn)
-            choice = first_after(eligible, guard_last);
+        if (guard_count == 3'd7 && (eligible_q & guard_port) != 0)
+            choice = guard_port;
         else if (sticky)
             choice = last;
-        else if ((eligible & LINE_PORTS) != 0)
-            choice = first_after(eligible & LINE_PORTS, last);
-        else if ((eligible & LANE_PORTS) != 0)
-            choice = first_after(eligible & LANE_PORTS, last);
+        else if (eligible_q[0])
+            choice = 7'b0000001;
+        else if (eligible_q[1])
+            choice = 7'b0000010;
+        else if (eligible_q[2])
+            choice = 7'b0000100;
+        else if (eligible_q[3] && (!eligible_q[4] || !lane_turn))
+            choice = 7'b0001000;
+        else if (eligible_q[4])
+            choice = 7'b0010000;
+        else if (eligible_q[5])
+            choice = 7'b0100000;
         else
-            choice = first_after(eligible & SLOW_PORTS, last);
+            choice = {eligible_q[6], 6'd0};
     end
 
-    wire grant = req_ready && eligible != 0;
+    // Grant into the offer register once the controller has taken the last one
+    wire live  = (choice_q & port_up & ~flush & head_valid) != 0;
+    wire grant = !req_valid && cooldown == 2'd0 && live;
 
-    assign req_valid = eligible != 0;
-    assign req_write = head_write[choice];
-    assign req_addr  = head_addr[choice*21 +: 21];
-    assign req_port  = choice;
-    assign head_pop  = grant ? ONE << choice : {PORTS{1'b0}};
-    assign granted   = head_pop;
+    assign head_pop = grant ? choice_q : {PORTS{1'b0}};
+    assign granted  = head_pop;
+
+    reg [2:0]  chosen_port;
+    reg        chosen_write;
+    reg [20:0] chosen_addr;
+
+    always @(*) begin
+        chosen_port  = 3'd0;
+        chosen_write = 1'b0;
+        chosen_addr  = 21'd0;
+        for (q = 0; q < PORTS; q = q + 1)
+            if (choice_q[q]) begin
+                chosen_port  = q[2:0];
+                chosen_write = head_write[q];
+                chosen_addr  = head_addr[q*21 +: 21];
+            end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            eligible_q  <= {PORTS{1'b0}};
+            choice_q    <= {PORTS{1'b0}};
+            last        <= {PORTS{1'b0}};
+            last_write  <= 1'b0;
+            batch_left  <= 2'd0;
+            guard_count <= 3'd0;
+            guard_port  <= ONE;
+            lane_turn   <= 1'b0;
+            cooldown    <= 2'd0;
+            req_valid   <= 1'b0;
+            req_write   <= 1'b0;
+            req_addr    <= 21'd0;
+            req_port    <= 3'd0;
+        end else begin
+            eligible_q <= eligible;
+            choice_q   <= choice;
+            if (cooldown != 2'd0)
+                cooldown <= cooldown - 1'b1;
+            if (req_valid && req_ready)
+                req_valid <= 1'b0;
+            if (grant) begin
+                req_valid   <= 1'b1;
+                req_write   <= chosen_write;
+                req_addr    <= chosen_addr;
+                req_port    <= chosen_port;
+                cooldown    <= 2'd2;
+                batch_left  <= (choice_q == last && batch_left != 2'd0) ? batch_left - 1'b1 : BATCH[1:0] - 2'd1;
+                last        <= choice_q;
+                last_write  <= chosen_write;
+                guard_count <= guard_count + 1'b1;
+                if (guard_count == 3'd7)
+                    guard_port <= {guard_port[PORTS-2:0], guard_port[PORTS-1]};
+                if (choice_q[3])
+                    lane_turn <= 1'b1;
+                if (choice_q[4])
+                    lane_turn <= 1'b0;
+            end
+        end
+    end
 
     // Decode the controller strobes and drop those to a flushing port
     wire [PORTS-1:0] pop_hit  = wd_pop    ? ONE << wd_port  : {PORTS{1'b0}};
@@ -137,27 +187,26 @@ module dfl_spool_arbiter #(
     assign read_push = push_hit & ~flush;
     assign ack       = ack_hit  & ~flush;
 
-    // Remember the grant order
+    // Account beats and writes in flight per port, one cycle late. The late
+    // count only understates the room of a port. A port whose user side has
+    // been reset stays flushed until its last burst has drained, so that
+    // nothing of an old request reaches the restarted user.
+    reg [PORTS-1:0] pop_seen;
+    reg [PORTS-1:0] push_seen;
+    reg [PORTS-1:0] ack_seen;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            last        <= 3'd0;
-            last_write  <= 1'b0;
-            batch_left  <= 2'd0;
-            guard_count <= 3'd0;
-            guard_last  <= 3'd0;
-        end else if (grant) begin
-            last        <= choice;
-            last_write  <= head_write[choice];
-            batch_left  <= (!guard_turn && sticky) ? batch_left - 1'b1 : BATCH[1:0] - 2'd1;
-            guard_count <= guard_count + 1'b1;
-            if (guard_turn)
-                guard_last <= choice;
+            pop_seen  <= {PORTS{1'b0}};
+            push_seen <= {PORTS{1'b0}};
+            ack_seen  <= {PORTS{1'b0}};
+        end else begin
+            pop_seen  <= pop_hit;
+            push_seen <= push_hit;
+            ack_seen  <= ack_hit;
         end
     end
 
-    // Account beats and writes in flight per port. A port whose user side
-    // has been reset stays flushed until its last burst has drained, so that
-    // nothing of an old request reaches the restarted user.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             flush <= {PORTS{1'b0}};
@@ -178,18 +227,18 @@ module dfl_spool_arbiter #(
                 end
 
                 if (head_pop[p] && head_write[p])
-                    claimed[p] <= claimed[p] + BURST - {{(COUNT_BITS-1){1'b0}}, pop_hit[p]};
-                else if (pop_hit[p])
+                    claimed[p] <= claimed[p] + BURST - {{(COUNT_BITS-1){1'b0}}, pop_seen[p]};
+                else if (pop_seen[p])
                     claimed[p] <= claimed[p] - 1'b1;
 
                 if (head_pop[p] && !head_write[p])
-                    reserved[p] <= reserved[p] + BURST - {{(COUNT_BITS-1){1'b0}}, push_hit[p]};
-                else if (push_hit[p])
+                    reserved[p] <= reserved[p] + BURST - {{(COUNT_BITS-1){1'b0}}, push_seen[p]};
+                else if (push_seen[p])
                     reserved[p] <= reserved[p] - 1'b1;
 
-                if (head_pop[p] && head_write[p] && !ack_hit[p])
+                if (head_pop[p] && head_write[p] && !ack_seen[p])
                     writes_open[p] <= writes_open[p] + 1'b1;
-                else if (!(head_pop[p] && head_write[p]) && ack_hit[p])
+                else if (!(head_pop[p] && head_write[p]) && ack_seen[p])
                     writes_open[p] <= writes_open[p] - 1'b1;
             end
         end

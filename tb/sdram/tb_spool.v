@@ -289,6 +289,24 @@ module tb_spool;
         end
     endfunction
 
+    // Flag a write beat taken from an empty crossing or a read beat pushed into a full one
+    integer flow_errors = 0;
+
+    always @(posedge mem_clk) begin
+        if ((dut.u_spool.beat_pop[0] && !dut.u_spool.u_in_wr.g_write.u_data.rd_valid) ||
+            (dut.u_spool.beat_pop[2] && !dut.u_spool.u_trace_wr.g_write.u_data.rd_valid) ||
+            (dut.u_spool.beat_pop[4] && !dut.u_spool.u_out_wr.g_write.u_data.rd_valid)) begin
+            $display("tb_spool: ERROR write beat taken from an empty crossing at %0t", $realtime);
+            flow_errors = flow_errors + 1;
+        end
+        if ((dut.u_spool.read_push[1] && !dut.u_spool.u_out_rd.g_read.u_read.wr_ready) ||
+            (dut.u_spool.read_push[3] && !dut.u_spool.u_in_rd.g_read.u_read.wr_ready) ||
+            (dut.u_spool.read_push[5] && !dut.u_spool.u_trace_rd.g_read.u_read.wr_ready)) begin
+            $display("tb_spool: ERROR read beat pushed into a full crossing at %0t", $realtime);
+            flow_errors = flow_errors + 1;
+        end
+    end
+
     // Register bus access
     reg [31:0] rb_data;
     reg        rb_error;
@@ -537,7 +555,7 @@ module tb_spool;
         $display("tb_spool: model saw %0d commands and %0d errors", model.commands, model.errors);
         check(u_in_rd.beats_checked > 1000 && u_out_rd.beats_checked > 1000 && u_trace_rd.beats_checked > 1000,
               "too few beats checked");
-        errors = errors + model.errors;
+        errors = errors + model.errors + flow_errors;
         if (errors == 0)
             $display("tb_spool: PASS");
         else

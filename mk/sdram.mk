@@ -1,0 +1,41 @@
+# SDRAM spool: lint, crossing and spool testbenches, out-of-context timing
+
+SDRAM_CDC_RTL := $(sort $(wildcard rtl/shell/dfl_cdc_*.v))
+SDRAM_CORE_RTL := rtl/shell/dfl_spool.v rtl/shell/dfl_spool_port.v rtl/shell/dfl_spool_arbiter.v \
+	rtl/shell/dfl_sdram_ctrl.v rtl/shell/dfl_sdram_regs.v $(SDRAM_CDC_RTL)
+SDRAM_RTL := rtl/shell/dfl_sdram.v rtl/shell/dfl_sdram_pins.v $(SDRAM_CORE_RTL)
+SDRAM_TB := tb/sdram/tb_spool.v tb/sdram/spool_user.v tb/models/sdram_model.v
+SDRAM_FREQ ?= 167
+SDRAM_SEED ?= 1
+SDRAM_OUT := $(BUILD)/sdram
+
+.PHONY: sdram-lint sdram-cdc sdram-tb sdram-ooc sdram-test
+
+test: sdram-test
+lint: sdram-lint
+
+sdram-test: sdram-lint sdram-cdc sdram-tb
+
+sdram-lint:
+	verilator --lint-only -Wall --top-module dfl_sdram $(SDRAM_RTL)
+	@echo "sdram-lint: clean"
+
+sdram-cdc:
+	@mkdir -p $(SDRAM_OUT)
+	iverilog -g2005 -o $(SDRAM_OUT)/tb_cdc tb/sdram/tb_cdc.v $(SDRAM_CDC_RTL)
+	vvp -n $(SDRAM_OUT)/tb_cdc | tee $(SDRAM_OUT)/tb_cdc.log
+	@grep -q "^cdc: PASS" $(SDRAM_OUT)/tb_cdc.log
+
+sdram-tb:
+	@mkdir -p $(SDRAM_OUT)
+	iverilog -g2005-sv -s tb_spool -o $(SDRAM_OUT)/tb_spool $(SDRAM_TB) $(SDRAM_RTL)
+	vvp -n $(SDRAM_OUT)/tb_spool | tee $(SDRAM_OUT)/tb_spool.log
+	@grep -q "^tb_spool: PASS" $(SDRAM_OUT)/tb_spool.log
+
+$(eval $(call stamp,sdram-ooc,$(SDRAM_CORE_RTL) flow/ooc.sh,$(SDRAM_FREQ) $(SDRAM_SEED)))
+
+$(SDRAM_OUT)/ooc/report.json: $(BUILD)/stamps/sdram-ooc.sha
+	flow/ooc.sh dfl_spool $(@D) $(SDRAM_FREQ) $(SDRAM_SEED) $(SDRAM_CORE_RTL)
+
+sdram-ooc: $(SDRAM_OUT)/ooc/report.json
+	python3 flow/timing_report.py $< --target $(SDRAM_FREQ) --paths 3
