@@ -11,7 +11,7 @@ lint:
 	@echo "lint: clean"
 
 top-smoke:
-	$(MAKE) --no-print-directory -C tb/top_smoke BUILD_DIR=$(abspath $(BUILD))/top_smoke
+	python3 tb/top_smoke/run_smoke.py --build $(BUILD)/top_smoke
 
 # Each step must pass. A step whose target is not defined yet fails too,
 # except the top-level testbench, which is listed as not run until it lands.
