@@ -1,6 +1,6 @@
 // Top-level testbench harness
 
-`timescale 1ns / 1ps
+`timescale 1ns / 1fs
 `default_nettype none
 
 module harness #(
@@ -29,11 +29,12 @@ module harness #(
 
     // USB FIFO bridge
     input  wire        usb_clk,
-    input  wire        usb_drive,
-    input  wire [31:0] usb_data_out,
-    input  wire [3:0]  usb_be_out,
-    output wire [31:0] usb_data_in,
-    output wire [3:0]  usb_be_in,
+    input  wire [31:0] usb_data_drive,
+    input  wire        usb_data_oe,
+    input  wire [3:0]  usb_be_drive,
+    input  wire        usb_be_oe,
+    output wire [31:0] usb_data_bus,
+    output wire [3:0]  usb_be_bus,
     input  wire        usb_txe_n,
     input  wire        usb_rxf_n,
     output wire        usb_wr_n,
@@ -68,10 +69,10 @@ module harness #(
     assign phy_mdio_in = phy_mdio;
 
     // Bridge side of the FIFO data bus
-    assign usb_data = usb_drive ? usb_data_out : 32'bz;
-    assign usb_be = usb_drive ? usb_be_out : 4'bz;
-    assign usb_data_in = usb_data;
-    assign usb_be_in = usb_be;
+    assign usb_data = usb_data_oe ? usb_data_drive : 32'bz;
+    assign usb_be = usb_be_oe ? usb_be_drive : 4'bz;
+    assign usb_data_bus = usb_data;
+    assign usb_be_bus = usb_be;
 
     // A netlist carries the simulation values from synthesis
 `ifdef NETLIST

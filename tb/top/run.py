@@ -124,14 +124,14 @@ def one(args):
     results = out / "results.xml"
     if results.exists():
         results.unlink()
+    sys.path.insert(0, str(TB))
     environment = {
-        "PYTHONPATH": os.pathsep.join([str(TB), os.environ.get("PYTHONPATH", "")]),
         "DFLC": os.environ.get("DFLC", str(ROOT / "build" / "model" / "dflc")),
         "TOP_TB_CACHE": str(Path(args.build).resolve().parent / "model"),
         "TOP_TB_NETLIST": "1" if args.netlist else "0",
     }
     try:
-        runner(simulator_of(args.build)).test(test_module="test_top", hdl_toplevel="harness", build_dir=str(Path(args.build).resolve()),
+        runner(simulator_of(args.build)).test(test_module="test_top", hdl_toplevel="harness", hdl_toplevel_lang="verilog", build_dir=str(Path(args.build).resolve()),
                       test_dir=str(out), testcase=args.test, results_xml=str(results),
                       extra_env=environment, log_file=str(out / "sim.log"), seed=args.seed)
     except Exception as error:  # the simulator crashed or exited early

@@ -1,0 +1,256 @@
+# Board around the top level
+
+import os
+import sys
+from pathlib import Path
+
+import cocotb
+from cocotb.clock import Clock
+from cocotb.triggers import Lock, RisingEdge, Timer
+from cocotb.utils import get_sim_time
+
+from host import CheckFailure, Host
+from model import ROOT
+
+sys.path.insert(0, str(ROOT / "tb" / "models"))
+
+REF_PERIOD_PS = 40_000
+USB_PERIOD_PS = 10_000
+RX_PERIOD_PS = 8_000
+
+# Host-port registers
+IDENTITY = 0x0000
+SCRATCH = 0x0008
+RESET_CONTROL = 0x0010
+RESET_STATUS = 0x0014
+CLOCK_STATUS = 0x0018
+TIMEOUTS = 0x0024
+IDENTITY_VALUE = 0x4446_4C00
+
+STATUS_OK = 0x00
+STATUS_NOT_DECODED = 0x01
+STATUS_IN_RESET = 0x02
+STATUS_CLOCK_STOPPED = 0x03
+STATUS_TIMEOUT = 0x04
+
+# Trace unit
+TRACE_CONTROL = 0x2000
+TRACE_MASK = 0x2008
+TRACE_PRE = 0x200C
+TRACE_POST = 0x2010
+
+# Register, value and length in microseconds of a shortened partial-block timer
+PARTIAL_TIMEOUT = None
+
+DOMAINS = {"core": 0, "mem": 1, "tx": 2, "rx": 3, "usb": 4}
+
+# A writable register in each domain, with the bits that read back
+PROBES = {
+    "usb": (SCRATCH, 0xFFFF_FFFF),
+    "core": (0x2004, 0x00FF_FFFF),
+    "mem": None,
+    "tx": None,
+    "rx": None,
+}
+
+
+OP_READ = 0x01
+OP_WRITE = 0x02
+REPLY = 0x80
+
+
+def ppm_period(nominal_ps, ppm):
+    return round(nominal_ps * (1.0 + ppm * 1e-6))
+
+
+class RegisterPort:
+    """Register commands through the FIFO bridge, one at a time"""
+
+    def __init__(self, bridge, clk, log, limit_ns=60_000):
+        self.bridge = bridge
+        self.clk = clk
+        self.log = log
+        self.limit_ns = limit_ns
+        self.tag = 0
+        self.lost = 0
+        self.lock = Lock()
+
+    async def command(self, opcode, address, data=None):
+        """(status, data) of one command, or (None, 0) when no reply comes"""
+        async with self.lock:
+            self.tag = (self.tag + 1) & 0xFF
+            words = [opcode << 24 | self.tag << 16 | address & 0xFFFF]
+            if data is not None:
+                words.append(data)
+            self.bridge.send(words)
+            deadline = get_sim_time("ns") + self.limit_ns
+            while len(self.bridge.from_fpga) < 2:
+                if get_sim_time("ns") > deadline:
+                    self.lost += 1
+                    self.bridge.to_fpga.clear()
+                    self.bridge.take(len(self.bridge.from_fpga))
+                    self.log.info("board: no reply to command 0x%08X", words[0])
+                    return None, 0
+                await RisingEdge(self.clk)
+            header, value = self.bridge.take(2)
+            if header >> 24 != opcode | REPLY or header >> 16 & 0xFF != self.tag:
+                raise CheckFailure(f"reply 0x{header:08X} 0x{value:08X} to command 0x{words[0]:08X}")
+            return header >> 8 & 0xFF, value
+
+
+class Board:
+    """Clocks, reset pin, PHY and FIFO-bridge models, and register access"""
+
+    def __init__(self, dut, ref_ppm=20.0, usb_ppm=-60.0, rx_ppm=45.0):
+        self.dut = dut
+        self.log = dut._log
+        self.netlist = os.environ.get("TOP_TB_NETLIST") == "1"
+        self.ref_ppm = ref_ppm
+        self.usb_ppm = usb_ppm
+        self.rx_ppm = rx_ppm
+        self.phy = None
+        self.bridge = None
+        self.host = None
+        self.expected_sdram_errors = 0
+
+    # Power-up
+    async def start(self, link=True, phy=True):
+        dut = self.dut
+        dut.reset_n.value = 0
+        dut.usb_gpio.value = 0
+        dut.phy_int_n.value = 1
+        dut.phy_mdio_drive.value = 0
+        dut.phy_mdio_out.value = 0
+        Clock(dut.clk_ref, ppm_period(REF_PERIOD_PS, self.ref_ppm), "ps").start()
+
+        from fifo_bridge import FifoBridge
+        self.bridge = FifoBridge(dut.usb_clk, dut.usb_data_bus, dut.usb_data_drive, dut.usb_data_oe,
+                                 dut.usb_be_bus, dut.usb_be_drive, dut.usb_be_oe, dut.usb_txe_n,
+                                 dut.usb_rxf_n, dut.usb_wr_n, dut.usb_rd_n, dut.usb_oe_n,
+                                 period_ns=ppm_period(USB_PERIOD_PS, self.usb_ppm) / 1000)
+        self.bridge.start()
+        self.registers = RegisterPort(self.bridge, dut.usb_clk, self.log)
+        if phy:
+            from phy import PhyModel
+            self.phy = PhyModel(dut, period_ps=ppm_period(RX_PERIOD_PS, self.rx_ppm))
+            await self.phy.start()
+        else:
+            dut.rgmii_rxd.value = 0
+            dut.rgmii_rx_ctl.value = 0
+            Clock(dut.rgmii_rxc, ppm_period(RX_PERIOD_PS, self.rx_ppm), "ps").start()
+
+        self.log.info("board: ref %+.0f ppm, usb %+.0f ppm, rx %+.0f ppm",
+                      self.ref_ppm, self.usb_ppm, self.rx_ppm)
+        await Timer(2, "us")
+        dut.reset_n.value = 1
+        await self.wait_registers()
+        await self.wait_domains(limit_us=600)
+        self.log.info("board: every domain out of reset at %.1f us", get_sim_time("us"))
+
+        self.host = Host(self.phy, self.log)
+        if link and phy:
+            self.host.start()
+        return self
+
+    # Registers
+    async def read(self, address):
+        """(status, data) of a register read through the FIFO bridge"""
+        return await self.registers.command(OP_READ, address)
+
+    async def write(self, address, data):
+        status, _ = await self.registers.command(OP_WRITE, address, data)
+        return status
+
+    async def read_ok(self, address):
+        status, data = await self.read(address)
+        if status != STATUS_OK:
+            raise CheckFailure(f"read of 0x{address:04X} answered status {status}, data 0x{data:08X}")
+        return data
+
+    async def wait_registers(self, limit_us=200):
+        start = get_sim_time("us")
+        while get_sim_time("us") - start < limit_us:
+            await Timer(5, "us")
+            status, data = await self.read(IDENTITY)
+            if status == STATUS_OK and data == IDENTITY_VALUE:
+                self.log.info("board: identity 0x%08X read at %.1f us", data, get_sim_time("us"))
+                return
+        raise CheckFailure(f"identity register not readable within {limit_us} us")
+
+    async def wait_domains(self, limit_us, mask=0x1F):
+        start = get_sim_time("us")
+        while True:
+            status, data = await self.read(RESET_STATUS)
+            if status == STATUS_OK and data & mask == 0:
+                return data
+            if get_sim_time("us") - start > limit_us:
+                raise CheckFailure(f"reset status 0x{data:02X} after {limit_us} us")
+            await Timer(2, "us")
+
+    async def reset_domain(self, domain):
+        """Start the fixed-length reset pulse of one domain"""
+        self.log.info("board: reset of %s requested at %.1f us", domain, get_sim_time("us"))
+        status = await self.write(RESET_CONTROL, 1 << DOMAINS[domain])
+        if domain != "usb" and status != STATUS_OK:
+            raise CheckFailure(f"reset control write answered status {status}")
+
+    async def access_after_reset(self, domain, pattern, limit_us=100):
+        """Write the domain's probe register back to back until the write is taken.
+
+        Returns the statuses seen, oldest first. Every answer must be an
+        in-reset error or OK, never a timeout, and the value must read back.
+        """
+        address, mask = PROBES[domain]
+        statuses = []
+        start = get_sim_time("us")
+        while get_sim_time("us") - start < limit_us:
+            status = await self.write(address, pattern)
+            statuses.append(status)
+            if status == STATUS_OK and STATUS_IN_RESET in statuses:
+                break
+            if status not in (STATUS_OK, STATUS_IN_RESET):
+                raise CheckFailure(f"{domain} probe write answered status {status}")
+        else:
+            raise CheckFailure(f"{domain} never seen in reset and then out of it: {statuses[-8:]}")
+        value = await self.read_ok(address)
+        if value & mask != pattern & mask:
+            raise CheckFailure(f"{domain} probe 0x{address:04X} reads 0x{value:08X}, wrote 0x{pattern:08X}")
+        self.log.info("board: %s probe taken after %d in-reset answers at %.1f us", domain,
+                      statuses.count(STATUS_IN_RESET), get_sim_time("us"))
+        return statuses
+
+    # Unit settings
+    async def shorten_partial_timeout(self):
+        """Shorten the partial-block timer, return its length in microseconds"""
+        if PARTIAL_TIMEOUT is None:
+            raise CheckFailure("no documented way to shorten the partial-block timer")
+        address, value, microseconds = PARTIAL_TIMEOUT
+        if await self.write(address, value) != STATUS_OK:
+            raise CheckFailure(f"partial-block timer write to 0x{address:04X} refused")
+        return microseconds
+
+    async def start_trace_capture(self):
+        """Arm a trace capture that triggers at once and keeps writing"""
+        for address, value in ((TRACE_MASK, 0), (TRACE_PRE, 0), (TRACE_POST, 0x00FF_FFFF), (TRACE_CONTROL, 1)):
+            if await self.write(address, value) != STATUS_OK:
+                raise CheckFailure(f"trace register 0x{address:04X} refused a write")
+        self.log.info("board: trace capture armed")
+
+    # SDRAM model checks
+    def sdram_errors(self):
+        return int(self.dut.sdram_errors.value)
+
+    def check_sdram(self):
+        errors = self.sdram_errors()
+        if errors != self.expected_sdram_errors:
+            raise CheckFailure(f"SDRAM model flagged {errors} illegal commands")
+
+    async def finish(self):
+        self.host.check()
+        self.check_sdram()
+        if self.bridge.errors:
+            raise CheckFailure(f"FIFO bridge model saw {len(self.bridge.errors)} protocol errors, "
+                               f"first: {self.bridge.errors[0]}")
+        self.log.info("board: %d blocks checked, %d SDRAM commands, no model errors at %.1f us",
+                      len(self.host.checked), int(self.dut.sdram_commands.value), get_sim_time("us"))
+        self.host.stop()

@@ -1,0 +1,429 @@
+# Top-level tests
+
+import cocotb
+from cocotb.triggers import Timer
+from cocotb.utils import get_sim_time
+
+from board import DOMAINS, STATUS_IN_RESET, Board, RESET_STATUS
+from host import CheckFailure, fr
+from model import case_blocks, compress
+
+LIMIT_MS = 20
+
+
+def basic_blocks():
+    """Short blocks of every kind, the longest first so that all lanes fill"""
+    return (case_blocks("ci_repeat_2k.bin")
+            + case_blocks("ci_mix_4k.bin")
+            + case_blocks("ci_records_1k.bin")
+            + case_blocks("ci_random_300.bin")
+            + case_blocks("ci_text_100.bin")
+            + case_blocks("edge_block_end.bin")[-2:]
+            + case_blocks("edge_block_1.bin", count=2)
+            + case_blocks("edge_block_2.bin", count=1))
+
+
+def frame_count(length):
+    return len(fr.block_frames(length))
+
+
+def last_frame_offset(length):
+    return fr.block_frames(length)[-1][0]
+
+
+def mangle_once(select, change):
+    """Send mangle hook that changes the first frame that select() accepts"""
+    state = {"done": False}
+
+    def hook(frame, wire):
+        if state["done"] or not select(frame.header):
+            return wire
+        state["done"] = True
+        return change(frame, wire)
+
+    hook.state = state
+    return hook
+
+
+def with_bad_fcs(frame, wire):
+    body = bytearray(wire[:-4])
+    body[-1] ^= 0x5A
+    return bytes(body) + wire[-4:]
+
+
+def truncated(frame, wire):
+    body = wire[:14 + fr.HEADER.size + len(frame.payload) // 2]
+    return body + fr.fcs(body)
+
+
+def rebuilt(**fields):
+    def change(frame, wire):
+        header = frame.header.with_fields(**fields(frame.header))
+        return fr.build(fr.Frame(frame.destination, frame.source, header, frame.payload))
+    return change
+
+
+async def expect_abort(board, code, since_ns, limit_us=400):
+    header = await board.host.wait_frame(fr.TYPE_STATUS, limit_us, after_ns=since_ns,
+                                         match=lambda h: h.code == code)
+    board.log.info("test: abort code %d (%s), stream %d, last committed block %d", header.code,
+                   fr.ABORT_NAMES.get(header.code, "?"), header.stream, header.block)
+    return header
+
+
+async def check_full_credit(board, limit_us=1300):
+    """After the prototype drains, a credit frame must give back the whole ring"""
+    host = board.host
+    start = get_sim_time("ns")
+    await host.wait_frame(fr.TYPE_CREDIT, limit_us, after_ns=start)
+    await Timer(5, "us")
+    available = host.session.credit_available
+    if available != fr.RING_UNITS:
+        raise CheckFailure(f"credit available {available} units, whole ring is {fr.RING_UNITS}")
+    board.log.info("test: whole ring of %d units back in credit", available)
+
+
+# Normal operation
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def basic(dut):
+    board = await Board(dut).start()
+    board.host.submit_all(basic_blocks())
+    await board.host.wait_done(limit_us=4000)
+    await board.finish()
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def stalls(dut):
+    board = await Board(dut).start()
+    host = board.host
+    host.ack_delay_ns = 30_000
+    host.frame_gap_ns = 3_000
+    host.submit_all(basic_blocks() + case_blocks("ci_mix_4k.bin"))
+
+    # Pause credit use in bursts while output waits for late acknowledges
+    async def pauses():
+        while True:
+            await Timer(25, "us")
+            host.hold(True)
+            await Timer(40, "us")
+            host.hold(False)
+
+    pause_task = cocotb.start_soon(pauses())
+    await host.wait_done(limit_us=6000)
+    pause_task.cancel()
+    host.hold(False)
+    await board.finish()
+
+
+# Input errors
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def bad_fcs_last_frame(dut):
+    board = await Board(dut).start()
+    host = board.host
+    blocks = [case_blocks("ci_repeat_2k.bin")[0], case_blocks("ci_records_1k.bin")[0],
+              case_blocks("edge_codes.bin", count=1, length=4000)[0]]
+    numbers = host.submit_all(blocks)
+    last = numbers[-1]
+    host.send_mangle = mangle_once(
+        lambda h: h.block == last and h.offset == last_frame_offset(h.length), with_bad_fcs)
+    start = get_sim_time("ns")
+    header = await expect_abort(board, 1, start)
+    if header.block != numbers[-2]:
+        raise CheckFailure(f"status names block {header.block} as last committed, expected {numbers[-2]}")
+    await host.wait_done(limit_us=3000)
+    await board.finish()
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def stalled_partial_block(dut):
+    board = await Board(dut).start()
+    host = board.host
+    timeout_us = await board.shorten_partial_timeout()
+    numbers = host.submit_all([case_blocks("edge_codes.bin", count=1, length=4000)[0],
+                               case_blocks("ci_text_100.bin")[0]])
+
+    # Stop the host after the first frame of a three-frame block
+    def stop_after_first(frame, wire):
+        host.hold(True)
+        return wire
+
+    host.send_mangle = mangle_once(lambda h: h.block == numbers[0] and h.offset == 0, stop_after_first)
+    start = get_sim_time("ns")
+    await expect_abort(board, 6, start, limit_us=timeout_us * 1.2 + 200)
+    elapsed = (get_sim_time("ns") - start) / 1000
+    if elapsed < timeout_us:
+        raise CheckFailure(f"partial block aborted after {elapsed:.0f} us, timer is {timeout_us} us")
+    host.hold(False)
+    await host.wait_done(limit_us=3000)
+    await board.finish()
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def truncated_frame(dut):
+    board = await Board(dut).start()
+    host = board.host
+    numbers = host.submit_all([case_blocks("edge_codes.bin", count=1, length=3000)[0],
+                               case_blocks("ci_random_300.bin")[0]])
+    host.send_mangle = mangle_once(lambda h: h.block == numbers[0] and h.offset == fr.PAYLOAD_MAX, truncated)
+    await expect_abort(board, 2, get_sim_time("ns"))
+    await host.wait_done(limit_us=3000)
+    await board.finish()
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def out_of_sequence_frame(dut):
+    board = await Board(dut).start()
+    host = board.host
+    length = 4000
+    numbers = host.submit_all([case_blocks("edge_codes.bin", count=1, length=length)[0],
+                               case_blocks("ci_text_100.bin")[0]])
+
+    # Skip one sequence number in the first stream
+    host.send_mangle = mangle_once(lambda h: h.block == numbers[0] and h.offset == fr.PAYLOAD_MAX,
+                                   rebuilt(lambda h: {"sequence": h.sequence + 1}))
+    await expect_abort(board, 3, get_sim_time("ns"))
+
+    # Then send a frame of the next stream at the wrong offset
+    host.send_mangle = mangle_once(lambda h: h.stream == 1 and h.block == numbers[0] and h.offset == fr.PAYLOAD_MAX,
+                                   rebuilt(lambda h: {"offset": 2 * fr.PAYLOAD_MAX}))
+    await expect_abort(board, 5, get_sim_time("ns"))
+    await host.wait_done(limit_us=3000)
+    await board.finish()
+
+
+# Link loss in the middle of a long block
+@cocotb.test(timeout_time=40, timeout_unit="ms")
+async def link_loss_frame20(dut):
+    board = await Board(dut).start()
+    host = board.host
+    long_block = case_blocks("rate_text.bin", count=1)[0]
+    if frame_count(len(long_block)) != 45:
+        raise CheckFailure(f"long block takes {frame_count(len(long_block))} frames")
+    numbers = host.submit_all([case_blocks("ci_text_100.bin")[0], long_block])
+    loss = {}
+
+    # Drop the link a few microseconds into frame 20
+    async def drop():
+        await Timer(4, "us")
+        loss["start"] = get_sim_time("ns")
+        await board.phy.link_down()
+        await Timer(60, "us")
+        await board.phy.link_up()
+
+    def frame_20(frame, wire):
+        cocotb.start_soon(drop())
+        return wire
+
+    host.send_mangle = mangle_once(lambda h: h.block == numbers[1] and h.offset == 19 * fr.PAYLOAD_MAX, frame_20)
+    header = await expect_abort(board, 7, get_sim_time("ns"), limit_us=2000)
+    if header.block != numbers[0]:
+        raise CheckFailure(f"status names block {header.block} as last committed, expected {numbers[0]}")
+
+    # New stream, then the credit must come back whole
+    host.submit_all(case_blocks("ci_mix_4k.bin"))
+    await host.wait_done(limit_us=8000)
+    await check_full_credit(board)
+    await board.finish()
+
+
+# Domain resets in mid-traffic
+async def domain_reset_midtraffic(dut, domain):
+    board = await Board(dut).start()
+    host = board.host
+    host.submit_all(basic_blocks() + case_blocks("ci_mix_4k.bin"))
+    while len(host.checked) < 3:
+        await Timer(2, "us")
+
+    # Reset while blocks are in every stage, then access the domain at once
+    await board.reset_domain(domain)
+    await board.access_after_reset(domain, 0x00A5_C35A ^ DOMAINS[domain])
+    await host.wait_done(limit_us=6000)
+    await board.finish()
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def reset_core_midtraffic(dut):
+    await domain_reset_midtraffic(dut, "core")
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def reset_mem_midtraffic(dut):
+    await domain_reset_midtraffic(dut, "mem")
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def reset_tx_midtraffic(dut):
+    await domain_reset_midtraffic(dut, "tx")
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def reset_rx_midtraffic(dut):
+    await domain_reset_midtraffic(dut, "rx")
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def reset_usb_midtraffic(dut):
+    await domain_reset_midtraffic(dut, "usb")
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def core_reset_between_blocks(dut):
+    board = await Board(dut).start()
+    host = board.host
+    blocks = basic_blocks()[:6]
+    host.submit_all(blocks)
+    await host.wait_done(limit_us=3000)
+
+    # The same blocks again meet the buckets that the first pass left
+    await board.reset_domain("core")
+    await board.wait_domains(limit_us=100)
+    host.submit_all(blocks)
+    await host.wait_done(limit_us=3000)
+    await board.finish()
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def core_reset_register_access(dut):
+    board = await Board(dut).start()
+    host = board.host
+    host.submit_all(basic_blocks())
+    while len(host.checked) < 2:
+        await Timer(2, "us")
+
+    # The reset register must answer while core goes down
+    await board.reset_domain("core")
+    status, data = await board.read(RESET_STATUS)
+    if status != 0 or not data & 1 << DOMAINS["core"]:
+        raise CheckFailure(f"reset status read gave status {status}, data 0x{data:02X}, core not in reset")
+
+    # A core access in reset gets the error word, then the first access after it works
+    address = 0x2004
+    status, data = await board.read(address)
+    if status != STATUS_IN_RESET or data & 0xFFFF_0000 != 0xDEAD_0000:
+        raise CheckFailure(f"core read in reset gave status {status}, data 0x{data:08X}")
+    await board.access_after_reset("core", 0x0012_3456)
+    await board.wait_domains(limit_us=50)
+    await host.wait_done(limit_us=4000)
+    await board.finish()
+
+
+# Credit and output recovery
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def credit_frame_lost(dut):
+    board = await Board(dut).start(link=False)
+    host = board.host
+    drops = []
+
+    # Lose every status frame and the first credit frame of each stream
+    def lose_first(frame):
+        header = frame.header
+        if header.type == fr.TYPE_CREDIT and header.stream in [stream for stream, _ in drops]:
+            return False
+        if header.type == fr.TYPE_CREDIT:
+            drops.append((header.stream, get_sim_time("ns")))
+            return True
+        return header.type == fr.TYPE_STATUS
+
+    host.receive_drop = lose_first
+    host.start()
+    host.submit_all(case_blocks("ci_mix_4k.bin"))
+    await host.wait_done(limit_us=3000)
+    lost_at = drops[0][1]
+    first_grant = next(when for when, header, _ in host.received if header is not None
+                       and header.type == fr.TYPE_CREDIT and when > lost_at)
+    gap = (first_grant - lost_at) / 1000
+    board.log.info("test: credit repeated %.0f us after the lost one", gap)
+    if gap > 1100:
+        raise CheckFailure(f"credit repeated only after {gap:.0f} us")
+
+    # Again after an abort, with both the status and the first credit frame lost
+    numbers = host.submit_all([case_blocks("edge_codes.bin", count=1, length=3000)[0]])
+    host.send_mangle = mangle_once(lambda h: h.block == numbers[0] and h.offset == fr.PAYLOAD_MAX, with_bad_fcs)
+    await host.wait_done(limit_us=4000)
+    if len(drops) < 2:
+        raise CheckFailure(f"only {len(drops)} credit frames were lost on purpose")
+    await board.finish()
+
+
+@cocotb.test(timeout_time=40, timeout_unit="ms")
+async def abort_credit_restart(dut):
+    board = await Board(dut).start()
+    host = board.host
+    rounds = 4
+    for round_index in range(rounds):
+        numbers = host.submit_all([case_blocks("edge_codes.bin", count=8, length=4000)[round_index],
+                                   case_blocks("ci_text_100.bin")[0]])
+        host.send_mangle = mangle_once(lambda h, n=numbers[0]: h.block == n and h.offset == fr.PAYLOAD_MAX,
+                                       with_bad_fcs)
+        header = await expect_abort(board, 1, get_sim_time("ns"))
+
+        # A frame of the old stream is dropped without another abort
+        stale = fr.Header(fr.TYPE_INPUT, 0, header.stream - 1, 1, numbers[0], fr.PAYLOAD_MAX, 4000, 0,
+                          fr.PAYLOAD_MAX)
+        await host.send_raw(fr.build(fr.Frame(fr.DEVICE_MAC, host.session.host_mac, stale,
+                                              bytes(fr.PAYLOAD_MAX))))
+        await host.wait_done(limit_us=3000)
+        await check_full_credit(board)
+        if host.session.stream != round_index + 1:
+            raise CheckFailure(f"stream {host.session.stream} after {round_index + 1} aborts")
+    await board.finish()
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def output_resend_after_link(dut):
+    board = await Board(dut).start()
+    host = board.host
+    host.submit_all(case_blocks("ci_mix_4k.bin") + case_blocks("ci_repeat_2k.bin") + case_blocks("ci_records_1k.bin"))
+    while host.session.pending_input():
+        await Timer(1, "us")
+
+    # Keep the link down while the lanes finish the blocks
+    await Timer(5, "us")
+    down = get_sim_time("ns")
+    await board.phy.link_down()
+    await Timer(150, "us")
+    up = get_sim_time("ns")
+    await board.phy.link_up()
+    sent_while_down = [header for when, header, _ in host.received if down + 2_000 < when < up]
+    if sent_while_down:
+        raise CheckFailure(f"{len(sent_while_down)} frames sent while the link was down")
+    await host.wait_done(limit_us=4000)
+    await board.finish()
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def slot_write_before_read(dut):
+    board = await Board(dut).start()
+    host = board.host
+
+    # Load the SDRAM with a trace capture and incompressible input around one-burst blocks
+    await board.start_trace_capture()
+    large = case_blocks("rate_random.bin", count=4, length=8192)
+    tiny = [block[:size] for block, size in zip(case_blocks("ci_text_100.bin") * 4, (5, 20, 1, 48))]
+    for block in tiny:
+        if len(compress(block)) > 64:
+            raise CheckFailure(f"a {len(block)}-byte block does not fit one burst")
+    for big, small in zip(large, tiny):
+        host.submit_all([big, small])
+    await host.wait_done(limit_us=6000)
+    await board.finish()
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def drifting_clocks(dut):
+    board = await Board(dut, ref_ppm=30.0, usb_ppm=-80.0, rx_ppm=-100.0).start()
+    host = board.host
+    host.submit_all(basic_blocks() + basic_blocks())
+
+    # Sweep the receive clock across its range while blocks arrive
+    async def sweep():
+        ppm = -100.0
+        while True:
+            await Timer(20, "us")
+            ppm = ppm + 10.0 if ppm < 100.0 else -100.0
+            board.phy.set_ppm(ppm)
+
+    sweep_task = cocotb.start_soon(sweep())
+    await host.wait_done(limit_us=8000)
+    sweep_task.cancel()
+    await board.finish()
