@@ -44,11 +44,14 @@ PARTIAL_TIMEOUT = None
 
 DOMAINS = {"core": 0, "mem": 1, "tx": 2, "rx": 3, "usb": 4}
 
+# Register-bus target port of the probe in each domain, and its clock in the top level
+TARGET_PORTS = {"core": (1, "clk_core"), "mem": (2, "clk_mem125"), "tx": (3, "clk_mem125"), "rx": (4, "clk_rx")}
+
 # A writable register in each domain, with the bits that read back
 PROBES = {
+    "mem": (0x3040, 0x00FF_FFFF),
     "usb": (SCRATCH, 0xFFFF_FFFF),
     "core": (0x2004, 0x00FF_FFFF),
-    "mem": None,
     "tx": None,
     "rx": None,
 }
@@ -112,6 +115,8 @@ class Board:
         self.bridge = None
         self.host = None
         self.expected_sdram_errors = 0
+        self.target_watch = None
+        self.first_access_cycles = {}
 
     # Power-up
     async def start(self, link=True, phy=True):
@@ -187,9 +192,43 @@ class Board:
                 raise CheckFailure(f"reset status 0x{data:02X} after {limit_us} us")
             await Timer(2, "us")
 
+    async def watch_target(self, domain):
+        """Cycles of the target clock from reset release to the first accepted request.
+
+        The port must accept nothing while its domain is in reset. Returns
+        None when the top level does not have the target port nets.
+        """
+        index, clock_name = TARGET_PORTS[domain]
+        try:
+            top = self.dut.u_top
+            clock = getattr(top, clock_name)
+            valid, ready, reset_n = top.target_req_valid, top.target_req_ready, top.target_rst_n
+        except AttributeError:
+            return None
+
+        def bit(signal):
+            text = str(signal.value)
+            return text[len(text) - 1 - index]
+
+        def accepted():
+            return bit(valid) == "1" and bit(ready) == "1"
+
+        while bit(reset_n) != "0":
+            await RisingEdge(clock)
+        while bit(reset_n) != "1":
+            if accepted():
+                raise CheckFailure(f"{domain} target port accepted a request in reset")
+            await RisingEdge(clock)
+        cycles = 1
+        while not accepted():
+            await RisingEdge(clock)
+            cycles += 1
+        return cycles
+
     async def reset_domain(self, domain):
         """Start the fixed-length reset pulse of one domain"""
         self.log.info("board: reset of %s requested at %.1f us", domain, get_sim_time("us"))
+        self.target_watch = cocotb.start_soon(self.watch_target(domain)) if domain in TARGET_PORTS else None
         status = await self.write(RESET_CONTROL, 1 << DOMAINS[domain])
         if domain != "usb" and status != STATUS_OK:
             raise CheckFailure(f"reset control write answered status {status}")
@@ -217,6 +256,14 @@ class Board:
             raise CheckFailure(f"{domain} probe 0x{address:04X} reads 0x{value:08X}, wrote 0x{pattern:08X}")
         self.log.info("board: %s probe taken after %d in-reset answers at %.1f us", domain,
                       statuses.count(STATUS_IN_RESET), get_sim_time("us"))
+        if self.target_watch is not None:
+            cycles = await self.target_watch
+            if cycles is None:
+                self.log.info("board: %s target port not visible, first-cycle timing not measured", domain)
+            else:
+                self.log.info("board: first %s request reached its port in cycle %d after reset release",
+                              domain, cycles)
+            self.first_access_cycles[domain] = cycles
         return statuses
 
     # Unit settings

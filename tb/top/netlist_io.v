@@ -4,8 +4,8 @@
 `default_nettype none
 
 // Replaces the yosys model, whose test of T against Z stops the Verilator
-// build. It behaves the same for a driven T, and every other cell of the
-// netlist still comes from cells_sim.v.
+// build. It behaves the same for a driven T. The logic cells of the netlist
+// still come from cells_sim.v.
 module TRELLIS_IO #(
     parameter DIR = "INPUT"
 ) (

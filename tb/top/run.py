@@ -100,6 +100,7 @@ def build(args):
         sources.append(str(Path(args.netlist).resolve()))
         sources.append(str(netlist_primitives(out / "primitives.v")))
         sources.append(str(TB / "netlist_io.v"))
+        sources.append(str(ROOT / BLOCK_RAM))
         flags += ["-DNETLIST", "-I" + str(YOSYS_ECP5), "-v", str(YOSYS_ECP5 / "cells_sim.v")]
     else:
         for library in RTL_LIBRARIES:

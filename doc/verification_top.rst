@@ -1,0 +1,272 @@
+Top-Level Testbench
+===================
+
+The top-level testbench runs the real ``dfl_top`` with its PLL, resets, MAC,
+SDRAM controller, engine, trace unit and USB FIFO bridge. It is written from
+:doc:`specification`, :doc:`interface` and :doc:`design_review`, and it sees
+the design only at the pins of ``dfl_top`` and at the register bus. The host
+side is the project's own host tool (``host/dflhost``), so the testbench
+speaks the same framing as a host on the board.
+
+Testbench design
+----------------
+
+``tb/top/harness.v`` instantiates ``dfl_top`` together with the SDRAM model
+(``tb/models/sdram_model.v``), which checks every command against the
+timing of the assumed SDRAM part and counts illegal ones. The harness splits
+the bidirectional FIFO-bridge and MDIO pins into a drive value, an enable
+and the resolved net, so that the Python models can drive them. Everything
+else is driven from Python with cocotb:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Model
+     - File
+     - Role
+   * - PHY
+     - ``tb/models/phy.py``
+     - RGMII receive clock and data, transmit capture, link loss, clock
+       stop and frame corruption
+   * - FIFO bridge
+     - ``tb/models/fifo_bridge.py``
+     - 100 MHz bridge clock, 32-bit FIFO handshake and its protocol checks
+   * - Host
+     - ``tb/top/host.py``
+     - host session of ``dflhost``: input frames against credit, output,
+       credit and status frames, acknowledges, and the scoreboard
+   * - Board
+     - ``tb/top/board.py``
+     - oscillator, reset pin, register commands through the bridge, domain
+       resets, SDRAM model checks
+
+The clocks are independent. Each has its own frequency offset, and the
+receive clock drifts during the ``drifting_clocks`` test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Nominal
+     - Offset in every test
+     - Source
+   * - ``clk_ref``
+     - 25 MHz
+     - +20 ppm (+30 ppm in ``drifting_clocks``)
+     - board
+   * - ``usb_clk``
+     - 100 MHz
+     - -60 ppm (-80 ppm in ``drifting_clocks``)
+     - FIFO-bridge model
+   * - ``rgmii_rxc``
+     - 125 MHz
+     - +45 ppm, swept from -100 to +100 ppm in ``drifting_clocks``
+     - PHY model
+
+The core, ``mem125`` and transmit clocks come from the simulation model of
+the PLL and follow the oscillator's offset.
+
+Scoreboard
+~~~~~~~~~~
+
+Before a block is sent, the host computes its expected stream with the
+bit-exact model (``dflc compress``, see :doc:`model`). Every output frame is
+checked as it arrives: the compressed length must equal the model's and the
+original length must equal the block's. When a block is complete, its bytes
+must equal the model's stream bit for bit, and the stream is inflated with
+Python's ``zlib`` (raw Deflate, ``wbits=-15``) and compared with the input.
+The block status must be 0. A test fails if any block is wrong, if any block
+is still outstanding when its time runs out, if the SDRAM model flagged an
+illegal command, or if the FIFO-bridge model saw a protocol error.
+
+Register access
+~~~~~~~~~~~~~~~
+
+Register commands go through the FIFO-bridge model as 32-bit words. A
+command word holds the opcode in bits 31 to 24 (1 read, 2 write), a tag in
+bits 23 to 16 and the register address in bits 15 to 0. A write command is
+followed by its data word. The reply is a header word with the opcode plus
+0x80, the same tag and the status in bits 15 to 8, then the data word. The
+testbench sends one command at a time and treats a reply that does not come
+within 60 us as lost, which only a ``usb`` reset may cause.
+
+Simulation settings
+~~~~~~~~~~~~~~~~~~~
+
+A few timers are shortened so that the tests finish in reasonable time. The
+RTL defaults are not changed. The values are set as top-level parameters by
+the harness, and the netlist test synthesizes ``dfl_top`` with the same
+values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Default
+     - Testbench
+     - Effect
+   * - ``STABLE_CYCLES``
+     - 25,000 (1 ms)
+     - 2,500 (100 us)
+     - time the receive clock must run before ``rx`` leaves reset
+   * - ``LOSS_CYCLES``
+     - 250 (10 us)
+     - 250
+     - receive clock loss watchdog
+   * - partial-block timer
+     - 100 ms
+     - see `Known gaps`_
+     - abort of a partial block that gets no frame
+
+Running the tests
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Command
+     - Runs
+   * - ``make top-tb-short``
+     - ``basic``, ``stalls``, ``bad_fcs_last_frame``,
+       ``reset_core_midtraffic`` and ``core_reset_register_access``, two at a
+       time (CI)
+   * - ``make top-tb-full``
+     - every test below
+   * - ``make top-coverage``
+     - every test in a Verilator build with line coverage, then the line
+       coverage of every RTL module against the 90 % target
+   * - ``make netlist-smoke``
+     - ``basic`` on the synthesized netlist
+   * - ``make four-state``
+     - the Icarus check that no output of ``dfl_top`` is unknown after reset
+
+Each test runs in its own simulator process. The runner prints a line when a
+test starts and one when it ends, with its wall time and simulated time, and
+ends with a line ``N passed, M failed``. It exits with a non-zero status if a
+test fails, is killed at its time limit, or is not found. Builds go to
+``build/top_tb``, and each test leaves its log in
+``build/top_tb/results_<set>/<test>/sim.log``. You can run a single test
+with::
+
+    python3 tb/top/run.py run --build build/top_tb/verilator --tests basic
+
+Tests
+-----
+
+Every test starts with the reset pin, waits until the identity register
+answers and every domain is out of reset, then runs its traffic on short
+blocks from ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Test
+     - What it does and what must happen
+     - Covers
+   * - ``basic``
+     - Eleven blocks of 1 to 2,000 bytes (repeats, mixed, records,
+       incompressible, text, block-end copies, one- and two-byte blocks),
+       the longest first so that all four lanes are busy. Every block must
+       match the model.
+     -
+   * - ``stalls``
+     - The ``basic`` blocks and three more, with acknowledges delayed by
+       30 us, 3 us between input frames, and the host stopping its credit use
+       for 40 us out of every 65 us.
+     -
+   * - ``bad_fcs_last_frame``
+     - The last frame of the last block has a bad FCS. A status frame with
+       code 1 must name the block before it as the last committed, and the
+       host's new stream must complete every block.
+     - R5
+   * - ``stalled_partial_block``
+     - The host stops after the first frame of a three-frame block. A status
+       frame with code 6 must come no earlier than the partial-block timer,
+       and every block must complete afterwards.
+     - R5
+   * - ``truncated_frame``
+     - A frame with half its payload and a good FCS. Status code 2, then
+       recovery.
+     -
+   * - ``out_of_sequence_frame``
+     - A skipped sequence number (status code 3), then in the next stream a
+       frame at the wrong offset (status code 5), then recovery.
+     -
+   * - ``link_loss_frame20``
+     - The link drops 4 us into frame 20 of a 45-frame block (65,536 bytes)
+       and returns 60 us later. The status frame (code 7) must name the block
+       before it. The host then resends the block in a new stream, every
+       output must match the model, and once everything is acknowledged a
+       credit frame must give back the whole input ring (524,288 units).
+     - R3
+   * - ``reset_core_midtraffic``, ``reset_mem_midtraffic``,
+       ``reset_tx_midtraffic``, ``reset_rx_midtraffic``,
+       ``reset_usb_midtraffic``
+     - After three blocks are back, one domain is reset through the reset
+       control register. The testbench then writes a register of that domain
+       back to back until the write is taken and reads it back. Every answer
+       must be an in-reset error or a success, never a timeout. All blocks
+       must complete afterwards, and the SDRAM model must have flagged no
+       command.
+     - R4, S2
+   * - ``core_reset_between_blocks``
+     - Six blocks, a core reset once all are back, then the same six blocks
+       again, so that a bucket epoch that survived the reset would give
+       different tokens.
+     - R2
+   * - ``core_reset_register_access``
+     - A core reset in mid-traffic. The reset status register must show
+       core in reset, a core register read in reset must get the error word
+       (0xDEAD0000 plus the target number), and the first access after the
+       reset must be taken.
+     - R8
+   * - ``credit_frame_lost``
+     - The host loses the first credit frame and must get another within
+       1.1 ms. Then an abort in which the host loses the status frame and the
+       first credit frame of the new stream. Every block must complete.
+     - S4
+   * - ``abort_credit_restart``
+     - Four aborts by bad FCS. After each, a frame of the old stream is sent
+       and must be dropped without another abort, every block must complete,
+       and a credit frame must give back the whole ring.
+     - S5
+   * - ``output_resend_after_link``
+     - Once all input is sent, the link is down for 150 us while the lanes
+       finish. No frame may be sent while the link is down, and every block
+       must arrive after it returns.
+     - S3
+   * - ``slot_write_before_read``
+     - A trace capture keeps the SDRAM busy while 8 KB incompressible blocks
+       alternate with blocks of 1 to 48 bytes whose output is one burst. A
+       slot read before its write would return the previous contents and
+       fail the comparison.
+     - S1
+   * - ``drifting_clocks``
+     - The ``basic`` blocks twice while the receive clock steps from -100 to
+       +100 ppm in 10 ppm steps every 20 us.
+     -
+   * - ``formal_replay``
+     - Each counterexample file in ``tests/cases/formal``, replayed as frames.
+     -
+
+Measured first access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host port refuses an access while the target domain is in reset, so an
+access from the host can reach a target port only some cycles after the
+release. The testbench watches the target port of the probe register and
+reports the cycle of the first accepted request after the release, and it
+fails if the port accepts a request while its domain is in reset.
+
+Results
+-------
+
+No full run has been recorded yet.
+
+Known gaps
+----------
+
+No gaps have been recorded yet.
