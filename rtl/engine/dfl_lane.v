@@ -78,17 +78,24 @@ module dfl_lane #(
     wire [14:0] oldest_a = (look_base < select_word) ? look_base : select_word;
     wire [14:0] oldest = (oldest_a < wr_issue) ? oldest_a : wr_issue;
     wire [14:0] buffered = in_count - oldest;
+    reg         buffer_room;
 
-    assign in_ready = busy && !start && (in_count < word_total) && (buffered < 15'd512);
+    assign in_ready = busy && !start && buffer_room;
     wire   in_take = in_valid && in_ready;
 
+    // Judge room a cycle early with one word of margin, since at most one beat arrives per cycle
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             in_count <= 15'd0;
-        else if (start)
+            buffer_room <= 1'b0;
+        end else if (start) begin
             in_count <= 15'd0;
-        else if (in_take)
-            in_count <= in_count + 15'd1;
+            buffer_room <= 1'b0;
+        end else begin
+            if (in_take)
+                in_count <= in_count + 15'd1;
+            buffer_room <= (in_count + {14'd0, in_take} < word_total) && (buffered < 15'd511);
+        end
     end
 
     // The lookahead has the read port first, then the extension, then the writer
@@ -170,6 +177,7 @@ module dfl_lane #(
     wire [63:0]  sel_words;
     wire [8:0]   sel_cap;
     wire [14:0]  sel_need;
+    wire         sel_first_ready;
     wire         token_ok;
 
     wire         rd_en;
@@ -196,7 +204,7 @@ module dfl_lane #(
         .sel_front(sel_front), .sel_extending(sel_extending), .sel_origin(sel_origin),
         .sel_done(sel_done), .sel_first_even(sel_first_even), .sel_first_odd(sel_first_odd),
         .sel_rotate(sel_rotate), .sel_parity(sel_parity), .sel_words(sel_words), .sel_cap(sel_cap),
-        .sel_need(sel_need),
+        .sel_need(sel_need), .sel_first_ready(sel_first_ready),
         .write_slot(write_slot), .look_busy(look_req), .words_done(words_done), .token_ok(token_ok),
         .rd_en(rd_en), .rd_even_addr(rd_even_addr), .rd_odd_addr(rd_odd_addr),
         .cur_req(cur_req), .cur_addr(cur_addr),
@@ -235,6 +243,7 @@ module dfl_lane #(
         .sel_origin(sel_origin), .sel_done(sel_done), .sel_first_even(sel_first_even),
         .sel_first_odd(sel_first_odd), .sel_rotate(sel_rotate), .sel_parity(sel_parity),
         .sel_words(sel_words), .sel_cap(sel_cap), .sel_need(sel_need),
+        .sel_first_ready(sel_first_ready), .words_done(words_done),
         .finish(finish), .tok_push(tok_push), .tok_kind(push_kind), .tok_lit(push_lit), .tok_len(push_len),
         .tok_dist(push_dist)
     );

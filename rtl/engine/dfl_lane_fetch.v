@@ -28,6 +28,7 @@ module dfl_lane_fetch #(
     input  wire [63:0]   sel_words,
     input  wire [8:0]    sel_cap,
     input  wire [14:0]   sel_need,
+    input  wire          sel_first_ready,
 
     input  wire          write_slot,
     input  wire          look_busy,
@@ -104,7 +105,10 @@ module dfl_lane_fetch #(
     reg  [9:0]  ext_odd [0:7];
     reg  [7:0]  ext_parity;
     reg  [9:0]  ext_left;
+    reg         ext_left_ok;
     reg  [14:0] ext_need;
+    reg         ext_words_ok;
+    reg         first_words_ok;
     wire [6:0]  step = ext_issued + 7'd1;
     wire        step_started = (ext_issued != 7'd0);
     wire [9:0]  left = step_started ? ext_left : {1'b0, sel_cap} - 10'd4;
@@ -112,7 +116,13 @@ module dfl_lane_fetch #(
     wire        interleave = (sel_done < BURST_AFTER);
     wire        step_ok = interleave ? (ext_issued == sel_done) : (ext_issued < sel_done + 7'd4);
 
-    wire ext_ok = sel_extending && step_ok && !left[9] && (left != 10'd0) && (words_done >= need) &&
+    // Readiness of the next window comes from registers. The window after an
+    // issue needs one more word, so the flag is taken one word ahead, and the
+    // first window uses the selector's own check or a check a cycle late.
+    wire words_ok = step_started ? ext_words_ok : (sel_first_ready || first_words_ok);
+    wire left_ok = !step_started || ext_left_ok;
+
+    wire ext_ok = sel_extending && step_ok && left_ok && words_ok &&
                   (!step_started || !look_busy) && !write_slot && token_ok;
 
     // First windows go between extension windows only while one is in flight
@@ -159,7 +169,10 @@ module dfl_lane_fetch #(
             head_bytes_ok <= 1'b0;
             ext_issued <= 7'd0;
             ext_left <= 10'd0;
+            ext_left_ok <= 1'b0;
             ext_need <= 15'd0;
+            ext_words_ok <= 1'b0;
+            first_words_ok <= 1'b0;
             recent_ext <= 3'd0;
             op_valid <= 1'b0;
         end else if (start) begin
@@ -180,12 +193,15 @@ module dfl_lane_fetch #(
             end
             count <= count + {4'd0, push} - {4'd0, pop};
             head_bytes_ok <= (words_done >= head_need);
+            ext_words_ok <= (words_done > need) || (need == word_total && words_done == word_total);
+            first_words_ok <= sel_extending && (words_done >= sel_need);
 
             if (!sel_extending) begin
                 ext_issued <= 7'd0;
             end else if (issue_ext) begin
                 ext_issued <= step;
                 ext_left <= left - 10'd4;
+                ext_left_ok <= (left > 10'd4);
                 ext_need <= (need < word_total) ? need + 15'd1 : word_total;
             end
 

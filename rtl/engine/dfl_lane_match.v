@@ -40,6 +40,8 @@ module dfl_lane_match (
     output reg  [63:0]   sel_words,
     output reg  [8:0]    sel_cap,
     output reg  [14:0]   sel_need,
+    output reg           sel_first_ready,
+    input  wire [14:0]   words_done,
 
     output wire          finish,
     output reg           tok_push,
@@ -325,6 +327,7 @@ module dfl_lane_match (
             sel_words <= {f3_word2, f3_word1};
             sel_cap <= f3_cap;
             sel_need <= (need_first < word_total) ? need_first : word_total;
+            sel_first_ready <= (words_done >= need_first) || (words_done == word_total);
         end
     end
 

@@ -58,7 +58,8 @@ static bool read_tokens(const char *path, std::vector<Token> &tokens)
 int main(int argc, char **argv)
 {
     if (argc < 4) {
-        fprintf(stderr, "usage: lane_smoke DATA BLOCK TOKENS [stall PERCENT] [seed N] [limit CYCLES]\n");
+        fprintf(stderr, "usage: lane_smoke DATA BLOCK TOKENS [stall PERCENT] [seed N] [limit CYCLES]"
+                        " [reset BLOCK] [cut BLOCK]\n");
         return 2;
     }
     const char *data_path = argv[1];
@@ -67,10 +68,14 @@ int main(int argc, char **argv)
     int stall = 0;
     unsigned seed = 1;
     long long limit = 0;
+    long reset_before = -1;
+    long cut_block = -1;
     for (int i = 4; i + 1 < argc; i += 2) {
         if (!strcmp(argv[i], "stall")) stall = atoi(argv[i + 1]);
         else if (!strcmp(argv[i], "seed")) seed = strtoul(argv[i + 1], nullptr, 0);
         else if (!strcmp(argv[i], "limit")) limit = atoll(argv[i + 1]);
+        else if (!strcmp(argv[i], "reset")) reset_before = atol(argv[i + 1]);
+        else if (!strcmp(argv[i], "cut")) cut_block = atol(argv[i + 1]);
     }
 
     std::ifstream data_file(data_path, std::ios::binary);
@@ -128,6 +133,17 @@ int main(int argc, char **argv)
     long long last_eob = -1;
     long long sweep_cycles = -1;
     size_t blocks_done = 0;
+    size_t block_first_token = 0;
+    long long block_taken_at = -1;
+    auto pulse_reset = [&](const char *why) {
+        printf("lane_smoke: core reset %s at cycle %lld\n", why, cycle);
+        lane->rst_n = 0;
+        lane->blk_valid = 0;
+        lane->in_valid = 0;
+        lane->tok_ready = 0;
+        for (int i = 0; i < 3; i++) tick();
+        lane->rst_n = 1;
+    };
 
     printf("lane_smoke: %s, %zu bytes in %zu blocks of %ld, stall %d%%\n", data_path, data.size(), blocks, block, stall);
     while (blocks_done < blocks) {
@@ -135,6 +151,19 @@ int main(int argc, char **argv)
             fprintf(stderr, "lane_smoke: FAIL time-out after %lld cycles in block %zu, %zu of %zu tokens\n",
                     cycle, blocks_done, token_index, expected.size());
             return 1;
+        }
+
+        // Reset between blocks, or cut a block short and send it again
+        if (!block_sent && (long)block_index == reset_before) {
+            reset_before = -1;
+            pulse_reset("between blocks");
+        }
+        if (block_sent && (long)block_index - 1 == cut_block && cycle - block_taken_at == 300) {
+            cut_block = -1;
+            pulse_reset("in mid-block");
+            block_index--;
+            block_sent = false;
+            token_index = block_first_token;
         }
 
         // Offer the block, its beats and token readiness before the edge
@@ -171,6 +200,8 @@ int main(int argc, char **argv)
         if (block_take) {
             block_sent = true;
             block_index++;
+            block_first_token = token_index;
+            block_taken_at = cycle;
         }
         if (beat_take) {
             if (first_beat < 0) first_beat = cycle - 1;

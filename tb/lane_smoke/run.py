@@ -135,6 +135,8 @@ def main():
             runs.append((lane, name, block, ["stall", "30", "seed", "3", "+dfl_sram_seed=77"], False))
     for name, block in (("ci_repeat_2k.bin", 200), ("ci_mix_4k.bin", 256)):
         runs.append((wrap, name, block, [], False))
+    runs.append((lane, "ci_records_1k.bin", 256, ["reset", "2"], False))
+    runs.append((lane, "ci_repeat_2k.bin", 500, ["cut", "1", "stall", "10"], False))
 
     for binary, name, block, extra, rated in runs:
         data = os.path.join(CASES, name)
