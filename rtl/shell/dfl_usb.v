@@ -3,7 +3,7 @@
 `default_nettype none
 
 module dfl_usb #(
-    parameter DATA_DELAY = 40,
+    parameter DATA_DELAY = 80,
     parameter TIMEOUT_CYCLES = 1024
 ) (
     input  wire         clk,

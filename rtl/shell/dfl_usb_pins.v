@@ -3,7 +3,7 @@
 `default_nettype none
 
 module dfl_usb_pins #(
-    parameter DATA_DELAY = 40
+    parameter DATA_DELAY = 80
 ) (
     input  wire        clk,
     input  wire        park,
@@ -67,9 +67,15 @@ module dfl_usb_pins #(
     OFS1P3JX rd_out (.D(rd_n), .SP(1'b1), .SCLK(clk), .PD(park), .Q(usb_rd_n));
     OFS1P3JX oe_out (.D(oe_n), .SP(1'b1), .SCLK(clk), .PD(park), .Q(usb_oe_n));
 
-    // Flags read as not ready while parked
-    IFS1P3JX txe_in (.D(usb_txe_n), .SP(1'b1), .SCLK(clk), .PD(park), .Q(txe_n));
-    IFS1P3JX rxf_in (.D(usb_rxf_n), .SP(1'b1), .SCLK(clk), .PD(park), .Q(rxf_n));
+    // Flags read as not ready while parked, delayed like the data
+    wire txe_delayed;
+    wire rxf_delayed;
+
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DATA_DELAY)) txe_delay (.A(usb_txe_n), .Z(txe_delayed));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DATA_DELAY)) rxf_delay (.A(usb_rxf_n), .Z(rxf_delayed));
+
+    IFS1P3JX txe_in (.D(txe_delayed), .SP(1'b1), .SCLK(clk), .PD(park), .Q(txe_n));
+    IFS1P3JX rxf_in (.D(rxf_delayed), .SP(1'b1), .SCLK(clk), .PD(park), .Q(rxf_n));
 
 endmodule
 

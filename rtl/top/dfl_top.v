@@ -5,7 +5,7 @@
 module dfl_top #(
     parameter LOSS_CYCLES = 250,
     parameter STABLE_CYCLES = 25000,
-    parameter USB_DATA_DELAY = 40
+    parameter USB_DATA_DELAY = 80
 ) (
     input  wire        clk_ref,
     input  wire        reset_n,
@@ -393,14 +393,14 @@ module dfl_top #(
     reg [5:0] led_q;
     reg       phy_reset_q;
     reg       usb_reset_q;
-    reg [8:0] blink;
+    reg [9:0] blink;
     reg       tick_last;
 
     initial begin
         led_q = 6'd0;
         phy_reset_q = 1'b0;
         usb_reset_q = 1'b0;
-        blink = 9'd0;
+        blink = 10'd0;
         tick_last = 1'b0;
     end
 
@@ -408,7 +408,7 @@ module dfl_top #(
         tick_last <= millisecond_toggle;
         if (tick_last != millisecond_toggle)
             blink <= blink + 1'b1;
-        led_q <= {blink[8], !hold[RX], !hold[CORE], usb_stable, rx_stable, pll_locked};
+        led_q <= {blink[9], !hold[RX], !hold[CORE], usb_stable, rx_stable, pll_locked};
         phy_reset_q <= !ref_rst;
         usb_reset_q <= !ref_rst;
     end

@@ -1,0 +1,305 @@
+Clock and Reset Plan
+====================
+
+The prototype has five clock domains and six reset domains. The 25 MHz
+oscillator feeds one PLL, which makes the core clock, the SDRAM and transmit
+clock and the two forwarded clocks. The PHY receive clock and the bridge clock
+come from outside. Every reset is sequenced in the ``ref`` domain by
+``dfl_reset`` and applied in each domain by its own ``dfl_reset_sync``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Net
+     - Frequency
+     - Source
+     - Users
+   * - ``ref``
+     - ``clk_ref``
+     - 25 MHz
+     - oscillator on LLC_GPLL0T_IN
+     - PLL, reset sequencer, clock-loss watchdogs, LEDs, real-time ticks
+   * - ``core``
+     - ``clk_core``
+     - 50 MHz
+     - PLL CLKOS3
+     - engine, trace front end, register targets 1 and 2
+   * - ``mem125``
+     - ``clk_mem125``
+     - 125 MHz
+     - PLL CLKOP, also the PLL feedback
+     - SDRAM controller and arbiter, trace writer, MAC transmit
+   * - ``sdram_clk``
+     - ``clk_sdram``
+     - 125 MHz, shifted
+     - PLL CLKOS
+     - the two SDRAM clock pins, through ODDRX1F only
+   * - ``txc``
+     - ``clk_txc``
+     - 125 MHz, 90 degrees late
+     - PLL CLKOS2
+     - the RGMII TXC pin, through ODDRX1F only
+   * - ``rx``
+     - ``rgmii_rxc``
+     - 125 MHz (25 and 2.5 MHz at the lower speeds)
+     - PHY, on PCLKT3_0
+     - MAC receive
+   * - ``usb``
+     - ``usb_clk``
+     - 100 MHz
+     - bridge chip, on PCLKT0_0
+     - USB bridge and register-bus host port
+
+The LPF gives every clock its ``FREQUENCY``. The two forwarded clocks drive
+only ODDRX1F cells, so nextpnr reports that they have no interior paths.
+
+PLL settings
+~~~~~~~~~~~~
+
+``dfl_pll`` holds one EHXPLLL. With CLKI_DIV 1 and CLKFB_DIV 5 and the feedback
+taken from CLKOP, the PLL locks CLKOP to 5 x 25 = 125 MHz. CLKOP_DIV is 4, so
+the VCO runs at 500 MHz, inside the 400 to 800 MHz range of the device. Each
+output divides the VCO, and one CPHASE step is one VCO period (2 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Divider
+     - CPHASE
+     - Frequency
+     - Phase against ``mem125``
+   * - CLKOP
+     - 4
+     - 3
+     - 125 MHz
+     - 0
+   * - CLKOS
+     - 4
+     - ``SDRAM_CPHASE``, 5 by default
+     - 125 MHz
+     - 4 ns (180 degrees) by default
+   * - CLKOS2
+     - 4
+     - 4
+     - 125 MHz
+     - 2 ns (90 degrees)
+   * - CLKOS3
+     - 10
+     - 9
+     - 50 MHz
+     - 0
+
+The SDRAM clock shift belongs to the SDRAM read-capture budget and is set
+through the ``SDRAM_CPHASE`` and ``SDRAM_FPHASE`` parameters of ``dfl_pll``
+(FPHASE steps are one eighth of a VCO period, 0.25 ns). The default of 180
+degrees stands until the SDRAM document states the shift it needs.
+
+Crossings
+~~~~~~~~~
+
+Every crossing between two clock nets is treated as asynchronous, even between
+two PLL outputs, because nextpnr's ``set_false_path`` has no effect and a
+synchronous crossing would need its own proof. nextpnr times each clock alone
+and only reports the worst path of each pair of clocks.
+``flow/cdc_report.py`` therefore finds every crossing in the synthesized
+netlist and checks it against these rules:
+
+- A flop whose output name ends in ``_cdc_meta`` is the first flop of a
+  synchronizer. Its data input must come straight from a flop of the other
+  domain, with no logic between them.
+- A flop whose output name ends in ``_cdc_data``, or whose enable comes only
+  from its own domain, captures a word that the other side holds still.
+- A flop with an asynchronous reset may take that reset from another domain.
+- A flop that reads LUT RAM written in another domain belongs to a FIFO whose
+  pointers cross in Gray code.
+- Any other crossing is an error.
+
+Each crossing is also bounded: its routed delay must be below the shorter of
+the two clock periods. Paths through logic count 0.4 ns for each LUT, on top of
+the routed net delays. Reset nets that nextpnr puts on the global network have
+no routed figure in the report and are listed as untimed.
+
+.. list-table:: Crossings of the shell
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Mechanism
+     - Module
+   * - pins
+     - ``ref``
+     - reset pin, PLL lock
+     - two-flop synchronizer
+     - ``dfl_reset``
+   * - ``ref``
+     - every other domain
+     - reset hold
+     - two-flop synchronizer, then park and reset flops
+     - ``dfl_reset_sync``
+   * - ``ref``
+     - every other domain
+     - clock stopped
+     - asynchronous set of the same four flops
+     - ``dfl_reset_sync``
+   * - ``rx``, ``usb``
+     - ``ref``
+     - bit 3 of a free-running divider
+     - two-flop synchronizer and edge detector
+     - ``dfl_clock_watchdog``
+   * - ``usb``
+     - ``ref``
+     - reset request toggles
+     - two-flop synchronizer and edge detector
+     - ``dfl_reset``
+   * - ``ref``
+     - ``usb``
+     - reset, clock and PLL status, loss toggles
+     - two-flop synchronizers, each from a flop
+     - ``dfl_regbus_host``
+   * - pins
+     - ``usb``
+     - bridge GPIO
+     - two-flop synchronizer
+     - ``dfl_regbus_host``
+   * - ``usb``
+     - ``core``, ``mem``, ``tx``, ``rx``
+     - register requests and responses
+     - ``dfl_cdc_handshake`` with a tag, one per target
+     - ``dfl_regbus_host``
+   * - ``rx``, ``core``, ``usb``
+     - ``mem``
+     - spool requests, write data, read data
+     - ``dfl_cdc_fifo``
+     - ``dfl_spool_port``
+   * - ``mem``
+     - ``rx``, ``core``, ``usb``
+     - write acknowledges
+     - ``dfl_cdc_gray`` count
+     - ``dfl_spool_port``
+   * - ``core``
+     - ``mem``
+     - trace records
+     - ``dfl_cdc_fifo``
+     - ``dfl_trace_unit``
+   * - ``mem``
+     - ``core``
+     - records written
+     - ``dfl_cdc_gray`` count
+     - ``dfl_trace_unit``
+
+The MAC and the engine bring their own crossings (ring pointers in Gray code,
+the 1 ms tick) when they enter the top level. The run records list every
+crossing bit with its routed delay.
+
+Resets
+------
+
+Each clock has its own reset domain, and ``mem125`` carries two: ``mem`` for the
+SDRAM controller and trace writer, ``tx`` for the MAC transmit side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Clock
+     - Held in reset while
+     - Asserted without its clock while
+   * - ``ref``
+     - ``clk_ref``
+     - the reset pin is low, and 255 cycles (10.2 us) after it rises or after
+       configuration
+     - never
+   * - ``core``, ``mem``, ``tx``
+     - ``clk_core``, ``clk_mem125``
+     - ``ref`` is in reset, the PLL is not locked or has been locked for less
+       than 250 cycles of ``ref`` (10 us), or a reset pulse runs
+     - the PLL is not locked
+   * - ``rx``
+     - ``rgmii_rxc``
+     - ``ref`` is in reset, the receive clock has run for less than 1 ms
+       without a gap, or a reset pulse runs
+     - the receive clock has had no edge for 10 us
+   * - ``usb``
+     - ``usb_clk``
+     - ``ref`` is in reset, the bridge clock has run for less than 1 ms
+       without a gap, or a reset pulse runs
+     - the bridge clock has had no edge for 10 us
+
+A loss of PLL lock resets ``core``, ``mem`` and ``tx``. It leaves ``rx`` and
+``usb`` running, because their clocks come from outside and the register bus
+must keep answering so that you can read the PLL status. This narrows the
+plan's rule that lock loss resets every domain but ``ref``.
+
+Reset sequence
+~~~~~~~~~~~~~~
+
+``dfl_reset`` runs on ``ref``, which always runs. For each domain it forms two
+registered signals:
+
+- ``hold``, the domain must be in reset,
+- ``stopped``, the domain's clock does not run.
+
+``stopped`` implies ``hold``, and ``hold`` outlasts ``stopped`` by the lock or
+stability wait. ``dfl_reset_sync`` passes ``hold`` through two flops on the
+domain clock, then one flop that gives ``park`` and one more that gives
+``rst_n``. Pin registers go to their idle state on ``park``, one cycle before
+the logic behind them is reset, and they leave it one cycle before the logic.
+``stopped`` sets all four flops at once. Because ``hold`` is still asserted
+when ``stopped`` ends, the flops stay set whatever the recovery time, and the
+release is synchronous.
+
+A write to ``RESET_CONTROL`` toggles a request flop in the ``usb`` domain. The
+``ref`` domain detects the toggle and holds the domain for a pulse of 64
+cycles of ``ref`` (2.56 us). A second request during the pulse restarts it.
+No register bit holds a reset, so a domain can never lock itself out.
+
+Crossing FIFOs and handshakes take both resets. Each resets both of its sides
+whenever either side is in reset and holds both sides not ready until both
+have left reset.
+
+Clock-loss watchdogs
+~~~~~~~~~~~~~~~~~~~~
+
+``dfl_clock_watchdog`` divides the watched clock by 16 in a free-running
+counter that has no reset, since the reset of its domain waits for the
+watchdog. ``ref`` samples bit 3 of the counter through two flops. Each level
+of that bit lasts at least 8 cycles of the watched clock, so ``ref`` sees
+every level twice for any clock up to 160 MHz. At the slowest receive clock
+(2.5 MHz) the bit changes every 3.2 us, well inside the 10 us loss limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter of ``dfl_top``
+     - Value
+     - Meaning
+   * - ``LOSS_CYCLES``
+     - 250
+     - cycles of ``ref`` without an edge before the clock is lost (10 us)
+   * - ``STABLE_CYCLES``
+     - 25,000
+     - cycles of ``ref`` with edges before the clock is stable (1 ms)
+
+Testbenches may shorten ``STABLE_CYCLES``. The smoke test uses 500.
+
+Real-time ticks
+~~~~~~~~~~~~~~~
+
+``dfl_clock_ticks`` toggles one signal every microsecond and another every
+millisecond, counted in ``ref``. A domain that needs real time, such as the
+MAC's 100 ms partial-block timer at 10 Mb/s, takes a toggle through a
+synchronizer and an edge detector.
+
+Board outputs
+~~~~~~~~~~~~~
+
+The PHY and the bridge chip are held in reset (``phy_reset_n`` and
+``usb_reset_n`` low) while ``ref`` is in reset. The LEDs show, from ``led[0]``:
+PLL locked, receive clock stable, bridge clock stable, ``core`` out of reset,
+``rx`` out of reset and a 1 Hz blink.
