@@ -83,13 +83,10 @@ illegal command, or if the FIFO-bridge model saw a protocol error.
 Register access
 ~~~~~~~~~~~~~~~
 
-Register commands go through the FIFO-bridge model as 32-bit words. A
-command word holds the opcode in bits 31 to 24 (1 read, 2 write), a tag in
-bits 23 to 16 and the register address in bits 15 to 0. A write command is
-followed by its data word. The reply is a header word with the opcode plus
-0x80, the same tag and the status in bits 15 to 8, then the data word. The
-testbench sends one command at a time and treats a reply that does not come
-within 60 us as lost, which only a ``usb`` reset may cause.
+Register commands go through the FIFO-bridge model in the command format of
+:doc:`spec/usb`, one command at a time. A reply that does not come within
+20 us counts as lost, which only a ``usb`` reset may cause, and the testbench
+then finds its place again with echo commands as that document describes.
 
 Simulation settings
 ~~~~~~~~~~~~~~~~~~~

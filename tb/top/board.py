@@ -57,6 +57,7 @@ PROBES = {
 }
 
 
+OP_ECHO = 0x00
 OP_READ = 0x01
 OP_WRITE = 0x02
 REPLY = 0x80
@@ -69,7 +70,7 @@ def ppm_period(nominal_ps, ppm):
 class RegisterPort:
     """Register commands through the FIFO bridge, one at a time"""
 
-    def __init__(self, bridge, clk, log, limit_ns=60_000):
+    def __init__(self, bridge, clk, log, limit_ns=20_000):
         self.bridge = bridge
         self.clk = clk
         self.log = log
@@ -86,19 +87,42 @@ class RegisterPort:
             if data is not None:
                 words.append(data)
             self.bridge.send(words)
-            deadline = get_sim_time("ns") + self.limit_ns
-            while len(self.bridge.from_fpga) < 2:
-                if get_sim_time("ns") > deadline:
-                    self.lost += 1
-                    self.bridge.to_fpga.clear()
-                    self.bridge.take(len(self.bridge.from_fpga))
-                    self.log.info("board: no reply to command 0x%08X", words[0])
-                    return None, 0
-                await RisingEdge(self.clk)
+            if not await self._wait_words(2):
+                self.lost += 1
+                self.log.info("board: no reply to command 0x%08X, resynchronizing", words[0])
+                await self._resync()
+                return None, 0
             header, value = self.bridge.take(2)
             if header >> 24 != opcode | REPLY or header >> 16 & 0xFF != self.tag:
                 raise CheckFailure(f"reply 0x{header:08X} 0x{value:08X} to command 0x{words[0]:08X}")
             return header >> 8 & 0xFF, value
+
+    async def _wait_words(self, count):
+        deadline = get_sim_time("ns") + self.limit_ns
+        while len(self.bridge.from_fpga) < count:
+            if get_sim_time("ns") > deadline:
+                return False
+            await RisingEdge(self.clk)
+        return True
+
+    async def _resync(self, attempts=8):
+        """Send echo commands until one comes back with its own tag and field"""
+        self.bridge.to_fpga.clear()
+        for attempt in range(attempts):
+            self.tag = (self.tag + 1) & 0xFF
+            field = 0x5A00 | attempt
+            self.bridge.send([OP_ECHO << 24 | self.tag << 16 | field])
+            deadline = get_sim_time("ns") + self.limit_ns
+            while get_sim_time("ns") < deadline:
+                if await self._wait_words(2):
+                    words = self.bridge.from_fpga
+                    if words[0] == (OP_ECHO | REPLY) << 24 | self.tag << 16 and words[1] == field:
+                        self.bridge.take(2)
+                        return
+                    self.bridge.take(1)
+                else:
+                    break
+        raise CheckFailure(f"no echo reply after {attempts} attempts")
 
 
 class Board:
@@ -242,20 +266,22 @@ class Board:
         address, mask = PROBES[domain]
         statuses = []
         start = get_sim_time("us")
+        # A usb reset loses the command in flight instead of answering it
+        refused = (None,) if domain == "usb" else (STATUS_IN_RESET,)
         while get_sim_time("us") - start < limit_us:
             status = await self.write(address, pattern)
             statuses.append(status)
-            if status == STATUS_OK and STATUS_IN_RESET in statuses:
+            if status == STATUS_OK and refused[0] in statuses:
                 break
-            if status not in (STATUS_OK, STATUS_IN_RESET):
+            if status != STATUS_OK and status not in refused:
                 raise CheckFailure(f"{domain} probe write answered status {status}")
         else:
             raise CheckFailure(f"{domain} never seen in reset and then out of it: {statuses[-8:]}")
         value = await self.read_ok(address)
         if value & mask != pattern & mask:
             raise CheckFailure(f"{domain} probe 0x{address:04X} reads 0x{value:08X}, wrote 0x{pattern:08X}")
-        self.log.info("board: %s probe taken after %d in-reset answers at %.1f us", domain,
-                      statuses.count(STATUS_IN_RESET), get_sim_time("us"))
+        self.log.info("board: %s probe taken after %d refused writes at %.1f us", domain,
+                      statuses.count(refused[0]), get_sim_time("us"))
         if self.target_watch is not None:
             cycles = await self.target_watch
             if cycles is None:
