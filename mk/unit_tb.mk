@@ -5,8 +5,9 @@ UNIT_TB_RUN := python3 tb/unit/run_unit.py
 UNIT_TB_COMMON := $(wildcard rtl/engine/*.v) tb/unit/tb_unit.sv tb/unit/run_unit.py
 UNIT_TB_BUILDS := $(foreach view,asic fpga,$(view)_lane $(view)_encoder $(view)_lane_epoch2)
 UNIT_TB_SIMULATORS := $(foreach name,$(UNIT_TB_BUILDS),$(UNIT_TB)/$(name)/simulator)
+UNIT_TB_ICARUS := $(foreach view,asic fpga,$(UNIT_TB)/$(view)_lane_icarus/simulator $(UNIT_TB)/$(view)_encoder_icarus/simulator)
 
-.PHONY: unit-tb-build unit-tb-short unit-tb-full lane-rate unit-tb-faults
+.PHONY: unit-tb-build unit-tb-short unit-tb-full unit-tb-icarus lane-rate unit-tb-faults
 
 $(eval $(call stamp,unit-tb-asic,$(UNIT_TB_COMMON) $(wildcard rtl/wrappers/asic/*.v),verilator asic))
 $(eval $(call stamp,unit-tb-fpga,$(UNIT_TB_COMMON) $(wildcard rtl/wrappers/fpga/*.v) tb/unit/dp16kd_model.v,verilator fpga))
@@ -19,6 +20,12 @@ $(UNIT_TB)/asic_%/simulator: $(BUILD)/stamps/unit-tb-asic.sha
 $(UNIT_TB)/fpga_%/simulator: $(BUILD)/stamps/unit-tb-fpga.sha
 	$(UNIT_TB_RUN) build --view fpga $(call unit_tb_kind,$*) --out $(@D)
 
+$(UNIT_TB)/asic_%_icarus/simulator: $(BUILD)/stamps/unit-tb-asic.sha
+	$(UNIT_TB_RUN) build --view asic $(call unit_tb_kind,$*) --simulator icarus --out $(@D)
+
+$(UNIT_TB)/fpga_%_icarus/simulator: $(BUILD)/stamps/unit-tb-fpga.sha
+	$(UNIT_TB_RUN) build --view fpga $(call unit_tb_kind,$*) --simulator icarus --out $(@D)
+
 unit-tb-build: $(UNIT_TB_SIMULATORS)
 
 unit-tb-short: $(DFLC) $(UNIT_TB_SIMULATORS)
@@ -26,6 +33,9 @@ unit-tb-short: $(DFLC) $(UNIT_TB_SIMULATORS)
 
 unit-tb-full: $(DFLC) $(UNIT_TB_SIMULATORS)
 	$(UNIT_TB_RUN) full --build $(UNIT_TB) --dflc $(DFLC)
+
+unit-tb-icarus: $(DFLC) $(UNIT_TB_ICARUS)
+	$(UNIT_TB_RUN) icarus --build $(UNIT_TB) --dflc $(DFLC)
 
 lane-rate: $(DFLC) $(UNIT_TB)/asic_lane/simulator $(UNIT_TB)/fpga_lane/simulator
 	$(UNIT_TB_RUN) rate --build $(UNIT_TB) --dflc $(DFLC) --record $(UNIT_TB)/lane_rate_table.rst

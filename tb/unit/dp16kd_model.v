@@ -102,8 +102,11 @@ module DP16KD (
     reg [319:0] slice;
 
     initial begin
-        if ((DATA_WIDTH_A != 9 && DATA_WIDTH_A != 18) || (DATA_WIDTH_B != 9 && DATA_WIDTH_B != 18))
-            $fatal(1, "DP16KD model: only 9- and 18-bit ports are modelled (%m)");
+        if (DATA_WIDTH_A == 36 ? DATA_WIDTH_B != 18 && DATA_WIDTH_B != 36
+                               : (DATA_WIDTH_A != 9 && DATA_WIDTH_A != 18) || (DATA_WIDTH_B != 9 && DATA_WIDTH_B != 18))
+            $fatal(1, "DP16KD model: widths %0d and %0d are not modelled (%m)", DATA_WIDTH_A, DATA_WIDTH_B);
+        if (DATA_WIDTH_A == 36 && REGMODE_A != REGMODE_B)
+            $fatal(1, "DP16KD model: a 36-bit RAM needs one REGMODE on both ports (%m)");
         if (RESETMODE != "SYNC")
             $fatal(1, "DP16KD model: only RESETMODE SYNC is modelled (%m)");
         for (index = 0; index < 1024; index = index + 1) begin
@@ -129,49 +132,94 @@ module DP16KD (
         end
     end
 
-    // Last access of each port, for the collision check
-    reg [9:0] last_word [0:1];
-    reg [1:0] last_read = 2'b00;
-    reg [1:0] last_write = 2'b00;
-
     genvar port;
     generate
-        for (port = 0; port < 2; port = port + 1) begin : ports
-            localparam integer WIDTH = port == 0 ? DATA_WIDTH_A : DATA_WIDTH_B;
-            localparam OUTREG = port == 0 ? REGMODE_A == "OUTREG" : REGMODE_B == "OUTREG";
-            localparam THROUGH = port == 0 ? WRITEMODE_A == "WRITETHROUGH" : WRITEMODE_B == "WRITETHROUGH";
-            localparam BEFORE = port == 0 ? WRITEMODE_A == "READBEFOREWRITE" : WRITEMODE_B == "READBEFOREWRITE";
+        if (DATA_WIDTH_A == 36) begin : pseudo_dual
+            // Port A writes 36 bits (DIB high, DIA low) with byte enables on ADA3 to ADA0, port B reads
+            wire [9:0] write_unit = {address[0][13:5], 1'b0};
+            wire [3:0] write_bytes = address[0][3:0];
+            wire write = clock_enable[0] && select[0] && write_bytes != 4'd0;
+            wire [9:0] read_unit = DATA_WIDTH_B == 36 ? {address[1][13:5], 1'b0} : address[1][13:4];
+            reg [8:0] last_write_word;
+            reg [8:0] last_read_word;
+            reg last_write = 1'b0;
+            reg last_read = 1'b0;
+            reg [35:0] latch = 36'd0;
+            reg [35:0] register = 36'd0;
+            wire [35:0] shown = REGMODE_B == "OUTREG" ? register : latch;
 
-            wire [9:0] word = word_of(address[port]);
-            wire [17:0] written = merge(WIDTH, memory[word], data_in[port], lanes_of(WIDTH, address[port]));
-            wire collided = last_read[port] && last_write[1 - port] && last_word[0] == last_word[1];
-            reg [17:0] latch = 18'd0;
-            reg [17:0] register = 18'd0;
+            assign data_out[0] = DATA_WIDTH_B == 36 ? shown[17:0] : 18'd0;
+            assign data_out[1] = DATA_WIDTH_B == 36 ? shown[35:18] : shown[17:0];
 
-            assign data_out[port] = OUTREG ? register : latch;
-
-            always @(posedge clock[port]) begin
-                if (reset[port]) begin
-                    latch <= 18'd0;
-                    register <= 18'd0;
-                end else begin
-                    // A read that met a write of the other port to its word returns X
-                    if (output_enable[port])
-                        register <= collided ? 18'bx : latch;
-                    if (clock_enable[port] && select[port]) begin
-                        if (write_enable[port])
-                            memory[word] <= written;
-                        if (!write_enable[port] || BEFORE)
-                            latch <= view(WIDTH, memory[word], address[port]);
-                        else if (THROUGH)
-                            latch <= view(WIDTH, written, address[port]);
-                    end
+            // Write X while WEA is low, because Yosys ties WEA high in this mode and its effect is not documented
+            always @(posedge clock[0]) begin
+                if (write) begin
+                    memory[write_unit] <= merge(18, memory[write_unit], write_enable[0] ? data_in[0] : 18'bx,
+                                                write_bytes[1:0]);
+                    memory[write_unit + 1] <= merge(18, memory[write_unit + 1], write_enable[0] ? data_in[1] : 18'bx,
+                                                    write_bytes[3:2]);
                 end
-                last_word[port] <= word;
-                last_read[port] <= clock_enable[port] && select[port] && !write_enable[port];
-                last_write[port] <= clock_enable[port] && select[port] && write_enable[port];
-                if (port == 0 && last_write == 2'b11 && last_word[0] == last_word[1])
-                    memory[last_word[0]] <= 18'bx;
+                last_write_word <= address[0][13:5];
+                last_write <= write;
+            end
+
+            always @(posedge clock[1]) begin
+                if (reset[1]) begin
+                    latch <= 36'd0;
+                    register <= 36'd0;
+                end else begin
+                    if (output_enable[1])
+                        register <= last_read && last_write && last_read_word == last_write_word ? 36'bx : latch;
+                    if (clock_enable[1] && select[1])
+                        latch <= DATA_WIDTH_B == 36 ? {memory[read_unit + 1], memory[read_unit]}
+                                                    : {18'd0, memory[read_unit]};
+                end
+                last_read_word <= read_unit[9:1];
+                last_read <= clock_enable[1] && select[1];
+            end
+        end else begin : true_dual
+            // Last access of each port, for the collision check
+            reg [9:0] last_word [0:1];
+            reg [1:0] last_read = 2'b00;
+            reg [1:0] last_write = 2'b00;
+
+            for (port = 0; port < 2; port = port + 1) begin : ports
+                localparam integer WIDTH = port == 0 ? DATA_WIDTH_A : DATA_WIDTH_B;
+                localparam OUTREG = port == 0 ? REGMODE_A == "OUTREG" : REGMODE_B == "OUTREG";
+                localparam THROUGH = port == 0 ? WRITEMODE_A == "WRITETHROUGH" : WRITEMODE_B == "WRITETHROUGH";
+                localparam BEFORE = port == 0 ? WRITEMODE_A == "READBEFOREWRITE" : WRITEMODE_B == "READBEFOREWRITE";
+
+                wire [9:0] word = word_of(address[port]);
+                wire [17:0] written = merge(WIDTH, memory[word], data_in[port], lanes_of(WIDTH, address[port]));
+                wire collided = last_read[port] && last_write[1 - port] && last_word[0] == last_word[1];
+                reg [17:0] latch = 18'd0;
+                reg [17:0] register = 18'd0;
+
+                assign data_out[port] = OUTREG ? register : latch;
+
+                always @(posedge clock[port]) begin
+                    if (reset[port]) begin
+                        latch <= 18'd0;
+                        register <= 18'd0;
+                    end else begin
+                        // A read that met a write of the other port to its word returns X
+                        if (output_enable[port])
+                            register <= collided ? 18'bx : latch;
+                        if (clock_enable[port] && select[port]) begin
+                            if (write_enable[port])
+                                memory[word] <= written;
+                            if (!write_enable[port] || BEFORE)
+                                latch <= view(WIDTH, memory[word], address[port]);
+                            else if (THROUGH)
+                                latch <= view(WIDTH, written, address[port]);
+                        end
+                    end
+                    last_word[port] <= word;
+                    last_read[port] <= clock_enable[port] && select[port] && !write_enable[port];
+                    last_write[port] <= clock_enable[port] && select[port] && write_enable[port];
+                    if (port == 0 && last_write == 2'b11 && last_word[0] == last_word[1])
+                        memory[last_word[0]] <= 18'bx;
+                end
             end
         end
     endgenerate

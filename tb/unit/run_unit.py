@@ -29,9 +29,9 @@ def log(message):
 # Builds
 
 def build(view, kind, epoch_bits, rtl, out, simulator):
-    out = Path(out)
+    out = Path(out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    rtl = Path(rtl)
+    rtl = Path(rtl).resolve()
     sources = [str(TB_DIR / "tb_unit.sv")]
     if view == "fpga":
         sources.insert(0, str(TB_DIR / "dp16kd_model.v"))
@@ -338,6 +338,17 @@ def plan_runs(plan, views, work_root, kind="lane"):
                          False))
         return runs
 
+    if plan == "icarus":
+        cases = [case for case, group in manifest if group == "ci"]
+        resets = dict(STRESS, reset_every=2, mid_every=3)
+        multi_block = [case for case in cases if len(case.load()) >= 2 * case.block]
+        runs = []
+        for view in views:
+            for kind in ("lane", "encoder"):
+                runs += [(f"{view}_{kind}_icarus", kind, case, 1, STRESS, False) for case in cases]
+                runs += [(f"{view}_{kind}_icarus", kind, case, 2, resets, False) for case in multi_block]
+        return runs
+
     if plan == "short":
         cases = [case for case, group in manifest if group in ("ci", "edge")]
         seeds = [1, 2, 3]
@@ -418,7 +429,7 @@ def main():
     build_parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
     build_parser.add_argument("--out", required=True)
 
-    for name in ("short", "full", "rate", "faults"):
+    for name in ("short", "full", "rate", "faults", "icarus"):
         plan_parser = sub.add_parser(name)
         plan_parser.add_argument("--build", required=True)
         plan_parser.add_argument("--dflc", required=True)
