@@ -44,16 +44,22 @@ class Netlist:
             for bit in net["bits"]:
                 self.names[bit].append(name)
         self.ports = {}
+        self.outputs = collections.defaultdict(list)
         for name, port in top["ports"].items():
-            if port["direction"] != "output":
-                for bit in port["bits"]:
+            for bit in port["bits"]:
+                if port["direction"] != "output":
                     self.ports[bit] = name
+                else:
+                    self.outputs[bit].append(name)
         self.driver = {}
+        self.sinks = collections.defaultdict(list)
         for name, cell in self.cells.items():
             for port, direction in cell.get("port_directions", {}).items():
-                if direction == "output":
-                    for bit in cell["connections"][port]:
+                for bit in cell["connections"][port]:
+                    if direction == "output":
                         self.driver[bit] = (name, port)
+                    else:
+                        self.sinks[bit].append((name, port))
         self.clock_of_bit = {}
         for bit, names in self.names.items():
             for name in names:
@@ -116,6 +122,34 @@ class Netlist:
         return found
 
 
+# Clock and clocked inputs of the other sequential cells
+MEMORY_INPUTS = {
+    "TRELLIS_DPR16X4": [("WCK", r"DI|WAD|WRE")],
+    "DP16KD": [("CLKA", r"(DIA|ADA|CSA)\d+|CEA|OCEA|WEA"), ("CLKB", r"(DIB|ADB|CSB)\d+|CEB|OCEB|WEB")],
+    "ODDRX1F": [("SCLK", r"D0|D1")],
+}
+
+
+def check_memory_inputs(netlist, name, cell, clocks, crossings):
+    """Clocked inputs of RAMs and DDR cells must come from their own domain"""
+    for clock, pattern in MEMORY_INPUTS[cell["type"]]:
+        domain = netlist.domain(name, clock)
+        for port, bits in cell["connections"].items():
+            if not re.fullmatch(pattern, port):
+                continue
+            for bit in bits:
+                for source_domain, source, kind, luts, chain in netlist.sources(bit):
+                    if source_domain in (domain, None):
+                        continue
+                    memory = kind == "memory"
+                    crossings.append({
+                        "from": source_domain, "to": domain, "source": source, "sink": name,
+                        "port": port, "rule": "FIFO memory" if memory else "UNSYNCHRONIZED",
+                        "luts": luts, "delay": None,
+                        "bound": 1000.0 / clocks.get(domain, 1000.0), "ok": memory,
+                        "why": "" if memory else "a RAM or DDR input taken straight from another domain"})
+
+
 def local_enable(netlist, cell, domain):
     """A capture flop whose enable comes only from its own domain holds a settled word"""
     bits = netlist.cells[cell]["connections"].get("CE", [])
@@ -165,6 +199,18 @@ def main():
     crossings = []
     errors = []
     for name, cell in sorted(netlist.cells.items()):
+        # A block RAM written on one clock and read on the other is a FIFO store
+        if cell["type"] == "DP16KD":
+            write_domain, read_domain = netlist.domain(name, "CLKA"), netlist.domain(name, "CLKB")
+            if write_domain and read_domain and write_domain != read_domain:
+                crossings.append({
+                    "from": write_domain, "to": read_domain, "source": name, "sink": name,
+                    "port": "DO", "rule": "FIFO memory", "luts": 0, "delay": None,
+                    "bound": 1000.0 / max(clocks.get(write_domain, 1.0), clocks.get(read_domain, 1.0)),
+                    "ok": True, "why": ""})
+        if cell["type"] in MEMORY_INPUTS:
+            check_memory_inputs(netlist, name, cell, clocks, crossings)
+            continue
         if cell["type"] != "TRELLIS_FF":
             continue
         attributes = cell.get("attributes", {})
@@ -208,6 +254,25 @@ def main():
                         "from": source_domain, "to": domain, "source": source, "sink": name,
                         "port": port, "rule": rule, "luts": luts, "delay": delay, "bound": bound,
                         "ok": ok, "why": why})
+
+    # A first synchronizer flop that takes a crossing may feed only its second flop
+    crossed = {crossing["sink"] for crossing in crossings}
+    for name, cell in sorted(netlist.cells.items()):
+        if cell["type"] != "TRELLIS_FF" or name not in crossed:
+            continue
+        q_bits = cell["connections"]["Q"]
+        if not any(alias.endswith("_cdc_meta") for bit in q_bits for alias in netlist.names.get(bit, [])):
+            continue
+        domain = netlist.domain(name, "CLK")
+        sinks = [sink for bit in q_bits for sink in netlist.sinks.get(bit, [])]
+        sinks += [("port", port) for bit in q_bits for port in netlist.outputs.get(bit, [])]
+        good = len(sinks) == 1 and sinks[0][0] in netlist.cells \
+            and netlist.cells[sinks[0][0]]["type"] == "TRELLIS_FF" \
+            and sinks[0][1] in ("DI", "M") and netlist.domain(sinks[0][0], "CLK") == domain
+        if not good:
+            errors.append(f"{name}: a first synchronizer flop feeds {len(sinks)} input(s) "
+                          f"({', '.join(f'{cell_name}.{port}' for cell_name, port in sinks[:3])}), "
+                          f"not just its second flop")
 
     # Judge each crossing
     for crossing in crossings:

@@ -10,7 +10,7 @@ NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8
 PNR_SEED := 1
 PNR_OTHER_SEEDS := 2 3 4
 
-.PHONY: synth pack pins pnr pnr-seeds bitstream check-constraints check-flow
+.PHONY: synth pack pins pnr pnr-seeds bitstream check-constraints check-flow cdc-test
 
 # Synthesize
 $(eval $(call stamp,synth,$(TOP_RTL) flow/synth.sh flow/check_report.py,$(TOP_RTL)))
@@ -44,6 +44,9 @@ check-constraints:
 check-flow:
 	python3 flow/check_flow.py
 
+cdc-test:
+	python3 flow/test_cdc_report.py
+
 # Place and route on the committed seed
 $(eval $(call stamp,pnr,$(TOP_LPF) flow/pnr.sh flow/check_report.py flow/timing_report.py,$(NEXTPNR)))
 
@@ -51,7 +54,7 @@ $(FLOW_DIR)/pnr/report.json: $(TOP_NETLIST) $(BUILD)/stamps/pnr.sha
 	flow/pnr.sh $(TOP_NETLIST) $(TOP_LPF) $(@D) $(PNR_SEED) || { rm -f $@; exit 1; }
 
 pnr: $(FLOW_DIR)/pnr/report.json
-	python3 flow/cdc_report.py --netlist $(TOP_NETLIST) --report $< --lpf $(TOP_LPF)
+	python3 flow/cdc_report.py --netlist $(TOP_NETLIST) --report $< --lpf $(TOP_LPF) --list $(FLOW_DIR)/pnr/crossings.tsv
 	python3 flow/placement_plot.py $(FLOW_DIR)/pnr/routed.json $(FLOW_DIR)/pnr/placement.png
 
 # Compare the committed seed with three others, two at a time
