@@ -9,7 +9,7 @@ SDRAM_FREQ ?= 167
 SDRAM_SEED ?= 1
 SDRAM_OUT := $(BUILD)/sdram
 
-.PHONY: sdram-lint sdram-cdc sdram-tb sdram-ooc sdram-test
+.PHONY: sdram-lint sdram-cdc sdram-tb sdram-ooc sdram-test sdram-plant
 
 test: sdram-test
 lint: sdram-lint
@@ -39,3 +39,6 @@ $(SDRAM_OUT)/ooc/report.json: $(BUILD)/stamps/sdram-ooc.sha
 
 sdram-ooc: $(SDRAM_OUT)/ooc/report.json
 	python3 flow/timing_report.py $< --target $(SDRAM_FREQ) --paths 3
+
+sdram-plant:
+	tb/sdram/plant.sh $(SDRAM_OUT)/plant

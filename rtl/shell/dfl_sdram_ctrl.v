@@ -76,7 +76,7 @@ module dfl_sdram_ctrl #(
     // memory has released DQ before the pins drive it
     localparam [3:0] READ_TO_WRITE = 4'd12;
 
-    localparam READ_DELAY = 2 + CAPTURE_DELAY;
+    localparam READ_DELAY = 3 + CAPTURE_DELAY;
 
     localparam [2:0] S_POWER     = 3'd0;
     localparam [2:0] S_PRECHARGE = 3'd1;
@@ -133,6 +133,11 @@ module dfl_sdram_ctrl #(
     reg        refresh_due;
     reg        refresh_late_q;
 
+    // Command stage ahead of the pins
+    reg [3:0]  command_q;
+    reg [12:0] address_q;
+    reg [1:0]  bank_q;
+
     // Beat sequencing
     reg [3:0]  write_beats;
     reg        write_busy;
@@ -171,8 +176,8 @@ module dfl_sdram_ctrl #(
     assign refresh_late   = refresh_late_q;
 
     // Pop the write beats of the burst being issued
-    assign wd_pop  = issue_write || write_busy;
-    assign wd_port = write_busy ? write_port : head_port;
+    assign wd_pop  = write_busy;
+    assign wd_port = write_port;
 
     // Sequence power-up, restart and refresh
     always @(posedge clk or negedge rst_n) begin
@@ -385,6 +390,9 @@ module dfl_sdram_ctrl #(
     // Drive the command, address and write data
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            command_q   <= CMD_DESELECT;
+            address_q   <= 13'd0;
+            bank_q      <= 2'd0;
             pin_command <= CMD_DESELECT;
             pin_addr    <= 13'd0;
             pin_bank    <= 2'd0;
@@ -392,49 +400,55 @@ module dfl_sdram_ctrl #(
             pin_dq      <= 64'd0;
             pin_dq_oe   <= 1'b0;
         end else begin
-            pin_command <= CMD_NOP;
+            // Hold the command one more cycle so that it meets the beats,
+            // which are popped one cycle after the decision
+            pin_command <= command_q;
+            pin_addr    <= address_q;
+            pin_bank    <= bank_q;
             pin_dq_oe   <= wd_pop;
             pin_dqm     <= wd_pop ? ~wd_mask : {8{state != S_RUN}};
             if (wd_pop)
                 pin_dq <= wd_data;
 
+            command_q <= CMD_NOP;
+
             case (state)
                 S_POWER: begin
-                    pin_command <= CMD_NOP;
+                    command_q <= CMD_NOP;
                 end
                 S_PRECHARGE: begin
                     if (init_count == {WAIT_BITS{1'b0}}) begin
-                        pin_command <= CMD_PRECHARGE;
-                        pin_addr    <= 13'h0400;
+                        command_q <= CMD_PRECHARGE;
+                        address_q <= 13'h0400;
                     end
                 end
                 S_REFRESH: begin
                     if (init_count == {WAIT_BITS{1'b0}})
-                        pin_command <= CMD_REFRESH;
+                        command_q <= CMD_REFRESH;
                 end
                 S_MODE: begin
-                    pin_command <= CMD_MODE;
-                    pin_addr    <= MODE_WORD;
-                    pin_bank    <= 2'd0;
+                    command_q <= CMD_MODE;
+                    address_q <= MODE_WORD;
+                    bank_q    <= 2'd0;
                 end
                 S_RUN: begin
                     if (issue_pre_all) begin
-                        pin_command <= CMD_PRECHARGE;
-                        pin_addr    <= 13'h0400;
+                        command_q <= CMD_PRECHARGE;
+                        address_q <= 13'h0400;
                     end else if (issue_refresh) begin
-                        pin_command <= CMD_REFRESH;
+                        command_q <= CMD_REFRESH;
                     end else if (issue_column) begin
-                        pin_command <= head_write ? CMD_WRITE : CMD_READ;
-                        pin_addr    <= {4'd0, head_column, 3'd0};
-                        pin_bank    <= head_bank;
+                        command_q <= head_write ? CMD_WRITE : CMD_READ;
+                        address_q <= {4'd0, head_column, 3'd0};
+                        bank_q    <= head_bank;
                     end else if (issue_pre) begin
-                        pin_command <= CMD_PRECHARGE;
-                        pin_addr    <= 13'h0000;
-                        pin_bank    <= head_bank;
+                        command_q <= CMD_PRECHARGE;
+                        address_q <= 13'h0000;
+                        bank_q    <= head_bank;
                     end else if (issue_active) begin
-                        pin_command <= CMD_ACTIVE;
-                        pin_addr    <= head_row;
-                        pin_bank    <= head_bank;
+                        command_q <= CMD_ACTIVE;
+                        address_q <= head_row;
+                        bank_q    <= head_bank;
                     end
                 end
                 default: ;
@@ -456,7 +470,7 @@ module dfl_sdram_ctrl #(
             ack_port_q[1] <= 3'd0;
         end else begin
             if (issue_write) begin
-                write_beats <= BURST - 1'b1;
+                write_beats <= BURST;
                 write_busy  <= 1'b1;
                 write_port  <= head_port;
             end else if (write_beats != 4'd0) begin

@@ -289,7 +289,8 @@ module tb_spool;
         end
     endfunction
 
-    // Flag a write beat taken from an empty crossing or a read beat pushed into a full one
+    // Flag a write beat taken from an empty crossing or a read beat pushed into a full
+    // one. A push in the cycle in which the port enters reset is dropped by design.
     integer flow_errors = 0;
 
     always @(posedge mem_clk) begin
@@ -299,13 +300,20 @@ module tb_spool;
             $display("tb_spool: ERROR write beat taken from an empty crossing at %0t", $realtime);
             flow_errors = flow_errors + 1;
         end
-        if ((dut.u_spool.read_push[1] && !dut.u_spool.u_out_rd.g_read.u_read.wr_ready) ||
-            (dut.u_spool.read_push[3] && !dut.u_spool.u_in_rd.g_read.u_read.wr_ready) ||
-            (dut.u_spool.read_push[5] && !dut.u_spool.u_trace_rd.g_read.u_read.wr_ready)) begin
+        if ((dut.u_spool.read_push[1] && !dut.u_spool.u_out_rd.g_read.u_read.wr_ready && dut.u_spool.mem_up[1]) ||
+            (dut.u_spool.read_push[3] && !dut.u_spool.u_in_rd.g_read.u_read.wr_ready && dut.u_spool.mem_up[3]) ||
+            (dut.u_spool.read_push[5] && !dut.u_spool.u_trace_rd.g_read.u_read.wr_ready && dut.u_spool.mem_up[5])) begin
             $display("tb_spool: ERROR read beat pushed into a full crossing at %0t", $realtime);
             flow_errors = flow_errors + 1;
         end
     end
+
+    // Count requests lost at a reset of their port
+    integer lost_count = 0;
+
+    always @(posedge mem_clk)
+        if (dut.u_spool.lost != 0)
+            lost_count = lost_count + 1;
 
     // Register bus access
     reg [31:0] rb_data;
@@ -402,20 +410,50 @@ module tb_spool;
     task reset_mem;
         begin
             $display("tb_spool: mem reset in mid-traffic at %0t", $realtime);
-            @(posedge mem_clk) mem_park <= 1'b1;
-            @(posedge mem_clk) begin mem_rst_n <= 1'b0; tx_rst_n <= 1'b0; end
+            // Assert in the middle of a cycle, harsher than the reset unit
+            @(posedge mem_clk) #4.6 mem_park = 1'b1;
+            @(posedge mem_clk) #4.6 mem_rst_n = 1'b0;
             repeat (40) @(posedge mem_clk);
             @(posedge mem_clk) mem_park <= 1'b0;
-            @(posedge mem_clk) begin mem_rst_n <= 1'b1; tx_rst_n <= 1'b1; end
+            @(posedge mem_clk) mem_rst_n <= 1'b1;
         end
     endtask
 
+    // Reset one user domain for two of its cycles, shorter than the reset
+    // unit makes it, so that bursts of the old user are still in flight
     task reset_core;
         begin
             $display("tb_spool: core reset in mid-traffic at %0t", $realtime);
             @(posedge core_clk) core_rst_n <= 1'b0;
-            repeat (10) @(posedge core_clk);
-            @(posedge core_clk) core_rst_n <= 1'b1;
+            repeat (2) @(posedge core_clk);
+            core_rst_n <= 1'b1;
+        end
+    endtask
+
+    task reset_rx;
+        begin
+            $display("tb_spool: rx reset in mid-traffic at %0t", $realtime);
+            @(posedge rx_clk) rx_rst_n <= 1'b0;
+            repeat (2) @(posedge rx_clk);
+            rx_rst_n <= 1'b1;
+        end
+    endtask
+
+    task reset_usb;
+        begin
+            $display("tb_spool: usb reset in mid-traffic at %0t", $realtime);
+            @(posedge usb_clk) usb_rst_n <= 1'b0;
+            repeat (2) @(posedge usb_clk);
+            usb_rst_n <= 1'b1;
+        end
+    endtask
+
+    task reset_tx;
+        begin
+            $display("tb_spool: tx reset in mid-traffic at %0t", $realtime);
+            @(posedge mem_clk) tx_rst_n <= 1'b0;
+            repeat (2) @(posedge mem_clk);
+            tx_rst_n <= 1'b1;
         end
     endtask
 
@@ -470,13 +508,21 @@ module tb_spool;
         set_run(1'b1);
         #15000;
         reset_mem;
-        #15000;
+        #10000;
         reset_core;
-        #15000;
+        #10000;
+        reset_rx;
+        #10000;
+        reset_usb;
+        #10000;
+        reset_tx;
+        #10000;
         drain;
         total_first = u_in_wr.first_after_reset + u_out_rd.first_after_reset + u_trace_wr.first_after_reset +
                       u_in_rd.first_after_reset + u_out_wr.first_after_reset + u_trace_rd.first_after_reset;
-        check(total_first >= 6 + 6 + 2, "a port missed its first request after a reset");
+        $display("tb_spool: %0d first requests after a reset, %0d requests lost at port resets",
+                 total_first, lost_count);
+        check(total_first >= 6 + 6 + 2 + 1 + 1 + 1, "a port missed its first request after a reset");
 
         // Read everything back with the roles swapped
         $display("tb_spool: reading all regions back at %0t", $realtime);

@@ -1,0 +1,51 @@
+#!/bin/bash
+# Planted faults that the spool testbench must catch
+set -uo pipefail
+
+out=${1:-build/sdram/plant}
+mkdir -p "$out"
+rtl="rtl/shell/dfl_sdram.v rtl/shell/dfl_sdram_pins.v rtl/shell/dfl_spool.v rtl/shell/dfl_spool_port.v
+     rtl/shell/dfl_spool_arbiter.v rtl/shell/dfl_sdram_ctrl.v rtl/shell/dfl_sdram_regs.v rtl/shell/dfl_cdc_*.v"
+tb="tb/sdram/tb_spool.v tb/sdram/spool_user.v tb/models/sdram_model.v"
+missed=0
+
+# Run one fault: NAME FILE SED-EXPRESSION
+plant() {
+    local name=$1 file=$2 expression=$3
+    local dir="$out/$name"
+    rm -rf "$dir"
+    mkdir -p "$dir"
+    cp $rtl "$dir/"
+    sed -i "$expression" "$dir/$(basename "$file")"
+    if cmp -s "$file" "$dir/$(basename "$file")"; then
+        echo "plant: $name did not change $file"
+        missed=$((missed + 1))
+        return
+    fi
+    echo "plant: running $name"
+    iverilog -g2005-sv -s tb_spool -o "$dir/tb_spool" $tb "$dir"/*.v || { echo "plant: $name does not build"; missed=$((missed + 1)); return; }
+    vvp -n "$dir/tb_spool" > "$dir/tb_spool.log" 2>&1
+    if grep -q "^tb_spool: PASS" "$dir/tb_spool.log"; then
+        echo "plant: $name was NOT caught"
+        missed=$((missed + 1))
+    elif grep -q "^tb_spool: FAIL" "$dir/tb_spool.log"; then
+        echo "plant: $name caught: $(grep -m1 -E 'ERROR|FAIL' "$dir/tb_spool.log")"
+    else
+        echo "plant: $name gave no verdict"
+        missed=$((missed + 1))
+    fi
+}
+
+plant restart_without_precharge rtl/shell/dfl_sdram_ctrl.v \
+    "s/if (init_count == {WAIT_BITS{1'b0}}) begin/if (cold \&\& init_count == {WAIT_BITS{1'b0}}) begin/"
+plant pins_reset_async rtl/shell/dfl_sdram_pins.v \
+    "s/always @(posedge clk) begin/always @(posedge clk or posedge park) begin/"
+plant short_trcd rtl/shell/dfl_sdram_ctrl.v \
+    "s/localparam \[3:0\] T_RCD = 4'd3;/localparam [3:0] T_RCD = 4'd2;/"
+plant late_capture rtl/shell/dfl_sdram_ctrl.v \
+    "s/localparam READ_DELAY = 3 + CAPTURE_DELAY;/localparam READ_DELAY = 4 + CAPTURE_DELAY;/"
+plant no_flush rtl/shell/dfl_spool_arbiter.v \
+    "s/assign read_push = push_hit \& ~flush;/assign read_push = push_hit;/"
+
+echo "plant: $missed fault(s) missed"
+exit $((missed != 0))
