@@ -245,12 +245,10 @@ module tb_unit;
         end
     endtask
 
-    // Failure and summary
-
+    // First error ends the run
     task fail(input string message);
         begin
             $display("tb: FAIL %s cycle %0d: %s", name, cycle, message);
-            $display("tb: 0 passed, 1 failed");
             $fatal(1, "tb: stopped at the first error");
         end
     endtask
@@ -274,8 +272,8 @@ module tb_unit;
             c2 = $fgetc(tokens_fd);
             c3 = $fgetc(tokens_fd);
             if (c3 < 0)
-                fail($sformatf("%s block %0d token %0d: the lane sent %s after the model's last token", name,
-                               token_block, token_index, token_text(tok_kind, tok_lit, tok_len, tok_dist)));
+                fail($sformatf("block %0d token %0d: the lane sent %s after the model's last token", token_block,
+                               token_index, token_text(tok_kind, tok_lit, tok_len, tok_dist)));
             expect_kind = c3[7:6];
             expect_len = {c3[5:0], c2[7:5]};
             expect_dist = {c2[4:0], c1[7:0]};
@@ -440,7 +438,7 @@ module tb_unit;
             read_expected_token();
             if (tok_kind !== expect_kind || (expect_kind == 2'd0 && tok_lit !== expect_lit)
                     || (expect_kind == 2'd1 && (tok_len !== expect_len || tok_dist !== expect_dist)))
-                fail($sformatf("%s block %0d token %0d: expected %s, got %s", name, token_block, token_index,
+                fail($sformatf("block %0d token %0d: expected %s, got %s", token_block, token_index,
                                token_text(expect_kind, expect_lit, expect_len, expect_dist),
                                token_text(tok_kind, tok_lit, tok_len, tok_dist)));
             token_index = token_index + 1;
@@ -470,14 +468,14 @@ module tb_unit;
                                out_last));
             for (i = 0; i < out_bytes; i = i + 1) begin
                 if (stream_index >= stream_length[stream_block])
-                    fail($sformatf("%s block %0d: the stream runs past the model's %0d bytes", name,
-                                   stream_block, stream_length[stream_block]));
+                    fail($sformatf("block %0d: the stream runs past the model's %0d bytes", stream_block,
+                                   stream_length[stream_block]));
                 got_byte = out_data[8*i +: 8];
                 c = $fgetc(stream_fd);
                 want_byte = c[7:0];
                 if (got_byte !== want_byte)
-                    fail($sformatf("%s block %0d byte %0d: expected %02x, got %02x", name, stream_block,
-                                   stream_index, want_byte, got_byte));
+                    fail($sformatf("block %0d byte %0d: expected %02x, got %02x", stream_block, stream_index,
+                                   want_byte, got_byte));
                 stream_buffer[stream_index] = got_byte;
                 stream_index = stream_index + 1;
             end
@@ -486,8 +484,8 @@ module tb_unit;
                                stream_index));
             if (out_last) begin
                 if (stream_index != stream_length[stream_block])
-                    fail($sformatf("%s block %0d: out_last after %0d bytes, the model has %0d", name,
-                                   stream_block, stream_index, stream_length[stream_block]));
+                    fail($sformatf("block %0d: out_last after %0d bytes, the model has %0d", stream_block,
+                                   stream_index, stream_length[stream_block]));
                 if (out_total != stream_length[stream_block])
                     fail($sformatf("block %0d: out_total is %0d, the model has %0d", stream_block, out_total,
                                    stream_length[stream_block]));
@@ -506,10 +504,11 @@ module tb_unit;
                            feed_block, token_block, token_index));
 
         // Consumer back-pressure
-        roll(tok_stall, hit);
 `ifdef WITH_ENCODER
+        roll(out_stall, hit);
         out_ready <= !hit || !rst_n;
 `else
+        roll(tok_stall, hit);
         tok_ready_drive <= !hit || !rst_n;
 `endif
 

@@ -1,0 +1,247 @@
+Lane and Encoder Unit Tests
+===========================
+
+The unit testbench drives one match lane, or one lane with its encoder and
+bit packer, from the files in ``tests/cases`` and compares what comes out
+with the bit-exact model. It is written from :doc:`specification` and
+:doc:`interface` alone and sees the RTL only through the ports of
+``dfl_lane`` and ``dfl_encoder``. The same testbench (``tb/unit/tb_unit.sv``)
+runs in Verilator and in Icarus, and ``tb/unit/run_unit.py`` builds it,
+prepares the model's output for each case, runs the simulations and prints
+the result of each run.
+
+How a run works
+---------------
+
+For each case the runner calls ``dflc tokens`` and, for the encoder build,
+``dflc compress`` with the block size from the case table
+(``tests/cases/MANIFEST.tsv``). It checks the shape of the model's output
+before it uses it: every line must parse, the tokens of each block must cover
+exactly the block's bytes, every literal must equal its byte, every match must
+lie within the specification's limits, and every compressed block must
+inflate to its input. A model output that fails any of these fails the run.
+
+The testbench then feeds the case file block by block. It offers the block
+handshake as soon as the previous block's beats are out, so the lane itself
+must hold ``blk_ready`` low until the end-of-block token has been taken. Data
+beats follow the handshake, with random gaps, and the bytes past the end of
+the last beat are filled with random values, which the lane must ignore.
+``tok_ready`` (lane build) or ``out_ready`` (encoder build) is dropped at
+random. Every transfer is checked at the clock edge at which it happens, and
+the first error stops the simulation with the case, block, token or byte
+index, the expected value and the value seen, for example::
+
+   tb: FAIL ci_mix_4k.bin cycle 1830: ci_mix_4k.bin block 1 token 17: expected M 5 212, got L 61
+
+In the encoder build the testbench also writes every packed block to a file,
+and the runner inflates each block with Python's ``zlib`` (raw Deflate,
+``wbits=-15``) and compares it with the block's input bytes.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - Token stream
+     - Every token equals the model's, in order. Kind, byte, length and
+       distance are compared as far as the kind uses them. No token may come
+       before a block handshake or after the end-of-block token.
+   * - Token hold
+     - Once ``tok_valid`` is high it stays high, with the same token, until
+       the transfer.
+   * - Block order
+     - A block handshake is never accepted before the end-of-block token of
+       the previous block.
+   * - ``busy``
+     - High from the cycle after the block handshake up to the end-of-block
+       transfer. Low when no block is in the lane, except in the cycle right
+       after the end-of-block token and the cycle after reset release.
+   * - Packed bytes
+     - Every byte in ``out_data`` equals the model's stream. ``out_bytes`` is
+       8 on every word but the last and 1 to 8 on the last. ``out_last`` comes
+       with the model's last byte, and ``out_total`` then equals the model's
+       length.
+   * - Round trip
+     - Each packed block inflates to its input, and its length equals the
+       model's.
+   * - Reset
+     - ``blk_ready`` and ``in_ready`` are low in every cycle in which
+       ``rst_n`` is low. The testbench offers a block and a beat throughout
+       reset and offers the block again in the first cycle after release.
+   * - Epoch sweep
+     - ``blk_ready`` stays low for at least 512 cycles after each reset
+       release, the shortest sweep of 1,024 epoch entries with two ports.
+   * - Progress
+     - A run fails if no transfer happens for 100,000 cycles.
+   * - Known outputs
+     - In Icarus, the control outputs of the lane and the encoder must not be
+       unknown at any edge after reset.
+
+A run passes only if the simulator exits with status 0, prints its pass line,
+and reports as many tokens as the model has. A crash, a time-out, a missing
+file or an unparsed line fails the run.
+
+Stimulus settings
+-----------------
+
+The runner passes these settings to the testbench as plusargs. Percentages
+apply to each cycle independently.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Plusarg
+     - Default
+     - Meaning
+   * - ``+seed=``
+     - 1
+     - seed of the testbench's random stream (and of Verilator's
+       ``+verilator+seed+``)
+   * - ``+in_gap=``
+     - 0
+     - percentage of cycles without a block handshake or data beat on offer
+   * - ``+tok_stall=``
+     - 0
+     - percentage of cycles with ``tok_ready`` low (lane build) or
+       ``out_ready`` low (encoder build)
+   * - ``+reset_every=``
+     - 0
+     - core reset between blocks before every block whose index is a
+       multiple of this value
+   * - ``+mid_every=``
+     - 0
+     - core reset at a random cycle after the handshake of every block whose
+       index is one less than a multiple of this value
+   * - ``+reset_cycles=``
+     - 4
+     - length of each reset
+   * - ``+timeout=``
+     - 100,000
+     - cycles without a transfer before the run fails
+
+After a reset the testbench restarts from the oldest block whose output is
+not complete (its end-of-block token in the lane build, its last word in the
+encoder build), as the scheduler does when it compresses blocks in flight
+again from the input ring.
+
+Views
+-----
+
+Every test runs in both wrapper views. The ASIC view uses
+``rtl/wrappers/asic``. The FPGA view uses ``rtl/wrappers/fpga`` with a
+simulation model of the DP16KD block RAM in ``tb/unit/dp16kd_model.v``. The
+model is needed because the installed Yosys cell library declares DP16KD as
+an empty black box, so there is nothing to simulate in it. The top-level and
+encoder testbenches use the same model.
+
+The model covers two shapes. As a true dual-port RAM it has 9- and 18-bit
+ports, byte enables on ``ADA1``/``ADA0``, the output register (``REGMODE``
+``OUTREG``), the three write modes, chip-select decode and synchronous output
+reset. With ``DATA_WIDTH_A`` set to 36 it is the pseudo dual-port RAM that
+Yosys maps 36-bit memories to: port A writes ``{DIB, DIA}`` at ``ADA13`` to
+``ADA5`` with byte enables on ``ADA3`` to ``ADA0`` whenever ``CEA`` is high,
+and port B reads 36 bits (low half on ``DOA``, high half on ``DOB``) or 18 bits
+(on ``DOB``). Yosys ties ``WEA`` high in this shape and the effect of a low
+``WEA`` is not documented, so the model writes X in that case. Contents start
+from ``INITVAL``. A read of a word that the other port writes in the same
+cycle returns X, and two writes to one word leave it X. Verilator turns X into
+random bits. The model stops the elaboration for 1-, 2- and 4-bit ports and
+for asynchronous reset, which it does not cover. It follows the Yosys block
+RAM mapping rules and the nextpnr lowering of PDPW16KD, and it has not been
+compared with the device.
+
+Verilator builds with ``--x-initial unique`` and ``--x-assign unique`` and
+runs with ``+verilator+rand+reset+2``, so every register and every
+uninitialized memory word of the ASIC view starts with random contents drawn
+from the run's seed.
+
+Test plans
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Command
+     - Runs
+   * - ``make unit-tb-short``
+     - The ``ci_`` and ``edge_`` cases in both views: the lane with seeds 1 to
+       3 and the lane with the encoder with seed 1, all with 30 % input gaps
+       and 30 % output stalls. Every counterexample file in
+       ``tests/cases/formal``, as one block each, in the same way. Resets
+       between blocks and in mid-block with three seeds. The epoch wrap.
+   * - ``make unit-tb-full``
+     - The same on every case of the table, including the full-length rate
+       corpus, with seeds 1 to 5 for the lane and 1 to 2 for the encoder.
+   * - ``make lane-rate``
+     - The rate corpus through the lane alone in both views, without gaps or
+       stalls (see `Lane rate`_).
+   * - ``make unit-tb-faults``
+     - Every row of the fault table (see `Planted faults`_).
+
+Each command ends with a line ``N passed, M failed`` and exits with a
+non-zero status if any run failed or none ran. Builds and logs go to
+``build/unit_tb``, one folder per run under the plan's name, with the
+simulator's log in ``sim.log``.
+
+The epoch wrap runs a lane built with ``EPOCH_BITS`` set to 2, so block
+epochs run 1, 2, 3 and the counter wraps after every third block. The input
+is the first 4 KiB of the text case repeated eight times, in 4 KiB blocks,
+so that buckets left by an earlier block with the same epoch would be found.
+The second epoch run adds a reset before block 5, which restarts the counter
+in mid-cycle.
+
+Lane rate
+---------
+
+``make lane-rate`` runs every ``rate_`` case through the lane alone at full
+length, with input always offered and ``tok_ready`` always high. The rate of a
+file is its size divided by the cycles from the first input beat of the first
+block to the end-of-block token of the last, both counted. Every file must
+reach 0.625 bytes per cycle, and the target fails if one does not. The tokens
+are compared with the model on the same run. The table is written to
+``build/unit_tb/lane_rate_table.rst``, and the last measured table is kept in
+the lane rate run record under ``runs``.
+
+Planted faults
+--------------
+
+``tb/unit/faults.py`` plants one fault at a time in a copy of ``rtl`` under
+``build/unit_tb/faults``, never in the source tree. The fault table
+``tb/unit/faults.tsv`` names each fault by file, line, operator and
+occurrence on the line, with a hash of the original line. Rows are drawn at
+random with ``faults.py draw``, which picks an operator first and then one of
+its sites in the lane, encoder and packer files, or added with ``faults.py
+add`` at the first line that holds a given text, such as a limit of the
+specification. The operators are:
+
+* ``>=`` to ``>``, ``>`` to ``>=``, ``<=`` to ``<`` and ``<`` to ``<=`` in
+  comparisons (nonblocking assignments are left alone)
+* ``==`` to ``!=`` and back, ``&&`` to ``||`` and back
+* a decimal constant plus one
+* an ``if`` condition inverted
+
+For each row ``make unit-tb-faults`` builds the faulty copy in the ASIC view
+and runs the ``ci_`` and ``edge_`` cases with stalls, the reset runs, and for
+a lane fault the epoch wrap, stopping at the first failure. A fault is caught
+when a run fails. A fault whose copy does not build, or whose line has
+changed, is listed but not counted. The table is committed before it is run,
+and new draws only add rows.
+
+Results
+-------
+
+No run of these plans on the lane RTL has been recorded yet.
+
+Not run
+-------
+
+Nothing in these tests checks timing, synthesis or the netlist. The FPGA view
+is only as good as the DP16KD model. The epoch test can only show a missing
+wrap sweep through a token that differs from the model, which stale buckets
+need not produce.
