@@ -14,9 +14,9 @@ from model import ROOT
 
 sys.path.insert(0, str(ROOT / "tb" / "models"))
 
-REF_PERIOD_PS = 40_000
-USB_PERIOD_PS = 10_000
-RX_PERIOD_PS = 8_000
+REF_PERIOD_NS = 40.0
+USB_PERIOD_NS = 10.0
+RX_PERIOD_NS = 8.0
 
 # Host-port registers
 IDENTITY = 0x0000
@@ -63,8 +63,9 @@ OP_WRITE = 0x02
 REPLY = 0x80
 
 
-def ppm_period(nominal_ps, ppm):
-    return round(nominal_ps * (1.0 + ppm * 1e-6))
+def period_fs(nominal_ns, ppm):
+    """Period in femtoseconds, the time step of the harness, rounded to an even count"""
+    return 2 * round(nominal_ns * (1.0 + ppm * 1e-6) * 5e5)
 
 
 class RegisterPort:
@@ -150,23 +151,23 @@ class Board:
         dut.phy_int_n.value = 1
         dut.phy_mdio_drive.value = 0
         dut.phy_mdio_out.value = 0
-        Clock(dut.clk_ref, ppm_period(REF_PERIOD_PS, self.ref_ppm), "ps").start()
+        Clock(dut.clk_ref, period_fs(REF_PERIOD_NS, self.ref_ppm), "fs").start()
 
         from fifo_bridge import FifoBridge
         self.bridge = FifoBridge(dut.usb_clk, dut.usb_data_bus, dut.usb_data_drive, dut.usb_data_oe,
                                  dut.usb_be_bus, dut.usb_be_drive, dut.usb_be_oe, dut.usb_txe_n,
                                  dut.usb_rxf_n, dut.usb_wr_n, dut.usb_rd_n, dut.usb_oe_n,
-                                 period_ns=ppm_period(USB_PERIOD_PS, self.usb_ppm) / 1000)
+                                 period_ns=period_fs(USB_PERIOD_NS, self.usb_ppm) / 1e6)
         self.bridge.start()
         self.registers = RegisterPort(self.bridge, dut.usb_clk, self.log)
         if phy:
             from phy import PhyModel
-            self.phy = PhyModel(dut, period_ps=ppm_period(RX_PERIOD_PS, self.rx_ppm))
+            self.phy = PhyModel(dut, period_ns=period_fs(RX_PERIOD_NS, self.rx_ppm) / 1e6)
             await self.phy.start()
         else:
             dut.rgmii_rxd.value = 0
             dut.rgmii_rx_ctl.value = 0
-            Clock(dut.rgmii_rxc, ppm_period(RX_PERIOD_PS, self.rx_ppm), "ps").start()
+            Clock(dut.rgmii_rxc, period_fs(RX_PERIOD_NS, self.rx_ppm), "fs").start()
 
         self.log.info("board: ref %+.0f ppm, usb %+.0f ppm, rx %+.0f ppm",
                       self.ref_ppm, self.usb_ppm, self.rx_ppm)

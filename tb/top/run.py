@@ -257,8 +257,8 @@ def coverage(args):
             source = fields.get("f", "")
             if "/rtl/" not in source and not source.startswith("rtl/"):
                 continue
-            module = fields.get("page", "").split("/")[-1] or Path(source).stem
-            key = (source, fields.get("l", "0"), fields.get("o", ""))
+            module = fields.get("page", "").split("/")[-1].split("__")[0] or Path(source).stem
+            key = (source, fields.get("l", "0"), fields.get("n", ""), fields.get("o", ""))
             lines[module][key] = lines[module].get(key, 0) + int(match.group(2))
     if unparsed:
         log(f"coverage: {unparsed} lines of coverage.dat not understood")
@@ -268,7 +268,7 @@ def coverage(args):
         return 1
 
     log(f"coverage: {len(files)} coverage files")
-    log(f"{'module':32} {'lines':>7} {'hit':>7} {'percent':>8}")
+    log(f"{'module':32} {'points':>7} {'hit':>7} {'percent':>8}")
     total = hit = 0
     rows = []
     for module in sorted(lines):
