@@ -31,6 +31,7 @@ module dfl_lane #(
     reg                   sweep_start;
     reg  [EPOCH_BITS-1:0] epoch;
     reg  [16:0]           length;
+    reg  [14:0]           word_total;
     reg                   start;
     wire                  eob_taken;
     wire                  finish;
@@ -42,6 +43,7 @@ module dfl_lane #(
             busy <= 1'b0;
             start <= 1'b0;
             length <= 17'd1;
+            word_total <= 15'd1;
             epoch <= {{(EPOCH_BITS-1){1'b0}}, 1'b1};
             sweep_start <= 1'b0;
         end else begin
@@ -50,6 +52,7 @@ module dfl_lane #(
             if (blk_valid && blk_ready) begin
                 busy <= 1'b1;
                 length <= blk_len;
+                word_total <= blk_len[16:2] + {14'd0, |blk_len[1:0]};
             end else if (eob_taken) begin
                 busy <= 1'b0;
                 if (epoch == EPOCH_LAST) begin
@@ -62,7 +65,6 @@ module dfl_lane #(
         end
     end
 
-    wire [14:0] word_total = length[16:2] + {14'd0, |length[1:0]};
 
     // Input buffer
     reg  [14:0] in_count;

@@ -114,7 +114,10 @@ module dfl_lane_fetch #(
     wire [9:0]  left = step_started ? ext_left : {1'b0, sel_cap} - 10'd4;
     wire [14:0] need = step_started ? ext_need : sel_need;
     wire        interleave = (sel_done < BURST_AFTER);
-    wire        step_ok = interleave ? (ext_issued == sel_done) : (ext_issued < sel_done + 7'd4);
+
+    // The selector shows a window four cycles after its issue, so the windows
+    // it has not shown are exactly those in recent_ext, never more than three
+    wire        step_ok = !interleave || !ext_pending;
 
     // Readiness of the next window comes from registers. The window after an
     // issue needs one more word, so the flag is taken one word ahead, and the
@@ -215,8 +218,13 @@ module dfl_lane_fetch #(
     always @(posedge clk) begin
         if (issue_ext) begin
             for (c = 0; c < 8; c = c + 1) begin
-                ext_even[c] <= rd_even_addr[c*10 +: 10] + {9'd0, !issue_parity[c]};
-                ext_odd[c] <= rd_odd_addr[c*10 +: 10] + {9'd0, issue_parity[c]};
+                if (step_started) begin
+                    ext_even[c] <= ext_even[c] + {9'd0, !ext_parity[c]};
+                    ext_odd[c] <= ext_odd[c] + {9'd0, ext_parity[c]};
+                end else begin
+                    ext_even[c] <= sel_first_even[c*10 +: 10] + {9'd0, !sel_parity[c]};
+                    ext_odd[c] <= sel_first_odd[c*10 +: 10] + {9'd0, sel_parity[c]};
+                end
             end
             ext_parity <= ~issue_parity;
         end

@@ -13,13 +13,17 @@ module dfl_sram_dp #(
     input  wire [WIDTH-1:0] a_wdata,
     output wire [WIDTH-1:0] a_rdata,
 
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire             b_en,
     input  wire             b_we,
     input  wire [ABITS-1:0] b_addr,
     input  wire [WIDTH-1:0] b_wdata,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire [WIDTH-1:0] b_rdata
 );
 
+    // Padding bits and the write side of a read-only port have no use here
+    /* verilator lint_off UNUSEDSIGNAL */
     generate
         if (DEPTH == 1024 && WIDTH <= 36) begin : g_1k
             // One true dual-port 1K x 18 block per 18 bits of width
@@ -57,6 +61,7 @@ module dfl_sram_dp #(
             dfl_sram_dp_shape_not_mapped unsupported ();
         end
     endgenerate
+    /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
 
