@@ -278,7 +278,7 @@ def run_case(build_dir, kind, case, seed, settings, dflc, work, rate=False, time
     if kind == "encoder":
         result["blocks"] = check_dump(work / "dump.txt", data, case.block, work / "lengths.txt")
     if rate:
-        rate_lines = [line for line in lines if line.startswith("tb: rate")]
+        rate_lines = [line for line in lines if line.startswith("tb: RATE ")]
         match = re.search(r" (\d+) bytes in (\d+) cycles", rate_lines[0]) if rate_lines else None
         if not match:
             raise CheckError("the testbench printed no rate line")

@@ -361,7 +361,7 @@ module tb_unit;
             $display("tb: PASS %s, %0d blocks, %0d tokens, %0d core resets, %0d cycles", name, block_count,
                      token_total, resets, cycle);
             if (show_rate)
-                $display("tb: rate %s %0d bytes in %0d cycles, %.4f bytes per cycle", name, data_size,
+                $display("tb: RATE %s %0d bytes in %0d cycles, %.4f bytes per cycle", name, data_size,
                          eob_cycle - first_beat_cycle + 1, 1.0 * data_size / (eob_cycle - first_beat_cycle + 1));
 `ifdef WITH_ENCODER
             $fclose(dump_fd);
