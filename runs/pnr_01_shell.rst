@@ -113,15 +113,15 @@ Crossings
 ---------
 
 ``flow/cdc_report.py`` found 475 crossing bits and no error. Every routed
-crossing delay is below 1.8 ns against bounds of 8 to 40 ns. Some lines of its
+crossing delay is at most 1.54 ns against bounds of 8 to 40 ns. Some lines of its
 summary:
 
 .. code-block:: text
 
    cdc: clk_core     clk_mem125   FIFO memory             65   untimed      8.00
-   cdc: clk_core     usb_clk      held data               34      1.43     10.00
-   cdc: clk_mem125   clk_core     synchronizer            29      1.37      8.00
-   cdc: clk_ref      usb_clk      synchronizer            13      1.38     10.00
+   cdc: clk_core     usb_clk      held data               34      1.41     10.00
+   cdc: clk_mem125   clk_core     synchronizer            29      1.33      8.00
+   cdc: clk_ref      usb_clk      synchronizer            13      1.16     10.00
    cdc: usb_clk      clk_mem125   held data               49      1.41      8.00
    cdc: 475 crossing bits, 0 error(s)
 
