@@ -153,7 +153,10 @@ cycle returns X, and two writes to one word leave it X. Verilator turns X into
 random bits. The model stops the elaboration for 1-, 2- and 4-bit ports and
 for asynchronous reset, which it does not cover. It follows the Yosys block
 RAM mapping rules and the nextpnr lowering of PDPW16KD, and it has not been
-compared with the device.
+compared with the device. ``make unit-tb-dp16kd`` checks the model itself in
+Icarus (latency, ``INITVAL``, byte enables, chip select, write-through, output
+reset, the collision X and the 36-bit shape). ``make unit-tb-short`` runs it
+first.
 
 Verilator builds with ``--x-initial unique`` and ``--x-assign unique`` and
 runs with ``+verilator+rand+reset+2``, so every register and every

@@ -7,7 +7,7 @@ UNIT_TB_BUILDS := $(foreach view,asic fpga,$(view)_lane $(view)_encoder $(view)_
 UNIT_TB_SIMULATORS := $(foreach name,$(UNIT_TB_BUILDS),$(UNIT_TB)/$(name)/simulator)
 UNIT_TB_ICARUS := $(foreach view,asic fpga,$(UNIT_TB)/$(view)_lane_icarus/simulator $(UNIT_TB)/$(view)_encoder_icarus/simulator)
 
-.PHONY: unit-tb-build unit-tb-short unit-tb-full unit-tb-icarus lane-rate unit-tb-faults
+.PHONY: unit-tb-build unit-tb-dp16kd unit-tb-short unit-tb-full unit-tb-icarus lane-rate unit-tb-faults
 
 $(eval $(call stamp,unit-tb-asic,$(UNIT_TB_COMMON) $(wildcard rtl/wrappers/asic/*.v),verilator asic))
 $(eval $(call stamp,unit-tb-fpga,$(UNIT_TB_COMMON) $(wildcard rtl/wrappers/fpga/*.v) tb/unit/dp16kd_model.v,verilator fpga))
@@ -28,7 +28,12 @@ $(UNIT_TB)/fpga_%_icarus/simulator: $(BUILD)/stamps/unit-tb-fpga.sha
 
 unit-tb-build: $(UNIT_TB_SIMULATORS)
 
-unit-tb-short: $(DFLC) $(UNIT_TB_SIMULATORS)
+unit-tb-dp16kd:
+	@mkdir -p $(UNIT_TB)
+	iverilog -g2012 -o $(UNIT_TB)/tb_dp16kd.vvp tb/unit/tb_dp16kd.sv tb/unit/dp16kd_model.v
+	vvp -n $(UNIT_TB)/tb_dp16kd.vvp
+
+unit-tb-short: unit-tb-dp16kd $(DFLC) $(UNIT_TB_SIMULATORS)
 	$(UNIT_TB_RUN) short --build $(UNIT_TB) --dflc $(DFLC)
 
 unit-tb-full: $(DFLC) $(UNIT_TB_SIMULATORS)
