@@ -96,7 +96,7 @@ module dfl_cdc_fifo #(
     end
 
     // Cross the pointers
-    dfl_cdc_gray #(.WIDTH(ADDR_BITS + 1)) u_wr_ptr (
+    dfl_cdc_gray #(.WIDTH(ADDR_BITS + 1), .STAGES(3)) u_wr_ptr (
         .src_clk   (wr_clk),
         .src_rst_n (wr_rst_all_n),
         .src_value (wr_ptr),
@@ -105,7 +105,7 @@ module dfl_cdc_fifo #(
         .dst_value (wr_ptr_seen)
     );
 
-    dfl_cdc_gray #(.WIDTH(ADDR_BITS + 1)) u_rd_ptr (
+    dfl_cdc_gray #(.WIDTH(ADDR_BITS + 1), .STAGES(3)) u_rd_ptr (
         .src_clk   (rd_clk),
         .src_rst_n (rd_rst_all_n),
         .src_value (rd_ptr),

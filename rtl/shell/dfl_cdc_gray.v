@@ -3,7 +3,8 @@
 `default_nettype none
 
 module dfl_cdc_gray #(
-    parameter WIDTH = 4
+    parameter WIDTH = 4,
+    parameter STAGES = 2
 ) (
     input  wire             src_clk,
     input  wire             src_rst_n,
@@ -14,8 +15,7 @@ module dfl_cdc_gray #(
 );
 
     reg  [WIDTH-1:0] src_gray;
-    reg  [WIDTH-1:0] gray_cdc_meta;
-    reg  [WIDTH-1:0] gray_q;
+    wire [WIDTH-1:0] gray_q;
     reg  [WIDTH-1:0] binary;
     integer          i;
 
@@ -27,16 +27,12 @@ module dfl_cdc_gray #(
             src_gray <= src_value ^ (src_value >> 1);
     end
 
-    // Synchronize
-    always @(posedge dst_clk or negedge dst_rst_n) begin
-        if (!dst_rst_n) begin
-            gray_cdc_meta <= {WIDTH{1'b0}};
-            gray_q        <= {WIDTH{1'b0}};
-        end else begin
-            gray_cdc_meta <= src_gray;
-            gray_q        <= gray_cdc_meta;
-        end
-    end
+    dfl_cdc_sync #(.WIDTH(WIDTH), .STAGES(STAGES)) u_sync (
+        .clk   (dst_clk),
+        .rst_n (dst_rst_n),
+        .d     (src_gray),
+        .q     (gray_q)
+    );
 
     // Decode
     always @(*) begin

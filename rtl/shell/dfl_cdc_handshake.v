@@ -88,8 +88,8 @@ module dfl_cdc_handshake #(
         end
     end
 
-    dfl_cdc_sync u_req_tag (.clk(dst_clk), .rst_n(dst_rst_all_n), .d(src_tag), .q(dst_req_tag));
-    dfl_cdc_sync u_ack_tag (.clk(src_clk), .rst_n(src_rst_all_n), .d(dst_ack_tag), .q(src_ack_tag));
+    dfl_cdc_sync #(.STAGES(3)) u_req_tag (.clk(dst_clk), .rst_n(dst_rst_all_n), .d(src_tag), .q(dst_req_tag));
+    dfl_cdc_sync #(.STAGES(3)) u_ack_tag (.clk(src_clk), .rst_n(src_rst_all_n), .d(dst_ack_tag), .q(src_ack_tag));
 
     // Present each new request to the target once
     assign dst_req_valid = dst_pending;

@@ -39,7 +39,7 @@ module dfl_cdc_pulse (
             src_toggle <= ~src_toggle;
     end
 
-    dfl_cdc_sync #(.WIDTH(1)) u_sync (
+    dfl_cdc_sync #(.STAGES(3)) u_sync (
         .clk   (dst_clk),
         .rst_n (dst_rst_all_n),
         .d     (src_toggle),

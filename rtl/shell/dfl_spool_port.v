@@ -134,7 +134,7 @@ module dfl_spool_port #(
                     ack_total <= ack_total + 1'b1;
             end
 
-            dfl_cdc_gray #(.WIDTH(6)) u_ack (
+            dfl_cdc_gray #(.WIDTH(6), .STAGES(3)) u_ack (
                 .src_clk   (mem_clk),
                 .src_rst_n (mem_rst_all_n),
                 .src_value (ack_total),

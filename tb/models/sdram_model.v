@@ -44,6 +44,7 @@ module sdram_model #(
     integer errors;
     integer commands;
     integer columns;
+    integer refreshes;
 
     task fail;
         input [8*64-1:0] message;
@@ -66,6 +67,7 @@ module sdram_model #(
         errors = 0;
         commands = 0;
         columns = 0;
+        refreshes = 0;
         stored = 0;
         for (n = 0; n < SIZE; n = n + 1)
             used[n] = 1'b0;
@@ -389,6 +391,7 @@ module sdram_model #(
                     if (!ready)
                         init_refreshes = init_refreshes + 1;
                     last_refresh = now;
+                    refreshes = refreshes + 1;
                 end
                 CMD_MODE: begin
                     if (bank_open != 4'd0)

@@ -62,16 +62,23 @@ module tb_cdc;
             expect_data <= 16'd0;
     end
 
+    // Drop a side at once in its own reset and within three of its cycles in
+    // a reset of the other side
+    integer rd_edges_in_reset = 0;
+    integer wr_edges_in_reset = 0;
+
     always @(negedge rd_clk) begin
-        if ((!wr_rst_n || !rd_rst_n) && rd_valid) begin
-            $display("cdc: FAIL read side valid during reset");
+        rd_edges_in_reset = wr_rst_n ? 0 : rd_edges_in_reset + 1;
+        if ((!rd_rst_n || rd_edges_in_reset > 3) && (rd_valid || rd_up)) begin
+            $display("cdc: FAIL read side up during reset");
             errors = errors + 1;
         end
     end
 
     always @(negedge wr_clk) begin
-        if ((!wr_rst_n || !rd_rst_n) && wr_ready) begin
-            $display("cdc: FAIL write side ready during reset");
+        wr_edges_in_reset = rd_rst_n ? 0 : wr_edges_in_reset + 1;
+        if ((!wr_rst_n || wr_edges_in_reset > 3) && (wr_ready || wr_up)) begin
+            $display("cdc: FAIL write side up during reset");
             errors = errors + 1;
         end
     end
@@ -89,8 +96,16 @@ module tb_cdc;
         @(posedge rd_clk) rd_rst_n = 0;
         #6 @(posedge rd_clk) rd_rst_n = 1;
         #20000;
+        $display("cdc: %0d words received, one-cycle reset of the write side", received);
+        @(posedge wr_clk) wr_rst_n = 0;
+        @(posedge wr_clk) wr_rst_n = 1;
+        #20000;
+        $display("cdc: %0d words received, one-cycle reset of the read side", received);
+        @(posedge rd_clk) rd_rst_n = 0;
+        @(posedge rd_clk) rd_rst_n = 1;
+        #20000;
         $display("cdc: %0d words received", received);
-        if (received < 2500) begin
+        if (received < 4500) begin
             $display("cdc: FAIL too few words");
             errors = errors + 1;
         end

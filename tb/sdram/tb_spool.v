@@ -342,7 +342,8 @@ module tb_spool;
 
     // Bookkeeping
     integer errors;
-    integer phase_time;
+    integer mark [0:5];
+    integer refresh_start;
     integer column_start;
     real    time_start;
     real    rate;
@@ -556,10 +557,24 @@ module tb_spool;
         #10000;
         column_start = model.columns;
         time_start = $realtime;
+        mark[0] = u_in_wr.bursts_done;
+        mark[1] = u_out_rd.bursts_done;
+        mark[2] = u_trace_wr.bursts_done;
+        mark[3] = u_in_rd.bursts_done;
+        mark[4] = u_out_wr.bursts_done;
+        mark[5] = u_trace_rd.bursts_done;
+        refresh_start = model.refreshes;
         #(RATE_WINDOW);
         rate = (model.columns - column_start) * 64.0 / ($realtime - time_start) * 1000.0;
-        $display("tb_spool: %0d bursts in %0.1f us, %0.1f MB/s", model.columns - column_start,
-                 ($realtime - time_start) / 1000.0, rate);
+        $display("tb_spool: %0d bursts and %0d refreshes in %0.1f us, %0.1f MB/s", model.columns - column_start,
+                 model.refreshes - refresh_start, ($realtime - time_start) / 1000.0, rate);
+        $display("tb_spool: MB/s by port: in_wr %0.1f, out_rd %0.1f, trace_wr %0.1f, in_rd %0.1f, out_wr %0.1f, trace_rd %0.1f",
+                 (u_in_wr.bursts_done - mark[0]) * 64000.0 / RATE_WINDOW,
+                 (u_out_rd.bursts_done - mark[1]) * 64000.0 / RATE_WINDOW,
+                 (u_trace_wr.bursts_done - mark[2]) * 64000.0 / RATE_WINDOW,
+                 (u_in_rd.bursts_done - mark[3]) * 64000.0 / RATE_WINDOW,
+                 (u_out_wr.bursts_done - mark[4]) * 64000.0 / RATE_WINDOW,
+                 (u_trace_rd.bursts_done - mark[5]) * 64000.0 / RATE_WINDOW);
         check(rate >= 700.0, "rate below 700 MB/s");
         drain;
 
