@@ -1,0 +1,162 @@
+"""Host side of a stream"""
+
+from collections import OrderedDict
+
+from . import frames as fr
+
+MASK32 = 0xFFFFFFFF
+
+
+class OutputBlock:
+    def __init__(self, number, compressed_length, original_length, status):
+        self.number = number
+        self.data = bytearray(compressed_length)
+        self.received = 0
+        self.original_length = original_length
+        self.status = status
+
+    @property
+    def complete(self):
+        return self.received == len(self.data)
+
+
+class HostSession:
+    """Sends blocks against credit, restarts after aborts and collects output"""
+
+    def __init__(self, host_mac, device_mac=fr.DEVICE_MAC):
+        self.host_mac = bytes(host_mac)
+        self.device_mac = bytes(device_mac)
+        self.stream = 0
+        self.sequence = 0
+        self.credit_granted = 0
+        self.credit_used = 0
+        self.last_committed = MASK32
+        self.last_abort = 0
+        self.next_block = 0
+        self.blocks = OrderedDict()
+        self.send_block = 0
+        self.send_offset = 0
+        self.output_next = 0
+        self.output = {}
+        self.delivered = []
+        self.aborts = []
+        self.resend_pending = False
+        self.counters = {"input": 0, "output": 0, "duplicate": 0,
+                         "credit": 0, "status": 0, "stale": 0}
+
+    # Submit work
+    def submit(self, data):
+        if not 1 <= len(data) <= fr.BLOCK_MAX:
+            raise ValueError(f"block length {len(data)}")
+        number = self.next_block
+        self.blocks[number] = bytes(data)
+        self.next_block = (number + 1) & MASK32
+        return number
+
+    @property
+    def credit_available(self):
+        return (self.credit_granted - self.credit_used) & MASK32
+
+    def pending_input(self):
+        return self.send_block in self.blocks and self.send_block != self.next_block
+
+    def next_frame(self):
+        """Next input frame if there is one and credit covers it"""
+        if not self.pending_input():
+            return None
+        data = self.blocks[self.send_block]
+        offset = self.send_offset
+        payload = data[offset:offset + fr.PAYLOAD_MAX]
+        cost = fr.credit_units(len(payload), offset == 0)
+        if cost > self.credit_available:
+            return None
+        header = fr.Header(fr.TYPE_INPUT, 0, self.stream, self.sequence,
+                           self.send_block, offset, len(data), 0, len(payload))
+        self.credit_used = (self.credit_used + cost) & MASK32
+        self.sequence = (self.sequence + 1) & MASK32
+        self.counters["input"] += 1
+        if offset + len(payload) >= len(data):
+            self.send_block = (self.send_block + 1) & MASK32
+            self.send_offset = 0
+        else:
+            self.send_offset = offset + len(payload)
+        return fr.Frame(self.device_mac, self.host_mac, header, payload)
+
+    # Handle a frame from the prototype
+    def handle(self, frame):
+        """Update state from one received frame, return frames to send back"""
+        header = frame.header
+        if header.type in (fr.TYPE_CREDIT, fr.TYPE_STATUS):
+            return self._credit(header)
+        if header.type == fr.TYPE_OUTPUT:
+            return self._output(header, frame.payload)
+        self.counters["stale"] += 1
+        return []
+
+    def _credit(self, header):
+        kind = "status" if header.type == fr.TYPE_STATUS else "credit"
+        self.counters[kind] += 1
+        if header.stream != self.stream:
+            if ((header.stream - self.stream) & 0xFFFF) >= 0x8000:
+                self.counters["stale"] += 1
+                return []
+            self._restart(header.stream, header.block, header.code)
+        self.last_abort = header.code
+        # Keep the larger of two cumulative counts, modulo 2^32
+        if ((header.length - self.credit_granted) & MASK32) < 0x80000000:
+            self.credit_granted = header.length
+        return []
+
+    def _restart(self, stream, last_committed, code):
+        self.aborts.append((self.stream, code, last_committed))
+        self.stream = stream
+        self.sequence = 0
+        self.credit_granted = 0
+        self.credit_used = 0
+        self.last_committed = last_committed
+        self.send_block = (last_committed + 1) & MASK32
+        self.send_offset = 0
+
+    def _output(self, header, payload):
+        self.counters["output"] += 1
+        number = header.block
+        behind = (number - self.output_next) & MASK32
+        if behind >= 0x80000000:
+            self.counters["duplicate"] += 1
+            return [self.ack()]
+        block = self.output.get(number)
+        if block is None:
+            block = OutputBlock(number, header.length, header.extra + 1, header.code)
+            self.output[number] = block
+        expected_offset = block.received if number == self.output_next else None
+        if header.offset + len(payload) > len(block.data):
+            raise fr.FrameError(f"output frame beyond block {number}")
+        if header.offset < block.received and number == self.output_next:
+            self.counters["duplicate"] += 1
+            return []
+        if expected_offset is not None and header.offset == expected_offset:
+            block.data[header.offset:header.offset + len(payload)] = payload
+            block.received += len(payload)
+        else:
+            # Ask once for a resend from the first missing block
+            if not self.resend_pending:
+                self.resend_pending = True
+                return [self.ack(resend=True)]
+            return []
+        replies = []
+        while self.output_next in self.output and self.output[self.output_next].complete:
+            done = self.output.pop(self.output_next)
+            self.delivered.append(done)
+            self.blocks.pop(done.number, None)
+            self.output_next = (self.output_next + 1) & MASK32
+            self.resend_pending = False
+            replies = [self.ack()]
+        return replies
+
+    def ack(self, resend=False):
+        header = fr.Header(fr.TYPE_ACK, fr.ACK_RESEND if resend else 0,
+                           self.stream, 0, self.output_next)
+        return fr.Frame(self.device_mac, self.host_mac, header, b"")
+
+    def idle(self):
+        return not self.blocks and not self.output

@@ -1,0 +1,19 @@
+# RGMII MAC, framing and host tool: unit tests, lint, testbench and out-of-context timing
+
+MAC_RTL := $(sort $(wildcard rtl/shell/dfl_mac*.v rtl/shell/dfl_rgmii*.v rtl/shell/dfl_mdio*.v \
+	rtl/shell/dfl_crc32*.v rtl/shell/dfl_ring_*.v))
+MAC_CDC_RTL := rtl/shell/dfl_cdc_sync.v rtl/shell/dfl_cdc_pair.v rtl/shell/dfl_cdc_gray.v \
+	rtl/shell/dfl_cdc_handshake.v rtl/shell/dfl_cdc_pulse.v
+MAC_FREQ ?= 167
+MAC_SEED ?= 1
+MAC_OUT := $(BUILD)/mac
+
+.PHONY: mac-host-test mac-lint mac-tb mac-test mac-ooc
+
+test: mac-test
+lint: mac-lint
+
+mac-test: mac-host-test mac-lint mac-tb
+
+mac-host-test:
+	python3 host/tests/test_dflhost.py
