@@ -89,7 +89,8 @@ status, so the host never loses its place.
      - header 0xFF with status 0x05, then the opcode
 
 An offload reads bursts from the trace ring only, burst addresses 0x10_0000 to
-0x1F_FFFF (byte addresses 0x400_0000 to 0x7FF_FFFF). The address wraps within
+0x1F_FFFF (byte addresses 0x400_0000 to 0x7FF_FFFF). Trace record ``i`` is at
+byte 0x400_0000 + 8i, so it is beat ``i`` mod 8 of burst 0x10_0000 + ``i`` div 8. The address wraps within
 the ring. A start address outside the ring, or a count of zero, gets status
 0x06 and no data words. If the ``mem`` domain resets during an offload, the
 requests in flight are lost, the remaining data words are sent as zero to keep
@@ -218,7 +219,10 @@ late answer is discarded. Only one access is outstanding at a time.
 
 An undecoded local address answers status 0x01. The bits of
 ``RESET_STATUS`` and ``CLOCK_STATUS`` pass through two-flop synchronizers, so
-they follow the ``ref`` domain by three ``usb`` cycles at most.
+they follow the ``ref`` domain by three ``usb`` cycles at most. A domain also
+counts as in reset in ``RESET_STATUS`` until the register crossings of its
+targets are up again, which takes about 170 ns longer than the reset itself.
+The first access after ``RESET_STATUS`` clears is therefore served.
 
 Resets
 ------
@@ -244,10 +248,14 @@ of ``tb/models/fifo_bridge.py``, the bridge clock 0.02 % slow and the receive
 clock 0.05 % slow, and the host side of the bridge refusing or withholding words
 in 30 % of cycles. It checks echo, identity, version, a scratch write and
 read, the reset and clock status, every target (present, not connected and
-unmapped), a core reset with an access during and after it, the receive clock
+unmapped), a core reset with an access during it and one right after
+``RESET_STATUS`` clears, the receive clock
 stopped for 15 us with accesses while it is stopped, a bad opcode and an
 offload outside the ring. It passes. With the bridge changed to ignore TXE_N,
-the same test fails.
+the same test fails. The access right after ``RESET_STATUS`` clears also
+passes without the crossing term in ``RESET_STATUS``, because one status read
+through the bridge takes longer than the crossings need, so the test does not
+show that term to be needed.
 
 No offload with data has been run, because the smoke test has no SDRAM model.
 The top-level testbench covers the offload path.

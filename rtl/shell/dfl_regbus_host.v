@@ -156,6 +156,11 @@ module dfl_regbus_host #(
         end
     endgenerate
 
+    // Count a domain in reset until its crossings are up again, so that the
+    // first access after RESET_STATUS clears is served
+    wire [4:0] crossing_down = {1'b0, !src_up[4], !src_up[3], !src_up[2], !(src_up[1] && src_up[0])};
+    wire [4:0] held = in_reset | crossing_down;
+
     // Local registers
     reg  [31:0] scratch;
     reg  [15:0] timeouts;
@@ -171,7 +176,7 @@ module dfl_regbus_host #(
             12'h004: local_rdata = VERSION;
             12'h008: local_rdata = scratch;
             12'h010: local_rdata = 32'd0;
-            12'h014: local_rdata = {27'd0, in_reset};
+            12'h014: local_rdata = {27'd0, held};
             12'h018: local_rdata = {19'd0, stopped, 5'd0, rx_stable, !stopped[3], locked};
             12'h01C: local_rdata = {16'd0, rx_losses};
             12'h020: local_rdata = {16'd0, pll_losses};
@@ -244,7 +249,7 @@ module dfl_regbus_host #(
                 end else if (stopped[domain_of_target]) begin
                     rsp_valid  <= 1'b1;
                     rsp_status <= STATUS_CLOCK_STOPPED;
-                end else if (in_reset[domain_of_target] || !src_up[index]) begin
+                end else if (held[domain_of_target] || !src_up[index]) begin
                     rsp_valid  <= 1'b1;
                     rsp_status <= STATUS_IN_RESET;
                 end else begin

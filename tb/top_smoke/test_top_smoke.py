@@ -110,9 +110,14 @@ async def top_smoke(dut):
     check(status == OK and domains == 0x01, f"core alone in reset, status 0x{domains:02x}")
     status, value = await host.read(0x2000)
     check(status == IN_RESET and value == 0xDEAD0002, "trace target in reset answers with an error")
-    await Timer(5, unit="us")
+    polls = 0
+    while True:
+        status, domains = await host.read(0x0014)
+        polls += 1
+        if domains & 0x01 == 0 or polls > 100:
+            break
     status, value = await host.read(0x2000)
-    check(status == OK, "trace target answers after its reset")
+    check(status == OK, f"trace target answers in the first access after its reset ({polls} status reads)")
 
     # Stop the receive clock and keep using the bus
     rx_clock.cancel()
