@@ -4,7 +4,7 @@ SDRAM_CDC_RTL := $(sort $(wildcard rtl/shell/dfl_cdc_*.v))
 SDRAM_CORE_RTL := rtl/shell/dfl_spool.v rtl/shell/dfl_spool_port.v rtl/shell/dfl_spool_arbiter.v \
 	rtl/shell/dfl_sdram_ctrl.v rtl/shell/dfl_sdram_regs.v $(SDRAM_CDC_RTL)
 SDRAM_RTL := rtl/shell/dfl_sdram.v rtl/shell/dfl_sdram_pins.v $(SDRAM_CORE_RTL)
-SDRAM_TB := tb/sdram/tb_spool.v tb/sdram/spool_user.v tb/models/sdram_model.v
+SDRAM_TB := tb/sdram/tb_spool.v tb/sdram/spool_user.v tb/models/sdram_model.v tb/models/ecp5_sim.v
 SDRAM_FREQ ?= 167
 SDRAM_SEED ?= 1
 SDRAM_OUT := $(BUILD)/sdram
@@ -17,7 +17,7 @@ lint: sdram-lint
 sdram-test: sdram-lint sdram-cdc sdram-tb
 
 sdram-lint:
-	verilator --lint-only -Wall --top-module dfl_sdram $(SDRAM_RTL)
+	verilator --lint-only -Wall --timescale 1ns/1ps --top-module dfl_sdram flow/lint.vlt $(SDRAM_RTL) -v tb/models/ecp5_sim.v
 	@echo "sdram-lint: clean"
 
 sdram-cdc:

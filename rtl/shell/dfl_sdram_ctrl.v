@@ -23,6 +23,7 @@ module dfl_sdram_ctrl #(
     output wire [2:0]  wd_port,
     input  wire [63:0] wd_data,
     input  wire [7:0]  wd_mask,
+    input  wire        wd_drop,
 
     // Read beats to the granted port
     output reg         rd_push,
@@ -406,7 +407,7 @@ module dfl_sdram_ctrl #(
             pin_addr    <= address_q;
             pin_bank    <= bank_q;
             pin_dq_oe   <= wd_pop;
-            pin_dqm     <= wd_pop ? ~wd_mask : {8{state != S_RUN}};
+            pin_dqm     <= wd_pop ? (wd_drop ? 8'hFF : ~wd_mask) : {8{state != S_RUN}};
             if (wd_pop)
                 pin_dq <= wd_data;
 

@@ -1,4 +1,4 @@
-// SDRAM pin registers
+// SDRAM I/O cells
 
 `default_nettype none
 
@@ -27,57 +27,47 @@ module dfl_sdram_pins (
     inout  wire [63:0] sdram_dq
 );
 
-    (* syn_useioff *) reg [3:0]  command_q;
-    (* syn_useioff *) reg [12:0] addr_q;
-    (* syn_useioff *) reg [1:0]  bank_q;
-    (* syn_useioff *) reg [7:0]  dqm_q;
-    (* syn_useioff *) reg [63:0] dq_q;
-    (* syn_useioff *) reg [63:0] dq_in_q;
-    // Keep one enable flip-flop per pin, because each must sit in its own I/O cell
-    (* syn_useioff, keep *) reg [63:0] dq_oe_q;
+    // Every register below is an explicit I/O cell flip-flop with park as its
+    // synchronous set or clear, because an I/O cell has one LSR and because
+    // yosys would merge identical fabric flip-flops that must stay one per pad.
+    wire [63:0] pad_out;
+    wire [63:0] pad_release;
+    wire [63:0] pad_in;
 
-    // Park on deselect with DQM high and DQ released
-    always @(posedge clk) begin
-        if (park) begin
-            command_q <= 4'b1111;
-            addr_q    <= 13'd0;
-            bank_q    <= 2'd0;
-            dqm_q     <= 8'hFF;
-            dq_q      <= 64'd0;
-            dq_oe_q   <= 64'd0;
-            dq_in_q   <= 64'd0;
-        end else begin
-            command_q <= command;
-            addr_q    <= addr;
-            bank_q    <= bank;
-            dqm_q     <= dqm;
-            dq_q      <= dq;
-            dq_oe_q   <= {64{dq_oe}};
-            dq_in_q   <= sdram_dq;
-        end
-    end
+    // Forward the shifted clock
+    ODDRX1F clock_out0 (.SCLK(clk_sdram), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk[0]));
+    ODDRX1F clock_out1 (.SCLK(clk_sdram), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk[1]));
 
-    assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = command_q;
-    assign sdram_a   = addr_q;
-    assign sdram_ba  = bank_q;
-    assign sdram_dqm = dqm_q;
-    assign sdram_cke = 1'b1;
-    assign dq_in     = dq_in_q;
+    // Park the command on deselect and keep CKE high
+    OFS1P3JX cke_out   (.D(1'b1),       .SP(1'b1), .SCLK(clk), .PD(park), .Q(sdram_cke));
+    OFS1P3JX cs_out    (.D(command[3]), .SP(1'b1), .SCLK(clk), .PD(park), .Q(sdram_cs_n));
+    OFS1P3JX ras_out   (.D(command[2]), .SP(1'b1), .SCLK(clk), .PD(park), .Q(sdram_ras_n));
+    OFS1P3JX cas_out   (.D(command[1]), .SP(1'b1), .SCLK(clk), .PD(park), .Q(sdram_cas_n));
+    OFS1P3JX we_out    (.D(command[0]), .SP(1'b1), .SCLK(clk), .PD(park), .Q(sdram_we_n));
 
     genvar k;
     generate
+        // Address and bank
+        for (k = 0; k < 13; k = k + 1) begin : g_addr
+            OFS1P3IX addr_out (.D(addr[k]), .SP(1'b1), .SCLK(clk), .CD(park), .Q(sdram_a[k]));
+        end
+        for (k = 0; k < 2; k = k + 1) begin : g_bank
+            OFS1P3IX bank_out (.D(bank[k]), .SP(1'b1), .SCLK(clk), .CD(park), .Q(sdram_ba[k]));
+        end
+
+        // Masks park high
+        for (k = 0; k < 8; k = k + 1) begin : g_dqm
+            OFS1P3JX dqm_out (.D(dqm[k]), .SP(1'b1), .SCLK(clk), .PD(park), .Q(sdram_dqm[k]));
+        end
+
+        // Data: output, release and input flip-flops, DQ released while parked
         for (k = 0; k < 64; k = k + 1) begin : g_dq
-            assign sdram_dq[k] = dq_oe_q[k] ? dq_q[k] : 1'bz;
+            OFS1P3IX dq_out (.D(dq[k]), .SP(1'b1), .SCLK(clk), .CD(park), .Q(pad_out[k]));
+            OFS1P3JX dq_release (.D(!dq_oe), .SP(1'b1), .SCLK(clk), .PD(park), .Q(pad_release[k]));
+            BB dq_pad (.I(pad_out[k]), .T(pad_release[k]), .O(pad_in[k]), .B(sdram_dq[k]));
+            IFS1P3IX dq_capture (.D(pad_in[k]), .SP(1'b1), .SCLK(clk), .CD(park), .Q(dq_in[k]));
         end
     endgenerate
-
-    // Forward the shifted clock through the output DDR cells
-`ifdef FPGA
-    ODDRX1F u_clk0 (.SCLK(clk_sdram), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk[0]));
-    ODDRX1F u_clk1 (.SCLK(clk_sdram), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk[1]));
-`else
-    assign sdram_clk = {2{clk_sdram}};
-`endif
 
 endmodule
 

@@ -41,7 +41,6 @@ module dfl_sdram_regs #(
 );
 
     localparam [11:0] REG_ERRORS      = 12'h008;
-    localparam [11:0] REG_CONTROL     = 12'h00C;
     localparam [11:0] REG_ACCESS_ADDR = 12'h040;
     localparam [11:0] REG_ACCESS_LOW  = 12'h044;
     localparam [11:0] REG_ACCESS_HIGH = 12'h048;
@@ -50,10 +49,6 @@ module dfl_sdram_regs #(
     integer p;
 
     reg         alive;
-    reg [31:0]  refreshes;
-    reg [31:0]  cycles;
-    reg [31:0]  beats;
-    reg [31:0]  requests [0:PORTS-1];
     reg         error_refresh;
     reg [PORTS-1:0] error_lost;
     reg [23:0]  word_addr;
@@ -61,12 +56,32 @@ module dfl_sdram_regs #(
     reg         busy;
     reg [2:0]   beat_index;
 
-    wire [11:0] offset = rb_req_addr[11:0];
-    wire        take   = rb_req_valid && alive;
-    wire        mine   = rb_req_addr[15:12] == 4'h3;
-    wire        clear  = take && mine && rb_req_write && offset == REG_CONTROL && rb_req_wdata[0];
-    wire        start  = take && mine && rb_req_write && offset == REG_ACCESS_CMD && !busy &&
-                         rb_req_wdata[1:0] != 2'b00;
+    // Register each request and answer it one cycle later
+    reg         take;
+    reg         req_write;
+    reg  [15:0] req_addr;
+    reg  [31:0] req_wdata;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            take      <= 1'b0;
+            req_write <= 1'b0;
+            req_addr  <= 16'd0;
+            req_wdata <= 32'd0;
+        end else begin
+            take <= rb_req_valid && alive;
+            if (rb_req_valid) begin
+                req_write <= rb_req_write;
+                req_addr  <= rb_req_addr;
+                req_wdata <= rb_req_wdata;
+            end
+        end
+    end
+
+    wire [11:0] offset = req_addr[11:0];
+    wire        mine   = req_addr[15:12] == 4'h3;
+    wire        start  = take && mine && req_write && offset == REG_ACCESS_CMD && !busy &&
+                         req_wdata[1:0] != 2'b00;
 
     assign rb_req_ready = alive;
 
@@ -77,31 +92,91 @@ module dfl_sdram_regs #(
             alive <= 1'b1;
     end
 
-    // Count refreshes, cycles, bus beats and grants
+    // Keep the event counters in distributed RAM. One counter is read per
+    // cycle, lowest index first, and written back stepped in the next cycle
+    // while an event waits in its pending bit. Grants come at most every third
+    // cycle, so no count is lost. Cycles and beats are counted in units of
+    // 256 through 8-bit prescalers.
+    localparam COUNTERS = PORTS + 3;
+    localparam [3:0] REFRESH_COUNTER = PORTS;
+    localparam [3:0] CYCLE_COUNTER   = PORTS + 1;
+    localparam [3:0] BEAT_COUNTER    = PORTS + 2;
+
+    reg  [31:0]         counter_ram [0:15];
+    reg  [COUNTERS-1:0] pending;
+    reg  [7:0]          cycle_low;
+    reg  [7:0]          beat_low;
+    reg  [4:0]          sweep;
+    reg  [3:0]          serve;
+    reg  [3:0]          host_index;
+    reg                 host_counter;
+    wire [COUNTERS-1:0] events = {beat_strobe && beat_low == 8'hFF, cycle_low == 8'hFF, refresh_strobe, granted};
+    wire                sweeping = !sweep[4];
+    reg                 stepping;
+    reg  [3:0]          step_index;
+    reg  [31:0]         step_value;
+    wire [COUNTERS-1:0] step_mask = stepping ? {{(COUNTERS-1){1'b0}}, 1'b1} << step_index : {COUNTERS{1'b0}};
+    wire [COUNTERS-1:0] waiting = pending & ~step_mask;
+    wire                serving = waiting != 0 && !(take && host_counter) && !sweeping;
+    wire [3:0]          read_index = (take && host_counter) ? host_index : serve;
+    wire [31:0]         counter_out = counter_ram[read_index];
+
+    // Serve the lowest pending counter that is not being written back
+    always @(*) begin
+        serve = 4'd0;
+        for (p = COUNTERS - 1; p >= 0; p = p - 1)
+            if (waiting[p])
+                serve = p[3:0];
+    end
+
+    // Clear the counters after each mem reset, then read, step and write back
+    always @(posedge clk) begin
+        if (sweeping)
+            counter_ram[sweep[3:0]] <= 32'd0;
+        else if (stepping)
+            counter_ram[step_index] <= step_value + 1'b1;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            refreshes <= 32'd0;
-            cycles    <= 32'd0;
-            beats     <= 32'd0;
-            for (p = 0; p < PORTS; p = p + 1)
-                requests[p] <= 32'd0;
+            stepping   <= 1'b0;
+            step_index <= 4'd0;
+            step_value <= 32'd0;
         end else begin
-            if (refresh_strobe)
-                refreshes <= refreshes + 1'b1;
-            if (clear) begin
-                cycles <= 32'd0;
-                beats  <= 32'd0;
-                for (p = 0; p < PORTS; p = p + 1)
-                    requests[p] <= 32'd0;
-            end else begin
-                cycles <= cycles + 1'b1;
-                if (beat_strobe)
-                    beats <= beats + 1'b1;
-                for (p = 0; p < PORTS; p = p + 1)
-                    if (granted[p])
-                        requests[p] <= requests[p] + 1'b1;
-            end
+            stepping   <= serving;
+            step_index <= serve;
+            step_value <= counter_out;
         end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending   <= {COUNTERS{1'b0}};
+            cycle_low <= 8'd0;
+            beat_low  <= 8'd0;
+            sweep     <= 5'd0;
+        end else begin
+            if (sweeping)
+                sweep <= sweep + 1'b1;
+            cycle_low <= cycle_low + 1'b1;
+            if (beat_strobe)
+                beat_low <= beat_low + 1'b1;
+            pending <= (pending & ~(serving ? {{(COUNTERS-1){1'b0}}, 1'b1} << serve : {COUNTERS{1'b0}})) | events;
+        end
+    end
+
+    // Map a register address to its counter
+    always @(*) begin
+        host_counter = 1'b1;
+        host_index   = {1'b0, offset[4:2]};
+        case (offset)
+            12'h004: host_index = REFRESH_COUNTER;
+            12'h010: host_index = CYCLE_COUNTER;
+            12'h014: host_index = BEAT_COUNTER;
+            default: host_counter = offset[11:5] == 7'd1 && offset[4:2] < PORTS && offset[1:0] == 2'd0;
+        endcase
+        if (req_write || !mine)
+            host_counter = 1'b0;
     end
 
     // Keep error flags until written with 1
@@ -110,13 +185,13 @@ module dfl_sdram_regs #(
             error_refresh <= 1'b0;
             error_lost    <= {PORTS{1'b0}};
         end else begin
-            if (take && mine && rb_req_write && offset == REG_ERRORS) begin
-                error_refresh <= error_refresh & ~rb_req_wdata[0];
-                error_lost    <= error_lost & ~rb_req_wdata[8 +: PORTS];
+            if (take && mine && req_write && offset == REG_ERRORS) begin
+                error_refresh <= (error_refresh & ~req_wdata[0]) | refresh_late;
+                error_lost    <= (error_lost & ~req_wdata[8 +: PORTS]) | lost;
+            end else begin
+                error_refresh <= error_refresh | refresh_late;
+                error_lost    <= error_lost | lost;
             end
-            if (refresh_late)
-                error_refresh <= 1'b1;
-            error_lost <= error_lost | lost;
         end
     end
 
@@ -134,18 +209,18 @@ module dfl_sdram_regs #(
             access_write <= 1'b0;
             beat_index   <= 3'd0;
         end else begin
-            if (take && mine && rb_req_write && !busy) begin
+            if (take && mine && req_write && !busy) begin
                 if (offset == REG_ACCESS_ADDR)
-                    word_addr <= rb_req_wdata[23:0];
+                    word_addr <= req_wdata[23:0];
                 if (offset == REG_ACCESS_LOW)
-                    word[31:0] <= rb_req_wdata;
+                    word[31:0] <= req_wdata;
                 if (offset == REG_ACCESS_HIGH)
-                    word[63:32] <= rb_req_wdata;
+                    word[63:32] <= req_wdata;
             end
             if (start) begin
                 busy         <= 1'b1;
                 access_valid <= 1'b1;
-                access_write <= rb_req_wdata[1];
+                access_write <= req_wdata[1];
                 beat_index   <= 3'd0;
             end
             if (access_pop)
@@ -168,17 +243,10 @@ module dfl_sdram_regs #(
         read_known = 1'b1;
         case (offset[6:2])
             5'h00: read_word = {15'd0, busy, {(8 - PORTS){1'b0}}, port_up, 7'd0, running};
-            5'h01: read_word = refreshes;
+            5'h01: read_word = counter_out;
             5'h02: read_word = {{(24 - PORTS){1'b0}}, error_lost, 7'd0, error_refresh};
-            5'h04: read_word = cycles;
-            5'h05: read_word = beats;
-            5'h08: read_word = requests[0];
-            5'h09: read_word = requests[1];
-            5'h0A: read_word = requests[2];
-            5'h0B: read_word = requests[3];
-            5'h0C: read_word = requests[4];
-            5'h0D: read_word = requests[5];
-            5'h0E: read_word = requests[6];
+            5'h04, 5'h05, 5'h08, 5'h09, 5'h0A, 5'h0B, 5'h0C, 5'h0D, 5'h0E:
+                   read_word = counter_out;
             5'h10: read_word = {8'd0, word_addr};
             5'h11: read_word = word[31:0];
             5'h12: read_word = word[63:32];
@@ -190,7 +258,7 @@ module dfl_sdram_regs #(
     end
 
     // Writable registers
-    wire write_known = offset == REG_ERRORS || offset == REG_CONTROL || offset == REG_ACCESS_ADDR ||
+    wire write_known = offset == REG_ERRORS || offset == REG_ACCESS_ADDR ||
                        offset == REG_ACCESS_LOW || offset == REG_ACCESS_HIGH || offset == REG_ACCESS_CMD;
 
     // Answer in the next cycle
@@ -201,8 +269,8 @@ module dfl_sdram_regs #(
             rb_rsp_error <= 1'b0;
         end else begin
             rb_rsp_valid <= take;
-            rb_rsp_rdata <= (take && mine && !rb_req_write && read_known) ? read_word : 32'd0;
-            rb_rsp_error <= take && (!mine || (rb_req_write ? !write_known : !read_known));
+            rb_rsp_rdata <= (take && mine && !req_write && read_known) ? read_word : 32'd0;
+            rb_rsp_error <= take && (!mine || (req_write ? !write_known : !read_known));
         end
     end
 

@@ -114,6 +114,7 @@ module dfl_spool #(
     wire [20:0] req_addr;
     wire [2:0]  req_port;
     wire        wd_pop;
+    wire        wd_drop;
     wire [2:0]  wd_port;
     wire        rd_push;
     wire [2:0]  rd_port;
@@ -396,11 +397,26 @@ module dfl_spool #(
         .ack_valid  (ack_valid),
         .ack_port   (ack_port),
         .beat_pop   (beat_pop),
+        .beat_drop  (wd_drop),
         .read_push  (read_push),
         .ack        (ack),
         .granted    (granted),
         .lost       (lost)
     );
+
+    // Select the beat of the popping port as an AND-OR of all ports
+    reg [63:0] wd_data;
+    reg [7:0]  wd_mask;
+    integer    p;
+
+    always @(*) begin
+        wd_data = 64'd0;
+        wd_mask = 8'd0;
+        for (p = 0; p < PORTS; p = p + 1) begin
+            wd_data = wd_data | (beat_data[p*64 +: 64] & {64{wd_port == p[2:0]}});
+            wd_mask = wd_mask | (beat_mask[p*8 +: 8] & {8{wd_port == p[2:0]}});
+        end
+    end
 
     // Controller
     dfl_sdram_ctrl #(
@@ -417,8 +433,9 @@ module dfl_spool #(
         .req_port       (req_port),
         .wd_pop         (wd_pop),
         .wd_port        (wd_port),
-        .wd_data        (beat_data[wd_port*64 +: 64]),
-        .wd_mask        (beat_mask[wd_port*8 +: 8]),
+        .wd_data        (wd_data),
+        .wd_mask        (wd_mask),
+        .wd_drop        (wd_drop),
         .rd_push        (rd_push),
         .rd_port        (rd_port),
         .rd_data        (rd_data),

@@ -34,6 +34,7 @@ module dfl_spool_arbiter #(
 
     // Gated strobes to the ports
     output wire [PORTS-1:0]                     beat_pop,
+    output wire                                 beat_drop,
     output wire [PORTS-1:0]                     read_push,
     output wire [PORTS-1:0]                     ack,
 
@@ -113,9 +114,10 @@ module dfl_spool_arbiter #(
             choice = {eligible_q[6], 6'd0};
     end
 
-    // Grant into the offer register once the controller has taken the last one
-    wire live  = (choice_q & port_up & ~flush & head_valid) != 0;
-    wire grant = !req_valid && cooldown == 2'd0 && live;
+    // Grant into the offer register once the controller has taken the last
+    // one. The choice is two cycles old, so its port may have been reset
+    // since; such a burst still runs, with its beats masked (beat_drop).
+    wire grant = !req_valid && cooldown == 2'd0 && choice_q != 0;
 
     assign head_pop = grant ? choice_q : {PORTS{1'b0}};
     assign granted  = head_pop;
@@ -128,12 +130,11 @@ module dfl_spool_arbiter #(
         chosen_port  = 3'd0;
         chosen_write = 1'b0;
         chosen_addr  = 21'd0;
-        for (q = 0; q < PORTS; q = q + 1)
-            if (choice_q[q]) begin
-                chosen_port  = q[2:0];
-                chosen_write = head_write[q];
-                chosen_addr  = head_addr[q*21 +: 21];
-            end
+        for (q = 0; q < PORTS; q = q + 1) begin
+            chosen_port  = chosen_port | (q[2:0] & {3{choice_q[q]}});
+            chosen_write = chosen_write | (head_write[q] & choice_q[q]);
+            chosen_addr  = chosen_addr | (head_addr[q*21 +: 21] & {21{choice_q[q]}});
+        end
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -184,6 +185,7 @@ module dfl_spool_arbiter #(
     wire [PORTS-1:0] ack_hit  = ack_valid ? ONE << ack_port : {PORTS{1'b0}};
 
     assign beat_pop  = pop_hit  & ~flush;
+    assign beat_drop = (pop_hit & (flush | ~port_up)) != 0;
     assign read_push = push_hit & ~flush;
     assign ack       = ack_hit  & ~flush;
 

@@ -6,7 +6,7 @@ out=${1:-build/sdram/plant}
 mkdir -p "$out"
 rtl="rtl/shell/dfl_sdram.v rtl/shell/dfl_sdram_pins.v rtl/shell/dfl_spool.v rtl/shell/dfl_spool_port.v
      rtl/shell/dfl_spool_arbiter.v rtl/shell/dfl_sdram_ctrl.v rtl/shell/dfl_sdram_regs.v rtl/shell/dfl_cdc_*.v"
-tb="tb/sdram/tb_spool.v tb/sdram/spool_user.v tb/models/sdram_model.v"
+tb="tb/sdram/tb_spool.v tb/sdram/spool_user.v tb/models/sdram_model.v tb/models/ecp5_sim.v"
 missed=0
 
 # Run one fault: NAME FILE SED-EXPRESSION
@@ -15,7 +15,7 @@ plant() {
     local dir="$out/$name"
     rm -rf "$dir"
     mkdir -p "$dir"
-    cp $rtl "$dir/"
+    cp $rtl $tb "$dir/"
     sed -i "$expression" "$dir/$(basename "$file")"
     if cmp -s "$file" "$dir/$(basename "$file")"; then
         echo "plant: $name did not change $file"
@@ -23,7 +23,7 @@ plant() {
         return
     fi
     echo "plant: running $name"
-    iverilog -g2005-sv -s tb_spool -o "$dir/tb_spool" $tb "$dir"/*.v || { echo "plant: $name does not build"; missed=$((missed + 1)); return; }
+    iverilog -g2005-sv -s tb_spool -o "$dir/tb_spool" "$dir"/*.v || { echo "plant: $name does not build"; missed=$((missed + 1)); return; }
     vvp -n "$dir/tb_spool" > "$dir/tb_spool.log" 2>&1
     if grep -q "^tb_spool: PASS" "$dir/tb_spool.log"; then
         echo "plant: $name was NOT caught"
@@ -38,8 +38,8 @@ plant() {
 
 plant restart_without_precharge rtl/shell/dfl_sdram_ctrl.v \
     "s/if (init_count == {WAIT_BITS{1'b0}}) begin/if (cold \&\& init_count == {WAIT_BITS{1'b0}}) begin/"
-plant pins_reset_async rtl/shell/dfl_sdram_pins.v \
-    "s/always @(posedge clk) begin/always @(posedge clk or posedge park) begin/"
+plant pins_reset_async tb/models/ecp5_sim.v \
+    "s/    always @(posedge SCLK)$/    always @(posedge SCLK or posedge LSR)/"
 plant short_trcd rtl/shell/dfl_sdram_ctrl.v \
     "s/localparam \[3:0\] T_RCD = 4'd3;/localparam [3:0] T_RCD = 4'd2;/"
 plant late_capture rtl/shell/dfl_sdram_ctrl.v \

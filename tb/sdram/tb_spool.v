@@ -68,7 +68,7 @@ module tb_spool;
     assign #2.0 mem_a         = fpga_a;
     assign #2.0 mem_dqm       = fpga_dqm;
     assign #2.0 mem_cke       = fpga_cke;
-    assign #2.0 mem_dq        = dut.u_pins.dq_oe_q[0] ? dut.u_pins.dq_q : {64{1'bz}};
+    assign #2.0 mem_dq        = dut.u_pins.pad_release[0] ? {64{1'bz}} : dut.u_pins.pad_out;
     assign #1.0 fpga_dq       = model.dq_out;
 
     // Port wires
