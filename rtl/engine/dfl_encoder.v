@@ -15,7 +15,9 @@ module dfl_encoder (
     output wire [63:0] out_data,
     output wire        out_last,
     output wire [3:0]  out_bytes,
-    output wire [16:0] out_total
+    output wire [16:0] out_total,
+    output wire [9:0]  out_count,
+    output wire        out_ending
 );
 
     localparam BUFFER_WORDS = 512;
@@ -37,7 +39,7 @@ module dfl_encoder (
             top_bit = 4'd0;
             for (i = 1; i < 13; i = i + 1)
                 if (value[i])
-                    top_bit = i;
+                    top_bit = i[3:0];
         end
     endfunction
 
@@ -78,22 +80,23 @@ module dfl_encoder (
 
     wire [7:0] length_minus3 = tok_len[7:0] - 8'd3;
     wire [3:0] length_top    = top_bit({5'd0, length_minus3});
+    wire       length_short  = length_minus3 < 8'd8;
+    wire       length_full   = tok_len == 9'd258;
     wire [2:0] length_extra_count =
-        tok_len == 9'd258 ? 3'd0 :
-        length_minus3 < 8'd8 ? 3'd0 : length_top[2:0] - 3'd2;
+        length_full || length_short ? 3'd0 : length_top[2:0] - 3'd2;
     wire [4:0] length_symbol =
-        tok_len == 9'd258 ? 5'd28 :
-        length_minus3 < 8'd8 ? {2'd0, length_minus3[2:0]} :
-        {length_extra_count, 2'b00} + 5'd4 + ((length_minus3 >> length_extra_count) & 8'd3);
+        length_full  ? 5'd28 :
+        length_short ? {2'd0, length_minus3[2:0]} :
+        {length_extra_count, 2'b00} + 5'd4 + {3'd0, length_minus3[length_extra_count +: 2]};
     wire [4:0] length_extra = length_minus3[4:0] & ((5'd1 << length_extra_count) - 5'd1);
 
     wire [12:0] distance_minus1 = tok_dist - 13'd1;
     wire [3:0]  distance_top    = top_bit(distance_minus1);
-    wire [3:0]  distance_extra_count =
-        distance_minus1 < 13'd4 ? 4'd0 : distance_top - 4'd1;
+    wire        distance_short  = distance_minus1 < 13'd4;
+    wire [3:0]  distance_extra_count = distance_short ? 4'd0 : distance_top - 4'd1;
     wire [4:0]  distance_code =
-        distance_minus1 < 13'd4 ? distance_minus1[4:0] :
-        {distance_top, 1'b0} + ((distance_minus1 >> distance_extra_count) & 13'd1);
+        distance_short ? distance_minus1[4:0] :
+        {distance_top, distance_minus1[distance_extra_count]};
     wire [10:0] distance_extra = distance_minus1[10:0] & ((11'd1 << distance_extra_count) - 11'd1);
 
     // Form the literal, length or end code, most significant bit first
@@ -106,10 +109,10 @@ module dfl_encoder (
             symbol_count = 4'd7;
         end else if (is_match) begin
             if (length_symbol < 5'd23) begin
-                symbol_code  = {2'd0, length_symbol + 7'd1};
+                symbol_code  = {4'd0, length_symbol + 5'd1};
                 symbol_count = 4'd7;
             end else begin
-                symbol_code  = {1'b0, 8'hC0 + length_symbol - 8'd23};
+                symbol_code  = {1'b0, 8'hC0 + {3'd0, length_symbol} - 8'd23};
                 symbol_count = 4'd8;
             end
         end else if (tok_lit < 8'd144) begin
@@ -127,7 +130,8 @@ module dfl_encoder (
     wire [3:0]  head_count = symbol_count + (is_match ? {1'b0, length_extra_count} : 4'd0);
     wire [15:0] tail_bits  = {distance_extra, distance_code[0], distance_code[1],
                               distance_code[2], distance_code[3], distance_code[4]};
-    wire [4:0]  tail_count = is_match ? 5'd5 + distance_extra_count : 5'd0;
+    wire [4:0]  tail_count  = is_match ? 5'd5 + {1'b0, distance_extra_count} : 5'd0;
+    wire [3:0]  head_offset = head_count - 4'd7;
 
     // Register the symbol fields
     reg        s1_valid;
@@ -155,11 +159,11 @@ module dfl_encoder (
                 s1_first      <= block_start;
                 s1_last       <= is_end;
                 s1_head_bits  <= head_bits;
-                s1_head_count  <= head_count;
-                s1_head_offset <= head_count - 4'd7;
+                s1_head_count <= head_count;
                 s1_tail_bits  <= is_match ? tail_bits : 16'd0;
                 s1_tail_count <= tail_count;
                 block_start   <= is_end;
+                s1_head_offset <= head_offset[2:0];
             end
         end
     end
@@ -395,6 +399,19 @@ module dfl_encoder (
 
     wire [67:0] fifo_out = fifo_entry[fifo_head];
     wire [2:0]  out_bytes_m1 = fifo_out[66:64];
+
+    // Count held words and block ends for the slot writer
+    reg [9:0] ends_held;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            ends_held <= 10'd0;
+        else
+            ends_held <= ends_held + {9'd0, write_word_now && word_last} - {9'd0, fifo_pop && out_last};
+    end
+
+    assign out_count  = buffer_used + {8'd0, words_in_flight} + {7'd0, fifo_count};
+    assign out_ending = ends_held != 10'd0;
 
     assign out_valid = fifo_count != 3'd0;
     assign out_data  = fifo_out[63:0];

@@ -20,6 +20,8 @@ module dfl_packer (
     reg          flush_pending;
 
     wire [6:0]   total    = {1'b0, fill} + {1'b0, pair_count};
+    wire [5:0]   flush_bits_m1 = fill - 6'd1;
+    wire [5:0]   last_bits_m1  = total[5:0] - 6'd1;
     wire [124:0] combined = {62'd0, acc} | ({63'd0, pair_bits} << fill);
 
     always @(posedge clk_half) begin
@@ -39,7 +41,7 @@ module dfl_packer (
                 word_valid    <= 1'b1;
                 word_data     <= {1'b0, acc};
                 word_last     <= 1'b1;
-                word_bytes_m1 <= (fill - 6'd1) >> 3;
+                word_bytes_m1 <= flush_bits_m1[5:3];
                 acc           <= 63'd0;
                 fill          <= 6'd0;
                 flush_pending <= 1'b0;
@@ -58,7 +60,7 @@ module dfl_packer (
                     word_valid    <= 1'b1;
                     word_data     <= combined[63:0];
                     word_last     <= 1'b1;
-                    word_bytes_m1 <= (total[5:0] - 6'd1) >> 3;
+                    word_bytes_m1 <= last_bits_m1[5:3];
                     acc           <= 63'd0;
                     fill          <= 6'd0;
                 end else begin

@@ -1,0 +1,213 @@
+Engine (``dfl_engine``)
+-----------------------
+
+The engine works in the core clock domain only. Its ports are listed below
+in groups. The two spool ports follow the spool port rules of the interface
+document, the register-bus target follows "Register bus" and the event port
+follows "Trace events". Ring pointers count 64-byte units and have 20 bits.
+
+.. list-table:: Clock, reset and ring pointers
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock and core reset, low active
+   * - ``in_commit``
+     - in
+     - 20
+     - end of the last committed block record, already in ``core``
+   * - ``in_free_start``, ``out_done_start``
+     - in
+     - 20
+     - held copies of ``in_free`` and ``out_done``, loaded while the data
+       path is in reset
+   * - ``in_free``
+     - out
+     - 20
+     - end of the oldest record whose output slot is complete
+   * - ``out_free``
+     - in
+     - 20
+     - end of the last slot that the transmit side has freed
+   * - ``out_done``
+     - out
+     - 20
+     - end of the last complete slot in block order
+   * - ``pointers_valid``
+     - out
+     - 1
+     - ``in_free`` and ``out_done`` are valid; low in reset and while a
+       spool port is down
+
+.. list-table:: Spool ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``in_port_up``, ``out_port_up``
+     - in
+     - 1
+     - ``port_up`` of the input ring read port and of the slot write port
+   * - ``in_req_*``, ``in_rd_*``
+     - 
+     - 
+     - input ring read port; ``in_req_write`` is always 0 and the port has
+       no write data channel
+   * - ``out_req_*``, ``out_wd_*``, ``out_wr_ack``
+     - 
+     - 
+     - slot write port; ``out_req_write`` is always 1 and the port has no
+       read data channel
+
+.. list-table:: Register bus and events
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``rb_req_*``, ``rb_rsp_*``
+     - 
+     - 
+     - register-bus target, addresses 0x1000 to 0x1FFF; bits 15 to 12 are
+       not decoded
+   * - ``ev_valid``, ``ev_source``, ``ev_code``, ``ev_data``
+     - out
+     - 1, 4, 4, 16
+     - event port; ``ev_source`` is the parameter ``EVENT_SOURCE`` (1)
+
+Registers
+~~~~~~~~~
+
+Offsets are from 0x1000. A read answers one cycle after the request is
+accepted, with the value before any update in the accepting cycle. A write to
+a read-only register is ignored and answers without error. Any offset not in
+the table answers with an error. Counters wrap and are cleared only by a
+core reset, so they keep counting across a restart of the data path and
+count again the blocks that it repeats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Meaning
+   * - 0x000
+     - ``STATUS``
+     - read
+     - bit 0 pointers valid, bit 1 both spool ports up, bit 2 record
+       error, bit 3 slot overrun, bits 7 to 4 lane busy, bits 11 to 8 lane
+       waiting for input, bit 12 a block waits for a lane or for slot space
+   * - 0x004
+     - ``CONTROL``
+     - read, write
+     - bit 0 hold: no block is dispatched while it is set (reset 0)
+   * - 0x008
+     - ``BLOCKS_DISPATCHED``
+     - read
+     - blocks handed to lanes
+   * - 0x00C
+     - ``BLOCKS_DONE``
+     - read
+     - slots released in block order
+   * - 0x010
+     - ``IN_READ``
+     - read
+     - start of the next record to be read
+   * - 0x014
+     - ``IN_FREE``
+     - read
+     - ``in_free``
+   * - 0x018
+     - ``OUT_RESERVE``
+     - read
+     - end of the last reserved slot
+   * - 0x01C
+     - ``OUT_DONE``
+     - read
+     - ``out_done``
+   * - 0x020
+     - ``EVENTS_LOST``
+     - read
+     - events replaced before they were sent (16 bits)
+   * - 0x100 + 0x10 n
+     - ``LANE_BYTES``
+     - read
+     - block bytes dispatched to lane n
+   * - 0x104 + 0x10 n
+     - ``LANE_BUSY_CYCLES``
+     - read
+     - core cycles with lane n busy
+
+The record error bit is set when a descriptor has the wrong magic value or a
+length outside 1 to 65,536. The scheduler then stops reading records until
+the next reset. The slot overrun bit is set when a block needs more data
+bursts than its slot holds, which the slot size rules out.
+
+Events
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Event
+     - ``ev_data``
+   * - 1
+     - block dispatched to a lane
+     - lane in bits 15 to 14, block number bits 13 to 0
+   * - 2
+     - slot released in block order
+     - lane in bits 15 to 14, block number bits 13 to 0
+   * - 3
+     - a busy lane has waited 255 cycles in a row for input
+     - lane in bits 15 to 14
+
+Each kind has one holding register. A new event of a kind whose previous
+event has not been sent replaces it and counts in ``EVENTS_LOST``. Held
+events leave in turn, at most one per ``EVENT_GAP`` cycles (16).
+
+Shared resources
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - input ring read port
+     - the next descriptor and data bursts of the four lanes
+     - The descriptor goes first. Data bursts go round robin, starting
+       after the lane served last, over lanes that have words left to
+       fetch and room for eight words in their staging region.
+   * - staging buffer read
+     - the four lanes
+     - Round robin, starting after the lane served last, over lanes whose
+       holding word is empty.
+   * - free lanes
+     - a ready block and several free lanes
+     - The lowest-numbered free lane takes it.
+   * - slot write port
+     - data and descriptor bursts of the four encoders
+     - One burst at a time, round robin starting after the lane served
+       last, over lanes that hold eight words, hold the end of their block,
+       or have their descriptor due.
+   * - block table
+     - a dispatch and a release in one cycle
+     - Both take effect.
+   * - ``out_done`` and ``in_free``
+     - slots completed out of order
+     - Both advance only over the oldest block, so their order is block
+       order whatever the completion order.
+   * - ``CONTROL``
+     - a bus write and the hold check in one cycle
+     - The check sees the old value.

@@ -1,0 +1,167 @@
+Engine Top, Scheduler and Reassembly
+====================================
+
+The engine (``dfl_engine``) holds the stream scheduler (``dfl_sched``), four
+match lanes, four encoders and the reassembly (``dfl_reasm``), all in the
+core clock domain. The scheduler reads block records from the input ring
+through one spool port and hands each block to a lane. Each lane feeds its
+own encoder, and the reassembly writes the encoder's words into the output
+slot that the scheduler reserved for the block, through a second spool port.
+Ports and registers are listed in the interface document, section "Engine".
+
+Block flow
+----------
+
+#. When ``in_commit`` differs from ``IN_READ``, a whole record starts at
+   ``IN_READ``, because the receive side commits whole blocks only. The
+   scheduler reads its descriptor burst and checks the magic value 0xDF10
+   and the length.
+#. The block waits until a lane is free, the block table has room and the
+   output ring has room for a slot of worst-case size. It then goes to the
+   lowest-numbered free lane, and ``IN_READ`` and ``OUT_RESERVE`` move past
+   the record and the slot.
+#. The data bursts of the record are read into the lane's region of the
+   staging buffer and passed to the lane four bytes per beat.
+#. The reassembly writes the encoder's words to the slot, starting at its
+   second unit, in bursts of eight beats. Bytes past the end of the stream
+   are masked off in the last burst.
+#. After the last data burst the reassembly writes the descriptor into the
+   first unit of the slot: magic value 0xDF20, stream and block number in
+   beat 0, original length in bits 31 to 0 and compressed length in bits 63
+   to 32 of beat 1, status 0 in beat 2, and zero in beats 3 to 7.
+#. A slot is complete when the acknowledge of its descriptor write has
+   arrived. Acknowledges come in request order, so all data bursts of the
+   slot are acknowledged by then. ``out_done`` and ``in_free`` advance over
+   complete slots strictly in block order.
+
+A lane takes its next block only after the descriptor burst of its previous
+block has been sent, so each encoder holds the words of one block at a time.
+The lane therefore waits for the tail of its block to be written, which
+takes a few tens of cycles when the slot port is free.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - record of an N-byte block
+     - ``1 + ceil(N / 64)`` units, at most 1,025
+     - descriptor and data, from the spool record format
+   * - slot of an N-byte block
+     - ``1 + ceil(ceil((9N + 10) / 8) / 64)`` units, at most 1,154
+     - descriptor and the worst compressed size
+   * - staging buffer
+     - 512 words of 64 bits, 128 words per lane
+     - two block RAMs in pseudo dual-port mode
+   * - bursts asked per lane
+     - while at most 120 of its words are reserved
+     - a burst never finds its region full, so read data is never held
+       back and one lane never blocks another
+   * - read requests in flight
+     - 8 bursts
+     - tag queue of eight entries
+   * - block table
+     - 16 blocks between dispatch and release
+     - distributed RAM
+   * - slot writes in flight
+     - 31 bursts
+     - acknowledge queue of 32 entries
+
+Only the words that belong to the block are stored, so the last burst of a
+record leaves its unused beats behind. The space check treats ``out_free``
+as the end of the free space, so the slots between ``out_free`` and
+``OUT_RESERVE`` never exceed the ring of 2^19 units.
+
+Rates
+-----
+
+A lane holds one staged word at a time and asks for the next as soon as it
+has sent the last beat of the word. With the two-cycle read latency of the
+staging buffer, a lane gets two beats every five cycles at most, or 1.6
+bytes per cycle, twice what a lane takes on literals. A slot burst takes a
+request cycle, eight beats and one idle cycle, so the reassembly writes up
+to 6.4 bytes per cycle (320 MB/s at 50 MHz) while the port is always ready.
+Output at line rate needs 125 MB/s, and draining a backlog needs 180 MB/s.
+
+Reset and restart
+-----------------
+
+The data path (scheduler, lanes, encoders, reassembly) is reset by the core
+reset and also while either spool port reports ``port_up`` low. While it is
+in reset, the scheduler and the reassembly load ``in_free_start`` into
+``IN_READ`` and ``in_free``, and ``out_done_start`` into ``OUT_RESERVE``
+and ``out_done``. The shell must hold these inputs at the last valid
+``in_free`` and ``out_done``. ``pointers_valid`` is low while the data path
+is in reset and goes high in the first cycle after it, and the shell should
+update its copies only while it is high.
+
+After the restart the scheduler reads again every record from ``in_free``
+on, and the reassembly rewrites their slots from ``out_done`` on. Blocks are
+compressed on their own, so each rewritten slot is identical to the one that
+was lost. Complete slots stay complete, because a slot counts as complete
+only when its writes are acknowledged. The register block and its counters
+are reset only by the core reset, and the counters count the repeated blocks
+again. The register bus answers during a restart of the data path, and its
+target is not ready while the core reset is asserted.
+
+Errors
+------
+
+A descriptor with the wrong magic value or a length outside 1 to 65,536
+sets the record error bit of ``STATUS``. The scheduler then reads no further
+record, because the length of a bad record cannot be trusted, and only a
+reset clears it. The slot overrun bit is a check on the slot size rule and
+is never expected to be set.
+
+Trace events
+------------
+
+The engine reports a dispatch, a slot release and a lane that has waited 255
+cycles in a row for input. It sends at most one event per 16 cycles to keep
+below the rate at which the trace front end takes events from one source.
+An event that arrives while the previous one of its kind still waits replaces
+it and is counted in ``EVENTS_LOST``. Events of one-byte blocks can arrive
+faster than that, so the counter is not zero after such a stream.
+
+Resources
+---------
+
+The scheduler and the reassembly have a budget of 3,000 LUTs and 8 block
+RAMs. See the run record of the out-of-context runs for the figures. The two
+staging block RAMs are the only ones that the scheduler and the reassembly
+use. The four encoder buffers are counted with the encoders.
+
+Verification
+------------
+
+The development testbench ``tb/encoder_smoke/tb_engine.v`` runs the whole
+engine with the ASIC wrappers under Icarus Verilog against a behavioral
+spool memory with random latency and random ready signals. Both rings start
+a few dozen units before their ends, so both wrap. The test compares every
+slot, descriptor and compressed stream with ``dflc compress``, inflates
+every stream with Python's zlib and checks the final ``out_done``, the
+register values and the event codes. Its runs are listed below. Run them
+with ``make engine-smoke``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Condition
+   * - plain
+     - ports always ready, records committed every 0 to 50 cycles
+   * - stalls
+     - 40 % random stalls on every handshake, commits up to 400 cycles apart
+   * - tight
+     - 300 units of free output space, so blocks wait for slot space
+   * - reset
+     - a core reset in cycle 6,000, in mid-traffic
+   * - ports
+     - both spool ports down for 30 cycles from cycle 9,000
+
+The test does not reset the shell side of the spool ports, does not cover a
+bad record, and does not check the trace timing against the trace unit.

@@ -1,0 +1,27 @@
+# Engine top: smoke test with a behavioral spool memory and out-of-context timing
+
+ENGINE_RTL := $(sort $(wildcard rtl/engine/*.v))
+ENGINE_FPGA_WRAPPERS := $(sort $(wildcard rtl/wrappers/fpga/*.v))
+ENGINE_FREQ ?= 67
+ENGINE_SEED ?= 1
+
+.PHONY: engine-smoke engine-smoke-long engine-ooc engine-ooc-parts
+
+engine-smoke: $(BUILD)/model/dflc
+	python3 tb/encoder_smoke/run_engine.py --dflc $(BUILD)/model/dflc --out $(BUILD)/engine/smoke
+
+engine-smoke-long: $(BUILD)/model/dflc
+	python3 tb/encoder_smoke/run_engine.py --long --dflc $(BUILD)/model/dflc --out $(BUILD)/engine/smoke
+
+$(eval $(call stamp,engine-ooc,$(ENGINE_RTL) $(ENGINE_FPGA_WRAPPERS) flow/ooc.sh,$(ENGINE_FREQ) $(ENGINE_SEED)))
+
+$(BUILD)/engine/ooc/full/report.json: $(BUILD)/stamps/engine-ooc.sha
+	flow/ooc.sh dfl_engine $(@D) $(ENGINE_FREQ) $(ENGINE_SEED) $(ENGINE_RTL) $(ENGINE_FPGA_WRAPPERS)
+
+engine-ooc: $(BUILD)/engine/ooc/full/report.json
+	python3 flow/timing_report.py $< --target $(ENGINE_FREQ)
+
+# Time the scheduler and the reassembly alone
+engine-ooc-parts:
+	flow/ooc.sh dfl_sched $(BUILD)/engine/ooc/sched $(ENGINE_FREQ) $(ENGINE_SEED) rtl/engine/dfl_sched.v rtl/wrappers/fpga/dfl_sram_dp.v
+	flow/ooc.sh dfl_reasm $(BUILD)/engine/ooc/reasm $(ENGINE_FREQ) $(ENGINE_SEED) rtl/engine/dfl_reasm.v

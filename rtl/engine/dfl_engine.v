@@ -1,0 +1,415 @@
+// Deflate engine
+module dfl_engine #(
+    parameter       EPOCH_BITS   = 16,
+    parameter [3:0] EVENT_SOURCE = 4'd1,
+    parameter       EVENT_GAP    = 16
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire [19:0]  in_commit,
+    input  wire [19:0]  in_free_start,
+    output wire [19:0]  in_free,
+    input  wire [19:0]  out_free,
+    input  wire [19:0]  out_done_start,
+    output wire [19:0]  out_done,
+    output wire         pointers_valid,
+
+    input  wire         in_port_up,
+    output wire         in_req_valid,
+    input  wire         in_req_ready,
+    output wire         in_req_write,
+    output wire [20:0]  in_req_addr,
+    input  wire         in_rd_valid,
+    output wire         in_rd_ready,
+    input  wire [63:0]  in_rd_data,
+
+    input  wire         out_port_up,
+    output wire         out_req_valid,
+    input  wire         out_req_ready,
+    output wire         out_req_write,
+    output wire [20:0]  out_req_addr,
+    output wire         out_wd_valid,
+    input  wire         out_wd_ready,
+    output wire [63:0]  out_wd_data,
+    output wire [7:0]   out_wd_mask,
+    input  wire         out_wr_ack,
+
+    input  wire         rb_req_valid,
+    output wire         rb_req_ready,
+    input  wire         rb_req_write,
+    input  wire [15:0]  rb_req_addr,
+    input  wire [31:0]  rb_req_wdata,
+    output reg          rb_rsp_valid,
+    output reg  [31:0]  rb_rsp_rdata,
+    output reg          rb_rsp_error,
+
+    output reg          ev_valid,
+    output wire [3:0]   ev_source,
+    output reg  [3:0]   ev_code,
+    output reg  [15:0]  ev_data
+);
+
+    localparam [3:0] EVENT_DISPATCHED = 4'd1;
+    localparam [3:0] EVENT_DONE       = 4'd2;
+    localparam [3:0] EVENT_STALL      = 4'd3;
+
+    integer count_index, starve_index, stall_index;
+
+    // Restart the data path with the spool ports
+    // A drop of either port flag resets lanes, encoders, scheduler and
+    // reassembly like a core reset. Registers and counters keep running.
+    reg run_n;
+
+    always @(posedge clk)
+        run_n <= rst_n && in_port_up && out_port_up;
+
+    assign pointers_valid = run_n;
+    assign in_req_write   = 1'b0;
+    assign out_req_write  = 1'b1;
+
+    // Scheduler
+    wire         hold;
+    wire [3:0]   blk_valid;
+    wire [3:0]   blk_ready;
+    wire [16:0]  blk_len;
+    wire [3:0]   feed_valid;
+    wire [3:0]   feed_ready;
+    wire [127:0] feed_data;
+    wire [3:0]   lane_free;
+    wire         table_room;
+    wire         dispatch;
+    wire [1:0]   dispatch_lane;
+    wire [15:0]  dispatch_stream;
+    wire [31:0]  dispatch_block;
+    wire [16:0]  dispatch_length;
+    wire [19:0]  dispatch_slot;
+    wire [19:0]  dispatch_slot_end;
+    wire [19:0]  dispatch_in_end;
+    wire         record_error;
+    wire         record_waiting;
+    wire [19:0]  in_read;
+    wire [19:0]  out_reserve;
+    wire [3:0]   lane_starved;
+
+    dfl_sched scheduler (
+        .clk               (clk),
+        .rst_n             (run_n),
+        .in_start          (in_free_start),
+        .out_start         (out_done_start),
+        .in_commit         (in_commit),
+        .out_free          (out_free),
+        .hold              (hold),
+        .req_valid         (in_req_valid),
+        .req_ready         (in_req_ready),
+        .req_addr          (in_req_addr),
+        .rd_valid          (in_rd_valid),
+        .rd_ready          (in_rd_ready),
+        .rd_data           (in_rd_data),
+        .blk_valid         (blk_valid),
+        .blk_ready         (blk_ready),
+        .blk_len           (blk_len),
+        .feed_valid        (feed_valid),
+        .feed_ready        (feed_ready),
+        .feed_data         (feed_data),
+        .lane_free         (lane_free),
+        .table_room        (table_room),
+        .dispatch          (dispatch),
+        .dispatch_lane     (dispatch_lane),
+        .dispatch_stream   (dispatch_stream),
+        .dispatch_block    (dispatch_block),
+        .dispatch_length   (dispatch_length),
+        .dispatch_slot     (dispatch_slot),
+        .dispatch_slot_end (dispatch_slot_end),
+        .dispatch_in_end   (dispatch_in_end),
+        .record_error      (record_error),
+        .record_waiting    (record_waiting),
+        .in_read           (in_read),
+        .out_reserve       (out_reserve),
+        .lane_starved      (lane_starved)
+    );
+
+    // Lanes and encoders
+    wire [3:0]   lane_busy;
+    wire [3:0]   enc_valid;
+    wire [3:0]   enc_ready;
+    wire [255:0] enc_data;
+    wire [3:0]   enc_last;
+    wire [15:0]  enc_bytes;
+    wire [67:0]  enc_total;
+    wire [39:0]  enc_count;
+    wire [3:0]   enc_ending;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+            wire        tok_valid;
+            wire        tok_ready;
+            wire [1:0]  tok_kind;
+            wire [7:0]  tok_lit;
+            wire [8:0]  tok_len;
+            wire [12:0] tok_dist;
+
+            dfl_lane #(
+                .EPOCH_BITS (EPOCH_BITS)
+            ) match_lane (
+                .clk       (clk),
+                .rst_n     (run_n),
+                .blk_valid (blk_valid[lane]),
+                .blk_ready (blk_ready[lane]),
+                .blk_len   (blk_len),
+                .in_valid  (feed_valid[lane]),
+                .in_ready  (feed_ready[lane]),
+                .in_data   (feed_data[32*lane +: 32]),
+                .tok_valid (tok_valid),
+                .tok_ready (tok_ready),
+                .tok_kind  (tok_kind),
+                .tok_lit   (tok_lit),
+                .tok_len   (tok_len),
+                .tok_dist  (tok_dist),
+                .busy      (lane_busy[lane])
+            );
+
+            dfl_encoder encoder (
+                .clk        (clk),
+                .rst_n      (run_n),
+                .tok_valid  (tok_valid),
+                .tok_ready  (tok_ready),
+                .tok_kind   (tok_kind),
+                .tok_lit    (tok_lit),
+                .tok_len    (tok_len),
+                .tok_dist   (tok_dist),
+                .out_valid  (enc_valid[lane]),
+                .out_ready  (enc_ready[lane]),
+                .out_data   (enc_data[64*lane +: 64]),
+                .out_last   (enc_last[lane]),
+                .out_bytes  (enc_bytes[4*lane +: 4]),
+                .out_total  (enc_total[17*lane +: 17]),
+                .out_count  (enc_count[10*lane +: 10]),
+                .out_ending (enc_ending[lane])
+            );
+        end
+    endgenerate
+
+    // Reassembly
+    wire         released;
+    wire [1:0]   released_lane;
+    wire [13:0]  released_block;
+    wire         slot_overrun;
+
+    dfl_reasm reassembly (
+        .clk               (clk),
+        .rst_n             (run_n),
+        .in_start          (in_free_start),
+        .out_start         (out_done_start),
+        .dispatch          (dispatch),
+        .dispatch_lane     (dispatch_lane),
+        .dispatch_stream   (dispatch_stream),
+        .dispatch_block    (dispatch_block),
+        .dispatch_length   (dispatch_length),
+        .dispatch_slot     (dispatch_slot),
+        .dispatch_slot_end (dispatch_slot_end),
+        .dispatch_in_end   (dispatch_in_end),
+        .table_room        (table_room),
+        .lane_free         (lane_free),
+        .enc_valid         (enc_valid),
+        .enc_ready         (enc_ready),
+        .enc_data          (enc_data),
+        .enc_last          (enc_last),
+        .enc_bytes         (enc_bytes),
+        .enc_total         (enc_total),
+        .enc_count         (enc_count),
+        .enc_ending        (enc_ending),
+        .req_valid         (out_req_valid),
+        .req_ready         (out_req_ready),
+        .req_addr          (out_req_addr),
+        .wd_valid          (out_wd_valid),
+        .wd_ready          (out_wd_ready),
+        .wd_data           (out_wd_data),
+        .wd_mask           (out_wd_mask),
+        .wr_ack            (out_wr_ack),
+        .in_free           (in_free),
+        .out_done          (out_done),
+        .released          (released),
+        .released_lane     (released_lane),
+        .released_block    (released_block),
+        .slot_overrun      (slot_overrun)
+    );
+
+    // Count blocks, bytes and busy cycles
+    reg [31:0] blocks_dispatched;
+    reg [31:0] blocks_done;
+    reg [15:0] events_lost;
+    reg [31:0] lane_bytes [0:3];
+    reg [31:0] lane_busy_cycles [0:3];
+    reg        control_hold;
+
+    assign hold = control_hold;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            blocks_dispatched <= 32'd0;
+            blocks_done       <= 32'd0;
+            for (count_index = 0; count_index < 4; count_index = count_index + 1) begin
+                lane_bytes[count_index]       <= 32'd0;
+                lane_busy_cycles[count_index] <= 32'd0;
+            end
+        end else begin
+            if (dispatch) begin
+                blocks_dispatched         <= blocks_dispatched + 32'd1;
+                lane_bytes[dispatch_lane] <= lane_bytes[dispatch_lane] + {15'd0, dispatch_length};
+            end
+            if (released)
+                blocks_done <= blocks_done + 32'd1;
+            for (count_index = 0; count_index < 4; count_index = count_index + 1)
+                if (lane_busy[count_index] && run_n)
+                    lane_busy_cycles[count_index] <= lane_busy_cycles[count_index] + 32'd1;
+        end
+    end
+
+    // Detect lanes that wait for input
+    reg [7:0] starved_cycles [0:3];
+    reg [3:0] stall_seen;
+
+    always @(posedge clk) begin
+        for (starve_index = 0; starve_index < 4; starve_index = starve_index + 1) begin
+            if (!run_n || !lane_starved[starve_index])
+                starved_cycles[starve_index] <= 8'd0;
+            else if (starved_cycles[starve_index] != 8'hFF)
+                starved_cycles[starve_index] <= starved_cycles[starve_index] + 8'd1;
+            stall_seen[starve_index] <= starved_cycles[starve_index] == 8'hFE && lane_starved[starve_index];
+        end
+    end
+
+    // Hold one event of each kind and send them in turn
+    // The trace front end drops an event while the previous one of this
+    // source waits, so events leave at most one per EVENT_GAP cycles.
+    reg [15:0] held_data [0:2];
+    reg [2:0]  held_valid;
+    reg [1:0]  event_turn;
+    reg [7:0]  event_wait;
+    reg [1:0]  stall_lane;
+
+    always @(*) begin
+        stall_lane = 2'd0;
+        for (stall_index = 3; stall_index >= 0; stall_index = stall_index - 1)
+            if (stall_seen[stall_index])
+                stall_lane = stall_index[1:0];
+    end
+
+    wire [2:0] event_new = {stall_seen != 4'd0, released, dispatch};
+    reg  [1:0] event_pick;
+    reg        event_any;
+
+    function [1:0] next_kind;
+        input [1:0] kind;
+        begin
+            next_kind = kind == 2'd2 ? 2'd0 : kind + 2'd1;
+        end
+    endfunction
+
+    wire [1:0] event_second = next_kind(event_turn);
+    wire [1:0] event_third  = next_kind(event_second);
+
+    always @(*) begin
+        event_any  = held_valid != 3'd0;
+        event_pick = held_valid[event_turn] ? event_turn :
+                     held_valid[event_second] ? event_second : event_third;
+    end
+
+    assign ev_source = EVENT_SOURCE;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            held_valid  <= 3'd0;
+            event_turn  <= 2'd0;
+            event_wait  <= 8'd0;
+            ev_valid    <= 1'b0;
+            events_lost <= 16'd0;
+        end else begin
+            ev_valid <= 1'b0;
+            if (event_wait != 8'd0)
+                event_wait <= event_wait - 8'd1;
+
+            if (event_wait == 8'd0 && event_any) begin
+                ev_valid               <= 1'b1;
+                ev_code                <= event_pick == 2'd0 ? EVENT_DISPATCHED :
+                                          event_pick == 2'd1 ? EVENT_DONE : EVENT_STALL;
+                ev_data                <= held_data[event_pick];
+                held_valid[event_pick] <= 1'b0;
+                event_turn             <= next_kind(event_pick);
+                event_wait             <= EVENT_GAP - 1;
+            end
+
+            if (event_new[0]) begin
+                held_valid[0] <= 1'b1;
+                held_data[0]  <= {dispatch_lane, dispatch_block[13:0]};
+            end
+            if (event_new[1]) begin
+                held_valid[1] <= 1'b1;
+                held_data[1]  <= {released_lane, released_block};
+            end
+            if (event_new[2]) begin
+                held_valid[2] <= 1'b1;
+                held_data[2]  <= {stall_lane, 14'd0};
+            end
+            events_lost <= events_lost
+                + {15'd0, event_new[0] && held_valid[0] && !(event_any && event_wait == 8'd0 && event_pick == 2'd0)}
+                + {15'd0, event_new[1] && held_valid[1] && !(event_any && event_wait == 8'd0 && event_pick == 2'd1)}
+                + {15'd0, event_new[2] && held_valid[2] && !(event_any && event_wait == 8'd0 && event_pick == 2'd2)};
+        end
+    end
+
+    // Register bus target
+    reg        rb_running;
+    reg [31:0] read_value;
+    reg        read_error;
+    wire [11:0] offset = rb_req_addr[11:0];
+    wire        accept = rb_req_valid && rb_req_ready;
+
+    assign rb_req_ready = rb_running;
+
+    always @(*) begin
+        read_error = 1'b0;
+        read_value = 32'd0;
+        case (offset)
+            12'h000: read_value = {19'd0, record_waiting, lane_starved, lane_busy,
+                                   slot_overrun, record_error, in_port_up && out_port_up, pointers_valid};
+            12'h004: read_value = {31'd0, control_hold};
+            12'h008: read_value = blocks_dispatched;
+            12'h00C: read_value = blocks_done;
+            12'h010: read_value = {12'd0, in_read};
+            12'h014: read_value = {12'd0, in_free};
+            12'h018: read_value = {12'd0, out_reserve};
+            12'h01C: read_value = {12'd0, out_done};
+            12'h020: read_value = {16'd0, events_lost};
+            12'h100: read_value = lane_bytes[0];
+            12'h104: read_value = lane_busy_cycles[0];
+            12'h110: read_value = lane_bytes[1];
+            12'h114: read_value = lane_busy_cycles[1];
+            12'h120: read_value = lane_bytes[2];
+            12'h124: read_value = lane_busy_cycles[2];
+            12'h130: read_value = lane_bytes[3];
+            12'h134: read_value = lane_busy_cycles[3];
+            default: read_error = 1'b1;
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rb_running   <= 1'b0;
+            rb_rsp_valid <= 1'b0;
+            control_hold <= 1'b0;
+        end else begin
+            rb_running   <= 1'b1;
+            rb_rsp_valid <= accept;
+            if (accept) begin
+                rb_rsp_error <= read_error;
+                rb_rsp_rdata <= rb_req_write ? 32'd0 : read_value;
+                if (rb_req_write && offset == 12'h004)
+                    control_hold <= rb_req_wdata[0];
+            end
+        end
+    end
+
+endmodule

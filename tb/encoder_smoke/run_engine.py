@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+"""Engine smoke test with a behavioral spool memory"""
+
+import argparse
+import pathlib
+import subprocess
+import sys
+import zlib
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+HERE = pathlib.Path(__file__).resolve().parent
+
+RING_UNITS = 1 << 19
+POINTER_MASK = (1 << 20) - 1
+RECORD_MAGIC = 0xDF10
+SLOT_MAGIC = 0xDF20
+
+CASES = [
+    ("ci_text_100.bin", 100),
+    ("edge_block_1.bin", 1),
+    ("ci_records_1k.bin", 1024),
+    ("ci_mix_4k.bin", 1500),
+    ("edge_block_end.bin", 1000),
+    ("edge_length.bin", 4096),
+    ("ci_repeat_2k.bin", 2000),
+    ("edge_distance.bin", 8192),
+]
+
+LONG_CASES = [("edge_block_64k.bin", 65536)]
+
+# name, extra plusargs
+RUNS = [
+    ("plain", []),
+    ("stalls", ["+stall=40", "+commit_gap=400"]),
+    ("tight", ["+out_space=300", "+stall=20"]),
+    ("reset", ["+reset_at=6000", "+stall=20"]),
+    ("ports", ["+drop_at=9000", "+stall=20"]),
+]
+
+
+def units(size):
+    return (size + 63) // 64
+
+
+def slot_units(length):
+    return 1 + units((9 * length + 17) // 8)
+
+
+def build_records(blocks, in_start, out_start):
+    """Lay the records out in the input ring from in_start"""
+    memory = {}
+    ends = []
+    pointer = in_start
+    slot = out_start
+    for number, (stream, data) in enumerate(blocks):
+        beat0 = RECORD_MAGIC | stream << 16 | number << 32
+        words = [beat0, len(data)] + [0] * 6
+        padded = data + bytes(-len(data) % 64)
+        for offset in range(0, len(padded), 8):
+            words.append(int.from_bytes(padded[offset:offset + 8], "little"))
+        for index, word in enumerate(words):
+            unit = (pointer + index // 8) & POINTER_MASK
+            memory[(unit & 0xFFF) * 8 + index % 8] = word
+        pointer = (pointer + 1 + units(len(data))) & POINTER_MASK
+        slot = (slot + slot_units(len(data))) & POINTER_MASK
+        ends.append(pointer)
+    return memory, ends, slot
+
+
+def check_slots(dump, blocks, expected, out_start):
+    problems = []
+    words = [int(line, 16) for line in dump.read_text().split()]
+    if len(words) != 32768:
+        return [f"dump has {len(words)} words"]
+    slot = out_start
+    for number, (stream, data) in enumerate(blocks):
+        base = (slot & 0xFFF) * 8
+        head = words[base]
+        if head & 0xFFFF != SLOT_MAGIC or head >> 16 & 0xFFFF != stream or head >> 32 != number:
+            problems.append(f"block {number}: descriptor beat 0 is {head:016x}")
+        original = words[base + 1] & 0xFFFFFFFF
+        compressed = words[base + 1] >> 32
+        status = words[base + 2]
+        if original != len(data) or status != 0:
+            problems.append(f"block {number}: length {original}, status {status}")
+        stream_bytes = bytearray()
+        for unit in range(1, 1 + units(compressed)):
+            index = ((slot + unit) & 0xFFF) * 8
+            for beat in range(8):
+                stream_bytes += words[index + beat].to_bytes(8, "little")
+        stream_bytes = bytes(stream_bytes[:compressed])
+        if stream_bytes != expected[number]:
+            problems.append(f"block {number}: {compressed} compressed bytes differ from dflc "
+                            f"({len(expected[number])} bytes)")
+        else:
+            engine = zlib.decompressobj(wbits=-15)
+            if engine.decompress(stream_bytes) + engine.flush() != data:
+                problems.append(f"block {number}: zlib output differs from the input")
+        slot = (slot + slot_units(len(data))) & POINTER_MASK
+        if len(problems) > 8:
+            problems.append("further blocks not listed")
+            break
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--dflc", default=str(ROOT / "build/model/dflc"))
+    parser.add_argument("--out", default=str(ROOT / "build/engine/smoke"))
+    parser.add_argument("--long", action="store_true", help="add a 64 KiB block")
+    parser.add_argument("--runs", default=",".join(name for name, _ in RUNS))
+    parser.add_argument("--break-expected", action="store_true",
+                        help="change one expected byte to show that the check fails")
+    args = parser.parse_args()
+
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    dflc = pathlib.Path(args.dflc)
+    if not dflc.exists():
+        print(f"engine smoke: FAIL, {dflc} missing (make model-bin)")
+        return 1
+
+    # Split the case files into blocks of two streams
+    blocks, expected = [], []
+    for case_index, (name, block) in enumerate(CASES + (LONG_CASES if args.long else [])):
+        path = ROOT / "tests/cases" / name
+        if not path.exists():
+            print(f"engine smoke: FAIL, {path.relative_to(ROOT)} missing")
+            return 1
+        data = path.read_bytes()
+        prefix = out / f"{name}.z"
+        subprocess.run([str(dflc), "compress", str(path), "--block", str(block), "--out", str(prefix)],
+                       check=True, capture_output=True)
+        for index, start in enumerate(range(0, len(data), block)):
+            blocks.append((case_index // 4, data[start:start + block]))
+            expected.append(pathlib.Path(f"{prefix}.{index}.bin").read_bytes())
+    if args.break_expected:
+        expected[3] = bytes([expected[3][0] ^ 1]) + expected[3][1:]
+    print(f"engine smoke: {len(blocks)} blocks, {sum(len(d) for _, d in blocks)} bytes", flush=True)
+
+    # Start both rings close to their ends so that they wrap
+    in_start = RING_UNITS - 37
+    out_start = (RING_UNITS - 53) | RING_UNITS
+    memory, ends, out_final = build_records(blocks, in_start, out_start)
+    memory_path = out / "memory.hex"
+    with memory_path.open("w") as handle:
+        for index in range(65536):
+            handle.write(f"{memory.get(index, 0):016x}\n")
+    records_path = out / "records.txt"
+    with records_path.open("w") as handle:
+        handle.write(f"{in_start:05x} {out_start:05x} {out_final:05x} {len(ends)}\n")
+        for end in ends:
+            handle.write(f"{end:05x}\n")
+
+    sources = [HERE / "tb_engine.v"] + sorted((ROOT / "rtl/engine").glob("*.v")) + \
+        sorted((ROOT / "rtl/wrappers/asic").glob("*.v"))
+    binary = out / "tb_engine.vvp"
+    subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", "tb_engine"] +
+                   [str(s) for s in sources], check=True)
+
+    failures = 0
+    chosen = [run for run in RUNS if run[0] in args.runs.split(",")]
+    for number, (name, plusargs) in enumerate(chosen):
+        dump = out / f"slots.{name}.hex"
+        dump.unlink(missing_ok=True)
+        print(f"engine smoke: run {name}", flush=True)
+        result = subprocess.run(["vvp", "-n", str(binary), f"+memory={memory_path}",
+                                 f"+records={records_path}", f"+dump={dump}",
+                                 f"+seed={11 + number}"] + plusargs,
+                                capture_output=True, text=True)
+        log = result.stdout + result.stderr
+        (out / f"run.{name}.log").write_text(log)
+        for line in log.splitlines():
+            if line.startswith("tb_engine:"):
+                print("    " + line)
+        problems = []
+        lane_bytes = [int(line.split()[-1]) for line in log.splitlines()
+                      if line.startswith("tb_engine: lane") and " bytes " in line]
+        restarted = any(arg.startswith(("+reset_at", "+drop_at")) for arg in plusargs)
+        if not restarted and sum(lane_bytes) != sum(len(d) for _, d in blocks):
+            problems.append(f"lane byte counters add up to {sum(lane_bytes)}")
+        if "tb_engine: PASS" not in log:
+            problems.append("testbench did not pass")
+        if dump.exists():
+            problems += check_slots(dump, blocks, expected, out_start)
+        else:
+            problems.append("no slot dump")
+        for problem in problems:
+            print(f"    {problem}")
+        print(f"engine smoke: run {name}: {'FAIL' if problems else 'ok'}", flush=True)
+        failures += bool(problems)
+
+    print(f"engine smoke: {len(chosen) - failures} passed, {failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

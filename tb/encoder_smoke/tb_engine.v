@@ -1,0 +1,433 @@
+// Engine smoke testbench with a behavioral spool memory
+
+module tb_engine;
+
+    reg clk = 1'b0;
+    reg rst_n = 1'b0;
+
+    always #10 clk = ~clk;
+
+    // Memory of both rings
+    // Word index is ring bit, burst bits 11 to 0 and beat, so each ring
+    // repeats every 4,096 bursts.
+    reg [63:0] memory [0:65535];
+
+    function [15:0] memory_index;
+        input [20:0] burst;
+        input [2:0]  beat;
+        begin
+            memory_index = {burst[19], burst[11:0], beat};
+        end
+    endfunction
+
+    reg  [19:0] in_commit;
+    reg  [19:0] in_free_start;
+    wire [19:0] in_free;
+    reg  [19:0] out_free;
+    reg  [19:0] out_done_start;
+    wire [19:0] out_done;
+    wire        pointers_valid;
+
+    reg         port_up = 1'b0;
+    wire        in_req_valid;
+    reg         in_req_ready = 1'b0;
+    wire        in_req_write;
+    wire [20:0] in_req_addr;
+    reg         in_rd_valid = 1'b0;
+    wire        in_rd_ready;
+    reg  [63:0] in_rd_data = 64'd0;
+
+    wire        out_req_valid;
+    reg         out_req_ready = 1'b0;
+    wire        out_req_write;
+    wire [20:0] out_req_addr;
+    wire        out_wd_valid;
+    reg         out_wd_ready = 1'b0;
+    wire [63:0] out_wd_data;
+    wire [7:0]  out_wd_mask;
+    reg         out_wr_ack = 1'b0;
+
+    reg         rb_req_valid = 1'b0;
+    wire        rb_req_ready;
+    reg         rb_req_write = 1'b0;
+    reg  [15:0] rb_req_addr = 16'd0;
+    reg  [31:0] rb_req_wdata = 32'd0;
+    wire        rb_rsp_valid;
+    wire [31:0] rb_rsp_rdata;
+    wire        rb_rsp_error;
+
+    wire        ev_valid;
+    wire [3:0]  ev_source;
+    wire [3:0]  ev_code;
+    wire [15:0] ev_data;
+
+    dfl_engine #(
+        .EPOCH_BITS (16)
+    ) dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .in_commit      (in_commit),
+        .in_free_start  (in_free_start),
+        .in_free        (in_free),
+        .out_free       (out_free),
+        .out_done_start (out_done_start),
+        .out_done       (out_done),
+        .pointers_valid (pointers_valid),
+        .in_port_up     (port_up),
+        .in_req_valid   (in_req_valid),
+        .in_req_ready   (in_req_ready),
+        .in_req_write   (in_req_write),
+        .in_req_addr    (in_req_addr),
+        .in_rd_valid    (in_rd_valid),
+        .in_rd_ready    (in_rd_ready),
+        .in_rd_data     (in_rd_data),
+        .out_port_up    (port_up),
+        .out_req_valid  (out_req_valid),
+        .out_req_ready  (out_req_ready),
+        .out_req_write  (out_req_write),
+        .out_req_addr   (out_req_addr),
+        .out_wd_valid   (out_wd_valid),
+        .out_wd_ready   (out_wd_ready),
+        .out_wd_data    (out_wd_data),
+        .out_wd_mask    (out_wd_mask),
+        .out_wr_ack     (out_wr_ack),
+        .rb_req_valid   (rb_req_valid),
+        .rb_req_ready   (rb_req_ready),
+        .rb_req_write   (rb_req_write),
+        .rb_req_addr    (rb_req_addr),
+        .rb_req_wdata   (rb_req_wdata),
+        .rb_rsp_valid   (rb_rsp_valid),
+        .rb_rsp_rdata   (rb_rsp_rdata),
+        .rb_rsp_error   (rb_rsp_error),
+        .ev_valid       (ev_valid),
+        .ev_source      (ev_source),
+        .ev_code        (ev_code),
+        .ev_data        (ev_data)
+    );
+
+    // Settings
+    integer seed;
+    integer stall;
+    integer reset_at;
+    integer drop_at;
+    integer commit_gap;
+    integer out_space;
+    integer max_cycles;
+    integer record_count;
+    integer errors;
+    integer cycle;
+    integer file;
+    integer status;
+    integer events_seen;
+    reg [19:0] record_end [0:4095];
+    reg [19:0] in_start;
+    reg [19:0] out_start;
+    reg [19:0] out_final;
+    reg [8*256-1:0] path;
+    reg [8*256-1:0] dump_path;
+
+    function chance;
+        input integer percent;
+        begin
+            chance = ($unsigned($random(seed)) % 100) < percent;
+        end
+    endfunction
+
+    initial begin
+        errors = 0;
+        cycle = 0;
+        events_seen = 0;
+        if (!$value$plusargs("memory=%s", path)) begin
+            $display("tb_engine: FAIL, no +memory= given");
+            $finish;
+        end
+        $readmemh(path, memory);
+        if (!$value$plusargs("records=%s", path)) begin
+            $display("tb_engine: FAIL, no +records= given");
+            $finish;
+        end
+        file = $fopen(path, "r");
+        status = $fscanf(file, "%h %h %h %d", in_start, out_start, out_final, record_count);
+        for (status = 0; status < record_count; status = status + 1)
+            if ($fscanf(file, "%h", record_end[status]) != 1)
+                $display("tb_engine: unparsed record line %0d", status);
+        $fclose(file);
+        if (!$value$plusargs("dump=%s", dump_path)) begin
+            $display("tb_engine: FAIL, no +dump= given");
+            $finish;
+        end
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("stall=%d", stall))
+            stall = 0;
+        if (!$value$plusargs("reset_at=%d", reset_at))
+            reset_at = -1;
+        if (!$value$plusargs("drop_at=%d", drop_at))
+            drop_at = -1;
+        if (!$value$plusargs("commit_gap=%d", commit_gap))
+            commit_gap = 50;
+        if (!$value$plusargs("out_space=%d", out_space))
+            out_space = 4000;
+        if (!$value$plusargs("max_cycles=%d", max_cycles))
+            max_cycles = 400000;
+
+        in_commit      = in_start;
+        in_free_start  = in_start;
+        out_done_start = out_start;
+        out_free       = out_start - 20'h80000 + out_space[19:0];
+        $display("tb_engine: %0d records from unit %h, slots from unit %h, seed %0d, stall %0d %%",
+                 record_count, in_start, out_start, seed, stall);
+        repeat (5) @(posedge clk);
+        rst_n   <= 1'b1;
+        port_up <= 1'b1;
+    end
+
+    // Keep the shell copies of the engine pointers
+    always @(posedge clk) begin
+        if (pointers_valid) begin
+            in_free_start  <= in_free;
+            out_done_start <= out_done;
+        end
+    end
+
+    // Commit one record every few cycles
+    integer committed = 0;
+    integer commit_wait = 0;
+
+    always @(posedge clk) begin
+        if (commit_wait > 0) begin
+            commit_wait <= commit_wait - 1;
+        end else if (committed < record_count) begin
+            in_commit   <= record_end[committed];
+            committed   <= committed + 1;
+            commit_wait <= $unsigned($random(seed)) % (commit_gap + 1);
+        end
+    end
+
+    // Return output space a while after each slot completes
+    integer free_wait = 0;
+
+    always @(posedge clk) begin
+        if (free_wait > 0) begin
+            free_wait <= free_wait - 1;
+        end else if (pointers_valid && out_free != out_done - 20'h80000 + out_space[19:0]) begin
+            out_free  <= out_done - 20'h80000 + out_space[19:0];
+            free_wait <= 200;
+        end
+    end
+
+    // Input ring read port
+    reg [20:0] read_queue [0:15];
+    integer    read_count = 0;
+    integer    read_beat = 0;
+    integer    read_delay = 0;
+    integer    k;
+
+    // A reset or a port drop loses the requests in flight, as in the shell
+    always @(posedge clk) begin
+        if (!rst_n || !port_up) begin
+            read_count   = 0;
+            read_beat    = 0;
+            in_rd_valid  <= 1'b0;
+            in_req_ready <= 1'b0;
+        end else begin
+            if (in_req_valid && in_req_ready) begin
+                if (in_req_write) begin
+                    $display("tb_engine: write request on the input port at cycle %0d", cycle);
+                    errors = errors + 1;
+                end
+                read_queue[read_count] = in_req_addr;
+                read_count = read_count + 1;
+                if (read_count == 1)
+                    read_delay = 8 + $unsigned($random(seed)) % 24;
+            end
+            in_req_ready <= read_count < 15 && !chance(stall);
+
+            if (in_rd_valid && in_rd_ready) begin
+                read_beat = read_beat + 1;
+                if (read_beat == 8) begin
+                    read_beat = 0;
+                    for (k = 0; k < 15; k = k + 1)
+                        read_queue[k] = read_queue[k + 1];
+                    read_count = read_count - 1;
+                    read_delay = $unsigned($random(seed)) % 6;
+                end
+            end
+            if (read_delay > 0)
+                read_delay = read_delay - 1;
+            if (read_count > 0 && read_delay == 0 && !chance(stall)) begin
+                in_rd_valid <= 1'b1;
+                in_rd_data  <= memory[memory_index(read_queue[0], read_beat)];
+            end else if (!(in_rd_valid && !in_rd_ready)) begin
+                in_rd_valid <= 1'b0;
+            end
+        end
+    end
+
+    // Output slot write port
+    reg [20:0] write_queue [0:15];
+    integer    write_count = 0;
+    integer    write_beat = 0;
+    integer    ack_pending = 0;
+    integer    ack_wait = 0;
+
+    always @(posedge clk) begin
+        if (!rst_n || !port_up) begin
+            write_count   = 0;
+            write_beat    = 0;
+            ack_pending   = 0;
+            out_req_ready <= 1'b0;
+            out_wd_ready  <= 1'b0;
+            out_wr_ack    <= 1'b0;
+        end else begin
+            out_wr_ack <= 1'b0;
+            if (out_req_valid && out_req_ready) begin
+                if (!out_req_write) begin
+                    $display("tb_engine: read request on the slot port at cycle %0d", cycle);
+                    errors = errors + 1;
+                end
+                write_queue[write_count] = out_req_addr;
+                write_count = write_count + 1;
+            end
+            if (out_wd_valid && out_wd_ready) begin
+                if (write_count == 0) begin
+                    $display("tb_engine: write beat before its request at cycle %0d", cycle);
+                    errors = errors + 1;
+                end else begin
+                    for (k = 0; k < 8; k = k + 1)
+                        if (out_wd_mask[k])
+                            memory[memory_index(write_queue[0], write_beat)][8*k +: 8] = out_wd_data[8*k +: 8];
+                    write_beat = write_beat + 1;
+                    if (write_beat == 8) begin
+                        write_beat = 0;
+                        for (k = 0; k < 15; k = k + 1)
+                            write_queue[k] = write_queue[k + 1];
+                        write_count = write_count - 1;
+                        ack_pending = ack_pending + 1;
+                    end
+                end
+            end
+            out_req_ready <= write_count < 15 && !chance(stall);
+            out_wd_ready  <= !chance(stall);
+
+            if (ack_wait > 0)
+                ack_wait = ack_wait - 1;
+            if (ack_pending > 0 && ack_wait == 0) begin
+                out_wr_ack  <= 1'b1;
+                ack_pending = ack_pending - 1;
+                ack_wait    = 1 + $unsigned($random(seed)) % 12;
+            end
+        end
+    end
+
+    // Reset the core or drop the ports once in mid-traffic
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (cycle == reset_at) begin
+            $display("tb_engine: core reset at cycle %0d, out_done %h", cycle, out_done);
+            rst_n <= 1'b0;
+        end
+        if (cycle == reset_at + 20)
+            rst_n <= 1'b1;
+        if (cycle == drop_at) begin
+            $display("tb_engine: spool ports down at cycle %0d, out_done %h", cycle, out_done);
+            port_up <= 1'b0;
+        end
+        if (cycle == drop_at + 30)
+            port_up <= 1'b1;
+    end
+
+    // Check the pointer handshake and log events
+    always @(posedge clk) begin
+        if (ev_valid) begin
+            events_seen = events_seen + 1;
+            if (ev_code < 4'd1 || ev_code > 4'd3) begin
+                $display("tb_engine: unknown event code %0d", ev_code);
+                errors = errors + 1;
+            end
+        end
+        if (rst_n && pointers_valid && (^in_free === 1'bx || ^out_done === 1'bx)) begin
+            $display("tb_engine: unknown pointer output at cycle %0d", cycle);
+            errors = errors + 1;
+        end
+        if (cycle % 20000 == 0 && cycle > 0)
+            $display("tb_engine: cycle %0d, committed %0d of %0d, out_done %h", cycle, committed,
+                     record_count, out_done);
+    end
+
+    // Read one register over the bus
+    reg [31:0] register_value;
+
+    task read_register;
+        input [15:0] address;
+        begin
+            @(posedge clk);
+            rb_req_valid <= 1'b1;
+            rb_req_write <= 1'b0;
+            rb_req_addr  <= address;
+            @(posedge clk);
+            while (!rb_req_ready)
+                @(posedge clk);
+            rb_req_valid <= 1'b0;
+            while (!rb_rsp_valid)
+                @(posedge clk);
+            register_value = rb_rsp_rdata;
+            if (rb_rsp_error) begin
+                $display("tb_engine: register %h answered with an error", address);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // Finish when the last slot is complete
+    initial begin
+        wait (rst_n);
+        while (!(committed == record_count && pointers_valid && out_done == out_final) && cycle < max_cycles)
+            @(posedge clk);
+        repeat (50) @(posedge clk);
+
+        file = $fopen(dump_path, "w");
+        for (k = 32768; k < 65536; k = k + 1)
+            $fdisplay(file, "%016x", memory[k]);
+        $fclose(file);
+
+        read_register(16'h1000);
+        $display("tb_engine: STATUS %h", register_value);
+        read_register(16'h100C);
+        $display("tb_engine: BLOCKS_DONE %0d", register_value);
+        read_register(16'h1020);
+        $display("tb_engine: EVENTS_LOST %0d", register_value);
+        for (k = 0; k < 4; k = k + 1) begin
+            read_register(16'h1100 + 16 * k);
+            $display("tb_engine: lane %0d bytes %0d", k, register_value);
+            read_register(16'h1104 + 16 * k);
+            $display("tb_engine: lane %0d busy cycles %0d", k, register_value);
+        end
+
+        // Check that an unknown address answers with an error
+        @(posedge clk);
+        rb_req_valid <= 1'b1;
+        rb_req_addr  <= 16'h1FF0;
+        @(posedge clk);
+        rb_req_valid <= 1'b0;
+        while (!rb_rsp_valid)
+            @(posedge clk);
+        if (!rb_rsp_error) begin
+            $display("tb_engine: undecoded register answered without error");
+            errors = errors + 1;
+        end
+
+        $display("tb_engine: in_free %h, out_done %h, expected out_done %h, %0d events, %0d cycles",
+                 in_free, out_done, out_final, events_seen, cycle);
+        if (out_done != out_final) begin
+            $display("tb_engine: FAIL, out_done did not reach the last slot");
+            errors = errors + 1;
+        end
+        if (errors == 0)
+            $display("tb_engine: PASS");
+        else
+            $display("tb_engine: FAIL with %0d errors", errors);
+        $finish;
+    end
+
+endmodule
