@@ -104,6 +104,7 @@ module dfl_lane_fetch #(
     reg  [9:0]  ext_even [0:7];
     reg  [9:0]  ext_odd [0:7];
     reg  [7:0]  ext_parity;
+    reg         ext_behind;
     reg  [9:0]  ext_left;
     reg         ext_left_ok;
     reg  [14:0] ext_need;
@@ -125,7 +126,7 @@ module dfl_lane_fetch #(
     wire words_ok = step_started ? ext_words_ok : (sel_first_ready || first_words_ok);
     wire left_ok = !step_started || ext_left_ok;
 
-    wire ext_ok = sel_extending && step_ok && left_ok && words_ok &&
+    wire ext_ok = sel_extending && step_ok && left_ok && words_ok && !ext_behind &&
                   (!step_started || !look_busy) && !write_slot && token_ok;
 
     // First windows go between extension windows only while one is in flight
@@ -213,20 +214,30 @@ module dfl_lane_fetch #(
         end
     end
 
-    // Step every candidate one word on
+    // Step every candidate one word on. Window 1 loads the selector's
+    // addresses as they are and steps them in the next cycle, when window 2
+    // cannot issue yet.
     integer c;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            ext_behind <= 1'b0;
+        else
+            ext_behind <= issue_ext && !step_started;
+    end
+
     always @(posedge clk) begin
-        if (issue_ext) begin
+        if (issue_ext && !step_started) begin
             for (c = 0; c < 8; c = c + 1) begin
-                if (step_started) begin
-                    ext_even[c] <= ext_even[c] + {9'd0, !ext_parity[c]};
-                    ext_odd[c] <= ext_odd[c] + {9'd0, ext_parity[c]};
-                end else begin
-                    ext_even[c] <= sel_first_even[c*10 +: 10] + {9'd0, !sel_parity[c]};
-                    ext_odd[c] <= sel_first_odd[c*10 +: 10] + {9'd0, sel_parity[c]};
-                end
+                ext_even[c] <= sel_first_even[c*10 +: 10];
+                ext_odd[c] <= sel_first_odd[c*10 +: 10];
             end
-            ext_parity <= ~issue_parity;
+            ext_parity <= sel_parity;
+        end else if (ext_behind || issue_ext) begin
+            for (c = 0; c < 8; c = c + 1) begin
+                ext_even[c] <= ext_even[c] + {9'd0, !ext_parity[c]};
+                ext_odd[c] <= ext_odd[c] + {9'd0, ext_parity[c]};
+            end
+            ext_parity <= ~ext_parity;
         end
     end
 
