@@ -1,6 +1,255 @@
 SDRAM Spool and Clock Crossings
 ===============================
 
+The SDRAM unit (``dfl_sdram``) contains the controller for the four x16 SDR
+SDRAMs, the arbiter of the six spool ports and the register-bus target at
+0x3000. Each spool port lives in its user's clock domain and has the signals
+of the "Spool port" section of the interface document. The controller side
+runs on ``mem125`` in the ``mem`` reset domain. The SDRAM Spool
+specification describes the design and its timing.
+
+Unit ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``mem_clk``, ``mem_rst_n``
+     - in
+     - 1
+     - ``mem125`` and the ``mem`` reset
+   * - ``mem_park``
+     - in
+     - 1
+     - parks the SDRAM pins, one cycle ahead of ``mem_rst_n``
+   * - ``clk_sdram``
+     - in
+     - 1
+     - PLL output 5.0 ns behind ``mem125`` that is forwarded to the SDRAM
+   * - ``tx_rst_n``
+     - in
+     - 1
+     - ``tx`` reset, for the output ring reader
+   * - ``rx_clk``, ``rx_rst_n``
+     - in
+     - 1
+     - receive clock and reset, for the input ring writer
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - core clock and reset, for the lane ports
+   * - ``usb_clk``, ``usb_rst_n``
+     - in
+     - 1
+     - FIFO bridge clock and reset, for trace offload
+   * - ``<port>_*``
+     - 
+     - 
+     - the spool ports below
+   * - ``rb_*``
+     - 
+     - 
+     - register-bus target in the ``mem`` domain, as in the "Register bus"
+       section of the interface document
+   * - ``sdram_clk``
+     - out
+     - 2
+     - forwarded clock, each pin drives two chips
+   * - ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``,
+       ``sdram_we_n``
+     - out
+     - 1
+     - clock enable (held high) and command
+   * - ``sdram_ba``, ``sdram_a``
+     - out
+     - 2, 13
+     - bank and address
+   * - ``sdram_dqm``
+     - out
+     - 8
+     - byte masks, bit ``k`` for ``sdram_dq[8k+7:8k]``
+   * - ``sdram_dq``
+     - inout
+     - 64
+     - data
+
+That is 72 data and mask pins and 22 clock, address and command pins.
+``dfl_spool`` is the same unit without the I/O cells (``dfl_sdram_pins``), for
+out-of-context timing.
+
+Spool ports
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Prefix
+     - Clock
+     - Reset
+     - Direction
+     - Priority class
+   * - 0
+     - ``in_wr_``
+     - ``rx_clk``
+     - ``rx``
+     - write
+     - line rate
+   * - 1
+     - ``out_rd_``
+     - ``mem_clk``
+     - ``tx``
+     - read
+     - line rate
+   * - 2
+     - ``trace_wr_``
+     - ``mem_clk``
+     - ``mem``
+     - write
+     - line rate
+   * - 3
+     - ``in_rd_``
+     - ``core_clk``
+     - ``core``
+     - read
+     - lane
+   * - 4
+     - ``out_wr_``
+     - ``core_clk``
+     - ``core``
+     - write
+     - lane
+   * - 5
+     - ``trace_rd_``
+     - ``usb_clk``
+     - ``usb``
+     - read
+     - last
+   * - 6
+     - register access
+     - ``mem_clk``
+     - ``mem``
+     - both
+     - last
+
+A write port has ``req_valid``, ``req_ready``, ``req_addr``, ``wd_valid``,
+``wd_ready``, ``wd_data``, ``wd_mask`` and ``wr_ack``. A read port has
+``req_valid``, ``req_ready``, ``req_addr``, ``rd_valid``, ``rd_ready`` and
+``rd_data``. Neither has ``req_write``, because each port goes one way. Port 6
+is internal and is driven through the access registers. Every port also has
+``port_up``, in its own domain.
+
+Each port holds up to 16 requests, 16 write beats and 16 read beats. The
+arbiter starts a write burst only when all eight of its beats are in the
+port, and a read burst only when the port has room for all eight beats, so
+you can send the beats before or after the request and take read beats at
+any rate.
+
+``port_up`` is high while both the port's own domain and the ``mem`` domain
+are out of reset and the crossing between them has restarted. It falls within
+three cycles of the port's clock after the ``mem`` reset asserts, and at once
+in a reset of the port's own domain. A request that was accepted and not
+completed when ``port_up`` falls is lost: a read may return no beats, and a
+write may not reach the memory, or may reach it in part, and gets no
+acknowledge. You must then restart your current operation from your own
+pointers once ``port_up`` is high again. A write burst that has not started
+when its port goes down writes nothing.
+
+When requests meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two requests of one port
+     - served in request order, read beats and acknowledges in that order
+   * - a read by any port issued after the acknowledge of a write to the
+       same burst
+     - returns the written bytes
+   * - a read and a write of different ports to one burst, the read issued
+       before the write is acknowledged
+     - the read returns the old or the new bytes of each beat, the order is
+       free
+   * - two writes of different ports to one burst
+     - the order is free, each byte holds the value of one of the writes
+   * - a register access and a port request to one burst
+     - as two ports
+   * - a request and a refresh
+     - the refresh goes first once it is due, the request waits at most
+       about 25 cycles
+   * - a request of a port whose crossing resets
+     - lost, as described under "Spool ports"
+
+Registers
+---------
+
+The registers are in the ``mem`` domain at 0x3000. An access is answered two
+cycles after it is taken. Counters run freely from the end of each ``mem``
+reset and wrap, so you measure a rate from the difference of two reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Meaning
+   * - 0x000
+     - ``STATUS``
+     - read
+     - bit 0 controller running, bits 14 to 8 ``port_up`` of ports 0 to 6
+       on the ``mem`` side, bit 16 access busy
+   * - 0x004
+     - ``REFRESHES``
+     - read
+     - refresh commands issued
+   * - 0x008
+     - ``ERRORS``
+     - read, write 1 to clear
+     - bit 0 refresh late (eight refresh intervals owed), bits 14 to 8 a
+       request of port 0 to 6 lost at a reset of that port
+   * - 0x010
+     - ``CYCLES``
+     - read
+     - ``mem125`` cycles in units of 256
+   * - 0x014
+     - ``BEATS``
+     - read
+     - data beats on the SDRAM bus in units of 256, so the bandwidth in
+       MB/s is 1,000 times ``BEATS`` over ``CYCLES``
+   * - 0x020 + 4p
+     - ``REQUESTS[p]``
+     - read
+     - bursts granted to port ``p`` (0 to 6)
+   * - 0x040
+     - ``ACCESS_ADDR``
+     - read, write
+     - bits 23 to 0 the word address (byte address bits 26 to 3) of a
+       register access
+   * - 0x044
+     - ``ACCESS_LOW``
+     - read, write
+     - bits 31 to 0 of the word to write or of the word read
+   * - 0x048
+     - ``ACCESS_HIGH``
+     - read, write
+     - bits 63 to 32 of the word
+   * - 0x04C
+     - ``ACCESS_COMMAND``
+     - read, write
+     - write 1 to read the word, 2 to write it. Read: bit 0 busy
+
+An access to any other address in 0x3000 to 0x3FFF, and any write to a
+read-only register, gets an error response. A write to the access registers
+while bit 0 of ``ACCESS_COMMAND`` is set is ignored, so you must poll it
+until it reads 0 before you take the result or start the next access.
+
 Clock-crossing library
 ----------------------
 
@@ -11,18 +260,23 @@ word of another domain is named with the suffix ``_cdc_data``. The top-level
 timing scripts find every crossing by these two suffixes, so you must not
 cross a domain in any other way.
 
-Each module that has two sides resets both of them whenever either side is
-in reset, and holds both sides not ready (``*_up`` low) until both have left
-reset. The reset of the other side is asserted asynchronously through
-``dfl_cdc_reset`` and released two cycles of the local clock after it ends.
-Data in flight is lost at such a reset. A transfer that is accepted in the
-cycle in which the other side enters reset is lost in the same way.
+A crossing with two sides (``dfl_cdc_fifo``, ``dfl_cdc_pulse``,
+``dfl_cdc_handshake``) resets both sides whenever either side is in reset,
+through ``dfl_cdc_pair``. Each side asserts and releases the reset of the far
+side on its own clock, two or three of its cycles after the far side changes,
+so no running side is ever cleared asynchronously. A side's ``*_up`` output
+falls in the same cycle in which its state clears, and it rises only after
+both sides have left reset and each has seen the other. Data in flight is lost
+at such a reset, and so is a transfer that a side accepts while the reset of
+the far side is still on its way (at most three cycles of that side). A reset
+of any length is seen by the far side, because a side that leaves reset stays
+down until the far side has echoed its reset.
 
-``dfl_cdc_reset``
-~~~~~~~~~~~~~~~~~
+``dfl_cdc_pair``
+~~~~~~~~~~~~~~~~
 
-Reset synchronizer with asynchronous assertion and release on the second
-edge of ``clk``.
+Joint reset of the two sides of a crossing. The other modules use it, and you
+can use it to build a crossing of your own.
 
 .. list-table::
    :header-rows: 1
@@ -31,25 +285,29 @@ edge of ``clk``.
      - Dir
      - Width
      - Meaning
-   * - ``clk``
+   * - ``a_clk``, ``a_rst_n``
      - in
      - 1
-     - local clock
-   * - ``rst_n``
-     - in
-     - 1
-     - reset from any domain, low active
-   * - ``rst_sync_n``
+     - clock and reset of side A
+   * - ``a_rst_all_n``
      - out
      - 1
-     - reset for the local domain
+     - reset for the state of side A, low while either side is down
+   * - ``a_up``
+     - out
+     - 1
+     - side A may transfer
+   * - ``b_clk``, ``b_rst_n``, ``b_rst_all_n``, ``b_up``
+     - in, in, out, out
+     - 1
+     - the same for side B
 
 ``dfl_cdc_sync``
 ~~~~~~~~~~~~~~~~
 
 Two-flop synchronizer for ``WIDTH`` independent bits. It must never carry a
 multi-bit value, because its bits can arrive in different cycles. The source
-must be a flip-flop output.
+must be a flip-flop output. ``STAGES`` adds flip-flops behind the first two.
 
 .. list-table::
    :header-rows: 1
@@ -62,6 +320,10 @@ must be a flip-flop output.
      - parameter
      -
      - number of independent bits (1)
+   * - ``STAGES``
+     - parameter
+     -
+     - flip-flops in the chain (2)
    * - ``RESET_VALUE``
      - parameter
      - ``WIDTH``
@@ -77,7 +339,7 @@ must be a flip-flop output.
    * - ``q``
      - out
      - ``WIDTH``
-     - bits two edges later
+     - bits ``STAGES`` edges later
 
 ``dfl_cdc_gray``
 ~~~~~~~~~~~~~~~~
@@ -85,8 +347,10 @@ must be a flip-flop output.
 Crossing for a binary counter. The source value is Gray-coded in a source
 register, synchronized and decoded, so the destination always sees either
 the old or the new count. Between two source clock edges the value must
-change by at most one. The latency is one source cycle and two destination
-cycles. Both resets must be asserted together (``dfl_cdc_fifo`` does so).
+change by at most one. The latency is one source cycle and ``STAGES``
+destination cycles. If the two sides can be reset apart, the destination
+must be reset no later than the changed count arrives (``dfl_cdc_fifo``
+crosses its pointers through three stages and its reset through two).
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +363,10 @@ cycles. Both resets must be asserted together (``dfl_cdc_fifo`` does so).
      - parameter
      -
      - counter width (4)
+   * - ``STAGES``
+     - parameter
+     -
+     - synchronizer flip-flops (2)
    * - ``src_clk``, ``src_rst_n``
      - in
      - 1
@@ -154,9 +422,10 @@ dropped.
 Asynchronous FIFO with Gray-coded pointers and first-word fall-through on
 the read side. Storage is distributed RAM, written in the write domain and
 read without a register, so ``rd_data`` is valid whenever ``rd_valid`` is
-high. The counts are conservative: ``wr_count`` can be higher and
-``rd_count`` lower than the true fill by the pointer latency of three to four
-cycles.
+high. ``wr_ready`` and ``rd_valid`` are registered. The counts are
+conservative: ``wr_count`` can be higher and ``rd_count`` lower than the true
+fill by the pointer latency of four to five cycles. A word written appears
+on the read side five to six read cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +493,7 @@ tag of the request that it answers, so a response that arrives after a
 cancel is dropped. A cancelled request can still reach the target. The
 destination side captures the request word once the tag has crossed, so a
 request issued right after a cancel can be lost if the cancel comes less
-than four destination cycles after the earlier request. The host timeout is
+than five destination cycles after the earlier request. The host timeout is
 far longer than that.
 
 .. list-table::

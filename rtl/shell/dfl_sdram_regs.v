@@ -92,11 +92,11 @@ module dfl_sdram_regs #(
             alive <= 1'b1;
     end
 
-    // Keep the event counters in distributed RAM. One counter is read per
-    // cycle, lowest index first, and written back stepped in the next cycle
-    // while an event waits in its pending bit. Grants come at most every third
-    // cycle, so no count is lost. Cycles and beats are counted in units of
-    // 256 through 8-bit prescalers.
+    // Keep the event counters in distributed RAM. Each event sets a pending
+    // bit, and the lowest pending counter is picked, read and written back
+    // stepped over three cycles. Grants come at most every third cycle, so no
+    // count is lost. Cycles and beats are counted in units of 256 through
+    // 8-bit prescalers.
     localparam COUNTERS = PORTS + 3;
     localparam [3:0] REFRESH_COUNTER = PORTS;
     localparam [3:0] CYCLE_COUNTER   = PORTS + 1;
@@ -110,18 +110,24 @@ module dfl_sdram_regs #(
     reg  [3:0]          serve;
     reg  [3:0]          host_index;
     reg                 host_counter;
-    wire [COUNTERS-1:0] events = {beat_strobe && beat_low == 8'hFF, cycle_low == 8'hFF, refresh_strobe, granted};
-    wire                sweeping = !sweep[4];
+    reg                 host_read;
+    reg  [3:0]          host_read_index;
+    reg                 picked;
+    reg  [3:0]          pick_index;
     reg                 stepping;
     reg  [3:0]          step_index;
     reg  [31:0]         step_value;
-    wire [COUNTERS-1:0] step_mask = stepping ? {{(COUNTERS-1){1'b0}}, 1'b1} << step_index : {COUNTERS{1'b0}};
-    wire [COUNTERS-1:0] waiting = pending & ~step_mask;
-    wire                serving = waiting != 0 && !(take && host_counter) && !sweeping;
-    wire [3:0]          read_index = (take && host_counter) ? host_index : serve;
+    wire [COUNTERS-1:0] events = {beat_strobe && beat_low == 8'hFF, cycle_low == 8'hFF, refresh_strobe, granted};
+    wire                sweeping = !sweep[4];
+    wire [COUNTERS-1:0] one = {{(COUNTERS-1){1'b0}}, 1'b1};
+    wire [COUNTERS-1:0] in_flight = (picked ? one << pick_index : {COUNTERS{1'b0}}) |
+                                    (stepping ? one << step_index : {COUNTERS{1'b0}});
+    wire [COUNTERS-1:0] waiting = pending & ~in_flight;
+    wire                pick_now = waiting != 0 && !sweeping && !(take && host_counter);
+    wire [3:0]          read_index = host_read ? host_read_index : pick_index;
     wire [31:0]         counter_out = counter_ram[read_index];
 
-    // Serve the lowest pending counter that is not being written back
+    // Pick the lowest pending counter that is not in flight
     always @(*) begin
         serve = 4'd0;
         for (p = COUNTERS - 1; p >= 0; p = p - 1)
@@ -129,7 +135,7 @@ module dfl_sdram_regs #(
                 serve = p[3:0];
     end
 
-    // Clear the counters after each mem reset, then read, step and write back
+    // Clear the counters after each mem reset, then pick, read, and write back stepped
     always @(posedge clk) begin
         if (sweeping)
             counter_ram[sweep[3:0]] <= 32'd0;
@@ -139,13 +145,21 @@ module dfl_sdram_regs #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stepping   <= 1'b0;
-            step_index <= 4'd0;
-            step_value <= 32'd0;
+            picked          <= 1'b0;
+            pick_index      <= 4'd0;
+            stepping        <= 1'b0;
+            step_index      <= 4'd0;
+            step_value      <= 32'd0;
+            host_read       <= 1'b0;
+            host_read_index <= 4'd0;
         end else begin
-            stepping   <= serving;
-            step_index <= serve;
-            step_value <= counter_out;
+            picked          <= pick_now;
+            pick_index      <= serve;
+            stepping        <= picked;
+            step_index      <= pick_index;
+            step_value      <= counter_out;
+            host_read       <= take && host_counter;
+            host_read_index <= host_index;
         end
     end
 
@@ -161,7 +175,7 @@ module dfl_sdram_regs #(
             cycle_low <= cycle_low + 1'b1;
             if (beat_strobe)
                 beat_low <= beat_low + 1'b1;
-            pending <= (pending & ~(serving ? {{(COUNTERS-1){1'b0}}, 1'b1} << serve : {COUNTERS{1'b0}})) | events;
+            pending <= (pending & ~(pick_now ? one << serve : {COUNTERS{1'b0}})) | events;
         end
     end
 
@@ -261,16 +275,20 @@ module dfl_sdram_regs #(
     wire write_known = offset == REG_ERRORS || offset == REG_ACCESS_ADDR ||
                        offset == REG_ACCESS_LOW || offset == REG_ACCESS_HIGH || offset == REG_ACCESS_CMD;
 
-    // Answer in the next cycle
+    // Answer one cycle after the counter read
+    reg answer;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            answer       <= 1'b0;
             rb_rsp_valid <= 1'b0;
             rb_rsp_rdata <= 32'd0;
             rb_rsp_error <= 1'b0;
         end else begin
-            rb_rsp_valid <= take;
-            rb_rsp_rdata <= (take && mine && !req_write && read_known) ? read_word : 32'd0;
-            rb_rsp_error <= take && (!mine || (req_write ? !write_known : !read_known));
+            answer       <= take;
+            rb_rsp_valid <= answer;
+            rb_rsp_rdata <= (answer && mine && !req_write && read_known) ? read_word : 32'd0;
+            rb_rsp_error <= answer && (!mine || (req_write ? !write_known : !read_known));
         end
     end
 

@@ -308,6 +308,17 @@ module tb_spool;
         end
     end
 
+    // Count grants per port since the last mem reset
+    integer grants [0:6];
+    integer g;
+
+    always @(posedge mem_clk)
+        for (g = 0; g < 7; g = g + 1)
+            if (!mem_rst_n)
+                grants[g] = 0;
+            else if (dut.u_spool.granted[g])
+                grants[g] = grants[g] + 1;
+
     // Count requests lost at a reset of their port
     integer lost_count = 0;
 
@@ -317,6 +328,7 @@ module tb_spool;
 
     // Register bus access
     reg [31:0] rb_data;
+    reg [31:0] rb_data_first;
     reg        rb_error;
 
     task rb_access;
@@ -586,8 +598,20 @@ module tb_spool;
         check(!rb_error && rb_data > 32'd10, "refresh count too low");
         rb_access(1'b0, 16'h3008, 32'd0);
         check(!rb_error && rb_data[0] == 1'b0, "refresh late flag set");
-        rb_access(1'b0, 16'h3020, 32'd0);
-        check(!rb_error && rb_data != 32'd0, "no requests counted for the input ring writer");
+        for (w = 0; w < 7; w = w + 1) begin
+            rb_access(1'b0, 16'h3020 + 4 * w, 32'd0);
+            if (rb_error || rb_data != grants[w]) begin
+                $display("tb_spool: FAIL port %0d counts %0d requests, %0d granted", w, rb_data, grants[w]);
+                errors = errors + 1;
+            end
+        end
+        rb_access(1'b0, 16'h3010, 32'd0);
+        time_start = $realtime;
+        rb_data_first = rb_data;
+        #(256 * 8 * 100);
+        rb_access(1'b0, 16'h3010, 32'd0);
+        $display("tb_spool: CYCLES advanced by %0d in %0.1f us", rb_data - rb_data_first, ($realtime - time_start) / 1000.0);
+        check(rb_data - rb_data_first >= 100 && rb_data - rb_data_first <= 101, "CYCLES does not count in units of 256");
         rb_access(1'b0, 16'h3100, 32'd0);
         check(rb_error, "unmapped register answered without an error");
         rb_access(1'b1, 16'h3040, 32'h00123457);
