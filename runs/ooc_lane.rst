@@ -1,0 +1,109 @@
+Lane Out-of-Context Timing
+==========================
+
+One match lane (``dfl_lane``) was placed and routed alone with
+``flow/ooc.sh`` at 67 MHz on the LFE5U-85F, grade 8, CABGA756, with the FPGA
+view of ``dfl_sram_dp``. ``make lane-ooc`` repeats the seed 1 run. The lane
+closes on every seed tried since the second version, and the final version
+(commit ``f113782``) closes at 81.6 MHz or more on seeds 1 to 3.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Seed
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - fmax (MHz)
+   * - first working lane, not committed
+     - 1
+     - 5,286
+     - 2,483
+     - 56.12
+   * - addresses prepared ahead of F0 (``69a8a4a``)
+     - 1, 2, 3
+     - 6,400
+     - 2,639
+     - 80.43, 74.94, 74.72
+   * - input room registered, not committed
+     - 1, 2
+     - 6,472
+     - 2,644
+     - 80.18, 72.09
+   * - extension readiness registered (``17ec6ad``)
+     - 1, 2
+     - 6,510
+     - 2,644
+     - 77.16, 80.81
+   * - block word count registered, not committed
+     - 1, 2
+     - 6,515
+     - 2,659
+     - 75.28, 77.45
+   * - step check from the in-flight history (``8a80f8d``)
+     - 1, 2
+     - 6,884
+     - 2,659
+     - 91.92, 85.15
+   * - first extension addresses stepped a cycle later (``f113782``)
+     - 1, 2, 3
+     - 6,665
+     - 2,660
+     - 83.02, 87.44, 81.55
+
+Every run used 26 DP16KD and no MULT18X18D. The first and the final run
+reported::
+
+    fmax: clk                               56.12 MHz against 67.00 MHz MISSED
+    path: posedge clk -> posedge clk 17.82 ns
+
+    util: TRELLIS_COMB    6665 / 83640
+    util: TRELLIS_FF      2660 / 83640
+    util: DP16KD            26 / 208
+    util: MULT18X18D         0 / 156
+    fmax: clk                               83.02 MHz against 67.00 MHz met
+    path: posedge clk -> posedge clk 12.05 ns
+
+Cause and fix
+-------------
+
+In the first version the issue stage decided the op and computed its bank
+addresses in the same cycle. The worst path ran from the extension step
+counter through an adder and a compare with the written word count, into the
+issue decision, then through a mux and a 10-bit incrementer per candidate to
+the address pins of the history blocks (17.8 ns, of which most was routing to
+the sixteen blocks). The queue entry now carries the even-bank address, the
+selector hands over the addresses of the first extension window, and the
+extension registers hold the next window's addresses, so F0 only selects.
+That alone gave 74.7 to 80.4 MHz.
+
+The following steps each removed the path that led the previous run. The
+input buffer's room check (three minimum compares and a subtraction into
+``in_ready``) became a register with one word of margin. The readiness of
+an extension window became a register taken one word ahead, and the first
+window uses a check that the selector makes when it starts the extension.
+The block word count became a register instead of an adder on the block
+length, which fanned out into every module. The compare of issued against
+completed windows was replaced by the three-bit history of windows in
+flight, which is exact because the selector answers four cycles after every
+issue.
+
+The last of these also put a second set of incrementers on the extension
+address registers, at a cost of 370 LUT positions. Loading the selector's
+addresses unstepped and stepping them in the next cycle, when window 2 cannot
+issue yet, took back 219 of them at 81.6 to 87.4 MHz.
+
+The final worst path is the selector in F3, from the compare results through
+the carried length and the first tournament level into the next-position
+adder.
+
+Not checked
+-----------
+
+Hold timing was not examined. The runs rest on the placer's own spread of
+the lane, and no floorplan region was given, so the figures may differ once
+four lanes share the device. Seeds other than 1 to 3 were not run, and the
+rows marked not committed were intermediate working-tree states.
