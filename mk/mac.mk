@@ -17,3 +17,7 @@ mac-test: mac-host-test mac-lint mac-tb
 
 mac-host-test:
 	python3 host/tests/test_dflhost.py
+
+mac-lint:
+	verilator --lint-only -Wall --top-module dfl_mac_top $(MAC_RTL) $(MAC_CDC_RTL) rtl/shell/dfl_cdc_fifo.v
+	@echo "mac-lint: clean"

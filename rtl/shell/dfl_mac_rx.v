@@ -1,0 +1,512 @@
+// Receive framing and stream state
+
+`default_nettype none
+
+module dfl_mac_rx #(
+    parameter TIMEOUT_MS = 101,
+    parameter SETTLE_CYCLES = 8
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        ring_rst_n,
+
+    input  wire        byte_valid,
+    input  wire [7:0]  byte_data,
+    input  wire        frame_end,
+    input  wire        frame_error,
+
+    input  wire [47:0] device_mac,
+    input  wire        link_down,
+    input  wire        tick_ms,
+    input  wire        port_up,
+    input  wire [19:0] in_free,
+
+    output reg         buf_we,
+    output reg  [8:0]  buf_offset,
+    output reg  [63:0] buf_data,
+    output reg  [7:0]  buf_mask,
+    input  wire [9:0]  space,
+    input  wire        record_full,
+    output reg         frame_commit,
+    output reg  [19:0] frame_end_unit,
+    output reg  [4:0]  frame_bursts,
+    output reg         frame_block_last,
+    output reg  [31:0] frame_block,
+    output wire        writer_flush,
+    input  wire        writer_idle,
+    input  wire [19:0] in_commit,
+    input  wire [31:0] committed_block,
+
+    output reg         ack_valid,
+    output reg  [31:0] ack_block,
+    output reg         ack_resend,
+    output reg  [47:0] host_mac,
+    output reg         host_mac_known,
+
+    output reg  [15:0] stream,
+    output reg         stream_open,
+    output reg  [19:0] in_write,
+    output reg  [31:0] credit_total,
+    output reg  [7:0]  abort_code,
+    output reg  [7:0]  abort_count,
+    output reg         abort_pulse,
+    output wire        draining,
+
+    output reg         count_frame,
+    output reg         count_fcs_error,
+    output reg         count_drop,
+    output reg         count_ack
+);
+
+    localparam [7:0] ABORT_FCS = 8'd1;
+    localparam [7:0] ABORT_TRUNCATED = 8'd2;
+    localparam [7:0] ABORT_SEQUENCE = 8'd3;
+    localparam [7:0] ABORT_CREDIT = 8'd4;
+    localparam [7:0] ABORT_ORDER = 8'd5;
+    localparam [7:0] ABORT_TIMEOUT = 8'd6;
+    localparam [7:0] ABORT_LINK = 8'd7;
+    localparam [7:0] ABORT_RESET = 8'd8;
+    localparam [7:0] ABORT_PORT = 8'd9;
+    localparam [7:0] ABORT_OVERRUN = 8'd10;
+
+    localparam [1:0] START = 2'd0;
+    localparam [1:0] RUN = 2'd1;
+    localparam [1:0] DRAIN = 2'd2;
+
+    localparam [31:0] RESIDUE = 32'hDEBB20E3;
+    localparam [16:0] PAYLOAD_MAX = 17'd1472;
+
+    // Byte position and FCS
+    reg  [10:0] position;
+    reg  [31:0] crc;
+    wire [31:0] crc_next;
+
+    dfl_crc32 u_crc (.crc(crc), .data(byte_data), .next(crc_next));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            position <= 11'd0;
+            crc      <= 32'hFFFF_FFFF;
+        end else if (frame_end) begin
+            position <= 11'd0;
+            crc      <= 32'hFFFF_FFFF;
+        end else if (byte_valid) begin
+            if (position != 11'h7FF)
+                position <= position + 1'b1;
+            crc <= crc_next;
+        end
+    end
+
+    // Capture the MAC header and the block header
+    reg          dest_device;
+    reg          dest_broadcast;
+    reg          ether_ok;
+    reg  [47:0]  source_mac;
+    reg  [191:0] header;
+    reg  [7:0]   device_byte;
+
+    always @(*) begin
+        case (position[2:0])
+            3'd0: device_byte = device_mac[47:40];
+            3'd1: device_byte = device_mac[39:32];
+            3'd2: device_byte = device_mac[31:24];
+            3'd3: device_byte = device_mac[23:16];
+            3'd4: device_byte = device_mac[15:8];
+            default: device_byte = device_mac[7:0];
+        endcase
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dest_device    <= 1'b1;
+            dest_broadcast <= 1'b1;
+            ether_ok       <= 1'b1;
+            source_mac     <= 48'd0;
+            header         <= 192'd0;
+        end else if (frame_end) begin
+            dest_device    <= 1'b1;
+            dest_broadcast <= 1'b1;
+            ether_ok       <= 1'b1;
+        end else if (byte_valid) begin
+            if (position < 11'd6) begin
+                dest_device    <= dest_device && byte_data == device_byte;
+                dest_broadcast <= dest_broadcast && byte_data == 8'hFF;
+            end
+            if (position >= 11'd6 && position < 11'd12)
+                source_mac <= {source_mac[39:0], byte_data};
+            if (position == 11'd12)
+                ether_ok <= ether_ok && byte_data == 8'h88;
+            if (position == 11'd13)
+                ether_ok <= ether_ok && byte_data == 8'hB5;
+            if (position >= 11'd14 && position < 11'd38)
+                header <= {header[183:0], byte_data};
+        end
+    end
+
+    wire [7:0]  h_type = header[191:184];
+    wire        h_resend = header[176];
+    wire [15:0] h_stream = header[175:160];
+    wire [31:0] h_sequence = header[159:128];
+    wire [31:0] h_block = header[127:96];
+    wire [31:0] h_offset = header[95:64];
+    wire [31:0] h_length = header[63:32];
+    wire [15:0] h_payload = header[15:0];
+
+    // Stream state
+    reg  [1:0]  state;
+    reg  [3:0]  settle;
+    reg  [31:0] expected_sequence;
+    reg  [31:0] expected_block;
+    reg         partial;
+    reg  [16:0] current_length;
+    reg  [16:0] expected_offset;
+    reg  [19:0] in_free_last;
+    reg  [7:0]  idle_ms;
+    reg         flush_q;
+
+    assign draining = state == DRAIN;
+    assign writer_flush = flush_q;
+
+    // Judge the header on the first payload byte
+    wire        ours = (dest_device || dest_broadcast) && ether_ok;
+    wire        is_input = ours && h_type == 8'h01;
+    wire        is_ack = ours && h_type == 8'h05;
+    wire        is_current = is_input && h_stream == stream && state == RUN && port_up;
+    // A block's offsets follow from its first frame, so the offset is in
+    // range whenever the order check passes
+    wire        length_fits = h_length != 32'd0 && h_length <= 32'd65536;
+    wire [16:0] remaining = h_length[16:0] - h_offset[16:0];
+    wire [16:0] payload_expected = remaining > PAYLOAD_MAX ? PAYLOAD_MAX : remaining;
+    wire        shape_ok = length_fits && {1'b0, h_payload} == payload_expected;
+    wire        order_ok = h_block == expected_block && h_offset[31:17] == 15'd0 && h_offset[16:0] == expected_offset
+                           && (!partial || h_length[16:0] == current_length);
+    wire        first_of_block = !partial;
+    wire [4:0]  data_bursts = h_payload[10:6] + (h_payload[5:0] != 6'd0 ? 5'd1 : 5'd0);
+    wire [4:0]  cost = data_bursts + (first_of_block ? 5'd1 : 5'd0);
+
+    // Credit granted to a stream is the ring space freed since its start
+    // plus the space free at its start, so a frame is within credit exactly
+    // when it fits in the ring
+    wire [19:0] ring_used = in_write + {15'd0, cost} - in_free;
+    wire        credit_ok = ring_used <= 20'h80000;
+    wire        room_ok = space >= {2'b00, cost, 3'b000} && !record_full;
+    wire [7:0]  check_code = h_sequence != expected_sequence ? ABORT_SEQUENCE
+                           : !shape_ok || !order_ok ? ABORT_ORDER
+                           : !credit_ok ? ABORT_CREDIT
+                           : !room_ok ? ABORT_OVERRUN
+                           : 8'd0;
+    wire        judge = byte_valid && position == 11'd38;
+
+    reg         judged;
+    reg         frame_current;
+    reg         frame_input;
+    reg         frame_ack;
+    reg         accept;
+    reg  [7:0]  fault;
+    reg  [4:0]  frame_cost;
+    reg         frame_first;
+    reg  [10:0] frame_payload;
+    reg  [16:0] frame_length;
+    reg         frame_completes;
+    reg  [7:0]  drain_code;
+
+    // Assemble payload beats
+    reg  [10:0] payload_index;
+    reg  [63:0] beat_data;
+    reg  [7:0]  beat_mask;
+    reg         beat_full;
+    reg  [7:0]  beats_written;
+    reg  [7:0]  beats_needed;
+    reg  [3:0]  descriptor_index;
+    reg         descriptor_busy;
+    wire        payload_byte = byte_valid && accept && position >= 11'd38 && payload_index < frame_payload;
+    wire        last_payload_byte = payload_index + 1'b1 == frame_payload;
+    wire        padding_busy = accept && payload_index == frame_payload && !beat_full
+                               && beats_written != beats_needed;
+    wire [8:0]  payload_base = frame_first ? 9'd8 : 9'd0;
+    wire [63:0] descriptor_beat = descriptor_index == 4'd0 ? {frame_block, stream, 16'hDF10}
+                                : descriptor_index == 4'd1 ? {32'd0, 15'd0, frame_length}
+                                : 64'd0;
+
+    // Finish a frame after its last beat is in the buffer
+    reg         end_pending;
+    reg         end_commit;
+    reg  [7:0]  end_abort;
+    wire        writes_busy = descriptor_busy || beat_full || padding_busy;
+    wire        length_ok = position >= 11'd64 && position <= 11'd1522;
+    wire        fcs_ok = crc == RESIDUE;
+    wire        carries_payload = position >= {frame_payload + 11'd42};
+
+    // Start an abort
+    reg  [7:0]  abort_request;
+    wire [19:0] free_units = 20'h80000 - (in_commit - in_free);
+
+    always @(*) begin
+        abort_request = 8'd0;
+        if (state == RUN) begin
+            if (end_pending && !writes_busy && end_abort != 8'd0)
+                abort_request = end_abort;
+            else if (stream_open && !port_up)
+                abort_request = ABORT_PORT;
+            else if (stream_open && link_down)
+                abort_request = ABORT_LINK;
+            else if (partial && idle_ms == TIMEOUT_MS[7:0])
+                abort_request = ABORT_TIMEOUT;
+        end
+    end
+
+    wire        commit_now = state == RUN && end_pending && !writes_busy && end_commit;
+    wire [19:0] free_delta = in_free - in_free_last;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state             <= START;
+            settle            <= 4'd0;
+            expected_sequence <= 32'd0;
+            expected_block    <= 32'd0;
+            partial           <= 1'b0;
+            current_length    <= 17'd0;
+            expected_offset   <= 17'd0;
+            credit_total      <= 32'd0;
+            in_free_last      <= 20'd0;
+            idle_ms           <= 8'd0;
+            flush_q           <= 1'b0;
+            judged            <= 1'b0;
+            frame_current     <= 1'b0;
+            frame_input       <= 1'b0;
+            frame_ack         <= 1'b0;
+            accept            <= 1'b0;
+            fault             <= 8'd0;
+            frame_cost        <= 5'd0;
+            frame_first       <= 1'b0;
+            frame_payload     <= 11'd0;
+            frame_completes   <= 1'b0;
+            frame_length      <= 17'd0;
+            drain_code        <= 8'd0;
+            frame_block       <= 32'd0;
+            payload_index     <= 11'd0;
+            beat_data         <= 64'd0;
+            beat_mask         <= 8'd0;
+            beat_full         <= 1'b0;
+            beats_written     <= 8'd0;
+            beats_needed      <= 8'd0;
+            descriptor_index  <= 4'd0;
+            descriptor_busy   <= 1'b0;
+            end_pending       <= 1'b0;
+            end_commit        <= 1'b0;
+            end_abort         <= 8'd0;
+            buf_we            <= 1'b0;
+            buf_offset        <= 9'd0;
+            buf_data          <= 64'd0;
+            buf_mask          <= 8'd0;
+            frame_commit      <= 1'b0;
+            frame_end_unit    <= 20'd0;
+            frame_bursts      <= 5'd0;
+            frame_block_last  <= 1'b0;
+            ack_valid         <= 1'b0;
+            ack_block         <= 32'd0;
+            ack_resend        <= 1'b0;
+            host_mac          <= 48'hFFFF_FFFF_FFFF;
+            host_mac_known    <= 1'b0;
+            abort_pulse       <= 1'b0;
+            count_frame       <= 1'b0;
+            count_fcs_error   <= 1'b0;
+            count_drop        <= 1'b0;
+            count_ack         <= 1'b0;
+        end else begin
+            buf_we          <= 1'b0;
+            frame_commit    <= 1'b0;
+            ack_valid       <= 1'b0;
+            abort_pulse     <= 1'b0;
+            count_frame     <= 1'b0;
+            count_fcs_error <= 1'b0;
+            count_drop      <= 1'b0;
+            count_ack       <= 1'b0;
+            flush_q         <= 1'b0;
+
+            // Follow the freed space of the ring
+            in_free_last <= in_free;
+            if (state != START)
+                credit_total <= credit_total + {12'd0, free_delta};
+
+            // Time a partial block in real time
+            if (!partial || commit_now)
+                idle_ms <= 8'd0;
+            else if (tick_ms && idle_ms != TIMEOUT_MS[7:0])
+                idle_ms <= idle_ms + 1'b1;
+
+            // Judge the frame
+            if (judge) begin
+                judged          <= 1'b1;
+                frame_current   <= is_current;
+                frame_input     <= is_input;
+                frame_ack       <= is_ack;
+                accept          <= is_current && check_code == 8'd0;
+                fault           <= check_code;
+                frame_cost      <= cost;
+                frame_first     <= first_of_block;
+                frame_payload   <= h_payload[10:0];
+                frame_completes <= h_offset[16:0] + {6'd0, h_payload[10:0]} == h_length[16:0];
+                frame_block     <= h_block;
+                frame_length    <= h_length[16:0];
+                payload_index    <= 11'd0;
+                beat_mask        <= 8'd0;
+                beats_written    <= 8'd0;
+                beats_needed     <= {data_bursts, 3'b000};
+                descriptor_index <= 4'd0;
+                descriptor_busy  <= is_current && check_code == 8'd0 && first_of_block;
+            end
+
+            // Take payload bytes into the beat
+            if (payload_byte) begin
+                beat_data[8 * payload_index[2:0] +: 8] <= byte_data;
+                beat_mask[payload_index[2:0]] <= 1'b1;
+                payload_index <= payload_index + 1'b1;
+                if (payload_index[2:0] == 3'd7 || last_payload_byte)
+                    beat_full <= 1'b1;
+            end
+
+            // Write the beat, then the descriptor, then padding to the burst end
+            if (beat_full) begin
+                buf_we        <= 1'b1;
+                buf_offset    <= payload_base + {1'b0, beats_written};
+                buf_data      <= beat_data;
+                buf_mask      <= beat_mask;
+                beat_full     <= 1'b0;
+                beat_mask     <= 8'd0;
+                beats_written <= beats_written + 1'b1;
+            end else if (descriptor_busy) begin
+                buf_we           <= 1'b1;
+                buf_offset       <= {5'd0, descriptor_index};
+                buf_data         <= descriptor_beat;
+                buf_mask         <= 8'hFF;
+                descriptor_index <= descriptor_index + 1'b1;
+                if (descriptor_index == 4'd7)
+                    descriptor_busy <= 1'b0;
+            end else if (padding_busy) begin
+                buf_we        <= 1'b1;
+                buf_offset    <= payload_base + {1'b0, beats_written};
+                buf_data      <= 64'd0;
+                buf_mask      <= 8'd0;
+                beats_written <= beats_written + 1'b1;
+            end
+
+            // Decide at the end of the frame
+            if (frame_end) begin
+                judged <= 1'b0;
+                if (!fcs_ok || frame_error)
+                    count_fcs_error <= 1'b1;
+                if (judged && frame_current) begin
+                    end_pending <= 1'b1;
+                    end_commit  <= 1'b0;
+                    end_abort   <= frame_error || !length_ok || !carries_payload ? ABORT_TRUNCATED
+                                 : !fcs_ok ? ABORT_FCS
+                                 : fault;
+                    if (!frame_error && length_ok && carries_payload && fcs_ok && fault == 8'd0)
+                        end_commit <= 1'b1;
+                end else if (judged && frame_input) begin
+                    count_drop <= 1'b1;
+                end else if (judged && frame_ack && fcs_ok && !frame_error && length_ok) begin
+                    ack_valid      <= 1'b1;
+                    ack_block      <= h_block;
+                    ack_resend     <= h_resend;
+                    host_mac       <= source_mac;
+                    host_mac_known <= 1'b1;
+                    count_ack      <= 1'b1;
+                end
+            end
+
+            // Commit a good frame
+            if (commit_now) begin
+                end_pending       <= 1'b0;
+                accept            <= 1'b0;
+                frame_commit      <= 1'b1;
+                frame_end_unit    <= in_write + {15'd0, frame_cost};
+                frame_bursts      <= frame_cost;
+                frame_block_last  <= frame_completes;
+                expected_sequence <= expected_sequence + 1'b1;
+                host_mac          <= source_mac;
+                host_mac_known    <= 1'b1;
+                count_frame       <= 1'b1;
+                if (frame_first)
+                    current_length <= frame_length;
+                if (frame_completes) begin
+                    partial         <= 1'b0;
+                    expected_block  <= frame_block + 1'b1;
+                    expected_offset <= 17'd0;
+                end else begin
+                    partial         <= 1'b1;
+                    expected_offset <= expected_offset + {6'd0, frame_payload};
+                end
+            end
+
+            // Run the abort: stop taking frames, let the writer finish,
+            // then rewind and open a new stream number
+            case (state)
+                START: begin
+                    if (settle != SETTLE_CYCLES[3:0]) begin
+                        settle <= settle + 1'b1;
+                    end else if (stream_open) begin
+                        state      <= DRAIN;
+                        drain_code <= ABORT_RESET;
+                    end else begin
+                        state             <= RUN;
+                        expected_block    <= committed_block + 1'b1;
+                        credit_total      <= {12'd0, free_units};
+                    end
+                end
+                RUN: begin
+                    if (abort_request != 8'd0) begin
+                        state       <= DRAIN;
+                        drain_code  <= abort_request;
+                        end_pending <= 1'b0;
+                        accept      <= 1'b0;
+                        flush_q     <= abort_request == ABORT_PORT;
+                    end
+                end
+                default: begin
+                    accept      <= 1'b0;
+                    end_pending <= 1'b0;
+                    if (!port_up)
+                        flush_q <= 1'b1;
+                    if (writer_idle && !flush_q) begin
+                        state             <= RUN;
+                        expected_sequence <= 32'd0;
+                        expected_block    <= committed_block + 1'b1;
+                        partial           <= 1'b0;
+                        expected_offset   <= 17'd0;
+                        credit_total      <= {12'd0, free_units};
+                        abort_pulse       <= 1'b1;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Stream number, open flag, write pointer and last abort, kept through
+    // rx resets so that a reset aborts the open stream instead of reusing it
+    always @(posedge clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            stream      <= 16'd0;
+            stream_open <= 1'b0;
+            in_write    <= 20'd0;
+            abort_code  <= 8'd0;
+            abort_count <= 8'd0;
+        end else begin
+            if (commit_now) begin
+                in_write    <= in_write + {15'd0, frame_cost};
+                stream_open <= 1'b1;
+            end
+            if (state == DRAIN && writer_idle && !flush_q) begin
+                in_write    <= in_commit;
+                stream      <= stream + 1'b1;
+                stream_open <= 1'b0;
+                abort_code  <= drain_code;
+                abort_count <= abort_count + 1'b1;
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,117 @@
+// MDIO master
+
+`default_nettype none
+
+module dfl_mdio (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        park,
+
+    input  wire        start,
+    input  wire        write,
+    input  wire [4:0]  phy,
+    input  wire [4:0]  register_address,
+    input  wire [15:0] write_data,
+    output wire        busy,
+    output reg  [15:0] read_data,
+
+    input  wire        poll_enable,
+    input  wire        tick_ms,
+    output reg         poll_link,
+    output reg         poll_valid,
+
+    output reg         mdc,
+    output reg         mdio_out,
+    output reg         mdio_enable,
+    input  wire        mdio_in
+);
+
+    localparam [3:0] POLL_MS = 4'd10;
+
+    reg        active;
+    reg        polling;
+    reg  [5:0] divide;
+    reg  [6:0] bit_index;
+    reg [63:0] frame;
+    reg        reading;
+    reg  [3:0] poll_wait;
+    reg        poll_due;
+
+    assign busy = active && !polling;
+
+    wire       falling = divide == 6'd63;
+    wire       sample = divide == 6'd31;
+    wire       launch = !active && (start || poll_due);
+    wire       launch_write = start && write;
+    wire [4:0] launch_phy = phy;
+    wire [4:0] launch_register = start ? register_address : 5'd1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active     <= 1'b0;
+            polling    <= 1'b0;
+            divide     <= 6'd0;
+            bit_index  <= 7'd0;
+            frame      <= 64'd0;
+            reading    <= 1'b0;
+            read_data  <= 16'd0;
+            poll_wait  <= 4'd0;
+            poll_due   <= 1'b0;
+            poll_link  <= 1'b0;
+            poll_valid <= 1'b0;
+        end else begin
+            // Poll the link bit of the status register every 10 ms
+            if (!poll_enable) begin
+                poll_due   <= 1'b0;
+                poll_valid <= 1'b0;
+            end else if (tick_ms) begin
+                poll_wait <= poll_wait == POLL_MS - 1'b1 ? 4'd0 : poll_wait + 1'b1;
+                if (poll_wait == 4'd0)
+                    poll_due <= 1'b1;
+            end
+
+            // Build the frame: preamble, start, opcode, addresses, turnaround, data
+            if (launch) begin
+                active    <= 1'b1;
+                polling   <= !start;
+                poll_due  <= start ? poll_due : 1'b0;
+                divide    <= 6'd0;
+                bit_index <= 7'd0;
+                reading   <= !launch_write;
+                frame     <= {32'hFFFF_FFFF, 2'b01, launch_write ? 2'b01 : 2'b10, launch_phy, launch_register,
+                              2'b10, launch_write ? write_data : 16'd0};
+            end else if (active) begin
+                divide <= divide + 1'b1;
+                if (sample && reading && bit_index > 7'd47)
+                    read_data <= {read_data[14:0], mdio_in};
+                if (falling) begin
+                    frame     <= {frame[62:0], 1'b0};
+                    bit_index <= bit_index + 1'b1;
+                    if (bit_index == 7'd63) begin
+                        active <= 1'b0;
+                        if (polling) begin
+                            poll_link  <= read_data[2];
+                            poll_valid <= 1'b1;
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    // Pin registers, idle on park
+    always @(posedge clk) begin
+        if (park) begin
+            mdc         <= 1'b0;
+            mdio_out    <= 1'b1;
+            mdio_enable <= 1'b0;
+        end else begin
+            mdc         <= active && divide[5];
+            mdio_out    <= frame[63];
+            mdio_enable <= active && !(reading && bit_index > 7'd45);
+        end
+    end
+
+endmodule
+
+`default_nettype wire

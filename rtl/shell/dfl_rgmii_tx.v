@@ -1,0 +1,136 @@
+// RGMII transmit and speed bridge
+
+`default_nettype none
+
+module dfl_rgmii_tx (
+    input  wire       clk,
+    input  wire       rst_n,
+    input  wire       park,
+    input  wire       clk_txc,
+
+    input  wire [1:0] speed,
+
+    output wire       byte_ready,
+    input  wire       byte_enable,
+    input  wire [7:0] byte_data,
+
+    output wire       rgmii_txc,
+    output wire [3:0] rgmii_txd,
+    output wire       rgmii_tx_ctl
+);
+
+    localparam [1:0] SPEED_1000 = 2'd2;
+    localparam [1:0] SPEED_100 = 2'd1;
+
+    // Forwarded clock in the shifted domain
+    wire [1:0] txc_speed;
+    reg  [5:0] txc_count;
+    reg        txc_rise;
+    reg        txc_fall;
+    reg        txc_toggle;
+    wire [5:0] txc_period = txc_speed == SPEED_100 ? 6'd5 : 6'd50;
+    wire [5:0] txc_strobe_at = txc_speed == SPEED_100 ? 6'd3 : 6'd32;
+    wire [6:0] txc_half = {txc_count, 1'b0};
+
+    initial begin
+        txc_count = 6'd0;
+        txc_rise = 1'b0;
+        txc_fall = 1'b0;
+        txc_toggle = 1'b0;
+    end
+
+    dfl_cdc_sync #(.WIDTH(2)) u_txc_speed (.clk(clk_txc), .rst_n(1'b1), .d(speed), .q(txc_speed));
+
+    // Make TXC at 25 or 2.5 MHz from the shifted clock. The data side
+    // changes its nibble five to six cycles after each toggle, which puts
+    // the change near the middle of the TXC low phase, so the one-cycle
+    // uncertainty of the synchronizer stays clear of both edges.
+    always @(posedge clk_txc) begin
+        if (txc_speed == SPEED_1000) begin
+            txc_count <= 6'd0;
+            txc_rise  <= 1'b1;
+            txc_fall  <= 1'b0;
+        end else begin
+            txc_count <= txc_count + 1'b1 == txc_period ? 6'd0 : txc_count + 1'b1;
+            txc_rise  <= txc_half < {1'b0, txc_period};
+            txc_fall  <= txc_half + 1'b1 < {1'b0, txc_period};
+            if (txc_count == txc_strobe_at)
+                txc_toggle <= !txc_toggle;
+        end
+    end
+
+    dfl_rgmii_oddr u_txc (.clk(clk_txc), .d_rise(txc_rise), .d_fall(txc_fall), .q(rgmii_txc));
+
+    // Bring the nibble strobe over to the data side
+    wire strobe_sync;
+    reg  strobe_last;
+
+    dfl_cdc_sync #(.STAGES(2)) u_strobe (.clk(clk), .rst_n(rst_n), .d(txc_toggle), .q(strobe_sync));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            strobe_last <= 1'b0;
+        else
+            strobe_last <= strobe_sync;
+    end
+
+    wire byte_mode = speed == SPEED_1000;
+    wire nibble_strobe = strobe_sync != strobe_last;
+
+    // Send a byte per cycle at 1000 Mb/s and a nibble per strobe below
+    reg       second_nibble;
+    reg [3:0] held_nibble;
+    reg       held_enable;
+
+    assign byte_ready = rst_n && !park && (byte_mode || (nibble_strobe && !second_nibble));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            second_nibble <= 1'b0;
+            held_nibble   <= 4'd0;
+            held_enable   <= 1'b0;
+        end else if (byte_mode) begin
+            second_nibble <= 1'b0;
+        end else if (nibble_strobe) begin
+            second_nibble <= !second_nibble;
+            if (!second_nibble) begin
+                held_nibble <= byte_data[7:4];
+                held_enable <= byte_enable;
+            end
+        end
+    end
+
+    // Pin registers, idle on park
+    reg [3:0] txd_rise;
+    reg [3:0] txd_fall;
+    reg       ctl_q;
+
+    always @(posedge clk) begin
+        if (park) begin
+            txd_rise <= 4'd0;
+            txd_fall <= 4'd0;
+            ctl_q    <= 1'b0;
+        end else if (byte_mode) begin
+            txd_rise <= byte_enable ? byte_data[3:0] : 4'd0;
+            txd_fall <= byte_enable ? byte_data[7:4] : 4'd0;
+            ctl_q    <= byte_enable;
+        end else if (nibble_strobe) begin
+            txd_rise <= second_nibble ? held_nibble : (byte_enable ? byte_data[3:0] : 4'd0);
+            txd_fall <= second_nibble ? held_nibble : (byte_enable ? byte_data[3:0] : 4'd0);
+            ctl_q    <= second_nibble ? held_enable : byte_enable;
+        end
+    end
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : data_pins
+            dfl_rgmii_oddr u_txd (.clk(clk), .d_rise(txd_rise[bit_index]), .d_fall(txd_fall[bit_index]),
+                                  .q(rgmii_txd[bit_index]));
+        end
+    endgenerate
+
+    dfl_rgmii_oddr u_tx_ctl (.clk(clk), .d_rise(ctl_q), .d_fall(ctl_q), .q(rgmii_tx_ctl));
+
+endmodule
+
+`default_nettype wire

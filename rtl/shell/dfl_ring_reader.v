@@ -1,0 +1,310 @@
+// Output ring reader
+
+`default_nettype none
+
+module dfl_ring_reader #(
+    parameter SENT_BITS = 5
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         ring_rst_n,
+
+    input  wire [19:0]  out_done,
+    output reg  [19:0]  out_free,
+    output reg  [31:0]  unacked_block,
+    output reg  [19:0]  send_unit,
+    output reg          slot_error,
+
+    input  wire         ack_valid,
+    input  wire [31:0]  ack_block,
+    input  wire         restart,
+    input  wire         framer_idle,
+    output wire         restarting,
+    output reg          restart_done,
+
+    output wire         frame_valid,
+    input  wire         frame_ready,
+    output wire [121:0] frame_info,
+    input  wire [8:0]   beat_address,
+    output reg  [63:0]  beat_data,
+    output wire [9:0]   beats_present,
+    input  wire         release_valid,
+    input  wire [4:0]   release_bursts,
+
+    input  wire         port_up,
+    output wire         req_valid,
+    input  wire         req_ready,
+    output wire [20:0]  req_addr,
+    input  wire         rd_valid,
+    output wire         rd_ready,
+    input  wire [63:0]  rd_data
+);
+
+    localparam SENT_DEPTH = 1 << SENT_BITS;
+    localparam [20:0] OUTPUT_RING = 21'h080000;
+    localparam [16:0] PAYLOAD_MAX = 17'd1472;
+
+    localparam [2:0] IDLE = 3'd0;
+    localparam [2:0] DESCRIPTOR = 3'd1;
+    localparam [2:0] FRAME_WAIT = 3'd2;
+    localparam [2:0] FRAME_REQUEST = 3'd3;
+    localparam [2:0] DONE = 3'd4;
+    localparam [2:0] HALT = 3'd5;
+
+    reg  [2:0]  state;
+    reg         restart_pending;
+
+    assign restarting = restart_pending;
+
+    // Beat buffer in block RAM
+    reg  [63:0] buffer [0:511];
+    reg  [9:0]  write_pointer;
+    reg  [9:0]  reserve_pointer;
+    reg  [9:0]  tail;
+    wire [9:0]  space = 10'd512 - (reserve_pointer - tail);
+
+    assign beats_present = write_pointer - tail;
+
+    always @(posedge clk)
+        beat_data <= buffer[tail[8:0] + beat_address];
+
+    // Tag every read burst as descriptor or data
+    reg         tags [0:31];
+    reg  [4:0]  tag_write;
+    reg  [4:0]  tag_read;
+    reg  [5:0]  tag_count;
+    reg  [2:0]  beat_index;
+    wire        beat_is_descriptor = tags[tag_read];
+
+    assign rd_ready = 1'b1;
+
+    always @(posedge clk)
+        if (rd_valid && !beat_is_descriptor)
+            buffer[write_pointer[8:0]] <= rd_data;
+
+    // Slot descriptor fields
+    reg  [15:0] slot_stream;
+    reg  [31:0] slot_block;
+    reg  [16:0] slot_original;
+    reg  [16:0] slot_compressed;
+    reg  [7:0]  slot_status;
+    reg  [15:0] slot_magic;
+    reg         descriptor_ready;
+    reg  [16:0] frame_offset;
+    reg  [19:0] frame_unit;
+    reg  [4:0]  burst_count;
+    reg  [4:0]  burst_index;
+
+    // Worst-case slot size: 1 + ceil(ceil((9N + 10) / 8) / 64) units
+    wire [20:0] nine_n = {1'b0, slot_original, 3'b000} + {4'd0, slot_original};
+    wire [17:0] worst_bytes = nine_n[20:3] + (nine_n[2:0] == 3'd7 ? 18'd3 : 18'd2);
+    wire [12:0] slot_units = worst_bytes[17:6] + (worst_bytes[5:0] != 6'd0 ? 13'd2 : 13'd1);
+    wire [16:0] left = slot_compressed - frame_offset;
+    wire [10:0] payload = left > PAYLOAD_MAX ? 11'd1472 : left[10:0];
+    wire [4:0]  payload_bursts = payload[10:6] + (payload[5:0] != 6'd0 ? 5'd1 : 5'd0);
+    wire        descriptor_ok = slot_magic == 16'hDF20 && slot_original != 17'd0
+                                && slot_original <= 17'h10000 && slot_compressed != 17'd0
+                                && {1'b0, slot_compressed} <= worst_bytes;
+
+    // Frames handed to the framer
+    reg  [121:0] queue [0:3];
+    reg  [2:0]   queue_head;
+    reg  [2:0]   queue_tail;
+    wire         queue_full = (queue_head - queue_tail) == 3'd4;
+
+    wire         frame_push = state == FRAME_WAIT && !queue_full && space >= {2'b00, payload_bursts, 3'b000};
+
+    assign frame_valid = queue_head != queue_tail && !restart_pending;
+    assign frame_info  = queue[queue_tail[1:0]];
+
+    always @(posedge clk)
+        if (frame_push)
+            queue[queue_head[1:0]] <= {slot_stream, slot_block, frame_offset, slot_compressed,
+                                       slot_original[15:0] - 16'd1, slot_status, payload, payload_bursts};
+
+    // Slots sent and not yet acknowledged
+    reg  [19:0]          sent [0:SENT_DEPTH-1];
+    reg  [SENT_BITS:0]   sent_head;
+    reg  [SENT_BITS:0]   sent_tail;
+    reg  [31:0]          ack_target;
+    wire                 sent_full = (sent_head - sent_tail) == SENT_DEPTH[SENT_BITS:0];
+    wire                 sent_valid = sent_head != sent_tail;
+    wire [31:0]          ack_ahead = ack_target - unacked_block;
+    wire                 ack_pop = sent_valid && ack_ahead != 32'd0 && !ack_ahead[31];
+
+    always @(posedge clk)
+        if (state == DONE)
+            sent[sent_head[SENT_BITS-1:0]] <= send_unit + {7'd0, slot_units};
+
+    // Issue reads
+    wire descriptor_request = state == IDLE && !restart_pending && send_unit != out_done
+                              && !sent_full && tag_count < 6'd31;
+    wire data_request = state == FRAME_REQUEST && !restart_pending && tag_count < 6'd31;
+
+    assign req_valid = port_up && (descriptor_request || data_request);
+    assign req_addr  = OUTPUT_RING | {2'b00, descriptor_request ? send_unit[18:0] : frame_unit[18:0] + {14'd0, burst_index}};
+    wire   req_take  = req_valid && req_ready;
+    wire   tag_pop   = rd_valid && beat_index == 3'd7;
+
+    always @(posedge clk)
+        if (req_take)
+            tags[tag_write] <= descriptor_request;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state            <= IDLE;
+            restart_pending  <= 1'b1;
+            restart_done     <= 1'b0;
+            write_pointer    <= 10'd0;
+            reserve_pointer  <= 10'd0;
+            tail             <= 10'd0;
+            tag_write        <= 5'd0;
+            tag_read         <= 5'd0;
+            tag_count        <= 6'd0;
+            beat_index       <= 3'd0;
+            slot_stream      <= 16'd0;
+            slot_block       <= 32'd0;
+            slot_original    <= 17'd0;
+            slot_compressed  <= 17'd0;
+            slot_status      <= 8'd0;
+            slot_magic       <= 16'd0;
+            descriptor_ready <= 1'b0;
+            frame_offset     <= 17'd0;
+            frame_unit       <= 20'd0;
+            burst_count      <= 5'd0;
+            burst_index      <= 5'd0;
+            queue_head       <= 3'd0;
+            queue_tail       <= 3'd0;
+            sent_head        <= {(SENT_BITS + 1){1'b0}};
+            sent_tail        <= {(SENT_BITS + 1){1'b0}};
+            send_unit        <= 20'd0;
+            slot_error       <= 1'b0;
+            ack_target       <= 32'd0;
+        end else begin
+            restart_done <= 1'b0;
+            if (restart)
+                restart_pending <= 1'b1;
+            if (ack_valid)
+                ack_target <= ack_block;
+
+            // Track read bursts in flight; a lost port loses them
+            if (!port_up) begin
+                tag_count  <= 6'd0;
+                tag_read   <= tag_write;
+                beat_index <= 3'd0;
+            end else begin
+                if (req_take)
+                    tag_write <= tag_write + 1'b1;
+                if (tag_pop)
+                    tag_read <= tag_read + 1'b1;
+                tag_count <= tag_count + (req_take ? 6'd1 : 6'd0) - (tag_pop ? 6'd1 : 6'd0);
+                if (rd_valid)
+                    beat_index <= beat_index + 1'b1;
+            end
+
+            // Take descriptor beats and data beats
+            if (rd_valid && port_up) begin
+                if (beat_is_descriptor) begin
+                    if (beat_index == 3'd0) begin
+                        slot_magic  <= rd_data[15:0];
+                        slot_stream <= rd_data[31:16];
+                        slot_block  <= rd_data[63:32];
+                    end
+                    if (beat_index == 3'd1) begin
+                        slot_original   <= rd_data[16:0];
+                        slot_compressed <= rd_data[48:32];
+                    end
+                    if (beat_index == 3'd2)
+                        slot_status <= rd_data[7:0];
+                    if (beat_index == 3'd7)
+                        descriptor_ready <= 1'b1;
+                end else begin
+                    write_pointer <= write_pointer + 1'b1;
+                end
+            end
+
+            // Free acknowledged slots
+            if (ack_pop)
+                sent_tail <= sent_tail + 1'b1;
+
+            // Hand a frame to the framer and release its beats after it
+            if (frame_valid && frame_ready)
+                queue_tail <= queue_tail + 1'b1;
+            if (release_valid)
+                tail <= tail + {2'b00, release_bursts, 3'b000};
+
+            case (state)
+                IDLE: begin
+                    if (descriptor_request && req_take) begin
+                        state            <= DESCRIPTOR;
+                        descriptor_ready <= 1'b0;
+                    end
+                end
+                DESCRIPTOR: begin
+                    if (descriptor_ready) begin
+                        frame_offset <= 17'd0;
+                        frame_unit   <= send_unit + 20'd1;
+                        state        <= descriptor_ok ? FRAME_WAIT : HALT;
+                        slot_error   <= slot_error || !descriptor_ok;
+                    end
+                end
+                FRAME_WAIT: begin
+                    if (frame_push) begin
+                        queue_head      <= queue_head + 1'b1;
+                        reserve_pointer <= reserve_pointer + {2'b00, payload_bursts, 3'b000};
+                        burst_count     <= payload_bursts;
+                        burst_index     <= 5'd0;
+                        state           <= FRAME_REQUEST;
+                    end
+                end
+                FRAME_REQUEST: begin
+                    if (data_request && req_take) begin
+                        burst_index <= burst_index + 1'b1;
+                        if (burst_index + 1'b1 == burst_count) begin
+                            frame_offset <= frame_offset + PAYLOAD_MAX;
+                            frame_unit   <= frame_unit + 20'd23;
+                            state        <= frame_offset + PAYLOAD_MAX >= slot_compressed ? DONE : FRAME_WAIT;
+                        end
+                    end
+                end
+                DONE: begin
+                    sent_head <= sent_head + 1'b1;
+                    send_unit <= send_unit + {7'd0, slot_units};
+                    state     <= IDLE;
+                end
+                default: ;
+            endcase
+
+            // Restart from the oldest unacknowledged slot once the framer
+            // is between frames and every read in flight has landed
+            if (restart_pending && framer_idle && (tag_count == 6'd0 || !port_up)) begin
+                restart_pending <= 1'b0;
+                restart_done    <= 1'b1;
+                state           <= IDLE;
+                write_pointer   <= 10'd0;
+                reserve_pointer <= 10'd0;
+                tail            <= 10'd0;
+                queue_head      <= 3'd0;
+                queue_tail      <= 3'd0;
+                sent_head       <= {(SENT_BITS + 1){1'b0}};
+                sent_tail       <= {(SENT_BITS + 1){1'b0}};
+                send_unit       <= out_free;
+                slot_error      <= 1'b0;
+            end
+        end
+    end
+
+    // Acknowledged pointer and block, kept through tx resets
+    always @(posedge clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            out_free      <= 20'd0;
+            unacked_block <= 32'd0;
+        end else if (ack_pop) begin
+            out_free      <= sent[sent_tail[SENT_BITS-1:0]];
+            unacked_block <= unacked_block + 1'b1;
+        end
+    end
+
+endmodule
+
+`default_nettype wire

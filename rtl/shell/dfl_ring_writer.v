@@ -1,0 +1,198 @@
+// Input ring writer
+
+`default_nettype none
+
+module dfl_ring_writer #(
+    parameter BUFFER_BITS = 9,
+    parameter RECORD_BITS = 4
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        ring_rst_n,
+    input  wire        flush,
+
+    input  wire        buf_we,
+    input  wire [8:0]  buf_offset,
+    input  wire [63:0] buf_data,
+    input  wire [7:0]  buf_mask,
+    output wire [BUFFER_BITS:0] space,
+    output wire        record_full,
+
+    input  wire        frame_commit,
+    input  wire [19:0] frame_end,
+    input  wire [4:0]  frame_bursts,
+    input  wire        frame_block_last,
+    input  wire [31:0] frame_block,
+
+    output reg  [19:0] in_commit,
+    output reg  [31:0] committed_block,
+    output reg         commit_pulse,
+    output wire        idle,
+
+    input  wire        port_up,
+    output wire        req_valid,
+    input  wire        req_ready,
+    output wire [20:0] req_addr,
+    output wire        wd_valid,
+    input  wire        wd_ready,
+    output wire [63:0] wd_data,
+    output wire [7:0]  wd_mask,
+    input  wire        wr_ack
+);
+
+    localparam DEPTH = 1 << BUFFER_BITS;
+    localparam RECORDS = 1 << RECORD_BITS;
+
+    // Beat buffer in block RAM
+    reg  [71:0]          buffer [0:DEPTH-1];
+    reg  [BUFFER_BITS:0] head;
+    reg  [BUFFER_BITS:0] tail;
+    reg  [71:0]          buffer_out;
+    wire [BUFFER_BITS-1:0] write_address = head[BUFFER_BITS-1:0] + buf_offset[BUFFER_BITS-1:0];
+
+    assign space = DEPTH[BUFFER_BITS:0] - (head - tail);
+
+    always @(posedge clk)
+        if (buf_we)
+            buffer[write_address] <= {buf_mask, buf_data};
+
+    // Frame records
+    reg  [57:0]          records [0:RECORDS-1];
+    reg  [RECORD_BITS:0] record_head;
+    reg  [RECORD_BITS:0] record_tail;
+    wire [57:0]          record = records[record_tail[RECORD_BITS-1:0]];
+    wire                 record_valid = record_head != record_tail;
+
+    assign record_full = (record_head - record_tail) == RECORDS[RECORD_BITS:0];
+
+    always @(posedge clk)
+        if (frame_commit)
+            records[record_head[RECORD_BITS-1:0]] <= {frame_block_last, frame_block, frame_bursts, frame_end};
+
+    wire [19:0] record_end = record[19:0];
+    wire [4:0]  record_bursts = record[24:20];
+    wire [31:0] record_block = record[56:25];
+    wire        record_block_last = record[57];
+
+    // Block-end markers waiting for their write acknowledges
+    reg  [9:0]  issued;
+    reg  [9:0]  acked;
+    reg  [9:0]  marker_count [0:3];
+    reg  [19:0] marker_end [0:3];
+    reg  [31:0] marker_block [0:3];
+    reg  [2:0]  marker_head;
+    reg  [2:0]  marker_tail;
+    wire        marker_full = (marker_head - marker_tail) == 3'd4;
+    wire        marker_valid = marker_head != marker_tail;
+    wire [1:0]  marker_at = marker_tail[1:0];
+
+    // Issue the bursts of each record
+    reg  [4:0]  burst_index;
+    wire        last_burst = burst_index + 1'b1 == record_bursts;
+    wire        need_marker = last_burst && record_block_last;
+    wire [18:0] burst_unit = record_end[18:0] - {14'd0, record_bursts} + {14'd0, burst_index};
+
+    assign req_valid = port_up && !flush && record_valid && !(need_marker && marker_full);
+    assign req_addr  = {2'b00, burst_unit};
+    wire   req_take  = req_valid && req_ready;
+
+    // Stream the beats from the RAM output register, which holds while
+    // the port stalls
+    reg         out_valid;
+    wire        beat_stored = tail != head;
+    wire        wd_take = wd_valid && wd_ready;
+    wire        read_start = beat_stored && (!out_valid || wd_take) && port_up && !flush;
+
+    assign wd_valid = out_valid && port_up && !flush;
+    assign wd_data  = buffer_out[63:0];
+    assign wd_mask  = buffer_out[71:64];
+
+    always @(posedge clk)
+        if (read_start)
+            buffer_out <= buffer[tail[BUFFER_BITS-1:0]];
+
+    always @(posedge clk)
+        if (req_take && need_marker) begin
+            marker_count[marker_head[1:0]] <= issued + 1'b1;
+            marker_end[marker_head[1:0]]   <= record_end;
+            marker_block[marker_head[1:0]] <= record_block;
+        end
+
+    assign idle = head == tail && !record_valid && issued == acked && !marker_valid && !out_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head         <= {(BUFFER_BITS + 1){1'b0}};
+            tail         <= {(BUFFER_BITS + 1){1'b0}};
+            record_head  <= {(RECORD_BITS + 1){1'b0}};
+            record_tail  <= {(RECORD_BITS + 1){1'b0}};
+            burst_index  <= 5'd0;
+            issued       <= 10'd0;
+            acked        <= 10'd0;
+            marker_head  <= 3'd0;
+            marker_tail  <= 3'd0;
+            out_valid    <= 1'b0;
+        end else if (flush) begin
+            head         <= {(BUFFER_BITS + 1){1'b0}};
+            tail         <= {(BUFFER_BITS + 1){1'b0}};
+            record_head  <= {(RECORD_BITS + 1){1'b0}};
+            record_tail  <= {(RECORD_BITS + 1){1'b0}};
+            burst_index  <= 5'd0;
+            issued       <= 10'd0;
+            acked        <= 10'd0;
+            marker_head  <= 3'd0;
+            marker_tail  <= 3'd0;
+            out_valid    <= 1'b0;
+        end else begin
+            // Commit a frame
+            if (frame_commit) begin
+                head        <= head + {{(BUFFER_BITS - 7){1'b0}}, frame_bursts, 3'b000};
+                record_head <= record_head + 1'b1;
+            end
+
+            // Count issued bursts and place block-end markers
+            if (req_take) begin
+                issued <= issued + 1'b1;
+                if (last_burst) begin
+                    burst_index <= 5'd0;
+                    record_tail <= record_tail + 1'b1;
+                end else begin
+                    burst_index <= burst_index + 1'b1;
+                end
+                if (need_marker)
+                    marker_head <= marker_head + 1'b1;
+            end
+            if (wr_ack)
+                acked <= acked + 1'b1;
+            if (marker_valid && acked == marker_count[marker_at])
+                marker_tail <= marker_tail + 1'b1;
+
+            // Load the next beat as the last one leaves
+            if (read_start) begin
+                tail      <= tail + 1'b1;
+                out_valid <= 1'b1;
+            end else if (wd_take) begin
+                out_valid <= 1'b0;
+            end
+        end
+    end
+
+    // Commit pointer and block, kept through rx resets
+    always @(posedge clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            in_commit       <= 20'd0;
+            committed_block <= 32'hFFFF_FFFF;
+            commit_pulse    <= 1'b0;
+        end else begin
+            commit_pulse <= 1'b0;
+            if (!flush && marker_valid && acked == marker_count[marker_at]) begin
+                in_commit       <= marker_end[marker_at];
+                committed_block <= marker_block[marker_at];
+                commit_pulse    <= 1'b1;
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire
