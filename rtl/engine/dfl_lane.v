@@ -85,7 +85,7 @@ module dfl_lane #(
     assign in_ready = busy && !start && buffer_room;
     wire   in_take = in_valid && in_ready;
 
-    // Judge room a cycle early with one word of margin, since at most one beat arrives per cycle
+    // Judge room a cycle early with one word of margin. At most one beat arrives per cycle.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             in_count <= 15'd0;
@@ -100,7 +100,7 @@ module dfl_lane #(
         end
     end
 
-    // The lookahead has the read port first, then the extension, then the writer
+    // Share the read port, lookahead first
     wire [14:0] writer_target_a = select_word + 15'd68;
     wire [14:0] writer_target = (writer_target_a < word_total) ? writer_target_a : word_total;
     wire        writer_read = busy && !start && !look_req && !cur_req &&
@@ -118,7 +118,7 @@ module dfl_lane #(
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // History writer, one word per stolen cycle, two cycles after its buffer read
+    // Write history two cycles after the buffer read
     reg  [1:0]  writer_pipe;
     reg  [10:0] writer_word [0:1];
     reg  [14:0] words_done;

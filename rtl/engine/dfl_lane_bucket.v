@@ -46,7 +46,7 @@ module dfl_lane_bucket #(
         end
     end
 
-    // Lookahead window of three words from word floor(h / 4)
+    // Lookahead window
     reg  [16:0] hash_pos;
     reg  [31:0] window [0:3];
     reg  [2:0]  window_count;
@@ -64,7 +64,7 @@ module dfl_lane_bucket #(
     assign look_addr = look_next[8:0];
     assign look_base = window_base;
 
-    // B0: a position enters when the queue has room for it and for those ahead
+    // Enter B0 while the queue has room
     reg        b1_valid, b2_valid, b3_valid;
     wire [2:0] in_flight = {2'b0, b1_valid} + {2'b0, b2_valid} + {2'b0, b3_valid};
     wire       advance = window_ready && !sweep_busy && !finish &&
@@ -121,7 +121,7 @@ module dfl_lane_bucket #(
         end
     end
 
-    // Way and epoch RAMs: port A reads, port B writes
+    // Way and epoch RAMs
     wire [16:0]           way_rdata [0:7];
     wire [EPOCH_BITS-1:0] epoch_rdata;
     wire                  write_en;
@@ -173,7 +173,7 @@ module dfl_lane_bucket #(
         end
     end
 
-    // B1 and B2 carry the position while the RAMs read
+    // Carry the position over the read
     reg [15:0] b1_pos, b2_pos;
     reg        b1_hashed, b2_hashed;
     reg [9:0]  b1_bucket;
@@ -206,12 +206,12 @@ module dfl_lane_bucket #(
         b2_hashed <= b1_hashed;
         b2_bucket <= b1_bucket;
         b2_words <= b1_words;
-        // Compare buckets a cycle early against the inserts that will be in the bypass
+        // Compare buckets a cycle early against the inserts that will be in the bypass.
         b2_hit_new <= b2_valid && b2_hashed && (b2_bucket == b1_bucket);
         b2_hit_old <= bypass_valid_new && (bypass_bucket_new == b1_bucket);
     end
 
-    // B2: merge the bypass, check the epoch and insert
+    // Merge bypass, check epoch, insert
     reg  [16:0] old_ways [0:7];
     wire        epoch_match = (epoch_rdata == epoch);
     assign      write_en = b2_valid && b2_hashed;
@@ -248,7 +248,7 @@ module dfl_lane_bucket #(
         end
     end
 
-    // B3: drop candidates beyond the distance limit and push
+    // Limit distance and push
     reg [15:0] b3_pos;
     reg        b3_hashed;
     reg [16:0] b3_ways [0:7];

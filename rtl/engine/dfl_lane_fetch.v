@@ -88,7 +88,7 @@ module dfl_lane_fetch #(
     wire head_ready = (count != 5'd0);
     wire head_covered = head_ready && (head_pos < sel_front);
 
-    // Extension windows issued and not yet shown by the selector
+    // Windows in flight
     reg [2:0] recent_ext;
     wire      ext_pending = |recent_ext;
 
@@ -117,7 +117,7 @@ module dfl_lane_fetch #(
     wire        interleave = (sel_done < BURST_AFTER);
 
     // The selector shows a window four cycles after its issue, so the windows
-    // it has not shown are exactly those in recent_ext, never more than three
+    // it has not shown are exactly those in recent_ext, never more than three.
     wire        step_ok = !interleave || !ext_pending;
 
     // Readiness of the next window comes from registers. The window after an
@@ -129,7 +129,7 @@ module dfl_lane_fetch #(
     wire ext_ok = sel_extending && step_ok && left_ok && words_ok && !ext_behind &&
                   (!step_started || !look_busy) && !write_slot && token_ok;
 
-    // First windows go between extension windows only while one is in flight
+    // Interleave first windows with extension windows
     wire pos_allowed = !sel_extending || (interleave && ext_pending);
     wire pos_ok = head_ready && !head_covered && pos_allowed && head_bytes_ok && !write_slot && token_ok;
 
@@ -141,7 +141,7 @@ module dfl_lane_fetch #(
     assign cur_req = issue_ext && step_started;
     assign cur_addr = sel_origin[10:2] + {2'd0, step} + 9'd1;
 
-    // Bank addresses from the queue head, the selector or the extension registers
+    // Select bank addresses
     integer a;
     always @* begin
         for (a = 0; a < 8; a = a + 1) begin
@@ -160,7 +160,7 @@ module dfl_lane_fetch #(
 
     wire [7:0] issue_parity = step_started ? ext_parity : sel_parity;
 
-    // Cap of a first window
+    // Cap a first window
     wire [16:0] remain = length - head_pos;
     wire [8:0]  head_cap = (remain > 17'd258) ? 9'd258 : remain[8:0];
 
@@ -241,7 +241,7 @@ module dfl_lane_fetch #(
         end
     end
 
-    // Op tag for the compare pipeline
+    // Tag the op
     integer t;
     always @(posedge clk) begin
         op_ext <= issue_ext;

@@ -19,7 +19,7 @@ module dfl_lane_history (
     wire even_write = wr_en && !wr_odd;
     wire odd_write = wr_en && wr_odd;
 
-    // Way 2g reads group g on port A, way 2g + 1 on port B, and the writer takes port B
+    // Read ways 2g and 2g + 1 on ports A and B of group g
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_group

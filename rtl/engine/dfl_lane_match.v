@@ -60,7 +60,7 @@ module dfl_lane_match (
             length <= blk_len;
     end
 
-    // F1: ops wait for the array read
+    // Hold ops over the array read
     reg          f2_valid;
     reg          f2_ext;
     reg [16:0]   f2_pos;
@@ -101,7 +101,7 @@ module dfl_lane_match (
         f2_cur_tag <= op_cur_tag;
     end
 
-    // F2: rotate each candidate window and compare it bytewise
+    // Rotate and compare bytewise
     reg  [31:0] cur_prev;
     wire [63:0] cur_pair = f2_cur_tag ? f2_cur : {look_data, cur_prev};
     function [31:0] window_at;
@@ -173,7 +173,7 @@ module dfl_lane_match (
         f3_equal <= equal;
     end
 
-    // F3: carried length, first tournament level and the greedy selector
+    // Carried length, first level, selector
     reg  [7:0]  ext_alive;
     reg  [127:0] ext_offset;
     wire [7:0]  alive = f3_ext ? ext_alive : f3_alive;
@@ -205,7 +205,7 @@ module dfl_lane_match (
     wire [2:0] best = reach[3] ? 3'd4 : reach[2] ? 3'd3 : reach[1] ? 3'd2 : reach[0] ? 3'd1 : 3'd0;
     wire       grows = f3_more && (|full);
 
-    // Rank a live candidate one above its length, so a dead one never wins a tie
+    // Rank a live candidate one above its length, so that a dead one never wins a tie.
     integer r;
     reg [2:0] score [0:7];
     reg [2:0] pair_length [0:3];
@@ -303,10 +303,11 @@ module dfl_lane_match (
 
     assign sel_word = sel_next[16:2];
 
-    // The end-of-block decision stops the bucket half, which may still be inserting covered positions
+    // Stop the bucket half at the end-of-block decision. It may still be inserting
+    // covered positions, and must not write them with the next block's epoch.
     assign finish = decide && (decide_kind == 2'd2);
 
-    // Hand the extension its candidates
+    // Hand over the candidates
     integer e;
     reg [10:0] first_word [0:7];
     always @*
@@ -332,7 +333,7 @@ module dfl_lane_match (
     end
 
 `ifndef SYNTHESIS
-    // Flag a position that the issue stage skipped or let past the match end
+    // Flag a position out of order
     always @(posedge clk)
         if (!start && f3_valid && !f3_ext &&
             ((sel_extending && f3_pos >= sel_front) || (!sel_extending && f3_pos > sel_next))) begin
@@ -357,7 +358,7 @@ module dfl_lane_match (
         f4_literal <= f3_literal;
     end
 
-    // F4: last two tournament levels and the token
+    // Last two levels and token
     wire [2:0] left_index = (f4_length[0] >= f4_length[1]) ? f4_index[0] : f4_index[1];
     wire [2:0] left_length = (f4_length[0] >= f4_length[1]) ? f4_length[0] : f4_length[1];
     wire [2:0] right_index = (f4_length[2] >= f4_length[3]) ? f4_index[2] : f4_index[3];

@@ -9,7 +9,7 @@ module dfl_clock_gate (
 
     reg enable_latch;
 
-    // Capture the enable while the clock is low so gclk never glitches
+    // Latch the enable while the clock is low
     /* verilator lint_off LATCH */
     always @(clk or en)
         if (!clk)

@@ -25,7 +25,7 @@ module dfl_sram_dp #(
     reg [WIDTH-1:0] b_array;
 
 `ifndef SYNTHESIS
-    // Fill with random words unless zero start is asked for, like a macro at power-up
+    // Fill like a macro at power-up
     integer i;
     /* verilator lint_off UNUSEDSIGNAL */
     integer seed;
