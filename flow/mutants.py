@@ -51,7 +51,7 @@ GROUPS = [
     ("rtl/engine/dfl_encoder*.v", RTL_OPERATORS, "make unit-tb-short"),
     ("rtl/engine/dfl_packer*.v", RTL_OPERATORS, "make unit-tb-short"),
     ("constraints/*.lpf", CONSTRAINT_OPERATORS, "make check-constraints"),
-    ("flow/*.mk mk/flow.mk flow/*.ys flow/*.sh", FLOW_OPERATORS, "make check-flow"),
+    ("flow/synth.sh flow/pnr.sh mk/flow.mk", FLOW_OPERATORS, "make check-flow"),
 ]
 
 
