@@ -36,7 +36,7 @@ module dfl_lane #(
     wire                  eob_taken;
     wire                  finish;
 
-    assign blk_ready = !busy && !sweep_busy && !start;
+    assign blk_ready = !busy && !sweep_busy && !sweep_start && !start;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
