@@ -21,3 +21,6 @@ mac-host-test:
 mac-lint:
 	verilator --lint-only -Wall --top-module dfl_mac_top $(MAC_RTL) $(MAC_CDC_RTL) rtl/shell/dfl_cdc_fifo.v
 	@echo "mac-lint: clean"
+
+mac-tb:
+	python3 tb/mac/run.py --out $(MAC_OUT)/tb

@@ -219,7 +219,9 @@ module dfl_mac_rx #(
     reg  [7:0]  beats_needed;
     reg  [3:0]  descriptor_index;
     reg         descriptor_busy;
-    wire        payload_byte = byte_valid && accept && position >= 11'd38 && payload_index < frame_payload;
+    reg         payload_take;
+    reg  [7:0]  payload_data;
+    wire        payload_byte = payload_take && accept && payload_index < frame_payload;
     wire        last_payload_byte = payload_index + 1'b1 == frame_payload;
     wire        padding_busy = accept && payload_index == frame_payload && !beat_full
                                && beats_written != beats_needed;
@@ -285,6 +287,8 @@ module dfl_mac_rx #(
             drain_code        <= 8'd0;
             frame_block       <= 32'd0;
             payload_index     <= 11'd0;
+            payload_take      <= 1'b0;
+            payload_data      <= 8'd0;
             beat_data         <= 64'd0;
             beat_mask         <= 8'd0;
             beat_full         <= 1'b0;
@@ -357,15 +361,6 @@ module dfl_mac_rx #(
                 descriptor_busy  <= is_current && check_code == 8'd0 && first_of_block;
             end
 
-            // Take payload bytes into the beat
-            if (payload_byte) begin
-                beat_data[8 * payload_index[2:0] +: 8] <= byte_data;
-                beat_mask[payload_index[2:0]] <= 1'b1;
-                payload_index <= payload_index + 1'b1;
-                if (payload_index[2:0] == 3'd7 || last_payload_byte)
-                    beat_full <= 1'b1;
-            end
-
             // Write the beat, then the descriptor, then padding to the burst end
             if (beat_full) begin
                 buf_we        <= 1'b1;
@@ -389,6 +384,18 @@ module dfl_mac_rx #(
                 buf_data      <= 64'd0;
                 buf_mask      <= 8'd0;
                 beats_written <= beats_written + 1'b1;
+            end
+
+            // Take payload bytes into the beat, one cycle behind the header
+            // judgement; a byte that starts a new beat lands after the clear above
+            payload_take <= byte_valid && position >= 11'd38;
+            payload_data <= byte_data;
+            if (payload_byte) begin
+                beat_data[8 * payload_index[2:0] +: 8] <= payload_data;
+                beat_mask[payload_index[2:0]] <= 1'b1;
+                payload_index <= payload_index + 1'b1;
+                if (payload_index[2:0] == 3'd7 || last_payload_byte)
+                    beat_full <= 1'b1;
             end
 
             // Decide at the end of the frame

@@ -1,0 +1,356 @@
+"""MAC unit tests"""
+
+import random
+
+import cocotb
+from cocotb.triggers import Timer
+from cocotb.utils import get_sim_time
+
+from env import Bench, fr
+
+RX_BASE = 0x5000
+TX_BASE = 0x4000
+
+
+def blocks(sizes, seed=7):
+    rng = random.Random(seed)
+    out = []
+    for size in sizes:
+        text = bytes(rng.choice(b"abcdefgh ") for _ in range(size // 2))
+        out.append(text + bytes(rng.randrange(256) for _ in range(size - len(text))))
+    return out
+
+
+async def run_blocks(bench, sizes, limit_us=2000):
+    data = blocks(sizes)
+    for block in data:
+        bench.host.submit(block)
+    await bench.host.wait_done(limit_us)
+    return data
+
+
+def check_records(bench, data, first_block=0):
+    records = [(block, payload) for _, block, payload in bench.engine.records]
+    expected = [(first_block + index, payload) for index, payload in enumerate(data)]
+    assert records[-len(expected):] == expected, "input ring records differ from the blocks sent"
+
+
+def status_frames(bench, code=None):
+    return [h for h in bench.host.frames_of(fr.TYPE_STATUS) if code is None or h.code == code]
+
+
+@cocotb.test()
+async def round_trip(dut):
+    """Blocks of every frame shape go through the rings and come back"""
+    bench = Bench(dut)
+    await bench.start()
+    sizes = [1, 63, 64, 65, 100, 1472, 1473, 2944, 3000, 5000]
+    data = await run_blocks(bench, sizes)
+    check_records(bench, data)
+    frames = await bench.read("rx", RX_BASE + 0x1C)
+    expected = sum(len(fr.block_frames(size)) for size in sizes)
+    assert frames == expected, f"frame counter {frames}, expected {expected}"
+    stream = await bench.read("rx", RX_BASE + 0x10)
+    assert stream & 0xFFFF == 0 and stream >> 16 & 1, f"stream register 0x{stream:08X}"
+    credit = bench.host.frames_of(fr.TYPE_CREDIT)
+    assert credit, "no credit frame"
+    assert not bench.phy.bad_frames, f"bad frames on TXD: {bench.phy.bad_frames[:2]}"
+    dut._log.info("round_trip: %d blocks, %d credit frames, %.1f us", len(data), len(credit),
+                  get_sim_time("us"))
+
+
+@cocotb.test()
+async def bad_fcs_aborts(dut):
+    """A bad FCS on the last frame of the last block aborts with status and the blocks still arrive"""
+    bench = Bench(dut)
+    await bench.start()
+    state = {"done": False}
+
+    def corrupt(frame, wire):
+        if not state["done"] and frame.header.block == 2 and frame.header.offset + len(frame.payload) == frame.header.length:
+            state["done"] = True
+            wire = bytearray(wire)
+            wire[60] ^= 0x01
+            return bytes(wire)
+        return wire
+
+    bench.host.send_filter = corrupt
+    data = await run_blocks(bench, [2000, 3000, 3000])
+    check_records(bench, data)
+    aborts = status_frames(bench, code=1)
+    assert aborts and aborts[0].stream == 1 and aborts[0].block == 1, f"status frames {status_frames(bench)}"
+    errors = await bench.read("rx", RX_BASE + 0x20)
+    assert errors == 1, f"FCS error counter {errors}"
+
+
+@cocotb.test()
+async def sequence_gap_aborts(dut):
+    """A missing frame shows as a sequence gap on the next one"""
+    bench = Bench(dut)
+    await bench.start()
+    state = {"done": False}
+
+    def skip(frame, wire):
+        if not state["done"] and frame.header.sequence == 1:
+            state["done"] = True
+            return None
+        return wire
+
+    bench.host.send_filter = skip
+    data = await run_blocks(bench, [4000, 500])
+    check_records(bench, data)
+    assert status_frames(bench, code=3), f"status frames {status_frames(bench)}"
+
+
+@cocotb.test()
+async def truncated_frame_aborts(dut):
+    """A frame cut short by RX_ER aborts with the truncation code"""
+    bench = Bench(dut)
+    await bench.start()
+    state = {"done": False}
+    phy = bench.phy
+
+    async def send_with_error(wire):
+        await phy.send(wire, error_at=70)
+
+    def cut(frame, wire):
+        if not state["done"] and frame.header.sequence == 1:
+            state["done"] = True
+            cocotb.start_soon(send_with_error(wire))
+            return None
+        return wire
+
+    bench.host.send_filter = cut
+    data = await run_blocks(bench, [4000])
+    check_records(bench, data)
+    assert status_frames(bench, code=2), f"status frames {status_frames(bench)}"
+
+
+@cocotb.test()
+async def frame_without_credit_aborts(dut):
+    """A frame beyond the granted credit aborts, and the next stream starts with fresh credit"""
+    bench = Bench(dut, in_free=0x80000 + 40)
+    await bench.start()
+    credit = await bench.wait_frame(fr.TYPE_CREDIT, 100)
+    assert credit.length == 40, f"first credit {credit.length}, ring has 40 units free"
+
+    # Overrun the credit once
+    bench.host.session.credit_granted += 100
+    bench.host.session.credit_granted &= 0xFFFFFFFF
+    data = await run_blocks(bench, [3000, 3000, 1000], limit_us=3000)
+    check_records(bench, data)
+    assert status_frames(bench, code=4), f"status frames {status_frames(bench)}"
+
+
+@cocotb.test()
+async def partial_block_timeout(dut):
+    """A partial block that gets no frame for the timeout aborts"""
+    bench = Bench(dut)
+    await bench.start()
+    state = {"sent": 0}
+
+    def hold_after_first(frame, wire):
+        state["sent"] += 1
+        if state["sent"] == 1:
+            bench.host.hold = True
+        return wire
+
+    bench.host.send_filter = hold_after_first
+    bench.host.submit(blocks([5000])[0])
+    status = await bench.wait_frame(fr.TYPE_STATUS, 400, match=lambda h: h.code == 6)
+    dut._log.info("partial_block_timeout: status at %.1f us, stream %d", get_sim_time("us"), status.stream)
+    bench.host.send_filter = None
+    bench.host.hold = False
+    bench.host._wake.set()
+    await bench.host.wait_done(2000)
+
+
+@cocotb.test()
+async def link_loss_and_return(dut):
+    """Link loss in mid-block aborts, the return sends status and output is resent"""
+    bench = Bench(dut)
+    await bench.start()
+    state = {"count": 0}
+
+    def drop_link(frame, wire):
+        state["count"] += 1
+        if state["count"] == 4:
+            cocotb.start_soon(bounce(bench))
+        return wire
+
+    async def bounce(bench):
+        await Timer(2, "us")
+        await bench.phy.link_down()
+        await Timer(20, "us")
+        await bench.phy.link_up()
+
+    bench.host.send_filter = drop_link
+    data = await run_blocks(bench, [3000, 3000, 3000, 2000], limit_us=3000)
+    check_records(bench, data)
+    assert status_frames(bench, code=7), f"status frames {status_frames(bench)}"
+    restarts = await bench.read("tx", TX_BASE + 0x1C)
+    assert restarts >= 1, "no restart after the link returned"
+
+
+@cocotb.test()
+async def receive_clock_loss(dut):
+    """A stopped receive clock and the rx reset abort the stream, which recovers without reload"""
+    bench = Bench(dut)
+    await bench.start()
+    state = {"count": 0}
+
+    async def lose_clock():
+        await Timer(3, "us")
+        bench.phy.stop_clock()
+        dut.rx_clock_lost.value = 1
+        await Timer(1, "us")
+        await bench.assert_rx_reset()
+        await Timer(30, "us")
+        bench.phy.start_clock()
+        await Timer(5, "us")
+        dut.rx_clock_lost.value = 0
+        await bench.release_rx()
+
+    def trigger(frame, wire):
+        state["count"] += 1
+        if state["count"] == 3:
+            cocotb.start_soon(lose_clock())
+        return wire
+
+    bench.host.send_filter = trigger
+    data = await run_blocks(bench, [3000, 3000, 2000], limit_us=3000)
+    check_records(bench, data)
+    assert status_frames(bench, code=8), f"status frames {status_frames(bench)}"
+
+
+@cocotb.test()
+async def speed_100(dut):
+    """In-band status at 100 Mb/s switches both directions to nibble mode"""
+    bench = Bench(dut, speed=100)
+    await bench.start()
+    data = await run_blocks(bench, [100, 1600], limit_us=4000)
+    check_records(bench, data)
+    link = await bench.read("rx", RX_BASE + 0x00)
+    assert link & 0x7 == 0b011, f"link register 0x{link:02X}"
+
+
+@cocotb.test()
+async def output_resend(dut):
+    """A lost output frame makes the host ask for a resend, and the block arrives"""
+    bench = Bench(dut)
+    await bench.start()
+    state = {"dropped": False}
+
+    def lose_one(frame):
+        if not state["dropped"] and frame.header.type == fr.TYPE_OUTPUT and frame.header.block == 1:
+            state["dropped"] = True
+            return False
+        return True
+
+    bench.host.receive_filter = lose_one
+    await run_blocks(bench, [4000, 9000, 2000], limit_us=3000)
+    restarts = await bench.read("tx", TX_BASE + 0x1C)
+    assert restarts >= 2, f"restart counter {restarts}"
+
+
+@cocotb.test()
+async def old_stream_dropped(dut):
+    """A frame of the old stream after an abort is dropped and counted, not aborted"""
+    bench = Bench(dut)
+    await bench.start()
+    state = {"done": False}
+
+    def corrupt(frame, wire):
+        if not state["done"] and frame.header.sequence == 1:
+            state["done"] = True
+            wire = bytearray(wire)
+            wire[100] ^= 0x80
+            return bytes(wire)
+        return wire
+
+    bench.host.send_filter = corrupt
+    await run_blocks(bench, [3000])
+    old = fr.Header(fr.TYPE_INPUT, 0, 0, 5, 0, 0, 100, 0, 100)
+    await bench.phy.send(fr.build(fr.Frame(fr.DEVICE_MAC, bytes(6), old, bytes(100))))
+    await Timer(5, "us")
+    drops = await bench.read("rx", RX_BASE + 0x24)
+    abort = await bench.read("rx", RX_BASE + 0x18)
+    assert drops >= 1, "old-stream frame not counted"
+    assert abort >> 8 & 0xFF == 1, f"abort register 0x{abort:04X}"
+
+
+@cocotb.test()
+async def spool_port_loss(dut):
+    """Loss of the write port in mid-stream aborts with its own code"""
+    bench = Bench(dut)
+    await bench.start()
+    state = {"count": 0}
+
+    async def drop_port():
+        await Timer(1, "us")
+        bench.write_port.set_up(False)
+        await Timer(5, "us")
+        bench.write_port.set_up(True)
+
+    def trigger(frame, wire):
+        state["count"] += 1
+        if state["count"] == 3:
+            cocotb.start_soon(drop_port())
+        return wire
+
+    bench.host.send_filter = trigger
+    data = await run_blocks(bench, [3000, 3000, 3000], limit_us=3000)
+    check_records(bench, data)
+    assert status_frames(bench, code=9), f"status frames {status_frames(bench)}"
+
+
+@cocotb.test()
+async def tx_reset_resends(dut):
+    """A tx reset in mid-traffic cuts the frame and transmission resumes from the oldest slot"""
+    bench = Bench(dut)
+    await bench.start()
+    state = {"count": 0}
+
+    def trigger(frame, wire):
+        state["count"] += 1
+        if state["count"] == 4:
+            cocotb.start_soon(bench.reset_tx())
+        return wire
+
+    bench.host.send_filter = trigger
+    data = await run_blocks(bench, [3000, 6000, 3000], limit_us=3000)
+    check_records(bench, data)
+
+
+@cocotb.test()
+async def registers(dut):
+    """Register reads and writes, an undecoded address and the device MAC filter"""
+    bench = Bench(dut)
+    await bench.start()
+    high = await bench.read("rx", RX_BASE + 0x08)
+    low = await bench.read("rx", RX_BASE + 0x0C)
+    assert (high, low) == (0x0200, 0x00000001), f"device MAC {high:04X}{low:08X}"
+    error, _ = await bench.access("rx", RX_BASE + 0x40)
+    assert error, "undecoded receive address answered without error"
+    error, _ = await bench.access("tx", TX_BASE + 0x3C)
+    assert error, "undecoded transmit address answered without error"
+
+    # Frames to another MAC are not taken
+    error, _ = await bench.access("rx", RX_BASE + 0x0C, write=True, data=0x00000009)
+    assert not error
+    bench.host.submit(blocks([100])[0])
+    await Timer(30, "us")
+    frames = await bench.read("rx", RX_BASE + 0x1C)
+    assert frames == 0, f"{frames} frames taken for another MAC"
+    error, _ = await bench.access("rx", RX_BASE + 0x0C, write=True, data=0x00000001)
+    await bench.host.wait_done(2000)
+
+    # MDIO read of a PHY that never answers returns ones
+    error, _ = await bench.access("tx", TX_BASE + 0x30, write=True, data=0x00010000)
+    assert not error
+    for _ in range(40):
+        await Timer(2, "us")
+        value = await bench.read("tx", TX_BASE + 0x30)
+        if not value >> 31:
+            break
+    assert value & 0xFFFF == 0xFFFF, f"MDIO read 0x{value:08X}"
