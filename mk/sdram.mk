@@ -37,8 +37,11 @@ $(eval $(call stamp,sdram-ooc,$(SDRAM_CORE_RTL) flow/ooc.sh,$(SDRAM_FREQ) $(SDRA
 $(SDRAM_OUT)/ooc/report.json: $(BUILD)/stamps/sdram-ooc.sha
 	flow/ooc.sh dfl_spool $(@D) $(SDRAM_FREQ) $(SDRAM_SEED) $(SDRAM_CORE_RTL)
 
+# Each clock must close a third above its own frequency
+SDRAM_TARGETS := --target mem_clk=167 --target rx_clk=167 --target core_clk=67 --target usb_clk=133
+
 sdram-ooc: $(SDRAM_OUT)/ooc/report.json
-	python3 flow/timing_report.py $< --target $(SDRAM_FREQ) --paths 3
+	python3 flow/timing_report.py $< $(SDRAM_TARGETS) --paths 3
 
 sdram-plant:
 	tb/sdram/plant.sh $(SDRAM_OUT)/plant

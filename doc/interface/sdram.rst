@@ -347,8 +347,8 @@ must be a flip-flop output. ``STAGES`` adds flip-flops behind the first two.
 Crossing for a binary counter. The source value is Gray-coded in a source
 register, synchronized and decoded, so the destination always sees either
 the old or the new count. Between two source clock edges the value must
-change by at most one. The latency is one source cycle and ``STAGES``
-destination cycles. If the two sides can be reset apart, the destination
+change by at most one. The latency is one source cycle and ``STAGES`` + 1
+destination cycles, the last for a register behind the decoder. If the two sides can be reset apart, the destination
 must be reset no later than the changed count arrives (``dfl_cdc_fifo``
 crosses its pointers through three stages and its reset through two).
 
@@ -424,8 +424,8 @@ the read side. Storage is distributed RAM, written in the write domain and
 read without a register, so ``rd_data`` is valid whenever ``rd_valid`` is
 high. ``wr_ready`` and ``rd_valid`` are registered. The counts are
 conservative: ``wr_count`` can be higher and ``rd_count`` lower than the true
-fill by the pointer latency of four to five cycles. A word written appears
-on the read side five to six read cycles later.
+fill by the pointer latency of five to six cycles. A word written appears
+on the read side six to seven read cycles later.
 
 .. list-table::
    :header-rows: 1

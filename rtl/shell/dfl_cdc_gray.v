@@ -34,14 +34,23 @@ module dfl_cdc_gray #(
         .q     (gray_q)
     );
 
-    // Decode
+    // Decode into a register
+    reg [WIDTH-1:0] binary_q;
+
     always @(*) begin
         binary[WIDTH-1] = gray_q[WIDTH-1];
         for (i = WIDTH - 2; i >= 0; i = i - 1)
             binary[i] = binary[i+1] ^ gray_q[i];
     end
 
-    assign dst_value = binary;
+    always @(posedge dst_clk or negedge dst_rst_n) begin
+        if (!dst_rst_n)
+            binary_q <= {WIDTH{1'b0}};
+        else
+            binary_q <= binary;
+    end
+
+    assign dst_value = binary_q;
 
 endmodule
 

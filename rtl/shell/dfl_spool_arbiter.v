@@ -64,13 +64,28 @@ module dfl_spool_arbiter #(
     reg [COUNT_BITS:0] needed;
     reg [COUNT_BITS:0] held;
 
+    // Take the port counts through a register. They then lag by as much as
+    // the pop and push strobes below, so the two stay consistent.
+    reg [PORTS*COUNT_BITS-1:0] beats_seen;
+    reg [PORTS*COUNT_BITS-1:0] read_seen;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beats_seen <= {(PORTS*COUNT_BITS){1'b0}};
+            read_seen  <= {(PORTS*COUNT_BITS){1'b0}};
+        end else begin
+            beats_seen <= beats_held;
+            read_seen  <= read_held;
+        end
+    end
+
     // Compare one bit wider, since a late count can briefly exceed the fill
     always @(*) begin
         for (q = 0; q < PORTS; q = q + 1) begin
             needed = {1'b0, claimed[q]} + {1'b0, BURST};
-            held   = {1'b0, read_held[q*COUNT_BITS +: COUNT_BITS]} + {1'b0, reserved[q]};
+            held   = {1'b0, read_seen[q*COUNT_BITS +: COUNT_BITS]} + {1'b0, reserved[q]};
             eligible[q] = port_up[q] && !flush[q] && head_valid[q] &&
-                          (head_write[q] ? {1'b0, beats_held[q*COUNT_BITS +: COUNT_BITS]} >= needed
+                          (head_write[q] ? {1'b0, beats_seen[q*COUNT_BITS +: COUNT_BITS]} >= needed
                                          : held <= {1'b0, ROOM});
         end
     end

@@ -290,13 +290,13 @@ module tb_spool;
     endfunction
 
     // Flag a write beat taken from an empty crossing or a read beat pushed into a full
-    // one. A push in the cycle in which the port enters reset is dropped by design.
+    // one while the port is up. A beat of a port that is going down is dropped.
     integer flow_errors = 0;
 
     always @(posedge mem_clk) begin
-        if ((dut.u_spool.beat_pop[0] && !dut.u_spool.u_in_wr.g_write.u_data.rd_valid) ||
-            (dut.u_spool.beat_pop[2] && !dut.u_spool.u_trace_wr.g_write.u_data.rd_valid) ||
-            (dut.u_spool.beat_pop[4] && !dut.u_spool.u_out_wr.g_write.u_data.rd_valid)) begin
+        if ((dut.u_spool.beat_pop[0] && !dut.u_spool.u_in_wr.g_write.u_data.rd_valid && dut.u_spool.mem_up[0]) ||
+            (dut.u_spool.beat_pop[2] && !dut.u_spool.u_trace_wr.g_write.u_data.rd_valid && dut.u_spool.mem_up[2]) ||
+            (dut.u_spool.beat_pop[4] && !dut.u_spool.u_out_wr.g_write.u_data.rd_valid && dut.u_spool.mem_up[4])) begin
             $display("tb_spool: ERROR write beat taken from an empty crossing at %0t", $realtime);
             flow_errors = flow_errors + 1;
         end

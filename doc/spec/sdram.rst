@@ -1,0 +1,393 @@
+SDRAM Spool
+===========
+
+The spool memory is four 256 Mb x16 SDR SDRAMs side by side, which form one
+64-bit memory of 128 MiB with 13 row bits, 9 column bits and 4 banks. It runs
+at CAS latency 3 with the ``mem125`` clock, so its peak is 1,000 MB/s. Every
+access is a burst of eight beats (64 bytes) with a byte mask per beat. The
+unit (``dfl_sdram``) contains three parts:
+
+- the port crossings (``dfl_spool_port``), one per spool port, which carry
+  requests, write beats, read beats and acknowledges between the user's
+  domain and ``mem125`` through ``dfl_cdc_fifo``,
+- the arbiter (``dfl_spool_arbiter``), which picks the next burst,
+- the controller (``dfl_sdram_ctrl``), which turns bursts into SDRAM
+  commands, and the I/O cells (``dfl_sdram_pins``).
+
+Ports, registers and the outcome of requests that meet are listed in the
+SDRAM Spool and Clock Crossings interface document.
+
+Memory map
+----------
+
+A spool port addresses 64-byte bursts. The controller maps the 21-bit burst
+address onto the memory as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Burst address bits
+     - Use
+   * - 5 to 0
+     - column bits 8 to 3, so a burst fills one aligned group of 8 columns
+   * - 7 to 6, exclusive OR with 20 to 19
+     - bank
+   * - 20 to 8
+     - row
+
+A row holds 4 KiB, so a port that streams through a ring stays in one open
+row for 64 bursts and then moves to the next bank. The ring bits (20 and 19)
+are folded into the bank so that the input, output and trace rings, which
+start at the same offset in their regions, begin in different banks.
+
+SDRAM timing
+------------
+
+The figures below are assumed from a typical -7 speed grade part at CAS
+latency 3, because the board's part is not fixed yet. Each is rounded up to
+whole 8 ns cycles. The SDRAM model (``sdram_model``) checks the same
+figures in nanoseconds, independently of the controller's cycle counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Assumed value
+     - Cycles used
+   * - tCK at CL3, minimum
+     - 7.0 ns
+     - 8 ns clock
+   * - tRCD, ACTIVE to READ or WRITE
+     - 20 ns
+     - 3
+   * - tRP, PRECHARGE to ACTIVE
+     - 20 ns
+     - 3
+   * - tRAS, ACTIVE to PRECHARGE
+     - 42 ns to 100 us
+     - 6
+   * - tRC, ACTIVE to ACTIVE, same bank
+     - 63 ns
+     - 8
+   * - tRRD, ACTIVE to ACTIVE, other bank
+     - 14 ns
+     - 2
+   * - tWR, last write beat to PRECHARGE
+     - 14 ns
+     - 2
+   * - tRFC, REFRESH to next command
+     - 66 ns
+     - 9
+   * - tMRD, LOAD MODE to next command
+     - 2 tCK
+     - 2
+   * - tREFI, average refresh interval (64 ms / 8,192)
+     - 7.8125 us
+     - 960
+   * - power-up wait
+     - 100 us
+     - 25,000 (200 us)
+   * - tAC, clock to data out at CL3
+     - 5.4 ns maximum
+     -
+   * - tOH, data out hold
+     - 2.7 ns minimum
+     -
+   * - tHZ, clock to data out released
+     - 5.4 ns maximum
+     -
+   * - tIS and tIH, input setup and hold
+     - 1.5 ns and 0.8 ns
+     -
+
+From these the controller keeps the following spacings between column
+commands and before a PRECHARGE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+     - Reason
+   * - READ or WRITE
+     - next READ or WRITE in the same direction
+     - 8
+     - burst length, so bursts follow each other without a gap
+   * - WRITE
+     - READ
+     - 8
+     - the last write beat is taken in the cycle before
+   * - READ
+     - WRITE
+     - 12
+     - the memory releases DQ by 93.9 ns after the edge that launches the
+       READ (10 cycles, the clock shift, 2.5 ns output delay, two board
+       traces and tHZ), and the FPGA drives it from 97 ns
+   * - READ
+     - PRECHARGE, same bank
+     - 8
+     - an earlier PRECHARGE cuts the burst at CAS latency 3
+   * - WRITE
+     - PRECHARGE, same bank
+     - 9
+     - 7 beats after the WRITE and tWR
+
+Start and restart
+-----------------
+
+The controller leaves every ``mem`` reset with the same sequence: PRECHARGE
+ALL, eight AUTO REFRESH commands tRFC apart, and LOAD MODE with 0x033 (burst
+of 8, sequential, CAS latency 3, burst writes). Only the first start after
+configuration waits 25,000 cycles before the sequence. A flag that no reset
+clears (``cold``, set by the configuration) marks that first start. The
+sequence never assumes which banks are open, so a reset in the middle of
+traffic leaves the memory in a known state.
+
+The eight refreshes also make up for refreshes missed while the controller
+was in reset. SDRAM contents therefore survive a ``mem`` reset that lasts
+less than eight refresh intervals (62 us). The reset unit's pulse is far
+shorter.
+
+The pin registers are parked by ``mem_park`` one cycle before the logic
+behind them is reset, and they are reset synchronously to deselect with DQM
+high and DQ released. A reset can therefore never put a half-changed
+command on the pins.
+
+Refresh
+-------
+
+A timer adds one owed refresh every 960 cycles (7.68 us). While a refresh is
+owed, the controller starts no new command for a request. It precharges all
+banks once their bursts have finished, waits tRP, issues REFRESH and waits
+tRFC. A refresh therefore costs about 25 cycles, or 2.6 % of the bandwidth.
+The ``REFRESHES`` register counts the refreshes, and bit 0 of ``ERRORS`` is set
+if eight are ever owed.
+
+Command scheduling
+------------------
+
+The controller holds one request, the head. It keeps up to four rows open
+and works on the head in this order: it issues the READ or WRITE as soon as
+the head's row is open and the spacings allow, it precharges the bank if
+another row is open there, and it activates the row if the bank is idle.
+Because the head is taken as soon as the column command of the previous
+burst is issued, the PRECHARGE and ACTIVE of the next burst happen while the
+previous burst moves its eight beats. A row miss in another bank therefore
+costs nothing, and only a row miss in the same bank or a turn from reading to
+writing leaves the data bus idle.
+
+Every decision is taken from registered flags (a ready flag per wait
+counter, the head's open and hit flags), and the command passes through two
+registers before the pins. Write beats are popped from the port one cycle
+after the WRITE is decided, and the command waits one extra cycle to meet
+them at the pins.
+
+A write is acknowledged in the cycle in which its last beat enters the pin
+register, ten cycles after the WRITE is decided. Read beats reach the port
+crossing eight to fifteen cycles after the READ is decided.
+
+Arbiter
+-------
+
+The arbiter offers one burst at a time to the controller. A port can start a
+write burst once all eight beats are in its crossing, and a read burst once
+its crossing has room for eight more beats beyond those already promised, so
+a burst never stalls in the middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Effect
+   * - priority classes
+     - the line-rate ports and the trace writer (ports 0 to 2, fixed order)
+       go first, then the two lane ports (3 and 4), which alternate, then
+       offload and register access (5 and 6)
+   * - batches
+     - a port keeps the grant for up to four bursts in a row as long as it
+       stays in one direction
+   * - guard turn
+     - every eighth grant goes to a port that rotates over all seven, if it
+       can start a burst
+   * - spacing
+     - grants are at least three cycles apart, because the arbiter's view of
+       a port is two cycles old
+
+A port that stays able to start a burst is granted within 56 grants (seven
+guard turns), whatever the other ports do. With bursts of at most about 20 cycles
+and two refreshes in that time, that bounds the wait at about 9 us.
+
+When a user domain is reset, its crossing resets and ``port_up`` falls. The
+arbiter then flushes the port: it stops granting it, drops its read beats
+and acknowledges, and masks every write beat of a burst that the port can no
+longer supply, until every burst granted to the port before the reset has
+left the controller. Only then does the port take new requests, so nothing of
+an old request reaches the restarted user. A request lost this way sets the
+port's bit in ``ERRORS``.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Pins
+     - I/O cell
+   * - ``sdram_dq``
+     - 64
+     - output, release and input flip-flops, bidirectional buffer
+   * - ``sdram_dqm``
+     - 8
+     - output flip-flop, set while parked
+   * - ``sdram_a``, ``sdram_ba``
+     - 15
+     - output flip-flop, cleared while parked
+   * - ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
+     - 4
+     - output flip-flop, set while parked
+   * - ``sdram_cke``
+     - 1
+     - output flip-flop, held high
+   * - ``sdram_clk``
+     - 2
+     - ODDRX1F on ``clk_sdram``
+
+That makes 72 pins for data and masks and 22 for clocks, address and command,
+as the plan counts. Every register is an explicit I/O cell primitive
+(``OFS1P3IX``, ``OFS1P3JX``, ``IFS1P3IX``) with ``mem_park`` as its
+synchronous set or clear, so that placement cannot move it into the fabric.
+Each of the two clock pins drives two chips.
+
+Read capture budget
+-------------------
+
+The SDRAM clock is a PLL output that lags ``mem125`` by a fixed shift. The
+controller's input flip-flops capture read data on the fourth ``mem125`` edge
+after the edge that launched the READ from the output flip-flops. The shift
+is chosen so that both the commands and the read data meet their windows. All
+FPGA and board figures are assumed until the routed design and the board give
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - clock period T
+     - 8.0 ns
+   * - output flip-flop or ODDRX1F, clock to pad (assumed)
+     - 1.0 ns to 2.5 ns
+   * - skew between the clock pins and any other SDRAM output, board
+       included (assumed)
+     - 0.4 ns
+   * - board trace, each way (assumed)
+     - 0.5 ns
+   * - input flip-flop setup and hold at the I/O cell clock (assumed)
+     - 0.6 ns and 0.3 ns
+
+Commands and write data leave with the same output delay as the clock, so
+the SDRAM samples them one shift later. The shift must be at least tIS plus
+the skew (1.9 ns) and at most T minus tIH minus the skew (6.8 ns).
+
+Read data of CL3 is valid at the FPGA pins from 2T + shift + 2.5 + 0.5 + 5.4
++ 0.5 ns to 3T + shift + 1.0 + 0.5 + 2.7 + 0.5 ns after the launching edge,
+taking the slowest outputs for the start and the fastest for the end. The
+capture edge at 4T = 32 ns needs setup, so the start plus 0.6 ns must not be
+later than 32 ns, which gives a shift of at most 6.5 ns. It needs hold, so
+the end must not be earlier than 32.3 ns, which gives a shift of at least
+3.6 ns.
+
+The shift is 5.0 ns (225 degrees), the middle of the read window. With the
+500 MHz VCO of ``dfl_pll`` and ``CLKOP_CPHASE`` 3, that is ``SDRAM_CPHASE`` 5
+and ``SDRAM_FPHASE`` 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Setup margin
+     - Hold margin
+   * - commands and write data at the SDRAM
+     - 3.1 ns
+     - 1.8 ns
+   * - read data at the FPGA
+     - 1.5 ns
+     - 1.4 ns
+
+The testbench uses the same shift, 2.0 ns from the output flip-flops to the
+SDRAM pins and 1.0 ns back, and a model that drives each beat tAC after the
+edge and holds it for tOH.
+
+Rate
+----
+
+The spool testbench (``tb_spool``) measures the rate with the
+line-rate ports held to their budgets and the lane and offload ports asking
+for as much as they can take, over 100 us that include 13 refreshes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Budget (MB/s)
+     - Measured (MB/s)
+   * - input ring write
+     - 125
+     - 125.4
+   * - output ring read
+     - 125
+     - 124.2
+   * - trace write
+     - 100
+     - 99.8
+   * - input ring read
+     - what is left
+     - 179.2
+   * - output slot write
+     - what is left
+     - 185.6
+   * - trace offload read
+     - what is left
+     - 83.8
+   * - total
+     - at least 700
+     - 798.7
+
+The total is 1,248 bursts in 100 us. The 20 % that is lost goes to refresh,
+to four idle cycles at each turn from reading to writing, and to row misses
+in the bank of the burst before.
+
+Resources
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Estimate
+   * - each write port crossing
+     - about 300 cells, 24 distributed RAMs of 16 by 4
+   * - each read port crossing
+     - about 250 cells, 22 distributed RAMs
+   * - arbiter
+     - about 700 cells
+   * - controller
+     - about 550 cells
+   * - registers
+     - about 450 cells, 8 distributed RAMs
+
+The out-of-context figures of the whole unit are in the run record "SDRAM
+Out-of-Context Timing". No block RAM and no multiplier is used.
+
+Limitations
+-----------
+
+- A transfer that a port accepts while a ``mem`` reset is still crossing to
+  it (at most three cycles of the port's clock) is lost like any other
+  request in flight.
+- After a loss of PLL lock the SDRAM has missed refreshes for an unknown
+  time, so its contents must be treated as lost, although the restart
+  sequence does not repeat the power-up wait.
+- The register access port moves one 64-bit word per command.
