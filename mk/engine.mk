@@ -23,5 +23,5 @@ engine-ooc: $(BUILD)/engine/ooc/full/report.json
 
 # Time the scheduler and the reassembly alone
 engine-ooc-parts:
-	flow/ooc.sh dfl_sched $(BUILD)/engine/ooc/sched $(ENGINE_FREQ) $(ENGINE_SEED) rtl/engine/dfl_sched.v rtl/wrappers/fpga/dfl_sram_dp.v
-	flow/ooc.sh dfl_reasm $(BUILD)/engine/ooc/reasm $(ENGINE_FREQ) $(ENGINE_SEED) rtl/engine/dfl_reasm.v
+	flow/ooc.sh dfl_sched $(BUILD)/engine/ooc/sched $(ENGINE_FREQ) $(ENGINE_SEED) rtl/engine/dfl_sched.v rtl/engine/dfl_sched_turn.v rtl/wrappers/fpga/dfl_sram_dp.v
+	flow/ooc.sh dfl_reasm $(BUILD)/engine/ooc/reasm $(ENGINE_FREQ) $(ENGINE_SEED) rtl/engine/dfl_reasm.v rtl/engine/dfl_sched_turn.v

@@ -46,7 +46,7 @@ module dfl_reasm (
     localparam        TABLE      = 16;
     localparam        ACKS       = 32;
 
-    integer want_index;
+    integer want_index, ready_index;
 
     // Block table in dispatch order
     // An entry is released when the acknowledge of its descriptor write has
@@ -98,22 +98,31 @@ module dfl_reasm (
     reg        past_last;
     reg  [5:0] acks_open;
     reg  [3:0] lane_wants;
-    reg        want_any;
-    reg  [1:0] want_lane;
+    wire       want_any;
+    wire [1:0] want_lane;
+
+    // Register the word counts to keep the encoder adders out of this path
+    // A count one cycle old can include the word popped last, so a burst may
+    // start with seven words held and wait a few cycles for the eighth.
+    reg [3:0] words_ready;
+
+    always @(posedge clk) begin
+        for (ready_index = 0; ready_index < 4; ready_index = ready_index + 1)
+            words_ready[ready_index] <= enc_count[10*ready_index +: 10] >= 10'd8 || enc_ending[ready_index];
+    end
 
     always @(*) begin
         for (want_index = 0; want_index < 4; want_index = want_index + 1)
             lane_wants[want_index] = current_valid[want_index] &&
-                (current_closing[want_index] || enc_count[10*want_index +: 10] >= 10'd8 || enc_ending[want_index]);
-        want_any  = 1'b0;
-        want_lane = turn;
-        for (want_index = 3; want_index >= 0; want_index = want_index - 1) begin
-            if (lane_wants[turn + want_index[1:0]]) begin
-                want_any  = 1'b1;
-                want_lane = turn + want_index[1:0];
-            end
-        end
+                (current_closing[want_index] || words_ready[want_index]);
     end
+
+    dfl_sched_turn want_turn (
+        .request (lane_wants),
+        .turn    (turn),
+        .any     (want_any),
+        .pick    (want_lane)
+    );
 
     wire        start_burst = state == STATE_IDLE && want_any && acks_open < ACKS - 1;
     wire [19:0] data_unit   = current_slot[burst_lane] + 20'd1 + {9'd0, current_offset[burst_lane]};
@@ -202,14 +211,13 @@ module dfl_reasm (
                         beat_index       <= 3'd0;
                         past_last        <= 1'b0;
                         turn             <= want_lane + 2'd1;
-                        if (!current_closing[want_lane] &&
-                            current_offset[want_lane] + 11'd1 >= current_units[want_lane])
-                            slot_overrun <= 1'b1;
                     end
                 end
                 STATE_ASK: begin
                     if (req_ready)
                         state <= STATE_BEATS;
+                    if (!burst_descriptor && current_offset[burst_lane] + 11'd1 >= current_units[burst_lane])
+                        slot_overrun <= 1'b1;
                 end
                 default: begin
                     if (beat_done) begin

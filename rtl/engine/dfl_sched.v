@@ -113,25 +113,25 @@ module dfl_sched (
     wire        load_slot   = !request_pending || req_ready;
     wire        ask_desc    = desc_state == DESC_IDLE && in_commit != in_read && !record_error;
     reg  [3:0]  lane_asks;
-    reg  [1:0]  ask_lane;
-    reg         ask_any;
+    wire [1:0]  ask_lane;
+    wire        ask_any;
 
     always @(*) begin
         for (ask_index = 0; ask_index < 4; ask_index = ask_index + 1) begin
             burst_full[ask_index]     = words_to_ask[ask_index][13:3] != 11'd0;
             ask_words_lane[ask_index] = burst_full[ask_index] ? 4'd8 : {1'b0, words_to_ask[ask_index][2:0]};
-            lane_has_words[ask_index]   = write_pointer[ask_index] != read_pointer[ask_index];
-            lane_asks[ask_index]      = words_to_ask[ask_index] != 14'd0 && words_reserved[ask_index] <= REGION_WORDS - 8'd8;
-        end
-        ask_any  = 1'b0;
-        ask_lane = burst_turn;
-        for (ask_index = 3; ask_index >= 0; ask_index = ask_index - 1) begin
-            if (lane_asks[burst_turn + ask_index[1:0]]) begin
-                ask_any  = 1'b1;
-                ask_lane = burst_turn + ask_index[1:0];
-            end
+            lane_has_words[ask_index] = write_pointer[ask_index] != read_pointer[ask_index];
+            lane_asks[ask_index]      = words_to_ask[ask_index] != 14'd0 &&
+                                        words_reserved[ask_index] <= REGION_WORDS - 8'd8;
         end
     end
+
+    dfl_sched_turn ask_turn (
+        .request (lane_asks),
+        .turn    (burst_turn),
+        .any     (ask_any),
+        .pick    (ask_lane)
+    );
 
     wire        load_desc = load_slot && tag_room && ask_desc;
     wire        load_data = load_slot && tag_room && !ask_desc && ask_any;
@@ -165,24 +165,24 @@ module dfl_sched (
     // lane and sixteen in all.
     reg  [3:0] read_pick;
     reg  [1:0] read_turn;
-    reg        read_any;
-    reg  [1:0] read_lane;
+    wire       read_any;
+    wire [1:0] read_lane;
     reg  [1:0] read_pipe;
     reg  [1:0] read_pipe_lane [0:1];
     wire [63:0] stage_rdata;
 
     always @(*) begin
         for (read_index = 0; read_index < 4; read_index = read_index + 1)
-            read_pick[read_index] = !hold_valid[read_index] && !word_in_flight[read_index] && lane_has_words[read_index];
-        read_any  = 1'b0;
-        read_lane = read_turn;
-        for (read_index = 3; read_index >= 0; read_index = read_index - 1) begin
-            if (read_pick[read_turn + read_index[1:0]]) begin
-                read_any  = 1'b1;
-                read_lane = read_turn + read_index[1:0];
-            end
-        end
+            read_pick[read_index] = !hold_valid[read_index] && !word_in_flight[read_index] &&
+                                    lane_has_words[read_index];
     end
+
+    dfl_sched_turn read_turn_pick (
+        .request (read_pick),
+        .turn    (read_turn),
+        .any     (read_any),
+        .pick    (read_lane)
+    );
 
     dfl_sram_dp #(
         .WIDTH (32),
