@@ -106,7 +106,9 @@ class WritePort:
             await RisingEdge(self.clock)
             cycle += 1
 
-            # Transfers at this edge
+            # Transfers at this edge; a port that went down took none
+            if not self.up:
+                req = wd = None
             if req is not None:
                 self.requests.append(req)
             if wd is not None:
@@ -203,7 +205,8 @@ class Engine:
         self.dut = dut
         self.memory = memory
         self.log = log
-        self.read_unit = in_free
+        self.read_unit = 0
+        self.free_offset = in_free
         self.in_free = in_free
         self.reserve = 0
         self.records = []
@@ -247,7 +250,7 @@ class Engine:
         self.reserve = (self.reserve + fr.slot_units(length)) & POINTER_MASK
         self.dut.out_done_core.value = self.reserve
         self.read_unit = (self.read_unit + fr.record_units(length)) & POINTER_MASK
-        self.in_free = self.read_unit
+        self.in_free = (self.read_unit + self.free_offset) & POINTER_MASK
         self.dut.in_free_core.value = self.in_free
         self.log.info("engine: block %d of stream %d, %d bytes, %d compressed", block, stream,
                       length, len(packed))
@@ -264,7 +267,10 @@ class Host:
         self.frames = []
         self.failures = []
         self.send_filter = None
+        self.send_error = None
         self.receive_filter = None
+        self.allow_cut = False
+        self.sources = {fr.DEVICE_MAC}
         self.hold = False
         self._wake = Event()
         self._tasks = []
@@ -293,7 +299,8 @@ class Host:
                 wire = self.send_filter(frame, wire)
                 if wire is None:
                     continue
-            await self.phy.send(wire)
+            error_at = self.send_error(frame) if self.send_error is not None else None
+            await self.phy.send(wire, error_at=error_at)
 
     async def _receiver(self):
         while True:
@@ -301,10 +308,11 @@ class Host:
             try:
                 frame = fr.parse(wire)
             except fr.FrameError as error:
-                self.failures.append(f"unparsable frame: {error}")
+                if not self.allow_cut:
+                    self.failures.append(f"unparsable frame: {error}")
                 continue
             self.frames.append((get_sim_time("ns"), frame.header))
-            if frame.source != fr.DEVICE_MAC or frame.destination not in (HOST_MAC, fr.BROADCAST):
+            if frame.source not in self.sources or frame.destination not in (HOST_MAC, fr.BROADCAST):
                 self.failures.append(f"frame from {frame.source.hex()} to {frame.destination.hex()}")
             if frame.header.type != fr.TYPE_OUTPUT:
                 self.log.info("host: %s", fr.describe(frame))

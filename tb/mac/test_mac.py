@@ -108,19 +108,14 @@ async def truncated_frame_aborts(dut):
     bench = Bench(dut)
     await bench.start()
     state = {"done": False}
-    phy = bench.phy
 
-    async def send_with_error(wire):
-        await phy.send(wire, error_at=70)
-
-    def cut(frame, wire):
+    def cut(frame):
         if not state["done"] and frame.header.sequence == 1:
             state["done"] = True
-            cocotb.start_soon(send_with_error(wire))
-            return None
-        return wire
+            return 70
+        return None
 
-    bench.host.send_filter = cut
+    bench.host.send_error = cut
     data = await run_blocks(bench, [4000])
     check_records(bench, data)
     assert status_frames(bench, code=2), f"status frames {status_frames(bench)}"
@@ -129,17 +124,21 @@ async def truncated_frame_aborts(dut):
 @cocotb.test()
 async def frame_without_credit_aborts(dut):
     """A frame beyond the granted credit aborts, and the next stream starts with fresh credit"""
-    bench = Bench(dut, in_free=0x80000 + 40)
+    bench = Bench(dut, in_free=0x80000 + 200)
     await bench.start()
     credit = await bench.wait_frame(fr.TYPE_CREDIT, 100)
-    assert credit.length == 40, f"first credit {credit.length}, ring has 40 units free"
+    assert credit.length == 200, f"first credit {credit.length}, ring has 200 units free"
 
-    # Overrun the credit once
+    # Hold the ring full and overrun the credit once
+    bench.engine.running = False
     bench.host.session.credit_granted += 100
-    bench.host.session.credit_granted &= 0xFFFFFFFF
-    data = await run_blocks(bench, [3000, 3000, 1000], limit_us=3000)
+    data = blocks([3000] * 5)
+    for block in data:
+        bench.host.submit(block)
+    await bench.wait_frame(fr.TYPE_STATUS, 300, match=lambda h: h.code == 4)
+    bench.engine.running = True
+    await bench.host.wait_done(3000)
     check_records(bench, data)
-    assert status_frames(bench, code=4), f"status frames {status_frames(bench)}"
 
 
 @cocotb.test()
@@ -318,6 +317,7 @@ async def tx_reset_resends(dut):
         return wire
 
     bench.host.send_filter = trigger
+    bench.host.allow_cut = True
     data = await run_blocks(bench, [3000, 6000, 3000], limit_us=3000)
     check_records(bench, data)
 
@@ -336,6 +336,7 @@ async def registers(dut):
     assert error, "undecoded transmit address answered without error"
 
     # Frames to another MAC are not taken
+    bench.host.sources.add(bytes.fromhex("020000000009"))
     error, _ = await bench.access("rx", RX_BASE + 0x0C, write=True, data=0x00000009)
     assert not error
     bench.host.submit(blocks([100])[0])
@@ -343,6 +344,11 @@ async def registers(dut):
     frames = await bench.read("rx", RX_BASE + 0x1C)
     assert frames == 0, f"{frames} frames taken for another MAC"
     error, _ = await bench.access("rx", RX_BASE + 0x0C, write=True, data=0x00000001)
+
+    # Send the block again, as a host does after its own timeout
+    session = bench.host.session
+    session.send_block, session.send_offset, session.sequence, session.credit_used = 0, 0, 0, 0
+    bench.host._wake.set()
     await bench.host.wait_done(2000)
 
     # MDIO read of a PHY that never answers returns ones

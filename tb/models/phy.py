@@ -189,6 +189,13 @@ class PhyModel:
         frame = bytearray()
         in_frame = False
         low = None
+
+        # Start between frames
+        quiet = 0
+        while quiet < 16:
+            await RisingEdge(self.txc)
+            quiet = 0 if int(self.tx_ctl.value) else quiet + 1
+
         while True:
             await RisingEdge(self.txc)
             enable = int(self.tx_ctl.value)
