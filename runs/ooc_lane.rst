@@ -5,7 +5,7 @@ One match lane (``dfl_lane``) was placed and routed alone with
 ``flow/ooc.sh`` at 67 MHz on the LFE5U-85F, grade 8, CABGA756, with the FPGA
 view of ``dfl_sram_dp``. ``make lane-ooc`` repeats the seed 1 run. The lane
 closes on every seed tried since the second version, and the final version
-(commit ``f113782``) closes at 81.6 MHz or more on seeds 1 to 3.
+(commit ``f68807d``) closes at 84.8 MHz or more on seeds 1 to 3.
 
 Runs
 ----
@@ -53,6 +53,11 @@ Runs
      - 6,665
      - 2,660
      - 83.02, 87.44, 81.55
+   * - ``blk_ready`` held low before a wrap sweep (``f68807d``)
+     - 1, 2, 3
+     - 6,633
+     - 2,660
+     - 84.80, 87.44, 87.20
 
 Every run used 26 DP16KD and no MULT18X18D. The first and the final run
 reported::
@@ -60,12 +65,12 @@ reported::
     fmax: clk                               56.12 MHz against 67.00 MHz MISSED
     path: posedge clk -> posedge clk 17.82 ns
 
-    util: TRELLIS_COMB    6665 / 83640
+    util: TRELLIS_COMB    6633 / 83640
     util: TRELLIS_FF      2660 / 83640
     util: DP16KD            26 / 208
     util: MULT18X18D         0 / 156
-    fmax: clk                               83.02 MHz against 67.00 MHz met
-    path: posedge clk -> posedge clk 12.05 ns
+    fmax: clk                               84.80 MHz against 67.00 MHz met
+    path: posedge clk -> posedge clk 11.79 ns
 
 Cause and fix
 -------------
@@ -96,9 +101,13 @@ address registers, at a cost of 370 LUT positions. Loading the selector's
 addresses unstepped and stepping them in the next cycle, when window 2 cannot
 issue yet, took back 219 of them at 81.6 to 87.4 MHz.
 
-The final worst path is the selector in F3, from the compare results through
-the carried length and the first tournament level into the next-position
-adder.
+At ``f113782`` the worst path was the selector in F3, from the compare
+results through the carried length and the first tournament level into the
+next-position adder. The last change only gates ``blk_ready``, and the
+placement it gave leads with the issue decision again, from the selector's
+window count through the choice of op and the bank-address mux to the
+address pins of a history block (11.8 ns). The ``make lane-ooc`` target was
+run once at ``f113782`` and gave the same 83.02 MHz as the direct run.
 
 Not checked
 -----------

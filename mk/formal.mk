@@ -1,0 +1,27 @@
+# Murphi protocol models, run outside CI
+
+FORMAL_DIR := $(BUILD)/formal
+FORMAL_CHECK := formal/check-model
+RUMUR_VERSION := $(shell rumur --version 2>&1 | head -1)
+LANE_OPTIONS := --deadlock-detection stuttering
+SPOOL_OPTIONS := --deadlock-detection stuck
+
+.PHONY: model model-lane model-spool rumur-present
+
+model: rumur-present $(FORMAL_DIR)/lane.pass $(FORMAL_DIR)/spool.pass
+	@cat $(FORMAL_DIR)/lane.pass $(FORMAL_DIR)/spool.pass | sed 's/^/model: /'
+
+model-lane: rumur-present $(FORMAL_DIR)/lane.pass
+model-spool: rumur-present $(FORMAL_DIR)/spool.pass
+
+rumur-present:
+	@command -v rumur >/dev/null || { echo "model: FAIL, rumur is not installed (apt-get install rumur)"; exit 1; }
+
+$(eval $(call stamp,formal-lane,formal/lane.m $(FORMAL_CHECK),$(RUMUR_VERSION) $(LANE_OPTIONS)))
+$(eval $(call stamp,formal-spool,formal/spool.m $(FORMAL_CHECK),$(RUMUR_VERSION) $(SPOOL_OPTIONS)))
+
+$(FORMAL_DIR)/lane.pass: $(BUILD)/stamps/formal-lane.sha
+	$(FORMAL_CHECK) formal/lane.m $(FORMAL_DIR) $(LANE_OPTIONS)
+
+$(FORMAL_DIR)/spool.pass: $(BUILD)/stamps/formal-spool.sha
+	$(FORMAL_CHECK) formal/spool.m $(FORMAL_DIR) $(SPOOL_OPTIONS)
