@@ -381,8 +381,9 @@ module tb_unit;
     always @(posedge clk) begin
         cycle <= cycle + 1;
 
-        // Ready outputs stay low in reset
-        if (!rst_n) begin
+        // Ready outputs stay low in reset. Skip the first edge after power-up, where the registers still hold
+        // their power-up values.
+        if (!rst_n && cycle > 0) begin
             if (blk_valid && blk_ready) fail("blk_ready accepted a block while rst_n was low");
             if (in_valid && in_ready) fail("in_ready accepted a beat while rst_n was low");
         end
@@ -521,6 +522,7 @@ module tb_unit;
                 in_valid <= 1'b0;
                 release_cycle = cycle + 1;
                 last_progress = cycle + 1;
+                $display("tb: core reset %0d released at cycle %0d", resets, release_cycle);
                 sweep_seen = 1'b0;
                 state = ST_BLOCK;
             end
