@@ -559,54 +559,42 @@ ruleset beat: boolean; s0: sym_t; s1: sym_t do
           clear_fetch(new_f1);
         endif;
 
-      elsif f0.full then
-        all_issued := true;
-        for j: way_t do
-          if f0.way[j].need & !f0.way[j].used then
-            if j % 2 = 0 | !writing then
-              compare(f0.way[j], f0.p, 0, min(LEN_MAX, n - f0.p),
-                      writing, written);
-            else
-              all_issued := false;
-            endif;
+      else
+        -- Take the FIFO head, dropping it if it is covered
+        if !f0.full & fifo_count > 0 then
+          p := fifo[0].p;
+          if p < match_end then
+            issue_ptr := p + 1;
+            pop_fifo();
+          elsif history_ready(p) then
+            f0.full := true;
+            f0.ext := false;
+            f0.p := p;
+            for j: way_t do
+              f0.way[j].used := false;
+              f0.way[j].need := fifo[0].cand[j].valid;
+              if f0.way[j].need then
+                f0.way[j].need := p - fifo[0].cand[j].offset <= DIST_MAX;
+              endif;
+              if f0.way[j].need then
+                f0.way[j].q := fifo[0].cand[j].offset;
+              else
+                undefine f0.way[j].q;
+                undefine f0.way[j].m;
+                undefine f0.way[j].bad;
+              endif;
+            endfor;
+            pop_fifo();
           endif;
-        endfor;
-        if all_issued then
-          new_f1 := f0;
-          issue_ptr := f0.p + 1;
-          clear_fetch(f0);
         endif;
 
-      elsif fifo_count > 0 then
-        p := fifo[0].p;
-        if p < match_end then
-          issue_ptr := p + 1;
-          pop_fifo();
-        elsif history_ready(p) then
-          f0.full := true;
-          f0.ext := false;
-          f0.p := p;
-          for j: way_t do
-            f0.way[j].used := false;
-            f0.way[j].need := fifo[0].cand[j].valid;
-            if f0.way[j].need then
-              f0.way[j].need := p - fifo[0].cand[j].offset <= DIST_MAX;
-            endif;
-            if f0.way[j].need then
-              f0.way[j].q := fifo[0].cand[j].offset;
-            else
-              undefine f0.way[j].q;
-              undefine f0.way[j].m;
-              undefine f0.way[j].bad;
-            endif;
-          endfor;
-          pop_fifo();
-
+        -- Issue every way that has its ports
+        if f0.full then
           all_issued := true;
           for j: way_t do
-            if f0.way[j].need then
+            if f0.way[j].need & !f0.way[j].used then
               if j % 2 = 0 | !writing then
-                compare(f0.way[j], p, 0, min(LEN_MAX, n - p),
+                compare(f0.way[j], f0.p, 0, min(LEN_MAX, n - f0.p),
                         writing, written);
               else
                 all_issued := false;
@@ -615,7 +603,7 @@ ruleset beat: boolean; s0: sym_t; s1: sym_t do
           endfor;
           if all_issued then
             new_f1 := f0;
-            issue_ptr := p + 1;
+            issue_ptr := f0.p + 1;
             clear_fetch(f0);
           endif;
         endif;
