@@ -24,3 +24,15 @@ mac-lint:
 
 mac-tb:
 	python3 tb/mac/run.py --out $(MAC_OUT)/tb
+
+# The I/O cells are left out of the out-of-context run, as they need pads
+MAC_OOC_RTL := $(filter-out rtl/shell/dfl_mac_top.v rtl/shell/dfl_rgmii_pins.v rtl/shell/dfl_rgmii_oddr.v,$(MAC_RTL)) \
+	$(MAC_CDC_RTL) rtl/shell/dfl_cdc_fifo.v
+
+$(eval $(call stamp,mac-ooc,$(MAC_OOC_RTL) flow/ooc.sh,$(MAC_FREQ) $(MAC_SEED)))
+
+$(MAC_OUT)/ooc/report.json: $(BUILD)/stamps/mac-ooc.sha
+	flow/ooc.sh dfl_mac_core $(@D) $(MAC_FREQ) $(MAC_SEED) $(MAC_OOC_RTL)
+
+mac-ooc: $(MAC_OUT)/ooc/report.json
+	python3 flow/timing_report.py $< --target $(MAC_FREQ) --paths 3

@@ -5,8 +5,8 @@
 module dfl_rgmii_rx (
     input  wire       clk,
     input  wire       rst_n,
-    input  wire [3:0] rgmii_rxd,
-    input  wire       rgmii_rx_ctl,
+    input  wire [4:0] rise,
+    input  wire [4:0] fall,
 
     input  wire       nibble_mode,
 
@@ -19,40 +19,6 @@ module dfl_rgmii_rx (
     output reg  [1:0] status_speed,
     output reg        status_duplex
 );
-
-    wire [4:0] pin = {rgmii_rx_ctl, rgmii_rxd};
-    wire [4:0] rise;
-    wire [4:0] fall;
-
-    // Capture both edges in the I/O cells
-    genvar bit_index;
-    generate
-        for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : capture
-`ifdef FPGA
-            wire delayed;
-
-            // Delay the data by the clock insertion so that hold is met on a
-            // centred eye
-            DELAYG #(.DEL_MODE("SCLK_CENTERED")) u_delay (.A(pin[bit_index]), .Z(delayed));
-            IDDRX1F u_iddr (.D(delayed), .SCLK(clk), .RST(1'b0), .Q0(rise[bit_index]), .Q1(fall[bit_index]));
-`else
-            reg rise_edge;
-            reg fall_edge;
-            reg rise_q;
-            reg fall_q;
-
-            always @(posedge clk) rise_edge <= pin[bit_index];
-            always @(negedge clk) fall_edge <= pin[bit_index];
-            always @(posedge clk) begin
-                rise_q <= rise_edge;
-                fall_q <= fall_edge;
-            end
-
-            assign rise[bit_index] = rise_q;
-            assign fall[bit_index] = fall_q;
-`endif
-        end
-    endgenerate
 
     wire       data_valid = rise[4];
     wire       data_error = rise[4] ^ fall[4];

@@ -14,9 +14,11 @@ module dfl_rgmii_tx (
     input  wire       byte_enable,
     input  wire [7:0] byte_data,
 
-    output wire       rgmii_txc,
-    output wire [3:0] rgmii_txd,
-    output wire       rgmii_tx_ctl
+    output reg        txc_rise,
+    output reg        txc_fall,
+    output reg  [3:0] txd_rise,
+    output reg  [3:0] txd_fall,
+    output reg        ctl_q
 );
 
     localparam [1:0] SPEED_1000 = 2'd2;
@@ -25,8 +27,6 @@ module dfl_rgmii_tx (
     // Forwarded clock in the shifted domain
     wire [1:0] txc_speed;
     reg  [5:0] txc_count;
-    reg        txc_rise;
-    reg        txc_fall;
     reg        txc_toggle;
     wire [5:0] txc_period = txc_speed == SPEED_100 ? 6'd5 : 6'd50;
     wire [5:0] txc_strobe_at = txc_speed == SPEED_100 ? 6'd3 : 6'd32;
@@ -58,8 +58,6 @@ module dfl_rgmii_tx (
                 txc_toggle <= !txc_toggle;
         end
     end
-
-    dfl_rgmii_oddr u_txc (.clk(clk_txc), .d_rise(txc_rise), .d_fall(txc_fall), .q(rgmii_txc));
 
     // Bring the nibble strobe over to the data side
     wire strobe_sync;
@@ -101,9 +99,6 @@ module dfl_rgmii_tx (
     end
 
     // Pin registers, idle on park
-    reg [3:0] txd_rise;
-    reg [3:0] txd_fall;
-    reg       ctl_q;
 
     always @(posedge clk) begin
         if (park) begin
@@ -120,16 +115,6 @@ module dfl_rgmii_tx (
             ctl_q    <= second_nibble ? held_enable : byte_enable;
         end
     end
-
-    genvar bit_index;
-    generate
-        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : data_pins
-            dfl_rgmii_oddr u_txd (.clk(clk), .d_rise(txd_rise[bit_index]), .d_fall(txd_fall[bit_index]),
-                                  .q(rgmii_txd[bit_index]));
-        end
-    endgenerate
-
-    dfl_rgmii_oddr u_tx_ctl (.clk(clk), .d_rise(ctl_q), .d_fall(ctl_q), .q(rgmii_tx_ctl));
 
 endmodule
 
