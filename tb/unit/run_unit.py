@@ -317,14 +317,14 @@ def load_manifest():
     return cases
 
 
-def plan_runs(plan, views, work_root, kind="lane"):
+def plan_runs(plan, views, work_root, kind="lane", seed=1):
     """List (build, kind, case, seed, settings, rate) for a plan."""
     manifest = load_manifest()
     if plan == "rate":
         rate_cases = [case for case, group in manifest if group == "rate"]
         if not rate_cases:
             raise CheckError("the manifest lists no rate cases")
-        return [(f"{view}_lane", "lane", case, 1, {"timeout": 200000}, True)
+        return [(f"{view}_lane", "lane", case, seed, {"timeout": 200000}, True)
                 for view in views for case in rate_cases]
 
     if plan == "faults":
@@ -436,6 +436,7 @@ def main():
         plan_parser.add_argument("--views", default="asic,fpga")
         plan_parser.add_argument("--kind", choices=["lane", "encoder"], default="lane")
         plan_parser.add_argument("--record", help="write the rate table here")
+        plan_parser.add_argument("--seed", type=int, default=1, help="seed of the rate runs")
 
     arguments = parser.parse_args()
     try:
@@ -444,7 +445,7 @@ def main():
                   arguments.simulator)
             return
         build_root = Path(arguments.build)
-        runs = plan_runs(arguments.command, arguments.views.split(","), build_root, arguments.kind)
+        runs = plan_runs(arguments.command, arguments.views.split(","), build_root, arguments.kind, arguments.seed)
         results, failed = execute(runs, build_root, Path(arguments.dflc), build_root / arguments.command,
                                   stop_first=arguments.command == "faults")
     except CheckError as error:
