@@ -94,9 +94,9 @@ module dfl_sdram_regs #(
 
     // Keep the event counters in distributed RAM. Each event sets a pending
     // bit, and the lowest pending counter is picked, read and written back
-    // stepped over three cycles. Grants come at most every third cycle, so no
-    // count is lost. Cycles and beats are counted in units of 256 through
-    // 8-bit prescalers.
+    // stepped over three cycles. Grants come at most every third cycle and a
+    // host read delays a pick by one cycle, so no count is lost. Cycles and
+    // beats are counted in units of 256 through 8-bit prescalers.
     localparam COUNTERS = PORTS + 3;
     localparam [3:0] REFRESH_COUNTER = PORTS;
     localparam [3:0] CYCLE_COUNTER   = PORTS + 1;
@@ -120,18 +120,16 @@ module dfl_sdram_regs #(
     wire [COUNTERS-1:0] events = {beat_strobe && beat_low == 8'hFF, cycle_low == 8'hFF, refresh_strobe, granted};
     wire                sweeping = !sweep[4];
     wire [COUNTERS-1:0] one = {{(COUNTERS-1){1'b0}}, 1'b1};
-    wire [COUNTERS-1:0] in_flight = (picked ? one << pick_index : {COUNTERS{1'b0}}) |
-                                    (stepping ? one << step_index : {COUNTERS{1'b0}});
-    wire [COUNTERS-1:0] waiting = pending & ~in_flight;
-    wire                pick_now = waiting != 0 && !sweeping && !(take && host_counter);
+    wire                pick_now = pending != 0 && !sweeping && !(take && host_counter);
     wire [3:0]          read_index = host_read ? host_read_index : pick_index;
     wire [31:0]         counter_out = counter_ram[read_index];
 
-    // Pick the lowest pending counter that is not in flight
+    // Pick the lowest pending counter. The port counters come first, so a
+    // grant's count is written back before the next grant of that port.
     always @(*) begin
         serve = 4'd0;
         for (p = COUNTERS - 1; p >= 0; p = p - 1)
-            if (waiting[p])
+            if (pending[p])
                 serve = p[3:0];
     end
 

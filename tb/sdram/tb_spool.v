@@ -19,9 +19,14 @@ module tb_spool;
     always #10.01 core_clk = ~core_clk;
     always #4.995 usb_clk  = ~usb_clk;
 
-    // The PLL shifts the SDRAM clock 5 ns behind mem125
-    always @(mem_clk)
-        clk_sdram <= #5.0 mem_clk;
+    // Run the SDRAM clock 5 ns behind mem125, as the PLL does
+    initial begin
+        #9.0;
+        forever begin
+            clk_sdram = ~clk_sdram;
+            #4.000;
+        end
+    end
 
     // Resets, each asserted and released on its own clock
     reg mem_park   = 1'b1;
@@ -68,8 +73,14 @@ module tb_spool;
     assign #2.0 mem_a         = fpga_a;
     assign #2.0 mem_dqm       = fpga_dqm;
     assign #2.0 mem_cke       = fpga_cke;
+`ifdef VERILATOR
+    // Use one DQ net there, since delayed tristate nets are not resolved
+    `define MODEL_DQ fpga_dq
+`else
+    `define MODEL_DQ mem_dq
     assign #2.0 mem_dq        = dut.u_pins.pad_release[0] ? {64{1'bz}} : dut.u_pins.pad_out;
     assign #1.0 fpga_dq       = model.dq_out;
+`endif
 
     // Port wires
     `define PORT_WIRES(name) \
@@ -204,7 +215,7 @@ module tb_spool;
         .ba    (mem_ba),
         .a     (mem_a),
         .dqm   (mem_dqm),
-        .dq    (mem_dq)
+        .dq    (`MODEL_DQ)
     );
 
     // Users
