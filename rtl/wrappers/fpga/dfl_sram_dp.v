@@ -36,7 +36,7 @@ module dfl_sram_dp #(
             for (s = 0; s < SLICES; s = s + 1) begin : g_slice
                 dfl_sram_dp_ebr #(.WIDE(0)) ebr (
                     .clk(clk),
-                    .a_we(a_en && a_we), .a_addr({a_addr[9:0], 4'b0011}), .a_wdata(a_wide[s*18 +: 18]),
+                    .a_ce(1'b1), .a_we(a_en && a_we), .a_addr({a_addr[9:0], 4'b0011}), .a_wdata(a_wide[s*18 +: 18]),
                     .b_we(b_en && b_we), .b_addr({b_addr[9:0], 4'b0011}), .b_wdata(b_wide[s*18 +: 18]),
                     .a_rdata(a_out[s*18 +: 18]), .b_rdata(b_out[s*18 +: 18])
                 );
@@ -48,9 +48,10 @@ module dfl_sram_dp #(
             wire [35:0] wide = {{(36-WIDTH){1'b0}}, a_wdata};
             wire [35:0] out;
             wire        write = a_en && a_we;
+            // Write like a PDPW16KD: enable high, clock enable and byte enables gate the write
             dfl_sram_dp_ebr #(.WIDE(1)) ebr (
                 .clk(clk),
-                .a_we(write), .a_addr({a_addr[8:0], 1'b0, {4{write}}}), .a_wdata(wide[17:0]),
+                .a_ce(write), .a_we(1'b1), .a_addr({a_addr[8:0], 1'b0, {4{write}}}), .a_wdata(wide[17:0]),
                 .b_we(1'b0), .b_addr({b_addr[8:0], 5'b00000}), .b_wdata(wide[35:18]),
                 .a_rdata(out[17:0]), .b_rdata(out[35:18])
             );
@@ -65,12 +66,13 @@ module dfl_sram_dp #(
 
 endmodule
 
-// One DP16KD with its output register on. The clock enables stay high, so the
-// block reads every cycle and the enables act only through the write enables.
+// One DP16KD with its output register on. The read clock enables stay high, so
+// the block reads every cycle and the enables act only through the writes.
 module dfl_sram_dp_ebr #(
     parameter WIDE = 0
 ) (
     input  wire        clk,
+    input  wire        a_ce,
     input  wire        a_we,
     input  wire [13:0] a_addr,
     input  wire [17:0] a_wdata,
@@ -96,7 +98,7 @@ module dfl_sram_dp_ebr #(
         .WRITEMODE_B("NORMAL"),
         .GSR("DISABLED")
     ) ram (
-        .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(a_we), .RSTA(1'b0),
+        .CLKA(clk), .CEA(a_ce), .OCEA(1'b1), .WEA(a_we), .RSTA(1'b0),
         .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
         .ADA13(a_addr[13]), .ADA12(a_addr[12]), .ADA11(a_addr[11]), .ADA10(a_addr[10]),
         .ADA9(a_addr[9]), .ADA8(a_addr[8]), .ADA7(a_addr[7]), .ADA6(a_addr[6]),
