@@ -1,13 +1,13 @@
 # Top-level lint, smoke test and the CI sequence
 
-TOP_SIM_MODELS := tb/models/ecp5_sim.v
-LINT_FLAGS := -Wall -Wno-PINCONNECTEMPTY -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME --timescale 1ns/1ps
+TOP_SIM_MODELS := tb/models/ecp5_sim.v tb/unit/dp16kd_model.v
+LINT_FLAGS := -Wall -Wno-PINCONNECTEMPTY -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME -Wno-SYNCASYNCNET --timescale 1ns/1ps
 
 .PHONY: lint top-smoke ci
 
 lint:
 	@echo "lint: verilator on $(words $(TOP_RTL)) files under dfl_top"
-	verilator --lint-only $(LINT_FLAGS) --top-module dfl_top flow/lint.vlt $(TOP_RTL) -v $(TOP_SIM_MODELS)
+	verilator --lint-only $(LINT_FLAGS) --top-module dfl_top flow/lint.vlt $(TOP_RTL) $(addprefix -v ,$(TOP_SIM_MODELS))
 	@echo "lint: clean"
 
 top-smoke:

@@ -249,16 +249,27 @@ module dfl_top #(
     wire        trace_wr_ack;
     wire [39:0] trace_timestamp;
 
-    // Trace unit, with every event source tied off until the engine is in
+    // Trace events: engine in slot 0, MAC in slot 1. The other slots stay
+    // free for units whose events still need a crossing into core.
+    wire        engine_ev_valid;
+    wire [3:0]  engine_ev_source;
+    wire [3:0]  engine_ev_code;
+    wire [15:0] engine_ev_data;
+    wire        mac_ev_valid;
+    wire [3:0]  mac_ev_code;
+    wire [15:0] mac_ev_data;
+
+    localparam [3:0] MAC_EVENT_SOURCE = 4'd2;
+
     dfl_trace_unit #(.SOURCES(8)) u_trace (
         .core_clk     (clk_core),
         .core_rst_n   (core_rst_n),
         .mem_clk      (clk_mem125),
         .mem_rst_n    (mem_rst_n),
-        .ev_valid     (8'd0),
-        .ev_source    (32'd0),
-        .ev_code      (32'd0),
-        .ev_data      (128'd0),
+        .ev_valid     ({6'd0, mac_ev_valid, engine_ev_valid}),
+        .ev_source    ({24'd0, MAC_EVENT_SOURCE, engine_ev_source}),
+        .ev_code      ({24'd0, mac_ev_code, engine_ev_code}),
+        .ev_data      ({96'd0, mac_ev_data, engine_ev_data}),
         .rb_req_valid (target_req_valid[TRACE_TARGET]),
         .rb_req_ready (target_req_ready[TRACE_TARGET]),
         .rb_req_write (target_req_write[TRACE_TARGET]),
@@ -279,9 +290,44 @@ module dfl_top #(
         .timestamp    (trace_timestamp)
     );
 
-    // SDRAM controller and spool ports. The MAC and engine ports stay idle
-    // until those units are in.
-    /* verilator lint_off PINCONNECTEMPTY */
+    // Spool ports of the MAC (rx and tx) and of the engine (core)
+    wire        in_wr_up;
+    wire        in_wr_req_valid;
+    wire        in_wr_req_ready;
+    wire [20:0] in_wr_req_addr;
+    wire        in_wr_wd_valid;
+    wire        in_wr_wd_ready;
+    wire [63:0] in_wr_wd_data;
+    wire [7:0]  in_wr_wd_mask;
+    wire        in_wr_ack;
+
+    wire        out_rd_up;
+    wire        out_rd_req_valid;
+    wire        out_rd_req_ready;
+    wire [20:0] out_rd_req_addr;
+    wire        out_rd_valid;
+    wire        out_rd_ready;
+    wire [63:0] out_rd_data;
+
+    wire        in_rd_up;
+    wire        in_rd_req_valid;
+    wire        in_rd_req_ready;
+    wire [20:0] in_rd_req_addr;
+    wire        in_rd_valid;
+    wire        in_rd_ready;
+    wire [63:0] in_rd_data;
+
+    wire        out_wr_up;
+    wire        out_wr_req_valid;
+    wire        out_wr_req_ready;
+    wire [20:0] out_wr_req_addr;
+    wire        out_wr_wd_valid;
+    wire        out_wr_wd_ready;
+    wire [63:0] out_wr_wd_data;
+    wire [7:0]  out_wr_wd_mask;
+    wire        out_wr_ack;
+
+    // SDRAM controller and spool ports
     dfl_sdram u_sdram (
         .mem_clk            (clk_mem125),
         .mem_rst_n          (mem_rst_n),
@@ -295,23 +341,23 @@ module dfl_top #(
         .usb_clk            (clk_usb),
         .usb_rst_n          (usb_rst_n),
 
-        .in_wr_port_up      (),
-        .in_wr_req_valid    (1'b0),
-        .in_wr_req_ready    (),
-        .in_wr_req_addr     (21'd0),
-        .in_wr_wd_valid     (1'b0),
-        .in_wr_wd_ready     (),
-        .in_wr_wd_data      (64'd0),
-        .in_wr_wd_mask      (8'd0),
-        .in_wr_wr_ack       (),
+        .in_wr_port_up      (in_wr_up),
+        .in_wr_req_valid    (in_wr_req_valid),
+        .in_wr_req_ready    (in_wr_req_ready),
+        .in_wr_req_addr     (in_wr_req_addr),
+        .in_wr_wd_valid     (in_wr_wd_valid),
+        .in_wr_wd_ready     (in_wr_wd_ready),
+        .in_wr_wd_data      (in_wr_wd_data),
+        .in_wr_wd_mask      (in_wr_wd_mask),
+        .in_wr_wr_ack       (in_wr_ack),
 
-        .out_rd_port_up     (),
-        .out_rd_req_valid   (1'b0),
-        .out_rd_req_ready   (),
-        .out_rd_req_addr    (21'd0),
-        .out_rd_rd_valid    (),
-        .out_rd_rd_ready    (1'b1),
-        .out_rd_rd_data     (),
+        .out_rd_port_up     (out_rd_up),
+        .out_rd_req_valid   (out_rd_req_valid),
+        .out_rd_req_ready   (out_rd_req_ready),
+        .out_rd_req_addr    (out_rd_req_addr),
+        .out_rd_rd_valid    (out_rd_valid),
+        .out_rd_rd_ready    (out_rd_ready),
+        .out_rd_rd_data     (out_rd_data),
 
         .trace_wr_port_up   (trace_wr_up),
         .trace_wr_req_valid (trace_wr_req_valid),
@@ -323,23 +369,23 @@ module dfl_top #(
         .trace_wr_wd_mask   (trace_wr_wd_mask),
         .trace_wr_wr_ack    (trace_wr_ack),
 
-        .in_rd_port_up      (),
-        .in_rd_req_valid    (1'b0),
-        .in_rd_req_ready    (),
-        .in_rd_req_addr     (21'd0),
-        .in_rd_rd_valid     (),
-        .in_rd_rd_ready     (1'b1),
-        .in_rd_rd_data      (),
+        .in_rd_port_up      (in_rd_up),
+        .in_rd_req_valid    (in_rd_req_valid),
+        .in_rd_req_ready    (in_rd_req_ready),
+        .in_rd_req_addr     (in_rd_req_addr),
+        .in_rd_rd_valid     (in_rd_valid),
+        .in_rd_rd_ready     (in_rd_ready),
+        .in_rd_rd_data      (in_rd_data),
 
-        .out_wr_port_up     (),
-        .out_wr_req_valid   (1'b0),
-        .out_wr_req_ready   (),
-        .out_wr_req_addr    (21'd0),
-        .out_wr_wd_valid    (1'b0),
-        .out_wr_wd_ready    (),
-        .out_wr_wd_data     (64'd0),
-        .out_wr_wd_mask     (8'd0),
-        .out_wr_wr_ack      (),
+        .out_wr_port_up     (out_wr_up),
+        .out_wr_req_valid   (out_wr_req_valid),
+        .out_wr_req_ready   (out_wr_req_ready),
+        .out_wr_req_addr    (out_wr_req_addr),
+        .out_wr_wd_valid    (out_wr_wd_valid),
+        .out_wr_wd_ready    (out_wr_wd_ready),
+        .out_wr_wd_data     (out_wr_wd_data),
+        .out_wr_wd_mask     (out_wr_wd_mask),
+        .out_wr_wr_ack      (out_wr_ack),
 
         .trace_rd_port_up   (offload_up),
         .trace_rd_req_valid (offload_req_valid),
@@ -369,25 +415,146 @@ module dfl_top #(
         .sdram_dqm          (sdram_dqm),
         .sdram_dq           (sdram_dq)
     );
-    /* verilator lint_on PINCONNECTEMPTY */
 
-    // Answer for units not yet in the top level: every access is an error
-    assign target_req_ready[ENGINE_TARGET] = 1'b1;
-    assign target_rsp_valid[ENGINE_TARGET] = target_req_valid[ENGINE_TARGET];
-    assign target_rsp_rdata[32*ENGINE_TARGET +: 32] = 32'd0;
-    assign target_rsp_error[ENGINE_TARGET] = 1'b1;
+    // Ring pointers in core. The engine restarts from the last valid copy of
+    // its own pointers, so the copies live outside the core reset and clear
+    // only with the rings.
+    wire [19:0] in_commit_core;
+    wire [19:0] in_free_core;
+    wire [19:0] out_done_core;
+    wire [19:0] out_free_core;
+    wire        pointers_valid;
+    reg  [19:0] in_free_held;
+    reg  [19:0] out_done_held;
+    reg         ring_rst_q;
 
-    assign target_req_ready[MAC_RX_TARGET:MAC_TX_TARGET] = 2'b11;
-    assign target_rsp_valid[MAC_RX_TARGET:MAC_TX_TARGET] = target_req_valid[MAC_RX_TARGET:MAC_TX_TARGET];
-    assign target_rsp_rdata[32*MAC_TX_TARGET +: 64] = 64'd0;
-    assign target_rsp_error[MAC_RX_TARGET:MAC_TX_TARGET] = 2'b11;
+    initial ring_rst_q = 1'b0;
 
-    // RGMII pins idle until the MAC is in
-    ODDRX1F u_rgmii_txc (.SCLK(clk_txc), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
-    assign rgmii_txd = 4'd0;
-    assign rgmii_tx_ctl = 1'b0;
-    assign phy_mdc = 1'b0;
-    assign phy_mdio = 1'bz;
+    always @(posedge clk_ref)
+        ring_rst_q <= !ref_rst;
+
+    wire ring_rst_n = ring_rst_q;
+
+    always @(posedge clk_core or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            in_free_held  <= 20'd0;
+            out_done_held <= 20'd0;
+        end else if (pointers_valid) begin
+            in_free_held  <= in_free_core;
+            out_done_held <= out_done_core;
+        end
+    end
+
+    // Compression engine
+    dfl_engine u_engine (
+        .clk            (clk_core),
+        .rst_n          (core_rst_n),
+        .in_commit      (in_commit_core),
+        .in_free_start  (in_free_held),
+        .in_free        (in_free_core),
+        .out_free       (out_free_core),
+        .out_done_start (out_done_held),
+        .out_done       (out_done_core),
+        .pointers_valid (pointers_valid),
+        .in_port_up     (in_rd_up),
+        .in_req_valid   (in_rd_req_valid),
+        .in_req_ready   (in_rd_req_ready),
+        .in_req_write   (),
+        .in_req_addr    (in_rd_req_addr),
+        .in_rd_valid    (in_rd_valid),
+        .in_rd_ready    (in_rd_ready),
+        .in_rd_data     (in_rd_data),
+        .out_port_up    (out_wr_up),
+        .out_req_valid  (out_wr_req_valid),
+        .out_req_ready  (out_wr_req_ready),
+        .out_req_write  (),
+        .out_req_addr   (out_wr_req_addr),
+        .out_wd_valid   (out_wr_wd_valid),
+        .out_wd_ready   (out_wr_wd_ready),
+        .out_wd_data    (out_wr_wd_data),
+        .out_wd_mask    (out_wr_wd_mask),
+        .out_wr_ack     (out_wr_ack),
+        .rb_req_valid   (target_req_valid[ENGINE_TARGET]),
+        .rb_req_ready   (target_req_ready[ENGINE_TARGET]),
+        .rb_req_write   (target_req_write[ENGINE_TARGET]),
+        .rb_req_addr    (target_req_addr[16*ENGINE_TARGET +: 16]),
+        .rb_req_wdata   (target_req_wdata[32*ENGINE_TARGET +: 32]),
+        .rb_rsp_valid   (target_rsp_valid[ENGINE_TARGET]),
+        .rb_rsp_rdata   (target_rsp_rdata[32*ENGINE_TARGET +: 32]),
+        .rb_rsp_error   (target_rsp_error[ENGINE_TARGET]),
+        .ev_valid       (engine_ev_valid),
+        .ev_source      (engine_ev_source),
+        .ev_code        (engine_ev_code),
+        .ev_data        (engine_ev_data)
+    );
+
+    // RGMII MAC, framing and ring pointers
+    wire phy_mdio_out;
+    wire phy_mdio_enable;
+
+    dfl_mac_top u_mac (
+        .clk_rx             (clk_rx),
+        .rx_rst_n           (rx_rst_n),
+        .clk_mem125         (clk_mem125),
+        .tx_rst_n           (tx_rst_n),
+        .tx_park            (tx_park),
+        .clk_txc            (clk_txc),
+        .clk_core           (clk_core),
+        .core_rst_n         (core_rst_n),
+        .ring_rst_n         (ring_rst_n),
+        .rx_clock_lost      (rx_lost),
+        .millisecond_toggle (millisecond_toggle),
+        .rgmii_rxd          (rgmii_rxd),
+        .rgmii_rx_ctl       (rgmii_rx_ctl),
+        .rgmii_txc          (rgmii_txc),
+        .rgmii_txd          (rgmii_txd),
+        .rgmii_tx_ctl       (rgmii_tx_ctl),
+        .phy_mdc            (phy_mdc),
+        .phy_mdio_out       (phy_mdio_out),
+        .phy_mdio_enable    (phy_mdio_enable),
+        .phy_mdio_in        (phy_mdio),
+        .in_wr_port_up      (in_wr_up),
+        .in_wr_req_valid    (in_wr_req_valid),
+        .in_wr_req_ready    (in_wr_req_ready),
+        .in_wr_req_addr     (in_wr_req_addr),
+        .in_wr_wd_valid     (in_wr_wd_valid),
+        .in_wr_wd_ready     (in_wr_wd_ready),
+        .in_wr_wd_data      (in_wr_wd_data),
+        .in_wr_wd_mask      (in_wr_wd_mask),
+        .in_wr_wr_ack       (in_wr_ack),
+        .out_rd_port_up     (out_rd_up),
+        .out_rd_req_valid   (out_rd_req_valid),
+        .out_rd_req_ready   (out_rd_req_ready),
+        .out_rd_req_addr    (out_rd_req_addr),
+        .out_rd_rd_valid    (out_rd_valid),
+        .out_rd_rd_ready    (out_rd_ready),
+        .out_rd_rd_data     (out_rd_data),
+        .in_commit_core     (in_commit_core),
+        .in_free_core       (in_free_core),
+        .out_done_core      (out_done_core),
+        .out_free_core      (out_free_core),
+        .rb_rx_req_valid    (target_req_valid[MAC_RX_TARGET]),
+        .rb_rx_req_ready    (target_req_ready[MAC_RX_TARGET]),
+        .rb_rx_req_write    (target_req_write[MAC_RX_TARGET]),
+        .rb_rx_req_addr     (target_req_addr[16*MAC_RX_TARGET +: 16]),
+        .rb_rx_req_wdata    (target_req_wdata[32*MAC_RX_TARGET +: 32]),
+        .rb_rx_rsp_valid    (target_rsp_valid[MAC_RX_TARGET]),
+        .rb_rx_rsp_rdata    (target_rsp_rdata[32*MAC_RX_TARGET +: 32]),
+        .rb_rx_rsp_error    (target_rsp_error[MAC_RX_TARGET]),
+        .rb_tx_req_valid    (target_req_valid[MAC_TX_TARGET]),
+        .rb_tx_req_ready    (target_req_ready[MAC_TX_TARGET]),
+        .rb_tx_req_write    (target_req_write[MAC_TX_TARGET]),
+        .rb_tx_req_addr     (target_req_addr[16*MAC_TX_TARGET +: 16]),
+        .rb_tx_req_wdata    (target_req_wdata[32*MAC_TX_TARGET +: 32]),
+        .rb_tx_rsp_valid    (target_rsp_valid[MAC_TX_TARGET]),
+        .rb_tx_rsp_rdata    (target_rsp_rdata[32*MAC_TX_TARGET +: 32]),
+        .rb_tx_rsp_error    (target_rsp_error[MAC_TX_TARGET]),
+        .ev_valid           (mac_ev_valid),
+        .ev_code            (mac_ev_code),
+        .ev_data            (mac_ev_data)
+    );
+
+    assign phy_mdio = phy_mdio_enable ? phy_mdio_out : 1'bz;
 
     // Board outputs in ref
     reg [5:0] led_q;

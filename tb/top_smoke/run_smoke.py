@@ -18,7 +18,7 @@ def main():
 
     sources = sorted(ROOT.glob("rtl/top/*.v")) + sorted(ROOT.glob("rtl/shell/*.v"))
     sources += sorted(ROOT.glob("rtl/wrappers/fpga/*.v")) + sorted(ROOT.glob("rtl/engine/*.v"))
-    sources += [ROOT / "tb" / "models" / "ecp5_sim.v", HERE / "smoke_harness.v"]
+    sources += [ROOT / "tb" / "models" / "ecp5_sim.v", ROOT / "tb" / "unit" / "dp16kd_model.v", HERE / "smoke_harness.v"]
     print(f"smoke: {len(sources)} sources, build in {args.build}", flush=True)
 
     runner = get_runner("verilator")
@@ -27,7 +27,8 @@ def main():
                  build_args=["--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-O2", "-j", "2",
                              str(ROOT / "flow" / "lint.vlt")])
     results = runner.test(hdl_toplevel="smoke_harness", test_module="test_top_smoke",
-                          test_dir=str(HERE), build_dir=args.build)
+                          test_dir=str(HERE), build_dir=args.build,
+                          results_xml=str(Path(args.build).resolve() / "results.xml"))
     text = Path(results).read_text()
     failures = text.count("<failure")
     tests = text.count("<testcase")

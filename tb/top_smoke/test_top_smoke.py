@@ -100,7 +100,11 @@ async def top_smoke(dut):
     status, value = await host.read(0x3000)
     check(status == OK, f"SDRAM target answers with status {status}")
     status, value = await host.read(0x1000)
-    check(status == NOT_DECODED and value == 0xDEAD0001, "engine target, not yet built, answers with an error")
+    check(status == OK, f"engine target answers with status {status}")
+    status, value = await host.read(0x1FFC)
+    check(status == NOT_DECODED and value == 0xDEAD0001, "engine target refuses an address it does not decode")
+    status, value = await host.read(0x4000)
+    check(status == OK, f"MAC transmit target answers with status {status}")
     status, value = await host.read(0x7000)
     check(status == NOT_DECODED and value == 0xDEAD0007, "unmapped target answers with an error")
 
