@@ -378,7 +378,7 @@ module dfl_spool #(
     dfl_spool_arbiter #(.PORTS(PORTS), .DEPTH(DEPTH)) u_arbiter (
         .clk        (mem_clk),
         .rst_n      (mem_rst_n),
-        .port_up    (mem_up),
+        .port_live  (mem_up),
         .head_valid (head_valid),
         .head_write (head_write),
         .head_addr  (head_addr),

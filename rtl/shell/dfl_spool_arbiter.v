@@ -11,7 +11,7 @@ module dfl_spool_arbiter #(
     input  wire                                 rst_n,
 
     // Port heads, counts as seen on the mem side
-    input  wire [PORTS-1:0]                     port_up,
+    input  wire [PORTS-1:0]                     port_live,
     input  wire [PORTS-1:0]                     head_valid,
     input  wire [PORTS-1:0]                     head_write,
     input  wire [PORTS*21-1:0]                  head_addr,
@@ -65,17 +65,22 @@ module dfl_spool_arbiter #(
     reg [COUNT_BITS:0] held;
 
     // Take the port counts through a register. They then lag by as much as
-    // the pop and push strobes below, so the two stay consistent.
+    // the pop and push strobes below, so the two stay consistent. The port
+    // state is registered too, and a burst of a port that went down in the
+    // meantime is masked as below.
     reg [PORTS*COUNT_BITS-1:0] beats_seen;
     reg [PORTS*COUNT_BITS-1:0] read_seen;
+    reg [PORTS-1:0]            port_up;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             beats_seen <= {(PORTS*COUNT_BITS){1'b0}};
             read_seen  <= {(PORTS*COUNT_BITS){1'b0}};
+            port_up    <= {PORTS{1'b0}};
         end else begin
             beats_seen <= beats_held;
             read_seen  <= read_held;
+            port_up    <= port_live;
         end
     end
 

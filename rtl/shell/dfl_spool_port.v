@@ -76,11 +76,13 @@ module dfl_spool_port #(
         .rd_count (request_seen)
     );
 
-    assign head_write = head_word[21];
+    // A one-way port states its direction as a constant, so that the
+    // arbiter logic of the other direction is removed
+    assign head_write = (WRITES != 0 && READS != 0) ? head_word[21] : (WRITES != 0);
     assign head_addr  = head_word[20:0];
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused_counts = &{1'b0, request_held, request_seen};
+    wire unused_counts = &{1'b0, request_held, request_seen, head_word[21]};
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Cross the write beats

@@ -47,5 +47,39 @@ plant late_capture rtl/shell/dfl_sdram_ctrl.v \
 plant no_flush rtl/shell/dfl_spool_arbiter.v \
     "s/assign read_push = push_hit \& ~flush;/assign read_push = push_hit;/"
 
+# Run one fault of the crossing library against its own testbench
+plant_cdc() {
+    local name=$1 file=$2 expression=$3
+    local dir="$out/$name"
+    rm -rf "$dir"
+    mkdir -p "$dir"
+    cp rtl/shell/dfl_cdc_*.v tb/sdram/tb_cdc.v "$dir/"
+    sed -i "$expression" "$dir/$(basename "$file")"
+    if cmp -s "$file" "$dir/$(basename "$file")"; then
+        echo "plant: $name did not change $file"
+        missed=$((missed + 1))
+        return
+    fi
+    echo "plant: running $name"
+    iverilog -g2005 -o "$dir/tb_cdc" "$dir"/*.v || { echo "plant: $name does not build"; missed=$((missed + 1)); return; }
+    vvp -n "$dir/tb_cdc" > "$dir/tb_cdc.log" 2>&1
+    if grep -q "^cdc: PASS" "$dir/tb_cdc.log"; then
+        echo "plant: $name was NOT caught"
+        missed=$((missed + 1))
+    elif grep -q "^cdc: FAIL" "$dir/tb_cdc.log"; then
+        echo "plant: $name caught: $(grep -m1 FAIL "$dir/tb_cdc.log")"
+    else
+        echo "plant: $name gave no verdict"
+        missed=$((missed + 1))
+    fi
+}
+
+plant_cdc short_reset_unseen rtl/shell/dfl_cdc_pair.v \
+    "s/dfl_cdc_sync #(.RESET_VALUE(1'b1)) u_b_echo/dfl_cdc_sync u_b_echo/"
+plant_cdc far_reset_ignored rtl/shell/dfl_cdc_pair.v \
+    "s/assign a_rst_all_n = a_alive \&\& a_view;/assign a_rst_all_n = a_alive;/"
+plant_cdc late_answer_taken rtl/shell/dfl_cdc_handshake.v \
+    "s/ \&\& src_ack_tag == src_tag) begin/) begin/"
+
 echo "plant: $missed fault(s) missed"
 exit $((missed != 0))

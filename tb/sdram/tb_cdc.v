@@ -83,8 +83,95 @@ module tb_cdc;
         end
     end
 
+    // Tagged handshake: answers carry the request plus one, and the source
+    // gives up on some requests before the answer comes. It never gives up
+    // on two requests in a row, because a one-bit tag cannot tell an answer
+    // two requests late from the current one.
+    reg         hs_src_valid = 0;
+    reg  [15:0] hs_src_data = 0;
+    reg         hs_cancel = 0;
+    wire        hs_src_ready;
+    wire        hs_src_busy;
+    wire        hs_src_up;
+    wire        hs_rsp_valid;
+    wire [15:0] hs_rsp_data;
+    wire        hs_dst_up;
+    wire        hs_dst_valid;
+    reg         hs_dst_ready = 0;
+    wire [15:0] hs_dst_data;
+    reg         hs_dst_rsp = 0;
+    reg  [15:0] hs_dst_answer = 0;
+    reg  [15:0] hs_outstanding = 0;
+    integer     hs_wait = 0;
+    integer     hs_delay = 0;
+    integer     hs_answers = 0;
+    integer     hs_cancels = 0;
+    reg         hs_holding = 0;
+    reg         hs_gave_up = 0;
+
+    dfl_cdc_handshake #(.REQ_WIDTH(16), .RSP_WIDTH(16)) handshake (
+        .src_clk (wr_clk), .src_rst_n (wr_rst_n), .src_up (hs_src_up),
+        .src_req_valid (hs_src_valid), .src_req_ready (hs_src_ready), .src_req_data (hs_src_data),
+        .src_cancel (hs_cancel), .src_busy (hs_src_busy),
+        .src_rsp_valid (hs_rsp_valid), .src_rsp_data (hs_rsp_data),
+        .dst_clk (rd_clk), .dst_rst_n (rd_rst_n), .dst_up (hs_dst_up),
+        .dst_req_valid (hs_dst_valid), .dst_req_ready (hs_dst_ready), .dst_req_data (hs_dst_data),
+        .dst_rsp_valid (hs_dst_rsp), .dst_rsp_data (hs_dst_answer)
+    );
+
+    // Issue requests, cancel some after a short wait, and check each answer
+    always @(posedge wr_clk) begin
+        hs_cancel <= 1'b0;
+        if (hs_src_valid && hs_src_ready) begin
+            hs_src_valid <= 1'b0;
+            hs_outstanding <= hs_src_data;
+            hs_wait = 0;
+        end else if (!hs_src_valid && hs_src_ready && hs_src_up && ($random(seed) & 3) == 0) begin
+            hs_src_valid <= 1'b1;
+            hs_src_data <= $random(seed);
+        end
+        if (hs_src_busy) begin
+            hs_wait = hs_wait + 1;
+            if (hs_wait == 12 && !hs_gave_up && ($random(seed) & 1)) begin
+                hs_cancel <= 1'b1;
+                hs_gave_up = 1'b1;
+                hs_cancels = hs_cancels + 1;
+            end
+        end
+        if (hs_rsp_valid) begin
+            hs_answers = hs_answers + 1;
+            hs_gave_up = 1'b0;
+            if (hs_rsp_data !== hs_outstanding + 16'd1) begin
+                $display("cdc: FAIL handshake answer %h for request %h", hs_rsp_data, hs_outstanding);
+                errors = errors + 1;
+            end
+        end
+        if (!hs_src_up)
+            hs_src_valid <= 1'b0;
+    end
+
+    // Answer after a random delay of up to 15 cycles
+    always @(posedge rd_clk) begin
+        hs_dst_rsp <= 1'b0;
+        hs_dst_ready <= 1'b0;
+        if (hs_dst_valid && !hs_holding && !hs_dst_ready) begin
+            hs_dst_ready <= 1'b1;
+            hs_holding = 1'b1;
+            hs_delay = $random(seed) & 31;
+            hs_dst_answer <= hs_dst_data + 16'd1;
+        end else if (hs_holding) begin
+            if (hs_delay == 0) begin
+                hs_dst_rsp <= 1'b1;
+                hs_holding = 1'b0;
+            end else
+                hs_delay = hs_delay - 1;
+        end
+        if (!hs_dst_up)
+            hs_holding = 1'b0;
+    end
+
     initial begin
-        $display("cdc: FIFO order with random stalls");
+        $display("cdc: FIFO order and handshake answers with random stalls");
         #50 wr_rst_n = 1;
         #30 rd_rst_n = 1;
         #20000;
@@ -105,6 +192,11 @@ module tb_cdc;
         @(posedge rd_clk) rd_rst_n = 1;
         #20000;
         $display("cdc: %0d words received", received);
+        $display("cdc: %0d handshake answers, %0d requests given up", hs_answers, hs_cancels);
+        if (hs_answers < 200) begin
+            $display("cdc: FAIL too few handshake answers");
+            errors = errors + 1;
+        end
         if (received < 4500) begin
             $display("cdc: FAIL too few words");
             errors = errors + 1;
