@@ -42,7 +42,8 @@ Clocks
      - ``clk_txc``
      - 125 MHz, 90 degrees late
      - PLL CLKOS2
-     - the RGMII TXC pin, through ODDRX1F only
+     - the RGMII TXC pin through ODDRX1F, and the speed bridge of the MAC
+       transmit side
    * - ``rx``
      - ``rgmii_rxc``
      - 125 MHz (25 and 2.5 MHz at the lower speeds)
@@ -54,8 +55,8 @@ Clocks
      - bridge chip, on PCLKT0_0
      - USB bridge and register-bus host port
 
-The LPF gives every clock its ``FREQUENCY``. The two forwarded clocks drive
-only ODDRX1F cells, so nextpnr reports that they have no interior paths.
+The LPF gives every clock its ``FREQUENCY``. The SDRAM clock drives only
+ODDRX1F cells, so nextpnr reports that it has no interior paths.
 
 PLL settings
 ~~~~~~~~~~~~
@@ -192,10 +193,43 @@ no routed figure in the report and are listed as untimed.
      - records written
      - ``dfl_cdc_gray`` count
      - ``dfl_trace_unit``
+   * - ``rx``
+     - ``core``
+     - ``in_commit``
+     - ``dfl_cdc_gray``, 20 bits
+     - ``dfl_mac_core``
+   * - ``core``
+     - ``rx``, ``tx``
+     - ``in_free``, ``out_done``
+     - ``dfl_cdc_gray``, 20 bits
+     - ``dfl_mac_core``
+   * - ``tx``
+     - ``core``
+     - ``out_free``
+     - ``dfl_cdc_gray``, 20 bits
+     - ``dfl_mac_core``
+   * - ``rx``
+     - ``tx``
+     - acknowledge frames, stream reports
+     - ``dfl_cdc_handshake``
+     - ``dfl_mac_core``
+   * - ``rx``, ``tx``
+     - ``core``
+     - trace events
+     - ``dfl_cdc_fifo``
+     - ``dfl_mac_core``
+   * - ``ref``
+     - ``rx``, ``tx``
+     - millisecond toggle, receive clock lost
+     - two-flop synchronizers
+     - ``dfl_mac_core``
+   * - ``tx``
+     - ``txc``
+     - link speed, transmit strobe
+     - two-flop synchronizers
+     - ``dfl_rgmii_tx``
 
-The MAC and the engine bring their own crossings (ring pointers in Gray code,
-the 1 ms tick) when they enter the top level. The run records list every
-crossing bit with its routed delay.
+The run records list every crossing bit with its routed delay.
 
 Resets
 ------
@@ -262,6 +296,19 @@ No register bit holds a reset, so a domain can never lock itself out.
 Crossing FIFOs and handshakes take both resets. Each resets both of its sides
 whenever either side is in reset and holds both sides not ready until both
 have left reset.
+
+Ring pointers
+~~~~~~~~~~~~~
+
+The ring pointers must survive a reset of any one domain, so they have their
+own reset, ``ring_rst_n``. It is a flop in ``ref`` that follows the ``ref``
+reset, so only power-up and the reset pin clear the rings. It is released at
+the end of the ``ref`` reset, while every other domain is still held, so its
+asynchronous release meets pointers that cannot change. The top level also
+keeps the copies of ``in_free`` and ``out_done`` from which the engine restarts
+after a ``core`` reset. They are flops on ``clk_core`` that take the engine's
+pointers whenever ``pointers_valid`` is high, and they clear only with
+``ring_rst_n``.
 
 Clock-loss watchdogs
 ~~~~~~~~~~~~~~~~~~~~

@@ -12,8 +12,16 @@ PLAN_LUTS = 48000
 PLAN_EBRS = 152
 PORT_PINS = 164
 
-# Clock nets that every routed report must time
-CLOCKS = ["clk_ref", "clk_core", "clk_mem125", "rgmii_rxc", "usb_clk"]
+
+
+def lpf_clocks(path):
+    with open(path) as handle:
+        return re.findall(r'FREQUENCY\s+(?:PORT|NET)\s+"([^"]+)"', handle.read())
+
+
+def idle_clocks(path):
+    with open(path) as handle:
+        return set(re.findall(r"Clock '[^']*?([A-Za-z0-9_]+)(?:\$TRELLIS_IO_IN)?' has no interior paths", handle.read()))
 
 
 def check_stat(path, errors):
@@ -50,7 +58,7 @@ def check_stat(path, errors):
         errors.append(f"{ebrs} EBR exceed the device's {DEVICE_EBRS}")
 
 
-def check_report(path, errors):
+def check_report(path, errors, clocks):
     with open(path) as handle:
         report = json.load(handle)
     used = report.get("utilization")
@@ -70,9 +78,11 @@ def check_report(path, errors):
         errors.append(f"{used.get('TRELLIS_IO', {}).get('used', 0)} I/O in use, the board has {PORT_PINS}")
     fmax = report.get("fmax", {})
     if fmax:
-        for clock in CLOCKS:
+        for clock in clocks:
             if not any(re.search(rf"\b{clock}\b", name) for name in fmax):
                 errors.append(f"{path}: clock {clock} is not timed")
+            else:
+                print(f"report: clock {clock} is timed")
 
 
 def check_log(path, errors):
@@ -94,17 +104,28 @@ def main():
     parser.add_argument("--stat", help="yosys stat output")
     parser.add_argument("--report", help="nextpnr JSON report")
     parser.add_argument("--log", help="nextpnr log")
+    parser.add_argument("--lpf", help="clocks that the report must time, less those the log calls idle")
     args = parser.parse_args()
     if not (args.stat or args.report or args.log):
         parser.error("nothing to check")
 
     errors = []
-    for path, check in ((args.stat, check_stat), (args.report, check_report), (args.log, check_log)):
-        if path:
-            try:
-                check(path, errors)
-            except (OSError, ValueError) as error:
-                errors.append(f"{path}: {error}")
+    clocks = []
+    try:
+        if args.lpf:
+            clocks = lpf_clocks(args.lpf)
+            if args.log:
+                idle = idle_clocks(args.log)
+                print(f"check: clocks without interior paths: {', '.join(sorted(idle)) or 'none'}")
+                clocks = [clock for clock in clocks if clock not in idle]
+        if args.stat:
+            check_stat(args.stat, errors)
+        if args.report:
+            check_report(args.report, errors, clocks)
+        if args.log:
+            check_log(args.log, errors)
+    except (OSError, ValueError) as error:
+        errors.append(str(error))
     for error in errors:
         print(f"check: ERROR {error}")
     print(f"check: {len(errors)} error(s)")

@@ -27,6 +27,6 @@ echo "pnr: nextpnr finished with status $status after $(( $(date +%s) - start ))
 
 # Judge every clock against its LPF frequency, hold too
 python3 "$flow/timing_report.py" "$out/report.json" --paths 3 || status=1
-python3 "$flow/check_report.py" --report "$out/report.json" --log "$out/pnr.log" || status=1
+python3 "$flow/check_report.py" --report "$out/report.json" --log "$out/pnr.log" --lpf "$lpf" || status=1
 
 exit $status

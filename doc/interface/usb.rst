@@ -40,7 +40,11 @@ All signals are in the ``usb`` domain except where the table says otherwise.
    * - ``usb_gpio``
      - in
      - 2
-     - bridge GPIO pins, shown in ``BRIDGE_STATUS``
+     - bridge GPIO pins, shown in ``BOARD_STATUS``
+   * - ``phy_int_n``
+     - in
+     - 1
+     - PHY interrupt pin, shown in ``BOARD_STATUS``
    * - ``domain_in_reset``, ``domain_stopped``
      - in
      - 5

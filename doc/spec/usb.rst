@@ -144,11 +144,11 @@ late answer is discarded. Only one access is outstanding at a time.
    * - Target
      - Addresses
      - Domain
-     - State in the top level
+     - Unit
    * - 1
      - 0x1000 to 0x1FFF
      - ``core``
-     - not yet connected, answers status 0x01
+     - engine
    * - 2
      - 0x2000 to 0x2FFF
      - ``core``
@@ -160,11 +160,11 @@ late answer is discarded. Only one access is outstanding at a time.
    * - 4
      - 0x4000 to 0x4FFF
      - ``tx``
-     - not yet connected, answers status 0x01
+     - MAC transmit
    * - 5
      - 0x5000 to 0x5FFF
      - ``rx``
-     - not yet connected, answers status 0x01
+     - MAC receive, link and MDIO
 
 .. list-table:: Host port registers
    :header-rows: 1
@@ -212,10 +212,10 @@ late answer is discarded. Only one access is outstanding at a time.
      - read
      - register accesses that timed out, saturating
    * - 0x028
-     - ``BRIDGE_STATUS``
+     - ``BOARD_STATUS``
      - read
-     - bits 17 and 16 the bridge GPIO pins, bits 15 to 0 the dropped partial
-       words
+     - bit 18 the PHY interrupt pin (low active), bits 17 and 16 the bridge
+       GPIO pins, bits 15 to 0 the dropped partial words
 
 An undecoded local address answers status 0x01. The bits of
 ``RESET_STATUS`` and ``CLOCK_STATUS`` pass through two-flop synchronizers, so
@@ -247,8 +247,8 @@ What was run
 of ``tb/models/fifo_bridge.py``, the bridge clock 0.02 % slow and the receive
 clock 0.05 % slow, and the host side of the bridge refusing or withholding words
 in 30 % of cycles. It checks echo, identity, version, a scratch write and
-read, the reset and clock status, every target (present, not connected and
-unmapped), a core reset with an access during it and one right after
+read, the reset and clock status, the engine, trace, SDRAM and MAC transmit
+targets, an address the engine does not decode, an unmapped target, a core reset with an access during it and one right after
 ``RESET_STATUS`` clears, the receive clock
 stopped for 15 us with accesses while it is stopped, a bad opcode and an
 offload outside the ring. It passes. With the bridge changed to ignore TXE_N,
