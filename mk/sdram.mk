@@ -25,6 +25,9 @@ sdram-cdc:
 	iverilog -g2005 -o $(SDRAM_OUT)/tb_cdc tb/sdram/tb_cdc.v $(SDRAM_CDC_RTL)
 	vvp -n $(SDRAM_OUT)/tb_cdc | tee $(SDRAM_OUT)/tb_cdc.log
 	@grep -q "^cdc: PASS" $(SDRAM_OUT)/tb_cdc.log
+	iverilog -g2005 -DBLOCK_RAM=1 -o $(SDRAM_OUT)/tb_cdc_block tb/sdram/tb_cdc.v $(SDRAM_CDC_RTL)
+	vvp -n $(SDRAM_OUT)/tb_cdc_block | tee $(SDRAM_OUT)/tb_cdc_block.log
+	@grep -q "^cdc: PASS" $(SDRAM_OUT)/tb_cdc_block.log
 
 sdram-tb:
 	@mkdir -p $(SDRAM_OUT)

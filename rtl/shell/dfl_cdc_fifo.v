@@ -4,7 +4,8 @@
 
 module dfl_cdc_fifo #(
     parameter WIDTH = 8,
-    parameter DEPTH = 16
+    parameter DEPTH = 16,
+    parameter BLOCK_RAM = 0
 ) (
     input  wire                   wr_clk,
     input  wire                   wr_rst_n,
@@ -32,7 +33,6 @@ module dfl_cdc_fifo #(
     reg  [ADDR_BITS:0]   rd_ptr;
     wire [ADDR_BITS:0]   wr_ptr_seen;
     wire [ADDR_BITS:0]   rd_ptr_seen;
-    reg  [WIDTH-1:0]     storage [0:DEPTH-1];
 
     // Reset both sides together
     dfl_cdc_pair u_pair (
@@ -68,10 +68,6 @@ module dfl_cdc_fifo #(
         end
     end
 
-    always @(posedge wr_clk) begin
-        if (wr_push)
-            storage[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
-    end
 
     // Read side, with valid registered from the next pointer
     reg                rd_valid_q;
@@ -82,7 +78,6 @@ module dfl_cdc_fifo #(
 
     assign rd_count = wr_ptr_seen - rd_ptr;
     assign rd_valid = rd_valid_q;
-    assign rd_data  = storage[rd_ptr[ADDR_BITS-1:0]];
 
     always @(posedge rd_clk or negedge rd_rst_all_n) begin
         if (!rd_rst_all_n) begin
@@ -94,6 +89,39 @@ module dfl_cdc_fifo #(
             rd_valid_q <= rd_up && (rd_pop ? data_after : data_now);
         end
     end
+
+    // Store in distributed RAM read without a register, or in block RAM read
+    // one cycle ahead at the next pointer, which gives the same first-word
+    // fall-through because a word is visible only cycles after it is written
+    wire [ADDR_BITS-1:0] rd_ptr_next = rd_pop ? rd_ptr_step[ADDR_BITS-1:0] : rd_ptr[ADDR_BITS-1:0];
+
+    generate
+        if (BLOCK_RAM != 0) begin : g_block
+            (* ram_style = "block" *) reg [WIDTH-1:0] storage [0:DEPTH-1];
+            reg [WIDTH-1:0] read_word;
+
+            always @(posedge wr_clk)
+                if (wr_push)
+                    storage[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
+
+            always @(posedge rd_clk)
+                read_word <= storage[rd_ptr_next];
+
+            assign rd_data = read_word;
+        end else begin : g_distributed
+            reg [WIDTH-1:0] storage [0:DEPTH-1];
+
+            always @(posedge wr_clk)
+                if (wr_push)
+                    storage[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
+
+            assign rd_data = storage[rd_ptr[ADDR_BITS-1:0]];
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire unused = &{1'b0, rd_ptr_next};
+            /* verilator lint_on UNUSEDSIGNAL */
+        end
+    endgenerate
 
     // Cross the pointers
     dfl_cdc_gray #(.WIDTH(ADDR_BITS + 1), .STAGES(3)) u_wr_ptr (

@@ -136,7 +136,7 @@ module dfl_spool #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Input ring write
-    dfl_spool_port #(.WRITES(1), .READS(0), .DEPTH(DEPTH)) u_in_wr (
+    dfl_spool_port #(.WRITES(1), .READS(0), .DEPTH(DEPTH), .BLOCK_RAM(1)) u_in_wr (
         .clk        (rx_clk),
         .rst_n      (rx_rst_n),
         .port_up    (in_wr_port_up),
@@ -204,7 +204,7 @@ module dfl_spool #(
     );
 
     // Trace write
-    dfl_spool_port #(.WRITES(1), .READS(0), .DEPTH(DEPTH)) u_trace_wr (
+    dfl_spool_port #(.WRITES(1), .READS(0), .DEPTH(DEPTH), .BLOCK_RAM(1)) u_trace_wr (
         .clk        (mem_clk),
         .rst_n      (mem_rst_n),
         .port_up    (trace_wr_port_up),
@@ -238,7 +238,7 @@ module dfl_spool #(
     );
 
     // Input ring read
-    dfl_spool_port #(.WRITES(0), .READS(1), .DEPTH(DEPTH)) u_in_rd (
+    dfl_spool_port #(.WRITES(0), .READS(1), .DEPTH(DEPTH), .BLOCK_RAM(1)) u_in_rd (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
         .port_up    (in_rd_port_up),
@@ -272,7 +272,7 @@ module dfl_spool #(
     );
 
     // Output slot write
-    dfl_spool_port #(.WRITES(1), .READS(0), .DEPTH(DEPTH)) u_out_wr (
+    dfl_spool_port #(.WRITES(1), .READS(0), .DEPTH(DEPTH), .BLOCK_RAM(1)) u_out_wr (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
         .port_up    (out_wr_port_up),

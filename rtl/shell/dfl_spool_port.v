@@ -5,7 +5,8 @@
 module dfl_spool_port #(
     parameter WRITES = 1,
     parameter READS  = 1,
-    parameter DEPTH  = 16
+    parameter DEPTH  = 16,
+    parameter BLOCK_RAM = 0
 ) (
     input  wire                     clk,
     input  wire                     rst_n,
@@ -97,7 +98,7 @@ module dfl_spool_port #(
             wire        mem_rst_all_n;
             wire        rst_all_n;
 
-            dfl_cdc_fifo #(.WIDTH(72), .DEPTH(DEPTH)) u_data (
+            dfl_cdc_fifo #(.WIDTH(72), .DEPTH(DEPTH), .BLOCK_RAM(BLOCK_RAM)) u_data (
                 .wr_clk   (clk),
                 .wr_rst_n (rst_n),
                 .wr_up    (data_up),
@@ -180,7 +181,7 @@ module dfl_spool_port #(
             wire                  read_ready;
             wire [COUNT_BITS-1:0] read_seen;
 
-            dfl_cdc_fifo #(.WIDTH(64), .DEPTH(DEPTH)) u_read (
+            dfl_cdc_fifo #(.WIDTH(64), .DEPTH(DEPTH), .BLOCK_RAM(BLOCK_RAM)) u_read (
                 .wr_clk   (mem_clk),
                 .wr_rst_n (mem_rst_n),
                 .wr_up    (read_mem_up),

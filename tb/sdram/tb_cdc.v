@@ -26,7 +26,11 @@ module tb_cdc;
     always #3.7 wr_clk = ~wr_clk;
     always #5.1 rd_clk = ~rd_clk;
 
-    dfl_cdc_fifo #(.WIDTH(16), .DEPTH(16)) dut (
+`ifndef BLOCK_RAM
+`define BLOCK_RAM 0
+`endif
+
+    dfl_cdc_fifo #(.WIDTH(16), .DEPTH(16), .BLOCK_RAM(`BLOCK_RAM)) dut (
         .wr_clk (wr_clk), .wr_rst_n (wr_rst_n), .wr_up (wr_up),
         .wr_valid (wr_valid), .wr_ready (wr_ready), .wr_data (wr_data), .wr_count (wr_count),
         .rd_clk (rd_clk), .rd_rst_n (rd_rst_n), .rd_up (rd_up),
