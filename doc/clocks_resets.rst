@@ -81,9 +81,9 @@ output divides the VCO, and one CPHASE step is one VCO period (2 ns):
      - 0
    * - CLKOS
      - 4
-     - ``SDRAM_CPHASE``, 5 by default
+     - 5, with FPHASE 4
      - 125 MHz
-     - 4 ns (180 degrees) by default
+     - 5 ns (225 degrees)
    * - CLKOS2
      - 4
      - 4
@@ -95,10 +95,11 @@ output divides the VCO, and one CPHASE step is one VCO period (2 ns):
      - 50 MHz
      - 0
 
-The SDRAM clock shift belongs to the SDRAM read-capture budget and is set
-through the ``SDRAM_CPHASE`` and ``SDRAM_FPHASE`` parameters of ``dfl_pll``
-(FPHASE steps are one eighth of a VCO period, 0.25 ns). The default of 180
-degrees stands until the SDRAM document states the shift it needs.
+The SDRAM clock shift comes from the read-capture budget of the SDRAM
+specification, which puts it in the middle of the read window. It is set
+through the ``SDRAM_CPHASE`` and ``SDRAM_FPHASE`` parameters of ``dfl_pll``.
+An FPHASE step is one eighth of a VCO period (0.25 ns), so CPHASE 5 and FPHASE
+4 give 2 VCO periods plus 4 steps, or 5.0 ns.
 
 Crossings
 ~~~~~~~~~
