@@ -171,7 +171,7 @@ module dfl_lane #(
     wire [16:0]  sel_front;
     wire         sel_extending;
     wire [16:0]  sel_origin;
-    wire [6:0]   sel_done;
+    wire         sel_interleave;
     wire [79:0]  sel_first_even;
     wire [79:0]  sel_first_odd;
     wire [15:0]  sel_rotate;
@@ -204,7 +204,7 @@ module dfl_lane #(
         .push(push), .push_valid(push_valid), .push_offset(push_offset), .push_even(push_even),
         .push_words(push_words), .queue_space(queue_space),
         .sel_front(sel_front), .sel_extending(sel_extending), .sel_origin(sel_origin),
-        .sel_done(sel_done), .sel_first_even(sel_first_even), .sel_first_odd(sel_first_odd),
+        .sel_interleave(sel_interleave), .sel_first_even(sel_first_even), .sel_first_odd(sel_first_odd),
         .sel_rotate(sel_rotate), .sel_parity(sel_parity), .sel_words(sel_words), .sel_cap(sel_cap),
         .sel_need(sel_need), .sel_first_ready(sel_first_ready),
         .write_slot(write_slot), .look_busy(look_req), .words_done(words_done), .token_ok(token_ok),
@@ -242,7 +242,8 @@ module dfl_lane #(
         .op_cur(op_cur), .op_word2(op_word2), .op_cur_rotate(op_cur_rotate), .op_cur_tag(op_cur_tag),
         .even_data(even_data), .odd_data(odd_data), .look_data(buffer_rdata),
         .sel_word(select_word), .sel_front(sel_front), .sel_extending(sel_extending),
-        .sel_origin(sel_origin), .sel_done(sel_done), .sel_first_even(sel_first_even),
+        .sel_origin(sel_origin), .sel_interleave(sel_interleave),
+        .sel_first_even(sel_first_even),
         .sel_first_odd(sel_first_odd), .sel_rotate(sel_rotate), .sel_parity(sel_parity),
         .sel_words(sel_words), .sel_cap(sel_cap), .sel_need(sel_need),
         .sel_first_ready(sel_first_ready), .words_done(words_done),

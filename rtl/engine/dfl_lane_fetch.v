@@ -1,8 +1,6 @@
 // Match lane candidate queue and issue stage
 
-module dfl_lane_fetch #(
-    parameter BURST_AFTER = 2
-) (
+module dfl_lane_fetch (
     input  wire          clk,
     input  wire          rst_n,
 
@@ -20,7 +18,7 @@ module dfl_lane_fetch #(
     input  wire [16:0]   sel_front,
     input  wire          sel_extending,
     input  wire [16:0]   sel_origin,
-    input  wire [6:0]    sel_done,
+    input  wire          sel_interleave,
     input  wire [79:0]   sel_first_even,
     input  wire [79:0]   sel_first_odd,
     input  wire [15:0]   sel_rotate,
@@ -114,7 +112,7 @@ module dfl_lane_fetch #(
     wire        step_started = (ext_issued != 7'd0);
     wire [9:0]  left = step_started ? ext_left : {1'b0, sel_cap} - 10'd4;
     wire [14:0] need = step_started ? ext_need : sel_need;
-    wire        interleave = (sel_done < BURST_AFTER);
+    wire        interleave = sel_interleave;
 
     // The selector shows a window four cycles after its issue, so the windows
     // it has not shown are exactly those in recent_ext, never more than three.

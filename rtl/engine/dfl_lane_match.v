@@ -1,6 +1,8 @@
 // Match lane compare, tournament and selector
 
-module dfl_lane_match (
+module dfl_lane_match #(
+    parameter BURST_AFTER = 2
+) (
     input  wire          clk,
     input  wire          rst_n,
 
@@ -32,7 +34,7 @@ module dfl_lane_match (
     output reg  [16:0]   sel_front,
     output reg           sel_extending,
     output reg  [16:0]   sel_origin,
-    output reg  [6:0]    sel_done,
+    output reg           sel_interleave,
     output reg  [79:0]   sel_first_even,
     output reg  [79:0]   sel_first_odd,
     output reg  [15:0]   sel_rotate,
@@ -52,6 +54,7 @@ module dfl_lane_match (
 );
 
     reg [16:0] sel_next;
+    reg [6:0]  sel_done;
     reg [16:0] length;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -242,6 +245,7 @@ module dfl_lane_match (
             sel_extending <= 1'b0;
             sel_origin <= 17'd0;
             sel_done <= 7'd0;
+            sel_interleave <= 1'b1;
             eob_sent <= 1'b1;
             decide <= 1'b0;
             decide_kind <= 2'd0;
@@ -254,6 +258,7 @@ module dfl_lane_match (
             sel_front <= 17'd0;
             sel_extending <= 1'b0;
             sel_done <= 7'd0;
+            sel_interleave <= 1'b1;
             eob_sent <= 1'b0;
             decide <= 1'b0;
         end else begin
@@ -266,6 +271,7 @@ module dfl_lane_match (
                     sel_origin <= f3_pos;
                     sel_front <= f3_pos + 17'd4;
                     sel_done <= 7'd0;
+                    sel_interleave <= 1'b1;
                     ext_alive <= full;
                 end else if (best >= 3'd3) begin
                     decide <= 1'b1;
@@ -283,6 +289,7 @@ module dfl_lane_match (
             end else if (ext_turn) begin
                 if (grows) begin
                     sel_done <= f3_step;
+                    sel_interleave <= (f3_step < BURST_AFTER);
                     sel_front <= sel_front + 17'd4;
                     ext_alive <= ext_alive & full;
                 end else begin
