@@ -129,13 +129,14 @@ class RegisterPort:
 class Board:
     """Clocks, reset pin, PHY and FIFO-bridge models, and register access"""
 
-    def __init__(self, dut, ref_ppm=20.0, usb_ppm=-60.0, rx_ppm=45.0):
+    def __init__(self, dut, ref_ppm=20.0, usb_ppm=-60.0, rx_ppm=45.0, rx_wander_ppm=0.02):
         self.dut = dut
         self.log = dut._log
         self.netlist = os.environ.get("TOP_TB_NETLIST") == "1"
         self.ref_ppm = ref_ppm
         self.usb_ppm = usb_ppm
         self.rx_ppm = rx_ppm
+        self.rx_wander_ppm = rx_wander_ppm
         self.phy = None
         self.bridge = None
         self.host = None
@@ -162,15 +163,16 @@ class Board:
         self.registers = RegisterPort(self.bridge, dut.usb_clk, self.log)
         if phy:
             from phy import PhyModel
-            self.phy = PhyModel(dut, period_ns=period_fs(RX_PERIOD_NS, self.rx_ppm) / 1e6)
+            self.phy = PhyModel(dut, period_ns=RX_PERIOD_NS, drift_ppm=self.rx_wander_ppm)
+            self.phy.set_ppm(self.rx_ppm)
             await self.phy.start()
         else:
             dut.rgmii_rxd.value = 0
             dut.rgmii_rx_ctl.value = 0
             Clock(dut.rgmii_rxc, period_fs(RX_PERIOD_NS, self.rx_ppm), "fs").start()
 
-        self.log.info("board: ref %+.0f ppm, usb %+.0f ppm, rx %+.0f ppm",
-                      self.ref_ppm, self.usb_ppm, self.rx_ppm)
+        self.log.info("board: ref %+.0f ppm, usb %+.0f ppm, rx %+.0f ppm wandering by up to %.2f ppm a cycle",
+                      self.ref_ppm, self.usb_ppm, self.rx_ppm, self.rx_wander_ppm)
         await Timer(2, "us")
         dut.reset_n.value = 1
         await self.wait_registers()

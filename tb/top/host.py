@@ -196,6 +196,14 @@ class Host:
                 self.log.info("host: %d checked, %d outstanding", last, self.pending())
             await Timer(poll_us, "us")
 
+    async def wait_checked(self, count, limit_us):
+        """Wait until count blocks have been checked"""
+        deadline = get_sim_time("us") + limit_us
+        while len(self.checked) < count:
+            if get_sim_time("us") > deadline:
+                raise CheckFailure(f"{len(self.checked)} of {count} blocks checked after {limit_us} us")
+            await Timer(2, "us")
+
     async def wait_frame(self, kind, limit_us, after_ns=None, match=None):
         """Wait for a received frame of the given type, return its header"""
         start = get_sim_time("ns") if after_ns is None else after_ns

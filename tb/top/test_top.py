@@ -8,7 +8,7 @@ from board import DOMAINS, STATUS_IN_RESET, Board, RESET_STATUS
 from host import CheckFailure, fr
 from model import case_blocks, compress
 
-LIMIT_MS = 20
+LIMIT_MS = 10
 
 
 def basic_blocks():
@@ -231,8 +231,7 @@ async def domain_reset_midtraffic(dut, domain):
     board = await Board(dut).start()
     host = board.host
     host.submit_all(basic_blocks() + case_blocks("ci_mix_4k.bin"))
-    while len(host.checked) < 3:
-        await Timer(2, "us")
+    await host.wait_checked(3, limit_us=1500)
 
     # Reset while blocks are in every stage, then access the domain at once
     await board.reset_domain(domain)
@@ -287,8 +286,7 @@ async def core_reset_register_access(dut):
     board = await Board(dut).start()
     host = board.host
     host.submit_all(basic_blocks())
-    while len(host.checked) < 2:
-        await Timer(2, "us")
+    await host.wait_checked(2, limit_us=1500)
 
     # The reset register must answer while core goes down
     await board.reset_domain("core")
