@@ -90,24 +90,28 @@ module dfl_cdc_fifo #(
         end
     end
 
-    // Store in distributed RAM read without a register, or in block RAM read
-    // one cycle ahead at the next pointer, which gives the same first-word
-    // fall-through because a word is visible only cycles after it is written
+    // Store in distributed RAM read without a register, or in block RAM with
+    // its output register. The block RAM is read at the next pointer, so the
+    // word popped in one cycle appears on rd_data in the next. A word is
+    // visible only cycles after it is written, so the read never races it.
     wire [ADDR_BITS-1:0] rd_ptr_next = rd_pop ? rd_ptr_step[ADDR_BITS-1:0] : rd_ptr[ADDR_BITS-1:0];
 
     generate
         if (BLOCK_RAM != 0) begin : g_block
             (* ram_style = "block" *) reg [WIDTH-1:0] storage [0:DEPTH-1];
             reg [WIDTH-1:0] read_word;
+            reg [WIDTH-1:0] read_word_q;
 
             always @(posedge wr_clk)
                 if (wr_push)
                     storage[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
 
-            always @(posedge rd_clk)
-                read_word <= storage[rd_ptr_next];
+            always @(posedge rd_clk) begin
+                read_word   <= storage[rd_ptr_next];
+                read_word_q <= read_word;
+            end
 
-            assign rd_data = read_word;
+            assign rd_data = read_word_q;
         end else begin : g_distributed
             reg [WIDTH-1:0] storage [0:DEPTH-1];
 

@@ -21,6 +21,7 @@ module dfl_sdram_ctrl #(
     // Write beats from the granted port
     output wire        wd_pop,
     output wire [2:0]  wd_port,
+    output wire [2:0]  data_port,
     input  wire [63:0] wd_data,
     input  wire [7:0]  wd_mask,
     input  wire        wd_drop,
@@ -77,7 +78,7 @@ module dfl_sdram_ctrl #(
     // memory has released DQ before the pins drive it
     localparam [3:0] READ_TO_WRITE = 4'd12;
 
-    localparam READ_DELAY = 3 + CAPTURE_DELAY;
+    localparam READ_DELAY = 4 + CAPTURE_DELAY;
 
     localparam [2:0] S_POWER     = 3'd0;
     localparam [2:0] S_PRECHARGE = 3'd1;
@@ -134,10 +135,16 @@ module dfl_sdram_ctrl #(
     reg        refresh_due;
     reg        refresh_late_q;
 
-    // Command stage ahead of the pins
+    // Command stages ahead of the pins
     reg [3:0]  command_q;
     reg [12:0] address_q;
     reg [1:0]  bank_q;
+    reg [3:0]  command_late;
+    reg [12:0] address_late;
+    reg [1:0]  bank_late;
+    reg        wd_take;
+    reg        drop_q;
+    reg [2:0]  take_port;
 
     // Beat sequencing
     reg [3:0]  write_beats;
@@ -146,8 +153,8 @@ module dfl_sdram_ctrl #(
     reg [READ_DELAY-1:0] read_launch;
     reg [2:0]  read_launch_port [0:READ_DELAY-1];
     reg [3:0]  read_beats;
-    reg [1:0]  ack_delay;
-    reg [2:0]  ack_port_q [0:1];
+    reg [2:0]  ack_delay;
+    reg [2:0]  ack_port_q [0:2];
 
     // Map the burst address with the ring bits folded into the bank
     wire [1:0]  addr_bank   = req_addr[7:6] ^ req_addr[20:19];
@@ -177,8 +184,9 @@ module dfl_sdram_ctrl #(
     assign refresh_late   = refresh_late_q;
 
     // Pop the write beats of the burst being issued
-    assign wd_pop  = write_busy;
-    assign wd_port = write_port;
+    assign wd_pop   = write_busy;
+    assign wd_port  = write_port;
+    assign data_port = take_port;
 
     // Sequence power-up, restart and refresh
     always @(posedge clk or negedge rst_n) begin
@@ -391,9 +399,12 @@ module dfl_sdram_ctrl #(
     // Drive the command, address and write data
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            command_q   <= CMD_DESELECT;
-            address_q   <= 13'd0;
-            bank_q      <= 2'd0;
+            command_q    <= CMD_DESELECT;
+            address_q    <= 13'd0;
+            bank_q       <= 2'd0;
+            command_late <= CMD_DESELECT;
+            address_late <= 13'd0;
+            bank_late    <= 2'd0;
             pin_command <= CMD_DESELECT;
             pin_addr    <= 13'd0;
             pin_bank    <= 2'd0;
@@ -401,14 +412,18 @@ module dfl_sdram_ctrl #(
             pin_dq      <= 64'd0;
             pin_dq_oe   <= 1'b0;
         end else begin
-            // Hold the command one more cycle so that it meets the beats,
-            // which are popped one cycle after the decision
-            pin_command <= command_q;
-            pin_addr    <= address_q;
-            pin_bank    <= bank_q;
-            pin_dq_oe   <= wd_pop;
-            pin_dqm     <= wd_pop ? (wd_drop ? 8'hFF : ~wd_mask) : {8{state != S_RUN}};
-            if (wd_pop)
+            // Hold the command two more cycles so that it meets its beats,
+            // which are popped one cycle after the decision and leave the
+            // block RAM one cycle after the pop
+            command_late <= command_q;
+            address_late <= address_q;
+            bank_late    <= bank_q;
+            pin_command  <= command_late;
+            pin_addr     <= address_late;
+            pin_bank     <= bank_late;
+            pin_dq_oe    <= wd_take;
+            pin_dqm      <= wd_take ? (drop_q ? 8'hFF : ~wd_mask) : {8{state != S_RUN}};
+            if (wd_take)
                 pin_dq <= wd_data;
 
             command_q <= CMD_NOP;
@@ -458,17 +473,21 @@ module dfl_sdram_ctrl #(
     end
 
     // Count the write beats and acknowledge after the last one is on the pins
-    assign ack_valid = ack_delay[1];
-    assign ack_port  = ack_port_q[1];
+    assign ack_valid = ack_delay[2];
+    assign ack_port  = ack_port_q[2];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_beats   <= 4'd0;
             write_busy    <= 1'b0;
             write_port    <= 3'd0;
-            ack_delay     <= 2'd0;
+            wd_take       <= 1'b0;
+            drop_q        <= 1'b0;
+            take_port     <= 3'd0;
+            ack_delay     <= 3'd0;
             ack_port_q[0] <= 3'd0;
             ack_port_q[1] <= 3'd0;
+            ack_port_q[2] <= 3'd0;
         end else begin
             if (issue_write) begin
                 write_beats <= BURST;
@@ -478,10 +497,15 @@ module dfl_sdram_ctrl #(
                 write_beats <= write_beats - 1'b1;
                 write_busy  <= write_beats != 4'd1;
             end
+            wd_take       <= write_busy;
+            drop_q        <= wd_drop;
+            take_port     <= write_port;
             ack_delay[0]  <= write_beats == 4'd1;
             ack_port_q[0] <= write_port;
             ack_delay[1]  <= ack_delay[0];
             ack_port_q[1] <= ack_port_q[0];
+            ack_delay[2]  <= ack_delay[1];
+            ack_port_q[2] <= ack_port_q[1];
         end
     end
 

@@ -210,7 +210,16 @@ module dfl_sdram_regs #(
     // Run one burst for a word access
     assign access_addr = word_addr[23:3];
     assign beat_data   = word;
-    assign beat_mask   = beat_index == word_addr[2:0] ? 8'hFF : 8'h00;
+    reg [7:0] beat_mask_q;
+
+    // Present each beat's mask one cycle after its pop, as the block RAM ports do
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            beat_mask_q <= 8'd0;
+        else
+            beat_mask_q <= (beat_pop && beat_index == word_addr[2:0]) ? 8'hFF : 8'h00;
+
+    assign beat_mask   = beat_mask_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

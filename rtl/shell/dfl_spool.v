@@ -114,6 +114,7 @@ module dfl_spool #(
     wire [20:0] req_addr;
     wire [2:0]  req_port;
     wire        wd_pop;
+    wire [2:0]  data_port;
     wire        wd_drop;
     wire [2:0]  wd_port;
     wire        rd_push;
@@ -238,7 +239,7 @@ module dfl_spool #(
     );
 
     // Input ring read
-    dfl_spool_port #(.WRITES(0), .READS(1), .DEPTH(DEPTH), .BLOCK_RAM(1)) u_in_rd (
+    dfl_spool_port #(.WRITES(0), .READS(1), .DEPTH(DEPTH)) u_in_rd (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
         .port_up    (in_rd_port_up),
@@ -404,7 +405,7 @@ module dfl_spool #(
         .lost       (lost)
     );
 
-    // Select the beat of the popping port as an AND-OR of all ports
+    // Select the beat popped one cycle before as an AND-OR of all ports
     reg [63:0] wd_data;
     reg [7:0]  wd_mask;
     integer    p;
@@ -413,8 +414,8 @@ module dfl_spool #(
         wd_data = 64'd0;
         wd_mask = 8'd0;
         for (p = 0; p < PORTS; p = p + 1) begin
-            wd_data = wd_data | (beat_data[p*64 +: 64] & {64{wd_port == p[2:0]}});
-            wd_mask = wd_mask | (beat_mask[p*8 +: 8] & {8{wd_port == p[2:0]}});
+            wd_data = wd_data | (beat_data[p*64 +: 64] & {64{data_port == p[2:0]}});
+            wd_mask = wd_mask | (beat_mask[p*8 +: 8] & {8{data_port == p[2:0]}});
         end
     end
 
@@ -433,6 +434,7 @@ module dfl_spool #(
         .req_port       (req_port),
         .wd_pop         (wd_pop),
         .wd_port        (wd_port),
+        .data_port      (data_port),
         .wd_data        (wd_data),
         .wd_mask        (wd_mask),
         .wd_drop        (wd_drop),

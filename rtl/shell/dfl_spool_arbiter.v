@@ -137,7 +137,7 @@ module dfl_spool_arbiter #(
     // Grant into the offer register once the controller has taken the last
     // one. The choice is two cycles old, so its port may have been reset
     // since; such a burst still runs, with its beats masked (beat_drop).
-    wire grant = !req_valid && cooldown == 2'd0 && choice_q != 0;
+    reg  grant;
 
     assign head_pop = grant ? choice_q : {PORTS{1'b0}};
     assign granted  = head_pop;
@@ -161,6 +161,7 @@ module dfl_spool_arbiter #(
         if (!rst_n) begin
             eligible_q  <= {PORTS{1'b0}};
             choice_q    <= {PORTS{1'b0}};
+            grant       <= 1'b0;
             last        <= {PORTS{1'b0}};
             last_write  <= 1'b0;
             batch_left  <= 2'd0;
@@ -175,6 +176,10 @@ module dfl_spool_arbiter #(
         end else begin
             eligible_q <= eligible;
             choice_q   <= choice;
+
+            // Decide the grant of the next cycle, when the offer register
+            // will be empty and the spacing will have run out
+            grant <= !grant && cooldown <= 2'd1 && !(req_valid && !req_ready) && choice != 0;
             if (cooldown != 2'd0)
                 cooldown <= cooldown - 1'b1;
             if (req_valid && req_ready)

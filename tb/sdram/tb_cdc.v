@@ -2,6 +2,10 @@
 
 `timescale 1ns / 1ps
 
+`ifndef BLOCK_RAM
+`define BLOCK_RAM 0
+`endif
+
 module tb_cdc;
 
     reg         wr_clk = 0;
@@ -26,10 +30,6 @@ module tb_cdc;
     always #3.7 wr_clk = ~wr_clk;
     always #5.1 rd_clk = ~rd_clk;
 
-`ifndef BLOCK_RAM
-`define BLOCK_RAM 0
-`endif
-
     dfl_cdc_fifo #(.WIDTH(16), .DEPTH(16), .BLOCK_RAM(`BLOCK_RAM)) dut (
         .wr_clk (wr_clk), .wr_rst_n (wr_rst_n), .wr_up (wr_up),
         .wr_valid (wr_valid), .wr_ready (wr_ready), .wr_data (wr_data), .wr_count (wr_count),
@@ -52,10 +52,22 @@ module tb_cdc;
     end
 
     // Check order and never ready while either side is in reset
+    // With block RAM a word shows on rd_data in the cycle after its pop
+    reg         check_late = 0;
+    reg  [15:0] late_expect = 0;
+
     always @(posedge rd_clk) begin
         rd_ready <= $random(seed) & 1;
+        check_late <= 1'b0;
+        if (check_late && rd_data !== late_expect) begin
+            $display("cdc: FAIL read %0d, expected %0d", rd_data, late_expect);
+            errors = errors + 1;
+        end
         if (rd_valid && rd_ready) begin
-            if (rd_data !== expect_data) begin
+            if (`BLOCK_RAM) begin
+                check_late <= 1'b1;
+                late_expect <= expect_data;
+            end else if (rd_data !== expect_data) begin
                 $display("cdc: FAIL read %0d, expected %0d", rd_data, expect_data);
                 errors = errors + 1;
             end
