@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import json
 import random
 import re
 import shutil
@@ -187,6 +188,22 @@ def run(rtl, table, build_root, dflc, only):
     rows = [row for row in read_table(table) if not only or row["id"] in only]
     if not rows:
         raise SystemExit("faults: the fault table is empty, draw rows first")
+
+    # Judge each fault only by runs that pass on the unchanged RTL
+    baseline = build_root / "faults" / "baseline"
+    if baseline.exists():
+        shutil.rmtree(baseline)
+    shutil.copytree(rtl, baseline / "rtl")
+    for kind in sorted({kind_of(row) for row in rows}):
+        log(f"faults: {kind} plan on the unchanged RTL")
+        outcome_file = baseline / f"{kind}.json"
+        detect(baseline, kind, dflc, outcomes=outcome_file)
+        outcomes = json.loads(outcome_file.read_text()) if outcome_file.exists() else {}
+        passing = sum(outcomes.values())
+        log(f"    {passing} of {len(outcomes)} runs pass; a fault is judged by these")
+        if not passing:
+            raise SystemExit(f"faults: no run of the {kind} plan passes on the unchanged RTL, so no fault can be judged")
+
     caught = missed = 0
     results = []
     for row in rows:
@@ -198,8 +215,7 @@ def run(rtl, table, build_root, dflc, only):
             log(f"    not planted: {reason}")
             results.append((row, "not planted", reason))
             continue
-        kind = "encoder" if "lane" not in Path(row["file"]).name else "lane"
-        outcome, detail = detect(work, kind, dflc)
+        outcome, detail = detect(work, kind_of(row), dflc, passing=baseline / f"{kind_of(row)}.json")
         log(f"    {outcome}: {detail}")
         results.append((row, outcome, detail))
         if outcome == "missed":
@@ -216,8 +232,12 @@ def run(rtl, table, build_root, dflc, only):
         raise SystemExit(1)
 
 
-def detect(work, kind, dflc):
-    """Build the faulty copy and run the fault plan until the first failure."""
+def kind_of(row):
+    return "lane" if "lane" in Path(row["file"]).name else "encoder"
+
+
+def detect(work, kind, dflc, passing=None, outcomes=None):
+    """Build a copy and run the fault plan, until the first failure unless outcomes are wanted."""
     runner = [sys.executable, str(ROOT / "tb" / "unit" / "run_unit.py")]
     names = {"lane": ["lane", "lane_epoch2"], "encoder": ["encoder"]}[kind]
     for name in names:
@@ -227,8 +247,10 @@ def detect(work, kind, dflc):
                                capture_output=True, text=True)
         if build.returncode != 0:
             return "no build", "the faulty copy does not build"
+    options = ["--passing", str(passing)] if passing else []
+    options += ["--outcomes", str(outcomes), "--keep-going"] if outcomes else []
     plan = subprocess.run(runner + ["faults", "--build", str(work), "--dflc", str(dflc), "--views", "asic",
-                                    "--kind", kind], capture_output=True, text=True)
+                                    "--kind", kind] + options, capture_output=True, text=True)
     failures = [line.strip() for line in plan.stdout.splitlines() if line.strip().startswith("FAIL")]
     if plan.returncode != 0 and failures:
         return "caught", failures[0][len("FAIL "):]

@@ -3,7 +3,7 @@
 
 import argparse
 import hashlib
-import os
+import json
 import re
 import subprocess
 import sys
@@ -328,8 +328,8 @@ def plan_runs(plan, views, work_root, kind="lane", seed=1):
                 for view in views for case in rate_cases]
 
     if plan == "faults":
-        cases = [case for case, group in manifest if group in ("ci", "edge")]
-        runs = [(f"asic_{kind}", kind, case, 1, STRESS, False) for case in cases]
+        cases = [case for case, _group in manifest]
+        runs = [(f"asic_{kind}", kind, case, seed, STRESS, False) for seed in (1, 2, 3) for case in cases]
         multi_block = [case for case in cases if len(case.load()) >= 3 * case.block and case.block >= 64]
         runs += [(f"asic_{kind}", kind, case, 2, dict(STRESS, reset_every=2, mid_every=3), False)
                  for case in multi_block]
@@ -383,11 +383,18 @@ def plan_runs(plan, views, work_root, kind="lane", seed=1):
     return runs
 
 
-def execute(runs, build_root, dflc, work_root, stop_first=False):
+def run_key(build_name, case, seed, settings):
+    return f"{build_name.split('_', 1)[1]} {case.label} {case.block} {seed} {sorted(settings.items())}"
+
+
+def execute(runs, build_root, dflc, work_root, stop_first=False, outcomes=None):
     """Run every entry, print one result line each and return the results and the failure count."""
     results = []
     failures = []
     for number, (build_name, kind, case, seed, settings, rate) in enumerate(runs, 1):
+        key = run_key(build_name, case, seed, settings)
+        if outcomes is not None:
+            outcomes[key] = False
         options = " ".join(f"{key} {value}" for key, value in settings.items() if key != "timeout")
         title = f"[{number}/{len(runs)}] {build_name} {case.label} block {case.block} seed {seed}"
         log(f"{title} {options}".rstrip())
@@ -404,6 +411,8 @@ def execute(runs, build_root, dflc, work_root, stop_first=False):
                 if result["rate"] < RATE_TARGET:
                     raise CheckError(f"{result['rate']:.4f} bytes per cycle is below {RATE_TARGET}")
             log(f"    pass ({note}, {result['seconds']:.1f} s)")
+            if outcomes is not None:
+                outcomes[key] = True
         except (CheckError, OSError) as error:
             log(f"    FAIL {error}")
             failures.append(f"{title}: {error}")
@@ -437,6 +446,9 @@ def main():
         plan_parser.add_argument("--kind", choices=["lane", "encoder"], default="lane")
         plan_parser.add_argument("--record", help="write the rate table here")
         plan_parser.add_argument("--seed", type=int, default=1, help="seed of the rate runs")
+        plan_parser.add_argument("--outcomes", help="write the outcome of each run to this JSON file")
+        plan_parser.add_argument("--passing", help="run only what passed in this outcome file")
+        plan_parser.add_argument("--keep-going", action="store_true", help="do not stop a fault plan at a failure")
 
     arguments = parser.parse_args()
     try:
@@ -446,8 +458,16 @@ def main():
             return
         build_root = Path(arguments.build)
         runs = plan_runs(arguments.command, arguments.views.split(","), build_root, arguments.kind, arguments.seed)
+        if arguments.passing:
+            passing = json.loads(Path(arguments.passing).read_text())
+            runs = [run for run in runs if passing.get(run_key(run[0], run[2], run[3], run[4]))]
+            log(f"plan: {len(runs)} runs that pass on the unchanged RTL")
+        outcomes = {}
         results, failed = execute(runs, build_root, Path(arguments.dflc), build_root / arguments.command,
-                                  stop_first=arguments.command == "faults")
+                                  stop_first=arguments.command == "faults" and not arguments.keep_going,
+                                  outcomes=outcomes)
+        if arguments.outcomes:
+            Path(arguments.outcomes).write_text(json.dumps(outcomes, indent=1))
     except CheckError as error:
         log(f"error: {error}")
         log("0 passed, 1 failed")
