@@ -5,6 +5,7 @@ MAC_RTL := $(sort $(wildcard rtl/shell/dfl_mac*.v rtl/shell/dfl_rgmii*.v rtl/she
 MAC_CDC_RTL := rtl/shell/dfl_cdc_sync.v rtl/shell/dfl_cdc_pair.v rtl/shell/dfl_cdc_gray.v \
 	rtl/shell/dfl_cdc_handshake.v rtl/shell/dfl_cdc_pulse.v
 MAC_FREQ ?= 167
+MAC_CORE_FREQ ?= 67
 MAC_SEED ?= 1
 MAC_OUT := $(BUILD)/mac
 
@@ -31,8 +32,12 @@ MAC_OOC_RTL := $(filter-out rtl/shell/dfl_mac_top.v rtl/shell/dfl_rgmii_pins.v r
 
 $(eval $(call stamp,mac-ooc,$(MAC_OOC_RTL) flow/ooc.sh,$(MAC_FREQ) $(MAC_SEED)))
 
+# ooc.sh judges every clock at one frequency, and core needs only 67 MHz, so
+# its verdict is replaced by the check below; a run that writes no report
+# still fails there
 $(MAC_OUT)/ooc/report.json: $(BUILD)/stamps/mac-ooc.sha
-	flow/ooc.sh dfl_mac_core $(@D) $(MAC_FREQ) $(MAC_SEED) $(MAC_OOC_RTL)
+	rm -f $@
+	-flow/ooc.sh dfl_mac_core $(@D) $(MAC_FREQ) $(MAC_SEED) $(MAC_OOC_RTL)
 
 mac-ooc: $(MAC_OUT)/ooc/report.json
-	python3 flow/timing_report.py $< --target $(MAC_FREQ) --paths 3
+	python3 flow/timing_report.py $< --target $(MAC_FREQ) --target clk_core=$(MAC_CORE_FREQ) --paths 3

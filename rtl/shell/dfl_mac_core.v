@@ -524,7 +524,16 @@ module dfl_mac_core #(
     wire        mdio_link;
     wire        mdio_link_valid;
 
-    assign mdio_down_tx = poll_enable && mdio_link_valid && !mdio_link;
+    reg mdio_down_q;
+
+    always @(posedge clk_mem125 or negedge tx_rst_n) begin
+        if (!tx_rst_n)
+            mdio_down_q <= 1'b0;
+        else
+            mdio_down_q <= poll_enable && mdio_link_valid && !mdio_link;
+    end
+
+    assign mdio_down_tx = mdio_down_q;
 
     dfl_mdio u_mdio (
         .clk              (clk_mem125),

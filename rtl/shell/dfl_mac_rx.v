@@ -171,31 +171,67 @@ module dfl_mac_rx #(
     wire        ours = (dest_device || dest_broadcast) && ether_ok;
     wire        is_input = ours && h_type == 8'h01;
     wire        is_ack = ours && h_type == 8'h05;
-    wire        is_current = is_input && h_stream == stream && state == RUN && port_up;
     // A block's offsets follow from its first frame, so the offset is in
     // range whenever the order check passes
-    wire        length_fits = h_length != 32'd0 && h_length <= 32'd65536;
-    wire [16:0] remaining = h_length[16:0] - h_offset[16:0];
-    wire [16:0] payload_expected = remaining > PAYLOAD_MAX ? PAYLOAD_MAX : remaining;
+    reg         stream_match;
+    reg         length_fits;
+    reg  [16:0] remaining;
+    reg         order_ok;
+    reg         sequence_ok;
+    reg  [19:0] ring_base;
+    reg  [4:0]  data_bursts;
+    reg  [4:0]  cost;
+    reg  [16:0] payload_expected;
+    reg         credit_ok;
+    reg         room_ok;
+    wire        is_current = is_input && stream_match && state == RUN && port_up;
     wire        shape_ok = length_fits && {1'b0, h_payload} == payload_expected;
-    wire        order_ok = h_block == expected_block && h_offset[31:17] == 15'd0 && h_offset[16:0] == expected_offset
-                           && (!partial || h_length[16:0] == current_length);
     wire        first_of_block = !partial;
-    wire [4:0]  data_bursts = h_payload[10:6] + (h_payload[5:0] != 6'd0 ? 5'd1 : 5'd0);
-    wire [4:0]  cost = data_bursts + (first_of_block ? 5'd1 : 5'd0);
-
-    // Credit granted to a stream is the ring space freed since its start
-    // plus the space free at its start, so a frame is within credit exactly
-    // when it fits in the ring
-    wire [19:0] ring_used = in_write + {15'd0, cost} - in_free;
-    wire        credit_ok = ring_used <= 20'h80000;
-    wire        room_ok = space >= {2'b00, cost, 3'b000} && !record_full;
-    wire [7:0]  check_code = h_sequence != expected_sequence ? ABORT_SEQUENCE
+    wire [7:0]  check_code = !sequence_ok ? ABORT_SEQUENCE
                            : !shape_ok || !order_ok ? ABORT_ORDER
                            : !credit_ok ? ABORT_CREDIT
                            : !room_ok ? ABORT_OVERRUN
                            : 8'd0;
-    wire        judge = byte_valid && position == 11'd38;
+    wire        header_done = byte_valid && position == 11'd38;
+    reg         compared;
+    reg         judge;
+
+    // Judge the header over three cycles. Credit granted to a stream is the
+    // ring space freed since its start plus the space free at its start, so
+    // a frame is within credit exactly when it fits in the ring.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            compared         <= 1'b0;
+            judge            <= 1'b0;
+            stream_match     <= 1'b0;
+            length_fits      <= 1'b0;
+            remaining        <= 17'd0;
+            order_ok         <= 1'b0;
+            sequence_ok      <= 1'b0;
+            ring_base        <= 20'd0;
+            data_bursts      <= 5'd0;
+            cost             <= 5'd0;
+            payload_expected <= 17'd0;
+            credit_ok        <= 1'b0;
+            room_ok          <= 1'b0;
+        end else begin
+            compared     <= header_done;
+            judge        <= compared;
+            stream_match <= h_stream == stream;
+            length_fits  <= h_length != 32'd0 && h_length <= 32'd65536;
+            remaining    <= h_length[16:0] - h_offset[16:0];
+            order_ok     <= h_block == expected_block && h_offset[31:17] == 15'd0
+                            && h_offset[16:0] == expected_offset && (!partial || h_length[16:0] == current_length);
+            sequence_ok  <= h_sequence == expected_sequence;
+            ring_base    <= in_write - in_free;
+            data_bursts  <= h_payload[10:6] + (h_payload[5:0] != 6'd0 ? 5'd1 : 5'd0);
+            cost         <= h_payload[10:6] + (h_payload[5:0] != 6'd0 ? 5'd1 : 5'd0) + (partial ? 5'd0 : 5'd1);
+
+            payload_expected <= remaining > PAYLOAD_MAX ? PAYLOAD_MAX : remaining;
+            credit_ok        <= ring_base + {15'd0, cost} <= 20'h80000;
+            room_ok          <= space >= {2'b00, cost, 3'b000} && !record_full;
+        end
+    end
 
     reg         judged;
     reg         frame_current;
@@ -219,9 +255,9 @@ module dfl_mac_rx #(
     reg  [7:0]  beats_needed;
     reg  [3:0]  descriptor_index;
     reg         descriptor_busy;
-    reg         payload_take;
-    reg  [7:0]  payload_data;
-    wire        payload_byte = payload_take && accept && payload_index < frame_payload;
+    reg  [2:0]  payload_take;
+    reg  [23:0] payload_data;
+    wire        payload_byte = payload_take[2] && accept && payload_index < frame_payload;
     wire        last_payload_byte = payload_index + 1'b1 == frame_payload;
     wire        padding_busy = accept && payload_index == frame_payload && !beat_full
                                && beats_written != beats_needed;
@@ -287,8 +323,8 @@ module dfl_mac_rx #(
             drain_code        <= 8'd0;
             frame_block       <= 32'd0;
             payload_index     <= 11'd0;
-            payload_take      <= 1'b0;
-            payload_data      <= 8'd0;
+            payload_take      <= 3'd0;
+            payload_data      <= 24'd0;
             beat_data         <= 64'd0;
             beat_mask         <= 8'd0;
             beat_full         <= 1'b0;
@@ -386,12 +422,13 @@ module dfl_mac_rx #(
                 beats_written <= beats_written + 1'b1;
             end
 
-            // Take payload bytes into the beat, one cycle behind the header
-            // judgement; a byte that starts a new beat lands after the clear above
-            payload_take <= byte_valid && position >= 11'd38;
-            payload_data <= byte_data;
+            // Take payload bytes into the beat, three cycles behind the header
+            // so that the judgement is in; a byte that starts a new beat lands
+            // after the clear above
+            payload_take <= {payload_take[1:0], byte_valid && position >= 11'd38};
+            payload_data <= {payload_data[15:0], byte_data};
             if (payload_byte) begin
-                beat_data[8 * payload_index[2:0] +: 8] <= payload_data;
+                beat_data[8 * payload_index[2:0] +: 8] <= payload_data[23:16];
                 beat_mask[payload_index[2:0]] <= 1'b1;
                 payload_index <= payload_index + 1'b1;
                 if (payload_index[2:0] == 3'd7 || last_payload_byte)

@@ -70,10 +70,24 @@ module dfl_mac_tx (
     reg  [7:0]  aborts_seen;
     reg         link_seen;
 
-    wire [10:0] data_end = HEADER_END + payload_bytes;
-    wire [10:0] frame_end = data_end > SHORTEST_END ? data_end : SHORTEST_END;
-    wire [10:0] payload_index = position - HEADER_END;
-    wire [7:0]  beat_next = payload_index[10:3] + {7'd0, byte_ready && payload_index[2:0] == 3'd7};
+    reg  [10:0] data_end;
+    reg  [10:0] frame_end;
+    reg  [10:0] fcs_end;
+    reg  [10:0] gap_end;
+
+    // Derive the frame's byte positions from its payload length, settled
+    // long before the header is out
+    always @(posedge clk) begin
+        data_end  <= HEADER_END + payload_bytes;
+        frame_end <= data_end > SHORTEST_END ? data_end : SHORTEST_END;
+        fcs_end   <= frame_end + 11'd4;
+        gap_end   <= frame_end + 11'd15;
+    end
+
+    wire [2:0]  byte_lane = position[2:0] - HEADER_END[2:0];
+    reg  [7:0]  beat_index;
+    reg  [63:0] beat_shift;
+    reg         byte_covered;
     wire        data_ready = beats_present >= {2'b00, info_bursts, 3'b000};
     wire        start_status = !busy && link_up && report_valid && status_pending;
     wire        start_credit = !busy && link_up && report_valid && !status_pending && credit_pending;
@@ -81,7 +95,7 @@ module dfl_mac_tx (
     wire [31:0] credit_growth = report_credit - credit_sent;
 
     assign frame_ready  = start_output;
-    assign beat_address = {1'b0, beat_next};
+    assign beat_address = {1'b0, beat_index};
     assign framer_idle  = !busy || kind != KIND_OUTPUT;
 
     // Pick the byte for the current position
@@ -89,7 +103,9 @@ module dfl_mac_tx (
     reg  [7:0]  wire_byte;
     wire [4:0]  header_index = position[4:0] - 5'd22;
     wire [1:0]  fcs_index = position[1:0] - frame_end[1:0];
-    wire [31:0] fcs = ~crc;
+    wire [31:0] crc_next;
+    wire [31:0] crc_final = byte_covered ? crc_next : crc;
+    wire [31:0] fcs = ~crc_final;
 
     always @(*) begin
         header_byte = header[191 - 8 * header_index -: 8];
@@ -108,21 +124,16 @@ module dfl_mac_tx (
         else if (position < HEADER_END)
             wire_byte = header_byte;
         else if (position < data_end)
-            wire_byte = beat_data[8 * payload_index[2:0] +: 8];
+            wire_byte = beat_shift[8 * byte_lane +: 8];
         else if (position < frame_end)
             wire_byte = 8'h00;
         else
             wire_byte = fcs[8 * fcs_index +: 8];
     end
 
-    wire [31:0] crc_next;
-
-    dfl_crc32 u_crc (.crc(crc), .data(wire_byte), .next(crc_next));
-
-    always @(*) begin
-        byte_enable = busy && position < frame_end + 11'd4;
-        byte_data   = byte_enable ? wire_byte : 8'h00;
-    end
+    // Sum the FCS over the byte leaving the output register, so that the
+    // byte choice above stays off the CRC path
+    dfl_crc32 u_crc (.crc(crc), .data(byte_data), .next(crc_next));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -144,6 +155,11 @@ module dfl_mac_tx (
             link_seen       <= 1'b0;
             release_valid   <= 1'b0;
             release_bursts  <= 5'd0;
+            beat_index      <= 8'd0;
+            beat_shift      <= 64'd0;
+            byte_covered    <= 1'b0;
+            byte_enable     <= 1'b0;
+            byte_data       <= 8'd0;
             sent_output     <= 1'b0;
             sent_credit     <= 1'b0;
             sent_status     <= 1'b0;
@@ -179,6 +195,7 @@ module dfl_mac_tx (
                                    report_block, 32'd0, report_credit, 16'd0, 16'd0};
                 credit_sent    <= report_credit;
                 credit_pending <= 1'b0;
+                crc            <= 32'hFFFF_FFFF;
                 if (start_status)
                     status_pending <= 1'b0;
                 sent_status    <= start_status;
@@ -198,19 +215,32 @@ module dfl_mac_tx (
                 output_sequence <= info_stream == sequence_stream ? output_sequence + 1'b1 : 32'd1;
                 sequence_stream <= info_stream;
                 sent_output     <= 1'b1;
+                crc             <= 32'hFFFF_FFFF;
+                beat_index      <= 8'd0;
             end else if (busy && byte_ready) begin
                 // Step through the frame and the gap after it
-                position <= position + 1'b1;
-                if (position == 11'd7)
-                    crc <= 32'hFFFF_FFFF;
-                else if (position < frame_end)
+                position     <= position + 1'b1;
+                byte_enable  <= position < fcs_end;
+                byte_data    <= position < fcs_end ? wire_byte : 8'h00;
+                byte_covered <= position >= 11'd8 && position < frame_end;
+                if (byte_covered)
                     crc <= crc_next;
                 if (position == frame_end && kind == KIND_OUTPUT) begin
                     release_valid  <= 1'b1;
                     release_bursts <= bursts;
                 end
-                if (position == frame_end + 11'd15)
+                if (position == gap_end)
                     busy <= 1'b0;
+
+                // Load each payload beat a beat ahead of its first byte
+                if (position == 11'd30 || (position >= HEADER_END && byte_lane == 3'd7)) begin
+                    beat_shift <= beat_data;
+                    beat_index <= beat_index + 1'b1;
+                end
+            end else if (byte_ready) begin
+                byte_enable  <= 1'b0;
+                byte_data    <= 8'h00;
+                byte_covered <= 1'b0;
             end
         end
     end

@@ -30,6 +30,11 @@ module dfl_mdio (
 
     reg        active;
     reg        polling;
+    reg        command_pending;
+    reg        command_write;
+    reg  [4:0] command_register;
+    reg [15:0] command_data;
+    reg [15:0] shift;
     reg  [5:0] divide;
     reg  [6:0] bit_index;
     reg [63:0] frame;
@@ -37,14 +42,15 @@ module dfl_mdio (
     reg  [3:0] poll_wait;
     reg        poll_due;
 
-    assign busy = active && !polling;
+    assign busy = command_pending || (active && !polling);
 
+    // A command that meets a poll waits for it
     wire       falling = divide == 6'd63;
     wire       sample = divide == 6'd31;
-    wire       launch = !active && (start || poll_due);
-    wire       launch_write = start && write;
+    wire       launch = !active && (command_pending || poll_due);
+    wire       launch_write = command_pending && command_write;
     wire [4:0] launch_phy = phy;
-    wire [4:0] launch_register = start ? register_address : 5'd1;
+    wire [4:0] launch_register = command_pending ? command_register : 5'd1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -59,7 +65,19 @@ module dfl_mdio (
             poll_due   <= 1'b0;
             poll_link  <= 1'b0;
             poll_valid <= 1'b0;
+            command_pending  <= 1'b0;
+            command_write    <= 1'b0;
+            command_register <= 5'd0;
+            command_data     <= 16'd0;
+            shift            <= 16'd0;
         end else begin
+            if (start && !busy) begin
+                command_pending  <= 1'b1;
+                command_write    <= write;
+                command_register <= register_address;
+                command_data     <= write_data;
+            end
+
             // Poll the link bit of the status register every 10 ms
             if (!poll_enable) begin
                 poll_due   <= 1'b0;
@@ -73,25 +91,28 @@ module dfl_mdio (
             // Build the frame: preamble, start, opcode, addresses, turnaround, data
             if (launch) begin
                 active    <= 1'b1;
-                polling   <= !start;
-                poll_due  <= start ? poll_due : 1'b0;
+                polling   <= !command_pending;
+                poll_due  <= command_pending ? poll_due : 1'b0;
+                command_pending <= 1'b0;
                 divide    <= 6'd0;
                 bit_index <= 7'd0;
                 reading   <= !launch_write;
                 frame     <= {32'hFFFF_FFFF, 2'b01, launch_write ? 2'b01 : 2'b10, launch_phy, launch_register,
-                              2'b10, launch_write ? write_data : 16'd0};
+                              2'b10, launch_write ? command_data : 16'd0};
             end else if (active) begin
                 divide <= divide + 1'b1;
                 if (sample && reading && bit_index > 7'd47)
-                    read_data <= {read_data[14:0], mdio_in};
+                    shift <= {shift[14:0], mdio_in};
                 if (falling) begin
                     frame     <= {frame[62:0], 1'b0};
                     bit_index <= bit_index + 1'b1;
                     if (bit_index == 7'd63) begin
                         active <= 1'b0;
                         if (polling) begin
-                            poll_link  <= read_data[2];
+                            poll_link  <= shift[2];
                             poll_valid <= 1'b1;
+                        end else if (reading) begin
+                            read_data <= shift;
                         end
                     end
                 end

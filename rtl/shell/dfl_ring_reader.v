@@ -50,6 +50,7 @@ module dfl_ring_reader #(
     localparam [2:0] FRAME_REQUEST = 3'd3;
     localparam [2:0] DONE = 3'd4;
     localparam [2:0] HALT = 3'd5;
+    localparam [2:0] FRAME_PREPARE = 3'd6;
 
     reg  [2:0]  state;
     reg         restart_pending;
@@ -95,16 +96,27 @@ module dfl_ring_reader #(
     reg  [4:0]  burst_count;
     reg  [4:0]  burst_index;
 
-    // Worst-case slot size: 1 + ceil(ceil((9N + 10) / 8) / 64) units
-    wire [20:0] nine_n = {1'b0, slot_original, 3'b000} + {4'd0, slot_original};
-    wire [17:0] worst_bytes = nine_n[20:3] + (nine_n[2:0] == 3'd7 ? 18'd3 : 18'd2);
-    wire [12:0] slot_units = worst_bytes[17:6] + (worst_bytes[5:0] != 6'd0 ? 13'd2 : 13'd1);
-    wire [16:0] left = slot_compressed - frame_offset;
-    wire [10:0] payload = left > PAYLOAD_MAX ? 11'd1472 : left[10:0];
-    wire [4:0]  payload_bursts = payload[10:6] + (payload[5:0] != 6'd0 ? 5'd1 : 5'd0);
+    // Worst-case slot size, 1 + ceil(ceil((9N + 10) / 8) / 64) units, and
+    // the next frame's size, each a register stage behind its inputs. The
+    // descriptor's last beats and the prepare state give them time to settle.
+    reg  [20:0] nine_n;
+    reg  [17:0] worst_bytes;
+    reg  [12:0] slot_units;
+    reg  [16:0] left;
+    reg  [10:0] payload;
+    reg  [4:0]  payload_bursts;
     wire        descriptor_ok = slot_magic == 16'hDF20 && slot_original != 17'd0
                                 && slot_original <= 17'h10000 && slot_compressed != 17'd0
                                 && {1'b0, slot_compressed} <= worst_bytes;
+
+    always @(posedge clk) begin
+        nine_n         <= {1'b0, slot_original, 3'b000} + {4'd0, slot_original};
+        worst_bytes    <= nine_n[20:3] + (nine_n[2:0] == 3'd7 ? 18'd3 : 18'd2);
+        slot_units     <= worst_bytes[17:6] + (worst_bytes[5:0] != 6'd0 ? 13'd2 : 13'd1);
+        left           <= slot_compressed - frame_offset;
+        payload        <= left > PAYLOAD_MAX ? 11'd1472 : left[10:0];
+        payload_bursts <= payload[10:6] + (payload[5:0] != 6'd0 ? 5'd1 : 5'd0);
+    end
 
     // Frames handed to the framer
     reg  [121:0] queue [0:3];
@@ -130,7 +142,19 @@ module dfl_ring_reader #(
     wire                 sent_full = (sent_head - sent_tail) == SENT_DEPTH[SENT_BITS:0];
     wire                 sent_valid = sent_head != sent_tail;
     wire [31:0]          ack_ahead = ack_target - unacked_block;
-    wire                 ack_pop = sent_valid && ack_ahead != 32'd0 && !ack_ahead[31];
+    reg                  ack_due;
+    reg                  pop_last;
+    reg  [1:0]           prepare_count;
+
+    // Pop at most every second cycle so that the registered comparison
+    // has seen the previous pop
+    wire                 ack_pop = sent_valid && ack_due && !pop_last;
+
+    always @(posedge clk) begin
+        ack_due       <= ack_ahead != 32'd0 && !ack_ahead[31];
+        pop_last      <= ack_pop;
+        prepare_count <= state == FRAME_PREPARE ? prepare_count + 1'b1 : 2'd0;
+    end
 
     always @(posedge clk)
         if (state == DONE)
@@ -244,7 +268,7 @@ module dfl_ring_reader #(
                     if (descriptor_ready) begin
                         frame_offset <= 17'd0;
                         frame_unit   <= send_unit + 20'd1;
-                        state        <= descriptor_ok ? FRAME_WAIT : HALT;
+                        state        <= descriptor_ok ? FRAME_PREPARE : HALT;
                         slot_error   <= slot_error || !descriptor_ok;
                     end
                 end
@@ -263,9 +287,13 @@ module dfl_ring_reader #(
                         if (burst_index + 1'b1 == burst_count) begin
                             frame_offset <= frame_offset + PAYLOAD_MAX;
                             frame_unit   <= frame_unit + 20'd23;
-                            state        <= frame_offset + PAYLOAD_MAX >= slot_compressed ? DONE : FRAME_WAIT;
+                            state        <= frame_offset + PAYLOAD_MAX >= slot_compressed ? DONE : FRAME_PREPARE;
                         end
                     end
+                end
+                FRAME_PREPARE: begin
+                    if (prepare_count == 2'd3)
+                        state <= FRAME_WAIT;
                 end
                 DONE: begin
                     sent_head <= sent_head + 1'b1;

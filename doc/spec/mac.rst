@@ -1,0 +1,446 @@
+RGMII MAC and Framing
+=====================
+
+The MAC connects the PHY to the two rings of the spool. It receives input
+frames in the ``rx`` domain, checks them and writes each block record into
+the input ring. In the ``tx`` domain it reads completed output slots and sends
+them as output frames, together with credit and status frames. The unit is
+``dfl_mac_top``, which contains the RGMII I/O cells (``dfl_rgmii_pins``) and
+the logic (``dfl_mac_core``). The core is what you time out of context,
+because the I/O cells need pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Domain
+     - Job
+   * - ``dfl_rgmii_pins``
+     - rx, mem125, txc
+     - DELAYG and IDDRX1F on RXD and RX_CTL, ODDRX1F on TXD, TX_CTL and TXC
+   * - ``dfl_rgmii_rx``
+     - rx
+     - byte assembly, nibble pairing at 10 and 100 Mb/s, start-of-frame hunt,
+       in-band status
+   * - ``dfl_mac_rx``
+     - rx
+     - header checks, stream state, credit, aborts, acknowledge parsing
+   * - ``dfl_ring_writer``
+     - rx
+     - frame buffer, input ring bursts, ``in_commit``
+   * - ``dfl_ring_reader``
+     - tx
+     - slot descriptors and data, ``out_free``, restarts
+   * - ``dfl_mac_tx``
+     - tx
+     - output, credit and status frames, FCS
+   * - ``dfl_rgmii_tx``
+     - tx, txc
+     - pin registers and the 10/100 speed bridge
+   * - ``dfl_mdio``
+     - tx
+     - MDIO master and link polling
+   * - ``dfl_mac_rx_regs``, ``dfl_mac_tx_regs``
+     - rx, tx
+     - register-bus targets at 0x5000 and 0x4000
+
+Ports and registers are listed in the MAC interface document. The framing
+itself is defined in the specification's "Framing" section and is not
+repeated here.
+
+Receive path
+------------
+
+The PHY runs in RGMII-ID mode on receive, so data arrives centred on RXC.
+Each data pin passes a DELAYG in ``SCLK_CENTERED`` mode, which adds the
+primary-clock insertion delay to the data, and is captured by an IDDRX1F. At
+1000 Mb/s the rising-edge nibble is bits 3 to 0 of a byte and the
+falling-edge nibble bits 7 to 4. At 100 and 10 Mb/s only the rising-edge
+nibble is used, and two clocks make a byte, low nibble first. The start of
+frame is found in the data itself (0xD5 after 0x55 bytes, or the nibble 0xD
+after 0x5 nibbles), so a PHY that drops a preamble nibble does no harm.
+
+While RX_CTL is low on both edges, RXD carries the in-band status: bit 0 is
+link, bits 2 to 1 the speed (0 for 10, 1 for 100, 2 for 1000 Mb/s) and bit 3
+full duplex. The speed selects byte or nibble mode in both directions. You
+can switch the in-band status off with the receive control register and
+force the speed, for a PHY that does not send it.
+
+A frame is taken when its destination is the device MAC (a register,
+02:00:00:00:00:01 after reset) or broadcast, and its EtherType is 0x88B5. The
+header is judged two cycles after its last byte. The payload is delayed by
+the same two cycles, so a rejected frame never writes the buffer. The checks
+of an input frame of the current stream, in order of precedence, are:
+
+#. the sequence number equals the next one expected,
+#. block number, offset and block length continue the block in progress, or
+   start the next block at offset 0, and the payload length is exactly
+   ``min(1472, length - offset)``,
+#. the frame is within credit,
+#. the frame buffer has room for it.
+
+The first failed check gives the abort code. At the end of the frame a
+receive error (RX_ER), a frame shorter than its payload needs or longer than
+1,522 bytes, and then a bad FCS take precedence over it. A good frame is
+committed, and a failed one aborts the stream.
+
+Abort codes
+~~~~~~~~~~~
+
+The code is sent in the status frame, returned in later credit frames and
+kept in the receive abort register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Cause
+   * - 1
+     - bad FCS
+   * - 2
+     - truncated frame (RX_ER, fewer bytes than the payload length needs, or
+       more than 1,522 bytes)
+   * - 3
+     - sequence gap
+   * - 4
+     - frame without credit
+   * - 5
+     - block number, offset, block length or payload length out of order
+   * - 6
+     - partial block without a frame for the timeout
+   * - 7
+     - link down, from in-band status or from MDIO polling
+   * - 8
+     - receive reset (receive clock loss or a reset of the ``rx`` domain)
+   * - 9
+     - input ring write port down (reset of the ``mem`` domain)
+   * - 10
+     - frame buffer overrun
+
+Codes 9 and 10 are added here. The specification lists neither cause, but
+each stops a stream. The timeout counts the millisecond tick from the
+``ref`` domain, so it holds at every link speed. It fires after 100 to 101
+ms (``TIMEOUT_MS`` is 101 ticks).
+
+Input ring writer
+~~~~~~~~~~~~~~~~~
+
+Accepted beats go into a frame buffer of 512 beats of 64 data and 8 mask bits
+(two DP16KD). The first frame of a block writes the 64-byte descriptor ahead
+of its payload. The last beat of a frame is padded with masked beats to the
+burst end, so that every frame occupies whole bursts. The buffer holds 2.7
+full frames, which covers a frame in arrival while the previous one drains.
+The SDRAM drains it at eight times line rate, so only a port stall of more
+than about 20 µs can overrun it (code 10). A frame enters the buffer
+provisionally and is committed only at its end. Then its record (end unit,
+bursts, block number, last-of-block flag) joins a 16-entry record queue.
+
+The writer issues one burst request per record burst and streams the beats
+from the buffer. When it issues the last burst of a block it notes the
+request count in a four-entry marker queue. ``in_commit`` and the committed
+block number advance to that block's end once that many write acknowledges
+have arrived, so the block-commit pointer only moves after the acknowledge of
+the block's last burst.
+
+Credit
+~~~~~~
+
+The credit of a stream starts at the free space of the input ring,
+``2^19 - (in_commit - in_free)`` units, when the stream number is set, and
+grows by every unit that ``in_free`` advances. Because the host's charge per
+frame equals the units the frame takes in the ring, a frame is within credit
+exactly when ``in_write + cost - in_free <= 2^19``. The receive side checks
+that inequality on the synchronized ``in_free``, which can only lag, so a
+host that keeps to its credit is never refused. The cumulative credit is
+still counted (32 bits) because credit frames carry it.
+
+Streams and aborts
+------------------
+
+An abort closes the stream in four steps:
+
+#. every later frame is dropped and counted,
+#. the writer drains the frame buffer and waits for every outstanding write
+   acknowledge, so that ``in_commit`` covers every complete block,
+#. ``in_write`` is set to ``in_commit``, the stream number increases by one
+   and the credit restarts at the ring's free space,
+#. the abort count increases, which makes the transmit side send a status
+   frame.
+
+A spool port that goes down skips step 2, because its acknowledges are lost.
+The writer then drops its buffer, and the stream closes when the port comes
+back. Complete blocks whose last acknowledge was lost are sent again by the
+host. The next stream must start with block ``last committed + 1``, so block
+numbers rise by one across streams as well as within them. After a ring
+reset the first block is number 0.
+
+Kept registers
+~~~~~~~~~~~~~~
+
+These registers survive resets of ``rx`` and ``tx``. They are cleared only by
+``ring_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Domain
+     - Why it is kept
+   * - ``in_write``, ``in_commit``, last committed block
+     - rx
+     - the scheduler's view of the input ring must not move back
+   * - stream number, stream open flag, last abort code, abort count
+     - rx
+     - a reset aborts the open stream, and frames of the old stream must
+       not open the new one
+   * - ``out_free``, first unacknowledged block
+     - tx
+     - transmission resumes from the oldest unacknowledged slot
+   * - the four pointer crossings
+     - both sides
+     - a domain reset never shows the other side a pointer of zero
+
+After an ``rx`` reset the receive side waits eight cycles for its
+synchronizers, then aborts with code 8 if a stream was open.
+
+Transmit path
+-------------
+
+Output ring reader
+~~~~~~~~~~~~~~~~~~
+
+The reader walks the output ring from its send pointer to ``out_done``. For
+each slot it reads the descriptor burst, checks the magic value 0xDF20, the
+original length (1 to 65,536) and the compressed length (1 up to the worst
+case), and then reads the compressed bytes in frames of up to 1,472 bytes (23
+bursts). A slot with a bad descriptor stops the reader and sets the slot
+error flag. The next restart clears it. The slot size is the worst case of
+the specification's "Spool" section, computed without a multiplier as
+``((8N + N) >> 3) + 2`` (or ``+ 3`` when the low three bits of ``9N`` are
+all ones) bytes.
+
+Data bursts go into a 512-beat buffer (two DP16KD). A frame is queued to the
+framer when its bursts are requested, and the framer starts it only when all
+of its beats are in, so a frame never runs dry on the wire. Read bursts are
+tagged as descriptor or data in a 32-entry queue, so that descriptors and
+data may be in flight together.
+
+Each sent slot's end unit goes into a 32-entry queue. An acknowledge that
+names block ``B`` frees every queued slot below ``B`` and advances
+``out_free``. With the queue full the reader sends no new slot, so at most
+32 slots are unacknowledged. The acknowledge frame's stream field is
+ignored, because block numbers are unique across streams.
+
+A restart sets the send pointer back to ``out_free`` and empties the queues.
+It follows a resend request, the return of the link, the return of the read
+port and every ``tx`` reset. It waits until the framer is between output
+frames and every read in flight has landed.
+
+Framer
+~~~~~~
+
+The framer sends nothing while the link is down. The link is up when the
+latest receive report shows link, the receive side is out of reset, and the
+synchronized ``rx_clock_lost`` is low. Between frames it picks, in this
+order:
+
+#. a status frame, after each abort and each return of the link,
+#. a credit frame, when the credit has grown by 512 units since the last
+   credit or status frame, or at a millisecond tick,
+#. the next output frame.
+
+Credit and status frames carry the stream number, the cumulative credit,
+the last committed block and the last abort code from the receive report,
+which the receive side refreshes about every 100 ns through a handshake
+crossing. The destination MAC is the source of the last good input or
+acknowledge frame, or the host MAC register until one has arrived or when
+the override bit is set. The register resets to broadcast. The sequence
+number of output frames counts from 0 and restarts when the stream of the
+slot changes. Frames sent again after a restart keep counting.
+
+Every byte passes one output register ahead of the pin registers. The FCS
+is summed over the byte leaving that register, which keeps the byte
+selection off the CRC path. Payload beats are loaded a beat ahead of their
+first byte. The gap after each frame is 12 bytes.
+
+Speed bridge
+~~~~~~~~~~~~
+
+At 1000 Mb/s TXC is the 90-degree ``txc`` clock through an ODDRX1F with
+constant data, and TXD and TX_CTL change on ``mem125``, so data is centred
+on TXC with the PHY's transmit delay off. At 100 and 10 Mb/s a divider in the
+``txc`` domain makes TXC (period 5 or 50 cycles, 50 % duty) and toggles a
+strobe once per period. The strobe reaches ``mem125`` through a two-flop
+synchronizer, and the next nibble goes out five to six cycles after the
+toggle. The toggle sits at divider count 3 (or 32), which places the nibble
+change near the middle of TXC low, at least 4 ns from either edge at 100
+Mb/s with the synchronizer's one-cycle uncertainty included. A byte takes
+two nibble periods, low nibble first.
+
+MDIO, PHY reset and interrupt
+-----------------------------
+
+The MDIO master runs in ``tx`` because ``mem125`` never stops, while RXC does
+during a link loss. MDC is ``mem125`` divided by 64 (1.95 MHz). A register
+write starts one clause 22 read or write, and the command register shows
+busy until it ends. With polling on, the master reads register 1 of the
+configured PHY address every 10 ms. A cleared link bit (bit 2) counts as link
+down and aborts an open stream. The PHY reset pin and the interrupt pin
+belong to the top level. The reset follows the ``ref`` reset there, and the
+interrupt is not used, because polling covers link changes.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Reason
+   * - receive frame buffer
+     - 512 × 72 bits, 2 EBR
+     - a full frame is 184 beats plus 8 for the descriptor, so 2.7 frames
+   * - transmit frame buffer
+     - 512 × 64 bits, 2 EBR
+     - 2.7 full frames, one on the wire and the next one arriving
+   * - record queue, marker queue
+     - 16 and 4 entries
+     - records of frames in the buffer, blocks waiting for acknowledges
+   * - sent-slot queue
+     - 32 entries
+     - slots waiting for the host's acknowledge
+   * - read tag queue
+     - 32 entries
+     - bursts in flight on the read port
+
+The unit uses 4 of its 8 EBRs. Its LUT count is recorded with each
+out-of-context run in the run record of the MAC.
+
+Decisions
+---------
+
+The specification leaves these points open. The MAC decides them as
+follows.
+
+- Block numbers continue across streams. The first block of a stream is the
+  block after the last committed one, as the status frame reports it.
+- A bad, truncated or out-of-order frame aborts the stream whether or not
+  the stream has opened, as long as its stream field names the current
+  stream. A bad frame whose stream field is damaged counts as a drop.
+- Link loss, receive reset and port loss abort only an open stream.
+- The acknowledge frame needs no stream match.
+- Two abort codes are added (9 and 10).
+- MDIO lives in the transmit registers at 0x4000, not in the receive block
+  that the address map names, because the receive clock stops during a
+  link loss.
+- A status frame is also sent when the link comes up at power-up.
+
+PHY model
+---------
+
+``tb/models/phy.py`` is the PHY for the cocotb testbenches. It drives RXC,
+RXD and RX_CTL with its own clock and collects frames from TXC, TXD and
+TX_CTL. Data toward the device changes a quarter period before each RXC edge,
+as a PHY in RGMII-ID mode does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Call
+     - Effect
+   * - ``PhyModel(dut, period_ns=8.0, speed=1000, drift_ppm=0.0, seed=1)``
+     - builds the model on the signals ``rgmii_rxc`` to ``rgmii_tx_ctl``
+   * - ``await start()``
+     - starts the clock, the driver and the monitor
+   * - ``await send(wire, error_at=None, corrupt_at=None)``
+     - sends a frame (FCS included) after the preamble. ``error_at`` raises
+       RX_ER on that byte, ``corrupt_at`` flips a bit of it. Also
+       ``send_frame``.
+   * - ``await receive()``
+     - returns the next frame from the device without preamble, FCS included.
+       Also ``receive_frame``.
+   * - ``await idle()``
+     - waits until every queued frame is sent
+   * - ``set_ppm(ppm)``
+     - receive clock offset, limited to ±100 ppm. With ``drift_ppm`` set the
+       offset wanders by up to that much per cycle within the same limit.
+   * - ``set_speed(speed)``, ``await link_up(speed=None)``, ``await link_down()``
+     - in-band speed and link. With the link down the model sends no frame.
+   * - ``stop_clock()``, ``start_clock()``
+     - holds RXC low and starts it again
+   * - ``bad_frames``
+     - list of transmit frames without a valid preamble or with TX_ER
+
+Host tool
+---------
+
+``host/dflhost`` is the host side of the framing in Python, with no package
+beyond the standard library. ``frames`` builds and parses every frame type
+and computes credit, record and slot sizes. ``HostSession`` keeps the stream
+state. It splits blocks into frames of 1,472 bytes, sends only against
+credit, restarts from the block after the last committed one when a status
+or credit frame names a new stream, reassembles output blocks in order,
+acknowledges each completed block and asks for a resend once when a frame
+is missing. ``link`` drives a board through a raw socket. That bring-up path
+has not been run here.
+
+.. code-block:: text
+
+   python3 -m dflhost split FILE [--block N] [--hex]
+   python3 -m dflhost parse HEXFILE
+   python3 -m dflhost run INTERFACE FILE... [--block N]
+
+Run ``PYTHONPATH=host`` for the module form. ``make mac-host-test`` runs the
+unit tests.
+
+Verification
+------------
+
+``make mac-tb`` builds ``tb/mac`` with Verilator 5.046 and cocotb 2.1.0 and
+runs the tests below. Each test runs host, PHY, spool ports and an engine
+stand-in together. The spool port models stall at random, acknowledge writes
+after 4 to 40 cycles and return reads after 6 to 30 cycles. The engine
+stand-in turns every committed input record into an output slot with
+zlib's fixed-Huffman output, and the host inflates every block it gets back.
+The receive clock runs at +60 ppm with drift. A tick of 20 µs stands in for
+the millisecond, so the timeout fires after 80 µs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it shows
+   * - ``round_trip``
+     - blocks of 1, 63, 64, 65, 100, 1,472, 1,473, 2,944, 3,000 and 5,000
+       bytes through both rings, with the frame counter and credit frames
+   * - ``bad_fcs_aborts``
+     - a bad FCS on the last frame of the last block aborts with code 1
+   * - ``sequence_gap_aborts``, ``truncated_frame_aborts``
+     - codes 3 and 2
+   * - ``frame_without_credit_aborts``
+     - a full ring, a host that overruns its credit, code 4 and the restart
+   * - ``partial_block_timeout``
+     - code 6 after the timeout
+   * - ``link_loss_and_return``
+     - code 7, status on return and a restart of output
+   * - ``receive_clock_loss``
+     - a stopped RXC and an ``rx`` reset in mid-block give code 8, and the
+       stream recovers
+   * - ``speed_100``
+     - nibble mode in both directions
+   * - ``output_resend``
+     - a lost output frame and the resend request
+   * - ``old_stream_dropped``
+     - a frame of an old stream is counted as a drop and aborts nothing
+   * - ``spool_port_loss``
+     - code 9 and recovery
+   * - ``tx_reset_resends``
+     - a ``tx`` reset in mid-traffic
+   * - ``registers``
+     - register reads and writes, undecoded addresses, the MAC filter and an
+       MDIO read
+
+The tests do not cover 10 Mb/s, the frame buffer overrun (code 10), the
+slot error flag, MDIO polling against a PHY that answers, or trace events.
+The input and output timing of the RGMII pins is not checked in simulation.
