@@ -5,7 +5,7 @@ One match lane (``dfl_lane``) was placed and routed alone with
 ``flow/ooc.sh`` at 67 MHz on the LFE5U-85F, grade 8, CABGA756, with the FPGA
 view of ``dfl_sram_dp``. ``make lane-ooc`` repeats the seed 1 run. The lane
 closes on every seed tried since the second version, and the final version
-(commit ``f68807d``) closes at 84.8 MHz or more on seeds 1 to 3.
+(commit ``7a0840a``) closes at 88.5 MHz or more on seeds 1 to 3.
 
 Runs
 ----
@@ -58,6 +58,16 @@ Runs
      - 6,633
      - 2,660
      - 84.80, 87.44, 87.20
+   * - 512-deep write port driven like a PDPW16KD (``4951c52``)
+     - 1, 2, 3
+     - 6,657
+     - 2,660
+     - 85.18, 77.95, 80.40
+   * - interleave flag registered by the selector (``7a0840a``)
+     - 1, 2, 3
+     - 6,644
+     - 2,661
+     - 92.07, 88.51, 90.83
 
 Every run used 26 DP16KD and no MULT18X18D. The first and the final run
 reported::
@@ -65,12 +75,12 @@ reported::
     fmax: clk                               56.12 MHz against 67.00 MHz MISSED
     path: posedge clk -> posedge clk 17.82 ns
 
-    util: TRELLIS_COMB    6633 / 83640
-    util: TRELLIS_FF      2660 / 83640
+    util: TRELLIS_COMB    6644 / 83640
+    util: TRELLIS_FF      2661 / 83640
     util: DP16KD            26 / 208
     util: MULT18X18D         0 / 156
-    fmax: clk                               84.80 MHz against 67.00 MHz met
-    path: posedge clk -> posedge clk 11.79 ns
+    fmax: clk                               92.07 MHz against 67.00 MHz met
+    path: posedge clk -> posedge clk 10.86 ns
 
 Cause and fix
 -------------
@@ -101,13 +111,16 @@ address registers, at a cost of 370 LUT positions. Loading the selector's
 addresses unstepped and stepping them in the next cycle, when window 2 cannot
 issue yet, took back 219 of them at 81.6 to 87.4 MHz.
 
-At ``f113782`` the worst path was the selector in F3, from the compare
-results through the carried length and the first tournament level into the
-next-position adder. The last change only gates ``blk_ready``, and the
-placement it gave leads with the issue decision again, from the selector's
-window count through the choice of op and the bank-address mux to the
-address pins of a history block (11.8 ns). The ``make lane-ooc`` target was
-run once at ``f113782`` and gave the same 83.02 MHz as the direct run.
+The next two measured commits changed little logic, and their spread (77.9 to
+87.4 MHz) is placement. Their worst path was again the issue decision, from
+the selector's completed-window count (compared with 2 to choose between
+interleaved and back-to-back windows) through the choice of op and the
+bank-address mux to the address pins of a history block (11.7 to 12.8 ns).
+The selector now registers that choice itself. The final worst path is the
+selector in F3, from the compare results through the best step length into
+the adder that sets the next position (10.9 ns on seed 1). The ``make
+lane-ooc`` target was run at ``f113782`` and ``4951c52`` and gave the same
+figures as the direct runs on seed 1.
 
 Not checked
 -----------

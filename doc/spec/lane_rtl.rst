@@ -301,8 +301,8 @@ output always ready.
    * - ``rate_mix_fine.bin``
      - 0.820
 
-Out of context the lane takes 6,633 LUT positions (logic, carry and LUT
-RAM), 2,660 flip-flops and 26 DP16KD, with no MULT18X18D, and runs at 84.8
+Out of context the lane takes 6,644 LUT positions (logic, carry and LUT
+RAM), 2,661 flip-flops and 26 DP16KD, with no MULT18X18D, and runs at 88.5
 MHz or more on three seeds. That is about a tenth above the 6,000 LUTs of the plan. The
 largest part is ``dfl_lane_match``, which rotates and compares eight
 candidates in every cycle as the plan's structure requires. The run is
