@@ -120,6 +120,7 @@ module dfl_spool #(
     wire        rd_push;
     wire [2:0]  rd_port;
     wire [63:0] rd_data;
+    reg  [63:0] rd_data_late;
     wire        ack_valid;
     wire [2:0]  ack_port;
     wire        running;
@@ -166,7 +167,7 @@ module dfl_spool #(
         .beat_mask  (beat_mask[0*8 +: 8]),
         .read_held  (read_held[0*COUNT_BITS +: COUNT_BITS]),
         .read_push  (read_push[0]),
-        .read_data  (rd_data),
+        .read_data  (rd_data_late),
         .ack        (ack[0])
     );
 
@@ -200,7 +201,7 @@ module dfl_spool #(
         .beat_mask  (beat_mask[1*8 +: 8]),
         .read_held  (read_held[1*COUNT_BITS +: COUNT_BITS]),
         .read_push  (read_push[1]),
-        .read_data  (rd_data),
+        .read_data  (rd_data_late),
         .ack        (ack[1])
     );
 
@@ -234,7 +235,7 @@ module dfl_spool #(
         .beat_mask  (beat_mask[2*8 +: 8]),
         .read_held  (read_held[2*COUNT_BITS +: COUNT_BITS]),
         .read_push  (read_push[2]),
-        .read_data  (rd_data),
+        .read_data  (rd_data_late),
         .ack        (ack[2])
     );
 
@@ -268,7 +269,7 @@ module dfl_spool #(
         .beat_mask  (beat_mask[3*8 +: 8]),
         .read_held  (read_held[3*COUNT_BITS +: COUNT_BITS]),
         .read_push  (read_push[3]),
-        .read_data  (rd_data),
+        .read_data  (rd_data_late),
         .ack        (ack[3])
     );
 
@@ -302,7 +303,7 @@ module dfl_spool #(
         .beat_mask  (beat_mask[4*8 +: 8]),
         .read_held  (read_held[4*COUNT_BITS +: COUNT_BITS]),
         .read_push  (read_push[4]),
-        .read_data  (rd_data),
+        .read_data  (rd_data_late),
         .ack        (ack[4])
     );
 
@@ -336,7 +337,7 @@ module dfl_spool #(
         .beat_mask  (beat_mask[5*8 +: 8]),
         .read_held  (read_held[5*COUNT_BITS +: COUNT_BITS]),
         .read_push  (read_push[5]),
-        .read_data  (rd_data),
+        .read_data  (rd_data_late),
         .ack        (ack[5])
     );
 
@@ -367,7 +368,7 @@ module dfl_spool #(
         .beat_data      (beat_data[6*64 +: 64]),
         .beat_mask      (beat_mask[6*8 +: 8]),
         .read_push      (read_push[6]),
-        .read_data      (rd_data),
+        .read_data      (rd_data_late),
         .ack            (ack[6])
     );
 
@@ -404,6 +405,10 @@ module dfl_spool #(
         .granted    (granted),
         .lost       (lost)
     );
+
+    // Delay read beats by the cycle of the registered push strobes
+    always @(posedge mem_clk)
+        rd_data_late <= rd_data;
 
     // Select the beat popped one cycle before as an AND-OR of all ports
     reg [63:0] wd_data;

@@ -178,8 +178,9 @@ module dfl_spool_arbiter #(
             choice_q   <= choice;
 
             // Decide the grant of the next cycle, when the offer register
-            // will be empty and the spacing will have run out
-            grant <= !grant && cooldown <= 2'd1 && !(req_valid && !req_ready) && choice != 0;
+            // will be empty and the spacing will have run out. The choice is
+            // not empty exactly when some port is eligible.
+            grant <= !grant && cooldown <= 2'd1 && !(req_valid && !req_ready) && eligible_q != 0;
             if (cooldown != 2'd0)
                 cooldown <= cooldown - 1'b1;
             if (req_valid && req_ready)
@@ -209,9 +210,20 @@ module dfl_spool_arbiter #(
     wire [PORTS-1:0] push_hit = rd_push   ? ONE << rd_port  : {PORTS{1'b0}};
     wire [PORTS-1:0] ack_hit  = ack_valid ? ONE << ack_port : {PORTS{1'b0}};
 
+    // Read beats are pushed one cycle late, through a register, and the
+    // read data is delayed with them in the spool
+    reg [PORTS-1:0] read_push_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            read_push_q <= {PORTS{1'b0}};
+        else
+            read_push_q <= push_hit & ~flush;
+    end
+
     assign beat_pop  = pop_hit  & ~flush;
     assign beat_drop = (pop_hit & (flush | ~port_up)) != 0;
-    assign read_push = push_hit & ~flush;
+    assign read_push = read_push_q;
     assign ack       = ack_hit  & ~flush;
 
     // Account beats and writes in flight per port, one cycle late. The late
@@ -219,17 +231,20 @@ module dfl_spool_arbiter #(
     // been reset stays flushed until its last burst has drained, so that
     // nothing of an old request reaches the restarted user.
     reg [PORTS-1:0] pop_seen;
+    reg [PORTS-1:0] push_late;
     reg [PORTS-1:0] push_seen;
     reg [PORTS-1:0] ack_seen;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pop_seen  <= {PORTS{1'b0}};
+            push_late <= {PORTS{1'b0}};
             push_seen <= {PORTS{1'b0}};
             ack_seen  <= {PORTS{1'b0}};
         end else begin
             pop_seen  <= pop_hit;
-            push_seen <= push_hit;
+            push_late <= push_hit;
+            push_seen <= push_late;
             ack_seen  <= ack_hit;
         end
     end
