@@ -76,7 +76,10 @@ module dfl_mac_rx #(
     localparam [31:0] RESIDUE = 32'hDEBB20E3;
     localparam [16:0] PAYLOAD_MAX = 17'd1472;
 
-    // Byte position and FCS
+    // Byte position and FCS, judged a cycle after the frame ends so that the
+    // checks below come from registers
+    reg         frame_done;
+    reg         frame_failed;
     reg  [10:0] position;
     reg  [31:0] crc;
     wire [31:0] crc_next;
@@ -87,7 +90,7 @@ module dfl_mac_rx #(
         if (!rst_n) begin
             position <= 11'd0;
             crc      <= 32'hFFFF_FFFF;
-        end else if (frame_end) begin
+        end else if (frame_done) begin
             position <= 11'd0;
             crc      <= 32'hFFFF_FFFF;
         end else if (byte_valid) begin
@@ -123,7 +126,7 @@ module dfl_mac_rx #(
             ether_ok       <= 1'b1;
             source_mac     <= 48'd0;
             header         <= 192'd0;
-        end else if (frame_end) begin
+        end else if (frame_done) begin
             dest_device    <= 1'b1;
             dest_broadcast <= 1'b1;
             ether_ok       <= 1'b1;
@@ -270,10 +273,26 @@ module dfl_mac_rx #(
     reg         end_pending;
     reg         end_commit;
     reg  [7:0]  end_abort;
-    wire        writes_busy = descriptor_busy || beat_full || padding_busy;
-    wire        length_ok = position >= 11'd64 && position <= 11'd1522;
-    wire        fcs_ok = crc == RESIDUE;
-    wire        carries_payload = position >= {frame_payload + 11'd42};
+    reg         writes_busy;
+    reg         length_ok;
+    reg         fcs_ok;
+    reg         carries_payload;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_done      <= 1'b0;
+            frame_failed    <= 1'b0;
+            length_ok       <= 1'b0;
+            fcs_ok          <= 1'b0;
+            carries_payload <= 1'b0;
+        end else begin
+            frame_done      <= frame_end;
+            frame_failed    <= frame_error;
+            length_ok       <= position >= 11'd64 && position <= 11'd1522;
+            fcs_ok          <= crc == RESIDUE;
+            carries_payload <= position >= {frame_payload + 11'd42};
+        end
+    end
 
     // Start an abort
     reg  [7:0]  abort_request;
@@ -333,6 +352,7 @@ module dfl_mac_rx #(
             descriptor_index  <= 4'd0;
             descriptor_busy   <= 1'b0;
             end_pending       <= 1'b0;
+            writes_busy       <= 1'b0;
             end_commit        <= 1'b0;
             end_abort         <= 8'd0;
             buf_we            <= 1'b0;
@@ -363,6 +383,9 @@ module dfl_mac_rx #(
             count_drop      <= 1'b0;
             count_ack       <= 1'b0;
             flush_q         <= 1'b0;
+
+            // Finish a frame a cycle after its buffer writes
+            writes_busy <= descriptor_busy || beat_full || padding_busy;
 
             // Follow the freed space of the ring
             in_free_last <= in_free;
@@ -436,21 +459,21 @@ module dfl_mac_rx #(
             end
 
             // Decide at the end of the frame
-            if (frame_end) begin
+            if (frame_done) begin
                 judged <= 1'b0;
-                if (!fcs_ok || frame_error)
+                if (!fcs_ok || frame_failed)
                     count_fcs_error <= 1'b1;
                 if (judged && frame_current) begin
                     end_pending <= 1'b1;
                     end_commit  <= 1'b0;
-                    end_abort   <= frame_error || !length_ok || !carries_payload ? ABORT_TRUNCATED
+                    end_abort   <= frame_failed || !length_ok || !carries_payload ? ABORT_TRUNCATED
                                  : !fcs_ok ? ABORT_FCS
                                  : fault;
-                    if (!frame_error && length_ok && carries_payload && fcs_ok && fault == 8'd0)
+                    if (!frame_failed && length_ok && carries_payload && fcs_ok && fault == 8'd0)
                         end_commit <= 1'b1;
                 end else if (judged && frame_input) begin
                     count_drop <= 1'b1;
-                end else if (judged && frame_ack && fcs_ok && !frame_error && length_ok) begin
+                end else if (judged && frame_ack && fcs_ok && !frame_failed && length_ok) begin
                     ack_valid      <= 1'b1;
                     ack_block      <= h_block;
                     ack_resend     <= h_resend;

@@ -88,7 +88,7 @@ module dfl_mac_tx (
     reg  [7:0]  beat_index;
     reg  [63:0] beat_shift;
     reg         byte_covered;
-    wire        data_ready = beats_present >= {2'b00, info_bursts, 3'b000};
+    reg         data_ready;
     wire        start_status = !busy && link_up && report_valid && status_pending;
     wire        start_credit = !busy && link_up && report_valid && !status_pending && credit_pending;
     wire        start_output = !busy && link_up && !status_pending && !credit_pending && frame_valid && data_ready;
@@ -155,6 +155,7 @@ module dfl_mac_tx (
             link_seen       <= 1'b0;
             release_valid   <= 1'b0;
             release_bursts  <= 5'd0;
+            data_ready      <= 1'b0;
             beat_index      <= 8'd0;
             beat_shift      <= 64'd0;
             byte_covered    <= 1'b0;
@@ -168,6 +169,10 @@ module dfl_mac_tx (
             sent_output   <= 1'b0;
             sent_credit   <= 1'b0;
             sent_status   <= 1'b0;
+
+            // See whether every beat of the next output frame is in; a frame
+            // just taken is not seen again because the framer is then busy
+            data_ready <= frame_valid && beats_present >= {2'b00, info_bursts, 3'b000};
 
             // Report each abort and each return of the link
             link_seen <= link_up;

@@ -124,7 +124,11 @@ module dfl_ring_reader #(
     reg  [2:0]   queue_tail;
     wire         queue_full = (queue_head - queue_tail) == 3'd4;
 
-    wire         frame_push = state == FRAME_WAIT && !queue_full && space >= {2'b00, payload_bursts, 3'b000};
+    reg          frame_fits;
+    wire         frame_push = state == FRAME_WAIT && frame_fits;
+
+    always @(posedge clk)
+        frame_fits <= !queue_full && space >= {2'b00, payload_bursts, 3'b000};
 
     assign frame_valid = queue_head != queue_tail && !restart_pending;
     assign frame_info  = queue[queue_tail[1:0]];
@@ -144,7 +148,7 @@ module dfl_ring_reader #(
     wire [31:0]          ack_ahead = ack_target - unacked_block;
     reg                  ack_due;
     reg                  pop_last;
-    reg  [1:0]           prepare_count;
+    reg  [2:0]           prepare_count;
 
     // Pop at most every second cycle so that the registered comparison
     // has seen the previous pop
@@ -153,7 +157,7 @@ module dfl_ring_reader #(
     always @(posedge clk) begin
         ack_due       <= ack_ahead != 32'd0 && !ack_ahead[31];
         pop_last      <= ack_pop;
-        prepare_count <= state == FRAME_PREPARE ? prepare_count + 1'b1 : 2'd0;
+        prepare_count <= state == FRAME_PREPARE ? prepare_count + 1'b1 : 3'd0;
     end
 
     always @(posedge clk)
@@ -292,7 +296,7 @@ module dfl_ring_reader #(
                     end
                 end
                 FRAME_PREPARE: begin
-                    if (prepare_count == 2'd3)
+                    if (prepare_count == 3'd5)
                         state <= FRAME_WAIT;
                 end
                 DONE: begin
