@@ -4,7 +4,10 @@ module dfl_lane #(
     parameter EPOCH_BITS = 16
 ) (
     input  wire        clk,
+    // The selector's order check reads the reset synchronously in simulation
+    /* verilator lint_off SYNCASYNCNET */
     input  wire        rst_n,
+    /* verilator lint_on SYNCASYNCNET */
 
     input  wire        blk_valid,
     output wire        blk_ready,

@@ -342,7 +342,7 @@ module dfl_lane_match #(
 `ifndef SYNTHESIS
     // Flag a position out of order
     always @(posedge clk)
-        if (!start && f3_valid && !f3_ext &&
+        if (rst_n && !start && f3_valid && !f3_ext &&
             ((sel_extending && f3_pos >= sel_front) || (!sel_extending && f3_pos > sel_next))) begin
             $display("dfl_lane_match: position %0d reached the selector out of order (next %0d, front %0d)",
                      f3_pos, sel_next, sel_front);
