@@ -422,7 +422,10 @@ dropped.
 Asynchronous FIFO with Gray-coded pointers and first-word fall-through on
 the read side. Storage is distributed RAM, written in the write domain and
 read without a register, so ``rd_data`` is valid whenever ``rd_valid`` is
-high. ``wr_ready`` and ``rd_valid`` are registered. The counts are
+high. With ``BLOCK_RAM`` set the words are in block RAM, and the word popped
+in one cycle appears on ``rd_data`` in the next cycle instead, which suits a
+reader that pops at known times. ``wr_ready`` and ``rd_valid`` are
+registered. The counts are
 conservative: ``wr_count`` can be higher and ``rd_count`` lower than the true
 fill by the pointer latency of five to six cycles. A word written appears
 on the read side six to seven read cycles later.
@@ -442,6 +445,10 @@ on the read side six to seven read cycles later.
      - parameter
      -
      - words, a power of two of at least 2 (16)
+   * - ``BLOCK_RAM``
+     - parameter
+     -
+     - 1 to store the words in block RAM with its output register (0)
    * - ``wr_clk``, ``wr_rst_n``
      - in
      - 1

@@ -178,14 +178,14 @@ costs nothing, and only a row miss in the same bank or a turn from reading to
 writing leaves the data bus idle.
 
 Every decision is taken from registered flags (a ready flag per wait
-counter, the head's open and hit flags), and the command passes through two
+counter, the head's open and hit flags), and the command passes through three
 registers before the pins. Write beats are popped from the port one cycle
-after the WRITE is decided, and the command waits one extra cycle to meet
-them at the pins.
+after the WRITE is decided and leave the block RAM of the port one cycle
+later, and the extra command registers make up for both.
 
 A write is acknowledged in the cycle in which its last beat enters the pin
-register, ten cycles after the WRITE is decided. Read beats reach the port
-crossing eight to fifteen cycles after the READ is decided.
+register, eleven cycles after the WRITE is decided. Read beats are pushed into
+the port crossing ten to seventeen cycles after the READ is decided.
 
 Arbiter
 -------
@@ -344,42 +344,39 @@ for as much as they can take, over 100 us that include 13 refreshes.
      - 99.8
    * - input ring read
      - what is left
-     - 179.2
+     - 167.0
    * - output slot write
      - what is left
-     - 185.6
+     - 169.6
    * - trace offload read
      - what is left
      - 83.8
    * - total
      - at least 700
-     - 798.7
+     - 769.9
 
-The total is 1,248 bursts in 100 us. The 20 % that is lost goes to refresh,
-to four idle cycles at each turn from reading to writing, and to row misses
-in the bank of the burst before.
+The total is 1,203 bursts in 100 us, counted from the READ and WRITE
+commands that the SDRAM model sees. The 23 % that is lost goes to refresh,
+to four idle cycles at each turn from reading to writing, to row misses in
+the bank of the burst before, and to the three cycles between grants when a
+port's batch ends. The figure comes from Icarus with the timing of the
+testbench, and no full-length Verilator run of it exists.
 
 Resources
 ---------
 
-.. list-table::
-   :header-rows: 1
+Placed alone, the unit without its I/O cells takes 3,371 logic cells, 2,392
+flip-flops and 6 DP16KD, and meets 167 MHz on every clock (run record "SDRAM
+Out-of-Context Timing"). No multiplier is used.
 
-   * - Part
-     - Estimate
-   * - each write port crossing
-     - about 300 cells, 24 distributed RAMs of 16 by 4
-   * - each read port crossing
-     - about 250 cells, 22 distributed RAMs
-   * - arbiter
-     - about 700 cells
-   * - controller
-     - about 550 cells
-   * - registers
-     - about 450 cells, 8 distributed RAMs
-
-The out-of-context figures of the whole unit are in the run record "SDRAM
-Out-of-Context Timing". No block RAM and no multiplier is used.
+The plan gives the unit 3,000 cells and 8 block RAMs, so it is 12 % over in
+cells. The six port crossings take about 1,500 cells, because each has a
+request crossing and a data crossing with Gray pointers on both sides, and
+the plan's figure did not count them. The write beats of the three write
+ports are held in block RAM (two DP16KD each), which saved about 300 cells.
+The read beats stay in distributed RAM, because their users need first-word
+fall-through, which the block RAM's output register does not give, and three
+more pairs of block RAMs would exceed the eight of the plan.
 
 Limitations
 -----------
