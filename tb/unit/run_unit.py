@@ -445,6 +445,7 @@ def main():
         plan_parser.add_argument("--views", default="asic,fpga")
         plan_parser.add_argument("--kind", choices=["lane", "encoder"], default="lane")
         plan_parser.add_argument("--record", help="write the rate table here")
+        plan_parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="RTL that the builds were made from")
         plan_parser.add_argument("--seed", type=int, default=1, help="seed of the rate runs")
         plan_parser.add_argument("--outcomes", help="write the outcome of each run to this JSON file")
         plan_parser.add_argument("--passing", help="run only what passed in this outcome file")
@@ -473,16 +474,19 @@ def main():
         log("0 passed, 1 failed")
         raise SystemExit(1)
     if arguments.command == "rate" and arguments.record:
-        write_rate_table(results, Path(arguments.record))
+        write_rate_table(results, Path(arguments.record), Path(arguments.rtl))
     if failed or not results:
         raise SystemExit(1)
 
 
-def write_rate_table(results, path):
-    commit = subprocess.run(["git", "log", "-1", "--format=%H", "--", "rtl/engine", "rtl/wrappers"],
-                            capture_output=True, text=True, cwd=ROOT).stdout.strip()
-    dirty = subprocess.run(["git", "status", "--porcelain", "--", "rtl/engine", "rtl/wrappers"],
-                           capture_output=True, text=True, cwd=ROOT).stdout.strip()
+def write_rate_table(results, path, rtl):
+    if (rtl / "COMMIT").exists():
+        commit, dirty = (rtl / "COMMIT").read_text().strip(), ""
+    else:
+        commit = subprocess.run(["git", "log", "-1", "--format=%H", "--", "rtl/engine", "rtl/wrappers"],
+                                capture_output=True, text=True, cwd=ROOT).stdout.strip()
+        dirty = subprocess.run(["git", "status", "--porcelain", "--", "rtl/engine", "rtl/wrappers"],
+                               capture_output=True, text=True, cwd=ROOT).stdout.strip()
     rows = [(case.label, build_name.split("_")[0], result["bytes"], result["cycles"], result["rate"])
             for build_name, case, result in results]
     lines = [f"RTL commit {commit or 'none'}{' with uncommitted changes' if dirty else ''}", ""]
