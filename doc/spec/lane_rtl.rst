@@ -425,5 +425,10 @@ tokens). The power-up runs with random SRAM did not catch the missing reset
 sweep, because random offsets almost never point at real data.
 
 The smoke test is not the official lane testbench and measures no coverage.
-The FPGA view of the wrappers has not been simulated, because the DP16KD
-model of the installed yosys is a black box.
+The unit testbench in ``tb/unit`` was also run on the lane at commit
+``ee99f36``, with its own builds placed in the lane's build directory. Its
+rate plan passed 14 of 14 runs, its short plan 128 of 128 and its Icarus plan
+24 of 24, in the ASIC view and in the FPGA view. The FPGA view ran on that
+testbench's behavioral DP16KD model, since the model in the installed yosys
+is a black box, so the mapping onto the real block is checked only as far as
+that model follows it.
