@@ -43,9 +43,9 @@ plant pins_reset_async tb/models/ecp5_sim.v \
 plant short_trcd rtl/shell/dfl_sdram_ctrl.v \
     "s/localparam \[3:0\] T_RCD = 4'd3;/localparam [3:0] T_RCD = 4'd2;/"
 plant late_capture rtl/shell/dfl_sdram_ctrl.v \
-    "s/localparam READ_DELAY = 3 + CAPTURE_DELAY;/localparam READ_DELAY = 4 + CAPTURE_DELAY;/"
+    "s/localparam READ_DELAY = 4 + CAPTURE_DELAY;/localparam READ_DELAY = 5 + CAPTURE_DELAY;/"
 plant no_flush rtl/shell/dfl_spool_arbiter.v \
-    "s/assign read_push = push_hit \& ~flush;/assign read_push = push_hit;/"
+    "s/read_push_q <= push_hit \& ~flush;/read_push_q <= push_hit;/"
 
 # Run one fault of the crossing library against its own testbench
 plant_cdc() {
@@ -75,7 +75,7 @@ plant_cdc() {
 }
 
 plant_cdc short_reset_unseen rtl/shell/dfl_cdc_pair.v \
-    "s/dfl_cdc_sync #(.RESET_VALUE(1'b1)) u_b_echo/dfl_cdc_sync u_b_echo/"
+    "s/dfl_cdc_sync #(.RESET_VALUE(1'b1)) u_a_echo/dfl_cdc_sync u_a_echo/"
 plant_cdc far_reset_ignored rtl/shell/dfl_cdc_pair.v \
     "s/assign a_rst_all_n = a_alive \&\& a_view;/assign a_rst_all_n = a_alive;/"
 plant_cdc late_answer_taken rtl/shell/dfl_cdc_handshake.v \
