@@ -187,9 +187,12 @@ Macro wrappers
 ``dfl_sram_dp`` has parameters ``WIDTH`` and ``DEPTH`` and two ports, A and
 B, each with ``en``, ``we``, ``addr``, ``wdata`` and ``rdata``. Read data
 appears two cycles after the address (one cycle of array read and one of
-output register). When one port writes an address that the other port reads
-in the same cycle, the read data is undefined, and the ASIC view returns X.
-The engine never relies on it.
+output register). Read data is defined only in the second cycle after an enabled read and is
+not held after it. When one port writes an address that the other port reads
+in the same cycle, the read data is undefined. The ASIC view returns X in
+both cases, and the engine never relies on either. The 512-deep shapes are
+written on port A and read on port B only. A shape that the FPGA view does not
+map stops elaboration.
 
 Register bus
 ------------

@@ -211,13 +211,16 @@ bank when it is odd, at bank address ``(w >> 1) mod 1024``. A candidate at
 so it takes one read port of each bank of its group. Each bank has two ports,
 so a group serves two candidates per cycle and the lane serves eight.
 
-The history writer is tied to the oldest position that can still read
-history, which is the compared position or, during extension, the emitted
-position ``p``. Before ``p`` is compared, words 0 to ``floor(p / 4) + 67``
-that lie inside the block have been written, and no later word has. Bytes up
-to ``p + 268`` are therefore present, which covers a 258-byte match from any
-candidate, and the oldest word still present starts at byte
-``4 floor(p / 4) - 7920``, which is why ``DIST_MAX`` is 7,920. A history
+The history writer is tied to the oldest position that the selector has not
+yet decided, which is the emitted position ``p`` while its match is being
+extended. Before ``p`` is extended beyond its first word, words 0 to
+``floor(p / 4) + 67`` that lie inside the block have been written, and no
+later word has. Bytes up to ``p + 268`` are therefore present, which covers a
+258-byte match from any candidate, and the oldest word still present starts
+at byte ``4 floor(p / 4) - 7920``, which is why ``DIST_MAX`` is 7,920. The
+first word of a position that is issued ahead of the selector needs only its
+own bytes ``p`` to ``p + 3`` and its candidates' first words, which are
+present by then. A history
 write takes one port of the even or the odd bank in every group and happens
 once every four positions. The bank arbiter delays the candidates that lose
 their port by a cycle. It may stall the lane but never changes which
