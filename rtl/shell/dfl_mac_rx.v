@@ -184,12 +184,14 @@ module dfl_mac_rx #(
     reg  [19:0] ring_base;
     reg  [4:0]  data_bursts;
     reg  [4:0]  cost;
-    reg  [16:0] payload_expected;
+    reg         shape_ok;
     reg         credit_ok;
     reg         room_ok;
-    wire        is_current = is_input && stream_match && state == RUN && port_up;
-    wire        shape_ok = length_fits && {1'b0, h_payload} == payload_expected;
+    reg         input_seen;
+    reg         ack_seen;
+    reg         is_current;
     wire        first_of_block = !partial;
+    wire [16:0] payload_expected = remaining > PAYLOAD_MAX ? PAYLOAD_MAX : remaining;
     wire [7:0]  check_code = !sequence_ok ? ABORT_SEQUENCE
                            : !shape_ok || !order_ok ? ABORT_ORDER
                            : !credit_ok ? ABORT_CREDIT
@@ -214,9 +216,12 @@ module dfl_mac_rx #(
             ring_base        <= 20'd0;
             data_bursts      <= 5'd0;
             cost             <= 5'd0;
-            payload_expected <= 17'd0;
+            shape_ok         <= 1'b0;
             credit_ok        <= 1'b0;
             room_ok          <= 1'b0;
+            input_seen       <= 1'b0;
+            ack_seen         <= 1'b0;
+            is_current       <= 1'b0;
         end else begin
             compared     <= header_done;
             judge        <= compared;
@@ -230,9 +235,12 @@ module dfl_mac_rx #(
             data_bursts  <= h_payload[10:6] + (h_payload[5:0] != 6'd0 ? 5'd1 : 5'd0);
             cost         <= h_payload[10:6] + (h_payload[5:0] != 6'd0 ? 5'd1 : 5'd0) + (partial ? 5'd0 : 5'd1);
 
-            payload_expected <= remaining > PAYLOAD_MAX ? PAYLOAD_MAX : remaining;
+            shape_ok         <= length_fits && {1'b0, h_payload} == payload_expected;
             credit_ok        <= ring_base + {15'd0, cost} <= 20'h80000;
             room_ok          <= space >= {2'b00, cost, 3'b000} && !record_full;
+            input_seen       <= is_input;
+            ack_seen         <= is_ack;
+            is_current       <= is_input && stream_match && state == RUN && port_up;
         end
     end
 
@@ -402,8 +410,8 @@ module dfl_mac_rx #(
             if (judge) begin
                 judged          <= 1'b1;
                 frame_current   <= is_current;
-                frame_input     <= is_input;
-                frame_ack       <= is_ack;
+                frame_input     <= input_seen;
+                frame_ack       <= ack_seen;
                 accept          <= is_current && check_code == 8'd0;
                 fault           <= check_code;
                 frame_cost      <= cost;

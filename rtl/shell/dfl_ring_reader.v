@@ -94,7 +94,6 @@ module dfl_ring_reader #(
     reg  [16:0] frame_offset;
     reg  [19:0] frame_unit;
     reg  [4:0]  burst_count;
-    reg  [4:0]  burst_index;
 
     // Worst-case slot size, 1 + ceil(ceil((9N + 10) / 8) / 64) units, and
     // the next frame's size, each a register stage behind its inputs. The
@@ -169,8 +168,15 @@ module dfl_ring_reader #(
                               && !sent_full && tag_count < 6'd31;
     wire data_request = state == FRAME_REQUEST && !restart_pending && tag_count < 6'd31;
 
+    reg  [18:0] burst_unit;
+    reg         last_frame;
+
     assign req_valid = port_up && (descriptor_request || data_request);
-    assign req_addr  = OUTPUT_RING | {2'b00, descriptor_request ? send_unit[18:0] : frame_unit[18:0] + {14'd0, burst_index}};
+    assign req_addr  = OUTPUT_RING | {2'b00, descriptor_request ? send_unit[18:0] : burst_unit};
+
+    // See whether this frame ends the slot while its bursts go out
+    always @(posedge clk)
+        last_frame <= frame_offset + PAYLOAD_MAX >= slot_compressed;
     wire   req_take  = req_valid && req_ready;
     wire   tag_pop   = rd_valid && beat_index == 3'd7;
 
@@ -200,7 +206,7 @@ module dfl_ring_reader #(
             frame_offset     <= 17'd0;
             frame_unit       <= 20'd0;
             burst_count      <= 5'd0;
-            burst_index      <= 5'd0;
+            burst_unit       <= 19'd0;
             queue_head       <= 3'd0;
             queue_tail       <= 3'd0;
             sent_head        <= {(SENT_BITS + 1){1'b0}};
@@ -281,17 +287,18 @@ module dfl_ring_reader #(
                         queue_head      <= queue_head + 1'b1;
                         reserve_pointer <= reserve_pointer + {2'b00, payload_bursts, 3'b000};
                         burst_count     <= payload_bursts;
-                        burst_index     <= 5'd0;
+                        burst_unit      <= frame_unit[18:0];
                         state           <= FRAME_REQUEST;
                     end
                 end
                 FRAME_REQUEST: begin
                     if (data_request && req_take) begin
-                        burst_index <= burst_index + 1'b1;
-                        if (burst_index + 1'b1 == burst_count) begin
+                        burst_count <= burst_count - 1'b1;
+                        burst_unit  <= burst_unit + 1'b1;
+                        if (burst_count == 5'd1) begin
                             frame_offset <= frame_offset + PAYLOAD_MAX;
                             frame_unit   <= frame_unit + 20'd23;
-                            state        <= frame_offset + PAYLOAD_MAX >= slot_compressed ? DONE : FRAME_PREPARE;
+                            state        <= last_frame ? DONE : FRAME_PREPARE;
                         end
                     end
                 end

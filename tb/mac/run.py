@@ -19,7 +19,19 @@ def main():
     parser.add_argument("--out", default=str(ROOT / "build" / "mac" / "tb"))
     parser.add_argument("--simulator", default="verilator", choices=("verilator", "icarus"))
     parser.add_argument("--tests", default=None, help="comma-separated test names")
+    parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
+                        help="build with COPY in place of the RTL file FILE, for planted faults")
     args = parser.parse_args()
+
+    sources = [str(p) for p in RTL]
+    for item in args.replace:
+        name, copy = item.split("=", 1)
+        matches = [i for i, source in enumerate(sources) if Path(source).name == name]
+        if len(matches) != 1 or not Path(copy).is_file():
+            print(f"mac-tb: cannot replace {name} with {copy}")
+            return 1
+        sources[matches[0]] = str(Path(copy).resolve())
+        print(f"mac-tb: {name} replaced by {copy}", flush=True)
 
     from cocotb_tools.runner import get_runner
 
@@ -30,12 +42,12 @@ def main():
         build_args = ["--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "2"]
     print(f"mac-tb: building with {args.simulator} in {out}", flush=True)
     runner.build(
-        sources=[str(p) for p in RTL] + [str(ROOT / "tb" / "mac" / "mac_harness.v")],
+        sources=sources + [str(ROOT / "tb" / "mac" / "mac_harness.v")],
         hdl_toplevel="mac_harness",
         build_dir=str(out),
         build_args=build_args,
         timescale=("1ns", "1fs"),
-        always=False,
+        always=bool(args.replace),
     )
     print("mac-tb: running", flush=True)
     results = runner.test(
