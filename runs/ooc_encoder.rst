@@ -48,6 +48,12 @@ Runs
      - 462
      - 2
      - 123.2
+   * - word count outputs and an input register
+     - 1
+     - 1,579
+     - 505
+     - 2
+     - 86.2
 
 The first three rows ran before the RAM wrapper existed, with a
 behavioral two-port RAM that yosys inferred as two DP16KD. No row used a
@@ -65,6 +71,13 @@ not the packer shifter::
           routing   1.236 s2_last_LUT4_C_D_LUT4_Z
           routing   0.573 joined_bits_TRELLIS_FF_Q_40_LSR_LUT4_Z
           setup     0.287 joined_bits_TRELLIS_FF_Q_61
+
+The last row added the ``out_count`` and ``out_ending`` outputs for the slot
+writer and a register on the token input. In the full engine the worst path
+had run from the lane's token queue, which is distributed RAM with an
+unregistered read, through the whole symbol lookup. With the register, the
+symbol lookup alone is the worst path of the encoder (11.6 ns), which is why
+its fmax fell while the engine's rose.
 
 Area was the concern. The first version needed 1,622 LUTs against about
 1,500. A single waiting pair replaced the two-entry queue, because the launch

@@ -18,6 +18,10 @@ Pipeline
    * - Stage
      - Clock
      - Work
+   * - input
+     - core
+     - registers the token, because the lane may drive it from distributed
+       RAM
    * - symbol
      - core
      - looks up the literal, length and distance codes of one token
@@ -194,7 +198,7 @@ Resources
      - Out-of-context result
    * - LUTs (TRELLIS_COMB, with carry and RAM cells)
      - about 1,500
-     - 1,522
+     - 1,579
    * - block RAMs
      - 2
      - 2
@@ -203,10 +207,11 @@ Resources
      - 0
    * - fmax on the core clock
      - 67 MHz
-     - 123 MHz
+     - 86 MHz
 
-The packer takes about 640 LUT4s, most of them in the shifter that places a
-62-bit pair at any of 64 bit positions. A packer that emits 32-bit halves
+The encoder is about 5 % above its budget. The packer takes about 640 LUT4s,
+most of them in the shifter that places a 62-bit pair at any of 64 bit
+positions. A packer that emits 32-bit halves
 would need a shifter of only 32 positions, at the price of more complex
 handling of block ends, and is the first change to try if the device fills
 up.

@@ -74,14 +74,42 @@ module dfl_encoder (
         .phase    (phase)
     );
 
-    // Look up symbols
-    wire       is_match = tok_kind == 2'd1;
-    wire       is_end   = tok_kind[1];
+    // Register the token as it arrives
+    // The lane may drive its token straight from distributed RAM, so the
+    // symbol lookup starts from a register.
+    reg        s0_valid;
+    reg [1:0]  s0_kind;
+    reg [7:0]  s0_lit;
+    reg [8:0]  s0_len;
+    reg [12:0] s0_dist;
 
-    wire [7:0] length_minus3 = tok_len[7:0] - 8'd3;
+    wire s0_advance;
+    assign tok_ready = rst_n && (!s0_valid || s0_advance);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            s0_valid <= 1'b0;
+        end else begin
+            if (s0_advance)
+                s0_valid <= 1'b0;
+            if (tok_valid && tok_ready) begin
+                s0_valid <= 1'b1;
+                s0_kind  <= tok_kind;
+                s0_lit   <= tok_lit;
+                s0_len   <= tok_len;
+                s0_dist  <= tok_dist;
+            end
+        end
+    end
+
+    // Look up symbols
+    wire       is_match = s0_kind == 2'd1;
+    wire       is_end   = s0_kind[1];
+
+    wire [7:0] length_minus3 = s0_len[7:0] - 8'd3;
     wire [3:0] length_top    = top_bit({5'd0, length_minus3});
     wire       length_short  = length_minus3 < 8'd8;
-    wire       length_full   = tok_len == 9'd258;
+    wire       length_full   = s0_len == 9'd258;
     wire [2:0] length_extra_count =
         length_full || length_short ? 3'd0 : length_top[2:0] - 3'd2;
     wire [4:0] length_symbol =
@@ -90,7 +118,7 @@ module dfl_encoder (
         {length_extra_count, 2'b00} + 5'd4 + {3'd0, length_minus3[length_extra_count +: 2]};
     wire [4:0] length_extra = length_minus3[4:0] & ((5'd1 << length_extra_count) - 5'd1);
 
-    wire [12:0] distance_minus1 = tok_dist - 13'd1;
+    wire [12:0] distance_minus1 = s0_dist - 13'd1;
     wire [3:0]  distance_top    = top_bit(distance_minus1);
     wire        distance_short  = distance_minus1 < 13'd4;
     wire [3:0]  distance_extra_count = distance_short ? 4'd0 : distance_top - 4'd1;
@@ -115,11 +143,11 @@ module dfl_encoder (
                 symbol_code  = {1'b0, 8'hC0 + {3'd0, length_symbol} - 8'd23};
                 symbol_count = 4'd8;
             end
-        end else if (tok_lit < 8'd144) begin
-            symbol_code  = {1'b0, 8'h30 + tok_lit};
+        end else if (s0_lit < 8'd144) begin
+            symbol_code  = {1'b0, 8'h30 + s0_lit};
             symbol_count = 4'd8;
         end else begin
-            symbol_code  = 9'h190 + tok_lit - 9'd144;
+            symbol_code  = 9'h190 + s0_lit - 9'd144;
             symbol_count = 4'd9;
         end
     end
@@ -145,7 +173,7 @@ module dfl_encoder (
     reg        block_start;
 
     wire s1_advance;
-    assign tok_ready = rst_n && (!s1_valid || s1_advance);
+    assign s0_advance = s0_valid && (!s1_valid || s1_advance);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -154,16 +182,16 @@ module dfl_encoder (
         end else begin
             if (s1_advance)
                 s1_valid <= 1'b0;
-            if (tok_valid && tok_ready) begin
-                s1_valid      <= 1'b1;
-                s1_first      <= block_start;
-                s1_last       <= is_end;
-                s1_head_bits  <= head_bits;
-                s1_head_count <= head_count;
-                s1_tail_bits  <= is_match ? tail_bits : 16'd0;
-                s1_tail_count <= tail_count;
-                block_start   <= is_end;
+            if (s0_advance) begin
+                s1_valid       <= 1'b1;
+                s1_first       <= block_start;
+                s1_last        <= is_end;
+                s1_head_bits   <= head_bits;
+                s1_head_count  <= head_count;
                 s1_head_offset <= head_offset[2:0];
+                s1_tail_bits   <= is_match ? tail_bits : 16'd0;
+                s1_tail_count  <= tail_count;
+                block_start    <= is_end;
             end
         end
     end

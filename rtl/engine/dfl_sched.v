@@ -71,16 +71,25 @@ module dfl_sched (
     wire        length_ok     = desc_length_raw != 32'd0 && desc_length_raw <= 32'd65536;
 
     // Check the space left in the output ring
+    // The check is registered and is used only from the second cycle of
+    // DESC_READY, when it already sees the slot size of this block. A stale
+    // out_free only understates the space.
     wire [19:0] out_used  = out_reserve - out_free;
     wire [20:0] out_after = {1'b0, out_used} + {10'd0, slot_units};
-    wire        slot_room = out_after <= 21'h80000;
+    reg         slot_room;
+    reg         room_checked;
 
     // Pick the lowest-numbered free lane
     reg  [3:0] feed_idle;
     wire [3:0] lane_open = blk_ready & lane_free & feed_idle;
     wire [1:0] lane_pick = lane_open[0] ? 2'd0 : lane_open[1] ? 2'd1 : lane_open[2] ? 2'd2 : 2'd3;
-    wire       dispatch_now = desc_state == DESC_READY && lane_open != 4'd0 && table_room &&
-                              slot_room && !hold;
+    wire       dispatch_now = desc_state == DESC_READY && room_checked && lane_open != 4'd0 &&
+                              table_room && slot_room && !hold;
+
+    always @(posedge clk) begin
+        slot_room    <= out_after <= 21'h80000;
+        room_checked <= rst_n && desc_state == DESC_READY && !dispatch_now;
+    end
 
     assign blk_valid      = dispatch_now ? 4'd1 << lane_pick : 4'd0;
     assign blk_len        = desc_length;
