@@ -304,7 +304,13 @@ module dfl_mac_rx #(
 
     // Start an abort
     reg  [7:0]  abort_request;
-    wire [19:0] free_units = 20'h80000 - (in_commit - in_free);
+    reg  [19:0] free_units;
+    reg  [1:0]  drain_wait;
+
+    // Close the stream a few cycles into the drain, so that a frame
+    // committed in the cycle of the abort has reached the writer and the
+    // writer's registered idle flag has seen it
+    wire        drain_done = state == DRAIN && drain_wait == 2'd3 && writer_idle && !flush_q;
 
     always @(*) begin
         abort_request = 8'd0;
@@ -334,6 +340,8 @@ module dfl_mac_rx #(
             expected_offset   <= 17'd0;
             credit_total      <= 32'd0;
             in_free_last      <= 20'd0;
+            free_units        <= 20'd0;
+            drain_wait        <= 2'd0;
             idle_ms           <= 8'd0;
             flush_q           <= 1'b0;
             judged            <= 1'b0;
@@ -397,6 +405,9 @@ module dfl_mac_rx #(
 
             // Follow the freed space of the ring
             in_free_last <= in_free;
+            free_units   <= 20'h80000 - (in_commit - in_free);
+            drain_wait   <= state == DRAIN && drain_wait != 2'd3 ? drain_wait + 1'b1
+                          : state == DRAIN ? drain_wait : 2'd0;
             if (state != START)
                 credit_total <= credit_total + {12'd0, free_delta};
 
@@ -544,7 +555,7 @@ module dfl_mac_rx #(
                     end_pending <= 1'b0;
                     if (!port_up)
                         flush_q <= 1'b1;
-                    if (writer_idle && !flush_q) begin
+                    if (drain_done) begin
                         state             <= RUN;
                         expected_sequence <= 32'd0;
                         expected_block    <= committed_block + 1'b1;
@@ -572,7 +583,7 @@ module dfl_mac_rx #(
                 in_write    <= in_write + {15'd0, frame_cost};
                 stream_open <= 1'b1;
             end
-            if (state == DRAIN && writer_idle && !flush_q) begin
+            if (drain_done) begin
                 in_write    <= in_commit;
                 stream      <= stream + 1'b1;
                 stream_open <= 1'b0;

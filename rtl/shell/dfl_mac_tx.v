@@ -58,10 +58,9 @@ module dfl_mac_tx (
     reg  [10:0] position;
     reg  [10:0] payload_bytes;
     reg  [4:0]  bursts;
-    reg  [47:0] destination;
-    reg  [47:0] source;
-    reg  [191:0] header;
+    reg  [303:0] prefix;
     reg  [31:0] crc;
+    reg  [23:0] fcs_rest;
     reg  [31:0] output_sequence;
     reg  [15:0] sequence_stream;
     reg         status_pending;
@@ -69,71 +68,61 @@ module dfl_mac_tx (
     reg  [31:0] credit_sent;
     reg  [7:0]  aborts_seen;
     reg         link_seen;
+    reg         data_ready;
+    reg  [7:0]  beat_index;
+    reg  [63:0] beat_shift;
+    reg         byte_covered;
+
+    // One flag per part of the frame, for the byte at the current position
+    reg         in_preamble;
+    reg         in_sfd;
+    reg         in_prefix;
+    reg         in_payload;
+    reg         in_pad;
+    reg         in_fcs;
+    reg         fcs_first;
 
     reg  [10:0] data_end;
     reg  [10:0] frame_end;
-    reg  [10:0] fcs_end;
+    reg  [10:0] last_payload;
+    reg  [10:0] last_pad;
+    reg  [10:0] last_fcs;
     reg  [10:0] gap_end;
 
     // Derive the frame's byte positions from its payload length, settled
     // long before the header is out
     always @(posedge clk) begin
-        data_end  <= HEADER_END + payload_bytes;
-        frame_end <= data_end > SHORTEST_END ? data_end : SHORTEST_END;
-        fcs_end   <= frame_end + 11'd4;
-        gap_end   <= frame_end + 11'd15;
+        data_end     <= HEADER_END + payload_bytes;
+        frame_end    <= data_end > SHORTEST_END ? data_end : SHORTEST_END;
+        last_payload <= data_end - 11'd1;
+        last_pad     <= frame_end - 11'd1;
+        last_fcs     <= frame_end + 11'd3;
+        gap_end      <= frame_end + 11'd15;
     end
 
-    wire [2:0]  byte_lane = position[2:0] - HEADER_END[2:0];
-    reg  [7:0]  beat_index;
-    reg  [63:0] beat_shift;
-    reg         byte_covered;
-    reg         data_ready;
     wire        start_status = !busy && link_up && report_valid && status_pending;
     wire        start_credit = !busy && link_up && report_valid && !status_pending && credit_pending;
     wire        start_output = !busy && link_up && !status_pending && !credit_pending && frame_valid && data_ready;
     wire [31:0] credit_growth = report_credit - credit_sent;
+    wire [2:0]  byte_lane = position[2:0] - HEADER_END[2:0];
 
     assign frame_ready  = start_output;
     assign beat_address = {1'b0, beat_index};
     assign framer_idle  = !busy || kind != KIND_OUTPUT;
 
-    // Pick the byte for the current position
-    reg  [7:0]  header_byte;
-    reg  [7:0]  wire_byte;
-    wire [4:0]  header_index = position[4:0] - 5'd22;
-    wire [1:0]  fcs_index = position[1:0] - frame_end[1:0];
-    wire [31:0] crc_next;
-    wire [31:0] crc_final = byte_covered ? crc_next : crc;
-    wire [31:0] fcs = ~crc_final;
-
-    always @(*) begin
-        header_byte = header[191 - 8 * header_index -: 8];
-        if (position < 11'd7)
-            wire_byte = 8'h55;
-        else if (position == 11'd7)
-            wire_byte = 8'hD5;
-        else if (position < 11'd14)
-            wire_byte = destination[8 * (13 - position[3:0]) +: 8];
-        else if (position < 11'd20)
-            wire_byte = source[8 * (19 - position[4:0]) +: 8];
-        else if (position == 11'd20)
-            wire_byte = 8'h88;
-        else if (position == 11'd21)
-            wire_byte = 8'hB5;
-        else if (position < HEADER_END)
-            wire_byte = header_byte;
-        else if (position < data_end)
-            wire_byte = beat_shift[8 * byte_lane +: 8];
-        else if (position < frame_end)
-            wire_byte = 8'h00;
-        else
-            wire_byte = fcs[8 * fcs_index +: 8];
-    end
-
     // Sum the FCS over the byte leaving the output register, so that the
-    // byte choice above stays off the CRC path
+    // byte choice stays off the CRC path
+    wire [31:0] crc_next;
+    wire [31:0] fcs = ~(byte_covered ? crc_next : crc);
+
     dfl_crc32 u_crc (.crc(crc), .data(byte_data), .next(crc_next));
+
+    wire [7:0] wire_byte = ({8{in_preamble}} & 8'h55)
+                         | ({8{in_sfd}} & 8'hD5)
+                         | ({8{in_prefix}} & prefix[303:296])
+                         | ({8{in_payload}} & beat_shift[7:0])
+                         | ({8{in_fcs && fcs_first}} & fcs[7:0])
+                         | ({8{in_fcs && !fcs_first}} & fcs_rest[7:0]);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -142,10 +131,9 @@ module dfl_mac_tx (
             position        <= 11'd0;
             payload_bytes   <= 11'd0;
             bursts          <= 5'd0;
-            destination     <= 48'd0;
-            source          <= 48'd0;
-            header          <= 192'd0;
+            prefix          <= 304'd0;
             crc             <= 32'hFFFF_FFFF;
+            fcs_rest        <= 24'd0;
             output_sequence <= 32'd0;
             sequence_stream <= 16'd0;
             status_pending  <= 1'b0;
@@ -161,6 +149,13 @@ module dfl_mac_tx (
             byte_covered    <= 1'b0;
             byte_enable     <= 1'b0;
             byte_data       <= 8'd0;
+            in_preamble     <= 1'b0;
+            in_sfd          <= 1'b0;
+            in_prefix       <= 1'b0;
+            in_payload      <= 1'b0;
+            in_pad          <= 1'b0;
+            in_fcs          <= 1'b0;
+            fcs_first       <= 1'b0;
             sent_output     <= 1'b0;
             sent_credit     <= 1'b0;
             sent_status     <= 1'b0;
@@ -188,60 +183,92 @@ module dfl_mac_tx (
                 credit_pending <= 1'b1;
 
             // Start a frame
+            if (start_status || start_credit || start_output) begin
+                busy        <= 1'b1;
+                position    <= 11'd0;
+                crc         <= 32'hFFFF_FFFF;
+                beat_index  <= 8'd0;
+                in_preamble <= 1'b1;
+            end
             if (start_status || start_credit) begin
-                busy           <= 1'b1;
                 kind           <= start_status ? KIND_STATUS : KIND_CREDIT;
-                position       <= 11'd0;
                 payload_bytes  <= 11'd0;
                 bursts         <= 5'd0;
-                destination    <= host_mac;
-                source         <= device_mac;
-                header         <= {start_status ? 8'h04 : 8'h02, report_code, report_stream, 32'd0,
-                                   report_block, 32'd0, report_credit, 16'd0, 16'd0};
+                prefix         <= {host_mac, device_mac, 16'h88B5, start_status ? 8'h04 : 8'h02, report_code,
+                                   report_stream, 32'd0, report_block, 32'd0, report_credit, 16'd0, 16'd0};
                 credit_sent    <= report_credit;
                 credit_pending <= 1'b0;
-                crc            <= 32'hFFFF_FFFF;
                 if (start_status)
                     status_pending <= 1'b0;
                 sent_status    <= start_status;
                 sent_credit    <= start_credit;
             end else if (start_output) begin
-                busy          <= 1'b1;
-                kind          <= KIND_OUTPUT;
-                position      <= 11'd0;
-                payload_bytes <= info_payload;
-                bursts        <= info_bursts;
-                destination   <= host_mac;
-                source        <= device_mac;
-                header        <= {8'h03, info_status, info_stream,
-                                  info_stream == sequence_stream ? output_sequence : 32'd0,
-                                  info_block, 15'd0, info_offset, 15'd0, info_length, info_extra,
-                                  5'd0, info_payload};
+                kind            <= KIND_OUTPUT;
+                payload_bytes   <= info_payload;
+                bursts          <= info_bursts;
+                prefix          <= {host_mac, device_mac, 16'h88B5, 8'h03, info_status, info_stream,
+                                    info_stream == sequence_stream ? output_sequence : 32'd0,
+                                    info_block, 15'd0, info_offset, 15'd0, info_length, info_extra,
+                                    5'd0, info_payload};
                 output_sequence <= info_stream == sequence_stream ? output_sequence + 1'b1 : 32'd1;
                 sequence_stream <= info_stream;
                 sent_output     <= 1'b1;
-                crc             <= 32'hFFFF_FFFF;
-                beat_index      <= 8'd0;
             end else if (busy && byte_ready) begin
-                // Step through the frame and the gap after it
+                // Put out the byte of this position
                 position     <= position + 1'b1;
-                byte_enable  <= position < fcs_end;
-                byte_data    <= position < fcs_end ? wire_byte : 8'h00;
-                byte_covered <= position >= 11'd8 && position < frame_end;
+                byte_enable  <= in_preamble || in_sfd || in_prefix || in_payload || in_pad || in_fcs;
+                byte_data    <= wire_byte;
+                byte_covered <= in_prefix || in_payload || in_pad;
                 if (byte_covered)
                     crc <= crc_next;
+                if (in_prefix)
+                    prefix <= {prefix[295:0], 8'h00};
+                if (in_fcs)
+                    fcs_rest <= fcs_first ? fcs[31:8] : {8'h00, fcs_rest[23:8]};
+
+                // Load each payload beat a beat ahead of its first byte
+                if (position == 11'd30 || (in_payload && byte_lane == 3'd7)) begin
+                    beat_shift <= beat_data;
+                    beat_index <= beat_index + 1'b1;
+                end else if (in_payload) begin
+                    beat_shift <= {8'h00, beat_shift[63:8]};
+                end
+
+                // Move to the part of the next position
+                fcs_first <= 1'b0;
+                if (position == 11'd6) begin
+                    in_preamble <= 1'b0;
+                    in_sfd      <= 1'b1;
+                end
+                if (position == 11'd7) begin
+                    in_sfd    <= 1'b0;
+                    in_prefix <= 1'b1;
+                end
+                if (position == HEADER_END - 11'd1) begin
+                    in_prefix  <= 1'b0;
+                    in_payload <= payload_bytes != 11'd0;
+                    in_pad     <= payload_bytes == 11'd0;
+                end
+                if (in_payload && position == last_payload) begin
+                    in_payload <= 1'b0;
+                    in_pad     <= data_end != frame_end;
+                    in_fcs     <= data_end == frame_end;
+                    fcs_first  <= data_end == frame_end;
+                end
+                if (in_pad && position == last_pad) begin
+                    in_pad    <= 1'b0;
+                    in_fcs    <= 1'b1;
+                    fcs_first <= 1'b1;
+                end
+                if (position == last_fcs)
+                    in_fcs <= 1'b0;
+
                 if (position == frame_end && kind == KIND_OUTPUT) begin
                     release_valid  <= 1'b1;
                     release_bursts <= bursts;
                 end
                 if (position == gap_end)
                     busy <= 1'b0;
-
-                // Load each payload beat a beat ahead of its first byte
-                if (position == 11'd30 || (position >= HEADER_END && byte_lane == 3'd7)) begin
-                    beat_shift <= beat_data;
-                    beat_index <= beat_index + 1'b1;
-                end
             end else if (byte_ready) begin
                 byte_enable  <= 1'b0;
                 byte_data    <= 8'h00;

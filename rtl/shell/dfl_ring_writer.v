@@ -27,7 +27,7 @@ module dfl_ring_writer #(
     output reg  [19:0] in_commit,
     output reg  [31:0] committed_block,
     output reg         commit_pulse,
-    output wire        idle,
+    output reg         idle,
 
     input  wire        port_up,
     output wire        req_valid,
@@ -118,7 +118,6 @@ module dfl_ring_writer #(
             marker_block[marker_head[1:0]] <= record_block;
         end
 
-    assign idle = head == tail && !record_valid && issued == acked && !marker_valid && !out_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -132,6 +131,7 @@ module dfl_ring_writer #(
             marker_head  <= 3'd0;
             marker_tail  <= 3'd0;
             out_valid    <= 1'b0;
+            idle         <= 1'b1;
         end else if (flush) begin
             head         <= {(BUFFER_BITS + 1){1'b0}};
             tail         <= {(BUFFER_BITS + 1){1'b0}};
@@ -143,7 +143,10 @@ module dfl_ring_writer #(
             marker_head  <= 3'd0;
             marker_tail  <= 3'd0;
             out_valid    <= 1'b0;
+            idle         <= 1'b0;
         end else begin
+            idle <= head == tail && !record_valid && issued == acked && !marker_valid && !out_valid;
+
             // Commit a frame
             if (frame_commit) begin
                 head        <= head + {{(BUFFER_BITS - 7){1'b0}}, frame_bursts, 3'b000};
