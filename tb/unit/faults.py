@@ -173,9 +173,14 @@ def plant(rtl, row, destination):
     if not path.exists():
         return "file is gone"
     lines = path.read_text().splitlines(keepends=True)
-    number = int(row["line"])
-    if number > len(lines) or sha(lines[number - 1]) != row["line_sha"]:
+
+    # Follow a line that edits above it have moved, to the nearest copy
+    moved = [index + 1 for index, line in enumerate(lines) if sha(line) == row["line_sha"]]
+    if not moved:
         return "line is gone"
+    number = min(moved, key=lambda candidate: abs(candidate - int(row["line"])))
+    if number != int(row["line"]):
+        log(f"    line moved to {number}")
     changed = mutate(lines[number - 1], row["operator"], int(row["occurrence"]))
     if changed is None or changed == lines[number - 1]:
         return "operator no longer applies"
