@@ -2,23 +2,27 @@
 # Place and route on one seed
 set -uo pipefail
 
-if [ $# -ne 4 ]; then
-    echo "usage: flow/pnr.sh NETLIST LPF OUTDIR SEED" >&2
+if [ $# -lt 4 ] || [ $# -gt 5 ]; then
+    echo "usage: flow/pnr.sh NETLIST LPF OUTDIR SEED [FLOORPLAN.py]" >&2
     exit 2
 fi
 netlist=$1
 lpf=$2
 out=$3
 seed=$4
+floorplan=()
+if [ $# -eq 5 ]; then
+    floorplan=(--pre-place "$5")
+fi
 flow=$(dirname "$0")
 mkdir -p "$out"
 rm -f "$out/report.json" "$out/routed.json" "$out/dfl_top.config"
 
-echo "pnr: seed $seed, log in $out/pnr.log"
+echo "pnr: seed $seed${5:+, floorplan $5}, log in $out/pnr.log"
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$netlist" --lpf "$lpf" \
-    --placer static --seed "$seed" \
+    --placer static --seed "$seed" "${floorplan[@]}" \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/dfl_top.config" \
     --log "$out/pnr.log" -q

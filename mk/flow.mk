@@ -6,9 +6,10 @@ TOP_LPF := constraints/dfl_top.lpf
 TOP_NETLIST := $(FLOW_DIR)/synth/dfl_top.json
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8
 
-# The committed seed, and the three others run beside it
+# The committed seed, the three others run beside it, and the floorplan script
 PNR_SEED := 1
 PNR_OTHER_SEEDS := 2 3 4
+PNR_FLOORPLAN :=
 
 .PHONY: synth pack pins pnr pnr-seeds bitstream check-constraints check-flow cdc-test
 
@@ -48,19 +49,24 @@ cdc-test:
 	python3 flow/test_cdc_report.py
 
 # Place and route on the committed seed
-$(eval $(call stamp,pnr,$(TOP_LPF) flow/pnr.sh flow/check_report.py flow/timing_report.py,$(NEXTPNR)))
+$(eval $(call stamp,pnr,$(TOP_LPF) $(PNR_FLOORPLAN) flow/pnr.sh flow/check_report.py flow/timing_report.py,$(NEXTPNR) $(PNR_FLOORPLAN)))
 
-$(FLOW_DIR)/pnr/report.json: $(TOP_NETLIST) $(BUILD)/stamps/pnr.sha
-	flow/pnr.sh $(TOP_NETLIST) $(TOP_LPF) $(@D) $(PNR_SEED) || { rm -f $@; exit 1; }
+# A run that misses keeps its report and log, but leaves no passed mark
+$(FLOW_DIR)/pnr/passed: $(TOP_NETLIST) $(BUILD)/stamps/pnr.sha
+	@rm -f $@
+	flow/pnr.sh $(TOP_NETLIST) $(TOP_LPF) $(@D) $(PNR_SEED) $(PNR_FLOORPLAN); status=$$?; \
+	python3 flow/cdc_report.py --netlist $(TOP_NETLIST) --report $(@D)/report.json --lpf $(TOP_LPF) \
+	    --list $(@D)/crossings.tsv || status=1; \
+	python3 flow/placement_plot.py $(@D)/routed.json $(@D)/placement.png || status=1; \
+	exit $$status
+	@touch $@
 
-pnr: $(FLOW_DIR)/pnr/report.json
-	python3 flow/cdc_report.py --netlist $(TOP_NETLIST) --report $< --lpf $(TOP_LPF) --list $(FLOW_DIR)/pnr/crossings.tsv
-	python3 flow/placement_plot.py $(FLOW_DIR)/pnr/routed.json $(FLOW_DIR)/pnr/placement.png
+pnr: $(FLOW_DIR)/pnr/passed
 
 # Compare the committed seed with three others, two at a time
 $(FLOW_DIR)/seed-%/status: $(TOP_NETLIST) $(BUILD)/stamps/pnr.sha
 	@mkdir -p $(@D)
-	flow/pnr.sh $(TOP_NETLIST) $(TOP_LPF) $(@D) $* > $(@D)/summary.txt 2>&1; echo $$? > $@
+	flow/pnr.sh $(TOP_NETLIST) $(TOP_LPF) $(@D) $* $(PNR_FLOORPLAN) > $(@D)/summary.txt 2>&1; echo $$? > $@
 	@echo "pnr-seeds: seed $* finished with status $$(cat $@)"
 
 pnr-seeds:
@@ -68,7 +74,7 @@ pnr-seeds:
 	python3 flow/seed_table.py --committed $(PNR_SEED) $(foreach seed,$(PNR_SEED) $(PNR_OTHER_SEEDS),$(FLOW_DIR)/seed-$(seed))
 
 # Pack the bitstream
-$(FLOW_DIR)/dfl_top.bit: $(FLOW_DIR)/pnr/report.json
+$(FLOW_DIR)/dfl_top.bit: $(FLOW_DIR)/pnr/passed
 	ecppack --compress $(FLOW_DIR)/pnr/dfl_top.config $@
 
 bitstream: $(FLOW_DIR)/dfl_top.bit
