@@ -1,5 +1,5 @@
-Trace
------
+Trace Registers
+===============
 
 Registers of the trace unit, core domain, at 0x2000.
 
