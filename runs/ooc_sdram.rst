@@ -83,7 +83,9 @@ Runs
      - 6
      - 178.4, 170.4
 
-In the last row every clock meets 167 MHz on both seeds. The other clocks
+In the last row every clock meets 167 MHz on both seeds. ``make sdram-ooc``
+reads the same sources in another order and gave 3,363 cells and 181.2 MHz
+for ``mem_clk`` on seed 1. The other clocks
 reached 193.7 and 193.2 MHz (``core_clk``), 204.3 and 210.9 MHz
 (``rx_clk``) and 201.6 and 207.0 MHz (``usb_clk``). No multiplier is used.
 

@@ -378,6 +378,29 @@ The read beats stay in distributed RAM, because their users need first-word
 fall-through, which the block RAM's output register does not give, and three
 more pairs of block RAMs would exceed the eight of the plan.
 
+Verification
+------------
+
+``make sdram-test`` lints the unit with Verilator and runs two testbenches in
+Icarus. The crossing testbench checks the FIFO order under random stalls,
+resets of each side alone (also for one cycle), and the tagged handshake with
+answers that come after the source has given up, once with distributed and
+once with block RAM. The spool testbench runs six port users on their own
+drifting clocks against the SDRAM model: region fills, random traffic, byte
+masks, a ``mem`` reset asserted in the middle of a cycle, a reset of each user
+domain alone with the first request after each reset, a full read-back, the
+rate run and the registers. The model must report no error.
+
+``make sdram-plant`` runs eight planted faults (a restart without PRECHARGE
+ALL, pin registers cleared asynchronously, a short tRCD, a late capture edge,
+no flush of a reset port, a short reset that the far side misses, a far reset
+that is ignored, and a late answer taken), and each is caught.
+
+``make sdram-tb-verilator`` builds the same spool testbench in Verilator
+with DQ as one net. The model sees no illegal command there, but read data
+fails its checks, so that run is a listed miss. The cause has not been
+found.
+
 Limitations
 -----------
 
