@@ -1,0 +1,1031 @@
+// Trace unit testbench
+
+`timescale 1ns / 1ps
+
+`define FAIL(message) begin check_errors = check_errors + 1; if (check_errors <= 8) $display message; end
+
+module tb_trace;
+
+    localparam SOURCES      = 8;
+    localparam WINDOW       = 32768;
+    localparam MAX_EVENTS   = 131072;
+    localparam RECORD_WAIT  = 4 * SOURCES + 4;
+    localparam TAKE_SLACK   = 2;
+    localparam ARM_MARGIN   = 100;
+    localparam [15:0] TRACE_BASE = 16'h2000;
+
+    localparam [11:0] REG_CONTROL       = 12'h000;
+    localparam [11:0] REG_TRIGGER_VALUE = 12'h004;
+    localparam [11:0] REG_TRIGGER_MASK  = 12'h008;
+    localparam [11:0] REG_PRE_COUNT     = 12'h00C;
+    localparam [11:0] REG_POST_COUNT    = 12'h010;
+    localparam [11:0] REG_ISSUED        = 12'h014;
+    localparam [11:0] REG_TRIGGER_INDEX = 12'h018;
+    localparam [11:0] REG_START_INDEX   = 12'h01C;
+    localparam [11:0] REG_WRITTEN       = 12'h020;
+    localparam [11:0] REG_DROPPED       = 12'h024;
+    localparam [11:0] REG_OVERFLOW      = 12'h028;
+    localparam [11:0] REG_TIME_LOW      = 12'h02C;
+    localparam [11:0] REG_TIME_HIGH     = 12'h030;
+
+    // Code 15 is never drawn at random, so only injected events can trigger
+    localparam [3:0]  MARK_CODE = 4'hF;
+    localparam [23:0] QUIET_MASK  = 24'h0F_0000;
+    localparam [23:0] QUIET_VALUE = 24'h0F_0000;
+
+    integer seed = 1;
+    integer passed = 0;
+    integer failed = 0;
+    integer check_errors = 0;
+
+    // Clocks
+    reg core_clk = 1'b0;
+    reg mem_clk  = 1'b0;
+    real mem_half = 4.0;
+    real mem_phase = 1.0;
+
+    always #10.0 core_clk = ~core_clk;
+
+    initial begin
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        mem_half = 4.0 + 0.0007 * ((seed % 7) - 3);
+        mem_phase = 0.5 + (seed % 13) * 0.61;
+        #(mem_phase);
+        forever #(mem_half) mem_clk = ~mem_clk;
+    end
+
+    // Resets
+    reg core_rst_n = 1'b0;
+    reg mem_rst_n  = 1'b0;
+
+    // Event sources
+    reg [SOURCES-1:0]    ev_valid = {SOURCES{1'b0}};
+    reg [4*SOURCES-1:0]  ev_source = 0;
+    reg [4*SOURCES-1:0]  ev_code = 0;
+    reg [16*SOURCES-1:0] ev_data = 0;
+
+    // Register bus
+    reg         rb_req_valid = 1'b0;
+    wire        rb_req_ready;
+    reg         rb_req_write = 1'b0;
+    reg  [15:0] rb_req_addr  = 16'd0;
+    reg  [31:0] rb_req_wdata = 32'd0;
+    wire        rb_rsp_valid;
+    wire [31:0] rb_rsp_rdata;
+    wire        rb_rsp_error;
+
+    // Spool write port
+    wire        port_up;
+    wire        req_valid;
+    wire        req_ready;
+    wire [20:0] req_addr;
+    wire        wd_valid;
+    wire        wd_ready;
+    wire [63:0] wd_data;
+    wire [7:0]  wd_mask;
+    wire        wr_ack;
+    wire [39:0] timestamp;
+
+    integer core_edge = 0;
+    reg     stall = 1'b0;
+
+    dfl_trace_unit #(.SOURCES(SOURCES)) dut (
+        .core_clk     (core_clk),
+        .core_rst_n   (core_rst_n),
+        .mem_clk      (mem_clk),
+        .mem_rst_n    (mem_rst_n),
+        .ev_valid     (ev_valid),
+        .ev_source    (ev_source),
+        .ev_code      (ev_code),
+        .ev_data      (ev_data),
+        .rb_req_valid (rb_req_valid),
+        .rb_req_ready (rb_req_ready),
+        .rb_req_write (rb_req_write),
+        .rb_req_addr  (rb_req_addr),
+        .rb_req_wdata (rb_req_wdata),
+        .rb_rsp_valid (rb_rsp_valid),
+        .rb_rsp_rdata (rb_rsp_rdata),
+        .rb_rsp_error (rb_rsp_error),
+        .port_up      (port_up),
+        .req_valid    (req_valid),
+        .req_ready    (req_ready),
+        .req_addr     (req_addr),
+        .wd_valid     (wd_valid),
+        .wd_ready     (wd_ready),
+        .wd_data      (wd_data),
+        .wd_mask      (wd_mask),
+        .wr_ack       (wr_ack),
+        .timestamp    (timestamp)
+    );
+
+    spool_responder #(.WINDOW(WINDOW)) ring (
+        .clk       (mem_clk),
+        .rst_n     (mem_rst_n),
+        .core_edge (core_edge),
+        .stall     (stall),
+        .port_up   (port_up),
+        .req_valid (req_valid),
+        .req_ready (req_ready),
+        .req_addr  (req_addr),
+        .wd_valid  (wd_valid),
+        .wd_ready  (wd_ready),
+        .wd_data   (wd_data),
+        .wd_mask   (wd_mask),
+        .wr_ack    (wr_ack)
+    );
+
+    // Check bookkeeping
+    task check_begin;
+        check_errors = 0;
+    endtask
+
+    task check_end(input [8*40:1] name);
+        begin
+            if (check_errors == 0) begin
+                passed = passed + 1;
+                $display("check %0s: pass", name);
+            end else begin
+                failed = failed + 1;
+                $display("check %0s: FAIL, %0d error(s)", name, check_errors);
+            end
+        end
+    endtask
+
+    function integer draw(input integer range);
+        draw = $unsigned($random(seed)) % range;
+    endfunction
+
+    // Core cycle count and the timestamp it predicts
+    integer epoch = 0;
+    integer since_release = -1;
+    integer ts_offset = 0;
+    reg     offset_known = 1'b0;
+    reg     core_seen_release = 1'b0;
+    reg     mem_seen_release = 1'b0;
+    integer ts_errors = 0;
+    integer x_errors = 0;
+    integer ready_in_reset = 0;
+    integer reset_edges = 0;
+
+    always @(posedge core_clk) begin
+        core_edge <= core_edge + 1;
+
+        if (core_rst_n) begin
+            core_seen_release <= 1'b1;
+            reset_edges = 0;
+            since_release = since_release + 1;
+            if (since_release == 4 && !offset_known) begin
+                ts_offset = timestamp - 4;
+                offset_known = 1'b1;
+                $display("tb: timestamp is %0d at the fifth core edge after release", timestamp);
+                if (ts_offset < -1 || ts_offset > 1) begin
+                    ts_errors = ts_errors + 1;
+                    $display("tb: FAIL timestamp %0d at the fifth edge after release", timestamp);
+                end
+            end else if (since_release >= 4 && timestamp !== since_release + ts_offset) begin
+                ts_errors = ts_errors + 1;
+                if (ts_errors <= 8)
+                    $display("tb: FAIL timestamp %0d, expected %0d, epoch %0d", timestamp, since_release + ts_offset, epoch);
+            end
+        end else begin
+            if (since_release >= 0)
+                epoch = epoch + 1;
+            since_release = -1;
+            reset_edges = reset_edges + 1;
+            if (rb_req_ready !== 1'b0 && (core_seen_release || reset_edges > 2)) begin
+                ready_in_reset = ready_in_reset + 1;
+                if (ready_in_reset <= 4)
+                    $display("tb: FAIL rb_req_ready is %b during the core reset", rb_req_ready);
+            end
+        end
+
+        // Look for unknown core outputs once reset has been released
+        if (core_seen_release) begin
+            if ((^{rb_req_ready, rb_rsp_valid, timestamp}) === 1'bx ||
+                (rb_rsp_valid && (^{rb_rsp_rdata, rb_rsp_error}) === 1'bx)) begin
+                x_errors = x_errors + 1;
+                if (x_errors <= 4)
+                    $display("tb: FAIL unknown core output: ready %b valid %b error %b timestamp %h",
+                             rb_req_ready, rb_rsp_valid, rb_rsp_error, timestamp);
+            end
+        end
+    end
+
+    always @(posedge mem_clk) begin
+        if (mem_rst_n)
+            mem_seen_release <= 1'b1;
+        if (mem_seen_release) begin
+            if ((^{req_valid, wd_valid}) === 1'bx ||
+                (req_valid && (^req_addr) === 1'bx) ||
+                (wd_valid && (^{wd_data, wd_mask}) === 1'bx)) begin
+                x_errors = x_errors + 1;
+                if (x_errors <= 4)
+                    $display("tb: FAIL unknown mem output: req %b %h wd %b %h %h",
+                             req_valid, req_addr, wd_valid, wd_mask, wd_data);
+            end
+        end
+    end
+
+    // Offered events, in the order of their core edge
+    reg [39:0] ev_ts     [0:MAX_EVENTS-1];
+    integer    ev_epoch  [0:MAX_EVENTS-1];
+    integer    ev_edge   [0:MAX_EVENTS-1];
+    reg [2:0]  ev_port   [0:MAX_EVENTS-1];
+    reg [23:0] ev_word   [0:MAX_EVENTS-1];
+    integer    ev_record [0:MAX_EVENTS-1];
+    reg [39:0] ev_rec_ts [0:MAX_EVENTS-1];
+    integer    ev_count = 0;
+    integer    port;
+
+    always @(posedge core_clk) begin
+        if (core_rst_n) begin
+            for (port = 0; port < SOURCES; port = port + 1) begin
+                if (ev_valid[port] && ev_count < MAX_EVENTS) begin
+                    ev_ts[ev_count]     = timestamp;
+                    ev_epoch[ev_count]  = epoch;
+                    ev_edge[ev_count]   = core_edge;
+                    ev_port[ev_count]   = port;
+                    ev_word[ev_count]   = {ev_source[4*port +: 4], ev_code[4*port +: 4], ev_data[16*port +: 16]};
+                    ev_record[ev_count] = -1;
+                    ev_count = ev_count + 1;
+                end
+            end
+        end
+    end
+
+    // Random sources with bursts, and single injected events
+    reg         traffic = 1'b0;
+    integer     start_rate [0:SOURCES-1];
+    integer     burst_max  [0:SOURCES-1];
+    integer     burst_left [0:SOURCES-1];
+    integer     quiet_until [0:SOURCES-1];
+    reg         inject [0:SOURCES-1];
+    reg [23:0]  inject_word [0:SOURCES-1];
+    integer     source;
+
+    initial begin
+        for (source = 0; source < SOURCES; source = source + 1) begin
+            burst_left[source] = 0;
+            quiet_until[source] = 0;
+            inject[source] = 1'b0;
+        end
+    end
+
+    always @(posedge core_clk) begin : sources
+        integer p;
+        for (p = 0; p < SOURCES; p = p + 1) begin
+            if (inject[p]) begin
+                ev_valid[p] <= 1'b1;
+                {ev_source[4*p +: 4], ev_code[4*p +: 4], ev_data[16*p +: 16]} <= inject_word[p];
+                inject[p] = 1'b0;
+            end else if (!traffic || quiet_until[p] > core_edge) begin
+                ev_valid[p] <= 1'b0;
+            end else if (burst_left[p] > 0 || draw(1000) < start_rate[p]) begin
+                if (burst_left[p] > 0)
+                    burst_left[p] = burst_left[p] - 1;
+                else
+                    burst_left[p] = draw(burst_max[p]);
+                ev_valid[p] <= 1'b1;
+                ev_source[4*p +: 4] <= draw(16);
+                ev_code[4*p +: 4] <= draw(15);
+                ev_data[16*p +: 16] <= draw(65536);
+            end else begin
+                ev_valid[p] <= 1'b0;
+            end
+        end
+    end
+
+    // Offer one event on a source that has been quiet long enough to hold it
+    task offer(input integer p, input [23:0] word);
+        begin
+            quiet_until[p] = core_edge + 2 * RECORD_WAIT + 4;
+            repeat (2 * RECORD_WAIT) @(posedge core_clk);
+            inject_word[p] = word;
+            inject[p] = 1'b1;
+            repeat (2) @(posedge core_clk);
+        end
+    endtask
+
+    // Register bus driver and response monitor
+    integer rb_outstanding = 0;
+    integer rb_accept_edge = 0;
+    integer rb_responses = 0;
+    integer rb_errors = 0;
+    reg [31:0] rb_last_rdata = 32'd0;
+    reg        rb_last_error = 1'b0;
+    reg        rb_last_write = 1'b0;
+    reg [39:0] rb_accept_ts = 40'd0;
+
+    always @(posedge core_clk) begin
+        if (rb_rsp_valid === 1'b1) begin
+            if (rb_outstanding == 0) begin
+                rb_errors = rb_errors + 1;
+                $display("tb: FAIL register response without a request");
+            end else begin
+                if (core_edge - rb_accept_edge > 16) begin
+                    rb_errors = rb_errors + 1;
+                    $display("tb: FAIL register response %0d cycles after the request", core_edge - rb_accept_edge);
+                end
+                if (rb_last_write && rb_rsp_rdata !== 32'd0) begin
+                    rb_errors = rb_errors + 1;
+                    $display("tb: FAIL write response carries data %h", rb_rsp_rdata);
+                end
+                rb_outstanding = rb_outstanding - 1;
+            end
+            rb_last_rdata <= rb_rsp_rdata;
+            rb_last_error <= rb_rsp_error;
+            rb_responses <= rb_responses + 1;
+        end
+        if (rb_req_valid && rb_req_ready === 1'b1 && core_rst_n) begin
+            if (rb_outstanding != 0) begin
+                rb_errors = rb_errors + 1;
+                $display("tb: FAIL second register request taken before the first was answered");
+            end
+            rb_outstanding = rb_outstanding + 1;
+            rb_accept_edge = core_edge;
+            rb_accept_ts = timestamp;
+            rb_last_write = rb_req_write;
+        end
+    end
+
+    task bus(input write, input [11:0] offset, input [31:0] wdata, output [31:0] rdata, output error);
+        integer waited;
+        integer start;
+        begin
+            #1;
+            rb_req_valid = 1'b1;
+            rb_req_write = write;
+            rb_req_addr = TRACE_BASE | offset;
+            rb_req_wdata = wdata;
+            @(posedge core_clk);
+            waited = 0;
+            while (!(rb_req_ready === 1'b1 && core_rst_n) && waited < 64) begin
+                @(posedge core_clk);
+                waited = waited + 1;
+            end
+            start = rb_responses;
+            #1 rb_req_valid = 1'b0;
+            waited = 0;
+            while (rb_responses == start && waited < 40) begin
+                @(posedge core_clk);
+                waited = waited + 1;
+            end
+            if (rb_responses == start) begin
+                rb_errors = rb_errors + 1;
+                $display("tb: FAIL no register response at offset 0x%03h", offset);
+                rdata = 32'hxxxx_xxxx;
+                error = 1'b1;
+            end else begin
+                rdata = rb_last_rdata;
+                error = rb_last_error;
+            end
+        end
+    endtask
+
+    reg [31:0] read_value;
+    reg        read_error;
+
+    task read(input [11:0] offset, output [31:0] value);
+        begin
+            bus(1'b0, offset, 32'd0, value, read_error);
+            if (read_error !== 1'b0)
+                `FAIL(("tb: FAIL read of offset 0x%03h answered with an error", offset))
+        end
+    endtask
+
+    task write(input [11:0] offset, input [31:0] value);
+        reg [31:0] ignored;
+        begin
+            bus(1'b1, offset, value, ignored, read_error);
+            if (read_error !== 1'b0)
+                `FAIL(("tb: FAIL write of offset 0x%03h answered with an error", offset))
+        end
+    endtask
+
+    // Capture state
+    integer    arm_edge = 0;
+    reg [39:0] arm_ts = 40'd0;
+    integer    arm_epoch = 0;
+    integer    written_prefix = 0;
+
+    task arm;
+        begin
+            write(REG_CONTROL, 32'd1);
+            arm_edge = rb_accept_edge;
+            arm_ts = rb_accept_ts;
+            arm_epoch = epoch;
+            written_prefix = 0;
+        end
+    endtask
+
+    task configure(input [23:0] value, input [23:0] mask, input [31:0] pre, input [31:0] post);
+        begin
+            write(REG_TRIGGER_VALUE, value);
+            write(REG_TRIGGER_MASK, mask);
+            write(REG_PRE_COUNT, pre);
+            write(REG_POST_COUNT, post);
+        end
+    endtask
+
+    // Acknowledged records from index 0 in the current capture
+    task advance_prefix;
+        begin
+            while (written_prefix < WINDOW && ring.mem_edge[written_prefix] >= arm_edge &&
+                   ring.mem_acked[written_prefix])
+                written_prefix = written_prefix + 1;
+        end
+    endtask
+
+    // Read WRITTEN until it reaches ISSUED, checking it against acknowledged records
+    task wait_written(input integer issued, input integer limit, output integer cycles);
+        reg [31:0] written;
+        integer start;
+        integer ahead;
+        begin
+            start = core_edge;
+            written = 0;
+            ahead = 0;
+            while (written != issued && core_edge - start < limit) begin
+                read(REG_WRITTEN, written);
+                advance_prefix;
+                if ((written > written_prefix || written > issued) && ahead == 0) begin
+                    ahead = 1;
+                    `FAIL(("tb: FAIL WRITTEN reads %0d with %0d records acknowledged and %0d issued",
+                           written, written_prefix, issued))
+                end
+                repeat (16) @(posedge core_clk);
+            end
+            cycles = core_edge - start;
+            if (written != issued)
+                `FAIL(("tb: FAIL WRITTEN reads %0d, not %0d, after %0d core cycles", written, issued, cycles))
+            else
+                $display("tb: WRITTEN reached %0d after %0d core cycles", issued, cycles);
+        end
+    endtask
+
+    // Find the earliest unused event that a record can stand for
+    integer held_wait = 0;
+
+    function integer find_event(input integer index, input integer record_epoch, input [39:0] record_ts,
+                                input [23:0] word, input integer wait_limit);
+        integer low;
+        integer high;
+        integer middle;
+        reg [39:0] earliest;
+        integer k;
+        begin
+            earliest = record_ts > wait_limit ? record_ts - wait_limit : 40'd0;
+            low = 0;
+            high = ev_count;
+            while (low < high) begin
+                middle = (low + high) / 2;
+                if (ev_epoch[middle] < record_epoch ||
+                    (ev_epoch[middle] == record_epoch && ev_ts[middle] < earliest))
+                    low = middle + 1;
+                else
+                    high = middle;
+            end
+            find_event = -1;
+            for (k = low; k < ev_count && find_event < 0 && ev_epoch[k] == record_epoch && ev_ts[k] <= record_ts; k = k + 1)
+                if ((ev_record[k] < 0 || ev_record[k] == index) && ev_word[k] == word)
+                    find_event = k;
+        end
+    endfunction
+
+    // Check the records 0 to count-1 of the current capture in the ring
+    integer missing;
+    reg [39:0] loss_end_ts;
+    reg        loss_allowed;
+    integer    loss_first_index;
+
+    task check_records(input integer count);
+        integer i;
+        integer k;
+        integer have_previous;
+        reg [39:0] previous_ts;
+        reg [39:0] ts;
+        reg [63:0] word;
+        reg        late_seen;
+        begin
+            have_previous = 0;
+            previous_ts = 0;
+            missing = 0;
+            late_seen = 1'b0;
+            if (count > WINDOW)
+                `FAIL(("tb: FAIL %0d records exceed the %0d-record model", count, WINDOW))
+            for (i = 0; i < count && i < WINDOW; i = i + 1) begin
+                if (ring.mem_edge[i] < arm_edge) begin
+                    missing = missing + 1;
+                    if (!loss_allowed || late_seen)
+                        `FAIL(("tb: FAIL record %0d of %0d was never written", i, count))
+                end else begin
+                    word = ring.mem_word[i];
+                    ts = word[63:24];
+                    if (loss_allowed && ts > loss_end_ts) begin
+                        late_seen = 1'b1;
+                        if (i < loss_first_index)
+                            `FAIL(("tb: FAIL record %0d made after the mem reset (timestamp %0d) lies below index %0d issued before it",
+                                   i, ts, loss_first_index))
+                    end
+                    if (ts + TAKE_SLACK < arm_ts)
+                        `FAIL(("tb: FAIL record %0d has timestamp %0d, before the arm at %0d", i, ts, arm_ts))
+                    if (have_previous && ts < previous_ts)
+                        `FAIL(("tb: FAIL record %0d at %0d is older than the record before it at %0d", i, ts, previous_ts))
+                    else if (have_previous && ts < previous_ts + 4)
+                        `FAIL(("tb: FAIL record %0d at %0d is %0d cycles after the record before it", i, ts, ts - previous_ts))
+                    k = find_event(i, arm_epoch, ts, word[23:0], RECORD_WAIT);
+                    if (k < 0 && held_wait > 0)
+                        k = find_event(i, arm_epoch, ts, word[23:0], held_wait);
+                    if (k < 0) begin
+                        `FAIL(("tb: FAIL record %0d (timestamp %0d, source %h, code %h, data %h) matches no offered event",
+                               i, ts, word[23:20], word[19:16], word[15:0]))
+                    end else begin
+                        ev_record[k] = i;
+                        ev_rec_ts[k] = ts;
+                    end
+                    have_previous = 1;
+                    previous_ts = ts;
+                end
+            end
+
+            // Look for records written past the end of the capture
+            for (i = count; i < WINDOW; i = i + 1)
+                if (ring.mem_edge[i] > arm_edge + ARM_MARGIN)
+                    `FAIL(("tb: FAIL record %0d written after the arm, past the %0d records of the capture", i, count))
+        end
+    endtask
+
+    // Check each lost event against the holding register of its source
+    integer lost;
+    integer lost_cycles;
+
+    task check_drops(input integer from_edge, input integer to_edge);
+        integer k;
+        integer p;
+        integer last_edge;
+        reg [39:0] taken [0:SOURCES-1];
+        begin
+            lost = 0;
+            lost_cycles = 0;
+            last_edge = -1;
+            for (p = 0; p < SOURCES; p = p + 1)
+                taken[p] = 0;
+            for (k = 0; k < ev_count; k = k + 1) begin
+                if (ev_edge[k] >= from_edge && ev_edge[k] < to_edge) begin
+                    p = ev_port[k];
+                    if (ev_record[k] >= 0) begin
+                        if (ev_ts[k] + TAKE_SLACK < taken[p])
+                            `FAIL(("tb: FAIL event at %0d on source %0d kept while its record of %0d was pending", ev_ts[k], p, taken[p]))
+                        taken[p] = ev_rec_ts[k];
+                    end else begin
+                        lost = lost + 1;
+                        if (ev_edge[k] != last_edge)
+                            lost_cycles = lost_cycles + 1;
+                        last_edge = ev_edge[k];
+                        if (ev_ts[k] > taken[p] + TAKE_SLACK)
+                            `FAIL(("tb: FAIL event at %0d on source %0d lost, holding register empty since %0d", ev_ts[k], p, taken[p]))
+                    end
+                end
+            end
+        end
+    endtask
+
+    // Find the trigger among the records of the capture
+    function integer trigger_record(input integer count, input [23:0] value, input [23:0] mask);
+        integer i;
+        begin
+            trigger_record = -1;
+            for (i = 0; i < count && i < WINDOW && trigger_record < 0; i = i + 1)
+                if (ring.mem_edge[i] >= arm_edge && ((ring.mem_word[i][23:0] ^ value) & mask) == 24'd0)
+                    trigger_record = i;
+        end
+    endfunction
+
+    task set_traffic(input integer level);
+        integer p;
+        begin
+            for (p = 0; p < SOURCES; p = p + 1) begin
+                start_rate[p] = level == 0 ? 0 : 2 + draw(level * 12);
+                burst_max[p] = 1 + draw(p < 4 ? 4 : 24);
+            end
+            traffic = level != 0;
+        end
+    endtask
+
+    task quiet;
+        begin
+            traffic = 1'b0;
+            repeat (3 * RECORD_WAIT) @(posedge core_clk);
+        end
+    endtask
+
+    task core_reset(input integer cycles);
+        begin
+            @(posedge core_clk);
+            #1 core_rst_n = 1'b0;
+            repeat (cycles) @(posedge core_clk);
+            #1 core_rst_n = 1'b1;
+        end
+    endtask
+
+    task mem_reset(input integer cycles);
+        begin
+            @(posedge mem_clk);
+            #1 mem_rst_n = 1'b0;
+            repeat (cycles) @(posedge mem_clk);
+            #1 mem_rst_n = 1'b1;
+        end
+    endtask
+
+    // Test sequence
+    reg [31:0] value;
+    reg [31:0] issued;
+    reg [31:0] trigger_index;
+    reg [31:0] start_index;
+    reg [31:0] dropped_before;
+    reg [31:0] dropped_after;
+    reg [31:0] overflow_before;
+    reg [31:0] overflow_after;
+    reg [31:0] control;
+    reg [23:0] marker;
+    reg [23:0] trigger_value;
+    reg [23:0] trigger_mask;
+    reg [31:0] pre_count;
+    reg [31:0] post_count;
+    reg [31:0] expected;
+    integer    phase_start;
+    integer    phase_end;
+    integer    flush_cycles;
+    integer    accept_delay;
+    integer    expected_trigger;
+    integer    n;
+    integer    flip;
+    integer    events_before;
+
+    // Set up a trigger that only the marker meets, and arm
+    task trigger_setup(input [31:0] pre, input [31:0] post);
+        reg [31:0] word;
+        begin
+            trigger_mask = QUIET_MASK | ($random(seed) & 24'hF0_FFFF);
+            word = $random(seed);
+            marker = {word[23:20], MARK_CODE, word[15:0]};
+            trigger_value = marker ^ ($random(seed) & ~trigger_mask);
+            pre_count = pre;
+            post_count = post;
+            configure(trigger_value, trigger_mask, pre_count, post_count);
+            arm;
+        end
+    endtask
+
+    // Wait for the end of a triggered capture and check it
+    task trigger_finish(input integer tail, input [8*40:1] written_name, input [8*40:1] capture_name);
+        integer polls;
+        begin
+            polls = 0;
+            control = 0;
+            while (!control[2] && polls < 100) begin
+                repeat (50) @(posedge core_clk);
+                read(REG_CONTROL, control);
+                polls = polls + 1;
+            end
+            repeat (tail) @(posedge core_clk);
+            quiet;
+
+            check_begin;
+            read(REG_ISSUED, issued);
+            wait_written(issued, 4000, flush_cycles);
+            check_end(written_name);
+
+            check_begin;
+            read(REG_CONTROL, control);
+            read(REG_TRIGGER_INDEX, trigger_index);
+            read(REG_START_INDEX, start_index);
+            if (control[2:1] !== 2'b11)
+                `FAIL(("tb: FAIL CONTROL reads %b after the trigger and its records", control[2:0]))
+            check_records(issued);
+            expected_trigger = trigger_record(issued, trigger_value, trigger_mask);
+            $display("tb: trigger at record %0d, %0d issued, PRE_COUNT %0d, POST_COUNT %0d",
+                     trigger_index, issued, pre_count, post_count);
+            if (expected_trigger < 0)
+                `FAIL(("tb: FAIL no record in the ring matches the trigger"))
+            else if (ring.mem_word[expected_trigger][23:0] !== marker)
+                `FAIL(("tb: FAIL record %0d matches the trigger but is not the marker", expected_trigger))
+            if (trigger_index !== expected_trigger)
+                `FAIL(("tb: FAIL TRIGGER_INDEX %0d, first match at record %0d", trigger_index, expected_trigger))
+            if (issued !== trigger_index + post_count + 1)
+                `FAIL(("tb: FAIL ISSUED %0d, expected %0d after the trigger", issued, trigger_index + post_count + 1))
+            expected = trigger_index > pre_count ? trigger_index - pre_count : 0;
+            if (start_index !== expected)
+                `FAIL(("tb: FAIL START_INDEX %0d, expected %0d", start_index, expected))
+            check_end(capture_name);
+        end
+    endtask
+
+    initial begin
+        $display("tb: seed %0d, mem125 half period %0.4f ns", seed, mem_half);
+        loss_allowed = 1'b0;
+        loss_end_ts = 0;
+        set_traffic(0);
+
+        // Release mem, then core, each on its own clock
+        repeat (3) @(posedge core_clk);
+        mem_reset(4 + draw(8));
+        repeat (2 + draw(5)) @(posedge core_clk);
+        core_reset(1);
+        repeat (10) @(posedge core_clk);
+
+        // Read every register after reset
+        check_begin;
+        read(REG_CONTROL, value);
+        if (value[2:0] !== 3'b000)
+            `FAIL(("tb: FAIL CONTROL reads %h after reset", value))
+        read(REG_ISSUED, value);
+        if (value !== 0) `FAIL(("tb: FAIL ISSUED reads %0d after reset", value))
+        read(REG_WRITTEN, value);
+        if (value !== 0) `FAIL(("tb: FAIL WRITTEN reads %0d after reset", value))
+        read(REG_DROPPED, value);
+        if (value !== 0) `FAIL(("tb: FAIL DROPPED reads %0d after reset", value))
+        read(REG_OVERFLOW, value);
+        if (value !== 0) `FAIL(("tb: FAIL OVERFLOW reads %0d after reset", value))
+        read(REG_TRIGGER_INDEX, value);
+        read(REG_START_INDEX, value);
+        read(REG_TIME_LOW, value);
+        if (value < rb_accept_ts[31:0] || value > rb_accept_ts[31:0] + 16)
+            `FAIL(("tb: FAIL TIME_LOW %0d, request taken at timestamp %0d", value, rb_accept_ts))
+        read(REG_TIME_HIGH, value);
+        if (value !== 0) `FAIL(("tb: FAIL TIME_HIGH reads %0d", value))
+        check_end("registers after reset");
+
+        // Write and read back the settings
+        check_begin;
+        for (n = 0; n < 4; n = n + 1) begin
+            trigger_value = $random(seed);
+            trigger_mask = $random(seed);
+            pre_count = draw(1 << 23);
+            post_count = draw(1 << 23);
+            configure(trigger_value, trigger_mask, pre_count, post_count);
+            read(REG_TRIGGER_VALUE, value);
+            if (value !== {8'd0, trigger_value}) `FAIL(("tb: FAIL TRIGGER_VALUE reads %h, wrote %h", value, trigger_value))
+            read(REG_TRIGGER_MASK, value);
+            if (value !== {8'd0, trigger_mask}) `FAIL(("tb: FAIL TRIGGER_MASK reads %h, wrote %h", value, trigger_mask))
+            read(REG_PRE_COUNT, value);
+            if (value !== pre_count) `FAIL(("tb: FAIL PRE_COUNT reads %0d, wrote %0d", value, pre_count))
+            read(REG_POST_COUNT, value);
+            if (value !== post_count) `FAIL(("tb: FAIL POST_COUNT reads %0d, wrote %0d", value, post_count))
+        end
+        check_end("settings read back");
+
+        // Access offsets that no register decodes
+        check_begin;
+        for (n = 0; n < 6; n = n + 1) begin
+            case (n)
+                0: expected = 12'h034;
+                1: expected = 12'h038;
+                2: expected = 12'h040;
+                3: expected = 12'h3FC;
+                4: expected = 12'h800;
+                default: expected = 12'hFFC;
+            endcase
+            bus(1'b0, expected[11:0], 32'd0, value, read_error);
+            if (read_error !== 1'b1)
+                `FAIL(("tb: FAIL read of undefined offset 0x%03h gave no error", expected[11:0]))
+            bus(1'b1, expected[11:0], 32'hFFFF_FFFF, value, read_error);
+            if (read_error !== 1'b1)
+                `FAIL(("tb: FAIL write of undefined offset 0x%03h gave no error", expected[11:0]))
+        end
+        read(REG_POST_COUNT, value);
+        if (value !== post_count)
+            `FAIL(("tb: FAIL POST_COUNT changed to %0d by undefined writes", value))
+        check_end("undefined offsets");
+
+        // Capture without a trigger under random bursts from every source
+        $display("tb: untriggered capture under random traffic");
+        configure(QUIET_VALUE, QUIET_MASK, 0, 32'h7F_FFFF);
+        read(REG_DROPPED, dropped_before);
+        read(REG_OVERFLOW, overflow_before);
+        arm;
+        read(REG_DROPPED, dropped_before);
+        phase_start = core_edge;
+        set_traffic(3);
+        repeat (16000) @(posedge core_clk);
+        quiet;
+        phase_end = core_edge;
+        read(REG_ISSUED, issued);
+        read(REG_DROPPED, dropped_after);
+        read(REG_OVERFLOW, overflow_after);
+        $display("tb: %0d events offered, %0d issued, %0d dropped",
+                 ev_count, issued, dropped_after - dropped_before);
+
+        check_begin;
+        wait_written(issued, 4000, flush_cycles);
+        check_end("written after idle flush");
+
+        check_begin;
+        check_records(issued);
+        check_end("records of the capture");
+
+        check_begin;
+        check_drops(phase_start, phase_end);
+        if (lost != dropped_after - dropped_before)
+            `FAIL(("tb: FAIL %0d events lost in %0d cycles, DROPPED rose by %0d", lost, lost_cycles, dropped_after - dropped_before))
+        if (overflow_after != overflow_before)
+            `FAIL(("tb: FAIL OVERFLOW rose by %0d without back-pressure", overflow_after - overflow_before))
+        if (lost == 0)
+            `FAIL(("tb: FAIL the traffic lost no event, so DROPPED was not exercised"))
+        check_end("dropped events");
+
+        check_begin;
+        read(REG_CONTROL, control);
+        if (control[2:0] !== 3'b001)
+            `FAIL(("tb: FAIL CONTROL reads %b during an untriggered capture", control[2:0]))
+        check_end("control while armed");
+
+        // Complete a partial burst with a second write that runs into the next burst
+        $display("tb: partial bursts");
+        check_begin;
+        if (issued % 8 == 0) begin
+            for (n = 0; n < 5; n = n + 1)
+                offer(draw(SOURCES), {4'd1, 4'd2, 16'h0300 + n[7:0]});
+            issued = issued + 5;
+            repeat (RECORD_WAIT) @(posedge core_clk);
+            wait_written(issued, 4000, flush_cycles);
+        end
+        n = 11 - issued % 8;
+        $display("tb: %0d records in the partial burst, %0d more offered", issued % 8, n);
+        for (flip = 0; flip < n; flip = flip + 1)
+            offer(draw(SOURCES), {4'd3, 4'd4, 16'h0500 + flip[7:0]});
+        issued = issued + n;
+        repeat (RECORD_WAIT) @(posedge core_clk);
+        wait_written(issued, 4000, flush_cycles);
+        offer(draw(SOURCES), {4'd5, 4'd6, 16'h0700});
+        offer(draw(SOURCES), {4'd5, 4'd6, 16'h0701});
+        issued = issued + 2;
+        repeat (RECORD_WAIT) @(posedge core_clk);
+        wait_written(issued, 4000, flush_cycles);
+        read(REG_ISSUED, value);
+        if (value !== issued)
+            `FAIL(("tb: FAIL ISSUED reads %0d after single events, expected %0d", value, issued))
+        check_records(issued);
+        check_end("partial burst completed");
+
+        // Arm again in mid-traffic with a trigger set up
+        $display("tb: triggered capture, armed again in mid-traffic");
+        set_traffic(3);
+        repeat (1500) @(posedge core_clk);
+        trigger_setup(20 + draw(60), 150 + draw(200));
+        check_begin;
+        read(REG_ISSUED, value);
+        if (value > 8)
+            `FAIL(("tb: FAIL ISSUED reads %0d right after arming again", value))
+        read(REG_CONTROL, control);
+        if (control[2:0] !== 3'b001)
+            `FAIL(("tb: FAIL CONTROL reads %b right after arming", control[2:0]))
+        check_end("arming again restarts");
+
+        // Offer decoys that miss the trigger in one masked bit, then the marker
+        repeat (2000) @(posedge core_clk);
+        for (n = 0; n < 4; n = n + 1) begin
+            flip = draw(24);
+            while (!trigger_mask[flip])
+                flip = draw(24);
+            offer(n % SOURCES, marker ^ (24'd1 << flip));
+        end
+        repeat (200) @(posedge core_clk);
+        offer(5, marker);
+        trigger_finish(500, "written after arming again", "trigger and post count");
+
+        // Capture interrupted by a mem reset
+        $display("tb: mem reset in mid-capture");
+        configure(QUIET_VALUE, QUIET_MASK, 0, 32'h7F_FFFF);
+        arm;
+        set_traffic(3);
+        repeat (1500 + draw(1000)) @(posedge core_clk);
+        check_begin;
+        mem_reset(20 + draw(40));
+        loss_end_ts = timestamp + ARM_MARGIN;
+        read(REG_ISSUED, value);
+        loss_first_index = value;
+        @(posedge mem_clk);
+        repeat (3000) @(posedge core_clk);
+        quiet;
+        read(REG_ISSUED, issued);
+        repeat (1000) @(posedge core_clk);
+        read(REG_WRITTEN, value);
+        if (value > issued)
+            `FAIL(("tb: FAIL WRITTEN %0d above ISSUED %0d after the mem reset", value, issued))
+        loss_allowed = 1'b1;
+        check_records(issued);
+        loss_allowed = 1'b0;
+        $display("tb: %0d of %0d records lost to the mem reset, first request %0d mem cycles after release",
+                 missing, issued, ring.first_transfer);
+        if (missing > 2100)
+            `FAIL(("tb: FAIL %0d records lost, more than the writer holds", missing))
+        check_end("mem reset in mid-capture");
+
+        // Capture interrupted by a core reset, with a read in the first cycle after it
+        $display("tb: core reset in mid-capture");
+        configure(QUIET_VALUE, QUIET_MASK, 0, 32'h7F_FFFF);
+        arm;
+        set_traffic(3);
+        repeat (1000 + draw(1000)) @(posedge core_clk);
+        check_begin;
+        @(posedge core_clk);
+        #1 core_rst_n = 1'b0;
+        repeat (3 + draw(12)) @(posedge core_clk);
+        accept_delay = core_edge;
+        #1 core_rst_n = 1'b1;
+        bus(1'b0, REG_CONTROL, 32'd0, control, read_error);
+        accept_delay = rb_accept_edge - accept_delay - 1;
+        $display("tb: first read after the core reset taken %0d cycles after release", accept_delay);
+        if (read_error !== 1'b0 || control[2:0] !== 3'b000)
+            `FAIL(("tb: FAIL CONTROL reads %b, error %b, after the core reset", control[2:0], read_error))
+        read(REG_ISSUED, value);
+        if (value !== 0)
+            `FAIL(("tb: FAIL ISSUED reads %0d after the core reset", value))
+        read(REG_TIME_LOW, value);
+        if (value > 64)
+            `FAIL(("tb: FAIL TIME_LOW reads %0d soon after the core reset", value))
+        check_end("core reset in mid-capture");
+
+        // Capture after the core reset with a long pre-trigger count
+        repeat (400) @(posedge core_clk);
+        trigger_setup(100000, 20 + draw(40));
+        repeat (1500) @(posedge core_clk);
+        offer(2, marker);
+        trigger_finish(300, "written after a core reset", "capture after core reset");
+
+        // Hold the write port off until record slots are lost, then stop the capture
+        $display("tb: back-pressure from the ring writer");
+        configure(QUIET_VALUE, QUIET_MASK, 0, 32'h7F_FFFF);
+        arm;
+        read(REG_OVERFLOW, overflow_before);
+        set_traffic(6);
+        #1 stall = 1'b1;
+        repeat (12000) @(posedge core_clk);
+        #1 stall = 1'b0;
+        repeat (2000) @(posedge core_clk);
+        check_begin;
+        write(REG_CONTROL, 32'd0);
+        repeat (100) @(posedge core_clk);
+        read(REG_ISSUED, issued);
+        read(REG_CONTROL, control);
+        if (control[0] !== 1'b0)
+            `FAIL(("tb: FAIL CONTROL still armed after writing 0"))
+        repeat (400) @(posedge core_clk);
+        read(REG_ISSUED, value);
+        if (value !== issued)
+            `FAIL(("tb: FAIL ISSUED rose from %0d to %0d after the stop", issued, value))
+        quiet;
+        check_end("stop by writing 0");
+
+        check_begin;
+        wait_written(issued, 8000, flush_cycles);
+        check_end("written after back-pressure");
+
+        // Events held through the stall are recorded late, so look further back for them
+        check_begin;
+        held_wait = 16000;
+        read(REG_OVERFLOW, overflow_after);
+        $display("tb: OVERFLOW rose by %0d, %0d issued", overflow_after - overflow_before, issued);
+        if (overflow_after == overflow_before)
+            `FAIL(("tb: FAIL OVERFLOW did not rise under back-pressure"))
+        check_records(issued);
+        held_wait = 0;
+        check_end("records under back-pressure");
+
+        // Report the continuous checks
+        check_begin;
+        check_errors = ts_errors;
+        check_end("timestamp counts core cycles");
+`ifdef VERILATOR
+        $display("check no unknown outputs after reset: not run in a two-state simulator");
+`else
+        check_begin;
+        check_errors = x_errors;
+        check_end("no unknown outputs after reset");
+`endif
+        check_begin;
+        check_errors = rb_errors;
+        check_end("register bus protocol");
+        check_begin;
+        check_errors = ready_in_reset;
+        check_end("register port not ready in reset");
+        check_begin;
+        check_errors = ring.error_count;
+        check_end("write port use");
+
+        $display("tb: %0d events, %0d write requests, %0d acknowledges", ev_count, ring.requests, ring.acks);
+        $display("trace-tb: %0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+    // Stop a run that hangs
+    initial begin
+        #20_000_000;
+        $display("tb: FAIL time-out");
+        $display("trace-tb: %0d passed, %0d failed", passed, failed + 1);
+        $finish;
+    end
+
+endmodule
