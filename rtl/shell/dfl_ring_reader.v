@@ -164,20 +164,24 @@ module dfl_ring_reader #(
             sent[sent_head[SENT_BITS-1:0]] <= send_unit + {7'd0, slot_units};
 
     // Issue reads
+    reg         stage_valid;
+    reg  [18:0] stage_unit;
     wire descriptor_request = state == IDLE && !restart_pending && send_unit != out_done
-                              && !sent_full && tag_count < 6'd31;
-    wire data_request = state == FRAME_REQUEST && !restart_pending && tag_count < 6'd31;
+                              && !sent_full && tag_count < 6'd31 && !stage_valid && port_up;
+    wire data_request = state == FRAME_REQUEST && !restart_pending && tag_count < 6'd31 && !stage_valid && port_up;
 
     reg  [18:0] burst_unit;
     reg         last_frame;
 
-    assign req_valid = port_up && (descriptor_request || data_request);
-    assign req_addr  = OUTPUT_RING | {2'b00, descriptor_request ? send_unit[18:0] : burst_unit};
+    // Hold each request in a register, one every second cycle at most, so
+    // that the port's ready never reaches the slot logic
+    assign req_valid = stage_valid && port_up;
+    assign req_addr  = OUTPUT_RING | {2'b00, stage_unit};
 
     // See whether this frame ends the slot while its bursts go out
     always @(posedge clk)
         last_frame <= frame_offset + PAYLOAD_MAX >= slot_compressed;
-    wire   req_take  = req_valid && req_ready;
+    wire   req_take  = descriptor_request || data_request;
     wire   tag_pop   = rd_valid && beat_index == 3'd7;
 
     always @(posedge clk)
@@ -193,6 +197,8 @@ module dfl_ring_reader #(
             reserve_pointer  <= 10'd0;
             tail             <= 10'd0;
             tag_write        <= 5'd0;
+            stage_valid      <= 1'b0;
+            stage_unit       <= 19'd0;
             tag_read         <= 5'd0;
             tag_count        <= 6'd0;
             beat_index       <= 3'd0;
@@ -220,6 +226,14 @@ module dfl_ring_reader #(
                 restart_pending <= 1'b1;
             if (ack_valid)
                 ack_target <= ack_block;
+
+            // Stage the next request
+            if (!port_up || (req_valid && req_ready))
+                stage_valid <= 1'b0;
+            if (req_take) begin
+                stage_valid <= 1'b1;
+                stage_unit  <= descriptor_request ? send_unit[18:0] : burst_unit;
+            end
 
             // Track read bursts in flight; a lost port loses them
             if (!port_up) begin

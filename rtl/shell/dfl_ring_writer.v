@@ -92,9 +92,14 @@ module dfl_ring_writer #(
     wire        need_marker = last_burst && record_block_last;
     wire [18:0] burst_unit = record_end[18:0] - {14'd0, record_bursts} + {14'd0, burst_index};
 
-    assign req_valid = port_up && !flush && record_valid && !(need_marker && marker_full);
-    assign req_addr  = {2'b00, burst_unit};
-    wire   req_take  = req_valid && req_ready;
+    // Hold each request in a register, one every second cycle at most, so
+    // that the port's ready never reaches the record logic
+    reg         stage_valid;
+    reg  [18:0] stage_unit;
+    wire        req_take = record_valid && !stage_valid && !(need_marker && marker_full);
+
+    assign req_valid = stage_valid && port_up;
+    assign req_addr  = {2'b00, stage_unit};
 
     // Stream the beats from the RAM output register, which holds while
     // the port stalls
@@ -131,6 +136,7 @@ module dfl_ring_writer #(
             marker_head  <= 3'd0;
             marker_tail  <= 3'd0;
             out_valid    <= 1'b0;
+            stage_valid  <= 1'b0;
             idle         <= 1'b1;
         end else if (flush) begin
             head         <= {(BUFFER_BITS + 1){1'b0}};
@@ -143,9 +149,11 @@ module dfl_ring_writer #(
             marker_head  <= 3'd0;
             marker_tail  <= 3'd0;
             out_valid    <= 1'b0;
+            stage_valid  <= 1'b0;
+            stage_unit   <= 19'd0;
             idle         <= 1'b0;
         end else begin
-            idle <= head == tail && !record_valid && issued == acked && !marker_valid && !out_valid;
+            idle <= head == tail && !record_valid && issued == acked && !marker_valid && !out_valid && !stage_valid;
 
             // Commit a frame
             if (frame_commit) begin
@@ -154,7 +162,11 @@ module dfl_ring_writer #(
             end
 
             // Count issued bursts and place block-end markers
+            if (req_valid && req_ready)
+                stage_valid <= 1'b0;
             if (req_take) begin
+                stage_valid <= 1'b1;
+                stage_unit  <= burst_unit;
                 issued <= issued + 1'b1;
                 if (last_burst) begin
                     burst_index <= 5'd0;
