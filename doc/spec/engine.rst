@@ -130,10 +130,26 @@ faster than that, so the counter is not zero after such a stream.
 Resources
 ---------
 
-The scheduler and the reassembly have a budget of 3,000 LUTs and 8 block
-RAMs. See the run record of the out-of-context runs for the figures. The two
-staging block RAMs are the only ones that the scheduler and the reassembly
-use. The four encoder buffers are counted with the encoders.
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - Out-of-context result
+   * - scheduler, reassembly and engine top
+     - 3,000 LUTs, 8 block RAMs
+     - about 3,400 LUTs, 2 block RAMs
+   * - whole engine
+     - 33,000 LUTs, 114 block RAMs (4 x 6,000 + 4 x 1,500 + 3,000 LUTs)
+     - 36,208 LUTs, 114 block RAMs, 77 MHz
+
+The scheduler, reassembly and engine top are about 13 % over their LUT
+budget. Most of the logic is per-lane state repeated four times and the
+64-bit data paths: the lane holding words and their beat selection, the
+encoder word select and descriptor beats of the slot writer, and the
+register read multiplexer with its 32-bit counters. They use two of their
+eight block RAMs, and the four encoder buffers are counted with the
+encoders. The run record of the engine gives the figures of each run.
 
 Verification
 ------------

@@ -1,0 +1,137 @@
+Engine Out-of-Context Timing
+============================
+
+The whole engine (``dfl_engine`` with four lanes and four encoders) and its
+scheduler and reassembly alone were placed and routed with ``flow/ooc.sh``
+at 67 MHz on the LFE5U-85F, grade 8, CABGA756, with the FPGA views of the
+wrappers. ``make engine-ooc`` repeats the whole-engine run on seed 1 and
+``make engine-ooc-parts`` the runs of the two parts.
+
+Whole engine
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Seed
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - DP16KD
+     - fmax (MHz)
+     - Worst path
+   * - first
+     - 1
+     - 35,694
+     - 14,080
+     - 114
+     - 73.7
+     - encoder word count to the reassembly pick and overrun check
+   * - registered word counts
+     - 1
+     - 36,187
+     - 14,088
+     - 114
+     - 71.4
+     - lane token queue through the encoder symbol lookup
+   * - encoder input register
+     - 1
+     - 36,226
+     - 14,220
+     - 114
+     - 78.5
+     - scheduler slot-space check to dispatch
+   * - registered slot-space check
+     - 1
+     - 36,208
+     - 14,226
+     - 114
+     - 77.2
+     - inside a lane, from its compare to its fetch position
+
+No run used a multiplier. The 114 block RAMs are 26 per lane, 2 per encoder
+and 2 for the staging buffer. The first run still had one loop variable
+shared by several ``always`` blocks of the scheduler, which yosys reported
+as a driver conflict on a flip-flop. Each block now has its own.
+
+Cause and fix
+-------------
+
+Each run moved the worst path to the next long chain of logic between two
+units. The encoder word count (three adders) fed the reassembly's
+round-robin pick and then a read of distributed RAM and a compare, 13.6 ns.
+The reassembly now registers whether each encoder holds a burst, and the
+overrun check uses the registered lane. Next the lane's token queue, read
+asynchronously from distributed RAM, fed the encoder's symbol lookup
+directly, 14.0 ns. The encoder now registers its token input. Then the ring
+arithmetic of the slot-space check fed the dispatch decision, 12.7 ns. That
+check is now registered and used one cycle later. The last run's worst
+path (13.0 ns) lies inside a lane::
+
+    fmax: clk     77.17 MHz against 67.00 MHz met
+    path: g_lane[2].match_lane.match.f3_equal -> g_lane[2].match_lane.fetch.op_pos  12.96 ns
+
+Scheduler and reassembly
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit and version
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - DP16KD
+     - fmax (MHz)
+   * - ``dfl_sched``, first
+     - 1,511
+     - 931
+     - 2
+     - 74.8
+   * - ``dfl_sched``, burst sizes worked out per lane
+     - 1,451
+     - 907
+     - 2
+     - 89.8
+   * - ``dfl_sched``, shared round-robin pick
+     - 1,435
+     - 907
+     - 2
+     - 93.7
+   * - ``dfl_reasm``, first
+     - 1,187
+     - 198
+     - 0
+     - 106.1
+   * - ``dfl_reasm``, shared round-robin pick
+     - 1,179
+     - 178
+     - 0
+     - 100.8
+   * - both with the engine top, lanes and encoders replaced by stand-ins
+     - 3,436
+     - 1,973
+     - 2
+     - 95.8
+
+The first scheduler run met 67 MHz with little margin. Its worst path ran
+from the region fill count through the round-robin pick to the subtraction
+of the burst size, 13.4 ns. Each lane now works out its own burst size, so the
+pick only enables the update.
+
+The last row places the scheduler, the reassembly and the engine top
+(registers, counters, events) with small stand-ins for the lanes and
+encoders, which were written for this run only and are not in the
+repository. They add a few dozen LUTs. The result, about 3,400 LUTs, is
+over the budget of 3,000 by about 13 %. Most of it is per-lane state
+repeated four times and the 64-bit data paths: the lane holding words and
+their beat selection, the encoder word select and the descriptor beats of
+the slot writer, and the register read multiplexer with its 32-bit
+counters.
+
+Not checked
+-----------
+
+Only seed 1 was run for every version. Hold timing was not examined. The
+whole engine has not been simulated with the FPGA wrappers, because the
+DP16KD model lacks the 36-bit mode that the encoder buffers and the staging
+buffer use.
