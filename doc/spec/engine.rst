@@ -140,7 +140,7 @@ Resources
      - 3,000 LUTs, 8 block RAMs
      - about 3,400 LUTs, 2 block RAMs
    * - whole engine
-     - 33,000 LUTs, 114 block RAMs (4 x 6,000 + 4 x 1,500 + 3,000 LUTs)
+     - 33,000 LUTs, 120 block RAMs (4 lanes, 4 encoders and the part above)
      - 36,208 LUTs, 114 block RAMs, 77 MHz
 
 The scheduler, reassembly and engine top are about 13 % over their LUT
