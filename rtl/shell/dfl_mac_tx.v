@@ -43,15 +43,17 @@ module dfl_mac_tx (
     localparam [10:0] HEADER_END = 11'd46;
     localparam [10:0] SHORTEST_END = 11'd68;
 
-    // Frame queue fields
-    wire [15:0] info_stream = frame_info[121:106];
-    wire [31:0] info_block = frame_info[105:74];
-    wire [16:0] info_offset = frame_info[73:57];
-    wire [16:0] info_length = frame_info[56:40];
-    wire [15:0] info_extra = frame_info[39:24];
-    wire [7:0]  info_status = frame_info[23:16];
-    wire [10:0] info_payload = frame_info[15:5];
-    wire [4:0]  info_bursts = frame_info[4:0];
+    // Frame queue fields, a cycle behind the queue like the data check
+    reg  [121:0] info;
+    reg          same_stream;
+    wire [15:0] info_stream = info[121:106];
+    wire [31:0] info_block = info[105:74];
+    wire [16:0] info_offset = info[73:57];
+    wire [16:0] info_length = info[56:40];
+    wire [15:0] info_extra = info[39:24];
+    wire [7:0]  info_status = info[23:16];
+    wire [10:0] info_payload = info[15:5];
+    wire [4:0]  info_bursts = info[4:0];
 
     reg         busy;
     reg  [1:0]  kind;
@@ -144,6 +146,8 @@ module dfl_mac_tx (
             release_valid   <= 1'b0;
             release_bursts  <= 5'd0;
             data_ready      <= 1'b0;
+            info            <= 122'd0;
+            same_stream     <= 1'b0;
             beat_index      <= 8'd0;
             beat_shift      <= 64'd0;
             byte_covered    <= 1'b0;
@@ -167,7 +171,9 @@ module dfl_mac_tx (
 
             // See whether every beat of the next output frame is in; a frame
             // just taken is not seen again because the framer is then busy
-            data_ready <= frame_valid && beats_present >= {2'b00, info_bursts, 3'b000};
+            info        <= frame_info;
+            same_stream <= frame_info[121:106] == sequence_stream;
+            data_ready  <= frame_valid && beats_present >= {2'b00, frame_info[4:0], 3'b000};
 
             // Report each abort and each return of the link
             link_seen <= link_up;
@@ -207,10 +213,10 @@ module dfl_mac_tx (
                 payload_bytes   <= info_payload;
                 bursts          <= info_bursts;
                 prefix          <= {host_mac, device_mac, 16'h88B5, 8'h03, info_status, info_stream,
-                                    info_stream == sequence_stream ? output_sequence : 32'd0,
+                                    same_stream ? output_sequence : 32'd0,
                                     info_block, 15'd0, info_offset, 15'd0, info_length, info_extra,
                                     5'd0, info_payload};
-                output_sequence <= info_stream == sequence_stream ? output_sequence + 1'b1 : 32'd1;
+                output_sequence <= same_stream ? output_sequence + 1'b1 : 32'd1;
                 sequence_stream <= info_stream;
                 sent_output     <= 1'b1;
             end else if (busy && byte_ready) begin

@@ -86,17 +86,22 @@ module dfl_ring_writer #(
     wire        marker_valid = marker_head != marker_tail;
     wire [1:0]  marker_at = marker_tail[1:0];
 
-    // Issue the bursts of each record
-    reg  [4:0]  burst_index;
-    wire        last_burst = burst_index + 1'b1 == record_bursts;
-    wire        need_marker = last_burst && record_block_last;
-    wire [18:0] burst_unit = record_end[18:0] - {14'd0, record_bursts} + {14'd0, burst_index};
+    // Take the head record into registers, then issue its bursts
+    reg         loaded;
+    reg  [19:0] loaded_end;
+    reg  [31:0] loaded_block;
+    reg         loaded_block_last;
+    reg  [4:0]  bursts_left;
+    reg  [18:0] burst_unit;
+    wire        last_burst = bursts_left == 5'd1;
+    wire        need_marker = last_burst && loaded_block_last;
+    wire        record_load = !loaded && record_valid;
 
     // Hold each request in a register, one every second cycle at most, so
     // that the port's ready never reaches the record logic
     reg         stage_valid;
     reg  [18:0] stage_unit;
-    wire        req_take = record_valid && !stage_valid && !(need_marker && marker_full);
+    wire        req_take = loaded && !stage_valid && !(need_marker && marker_full);
 
     assign req_valid = stage_valid && port_up;
     assign req_addr  = {2'b00, stage_unit};
@@ -119,8 +124,8 @@ module dfl_ring_writer #(
     always @(posedge clk)
         if (req_take && need_marker) begin
             marker_count[marker_head[1:0]] <= issued + 1'b1;
-            marker_end[marker_head[1:0]]   <= record_end;
-            marker_block[marker_head[1:0]] <= record_block;
+            marker_end[marker_head[1:0]]   <= loaded_end;
+            marker_block[marker_head[1:0]] <= loaded_block;
         end
 
 
@@ -130,7 +135,7 @@ module dfl_ring_writer #(
             tail         <= {(BUFFER_BITS + 1){1'b0}};
             record_head  <= {(RECORD_BITS + 1){1'b0}};
             record_tail  <= {(RECORD_BITS + 1){1'b0}};
-            burst_index  <= 5'd0;
+            loaded       <= 1'b0;
             issued       <= 10'd0;
             acked        <= 10'd0;
             marker_head  <= 3'd0;
@@ -143,7 +148,7 @@ module dfl_ring_writer #(
             tail         <= {(BUFFER_BITS + 1){1'b0}};
             record_head  <= {(RECORD_BITS + 1){1'b0}};
             record_tail  <= {(RECORD_BITS + 1){1'b0}};
-            burst_index  <= 5'd0;
+            loaded       <= 1'b0;
             issued       <= 10'd0;
             acked        <= 10'd0;
             marker_head  <= 3'd0;
@@ -151,9 +156,15 @@ module dfl_ring_writer #(
             out_valid    <= 1'b0;
             stage_valid  <= 1'b0;
             stage_unit   <= 19'd0;
+            loaded_end        <= 20'd0;
+            loaded_block      <= 32'd0;
+            loaded_block_last <= 1'b0;
+            bursts_left       <= 5'd0;
+            burst_unit        <= 19'd0;
             idle         <= 1'b0;
         end else begin
-            idle <= head == tail && !record_valid && issued == acked && !marker_valid && !out_valid && !stage_valid;
+            idle <= head == tail && !record_valid && !loaded && issued == acked && !marker_valid && !out_valid
+                    && !stage_valid;
 
             // Commit a frame
             if (frame_commit) begin
@@ -164,16 +175,23 @@ module dfl_ring_writer #(
             // Count issued bursts and place block-end markers
             if (req_valid && req_ready)
                 stage_valid <= 1'b0;
+            if (record_load) begin
+                loaded            <= 1'b1;
+                loaded_end        <= record_end;
+                loaded_block      <= record_block;
+                loaded_block_last <= record_block_last;
+                bursts_left       <= record_bursts;
+                burst_unit        <= record_end[18:0] - {14'd0, record_bursts};
+                record_tail       <= record_tail + 1'b1;
+            end
             if (req_take) begin
                 stage_valid <= 1'b1;
                 stage_unit  <= burst_unit;
-                issued <= issued + 1'b1;
-                if (last_burst) begin
-                    burst_index <= 5'd0;
-                    record_tail <= record_tail + 1'b1;
-                end else begin
-                    burst_index <= burst_index + 1'b1;
-                end
+                issued      <= issued + 1'b1;
+                bursts_left <= bursts_left - 1'b1;
+                burst_unit  <= burst_unit + 1'b1;
+                if (last_burst)
+                    loaded <= 1'b0;
                 if (need_marker)
                     marker_head <= marker_head + 1'b1;
             end
