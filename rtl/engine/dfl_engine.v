@@ -360,7 +360,7 @@ module dfl_engine #(
         end
     end
 
-    // Register bus target
+    // Answer the register bus
     reg        rb_running;
     reg [31:0] read_value;
     reg        read_error;

@@ -48,7 +48,7 @@ module dfl_reasm (
 
     integer want_index, ready_index;
 
-    // Block table in dispatch order
+    // Keep the block table in dispatch order
     // An entry is released when the acknowledge of its descriptor write has
     // arrived. Acknowledges come in request order, so every data burst of
     // the slot has been acknowledged by then.
@@ -69,7 +69,7 @@ module dfl_reasm (
                                         dispatch_in_end, dispatch_slot_end};
     end
 
-    // Current block of each encoder
+    // Hold the current block of each encoder
     reg [3:0]  current_valid;
     reg [3:0]  current_closing;
     reg [19:0] current_slot   [0:3];

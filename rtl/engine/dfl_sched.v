@@ -47,7 +47,7 @@ module dfl_sched (
 
     integer ask_index, read_index, idle_index, lane_index;
 
-    // Descriptor of the next record
+    // Track the descriptor of the next record
     // A record is whole once in_commit has moved past its first unit,
     // because the receive side commits whole blocks only.
     localparam DESC_IDLE      = 2'd0;
@@ -68,7 +68,7 @@ module dfl_sched (
 
     wire [20:0] worst_bits   = {1'b0, desc_length, 3'd0} + {4'd0, desc_length} + 21'd17;
     wire [17:0] stream_bytes = worst_bits[20:3];
-    wire        length_ok     = desc_length_raw != 32'd0 && desc_length_raw <= 32'd65536;
+    wire        length_ok    = desc_length_raw != 32'd0 && desc_length_raw <= 32'd65536;
 
     // Check the space left in the output ring
     // The check is registered and is used only from the second cycle of
@@ -95,7 +95,7 @@ module dfl_sched (
     assign blk_len        = desc_length;
     assign record_waiting = desc_state == DESC_READY && !dispatch_now;
 
-    // Per-lane feed state
+    // Keep the feed state of each lane
     reg [18:0] feed_addr      [0:3];
     reg [13:0] words_to_ask   [0:3];
     reg [7:0]  words_reserved [0:3];
@@ -170,8 +170,9 @@ module dfl_sched (
     end
 
     // Stage words in the input buffer
-    // Lane n owns words 128n to 128n + 127, two bursts at most in flight per
-    // lane and sixteen in all.
+    // Lane n owns words 128n to 128n + 127, sixteen bursts. Only the words
+    // of the block are stored, so the unused beats of a last burst are
+    // dropped here.
     reg  [3:0] read_pick;
     reg  [1:0] read_turn;
     wire       read_any;
@@ -240,7 +241,7 @@ module dfl_sched (
     always @(*) begin
         for (idle_index = 0; idle_index < 4; idle_index = idle_index + 1)
             feed_idle[idle_index] = words_to_ask[idle_index] == 14'd0 && words_reserved[idle_index] == 8'd0 &&
-                           beats_left[idle_index] == 15'd0 && !hold_valid[idle_index];
+                                    beats_left[idle_index] == 15'd0 && !hold_valid[idle_index];
     end
 
     always @(posedge clk) begin
@@ -281,8 +282,8 @@ module dfl_sched (
             end else if (load_data) begin
                 request_pending <= 1'b1;
                 request_addr    <= {2'b00, feed_addr[ask_lane]};
+                burst_turn      <= ask_lane + 2'd1;
                 feed_addr[ask_lane] <= feed_addr[ask_lane] + 19'd1;
-                burst_turn          <= ask_lane + 2'd1;
             end
             if (load_desc || load_data)
                 tag_tail <= tag_tail + 3'd1;
@@ -323,23 +324,23 @@ module dfl_sched (
 
             // Hand the block to a lane and reserve its slot
             if (dispatch_now) begin
-                desc_state               <= DESC_IDLE;
-                in_read                  <= in_read + {9'd0, record_units};
-                out_reserve              <= out_reserve + {9'd0, slot_units};
-                feed_addr[lane_pick]     <= in_read[18:0] + 19'd1;
-                words_to_ask[lane_pick]  <= block_words;
-                beats_left[lane_pick]    <= block_beats;
-                dispatch_lane            <= lane_pick;
-                dispatch_stream          <= desc_stream;
-                dispatch_block           <= desc_block;
-                dispatch_length          <= desc_length;
-                dispatch_slot            <= out_reserve;
-                dispatch_slot_end        <= out_reserve + {9'd0, slot_units};
-                dispatch_in_end          <= in_read + {9'd0, record_units};
+                desc_state              <= DESC_IDLE;
+                in_read                 <= in_read + {9'd0, record_units};
+                out_reserve             <= out_reserve + {9'd0, slot_units};
+                feed_addr[lane_pick]    <= in_read[18:0] + 19'd1;
+                words_to_ask[lane_pick] <= block_words;
+                beats_left[lane_pick]   <= block_beats;
+                dispatch_lane           <= lane_pick;
+                dispatch_stream         <= desc_stream;
+                dispatch_block          <= desc_block;
+                dispatch_length         <= desc_length;
+                dispatch_slot           <= out_reserve;
+                dispatch_slot_end       <= out_reserve + {9'd0, slot_units};
+                dispatch_in_end         <= in_read + {9'd0, record_units};
             end
 
             // Read staged words into the lane holding registers
-            read_pipe <= {read_pipe[0], read_any};
+            read_pipe         <= {read_pipe[0], read_any};
             read_pipe_lane[0] <= read_lane;
             read_pipe_lane[1] <= read_pipe_lane[0];
             if (read_any) begin
@@ -361,7 +362,8 @@ module dfl_sched (
 
                 // Ask for eight words at a time, the rest at the end
                 if (load_data && ask_lane == lane_index[1:0])
-                    words_to_ask[lane_index] <= burst_full[lane_index] ? {words_to_ask[lane_index][13:3] - 11'd1, words_to_ask[lane_index][2:0]} : 14'd0;
+                    words_to_ask[lane_index] <= burst_full[lane_index] ?
+                        {words_to_ask[lane_index][13:3] - 11'd1, words_to_ask[lane_index][2:0]} : 14'd0;
 
                 // Send the low beat, then the high beat unless the block ends
                 if (feed_valid[lane_index] && feed_ready[lane_index]) begin
