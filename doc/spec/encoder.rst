@@ -47,7 +47,7 @@ Pipeline
 The token input is ready in every cycle while the stages behind it can move,
 so a lane that sends a token per cycle is held back only at block ends and
 when the buffer is nearly full. Without output stalls the testbench measures
-25 held cycles over sixteen 1-byte blocks and none over the 17,735 tokens of
+24 held cycles over sixteen 1-byte blocks and none over the 17,735 tokens of
 ``edge_block_64k.bin``.
 
 Codes
@@ -211,10 +211,9 @@ Resources
 
 The encoder is about 5 % above its budget. The packer takes about 640 LUT4s,
 most of them in the shifter that places a 62-bit pair at any of 64 bit
-positions. A packer that emits 32-bit halves
-would need a shifter of only 32 positions, at the price of more complex
-handling of block ends, and is the first change to try if the device fills
-up.
+positions. A packer that emits 32-bit halves would need a shifter of only 32
+positions, at the price of more complex handling of block ends, and is the
+first change to try if the device fills up.
 
 Verification
 ------------
@@ -222,9 +221,9 @@ Verification
 The development testbench ``tb/encoder_smoke`` runs the encoder alone under
 Icarus Verilog in three views: ASIC wrappers, FPGA wrappers with the DP16KD
 model of the unit testbench, and the FPGA divider with the behavioral RAM
-(``fpga-clock``). It reads token files from ``dflc
-tokens``, applies random stalls on both sides and compares every output word
-and block total with ``dflc words``. It also inflates every block with
+(``fpga-clock``). It reads token files from ``dflc tokens``, applies random
+stalls on both sides and compares every output word and block total with
+``dflc words``. It also inflates every block with
 Python's zlib (raw Deflate, ``wbits=-15``) and compares the result with the
 input. A synthetic token file reaches every length symbol, both ends of every
 distance symbol and distance 8,191. Its expected stream comes from a small

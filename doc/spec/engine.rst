@@ -179,5 +179,8 @@ with ``make engine-smoke``.
    * - ports
      - both spool ports down for 30 cycles from cycle 9,000
 
-The test does not reset the shell side of the spool ports, does not cover a
-bad record, and does not check the trace timing against the trace unit.
+``make engine-smoke-long`` adds a 64 KiB block, which keeps one lane busy for
+about 100,000 cycles while the other blocks wait for it in the release
+order. The test does not reset the shell side of the spool ports, does not
+cover a bad record or the hold bit, and does not check the trace timing
+against the trace unit.
