@@ -389,16 +389,18 @@ module dfl_mac_core #(
     dfl_cdc_sync u_tx_tick (.clk(clk_mem125), .rst_n(tx_rst_n), .d(millisecond_toggle), .q(tx_tick_level));
     dfl_cdc_sync u_tx_lost (.clk(clk_mem125), .rst_n(tx_rst_n), .d(rx_clock_lost), .q(clock_lost_tx));
 
-    wire link_up = report_valid && report_link && rx_alive && !clock_lost_tx;
+    reg  link_up;
     wire tick_ms_tx = tx_tick_level != tx_tick_last;
 
     always @(posedge clk_mem125 or negedge tx_rst_n) begin
         if (!tx_rst_n) begin
             tx_tick_last <= 1'b0;
+            link_up      <= 1'b0;
             link_last    <= 1'b0;
             port_last    <= 1'b0;
         end else begin
             tx_tick_last <= tx_tick_level;
+            link_up      <= report_valid && report_link && rx_alive && !clock_lost_tx;
             link_last    <= link_up;
             port_last    <= out_rd_port_up;
         end

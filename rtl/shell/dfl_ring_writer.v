@@ -82,7 +82,7 @@ module dfl_ring_writer #(
     reg  [31:0] marker_block [0:3];
     reg  [2:0]  marker_head;
     reg  [2:0]  marker_tail;
-    wire        marker_full = (marker_head - marker_tail) == 3'd4;
+    reg         marker_room;
     wire        marker_valid = marker_head != marker_tail;
     wire [1:0]  marker_at = marker_tail[1:0];
 
@@ -101,7 +101,7 @@ module dfl_ring_writer #(
     // that the port's ready never reaches the record logic
     reg         stage_valid;
     reg  [18:0] stage_unit;
-    wire        req_take = loaded && !stage_valid && !(need_marker && marker_full);
+    wire        req_take = loaded && !stage_valid && !(need_marker && !marker_room);
 
     assign req_valid = stage_valid && port_up;
     assign req_addr  = {2'b00, stage_unit};
@@ -136,6 +136,7 @@ module dfl_ring_writer #(
             record_head  <= {(RECORD_BITS + 1){1'b0}};
             record_tail  <= {(RECORD_BITS + 1){1'b0}};
             loaded       <= 1'b0;
+            marker_room  <= 1'b0;
             issued       <= 10'd0;
             acked        <= 10'd0;
             marker_head  <= 3'd0;
@@ -149,6 +150,7 @@ module dfl_ring_writer #(
             record_head  <= {(RECORD_BITS + 1){1'b0}};
             record_tail  <= {(RECORD_BITS + 1){1'b0}};
             loaded       <= 1'b0;
+            marker_room  <= 1'b0;
             issued       <= 10'd0;
             acked        <= 10'd0;
             marker_head  <= 3'd0;
@@ -163,6 +165,7 @@ module dfl_ring_writer #(
             burst_unit        <= 19'd0;
             idle         <= 1'b0;
         end else begin
+            marker_room <= (marker_head - marker_tail) < 3'd3;
             idle <= head == tail && !record_valid && !loaded && issued == acked && !marker_valid && !out_valid
                     && !stage_valid;
 
