@@ -7,19 +7,21 @@ TOP_TB_MODELS := tb/top/harness.v tb/models/sdram_model.v tb/models/ecp5_sim.v t
 TOP_TB_SOURCES := $(TOP_TB_RTL) $(TOP_TB_MODELS) tb/top/run.py
 TOP_TB_JOBS ?= 2
 
-# Simulation values of the top-level parameters, shared by the netlist
-TOP_TB_PARAMETERS := LOSS_CYCLES=250 STABLE_CYCLES=2500
+# Simulation values of top-level parameters, also synthesized into the netlist,
+# and of the partial-block timer, which the netlist keeps at its default
+TOP_TB_PARAMETERS := LOSS_CYCLES=250 STABLE_CYCLES=500
+TOP_TB_BUILD := $(TOP_TB_RUN) build $(foreach p,$(TOP_TB_PARAMETERS) PARTIAL_TIMEOUT_MS=2,--parameter $(p))
 
 .PHONY: top-tb-build top-tb-short top-tb-full top-coverage netlist-smoke four-state
 
 # Verilator builds
-$(eval $(call stamp,top-tb,$(TOP_TB_SOURCES),verilator $(TOP_TB_PARAMETERS)))
+$(eval $(call stamp,top-tb,$(TOP_TB_SOURCES),$(TOP_TB_BUILD)))
 
 $(TOP_TB)/verilator/simulator: $(BUILD)/stamps/top-tb.sha
-	$(TOP_TB_RUN) build --out $(@D)
+	$(TOP_TB_BUILD) --out $(@D)
 
 $(TOP_TB)/coverage/simulator: $(BUILD)/stamps/top-tb.sha
-	$(TOP_TB_RUN) build --coverage --out $(@D)
+	$(TOP_TB_BUILD) --coverage --out $(@D)
 
 top-tb-build: $(TOP_TB)/verilator/simulator
 
@@ -55,9 +57,9 @@ netlist-smoke: $(DFLC) $(TOP_TB)/netlist_sim/simulator
 	$(TOP_TB_RUN) run --tests basic --netlist --build $(TOP_TB)/netlist_sim --results results_netlist --jobs 1
 
 # Unknown outputs after reset, in Icarus
-$(TOP_TB)/four_state/four_state.vvp: $(TOP_TB_SOURCES) tb/top/four_state.v
+$(TOP_TB)/four_state/four_state.vvp: $(TOP_TB_SOURCES) tb/top/four_state.v mk/top_tb.mk
 	@mkdir -p $(@D)
-	iverilog -g2012 -o $@ -s four_state $(foreach library,rtl/top rtl/shell rtl/engine rtl/wrappers/fpga,-y $(library)) \
+	iverilog -g2012 -o $@ -s four_state $(foreach p,$(TOP_TB_PARAMETERS),-P four_state.$(p)) $(foreach library,rtl/top rtl/shell rtl/engine rtl/wrappers/fpga,-y $(library)) \
 		-l tb/models/ecp5_sim.v -l tb/unit/dp16kd_model.v tb/top/harness.v tb/models/sdram_model.v tb/top/four_state.v
 
 four-state: $(TOP_TB)/four_state/four_state.vvp

@@ -39,23 +39,43 @@ TRACE_MASK = 0x2008
 TRACE_PRE = 0x200C
 TRACE_POST = 0x2010
 
-# Register, value and length in microseconds of a shortened partial-block timer
-PARTIAL_TIMEOUT = None
+# Harness parameters of the build, as NAME=VALUE words
+PARAMETERS = dict(item.split("=", 1) for item in os.environ.get("TOP_TB_PARAMETERS", "").split())
 
 DOMAINS = {"core": 0, "mem": 1, "tx": 2, "rx": 3, "usb": 4}
 
 # Register-bus target port of the probe in each domain, and its clock in the top level
 TARGET_PORTS = {"core": (1, "clk_core"), "mem": (2, "clk_mem125"), "tx": (3, "clk_mem125"), "rx": (4, "clk_rx")}
 
-# A writable register in each domain, with the bits that read back
+# A writable register in each domain, the bits that read back, and a value
+# that must be written instead of the test pattern. The receive probe is the
+# device MAC, so it is written with its reset value to keep frames flowing.
 PROBES = {
-    "mem": (0x3040, 0x00FF_FFFF),
-    "usb": (SCRATCH, 0xFFFF_FFFF),
-    "core": (0x2004, 0x00FF_FFFF),
-    "tx": None,
-    "rx": None,
+    "usb": (SCRATCH, 0xFFFF_FFFF, None),
+    "core": (0x2004, 0x00FF_FFFF, None),
+    "mem": (0x3040, 0x00FF_FFFF, None),
+    "tx": (0x4008, 0x0000_FFFF, None),
+    "rx": (0x5008, 0x0000_FFFF, 0x0000_0200),
 }
 
+# Engine, SDRAM and MAC receive registers
+ENGINE_CONTROL = 0x1004
+ENGINE_LANE_BYTES = 0x1100
+SDRAM_STATUS = 0x3000
+RX_STREAM = 0x5010
+RX_LAST_BLOCK = 0x5014
+RX_CREDIT = 0x5034
+
+DUMP = [
+    (RESET_STATUS, "reset status"), (CLOCK_STATUS, "clock status"),
+    (0x1000, "engine status"), (0x1004, "engine control"), (0x1008, "dispatched"), (0x100C, "done"),
+    (0x1010, "in_read"), (0x1014, "in_free"), (0x1018, "out_reserve"), (0x101C, "out_done"),
+    (0x5000, "rx link"), (0x5010, "rx stream"), (0x5014, "rx last block"), (0x5018, "rx abort"),
+    (0x501C, "rx frames"), (0x5024, "rx drops"), (0x5028, "rx acks"), (0x502C, "in_write"),
+    (0x5030, "in_commit"), (0x5034, "rx credit"),
+    (0x4000, "tx status"), (0x4010, "tx output"), (0x4014, "tx credit"), (0x4018, "tx status frames"),
+    (0x401C, "tx restarts"), (0x4020, "out_free"), (0x4024, "tx send"), (0x4028, "tx out_done"),
+]
 
 OP_ECHO = 0x00
 OP_READ = 0x01
@@ -145,7 +165,7 @@ class Board:
         self.first_access_cycles = {}
 
     # Power-up
-    async def start(self, link=True, phy=True):
+    async def start(self, link=True, phy=True, memory=True):
         dut = self.dut
         dut.reset_n.value = 0
         dut.usb_gpio.value = 0
@@ -178,6 +198,8 @@ class Board:
         await self.wait_registers()
         await self.wait_domains(limit_us=600)
         self.log.info("board: every domain out of reset at %.1f us", get_sim_time("us"))
+        if memory:
+            await self.wait_memory(limit_us=400)
 
         self.host = Host(self.phy, self.log)
         if link and phy:
@@ -252,6 +274,15 @@ class Board:
             cycles += 1
         return cycles
 
+    async def wait_memory(self, limit_us):
+        """Wait until the SDRAM controller runs"""
+        deadline = get_sim_time("us") + limit_us
+        while not await self.read_ok(SDRAM_STATUS) & 1:
+            if get_sim_time("us") > deadline:
+                raise CheckFailure(f"SDRAM controller not running after {limit_us} us")
+            await Timer(5, "us")
+        self.log.info("board: SDRAM controller running at %.1f us", get_sim_time("us"))
+
     async def reset_domain(self, domain):
         """Start the fixed-length reset pulse of one domain"""
         self.log.info("board: reset of %s requested at %.1f us", domain, get_sim_time("us"))
@@ -266,7 +297,8 @@ class Board:
         Returns the statuses seen, oldest first. Every answer must be an
         in-reset error or OK, never a timeout, and the value must read back.
         """
-        address, mask = PROBES[domain]
+        address, mask, fixed = PROBES[domain]
+        pattern = pattern if fixed is None else fixed
         statuses = []
         start = get_sim_time("us")
         # A usb reset loses the command in flight instead of answering it
@@ -296,14 +328,27 @@ class Board:
         return statuses
 
     # Unit settings
-    async def shorten_partial_timeout(self):
-        """Shorten the partial-block timer, return its length in microseconds"""
-        if PARTIAL_TIMEOUT is None:
-            raise CheckFailure("no documented way to shorten the partial-block timer")
-        address, value, microseconds = PARTIAL_TIMEOUT
-        if await self.write(address, value) != STATUS_OK:
-            raise CheckFailure(f"partial-block timer write to 0x{address:04X} refused")
-        return microseconds
+    def partial_timeout_us(self):
+        """Shortest time after which the partial-block timer may fire"""
+        milliseconds = int(PARAMETERS.get("PARTIAL_TIMEOUT_MS", 101))
+        if milliseconds > 5:
+            raise CheckFailure(f"partial-block timer of {milliseconds} ms is too long to simulate")
+        return (milliseconds - 1) * 1000
+
+    async def hold_dispatch(self, held):
+        if await self.write(ENGINE_CONTROL, int(held)) != STATUS_OK:
+            raise CheckFailure("engine control write refused")
+
+    async def lane_bytes(self):
+        return [await self.read_ok(ENGINE_LANE_BYTES + 0x10 * lane) for lane in range(4)]
+
+    async def wait_committed(self, block, limit_us):
+        """Wait until the receive side has committed the given block"""
+        deadline = get_sim_time("us") + limit_us
+        while await self.read_ok(RX_LAST_BLOCK) != block:
+            if get_sim_time("us") > deadline:
+                raise CheckFailure(f"block {block} not committed within {limit_us} us")
+            await Timer(5, "us")
 
     async def start_trace_capture(self):
         """Arm a trace capture that triggers at once and keeps writing"""
@@ -311,6 +356,21 @@ class Board:
             if await self.write(address, value) != STATUS_OK:
                 raise CheckFailure(f"trace register 0x{address:04X} refused a write")
         self.log.info("board: trace capture armed")
+
+    # Diagnosis
+    async def dump_registers(self):
+        """Log the pointer and status registers of every unit"""
+        for address, name in DUMP:
+            status, value = await self.read(address)
+            self.log.info("board: %-16s 0x%04X = 0x%08X (status %s)", name, address, value, status)
+
+    async def wait_done(self, limit_us):
+        """Wait for the host to finish, with a register dump if it does not"""
+        try:
+            await self.host.wait_done(limit_us)
+        except CheckFailure:
+            await self.dump_registers()
+            raise
 
     # SDRAM model checks
     def sdram_errors(self):

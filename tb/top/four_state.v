@@ -7,6 +7,8 @@ module four_state;
 
     parameter real CHECK_FROM_US = 250.0;
     parameter real CHECK_UNTIL_US = 400.0;
+    parameter LOSS_CYCLES = 250;
+    parameter STABLE_CYCLES = 25000;
 
     reg clk_ref = 1'b0;
     reg usb_clk = 1'b0;
@@ -38,7 +40,10 @@ module four_state;
     always #5.0003 usb_clk = !usb_clk;
     always #3.9998 rgmii_rxc = !rgmii_rxc;
 
-    harness u_harness (
+    harness #(
+        .LOSS_CYCLES   (LOSS_CYCLES),
+        .STABLE_CYCLES (STABLE_CYCLES)
+    ) u_harness (
         .clk_ref        (clk_ref),
         .reset_n        (reset_n),
         .led            (led),

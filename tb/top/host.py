@@ -40,6 +40,7 @@ class Host:
         self.input_hold = False
         self.send_mangle = None
         self.receive_drop = None
+        self.expected_aborts = set()
 
         self._wake = Event()
         self._tasks = []
@@ -219,3 +220,8 @@ class Host:
     def check(self):
         if self.failures:
             raise CheckFailure(f"{len(self.failures)} scoreboard errors, first: {self.failures[0]}")
+        unexpected = [(stream, code) for stream, code, _ in self.session.aborts if code not in self.expected_aborts]
+        if unexpected:
+            stream, code = unexpected[0]
+            raise CheckFailure(f"{len(unexpected)} unexpected aborts, first of stream {stream} with code {code} "
+                               f"({fr.ABORT_NAMES.get(code, 'not known to the host tool')})")

@@ -51,7 +51,7 @@ MODEL_FILES = ["tb/models/sdram_model.v"]
 PRIMITIVES = "tb/models/ecp5_sim.v"
 BLOCK_RAM = "tb/unit/dp16kd_model.v"
 VERILATOR_FLAGS = ["--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-                   "--x-assign", "unique", "--x-initial", "unique", "+libext+.v", "-j", "2"]
+                   "-O3", "--x-assign", "fast", "--x-initial", "unique", "+libext+.v", "-j", "2"]
 
 
 def log(message):
@@ -108,11 +108,14 @@ def build(args):
         flags += ["-v", str(ROOT / PRIMITIVES), "-v", str(ROOT / BLOCK_RAM)]
     if args.coverage:
         flags += ["--coverage-line"]
-    log(f"build: {simulator} harness into {out}{' with line coverage' if args.coverage else ''}")
+    parameters = {} if args.netlist else dict(item.split("=", 1) for item in args.parameter)
+    log(f"build: {simulator} harness into {out}{' with line coverage' if args.coverage else ''}"
+        f"{''.join(f', {name} {value}' for name, value in parameters.items())}")
     start = time.time()
     runner(simulator).build(sources=sources, hdl_toplevel="harness", build_dir=str(out), build_args=flags,
-                            timescale=("1ns", "1ps"), log_file=str(out / "build.log"))
+                            parameters=parameters, timescale=("1ns", "1ps"), log_file=str(out / "build.log"))
     marker.write_text(simulator + "\n")
+    (out / "parameters").write_text("".join(f"{name}={value}\n" for name, value in parameters.items()))
     log(f"build: done in {time.time() - start:.0f} s")
     return 0
 
@@ -123,6 +126,7 @@ def one(args):
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     results = out / "results.xml"
+    parameters_file = Path(args.build) / "parameters"
     if results.exists():
         results.unlink()
     sys.path.insert(0, str(TB))
@@ -130,6 +134,7 @@ def one(args):
         "DFLC": os.environ.get("DFLC", str(ROOT / "build" / "model" / "dflc")),
         "TOP_TB_CACHE": str(Path(args.build).resolve().parent / "model"),
         "TOP_TB_NETLIST": "1" if args.netlist else "0",
+        "TOP_TB_PARAMETERS": parameters_file.read_text().replace("\n", " ") if parameters_file.exists() else "",
     }
     try:
         runner(simulator_of(args.build)).test(test_module="test_top", hdl_toplevel="harness", hdl_toplevel_lang="verilog", build_dir=str(Path(args.build).resolve()),
@@ -304,6 +309,7 @@ def main():
     command.add_argument("--out", required=True)
     command.add_argument("--coverage", action="store_true")
     command.add_argument("--netlist")
+    command.add_argument("--parameter", action="append", default=[], help="NAME=VALUE of a harness parameter")
     command.set_defaults(handler=build)
 
     command = sub.add_parser("run")

@@ -86,9 +86,19 @@ async def check_full_credit(board, limit_us=1300):
 # Normal operation
 @cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
 async def basic(dut):
-    board = await Board(dut).start()
-    board.host.submit_all(basic_blocks())
-    await board.host.wait_done(limit_us=4000)
+    board = await Board(dut).start(memory=False)
+    host = board.host
+
+    # Hold dispatch until every block is in the ring, so that all four lanes start at once
+    await board.hold_dispatch(True)
+    numbers = host.submit_all(basic_blocks())
+    await board.wait_committed(numbers[-1], limit_us=1500)
+    await board.hold_dispatch(False)
+    await board.wait_done(limit_us=3000)
+    lane_bytes = await board.lane_bytes()
+    board.log.info("test: bytes per lane %s", lane_bytes)
+    if 0 in lane_bytes:
+        raise CheckFailure(f"a lane got no block: bytes per lane {lane_bytes}")
     await board.finish()
 
 
@@ -109,7 +119,7 @@ async def stalls(dut):
             host.hold(False)
 
     pause_task = cocotb.start_soon(pauses())
-    await host.wait_done(limit_us=6000)
+    await board.wait_done(limit_us=6000)
     pause_task.cancel()
     host.hold(False)
     await board.finish()
@@ -120,6 +130,7 @@ async def stalls(dut):
 async def bad_fcs_last_frame(dut):
     board = await Board(dut).start()
     host = board.host
+    host.expected_aborts = {1}
     blocks = [case_blocks("ci_repeat_2k.bin")[0], case_blocks("ci_records_1k.bin")[0],
               case_blocks("edge_codes.bin", count=1, length=4000)[0]]
     numbers = host.submit_all(blocks)
@@ -130,7 +141,7 @@ async def bad_fcs_last_frame(dut):
     header = await expect_abort(board, 1, start)
     if header.block != numbers[-2]:
         raise CheckFailure(f"status names block {header.block} as last committed, expected {numbers[-2]}")
-    await host.wait_done(limit_us=3000)
+    await board.wait_done(limit_us=3000)
     await board.finish()
 
 
@@ -138,23 +149,27 @@ async def bad_fcs_last_frame(dut):
 async def stalled_partial_block(dut):
     board = await Board(dut).start()
     host = board.host
-    timeout_us = await board.shorten_partial_timeout()
+    host.expected_aborts = {6}
+    timeout_us = board.partial_timeout_us()
     numbers = host.submit_all([case_blocks("edge_codes.bin", count=1, length=4000)[0],
                                case_blocks("ci_text_100.bin")[0]])
 
     # Stop the host after the first frame of a three-frame block
+    stopped = {}
+
     def stop_after_first(frame, wire):
         host.hold(True)
+        stopped["at"] = get_sim_time("ns")
         return wire
 
     host.send_mangle = mangle_once(lambda h: h.block == numbers[0] and h.offset == 0, stop_after_first)
-    start = get_sim_time("ns")
-    await expect_abort(board, 6, start, limit_us=timeout_us * 1.2 + 200)
-    elapsed = (get_sim_time("ns") - start) / 1000
+    await expect_abort(board, 6, get_sim_time("ns"), limit_us=timeout_us + 2200)
+    elapsed = (get_sim_time("ns") - stopped["at"]) / 1000
+    board.log.info("test: partial block aborted %.0f us after its first frame", elapsed)
     if elapsed < timeout_us:
-        raise CheckFailure(f"partial block aborted after {elapsed:.0f} us, timer is {timeout_us} us")
+        raise CheckFailure(f"partial block aborted after {elapsed:.0f} us, timer is at least {timeout_us} us")
     host.hold(False)
-    await host.wait_done(limit_us=3000)
+    await board.wait_done(limit_us=3000)
     await board.finish()
 
 
@@ -162,11 +177,12 @@ async def stalled_partial_block(dut):
 async def truncated_frame(dut):
     board = await Board(dut).start()
     host = board.host
+    host.expected_aborts = {2}
     numbers = host.submit_all([case_blocks("edge_codes.bin", count=1, length=3000)[0],
                                case_blocks("ci_random_300.bin")[0]])
     host.send_mangle = mangle_once(lambda h: h.block == numbers[0] and h.offset == fr.PAYLOAD_MAX, truncated)
     await expect_abort(board, 2, get_sim_time("ns"))
-    await host.wait_done(limit_us=3000)
+    await board.wait_done(limit_us=3000)
     await board.finish()
 
 
@@ -174,6 +190,7 @@ async def truncated_frame(dut):
 async def out_of_sequence_frame(dut):
     board = await Board(dut).start()
     host = board.host
+    host.expected_aborts = {3, 5}
     length = 4000
     numbers = host.submit_all([case_blocks("edge_codes.bin", count=1, length=length)[0],
                                case_blocks("ci_text_100.bin")[0]])
@@ -187,7 +204,7 @@ async def out_of_sequence_frame(dut):
     host.send_mangle = mangle_once(lambda h: h.stream == 1 and h.block == numbers[0] and h.offset == fr.PAYLOAD_MAX,
                                    rebuilt(lambda h: {"offset": 2 * fr.PAYLOAD_MAX}))
     await expect_abort(board, 5, get_sim_time("ns"))
-    await host.wait_done(limit_us=3000)
+    await board.wait_done(limit_us=3000)
     await board.finish()
 
 
@@ -196,6 +213,7 @@ async def out_of_sequence_frame(dut):
 async def link_loss_frame20(dut):
     board = await Board(dut).start()
     host = board.host
+    host.expected_aborts = {7}
     long_block = case_blocks("rate_text.bin", count=1)[0]
     if frame_count(len(long_block)) != 45:
         raise CheckFailure(f"long block takes {frame_count(len(long_block))} frames")
@@ -221,7 +239,7 @@ async def link_loss_frame20(dut):
 
     # New stream, then the credit must come back whole
     host.submit_all(case_blocks("ci_mix_4k.bin"))
-    await host.wait_done(limit_us=8000)
+    await board.wait_done(limit_us=8000)
     await check_full_credit(board)
     await board.finish()
 
@@ -230,13 +248,14 @@ async def link_loss_frame20(dut):
 async def domain_reset_midtraffic(dut, domain):
     board = await Board(dut).start()
     host = board.host
+    host.expected_aborts = {"mem": {9}, "rx": {8}}.get(domain, set())
     host.submit_all(basic_blocks() + case_blocks("ci_mix_4k.bin"))
     await host.wait_checked(3, limit_us=1500)
 
     # Reset while blocks are in every stage, then access the domain at once
     await board.reset_domain(domain)
     await board.access_after_reset(domain, 0x00A5_C35A ^ DOMAINS[domain])
-    await host.wait_done(limit_us=6000)
+    await board.wait_done(limit_us=6000)
     await board.finish()
 
 
@@ -271,13 +290,13 @@ async def core_reset_between_blocks(dut):
     host = board.host
     blocks = basic_blocks()[:6]
     host.submit_all(blocks)
-    await host.wait_done(limit_us=3000)
+    await board.wait_done(limit_us=3000)
 
     # The same blocks again meet the buckets that the first pass left
     await board.reset_domain("core")
     await board.wait_domains(limit_us=100)
     host.submit_all(blocks)
-    await host.wait_done(limit_us=3000)
+    await board.wait_done(limit_us=3000)
     await board.finish()
 
 
@@ -301,7 +320,7 @@ async def core_reset_register_access(dut):
         raise CheckFailure(f"core read in reset gave status {status}, data 0x{data:08X}")
     await board.access_after_reset("core", 0x0012_3456)
     await board.wait_domains(limit_us=50)
-    await host.wait_done(limit_us=4000)
+    await board.wait_done(limit_us=4000)
     await board.finish()
 
 
@@ -310,6 +329,7 @@ async def core_reset_register_access(dut):
 async def credit_frame_lost(dut):
     board = await Board(dut).start(link=False)
     host = board.host
+    host.expected_aborts = {1}
     drops = []
 
     # Lose every status frame and the first credit frame of each stream
@@ -325,7 +345,7 @@ async def credit_frame_lost(dut):
     host.receive_drop = lose_first
     host.start()
     host.submit_all(case_blocks("ci_mix_4k.bin"))
-    await host.wait_done(limit_us=3000)
+    await board.wait_done(limit_us=3000)
     lost_at = drops[0][1]
     first_grant = next(when for when, header, _ in host.received if header is not None
                        and header.type == fr.TYPE_CREDIT and when > lost_at)
@@ -337,7 +357,7 @@ async def credit_frame_lost(dut):
     # Again after an abort, with both the status and the first credit frame lost
     numbers = host.submit_all([case_blocks("edge_codes.bin", count=1, length=3000)[0]])
     host.send_mangle = mangle_once(lambda h: h.block == numbers[0] and h.offset == fr.PAYLOAD_MAX, with_bad_fcs)
-    await host.wait_done(limit_us=4000)
+    await board.wait_done(limit_us=4000)
     if len(drops) < 2:
         raise CheckFailure(f"only {len(drops)} credit frames were lost on purpose")
     await board.finish()
@@ -347,6 +367,7 @@ async def credit_frame_lost(dut):
 async def abort_credit_restart(dut):
     board = await Board(dut).start()
     host = board.host
+    host.expected_aborts = {1}
     rounds = 4
     for round_index in range(rounds):
         numbers = host.submit_all([case_blocks("edge_codes.bin", count=8, length=4000)[round_index],
@@ -360,7 +381,7 @@ async def abort_credit_restart(dut):
                           fr.PAYLOAD_MAX)
         await host.send_raw(fr.build(fr.Frame(fr.DEVICE_MAC, host.session.host_mac, stale,
                                               bytes(fr.PAYLOAD_MAX))))
-        await host.wait_done(limit_us=3000)
+        await board.wait_done(limit_us=3000)
         await check_full_credit(board)
         if host.session.stream != round_index + 1:
             raise CheckFailure(f"stream {host.session.stream} after {round_index + 1} aborts")
@@ -371,6 +392,7 @@ async def abort_credit_restart(dut):
 async def output_resend_after_link(dut):
     board = await Board(dut).start()
     host = board.host
+    host.expected_aborts = {7}
     host.submit_all(case_blocks("ci_mix_4k.bin") + case_blocks("ci_repeat_2k.bin") + case_blocks("ci_records_1k.bin"))
     while host.session.pending_input():
         await Timer(1, "us")
@@ -385,7 +407,7 @@ async def output_resend_after_link(dut):
     sent_while_down = [header for when, header, _ in host.received if down + 2_000 < when < up]
     if sent_while_down:
         raise CheckFailure(f"{len(sent_while_down)} frames sent while the link was down")
-    await host.wait_done(limit_us=4000)
+    await board.wait_done(limit_us=4000)
     await board.finish()
 
 
@@ -403,7 +425,7 @@ async def slot_write_before_read(dut):
             raise CheckFailure(f"a {len(block)}-byte block does not fit one burst")
     for big, small in zip(large, tiny):
         host.submit_all([big, small])
-    await host.wait_done(limit_us=6000)
+    await board.wait_done(limit_us=6000)
     await board.finish()
 
 
@@ -422,6 +444,6 @@ async def drifting_clocks(dut):
             board.phy.set_ppm(ppm)
 
     sweep_task = cocotb.start_soon(sweep())
-    await host.wait_done(limit_us=8000)
+    await board.wait_done(limit_us=8000)
     sweep_task.cancel()
     await board.finish()
