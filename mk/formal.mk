@@ -9,7 +9,7 @@ SPOOL_OPTIONS := --deadlock-detection stuck
 .PHONY: model model-lane model-spool rumur-present
 
 model: rumur-present $(FORMAL_DIR)/lane.pass $(FORMAL_DIR)/spool.pass
-	@cat $(FORMAL_DIR)/lane.pass $(FORMAL_DIR)/spool.pass | sed 's/^/model: /'
+	@for name in lane spool; do echo "model $$name: $$(cat $(FORMAL_DIR)/$$name.pass)"; done
 
 model-lane: rumur-present $(FORMAL_DIR)/lane.pass
 model-spool: rumur-present $(FORMAL_DIR)/spool.pass
