@@ -31,7 +31,7 @@ random. Every transfer is checked at the clock edge at which it happens, and
 the first error stops the simulation with the case, block, token or byte
 index, the expected value and the value seen, for example::
 
-   tb: FAIL ci_mix_4k.bin cycle 1830: ci_mix_4k.bin block 1 token 17: expected M 5 212, got L 61
+   tb: FAIL rate_zero.bin cycle 899: block 0 token 2: expected M 258 1, got M 258 5
 
 In the encoder build the testbench also writes every packed block to a file,
 and the runner inflates each block with Python's ``zlib`` (raw Deflate,
@@ -239,12 +239,106 @@ and new draws only add rows.
 Results
 -------
 
-No run of these plans on the lane RTL has been recorded yet.
+The last recorded runs used a snapshot of commit
+``047de61bcb75b9717b4e43c871007c832c023bd3`` (``make unit-tb-snapshot`` and
+``UNIT_TB_RTL=build/unit_tb/snapshot/rtl``). The times include the builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time
+   * - ``make unit-tb-dp16kd``
+     - 10 passed, 0 failed
+     - under 1 s
+   * - ``make unit-tb-short``
+     - 128 passed, 0 failed
+     - 1 min 39 s
+   * - ``make unit-tb-full``
+     - 318 passed, 0 failed
+     - 2 min 54 s
+   * - ``make unit-tb-icarus``
+     - 24 passed, 0 failed
+     - 1 min 53 s
+   * - ``make lane-rate``
+     - 14 passed, 0 failed, lowest rate 0.7574 bytes per cycle
+     - under 1 min
+   * - ``make unit-tb-faults``
+     - 9 caught, 5 missed
+     - 11 min
+
+On the earlier commit ``f68807d`` every run with seed 1 stopped during the
+power-up reset, on the lane's own selector order check, which was not gated by
+the reset and read the random register contents. Seeds 2 and 3 passed. Commit
+``ee99f36`` gated the check. The epoch sweep took exactly 512 cycles after
+every reset, the shortest that the check allows.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Row
+     - Fault
+     - Result
+   * - 1
+     - ``dfl_lane_fetch.v`` constant plus one
+     - missed
+   * - 2
+     - ``dfl_lane_bucket.v`` ``<=`` to ``<`` on the distance limit
+     - caught: ``block 0 token 11444: expected M 3 7920, got L 66``
+   * - 3
+     - ``dfl_lane_match.v`` ``==`` to ``!=``
+     - caught: no transfer for 100,000 cycles
+   * - 4
+     - ``dfl_lane_bucket.v`` constant plus one
+     - caught: no transfer for 100,000 cycles
+   * - 5
+     - ``dfl_lane_history.v`` constant plus one
+     - missed
+   * - 6
+     - ``dfl_lane_fetch.v`` ``<`` to ``<=``
+     - missed
+   * - 8
+     - ``dfl_lane_history.v`` constant plus one
+     - missed
+   * - 9
+     - ``dfl_lane_fetch.v`` ``&&`` to ``||``
+     - caught: no transfer for 100,000 cycles
+   * - 11
+     - ``dfl_lane_match.v`` ``&&`` to ``||``
+     - caught by the lane's own order check
+   * - 12
+     - ``dfl_lane_bucket.v`` ``<`` to ``<=``
+     - caught: ``block 0 token 4: expected M 258 3, got M 3 4``
+   * - 13
+     - ``dfl_lane_match.v`` ``>=`` to ``>``, after which equal matches go to the farther candidate
+     - caught: ``block 0 token 2: expected M 258 1, got M 258 5``
+   * - 14
+     - ``dfl_lane_bucket.v`` constant plus one
+     - missed
+   * - 15
+     - ``dfl_encoder.v`` ``&&`` to ``||``
+     - caught: an output word before the block entered the lane
+   * - 16
+     - ``dfl_lane_fetch.v`` constant plus one
+     - caught: ``block 0 token 1029: expected M 258 996, got L 53``
+
+Rows 7 and 10 were drawn first but their copies did not build, so they left
+the table. The five missed faults also passed the 94 runs of the plan with
+full-speed runs added. Whether they are equivalent to the original has not
+been judged, because these tests are kept independent of the RTL text. Line
+numbers are those of the table, and the script follows a line that has moved.
 
 Not run
 -------
 
 Nothing in these tests checks timing, synthesis or the netlist. The FPGA view
-is only as good as the DP16KD model. The epoch test can only show a missing
-wrap sweep through a token that differs from the model, which stale buckets
-need not produce.
+is only as good as the DP16KD model, and the effect of a low ``WEA`` in the
+36-bit shape is a guess that the model turns into X. No counterexample file
+existed in ``tests/cases/formal`` at the last run, so none was run. The epoch
+test can only show a missing wrap sweep through a token that differs from the
+model, which stale buckets need not produce, and no planted fault removed the
+sweep. The ready check skips the first edge after power-up. Random initial
+contents come from Verilator only, and Icarus starts from X instead. The reset
+runs restart the oldest incomplete block, as the scheduler does, but do not
+check what the lane does with a block that is never offered again.
