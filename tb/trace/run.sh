@@ -5,7 +5,8 @@ set -uo pipefail
 out=${1:-build/trace}
 simulator=${2:-$out/verilator/Vtb_trace}
 seeds=${TRACE_SEEDS:-1 2 3}
-rtl="rtl/shell/dfl_trace_unit.v rtl/shell/dfl_trace.v rtl/shell/dfl_trace_writer.v rtl/shell/dfl_cdc_*.v"
+rtl_dir=${TRACE_RTL_DIR:-rtl/shell}
+rtl="$rtl_dir/dfl_trace_unit.v $rtl_dir/dfl_trace.v $rtl_dir/dfl_trace_writer.v $(ls $rtl_dir/dfl_cdc_*.v)"
 tb="tb/trace/tb_trace.v tb/trace/spool_responder.v"
 passed=0
 failed=0

@@ -31,6 +31,7 @@ module spool_responder #(
     integer cycle = 0;
     integer released_at = -1;
     reg     show_writes = 1'b0;
+    integer up_delay = 0;
 
     // Ring records, the core edge of each write and its acknowledge
     reg [63:0] mem_word  [0:WINDOW-1];
@@ -73,9 +74,10 @@ module spool_responder #(
         show_writes = $test$plusargs("show_writes");
     end
 
-    assign port_up   = rst_n;
-    assign req_ready = rst_n & req_open & ~stall;
-    assign wd_ready  = rst_n & wd_open;
+    // Raise port_up up_delay cycles after the release, as a controller restart can
+    assign port_up   = rst_n && cycle - released_at >= up_delay;
+    assign req_ready = port_up & req_open & ~stall;
+    assign wd_ready  = port_up & wd_open;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;

@@ -12,6 +12,7 @@ module tb_trace;
     localparam RECORD_WAIT  = 4 * SOURCES + 4;
     localparam TAKE_SLACK   = 2;
     localparam ARM_MARGIN   = 100;
+    localparam FLUSH_LIMIT  = 400;
     localparam [15:0] TRACE_BASE = 16'h2000;
 
     localparam [11:0] REG_CONTROL       = 12'h000;
@@ -34,6 +35,7 @@ module tb_trace;
     localparam [23:0] QUIET_VALUE = 24'h0F_0000;
 
     integer seed = 1;
+    integer run_seed = 1;
     integer passed = 0;
     integer failed = 0;
     integer check_errors = 0;
@@ -49,8 +51,9 @@ module tb_trace;
     initial begin
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
-        mem_half = 4.0 + 0.0007 * ((seed % 7) - 3);
-        mem_phase = 0.5 + (seed % 13) * 0.61;
+        run_seed = seed;
+        mem_half = 4.0 + 0.0007 * ((run_seed % 7) - 3);
+        mem_phase = 0.5 + (run_seed % 13) * 0.61;
         #(mem_phase);
         forever #(mem_half) mem_clk = ~mem_clk;
     end
@@ -849,7 +852,7 @@ module tb_trace;
                 offer(draw(SOURCES), {4'd1, 4'd2, 16'h0300 + n[7:0]});
             issued = issued + 5;
             repeat (RECORD_WAIT) @(posedge core_clk);
-            wait_written(issued, 4000, flush_cycles);
+            wait_written(issued, FLUSH_LIMIT, flush_cycles);
         end
         n = 11 - issued % 8;
         $display("tb: %0d records in the partial burst, %0d more offered", issued % 8, n);
@@ -857,12 +860,12 @@ module tb_trace;
             offer(draw(SOURCES), {4'd3, 4'd4, 16'h0500 + flip[7:0]});
         issued = issued + n;
         repeat (RECORD_WAIT) @(posedge core_clk);
-        wait_written(issued, 4000, flush_cycles);
+        wait_written(issued, FLUSH_LIMIT, flush_cycles);
         offer(draw(SOURCES), {4'd5, 4'd6, 16'h0700});
         offer(draw(SOURCES), {4'd5, 4'd6, 16'h0701});
         issued = issued + 2;
         repeat (RECORD_WAIT) @(posedge core_clk);
-        wait_written(issued, 4000, flush_cycles);
+        wait_written(issued, FLUSH_LIMIT, flush_cycles);
         read(REG_ISSUED, value);
         if (value !== issued)
             `FAIL(("tb: FAIL ISSUED reads %0d after single events, expected %0d", value, issued))
@@ -902,6 +905,8 @@ module tb_trace;
         set_traffic(3);
         repeat (1500 + draw(1000)) @(posedge core_clk);
         check_begin;
+        ring.up_delay = run_seed % 2 ? 0 : 10 + draw(30);
+        $display("tb: port_up rises %0d mem cycles after the release", ring.up_delay);
         mem_reset(20 + draw(40));
         loss_end_ts = timestamp + ARM_MARGIN;
         read(REG_ISSUED, value);
@@ -917,6 +922,7 @@ module tb_trace;
         loss_allowed = 1'b1;
         check_records(issued);
         loss_allowed = 1'b0;
+        ring.up_delay = 0;
         $display("tb: %0d of %0d records lost to the mem reset, first request %0d mem cycles after release",
                  missing, issued, ring.first_transfer);
         if (missing > 2100)
