@@ -46,11 +46,13 @@ Registers of the trace unit, core domain, at 0x2000.
    * - 0x020
      - ``WRITTEN``
      - read
-     - records whose SDRAM write is acknowledged
+     - records of this capture whose SDRAM write is acknowledged or that a
+       mem reset lost, never more than ``ISSUED``
    * - 0x024
      - ``DROPPED``
      - read
-     - events lost because their source's holding register was full
+     - events lost because their source's holding register was full, one
+       count per lost event
    * - 0x028
      - ``OVERFLOW``
      - read

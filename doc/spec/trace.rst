@@ -24,20 +24,39 @@ bit set in the trigger mask is the trigger. After it the unit keeps
 records before the trigger the capture start register reports, and the ring
 holds up to 8,388,608 records in all, which is 0.67 s at the full rate.
 
-Writing arms a new capture, which restarts the record index at 0 and discards
-records still in flight of the previous one.
+Arming a new capture restarts the record index at 0 and steps a two-bit
+capture tag that travels with every record. Records of the previous capture
+that are still in flight are written at their own indices before any record
+of the new one, so the new capture overwrites them.
 
 Ring writer
 -----------
 
-Records cross to ``mem125`` through an asynchronous FIFO and wait in a
-2,048-record buffer (8 block RAMs), which covers 41 us of SDRAM latency at
-the full record rate. The writer sends a burst when eight records have
-collected, or after 255 idle cycles with a partial burst. Record ``i`` always
-lands in beat ``i`` mod 8 of its burst, so a partial burst is completed later
-by a second write with the other byte masks. The count of acknowledged
-records returns to ``core`` through a Gray-coded crossing. Because that
-count jumps by up to eight at an acknowledge, a copy of it steps by one per
-cycle towards the true value and is crossed instead.
+Each record crosses to ``mem125`` with its capture tag and its index, through
+an asynchronous FIFO, and waits in a 1,024-record buffer (6 block RAMs), which
+covers 20 us of SDRAM latency at the full record rate. The writer places
+record ``i`` in beat ``i`` mod 8 of burst ``i / 8`` and sends the burst when
+it is full, when the next record belongs to another burst, or after 255 idle
+cycles. A burst that was sent partly filled is completed later by a second
+write with the other byte masks. Because every record carries its index, a
+mem reset loses only the records in flight and never moves a later record.
 
-A mem reset drops the partial burst and the writes in flight.
+The writer reports the capture tag and the end index of the last acknowledged
+write. ``core`` polls that pair through a tagged handshake crossing, because
+the count jumps by up to eight at an acknowledge and cannot cross as a
+Gray-coded pointer. ``WRITTEN`` shows the polled count only while its capture
+tag is the current one, and never more than ``ISSUED``.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Domain
+     - Effect on the trace unit
+   * - ``core``
+     - The capture stops and the timestamp restarts at 0. The record FIFO is
+       reset, and the writer drops its buffered records and ignores the
+       acknowledges of writes that it had already started.
+   * - ``mem``
+     - The buffered records, the partial burst and the writes in flight are
+       lost. ``WRITTEN`` passes over the lost records once later writes are
+       acknowledged.

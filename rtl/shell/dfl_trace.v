@@ -14,8 +14,11 @@ module dfl_trace #(
     output reg                    rec_valid,
     input  wire                   rec_ready,
     output reg  [63:0]            rec_data,
-    output reg                    rec_first,
+    output reg  [22:0]            rec_index,
+    output reg  [1:0]             rec_capture,
 
+    input  wire                   written_valid,
+    input  wire [1:0]             written_capture,
     input  wire [22:0]            written,
 
     input  wire                   rb_req_valid,
@@ -46,24 +49,33 @@ module dfl_trace #(
     reg  [SOURCES-1:0]    held;
     reg  [23:0]           held_event [0:SOURCES-1];
     wire [SOURCES-1:0]    take;
+    integer               slot_source;
     reg  [31:0]           dropped;
+    reg  [3:0]            lost;
     integer               source;
+
+    // Count every event that finds its holding register full
+    always @(*) begin
+        lost = 4'd0;
+        for (source = 0; source < SOURCES; source = source + 1)
+            lost = lost + {3'd0, ev_valid[source] & held[source] & ~take[source]};
+    end
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             held <= {SOURCES{1'b0}};
             dropped <= 32'd0;
         end else begin
-            for (source = 0; source < SOURCES; source = source + 1) begin
-                if (ev_valid[source] && (!held[source] || take[source])) begin
-                    held[source] <= 1'b1;
-                    held_event[source] <= {ev_source[4*source +: 4], ev_code[4*source +: 4],
-                                           ev_data[16*source +: 16]};
-                end else if (take[source])
-                    held[source] <= 1'b0;
+            for (slot_source = 0; slot_source < SOURCES; slot_source = slot_source + 1) begin
+                if (ev_valid[slot_source] && (!held[slot_source] || take[slot_source])) begin
+                    held[slot_source] <= 1'b1;
+                    held_event[slot_source] <= {ev_source[4*slot_source +: 4],
+                                                ev_code[4*slot_source +: 4],
+                                                ev_data[16*slot_source +: 16]};
+                end else if (take[slot_source])
+                    held[slot_source] <= 1'b0;
             end
-            if (|(ev_valid & held & ~take))
-                dropped <= dropped + 32'd1;
+            dropped <= dropped + {28'd0, lost};
         end
 
     // Pick a source round robin, one record per four cycles
@@ -103,12 +115,15 @@ module dfl_trace #(
     reg  [22:0] trigger_index;
     reg  [22:0] after_trigger;
     reg  [31:0] overflow;
+    reg  [1:0]  capture_tag;
+    reg  [22:0] written_view;
+    reg         bus_up;
 
     wire [23:0] event_word = held_event[pick];
     wire        match = ((event_word ^ trigger_value) & trigger_mask) == 24'd0;
     wire        capture = issue && armed && !done;
     wire        stopping = triggered && (after_trigger == post_count);
-    wire        arm_write = rb_req_valid && rb_req_write && rb_req_addr[11:0] == 12'h000 &&
+    wire        arm_write = rb_req_valid && bus_up && rb_req_write && rb_req_addr[11:0] == 12'h000 &&
                             rb_req_wdata[0];
 
     // Issue records
@@ -118,7 +133,9 @@ module dfl_trace #(
             last <= {$clog2(SOURCES){1'b0}};
             rec_valid <= 1'b0;
             rec_data <= 64'd0;
-            rec_first <= 1'b0;
+            rec_index <= 23'd0;
+            rec_capture <= 2'd0;
+            capture_tag <= 2'd0;
             issued <= 23'd0;
             triggered <= 1'b0;
             done <= 1'b0;
@@ -135,7 +152,8 @@ module dfl_trace #(
             if (capture && !stopping) begin
                 rec_valid <= 1'b1;
                 rec_data <= {time_count, event_word};
-                rec_first <= issued == 23'd0;
+                rec_index <= issued;
+                rec_capture <= capture_tag;
                 issued <= issued + 23'd1;
                 if (triggered)
                     after_trigger <= after_trigger + 23'd1;
@@ -149,6 +167,7 @@ module dfl_trace #(
             if (slot == 2'd0 && found && rec_valid && !rec_ready && armed)
                 overflow <= overflow + 32'd1;
             if (arm_write) begin
+                capture_tag <= capture_tag + 2'd1;
                 issued <= 23'd0;
                 triggered <= 1'b0;
                 done <= 1'b0;
@@ -158,7 +177,16 @@ module dfl_trace #(
 
     // Register bus target
     wire [22:0] before_trigger = (trigger_index < pre_count) ? trigger_index : pre_count;
-    assign rb_req_ready = 1'b1;
+    assign rb_req_ready = bus_up;
+
+    // Show only the written count of this capture
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            written_view <= 23'd0;
+        else if (arm_write)
+            written_view <= 23'd0;
+        else if (written_valid && written_capture == capture_tag)
+            written_view <= (written > issued) ? issued : written;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -170,11 +198,13 @@ module dfl_trace #(
             rb_rsp_valid <= 1'b0;
             rb_rsp_rdata <= 32'd0;
             rb_rsp_error <= 1'b0;
+            bus_up <= 1'b0;
         end else begin
-            rb_rsp_valid <= rb_req_valid;
+            bus_up <= 1'b1;
+            rb_rsp_valid <= rb_req_valid && bus_up;
             rb_rsp_rdata <= 32'd0;
             rb_rsp_error <= 1'b0;
-            if (rb_req_valid && rb_req_write)
+            if (rb_req_valid && bus_up && rb_req_write)
                 case (rb_req_addr[11:0])
                     12'h000: armed <= rb_req_wdata[0];
                     12'h004: trigger_value <= rb_req_wdata[23:0];
@@ -183,7 +213,7 @@ module dfl_trace #(
                     12'h010: post_count <= rb_req_wdata[22:0];
                     default: rb_rsp_error <= 1'b1;
                 endcase
-            else if (rb_req_valid)
+            else if (rb_req_valid && bus_up)
                 case (rb_req_addr[11:0])
                     12'h000: rb_rsp_rdata <= {29'd0, done, triggered, armed};
                     12'h004: rb_rsp_rdata <= {8'd0, trigger_value};
@@ -193,7 +223,7 @@ module dfl_trace #(
                     12'h014: rb_rsp_rdata <= {9'd0, issued};
                     12'h018: rb_rsp_rdata <= {9'd0, trigger_index};
                     12'h01C: rb_rsp_rdata <= {9'd0, trigger_index - before_trigger};
-                    12'h020: rb_rsp_rdata <= {9'd0, written};
+                    12'h020: rb_rsp_rdata <= {9'd0, written_view};
                     12'h024: rb_rsp_rdata <= dropped;
                     12'h028: rb_rsp_rdata <= overflow;
                     12'h02C: rb_rsp_rdata <= time_count[31:0];

@@ -40,92 +40,108 @@ module dfl_trace_unit #(
     wire        rec_valid;
     wire        rec_ready;
     wire [63:0] rec_data;
-    wire        rec_first;
-    wire [22:0] written_core;
+    wire [22:0] rec_index;
+    wire [1:0]  rec_capture;
+    wire        written_valid;
+    wire [24:0] written_core;
 
     dfl_trace #(.SOURCES(SOURCES)) u_front (
-        .clk          (core_clk),
-        .rst_n        (core_rst_n),
-        .ev_valid     (ev_valid),
-        .ev_source    (ev_source),
-        .ev_code      (ev_code),
-        .ev_data      (ev_data),
-        .rec_valid    (rec_valid),
-        .rec_ready    (rec_ready),
-        .rec_data     (rec_data),
-        .rec_first    (rec_first),
-        .written      (written_core),
-        .rb_req_valid (rb_req_valid),
-        .rb_req_ready (rb_req_ready),
-        .rb_req_write (rb_req_write),
-        .rb_req_addr  (rb_req_addr),
-        .rb_req_wdata (rb_req_wdata),
-        .rb_rsp_valid (rb_rsp_valid),
-        .rb_rsp_rdata (rb_rsp_rdata),
-        .rb_rsp_error (rb_rsp_error),
-        .timestamp    (timestamp)
+        .clk             (core_clk),
+        .rst_n           (core_rst_n),
+        .ev_valid        (ev_valid),
+        .ev_source       (ev_source),
+        .ev_code         (ev_code),
+        .ev_data         (ev_data),
+        .rec_valid       (rec_valid),
+        .rec_ready       (rec_ready),
+        .rec_data        (rec_data),
+        .rec_index       (rec_index),
+        .rec_capture     (rec_capture),
+        .written_valid   (written_valid),
+        .written_capture (written_core[24:23]),
+        .written         (written_core[22:0]),
+        .rb_req_valid    (rb_req_valid),
+        .rb_req_ready    (rb_req_ready),
+        .rb_req_write    (rb_req_write),
+        .rb_req_addr     (rb_req_addr),
+        .rb_req_wdata    (rb_req_wdata),
+        .rb_rsp_valid    (rb_rsp_valid),
+        .rb_rsp_rdata    (rb_rsp_rdata),
+        .rb_rsp_error    (rb_rsp_error),
+        .timestamp       (timestamp)
     );
 
     // Cross records to mem125
+    wire        mem_source_up;
     wire        mem_rec_valid;
     wire        mem_rec_ready;
-    wire [64:0] mem_rec_data;
+    wire [88:0] mem_rec_data;
 
-    dfl_cdc_fifo #(.WIDTH(65), .DEPTH(16)) u_records (
+    dfl_cdc_fifo #(.WIDTH(89), .DEPTH(16)) u_records (
         .wr_clk   (core_clk),
         .wr_rst_n (core_rst_n),
         .wr_up    (),
         .wr_valid (rec_valid),
         .wr_ready (rec_ready),
-        .wr_data  ({rec_first, rec_data}),
+        .wr_data  ({rec_capture, rec_index, rec_data}),
         .wr_count (),
         .rd_clk   (mem_clk),
         .rd_rst_n (mem_rst_n),
-        .rd_up    (),
+        .rd_up    (mem_source_up),
         .rd_valid (mem_rec_valid),
         .rd_ready (mem_rec_ready),
         .rd_data  (mem_rec_data),
         .rd_count ()
     );
 
-    wire [22:0] written_mem;
+    wire [1:0]  mem_written_capture;
+    wire [22:0] mem_written;
 
     dfl_trace_writer u_writer (
-        .clk       (mem_clk),
-        .rst_n     (mem_rst_n),
-        .rec_valid (mem_rec_valid),
-        .rec_ready (mem_rec_ready),
-        .rec_data  (mem_rec_data),
-        .port_up   (port_up),
-        .req_valid (req_valid),
-        .req_ready (req_ready),
-        .req_addr  (req_addr),
-        .wd_valid  (wd_valid),
-        .wd_ready  (wd_ready),
-        .wd_data   (wd_data),
-        .wd_mask   (wd_mask),
-        .wr_ack    (wr_ack),
-        .written   (written_mem)
+        .clk             (mem_clk),
+        .rst_n           (mem_rst_n),
+        .source_up       (mem_source_up),
+        .rec_valid       (mem_rec_valid),
+        .rec_ready       (mem_rec_ready),
+        .rec_data        (mem_rec_data),
+        .port_up         (port_up),
+        .req_valid       (req_valid),
+        .req_ready       (req_ready),
+        .req_addr        (req_addr),
+        .wd_valid        (wd_valid),
+        .wd_ready        (wd_ready),
+        .wd_data         (wd_data),
+        .wd_mask         (wd_mask),
+        .wr_ack          (wr_ack),
+        .written_capture (mem_written_capture),
+        .written         (mem_written)
     );
 
-    // Step a copy of the written count by one per cycle
-    // The Gray crossing needs a change of at most one per source edge, and the
-    // count jumps by up to eight at an acknowledge.
-    reg  [22:0] written_step;
+    // Poll the written count from core
+    // The count jumps at each acknowledge, so it crosses as a held word in a
+    // tagged handshake rather than as a Gray-coded pointer.
+    wire        poll_ready;
+    wire        mem_poll_valid;
 
-    always @(posedge mem_clk or negedge mem_rst_n)
-        if (!mem_rst_n)
-            written_step <= 23'd0;
-        else if (written_step != written_mem)
-            written_step <= written_step + 23'd1;
-
-    dfl_cdc_gray #(.WIDTH(23)) u_written (
-        .src_clk   (mem_clk),
-        .src_rst_n (mem_rst_n),
-        .src_value (written_step),
-        .dst_clk   (core_clk),
-        .dst_rst_n (core_rst_n),
-        .dst_value (written_core)
+    dfl_cdc_handshake #(.REQ_WIDTH(1), .RSP_WIDTH(25)) u_written (
+        .src_clk       (core_clk),
+        .src_rst_n     (core_rst_n),
+        .src_up        (),
+        .src_req_valid (poll_ready),
+        .src_req_ready (poll_ready),
+        .src_req_data  (1'b0),
+        .src_cancel    (1'b0),
+        .src_busy      (),
+        .src_rsp_valid (written_valid),
+        .src_rsp_data  (written_core),
+        .dst_clk       (mem_clk),
+        .dst_rst_n     (mem_rst_n),
+        .dst_up        (),
+        .dst_req_valid (mem_poll_valid),
+        .dst_req_ready (1'b1),
+        .dst_req_data  (),
+        .dst_rsp_valid (mem_poll_valid),
+        .dst_rsp_data  ({mem_written_capture, mem_written})
     );
 
 endmodule

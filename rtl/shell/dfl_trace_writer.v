@@ -3,14 +3,15 @@
 `default_nettype none
 
 module dfl_trace_writer #(
-    parameter BUFFER_DEPTH = 2048
+    parameter BUFFER_DEPTH = 1024
 ) (
     input  wire        clk,
     input  wire        rst_n,
 
+    input  wire        source_up,
     input  wire        rec_valid,
     output wire        rec_ready,
-    input  wire [64:0] rec_data,
+    input  wire [88:0] rec_data,
 
     input  wire        port_up,
     output reg         req_valid,
@@ -22,24 +23,26 @@ module dfl_trace_writer #(
     output wire [7:0]  wd_mask,
     input  wire        wr_ack,
 
+    output reg  [1:0]  written_capture,
     output reg  [22:0] written
 );
 
     localparam BUFFER_BITS = $clog2(BUFFER_DEPTH);
-    localparam [19:0] RING_BASE = 20'h00000;
     localparam FLUSH_IDLE = 255;
 
     // Buffer records in block RAM
-    reg  [64:0]          buffer [0:BUFFER_DEPTH-1];
+    // A record is the capture tag, its index in the capture and its 64 bits.
+    reg  [88:0]          buffer [0:BUFFER_DEPTH-1];
     reg  [BUFFER_BITS:0] head;
     reg  [BUFFER_BITS:0] tail;
-    reg  [64:0]          buffer_out;
+    reg  [88:0]          buffer_out;
     reg                  buffer_out_valid;
     wire                 buffer_full = (head - tail) == BUFFER_DEPTH[BUFFER_BITS:0];
     wire                 buffer_empty = head == tail;
-    wire                 pop;
+    wire                 take;
+    wire                 pop = !buffer_empty && (!buffer_out_valid || take);
 
-    assign rec_ready = rst_n && !buffer_full;
+    assign rec_ready = !buffer_full;
 
     always @(posedge clk)
         if (rec_valid && rec_ready)
@@ -49,10 +52,14 @@ module dfl_trace_writer #(
         if (pop)
             buffer_out <= buffer[tail[BUFFER_BITS-1:0]];
 
+    // Drop the buffered records when the core side restarts
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             head <= {(BUFFER_BITS + 1){1'b0}};
             tail <= {(BUFFER_BITS + 1){1'b0}};
+            buffer_out_valid <= 1'b0;
+        end else if (!source_up) begin
+            tail <= head;
             buffer_out_valid <= 1'b0;
         end else begin
             if (rec_valid && rec_ready)
@@ -66,39 +73,50 @@ module dfl_trace_writer #(
         end
 
     // Assemble one burst
-    // Record i always lands in beat i mod 8 of burst i / 8, so a burst that is
-    // flushed while partly filled is completed later by a second masked write.
+    // Record i of a capture always lands in beat i mod 8 of burst i / 8, so a
+    // burst that was flushed while partly filled is completed later by a
+    // second write with the other byte masks.
+    wire [1:0]  out_capture = buffer_out[88:87];
+    wire [22:0] out_index = buffer_out[86:64];
     reg  [63:0] beats [0:7];
     reg  [7:0]  present;
-    reg  [22:0] index;
-    reg  [19:0] sending_burst;
+    reg  [1:0]  burst_capture;
+    reg  [19:0] burst;
+    reg  [22:0] burst_end;
     reg  [2:0]  beat;
     reg         sending;
     reg  [7:0]  idle;
-    wire        take = buffer_out_valid && !sending && (present != 8'hFF);
+    wire        same_burst = (out_capture == burst_capture) && (out_index[22:3] == burst) &&
+                             !present[out_index[2:0]];
+    wire        other_burst = buffer_out_valid && (|present) && !same_burst;
     wire        flush_idle = (idle == FLUSH_IDLE[7:0]) && (|present);
 
-    assign pop = !buffer_empty && (!buffer_out_valid || take);
+    assign take = source_up && buffer_out_valid && !sending && (!(|present) || same_burst);
 
     // Keep the pending acknowledges in order
-    reg  [22:0] pending_end [0:7];
+    reg  [24:0] pending_end [0:7];
+    reg  [7:0]  pending_live;
     reg  [3:0]  pending_head;
     reg  [3:0]  pending_tail;
     wire        pending_full = (pending_head - pending_tail) == 4'd8;
-    wire        start = !sending && !pending_full && ((present == 8'hFF) || flush_idle);
+    wire        start = !sending && !pending_full && (|present) &&
+                        ((present == 8'hFF) || flush_idle || other_burst);
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             present <= 8'd0;
-            index <= 23'd0;
+            burst_capture <= 2'd0;
+            burst <= 20'd0;
+            burst_end <= 23'd0;
             idle <= 8'd0;
             req_valid <= 1'b0;
             wd_valid <= 1'b0;
             beat <= 3'd0;
             sending <= 1'b0;
-            sending_burst <= 20'd0;
             pending_head <= 4'd0;
             pending_tail <= 4'd0;
+            pending_live <= 8'd0;
+            written_capture <= 2'd0;
             written <= 23'd0;
         end else if (!port_up) begin
             req_valid <= 1'b0;
@@ -107,28 +125,34 @@ module dfl_trace_writer #(
             present <= 8'd0;
             pending_tail <= pending_head;
         end else begin
+            // Forget the records and acknowledges of an old core side
+            if (!source_up) begin
+                pending_live <= 8'd0;
+                if (!sending)
+                    present <= 8'd0;
+            end
+
             // Collect records
             if (take) begin
-                if (buffer_out[64]) begin
-                    index <= 23'd1;
-                    present <= 8'd1;
-                    beats[0] <= buffer_out[63:0];
-                end else begin
-                    index <= index + 23'd1;
-                    present[index[2:0]] <= 1'b1;
-                    beats[index[2:0]] <= buffer_out[63:0];
-                end
+                if (!(|present)) begin
+                    burst_capture <= out_capture;
+                    burst <= out_index[22:3];
+                    present <= 8'd1 << out_index[2:0];
+                end else
+                    present[out_index[2:0]] <= 1'b1;
+                beats[out_index[2:0]] <= buffer_out[63:0];
+                burst_end <= out_index + 23'd1;
                 idle <= 8'd0;
             end else if (idle != FLUSH_IDLE[7:0])
                 idle <= idle + 8'd1;
 
-            // Start a write when the burst is full or idle
-            if (start) begin
+            // Start a write when the burst is full, idle or left behind
+            if (start && source_up) begin
                 sending <= 1'b1;
                 req_valid <= 1'b1;
                 beat <= 3'd0;
-                sending_burst <= (present == 8'hFF) ? index[22:3] - 20'd1 : index[22:3];
-                pending_end[pending_head[2:0]] <= index;
+                pending_end[pending_head[2:0]] <= {burst_capture, burst_end};
+                pending_live[pending_head[2:0]] <= 1'b1;
                 pending_head <= pending_head + 4'd1;
             end
 
@@ -147,14 +171,15 @@ module dfl_trace_writer #(
                 end
             end
 
-            // Count acknowledged records
+            // Report the acknowledged records
             if (wr_ack && pending_head != pending_tail) begin
-                written <= pending_end[pending_tail[2:0]];
+                if (pending_live[pending_tail[2:0]])
+                    {written_capture, written} <= pending_end[pending_tail[2:0]];
                 pending_tail <= pending_tail + 4'd1;
             end
         end
 
-    assign req_addr = {1'b1, RING_BASE | sending_burst};
+    assign req_addr = {1'b1, burst};
     assign wd_data = beats[beat];
     assign wd_mask = {8{present[beat]}};
 
