@@ -142,7 +142,6 @@ module dfl_ring_reader #(
     reg  [SENT_BITS:0]   sent_head;
     reg  [SENT_BITS:0]   sent_tail;
     reg  [31:0]          ack_target;
-    wire                 sent_full = (sent_head - sent_tail) == SENT_DEPTH[SENT_BITS:0];
     wire                 sent_valid = sent_head != sent_tail;
     wire [31:0]          ack_ahead = ack_target - unacked_block;
     reg                  ack_due;
@@ -166,9 +165,24 @@ module dfl_ring_reader #(
     // Issue reads
     reg         stage_valid;
     reg  [18:0] stage_unit;
-    wire descriptor_request = state == IDLE && !restart_pending && send_unit != out_done
-                              && !sent_full && tag_count < 6'd31 && !stage_valid && port_up;
-    wire data_request = state == FRAME_REQUEST && !restart_pending && tag_count < 6'd31 && !stage_valid && port_up;
+    reg         slot_waiting;
+    reg         sent_room;
+    reg         tag_room;
+    reg  [1:0]  idle_count;
+    wire        restart_now = restart_pending && framer_idle && (tag_count == 6'd0 || !port_up);
+
+    // The slot check is registered, so a new slot is only read after two
+    // cycles in IDLE, when it reflects the current send pointer
+    wire descriptor_request = state == IDLE && idle_count == 2'd3 && !restart_pending && slot_waiting
+                              && sent_room && tag_room && !stage_valid && port_up;
+    wire data_request = state == FRAME_REQUEST && !restart_pending && tag_room && !stage_valid && port_up;
+
+    always @(posedge clk) begin
+        slot_waiting <= send_unit != out_done;
+        sent_room    <= (sent_head - sent_tail) < SENT_DEPTH[SENT_BITS:0] - 1'b1;
+        tag_room     <= tag_count < 6'd30;
+        idle_count   <= state != IDLE || restart_now ? 2'd0 : idle_count == 2'd3 ? idle_count : idle_count + 1'b1;
+    end
 
     reg  [18:0] burst_unit;
     reg         last_frame;
@@ -330,7 +344,7 @@ module dfl_ring_reader #(
 
             // Restart from the oldest unacknowledged slot once the framer
             // is between frames and every read in flight has landed
-            if (restart_pending && framer_idle && (tag_count == 6'd0 || !port_up)) begin
+            if (restart_now) begin
                 restart_pending <= 1'b0;
                 restart_done    <= 1'b1;
                 state           <= IDLE;

@@ -62,6 +62,7 @@ module dfl_ring_writer #(
     reg  [RECORD_BITS:0] record_tail;
     wire [57:0]          record = records[record_tail[RECORD_BITS-1:0]];
     wire                 record_valid = record_head != record_tail;
+    reg                  record_pending;
 
     assign record_full = (record_head - record_tail) == RECORDS[RECORD_BITS:0];
 
@@ -95,7 +96,7 @@ module dfl_ring_writer #(
     reg  [18:0] burst_unit;
     wire        last_burst = bursts_left == 5'd1;
     wire        need_marker = last_burst && loaded_block_last;
-    wire        record_load = !loaded && record_valid;
+    wire        record_load = !loaded && record_pending;
 
     // Hold each request in a register, one every second cycle at most, so
     // that the port's ready never reaches the record logic
@@ -137,6 +138,7 @@ module dfl_ring_writer #(
             record_tail  <= {(RECORD_BITS + 1){1'b0}};
             loaded       <= 1'b0;
             marker_room  <= 1'b0;
+            record_pending <= 1'b0;
             issued       <= 10'd0;
             acked        <= 10'd0;
             marker_head  <= 3'd0;
@@ -151,6 +153,7 @@ module dfl_ring_writer #(
             record_tail  <= {(RECORD_BITS + 1){1'b0}};
             loaded       <= 1'b0;
             marker_room  <= 1'b0;
+            record_pending <= 1'b0;
             issued       <= 10'd0;
             acked        <= 10'd0;
             marker_head  <= 3'd0;
@@ -165,7 +168,8 @@ module dfl_ring_writer #(
             burst_unit        <= 19'd0;
             idle         <= 1'b0;
         end else begin
-            marker_room <= (marker_head - marker_tail) < 3'd3;
+            marker_room    <= (marker_head - marker_tail) < 3'd3;
+            record_pending <= record_valid && !record_load;
             idle <= head == tail && !record_valid && !loaded && issued == acked && !marker_valid && !out_valid
                     && !stage_valid;
 
