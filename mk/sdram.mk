@@ -14,7 +14,7 @@ SDRAM_OUT := $(BUILD)/sdram
 test: sdram-test
 lint: sdram-lint
 
-sdram-test: sdram-lint sdram-cdc sdram-tb
+sdram-test: sdram-lint sdram-cdc sdram-tb sdram-tb-verilator
 
 sdram-lint:
 	verilator --lint-only -Wall --timescale 1ns/1ps --top-module dfl_sdram flow/lint.vlt $(SDRAM_RTL) -v tb/models/ecp5_sim.v

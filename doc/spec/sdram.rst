@@ -381,8 +381,8 @@ more pairs of block RAMs would exceed the eight of the plan.
 Verification
 ------------
 
-``make sdram-test`` lints the unit with Verilator and runs two testbenches in
-Icarus. The crossing testbench checks the FIFO order under random stalls,
+``make sdram-test`` lints the unit with Verilator, runs two testbenches in
+Icarus and the spool testbench once more in Verilator. The crossing testbench checks the FIFO order under random stalls,
 resets of each side alone (also for one cycle), and the tagged handshake with
 answers that come after the source has given up, once with distributed and
 once with block RAM. The spool testbench runs six port users on their own
@@ -396,10 +396,11 @@ ALL, pin registers cleared asynchronously, a short tRCD, a late capture edge,
 no flush of a reset port, a short reset that the far side misses, a far reset
 that is ignored, and a late answer taken), and each is caught.
 
-``make sdram-tb-verilator`` builds the same spool testbench in Verilator
-with DQ as one net. The model sees no illegal command there, but read data
-fails its checks, so that run is a listed miss. The cause has not been
-found.
+``make sdram-tb-verilator`` runs the same spool testbench in Verilator, with
+DQ as one net and no board delays, and passes (805.1 MB/s in its rate run).
+The model drives each byte lane of DQ through its own enable, because
+Verilator merged successive values of a data variable that held z bytes,
+which corrupted read data until the model was changed.
 
 Limitations
 -----------

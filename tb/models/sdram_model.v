@@ -173,15 +173,25 @@ module sdram_model #(
 
     // Output drive
     reg [63:0] dq_out;
+    reg [7:0]  dq_drive;
     reg [63:0] next_beat;
+    reg [7:0]  next_bytes;
     reg        next_valid;
     reg        beat_ends;
 
-    assign dq = dq_out;
+    // Drive each byte lane through its own enable, without z in a variable
+    genvar lane;
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
+            assign dq[8*lane +: 8] = dq_drive[lane] ? dq_out[8*lane +: 8] : 8'hzz;
+        end
+    endgenerate
 
     integer b;
     initial begin
-        dq_out = {64{1'bz}};
+        dq_out = 64'd0;
+        dq_drive = 8'd0;
+        next_bytes = 8'd0;
         cycle = 0;
         powered = 1'b0;
         precharged = 1'b0;
@@ -266,6 +276,7 @@ module sdram_model #(
 
     integer k;
     integer beat;
+    reg [2:0] beat_column;
     real    now;
 
     always @(posedge clk) begin
@@ -300,7 +311,8 @@ module sdram_model #(
                     fail("unknown write data under a low DQM");
             if (^dqm === 1'bx)
                 fail("unknown DQM during a write");
-            write_word({write_bank, write_row, write_column[8:3], write_column[2:0] + beat[2:0]}, dq, dqm);
+            beat_column = write_column[2:0] + beat[2:0];
+            write_word({write_bank, write_row, write_column[8:3], beat_column}, dq, dqm);
             last_write_data[write_bank] = now;
         end
 
@@ -429,19 +441,18 @@ module sdram_model #(
         beat = cycle + 1 - read_cycle - CL;
         next_valid = beat >= 0 && beat < BL;
         if (next_valid) begin
-            next_beat = read_word({read_bank, read_row, read_column[8:3], read_column[2:0] + beat[2:0]});
+            beat_column = read_column[2:0] + beat[2:0];
+            next_beat = read_word({read_bank, read_row, read_column[8:3], beat_column});
         end else begin
             // The burst before the last READ still finishes
             beat = cycle + 1 - older_cycle - CL;
             next_valid = beat >= 0 && beat < BL;
+            beat_column = older_column[2:0] + beat[2:0];
             if (next_valid)
-                next_beat = read_word({older_bank, older_row, older_column[8:3], older_column[2:0] + beat[2:0]});
+                next_beat = read_word({older_bank, older_row, older_column[8:3], beat_column});
         end
-        if (next_valid) begin
-            for (k = 0; k < 8; k = k + 1)
-                if (dqm_last[k] !== 1'b0)
-                    next_beat[8*k +: 8] = 8'hzz;
-        end
+        for (k = 0; k < 8; k = k + 1)
+            next_bytes[k] = next_valid && dqm_last[k] === 1'b0;
         dqm_last = dqm;
         cycle = cycle + 1;
     end
@@ -452,7 +463,8 @@ module sdram_model #(
         if (beat_ends)
             dq_out = {64{1'bx}};
         #(T_AC - T_OH);
-        dq_out = next_valid ? next_beat : {64{1'bz}};
+        dq_out = next_beat;
+        dq_drive = next_bytes;
     end
 
 endmodule

@@ -79,7 +79,12 @@ module tb_spool;
 `else
     `define MODEL_DQ mem_dq
     assign #2.0 mem_dq        = dut.u_pins.pad_release[0] ? {64{1'bz}} : dut.u_pins.pad_out;
-    assign #1.0 fpga_dq       = model.dq_out;
+    genvar lane;
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : g_return
+            assign #1.0 fpga_dq[8*lane +: 8] = model.dq_drive[lane] ? model.dq_out[8*lane +: 8] : 8'hzz;
+        end
+    endgenerate
 `endif
 
     // Port wires
