@@ -398,9 +398,9 @@ that is ignored, and a late answer taken), and each is caught.
 
 ``make sdram-tb-verilator`` runs the same spool testbench in Verilator, with
 DQ as one net and no board delays, and passes (805.1 MB/s in its rate run).
-The model drives each byte lane of DQ through its own enable, because
-Verilator merged successive values of a data variable that held z bytes,
-which corrupted read data until the model was changed.
+The model drives each byte lane of DQ through its own enable. When the model
+kept z bytes in its data variable instead, Verilator returned read data that
+mixed earlier beats, while Icarus did not.
 
 Limitations
 -----------
