@@ -382,8 +382,8 @@ Verification
 ------------
 
 ``make sdram-test`` lints the unit with Verilator, runs two testbenches in
-Icarus and the spool testbench once more in Verilator. The crossing testbench checks the FIFO order under random stalls,
-resets of each side alone (also for one cycle), and the tagged handshake with
+Icarus and the spool testbench once more in Verilator. The crossing
+testbench checks the FIFO order under random stalls, resets of each side alone (also for one cycle), and the tagged handshake with
 answers that come after the source has given up, once with distributed and
 once with block RAM. The spool testbench runs six port users on their own
 drifting clocks against the SDRAM model: region fills, random traffic, byte
