@@ -664,7 +664,6 @@ module tb_trace;
     integer    expected_trigger;
     integer    n;
     integer    flip;
-    integer    events_before;
 
     // Set up a trigger that only the marker meets, and arm
     task trigger_setup(input [31:0] pre, input [31:0] post);
@@ -805,10 +804,9 @@ module tb_trace;
         // Capture without a trigger under random bursts from every source
         $display("tb: untriggered capture under random traffic");
         configure(QUIET_VALUE, QUIET_MASK, 0, 32'h7F_FFFF);
-        read(REG_DROPPED, dropped_before);
-        read(REG_OVERFLOW, overflow_before);
         arm;
         read(REG_DROPPED, dropped_before);
+        read(REG_OVERFLOW, overflow_before);
         phase_start = core_edge;
         set_traffic(3);
         repeat (16000) @(posedge core_clk);
