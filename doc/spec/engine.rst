@@ -171,16 +171,19 @@ with ``make engine-smoke``.
    * - plain
      - ports always ready, records committed every 0 to 50 cycles
    * - stalls
-     - 40 % random stalls on every handshake, commits up to 400 cycles apart
+     - 40 % random stalls on every handshake, commits up to 400 cycles apart,
+       and the hold bit set for the first 3,000 cycles
    * - tight
      - 300 units of free output space, so blocks wait for slot space
    * - reset
      - a core reset in cycle 6,000, in mid-traffic
    * - ports
      - both spool ports down for 30 cycles from cycle 9,000
+   * - badrecord
+     - the magic value of record 20 spoiled, so the engine must stop after
+       the slots of records 0 to 19 with the record error bit set
 
 ``make engine-smoke-long`` adds a 64 KiB block, which keeps one lane busy for
 about 100,000 cycles while the other blocks wait for it in the release
-order. The test does not reset the shell side of the spool ports, does not
-cover a bad record or the hold bit, and does not check the trace timing
-against the trace unit.
+order. The test does not reset the shell side of the spool ports and does not
+check the trace timing against the trace unit.

@@ -31,11 +31,15 @@ LONG_CASES = [("edge_block_64k.bin", 65536)]
 # name, extra plusargs
 RUNS = [
     ("plain", []),
-    ("stalls", ["+stall=40", "+commit_gap=400"]),
+    ("stalls", ["+stall=40", "+commit_gap=400", "+hold_cycles=3000"]),
     ("tight", ["+out_space=300", "+stall=20"]),
     ("reset", ["+reset_at=6000", "+stall=20"]),
     ("ports", ["+drop_at=9000", "+stall=20"]),
+    ("badrecord", ["+stall=20", "+expect_error=1"]),
 ]
+
+# Record whose magic value the badrecord run spoils
+BAD_RECORD = 20
 
 
 def units(size):
@@ -46,14 +50,16 @@ def slot_units(length):
     return 1 + units((9 * length + 17) // 8)
 
 
-def build_records(blocks, in_start, out_start):
+def build_records(blocks, in_start, out_start, bad=None):
     """Lay the records out in the input ring from in_start"""
     memory = {}
     ends = []
     pointer = in_start
     slot = out_start
+    slot_ends = []
     for number, (stream, data) in enumerate(blocks):
-        beat0 = RECORD_MAGIC | stream << 16 | number << 32
+        magic = RECORD_MAGIC ^ 0x0100 if number == bad else RECORD_MAGIC
+        beat0 = magic | stream << 16 | number << 32
         words = [beat0, len(data)] + [0] * 6
         padded = data + bytes(-len(data) % 64)
         for offset in range(0, len(padded), 8):
@@ -64,7 +70,8 @@ def build_records(blocks, in_start, out_start):
         pointer = (pointer + 1 + units(len(data))) & POINTER_MASK
         slot = (slot + slot_units(len(data))) & POINTER_MASK
         ends.append(pointer)
-    return memory, ends, slot
+        slot_ends.append(slot)
+    return memory, ends, slot_ends
 
 
 def check_slots(dump, blocks, expected, out_start):
@@ -141,16 +148,20 @@ def main():
     # Start both rings close to their ends so that they wrap
     in_start = RING_UNITS - 37
     out_start = (RING_UNITS - 53) | RING_UNITS
-    memory, ends, out_final = build_records(blocks, in_start, out_start)
-    memory_path = out / "memory.hex"
-    with memory_path.open("w") as handle:
-        for index in range(65536):
-            handle.write(f"{memory.get(index, 0):016x}\n")
-    records_path = out / "records.txt"
-    with records_path.open("w") as handle:
-        handle.write(f"{in_start:05x} {out_start:05x} {out_final:05x} {len(ends)}\n")
-        for end in ends:
-            handle.write(f"{end:05x}\n")
+    images = {}
+    for image, bad in (("good", None), ("bad", BAD_RECORD)):
+        memory, ends, slot_ends = build_records(blocks, in_start, out_start, bad)
+        out_final = slot_ends[-1] if bad is None else slot_ends[bad - 1]
+        memory_path = out / f"memory.{image}.hex"
+        with memory_path.open("w") as handle:
+            for index in range(65536):
+                handle.write(f"{memory.get(index, 0):016x}\n")
+        records_path = out / f"records.{image}.txt"
+        with records_path.open("w") as handle:
+            handle.write(f"{in_start:05x} {out_start:05x} {out_final:05x} {len(ends)}\n")
+            for end in ends:
+                handle.write(f"{end:05x}\n")
+        images[image] = (memory_path, records_path)
 
     sources = [HERE / "tb_engine.v"] + sorted((ROOT / "rtl/engine").glob("*.v")) + \
         sorted((ROOT / "rtl/wrappers/asic").glob("*.v"))
@@ -164,6 +175,8 @@ def main():
         dump = out / f"slots.{name}.hex"
         dump.unlink(missing_ok=True)
         print(f"engine smoke: run {name}", flush=True)
+        memory_path, records_path = images["bad" if name == "badrecord" else "good"]
+        checked = blocks[:BAD_RECORD] if name == "badrecord" else blocks
         result = subprocess.run(["vvp", "-n", str(binary), f"+memory={memory_path}",
                                  f"+records={records_path}", f"+dump={dump}",
                                  f"+seed={11 + number}"] + plusargs,
@@ -177,12 +190,12 @@ def main():
         lane_bytes = [int(line.split()[-1]) for line in log.splitlines()
                       if line.startswith("tb_engine: lane") and " bytes " in line]
         restarted = any(arg.startswith(("+reset_at", "+drop_at")) for arg in plusargs)
-        if not restarted and sum(lane_bytes) != sum(len(d) for _, d in blocks):
+        if not restarted and sum(lane_bytes) != sum(len(d) for _, d in checked):
             problems.append(f"lane byte counters add up to {sum(lane_bytes)}")
         if "tb_engine: PASS" not in log:
             problems.append("testbench did not pass")
         if dump.exists():
-            problems += check_slots(dump, blocks, expected, out_start)
+            problems += check_slots(dump, checked, expected, out_start)
         else:
             problems.append("no slot dump")
         for problem in problems:

@@ -110,6 +110,8 @@ module tb_engine;
     integer stall;
     integer reset_at;
     integer drop_at;
+    integer hold_cycles;
+    integer expect_error;
     integer commit_gap;
     integer out_space;
     integer max_cycles;
@@ -164,6 +166,10 @@ module tb_engine;
             reset_at = -1;
         if (!$value$plusargs("drop_at=%d", drop_at))
             drop_at = -1;
+        if (!$value$plusargs("hold_cycles=%d", hold_cycles))
+            hold_cycles = 0;
+        if (!$value$plusargs("expect_error=%d", expect_error))
+            expect_error = 0;
         if (!$value$plusargs("commit_gap=%d", commit_gap))
             commit_gap = 50;
         if (!$value$plusargs("out_space=%d", out_space))
@@ -379,9 +385,52 @@ module tb_engine;
         end
     endtask
 
+    // Write one register over the bus
+    task write_register;
+        input [15:0] address;
+        input [31:0] value;
+        begin
+            @(posedge clk);
+            rb_req_valid <= 1'b1;
+            rb_req_write <= 1'b1;
+            rb_req_addr  <= address;
+            rb_req_wdata <= value;
+            @(posedge clk);
+            while (!rb_req_ready)
+                @(posedge clk);
+            rb_req_valid <= 1'b0;
+            rb_req_write <= 1'b0;
+            while (!rb_rsp_valid)
+                @(posedge clk);
+            if (rb_rsp_error) begin
+                $display("tb_engine: register %h write answered with an error", address);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
     // Finish when the last slot is complete
     initial begin
         wait (rst_n);
+
+        // Hold dispatch for a while if asked
+        if (hold_cycles > 0) begin
+            write_register(16'h1004, 32'd1);
+            repeat (hold_cycles) @(posedge clk);
+            read_register(16'h1008);
+            if (register_value != 0) begin
+                $display("tb_engine: %0d blocks dispatched while held", register_value);
+                errors = errors + 1;
+            end
+            read_register(16'h1000);
+            if (!register_value[12]) begin
+                $display("tb_engine: no block waits while held, STATUS %h", register_value);
+                errors = errors + 1;
+            end
+            write_register(16'h1004, 32'd0);
+            $display("tb_engine: dispatch held for %0d cycles, STATUS %h", hold_cycles, register_value);
+        end
+
         while (!(committed == record_count && pointers_valid && out_done == out_final) && cycle < max_cycles)
             @(posedge clk);
         repeat (50) @(posedge clk);
@@ -393,6 +442,10 @@ module tb_engine;
 
         read_register(16'h1000);
         $display("tb_engine: STATUS %h", register_value);
+        if (register_value[2] != expect_error[0]) begin
+            $display("tb_engine: record error bit is %0d, expected %0d", register_value[2], expect_error);
+            errors = errors + 1;
+        end
         read_register(16'h100C);
         $display("tb_engine: BLOCKS_DONE %0d", register_value);
         read_register(16'h1020);
