@@ -102,15 +102,22 @@ module dfl_mac_tx (
         gap_end      <= frame_end + 11'd15;
     end
 
-    wire        start_status = !busy && link_up && report_valid && status_pending;
-    wire        start_credit = !busy && link_up && report_valid && !status_pending && credit_pending;
-    wire        start_output = !busy && link_up && !status_pending && !credit_pending && frame_valid && data_ready;
+    // Choose the next frame a cycle before it starts, so that the start
+    // comes from a register to the wide loads below
+    reg         start_status;
+    reg         start_credit;
+    reg         start_output;
+    wire        starting = start_status || start_credit || start_output;
+    wire        free = !busy && !starting && link_up;
+    wire        choose_status = free && report_valid && status_pending;
+    wire        choose_credit = free && report_valid && !status_pending && credit_pending;
+    wire        choose_output = free && !status_pending && !credit_pending && frame_valid && data_ready;
     wire [31:0] credit_growth = report_credit - credit_sent;
     wire [2:0]  byte_lane = position[2:0] - HEADER_END[2:0];
 
     assign frame_ready  = start_output;
     assign beat_address = {1'b0, beat_index};
-    assign framer_idle  = !busy || kind != KIND_OUTPUT;
+    assign framer_idle  = busy ? kind != KIND_OUTPUT : !start_output;
 
     // Sum the FCS over the byte leaving the output register, so that the
     // byte choice stays off the CRC path
@@ -145,6 +152,9 @@ module dfl_mac_tx (
             link_seen       <= 1'b0;
             release_valid   <= 1'b0;
             release_bursts  <= 5'd0;
+            start_status    <= 1'b0;
+            start_credit    <= 1'b0;
+            start_output    <= 1'b0;
             data_ready      <= 1'b0;
             info            <= 122'd0;
             same_stream     <= 1'b0;
@@ -165,6 +175,9 @@ module dfl_mac_tx (
             sent_status     <= 1'b0;
         end else begin
             release_valid <= 1'b0;
+            start_status  <= choose_status;
+            start_credit  <= choose_credit;
+            start_output  <= choose_output;
             sent_output   <= 1'b0;
             sent_credit   <= 1'b0;
             sent_status   <= 1'b0;

@@ -290,7 +290,7 @@ module dfl_ring_reader #(
                 sent_tail <= sent_tail + 1'b1;
 
             // Hand a frame to the framer and release its beats after it
-            if (frame_valid && frame_ready)
+            if (frame_ready && queue_head != queue_tail)
                 queue_tail <= queue_tail + 1'b1;
             if (release_valid)
                 tail <= tail + {2'b00, release_bursts, 3'b000};

@@ -84,6 +84,7 @@ module dfl_ring_writer #(
     reg  [2:0]  marker_head;
     reg  [2:0]  marker_tail;
     reg         marker_room;
+    reg         marker_done;
     wire        marker_valid = marker_head != marker_tail;
     wire [1:0]  marker_at = marker_tail[1:0];
 
@@ -138,6 +139,7 @@ module dfl_ring_writer #(
             record_tail  <= {(RECORD_BITS + 1){1'b0}};
             loaded       <= 1'b0;
             marker_room  <= 1'b0;
+            marker_done  <= 1'b0;
             record_pending <= 1'b0;
             issued       <= 10'd0;
             acked        <= 10'd0;
@@ -153,6 +155,7 @@ module dfl_ring_writer #(
             record_tail  <= {(RECORD_BITS + 1){1'b0}};
             loaded       <= 1'b0;
             marker_room  <= 1'b0;
+            marker_done  <= 1'b0;
             record_pending <= 1'b0;
             issued       <= 10'd0;
             acked        <= 10'd0;
@@ -204,7 +207,8 @@ module dfl_ring_writer #(
             end
             if (wr_ack)
                 acked <= acked + 1'b1;
-            if (marker_valid && acked == marker_count[marker_at])
+            marker_done <= marker_valid && acked == marker_count[marker_at] && !marker_done;
+            if (marker_done)
                 marker_tail <= marker_tail + 1'b1;
 
             // Load the next beat as the last one leaves
@@ -225,7 +229,7 @@ module dfl_ring_writer #(
             commit_pulse    <= 1'b0;
         end else begin
             commit_pulse <= 1'b0;
-            if (!flush && marker_valid && acked == marker_count[marker_at]) begin
+            if (!flush && marker_done) begin
                 in_commit       <= marker_end[marker_at];
                 committed_block <= marker_block[marker_at];
                 commit_pulse    <= 1'b1;
