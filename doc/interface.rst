@@ -6,7 +6,11 @@ of the shell units, and what happens when two requests meet on one address or
 resource. Signal names are those of the RTL. A handshake transfers on a clock
 edge at which both ``valid`` and ``ready`` are high. Once ``valid`` is high it
 stays high, with its data unchanged, until the transfer. No port accepts a
-transfer while the logic behind it is in reset.
+transfer while the logic behind it is in reset. A crossing carries a reset to
+its far side on the far side's clock, so the far side can accept a transfer in
+the up to three of its cycles before it sees the reset. That transfer is lost
+with the rest of the data in flight, and the side that was reset starts from
+its own pointers.
 
 Match lane (``dfl_lane``)
 -------------------------
@@ -261,7 +265,7 @@ and a response whose tag does not match the request outstanding is dropped.
      - trace
      - ``core``
    * - 0x3000 to 0x3FFF
-     - SDRAM controller and spool pointers
+     - SDRAM controller and port arbiter
      - ``mem``
    * - 0x4000 to 0x4FFF
      - MAC transmit

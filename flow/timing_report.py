@@ -9,7 +9,7 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
-    parser.add_argument("--target", type=float, action="append", default=[],
+    parser.add_argument("--target", action="append", default=[],
                         help="required MHz for every clock, or CLOCK=MHZ")
     parser.add_argument("--paths", type=int, default=1)
     args = parser.parse_args()
