@@ -48,6 +48,13 @@ Whole engine
      - 114
      - 77.2
      - inside a lane, from its compare to its fetch position
+   * - same
+     - 2
+     - 36,208
+     - 14,226
+     - 114
+     - 75.5
+     - inside a lane, as on seed 1
 
 No run used a multiplier. The 114 block RAMs are 26 per lane, 2 per encoder
 and 2 for the staging buffer. The first run still had one loop variable
@@ -131,7 +138,7 @@ counters.
 Not checked
 -----------
 
-Only seed 1 was run for every version. Hold timing was not examined. The
+Only the last version was also run on seed 2. Hold timing was not examined. The
 whole engine has not been simulated with the FPGA wrappers, because the
 DP16KD model lacks the 36-bit mode that the encoder buffers and the staging
 buffer use.
