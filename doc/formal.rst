@@ -38,7 +38,8 @@ Bucket half
        ``h(p)`` and reads the eight way RAMs and the epoch RAM at ``h(p)`` on
        port A. Position ``p`` enters B0 only if the FIFO has a free entry for
        it and for every position already in B1 and B2, so B1 and B2 never
-       stall.
+       stall. The FIFO must therefore have at least three entries, or B0
+       can never issue in consecutive cycles.
    * - B1
      - Array read.
    * - B2
@@ -72,10 +73,9 @@ Fetch half
    * - F0
      - Takes the FIFO head ``p``. If ``p`` is below the match end it is
        dropped without a port (one drop per cycle). Otherwise it waits until
-       the history is ready for it, discards candidates with ``p - q >
-       DIST_MAX``, and issues the reads of words ``floor(q / 4)`` and
-       ``floor(q / 4) + 1`` for every other candidate. The issue pointer then
-       moves past ``p``.
+       the words of its first window are written, discards candidates with
+       ``p - q > DIST_MAX``, and issues the reads of words ``floor(q / 4)``
+       and ``floor(q / 4) + 1`` for every other candidate.
    * - F1
      - Array read.
    * - F2
@@ -118,22 +118,26 @@ History writer and bank arbiter
 The writer holds the index of the next history word ``w``. It writes ``w`` in
 a cycle when all of these hold:
 
-* ``w <= floor(i / 4) + 67``, where ``i`` is the issue pointer (the oldest
-  position that F0 has neither issued nor dropped),
+* ``w <= floor(o / 4) + 67``, where ``o`` is the oldest position that the
+  selector has not decided (the extended position during an extension),
 * ``w`` lies inside the block,
 * the four bytes of ``w`` are in the lookahead buffer.
 
-F0 issues position ``p`` only when every word up to ``min(floor(p / 4) + 67,
-floor((N - 1) / 4))`` is written. Because ``i <= p``, no word beyond
-``floor(p / 4) + 67`` is written before ``p`` issues. This is the
-specification's history rule, with "compared" read as "issues its first
-reads".
+Each read waits in F0 until the words that it compares are written. A first
+window of ``p`` needs the words up to ``floor(p / 4) + 1``, and extension
+window ``k`` of ``x`` the words up to ``floor(x / 4) + k + 1``. Both limits
+stay inside the writer lead, so a read waits only while the writer catches up.
+All three conditions use the registers of the previous cycle.
 
 A write takes port B of the even or the odd bank (by the parity of ``w``) in
-all four groups, and it has priority. Way ``2g`` reads group ``g`` on port A
-of both banks and way ``2g + 1`` on port B. In a write cycle the odd ways that
-still need a read wait, and F0 (or the extension unit) keeps its position for
-one more cycle to issue them. The writer writes at most one word per cycle.
+all four groups, and it takes the whole F0 slot. F0 issues nothing in a write
+cycle, so every read of a position or window goes out in one cycle. The
+writer writes at most one word per cycle, which is one cycle in four at the
+literal rate.
+
+Writing word ``w`` overwrites word ``w - 2048``. The newest word that this can
+remove is ``floor(o / 4) - 1981``, and every candidate that can still be read
+has ``q >= o - 7920``, so its first word is at least ``floor(o / 4) - 1980``.
 
 Epoch
 ~~~~~
@@ -146,8 +150,8 @@ and ``blk_ready`` stays low until the sweep is done.
 Decisions taken for the pipeline
 --------------------------------
 
-The specification leaves these points open. The model and the RTL both follow
-the choice given here.
+The specification leaves these points open. The model follows the choice
+given here.
 
 .. list-table::
    :header-rows: 1
@@ -161,21 +165,28 @@ the choice given here.
    * - Bucket half stall
      - Only at B0, by counting FIFO space for every position in B0 to B2.
    * - Writer tie
-     - To the issue pointer of F0, not to the position in F4. A tie to F4
-       would hold F0 at every fourth position until the older positions
-       leave the pipeline.
+     - To the oldest undecided position. The specification's "compared
+       position" is read as that position.
    * - Port conflict
-     - The write wins, and the odd ways wait a cycle.
+     - The write takes the whole F0 slot.
    * - Distance limit
-     - Applied in F0, so a candidate beyond ``DIST_MAX`` never reads.
+     - Applied before F0, so a candidate beyond ``DIST_MAX`` never reads.
    * - Current bytes
-     - From the lookahead buffer, never from the history banks.
+     - From the lookahead buffer, never from the history banks. The writer
+       lead also covers them, because a word is written only after its bytes
+       arrive.
    * - Reads past the cap
      - Allowed to return any data, because the compare masks those bytes.
        Every byte inside the cap must come from a word of the current block
        that is not yet overwritten.
    * - Extension start
-     - In F3, blocking F0 in the same cycle.
+     - In F3, blocking F0 in the same cycle. No first window issues during
+       an extension.
+
+The lane RTL follows these choices except in two places, which its own
+document lists. It issues first windows of the positions where a match may
+end between extension windows, and it pushes the FIFO entry one stage later.
+The model does not contain either change.
 
 Lane model
 ----------
@@ -183,9 +194,18 @@ Lane model
 ``formal/lane.m`` has one rule per clock edge. The rule takes the lane input
 (a beat or none) as its nondeterministic choice and advances every stage of
 `Lane pipeline`_ from the registers of the previous cycle. The block length
-and the bytes are free choices too. All RAMs start undefined, and a read of an
-undefined word that reaches a decision is an error. The token output is
-always ready.
+and the bytes are free choices too. Every RAM starts undefined after a core
+reset, and rumur stops with an error when an undefined value is read. A core
+reset in the middle of a block leads to the same state as power-up, so the
+model has no separate reset rule. The token output is always ready.
+
+Every emitted token is compared with the specification's sequential algorithm,
+computed inside the model from the same bytes. Every byte that a compare
+uses must come from a history word of the current block with the expected
+index, must not be overwritten, and must not be written in the same cycle.
+The model also checks that tokens come in position order, that the end of
+block follows the last position, and that the pipeline never stops while a
+block is open.
 
 The model uses these sizes. The rules above hold with the product's figures
 replaced by the model's.
@@ -216,25 +236,309 @@ replaced by the model's.
      - 4
    * - ``LEN_MIN``, ``LEN_MAX``
      - 3, 258
-     - 2, 4
+     - 2, 3
    * - Byte values
      - 256
      - 4
    * - Block length
      - 1 to 65,536
-     - 1 to 10
+     - 1 to 9 in epoch 1, 1 to 5 in later epochs
    * - ``EPOCH_BITS``
      - 16
      - 2
    * - FIFO entries
-     - free
-     - 2
+     - 16 in the RTL
+     - 3
+   * - Stages from issue to extension start
+     - 3 (F0 to F3)
+     - 2 (F0 to F2, which also decides)
    * - Sweep
      - 512 cycles
      - 1 cycle
 
 The hash of the model is the parity of the six bits of ``b[p] | b[p+1] << 2 |
 b[p+2] << 4``, which is the specification's slice XOR folded to one bit. The
-history ring is four words instead of eight because the ring must wrap inside
-a block of ten bytes. With two-byte words the writer lead covers exactly the
-last byte that a four-byte match reads, so the lead has no slack.
+history ring is four words so that it wraps inside a nine-byte block. With
+two-byte words the writer lead covers exactly the last byte that a
+three-byte match compares. The model's F2 does the work of F2 to F4, so that
+at most one younger position is in flight when an extension starts, as at
+most three are in the product, and each is covered by the shortest match
+that extends.
+
+Two reductions keep the run short. Byte values are used only through
+equality and the hash parity, so the value 3 may appear only after 0 and 2
+only after 1 (the other orders are renamings of these). Long blocks are
+allowed only in epoch 1, which always starts from a swept epoch RAM, because
+every later epoch multiplies the block space by its own start states.
+
+What the lane model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The RTL's first windows during an extension and its push in B3.
+* Partial-window matches. With two-byte words and ``LEN_MIN`` of 2, every
+  match fills its first window, so the squash that follows a match decided
+  without an extension is never reached.
+* Three or four bank groups, the tournament levels and token back-pressure.
+* The depth of the lookahead buffer. The model keeps the whole block.
+* Blocks of 6 to 9 bytes after an epoch other than 1.
+
+Spool model
+-----------
+
+``formal/spool.m`` contains the host, both wires, MAC receive with its input
+ring port, the scheduler, the lanes as one completion step, reassembly and
+MAC transmit. The rules fire in any order, so every interleaving of the
+clock domains is covered. Frames on either wire can be lost, frames to the
+prototype can be corrupted, and the link can go down and return at any
+time. A partial block can time out whenever no frame is on the wire.
+
+Ring contents are tags (block number, descriptor or payload, frame index)
+instead of bytes. The scheduler checks every unit that it reads against the
+descriptor, and MAC transmit sends the block number of the slot. An abort
+makes every unit past ``in_commit`` and every write still in flight
+undefined, so a later read of dropped data is an error.
+
+These properties are checked:
+
+* An input write never lands in a unit that holds a block that is not freed.
+* The scheduler reads only committed, complete blocks, in block order.
+* A slot write never lands in a slot that the host has not acknowledged.
+* Credit never exceeds the free space of the input ring past ``in_write``.
+* The pointers stay in order (``in_read <= in_commit <= in_write``, and
+  ``tx_next <= out_done <= out_reserve``).
+* The host receives every block in order. From every reachable state the
+  host can receive its next block (a rumur liveness property), so no block is
+  lost and nothing deadlocks as long as the wire delivers now and then.
+* Frame types that a side never expects are errors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Product
+     - Model
+   * - Input ring
+     - 2\ :sup:`19` units
+     - 3 units
+   * - Frames per block
+     - 1 to 45
+     - 1 or 2
+   * - Output slots
+     - 2\ :sup:`19` units
+     - 1 slot
+   * - Blocks dispatched at once
+     - 4 lanes
+     - 1
+   * - Stream numbers
+     - 2\ :sup:`16`
+     - 2
+   * - Sequence numbers
+     - 2\ :sup:`32`
+     - 3
+   * - Block numbers
+     - 2\ :sup:`32`
+     - 4
+   * - Credit counter
+     - 2\ :sup:`32` units
+     - 4 units
+   * - Frames on each wire
+     - many
+     - 1
+   * - Input writes in flight
+     - many
+     - 2
+
+A block costs one unit for its descriptor and one per frame, as in the
+specification. Three sequence numbers detect any run of lost frames that the
+host can send within a three-unit credit, and four block numbers cover every
+block that can be in flight.
+
+The pointers and ring contents are kept relative to ``in_free`` and
+``out_free``, the block numbers relative to the host's next expected block,
+and the stream number is a scalarset. States that differ only by a rotation
+or a renaming are therefore one state.
+
+What the spool model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* More than one block in the input ring, and lanes that finish out of order.
+  A separate run with two slots and two dispatched blocks explored all
+  13.8 million states without a safety error, but its liveness proof did
+  not finish in ten minutes, so it is not part of ``make model``.
+* The crossing delays between the rx, mem125 and core domains. A pointer
+  change is seen at once by its readers.
+* The 512-unit trigger of credit frames. Credit frames are sent whenever the
+  wire is empty, which includes every timing of the periodic rule.
+* Host timers. The host asks for a resend only when no output is on its way
+  and for an abort only when its credit is used up.
+* Frame reordering, which a direct link cannot do, and the abort codes.
+
+Findings
+--------
+
+Lead and current bytes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first lane runs used a two-word lead with ``LEN_MAX`` of 4. Position 1 of
+the block ``0 0 0 0 x`` extended against candidate 0 while byte 4 was still
+on its way, and the compare used a byte that had not arrived. The lead must
+cover the current bytes of the longest match, not only the history bytes. In
+the product the lead reaches byte ``p + 268`` and a match compares up to
+``p + 257``, so the specification is right. The model now uses ``LEN_MAX`` of
+3. This trace became ``lane_lead_zeros.bin``.
+
+FIFO depth and the bypass
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With two FIFO entries, B0 could never have three positions in flight, so the
+older bypass register was never used and the bucket half ran at half rate. A
+planted fault that removed the older register passed unnoticed. With three
+entries the same fault fails at once. The FIFO needs at least three entries
+(the RTL has 16).
+
+Lost block with the credit used up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spool model without a way for the host to end a stream failed its
+liveness property in 130,520 states:
+
+#. Block 0 (one frame) is committed, the link goes down and returns, and the
+   stream number moves to 1.
+#. The host gets the status frame and sends both frames of block 1 against
+   its three units of credit.
+#. Both frames are lost.
+#. The host has no credit left. The prototype has no partial block, so no
+   timeout fires, and no later frame shows a sequence gap.
+
+The stream can then never move again. The specification needs a way for the
+host to end it. The model uses this fix, and the specification should take
+it over in "Framing" and "Aborts":
+
+* Bit 1 of an acknowledge frame's code asks the prototype to abort the
+  input stream. The prototype aborts as for a sequence gap, even when the
+  stream is not open, and sends a status frame.
+* The host sets it when the last committed block in the credit frames has
+  not reached the last block that it sent for 200 ms (twice the
+  partial-block limit), and it cannot or need not send another frame.
+
+With the fix the model passes. This trace became
+``spool/lost_block_credit.txt``.
+
+Decisions taken for the spool
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Point
+     - Choice
+   * - Acknowledges of dropped writes
+     - An abort marks every input write still unacknowledged as dropped.
+       Their acknowledges never move ``in_commit``, even for the last write
+       of a complete block. A planted fault that let them commit failed in
+       290 states.
+   * - Complete block, writes in flight
+     - Dropped by an abort like a partial block, because ``in_commit`` has
+       not reached it. The host sends it again.
+   * - Order of the frame checks
+     - Stream number (another stream is dropped), then sequence, block,
+       offset and credit (each aborts), then the writes, then the FCS.
+   * - Bad FCS
+     - Aborts the open stream whatever the type field says, because the
+       type cannot be trusted.
+   * - Sequence gap before the stream is open
+     - Aborts too. Without this the first lost frame of a new stream would
+       leave the prototype waiting for sequence 0 forever.
+   * - Acknowledge with an old block number
+     - Frees the slots before that block only when the block lies within the
+       slots sent. Otherwise it frees nothing, so a late acknowledge never
+       frees a slot that the host has not received.
+
+Two stream numbers were enough. A frame from two aborts back can carry the
+current number, but its sequence or block number then fails the checks, and
+the model found no case where such a frame was accepted.
+
+Planted faults
+--------------
+
+Each fault was planted in a copy of a model and never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Fault
+     - Result
+   * - lane
+     - Older bypass register never matches
+     - undefined ``data.epoch`` read in B2, 1,519 states
+   * - lane
+     - No epoch sweep
+     - undefined epoch RAM read in B0, 593 states
+   * - lane
+     - Writer lead one word longer
+     - compare used a byte that is not valid, 185,046 states
+   * - lane
+     - Read data defined during a colliding write
+     - passes, because the bypass always replaces that data (run on the
+       model before the writer tie moved, 5.65 million states)
+   * - spool
+     - Acknowledge of a dropped write commits its block
+     - undefined data read at the commit, 290 states
+   * - spool
+     - Host abort request removed
+     - liveness fails, 130,520 states
+
+Counterexample tests
+--------------------
+
+``formal/cases.py`` writes these files and checks them with ``--check``. The
+lane testbench runs every file in ``tests/cases/formal`` as one block. The
+spool files are event lists for the top-level testbench, one event a line
+(actor, action and fields), with ``expect`` lines for the outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Source
+     - Content
+   * - ``lane_bypass_alternate.bin``
+     - older bypass fault
+     - buckets equal two positions apart, then on every position, then never
+   * - ``lane_lead_zeros.bin``
+     - lead finding
+     - maximum-length matches whose last byte is the newest input byte
+   * - ``lane_distance_edge.bin``
+     - writer lead fault
+     - a match at exactly 7,920 and one just beyond, after the ring wraps
+   * - ``spool/lost_block_credit.txt``
+     - lost block finding
+     - a whole block lost with the credit used up, then the abort request
+   * - ``spool/stale_commit.txt``
+     - dropped-write fault
+     - a bad last frame whose write acknowledges arrive after the abort
+
+Runs
+----
+
+``make model`` generates each verifier with ``rumur --threads 2 --pack-state
+off``, compiles it with ``-O2 -mcx16`` and runs it under a five-minute
+limit. ``make model-lane`` and ``make model-spool`` run one model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - lane
+     - 13,399,087
+     - 21,000,463
+     - 130 s
+   * - spool
+     - 3,743,406
+     - 20,399,648
+     - 49 s

@@ -111,7 +111,6 @@ var
   fifo: array [0..FIFO_DEPTH-1] of queued_t;
   fifo_count: fifo_t;
 
-  issue_ptr: pos_t;
   match_end: pos_t;
   ref_ptr: pos_t;
   f0: fetch_stage_t;
@@ -145,7 +144,7 @@ end;
 function history_ready(p: pos_t): boolean;
 var last: 0..BLOCK_MAX;
 begin
-  last := p / WORD_BYTES + LEAD_WORDS - 1;
+  last := (p + WORD_BYTES - 2) / WORD_BYTES;
   if last > block_words() - 1 then
     last := block_words() - 1;
   endif;
@@ -300,7 +299,6 @@ begin
   clear_bypass(bypass2);
   undefine fifo;
   fifo_count := 0;
-  undefine issue_ptr;
   undefine match_end;
   undefine ref_ptr;
   clear_fetch(f0);
@@ -346,7 +344,6 @@ ruleset len: 1..BLOCK_MAX do
     n := len;
     loaded := 0;
     b_next := 0;
-    issue_ptr := 0;
     match_end := 0;
     ref_ptr := 0;
     writer := 0;
@@ -398,8 +395,6 @@ ruleset beat: boolean; s0: sym_t; s1: sym_t do
     best_q: pos_t;
     extend: boolean;
     done: boolean;
-    port_ok: boolean;
-    all_issued: boolean;
     any: boolean;
     p: pos_t;
     data: bucket_data_t;
@@ -409,10 +404,10 @@ ruleset beat: boolean; s0: sym_t; s1: sym_t do
     new_f1: fetch_stage_t;
     write_now: boolean;
     write_h: bucket_t;
-    issue_reg: pos_t;
+    decided_reg: pos_t;
     fifo_reg: fifo_t;
   begin
-    issue_reg := issue_ptr;
+    decided_reg := ref_ptr;
     fifo_reg := fifo_count;
     block_f0 := false;
 
@@ -473,10 +468,6 @@ ruleset beat: boolean; s0: sym_t; s1: sym_t do
           if f1.full & !f1.ext then
             clear_fetch(f1);
           endif;
-          if f0.full then
-            issue_ptr := f0.p + 1;
-            clear_fetch(f0);
-          endif;
           block_f0 := true;
         elsif best >= LEN_MIN then
           emit(p, best, p - best_q);
@@ -516,33 +507,26 @@ ruleset beat: boolean; s0: sym_t; s1: sym_t do
         clear_fetch(f1);
       endif;
     endif;
-    if f0.full & !f0.ext then
-      if f0.p < match_end then
-        issue_ptr := f0.p + 1;
-        clear_fetch(f0);
-      endif;
-    endif;
 
     -- Advance the fetch pipe
     f2 := f1;
     clear_fetch(f1);
     clear_fetch(new_f1);
 
-    -- Decide the history write, which owns port B this cycle
+    -- Decide the history write, which takes the whole F0 slot
     writing := writer < block_words()
-               & writer <= issue_reg / WORD_BYTES + LEAD_WORDS - 1
+               & writer <= decided_reg / WORD_BYTES + LEAD_WORDS - 1
                & ((writer + 1) * WORD_BYTES <= loaded | n <= loaded);
     written := writer % RING_WORDS;
 
     -- Issue reads in F0
-    if !block_f0 then
+    if !block_f0 & !writing then
       if ext.active then
         new_f1.ext := true;
         any := false;
         for j: way_t do
-          port_ok := j % 2 = 0 | !writing;
           if ext.way[j].alive & ext.way[j].next * WORD_BYTES < ext.cap
-             & port_ok then
+             & writer > (ext.p + (ext.way[j].next + 1) * WORD_BYTES - 2) / WORD_BYTES then
             new_f1.way[j].q := ext.way[j].q;
             compare(new_f1.way[j], ext.p, ext.way[j].next, ext.cap,
                     writing, written);
@@ -561,10 +545,9 @@ ruleset beat: boolean; s0: sym_t; s1: sym_t do
 
       else
         -- Take the FIFO head, dropping it if it is covered
-        if !f0.full & fifo_count > 0 then
+        if fifo_count > 0 then
           p := fifo[0].p;
           if p < match_end then
-            issue_ptr := p + 1;
             pop_fifo();
           elsif history_ready(p) then
             f0.full := true;
@@ -588,24 +571,16 @@ ruleset beat: boolean; s0: sym_t; s1: sym_t do
           endif;
         endif;
 
-        -- Issue every way that has its ports
+        -- Issue every way
         if f0.full then
-          all_issued := true;
           for j: way_t do
-            if f0.way[j].need & !f0.way[j].used then
-              if j % 2 = 0 | !writing then
-                compare(f0.way[j], f0.p, 0, min(LEN_MAX, n - f0.p),
-                        writing, written);
-              else
-                all_issued := false;
-              endif;
+            if f0.way[j].need then
+              compare(f0.way[j], f0.p, 0, min(LEN_MAX, n - f0.p),
+                      writing, written);
             endif;
           endfor;
-          if all_issued then
-            new_f1 := f0;
-            issue_ptr := f0.p + 1;
-            clear_fetch(f0);
-          endif;
+          new_f1 := f0;
+          clear_fetch(f0);
         endif;
       endif;
     endif;
