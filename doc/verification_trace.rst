@@ -1,0 +1,300 @@
+Trace Unit Tests
+================
+
+The trace testbench drives ``dfl_trace_unit`` alone, with its own ``core``
+and ``mem125`` clocks. It is written from :doc:`spec/trace`, the trace
+registers in :doc:`interface/trace`, and the sections "Spool port",
+"Register bus" and "Trace events" of :doc:`interface`. It sees the RTL only
+through the ports of ``dfl_trace_unit``.
+
+Testbench design
+----------------
+
+``tb/trace/tb_trace.v`` holds the clocks, the event sources, the register-bus
+driver, the checks and the test sequence. ``tb/trace/spool_responder.v`` is
+the trace write port of the spool and a model of the trace ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Behavior
+   * - Clocks
+     - ``core`` has a 20 ns period. ``mem125`` has an 8 ns period that drifts
+       by up to 4 ps per cycle against it, with a start phase that depends
+       on the seed.
+   * - Event sources
+     - Eight sources, each with its own random burst start rate and burst
+       length, so that bursts and same-cycle collisions are common. Source,
+       code and data are drawn at random, except that code 15 is never drawn.
+       Code 15 is kept for the trigger marker and its decoys, so only an
+       injected event can trigger.
+   * - Spool responder
+     - Raises ``req_ready`` and ``wd_ready`` at random (70 % of cycles),
+       takes write beats independently of requests, and pairs them in
+       request order. Each beat's enabled bytes are written into a model of
+       the first 32,768 records of the trace ring, and a write to any other
+       burst fails. ``wr_ack`` is pulsed 1 to 12 cycles after a burst's last
+       beat, in request order.
+   * - Register driver
+     - Makes one access at a time at ``0x2000`` plus the offset and waits for
+       the response strobe.
+
+During a mem reset the responder holds ``port_up`` and both ready signals
+low and drops the requests, beats and acknowledges in flight. Every core and
+mem reset is asserted and released on its own clock.
+
+Test sequence
+-------------
+
+The sequence runs once per seed.
+
+1. Release mem, then core. Read every register, write and read back four
+   random sets of settings, and access six undefined offsets.
+2. Arm a capture whose trigger no random event meets, and run random
+   traffic for 16,000 core cycles. Stop the traffic, wait for the idle flush
+   and check every record, ``WRITTEN``, ``DROPPED`` and ``OVERFLOW``.
+3. Offer single events until a burst is partly written, then enough events
+   to complete it and start the next burst, then two more. Each step ends
+   with an idle flush.
+4. Under traffic, set a trigger and arm again. Offer four decoys that each
+   miss the trigger in one masked bit, then the marker, which differs from
+   ``TRIGGER_VALUE`` in bits outside the mask. Check the trigger, the start
+   and post counts, and the records.
+5. Arm, and reset mem for 20 to 60 cycles in mid-capture. On odd seeds
+   ``port_up`` and the ready signals rise in the first cycle after the
+   release. On even seeds ``port_up`` rises 10 to 39 cycles later, as it can
+   after a controller restart. ``ISSUED`` is read right after the
+   release.
+6. Arm, and reset core for 3 to 15 cycles in mid-capture, with a read of
+   ``CONTROL`` offered in the first cycle after the release. Then run a
+   triggered capture with ``PRE_COUNT`` above the trigger index.
+7. Arm, hold ``req_ready`` low for 12,000 core cycles under heavy traffic,
+   release it, then stop the capture by writing 0 to ``CONTROL``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Rule
+   * - Records
+     - Every record ``i`` below ``ISSUED`` is written at byte address
+       ``0x400_0000 + 8 i`` after the arm. Its bits 23 to 0 equal the source,
+       code and data of an event that was offered at most 36 core cycles
+       before its timestamp (eight sources times four cycles, plus four),
+       after the same core reset. Each event stands for at most one record.
+   * - Record spacing
+     - The timestamps of consecutive records differ by at least four.
+   * - Timestamp
+     - ``timestamp`` equals the number of core edges since the release plus
+       an offset between -1 and 1. The offset is fixed at the first release
+       and must be the same after every core reset. A mem reset does not
+       change it.
+   * - Dropped events
+     - An event is lost only while an earlier kept event of its source is
+       still unrecorded, and kept only when none is. The boundary cycle may
+       go either way, with two cycles of slack. The number of lost events
+       equals the rise of ``DROPPED``, and ``OVERFLOW`` does not change.
+   * - Trigger
+     - ``TRIGGER_INDEX`` is the first record whose bits 23 to 0 meet the
+       trigger under the mask, and that record is the marker. ``ISSUED`` is
+       ``TRIGGER_INDEX + POST_COUNT + 1``, ``START_INDEX`` is
+       ``TRIGGER_INDEX - min(PRE_COUNT, TRIGGER_INDEX)``, and ``CONTROL``
+       reads triggered and done. No record past ``ISSUED`` is written later
+       than 100 core cycles after the arm.
+   * - ``WRITTEN``
+     - Never above ``ISSUED`` or above the records acknowledged from index 0.
+       It reaches ``ISSUED`` within 4,000 core cycles after the traffic
+       stops (8,000 after back-pressure). After single events it must reach
+       ``ISSUED`` within 400 core cycles, which covers the 255 idle
+       ``mem125`` cycles of the flush (102 core cycles), the acknowledge, the
+       crossing and the polling.
+   * - Arming again
+     - Right after the arm ``ISSUED`` is at most 8 and ``CONTROL`` reads
+       armed only. The new records start at index 0 with timestamps after
+       the arm.
+   * - Registers
+     - After reset ``CONTROL``, ``ISSUED``, ``WRITTEN``, ``DROPPED``,
+       ``OVERFLOW`` and ``TIME_HIGH`` read 0, and ``TIME_LOW`` is within 16
+       of the timestamp when the read was taken. Settings read back as
+       written. Reads and writes of undefined offsets answer with an error
+       and change no setting. Every response comes within 16 cycles, a write
+       response carries zero data, and no response comes without a request.
+   * - Mem reset
+     - Records may be missing only up to 100 core cycles after the release.
+       A record made later lies at or above the ``ISSUED`` read at the reset,
+       and no more than 2,100 records are lost.
+   * - Core reset
+     - ``rb_req_ready`` is low in every cycle of a core reset. The read
+       offered in the first cycle after the release is answered without
+       error, and ``CONTROL`` and ``ISSUED`` then read 0.
+   * - Back-pressure and stop
+     - ``OVERFLOW`` rises. Events held through the stall may be recorded up
+       to 16,000 cycles late, and all other record rules hold. After 0 is
+       written to ``CONTROL`` it reads unarmed and ``ISSUED`` stays still.
+   * - Unknown outputs
+     - After each domain's first release no control output is unknown, and
+       no data output is unknown while its valid is high. This check runs in
+       Icarus only, because Verilator has two states.
+
+Running the tests
+-----------------
+
+``make trace-tb`` builds the testbench in Verilator 5.046 with ``--timing``
+(about 30 s on two cores, redone only when a source changes) and runs seeds
+1, 2 and 3, about 0.4 s each. Verilator is the main simulator because it
+builds the unchanged RTL and makes several seeds cheap. The target then
+builds the same testbench in Icarus 13 and runs seed 1 in four states (about
+15 s) for the unknown-output check. Each run lists its failing checks, and
+the target ends with ``trace-tb: N passed, M failed`` and a non-zero exit
+status when M is not zero. A run that stops without a verdict and a build
+that fails each count as one failure. Set ``TRACE_SEEDS`` to choose other
+seeds. The plusarg ``+show_writes`` makes the responder print every burst
+that it writes, for example::
+
+   ring: burst 426 records 3408 to 3415, beats 11000111, core edge 16848
+
+``make trace-faults`` copies the RTL, plants one fault per copy, and runs
+seed 1 on each copy and on the unchanged RTL. A fault is caught only when a
+check that passes on the unchanged RTL fails. ``make trace-coverage`` runs
+seeds 1 to 3 in a Verilator build with line coverage and prints the figure
+of each file that the unit uses. ``make trace-ooc`` places and routes the
+unit out of context (see the trace entry under ``runs``).
+
+Every target reads the RTL from ``rtl/shell`` unless you set
+``TRACE_RTL_DIR``. To record a run against committed sources only, run
+``make trace-snapshot`` and then the target with
+``TRACE_RTL_DIR=build/trace/snapshot/rtl/shell``.
+
+Results
+-------
+
+The last runs used a snapshot of commit 6004b09, in which the trace RTL was
+last changed in commit 158867e and the crossing library in commit 050f34e,
+with the testbench of commit c70e3f3.
+``make trace-tb`` ended with ``trace-tb: 45 passed, 22 failed``. The same
+seven checks fail on every seed, and the four-state build failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - Seen
+     - Cause
+   * - Dropped events
+     - Seed 1: 5,352 events lost in 4,520 cycles, ``DROPPED`` rose by 4,520.
+     - ``DROPPED`` rises by one per cycle in which any source loses an
+       event, not once per lost event.
+   * - Partial burst completed
+     - Records 2,608 to 2,610 are never written, and ``WRITTEN`` counts them.
+     - When a partly written burst is completed in the same burst as records
+       of the next one, the writer sends all of them to the next burst
+       address. The records of the first burst land eight records too far.
+   * - ``WRITTEN`` after arming again, after a core reset and after
+       back-pressure
+     - Seed 1: ``WRITTEN`` reads 13,497 with 667 records issued and keeps
+       rising.
+     - The copy of the written count that is crossed to ``core`` steps up by
+       one per cycle until it equals the count. When an arm restarts the
+       count at 0, the copy steps up through the 23-bit wrap instead.
+   * - Mem reset in mid-capture
+     - Seed 1: record 23, made after the reset, is written although 474
+       records were issued before it, and 474 of 1,090 records end up
+       missing. The records made after the reset are written from index 0
+       again, over the first records of the capture.
+     - The writer's record index is cleared by the mem reset, while the
+       index of ``core`` runs on.
+   * - Register port not ready in reset
+     - ``rb_req_ready`` is high in 13 to 17 reset cycles of each run.
+     - ``rb_req_ready`` is tied high.
+   * - Four-state run
+     - Icarus stops in elaboration: ``take`` is used at line 64 of
+       ``dfl_trace_writer.v`` before its declaration at line 78.
+     - The RTL is not legal Verilog in that order. Verilator accepts it.
+
+After a mem reset the writer's first request came 85 to 97 ``mem125``
+cycles after the release (``port_up`` rose 19 cycles late on seed 2),
+because the writer collects a full burst first. No request could therefore
+be seen in the first cycle after the release.
+
+The other checks pass on all three seeds: registers after reset, settings
+read back, undefined offsets, written after idle flush, records of the
+capture, control while armed, arming again restarts, trigger and post count,
+the core reset with its first-cycle read, the capture after the core reset,
+stop by writing 0, records under back-pressure, the timestamp, the register
+bus protocol and the write port use. The timestamp read 4 at the fifth core
+edge after the first release, which is an offset of 0, and kept that offset
+after the core reset.
+
+Planted faults
+--------------
+
+``make trace-faults`` gave these results at the same commits. Fifteen checks
+pass on the unchanged RTL with seed 1, and all four faults are caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Fault
+     - Change
+     - Caught by
+   * - ``rate_limit``
+     - ``dfl_trace.v``: the slot counter steps by 2, so a record can follow
+       every two cycles
+     - records of the capture, trigger and post count, capture after core
+       reset, records under back-pressure
+   * - ``trigger_without_mask``
+     - ``dfl_trace.v``: the trigger compares all 24 bits and ignores
+       ``TRIGGER_MASK``
+     - trigger and post count, capture after core reset
+   * - ``post_count_plus_one``
+     - ``dfl_trace.v``: the capture stops one record after ``POST_COUNT``
+     - trigger and post count, capture after core reset
+   * - ``mask_every_beat``
+     - ``dfl_trace_writer.v``: every beat of a burst is written with all
+       byte enables set
+     - records of the capture, trigger and post count, capture after core
+       reset, records under back-pressure
+
+A copy of the fault script with a fault whose edit matches no line stopped
+with ``plant: stale_line did not change rtl/shell/dfl_trace.v`` and a
+non-zero exit status.
+
+Line coverage
+-------------
+
+``make trace-coverage`` at the same commits reached every line that
+Verilator counts in the seven files that the unit uses (233 of 233 lines,
+among them 71 of 71 in ``dfl_trace_writer.v``). Verilator counts statement
+blocks rather than every source line, and it does not count branches or
+toggles. Full line coverage does not mean correct behavior, as the failures
+above show. Before the late ``port_up`` of even seeds was added, the writer
+branch for a port that is down while mem is out of reset (5 lines) was never
+reached.
+
+What was not run
+----------------
+
+- The four-state run did not run on the RTL, so no X check has passed. In a
+  scratch copy of the writer with ``take`` declared first, the four-state
+  run showed no unknown output, but that copy is not the RTL.
+- The timestamp was never run past 2^32 cycles, so ``TIME_HIGH`` was only
+  seen at 0. The ring model covers the first 32,768 records, so the wrap of
+  the ring at 8,388,608 records, and a ``START_INDEX`` limited by the ring,
+  were not exercised.
+- The idle flush is only bounded by 400 core cycles. Its 255-cycle figure
+  is not measured exactly.
+- ``DROPPED`` is compared with the lost events only in a capture without a
+  trigger, and not under back-pressure, where the specification does not
+  say whether a held event waits through lost slots.
+- After a mem reset only ``WRITTEN <= ISSUED`` is checked, because the
+  specification does not say what ``WRITTEN`` shows once records are lost.
+- Writes to the read-only offsets, and a core reset while a register access
+  is in flight, were not tested.
