@@ -32,15 +32,20 @@ module dfl_trace_writer #(
 
     // Buffer records in block RAM
     // A record is the capture tag, its index in the capture and its 64 bits.
+    // The block RAM output is copied once more before any logic uses it,
+    // because the RAM's clock-to-output time leaves no room for the burst mux.
     reg  [88:0]          buffer [0:BUFFER_DEPTH-1];
     reg  [BUFFER_BITS:0] head;
     reg  [BUFFER_BITS:0] tail;
+    reg  [88:0]          buffer_read;
+    reg                  buffer_read_valid;
     reg  [88:0]          buffer_out;
     reg                  buffer_out_valid;
     wire                 buffer_full = (head - tail) == BUFFER_DEPTH[BUFFER_BITS:0];
     wire                 buffer_empty = head == tail;
     wire                 take;
-    wire                 pop = !buffer_empty && (!buffer_out_valid || take);
+    wire                 advance = buffer_read_valid && (!buffer_out_valid || take);
+    wire                 pop = !buffer_empty && (!buffer_read_valid || advance);
 
     assign rec_ready = !buffer_full;
 
@@ -50,16 +55,22 @@ module dfl_trace_writer #(
 
     always @(posedge clk)
         if (pop)
-            buffer_out <= buffer[tail[BUFFER_BITS-1:0]];
+            buffer_read <= buffer[tail[BUFFER_BITS-1:0]];
+
+    always @(posedge clk)
+        if (advance)
+            buffer_out <= buffer_read;
 
     // Drop the buffered records when the core side restarts
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             head <= {(BUFFER_BITS + 1){1'b0}};
             tail <= {(BUFFER_BITS + 1){1'b0}};
+            buffer_read_valid <= 1'b0;
             buffer_out_valid <= 1'b0;
         end else if (!source_up) begin
             tail <= head;
+            buffer_read_valid <= 1'b0;
             buffer_out_valid <= 1'b0;
         end else begin
             if (rec_valid && rec_ready)
@@ -67,6 +78,10 @@ module dfl_trace_writer #(
             if (pop)
                 tail <= tail + 1'b1;
             if (pop)
+                buffer_read_valid <= 1'b1;
+            else if (advance)
+                buffer_read_valid <= 1'b0;
+            if (advance)
                 buffer_out_valid <= 1'b1;
             else if (take)
                 buffer_out_valid <= 1'b0;
