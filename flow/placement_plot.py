@@ -42,8 +42,32 @@ GLYPHS = {
 }
 
 
-def unit_of(name):
-    return name.split(".", 1)[0] if "." in name else "top"
+# Units by source file, for cells that synthesis named after a top-level net
+FILE_UNITS = [
+    (r"dfl_(lane|encoder|packer)", "u_engine"),
+    (r"dfl_(engine|sched|reasm)", "u_engine"),
+    (r"dfl_(mac|rgmii|ring|crc32|mdio)", "u_mac"),
+    (r"dfl_(sdram|spool)", "u_sdram"),
+    (r"dfl_trace", "u_trace"),
+    (r"dfl_(usb|regbus)", "u_usb"),
+    (r"dfl_(reset|clock|pll|top)", "clocks and resets"),
+]
+
+
+def unit_of(name, cell):
+    lane = re.match(r"u_engine\.g_lane\[(\d+)\]\.", name)
+    if lane:
+        return f"lane {lane.group(1)}"
+    if name.startswith("u_") and "." in name:
+        unit = name.split(".", 1)[0]
+        if re.fullmatch(r"u_(reset|ticks|pll|\w+_watchdog|\w+_reset)", unit):
+            return "clocks and resets"
+        return unit
+    source = cell.get("attributes", {}).get("src", "")
+    for pattern, unit in FILE_UNITS:
+        if re.search(pattern, source):
+            return unit
+    return "other"
 
 
 def write_png(path, width, height, pixels):
@@ -89,7 +113,7 @@ def main():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if match:
-            placed.append((int(match.group(1)), int(match.group(2)), unit_of(name), cell["type"]))
+            placed.append((int(match.group(1)), int(match.group(2)), unit_of(name, cell), cell["type"]))
     if not placed:
         print("plot: no placed cell found (NEXTPNR_BEL missing)", file=sys.stderr)
         return 1
