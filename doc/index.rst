@@ -47,3 +47,4 @@ see at its ports and registers.
    formal
    verification_units
    verification_top
+   verification_trace

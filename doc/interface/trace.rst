@@ -66,6 +66,6 @@ Registers of the trace unit, core domain, at 0x2000.
      - read
      - timestamp bits 39 to 32
 
-Any other offset answers with an error. A register write and a capture update
+Any other offset, and a write to a read-only register, answers with an error. A register write and a capture update
 of the same counter in one cycle cannot meet, because the counters are read
 only.

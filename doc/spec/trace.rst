@@ -4,13 +4,15 @@ Trace Unit
 The trace unit records events of the core domain as 64-bit records in the
 trace ring of the SDRAM, so that a capture lines up with the ASIC simulation
 of the same stimulus. The timestamp counts core cycles from the release of
-the core reset.
+the core reset and reads 0 in the first cycle after it.
 
 Capture
 -------
 
 Each event source has a holding register. A new event on a source whose
-holding register is still full is dropped and counted. Every fourth core
+holding register is still full is dropped and counted. A held event waits
+through record slots that back-pressure from the ring writer takes, and each
+such slot is counted in ``OVERFLOW``. Every fourth core
 cycle the front end takes one held event, round robin over the sources, and
 makes a record of it with the current timestamp. The record rate is therefore
 at most one per four core cycles, which is the 100 MB/s of the SDRAM budget.
