@@ -325,10 +325,10 @@ These properties are checked:
      - 1 or 2
    * - Output slots
      - 2\ :sup:`19` units
-     - 1 slot
+     - 1 slot (2 in ``spool_order``)
    * - Blocks dispatched at once
      - 4 lanes
-     - 1
+     - 1 (2 in ``spool_order``)
    * - Stream numbers
      - 2\ :sup:`16`
      - 2
@@ -361,10 +361,12 @@ or a renaming are therefore one state.
 What the spool model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* More than one block in the input ring, and lanes that finish out of order.
-  A separate run with two slots and two dispatched blocks explored all
-  13.8 million states without a safety error, but its liveness proof did
-  not finish in ten minutes, so it is not part of ``make model``.
+* More than one block in the input ring. A ring of four units did not
+  finish in five minutes (more than 46 million states).
+* Liveness with lanes that finish out of order. ``make model`` runs the
+  model a second time as ``spool_order`` with two output slots and two
+  dispatched blocks, which checks every safety property above but not the
+  liveness property, because that proof did not finish in ten minutes.
 * The crossing delays between the rx, mem125 and core domains. A pointer
   change is seen at once by its readers.
 * The 512-unit trigger of credit frames. Credit frames are sent whenever the
@@ -525,7 +527,10 @@ Runs
 
 ``make model`` generates each verifier with ``rumur --threads 2 --pack-state
 off``, compiles it with ``-O2 -mcx16`` and runs it under a five-minute
-limit. ``make model-lane`` and ``make model-spool`` run one model.
+limit. ``make model-lane`` and ``make model-spool`` run one model. A run is
+repeated only when the model, the runner or the rumur version changes. The
+figures below are from one ``make model`` on the shared machine, about 4.7
+minutes in all.
 
 .. list-table::
    :header-rows: 1
@@ -537,8 +542,12 @@ limit. ``make model-lane`` and ``make model-spool`` run one model.
    * - lane
      - 13,399,087
      - 21,000,463
-     - 130 s
+     - 142 s
    * - spool
      - 3,743,406
      - 20,399,648
-     - 49 s
+     - 39 s
+   * - spool_order (safety only)
+     - 13,801,030
+     - 77,436,394
+     - 74 s

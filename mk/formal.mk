@@ -8,11 +8,11 @@ SPOOL_OPTIONS := --deadlock-detection stuck
 
 .PHONY: model model-lane model-spool rumur-present
 
-model: rumur-present $(FORMAL_DIR)/lane.pass $(FORMAL_DIR)/spool.pass
-	@for name in lane spool; do echo "model $$name: $$(cat $(FORMAL_DIR)/$$name.pass)"; done
+model: rumur-present $(FORMAL_DIR)/lane.pass $(FORMAL_DIR)/spool.pass $(FORMAL_DIR)/spool_order.pass
+	@for name in lane spool spool_order; do echo "model $$name: $$(cat $(FORMAL_DIR)/$$name.pass)"; done
 
 model-lane: rumur-present $(FORMAL_DIR)/lane.pass
-model-spool: rumur-present $(FORMAL_DIR)/spool.pass
+model-spool: rumur-present $(FORMAL_DIR)/spool.pass $(FORMAL_DIR)/spool_order.pass
 
 rumur-present:
 	@command -v rumur >/dev/null || { echo "model: FAIL, rumur is not installed (apt-get install rumur)"; exit 1; }
@@ -25,3 +25,11 @@ $(FORMAL_DIR)/lane.pass: $(BUILD)/stamps/formal-lane.sha
 
 $(FORMAL_DIR)/spool.pass: $(BUILD)/stamps/formal-spool.sha
 	$(FORMAL_CHECK) formal/spool.m $(FORMAL_DIR) $(SPOOL_OPTIONS)
+
+# Two output slots and two lanes that finish out of order. The liveness proof
+# of this size does not finish in five minutes, so it checks safety only.
+SPOOL_ORDER_SET := OUT_RING=2 DISPATCH=2
+$(eval $(call stamp,formal-spool-order,formal/spool.m $(FORMAL_CHECK),$(RUMUR_VERSION) $(SPOOL_OPTIONS) $(SPOOL_ORDER_SET)))
+
+$(FORMAL_DIR)/spool_order.pass: $(BUILD)/stamps/formal-spool-order.sha
+	MODEL_NAME=spool_order MODEL_SET="$(SPOOL_ORDER_SET)" $(FORMAL_CHECK) formal/spool.m $(FORMAL_DIR) $(SPOOL_OPTIONS)
