@@ -497,8 +497,11 @@ Counterexample tests
 
 ``formal/cases.py`` writes these files and checks them with ``--check``. The
 lane testbench runs every file in ``tests/cases/formal`` as one block. The
-spool files are event lists for the top-level testbench, one event a line
-(actor, action and fields), with ``expect`` lines for the outcome.
+three lane files passed on the ASIC and FPGA views with seeds 1 to 3 and the
+testbench's input gaps and token stalls. The spool files are event lists for
+the top-level testbench, one event a line (actor, action and fields), with
+``expect`` lines for the outcome. The top-level testbench does not replay
+them yet.
 
 .. list-table::
    :header-rows: 1
