@@ -27,6 +27,7 @@ module dfl_regbus_host #(
     output reg  [4:0]   request_toggle,
 
     input  wire [1:0]   bridge_gpio,
+    input  wire         phy_interrupt_n,
     input  wire [15:0]  bridge_partial_words,
 
     // Targets 1 to 5: engine, trace, SDRAM, MAC transmit, MAC receive
@@ -61,12 +62,13 @@ module dfl_regbus_host #(
     wire       rx_loss;
     wire       pll_loss;
     wire [1:0] gpio;
+    wire       phy_interrupt;
 
-    dfl_cdc_sync #(.WIDTH(14), .RESET_VALUE(14'h3FF0)) u_status_sync (
+    dfl_cdc_sync #(.WIDTH(15), .RESET_VALUE(15'h7FE1)) u_status_sync (
         .clk   (clk),
         .rst_n (rst_n),
-        .d     ({domain_in_reset, domain_stopped, pll_locked, rx_clock_stable, bridge_gpio}),
-        .q     ({in_reset, stopped, locked, rx_stable, gpio})
+        .d     ({domain_in_reset, domain_stopped, pll_locked, rx_clock_stable, bridge_gpio, phy_interrupt_n}),
+        .q     ({in_reset, stopped, locked, rx_stable, gpio, phy_interrupt})
     );
 
     reg rx_loss_last;
@@ -100,17 +102,6 @@ module dfl_regbus_host #(
     wire local_access = target == 4'd0;
     wire mapped = target >= 4'd1 && target <= 4'd5;
     wire [2:0] index = target[2:0] - 3'd1;
-
-    reg [2:0] domain_of_target;
-
-    always @(*) begin
-        case (target)
-            4'd1, 4'd2: domain_of_target = 3'd0;
-            4'd3:       domain_of_target = 3'd1;
-            4'd4:       domain_of_target = 3'd2;
-            default:    domain_of_target = 3'd3;
-        endcase
-    end
 
     // Crossings to the targets
     wire [4:0]   src_up;
@@ -161,6 +152,20 @@ module dfl_regbus_host #(
     wire [4:0] crossing_down = {1'b0, !src_up[4], !src_up[3], !src_up[2], !(src_up[1] && src_up[0])};
     wire [4:0] held = in_reset | crossing_down;
 
+    // Keep the state of each target's domain in a register, one cycle late,
+    // so that the decision on a request is a short path
+    reg  [4:0] target_stopped;
+    reg  [4:0] target_down;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            target_stopped <= 5'h1F;
+            target_down    <= 5'h1F;
+        end else begin
+            target_stopped <= {stopped[3], stopped[2], stopped[1], stopped[0], stopped[0]};
+            target_down    <= {held[3], held[2], held[1], held[0], held[0]} | ~src_up;
+        end
+
     // Local registers
     reg  [31:0] scratch;
     reg  [15:0] timeouts;
@@ -181,7 +186,7 @@ module dfl_regbus_host #(
             12'h01C: local_rdata = {16'd0, rx_losses};
             12'h020: local_rdata = {16'd0, pll_losses};
             12'h024: local_rdata = {16'd0, timeouts};
-            12'h028: local_rdata = {14'd0, gpio, bridge_partial_words};
+            12'h028: local_rdata = {13'd0, phy_interrupt, gpio, bridge_partial_words};
             default: begin
                 local_rdata = 32'd0;
                 local_hit = 1'b0;
@@ -246,10 +251,10 @@ module dfl_regbus_host #(
                 end else if (!mapped) begin
                     rsp_valid  <= 1'b1;
                     rsp_status <= STATUS_NOT_DECODED;
-                end else if (stopped[domain_of_target]) begin
+                end else if (target_stopped[index]) begin
                     rsp_valid  <= 1'b1;
                     rsp_status <= STATUS_CLOCK_STOPPED;
-                end else if (held[domain_of_target] || !src_up[index]) begin
+                end else if (target_down[index] || !src_up[index]) begin
                     rsp_valid  <= 1'b1;
                     rsp_status <= STATUS_IN_RESET;
                 end else begin

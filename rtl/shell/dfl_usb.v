@@ -18,6 +18,7 @@ module dfl_usb #(
     output wire         usb_rd_n,
     output wire         usb_oe_n,
     input  wire [1:0]   usb_gpio,
+    input  wire         phy_int_n,
 
     input  wire [4:0]   domain_in_reset,
     input  wire [4:0]   domain_stopped,
@@ -159,6 +160,7 @@ module dfl_usb #(
         .pll_loss_toggle      (pll_loss_toggle),
         .request_toggle       (request_toggle),
         .bridge_gpio          (usb_gpio),
+        .phy_interrupt_n      (phy_int_n),
         .bridge_partial_words (partial_words),
         .target_clk           (target_clk),
         .target_rst_n         (target_rst_n),

@@ -211,6 +211,7 @@ module dfl_top #(
         .usb_rd_n          (usb_rd_n),
         .usb_oe_n          (usb_oe_n),
         .usb_gpio          (usb_gpio),
+        .phy_int_n         (phy_int_n),
         .domain_in_reset   (in_reset),
         .domain_stopped    (stopped),
         .pll_locked        (pll_locked),
