@@ -271,11 +271,13 @@ constant data, and TXD and TX_CTL change on ``mem125``, so data is centred
 on TXC with the PHY's transmit delay off. At 100 and 10 Mb/s a divider in the
 ``txc`` domain makes TXC (period 5 or 50 cycles, 50 % duty) and toggles a
 strobe once per period. The strobe reaches ``mem125`` through a two-flop
-synchronizer, and the next nibble goes out five to six cycles after the
-toggle. The toggle sits at divider count 3 (or 32), which places the nibble
-change near the middle of TXC low, at least 4 ns from either edge at 100
-Mb/s with the synchronizer's one-cycle uncertainty included. A byte takes
-two nibble periods, low nibble first.
+synchronizer. Because both clocks come from one PLL at a fixed 90 degrees,
+the toggle always arrives 6 ns before the sampling edge, and the next
+nibble reaches the pins 4.75 cycles after the toggle. TXC rises two cycles
+after divider count 0. The toggle sits at count 0 (or 34 at 10 Mb/s), which
+puts every nibble change in the middle of TXC low, 1.25 cycles (10 ns) from
+either edge at 100 Mb/s. TX_CTL is therefore equal on both edges of a
+nibble. A byte takes two nibble periods, low nibble first.
 
 MDIO, PHY reset and interrupt
 -----------------------------
@@ -440,6 +442,9 @@ the millisecond, so the timeout fires after 80 µs.
    * - ``registers``
      - register reads and writes, undecoded addresses, the MAC filter and an
        MDIO read
+
+At 100 and 10 Mb/s the PHY model also samples TXD and TX_CTL at the falling
+edge of TXC and reports a nibble that changed between the two edges.
 
 The tests do not cover 10 Mb/s, the frame buffer overrun (code 10), the
 slot error flag, MDIO polling against a PHY that answers, or trace events.

@@ -268,7 +268,8 @@ module dfl_mac_rx #(
     reg         descriptor_busy;
     reg  [2:0]  payload_take;
     reg  [23:0] payload_data;
-    wire        payload_byte = payload_take[2] && accept && payload_index < frame_payload;
+    reg         payload_more;
+    wire        payload_byte = payload_take[2] && accept && payload_more;
     wire        last_payload_byte = payload_index + 1'b1 == frame_payload;
     wire        padding_busy = accept && payload_index == frame_payload && !beat_full
                                && beats_written != beats_needed;
@@ -359,6 +360,7 @@ module dfl_mac_rx #(
             frame_block       <= 32'd0;
             payload_index     <= 11'd0;
             payload_take      <= 3'd0;
+            payload_more      <= 1'b0;
             payload_data      <= 24'd0;
             beat_data         <= 64'd0;
             beat_mask         <= 8'd0;
@@ -432,6 +434,7 @@ module dfl_mac_rx #(
                 frame_block     <= h_block;
                 frame_length    <= h_length[16:0];
                 payload_index    <= 11'd0;
+                payload_more     <= 1'b1;
                 beat_mask        <= 8'd0;
                 beats_written    <= 8'd0;
                 beats_needed     <= {data_bursts, 3'b000};
@@ -473,6 +476,8 @@ module dfl_mac_rx #(
                 beat_data[8 * payload_index[2:0] +: 8] <= payload_data[23:16];
                 beat_mask[payload_index[2:0]] <= 1'b1;
                 payload_index <= payload_index + 1'b1;
+                if (last_payload_byte)
+                    payload_more <= 1'b0;
                 if (payload_index[2:0] == 3'd7 || last_payload_byte)
                     beat_full <= 1'b1;
             end

@@ -68,6 +68,7 @@ module dfl_mac_tx (
     reg         status_pending;
     reg         credit_pending;
     reg  [31:0] credit_sent;
+    reg         credit_due;
     reg  [7:0]  aborts_seen;
     reg         link_seen;
     reg         data_ready;
@@ -148,6 +149,7 @@ module dfl_mac_tx (
             status_pending  <= 1'b0;
             credit_pending  <= 1'b0;
             credit_sent     <= 32'd0;
+            credit_due      <= 1'b0;
             aborts_seen     <= 8'd0;
             link_seen       <= 1'b0;
             release_valid   <= 1'b0;
@@ -198,7 +200,8 @@ module dfl_mac_tx (
                 status_pending <= 1'b1;
 
             // Send credit on growth and at least once a millisecond
-            if (report_valid && (credit_growth >= 32'd512 || tick_ms))
+            credit_due <= report_valid && credit_growth >= 32'd512;
+            if (credit_due || (report_valid && tick_ms))
                 credit_pending <= 1'b1;
 
             // Start a frame
@@ -217,6 +220,7 @@ module dfl_mac_tx (
                                    report_stream, 32'd0, report_block, 32'd0, report_credit, 16'd0, 16'd0};
                 credit_sent    <= report_credit;
                 credit_pending <= 1'b0;
+                credit_due     <= 1'b0;
                 if (start_status)
                     status_pending <= 1'b0;
                 sent_status    <= start_status;

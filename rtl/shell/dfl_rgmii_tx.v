@@ -29,7 +29,7 @@ module dfl_rgmii_tx (
     reg  [5:0] txc_count;
     reg        txc_toggle;
     wire [5:0] txc_period = txc_speed == SPEED_100 ? 6'd5 : 6'd50;
-    wire [5:0] txc_strobe_at = txc_speed == SPEED_100 ? 6'd3 : 6'd32;
+    wire [5:0] txc_strobe_at = txc_speed == SPEED_100 ? 6'd0 : 6'd34;
     wire [6:0] txc_half = {txc_count, 1'b0};
 
     initial begin
@@ -41,10 +41,11 @@ module dfl_rgmii_tx (
 
     dfl_cdc_sync #(.WIDTH(2)) u_txc_speed (.clk(clk_txc), .rst_n(1'b1), .d(speed), .q(txc_speed));
 
-    // Make TXC at 25 or 2.5 MHz from the shifted clock. The data side
-    // changes its nibble five to six cycles after each toggle, which puts
-    // the change near the middle of the TXC low phase, so the one-cycle
-    // uncertainty of the synchronizer stays clear of both edges.
+    // Make TXC at 25 or 2.5 MHz from the shifted clock. TXC rises two
+    // cycles after count 0, and a nibble reaches the pins 4.75 cycles after
+    // the toggle, so toggles at count 0 (or 34) put each change in the
+    // middle of TXC low, 10 ns from either edge at 100 Mb/s. The toggle
+    // meets the synchronizer at a fixed phase, 6 ns before its edge.
     always @(posedge clk_txc) begin
         if (txc_speed == SPEED_1000) begin
             txc_count <= 6'd0;
@@ -63,17 +64,24 @@ module dfl_rgmii_tx (
     wire strobe_sync;
     reg  strobe_last;
 
+    // Register the mode and the strobe so that byte_ready leaves a flop
+    reg  byte_mode;
+    reg  nibble_strobe;
+
     dfl_cdc_sync #(.STAGES(2)) u_strobe (.clk(clk), .rst_n(rst_n), .d(txc_toggle), .q(strobe_sync));
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            strobe_last <= 1'b0;
-        else
-            strobe_last <= strobe_sync;
+        if (!rst_n) begin
+            strobe_last   <= 1'b0;
+            byte_mode     <= 1'b1;
+            nibble_strobe <= 1'b0;
+        end else begin
+            strobe_last   <= strobe_sync;
+            byte_mode     <= speed == SPEED_1000;
+            nibble_strobe <= strobe_sync != strobe_last;
+        end
     end
 
-    wire byte_mode = speed == SPEED_1000;
-    wire nibble_strobe = strobe_sync != strobe_last;
 
     // Send a byte per cycle at 1000 Mb/s and a nibble per strobe below
     reg       second_nibble;

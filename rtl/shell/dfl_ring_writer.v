@@ -95,7 +95,7 @@ module dfl_ring_writer #(
     reg         loaded_block_last;
     reg  [4:0]  bursts_left;
     reg  [18:0] burst_unit;
-    wire        last_burst = bursts_left == 5'd1;
+    reg         last_burst;
     wire        need_marker = last_burst && loaded_block_last;
     wire        record_load = !loaded && record_pending;
 
@@ -168,6 +168,7 @@ module dfl_ring_writer #(
             loaded_block      <= 32'd0;
             loaded_block_last <= 1'b0;
             bursts_left       <= 5'd0;
+            last_burst        <= 1'b0;
             burst_unit        <= 19'd0;
             idle         <= 1'b0;
         end else begin
@@ -191,6 +192,7 @@ module dfl_ring_writer #(
                 loaded_block      <= record_block;
                 loaded_block_last <= record_block_last;
                 bursts_left       <= record_bursts;
+                last_burst        <= record_bursts == 5'd1;
                 burst_unit        <= record_end[18:0] - {14'd0, record_bursts};
                 record_tail       <= record_tail + 1'b1;
             end
@@ -199,6 +201,7 @@ module dfl_ring_writer #(
                 stage_unit  <= burst_unit;
                 issued      <= issued + 1'b1;
                 bursts_left <= bursts_left - 1'b1;
+                last_burst  <= bursts_left == 5'd2;
                 burst_unit  <= burst_unit + 1'b1;
                 if (last_burst)
                     loaded <= 1'b0;

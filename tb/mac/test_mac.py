@@ -231,6 +231,7 @@ async def speed_100(dut):
     check_records(bench, data)
     link = await bench.read("rx", RX_BASE + 0x00)
     assert link & 0x7 == 0b011, f"link register 0x{link:02X}"
+    assert not bench.phy.bad_frames, f"transmit timing: {bench.phy.bad_frames[0][0]}"
 
 
 @cocotb.test()

@@ -211,6 +211,10 @@ class PhyModel:
                         self.bad_frames.append(("TX_ER", bytes(frame)))
                     continue
             elif enable:
+                # Below 1000 Mb/s a nibble must hold through the falling edge
+                await FallingEdge(self.txc)
+                if int(self.txd.value) != rise or not int(self.tx_ctl.value):
+                    self.bad_frames.append(("nibble changed before the falling edge", bytes(frame)))
                 in_frame = True
                 if low is None:
                     low = rise
