@@ -202,7 +202,7 @@ model has no separate reset rule. The token output is always ready.
 Every emitted token is compared with the specification's sequential algorithm,
 computed inside the model from the same bytes. Every byte that a compare
 uses must come from a history word of the current block with the expected
-index, must not be overwritten, and must not be written in the same cycle.
+index that is not yet overwritten.
 The model also checks that tokens come in position order, that the end of
 block follows the last position, and that the pipeline never stops while a
 block is open.

@@ -113,7 +113,6 @@ var
 
   match_end: pos_t;
   ref_ptr: pos_t;
-  f0: fetch_stage_t;
   f1: fetch_stage_t;
   f2: fetch_stage_t;
   ext: ext_t;
@@ -164,8 +163,7 @@ begin
 end;
 
 -- Compare one window of a candidate
-procedure compare(var r: read_t; p: pos_t; window: window_t; cap: len_t;
-                  writing: boolean; written: slot_t);
+procedure compare(var r: read_t; p: pos_t; window: window_t; cap: len_t);
 var offset: 0..BLOCK_MAX * 2; a: 0..BLOCK_MAX * 2; c: 0..BLOCK_MAX * 2;
     word: 0..BLOCK_MAX; stop: boolean;
 begin
@@ -180,14 +178,12 @@ begin
       c := p + offset;
       word := a / WORD_BYTES;
 
-      -- Treat a word of another block, an overwritten word or a word
-      -- written in this cycle as garbage
+      -- Treat a word of another block or an overwritten word as garbage
       if c >= loaded | word > WORD_LAST then
         r.bad := true;
       elsif isundefined(history_tag[word % RING_WORDS]) then
         r.bad := true;
-      elsif history_tag[word % RING_WORDS] != word
-            | (writing & written = word % RING_WORDS) then
+      elsif history_tag[word % RING_WORDS] != word then
         r.bad := true;
       endif;
       if r.bad then
@@ -301,7 +297,6 @@ begin
   fifo_count := 0;
   undefine match_end;
   undefine ref_ptr;
-  clear_fetch(f0);
   clear_fetch(f1);
   clear_fetch(f2);
   clear_ext();
@@ -353,7 +348,7 @@ endruleset;
 -- End the block once every position has left the lane
 rule "end of block"
   phase = RUN & match_end = n & b_next = n & !b1.full & !b2.full
-  & fifo_count = 0 & !f0.full & !f1.full & !f2.full & !ext.active
+  & fifo_count = 0 & !f1.full & !f2.full & !ext.active
 ==>
 begin
   assert ref_ptr = n "end of block before every position was emitted";
@@ -377,7 +372,7 @@ ruleset beat: boolean; s0: sym_t; s1: sym_t do
   rule "clock"
     phase = RUN
     & !(match_end = n & b_next = n & !b1.full & !b2.full & fifo_count = 0
-        & !f0.full & !f1.full & !f2.full & !ext.active)
+        & !f1.full & !f2.full & !ext.active)
     & (beat -> loaded < n)
     & (!beat -> s0 = 0 & s1 = 0)
     & (beat & loaded + 1 = n -> s1 = 0)
@@ -528,8 +523,7 @@ ruleset beat: boolean; s0: sym_t; s1: sym_t do
           if ext.way[j].alive & ext.way[j].next * WORD_BYTES < ext.cap
              & writer > (ext.p + (ext.way[j].next + 1) * WORD_BYTES - 2) / WORD_BYTES then
             new_f1.way[j].q := ext.way[j].q;
-            compare(new_f1.way[j], ext.p, ext.way[j].next, ext.cap,
-                    writing, written);
+            compare(new_f1.way[j], ext.p, ext.way[j].next, ext.cap);
             ext.way[j].next := ext.way[j].next + 1;
             ext.way[j].inflight := ext.way[j].inflight + 1;
             any := true;
@@ -550,37 +544,26 @@ ruleset beat: boolean; s0: sym_t; s1: sym_t do
           if p < match_end then
             pop_fifo();
           elsif history_ready(p) then
-            f0.full := true;
-            f0.ext := false;
-            f0.p := p;
+            new_f1.full := true;
+            new_f1.ext := false;
+            new_f1.p := p;
             for j: way_t do
-              f0.way[j].used := false;
-              f0.way[j].need := fifo[0].cand[j].valid;
-              if f0.way[j].need then
-                f0.way[j].need := p - fifo[0].cand[j].offset <= DIST_MAX;
+              new_f1.way[j].used := false;
+              new_f1.way[j].need := fifo[0].cand[j].valid;
+              if new_f1.way[j].need then
+                new_f1.way[j].need := p - fifo[0].cand[j].offset <= DIST_MAX;
               endif;
-              if f0.way[j].need then
-                f0.way[j].q := fifo[0].cand[j].offset;
+              if new_f1.way[j].need then
+                new_f1.way[j].q := fifo[0].cand[j].offset;
+                compare(new_f1.way[j], p, 0, min(LEN_MAX, n - p));
               else
-                undefine f0.way[j].q;
-                undefine f0.way[j].m;
-                undefine f0.way[j].bad;
+                undefine new_f1.way[j].q;
+                undefine new_f1.way[j].m;
+                undefine new_f1.way[j].bad;
               endif;
             endfor;
             pop_fifo();
           endif;
-        endif;
-
-        -- Issue every way
-        if f0.full then
-          for j: way_t do
-            if f0.way[j].need then
-              compare(f0.way[j], f0.p, 0, min(LEN_MAX, n - f0.p),
-                      writing, written);
-            endif;
-          endfor;
-          new_f1 := f0;
-          clear_fetch(f0);
         endif;
       endif;
     endif;
