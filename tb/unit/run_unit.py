@@ -328,7 +328,7 @@ def plan_runs(plan, views, work_root, kind="lane", seed=1):
                 for view in views for case in rate_cases]
 
     if plan == "faults":
-        cases = [case for case, _group in manifest]
+        cases = [case for case, _group in manifest] + formal_cases()
         runs = [(f"asic_{kind}", kind, case, seed, STRESS, False) for seed in (1, 2, 3) for case in cases]
         runs += [(f"asic_{kind}", kind, case, 1, {}, False) for case in cases]
         multi_block = [case for case in cases if len(case.load()) >= 3 * case.block and case.block >= 64]
