@@ -464,7 +464,9 @@ the model found no case where such a frame was accepted.
 Planted faults
 --------------
 
-Each fault was planted in a copy of a model and never committed.
+Each fault was planted in a copy of a model and never committed. The state
+count at the error varies from run to run, because two threads search the
+states in no fixed order.
 
 .. list-table::
    :header-rows: 1
@@ -474,13 +476,13 @@ Each fault was planted in a copy of a model and never committed.
      - Result
    * - lane
      - Older bypass register never matches
-     - undefined ``data.epoch`` read in B2, 1,519 states
+     - undefined ``data.epoch`` read in B2, 8,301 states
    * - lane
      - No epoch sweep
      - undefined epoch RAM read in B0, 593 states
    * - lane
      - Writer lead one word longer
-     - compare used a byte that is not valid, 185,046 states
+     - compare used a byte that is not valid, 339,720 states
    * - lane
      - Read data defined during a colliding write
      - passes, because the bypass always replaces that data (run on the
