@@ -493,6 +493,9 @@ states in no fixed order.
    * - spool
      - Host abort request removed
      - liveness fails, 130,520 states
+   * - spool
+     - Reassembly releases a slot before its write is acknowledged
+     - transmit reads an unwritten slot, 275 states
 
 Counterexample tests
 --------------------
