@@ -7,10 +7,9 @@ TOP_TB_MODELS := tb/top/harness.v tb/models/sdram_model.v tb/models/ecp5_sim.v t
 TOP_TB_SOURCES := $(TOP_TB_RTL) $(TOP_TB_MODELS) tb/top/run.py
 TOP_TB_JOBS ?= 2
 
-# Simulation values of top-level parameters, also synthesized into the netlist,
-# and of the partial-block timer, which the netlist keeps at its default
+# Simulation values of top-level parameters, also synthesized into the netlist
 TOP_TB_PARAMETERS := LOSS_CYCLES=250 STABLE_CYCLES=500
-TOP_TB_BUILD := $(TOP_TB_RUN) build $(foreach p,$(TOP_TB_PARAMETERS) PARTIAL_TIMEOUT_MS=2,--parameter $(p))
+TOP_TB_BUILD := $(TOP_TB_RUN) build $(foreach p,$(TOP_TB_PARAMETERS),--parameter $(p))
 
 .PHONY: top-tb-build top-tb-short top-tb-full top-coverage netlist-smoke four-state
 

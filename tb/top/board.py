@@ -332,7 +332,8 @@ class Board:
         """Shortest time after which the partial-block timer may fire"""
         milliseconds = int(PARAMETERS.get("PARTIAL_TIMEOUT_MS", 101))
         if milliseconds > 5:
-            raise CheckFailure(f"partial-block timer of {milliseconds} ms is too long to simulate")
+            raise CheckFailure(f"partial-block timer of {milliseconds} ms is too long to simulate, "
+                               "and dfl_top has no parameter to shorten it")
         return (milliseconds - 1) * 1000
 
     async def hold_dispatch(self, held):
@@ -368,6 +369,13 @@ class Board:
         """Wait for the host to finish, with a register dump if it does not"""
         try:
             await self.host.wait_done(limit_us)
+        except CheckFailure:
+            await self.dump_registers()
+            raise
+
+    async def wait_checked(self, count, limit_us):
+        try:
+            await self.host.wait_checked(count, limit_us)
         except CheckFailure:
             await self.dump_registers()
             raise

@@ -6,7 +6,6 @@
 module harness #(
     parameter LOSS_CYCLES = 250,
     parameter STABLE_CYCLES = 25000,
-    parameter PARTIAL_TIMEOUT_MS = 101,
     parameter real SDRAM_POWER_NS = 100000.0
 ) (
     // Board
@@ -119,12 +118,6 @@ module harness #(
         .usb_wakeup_n (usb_wakeup_n),
         .usb_gpio     (usb_gpio)
     );
-
-    // Shorten the partial-block timer of the MAC, which is not a top-level
-    // parameter; its RTL default is kept for synthesis and the netlist
-`ifndef NETLIST
-    defparam u_top.u_mac.TIMEOUT_MS = PARTIAL_TIMEOUT_MS;
-`endif
 
     // Four x16 chips behind one clock pin
     sdram_model #(.T_POWER(SDRAM_POWER_NS)) u_sdram (

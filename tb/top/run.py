@@ -51,7 +51,7 @@ MODEL_FILES = ["tb/models/sdram_model.v"]
 PRIMITIVES = "tb/models/ecp5_sim.v"
 BLOCK_RAM = "tb/unit/dp16kd_model.v"
 VERILATOR_FLAGS = ["--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-                   "-O3", "--x-assign", "fast", "--x-initial", "unique", "+libext+.v", "-j", "2"]
+                   "--x-assign", "fast", "--x-initial", "unique", "+libext+.v", "-j", "2"]
 
 
 def log(message):

@@ -250,7 +250,7 @@ async def domain_reset_midtraffic(dut, domain):
     host = board.host
     host.expected_aborts = {"mem": {9}, "rx": {8}}.get(domain, set())
     host.submit_all(basic_blocks() + case_blocks("ci_mix_4k.bin"))
-    await host.wait_checked(3, limit_us=1500)
+    await board.wait_checked(3, limit_us=1500)
 
     # Reset while blocks are in every stage, then access the domain at once
     await board.reset_domain(domain)
@@ -305,7 +305,7 @@ async def core_reset_register_access(dut):
     board = await Board(dut).start()
     host = board.host
     host.submit_all(basic_blocks())
-    await host.wait_checked(2, limit_us=1500)
+    await board.wait_checked(2, limit_us=1500)
 
     # The reset register must answer while core goes down
     await board.reset_domain("core")
