@@ -119,21 +119,29 @@ Scheduler and reassembly
      - 1,973
      - 2
      - 95.8
+   * - same, counters in a bank with one shared adder
+     - 3,121
+     - 1,695
+     - 2
+     - 94.5
 
 The first scheduler run met 67 MHz with little margin. Its worst path ran
 from the region fill count through the round-robin pick to the subtraction
 of the burst size, 13.4 ns. Each lane now works out its own burst size, so the
 pick only enables the update.
 
-The last row places the scheduler, the reassembly and the engine top
+The last two rows place the scheduler, the reassembly and the engine top
 (registers, counters, events) with small stand-ins for the lanes and
-encoders, which were written for this run only and are not in the
-repository. They add a few dozen LUTs. The result, about 3,400 LUTs, is
-over the budget of 3,000 by about 13 %. Most of it is per-lane state
+encoders, which were written for these runs only and are not in the
+repository. They add a few dozen LUTs. The first of them, about 3,400 LUTs,
+was 13 % over the budget of 3,000. Eleven 32-bit counters, each with its own
+adder, and their read multiplexer took about 700 LUT equivalents of it. The
+counters now live in a 16-entry bank of distributed RAM that one adder
+visits in turn, and a copy of the bank answers the bus, which brought the
+part to about 3,100 LUTs, 3 % over. Most of the rest is per-lane state
 repeated four times and the 64-bit data paths: the lane holding words and
-their beat selection, the encoder word select and the descriptor beats of
-the slot writer, and the register read multiplexer with its 32-bit
-counters.
+their beat selection, and the encoder word select and descriptor beats of
+the slot writer.
 
 Not checked
 -----------

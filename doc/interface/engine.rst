@@ -89,9 +89,14 @@ Registers
 Offsets are from 0x1000. A read answers one cycle after the request is
 accepted, with the value before any update in the accepting cycle. A write to
 a read-only register is ignored and answers without error. Any offset not in
-the table answers with an error. Counters wrap and are cleared only by a
-core reset, so they keep counting across a restart of the data path and
-count again the blocks that it repeats.
+the table answers with an error. The target is not ready during the core
+reset and for 16 cycles after it, while the counters are cleared.
+
+The counters are 32 bits wide and wrap. They share one adder, which visits
+each counter at least once every 18 cycles, so a read can miss the counts of
+the last 18 cycles. They are cleared only by a core reset, so they keep
+counting across a restart of the data path and count again the blocks that
+it repeats.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +142,7 @@ count again the blocks that it repeats.
    * - 0x020
      - ``EVENTS_LOST``
      - read
-     - events replaced before they were sent (16 bits)
+     - events replaced before they were sent
    * - 0x100 + 0x10 n
      - ``LANE_BYTES``
      - read

@@ -106,7 +106,8 @@ was lost. Complete slots stay complete, because a slot counts as complete
 only when its writes are acknowledged. The register block and its counters
 are reset only by the core reset, and the counters count the repeated blocks
 again. The register bus answers during a restart of the data path, and its
-target is not ready while the core reset is asserted.
+target is not ready while the core reset is asserted and for the 16 cycles
+after it in which the counters are cleared.
 
 Errors
 ------
@@ -138,18 +139,18 @@ Resources
      - Out-of-context result
    * - scheduler, reassembly and engine top
      - 3,000 LUTs, 8 block RAMs
-     - about 3,400 LUTs, 2 block RAMs
+     - about 3,100 LUTs, 2 block RAMs
    * - whole engine
      - 33,000 LUTs, 120 block RAMs (4 lanes, 4 encoders and the part above)
      - 36,208 LUTs, 114 block RAMs, 77 MHz
 
-The scheduler, reassembly and engine top are about 13 % over their LUT
+The scheduler, reassembly and engine top are about 3 % over their LUT
 budget. Most of the logic is per-lane state repeated four times and the
-64-bit data paths: the lane holding words and their beat selection, the
-encoder word select and descriptor beats of the slot writer, and the
-register read multiplexer with its 32-bit counters. They use two of their
-eight block RAMs, and the four encoder buffers are counted with the
-encoders. The run record of the engine gives the figures of each run.
+64-bit data paths: the lane holding words and their beat selection, and the
+encoder word select and descriptor beats of the slot writer. The counters
+share one adder to save about 400 LUTs. The part uses two of its eight
+block RAMs, and the four encoder buffers are counted with the encoders. The
+run record of the engine gives the figures of each run.
 
 Verification
 ------------

@@ -236,34 +236,87 @@ module dfl_engine #(
         .slot_overrun      (slot_overrun)
     );
 
-    // Count blocks, bytes and busy cycles
-    reg [31:0] blocks_dispatched;
-    reg [31:0] blocks_done;
-    reg [15:0] events_lost;
-    reg [31:0] lane_bytes [0:3];
-    reg [31:0] lane_busy_cycles [0:3];
+    // Count blocks, bytes and busy cycles in a bank
+    // One shared adder visits one of 16 entries per cycle and adds what has
+    // collected for it since its last visit, so a counter read can lag by up
+    // to 18 cycles. The byte count of a dispatch takes the adder in the next
+    // cycle instead. A copy of the bank answers the register bus.
+    localparam BANK_BUSY     = 4'd4;
+    localparam BANK_DISPATCH = 4'd8;
+    localparam BANK_DONE     = 4'd9;
+    localparam BANK_LOST     = 4'd10;
+
+    reg [31:0] bank      [0:15];
+    reg [31:0] bank_copy [0:15];
+    reg [3:0]  visit;
+    reg        clearing;
+    reg        bytes_pending;
+    reg [1:0]  bytes_lane;
+    reg [16:0] bytes_length;
+    reg [4:0]  busy_due [0:3];
+    reg [4:0]  dispatch_due;
+    reg [4:0]  done_due;
+    reg [6:0]  lost_due;
+    reg [1:0]  lost_now;
+    reg [6:0]  visit_due;
     reg        control_hold;
 
     assign hold = control_hold;
 
+    always @(*) begin
+        case (visit)
+            4'd4, 4'd5, 4'd6, 4'd7: visit_due = {2'd0, busy_due[visit[1:0]]};
+            BANK_DISPATCH: visit_due = {2'd0, dispatch_due};
+            BANK_DONE:     visit_due = {2'd0, done_due};
+            BANK_LOST:     visit_due = lost_due;
+            default:       visit_due = 7'd0;
+        endcase
+    end
+
+    wire        add_bytes = bytes_pending && !clearing;
+    wire [3:0]  bank_entry = add_bytes ? {2'd0, bytes_lane} : visit;
+    wire [31:0] bank_sum   = clearing ? 32'd0 :
+                             bank[bank_entry] + (add_bytes ? {15'd0, bytes_length} : {25'd0, visit_due});
+
+    always @(posedge clk) begin
+        bank[bank_entry]      <= bank_sum;
+        bank_copy[bank_entry] <= bank_sum;
+    end
+
+    // Collect counts until the entry is visited
+    wire visited = !add_bytes && !clearing;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            blocks_dispatched <= 32'd0;
-            blocks_done       <= 32'd0;
-            for (count_index = 0; count_index < 4; count_index = count_index + 1) begin
-                lane_bytes[count_index]       <= 32'd0;
-                lane_busy_cycles[count_index] <= 32'd0;
-            end
-        end else begin
-            if (dispatch) begin
-                blocks_dispatched         <= blocks_dispatched + 32'd1;
-                lane_bytes[dispatch_lane] <= lane_bytes[dispatch_lane] + {15'd0, dispatch_length};
-            end
-            if (released)
-                blocks_done <= blocks_done + 32'd1;
+            visit         <= 4'd0;
+            clearing      <= 1'b1;
+            bytes_pending <= 1'b0;
+            dispatch_due  <= 5'd0;
+            done_due      <= 5'd0;
+            lost_due      <= 7'd0;
             for (count_index = 0; count_index < 4; count_index = count_index + 1)
-                if (lane_busy[count_index] && run_n)
-                    lane_busy_cycles[count_index] <= lane_busy_cycles[count_index] + 32'd1;
+                busy_due[count_index] <= 5'd0;
+        end else begin
+            if (!add_bytes)
+                visit <= visit + 4'd1;
+            if (visit == 4'd15)
+                clearing <= 1'b0;
+
+            // Keep the byte count of a dispatch for the next cycle
+            if (add_bytes)
+                bytes_pending <= 1'b0;
+            if (dispatch) begin
+                bytes_pending <= 1'b1;
+                bytes_lane    <= dispatch_lane;
+                bytes_length  <= dispatch_length;
+            end
+
+            for (count_index = 0; count_index < 4; count_index = count_index + 1)
+                busy_due[count_index] <= (visited && visit == BANK_BUSY + count_index[3:0] ? 5'd0 : busy_due[count_index])
+                    + {4'd0, lane_busy[count_index] && run_n};
+            dispatch_due <= (visited && visit == BANK_DISPATCH ? 5'd0 : dispatch_due) + {4'd0, dispatch};
+            done_due     <= (visited && visit == BANK_DONE ? 5'd0 : done_due) + {4'd0, released};
+            lost_due     <= (visited && visit == BANK_LOST ? 7'd0 : lost_due) + {5'd0, lost_now};
         end
     end
 
@@ -310,12 +363,20 @@ module dfl_engine #(
 
     wire [1:0] event_second = next_kind(event_turn);
     wire [1:0] event_third  = next_kind(event_second);
+    wire [2:0] event_sent;
 
     always @(*) begin
         event_any  = held_valid != 3'd0;
         event_pick = held_valid[event_turn] ? event_turn :
                      held_valid[event_second] ? event_second : event_third;
     end
+
+    // Count events that replace one still held
+    assign event_sent = event_wait == 8'd0 && event_any ? 3'd1 << event_pick : 3'd0;
+    wire [2:0] event_replaced = event_new & held_valid & ~event_sent;
+
+    always @(*)
+        lost_now = {1'b0, event_replaced[0]} + {1'b0, event_replaced[1]} + {1'b0, event_replaced[2]};
 
     assign ev_source = EVENT_SOURCE;
 
@@ -325,7 +386,6 @@ module dfl_engine #(
             event_turn  <= 2'd0;
             event_wait  <= 8'd0;
             ev_valid    <= 1'b0;
-            events_lost <= 16'd0;
         end else begin
             ev_valid <= 1'b0;
             if (event_wait != 8'd0)
@@ -353,10 +413,6 @@ module dfl_engine #(
                 held_valid[2] <= 1'b1;
                 held_data[2]  <= {stall_lane, 14'd0};
             end
-            events_lost <= events_lost
-                + {15'd0, event_new[0] && held_valid[0] && !(event_any && event_wait == 8'd0 && event_pick == 2'd0)}
-                + {15'd0, event_new[1] && held_valid[1] && !(event_any && event_wait == 8'd0 && event_pick == 2'd1)}
-                + {15'd0, event_new[2] && held_valid[2] && !(event_any && event_wait == 8'd0 && event_pick == 2'd2)};
         end
     end
 
@@ -364,33 +420,44 @@ module dfl_engine #(
     reg        rb_running;
     reg [31:0] read_value;
     reg        read_error;
+    reg        read_bank;
+    reg [3:0]  read_entry;
     wire [11:0] offset = rb_req_addr[11:0];
     wire        accept = rb_req_valid && rb_req_ready;
 
-    assign rb_req_ready = rb_running;
+    assign rb_req_ready = rb_running && !clearing;
 
     always @(*) begin
         read_error = 1'b0;
+        read_bank  = 1'b0;
+        read_entry = {2'd0, offset[5:4]};
         read_value = 32'd0;
         case (offset)
             12'h000: read_value = {19'd0, record_waiting, lane_starved, lane_busy,
                                    slot_overrun, record_error, in_port_up && out_port_up, pointers_valid};
             12'h004: read_value = {31'd0, control_hold};
-            12'h008: read_value = blocks_dispatched;
-            12'h00C: read_value = blocks_done;
             12'h010: read_value = {12'd0, in_read};
             12'h014: read_value = {12'd0, in_free};
             12'h018: read_value = {12'd0, out_reserve};
             12'h01C: read_value = {12'd0, out_done};
-            12'h020: read_value = {16'd0, events_lost};
-            12'h100: read_value = lane_bytes[0];
-            12'h104: read_value = lane_busy_cycles[0];
-            12'h110: read_value = lane_bytes[1];
-            12'h114: read_value = lane_busy_cycles[1];
-            12'h120: read_value = lane_bytes[2];
-            12'h124: read_value = lane_busy_cycles[2];
-            12'h130: read_value = lane_bytes[3];
-            12'h134: read_value = lane_busy_cycles[3];
+            12'h008: begin
+                read_bank  = 1'b1;
+                read_entry = BANK_DISPATCH;
+            end
+            12'h00C: begin
+                read_bank  = 1'b1;
+                read_entry = BANK_DONE;
+            end
+            12'h020: begin
+                read_bank  = 1'b1;
+                read_entry = BANK_LOST;
+            end
+            12'h100, 12'h110, 12'h120, 12'h130:
+                read_bank = 1'b1;
+            12'h104, 12'h114, 12'h124, 12'h134: begin
+                read_bank  = 1'b1;
+                read_entry = BANK_BUSY + {2'd0, offset[5:4]};
+            end
             default: read_error = 1'b1;
         endcase
     end
@@ -405,7 +472,7 @@ module dfl_engine #(
             rb_rsp_valid <= accept;
             if (accept) begin
                 rb_rsp_error <= read_error;
-                rb_rsp_rdata <= rb_req_write ? 32'd0 : read_value;
+                rb_rsp_rdata <= rb_req_write ? 32'd0 : read_bank ? bank_copy[read_entry] : read_value;
                 if (rb_req_write && offset == 12'h004)
                     control_hold <= rb_req_wdata[0];
             end

@@ -199,9 +199,12 @@ module tb_engine;
     // Commit one record every few cycles
     integer committed = 0;
     integer commit_wait = 0;
+    reg     commits_open = 1'b0;
 
     always @(posedge clk) begin
-        if (commit_wait > 0) begin
+        if (!commits_open) begin
+            commit_wait <= 0;
+        end else if (commit_wait > 0) begin
             commit_wait <= commit_wait - 1;
         end else if (committed < record_count) begin
             in_commit   <= record_end[committed];
@@ -416,6 +419,7 @@ module tb_engine;
         // Hold dispatch for a while if asked
         if (hold_cycles > 0) begin
             write_register(16'h1004, 32'd1);
+            commits_open = 1'b1;
             repeat (hold_cycles) @(posedge clk);
             read_register(16'h1008);
             if (register_value != 0) begin
@@ -430,6 +434,7 @@ module tb_engine;
             write_register(16'h1004, 32'd0);
             $display("tb_engine: dispatch held for %0d cycles, STATUS %h", hold_cycles, register_value);
         end
+        commits_open = 1'b1;
 
         while (!(committed == record_count && pointers_valid && out_done == out_final) && cycle < max_cycles)
             @(posedge clk);
