@@ -65,8 +65,17 @@ depend on where their logic is placed.
 State
 -----
 
-The engine is not yet in the top level, so no region constraint is applied in
-the flow yet. Once it is, the regions above are to be given to nextpnr as a
-pre-placement script, with the lane instances matched by name, and the result
-recorded in a run record. The placement picture that ``make pnr`` writes shows
-where each top-level unit landed.
+``constraints/floorplan.py`` gives the lane regions above to nextpnr as a
+pre-placement script. ``make pnr`` passes it only when ``PNR_FLOORPLAN`` in
+``mk/flow.mk`` names it, and it is empty now, because the regions as drawn are
+too small. In the first try, each lane with its encoder came to 10,900 to
+11,200 placed cells, global placement ended with 17.5 % of the logic cells
+overlapping, and legalisation did not finish in 20 minutes. The estimate of
+7,500 LUTs per lane and encoder above is the plan's. The synthesized lanes
+need about a quarter more room than the regions leave once the RAM and
+multiplier rows are taken out.
+
+Without a floorplan, the static placer splits some lanes over two parts of the
+die and puts the MAC in the middle, away from the PHY pins. The next drawing
+must therefore give each lane a wider band and keep a box for the MAC on the
+right edge, beside bank 3. The run records show where each unit landed.
