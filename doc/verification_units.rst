@@ -75,6 +75,12 @@ Checks
    * - Epoch sweep
      - ``blk_ready`` stays low for at least 512 cycles after each reset
        release, the shortest sweep of 1,024 epoch entries with two ports.
+   * - Epoch wrap
+     - No more blocks than there are epochs (``2^EPOCH_BITS - 1``) pass
+       between two sweeps. A wait of at least 256 cycles from an
+       end-of-block token to the next block handshake counts as a sweep. The
+       threshold is half the sweep, because the sweep may start before the
+       last token has left the lane.
    * - Progress
      - A run fails if no transfer happens for 100,000 cycles.
    * - Known outputs
@@ -336,9 +342,9 @@ Nothing in these tests checks timing, synthesis or the netlist. The FPGA view
 is only as good as the DP16KD model, and the effect of a low ``WEA`` in the
 36-bit shape is a guess that the model turns into X. No counterexample file
 existed in ``tests/cases/formal`` at the last run, so none was run. The epoch
-test can only show a missing wrap sweep through a token that differs from the
-model, which stale buckets need not produce, and no planted fault removed the
-sweep. The ready check skips the first edge after power-up. Random initial
+check sees a wrap sweep only as a long wait for ``blk_ready``, so it cannot
+tell a sweep that misses some entries from a full one. Stale buckets show only
+if they change a token. The ready check skips the first edge after power-up. Random initial
 contents come from Verilator only, and Icarus starts from X instead. The reset
 runs restart the oldest incomplete block, as the scheduler does, but do not
 check what the lane does with a block that is never offered again.

@@ -7,6 +7,8 @@ module tb_unit;
     localparam MAX_BLOCKS = 1 << 18;
     localparam STREAM_MAX = 73730;
     localparam SWEEP_CYCLES = 512;
+    localparam EPOCH_LAST = (1 << EPOCH_BITS) - 1;
+    localparam SWEEP_WAIT = 256;
 
     reg clk = 1'b0;
     always #10 clk = ~clk;
@@ -122,6 +124,7 @@ module tb_unit;
     integer mid_armed_for = -1;
     integer mid_at = -1;
     integer done_at = -1;
+    integer since_sweep = 0;
 
     // Token checker state
     integer token_block = 0;
@@ -521,6 +524,7 @@ module tb_unit;
                 rst_n <= 1'b1;
                 in_valid <= 1'b0;
                 release_cycle = cycle + 1;
+                since_sweep = 0;
                 last_progress = cycle + 1;
                 $display("tb: core reset %0d released at cycle %0d", resets, release_cycle);
                 sweep_seen = 1'b0;
@@ -547,6 +551,17 @@ module tb_unit;
                 if (token_block != feed_block)
                     fail($sformatf("the lane took block %0d before the end-of-block token of block %0d", feed_block,
                                    token_block));
+                // Count blocks since the last epoch sweep, seen as a long wait for blk_ready
+                if (since_sweep > 0 && cycle - eob_cycle >= SWEEP_WAIT) begin
+                    $display("tb: block %0d waited %0d cycles after the previous end-of-block token", feed_block,
+                             cycle - eob_cycle);
+                    since_sweep = 0;
+                end
+                since_sweep = since_sweep + 1;
+                if (since_sweep > EPOCH_LAST)
+                    fail($sformatf("block %0d makes %0d blocks since the last epoch sweep, with only %0d epochs",
+                                   feed_block, since_sweep, EPOCH_LAST));
+
                 token_active = 1'b1;
                 handshake_cycle = cycle;
                 handshakes = handshakes + 1;
