@@ -66,8 +66,14 @@ module dfl_ring_reader #(
 
     assign beats_present = write_pointer - tail;
 
-    always @(posedge clk)
-        beat_data <= buffer[tail[8:0] + beat_address];
+    reg  [63:0] buffer_out;
+
+    // Read with a second register, which the block RAM's output register
+    // can take; the framer asks for each beat a beat ahead
+    always @(posedge clk) begin
+        buffer_out <= buffer[tail[8:0] + beat_address];
+        beat_data  <= buffer_out;
+    end
 
     // Tag every read burst as descriptor or data
     reg         tags [0:31];
