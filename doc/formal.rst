@@ -170,7 +170,8 @@ given here.
    * - Port conflict
      - The write takes the whole F0 slot.
    * - Distance limit
-     - Applied before F0, so a candidate beyond ``DIST_MAX`` never reads.
+     - Applied when F0 takes the entry, so a candidate beyond ``DIST_MAX``
+       never reads.
    * - Current bytes
      - From the lookahead buffer, never from the history banks. The writer
        lead also covers them, because a word is written only after its bytes
@@ -202,8 +203,7 @@ model has no separate reset rule. The token output is always ready.
 Every emitted token is compared with the specification's sequential algorithm,
 computed inside the model from the same bytes. Every byte that a compare
 uses must come from a history word of the current block with the expected
-index that is not yet overwritten.
-The model also checks that tokens come in position order, that the end of
+index that is not yet overwritten. The model also checks that tokens come in position order, that the end of
 block follows the last position, and that the pipeline never stops while a
 block is open.
 

@@ -411,28 +411,26 @@ var f: frame_t;
 begin
   f := to_host.slot[0];
   drop_head(to_host);
-  if !f.bad then
-    switch f.kind
-    case CREDIT, STATUS:
-      -- Restart from the block after the last committed one
-      if f.stream != host_stream then
-        host_stream := f.stream;
-        host_spent := 0;
-        host_seq := 0;
-        host_block := (f.block + 1) % BLOCKS;
-        host_index := 0;
-        undefine host_frames;
-      endif;
-      host_credit := f.credit;
-    case OUTPUT:
-      if f.block = EXPECTED then
-        host_parity := 1 - host_parity;
-        shift_blocks();
-      endif;
-    else
-      error "host received a frame type that it never expects";
-    endswitch;
-  endif;
+  switch f.kind
+  case CREDIT, STATUS:
+    -- Restart from the block after the last committed one
+    if f.stream != host_stream then
+      host_stream := f.stream;
+      host_spent := 0;
+      host_seq := 0;
+      host_block := (f.block + 1) % BLOCKS;
+      host_index := 0;
+      undefine host_frames;
+    endif;
+    host_credit := f.credit;
+  case OUTPUT:
+    if f.block = EXPECTED then
+      host_parity := 1 - host_parity;
+      shift_blocks();
+    endif;
+  else
+    error "host received a frame type that it never expects";
+  endswitch;
 end;
 
 -- Wires
