@@ -134,6 +134,7 @@ def one(args):
         "DFLC": os.environ.get("DFLC", str(ROOT / "build" / "model" / "dflc")),
         "TOP_TB_CACHE": str(Path(args.build).resolve().parent / "model"),
         "TOP_TB_NETLIST": "1" if args.netlist else "0",
+        "TOP_TB_REPLAY": args.replay or "",
         "TOP_TB_PARAMETERS": parameters_file.read_text().replace("\n", " ") if parameters_file.exists() else "",
     }
     try:
@@ -166,7 +167,7 @@ def first_errors(log_file, limit=6):
 
 
 def replay_files():
-    return sorted((ROOT / "tests" / "cases" / "formal").glob("*.txt"))
+    return sorted((ROOT / "tests" / "cases" / "formal").rglob("*.txt"))
 
 
 def run(args):
@@ -182,10 +183,15 @@ def run(args):
 
     passed, failed, not_run = [], [], []
     queue = list(names)
-    if "formal_replay" in queue and not replay_files():
-        queue.remove("formal_replay")
-        not_run.append("formal_replay")
-        log("run: formal_replay not run, tests/cases/formal has no counterexample files")
+
+    # One simulation per counterexample file
+    if "formal_replay" in queue:
+        index = queue.index("formal_replay")
+        files = [f"formal_replay:{path.relative_to(ROOT)}" for path in replay_files()]
+        queue[index:index + 1] = files
+        if not files:
+            not_run.append("formal_replay")
+            log("run: formal_replay not run, tests/cases/formal has no event files")
 
     running = {}
     total = len(queue)
@@ -194,9 +200,12 @@ def run(args):
     while queue or running:
         while queue and len(running) < args.jobs:
             name = queue.pop(0)
-            out = results_dir / name
+            test, _, replay = name.partition(":")
+            out = results_dir / (test + ("_" + Path(replay).stem if replay else ""))
             command = [sys.executable, str(Path(__file__).resolve()), "one", "--build", str(build_dir),
-                       "--test", name, "--out", str(out), "--seed", str(args.seed)]
+                       "--test", test, "--out", str(out), "--seed", str(args.seed)]
+            if replay:
+                command += ["--replay", str(ROOT / replay)]
             if args.netlist:
                 command.append("--netlist")
             process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -329,6 +338,7 @@ def main():
     command.add_argument("--out", required=True)
     command.add_argument("--seed", type=int, default=1)
     command.add_argument("--netlist", action="store_true")
+    command.add_argument("--replay", help="counterexample file for formal_replay")
     command.set_defaults(handler=one)
 
     command = sub.add_parser("coverage")

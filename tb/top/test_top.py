@@ -1,5 +1,8 @@
 # Top-level tests
 
+import os
+from pathlib import Path
+
 import cocotb
 from cocotb.triggers import Timer
 from cocotb.utils import get_sim_time
@@ -7,6 +10,7 @@ from cocotb.utils import get_sim_time
 from board import DOMAINS, STATUS_IN_RESET, Board, RESET_STATUS
 from host import CheckFailure, fr
 from model import case_blocks, compress
+from replay import Replay
 
 LIMIT_MS = 10
 
@@ -446,4 +450,16 @@ async def drifting_clocks(dut):
     sweep_task = cocotb.start_soon(sweep())
     await board.wait_done(limit_us=8000)
     sweep_task.cancel()
+    await board.finish()
+
+
+# Counterexamples of the spool model, one file per simulation
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def formal_replay(dut):
+    name = os.environ.get("TOP_TB_REPLAY")
+    if not name:
+        raise CheckFailure("no counterexample file given in TOP_TB_REPLAY")
+    board = await Board(dut).start()
+    board.host.expected_aborts = set(range(256))
+    await Replay(board, Path(name)).run()
     await board.finish()
