@@ -1,0 +1,392 @@
+External Interface Timing
+=========================
+
+Every register that meets a pin sits in its I/O cell, so the timing of each
+external interface is set by the I/O cell, the clock network and the parts on
+the board, and never by placement. nextpnr does not time paths through pads,
+so none of these budgets appears in its report. ``flow/io_timing.py`` works
+them out from the routed design instead, and ``make io-timing`` fails when a
+margin is negative or a figure cannot be found.
+
+All times are in ns. A figure given as two values is its minimum and maximum.
+Each figure has one of three sources:
+
+- device model: the speed-8 timing database of Project Trellis, which nextpnr
+  uses for the LFE5U-85F,
+- routed: the delay that nextpnr gives for a routed net of the design,
+- assumed: a figure that neither gives, marked with where it comes from. It
+  must be replaced when the board parts are fixed or the board is measured.
+
+Clock insertion
+---------------
+
+A clock that enters on a pin reaches an I/O register through the pad buffer,
+the routed net to its DCC and the primary clock network. nextpnr has no delay
+for the primary network in its ECP5 model, and the Trellis database lists
+none, so the routed report gives 0 for that last stage. The primary network
+delay is therefore an assumed figure, 0.5 to 1.5 ns. Its middle comes from the
+``SCLK_CENTERED`` mode of DELAYG, which the vendor sizes to match the primary
+clock insertion from a clock pin and which nextpnr writes as 39 taps (about
+1.0 ns). Setting the clock path equal to the data path with that delay gives
+about 0.9 ns for the primary network. The spread of 0.5 ns each way covers
+process, voltage, temperature and the doubt in that inference.
+
+Where both ends of a budget are clocked from the PLL, both clocks cross the
+same kind of primary network, and only the skew between two primary nets
+counts. The PLL uses internal feedback from CLKOP, so no budget depends on the
+phase of the PLL outputs against the oscillator.
+
+.. list-table:: Common figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - pad buffer in, LVCMOS25 and LVCMOS33
+     - 0.826 to 0.876, 0.921 to 0.970
+     - device model
+   * - pad buffer out, LVCMOS25 and LVCMOS33
+     - 1.736 to 1.766, 1.819 to 2.193
+     - device model
+   * - IDDRX1F setup and hold
+     - 0.305 and 0.197
+     - device model
+   * - input flip-flop (IREG) setup and hold
+     - 0.317 and 0.258
+     - device model
+   * - ODDRX1F clock to out
+     - 0.739 to 0.743
+     - device model
+   * - output flip-flop (OREG) clock to out
+     - 1.018
+     - device model
+   * - clock pin to its DCC
+     - 0.25
+     - routed
+   * - PLL output to its DCC
+     - 0.15
+     - routed
+   * - DCC to an I/O register
+     - 0 (not modelled)
+     - routed
+   * - pad to I/O register, and DELAYG output to register
+     - 0.05 and 0.10
+     - routed
+   * - output register to pad
+     - 0.10
+     - routed
+   * - primary clock network, DCC to I/O register
+     - 0.5 to 1.5
+     - assumed, see above
+   * - skew between two primary nets of one PLL
+     - 0.3
+     - assumed, typical of a primary network of this size
+   * - DELAYG step
+     - 0.020 to 0.030 (25 ps nominal)
+     - assumed, the nominal step usually given for ECP5 input delays with
+       20 % spread
+   * - board trace, each way
+     - 0.5
+     - assumed, as in the SDRAM read-capture budget
+   * - skew within a length-matched group (RGMII, bridge, MDIO)
+     - 0.1
+     - assumed, board not laid out
+   * - SDRAM clock against address, command and data
+     - 0.4
+     - assumed, the clock has two loads and the address four
+
+RGMII receive
+-------------
+
+The PHY runs in RGMII-ID mode, so RXD and RX_CTL arrive centred on each RXC
+edge at 125 MHz, double data rate. Each pin passes a DELAYG in
+``SCLK_CENTERED`` mode (39 taps) ahead of an IDDRX1F on ``rgmii_rxc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - unit interval
+     - 4.0
+     - 125 MHz, both edges
+   * - data valid before and after each RXC edge at the PHY pins
+     - 1.2 and 1.2
+     - assumed, RGMII 2.0 figures for a PHY with internal delay
+   * - DELAYG taps
+     - 39
+     - routed (``SCLK_CENTERED``)
+   * - RXC pin to IDDRX1F
+     - 0.826 + 0.25 + 0.5 = 1.576 to 0.876 + 0.25 + 1.5 = 2.626
+     - device model, routed, assumed
+   * - data pin to IDDRX1F
+     - 0.826 + 0.05 + 39 × 0.020 + 0.10 = 1.756 to
+       0.876 + 0.05 + 39 × 0.030 + 0.10 = 2.196
+     - device model, routed, assumed
+
+Counted from the RXC edge at the FPGA pin, the latest data reaches the
+IDDRX1F at -1.2 + 0.1 + 2.196 and must be there 0.305 before the earliest
+clock, so the setup margin is 1.576 - 0.305 - 1.096 = 0.175. The earliest
+change reaches it at 1.2 - 0.1 + 1.756 and must come 0.197 after the latest
+clock, so the hold margin is 2.856 - 2.626 - 0.197 = 0.033.
+
+Each tap moves up to 0.030 from setup to hold, or 0.020 the other way. With
+the DELAYG in ``USER_DEFINED`` mode at 41 taps, both margins would be about
+0.07 to 0.12. The margins are small because the assumed 1.0 ns spread of the
+primary network takes most of the 2.4 ns window that the PHY leaves. The
+interface passes for any primary network delay from 0.33 to 1.53 ns.
+
+RGMII transmit
+--------------
+
+TXD and TX_CTL leave ODDRX1F cells on ``clk_mem125``, and TXC leaves an
+ODDRX1F on ``clk_txc``, which the PLL places one VCO period (2.0 ns, 90
+degrees) later. The PHY transmit delay is off, so the PHY expects data centred
+on TXC at its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - PHY setup and hold at TXC
+     - 1.0 and 1.0
+     - assumed, RGMII 2.0 receiver figures
+   * - TXC shift (CLKOS2 CPHASE 4 against CLKOP CPHASE 3)
+     - 2.0
+     - routed PLL parameters
+   * - PLL to TXD and TX_CTL pins
+     - 0.15 + 0.739 + 0.10 + 1.736 = 2.725 to 2.759
+     - routed, device model
+   * - PLL to TXC pin
+     - 2.0 + 2.725 = 4.725 to 4.759
+     - routed, device model
+
+The skew counted is 0.3 between the primary nets and 0.1 on the board. The
+setup margin is 4.725 - 2.759 - 0.4 - 1.0 = 0.566, and the hold margin, with
+the next change one unit interval later, is 2.725 + 4.0 - 4.759 - 0.4 - 1.0 =
+0.566. At 10 and 100 Mb/s the speed bridge of the MAC keeps every change at
+least 4 ns from a TXC edge, and those modes are not recomputed here.
+
+SDRAM
+-----
+
+Commands, addresses, masks and write data leave output flip-flops on
+``clk_mem125``. The SDRAM clock leaves an ODDRX1F on ``clk_sdram``, which the
+PLL shifts behind ``clk_mem125``. Read data is captured in input flip-flops on
+the fourth ``clk_mem125`` edge after the edge that launched the READ. The
+memory figures are those of the SDRAM specification (-7 grade at CAS latency
+3): tIS 1.5, tIH 0.8, tAC 5.4 and tOH 2.7, all assumed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - clock shift S
+     - CLKOS against CLKOP, 2 ns per CPHASE step and 0.25 ns per FPHASE step
+     - routed PLL parameters
+   * - PLL to command and data pins
+     - 0.15 + 1.018 + 0.10 + 1.819 = 3.087 to 3.461
+     - routed, device model
+   * - PLL to SDRAM clock pins
+     - S + 0.15 + 0.739 + 0.10 + 1.819 = S + 2.808 to S + 3.186
+     - routed, device model
+   * - DQ pin to input flip-flop
+     - 0.921 + 0.05 = 0.971 to 1.020
+     - device model, routed
+   * - skew at the SDRAM pins
+     - 0.3 + 0.4 = 0.7
+     - assumed
+
+At the SDRAM, the setup margin of a command is S + 2.808 - 3.461 - 0.7 - 1.5
+= S - 2.853 and its hold margin 3.087 + 8 - (S + 3.186) - 0.7 - 0.8 =
+6.401 - S.
+
+Read data of CAS latency 3 is valid at the FPGA input flip-flop from 16 + S +
+3.186 + 0.3 + 0.5 + 5.4 + 0.5 + 1.020 = S + 26.906 to 24 + S + 2.808 - 0.3 +
+0.5 + 2.7 + 0.5 + 0.971 = S + 31.179. The capture edge is 32 + 0.15 = 32.15,
+so the setup margin is 32.15 - 0.317 - (S + 26.906) = 4.927 - S and the hold
+margin S + 31.179 - 32.15 - 0.258 = S - 1.229.
+
+.. list-table:: SDRAM margins against the clock shift
+   :header-rows: 1
+
+   * - S
+     - PLL setting
+     - Command setup
+     - Command hold
+     - Read setup
+     - Read hold
+   * - 3.75
+     - CPHASE 4, FPHASE 7
+     - 0.897
+     - 2.651
+     - 1.177
+     - 2.521
+   * - 4.0
+     - CPHASE 5, FPHASE 0
+     - 1.147
+     - 2.401
+     - 0.927
+     - 2.771
+   * - 5.0
+     - CPHASE 5, FPHASE 4
+     - 2.147
+     - 1.401
+     - -0.073
+     - 3.771
+
+The smallest margin is largest at S = 4.0, and a shift of 5.0 misses read
+setup. The SDRAM specification chose 5.0 with a clock-to-pad delay of 1.0 to
+2.5, no delay from the DQ pin to the input flip-flop and no skew between the
+primary nets. The device model gives 2.66 to 3.04 from the ODDRX1F clock to
+the pin and 0.97 to 1.02 from the DQ pin to the input flip-flop, and with the
+0.3 of skew the read setup margin at 5.0 falls from 1.5 to -0.07.
+``SDRAM_CPHASE`` 5 with ``SDRAM_FPHASE`` 0 is the setting that these figures
+ask for.
+
+USB FIFO bridge
+---------------
+
+The bridge chip drives CLK at 100 MHz, and the FPGA captures DATA, BE, TXE_N
+and RXF_N in input flip-flops behind DELAYG (80 taps, ``USER_DEFINED``). It
+drives DATA, BE, WR_N, RD_N and OE_N from output flip-flops on the same clock.
+The bridge figures are assumed, typical of a 245-mode FIFO bridge of the FT601
+class, until the board part is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - clock period
+     - 10.0
+     - 100 MHz
+   * - bridge clock to DATA, BE, TXE_N and RXF_N
+     - 1.0 to 7.0
+     - assumed, FT601 class
+   * - bridge input setup and hold
+     - 1.0 and 0.0
+     - assumed, FT601 class
+   * - CLK pin to input or output flip-flop
+     - 0.921 + 0.25 + 0.5 = 1.671 to 0.970 + 0.25 + 1.5 = 2.720
+     - device model, routed, assumed
+   * - data pin to input flip-flop, 80 taps
+     - 0.921 + 0.05 + 80 × 0.020 + 0.10 = 2.671 to
+       0.970 + 0.05 + 80 × 0.030 + 0.10 = 3.520
+     - device model, routed, assumed
+   * - output flip-flop to pin
+     - 1.018 + 0.10 + 1.819 = 2.937 to 3.311
+     - device model, routed
+
+For the inputs the clock and data traces cancel apart from 0.1 of skew. The
+setup margin is 10 + 1.671 - 0.317 - (7.0 + 3.520) - 0.1 = 0.734, and the
+hold margin 1.0 + 2.671 - (2.720 + 0.258) - 0.1 = 0.593. Without the DELAYG
+the hold margin would be -1.0, as the design review found.
+
+For the outputs both traces add. An output reaches the bridge 2 × 0.5 + 1.671
++ 2.937 = 5.608 to 1.0 + 2.720 + 3.311 = 7.031 after the CLK edge at the
+bridge, so the setup margin is 10 - 1.0 - 7.031 = 1.969 and the hold margin
+5.608. The input budget passes for any primary network delay up to 2.09, and
+the output budget for any up to 3.47.
+
+MDIO
+----
+
+MDC is ``clk_mem125`` divided by 64 (512 ns). MDC and MDIO come from fabric
+flip-flops, and MDIO changes on the same ``clk_mem125`` edge as the falling
+edge of MDC. The FPGA samples MDIO in a fabric flip-flop one ``clk_mem125``
+cycle before MDC rises. IEEE 802.3 clause 22 asks for 10 ns of setup and
+hold at the PHY and lets the PHY drive MDIO up to 300 ns after MDC rises. A
+slice flip-flop is counted as 0.2 to 0.6 for its clock to out and 0.6 for
+its setup and hold (assumed, above the slice figures of the device model).
+
+The routed nets give 2.383 from the MDC flip-flop to its pad and 2.027 from
+the MDIO flip-flop, so MDC reaches its pin 4.319 to 4.749 and MDIO 3.963 to
+4.393 after their clock edge. With 0.1 of board skew the two pins are at most
+0.886 apart, and the setup and hold margins at the PHY are 256 - 0.886 - 10 =
+245.1 each. For a read, the sample comes 63 cycles (504) after the MDC rise
+that released the bit, and the routed net from the MDIO pad to the sampling
+flip-flop is 2.524. The setup margin is 504 - (4.749 + 1.0 + 300 + 0.876 +
+2.524) - 0.6 = 194.3, and the hold margin 8 + 4.319 + 1.0 + 0.826 + 2.524 -
+0.6 = 16.1, because the next bit can change no earlier than the MDC rise one
+cycle after the sample.
+
+Results
+-------
+
+The margins above come from the first routed run of the whole design, whose
+PLL still had the 4.0 ns SDRAM shift. The interface timing run records give
+the figures of each later run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup margin
+     - Hold margin
+     - Depends most on
+   * - RGMII receive
+     - 0.175
+     - 0.033
+     - primary network delay (assumed)
+   * - RGMII transmit
+     - 0.566
+     - 0.566
+     - PHY setup and hold (assumed)
+   * - SDRAM command and write data
+     - 1.147
+     - 2.401
+     - clock shift
+   * - SDRAM read capture
+     - 0.927
+     - 2.771
+     - clock shift and output buffer delay
+   * - FIFO bridge input
+     - 0.734
+     - 0.593
+     - bridge clock to out (assumed), DELAYG taps
+   * - FIFO bridge output
+     - 1.969
+     - 5.608
+     - primary network delay (assumed)
+   * - MDIO
+     - 194.3
+     - 16.1
+     - nothing close
+
+Checks
+------
+
+``make io-timing`` runs ``flow/test_io_timing.py`` and then
+``flow/io_timing.py`` on ``build/flow/pnr/routed.json``. The script loads the
+routed design into nextpnr, reads the delay of every net at an I/O cell, the
+DELAYG setting of each I/O cell and the PLL phases, adds the device model from
+the installed Trellis database, and recomputes every budget of this document.
+It fails when a margin is negative, and also when a net, a DELAYG setting, a
+PLL parameter, an I/O standard or a clock frequency cannot be found. It never
+starts place and route, so a missing routed design fails too. It is a release
+step and does not run in CI.
+
+The unit test builds a small routed design of its own, checks the RGMII
+receive and SDRAM read margins against the hand calculation above, and plants
+faults that each must fail: a 5.0 ns SDRAM shift, the bridge without DELAYG,
+80 taps on RGMII receive, and a missing DELAYG net, clock feed, PLL phase,
+MDIO sampler, I/O standard or LPF clock.
+
+Not covered
+-----------
+
+- The primary network delay and the DELAYG step are assumed. Measure them on
+  the board (for example by sweeping the DELAYG taps of one bridge input
+  against a known pattern) before trusting the RGMII receive margins.
+- Bus turnaround on the bridge and on SDRAM DQ is not budgeted here. The SDRAM
+  specification covers the READ to WRITE spacing.
+- The MDIO output enable passes a LUT, and its release during the turnaround
+  bits is not budgeted.
+- Signal integrity, crosstalk and simultaneous switching are not counted.
