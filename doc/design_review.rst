@@ -167,3 +167,31 @@ Second review
      - Credit counts restart at every new stream from the free space of the
        ring, and frames of an old stream are dropped without an abort.
      - spool model ``spool.m``; top-level test ``abort_credit_restart``
+
+Protocol model
+--------------
+
+The spool model of the Protocol Models document checked the framing, credit
+and spool rules of the specification and found one fault in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - After a link recovery the host sent both frames of the next block,
+       which used all its credit, and both were lost on the wire. No partial
+       block existed to time out and no later frame showed a gap, so both
+       sides waited for ever.
+     - serious
+     - Bit 1 of the acknowledge frame's code asks for an abort, which works
+       even when the stream is not open. The host asks when its last sent
+       block has not been committed for 200 ms.
+     - spool model ``spool.m`` (liveness), its counterexample
+       ``lost_block_credit``; top-level replay of the spool cases (not yet
+       built)

@@ -360,7 +360,8 @@ big-endian.
      - acknowledge
      - host to prototype
      - block is the first block that the host has not received in full; code
-       bit 0 asks the prototype to resend from that block
+       bit 0 asks the prototype to resend from that block, and code bit 1
+       asks it to abort the input stream
 
 An input frame carries bytes ``offset`` to ``offset + payload length - 1`` of
 its block. Every input frame except the last of a block carries exactly 1,472
@@ -394,12 +395,28 @@ Aborts
 
 Any of these aborts the open stream: an input frame with a bad FCS, a
 truncated frame, a sequence gap, a frame without credit, a block number or
-offset out of order, a partial block that gets no frame for 100 ms, link loss
-and loss of the receive clock. A stream is open from its first input frame.
+offset out of order, a partial block that gets no frame for 100 ms, an abort
+request from the host, link loss and loss of the receive clock. A stream is
+open from its first input frame. A bad FCS aborts whatever the frame's type
+field says, and a sequence gap, an abort request and the loss of link or
+clock abort even when the stream is not open. The checks of an input frame
+run in this order: the stream number (a frame of another stream is dropped),
+then sequence, block, offset and credit (each aborts), then the writes, and
+last the FCS.
+
 At an abort the partial block is dropped, its credit returns, the stream
 number increases, and a status frame reports the code and the last committed
-block. Blocks that were committed before the abort are compressed and sent as
+block. Every input write that is not yet acknowledged is dropped with it, and
+its acknowledge never moves ``in_commit``, so a block whose last frame had
+arrived but whose writes were still in flight is dropped and must be sent
+again. Blocks that were committed before the abort are compressed and sent as
 usual.
+
+The host must ask for an abort when the last committed block in the credit
+frames has not reached the last block that it sent for 200 ms and it has no
+further frame to send. Without that request, a stream whose last frames are
+lost on the wire after they used up the credit would wait for ever, because
+no partial block exists to time out and no later frame shows a gap.
 
 Output delivery
 ~~~~~~~~~~~~~~~
@@ -407,7 +424,9 @@ Output delivery
 Output frames are sent in block order. The transmit side keeps every slot
 until the host acknowledges it. While the link is down it sends nothing, and
 when the link returns it resends from the oldest unacknowledged block. The
-host can also ask for a resend with the acknowledge frame's resend bit.
+host can also ask for a resend with the acknowledge frame's resend bit. An
+acknowledge frees slots only up to the slots already sent, and one that names
+a block beyond them is ignored.
 
 Spool
 -----
