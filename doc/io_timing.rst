@@ -131,6 +131,9 @@ clock, so the setup margin is 1.576 - 0.305 - 1.096 = 0.175. The earliest
 change reaches it at 1.2 - 0.1 + 1.756 and must come 0.197 after the latest
 clock, so the hold margin is 2.856 - 2.626 - 0.197 = 0.033.
 
+The device model gives setup and hold of the IDDRX1F for the rising edge
+only, and the falling edge is taken to be the same.
+
 Each tap moves up to 0.030 from setup to hold, or 0.020 the other way. With
 the DELAYG in ``USER_DEFINED`` mode at 41 taps, both margins would be about
 0.07 to 0.12. The margins are small because the assumed 1.0 ns spread of the

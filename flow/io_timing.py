@@ -240,6 +240,10 @@ class Budget:
     def note(self, name, value):
         self.terms.append((name, value))
 
+    def note_routes(self, routes):
+        self.note("routed clock nets to output registers", widest([fixed(route["clock"]) for route in routes]))
+        self.note("routed output register to pad nets", widest([fixed(route["pad"]) for route in routes]))
+
 
 def input_path(design, port, register, with_delay):
     pad = design.pad(port)
@@ -268,7 +272,8 @@ def output_path(design, port, model, clock_net=None):
     if clock_net and clock["net"] != clock_net:
         raise MissingFigure(f"{port} is clocked by {clock['net']}, not {clock_net}")
     tco = design.device["iologic"][model]["clock_to_out"]
-    return iologic, clock, span_add(fixed(clock["route"]), tco, fixed(into_pad), pio["out"])
+    routed = {"clock": clock["route"], "pad": into_pad}
+    return iologic, clock, span_add(fixed(clock["route"]), tco, fixed(into_pad), pio["out"]), routed
 
 
 def clock_insertion(design, clock_port, iologic):
@@ -330,18 +335,20 @@ def rgmii_transmit(design, clocks):
     budget = Budget("RGMII transmit", "rgmii_txd[3:0], rgmii_tx_ctl against rgmii_txc")
     unit_interval = 1000.0 / clocks["clk_mem125"] / 2
     shift = design.pll_shift("CLKOS2", clocks["clk_mem125"])
-    _, _, txc_path = output_path(design, "rgmii_txc", "ODDRX1F", "$glbnet$clk_txc")
+    _, _, txc_path, txc_routes = output_path(design, "rgmii_txc", "ODDRX1F", "$glbnet$clk_txc")
     txc = span_add(fixed(shift), txc_path)
     skew = assumed("net_skew")[1] + assumed("board_skew")[1]
-    setup, hold, paths = [], [], []
+    setup, hold, paths, routes = [], [], [], [txc_routes]
     for port in [f"rgmii_txd[{bit}]" for bit in range(4)] + ["rgmii_tx_ctl"]:
-        _, _, data = output_path(design, port, "ODDRX1F", "$glbnet$clk_mem125")
+        _, _, data, routed = output_path(design, port, "ODDRX1F", "$glbnet$clk_mem125")
+        routes.append(routed)
         setup.append(txc[0] - data[1] - skew - assumed("rgmii_phy_setup")[0])
         hold.append(data[0] + unit_interval - txc[1] - skew - assumed("rgmii_phy_hold")[0])
         paths.append(data)
     budget.note("TXC shift from the PLL", fixed(shift))
     budget.note("PLL to TXD and TX_CTL pads", widest(paths))
     budget.note("PLL to TXC pad", txc_path)
+    budget.note_routes(routes)
     budget.setup, budget.hold = min(setup), min(hold)
     return budget
 
@@ -366,15 +373,17 @@ def sdram_command(design, clocks):
     period = 1000.0 / clocks["clk_mem125"]
     shift, forwarded = sdram_forwarded_clock(design, clocks)
     skew = assumed("net_skew")[1] + assumed("sdram_board_skew")[1]
-    setup, hold, paths = [], [], []
+    setup, hold, paths, routes = [], [], [], []
     for port in sdram_ports():
-        _, _, data = output_path(design, port, "OREG", "$glbnet$clk_mem125")
+        _, _, data, routed = output_path(design, port, "OREG", "$glbnet$clk_mem125")
+        routes.append(routed)
         setup.append(forwarded[0] - data[1] - skew - assumed("sdram_tis")[0])
         hold.append(data[0] + period - forwarded[1] - skew - assumed("sdram_tih")[0])
         paths.append(data)
     budget.note("clock shift from the PLL", fixed(shift))
     budget.note("PLL to sdram_clk pads, shift included", forwarded)
     budget.note("PLL to output pads", widest(paths))
+    budget.note_routes(routes)
     budget.setup, budget.hold = min(setup), min(hold)
     return budget
 
@@ -428,9 +437,10 @@ def bridge_output(design, clocks):
     period = 1000.0 / clocks["usb_clk"]
     board = assumed("board")[0]
     insertion = span_add(design.io_type(design.pad("usb_clk"))["in"], assumed("spine"))
-    setup, hold, arrivals = [], [], []
+    setup, hold, arrivals, routes = [], [], [], []
     for port in bridge_ports()[1]:
-        _, clock, path = output_path(design, port, "OREG")
+        _, clock, path, routed = output_path(design, port, "OREG")
+        routes.append(routed)
         if clock["source"][0] != design.pad("usb_clk"):
             raise MissingFigure(f"{port} is not clocked from usb_clk")
         arrival = span_add(fixed(2 * board), insertion, path)
@@ -439,6 +449,7 @@ def bridge_output(design, clocks):
         arrivals.append(arrival)
     budget.setup, budget.hold = min(setup), min(hold)
     budget.note("bridge CLK pin to bridge input pin", widest(arrivals))
+    budget.note_routes(routes)
     budget.note("spine delay that still passes", [0.0, assumed("spine")[1] + budget.setup])
     return budget
 
@@ -560,7 +571,7 @@ def main():
         print(f"io-timing: {verdict:4} {budget.interface:30} setup {budget.setup:7.3f} ns"
               f"  hold {budget.hold:7.3f} ns   {budget.pins}")
         for name, value in budget.terms:
-            print(f"             {name:34} {value[0]:8.3f} .. {value[1]:8.3f}")
+            print(f"             {name:40} {value[0]:8.3f} .. {value[1]:8.3f}")
     print(f"io-timing: {len(INTERFACES)} budgets, {failures} failed")
     return 1 if failures else 0
 
