@@ -311,7 +311,7 @@ module dfl_mac_rx #(
     // Close the stream a few cycles into the drain, so that a frame
     // committed in the cycle of the abort has reached the writer and the
     // writer's registered idle flag has seen it
-    wire        drain_done = state == DRAIN && drain_wait == 2'd3 && writer_idle && !flush_q;
+    reg         drain_done;
 
     always @(*) begin
         abort_request = 8'd0;
@@ -343,6 +343,7 @@ module dfl_mac_rx #(
             in_free_last      <= 20'd0;
             free_units        <= 20'd0;
             drain_wait        <= 2'd0;
+            drain_done        <= 1'b0;
             idle_ms           <= 8'd0;
             flush_q           <= 1'b0;
             judged            <= 1'b0;
@@ -410,6 +411,8 @@ module dfl_mac_rx #(
             free_units   <= 20'h80000 - (in_commit - in_free);
             drain_wait   <= state == DRAIN && drain_wait != 2'd3 ? drain_wait + 1'b1
                           : state == DRAIN ? drain_wait : 2'd0;
+            drain_done   <= state == DRAIN && drain_wait == 2'd3 && writer_idle && !flush_q && !drain_done
+                            && port_up;
             if (state != START)
                 credit_total <= credit_total + {12'd0, free_delta};
 
