@@ -68,8 +68,9 @@ force the speed, for a PHY that does not send it.
 
 A frame is taken when its destination is the device MAC (a register,
 02:00:00:00:00:01 after reset) or broadcast, and its EtherType is 0x88B5. The
-header is judged two cycles after its last byte. The payload is delayed by
-the same two cycles, so a rejected frame never writes the buffer. The checks
+header is judged over the three cycles after its last byte, and the payload
+is delayed by the same three cycles, so a rejected frame never writes the
+buffer. The checks
 of an input frame of the current stream, in order of precedence, are:
 
 #. the sequence number equals the next one expected,
@@ -135,8 +136,10 @@ than about 20 µs can overrun it (code 10). A frame enters the buffer
 provisionally and is committed only at its end. Then its record (end unit,
 bursts, block number, last-of-block flag) joins a 16-entry record queue.
 
-The writer issues one burst request per record burst and streams the beats
-from the buffer. When it issues the last burst of a block it notes the
+The writer loads the record at the head of the queue into registers, issues
+one burst request per record burst and streams the beats from the buffer.
+Requests leave through a register, at most one every second cycle, which is
+32 times the burst rate of a line-rate stream. When it issues the last burst of a block it notes the
 request count in a four-entry marker queue. ``in_commit`` and the committed
 block number advance to that block's end once that many write acknowledges
 have arrived, so the block-commit pointer only moves after the acknowledge of
@@ -223,7 +226,7 @@ Data bursts go into a 512-beat buffer (two DP16KD). A frame is queued to the
 framer when its bursts are requested, and the framer starts it only when all
 of its beats are in, so a frame never runs dry on the wire. Read bursts are
 tagged as descriptor or data in a 32-entry queue, so that descriptors and
-data may be in flight together.
+data may be in flight together. Requests leave through a register, as in the writer.
 
 Each sent slot's end unit goes into a 32-entry queue. An acknowledge that
 names block ``B`` frees every queued slot below ``B`` and advances
@@ -316,8 +319,11 @@ Sizes
      - 32 entries
      - bursts in flight on the read port
 
-The unit uses 4 of its 8 EBRs. Its LUT count is recorded with each
-out-of-context run in the run record of the MAC.
+The unit uses 4 of its 8 EBRs. Its logic takes about 5,900 LUTs, which is
+well over the 3,500 of the plan. Most of it is the header checks of the
+receive side, the two register targets with their counters, the transmit
+prefix shift register and the slot arithmetic of the reader. The run record
+of the MAC gives the split by module and the timing of each run.
 
 Decisions
 ---------

@@ -1,0 +1,217 @@
+Out-of-Context Timing of the MAC
+================================
+
+The MAC logic (``dfl_mac_core``, without the RGMII I/O cells, which need
+pads) was timed alone with ``make mac-ooc``. That runs ``flow/ooc.sh`` for
+the LFE5U-85F, speed grade 8, CABGA756, seed 1, ``--placer static``, with
+yosys 0.69 and nextpnr-ecp5 0.11.1. The targets are a third above each
+clock: 167 MHz for ``rx``, ``mem125`` and ``txc``, and 67 MHz for ``core``,
+which carries only the pointer crossings and the trace event FIFOs. The
+script judges every clock at 167 MHz, so ``make mac-ooc`` judges its report
+again with the core target.
+
+First run
+---------
+
+The first netlist met neither main clock:
+
+.. code-block:: text
+
+   fmax: clk_mem125                        83.40 MHz against 167.00 MHz MISSED
+   fmax: clk_rx                            90.88 MHz against 167.00 MHz MISSED
+   fmax: clk_txc                          254.91 MHz against 167.00 MHz met
+   util: TRELLIS_COMB    5832 / 83640
+
+Its critical paths were long combinational decisions written as one cycle:
+the whole header judgement of an input frame (sequence, order, length,
+credit and buffer room compared and prioritized in the cycle after the last
+header byte), the transmit byte choice from a block RAM output through a
+38-way multiplexer into the CRC and the pin register, and the slot size
+arithmetic of the output ring. The first attempt to time the whole
+``dfl_mac_top`` failed in packing (``DELAYG ... must be connected directly to
+top level input or output``), which is why the I/O cells now sit in
+``dfl_rgmii_pins`` outside the timed core.
+
+Fixes
+-----
+
+Each run below changed the RTL and passed all 14 tests of ``make mac-tb``
+before it was timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - mem125 (MHz)
+     - rx (MHz)
+     - LUTs
+   * - 1
+     - first netlist
+     - 83.4
+     - 90.9
+     - 5,832
+   * - 2
+     - header judged a cycle later, one output register before the pins,
+       slot arithmetic registered
+     - 93.6
+     - 88.8
+     - 5,831
+   * - 3
+     - header judged over three cycles with the payload delayed to match,
+       frame positions derived in registers
+     - 117.5
+     - 120.0
+     - 5,903
+   * - 4
+     - output data check and the writes-busy flag registered
+     - 121.0
+     - 125.2
+     - 5,833
+   * - 5
+     - end-of-frame checks and the frame-fit check registered
+     - 114.6
+     - 138.1
+     - 5,893
+   * - 6
+     - burst down-counter, header class bits registered
+     - 125.8
+     - 119.6
+     - 5,846
+   * - 7
+     - prefix, payload and FCS bytes shifted out of registers, one flag per
+       frame part
+     - 126.2
+     - 133.5
+     - 5,887
+   * - 8
+     - spool requests staged in a register
+     - 124.9
+     - 144.1
+     - 5,830
+   * - 9
+     - input records loaded into registers, frame fields taken a cycle
+       behind the queue
+     - 114.2
+     - 153.3
+     - 5,876
+   * - 10
+     - transmit link flag and marker room registered
+     - 137.3
+     - 156.8
+     - 5,919
+   * - 11
+     - slot, sent-queue and tag checks registered, record check registered
+     - 145.3
+     - 153.1
+     - 5,929
+   * - 12
+     - next transmit frame chosen a cycle ahead, marker match registered
+     - 155.7
+     - 159.9
+     - 5,955
+   * - 13
+     - last-burst flag and credit growth check registered
+     - 135.3
+     - 156.8
+     - 5,965
+   * - 14
+     - byte strobe and payload count registered, 10/100 toggle moved
+     - 157.8
+     - 172.0
+     - 5,930
+   * - 15
+     - transmit beats read through a second register
+     - 177.1
+     - 156.1
+     - 5,905
+   * - 16
+     - end of the receive drain registered
+     - 139.3
+     - 161.9
+     - 5,960
+
+Runs 13 and 15 show how much of the spread is placement. Run 13 changed
+nothing on the ``mem125`` path that got slower, and run 15 changed nothing
+on the ``rx`` path. The last paths are control decisions of five to seven
+LUTs whose routing is 70 to 85 % of the delay, for example in run 16:
+
+.. code-block:: text
+
+   path: posedge clk_mem125 -> posedge clk_mem125 7.18 ns, logic 0.72 ns
+   path: posedge clk_rx -> posedge clk_rx 6.18 ns, logic 1.08 ns
+
+Final sources on three seeds
+----------------------------
+
+The sources of run 16 (commit after "Register the end of the receive
+drain") were run on seeds 1, 2 and 3 with ``make mac-ooc MAC_SEED=N``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - mem125 (MHz)
+     - rx (MHz)
+     - txc (MHz)
+     - core (MHz)
+   * - 1
+     - 139.3
+     - 161.9
+     - 223.0
+     - 165.2
+   * - 2
+     - 152.0
+     - 168.6
+     - 216.0
+     - 202.5
+   * - 3
+     - 166.6
+     - 155.3
+     - 220.2
+     - 207.9
+
+No seed meets both 167 MHz targets. ``txc`` and ``core`` meet theirs on
+every seed. Every run used 4 DP16KD and no MULT18X18D.
+
+Size
+----
+
+The core takes 5,960 TRELLIS_COMB and 4,625 flip-flops on seed 1, against
+the plan's 3,500 LUTs. A synthesis that keeps the hierarchy gives this
+split, in LUT4 plus two per CCU2C and per DPR16X4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - LUTs
+   * - ``dfl_mac_rx`` (header checks, stream state, payload beats)
+     - 1,345
+   * - ``dfl_mac_tx`` (framer, prefix shift register)
+     - 980
+   * - ``dfl_ring_reader``
+     - 918
+   * - ``dfl_mac_rx_regs`` and ``dfl_mac_tx_regs``
+     - 844
+   * - ``dfl_ring_writer``
+     - 432
+   * - crossings, MDIO, RGMII, CRC and glue
+     - 822
+
+The registers take 844 LUTs for eight 32-bit counters and two 16-word read
+multiplexers. The pipelining of the fixes above added about 130 LUTs and
+800 flip-flops.
+
+Not met, not checked
+--------------------
+
+- ``mem125`` and ``rx`` miss 167 MHz on seed 1 and on both other seeds.
+  The best figures were 177.1 MHz (``mem125``, run 15) and 172.0 MHz
+  (``rx``, run 14), on different sources.
+- The LUT count is 70 % over the plan's figure.
+- The RGMII I/O cells (``dfl_rgmii_pins``) are not in these runs. Their
+  timing belongs to the routed top level.
+- Paths between clocks are reported by nextpnr and not judged here. Each
+  crossing was written through a ``dfl_cdc_*`` module, but the crossing
+  report of the flow has not been run on the MAC.
