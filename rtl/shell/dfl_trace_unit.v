@@ -100,7 +100,7 @@ module dfl_trace_unit #(
     dfl_trace_writer u_writer (
         .clk             (mem_clk),
         .rst_n           (mem_rst_n),
-        .source_up       (mem_source_up),
+        .source_in_up    (mem_source_up),
         .rec_valid       (mem_rec_valid),
         .rec_ready       (mem_rec_ready),
         .rec_data        (mem_rec_data),

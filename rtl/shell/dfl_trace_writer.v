@@ -8,7 +8,7 @@ module dfl_trace_writer #(
     input  wire        clk,
     input  wire        rst_n,
 
-    input  wire        source_up,
+    input  wire        source_in_up,
     input  wire        rec_valid,
     output wire        rec_ready,
     input  wire [88:0] rec_data,
@@ -47,7 +47,16 @@ module dfl_trace_writer #(
     wire                 advance = buffer_read_valid && (!buffer_out_valid || take);
     wire                 pop = !buffer_empty && (!buffer_read_valid || advance);
 
+    reg                  source_up;
+
     assign rec_ready = !buffer_full;
+
+    // Take the core side's state into a register first
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            source_up <= 1'b0;
+        else
+            source_up <= source_in_up;
 
     always @(posedge clk)
         if (rec_valid && rec_ready)
@@ -116,6 +125,14 @@ module dfl_trace_writer #(
     wire        pending_full = (pending_head - pending_tail) == 4'd8;
     wire        start = !sending && !pending_full && (|present) &&
                         ((present == 8'hFF) || flush_idle || other_burst);
+    reg         ack_seen;
+
+    // Take the acknowledge into a register first
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            ack_seen <= 1'b0;
+        else
+            ack_seen <= wr_ack && port_up;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -187,7 +204,7 @@ module dfl_trace_writer #(
             end
 
             // Report the acknowledged records
-            if (wr_ack && pending_head != pending_tail) begin
+            if (ack_seen && pending_head != pending_tail) begin
                 if (pending_live[pending_tail[2:0]])
                     {written_capture, written} <= pending_end[pending_tail[2:0]];
                 pending_tail <= pending_tail + 4'd1;
