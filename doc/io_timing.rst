@@ -324,8 +324,9 @@ Results
 -------
 
 The margins above come from the first routed run of the whole design, whose
-PLL still had the 4.0 ns SDRAM shift. The interface timing run records give
-the figures of each later run.
+PLL still had the 4.0 ns SDRAM shift. With the 5.0 ns shift of the current
+PLL setting, the SDRAM read setup margin is -0.073 and ``make io-timing``
+fails. The interface timing run records give the figures of each run.
 
 .. list-table::
    :header-rows: 1
