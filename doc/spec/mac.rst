@@ -435,8 +435,8 @@ the millisecond, so the timeout fires after 80 µs.
    * - ``receive_clock_loss``
      - a stopped RXC and an ``rx`` reset in mid-block give code 8, and the
        stream recovers
-   * - ``speed_100``
-     - nibble mode in both directions
+   * - ``speed_100``, ``speed_10``
+     - nibble mode in both directions, TXC made by the bridge
    * - ``output_resend``
      - a lost output frame and the resend request
    * - ``old_stream_dropped``
@@ -452,6 +452,12 @@ the millisecond, so the timeout fires after 80 µs.
 At 100 and 10 Mb/s the PHY model also samples TXD and TX_CTL at the falling
 edge of TXC and reports a nibble that changed between the two edges.
 
-The tests do not cover 10 Mb/s, the frame buffer overrun (code 10), the
-slot error flag, MDIO polling against a PHY that answers, or trace events.
+The tests do not cover the frame buffer overrun (code 10), the slot error
+flag, MDIO polling against a PHY that answers, a resend request that meets
+a frame in flight, or trace events. The 10 Mb/s test uses a 400 µs tick,
+because a 20 µs tick makes credit frames take the whole wire at that speed.
+Two planted faults were run with ``tb/mac/run.py --replace``: a sequence
+check that always passes fails ``sequence_gap_aborts`` (the gap is then
+reported as code 5), and a 10/100 toggle moved to count 2 fails
+``speed_100`` in the PHY model's falling-edge check.
 The input and output timing of the RGMII pins is not checked in simulation.

@@ -356,7 +356,7 @@ class Host:
 class Bench:
     """Clocks, resets, ports and register access around the MAC"""
 
-    def __init__(self, dut, speed=1000, rx_ppm=60.0, in_free=0, stall=0.2):
+    def __init__(self, dut, speed=1000, rx_ppm=60.0, in_free=0, stall=0.2, tick_ns=TICK_NS):
         self.dut = dut
         self.log = dut._log
         self.memory = Memory()
@@ -367,6 +367,7 @@ class Bench:
         self.engine = Engine(dut, self.memory, self.log, in_free=in_free)
         self.host = Host(self.phy, self.log)
         self.tick = 0
+        self.tick_ns = tick_ns
 
     async def start(self):
         dut = self.dut
@@ -407,7 +408,7 @@ class Bench:
 
     async def _ticks(self):
         while True:
-            await Timer(TICK_NS // 2, "ns")
+            await Timer(self.tick_ns // 2, "ns")
             self.tick ^= 1
             self.dut.millisecond_toggle.value = self.tick
 

@@ -235,6 +235,18 @@ async def speed_100(dut):
 
 
 @cocotb.test()
+async def speed_10(dut):
+    """10 Mb/s in both directions, with a tick slow enough for 10 Mb/s frames"""
+    bench = Bench(dut, speed=10, tick_ns=400_000)
+    await bench.start()
+    data = await run_blocks(bench, [100, 300], limit_us=6000)
+    check_records(bench, data)
+    link = await bench.read("rx", RX_BASE + 0x00)
+    assert link & 0x7 == 0b001, f"link register 0x{link:02X}"
+    assert not bench.phy.bad_frames, f"transmit timing: {bench.phy.bad_frames[0][0]}"
+
+
+@cocotb.test()
 async def output_resend(dut):
     """A lost output frame makes the host ask for a resend, and the block arrives"""
     bench = Bench(dut)
