@@ -170,7 +170,7 @@ module dfl_mac_rx #(
     assign draining = state == DRAIN;
     assign writer_flush = flush_q;
 
-    // Judge the header on the first payload byte
+    // Classify the frame
     wire        ours = (dest_device || dest_broadcast) && ether_ok;
     wire        is_input = ours && h_type == 8'h01;
     wire        is_ack = ours && h_type == 8'h05;
