@@ -57,6 +57,7 @@ def main():
         build_dir=str(out),
         testcase=args.tests.split(",") if args.tests else None,
         extra_env={"PYTHONPATH": str(ROOT / "tb" / "mac")},
+        results_xml=str(out / "results.xml"),
     )
 
     # Count the outcome from the results file
