@@ -55,6 +55,13 @@ Whole engine
      - 114
      - 75.5
      - inside a lane, as on seed 1
+   * - counters in a bank with one shared adder
+     - 1
+     - 35,913
+     - 13,948
+     - 114
+     - 75.1
+     - inside a lane
 
 No run used a multiplier. The 114 block RAMs are 26 per lane, 2 per encoder
 and 2 for the staging buffer. The first run still had one loop variable

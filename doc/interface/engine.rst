@@ -154,7 +154,7 @@ it repeats.
 
 The record error bit is set when a descriptor has the wrong magic value or a
 length outside 1 to 65,536. The scheduler then stops reading records until
-the next reset. The slot overrun bit is set when a block needs more data
+the data path is reset. The slot overrun bit is set when a block needs more data
 bursts than its slot holds, which the slot size rules out.
 
 Events

@@ -21,7 +21,8 @@ Pipeline
    * - input
      - core
      - registers the token, because the lane may drive it from distributed
-       RAM
+       RAM, with a spare register for the token of a stall cycle so that
+       ``tok_ready`` comes straight from a flip-flop
    * - symbol
      - core
      - looks up the literal, length and distance codes of one token

@@ -76,31 +76,44 @@ module dfl_encoder (
 
     // Register the token as it arrives
     // The lane may drive its token straight from distributed RAM, so the
-    // symbol lookup starts from a register.
+    // symbol lookup starts from a register. A second register catches the
+    // token of a stall cycle, so tok_ready comes from a flip-flop and the
+    // stall chain of this pipeline never reaches into the lane.
     reg        s0_valid;
-    reg [1:0]  s0_kind;
-    reg [7:0]  s0_lit;
-    reg [8:0]  s0_len;
-    reg [12:0] s0_dist;
+    reg [31:0] s0_token;
+    reg        spare_valid;
+    reg [31:0] spare_token;
 
-    wire s0_advance;
-    assign tok_ready = rst_n && (!s0_valid || s0_advance);
+    wire        s0_advance;
+    wire        token_taken = tok_valid && tok_ready;
+    wire [31:0] token_in    = {tok_kind, tok_lit, tok_len, tok_dist};
+
+    assign tok_ready = rst_n && !spare_valid;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            s0_valid <= 1'b0;
-        end else begin
-            if (s0_advance)
-                s0_valid <= 1'b0;
-            if (tok_valid && tok_ready) begin
-                s0_valid <= 1'b1;
-                s0_kind  <= tok_kind;
-                s0_lit   <= tok_lit;
-                s0_len   <= tok_len;
-                s0_dist  <= tok_dist;
+            s0_valid    <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (!s0_valid || s0_advance) begin
+            if (spare_valid) begin
+                s0_valid    <= 1'b1;
+                s0_token    <= spare_token;
+                spare_valid <= 1'b0;
+            end else begin
+                s0_valid <= token_taken;
+                if (token_taken)
+                    s0_token <= token_in;
             end
+        end else if (token_taken) begin
+            spare_valid <= 1'b1;
+            spare_token <= token_in;
         end
     end
+
+    wire [1:0]  s0_kind = s0_token[31:30];
+    wire [7:0]  s0_lit  = s0_token[29:22];
+    wire [8:0]  s0_len  = s0_token[21:13];
+    wire [12:0] s0_dist = s0_token[12:0];
 
     // Look up symbols
     wire       is_match = s0_kind == 2'd1;
