@@ -212,6 +212,19 @@ Not met, not checked
 - The LUT count is 70 % over the plan's figure.
 - The RGMII I/O cells (``dfl_rgmii_pins``) are not in these runs. Their
   timing belongs to the routed top level.
-- Paths between clocks are reported by nextpnr and not judged here. Each
-  crossing was written through a ``dfl_cdc_*`` module, but the crossing
-  report of the flow has not been run on the MAC.
+- The crossing check of the flow (``flow/cdc_report.py``) was run once by
+  hand on the seed-1 netlist of run 16, routed again with
+  ``--detailed-timing-report`` and an LPF that names the four clocks. Every
+  bit that crosses between two of the MAC's clocks is a synchronizer or
+  data held under a handshake, and the worst routed crossing is 1.64 ns:
+
+  .. code-block:: text
+
+     cdc: clk_rx       clk_mem125   held data              225      1.63      5.99
+     cdc: clk_rx       clk_mem125   synchronizer             6      1.12      5.99
+     cdc: clk_mem125   clk_txc      synchronizer             2      0.92      5.99
+     cdc: 8194 crossing bits, 4438 error(s)
+
+  All 4,438 errors start at an input port. Out of context a port has no
+  clock, so the check cannot tell them from real crossings, and the result
+  is not a pass. The check on the routed top level decides.
