@@ -62,6 +62,10 @@ PROBES = {
 ENGINE_CONTROL = 0x1004
 ENGINE_LANE_BYTES = 0x1100
 SDRAM_STATUS = 0x3000
+SDRAM_ACCESS_ADDR = 0x3040
+SDRAM_ACCESS_LOW = 0x3044
+SDRAM_ACCESS_HIGH = 0x3048
+SDRAM_ACCESS_COMMAND = 0x304C
 RX_STREAM = 0x5010
 RX_LAST_BLOCK = 0x5014
 RX_CREDIT = 0x5034
@@ -200,6 +204,7 @@ class Board:
         self.log.info("board: every domain out of reset at %.1f us", get_sim_time("us"))
         if memory:
             await self.wait_memory(limit_us=400)
+            await self.check_memory()
 
         self.host = Host(self.phy, self.log)
         if link and phy:
@@ -379,6 +384,31 @@ class Board:
         except CheckFailure:
             await self.dump_registers()
             raise
+
+    # SDRAM through the access registers
+    async def memory_access(self, byte_address, command, word=0):
+        for address, value in ((SDRAM_ACCESS_ADDR, byte_address >> 3), (SDRAM_ACCESS_LOW, word & 0xFFFF_FFFF),
+                               (SDRAM_ACCESS_HIGH, word >> 32), (SDRAM_ACCESS_COMMAND, command)):
+            if await self.write(address, value) != STATUS_OK:
+                raise CheckFailure(f"SDRAM access register 0x{address:04X} refused a write")
+        for _ in range(100):
+            if not await self.read_ok(SDRAM_ACCESS_COMMAND) & 1:
+                return await self.read_ok(SDRAM_ACCESS_HIGH) << 32 | await self.read_ok(SDRAM_ACCESS_LOW)
+        raise CheckFailure("SDRAM access still busy after 100 polls")
+
+    async def check_memory(self):
+        """Write and read back one word at the top of the trace ring"""
+        address, word = 0x7FF_FFF8, 0x0123_4567_89AB_CDEF
+        await self.write_memory(address, word)
+        value = await self.read_memory(address)
+        if value != word:
+            raise CheckFailure(f"SDRAM word 0x{address:07X} reads 0x{value:016X} after writing 0x{word:016X}")
+
+    async def read_memory(self, byte_address):
+        return await self.memory_access(byte_address, 1)
+
+    async def write_memory(self, byte_address, word):
+        await self.memory_access(byte_address, 2, word)
 
     # SDRAM model checks
     def sdram_errors(self):
