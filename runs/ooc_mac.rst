@@ -35,7 +35,7 @@ top level input or output``), which is why the I/O cells now sit in
 Fixes
 -----
 
-Each run below changed the RTL and passed all 14 tests of ``make mac-tb``
+Each run below changed the RTL and passed every test of ``make mac-tb``
 before it was timed.
 
 .. list-table::

@@ -226,12 +226,13 @@ Data bursts go into a 512-beat buffer (two DP16KD). A frame is queued to the
 framer when its bursts are requested, and the framer starts it only when all
 of its beats are in, so a frame never runs dry on the wire. Read bursts are
 tagged as descriptor or data in a 32-entry queue, so that descriptors and
-data may be in flight together. Requests leave through a register, as in the writer.
+data may be in flight together. Requests leave through a register, as in
+the writer.
 
 Each sent slot's end unit goes into a 32-entry queue. An acknowledge that
 names block ``B`` frees every queued slot below ``B`` and advances
-``out_free``. With the queue full the reader sends no new slot, so at most
-32 slots are unacknowledged. The acknowledge frame's stream field is
+``out_free``. The reader starts a new slot only while the queue has two
+free entries, so at most 31 slots are unacknowledged. The acknowledge frame's stream field is
 ignored, because block numbers are unique across streams.
 
 A restart sets the send pointer back to ``out_free`` and empties the queues.
