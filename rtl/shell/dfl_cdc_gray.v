@@ -37,11 +37,13 @@ module dfl_cdc_gray #(
     // Decode into a register
     reg [WIDTH-1:0] binary_q;
 
-    always @(*) begin
-        binary[WIDTH-1] = gray_q[WIDTH-1];
-        for (i = WIDTH - 2; i >= 0; i = i - 1)
-            binary[i] = binary[i+1] ^ gray_q[i];
-    end
+    // Decode every bit from its own reduction
+    // Each bit is the parity of the Gray bits above it. Written as a running
+    // XOR it mapped to one LUT per bit in series (15 levels at 19 bits), so
+    // each bit gets a separate tree of at most three levels.
+    always @(*)
+        for (i = 0; i < WIDTH; i = i + 1)
+            binary[i] = ^(gray_q >> i);
 
     always @(posedge dst_clk or negedge dst_rst_n) begin
         if (!dst_rst_n)

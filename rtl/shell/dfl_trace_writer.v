@@ -110,12 +110,30 @@ module dfl_trace_writer #(
     reg  [2:0]  beat;
     reg         sending;
     reg  [7:0]  idle;
-    wire        same_burst = (out_capture == burst_capture) && (out_index[22:3] == burst) &&
-                             !present[out_index[2:0]];
-    wire        other_burst = buffer_out_valid && (|present) && !same_burst;
-    wire        flush_idle = (idle == FLUSH_IDLE[7:0]) && (|present);
+    reg         idle_done;
+    reg         present_any;
+    reg         slot_open;
+    reg         slot_fresh;
+    wire        same_burst = slot_fresh && slot_open;
+    wire        other_burst = slot_fresh && buffer_out_valid && present_any && !slot_open;
+    wire        flush_idle = idle_done && present_any;
 
-    assign take = source_up && buffer_out_valid && !sending && (!(|present) || same_burst);
+    assign take = source_up && buffer_out_valid && !sending && (!present_any || same_burst);
+
+    // Check the record against the open burst in a register
+    // The 22-bit key compare and the slot lookup sat in front of the take and
+    // start decisions and every enable behind them. The registered answer is
+    // used only when the record, the burst and its slots did not change at
+    // the last edge, so a record that joins an open burst waits one cycle.
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            slot_open <= 1'b0;
+            slot_fresh <= 1'b0;
+        end else begin
+            slot_open <= ({out_capture, out_index[22:3]} == {burst_capture, burst}) &&
+                         !present[out_index[2:0]];
+            slot_fresh <= !advance && !take;
+        end
 
     // Keep the pending acknowledges in order
     reg  [24:0] pending_end [0:7];
@@ -123,7 +141,7 @@ module dfl_trace_writer #(
     reg  [3:0]  pending_head;
     reg  [3:0]  pending_tail;
     wire        pending_full = (pending_head - pending_tail) == 4'd8;
-    wire        start = !sending && !pending_full && (|present) &&
+    wire        start = !sending && !pending_full && present_any &&
                         ((present == 8'hFF) || flush_idle || other_burst);
     reg         ack_seen;
 
@@ -137,10 +155,12 @@ module dfl_trace_writer #(
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             present <= 8'd0;
+            present_any <= 1'b0;
             burst_capture <= 2'd0;
             burst <= 20'd0;
             burst_end <= 23'd0;
             idle <= 8'd0;
+            idle_done <= 1'b0;
             req_valid <= 1'b0;
             wd_valid <= 1'b0;
             beat <= 3'd0;
@@ -155,35 +175,40 @@ module dfl_trace_writer #(
             wd_valid <= 1'b0;
             sending <= 1'b0;
             present <= 8'd0;
+            present_any <= 1'b0;
             pending_tail <= pending_head;
         end else begin
             // Forget the records and acknowledges of an old core side
             if (!source_up) begin
                 pending_live <= 8'd0;
-                if (!sending)
+                if (!sending) begin
                     present <= 8'd0;
+                    present_any <= 1'b0;
+                end
             end
 
             // Collect records
             if (take) begin
-                if (!(|present)) begin
+                present_any <= 1'b1;
+                if (!present_any) begin
                     burst_capture <= out_capture;
                     burst <= out_index[22:3];
                     present <= 8'd1 << out_index[2:0];
                 end else
                     present[out_index[2:0]] <= 1'b1;
-                beats[out_index[2:0]] <= buffer_out[63:0];
                 burst_end <= out_index + 23'd1;
                 idle <= 8'd0;
-            end else if (idle != FLUSH_IDLE[7:0])
+                idle_done <= 1'b0;
+            end else if (!idle_done) begin
                 idle <= idle + 8'd1;
+                idle_done <= idle == FLUSH_IDLE[7:0] - 8'd1;
+            end
 
             // Start a write when the burst is full, idle or left behind
             if (start && source_up) begin
                 sending <= 1'b1;
                 req_valid <= 1'b1;
                 beat <= 3'd0;
-                pending_end[pending_head[2:0]] <= {burst_capture, burst_end};
                 pending_live[pending_head[2:0]] <= 1'b1;
                 pending_head <= pending_head + 4'd1;
             end
@@ -200,6 +225,7 @@ module dfl_trace_writer #(
                     wd_valid <= 1'b0;
                     sending <= 1'b0;
                     present <= 8'd0;
+                    present_any <= 1'b0;
                 end
             end
 
@@ -210,6 +236,40 @@ module dfl_trace_writer #(
                 pending_tail <= pending_tail + 4'd1;
             end
         end
+
+    // Store beats and pending ends a cycle late
+    // The take and start decisions would otherwise enable 512 beat and 200
+    // pending flip-flops directly. A beat is first read two cycles after the
+    // start at the earliest, and an acknowledge takes longer still.
+    reg  [63:0] beat_word;
+    reg  [2:0]  beat_slot;
+    reg         beat_write;
+    reg  [24:0] pending_word;
+    reg  [2:0]  pending_slot;
+    reg         pending_write;
+
+    always @(posedge clk) begin
+        beat_word <= buffer_out[63:0];
+        beat_slot <= out_index[2:0];
+        pending_word <= {burst_capture, burst_end};
+        pending_slot <= pending_head[2:0];
+    end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            beat_write <= 1'b0;
+            pending_write <= 1'b0;
+        end else begin
+            beat_write <= port_up && take;
+            pending_write <= port_up && start && source_up;
+        end
+
+    always @(posedge clk) begin
+        if (beat_write)
+            beats[beat_slot] <= beat_word;
+        if (pending_write)
+            pending_end[pending_slot] <= pending_word;
+    end
 
     assign req_addr = {1'b1, burst};
     assign wd_data = beats[beat];
