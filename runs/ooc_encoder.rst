@@ -54,6 +54,12 @@ Runs
      - 505
      - 2
      - 86.2
+   * - spare input register, registered ``tok_ready``
+     - 1
+     - 1,640
+     - 538
+     - 2
+     - 92.7
 
 The first three rows ran before the RAM wrapper existed, with a
 behavioral two-port RAM that yosys inferred as two DP16KD. No row used a
@@ -77,7 +83,10 @@ writer and a register on the token input. In the full engine the worst path
 had run from the lane's token queue, which is distributed RAM with an
 unregistered read, through the whole symbol lookup. With the register, the
 symbol lookup alone is the worst path of the encoder (11.6 ns), which is why
-its fmax fell while the engine's rose.
+its fmax fell while the engine's rose. The engine's worst path then ran from
+the encoder's ready chain into a write enable of the lane's history RAM, so
+the last row adds a spare input register and drives ``tok_ready`` from a
+flip-flop, at a cost of about 60 LUTs.
 
 Area was the concern. The first version needed 1,622 LUTs against about
 1,500. A single waiting pair replaced the two-entry queue, because the launch
@@ -85,7 +94,9 @@ slot recurs every two cycles and the pair stage realigns to it by itself.
 Starting every variable shift at 7 bits, the shortest code, saved one mux
 level in the pair join and in the token assembly. Writing whole words into
 two pseudo dual-port RAMs removed the half-word registers and doubled the
-drain rate. The packer alone remains at about 640 LUT4s.
+drain rate, down to 1,522. The word count outputs and the two input
+registers that the engine needed took it back up to 1,640, about 9 % over.
+The packer alone remains at about 640 LUT4s.
 
 Not checked
 -----------

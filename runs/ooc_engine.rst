@@ -61,7 +61,15 @@ Whole engine
      - 13,948
      - 114
      - 75.1
-     - inside a lane
+     - encoder ready chain into a history RAM enable of a lane
+   * - registered ``tok_ready``
+     - 1
+     - 36,038
+     - 14,080
+     - 114
+     - 77.5
+     - from the ``tok_ready`` flip-flop through a lane's stall logic into
+       its history RAM enable
 
 No run used a multiplier. The 114 block RAMs are 26 per lane, 2 per encoder
 and 2 for the staging buffer. The first run still had one loop variable
@@ -79,11 +87,15 @@ overrun check uses the registered lane. Next the lane's token queue, read
 asynchronously from distributed RAM, fed the encoder's symbol lookup
 directly, 14.0 ns. The encoder now registers its token input. Then the ring
 arithmetic of the slot-space check fed the dispatch decision, 12.7 ns. That
-check is now registered and used one cycle later. The last run's worst
-path (13.0 ns) lies inside a lane::
+check is now registered and used one cycle later. After that the worst
+paths lay inside a lane, or ran from the encoder's stall chain through the
+lane's stall logic into a write enable of its history RAM (13.3 ns). The
+encoder now drives ``tok_ready`` from a flip-flop, and the rest of that path
+is the lane's own logic::
 
-    fmax: clk     77.17 MHz against 67.00 MHz met
-    path: g_lane[2].match_lane.match.f3_equal -> g_lane[2].match_lane.fetch.op_pos  12.96 ns
+    fmax: clk     77.45 MHz against 67.00 MHz met
+    path: g_lane[3].encoder.token_taken_..._TRELLIS_FF_Q ->
+          g_lane[3].match_lane.history.g_group[1].even_bank.g_1k.g_slice[0].ebr.ram  12.91 ns
 
 Scheduler and reassembly
 ------------------------

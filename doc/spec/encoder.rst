@@ -199,7 +199,7 @@ Resources
      - Out-of-context result
    * - LUTs (TRELLIS_COMB, with carry and RAM cells)
      - about 1,500
-     - 1,579
+     - 1,640
    * - block RAMs
      - 2
      - 2
@@ -208,9 +208,11 @@ Resources
      - 0
    * - fmax on the core clock
      - 67 MHz
-     - 86 MHz
+     - 93 MHz
 
-The encoder is about 5 % above its budget. The packer takes about 640 LUT4s,
+The encoder is about 9 % above its budget. The spare input register costs
+about 60 LUTs, which buys a registered ``tok_ready`` at the boundary to the
+lane. The packer takes about 640 LUT4s,
 most of them in the shifter that places a 62-bit pair at any of 64 bit
 positions. A packer that emits 32-bit halves would need a shifter of only 32
 positions, at the price of more complex handling of block ends, and is the

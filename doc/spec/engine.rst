@@ -142,7 +142,7 @@ Resources
      - about 3,100 LUTs, 2 block RAMs
    * - whole engine
      - 33,000 LUTs, 120 block RAMs (4 lanes, 4 encoders and the part above)
-     - 35,913 LUTs, 114 block RAMs, 75 MHz
+     - 36,038 LUTs, 114 block RAMs, 77 MHz
 
 The scheduler, reassembly and engine top are about 3 % over their LUT
 budget. Most of the logic is per-lane state repeated four times and the
