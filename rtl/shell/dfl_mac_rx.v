@@ -107,6 +107,8 @@ module dfl_mac_rx #(
     reg  [47:0]  source_mac;
     reg  [191:0] header;
     reg  [7:0]   device_byte;
+    reg          source_window;
+    reg          header_window;
 
     always @(*) begin
         case (position[2:0])
@@ -126,22 +128,31 @@ module dfl_mac_rx #(
             ether_ok       <= 1'b1;
             source_mac     <= 48'd0;
             header         <= 192'd0;
+            source_window  <= 1'b0;
+            header_window  <= 1'b0;
         end else if (frame_done) begin
             dest_device    <= 1'b1;
             dest_broadcast <= 1'b1;
             ether_ok       <= 1'b1;
+            source_window  <= 1'b0;
+            header_window  <= 1'b0;
         end else if (byte_valid) begin
+            // Open each field's window a byte ahead, so that the shift
+            // enables leave flops
+            source_window <= position >= 11'd5 && position < 11'd11;
+            header_window <= position >= 11'd13 && position < 11'd37;
+
             if (position < 11'd6) begin
                 dest_device    <= dest_device && byte_data == device_byte;
                 dest_broadcast <= dest_broadcast && byte_data == 8'hFF;
             end
-            if (position >= 11'd6 && position < 11'd12)
+            if (source_window)
                 source_mac <= {source_mac[39:0], byte_data};
             if (position == 11'd12)
                 ether_ok <= ether_ok && byte_data == 8'h88;
             if (position == 11'd13)
                 ether_ok <= ether_ok && byte_data == 8'hB5;
-            if (position >= 11'd14 && position < 11'd38)
+            if (header_window)
                 header <= {header[183:0], byte_data};
         end
     end
