@@ -5,7 +5,7 @@
 
 module four_state;
 
-    parameter real CHECK_FROM_US = 250.0;
+    parameter real CHECK_FROM_US = 50.0;
     parameter real CHECK_UNTIL_US = 400.0;
     parameter LOSS_CYCLES = 250;
     parameter STABLE_CYCLES = 25000;
