@@ -92,9 +92,9 @@ Simulation settings
 ~~~~~~~~~~~~~~~~~~~
 
 A few timers are shortened so that the tests finish in reasonable time. The
-RTL defaults are not changed. The values are set as top-level parameters by
-the harness, and the netlist test synthesizes ``dfl_top`` with the same
-values.
+RTL defaults are not changed. The values are set in ``mk/top_tb.mk`` and passed to
+``dfl_top`` through the harness, and the netlist test synthesizes ``dfl_top``
+with the same values.
 
 .. list-table::
    :header-rows: 1
@@ -105,16 +105,18 @@ values.
      - Effect
    * - ``STABLE_CYCLES``
      - 25,000 (1 ms)
-     - 2,500 (100 us)
-     - time the receive clock must run before ``rx`` leaves reset
+     - 500 (20 us)
+     - time that the receive and bridge clocks must run before their
+       domains leave reset
    * - ``LOSS_CYCLES``
      - 250 (10 us)
      - 250
-     - receive clock loss watchdog
-   * - partial-block timer
-     - 100 ms
-     - see `Known gaps`_
-     - abort of a partial block that gets no frame
+     - clock loss watchdogs
+   * - ``TIMEOUT_MS`` of ``dfl_mac_top``
+     - 101
+     - not shortened
+     - partial-block timer, which ``dfl_top`` does not pass through, so
+       ``stalled_partial_block`` fails until it does
 
 Running the tests
 -----------------
@@ -152,9 +154,13 @@ with::
 Tests
 -----
 
-Every test starts with the reset pin, waits until the identity register
-answers and every domain is out of reset, then runs its traffic on short
-blocks from ``tests/cases``.
+Every test starts with the reset pin and waits until the identity register
+answers and every domain is out of reset. All tests but ``basic`` then wait
+until the SDRAM controller runs and check one word written and read back
+through the SDRAM access registers. ``basic`` starts its traffic at the first
+credit frame, as a host on the board would. The traffic uses short blocks
+from ``tests/cases``. Each test lists the abort codes that it provokes, and
+any other abort fails it at the end.
 
 .. list-table::
    :header-rows: 1
@@ -164,10 +170,12 @@ blocks from ``tests/cases``.
      - What it does and what must happen
      - Covers
    * - ``basic``
-     - Eleven blocks of 1 to 2,000 bytes (repeats, mixed, records,
-       incompressible, text, block-end copies, one- and two-byte blocks),
-       the longest first so that all four lanes are busy. Every block must
-       match the model.
+     - Twelve blocks of 1 to 2,000 bytes (repeats, mixed, records,
+       incompressible, text, block-end copies, one- and two-byte blocks).
+       Dispatch is held through the engine's ``CONTROL`` register until the
+       last block is committed, so that all four lanes start at once. Every
+       block must match the model, and the byte counter of every lane must
+       be above zero.
      -
    * - ``stalls``
      - The ``basic`` blocks and three more, with acknowledges delayed by
@@ -246,8 +254,14 @@ blocks from ``tests/cases``.
        +100 ppm in 10 ppm steps every 20 us.
      -
    * - ``formal_replay``
-     - Each counterexample file in ``tests/cases/formal``, replayed as frames.
-     -
+     - Each event list of the spool model in ``tests/cases/formal``, in its
+       own simulation. Host input frames, lost frames, link changes and
+       acknowledges are played at the pins, and each ``expect`` line is
+       checked. Stream numbers are compared modulo 2, as the model counts
+       them. Steps that need the model's ring of a few units, or control of
+       the SDRAM write acknowledges, cannot be made at the pins and are
+       logged as not reproduced.
+     - counterexamples
 
 Measured first access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -35,6 +35,7 @@ STATUS_TIMEOUT = 0x04
 
 # Trace unit
 TRACE_CONTROL = 0x2000
+TRACE_TRIGGER_VALUE = 0x2004
 TRACE_MASK = 0x2008
 TRACE_PRE = 0x200C
 TRACE_POST = 0x2010
@@ -52,7 +53,7 @@ TARGET_PORTS = {"core": (1, "clk_core"), "mem": (2, "clk_mem125"), "tx": (3, "cl
 # device MAC, so it is written with its reset value to keep frames flowing.
 PROBES = {
     "usb": (SCRATCH, 0xFFFF_FFFF, None),
-    "core": (0x2004, 0x00FF_FFFF, None),
+    "core": (TRACE_TRIGGER_VALUE, 0x00FF_FFFF, None),
     "mem": (0x3040, 0x00FF_FFFF, None),
     "tx": (0x4008, 0x0000_FFFF, None),
     "rx": (0x5008, 0x0000_FFFF, 0x0000_0200),
@@ -296,32 +297,35 @@ class Board:
         if domain != "usb" and status != STATUS_OK:
             raise CheckFailure(f"reset control write answered status {status}")
 
-    async def access_after_reset(self, domain, pattern, limit_us=100):
+    async def access_after_reset(self, domain, pattern, limit_us=100, refused=False):
         """Write the domain's probe register back to back until the write is taken.
 
         Returns the statuses seen, oldest first. Every answer must be an
         in-reset error or OK, never a timeout, and the value must read back.
+        With refused set, the caller has already seen an access refused.
         """
         address, mask, fixed = PROBES[domain]
         pattern = pattern if fixed is None else fixed
         statuses = []
         start = get_sim_time("us")
         # A usb reset loses the command in flight instead of answering it
-        refused = (None,) if domain == "usb" else (STATUS_IN_RESET,)
+        refusal = None if domain == "usb" else STATUS_IN_RESET
+        if refused:
+            statuses.append(refusal)
         while get_sim_time("us") - start < limit_us:
             status = await self.write(address, pattern)
             statuses.append(status)
-            if status == STATUS_OK and refused[0] in statuses:
+            if status == STATUS_OK and refusal in statuses:
                 break
-            if status != STATUS_OK and status not in refused:
+            if status not in (STATUS_OK, refusal):
                 raise CheckFailure(f"{domain} probe write answered status {status}")
         else:
             raise CheckFailure(f"{domain} never seen in reset and then out of it: {statuses[-8:]}")
         value = await self.read_ok(address)
         if value & mask != pattern & mask:
             raise CheckFailure(f"{domain} probe 0x{address:04X} reads 0x{value:08X}, wrote 0x{pattern:08X}")
-        self.log.info("board: %s probe taken after %d refused writes at %.1f us", domain,
-                      statuses.count(refused[0]), get_sim_time("us"))
+        self.log.info("board: %s probe taken after %d refused accesses at %.1f us", domain,
+                      statuses.count(refusal), get_sim_time("us"))
         if self.target_watch is not None:
             cycles = await self.target_watch
             if cycles is None:

@@ -7,7 +7,7 @@ import cocotb
 from cocotb.triggers import Timer
 from cocotb.utils import get_sim_time
 
-from board import DOMAINS, STATUS_IN_RESET, Board, RESET_STATUS
+from board import DOMAINS, RESET_STATUS, STATUS_IN_RESET, STATUS_OK, TRACE_TRIGGER_VALUE, Board
 from host import CheckFailure, fr
 from model import case_blocks, compress
 from replay import Replay
@@ -16,7 +16,7 @@ LIMIT_MS = 10
 
 
 def basic_blocks():
-    """Short blocks of every kind, the longest first so that all lanes fill"""
+    """Short blocks of every kind, twelve in all"""
     return (case_blocks("ci_repeat_2k.bin")
             + case_blocks("ci_mix_4k.bin")
             + case_blocks("ci_records_1k.bin")
@@ -45,7 +45,6 @@ def mangle_once(select, change):
         state["done"] = True
         return change(frame, wire)
 
-    hook.state = state
     return hook
 
 
@@ -60,7 +59,8 @@ def truncated(frame, wire):
     return body + fr.fcs(body)
 
 
-def rebuilt(**fields):
+def rebuilt(fields):
+    """Change hook that sends the frame with header fields from fields(header)"""
     def change(frame, wire):
         header = frame.header.with_fields(**fields(frame.header))
         return fr.build(fr.Frame(frame.destination, frame.source, header, frame.payload))
@@ -222,12 +222,10 @@ async def link_loss_frame20(dut):
     if frame_count(len(long_block)) != 45:
         raise CheckFailure(f"long block takes {frame_count(len(long_block))} frames")
     numbers = host.submit_all([case_blocks("ci_text_100.bin")[0], long_block])
-    loss = {}
 
     # Drop the link a few microseconds into frame 20
     async def drop():
         await Timer(4, "us")
-        loss["start"] = get_sim_time("ns")
         await board.phy.link_down()
         await Timer(60, "us")
         await board.phy.link_up()
@@ -311,18 +309,23 @@ async def core_reset_register_access(dut):
     host.submit_all(basic_blocks())
     await board.wait_checked(2, limit_us=1500)
 
-    # The reset register must answer while core goes down
+    # The reset register answers while core is down, and a core access gets the error word
     await board.reset_domain("core")
-    status, data = await board.read(RESET_STATUS)
-    if status != 0 or not data & 1 << DOMAINS["core"]:
-        raise CheckFailure(f"reset status read gave status {status}, data 0x{data:02X}, core not in reset")
-
-    # A core access in reset gets the error word, then the first access after it works
-    address = 0x2004
-    status, data = await board.read(address)
-    if status != STATUS_IN_RESET or data & 0xFFFF_0000 != 0xDEAD_0000:
-        raise CheckFailure(f"core read in reset gave status {status}, data 0x{data:08X}")
-    await board.access_after_reset("core", 0x0012_3456)
+    seen_status = seen_error = False
+    deadline = get_sim_time("us") + 20
+    while not (seen_status and seen_error) and get_sim_time("us") < deadline:
+        status, data = await board.read(RESET_STATUS)
+        seen_status |= status == STATUS_OK and bool(data & 1 << DOMAINS["core"])
+        status, data = await board.read(TRACE_TRIGGER_VALUE)
+        if status == STATUS_IN_RESET:
+            if data != 0xDEAD_0002:
+                raise CheckFailure(f"core read in reset gave data 0x{data:08X}, not 0xDEAD0002")
+            seen_error = True
+        elif status != STATUS_OK:
+            raise CheckFailure(f"core read gave status {status}")
+    if not (seen_status and seen_error):
+        raise CheckFailure(f"core reset seen in the status register {seen_status}, in an access {seen_error}")
+    await board.access_after_reset("core", 0x0012_3456, refused=True)
     await board.wait_domains(limit_us=50)
     await board.wait_done(limit_us=4000)
     await board.finish()
