@@ -285,7 +285,12 @@ stability wait. ``dfl_reset_sync`` passes ``hold`` through two flops on the
 domain clock, then one flop that gives ``park`` and one more that gives
 ``rst_n``. Pin registers go to their idle state on ``park``, one cycle before
 the logic behind them is reset, and they leave it one cycle before the logic.
-``stopped`` sets all four flops at once. Because ``hold`` is still asserted
+``stopped`` sets all these flops at once.
+
+The last flop is repeated once for each unit that takes the reset (five in
+``core``, three in ``mem``, ``tx`` and ``rx``, two in ``usb``), so that the
+placer can put each copy near its unit instead of routing one flop across the
+die. Synthesis would merge identical flops, so the copies carry ``keep``. Because ``hold`` is still asserted
 when ``stopped`` ends, the flops stay set whatever the recovery time, and the
 release is synchronous.
 

@@ -132,33 +132,51 @@ module dfl_top #(
         .pll_loss_toggle  (pll_loss_toggle)
     );
 
-    // Domain resets
-    wire core_park;
-    wire core_rst_n;
-    wire mem_park;
-    wire mem_rst_n;
-    wire tx_park;
-    wire tx_rst_n;
-    wire rx_park;
-    wire rx_rst_n;
-    wire usb_park;
-    wire usb_rst_n;
+    // Domain resets, one flop per unit that takes them
+    wire       core_park;
+    wire [4:0] core_resets;
+    wire       mem_park;
+    wire [2:0] mem_resets;
+    wire       tx_park;
+    wire [2:0] tx_resets;
+    wire       rx_park;
+    wire [2:0] rx_resets;
+    wire       usb_park;
+    wire [1:0] usb_resets;
 
-    dfl_reset_sync u_core_reset (
-        .clk(clk_core), .hold(hold[CORE]), .stopped(stopped[CORE]), .park(core_park), .rst_n(core_rst_n)
+    dfl_reset_sync #(.COPIES(5)) u_core_reset (
+        .clk(clk_core), .hold(hold[CORE]), .stopped(stopped[CORE]), .park(core_park), .rst_n(core_resets)
     );
-    dfl_reset_sync u_mem_reset (
-        .clk(clk_mem125), .hold(hold[MEM]), .stopped(stopped[MEM]), .park(mem_park), .rst_n(mem_rst_n)
+    dfl_reset_sync #(.COPIES(3)) u_mem_reset (
+        .clk(clk_mem125), .hold(hold[MEM]), .stopped(stopped[MEM]), .park(mem_park), .rst_n(mem_resets)
     );
-    dfl_reset_sync u_tx_reset (
-        .clk(clk_mem125), .hold(hold[TX]), .stopped(stopped[TX]), .park(tx_park), .rst_n(tx_rst_n)
+    dfl_reset_sync #(.COPIES(3)) u_tx_reset (
+        .clk(clk_mem125), .hold(hold[TX]), .stopped(stopped[TX]), .park(tx_park), .rst_n(tx_resets)
     );
-    dfl_reset_sync u_rx_reset (
-        .clk(clk_rx), .hold(hold[RX]), .stopped(stopped[RX]), .park(rx_park), .rst_n(rx_rst_n)
+    dfl_reset_sync #(.COPIES(3)) u_rx_reset (
+        .clk(clk_rx), .hold(hold[RX]), .stopped(stopped[RX]), .park(rx_park), .rst_n(rx_resets)
     );
-    dfl_reset_sync u_usb_reset (
-        .clk(clk_usb), .hold(hold[USB]), .stopped(stopped[USB]), .park(usb_park), .rst_n(usb_rst_n)
+    dfl_reset_sync #(.COPIES(2)) u_usb_reset (
+        .clk(clk_usb), .hold(hold[USB]), .stopped(stopped[USB]), .park(usb_park), .rst_n(usb_resets)
     );
+
+    // Name each copy by its unit
+    wire engine_rst_n = core_resets[0];
+    wire trace_core_rst_n = core_resets[1];
+    wire mac_core_rst_n = core_resets[2];
+    wire sdram_core_rst_n = core_resets[3];
+    wire host_core_rst_n = core_resets[4];
+    wire trace_mem_rst_n = mem_resets[0];
+    wire sdram_mem_rst_n = mem_resets[1];
+    wire host_mem_rst_n = mem_resets[2];
+    wire mac_tx_rst_n = tx_resets[0];
+    wire sdram_tx_rst_n = tx_resets[1];
+    wire host_tx_rst_n = tx_resets[2];
+    wire mac_rx_rst_n = rx_resets[0];
+    wire sdram_rx_rst_n = rx_resets[1];
+    wire host_rx_rst_n = rx_resets[2];
+    wire usb_rst_n = usb_resets[0];
+    wire sdram_usb_rst_n = usb_resets[1];
 
     // Real-time ticks
     wire microsecond_toggle;
@@ -179,7 +197,8 @@ module dfl_top #(
     localparam MAC_RX_TARGET = 4;
 
     wire [4:0]   target_clk = {clk_rx, clk_mem125, clk_mem125, clk_core, clk_core};
-    wire [4:0]   target_rst_n = {rx_rst_n, tx_rst_n, mem_rst_n, core_rst_n, core_rst_n};
+    wire [4:0]   target_rst_n = {host_rx_rst_n, host_tx_rst_n, host_mem_rst_n,
+                                 host_core_rst_n, host_core_rst_n};
     wire [4:0]   target_req_valid;
     wire [4:0]   target_req_ready;
     wire [4:0]   target_req_write;
@@ -264,9 +283,9 @@ module dfl_top #(
 
     dfl_trace_unit #(.SOURCES(8)) u_trace (
         .core_clk     (clk_core),
-        .core_rst_n   (core_rst_n),
+        .core_rst_n   (trace_core_rst_n),
         .mem_clk      (clk_mem125),
-        .mem_rst_n    (mem_rst_n),
+        .mem_rst_n    (trace_mem_rst_n),
         .ev_valid     ({6'd0, mac_ev_valid, engine_ev_valid}),
         .ev_source    ({24'd0, MAC_EVENT_SOURCE, engine_ev_source}),
         .ev_code      ({24'd0, mac_ev_code, engine_ev_code}),
@@ -331,16 +350,16 @@ module dfl_top #(
     // SDRAM controller and spool ports
     dfl_sdram u_sdram (
         .mem_clk            (clk_mem125),
-        .mem_rst_n          (mem_rst_n),
+        .mem_rst_n          (sdram_mem_rst_n),
         .mem_park           (mem_park),
         .clk_sdram          (clk_sdram),
-        .tx_rst_n           (tx_rst_n),
+        .tx_rst_n           (sdram_tx_rst_n),
         .rx_clk             (clk_rx),
-        .rx_rst_n           (rx_rst_n),
+        .rx_rst_n           (sdram_rx_rst_n),
         .core_clk           (clk_core),
-        .core_rst_n         (core_rst_n),
+        .core_rst_n         (sdram_core_rst_n),
         .usb_clk            (clk_usb),
-        .usb_rst_n          (usb_rst_n),
+        .usb_rst_n          (sdram_usb_rst_n),
 
         .in_wr_port_up      (in_wr_up),
         .in_wr_req_valid    (in_wr_req_valid),
@@ -449,7 +468,7 @@ module dfl_top #(
     // Compression engine
     dfl_engine u_engine (
         .clk            (clk_core),
-        .rst_n          (core_rst_n),
+        .rst_n          (engine_rst_n),
         .in_commit      (in_commit_core),
         .in_free_start  (in_free_held),
         .in_free        (in_free_core),
@@ -495,13 +514,13 @@ module dfl_top #(
 
     dfl_mac_top u_mac (
         .clk_rx             (clk_rx),
-        .rx_rst_n           (rx_rst_n),
+        .rx_rst_n           (mac_rx_rst_n),
         .clk_mem125         (clk_mem125),
-        .tx_rst_n           (tx_rst_n),
+        .tx_rst_n           (mac_tx_rst_n),
         .tx_park            (tx_park),
         .clk_txc            (clk_txc),
         .clk_core           (clk_core),
-        .core_rst_n         (core_rst_n),
+        .core_rst_n         (mac_core_rst_n),
         .ring_rst_n         (ring_rst_n),
         .rx_clock_lost      (rx_lost),
         .millisecond_toggle (millisecond_toggle),
