@@ -23,7 +23,7 @@ Clock insertion
 A clock that enters on a pin reaches an I/O register through the pad buffer,
 the routed net to its DCC and the primary clock network. nextpnr has no delay
 for the primary network in its ECP5 model, and the Trellis database lists
-none, so the routed report gives 0 for that last stage. The primary network
+none, so the routed delays give 0 for that last stage. The primary network
 delay is therefore an assumed figure, 0.5 to 1.5 ns. Its middle comes from the
 ``SCLK_CENTERED`` mode of DELAYG, which the vendor sizes to match the primary
 clock insertion from a clock pin and which nextpnr writes as 39 taps (about
@@ -33,8 +33,8 @@ process, voltage, temperature and the doubt in that inference.
 
 Where both ends of a budget are clocked from the PLL, both clocks cross the
 same kind of primary network, and only the skew between two primary nets
-counts. The PLL uses internal feedback from CLKOP, so no budget depends on the
-phase of the PLL outputs against the oscillator.
+counts. The PLL takes its feedback from CLKOP ahead of the clock buffer, and
+no budget depends on the phase of the PLL outputs against the oscillator.
 
 .. list-table:: Common figures
    :header-rows: 1
