@@ -457,7 +457,7 @@ def bridge_output(design, clocks):
 def fabric_output(design, port):
     pad = design.pad(port)
     pio = design.io_type(pad)
-    name, net, route = design.net_to(pad, "I")
+    _, net, route = design.net_to(pad, "I")
     if not net["driver"] or net["driver"][1] != "TRELLIS_FF":
         raise MissingFigure(f"{port} is not driven by a flip-flop")
     return span_add(assumed("fabric_ff"), fixed(route), pio["out"])
