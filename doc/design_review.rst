@@ -85,7 +85,10 @@ First review
        receive with TXC shifted 90 degrees here, and every budget counting
        the insertion delay as an assumed figure until the routed report
        gives it.
-     - interface timing budgets in the pin plan, closed with routed figures
+     - the External Interface Timing document and ``make io-timing``, which
+       recompute every budget from the routed design; nextpnr models no
+       delay inside the primary clock network, so that part of the insertion
+       delay stays an assumed figure
    * - R8
      - A core reset set through the register bus could never be released,
        because the bus lives in core.

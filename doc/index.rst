@@ -15,6 +15,7 @@ see at its ports and registers.
    design_review
    clocks_resets
    pins
+   io_timing
    floorplan
 
 .. toctree::
