@@ -246,7 +246,7 @@ Results
 -------
 
 The last recorded runs used a snapshot of commit
-``047de61bcb75b9717b4e43c871007c832c023bd3`` (``make unit-tb-snapshot`` and
+``00112c5312d688675516f1bc96cc7143868a4f1a`` (``make unit-tb-snapshot`` and
 ``UNIT_TB_RTL=build/unit_tb/snapshot/rtl``). The times include the builds.
 
 .. list-table::
@@ -259,20 +259,24 @@ The last recorded runs used a snapshot of commit
      - 10 passed, 0 failed
      - under 1 s
    * - ``make unit-tb-short``
-     - 128 passed, 0 failed
-     - 1 min 39 s
+     - 152 passed, 0 failed
+     - 1 min 44 s
    * - ``make unit-tb-full``
-     - 318 passed, 0 failed
-     - 2 min 54 s
+     - 360 passed, 0 failed
+     - 3 min 11 s
    * - ``make unit-tb-icarus``
      - 24 passed, 0 failed
-     - 1 min 53 s
+     - 2 min 5 s
    * - ``make lane-rate``
      - 14 passed, 0 failed, lowest rate 0.7574 bytes per cycle
-     - under 1 min
+     - 22 s
    * - ``make unit-tb-faults``
      - 9 caught, 5 missed
-     - 11 min
+     - 12 min
+
+The three counterexample files of the lane model passed in both views. In the
+epoch runs blocks 3 and 6 waited 514 cycles for ``blk_ready`` after the
+previous end-of-block token, which is the wrap sweep after epochs 1, 2 and 3.
 
 On the earlier commit ``f68807d`` every run with seed 1 stopped during the
 power-up reset, on the lane's own selector order check, which was not gated by
@@ -330,8 +334,8 @@ every reset, the shortest that the check allows.
      - caught: ``block 0 token 1029: expected M 258 996, got L 53``
 
 Rows 7 and 10 were drawn first but their copies did not build, so they left
-the table. The five missed faults also passed the 94 runs of the plan with
-full-speed runs added. Whether they are equivalent to the original has not
+the table. The five missed faults passed all 106 runs of the lane plan, which
+include full-speed runs without gaps or stalls. Whether they are equivalent to the original has not
 been judged, because these tests are kept independent of the RTL text. Line
 numbers are those of the table, and the script follows a line that has moved.
 
@@ -340,8 +344,9 @@ Not run
 
 Nothing in these tests checks timing, synthesis or the netlist. The FPGA view
 is only as good as the DP16KD model, and the effect of a low ``WEA`` in the
-36-bit shape is a guess that the model turns into X. No counterexample file
-existed in ``tests/cases/formal`` at the last run, so none was run. The epoch
+36-bit shape is a guess that the model turns into X. The spool counterexamples
+in ``tests/cases/formal/spool`` are event lists for the top-level testbench
+and are not run here. The epoch
 check sees a wrap sweep only as a long wait for ``blk_ready``, so it cannot
 tell a sweep that misses some entries from a full one. Stale buckets show only
 if they change a token. The ready check skips the first edge after power-up. Random initial
