@@ -29,6 +29,20 @@ def read_clocks(path):
     return clocks
 
 
+def width(cell, name):
+    value = str(cell.get("parameters", {}).get(name, "18"))
+    return int(value, 2) if set(value) <= {"0", "1"} and len(value) > 8 else int(value)
+
+
+def ebr_clock(cell, port):
+    """Clock of a DP16KD data port; in 36-bit mode A writes and B reads both halves"""
+    if port.startswith("DI") and width(cell, "DATA_WIDTH_A") == 36:
+        return "CLKA"
+    if port.startswith("DO") and width(cell, "DATA_WIDTH_B") == 36:
+        return "CLKB"
+    return "CLKA" if port[2] == "A" else "CLKB"
+
+
 class Netlist:
     def __init__(self, path, clocks):
         with open(path) as handle:
@@ -96,8 +110,7 @@ class Netlist:
             if kind == "TRELLIS_FF":
                 found.add((self.domain(cell, "CLK"), cell, "register", 0, ()))
             elif kind == "DP16KD":
-                clock = "CLKA" if port.startswith("DOA") else "CLKB"
-                found.add((self.domain(cell, clock), cell, "register", 0, ()))
+                found.add((self.domain(cell, ebr_clock(self.cells[cell], port)), cell, "register", 0, ()))
             elif kind == "TRELLIS_DPR16X4":
                 found.add((self.domain(cell, "WCK"), cell, "memory", 0, ()))
                 for index, address in enumerate(self.cells[cell]["connections"]["RAD"]):
@@ -133,10 +146,11 @@ MEMORY_INPUTS = {
 def check_memory_inputs(netlist, name, cell, clocks, crossings):
     """Clocked inputs of RAMs and DDR cells must come from their own domain"""
     for clock, pattern in MEMORY_INPUTS[cell["type"]]:
-        domain = netlist.domain(name, clock)
         for port, bits in cell["connections"].items():
             if not re.fullmatch(pattern, port):
                 continue
+            port_clock = ebr_clock(cell, port) if cell["type"] == "DP16KD" and port.startswith("DI") else clock
+            domain = netlist.domain(name, port_clock)
             for bit in bits:
                 for source_domain, source, kind, luts, chain in netlist.sources(bit):
                     if source_domain in (domain, None):
