@@ -69,9 +69,11 @@ Checks
      - Each packed block inflates to its input, and its length equals the
        model's.
    * - Reset
-     - ``blk_ready`` and ``in_ready`` are low in every cycle in which
-       ``rst_n`` is low. The testbench offers a block and a beat throughout
-       reset and offers the block again in the first cycle after release.
+     - ``blk_ready`` and ``in_ready`` are low at every edge at which
+       ``rst_n`` is low, except the first edge after power-up, where the
+       registers still hold their power-up values. The testbench offers a
+       block and a beat throughout reset and offers the block again in the
+       first cycle after release.
    * - Epoch sweep
      - ``blk_ready`` stays low for at least 512 cycles after each reset
        release, the shortest sweep of 1,024 epoch entries with two ports.
@@ -113,8 +115,10 @@ apply to each cycle independently.
      - percentage of cycles without a block handshake or data beat on offer
    * - ``+tok_stall=``
      - 0
-     - percentage of cycles with ``tok_ready`` low (lane build) or
-       ``out_ready`` low (encoder build)
+     - percentage of cycles with ``tok_ready`` low (lane build)
+   * - ``+out_stall=``
+     - 0
+     - percentage of cycles with ``out_ready`` low (encoder build)
    * - ``+reset_every=``
      - 0
      - core reset between blocks before every block whose index is a
@@ -190,6 +194,9 @@ Test plans
    * - ``make lane-rate``
      - The rate corpus through the lane alone in both views, without gaps or
        stalls (see `Lane rate`_).
+   * - ``make unit-tb-icarus``
+     - The ``ci_`` cases in both views in Icarus, lane and encoder, with
+       stalls and with resets, for the four-state check.
    * - ``make unit-tb-faults``
      - Every row of the fault table (see `Planted faults`_).
 
@@ -197,6 +204,11 @@ Each command ends with a line ``N passed, M failed`` and exits with a
 non-zero status if any run failed or none ran. Builds and logs go to
 ``build/unit_tb``, one folder per run under the plan's name, with the
 simulator's log in ``sim.log``.
+
+By default the plans build from the working tree. To record a run against
+exactly one commit, export it with ``make unit-tb-snapshot`` and pass
+``UNIT_TB_RTL=build/unit_tb/snapshot/rtl`` to the plan. The rate table then
+names that commit.
 
 The epoch wrap runs a lane built with ``EPOCH_BITS`` set to 2, so block
 epochs run 1, 2, 3 and the counter wraps after every third block. The input
@@ -235,12 +247,16 @@ specification. The operators are:
 * a decimal constant plus one
 * an ``if`` condition inverted
 
-For each row ``make unit-tb-faults`` builds the faulty copy in the ASIC view
-and runs the ``ci_`` and ``edge_`` cases with stalls, the reset runs, and for
-a lane fault the epoch wrap, stopping at the first failure. A fault is caught
-when a run fails. A fault whose copy does not build, or whose line has
-changed, is listed but not counted. The table is committed before it is run,
-and new draws only add rows.
+``make unit-tb-faults`` first runs the fault plan on an unchanged copy. The
+plan has every case of the table and every lane counterexample with seeds 1
+to 3 and stalls, each case once more at full speed, the reset runs, and for a
+lane fault the epoch wrap, all in the ASIC view. A fault is then judged only
+by the runs that passed on the unchanged copy, and it is caught when one of
+them fails. A fault is counted as missed if all of them pass. A row whose copy
+does not build, or whose line can no longer be found, is listed but not
+counted. A line that edits have moved is followed by its hash. The table is
+committed before it is run, and new draws only add rows. The target fails if
+a fault is missed or if no fault could be judged.
 
 Results
 -------
