@@ -81,9 +81,9 @@ output divides the VCO, and one CPHASE step is one VCO period (2 ns):
      - 0
    * - CLKOS
      - 4
-     - 5, with FPHASE 4
+     - 5, with FPHASE 0
      - 125 MHz
-     - 5 ns (225 degrees)
+     - 4 ns (180 degrees)
    * - CLKOS2
      - 4
      - 4
@@ -95,11 +95,14 @@ output divides the VCO, and one CPHASE step is one VCO period (2 ns):
      - 50 MHz
      - 0
 
-The SDRAM clock shift comes from the read-capture budget of the SDRAM
-specification, which puts it in the middle of the read window. It is set
-through the ``SDRAM_CPHASE`` and ``SDRAM_FPHASE`` parameters of ``dfl_pll``.
-An FPHASE step is one eighth of a VCO period (0.25 ns), so CPHASE 5 and FPHASE
-4 give 2 VCO periods plus 4 steps, or 5.0 ns.
+The SDRAM clock shift comes from the read-capture budget. The SDRAM
+specification puts it at 5.0 ns, the middle of the read window, but the
+interface timing of the routed design (run record "Interface Timing 3")
+fails read setup by 0.073 ns at that shift and passes at 4.0 ns, with 0.927 ns of read
+setup and 1.147 ns of command setup. The shift is therefore 4.0 ns (CPHASE 5,
+FPHASE 0). You set it with the ``SDRAM_CPHASE`` and ``SDRAM_FPHASE``
+parameters of ``dfl_pll``. An FPHASE step is one eighth of a VCO period
+(0.25 ns).
 
 Crossings
 ~~~~~~~~~

@@ -4,7 +4,7 @@
 
 module dfl_pll #(
     parameter SDRAM_CPHASE = 5,
-    parameter SDRAM_FPHASE = 4
+    parameter SDRAM_FPHASE = 0
 ) (
     input  wire clk_ref,
     input  wire reset,
