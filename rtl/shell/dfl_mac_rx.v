@@ -339,7 +339,7 @@ module dfl_mac_rx #(
     end
 
     wire        commit_now = state == RUN && end_pending && !writes_busy && end_commit;
-    reg  [19:0] free_step;
+    wire [19:0] free_delta = in_free - in_free_last;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -352,7 +352,6 @@ module dfl_mac_rx #(
             expected_offset   <= 17'd0;
             credit_total      <= 32'd0;
             in_free_last      <= 20'd0;
-            free_step         <= 20'd0;
             free_units        <= 20'd0;
             drain_wait        <= 2'd0;
             drain_done        <= 1'b0;
@@ -420,14 +419,13 @@ module dfl_mac_rx #(
 
             // Follow the freed space of the ring
             in_free_last <= in_free;
-            free_step    <= in_free - in_free_last;
             free_units   <= 20'h80000 - (in_commit - in_free);
             drain_wait   <= state == DRAIN && drain_wait != 2'd3 ? drain_wait + 1'b1
                           : state == DRAIN ? drain_wait : 2'd0;
             drain_done   <= state == DRAIN && drain_wait == 2'd3 && writer_idle && !flush_q && !drain_done
                             && port_up;
             if (state != START)
-                credit_total <= credit_total + {12'd0, free_step};
+                credit_total <= credit_total + {12'd0, free_delta};
 
             // Time a partial block in real time
             if (!partial || commit_now)
