@@ -239,28 +239,30 @@ module dfl_sdram_ctrl #(
     end
 
     // Count refresh debt
-    reg [3:0] owed_next;
-
-    always @(*) begin
-        owed_next = refresh_owed;
-        if (run && refresh_timer == TIMER_LAST && !issue_refresh)
-            owed_next = refresh_owed + 1'b1;
-        else if (run && refresh_timer != TIMER_LAST && issue_refresh)
-            owed_next = refresh_owed - 1'b1;
-    end
+    // The wrap of the refresh timer is kept in a register, and the due flag
+    // is decided from the old debt, so that the debt adder stays off the path
+    // from the refresh issue into the flag.
+    reg  timer_last;
+    wire owe_more = run && timer_last && !issue_refresh;
+    wire owe_less = run && !timer_last && issue_refresh;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             refresh_timer  <= {TIMER_BITS{1'b0}};
+            timer_last     <= 1'b0;
             refresh_owed   <= 4'd0;
             refresh_due    <= 1'b0;
             refresh_late_q <= 1'b0;
         end else begin
-            refresh_owed   <= owed_next;
-            refresh_due    <= owed_next != 4'd0;
+            if (owe_more)
+                refresh_owed <= refresh_owed + 1'b1;
+            else if (owe_less)
+                refresh_owed <= refresh_owed - 1'b1;
+            refresh_due    <= owe_more || (owe_less ? refresh_owed > 4'd1 : refresh_owed != 4'd0);
             refresh_late_q <= run && refresh_owed == 4'd8;
+            timer_last     <= run ? refresh_timer == TIMER_LAST - 1'b1 : timer_last;
             if (run) begin
-                if (refresh_timer == TIMER_LAST)
+                if (timer_last)
                     refresh_timer <= {TIMER_BITS{1'b0}};
                 else
                     refresh_timer <= refresh_timer + 1'b1;
