@@ -130,6 +130,16 @@ before it was timed.
      - 139.3
      - 161.9
      - 5,960
+   * - 17
+     - source and header capture windows opened a byte ahead
+     - 170.4
+     - 162.1
+     - 6,031
+   * - 18
+     - freed-space step registered before the credit count
+     - 156.2
+     - 165.4
+     - 6,032
 
 Runs 13 and 15 show how much of the spread is placement. Run 13 changed
 nothing on the ``mem125`` path that got slower, and run 15 changed nothing
@@ -144,8 +154,11 @@ LUTs whose routing is 70 to 85 % of the delay, for example in run 16:
 Final sources on three seeds
 ----------------------------
 
-The sources of run 16 (commit after "Register the end of the receive
-drain") were run on seeds 1, 2 and 3 with ``make mac-ooc MAC_SEED=N``.
+Run 18 was taken back. On seeds 2 and 3 it gave 122.6 and 161.7 MHz for
+``mem125`` and 183.2 and 163.3 MHz for ``rx``, worse than run 17 on the
+clock that it did not touch. The final sources are those of run 17 (commit
+"Open the source and header capture windows a byte ahead"), run with
+``make mac-ooc MAC_SEED=N``:
 
 .. list-table::
    :header-rows: 1
@@ -156,29 +169,30 @@ drain") were run on seeds 1, 2 and 3 with ``make mac-ooc MAC_SEED=N``.
      - txc (MHz)
      - core (MHz)
    * - 1
-     - 139.3
-     - 161.9
-     - 223.0
-     - 165.2
+     - 170.4
+     - 162.1 (missed)
+     - 244.3
+     - 199.7
    * - 2
-     - 152.0
-     - 168.6
-     - 216.0
-     - 202.5
+     - 170.4
+     - 167.6
+     - 255.7
+     - 205.9
    * - 3
-     - 166.6
-     - 155.3
-     - 220.2
-     - 207.9
+     - 160.0 (missed)
+     - 167.5
+     - 270.9
+     - 206.4
 
-No seed meets both 167 MHz targets. ``txc`` and ``core`` meet theirs on
-every seed. Every run used 4 DP16KD and no MULT18X18D.
+Seed 2 meets every clock. On the committed seed 1 ``rx`` misses by 3 %, and
+on seed 3 ``mem125`` misses by 4 %.
+Every run used 4 DP16KD and no MULT18X18D.
 
 Size
 ----
 
-The core takes 5,960 TRELLIS_COMB and 4,625 flip-flops on seed 1, against
-the plan's 3,500 LUTs. A synthesis that keeps the hierarchy gives this
+The core takes 6,031 TRELLIS_COMB and 4,628 flip-flops, against the plan's
+3,500 LUTs. A synthesis that keeps the hierarchy gives this
 split, in LUT4 plus two per CCU2C and per DPR16X4:
 
 .. list-table::
@@ -199,17 +213,16 @@ split, in LUT4 plus two per CCU2C and per DPR16X4:
    * - crossings, MDIO, RGMII, CRC and glue
      - 822
 
-The registers take 844 LUTs for eight 32-bit counters and two 16-word read
-multiplexers. The pipelining of the fixes above added about 130 LUTs and
-800 flip-flops.
+The split was taken on the sources of run 16. The registers take 844 LUTs
+for eight 32-bit counters and two 16-word read multiplexers. The pipelining
+of the fixes above added about 200 LUTs and 800 flip-flops.
 
 Not met, not checked
 --------------------
 
-- ``mem125`` and ``rx`` miss 167 MHz on seed 1 and on both other seeds.
-  The best figures were 177.1 MHz (``mem125``, run 15) and 172.0 MHz
-  (``rx``, run 14), on different sources.
-- The LUT count is 70 % over the plan's figure.
+- ``rx`` misses 167 MHz on the committed seed 1 (162.1 MHz) and ``mem125``
+  on seed 3 (160.0 MHz). Seed 2 meets every clock.
+- The LUT count is 72 % over the plan's figure.
 - The RGMII I/O cells (``dfl_rgmii_pins``) are not in these runs. Their
   timing belongs to the routed top level.
 - The crossing check of the flow (``flow/cdc_report.py``) was run once by

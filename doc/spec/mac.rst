@@ -320,7 +320,7 @@ Sizes
      - 32 entries
      - bursts in flight on the read port
 
-The unit uses 4 of its 8 EBRs. Its logic takes about 5,900 LUTs, which is
+The unit uses 4 of its 8 EBRs. Its logic takes about 6,000 LUTs, which is
 well over the 3,500 of the plan. Most of it is the header checks of the
 receive side, the two register targets with their counters, the transmit
 prefix shift register and the slot arithmetic of the reader. The run record
