@@ -268,10 +268,11 @@ and a response whose tag does not match the request outstanding is dropped.
      - SDRAM controller and port arbiter
      - ``mem``
    * - 0x4000 to 0x4FFF
-     - MAC transmit
+     - MAC transmit and MDIO (MDIO stays reachable while the receive clock
+       is stopped)
      - ``tx``
    * - 0x5000 to 0x5FFF
-     - MAC receive, link and MDIO
+     - MAC receive and link
      - ``rx``
 
 Trace events

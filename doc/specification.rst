@@ -336,7 +336,7 @@ big-endian.
      - input
      - host to prototype
      - sequence counts input frames of the stream from 0, block numbers rise
-       by one per block, offset is the byte offset of the payload in the block
+       by one per block and continue across streams, offset is the byte offset of the payload in the block
        and a multiple of 64, length is the block length (1 to 65,536)
    * - 0x02
      - credit
@@ -371,8 +371,12 @@ bytes, so a 65,536-byte block takes 45 frames. An output frame carries at most
 Streams and credit
 ~~~~~~~~~~~~~~~~~~
 
-The prototype accepts one stream number at a time. It starts at 0 after an
-rx reset and increases by one at every abort. Input frames of any other
+The prototype accepts one stream number at a time. It starts at 0 after
+power-up and increases by one at every abort, including the abort that an rx
+reset causes. The stream number, the ring pointers and the last committed
+block are kept in the ring logic, which only the power-up reset clears, so
+they survive rx and tx resets. Block numbers continue across streams: the
+first block of a new stream is the last committed block plus 1. Input frames of any other
 stream are dropped and counted, so frames that were already on the wire when
 an abort happened never abort the new stream.
 
