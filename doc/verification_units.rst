@@ -262,7 +262,7 @@ Results
 -------
 
 The last recorded runs used a snapshot of commit
-``00112c5312d688675516f1bc96cc7143868a4f1a`` (``make unit-tb-snapshot`` and
+``485c3761ea2e89b62fb0050bfdf24adde3d5e9d8`` (``make unit-tb-snapshot`` and
 ``UNIT_TB_RTL=build/unit_tb/snapshot/rtl``). The times include the builds.
 
 .. list-table::
@@ -276,20 +276,22 @@ The last recorded runs used a snapshot of commit
      - under 1 s
    * - ``make unit-tb-short``
      - 152 passed, 0 failed
-     - 1 min 44 s
+     - 54 s
    * - ``make unit-tb-full``
      - 360 passed, 0 failed
-     - 3 min 11 s
+     - 3 min 4 s
    * - ``make unit-tb-icarus``
      - 24 passed, 0 failed
-     - 2 min 5 s
+     - 1 min 16 s
    * - ``make lane-rate``
      - 14 passed, 0 failed, lowest rate 0.7574 bytes per cycle
-     - 22 s
+     - 12 s
    * - ``make unit-tb-faults``
      - 9 caught, 5 missed
-     - 12 min
+     - 5 min 27 s
 
+The times depend on the load of the shared machine. The same plans on
+``00112c5`` gave the same results, with the short plan at 1 min 44 s.
 The three counterexample files of the lane model passed in both views. In the
 epoch runs blocks 3 and 6 waited 514 cycles for ``blk_ready`` after the
 previous end-of-block token, which is the wrap sweep after epochs 1, 2 and 3.

@@ -2,9 +2,9 @@ Lane Rate on the Rate Corpus
 ============================
 
 The rates below were measured with ``make lane-rate`` on a snapshot of commit
-``00112c5312d688675516f1bc96cc7143868a4f1a`` (``make unit-tb-snapshot``, then
-``make lane-rate UNIT_TB_RTL=build/unit_tb/snapshot/rtl``). A snapshot of
-``047de61`` gave the same cycle counts. Each file of the
+``485c3761ea2e89b62fb0050bfdf24adde3d5e9d8`` (``make unit-tb-snapshot``, then
+``make lane-rate UNIT_TB_RTL=build/unit_tb/snapshot/rtl``). Snapshots of
+``047de61`` and ``00112c5`` gave the same cycle counts. Each file of the
 rate corpus ran through one lane alone at full length, with input always
 offered, ``tok_ready`` always high and seed 1. The rate is the file size over
 the cycles from the first input beat of the first block to the end-of-block
@@ -88,6 +88,9 @@ Commit ``ee99f36`` gated the check with the reset. The same runs at seed 2 on
      - 1
      - 14 of 14
    * - ``00112c5``
+     - 1
+     - 14 of 14
+   * - ``485c376``
      - 1
      - 14 of 14
 
