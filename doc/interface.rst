@@ -116,6 +116,15 @@ Encoder and packer (``dfl_encoder``)
      - out
      - 17
      - compressed length of the block in bytes, valid with ``out_last``
+   * - ``out_count``
+     - out
+     - 10
+     - words held in the output buffer and queue, so that reassembly can
+       start a 64-byte burst only when eight words are ready
+   * - ``out_ending``
+     - out
+     - 1
+     - high while the last word of a block is among the held words
 
 Spool port
 ----------

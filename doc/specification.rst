@@ -164,7 +164,9 @@ of a block into it writes invalid entries to ways 1 to 7. The epoch counter
 has ``EPOCH_BITS`` bits (16 in the product, a parameter so that a test can
 reach the wrap). Value 0 is never used by a block. The lane sweeps every
 epoch entry to 0 after each core reset and whenever the counter wraps from its
-largest value back to 1. A sweep writes both ports of the epoch RAM and takes
+largest value back to 1. The first block after a reset uses epoch 1. A wrap
+sweep may begin once the last position of a block has been inserted, before
+its end-of-block token leaves, and the next block waits until it ends. A sweep writes both ports of the epoch RAM and takes
 512 cycles, and the lane's block input is not ready until it is done. This
 makes the first block after a reset independent of the RAM contents, which on
 the ASIC are random at power-up.
