@@ -4,7 +4,7 @@ import sys
 from pathlib import Path
 
 import cocotb
-from cocotb.triggers import Event, Timer, with_timeout
+from cocotb.triggers import Event, First, Timer
 from cocotb.utils import get_sim_time
 
 from model import ROOT, compress, first_difference, inflate
@@ -86,10 +86,7 @@ class Host:
                 await Timer(self.frame_gap_ns, "ns")
 
     async def _wait_wake(self, limit_ns):
-        try:
-            await with_timeout(self._wake.wait(), limit_ns, "ns")
-        except cocotb.triggers.SimTimeoutError:
-            pass
+        await First(self._wake.wait(), Timer(limit_ns, "ns"))
 
     async def send_raw(self, wire):
         """Send a frame outside the session, for error cases"""

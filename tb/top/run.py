@@ -101,7 +101,8 @@ def build(args):
         sources.append(str(netlist_primitives(out / "primitives.v")))
         sources.append(str(TB / "netlist_io.v"))
         sources.append(str(ROOT / BLOCK_RAM))
-        flags += ["-DNETLIST", "-I" + str(YOSYS_ECP5), "-v", str(YOSYS_ECP5 / "cells_sim.v")]
+        flags += ["-DNETLIST", "-I" + str(YOSYS_ECP5), "-v", str(YOSYS_ECP5 / "cells_sim.v"),
+                  "-v", str(YOSYS_ECP5.parent / "simcells.v")]
     else:
         for library in RTL_LIBRARIES:
             flags += ["-y", str(ROOT / library)]
