@@ -5,7 +5,7 @@ ENGINE_FPGA_WRAPPERS := $(sort $(wildcard rtl/wrappers/fpga/*.v))
 ENGINE_FREQ ?= 67
 ENGINE_SEED ?= 1
 
-.PHONY: engine-smoke engine-smoke-long engine-ooc engine-ooc-parts
+.PHONY: engine-smoke engine-smoke-long engine-smoke-fpga engine-ooc engine-ooc-parts
 
 engine-smoke: $(BUILD)/model/dflc
 	python3 tb/encoder_smoke/run_engine.py --dflc $(BUILD)/model/dflc --out $(BUILD)/engine/smoke
@@ -25,3 +25,6 @@ engine-ooc: $(BUILD)/engine/ooc/full/report.json
 engine-ooc-parts:
 	flow/ooc.sh dfl_sched $(BUILD)/engine/ooc/sched $(ENGINE_FREQ) $(ENGINE_SEED) rtl/engine/dfl_sched.v rtl/engine/dfl_sched_turn.v rtl/wrappers/fpga/dfl_sram_dp.v
 	flow/ooc.sh dfl_reasm $(BUILD)/engine/ooc/reasm $(ENGINE_FREQ) $(ENGINE_SEED) rtl/engine/dfl_reasm.v rtl/engine/dfl_sched_turn.v
+
+engine-smoke-fpga: $(BUILD)/model/dflc
+	python3 tb/encoder_smoke/run_engine.py --view fpga --dflc $(BUILD)/model/dflc --out $(BUILD)/engine/smoke_fpga

@@ -101,6 +101,6 @@ The packer alone remains at about 640 LUT4s.
 Not checked
 -----------
 
-The FPGA view of the buffer (DP16KD in 36-bit mode) has not been simulated,
-because the DP16KD simulation model has only 9- and 18-bit ports. The first
-version ran on seed 1 only. Hold timing was not examined.
+The FPGA view of the buffer (DP16KD in 36-bit mode) was simulated only
+after the DP16KD model gained that mode, with the final sources. The first
+and the last two versions ran on seed 1 only. Hold timing was not examined.

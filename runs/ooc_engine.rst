@@ -165,7 +165,5 @@ the slot writer.
 Not checked
 -----------
 
-Only the last version was also run on seed 2. Hold timing was not examined. The
-whole engine has not been simulated with the FPGA wrappers, because the
-DP16KD model lacks the 36-bit mode that the encoder buffers and the staging
-buffer use.
+Only the version with the registered slot-space check was also run on
+seed 2. Hold timing was not examined.

@@ -162,7 +162,9 @@ a few dozen units before their ends, so both wrap. The test compares every
 slot, descriptor and compressed stream with ``dflc compress``, inflates
 every stream with Python's zlib and checks the final ``out_done``, the
 register values and the event codes. Its runs are listed below. Run them
-with ``make engine-smoke``.
+with ``make engine-smoke``, and with the FPGA wrappers and the DP16KD model
+of the unit testbench with ``make engine-smoke-fpga``. All six runs pass in
+both views.
 
 .. list-table::
    :header-rows: 1

@@ -116,6 +116,8 @@ def main():
     parser.add_argument("--out", default=str(ROOT / "build/engine/smoke"))
     parser.add_argument("--long", action="store_true", help="add a 64 KiB block")
     parser.add_argument("--runs", default=",".join(name for name, _ in RUNS))
+    parser.add_argument("--view", choices=["asic", "fpga"], default="asic",
+                        help="wrapper view; fpga uses the DP16KD model of the unit testbench")
     parser.add_argument("--break-expected", action="store_true",
                         help="change one expected byte to show that the check fails")
     args = parser.parse_args()
@@ -164,8 +166,10 @@ def main():
         images[image] = (memory_path, records_path)
 
     sources = [HERE / "tb_engine.v"] + sorted((ROOT / "rtl/engine").glob("*.v")) + \
-        sorted((ROOT / "rtl/wrappers/asic").glob("*.v"))
-    binary = out / "tb_engine.vvp"
+        sorted((ROOT / "rtl/wrappers" / args.view).glob("*.v"))
+    if args.view == "fpga":
+        sources.append(ROOT / "tb/unit/dp16kd_model.v")
+    binary = out / f"tb_engine_{args.view}.vvp"
     subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", "tb_engine"] +
                    [str(s) for s in sources], check=True)
 
