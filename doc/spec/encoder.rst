@@ -181,8 +181,7 @@ That is 400 MB/s at 50 MHz, twice the most the packer can produce.
 ``out_total`` is formed at the output from the count of words already sent
 in the block and ``out_bytes`` of the last word.
 
-Two outputs beyond those of the interface document tell the slot writer when
-a burst can start: ``out_count`` (10 bits) is the number of words held in the
+Two outputs tell the slot writer when a burst can start: ``out_count`` (10 bits) is the number of words held in the
 buffer and the output queue, and ``out_ending`` is high while the last word
 of a block is among them. Once ``out_count`` is 8 or more, or ``out_ending``
 is high, the words up to the eighth or to the end of the block follow at up
