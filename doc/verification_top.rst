@@ -46,7 +46,8 @@ Everything else is driven from Python with cocotb:
        resets, SDRAM model checks
 
 The clocks are independent. Each has its own frequency offset, and the
-receive clock drifts during the ``drifting_clocks`` test.
+receive clock wanders in every test: the PHY model moves its offset by a
+random step of up to 0.02 ppm in every cycle, within +/-100 ppm.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +66,8 @@ receive clock drifts during the ``drifting_clocks`` test.
      - FIFO-bridge model
    * - ``rgmii_rxc``
      - 125 MHz
-     - +45 ppm, swept from -100 to +100 ppm in ``drifting_clocks``
+     - starts at +45 ppm and wanders, stepped from -100 to +100 ppm in
+       ``drifting_clocks``
      - PHY model
 
 The core, ``mem125`` and transmit clocks come from the simulation model of
@@ -132,9 +134,8 @@ Running the tests
    * - Command
      - Runs
    * - ``make top-tb-short``
-     - ``basic``, ``stalls``, ``bad_fcs_last_frame``,
-       ``reset_core_midtraffic`` and ``core_reset_register_access``, two at a
-       time (CI)
+     - ``basic``, ``stalls``, ``bad_fcs_last_frame`` and
+       ``reset_core_midtraffic``, two at a time, in about five minutes (CI)
    * - ``make top-tb-full``
      - every test below
    * - ``make top-coverage``
@@ -154,6 +155,34 @@ test fails, is killed at its time limit, or is not found. Builds go to
 with::
 
     python3 tb/top/run.py run --build build/top_tb/verilator --tests basic
+
+Release checks
+--------------
+
+``make top-coverage`` builds the harness with Verilator's line coverage, runs
+every test in it and merges the ``coverage.dat`` files of all runs. A
+coverage point counts as hit if any instance of its module hit it, and the
+variants of a parameterized module are reported as one module. Only files
+under ``rtl`` are counted. The target fails if the total is below 90 %, and
+the table per module is written to ``build/top_tb/coverage.tsv``.
+
+``make netlist-smoke`` synthesizes ``dfl_top`` with the options of the flow
+(``synth_ecp5 -nowidelut``) and the simulation parameters above, writes the
+netlist as Verilog and runs ``basic`` on it. The logic cells come from the
+installed ``cells_sim.v``, referenced in place. Three cells come from
+elsewhere: DP16KD, which ``cells_sim.v`` declares only as a black box, comes
+from ``tb/unit/dp16kd_model.v``; TRELLIS_IO comes from ``tb/top/netlist_io.v``,
+because Verilator rejects the test of T against Z in the installed model; and
+the PLL, DDR and delay cells that ``cells_sim.v`` lacks are taken from
+``tb/models/ecp5_sim.v`` at build time. The generic ``$_TBUF_`` that yosys
+leaves for the MDIO pin comes from the installed ``simcells.v``.
+
+``make four-state`` runs the harness in Icarus with every input idle and
+checks every output of ``dfl_top`` on both edges of the receive clock from
+50 us, when every domain is out of reset, to 400 us. Any X or Z fails it.
+The bridge byte enables are checked only while OE_N is high, when the FPGA
+owns the bus. MDIO has the board pull-up, so it must never be X either. With ``+plant`` the check forces ``usb_wr_n`` to X
+at 55 us, which must fail the run.
 
 Tests
 -----

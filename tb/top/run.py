@@ -20,7 +20,6 @@ SHORT = [
     "stalls",
     "bad_fcs_last_frame",
     "reset_core_midtraffic",
-    "core_reset_register_access",
 ]
 
 FULL = [
