@@ -83,6 +83,10 @@ Checks
        end-of-block token to the next block handshake counts as a sweep. The
        threshold is half the sweep, because the sweep may start before the
        last token has left the lane.
+   * - Encoder input stage
+     - In a run with long output stalls the encoder must drop ``tok_ready``
+       at least once. Otherwise the run fails, because the stalls never
+       reached the encoder's input register and its spare register.
    * - Progress
      - A run fails if no transfer happens for 100,000 cycles.
    * - Known outputs
@@ -119,6 +123,11 @@ apply to each cycle independently.
    * - ``+out_stall=``
      - 0
      - percentage of cycles with ``out_ready`` low (encoder build)
+   * - ``+burst_stall=``
+     - 0
+     - longest stall of the consumer in cycles. When it is set, the
+       consumer ready is also held low for a random 1/2 to 1 times this
+       value after every random run of 1 to 1/4 times it.
    * - ``+reset_every=``
      - 0
      - core reset between blocks before every block whose index is a
@@ -187,7 +196,8 @@ Test plans
        3 and the lane with the encoder with seed 1, all with 30 % input gaps
        and 30 % output stalls. Every counterexample file in
        ``tests/cases/formal``, as one block each, in the same way. Resets
-       between blocks and in mid-block with three seeds. The epoch wrap.
+       between blocks and in mid-block with three seeds. The long output
+       stalls. The epoch wrap.
    * - ``make unit-tb-full``
      - The same on every case of the table, including the full-length rate
        corpus, with seeds 1 to 5 for the lane and 1 to 2 for the encoder.
@@ -216,6 +226,19 @@ is the first 4 KiB of the text case repeated eight times, in 4 KiB blocks,
 so that buckets left by an earlier block with the same epoch would be found.
 The second epoch run adds a reset before block 5, which restarts the counter
 in mid-cycle.
+
+The long output stalls run one generated case through the lane and through
+the lane with the encoder, with ``+burst_stall=12000`` on top of the usual
+gaps and stalls. The runner writes the case (``burst_80k.bin``, 80 KiB in
+one full block and one 16 KiB block) from a fixed seed. It mixes fresh
+random runs of 16 to 512 bytes with copies of 3 to 258 bytes from up to
+7,920 bytes back, so that the encoder sees literals and matches of every
+size. The random 30 % stalls can never fill the encoder's 512-word output
+buffer, so its first stage never stalls while a token arrives and its spare
+register is never used. A stall of 6,000 cycles or more fills the buffer
+when the compressed output runs at the lane's literal rate. In the ASIC
+view with seed 1 the encoder held ``tok_ready`` low for 55,821 of 156,096
+cycles.
 
 Lane rate
 ---------

@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import json
+import random
 import re
 import subprocess
 import sys
@@ -16,6 +17,8 @@ TB_DIR = ROOT / "tb" / "unit"
 RATE_TARGET = 0.625
 BLOCK_MAX = 65536
 DIST_MAX = 7920
+BURST_BYTES = 81920
+BURST_STALL = 12000
 
 
 class CheckError(Exception):
@@ -209,6 +212,23 @@ def repeated_case(manifest, work, count):
     return Case(f"{texts[0].label} 4 KiB x{count}", path, len(data))
 
 
+def burst_case(work):
+    """Mix fresh random bytes with copies, a full block and a quarter block, for the long output stalls."""
+    generator = random.Random(20481)
+    data = bytearray(generator.randbytes(64))
+    while len(data) < BURST_BYTES:
+        if generator.random() < 0.5:
+            data += generator.randbytes(generator.randint(16, 512))
+        else:
+            distance = generator.randint(1, min(DIST_MAX, len(data)))
+            for _ in range(generator.randint(3, 258)):
+                data.append(data[-distance])
+    path = work / "burst_80k.bin"
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_bytes(bytes(data[:BURST_BYTES]))
+    return Case("burst_80k.bin", path, BLOCK_MAX)
+
+
 def formal_cases():
     folder = ROOT / "tests" / "cases" / "formal"
     files = sorted(path for path in folder.glob("*") if path.is_file() and path.suffix != ".md") \
@@ -290,6 +310,7 @@ def run_case(build_dir, kind, case, seed, settings, dflc, work, rate=False, time
 # Plans
 
 STRESS = {"in_gap": 30, "tok_stall": 30, "out_stall": 30}
+BURSTS = dict(STRESS, burst_stall=BURST_STALL)
 
 
 def load_manifest():
@@ -334,6 +355,7 @@ def plan_runs(plan, views, work_root, kind="lane", seed=1):
         multi_block = [case for case in cases if len(case.load()) >= 3 * case.block and case.block >= 64]
         runs += [(f"asic_{kind}", kind, case, 2, dict(STRESS, reset_every=2, mid_every=3), False)
                  for case in multi_block]
+        runs.append((f"asic_{kind}", kind, burst_case(work_root / "derived"), 1, BURSTS, False))
         if kind == "lane":
             runs.append(("asic_lane_epoch2", "lane", repeated_case(manifest, work_root / "derived", 8), 1, STRESS,
                          False))
@@ -363,6 +385,7 @@ def plan_runs(plan, views, work_root, kind="lane", seed=1):
     counterexamples = formal_cases()
     multi_block = [case for case in cases if len(case.load()) >= 3 * case.block and case.block >= 64]
     repeated = repeated_case(manifest, work_root / "derived", 8)
+    burst = burst_case(work_root / "derived")
 
     runs = []
     for view in views:
@@ -377,6 +400,10 @@ def plan_runs(plan, views, work_root, kind="lane", seed=1):
             case = multi_block[seed % len(multi_block)]
             runs.append((lane, "lane", case, seed, resets, False))
             runs.append((encoder, "encoder", case, seed, resets, False))
+
+        # Output stalls long enough to fill the encoder output buffer
+        runs.append((lane, "lane", burst, 1, BURSTS, False))
+        runs.append((encoder, "encoder", burst, 1, BURSTS, False))
 
         # Epoch wrap every three blocks, once with a reset that restarts the counter
         runs.append((epoch, "lane", repeated, 1, STRESS, False))

@@ -89,6 +89,7 @@ module tb_unit;
     integer in_gap;
     integer tok_stall;
     integer out_stall;
+    integer burst_stall;
     integer reset_every;
     integer mid_every;
     integer reset_cycles;
@@ -152,6 +153,13 @@ module tb_unit;
     integer last_progress = 0;
     integer progress_step = 1;
 
+    // Long consumer stalls
+    integer burst_left = 0;
+    integer run_left = 0;
+    integer bursts = 0;
+    integer pushback_cycles = 0;
+    reg hold = 1'b0;
+
     // Random stream
     reg [31:0] random_state;
 
@@ -191,6 +199,7 @@ module tb_unit;
         if (!$value$plusargs("in_gap=%d", in_gap)) in_gap = 0;
         if (!$value$plusargs("tok_stall=%d", tok_stall)) tok_stall = 0;
         if (!$value$plusargs("out_stall=%d", out_stall)) out_stall = 0;
+        if (!$value$plusargs("burst_stall=%d", burst_stall)) burst_stall = 0;
         if (!$value$plusargs("reset_every=%d", reset_every)) reset_every = 0;
         if (!$value$plusargs("mid_every=%d", mid_every)) mid_every = 0;
         if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 4;
@@ -227,8 +236,9 @@ module tb_unit;
         blk_valid = 1'b1;
         blk_len = length_of(0);
 
-        $display("tb: %s, %0d bytes in %0d blocks of %0d, seed %0d, input gaps %0d%%, token stalls %0d%%, output stalls %0d%%, epoch bits %0d",
-                 name, data_size, block_count, block_size, seed, in_gap, tok_stall, out_stall, EPOCH_BITS);
+        $display("tb: %s, %0d bytes in %0d blocks of %0d, seed %0d, input gaps %0d%%, token stalls %0d%%, output stalls %0d%%, stall bursts up to %0d cycles, epoch bits %0d",
+                 name, data_size, block_count, block_size, seed, in_gap, tok_stall, out_stall, burst_stall,
+                 EPOCH_BITS);
     end
 
     task load_lengths;
@@ -361,8 +371,13 @@ module tb_unit;
         begin
             c = $fgetc(tokens_fd);
             if (c >= 0) fail($sformatf("the model has tokens after block %0d", block_count - 1));
-            $display("tb: PASS %s, %0d blocks, %0d tokens, %0d core resets, %0d cycles", name, block_count,
-                     token_total, resets, cycle);
+`ifdef WITH_ENCODER
+            // A burst run that never backs up into tok_ready has not reached the input stage it is meant for
+            if (burst_stall > 0 && pushback_cycles == 0)
+                fail($sformatf("%0d output stall bursts never held tok_ready low", bursts));
+`endif
+            $display("tb: PASS %s, %0d blocks, %0d tokens, %0d core resets, %0d cycles, %0d stall bursts, %0d cycles with tok_ready low",
+                     name, block_count, token_total, resets, cycle, bursts, pushback_cycles);
             if (show_rate)
                 $display("tb: RATE %s %0d bytes in %0d cycles, %.4f bytes per cycle", name, data_size,
                          eob_cycle - first_beat_cycle + 1, 1.0 * data_size / (eob_cycle - first_beat_cycle + 1));
@@ -380,6 +395,7 @@ module tb_unit;
     integer c;
     integer sweep_cycles;
     integer margin;
+    reg [31:0] draw;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
@@ -507,13 +523,37 @@ module tb_unit;
             fail($sformatf("no transfer for %0d cycles (feeding block %0d, checking block %0d token %0d)", timeout,
                            feed_block, token_block, token_index));
 
+        // Count encoder back-pressure on the lane
+`ifdef WITH_ENCODER
+        if (rst_n && !tok_ready) pushback_cycles = pushback_cycles + 1;
+`endif
+
+        // Alternate a short run with a long stall
+        // The random per-cycle stalls never fill the encoder output buffer, so only a stall of thousands of
+        // cycles backs the pipeline up into its input stage.
+        hold = 1'b0;
+        if (burst_stall > 0) begin
+            if (run_left > 0) begin
+                run_left = run_left - 1;
+            end else if (burst_left > 0) begin
+                burst_left = burst_left - 1;
+                hold = 1'b1;
+            end else begin
+                random_word(draw);
+                run_left = 1 + draw % (burst_stall / 4 + 1);
+                random_word(draw);
+                burst_left = burst_stall / 2 + draw % (burst_stall / 2 + 1);
+                bursts = bursts + 1;
+            end
+        end
+
         // Consumer back-pressure
 `ifdef WITH_ENCODER
         roll(out_stall, hit);
-        out_ready <= !hit || !rst_n;
+        out_ready <= !(hit || hold) || !rst_n;
 `else
         roll(tok_stall, hit);
-        tok_ready_drive <= !hit || !rst_n;
+        tok_ready_drive <= !(hit || hold) || !rst_n;
 `endif
 
         // Stimulus
