@@ -1,27 +1,33 @@
-# Lane regions for nextpnr-ecp5, run with --pre-place
+# Lane and MAC regions for nextpnr-ecp5, run with --pre-place
 
-# Region of each lane and its encoder: tile columns and rows, inclusive
-LANE_REGIONS = [
-    (56, 12, 126, 33),
-    (56, 34, 126, 57),
-    (56, 58, 126, 75),
-    (56, 76, 126, 94),
+# Tile columns and rows of each region, inclusive. Each lane keeps the band
+# of its own RAM row, and the MAC keeps a box beside the PHY pins of bank 3.
+REGIONS = [
+    ("lane0", (24, 1, 126, 33), ["u_engine.g_lane[0]."]),
+    ("lane1", (24, 34, 91, 57), ["u_engine.g_lane[1]."]),
+    ("lane2", (24, 65, 126, 80), ["u_engine.g_lane[2]."]),
+    ("lane3", (24, 81, 126, 95), ["u_engine.g_lane[3]."]),
+    ("mac", (92, 34, 126, 64), ["u_mac."]),
 ]
 
 PLACEABLE = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
-counts = [0] * len(LANE_REGIONS)
-for lane, (x0, y0, x1, y1) in enumerate(LANE_REGIONS):
-    ctx.createRectangularRegion(f"lane{lane}", x0, y0, x1, y1)
+counts = {}
+for name, (x0, y0, x1, y1), _ in REGIONS:
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+    counts[name] = 0
 
-# Bind every placeable cell of a lane to its region
-for name, cell in ctx.cells:
-    for lane in range(len(LANE_REGIONS)):
-        if name.startswith(f"u_engine.g_lane[{lane}].") and cell.type in PLACEABLE:
-            ctx.constrainCellToRegion(name, f"lane{lane}")
-            counts[lane] += 1
+# Bind every placeable cell of a unit to its region
+for cell_name, cell in ctx.cells:
+    if cell.type not in PLACEABLE:
+        continue
+    for name, _, prefixes in REGIONS:
+        if any(cell_name.startswith(prefix) for prefix in prefixes):
+            ctx.constrainCellToRegion(cell_name, name)
+            counts[name] += 1
+            break
 
-for lane, count in enumerate(counts):
-    print(f"floorplan: lane {lane}: {count} cells in region {LANE_REGIONS[lane]}")
-if not all(counts):
-    raise RuntimeError("floorplan: a lane region matched no cell, the instance names have changed")
+for name, box, _ in REGIONS:
+    print(f"floorplan: {name}: {counts[name]} cells in columns {box[0]} to {box[2]}, rows {box[1]} to {box[3]}")
+if not all(counts.values()):
+    raise RuntimeError("floorplan: a region matched no cell, the instance names have changed")

@@ -65,17 +65,37 @@ depend on where their logic is placed.
 State
 -----
 
-``constraints/floorplan.py`` gives the lane regions above to nextpnr as a
-pre-placement script. ``make pnr`` passes it only when ``PNR_FLOORPLAN`` in
-``mk/flow.mk`` names it, and it is empty now, because the regions as drawn are
-too small. In the first try, each lane with its encoder came to 10,900 to
-11,200 placed cells, global placement ended with 17.5 % of the logic cells
-overlapping, and legalisation did not finish in 20 minutes. The estimate of
-7,500 LUTs per lane and encoder above is the plan's. The synthesized lanes
-need about a quarter more room than the regions leave once the RAM and
-multiplier rows are taken out.
+``constraints/floorplan.py`` gives regions to nextpnr as a pre-placement
+script. ``make pnr`` passes it only when ``PNR_FLOORPLAN`` in ``mk/flow.mk``
+names it, and it is empty now, because no drawing tried so far could be
+legalised.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drawing
+     - Regions
+     - Outcome
+   * - 1
+     - the four lane bands of the table above
+     - 17.5 % of logic cells overlapping after global placement, legalisation
+       stopped after 20 minutes
+   * - 2
+     - lane bands widened to columns 24 to 126, MAC in columns 100 to 126,
+       rows 34 to 57
+     - stopped at once, because the MAC box held 5,184 LUTs for a MAC of
+       about 5,100
+   * - 3
+     - lane 1 in columns 24 to 91, lanes 2 and 3 in rows 65 to 80 and 81 to
+       95, MAC in columns 92 to 126, rows 34 to 64
+     - 16.0 % overlapping after global placement, legalisation stopped after
+       15 minutes
+
+Each lane with its encoder came to 10,500 to 11,200 placed cells, and the MAC
+to about 10,200. The plan's figure of 7,500 LUTs per lane and encoder is low
+by about a quarter once flip-flops and RAM rows are counted, so the regions
+above must grow before they can help.
 
 Without a floorplan, the static placer splits some lanes over two parts of the
-die and puts the MAC in the middle, away from the PHY pins. The next drawing
-must therefore give each lane a wider band and keep a box for the MAC on the
-right edge, beside bank 3. The run records show where each unit landed.
+die and puts the MAC in the middle, away from the PHY pins. The run records
+show where each unit landed.
