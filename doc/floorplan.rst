@@ -91,10 +91,12 @@ legalised.
      - 16.0 % overlapping after global placement, legalisation stopped after
        15 minutes
 
-Each lane with its encoder came to 10,500 to 11,200 placed cells, and the MAC
-to about 10,200. The plan's figure of 7,500 LUTs per lane and encoder is low
-by about a quarter once flip-flops and RAM rows are counted, so the regions
-above must grow before they can help.
+Each lane with its encoder came to 10,500 to 11,200 placed cells (LUTs and
+flip-flops together), and the MAC to about 10,200. The out-of-context records
+of the lane and the encoder give 6,633 and 1,640 LUTs, about 10 % above the
+plan's 7,500 for the pair. The regions leave too little room once that growth,
+the RAM and multiplier rows and the packing of flip-flops with their LUTs are
+counted, so they must grow before they can help.
 
 Without a floorplan, the static placer splits some lanes over two parts of the
 die and puts the MAC in the middle, away from the PHY pins. The run records
