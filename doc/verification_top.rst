@@ -14,13 +14,14 @@ Testbench design
 ``tb/top/harness.v`` instantiates ``dfl_top`` together with the SDRAM model
 (``tb/models/sdram_model.v``), which checks every command against the
 timing of the assumed SDRAM part and counts illegal ones. The SDRAM clock,
-command and address reach the model 0.5 ns late, the board trace delay of
-:doc:`io_timing`. DQ is not delayed, because Verilator does not resolve a
-delayed tristate net. Without the delay the read capture of the controller
-misses its data in simulation, and every read returns zero. The harness
-splits the bidirectional FIFO-bridge and MDIO pins into a drive value, an
-enable and the resolved net, so that the Python models can drive them.
-Everything else is driven from Python with cocotb:
+command and address reach the model 2.0 ns late, the figure of the SDRAM
+unit testbench (``BOARD_DELAY_NS`` in ``mk/top_tb.mk``). DQ is not delayed,
+because Verilator does not resolve a delayed tristate net. With the 0.5 ns
+board trace of :doc:`io_timing` the controller's read capture misses its data
+at the 4.0 ns SDRAM clock shift, and every read returns zero (see
+`Known gaps`_). The harness splits the bidirectional FIFO-bridge and MDIO
+pins into a drive value, an enable and the resolved net, so that the Python
+models can drive them. Everything else is driven from Python with cocotb:
 
 .. list-table::
    :header-rows: 1

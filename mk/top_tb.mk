@@ -7,9 +7,11 @@ TOP_TB_MODELS := tb/top/harness.v tb/models/sdram_model.v tb/models/ecp5_sim.v t
 TOP_TB_SOURCES := $(TOP_TB_RTL) $(TOP_TB_MODELS) tb/top/run.py
 TOP_TB_JOBS ?= 2
 
-# Simulation values of top-level parameters, also synthesized into the netlist
+# Simulation values of top-level parameters, also synthesized into the netlist,
+# and the board trace delay of the harness
 TOP_TB_PARAMETERS := LOSS_CYCLES=250 STABLE_CYCLES=500
-TOP_TB_BUILD := $(TOP_TB_RUN) build $(foreach p,$(TOP_TB_PARAMETERS),--parameter $(p))
+TOP_TB_BOARD := BOARD_DELAY_NS=2.0
+TOP_TB_BUILD := $(TOP_TB_RUN) build $(foreach p,$(TOP_TB_PARAMETERS) $(TOP_TB_BOARD),--parameter $(p))
 
 .PHONY: top-tb-build top-tb-short top-tb-full top-coverage netlist-smoke four-state
 
@@ -50,7 +52,7 @@ $(TOP_TB)/netlist/dfl_top.v: $(BUILD)/stamps/top-tb-netlist.sha
 	mv $@.new $@
 
 $(TOP_TB)/netlist_sim/simulator: $(TOP_TB)/netlist/dfl_top.v tb/top/harness.v
-	$(TOP_TB_RUN) build --netlist $< --out $(@D)
+	$(TOP_TB_RUN) build --netlist $< --parameter $(TOP_TB_BOARD) --out $(@D)
 
 netlist-smoke: $(DFLC) $(TOP_TB)/netlist_sim/simulator
 	$(TOP_TB_RUN) run --tests basic --netlist --build $(TOP_TB)/netlist_sim --results results_netlist --jobs 1
@@ -58,7 +60,7 @@ netlist-smoke: $(DFLC) $(TOP_TB)/netlist_sim/simulator
 # Unknown outputs after reset, in Icarus
 $(TOP_TB)/four_state/four_state.vvp: $(TOP_TB_SOURCES) tb/top/four_state.v mk/top_tb.mk
 	@mkdir -p $(@D)
-	iverilog -g2012 -o $@ -s four_state $(foreach p,$(TOP_TB_PARAMETERS),-P four_state.$(p)) $(foreach library,rtl/top rtl/shell rtl/engine rtl/wrappers/fpga,-y $(library)) \
+	iverilog -g2012 -o $@ -s four_state $(foreach p,$(TOP_TB_PARAMETERS) $(TOP_TB_BOARD),-P four_state.$(p)) $(foreach library,rtl/top rtl/shell rtl/engine rtl/wrappers/fpga,-y $(library)) \
 		-l tb/models/ecp5_sim.v -l tb/unit/dp16kd_model.v tb/top/harness.v tb/models/sdram_model.v tb/top/four_state.v
 
 four-state: $(TOP_TB)/four_state/four_state.vvp

@@ -9,6 +9,7 @@ module four_state;
     parameter real CHECK_UNTIL_US = 400.0;
     parameter LOSS_CYCLES = 250;
     parameter STABLE_CYCLES = 25000;
+    parameter real BOARD_DELAY_NS = 0.5;
 
     reg clk_ref = 1'b0;
     reg usb_clk = 1'b0;
@@ -41,8 +42,9 @@ module four_state;
     always #3.9998 rgmii_rxc = !rgmii_rxc;
 
     harness #(
-        .LOSS_CYCLES   (LOSS_CYCLES),
-        .STABLE_CYCLES (STABLE_CYCLES)
+        .LOSS_CYCLES    (LOSS_CYCLES),
+        .STABLE_CYCLES  (STABLE_CYCLES),
+        .BOARD_DELAY_NS (BOARD_DELAY_NS)
     ) u_harness (
         .clk_ref        (clk_ref),
         .reset_n        (reset_n),

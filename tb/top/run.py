@@ -108,7 +108,7 @@ def build(args):
         flags += ["-v", str(ROOT / PRIMITIVES), "-v", str(ROOT / BLOCK_RAM)]
     if args.coverage:
         flags += ["--coverage-line"]
-    parameters = {} if args.netlist else dict(item.split("=", 1) for item in args.parameter)
+    parameters = dict(item.split("=", 1) for item in args.parameter)
     log(f"build: {simulator} harness into {out}{' with line coverage' if args.coverage else ''}"
         f"{''.join(f', {name} {value}' for name, value in parameters.items())}")
     start = time.time()
