@@ -431,4 +431,3 @@ class Board:
                                f"first: {self.bridge.errors[0]}")
         self.log.info("board: %d blocks checked, %d SDRAM commands, no model errors at %.1f us",
                       len(self.host.checked), int(self.dut.sdram_commands.value), get_sim_time("us"))
-        self.host.stop()

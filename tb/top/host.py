@@ -43,7 +43,6 @@ class Host:
         self.expected_aborts = set()
 
         self._wake = Event()
-        self._tasks = []
 
     # Work
     def submit(self, data):
@@ -56,13 +55,10 @@ class Host:
     def submit_all(self, blocks):
         return [self.submit(block) for block in blocks]
 
+    # The sender and receiver run until the test ends, when cocotb ends them
     def start(self):
-        self._tasks = [cocotb.start_soon(self._sender()), cocotb.start_soon(self._receiver())]
-
-    def stop(self):
-        for task in self._tasks:
-            task.cancel()
-        self._tasks = []
+        cocotb.start_soon(self._sender())
+        cocotb.start_soon(self._receiver())
 
     def hold(self, held):
         self.input_hold = held

@@ -115,17 +115,18 @@ async def stalls(dut):
     host.submit_all(basic_blocks() + case_blocks("ci_mix_4k.bin"))
 
     # Pause credit use in bursts while output waits for late acknowledges
+    running = {"pauses": True}
+
     async def pauses():
-        while True:
+        while running["pauses"]:
             await Timer(25, "us")
-            host.hold(True)
+            host.hold(running["pauses"])
             await Timer(40, "us")
             host.hold(False)
 
-    pause_task = cocotb.start_soon(pauses())
+    cocotb.start_soon(pauses())
     await board.wait_done(limit_us=6000)
-    pause_task.cancel()
-    host.hold(False)
+    running["pauses"] = False
     await board.finish()
 
 
@@ -450,9 +451,8 @@ async def drifting_clocks(dut):
             ppm = ppm + 10.0 if ppm < 100.0 else -100.0
             board.phy.set_ppm(ppm)
 
-    sweep_task = cocotb.start_soon(sweep())
+    cocotb.start_soon(sweep())
     await board.wait_done(limit_us=8000)
-    sweep_task.cancel()
     await board.finish()
 
 
