@@ -272,8 +272,8 @@ specification. The operators are:
 
 ``make unit-tb-faults`` first runs the fault plan on an unchanged copy. The
 plan has every case of the table and every lane counterexample with seeds 1
-to 3 and stalls, each case once more at full speed, the reset runs, and for a
-lane fault the epoch wrap, all in the ASIC view. A fault is then judged only
+to 3 and stalls, each case once more at full speed, the reset runs, the long
+output stalls, and for a lane fault the epoch wrap, all in the ASIC view. A fault is then judged only
 by the runs that passed on the unchanged copy, and it is caught when one of
 them fails. A fault is counted as missed if all of them pass. A row whose copy
 does not build, or whose line can no longer be found, is listed but not
@@ -281,12 +281,26 @@ counted. A line that edits have moved is followed by its hash. The table is
 committed before it is run, and new draws only add rows. The target fails if
 a fault is missed or if no fault could be judged.
 
+A fault that has been shown to be equivalent to the original stays in the
+table with ``equivalent`` in its ``status`` column. Such a row is not
+simulated. Instead ``faults.py`` plants it and has Yosys prove that the
+module that holds the line still equals the original (``equiv_make`` and
+``equiv_simple -seq 2``, then ``equiv_status -assert``). Every other module,
+the RAM wrappers among them, is read as a black box, so the proof holds for
+both views. A row whose proof fails or cannot run counts as a failure, like
+a missed fault. The proof was seen to fail on rows 2 and 16 when they were
+marked equivalent in a copy of the table (70 unproven signals for row 16).
+
 Results
 -------
 
 The last recorded runs used a snapshot of commit
-``485c3761ea2e89b62fb0050bfdf24adde3d5e9d8`` (``make unit-tb-snapshot`` and
-``UNIT_TB_RTL=build/unit_tb/snapshot/rtl``). The times include the builds.
+``65a3ee64a9c8610d101ae646ca4dd32373763f02`` (``make unit-tb-snapshot`` and
+``UNIT_TB_RTL=build/unit_tb/snapshot/rtl``). Its engine and wrapper RTL is
+the same as in ``485c376``, where the plans were last run before the long
+output stalls and the equivalence proofs were added. The short and full
+plans reused simulators built from identical sources, so their times hold no
+builds. The other times include them.
 
 .. list-table::
    :header-rows: 1
@@ -298,32 +312,54 @@ The last recorded runs used a snapshot of commit
      - 10 passed, 0 failed
      - under 1 s
    * - ``make unit-tb-short``
-     - 152 passed, 0 failed
-     - 54 s
+     - 156 passed, 0 failed
+     - 22 s
    * - ``make unit-tb-full``
-     - 360 passed, 0 failed
-     - 3 min 4 s
+     - 364 passed, 0 failed
+     - 2 min 19 s
    * - ``make unit-tb-icarus``
      - 24 passed, 0 failed
-     - 1 min 16 s
+     - 1 min 40 s
    * - ``make lane-rate``
      - 14 passed, 0 failed, lowest rate 0.7574 bytes per cycle
-     - 12 s
+     - 17 s
+   * - ``make unit-tb-faults``
+     - 9 caught, 0 missed, 5 proved equivalent
+     - 7 min 38 s
+
+The times depend on the load of the shared machine. The three counterexample
+files of the lane model passed in both views. In the epoch runs blocks 3 and
+6 waited 514 cycles for ``blk_ready`` after the previous end-of-block token,
+which is the wrap sweep after epochs 1, 2 and 3. The epoch sweep took exactly
+512 cycles after every reset, the shortest that the check allows. The lane
+rates are the same, cycle for cycle, as those recorded on ``485c376``.
+
+The planted-fault table of the continuous integration has a fault in the
+encoder (``s0_valid`` left low when the spare register refills the first
+stage) that ``make unit-tb-short`` must catch. Before the long output stalls
+every run of the short plan passed with it planted. The table runner
+(``python3 flow/mutants.py run --only M002``) now reports it caught. Only the
+two long-stall encoder runs fail, one in each view::
+
+   fpga_encoder burst_80k.bin block 65536 seed 1: burst_80k.bin cycle 21750: block 0 byte 4178: expected 43, got 6f
+   154 passed, 2 failed
+
+.. list-table:: Effect of the changes
+   :header-rows: 1
+
+   * - Check
+     - On ``485c376``
+     - On ``65a3ee6``
+   * - ``make unit-tb-short`` with the encoder spare-register fault
+     - 152 passed (fault missed)
+     - 154 passed, 2 failed (fault caught), 2 min 16 s
    * - ``make unit-tb-faults``
      - 9 caught, 5 missed
-     - 5 min 27 s
+     - 9 caught, 5 proved equivalent
 
-The times depend on the load of the shared machine. The same plans on
-``00112c5`` gave the same results, with the short plan at 1 min 44 s.
-The three counterexample files of the lane model passed in both views. In the
-epoch runs blocks 3 and 6 waited 514 cycles for ``blk_ready`` after the
-previous end-of-block token, which is the wrap sweep after epochs 1, 2 and 3.
-
-On the earlier commit ``f68807d`` every run with seed 1 stopped during the
-power-up reset, on the lane's own selector order check, which was not gated by
-the reset and read the random register contents. Seeds 2 and 3 passed. Commit
-``ee99f36`` gated the check. The epoch sweep took exactly 512 cycles after
-every reset, the shortest that the check allows.
+The first figure of the first row comes from the same faulty copy, since the
+152 earlier runs are unchanged and all passed there. The long-stall lane
+runs pass with the fault, because it lies in the encoder.
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -332,8 +368,9 @@ every reset, the shortest that the check allows.
      - Fault
      - Result
    * - 1
-     - ``dfl_lane_fetch.v`` constant plus one
-     - missed
+     - ``dfl_lane_fetch.v`` constant plus one, ``remain[8:0]`` to
+       ``remain[9:0]`` in ``head_cap``
+     - equivalent
    * - 2
      - ``dfl_lane_bucket.v`` ``<=`` to ``<`` on the distance limit
      - caught: ``block 0 token 11444: expected M 3 7920, got L 66``
@@ -344,14 +381,16 @@ every reset, the shortest that the check allows.
      - ``dfl_lane_bucket.v`` constant plus one
      - caught: no transfer for 100,000 cycles
    * - 5
-     - ``dfl_lane_history.v`` constant plus one
-     - missed
+     - ``dfl_lane_history.v`` constant plus one, 11 instead of 10 bits of
+       port B read address of the even banks
+     - equivalent
    * - 6
-     - ``dfl_lane_fetch.v`` ``<`` to ``<=``
-     - missed
+     - ``dfl_lane_fetch.v`` ``<`` to ``<=`` in the bank address loop
+     - equivalent
    * - 8
-     - ``dfl_lane_history.v`` constant plus one
-     - missed
+     - ``dfl_lane_history.v`` constant plus one, 11 instead of 10 bits of
+       port A read address of the even banks
+     - equivalent
    * - 9
      - ``dfl_lane_fetch.v`` ``&&`` to ``||``
      - caught: no transfer for 100,000 cycles
@@ -365,8 +404,8 @@ every reset, the shortest that the check allows.
      - ``dfl_lane_match.v`` ``>=`` to ``>``, after which equal matches go to the farther candidate
      - caught: ``block 0 token 2: expected M 258 1, got M 258 5``
    * - 14
-     - ``dfl_lane_bucket.v`` constant plus one
-     - missed
+     - ``dfl_lane_bucket.v`` constant plus one, ``push_offset[p*16 +: 17]``
+     - equivalent
    * - 15
      - ``dfl_encoder.v`` ``&&`` to ``||``
      - caught: an output word before the block entered the lane
@@ -375,10 +414,28 @@ every reset, the shortest that the check allows.
      - caught: ``block 0 token 1029: expected M 258 996, got L 53``
 
 Rows 7 and 10 were drawn first but their copies did not build, so they left
-the table. The five missed faults passed all 106 runs of the lane plan, which
-include full-speed runs without gaps or stalls. Whether they are equivalent to the original has not
-been judged, because these tests are kept independent of the RTL text. Line
-numbers are those of the table, and the script follows a line that has moved.
+the table. Line numbers are those of the table, and the script follows a
+line that has moved.
+
+Rows 1, 5, 6, 8 and 14 passed all 106 runs of the lane plan on ``485c376``.
+Reading the RTL at these lines shows why, and the Yosys proof of every
+``make unit-tb-faults`` run confirms it:
+
+* Row 1 takes ``remain[9:0]`` only when ``remain`` is at most 258, where
+  bit 9 is zero, and the 9-bit ``head_cap`` drops that bit anyway.
+* Rows 5 and 8 widen a read address to 11 bits, and the 10-bit address
+  port of the RAM wrapper drops the extra top bit. For group 3 of row 5 that
+  bit lies above ``rd_even_addr`` and reads X, which is dropped as well.
+* Row 6 runs the address loop once more, with ``a`` at 8. Every part
+  select of that pass lies above the 80-bit address buses, so its writes are
+  discarded, and the loop variable is read nowhere else.
+* Row 14 also writes a zero into the lowest bit of the next way's
+  ``push_offset`` field, which the next pass of the loop overwrites. For the
+  last way the bit lies above the 128-bit bus.
+
+These faults are equivalent only because an out-of-range select is read as
+X and written nowhere, which Verilator, Icarus and Yosys all do. The
+simulations cannot judge them, since they see the lane only at its ports.
 
 Not run
 -------
@@ -393,4 +450,8 @@ tell a sweep that misses some entries from a full one. Stale buckets show only
 if they change a token. The ready check skips the first edge after power-up. Random initial
 contents come from Verilator only, and Icarus starts from X instead. The reset
 runs restart the oldest incomplete block, as the scheduler does, but do not
-check what the lane does with a block that is never offered again.
+check what the lane does with a block that is never offered again. The long
+output stalls run with seed 1 only, on one generated case, and the testbench
+sees the spare register in use only as a low ``tok_ready``. Each
+equivalence proof compares one module with the original and says nothing
+about the rest of the lane.

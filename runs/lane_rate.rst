@@ -4,9 +4,9 @@ Lane Rate on the Rate Corpus
 The rates below were measured with ``make lane-rate`` on a snapshot of commit
 ``485c3761ea2e89b62fb0050bfdf24adde3d5e9d8`` (``make unit-tb-snapshot``, then
 ``make lane-rate UNIT_TB_RTL=build/unit_tb/snapshot/rtl``). Snapshots of
-``047de61`` and ``00112c5`` gave the same cycle counts. Each file of the
-rate corpus ran through one lane alone at full length, with input always
-offered, ``tok_ready`` always high and seed 1. The rate is the file size over
+``047de61``, ``00112c5`` and ``65a3ee6`` gave the same cycle counts. Each
+file of the rate corpus ran through one lane alone at full length, with input
+always offered, ``tok_ready`` always high and seed 1. The rate is the file size over
 the cycles from the first input beat of the first block to the end-of-block
 token of the last, both counted. Every token of every run matched the model.
 

@@ -13,7 +13,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 TABLE = ROOT / "tb" / "unit" / "faults.tsv"
-COLUMNS = ["id", "file", "line", "operator", "occurrence", "line_sha"]
+COLUMNS = ["id", "file", "line", "operator", "occurrence", "line_sha", "status"]
 TARGET_FILES = ["engine/dfl_lane*.v", "engine/dfl_encoder*.v", "engine/dfl_packer*.v"]
 
 # Each operator rewrites one occurrence of its pattern in the right-hand side of a line
@@ -161,7 +161,8 @@ def add(rtl, table, contains, operator):
 
 
 def write_table(table, rows):
-    table.write_text("\t".join(COLUMNS) + "\n" + "".join("\t".join(row[c] for c in COLUMNS) + "\n" for row in rows))
+    table.write_text("\t".join(COLUMNS) + "\n"
+                     + "".join("\t".join(row.get(c, "") for c in COLUMNS) + "\n" for row in rows))
 
 
 def plant(rtl, row, destination):
@@ -189,6 +190,53 @@ def plant(rtl, row, destination):
     return None
 
 
+def enclosing_module(path, number):
+    lines = path.read_text().splitlines()[:number]
+    for line in reversed(lines):
+        match = re.match(r"\s*module\s+(\w+)", line)
+        if match:
+            return match.group(1)
+    return None
+
+
+def prove_equivalent(rtl, row, work):
+    """Plant the fault and prove with Yosys that its module still equals the original."""
+    reason = plant(rtl, row, work / "rtl")
+    if reason:
+        return False, f"not planted: {reason}"
+    relative = Path(*Path(row["file"]).parts[1:])
+    original, faulty = rtl / relative, work / "rtl" / relative
+    changed = [index + 1 for index, (old, new) in
+               enumerate(zip(original.read_text().splitlines(), faulty.read_text().splitlines())) if old != new]
+    module = enclosing_module(original, changed[0]) if changed else None
+    if module is None:
+        return False, "no module encloses the changed line"
+
+    # Keep every other module, the RAM wrappers among them, as a black box
+    others = [path for path in sorted((rtl / "engine").glob("*.v")) + sorted((rtl / "wrappers" / "asic").glob("*.v"))
+              if path != original]
+    script = [f"read_verilog -lib {path}" for path in others]
+    script += [f"read_verilog -sv {original}", f"rename {module} gold",
+               f"read_verilog -sv {faulty}", f"rename {module} gate",
+               "proc", "memory", "opt_clean -purge", "async2sync",
+               "equiv_make gold gate equiv", "hierarchy -top equiv",
+               "equiv_simple -seq 2", "equiv_status -assert"]
+    (work / "equiv.ys").write_text("\n".join(script) + "\n")
+    log_path = work / "equiv.log"
+    log_path.unlink(missing_ok=True)
+    try:
+        result = subprocess.run(["yosys", "-q", "-l", str(log_path), "-s", str(work / "equiv.ys")],
+                                capture_output=True, text=True, timeout=600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return False, f"yosys did not finish: {error}"
+    text = log_path.read_text(errors="replace") if log_path.exists() else ""
+    proven = re.search(r"Of those cells (\d+) are proven and 0 are unproven", text)
+    if result.returncode != 0 or not proven:
+        errors = [line for line in (text + result.stderr).splitlines() if "ERROR" in line]
+        return False, (errors or [f"yosys exited with {result.returncode}"])[-1].strip()
+    return True, f"yosys proves all {proven.group(1)} matched signals of {module} equal"
+
+
 def run(rtl, table, build_root, dflc, only):
     rows = [row for row in read_table(table) if not only or row["id"] in only]
     if not rows:
@@ -199,7 +247,7 @@ def run(rtl, table, build_root, dflc, only):
     if baseline.exists():
         shutil.rmtree(baseline)
     shutil.copytree(rtl, baseline / "rtl")
-    for kind in sorted({kind_of(row) for row in rows}):
+    for kind in sorted({kind_of(row) for row in rows if row.get("status") != "equivalent"}):
         log(f"faults: {kind} plan on the unchanged RTL")
         outcome_file = baseline / f"{kind}.json"
         detect(baseline, kind, dflc, outcomes=outcome_file)
@@ -209,12 +257,25 @@ def run(rtl, table, build_root, dflc, only):
         if not passing:
             raise SystemExit(f"faults: no run of the {kind} plan passes on the unchanged RTL, so no fault can be judged")
 
-    caught = missed = 0
+    caught = missed = equivalent = unproved = 0
     results = []
     for row in rows:
         label = f"fault {row['id']}: {row['file']}:{row['line']} {row['operator']} #{row['occurrence']}"
         log(label)
         work = build_root / "faults" / row["id"]
+
+        # Listed as equivalent: prove it instead of simulating
+        if row.get("status") == "equivalent":
+            proved, detail = prove_equivalent(rtl, row, work)
+            outcome = "equivalent" if proved else "equivalence not proved"
+            log(f"    {outcome}: {detail}")
+            results.append((row, outcome, detail))
+            if proved:
+                equivalent += 1
+            else:
+                unproved += 1
+            continue
+
         reason = plant(rtl, row, work / "rtl")
         if reason:
             log(f"    not planted: {reason}")
@@ -231,9 +292,10 @@ def run(rtl, table, build_root, dflc, only):
     summary.write_text("".join(f"{row['id']}\t{row['file']}:{row['line']}\t{row['operator']}\t{outcome}\t{detail}\n"
                                for row, outcome, detail in results))
     log(f"faults: results in {summary}")
-    log(f"faults: {caught} caught, {missed} missed, {len(results) - caught - missed} not built or no longer present")
-    log(f"{caught} passed, {missed} failed")
-    if missed or not caught:
+    log(f"faults: {caught} caught, {missed} missed, {equivalent} proved equivalent, {unproved} not proved "
+        f"equivalent, {len(results) - caught - missed - equivalent - unproved} not built or no longer present")
+    log(f"{caught + equivalent} passed, {missed + unproved} failed")
+    if missed or unproved or not caught + equivalent:
         raise SystemExit(1)
 
 
