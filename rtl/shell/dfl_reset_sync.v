@@ -38,7 +38,20 @@ module dfl_reset_sync #(
         end
     end
 
-    assign park = park_q;
+    // Drive the pin side from a copy of park_q of its own, so that the placer
+    // can put it near the pin logic
+    reg park_out;
+
+    initial park_out = 1'b1;
+
+    (* keep *)
+    always @(posedge clk or posedge stopped)
+        if (stopped)
+            park_out <= 1'b1;
+        else
+            park_out <= hold_sync;
+
+    assign park = park_out;
 
     // Give each unit its own reset flop, so that the placer can put it near
     // the unit. keep stops synthesis from merging the identical copies.
