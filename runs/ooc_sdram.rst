@@ -82,21 +82,39 @@ Runs
      - 2,392
      - 6
      - 178.4, 170.4
+   * - Gray decode as one XOR tree per bit
+     - 1, 2
+     - 3,362
+     - 2,392
+     - 6
+     - 168.6, 166.9
+   * - refresh timer wrap registered, due flag from the old debt
+     - 1, 2
+     - 3,366
+     - 2,393
+     - 6
+     - 172.2, 178.4
 
-In the last row every clock meets 167 MHz on both seeds. ``make sdram-ooc``
-reads the same sources in another order and gave 3,363 cells and 181.2 MHz
-for ``mem_clk`` on seed 1. The other clocks
-reached 193.7 and 193.2 MHz (``core_clk``), 204.3 and 210.9 MHz
-(``rx_clk``) and 201.6 and 207.0 MHz (``usb_clk``). No multiplier is used.
+The Gray decode change made the spool's timing no worse by itself, but it
+moved the placement, and seed 2 then missed by 0.02 ns on the path from the
+refresh issue through the debt adder into ``refresh_due``. The timer's wrap
+is now a register and the flag is decided from the old debt, which took that
+path out. These two rows ran on commits ``f16ade3`` and ``e262367``. In the
+last row every clock meets 167 MHz on both seeds (``core_clk`` 196.4 and
+188.6 MHz, ``rx_clk`` 198.6 and 206.1 MHz, ``usb_clk`` 197.7 and 199.2 MHz).
+
+``make sdram-ooc`` on the last commit prints:
 
 .. code-block:: text
 
-   util: TRELLIS_COMB    3371 / 83640
+   util: TRELLIS_COMB    3366 / 83640
    util: DP16KD             6 / 208
-   fmax: core_clk                         193.72 MHz against 167.00 MHz met
-   fmax: mem_clk                          178.41 MHz against 167.00 MHz met
-   fmax: rx_clk                           204.33 MHz against 167.00 MHz met
-   fmax: usb_clk                          201.57 MHz against 167.00 MHz met
+   fmax: core_clk                         196.35 MHz against 167.00 MHz met
+   fmax: mem_clk                          172.24 MHz against 167.00 MHz met
+   fmax: rx_clk                           198.57 MHz against 167.00 MHz met
+   fmax: usb_clk                          197.71 MHz against 167.00 MHz met
+
+No multiplier is used.
 
 Cause and fix
 -------------
