@@ -22,6 +22,7 @@ TYPE_NAMES = {
 }
 
 ACK_RESEND = 0x01
+ACK_ABORT = 0x02
 
 PAYLOAD_MAX = 1472
 UNIT = 64
@@ -43,6 +44,8 @@ ABORT_NAMES = {
     7: "link down",
     8: "receive reset",
     9: "spool port down",
+    10: "frame buffer overrun",
+    11: "abort requested by the host",
 }
 
 
@@ -153,6 +156,9 @@ def describe(frame):
         text += f" code {header.code} ({ABORT_NAMES.get(header.code, 'unknown')})"
     elif header.type == TYPE_OUTPUT:
         text += f" original {header.extra + 1} status {header.code}"
-    elif header.type == TYPE_ACK and header.code & ACK_RESEND:
-        text += " resend"
+    elif header.type == TYPE_ACK:
+        if header.code & ACK_RESEND:
+            text += " resend"
+        if header.code & ACK_ABORT:
+            text += " abort"
     return text + f" payload {len(frame.payload)}"

@@ -28,11 +28,15 @@ def run(interface, blocks, device_mac=fr.DEVICE_MAC, timeout=10.0, log=print):
         if time.monotonic() > deadline:
             raise TimeoutError(f"{len(session.blocks)} blocks outstanding")
 
-        # Send input while credit lasts
+        # Send input while credit lasts, or end a stalled stream
         frame = session.next_frame()
         while frame is not None:
             sock.send(fr.build(frame, with_fcs=False))
             frame = session.next_frame()
+        request = session.poll()
+        if request is not None:
+            log("link: asking for an abort, sent blocks are not committed")
+            sock.send(fr.build(request, with_fcs=False))
 
         # Take replies; the kernel strips the FCS
         try:

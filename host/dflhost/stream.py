@@ -1,5 +1,6 @@
 """Host side of a stream"""
 
+import time
 from collections import OrderedDict
 
 from . import frames as fr
@@ -23,8 +24,12 @@ class OutputBlock:
 class HostSession:
     """Sends blocks against credit, restarts after aborts and collects output"""
 
-    def __init__(self, host_mac, device_mac=fr.DEVICE_MAC):
+    def __init__(self, host_mac, device_mac=fr.DEVICE_MAC, abort_wait=0.2, clock=time.monotonic):
         self.host_mac = bytes(host_mac)
+        self.abort_wait = abort_wait
+        self.clock = clock
+        self.sent_through = MASK32
+        self.progress_time = clock()
         self.device_mac = bytes(device_mac)
         self.stream = 0
         self.sequence = 0
@@ -42,7 +47,8 @@ class HostSession:
         self.aborts = []
         self.resend_pending = False
         self.counters = {"input": 0, "output": 0, "duplicate": 0,
-                         "credit": 0, "status": 0, "stale": 0}
+                         "credit": 0, "status": 0, "stale": 0,
+                         "abort_request": 0}
 
     # Submit work
     def submit(self, data):
@@ -75,7 +81,9 @@ class HostSession:
         self.credit_used = (self.credit_used + cost) & MASK32
         self.sequence = (self.sequence + 1) & MASK32
         self.counters["input"] += 1
+        self.progress_time = self.clock()
         if offset + len(payload) >= len(data):
+            self.sent_through = self.send_block
             self.send_block = (self.send_block + 1) & MASK32
             self.send_offset = 0
         else:
@@ -101,6 +109,9 @@ class HostSession:
                 self.counters["stale"] += 1
                 return []
             self._restart(header.stream, header.block, header.code)
+        elif header.block != self.last_committed:
+            self.last_committed = header.block
+            self.progress_time = self.clock()
         self.last_abort = header.code
         # Keep the larger of two cumulative counts, modulo 2^32
         if ((header.length - self.credit_granted) & MASK32) < 0x80000000:
@@ -114,8 +125,10 @@ class HostSession:
         self.credit_granted = 0
         self.credit_used = 0
         self.last_committed = last_committed
+        self.sent_through = last_committed
         self.send_block = (last_committed + 1) & MASK32
         self.send_offset = 0
+        self.progress_time = self.clock()
 
     def _output(self, header, payload):
         self.counters["output"] += 1
@@ -153,10 +166,35 @@ class HostSession:
             replies = [self.ack()]
         return replies
 
-    def ack(self, resend=False):
-        header = fr.Header(fr.TYPE_ACK, fr.ACK_RESEND if resend else 0,
-                           self.stream, 0, self.output_next)
+    def ack(self, resend=False, abort=False):
+        code = (fr.ACK_RESEND if resend else 0) | (fr.ACK_ABORT if abort else 0)
+        header = fr.Header(fr.TYPE_ACK, code, self.stream, 0, self.output_next)
         return fr.Frame(self.device_mac, self.host_mac, header, b"")
+
+    def behind(self):
+        """True while a sent block is not yet committed"""
+        distance = (self.sent_through - self.last_committed) & MASK32
+        return 0 < distance < 0x80000000
+
+    def poll(self):
+        """Abort request when sent blocks stay uncommitted and nothing can be sent
+
+        Lost frames that used up the credit leave no partial block to time
+        out and no later frame to show a gap, so only the host can end the
+        stream.
+        """
+        if not self.behind() or self.clock() - self.progress_time < self.abort_wait:
+            return None
+        if self.pending_input() and self._next_cost() <= self.credit_available:
+            return None
+        self.progress_time = self.clock()
+        self.counters["abort_request"] += 1
+        return self.ack(abort=True)
+
+    def _next_cost(self):
+        length = len(self.blocks[self.send_block])
+        payload = min(fr.PAYLOAD_MAX, length - self.send_offset)
+        return fr.credit_units(payload, self.send_offset == 0)
 
     def idle(self):
         return not self.blocks and not self.output

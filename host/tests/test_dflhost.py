@@ -51,6 +51,8 @@ class FakeDevice:
             self.acked = header.block
             if header.code & fr.ACK_RESEND:
                 self.sent = self.acked
+            if header.code & fr.ACK_ABORT:
+                return [self.abort(11)]
             return []
         if header.stream != self.stream:
             return []
@@ -219,6 +221,82 @@ class SessionTests(unittest.TestCase):
         restored = [zlib.decompress(bytes(b.data), -15) for b in session.delivered]
         self.assertEqual(restored, blocks)
         self.assertEqual(session.aborts[0][1], 3)
+
+
+class FakeClock:
+    def __init__(self):
+        self.now = 0.0
+
+    def __call__(self):
+        return self.now
+
+
+class AbortRequestTests(unittest.TestCase):
+    def setUp(self):
+        self.clock = FakeClock()
+        self.session = HostSession(HOST, abort_wait=0.2, clock=self.clock)
+        self.device = FakeDevice()
+        self.blocks = [bytes([n]) * 2000 for n in range(2)]
+        for data in self.blocks:
+            self.session.submit(data)
+        self.session.handle(self.device.credit())
+
+    def send_all(self, lose_block=None):
+        frame = self.session.next_frame()
+        while frame is not None:
+            if frame.header.block != lose_block:
+                for reply in self.device.take(frame):
+                    self.session.handle(reply)
+            frame = self.session.next_frame()
+        self.session.handle(self.device.credit())
+
+    def test_lost_block_ends_in_abort_request(self):
+        print("host: block 1 lost on the wire, waiting for the abort request")
+        self.send_all(lose_block=1)
+        self.assertTrue(self.session.behind())
+        self.clock.now = 0.199
+        self.assertIsNone(self.session.poll())
+        self.clock.now = 0.2
+        request = self.session.poll()
+        self.assertIsNotNone(request)
+        self.assertEqual(request.header.type, fr.TYPE_ACK)
+        self.assertEqual(request.header.code, fr.ACK_ABORT)
+        self.assertIsNone(self.session.poll())
+
+        # Restart from the block after the last committed one
+        for reply in self.device.take(request):
+            self.session.handle(reply)
+        self.assertEqual(self.session.aborts, [(0, 11, 0)])
+        self.assertEqual(self.session.send_block, 1)
+        self.send_all()
+        for out in self.device.output():
+            for reply in self.session.handle(out):
+                self.device.take(reply)
+        self.assertTrue(self.session.idle())
+        restored = [zlib.decompress(bytes(b.data), -15) for b in self.session.delivered]
+        self.assertEqual(restored, self.blocks)
+
+    def test_no_request_while_committed(self):
+        self.send_all()
+        self.assertFalse(self.session.behind())
+        self.clock.now = 5.0
+        self.assertIsNone(self.session.poll())
+
+    def test_no_request_while_frames_can_be_sent(self):
+        self.send_all(lose_block=1)
+        self.session.submit(bytes(100))
+        self.clock.now = 1.0
+        self.assertIsNone(self.session.poll())
+        self.assertIsNotNone(self.session.next_frame())
+
+    def test_credit_progress_restarts_the_wait(self):
+        self.send_all(lose_block=1)
+        self.clock.now = 0.15
+        self.session.handle(fr.Frame(HOST, fr.DEVICE_MAC,
+                                     fr.Header(fr.TYPE_CREDIT, 0, 0, 0, 1, 0, 5000)))
+        self.assertFalse(self.session.behind())
+        self.clock.now = 0.3
+        self.assertIsNone(self.session.poll())
 
 
 if __name__ == "__main__":

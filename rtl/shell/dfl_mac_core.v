@@ -216,6 +216,7 @@ module dfl_mac_core #(
         .rst_n            (rx_rst_n),
         .ring_rst_n       (ring_rst_n),
         .flush            (writer_flush),
+        .hold             (draining),
         .buf_we           (buf_we),
         .buf_offset       (buf_offset),
         .buf_data         (buf_data),

@@ -68,6 +68,7 @@ module dfl_mac_rx #(
     localparam [7:0] ABORT_RESET = 8'd8;
     localparam [7:0] ABORT_PORT = 8'd9;
     localparam [7:0] ABORT_OVERRUN = 8'd10;
+    localparam [7:0] ABORT_REQUEST = 8'd11;
 
     localparam [1:0] START = 2'd0;
     localparam [1:0] RUN = 2'd1;
@@ -159,6 +160,7 @@ module dfl_mac_rx #(
 
     wire [7:0]  h_type = header[191:184];
     wire        h_resend = header[176];
+    wire        h_abort = header[177];
     wire [15:0] h_stream = header[175:160];
     wire [31:0] h_sequence = header[159:128];
     wire [31:0] h_block = header[127:96];
@@ -200,6 +202,7 @@ module dfl_mac_rx #(
     reg         room_ok;
     reg         input_seen;
     reg         ack_seen;
+    reg         ours_seen;
     reg         is_current;
     wire        first_of_block = !partial;
     wire [16:0] payload_expected = remaining > PAYLOAD_MAX ? PAYLOAD_MAX : remaining;
@@ -232,6 +235,7 @@ module dfl_mac_rx #(
             room_ok          <= 1'b0;
             input_seen       <= 1'b0;
             ack_seen         <= 1'b0;
+            ours_seen        <= 1'b0;
             is_current       <= 1'b0;
         end else begin
             compared     <= header_done;
@@ -251,6 +255,7 @@ module dfl_mac_rx #(
             room_ok          <= space >= {2'b00, cost, 3'b000} && !record_full;
             input_seen       <= is_input;
             ack_seen         <= is_ack;
+            ours_seen        <= ours;
             is_current       <= is_input && stream_match && state == RUN && port_up;
         end
     end
@@ -259,6 +264,7 @@ module dfl_mac_rx #(
     reg         frame_current;
     reg         frame_input;
     reg         frame_ack;
+    reg         frame_ours;
     reg         accept;
     reg  [7:0]  fault;
     reg  [4:0]  frame_cost;
@@ -314,8 +320,12 @@ module dfl_mac_rx #(
         end
     end
 
-    // Start an abort
+    // Start an abort. A bad frame of any type other than input and an abort
+    // request from the host wait in frame_abort until the stream state
+    // can take them.
     reg  [7:0]  abort_request;
+    reg  [7:0]  frame_abort;
+    reg         link_seen;
     reg  [19:0] free_units;
     reg  [1:0]  drain_wait;
 
@@ -323,15 +333,18 @@ module dfl_mac_rx #(
     // committed in the cycle of the abort has reached the writer and the
     // writer's registered idle flag has seen it
     reg         drain_done;
+    reg         rx_started;
 
     always @(*) begin
         abort_request = 8'd0;
         if (state == RUN) begin
             if (end_pending && !writes_busy && end_abort != 8'd0)
                 abort_request = end_abort;
+            else if (frame_abort != 8'd0)
+                abort_request = frame_abort;
             else if (stream_open && !port_up)
                 abort_request = ABORT_PORT;
-            else if (stream_open && link_down)
+            else if (link_down && (stream_open || link_seen))
                 abort_request = ABORT_LINK;
             else if (partial && idle_ms == TIMEOUT_MS[7:0])
                 abort_request = ABORT_TIMEOUT;
@@ -361,6 +374,9 @@ module dfl_mac_rx #(
             frame_current     <= 1'b0;
             frame_input       <= 1'b0;
             frame_ack         <= 1'b0;
+            frame_ours        <= 1'b0;
+            frame_abort       <= 8'd0;
+            link_seen         <= 1'b0;
             accept            <= 1'b0;
             fault             <= 8'd0;
             frame_cost        <= 5'd0;
@@ -427,6 +443,13 @@ module dfl_mac_rx #(
             if (state != START)
                 credit_total <= credit_total + {12'd0, free_delta};
 
+            // Note a link that has been up since the last abort, so that
+            // its loss aborts once even without an open stream
+            if (!link_down)
+                link_seen <= 1'b1;
+            else if (state == DRAIN)
+                link_seen <= 1'b0;
+
             // Time a partial block in real time
             if (!partial || commit_now)
                 idle_ms <= 8'd0;
@@ -439,6 +462,7 @@ module dfl_mac_rx #(
                 frame_current   <= is_current;
                 frame_input     <= input_seen;
                 frame_ack       <= ack_seen;
+                frame_ours      <= ours_seen;
                 accept          <= is_current && check_code == 8'd0;
                 fault           <= check_code;
                 frame_cost      <= cost;
@@ -504,14 +528,21 @@ module dfl_mac_rx #(
                 if (judged && frame_current) begin
                     end_pending <= 1'b1;
                     end_commit  <= 1'b0;
-                    end_abort   <= frame_failed || !length_ok || !carries_payload ? ABORT_TRUNCATED
+                    end_abort   <= fault != 8'd0 ? fault
+                                 : frame_failed || !length_ok || !carries_payload ? ABORT_TRUNCATED
                                  : !fcs_ok ? ABORT_FCS
-                                 : fault;
+                                 : 8'd0;
                     if (!frame_failed && length_ok && carries_payload && fcs_ok && fault == 8'd0)
                         end_commit <= 1'b1;
                 end else if (judged && frame_input) begin
                     count_drop <= 1'b1;
-                end else if (judged && frame_ack && fcs_ok && !frame_failed && length_ok) begin
+                end else if (judged && frame_ours && (frame_failed || !length_ok)) begin
+                    frame_abort <= ABORT_TRUNCATED;
+                end else if (judged && frame_ours && !fcs_ok) begin
+                    frame_abort <= ABORT_FCS;
+                end else if (judged && frame_ack) begin
+                    if (h_abort)
+                        frame_abort <= ABORT_REQUEST;
                     ack_valid      <= 1'b1;
                     ack_block      <= h_block;
                     ack_resend     <= h_resend;
@@ -551,7 +582,7 @@ module dfl_mac_rx #(
                 START: begin
                     if (settle != SETTLE_CYCLES[3:0]) begin
                         settle <= settle + 1'b1;
-                    end else if (stream_open) begin
+                    end else if (stream_open || rx_started) begin
                         state      <= DRAIN;
                         drain_code <= ABORT_RESET;
                     end else begin
@@ -562,6 +593,7 @@ module dfl_mac_rx #(
                 end
                 RUN: begin
                     if (abort_request != 8'd0) begin
+                        frame_abort <= 8'd0;
                         state       <= DRAIN;
                         drain_code  <= abort_request;
                         end_pending <= 1'b0;
@@ -572,6 +604,7 @@ module dfl_mac_rx #(
                 default: begin
                     accept      <= 1'b0;
                     end_pending <= 1'b0;
+                    frame_abort <= 8'd0;
                     if (!port_up)
                         flush_q <= 1'b1;
                     if (drain_done) begin
@@ -589,15 +622,19 @@ module dfl_mac_rx #(
     end
 
     // Stream number, open flag, write pointer and last abort, kept through
-    // rx resets so that a reset aborts the open stream instead of reusing it
+    // rx resets so that every reset after the first start aborts the stream
+    // instead of reusing it
     always @(posedge clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
+            rx_started  <= 1'b0;
             stream      <= 16'd0;
             stream_open <= 1'b0;
             in_write    <= 20'd0;
             abort_code  <= 8'd0;
             abort_count <= 8'd0;
         end else begin
+            if (state != START)
+                rx_started <= 1'b1;
             if (commit_now) begin
                 in_write    <= in_write + {15'd0, frame_cost};
                 stream_open <= 1'b1;

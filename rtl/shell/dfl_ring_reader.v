@@ -148,6 +148,10 @@ module dfl_ring_reader #(
     reg  [SENT_BITS:0]   sent_head;
     reg  [SENT_BITS:0]   sent_tail;
     reg  [31:0]          ack_target;
+    reg                  ack_check;
+    reg  [31:0]          ack_candidate;
+    reg  [31:0]          ack_distance;
+    reg  [SENT_BITS:0]   sent_count;
     wire                 sent_valid = sent_head != sent_tail;
     wire [31:0]          ack_ahead = ack_target - unacked_block;
     reg                  ack_due;
@@ -240,12 +244,24 @@ module dfl_ring_reader #(
             send_unit        <= 20'd0;
             slot_error       <= 1'b0;
             ack_target       <= 32'd0;
+            ack_check        <= 1'b0;
+            ack_candidate    <= 32'd0;
+            ack_distance     <= 32'd0;
+            sent_count       <= {(SENT_BITS + 1){1'b0}};
         end else begin
             restart_done <= 1'b0;
             if (restart)
                 restart_pending <= 1'b1;
-            if (ack_valid)
-                ack_target <= ack_block;
+
+            // Ignore an acknowledge beyond the slots already sent. Distance
+            // and count are sampled in the same cycle, so a pop in between
+            // shifts both alike.
+            ack_check     <= ack_valid;
+            ack_candidate <= ack_block;
+            ack_distance  <= ack_block - unacked_block;
+            sent_count    <= sent_head - sent_tail;
+            if (ack_check && ack_distance[31:SENT_BITS+1] == 0 && ack_distance[SENT_BITS:0] <= sent_count)
+                ack_target <= ack_candidate;
 
             // Stage the next request
             if (!port_up || (req_valid && req_ready))

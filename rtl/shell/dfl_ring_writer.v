@@ -10,6 +10,7 @@ module dfl_ring_writer #(
     input  wire        rst_n,
     input  wire        ring_rst_n,
     input  wire        flush,
+    input  wire        hold,
 
     input  wire        buf_we,
     input  wire [8:0]  buf_offset,
@@ -224,7 +225,9 @@ module dfl_ring_writer #(
         end
     end
 
-    // Commit pointer and block, kept through rx resets
+    // Commit pointer and block, kept through rx resets. A block whose last
+    // acknowledge arrives during an abort is dropped with its stream, so the
+    // host's count of committed blocks matches the status frame.
     always @(posedge clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             in_commit       <= 20'd0;
@@ -232,7 +235,7 @@ module dfl_ring_writer #(
             commit_pulse    <= 1'b0;
         end else begin
             commit_pulse <= 1'b0;
-            if (!flush && marker_done) begin
+            if (!flush && !hold && marker_done) begin
                 in_commit       <= marker_end[marker_at];
                 committed_block <= marker_block[marker_at];
                 commit_pulse    <= 1'b1;

@@ -24,6 +24,7 @@ RING_UNITS = 1 << 19
 POINTER_MASK = (1 << 20) - 1
 OUTPUT_BASE = 0x80000
 TICK_NS = 20_000
+ABORT_WAIT_US = 200 * TICK_NS // 1000
 MEM_PERIOD_FS = 8_000_000
 CORE_PERIOD_FS = 20_000_000
 
@@ -262,7 +263,8 @@ class Host:
     def __init__(self, phy, log):
         self.phy = phy
         self.log = log
-        self.session = HostSession(HOST_MAC)
+        self.session = HostSession(HOST_MAC, abort_wait=ABORT_WAIT_US * 1e-6,
+                                   clock=lambda: get_sim_time("ns") * 1e-9)
         self.inputs = {}
         self.frames = []
         self.failures = []
@@ -272,6 +274,7 @@ class Host:
         self.allow_cut = False
         self.sources = {fr.DEVICE_MAC}
         self.hold = False
+        self.send_acks = True
         self._wake = Event()
         self._tasks = []
 
@@ -288,6 +291,11 @@ class Host:
         while True:
             frame = None if self.hold else self.session.next_frame()
             if frame is None:
+                request = None if self.hold else self.session.poll()
+                if request is not None:
+                    self.log.info("host: asking for an abort")
+                    await self.phy.send(fr.build(request))
+                    continue
                 self._wake.clear()
                 try:
                     await with_timeout(self._wake.wait(), 5, "us")
@@ -322,7 +330,7 @@ class Host:
             replies = self.session.handle(frame)
             for block in self.session.delivered[before:]:
                 self._check(block)
-            for reply in replies:
+            for reply in replies if self.send_acks else []:
                 cocotb.start_soon(self.phy.send(fr.build(reply)))
             self._wake.set()
 

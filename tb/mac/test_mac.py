@@ -335,6 +335,97 @@ async def tx_reset_resends(dut):
     check_records(bench, data)
 
 
+def lose_block(bench, block):
+    """Drop every frame of one block on its first pass, as a wire fault would"""
+    state = {"stream": None}
+
+    def lose(frame, wire):
+        if frame.header.block != block:
+            return wire
+        if state["stream"] is None:
+            state["stream"] = frame.header.stream
+        return None if frame.header.stream == state["stream"] else wire
+
+    bench.host.send_filter = lose
+
+
+async def run_lost_block(dut, lost, sizes):
+    bench = Bench(dut)
+    await bench.start()
+    bench.host.session.abort_wait = 150e-6
+    lose_block(bench, lost)
+    data = await run_blocks(bench, sizes)
+    check_records(bench, data)
+    aborts = status_frames(bench, code=11)
+    assert aborts and aborts[0].stream == 1 and aborts[0].block == (lost - 1) & 0xFFFFFFFF, \
+        f"status frames {status_frames(bench)}"
+    assert bench.host.session.counters["abort_request"] == 1, "abort requests sent"
+    abort = await bench.read("rx", RX_BASE + 0x18)
+    assert abort & 0xFF == 11, f"abort register 0x{abort:04X}"
+
+
+@cocotb.test()
+async def abort_request_open(dut):
+    """A block lost on the wire after a committed one ends in the host's abort request"""
+    await run_lost_block(dut, 1, [2000, 3000])
+
+
+@cocotb.test()
+async def abort_request_not_open(dut):
+    """The abort request works before the stream has opened"""
+    await run_lost_block(dut, 0, [2500])
+
+
+@cocotb.test()
+async def bad_fcs_ack_aborts(dut):
+    """An acknowledge with a bad FCS aborts the stream, whatever its type"""
+    bench = Bench(dut)
+    await bench.start()
+    await run_blocks(bench, [1500])
+
+    # Corrupt a padding byte of an acknowledge
+    wire = bytearray(fr.build(bench.host.session.ack()))
+    wire[50] ^= 0x04
+    await bench.phy.send(bytes(wire))
+    status = await bench.wait_frame(fr.TYPE_STATUS, 200, match=lambda h: h.code == 1)
+    assert status.stream == 1 and status.block == 0, f"status {status}"
+
+    # Run the next stream
+    data = await run_blocks(bench, [1000])
+    check_records(bench, data, first_block=1)
+
+
+@cocotb.test()
+async def ack_beyond_sent_ignored(dut):
+    """An acknowledge that names a block beyond the sent slots frees nothing"""
+    bench = Bench(dut)
+    await bench.start()
+    await run_blocks(bench, [800])
+    await Timer(20, "us")
+    unacked = await bench.read("tx", TX_BASE + 0x2C)
+    assert unacked == 1, f"first unacknowledged block {unacked}"
+
+    # Name a block far ahead while one slot is sent
+    ahead = fr.Header(fr.TYPE_ACK, 0, 0, 0, 10)
+    await bench.phy.send(fr.build(fr.Frame(fr.DEVICE_MAC, bench.host.session.host_mac, ahead)))
+    await Timer(20, "us")
+    unacked = await bench.read("tx", TX_BASE + 0x2C)
+    assert unacked == 1, f"acknowledge beyond the sent slots moved the first unacknowledged block to {unacked}"
+
+    # Send two more blocks without acknowledging them
+    bench.host.send_acks = False
+    await run_blocks(bench, [700, 900])
+    await Timer(20, "us")
+    unacked = await bench.read("tx", TX_BASE + 0x2C)
+    assert unacked == 1, f"slots sent after the early acknowledge were freed, first unacknowledged {unacked}"
+
+    # Acknowledge them properly
+    await bench.phy.send(fr.build(bench.host.session.ack()))
+    await Timer(20, "us")
+    unacked = await bench.read("tx", TX_BASE + 0x2C)
+    assert unacked == 3, f"first unacknowledged block {unacked} after the acknowledge"
+
+
 @cocotb.test()
 async def registers(dut):
     """Register reads and writes, an undecoded address and the device MAC filter"""
