@@ -202,7 +202,7 @@ module dfl_mac_rx #(
     reg         room_ok;
     reg         input_seen;
     reg         ack_seen;
-    reg         ours_seen;
+    reg         other_seen;
     reg         is_current;
     wire        first_of_block = !partial;
     wire [16:0] payload_expected = remaining > PAYLOAD_MAX ? PAYLOAD_MAX : remaining;
@@ -235,7 +235,7 @@ module dfl_mac_rx #(
             room_ok          <= 1'b0;
             input_seen       <= 1'b0;
             ack_seen         <= 1'b0;
-            ours_seen        <= 1'b0;
+            other_seen       <= 1'b0;
             is_current       <= 1'b0;
         end else begin
             compared     <= header_done;
@@ -255,7 +255,7 @@ module dfl_mac_rx #(
             room_ok          <= space >= {2'b00, cost, 3'b000} && !record_full;
             input_seen       <= is_input;
             ack_seen         <= is_ack;
-            ours_seen        <= ours;
+            other_seen       <= ours && h_type != 8'h01;
             is_current       <= is_input && stream_match && state == RUN && port_up;
         end
     end
@@ -264,7 +264,8 @@ module dfl_mac_rx #(
     reg         frame_current;
     reg         frame_input;
     reg         frame_ack;
-    reg         frame_ours;
+    reg         frame_other;
+    reg         ack_done;
     reg         accept;
     reg  [7:0]  fault;
     reg  [4:0]  frame_cost;
@@ -303,6 +304,7 @@ module dfl_mac_rx #(
     reg         length_ok;
     reg         fcs_ok;
     reg         carries_payload;
+    wire        frame_bad = !fcs_ok || frame_failed || !length_ok;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -374,7 +376,8 @@ module dfl_mac_rx #(
             frame_current     <= 1'b0;
             frame_input       <= 1'b0;
             frame_ack         <= 1'b0;
-            frame_ours        <= 1'b0;
+            frame_other       <= 1'b0;
+            ack_done          <= 1'b0;
             frame_abort       <= 8'd0;
             link_seen         <= 1'b0;
             accept            <= 1'b0;
@@ -462,7 +465,7 @@ module dfl_mac_rx #(
                 frame_current   <= is_current;
                 frame_input     <= input_seen;
                 frame_ack       <= ack_seen;
-                frame_ours      <= ours_seen;
+                frame_other     <= other_seen;
                 accept          <= is_current && check_code == 8'd0;
                 fault           <= check_code;
                 frame_cost      <= cost;
@@ -534,22 +537,25 @@ module dfl_mac_rx #(
                                  : 8'd0;
                     if (!frame_failed && length_ok && carries_payload && fcs_ok && fault == 8'd0)
                         end_commit <= 1'b1;
-                end else if (judged && frame_input) begin
-                    count_drop <= 1'b1;
-                end else if (judged && frame_ours && (frame_failed || !length_ok)) begin
-                    frame_abort <= ABORT_TRUNCATED;
-                end else if (judged && frame_ours && !fcs_ok) begin
-                    frame_abort <= ABORT_FCS;
-                end else if (judged && frame_ack) begin
-                    if (h_abort)
-                        frame_abort <= ABORT_REQUEST;
-                    ack_valid      <= 1'b1;
-                    ack_block      <= h_block;
-                    ack_resend     <= h_resend;
-                    host_mac       <= source_mac;
-                    host_mac_known <= 1'b1;
-                    count_ack      <= 1'b1;
                 end
+                if (judged && frame_input && !frame_current)
+                    count_drop <= 1'b1;
+                if (judged && frame_other && frame_bad)
+                    frame_abort <= frame_failed || !length_ok ? ABORT_TRUNCATED : ABORT_FCS;
+            end
+
+            // Take a good acknowledge a cycle after its end, so that the
+            // FCS verdict does not reach the enables of its registers
+            ack_done <= frame_done && judged && frame_ack && !frame_bad;
+            if (ack_done) begin
+                if (h_abort)
+                    frame_abort <= ABORT_REQUEST;
+                ack_valid      <= 1'b1;
+                ack_block      <= h_block;
+                ack_resend     <= h_resend;
+                host_mac       <= source_mac;
+                host_mac_known <= 1'b1;
+                count_ack      <= 1'b1;
             end
 
             // Commit a good frame
