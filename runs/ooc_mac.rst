@@ -188,6 +188,65 @@ Seed 2 meets every clock. On the committed seed 1 ``rx`` misses by 3 %, and
 on seed 3 ``mem125`` misses by 4 %.
 Every run used 4 DP16KD and no MULT18X18D.
 
+Abort request
+-------------
+
+The receive side was changed for the specification's abort rules: the
+host's abort request (code 11), a bad FCS on a frame of any type, link loss
+and a receive reset without an open stream, the header checks ahead of the
+FCS, and ``in_commit`` held still during an abort. The output ring reader
+now ignores an acknowledge beyond the slots it has sent, with the distance
+and the slot count registered a cycle ahead of the check.
+
+The first version took the acknowledge in the cycle after the frame end, as
+before, but behind a longer chain of end-of-frame decisions. Seed 1 gave
+159.4 MHz for ``rx`` and 147.0 MHz for ``mem125``, and a second version that
+only flattened the chain gave 153.3 MHz for ``rx``. Its worst ``rx`` path
+ran from the frame class into the enables of the acknowledge registers:
+
+.. code-block:: text
+
+   path: posedge clk_rx -> posedge clk_rx 6.53 ns
+         routing   0.760 u_rx.ours_LUT4_Z_D_TRELLIS_FF_Q_CE_TRELLIS_FF_CE_DI_LUT4_Z
+
+The committed version takes a good acknowledge one cycle later, from a
+single flag, and classes the other frame types while the header is judged.
+It passes all 19 tests of ``make mac-tb``. It was run with ``make mac-ooc``
+on seeds 1 to 3 and compared with the sources of run 17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - mem125 before (MHz)
+     - mem125 after (MHz)
+     - rx before (MHz)
+     - rx after (MHz)
+   * - 1
+     - 170.4
+     - 171.1
+     - 162.1
+     - 163.9
+   * - 2
+     - 170.4
+     - 162.2
+     - 167.6
+     - 163.8
+   * - 3
+     - 160.0
+     - 156.4
+     - 167.5
+     - 154.9
+
+The core now takes 6,130 TRELLIS_COMB and 4,732 flip-flops. On seed 1 both
+clocks gained a little, but seeds 2 and 3 lost up to 7 % on ``rx``, so no
+seed meets every clock now. The worst paths of the three seeds end at
+``u_reader.frame_fits`` and ``u_reader.sent_tail`` and in the ``tx`` link
+synchronizer for ``mem125``, and at ``u_rx.drain_code``, the header
+verdict and the frame class for ``rx``. The ``drain_code`` path passes the
+new abort request choice. It was not pipelined, because a later abort
+decision needs its own testing, and the change is left at this state.
+
 Size
 ----
 
@@ -220,8 +279,9 @@ of the fixes above added about 200 LUTs and 800 flip-flops.
 Not met, not checked
 --------------------
 
-- ``rx`` misses 167 MHz on the committed seed 1 (162.1 MHz) and ``mem125``
-  on seed 3 (160.0 MHz). Seed 2 meets every clock.
+- With the abort request in, ``rx`` misses 167 MHz on every seed (163.9,
+  163.8 and 154.9 MHz) and ``mem125`` on seeds 2 and 3 (162.2 and
+  156.4 MHz). Before it, seed 2 met every clock.
 - The LUT count is 72 % over the plan's figure.
 - The RGMII I/O cells (``dfl_rgmii_pins``) are not in these runs. Their
   timing belongs to the routed top level.

@@ -183,7 +183,8 @@ restart at 0 at an ``rx`` reset and wrap.
    * - 0x18
      - ABORT
      - read
-     - 7:0 last abort code, 15:8 abort count
+     - 7:0 last abort code (1 to 11, listed in the RGMII MAC and Framing
+       specification), 15:8 abort count
    * - 0x1C
      - FRAMES
      - read
@@ -322,8 +323,19 @@ Requests that meet
    * - a resend request while output frames are queued
      - the frame on the wire completes, queued frames are dropped, and
        sending restarts at ``out_free``
-   * - an acknowledge for a block not yet sent again after a restart
-     - kept, and applied when that block's slot has been sent
+   * - an acknowledge for a block beyond the slots sent, also after a
+       restart
+     - ignored. The host must name the block again after its slot has been
+       sent.
+   * - an acknowledge with both the resend bit and the abort bit
+     - both are applied. The block number frees slots and the resend
+       restarts output, independently of the abort of the input stream.
+   * - an abort request or a bad frame while an abort is running
+     - merged into the running abort, which sends one status frame
+   * - the last write acknowledge of a block arrives in the cycle of an
+       abort or later
+     - the block is dropped with the stream, ``in_commit`` does not move,
+       and the status frame names the block before it
    * - input frame and abort in the same cycle
      - the abort wins, and the frame is dropped
    * - an access in the first cycle after the target's reset

@@ -80,10 +80,17 @@ of an input frame of the current stream, in order of precedence, are:
 #. the frame is within credit,
 #. the frame buffer has room for it.
 
-The first failed check gives the abort code. At the end of the frame a
-receive error (RX_ER), a frame shorter than its payload needs or longer than
-1,522 bytes, and then a bad FCS take precedence over it. A good frame is
-committed, and a failed one aborts the stream.
+The first failed check gives the abort code. Only when every header check
+passes is the end of the frame judged, first for a receive error (RX_ER) or
+a frame shorter than its payload needs or longer than 1,522 bytes, and last
+for a bad FCS. A good frame is committed, and a failed one aborts the
+stream. An input frame of another stream is dropped before any of these
+checks, even with a bad FCS.
+
+A frame for this device of any other type also aborts the stream when it
+ends with a bad FCS (code 1) or a receive error or bad length (code 2),
+because its type field may be the damaged byte. A good acknowledge with code
+bit 1 set aborts with code 11 after its block number has been taken.
 
 Abort codes
 ~~~~~~~~~~~
@@ -117,9 +124,11 @@ kept in the receive abort register.
      - input ring write port down (reset of the ``mem`` domain)
    * - 10
      - frame buffer overrun
+   * - 11
+     - abort requested by the host (acknowledge code bit 1)
 
-Codes 9 and 10 are added here. The specification lists neither cause, but
-each stops a stream. The timeout counts the millisecond tick from the
+The specification names the causes but leaves their codes to the MAC. Codes
+9 and 10 have no cause in the specification, but each stops a stream. The timeout counts the millisecond tick from the
 ``ref`` domain, so it holds at every link speed. It fires after 100 to 101
 ms (``TIMEOUT_MS`` is 101 ticks).
 
@@ -164,11 +173,23 @@ An abort closes the stream in four steps:
 
 #. every later frame is dropped and counted,
 #. the writer drains the frame buffer and waits for every outstanding write
-   acknowledge, so that ``in_commit`` covers every complete block,
+   acknowledge, but ``in_commit`` stays where it was at the abort, so a
+   block whose last acknowledge was still outstanding is dropped,
 #. ``in_write`` is set to ``in_commit``, the stream number increases by one
    and the credit restarts at the ring's free space,
 #. the abort count increases, which makes the transmit side send a status
    frame.
+
+The writer keeps draining at an abort instead of dropping its buffer,
+because a burst whose request was taken must still get its eight data beats
+from the port. The data lands in the ring beyond ``in_commit`` and is
+overwritten by the next stream.
+
+A sequence gap, a bad FCS, the host's abort request, link loss and a
+receive reset abort whether or not the stream is open. Link loss aborts once
+for each loss, because a flag notes whether the link has been up since the
+last abort. A receive reset aborts every time except the first start after a
+ring reset. Port loss aborts only an open stream.
 
 A spool port that goes down skips step 2, because its acknowledges are lost.
 The writer then drops its buffer, and the stream closes when the port comes
@@ -231,7 +252,11 @@ the writer.
 
 Each sent slot's end unit goes into a 32-entry queue. An acknowledge that
 names block ``B`` frees every queued slot below ``B`` and advances
-``out_free``. The reader starts a new slot only while the queue has two
+``out_free``. It is taken only when ``B`` lies no further than the number of
+queued slots beyond the first unacknowledged block. An acknowledge beyond
+them is ignored, and the host must name the block again once the slots have
+been sent. The distance and the queue count are registered together, so the
+check takes two cycles. The reader starts a new slot only while the queue has two
 free entries, so at most 31 slots are unacknowledged. The acknowledge frame's stream field is
 ignored, because block numbers are unique across streams.
 
@@ -334,12 +359,12 @@ follows.
 
 - Block numbers continue across streams. The first block of a stream is the
   block after the last committed one, as the status frame reports it.
-- A bad, truncated or out-of-order frame aborts the stream whether or not
-  the stream has opened, as long as its stream field names the current
-  stream. A bad frame whose stream field is damaged counts as a drop.
-- Link loss, receive reset and port loss abort only an open stream.
+- A bad, truncated or out-of-order input frame aborts the stream whether or
+  not the stream has opened, as long as its stream field names the current
+  stream. A bad input frame whose stream field is damaged counts as a drop.
+- Port loss aborts only an open stream.
 - The acknowledge frame needs no stream match.
-- Two abort codes are added (9 and 10).
+- Two abort codes are added (9 and 10), and the host's request gets code 11.
 - MDIO lives in the transmit registers at 0x4000, not in the receive block
   that the address map names, because the receive clock stops during a
   link loss.
@@ -391,7 +416,11 @@ state. It splits blocks into frames of 1,472 bytes, sends only against
 credit, restarts from the block after the last committed one when a status
 or credit frame names a new stream, reassembles output blocks in order,
 acknowledges each completed block and asks for a resend once when a frame
-is missing. ``link`` drives a board through a raw socket. That bring-up path
+is missing. ``HostSession.poll()`` returns an acknowledge with the abort bit
+when the last committed block of the credit frames has stayed behind the
+last block sent for ``abort_wait`` seconds (0.2 by default) and no frame can
+be sent. The wait restarts with every frame sent, every change of the
+committed block and every request. ``link`` drives a board through a raw socket. That bring-up path
 has not been run here.
 
 .. code-block:: text
@@ -413,7 +442,8 @@ after 4 to 40 cycles and return reads after 6 to 30 cycles. The engine
 stand-in turns every committed input record into an output slot with
 zlib's fixed-Huffman output, and the host inflates every block it gets back.
 The receive clock runs at +60 ppm with drift. A tick of 20 µs stands in for
-the millisecond, so the timeout fires after 80 µs.
+the millisecond, so the timeout fires after 80 µs, and the host's abort wait
+is 4 ms unless a test sets it.
 
 .. list-table::
    :header-rows: 1
@@ -446,6 +476,16 @@ the millisecond, so the timeout fires after 80 µs.
      - code 9 and recovery
    * - ``tx_reset_resends``
      - a ``tx`` reset in mid-traffic
+   * - ``abort_request_open``
+     - every frame of the second block is lost, the host asks for an abort
+       after its wait (150 µs here), code 11, and the block is sent again
+   * - ``abort_request_not_open``
+     - the same with the first block of the stream, before the stream opens
+   * - ``bad_fcs_ack_aborts``
+     - an acknowledge with a bad FCS aborts with code 1
+   * - ``ack_beyond_sent_ignored``
+     - an acknowledge of block 10 with one slot sent frees nothing, and two
+       later slots stay unacknowledged until the host names them
    * - ``registers``
      - register reads and writes, undecoded addresses, the MAC filter and an
        MDIO read
@@ -455,10 +495,18 @@ edge of TXC and reports a nibble that changed between the two edges.
 
 The tests do not cover the frame buffer overrun (code 10), the slot error
 flag, MDIO polling against a PHY that answers, a resend request that meets
-a frame in flight, or trace events. The 10 Mb/s test uses a 400 µs tick,
+a frame in flight, or trace events. Nor do they check that a block whose
+last write acknowledge arrives during an abort stays uncommitted, or that
+link loss and a receive reset abort a stream that has not opened. The 10 Mb/s test uses a 400 µs tick,
 because a 20 µs tick makes credit frames take the whole wire at that speed.
 Two planted faults were run with ``tb/mac/run.py --replace``: a sequence
 check that always passes fails ``sequence_gap_aborts`` (the gap is then
 reported as code 5), and a 10/100 toggle moved to count 2 fails
-``speed_100`` in the PHY model's falling-edge check.
+``speed_100`` in the PHY model's falling-edge check. With the receive side
+and the output ring reader of the sources before the abort request, all
+four tests that came with it fail: both abort request tests end with a block
+outstanding after 2 ms, ``bad_fcs_ack_aborts`` sees no status frame, and
+``ack_beyond_sent_ignored`` finds the two later slots freed. In the host
+tests, a ``poll()`` that skips the wait fails
+``test_lost_block_ends_in_abort_request``.
 The input and output timing of the RGMII pins is not checked in simulation.
