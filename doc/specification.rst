@@ -404,7 +404,8 @@ truncated frame, a sequence gap, a frame without credit, a block number or
 offset out of order, a partial block that gets no frame for 100 ms, an abort
 request from the host, link loss and loss of the receive clock. A stream is
 open from its first input frame. A bad FCS aborts whatever the frame's type
-field says, and a sequence gap, an abort request and the loss of link or
+field says, except on an input frame of another stream, which is dropped
+because the stream check comes first, and a sequence gap, an abort request and the loss of link or
 clock abort even when the stream is not open. The checks of an input frame
 run in this order: the stream number (a frame of another stream is dropped),
 then sequence, block, offset and credit (each aborts), then the writes, and
