@@ -86,6 +86,34 @@ the reset copies, so the placer cannot put it near the MAC. Commit
 the spool port's ``up`` flags, which reach a wide enable in the MAC; that
 needs a register on the MAC side.
 
+Park copy
+~~~~~~~~~
+
+Commit ``ca5ad56`` was placed and routed on seed 1 only. It did not remove
+the path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed 1
+     - ``clk_mem125`` (MHz)
+     - ``rgmii_rxc`` (MHz)
+     - Worst ``clk_mem125`` path
+   * - ``4177f01``
+     - 109.58
+     - 131.70
+     - ``park_q`` to ``mdio_down_q``, 7.91 ns of routing
+   * - ``ca5ad56``
+     - 116.21
+     - 109.09
+     - ``park_out`` to ``mdio_down_q``, 7.49 ns of routing
+
+The MAC takes ``tx_park`` both into its pin cells on the right edge and into
+logic placed elsewhere, so no single flop can sit near both. The MAC must pass
+``tx_park`` through a register of its own before its logic. The change in the
+receive clock between the two runs is placement noise, because nothing in the
+receive domain changed.
+
 Crossings
 ---------
 
@@ -97,6 +125,6 @@ Not checked
 -----------
 
 - No bitstream of this design was loaded on a board.
-- The park copy of ``ca5ad56`` was not in this run.
+- The park copy of ``ca5ad56`` was run on seed 1 only.
 
 .. image:: pnr_04_reset_copies.png
