@@ -293,7 +293,9 @@ the logic behind them is reset, and they leave it one cycle before the logic.
 The last flop is repeated once for each unit that takes the reset (five in
 ``core``, three in ``mem``, ``tx`` and ``rx``, two in ``usb``), so that the
 placer can put each copy near its unit instead of routing one flop across the
-die. Synthesis would merge identical flops, so the copies carry ``keep``. Because ``hold`` is still asserted
+die. The park flop has a twin that feeds only these copies, so ``park`` goes to
+the pin side alone. Synthesis would merge identical flops, so the copies carry
+``keep``. Because ``hold`` is still asserted
 when ``stopped`` ends, the flops stay set whatever the recovery time, and the
 release is synchronous.
 
