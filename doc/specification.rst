@@ -548,6 +548,10 @@ fixed length, and the reset control register is served by the ``usb`` side
 of the register-bus host port. Every crossing FIFO is reset when either side
 is, and both sides stay not ready until both have left reset.
 
+A loss of PLL lock resets ``core``, ``mem`` and ``tx``, whose clocks come from
+the PLL. It leaves ``rx`` and ``usb`` running on their external clocks, so
+that the register bus can still report the lock state.
+
 .. list-table:: Reset of one domain alone
    :header-rows: 1
 
