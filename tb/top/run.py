@@ -132,7 +132,7 @@ def one(args):
     sys.path.insert(0, str(TB))
     environment = {
         "DFLC": os.environ.get("DFLC", str(ROOT / "build" / "model" / "dflc")),
-        "TOP_TB_CACHE": str(Path(args.build).resolve().parent / "model"),
+        "TOP_TB_CACHE": os.environ.get("TOP_TB_CACHE", str(Path(args.build).resolve().parent / "model")),
         "TOP_TB_NETLIST": "1" if args.netlist else "0",
         "TOP_TB_REPLAY": args.replay or "",
         "TOP_TB_PARAMETERS": parameters_file.read_text().replace("\n", " ") if parameters_file.exists() else "",
