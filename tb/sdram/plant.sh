@@ -54,6 +54,10 @@ plant far_reset_ignored tb_cdc rtl/shell/dfl_cdc_pair.v \
     "s/assign a_rst_all_n = a_alive \&\& a_view;/assign a_rst_all_n = a_alive;/"
 plant late_answer_taken tb_cdc rtl/shell/dfl_cdc_handshake.v \
     "s/ \&\& src_ack_tag == src_tag) begin/) begin/"
+plant gray_not_decoded tb_cdc rtl/shell/dfl_cdc_gray.v \
+    "s/binary\[i\] = ^(gray_q >> i);/binary[i] = gray_q[i];/"
+plant refresh_timer_stuck tb_spool rtl/shell/dfl_sdram_ctrl.v \
+    "s/timer_last     <= run ? refresh_timer == TIMER_LAST - 1'b1 : timer_last;/timer_last     <= 1'b0;/"
 
 echo "plant: $missed fault(s) missed"
 exit $((missed != 0))
