@@ -391,10 +391,11 @@ masks, a ``mem`` reset asserted in the middle of a cycle, a reset of each user
 domain alone with the first request after each reset, a full read-back, the
 rate run and the registers. The model must report no error.
 
-``make sdram-plant`` runs eight planted faults (a restart without PRECHARGE
+``make sdram-plant`` runs ten planted faults (a restart without PRECHARGE
 ALL, pin registers cleared asynchronously, a short tRCD, a late capture edge,
 no flush of a reset port, a short reset that the far side misses, a far reset
-that is ignored, and a late answer taken), and each is caught.
+that is ignored, a late answer taken, a Gray pointer that is not decoded, and
+a refresh timer that never wraps), and each is caught.
 
 ``make sdram-tb-verilator`` runs the same spool testbench in Verilator, with
 DQ as one net and no board delays, and passes (805.1 MB/s in its rate run).
