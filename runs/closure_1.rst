@@ -102,7 +102,24 @@ one-hour limit of the command stopped it at 65,000 arcs:
    Info:      65000 |    11210      53789 |   80   920 |    154422|       1.03    2509.04|
 
 The previous run routed all arcs in 407 s. No routed figure exists for this
-run, and hold was not checked. The same netlist was started again on seed 2
-to see whether the congestion belongs to the placement or to the netlist.
-At the time of writing it was routing at the same slow rate (34,000 arcs
-after 698 s), and it has no result yet.
+run on seed 1, and hold was not checked there.
+
+The same netlist was then placed and routed on seed 2 with ``flow/pnr.sh``.
+Routing also slowed down in the middle but finished after 1,431 s:
+
+.. code-block:: text
+
+   fmax: $glbnet$clk_core                  74.04 MHz against 50.00 MHz met
+   fmax: $glbnet$clk_mem125               123.58 MHz against 125.00 MHz MISSED
+   fmax: $glbnet$clk_ref$TRELLIS_IO_IN    144.72 MHz against 25.00 MHz met
+   fmax: $glbnet$clk_txc                  223.02 MHz against 125.00 MHz met
+   fmax: $glbnet$rgmii_rxc$TRELLIS_IO_IN   111.91 MHz against 125.00 MHz MISSED
+   fmax: $glbnet$usb_clk$TRELLIS_IO_IN    107.54 MHz against 100.00 MHz met
+
+Neither old path is the worst one on seed 2. The ``mem125`` path (8.09 ns,
+four LUT levels) starts at the transmit domain reset ``u_tx_reset.reset_q``,
+which takes 3.7 ns of routing to reach the MAC's transmit logic. The ``rx``
+path (8.94 ns, nine LUT levels) starts at a crossing pair of the input ring
+write port and runs through ``port_up`` into the MAC's receive drain
+(``u_mac.u_core.u_rx.drain_code``). Both are described in the second closure
+run, where they are the worst paths again.

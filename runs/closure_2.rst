@@ -5,7 +5,10 @@ This run took the whole design at commit ``e262367`` through ``make synth
 pnr`` (yosys 0.69, nextpnr-ecp5 0.11.1, ``--placer static``, seed 1) from an
 export of that commit. It contains the trace writer and Gray decode fixes of
 the first closure run and the registered refresh flag of the SDRAM
-controller. Synthesis took about 8 minutes and place and route 892 s, of
+controller. Other units changed between the two commits as well: the reset
+synchronizer gives every unit its own reset copy, the MAC receive path, the
+PLL and the top level changed, so the difference to the first closure run is
+not due to the shell fixes alone. Synthesis took about 8 minutes and place and route 892 s, of
 which routing took 290 s.
 
 Results
@@ -89,7 +92,8 @@ Not run or not checked
 ----------------------
 
 - Only seed 1 was run on this commit. The seeds 2 to 4 that a release
-  needs were not run.
+  needs were not run. Seed 2 of the first closure run's netlist showed the
+  same two kinds of worst path (123.6 MHz ``mem125``, 111.9 MHz ``rx``).
 - The ``mem125`` and ``rx`` paths beyond the worst one are not in the
   report, so how many more paths miss 125 MHz is not known.
 - The post-placement estimates (68.9 MHz ``mem125``, 114.0 MHz ``rx``) were
