@@ -309,9 +309,191 @@ fails if the port accepts a request while its domain is in reset.
 Results
 -------
 
-No full run has been recorded yet.
+The last full run was made on the RTL of commit ``21b9251`` with the
+testbench of the commit that adds this section, in the line-coverage build,
+two tests at a time, with a 2.0 ns board delay. 17 of 21 runs passed. Most
+tests took 1.5 to 3.5 minutes of wall time for 0.4 to 0.8 ms of simulated
+time. ``link_loss_frame20``, ``credit_frame_lost`` and
+``abort_credit_restart`` took 12 to 16 minutes for 3 to 4 ms, because they
+wait for the 64 KB block or for credit frames, which repeat every
+millisecond. The simulation runs at about 4 us of simulated time per
+second. The PHY and FIFO-bridge models act on every clock edge from Python,
+and the design alone runs at about 7 us per second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16
+
+   * - Test
+     - Result
+     - Simulated (us)
+     - Wall (s)
+   * - ``basic``
+     - fail
+     - 407
+     - 107
+   * - ``stalls``
+     - pass
+     - 577
+     - 138
+   * - ``stalled_partial_block``
+     - fail
+     - 232
+     - 63
+   * - ``bad_fcs_last_frame``
+     - pass
+     - 442
+     - 102
+   * - ``truncated_frame``
+     - pass
+     - 372
+     - 91
+   * - ``out_of_sequence_frame``
+     - pass
+     - 452
+     - 106
+   * - ``reset_core_midtraffic``
+     - pass
+     - 435
+     - 98
+   * - ``reset_mem_midtraffic``
+     - pass
+     - 435
+     - 103
+   * - ``reset_tx_midtraffic``
+     - pass
+     - 410
+     - 86
+   * - ``reset_rx_midtraffic``
+     - pass
+     - 415
+     - 99
+   * - ``reset_usb_midtraffic``
+     - pass
+     - 402
+     - 94
+   * - ``core_reset_between_blocks``
+     - pass
+     - 493
+     - 103
+   * - ``core_reset_register_access``
+     - pass
+     - 397
+     - 90
+   * - ``link_loss_frame20``
+     - pass
+     - 4,018
+     - 928
+   * - ``credit_frame_lost``
+     - pass
+     - 3,132
+     - 723
+   * - ``output_resend_after_link``
+     - fail
+     - 440
+     - 101
+   * - ``slot_write_before_read``
+     - pass
+     - 809
+     - 207
+   * - ``drifting_clocks``
+     - pass
+     - 452
+     - 113
+   * - ``abort_credit_restart``
+     - pass
+     - 4,019
+     - 978
+   * - ``formal_replay`` (stale_commit.txt)
+     - pass
+     - 248
+     - 73
+   * - ``formal_replay`` (lost_block_credit.txt)
+     - fail
+     - 693
+     - 181
+
+``output_resend_after_link`` was run again after the run above, with the
+link-down check moved to the end of the test and frame starts taken from
+their length. See `Known gaps`_ for its result.
+
+The first access after each domain reset reached the target port of the
+probe register in these cycles of the target clock after the reset ended:
+core 13 and 16, mem 27, tx 27, rx 26. No port accepted a request while its
+domain was in reset. The ``usb`` reset lost one probe write, and the next
+write was taken. The mem reset aborted the stream with code 9 and the rx
+reset with code 8, the tx reset cut one output frame (the host saw a bad
+FCS), and every block of every reset test matched the model.
+``link_loss_frame20`` saw code 7 naming block 0 as the last committed, and
+the whole ring of 524,288 units came back in credit. ``credit_frame_lost``
+got the next credit frame 781 us after the lost one.
+
+Line coverage of the RTL over these 21 runs was 87.8 % (1,610 of 1,834
+points), below the 90 % target. The modules below 80 % were ``dfl_mdio``
+(32 %), ``dfl_usb_command`` (35 %, the trace offload is never used),
+``dfl_rgmii_tx`` (51 %) and ``dfl_rgmii_rx`` (59 %, the 10 and 100 Mb/s
+paths), ``dfl_mac_tx_regs`` (58 %), ``dfl_mac_rx_regs`` (61 %),
+``dfl_trace`` (74 %) and ``dfl_regbus_host`` (75 %).
+
+``make four-state`` passed on commit ``6eb8599`` (19 outputs, 87,500
+samples from 50 to 400 us), and with ``+plant`` it failed as it must.
+
+Each check was seen to fail on a bad input. With a model that flips one bit
+of each stream, ``truncated_frame`` failed with "block 0: 1288 bytes differ
+from the model's 1288 at byte 644". The coverage check failed at 58.7 % on
+the shell alone, and the four-state check failed on the planted X.
 
 Known gaps
 ----------
 
-No gaps have been recorded yet.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - State
+   * - ``basic`` fails
+     - The prototype sends its first credit frame, with the whole ring, at
+       38 us, while the SDRAM controller starts only at 228 us. A host that
+       sends at once overruns the MAC frame buffer, and the stream aborts
+       with code 10 at 230 us. The host's new stream then completes every
+       block bit-exact on all four lanes (2,003, 1,808, 2,600 and 2,120
+       bytes). The other tests wait for the SDRAM controller first, so they
+       do not see this.
+   * - ``stalled_partial_block`` fails
+     - ``dfl_top`` does not pass ``TIMEOUT_MS`` through to ``dfl_mac_top``,
+       so the timer stays at 101 ms, which is too long to simulate. The test
+       stops before any traffic. A hierarchical ``defparam`` is refused by
+       Verilator.
+   * - ``output_resend_after_link`` fails
+     - An output frame started 2.6 us after the PHY model dropped the link.
+       The test allows 2 us for the prototype to see the in-band status.
+       The specification gives no figure for this delay, so the test and the
+       specification must agree on one.
+   * - ``formal_replay`` of ``lost_block_credit.txt`` fails
+     - The trace ends the stream with the acknowledge's abort bit, which
+       the specification and the MAC do not have yet. No status frame came
+       within 400 us of that acknowledge. ``stale_commit.txt`` passes, but its
+       delayed write acknowledge and the three-unit ring of both traces
+       cannot be made at the pins.
+   * - Line coverage
+     - 87.8 %, below the 90 % target. MDIO, the trace offload, 10 and
+       100 Mb/s and most register reads are not exercised.
+   * - SDRAM board delay
+     - With the 0.5 ns board trace of :doc:`io_timing` and the 4.0 ns SDRAM
+       clock shift, every SDRAM read through the access registers returns
+       zero in simulation. The tests therefore use 2.0 ns, as the SDRAM unit
+       testbench does. At the earlier 5.0 ns shift, 0.5 ns worked.
+   * - Netlist smoke test
+     - Not run on the full design. Yosys takes about 4.5 minutes, and the
+       Verilator build of the netlist had used more than 5 GB and 8 minutes
+       in its front end when it was stopped. The flow ran only on the shell
+       before the engine and MAC were added, where it booted and answered
+       register reads.
+   * - Not covered
+     - Receive clock stop, speed changes, MDIO polling, trace offload and
+       full-length blocks other than the one in ``link_loss_frame20`` are
+       not tested here.
+   * - Speed
+     - ``top-tb-short`` takes about five minutes, more than the few minutes
+       wanted for CI, because of the Python models.

@@ -32,6 +32,7 @@ class Host:
         self.checked = []
         self.failures = []
         self.received = []
+        self.received_starts = []
         self.sent = []
 
         # Stimulus knobs
@@ -93,6 +94,9 @@ class Host:
         while True:
             wire = await self.link.receive()
             now = get_sim_time("ns")
+
+            # Take the start from the length, with the preamble, at 8 ns a byte
+            self.received_starts.append(now - 8 * (len(wire) + 8))
             try:
                 frame = fr.parse(wire)
             except fr.FrameError as error:

@@ -412,11 +412,17 @@ async def output_resend_after_link(dut):
     await Timer(150, "us")
     up = get_sim_time("ns")
     await board.phy.link_up()
-    sent_while_down = [header for when, header, _ in host.received if down + 2_000 < when < up]
-    if sent_while_down:
-        raise CheckFailure(f"{len(sent_while_down)} frames sent while the link was down")
+    sent_while_down = [(start, header) for start, (_, header, _) in zip(host.received_starts, host.received)
+                       if down + 2_000 < start < up]
     await board.wait_done(limit_us=4000)
     await board.finish()
+
+    # Judge the link-down window last, so that the resend is checked as well
+    if sent_while_down:
+        start, header = sent_while_down[0]
+        kind = fr.TYPE_NAMES.get(header.type, "unreadable") if header is not None else "unreadable"
+        raise CheckFailure(f"{len(sent_while_down)} frames started while the link was down, the first a "
+                           f"{kind} frame {(start - down) / 1000:.1f} us after the link went down")
 
 
 @cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
