@@ -415,7 +415,9 @@ and the design alone runs at about 7 us per second.
 
 ``output_resend_after_link`` was run again after the run above, with the
 link-down check moved to the end of the test and frame starts taken from
-their length. See `Known gaps`_ for its result.
+their length. All six blocks then arrived after the link returned and
+matched the model, and the test still failed on the link-down window (see
+`Known gaps`_).
 
 The first access after each domain reset reached the target port of the
 probe register in these cycles of the target clock after the reset ended:
@@ -435,8 +437,9 @@ points), below the 90 % target. The modules below 80 % were ``dfl_mdio``
 paths), ``dfl_mac_tx_regs`` (58 %), ``dfl_mac_rx_regs`` (61 %),
 ``dfl_trace`` (74 %) and ``dfl_regbus_host`` (75 %).
 
-``make four-state`` passed on commit ``6eb8599`` (19 outputs, 87,500
-samples from 50 to 400 us), and with ``+plant`` it failed as it must.
+``make four-state`` passed on commit ``21b9251`` (19 outputs, 87,500
+samples from 50 to 400 us), and with ``+plant`` it failed as it must
+(on commit ``6eb8599``).
 
 Each check was seen to fail on a bad input. With a model that flips one bit
 of each stream, ``truncated_frame`` failed with "block 0: 1288 bytes differ
