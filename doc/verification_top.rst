@@ -415,7 +415,7 @@ and the design alone runs at about 7 us per second.
 
 ``output_resend_after_link`` was run again after the run above, with the
 link-down check moved to the end of the test and frame starts taken from
-their length. All six blocks then arrived after the link returned and
+their length. All five blocks then arrived after the link returned and
 matched the model, and the test still failed on the link-down window (see
 `Known gaps`_).
 
