@@ -159,6 +159,12 @@ acknowledge. You must then restart your current operation from your own
 pointers once ``port_up`` is high again. A write burst that has not started
 when its port goes down writes nothing.
 
+The input ring write port also holds ``port_up`` low until the controller has
+finished its start sequence (about 228 us after configuration, and the
+restart sequence after a ``mem`` reset). MAC receive grants no credit before
+this port is up, so that input frames never arrive while the memory cannot
+take them.
+
 When requests meet
 ------------------
 

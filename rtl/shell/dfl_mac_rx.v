@@ -588,6 +588,9 @@ module dfl_mac_rx #(
                 START: begin
                     if (settle != SETTLE_CYCLES[3:0]) begin
                         settle <= settle + 1'b1;
+                    end else if (!port_up) begin
+                        // Grant no credit before the input ring can be written
+                        state <= START;
                     end else if (stream_open || rx_started) begin
                         state      <= DRAIN;
                         drain_code <= ABORT_RESET;

@@ -138,10 +138,32 @@ module dfl_spool #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Input ring write
+    // Its port stays down until the controller has finished its start
+    // sequence, because MAC receive grants credit once the port is up and
+    // frames that arrive before the memory runs would overrun its buffer.
+    wire in_wr_crossing_up;
+    wire in_wr_running;
+    reg  running_q;
+
+    always @(posedge mem_clk or negedge mem_rst_n)
+        if (!mem_rst_n)
+            running_q <= 1'b0;
+        else
+            running_q <= running;
+
+    dfl_cdc_sync u_in_wr_running (
+        .clk   (rx_clk),
+        .rst_n (rx_rst_n),
+        .d     (running_q),
+        .q     (in_wr_running)
+    );
+
+    assign in_wr_port_up = in_wr_crossing_up && in_wr_running;
+
     dfl_spool_port #(.WRITES(1), .READS(0), .DEPTH(DEPTH), .BLOCK_RAM(1)) u_in_wr (
         .clk        (rx_clk),
         .rst_n      (rx_rst_n),
-        .port_up    (in_wr_port_up),
+        .port_up    (in_wr_crossing_up),
         .req_valid  (in_wr_req_valid),
         .req_ready  (in_wr_req_ready),
         .req_write  (1'b1),
