@@ -40,8 +40,10 @@ First review
      - The epoch RAM is swept to the unused value 0 after every core reset
        and at every epoch wrap, and the lane is not ready until the sweep
        ends.
-     - lane tests ``random_sram``, ``epoch_wrap`` and ``reset_between_blocks``;
-       top-level test ``core_reset_between_blocks``
+     - ``unit-tb-short`` runs from random SRAM contents in the ASIC view,
+       with ``+reset_every`` (a core reset between blocks) and in the
+       ``lane_epoch2`` builds (an epoch wrap every three blocks); top-level
+       test ``core_reset_between_blocks``
    * - R3
      - An abort in frame 20 of a 45-frame block left 19 frames in the input
        ring. The scheduler waited for ever or took the next stream's bytes
@@ -58,7 +60,7 @@ First review
      - Pin registers park synchronously in deselect with DQM high and DQ
        released, and every restart begins with PRECHARGE ALL, refresh and a
        mode-register load.
-     - top-level test ``mem_reset_midtraffic`` against the SDRAM model's
+     - top-level test ``reset_mem_midtraffic`` against the SDRAM model's
        command checks; SDRAM unit test of a mid-traffic reset
    * - R5
      - A bad FCS on the last frame of the last block was rewound silently,
