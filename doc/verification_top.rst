@@ -309,6 +309,11 @@ fails if the port accepts a request while its domain is in reset.
 Results
 -------
 
+``make top-tb-short`` on the RTL of commit ``b21fdf4``, which makes the MAC
+wait for the SDRAM controller before it grants credit, gave 4 passed, 0
+failed (``basic``, ``stalls``, ``bad_fcs_last_frame`` and
+``reset_core_midtraffic``). The full set was not run again on that commit.
+
 The last full run was made on the RTL of commit ``21b9251`` with the
 testbench of the commit that adds this section, in the line-coverage build,
 two tests at a time, with a 2.0 ns board delay. 17 of 21 runs passed. Most
