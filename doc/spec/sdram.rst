@@ -299,9 +299,15 @@ later than 32 ns, which gives a shift of at most 6.5 ns. It needs hold, so
 the end must not be earlier than 32.3 ns, which gives a shift of at least
 3.6 ns.
 
-The shift is 5.0 ns (225 degrees), the middle of the read window. With the
-500 MHz VCO of ``dfl_pll`` and ``CLKOP_CPHASE`` 3, that is ``SDRAM_CPHASE`` 5
-and ``SDRAM_FPHASE`` 4.
+With these assumed figures the middle of the read window is 5.0 ns. The
+routed design gives a clock-to-pad delay of 2.66 to 3.04 ns and a DQ input
+delay of about 1 ns, both outside the assumptions, and at 5.0 ns the routed
+read setup fails by 0.073 ns (External Interface Timing document). The shift
+is therefore 4.0 ns (180 degrees), where the routed read setup margin is
+0.927 ns and the command setup margin 1.147 ns. With the 500 MHz VCO of
+``dfl_pll`` and ``CLKOP_CPHASE`` 3, that is ``SDRAM_CPHASE`` 5 and
+``SDRAM_FPHASE`` 0. The margins below are those of the assumed figures at
+5.0 ns and are kept to show the derivation.
 
 .. list-table::
    :header-rows: 1
