@@ -39,6 +39,19 @@ def status_frames(bench, code=None):
     return [h for h in bench.host.frames_of(fr.TYPE_STATUS) if code is None or h.code == code]
 
 
+def start_at_frame(bench, number, coroutine):
+    """Start a coroutine when the host sends its given frame"""
+    state = {"count": 0}
+
+    def trigger(frame, wire):
+        state["count"] += 1
+        if state["count"] == number:
+            cocotb.start_soon(coroutine())
+        return wire
+
+    bench.host.send_filter = trigger
+
+
 @cocotb.test()
 async def round_trip(dut):
     """Blocks of every frame shape go through the rings and come back"""
@@ -169,21 +182,14 @@ async def link_loss_and_return(dut):
     """Link loss in mid-block aborts, the return sends status and output is resent"""
     bench = Bench(dut)
     await bench.start()
-    state = {"count": 0}
 
-    def drop_link(frame, wire):
-        state["count"] += 1
-        if state["count"] == 4:
-            cocotb.start_soon(bounce(bench))
-        return wire
-
-    async def bounce(bench):
+    async def bounce():
         await Timer(2, "us")
         await bench.phy.link_down()
         await Timer(20, "us")
         await bench.phy.link_up()
 
-    bench.host.send_filter = drop_link
+    start_at_frame(bench, 4, bounce)
     data = await run_blocks(bench, [3000, 3000, 3000, 2000], limit_us=3000)
     check_records(bench, data)
     assert status_frames(bench, code=7), f"status frames {status_frames(bench)}"
@@ -196,7 +202,6 @@ async def receive_clock_loss(dut):
     """A stopped receive clock and the rx reset abort the stream, which recovers without reload"""
     bench = Bench(dut)
     await bench.start()
-    state = {"count": 0}
 
     async def lose_clock():
         await Timer(3, "us")
@@ -210,13 +215,7 @@ async def receive_clock_loss(dut):
         dut.rx_clock_lost.value = 0
         await bench.release_rx()
 
-    def trigger(frame, wire):
-        state["count"] += 1
-        if state["count"] == 3:
-            cocotb.start_soon(lose_clock())
-        return wire
-
-    bench.host.send_filter = trigger
+    start_at_frame(bench, 3, lose_clock)
     data = await run_blocks(bench, [3000, 3000, 2000], limit_us=3000)
     check_records(bench, data)
     assert status_frames(bench, code=8), f"status frames {status_frames(bench)}"
@@ -296,7 +295,6 @@ async def spool_port_loss(dut):
     """Loss of the write port in mid-stream aborts with its own code"""
     bench = Bench(dut)
     await bench.start()
-    state = {"count": 0}
 
     async def drop_port():
         await Timer(1, "us")
@@ -304,13 +302,7 @@ async def spool_port_loss(dut):
         await Timer(5, "us")
         bench.write_port.set_up(True)
 
-    def trigger(frame, wire):
-        state["count"] += 1
-        if state["count"] == 3:
-            cocotb.start_soon(drop_port())
-        return wire
-
-    bench.host.send_filter = trigger
+    start_at_frame(bench, 3, drop_port)
     data = await run_blocks(bench, [3000, 3000, 3000], limit_us=3000)
     check_records(bench, data)
     assert status_frames(bench, code=9), f"status frames {status_frames(bench)}"
@@ -321,15 +313,7 @@ async def tx_reset_resends(dut):
     """A tx reset in mid-traffic cuts the frame and transmission resumes from the oldest slot"""
     bench = Bench(dut)
     await bench.start()
-    state = {"count": 0}
-
-    def trigger(frame, wire):
-        state["count"] += 1
-        if state["count"] == 4:
-            cocotb.start_soon(bench.reset_tx())
-        return wire
-
-    bench.host.send_filter = trigger
+    start_at_frame(bench, 4, bench.reset_tx)
     bench.host.allow_cut = True
     data = await run_blocks(bench, [3000, 6000, 3000], limit_us=3000)
     check_records(bench, data)
