@@ -21,7 +21,6 @@ ci:
 	@start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 	    if ! $(MAKE) -n --no-print-directory $$step >/dev/null 2>&1; then \
-	        if [ $$step = top-tb-short ]; then echo "ci: $$step NOT RUN, no such target yet"; continue; fi; \
 	        echo "ci: $$step FAILED, no such target"; exit 1; \
 	    fi; \
 	    echo "ci: $$step starts at $$(( $$(date +%s) - start )) s"; \

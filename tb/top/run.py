@@ -22,28 +22,26 @@ SHORT = [
     "reset_core_midtraffic",
 ]
 
-FULL = [
-    "basic",
-    "stalls",
-    "bad_fcs_last_frame",
-    "stalled_partial_block",
-    "truncated_frame",
-    "out_of_sequence_frame",
-    "link_loss_frame20",
-    "reset_core_midtraffic",
-    "reset_mem_midtraffic",
-    "reset_tx_midtraffic",
-    "reset_rx_midtraffic",
-    "reset_usb_midtraffic",
-    "core_reset_between_blocks",
-    "core_reset_register_access",
-    "credit_frame_lost",
-    "abort_credit_restart",
-    "output_resend_after_link",
-    "slot_write_before_read",
-    "drifting_clocks",
-    "formal_replay",
-]
+# Every test of every test module, in file order, with test_top first
+def test_modules():
+    paths = sorted(TB.glob("test_*.py"), key=lambda path: (path.stem != "test_top", path.stem))
+    return [path.stem for path in paths]
+
+
+def tests_of(module):
+    text = (TB / (module + ".py")).read_text()
+    return re.findall(r"^@cocotb\.test\(.*\)\s*\nasync def (\w+)", text, re.M)
+
+
+def full_set():
+    return [name for module in test_modules() for name in tests_of(module)]
+
+
+def module_of(test):
+    for module in test_modules():
+        if test in tests_of(module):
+            return module
+    return None
 
 RTL_LIBRARIES = ["rtl/top", "rtl/shell", "rtl/engine", "rtl/wrappers/fpga"]
 MODEL_FILES = ["tb/models/sdram_model.v"]
@@ -137,8 +135,12 @@ def one(args):
         "TOP_TB_REPLAY": args.replay or "",
         "TOP_TB_PARAMETERS": parameters_file.read_text().replace("\n", " ") if parameters_file.exists() else "",
     }
+    module = module_of(args.test)
+    if module is None:
+        log(f"{args.test}: no such test in {TB}")
+        return 1
     try:
-        runner(simulator_of(args.build)).test(test_module="test_top", hdl_toplevel="harness", hdl_toplevel_lang="verilog", build_dir=str(Path(args.build).resolve()),
+        runner(simulator_of(args.build)).test(test_module=module, hdl_toplevel="harness", hdl_toplevel_lang="verilog", build_dir=str(Path(args.build).resolve()),
                       test_dir=str(out), testcase=args.test, results_xml=str(results),
                       extra_env=environment, log_file=str(out / "sim.log"), seed=args.seed)
     except Exception as error:  # the simulator crashed or exited early
@@ -176,7 +178,7 @@ def run(args):
         log(f"run: no simulator built in {build_dir}")
         log("0 passed, 1 failed")
         return 1
-    names = SHORT if args.set == "short" else FULL
+    names = SHORT if args.set == "short" else full_set()
     if args.tests:
         names = args.tests.split(",")
     results_dir = build_dir.parent / (args.results or f"results_{args.set}")
@@ -228,7 +230,7 @@ def run(args):
             del running[name]
             done += 1
             sim_time = ""
-            match = re.search(r"test_top\.\w+\s+(PASS|FAIL)\s+([\d.]+)", (out / "sim.log").read_text(errors="replace")
+            match = re.search(r"test_\w+\.\w+\s+(PASS|FAIL)\s+([\d.]+)", (out / "sim.log").read_text(errors="replace")
                               if (out / "sim.log").exists() else "")
             if match:
                 sim_time = f", {float(match.group(2)) / 1000:.0f} us simulated"
