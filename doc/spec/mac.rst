@@ -198,6 +198,16 @@ host. The next stream must start with block ``last committed + 1``, so block
 numbers rise by one across streams as well as within them. After a ring
 reset the first block is number 0.
 
+The port's up flag and its write acknowledge each pass a register in the
+spool and another in the MAC, so the MAC sees both two cycles late. The port
+itself takes no request while it is down, because its ready is cleared with
+it, so the late flag can only delay an abort (code 9) by two cycles, and
+frames taken in those cycles belong to the stream that the abort closes.
+Because the flag and the acknowledges take the same delay, every acknowledge
+given before the port went down is counted before the writer sees the port
+down, as it was without the registers. The output ring reader takes the read
+port's up flag through the same two registers.
+
 Kept registers
 ~~~~~~~~~~~~~~
 
@@ -307,6 +317,12 @@ after divider count 0. The toggle sits at count 0 (or 34 at 10 Mb/s), which
 puts every nibble change in the middle of TXC low, 1.25 cycles (10 ns) from
 either edge at 100 Mb/s. TX_CTL is therefore equal on both edges of a
 nibble. A byte takes two nibble periods, low nibble first.
+
+The pin registers go idle on ``tx_park``, which rises a cycle ahead of the
+``tx`` reset. The framer sees park only through a register next to it, so it
+may hand over one more byte, which the parked pins drop. That byte belongs to
+the frame that the reset cuts. The ``tx`` reset itself reaches only reset
+pins.
 
 MDIO, PHY reset and interrupt
 -----------------------------

@@ -129,6 +129,22 @@ module dfl_mac_core #(
     end
 
     wire        link_down = (!inband_off && !status_link) || mdio_down_rx;
+
+    // Register the input-ring port flags on arrival, because the port sits
+    // by the SDRAM pins. Both take the same delay, so an acknowledge is
+    // always counted before the port is seen down.
+    reg         in_port_up;
+    reg         in_port_ack;
+
+    always @(posedge clk_rx or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+            in_port_up  <= 1'b0;
+            in_port_ack <= 1'b0;
+        end else begin
+            in_port_up  <= in_wr_port_up;
+            in_port_ack <= in_wr_wr_ack;
+        end
+    end
     wire [19:0] in_free_rx;
     wire [19:0] in_commit;
     wire [31:0] committed_block;
@@ -175,7 +191,7 @@ module dfl_mac_core #(
         .device_mac       (device_mac),
         .link_down        (link_down),
         .tick_ms          (rx_tick_level != rx_tick_last),
-        .port_up          (in_wr_port_up),
+        .port_up          (in_port_up),
         .in_free          (in_free_rx),
         .buf_we           (buf_we),
         .buf_offset       (buf_offset),
@@ -232,7 +248,7 @@ module dfl_mac_core #(
         .committed_block  (committed_block),
         .commit_pulse     (commit_pulse),
         .idle             (writer_idle),
-        .port_up          (in_wr_port_up),
+        .port_up          (in_port_up),
         .req_valid        (in_wr_req_valid),
         .req_ready        (in_wr_req_ready),
         .req_addr         (in_wr_req_addr),
@@ -240,7 +256,7 @@ module dfl_mac_core #(
         .wd_ready         (in_wr_wd_ready),
         .wd_data          (in_wr_wd_data),
         .wd_mask          (in_wr_wd_mask),
-        .wr_ack           (in_wr_wr_ack)
+        .wr_ack           (in_port_ack)
     );
 
     dfl_mac_rx_regs u_rx_regs (
@@ -391,6 +407,7 @@ module dfl_mac_core #(
     dfl_cdc_sync u_tx_lost (.clk(clk_mem125), .rst_n(tx_rst_n), .d(rx_clock_lost), .q(clock_lost_tx));
 
     reg  link_up;
+    reg  out_port_up;
     wire tick_ms_tx = tx_tick_level != tx_tick_last;
 
     always @(posedge clk_mem125 or negedge tx_rst_n) begin
@@ -399,11 +416,15 @@ module dfl_mac_core #(
             link_up      <= 1'b0;
             link_last    <= 1'b0;
             port_last    <= 1'b0;
+            out_port_up  <= 1'b0;
         end else begin
             tx_tick_last <= tx_tick_level;
             link_up      <= report_valid && report_link && rx_alive && !clock_lost_tx;
             link_last    <= link_up;
-            port_last    <= out_rd_port_up;
+            port_last    <= out_port_up;
+
+            // Register the output-ring port flag on arrival
+            out_port_up  <= out_rd_port_up;
         end
     end
 
@@ -413,7 +434,7 @@ module dfl_mac_core #(
     wire [47:0] host_mac_set;
     wire [47:0] host_mac_tx = host_override || !report_host_known ? host_mac_set : report_host_mac;
     wire        restart = (ack_dst_valid && ack_dst_data[32]) || (link_up && !link_last)
-                          || (out_rd_port_up && !port_last);
+                          || (out_port_up && !port_last);
 
     wire [19:0]  out_done_tx;
     wire [19:0]  out_free;
@@ -455,7 +476,7 @@ module dfl_mac_core #(
         .beats_present  (beats_present),
         .release_valid  (release_valid),
         .release_bursts (release_bursts),
-        .port_up        (out_rd_port_up),
+        .port_up        (out_port_up),
         .req_valid      (out_rd_req_valid),
         .req_ready      (out_rd_req_ready),
         .req_addr       (out_rd_req_addr),
@@ -582,7 +603,7 @@ module dfl_mac_core #(
         .mdio_read_data  (mdio_read_data),
         .mdio_link       (mdio_link),
         .mdio_link_valid (mdio_link_valid),
-        .status          ({report_speed, restarting, slot_error, out_rd_port_up, !rx_alive, clock_lost_tx, link_up}),
+        .status          ({report_speed, restarting, slot_error, out_port_up, !rx_alive, clock_lost_tx, link_up}),
         .out_free        (out_free),
         .send_unit       (send_unit),
         .out_done        (out_done_tx),

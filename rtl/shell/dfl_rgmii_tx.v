@@ -88,7 +88,19 @@ module dfl_rgmii_tx (
     reg [3:0] held_nibble;
     reg       held_enable;
 
-    assign byte_ready = rst_n && !park && (byte_mode || (nibble_strobe && !second_nibble));
+    // Take park through a register of its own, because the framer that
+    // reads byte_ready is placed away from the pin cells that park drives.
+    // park rises a cycle ahead of the reset, so the byte accepted in that
+    // cycle belongs to a frame that the reset cuts anyway.
+    reg park_seen;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            park_seen <= 1'b1;
+        else
+            park_seen <= park;
+
+    assign byte_ready = !park_seen && (byte_mode || (nibble_strobe && !second_nibble));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -143,7 +143,10 @@ module dfl_spool #(
     // frames that arrive before the memory runs would overrun its buffer.
     wire in_wr_crossing_up;
     wire in_wr_running;
+    wire in_wr_ack;
     reg  running_q;
+    reg  in_wr_up_q;
+    reg  in_wr_ack_q;
 
     always @(posedge mem_clk or negedge mem_rst_n)
         if (!mem_rst_n)
@@ -158,7 +161,20 @@ module dfl_spool #(
         .q     (in_wr_running)
     );
 
-    assign in_wr_port_up = in_wr_crossing_up && in_wr_running;
+    // Send the MAC its port flags from registers, because the MAC sits by
+    // the PHY pins on the far side of the die
+    always @(posedge rx_clk or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+            in_wr_up_q  <= 1'b0;
+            in_wr_ack_q <= 1'b0;
+        end else begin
+            in_wr_up_q  <= in_wr_crossing_up && in_wr_running;
+            in_wr_ack_q <= in_wr_ack;
+        end
+    end
+
+    assign in_wr_port_up = in_wr_up_q;
+    assign in_wr_wr_ack  = in_wr_ack_q;
 
     dfl_spool_port #(.WRITES(1), .READS(0), .DEPTH(DEPTH), .BLOCK_RAM(1)) u_in_wr (
         .clk        (rx_clk),
@@ -175,7 +191,7 @@ module dfl_spool #(
         .rd_valid   (spare_valid[0]),
         .rd_ready   (1'b0),
         .rd_data    (spare_data[0*64 +: 64]),
-        .wr_ack     (in_wr_wr_ack),
+        .wr_ack     (in_wr_ack),
         .mem_clk    (mem_clk),
         .mem_rst_n  (mem_rst_n),
         .mem_up     (mem_up[0]),
@@ -193,11 +209,22 @@ module dfl_spool #(
         .ack        (ack[0])
     );
 
-    // Output ring read
+    // Output ring read, with its flag registered for the MAC
+    wire out_rd_crossing_up;
+    reg  out_rd_up_q;
+
+    always @(posedge mem_clk or negedge tx_rst_n)
+        if (!tx_rst_n)
+            out_rd_up_q <= 1'b0;
+        else
+            out_rd_up_q <= out_rd_crossing_up;
+
+    assign out_rd_port_up = out_rd_up_q;
+
     dfl_spool_port #(.WRITES(0), .READS(1), .DEPTH(DEPTH)) u_out_rd (
         .clk        (mem_clk),
         .rst_n      (tx_rst_n),
-        .port_up    (out_rd_port_up),
+        .port_up    (out_rd_crossing_up),
         .req_valid  (out_rd_req_valid),
         .req_ready  (out_rd_req_ready),
         .req_write  (1'b0),
