@@ -58,6 +58,7 @@ $(FLOW_DIR)/pnr/passed: $(TOP_NETLIST) $(BUILD)/stamps/pnr.sha
 	python3 flow/cdc_report.py --netlist $(TOP_NETLIST) --report $(@D)/report.json --lpf $(TOP_LPF) \
 	    --list $(@D)/crossings.tsv || status=1; \
 	python3 flow/placement_plot.py $(@D)/routed.json $(@D)/placement.png || status=1; \
+	python3 flow/utilization.py $(@D)/routed.json --rst $(@D)/utilization.rst || status=1; \
 	exit $$status
 	@touch $@
 
