@@ -64,14 +64,14 @@ $(FLOW_DIR)/pnr/passed: $(TOP_NETLIST) $(BUILD)/stamps/pnr.sha
 
 pnr: $(FLOW_DIR)/pnr/passed
 
-# Compare the committed seed with three others, two at a time
+# Compare the committed seed with three others, all four at once
 $(FLOW_DIR)/seed-%/status: $(TOP_NETLIST) $(BUILD)/stamps/pnr.sha
 	@mkdir -p $(@D)
 	flow/pnr.sh $(TOP_NETLIST) $(TOP_LPF) $(@D) $* $(PNR_FLOORPLAN) > $(@D)/summary.txt 2>&1; echo $$? > $@
 	@echo "pnr-seeds: seed $* finished with status $$(cat $@)"
 
 pnr-seeds:
-	$(MAKE) --no-print-directory -j2 $(foreach seed,$(PNR_SEED) $(PNR_OTHER_SEEDS),$(FLOW_DIR)/seed-$(seed)/status)
+	$(MAKE) --no-print-directory -j4 $(foreach seed,$(PNR_SEED) $(PNR_OTHER_SEEDS),$(FLOW_DIR)/seed-$(seed)/status)
 	python3 flow/seed_table.py --committed $(PNR_SEED) $(foreach seed,$(PNR_SEED) $(PNR_OTHER_SEEDS),$(FLOW_DIR)/seed-$(seed))
 
 # Pack the bitstream
