@@ -237,6 +237,11 @@ These registers survive resets of ``rx`` and ``tx``. They are cleared only by
 After an ``rx`` reset the receive side waits eight cycles for its
 synchronizers, then aborts with code 8 if a stream was open.
 
+The ``in_free`` and ``out_done`` crossings decode their Gray code in two
+register stages (``SPLIT_DECODE``), because synthesis chained the decoder's
+XOR trees into 11 LUT levels. Each view therefore lags by one more cycle,
+which only delays credit and output by a cycle.
+
 Transmit path
 -------------
 
@@ -269,6 +274,12 @@ been sent. The distance and the queue count are registered together, so the
 check takes two cycles. The reader starts a new slot only while the queue has two
 free entries, so at most 31 slots are unacknowledged. The acknowledge frame's stream field is
 ignored, because block numbers are unique across streams.
+
+Acknowledged slots leave the queue at most one every third cycle, because
+the distance between the acknowledged block and the first unacknowledged
+block is subtracted and compared in two register stages, and each pop must
+be seen by both before the next. At line rate the host acknowledges at
+most a few thousand blocks a second, so the rate is far above need.
 
 A restart sets the send pointer back to ``out_free`` and empties the queues.
 It follows a resend request, the return of the link, the return of the read

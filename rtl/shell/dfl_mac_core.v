@@ -622,11 +622,11 @@ module dfl_mac_core #(
         .src_clk (clk_rx), .src_rst_n (ring_rst_n), .src_value (in_commit),
         .dst_clk (clk_core), .dst_rst_n (ring_rst_n), .dst_value (in_commit_core)
     );
-    dfl_cdc_gray #(.WIDTH(20)) u_in_free (
+    dfl_cdc_gray #(.WIDTH(20), .SPLIT_DECODE(1)) u_in_free (
         .src_clk (clk_core), .src_rst_n (ring_rst_n), .src_value (in_free_core),
         .dst_clk (clk_rx), .dst_rst_n (ring_rst_n), .dst_value (in_free_rx)
     );
-    dfl_cdc_gray #(.WIDTH(20)) u_out_done (
+    dfl_cdc_gray #(.WIDTH(20), .SPLIT_DECODE(1)) u_out_done (
         .src_clk (clk_core), .src_rst_n (ring_rst_n), .src_value (out_done_core),
         .dst_clk (clk_mem125), .dst_rst_n (ring_rst_n), .dst_value (out_done_tx)
     );

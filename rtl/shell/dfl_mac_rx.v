@@ -177,7 +177,9 @@ module dfl_mac_rx #(
     reg  [16:0] current_length;
     reg  [16:0] expected_offset;
     reg  [19:0] in_free_last;
+    reg  [19:0] free_step;
     reg  [7:0]  idle_ms;
+    reg         idle_full;
     reg         flush_q;
 
     assign draining = state == DRAIN;
@@ -300,6 +302,7 @@ module dfl_mac_rx #(
     reg         end_pending;
     reg         end_commit;
     reg  [7:0]  end_abort;
+    reg         end_failed;
     reg         writes_busy;
     reg         length_ok;
     reg         fcs_ok;
@@ -327,6 +330,7 @@ module dfl_mac_rx #(
     // can take them.
     reg  [7:0]  abort_request;
     reg  [7:0]  frame_abort;
+    reg         frame_abort_set;
     reg         link_seen;
     reg  [19:0] free_units;
     reg  [1:0]  drain_wait;
@@ -337,24 +341,43 @@ module dfl_mac_rx #(
     reg         drain_done;
     reg         rx_started;
 
+    // Decide whether to abort from single flags. end_failed, frame_abort_set
+    // and idle_full follow end_abort != 0, frame_abort != 0 and
+    // idle_ms == TIMEOUT_MS in the same cycle, so the code only selects.
+    wire        end_abort_now = end_pending && !writes_busy && end_failed;
+    wire        port_abort = stream_open && !port_up;
+    wire        link_abort = link_down && (stream_open || link_seen);
+    wire        timeout_abort = partial && idle_full;
+    wire        abort_now = state == RUN
+                            && (end_abort_now || frame_abort_set || port_abort || link_abort || timeout_abort);
+
     always @(*) begin
         abort_request = 8'd0;
         if (state == RUN) begin
-            if (end_pending && !writes_busy && end_abort != 8'd0)
+            if (end_abort_now)
                 abort_request = end_abort;
-            else if (frame_abort != 8'd0)
+            else if (frame_abort_set)
                 abort_request = frame_abort;
-            else if (stream_open && !port_up)
+            else if (port_abort)
                 abort_request = ABORT_PORT;
-            else if (link_down && (stream_open || link_seen))
+            else if (link_abort)
                 abort_request = ABORT_LINK;
-            else if (partial && idle_ms == TIMEOUT_MS[7:0])
+            else if (timeout_abort)
                 abort_request = ABORT_TIMEOUT;
         end
     end
 
+`ifndef SYNTHESIS
+    // Stop if a flag differs from the compare that it stands in for
+    always @(posedge clk)
+        if (idle_full != (idle_ms == TIMEOUT_MS[7:0]) || end_failed != (end_abort != 8'd0)
+            || frame_abort_set != (frame_abort != 8'd0)) begin
+            $display("dfl_mac_rx: an abort flag differs from its code or count");
+            $stop;
+        end
+`endif
+
     wire        commit_now = state == RUN && end_pending && !writes_busy && end_commit;
-    wire [19:0] free_delta = in_free - in_free_last;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -367,10 +390,12 @@ module dfl_mac_rx #(
             expected_offset   <= 17'd0;
             credit_total      <= 32'd0;
             in_free_last      <= 20'd0;
+            free_step         <= 20'd0;
             free_units        <= 20'd0;
             drain_wait        <= 2'd0;
             drain_done        <= 1'b0;
             idle_ms           <= 8'd0;
+            idle_full         <= 1'b0;
             flush_q           <= 1'b0;
             judged            <= 1'b0;
             frame_current     <= 1'b0;
@@ -379,6 +404,7 @@ module dfl_mac_rx #(
             frame_other       <= 1'b0;
             ack_done          <= 1'b0;
             frame_abort       <= 8'd0;
+            frame_abort_set   <= 1'b0;
             link_seen         <= 1'b0;
             accept            <= 1'b0;
             fault             <= 8'd0;
@@ -404,6 +430,7 @@ module dfl_mac_rx #(
             writes_busy       <= 1'b0;
             end_commit        <= 1'b0;
             end_abort         <= 8'd0;
+            end_failed        <= 1'b0;
             buf_we            <= 1'b0;
             buf_offset        <= 9'd0;
             buf_data          <= 64'd0;
@@ -438,13 +465,14 @@ module dfl_mac_rx #(
 
             // Follow the freed space of the ring
             in_free_last <= in_free;
+            free_step    <= in_free - in_free_last;
             free_units   <= 20'h80000 - (in_commit - in_free);
             drain_wait   <= state == DRAIN && drain_wait != 2'd3 ? drain_wait + 1'b1
                           : state == DRAIN ? drain_wait : 2'd0;
             drain_done   <= state == DRAIN && drain_wait == 2'd3 && writer_idle && !flush_q && !drain_done
                             && port_up;
             if (state != START)
-                credit_total <= credit_total + {12'd0, free_delta};
+                credit_total <= credit_total + {12'd0, free_step};
 
             // Note a link that has been up since the last abort, so that
             // its loss aborts once even without an open stream
@@ -454,10 +482,13 @@ module dfl_mac_rx #(
                 link_seen <= 1'b0;
 
             // Time a partial block in real time
-            if (!partial || commit_now)
-                idle_ms <= 8'd0;
-            else if (tick_ms && idle_ms != TIMEOUT_MS[7:0])
-                idle_ms <= idle_ms + 1'b1;
+            if (!partial || commit_now) begin
+                idle_ms   <= 8'd0;
+                idle_full <= 1'b0;
+            end else if (tick_ms && !idle_full) begin
+                idle_ms   <= idle_ms + 1'b1;
+                idle_full <= idle_ms == TIMEOUT_MS[7:0] - 8'd1;
+            end
 
             // Judge the frame
             if (judge) begin
@@ -535,6 +566,7 @@ module dfl_mac_rx #(
                                  : frame_failed || !length_ok || !carries_payload ? ABORT_TRUNCATED
                                  : !fcs_ok ? ABORT_FCS
                                  : 8'd0;
+                    end_failed  <= fault != 8'd0 || frame_failed || !length_ok || !carries_payload || !fcs_ok;
                     if (!frame_failed && length_ok && carries_payload && fcs_ok && fault == 8'd0)
                         end_commit <= 1'b1;
                 end
@@ -542,14 +574,18 @@ module dfl_mac_rx #(
                     count_drop <= 1'b1;
                 if (judged && frame_other && frame_bad)
                     frame_abort <= frame_failed || !length_ok ? ABORT_TRUNCATED : ABORT_FCS;
+                if (judged && frame_other && frame_bad)
+                    frame_abort_set <= 1'b1;
             end
 
             // Take a good acknowledge a cycle after its end, so that the
             // FCS verdict does not reach the enables of its registers
             ack_done <= frame_done && judged && frame_ack && !frame_bad;
             if (ack_done) begin
-                if (h_abort)
-                    frame_abort <= ABORT_REQUEST;
+                if (h_abort) begin
+                    frame_abort     <= ABORT_REQUEST;
+                    frame_abort_set <= 1'b1;
+                end
                 ack_valid      <= 1'b1;
                 ack_block      <= h_block;
                 ack_resend     <= h_resend;
@@ -601,8 +637,9 @@ module dfl_mac_rx #(
                     end
                 end
                 RUN: begin
-                    if (abort_request != 8'd0) begin
-                        frame_abort <= 8'd0;
+                    if (abort_now) begin
+                        frame_abort     <= 8'd0;
+                        frame_abort_set <= 1'b0;
                         state       <= DRAIN;
                         drain_code  <= abort_request;
                         end_pending <= 1'b0;
@@ -614,6 +651,7 @@ module dfl_mac_rx #(
                     accept      <= 1'b0;
                     end_pending <= 1'b0;
                     frame_abort <= 8'd0;
+                    frame_abort_set <= 1'b0;
                     if (!port_up)
                         flush_q <= 1'b1;
                     if (drain_done) begin

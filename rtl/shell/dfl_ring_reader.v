@@ -110,9 +110,7 @@ module dfl_ring_reader #(
     reg  [16:0] left;
     reg  [10:0] payload;
     reg  [4:0]  payload_bursts;
-    wire        descriptor_ok = slot_magic == 16'hDF20 && slot_original != 17'd0
-                                && slot_original <= 17'h10000 && slot_compressed != 17'd0
-                                && {1'b0, slot_compressed} <= worst_bytes;
+    reg         descriptor_ok;
 
     always @(posedge clk) begin
         nine_n         <= {1'b0, slot_original, 3'b000} + {4'd0, slot_original};
@@ -121,6 +119,9 @@ module dfl_ring_reader #(
         left           <= slot_compressed - frame_offset;
         payload        <= left > PAYLOAD_MAX ? 11'd1472 : left[10:0];
         payload_bursts <= payload[10:6] + (payload[5:0] != 6'd0 ? 5'd1 : 5'd0);
+        descriptor_ok  <= slot_magic == 16'hDF20 && slot_original != 17'd0
+                          && slot_original <= 17'h10000 && slot_compressed != 17'd0
+                          && {1'b0, slot_compressed} <= worst_bytes;
     end
 
     // Frames handed to the framer
@@ -152,25 +153,48 @@ module dfl_ring_reader #(
     reg  [31:0]          ack_candidate;
     reg  [31:0]          ack_distance;
     reg  [SENT_BITS:0]   sent_count;
-    wire                 sent_valid = sent_head != sent_tail;
-    wire [31:0]          ack_ahead = ack_target - unacked_block;
+    reg                  sent_valid;
+    reg  [31:0]          ack_ahead;
     reg                  ack_due;
-    reg                  pop_last;
+    reg  [1:0]           pop_last;
     reg  [2:0]           prepare_count;
 
-    // Pop at most every second cycle so that the registered comparison
-    // has seen the previous pop
-    wire                 ack_pop = sent_valid && ack_due && !pop_last;
+    // Pop at most every third cycle so that the comparison, registered
+    // twice, has seen the previous pop
+    wire                 ack_pop = sent_valid && ack_due && pop_last == 2'd0;
 
     always @(posedge clk) begin
+        ack_ahead     <= ack_target - unacked_block;
         ack_due       <= ack_ahead != 32'd0 && !ack_ahead[31];
-        pop_last      <= ack_pop;
+        pop_last      <= {pop_last[0], ack_pop};
         prepare_count <= state == FRAME_PREPARE ? prepare_count + 1'b1 : 3'd0;
     end
 
     always @(posedge clk)
         if (state == DONE)
             sent[sent_head[SENT_BITS-1:0]] <= send_unit + {7'd0, slot_units};
+
+`ifndef SYNTHESIS
+    // Stop if a registered flag differs from what it stands in for. The
+    // descriptor check is taken at the last descriptor beat, six beats
+    // after the fields that it reads.
+    wire [20:0] nine_now = {1'b0, slot_original, 3'b000} + {4'd0, slot_original};
+    wire [17:0] worst_now = nine_now[20:3] + (nine_now[2:0] == 3'd7 ? 18'd3 : 18'd2);
+
+    always @(posedge clk) begin
+        if (sent_valid != (sent_head != sent_tail)) begin
+            $display("dfl_ring_reader: sent_valid differs from the sent pointers");
+            $stop;
+        end
+        if (state == DESCRIPTOR && descriptor_ready
+            && descriptor_ok != (slot_magic == 16'hDF20 && slot_original != 17'd0
+                                 && slot_original <= 17'h10000 && slot_compressed != 17'd0
+                                 && {1'b0, slot_compressed} <= worst_now)) begin
+            $display("dfl_ring_reader: descriptor check taken before its fields settled");
+            $stop;
+        end
+    end
+`endif
 
     // Issue reads
     reg         stage_valid;
@@ -241,6 +265,7 @@ module dfl_ring_reader #(
             queue_tail       <= 3'd0;
             sent_head        <= {(SENT_BITS + 1){1'b0}};
             sent_tail        <= {(SENT_BITS + 1){1'b0}};
+            sent_valid       <= 1'b0;
             send_unit        <= 20'd0;
             slot_error       <= 1'b0;
             ack_target       <= 32'd0;
@@ -307,9 +332,11 @@ module dfl_ring_reader #(
                 end
             end
 
-            // Free acknowledged slots
+            // Free acknowledged slots, and keep sent_valid equal to
+            // sent_head != sent_tail so that ack_pop leaves flops
             if (ack_pop)
                 sent_tail <= sent_tail + 1'b1;
+            sent_valid <= sent_head + {{SENT_BITS{1'b0}}, state == DONE} != sent_tail + {{SENT_BITS{1'b0}}, ack_pop};
 
             // Hand a frame to the framer and release its beats after it
             if (frame_ready && queue_head != queue_tail)
@@ -377,6 +404,7 @@ module dfl_ring_reader #(
                 queue_tail      <= 3'd0;
                 sent_head       <= {(SENT_BITS + 1){1'b0}};
                 sent_tail       <= {(SENT_BITS + 1){1'b0}};
+                sent_valid      <= 1'b0;
                 send_unit       <= out_free;
                 slot_error      <= 1'b0;
             end
