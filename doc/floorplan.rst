@@ -62,6 +62,84 @@ The bridge pins are on the top edge and the PHY pins on the right edge. Both
 interfaces have every pin register in its I/O cell, so their timing does not
 depend on where their logic is placed.
 
+Signals between the edges
+-------------------------
+
+The MAC sits by the PHY pins on the right edge, the SDRAM controller and the
+spool ports by banks 6, 7 and 4 on the left and bottom, and the USB bridge
+on top. A path between two of these units crosses most of the die, so it can
+take 6 to 8 ns of routing and must have nothing else in it. Every same-clock
+signal between two of them therefore leaves a register and enters a register
+(a flop at each end, with only routing between), or passes through a
+crossing, whose halves are each placed with their own unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Clock
+     - Launching register
+     - Capturing register
+   * - input ring port up (SDRAM to MAC)
+     - ``rx``
+     - ``u_sdram.u_spool.in_wr_up_q``
+     - ``u_mac.u_core.in_port_up``
+   * - input ring write acknowledge (SDRAM to MAC)
+     - ``rx``
+     - ``u_sdram.u_spool.in_wr_ack_q``
+     - ``u_mac.u_core.in_port_ack``
+   * - output ring port up (SDRAM to MAC)
+     - ``mem125``
+     - ``u_sdram.u_spool.out_rd_up_q``
+     - ``u_mac.u_core.out_port_up``
+   * - trace offload port up (SDRAM to bridge)
+     - ``usb``
+     - ``u_sdram.u_spool.trace_rd_up_q``
+     - ``u_usb.offload_port_up``
+
+The other signals pass through a crossing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Clock
+     - Crossing
+   * - input ring requests and write beats (MAC to SDRAM)
+     - ``rx``
+     - ``u_sdram.u_spool.u_in_wr``, request and data FIFOs
+   * - output ring requests and read beats (MAC and SDRAM)
+     - ``mem125``
+     - ``u_sdram.u_spool.u_out_rd``, request and read FIFOs
+   * - trace offload requests and read beats (bridge and SDRAM)
+     - ``usb``
+     - ``u_sdram.u_spool.u_trace_rd``, request and read FIFOs
+   * - SDRAM, MAC transmit and MAC receive register targets (bridge to
+       SDRAM and MAC)
+     - ``mem125``, ``mem125``, ``rx``
+     - ``u_usb.u_host.g_target[2]``, ``[3]`` and ``[4]``, handshake
+       crossings
+
+A handshake crossing holds its request and its response in registers and
+passes only a tag through synchronizers, so it works as a crossing FIFO of
+one entry. Its target half runs on the target's clock and connects to
+nothing else on that clock, so the placer puts it next to the target.
+
+Each port flag passes two registers, so its users see it two cycles late.
+The port clears its ready with the flag, so a late flag never lets a
+transfer through. The MAC takes the write acknowledge through the same two
+registers, so its order against the flag is kept (MAC specification,
+Streams and aborts).
+
+``make sides`` checks the rule. It synthesizes the design with the MAC, the
+SDRAM unit and the bridge kept as modules, and ``flow/side_paths.py``
+follows every port bit between them to the registers at both ends. It lists
+each signal in ``build/flow/sides/signals.txt`` and fails on any signal with
+logic or a reset or enable pin between its registers, unless the signal uses
+a data port of a crossing FIFO or handshake. Before the offload flag was
+registered, the check failed on ``trace_rd_port_up``, the one signal that
+it listed with logic between.
+
 State
 -----
 

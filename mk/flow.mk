@@ -11,7 +11,7 @@ PNR_SEED := 1
 PNR_OTHER_SEEDS := 2 3 4
 PNR_FLOORPLAN :=
 
-.PHONY: synth pack pins pnr pnr-seeds bitstream check-constraints check-flow cdc-test
+.PHONY: synth pack pins sides pnr pnr-seeds bitstream check-constraints check-flow cdc-test
 
 # Synthesize
 $(eval $(call stamp,synth,$(TOP_RTL) flow/synth.sh flow/check_report.py,$(TOP_RTL)))
@@ -47,6 +47,20 @@ check-flow:
 
 cdc-test:
 	python3 flow/test_cdc_report.py
+
+# Check that every same-clock signal between the MAC, the SDRAM side and the
+# bridge runs register to register or through a crossing. The three units
+# keep their hierarchy in a netlist of their own, so that their ports show.
+$(FLOW_DIR)/sides/dfl_top.json: $(BUILD)/stamps/synth.sha
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log -p "read_verilog -DFPGA $(TOP_RTL); hierarchy -top dfl_top; \
+	    setattr -mod -set keep_hierarchy 1 dfl_top/u_mac %M; setattr -mod -set keep_hierarchy 1 dfl_top/u_sdram %M; \
+	    setattr -mod -set keep_hierarchy 1 dfl_top/u_usb %M; synth_ecp5 -nowidelut -top dfl_top -json $@.new"
+	mv $@.new $@
+
+sides: $(FLOW_DIR)/sides/dfl_top.json
+	python3 flow/side_paths.py $< --side mac=u_mac --side sdram=u_sdram --side bridge=u_usb \
+	    --list $(FLOW_DIR)/sides/signals.txt
 
 # Place and route on the committed seed
 $(eval $(call stamp,pnr,$(TOP_LPF) $(PNR_FLOORPLAN) flow/pnr.sh flow/check_report.py flow/timing_report.py,$(NEXTPNR) $(PNR_FLOORPLAN)))

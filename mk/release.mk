@@ -4,7 +4,7 @@
 
 RELEASE_STEPS := model unit-tb-full unit-tb-icarus unit-tb-faults lane-rate trace-tb trace-faults \
                  sdram-test sdram-plant mac-test top-tb-full top-coverage netlist-smoke four-state \
-                 synth pnr pnr-seeds io-timing bitstream
+                 synth sides pnr pnr-seeds io-timing bitstream
 
 release:
 	@for step in $(RELEASE_STEPS); do \

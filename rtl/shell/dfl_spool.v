@@ -356,11 +356,22 @@ module dfl_spool #(
         .ack        (ack[4])
     );
 
-    // Trace offload read
+    // Trace offload read, with its flag registered for the bridge
+    wire trace_rd_crossing_up;
+    reg  trace_rd_up_q;
+
+    always @(posedge usb_clk or negedge usb_rst_n)
+        if (!usb_rst_n)
+            trace_rd_up_q <= 1'b0;
+        else
+            trace_rd_up_q <= trace_rd_crossing_up;
+
+    assign trace_rd_port_up = trace_rd_up_q;
+
     dfl_spool_port #(.WRITES(0), .READS(1), .DEPTH(DEPTH)) u_trace_rd (
         .clk        (usb_clk),
         .rst_n      (usb_rst_n),
-        .port_up    (trace_rd_port_up),
+        .port_up    (trace_rd_crossing_up),
         .req_valid  (trace_rd_req_valid),
         .req_ready  (trace_rd_req_ready),
         .req_write  (1'b0),

@@ -115,6 +115,16 @@ module dfl_usb #(
         .partial_words (partial_words)
     );
 
+    // Register the offload port flag on arrival, because the spool port
+    // sits by the SDRAM pins
+    reg offload_port_up;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            offload_port_up <= 1'b0;
+        else
+            offload_port_up <= offload_up;
+
     dfl_usb_command u_command (
         .clk            (clk),
         .rst_n          (rst_n),
@@ -132,7 +142,7 @@ module dfl_usb #(
         .bus_rsp_valid  (bus_rsp_valid),
         .bus_rsp_rdata  (bus_rsp_rdata),
         .bus_rsp_status (bus_rsp_status),
-        .port_up        (offload_up),
+        .port_up        (offload_port_up),
         .req_valid      (offload_req_valid),
         .req_ready      (offload_req_ready),
         .req_addr       (offload_req_addr),
