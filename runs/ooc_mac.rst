@@ -247,6 +247,51 @@ verdict and the frame class for ``rx``. The ``drain_code`` path passes the
 new abort request choice. It was not pipelined, because a later abort
 decision needs its own testing, and the change is left at this state.
 
+Full-device fixes
+-----------------
+
+Place and route 05 of the full design failed on MAC paths that came from
+the transmit reset copy and from the input ring port's up flags, and run 06
+then failed on the acknowledge distance of the reader and on the receive
+abort choice. The fixes of both runs were timed here with the sources of
+each commit, seeds 1 to 3 run side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - mem125, seeds 1, 2, 3 (MHz)
+     - rx, seeds 1, 2, 3 (MHz)
+     - LUTs
+   * - abort request (section above)
+     - 171.1, 162.2, 156.4
+     - 163.9, 163.8, 154.9
+     - 6,130
+   * - ``adf4fe4``: reset off ``byte_ready``, park and port flags registered
+     - 172.5, 162.2, 162.5
+     - 162.7, 159.6, 161.4
+     - 6,125
+   * - ``82c68ef``: abort choice from flags, reader distance, sent flag and
+       descriptor check registered, split Gray decode, credit step
+       registered
+     - 166.2, 170.7, 176.4
+     - 163.0, 165.5, 165.7
+     - 6,142
+
+The ``82c68ef`` sources take 4,842 flip-flops. The worst ``rx`` paths of
+its three seeds are 6.04 to 6.14 ns against 5.99 ns: the MDIO link view into
+the abort choice (seed 1) and the ring writer's tail and read start (seeds
+2 and 3). The worst ``mem125`` path of seed 1 runs from the frame queue's
+read pointer through the distributed RAM into the framer's stream check.
+
+One more change was tried on top of ``82c68ef``: the link view registered in
+``dfl_mac_core`` and the flush decision taken from the abort flags instead
+of the abort code. It removed 58 LUTs, but all three seeds got slower
+(``mem125`` 154.6, 165.3 and 159.7 MHz, ``rx`` 139.7, 160.1 and 152.5 MHz),
+with worst paths in logic it did not touch (the header class and the
+reader's tag count). It was taken back. The spread between seeds of one
+netlist, up to 10 %, is larger than what any of these changes moves.
+
 Size
 ----
 
@@ -279,9 +324,9 @@ of the fixes above added about 200 LUTs and 800 flip-flops.
 Not met, not checked
 --------------------
 
-- With the abort request in, ``rx`` misses 167 MHz on every seed (163.9,
-  163.8 and 154.9 MHz) and ``mem125`` on seeds 2 and 3 (162.2 and
-  156.4 MHz). Before it, seed 2 met every clock.
+- With the sources of ``82c68ef``, ``rx`` misses 167 MHz on every seed
+  (163.0, 165.5 and 165.7 MHz) and ``mem125`` on seed 1 (166.2 MHz). No
+  seed meets both clocks, so the target of two seeds is not met.
 - The LUT count is 72 % over the plan's figure.
 - The RGMII I/O cells (``dfl_rgmii_pins``) are not in these runs. Their
   timing belongs to the routed top level.
