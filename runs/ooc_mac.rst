@@ -289,8 +289,14 @@ One more change was tried on top of ``82c68ef``: the link view registered in
 of the abort code. It removed 58 LUTs, but all three seeds got slower
 (``mem125`` 154.6, 165.3 and 159.7 MHz, ``rx`` 139.7, 160.1 and 152.5 MHz),
 with worst paths in logic it did not touch (the header class and the
-reader's tag count). It was taken back. The spread between seeds of one
-netlist, up to 10 %, is larger than what any of these changes moves.
+reader's tag count). It was taken back. A second change, which kept the
+ring writer's ``head != tail`` in a register for its read start (the worst
+``rx`` path of seeds 2 and 3), passed all 19 MAC tests but gave 175.0 and
+153.1 MHz for ``mem125`` and 156.8 and 164.6 MHz for ``rx`` on seeds 1 and
+2, and was taken back too. The spread between seeds of one netlist, up to
+10 %, is larger than what any of these changes moves, and the worst ``rx``
+paths of the seeds lie in different parts of the receive side, each 1 to
+3 % over the target.
 
 Size
 ----
