@@ -9,7 +9,7 @@ SDRAM_FREQ ?= 167
 SDRAM_SEED ?= 1
 SDRAM_OUT := $(BUILD)/sdram
 
-.PHONY: sdram-lint sdram-cdc sdram-tb sdram-tb-verilator sdram-ooc sdram-test sdram-plant
+.PHONY: sdram-lint sdram-cdc sdram-tb sdram-tb-verilator sdram-ooc sdram-test sdram-plant sdram-timing-sweep
 
 test: sdram-test
 lint: sdram-lint
@@ -53,3 +53,8 @@ sdram-ooc: $(SDRAM_OUT)/ooc/report.json
 
 sdram-plant:
 	tb/sdram/plant.sh $(SDRAM_OUT)/plant
+
+# Reads and commands over clock shifts and board traces against the interface
+# budget, a release step
+sdram-timing-sweep:
+	python3 tb/sdram/timing_sweep.py --out $(SDRAM_OUT)/sweep --jobs 2 --table $(SDRAM_OUT)/sweep/table.rst

@@ -21,9 +21,21 @@ module sdram_model #(
     parameter real T_IS      = 1.5,
     parameter real T_IH      = 0.8,
     parameter      HASH_BITS = 17,
-    parameter      STOP_ON_ERROR = 0
+    parameter      STOP_ON_ERROR = 0,
+
+    // Spread of the paths between the ports and the chips, and the read
+    // capture flop of the FPGA, all zero for a model wired to its chips
+    parameter real T_CLOCK_EARLY   = 0.0,
+    parameter real T_CLOCK_LATE    = 0.0,
+    parameter real T_INPUT_EARLY   = 0.0,
+    parameter real T_WRITE_DATA    = 0.0,
+    parameter real T_RETURN_MIN    = 0.0,
+    parameter real T_RETURN_MAX    = 0.0,
+    parameter real T_CAPTURE_SETUP = 0.0,
+    parameter real T_CAPTURE_HOLD  = 0.0
 ) (
     input  wire        clk,
+    input  wire        capture_clk,
     input  wire        cke,
     input  wire        cs_n,
     input  wire        ras_n,
@@ -230,10 +242,46 @@ module sdram_model #(
         edge_time = -1.0e9;
     end
 
+    // The ports see the earliest clock and the latest input, so a hold check
+    // adds the late clock and the early input to tIH.
     always @(cs_n or ras_n or cas_n or we_n or ba or a or dqm or cke) begin
         last_change = $realtime;
-        if (powered && $realtime - edge_time < T_IH && $realtime > edge_time)
+        if (powered && $realtime - edge_time < T_IH + T_CLOCK_LATE + T_INPUT_EARLY && $realtime > edge_time)
             fail("hold violation on command, address or DQM pins");
+    end
+
+    // Write data as the chips see it
+    reg  [63:0] dq_chip;
+    real        last_data_change;
+    real        write_edge;
+
+    initial begin
+        last_data_change = -1.0e9;
+        write_edge = -1.0e9;
+    end
+
+    always @(dq)
+        dq_chip <= #(T_WRITE_DATA) dq;
+
+    always @(dq_chip) begin
+        last_data_change = $realtime;
+        if ($realtime - write_edge < T_IH + T_CLOCK_LATE + T_INPUT_EARLY && $realtime > write_edge)
+            fail("hold violation on write data");
+    end
+
+    // Capture edges of the FPGA, the last three
+    real capture_time [0:2];
+
+    initial begin
+        capture_time[0] = -1.0e9;
+        capture_time[1] = -1.0e9;
+        capture_time[2] = -1.0e9;
+    end
+
+    always @(posedge capture_clk) begin
+        capture_time[2] = capture_time[1];
+        capture_time[1] = capture_time[0];
+        capture_time[0] = $realtime;
     end
 
     // Precharge checks of one bank
@@ -274,10 +322,46 @@ module sdram_model #(
         end
     endtask
 
+    // Write data of one beat
+    task check_write_data;
+        input real now;
+        integer lane;
+        begin
+            for (lane = 0; lane < 8; lane = lane + 1)
+                if (dqm[lane] === 1'b0 && ^dq_chip[8*lane +: 8] === 1'bx)
+                    fail("unknown write data under a low DQM");
+            if (now - T_CLOCK_EARLY - last_data_change < T_IS)
+                fail("setup violation on write data");
+            write_edge = now;
+        end
+    endtask
+
     integer k;
     integer beat;
     reg [2:0] beat_column;
     real    now;
+
+    // Read beat window at the FPGA capture flop, counted from the edges
+    // seen here. The late start takes the late clock and the slow return,
+    // the early end the early clock and the fast return.
+    localparam real BEAT_START = T_CLOCK_LATE + T_AC + T_RETURN_MAX + T_CAPTURE_SETUP;
+    localparam real BEAT_END = T_OH - T_CLOCK_EARLY + T_RETURN_MIN - T_CAPTURE_HOLD;
+    real    period;
+    real    beat_open;
+    real    check_open;
+    real    check_close;
+    reg     check_due;
+    reg     beat_driven;
+    reg     captured;
+
+    initial begin
+        period = 0.0;
+        beat_open = 0.0;
+        check_open = 0.0;
+        check_close = 0.0;
+        check_due = 1'b0;
+        beat_driven = 1'b0;
+    end
 
     always @(posedge clk) begin
         now = $realtime;
@@ -288,11 +372,13 @@ module sdram_model #(
             first_edge = now;
         if (last_edge >= 0.0 && now - last_edge < T_CK_MIN)
             fail("clock period below tCK min");
+        if (last_edge >= 0.0)
+            period = now - last_edge;
         last_edge = now;
         if (!powered && now - first_edge >= T_POWER)
             powered = 1'b1;
 
-        if (now - last_change < T_IS && last_change > first_edge)
+        if (now - T_CLOCK_EARLY - last_change < T_IS && last_change > first_edge)
             fail("setup violation on command, address or DQM pins");
         if (cke !== 1'b1)
             fail("CKE low or unknown, power-down is not used by this design");
@@ -306,13 +392,11 @@ module sdram_model #(
         // Write beats of the burst in progress
         beat = cycle - write_cycle;
         if (beat >= 1 && beat < BL) begin
-            for (k = 0; k < 8; k = k + 1)
-                if (dqm[k] === 1'b0 && ^dq[8*k +: 8] === 1'bx)
-                    fail("unknown write data under a low DQM");
+            check_write_data(now);
             if (^dqm === 1'bx)
                 fail("unknown DQM during a write");
             beat_column = write_column[2:0] + beat[2:0];
-            write_word({write_bank, write_row, write_column[8:3], beat_column}, dq, dqm);
+            write_word({write_bank, write_row, write_column[8:3], beat_column}, dq_chip, dqm);
             last_write_data[write_bank] = now;
         end
 
@@ -366,10 +450,8 @@ module sdram_model #(
                     write_row = bank_row[ba];
                     write_column = a[8:0];
                     column_cycle = cycle;
-                    for (k = 0; k < 8; k = k + 1)
-                        if (dqm[k] === 1'b0 && ^dq[8*k +: 8] === 1'bx)
-                            fail("unknown write data under a low DQM");
-                    write_word({ba, bank_row[ba], a[8:3], a[2:0]}, dq, dqm);
+                    check_write_data(now);
+                    write_word({ba, bank_row[ba], a[8:3], a[2:0]}, dq_chip, dqm);
                     last_write_data[ba] = now;
                 end
                 CMD_PRECHARGE: begin
@@ -455,16 +537,118 @@ module sdram_model #(
             next_bytes[k] = next_valid && dqm_last[k] === 1'b0;
         dqm_last = dqm;
         cycle = cycle + 1;
+
+        // Check that the beat which ended at the last edge met a capture edge
+        if (check_due) begin
+            captured = 1'b0;
+            for (k = 0; k < 3; k = k + 1)
+                if (capture_time[k] >= check_open && capture_time[k] <= check_close)
+                    captured = 1'b1;
+            if (!captured)
+                fail("read beat misses the capture window of the FPGA");
+        end
+        check_due = beat_ends && beat_driven;
+        check_open = beat_open;
+        check_close = now + BEAT_END;
+
+        // Hold the old beat until its end and show the next one from its
+        // start. A beat whose window is empty is shown as unknown.
+        if (beat_ends)
+            dq_out <= #(BEAT_END) {64{1'bx}};
+        if (next_valid && BEAT_START < period + BEAT_END)
+            dq_out <= #(BEAT_START) next_beat;
+        else
+            dq_out <= #(BEAT_START) {64{1'bx}};
+        dq_drive <= #(BEAT_START) next_bytes;
+        beat_driven = next_bytes != 8'd0;
+        beat_open = now + BEAT_START;
     end
 
-    // Hold the old beat for tOH and show the next one after tAC
-    always @(posedge clk) begin
-        #(T_OH);
-        if (beat_ends)
-            dq_out = {64{1'bx}};
-        #(T_AC - T_OH);
-        dq_out = next_beat;
-        dq_drive = next_bytes;
-    end
+endmodule
+
+// Pads and board between the FPGA's SDRAM pins and the chips
+
+module sdram_board #(
+    parameter real BOARD          = 0.5,
+    parameter real T_POWER        = 100000.0,
+    parameter      HASH_BITS      = 17,
+
+    // I/O cell, pad and skew figures of the External Interface Timing document
+    parameter real ODDR_OUT_MIN   = 0.739,
+    parameter real ODDR_OUT_MAX   = 0.743,
+    parameter real OREG_OUT       = 1.018,
+    parameter real OUT_ROUTE      = 0.10,
+    parameter real PAD_OUT_MIN    = 1.819,
+    parameter real PAD_OUT_MAX    = 2.193,
+    parameter real PAD_IN_MIN     = 0.921,
+    parameter real PAD_IN_MAX     = 0.970,
+    parameter real IN_ROUTE       = 0.05,
+    parameter real IREG_SETUP     = 0.317,
+    parameter real IREG_HOLD      = 0.258,
+    parameter real NET_SKEW       = 0.3,
+    parameter real BOARD_SKEW     = 0.4
+) (
+    input  wire        capture_clk,
+    input  wire        sdram_clk,
+    input  wire        cke,
+    input  wire        cs_n,
+    input  wire        ras_n,
+    input  wire        cas_n,
+    input  wire        we_n,
+    input  wire [1:0]  ba,
+    input  wire [12:0] a,
+    input  wire [7:0]  dqm,
+    inout  wire [63:0] dq
+);
+
+    // Path spans from the FPGA's register clocks to the chips. The board
+    // skew between the clock and the other pins is put on the other pins.
+    localparam real CLOCK_MIN = ODDR_OUT_MIN + OUT_ROUTE + PAD_OUT_MIN + BOARD;
+    localparam real CLOCK_MAX = ODDR_OUT_MAX + OUT_ROUTE + PAD_OUT_MAX + BOARD;
+    localparam real INPUT_MIN = OREG_OUT + OUT_ROUTE + PAD_OUT_MIN + BOARD - BOARD_SKEW;
+    localparam real INPUT_MAX = OREG_OUT + OUT_ROUTE + PAD_OUT_MAX + BOARD + BOARD_SKEW;
+
+    // Deliver the earliest clock and the latest inputs
+    reg         chip_clk = 1'b0;
+    wire        chip_cke;
+    wire [3:0]  chip_command;
+    wire [1:0]  chip_ba;
+    wire [12:0] chip_a;
+    wire [7:0]  chip_dqm;
+
+    always @(sdram_clk)
+        chip_clk <= #(CLOCK_MIN) sdram_clk;
+    assign #(INPUT_MAX) chip_cke = cke;
+    assign #(INPUT_MAX) chip_command = {cs_n, ras_n, cas_n, we_n};
+    assign #(INPUT_MAX) chip_ba = ba;
+    assign #(INPUT_MAX) chip_a = a;
+    assign #(INPUT_MAX) chip_dqm = dqm;
+
+    // DQ stays one net, and the model delays both directions itself, because
+    // a delayed tristate net is not resolved in Verilator
+    sdram_model #(
+        .T_POWER         (T_POWER),
+        .HASH_BITS       (HASH_BITS),
+        .T_CLOCK_EARLY   (NET_SKEW),
+        .T_CLOCK_LATE    (CLOCK_MAX - CLOCK_MIN + NET_SKEW),
+        .T_INPUT_EARLY   (INPUT_MAX - INPUT_MIN),
+        .T_WRITE_DATA    (INPUT_MAX),
+        .T_RETURN_MIN    (BOARD + PAD_IN_MIN + IN_ROUTE),
+        .T_RETURN_MAX    (BOARD + PAD_IN_MAX + IN_ROUTE),
+        .T_CAPTURE_SETUP (IREG_SETUP),
+        .T_CAPTURE_HOLD  (IREG_HOLD)
+    ) model (
+        .clk         (chip_clk),
+        .capture_clk (capture_clk),
+        .cke         (chip_cke),
+        .cs_n        (chip_command[3]),
+        .ras_n       (chip_command[2]),
+        .cas_n       (chip_command[1]),
+        .we_n        (chip_command[0]),
+        .ba          (chip_ba),
+        .a           (chip_a),
+        .dqm         (chip_dqm),
+        .dq          (dq)
+    );
 
 endmodule

@@ -6,6 +6,8 @@ module tb_spool;
 
     parameter REGION_BURSTS = 128;
     parameter RATE_WINDOW   = 100000.0;
+    parameter real SDRAM_SHIFT = 4.0;
+    parameter real BOARD       = 0.5;
 
     // Clocks, each drifting against the others
     reg mem_clk  = 1'b0;
@@ -19,9 +21,9 @@ module tb_spool;
     always #10.01 core_clk = ~core_clk;
     always #4.995 usb_clk  = ~usb_clk;
 
-    // Run the SDRAM clock 5 ns behind mem125, as the PLL does
+    // Run the SDRAM clock behind mem125, as the PLL does
     initial begin
-        #9.0;
+        #(4.0 + SDRAM_SHIFT);
         forever begin
             clk_sdram = ~clk_sdram;
             #4.000;
@@ -46,7 +48,7 @@ module tb_spool;
     wire [31:0] rb_rsp_rdata;
     wire        rb_rsp_error;
 
-    // Pins on both ends of the board
+    // FPGA pins
     wire [1:0]  fpga_clk;
     wire        fpga_cke;
     wire        fpga_cs_n;
@@ -57,35 +59,6 @@ module tb_spool;
     wire [12:0] fpga_a;
     wire [7:0]  fpga_dqm;
     wire [63:0] fpga_dq;
-    wire [63:0] mem_dq;
-    reg         mem_sdram_clk = 1'b0;
-    wire [3:0]  mem_command;
-    wire [1:0]  mem_ba;
-    wire [12:0] mem_a;
-    wire [7:0]  mem_dqm;
-    wire        mem_cke;
-
-    // Model the output delay and the trace in each direction
-    always @(fpga_clk[0])
-        mem_sdram_clk <= #2.0 fpga_clk[0];
-    assign #2.0 mem_command   = {fpga_cs_n, fpga_ras_n, fpga_cas_n, fpga_we_n};
-    assign #2.0 mem_ba        = fpga_ba;
-    assign #2.0 mem_a         = fpga_a;
-    assign #2.0 mem_dqm       = fpga_dqm;
-    assign #2.0 mem_cke       = fpga_cke;
-`ifdef VERILATOR
-    // Use one DQ net there, since delayed tristate nets are not resolved
-    `define MODEL_DQ fpga_dq
-`else
-    `define MODEL_DQ mem_dq
-    assign #2.0 mem_dq        = dut.u_pins.pad_release[0] ? {64{1'bz}} : dut.u_pins.pad_out;
-    genvar lane;
-    generate
-        for (lane = 0; lane < 8; lane = lane + 1) begin : g_return
-            assign #1.0 fpga_dq[8*lane +: 8] = model.dq_drive[lane] ? model.dq_out[8*lane +: 8] : 8'hzz;
-        end
-    endgenerate
-`endif
 
     // Port wires
     `define PORT_WIRES(name) \
@@ -207,20 +180,22 @@ module tb_spool;
         .sdram_dq           (fpga_dq)
     );
 
-    sdram_model #(
+    sdram_board #(
+        .BOARD     (BOARD),
         .T_POWER   (5000.0),
         .HASH_BITS (15)
-    ) model (
-        .clk   (mem_sdram_clk),
-        .cke   (mem_cke),
-        .cs_n  (mem_command[3]),
-        .ras_n (mem_command[2]),
-        .cas_n (mem_command[1]),
-        .we_n  (mem_command[0]),
-        .ba    (mem_ba),
-        .a     (mem_a),
-        .dqm   (mem_dqm),
-        .dq    (`MODEL_DQ)
+    ) board (
+        .capture_clk (mem_clk),
+        .sdram_clk   (fpga_clk[0]),
+        .cke         (fpga_cke),
+        .cs_n        (fpga_cs_n),
+        .ras_n       (fpga_ras_n),
+        .cas_n       (fpga_cas_n),
+        .we_n        (fpga_we_n),
+        .ba          (fpga_ba),
+        .a           (fpga_a),
+        .dqm         (fpga_dqm),
+        .dq          (fpga_dq)
     );
 
     // Users
@@ -583,7 +558,7 @@ module tb_spool;
         u_trace_rd.period = 0;
         set_run(1'b1);
         #10000;
-        column_start = model.columns;
+        column_start = board.model.columns;
         time_start = $realtime;
         mark[0] = u_in_wr.bursts_done;
         mark[1] = u_out_rd.bursts_done;
@@ -591,11 +566,11 @@ module tb_spool;
         mark[3] = u_in_rd.bursts_done;
         mark[4] = u_out_wr.bursts_done;
         mark[5] = u_trace_rd.bursts_done;
-        refresh_start = model.refreshes;
+        refresh_start = board.model.refreshes;
         #(RATE_WINDOW);
-        rate = (model.columns - column_start) * 64.0 / ($realtime - time_start) * 1000.0;
-        $display("tb_spool: %0d bursts and %0d refreshes in %0.1f us, %0.1f MB/s", model.columns - column_start,
-                 model.refreshes - refresh_start, ($realtime - time_start) / 1000.0, rate);
+        rate = (board.model.columns - column_start) * 64.0 / ($realtime - time_start) * 1000.0;
+        $display("tb_spool: %0d bursts and %0d refreshes in %0.1f us, %0.1f MB/s", board.model.columns - column_start,
+                 board.model.refreshes - refresh_start, ($realtime - time_start) / 1000.0, rate);
         $display("tb_spool: MB/s by port: in_wr %0.1f, out_rd %0.1f, trace_wr %0.1f, in_rd %0.1f, out_wr %0.1f, trace_rd %0.1f",
                  (u_in_wr.bursts_done - mark[0]) * 64000.0 / RATE_WINDOW,
                  (u_out_rd.bursts_done - mark[1]) * 64000.0 / RATE_WINDOW,
@@ -653,10 +628,10 @@ module tb_spool;
                  u_in_rd.errors + u_out_wr.errors + u_trace_rd.errors;
         $display("tb_spool: beats checked in %0d, out %0d, trace %0d",
                  u_in_rd.beats_checked, u_out_rd.beats_checked, u_trace_rd.beats_checked);
-        $display("tb_spool: model saw %0d commands and %0d errors", model.commands, model.errors);
+        $display("tb_spool: model saw %0d commands and %0d errors", board.model.commands, board.model.errors);
         check(u_in_rd.beats_checked > 1000 && u_out_rd.beats_checked > 1000 && u_trace_rd.beats_checked > 1000,
               "too few beats checked");
-        errors = errors + model.errors + flow_errors;
+        errors = errors + board.model.errors + flow_errors;
         if (errors == 0)
             $display("tb_spool: PASS");
         else
