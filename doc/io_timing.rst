@@ -100,7 +100,8 @@ RGMII receive
 
 The PHY runs in RGMII-ID mode, so RXD and RX_CTL arrive centred on each RXC
 edge at 125 MHz, double data rate. Each pin passes a DELAYG in
-``SCLK_CENTERED`` mode (39 taps) ahead of an IDDRX1F on ``rgmii_rxc``.
+``USER_DEFINED`` mode with 42 taps (set in ``dfl_rgmii_pins``) ahead of an
+IDDRX1F on ``rgmii_rxc``.
 
 .. list-table::
    :header-rows: 1
@@ -114,31 +115,70 @@ edge at 125 MHz, double data rate. Each pin passes a DELAYG in
    * - data valid before and after each RXC edge at the PHY pins
      - 1.2 and 1.2
      - assumed, RGMII 2.0 figures for a PHY with internal delay
-   * - DELAYG taps
-     - 39
-     - routed (``SCLK_CENTERED``)
+   * - DELAYG taps N
+     - 42
+     - RTL parameter, read back from the routed design
    * - RXC pin to IDDRX1F
      - 0.826 + 0.25 + 0.5 = 1.576 to 0.876 + 0.25 + 1.5 = 2.626
      - device model, routed, assumed
    * - data pin to IDDRX1F
-     - 0.826 + 0.05 + 39 × 0.020 + 0.10 = 1.756 to
-       0.876 + 0.05 + 39 × 0.030 + 0.10 = 2.196
+     - 0.826 + 0.05 + N × 0.020 + 0.10 = 0.976 + 0.020 N to
+       0.876 + 0.05 + N × 0.030 + 0.10 = 1.026 + 0.030 N
      - device model, routed, assumed
 
 Counted from the RXC edge at the FPGA pin, the latest data reaches the
-IDDRX1F at -1.2 + 0.1 + 2.196 and must be there 0.305 before the earliest
-clock, so the setup margin is 1.576 - 0.305 - 1.096 = 0.175. The earliest
-change reaches it at 1.2 - 0.1 + 1.756 and must come 0.197 after the latest
-clock, so the hold margin is 2.856 - 2.626 - 0.197 = 0.033.
+IDDRX1F at -1.2 + 0.1 + 1.026 + 0.030 N and must be there 0.305 before the
+earliest clock, so the setup margin is 1.576 - 0.305 - (-0.074 + 0.030 N) =
+1.345 - 0.030 N. The earliest change reaches it at 1.2 - 0.1 + 0.976 +
+0.020 N and must come 0.197 after the latest clock, so the hold margin is
+2.076 + 0.020 N - 2.626 - 0.197 = 0.020 N - 0.747.
 
 The device model gives setup and hold of the IDDRX1F for the rising edge
 only, and the falling edge is taken to be the same.
 
-Each tap moves up to 0.030 from setup to hold, or 0.020 the other way. With
-the DELAYG in ``USER_DEFINED`` mode at 41 taps, both margins would be about
-0.07 to 0.12. The margins are small because the assumed 1.0 ns spread of the
-primary network takes most of the 2.4 ns window that the PHY leaves. The
-interface passes for any primary network delay from 0.33 to 1.53 ns.
+Each tap moves 0.030 from setup to hold at most, or 0.020 the other way. The
+primary network delay is the least known term, and an early clock costs
+setup one for one while a late clock costs hold. The interface therefore
+passes for any primary network delay from 0.5 - (1.345 - 0.030 N) to 1.5 +
+(0.020 N - 0.747), and the taps are chosen to put the middle of that range
+at 1.0, the middle of the assumed 0.5 to 1.5.
+
+.. list-table:: RGMII receive against the DELAYG taps
+   :header-rows: 1
+
+   * - Taps
+     - Setup margin
+     - Hold margin
+     - Primary network delay that passes
+     - Middle
+   * - 39 (``SCLK_CENTERED``)
+     - 0.175
+     - 0.033
+     - 0.325 to 1.533
+     - 0.929
+   * - 41
+     - 0.115
+     - 0.073
+     - 0.385 to 1.573
+     - 0.979
+   * - 42
+     - 0.085
+     - 0.093
+     - 0.415 to 1.593
+     - 1.004
+   * - 43
+     - 0.055
+     - 0.113
+     - 0.445 to 1.613
+     - 1.029
+
+At 42 taps the smaller margin is largest and the window is centred on the
+assumed range to within 4 ps. The ``SCLK_CENTERED`` mode, which nextpnr
+writes as 39 taps, left only 0.033 of hold and sat 0.07 early. The margins
+stay small because the assumed 1.0 spread of the primary network takes most
+of the 2.4 window that the PHY leaves. The DELAYG step of 20 to 30 ps is the
+figure usually given for ECP5 input delays. The ECP5 data sheet was not found
+in the reference material, so the step was not checked against it.
 
 RGMII transmit
 --------------

@@ -516,6 +516,14 @@ def evaluate(figures, clocks):
     return results
 
 
+def missing_sections(figures):
+    """Sections of a figures file that are absent or empty"""
+    missing = [name for name in ("nets", "cells", "device") if not figures.get(name)]
+    device = figures.get("device") or {}
+    missing += [f"device {name}" for name in ("pio", "iologic") if "device" not in missing and not device.get(name)]
+    return missing
+
+
 def extract(routed, figures):
     script = os.path.abspath(__file__)
     environment = dict(os.environ, IO_TIMING_FIGURES=figures)
@@ -551,6 +559,9 @@ def main():
         os.remove(raw)
     with open(arguments.figures) as handle:
         figures = json.load(handle)
+    missing = missing_sections(figures)
+    if missing:
+        raise SystemExit(f"io-timing: FAIL, {arguments.figures} has no {', '.join(missing)} section")
     from cdc_report import read_clocks
     clocks = read_clocks(arguments.lpf)
     print(f"io-timing: {len(figures['nets'])} nets at I/O cells from {figures.get('routed', arguments.figures)}")

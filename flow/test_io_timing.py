@@ -186,6 +186,9 @@ def main():
     check("SDRAM clock shifted 5.0 ns misses read setup", not passed(late), f"setup {late.setup:.3f}")
     bare = budgets(design(usb_taps=0))["FIFO bridge input"]
     check("bridge input without DELAYG misses hold", not passed(bare), f"hold {bare.hold:.3f}")
+    centred = budgets(design(rgmii_taps=42))["RGMII receive"]
+    check("RGMII receive with 42 taps by hand", abs(centred.setup - (1.345 - 42 * 0.030)) < 1e-6
+          and abs(centred.hold - (42 * 0.020 - 0.747)) < 1e-6, f"{centred.setup:.3f}/{centred.hold:.3f}")
     long_delay = budgets(design(rgmii_taps=80))["RGMII receive"]
     check("RGMII receive with 80 taps misses setup", not passed(long_delay), f"setup {long_delay.setup:.3f}")
 
@@ -216,8 +219,13 @@ def main():
         lpf = os.path.join(folder, "top.lpf")
         with open(lpf, "w") as handle:
             handle.write(LPF)
+        no_cells = design()
+        del no_cells["cells"]
+        no_model = design()
+        no_model["device"]["iologic"] = {}
         for name, figures, expected in (("good", design(), 0),
-                                        ("bad", drop_net(design(), "sdram_dq[5]$in"), 1)):
+                                        ("bad", drop_net(design(), "sdram_dq[5]$in"), 1),
+                                        ("cell-less", no_cells, 1), ("model-less", no_model, 1)):
             path = os.path.join(folder, f"{name}.json")
             with open(path, "w") as handle:
                 json.dump(figures, handle)
