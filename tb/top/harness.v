@@ -120,39 +120,24 @@ module harness #(
         .usb_gpio     (usb_gpio)
     );
 
-    // Delay the clock, command and address by the board trace. DQ is not
-    // delayed, because a delayed tristate net is not resolved in Verilator.
-    reg         model_clk = 1'b0;
-    wire        model_cke;
-    wire [3:0]  model_command;
-    wire [1:0]  model_ba;
-    wire [12:0] model_a;
-    wire [7:0]  model_dqm;
-
-    always @(sdram_clk[0])
-        model_clk <= #(BOARD_DELAY_NS) sdram_clk[0];
-    assign #(BOARD_DELAY_NS) model_cke = sdram_cke;
-    assign #(BOARD_DELAY_NS) model_command = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
-    assign #(BOARD_DELAY_NS) model_ba = sdram_ba;
-    assign #(BOARD_DELAY_NS) model_a = sdram_a;
-    assign #(BOARD_DELAY_NS) model_dqm = sdram_dqm;
-
-    // Four x16 chips behind one clock pin
-    sdram_model #(.T_POWER(SDRAM_POWER_NS)) u_sdram (
-        .clk   (model_clk),
-        .cke   (model_cke),
-        .cs_n  (model_command[3]),
-        .ras_n (model_command[2]),
-        .cas_n (model_command[1]),
-        .we_n  (model_command[0]),
-        .ba    (model_ba),
-        .a     (model_a),
-        .dqm   (model_dqm),
-        .dq    (sdram_dq)
+    // Pads and board trace from the interface budget, with the read capture
+    // checked against the FPGA's own clock
+    sdram_board #(.BOARD(BOARD_DELAY_NS), .T_POWER(SDRAM_POWER_NS)) u_sdram (
+        .capture_clk (u_top.clk_mem125),
+        .sdram_clk   (sdram_clk[0]),
+        .cke         (sdram_cke),
+        .cs_n        (sdram_cs_n),
+        .ras_n       (sdram_ras_n),
+        .cas_n       (sdram_cas_n),
+        .we_n        (sdram_we_n),
+        .ba          (sdram_ba),
+        .a           (sdram_a),
+        .dqm         (sdram_dqm),
+        .dq          (sdram_dq)
     );
 
-    assign sdram_errors = u_sdram.errors;
-    assign sdram_commands = u_sdram.commands;
+    assign sdram_errors = u_sdram.model.errors;
+    assign sdram_commands = u_sdram.model.commands;
 
 endmodule
 
