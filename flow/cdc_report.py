@@ -4,8 +4,11 @@
 import argparse
 import collections
 import json
+import os
 import re
+import subprocess
 import sys
+import tempfile
 
 # Delay added per LUT on a path through logic, an upper figure for speed grade 8
 LUT_DELAY_NS = 0.4
@@ -143,7 +146,7 @@ MEMORY_INPUTS = {
 }
 
 
-def check_memory_inputs(netlist, name, cell, clocks, crossings):
+def check_memory_inputs(netlist, name, cell, clocks, delays, crossings):
     """Clocked inputs of RAMs and DDR cells must come from their own domain"""
     for clock, pattern in MEMORY_INPUTS[cell["type"]]:
         for port, bits in cell["connections"].items():
@@ -159,7 +162,7 @@ def check_memory_inputs(netlist, name, cell, clocks, crossings):
                     crossings.append({
                         "from": source_domain, "to": domain, "source": source, "sink": name,
                         "port": port, "rule": "FIFO memory" if memory else "UNSYNCHRONIZED",
-                        "luts": luts, "delay": None,
+                        "kind": kind, "luts": luts, "delay": path_delay(delays, source, chain, name),
                         "bound": 1000.0 / clocks.get(domain, 1000.0), "ok": memory,
                         "why": "" if memory else "a RAM or DDR input taken straight from another domain"})
 
@@ -173,11 +176,47 @@ def local_enable(netlist, cell, domain):
     return bool(sources) and all(source[0] == domain for source in sources)
 
 
+def dump_route_delays(path):
+    """Runs inside nextpnr, which has loaded the routed design as ctx"""
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from io_timing import listed
+    rows = []
+    for name, net in ctx.nets:
+        driver = net.driver.cell
+        if driver is None or driver.type == "DCCA":
+            continue
+        for user in listed(net.users):
+            rows.append([driver.name, user.cell.name, ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))])
+    with open(path, "w") as handle:
+        json.dump(rows, handle)
+
+
+def route_delays(routed):
+    """Routed delay of every connection, read by loading the routed design into nextpnr"""
+    if not os.path.exists(routed):
+        raise SystemExit(f"cdc: FAIL, no routed design at {routed}")
+    with tempfile.TemporaryDirectory() as scratch:
+        dump = os.path.join(scratch, "delays.json")
+        print(f"cdc: loading {routed} into nextpnr", flush=True)
+        run = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--json", routed,
+                              "--run", os.path.abspath(__file__), "-q"],
+                             env=dict(os.environ, CDC_ROUTE_DELAYS=dump), capture_output=True, text=True)
+        if run.returncode or not os.path.exists(dump):
+            raise SystemExit(f"cdc: FAIL, nextpnr could not read {routed}: {run.stderr.strip()[-300:]}")
+        with open(dump) as handle:
+            rows = json.load(handle)
+    delays = {}
+    for driver, user, delay in rows:
+        delays[(driver, user)] = max(delays.get((driver, user), 0.0), delay)
+    return delays
+
+
 def load_delays(path):
     with open(path) as handle:
         report = json.load(handle)
-    if "detailed_net_timings" not in report:
-        raise SystemExit(f"cdc: {path} has no detailed_net_timings, run nextpnr with --detailed-timing-report")
+    for section in ("detailed_net_timings", "critical_paths"):
+        if section not in report:
+            raise SystemExit(f"cdc: FAIL, {path} has no {section}, run nextpnr with --detailed-timing-report")
     delays = {}
     for net in report["detailed_net_timings"]:
         for endpoint in net["endpoints"]:
@@ -186,20 +225,78 @@ def load_delays(path):
     return delays, report.get("critical_paths", [])
 
 
-def path_delay(delays, source, chain, sink):
+# Names that nextpnr gives the parts of a packed cell
+PACKED_SUFFIXES = ["", "$CCU2_COMB0", "$CCU2_COMB1"] + [f"$DPRAM_COMB{index}" for index in range(4)]
+
+
+def hop_delay(delays, start, end):
+    found = [delays[(start + first, end + second)] for first in PACKED_SUFFIXES for second in PACKED_SUFFIXES
+             if (start + first, end + second) in delays]
+    return max(found) if found else None
+
+
+def path_delay(delays, source, chain, sink, in_io=False):
     hops = [source] + list(chain) + [sink]
     total = 0.0
     for start, end in zip(hops, hops[1:]):
-        if (start, end) not in delays:
+        delay = hop_delay(delays, start, end)
+
+        # A flop packed into its I/O cell is named after the pad in the routed design
+        if delay is None and in_io and end == sink:
+            found = [value for (driver, user), value in delays.items()
+                     if driver.startswith(start) and user.endswith("$IOL")]
+            delay = max(found) if found else None
+        if delay is None:
             return None
-        total += delays[(start, end)]
+        total += delay
     return total
+
+
+# Crossing classes: what holds the crossing safe and what bounds its routed delay
+CLASSES = {
+    "synchronizer": "routed delay below one period of the receiving clock",
+    "Gray pointer": "skew between the bits of one pointer below one period of the receiving clock",
+    "handshake data": "routed delay below one period of the receiving clock, the data held until taken",
+    "held data": "routed delay below one period of the receiving clock, the data held until taken",
+    "FIFO memory": "routed delay from the RAM below two periods of the receiving clock",
+    "block RAM FIFO": "inside the block RAM, bounded by the write pointer of the same FIFO",
+    "pin synchronizer": "none, the source has no clock",
+    "asynchronous reset": "none for the assertion, the release is synchronized in the receiving domain",
+}
+
+
+def register(name):
+    """Register of a flop cell, without the bit and the names that synthesis adds"""
+    return re.sub(r"(_TRELLIS_FF_Q(_\d+)?|\[\d+\])+$", "", name)
+
+
+def classify(crossing, q_names, netlist, clocks):
+    """Class of one crossing bit, or a reason why it has none"""
+    source, port, kind, luts = crossing["source"], crossing["port"], crossing["kind"], crossing["luts"]
+    if port == "LSR" and crossing["asynchronous"]:
+        return "asynchronous reset", ""
+    if any(alias.endswith("_cdc_meta") for alias in q_names):
+        if luts or port not in ("DI", "M"):
+            return None, "logic or enable ahead of the first synchronizer flop"
+        if kind == "port":
+            return "pin synchronizer", ""
+        if re.search(r"(^|\.)src_gray", source):
+            return "Gray pointer", ""
+        return "synchronizer", ""
+    if any(alias.endswith("_cdc_data") for alias in q_names):
+        return "handshake data", ""
+    if kind == "memory":
+        return "FIFO memory", ""
+    if port == "DI" and luts == 0 and local_enable(netlist, crossing["sink"], crossing["to"]):
+        return "held data", ""
+    return None, "no synchronizer at the capture flop"
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="synthesized JSON")
     parser.add_argument("--report", required=True, help="routed nextpnr report with detailed net timings")
+    parser.add_argument("--routed", required=True, help="routed nextpnr JSON of the same design")
     parser.add_argument("--lpf", required=True)
     parser.add_argument("--list", help="write every crossing to this file")
     args = parser.parse_args()
@@ -208,7 +305,14 @@ def main():
     print(f"cdc: {len(clocks)} clocks in {args.lpf}")
     netlist = Netlist(args.netlist, clocks)
     delays, critical = load_delays(args.report)
-    print(f"cdc: {len(netlist.cells)} cells, {len(delays)} routed connections")
+    reported = len(delays)
+
+    # The report leaves out nets that no timed path uses, such as LUT RAM
+    # outputs, so every routed connection is read from the routed design too
+    for key, delay in route_delays(args.routed).items():
+        delays[key] = max(delays.get(key, 0.0), delay)
+    print(f"cdc: {len(netlist.cells)} cells, {reported} connections in the report, "
+          f"{len(delays)} in the routed design")
 
     crossings = []
     errors = []
@@ -219,11 +323,10 @@ def main():
             if write_domain and read_domain and write_domain != read_domain:
                 crossings.append({
                     "from": write_domain, "to": read_domain, "source": name, "sink": name,
-                    "port": "DO", "rule": "FIFO memory", "luts": 0, "delay": None,
-                    "bound": 1000.0 / max(clocks.get(write_domain, 1.0), clocks.get(read_domain, 1.0)),
-                    "ok": True, "why": ""})
+                    "port": "DO", "rule": "block RAM FIFO", "kind": "memory", "luts": 0, "delay": None,
+                    "bound": 1000.0 / clocks.get(read_domain, 1000.0), "ok": True, "why": ""})
         if cell["type"] in MEMORY_INPUTS:
-            check_memory_inputs(netlist, name, cell, clocks, crossings)
+            check_memory_inputs(netlist, name, cell, clocks, delays, crossings)
             continue
         if cell["type"] != "TRELLIS_FF":
             continue
@@ -239,35 +342,23 @@ def main():
                         continue
                     if kind == "port" and interface:
                         continue
-                    if port == "LSR" and asynchronous:
-                        rule, ok, why = "asynchronous reset", True, ""
-                    elif any(alias.endswith("_cdc_meta") for alias in q_names):
-                        rule = "synchronizer"
-                        ok = luts == 0 and port in ("DI", "M")
-                        why = "" if ok else "logic or enable ahead of the first synchronizer flop"
-                    elif any(alias.endswith("_cdc_data") for alias in q_names):
-                        rule, ok, why = "held data", True, ""
-                    elif kind == "memory":
-                        rule, ok, why = "FIFO memory", True, ""
-                    elif port == "DI" and luts == 0 and local_enable(netlist, name, domain):
-                        rule, ok, why = "held data", True, ""
-                    else:
-                        rule, ok, why = "UNSYNCHRONIZED", False, "no synchronizer at the capture flop"
-                    if source_domain in ("async", "unknown") or str(source_domain).startswith("unnamed"):
-                        bound = 1000.0 / clocks.get(domain, 1000.0)
-                        if source_domain != "async":
-                            ok, why = False, f"source clock not known ({source_domain})"
-                    else:
-                        bound = 1000.0 / max(clocks.get(source_domain, 1.0), clocks.get(domain, 1.0))
-                    delay = None
-                    if kind not in ("port", "memory"):
-                        delay = path_delay(delays, source, chain, name)
+                    crossing = {"from": source_domain, "to": domain, "source": source, "sink": name,
+                                "port": port, "kind": kind, "luts": luts, "asynchronous": asynchronous,
+                                "delay": None, "bound": 1000.0 / clocks.get(domain, 1000.0)}
+                    rule, why = classify(crossing, q_names, netlist, clocks)
+
+                    # A FIFO word is written two receiving cycles or more before
+                    # the synchronized write pointer lets the reader see it
+                    if rule == "FIFO memory":
+                        crossing["bound"] *= 2
+                    crossing.update({"rule": rule or "UNSYNCHRONIZED", "ok": rule is not None, "why": why})
+                    if source_domain == "unknown" or str(source_domain).startswith("unnamed"):
+                        crossing["ok"], crossing["why"] = False, f"source clock not known ({source_domain})"
+                    if kind != "port":
+                        delay = path_delay(delays, source, chain, name, interface)
                         if delay is not None:
-                            delay += LUT_DELAY_NS * luts
-                    crossings.append({
-                        "from": source_domain, "to": domain, "source": source, "sink": name,
-                        "port": port, "rule": rule, "luts": luts, "delay": delay, "bound": bound,
-                        "ok": ok, "why": why})
+                            crossing["delay"] = delay + LUT_DELAY_NS * luts
+                    crossings.append(crossing)
 
     # A first synchronizer flop that takes a crossing may feed only its second flop
     crossed = {crossing["sink"] for crossing in crossings}
@@ -288,30 +379,64 @@ def main():
                           f"({', '.join(f'{cell_name}.{port}' for cell_name, port in sinks[:3])}), "
                           f"not just its second flop")
 
-    # Judge each crossing
+    # Bound each crossing by its routed delay, and each Gray pointer by the
+    # skew between its bits
+    timed = ("synchronizer", "Gray pointer", "handshake data", "held data", "FIFO memory")
     for crossing in crossings:
-        # A reset net promoted to the global network has no routed figure in the
-        # report. Its assertion is asynchronous and its release is synchronized.
-        if crossing["ok"] and crossing["delay"] is None \
-                and crossing["rule"] not in ("FIFO memory", "asynchronous reset") \
-                and crossing["from"] != "async":
+        if crossing["ok"] and crossing["rule"] in timed and crossing["from"] != "async" \
+                and crossing["delay"] is None:
             crossing["ok"], crossing["why"] = False, "no routed delay found"
-        if crossing["ok"] and crossing["delay"] is not None and crossing["delay"] > crossing["bound"]:
+        if crossing["ok"] and crossing["rule"] in timed and crossing["rule"] != "Gray pointer" \
+                and crossing["delay"] is not None and crossing["delay"] > crossing["bound"]:
             crossing["ok"], crossing["why"] = False, f"routed delay above {crossing['bound']:.2f} ns"
+
+    groups = collections.defaultdict(list)
+    for crossing in crossings:
+        groups[(crossing["from"], crossing["to"], crossing["rule"], register(crossing["sink"]))].append(crossing)
+    pointers = collections.defaultdict(list)
+    for (source, sink, rule, place), members in groups.items():
+        if rule != "Gray pointer" or any(member["delay"] is None for member in members):
+            continue
+        skew = max(member["delay"] for member in members) - min(member["delay"] for member in members)
+        for member in members:
+            member["skew"] = skew
+            if member["ok"] and skew > member["bound"]:
+                member["ok"], member["why"] = False, f"pointer skew {skew:.2f} ns above {member['bound']:.2f} ns"
+        pointers[(source, sink)].append(place)
+
+    # A block RAM FIFO needs a write pointer of the same FIFO that crosses the same way
+    for crossing in crossings:
+        if crossing["rule"] != "block RAM FIFO":
+            continue
+        prefix = crossing["sink"]
+        while "." in prefix and not any(place.startswith(prefix + ".")
+                                        for place in pointers[(crossing["from"], crossing["to"])]):
+            prefix = prefix.rsplit(".", 1)[0]
+        if "." not in prefix:
+            crossing["ok"], crossing["why"] = False, "no Gray pointer of the same FIFO found"
+        else:
+            crossing["pointer"] = prefix
+
+    for crossing in crossings:
         if not crossing["ok"]:
             errors.append(f"{crossing['source']} -> {crossing['sink']}.{crossing['port']} "
                           f"({crossing['from']} to {crossing['to']}): {crossing['why']}")
 
-    # Summarize by clock pair and rule
-    groups = collections.defaultdict(list)
-    for crossing in crossings:
-        groups[(crossing["from"], crossing["to"], crossing["rule"])].append(crossing)
-    print(f"cdc: {'from':12s} {'to':12s} {'rule':20s} {'count':>5s} {'worst ns':>9s} {'bound ns':>9s}")
-    for (source, sink, rule), members in sorted(groups.items(), key=lambda item: str(item[0])):
-        timed = [member["delay"] for member in members if member["delay"] is not None]
-        worst = f"{max(timed):9.2f}" if timed else f"{'untimed':>9s}"
-        print(f"cdc: {str(source):12s} {str(sink):12s} {rule:20s} {len(members):5d} {worst} "
-              f"{members[0]['bound']:9.2f}")
+    # One line for each crossing: clocks, class, receiving instance, bits, figure and bound
+    print(f"cdc: {'from':10s} {'to':10s} {'class':18s} {'bits':>4s} {'figure ns':>10s} {'bound ns':>9s}  "
+          f"{'verdict':7s} register")
+    for (source, sink, rule, place), members in sorted(groups.items(), key=lambda item: str(item[0])):
+        delays_found = [member["delay"] for member in members if member["delay"] is not None]
+        if rule == "Gray pointer" and "skew" in members[0]:
+            figure = f"{members[0]['skew']:6.2f} skew"
+        elif rule in timed and delays_found:
+            figure = f"{max(delays_found):10.2f}"
+        else:
+            figure = f"{'untimed':>10s}"
+        bound = f"{members[0]['bound']:9.2f}" if rule in timed else f"{'none':>9s}"
+        verdict = "ok" if all(member["ok"] for member in members) else "ERROR"
+        print(f"cdc: {str(source):10s} {str(sink):10s} {rule:18s} {len(members):4d} {figure} {bound}  "
+              f"{verdict:7s} {place}")
 
     # Show nextpnr's own worst path of each clock pair
     for path in critical:
@@ -336,5 +461,7 @@ def main():
     return 1 if errors else 0
 
 
-if __name__ == "__main__":
+if "ctx" in globals():
+    dump_route_delays(os.environ["CDC_ROUTE_DELAYS"])
+elif __name__ == "__main__":
     sys.exit(main())

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Planted crossings for the clock-crossing report"""
 
+import json
 import os
 import subprocess
 import sys
@@ -16,7 +17,9 @@ module cdc_cases (
     output wire good,
     output wire bad,
     output wire copy,
-    output wire gated
+    output wire gated,
+    output wire pointer,
+    output wire word
 );
     reg a_q;
     reg [1:0] a_pair;
@@ -51,7 +54,25 @@ module cdc_cases (
         gated_q <= gated_cdc_meta;
     end
 
+    // A Gray pointer and a word held for a handshake
+    reg [1:0] src_gray;
+    reg [3:0] src_word;
+    always @(posedge clk_a) begin
+        src_gray <= d ? {src_gray[0], !src_gray[1]} : src_gray;
+        src_word <= src_word + {3'd0, d};
+    end
+
+    reg [1:0] pointer_cdc_meta, pointer_q;
+    reg [3:0] word_cdc_data;
+    always @(posedge clk_b) begin
+        pointer_cdc_meta <= src_gray;
+        pointer_q <= pointer_cdc_meta;
+        word_cdc_data <= src_word;
+    end
+
     assign good = good_q;
+    assign pointer = ^pointer_q;
+    assign word = ^word_cdc_data;
     assign bad = bad_q;
     assign copy = copy_q ^ copy_sync;
     assign gated = gated_q;
@@ -82,13 +103,28 @@ def main():
             return 1
         result = run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--out-of-context",
                       "--json", "cases.json", "--freq", "100", "--report", "report.json",
-                      "--detailed-timing-report", "--seed", "1", "-q"], scratch)
+                      "--detailed-timing-report", "--write", "routed.json", "--seed", "1", "-q"], scratch)
         if result.returncode:
             print(result.stdout + result.stderr)
             return 1
-        result = run([sys.executable, os.path.join(HERE, "cdc_report.py"), "--netlist", "cases.json",
-                      "--report", "report.json", "--lpf", "cases.lpf"], scratch)
+        report = [sys.executable, os.path.join(HERE, "cdc_report.py"), "--netlist", "cases.json",
+                  "--report", "report.json", "--routed", "routed.json", "--lpf", "cases.lpf"]
+        result = run(report, scratch)
         output = result.stdout + result.stderr
+
+        # The same design with a receiving clock too fast for any routed delay
+        with open(os.path.join(scratch, "fast.lpf"), "w") as handle:
+            handle.write(LPF.replace("75 MHZ", "5000 MHZ"))
+        fast = run(report[:-1] + ["fast.lpf"], scratch)
+
+        # A report without its critical paths, and a routed design that is not there
+        with open(os.path.join(scratch, "report.json")) as handle:
+            figures = json.load(handle)
+        del figures["critical_paths"]
+        with open(os.path.join(scratch, "short.json"), "w") as handle:
+            json.dump(figures, handle)
+        short = run([item if item != "report.json" else "short.json" for item in report], scratch)
+        absent = run([item if item != "routed.json" else "absent.json" for item in report], scratch)
 
     errors = [line for line in output.splitlines() if "ERROR" in line]
     expected = {
@@ -97,10 +133,17 @@ def main():
         "first flop shared with a copy": any("copy_" in line and "first synchronizer flop feeds" in line
                                              for line in errors),
         "clean synchronizer accepted": not any("good_q" in line for line in errors),
+        "Gray pointer classed and bounded by its skew": any(
+            "Gray pointer" in line and "skew" in line and " ok " in line for line in output.splitlines()),
+        "handshake word classed": any("handshake data" in line and " ok " in line for line in output.splitlines()),
         "report fails": result.returncode != 0,
+        "delay above a fast receiving clock fails": fast.returncode != 0 and any(
+            "good_cdc_meta" in line and "routed delay above" in line for line in fast.stdout.splitlines()),
+        "missing report section fails": short.returncode != 0 and "no critical_paths" in short.stdout + short.stderr,
+        "missing routed design fails": absent.returncode != 0 and "no routed design" in absent.stdout + absent.stderr,
     }
     for name, seen in expected.items():
-        print(f"cdc-test: {name:32s} {'yes' if seen else 'NO'}")
+        print(f"cdc-test: {name:46s} {'yes' if seen else 'NO'}")
     if not all(expected.values()):
         print(output)
         return 1

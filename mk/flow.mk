@@ -55,8 +55,8 @@ $(eval $(call stamp,pnr,$(TOP_LPF) $(PNR_FLOORPLAN) flow/pnr.sh flow/check_repor
 $(FLOW_DIR)/pnr/passed: $(TOP_NETLIST) $(BUILD)/stamps/pnr.sha
 	@rm -f $@
 	flow/pnr.sh $(TOP_NETLIST) $(TOP_LPF) $(@D) $(PNR_SEED) $(PNR_FLOORPLAN); status=$$?; \
-	python3 flow/cdc_report.py --netlist $(TOP_NETLIST) --report $(@D)/report.json --lpf $(TOP_LPF) \
-	    --list $(@D)/crossings.tsv || status=1; \
+	python3 flow/cdc_report.py --netlist $(TOP_NETLIST) --report $(@D)/report.json --routed $(@D)/routed.json \
+	    --lpf $(TOP_LPF) --list $(@D)/crossings.tsv || status=1; \
 	python3 flow/placement_plot.py $(@D)/routed.json $(@D)/placement.png || status=1; \
 	exit $$status
 	@touch $@
