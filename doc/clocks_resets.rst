@@ -112,22 +112,103 @@ two PLL outputs, because nextpnr's ``set_false_path`` has no effect and a
 synchronous crossing would need its own proof. nextpnr times each clock alone
 and only reports the worst path of each pair of clocks.
 ``flow/cdc_report.py`` therefore finds every crossing in the synthesized
-netlist and checks it against these rules:
+netlist, takes the routed delay of each connection from the routed design,
+and gives each crossing a class with the bound that its routed delay must
+meet. ``make pnr`` runs it on the committed seed and fails on any error.
 
-- A flop whose output name ends in ``_cdc_meta`` is the first flop of a
-  synchronizer. Its data input must come straight from a flop of the other
-  domain, with no logic between them.
-- A flop whose output name ends in ``_cdc_data``, or whose enable comes only
-  from its own domain, captures a word that the other side holds still.
-- A flop with an asynchronous reset may take that reset from another domain.
-- A flop that reads LUT RAM written in another domain belongs to a FIFO whose
-  pointers cross in Gray code.
-- Any other crossing is an error.
+.. list-table:: Crossing classes
+   :header-rows: 1
 
-Each crossing is also bounded: its routed delay must be below the shorter of
-the two clock periods. Paths through logic count 0.4 ns for each LUT, on top of
-the routed net delays. Reset nets that nextpnr puts on the global network have
-no routed figure in the report and are listed as untimed.
+   * - Class
+     - How the receiving flop is recognised
+     - Routed figure and bound
+   * - synchronizer
+     - output name ends in ``_cdc_meta``, data input straight from a flop
+       of the other domain, with no logic or enable ahead of it
+     - delay below one period of the receiving clock
+   * - Gray pointer
+     - a synchronizer whose source flops are ``src_gray`` of
+       ``dfl_cdc_gray``
+     - skew between the bits of one pointer below one period of the
+       receiving clock
+   * - handshake data
+     - output name ends in ``_cdc_data``
+     - delay below one period of the receiving clock
+   * - held data
+     - data input straight from a flop of the other domain, enable only
+       from its own domain
+     - delay below one period of the receiving clock
+   * - FIFO memory
+     - reads LUT RAM written in the other domain
+     - delay from the RAM, with 0.4 for each LUT, below two periods of the
+       receiving clock
+   * - block RAM FIFO
+     - DP16KD written on one clock and read on the other
+     - no routed figure, the FIFO must have a Gray pointer that crosses
+       the same way
+   * - pin synchronizer
+     - a synchronizer fed from a pin or the PLL lock
+     - none, the source has no clock
+   * - asynchronous reset
+     - asynchronous set or clear from another domain
+     - none for the assertion, which comes only while the clock is stopped
+       or both sides are held, and the release is synchronous
+
+The bounds follow from the receiving side. A synchronizer, a handshake tag and
+a Gray pointer are taken through at least two flops of the receiving clock, so
+a word that was launched with its tag or pointer and settles within one
+receiving period is stable before it is used. A Gray pointer may change one
+bit per source cycle, and it is read correctly as long as its bits arrive
+within one receiving period of each other. A FIFO word is written at least two
+receiving cycles before its write pointer reaches the reader.
+
+Any crossing that fits no class is an error (``UNSYNCHRONIZED``), and so is a
+first synchronizer flop that feeds more than its second flop, a source clock
+that the LPF does not name, and a timed class whose routed delay cannot be
+found. The script also fails when the report lacks its detailed net timings
+or critical paths, or when nextpnr cannot load the routed design.
+
+Reading the crossing table
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The script prints one line for each receiving register, as in this line of
+the committed seed at the freeze.
+
+.. code-block:: text
+
+   cdc: from       to         class              bits  figure ns  bound ns  verdict register
+   cdc: clk_core   clk_mem125 Gray pointer          5   0.22 skew      8.00  ok      u_sdram.u_spool.u_out_wr.g_write.u_data.u_wr_ptr.u_sync.sync_cdc_meta
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - from, to
+     - clock net of the source and of the receiving register, or ``async``
+       for a pin
+   * - class
+     - class from the table above
+   * - bits
+     - crossing bits into the register
+   * - figure ns
+     - worst routed delay of the bits, or the skew between them for a Gray
+       pointer, ``untimed`` for a class without a bound
+   * - bound ns
+     - the limit that the figure must stay below, ``none`` for a class
+       without a bound
+   * - verdict
+     - ``ok`` or ``ERROR``, with an ``ERROR`` line below the table that
+       names the source, the receiving pin and the reason
+   * - register
+     - receiving register, without its bit index and the names that
+       synthesis adds
+
+``--list`` writes every crossing bit to a tab-separated file with the same
+fields. The delays come from nextpnr's routed delay of each connection plus
+0.4 for each LUT on the path, so they are estimates of the routed path and
+not a timing analysis. Block RAM contents and reset nets on the global
+network have no routed figure.
 
 .. list-table:: Crossings of the shell
    :header-rows: 1
@@ -233,7 +314,12 @@ no routed figure in the report and are listed as untimed.
      - two-flop synchronizers
      - ``dfl_rgmii_tx``
 
-The run records list every crossing bit with its routed delay.
+On the committed seed of the freeze run (commit ``330ad8a``, the run record
+"Place and Route 05: Four Seeds at the Freeze") the script lists 1,931
+crossing bits into 688 registers with no error. The tightest figures are the LUT RAM reads of the
+spool request FIFOs into ``u_sdram.u_spool.u_arbiter.req_addr`` (9.32 against
+16.0) and the Gray pointer skew of ``u_mac.u_core.u_in_free`` (0.79 against
+8.0).
 
 Resets
 ------
