@@ -200,3 +200,32 @@ and spool rules of the specification and found one fault in them.
      - spool model ``spool.m`` (liveness), its counterexample
        ``lost_block_credit``; top-level replay of the spool cases (not yet
        built)
+
+Interface timing
+----------------
+
+Comparing the SDRAM read window of the simulations with the External Interface
+Timing budget found one fault in the testbenches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The top-level testbench passed only with a 2.0 ns board delay, while
+       the budget assumes 0.5 ns of trace. The simulation had no pad delays,
+       so its read window was 3.3 ns earlier than the budget's and it had no
+       setup or hold check at the FPGA. At a 5.0 ns shift, which the budget
+       fails, the unit testbench passed.
+     - moderate
+     - The testbenches delay the SDRAM pins by the budget's pad figures and
+       0.5 ns of trace, and the model checks command, write data and every
+       read beat against the widened setup and hold windows of the budget.
+     - ``make sdram-timing-sweep`` (each shift and trace passes or fails as
+       the budget says); ``sdram-tb`` and ``top-tb-short`` at the 4.0 ns
+       shift

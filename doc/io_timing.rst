@@ -292,6 +292,19 @@ the pin and 0.97 to 1.02 from the DQ pin to the input flip-flop, and with the
 ``SDRAM_CPHASE`` 5 with ``SDRAM_FPHASE`` 0 is the setting that these figures
 ask for.
 
+The simulations use the same figures. ``sdram_board`` in the SDRAM model file
+delays the SDRAM clock by its fastest path to the chips (S + 3.158 with the
+0.5 trace) and the commands and write data by their slowest (4.211, with the
+0.4 of board skew), and the model widens its tIS and tIH checks by the
+spreads that this leaves out. It shows the first read beat to the FPGA from
+S + 3.158 + 16 + 0.678 + 5.4 + 1.520 + 0.317 = S + 27.073 to S + 3.158 + 24 -
+0.3 + 2.7 + 1.471 - 0.258 = S + 30.771 after the launching edge (the late and
+the early clock, the return path and the input flip-flop's setup and hold),
+which leaves 4.927 - S and S - 1.229 about the capture edge at 32 as above. It
+counts an error for every beat that no capture edge meets. ``make sdram-timing-sweep`` runs the SDRAM unit testbench at
+several shifts and traces and fails unless each run passes or fails exactly
+where these budgets say (run record "SDRAM Read Timing in Simulation").
+
 USB FIFO bridge
 ---------------
 
@@ -363,10 +376,10 @@ cycle after the sample.
 Results
 -------
 
-The margins above come from the first routed run of the whole design, whose
-PLL still had the 4.0 ns SDRAM shift. With the 5.0 ns shift of the current
-PLL setting, the SDRAM read setup margin is -0.073 and ``make io-timing``
-fails. The interface timing run records give the figures of each run.
+The margins below come from the committed seed of the freeze run (commit
+``330ad8a``, run record "Interface Timing 4"), with the RGMII receive margins
+recomputed for the 42 taps that the RTL now sets. The interface timing run
+records give the figures of each run.
 
 .. list-table::
    :header-rows: 1
@@ -376,8 +389,8 @@ fails. The interface timing run records give the figures of each run.
      - Hold margin
      - Depends most on
    * - RGMII receive
-     - 0.175
-     - 0.033
+     - 0.085
+     - 0.093
      - primary network delay (assumed)
    * - RGMII transmit
      - 0.566
@@ -400,8 +413,8 @@ fails. The interface timing run records give the figures of each run.
      - 5.608
      - primary network delay (assumed)
    * - MDIO
-     - 194.3
-     - 16.1
+     - 188.9
+     - 21.4
      - nothing close
 
 Checks
@@ -413,15 +426,17 @@ routed design into nextpnr, reads the delay of every net at an I/O cell, the
 DELAYG setting of each I/O cell and the PLL phases, adds the device model from
 the installed Trellis database, and recomputes every budget of this document.
 It fails when a margin is negative, and also when a net, a DELAYG setting, a
-PLL parameter, an I/O standard or a clock frequency cannot be found. It never
-starts place and route, so a missing routed design fails too. It is a release
-step and does not run in CI.
+PLL parameter, an I/O standard, a clock frequency or a whole section of the
+figures file (nets, cells, device model) cannot be found. It never starts
+place and route, so a missing routed design fails too. It is a release step
+and does not run in CI. To judge the release run, you pass its routed design,
+for example ``make io-timing IO_TIMING_ROUTED=<run>/seed-1/routed.json``.
 
 The unit test builds a small routed design of its own, checks the RGMII
 receive and SDRAM read margins against the hand calculation above, and plants
 faults that each must fail: a 5.0 ns SDRAM shift, the bridge without DELAYG,
 80 taps on RGMII receive, and a missing DELAYG net, clock feed, PLL phase,
-MDIO sampler, I/O standard or LPF clock.
+MDIO sampler, I/O standard, LPF clock or figures file section.
 
 Not covered
 -----------

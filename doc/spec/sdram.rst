@@ -322,9 +322,10 @@ is therefore 4.0 ns (180 degrees), where the routed read setup margin is
      - 1.5 ns
      - 1.4 ns
 
-The testbench uses the same shift, 2.0 ns from the output flip-flops to the
-SDRAM pins and 1.0 ns back, and a model that drives each beat tAC after the
-edge and holds it for tOH.
+The testbenches place the pads and board of the External Interface Timing
+budget between the FPGA pins and the SDRAM model, and check every read beat
+against the input flip-flop's setup and hold (run record "SDRAM Read Timing in
+Simulation").
 
 Rate
 ----
