@@ -154,6 +154,11 @@ module harness #(
     assign sdram_errors = u_sdram.errors;
     assign sdram_commands = u_sdram.commands;
 
+    // Engine boundary record for the trace line-up test, off until enabled
+`ifdef ENGINE_RECORDER
+    engine_recorder u_recorder ();
+`endif
+
 endmodule
 
 `default_nettype wire

@@ -101,6 +101,8 @@ def build(args):
         flags += ["-DNETLIST", "-I" + str(YOSYS_ECP5), "-v", str(YOSYS_ECP5 / "cells_sim.v"),
                   "-v", str(YOSYS_ECP5.parent / "simcells.v")]
     else:
+        sources.append(str(TB / "engine_recorder.v"))
+        flags.append("-DENGINE_RECORDER")
         for library in RTL_LIBRARIES:
             flags += ["-y", str(ROOT / library)]
         flags += ["-v", str(ROOT / PRIMITIVES), "-v", str(ROOT / BLOCK_RAM)]
