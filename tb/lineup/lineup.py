@@ -50,8 +50,11 @@ def engine_ports():
 
 
 def record_columns(record):
-    with open(record) as text:
-        header = text.readline().split()
+    try:
+        with open(record) as text:
+            header = text.readline().split()
+    except OSError as error:
+        raise LineupError(f"cannot read the record: {error}")
     if header[:2] != ["#", "inputs"] or "outputs" not in header or "trace" not in header:
         raise LineupError(f"{record} does not start with a column header")
     outputs_at, trace_at = header.index("outputs"), header.index("trace")
@@ -98,7 +101,7 @@ def sources():
 
 
 def build(out=None):
-    out = Path(out or build_dir())
+    out = Path(out or build_dir()).resolve()
     binary = out / "obj" / "Vtb_lineup"
     command = ["verilator", "--binary", "--timing", "-O3", "--top-module", "tb_lineup", "-o", "Vtb_lineup",
                "--Mdir", str(out / "obj"), "-j", "2", "--build-jobs", "2", "--x-assign", "unique",

@@ -199,8 +199,10 @@ module tb_lineup;
             $display("replay: input delay %0d is outside 0 to %0d", delay, DELAY_MAX);
         else
             record_file = $fopen(record_name, "r");
-        if (record_file == 0)
+        if (record_file == 0) begin
+            $display("replay: no record opened");
             broken = 1'b1;
+        end
         else if ($fgetc(record_file) != "#") begin
             $display("replay: %0s has no column header", record_name);
             broken = 1'b1;
