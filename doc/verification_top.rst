@@ -505,3 +505,159 @@ Known gaps
    * - Speed
      - ``top-tb-short`` takes about five minutes, more than the few minutes
        wanted for CI, because of the Python models.
+
+Trace line-up
+-------------
+
+A trace capture must line up with the ASIC simulation of the same stimulus.
+The test ``trace_lines_up`` (``tb/top/test_lineup.py``) checks this for every
+engine event. It records the boundary of ``u_engine`` in a top-level run,
+replays the recorded inputs into ``dfl_engine`` alone with the ASIC wrappers,
+and matches each event of the replay with its record in the capture that the
+FIFO bridge offloads. Cycle 0 is the first core cycle after the core reset
+release, in which the timestamp reads 0 (see :doc:`spec/trace`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Part
+     - File
+     - Role
+   * - Recorder
+     - ``tb/top/engine_recorder.v``
+     - Built into the harness when ``ENGINE_RECORDER`` is defined, which
+       ``run.py`` does for the RTL build only. It stays idle until the test
+       sets ``u_recorder.enable``. It then writes ``engine_record.txt`` with
+       one line per core cycle: every input and output of ``u_engine`` in
+       port order, the trace unit's core reset and its timestamp counter, all
+       taken at the falling edge of the core clock.
+   * - Replay
+     - ``tb/lineup/tb_lineup.v``
+     - ``dfl_engine`` with ``rtl/wrappers/asic`` in Verilator, with random
+       power-up values. Each recorded line is driven 1 ns after a rising
+       edge, and the outputs are compared at the next falling edge.
+   * - Driver
+     - ``tb/lineup/lineup.py``
+     - Builds the replay (again only when a source changes), checks the
+       columns, runs the replay and matches events to records.
+
+The test arms a capture that triggers on its first record and keeps writing,
+then sends the twelve ``basic`` blocks with dispatch held until all are
+committed, the blocks of ``ci_mix_4k.bin`` and ``ci_text_100.bin`` with 3 us
+between frames, and eight one-byte and eight two-byte blocks back to back.
+Once the engine has been idle for 20 us the record stops, and every issued
+record is offloaded after ``WRITTEN`` reaches ``ISSUED``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Rule
+   * - Ports
+     - The record, the recorder and the replay list every port of
+       ``dfl_engine``, read from its source, in port order. A port added to
+       the engine fails the test until all three carry it.
+   * - Outputs
+     - From cycle 0 on, every output of the replayed engine equals that of
+       the top-level engine in every cycle. Address, write data, mask,
+       response data and error, event code and event data are compared only
+       while their valid is high, because registers without a reset power up
+       at random in the ASIC view.
+   * - Timestamp counter
+     - In every recorded cycle the trace unit's core reset equals the
+       engine's, and the timestamp counter equals the cycle number.
+   * - Events
+     - The capture records whose source the replayed engine used match the
+       replayed events one to one and in order, with the same source, code
+       and data. Each record's timestamp equals the cycle in which the
+       replayed engine drove ``ev_valid``. No engine record may carry a
+       later timestamp than the last recorded cycle, and the replay must
+       produce at least one event.
+   * - Planted faults
+     - In every run, the replay with its inputs one cycle late, the capture
+       without its middle engine record, and the capture with every
+       timestamp one higher must each fail the outputs or events check. A
+       fault that passes fails the test.
+
+``make lineup-test`` builds what is missing and runs the test alone. The
+record, the replayed events (``replay_events.txt``) and the decoded capture
+(``trace_capture.txt``) stay in ``build/top_tb/results_lineup/trace_lines_up``.
+You can replay a kept record again with ``make lineup-replay RECORD=<file>``
+and add ``INPUT_DELAY=1`` to see the replay fail. ``make top-tb-full`` runs
+the test with all the others.
+
+Result
+~~~~~~
+
+``make lineup-test`` on commit ``6a1419c`` failed. The replay ran 28,017
+core cycles after the release with no output difference, so the FPGA and ASIC
+wrapper views behaved the same at the engine boundary, and the timestamp
+counter equalled the cycle number in every cycle. The capture held 90
+records, 58 of them from the engine (32 dispatches and 26 slot releases, no
+stall event). All 58 matched the replayed events in order with the same code
+and data, and none was dropped, but no timestamp equalled its cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timestamp minus cycle
+     - Engine events
+   * - +1
+     - 57
+   * - +3
+     - 1
+
+The trace front end (``dfl_trace``) stamps a record in the cycle in which it
+issues it, not in the cycle in which the event arrives. An event on the port
+in cycle c enters its holding register at the end of that cycle, so the
+earliest record is made in cycle c + 1 and carries c + 1. A record waits
+longer while the four-cycle slot counter is in mid-round or another source
+is served first. The +3 event was a dispatch offered in cycle 26,030, one
+cycle after a MAC record had been issued. Because the wait depends on the
+other sources, no fixed correction removes it.
+
+To confirm the cause, the test was run on a scratch copy of the same commit
+in which the holding register also keeps the timestamp of the arrival cycle
+and the record carries that value. The test then passed with all 58
+timestamps equal to their cycles and the same replay figures. That change is
+not in the RTL. It departs from :doc:`spec/trace`, where a record takes the
+current timestamp, it costs 40 flip-flops per source, and it breaks the
+record spacing check of the trace unit testbench, because two sources can
+then give one timestamp.
+
+Each planted fault was caught in both runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Fault
+     - Outputs check
+     - Events check
+   * - inputs one cycle late
+     - 3,700 differences
+     - timestamps +0 in 57 and +2 in 1 (-1 in all 58 with the scratch
+       change)
+   * - middle engine record removed
+     - not affected
+     - 57 records for 58 events
+   * - every timestamp one higher
+     - not affected
+     - +2 in 57 and +4 in 1 (+1 in all 58 with the scratch change)
+
+These parts were not run or not covered:
+
+- Only one core reset release. Events after a second release fail the test,
+  because the capture stops at a core reset.
+- No stall event (code 3) occurred. Six of the 32 slot releases were replaced
+  in the engine's holding register and never reached the port, in both views
+  alike, so the comparison cannot see them.
+- The recorder takes its values at the falling edge. An input that changed
+  between the falling and the next rising edge would be missing from the
+  record, and only the outputs check would show it.
+- Outputs are not compared in the reset cycles before the release. The MAC
+  events of the capture are not checked, and the replay was run in Verilator
+  only.
+- The offload is the minimal command sequence in ``test_lineup.py``.
