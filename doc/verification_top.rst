@@ -287,6 +287,36 @@ any other abort fails it at the end.
      - The ``basic`` blocks twice while the receive clock steps from -100 to
        +100 ppm in 10 ppm steps every 20 us.
      -
+   * - ``trace_capture_offload``
+     - After two blocks are back, a capture is armed with ``PRE_COUNT`` 150
+       and ``POST_COUNT`` 150, four more blocks are sent, and the trigger is
+       set to the output frame of the second of them. The capture is
+       offloaded through the bridge while the host side refuses words in
+       30 % of cycles. The indices must run from ``START_INDEX`` to
+       ``ISSUED``, the trigger and the counts must agree with the registers,
+       and every record must match an event that the testbench saw on the
+       unit's event port, with the crossing latency of
+       :doc:`spec/trace`. Events of the capture's span without a record
+       must not outnumber the rise of ``DROPPED``.
+     - trace
+   * - ``trace_full_rate``
+     - Mostly incompressible 8 KB blocks keep input and output near line
+       rate. A capture with ``FILL`` set runs for 1 ms. ``DROPPED`` and
+       ``OVERFLOW`` must not rise, the host must never wait for credit, and
+       ``ISSUED`` must reach one record per four core cycles. The whole
+       capture is then offloaded, the fill count must have no gap, and
+       every event record is matched as above.
+     - trace
+   * - ``offload_usb_reset_midtransfer``, ``offload_core_reset_midtransfer``
+     - A capture of 2,048 fill records is offloaded once for reference. A
+       second offload of the same records is cut after 600 words by a
+       ``usb`` or ``core`` reset, requested by flipping the request toggle
+       inside the bridge, since the bridge serves ``RESET_CONTROL`` only
+       between replies. After the ``usb`` reset the reply must stop, and a
+       new offload must return the reference records. Under the ``core``
+       reset the reply must complete and equal the reference, and the trace
+       registers must read their reset values afterwards.
+     - trace
    * - ``formal_replay``
      - Each event list of the spool model in ``tests/cases/formal``, in its
        own simulation. Host input frames, lost frames, link changes and

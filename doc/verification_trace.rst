@@ -4,8 +4,10 @@ Trace Unit Tests
 The trace testbench drives ``dfl_trace_unit`` alone, with its own ``core``
 and ``mem125`` clocks. It is written from :doc:`spec/trace`, the trace
 registers in :doc:`interface/trace`, and the sections "Spool port",
-"Register bus" and "Trace events" of :doc:`interface`. It sees the RTL only
-through the ports of ``dfl_trace_unit``.
+"Register bus" and "Trace events" of :doc:`interface`. It sees the RTL
+through the ports of ``dfl_trace_unit`` and, for the issue time of each
+record, through the record port of its front end, because a record carries
+the time its event arrived rather than the time it was issued.
 
 Testbench design
 ----------------
@@ -27,9 +29,10 @@ the trace write port of the spool and a model of the trace ring.
    * - Event sources
      - Eight sources, each with its own random burst start rate and burst
        length, so that bursts and same-cycle collisions are common. Source,
-       code and data are drawn at random, except that code 15 is never drawn.
-       Code 15 is kept for the trigger marker and its decoys, so only an
-       injected event can trigger.
+       code and data are drawn at random, except that code 15 and source 15
+       are never drawn. Code 15 is kept for the trigger marker and its
+       decoys, so only an injected event can trigger, and source 15 for fill
+       records.
    * - Spool responder
      - Raises ``req_ready`` and ``wd_ready`` at random (70 % of cycles),
        takes write beats independently of requests, and pairs them in
@@ -58,19 +61,21 @@ The sequence runs once per seed.
 3. Offer single events until a burst is partly written, then enough events
    to complete it and start the next burst, then two more. Each step ends
    with an idle flush.
-4. Under traffic, set a trigger and arm again. Offer four decoys that each
+4. Arm with ``FILL`` set under light traffic for about 4,000 core cycles,
+   stop by writing 0 to ``CONTROL``, and check every record.
+5. Under traffic, set a trigger and arm again. Offer four decoys that each
    miss the trigger in one masked bit, then the marker, which differs from
    ``TRIGGER_VALUE`` in bits outside the mask. Check the trigger, the start
    and post counts, and the records.
-5. Arm, and reset mem for 20 to 60 cycles in mid-capture. On odd seeds
+6. Arm, and reset mem for 20 to 60 cycles in mid-capture. On odd seeds
    ``port_up`` and the ready signals rise in the first cycle after the
    release. On even seeds ``port_up`` rises 10 to 39 cycles later, as it can
    after a controller restart. ``ISSUED`` is read right after the
    release.
-6. Arm, and reset core for 3 to 15 cycles in mid-capture, with a read of
+7. Arm, and reset core for 3 to 15 cycles in mid-capture, with a read of
    ``CONTROL`` offered in the first cycle after the release. Then run a
    triggered capture with ``PRE_COUNT`` above the trigger index.
-7. Arm, hold ``req_ready`` low for 12,000 core cycles under heavy traffic,
+8. Arm, hold ``req_ready`` low for 12,000 core cycles under heavy traffic,
    release it, then stop the capture by writing 0 to ``CONTROL``.
 
 Checks
@@ -85,11 +90,18 @@ Checks
    * - Records
      - Every record ``i`` below ``ISSUED`` is written at byte address
        ``0x400_0000 + 8 i`` after the arm. Its bits 23 to 0 equal the source,
-       code and data of an event that was offered at most 36 core cycles
-       before its timestamp (eight sources times four cycles, plus four),
-       after the same core reset. Each event stands for at most one record.
-   * - Record spacing
-     - The timestamps of consecutive records differ by at least four.
+       code and data of an event that was offered in exactly the cycle of its
+       timestamp, after the same core reset, and no later than its issue.
+       Each event stands for at most one record. A record may be up to 36
+       core cycles older than the arm (eight sources times four cycles, plus
+       four).
+   * - Fill records
+     - A record of source 15 and code 0 carries the count of fill records
+       before it in the capture and its own issue time. With ``FILL`` set,
+       the capture holds one record per four armed cycles, within two, and
+       both fill records and events.
+   * - Issue spacing
+     - Records leave the front end at least four core cycles apart.
    * - Timestamp
      - ``timestamp`` equals the number of core edges since the release plus
        an offset between -1 and 1. The offset is fixed at the first release
@@ -134,7 +146,7 @@ Checks
        offered in the first cycle after the release is answered without
        error, and ``CONTROL`` and ``ISSUED`` then read 0.
    * - Back-pressure and stop
-     - ``OVERFLOW`` rises. Events held through the stall may be recorded up
+     - ``OVERFLOW`` rises. Events held through the stall are recorded up
        to 16,000 cycles late, and all other record rules hold. After 0 is
        written to ``CONTROL`` it reads unarmed and ``ISSUED`` stays still.
    * - Unknown outputs

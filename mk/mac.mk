@@ -3,7 +3,7 @@
 MAC_RTL := $(sort $(wildcard rtl/shell/dfl_mac*.v rtl/shell/dfl_rgmii*.v rtl/shell/dfl_mdio*.v \
 	rtl/shell/dfl_crc32*.v rtl/shell/dfl_ring_*.v))
 MAC_CDC_RTL := rtl/shell/dfl_cdc_sync.v rtl/shell/dfl_cdc_pair.v rtl/shell/dfl_cdc_gray.v \
-	rtl/shell/dfl_cdc_handshake.v rtl/shell/dfl_cdc_pulse.v
+	rtl/shell/dfl_cdc_handshake.v rtl/shell/dfl_cdc_pulse.v rtl/shell/dfl_trace_cross.v
 MAC_FREQ ?= 167
 MAC_CORE_FREQ ?= 67
 MAC_SEED ?= 1

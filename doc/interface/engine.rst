@@ -82,6 +82,11 @@ follows "Trace events". Ring pointers count 64-byte units and have 20 bits.
      - out
      - 1, 4, 4, 16
      - event port; ``ev_source`` is the parameter ``EVENT_SOURCE`` (1)
+   * - ``lane_ev_valid``, ``lane_ev_code``, ``lane_ev_data``
+     - out
+     - 4, 16, 64
+     - event port of each lane and its encoder, lane 0 in the lowest slice;
+       the top level gives each lane its own source
 
 Registers
 ~~~~~~~~~
@@ -179,6 +184,10 @@ Events
 Each kind has one holding register. A new event of a kind whose previous
 event has not been sent replaces it and counts in ``EVENTS_LOST``. Held
 events leave in turn, at most one per ``EVENT_GAP`` cycles (16).
+
+Each lane has its own event port with seven kinds, listed in
+:doc:`trace`. They follow the same rule, at most one per ``LANE_GAP``
+cycles (40), and their lost events count in ``EVENTS_LOST`` too.
 
 Shared resources
 ~~~~~~~~~~~~~~~~

@@ -65,7 +65,206 @@ Registers of the trace unit, core domain, at 0x2000.
      - ``TIME_HIGH``
      - read
      - timestamp bits 39 to 32
+   * - 0x034
+     - ``FILL``
+     - read, write
+     - bit 0 makes a fill record in every record slot that no source wants
+       while a capture is armed
+
+Fill records (``FILL``) are described in :doc:`../spec/trace`, as is the
+outcome of a domain reset during an offload.
 
 Any other offset, and a write to a read-only register, answers with an error. A register write and a capture update
 of the same counter in one cycle cannot meet, because the counters are read
 only.
+
+Event sources
+-------------
+
+Every record carries the source number in bits 23 to 20 and the event code
+in bits 19 to 16 (see "Trace events" in :doc:`../interface`). The front end
+has eight source slots. Source 0 is never used, so a zeroed ring word never
+looks like an event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Source
+     - Unit
+     - Domain of the event
+   * - 0
+     - 1
+     - engine scheduler and reassembly
+     - ``core``
+   * - 1
+     - 2
+     - MAC receive and transmit
+     - ``rx``, ``tx``
+   * - 2
+     - 3
+     - SDRAM controller and port arbiter
+     - ``mem``, timed in ``core``
+   * - 3
+     - 4
+     - USB bridge command decoder
+     - ``usb``
+   * - 4 to 7
+     - 8 to 11
+     - lane 0 to 3 with its encoder
+     - ``core``
+   * - none
+     - 15
+     - fill records of the front end
+     - ``core``
+
+.. list-table:: Event codes and data
+   :header-rows: 1
+   :widths: 10 8 40 42
+
+   * - Source
+     - Code
+     - Event
+     - ``ev_data``
+   * - 1
+     - 1
+     - block dispatched to a lane
+     - 15:14 lane, 13:0 low bits of the block number
+   * - 1
+     - 2
+     - block released to the transmit side
+     - 15:14 lane, 13:0 low bits of the block number
+   * - 1
+     - 3
+     - a lane has waited 255 cycles for input from the ring
+     - 15:14 lane
+   * - 2
+     - 1
+     - stream aborted
+     - 15:8 abort code, 7:0 low byte of the new stream number
+   * - 2
+     - 2
+     - block committed to the input ring
+     - low 16 bits of the block number
+   * - 2
+     - 3
+     - transmit restart
+     - low 16 bits of the first unacknowledged block
+   * - 2
+     - 4
+     - link change as the framer sees it
+     - 0 link up
+   * - 2
+     - 5
+     - input frame accepted
+     - low 16 bits of its block number
+   * - 2
+     - 6
+     - acknowledge frame received
+     - low 16 bits of the acknowledged block
+   * - 2
+     - 7
+     - input frame rejected
+     - 0 bad FCS or truncated, 1 outside the open stream
+   * - 2
+     - 8
+     - output frame started
+     - low 16 bits of its block number
+   * - 2
+     - 9
+     - credit frame started
+     - low 16 bits of the credit count
+   * - 2
+     - 10
+     - status frame started
+     - 15:8 abort code, 7:0 low byte of the stream number
+   * - 3
+     - 1
+     - refresh issued
+     - refreshes since the core reset, low 16 bits
+   * - 3
+     - 2
+     - a spool port has waited 1,024 core cycles for a grant
+     - 2:0 port (0 input ring write, 1 output ring read, 2 trace write,
+       3 input ring read, 4 output slot write, 5 trace offload, 6 register
+       access)
+   * - 4
+     - 1
+     - command taken
+     - 15:8 opcode, 7:0 tag
+   * - 4
+     - 2
+     - offload reply finished
+     - 15:8 status, 7:0 tag
+   * - 8 to 11
+     - 1
+     - block started in the lane
+     - block length, low 16 bits (a 65,536-byte block shows 0)
+   * - 8 to 11
+     - 2
+     - end-of-block token taken by the encoder
+     - history-port stalls of the block: cycles in which a history write
+       held back a candidate or extension read
+   * - 8 to 11
+     - 3
+     - input wait of the block, sent with code 2
+     - cycles in which the lane could take input and had none
+   * - 8 to 11
+     - 4
+     - token back-pressure of the block, sent with code 2
+     - cycles in which a token waited for the encoder
+   * - 8 to 11
+     - 5
+     - last packed word of the block taken by reassembly (encoder)
+     - compressed length in bytes, low 16 bits
+   * - 15
+     - 0
+     - fill record
+     - fill records since the arm, low 16 bits
+
+Counts in lane events saturate at 65,535. Bits of ``ev_data`` that the table
+does not name are zero. On each side of the MAC only one event is kept per
+cycle, the first in table order. The engine and each lane hold one event of
+each kind and send at most one every 16 (engine) or 40 (lane) core cycles.
+A lane sends its held kinds lowest code first. A
+new event that replaces a held one of its kind is lost and counted in the
+engine's ``EVENTS_LOST``.
+
+Event crossings
+---------------
+
+The MAC and bridge events are registered in their own domain and cross in a
+``dfl_cdc_fifo`` of eight entries, whose read side never stalls. The SDRAM
+domain gives a refresh pulse, one toggle flop per port grant and one flop per
+port with a request at its head. ``dfl_trace_sdram`` takes the refresh
+through a ``dfl_cdc_pulse`` and the flags through three-stage synchronizers,
+and times the waits in ``core``. The latency from the source flop to the
+stamp is derived in :doc:`../spec/trace`.
+
+.. list-table:: Event ports of the units
+   :header-rows: 1
+
+   * - Port
+     - Module
+     - Domain
+     - Meaning
+   * - ``lane_ev_valid`` (4), ``lane_ev_code`` (16), ``lane_ev_data`` (64)
+     - ``dfl_engine``
+     - ``core``
+     - lane events, lane 0 in the lowest slice
+   * - ``ev_valid``, ``ev_code``, ``ev_data``
+     - ``dfl_usb``
+     - ``usb``
+     - bridge events, not registered
+   * - ``ev_refresh``
+     - ``dfl_sdram``
+     - ``mem``
+     - high for one cycle after each refresh command
+   * - ``ev_grants`` (7)
+     - ``dfl_sdram``
+     - ``mem``
+     - toggles at each grant of a port
+   * - ``ev_waiting`` (7)
+     - ``dfl_sdram``
+     - ``mem``
+     - a port has a request at its head

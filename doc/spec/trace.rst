@@ -9,14 +9,21 @@ the core reset and reads 0 in the first cycle after it.
 Capture
 -------
 
-Each event source has a holding register. A new event on a source whose
-holding register is still full is dropped and counted. A held event waits
-through record slots that back-pressure from the ring writer takes, and each
-such slot is counted in ``OVERFLOW``. Every fourth core
-cycle the front end takes one held event, round robin over the sources, and
-makes a record of it with the current timestamp. The record rate is therefore
-at most one per four core cycles, which is the 100 MB/s of the SDRAM budget.
-``SOURCES`` must be a power of two.
+Each event source has a holding register, which keeps the event and the
+core cycle in which it reached the front end. That cycle is the record's
+timestamp, so a record of an engine event carries exactly the cycle in which
+the engine showed the event on its port. A new event on a source whose
+holding register is still full is dropped and counted in ``DROPPED``. Every
+fourth core cycle the front end takes one held event, round robin over the
+sources, and makes a record of it. The record rate is therefore at most one
+per four core cycles, which is the 100 MB/s of the SDRAM budget. A held
+event waits through record slots that back-pressure from the ring writer
+takes, and each such slot is counted in ``OVERFLOW``. ``SOURCES`` must be a
+power of two.
+
+Records leave in the order of their issue, which is not the order of their
+timestamps, because a source can wait up to eight slots (32 core cycles) for
+its turn. The records of one source are always in timestamp order.
 
 While the capture is armed, every record goes to the ring. Record ``i`` of a
 capture is stored at byte address ``0x400_0000 + 8 i``, modulo the 64 MiB
@@ -26,10 +33,96 @@ bit set in the trigger mask is the trigger. After it the unit keeps
 records before the trigger the capture start register reports, and the ring
 holds up to 8,388,608 records in all, which is 0.67 s at the full rate.
 
+Fill records
+~~~~~~~~~~~~
+
+No unit makes events at one per four cycles for long, so the front end has
+its own full-rate source. With ``FILL`` set, a record slot in which no
+source holds an event makes a fill record instead: source 15, code 0, the
+number of fill records since the arm in the data field, and the current
+cycle as its timestamp. Fill records only take slots that events leave
+free, so they never delay or drop an event. A capture with ``FILL`` set
+therefore writes exactly one record per four core cycles, and a gap in the
+fill count shows a lost record. Fill records can trigger like any other.
+
 Arming a new capture restarts the record index at 0 and steps a two-bit
-capture tag that travels with every record. Records of the previous capture
+capture tag that travels with every record. An event that was held when the
+capture was armed goes into it with its own timestamp, so the first records
+of a capture can be up to 36 core cycles older than the arm (eight slots of
+four cycles, and the slot under way). Records of the previous capture
 that are still in flight are written at their own indices before any record
 of the new one, so the new capture overwrites them.
+
+Event sources
+-------------
+
+The sources, their codes and their data fields are listed in
+:doc:`../interface/trace`. The engine, its four lanes and their encoders
+report in ``core``. Each lane reports the start and end of a block, and at
+the end of a block the cycles it spent held back by history writes, waiting
+for input and waiting for the encoder. Its encoder reports the compressed
+length of the block. Counting over the block, rather than reporting each
+stall, keeps these events to five per block, so a lane never overruns its
+holding register while its blocks take more than 200 cycles.
+
+The MAC, the SDRAM controller and the bridge run in other domains. Each
+registers its events in a flop of its own domain, and nothing else is added
+there, so the tight ``mem125`` and ``rx`` paths gain only the load of that
+flop. The event then crosses into ``core`` and is stamped there. The SDRAM
+gives a refresh pulse, a toggle per port grant and a flag per port with a
+request at its head. The wait of each port is timed in ``core`` from these
+flags, and a wait of 1,024 core cycles (20.5 us, the time that the ring
+writer's buffer covers at the full rate) makes one event.
+
+Crossing latency
+~~~~~~~~~~~~~~~~
+
+The latency below runs from the source-domain edge that sets the event flop
+(S0) to the stamp, counted as the difference between the stamp and the
+timestamp in the cycle that contains S0. Ts is the source clock period and
+Tc the core period of 20 ns.
+
+For the MAC and the bridge, the FIFO write pointer steps one source cycle
+after S0 and its Gray copy changes one more cycle later, at S0 + 2 Ts. The
+first core edge after that takes it into the first of three synchronizer
+stages. The decoded pointer is registered at the fourth core edge and the
+read valid at the fifth, and the front end stamps the event in the cycle
+after that edge. The stamp is therefore 5 more than the timestamp at
+S0 + 2 Ts, and the timestamp steps between S0 and S0 + 2 Ts as many times as
+core edges fall in that interval.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source domain
+     - Ts
+     - Core edges in (S0, S0 + 2 Ts]
+     - Latency in core cycles
+   * - ``rx`` (MAC receive), ``tx`` (MAC transmit)
+     - 8 ns
+     - 0 or 1
+     - 5 or 6
+   * - ``usb`` (bridge)
+     - 10 ns
+     - 0, 1 or 2, since 2 Ts is one core period within the clock tolerance
+     - 5 to 7
+
+A synchronizer that resolves late adds one cycle to each figure. A transmit
+event also waits one cycle when a receive event leaves the other MAC FIFO in
+the same cycle. The bounds are therefore 5 to 7 for ``rx``, 5 to 8 for
+``tx`` and 5 to 8 for ``usb``.
+
+An SDRAM refresh sets its flop at S0, and the toggle of ``dfl_cdc_pulse``
+changes at S0 + Ts. Three synchronizer stages, the edge detector and the
+event register of ``dfl_trace_sdram`` make the stamp 4 more than the
+timestamp at S0 + Ts. With 0 or 1 core edge in (S0, S0 + Ts], the latency
+is 4 or 5 core cycles, and 4 to 6 with a late synchronizer. A port wait
+event is stamped in the cycle after ``core`` has seen the port's flag for
+1,024 cycles without a grant, and that flag reaches ``core`` 3 or 4 cycles
+after the SDRAM domain set it.
+
+Events of ``core`` take no crossing. Their records carry the cycle in which
+the unit showed them on its event port.
 
 Ring writer
 -----------
@@ -62,3 +155,39 @@ tag is the current one, and never more than ``ISSUED``.
      - The buffered records, the partial burst and the writes in flight are
        lost. ``WRITTEN`` passes over the lost records once later writes are
        acknowledged.
+
+Offload
+-------
+
+The host reads the ring through the offload command of the bridge (see
+:doc:`usb`), eight records per burst, from ``START_INDEX`` to ``ISSUED``
+once ``WRITTEN`` has reached ``ISSUED``. The offload reads the SDRAM through
+the ``usb`` side spool port and never passes through ``core``, so it can run
+while a capture is armed and its records keep arriving.
+
+.. list-table:: Reset of one domain during an offload
+   :header-rows: 1
+
+   * - Domain
+     - Outcome
+   * - ``usb``
+     - The reply stops at the reset and its trailer never comes. The bridge
+       drops the command, the offload port is reset and the spool discards
+       its reads in flight. The ring, the capture and the trace registers do
+       not change. The host finds its place with echo commands and offloads
+       again, and gets the same records.
+   * - ``core``
+     - The reply runs to its end with status 0x00 and the ring's records.
+       The capture stops, the trace registers return to their reset values,
+       and records not yet written are lost as described above.
+   * - ``mem``
+     - The rest of the reply is sent as zero words and the trailer carries
+       status 0x07, as :doc:`usb` describes. The records written before the
+       reset stay in the SDRAM.
+
+The bridge serves a write of ``RESET_CONTROL`` only after the reply in
+progress, so a reset that the host requests never meets its own offload. A
+``usb`` reset can still cut a reply, because a stopped bridge clock resets
+``usb`` too. A ``core`` reset cannot meet an offload in this design, and
+its outcome is given because the top-level test requests it by flipping the
+request toggle inside the bridge.

@@ -2,7 +2,8 @@
 module dfl_engine #(
     parameter       EPOCH_BITS   = 16,
     parameter [3:0] EVENT_SOURCE = 4'd1,
-    parameter       EVENT_GAP    = 16
+    parameter       EVENT_GAP    = 16,
+    parameter       LANE_GAP     = 40
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -47,7 +48,11 @@ module dfl_engine #(
     output reg          ev_valid,
     output wire [3:0]   ev_source,
     output reg  [3:0]   ev_code,
-    output reg  [15:0]  ev_data
+    output reg  [15:0]  ev_data,
+
+    output wire [3:0]   lane_ev_valid,
+    output wire [15:0]  lane_ev_code,
+    output wire [63:0]  lane_ev_data
 );
 
     localparam [3:0] EVENT_DISPATCHED = 4'd1;
@@ -139,6 +144,7 @@ module dfl_engine #(
     wire [67:0]  enc_total;
     wire [39:0]  enc_count;
     wire [3:0]   enc_ending;
+    wire [11:0]  lane_lost;
 
     genvar lane;
     generate
@@ -149,6 +155,7 @@ module dfl_engine #(
             wire [7:0]  tok_lit;
             wire [8:0]  tok_len;
             wire [12:0] tok_dist;
+            wire        port_stall;
 
             dfl_lane #(
                 .EPOCH_BITS (EPOCH_BITS)
@@ -167,7 +174,8 @@ module dfl_engine #(
                 .tok_lit   (tok_lit),
                 .tok_len   (tok_len),
                 .tok_dist  (tok_dist),
-                .busy      (lane_busy[lane])
+                .busy       (lane_busy[lane]),
+                .port_stall (port_stall)
             );
 
             dfl_encoder encoder (
@@ -187,6 +195,23 @@ module dfl_engine #(
                 .out_total  (enc_total[17*lane +: 17]),
                 .out_count  (enc_count[10*lane +: 10]),
                 .out_ending (enc_ending[lane])
+            );
+
+            dfl_trace_lane #(.EVENT_GAP(LANE_GAP)) events (
+                .clk           (clk),
+                .rst_n         (run_n),
+                .block_start   (blk_valid[lane] && blk_ready[lane]),
+                .block_length  (blk_len),
+                .input_wait    (feed_ready[lane] && !feed_valid[lane]),
+                .token_wait    (tok_valid && !tok_ready),
+                .port_stall    (port_stall),
+                .block_end     (tok_valid && tok_ready && tok_kind == 2'd2),
+                .encoded       (enc_valid[lane] && enc_ready[lane] && enc_last[lane]),
+                .encoded_bytes (enc_total[17*lane +: 17]),
+                .ev_valid      (lane_ev_valid[lane]),
+                .ev_code       (lane_ev_code[4*lane +: 4]),
+                .ev_data       (lane_ev_data[16*lane +: 16]),
+                .lost          (lane_lost[3*lane +: 3])
             );
         end
     endgenerate
@@ -256,27 +281,27 @@ module dfl_engine #(
     reg [4:0]  busy_due [0:3];
     reg [4:0]  dispatch_due;
     reg [4:0]  done_due;
-    reg [6:0]  lost_due;
-    reg [1:0]  lost_now;
-    reg [6:0]  visit_due;
+    reg [8:0]  lost_due;
+    reg [4:0]  lost_now;
+    reg [8:0]  visit_due;
     reg        control_hold;
 
     assign hold = control_hold;
 
     always @(*) begin
         case (visit)
-            4'd4, 4'd5, 4'd6, 4'd7: visit_due = {2'd0, busy_due[visit[1:0]]};
-            BANK_DISPATCH: visit_due = {2'd0, dispatch_due};
-            BANK_DONE:     visit_due = {2'd0, done_due};
+            4'd4, 4'd5, 4'd6, 4'd7: visit_due = {4'd0, busy_due[visit[1:0]]};
+            BANK_DISPATCH: visit_due = {4'd0, dispatch_due};
+            BANK_DONE:     visit_due = {4'd0, done_due};
             BANK_LOST:     visit_due = lost_due;
-            default:       visit_due = 7'd0;
+            default:       visit_due = 9'd0;
         endcase
     end
 
     wire        add_bytes = bytes_pending && !clearing;
     wire [3:0]  bank_entry = add_bytes ? {2'd0, bytes_lane} : visit;
     wire [31:0] bank_sum   = clearing ? 32'd0 :
-                             bank[bank_entry] + (add_bytes ? {15'd0, bytes_length} : {25'd0, visit_due});
+                             bank[bank_entry] + (add_bytes ? {15'd0, bytes_length} : {23'd0, visit_due});
 
     always @(posedge clk) begin
         bank[bank_entry]      <= bank_sum;
@@ -293,7 +318,7 @@ module dfl_engine #(
             bytes_pending <= 1'b0;
             dispatch_due  <= 5'd0;
             done_due      <= 5'd0;
-            lost_due      <= 7'd0;
+            lost_due      <= 9'd0;
             for (count_index = 0; count_index < 4; count_index = count_index + 1)
                 busy_due[count_index] <= 5'd0;
         end else begin
@@ -316,7 +341,7 @@ module dfl_engine #(
                     + {4'd0, lane_busy[count_index] && run_n};
             dispatch_due <= (visited && visit == BANK_DISPATCH ? 5'd0 : dispatch_due) + {4'd0, dispatch};
             done_due     <= (visited && visit == BANK_DONE ? 5'd0 : done_due) + {4'd0, released};
-            lost_due     <= (visited && visit == BANK_LOST ? 7'd0 : lost_due) + {5'd0, lost_now};
+            lost_due     <= (visited && visit == BANK_LOST ? 9'd0 : lost_due) + {4'd0, lost_now};
         end
     end
 
@@ -376,7 +401,9 @@ module dfl_engine #(
     wire [2:0] event_replaced = event_new & held_valid & ~event_sent;
 
     always @(*)
-        lost_now = {1'b0, event_replaced[0]} + {1'b0, event_replaced[1]} + {1'b0, event_replaced[2]};
+        lost_now = {4'd0, event_replaced[0]} + {4'd0, event_replaced[1]} + {4'd0, event_replaced[2]}
+                 + {2'd0, lane_lost[2:0]} + {2'd0, lane_lost[5:3]} + {2'd0, lane_lost[8:6]}
+                 + {2'd0, lane_lost[11:9]};
 
     assign ev_source = EVENT_SOURCE;
 

@@ -24,7 +24,8 @@ module dfl_lane #(
     output wire [8:0]  tok_len,
     output wire [12:0] tok_dist,
 
-    output reg         busy
+    output reg         busy,
+    output wire        port_stall
 );
 
     localparam [EPOCH_BITS-1:0] EPOCH_LAST = {EPOCH_BITS{1'b1}};
@@ -216,7 +217,8 @@ module dfl_lane #(
         .op_valid(op_valid), .op_ext(op_ext), .op_pos(op_pos), .op_step(op_step),
         .op_limit(op_limit), .op_more(op_more), .op_cap(op_cap), .op_alive(op_alive),
         .op_rotate(op_rotate), .op_parity(op_parity), .op_offset(op_offset),
-        .op_cur(op_cur), .op_word2(op_word2), .op_cur_rotate(op_cur_rotate), .op_cur_tag(op_cur_tag)
+        .op_cur(op_cur), .op_word2(op_word2), .op_cur_rotate(op_cur_rotate), .op_cur_tag(op_cur_tag),
+        .port_stall(port_stall)
     );
 
     wire [255:0] even_data;

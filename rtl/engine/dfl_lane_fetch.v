@@ -53,7 +53,9 @@ module dfl_lane_fetch (
     output reg  [63:0]   op_cur,
     output reg  [31:0]   op_word2,
     output reg  [1:0]    op_cur_rotate,
-    output reg           op_cur_tag
+    output reg           op_cur_tag,
+
+    output wire          port_stall
 );
 
     reg [16:0] length;
@@ -130,6 +132,12 @@ module dfl_lane_fetch (
     // Interleave first windows with extension windows
     wire pos_allowed = !sel_extending || (interleave && ext_pending);
     wire pos_ok = head_ready && !head_covered && pos_allowed && head_bytes_ok && !write_slot && token_ok;
+
+    // Note a read that a history write holds back
+    wire ext_wanted = sel_extending && step_ok && left_ok && words_ok && !ext_behind &&
+                      (!step_started || !look_busy) && token_ok;
+    wire pos_wanted = head_ready && !head_covered && pos_allowed && head_bytes_ok && token_ok;
+    assign port_stall = write_slot && (ext_wanted || pos_wanted);
 
     wire issue_ext = ext_ok;
     wire issue_pos = pos_ok && !ext_ok;

@@ -470,6 +470,7 @@ module dfl_mac_core #(
     wire       sent_output;
     wire       sent_credit;
     wire       sent_status;
+    wire [15:0] sent_block;
 
     dfl_mac_tx u_tx (
         .clk            (clk_mem125),
@@ -498,7 +499,8 @@ module dfl_mac_core #(
         .byte_data      (tx_byte_data),
         .sent_output    (sent_output),
         .sent_credit    (sent_credit),
-        .sent_status    (sent_status)
+        .sent_status    (sent_status),
+        .sent_block     (sent_block)
     );
 
     dfl_rgmii_tx u_rgmii_tx (
@@ -615,51 +617,54 @@ module dfl_mac_core #(
     );
 
     // Trace events into core
-
-    wire        rx_event_valid = abort_pulse || commit_pulse;
-    wire [19:0] rx_event = abort_pulse ? {4'h1, abort_code, stream[7:0]} : {4'h2, committed_block[15:0]};
-    wire        tx_event_valid = restart_done || (link_up != link_last);
-    wire [19:0] tx_event = restart_done ? {4'h3, unacked_block[15:0]} : {4'h4, 15'd0, link_up};
+    // Each side picks one event per cycle in table order and registers it
+    // in its crossing, so the MAC paths only gain the load of that flop.
+    wire        rx_event_valid = abort_pulse || commit_pulse || count_frame || count_ack ||
+                                 count_fcs_error || count_drop;
+    wire [19:0] rx_event = abort_pulse  ? {4'h1, abort_code, stream[7:0]} :
+                           commit_pulse ? {4'h2, committed_block[15:0]} :
+                           count_frame  ? {4'h5, frame_block[15:0]} :
+                           count_ack    ? {4'h6, ack_block_rx[15:0]} :
+                                          {4'h7, 14'd0, count_drop, count_fcs_error};
+    wire        tx_event_valid = restart_done || (link_up != link_last) || sent_output || sent_credit ||
+                                 sent_status;
+    wire [19:0] tx_event = restart_done ? {4'h3, unacked_block[15:0]} :
+                           link_up != link_last ? {4'h4, 15'd0, link_up} :
+                           sent_output ? {4'h8, sent_block} :
+                           sent_credit ? {4'h9, report_credit[15:0]} :
+                                         {4'hA, report_code, report_stream[7:0]};
     wire        rx_event_core_valid;
     wire [19:0] rx_event_core;
     wire        tx_event_core_valid;
     wire [19:0] tx_event_core;
 
-    /* verilator lint_off PINCONNECTEMPTY */
-    dfl_cdc_fifo #(.WIDTH(20), .DEPTH(8)) u_rx_events (
-        .wr_clk   (clk_rx),
-        .wr_rst_n (rx_rst_n),
-        .wr_up    (),
-        .wr_valid (rx_event_valid),
-        .wr_ready (),
-        .wr_data  (rx_event),
-        .wr_count (),
-        .rd_clk   (clk_core),
-        .rd_rst_n (core_rst_n),
-        .rd_up    (),
-        .rd_valid (rx_event_core_valid),
-        .rd_ready (1'b1),
-        .rd_data  (rx_event_core),
-        .rd_count ()
+    dfl_trace_cross u_rx_events (
+        .src_clk    (clk_rx),
+        .src_rst_n  (rx_rst_n),
+        .src_valid  (rx_event_valid),
+        .src_code   (rx_event[19:16]),
+        .src_data   (rx_event[15:0]),
+        .core_clk   (clk_core),
+        .core_rst_n (core_rst_n),
+        .core_ready (1'b1),
+        .core_valid (rx_event_core_valid),
+        .core_code  (rx_event_core[19:16]),
+        .core_data  (rx_event_core[15:0])
     );
 
-    dfl_cdc_fifo #(.WIDTH(20), .DEPTH(8)) u_tx_events (
-        .wr_clk   (clk_mem125),
-        .wr_rst_n (tx_rst_n),
-        .wr_up    (),
-        .wr_valid (tx_event_valid),
-        .wr_ready (),
-        .wr_data  (tx_event),
-        .wr_count (),
-        .rd_clk   (clk_core),
-        .rd_rst_n (core_rst_n),
-        .rd_up    (),
-        .rd_valid (tx_event_core_valid),
-        .rd_ready (!rx_event_core_valid),
-        .rd_data  (tx_event_core),
-        .rd_count ()
+    dfl_trace_cross u_tx_events (
+        .src_clk    (clk_mem125),
+        .src_rst_n  (tx_rst_n),
+        .src_valid  (tx_event_valid),
+        .src_code   (tx_event[19:16]),
+        .src_data   (tx_event[15:0]),
+        .core_clk   (clk_core),
+        .core_rst_n (core_rst_n),
+        .core_ready (!rx_event_core_valid),
+        .core_valid (tx_event_core_valid),
+        .core_code  (tx_event_core[19:16]),
+        .core_data  (tx_event_core[15:0])
     );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     assign ev_valid = rx_event_core_valid || tx_event_core_valid;
     assign ev_code  = rx_event_core_valid ? rx_event_core[19:16] : tx_event_core[19:16];

@@ -33,7 +33,8 @@ module dfl_mac_tx (
 
     output reg          sent_output,
     output reg          sent_credit,
-    output reg          sent_status
+    output reg          sent_status,
+    output wire [15:0]  sent_block
 );
 
     localparam [1:0] KIND_OUTPUT = 2'd0;
@@ -54,6 +55,9 @@ module dfl_mac_tx (
     wire [7:0]  info_status = info[23:16];
     wire [10:0] info_payload = info[15:5];
     wire [4:0]  info_bursts = info[4:0];
+
+    // Show the block of an output frame while sent_output is high
+    assign sent_block = info_block[15:0];
 
     reg         busy;
     reg  [1:0]  kind;

@@ -92,7 +92,12 @@ module dfl_sdram #(
     output wire [1:0]  sdram_ba,
     output wire [12:0] sdram_a,
     output wire [7:0]  sdram_dqm,
-    inout  wire [63:0] sdram_dq
+    inout  wire [63:0] sdram_dq,
+
+    // Trace event flops, mem domain
+    output wire        ev_refresh,
+    output wire [6:0]  ev_grants,
+    output wire [6:0]  ev_waiting
 );
 
     wire [3:0]  pin_command;
@@ -180,7 +185,10 @@ module dfl_sdram #(
         .pin_dqm            (pin_dqm),
         .pin_dq             (pin_dq),
         .pin_dq_oe          (pin_dq_oe),
-        .pin_dq_in          (pin_dq_in)
+        .pin_dq_in          (pin_dq_in),
+        .ev_refresh         (ev_refresh),
+        .ev_grants          (ev_grants),
+        .ev_waiting         (ev_waiting)
     );
 
     dfl_sdram_pins u_pins (

@@ -87,7 +87,11 @@ module dfl_spool #(
     output wire [7:0]  pin_dqm,
     output wire [63:0] pin_dq,
     output wire        pin_dq_oe,
-    input  wire [63:0] pin_dq_in
+    input  wire [63:0] pin_dq_in,
+
+    output reg         ev_refresh,
+    output reg  [6:0]  ev_grants,
+    output reg  [6:0]  ev_waiting
 );
 
     localparam PORTS = 7;
@@ -427,6 +431,21 @@ module dfl_spool #(
         .granted    (granted),
         .lost       (lost)
     );
+
+    // Keep trace events in flops for the crossing into core
+    // Each grant toggles a flop, and a port with a request at its head shows
+    // it in another. Core measures the waits, so that this domain only gains
+    // the flops.
+    always @(posedge mem_clk or negedge mem_rst_n)
+        if (!mem_rst_n) begin
+            ev_refresh <= 1'b0;
+            ev_grants  <= 7'd0;
+            ev_waiting <= 7'd0;
+        end else begin
+            ev_refresh <= refresh_strobe;
+            ev_grants  <= ev_grants ^ granted;
+            ev_waiting <= head_valid & mem_up;
+        end
 
     // Delay read beats by the cycle of the registered push strobes
     always @(posedge mem_clk)

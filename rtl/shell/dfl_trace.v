@@ -45,9 +45,10 @@ module dfl_trace #(
         else
             time_count <= time_count + 40'd1;
 
-    // Hold one event per source
+    // Hold one event per source with the cycle it arrived in
     reg  [SOURCES-1:0]    held;
     reg  [23:0]           held_event [0:SOURCES-1];
+    reg  [39:0]           held_time  [0:SOURCES-1];
     wire [SOURCES-1:0]    take;
     integer               slot_source;
     reg  [31:0]           dropped;
@@ -72,11 +73,15 @@ module dfl_trace #(
                     held_event[slot_source] <= {ev_source[4*slot_source +: 4],
                                                 ev_code[4*slot_source +: 4],
                                                 ev_data[16*slot_source +: 16]};
+                    held_time[slot_source] <= time_count;
                 end else if (take[slot_source])
                     held[slot_source] <= 1'b0;
             end
             dropped <= dropped + {28'd0, lost};
         end
+
+    reg         armed;
+    reg         done;
 
     // Pick a source round robin, one record per four cycles
     localparam INDEX = $clog2(SOURCES);
@@ -100,13 +105,17 @@ module dfl_trace #(
         end
     end
 
-    wire issue = (slot == 2'd0) && found && (!rec_valid || rec_ready);
+    // Fill a slot that no source wants when fill records are on
+    reg         fill_on;
+    reg  [15:0] fill_count;
+
+    wire slot_free = (slot == 2'd0) && (!rec_valid || rec_ready);
+    wire issue = slot_free && found;
+    wire fill = slot_free && !found && fill_on && armed && !done;
     assign take = issue ? ({{(SOURCES-1){1'b0}}, 1'b1} << pick) : {SOURCES{1'b0}};
 
     // Control registers
-    reg         armed;
     reg         triggered;
-    reg         done;
     reg  [23:0] trigger_value;
     reg  [23:0] trigger_mask;
     reg  [22:0] pre_count;
@@ -119,9 +128,12 @@ module dfl_trace #(
     reg  [22:0] written_view;
     reg         bus_up;
 
-    wire [23:0] event_word = held_event[pick];
+    localparam [3:0] FILL_SOURCE = 4'hF;
+
+    wire [23:0] event_word = fill ? {FILL_SOURCE, 4'h0, fill_count} : held_event[pick];
+    wire [39:0] event_time = fill ? time_count : held_time[pick];
     wire        match = ((event_word ^ trigger_value) & trigger_mask) == 24'd0;
-    wire        capture = issue && armed && !done;
+    wire        capture = (issue || fill) && armed && !done;
     wire        stopping = triggered && (after_trigger == post_count);
     wire        arm_write = rb_req_valid && bus_up && rb_req_write && rb_req_addr[11:0] == 12'h000 &&
                             rb_req_wdata[0];
@@ -142,8 +154,9 @@ module dfl_trace #(
             trigger_index <= 23'd0;
             after_trigger <= 23'd0;
             overflow <= 32'd0;
+            fill_count <= 16'd0;
         end else begin
-            if (slot != 2'd0 || issue)
+            if (slot != 2'd0 || issue || fill)
                 slot <= slot + 2'd1;
             if (rec_valid && rec_ready)
                 rec_valid <= 1'b0;
@@ -151,7 +164,7 @@ module dfl_trace #(
                 last <= pick;
             if (capture && !stopping) begin
                 rec_valid <= 1'b1;
-                rec_data <= {time_count, event_word};
+                rec_data <= {event_time, event_word};
                 rec_index <= issued;
                 rec_capture <= capture_tag;
                 issued <= issued + 23'd1;
@@ -162,11 +175,14 @@ module dfl_trace #(
                     trigger_index <= issued;
                 end
             end
+            if (capture && !stopping && fill)
+                fill_count <= fill_count + 16'd1;
             if (stopping)
                 done <= 1'b1;
-            if (slot == 2'd0 && found && rec_valid && !rec_ready && armed)
+            if (slot == 2'd0 && (found || fill_on) && rec_valid && !rec_ready && armed && !done)
                 overflow <= overflow + 32'd1;
             if (arm_write) begin
+                fill_count <= 16'd0;
                 capture_tag <= capture_tag + 2'd1;
                 issued <= 23'd0;
                 triggered <= 1'b0;
@@ -199,6 +215,7 @@ module dfl_trace #(
             rb_rsp_rdata <= 32'd0;
             rb_rsp_error <= 1'b0;
             bus_up <= 1'b0;
+            fill_on <= 1'b0;
         end else begin
             bus_up <= 1'b1;
             rb_rsp_valid <= rb_req_valid && bus_up;
@@ -211,6 +228,7 @@ module dfl_trace #(
                     12'h008: trigger_mask <= rb_req_wdata[23:0];
                     12'h00C: pre_count <= rb_req_wdata[22:0];
                     12'h010: post_count <= rb_req_wdata[22:0];
+                    12'h034: fill_on <= rb_req_wdata[0];
                     default: rb_rsp_error <= 1'b1;
                 endcase
             else if (rb_req_valid && bus_up)
@@ -228,6 +246,7 @@ module dfl_trace #(
                     12'h028: rb_rsp_rdata <= overflow;
                     12'h02C: rb_rsp_rdata <= time_count[31:0];
                     12'h030: rb_rsp_rdata <= {24'd0, time_count[39:32]};
+                    12'h034: rb_rsp_rdata <= {31'd0, fill_on};
                     default: rb_rsp_error <= 1'b1;
                 endcase
         end

@@ -45,7 +45,11 @@ module dfl_usb #(
     output wire [20:0]  offload_req_addr,
     input  wire         offload_rd_valid,
     output wire         offload_rd_ready,
-    input  wire [63:0]  offload_rd_data
+    input  wire [63:0]  offload_rd_data,
+
+    output wire         ev_valid,
+    output wire [3:0]   ev_code,
+    output wire [15:0]  ev_data
 );
 
     wire [35:0] out_word;
@@ -138,7 +142,10 @@ module dfl_usb #(
         .req_addr       (offload_req_addr),
         .rd_valid       (offload_rd_valid),
         .rd_ready       (offload_rd_ready),
-        .rd_data        (offload_rd_data)
+        .rd_data        (offload_rd_data),
+        .ev_valid       (ev_valid),
+        .ev_code        (ev_code),
+        .ev_data        (ev_data)
     );
 
     dfl_regbus_host #(.TIMEOUT_CYCLES(TIMEOUT_CYCLES)) u_host (

@@ -30,7 +30,12 @@ module dfl_usb_command (
     output wire [20:0] req_addr,
     input  wire        rd_valid,
     output reg         rd_ready,
-    input  wire [63:0] rd_data
+    input  wire [63:0] rd_data,
+
+    // Trace events
+    output wire        ev_valid,
+    output wire [3:0]  ev_code,
+    output wire [15:0] ev_data
 );
 
     localparam [7:0] OP_ECHO = 8'h00;
@@ -84,6 +89,14 @@ module dfl_usb_command (
     wire beat_source = !abandoned && port_up;
     wire beat_sent = state == OFFLOAD_DATA && tx_valid && tx_ready && upper_half;
     wire burst_done = beat_sent && beat_source && beat_in_burst == 3'd7;
+
+    // Report each command and the end of each offload
+    wire command_taken = state == HEADER && rx_valid;
+    wire offload_ended = state == OFFLOAD_TRAILER && tx_ready && upper_half;
+
+    assign ev_valid = command_taken || offload_ended;
+    assign ev_code  = command_taken ? 4'd1 : 4'd2;
+    assign ev_data  = command_taken ? rx_data[31:16] : {status, tag};
 
     always @(*) begin
         rx_ready = 1'b0;

@@ -217,6 +217,11 @@ module dfl_top #(
     wire        offload_rd_ready;
     wire [63:0] offload_rd_data;
 
+    // Trace events of the bridge, usb domain
+    wire        usb_ev_valid;
+    wire [3:0]  usb_ev_code;
+    wire [15:0] usb_ev_data;
+
     // USB bridge and host port
     dfl_usb #(.DATA_DELAY(USB_DATA_DELAY)) u_usb (
         .clk               (clk_usb),
@@ -254,7 +259,10 @@ module dfl_top #(
         .offload_req_addr  (offload_req_addr),
         .offload_rd_valid  (offload_rd_valid),
         .offload_rd_ready  (offload_rd_ready),
-        .offload_rd_data   (offload_rd_data)
+        .offload_rd_data   (offload_rd_data),
+        .ev_valid          (usb_ev_valid),
+        .ev_code           (usb_ev_code),
+        .ev_data           (usb_ev_data)
     );
 
     // Trace write port
@@ -269,27 +277,69 @@ module dfl_top #(
     wire        trace_wr_ack;
     wire [39:0] trace_timestamp;
 
-    // Trace events: engine in slot 0, MAC in slot 1. The other slots stay
-    // free for units whose events still need a crossing into core.
+    // Trace events, one slot per unit and lane
+    // Slot 0 engine (source 1), 1 MAC (2), 2 SDRAM (3), 3 bridge (4), 4 to 7
+    // lanes 0 to 3 with their encoders (8 to 11). The MAC, SDRAM and bridge
+    // events cross into core before the front end stamps them.
     wire        engine_ev_valid;
     wire [3:0]  engine_ev_source;
     wire [3:0]  engine_ev_code;
     wire [15:0] engine_ev_data;
+    wire [3:0]  lane_ev_valid;
+    wire [15:0] lane_ev_code;
+    wire [63:0] lane_ev_data;
     wire        mac_ev_valid;
     wire [3:0]  mac_ev_code;
     wire [15:0] mac_ev_data;
+    wire        sdram_ev_refresh;
+    wire [6:0]  sdram_ev_grants;
+    wire [6:0]  sdram_ev_waiting;
+    wire        sdram_ev_valid;
+    wire [3:0]  sdram_ev_code;
+    wire [15:0] sdram_ev_data;
+    wire        bridge_ev_valid;
+    wire [3:0]  bridge_ev_code;
+    wire [15:0] bridge_ev_data;
 
-    localparam [3:0] MAC_EVENT_SOURCE = 4'd2;
+    localparam [11:0] UNIT_SOURCES  = {4'd4, 4'd3, 4'd2};
+    localparam [15:0] LANE_SOURCES  = {4'd11, 4'd10, 4'd9, 4'd8};
+
+    dfl_trace_sdram u_trace_sdram (
+        .mem_clk     (clk_mem125),
+        .mem_rst_n   (trace_mem_rst_n),
+        .mem_refresh (sdram_ev_refresh),
+        .mem_grants  (sdram_ev_grants),
+        .mem_waiting (sdram_ev_waiting),
+        .core_clk    (clk_core),
+        .core_rst_n  (trace_core_rst_n),
+        .ev_valid    (sdram_ev_valid),
+        .ev_code     (sdram_ev_code),
+        .ev_data     (sdram_ev_data)
+    );
+
+    dfl_trace_cross u_trace_bridge (
+        .src_clk    (clk_usb),
+        .src_rst_n  (usb_rst_n),
+        .src_valid  (usb_ev_valid),
+        .src_code   (usb_ev_code),
+        .src_data   (usb_ev_data),
+        .core_clk   (clk_core),
+        .core_rst_n (trace_core_rst_n),
+        .core_ready (1'b1),
+        .core_valid (bridge_ev_valid),
+        .core_code  (bridge_ev_code),
+        .core_data  (bridge_ev_data)
+    );
 
     dfl_trace_unit #(.SOURCES(8)) u_trace (
         .core_clk     (clk_core),
         .core_rst_n   (trace_core_rst_n),
         .mem_clk      (clk_mem125),
         .mem_rst_n    (trace_mem_rst_n),
-        .ev_valid     ({6'd0, mac_ev_valid, engine_ev_valid}),
-        .ev_source    ({24'd0, MAC_EVENT_SOURCE, engine_ev_source}),
-        .ev_code      ({24'd0, mac_ev_code, engine_ev_code}),
-        .ev_data      ({96'd0, mac_ev_data, engine_ev_data}),
+        .ev_valid     ({lane_ev_valid, bridge_ev_valid, sdram_ev_valid, mac_ev_valid, engine_ev_valid}),
+        .ev_source    ({LANE_SOURCES, UNIT_SOURCES, engine_ev_source}),
+        .ev_code      ({lane_ev_code, bridge_ev_code, sdram_ev_code, mac_ev_code, engine_ev_code}),
+        .ev_data      ({lane_ev_data, bridge_ev_data, sdram_ev_data, mac_ev_data, engine_ev_data}),
         .rb_req_valid (target_req_valid[TRACE_TARGET]),
         .rb_req_ready (target_req_ready[TRACE_TARGET]),
         .rb_req_write (target_req_write[TRACE_TARGET]),
@@ -433,7 +483,11 @@ module dfl_top #(
         .sdram_ba           (sdram_ba),
         .sdram_a            (sdram_a),
         .sdram_dqm          (sdram_dqm),
-        .sdram_dq           (sdram_dq)
+        .sdram_dq           (sdram_dq),
+
+        .ev_refresh         (sdram_ev_refresh),
+        .ev_grants          (sdram_ev_grants),
+        .ev_waiting         (sdram_ev_waiting)
     );
 
     // Ring pointers in core. The engine restarts from the last valid copy of
@@ -505,7 +559,10 @@ module dfl_top #(
         .ev_valid       (engine_ev_valid),
         .ev_source      (engine_ev_source),
         .ev_code        (engine_ev_code),
-        .ev_data        (engine_ev_data)
+        .ev_data        (engine_ev_data),
+        .lane_ev_valid  (lane_ev_valid),
+        .lane_ev_code   (lane_ev_code),
+        .lane_ev_data   (lane_ev_data)
     );
 
     // RGMII MAC, framing and ring pointers

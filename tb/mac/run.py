@@ -11,7 +11,8 @@ RTL = sorted(
     [p for pattern in ("dfl_mac*.v", "dfl_rgmii*.v", "dfl_mdio*.v", "dfl_crc32*.v", "dfl_ring_*.v")
      for p in (ROOT / "rtl" / "shell").glob(pattern)]
 ) + [ROOT / "rtl" / "shell" / name for name in
-     ("dfl_cdc_sync.v", "dfl_cdc_pair.v", "dfl_cdc_gray.v", "dfl_cdc_handshake.v", "dfl_cdc_fifo.v")]
+     ("dfl_cdc_sync.v", "dfl_cdc_pair.v", "dfl_cdc_gray.v", "dfl_cdc_handshake.v", "dfl_cdc_fifo.v",
+      "dfl_trace_cross.v")]
 
 
 def main():

@@ -28,8 +28,10 @@ module tb_trace;
     localparam [11:0] REG_OVERFLOW      = 12'h028;
     localparam [11:0] REG_TIME_LOW      = 12'h02C;
     localparam [11:0] REG_TIME_HIGH     = 12'h030;
+    localparam [11:0] REG_FILL          = 12'h034;
 
-    // Code 15 is never drawn at random, so only injected events can trigger
+    // Code 15 is never drawn at random, so only injected events can trigger.
+    // Source 15 is never drawn either, because fill records carry it.
     localparam [3:0]  MARK_CODE = 4'hF;
     localparam [23:0] QUIET_MASK  = 24'h0F_0000;
     localparam [23:0] QUIET_VALUE = 24'h0F_0000;
@@ -257,6 +259,33 @@ module tb_trace;
         end
     end
 
+    // Issue times, seen on the front end's record port
+    // A record is issued one cycle before it first shows on the port. The
+    // records carry arrival times, so this is the only view of the issue.
+    reg [39:0] issue_ts [0:WINDOW-1];
+    reg        record_shown = 1'b0;
+    reg        record_taken = 1'b0;
+    integer    issue_edge = -100;
+    integer    spacing_errors = 0;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            issue_edge = -100;
+        end else if (dut.rec_valid && (!record_shown || record_taken)) begin
+            if (dut.rec_index < WINDOW)
+                issue_ts[dut.rec_index] = timestamp - 1;
+            if (core_edge - issue_edge < 4) begin
+                spacing_errors = spacing_errors + 1;
+                if (spacing_errors <= 4)
+                    $display("tb: FAIL record %0d issued %0d cycles after the one before it",
+                             dut.rec_index, core_edge - issue_edge);
+            end
+            issue_edge = core_edge;
+        end
+        record_shown = core_rst_n && dut.rec_valid;
+        record_taken = core_rst_n && dut.rec_valid && dut.rec_ready;
+    end
+
     // Random sources with bursts, and single injected events
     reg         traffic = 1'b0;
     integer     start_rate [0:SOURCES-1];
@@ -290,7 +319,7 @@ module tb_trace;
                 else
                     burst_left[p] = draw(burst_max[p]);
                 ev_valid[p] <= 1'b1;
-                ev_source[4*p +: 4] <= draw(16);
+                ev_source[4*p +: 4] <= draw(15);
                 ev_code[4*p +: 4] <= draw(15);
                 ev_data[16*p +: 16] <= draw(65536);
             end else begin
@@ -468,7 +497,6 @@ module tb_trace;
     endtask
 
     // Find the earliest unused event that a record can stand for
-    integer held_wait = 0;
 
     function integer find_event(input integer index, input integer record_epoch, input [39:0] record_ts,
                                 input [23:0] word, input integer wait_limit);
@@ -502,18 +530,17 @@ module tb_trace;
     reg        loss_allowed;
     integer    loss_first_index;
 
+    integer fill_records;
+
     task check_records(input integer count);
         integer i;
         integer k;
-        integer have_previous;
-        reg [39:0] previous_ts;
         reg [39:0] ts;
         reg [63:0] word;
         reg        late_seen;
         begin
-            have_previous = 0;
-            previous_ts = 0;
             missing = 0;
+            fill_records = 0;
             late_seen = 1'b0;
             if (count > WINDOW)
                 `FAIL(("tb: FAIL %0d records exceed the %0d-record model", count, WINDOW))
@@ -531,24 +558,28 @@ module tb_trace;
                             `FAIL(("tb: FAIL record %0d made after the mem reset (timestamp %0d) lies below index %0d issued before it",
                                    i, ts, loss_first_index))
                     end
-                    if (ts + TAKE_SLACK < arm_ts)
-                        `FAIL(("tb: FAIL record %0d has timestamp %0d, before the arm at %0d", i, ts, arm_ts))
-                    if (have_previous && ts < previous_ts)
-                        `FAIL(("tb: FAIL record %0d at %0d is older than the record before it at %0d", i, ts, previous_ts))
-                    else if (have_previous && ts < previous_ts + 4)
-                        `FAIL(("tb: FAIL record %0d at %0d is %0d cycles after the record before it", i, ts, ts - previous_ts))
-                    k = find_event(i, arm_epoch, ts, word[23:0], RECORD_WAIT);
-                    if (k < 0 && held_wait > 0)
-                        k = find_event(i, arm_epoch, ts, word[23:0], held_wait);
-                    if (k < 0) begin
-                        `FAIL(("tb: FAIL record %0d (timestamp %0d, source %h, code %h, data %h) matches no offered event",
-                               i, ts, word[23:20], word[19:16], word[15:0]))
+                    if (word[23:16] == 8'hF0) begin
+                        // Fill records count up from 0 in each capture and carry their issue time
+                        if (word[15:0] !== fill_records[15:0] || ts !== issue_ts[i])
+                            `FAIL(("tb: FAIL fill record %0d carries %0d at %0d, expected %0d at %0d",
+                                   i, word[15:0], ts, fill_records[15:0], issue_ts[i]))
+                        fill_records = fill_records + 1;
                     end else begin
-                        ev_record[k] = i;
-                        ev_rec_ts[k] = ts;
+                        // An event held at the arm keeps its earlier arrival time
+                        if (ts + RECORD_WAIT < arm_ts)
+                            `FAIL(("tb: FAIL record %0d has timestamp %0d, %0d cycles before the arm at %0d",
+                                   i, ts, arm_ts - ts, arm_ts))
+                        if (ts > issue_ts[i])
+                            `FAIL(("tb: FAIL record %0d has timestamp %0d, after its issue at %0d", i, ts, issue_ts[i]))
+                        k = find_event(i, arm_epoch, ts, word[23:0], 0);
+                        if (k < 0) begin
+                            `FAIL(("tb: FAIL record %0d (timestamp %0d, source %h, code %h, data %h) matches no event offered in that cycle",
+                                   i, ts, word[23:20], word[19:16], word[15:0]))
+                        end else begin
+                            ev_record[k] = i;
+                            ev_rec_ts[k] = issue_ts[i];
+                        end
                     end
-                    have_previous = 1;
-                    previous_ts = ts;
                 end
             end
 
@@ -775,14 +806,18 @@ module tb_trace;
             if (value !== pre_count) `FAIL(("tb: FAIL PRE_COUNT reads %0d, wrote %0d", value, pre_count))
             read(REG_POST_COUNT, value);
             if (value !== post_count) `FAIL(("tb: FAIL POST_COUNT reads %0d, wrote %0d", value, post_count))
+            write(REG_FILL, n);
+            read(REG_FILL, value);
+            if (value !== n % 2) `FAIL(("tb: FAIL FILL reads %0d, wrote %0d", value, n))
         end
+        write(REG_FILL, 0);
         check_end("settings read back");
 
         // Access offsets that no register decodes
         check_begin;
         for (n = 0; n < 6; n = n + 1) begin
             case (n)
-                0: expected = 12'h034;
+                0: expected = 12'h03C;
                 1: expected = 12'h038;
                 2: expected = 12'h040;
                 3: expected = 12'h3FC;
@@ -869,6 +904,30 @@ module tb_trace;
             `FAIL(("tb: FAIL ISSUED reads %0d after single events, expected %0d", value, issued))
         check_records(issued);
         check_end("partial burst completed");
+
+        // Fill every free record slot under light traffic, then stop
+        $display("tb: fill records under random traffic");
+        configure(QUIET_VALUE, QUIET_MASK, 0, 32'h7F_FFFF);
+        write(REG_FILL, 1);
+        arm;
+        set_traffic(1);
+        repeat (4000 + draw(400)) @(posedge core_clk);
+        write(REG_CONTROL, 32'd0);
+        phase_end = rb_accept_edge;
+        write(REG_FILL, 0);
+        quiet;
+        check_begin;
+        read(REG_ISSUED, issued);
+        wait_written(issued, 4000, flush_cycles);
+        check_records(issued);
+        n = (phase_end - arm_edge) / 4;
+        $display("tb: %0d records in %0d armed cycles, %0d of them fill records",
+                 issued, phase_end - arm_edge, fill_records);
+        if (issued < n - 2 || issued > n + 2)
+            `FAIL(("tb: FAIL %0d records issued in %0d armed cycles with fill on", issued, phase_end - arm_edge))
+        if (fill_records == 0 || fill_records == issued)
+            `FAIL(("tb: FAIL %0d fill records among %0d, so events and fill did not mix", fill_records, issued))
+        check_end("fill records at the full rate");
 
         // Arm again in mid-traffic with a trigger set up
         $display("tb: triggered capture, armed again in mid-traffic");
@@ -987,21 +1046,22 @@ module tb_trace;
         wait_written(issued, 8000, flush_cycles);
         check_end("written after back-pressure");
 
-        // Events held through the stall are recorded late, so look further back for them
+        // Events held through the stall keep the time they arrived
         check_begin;
-        held_wait = 16000;
         read(REG_OVERFLOW, overflow_after);
         $display("tb: OVERFLOW rose by %0d, %0d issued", overflow_after - overflow_before, issued);
         if (overflow_after == overflow_before)
             `FAIL(("tb: FAIL OVERFLOW did not rise under back-pressure"))
         check_records(issued);
-        held_wait = 0;
         check_end("records under back-pressure");
 
         // Report the continuous checks
         check_begin;
         check_errors = ts_errors;
         check_end("timestamp counts core cycles");
+        check_begin;
+        check_errors = spacing_errors;
+        check_end("one record per four cycles");
 `ifdef VERILATOR
         $display("check no unknown outputs after reset: not run in a two-state simulator");
 `else
