@@ -127,6 +127,26 @@ def build(out=None):
     return binary
 
 
+# Trace sources of the engine ports
+def lane_sources():
+    """Trace source of each lane event port, as dfl_top assigns them, lane 0 first"""
+    text = (ROOT / "rtl" / "top" / "dfl_top.v").read_text()
+    match = re.search(r"LANE_SOURCES\s*=\s*\{([^}]*)\}", text)
+    if match is None:
+        raise LineupError("no LANE_SOURCES in dfl_top.v")
+    values = [int(item.split("'d")[1]) for item in match.group(1).split(",")]
+    return values[::-1]
+
+
+def engine_source(record):
+    """ev_source of the engine, read from the last line of the record"""
+    inputs, outputs = record_columns(record)
+    with open(record, "rb") as text:
+        text.seek(max(0, Path(record).stat().st_size - 4096))
+        last = text.read().decode().strip().splitlines()[-1].split()
+    return int(last[len(inputs) + outputs.index("ev_source")], 16)
+
+
 # One replay of a record
 def replay(record, events, input_delay=0, seed=1):
     binary = build()
@@ -141,28 +161,24 @@ def replay(record, events, input_delay=0, seed=1):
     numbers = dict((name, int(value)) for value, name in
                    re.findall(r"(\d+) (lines|releases|cycles after release|compared cycles|events|output mismatches|"
                               r"counter mismatches)", summary))
+    sources = lane_sources()
     produced = []
     for text in Path(events).read_text().splitlines():
-        release, cycle, source, code, data = (int(field) for field in text.split())
-        produced.append((release, cycle, source, code, data))
+        release, cycle, port, source, code, data = (int(field) for field in text.split())
+        produced.append((release, cycle, source if port == 0 else sources[port - 1], code, data))
     if len(produced) != numbers["events"]:
         raise LineupError(f"replay reported {numbers['events']} events and logged {len(produced)}")
     return {"passed": verdict == "replay: passed", "lines": lines, "numbers": numbers, "events": produced}
 
 
-# Trace records
-def decode(records):
-    """(timestamp, source, code, data) of each 64-bit record"""
-    return [(word >> 24, word >> 20 & 0xF, word >> 16 & 0xF, word & 0xFFFF) for word in records]
-
-
-def compare(events, records, last_cycle):
+def compare(events, records, sources, last_cycle):
     """Problems found when every replayed event is matched with a captured record.
 
     events are (release, cycle, source, code, data) from the replay, records
-    are decoded trace records in index order. Each event must have exactly one
-    record, in the same order, with the same source, code and data, and a
-    timestamp equal to its cycle.
+    are (timestamp, source, code, data) in index order, and sources are the
+    trace sources of the engine ports. Each source keeps its events in order,
+    so its events and records must pair one to one, with the same code and
+    data and a timestamp equal to the cycle.
     """
     problems = []
     offsets = Counter()
@@ -171,28 +187,30 @@ def compare(events, records, last_cycle):
     releases = {event[0] for event in events}
     if releases != {1}:
         problems.append(f"events of core reset releases {sorted(releases)}, the capture covers only the first")
-    sources = {event[2] for event in events}
-    captured = [record for record in records if record[1] in sources and record[0] <= last_cycle]
     late = [record for record in records if record[1] in sources and record[0] > last_cycle]
     if late:
         problems.append(f"{len(late)} engine records stamped after the last recorded cycle {last_cycle}, "
                         f"the first {late[0]}")
-    if len(captured) != len(events):
-        problems.append(f"{len(events)} engine events in the replay, {len(captured)} engine records in the capture")
 
     shown = 0
-    for number, (event, record) in enumerate(zip(events, captured)):
-        _, cycle, source, code, data = event
-        timestamp = record[0]
-        if record[1:] != (source, code, data):
-            problems.append(f"event {number} (cycle {cycle}, source {source} code {code} data 0x{data:04X}) "
-                            f"meets record {record[1:]} stamped {timestamp}")
-            break
-        offsets[timestamp - cycle] += 1
-        if timestamp != cycle and shown < SHOWN_MAX:
-            problems.append(f"event {number} (source {source} code {code} data 0x{data:04X}) was produced in "
-                            f"cycle {cycle} and stamped {timestamp}")
-            shown += 1
+    for source in sorted(sources):
+        produced = [event for event in events if event[2] == source]
+        captured = [record for record in records if record[1] == source and record[0] <= last_cycle]
+        if len(produced) != len(captured):
+            problems.append(f"source {source}: {len(produced)} events in the replay, "
+                            f"{len(captured)} records in the capture")
+        for number, (event, record) in enumerate(zip(produced, captured)):
+            _, cycle, _, code, data = event
+            timestamp = record[0]
+            if record[2:] != (code, data):
+                problems.append(f"source {source} event {number} (cycle {cycle}, code {code} data 0x{data:04X}) "
+                                f"meets record code {record[2]} data 0x{record[3]:04X} stamped {timestamp}")
+                break
+            offsets[timestamp - cycle] += 1
+            if timestamp != cycle and shown < SHOWN_MAX:
+                problems.append(f"source {source} event {number} (code {code} data 0x{data:04X}) was produced in "
+                                f"cycle {cycle} and stamped {timestamp}")
+                shown += 1
     wrong = sum(count for offset, count in offsets.items() if offset != 0)
     if wrong > shown:
         problems.append(f"{wrong} of {sum(offsets.values())} timestamps differ from their cycle in all")

@@ -7,6 +7,7 @@ module tb_lineup;
     localparam INPUT_BITS = 202;
     localparam DELAY_MAX = 8;
     localparam SHOWN_MAX = 12;
+    localparam PORTS = 24;
 
     reg clk = 1'b0;
     always #10 clk = ~clk;
@@ -51,6 +52,9 @@ module tb_lineup;
     wire [3:0]  ev_source;
     wire [3:0]  ev_code;
     wire [15:0] ev_data;
+    wire [3:0]  lane_ev_valid;
+    wire [15:0] lane_ev_code;
+    wire [63:0] lane_ev_data;
 
     dfl_engine engine (
         .clk            (clk),
@@ -91,7 +95,10 @@ module tb_lineup;
         .ev_valid       (ev_valid),
         .ev_source      (ev_source),
         .ev_code        (ev_code),
-        .ev_data        (ev_data)
+        .ev_data        (ev_data),
+        .lane_ev_valid  (lane_ev_valid),
+        .lane_ev_code   (lane_ev_code),
+        .lane_ev_data   (lane_ev_data)
     );
 
     // Fields of one record line
@@ -133,14 +140,17 @@ module tb_lineup;
     reg  [3:0]  r_ev_source;
     reg  [3:0]  r_ev_code;
     reg  [15:0] r_ev_data;
+    reg  [3:0]  r_lane_ev_valid;
+    reg  [15:0] r_lane_ev_code;
+    reg  [63:0] r_lane_ev_data;
     reg         r_trace_rst_n;
     reg  [39:0] r_timestamp;
 
     // Compare one output, or its qualified part
     integer mismatches = 0;
     integer shown = 0;
-    integer port_mismatches [0:20];
-    string  port_name [0:20];
+    integer port_mismatches [0:PORTS-1];
+    string  port_name [0:PORTS-1];
     integer line_number = 0;
     integer release_count = 0;
     integer cycle = -1;
@@ -174,6 +184,7 @@ module tb_lineup;
     integer fields;
     integer delay;
     integer index;
+    integer lane;
     integer events = 0;
     integer counter_mismatches = 0;
     integer cycles_after_release = 0;
@@ -182,7 +193,7 @@ module tb_lineup;
     reg     broken = 1'b0;
 
     initial begin
-        for (index = 0; index <= 20; index = index + 1)
+        for (index = 0; index < PORTS; index = index + 1)
             port_mismatches[index] = 0;
         if (!$value$plusargs("events=%s", events_name))
             events_name = "replay_events.txt";
@@ -216,7 +227,7 @@ module tb_lineup;
             fields = $fgets(text, record_file);
             if (fields > 0) begin
                 line_number = line_number + 1;
-                fields = $sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+                fields = $sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                     r_rst_n, r_in_commit, r_in_free_start, r_out_free, r_out_done_start, r_in_port_up,
                     r_in_req_ready, r_in_rd_valid, r_in_rd_data, r_out_port_up, r_out_req_ready,
                     r_out_wd_ready, r_out_wr_ack, r_rb_req_valid, r_rb_req_write, r_rb_req_addr,
@@ -225,13 +236,13 @@ module tb_lineup;
                     r_in_req_addr, r_in_rd_ready, r_out_req_valid, r_out_req_write, r_out_req_addr,
                     r_out_wd_valid, r_out_wd_data, r_out_wd_mask, r_rb_req_ready, r_rb_rsp_valid,
                     r_rb_rsp_rdata, r_rb_rsp_error, r_ev_valid, r_ev_source, r_ev_code, r_ev_data,
-                    r_trace_rst_n, r_timestamp);
-                if (fields != 40) begin
-                    $display("replay: line %0d has %0d fields, not 40", line_number, fields);
+                    r_lane_ev_valid, r_lane_ev_code, r_lane_ev_data, r_trace_rst_n, r_timestamp);
+                if (fields != 43) begin
+                    $display("replay: line %0d has %0d fields, not 43", line_number, fields);
                     broken = 1'b1;
                 end
             end
-            if (fields == 40) begin
+            if (fields == 43) begin
 
                 // Count cycles from the recorded core reset release
                 if (r_rst_n && !last_rst_n) begin
@@ -306,18 +317,34 @@ module tb_lineup;
                         check(19, "ev_code", {60'd0, r_ev_code}, {60'd0, ev_code});
                         check(20, "ev_data", {48'd0, r_ev_data}, {48'd0, ev_data});
                     end
+                    check(21, "lane_ev_valid", {60'd0, r_lane_ev_valid}, {60'd0, lane_ev_valid});
+                    for (lane = 0; lane < 4; lane = lane + 1)
+                        if (r_lane_ev_valid[lane]) begin
+                            check(22, "lane_ev_code", {60'd0, r_lane_ev_code[4*lane +: 4]},
+                                  {60'd0, lane_ev_code[4*lane +: 4]});
+                            check(23, "lane_ev_data", {48'd0, r_lane_ev_data[16*lane +: 16]},
+                                  {48'd0, lane_ev_data[16*lane +: 16]});
+                        end
                 end
 
-                // Log every event of the replayed engine
+                // Log every event of the replayed engine, port 0 for the engine
+                // and 1 to 4 for the lanes, whose sources the top level gives
                 if (ev_valid === 1'b1) begin
                     events = events + 1;
-                    $fwrite(events_file, "%0d %0d %0d %0d %0d\n", release_count, cycle, ev_source, ev_code, ev_data);
+                    $fwrite(events_file, "%0d %0d 0 %0d %0d %0d\n", release_count, cycle, ev_source, ev_code,
+                            ev_data);
                 end
+                for (lane = 0; lane < 4; lane = lane + 1)
+                    if (lane_ev_valid[lane] === 1'b1) begin
+                        events = events + 1;
+                        $fwrite(events_file, "%0d %0d %0d 0 %0d %0d\n", release_count, cycle, lane + 1,
+                                lane_ev_code[4*lane +: 4], lane_ev_data[16*lane +: 16]);
+                    end
             end
         end
 
         $fclose(events_file);
-        for (index = 0; index <= 20; index = index + 1)
+        for (index = 0; index < PORTS; index = index + 1)
             if (port_mismatches[index] != 0)
                 $display("replay: %0s differs in %0d cycles", port_name[index], port_mismatches[index]);
         $display("replay: %0d lines, %0d releases, %0d cycles after release, %0d compared cycles, %0d events, %0d output mismatches, %0d counter mismatches",
