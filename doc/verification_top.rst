@@ -576,8 +576,9 @@ The test arms a capture that triggers on its first record and keeps writing,
 then sends the twelve ``basic`` blocks with dispatch held until all are
 committed, the blocks of ``ci_mix_4k.bin`` and ``ci_text_100.bin`` with 3 us
 between frames, and eight one-byte and eight two-byte blocks back to back.
-Once the engine has been idle for 20 us the record stops, and every issued
-record is offloaded after ``WRITTEN`` reaches ``ISSUED``.
+Once the engine has been idle for 20 us the record and the capture stop, and
+every issued record is offloaded with ``tb/top/trace_host.py`` after
+``WRITTEN`` reaches ``ISSUED``.
 
 .. list-table::
    :header-rows: 1
@@ -599,12 +600,13 @@ record is offloaded after ``WRITTEN`` reaches ``ISSUED``.
      - In every recorded cycle the trace unit's core reset equals the
        engine's, and the timestamp counter equals the cycle number.
    * - Events
-     - The capture records whose source the replayed engine used match the
-       replayed events one to one and in order, with the same source, code
-       and data. Each record's timestamp equals the cycle in which the
-       replayed engine drove ``ev_valid``. No engine record may carry a
-       later timestamp than the last recorded cycle, and the replay must
-       produce at least one event.
+     - The engine port has the source on ``ev_source``, and each lane port
+       the source that ``LANE_SOURCES`` of ``dfl_top`` gives it. For each of
+       these sources, the capture records match the replayed events one to
+       one and in order, with the same code and data, and each timestamp
+       equals the cycle in which the replayed engine drove the event's
+       valid. No engine record may carry a later timestamp than the last
+       recorded cycle, and the replay must produce at least one event.
    * - Planted faults
      - In every run, the replay with its inputs one cycle late, the capture
        without its middle engine record, and the capture with every
@@ -621,43 +623,39 @@ the test with all the others.
 Result
 ~~~~~~
 
-``make lineup-test`` on commit ``6a1419c`` failed. The replay ran 28,017
-core cycles after the release with no output difference, so the FPGA and ASIC
-wrapper views behaved the same at the engine boundary, and the timestamp
-counter equalled the cycle number in every cycle. The capture held 90
-records, 58 of them from the engine (32 dispatches and 26 slot releases, no
-stall event). All 58 matched the replayed events in order with the same code
-and data, and none was dropped, but no timestamp equalled its cycle.
+``make lineup-test`` on commit ``854f403`` passed in 157 s for 609 us of
+simulated time.
 
 .. list-table::
    :header-rows: 1
 
-   * - Timestamp minus cycle
-     - Engine events
-   * - +1
-     - 57
-   * - +3
-     - 1
+   * - Figure
+     - Value
+   * - core cycles replayed after the release
+     - 28,051
+   * - output differences, timestamp counter differences
+     - 0, 0
+   * - records in the capture
+     - 375
+   * - engine events compared (engine port, lanes 0 to 3)
+     - 181 (58, 44, 39, 25, 15)
+   * - timestamp minus cycle
+     - 0 for all 181
 
-The trace front end (``dfl_trace``) stamps a record in the cycle in which it
-issues it, not in the cycle in which the event arrives. An event on the port
-in cycle c enters its holding register at the end of that cycle, so the
-earliest record is made in cycle c + 1 and carries c + 1. A record waits
-longer while the four-cycle slot counter is in mid-round or another source
-is served first. The +3 event was a dispatch offered in cycle 26,030, one
-cycle after a MAC record had been issued. Because the wait depends on the
-other sources, no fixed correction removes it.
+The FPGA and ASIC wrapper views therefore behaved the same at the engine
+boundary over the whole run, and no engine event was dropped or stamped in
+another cycle.
 
-To confirm the cause, the test was run on a scratch copy of the same commit
-in which the holding register also keeps the timestamp of the arrival cycle
-and the record carries that value. The test then passed with all 58
-timestamps equal to their cycles and the same replay figures. That change is
-not in the RTL. It departs from :doc:`spec/trace`, where a record takes the
-current timestamp, it costs 40 flip-flops per source, and it breaks the
-record spacing check of the trace unit testbench, because two sources can
-then give one timestamp.
+The first run, on commit ``6a1419c``, was made before the trace front end
+kept the arrival cycle with each held event. It failed: of the 58 events of
+the engine port, 57 were stamped one cycle late and one three cycles late,
+because the front end stamped a record in the cycle in which it issued it.
+The late one was a dispatch offered one cycle after a MAC record had been
+issued, so it waited for the next record slot. A scratch copy of that
+commit that stamped at arrival passed the test, and the trace change merged
+in ``041d09b`` does the same.
 
-Each planted fault was caught in both runs.
+Each planted fault was caught in the passing run.
 
 .. list-table::
    :header-rows: 1
@@ -667,27 +665,27 @@ Each planted fault was caught in both runs.
      - Outputs check
      - Events check
    * - inputs one cycle late
-     - 3,700 differences
-     - timestamps +0 in 57 and +2 in 1 (-1 in all 58 with the scratch
-       change)
+     - 4,192 differences
+     - timestamp one below the cycle for all 181 events
    * - middle engine record removed
      - not affected
-     - 57 records for 58 events
+     - 38 records for the 39 events of source 9
    * - every timestamp one higher
      - not affected
-     - +2 in 57 and +4 in 1 (+1 in all 58 with the scratch change)
+     - timestamp one above the cycle for all 181 events
 
 These parts were not run or not covered:
 
 - Only one core reset release. Events after a second release fail the test,
   because the capture stops at a core reset.
-- No stall event (code 3) occurred. Six of the 32 slot releases were replaced
-  in the engine's holding register and never reached the port, in both views
-  alike, so the comparison cannot see them.
+- The engine port gave codes 1 and 2 only, with no stall event (code 3), and
+  the lanes gave codes 1 to 5 of their seven. Only 26 of the 32 slot
+  releases reached the port. The engine replaces an event whose predecessor
+  of the same kind is still held, in both views alike, so the comparison
+  cannot see such an event (``EVENTS_LOST`` was not read).
 - The recorder takes its values at the falling edge. An input that changed
   between the falling and the next rising edge would be missing from the
   record, and only the outputs check would show it.
-- Outputs are not compared in the reset cycles before the release. The MAC
-  events of the capture are not checked, and the replay was run in Verilator
-  only.
-- The offload is the minimal command sequence in ``test_lineup.py``.
+- Outputs are not compared in the reset cycles before the release. The
+  events of the other trace sources are not replayed, and the replay was run
+  in Verilator only.
