@@ -316,7 +316,8 @@ network have no routed figure.
 
 On the committed seed of the freeze run (commit ``330ad8a``, the run record
 "Place and Route 05: Four Seeds at the Freeze") the script lists 1,931
-crossing bits into 688 registers with no error. The tightest figures are the LUT RAM reads of the
+crossing bits into 688 registers with no error. ``make pnr`` on commit
+``e182f88`` gave 1,932 bits into 697 registers, also with no error. The tightest figures are the LUT RAM reads of the
 spool request FIFOs into ``u_sdram.u_spool.u_arbiter.req_addr`` (9.32 against
 16.0) and the Gray pointer skew of ``u_mac.u_core.u_in_free`` (0.79 against
 8.0).

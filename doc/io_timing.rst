@@ -377,9 +377,10 @@ Results
 -------
 
 The margins below come from the committed seed of the freeze run (commit
-``330ad8a``, run record "Interface Timing 4"), with the RGMII receive margins
-recomputed for the 42 taps that the RTL now sets. The interface timing run
-records give the figures of each run.
+``330ad8a``) and, for RGMII receive and MDIO, from a routed design with the
+42 taps that the RTL now sets (commit ``e182f88``), both in run record
+"Interface Timing 4". The interface timing run records give the figures of
+each run.
 
 .. list-table::
    :header-rows: 1
@@ -413,8 +414,8 @@ records give the figures of each run.
      - 5.608
      - primary network delay (assumed)
    * - MDIO
-     - 188.9
-     - 21.4
+     - 188.5
+     - 21.9
      - nothing close
 
 Checks

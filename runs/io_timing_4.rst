@@ -63,6 +63,24 @@ tap value.
 The window now sits 4 ps from the middle of the assumed 0.5 to 1.5 ns
 primary network delay, against 71 ps before.
 
+The branch was then placed and routed with ``make pnr`` (seed 1) on the tree
+of commit ``e182f88``, whose RTL has the 42 taps. nextpnr missed
+``clk_mem125`` (111.6 MHz) and ``rgmii_rxc`` (105.5 MHz) as in the known
+issue, which does not touch the I/O cells. ``make io-timing`` on that routed
+design read 42 taps from all five receive I/O cells and gave the same
+figures as the edited file.
+
+.. code-block:: text
+
+   io-timing: ok   RGMII receive                  setup   0.085 ns  hold   0.093 ns
+                DELAYG taps                                42.000 ..   42.000
+                spine delay that still passes               0.415 ..    1.593
+   io-timing: ok   SDRAM read capture             setup   0.927 ns  hold   2.771 ns
+   io-timing: ok   MDIO                           setup 188.464 ns  hold  21.856 ns
+   io-timing: 7 budgets, 0 failed
+
+Every other budget matched the freeze run to the picosecond.
+
 Missing sections
 ----------------
 
@@ -74,11 +92,9 @@ cell-less.json has no cells section``). Both cases run in the unit test.
 Not checked
 -----------
 
-- The 42-tap margins come from the edited figures file and the unit test, not
-  from a routed design with 42 taps. The next release run must confirm that
-  nextpnr writes 42 into the I/O cells.
 - The primary clock network delay, the DELAYG step and every external device
   figure remain assumed. The ECP5 data sheet figure for the DELAYG step was
   not found in the reference material.
-- Seeds 2 to 4 of the freeze run were not read.
+- Seeds 2 to 4 of the freeze run, and other seeds of the branch, were not
+  read.
 - No board was measured.
