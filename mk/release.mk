@@ -3,7 +3,7 @@
 .PHONY: release
 
 RELEASE_STEPS := model unit-tb-full unit-tb-icarus unit-tb-faults lane-rate trace-tb trace-faults \
-                 sdram-test sdram-plant mac-test top-tb-full top-coverage netlist-smoke four-state \
+                 sdram-test sdram-plant mac-test top-tb-full top-rate top-coverage netlist-smoke four-state \
                  synth pnr pnr-seeds io-timing bitstream
 
 release:

@@ -7,7 +7,8 @@ module harness #(
     parameter LOSS_CYCLES = 250,
     parameter STABLE_CYCLES = 25000,
     parameter real BOARD_DELAY_NS = 0.5,
-    parameter real SDRAM_POWER_NS = 100000.0
+    parameter real SDRAM_POWER_NS = 100000.0,
+    parameter SDRAM_HASH_BITS = 17
 ) (
     // Board
     input  wire        clk_ref,
@@ -138,7 +139,7 @@ module harness #(
     assign #(BOARD_DELAY_NS) model_dqm = sdram_dqm;
 
     // Four x16 chips behind one clock pin
-    sdram_model #(.T_POWER(SDRAM_POWER_NS)) u_sdram (
+    sdram_model #(.T_POWER(SDRAM_POWER_NS), .HASH_BITS(SDRAM_HASH_BITS)) u_sdram (
         .clk   (model_clk),
         .cke   (model_cke),
         .cs_n  (model_command[3]),

@@ -1,0 +1,338 @@
+#!/usr/bin/env python3
+# Full-length line-rate runs of the top level
+
+import argparse
+import math
+import os
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests" / "cases"
+
+LINE_RATE = 125.0
+RX_PPM = 45.0
+FRAME_OVERHEAD = 14 + 24 + 4 + 8 + 12
+PAYLOAD_MAX = 1472
+CORE_MHZ = 50.0
+SDRAM_USABLE = 700.0
+R6_FIGURE = 106.5
+HOLD_US = 4000.0
+
+CORPUS = ["zero", "repeat", "text", "records", "random", "mix_coarse", "mix_fine"]
+BLOCK_SIZES = [512, 4096, 65536]
+
+
+def log(message):
+    print(message, flush=True)
+
+
+def runs():
+    """(name, case file, block size, dispatch hold in us)"""
+    table = [(f"rate_{kind}", f"rate_{kind}.bin", 65536, 0.0) for kind in CORPUS]
+    table += [(f"held_text_{size}", "rate_text.bin", size, HOLD_US) for size in BLOCK_SIZES]
+    return table
+
+
+def wire_limit(size):
+    """Payload MB/s of blocks of one size, back to back at the wire's limit"""
+    frames = math.ceil(size / PAYLOAD_MAX)
+    return LINE_RATE * (1 + RX_PPM * 1e-6) * size / (size + frames * FRAME_OVERHEAD)
+
+
+def record_units(size):
+    return 1 + math.ceil(size / 64)
+
+
+# Blocks and model streams of one run
+def prepare(name, case, size, dflc, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    data = (CASES / case).read_bytes()
+    index = folder / "index.tsv"
+    if index.exists() and (folder / "source").exists() and (folder / "source").read_text() == f"{case} {size} {len(data)}\n":
+        return
+    result = subprocess.run([str(dflc), "compress", str(CASES / case), "--block", str(size), "--out", str(folder / "stream")],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"rate: dflc failed on {case}: {result.stderr.strip()}")
+    lines = []
+    for number, start in enumerate(range(0, len(data), size)):
+        block = data[start:start + size]
+        if len(block) != size:
+            break
+        (folder / f"block.{number}.bin").write_bytes(block)
+        if not (folder / f"stream.{number}.bin").exists():
+            raise SystemExit(f"rate: dflc wrote no stream for block {number} of {case}")
+        lines.append(f"block.{number}.bin stream.{number}.bin\n")
+    index.write_text("".join(lines))
+    (folder / "source").write_text(f"{case} {size} {len(data)}\n")
+    log(f"rate: {name}: {len(lines)} distinct blocks of {size} bytes from {case}")
+
+
+def parse(out_file):
+    results, failures = {}, []
+    for line in out_file.read_text(errors="replace").splitlines():
+        words = line.split()
+        if len(words) >= 3 and words[0] == "result":
+            results[words[1]] = words[2:] if len(words) > 3 else words[2]
+        elif line.startswith("failure "):
+            failures.append(line[8:])
+    return results, failures
+
+
+def read_samples(path):
+    rows = []
+    lines = path.read_text().splitlines()
+    names = lines[0].split(",")
+    for line in lines[1:]:
+        rows.append(dict(zip(names, (float(value) for value in line.split(",")))))
+    return rows
+
+
+def engine_rate(rows, size, released_us, lanes=4):
+    """Input MB/s that the engine drains while more blocks wait than it has lanes"""
+    busy = record_units(size) * (lanes + 1)
+    after = [row for row in rows if row["time_us"] >= released_us]
+    start = next((row for row in after if row["in_free"] != after[0]["in_free"]), None)
+    if start is None:
+        return None
+    end = None
+    for row in after:
+        if row["time_us"] < start["time_us"]:
+            continue
+        if row["input_units"] < busy:
+            break
+        end = row
+    if end is None or end["time_us"] - start["time_us"] < 500:
+        return None
+    units = (int(end["in_free"]) - int(start["in_free"])) % (1 << 20)
+    blocks = units / record_units(size)
+    return blocks * size / (end["time_us"] - start["time_us"]), end["time_us"] - start["time_us"]
+
+
+def figures(name, size, hold, results, rows, window_us):
+    window_s = window_us * 1e-6
+    number = lambda key: float(results.get(key, 0))
+    row = {"name": name, "size": size, "hold": hold}
+    row["simulated_ms"] = number("run_us") / 1000.0
+    row["input"] = number("window_input_bytes") / window_s / 1e6
+    row["limit"] = wire_limit(size)
+    flowing_s = (number("host_start_us") + window_us - number("first_output_us")) * 1e-6
+    row["output"] = number("window_output_bytes") / flowing_s / 1e6 if flowing_s > 0 else 0.0
+    row["output_wire"] = number("window_output_wire") / flowing_s / 1e6 / LINE_RATE if flowing_s > 0 else 0.0
+    row["first_output_ms"] = (number("first_output_us") - number("host_start_us")) / 1000.0
+    row["sent"] = int(number("blocks_sent"))
+    row["checked"] = int(number("blocks_checked"))
+    beats = 8 * (number("window_sdram_reads") + number("window_sdram_writes"))
+    row["sdram"] = beats * 8 / window_s / 1e6
+    row["peak_kb"] = number("peak_spool_units") * 64 / 1024
+    row["peak_input_kb"] = number("peak_input_units") * 64 / 1024
+    row["min_credit_kb"] = number("min_credit_units") * 64 / 1024
+    span = number("last_window_check_us") - number("first_check_us")
+    drained = number("window_checked_bytes") - number("first_check_bytes")
+    row["delivered"] = drained / span if span > 0 else 0.0
+    run_cycles = number("run_us") * CORE_MHZ
+    row["trace_written"] = int(number("trace_written"))
+    row["trace_per_cycle"] = number("trace_written") / run_cycles if run_cycles else 0.0
+    row["trace_dropped"] = int(number("trace_dropped"))
+    row["trace_overflow"] = int(number("trace_overflow"))
+    row["engine"] = engine_rate(rows, size, number("hold_released_us")) if hold else None
+    return row
+
+
+def simulate(args, table):
+    build = Path(args.build).resolve()
+    simulator = build / "obj" / "rate_sim"
+    if not simulator.exists():
+        log(f"rate: no simulator at {simulator}")
+        return None
+    dflc = Path(args.dflc).resolve()
+    if not dflc.exists():
+        log(f"rate: {dflc} is missing, run make model-bin")
+        return None
+    running, finished = {}, {}
+    queue = list(table)
+    while queue or running:
+        while queue and len(running) < args.jobs:
+            name, case, size, hold = queue.pop(0)
+            folder = build / "runs" / name
+            prepare(name, case, size, dflc, build / "jobs" / f"{Path(case).stem}_{size}")
+            folder.mkdir(parents=True, exist_ok=True)
+            command = [str(simulator), "--job", str(build / "jobs" / f"{Path(case).stem}_{size}"),
+                       "--samples", str(folder / "samples.csv"), "--window-us", str(args.window_us),
+                       "--drain-us", str(args.drain_us), "--hold-us", str(hold)]
+            log(f"rate: {name} starts ({size}-byte blocks of {case}"
+                f"{f', dispatch held for {hold:.0f} us' if hold else ''})")
+            process = subprocess.Popen(command, stdout=open(folder / "out.txt", "w"), stderr=open(folder / "log.txt", "w"))
+            running[name] = (process, time.time(), size, hold, folder)
+        time.sleep(2)
+        for name in list(running):
+            process, start, size, hold, folder = running[name]
+            if process.poll() is None:
+                continue
+            del running[name]
+            wall = time.time() - start
+            results, failures = parse(folder / "out.txt")
+            if process.returncode != 0 and not failures:
+                failures.append(f"simulator exit status {process.returncode}, see {folder / 'log.txt'}")
+            if "blocks_checked" not in results:
+                failures.append("no summary from the simulator")
+            row = figures(name, size, hold, results, read_samples(folder / "samples.csv") if (folder / "samples.csv").exists() else [],
+                          args.window_us)
+            row["wall_s"] = wall
+            row["failures"] = failures
+            row["results"] = results
+            row["folder"] = folder
+            finished[name] = row
+            state = "FAILED" if failures else "passed"
+            log(f"rate: {name} {state} in {wall:.0f} s: input {row['input']:.2f} of {row['limit']:.2f} MB/s, "
+                f"output {row['output']:.2f} MB/s, {row['checked']} of {row['sent']} blocks checked, "
+                f"SDRAM {row['sdram']:.1f} MB/s, peak spool {row['peak_kb']:.0f} KiB")
+            for failure in failures[:5]:
+                log(f"rate: {name}: {failure}")
+    return [finished[name] for name, *_ in table if name in finished]
+
+
+# Record tables
+def commit():
+    head = subprocess.run(["git", "rev-parse", "--short=10", "HEAD"], cwd=ROOT, capture_output=True, text=True).stdout.strip()
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "rtl", "tb", "model"],
+                           cwd=ROOT, capture_output=True, text=True).stdout.strip()
+    return head + (" with uncommitted changes" if dirty else "")
+
+
+def list_table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return "\n".join(lines) + "\n"
+
+
+def record(rows, args, wall):
+    text = [f"Made by ``make top-rate`` on commit ``{commit()}``, {len(rows)} runs of "
+            f"{args.window_us / 1000:.0f} ms of host input each, {args.jobs} at a time, "
+            f"{wall / 60:.1f} minutes of wall time.", ""]
+    corpus = [row for row in rows if not row["hold"]]
+    held = [row for row in rows if row["hold"]]
+    if corpus:
+        text.append(list_table(
+            ["Run", "Simulated ms", "Input MB/s (wire limit)", "Output MB/s from its first frame (wire busy)", "Blocks checked",
+             "SDRAM MB/s", "Peak spool KiB", "Result"],
+            [[f"``{row['name']}``", f"{row['simulated_ms']:.2f}", f"{row['input']:.2f} ({row['limit']:.2f})",
+              f"{row['output']:.2f} ({100 * row['output_wire']:.1f} %)", f"{row['checked']} of {row['sent']}",
+              f"{row['sdram']:.1f}", f"{row['peak_kb']:,.0f}", "FAILED" if row["failures"] else "passed"]
+             for row in corpus]))
+    if held:
+        text.append(list_table(
+            ["Run", "Simulated ms", "Input MB/s (wire limit)", "Output MB/s from its first frame", "Blocks checked", "SDRAM MB/s",
+             "Peak spool KiB", "Engine MB/s (bytes per lane cycle)", "Result"],
+            [[f"``{row['name']}``", f"{row['simulated_ms']:.2f}", f"{row['input']:.2f} ({row['limit']:.2f})",
+              f"{row['output']:.2f}", f"{row['checked']} of {row['sent']}", f"{row['sdram']:.1f}",
+              f"{row['peak_kb']:,.0f}",
+              "not saturated long enough" if not row["engine"] else
+              f"{row['engine'][0]:.1f} ({row['engine'][0] / (4 * CORE_MHZ):.3f}) over {row['engine'][1] / 1000:.1f} ms",
+              "FAILED" if row["failures"] else "passed"] for row in held]))
+    text.append(list_table(
+        ["Run", "First output ms", "Delivered input MB/s", "Trace records", "Records per core cycle", "Trace dropped, overflow",
+         "Least credit KiB", "Wall s"],
+        [[f"``{row['name']}``", f"{row['first_output_ms']:.2f}", f"{row['delivered']:.2f}", f"{row['trace_written']:,}", f"{row['trace_per_cycle']:.5f}",
+          f"{row['trace_dropped']}, {row['trace_overflow']}", f"{row['min_credit_kb']:,.0f}", f"{row['wall_s']:.0f}"]
+         for row in rows]))
+    for row in rows:
+        for failure in row["failures"][:5]:
+            text.append(f"- ``{row['name']}``: {failure}")
+    return "\n".join(text) + "\n"
+
+
+def occupancy(rows, name, step_us):
+    """Spool occupancy and credit of one run, every step_us"""
+    row = next((row for row in rows if row["name"] == name), None)
+    if row is None:
+        return ""
+    samples = read_samples(row["folder"] / "samples.csv")
+    lines = ["time_us,input_ring_KiB,output_ring_KiB,credit_left_KiB,input_MB,output_MB,blocks_checked"]
+    next_time = 0.0
+    for sample in samples:
+        if sample["time_us"] + 1e-6 < next_time:
+            continue
+        next_time = sample["time_us"] + step_us
+        lines.append(f"{sample['time_us']:.0f},{sample['input_units'] * 64 / 1024:.0f},"
+                     f"{sample['output_units'] * 64 / 1024:.0f},{sample['credit_available'] * 64 / 1024:.0f},"
+                     f"{sample['input_bytes'] / 1e6:.3f},{sample['output_bytes'] / 1e6:.3f},{sample['blocks_checked']:.0f}")
+    return "\n".join(lines) + "\n"
+
+
+# Planted fault: one byte of one model stream flipped, which must fail the run
+def spoiled_check(args):
+    build = Path(args.build).resolve()
+    source = build / "jobs" / "rate_text_65536"
+    prepare("spoiled_text", "rate_text.bin", 65536, Path(args.dflc).resolve(), source)
+    folder = build / "jobs" / "spoiled_text"
+    folder.mkdir(parents=True, exist_ok=True)
+    for path in source.iterdir():
+        (folder / path.name).write_bytes(path.read_bytes())
+    stream = bytearray((folder / "stream.0.bin").read_bytes())
+    stream[100] ^= 0x01
+    (folder / "stream.0.bin").write_bytes(bytes(stream))
+    out = build / "runs" / "spoiled_text"
+    out.mkdir(parents=True, exist_ok=True)
+    command = [str(build / "obj" / "rate_sim"), "--job", str(folder), "--samples", str(out / "samples.csv"),
+               "--window-us", "200", "--drain-us", "4000"]
+    log("rate: spoiled_text starts (byte 100 of the model stream of block 0 flipped, must fail)")
+    result = subprocess.run(command, capture_output=True, text=True)
+    (out / "out.txt").write_text(result.stdout)
+    (out / "log.txt").write_text(result.stderr)
+    _, failures = parse(out / "out.txt")
+    caught = result.returncode == 1 and any("differs from the model at byte 100" in line for line in failures)
+    log(f"rate: spoiled_text {'caught' if caught else 'NOT CAUGHT'}: {failures[0] if failures else 'no failure reported'}")
+    return caught
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Full-length line-rate runs of dfl_top in Verilator")
+    parser.add_argument("--build", default=str(ROOT / "build" / "rate"))
+    parser.add_argument("--dflc", default=str(ROOT / "build" / "model" / "dflc"))
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--window-us", type=float, default=10000.0)
+    parser.add_argument("--drain-us", type=float, default=25000.0)
+    parser.add_argument("--runs", help="comma-separated run names, all by default")
+    parser.add_argument("--record", help="write the record tables here")
+    args = parser.parse_args()
+
+    table = runs()
+    if args.runs:
+        wanted = args.runs.split(",")
+        unknown = [name for name in wanted if name not in {row[0] for row in table}]
+        if unknown:
+            log(f"rate: no run named {', '.join(unknown)}")
+            return 1
+        table = [row for row in table if row[0] in wanted]
+    start = time.time()
+    if not args.runs and not spoiled_check(args):
+        log(f"0 passed, {len(table) + 1} failed")
+        return 1
+    rows = simulate(args, table)
+    if rows is None:
+        log(f"0 passed, {len(table)} failed")
+        return 1
+    wall = time.time() - start
+    failed = [row["name"] for row in rows if row["failures"]]
+    missing = len(table) - len(rows)
+    if args.record:
+        path = Path(args.record)
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text(record(rows, args, wall))
+        for name in ("rate_random", "held_text_512"):
+            table_text = occupancy(rows, name, 500.0)
+            if table_text:
+                (path.parent / f"occupancy_{name}.csv").write_text(table_text)
+        log(f"rate: record in {path}")
+    log(f"{len(rows) - len(failed)} passed, {len(failed) + missing} failed")
+    return 1 if failed or missing else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
