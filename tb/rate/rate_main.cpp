@@ -81,6 +81,8 @@ struct Options {
     double ack_us = 200.0;
     int ack_blocks = 8;
     bool trace = true;
+    bool release_on_starve = false;
+    bool no_drain = false;
 };
 
 struct Header {
@@ -334,6 +336,7 @@ class Run {
     uint64_t credit_frames = 0, status_frames = 0, ack_frames = 0;
     uint64_t checked = 0, checked_bytes = 0, window_checked_bytes = 0;
     uint64_t first_output_time = 0;
+    uint64_t starved_since = 0, first_starved = 0, starved_total = 0;
     uint64_t first_check_time = 0, last_window_check_time = 0, first_check_bytes = 0;
     uint64_t original_in_window = 0;
 
@@ -367,7 +370,13 @@ class Run {
         const std::vector<uint8_t>& data = block_data(next_block);
         size_t length = std::min(PAYLOAD_MAX, data.size() - send_offset);
         uint32_t cost = uint32_t((length + 63) / 64 + (send_offset == 0 ? 1 : 0));
-        if (cost > credit_available()) return;
+        if (cost > credit_available()) {
+            if (!starved_since) starved_since = now;
+            if (!first_starved) first_starved = now;
+            return;
+        }
+        if (starved_since) starved_total += now - starved_since;
+        starved_since = 0;
         Header h;
         h.type = TYPE_INPUT;
         h.stream = stream;
@@ -699,15 +708,23 @@ int Run::main() {
             break;
         case ARMING:
             break;
-        case RUNNING:
-            if (!hold_released && now >= window_start + uint64_t(o.hold_us * US)) {
+        case RUNNING: {
+            // Release dispatch when the host has waited 1 ms for credit, then send 5 ms more
+            bool starved = o.release_on_starve && starved_since && now - starved_since >= 1000 * US;
+            if (starved && !hold_released) {
+                window_end = now + 5000 * US;
+                end_time = window_end + uint64_t(o.drain_us * US);
+            }
+            if (!hold_released && (starved || (!o.release_on_starve && now >= window_start + uint64_t(o.hold_us * US)))) {
                 hold_released = true;
                 released_hold = now;
                 reg(OP_WRITE, ENGINE_CONTROL, 0, nullptr);
                 fprintf(stderr, "rate: dispatch released at %.1f us\n", double(now) / US);
             }
             if (now >= window_end && !input_closed && send_offset == 0) input_closed = true;
-            if (input_closed && output_next == next_block && !out_open) {
+            bool drained = output_next == next_block && !out_open;
+            bool committed = last_committed == next_block - 1;
+            if (input_closed && (drained || (o.no_drain && committed))) {
                 if (output_next != acked) ack_due = true;
                 phase = FINISHING;
                 finals_left = 12;
@@ -736,6 +753,7 @@ int Run::main() {
                 phase = DONE;
             }
             break;
+        }
         case FINISHING:
             if (finals_left == 0 && !ack_due && rx_queue.empty() && !rx_busy) phase = DONE;
             if (now > end_time + 200 * US) {
@@ -759,6 +777,9 @@ int Run::main() {
         {"hold_released_us", double(released_hold) / US},
         {"blocks_sent", double(next_block)},
         {"blocks_checked", double(checked)},
+        {"blocks_committed", double(last_committed + 1)},
+        {"first_starved_us", double(first_starved) / US},
+        {"starved_us", double(starved_total) / US},
         {"input_frames", double(input_frames)},
         {"input_bytes", double(input_payload)},
         {"window_input_bytes", double(window_input)},
@@ -815,6 +836,8 @@ Options parse(int argc, char** argv) {
         else if (arg == "--ack-us") o.ack_us = std::stod(value());
         else if (arg == "--ack-blocks") o.ack_blocks = std::stoi(value());
         else if (arg == "--no-trace") o.trace = false;
+        else if (arg == "--release-on-starve") o.release_on_starve = true;
+        else if (arg == "--no-drain") o.no_drain = true;
         else if (arg.rfind("+", 0) == 0) continue;
         else {
             fprintf(stderr, "rate: unknown argument %s\n", arg.c_str());

@@ -23,6 +23,7 @@ HOLD_US = 4000.0
 
 CORPUS = ["zero", "repeat", "text", "records", "random", "mix_coarse", "mix_fine"]
 BLOCK_SIZES = [512, 4096, 65536]
+WORST = "worst_literals.bin"
 
 
 def log(message):
@@ -30,10 +31,48 @@ def log(message):
 
 
 def runs():
-    """(name, case file, block size, dispatch hold in us)"""
-    table = [(f"rate_{kind}", f"rate_{kind}.bin", 65536, 0.0) for kind in CORPUS]
-    table += [(f"held_text_{size}", "rate_text.bin", size, HOLD_US) for size in BLOCK_SIZES]
+    """(name, case file, block size, dispatch hold in us, extra simulator arguments)"""
+    # Dispatch held until the input ring is full and the host has waited 1 ms
+    # for credit, then 5 ms more of input. Blocks left in the spool at the end
+    # are committed but not compressed. It runs longest, so it starts first.
+    table = [("credit_text", "rate_text.bin", 65536, 1e6,
+              ["--release-on-starve", "--no-drain", "--window-us", "400000", "--sample-us", "200"])]
+    table += [(f"rate_{kind}", f"rate_{kind}.bin", 65536, 0.0, []) for kind in CORPUS]
+    table += [("worst_literals", WORST, 65536, 0.0, [])]
+    table += [(f"held_text_{size}", "rate_text.bin", size, HOLD_US, []) for size in BLOCK_SIZES]
     return table
+
+
+def worst_literals(path, length=262144):
+    """Bytes 144 to 255 in an order in which no three-byte string repeats.
+
+    Every byte then takes a 9-bit literal code and no match exists, so each
+    block compresses to the worst-case size of the specification.
+    """
+    if path.exists() and path.stat().st_size == length:
+        return path
+    symbols, order = 112, 3
+    word = [0] * (symbols * order)
+    sequence = []
+
+    # Extend a de Bruijn sequence of order 3 over 112 symbols
+    def extend(t, p):
+        if len(sequence) >= length:
+            return
+        if t > order:
+            if order % p == 0:
+                sequence.extend(word[1:p + 1])
+            return
+        word[t] = word[t - p]
+        extend(t + 1, p)
+        for symbol in range(word[t - p] + 1, symbols):
+            word[t] = symbol
+            extend(t + 1, t)
+
+    extend(1, 1)
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_bytes(bytes(144 + symbol for symbol in sequence[:length]))
+    return path
 
 
 def wire_limit(size):
@@ -49,11 +88,12 @@ def record_units(size):
 # Blocks and model streams of one run
 def prepare(name, case, size, dflc, folder):
     folder.mkdir(parents=True, exist_ok=True)
-    data = (CASES / case).read_bytes()
+    source = worst_literals(folder.parent.parent / "cases" / case) if case == WORST else CASES / case
+    data = source.read_bytes()
     index = folder / "index.tsv"
     if index.exists() and (folder / "source").exists() and (folder / "source").read_text() == f"{case} {size} {len(data)}\n":
         return
-    result = subprocess.run([str(dflc), "compress", str(CASES / case), "--block", str(size), "--out", str(folder / "stream")],
+    result = subprocess.run([str(dflc), "compress", str(source), "--block", str(size), "--out", str(folder / "stream")],
                             capture_output=True, text=True)
     if result.returncode != 0:
         raise SystemExit(f"rate: dflc failed on {case}: {result.stderr.strip()}")
@@ -92,24 +132,27 @@ def read_samples(path):
 
 
 def engine_rate(rows, size, released_us, lanes=4):
-    """Input MB/s that the engine drains while more blocks wait than it has lanes"""
+    """Input MB/s that the engine drains while more blocks wait than it has lanes.
+
+    Taken between the first and the last step of in_free in that time, so that
+    blocks that lanes finish together are not counted at a partial step.
+    """
     busy = record_units(size) * (lanes + 1)
-    after = [row for row in rows if row["time_us"] >= released_us]
-    start = next((row for row in after if row["in_free"] != after[0]["in_free"]), None)
-    if start is None:
-        return None
-    end = None
-    for row in after:
-        if row["time_us"] < start["time_us"]:
+    steps = []
+    previous = None
+    for row in rows:
+        if row["time_us"] < released_us:
             continue
-        if row["input_units"] < busy:
-            break
-        end = row
-    if end is None or end["time_us"] - start["time_us"] < 500:
+        if previous is not None and row["in_free"] != previous["in_free"]:
+            if previous["input_units"] < busy:
+                break
+            steps.append(row)
+        previous = row
+    if len(steps) < 2 or steps[-1]["time_us"] - steps[0]["time_us"] < 500:
         return None
-    units = (int(end["in_free"]) - int(start["in_free"])) % (1 << 20)
+    units = (int(steps[-1]["in_free"]) - int(steps[0]["in_free"])) % (1 << 20)
     blocks = units / record_units(size)
-    return blocks * size / (end["time_us"] - start["time_us"]), end["time_us"] - start["time_us"]
+    return blocks * size / (steps[-1]["time_us"] - steps[0]["time_us"]), steps[-1]["time_us"] - steps[0]["time_us"]
 
 
 def figures(name, size, hold, results, rows, window_us):
@@ -122,6 +165,7 @@ def figures(name, size, hold, results, rows, window_us):
     flowing_s = (number("host_start_us") + window_us - number("first_output_us")) * 1e-6
     row["output"] = number("window_output_bytes") / flowing_s / 1e6 if flowing_s > 0 else 0.0
     row["output_wire"] = number("window_output_wire") / flowing_s / 1e6 / LINE_RATE if flowing_s > 0 else 0.0
+    row["carried"] = row["output"] * number("checked_bytes") / number("output_bytes") if number("output_bytes") else 0.0
     row["first_output_ms"] = (number("first_output_us") - number("host_start_us")) / 1000.0
     row["sent"] = int(number("blocks_sent"))
     row["checked"] = int(number("blocks_checked"))
@@ -156,13 +200,13 @@ def simulate(args, table):
     queue = list(table)
     while queue or running:
         while queue and len(running) < args.jobs:
-            name, case, size, hold = queue.pop(0)
+            name, case, size, hold, extra = queue.pop(0)
             folder = build / "runs" / name
             prepare(name, case, size, dflc, build / "jobs" / f"{Path(case).stem}_{size}")
             folder.mkdir(parents=True, exist_ok=True)
             command = [str(simulator), "--job", str(build / "jobs" / f"{Path(case).stem}_{size}"),
                        "--samples", str(folder / "samples.csv"), "--window-us", str(args.window_us),
-                       "--drain-us", str(args.drain_us), "--hold-us", str(hold)]
+                       "--drain-us", str(args.drain_us), "--hold-us", str(hold)] + extra
             log(f"rate: {name} starts ({size}-byte blocks of {case}"
                 f"{f', dispatch held for {hold:.0f} us' if hold else ''})")
             process = subprocess.Popen(command, stdout=open(folder / "out.txt", "w"), stderr=open(folder / "log.txt", "w"))
@@ -216,7 +260,8 @@ def record(rows, args, wall):
             f"{args.window_us / 1000:.0f} ms of host input each, {args.jobs} at a time, "
             f"{wall / 60:.1f} minutes of wall time.", ""]
     corpus = [row for row in rows if not row["hold"]]
-    held = [row for row in rows if row["hold"]]
+    held = [row for row in rows if row["hold"] and row["name"] != "credit_text"]
+    credit = [row for row in rows if row["name"] == "credit_text"]
     if corpus:
         text.append(list_table(
             ["Run", "Simulated ms", "Input MB/s (wire limit)", "Output MB/s from its first frame (wire busy)", "Blocks checked",
@@ -235,10 +280,21 @@ def record(rows, args, wall):
               "not saturated long enough" if not row["engine"] else
               f"{row['engine'][0]:.1f} ({row['engine'][0] / (4 * CORE_MHZ):.3f}) over {row['engine'][1] / 1000:.1f} ms",
               "FAILED" if row["failures"] else "passed"] for row in held]))
+    for row in credit:
+        number = lambda key: float(row["results"].get(key, 0))
+        start = number("host_start_us")
+        text.append(list_table(
+            ["Run", "Simulated ms", "Credit ran out at ms", "Host waited ms", "Dispatch released at ms",
+             "Peak input ring MiB", "Least credit units", "Blocks sent, committed, checked", "Result"],
+            [[f"``{row['name']}``", f"{row['simulated_ms']:.2f}", f"{(number('first_starved_us') - start) / 1000:.2f}",
+              f"{number('starved_us') / 1000:.2f}", f"{(number('hold_released_us') - start) / 1000:.2f}",
+              f"{number('peak_input_units') * 64 / 2**20:.2f}", f"{number('min_credit_units'):.0f}",
+              f"{int(number('blocks_sent'))}, {int(number('blocks_committed'))}, {row['checked']}",
+              "FAILED" if row["failures"] else "passed"]]))
     text.append(list_table(
-        ["Run", "First output ms", "Delivered input MB/s", "Trace records", "Records per core cycle", "Trace dropped, overflow",
+        ["Run", "First output ms", "Delivered input MB/s", "Input carried by the output MB/s", "Trace records", "Records per core cycle", "Trace dropped, overflow",
          "Least credit KiB", "Wall s"],
-        [[f"``{row['name']}``", f"{row['first_output_ms']:.2f}", f"{row['delivered']:.2f}", f"{row['trace_written']:,}", f"{row['trace_per_cycle']:.5f}",
+        [[f"``{row['name']}``", f"{row['first_output_ms']:.2f}", f"{row['delivered']:.2f}", f"{row['carried']:.2f}", f"{row['trace_written']:,}", f"{row['trace_per_cycle']:.5f}",
           f"{row['trace_dropped']}, {row['trace_overflow']}", f"{row['min_credit_kb']:,.0f}", f"{row['wall_s']:.0f}"]
          for row in rows]))
     for row in rows:
