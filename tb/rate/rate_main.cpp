@@ -584,6 +584,7 @@ int Run::main() {
 
     uint64_t next_ref = REF_HALF, next_rx = RX_HALF, next_usb = USB_HALF;
     uint64_t next_sample = 0;
+    uint64_t next_progress = 1000 * US;
     uint64_t reset_release = 2 * US;
     bool released = false;
 
@@ -649,6 +650,11 @@ int Run::main() {
         top->usb_data_oe = !top->usb_oe_n;
 
         if (!ack_due && usb_edge) ack_check();
+        if (now >= next_progress) {
+            fprintf(stderr, "rate: %.0f us, %lu input frames, %lu blocks checked, %u credit units left\n", double(now) / US,
+                    (unsigned long)input_frames, (unsigned long)checked, credit_available());
+            next_progress = now + 1000 * US;
+        }
         if (now >= next_sample) {
             sample();
             next_sample = now + uint64_t(o.sample_us * US);

@@ -50,7 +50,7 @@ module rate_top #(
         .LOSS_CYCLES     (LOSS_CYCLES),
         .STABLE_CYCLES   (STABLE_CYCLES),
         .BOARD_DELAY_NS  (BOARD_DELAY_NS),
-        .SDRAM_HASH_BITS (23)
+        .SDRAM_HASH_BITS (24)
     ) u_harness (
         .clk_ref        (clk_ref),
         .reset_n        (reset_n),

@@ -294,7 +294,8 @@ def record(rows, args, wall):
     text.append(list_table(
         ["Run", "First output ms", "Delivered input MB/s", "Input carried by the output MB/s", "Trace records", "Records per core cycle", "Trace dropped, overflow",
          "Least credit KiB", "Wall s"],
-        [[f"``{row['name']}``", f"{row['first_output_ms']:.2f}", f"{row['delivered']:.2f}", f"{row['carried']:.2f}", f"{row['trace_written']:,}", f"{row['trace_per_cycle']:.5f}",
+        [[f"``{row['name']}``", f"{row['first_output_ms']:.2f}", f"{row['delivered']:.2f}",
+          f"{row['carried']:.2f}" if row["output_wire"] > 0.95 else "output not saturated", f"{row['trace_written']:,}", f"{row['trace_per_cycle']:.5f}",
           f"{row['trace_dropped']}, {row['trace_overflow']}", f"{row['min_credit_kb']:,.0f}", f"{row['wall_s']:.0f}"]
          for row in rows]))
     for row in rows:
