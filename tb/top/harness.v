@@ -7,7 +7,8 @@ module harness #(
     parameter LOSS_CYCLES = 250,
     parameter STABLE_CYCLES = 25000,
     parameter real BOARD_DELAY_NS = 0.5,
-    parameter real SDRAM_POWER_NS = 100000.0
+    parameter real SDRAM_POWER_NS = 100000.0,
+    parameter SDRAM_HASH_BITS = 17
 ) (
     // Board
     input  wire        clk_ref,
@@ -122,7 +123,7 @@ module harness #(
 
     // Pads and board trace from the interface budget, with the read capture
     // checked against the FPGA's own clock
-    sdram_board #(.BOARD(BOARD_DELAY_NS), .T_POWER(SDRAM_POWER_NS)) u_sdram (
+    sdram_board #(.BOARD(BOARD_DELAY_NS), .T_POWER(SDRAM_POWER_NS), .HASH_BITS(SDRAM_HASH_BITS)) u_sdram (
         .capture_clk (u_top.clk_mem125),
         .sdram_clk   (sdram_clk[0]),
         .cke         (sdram_cke),
