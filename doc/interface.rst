@@ -305,3 +305,256 @@ trace record is 64 bits.
      - event code
    * - 15 to 0
      - event data
+
+Requests that meet
+------------------
+
+This section gives the outcome wherever two requests can meet on one address
+or resource that you can reach from the ports and registers. Where it says
+that the order is free, a testbench must accept every outcome it lists. The
+unit documents add the cases that stay inside one unit
+(:doc:`interface/engine`, :doc:`interface/mac`, :doc:`interface/sdram`,
+:doc:`interface/trace`). Each statement below was taken from the RTL.
+
+SDRAM arbiter
+~~~~~~~~~~~~~
+
+The arbiter grants one burst at a time, and the controller runs the granted
+bursts strictly in grant order, each as one READ or WRITE command with its
+eight beats. A write burst can be granted once all eight of its beats are in
+its port, and a read burst once its port has room for eight beats. Among the
+ports that can start, the grant goes to the first that applies:
+
+#. On every eighth grant, the port whose turn it is. The turn moves to the
+   next port, 0 to 6 and round again, after each of these grants.
+#. The port granted last, if its next request goes the same way and it has
+   had fewer than four grants in a row.
+#. Port 0 (input ring write), then port 1 (output ring read), then port 2
+   (trace write).
+#. Port 3 (lane input read) or port 4 (slot write). When both can start, they
+   take turns.
+#. Port 5 (trace offload), then port 6 (register access).
+
+A port that can start at every grant is therefore granted at least once in
+56 grants. A port that cannot start when its turn comes loses that turn, so a
+port that is only ready now and then has no such bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - two requests of one port
+     - served in request order, read beats and acknowledges in that order
+   * - a read and a write of different ports to one burst
+     - The memory sees them in grant order, so the read returns all eight
+       beats as they were before the write or all eight after it. The grant
+       order is free, except that a read that the port user issues after it
+       has seen the write's ``wr_ack`` always returns the written bytes.
+   * - two writes of different ports to one burst
+     - Each byte holds the value of the later write in grant order that
+       enables it. The grant order is free.
+   * - a request of a port that goes down (``port_up`` low)
+     - lost, as in :doc:`interface/sdram`. A granted write burst whose beats
+       are popped after its port went down is written with every byte
+       disabled.
+
+The rings keep their writers and readers apart, so a ring read never meets a
+write of the same burst in normal operation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Region
+     - Writer
+     - Reader
+     - Outcome
+   * - input ring
+     - port 0, MAC receive
+     - port 3, scheduler
+     - The scheduler reads only records below ``in_commit``, which moves
+       after the acknowledge of the record's last write, so it reads the
+       written bytes. MAC receive writes only into credit, which ends at
+       ``in_free``, so it never overwrites a record the scheduler can still
+       read. After an abort the rewritten units go through port 0 behind the
+       dropped writes, and the later write wins.
+   * - output ring
+     - port 4, slot writer
+     - port 1, MAC transmit
+     - Transmit reads only slots below ``out_done``, which moves after the
+       acknowledge of a slot's last write. A slot is reserved again only
+       after ``out_free`` has passed it, that is after the host acknowledged
+       it and no resend can read it.
+   * - trace ring
+     - port 2, trace writer
+     - port 5, offload
+     - The order is free, see `Trace capture and offload`_.
+   * - any region
+     - port 6, access registers
+     - any port
+     - as two ports: the order is free unless the access starts after the
+       other port's acknowledge, or the other port's read is issued after
+       ``ACCESS_COMMAND`` bit 0 has cleared.
+
+Match lane banks and buckets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - history banks, port B of the even or odd bank of every group
+     - the history write (one word in every fourth position at most) and
+       candidate reads
+     - In the write's cycle no candidate read of the lane issues, neither a
+       first window nor an extension window. The reads issue one cycle later
+       with the same addresses, so the stall never changes a candidate or
+       its bytes. A read and a write of one bank address never share a cycle.
+   * - history words not yet written
+     - a candidate read ahead of the writer
+     - A first window issues only when its words are written, and an
+       extension window only when its next word is, so no read returns a word
+       that the writer has not stored.
+   * - bucket way and epoch RAMs
+     - the bucket read of position ``p`` and the inserts of ``p - 1`` and
+       ``p - 2``, which the RAM does not show yet
+     - The read data of a bucket that ``p - 1`` or ``p - 2`` inserted into is
+       replaced by a bypass, the newer insert first. When the read meets the
+       insert of ``p - 2`` in one cycle, the RAM returns undefined data,
+       which the bypass always replaces. Every position therefore sees every
+       earlier insert, as the sequential algorithm of :doc:`specification`
+       requires.
+   * - epoch RAM
+     - the sweep after a core reset or an epoch wrap, and a block
+     - ``blk_ready`` stays low until the sweep ends, so no bucket is read
+       during it.
+   * - lane input buffer read port
+     - the bucket lookahead, the current word of an extension, and the
+       history writer
+     - The lookahead goes first. An extension window does not issue while
+       the lookahead reads, and the history writer reads only when neither
+       does. Whoever waits keeps its address for the next cycle.
+
+Registers against the data path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most registers are written only by the bus or only by the data path. The
+registers below are changed by both, or read by the data path in the cycle
+that the bus writes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Register
+     - Data path change
+     - Outcome in one cycle
+   * - SDRAM ``ERRORS`` (0x3008)
+     - sets a flag at a late refresh or a lost request
+     - The new flag is kept. Writing 1 clears only flags that were set
+       before that cycle.
+   * - SDRAM ``ACCESS_ADDR``, ``ACCESS_LOW``, ``ACCESS_HIGH``,
+       ``ACCESS_COMMAND`` (0x3040 to 0x304C)
+     - the word read by an access
+     - They cannot meet. A bus write while ``ACCESS_COMMAND`` bit 0 is set
+       is dropped and still answers without error, and the read word is
+       stored only while that bit is set.
+   * - SDRAM counters (0x3004 to 0x3038)
+     - counted in a RAM that is read, stepped and written back over three
+       cycles
+     - A read returns the value before or after a count that is in flight.
+       No count is lost.
+   * - trace ``CONTROL`` (0x2000) with ``ISSUED``, ``TRIGGER_INDEX``,
+       ``START_INDEX`` and ``WRITTEN``
+     - a record issued, a trigger, an acknowledged burst
+     - Writing 1 to bit 0 wins. A record issued in that cycle keeps the old
+       capture's tag and index, and neither it nor a later acknowledge of
+       the old capture counts in the new one.
+   * - trace ``TRIGGER_VALUE``, ``TRIGGER_MASK``, ``POST_COUNT``
+     - compared with the record issued in that cycle
+     - The record is compared with the old values.
+   * - engine ``CONTROL`` (0x1004)
+     - the dispatch hold check
+     - The check sees the old value.
+   * - MAC receive and transmit counters, host-port loss and timeout counters
+     - counted by the data path
+     - A read returns the value before the count.
+   * - engine counters (0x008, 0x00C, 0x020, 0x100 to 0x134)
+     - one shared adder visits each counter at least once in 18 cycles
+     - A read can miss the counts of the last 18 cycles.
+   * - MAC ``DEVICE_MAC``, ``HOST_MAC``, ``CONTROL``, ``MDIO_COMMAND``
+     - frames and MDIO polls
+     - as listed in :doc:`interface/mac`
+
+Trace capture and offload
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing orders an offload against the trace writer. Record ``i`` of a capture
+is written to beat ``i`` mod 8 of burst ``0x10_0000 + i / 8``, and every
+capture starts again at record 0. An offload of a burst whose records are not
+yet written, or whose write is not yet acknowledged, returns what the memory
+held before: records of an earlier capture, or the power-up contents. The
+writer flushes a partly filled burst after 255 idle cycles and writes the rest
+of it later with the other byte masks, so an offload in between returns new
+records in the first beats and old contents in the others.
+
+To offload only written records, read ``WRITTEN`` first and offload the
+records below it. Their writes were acknowledged before ``WRITTEN`` counted
+them, so an offload issued after the read returns them. This does not hold
+after a ``mem`` reset in the capture, because ``WRITTEN`` then also counts the
+records that the reset lost.
+
+The first cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset. The table
+gives what each port does in the first cycle after its domain's reset ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Domain
+     - Port
+     - First cycle after the reset
+   * - every target
+     - register-bus target port
+     - ``rb_req_ready`` is low, and a request is taken from the next cycle on.
+       The engine stays not ready for 16 more cycles while it clears its
+       counters. The host port answers every access to the domain with the
+       in-reset status until its crossing is up again, so the first access
+       from the host reaches the target some cycles later (13 to 27 target
+       cycles in the top-level tests).
+   * - every domain but ``ref``
+     - spool ports
+     - ``port_up``, ``req_ready`` and ``wd_ready`` are low and ``rd_valid``
+       is low. They rise once both sides of every crossing of the port have
+       left reset and seen each other, at least five cycles of the port's
+       clock and two of ``mem125`` later. The input ring write port also
+       waits for the controller's restart sequence.
+   * - ``mem``
+     - SDRAM pins
+     - deselect with DQM high and DQ released, as in the reset. The restart
+       sequence follows (PRECHARGE ALL, eight refreshes, mode-register load).
+   * - ``core``
+     - lane block input
+     - ``blk_ready`` is low for the 512 cycles of the epoch sweep.
+   * - ``usb``
+     - FIFO bridge pins
+     - WR_N, RD_N and OE_N are high, and the bridge flags read as not ready
+       while the pins are parked. A command that the reset cut is lost.
+   * - ``rx``
+     - RGMII receive
+     - The receiver hunts for a preamble. A frame already under way is
+       skipped up to its end, unless its bytes at that point look like
+       preamble, in which case the rest is taken as a frame and dropped for
+       its bad FCS.
+   * - ``tx``
+     - RGMII transmit
+     - TX_CTL is low, and the transmitter takes no byte while parked.
+       Sending resumes from the oldest unacknowledged slot.

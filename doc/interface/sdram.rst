@@ -180,10 +180,11 @@ When requests meet
      - returns the written bytes
    * - a read and a write of different ports to one burst, the read issued
        before the write is acknowledged
-     - the read returns the old or the new bytes of each beat, the order is
-       free
+     - the read returns all eight beats as they were before the write or all
+       eight after it, in the grant order, which is free
    * - two writes of different ports to one burst
-     - the order is free, each byte holds the value of one of the writes
+     - the order is free, each byte holds the value of the later write in
+       grant order that enables it
    * - a register access and a port request to one burst
      - as two ports
    * - a request and a refresh
