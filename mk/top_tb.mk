@@ -13,7 +13,7 @@ TOP_TB_PARAMETERS := LOSS_CYCLES=250 STABLE_CYCLES=500
 TOP_TB_BOARD := BOARD_DELAY_NS=2.0
 TOP_TB_BUILD := $(TOP_TB_RUN) build $(foreach p,$(TOP_TB_PARAMETERS) $(TOP_TB_BOARD),--parameter $(p))
 
-.PHONY: top-tb-build top-tb-short top-tb-full top-coverage netlist-smoke four-state
+.PHONY: top-tb-build top-tb-short top-tb-full top-coverage netlist-smoke four-state four-state-plant
 
 # Verilator builds
 $(eval $(call stamp,top-tb,$(TOP_TB_SOURCES),$(TOP_TB_BUILD)))
@@ -38,7 +38,8 @@ top-coverage: $(DFLC) $(TOP_TB)/coverage/simulator
 	rm -rf $(TOP_TB)/results_coverage
 	$(TOP_TB_RUN) run --set full --build $(TOP_TB)/coverage --results results_coverage --jobs $(TOP_TB_JOBS); \
 	status=$$?; \
-	$(TOP_TB_RUN) coverage --results $(TOP_TB)/results_coverage --record $(TOP_TB)/coverage.tsv && exit $$status
+	$(TOP_TB_RUN) coverage --results $(TOP_TB)/results_coverage --record $(TOP_TB)/coverage.tsv \
+	    --gaps $(TOP_TB)/coverage_gaps.rst && exit $$status
 
 # Basic test on the synthesized netlist
 $(eval $(call stamp,top-tb-netlist,$(TOP_TB_RTL) mk/top_tb.mk,$(TOP_TB_PARAMETERS)))
@@ -51,11 +52,14 @@ $(TOP_TB)/netlist/dfl_top.v: $(BUILD)/stamps/top-tb-netlist.sha
 		synth_ecp5 -nowidelut -top dfl_top; write_verilog -noattr $@.new"
 	mv $@.new $@
 
-$(TOP_TB)/netlist_sim/simulator: $(TOP_TB)/netlist/dfl_top.v tb/top/harness.v
+TOP_TB_NETLIST_SOURCES := tb/top/harness.v tb/models/sdram_model.v tb/top/netlist_cells.v tb/top/netlist_io.v \
+                          tb/top/netlist_public.vlt tb/models/ecp5_sim.v tb/unit/dp16kd_model.v tb/top/run.py
+
+$(TOP_TB)/netlist_sim/simulator: $(TOP_TB)/netlist/dfl_top.v $(TOP_TB_NETLIST_SOURCES)
 	$(TOP_TB_RUN) build --netlist $< --parameter $(TOP_TB_BOARD) --out $(@D)
 
 netlist-smoke: $(DFLC) $(TOP_TB)/netlist_sim/simulator
-	$(TOP_TB_RUN) run --tests basic --netlist --build $(TOP_TB)/netlist_sim --results results_netlist --jobs 1
+	$(TOP_TB_RUN) run --tests basic --netlist --build $(TOP_TB)/netlist_sim --results results_netlist --jobs 1 --timeout 14400
 
 # Unknown outputs after reset, in Icarus
 $(TOP_TB)/four_state/four_state.vvp: $(TOP_TB_SOURCES) tb/top/four_state.v mk/top_tb.mk
@@ -68,3 +72,14 @@ four-state: $(TOP_TB)/four_state/four_state.vvp
 	vvp -n $< > $(TOP_TB)/four_state/run.log; status=$$?; \
 	grep -v "^sdram_model" $(TOP_TB)/four_state/run.log | tail -n 25; \
 	grep -q "^[0-9]* passed, 0 failed" $(TOP_TB)/four_state/run.log && exit $$status || exit 1
+
+# The same run with an unknown forced onto usb_wr_n, which must fail
+four-state-plant: $(TOP_TB)/four_state/four_state.vvp
+	@echo "four-state-plant: Icarus run with +plant, log in $(TOP_TB)/four_state/plant.log"
+	vvp -n $< +plant > $(TOP_TB)/four_state/plant.log; status=$$?; \
+	grep -v "^sdram_model" $(TOP_TB)/four_state/plant.log | tail -n 6; \
+	if [ $$status -ne 0 ] && grep -q "^four_state: usb_wr_n unknown" $(TOP_TB)/four_state/plant.log; then \
+	    echo "four-state-plant: the planted unknown was found"; \
+	else \
+	    echo "four-state-plant: FAILED, the planted unknown was not found"; exit 1; \
+	fi
