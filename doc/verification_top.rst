@@ -146,6 +146,8 @@ Running the tests
      - ``basic`` on the synthesized netlist
    * - ``make four-state``
      - the Icarus check that no output of ``dfl_top`` is unknown after reset
+   * - ``make four-state-plant``
+     - the same check on a planted unknown, which it must report
 
 Each test runs in its own simulator process. The runner prints a line when a
 test starts and one when it ends, with its wall time and simulated time, and
@@ -165,25 +167,44 @@ every test in it and merges the ``coverage.dat`` files of all runs. A
 coverage point counts as hit if any instance of its module hit it, and the
 variants of a parameterized module are reported as one module. Only files
 under ``rtl`` are counted. The target fails if the total is below 90 %, and
-the table per module is written to ``build/top_tb/coverage.tsv``.
+the table per module is written to ``build/top_tb/coverage.tsv``. It also
+writes ``build/top_tb/coverage_gaps.rst``, a table of every range of lines
+with a point that no test hit, with the kinds of the points (``if``,
+``else``, ``block``, ``case``) and a reason class. The classes come from the
+rules in ``tb/top/coverage_reasons.tsv``: each rule names the modules it
+applies to, a pattern that the source lines of the range must contain, and
+the class, and the first rule that matches wins. A range that no rule
+matches is reported as not classified. A line range that the script cannot
+read, or a rules file that it cannot use, fails the target.
 
 ``make netlist-smoke`` synthesizes ``dfl_top`` with the options of the flow
 (``synth_ecp5 -nowidelut``) and the simulation parameters above, writes the
-netlist as Verilog and runs ``basic`` on it. The logic cells come from the
-installed ``cells_sim.v``, referenced in place. Three cells come from
-elsewhere: DP16KD, which ``cells_sim.v`` declares only as a black box, comes
-from ``tb/unit/dp16kd_model.v``; TRELLIS_IO comes from ``tb/top/netlist_io.v``,
-because Verilator rejects the test of T against Z in the installed model; and
-the PLL, DDR and delay cells that ``cells_sim.v`` lacks are taken from
-``tb/models/ecp5_sim.v`` at build time. The generic ``$_TBUF_`` that yosys
-leaves for the MDIO pin comes from the installed ``simcells.v``.
+netlist as Verilog and runs ``basic`` on it in Verilator. The logic cells
+LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4 come from
+``tb/top/netlist_cells.v``, written here. Before each build the runner proves
+them equal to the installed cell library for every parameter set that the
+netlist uses, with a Yosys SAT induction over a miter of the two models
+(``build/top_tb/netlist_sim/cell_check.log``), and the build stops if the
+proof fails. The proof assumes 0 or 1 on every input, as Verilator does. The
+models leave out the intermediate nets that the library models declare, and
+TRELLIS_FF and TRELLIS_DPR16X4 stop elaboration on a parameter value that
+they do not model. DP16KD, which the library declares only as a black box,
+comes from ``tb/unit/dp16kd_model.v``. TRELLIS_IO comes from
+``tb/top/netlist_io.v``, because Verilator rejects the test of T against Z
+in the library model. The PLL, DDR and delay cells come from
+``tb/models/ecp5_sim.v``, and the ``$_TBUF_`` that Yosys leaves for the MDIO
+pin from the installed ``simcells.v``. The netlist build leaves out the
+``--public-flat-rw`` option that the cocotb runner passes to Verilator, and
+makes only the harness nets visible (``tb/top/netlist_public.vlt``), because
+the option keeps every net of every cell.
 
 ``make four-state`` runs the harness in Icarus with every input idle and
 checks every output of ``dfl_top`` on both edges of the receive clock from
 50 us, when every domain is out of reset, to 400 us. Any X or Z fails it.
 The bridge byte enables are checked only while OE_N is high, when the FPGA
-owns the bus. MDIO has the board pull-up, so it must never be X either. With ``+plant`` the check forces ``usb_wr_n`` to X
-at 55 us, which must fail the run.
+owns the bus. MDIO has the board pull-up, so it must never be X either.
+``make four-state-plant`` runs the same simulation with ``usb_wr_n`` forced
+to X at 55 us, and fails unless the check reports that pin.
 
 Tests
 -----
@@ -442,9 +463,66 @@ points), below the 90 % target. The modules below 80 % were ``dfl_mdio``
 paths), ``dfl_mac_tx_regs`` (58 %), ``dfl_mac_rx_regs`` (61 %),
 ``dfl_trace`` (74 %) and ``dfl_regbus_host`` (75 %).
 
-``make four-state`` passed on commit ``21b9251`` (19 outputs, 87,500
-samples from 50 to 400 us), and with ``+plant`` it failed as it must
-(on commit ``6eb8599``).
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+``make netlist-smoke`` passed on the RTL of commit ``9769579``: ``basic``
+ran on the synthesized netlist for 428 us of simulated time in 36 s of wall
+time, every one of the twelve blocks matched the model, all four lanes took
+blocks (2,003, 1,808, 2,600 and 2,120 bytes), and the SDRAM model flagged
+none of its 836 commands. The netlist has 30,947 LUT4, 24,045 TRELLIS_FF,
+4,822 CCU2C, 709 TRELLIS_DPR16X4 and 129 DP16KD cells, 45 MB of Verilog.
+
+The build had stopped in the Verilator front end. It was measured on that
+netlist with the front end alone, one run at a time while other work shared
+the machine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Build
+     - Front end
+     - Peak memory
+     - C++ written
+   * - library cell models, ``--public-flat-rw``
+     - stopped at 6.5 min
+     - 5.3 GB and rising
+     - none
+   * - library cell models, harness nets public
+     - 4.9 min
+     - 2.8 GB
+     - 176 MB in 147 files
+   * - cell models of ``tb/top/netlist_cells.v``, harness nets public
+     - 3.5 min
+     - 2.3 GB
+     - 125 MB in 100 files
+
+``--public-flat-rw``, which the cocotb runner always passes, makes every net
+of every cell instance visible, so Verilator can neither remove nor merge
+them. That was the cause. The smaller cell models save another third of the
+C++. The build of the simulator from the netlist then took 29 minutes with
+a peak of 2.3 GB: 20 s for the cell proof, 3.9 minutes of Verilator and
+25 minutes of C++ compilation with ``make -j2`` at ``-Os``, on a machine
+that other jobs kept busy. Yosys synthesis comes before it and took 3 to 10
+minutes, depending on that load. Most of the compilation is one of the two
+compile units, which holds the clocked-logic functions with thousands of
+local variables each.
+
+The first run of that simulator stopped at time 0: Yosys maps 15 inferred
+RAMs to DP16KD cells with RESETMODE ASYNC and both reset pins tied low, and
+the block RAM model stops on any mode but SYNC. The runner now sets those
+cells to SYNC in its copy of the netlist, which changes nothing while the
+reset pins are low, and stops the build on a DP16KD whose reset pin is used.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``make four-state`` passed on commit ``9769579`` (19 outputs, 87,500 samples
+from 50 to 400 us). It found no unknown output, so nothing needed a fix.
+``make four-state-plant`` failed the check as it must: with ``usb_wr_n``
+forced to X at 55 us, the run reported that pin and ended with
+"18 passed, 1 failed".
 
 Each check was seen to fail on a bad input. With a model that flips one bit
 of each stream, ``truncated_frame`` failed with "block 0: 1288 bytes differ
@@ -493,11 +571,10 @@ Known gaps
        zero in simulation. The tests therefore use 2.0 ns, as the SDRAM unit
        testbench does. At the earlier 5.0 ns shift, 0.5 ns worked.
    * - Netlist smoke test
-     - Not run on the full design. Yosys takes about 4.5 minutes, and the
-       Verilator build of the netlist had used more than 5 GB and 8 minutes
-       in its front end when it was stopped. The flow ran only on the shell
-       before the engine and MAC were added, where it booted and answered
-       register reads.
+     - Only ``basic`` runs on the netlist, and the build takes about half an
+       hour, most of it C++ compilation, so it stays outside CI. The DP16KD
+       model is the one written here from the Yosys mapping, and the
+       netlist carries no timing.
    * - Not covered
      - Receive clock stop, speed changes, MDIO polling, trace offload and
        full-length blocks other than the one in ``link_loss_frame20`` are
