@@ -146,6 +146,8 @@ Running the tests
      - ``basic`` on the synthesized netlist
    * - ``make four-state``
      - the Icarus check that no output of ``dfl_top`` is unknown after reset
+   * - ``make four-state-plant``
+     - the same check on a planted unknown, which it must report
 
 Each test runs in its own simulator process. The runner prints a line when a
 test starts and one when it ends, with its wall time and simulated time, and
@@ -165,25 +167,44 @@ every test in it and merges the ``coverage.dat`` files of all runs. A
 coverage point counts as hit if any instance of its module hit it, and the
 variants of a parameterized module are reported as one module. Only files
 under ``rtl`` are counted. The target fails if the total is below 90 %, and
-the table per module is written to ``build/top_tb/coverage.tsv``.
+the table per module is written to ``build/top_tb/coverage.tsv``. It also
+writes ``build/top_tb/coverage_gaps.rst``, a table of every range of lines
+with a point that no test hit, with the kinds of the points (``if``,
+``else``, ``block``, ``case``) and a reason class. The classes come from the
+rules in ``tb/top/coverage_reasons.tsv``: each rule names the modules it
+applies to, a pattern that the source lines of the range must contain, and
+the class, and the first rule that matches wins. A range that no rule
+matches is reported as not classified. A line range that the script cannot
+read, or a rules file that it cannot use, fails the target.
 
 ``make netlist-smoke`` synthesizes ``dfl_top`` with the options of the flow
 (``synth_ecp5 -nowidelut``) and the simulation parameters above, writes the
-netlist as Verilog and runs ``basic`` on it. The logic cells come from the
-installed ``cells_sim.v``, referenced in place. Three cells come from
-elsewhere: DP16KD, which ``cells_sim.v`` declares only as a black box, comes
-from ``tb/unit/dp16kd_model.v``; TRELLIS_IO comes from ``tb/top/netlist_io.v``,
-because Verilator rejects the test of T against Z in the installed model; and
-the PLL, DDR and delay cells that ``cells_sim.v`` lacks are taken from
-``tb/models/ecp5_sim.v`` at build time. The generic ``$_TBUF_`` that yosys
-leaves for the MDIO pin comes from the installed ``simcells.v``.
+netlist as Verilog and runs ``basic`` on it in Verilator. The logic cells
+LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4 come from
+``tb/top/netlist_cells.v``, written here. Before each build the runner proves
+them equal to the installed cell library for every parameter set that the
+netlist uses, with a Yosys SAT induction over a miter of the two models
+(``build/top_tb/netlist_sim/cell_check.log``), and the build stops if the
+proof fails. The proof assumes 0 or 1 on every input, as Verilator does. The
+models leave out the intermediate nets that the library models declare, and
+TRELLIS_FF and TRELLIS_DPR16X4 stop elaboration on a parameter value that
+they do not model. DP16KD, which the library declares only as a black box,
+comes from ``tb/unit/dp16kd_model.v``. TRELLIS_IO comes from
+``tb/top/netlist_io.v``, because Verilator rejects the test of T against Z
+in the library model. The PLL, DDR and delay cells come from
+``tb/models/ecp5_sim.v``, and the ``$_TBUF_`` that Yosys leaves for the MDIO
+pin from the installed ``simcells.v``. The netlist build leaves out the
+``--public-flat-rw`` option that the cocotb runner passes to Verilator, and
+makes only the harness nets visible (``tb/top/netlist_public.vlt``), because
+the option keeps every net of every cell.
 
 ``make four-state`` runs the harness in Icarus with every input idle and
 checks every output of ``dfl_top`` on both edges of the receive clock from
 50 us, when every domain is out of reset, to 400 us. Any X or Z fails it.
 The bridge byte enables are checked only while OE_N is high, when the FPGA
-owns the bus. MDIO has the board pull-up, so it must never be X either. With ``+plant`` the check forces ``usb_wr_n`` to X
-at 55 us, which must fail the run.
+owns the bus. MDIO has the board pull-up, so it must never be X either.
+``make four-state-plant`` runs the same simulation with ``usb_wr_n`` forced
+to X at 55 us, and fails unless the check reports that pin.
 
 Tests
 -----
@@ -287,6 +308,36 @@ any other abort fails it at the end.
      - The ``basic`` blocks twice while the receive clock steps from -100 to
        +100 ppm in 10 ppm steps every 20 us.
      -
+   * - ``trace_capture_offload``
+     - After two blocks are back, a capture is armed with ``PRE_COUNT`` 150
+       and ``POST_COUNT`` 150, four more blocks are sent, and the trigger is
+       set to the output frame of the second of them. The capture is
+       offloaded through the bridge while the host side refuses words in
+       30 % of cycles. The indices must run from ``START_INDEX`` to
+       ``ISSUED``, the trigger and the counts must agree with the registers,
+       and every record must match an event that the testbench saw on the
+       unit's event port, with the crossing latency of
+       :doc:`spec/trace`. Events of the capture's span without a record
+       must not outnumber the rise of ``DROPPED``.
+     - trace
+   * - ``trace_full_rate``
+     - Mostly incompressible 8 KB blocks keep input and output near line
+       rate. A capture with ``FILL`` set runs for 1 ms. ``DROPPED`` and
+       ``OVERFLOW`` must not rise, the host must never wait for credit, and
+       ``ISSUED`` must reach one record per four core cycles. The whole
+       capture is then offloaded, the fill count must have no gap, and
+       every event record is matched as above.
+     - trace
+   * - ``offload_usb_reset_midtransfer``, ``offload_core_reset_midtransfer``
+     - A capture of 2,048 fill records is offloaded once for reference. A
+       second offload of the same records is cut after 600 words by a
+       ``usb`` or ``core`` reset, requested by flipping the request toggle
+       inside the bridge, since the bridge serves ``RESET_CONTROL`` only
+       between replies. After the ``usb`` reset the reply must stop, and a
+       new offload must return the reference records. Under the ``core``
+       reset the reply must complete and equal the reference, and the trace
+       registers must read their reset values afterwards.
+     - trace
    * - ``formal_replay``
      - Each event list of the spool model in ``tests/cases/formal``, in its
        own simulation. Host input frames, lost frames, link changes and
@@ -442,9 +493,66 @@ points), below the 90 % target. The modules below 80 % were ``dfl_mdio``
 paths), ``dfl_mac_tx_regs`` (58 %), ``dfl_mac_rx_regs`` (61 %),
 ``dfl_trace`` (74 %) and ``dfl_regbus_host`` (75 %).
 
-``make four-state`` passed on commit ``21b9251`` (19 outputs, 87,500
-samples from 50 to 400 us), and with ``+plant`` it failed as it must
-(on commit ``6eb8599``).
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+``make netlist-smoke`` passed on the RTL of commit ``9769579``: ``basic``
+ran on the synthesized netlist for 428 us of simulated time in 36 s of wall
+time, every one of the twelve blocks matched the model, all four lanes took
+blocks (2,003, 1,808, 2,600 and 2,120 bytes), and the SDRAM model flagged
+none of its 836 commands. The netlist has 30,947 LUT4, 24,045 TRELLIS_FF,
+4,822 CCU2C, 709 TRELLIS_DPR16X4 and 129 DP16KD cells, 45 MB of Verilog.
+
+The build had stopped in the Verilator front end. It was measured on that
+netlist with the front end alone, one run at a time while other work shared
+the machine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Build
+     - Front end
+     - Peak memory
+     - C++ written
+   * - library cell models, ``--public-flat-rw``
+     - stopped at 6.5 min
+     - 5.3 GB and rising
+     - none
+   * - library cell models, harness nets public
+     - 4.9 min
+     - 2.8 GB
+     - 176 MB in 147 files
+   * - cell models of ``tb/top/netlist_cells.v``, harness nets public
+     - 3.5 min
+     - 2.3 GB
+     - 125 MB in 100 files
+
+``--public-flat-rw``, which the cocotb runner always passes, makes every net
+of every cell instance visible, so Verilator can neither remove nor merge
+them. That was the cause. The smaller cell models save another third of the
+C++. The build of the simulator from the netlist then took 29 minutes with
+a peak of 2.3 GB: 20 s for the cell proof, 3.9 minutes of Verilator and
+25 minutes of C++ compilation with ``make -j2`` at ``-Os``, on a machine
+that other jobs kept busy. Yosys synthesis comes before it and took 3 to 10
+minutes, depending on that load. Most of the compilation is one of the two
+compile units, which holds the clocked-logic functions with thousands of
+local variables each.
+
+The first run of that simulator stopped at time 0: Yosys maps 15 inferred
+RAMs to DP16KD cells with RESETMODE ASYNC and both reset pins tied low, and
+the block RAM model stops on any mode but SYNC. The runner now sets those
+cells to SYNC in its copy of the netlist, which changes nothing while the
+reset pins are low, and stops the build on a DP16KD whose reset pin is used.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``make four-state`` passed on commit ``9769579`` (19 outputs, 87,500 samples
+from 50 to 400 us). It found no unknown output, so nothing needed a fix.
+``make four-state-plant`` failed the check as it must: with ``usb_wr_n``
+forced to X at 55 us, the run reported that pin and ended with
+"18 passed, 1 failed".
 
 Each check was seen to fail on a bad input. With a model that flips one bit
 of each stream, ``truncated_frame`` failed with "block 0: 1288 bytes differ
@@ -493,11 +601,10 @@ Known gaps
        zero in simulation. The tests therefore use 2.0 ns, as the SDRAM unit
        testbench does. At the earlier 5.0 ns shift, 0.5 ns worked.
    * - Netlist smoke test
-     - Not run on the full design. Yosys takes about 4.5 minutes, and the
-       Verilator build of the netlist had used more than 5 GB and 8 minutes
-       in its front end when it was stopped. The flow ran only on the shell
-       before the engine and MAC were added, where it booted and answered
-       register reads.
+     - Only ``basic`` runs on the netlist, and the build takes about half an
+       hour, most of it C++ compilation, so it stays outside CI. The DP16KD
+       model is the one written here from the Yosys mapping, and the
+       netlist carries no timing.
    * - Not covered
      - Receive clock stop, speed changes, MDIO polling, trace offload and
        full-length blocks other than the one in ``link_loss_frame20`` are
@@ -505,3 +612,157 @@ Known gaps
    * - Speed
      - ``top-tb-short`` takes about five minutes, more than the few minutes
        wanted for CI, because of the Python models.
+
+Trace line-up
+-------------
+
+A trace capture must line up with the ASIC simulation of the same stimulus.
+The test ``trace_lines_up`` (``tb/top/test_lineup.py``) checks this for every
+engine event. It records the boundary of ``u_engine`` in a top-level run,
+replays the recorded inputs into ``dfl_engine`` alone with the ASIC wrappers,
+and matches each event of the replay with its record in the capture that the
+FIFO bridge offloads. Cycle 0 is the first core cycle after the core reset
+release, in which the timestamp reads 0 (see :doc:`spec/trace`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Part
+     - File
+     - Role
+   * - Recorder
+     - ``tb/top/engine_recorder.v``
+     - Built into the harness when ``ENGINE_RECORDER`` is defined, which
+       ``run.py`` does for the RTL build only. It stays idle until the test
+       sets ``u_recorder.enable``. It then writes ``engine_record.txt`` with
+       one line per core cycle: every input and output of ``u_engine`` in
+       port order, the trace unit's core reset and its timestamp counter, all
+       taken at the falling edge of the core clock.
+   * - Replay
+     - ``tb/lineup/tb_lineup.v``
+     - ``dfl_engine`` with ``rtl/wrappers/asic`` in Verilator, with random
+       power-up values. Each recorded line is driven 1 ns after a rising
+       edge, and the outputs are compared at the next falling edge.
+   * - Driver
+     - ``tb/lineup/lineup.py``
+     - Builds the replay (again only when a source changes), checks the
+       columns, runs the replay and matches events to records.
+
+The test arms a capture that triggers on its first record and keeps writing,
+then sends the twelve ``basic`` blocks with dispatch held until all are
+committed, the blocks of ``ci_mix_4k.bin`` and ``ci_text_100.bin`` with 3 us
+between frames, and eight one-byte and eight two-byte blocks back to back.
+Once the engine has been idle for 20 us the record and the capture stop, and
+every issued record is offloaded with ``tb/top/trace_host.py`` after
+``WRITTEN`` reaches ``ISSUED``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Rule
+   * - Ports
+     - The record, the recorder and the replay list every port of
+       ``dfl_engine``, read from its source, in port order. A port added to
+       the engine fails the test until all three carry it.
+   * - Outputs
+     - From cycle 0 on, every output of the replayed engine equals that of
+       the top-level engine in every cycle. Address, write data, mask,
+       response data and error, event code and event data are compared only
+       while their valid is high, because registers without a reset power up
+       at random in the ASIC view.
+   * - Timestamp counter
+     - In every recorded cycle the trace unit's core reset equals the
+       engine's, and the timestamp counter equals the cycle number.
+   * - Events
+     - The engine port has the source on ``ev_source``, and each lane port
+       the source that ``LANE_SOURCES`` of ``dfl_top`` gives it. For each of
+       these sources, the capture records match the replayed events one to
+       one and in order, with the same code and data, and each timestamp
+       equals the cycle in which the replayed engine drove the event's
+       valid. No engine record may carry a later timestamp than the last
+       recorded cycle, and the replay must produce at least one event.
+   * - Planted faults
+     - In every run, the replay with its inputs one cycle late, the capture
+       without its middle engine record, and the capture with every
+       timestamp one higher must each fail the outputs or events check. A
+       fault that passes fails the test.
+
+``make lineup-test`` builds what is missing and runs the test alone. The
+record, the replayed events (``replay_events.txt``) and the decoded capture
+(``trace_capture.txt``) stay in ``build/top_tb/results_lineup/trace_lines_up``.
+You can replay a kept record again with ``make lineup-replay RECORD=<file>``
+and add ``INPUT_DELAY=1`` to see the replay fail. ``make top-tb-full`` runs
+the test with all the others.
+
+Result
+~~~~~~
+
+``make lineup-test`` on commit ``854f403`` passed in 157 s for 609 us of
+simulated time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core cycles replayed after the release
+     - 28,051
+   * - output differences, timestamp counter differences
+     - 0, 0
+   * - records in the capture
+     - 375
+   * - engine events compared (engine port, lanes 0 to 3)
+     - 181 (58, 44, 39, 25, 15)
+   * - timestamp minus cycle
+     - 0 for all 181
+
+The FPGA and ASIC wrapper views therefore behaved the same at the engine
+boundary over the whole run, and no engine event was dropped or stamped in
+another cycle.
+
+The first run, on commit ``6a1419c``, was made before the trace front end
+kept the arrival cycle with each held event. It failed: of the 58 events of
+the engine port, 57 were stamped one cycle late and one three cycles late,
+because the front end stamped a record in the cycle in which it issued it.
+The late one was a dispatch offered one cycle after a MAC record had been
+issued, so it waited for the next record slot. A scratch copy of that
+commit that stamped at arrival passed the test, and the trace change merged
+in ``041d09b`` does the same.
+
+Each planted fault was caught in the passing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Fault
+     - Outputs check
+     - Events check
+   * - inputs one cycle late
+     - 4,192 differences
+     - timestamp one below the cycle for all 181 events
+   * - middle engine record removed
+     - not affected
+     - 38 records for the 39 events of source 9
+   * - every timestamp one higher
+     - not affected
+     - timestamp one above the cycle for all 181 events
+
+These parts were not run or not covered:
+
+- Only one core reset release. Events after a second release fail the test,
+  because the capture stops at a core reset.
+- The engine port gave codes 1 and 2 only, with no stall event (code 3), and
+  the lanes gave codes 1 to 5 of their seven. Only 26 of the 32 slot
+  releases reached the port. The engine replaces an event whose predecessor
+  of the same kind is still held, in both views alike, so the comparison
+  cannot see such an event (``EVENTS_LOST`` was not read).
+- The recorder takes its values at the falling edge. An input that changed
+  between the falling and the next rising edge would be missing from the
+  record, and only the outputs check would show it.
+- Outputs are not compared in the reset cycles before the release. The
+  events of the other trace sources are not replayed, and the replay was run
+  in Verilator only.
