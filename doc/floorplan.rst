@@ -145,8 +145,11 @@ State
 
 ``constraints/floorplan.py`` gives regions to nextpnr as a pre-placement
 script. ``make pnr`` passes it only when ``PNR_FLOORPLAN`` in ``mk/flow.mk``
-names it, and it is empty now, because no drawing tried so far could be
-legalised.
+names it, and it is empty now. No drawing tried so far could be legalised,
+and none is needed at present: once the signals between the edges were
+registered and the MAC's deepest decisions split, every clock met on all
+four seeds without a floorplan (Place and Route 07), although the placer
+still puts the MAC in the middle of the die.
 
 .. list-table::
    :header-rows: 1

@@ -84,12 +84,24 @@ The placed utilization (``flow/utilization.py``, seed 1) is 48,221 LUTs and
 block RAMs. The MAC takes 6,043 LUTs and 4,786 flip-flops against 3,500
 LUTs in the plan.
 
+Crossings and bitstream
+-----------------------
+
+``make bitstream`` in the same clean copy ran ``make pnr`` on the committed
+seed again, which gave the same figures as seed 1 above, and then packed the
+bitstream with ``ecppack`` (1,311,632 bytes, not committed). The crossing
+report of that run found no error:
+
+.. code-block:: text
+
+   cdc: nextpnr worst posedge clk_ref -> posedge rgmii_rxc: 5.58 ns
+   cdc: nextpnr worst posedge rgmii_rxc -> posedge clk_mem125: 1.63 ns
+   cdc: 1980 crossing bits, 0 error(s)
+
 What was not run
 ----------------
 
-The seed targets do not run the crossing report, and the picture below was
-drawn from seed 1 with ``flow/placement_plot.py``. ``make bitstream`` ran
-``make pnr`` on the committed seed again for the crossing report and the
-packed bitstream (section below). No bitstream was loaded on a board.
+The picture below was drawn from seed 1 with ``flow/placement_plot.py``. No
+bitstream was loaded on a board.
 
 .. image:: pnr_07_closed.png
