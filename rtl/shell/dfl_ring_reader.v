@@ -66,13 +66,16 @@ module dfl_ring_reader #(
 
     assign beats_present = write_pointer - tail;
 
+    reg  [8:0]  read_address;
     reg  [63:0] buffer_out;
 
-    // Read with a second register, which the block RAM's output register
-    // can take; the framer asks for each beat a beat ahead
+    // Read through an address register and a second data register, which
+    // the block RAM's output register can take. The framer asks for each
+    // beat eight byte times ahead, and the read takes three cycles.
     always @(posedge clk) begin
-        buffer_out <= buffer[tail[8:0] + beat_address];
-        beat_data  <= buffer_out;
+        read_address <= tail[8:0] + beat_address;
+        buffer_out   <= buffer[read_address];
+        beat_data    <= buffer_out;
     end
 
     // Tag every read burst as descriptor or data
