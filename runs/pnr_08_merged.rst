@@ -20,9 +20,9 @@ and placed and routed with ``make pnr-seeds``, all four seeds at once
 
 The committed seed 1 misses ``clk_mem125``, so the merged design does not
 meet the release target although two other seeds do. Seed 2 was still
-routing after 61 minutes, with the count of overused wires rising again
-(about 560 at 188,000 arcs), and was stopped to free its core for run 09,
-so it gives no figure. ``flow/pnr.sh`` on seed
+routing after 61 minutes, with about 56,000 arcs left to route and no
+progress over its last 5,000 iterations, and was stopped to free its core
+for run 09, so it gives no figure. ``flow/pnr.sh`` on seed
 1 reported:
 
 .. code-block:: text
