@@ -220,8 +220,23 @@ no routed figure in the report and are listed as untimed.
    * - ``rx``, ``tx``
      - ``core``
      - trace events
-     - ``dfl_cdc_fifo``
-     - ``dfl_mac_core``
+     - ``dfl_cdc_fifo`` behind one event flop
+     - ``dfl_trace_cross`` in ``dfl_mac_core``
+   * - ``usb``
+     - ``core``
+     - trace events of the bridge
+     - ``dfl_cdc_fifo`` behind one event flop
+     - ``dfl_trace_cross`` in ``dfl_top``
+   * - ``mem``
+     - ``core``
+     - SDRAM refresh
+     - ``dfl_cdc_pulse``
+     - ``dfl_trace_sdram``
+   * - ``mem``
+     - ``core``
+     - port grant toggles, head-request flags
+     - three-flop synchronizers, each from a flop
+     - ``dfl_trace_sdram``
    * - ``ref``
      - ``rx``, ``tx``
      - millisecond toggle, receive clock lost

@@ -92,9 +92,9 @@ Checks
        ``0x400_0000 + 8 i`` after the arm. Its bits 23 to 0 equal the source,
        code and data of an event that was offered in exactly the cycle of its
        timestamp, after the same core reset, and no later than its issue.
-       Each event stands for at most one record. A record may be up to 36
-       core cycles older than the arm (eight sources times four cycles, plus
-       four).
+       Each event stands for at most one record. A record may be up to 68
+       core cycles older than the arm (two turns of eight sources times four
+       cycles, plus four).
    * - Fill records
      - A record of source 15 and code 0 carries the count of fill records
        before it in the capture and its own issue time. With ``FILL`` set,
@@ -108,9 +108,9 @@ Checks
        and must be the same after every core reset. A mem reset does not
        change it.
    * - Dropped events
-     - An event is lost only while an earlier kept event of its source is
-       still unrecorded, and kept only when none is. The boundary cycle may
-       go either way, with two cycles of slack. The number of lost events
+     - An event is lost only while the two kept events before it on its
+       source are both still unissued, and kept only when they are not. The
+       boundary cycle may go either way, with two cycles of slack. The number of lost events
        equals the rise of ``DROPPED``, and ``OVERFLOW`` does not change.
    * - Trigger
      - ``TRIGGER_INDEX`` is the first record whose bits 23 to 0 meet the

@@ -51,8 +51,8 @@ Registers of the trace unit, core domain, at 0x2000.
    * - 0x024
      - ``DROPPED``
      - read
-     - events lost because their source's holding register was full, one
-       count per lost event
+     - events lost because their source's queue of two was full, one count
+       per lost event
    * - 0x028
      - ``OVERFLOW``
      - read

@@ -9,13 +9,15 @@ the core reset and reads 0 in the first cycle after it.
 Capture
 -------
 
-Each event source has a holding register, which keeps the event and the
-core cycle in which it reached the front end. That cycle is the record's
-timestamp, so a record of an engine event carries exactly the cycle in which
-the engine showed the event on its port. A new event on a source whose
-holding register is still full is dropped and counted in ``DROPPED``. Every
-fourth core cycle the front end takes one held event, round robin over the
-sources, and makes a record of it. The record rate is therefore at most one
+Each event source has a queue of two entries, and each entry keeps the event
+and the core cycle in which it reached the front end. That cycle is the
+record's timestamp, so a record of an engine event carries exactly the cycle
+in which the engine showed the event on its port. A new event on a source
+whose queue is full is dropped and counted in ``DROPPED``. The second entry
+takes an event that comes while the first waits for its slot, as when the MAC
+reports a receive and a transmit event close together. Every fourth core
+cycle the front end takes the first event of one source, round robin over the
+sources that have one, and makes a record of it. The record rate is therefore at most one
 per four core cycles, which is the 100 MB/s of the SDRAM budget. A held
 event waits through record slots that back-pressure from the ring writer
 takes, and each such slot is counted in ``OVERFLOW``. ``SOURCES`` must be a
@@ -46,10 +48,10 @@ therefore writes exactly one record per four core cycles, and a gap in the
 fill count shows a lost record. Fill records can trigger like any other.
 
 Arming a new capture restarts the record index at 0 and steps a two-bit
-capture tag that travels with every record. An event that was held when the
-capture was armed goes into it with its own timestamp, so the first records
-of a capture can be up to 36 core cycles older than the arm (eight slots of
-four cycles, and the slot under way). Records of the previous capture
+capture tag that travels with every record. An event that was queued when
+the capture was armed goes into it with its own timestamp, so the first
+records of a capture can be up to 68 core cycles older than the arm (two
+turns of eight slots of four cycles, and the slot under way). Records of the previous capture
 that are still in flight are written at their own indices before any record
 of the new one, so the new capture overwrites them.
 
@@ -72,7 +74,9 @@ flop. The event then crosses into ``core`` and is stamped there. The SDRAM
 gives a refresh pulse, a toggle per port grant and a flag per port with a
 request at its head. The wait of each port is timed in ``core`` from these
 flags, and a wait of 1,024 core cycles (20.5 us, the time that the ring
-writer's buffer covers at the full rate) makes one event.
+writer's buffer covers at the full rate) makes one event. Wait events leave
+at least 40 cycles after the last event of the source, so the SDRAM never
+has more than a wait and a refresh in its queue.
 
 Crossing latency
 ~~~~~~~~~~~~~~~~

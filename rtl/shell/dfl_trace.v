@@ -45,37 +45,61 @@ module dfl_trace #(
         else
             time_count <= time_count + 40'd1;
 
-    // Hold one event per source with the cycle it arrived in
+    // Queue two events per source with the cycle each arrived in
+    // The front entry is the one the arbiter sees. The second entry keeps an
+    // event that comes while the front one waits for its slot, which happens
+    // when a source merges two streams (the MAC) or sends a refresh right
+    // after a port wait (the SDRAM).
     reg  [SOURCES-1:0]    held;
-    reg  [23:0]           held_event [0:SOURCES-1];
-    reg  [39:0]           held_time  [0:SOURCES-1];
+    reg  [SOURCES-1:0]    queued;
+    reg  [23:0]           held_event  [0:SOURCES-1];
+    reg  [39:0]           held_time   [0:SOURCES-1];
+    reg  [23:0]           queued_event [0:SOURCES-1];
+    reg  [39:0]           queued_time  [0:SOURCES-1];
     wire [SOURCES-1:0]    take;
+    wire [SOURCES-1:0]    full = held & queued & ~take;
     integer               slot_source;
     reg  [31:0]           dropped;
     reg  [3:0]            lost;
     integer               source;
 
-    // Count every event that finds its holding register full
+    // Count every event that finds its queue full
     always @(*) begin
         lost = 4'd0;
         for (source = 0; source < SOURCES; source = source + 1)
-            lost = lost + {3'd0, ev_valid[source] & held[source] & ~take[source]};
+            lost = lost + {3'd0, ev_valid[source] & full[source]};
     end
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             held <= {SOURCES{1'b0}};
+            queued <= {SOURCES{1'b0}};
             dropped <= 32'd0;
         end else begin
             for (slot_source = 0; slot_source < SOURCES; slot_source = slot_source + 1) begin
-                if (ev_valid[slot_source] && (!held[slot_source] || take[slot_source])) begin
-                    held[slot_source] <= 1'b1;
-                    held_event[slot_source] <= {ev_source[4*slot_source +: 4],
-                                                ev_code[4*slot_source +: 4],
-                                                ev_data[16*slot_source +: 16]};
-                    held_time[slot_source] <= time_count;
-                end else if (take[slot_source])
-                    held[slot_source] <= 1'b0;
+                if (take[slot_source]) begin
+                    held[slot_source] <= queued[slot_source];
+                    queued[slot_source] <= 1'b0;
+                    held_event[slot_source] <= queued_event[slot_source];
+                    held_time[slot_source] <= queued_time[slot_source];
+                end
+
+                // Append behind whatever stays after the take
+                if (ev_valid[slot_source] && !full[slot_source]) begin
+                    if (take[slot_source] ? queued[slot_source] : held[slot_source]) begin
+                        queued[slot_source] <= 1'b1;
+                        queued_event[slot_source] <= {ev_source[4*slot_source +: 4],
+                                                      ev_code[4*slot_source +: 4],
+                                                      ev_data[16*slot_source +: 16]};
+                        queued_time[slot_source] <= time_count;
+                    end else begin
+                        held[slot_source] <= 1'b1;
+                        held_event[slot_source] <= {ev_source[4*slot_source +: 4],
+                                                    ev_code[4*slot_source +: 4],
+                                                    ev_data[16*slot_source +: 16]};
+                        held_time[slot_source] <= time_count;
+                    end
+                end
             end
             dropped <= dropped + {28'd0, lost};
         end

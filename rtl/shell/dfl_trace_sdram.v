@@ -3,7 +3,8 @@
 `default_nettype none
 
 module dfl_trace_sdram #(
-    parameter WAIT_LIMIT = 1024
+    parameter WAIT_LIMIT = 1024,
+    parameter EVENT_GAP  = 40
 ) (
     input  wire        mem_clk,
     input  wire        mem_rst_n,
@@ -73,8 +74,12 @@ module dfl_trace_sdram #(
         end
 
     // Send a refresh at once and a long wait when no refresh is due
+    // A wait leaves at least EVENT_GAP cycles after the last event, so the
+    // front end never holds more than a wait and a refresh of this source.
     reg [2:0] first;
     reg       any;
+    reg [5:0] gap;
+    wire      wait_sent = !refresh && any && gap == 6'd0;
 
     always @(*) begin
         first = 3'd0;
@@ -90,11 +95,16 @@ module dfl_trace_sdram #(
         if (!core_rst_n) begin
             pending   <= 7'd0;
             refreshes <= 16'd0;
+            gap       <= 6'd0;
             ev_valid  <= 1'b0;
             ev_code   <= 4'd0;
             ev_data   <= 16'd0;
         end else begin
-            ev_valid <= refresh || any;
+            ev_valid <= refresh || wait_sent;
+            if (gap != 6'd0)
+                gap <= gap - 6'd1;
+            if (refresh || wait_sent)
+                gap <= EVENT_GAP - 1;
             if (refresh) begin
                 refreshes <= refreshes + 16'd1;
                 ev_code   <= 4'd1;
@@ -103,7 +113,7 @@ module dfl_trace_sdram #(
             end else begin
                 ev_code <= 4'd2;
                 ev_data <= {13'd0, first};
-                pending <= (pending & ~({6'd0, any} << first)) | reached;
+                pending <= (pending & ~({6'd0, wait_sent} << first)) | reached;
             end
         end
 

@@ -306,11 +306,11 @@ async def trace_full_rate(dut):
     trace = th.TraceHost(board)
     monitor = EventMonitor(dut).start()
 
-    # Mostly incompressible blocks, so that output runs near line rate too
-    random_blocks = case_blocks("rate_random.bin", count=18, length=8192)
-    text_blocks = case_blocks("rate_text.bin", count=6, length=8192)
-    blocks = [block for group in zip(random_blocks[0::3], random_blocks[1::3], random_blocks[2::3], text_blocks)
-              for block in group]
+    # Incompressible blocks grow by up to an eighth, so output runs at line
+    # rate too while input fills the ring. The ring holds far more than a
+    # millisecond of input, so any credit refusal would come from the ring
+    # writes falling behind.
+    blocks = case_blocks("rate_random.bin", count=24, length=8192)
     refused = {"credit": 0}
     next_frame = host.session.next_frame
 
@@ -328,6 +328,7 @@ async def trace_full_rate(dut):
 
     # Capture every slot for a millisecond
     await trace.configure(fill=True)
+    refused["credit"] = 0
     before = await trace.counters()
     armed_ns = get_sim_time("ns")
     await trace.arm()

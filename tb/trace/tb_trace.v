@@ -10,6 +10,7 @@ module tb_trace;
     localparam WINDOW       = 32768;
     localparam MAX_EVENTS   = 131072;
     localparam RECORD_WAIT  = 4 * SOURCES + 4;
+    localparam QUEUE_WAIT   = 8 * SOURCES + 4;
     localparam TAKE_SLACK   = 2;
     localparam ARM_MARGIN   = 100;
     localparam FLUSH_LIMIT  = 400;
@@ -565,8 +566,8 @@ module tb_trace;
                                    i, word[15:0], ts, fill_records[15:0], issue_ts[i]))
                         fill_records = fill_records + 1;
                     end else begin
-                        // An event held at the arm keeps its earlier arrival time
-                        if (ts + RECORD_WAIT < arm_ts)
+                        // An event queued at the arm keeps its earlier arrival time
+                        if (ts + QUEUE_WAIT < arm_ts)
                             `FAIL(("tb: FAIL record %0d has timestamp %0d, %0d cycles before the arm at %0d",
                                    i, ts, arm_ts - ts, arm_ts))
                         if (ts > issue_ts[i])
@@ -590,7 +591,10 @@ module tb_trace;
         end
     endtask
 
-    // Check each lost event against the holding register of its source
+    // Check each lost event against the two-entry queue of its source
+    // An event is lost exactly when the two kept events before it on its
+    // source are both still waiting, that is when the older of them was
+    // issued after the event came.
     integer lost;
     integer lost_cycles;
 
@@ -598,27 +602,31 @@ module tb_trace;
         integer k;
         integer p;
         integer last_edge;
-        reg [39:0] taken [0:SOURCES-1];
+        reg [39:0] newer [0:SOURCES-1];
+        reg [39:0] older [0:SOURCES-1];
         begin
             lost = 0;
             lost_cycles = 0;
             last_edge = -1;
-            for (p = 0; p < SOURCES; p = p + 1)
-                taken[p] = 0;
+            for (p = 0; p < SOURCES; p = p + 1) begin
+                newer[p] = 0;
+                older[p] = 0;
+            end
             for (k = 0; k < ev_count; k = k + 1) begin
                 if (ev_edge[k] >= from_edge && ev_edge[k] < to_edge) begin
                     p = ev_port[k];
                     if (ev_record[k] >= 0) begin
-                        if (ev_ts[k] + TAKE_SLACK < taken[p])
-                            `FAIL(("tb: FAIL event at %0d on source %0d kept while its record of %0d was pending", ev_ts[k], p, taken[p]))
-                        taken[p] = ev_rec_ts[k];
+                        if (ev_ts[k] + TAKE_SLACK < older[p])
+                            `FAIL(("tb: FAIL event at %0d on source %0d kept while two records waited until %0d", ev_ts[k], p, older[p]))
+                        older[p] = newer[p];
+                        newer[p] = ev_rec_ts[k];
                     end else begin
                         lost = lost + 1;
                         if (ev_edge[k] != last_edge)
                             lost_cycles = lost_cycles + 1;
                         last_edge = ev_edge[k];
-                        if (ev_ts[k] > taken[p] + TAKE_SLACK)
-                            `FAIL(("tb: FAIL event at %0d on source %0d lost, holding register empty since %0d", ev_ts[k], p, taken[p]))
+                        if (ev_ts[k] > older[p] + TAKE_SLACK)
+                            `FAIL(("tb: FAIL event at %0d on source %0d lost, queue had room since %0d", ev_ts[k], p, older[p]))
                     end
                 end
             end
