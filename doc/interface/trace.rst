@@ -51,8 +51,8 @@ Registers of the trace unit, core domain, at 0x2000.
    * - 0x024
      - ``DROPPED``
      - read
-     - events lost because their source's queue of two was full, one count
-       per lost event
+     - events lost because their source's queue was full, one count per
+       lost event
    * - 0x028
      - ``OVERFLOW``
      - read
@@ -226,7 +226,9 @@ Counts in lane events saturate at 65,535. Bits of ``ev_data`` that the table
 does not name are zero. On each side of the MAC only one event is kept per
 cycle, the first in table order. The engine and each lane hold one event of
 each kind and send at most one every 16 (engine) or 40 (lane) core cycles.
-A lane sends its held kinds lowest code first. A
+A lane sends its held kinds lowest code first. Echo commands sent back to
+back, as when the host finds its place again, come faster than the bridge's
+single queue entry drains, and the lost events show in ``DROPPED``. A
 new event that replaces a held one of its kind is lost and counted in the
 engine's ``EVENTS_LOST``.
 

@@ -9,14 +9,19 @@ the core reset and reads 0 in the first cycle after it.
 Capture
 -------
 
-Each event source has a queue of two entries, and each entry keeps the event
-and the core cycle in which it reached the front end. That cycle is the
-record's timestamp, so a record of an engine event carries exactly the cycle
-in which the engine showed the event on its port. A new event on a source
-whose queue is full is dropped and counted in ``DROPPED``. The second entry
-takes an event that comes while the first waits for its slot, as when the MAC
-reports a receive and a transmit event close together. Every fourth core
-cycle the front end takes the first event of one source, round robin over the
+Each event source has a queue of one or two entries, and each entry keeps
+the event and the core cycle in which it reached the front end. That cycle
+is the record's timestamp, so a record of an engine event carries exactly
+the cycle in which the engine showed the event on its port. A new event on
+a source whose queue is full is dropped and counted in ``DROPPED``. The
+parameter ``QUEUED`` gives a source its second entry, which takes an event
+that comes while the first waits for its slot. The top level gives it to the
+three sources that can send two events closer together than a round of the
+arbiter: the engine (one event per 16 cycles), the MAC (receive and transmit
+events close together) and the SDRAM (a refresh right after a port wait).
+The lanes send at most one event per 40 cycles and the bridge one per
+register command, so one entry is enough for them. Every fourth core cycle
+the front end takes the first event of one source, round robin over the
 sources that have one, and makes a record of it. The record rate is therefore at most one
 per four core cycles, which is the 100 MB/s of the SDRAM budget. A held
 event waits through record slots that back-pressure from the ring writer

@@ -1,7 +1,8 @@
 // Trace front end
 
 module dfl_trace #(
-    parameter SOURCES = 8
+    parameter               SOURCES = 8,
+    parameter [SOURCES-1:0] QUEUED  = {SOURCES{1'b1}}
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
@@ -45,11 +46,11 @@ module dfl_trace #(
         else
             time_count <= time_count + 40'd1;
 
-    // Queue two events per source with the cycle each arrived in
-    // The front entry is the one the arbiter sees. The second entry keeps an
-    // event that comes while the front one waits for its slot, which happens
-    // when a source merges two streams (the MAC) or sends a refresh right
-    // after a port wait (the SDRAM).
+    // Queue up to two events per source with the cycle each arrived in
+    // The front entry is the one the arbiter sees. A source set in QUEUED
+    // has a second entry, which keeps an event that comes while the front
+    // one waits for its slot, as when a source merges two streams (the MAC)
+    // or sends a refresh right after a port wait (the SDRAM).
     reg  [SOURCES-1:0]    held;
     reg  [SOURCES-1:0]    queued;
     reg  [23:0]           held_event  [0:SOURCES-1];
@@ -57,7 +58,7 @@ module dfl_trace #(
     reg  [23:0]           queued_event [0:SOURCES-1];
     reg  [39:0]           queued_time  [0:SOURCES-1];
     wire [SOURCES-1:0]    take;
-    wire [SOURCES-1:0]    full = held & queued & ~take;
+    wire [SOURCES-1:0]    full = held & (queued | ~QUEUED) & ~take;
     integer               slot_source;
     reg  [31:0]           dropped;
     reg  [3:0]            lost;
@@ -80,13 +81,15 @@ module dfl_trace #(
                 if (take[slot_source]) begin
                     held[slot_source] <= queued[slot_source];
                     queued[slot_source] <= 1'b0;
-                    held_event[slot_source] <= queued_event[slot_source];
-                    held_time[slot_source] <= queued_time[slot_source];
+                    if (QUEUED[slot_source]) begin
+                        held_event[slot_source] <= queued_event[slot_source];
+                        held_time[slot_source] <= queued_time[slot_source];
+                    end
                 end
 
                 // Append behind whatever stays after the take
                 if (ev_valid[slot_source] && !full[slot_source]) begin
-                    if (take[slot_source] ? queued[slot_source] : held[slot_source]) begin
+                    if (QUEUED[slot_source] && (take[slot_source] ? queued[slot_source] : held[slot_source])) begin
                         queued[slot_source] <= 1'b1;
                         queued_event[slot_source] <= {ev_source[4*slot_source +: 4],
                                                       ev_code[4*slot_source +: 4],

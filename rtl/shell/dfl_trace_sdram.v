@@ -22,7 +22,7 @@ module dfl_trace_sdram #(
     localparam WAIT_BITS = $clog2(WAIT_LIMIT + 1);
     localparam [WAIT_BITS-1:0] LIMIT = WAIT_LIMIT;
 
-    integer port;
+    integer port, timed_port, search_port;
 
     // Cross the refresh pulse, the grant toggles and the waiting flags
     // The grants of one port are at least three mem125 cycles (24 ns) apart,
@@ -62,15 +62,15 @@ module dfl_trace_sdram #(
     always @(posedge core_clk or negedge core_rst_n)
         if (!core_rst_n) begin
             grants_last <= 7'd0;
-            for (port = 0; port < 7; port = port + 1)
-                wait_count[port] <= {WAIT_BITS{1'b0}};
+            for (timed_port = 0; timed_port < 7; timed_port = timed_port + 1)
+                wait_count[timed_port] <= {WAIT_BITS{1'b0}};
         end else begin
             grants_last <= grants;
-            for (port = 0; port < 7; port = port + 1)
-                if (!waiting[port] || granted[port])
-                    wait_count[port] <= {WAIT_BITS{1'b0}};
-                else if (wait_count[port] != LIMIT)
-                    wait_count[port] <= wait_count[port] + 1'b1;
+            for (timed_port = 0; timed_port < 7; timed_port = timed_port + 1)
+                if (!waiting[timed_port] || granted[timed_port])
+                    wait_count[timed_port] <= {WAIT_BITS{1'b0}};
+                else if (wait_count[timed_port] != LIMIT)
+                    wait_count[timed_port] <= wait_count[timed_port] + 1'b1;
         end
 
     // Send a refresh at once and a long wait when no refresh is due
@@ -84,9 +84,9 @@ module dfl_trace_sdram #(
     always @(*) begin
         first = 3'd0;
         any = 1'b0;
-        for (port = 6; port >= 0; port = port - 1)
-            if (pending[port]) begin
-                first = port[2:0];
+        for (search_port = 6; search_port >= 0; search_port = search_port - 1)
+            if (pending[search_port]) begin
+                first = search_port[2:0];
                 any = 1'b1;
             end
     end

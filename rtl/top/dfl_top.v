@@ -331,7 +331,9 @@ module dfl_top #(
         .core_data  (bridge_ev_data)
     );
 
-    dfl_trace_unit #(.SOURCES(8)) u_trace (
+    // Only the engine, MAC and SDRAM sources can send two events closer
+    // than a round of the arbiter, so only they get a second queue entry.
+    dfl_trace_unit #(.SOURCES(8), .QUEUED(8'b0000_0111)) u_trace (
         .core_clk     (clk_core),
         .core_rst_n   (trace_core_rst_n),
         .mem_clk      (clk_mem125),

@@ -11,6 +11,9 @@ module tb_trace;
     localparam MAX_EVENTS   = 131072;
     localparam RECORD_WAIT  = 4 * SOURCES + 4;
     localparam QUEUE_WAIT   = 8 * SOURCES + 4;
+
+    // Sources with a second queue entry, so that both depths are checked
+    localparam [SOURCES-1:0] QUEUED = 8'b0101_0101;
     localparam TAKE_SLACK   = 2;
     localparam ARM_MARGIN   = 100;
     localparam FLUSH_LIMIT  = 400;
@@ -96,7 +99,7 @@ module tb_trace;
     integer core_edge = 0;
     reg     stall = 1'b0;
 
-    dfl_trace_unit #(.SOURCES(SOURCES)) dut (
+    dfl_trace_unit #(.SOURCES(SOURCES), .QUEUED(QUEUED)) dut (
         .core_clk     (core_clk),
         .core_rst_n   (core_rst_n),
         .mem_clk      (mem_clk),
@@ -591,10 +594,10 @@ module tb_trace;
         end
     endtask
 
-    // Check each lost event against the two-entry queue of its source
-    // An event is lost exactly when the two kept events before it on its
-    // source are both still waiting, that is when the older of them was
-    // issued after the event came.
+    // Check each lost event against the queue of its source
+    // An event is lost exactly when the kept events before it fill its
+    // source's queue of one or two entries, that is when the oldest of them
+    // was issued after the event came.
     integer lost;
     integer lost_cycles;
 
@@ -604,6 +607,7 @@ module tb_trace;
         integer last_edge;
         reg [39:0] newer [0:SOURCES-1];
         reg [39:0] older [0:SOURCES-1];
+        reg [39:0] freed;
         begin
             lost = 0;
             lost_cycles = 0;
@@ -615,9 +619,10 @@ module tb_trace;
             for (k = 0; k < ev_count; k = k + 1) begin
                 if (ev_edge[k] >= from_edge && ev_edge[k] < to_edge) begin
                     p = ev_port[k];
+                    freed = QUEUED[p] ? older[p] : newer[p];
                     if (ev_record[k] >= 0) begin
-                        if (ev_ts[k] + TAKE_SLACK < older[p])
-                            `FAIL(("tb: FAIL event at %0d on source %0d kept while two records waited until %0d", ev_ts[k], p, older[p]))
+                        if (ev_ts[k] + TAKE_SLACK < freed)
+                            `FAIL(("tb: FAIL event at %0d on source %0d kept while its queue was full until %0d", ev_ts[k], p, freed))
                         older[p] = newer[p];
                         newer[p] = ev_rec_ts[k];
                     end else begin
@@ -625,8 +630,8 @@ module tb_trace;
                         if (ev_edge[k] != last_edge)
                             lost_cycles = lost_cycles + 1;
                         last_edge = ev_edge[k];
-                        if (ev_ts[k] > older[p] + TAKE_SLACK)
-                            `FAIL(("tb: FAIL event at %0d on source %0d lost, queue had room since %0d", ev_ts[k], p, older[p]))
+                        if (ev_ts[k] > freed + TAKE_SLACK)
+                            `FAIL(("tb: FAIL event at %0d on source %0d lost, queue had room since %0d", ev_ts[k], p, freed))
                     end
                 end
             end
