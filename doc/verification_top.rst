@@ -481,6 +481,65 @@ of each stream, ``truncated_frame`` failed with "block 0: 1288 bytes differ
 from the model's 1288 at byte 644". The coverage check failed at 58.7 % on
 the shell alone, and the four-state check failed on the planted X.
 
+Trace tests
+~~~~~~~~~~~
+
+The trace tests and ``basic`` were run on commit ``febd65a`` with::
+
+    python3 tb/top/run.py run --tests trace_full_rate,trace_capture_offload,offload_usb_reset_midtransfer,offload_core_reset_midtransfer,basic --build build/top_tb/verilator --results results_final --jobs 2
+
+They gave 5 passed, 0 failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 12 12
+
+   * - Test
+     - Figures
+     - Simulated (us)
+     - Wall (s)
+   * - ``trace_capture_offload``
+     - trigger at record 191, start 41, 342 issued, 301 records offloaded
+       and matched, sources 1 to 4 and 8 to 11 present, ``DROPPED`` and
+       ``OVERFLOW`` 0
+     - 1,075
+     - 314
+   * - ``trace_full_rate``
+     - 12,505 records in 50,187 core cycles, input 119.0 MB/s and output
+       103.6 MB/s of payload, no credit refusal, ``DROPPED`` and
+       ``OVERFLOW`` 0, 12,505 records offloaded in 1,258 us with 414 event
+       records matched and no fill gap
+     - 2,651
+     - 711
+   * - ``offload_usb_reset_midtransfer``
+     - reply cut after 605 words, 2,048 records equal after the reset
+     - 973
+     - 254
+   * - ``offload_core_reset_midtransfer``
+     - reply complete and equal, trace registers at reset values after it
+     - 649
+     - 143
+   * - ``basic``
+     - 12 blocks, every lane used
+     - 428
+     - 94
+
+The crossing latencies seen in ``trace_capture_offload`` and
+``trace_full_rate`` were 5 and 6 core cycles for ``rx`` and ``tx`` events, 6
+for ``usb`` events and 4 and 5 for SDRAM refreshes, inside the bounds of
+:doc:`spec/trace`. Events of ``core`` carried exactly the cycle of their
+port. A copy of ``trace_full_rate`` without the capture, run once from a
+scratch folder on the RTL of commit ``58bdaf6``, measured 119.1 MB/s of
+input and 103.7 MB/s of output in the same window, so the capture cost no
+measurable throughput. The output stays below line rate in that window on
+both runs.
+
+The record check was seen to fail on a bad input. With the front end
+stamping each record at its issue instead of at the arrival of its event, in
+a copy of the RTL of ``febd65a`` built in a scratch folder,
+``trace_capture_offload`` failed with "record 43: t 19226 source 10 code 1
+data 0x1000 matches no event seen at the unit ports".
+
 Known gaps
 ----------
 
@@ -529,9 +588,12 @@ Known gaps
        before the engine and MAC were added, where it booted and answered
        register reads.
    * - Not covered
-     - Receive clock stop, speed changes, MDIO polling, trace offload and
-       full-length blocks other than the one in ``link_loss_frame20`` are
-       not tested here.
+     - Receive clock stop, speed changes, MDIO polling and full-length
+       blocks other than the one in ``link_loss_frame20`` are not tested
+       here. The trace tests check only the event codes that their traffic
+       makes. A stream abort, a rejected frame, a link change, a transmit
+       restart, a status frame, an SDRAM port wait of 1,024 core cycles and
+       a lane's input wait over 255 cycles are not provoked in them.
    * - Speed
      - ``top-tb-short`` takes about five minutes, more than the few minutes
        wanted for CI, because of the Python models.

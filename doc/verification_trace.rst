@@ -186,11 +186,16 @@ Every target reads the RTL from ``rtl/shell`` unless you set
 Results
 -------
 
-The last runs used a snapshot of commit 6004b09, in which the trace RTL was
-last changed in commit 158867e and the crossing library in commit 050f34e,
-with the testbench of commit c70e3f3.
-``make trace-tb`` ended with ``trace-tb: 45 passed, 22 failed``. The same
-seven checks fail on every seed, and the four-state build failed.
+``make trace-tb`` on the RTL and testbench of commit ``febd65a`` ended with
+``trace-tb: 97 passed, 0 failed``: every check passed on seeds 1, 2 and 3 in
+Verilator and on seed 1 in the four-state Icarus run. With ``FILL`` set,
+seed 1 made 1,087 records in 4,346 armed cycles, 685 of them fill records.
+
+The first run of the testbench, on a snapshot of commit 6004b09 (trace RTL of
+commit 158867e, crossing library of commit 050f34e, testbench of commit
+c70e3f3), ended with ``trace-tb: 45 passed, 22 failed``. The same seven
+checks failed on every seed, and the four-state build failed. Commit 9683091
+fixed the six faults below.
 
 .. list-table::
    :header-rows: 1
@@ -247,8 +252,10 @@ after the core reset.
 Planted faults
 --------------
 
-``make trace-faults`` gave these results at the same commits. Fifteen checks
-pass on the unchanged RTL with seed 1, and all four faults are caught.
+``make trace-faults`` on the RTL and testbench of commit ``febd65a``, with
+the fault script of the commit that adds this paragraph, ran in 3.7 minutes.
+Twenty-four checks pass on the unchanged RTL with seed 1, and all seven
+faults are caught.
 
 .. list-table::
    :header-rows: 1
@@ -260,8 +267,7 @@ pass on the unchanged RTL with seed 1, and all four faults are caught.
    * - ``rate_limit``
      - ``dfl_trace.v``: the slot counter steps by 2, so a record can follow
        every two cycles
-     - records of the capture, trigger and post count, capture after core
-       reset, records under back-pressure
+     - fill records at the full rate, one record per four cycles
    * - ``trigger_without_mask``
      - ``dfl_trace.v``: the trigger compares all 24 bits and ignores
        ``TRIGGER_MASK``
@@ -272,8 +278,19 @@ pass on the unchanged RTL with seed 1, and all four faults are caught.
    * - ``mask_every_beat``
      - ``dfl_trace_writer.v``: every beat of a burst is written with all
        byte enables set
-     - records of the capture, trigger and post count, capture after core
-       reset, records under back-pressure
+     - partial burst completed, fill records at the full rate, mem reset in
+       mid-capture, capture after core reset, records under back-pressure
+   * - ``stamp_at_issue``
+     - ``dfl_trace.v``: a record carries the cycle of its issue instead of
+       the arrival of its event
+     - records of the capture and seven more
+   * - ``no_second_entry``
+     - ``dfl_trace.v``: a source never uses its second queue entry, and a
+       second event overwrites the first without a count
+     - dropped events
+   * - ``fill_skips_count``
+     - ``dfl_trace.v``: the fill count steps by 2
+     - fill records at the full rate
 
 A copy of the fault script with a fault whose edit matches no line stopped
 with ``plant: stale_line did not change rtl/shell/dfl_trace.v`` and a
@@ -282,7 +299,7 @@ non-zero exit status.
 Line coverage
 -------------
 
-``make trace-coverage`` at the same commits reached every line that
+``make trace-coverage`` on the snapshot of commit 6004b09 reached every line that
 Verilator counts in the seven files that the unit uses (233 of 233 lines,
 among them 71 of 71 in ``dfl_trace_writer.v``). Verilator counts statement
 blocks rather than every source line, and it does not count branches or
@@ -294,9 +311,9 @@ reached.
 What was not run
 ----------------
 
-- The four-state run did not run on the RTL, so no X check has passed. In a
-  scratch copy of the writer with ``take`` declared first, the four-state
-  run showed no unknown output, but that copy is not the RTL.
+- The unit testbench drives the event ports directly. The event sources of
+  the other units and their crossings are checked only by the top-level
+  trace tests (see :doc:`verification_top`).
 - The timestamp was never run past 2^32 cycles, so ``TIME_HIGH`` was only
   seen at 0. The ring model covers the first 32,768 records, so the wrap of
   the ring at 8,388,608 records, and a ``START_INDEX`` limited by the ring,

@@ -165,6 +165,38 @@ tag is the current one, and never more than ``ISSUED``.
        lost. ``WRITTEN`` passes over the lost records once later writes are
        acknowledged.
 
+Size
+----
+
+The figures below are the LUT estimate of ``flow/check_report.py`` (a LUT4
+each, two per carry cell, six per distributed RAM block) after
+``synth_ecp5 -nowidelut``. ``make synth`` on commit ``c9fec0c``, before the
+event sources, gave 44,918 for the whole design. On commit ``febd65a`` it
+gave 47,142, with 129 block RAMs in both. The parts were synthesized alone on
+``febd65a``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - LUTs
+   * - trace unit (``dfl_trace_unit``), before the change
+     - 1,469
+   * - trace unit with the arrival times, the three second queue entries and
+       the fill records
+     - 2,221
+   * - SDRAM wait timing and refresh crossing (``dfl_trace_sdram``)
+     - 299
+   * - bridge event crossing (``dfl_trace_cross``)
+     - 77
+   * - event block of one lane (``dfl_trace_lane``), four in all
+     - 192
+
+The trace unit and its crossings stay well inside the 4,500 LUTs and 12
+block RAMs of the plan, and the change adds no block RAM. Each lane grows by
+about 3 % of its 6,000. The arrival times cost the most, a 40-bit time per
+queue entry.
+
 Offload
 -------
 

@@ -180,7 +180,12 @@ def check_refresh_latency(log, monitor, records):
     return seen
 
 
-def report_latency(log, latency_seen):
+def report_latency(log, latency_seen, records):
+    kinds = {}
+    for record in records:
+        kinds[(record.source, record.code)] = kinds.get((record.source, record.code), 0) + 1
+    log.info("trace: records per source and code %s",
+             ", ".join(f"{source}.{code} {count}" for (source, code), count in sorted(kinds.items())))
     for domain in sorted(latency_seen):
         low, high = LATENCY[domain]
         log.info("trace: %s events stamped %s core cycles after their flop (specified %d to %d)", domain,
@@ -271,7 +276,7 @@ async def trace_capture_offload(dut):
     latency_seen = {}
     missed = match_records(board.log, records, monitor, armed_ns, latency_seen)
     check_refresh_latency(board.log, monitor, records)
-    report_latency(board.log, latency_seen)
+    report_latency(board.log, latency_seen, records)
     dropped = counters["dropped"] - before["dropped"]
     board.log.info("test: %d records checked, %d events of their span without a record, DROPPED rose by %d",
                    len(records), len(missed), dropped)
@@ -368,7 +373,7 @@ async def trace_full_rate(dut):
     latency_seen = {}
     missed = match_records(board.log, records, monitor, armed_ns, latency_seen)
     check_refresh_latency(board.log, monitor, records)
-    report_latency(board.log, latency_seen)
+    report_latency(board.log, latency_seen, records)
     events = sum(1 for record in records if record.source != th.SOURCE_FILL)
     board.log.info("test: %d records offloaded, %d of them events, %d events of the span without a record",
                    len(records), events, len(missed))

@@ -73,6 +73,12 @@ plant post_count_plus_one "$rtl_dir"/dfl_trace.v \
     "s/(after_trigger == post_count)/(after_trigger == post_count + 23'd1)/"
 plant mask_every_beat "$rtl_dir"/dfl_trace_writer.v \
     "s/assign wd_mask = {8{present\[beat\]}};/assign wd_mask = 8'hFF;/"
+plant stamp_at_issue "$rtl_dir"/dfl_trace.v \
+    "s/wire \[39:0\] event_time = fill ? time_count : held_time\[pick\];/wire [39:0] event_time = time_count;/"
+plant no_second_entry "$rtl_dir"/dfl_trace.v \
+    "s/if (QUEUED\[slot_source\] \&\& (take/if (1'b0 \&\& (take/"
+plant fill_skips_count "$rtl_dir"/dfl_trace.v \
+    "s/fill_count <= fill_count + 16'd1;/fill_count <= fill_count + 16'd2;/"
 
 echo "plant: $missed fault(s) missed"
 [ "$missed" -eq 0 ]
