@@ -562,11 +562,13 @@ the shell alone, and the four-state check failed on the planted X.
 Trace tests
 ~~~~~~~~~~~
 
-The trace tests and ``basic`` were run on commit ``febd65a`` with::
+The trace tests, ``trace_lines_up`` and ``basic`` were run on the merge
+commit ``d23f2d0`` with::
 
-    python3 tb/top/run.py run --tests trace_full_rate,trace_capture_offload,offload_usb_reset_midtransfer,offload_core_reset_midtransfer,basic --build build/top_tb/verilator --results results_final --jobs 2
+    python3 tb/top/run.py run --tests trace_full_rate,trace_capture_offload,trace_lines_up,offload_usb_reset_midtransfer,offload_core_reset_midtransfer,basic --build build/top_tb/verilator --results results_merged --jobs 2
 
-They gave 5 passed, 0 failed.
+They gave 6 passed, 0 failed. The same five trace tests and ``basic`` had
+passed with the same figures on commit ``febd65a`` before the merge.
 
 .. list-table::
    :header-rows: 1
@@ -581,26 +583,31 @@ They gave 5 passed, 0 failed.
        and matched, sources 1 to 4 and 8 to 11 present, ``DROPPED`` and
        ``OVERFLOW`` 0
      - 1,075
-     - 314
+     - 327
    * - ``trace_full_rate``
      - 12,505 records in 50,187 core cycles, input 119.0 MB/s and output
        103.6 MB/s of payload, no credit refusal, ``DROPPED`` and
-       ``OVERFLOW`` 0, 12,505 records offloaded in 1,258 us with 414 event
-       records matched and no fill gap
-     - 2,651
-     - 711
+       ``OVERFLOW`` 0, 12,505 records offloaded with 414 event records
+       matched and no fill gap
+     - 2,653
+     - 862
    * - ``offload_usb_reset_midtransfer``
      - reply cut after 605 words, 2,048 records equal after the reset
      - 973
-     - 254
+     - 296
    * - ``offload_core_reset_midtransfer``
      - reply complete and equal, trace registers at reset values after it
      - 649
-     - 143
+     - 189
+   * - ``trace_lines_up``
+     - 181 engine and lane events compared over 28,051 cycles, three
+       planted faults caught
+     - 609
+     - 227
    * - ``basic``
      - 12 blocks, every lane used
      - 428
-     - 94
+     - 134
 
 The crossing latencies seen in ``trace_capture_offload`` and
 ``trace_full_rate`` were 5 and 6 core cycles for ``rx`` and ``tx`` events, 6
@@ -669,8 +676,9 @@ Known gaps
        blocks other than the one in ``link_loss_frame20`` are not tested
        here. The trace tests check only the event codes that their traffic
        makes. A stream abort, a rejected frame, a link change, a transmit
-       restart, a status frame, an SDRAM port wait of 1,024 core cycles and
-       a lane's input wait over 255 cycles are not provoked in them.
+       restart, a status frame, an SDRAM port wait of 1,024 core cycles, a
+       lane's input wait over 255 cycles and the end of an offload inside a
+       capture are not provoked in them.
    * - Speed
      - ``top-tb-short`` takes about five minutes, more than the few minutes
        wanted for CI, because of the Python models.

@@ -364,9 +364,12 @@ Trace events
      - link change as the framer sees it
      - 0 link up
 
-An abort and a commit in the same ``rx`` cycle report only the abort. Events
-cross to ``core`` in eight-entry FIFOs, and an event that finds its FIFO
-full is lost.
+Codes 5 to 10 report input frames, acknowledges, rejected frames and the
+start of output, credit and status frames; :doc:`trace` lists them with the
+rest. Two events of one side in the same cycle report only the first in
+code order, so an abort and a commit in the same ``rx`` cycle report only the
+abort. Each side registers its event in one flop and crosses to ``core`` in
+an eight-entry FIFO, and an event that finds its FIFO full is lost.
 
 Pin timing
 ----------

@@ -165,7 +165,7 @@ looks like an event.
    * - 2
      - 7
      - input frame rejected
-     - 0 bad FCS or truncated, 1 outside the open stream
+     - bit 0 bad FCS or truncated, bit 1 outside the open stream
    * - 2
      - 8
      - output frame started

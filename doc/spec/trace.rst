@@ -22,11 +22,11 @@ events close together) and the SDRAM (a refresh right after a port wait).
 The lanes send at most one event per 40 cycles and the bridge one per
 register command, so one entry is enough for them. Every fourth core cycle
 the front end takes the first event of one source, round robin over the
-sources that have one, and makes a record of it. The record rate is therefore at most one
-per four core cycles, which is the 100 MB/s of the SDRAM budget. A held
-event waits through record slots that back-pressure from the ring writer
-takes, and each such slot is counted in ``OVERFLOW``. ``SOURCES`` must be a
-power of two.
+sources that have one, and makes a record of it. The record rate is
+therefore at most one per four core cycles, which is the 100 MB/s of the
+SDRAM budget. A queued event waits through record slots that back-pressure
+from the ring writer takes, and each such slot is counted in ``OVERFLOW``.
+``SOURCES`` must be a power of two.
 
 Records leave in the order of their issue, which is not the order of their
 timestamps, because a source can wait up to eight slots (32 core cycles) for
@@ -40,6 +40,14 @@ bit set in the trigger mask is the trigger. After it the unit keeps
 records before the trigger the capture start register reports, and the ring
 holds up to 8,388,608 records in all, which is 0.67 s at the full rate.
 
+Arming a new capture restarts the record index at 0 and steps a two-bit
+capture tag that travels with every record. An event that was queued when
+the capture was armed goes into it with its own timestamp, so the first
+records of a capture can be up to 68 core cycles older than the arm (two
+turns of eight slots of four cycles, and the slot under way). Records of the
+previous capture that are still in flight are written at their own indices
+before any record of the new one, so the new capture overwrites them.
+
 Fill records
 ~~~~~~~~~~~~
 
@@ -52,14 +60,6 @@ free, so they never delay or drop an event. A capture with ``FILL`` set
 therefore writes exactly one record per four core cycles, and a gap in the
 fill count shows a lost record. Fill records can trigger like any other.
 
-Arming a new capture restarts the record index at 0 and steps a two-bit
-capture tag that travels with every record. An event that was queued when
-the capture was armed goes into it with its own timestamp, so the first
-records of a capture can be up to 68 core cycles older than the arm (two
-turns of eight slots of four cycles, and the slot under way). Records of the previous capture
-that are still in flight are written at their own indices before any record
-of the new one, so the new capture overwrites them.
-
 Event sources
 -------------
 
@@ -70,7 +70,7 @@ the end of a block the cycles it spent held back by history writes, waiting
 for input and waiting for the encoder. Its encoder reports the compressed
 length of the block. Counting over the block, rather than reporting each
 stall, keeps these events to five per block, so a lane never overruns its
-holding register while its blocks take more than 200 cycles.
+queue entry while its blocks take more than 200 cycles.
 
 The MAC, the SDRAM controller and the bridge run in other domains. Each
 registers its events in a flop of its own domain, and nothing else is added
