@@ -76,8 +76,8 @@ First review
      - moderate
      - The specification derives 106.5 MB/s from 1,472-byte payloads and
        batches credit frames.
-     - full-length run on incompressible data at the top level (not yet
-       built)
+     - ``worst_literals`` of ``make top-rate``, 106.27 MB/s carried by the
+       output wire (``runs/top_rate.rst``)
    * - R7
      - Inputs captured on pin clocks had no hold budget. Bridge data that
        changes 1.0 ns after its clock needs an insertion delay of at most

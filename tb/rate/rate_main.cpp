@@ -10,7 +10,6 @@
 #include <functional>
 #include <map>
 #include <memory>
-#include <sstream>
 #include <string>
 #include <vector>
 
@@ -182,7 +181,6 @@ class Run {
     bool rx_busy = false;
     uint8_t rx_byte = 0xDD;
     bool rx_valid = false;
-    uint64_t rx_wire_start = 0;
 
     void rx_next_byte() {
         if (!rx_busy && rx_gap >= GAP_BYTES) {
@@ -215,7 +213,6 @@ class Run {
     bool tx_rise_en = false;
     bool tx_in_frame = false;
     std::vector<uint8_t> tx_frame;
-    uint64_t tx_bad = 0;
 
     void tx_edge(bool rising) {
         if (rising) {

@@ -24,6 +24,7 @@ HOLD_US = 4000.0
 CORPUS = ["zero", "repeat", "text", "records", "random", "mix_coarse", "mix_fine"]
 BLOCK_SIZES = [512, 4096, 65536]
 WORST = "worst_literals.bin"
+CREDIT_RUN = "credit_text"
 
 
 def log(message):
@@ -35,7 +36,7 @@ def runs():
     # Dispatch held until the input ring is full and the host has waited 1 ms
     # for credit, then 5 ms more of input. Blocks left in the spool at the end
     # are committed but not compressed. It runs longest, so it starts first.
-    table = [("credit_text", "rate_text.bin", 65536, 1e6,
+    table = [(CREDIT_RUN, "rate_text.bin", 65536, 1e6,
               ["--release-on-starve", "--no-drain", "--window-us", "400000", "--sample-us", "200"])]
     table += [(f"rate_{kind}", f"rate_{kind}.bin", 65536, 0.0, []) for kind in CORPUS]
     table += [("worst_literals", WORST, 65536, 0.0, [])]
@@ -218,25 +219,40 @@ def simulate(args, table):
                 continue
             del running[name]
             wall = time.time() - start
-            results, failures = parse(folder / "out.txt")
-            if process.returncode != 0 and not failures:
-                failures.append(f"simulator exit status {process.returncode}, see {folder / 'log.txt'}")
-            if "blocks_checked" not in results:
-                failures.append("no summary from the simulator")
-            row = figures(name, size, hold, results, read_samples(folder / "samples.csv") if (folder / "samples.csv").exists() else [],
-                          args.window_us)
-            row["wall_s"] = wall
-            row["failures"] = failures
-            row["results"] = results
-            row["folder"] = folder
+            (folder / "wall.txt").write_text(f"{wall:.0f}\n")
+            if process.returncode != 0 and "\nfailure " not in "\n" + (folder / "out.txt").read_text():
+                with open(folder / "out.txt", "a") as out:
+                    out.write(f"failure simulator exit status {process.returncode}, see {folder / 'log.txt'}\n")
+            row = collect(name, size, hold, folder, args.window_us)
             finished[name] = row
+            failures = row["failures"]
             state = "FAILED" if failures else "passed"
-            log(f"rate: {name} {state} in {wall:.0f} s: input {row['input']:.2f} of {row['limit']:.2f} MB/s, "
-                f"output {row['output']:.2f} MB/s, {row['checked']} of {row['sent']} blocks checked, "
-                f"SDRAM {row['sdram']:.1f} MB/s, peak spool {row['peak_kb']:.0f} KiB")
+            if name == CREDIT_RUN:
+                log(f"rate: {name} {state} in {wall:.0f} s: {row['sent']} blocks sent, "
+                    f"{int(float(row['results'].get('blocks_committed', 0)))} committed, {row['checked']} checked, "
+                    f"peak input ring {row['peak_input_kb'] / 1024:.2f} MiB, least credit "
+                    f"{row['results'].get('min_credit_units', '?')} units")
+            else:
+                log(f"rate: {name} {state} in {wall:.0f} s: input {row['input']:.2f} of {row['limit']:.2f} MB/s, "
+                    f"output {row['output']:.2f} MB/s, {row['checked']} of {row['sent']} blocks checked, "
+                    f"SDRAM {row['sdram']:.1f} MB/s, peak spool {row['peak_kb']:.0f} KiB")
             for failure in failures[:5]:
                 log(f"rate: {name}: {failure}")
     return [finished[name] for name, *_ in table if name in finished]
+
+
+def collect(name, size, hold, folder, window_us):
+    """Figures of one finished run from its folder"""
+    results, failures = parse(folder / "out.txt") if (folder / "out.txt").exists() else ({}, ["no output file"])
+    if "blocks_checked" not in results:
+        failures.append("no summary from the simulator")
+    samples = read_samples(folder / "samples.csv") if (folder / "samples.csv").exists() else []
+    row = figures(name, size, hold, results, samples, window_us)
+    row["wall_s"] = float((folder / "wall.txt").read_text()) if (folder / "wall.txt").exists() else 0.0
+    row["failures"] = failures
+    row["results"] = results
+    row["folder"] = folder
+    return row
 
 
 # Record tables
@@ -260,8 +276,8 @@ def record(rows, args, wall):
             f"{args.window_us / 1000:.0f} ms of host input each, {args.jobs} at a time, "
             f"{wall / 60:.1f} minutes of wall time.", ""]
     corpus = [row for row in rows if not row["hold"]]
-    held = [row for row in rows if row["hold"] and row["name"] != "credit_text"]
-    credit = [row for row in rows if row["name"] == "credit_text"]
+    held = [row for row in rows if row["hold"] and row["name"] != CREDIT_RUN]
+    credit = [row for row in rows if row["name"] == CREDIT_RUN]
     if corpus:
         text.append(list_table(
             ["Run", "Simulated ms", "Input MB/s (wire limit)", "Output MB/s from its first frame (wire busy)", "Blocks checked",
@@ -297,7 +313,7 @@ def record(rows, args, wall):
         [[f"``{row['name']}``", f"{row['first_output_ms']:.2f}", f"{row['delivered']:.2f}",
           f"{row['carried']:.2f}" if row["output_wire"] > 0.95 else "output not saturated", f"{row['trace_written']:,}", f"{row['trace_per_cycle']:.5f}",
           f"{row['trace_dropped']}, {row['trace_overflow']}", f"{row['min_credit_kb']:,.0f}", f"{row['wall_s']:.0f}"]
-         for row in rows]))
+         for row in rows if row["name"] != CREDIT_RUN]))
     for row in rows:
         for failure in row["failures"][:5]:
             text.append(f"- ``{row['name']}``: {failure}")
@@ -357,6 +373,7 @@ def main():
     parser.add_argument("--drain-us", type=float, default=25000.0)
     parser.add_argument("--runs", help="comma-separated run names, all by default")
     parser.add_argument("--record", help="write the record tables here")
+    parser.add_argument("--record-only", action="store_true", help="make the record from the runs already in --build")
     args = parser.parse_args()
 
     table = runs()
@@ -368,21 +385,27 @@ def main():
             return 1
         table = [row for row in table if row[0] in wanted]
     start = time.time()
-    if not args.runs and not spoiled_check(args):
+    if args.record_only:
+        folders = Path(args.build).resolve() / "runs"
+        rows = [collect(name, size, hold, folders / name, args.window_us)
+                for name, _case, size, hold, _extra in table if (folders / name).exists()]
+        wall = sum(row["wall_s"] for row in rows) / max(args.jobs, 1)
+    elif not args.runs and not spoiled_check(args):
         log(f"0 passed, {len(table) + 1} failed")
         return 1
-    rows = simulate(args, table)
-    if rows is None:
-        log(f"0 passed, {len(table)} failed")
-        return 1
-    wall = time.time() - start
+    else:
+        rows = simulate(args, table)
+        if rows is None:
+            log(f"0 passed, {len(table)} failed")
+            return 1
+        wall = time.time() - start
     failed = [row["name"] for row in rows if row["failures"]]
     missing = len(table) - len(rows)
     if args.record:
         path = Path(args.record)
         path.parent.mkdir(parents=True, exist_ok=True)
         path.write_text(record(rows, args, wall))
-        for name in ("rate_random", "held_text_512"):
+        for name in ("worst_literals", "held_text_512"):
             table_text = occupancy(rows, name, 500.0)
             if table_text:
                 (path.parent / f"occupancy_{name}.csv").write_text(table_text)
