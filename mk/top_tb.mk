@@ -3,14 +3,14 @@
 TOP_TB := $(BUILD)/top_tb
 TOP_TB_RUN := python3 tb/top/run.py
 TOP_TB_RTL := $(sort $(wildcard rtl/top/*.v rtl/shell/*.v rtl/engine/*.v rtl/wrappers/fpga/*.v))
-TOP_TB_MODELS := tb/top/harness.v tb/models/sdram_model.v tb/models/ecp5_sim.v tb/unit/dp16kd_model.v
+TOP_TB_MODELS := tb/top/harness.v tb/top/engine_recorder.v tb/models/sdram_model.v tb/models/ecp5_sim.v tb/unit/dp16kd_model.v
 TOP_TB_SOURCES := $(TOP_TB_RTL) $(TOP_TB_MODELS) tb/top/run.py
 TOP_TB_JOBS ?= 2
 
 # Simulation values of top-level parameters, also synthesized into the netlist,
 # and the board trace delay of the harness
 TOP_TB_PARAMETERS := LOSS_CYCLES=250 STABLE_CYCLES=500
-TOP_TB_BOARD := BOARD_DELAY_NS=2.0
+TOP_TB_BOARD := BOARD_DELAY_NS=0.5
 TOP_TB_BUILD := $(TOP_TB_RUN) build $(foreach p,$(TOP_TB_PARAMETERS) $(TOP_TB_BOARD),--parameter $(p))
 
 .PHONY: top-tb-build top-tb-short top-tb-full top-coverage netlist-smoke four-state four-state-plant

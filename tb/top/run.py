@@ -216,6 +216,8 @@ def build(args):
         flags += ["-DNETLIST", "-v", str(ROOT / PRIMITIVES), "-v", str(ROOT / BLOCK_RAM),
                   "-v", str(YOSYS_ECP5.parent / "simcells.v")]
     else:
+        sources.append(str(TB / "engine_recorder.v"))
+        flags.append("-DENGINE_RECORDER")
         for library in RTL_LIBRARIES:
             flags += ["-y", str(ROOT / library)]
         flags += ["-v", str(ROOT / PRIMITIVES), "-v", str(ROOT / BLOCK_RAM)]
@@ -227,7 +229,7 @@ def build(args):
     start = time.time()
     builder = NetlistVerilator() if args.netlist else runner(simulator)
     builder.build(sources=sources, hdl_toplevel="harness", build_dir=str(out), build_args=flags,
-                            parameters=parameters, timescale=("1ns", "1ps"), log_file=str(out / "build.log"))
+                  parameters=parameters, timescale=("1ns", "1ps"), log_file=str(out / "build.log"))
     marker.write_text(simulator + "\n")
     (out / "parameters").write_text("".join(f"{name}={value}\n" for name, value in parameters.items()))
     log(f"build: done in {time.time() - start:.0f} s")
