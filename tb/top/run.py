@@ -472,9 +472,9 @@ def write_gaps(lines, spans, out):
                 first = int(match.group(1))
                 missed[key[0]].append((first, int(match.group(2) or first), key[3]))
         for source, ranges in sorted(missed.items()):
+            name = source[source.rindex("rtl/"):]
             if source not in sources:
-                path = Path(source) if Path(source).is_absolute() else ROOT / source
-                sources[source] = path.read_text(errors="replace").splitlines()
+                sources[source] = (ROOT / name).read_text(errors="replace").splitlines()
             text = sources[source]
             merged = []
             for first, last, kind in sorted(ranges):
@@ -487,7 +487,6 @@ def write_gaps(lines, spans, out):
                 body = "\n".join(text[first - 1:last])
                 reason = next((reason for module_rule, pattern, reason in rules
                                if module_rule.match(module) and pattern.search(body)), "not classified")
-                name = Path(source).relative_to(ROOT) if Path(source).is_absolute() else Path(source)
                 span = f"{first}" if first == last else f"{first}-{last}"
                 rows.append((module, f"{name}:{span}", ", ".join(sorted(kinds)), reason, last - first + 1))
 
