@@ -347,6 +347,17 @@ any other abort fails it at the end.
        the SDRAM write acknowledges, cannot be made at the pins and are
        logged as not reproduced.
      - counterexamples
+   * - ``register_map`` (``test_cover.py``)
+     - Every register of every target is read. Undecoded offsets, addresses
+       outside the map and writes to read-only registers must answer status
+       1, and a refused read of a target the error word. The engine must
+       take a write to its read-only ``STATUS`` without an error. Every
+       writable register is written with the value it holds and read back,
+       the SDRAM error flags are cleared, ``CYCLES`` must advance, a word is
+       written and read in each of the three rings through the access
+       registers, and an unknown opcode must answer header 0xFF with status
+       5 and the opcode.
+     - register map
 
 Measured first access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -493,6 +504,57 @@ points), below the 90 % target. The modules below 80 % were ``dfl_mdio``
 paths), ``dfl_mac_tx_regs`` (58 %), ``dfl_mac_rx_regs`` (61 %),
 ``dfl_trace`` (74 %) and ``dfl_regbus_host`` (75 %).
 
+Coverage with the register-map test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-coverage`` ran the 21 runs above again on the RTL of commit
+``c9fec0c`` (unchanged up to ``9cd3804``), one at a time, and
+``register_map`` ran in the same coverage build. ``basic`` now passed, and
+``stalled_partial_block`` and ``output_resend_after_link`` failed for the
+reasons in `Known gaps`_, so the target exits with an error. The 21 runs
+alone gave 87.8 % (1,631 of 1,858 points). With ``register_map`` the total
+is 91.8 % (1,706 of 1,858), above the 90 % target. The modules that the test
+raised:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Without ``register_map``
+     - With it
+   * - ``dfl_mac_rx_regs``
+     - 61.0 %
+     - 100.0 %
+   * - ``dfl_mac_tx_regs``
+     - 57.5 %
+     - 97.5 %
+   * - ``dfl_sdram_regs``
+     - 88.0 %
+     - 100.0 %
+   * - ``dfl_engine``
+     - 83.7 %
+     - 95.3 %
+   * - ``dfl_trace``
+     - 74.0 %
+     - 93.2 %
+   * - ``dfl_regbus_host``
+     - 75.0 %
+     - 89.3 %
+   * - ``dfl_usb_command``
+     - 35.1 %
+     - 36.4 %
+
+The gap report of that run lists 73 ranges with 225 lines. By reason class:
+trace offload 65 lines, MDIO 40, speed change 26, receive clock stop or PLL
+lock loss 14, timeouts 12, abort and error paths 10, trace capture 9,
+encoder back-pressure 7, lane starvation and stall events 7, epoch wrap 6,
+case defaults 6, and 2 each for malformed preambles, register error paths
+and partial bridge words. 17 lines are not classified. Trace offload, MDIO,
+speed changes and receive clock stop are the known gaps that the test
+modules of the trace, link and line-up work add. The RTL changed after this
+run (the merge of ``main`` in ``da9b843``), so the figure must be measured
+again on the merged design.
+
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
 
@@ -593,8 +655,10 @@ Known gaps
        delayed write acknowledge and the three-unit ring of both traces
        cannot be made at the pins.
    * - Line coverage
-     - 87.8 %, below the 90 % target. MDIO, the trace offload, 10 and
-       100 Mb/s and most register reads are not exercised.
+     - 91.8 % with ``register_map`` on the RTL before the merge of
+       ``da9b843``, not measured on the merged design. MDIO, the trace
+       offload, 10 and 100 Mb/s and receive clock stop are not exercised by
+       the tests of this document.
    * - SDRAM board delay
      - With the 0.5 ns board trace of :doc:`io_timing` and the 4.0 ns SDRAM
        clock shift, every SDRAM read through the access registers returns
