@@ -464,7 +464,7 @@ that the bus writes them.
      - They cannot meet. A bus write while ``ACCESS_COMMAND`` bit 0 is set
        is dropped and still answers without error, and the read word is
        stored only while that bit is set.
-   * - SDRAM counters (0x3004 to 0x3038)
+   * - SDRAM ``REFRESHES``, ``CYCLES``, ``BEATS`` and ``REQUESTS``
      - counted in a RAM that is read, stepped and written back over three
        cycles
      - A read returns the value before or after a count that is in flight.
