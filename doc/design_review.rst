@@ -117,8 +117,10 @@ Lesser observations of the first review that need a test:
      - SDRAM unit test with masks; top-level tests with odd block lengths
    * - A handshake crossing that times out must discard a late
        acknowledge.
-     - one-bit tag per register-bus crossing
-     - top-level test ``core_reset_register_access``
+     - a crossing whose request timed out issues no newer request until
+       the late acknowledge is back, and drops it
+     - crossing testbench of ``make sdram-test`` (give-ups in a row,
+       answer checked against its own request)
 
 Second review
 -------------

@@ -255,8 +255,10 @@ A target answers every accepted request within 16 cycles of its own clock
 and has at most one request outstanding. The host port answers with an error
 and read data 0xDEAD_0000 plus the target number when the target domain is in
 reset, when its clock has stopped, or when no response arrives within 1,024
-``usb`` cycles. Each crossing carries a one-bit tag that toggles per request,
-and a response whose tag does not match the request outstanding is dropped.
+``usb`` cycles. A request that timed out keeps its crossing busy until its
+late response has arrived and been dropped, so a late response is never
+taken for a newer request. A newer request to that target waits, and times
+out in turn if the late response does not come within 1,024 cycles.
 
 .. list-table:: Address map
    :header-rows: 1

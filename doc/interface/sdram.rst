@@ -502,12 +502,13 @@ on the read side six to seven read cycles later.
 Request and response crossing for the register bus. The source side sends
 one request at a time and may abandon it with ``src_cancel`` (after its
 timeout). Each request toggles a one-bit tag, and the destination returns the
-tag of the request that it answers, so a response that arrives after a
-cancel is dropped. A cancelled request can still reach the target. The
-destination side captures the request word once the tag has crossed, so a
-request issued right after a cancel can be lost if the cancel comes less
-than five destination cycles after the earlier request. The host timeout is
-far longer than that.
+tag of the request that it answers. A cancelled request stays outstanding,
+with ``src_req_ready`` low and ``src_busy`` high, until its acknowledge is
+back, and that acknowledge is dropped without ``src_rsp_valid``. A cancelled
+request can still reach the target. Because no newer request is issued while
+a cancelled one is outstanding, a late answer is never taken for a newer
+request, however many requests in a row are given up. A target that never
+answers keeps the crossing busy until either side is reset.
 
 .. list-table::
    :header-rows: 1

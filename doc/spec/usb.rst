@@ -135,8 +135,9 @@ passed on, the host port checks the synchronized status of the target domain:
 a stopped clock gives status 0x03 and a domain in reset gives status 0x02 at
 once. A crossing that goes down while a request is outstanding gives status
 0x02, and a target that does not answer gives status 0x04 after 1,024 cycles.
-The crossing then drops the outstanding request, and its tag makes sure that a
-late answer is discarded. Only one access is outstanding at a time.
+The crossing then stays busy until the late answer has arrived and drops it,
+so a later request to the same target waits and can never take that answer.
+Only one access is outstanding at a time.
 
 .. list-table:: Target domains
    :header-rows: 1

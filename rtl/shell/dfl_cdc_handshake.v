@@ -32,6 +32,7 @@ module dfl_cdc_handshake #(
 
     reg                  src_tag;
     reg                  src_outstanding;
+    reg                  src_stale;
     reg  [REQ_WIDTH-1:0] src_request;
     reg                  src_ack_seen;
     wire                 src_ack_tag;
@@ -66,6 +67,7 @@ module dfl_cdc_handshake #(
         if (!src_rst_all_n) begin
             src_tag         <= 1'b0;
             src_outstanding <= 1'b0;
+            src_stale       <= 1'b0;
             src_request     <= {REQ_WIDTH{1'b0}};
             src_ack_seen    <= 1'b0;
             src_rsp_valid   <= 1'b0;
@@ -77,13 +79,19 @@ module dfl_cdc_handshake #(
                 src_request     <= src_req_data;
                 src_tag         <= ~src_tag;
                 src_outstanding <= 1'b1;
-            end else if (src_cancel) begin
-                src_outstanding <= 1'b0;
             end else if (src_outstanding && src_ack_tag != src_ack_seen && src_ack_tag == src_tag) begin
-                // Take only the acknowledge of the request outstanding, so a late one is dropped
+                // Drop the acknowledge of a cancelled request
                 src_outstanding <= 1'b0;
-                src_rsp_valid   <= 1'b1;
-                response_cdc_data <= dst_response;
+                src_stale       <= 1'b0;
+                if (!src_stale && !src_cancel) begin
+                    src_rsp_valid     <= 1'b1;
+                    response_cdc_data <= dst_response;
+                end
+            end else if (src_cancel && src_outstanding) begin
+                // Keep a cancelled request outstanding until its late
+                // acknowledge is back. No newer request is issued before
+                // then, so a late answer can never be taken for a newer one.
+                src_stale <= 1'b1;
             end
         end
     end

@@ -53,7 +53,7 @@ plant short_reset_unseen tb_cdc rtl/shell/dfl_cdc_pair.v \
 plant far_reset_ignored tb_cdc rtl/shell/dfl_cdc_pair.v \
     "s/assign a_rst_all_n = a_alive \&\& a_view;/assign a_rst_all_n = a_alive;/"
 plant late_answer_taken tb_cdc rtl/shell/dfl_cdc_handshake.v \
-    "s/ \&\& src_ack_tag == src_tag) begin/) begin/"
+    "s/if (!src_stale \&\& !src_cancel) begin/if (1) begin/"
 plant gray_not_decoded tb_cdc rtl/shell/dfl_cdc_gray.v \
     "s/binary\[i\] = ^(gray_q >> i);/binary[i] = gray_q[i];/"
 plant refresh_timer_stuck tb_spool rtl/shell/dfl_sdram_ctrl.v \

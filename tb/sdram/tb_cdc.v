@@ -100,9 +100,8 @@ module tb_cdc;
     end
 
     // Tagged handshake: answers carry the request plus one, and the source
-    // gives up on some requests before the answer comes. It never gives up
-    // on two requests in a row, because a one-bit tag cannot tell an answer
-    // two requests late from the current one.
+    // gives up on some requests before the answer comes, also on several in
+    // a row
     reg         hs_src_valid = 0;
     reg  [15:0] hs_src_data = 0;
     reg         hs_cancel = 0;
@@ -142,13 +141,14 @@ module tb_cdc;
             hs_src_valid <= 1'b0;
             hs_outstanding <= hs_src_data;
             hs_wait = 0;
+            hs_gave_up = 1'b0;
         end else if (!hs_src_valid && hs_src_ready && hs_src_up && ($random(seed) & 3) == 0) begin
             hs_src_valid <= 1'b1;
             hs_src_data <= $random(seed);
         end
         if (hs_src_busy) begin
             hs_wait = hs_wait + 1;
-            if (hs_wait == 12 && !hs_gave_up && ($random(seed) & 1)) begin
+            if (hs_wait == 12 && !hs_gave_up && ($random(seed) & 3) == 0) begin
                 hs_cancel <= 1'b1;
                 hs_gave_up = 1'b1;
                 hs_cancels = hs_cancels + 1;
@@ -156,7 +156,11 @@ module tb_cdc;
         end
         if (hs_rsp_valid) begin
             hs_answers = hs_answers + 1;
-            hs_gave_up = 1'b0;
+            if (hs_gave_up) begin
+                $display("cdc: FAIL handshake answer %h for request %h, which was given up", hs_rsp_data,
+                         hs_outstanding);
+                errors = errors + 1;
+            end
             if (hs_rsp_data !== hs_outstanding + 16'd1) begin
                 $display("cdc: FAIL handshake answer %h for request %h", hs_rsp_data, hs_outstanding);
                 errors = errors + 1;
