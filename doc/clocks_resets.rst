@@ -343,8 +343,13 @@ every level twice for any clock up to 160 MHz. At the slowest receive clock
    * - ``STABLE_CYCLES``
      - 25,000
      - cycles of ``ref`` with edges before the clock is stable (1 ms)
+   * - ``PARTIAL_TIMEOUT_MS``
+     - 101
+     - millisecond ticks without a frame before a partial block aborts the
+       stream (100 to 101 ms), passed to the MAC's ``TIMEOUT_MS``
 
-Testbenches may shorten ``STABLE_CYCLES``. The smoke test uses 500.
+Testbenches may shorten ``STABLE_CYCLES`` and ``PARTIAL_TIMEOUT_MS``. The
+smoke test uses 500 and 2.
 
 Real-time ticks
 ~~~~~~~~~~~~~~~

@@ -9,7 +9,7 @@ TOP_TB_JOBS ?= 2
 
 # Simulation values of top-level parameters, also synthesized into the netlist,
 # and the board trace delay of the harness
-TOP_TB_PARAMETERS := LOSS_CYCLES=250 STABLE_CYCLES=500
+TOP_TB_PARAMETERS := LOSS_CYCLES=250 STABLE_CYCLES=500 PARTIAL_TIMEOUT_MS=2
 TOP_TB_BOARD := BOARD_DELAY_NS=2.0
 TOP_TB_BUILD := $(TOP_TB_RUN) build $(foreach p,$(TOP_TB_PARAMETERS) $(TOP_TB_BOARD),--parameter $(p))
 

@@ -5,6 +5,7 @@
 module dfl_top #(
     parameter LOSS_CYCLES = 250,
     parameter STABLE_CYCLES = 25000,
+    parameter PARTIAL_TIMEOUT_MS = 101,
     parameter USB_DATA_DELAY = 80
 ) (
     input  wire        clk_ref,
@@ -512,7 +513,7 @@ module dfl_top #(
     wire phy_mdio_out;
     wire phy_mdio_enable;
 
-    dfl_mac_top u_mac (
+    dfl_mac_top #(.TIMEOUT_MS(PARTIAL_TIMEOUT_MS)) u_mac (
         .clk_rx             (clk_rx),
         .rx_rst_n           (mac_rx_rst_n),
         .clk_mem125         (clk_mem125),

@@ -61,6 +61,7 @@ PROBES = {
 
 # Engine, SDRAM and MAC receive registers
 ENGINE_CONTROL = 0x1004
+ENGINE_IN_READ = 0x1010
 ENGINE_LANE_BYTES = 0x1100
 SDRAM_STATUS = 0x3000
 SDRAM_ACCESS_ADDR = 0x3040
@@ -342,7 +343,7 @@ class Board:
         milliseconds = int(PARAMETERS.get("PARTIAL_TIMEOUT_MS", 101))
         if milliseconds > 5:
             raise CheckFailure(f"partial-block timer of {milliseconds} ms is too long to simulate, "
-                               "and dfl_top has no parameter to shorten it")
+                               "build with a short PARTIAL_TIMEOUT_MS")
         return (milliseconds - 1) * 1000
 
     async def hold_dispatch(self, held):

@@ -9,6 +9,7 @@ module four_state;
     parameter real CHECK_UNTIL_US = 400.0;
     parameter LOSS_CYCLES = 250;
     parameter STABLE_CYCLES = 25000;
+    parameter PARTIAL_TIMEOUT_MS = 101;
     parameter real BOARD_DELAY_NS = 0.5;
 
     reg clk_ref = 1'b0;
@@ -44,6 +45,7 @@ module four_state;
     harness #(
         .LOSS_CYCLES    (LOSS_CYCLES),
         .STABLE_CYCLES  (STABLE_CYCLES),
+        .PARTIAL_TIMEOUT_MS (PARTIAL_TIMEOUT_MS),
         .BOARD_DELAY_NS (BOARD_DELAY_NS)
     ) u_harness (
         .clk_ref        (clk_ref),

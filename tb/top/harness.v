@@ -6,6 +6,7 @@
 module harness #(
     parameter LOSS_CYCLES = 250,
     parameter STABLE_CYCLES = 25000,
+    parameter PARTIAL_TIMEOUT_MS = 101,
     parameter real BOARD_DELAY_NS = 0.5,
     parameter real SDRAM_POWER_NS = 100000.0
 ) (
@@ -81,7 +82,8 @@ module harness #(
 `else
     dfl_top #(
         .LOSS_CYCLES   (LOSS_CYCLES),
-        .STABLE_CYCLES (STABLE_CYCLES)
+        .STABLE_CYCLES (STABLE_CYCLES),
+        .PARTIAL_TIMEOUT_MS (PARTIAL_TIMEOUT_MS)
     ) u_top (
 `endif
         .clk_ref      (clk_ref),
