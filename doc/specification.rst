@@ -430,10 +430,47 @@ Output delivery
 
 Output frames are sent in block order. The transmit side keeps every slot
 until the host acknowledges it. While the link is down it sends nothing, and
-when the link returns it resends from the oldest unacknowledged block. The
-host can also ask for a resend with the acknowledge frame's resend bit. An
-acknowledge frees slots only up to the slots already sent, and one that names
-a block beyond them is ignored.
+when the link returns it resends from the oldest unacknowledged block. A
+frame already started when the link goes down is finished. The host can see
+one more frame start after the first receive clock edge that samples the
+link down in the in-band status (RX_CTL low on both edges, RXD bit 0 low),
+but no frame starts later than the limit below. The PHY shows the status
+only between received frames, so a frame in progress from the host delays
+that edge by up to one frame time.
+
+.. list-table:: Last output frame start after the in-band link-down status
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - At 1,000 Mb/s
+   * - pin registers and status register
+     - 2 ``rx``
+     - 16 ns
+   * - receive report crossing: the report taken in that cycle
+       finishes (6 ``mem125``, 6 ``rx``), the next one carries the status
+       (6 ``mem125``)
+     - 6 ``rx`` + 12 ``mem125``
+     - 144 ns
+   * - report register to the transmit link flag, which can start one
+       more frame in the cycle it falls
+     - 1 ``mem125``
+     - 8 ns
+   * - frame start to TX_CTL at the pin, sampled on TXC (90 degrees)
+     - 4.25 ``mem125``
+     - 34 ns
+   * - total
+     - 8 ``rx`` + 17.25 ``mem125``
+     - 202 ns
+
+The crossing figures count three synchronizer stages and one cycle of
+metastability on each side. At 100 and 10 Mb/s the ``rx`` cycle is 40 and
+400 ns and the first byte also waits for the transmit nibble strobe, so the
+limit is longer. Only 1,000 Mb/s is tested.
+
+The host can also ask for a resend with the acknowledge frame's resend bit.
+An acknowledge frees slots only up to the slots already sent, and one that
+names a block beyond them is ignored.
 
 Spool
 -----

@@ -274,8 +274,10 @@ any other abort fails it at the end.
      - S5
    * - ``output_resend_after_link``
      - Once all input is sent, the link is down for 150 us while the lanes
-       finish. No frame may be sent while the link is down, and every block
-       must arrive after it returns.
+       finish. No frame may start at the pins later than 202 ns after the
+       first receive clock edge that shows the link down in band, the limit
+       of the specification's section "Output delivery", and every block
+       must arrive after the link returns.
      - S3
    * - ``slot_write_before_read``
      - A trace capture keeps the SDRAM busy while 8 KB incompressible blocks

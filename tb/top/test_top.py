@@ -4,15 +4,19 @@ import os
 from pathlib import Path
 
 import cocotb
-from cocotb.triggers import Timer
+from cocotb.triggers import RisingEdge, Timer
 from cocotb.utils import get_sim_time
 
-from board import DOMAINS, RESET_STATUS, STATUS_IN_RESET, STATUS_OK, TRACE_TRIGGER_VALUE, Board
+from board import DOMAINS, ENGINE_IN_READ, RESET_STATUS, STATUS_IN_RESET, STATUS_OK, TRACE_TRIGGER_VALUE, Board
 from host import CheckFailure, fr
 from model import case_blocks, compress
 from replay import Replay
 
 LIMIT_MS = 10
+
+# Last output frame start after the in-band link-down status at 1,000 Mb/s,
+# 8 rx and 17.25 mem125 cycles (specification, "Output delivery")
+LINK_DOWN_LAST_START_NS = 8 * 8.0 + 17.25 * 8.0
 
 
 def basic_blocks():
@@ -405,24 +409,47 @@ async def output_resend_after_link(dut):
     while host.session.pending_input():
         await Timer(1, "us")
 
-    # Keep the link down while the lanes finish the blocks
+    # Note every frame start at the transmit pins
+    starts = []
+
+    async def watch_starts():
+        last = 0
+        while True:
+            await RisingEdge(dut.rgmii_txc)
+            now = int(dut.rgmii_tx_ctl.value)
+            if now and not last:
+                starts.append(get_sim_time("ns"))
+            last = now
+
+    cocotb.start_soon(watch_starts())
+
+    # Keep the link down while the lanes finish the blocks, and take the
+    # first receive clock edge that shows the link down in band
+    async def status_down():
+        while True:
+            await RisingEdge(dut.rgmii_rxc)
+            if not int(dut.rgmii_rx_ctl.value) and not int(dut.rgmii_rxd.value) & 1:
+                return get_sim_time("ns")
+
     await Timer(5, "us")
-    down = get_sim_time("ns")
+    called = get_sim_time("ns")
+    watch = cocotb.start_soon(status_down())
     await board.phy.link_down()
+    down = await watch
     await Timer(150, "us")
     up = get_sim_time("ns")
     await board.phy.link_up()
-    sent_while_down = [(start, header) for start, (_, header, _) in zip(host.received_starts, host.received)
-                       if down + 2_000 < start < up]
+    board.log.info("test: link down in band %.1f us after the call, starts from then %s", (down - called) / 1000,
+                   [round((start - down) / 1000, 3) for start in starts if start > down - 1000])
+    late = [start for start in starts if down + LINK_DOWN_LAST_START_NS < start < up]
     await board.wait_done(limit_us=4000)
     await board.finish()
 
     # Judge the link-down window last, so that the resend is checked as well
-    if sent_while_down:
-        start, header = sent_while_down[0]
-        kind = fr.TYPE_NAMES.get(header.type, "unreadable") if header is not None else "unreadable"
-        raise CheckFailure(f"{len(sent_while_down)} frames started while the link was down, the first a "
-                           f"{kind} frame {(start - down) / 1000:.1f} us after the link went down")
+    if late:
+        raise CheckFailure(f"{len(late)} frames started while the link was down, the first "
+                           f"{(late[0] - down) / 1000:.3f} us after the in-band status showed it, "
+                           f"limit {LINK_DOWN_LAST_START_NS / 1000:.3f} us")
 
 
 @cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
