@@ -351,7 +351,7 @@ big-endian.
      - prototype to host
      - stream and block are those of the input block, offset is the byte
        offset in the compressed block, length is the compressed length,
-       extra is the original length minus 1, code is the block status,
+       extra is the original length minus 1, code is 0,
        sequence counts output frames of the stream from 0
    * - 0x04
      - status
@@ -503,8 +503,8 @@ bits 31 to 0. The other beats are zero. The block's bytes follow from the next
 unit, byte ``k`` at byte address ``(record + 64 + k)`` modulo the ring. A
 record takes ``1 + ceil(N / 64)`` units.
 
-An output slot has the same shape with magic value 0xDF20, the compressed
-length in bits 63 to 32 of beat 1 and the block status in beat 2. It takes
+An output slot has the same shape with magic value 0xDF20 and the compressed
+length in bits 63 to 32 of beat 1. Beats 2 to 7 are zero. It takes
 ``1 + ceil(ceil((9N + 10) / 8) / 64)`` units, reserved at dispatch.
 
 .. list-table:: Ring pointers

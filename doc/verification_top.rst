@@ -83,7 +83,7 @@ checked as it arrives: the compressed length must equal the model's and the
 original length must equal the block's. When a block is complete, its bytes
 must equal the model's stream bit for bit, and the stream is inflated with
 Python's ``zlib`` (raw Deflate, ``wbits=-15``) and compared with the input.
-The block status must be 0. A test fails if any block is wrong, if any block
+The code field of every output frame must be 0. A test fails if any block is wrong, if any block
 is still outstanding when its time runs out, if the SDRAM model flagged an
 illegal command, or if the FIFO-bridge model saw a protocol error.
 

@@ -28,7 +28,7 @@ Block flow
 #. After the last data burst the reassembly writes the descriptor into the
    first unit of the slot: magic value 0xDF20, stream and block number in
    beat 0, original length in bits 31 to 0 and compressed length in bits 63
-   to 32 of beat 1, status 0 in beat 2, and zero in beats 3 to 7.
+   to 32 of beat 1, and zero in beats 2 to 7.
 #. A slot is complete when the acknowledge of its descriptor write has
    arrived. Acknowledges come in request order, so all data bursts of the
    slot are acknowledged by then. ``out_done`` and ``in_free`` advance over

@@ -425,7 +425,7 @@ module dfl_mac_core #(
     wire         restart_done;
     wire         frame_valid;
     wire         frame_ready;
-    wire [121:0] frame_info;
+    wire [113:0] frame_info;
     wire [8:0]   beat_address;
     wire [63:0]  beat_data;
     wire [9:0]   beats_present;

@@ -19,7 +19,7 @@ module dfl_mac_tx (
 
     input  wire         frame_valid,
     output wire         frame_ready,
-    input  wire [121:0] frame_info,
+    input  wire [113:0] frame_info,
     output wire [8:0]   beat_address,
     input  wire [63:0]  beat_data,
     input  wire [9:0]   beats_present,
@@ -44,14 +44,13 @@ module dfl_mac_tx (
     localparam [10:0] SHORTEST_END = 11'd68;
 
     // Frame queue fields, a cycle behind the queue like the data check
-    reg  [121:0] info;
+    reg  [113:0] info;
     reg          same_stream;
-    wire [15:0] info_stream = info[121:106];
-    wire [31:0] info_block = info[105:74];
-    wire [16:0] info_offset = info[73:57];
-    wire [16:0] info_length = info[56:40];
-    wire [15:0] info_extra = info[39:24];
-    wire [7:0]  info_status = info[23:16];
+    wire [15:0] info_stream = info[113:98];
+    wire [31:0] info_block = info[97:66];
+    wire [16:0] info_offset = info[65:49];
+    wire [16:0] info_length = info[48:32];
+    wire [15:0] info_extra = info[31:16];
     wire [10:0] info_payload = info[15:5];
     wire [4:0]  info_bursts = info[4:0];
 
@@ -158,7 +157,7 @@ module dfl_mac_tx (
             start_credit    <= 1'b0;
             start_output    <= 1'b0;
             data_ready      <= 1'b0;
-            info            <= 122'd0;
+            info            <= 114'd0;
             same_stream     <= 1'b0;
             beat_index      <= 8'd0;
             beat_shift      <= 64'd0;
@@ -187,7 +186,7 @@ module dfl_mac_tx (
             // See whether every beat of the next output frame is in; a frame
             // just taken is not seen again because the framer is then busy
             info        <= frame_info;
-            same_stream <= frame_info[121:106] == sequence_stream;
+            same_stream <= frame_info[113:98] == sequence_stream;
             data_ready  <= frame_valid && beats_present >= {2'b00, frame_info[4:0], 3'b000};
 
             // Report each abort and each return of the link
@@ -229,7 +228,7 @@ module dfl_mac_tx (
                 kind            <= KIND_OUTPUT;
                 payload_bytes   <= info_payload;
                 bursts          <= info_bursts;
-                prefix          <= {host_mac, device_mac, 16'h88B5, 8'h03, info_status, info_stream,
+                prefix          <= {host_mac, device_mac, 16'h88B5, 8'h03, 8'h00, info_stream,
                                     same_stream ? output_sequence : 32'd0,
                                     info_block, 15'd0, info_offset, 15'd0, info_length, info_extra,
                                     5'd0, info_payload};

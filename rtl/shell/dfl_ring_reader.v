@@ -24,7 +24,7 @@ module dfl_ring_reader #(
 
     output wire         frame_valid,
     input  wire         frame_ready,
-    output wire [121:0] frame_info,
+    output wire [113:0] frame_info,
     input  wire [8:0]   beat_address,
     output reg  [63:0]  beat_data,
     output wire [9:0]   beats_present,
@@ -94,7 +94,6 @@ module dfl_ring_reader #(
     reg  [31:0] slot_block;
     reg  [16:0] slot_original;
     reg  [16:0] slot_compressed;
-    reg  [7:0]  slot_status;
     reg  [15:0] slot_magic;
     reg         descriptor_ready;
     reg  [16:0] frame_offset;
@@ -124,7 +123,7 @@ module dfl_ring_reader #(
     end
 
     // Frames handed to the framer
-    reg  [121:0] queue [0:3];
+    reg  [113:0] queue [0:3];
     reg  [2:0]   queue_head;
     reg  [2:0]   queue_tail;
     wire         queue_full = (queue_head - queue_tail) == 3'd4;
@@ -141,7 +140,7 @@ module dfl_ring_reader #(
     always @(posedge clk)
         if (frame_push)
             queue[queue_head[1:0]] <= {slot_stream, slot_block, frame_offset, slot_compressed,
-                                       slot_original[15:0] - 16'd1, slot_status, payload, payload_bursts};
+                                       slot_original[15:0] - 16'd1, payload, payload_bursts};
 
     // Slots sent and not yet acknowledged
     reg  [19:0]          sent [0:SENT_DEPTH-1];
@@ -230,7 +229,6 @@ module dfl_ring_reader #(
             slot_block       <= 32'd0;
             slot_original    <= 17'd0;
             slot_compressed  <= 17'd0;
-            slot_status      <= 8'd0;
             slot_magic       <= 16'd0;
             descriptor_ready <= 1'b0;
             frame_offset     <= 17'd0;
@@ -298,8 +296,6 @@ module dfl_ring_reader #(
                         slot_original   <= rd_data[16:0];
                         slot_compressed <= rd_data[48:32];
                     end
-                    if (beat_index == 3'd2)
-                        slot_status <= rd_data[7:0];
                     if (beat_index == 3'd7)
                         descriptor_ready <= 1'b1;
                 end else begin
