@@ -175,6 +175,33 @@ Second review
        ring, and frames of an old stream are dropped without an abort.
      - spool model ``spool.m``; top-level test ``abort_credit_restart``
 
+Later findings
+--------------
+
+These faults were listed among the design's own known issues after the
+reviews and are fixed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A descriptor with a bad magic value or length, for example from an
+       SDRAM fault, halted the scheduler until a core reset. The host saw
+       no status and waited for output for ever, and the records behind it
+       could not be found.
+     - serious
+     - The receive side aborts the stream with code 12, rewinds the input
+       ring to the bad record and names the block before it as the last
+       committed. The engine then restarts its data path from ``in_free``,
+       and the host sends the rest again.
+     - top-level test ``bad_input_record``
+
 Protocol model
 --------------
 

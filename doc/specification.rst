@@ -402,7 +402,8 @@ Aborts
 Any of these aborts the open stream: an input frame with a bad FCS, a
 truncated frame, a sequence gap, a frame without credit, a block number or
 offset out of order, a partial block that gets no frame for 100 ms, an abort
-request from the host, link loss and loss of the receive clock. A stream is
+request from the host, link loss, loss of the receive clock and a bad input
+record. A stream is
 open from its first input frame. A bad FCS aborts whatever the frame's type
 field says, except on an input frame of another stream, which is dropped
 because the stream check comes first, and a sequence gap, an abort request and the loss of link or
@@ -418,6 +419,18 @@ its acknowledge never moves ``in_commit``, so a block whose last frame had
 arrived but whose writes were still in flight is dropped and must be sent
 again. Blocks that were committed before the abort are compressed and sent as
 usual.
+
+A bad input record is a descriptor that the scheduler reads from the input
+ring with a magic value other than 0xDF10 or a length outside 1 to 65,536.
+Its length cannot be trusted, so no later record can be found. The scheduler
+stops at it, and the receive side aborts the stream with code 12 whether or
+not the stream is open. The abort rewinds ``in_write`` and ``in_commit`` to
+the start of the bad record and makes the block before it the last committed
+block, so the status frame names that block and the host sends the bad block
+and every later one again in the new stream. Blocks dispatched before the
+bad record are compressed and sent as usual. Once ``in_commit`` is back at
+the record and those blocks are complete, the engine restarts its data path
+as after a ``mem`` reset and reads again from ``in_free``.
 
 The host must ask for an abort when the last committed block in the credit
 frames has not reached the last block that it sent for 200 ms and it has no

@@ -43,6 +43,21 @@ follows "Trace events". Ring pointers count 64-byte units and have 20 bits.
      - 1
      - ``in_free`` and ``out_done`` are valid; low in reset and while a
        spool port is down
+   * - ``record_abort``
+     - out
+     - 1
+     - a bad input record was met; high until ``in_commit`` has equalled
+       ``record_unit`` for four cycles and no spool access is in flight
+   * - ``record_unit``
+     - out
+     - 20
+     - start of the bad record, stable one cycle before ``record_abort``
+       rises and while it is high
+   * - ``record_block``
+     - out
+     - 32
+     - block before the bad record, the new last committed block, stable
+       like ``record_unit``
 
 .. list-table:: Spool ports
    :header-rows: 1
@@ -109,7 +124,7 @@ it repeats.
      - ``STATUS``
      - read
      - bit 0 pointers valid, bit 1 both spool ports up, bit 2 record
-       error, bit 3 slot overrun, bits 7 to 4 lane busy, bits 11 to 8 lane
+       error or ``record_abort``, bit 3 slot overrun, bits 7 to 4 lane busy, bits 11 to 8 lane
        waiting for input, bit 12 a block waits for a lane or for slot space
    * - 0x004
      - ``CONTROL``
@@ -154,7 +169,8 @@ it repeats.
 
 The record error bit is set when a descriptor has the wrong magic value or a
 length outside 1 to 65,536. The scheduler then stops reading records until
-the data path is reset. The slot overrun bit is set when a block needs more data
+the receive side has rewound ``in_commit`` to the bad record and the data path
+has restarted. The slot overrun bit is set when a block needs more data
 bursts than its slot holds, which the slot size rules out.
 
 Events

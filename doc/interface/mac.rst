@@ -100,6 +100,14 @@ Unit ports
      - 20
      - core
      - ``in_free``, crossed to ``rx``
+   * - ``record_abort_core``, ``record_unit_core``, ``record_block_core``
+     - in
+     - 1, 20, 32
+     - core
+     - the engine's bad-record abort, taken into ``rx`` through one
+       two-flop synchronizer. Unit and block must be stable from a cycle
+       before the flag rises until it falls, and ``rx`` uses them only in the
+       drain of the abort.
    * - ``out_done_core``
      - in
      - 20
@@ -338,6 +346,11 @@ Requests that meet
        and the status frame names the block before it
    * - input frame and abort in the same cycle
      - the abort wins, and the frame is dropped
+   * - a bad-record abort while another abort runs, or during an ``rx``
+       reset
+     - it waits and runs as its own abort (code 12) after the other one,
+       because it must rewind the ring. An ``rx`` reset before the engine has
+       seen the rewind runs it a second time, to the same record.
    * - an access in the first cycle after the target's reset
      - ``rb_req_ready`` is low in that cycle, and the access is taken one
        cycle later

@@ -91,7 +91,8 @@ Reset and restart
 -----------------
 
 The data path (scheduler, lanes, encoders, reassembly) is reset by the core
-reset and also while either spool port reports ``port_up`` low. While it is
+reset, while either spool port reports ``port_up`` low, and for one cycle
+after the rewind that follows a bad input record (see `Errors`_). While it is
 in reset, the scheduler and the reassembly load ``in_free_start`` into
 ``IN_READ`` and ``in_free``, and ``out_done_start`` into ``OUT_RESERVE``
 and ``out_done``. The shell must hold these inputs at the last valid
@@ -113,10 +114,32 @@ Errors
 ------
 
 A descriptor with the wrong magic value or a length outside 1 to 65,536
-sets the record error bit of ``STATUS``. The scheduler then reads no further
-record, because the length of a bad record cannot be trusted, and only a
-reset clears it. The slot overrun bit is a check on the slot size rule and
-is never expected to be set.
+sets the record error bit of ``STATUS``. The scheduler reads no further
+record, because the length of a bad record cannot be trusted, but blocks
+already dispatched go on. The engine then asks the receive side to abort the
+stream and rewind the input ring:
+
+#. One cycle after the error, ``record_unit`` takes ``IN_READ`` (the start
+   of the bad record) and ``record_block`` the block number of the last
+   dispatch since the core reset. Without one, it takes the bad
+   descriptor's block number minus 1.
+#. One cycle later ``record_abort`` rises and stays high. The receive side
+   aborts the stream with code 12, sets ``in_write`` and ``in_commit`` to
+   ``record_unit`` and the last committed block to ``record_block``.
+#. Blocks dispatched before the bad record finish meanwhile. Once
+   ``in_commit`` has equalled ``record_unit`` for four cycles in a row, and
+   as soon as no input read or slot write is in flight, ``record_abort`` falls and the
+   data path is reset for one cycle. It then reads again from ``in_free``,
+   which has reached the bad record by then.
+
+The host sends the bad block and every later block again in the new stream,
+and they land where the bad record was. The check of four cycles keeps a
+Gray crossing that is still moving from ending the wait early, because
+``in_commit`` can equal the record only after the rewind. The restart waits
+for the spool ports to go quiet, because they stay up through it, and a read
+beat or write acknowledge that arrived after it would be taken for a new
+request. The slot overrun
+bit is a check on the slot size rule and is never expected to be set.
 
 Trace events
 ------------
@@ -184,7 +207,8 @@ both views.
      - both spool ports down for 30 cycles from cycle 9,000
    * - badrecord
      - the magic value of record 20 spoiled, so the engine must stop after
-       the slots of records 0 to 19 with the record error bit set
+       the slots of records 0 to 19 with the record error bit set (the
+       testbench does not rewind ``in_commit``, so the engine waits)
 
 ``make engine-smoke-long`` adds a 64 KiB block, which keeps one lane busy for
 about 100,000 cycles while the other blocks wait for it in the release

@@ -126,6 +126,8 @@ kept in the receive abort register.
      - frame buffer overrun
    * - 11
      - abort requested by the host (acknowledge code bit 1)
+   * - 12
+     - bad input record, reported by the engine
 
 The specification names the causes but leaves their codes to the MAC. Codes
 9 and 10 have no cause in the specification, but each stops a stream. The timeout counts the millisecond tick from the
@@ -176,7 +178,9 @@ An abort closes the stream in four steps:
    acknowledge, but ``in_commit`` stays where it was at the abort, so a
    block whose last acknowledge was still outstanding is dropped,
 #. ``in_write`` is set to ``in_commit``, the stream number increases by one
-   and the credit restarts at the ring's free space,
+   and the credit restarts at the ring's free space; at a bad-record abort
+   (code 12) ``in_write``, ``in_commit`` and the last committed block are
+   first set back to the record and block that the engine names,
 #. the abort count increases, which makes the transmit side send a status
    frame.
 
@@ -185,8 +189,8 @@ because a burst whose request was taken must still get its eight data beats
 from the port. The data lands in the ring beyond ``in_commit`` and is
 overwritten by the next stream.
 
-A sequence gap, a bad FCS, the host's abort request, link loss and a
-receive reset abort whether or not the stream is open. Link loss aborts once
+A sequence gap, a bad FCS, the host's abort request, link loss, a bad input
+record and a receive reset abort whether or not the stream is open. Link loss aborts once
 for each loss, because a flag notes whether the link has been up since the
 last abort. A receive reset aborts every time except the first start after a
 ring reset. Port loss aborts only an open stream.
@@ -364,7 +368,9 @@ follows.
   stream. A bad input frame whose stream field is damaged counts as a drop.
 - Port loss aborts only an open stream.
 - The acknowledge frame needs no stream match.
-- Two abort codes are added (9 and 10), and the host's request gets code 11.
+- Two abort codes are added (9 and 10), the host's request gets code 11,
+  and a bad input record code 12.
+- Output frames carry 0 in the code field, because a block has no status.
 - MDIO lives in the transmit registers at 0x4000, not in the receive block
   that the address map names, because the receive clock stops during a
   link loss.

@@ -46,6 +46,7 @@ ABORT_NAMES = {
     9: "spool port down",
     10: "frame buffer overrun",
     11: "abort requested by the host",
+    12: "bad input record",
 }
 
 

@@ -14,6 +14,9 @@ module dfl_engine #(
     input  wire [19:0]  out_done_start,
     output wire [19:0]  out_done,
     output wire         pointers_valid,
+    output reg          record_abort,
+    output reg  [19:0]  record_unit,
+    output reg  [31:0]  record_block,
 
     input  wire         in_port_up,
     output wire         in_req_valid,
@@ -57,12 +60,14 @@ module dfl_engine #(
     integer count_index, starve_index, stall_index;
 
     // Restart the data path with the spool ports
-    // A drop of either port flag resets lanes, encoders, scheduler and
-    // reassembly like a core reset. Registers and counters keep running.
+    // A drop of either port flag or a bad input record resets lanes,
+    // encoders, scheduler and reassembly like a core reset. Registers and
+    // counters keep running.
     reg run_n;
+    reg record_restart;
 
     always @(posedge clk)
-        run_n <= rst_n && in_port_up && out_port_up;
+        run_n <= rst_n && in_port_up && out_port_up && !record_restart;
 
     assign pointers_valid = run_n;
     assign in_req_write   = 1'b0;
@@ -87,7 +92,10 @@ module dfl_engine #(
     wire [19:0]  dispatch_slot_end;
     wire [19:0]  dispatch_in_end;
     wire         record_error;
+    wire [31:0]  record_desc_block;
     wire         record_waiting;
+    wire         reads_idle;
+    wire         writes_idle;
     wire [19:0]  in_read;
     wire [19:0]  out_reserve;
     wire [3:0]   lane_starved;
@@ -123,11 +131,67 @@ module dfl_engine #(
         .dispatch_slot_end (dispatch_slot_end),
         .dispatch_in_end   (dispatch_in_end),
         .record_error      (record_error),
+        .record_block      (record_desc_block),
         .record_waiting    (record_waiting),
+        .reads_idle        (reads_idle),
         .in_read           (in_read),
         .out_reserve       (out_reserve),
         .lane_starved      (lane_starved)
     );
+
+    // Abort the stream at a bad input record
+    // The receive side rewinds in_commit to the record and names the block
+    // before it as the last committed, so the host sends the record again.
+    // The blocks already dispatched finish meanwhile. Once in_commit has
+    // read back as the record for four cycles in a row, which a Gray
+    // crossing in motion cannot fake, and no read or slot write is in flight, a
+    // one-cycle restart clears the scheduler, which then reads again from
+    // in_free. The restart waits for the spool ports to go quiet because
+    // they are not reset with it, and a late read beat or acknowledge would
+    // be taken for a new request. The unit and block are set a cycle ahead
+    // of the flag, so that they have settled wherever the flag is seen.
+    reg        record_taken;
+    reg        block_known;
+    reg [31:0] block_last;
+    reg [2:0]  rewind_cycles;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            record_taken   <= 1'b0;
+            record_abort   <= 1'b0;
+            record_restart <= 1'b0;
+            block_known    <= 1'b0;
+            rewind_cycles  <= 3'd0;
+        end else begin
+            record_restart <= 1'b0;
+            if (dispatch) begin
+                block_known <= 1'b1;
+                block_last  <= dispatch_block;
+            end
+
+            // Take the record and the block before it
+            if (record_error && run_n && !record_taken && !record_restart) begin
+                record_taken <= 1'b1;
+                record_unit  <= in_read;
+                record_block <= block_known ? block_last : record_desc_block - 32'd1;
+            end
+            if (record_taken && !record_restart)
+                record_abort <= 1'b1;
+
+            // Wait for the rewind, then restart. The count holds at 4,
+            // because the host may send the record again before the
+            // dispatched blocks finish.
+            if (!record_abort)
+                rewind_cycles <= 3'd0;
+            else if (rewind_cycles != 3'd4)
+                rewind_cycles <= in_commit == record_unit ? rewind_cycles + 3'd1 : 3'd0;
+            if (rewind_cycles == 3'd4 && reads_idle && writes_idle) begin
+                record_taken   <= 1'b0;
+                record_abort   <= 1'b0;
+                record_restart <= 1'b1;
+            end
+        end
+    end
 
     // Lanes and encoders
     wire [3:0]   lane_busy;
@@ -233,6 +297,7 @@ module dfl_engine #(
         .released          (released),
         .released_lane     (released_lane),
         .released_block    (released_block),
+        .writes_idle       (writes_idle),
         .slot_overrun      (slot_overrun)
     );
 
@@ -434,7 +499,8 @@ module dfl_engine #(
         read_value = 32'd0;
         case (offset)
             12'h000: read_value = {19'd0, record_waiting, lane_starved, lane_busy,
-                                   slot_overrun, record_error, in_port_up && out_port_up, pointers_valid};
+                                   slot_overrun, record_error || record_abort, in_port_up && out_port_up,
+                                   pointers_valid};
             12'h004: read_value = {31'd0, control_hold};
             12'h010: read_value = {12'd0, in_read};
             12'h014: read_value = {12'd0, in_free};

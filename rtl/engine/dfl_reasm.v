@@ -39,6 +39,7 @@ module dfl_reasm (
     output reg          released,
     output reg  [1:0]   released_lane,
     output reg  [13:0]  released_block,
+    output wire         writes_idle,
     output reg          slot_overrun
 );
 
@@ -153,6 +154,8 @@ module dfl_reasm (
     assign enc_ready = from_lane && wd_ready ? 4'd1 << burst_lane : 4'd0;
 
     wire beat_done = wd_valid && wd_ready;
+
+    assign writes_idle = table_count == 5'd0 && acks_open == 6'd0 && state == STATE_IDLE;
 
     // Track write acknowledges in request order
     reg  [4:0] ack_tag [0:ACKS-1];

@@ -35,7 +35,9 @@ module dfl_sched (
     output reg  [19:0]  dispatch_in_end,
 
     output reg          record_error,
+    output wire [31:0]  record_block,
     output wire         record_waiting,
+    output wire         reads_idle,
     output reg  [19:0]  in_read,
     output reg  [19:0]  out_reserve,
     output wire [3:0]   lane_starved
@@ -94,6 +96,7 @@ module dfl_sched (
     assign blk_valid      = dispatch_now ? 4'd1 << lane_pick : 4'd0;
     assign blk_len        = desc_length;
     assign record_waiting = desc_state == DESC_READY && !dispatch_now;
+    assign record_block   = desc_block;
 
     // Keep the feed state of each lane
     reg [18:0] feed_addr      [0:3];
@@ -148,6 +151,8 @@ module dfl_sched (
 
     assign req_valid = request_pending;
     assign req_addr  = request_addr;
+
+    assign reads_idle = tags_used == 4'd0 && !request_pending;
 
     // Tag each request with its destination
     reg  [5:0] tag_fifo [0:TAGS-1];

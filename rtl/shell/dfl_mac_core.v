@@ -54,6 +54,9 @@ module dfl_mac_core #(
     // Ring pointers, core domain
     output wire [19:0]  in_commit_core,
     input  wire [19:0]  in_free_core,
+    input  wire         record_abort_core,
+    input  wire [19:0]  record_unit_core,
+    input  wire [31:0]  record_block_core,
     input  wire [19:0]  out_done_core,
     output wire [19:0]  out_free_core,
 
@@ -163,6 +166,19 @@ module dfl_mac_core #(
     wire        count_fcs_error;
     wire        count_drop;
     wire        count_ack;
+    wire        record_abort;
+    wire [19:0] record_unit;
+    wire [31:0] record_block;
+    wire        rewind;
+
+    // Take the engine's bad-record abort. The unit and block settle a cycle
+    // ahead of the flag and are used only in the drain, several cycles after it.
+    dfl_cdc_sync #(.WIDTH(53)) u_record (
+        .clk   (clk_rx),
+        .rst_n (rx_rst_n),
+        .d     ({record_abort_core, record_unit_core, record_block_core}),
+        .q     ({record_abort, record_unit, record_block})
+    );
 
     dfl_mac_rx #(.TIMEOUT_MS(TIMEOUT_MS)) u_rx (
         .clk              (clk_rx),
@@ -192,6 +208,10 @@ module dfl_mac_core #(
         .writer_idle      (writer_idle),
         .in_commit        (in_commit),
         .committed_block  (committed_block),
+        .record_abort     (record_abort),
+        .record_unit      (record_unit),
+        .record_block     (record_block),
+        .rewind           (rewind),
         .ack_valid        (ack_valid_rx),
         .ack_block        (ack_block_rx),
         .ack_resend       (ack_resend_rx),
@@ -228,6 +248,9 @@ module dfl_mac_core #(
         .frame_bursts     (frame_bursts),
         .frame_block_last (frame_block_last),
         .frame_block      (frame_block),
+        .rewind           (rewind),
+        .rewind_unit      (record_unit),
+        .rewind_block     (record_block),
         .in_commit        (in_commit),
         .committed_block  (committed_block),
         .commit_pulse     (commit_pulse),

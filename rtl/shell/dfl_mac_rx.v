@@ -36,6 +36,10 @@ module dfl_mac_rx #(
     input  wire        writer_idle,
     input  wire [19:0] in_commit,
     input  wire [31:0] committed_block,
+    input  wire        record_abort,
+    input  wire [19:0] record_unit,
+    input  wire [31:0] record_block,
+    output wire        rewind,
 
     output reg         ack_valid,
     output reg  [31:0] ack_block,
@@ -69,6 +73,7 @@ module dfl_mac_rx #(
     localparam [7:0] ABORT_PORT = 8'd9;
     localparam [7:0] ABORT_OVERRUN = 8'd10;
     localparam [7:0] ABORT_REQUEST = 8'd11;
+    localparam [7:0] ABORT_RECORD = 8'd12;
 
     localparam [1:0] START = 2'd0;
     localparam [1:0] RUN = 2'd1;
@@ -336,6 +341,7 @@ module dfl_mac_rx #(
     // writer's registered idle flag has seen it
     reg         drain_done;
     reg         rx_started;
+    reg         record_taken;
 
     always @(*) begin
         abort_request = 8'd0;
@@ -344,6 +350,8 @@ module dfl_mac_rx #(
                 abort_request = end_abort;
             else if (frame_abort != 8'd0)
                 abort_request = frame_abort;
+            else if (record_abort && !record_taken)
+                abort_request = ABORT_RECORD;
             else if (stream_open && !port_up)
                 abort_request = ABORT_PORT;
             else if (link_down && (stream_open || link_seen))
@@ -354,7 +362,12 @@ module dfl_mac_rx #(
     end
 
     wire        commit_now = state == RUN && end_pending && !writes_busy && end_commit;
+    wire        rewinding = state == DRAIN && drain_code == ABORT_RECORD;
+    wire [19:0] commit_view = rewinding ? record_unit : in_commit;
     wire [19:0] free_delta = in_free - in_free_last;
+
+    // Rewind the input ring to a bad record that the engine met
+    assign rewind = drain_done && drain_code == ABORT_RECORD;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -370,6 +383,7 @@ module dfl_mac_rx #(
             free_units        <= 20'd0;
             drain_wait        <= 2'd0;
             drain_done        <= 1'b0;
+            record_taken      <= 1'b0;
             idle_ms           <= 8'd0;
             flush_q           <= 1'b0;
             judged            <= 1'b0;
@@ -438,7 +452,7 @@ module dfl_mac_rx #(
 
             // Follow the freed space of the ring
             in_free_last <= in_free;
-            free_units   <= 20'h80000 - (in_commit - in_free);
+            free_units   <= 20'h80000 - (commit_view - in_free);
             drain_wait   <= state == DRAIN && drain_wait != 2'd3 ? drain_wait + 1'b1
                           : state == DRAIN ? drain_wait : 2'd0;
             drain_done   <= state == DRAIN && drain_wait == 2'd3 && writer_idle && !flush_q && !drain_done
@@ -601,6 +615,10 @@ module dfl_mac_rx #(
                     end
                 end
                 RUN: begin
+                    if (!record_abort)
+                        record_taken <= 1'b0;
+                    if (abort_request == ABORT_RECORD)
+                        record_taken <= 1'b1;
                     if (abort_request != 8'd0) begin
                         frame_abort <= 8'd0;
                         state       <= DRAIN;
@@ -619,7 +637,7 @@ module dfl_mac_rx #(
                     if (drain_done) begin
                         state             <= RUN;
                         expected_sequence <= 32'd0;
-                        expected_block    <= committed_block + 1'b1;
+                        expected_block    <= (rewinding ? record_block : committed_block) + 1'b1;
                         partial           <= 1'b0;
                         expected_offset   <= 17'd0;
                         credit_total      <= {12'd0, free_units};
@@ -649,7 +667,7 @@ module dfl_mac_rx #(
                 stream_open <= 1'b1;
             end
             if (drain_done) begin
-                in_write    <= in_commit;
+                in_write    <= commit_view;
                 stream      <= stream + 1'b1;
                 stream_open <= 1'b0;
                 abort_code  <= drain_code;

@@ -52,6 +52,9 @@ module dfl_mac_top #(
     // Ring pointers, core domain
     output wire [19:0]  in_commit_core,
     input  wire [19:0]  in_free_core,
+    input  wire         record_abort_core,
+    input  wire [19:0]  record_unit_core,
+    input  wire [31:0]  record_block_core,
     input  wire [19:0]  out_done_core,
     output wire [19:0]  out_free_core,
 
@@ -148,6 +151,9 @@ module dfl_mac_top #(
         .out_rd_rd_data     (out_rd_rd_data),
         .in_commit_core     (in_commit_core),
         .in_free_core       (in_free_core),
+        .record_abort_core  (record_abort_core),
+        .record_unit_core   (record_unit_core),
+        .record_block_core  (record_block_core),
         .out_done_core      (out_done_core),
         .out_free_core      (out_free_core),
         .rb_rx_req_valid    (rb_rx_req_valid),

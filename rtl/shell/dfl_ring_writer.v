@@ -25,6 +25,9 @@ module dfl_ring_writer #(
     input  wire        frame_block_last,
     input  wire [31:0] frame_block,
 
+    input  wire        rewind,
+    input  wire [19:0] rewind_unit,
+    input  wire [31:0] rewind_block,
     output reg  [19:0] in_commit,
     output reg  [31:0] committed_block,
     output reg         commit_pulse,
@@ -235,7 +238,10 @@ module dfl_ring_writer #(
             commit_pulse    <= 1'b0;
         end else begin
             commit_pulse <= 1'b0;
-            if (!flush && !hold && marker_done) begin
+            if (rewind) begin
+                in_commit       <= rewind_unit;
+                committed_block <= rewind_block;
+            end else if (!flush && !hold && marker_done) begin
                 in_commit       <= marker_end[marker_at];
                 committed_block <= marker_block[marker_at];
                 commit_pulse    <= 1'b1;

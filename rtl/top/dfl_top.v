@@ -442,6 +442,9 @@ module dfl_top #(
     // only with the rings.
     wire [19:0] in_commit_core;
     wire [19:0] in_free_core;
+    wire        record_abort;
+    wire [19:0] record_unit;
+    wire [31:0] record_block;
     wire [19:0] out_done_core;
     wire [19:0] out_free_core;
     wire        pointers_valid;
@@ -473,6 +476,9 @@ module dfl_top #(
         .in_commit      (in_commit_core),
         .in_free_start  (in_free_held),
         .in_free        (in_free_core),
+        .record_abort   (record_abort),
+        .record_unit    (record_unit),
+        .record_block   (record_block),
         .out_free       (out_free_core),
         .out_done_start (out_done_held),
         .out_done       (out_done_core),
@@ -552,6 +558,9 @@ module dfl_top #(
         .out_rd_rd_data     (out_rd_data),
         .in_commit_core     (in_commit_core),
         .in_free_core       (in_free_core),
+        .record_abort_core  (record_abort),
+        .record_unit_core   (record_unit),
+        .record_block_core  (record_block),
         .out_done_core      (out_done_core),
         .out_free_core      (out_free_core),
         .rb_rx_req_valid    (target_req_valid[MAC_RX_TARGET]),

@@ -217,6 +217,62 @@ async def out_of_sequence_frame(dut):
     await board.finish()
 
 
+# SDRAM word address of a beat in the input ring, with the bank fold of the controller
+def input_ring_key(unit, beat):
+    address = unit & 0x7FFFF
+    bank = (address >> 6 & 3) ^ (address >> 19 & 3)
+    return bank << 22 | (address >> 8) << 9 | (address & 0x3F) << 3 | beat
+
+
+async def corrupt_sdram_word(dut, key, flip):
+    """Flip bits of one stored word in the SDRAM model's hash table"""
+    model = dut.u_sdram
+    size = len(model.used)
+    index = (key ^ key >> 9 ^ key >> 17) & (size - 1)
+    for _ in range(size):
+        if not int(model.used[index].value):
+            raise CheckFailure(f"SDRAM word 0x{key:06X} was never written")
+        if int(model.keys[index].value) == key:
+            break
+        index = (index + 1) & (size - 1)
+    value = int(model.words[index].value)
+    model.words[index].value = value ^ flip
+    await Timer(1, "ns")
+    return value
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def bad_input_record(dut):
+    board = await Board(dut).start()
+    host = board.host
+    host.expected_aborts = {12}
+    blocks = [case_blocks("ci_text_100.bin")[0], case_blocks("ci_records_1k.bin")[0],
+              case_blocks("ci_repeat_2k.bin")[0], case_blocks("ci_random_300.bin")[0],
+              case_blocks("edge_block_end.bin")[-1]]
+
+    # Hold dispatch until every record is committed, then spoil the magic value of record 2
+    await board.hold_dispatch(True)
+    numbers = host.submit_all(blocks)
+    await board.wait_committed(numbers[-1], limit_us=1500)
+    unit = await board.read_ok(ENGINE_IN_READ)
+    for block in blocks[:2]:
+        unit += 1 + (len(block) + 63) // 64
+    old = await corrupt_sdram_word(dut, input_ring_key(unit, 0), 0x0000_0000_0000_0101)
+    board.log.info("test: record of block %d at unit 0x%05X, descriptor beat 0 was 0x%016X", numbers[2], unit, old)
+    if old & 0xFFFF != 0xDF10:
+        raise CheckFailure(f"record of block {numbers[2]} at unit 0x{unit:05X} starts with 0x{old:016X}")
+    start = get_sim_time("ns")
+    await board.hold_dispatch(False)
+
+    # The stream aborts naming the block before the bad record, and the host sends the rest again
+    header = await expect_abort(board, 12, start)
+    if header.block != numbers[1]:
+        raise CheckFailure(f"status names block {header.block} as last committed, expected {numbers[1]}")
+    await board.wait_done(limit_us=3000)
+    await check_full_credit(board)
+    await board.finish()
+
+
 # Link loss in the middle of a long block
 @cocotb.test(timeout_time=40, timeout_unit="ms")
 async def link_loss_frame20(dut):
