@@ -83,9 +83,10 @@ checked as it arrives: the compressed length must equal the model's and the
 original length must equal the block's. When a block is complete, its bytes
 must equal the model's stream bit for bit, and the stream is inflated with
 Python's ``zlib`` (raw Deflate, ``wbits=-15``) and compared with the input.
-The code field of every output frame must be 0. A test fails if any block is wrong, if any block
-is still outstanding when its time runs out, if the SDRAM model flagged an
-illegal command, or if the FIFO-bridge model saw a protocol error.
+The code field of every output frame must be 0. A test fails if any block
+is wrong, if any block is still outstanding when its time runs out, if the
+SDRAM model flagged an illegal command, or if the FIFO-bridge model saw a
+protocol error.
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -119,11 +120,11 @@ with the same values.
      - 250 (10 us)
      - 250
      - clock loss watchdogs
-   * - ``TIMEOUT_MS`` of ``dfl_mac_top``
-     - 101
-     - not shortened
-     - partial-block timer, which ``dfl_top`` does not pass through, so
-       ``stalled_partial_block`` fails until it does
+   * - ``PARTIAL_TIMEOUT_MS``
+     - 101 (100 ms)
+     - 2
+     - partial-block timer in millisecond ticks, passed to the MAC's
+       ``TIMEOUT_MS``. The abort comes 1 to 2 ms after the last frame.
 
 Running the tests
 -----------------
@@ -223,9 +224,17 @@ any other abort fails it at the end.
      - R5
    * - ``stalled_partial_block``
      - The host stops after the first frame of a three-frame block. A status
-       frame with code 6 must come no earlier than the partial-block timer,
-       and every block must complete afterwards.
+       frame with code 6 must come no earlier than the partial-block timer
+       (1 ms with the simulation setting), and every block must complete
+       afterwards.
      - R5
+   * - ``bad_input_record``
+     - Five blocks are committed while dispatch is held, and the magic value
+       of the third record is spoiled in the SDRAM model. A status frame
+       with code 12 must name the second block as the last committed, the
+       host's new stream must complete every block, and a credit frame must
+       give back the whole ring.
+     - L1
    * - ``truncated_frame``
      - A frame with half its payload and a good FCS. Status code 2, then
        recovery.
@@ -311,21 +320,16 @@ fails if the port accepts a request while its domain is in reset.
 Results
 -------
 
-``make top-tb-short`` on the RTL of commit ``b21fdf4``, which makes the MAC
-wait for the SDRAM controller before it grants credit, gave 4 passed, 0
-failed (``basic``, ``stalls``, ``bad_fcs_last_frame`` and
-``reset_core_midtraffic``). The full set was not run again on that commit.
-
-The last full run was made on the RTL of commit ``21b9251`` with the
-testbench of the commit that adds this section, in the line-coverage build,
-two tests at a time, with a 2.0 ns board delay. 17 of 21 runs passed. Most
-tests took 1.5 to 3.5 minutes of wall time for 0.4 to 0.8 ms of simulated
-time. ``link_loss_frame20``, ``credit_frame_lost`` and
-``abort_credit_restart`` took 12 to 16 minutes for 3 to 4 ms, because they
+The last full run is ``make top-tb-full TOP_TB_JOBS=3`` on commit
+``279e65c``, in the Verilator build without coverage, three tests at a time,
+with a 2.0 ns board delay and the simulation settings above. All 22 runs
+passed (22 passed, 0 failed). Most tests took 1.5 to 4.5 minutes of wall time
+for 0.4 to 1.0 ms of simulated time, on a machine shared with other runs.
+``stalled_partial_block`` waits for the 1 to 2 ms timer, and
+``link_loss_frame20``, ``credit_frame_lost`` and ``abort_credit_restart``
 wait for the 64 KB block or for credit frames, which repeat every
-millisecond. The simulation runs at about 4 us of simulated time per
-second. The PHY and FIFO-bridge models act on every clock edge from Python,
-and the design alone runs at about 7 us per second.
+millisecond, so they took 9 to 21 minutes. The PHY and FIFO-bridge models
+act on every clock edge from Python, which sets the speed.
 
 .. list-table::
    :header-rows: 1
@@ -336,99 +340,120 @@ and the design alone runs at about 7 us per second.
      - Simulated (us)
      - Wall (s)
    * - ``basic``
-     - fail
-     - 407
-     - 107
+     - pass
+     - 428
+     - 114
    * - ``stalls``
      - pass
      - 577
-     - 138
-   * - ``stalled_partial_block``
-     - fail
-     - 232
-     - 63
+     - 158
    * - ``bad_fcs_last_frame``
      - pass
      - 442
-     - 102
+     - 120
+   * - ``stalled_partial_block``
+     - pass
+     - 2,164
+     - 530
    * - ``truncated_frame``
      - pass
      - 372
-     - 91
+     - 93
    * - ``out_of_sequence_frame``
      - pass
      - 452
-     - 106
-   * - ``reset_core_midtraffic``
+     - 95
+   * - ``bad_input_record``
      - pass
-     - 435
-     - 98
-   * - ``reset_mem_midtraffic``
-     - pass
-     - 435
-     - 103
-   * - ``reset_tx_midtraffic``
-     - pass
-     - 410
-     - 86
-   * - ``reset_rx_midtraffic``
-     - pass
-     - 415
-     - 99
-   * - ``reset_usb_midtraffic``
-     - pass
-     - 402
-     - 94
-   * - ``core_reset_between_blocks``
-     - pass
-     - 493
-     - 103
-   * - ``core_reset_register_access``
-     - pass
-     - 397
-     - 90
+     - 1,018
+     - 237
    * - ``link_loss_frame20``
      - pass
      - 4,018
-     - 928
+     - 1,127
+   * - ``reset_core_midtraffic``
+     - pass
+     - 435
+     - 109
+   * - ``reset_mem_midtraffic``
+     - pass
+     - 435
+     - 123
+   * - ``reset_tx_midtraffic``
+     - pass
+     - 410
+     - 117
+   * - ``reset_rx_midtraffic``
+     - pass
+     - 415
+     - 117
+   * - ``reset_usb_midtraffic``
+     - pass
+     - 402
+     - 109
+   * - ``core_reset_between_blocks``
+     - pass
+     - 493
+     - 145
+   * - ``core_reset_register_access``
+     - pass
+     - 397
+     - 114
    * - ``credit_frame_lost``
      - pass
      - 3,132
-     - 723
-   * - ``output_resend_after_link``
-     - fail
-     - 440
-     - 101
-   * - ``slot_write_before_read``
-     - pass
-     - 809
-     - 207
-   * - ``drifting_clocks``
-     - pass
-     - 452
-     - 113
+     - 975
    * - ``abort_credit_restart``
      - pass
      - 4,019
-     - 978
+     - 1,231
+   * - ``output_resend_after_link``
+     - pass
+     - 498
+     - 176
+   * - ``slot_write_before_read``
+     - pass
+     - 809
+     - 257
+   * - ``drifting_clocks``
+     - pass
+     - 452
+     - 146
+   * - ``formal_replay`` (lost_block_credit.txt)
+     - pass
+     - 372
+     - 151
    * - ``formal_replay`` (stale_commit.txt)
      - pass
      - 248
-     - 73
-   * - ``formal_replay`` (lost_block_credit.txt)
-     - fail
-     - 693
-     - 181
+     - 108
 
-``output_resend_after_link`` was run again after the run above, with the
-link-down check moved to the end of the test and frame starts taken from
-their length. All five blocks then arrived after the link returned and
-matched the model, and the test still failed on the link-down window (see
-`Known gaps`_).
+``stalled_partial_block`` aborted 1,782 us after the first frame of the
+block. ``bad_input_record`` saw code 12 naming block 1, and the whole ring
+of 524,288 units came back in credit after the new stream. In
+``output_resend_after_link`` the PHY model finished a received frame for
+2.8 us after the link was dropped, and the last output frame started 285 ns
+before the first receive edge that showed the link down, well inside the
+202 ns after it that the specification allows. Both replays of the spool
+model log as not reproduced at the pins the three-unit ring, the host's
+credit count of zero in ``lost_block_credit.txt`` and the delayed write
+acknowledge in ``stale_commit.txt``.
 
-The first access after each domain reset reached the target port of the
-probe register in these cycles of the target clock after the reset ended:
-core 13 and 16, mem 27, tx 27, rx 26. No port accepted a request while its
+These checks were seen to fail on a bad input. With the link-down limit set
+to -300 ns, ``output_resend_after_link`` failed on the frame that started
+285 ns before the status. ``bad_input_record`` failed on the RTL before the
+bad-record abort (commit ``d17bc2c``) with no status frame within 400 us.
+
+The earlier full run on commit ``21b9251`` gave 17 of 21 passed. It failed
+``basic`` (credit before the SDRAM controller ran, fixed in ``b21fdf4``),
+``stalled_partial_block`` (no timer parameter), ``output_resend_after_link``
+(an allowance of 2 us from the call that drops the link) and the
+``lost_block_credit.txt`` replay (no abort bit in the acknowledge at the
+time). The paragraphs below come from that run unless they say otherwise.
+
+In both runs the first access after each domain reset reached the target
+port of the probe register in these cycles of the target clock after the
+reset ended: core 13 and 16, mem 27, tx 27, rx 26. No port accepted a request while its
 domain was in reset. The ``usb`` reset lost one probe write, and the next
 write was taken. The mem reset aborted the stream with code 9 and the rx
 reset with code 8, the tx reset cut one output frame (the host saw a bad
@@ -462,33 +487,22 @@ Known gaps
 
    * - Item
      - State
-   * - ``basic`` fails
-     - The prototype sends its first credit frame, with the whole ring, at
-       38 us, while the SDRAM controller starts only at 228 us. A host that
-       sends at once overruns the MAC frame buffer, and the stream aborts
-       with code 10 at 230 us. The host's new stream then completes every
-       block bit-exact on all four lanes (2,003, 1,808, 2,600 and 2,120
-       bytes). The other tests wait for the SDRAM controller first, so they
-       do not see this.
-   * - ``stalled_partial_block`` fails
-     - ``dfl_top`` does not pass ``TIMEOUT_MS`` through to ``dfl_mac_top``,
-       so the timer stays at 101 ms, which is too long to simulate. The test
-       stops before any traffic. A hierarchical ``defparam`` is refused by
-       Verilator.
-   * - ``output_resend_after_link`` fails
-     - An output frame started 2.6 us after the PHY model dropped the link.
-       The test allows 2 us for the prototype to see the in-band status.
-       The specification gives no figure for this delay, so the test and the
-       specification must agree on one.
-   * - ``formal_replay`` of ``lost_block_credit.txt`` fails
-     - The trace ends the stream with the acknowledge's abort bit, which
-       the specification and the MAC do not have yet. No status frame came
-       within 400 us of that acknowledge. ``stale_commit.txt`` passes, but its
-       delayed write acknowledge and the three-unit ring of both traces
-       cannot be made at the pins.
    * - Line coverage
-     - 87.8 %, below the 90 % target. MDIO, the trace offload, 10 and
-       100 Mb/s and most register reads are not exercised.
+     - 87.8 % on commit ``21b9251``, below the 90 % target. MDIO, the trace
+       offload, 10 and 100 Mb/s and most register reads are not exercised.
+       ``make top-coverage`` was not run on ``279e65c``.
+   * - Link-down limit
+     - Checked at 1,000 Mb/s only. In the run the last frame started before
+       the status, so the test shows that no frame starts late but does not
+       force a start near the 202 ns limit.
+   * - Bad input record
+     - Only a bad magic value is tested. A bad length, and a bad record met
+       first after a core reset, where the block before it is taken from
+       the bad descriptor itself, are not tested.
+   * - Spool replays
+     - The three-unit ring of both traces, the host's credit count of zero
+       and the delayed write acknowledge cannot be made at the pins and are
+       logged as not reproduced.
    * - SDRAM board delay
      - With the 0.5 ns board trace of :doc:`io_timing` and the 4.0 ns SDRAM
        clock shift, every SDRAM read through the access registers returns
