@@ -469,9 +469,9 @@ points), below the 90 % target. The modules below 80 % were ``dfl_mdio``
 paths), ``dfl_mac_tx_regs`` (58 %), ``dfl_mac_rx_regs`` (61 %),
 ``dfl_trace`` (74 %) and ``dfl_regbus_host`` (75 %).
 
-``make four-state`` passed on commit ``21b9251`` (19 outputs, 87,500
-samples from 50 to 400 us), and with ``+plant`` it failed as it must
-(on commit ``6eb8599``).
+``make four-state`` passed on commit ``21b9251`` and again on the RTL of
+``279e65c`` (19 outputs, 87,500 samples from 50 to 400 us), and with
+``+plant`` it failed as it must (on commit ``6eb8599``).
 
 Each check was seen to fail on a bad input. With a model that flips one bit
 of each stream, ``truncated_frame`` failed with "block 0: 1288 bytes differ
