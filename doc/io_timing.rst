@@ -100,7 +100,8 @@ RGMII receive
 
 The PHY runs in RGMII-ID mode, so RXD and RX_CTL arrive centred on each RXC
 edge at 125 MHz, double data rate. Each pin passes a DELAYG in
-``SCLK_CENTERED`` mode (39 taps) ahead of an IDDRX1F on ``rgmii_rxc``.
+``USER_DEFINED`` mode with 42 taps (set in ``dfl_rgmii_pins``) ahead of an
+IDDRX1F on ``rgmii_rxc``.
 
 .. list-table::
    :header-rows: 1
@@ -114,31 +115,70 @@ edge at 125 MHz, double data rate. Each pin passes a DELAYG in
    * - data valid before and after each RXC edge at the PHY pins
      - 1.2 and 1.2
      - assumed, RGMII 2.0 figures for a PHY with internal delay
-   * - DELAYG taps
-     - 39
-     - routed (``SCLK_CENTERED``)
+   * - DELAYG taps N
+     - 42
+     - RTL parameter, read back from the routed design
    * - RXC pin to IDDRX1F
      - 0.826 + 0.25 + 0.5 = 1.576 to 0.876 + 0.25 + 1.5 = 2.626
      - device model, routed, assumed
    * - data pin to IDDRX1F
-     - 0.826 + 0.05 + 39 × 0.020 + 0.10 = 1.756 to
-       0.876 + 0.05 + 39 × 0.030 + 0.10 = 2.196
+     - 0.826 + 0.05 + N × 0.020 + 0.10 = 0.976 + 0.020 N to
+       0.876 + 0.05 + N × 0.030 + 0.10 = 1.026 + 0.030 N
      - device model, routed, assumed
 
 Counted from the RXC edge at the FPGA pin, the latest data reaches the
-IDDRX1F at -1.2 + 0.1 + 2.196 and must be there 0.305 before the earliest
-clock, so the setup margin is 1.576 - 0.305 - 1.096 = 0.175. The earliest
-change reaches it at 1.2 - 0.1 + 1.756 and must come 0.197 after the latest
-clock, so the hold margin is 2.856 - 2.626 - 0.197 = 0.033.
+IDDRX1F at -1.2 + 0.1 + 1.026 + 0.030 N and must be there 0.305 before the
+earliest clock, so the setup margin is 1.576 - 0.305 - (-0.074 + 0.030 N) =
+1.345 - 0.030 N. The earliest change reaches it at 1.2 - 0.1 + 0.976 +
+0.020 N and must come 0.197 after the latest clock, so the hold margin is
+2.076 + 0.020 N - 2.626 - 0.197 = 0.020 N - 0.747.
 
 The device model gives setup and hold of the IDDRX1F for the rising edge
 only, and the falling edge is taken to be the same.
 
-Each tap moves up to 0.030 from setup to hold, or 0.020 the other way. With
-the DELAYG in ``USER_DEFINED`` mode at 41 taps, both margins would be about
-0.07 to 0.12. The margins are small because the assumed 1.0 ns spread of the
-primary network takes most of the 2.4 ns window that the PHY leaves. The
-interface passes for any primary network delay from 0.33 to 1.53 ns.
+Each tap moves 0.030 from setup to hold at most, or 0.020 the other way. The
+primary network delay is the least known term, and an early clock costs
+setup one for one while a late clock costs hold. The interface therefore
+passes for any primary network delay from 0.5 - (1.345 - 0.030 N) to 1.5 +
+(0.020 N - 0.747), and the taps are chosen to put the middle of that range
+at 1.0, the middle of the assumed 0.5 to 1.5.
+
+.. list-table:: RGMII receive against the DELAYG taps
+   :header-rows: 1
+
+   * - Taps
+     - Setup margin
+     - Hold margin
+     - Primary network delay that passes
+     - Middle
+   * - 39 (``SCLK_CENTERED``)
+     - 0.175
+     - 0.033
+     - 0.325 to 1.533
+     - 0.929
+   * - 41
+     - 0.115
+     - 0.073
+     - 0.385 to 1.573
+     - 0.979
+   * - 42
+     - 0.085
+     - 0.093
+     - 0.415 to 1.593
+     - 1.004
+   * - 43
+     - 0.055
+     - 0.113
+     - 0.445 to 1.613
+     - 1.029
+
+At 42 taps the smaller margin is largest and the window is centred on the
+assumed range to within 4 ps. The ``SCLK_CENTERED`` mode, which nextpnr
+writes as 39 taps, left only 0.033 of hold and sat 0.07 early. The margins
+stay small because the assumed 1.0 spread of the primary network takes most
+of the 2.4 window that the PHY leaves. The DELAYG step of 20 to 30 ps is the
+figure usually given for ECP5 input delays. The ECP5 data sheet was not found
+in the reference material, so the step was not checked against it.
 
 RGMII transmit
 --------------
@@ -252,6 +292,19 @@ the pin and 0.97 to 1.02 from the DQ pin to the input flip-flop, and with the
 ``SDRAM_CPHASE`` 5 with ``SDRAM_FPHASE`` 0 is the setting that these figures
 ask for.
 
+The simulations use the same figures. ``sdram_board`` in the SDRAM model file
+delays the SDRAM clock by its fastest path to the chips (S + 3.158 with the
+0.5 trace) and the commands and write data by their slowest (4.211, with the
+0.4 of board skew), and the model widens its tIS and tIH checks by the
+spreads that this leaves out. It shows the first read beat to the FPGA from
+S + 3.158 + 16 + 0.678 + 5.4 + 1.520 + 0.317 = S + 27.073 to S + 3.158 + 24 -
+0.3 + 2.7 + 1.471 - 0.258 = S + 30.771 after the launching edge (the late and
+the early clock, the return path and the input flip-flop's setup and hold),
+which leaves 4.927 - S and S - 1.229 about the capture edge at 32 as above. It
+counts an error for every beat that no capture edge meets. ``make sdram-timing-sweep`` runs the SDRAM unit testbench at
+several shifts and traces and fails unless each run passes or fails exactly
+where these budgets say (run record "SDRAM Read Timing in Simulation").
+
 USB FIFO bridge
 ---------------
 
@@ -323,10 +376,10 @@ cycle after the sample.
 Results
 -------
 
-The margins above come from the first routed run of the whole design, whose
-PLL still had the 4.0 ns SDRAM shift. With the 5.0 ns shift of the current
-PLL setting, the SDRAM read setup margin is -0.073 and ``make io-timing``
-fails. The interface timing run records give the figures of each run.
+The margins below come from the committed seed of the freeze run (commit
+``330ad8a``, run record "Interface Timing 4"), with the RGMII receive margins
+recomputed for the 42 taps that the RTL now sets. The interface timing run
+records give the figures of each run.
 
 .. list-table::
    :header-rows: 1
@@ -336,8 +389,8 @@ fails. The interface timing run records give the figures of each run.
      - Hold margin
      - Depends most on
    * - RGMII receive
-     - 0.175
-     - 0.033
+     - 0.085
+     - 0.093
      - primary network delay (assumed)
    * - RGMII transmit
      - 0.566
@@ -360,8 +413,8 @@ fails. The interface timing run records give the figures of each run.
      - 5.608
      - primary network delay (assumed)
    * - MDIO
-     - 194.3
-     - 16.1
+     - 188.9
+     - 21.4
      - nothing close
 
 Checks
@@ -373,15 +426,17 @@ routed design into nextpnr, reads the delay of every net at an I/O cell, the
 DELAYG setting of each I/O cell and the PLL phases, adds the device model from
 the installed Trellis database, and recomputes every budget of this document.
 It fails when a margin is negative, and also when a net, a DELAYG setting, a
-PLL parameter, an I/O standard or a clock frequency cannot be found. It never
-starts place and route, so a missing routed design fails too. It is a release
-step and does not run in CI.
+PLL parameter, an I/O standard, a clock frequency or a whole section of the
+figures file (nets, cells, device model) cannot be found. It never starts
+place and route, so a missing routed design fails too. It is a release step
+and does not run in CI. To judge the release run, you pass its routed design,
+for example ``make io-timing IO_TIMING_ROUTED=<run>/seed-1/routed.json``.
 
 The unit test builds a small routed design of its own, checks the RGMII
 receive and SDRAM read margins against the hand calculation above, and plants
 faults that each must fail: a 5.0 ns SDRAM shift, the bridge without DELAYG,
 80 taps on RGMII receive, and a missing DELAYG net, clock feed, PLL phase,
-MDIO sampler, I/O standard or LPF clock.
+MDIO sampler, I/O standard, LPF clock or figures file section.
 
 Not covered
 -----------

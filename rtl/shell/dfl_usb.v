@@ -45,7 +45,11 @@ module dfl_usb #(
     output wire [20:0]  offload_req_addr,
     input  wire         offload_rd_valid,
     output wire         offload_rd_ready,
-    input  wire [63:0]  offload_rd_data
+    input  wire [63:0]  offload_rd_data,
+
+    output wire         ev_valid,
+    output wire [3:0]   ev_code,
+    output wire [15:0]  ev_data
 );
 
     wire [35:0] out_word;
@@ -115,6 +119,16 @@ module dfl_usb #(
         .partial_words (partial_words)
     );
 
+    // Register the offload port flag on arrival, because the spool port
+    // sits by the SDRAM pins
+    reg offload_port_up;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            offload_port_up <= 1'b0;
+        else
+            offload_port_up <= offload_up;
+
     dfl_usb_command u_command (
         .clk            (clk),
         .rst_n          (rst_n),
@@ -132,13 +146,16 @@ module dfl_usb #(
         .bus_rsp_valid  (bus_rsp_valid),
         .bus_rsp_rdata  (bus_rsp_rdata),
         .bus_rsp_status (bus_rsp_status),
-        .port_up        (offload_up),
+        .port_up        (offload_port_up),
         .req_valid      (offload_req_valid),
         .req_ready      (offload_req_ready),
         .req_addr       (offload_req_addr),
         .rd_valid       (offload_rd_valid),
         .rd_ready       (offload_rd_ready),
-        .rd_data        (offload_rd_data)
+        .rd_data        (offload_rd_data),
+        .ev_valid       (ev_valid),
+        .ev_code        (ev_code),
+        .ev_data        (ev_data)
     );
 
     dfl_regbus_host #(.TIMEOUT_CYCLES(TIMEOUT_CYCLES)) u_host (
