@@ -226,7 +226,7 @@ def input_ring_key(unit, beat):
 
 async def corrupt_sdram_word(dut, key, flip):
     """Flip bits of one stored word in the SDRAM model's hash table"""
-    model = dut.u_sdram
+    model = dut.u_sdram.model
     size = len(model.used)
     index = (key ^ key >> 9 ^ key >> 17) & (size - 1)
     for _ in range(size):
