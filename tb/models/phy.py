@@ -5,6 +5,7 @@ from collections import deque
 
 import cocotb
 from cocotb.triggers import Event, FallingEdge, RisingEdge, Timer
+from cocotb.utils import get_sim_time
 
 PREAMBLE = b"\x55" * 7 + b"\xd5"
 SPEED_CODES = {10: 0, 100: 1, 1000: 2}
@@ -35,6 +36,10 @@ class PhyModel:
         self.received = deque()
         self.bad_frames = []
         self.sent_count = 0
+        self.cut_count = 0
+        self.send_log = []
+        self.receive_log = []
+        self._cut = False
         self._received_event = Event()
         self._resume = Event()
         self._idle_event = Event()
@@ -62,8 +67,10 @@ class PhyModel:
             raise ValueError(f"speed {speed}")
         self.speed = speed
 
-    async def link_down(self):
+    async def link_down(self, cut=False):
+        """Report the link down; with cut set, end the frame in flight at once"""
         self.link = False
+        self._cut = self._cut or cut
         await self._cycles(16)
 
     async def link_up(self, speed=None):
@@ -72,9 +79,11 @@ class PhyModel:
         self.link = True
         await self._cycles(16)
 
-    def stop_clock(self):
-        """Hold RXC low from the next cycle on, as a PHY that lost its clock"""
+    def stop_clock(self, cut=False):
+        """Hold RXC low from the next cycle on, as a PHY that lost its clock;
+        with cut set, the frame in flight is dropped instead of resumed"""
         self.clock_running = False
+        self._cut = self._cut or cut
 
     def start_clock(self):
         self.clock_running = True
@@ -138,10 +147,23 @@ class PhyModel:
                 continue
             period = self._period_fs()
 
+            # Drop a frame that a link or clock loss cut short
+            if self._cut:
+                self._cut = False
+                if pending is not None:
+                    self.transmit.popleft()
+                    pending[2].set()
+                    self._idle_event.set()
+                    self.send_log[-1] = (self.send_log[-1][0], get_sim_time("ns"), None)
+                    self.cut_count += 1
+                    pending = None
+                    gap = 0
+
             # Pick the nibbles of this cycle
             if pending is None and gap >= GAP_BYTES and self.transmit and self.link:
                 data, error_at, done = self.transmit[0]
                 pending = (data, error_at, done, 0, 0)
+                self.send_log.append((get_sim_time("ns"), None, len(data)))
             if pending is not None:
                 data, error_at, done, index, half = pending
                 byte = data[index]
@@ -158,6 +180,7 @@ class PhyModel:
                     self.transmit.popleft()
                     done.set()
                     self._idle_event.set()
+                    self.send_log[-1] = (self.send_log[-1][0], get_sim_time("ns") + period / 1e6, len(data))
                     pending = None
                     gap = 0
                 else:
@@ -189,6 +212,7 @@ class PhyModel:
         frame = bytearray()
         in_frame = False
         low = None
+        start_ns = 0
 
         # Start between frames
         quiet = 0
@@ -205,6 +229,8 @@ class PhyModel:
                 fall = int(self.txd.value)
                 valid_fall = int(self.tx_ctl.value)
                 if enable:
+                    if not in_frame:
+                        start_ns = get_sim_time("ns")
                     in_frame = True
                     frame.append(rise | (fall << 4))
                     if not valid_fall:
@@ -215,6 +241,8 @@ class PhyModel:
                 await FallingEdge(self.txc)
                 if int(self.txd.value) != rise or not int(self.tx_ctl.value):
                     self.bad_frames.append(("nibble changed before the falling edge", bytes(frame)))
+                if not in_frame:
+                    start_ns = get_sim_time("ns")
                 in_frame = True
                 if low is None:
                     low = rise
@@ -223,12 +251,12 @@ class PhyModel:
                     low = None
                 continue
             if in_frame:
-                self._finish(bytes(frame), low is not None)
+                self._finish(bytes(frame), low is not None, start_ns)
                 frame = bytearray()
                 in_frame = False
                 low = None
 
-    def _finish(self, data, odd_nibble):
+    def _finish(self, data, odd_nibble, start_ns):
         start = 0
         while start < len(data) and data[start] == 0x55:
             start += 1
@@ -236,4 +264,5 @@ class PhyModel:
             self.bad_frames.append(("preamble", data))
             return
         self.received.append(data[start + 1:])
+        self.receive_log.append((start_ns, get_sim_time("ns"), len(data)))
         self._received_event.set()

@@ -154,8 +154,9 @@ class RegisterPort:
 class Board:
     """Clocks, reset pin, PHY and FIFO-bridge models, and register access"""
 
-    def __init__(self, dut, ref_ppm=20.0, usb_ppm=-60.0, rx_ppm=45.0, rx_wander_ppm=0.02):
+    def __init__(self, dut, ref_ppm=20.0, usb_ppm=-60.0, rx_ppm=45.0, rx_wander_ppm=0.02, speed=1000):
         self.dut = dut
+        self.speed = speed
         self.log = dut._log
         self.netlist = os.environ.get("TOP_TB_NETLIST") == "1"
         self.ref_ppm = ref_ppm
@@ -177,6 +178,7 @@ class Board:
         dut.phy_int_n.value = 1
         dut.phy_mdio_drive.value = 0
         dut.phy_mdio_out.value = 0
+        dut.pll_unlock.value = 0
         Clock(dut.clk_ref, period_fs(REF_PERIOD_NS, self.ref_ppm), "fs").start()
 
         from fifo_bridge import FifoBridge
@@ -188,7 +190,7 @@ class Board:
         self.registers = RegisterPort(self.bridge, dut.usb_clk, self.log)
         if phy:
             from phy import PhyModel
-            self.phy = PhyModel(dut, period_ns=RX_PERIOD_NS, drift_ppm=self.rx_wander_ppm)
+            self.phy = PhyModel(dut, period_ns=RX_PERIOD_NS, speed=self.speed, drift_ppm=self.rx_wander_ppm)
             self.phy.set_ppm(self.rx_ppm)
             await self.phy.start()
         else:

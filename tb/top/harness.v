@@ -45,6 +45,9 @@ module harness #(
     output wire        usb_wakeup_n,
     input  wire [1:0]  usb_gpio,
 
+    // PLL lock loss
+    input  wire        pll_unlock,
+
     // SDRAM pins and model checks
     output wire        sdram_cke,
     output wire        sdram_cs_n,
@@ -119,6 +122,16 @@ module harness #(
         .usb_wakeup_n (usb_wakeup_n),
         .usb_gpio     (usb_gpio)
     );
+
+    // Hold the PLL in reset while pll_unlock is high, which drops its lock
+    // and stops its outputs. A netlist has no PLL instance of that name.
+`ifndef NETLIST
+    always @(pll_unlock)
+        if (pll_unlock === 1'b1)
+            force u_top.u_pll.u_pll.RST = 1'b1;
+        else
+            release u_top.u_pll.u_pll.RST;
+`endif
 
     // Delay the clock, command and address by the board trace. DQ is not
     // delayed, because a delayed tristate net is not resolved in Verilator.
