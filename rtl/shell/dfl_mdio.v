@@ -41,6 +41,7 @@ module dfl_mdio (
     reg        reading;
     reg  [3:0] poll_wait;
     reg        poll_due;
+    reg        poll_again;
 
     assign busy = command_pending || (active && !polling);
 
@@ -63,6 +64,7 @@ module dfl_mdio (
             read_data  <= 16'd0;
             poll_wait  <= 4'd0;
             poll_due   <= 1'b0;
+            poll_again <= 1'b0;
             poll_link  <= 1'b0;
             poll_valid <= 1'b0;
             command_pending  <= 1'b0;
@@ -81,6 +83,7 @@ module dfl_mdio (
             // Poll the link bit of the status register every 10 ms
             if (!poll_enable) begin
                 poll_due   <= 1'b0;
+                poll_again <= 1'b0;
                 poll_valid <= 1'b0;
             end else if (tick_ms) begin
                 poll_wait <= poll_wait == POLL_MS - 1'b1 ? 4'd0 : poll_wait + 1'b1;
@@ -108,7 +111,14 @@ module dfl_mdio (
                     bit_index <= bit_index + 1'b1;
                     if (bit_index == 7'd63) begin
                         active <= 1'b0;
-                        if (polling) begin
+
+                        // Read the status again after a cleared link bit,
+                        // because the PHY latches a loss that may have ended
+                        if (polling && !shift[2] && !poll_again && poll_enable) begin
+                            poll_again <= 1'b1;
+                            poll_due   <= 1'b1;
+                        end else if (polling) begin
+                            poll_again <= 1'b0;
                             poll_link  <= shift[2];
                             poll_valid <= 1'b1;
                         end else if (reading) begin
