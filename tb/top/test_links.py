@@ -236,7 +236,8 @@ async def speed_change_midstream(dut):
     board = await Board(dut).start()
     host = board.host
     host.expected_aborts = {2, 7}
-    numbers = host.submit_all(case_blocks("ci_text_100.bin", count=1) + case_blocks("ci_mix_4k.bin"))
+    numbers = host.submit_all(case_blocks("ci_text_100.bin", count=1) + case_blocks("rate_text.bin", count=1,
+                                                                                        length=6000))
     aborts = len(host.session.aborts)
 
     # Renegotiate to 100 Mb/s a few microseconds into the second frame of a block
@@ -302,8 +303,15 @@ async def wait_poll(board, mdio, since_ns, limit_us):
         if now_us() > deadline:
             raise CheckFailure(f"no link poll within {limit_us} us")
         await Timer(5, "us")
-    await Timer(40, "us")
-    board.log.info("test: link poll %.1f us after %.1f us", (polls[0] - since_ns) / 1000, since_ns / 1000)
+
+    # A poll that reads the link down reads again before it counts
+    while not (await board.read_ok(MDIO_STATUS)) & 0x2:
+        if now_us() > deadline:
+            raise CheckFailure(f"link poll not complete within {limit_us} us")
+        await Timer(5, "us")
+    await Timer(2, "us")
+    board.log.info("test: link poll %.1f us after %.1f us, %d status reads", (polls[0] - since_ns) / 1000,
+                   since_ns / 1000, len([when for when in mdio.polls() if when > since_ns]))
     return polls[0]
 
 
