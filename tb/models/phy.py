@@ -139,6 +139,7 @@ class PhyModel:
     async def _drive(self):
         pending = None
         gap = GAP_BYTES
+        link_shown = self.link
         while True:
             if not self.clock_running:
                 self.rxc.value = 0
@@ -158,6 +159,11 @@ class PhyModel:
                     self.cut_count += 1
                     pending = None
                     gap = 0
+
+            # Show a returned link in the status of one gap before the next frame
+            if self.link and not link_shown:
+                gap = 0
+            link_shown = self.link
 
             # Pick the nibbles of this cycle
             if pending is None and gap >= GAP_BYTES and self.transmit and self.link:

@@ -479,12 +479,24 @@ async def rx_clock_stop(dut):
                                                                                         length=6000))
     losses = await board.read_ok(RX_CLOCK_LOSSES)
     await frame_started(host, numbers[1], 2, delay_us=4)
+    stopped = get_sim_time("ns")
     board.phy.stop_clock(cut=True)
     board.log.info("test: receive clock stopped in mid-frame at %.1f us", now_us())
 
-    # Every target but rx answers while the clock is away
-    await Timer(12, "us")
+    # Time the watchdog through the clock status register
     rx_bit = 1 << RX
+    while not (await board.read_ok(CLOCK_STATUS)) & rx_bit << 8:
+        if now_us() - stopped / 1000 > 50:
+            raise CheckFailure("receive clock not seen lost within 50 us")
+    lost = (get_sim_time("ns") - stopped) / 1000
+    board.log.info("test: receive clock lost in CLOCK_STATUS %.1f us after it stopped", lost)
+    # The last toggle of the watchdog's divider bit may come 8 RXC cycles
+    # before the stop, and its synchronizer takes two ref cycles
+    earliest = (int(PARAMETERS.get("LOSS_CYCLES", 250)) - 2) * REF_PERIOD_NS / 1000 - 8 * 8.0 / 1000
+    if lost < earliest:
+        raise CheckFailure(f"receive clock declared lost after {lost:.2f} us, before {earliest:.2f} us")
+
+    # Every target but rx answers while the clock is away
     await poll_during(board, 40, [
         (IDENTITY, expect_ok(0xFFFF_FFFF, IDENTITY_VALUE)),
         (RESET_STATUS, expect_ok(rx_bit, rx_bit)),
