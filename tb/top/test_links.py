@@ -407,12 +407,12 @@ async def mdio_registers_and_link(dut):
     released = get_sim_time("ns")
     await set_mdio_control(board, PHY_ADDRESS, polling=False)
     await expect_status(board, {7}, enabled, limit_us=300)
+    board.log.info("test: status frame %.1f us after polling was switched off", (get_sim_time("ns") - released) / 1000)
     new = aborts_since(host, aborts)
     if len(new) != 1 or new[0][1] != 7:
         raise CheckFailure(f"aborts after the MDIO link loss: {new}")
     await board.wait_done(limit_us=1500)
     check_mdio(mdio)
-    board.log.info("test: link back %.1f us after polling was switched off", (get_sim_time("ns") - released) / 1000)
     await board.finish()
 
 
