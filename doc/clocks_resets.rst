@@ -274,6 +274,21 @@ A loss of PLL lock resets ``core``, ``mem`` and ``tx``. It leaves ``rx`` and
 must keep answering so that you can read the PLL status. This narrows the
 plan's rule that lock loss resets every domain but ``ref``.
 
+PLL lock loss
+~~~~~~~~~~~~~
+
+``dfl_reset`` brings LOCK into ``ref`` through two flops. Within four cycles of
+``ref`` after LOCK falls, ``stopped`` rises for ``core``, ``mem`` and ``tx``
+and sets their reset flops at once, because the PLL outputs may already have
+stopped. ``hold`` stays asserted until LOCK has been high for 250 cycles of
+``ref`` (10 us), so the release is synchronous to the restarted clocks, as
+after any other reset. ``CLOCK_STATUS`` shows bit 0 clear and the three
+clock-stopped bits set while the lock is lost, ``RESET_STATUS`` shows the
+three domains in reset until they are released, and ``PLL_LOCK_LOSSES``
+counts each loss. The SDRAM controller restarts as after a ``mem`` reset,
+without the power-up wait, and the specification gives the longest outage
+after which the SDRAM contents are still valid (44 us).
+
 Reset sequence
 ~~~~~~~~~~~~~~
 

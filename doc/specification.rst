@@ -550,7 +550,21 @@ is, and both sides stay not ready until both have left reset.
 
 A loss of PLL lock resets ``core``, ``mem`` and ``tx``, whose clocks come from
 the PLL. It leaves ``rx`` and ``usb`` running on their external clocks, so
-that the register bus can still report the lock state.
+that the register bus can still report the lock state. The three domains
+leave reset 10 us after the lock returns, and each unit then acts as after a
+reset of its own domain (table below). An open stream aborts with code 9,
+because the input ring port goes down, the transmit side resends from the
+oldest unacknowledged slot, and the engine compresses the blocks in flight
+again. While the lock is lost, register accesses to ``core``, ``mem`` and
+``tx`` get the clock-stopped status, and then the in-reset status until
+those domains leave reset. The image is never reloaded.
+
+The SDRAM gets no refresh while its clock is stopped. Its contents survive
+as long as no more than eight refreshes are postponed (62.5 us). The gap is
+at most one refresh interval (7.68 us) before the loss, the outage itself,
+and about 10 us until the restart issues its refreshes, so an outage of up
+to 44 us keeps the rings. After a longer one the contents must be treated as
+lost, which the design does not detect.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1

@@ -32,8 +32,14 @@ models can drive them. Everything else is driven from Python with cocotb:
      - Role
    * - PHY
      - ``tb/models/phy.py``
-     - RGMII receive clock and data, transmit capture, link loss, clock
-       stop and frame corruption
+     - RGMII receive clock and data at 1000, 100 and 10 Mb/s, transmit
+       capture, link loss, clock stop and frame corruption, and a log of the
+       start and end of every frame in both directions
+   * - MDIO PHY
+     - ``tb/models/mdio_phy.py``
+     - clause 22 management registers at one PHY address, with the latching
+       link bit of register 1, and checks of the frame format and of the
+       MDC period and pulse widths
    * - FIFO bridge
      - ``tb/models/fifo_bridge.py``
      - 100 MHz bridge clock, 32-bit FIFO handshake and its protocol checks
@@ -72,7 +78,10 @@ random step of up to 0.02 ppm in every cycle, within +/-100 ppm.
      - PHY model
 
 The core, ``mem125`` and transmit clocks come from the simulation model of
-the PLL and follow the oscillator's offset.
+the PLL and follow the oscillator's offset. The harness input ``pll_unlock``
+holds that model in reset while it is high, which drops LOCK and stops every
+PLL output, as a PLL that loses its reference would. A netlist build has no
+PLL instance of that name, so the input does nothing there.
 
 Scoreboard
 ~~~~~~~~~~
@@ -296,6 +305,73 @@ any other abort fails it at the end.
        the SDRAM write acknowledges, cannot be made at the pins and are
        logged as not reproduced.
      - counterexamples
+   * - ``speed_100``
+     - The PHY runs at 100 Mb/s (RXC at 25 MHz) from power-up. Two 8 KB
+       incompressible blocks and a 100-byte block. ``LINK`` and the
+       transmit ``STATUS`` must show 100 Mb/s, TXC must run at 25 MHz, every
+       nibble must hold through the falling edge of TXC, every input frame
+       must be committed, and consecutive full output frames of a block must
+       start exactly 1,534 byte times apart (`Rate at 100 Mb/s`_).
+     -
+   * - ``speed_10``
+     - The same at 10 Mb/s (RXC and TXC at 2.5 MHz) with a 100-byte and a
+       300-byte block.
+     -
+   * - ``speed_change_midstream``
+     - 3 us into the second frame of a 6,000-byte block the PHY cuts the
+       frame, reports the link down and returns 30 us later at 100 Mb/s.
+       Exactly one abort (code 2 or 7) must follow, its status frame must
+       name the block before as the last committed and leave only after the
+       link returns, and
+       the host's new stream must complete at 100 Mb/s. No receive clock loss
+       may be counted.
+     - R3
+   * - ``mdio_registers_and_link``
+     - The MDIO PHY model answers at address 5. The host reads the PHY
+       identifier, writes and reads back register 4, writes the read-only
+       register 1, resets the PHY through register 0, has a second command
+       refused while one runs, and reads 0xFFFF from an absent PHY. Then
+       polling starts while the PHY's management view says link down and the
+       in-band status says up. The first poll must take the link down
+       (``LINK`` bits 0, 4 and 7 set, transmit ``STATUS`` bit 0 clear), no
+       frame may leave for 100 us, and switching polling off must bring the
+       link back with one status frame of code 7.
+     -
+   * - ``inband_down_wins``
+     - The PHY's management link bit has latched a loss that has ended
+       before polling starts. The first poll must leave the link up. Then
+       the in-band status reports the link down while the last poll said up.
+       The link must go down (``LINK`` bit 4 set, bit 7 clear), and the loss
+       must abort exactly once.
+     -
+   * - ``rx_clock_stop``
+     - RXC stops 4 us into the third frame of a 6,000-byte block, and the
+       frame is dropped. From 12 us to 52 us after the stop the testbench
+       reads six registers in turn. The host-port, engine and MAC transmit
+       registers must answer OK and show the receive clock lost, and the
+       receive target must answer the clock-stopped status. After RXC
+       returns, ``rx`` must stay in reset for at least ``STABLE_CYCLES``
+       of ``ref``, a status frame with code 8 must name the block before the
+       partial one, ``RX_CLOCK_LOSSES`` must rise by one, and every block
+       must complete.
+     - R3
+   * - ``usb_clock_stop``
+     - The bridge clock stops for 40 us while output frames are sent. At
+       least one frame must leave during the stop. The first register read
+       after the stop must be answered no earlier than ``STABLE_CYCLES`` of
+       ``ref`` after the clock returns, ``SCRATCH`` must read 0 after the
+       ``usb`` reset, and every block must complete without an abort.
+     -
+   * - ``pll_lock_loss``
+     - ``pll_unlock`` is held for 20 us, starting 4 us into the third frame
+       of a 6,000-byte block. The register bus must answer throughout:
+       ``CLOCK_STATUS`` with the lock bit clear and the three clock-stopped
+       bits set, the engine target with the clock-stopped status and the
+       MAC receive target OK. ``core``, ``mem`` and ``tx`` must stay in reset
+       for at least the 10 us lock wait after the PLL restarts,
+       ``PLL_LOCK_LOSSES`` must read 1, the SDRAM model must flag no command,
+       and every block must complete, with the stream aborted by code 9.
+     - R3
 
 Measured first access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,6 +381,22 @@ access from the host can reach a target port only some cycles after the
 release. The testbench watches the target port of the probe register and
 reports the cycle of the first accepted request after the release, and it
 fails if the port accepts a request while its domain is in reset.
+
+Rate at 100 Mb/s
+~~~~~~~~~~~~~~~~
+
+A full frame carries 1,472 payload bytes in 1,534 bytes of wire time: 8 of
+preamble and SFD, 14 of MAC header, 24 of block header, 1,472 of payload, 4
+of FCS and the 12-byte gap. At 100 Mb/s a byte takes 80 ns, so the wire
+allows at most 12.5 MB/s x 1,472 / 1,534 = 11.995 MB/s of payload in each
+direction (1.1995 MB/s at 10 Mb/s). ``speed_100`` takes the start of every
+frame from the PHY model. On the input side the PHY model sends back to
+back, so the test checks that every frame was committed. On the output side
+the slots of a block are complete before their first frame leaves, so
+consecutive full frames of one block must start exactly 2 x 1,534 TXC
+periods apart, with the TXC period taken from the oscillator's offset. Any
+longer interval would be idle time that the transmit side added. An
+interval with a credit or status frame in it is left out.
 
 Results
 -------
@@ -451,6 +543,102 @@ of each stream, ``truncated_frame`` failed with "block 0: 1288 bytes differ
 from the model's 1288 at byte 644". The coverage check failed at 58.7 % on
 the shell alone, and the four-state check failed on the planted X.
 
+Link speed, MDIO and clock-loss runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight tests of ``tb/top/test_links.py`` were run on commit ``1dc1c34``
+(RTL of ``d9d9c42``, testbench of ``1dc1c34``) in a Verilator build with
+the parameters of ``mk/top_tb.mk``, in two batches of one test at a time
+that ran side by side. The command of each batch was of this form::
+
+    python3 tb/top/run.py run --build build/top_tb/verilator2 --tests speed_change_midstream,rx_clock_stop
+
+All eight passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 14 12
+
+   * - Test
+     - Result
+     - Simulated (us)
+     - Wall (s)
+   * - ``speed_100``
+     - pass
+     - 2,599
+     - 449
+   * - ``speed_10``
+     - pass
+     - 1,033
+     - 161
+   * - ``speed_change_midstream``
+     - pass
+     - 1,397
+     - 205
+   * - ``mdio_registers_and_link``
+     - pass
+     - 1,194
+     - 317
+   * - ``inband_down_wins``
+     - pass
+     - 1,195
+     - 349
+   * - ``rx_clock_stop``
+     - pass
+     - 583
+     - 112
+   * - ``usb_clock_stop``
+     - pass
+     - 480
+     - 126
+   * - ``pll_lock_loss``
+     - pass
+     - 578
+     - 152
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Payload rate limit at 100 Mb/s
+     - 11.995 MB/s (`Rate at 100 Mb/s`_)
+   * - Output at 100 Mb/s, ``speed_100``
+     - 9 intervals between full frames of one block, each 3,068 TXC cycles (1,534 byte times), 11.995 MB/s of payload, 100.00 % of the limit
+   * - Input at 100 Mb/s, ``speed_100``
+     - 10 back-to-back full frames at 11.994 MB/s (the PHY clock runs 45 ppm slow), all 13 input frames committed
+   * - TXC at 100 and 10 Mb/s
+     - 40.00 and 400.00 ns, no nibble changed before the falling edge
+   * - Speed change, ``speed_change_midstream``
+     - one abort with code 7, status frame 6.0 us after the link returned at 100 Mb/s, block 0 named as the last committed
+   * - First link poll after polling is switched on
+     - 374 and 794 us, two status reads each when the first read shows the link down
+   * - Receive clock loss seen in ``CLOCK_STATUS``
+     - 10.4 us after RXC stopped
+   * - Register reads during the receive clock stop
+     - 192 in 40 us, all answered
+   * - ``rx`` out of reset after RXC returns
+     - 21.0 us (``STABLE_CYCLES`` gives 20.0 us), status frame with code 8 2.0 us later
+   * - Bridge clock stop of 40 us
+     - 3 output frames and one checked block during the stop. The read sent when the clock returned got no answer within the testbench's 20 us, and the echo search then found the bus 20.5 us after the clock returned. ``SCRATCH`` was cleared.
+   * - PLL lock loss of 20 us
+     - 95 register reads answered during it, ``core``, ``mem`` and ``tx`` out of reset 11.8 us after the PLL model was released (0.64 us to lock, then the 10 us wait), one abort with code 9, no SDRAM model error
+
+``inband_down_wins`` failed on the MDIO master before commit ``d9d9c42``:
+the first poll read the latched link bit, ``MDIO_STATUS`` read 0x2 and
+``LINK`` 0xDD, so the link was taken as down while the PHY and the in-band
+status both said up. The second status read fixed it. The output interval
+check was seen to fail on a planted fault: with the transmit gap lengthened
+to 13 bytes in ``dfl_mac_tx``, ``speed_100`` failed with "9 of 9 output
+frame intervals differ from 3068 nibbles, first 3070".
+
+A probe with the PLL held in reset for 60 us instead of 20 us, run once and
+not kept as a test, made the SDRAM model flag "refresh starved" 1.8 us after
+the lock returned, as the 44 us limit of the specification predicts. Every
+block still matched, because the model does not lose data without refresh.
+The design does not detect such an outage.
+
 Known gaps
 ----------
 
@@ -485,8 +673,10 @@ Known gaps
        delayed write acknowledge and the three-unit ring of both traces
        cannot be made at the pins.
    * - Line coverage
-     - 87.8 %, below the 90 % target. MDIO, the trace offload, 10 and
-       100 Mb/s and most register reads are not exercised.
+     - 87.8 %, below the 90 % target, measured before the tests of
+       ``test_links.py`` existed. They exercise MDIO, 10 and 100 Mb/s and the
+       clock stops, but ``make top-coverage`` has not been run with them. The
+       trace offload and most register reads are still not exercised.
    * - SDRAM board delay
      - With the 0.5 ns board trace of :doc:`io_timing` and the 4.0 ns SDRAM
        clock shift, every SDRAM read through the access registers returns
@@ -499,9 +689,10 @@ Known gaps
        before the engine and MAC were added, where it booted and answered
        register reads.
    * - Not covered
-     - Receive clock stop, speed changes, MDIO polling, trace offload and
-       full-length blocks other than the one in ``link_loss_frame20`` are
-       not tested here.
+     - Trace offload and full-length blocks other than the one in
+       ``link_loss_frame20`` are not tested here. A speed change between
+       frames with the link up, a lock loss longer than the 44 us that keeps
+       the SDRAM contents, and the PHY interrupt pin are not tested either.
    * - Speed
      - ``top-tb-short`` takes about five minutes, more than the few minutes
        wanted for CI, because of the Python models.

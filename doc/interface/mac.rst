@@ -310,6 +310,13 @@ Requests that meet
    * - MDIO_COMMAND written while a poll runs
      - the command waits for the poll to end, and busy reads 1 from the write
        on
+   * - the MDIO poll reads the link down while the in-band status shows it
+       up, or the reverse
+     - the link is down (``LINK`` bit 4), the stream aborts once with code 7
+       and the framer sends nothing until both are up again or polling is
+       switched off
+   * - a poll reads a cleared link bit
+     - register 1 is read again at once, and only the second value counts
    * - a counter read in the cycle it counts
      - the value before the count
    * - DEVICE_MAC written while a frame arrives

@@ -308,6 +308,18 @@ puts every nibble change in the middle of TXC low, 1.25 cycles (10 ns) from
 either edge at 100 Mb/s. TX_CTL is therefore equal on both edges of a
 nibble. A byte takes two nibble periods, low nibble first.
 
+Both directions follow the speed of the in-band status, or the forced speed
+when the in-band status is off. A PHY changes its speed only by negotiating
+the link again, so a change in mid-stream reaches the MAC as a link loss.
+RX_DV falls in the middle of the frame, the in-band status shows the link
+down in the next idle cycle, and the link comes back at the new speed. The
+link loss is seen before the cut frame is judged, so the stream aborts once
+with code 7, and the cut frame is dropped with it. One status frame leaves
+at the new speed when the link returns, and the host goes on in the new
+stream. No domain is reset as long as RXC keeps running through the change.
+A PHY that stops RXC for more than 10 us while it negotiates also causes an
+``rx`` reset, which aborts the next stream with code 8.
+
 MDIO, PHY reset and interrupt
 -----------------------------
 
@@ -319,6 +331,34 @@ configured PHY address every 10 ms. A cleared link bit (bit 2) counts as link
 down and aborts an open stream. The PHY reset pin and the interrupt pin
 belong to the top level. The reset follows the ``ref`` reset there, and the
 interrupt is not used, because polling covers link changes.
+
+The first poll comes at the first millisecond tick after you switch polling
+on, and the next ones every 10 ms, counted only while polling is on. A poll
+takes 64 MDC periods (33 us).
+
+Link state
+~~~~~~~~~~
+
+The MAC takes the link from two sources: the in-band status, unless the
+receive ``CONTROL`` register switches it off, and the last MDIO poll, while
+polling is on. The link is up only while every source in use reports it up.
+When the two disagree, the source that reports the link down wins.
+
+Each source can miss a loss that the other sees. The in-band status is sent
+only between frames and freezes when RXC stops, and a poll sees a change up
+to 10 ms late. A link that is wrongly taken as down costs one abort and a
+resend from the host. A link that is wrongly taken as up lets the framer send
+output that never arrives and keeps a stream open whose frames are lost, and
+the requirement is that a lost link aborts the stream.
+
+An MDIO down lasts until a later poll reads the link bit set, or until you
+switch polling off, which takes MDIO out of the decision at once. The link
+bit of register 1 latches low in the PHY until it is read, so the first read
+after a loss that has already ended returns 0. A poll that reads 0 therefore
+reads the register a second time at once and uses that value. Otherwise a
+short loss that the in-band status had already aborted on would abort the
+next stream as well, up to 10 ms after the link returned, and hold the link
+down for another 10 ms.
 
 Sizes
 -----
@@ -399,12 +439,29 @@ as a PHY in RGMII-ID mode does.
    * - ``set_ppm(ppm)``
      - receive clock offset, limited to ±100 ppm. With ``drift_ppm`` set the
        offset wanders by up to that much per cycle within the same limit.
-   * - ``set_speed(speed)``, ``await link_up(speed=None)``, ``await link_down()``
+   * - ``set_speed(speed)``, ``await link_up(speed=None)``, ``await link_down(cut=False)``
      - in-band speed and link. With the link down the model sends no frame.
-   * - ``stop_clock()``, ``start_clock()``
-     - holds RXC low and starts it again
+       With ``cut`` set, the frame in flight ends at once, as when a PHY
+       loses the link or renegotiates its speed.
+   * - ``stop_clock(cut=False)``, ``start_clock()``
+     - holds RXC low and starts it again. With ``cut`` set, the frame in
+       flight is dropped instead of resumed.
    * - ``bad_frames``
      - list of transmit frames without a valid preamble or with TX_ER
+   * - ``send_log``, ``receive_log``, ``cut_count``
+     - start and end time in ns and wire length of every frame sent and
+       received (the length is None for a cut frame), and the number of cut
+       frames
+
+``tb/models/mdio_phy.py`` adds the management side of a PHY for the
+top-level testbench. ``MdioPhy(dut, address=1)`` answers clause 22 reads and
+writes at its address on ``phy_mdc`` and the split MDIO pins of the harness,
+changing its output 300 ns after each rising edge of MDC, the latest that
+IEEE 802.3 clause 22 allows. Its ``link`` attribute is the link bit of
+register 1, which latches low until it is read. It logs every access in
+``accesses`` and records in ``errors`` a preamble shorter than 32 bits, a bad
+start, opcode or write turnaround, the line low in the first turnaround bit
+of a read, and an MDC period under 400 ns or a pulse under 160 ns.
 
 Host tool
 ---------
@@ -494,10 +551,11 @@ At 100 and 10 Mb/s the PHY model also samples TXD and TX_CTL at the falling
 edge of TXC and reports a nibble that changed between the two edges.
 
 The tests do not cover the frame buffer overrun (code 10), the slot error
-flag, MDIO polling against a PHY that answers, a resend request that meets
-a frame in flight, or trace events. Nor do they check that a block whose
-last write acknowledge arrives during an abort stays uncommitted, or that
-link loss and a receive reset abort a stream that has not opened. The 10 Mb/s test uses a 400 µs tick,
+flag, a resend request that meets a frame in flight, or trace events. MDIO
+polling against a PHY that answers is tested only at the top level
+(``mdio_registers_and_link`` and ``inband_down_wins``). Nor do the tests
+check that a block whose last write acknowledge arrives during an abort
+stays uncommitted, or that link loss and a receive reset abort a stream that has not opened. The 10 Mb/s test uses a 400 µs tick,
 because a 20 µs tick makes credit frames take the whole wire at that speed.
 Two planted faults were run with ``tb/mac/run.py --replace``: a sequence
 check that always passes fails ``sequence_gap_aborts`` (the gap is then
