@@ -320,7 +320,7 @@ any other abort fails it at the end.
    * - ``speed_change_midstream``
      - 3 us into the second frame of a 6,000-byte block the PHY cuts the
        frame, reports the link down and returns 30 us later at 100 Mb/s.
-       Exactly one abort (code 2 or 7) must follow, its status frame must
+       Exactly one abort (code 7) must follow, its status frame must
        name the block before as the last committed and leave only after the
        link returns, and
        the host's new stream must complete at 100 Mb/s. No receive clock loss

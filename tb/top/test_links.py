@@ -15,7 +15,6 @@ PLL_LOCK_LOSSES = 0x0020
 ENGINE_STATUS = 0x1000
 TX_STATUS = 0x4000
 TX_CONTROL = 0x4004
-TX_OUTPUT_FRAMES = 0x4010
 MDIO_COMMAND = 0x4030
 MDIO_STATUS = 0x4034
 RX_LINK = 0x5000
@@ -235,7 +234,7 @@ async def speed_10(dut):
 async def speed_change_midstream(dut):
     board = await Board(dut).start()
     host = board.host
-    host.expected_aborts = {2, 7}
+    host.expected_aborts = {7}
     numbers = host.submit_all(case_blocks("ci_text_100.bin", count=1) + case_blocks("rate_text.bin", count=1,
                                                                                         length=6000))
     aborts = len(host.session.aborts)
@@ -249,7 +248,7 @@ async def speed_change_midstream(dut):
     up = get_sim_time("ns")
     await board.phy.link_up(speed=100)
     board.log.info("test: link up at 100 Mb/s at %.1f us", now_us())
-    header = await expect_status(board, {2, 7}, down, limit_us=1500)
+    header = await expect_status(board, {7}, down, limit_us=1500)
     if header.block != numbers[0]:
         raise CheckFailure(f"status names block {header.block} as last committed, expected {numbers[0]}")
     if board.phy.cut_count != 1:
@@ -266,7 +265,7 @@ async def speed_change_midstream(dut):
     new = aborts_since(host, aborts)
     if len(new) != 1:
         raise CheckFailure(f"{len(new)} aborts for one speed change: {new}")
-    bad = [entry for entry in board.phy.bad_frames]
+    bad = board.phy.bad_frames
     if bad:
         board.log.info("test: %d transmit frames broken around the change (%s)", len(bad), bad[0][0])
     await board.finish()
