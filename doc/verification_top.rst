@@ -546,14 +546,17 @@ the shell alone, and the four-state check failed on the planted X.
 Link speed, MDIO and clock-loss runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The eight tests of ``tb/top/test_links.py`` were run on commit ``1dc1c34``
-(RTL of ``d9d9c42``, testbench of ``1dc1c34``) in a Verilator build with
-the parameters of ``mk/top_tb.mk``, in two batches of one test at a time
-that ran side by side. The command of each batch was of this form::
+The eight tests of ``tb/top/test_links.py`` were run on commit ``d58fd3f``,
+after main was merged (RTL of ``7730dc6``, with the SDRAM board model and
+the 0.5 ns board trace), in the build of ``make top-tb-build``, two at a
+time, with::
 
-    python3 tb/top/run.py run --build build/top_tb/verilator2 --tests speed_change_midstream,rx_clock_stop
+    python3 tb/top/run.py run --build build/top_tb/verilator --jobs 2 --tests speed_100,mdio_registers_and_link,inband_down_wins,speed_change_midstream,speed_10,rx_clock_stop,usb_clock_stop,pll_lock_loss
 
-All eight passed.
+All eight passed. ``speed_100`` and ``mdio_registers_and_link`` started
+from the test module of ``7730dc6``, which differs from ``d58fd3f`` only in
+``speed_change_midstream``. The same tests had passed on commit ``1dc1c34``
+before the merge, with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -566,35 +569,35 @@ All eight passed.
    * - ``speed_100``
      - pass
      - 2,599
-     - 449
+     - 514
    * - ``speed_10``
      - pass
      - 1,033
-     - 161
+     - 159
    * - ``speed_change_midstream``
      - pass
      - 1,397
-     - 205
+     - 273
    * - ``mdio_registers_and_link``
      - pass
      - 1,194
-     - 317
+     - 372
    * - ``inband_down_wins``
      - pass
      - 1,195
-     - 349
+     - 299
    * - ``rx_clock_stop``
      - pass
      - 583
-     - 112
+     - 125
    * - ``usb_clock_stop``
      - pass
      - 480
-     - 126
+     - 104
    * - ``pll_lock_loss``
      - pass
      - 578
-     - 152
+     - 132
 
 .. list-table::
    :header-rows: 1
