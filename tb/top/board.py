@@ -177,6 +177,8 @@ class Board:
         dut.phy_int_n.value = 1
         dut.phy_mdio_drive.value = 0
         dut.phy_mdio_out.value = 0
+        dut.sdram_hold_requests.value = 0
+        dut.sdram_hold_refresh.value = 0
         Clock(dut.clk_ref, period_fs(REF_PERIOD_NS, self.ref_ppm), "fs").start()
 
         from fifo_bridge import FifoBridge
@@ -359,6 +361,15 @@ class Board:
             if get_sim_time("us") > deadline:
                 raise CheckFailure(f"block {block} not committed within {limit_us} us")
             await Timer(5, "us")
+
+    # SDRAM controller hooks of the harness, for stalls that the pins cannot cause
+    def hold_sdram_requests(self, held):
+        self.dut.sdram_hold_requests.value = int(held)
+        self.log.info("board: SDRAM requests %s at %.1f us", "held" if held else "released", get_sim_time("us"))
+
+    def hold_sdram_refresh(self, held):
+        self.dut.sdram_hold_refresh.value = int(held)
+        self.log.info("board: SDRAM refresh %s at %.1f us", "held" if held else "released", get_sim_time("us"))
 
     async def start_trace_capture(self):
         """Arm a trace capture that triggers at once and keeps writing"""

@@ -50,7 +50,11 @@ module harness #(
     output wire        sdram_cs_n,
     output wire [7:0]  sdram_dqm,
     output wire [31:0] sdram_errors,
-    output wire [31:0] sdram_commands
+    output wire [31:0] sdram_commands,
+
+    // SDRAM controller hooks
+    input  wire        sdram_hold_requests,
+    input  wire        sdram_hold_refresh
 );
 
     wire [1:0]  sdram_clk;
@@ -138,6 +142,23 @@ module harness #(
 
     assign sdram_errors = u_sdram.model.errors;
     assign sdram_commands = u_sdram.model.commands;
+
+    // Stall the controller from the testbench. With req_ready held low every
+    // burst waits in its port, and with refresh_due held low the refresh
+    // debt grows. Traffic at the pins can do neither.
+`ifndef NETLIST
+    always @(sdram_hold_requests)
+        if (sdram_hold_requests)
+            force u_top.u_sdram.u_spool.u_ctrl.req_ready = 1'b0;
+        else
+            release u_top.u_sdram.u_spool.u_ctrl.req_ready;
+
+    always @(sdram_hold_refresh)
+        if (sdram_hold_refresh)
+            force u_top.u_sdram.u_spool.u_ctrl.refresh_due = 1'b0;
+        else
+            release u_top.u_sdram.u_spool.u_ctrl.refresh_due;
+`endif
 
 endmodule
 
