@@ -185,6 +185,17 @@ because a burst whose request was taken must still get its eight data beats
 from the port. The data lands in the ring beyond ``in_commit`` and is
 overwritten by the next stream.
 
+The writer commits a block two cycles after its last acknowledge arrives,
+because the acknowledge count and the done flag of the block-end marker are
+both registers, and it refuses every commit from the first cycle of the
+drain. A block is therefore committed only if its last acknowledge reaches
+the writer at least two cycles before the cycle in which the abort is
+decided. An acknowledge one cycle before that or later leaves the block out,
+and the status frame names the block before it. A block that does commit is
+named by the status frame, so the host's next stream starts after it. In
+both cases ``in_commit``, the block in the status frame and the first block
+of the next stream agree, so no block is lost or compressed twice.
+
 A sequence gap, a bad FCS, the host's abort request, link loss and a
 receive reset abort whether or not the stream is open. Link loss aborts once
 for each loss, because a flag notes whether the link has been up since the
@@ -524,7 +535,9 @@ The tests do not cover the frame buffer overrun (code 10), the slot error
 flag, MDIO polling against a PHY that answers, a resend request that meets
 a frame in flight, or trace events. Nor do they check that a block whose
 last write acknowledge arrives during an abort stays uncommitted, or that
-link loss and a receive reset abort a stream that has not opened. The 10 Mb/s test uses a 400 µs tick,
+link loss and a receive reset abort a stream that has not opened. The
+top-level tests of these cases are listed in the Top-Level Testbench
+document. The 10 Mb/s test uses a 400 µs tick,
 because a 20 µs tick makes credit frames take the whole wire at that speed.
 Two planted faults were run with ``tb/mac/run.py --replace``: a sequence
 check that always passes fails ``sequence_gap_aborts`` (the gap is then

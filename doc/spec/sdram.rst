@@ -164,6 +164,19 @@ tRFC. A refresh therefore costs about 25 cycles, or 2.6 % of the bandwidth.
 The ``REFRESHES`` register counts the refreshes, and bit 0 of ``ERRORS`` is set
 if eight are ever owed.
 
+The debt never reaches two in normal operation, so traffic alone cannot set
+the late flag. An owed refresh stops work on the head in the cycle after the
+timer wraps, and at most one more command (the one decided in the wrap cycle)
+is issued. The open banks can then be precharged at the latest 9 cycles after
+that command (WRITE to PRECHARGE, which is longer than tRAS and READ to
+PRECHARGE), the REFRESH follows tRP later, and a previous refresh has long
+passed its tRFC. A refresh is therefore issued within about 15 cycles of
+becoming owed, against an interval of 960 cycles. No port, arbiter decision or
+pin can delay it, and the timer and the debt restart at every ``mem`` reset.
+The flag can only be set if the controller itself stops refreshing. The
+top-level test ``sdram_late_refresh`` holds the refresh back from the
+testbench to show that the flag and its register work.
+
 Command scheduling
 ------------------
 
