@@ -287,6 +287,36 @@ any other abort fails it at the end.
      - The ``basic`` blocks twice while the receive clock steps from -100 to
        +100 ppm in 10 ppm steps every 20 us.
      -
+   * - ``trace_capture_offload``
+     - After two blocks are back, a capture is armed with ``PRE_COUNT`` 150
+       and ``POST_COUNT`` 150, four more blocks are sent, and the trigger is
+       set to the output frame of the second of them. The capture is
+       offloaded through the bridge while the host side refuses words in
+       30 % of cycles. The indices must run from ``START_INDEX`` to
+       ``ISSUED``, the trigger and the counts must agree with the registers,
+       and every record must match an event that the testbench saw on the
+       unit's event port, with the crossing latency of
+       :doc:`spec/trace`. Events of the capture's span without a record
+       must not outnumber the rise of ``DROPPED``.
+     - trace
+   * - ``trace_full_rate``
+     - Mostly incompressible 8 KB blocks keep input and output near line
+       rate. A capture with ``FILL`` set runs for 1 ms. ``DROPPED`` and
+       ``OVERFLOW`` must not rise, the host must never wait for credit, and
+       ``ISSUED`` must reach one record per four core cycles. The whole
+       capture is then offloaded, the fill count must have no gap, and
+       every event record is matched as above.
+     - trace
+   * - ``offload_usb_reset_midtransfer``, ``offload_core_reset_midtransfer``
+     - A capture of 2,048 fill records is offloaded once for reference. A
+       second offload of the same records is cut after 600 words by a
+       ``usb`` or ``core`` reset, requested by flipping the request toggle
+       inside the bridge, since the bridge serves ``RESET_CONTROL`` only
+       between replies. After the ``usb`` reset the reply must stop, and a
+       new offload must return the reference records. Under the ``core``
+       reset the reply must complete and equal the reference, and the trace
+       registers must read their reset values afterwards.
+     - trace
    * - ``formal_replay``
      - Each event list of the spool model in ``tests/cases/formal``, in its
        own simulation. Host input frames, lost frames, link changes and
@@ -505,3 +535,157 @@ Known gaps
    * - Speed
      - ``top-tb-short`` takes about five minutes, more than the few minutes
        wanted for CI, because of the Python models.
+
+Trace line-up
+-------------
+
+A trace capture must line up with the ASIC simulation of the same stimulus.
+The test ``trace_lines_up`` (``tb/top/test_lineup.py``) checks this for every
+engine event. It records the boundary of ``u_engine`` in a top-level run,
+replays the recorded inputs into ``dfl_engine`` alone with the ASIC wrappers,
+and matches each event of the replay with its record in the capture that the
+FIFO bridge offloads. Cycle 0 is the first core cycle after the core reset
+release, in which the timestamp reads 0 (see :doc:`spec/trace`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Part
+     - File
+     - Role
+   * - Recorder
+     - ``tb/top/engine_recorder.v``
+     - Built into the harness when ``ENGINE_RECORDER`` is defined, which
+       ``run.py`` does for the RTL build only. It stays idle until the test
+       sets ``u_recorder.enable``. It then writes ``engine_record.txt`` with
+       one line per core cycle: every input and output of ``u_engine`` in
+       port order, the trace unit's core reset and its timestamp counter, all
+       taken at the falling edge of the core clock.
+   * - Replay
+     - ``tb/lineup/tb_lineup.v``
+     - ``dfl_engine`` with ``rtl/wrappers/asic`` in Verilator, with random
+       power-up values. Each recorded line is driven 1 ns after a rising
+       edge, and the outputs are compared at the next falling edge.
+   * - Driver
+     - ``tb/lineup/lineup.py``
+     - Builds the replay (again only when a source changes), checks the
+       columns, runs the replay and matches events to records.
+
+The test arms a capture that triggers on its first record and keeps writing,
+then sends the twelve ``basic`` blocks with dispatch held until all are
+committed, the blocks of ``ci_mix_4k.bin`` and ``ci_text_100.bin`` with 3 us
+between frames, and eight one-byte and eight two-byte blocks back to back.
+Once the engine has been idle for 20 us the record and the capture stop, and
+every issued record is offloaded with ``tb/top/trace_host.py`` after
+``WRITTEN`` reaches ``ISSUED``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Rule
+   * - Ports
+     - The record, the recorder and the replay list every port of
+       ``dfl_engine``, read from its source, in port order. A port added to
+       the engine fails the test until all three carry it.
+   * - Outputs
+     - From cycle 0 on, every output of the replayed engine equals that of
+       the top-level engine in every cycle. Address, write data, mask,
+       response data and error, event code and event data are compared only
+       while their valid is high, because registers without a reset power up
+       at random in the ASIC view.
+   * - Timestamp counter
+     - In every recorded cycle the trace unit's core reset equals the
+       engine's, and the timestamp counter equals the cycle number.
+   * - Events
+     - The engine port has the source on ``ev_source``, and each lane port
+       the source that ``LANE_SOURCES`` of ``dfl_top`` gives it. For each of
+       these sources, the capture records match the replayed events one to
+       one and in order, with the same code and data, and each timestamp
+       equals the cycle in which the replayed engine drove the event's
+       valid. No engine record may carry a later timestamp than the last
+       recorded cycle, and the replay must produce at least one event.
+   * - Planted faults
+     - In every run, the replay with its inputs one cycle late, the capture
+       without its middle engine record, and the capture with every
+       timestamp one higher must each fail the outputs or events check. A
+       fault that passes fails the test.
+
+``make lineup-test`` builds what is missing and runs the test alone. The
+record, the replayed events (``replay_events.txt``) and the decoded capture
+(``trace_capture.txt``) stay in ``build/top_tb/results_lineup/trace_lines_up``.
+You can replay a kept record again with ``make lineup-replay RECORD=<file>``
+and add ``INPUT_DELAY=1`` to see the replay fail. ``make top-tb-full`` runs
+the test with all the others.
+
+Result
+~~~~~~
+
+``make lineup-test`` on commit ``854f403`` passed in 157 s for 609 us of
+simulated time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core cycles replayed after the release
+     - 28,051
+   * - output differences, timestamp counter differences
+     - 0, 0
+   * - records in the capture
+     - 375
+   * - engine events compared (engine port, lanes 0 to 3)
+     - 181 (58, 44, 39, 25, 15)
+   * - timestamp minus cycle
+     - 0 for all 181
+
+The FPGA and ASIC wrapper views therefore behaved the same at the engine
+boundary over the whole run, and no engine event was dropped or stamped in
+another cycle.
+
+The first run, on commit ``6a1419c``, was made before the trace front end
+kept the arrival cycle with each held event. It failed: of the 58 events of
+the engine port, 57 were stamped one cycle late and one three cycles late,
+because the front end stamped a record in the cycle in which it issued it.
+The late one was a dispatch offered one cycle after a MAC record had been
+issued, so it waited for the next record slot. A scratch copy of that
+commit that stamped at arrival passed the test, and the trace change merged
+in ``041d09b`` does the same.
+
+Each planted fault was caught in the passing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Fault
+     - Outputs check
+     - Events check
+   * - inputs one cycle late
+     - 4,192 differences
+     - timestamp one below the cycle for all 181 events
+   * - middle engine record removed
+     - not affected
+     - 38 records for the 39 events of source 9
+   * - every timestamp one higher
+     - not affected
+     - timestamp one above the cycle for all 181 events
+
+These parts were not run or not covered:
+
+- Only one core reset release. Events after a second release fail the test,
+  because the capture stops at a core reset.
+- The engine port gave codes 1 and 2 only, with no stall event (code 3), and
+  the lanes gave codes 1 to 5 of their seven. Only 26 of the 32 slot
+  releases reached the port. The engine replaces an event whose predecessor
+  of the same kind is still held, in both views alike, so the comparison
+  cannot see such an event (``EVENTS_LOST`` was not read).
+- The recorder takes its values at the falling edge. An input that changed
+  between the falling and the next rising edge would be missing from the
+  record, and only the outputs check would show it.
+- Outputs are not compared in the reset cycles before the release. The
+  events of the other trace sources are not replayed, and the replay was run
+  in Verilator only.

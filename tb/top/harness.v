@@ -160,6 +160,11 @@ module harness #(
             release u_top.u_sdram.u_spool.u_ctrl.refresh_due;
 `endif
 
+    // Engine boundary record for the trace line-up test, off until enabled
+`ifdef ENGINE_RECORDER
+    engine_recorder u_recorder ();
+`endif
+
 endmodule
 
 `default_nettype wire
