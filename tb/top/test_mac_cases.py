@@ -395,7 +395,7 @@ async def sdram_late_refresh(dut):
         raise CheckFailure("refresh issued while held")
 
     # Hold past the model's own limit, so that it reports the starved refresh exactly once
-    await Timer(75 - late_us, "us")
+    await Timer(round((75 - late_us) * 1000), "ns")
     owed = round((get_sim_time("ns") - held_at) / 1000 / REFRESH_INTERVAL_US)
     board.hold_sdram_refresh(False)
     await Timer(5, "us")
@@ -409,7 +409,7 @@ async def sdram_late_refresh(dut):
     if not await board.read_ok(SDRAM_ERRORS) & REFRESH_LATE:
         raise CheckFailure("refresh late flag cleared without a write")
     await board.write(SDRAM_ERRORS, REFRESH_LATE)
-    await Timer(4 * REFRESH_INTERVAL_US, "us")
+    await Timer(round(4 * REFRESH_INTERVAL_US * 1000), "ns")
     if await board.read_ok(SDRAM_ERRORS) & REFRESH_LATE:
         raise CheckFailure("refresh late flag set again after the debt was paid")
 
