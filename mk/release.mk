@@ -3,19 +3,22 @@
 .PHONY: release release-steps
 
 RELEASE_STEPS := model unit-tb-full unit-tb-icarus unit-tb-faults lane-rate trace-tb trace-faults \
-                 sdram-test sdram-plant mac-test top-tb-full top-rate top-coverage netlist-smoke four-state \
+                 sdram-test sdram-plant mac-test top-rate top-coverage netlist-smoke four-state \
                  synth sides pnr pnr-seeds io-timing bitstream
-RELEASE_JOBS ?= 4
+RELEASE_JOBS ?= 5
+RELEASE_TOP_TB_JOBS ?= 6
 
 # Run every step as a prerequisite of one make, so that a build product that
 # two steps share is made once. The run keeps going after a failed step, so
 # that the record gives the result of every step, and fails at the end.
+# top-coverage runs the whole top-level set in the coverage build and fails
+# when a test fails, so top-tb-full is not run a second time.
 release:
 	@echo "release: $(words $(RELEASE_STEPS)) steps, $(RELEASE_JOBS) at a time"
 	@mkdir -p $(BUILD)/release
 	@rm -f $(BUILD)/release/*.passed
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory --keep-going -j$(RELEASE_JOBS) release-steps; \
+	$(MAKE) --no-print-directory --keep-going -j$(RELEASE_JOBS) TOP_TB_JOBS=$(RELEASE_TOP_TB_JOBS) release-steps; \
 	failed=""; \
 	for step in $(RELEASE_STEPS); do \
 	    [ -f $(BUILD)/release/$$step.passed ] || failed="$$failed $$step"; \
