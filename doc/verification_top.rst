@@ -850,7 +850,13 @@ commit ``d23f2d0`` with::
     python3 tb/top/run.py run --tests trace_full_rate,trace_capture_offload,trace_lines_up,offload_usb_reset_midtransfer,offload_core_reset_midtransfer,basic --build build/top_tb/verilator --results results_merged --jobs 2
 
 They gave 6 passed, 0 failed. The same five trace tests and ``basic`` had
-passed with the same figures on commit ``febd65a`` before the merge.
+passed with the same figures on commit ``febd65a`` before the merge. On the
+next merge commit, ``6094e0e``, the same command gave 5 passed, 1 failed:
+every trace test and ``basic`` passed with the figures below, and
+``trace_lines_up`` failed with "engine ports not in the record:
+record_abort record_unit record_block". The engine gained those ports in
+main after the engine recorder of ``tb/top/engine_recorder.v`` was written,
+and the recorder does not take them.
 
 .. list-table::
    :header-rows: 1
@@ -865,23 +871,23 @@ passed with the same figures on commit ``febd65a`` before the merge.
        and matched, sources 1 to 4 and 8 to 11 present, ``DROPPED`` and
        ``OVERFLOW`` 0
      - 1,075
-     - 327
+     - 335
    * - ``trace_full_rate``
      - 12,505 records in 50,187 core cycles, input 119.0 MB/s and output
        103.6 MB/s of payload, no credit refusal, ``DROPPED`` and
        ``OVERFLOW`` 0, 12,505 records offloaded with 414 event records
        matched and no fill gap
      - 2,653
-     - 862
+     - 903
    * - ``offload_usb_reset_midtransfer``
      - reply cut after 605 words, 2,048 records equal after the reset
      - 973
-     - 296
+     - 277
    * - ``offload_core_reset_midtransfer``
      - reply complete and equal, trace registers at reset values after it
      - 649
-     - 189
-   * - ``trace_lines_up``
+     - 219
+   * - ``trace_lines_up`` (on ``d23f2d0``)
      - 181 engine and lane events compared over 28,051 cycles, three
        planted faults caught
      - 609
@@ -889,7 +895,7 @@ passed with the same figures on commit ``febd65a`` before the merge.
    * - ``basic``
      - 12 blocks, every lane used
      - 428
-     - 134
+     - 144
 
 The crossing latencies seen in ``trace_capture_offload`` and
 ``trace_full_rate`` were 5 and 6 core cycles for ``rx`` and ``tx`` events, 6

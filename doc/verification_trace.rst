@@ -296,6 +296,20 @@ A copy of the fault script with a fault whose edit matches no line stopped
 with ``plant: stale_line did not change rtl/shell/dfl_trace.v`` and a
 non-zero exit status.
 
+Out-of-context timing
+---------------------
+
+``make trace-ooc`` on the merge commit ``6094e0e`` placed and routed the
+unit, with all eight sources given a second queue entry, at seed 1:
+``core_clk`` 76.72 MHz against 67 MHz and ``mem_clk`` 193.84 MHz against
+167 MHz, both met. The arrival times lowered ``core_clk`` from the 83.0 MHz
+of the last recorded run. The same seed on commit ``036cc15``, whose trace
+RTL differs only in the older ``dfl_cdc_handshake``, gave ``mem_clk``
+147.82 MHz and missed. Its worst path ran from the record FIFO's up flag
+through the pop to the clock enable of the writer's head pointer, logic that
+this change did not touch, so the figure moves with placement by more than
+the margin. Other seeds were not run.
+
 Line coverage
 -------------
 
