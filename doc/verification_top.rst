@@ -576,17 +576,14 @@ the shell alone, and the four-state check failed on the planted X.
 Link speed, MDIO and clock-loss runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The eight tests of ``tb/top/test_links.py`` were run on commit ``d58fd3f``,
-after main was merged (RTL of ``7730dc6``, with the SDRAM board model and
-the 0.5 ns board trace), in the build of ``make top-tb-build``, two at a
-time, with::
+The eight tests of ``tb/top/test_links.py`` were run on commit ``c5df5fb``,
+after main was merged with its trace and MAC changes, in the build of
+``make top-tb-build``, two at a time, in two batches of this form::
 
-    python3 tb/top/run.py run --build build/top_tb/verilator --jobs 2 --tests speed_100,mdio_registers_and_link,inband_down_wins,speed_change_midstream,speed_10,rx_clock_stop,usb_clock_stop,pll_lock_loss
+    python3 tb/top/run.py run --build build/top_tb/verilator --jobs 2 --tests rx_clock_stop,pll_lock_loss,usb_clock_stop,speed_change_midstream
 
-All eight passed. ``speed_100`` and ``mdio_registers_and_link`` started
-from the test module of ``7730dc6``, which differs from ``d58fd3f`` only in
-``speed_change_midstream``. The same tests had passed on commit ``1dc1c34``
-before the merge, with the same figures.
+All eight passed, with the same figures as on ``1dc1c34``, before the first
+merge, and on ``d58fd3f``, after it.
 
 .. list-table::
    :header-rows: 1
@@ -599,35 +596,35 @@ before the merge, with the same figures.
    * - ``speed_100``
      - pass
      - 2,599
-     - 514
+     - 468
    * - ``speed_10``
      - pass
      - 1,033
-     - 159
+     - 189
    * - ``speed_change_midstream``
      - pass
      - 1,397
-     - 273
+     - 282
    * - ``mdio_registers_and_link``
      - pass
      - 1,194
-     - 372
+     - 293
    * - ``inband_down_wins``
      - pass
      - 1,195
-     - 299
+     - 328
    * - ``rx_clock_stop``
      - pass
      - 583
-     - 125
+     - 131
    * - ``usb_clock_stop``
      - pass
      - 480
-     - 104
+     - 121
    * - ``pll_lock_loss``
      - pass
      - 578
-     - 132
+     - 139
 
 .. list-table::
    :header-rows: 1
