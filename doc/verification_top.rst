@@ -584,6 +584,10 @@ after main was merged with its trace and MAC changes, in the build of
 
 All eight passed, with the same figures as on ``1dc1c34``, before the first
 merge, and on ``d58fd3f``, after it.
+Because the harness gained the ``pll_unlock`` input, ``basic`` and
+``trace_capture_offload`` were run on the same build and passed, and ``make
+four-state`` passed (19 outputs, 87,500 samples, the new input left
+unconnected). ``make top-tb-short`` passed (4 of 4) after the first merge.
 
 .. list-table::
    :header-rows: 1
