@@ -301,8 +301,23 @@ network have no routed figure.
    * - ``rx``, ``tx``
      - ``core``
      - trace events
-     - ``dfl_cdc_fifo``
-     - ``dfl_mac_core``
+     - ``dfl_cdc_fifo`` behind one event flop
+     - ``dfl_trace_cross`` in ``dfl_mac_core``
+   * - ``usb``
+     - ``core``
+     - trace events of the bridge
+     - ``dfl_cdc_fifo`` behind one event flop
+     - ``dfl_trace_cross`` in ``dfl_top``
+   * - ``mem``
+     - ``core``
+     - SDRAM refresh
+     - ``dfl_cdc_pulse``
+     - ``dfl_trace_sdram``
+   * - ``mem``
+     - ``core``
+     - port grant toggles, head-request flags
+     - three-flop synchronizers, each from a flop
+     - ``dfl_trace_sdram``
    * - ``ref``
      - ``rx``, ``tx``
      - millisecond toggle, receive clock lost
@@ -316,7 +331,8 @@ network have no routed figure.
 
 On the committed seed of the freeze run (commit ``330ad8a``, the run record
 "Place and Route 05: Four Seeds at the Freeze") the script lists 1,931
-crossing bits into 688 registers with no error. The tightest figures are the LUT RAM reads of the
+crossing bits into 688 registers with no error. ``make pnr`` on commit
+``e182f88`` gave 1,932 bits into 697 registers, also with no error. The tightest figures are the LUT RAM reads of the
 spool request FIFOs into ``u_sdram.u_spool.u_arbiter.req_addr`` (9.32 against
 16.0) and the Gray pointer skew of ``u_mac.u_core.u_in_free`` (0.79 against
 8.0).
@@ -444,8 +460,13 @@ every level twice for any clock up to 160 MHz. At the slowest receive clock
    * - ``STABLE_CYCLES``
      - 25,000
      - cycles of ``ref`` with edges before the clock is stable (1 ms)
+   * - ``PARTIAL_TIMEOUT_MS``
+     - 101
+     - millisecond ticks without a frame before a partial block aborts the
+       stream (100 to 101 ms), passed to the MAC's ``TIMEOUT_MS``
 
-Testbenches may shorten ``STABLE_CYCLES``. The smoke test uses 500.
+Testbenches may shorten ``STABLE_CYCLES`` and ``PARTIAL_TIMEOUT_MS``. The
+smoke test uses 500 and 2.
 
 Real-time ticks
 ~~~~~~~~~~~~~~~

@@ -351,7 +351,7 @@ big-endian.
      - prototype to host
      - stream and block are those of the input block, offset is the byte
        offset in the compressed block, length is the compressed length,
-       extra is the original length minus 1, code is the block status,
+       extra is the original length minus 1, code is 0,
        sequence counts output frames of the stream from 0
    * - 0x04
      - status
@@ -402,7 +402,8 @@ Aborts
 Any of these aborts the open stream: an input frame with a bad FCS, a
 truncated frame, a sequence gap, a frame without credit, a block number or
 offset out of order, a partial block that gets no frame for 100 ms, an abort
-request from the host, link loss and loss of the receive clock. A stream is
+request from the host, link loss, loss of the receive clock and a bad input
+record. A stream is
 open from its first input frame. A bad FCS aborts whatever the frame's type
 field says, except on an input frame of another stream, which is dropped
 because the stream check comes first, and a sequence gap, an abort request and the loss of link or
@@ -419,6 +420,18 @@ arrived but whose writes were still in flight is dropped and must be sent
 again. Blocks that were committed before the abort are compressed and sent as
 usual.
 
+A bad input record is a descriptor that the scheduler reads from the input
+ring with a magic value other than 0xDF10 or a length outside 1 to 65,536.
+Its length cannot be trusted, so no later record can be found. The scheduler
+stops at it, and the receive side aborts the stream with code 12 whether or
+not the stream is open. The abort rewinds ``in_write`` and ``in_commit`` to
+the start of the bad record and makes the block before it the last committed
+block, so the status frame names that block and the host sends the bad block
+and every later one again in the new stream. Blocks dispatched before the
+bad record are compressed and sent as usual. Once ``in_commit`` is back at
+the record and those blocks are complete, the engine restarts its data path
+as after a ``mem`` reset and reads again from ``in_free``.
+
 The host must ask for an abort when the last committed block in the credit
 frames has not reached the last block that it sent for 200 ms and it has no
 further frame to send. Without that request, a stream whose last frames are
@@ -430,10 +443,47 @@ Output delivery
 
 Output frames are sent in block order. The transmit side keeps every slot
 until the host acknowledges it. While the link is down it sends nothing, and
-when the link returns it resends from the oldest unacknowledged block. The
-host can also ask for a resend with the acknowledge frame's resend bit. An
-acknowledge frees slots only up to the slots already sent, and one that names
-a block beyond them is ignored.
+when the link returns it resends from the oldest unacknowledged block. A
+frame already started when the link goes down is finished. The host can see
+one more frame start after the first receive clock edge that samples the
+link down in the in-band status (RX_CTL low on both edges, RXD bit 0 low),
+but no frame starts later than the limit below. The PHY shows the status
+only between received frames, so a frame in progress from the host delays
+that edge by up to one frame time.
+
+.. list-table:: Last output frame start after the in-band link-down status
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - At 1,000 Mb/s
+   * - pin registers and status register
+     - 2 ``rx``
+     - 16 ns
+   * - receive report crossing: the report taken in that cycle
+       finishes (6 ``mem125``, 6 ``rx``), the next one carries the status
+       (6 ``mem125``)
+     - 6 ``rx`` + 12 ``mem125``
+     - 144 ns
+   * - report register to the transmit link flag, which can start one
+       more frame in the cycle it falls
+     - 1 ``mem125``
+     - 8 ns
+   * - frame start to TX_CTL at the pin, sampled on TXC (90 degrees)
+     - 4.25 ``mem125``
+     - 34 ns
+   * - total
+     - 8 ``rx`` + 17.25 ``mem125``
+     - 202 ns
+
+The crossing figures count three synchronizer stages and one cycle of
+metastability on each side. At 100 and 10 Mb/s the ``rx`` cycle is 40 and
+400 ns and the first byte also waits for the transmit nibble strobe, so the
+limit is longer. Only 1,000 Mb/s is tested.
+
+The host can also ask for a resend with the acknowledge frame's resend bit.
+An acknowledge frees slots only up to the slots already sent, and one that
+names a block beyond them is ignored.
 
 Spool
 -----
@@ -466,8 +516,8 @@ bits 31 to 0. The other beats are zero. The block's bytes follow from the next
 unit, byte ``k`` at byte address ``(record + 64 + k)`` modulo the ring. A
 record takes ``1 + ceil(N / 64)`` units.
 
-An output slot has the same shape with magic value 0xDF20, the compressed
-length in bits 63 to 32 of beat 1 and the block status in beat 2. It takes
+An output slot has the same shape with magic value 0xDF20 and the compressed
+length in bits 63 to 32 of beat 1. Beats 2 to 7 are zero. It takes
 ``1 + ceil(ceil((9N + 10) / 8) / 64)`` units, reserved at dispatch.
 
 .. list-table:: Ring pointers

@@ -92,9 +92,10 @@ checked as it arrives: the compressed length must equal the model's and the
 original length must equal the block's. When a block is complete, its bytes
 must equal the model's stream bit for bit, and the stream is inflated with
 Python's ``zlib`` (raw Deflate, ``wbits=-15``) and compared with the input.
-The block status must be 0. A test fails if any block is wrong, if any block
-is still outstanding when its time runs out, if the SDRAM model flagged an
-illegal command, or if the FIFO-bridge model saw a protocol error.
+The code field of every output frame must be 0. A test fails if any block
+is wrong, if any block is still outstanding when its time runs out, if the
+SDRAM model flagged an illegal command, or if the FIFO-bridge model saw a
+protocol error.
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -128,11 +129,11 @@ with the same values.
      - 250 (10 us)
      - 250
      - clock loss watchdogs
-   * - ``TIMEOUT_MS`` of ``dfl_mac_top``
-     - 101
-     - not shortened
-     - partial-block timer, which ``dfl_top`` does not pass through, so
-       ``stalled_partial_block`` fails until it does
+   * - ``PARTIAL_TIMEOUT_MS``
+     - 101 (100 ms)
+     - 2
+     - partial-block timer in millisecond ticks, passed to the MAC's
+       ``TIMEOUT_MS``. The abort comes 1 to 2 ms after the last frame.
 
 Running the tests
 -----------------
@@ -155,6 +156,8 @@ Running the tests
      - ``basic`` on the synthesized netlist
    * - ``make four-state``
      - the Icarus check that no output of ``dfl_top`` is unknown after reset
+   * - ``make four-state-plant``
+     - the same check on a planted unknown, which it must report
 
 Each test runs in its own simulator process. The runner prints a line when a
 test starts and one when it ends, with its wall time and simulated time, and
@@ -174,25 +177,44 @@ every test in it and merges the ``coverage.dat`` files of all runs. A
 coverage point counts as hit if any instance of its module hit it, and the
 variants of a parameterized module are reported as one module. Only files
 under ``rtl`` are counted. The target fails if the total is below 90 %, and
-the table per module is written to ``build/top_tb/coverage.tsv``.
+the table per module is written to ``build/top_tb/coverage.tsv``. It also
+writes ``build/top_tb/coverage_gaps.rst``, a table of every range of lines
+with a point that no test hit, with the kinds of the points (``if``,
+``else``, ``block``, ``case``) and a reason class. The classes come from the
+rules in ``tb/top/coverage_reasons.tsv``: each rule names the modules it
+applies to, a pattern that the source lines of the range must contain, and
+the class, and the first rule that matches wins. A range that no rule
+matches is reported as not classified. A line range that the script cannot
+read, or a rules file that it cannot use, fails the target.
 
 ``make netlist-smoke`` synthesizes ``dfl_top`` with the options of the flow
 (``synth_ecp5 -nowidelut``) and the simulation parameters above, writes the
-netlist as Verilog and runs ``basic`` on it. The logic cells come from the
-installed ``cells_sim.v``, referenced in place. Three cells come from
-elsewhere: DP16KD, which ``cells_sim.v`` declares only as a black box, comes
-from ``tb/unit/dp16kd_model.v``; TRELLIS_IO comes from ``tb/top/netlist_io.v``,
-because Verilator rejects the test of T against Z in the installed model; and
-the PLL, DDR and delay cells that ``cells_sim.v`` lacks are taken from
-``tb/models/ecp5_sim.v`` at build time. The generic ``$_TBUF_`` that yosys
-leaves for the MDIO pin comes from the installed ``simcells.v``.
+netlist as Verilog and runs ``basic`` on it in Verilator. The logic cells
+LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4 come from
+``tb/top/netlist_cells.v``, written here. Before each build the runner proves
+them equal to the installed cell library for every parameter set that the
+netlist uses, with a Yosys SAT induction over a miter of the two models
+(``build/top_tb/netlist_sim/cell_check.log``), and the build stops if the
+proof fails. The proof assumes 0 or 1 on every input, as Verilator does. The
+models leave out the intermediate nets that the library models declare, and
+TRELLIS_FF and TRELLIS_DPR16X4 stop elaboration on a parameter value that
+they do not model. DP16KD, which the library declares only as a black box,
+comes from ``tb/unit/dp16kd_model.v``. TRELLIS_IO comes from
+``tb/top/netlist_io.v``, because Verilator rejects the test of T against Z
+in the library model. The PLL, DDR and delay cells come from
+``tb/models/ecp5_sim.v``, and the ``$_TBUF_`` that Yosys leaves for the MDIO
+pin from the installed ``simcells.v``. The netlist build leaves out the
+``--public-flat-rw`` option that the cocotb runner passes to Verilator, and
+makes only the harness nets visible (``tb/top/netlist_public.vlt``), because
+the option keeps every net of every cell.
 
 ``make four-state`` runs the harness in Icarus with every input idle and
 checks every output of ``dfl_top`` on both edges of the receive clock from
 50 us, when every domain is out of reset, to 400 us. Any X or Z fails it.
 The bridge byte enables are checked only while OE_N is high, when the FPGA
-owns the bus. MDIO has the board pull-up, so it must never be X either. With ``+plant`` the check forces ``usb_wr_n`` to X
-at 55 us, which must fail the run.
+owns the bus. MDIO has the board pull-up, so it must never be X either.
+``make four-state-plant`` runs the same simulation with ``usb_wr_n`` forced
+to X at 55 us, and fails unless the check reports that pin.
 
 Tests
 -----
@@ -232,9 +254,17 @@ any other abort fails it at the end.
      - R5
    * - ``stalled_partial_block``
      - The host stops after the first frame of a three-frame block. A status
-       frame with code 6 must come no earlier than the partial-block timer,
-       and every block must complete afterwards.
+       frame with code 6 must come no earlier than the partial-block timer
+       (1 ms with the simulation setting), and every block must complete
+       afterwards.
      - R5
+   * - ``bad_input_record``
+     - Five blocks are committed while dispatch is held, and the magic value
+       of the third record is spoiled in the SDRAM model. A status frame
+       with code 12 must name the second block as the last committed, the
+       host's new stream must complete every block, and a credit frame must
+       give back the whole ring.
+     - L1
    * - ``truncated_frame``
      - A frame with half its payload and a good FCS. Status code 2, then
        recovery.
@@ -283,8 +313,10 @@ any other abort fails it at the end.
      - S5
    * - ``output_resend_after_link``
      - Once all input is sent, the link is down for 150 us while the lanes
-       finish. No frame may be sent while the link is down, and every block
-       must arrive after it returns.
+       finish. No frame may start at the pins later than 202 ns after the
+       first receive clock edge that shows the link down in band, the limit
+       of the specification's section "Output delivery", and every block
+       must arrive after the link returns.
      - S3
    * - ``slot_write_before_read``
      - A trace capture keeps the SDRAM busy while 8 KB incompressible blocks
@@ -335,6 +367,17 @@ any other abort fails it at the end.
        the SDRAM write acknowledges, cannot be made at the pins and are
        logged as not reproduced.
      - counterexamples
+   * - ``register_map`` (``test_cover.py``)
+     - Every register of every target is read. Undecoded offsets, addresses
+       outside the map and writes to read-only registers must answer status
+       1, and a refused read of a target the error word. The engine must
+       take a write to its read-only ``STATUS`` without an error. Every
+       writable register is written with the value it holds and read back,
+       the SDRAM error flags are cleared, ``CYCLES`` must advance, a word is
+       written and read in each of the three rings through the access
+       registers, and an unknown opcode must answer header 0xFF with status
+       5 and the opcode.
+     - register map
    * - ``speed_100``
      - The PHY runs at 100 Mb/s (RXC at 25 MHz) from power-up. Two 8 KB
        incompressible blocks and a 100-byte block. ``LINK`` and the
@@ -431,21 +474,16 @@ interval with a credit or status frame in it is left out.
 Results
 -------
 
-``make top-tb-short`` on the RTL of commit ``b21fdf4``, which makes the MAC
-wait for the SDRAM controller before it grants credit, gave 4 passed, 0
-failed (``basic``, ``stalls``, ``bad_fcs_last_frame`` and
-``reset_core_midtraffic``). The full set was not run again on that commit.
-
-The last full run was made on the RTL of commit ``21b9251`` with the
-testbench of the commit that adds this section, in the line-coverage build,
-two tests at a time, with a 2.0 ns board delay. 17 of 21 runs passed. Most
-tests took 1.5 to 3.5 minutes of wall time for 0.4 to 0.8 ms of simulated
-time. ``link_loss_frame20``, ``credit_frame_lost`` and
-``abort_credit_restart`` took 12 to 16 minutes for 3 to 4 ms, because they
+The last full run is ``make top-tb-full TOP_TB_JOBS=3`` on commit
+``279e65c``, in the Verilator build without coverage, three tests at a time,
+with a 2.0 ns board delay and the simulation settings above. All 22 runs
+passed (22 passed, 0 failed). Most tests took 1.5 to 4.5 minutes of wall time
+for 0.4 to 1.0 ms of simulated time, on a machine shared with other runs.
+``stalled_partial_block`` waits for the 1 to 2 ms timer, and
+``link_loss_frame20``, ``credit_frame_lost`` and ``abort_credit_restart``
 wait for the 64 KB block or for credit frames, which repeat every
-millisecond. The simulation runs at about 4 us of simulated time per
-second. The PHY and FIFO-bridge models act on every clock edge from Python,
-and the design alone runs at about 7 us per second.
+millisecond, so they took 9 to 21 minutes. The PHY and FIFO-bridge models
+act on every clock edge from Python, which sets the speed.
 
 .. list-table::
    :header-rows: 1
@@ -456,99 +494,120 @@ and the design alone runs at about 7 us per second.
      - Simulated (us)
      - Wall (s)
    * - ``basic``
-     - fail
-     - 407
-     - 107
+     - pass
+     - 428
+     - 114
    * - ``stalls``
      - pass
      - 577
-     - 138
-   * - ``stalled_partial_block``
-     - fail
-     - 232
-     - 63
+     - 158
    * - ``bad_fcs_last_frame``
      - pass
      - 442
-     - 102
+     - 120
+   * - ``stalled_partial_block``
+     - pass
+     - 2,164
+     - 530
    * - ``truncated_frame``
      - pass
      - 372
-     - 91
+     - 93
    * - ``out_of_sequence_frame``
      - pass
      - 452
-     - 106
-   * - ``reset_core_midtraffic``
+     - 95
+   * - ``bad_input_record``
      - pass
-     - 435
-     - 98
-   * - ``reset_mem_midtraffic``
-     - pass
-     - 435
-     - 103
-   * - ``reset_tx_midtraffic``
-     - pass
-     - 410
-     - 86
-   * - ``reset_rx_midtraffic``
-     - pass
-     - 415
-     - 99
-   * - ``reset_usb_midtraffic``
-     - pass
-     - 402
-     - 94
-   * - ``core_reset_between_blocks``
-     - pass
-     - 493
-     - 103
-   * - ``core_reset_register_access``
-     - pass
-     - 397
-     - 90
+     - 1,018
+     - 237
    * - ``link_loss_frame20``
      - pass
      - 4,018
-     - 928
+     - 1,127
+   * - ``reset_core_midtraffic``
+     - pass
+     - 435
+     - 109
+   * - ``reset_mem_midtraffic``
+     - pass
+     - 435
+     - 123
+   * - ``reset_tx_midtraffic``
+     - pass
+     - 410
+     - 117
+   * - ``reset_rx_midtraffic``
+     - pass
+     - 415
+     - 117
+   * - ``reset_usb_midtraffic``
+     - pass
+     - 402
+     - 109
+   * - ``core_reset_between_blocks``
+     - pass
+     - 493
+     - 145
+   * - ``core_reset_register_access``
+     - pass
+     - 397
+     - 114
    * - ``credit_frame_lost``
      - pass
      - 3,132
-     - 723
-   * - ``output_resend_after_link``
-     - fail
-     - 440
-     - 101
-   * - ``slot_write_before_read``
-     - pass
-     - 809
-     - 207
-   * - ``drifting_clocks``
-     - pass
-     - 452
-     - 113
+     - 975
    * - ``abort_credit_restart``
      - pass
      - 4,019
-     - 978
+     - 1,231
+   * - ``output_resend_after_link``
+     - pass
+     - 498
+     - 176
+   * - ``slot_write_before_read``
+     - pass
+     - 809
+     - 257
+   * - ``drifting_clocks``
+     - pass
+     - 452
+     - 146
+   * - ``formal_replay`` (lost_block_credit.txt)
+     - pass
+     - 372
+     - 151
    * - ``formal_replay`` (stale_commit.txt)
      - pass
      - 248
-     - 73
-   * - ``formal_replay`` (lost_block_credit.txt)
-     - fail
-     - 693
-     - 181
+     - 108
 
-``output_resend_after_link`` was run again after the run above, with the
-link-down check moved to the end of the test and frame starts taken from
-their length. All five blocks then arrived after the link returned and
-matched the model, and the test still failed on the link-down window (see
-`Known gaps`_).
+``stalled_partial_block`` aborted 1,782 us after the first frame of the
+block. ``bad_input_record`` saw code 12 naming block 1, and the whole ring
+of 524,288 units came back in credit after the new stream. In
+``output_resend_after_link`` the PHY model finished a received frame for
+2.8 us after the link was dropped, and the last output frame started 285 ns
+before the first receive edge that showed the link down, well inside the
+202 ns after it that the specification allows. Both replays of the spool
+model log as not reproduced at the pins the three-unit ring, the host's
+credit count of zero in ``lost_block_credit.txt`` and the delayed write
+acknowledge in ``stale_commit.txt``.
 
-The first access after each domain reset reached the target port of the
-probe register in these cycles of the target clock after the reset ended:
-core 13 and 16, mem 27, tx 27, rx 26. No port accepted a request while its
+These checks were seen to fail on a bad input. With the link-down limit set
+to -300 ns, ``output_resend_after_link`` failed on the frame that started
+285 ns before the status. ``bad_input_record`` failed on the RTL before the
+bad-record abort (commit ``d17bc2c``) with no status frame within 400 us.
+
+The earlier full run on commit ``21b9251`` gave 17 of 21 passed. It failed
+``basic`` (credit before the SDRAM controller ran, fixed in ``b21fdf4``),
+``stalled_partial_block`` (no timer parameter), ``output_resend_after_link``
+(an allowance of 2 us from the call that drops the link) and the
+``lost_block_credit.txt`` replay (no abort bit in the acknowledge at the
+time). The paragraphs below come from that run unless they say otherwise.
+
+In both runs the first access after each domain reset reached the target
+port of the probe register in these cycles of the target clock after the
+reset ended: core 13 and 16, mem 27, tx 27, rx 26. No port accepted a request while its
 domain was in reset. The ``usb`` reset lost one probe write, and the next
 write was taken. The mem reset aborted the stream with code 9 and the rx
 reset with code 8, the tx reset cut one output frame (the host saw a bad
@@ -564,9 +623,120 @@ points), below the 90 % target. The modules below 80 % were ``dfl_mdio``
 paths), ``dfl_mac_tx_regs`` (58 %), ``dfl_mac_rx_regs`` (61 %),
 ``dfl_trace`` (74 %) and ``dfl_regbus_host`` (75 %).
 
-``make four-state`` passed on commit ``21b9251`` (19 outputs, 87,500
-samples from 50 to 400 us), and with ``+plant`` it failed as it must
-(on commit ``6eb8599``).
+Coverage with the register-map test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-coverage`` ran the 21 runs above again on the RTL of commit
+``c9fec0c`` (unchanged up to ``9cd3804``), one at a time, and
+``register_map`` ran in the same coverage build. ``basic`` now passed, and
+``stalled_partial_block`` and ``output_resend_after_link`` failed for the
+reasons in `Known gaps`_, so the target exits with an error. The 21 runs
+alone gave 87.8 % (1,631 of 1,858 points). With ``register_map`` the total
+is 91.8 % (1,706 of 1,858), above the 90 % target. The modules that the test
+raised:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Without ``register_map``
+     - With it
+   * - ``dfl_mac_rx_regs``
+     - 61.0 %
+     - 100.0 %
+   * - ``dfl_mac_tx_regs``
+     - 57.5 %
+     - 97.5 %
+   * - ``dfl_sdram_regs``
+     - 88.0 %
+     - 100.0 %
+   * - ``dfl_engine``
+     - 83.7 %
+     - 95.3 %
+   * - ``dfl_trace``
+     - 74.0 %
+     - 93.2 %
+   * - ``dfl_regbus_host``
+     - 75.0 %
+     - 89.3 %
+   * - ``dfl_usb_command``
+     - 35.1 %
+     - 36.4 %
+
+The gap report of that run lists 73 ranges with 225 lines. By reason class:
+trace offload 65 lines, MDIO 40, speed change 26, receive clock stop or PLL
+lock loss 14, timeouts 12, abort and error paths 10, trace capture 9,
+encoder back-pressure 7, lane starvation and stall events 7, epoch wrap 6,
+case defaults 6, and 2 each for malformed preambles, register error paths
+and partial bridge words. 17 lines are not classified. Trace offload, MDIO,
+speed changes and receive clock stop are the known gaps that the test
+modules of the trace, link and line-up work add. The RTL changed after this
+run (the merge of ``main`` in ``da9b843``), so the figure must be measured
+again on the merged design.
+
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+``make netlist-smoke`` passed on the RTL of commit ``9769579``: ``basic``
+ran on the synthesized netlist for 428 us of simulated time in 36 s of wall
+time, every one of the twelve blocks matched the model, all four lanes took
+blocks (2,003, 1,808, 2,600 and 2,120 bytes), and the SDRAM model flagged
+none of its 836 commands. The netlist has 30,947 LUT4, 24,045 TRELLIS_FF,
+4,822 CCU2C, 709 TRELLIS_DPR16X4 and 129 DP16KD cells, 45 MB of Verilog.
+
+The build had stopped in the Verilator front end. It was measured on that
+netlist with the front end alone, one run at a time while other work shared
+the machine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Build
+     - Front end
+     - Peak memory
+     - C++ written
+   * - library cell models, ``--public-flat-rw``
+     - stopped at 6.5 min
+     - 5.3 GB and rising
+     - none
+   * - library cell models, harness nets public
+     - 4.9 min
+     - 2.8 GB
+     - 176 MB in 147 files
+   * - cell models of ``tb/top/netlist_cells.v``, harness nets public
+     - 3.5 min
+     - 2.3 GB
+     - 125 MB in 100 files
+
+``--public-flat-rw``, which the cocotb runner always passes, makes every net
+of every cell instance visible, so Verilator can neither remove nor merge
+them. That was the cause. The smaller cell models save another third of the
+C++. The build of the simulator from the netlist then took 29 minutes with
+a peak of 2.3 GB: 20 s for the cell proof, 3.9 minutes of Verilator and
+25 minutes of C++ compilation with ``make -j2`` at ``-Os``, on a machine
+that other jobs kept busy. Yosys synthesis comes before it and took 3 to 10
+minutes, depending on that load. Most of the compilation is one of the two
+compile units, which holds the clocked-logic functions with thousands of
+local variables each.
+
+The first run of that simulator stopped at time 0: Yosys maps 15 inferred
+RAMs to DP16KD cells with RESETMODE ASYNC and both reset pins tied low, and
+the block RAM model stops on any mode but SYNC. The runner now sets those
+cells to SYNC in its copy of the netlist, which changes nothing while the
+reset pins are low, and stops the build on a DP16KD whose reset pin is used.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``make four-state`` passed on commit ``9769579`` (19 outputs, 87,500 samples
+from 50 to 400 us). It found no unknown output, so nothing needed a fix.
+``make four-state-plant`` failed the check as it must: with ``usb_wr_n``
+forced to X at 55 us, the run reported that pin and ended with
+"18 passed, 1 failed".
+``make four-state`` passed on commit ``21b9251`` and again on the RTL of
+``279e65c`` (19 outputs, 87,500 samples from 50 to 400 us), and with
+``+plant`` it failed as it must (on commit ``6eb8599``).
 
 Each check was seen to fail on a bad input. With a model that flips one bit
 of each stream, ``truncated_frame`` failed with "block 0: 1288 bytes differ
@@ -672,6 +842,64 @@ not kept as a test, made the SDRAM model flag "refresh starved" 1.8 us after
 the lock returned, as the 44 us limit of the specification predicts. Every
 block still matched, because the model does not lose data without refresh.
 The design does not detect such an outage.
+Trace tests
+~~~~~~~~~~~
+
+The trace tests and ``basic`` were run on commit ``febd65a`` with::
+
+    python3 tb/top/run.py run --tests trace_full_rate,trace_capture_offload,offload_usb_reset_midtransfer,offload_core_reset_midtransfer,basic --build build/top_tb/verilator --results results_final --jobs 2
+
+They gave 5 passed, 0 failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 12 12
+
+   * - Test
+     - Figures
+     - Simulated (us)
+     - Wall (s)
+   * - ``trace_capture_offload``
+     - trigger at record 191, start 41, 342 issued, 301 records offloaded
+       and matched, sources 1 to 4 and 8 to 11 present, ``DROPPED`` and
+       ``OVERFLOW`` 0
+     - 1,075
+     - 314
+   * - ``trace_full_rate``
+     - 12,505 records in 50,187 core cycles, input 119.0 MB/s and output
+       103.6 MB/s of payload, no credit refusal, ``DROPPED`` and
+       ``OVERFLOW`` 0, 12,505 records offloaded in 1,258 us with 414 event
+       records matched and no fill gap
+     - 2,651
+     - 711
+   * - ``offload_usb_reset_midtransfer``
+     - reply cut after 605 words, 2,048 records equal after the reset
+     - 973
+     - 254
+   * - ``offload_core_reset_midtransfer``
+     - reply complete and equal, trace registers at reset values after it
+     - 649
+     - 143
+   * - ``basic``
+     - 12 blocks, every lane used
+     - 428
+     - 94
+
+The crossing latencies seen in ``trace_capture_offload`` and
+``trace_full_rate`` were 5 and 6 core cycles for ``rx`` and ``tx`` events, 6
+for ``usb`` events and 4 and 5 for SDRAM refreshes, inside the bounds of
+:doc:`spec/trace`. Events of ``core`` carried exactly the cycle of their
+port. A copy of ``trace_full_rate`` without the capture, run once from a
+scratch folder on the RTL of commit ``58bdaf6``, measured 119.1 MB/s of
+input and 103.7 MB/s of output in the same window, so the capture cost no
+measurable throughput. The output stays below line rate in that window on
+both runs.
+
+The record check was seen to fail on a bad input. With the front end
+stamping each record at its issue instead of at the arrival of its event, in
+a copy of the RTL of ``febd65a`` built in a scratch folder,
+``trace_capture_offload`` failed with "record 43: t 19226 source 10 code 1
+data 0x1000 matches no event seen at the unit ports".
 
 Known gaps
 ----------
@@ -682,31 +910,26 @@ Known gaps
 
    * - Item
      - State
-   * - ``basic`` fails
-     - The prototype sends its first credit frame, with the whole ring, at
-       38 us, while the SDRAM controller starts only at 228 us. A host that
-       sends at once overruns the MAC frame buffer, and the stream aborts
-       with code 10 at 230 us. The host's new stream then completes every
-       block bit-exact on all four lanes (2,003, 1,808, 2,600 and 2,120
-       bytes). The other tests wait for the SDRAM controller first, so they
-       do not see this.
-   * - ``stalled_partial_block`` fails
-     - ``dfl_top`` does not pass ``TIMEOUT_MS`` through to ``dfl_mac_top``,
-       so the timer stays at 101 ms, which is too long to simulate. The test
-       stops before any traffic. A hierarchical ``defparam`` is refused by
-       Verilator.
-   * - ``output_resend_after_link`` fails
-     - An output frame started 2.6 us after the PHY model dropped the link.
-       The test allows 2 us for the prototype to see the in-band status.
-       The specification gives no figure for this delay, so the test and the
-       specification must agree on one.
-   * - ``formal_replay`` of ``lost_block_credit.txt`` fails
-     - The trace ends the stream with the acknowledge's abort bit, which
-       the specification and the MAC do not have yet. No status frame came
-       within 400 us of that acknowledge. ``stale_commit.txt`` passes, but its
-       delayed write acknowledge and the three-unit ring of both traces
-       cannot be made at the pins.
    * - Line coverage
+     - 91.8 % with ``register_map`` on the RTL before the merge of
+       ``da9b843``, not measured on the merged design. MDIO, the trace
+       offload, 10 and 100 Mb/s and receive clock stop are not exercised by
+       the tests of this document.
+     - 87.8 % on commit ``21b9251``, below the 90 % target. MDIO, the trace
+       offload, 10 and 100 Mb/s and most register reads are not exercised.
+       ``make top-coverage`` was not run on ``279e65c``.
+   * - Link-down limit
+     - Checked at 1,000 Mb/s only. In the run the last frame started before
+       the status, so the test shows that no frame starts late but does not
+       force a start near the 202 ns limit.
+   * - Bad input record
+     - Only a bad magic value is tested. A bad length, and a bad record met
+       first after a core reset, where the block before it is taken from
+       the bad descriptor itself, are not tested.
+   * - Spool replays
+     - The three-unit ring of both traces, the host's credit count of zero
+       and the delayed write acknowledge cannot be made at the pins and are
+       logged as not reproduced.
      - 87.8 %, below the 90 % target, measured before the tests of
        ``test_links.py`` existed. They exercise MDIO, 10 and 100 Mb/s and the
        clock stops, but ``make top-coverage`` has not been run with them. The
@@ -717,16 +940,21 @@ Known gaps
        zero in simulation. The tests therefore use 2.0 ns, as the SDRAM unit
        testbench does. At the earlier 5.0 ns shift, 0.5 ns worked.
    * - Netlist smoke test
-     - Not run on the full design. Yosys takes about 4.5 minutes, and the
-       Verilator build of the netlist had used more than 5 GB and 8 minutes
-       in its front end when it was stopped. The flow ran only on the shell
-       before the engine and MAC were added, where it booted and answered
-       register reads.
+     - Only ``basic`` runs on the netlist, and the build takes about half an
+       hour, most of it C++ compilation, so it stays outside CI. The DP16KD
+       model is the one written here from the Yosys mapping, and the
+       netlist carries no timing.
    * - Not covered
      - Trace offload and full-length blocks other than the one in
        ``link_loss_frame20`` are not tested here. A speed change between
        frames with the link up, a lock loss longer than the 44 us that keeps
        the SDRAM contents, and the PHY interrupt pin are not tested either.
+     - Receive clock stop, speed changes, MDIO polling and full-length
+       blocks other than the one in ``link_loss_frame20`` are not tested
+       here. The trace tests check only the event codes that their traffic
+       makes. A stream abort, a rejected frame, a link change, a transmit
+       restart, a status frame, an SDRAM port wait of 1,024 core cycles and
+       a lane's input wait over 255 cycles are not provoked in them.
    * - Speed
      - ``top-tb-short`` takes about five minutes, more than the few minutes
        wanted for CI, because of the Python models.

@@ -126,6 +126,8 @@ kept in the receive abort register.
      - frame buffer overrun
    * - 11
      - abort requested by the host (acknowledge code bit 1)
+   * - 12
+     - bad input record, reported by the engine
 
 The specification names the causes but leaves their codes to the MAC. Codes
 9 and 10 have no cause in the specification, but each stops a stream. The timeout counts the millisecond tick from the
@@ -176,7 +178,9 @@ An abort closes the stream in four steps:
    acknowledge, but ``in_commit`` stays where it was at the abort, so a
    block whose last acknowledge was still outstanding is dropped,
 #. ``in_write`` is set to ``in_commit``, the stream number increases by one
-   and the credit restarts at the ring's free space,
+   and the credit restarts at the ring's free space; at a bad-record abort
+   (code 12) ``in_write``, ``in_commit`` and the last committed block are
+   first set back to the record and block that the engine names,
 #. the abort count increases, which makes the transmit side send a status
    frame.
 
@@ -184,6 +188,19 @@ The writer keeps draining at an abort instead of dropping its buffer,
 because a burst whose request was taken must still get its eight data beats
 from the port. The data lands in the ring beyond ``in_commit`` and is
 overwritten by the next stream.
+
+A sequence gap, a bad FCS, the host's abort request, link loss, a bad input
+record and a receive reset abort whether or not the stream is open. Link loss aborts once
+The writer commits a block two cycles after its last acknowledge arrives,
+because the acknowledge count and the done flag of the block-end marker are
+both registers, and it refuses every commit from the first cycle of the
+drain. A block is therefore committed only if its last acknowledge reaches
+the writer at least two cycles before the cycle in which the abort is
+decided. An acknowledge one cycle before that or later leaves the block out,
+and the status frame names the block before it. A block that does commit is
+named by the status frame, so the host's next stream starts after it. In
+both cases ``in_commit``, the block in the status frame and the first block
+of the next stream agree, so no block is lost or compressed twice.
 
 A sequence gap, a bad FCS, the host's abort request, link loss and a
 receive reset abort whether or not the stream is open. Link loss aborts once
@@ -431,7 +448,9 @@ follows.
   stream. A bad input frame whose stream field is damaged counts as a drop.
 - Port loss aborts only an open stream.
 - The acknowledge frame needs no stream match.
-- Two abort codes are added (9 and 10), and the host's request gets code 11.
+- Two abort codes are added (9 and 10), the host's request gets code 11,
+  and a bad input record code 12.
+- Output frames carry 0 in the code field, because a block has no status.
 - MDIO lives in the transmit registers at 0x4000, not in the receive block
   that the address map names, because the receive clock stops during a
   link loss.
@@ -583,6 +602,12 @@ polling against a PHY that answers is tested only at the top level
 (``mdio_registers_and_link`` and ``inband_down_wins``). Nor do the tests
 check that a block whose last write acknowledge arrives during an abort
 stays uncommitted, or that link loss and a receive reset abort a stream that has not opened. The 10 Mb/s test uses a 400 µs tick,
+flag, MDIO polling against a PHY that answers, a resend request that meets
+a frame in flight, or trace events. Nor do they check that a block whose
+last write acknowledge arrives during an abort stays uncommitted, or that
+link loss and a receive reset abort a stream that has not opened. The
+top-level tests of these cases are listed in the Top-Level Testbench
+document. The 10 Mb/s test uses a 400 µs tick,
 because a 20 µs tick makes credit frames take the whole wire at that speed.
 Two planted faults were run with ``tb/mac/run.py --replace``: a sequence
 check that always passes fails ``sequence_gap_aborts`` (the gap is then

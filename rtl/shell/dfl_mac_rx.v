@@ -36,6 +36,10 @@ module dfl_mac_rx #(
     input  wire        writer_idle,
     input  wire [19:0] in_commit,
     input  wire [31:0] committed_block,
+    input  wire        record_abort,
+    input  wire [19:0] record_unit,
+    input  wire [31:0] record_block,
+    output wire        rewind,
 
     output reg         ack_valid,
     output reg  [31:0] ack_block,
@@ -69,6 +73,7 @@ module dfl_mac_rx #(
     localparam [7:0] ABORT_PORT = 8'd9;
     localparam [7:0] ABORT_OVERRUN = 8'd10;
     localparam [7:0] ABORT_REQUEST = 8'd11;
+    localparam [7:0] ABORT_RECORD = 8'd12;
 
     localparam [1:0] START = 2'd0;
     localparam [1:0] RUN = 2'd1;
@@ -340,6 +345,8 @@ module dfl_mac_rx #(
     // writer's registered idle flag has seen it
     reg         drain_done;
     reg         rx_started;
+    reg         record_taken;
+    reg         drain_record;
 
     // Decide whether to abort from single flags. end_failed, frame_abort_set
     // and idle_full follow end_abort != 0, frame_abort != 0 and
@@ -348,8 +355,10 @@ module dfl_mac_rx #(
     wire        port_abort = stream_open && !port_up;
     wire        link_abort = link_down && (stream_open || link_seen);
     wire        timeout_abort = partial && idle_full;
+    wire        record_abort_now = record_abort && !record_taken;
     wire        abort_now = state == RUN
-                            && (end_abort_now || frame_abort_set || port_abort || link_abort || timeout_abort);
+                            && (end_abort_now || frame_abort_set || record_abort_now || port_abort || link_abort
+                                || timeout_abort);
 
     always @(*) begin
         abort_request = 8'd0;
@@ -358,6 +367,8 @@ module dfl_mac_rx #(
                 abort_request = end_abort;
             else if (frame_abort_set)
                 abort_request = frame_abort;
+            else if (record_abort_now)
+                abort_request = ABORT_RECORD;
             else if (port_abort)
                 abort_request = ABORT_PORT;
             else if (link_abort)
@@ -378,6 +389,12 @@ module dfl_mac_rx #(
 `endif
 
     wire        commit_now = state == RUN && end_pending && !writes_busy && end_commit;
+    wire        record_first = record_abort_now && !end_abort_now && !frame_abort_set;
+    wire        rewinding = state == DRAIN && drain_record;
+    wire [19:0] commit_view = rewinding ? record_unit : in_commit;
+
+    // Rewind the input ring to a bad record that the engine met
+    assign rewind = drain_done && drain_record;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -394,6 +411,8 @@ module dfl_mac_rx #(
             free_units        <= 20'd0;
             drain_wait        <= 2'd0;
             drain_done        <= 1'b0;
+            record_taken      <= 1'b0;
+            drain_record      <= 1'b0;
             idle_ms           <= 8'd0;
             idle_full         <= 1'b0;
             flush_q           <= 1'b0;
@@ -466,7 +485,7 @@ module dfl_mac_rx #(
             // Follow the freed space of the ring
             in_free_last <= in_free;
             free_step    <= in_free - in_free_last;
-            free_units   <= 20'h80000 - (in_commit - in_free);
+            free_units   <= 20'h80000 - (commit_view - in_free);
             drain_wait   <= state == DRAIN && drain_wait != 2'd3 ? drain_wait + 1'b1
                           : state == DRAIN ? drain_wait : 2'd0;
             drain_done   <= state == DRAIN && drain_wait == 2'd3 && writer_idle && !flush_q && !drain_done
@@ -628,8 +647,9 @@ module dfl_mac_rx #(
                         // Grant no credit before the input ring can be written
                         state <= START;
                     end else if (stream_open || rx_started) begin
-                        state      <= DRAIN;
-                        drain_code <= ABORT_RESET;
+                        state        <= DRAIN;
+                        drain_code   <= ABORT_RESET;
+                        drain_record <= 1'b0;
                     end else begin
                         state             <= RUN;
                         expected_block    <= committed_block + 1'b1;
@@ -637,11 +657,16 @@ module dfl_mac_rx #(
                     end
                 end
                 RUN: begin
+                    if (!record_abort)
+                        record_taken <= 1'b0;
+                    if (record_first)
+                        record_taken <= 1'b1;
                     if (abort_now) begin
                         frame_abort     <= 8'd0;
                         frame_abort_set <= 1'b0;
                         state       <= DRAIN;
                         drain_code  <= abort_request;
+                        drain_record <= record_first;
                         end_pending <= 1'b0;
                         accept      <= 1'b0;
                         flush_q     <= abort_request == ABORT_PORT;
@@ -657,7 +682,7 @@ module dfl_mac_rx #(
                     if (drain_done) begin
                         state             <= RUN;
                         expected_sequence <= 32'd0;
-                        expected_block    <= committed_block + 1'b1;
+                        expected_block    <= (rewinding ? record_block : committed_block) + 1'b1;
                         partial           <= 1'b0;
                         expected_offset   <= 17'd0;
                         credit_total      <= {12'd0, free_units};
@@ -687,7 +712,7 @@ module dfl_mac_rx #(
                 stream_open <= 1'b1;
             end
             if (drain_done) begin
-                in_write    <= in_commit;
+                in_write    <= commit_view;
                 stream      <= stream + 1'b1;
                 stream_open <= 1'b0;
                 abort_code  <= drain_code;
