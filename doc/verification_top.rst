@@ -746,18 +746,19 @@ the shell alone, and the four-state check failed on the planted X.
 Link speed, MDIO and clock-loss runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The eight tests of ``tb/top/test_links.py`` were run on commit ``c5df5fb``,
-after main was merged with its trace and MAC changes, in the build of
-``make top-tb-build``, two at a time, in two batches of this form::
+The eight tests of ``tb/top/test_links.py`` were run on commit ``242a2b5``,
+after the third merge of main (with a 2 ms partial-block timer in the
+build), in the build of ``make top-tb-build``, two at a time, with::
 
-    python3 tb/top/run.py run --build build/top_tb/verilator --jobs 2 --tests rx_clock_stop,pll_lock_loss,usb_clock_stop,speed_change_midstream
+    python3 tb/top/run.py run --build build/top_tb/verilator --jobs 2 --tests speed_100,mdio_registers_and_link,inband_down_wins,speed_change_midstream,speed_10,rx_clock_stop,usb_clock_stop,pll_lock_loss
 
-All eight passed, with the same figures as on ``1dc1c34``, before the first
-merge, and on ``d58fd3f``, after it.
-Because the harness gained the ``pll_unlock`` input, ``basic`` and
-``trace_capture_offload`` were run on the same build and passed, and ``make
-four-state`` passed (19 outputs, 87,500 samples, the new input left
-unconnected). ``make top-tb-short`` passed (4 of 4) after the first merge.
+All eight passed, with the same figures as on ``1dc1c34`` before the first
+merge and on ``d58fd3f`` and ``c5df5fb`` after the first two. Because the
+harness gained the ``pll_unlock`` input, ``basic`` and
+``trace_capture_offload`` were run on the build of ``c5df5fb`` and passed,
+and ``make four-state`` passed there (19 outputs, 87,500 samples, the new
+input left unconnected). ``make top-tb-short`` passed (4 of 4) on
+``7730dc6``.
 
 .. list-table::
    :header-rows: 1
@@ -770,7 +771,7 @@ unconnected). ``make top-tb-short`` passed (4 of 4) after the first merge.
    * - ``speed_100``
      - pass
      - 2,599
-     - 468
+     - 571
    * - ``speed_10``
      - pass
      - 1,033
@@ -778,27 +779,27 @@ unconnected). ``make top-tb-short`` passed (4 of 4) after the first merge.
    * - ``speed_change_midstream``
      - pass
      - 1,397
-     - 282
+     - 329
    * - ``mdio_registers_and_link``
      - pass
      - 1,194
-     - 293
+     - 400
    * - ``inband_down_wins``
      - pass
      - 1,195
-     - 328
+     - 377
    * - ``rx_clock_stop``
      - pass
      - 583
-     - 131
+     - 168
    * - ``usb_clock_stop``
      - pass
      - 480
-     - 121
+     - 152
    * - ``pll_lock_loss``
      - pass
      - 578
-     - 139
+     - 186
 
 .. list-table::
    :header-rows: 1
