@@ -174,9 +174,25 @@ Other runs
    * - ``make sdram-tb``, ``make sdram-tb-verilator`` (4.0 ns, 0.5 ns)
      - ``e15967e``
      - PASS, the model saw no error
+   * - ``make sdram-plant``
+     - ``dcdc788``
+     - 10 of 10 faults caught
    * - ``make top-tb-short`` (``BOARD_DELAY_NS=0.5``)
      - ``524a9c6``
      - 4 passed, 0 failed
+   * - ``make four-state``
+     - ``dcdc788``
+     - 19 passed, 0 failed, no model error
+   * - ``make top-tb-full``
+     - ``045418c``
+     - 19 passed, 2 failed
+
+The two failures of the full set are ``stalled_partial_block`` (the 101 ms
+partial-block timer cannot be shortened from ``dfl_top``) and
+``output_resend_after_link`` (an output frame 2.6 us after the link drop
+against the test's 2 us). Both are known issues with the same messages as
+before, and neither involves the SDRAM model, which reported no error in any
+test.
 
 Not checked
 -----------
@@ -186,5 +202,8 @@ Not checked
 - The write data setup and hold are checked with the command figures, as in
   the budget. Bus turnaround is checked only as far as the model sees a
   conflict on DQ.
-- The full top-level set, the netlist smoke test and the four-state run
-  were not run with the new harness at this commit.
+- The pad figures are typed into ``sdram_board`` from the budget, so a new
+  device model or routed figure does not reach the testbenches by itself.
+- The netlist smoke test was not run with the new harness. The harness takes
+  the capture clock as ``u_top.clk_mem125``, which the synthesized netlist
+  keeps as a public net.
