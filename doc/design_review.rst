@@ -76,8 +76,8 @@ First review
      - moderate
      - The specification derives 106.5 MB/s from 1,472-byte payloads and
        batches credit frames.
-     - full-length run on incompressible data at the top level (not yet
-       built)
+     - ``worst_literals`` of ``make top-rate``, 106.27 MB/s carried by the
+       output wire (``runs/top_rate.rst``)
    * - R7
      - Inputs captured on pin clocks had no hold budget. Bridge data that
        changes 1.0 ns after its clock needs an insertion delay of at most
@@ -117,8 +117,10 @@ Lesser observations of the first review that need a test:
      - SDRAM unit test with masks; top-level tests with odd block lengths
    * - A handshake crossing that times out must discard a late
        acknowledge.
-     - one-bit tag per register-bus crossing
-     - top-level test ``core_reset_register_access``
+     - a crossing whose request timed out issues no newer request until
+       the late acknowledge is back, and drops it
+     - crossing testbench of ``make sdram-test`` (give-ups in a row,
+       answer checked against its own request)
 
 Second review
 -------------
@@ -172,6 +174,33 @@ Second review
      - Credit counts restart at every new stream from the free space of the
        ring, and frames of an old stream are dropped without an abort.
      - spool model ``spool.m``; top-level test ``abort_credit_restart``
+
+Later findings
+--------------
+
+These faults were listed among the design's own known issues after the
+reviews and are fixed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A descriptor with a bad magic value or length, for example from an
+       SDRAM fault, halted the scheduler until a core reset. The host saw
+       no status and waited for output for ever, and the records behind it
+       could not be found.
+     - serious
+     - The receive side aborts the stream with code 12, rewinds the input
+       ring to the bad record and names the block before it as the last
+       committed. The engine then restarts its data path from ``in_free``,
+       and the host sends the rest again.
+     - top-level test ``bad_input_record``
 
 Protocol model
 --------------

@@ -4,8 +4,10 @@ Trace Unit Tests
 The trace testbench drives ``dfl_trace_unit`` alone, with its own ``core``
 and ``mem125`` clocks. It is written from :doc:`spec/trace`, the trace
 registers in :doc:`interface/trace`, and the sections "Spool port",
-"Register bus" and "Trace events" of :doc:`interface`. It sees the RTL only
-through the ports of ``dfl_trace_unit``.
+"Register bus" and "Trace events" of :doc:`interface`. It sees the RTL
+through the ports of ``dfl_trace_unit`` and, for the issue time of each
+record, through the record port of its front end, because a record carries
+the time its event arrived rather than the time it was issued.
 
 Testbench design
 ----------------
@@ -27,9 +29,10 @@ the trace write port of the spool and a model of the trace ring.
    * - Event sources
      - Eight sources, each with its own random burst start rate and burst
        length, so that bursts and same-cycle collisions are common. Source,
-       code and data are drawn at random, except that code 15 is never drawn.
-       Code 15 is kept for the trigger marker and its decoys, so only an
-       injected event can trigger.
+       code and data are drawn at random, except that code 15 and source 15
+       are never drawn. Code 15 is kept for the trigger marker and its
+       decoys, so only an injected event can trigger, and source 15 for fill
+       records.
    * - Spool responder
      - Raises ``req_ready`` and ``wd_ready`` at random (70 % of cycles),
        takes write beats independently of requests, and pairs them in
@@ -58,19 +61,21 @@ The sequence runs once per seed.
 3. Offer single events until a burst is partly written, then enough events
    to complete it and start the next burst, then two more. Each step ends
    with an idle flush.
-4. Under traffic, set a trigger and arm again. Offer four decoys that each
+4. Arm with ``FILL`` set under light traffic for about 4,000 core cycles,
+   stop by writing 0 to ``CONTROL``, and check every record.
+5. Under traffic, set a trigger and arm again. Offer four decoys that each
    miss the trigger in one masked bit, then the marker, which differs from
    ``TRIGGER_VALUE`` in bits outside the mask. Check the trigger, the start
    and post counts, and the records.
-5. Arm, and reset mem for 20 to 60 cycles in mid-capture. On odd seeds
+6. Arm, and reset mem for 20 to 60 cycles in mid-capture. On odd seeds
    ``port_up`` and the ready signals rise in the first cycle after the
    release. On even seeds ``port_up`` rises 10 to 39 cycles later, as it can
    after a controller restart. ``ISSUED`` is read right after the
    release.
-6. Arm, and reset core for 3 to 15 cycles in mid-capture, with a read of
+7. Arm, and reset core for 3 to 15 cycles in mid-capture, with a read of
    ``CONTROL`` offered in the first cycle after the release. Then run a
    triggered capture with ``PRE_COUNT`` above the trigger index.
-7. Arm, hold ``req_ready`` low for 12,000 core cycles under heavy traffic,
+8. Arm, hold ``req_ready`` low for 12,000 core cycles under heavy traffic,
    release it, then stop the capture by writing 0 to ``CONTROL``.
 
 Checks
@@ -85,20 +90,27 @@ Checks
    * - Records
      - Every record ``i`` below ``ISSUED`` is written at byte address
        ``0x400_0000 + 8 i`` after the arm. Its bits 23 to 0 equal the source,
-       code and data of an event that was offered at most 36 core cycles
-       before its timestamp (eight sources times four cycles, plus four),
-       after the same core reset. Each event stands for at most one record.
-   * - Record spacing
-     - The timestamps of consecutive records differ by at least four.
+       code and data of an event that was offered in exactly the cycle of its
+       timestamp, after the same core reset, and no later than its issue.
+       Each event stands for at most one record. A record may be up to 68
+       core cycles older than the arm (two turns of eight sources times four
+       cycles, plus four).
+   * - Fill records
+     - A record of source 15 and code 0 carries the count of fill records
+       before it in the capture and its own issue time. With ``FILL`` set,
+       the capture holds one record per four armed cycles, within two, and
+       both fill records and events.
+   * - Issue spacing
+     - Records leave the front end at least four core cycles apart.
    * - Timestamp
      - ``timestamp`` equals the number of core edges since the release plus
        an offset between -1 and 1. The offset is fixed at the first release
        and must be the same after every core reset. A mem reset does not
        change it.
    * - Dropped events
-     - An event is lost only while an earlier kept event of its source is
-       still unrecorded, and kept only when none is. The boundary cycle may
-       go either way, with two cycles of slack. The number of lost events
+     - An event is lost only while the two kept events before it on its
+       source are both still unissued, and kept only when they are not. The
+       boundary cycle may go either way, with two cycles of slack. The number of lost events
        equals the rise of ``DROPPED``, and ``OVERFLOW`` does not change.
    * - Trigger
      - ``TRIGGER_INDEX`` is the first record whose bits 23 to 0 meet the
@@ -134,7 +146,7 @@ Checks
        offered in the first cycle after the release is answered without
        error, and ``CONTROL`` and ``ISSUED`` then read 0.
    * - Back-pressure and stop
-     - ``OVERFLOW`` rises. Events held through the stall may be recorded up
+     - ``OVERFLOW`` rises. Events held through the stall are recorded up
        to 16,000 cycles late, and all other record rules hold. After 0 is
        written to ``CONTROL`` it reads unarmed and ``ISSUED`` stays still.
    * - Unknown outputs
@@ -174,11 +186,16 @@ Every target reads the RTL from ``rtl/shell`` unless you set
 Results
 -------
 
-The last runs used a snapshot of commit 6004b09, in which the trace RTL was
-last changed in commit 158867e and the crossing library in commit 050f34e,
-with the testbench of commit c70e3f3.
-``make trace-tb`` ended with ``trace-tb: 45 passed, 22 failed``. The same
-seven checks fail on every seed, and the four-state build failed.
+``make trace-tb`` on the RTL and testbench of commit ``febd65a`` ended with
+``trace-tb: 97 passed, 0 failed``: every check passed on seeds 1, 2 and 3 in
+Verilator and on seed 1 in the four-state Icarus run. With ``FILL`` set,
+seed 1 made 1,087 records in 4,346 armed cycles, 685 of them fill records.
+
+The first run of the testbench, on a snapshot of commit 6004b09 (trace RTL of
+commit 158867e, crossing library of commit 050f34e, testbench of commit
+c70e3f3), ended with ``trace-tb: 45 passed, 22 failed``. The same seven
+checks failed on every seed, and the four-state build failed. Commit 9683091
+fixed the six faults below.
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +252,10 @@ after the core reset.
 Planted faults
 --------------
 
-``make trace-faults`` gave these results at the same commits. Fifteen checks
-pass on the unchanged RTL with seed 1, and all four faults are caught.
+``make trace-faults`` on the RTL and testbench of commit ``febd65a``, with
+the fault script of the commit that adds this paragraph, ran in 3.7 minutes.
+Twenty-four checks pass on the unchanged RTL with seed 1, and all seven
+faults are caught.
 
 .. list-table::
    :header-rows: 1
@@ -248,8 +267,7 @@ pass on the unchanged RTL with seed 1, and all four faults are caught.
    * - ``rate_limit``
      - ``dfl_trace.v``: the slot counter steps by 2, so a record can follow
        every two cycles
-     - records of the capture, trigger and post count, capture after core
-       reset, records under back-pressure
+     - fill records at the full rate, one record per four cycles
    * - ``trigger_without_mask``
      - ``dfl_trace.v``: the trigger compares all 24 bits and ignores
        ``TRIGGER_MASK``
@@ -260,8 +278,19 @@ pass on the unchanged RTL with seed 1, and all four faults are caught.
    * - ``mask_every_beat``
      - ``dfl_trace_writer.v``: every beat of a burst is written with all
        byte enables set
-     - records of the capture, trigger and post count, capture after core
-       reset, records under back-pressure
+     - partial burst completed, fill records at the full rate, mem reset in
+       mid-capture, capture after core reset, records under back-pressure
+   * - ``stamp_at_issue``
+     - ``dfl_trace.v``: a record carries the cycle of its issue instead of
+       the arrival of its event
+     - records of the capture and seven more
+   * - ``no_second_entry``
+     - ``dfl_trace.v``: a source never uses its second queue entry, and a
+       second event overwrites the first without a count
+     - dropped events
+   * - ``fill_skips_count``
+     - ``dfl_trace.v``: the fill count steps by 2
+     - fill records at the full rate
 
 A copy of the fault script with a fault whose edit matches no line stopped
 with ``plant: stale_line did not change rtl/shell/dfl_trace.v`` and a
@@ -270,7 +299,7 @@ non-zero exit status.
 Line coverage
 -------------
 
-``make trace-coverage`` at the same commits reached every line that
+``make trace-coverage`` on the snapshot of commit 6004b09 reached every line that
 Verilator counts in the seven files that the unit uses (233 of 233 lines,
 among them 71 of 71 in ``dfl_trace_writer.v``). Verilator counts statement
 blocks rather than every source line, and it does not count branches or
@@ -282,9 +311,9 @@ reached.
 What was not run
 ----------------
 
-- The four-state run did not run on the RTL, so no X check has passed. In a
-  scratch copy of the writer with ``take`` declared first, the four-state
-  run showed no unknown output, but that copy is not the RTL.
+- The unit testbench drives the event ports directly. The event sources of
+  the other units and their crossings are checked only by the top-level
+  trace tests (see :doc:`verification_top`).
 - The timestamp was never run past 2^32 cycles, so ``TIME_HIGH`` was only
   seen at 0. The ring model covers the first 32,768 records, so the wrap of
   the ring at 8,388,608 records, and a ``START_INDEX`` limited by the ring,

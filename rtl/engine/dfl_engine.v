@@ -2,7 +2,8 @@
 module dfl_engine #(
     parameter       EPOCH_BITS   = 16,
     parameter [3:0] EVENT_SOURCE = 4'd1,
-    parameter       EVENT_GAP    = 16
+    parameter       EVENT_GAP    = 16,
+    parameter       LANE_GAP     = 40
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -14,6 +15,9 @@ module dfl_engine #(
     input  wire [19:0]  out_done_start,
     output wire [19:0]  out_done,
     output wire         pointers_valid,
+    output reg          record_abort,
+    output reg  [19:0]  record_unit,
+    output reg  [31:0]  record_block,
 
     input  wire         in_port_up,
     output wire         in_req_valid,
@@ -47,7 +51,11 @@ module dfl_engine #(
     output reg          ev_valid,
     output wire [3:0]   ev_source,
     output reg  [3:0]   ev_code,
-    output reg  [15:0]  ev_data
+    output reg  [15:0]  ev_data,
+
+    output wire [3:0]   lane_ev_valid,
+    output wire [15:0]  lane_ev_code,
+    output wire [63:0]  lane_ev_data
 );
 
     localparam [3:0] EVENT_DISPATCHED = 4'd1;
@@ -57,12 +65,14 @@ module dfl_engine #(
     integer count_index, starve_index, stall_index;
 
     // Restart the data path with the spool ports
-    // A drop of either port flag resets lanes, encoders, scheduler and
-    // reassembly like a core reset. Registers and counters keep running.
+    // A drop of either port flag or a bad input record resets lanes,
+    // encoders, scheduler and reassembly like a core reset. Registers and
+    // counters keep running.
     reg run_n;
+    reg record_restart;
 
     always @(posedge clk)
-        run_n <= rst_n && in_port_up && out_port_up;
+        run_n <= rst_n && in_port_up && out_port_up && !record_restart;
 
     assign pointers_valid = run_n;
     assign in_req_write   = 1'b0;
@@ -87,7 +97,10 @@ module dfl_engine #(
     wire [19:0]  dispatch_slot_end;
     wire [19:0]  dispatch_in_end;
     wire         record_error;
+    wire [31:0]  record_desc_block;
     wire         record_waiting;
+    wire         reads_idle;
+    wire         writes_idle;
     wire [19:0]  in_read;
     wire [19:0]  out_reserve;
     wire [3:0]   lane_starved;
@@ -123,11 +136,67 @@ module dfl_engine #(
         .dispatch_slot_end (dispatch_slot_end),
         .dispatch_in_end   (dispatch_in_end),
         .record_error      (record_error),
+        .record_block      (record_desc_block),
         .record_waiting    (record_waiting),
+        .reads_idle        (reads_idle),
         .in_read           (in_read),
         .out_reserve       (out_reserve),
         .lane_starved      (lane_starved)
     );
+
+    // Abort the stream at a bad input record
+    // The receive side rewinds in_commit to the record and names the block
+    // before it as the last committed, so the host sends the record again.
+    // The blocks already dispatched finish meanwhile. Once in_commit has
+    // read back as the record for four cycles in a row, which a Gray
+    // crossing in motion cannot fake, and no read or slot write is in flight, a
+    // one-cycle restart clears the scheduler, which then reads again from
+    // in_free. The restart waits for the spool ports to go quiet because
+    // they are not reset with it, and a late read beat or acknowledge would
+    // be taken for a new request. The unit and block are set a cycle ahead
+    // of the flag, so that they have settled wherever the flag is seen.
+    reg        record_taken;
+    reg        block_known;
+    reg [31:0] block_last;
+    reg [2:0]  rewind_cycles;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            record_taken   <= 1'b0;
+            record_abort   <= 1'b0;
+            record_restart <= 1'b0;
+            block_known    <= 1'b0;
+            rewind_cycles  <= 3'd0;
+        end else begin
+            record_restart <= 1'b0;
+            if (dispatch) begin
+                block_known <= 1'b1;
+                block_last  <= dispatch_block;
+            end
+
+            // Take the record and the block before it
+            if (record_error && run_n && !record_taken && !record_restart) begin
+                record_taken <= 1'b1;
+                record_unit  <= in_read;
+                record_block <= block_known ? block_last : record_desc_block - 32'd1;
+            end
+            if (record_taken && !record_restart)
+                record_abort <= 1'b1;
+
+            // Wait for the rewind, then restart. The count holds at 4,
+            // because the host may send the record again before the
+            // dispatched blocks finish.
+            if (!record_abort)
+                rewind_cycles <= 3'd0;
+            else if (rewind_cycles != 3'd4)
+                rewind_cycles <= in_commit == record_unit ? rewind_cycles + 3'd1 : 3'd0;
+            if (rewind_cycles == 3'd4 && reads_idle && writes_idle) begin
+                record_taken   <= 1'b0;
+                record_abort   <= 1'b0;
+                record_restart <= 1'b1;
+            end
+        end
+    end
 
     // Lanes and encoders
     wire [3:0]   lane_busy;
@@ -139,6 +208,7 @@ module dfl_engine #(
     wire [67:0]  enc_total;
     wire [39:0]  enc_count;
     wire [3:0]   enc_ending;
+    wire [11:0]  lane_lost;
 
     genvar lane;
     generate
@@ -149,6 +219,7 @@ module dfl_engine #(
             wire [7:0]  tok_lit;
             wire [8:0]  tok_len;
             wire [12:0] tok_dist;
+            wire        port_stall;
 
             dfl_lane #(
                 .EPOCH_BITS (EPOCH_BITS)
@@ -167,7 +238,8 @@ module dfl_engine #(
                 .tok_lit   (tok_lit),
                 .tok_len   (tok_len),
                 .tok_dist  (tok_dist),
-                .busy      (lane_busy[lane])
+                .busy       (lane_busy[lane]),
+                .port_stall (port_stall)
             );
 
             dfl_encoder encoder (
@@ -187,6 +259,23 @@ module dfl_engine #(
                 .out_total  (enc_total[17*lane +: 17]),
                 .out_count  (enc_count[10*lane +: 10]),
                 .out_ending (enc_ending[lane])
+            );
+
+            dfl_trace_lane #(.EVENT_GAP(LANE_GAP)) events (
+                .clk           (clk),
+                .rst_n         (run_n),
+                .block_start   (blk_valid[lane] && blk_ready[lane]),
+                .block_length  (blk_len),
+                .input_wait    (feed_ready[lane] && !feed_valid[lane]),
+                .token_wait    (tok_valid && !tok_ready),
+                .port_stall    (port_stall),
+                .block_end     (tok_valid && tok_ready && tok_kind == 2'd2),
+                .encoded       (enc_valid[lane] && enc_ready[lane] && enc_last[lane]),
+                .encoded_bytes (enc_total[17*lane +: 17]),
+                .ev_valid      (lane_ev_valid[lane]),
+                .ev_code       (lane_ev_code[4*lane +: 4]),
+                .ev_data       (lane_ev_data[16*lane +: 16]),
+                .lost          (lane_lost[3*lane +: 3])
             );
         end
     endgenerate
@@ -233,6 +322,7 @@ module dfl_engine #(
         .released          (released),
         .released_lane     (released_lane),
         .released_block    (released_block),
+        .writes_idle       (writes_idle),
         .slot_overrun      (slot_overrun)
     );
 
@@ -256,27 +346,27 @@ module dfl_engine #(
     reg [4:0]  busy_due [0:3];
     reg [4:0]  dispatch_due;
     reg [4:0]  done_due;
-    reg [6:0]  lost_due;
-    reg [1:0]  lost_now;
-    reg [6:0]  visit_due;
+    reg [8:0]  lost_due;
+    reg [4:0]  lost_now;
+    reg [8:0]  visit_due;
     reg        control_hold;
 
     assign hold = control_hold;
 
     always @(*) begin
         case (visit)
-            4'd4, 4'd5, 4'd6, 4'd7: visit_due = {2'd0, busy_due[visit[1:0]]};
-            BANK_DISPATCH: visit_due = {2'd0, dispatch_due};
-            BANK_DONE:     visit_due = {2'd0, done_due};
+            4'd4, 4'd5, 4'd6, 4'd7: visit_due = {4'd0, busy_due[visit[1:0]]};
+            BANK_DISPATCH: visit_due = {4'd0, dispatch_due};
+            BANK_DONE:     visit_due = {4'd0, done_due};
             BANK_LOST:     visit_due = lost_due;
-            default:       visit_due = 7'd0;
+            default:       visit_due = 9'd0;
         endcase
     end
 
     wire        add_bytes = bytes_pending && !clearing;
     wire [3:0]  bank_entry = add_bytes ? {2'd0, bytes_lane} : visit;
     wire [31:0] bank_sum   = clearing ? 32'd0 :
-                             bank[bank_entry] + (add_bytes ? {15'd0, bytes_length} : {25'd0, visit_due});
+                             bank[bank_entry] + (add_bytes ? {15'd0, bytes_length} : {23'd0, visit_due});
 
     always @(posedge clk) begin
         bank[bank_entry]      <= bank_sum;
@@ -293,7 +383,7 @@ module dfl_engine #(
             bytes_pending <= 1'b0;
             dispatch_due  <= 5'd0;
             done_due      <= 5'd0;
-            lost_due      <= 7'd0;
+            lost_due      <= 9'd0;
             for (count_index = 0; count_index < 4; count_index = count_index + 1)
                 busy_due[count_index] <= 5'd0;
         end else begin
@@ -316,7 +406,7 @@ module dfl_engine #(
                     + {4'd0, lane_busy[count_index] && run_n};
             dispatch_due <= (visited && visit == BANK_DISPATCH ? 5'd0 : dispatch_due) + {4'd0, dispatch};
             done_due     <= (visited && visit == BANK_DONE ? 5'd0 : done_due) + {4'd0, released};
-            lost_due     <= (visited && visit == BANK_LOST ? 7'd0 : lost_due) + {5'd0, lost_now};
+            lost_due     <= (visited && visit == BANK_LOST ? 9'd0 : lost_due) + {4'd0, lost_now};
         end
     end
 
@@ -376,7 +466,9 @@ module dfl_engine #(
     wire [2:0] event_replaced = event_new & held_valid & ~event_sent;
 
     always @(*)
-        lost_now = {1'b0, event_replaced[0]} + {1'b0, event_replaced[1]} + {1'b0, event_replaced[2]};
+        lost_now = {4'd0, event_replaced[0]} + {4'd0, event_replaced[1]} + {4'd0, event_replaced[2]}
+                 + {2'd0, lane_lost[2:0]} + {2'd0, lane_lost[5:3]} + {2'd0, lane_lost[8:6]}
+                 + {2'd0, lane_lost[11:9]};
 
     assign ev_source = EVENT_SOURCE;
 
@@ -434,7 +526,8 @@ module dfl_engine #(
         read_value = 32'd0;
         case (offset)
             12'h000: read_value = {19'd0, record_waiting, lane_starved, lane_busy,
-                                   slot_overrun, record_error, in_port_up && out_port_up, pointers_valid};
+                                   slot_overrun, record_error || record_abort, in_port_up && out_port_up,
+                                   pointers_valid};
             12'h004: read_value = {31'd0, control_hold};
             12'h010: read_value = {12'd0, in_read};
             12'h014: read_value = {12'd0, in_free};

@@ -24,7 +24,7 @@ module dfl_ring_reader #(
 
     output wire         frame_valid,
     input  wire         frame_ready,
-    output wire [121:0] frame_info,
+    output wire [113:0] frame_info,
     input  wire [8:0]   beat_address,
     output reg  [63:0]  beat_data,
     output wire [9:0]   beats_present,
@@ -94,7 +94,6 @@ module dfl_ring_reader #(
     reg  [31:0] slot_block;
     reg  [16:0] slot_original;
     reg  [16:0] slot_compressed;
-    reg  [7:0]  slot_status;
     reg  [15:0] slot_magic;
     reg         descriptor_ready;
     reg  [16:0] frame_offset;
@@ -110,9 +109,7 @@ module dfl_ring_reader #(
     reg  [16:0] left;
     reg  [10:0] payload;
     reg  [4:0]  payload_bursts;
-    wire        descriptor_ok = slot_magic == 16'hDF20 && slot_original != 17'd0
-                                && slot_original <= 17'h10000 && slot_compressed != 17'd0
-                                && {1'b0, slot_compressed} <= worst_bytes;
+    reg         descriptor_ok;
 
     always @(posedge clk) begin
         nine_n         <= {1'b0, slot_original, 3'b000} + {4'd0, slot_original};
@@ -121,10 +118,13 @@ module dfl_ring_reader #(
         left           <= slot_compressed - frame_offset;
         payload        <= left > PAYLOAD_MAX ? 11'd1472 : left[10:0];
         payload_bursts <= payload[10:6] + (payload[5:0] != 6'd0 ? 5'd1 : 5'd0);
+        descriptor_ok  <= slot_magic == 16'hDF20 && slot_original != 17'd0
+                          && slot_original <= 17'h10000 && slot_compressed != 17'd0
+                          && {1'b0, slot_compressed} <= worst_bytes;
     end
 
     // Frames handed to the framer
-    reg  [121:0] queue [0:3];
+    reg  [113:0] queue [0:3];
     reg  [2:0]   queue_head;
     reg  [2:0]   queue_tail;
     wire         queue_full = (queue_head - queue_tail) == 3'd4;
@@ -141,7 +141,7 @@ module dfl_ring_reader #(
     always @(posedge clk)
         if (frame_push)
             queue[queue_head[1:0]] <= {slot_stream, slot_block, frame_offset, slot_compressed,
-                                       slot_original[15:0] - 16'd1, slot_status, payload, payload_bursts};
+                                       slot_original[15:0] - 16'd1, payload, payload_bursts};
 
     // Slots sent and not yet acknowledged
     reg  [19:0]          sent [0:SENT_DEPTH-1];
@@ -152,25 +152,48 @@ module dfl_ring_reader #(
     reg  [31:0]          ack_candidate;
     reg  [31:0]          ack_distance;
     reg  [SENT_BITS:0]   sent_count;
-    wire                 sent_valid = sent_head != sent_tail;
-    wire [31:0]          ack_ahead = ack_target - unacked_block;
+    reg                  sent_valid;
+    reg  [31:0]          ack_ahead;
     reg                  ack_due;
-    reg                  pop_last;
+    reg  [1:0]           pop_last;
     reg  [2:0]           prepare_count;
 
-    // Pop at most every second cycle so that the registered comparison
-    // has seen the previous pop
-    wire                 ack_pop = sent_valid && ack_due && !pop_last;
+    // Pop at most every third cycle so that the comparison, registered
+    // twice, has seen the previous pop
+    wire                 ack_pop = sent_valid && ack_due && pop_last == 2'd0;
 
     always @(posedge clk) begin
+        ack_ahead     <= ack_target - unacked_block;
         ack_due       <= ack_ahead != 32'd0 && !ack_ahead[31];
-        pop_last      <= ack_pop;
+        pop_last      <= {pop_last[0], ack_pop};
         prepare_count <= state == FRAME_PREPARE ? prepare_count + 1'b1 : 3'd0;
     end
 
     always @(posedge clk)
         if (state == DONE)
             sent[sent_head[SENT_BITS-1:0]] <= send_unit + {7'd0, slot_units};
+
+`ifndef SYNTHESIS
+    // Stop if a registered flag differs from what it stands in for. The
+    // descriptor check is taken at the last descriptor beat, six beats
+    // after the fields that it reads.
+    wire [20:0] nine_now = {1'b0, slot_original, 3'b000} + {4'd0, slot_original};
+    wire [17:0] worst_now = nine_now[20:3] + (nine_now[2:0] == 3'd7 ? 18'd3 : 18'd2);
+
+    always @(posedge clk) begin
+        if (sent_valid != (sent_head != sent_tail)) begin
+            $display("dfl_ring_reader: sent_valid differs from the sent pointers");
+            $stop;
+        end
+        if (state == DESCRIPTOR && descriptor_ready
+            && descriptor_ok != (slot_magic == 16'hDF20 && slot_original != 17'd0
+                                 && slot_original <= 17'h10000 && slot_compressed != 17'd0
+                                 && {1'b0, slot_compressed} <= worst_now)) begin
+            $display("dfl_ring_reader: descriptor check taken before its fields settled");
+            $stop;
+        end
+    end
+`endif
 
     // Issue reads
     reg         stage_valid;
@@ -230,7 +253,6 @@ module dfl_ring_reader #(
             slot_block       <= 32'd0;
             slot_original    <= 17'd0;
             slot_compressed  <= 17'd0;
-            slot_status      <= 8'd0;
             slot_magic       <= 16'd0;
             descriptor_ready <= 1'b0;
             frame_offset     <= 17'd0;
@@ -241,6 +263,7 @@ module dfl_ring_reader #(
             queue_tail       <= 3'd0;
             sent_head        <= {(SENT_BITS + 1){1'b0}};
             sent_tail        <= {(SENT_BITS + 1){1'b0}};
+            sent_valid       <= 1'b0;
             send_unit        <= 20'd0;
             slot_error       <= 1'b0;
             ack_target       <= 32'd0;
@@ -298,8 +321,6 @@ module dfl_ring_reader #(
                         slot_original   <= rd_data[16:0];
                         slot_compressed <= rd_data[48:32];
                     end
-                    if (beat_index == 3'd2)
-                        slot_status <= rd_data[7:0];
                     if (beat_index == 3'd7)
                         descriptor_ready <= 1'b1;
                 end else begin
@@ -307,9 +328,11 @@ module dfl_ring_reader #(
                 end
             end
 
-            // Free acknowledged slots
+            // Free acknowledged slots, and keep sent_valid equal to
+            // sent_head != sent_tail so that ack_pop leaves flops
             if (ack_pop)
                 sent_tail <= sent_tail + 1'b1;
+            sent_valid <= sent_head + {{SENT_BITS{1'b0}}, state == DONE} != sent_tail + {{SENT_BITS{1'b0}}, ack_pop};
 
             // Hand a frame to the framer and release its beats after it
             if (frame_ready && queue_head != queue_tail)
@@ -377,6 +400,7 @@ module dfl_ring_reader #(
                 queue_tail      <= 3'd0;
                 sent_head       <= {(SENT_BITS + 1){1'b0}};
                 sent_tail       <= {(SENT_BITS + 1){1'b0}};
+                sent_valid      <= 1'b0;
                 send_unit       <= out_free;
                 slot_error      <= 1'b0;
             end
