@@ -187,6 +187,11 @@ Other runs
      - ``045418c``
      - 19 passed, 2 failed
 
+After main was merged (``a72420c``), the sweep gave the same table (9
+passed, 0 failed), ``make sdram-plant`` caught 10 of 10 faults,
+``sdram-tb`` and ``sdram-tb-verilator`` passed and ``make top-tb-short``
+gave 4 passed, 0 failed.
+
 The two failures of the full set are ``stalled_partial_block`` (the 101 ms
 partial-block timer cannot be shortened from ``dfl_top``) and
 ``output_resend_after_link`` (an output frame 2.6 us after the link drop
