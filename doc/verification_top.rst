@@ -46,6 +46,16 @@ models can drive them. Everything else is driven from Python with cocotb:
      - oscillator, reset pin, register commands through the bridge, domain
        resets, SDRAM model checks
 
+The harness has two inputs that only the testbench uses,
+``sdram_hold_requests`` and ``sdram_hold_refresh``. While one of them is
+high, the harness forces the SDRAM controller's ``req_ready`` or
+``refresh_due`` low, so that no new burst starts or no refresh is issued.
+They stand in for stalls that the design never makes on its own and that no
+pin can cause: an input ring port stalled long enough to fill the receive
+frame buffer, write acknowledges held back until an abort has begun, and a
+refresh debt of eight intervals (see :doc:`spec/sdram`). The netlist build
+leaves them without effect.
+
 The clocks are independent. Each has its own frequency offset, and the
 receive clock wanders in every test: the PHY model moves its offset by a
 random step of up to 0.02 ppm in every cycle, within +/-100 ppm.
@@ -317,6 +327,53 @@ any other abort fails it at the end.
        reset the reply must complete and equal the reference, and the trace
        registers must read their reset values afterwards.
      - trace
+   * - ``frame_buffer_overrun``
+     - After one block is committed, every SDRAM burst is held while the
+       host sends four 8 KB blocks. The receive side must start an abort
+       only once at least 40 units (the 64-unit frame buffer less the
+       largest frame) are taken, and after the release a status frame with
+       code 10 must name the committed block. Every block then completes,
+       once, and the whole ring comes back in credit.
+     - code 10
+   * - ``slot_error_flag``
+     - The output frames of a block are lost, so its slot stays
+       unacknowledged. Its descriptor's magic value is changed through the
+       SDRAM access registers and the host asks for a resend. Bit 4 of the
+       transmit ``STATUS`` register must be set and no output frame sent.
+       With the descriptor repaired, a second resend must clear the bit and
+       deliver the block.
+     - slot error
+   * - ``last_ack_during_abort``
+     - The bursts of a one-frame block are held after the frame is taken,
+       the host asks for an abort, and the bursts are released once the
+       abort runs. The status frame (code 11) must name the block before,
+       ``in_commit`` must not move, and the host's resend must be compressed
+       once.
+     - code 11
+   * - ``last_ack_sweep``
+     - Twelve 40-byte blocks, each with its bursts held and released at a
+       delay after the abort request starts that is bisected between 0 and
+       1.6 us, so that the last acknowledge meets the abort decision. Both
+       outcomes must occur. Each status frame must name the new block or
+       the one before, the last committed block register must agree, and
+       ``in_commit`` must move by exactly the block's two units once the host
+       is done with it.
+     - code 11
+   * - ``link_loss_no_stream``, ``rx_reset_no_stream``
+     - Link loss for 30 us (or an ``rx`` reset) before the first input frame
+       after power-up, and again between a bad-FCS abort and the next
+       stream's first frame. Each must give exactly one abort (code 7 or 8),
+       a status frame naming the last committed block, unchanged ring
+       pointers and a credit of the whole ring. The ``rx`` test also checks
+       that the first start after power-up aborts nothing.
+     - codes 7, 8
+   * - ``sdram_late_refresh``
+     - Traffic must leave ``ERRORS`` bit 0 clear. Refresh is then held. The
+       bit must rise after seven to eight refresh intervals, no refresh may
+       be issued meanwhile, the debt must be paid after the release at 75 us,
+       the bit must stay until written with 1 and stay clear afterwards, and
+       the SDRAM model must report the starved refresh exactly once.
+     - late refresh
    * - ``formal_replay``
      - Each event list of the spool model in ``tests/cases/formal``, in its
        own simulation. Host input frames, lost frames, link changes and
@@ -481,6 +538,100 @@ of each stream, ``truncated_frame`` failed with "block 0: 1288 bytes differ
 from the model's 1288 at byte 644". The coverage check failed at 58.7 % on
 the shell alone, and the four-state check failed on the planted X.
 
+MAC and spool cases
+~~~~~~~~~~~~~~~~~~~
+
+The tests of ``tb/top/test_mac_cases.py`` were run on commit ``4ed7397``
+(main merged) with::
+
+    python3 tb/top/run.py run --build build/top_tb/verilator --jobs 2 \
+        --tests last_ack_sweep,sdram_late_refresh,frame_buffer_overrun,slot_error_flag,last_ack_during_abort,link_loss_no_stream,rx_reset_no_stream
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16
+
+   * - Test
+     - Result
+     - Simulated (us)
+     - Wall (s)
+   * - ``frame_buffer_overrun``
+     - pass
+     - 1,019
+     - 249
+   * - ``slot_error_flag``
+     - pass
+     - 411
+     - 91
+   * - ``last_ack_during_abort``
+     - pass
+     - 1,020
+     - 252
+   * - ``last_ack_sweep``
+     - pass
+     - 363
+     - 93
+   * - ``link_loss_no_stream``
+     - pass
+     - 723
+     - 195
+   * - ``rx_reset_no_stream``
+     - pass
+     - 668
+     - 169
+   * - ``sdram_late_refresh``
+     - pass
+     - 530
+     - 132
+
+The receive side started the overrun abort 38.1 us into the stall, after
+four input frames, with 47 units taken, which is the 2.7 frames of the
+buffer. The stall that overruns the buffer is therefore well above the
+MAC document's lower bound of about 20 us. In ``last_ack_during_abort`` the
+status frame named block 0, ``in_commit`` stayed at 0x00003 and the block
+was compressed once after the host sent it again. The bisection of
+``last_ack_sweep`` ended with the block committed for a release 367 ns after
+the abort request started and dropped for one at 368 ns. Four of the twelve
+blocks were dropped and eight committed, each status frame agreed with the
+last committed block register, and ``in_commit`` moved by exactly two units
+per block. In ``slot_error_flag`` the spoilt descriptor (0x2000500) set the
+flag and no frame was sent for 40 us, and the repaired one was sent after
+the next resend. Link loss and the ``rx`` reset each gave one abort (code 7
+or 8) with the whole ring of 524,288 units in the status frame's credit,
+before the first stream and again between two streams. The late-refresh
+flag rose 61.73 us into the hold (8.04 intervals, polling included), the
+SDRAM model reported one starved refresh, and ten refreshes were issued
+within 5 us of the release, as many as were owed.
+
+On the same build ``make top-tb-short`` gave 4 passed, 0 failed, with the
+two new harness inputs left low.
+
+Each of these tests was seen to fail on a planted fault. Six faults were
+put together into a scratch copy of the same sources, and the seven tests
+were run on it with the same command. Every test failed, each on its own
+fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - Failure
+   * - the writer commits during the drain (``!hold`` removed)
+     - ``last_ack_during_abort``: status names block 1, expected 0.
+       ``last_ack_sweep``: every release from 800 to 1,599 ns committed,
+       only one outcome
+   * - the late flag at nine owed instead of eight
+     - ``sdram_late_refresh``: flag set after 69.39 us of hold
+   * - the slot error flag never set
+     - ``slot_error_flag``: ``STATUS`` stays 0x89 for 100 us
+   * - the buffer room check always passes
+     - ``frame_buffer_overrun``: no abort within 400 us of stall
+   * - link loss aborts only an open stream
+     - ``link_loss_no_stream``: no status frame within 400 us
+   * - an ``rx`` reset aborts only an open stream
+     - ``rx_reset_no_stream``: no status frame within 400 us
+
 Known gaps
 ----------
 
@@ -535,6 +686,18 @@ Known gaps
    * - Speed
      - ``top-tb-short`` takes about five minutes, more than the few minutes
        wanted for CI, because of the Python models.
+   * - SDRAM stalls from the harness
+     - ``frame_buffer_overrun``, ``last_ack_during_abort``,
+       ``last_ack_sweep`` and ``sdram_late_refresh`` force a signal inside
+       the SDRAM controller, because no pin can stall it. They cannot run on
+       the netlist, and they show what the MAC and the register do once such
+       a stall happens, not that one can happen.
+   * - Slot error not reported to the host
+     - A bad slot descriptor stops the output ring reader until the next
+       restart. Only bit 4 of the transmit ``STATUS`` register shows it. No
+       status frame carries it, and the host tool asks for a resend only
+       when a frame arrives out of order, so to a host the output simply
+       stops.
 
 Trace line-up
 -------------
