@@ -100,6 +100,14 @@ Unit ports
      - 20
      - core
      - ``in_free``, crossed to ``rx``
+   * - ``record_abort_core``, ``record_unit_core``, ``record_block_core``
+     - in
+     - 1, 20, 32
+     - core
+     - the engine's bad-record abort, taken into ``rx`` through one
+       two-flop synchronizer. Unit and block must be stable from a cycle
+       before the flag rises until it falls, and ``rx`` uses them only in the
+       drain of the abort.
    * - ``out_done_core``
      - in
      - 20
@@ -310,6 +318,13 @@ Requests that meet
    * - MDIO_COMMAND written while a poll runs
      - the command waits for the poll to end, and busy reads 1 from the write
        on
+   * - the MDIO poll reads the link down while the in-band status shows it
+       up, or the reverse
+     - the link is down (``LINK`` bit 4), the stream aborts once with code 7
+       and the framer sends nothing until both are up again or polling is
+       switched off
+   * - a poll reads a cleared link bit
+     - register 1 is read again at once, and only the second value counts
    * - a counter read in the cycle it counts
      - the value before the count
    * - DEVICE_MAC written while a frame arrives
@@ -338,6 +353,11 @@ Requests that meet
        and the status frame names the block before it
    * - input frame and abort in the same cycle
      - the abort wins, and the frame is dropped
+   * - a bad-record abort while another abort runs, or during an ``rx``
+       reset
+     - it waits and runs as its own abort (code 12) after the other one,
+       because it must rewind the ring. An ``rx`` reset before the engine has
+       seen the rewind runs it a second time, to the same record.
    * - an access in the first cycle after the target's reset
      - ``rb_req_ready`` is low in that cycle, and the access is taken one
        cycle later

@@ -5,6 +5,7 @@
 module dfl_top #(
     parameter LOSS_CYCLES = 250,
     parameter STABLE_CYCLES = 25000,
+    parameter PARTIAL_TIMEOUT_MS = 101,
     parameter USB_DATA_DELAY = 80
 ) (
     input  wire        clk_ref,
@@ -331,7 +332,9 @@ module dfl_top #(
         .core_data  (bridge_ev_data)
     );
 
-    dfl_trace_unit #(.SOURCES(8)) u_trace (
+    // Only the engine, MAC and SDRAM sources can send two events closer
+    // than a round of the arbiter, so only they get a second queue entry.
+    dfl_trace_unit #(.SOURCES(8), .QUEUED(8'b0000_0111)) u_trace (
         .core_clk     (clk_core),
         .core_rst_n   (trace_core_rst_n),
         .mem_clk      (clk_mem125),
@@ -495,6 +498,9 @@ module dfl_top #(
     // only with the rings.
     wire [19:0] in_commit_core;
     wire [19:0] in_free_core;
+    wire        record_abort;
+    wire [19:0] record_unit;
+    wire [31:0] record_block;
     wire [19:0] out_done_core;
     wire [19:0] out_free_core;
     wire        pointers_valid;
@@ -526,6 +532,9 @@ module dfl_top #(
         .in_commit      (in_commit_core),
         .in_free_start  (in_free_held),
         .in_free        (in_free_core),
+        .record_abort   (record_abort),
+        .record_unit    (record_unit),
+        .record_block   (record_block),
         .out_free       (out_free_core),
         .out_done_start (out_done_held),
         .out_done       (out_done_core),
@@ -569,7 +578,7 @@ module dfl_top #(
     wire phy_mdio_out;
     wire phy_mdio_enable;
 
-    dfl_mac_top u_mac (
+    dfl_mac_top #(.TIMEOUT_MS(PARTIAL_TIMEOUT_MS)) u_mac (
         .clk_rx             (clk_rx),
         .rx_rst_n           (mac_rx_rst_n),
         .clk_mem125         (clk_mem125),
@@ -608,6 +617,9 @@ module dfl_top #(
         .out_rd_rd_data     (out_rd_data),
         .in_commit_core     (in_commit_core),
         .in_free_core       (in_free_core),
+        .record_abort_core  (record_abort),
+        .record_unit_core   (record_unit),
+        .record_block_core  (record_block),
         .out_done_core      (out_done_core),
         .out_free_core      (out_free_core),
         .rb_rx_req_valid    (target_req_valid[MAC_RX_TARGET]),

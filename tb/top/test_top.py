@@ -4,15 +4,19 @@ import os
 from pathlib import Path
 
 import cocotb
-from cocotb.triggers import Timer
+from cocotb.triggers import RisingEdge, Timer
 from cocotb.utils import get_sim_time
 
-from board import DOMAINS, RESET_STATUS, STATUS_IN_RESET, STATUS_OK, TRACE_TRIGGER_VALUE, Board
+from board import DOMAINS, ENGINE_IN_READ, RESET_STATUS, STATUS_IN_RESET, STATUS_OK, TRACE_TRIGGER_VALUE, Board
 from host import CheckFailure, fr
 from model import case_blocks, compress
 from replay import Replay
 
 LIMIT_MS = 10
+
+# Last output frame start after the in-band link-down status at 1,000 Mb/s,
+# 8 rx and 17.25 mem125 cycles (specification, "Output delivery")
+LINK_DOWN_LAST_START_NS = 8 * 8.0 + 17.25 * 8.0
 
 
 def basic_blocks():
@@ -213,6 +217,62 @@ async def out_of_sequence_frame(dut):
     await board.finish()
 
 
+# SDRAM word address of a beat in the input ring, with the bank fold of the controller
+def input_ring_key(unit, beat):
+    address = unit & 0x7FFFF
+    bank = (address >> 6 & 3) ^ (address >> 19 & 3)
+    return bank << 22 | (address >> 8) << 9 | (address & 0x3F) << 3 | beat
+
+
+async def corrupt_sdram_word(dut, key, flip):
+    """Flip bits of one stored word in the SDRAM model's hash table"""
+    model = dut.u_sdram.model
+    size = len(model.used)
+    index = (key ^ key >> 9 ^ key >> 17) & (size - 1)
+    for _ in range(size):
+        if not int(model.used[index].value):
+            raise CheckFailure(f"SDRAM word 0x{key:06X} was never written")
+        if int(model.keys[index].value) == key:
+            break
+        index = (index + 1) & (size - 1)
+    value = int(model.words[index].value)
+    model.words[index].value = value ^ flip
+    await Timer(1, "ns")
+    return value
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def bad_input_record(dut):
+    board = await Board(dut).start()
+    host = board.host
+    host.expected_aborts = {12}
+    blocks = [case_blocks("ci_text_100.bin")[0], case_blocks("ci_records_1k.bin")[0],
+              case_blocks("ci_repeat_2k.bin")[0], case_blocks("ci_random_300.bin")[0],
+              case_blocks("edge_block_end.bin")[-1]]
+
+    # Hold dispatch until every record is committed, then spoil the magic value of record 2
+    await board.hold_dispatch(True)
+    numbers = host.submit_all(blocks)
+    await board.wait_committed(numbers[-1], limit_us=1500)
+    unit = await board.read_ok(ENGINE_IN_READ)
+    for block in blocks[:2]:
+        unit += 1 + (len(block) + 63) // 64
+    old = await corrupt_sdram_word(dut, input_ring_key(unit, 0), 0x0000_0000_0000_0101)
+    board.log.info("test: record of block %d at unit 0x%05X, descriptor beat 0 was 0x%016X", numbers[2], unit, old)
+    if old & 0xFFFF != 0xDF10:
+        raise CheckFailure(f"record of block {numbers[2]} at unit 0x{unit:05X} starts with 0x{old:016X}")
+    start = get_sim_time("ns")
+    await board.hold_dispatch(False)
+
+    # The stream aborts naming the block before the bad record, and the host sends the rest again
+    header = await expect_abort(board, 12, start)
+    if header.block != numbers[1]:
+        raise CheckFailure(f"status names block {header.block} as last committed, expected {numbers[1]}")
+    await board.wait_done(limit_us=3000)
+    await check_full_credit(board)
+    await board.finish()
+
+
 # Link loss in the middle of a long block
 @cocotb.test(timeout_time=40, timeout_unit="ms")
 async def link_loss_frame20(dut):
@@ -405,24 +465,47 @@ async def output_resend_after_link(dut):
     while host.session.pending_input():
         await Timer(1, "us")
 
-    # Keep the link down while the lanes finish the blocks
+    # Note every frame start at the transmit pins
+    starts = []
+
+    async def watch_starts():
+        last = 0
+        while True:
+            await RisingEdge(dut.rgmii_txc)
+            now = int(dut.rgmii_tx_ctl.value)
+            if now and not last:
+                starts.append(get_sim_time("ns"))
+            last = now
+
+    cocotb.start_soon(watch_starts())
+
+    # Keep the link down while the lanes finish the blocks, and take the
+    # first receive clock edge that shows the link down in band
+    async def status_down():
+        while True:
+            await RisingEdge(dut.rgmii_rxc)
+            if not int(dut.rgmii_rx_ctl.value) and not int(dut.rgmii_rxd.value) & 1:
+                return get_sim_time("ns")
+
     await Timer(5, "us")
-    down = get_sim_time("ns")
+    called = get_sim_time("ns")
+    watch = cocotb.start_soon(status_down())
     await board.phy.link_down()
+    down = await watch
     await Timer(150, "us")
     up = get_sim_time("ns")
     await board.phy.link_up()
-    sent_while_down = [(start, header) for start, (_, header, _) in zip(host.received_starts, host.received)
-                       if down + 2_000 < start < up]
+    board.log.info("test: link down in band %.1f us after the call, starts from then %s", (down - called) / 1000,
+                   [round((start - down) / 1000, 3) for start in starts if start > down - 1000])
+    late = [start for start in starts if down + LINK_DOWN_LAST_START_NS < start < up]
     await board.wait_done(limit_us=4000)
     await board.finish()
 
     # Judge the link-down window last, so that the resend is checked as well
-    if sent_while_down:
-        start, header = sent_while_down[0]
-        kind = fr.TYPE_NAMES.get(header.type, "unreadable") if header is not None else "unreadable"
-        raise CheckFailure(f"{len(sent_while_down)} frames started while the link was down, the first a "
-                           f"{kind} frame {(start - down) / 1000:.1f} us after the link went down")
+    if late:
+        raise CheckFailure(f"{len(late)} frames started while the link was down, the first "
+                           f"{(late[0] - down) / 1000:.3f} us after the in-band status showed it, "
+                           f"limit {LINK_DOWN_LAST_START_NS / 1000:.3f} us")
 
 
 @cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
