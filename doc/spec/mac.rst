@@ -601,13 +601,9 @@ flag, a resend request that meets a frame in flight, or trace events. MDIO
 polling against a PHY that answers is tested only at the top level
 (``mdio_registers_and_link`` and ``inband_down_wins``). Nor do the tests
 check that a block whose last write acknowledge arrives during an abort
-stays uncommitted, or that link loss and a receive reset abort a stream that has not opened. The 10 Mb/s test uses a 400 µs tick,
-flag, MDIO polling against a PHY that answers, a resend request that meets
-a frame in flight, or trace events. Nor do they check that a block whose
-last write acknowledge arrives during an abort stays uncommitted, or that
-link loss and a receive reset abort a stream that has not opened. The
-top-level tests of these cases are listed in the Top-Level Testbench
-document. The 10 Mb/s test uses a 400 µs tick,
+stays uncommitted, or that link loss and a receive reset abort a stream that
+has not opened. The top-level tests of these cases are listed in the
+Top-Level Testbench document. The 10 Mb/s test uses a 400 µs tick,
 because a 20 µs tick makes credit frames take the whole wire at that speed.
 Two planted faults were run with ``tb/mac/run.py --replace``: a sequence
 check that always passes fails ``sequence_gap_aborts`` (the gap is then
