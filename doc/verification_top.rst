@@ -803,8 +803,9 @@ the shell alone, and the four-state check failed on the planted X.
 MAC and spool cases
 ~~~~~~~~~~~~~~~~~~~
 
-The tests of ``tb/top/test_mac_cases.py`` were run on commit ``4ed7397``
-(main merged) with::
+The tests of ``tb/top/test_mac_cases.py`` were run on commit ``8289661``,
+after main was merged, with the command below. The same seven had passed
+with the same figures on ``4ed7397`` before that merge::
 
     python3 tb/top/run.py run --build build/top_tb/verilator --jobs 2 \
         --tests last_ack_sweep,sdram_late_refresh,frame_buffer_overrun,slot_error_flag,last_ack_during_abort,link_loss_no_stream,rx_reset_no_stream
@@ -820,36 +821,39 @@ The tests of ``tb/top/test_mac_cases.py`` were run on commit ``4ed7397``
    * - ``frame_buffer_overrun``
      - pass
      - 1,019
-     - 249
+     - 351
    * - ``slot_error_flag``
      - pass
      - 411
-     - 91
+     - 145
    * - ``last_ack_during_abort``
      - pass
      - 1,020
-     - 252
+     - 337
    * - ``last_ack_sweep``
      - pass
      - 363
-     - 93
+     - 102
    * - ``link_loss_no_stream``
      - pass
      - 723
-     - 195
+     - 230
    * - ``rx_reset_no_stream``
      - pass
      - 668
-     - 169
+     - 226
    * - ``sdram_late_refresh``
      - pass
      - 530
-     - 132
+     - 166
 
-The receive side started the overrun abort 38.1 us into the stall, after
-four input frames, with 47 units taken, which is the 2.7 frames of the
-buffer. The stall that overruns the buffer is therefore well above the
-MAC document's lower bound of about 20 us. In ``last_ack_during_abort`` the
+The testbench saw the overrun abort running 38.1 us into the stall, with 47
+units taken. That is the first two frames of the first 8 KB block (24 and
+23 units, 376 beats), so the third frame found 136 free beats against the
+184 it needs and was refused at its header, about 25 us of line-rate input
+after the stall began. The buffer of 2.7 full frames therefore holds two
+whole ones, and the stall that overruns it from empty is in line with the
+MAC document's figure of about 20 us. In ``last_ack_during_abort`` the
 status frame named block 0, ``in_commit`` stayed at 0x00003 and the block
 was compressed once after the host sent it again. The bisection of
 ``last_ack_sweep`` ended with the block committed for a release 367 ns after
@@ -865,12 +869,12 @@ flag rose 61.73 us into the hold (8.04 intervals, polling included), the
 SDRAM model reported one starved refresh, and ten refreshes were issued
 within 5 us of the release, as many as were owed.
 
-On the same build ``make top-tb-short`` gave 4 passed, 0 failed, with the
-two new harness inputs left low.
+On the build of ``4ed7397`` ``make top-tb-short`` gave 4 passed, 0 failed,
+with the two new harness inputs left low.
 
 Each of these tests was seen to fail on a planted fault. Six faults were
-put together into a scratch copy of the same sources, and the seven tests
-were run on it with the same command. Every test failed, each on its own
+put together into a scratch copy of the sources of ``4ed7397``, and the
+seven tests were run on it with the same command. Every test failed, each on its own
 fault:
 
 .. list-table::
