@@ -869,8 +869,9 @@ flag rose 61.73 us into the hold (8.04 intervals, polling included), the
 SDRAM model reported one starved refresh, and ten refreshes were issued
 within 5 us of the release, as many as were owed.
 
-On the build of ``4ed7397`` ``make top-tb-short`` gave 4 passed, 0 failed,
-with the two new harness inputs left low.
+On the builds of ``4ed7397`` and ``8289661`` the short set (``basic``,
+``stalls``, ``bad_fcs_last_frame``, ``reset_core_midtraffic``) gave 4
+passed, 0 failed each time, with the two new harness inputs left low.
 
 Each of these tests was seen to fail on a planted fault. Six faults were
 put together into a scratch copy of the sources of ``4ed7397``, and the
