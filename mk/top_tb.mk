@@ -7,6 +7,11 @@ TOP_TB_MODELS := tb/top/harness.v tb/top/engine_recorder.v tb/models/sdram_model
 TOP_TB_SOURCES := $(TOP_TB_RTL) $(TOP_TB_MODELS) tb/top/run.py
 TOP_TB_JOBS ?= 2
 
+# Wall-clock limit of one test of the full set. The longest tests simulate
+# several milliseconds and run for close to an hour in the coverage build
+# when six share the machine.
+TOP_TB_TIMEOUT ?= 5400
+
 # Simulation values of top-level parameters, also synthesized into the netlist,
 # and the board trace delay of the harness
 TOP_TB_PARAMETERS := LOSS_CYCLES=250 STABLE_CYCLES=500 PARTIAL_TIMEOUT_MS=2
@@ -31,12 +36,12 @@ top-tb-short: $(DFLC) $(TOP_TB)/verilator/simulator
 	$(TOP_TB_RUN) run --set short --build $(TOP_TB)/verilator --jobs $(TOP_TB_JOBS) --timeout 600
 
 top-tb-full: $(DFLC) $(TOP_TB)/verilator/simulator
-	$(TOP_TB_RUN) run --set full --build $(TOP_TB)/verilator --jobs $(TOP_TB_JOBS)
+	$(TOP_TB_RUN) run --set full --build $(TOP_TB)/verilator --jobs $(TOP_TB_JOBS) --timeout $(TOP_TB_TIMEOUT)
 
 # Line coverage of the RTL over the full set
 top-coverage: $(DFLC) $(TOP_TB)/coverage/simulator
 	rm -rf $(TOP_TB)/results_coverage
-	$(TOP_TB_RUN) run --set full --build $(TOP_TB)/coverage --results results_coverage --jobs $(TOP_TB_JOBS); \
+	$(TOP_TB_RUN) run --set full --build $(TOP_TB)/coverage --results results_coverage --jobs $(TOP_TB_JOBS) --timeout $(TOP_TB_TIMEOUT); \
 	status=$$?; \
 	$(TOP_TB_RUN) coverage --results $(TOP_TB)/results_coverage --record $(TOP_TB)/coverage.tsv \
 	    --gaps $(TOP_TB)/coverage_gaps.rst && exit $$status

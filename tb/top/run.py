@@ -37,6 +37,11 @@ def full_set():
     return [name for module in test_modules() for name in tests_of(module)]
 
 
+# Tests that simulate milliseconds, started first so that the set ends sooner
+LONG_TESTS = ["link_loss_frame20", "stalled_partial_block", "credit_frame_lost", "abort_credit_restart",
+              "trace_full_rate", "speed_10", "bad_input_record", "slot_write_before_read"]
+
+
 def module_of(test):
     for module in test_modules():
         if test in tests_of(module):
@@ -302,7 +307,7 @@ def run(args):
     results_dir = build_dir.parent / (args.results or f"results_{args.set}")
 
     passed, failed, not_run = [], [], []
-    queue = list(names)
+    queue = sorted(names, key=lambda name: LONG_TESTS.index(name) if name in LONG_TESTS else len(LONG_TESTS))
 
     # One simulation per counterexample file
     if "formal_replay" in queue:
