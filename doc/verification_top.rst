@@ -1069,12 +1069,9 @@ Known gaps
      - State
    * - Line coverage
      - 91.8 % with ``register_map`` on the RTL before the merge of
-       ``da9b843``, not measured on the merged design. MDIO, the trace
-       offload, 10 and 100 Mb/s and receive clock stop are not exercised by
-       the tests of this document.
-     - 87.8 % on commit ``21b9251``, below the 90 % target. MDIO, the trace
-       offload, 10 and 100 Mb/s and most register reads are not exercised.
-       ``make top-coverage`` was not run on ``279e65c``.
+       ``da9b843`` (87.8 % on commit ``21b9251`` without it), not measured on
+       the merged design, nor with the tests of ``test_links.py``, which
+       exercise MDIO, 10 and 100 Mb/s and the clock stops.
    * - Link-down limit
      - Checked at 1,000 Mb/s only. In the run the last frame started before
        the status, so the test shows that no frame starts late but does not
@@ -1087,10 +1084,6 @@ Known gaps
      - The three-unit ring of both traces, the host's credit count of zero
        and the delayed write acknowledge cannot be made at the pins and are
        logged as not reproduced.
-     - 87.8 %, below the 90 % target, measured before the tests of
-       ``test_links.py`` existed. They exercise MDIO, 10 and 100 Mb/s and the
-       clock stops, but ``make top-coverage`` has not been run with them. The
-       trace offload and most register reads are still not exercised.
    * - SDRAM board delay
      - With the 0.5 ns board trace of :doc:`io_timing` and the 4.0 ns SDRAM
        clock shift, every SDRAM read through the access registers returns
@@ -1102,16 +1095,14 @@ Known gaps
        model is the one written here from the Yosys mapping, and the
        netlist carries no timing.
    * - Not covered
-     - Trace offload and full-length blocks other than the one in
-       ``link_loss_frame20`` are not tested here. A speed change between
-       frames with the link up, a lock loss longer than the 44 us that keeps
-       the SDRAM contents, and the PHY interrupt pin are not tested either.
-     - Receive clock stop, speed changes, MDIO polling and full-length
-       blocks other than the one in ``link_loss_frame20`` are not tested
-       here. The trace tests check only the event codes that their traffic
-       makes. A stream abort, a rejected frame, a link change, a transmit
-       restart, a status frame, an SDRAM port wait of 1,024 core cycles and
-       a lane's input wait over 255 cycles are not provoked in them.
+     - Full-length blocks other than the one in ``link_loss_frame20`` are not
+       tested here. A speed change between frames with the link up, a lock
+       loss longer than the 44 us that keeps the SDRAM contents, and the PHY
+       interrupt pin are not tested either. The trace tests check only the
+       event codes that their traffic makes. A stream abort, a rejected
+       frame, a link change, a transmit restart, a status frame, an SDRAM
+       port wait of 1,024 core cycles and a lane's input wait over 255 cycles
+       are not provoked in them.
    * - Speed
      - ``top-tb-short`` takes about five minutes, more than the few minutes
        wanted for CI, because of the Python models.
