@@ -255,8 +255,10 @@ A target answers every accepted request within 16 cycles of its own clock
 and has at most one request outstanding. The host port answers with an error
 and read data 0xDEAD_0000 plus the target number when the target domain is in
 reset, when its clock has stopped, or when no response arrives within 1,024
-``usb`` cycles. Each crossing carries a one-bit tag that toggles per request,
-and a response whose tag does not match the request outstanding is dropped.
+``usb`` cycles. A request that timed out keeps its crossing busy until its
+late response has arrived and been dropped, so a late response is never
+taken for a newer request. A newer request to that target waits, and times
+out in turn if the late response does not come within 1,024 cycles.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -464,7 +466,7 @@ that the bus writes them.
      - They cannot meet. A bus write while ``ACCESS_COMMAND`` bit 0 is set
        is dropped and still answers without error, and the read word is
        stored only while that bit is set.
-   * - SDRAM counters (0x3004 to 0x3038)
+   * - SDRAM ``REFRESHES``, ``CYCLES``, ``BEATS`` and ``REQUESTS``
      - counted in a RAM that is read, stepped and written back over three
        cycles
      - A read returns the value before or after a count that is in flight.

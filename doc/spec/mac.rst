@@ -126,6 +126,8 @@ kept in the receive abort register.
      - frame buffer overrun
    * - 11
      - abort requested by the host (acknowledge code bit 1)
+   * - 12
+     - bad input record, reported by the engine
 
 The specification names the causes but leaves their codes to the MAC. Codes
 9 and 10 have no cause in the specification, but each stops a stream. The timeout counts the millisecond tick from the
@@ -176,7 +178,9 @@ An abort closes the stream in four steps:
    acknowledge, but ``in_commit`` stays where it was at the abort, so a
    block whose last acknowledge was still outstanding is dropped,
 #. ``in_write`` is set to ``in_commit``, the stream number increases by one
-   and the credit restarts at the ring's free space,
+   and the credit restarts at the ring's free space; at a bad-record abort
+   (code 12) ``in_write``, ``in_commit`` and the last committed block are
+   first set back to the record and block that the engine names,
 #. the abort count increases, which makes the transmit side send a status
    frame.
 
@@ -184,6 +188,19 @@ The writer keeps draining at an abort instead of dropping its buffer,
 because a burst whose request was taken must still get its eight data beats
 from the port. The data lands in the ring beyond ``in_commit`` and is
 overwritten by the next stream.
+
+A sequence gap, a bad FCS, the host's abort request, link loss, a bad input
+record and a receive reset abort whether or not the stream is open. Link loss aborts once
+The writer commits a block two cycles after its last acknowledge arrives,
+because the acknowledge count and the done flag of the block-end marker are
+both registers, and it refuses every commit from the first cycle of the
+drain. A block is therefore committed only if its last acknowledge reaches
+the writer at least two cycles before the cycle in which the abort is
+decided. An acknowledge one cycle before that or later leaves the block out,
+and the status frame names the block before it. A block that does commit is
+named by the status frame, so the host's next stream starts after it. In
+both cases ``in_commit``, the block in the status frame and the first block
+of the next stream agree, so no block is lost or compressed twice.
 
 A sequence gap, a bad FCS, the host's abort request, link loss and a
 receive reset abort whether or not the stream is open. Link loss aborts once
@@ -335,6 +352,18 @@ may hand over one more byte, which the parked pins drop. That byte belongs to
 the frame that the reset cuts. The ``tx`` reset itself reaches only reset
 pins.
 
+Both directions follow the speed of the in-band status, or the forced speed
+when the in-band status is off. A PHY changes its speed only by negotiating
+the link again, so a change in mid-stream reaches the MAC as a link loss.
+RX_DV falls in the middle of the frame, the in-band status shows the link
+down in the next idle cycle, and the link comes back at the new speed. The
+link loss is seen before the cut frame is judged, so the stream aborts once
+with code 7, and the cut frame is dropped with it. One status frame leaves
+at the new speed when the link returns, and the host goes on in the new
+stream. No domain is reset as long as RXC keeps running through the change.
+A PHY that stops RXC for more than 10 us while it negotiates also causes an
+``rx`` reset, which aborts the next stream with code 8.
+
 MDIO, PHY reset and interrupt
 -----------------------------
 
@@ -346,6 +375,34 @@ configured PHY address every 10 ms. A cleared link bit (bit 2) counts as link
 down and aborts an open stream. The PHY reset pin and the interrupt pin
 belong to the top level. The reset follows the ``ref`` reset there, and the
 interrupt is not used, because polling covers link changes.
+
+The first poll comes at the first millisecond tick after you switch polling
+on, and the next ones every 10 ms, counted only while polling is on. A poll
+takes 64 MDC periods (33 us).
+
+Link state
+~~~~~~~~~~
+
+The MAC takes the link from two sources: the in-band status, unless the
+receive ``CONTROL`` register switches it off, and the last MDIO poll, while
+polling is on. The link is up only while every source in use reports it up.
+When the two disagree, the source that reports the link down wins.
+
+Each source can miss a loss that the other sees. The in-band status is sent
+only between frames and freezes when RXC stops, and a poll sees a change up
+to 10 ms late. A link that is wrongly taken as down costs one abort and a
+resend from the host. A link that is wrongly taken as up lets the framer send
+output that never arrives and keeps a stream open whose frames are lost, and
+the requirement is that a lost link aborts the stream.
+
+An MDIO down lasts until a later poll reads the link bit set, or until you
+switch polling off, which takes MDIO out of the decision at once. The link
+bit of register 1 latches low in the PHY until it is read, so the first read
+after a loss that has already ended returns 0. A poll that reads 0 therefore
+reads the register a second time at once and uses that value. Otherwise a
+short loss that the in-band status had already aborted on would abort the
+next stream as well, up to 10 ms after the link returned, and hold the link
+down for another 10 ms.
 
 Sizes
 -----
@@ -391,7 +448,9 @@ follows.
   stream. A bad input frame whose stream field is damaged counts as a drop.
 - Port loss aborts only an open stream.
 - The acknowledge frame needs no stream match.
-- Two abort codes are added (9 and 10), and the host's request gets code 11.
+- Two abort codes are added (9 and 10), the host's request gets code 11,
+  and a bad input record code 12.
+- Output frames carry 0 in the code field, because a block has no status.
 - MDIO lives in the transmit registers at 0x4000, not in the receive block
   that the address map names, because the receive clock stops during a
   link loss.
@@ -426,12 +485,29 @@ as a PHY in RGMII-ID mode does.
    * - ``set_ppm(ppm)``
      - receive clock offset, limited to ±100 ppm. With ``drift_ppm`` set the
        offset wanders by up to that much per cycle within the same limit.
-   * - ``set_speed(speed)``, ``await link_up(speed=None)``, ``await link_down()``
+   * - ``set_speed(speed)``, ``await link_up(speed=None)``, ``await link_down(cut=False)``
      - in-band speed and link. With the link down the model sends no frame.
-   * - ``stop_clock()``, ``start_clock()``
-     - holds RXC low and starts it again
+       With ``cut`` set, the frame in flight ends at once, as when a PHY
+       loses the link or renegotiates its speed.
+   * - ``stop_clock(cut=False)``, ``start_clock()``
+     - holds RXC low and starts it again. With ``cut`` set, the frame in
+       flight is dropped instead of resumed.
    * - ``bad_frames``
      - list of transmit frames without a valid preamble or with TX_ER
+   * - ``send_log``, ``receive_log``, ``cut_count``
+     - start and end time in ns and wire length of every frame sent and
+       received (the length is None for a cut frame), and the number of cut
+       frames
+
+``tb/models/mdio_phy.py`` adds the management side of a PHY for the
+top-level testbench. ``MdioPhy(dut, address=1)`` answers clause 22 reads and
+writes at its address on ``phy_mdc`` and the split MDIO pins of the harness,
+changing its output 300 ns after each rising edge of MDC, the latest that
+IEEE 802.3 clause 22 allows. Its ``link`` attribute is the link bit of
+register 1, which latches low until it is read. It logs every access in
+``accesses`` and records in ``errors`` a preamble shorter than 32 bits, a bad
+start, opcode or write turnaround, the line low in the first turnaround bit
+of a read, and an MDC period under 400 ns or a pulse under 160 ns.
 
 Host tool
 ---------
@@ -521,10 +597,13 @@ At 100 and 10 Mb/s the PHY model also samples TXD and TX_CTL at the falling
 edge of TXC and reports a nibble that changed between the two edges.
 
 The tests do not cover the frame buffer overrun (code 10), the slot error
-flag, MDIO polling against a PHY that answers, a resend request that meets
-a frame in flight, or trace events. Nor do they check that a block whose
-last write acknowledge arrives during an abort stays uncommitted, or that
-link loss and a receive reset abort a stream that has not opened. The 10 Mb/s test uses a 400 µs tick,
+flag, a resend request that meets a frame in flight, or trace events. MDIO
+polling against a PHY that answers is tested only at the top level
+(``mdio_registers_and_link`` and ``inband_down_wins``). Nor do the tests
+check that a block whose last write acknowledge arrives during an abort
+stays uncommitted, or that link loss and a receive reset abort a stream that
+has not opened. The top-level tests of these cases are listed in the
+Top-Level Testbench document. The 10 Mb/s test uses a 400 µs tick,
 because a 20 µs tick makes credit frames take the whole wire at that speed.
 Two planted faults were run with ``tb/mac/run.py --replace``: a sequence
 check that always passes fails ``sequence_gap_aborts`` (the gap is then

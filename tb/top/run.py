@@ -37,6 +37,11 @@ def full_set():
     return [name for module in test_modules() for name in tests_of(module)]
 
 
+# Tests that simulate milliseconds, started first so that the set ends sooner
+LONG_TESTS = ["link_loss_frame20", "stalled_partial_block", "credit_frame_lost", "abort_credit_restart",
+              "trace_full_rate", "speed_10", "bad_input_record", "slot_write_before_read"]
+
+
 def module_of(test):
     for module in test_modules():
         if test in tests_of(module):
@@ -229,7 +234,7 @@ def build(args):
     start = time.time()
     builder = NetlistVerilator() if args.netlist else runner(simulator)
     builder.build(sources=sources, hdl_toplevel="harness", build_dir=str(out), build_args=flags,
-                            parameters=parameters, timescale=("1ns", "1ps"), log_file=str(out / "build.log"))
+                  parameters=parameters, timescale=("1ns", "1ps"), log_file=str(out / "build.log"))
     marker.write_text(simulator + "\n")
     (out / "parameters").write_text("".join(f"{name}={value}\n" for name, value in parameters.items()))
     log(f"build: done in {time.time() - start:.0f} s")
@@ -302,7 +307,7 @@ def run(args):
     results_dir = build_dir.parent / (args.results or f"results_{args.set}")
 
     passed, failed, not_run = [], [], []
-    queue = list(names)
+    queue = sorted(names, key=lambda name: LONG_TESTS.index(name) if name in LONG_TESTS else len(LONG_TESTS))
 
     # One simulation per counterexample file
     if "formal_replay" in queue:
@@ -472,9 +477,9 @@ def write_gaps(lines, spans, out):
                 first = int(match.group(1))
                 missed[key[0]].append((first, int(match.group(2) or first), key[3]))
         for source, ranges in sorted(missed.items()):
+            name = source[source.rindex("rtl/"):]
             if source not in sources:
-                path = Path(source) if Path(source).is_absolute() else ROOT / source
-                sources[source] = path.read_text(errors="replace").splitlines()
+                sources[source] = (ROOT / name).read_text(errors="replace").splitlines()
             text = sources[source]
             merged = []
             for first, last, kind in sorted(ranges):
@@ -487,7 +492,6 @@ def write_gaps(lines, spans, out):
                 body = "\n".join(text[first - 1:last])
                 reason = next((reason for module_rule, pattern, reason in rules
                                if module_rule.match(module) and pattern.search(body)), "not classified")
-                name = Path(source).relative_to(ROOT) if Path(source).is_absolute() else Path(source)
                 span = f"{first}" if first == last else f"{first}-{last}"
                 rows.append((module, f"{name}:{span}", ", ".join(sorted(kinds)), reason, last - first + 1))
 

@@ -180,7 +180,12 @@ def check_refresh_latency(log, monitor, records):
     return seen
 
 
-def report_latency(log, latency_seen):
+def report_latency(log, latency_seen, records):
+    kinds = {}
+    for record in records:
+        kinds[(record.source, record.code)] = kinds.get((record.source, record.code), 0) + 1
+    log.info("trace: records per source and code %s",
+             ", ".join(f"{source}.{code} {count}" for (source, code), count in sorted(kinds.items())))
     for domain in sorted(latency_seen):
         low, high = LATENCY[domain]
         log.info("trace: %s events stamped %s core cycles after their flop (specified %d to %d)", domain,
@@ -271,7 +276,7 @@ async def trace_capture_offload(dut):
     latency_seen = {}
     missed = match_records(board.log, records, monitor, armed_ns, latency_seen)
     check_refresh_latency(board.log, monitor, records)
-    report_latency(board.log, latency_seen)
+    report_latency(board.log, latency_seen, records)
     dropped = counters["dropped"] - before["dropped"]
     board.log.info("test: %d records checked, %d events of their span without a record, DROPPED rose by %d",
                    len(records), len(missed), dropped)
@@ -306,11 +311,11 @@ async def trace_full_rate(dut):
     trace = th.TraceHost(board)
     monitor = EventMonitor(dut).start()
 
-    # Mostly incompressible blocks, so that output runs near line rate too
-    random_blocks = case_blocks("rate_random.bin", count=18, length=8192)
-    text_blocks = case_blocks("rate_text.bin", count=6, length=8192)
-    blocks = [block for group in zip(random_blocks[0::3], random_blocks[1::3], random_blocks[2::3], text_blocks)
-              for block in group]
+    # Incompressible blocks grow by up to an eighth, so output runs at line
+    # rate too while input fills the ring. The ring holds far more than a
+    # millisecond of input, so any credit refusal would come from the ring
+    # writes falling behind.
+    blocks = case_blocks("rate_random.bin", count=24, length=8192)
     refused = {"credit": 0}
     next_frame = host.session.next_frame
 
@@ -328,6 +333,7 @@ async def trace_full_rate(dut):
 
     # Capture every slot for a millisecond
     await trace.configure(fill=True)
+    refused["credit"] = 0
     before = await trace.counters()
     armed_ns = get_sim_time("ns")
     await trace.arm()
@@ -367,7 +373,7 @@ async def trace_full_rate(dut):
     latency_seen = {}
     missed = match_records(board.log, records, monitor, armed_ns, latency_seen)
     check_refresh_latency(board.log, monitor, records)
-    report_latency(board.log, latency_seen)
+    report_latency(board.log, latency_seen, records)
     events = sum(1 for record in records if record.source != th.SOURCE_FILL)
     board.log.info("test: %d records offloaded, %d of them events, %d events of the span without a record",
                    len(records), events, len(missed))
