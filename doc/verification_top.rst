@@ -565,6 +565,15 @@ blocks (2,003, 1,808, 2,600 and 2,120 bytes), and the SDRAM model flagged
 none of its 836 commands. The netlist has 30,947 LUT4, 24,045 TRELLIS_FF,
 4,822 CCU2C, 709 TRELLIS_DPR16X4 and 129 DP16KD cells, 45 MB of Verilog.
 
+After the merge of ``main`` in ``da9b843``, which changed the MAC, the
+spool, the trace unit and the board delay of the harness (0.5 ns),
+``make netlist-smoke`` was run again from synthesis and passed in the same
+way: twelve blocks matched the model, the lanes took the same bytes, and the
+SDRAM model flagged none of 836 commands. That netlist has 32,391 LUT4,
+25,591 TRELLIS_FF, 4,999 CCU2C, 714 TRELLIS_DPR16X4 and 129 DP16KD cells.
+The whole target took 35.4 minutes with a peak of 2.4 GB, of which the
+simulator build was 29.8 minutes (Verilator 3.6 minutes) and ``basic`` 33 s.
+
 The build had stopped in the Verilator front end. It was measured on that
 netlist with the front end alone, one run at a time while other work shared
 the machine:
@@ -610,8 +619,8 @@ reset pins are low, and stops the build on a DP16KD whose reset pin is used.
 Four-state run
 ~~~~~~~~~~~~~~
 
-``make four-state`` passed on commit ``9769579`` (19 outputs, 87,500 samples
-from 50 to 400 us). It found no unknown output, so nothing needed a fix.
+``make four-state`` passed on commit ``9769579`` and again on the merge
+``da9b843`` (19 outputs, 87,500 samples from 50 to 400 us each time). It found no unknown output, so nothing needed a fix.
 ``make four-state-plant`` failed the check as it must: with ``usb_wr_n``
 forced to X at 55 us, the run reported that pin and ended with
 "18 passed, 1 failed".
