@@ -32,8 +32,14 @@ models can drive them. Everything else is driven from Python with cocotb:
      - Role
    * - PHY
      - ``tb/models/phy.py``
-     - RGMII receive clock and data, transmit capture, link loss, clock
-       stop and frame corruption
+     - RGMII receive clock and data at 1000, 100 and 10 Mb/s, transmit
+       capture, link loss, clock stop and frame corruption, and a log of the
+       start and end of every frame in both directions
+   * - MDIO PHY
+     - ``tb/models/mdio_phy.py``
+     - clause 22 management registers at one PHY address, with the latching
+       link bit of register 1, and checks of the frame format and of the
+       MDC period and pulse widths
    * - FIFO bridge
      - ``tb/models/fifo_bridge.py``
      - 100 MHz bridge clock, 32-bit FIFO handshake and its protocol checks
@@ -72,7 +78,10 @@ random step of up to 0.02 ppm in every cycle, within +/-100 ppm.
      - PHY model
 
 The core, ``mem125`` and transmit clocks come from the simulation model of
-the PLL and follow the oscillator's offset.
+the PLL and follow the oscillator's offset. The harness input ``pll_unlock``
+holds that model in reset while it is high, which drops LOCK and stops every
+PLL output, as a PLL that loses its reference would. A netlist build has no
+PLL instance of that name, so the input does nothing there.
 
 Scoreboard
 ~~~~~~~~~~
@@ -83,9 +92,10 @@ checked as it arrives: the compressed length must equal the model's and the
 original length must equal the block's. When a block is complete, its bytes
 must equal the model's stream bit for bit, and the stream is inflated with
 Python's ``zlib`` (raw Deflate, ``wbits=-15``) and compared with the input.
-The block status must be 0. A test fails if any block is wrong, if any block
-is still outstanding when its time runs out, if the SDRAM model flagged an
-illegal command, or if the FIFO-bridge model saw a protocol error.
+The code field of every output frame must be 0. A test fails if any block
+is wrong, if any block is still outstanding when its time runs out, if the
+SDRAM model flagged an illegal command, or if the FIFO-bridge model saw a
+protocol error.
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -119,11 +129,11 @@ with the same values.
      - 250 (10 us)
      - 250
      - clock loss watchdogs
-   * - ``TIMEOUT_MS`` of ``dfl_mac_top``
-     - 101
-     - not shortened
-     - partial-block timer, which ``dfl_top`` does not pass through, so
-       ``stalled_partial_block`` fails until it does
+   * - ``PARTIAL_TIMEOUT_MS``
+     - 101 (100 ms)
+     - 2
+     - partial-block timer in millisecond ticks, passed to the MAC's
+       ``TIMEOUT_MS``. The abort comes 1 to 2 ms after the last frame.
 
 Running the tests
 -----------------
@@ -244,9 +254,17 @@ any other abort fails it at the end.
      - R5
    * - ``stalled_partial_block``
      - The host stops after the first frame of a three-frame block. A status
-       frame with code 6 must come no earlier than the partial-block timer,
-       and every block must complete afterwards.
+       frame with code 6 must come no earlier than the partial-block timer
+       (1 ms with the simulation setting), and every block must complete
+       afterwards.
      - R5
+   * - ``bad_input_record``
+     - Five blocks are committed while dispatch is held, and the magic value
+       of the third record is spoiled in the SDRAM model. A status frame
+       with code 12 must name the second block as the last committed, the
+       host's new stream must complete every block, and a credit frame must
+       give back the whole ring.
+     - L1
    * - ``truncated_frame``
      - A frame with half its payload and a good FCS. Status code 2, then
        recovery.
@@ -295,8 +313,10 @@ any other abort fails it at the end.
      - S5
    * - ``output_resend_after_link``
      - Once all input is sent, the link is down for 150 us while the lanes
-       finish. No frame may be sent while the link is down, and every block
-       must arrive after it returns.
+       finish. No frame may start at the pins later than 202 ns after the
+       first receive clock edge that shows the link down in band, the limit
+       of the specification's section "Output delivery", and every block
+       must arrive after the link returns.
      - S3
    * - ``slot_write_before_read``
      - A trace capture keeps the SDRAM busy while 8 KB incompressible blocks
@@ -358,6 +378,73 @@ any other abort fails it at the end.
        registers, and an unknown opcode must answer header 0xFF with status
        5 and the opcode.
      - register map
+   * - ``speed_100``
+     - The PHY runs at 100 Mb/s (RXC at 25 MHz) from power-up. Two 8 KB
+       incompressible blocks and a 100-byte block. ``LINK`` and the
+       transmit ``STATUS`` must show 100 Mb/s, TXC must run at 25 MHz, every
+       nibble must hold through the falling edge of TXC, every input frame
+       must be committed, and consecutive full output frames of a block must
+       start exactly 1,534 byte times apart (`Rate at 100 Mb/s`_).
+     -
+   * - ``speed_10``
+     - The same at 10 Mb/s (RXC and TXC at 2.5 MHz) with a 100-byte and a
+       300-byte block.
+     -
+   * - ``speed_change_midstream``
+     - 3 us into the second frame of a 6,000-byte block the PHY cuts the
+       frame, reports the link down and returns 30 us later at 100 Mb/s.
+       Exactly one abort (code 7) must follow, its status frame must
+       name the block before as the last committed and leave only after the
+       link returns, and
+       the host's new stream must complete at 100 Mb/s. No receive clock loss
+       may be counted.
+     - R3
+   * - ``mdio_registers_and_link``
+     - The MDIO PHY model answers at address 5. The host reads the PHY
+       identifier, writes and reads back register 4, writes the read-only
+       register 1, resets the PHY through register 0, has a second command
+       refused while one runs, and reads 0xFFFF from an absent PHY. Then
+       polling starts while the PHY's management view says link down and the
+       in-band status says up. The first poll must take the link down
+       (``LINK`` bits 0, 4 and 7 set, transmit ``STATUS`` bit 0 clear), no
+       frame may leave for 100 us, and switching polling off must bring the
+       link back with one status frame of code 7.
+     -
+   * - ``inband_down_wins``
+     - The PHY's management link bit has latched a loss that has ended
+       before polling starts. The first poll must leave the link up. Then
+       the in-band status reports the link down while the last poll said up.
+       The link must go down (``LINK`` bit 4 set, bit 7 clear), and the loss
+       must abort exactly once.
+     -
+   * - ``rx_clock_stop``
+     - RXC stops 4 us into the third frame of a 6,000-byte block, and the
+       frame is dropped. From 12 us to 52 us after the stop the testbench
+       reads six registers in turn. The host-port, engine and MAC transmit
+       registers must answer OK and show the receive clock lost, and the
+       receive target must answer the clock-stopped status. After RXC
+       returns, ``rx`` must stay in reset for at least ``STABLE_CYCLES``
+       of ``ref``, a status frame with code 8 must name the block before the
+       partial one, ``RX_CLOCK_LOSSES`` must rise by one, and every block
+       must complete.
+     - R3
+   * - ``usb_clock_stop``
+     - The bridge clock stops for 40 us while output frames are sent. At
+       least one frame must leave during the stop. The first register read
+       after the stop must be answered no earlier than ``STABLE_CYCLES`` of
+       ``ref`` after the clock returns, ``SCRATCH`` must read 0 after the
+       ``usb`` reset, and every block must complete without an abort.
+     -
+   * - ``pll_lock_loss``
+     - ``pll_unlock`` is held for 20 us, starting 4 us into the third frame
+       of a 6,000-byte block. The register bus must answer throughout:
+       ``CLOCK_STATUS`` with the lock bit clear and the three clock-stopped
+       bits set, the engine target with the clock-stopped status and the
+       MAC receive target OK. ``core``, ``mem`` and ``tx`` must stay in reset
+       for at least the 10 us lock wait after the PLL restarts,
+       ``PLL_LOCK_LOSSES`` must read 1, the SDRAM model must flag no command,
+       and every block must complete, with the stream aborted by code 9.
+     - R3
 
 Measured first access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -368,24 +455,35 @@ release. The testbench watches the target port of the probe register and
 reports the cycle of the first accepted request after the release, and it
 fails if the port accepts a request while its domain is in reset.
 
+Rate at 100 Mb/s
+~~~~~~~~~~~~~~~~
+
+A full frame carries 1,472 payload bytes in 1,534 bytes of wire time: 8 of
+preamble and SFD, 14 of MAC header, 24 of block header, 1,472 of payload, 4
+of FCS and the 12-byte gap. At 100 Mb/s a byte takes 80 ns, so the wire
+allows at most 12.5 MB/s x 1,472 / 1,534 = 11.995 MB/s of payload in each
+direction (1.1995 MB/s at 10 Mb/s). ``speed_100`` takes the start of every
+frame from the PHY model. On the input side the PHY model sends back to
+back, so the test checks that every frame was committed. On the output side
+the slots of a block are complete before their first frame leaves, so
+consecutive full frames of one block must start exactly 2 x 1,534 TXC
+periods apart, with the TXC period taken from the oscillator's offset. Any
+longer interval would be idle time that the transmit side added. An
+interval with a credit or status frame in it is left out.
+
 Results
 -------
 
-``make top-tb-short`` on the RTL of commit ``b21fdf4``, which makes the MAC
-wait for the SDRAM controller before it grants credit, gave 4 passed, 0
-failed (``basic``, ``stalls``, ``bad_fcs_last_frame`` and
-``reset_core_midtraffic``). The full set was not run again on that commit.
-
-The last full run was made on the RTL of commit ``21b9251`` with the
-testbench of the commit that adds this section, in the line-coverage build,
-two tests at a time, with a 2.0 ns board delay. 17 of 21 runs passed. Most
-tests took 1.5 to 3.5 minutes of wall time for 0.4 to 0.8 ms of simulated
-time. ``link_loss_frame20``, ``credit_frame_lost`` and
-``abort_credit_restart`` took 12 to 16 minutes for 3 to 4 ms, because they
+The last full run is ``make top-tb-full TOP_TB_JOBS=3`` on commit
+``279e65c``, in the Verilator build without coverage, three tests at a time,
+with a 2.0 ns board delay and the simulation settings above. All 22 runs
+passed (22 passed, 0 failed). Most tests took 1.5 to 4.5 minutes of wall time
+for 0.4 to 1.0 ms of simulated time, on a machine shared with other runs.
+``stalled_partial_block`` waits for the 1 to 2 ms timer, and
+``link_loss_frame20``, ``credit_frame_lost`` and ``abort_credit_restart``
 wait for the 64 KB block or for credit frames, which repeat every
-millisecond. The simulation runs at about 4 us of simulated time per
-second. The PHY and FIFO-bridge models act on every clock edge from Python,
-and the design alone runs at about 7 us per second.
+millisecond, so they took 9 to 21 minutes. The PHY and FIFO-bridge models
+act on every clock edge from Python, which sets the speed.
 
 .. list-table::
    :header-rows: 1
@@ -396,99 +494,120 @@ and the design alone runs at about 7 us per second.
      - Simulated (us)
      - Wall (s)
    * - ``basic``
-     - fail
-     - 407
-     - 107
+     - pass
+     - 428
+     - 114
    * - ``stalls``
      - pass
      - 577
-     - 138
-   * - ``stalled_partial_block``
-     - fail
-     - 232
-     - 63
+     - 158
    * - ``bad_fcs_last_frame``
      - pass
      - 442
-     - 102
+     - 120
+   * - ``stalled_partial_block``
+     - pass
+     - 2,164
+     - 530
    * - ``truncated_frame``
      - pass
      - 372
-     - 91
+     - 93
    * - ``out_of_sequence_frame``
      - pass
      - 452
-     - 106
-   * - ``reset_core_midtraffic``
+     - 95
+   * - ``bad_input_record``
      - pass
-     - 435
-     - 98
-   * - ``reset_mem_midtraffic``
-     - pass
-     - 435
-     - 103
-   * - ``reset_tx_midtraffic``
-     - pass
-     - 410
-     - 86
-   * - ``reset_rx_midtraffic``
-     - pass
-     - 415
-     - 99
-   * - ``reset_usb_midtraffic``
-     - pass
-     - 402
-     - 94
-   * - ``core_reset_between_blocks``
-     - pass
-     - 493
-     - 103
-   * - ``core_reset_register_access``
-     - pass
-     - 397
-     - 90
+     - 1,018
+     - 237
    * - ``link_loss_frame20``
      - pass
      - 4,018
-     - 928
+     - 1,127
+   * - ``reset_core_midtraffic``
+     - pass
+     - 435
+     - 109
+   * - ``reset_mem_midtraffic``
+     - pass
+     - 435
+     - 123
+   * - ``reset_tx_midtraffic``
+     - pass
+     - 410
+     - 117
+   * - ``reset_rx_midtraffic``
+     - pass
+     - 415
+     - 117
+   * - ``reset_usb_midtraffic``
+     - pass
+     - 402
+     - 109
+   * - ``core_reset_between_blocks``
+     - pass
+     - 493
+     - 145
+   * - ``core_reset_register_access``
+     - pass
+     - 397
+     - 114
    * - ``credit_frame_lost``
      - pass
      - 3,132
-     - 723
-   * - ``output_resend_after_link``
-     - fail
-     - 440
-     - 101
-   * - ``slot_write_before_read``
-     - pass
-     - 809
-     - 207
-   * - ``drifting_clocks``
-     - pass
-     - 452
-     - 113
+     - 975
    * - ``abort_credit_restart``
      - pass
      - 4,019
-     - 978
+     - 1,231
+   * - ``output_resend_after_link``
+     - pass
+     - 498
+     - 176
+   * - ``slot_write_before_read``
+     - pass
+     - 809
+     - 257
+   * - ``drifting_clocks``
+     - pass
+     - 452
+     - 146
+   * - ``formal_replay`` (lost_block_credit.txt)
+     - pass
+     - 372
+     - 151
    * - ``formal_replay`` (stale_commit.txt)
      - pass
      - 248
-     - 73
-   * - ``formal_replay`` (lost_block_credit.txt)
-     - fail
-     - 693
-     - 181
+     - 108
 
-``output_resend_after_link`` was run again after the run above, with the
-link-down check moved to the end of the test and frame starts taken from
-their length. All five blocks then arrived after the link returned and
-matched the model, and the test still failed on the link-down window (see
-`Known gaps`_).
+``stalled_partial_block`` aborted 1,782 us after the first frame of the
+block. ``bad_input_record`` saw code 12 naming block 1, and the whole ring
+of 524,288 units came back in credit after the new stream. In
+``output_resend_after_link`` the PHY model finished a received frame for
+2.8 us after the link was dropped, and the last output frame started 285 ns
+before the first receive edge that showed the link down, well inside the
+202 ns after it that the specification allows. Both replays of the spool
+model log as not reproduced at the pins the three-unit ring, the host's
+credit count of zero in ``lost_block_credit.txt`` and the delayed write
+acknowledge in ``stale_commit.txt``.
 
-The first access after each domain reset reached the target port of the
-probe register in these cycles of the target clock after the reset ended:
-core 13 and 16, mem 27, tx 27, rx 26. No port accepted a request while its
+These checks were seen to fail on a bad input. With the link-down limit set
+to -300 ns, ``output_resend_after_link`` failed on the frame that started
+285 ns before the status. ``bad_input_record`` failed on the RTL before the
+bad-record abort (commit ``d17bc2c``) with no status frame within 400 us.
+
+The earlier full run on commit ``21b9251`` gave 17 of 21 passed. It failed
+``basic`` (credit before the SDRAM controller ran, fixed in ``b21fdf4``),
+``stalled_partial_block`` (no timer parameter), ``output_resend_after_link``
+(an allowance of 2 us from the call that drops the link) and the
+``lost_block_credit.txt`` replay (no abort bit in the acknowledge at the
+time). The paragraphs below come from that run unless they say otherwise.
+
+In both runs the first access after each domain reset reached the target
+port of the probe register in these cycles of the target clock after the
+reset ended: core 13 and 16, mem 27, tx 27, rx 26. No port accepted a request while its
 domain was in reset. The ``usb`` reset lost one probe write, and the next
 write was taken. The mem reset aborted the stream with code 9 and the rx
 reset with code 8, the tx reset cut one output frame (the host saw a bad
@@ -624,11 +743,171 @@ Four-state run
 ``make four-state-plant`` failed the check as it must: with ``usb_wr_n``
 forced to X at 55 us, the run reported that pin and ended with
 "18 passed, 1 failed".
+``make four-state`` passed on commit ``21b9251`` and again on the RTL of
+``279e65c`` (19 outputs, 87,500 samples from 50 to 400 us), and with
+``+plant`` it failed as it must (on commit ``6eb8599``).
 
 Each check was seen to fail on a bad input. With a model that flips one bit
 of each stream, ``truncated_frame`` failed with "block 0: 1288 bytes differ
 from the model's 1288 at byte 644". The coverage check failed at 58.7 % on
 the shell alone, and the four-state check failed on the planted X.
+
+Link speed, MDIO and clock-loss runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight tests of ``tb/top/test_links.py`` were run on commit ``d58fd3f``,
+after main was merged (RTL of ``7730dc6``, with the SDRAM board model and
+the 0.5 ns board trace), in the build of ``make top-tb-build``, two at a
+time, with::
+
+    python3 tb/top/run.py run --build build/top_tb/verilator --jobs 2 --tests speed_100,mdio_registers_and_link,inband_down_wins,speed_change_midstream,speed_10,rx_clock_stop,usb_clock_stop,pll_lock_loss
+
+All eight passed. ``speed_100`` and ``mdio_registers_and_link`` started
+from the test module of ``7730dc6``, which differs from ``d58fd3f`` only in
+``speed_change_midstream``. The same tests had passed on commit ``1dc1c34``
+before the merge, with the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 14 12
+
+   * - Test
+     - Result
+     - Simulated (us)
+     - Wall (s)
+   * - ``speed_100``
+     - pass
+     - 2,599
+     - 514
+   * - ``speed_10``
+     - pass
+     - 1,033
+     - 159
+   * - ``speed_change_midstream``
+     - pass
+     - 1,397
+     - 273
+   * - ``mdio_registers_and_link``
+     - pass
+     - 1,194
+     - 372
+   * - ``inband_down_wins``
+     - pass
+     - 1,195
+     - 299
+   * - ``rx_clock_stop``
+     - pass
+     - 583
+     - 125
+   * - ``usb_clock_stop``
+     - pass
+     - 480
+     - 104
+   * - ``pll_lock_loss``
+     - pass
+     - 578
+     - 132
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Payload rate limit at 100 Mb/s
+     - 11.995 MB/s (`Rate at 100 Mb/s`_)
+   * - Output at 100 Mb/s, ``speed_100``
+     - 9 intervals between full frames of one block, each 3,068 TXC cycles (1,534 byte times), 11.995 MB/s of payload, 100.00 % of the limit
+   * - Input at 100 Mb/s, ``speed_100``
+     - 10 back-to-back full frames at 11.994 MB/s (the PHY clock runs 45 ppm slow), all 13 input frames committed
+   * - TXC at 100 and 10 Mb/s
+     - 40.00 and 400.00 ns, no nibble changed before the falling edge
+   * - Speed change, ``speed_change_midstream``
+     - one abort with code 7, status frame 6.0 us after the link returned at 100 Mb/s, block 0 named as the last committed
+   * - First link poll after polling is switched on
+     - 374 and 794 us, two status reads each when the first read shows the link down
+   * - Receive clock loss seen in ``CLOCK_STATUS``
+     - 10.4 us after RXC stopped
+   * - Register reads during the receive clock stop
+     - 192 in 40 us, all answered
+   * - ``rx`` out of reset after RXC returns
+     - 21.0 us (``STABLE_CYCLES`` gives 20.0 us), status frame with code 8 2.0 us later
+   * - Bridge clock stop of 40 us
+     - 3 output frames and one checked block during the stop. The read sent when the clock returned got no answer within the testbench's 20 us, and the echo search then found the bus 20.5 us after the clock returned. ``SCRATCH`` was cleared.
+   * - PLL lock loss of 20 us
+     - 95 register reads answered during it, ``core``, ``mem`` and ``tx`` out of reset 11.8 us after the PLL model was released (0.64 us to lock, then the 10 us wait), one abort with code 9, no SDRAM model error
+
+``inband_down_wins`` failed on the MDIO master before commit ``d9d9c42``:
+the first poll read the latched link bit, ``MDIO_STATUS`` read 0x2 and
+``LINK`` 0xDD, so the link was taken as down while the PHY and the in-band
+status both said up. The second status read fixed it. The output interval
+check was seen to fail on a planted fault: with the transmit gap lengthened
+to 13 bytes in ``dfl_mac_tx``, ``speed_100`` failed with "9 of 9 output
+frame intervals differ from 3068 nibbles, first 3070".
+
+A probe with the PLL held in reset for 60 us instead of 20 us, run once and
+not kept as a test, made the SDRAM model flag "refresh starved" 1.8 us after
+the lock returned, as the 44 us limit of the specification predicts. Every
+block still matched, because the model does not lose data without refresh.
+The design does not detect such an outage.
+Trace tests
+~~~~~~~~~~~
+
+The trace tests and ``basic`` were run on commit ``febd65a`` with::
+
+    python3 tb/top/run.py run --tests trace_full_rate,trace_capture_offload,offload_usb_reset_midtransfer,offload_core_reset_midtransfer,basic --build build/top_tb/verilator --results results_final --jobs 2
+
+They gave 5 passed, 0 failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 12 12
+
+   * - Test
+     - Figures
+     - Simulated (us)
+     - Wall (s)
+   * - ``trace_capture_offload``
+     - trigger at record 191, start 41, 342 issued, 301 records offloaded
+       and matched, sources 1 to 4 and 8 to 11 present, ``DROPPED`` and
+       ``OVERFLOW`` 0
+     - 1,075
+     - 314
+   * - ``trace_full_rate``
+     - 12,505 records in 50,187 core cycles, input 119.0 MB/s and output
+       103.6 MB/s of payload, no credit refusal, ``DROPPED`` and
+       ``OVERFLOW`` 0, 12,505 records offloaded in 1,258 us with 414 event
+       records matched and no fill gap
+     - 2,651
+     - 711
+   * - ``offload_usb_reset_midtransfer``
+     - reply cut after 605 words, 2,048 records equal after the reset
+     - 973
+     - 254
+   * - ``offload_core_reset_midtransfer``
+     - reply complete and equal, trace registers at reset values after it
+     - 649
+     - 143
+   * - ``basic``
+     - 12 blocks, every lane used
+     - 428
+     - 94
+
+The crossing latencies seen in ``trace_capture_offload`` and
+``trace_full_rate`` were 5 and 6 core cycles for ``rx`` and ``tx`` events, 6
+for ``usb`` events and 4 and 5 for SDRAM refreshes, inside the bounds of
+:doc:`spec/trace`. Events of ``core`` carried exactly the cycle of their
+port. A copy of ``trace_full_rate`` without the capture, run once from a
+scratch folder on the RTL of commit ``58bdaf6``, measured 119.1 MB/s of
+input and 103.7 MB/s of output in the same window, so the capture cost no
+measurable throughput. The output stays below line rate in that window on
+both runs.
+
+The record check was seen to fail on a bad input. With the front end
+stamping each record at its issue instead of at the arrival of its event, in
+a copy of the RTL of ``febd65a`` built in a scratch folder,
+``trace_capture_offload`` failed with "record 43: t 19226 source 10 code 1
+data 0x1000 matches no event seen at the unit ports".
 
 Known gaps
 ----------
@@ -639,35 +918,30 @@ Known gaps
 
    * - Item
      - State
-   * - ``basic`` fails
-     - The prototype sends its first credit frame, with the whole ring, at
-       38 us, while the SDRAM controller starts only at 228 us. A host that
-       sends at once overruns the MAC frame buffer, and the stream aborts
-       with code 10 at 230 us. The host's new stream then completes every
-       block bit-exact on all four lanes (2,003, 1,808, 2,600 and 2,120
-       bytes). The other tests wait for the SDRAM controller first, so they
-       do not see this.
-   * - ``stalled_partial_block`` fails
-     - ``dfl_top`` does not pass ``TIMEOUT_MS`` through to ``dfl_mac_top``,
-       so the timer stays at 101 ms, which is too long to simulate. The test
-       stops before any traffic. A hierarchical ``defparam`` is refused by
-       Verilator.
-   * - ``output_resend_after_link`` fails
-     - An output frame started 2.6 us after the PHY model dropped the link.
-       The test allows 2 us for the prototype to see the in-band status.
-       The specification gives no figure for this delay, so the test and the
-       specification must agree on one.
-   * - ``formal_replay`` of ``lost_block_credit.txt`` fails
-     - The trace ends the stream with the acknowledge's abort bit, which
-       the specification and the MAC do not have yet. No status frame came
-       within 400 us of that acknowledge. ``stale_commit.txt`` passes, but its
-       delayed write acknowledge and the three-unit ring of both traces
-       cannot be made at the pins.
    * - Line coverage
      - 91.8 % with ``register_map`` on the RTL before the merge of
        ``da9b843``, not measured on the merged design. MDIO, the trace
        offload, 10 and 100 Mb/s and receive clock stop are not exercised by
        the tests of this document.
+     - 87.8 % on commit ``21b9251``, below the 90 % target. MDIO, the trace
+       offload, 10 and 100 Mb/s and most register reads are not exercised.
+       ``make top-coverage`` was not run on ``279e65c``.
+   * - Link-down limit
+     - Checked at 1,000 Mb/s only. In the run the last frame started before
+       the status, so the test shows that no frame starts late but does not
+       force a start near the 202 ns limit.
+   * - Bad input record
+     - Only a bad magic value is tested. A bad length, and a bad record met
+       first after a core reset, where the block before it is taken from
+       the bad descriptor itself, are not tested.
+   * - Spool replays
+     - The three-unit ring of both traces, the host's credit count of zero
+       and the delayed write acknowledge cannot be made at the pins and are
+       logged as not reproduced.
+     - 87.8 %, below the 90 % target, measured before the tests of
+       ``test_links.py`` existed. They exercise MDIO, 10 and 100 Mb/s and the
+       clock stops, but ``make top-coverage`` has not been run with them. The
+       trace offload and most register reads are still not exercised.
    * - SDRAM board delay
      - With the 0.5 ns board trace of :doc:`io_timing` and the 4.0 ns SDRAM
        clock shift, every SDRAM read through the access registers returns
@@ -679,9 +953,16 @@ Known gaps
        model is the one written here from the Yosys mapping, and the
        netlist carries no timing.
    * - Not covered
-     - Receive clock stop, speed changes, MDIO polling, trace offload and
-       full-length blocks other than the one in ``link_loss_frame20`` are
-       not tested here.
+     - Trace offload and full-length blocks other than the one in
+       ``link_loss_frame20`` are not tested here. A speed change between
+       frames with the link up, a lock loss longer than the 44 us that keeps
+       the SDRAM contents, and the PHY interrupt pin are not tested either.
+     - Receive clock stop, speed changes, MDIO polling and full-length
+       blocks other than the one in ``link_loss_frame20`` are not tested
+       here. The trace tests check only the event codes that their traffic
+       makes. A stream abort, a rejected frame, a link change, a transmit
+       restart, a status frame, an SDRAM port wait of 1,024 core cycles and
+       a lane's input wait over 255 cycles are not provoked in them.
    * - Speed
      - ``top-tb-short`` takes about five minutes, more than the few minutes
        wanted for CI, because of the Python models.

@@ -61,6 +61,7 @@ PROBES = {
 
 # Engine, SDRAM and MAC receive registers
 ENGINE_CONTROL = 0x1004
+ENGINE_IN_READ = 0x1010
 ENGINE_LANE_BYTES = 0x1100
 SDRAM_STATUS = 0x3000
 SDRAM_ACCESS_ADDR = 0x3040
@@ -154,8 +155,9 @@ class RegisterPort:
 class Board:
     """Clocks, reset pin, PHY and FIFO-bridge models, and register access"""
 
-    def __init__(self, dut, ref_ppm=20.0, usb_ppm=-60.0, rx_ppm=45.0, rx_wander_ppm=0.02):
+    def __init__(self, dut, ref_ppm=20.0, usb_ppm=-60.0, rx_ppm=45.0, rx_wander_ppm=0.02, speed=1000):
         self.dut = dut
+        self.speed = speed
         self.log = dut._log
         self.netlist = os.environ.get("TOP_TB_NETLIST") == "1"
         self.ref_ppm = ref_ppm
@@ -177,6 +179,9 @@ class Board:
         dut.phy_int_n.value = 1
         dut.phy_mdio_drive.value = 0
         dut.phy_mdio_out.value = 0
+        dut.pll_unlock.value = 0
+        dut.sdram_hold_requests.value = 0
+        dut.sdram_hold_refresh.value = 0
         Clock(dut.clk_ref, period_fs(REF_PERIOD_NS, self.ref_ppm), "fs").start()
 
         from fifo_bridge import FifoBridge
@@ -188,7 +193,7 @@ class Board:
         self.registers = RegisterPort(self.bridge, dut.usb_clk, self.log)
         if phy:
             from phy import PhyModel
-            self.phy = PhyModel(dut, period_ns=RX_PERIOD_NS, drift_ppm=self.rx_wander_ppm)
+            self.phy = PhyModel(dut, period_ns=RX_PERIOD_NS, speed=self.speed, drift_ppm=self.rx_wander_ppm)
             self.phy.set_ppm(self.rx_ppm)
             await self.phy.start()
         else:
@@ -342,7 +347,7 @@ class Board:
         milliseconds = int(PARAMETERS.get("PARTIAL_TIMEOUT_MS", 101))
         if milliseconds > 5:
             raise CheckFailure(f"partial-block timer of {milliseconds} ms is too long to simulate, "
-                               "and dfl_top has no parameter to shorten it")
+                               "build with a short PARTIAL_TIMEOUT_MS")
         return (milliseconds - 1) * 1000
 
     async def hold_dispatch(self, held):
@@ -359,6 +364,15 @@ class Board:
             if get_sim_time("us") > deadline:
                 raise CheckFailure(f"block {block} not committed within {limit_us} us")
             await Timer(5, "us")
+
+    # SDRAM controller hooks of the harness, for stalls that the pins cannot cause
+    def hold_sdram_requests(self, held):
+        self.dut.sdram_hold_requests.value = int(held)
+        self.log.info("board: SDRAM requests %s at %.1f us", "held" if held else "released", get_sim_time("us"))
+
+    def hold_sdram_refresh(self, held):
+        self.dut.sdram_hold_refresh.value = int(held)
+        self.log.info("board: SDRAM refresh %s at %.1f us", "held" if held else "released", get_sim_time("us"))
 
     async def start_trace_capture(self):
         """Arm a trace capture that triggers at once and keeps writing"""

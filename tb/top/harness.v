@@ -6,8 +6,10 @@
 module harness #(
     parameter LOSS_CYCLES = 250,
     parameter STABLE_CYCLES = 25000,
+    parameter PARTIAL_TIMEOUT_MS = 101,
     parameter real BOARD_DELAY_NS = 0.5,
-    parameter real SDRAM_POWER_NS = 100000.0
+    parameter real SDRAM_POWER_NS = 100000.0,
+    parameter SDRAM_HASH_BITS = 17
 ) (
     // Board
     input  wire        clk_ref,
@@ -45,12 +47,19 @@ module harness #(
     output wire        usb_wakeup_n,
     input  wire [1:0]  usb_gpio,
 
+    // PLL lock loss
+    input  wire        pll_unlock,
+
     // SDRAM pins and model checks
     output wire        sdram_cke,
     output wire        sdram_cs_n,
     output wire [7:0]  sdram_dqm,
     output wire [31:0] sdram_errors,
-    output wire [31:0] sdram_commands
+    output wire [31:0] sdram_commands,
+
+    // SDRAM controller hooks
+    input  wire        sdram_hold_requests,
+    input  wire        sdram_hold_refresh
 );
 
     wire [1:0]  sdram_clk;
@@ -81,7 +90,8 @@ module harness #(
 `else
     dfl_top #(
         .LOSS_CYCLES   (LOSS_CYCLES),
-        .STABLE_CYCLES (STABLE_CYCLES)
+        .STABLE_CYCLES (STABLE_CYCLES),
+        .PARTIAL_TIMEOUT_MS (PARTIAL_TIMEOUT_MS)
     ) u_top (
 `endif
         .clk_ref      (clk_ref),
@@ -120,9 +130,19 @@ module harness #(
         .usb_gpio     (usb_gpio)
     );
 
+    // Hold the PLL in reset while pll_unlock is high, which drops its lock
+    // and stops its outputs. A netlist has no PLL instance of that name.
+`ifndef NETLIST
+    always @(pll_unlock)
+        if (pll_unlock === 1'b1)
+            force u_top.u_pll.u_pll.RST = 1'b1;
+        else
+            release u_top.u_pll.u_pll.RST;
+`endif
+
     // Pads and board trace from the interface budget, with the read capture
     // checked against the FPGA's own clock
-    sdram_board #(.BOARD(BOARD_DELAY_NS), .T_POWER(SDRAM_POWER_NS)) u_sdram (
+    sdram_board #(.BOARD(BOARD_DELAY_NS), .T_POWER(SDRAM_POWER_NS), .HASH_BITS(SDRAM_HASH_BITS)) u_sdram (
         .capture_clk (u_top.clk_mem125),
         .sdram_clk   (sdram_clk[0]),
         .cke         (sdram_cke),
@@ -138,6 +158,23 @@ module harness #(
 
     assign sdram_errors = u_sdram.model.errors;
     assign sdram_commands = u_sdram.model.commands;
+
+    // Stall the controller from the testbench. With req_ready held low every
+    // burst waits in its port, and with refresh_due held low the refresh
+    // debt grows. Traffic at the pins can do neither.
+`ifndef NETLIST
+    always @(sdram_hold_requests)
+        if (sdram_hold_requests)
+            force u_top.u_sdram.u_spool.u_ctrl.req_ready = 1'b0;
+        else
+            release u_top.u_sdram.u_spool.u_ctrl.req_ready;
+
+    always @(sdram_hold_refresh)
+        if (sdram_hold_refresh)
+            force u_top.u_sdram.u_spool.u_ctrl.refresh_due = 1'b0;
+        else
+            release u_top.u_sdram.u_spool.u_ctrl.refresh_due;
+`endif
 
     // Engine boundary record for the trace line-up test, off until enabled
 `ifdef ENGINE_RECORDER

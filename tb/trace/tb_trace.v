@@ -10,6 +10,10 @@ module tb_trace;
     localparam WINDOW       = 32768;
     localparam MAX_EVENTS   = 131072;
     localparam RECORD_WAIT  = 4 * SOURCES + 4;
+    localparam QUEUE_WAIT   = 8 * SOURCES + 4;
+
+    // Sources with a second queue entry, so that both depths are checked
+    localparam [SOURCES-1:0] QUEUED = 8'b0101_0101;
     localparam TAKE_SLACK   = 2;
     localparam ARM_MARGIN   = 100;
     localparam FLUSH_LIMIT  = 400;
@@ -95,7 +99,7 @@ module tb_trace;
     integer core_edge = 0;
     reg     stall = 1'b0;
 
-    dfl_trace_unit #(.SOURCES(SOURCES)) dut (
+    dfl_trace_unit #(.SOURCES(SOURCES), .QUEUED(QUEUED)) dut (
         .core_clk     (core_clk),
         .core_rst_n   (core_rst_n),
         .mem_clk      (mem_clk),
@@ -565,8 +569,8 @@ module tb_trace;
                                    i, word[15:0], ts, fill_records[15:0], issue_ts[i]))
                         fill_records = fill_records + 1;
                     end else begin
-                        // An event held at the arm keeps its earlier arrival time
-                        if (ts + RECORD_WAIT < arm_ts)
+                        // An event queued at the arm keeps its earlier arrival time
+                        if (ts + QUEUE_WAIT < arm_ts)
                             `FAIL(("tb: FAIL record %0d has timestamp %0d, %0d cycles before the arm at %0d",
                                    i, ts, arm_ts - ts, arm_ts))
                         if (ts > issue_ts[i])
@@ -590,7 +594,10 @@ module tb_trace;
         end
     endtask
 
-    // Check each lost event against the holding register of its source
+    // Check each lost event against the queue of its source
+    // An event is lost exactly when the kept events before it fill its
+    // source's queue of one or two entries, that is when the oldest of them
+    // was issued after the event came.
     integer lost;
     integer lost_cycles;
 
@@ -598,27 +605,33 @@ module tb_trace;
         integer k;
         integer p;
         integer last_edge;
-        reg [39:0] taken [0:SOURCES-1];
+        reg [39:0] newer [0:SOURCES-1];
+        reg [39:0] older [0:SOURCES-1];
+        reg [39:0] freed;
         begin
             lost = 0;
             lost_cycles = 0;
             last_edge = -1;
-            for (p = 0; p < SOURCES; p = p + 1)
-                taken[p] = 0;
+            for (p = 0; p < SOURCES; p = p + 1) begin
+                newer[p] = 0;
+                older[p] = 0;
+            end
             for (k = 0; k < ev_count; k = k + 1) begin
                 if (ev_edge[k] >= from_edge && ev_edge[k] < to_edge) begin
                     p = ev_port[k];
+                    freed = QUEUED[p] ? older[p] : newer[p];
                     if (ev_record[k] >= 0) begin
-                        if (ev_ts[k] + TAKE_SLACK < taken[p])
-                            `FAIL(("tb: FAIL event at %0d on source %0d kept while its record of %0d was pending", ev_ts[k], p, taken[p]))
-                        taken[p] = ev_rec_ts[k];
+                        if (ev_ts[k] + TAKE_SLACK < freed)
+                            `FAIL(("tb: FAIL event at %0d on source %0d kept while its queue was full until %0d", ev_ts[k], p, freed))
+                        older[p] = newer[p];
+                        newer[p] = ev_rec_ts[k];
                     end else begin
                         lost = lost + 1;
                         if (ev_edge[k] != last_edge)
                             lost_cycles = lost_cycles + 1;
                         last_edge = ev_edge[k];
-                        if (ev_ts[k] > taken[p] + TAKE_SLACK)
-                            `FAIL(("tb: FAIL event at %0d on source %0d lost, holding register empty since %0d", ev_ts[k], p, taken[p]))
+                        if (ev_ts[k] > freed + TAKE_SLACK)
+                            `FAIL(("tb: FAIL event at %0d on source %0d lost, queue had room since %0d", ev_ts[k], p, freed))
                     end
                 end
             end
