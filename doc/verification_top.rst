@@ -919,13 +919,12 @@ Known gaps
    * - Item
      - State
    * - Line coverage
-     - 91.8 % with ``register_map`` on the RTL before the merge of
-       ``da9b843``, not measured on the merged design. MDIO, the trace
-       offload, 10 and 100 Mb/s and receive clock stop are not exercised by
-       the tests of this document.
-     - 87.8 % on commit ``21b9251``, below the 90 % target. MDIO, the trace
-       offload, 10 and 100 Mb/s and most register reads are not exercised.
-       ``make top-coverage`` was not run on ``279e65c``.
+     - 91.8 % with ``register_map`` on the RTL of ``c9fec0c``, before the
+       merges of ``da9b843`` and ``f0c461f``. The tests of ``test_links.py``
+       (MDIO, 10 and 100 Mb/s, clock stops), ``test_trace.py`` and
+       ``test_mac_cases.py`` came with those merges, and ``make
+       top-coverage`` has not been run with them. The trace offload is not
+       exercised by the tests of this document.
    * - Link-down limit
      - Checked at 1,000 Mb/s only. In the run the last frame started before
        the status, so the test shows that no frame starts late but does not
@@ -938,10 +937,6 @@ Known gaps
      - The three-unit ring of both traces, the host's credit count of zero
        and the delayed write acknowledge cannot be made at the pins and are
        logged as not reproduced.
-     - 87.8 %, below the 90 % target, measured before the tests of
-       ``test_links.py`` existed. They exercise MDIO, 10 and 100 Mb/s and the
-       clock stops, but ``make top-coverage`` has not been run with them. The
-       trace offload and most register reads are still not exercised.
    * - SDRAM board delay
      - With the 0.5 ns board trace of :doc:`io_timing` and the 4.0 ns SDRAM
        clock shift, every SDRAM read through the access registers returns
@@ -957,9 +952,7 @@ Known gaps
        ``link_loss_frame20`` are not tested here. A speed change between
        frames with the link up, a lock loss longer than the 44 us that keeps
        the SDRAM contents, and the PHY interrupt pin are not tested either.
-     - Receive clock stop, speed changes, MDIO polling and full-length
-       blocks other than the one in ``link_loss_frame20`` are not tested
-       here. The trace tests check only the event codes that their traffic
+       The trace tests check only the event codes that their traffic
        makes. A stream abort, a rejected frame, a link change, a transmit
        restart, a status frame, an SDRAM port wait of 1,024 core cycles and
        a lane's input wait over 255 cycles are not provoked in them.
