@@ -6,8 +6,10 @@ RATE_RTL := $(sort $(wildcard rtl/top/*.v rtl/shell/*.v rtl/engine/*.v rtl/wrapp
 RATE_SOURCES := $(RATE_RTL) tb/top/harness.v tb/models/sdram_model.v tb/models/ecp5_sim.v tb/unit/dp16kd_model.v \
                 tb/rate/rate_top.v tb/rate/rate_main.cpp
 
-# The simulation values of the short top-level testbench
-RATE_PARAMETERS := $(foreach p,LOSS_CYCLES=250 STABLE_CYCLES=500 BOARD_DELAY_NS=2.0,-G$(p))
+# The top-level testbench's clock-loss values and board delay, with the
+# product's 100 ms partial-block timeout, because a host that waits for
+# credit leaves a partial block open for some milliseconds
+RATE_PARAMETERS := $(foreach p,LOSS_CYCLES=250 STABLE_CYCLES=500 BOARD_DELAY_NS=0.5,-G$(p))
 
 # Verilator with --timing, because the SDRAM model's output delays set the
 # read capture cycle and the PLL model makes the clocks from the reference

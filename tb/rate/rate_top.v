@@ -6,7 +6,7 @@
 module rate_top #(
     parameter LOSS_CYCLES = 250,
     parameter STABLE_CYCLES = 500,
-    parameter real BOARD_DELAY_NS = 2.0
+    parameter real BOARD_DELAY_NS = 0.5
 ) (
     input  wire        clk_ref,
     input  wire        reset_n,
@@ -82,18 +82,21 @@ module rate_top #(
         .usb_reset_n    (),
         .usb_wakeup_n   (),
         .usb_gpio       (2'b00),
+        .pll_unlock     (1'b0),
         .sdram_cke      (),
         .sdram_cs_n     (),
         .sdram_dqm      (),
         .sdram_errors   (sdram_errors),
-        .sdram_commands (sdram_commands)
+        .sdram_commands (sdram_commands),
+        .sdram_hold_requests (1'b0),
+        .sdram_hold_refresh  (1'b0)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
     // Observe the model's own pins and the core ring pointers
-    assign sdram_model_clk = u_harness.u_sdram.clk;
-    assign sdram_model_command = {u_harness.u_sdram.cs_n, u_harness.u_sdram.ras_n,
-                                  u_harness.u_sdram.cas_n, u_harness.u_sdram.we_n};
+    assign sdram_model_clk = u_harness.u_sdram.model.clk;
+    assign sdram_model_command = {u_harness.u_sdram.model.cs_n, u_harness.u_sdram.model.ras_n,
+                                  u_harness.u_sdram.model.cas_n, u_harness.u_sdram.model.we_n};
     assign clk_core = u_harness.u_top.clk_core;
     assign in_commit = u_harness.u_top.in_commit_core;
     assign in_free = u_harness.u_top.in_free_core;
