@@ -58,6 +58,7 @@ constexpr uint32_t TRACE_ISSUED = 0x2014;
 constexpr uint32_t TRACE_WRITTEN = 0x2020;
 constexpr uint32_t TRACE_DROPPED = 0x2024;
 constexpr uint32_t TRACE_OVERFLOW = 0x2028;
+constexpr uint32_t TRACE_FILL = 0x2034;
 constexpr uint32_t SDRAM_STATUS = 0x3000;
 constexpr uint32_t RX_ABORT = 0x5018;
 constexpr uint32_t RX_FRAMES = 0x501C;
@@ -80,6 +81,7 @@ struct Options {
     double ack_us = 200.0;
     int ack_blocks = 8;
     bool trace = true;
+    bool fill = true;
     bool release_on_starve = false;
     bool no_drain = false;
 };
@@ -696,6 +698,7 @@ int Run::main() {
                             reg(OP_WRITE, TRACE_MASK, 0, check);
                             reg(OP_WRITE, TRACE_PRE, 0, check);
                             reg(OP_WRITE, TRACE_POST, 0x00FFFFFF, check);
+                            reg(OP_WRITE, TRACE_FILL, o.fill, check);
                             reg(OP_WRITE, TRACE_CONTROL, 1, check);
                         }
                         reg(OP_READ, IDENTITY, 0, [&](uint32_t, uint32_t) {
@@ -839,6 +842,7 @@ Options parse(int argc, char** argv) {
         else if (arg == "--ack-us") o.ack_us = std::stod(value());
         else if (arg == "--ack-blocks") o.ack_blocks = std::stoi(value());
         else if (arg == "--no-trace") o.trace = false;
+        else if (arg == "--no-fill") o.fill = false;
         else if (arg == "--release-on-starve") o.release_on_starve = true;
         else if (arg == "--no-drain") o.no_drain = true;
         else if (arg.rfind("+", 0) == 0) continue;
