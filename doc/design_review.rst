@@ -76,7 +76,7 @@ First review
      - moderate
      - The specification derives 106.5 MB/s from 1,472-byte payloads and
        batches credit frames.
-     - ``worst_literals`` of ``make top-rate``, 106.27 MB/s carried by the
+     - ``worst_literals`` of ``make top-rate``, 106.29 MB/s carried by the
        output wire (``runs/top_rate.rst``)
    * - R7
      - Inputs captured on pin clocks had no hold budget. Bridge data that
