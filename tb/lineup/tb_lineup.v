@@ -7,7 +7,7 @@ module tb_lineup;
     localparam INPUT_BITS = 202;
     localparam DELAY_MAX = 8;
     localparam SHOWN_MAX = 12;
-    localparam PORTS = 24;
+    localparam PORTS = 27;
 
     reg clk = 1'b0;
     always #10 clk = ~clk;
@@ -34,6 +34,9 @@ module tb_lineup;
     wire [19:0] in_free;
     wire [19:0] out_done;
     wire        pointers_valid;
+    wire        record_abort;
+    wire [19:0] record_unit;
+    wire [31:0] record_block;
     wire        in_req_valid;
     wire        in_req_write;
     wire [20:0] in_req_addr;
@@ -66,6 +69,9 @@ module tb_lineup;
         .out_done_start (out_done_start),
         .out_done       (out_done),
         .pointers_valid (pointers_valid),
+        .record_abort   (record_abort),
+        .record_unit    (record_unit),
+        .record_block   (record_block),
         .in_port_up     (in_port_up),
         .in_req_valid   (in_req_valid),
         .in_req_ready   (in_req_ready),
@@ -122,6 +128,9 @@ module tb_lineup;
     reg  [19:0] r_in_free;
     reg  [19:0] r_out_done;
     reg         r_pointers_valid;
+    reg         r_record_abort;
+    reg  [19:0] r_record_unit;
+    reg  [31:0] r_record_block;
     reg         r_in_req_valid;
     reg         r_in_req_write;
     reg  [20:0] r_in_req_addr;
@@ -227,22 +236,23 @@ module tb_lineup;
             fields = $fgets(text, record_file);
             if (fields > 0) begin
                 line_number = line_number + 1;
-                fields = $sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+                fields = $sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                     r_rst_n, r_in_commit, r_in_free_start, r_out_free, r_out_done_start, r_in_port_up,
                     r_in_req_ready, r_in_rd_valid, r_in_rd_data, r_out_port_up, r_out_req_ready,
                     r_out_wd_ready, r_out_wr_ack, r_rb_req_valid, r_rb_req_write, r_rb_req_addr,
                     r_rb_req_wdata,
-                    r_in_free, r_out_done, r_pointers_valid, r_in_req_valid, r_in_req_write,
+                    r_in_free, r_out_done, r_pointers_valid, r_record_abort, r_record_unit, r_record_block,
+                    r_in_req_valid, r_in_req_write,
                     r_in_req_addr, r_in_rd_ready, r_out_req_valid, r_out_req_write, r_out_req_addr,
                     r_out_wd_valid, r_out_wd_data, r_out_wd_mask, r_rb_req_ready, r_rb_rsp_valid,
                     r_rb_rsp_rdata, r_rb_rsp_error, r_ev_valid, r_ev_source, r_ev_code, r_ev_data,
                     r_lane_ev_valid, r_lane_ev_code, r_lane_ev_data, r_trace_rst_n, r_timestamp);
-                if (fields != 43) begin
-                    $display("replay: line %0d has %0d fields, not 43", line_number, fields);
+                if (fields != 46) begin
+                    $display("replay: line %0d has %0d fields, not 46", line_number, fields);
                     broken = 1'b1;
                 end
             end
-            if (fields == 43) begin
+            if (fields == 46) begin
 
                 // Count cycles from the recorded core reset release
                 if (r_rst_n && !last_rst_n) begin
@@ -325,6 +335,11 @@ module tb_lineup;
                             check(23, "lane_ev_data", {48'd0, r_lane_ev_data[16*lane +: 16]},
                                   {48'd0, lane_ev_data[16*lane +: 16]});
                         end
+                    check(24, "record_abort", {63'd0, r_record_abort}, {63'd0, record_abort});
+                    if (r_record_abort) begin
+                        check(25, "record_unit", {44'd0, r_record_unit}, {44'd0, record_unit});
+                        check(26, "record_block", {32'd0, r_record_block}, {32'd0, record_block});
+                    end
                 end
 
                 // Log every event of the replayed engine, port 0 for the engine
