@@ -301,8 +301,23 @@ network have no routed figure.
    * - ``rx``, ``tx``
      - ``core``
      - trace events
-     - ``dfl_cdc_fifo``
-     - ``dfl_mac_core``
+     - ``dfl_cdc_fifo`` behind one event flop
+     - ``dfl_trace_cross`` in ``dfl_mac_core``
+   * - ``usb``
+     - ``core``
+     - trace events of the bridge
+     - ``dfl_cdc_fifo`` behind one event flop
+     - ``dfl_trace_cross`` in ``dfl_top``
+   * - ``mem``
+     - ``core``
+     - SDRAM refresh
+     - ``dfl_cdc_pulse``
+     - ``dfl_trace_sdram``
+   * - ``mem``
+     - ``core``
+     - port grant toggles, head-request flags
+     - three-flop synchronizers, each from a flop
+     - ``dfl_trace_sdram``
    * - ``ref``
      - ``rx``, ``tx``
      - millisecond toggle, receive clock lost
@@ -316,7 +331,8 @@ network have no routed figure.
 
 On the committed seed of the freeze run (commit ``330ad8a``, the run record
 "Place and Route 05: Four Seeds at the Freeze") the script lists 1,931
-crossing bits into 688 registers with no error. The tightest figures are the LUT RAM reads of the
+crossing bits into 688 registers with no error. ``make pnr`` on commit
+``e182f88`` gave 1,932 bits into 697 registers, also with no error. The tightest figures are the LUT RAM reads of the
 spool request FIFOs into ``u_sdram.u_spool.u_arbiter.req_addr`` (9.32 against
 16.0) and the Gray pointer skew of ``u_mac.u_core.u_in_free`` (0.79 against
 8.0).
@@ -359,6 +375,21 @@ A loss of PLL lock resets ``core``, ``mem`` and ``tx``. It leaves ``rx`` and
 ``usb`` running, because their clocks come from outside and the register bus
 must keep answering so that you can read the PLL status. This narrows the
 plan's rule that lock loss resets every domain but ``ref``.
+
+PLL lock loss
+~~~~~~~~~~~~~
+
+``dfl_reset`` brings LOCK into ``ref`` through two flops. Within four cycles of
+``ref`` after LOCK falls, ``stopped`` rises for ``core``, ``mem`` and ``tx``
+and sets their reset flops at once, because the PLL outputs may already have
+stopped. ``hold`` stays asserted until LOCK has been high for 250 cycles of
+``ref`` (10 us), so the release is synchronous to the restarted clocks, as
+after any other reset. ``CLOCK_STATUS`` shows bit 0 clear and the three
+clock-stopped bits set while the lock is lost, ``RESET_STATUS`` shows the
+three domains in reset until they are released, and ``PLL_LOCK_LOSSES``
+counts each loss. The SDRAM controller restarts as after a ``mem`` reset,
+without the power-up wait, and the specification gives the longest outage
+after which the SDRAM contents are still valid (44 us).
 
 Reset sequence
 ~~~~~~~~~~~~~~

@@ -32,8 +32,14 @@ models can drive them. Everything else is driven from Python with cocotb:
      - Role
    * - PHY
      - ``tb/models/phy.py``
-     - RGMII receive clock and data, transmit capture, link loss, clock
-       stop and frame corruption
+     - RGMII receive clock and data at 1000, 100 and 10 Mb/s, transmit
+       capture, link loss, clock stop and frame corruption, and a log of the
+       start and end of every frame in both directions
+   * - MDIO PHY
+     - ``tb/models/mdio_phy.py``
+     - clause 22 management registers at one PHY address, with the latching
+       link bit of register 1, and checks of the frame format and of the
+       MDC period and pulse widths
    * - FIFO bridge
      - ``tb/models/fifo_bridge.py``
      - 100 MHz bridge clock, 32-bit FIFO handshake and its protocol checks
@@ -45,6 +51,16 @@ models can drive them. Everything else is driven from Python with cocotb:
      - ``tb/top/board.py``
      - oscillator, reset pin, register commands through the bridge, domain
        resets, SDRAM model checks
+
+The harness has two inputs that only the testbench uses,
+``sdram_hold_requests`` and ``sdram_hold_refresh``. While one of them is
+high, the harness forces the SDRAM controller's ``req_ready`` or
+``refresh_due`` low, so that no new burst starts or no refresh is issued.
+They stand in for stalls that the design never makes on its own and that no
+pin can cause: an input ring port stalled long enough to fill the receive
+frame buffer, write acknowledges held back until an abort has begun, and a
+refresh debt of eight intervals (see :doc:`spec/sdram`). The netlist build
+leaves them without effect.
 
 The clocks are independent. Each has its own frequency offset, and the
 receive clock wanders in every test: the PHY model moves its offset by a
@@ -72,7 +88,10 @@ random step of up to 0.02 ppm in every cycle, within +/-100 ppm.
      - PHY model
 
 The core, ``mem125`` and transmit clocks come from the simulation model of
-the PLL and follow the oscillator's offset.
+the PLL and follow the oscillator's offset. The harness input ``pll_unlock``
+holds that model in reset while it is high, which drops LOCK and stops every
+PLL output, as a PLL that loses its reference would. A netlist build has no
+PLL instance of that name, so the input does nothing there.
 
 Scoreboard
 ~~~~~~~~~~
@@ -147,6 +166,8 @@ Running the tests
      - ``basic`` on the synthesized netlist
    * - ``make four-state``
      - the Icarus check that no output of ``dfl_top`` is unknown after reset
+   * - ``make four-state-plant``
+     - the same check on a planted unknown, which it must report
 
 Each test runs in its own simulator process. The runner prints a line when a
 test starts and one when it ends, with its wall time and simulated time, and
@@ -166,25 +187,44 @@ every test in it and merges the ``coverage.dat`` files of all runs. A
 coverage point counts as hit if any instance of its module hit it, and the
 variants of a parameterized module are reported as one module. Only files
 under ``rtl`` are counted. The target fails if the total is below 90 %, and
-the table per module is written to ``build/top_tb/coverage.tsv``.
+the table per module is written to ``build/top_tb/coverage.tsv``. It also
+writes ``build/top_tb/coverage_gaps.rst``, a table of every range of lines
+with a point that no test hit, with the kinds of the points (``if``,
+``else``, ``block``, ``case``) and a reason class. The classes come from the
+rules in ``tb/top/coverage_reasons.tsv``: each rule names the modules it
+applies to, a pattern that the source lines of the range must contain, and
+the class, and the first rule that matches wins. A range that no rule
+matches is reported as not classified. A line range that the script cannot
+read, or a rules file that it cannot use, fails the target.
 
 ``make netlist-smoke`` synthesizes ``dfl_top`` with the options of the flow
 (``synth_ecp5 -nowidelut``) and the simulation parameters above, writes the
-netlist as Verilog and runs ``basic`` on it. The logic cells come from the
-installed ``cells_sim.v``, referenced in place. Three cells come from
-elsewhere: DP16KD, which ``cells_sim.v`` declares only as a black box, comes
-from ``tb/unit/dp16kd_model.v``; TRELLIS_IO comes from ``tb/top/netlist_io.v``,
-because Verilator rejects the test of T against Z in the installed model; and
-the PLL, DDR and delay cells that ``cells_sim.v`` lacks are taken from
-``tb/models/ecp5_sim.v`` at build time. The generic ``$_TBUF_`` that yosys
-leaves for the MDIO pin comes from the installed ``simcells.v``.
+netlist as Verilog and runs ``basic`` on it in Verilator. The logic cells
+LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4 come from
+``tb/top/netlist_cells.v``, written here. Before each build the runner proves
+them equal to the installed cell library for every parameter set that the
+netlist uses, with a Yosys SAT induction over a miter of the two models
+(``build/top_tb/netlist_sim/cell_check.log``), and the build stops if the
+proof fails. The proof assumes 0 or 1 on every input, as Verilator does. The
+models leave out the intermediate nets that the library models declare, and
+TRELLIS_FF and TRELLIS_DPR16X4 stop elaboration on a parameter value that
+they do not model. DP16KD, which the library declares only as a black box,
+comes from ``tb/unit/dp16kd_model.v``. TRELLIS_IO comes from
+``tb/top/netlist_io.v``, because Verilator rejects the test of T against Z
+in the library model. The PLL, DDR and delay cells come from
+``tb/models/ecp5_sim.v``, and the ``$_TBUF_`` that Yosys leaves for the MDIO
+pin from the installed ``simcells.v``. The netlist build leaves out the
+``--public-flat-rw`` option that the cocotb runner passes to Verilator, and
+makes only the harness nets visible (``tb/top/netlist_public.vlt``), because
+the option keeps every net of every cell.
 
 ``make four-state`` runs the harness in Icarus with every input idle and
 checks every output of ``dfl_top`` on both edges of the receive clock from
 50 us, when every domain is out of reset, to 400 us. Any X or Z fails it.
 The bridge byte enables are checked only while OE_N is high, when the FPGA
-owns the bus. MDIO has the board pull-up, so it must never be X either. With ``+plant`` the check forces ``usb_wr_n`` to X
-at 55 us, which must fail the run.
+owns the bus. MDIO has the board pull-up, so it must never be X either.
+``make four-state-plant`` runs the same simulation with ``usb_wr_n`` forced
+to X at 55 us, and fails unless the check reports that pin.
 
 Tests
 -----
@@ -328,6 +368,53 @@ any other abort fails it at the end.
        reset the reply must complete and equal the reference, and the trace
        registers must read their reset values afterwards.
      - trace
+   * - ``frame_buffer_overrun``
+     - After one block is committed, every SDRAM burst is held while the
+       host sends four 8 KB blocks. The receive side must start an abort
+       only once at least 40 units (the 64-unit frame buffer less the
+       largest frame) are taken, and after the release a status frame with
+       code 10 must name the committed block. Every block then completes,
+       once, and the whole ring comes back in credit.
+     - code 10
+   * - ``slot_error_flag``
+     - The output frames of a block are lost, so its slot stays
+       unacknowledged. Its descriptor's magic value is changed through the
+       SDRAM access registers and the host asks for a resend. Bit 4 of the
+       transmit ``STATUS`` register must be set and no output frame sent.
+       With the descriptor repaired, a second resend must clear the bit and
+       deliver the block.
+     - slot error
+   * - ``last_ack_during_abort``
+     - The bursts of a one-frame block are held after the frame is taken,
+       the host asks for an abort, and the bursts are released once the
+       abort runs. The status frame (code 11) must name the block before,
+       ``in_commit`` must not move, and the host's resend must be compressed
+       once.
+     - code 11
+   * - ``last_ack_sweep``
+     - Twelve 40-byte blocks, each with its bursts held and released at a
+       delay after the abort request starts that is bisected between 0 and
+       1.6 us, so that the last acknowledge meets the abort decision. Both
+       outcomes must occur. Each status frame must name the new block or
+       the one before, the last committed block register must agree, and
+       ``in_commit`` must move by exactly the block's two units once the host
+       is done with it.
+     - code 11
+   * - ``link_loss_no_stream``, ``rx_reset_no_stream``
+     - Link loss for 30 us (or an ``rx`` reset) before the first input frame
+       after power-up, and again between a bad-FCS abort and the next
+       stream's first frame. Each must give exactly one abort (code 7 or 8),
+       a status frame naming the last committed block, unchanged ring
+       pointers and a credit of the whole ring. The ``rx`` test also checks
+       that the first start after power-up aborts nothing.
+     - codes 7, 8
+   * - ``sdram_late_refresh``
+     - Traffic must leave ``ERRORS`` bit 0 clear. Refresh is then held. The
+       bit must rise after seven to eight refresh intervals, no refresh may
+       be issued meanwhile, the debt must be paid after the release at 75 us,
+       the bit must stay until written with 1 and stay clear afterwards, and
+       the SDRAM model must report the starved refresh exactly once.
+     - late refresh
    * - ``formal_replay``
      - Each event list of the spool model in ``tests/cases/formal``, in its
        own simulation. Host input frames, lost frames, link changes and
@@ -337,6 +424,84 @@ any other abort fails it at the end.
        the SDRAM write acknowledges, cannot be made at the pins and are
        logged as not reproduced.
      - counterexamples
+   * - ``register_map`` (``test_cover.py``)
+     - Every register of every target is read. Undecoded offsets, addresses
+       outside the map and writes to read-only registers must answer status
+       1, and a refused read of a target the error word. The engine must
+       take a write to its read-only ``STATUS`` without an error. Every
+       writable register is written with the value it holds and read back,
+       the SDRAM error flags are cleared, ``CYCLES`` must advance, a word is
+       written and read in each of the three rings through the access
+       registers, and an unknown opcode must answer header 0xFF with status
+       5 and the opcode.
+     - register map
+   * - ``speed_100``
+     - The PHY runs at 100 Mb/s (RXC at 25 MHz) from power-up. Two 8 KB
+       incompressible blocks and a 100-byte block. ``LINK`` and the
+       transmit ``STATUS`` must show 100 Mb/s, TXC must run at 25 MHz, every
+       nibble must hold through the falling edge of TXC, every input frame
+       must be committed, and consecutive full output frames of a block must
+       start exactly 1,534 byte times apart (`Rate at 100 Mb/s`_).
+     -
+   * - ``speed_10``
+     - The same at 10 Mb/s (RXC and TXC at 2.5 MHz) with a 100-byte and a
+       300-byte block.
+     -
+   * - ``speed_change_midstream``
+     - 3 us into the second frame of a 6,000-byte block the PHY cuts the
+       frame, reports the link down and returns 30 us later at 100 Mb/s.
+       Exactly one abort (code 7) must follow, its status frame must
+       name the block before as the last committed and leave only after the
+       link returns, and
+       the host's new stream must complete at 100 Mb/s. No receive clock loss
+       may be counted.
+     - R3
+   * - ``mdio_registers_and_link``
+     - The MDIO PHY model answers at address 5. The host reads the PHY
+       identifier, writes and reads back register 4, writes the read-only
+       register 1, resets the PHY through register 0, has a second command
+       refused while one runs, and reads 0xFFFF from an absent PHY. Then
+       polling starts while the PHY's management view says link down and the
+       in-band status says up. The first poll must take the link down
+       (``LINK`` bits 0, 4 and 7 set, transmit ``STATUS`` bit 0 clear), no
+       frame may leave for 100 us, and switching polling off must bring the
+       link back with one status frame of code 7.
+     -
+   * - ``inband_down_wins``
+     - The PHY's management link bit has latched a loss that has ended
+       before polling starts. The first poll must leave the link up. Then
+       the in-band status reports the link down while the last poll said up.
+       The link must go down (``LINK`` bit 4 set, bit 7 clear), and the loss
+       must abort exactly once.
+     -
+   * - ``rx_clock_stop``
+     - RXC stops 4 us into the third frame of a 6,000-byte block, and the
+       frame is dropped. From 12 us to 52 us after the stop the testbench
+       reads six registers in turn. The host-port, engine and MAC transmit
+       registers must answer OK and show the receive clock lost, and the
+       receive target must answer the clock-stopped status. After RXC
+       returns, ``rx`` must stay in reset for at least ``STABLE_CYCLES``
+       of ``ref``, a status frame with code 8 must name the block before the
+       partial one, ``RX_CLOCK_LOSSES`` must rise by one, and every block
+       must complete.
+     - R3
+   * - ``usb_clock_stop``
+     - The bridge clock stops for 40 us while output frames are sent. At
+       least one frame must leave during the stop. The first register read
+       after the stop must be answered no earlier than ``STABLE_CYCLES`` of
+       ``ref`` after the clock returns, ``SCRATCH`` must read 0 after the
+       ``usb`` reset, and every block must complete without an abort.
+     -
+   * - ``pll_lock_loss``
+     - ``pll_unlock`` is held for 20 us, starting 4 us into the third frame
+       of a 6,000-byte block. The register bus must answer throughout:
+       ``CLOCK_STATUS`` with the lock bit clear and the three clock-stopped
+       bits set, the engine target with the clock-stopped status and the
+       MAC receive target OK. ``core``, ``mem`` and ``tx`` must stay in reset
+       for at least the 10 us lock wait after the PLL restarts,
+       ``PLL_LOCK_LOSSES`` must read 1, the SDRAM model must flag no command,
+       and every block must complete, with the stream aborted by code 9.
+     - R3
 
 Measured first access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,6 +511,22 @@ access from the host can reach a target port only some cycles after the
 release. The testbench watches the target port of the probe register and
 reports the cycle of the first accepted request after the release, and it
 fails if the port accepts a request while its domain is in reset.
+
+Rate at 100 Mb/s
+~~~~~~~~~~~~~~~~
+
+A full frame carries 1,472 payload bytes in 1,534 bytes of wire time: 8 of
+preamble and SFD, 14 of MAC header, 24 of block header, 1,472 of payload, 4
+of FCS and the 12-byte gap. At 100 Mb/s a byte takes 80 ns, so the wire
+allows at most 12.5 MB/s x 1,472 / 1,534 = 11.995 MB/s of payload in each
+direction (1.1995 MB/s at 10 Mb/s). ``speed_100`` takes the start of every
+frame from the PHY model. On the input side the PHY model sends back to
+back, so the test checks that every frame was committed. On the output side
+the slots of a block are complete before their first frame leaves, so
+consecutive full frames of one block must start exactly 2 x 1,534 TXC
+periods apart, with the TXC period taken from the oscillator's offset. Any
+longer interval would be idle time that the transmit side added. An
+interval with a credit or status frame in it is left out.
 
 Results
 -------
@@ -499,6 +680,117 @@ points), below the 90 % target. The modules below 80 % were ``dfl_mdio``
 paths), ``dfl_mac_tx_regs`` (58 %), ``dfl_mac_rx_regs`` (61 %),
 ``dfl_trace`` (74 %) and ``dfl_regbus_host`` (75 %).
 
+Coverage with the register-map test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-coverage`` ran the 21 runs above again on the RTL of commit
+``c9fec0c`` (unchanged up to ``9cd3804``), one at a time, and
+``register_map`` ran in the same coverage build. ``basic`` now passed, and
+``stalled_partial_block`` and ``output_resend_after_link`` failed for the
+reasons in `Known gaps`_, so the target exits with an error. The 21 runs
+alone gave 87.8 % (1,631 of 1,858 points). With ``register_map`` the total
+is 91.8 % (1,706 of 1,858), above the 90 % target. The modules that the test
+raised:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Without ``register_map``
+     - With it
+   * - ``dfl_mac_rx_regs``
+     - 61.0 %
+     - 100.0 %
+   * - ``dfl_mac_tx_regs``
+     - 57.5 %
+     - 97.5 %
+   * - ``dfl_sdram_regs``
+     - 88.0 %
+     - 100.0 %
+   * - ``dfl_engine``
+     - 83.7 %
+     - 95.3 %
+   * - ``dfl_trace``
+     - 74.0 %
+     - 93.2 %
+   * - ``dfl_regbus_host``
+     - 75.0 %
+     - 89.3 %
+   * - ``dfl_usb_command``
+     - 35.1 %
+     - 36.4 %
+
+The gap report of that run lists 73 ranges with 225 lines. By reason class:
+trace offload 65 lines, MDIO 40, speed change 26, receive clock stop or PLL
+lock loss 14, timeouts 12, abort and error paths 10, trace capture 9,
+encoder back-pressure 7, lane starvation and stall events 7, epoch wrap 6,
+case defaults 6, and 2 each for malformed preambles, register error paths
+and partial bridge words. 17 lines are not classified. Trace offload, MDIO,
+speed changes and receive clock stop are the known gaps that the test
+modules of the trace, link and line-up work add. The RTL changed after this
+run (the merge of ``main`` in ``da9b843``), so the figure must be measured
+again on the merged design.
+
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+``make netlist-smoke`` passed on the RTL of commit ``9769579``: ``basic``
+ran on the synthesized netlist for 428 us of simulated time in 36 s of wall
+time, every one of the twelve blocks matched the model, all four lanes took
+blocks (2,003, 1,808, 2,600 and 2,120 bytes), and the SDRAM model flagged
+none of its 836 commands. The netlist has 30,947 LUT4, 24,045 TRELLIS_FF,
+4,822 CCU2C, 709 TRELLIS_DPR16X4 and 129 DP16KD cells, 45 MB of Verilog.
+
+The build had stopped in the Verilator front end. It was measured on that
+netlist with the front end alone, one run at a time while other work shared
+the machine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Build
+     - Front end
+     - Peak memory
+     - C++ written
+   * - library cell models, ``--public-flat-rw``
+     - stopped at 6.5 min
+     - 5.3 GB and rising
+     - none
+   * - library cell models, harness nets public
+     - 4.9 min
+     - 2.8 GB
+     - 176 MB in 147 files
+   * - cell models of ``tb/top/netlist_cells.v``, harness nets public
+     - 3.5 min
+     - 2.3 GB
+     - 125 MB in 100 files
+
+``--public-flat-rw``, which the cocotb runner always passes, makes every net
+of every cell instance visible, so Verilator can neither remove nor merge
+them. That was the cause. The smaller cell models save another third of the
+C++. The build of the simulator from the netlist then took 29 minutes with
+a peak of 2.3 GB: 20 s for the cell proof, 3.9 minutes of Verilator and
+25 minutes of C++ compilation with ``make -j2`` at ``-Os``, on a machine
+that other jobs kept busy. Yosys synthesis comes before it and took 3 to 10
+minutes, depending on that load. Most of the compilation is one of the two
+compile units, which holds the clocked-logic functions with thousands of
+local variables each.
+
+The first run of that simulator stopped at time 0: Yosys maps 15 inferred
+RAMs to DP16KD cells with RESETMODE ASYNC and both reset pins tied low, and
+the block RAM model stops on any mode but SYNC. The runner now sets those
+cells to SYNC in its copy of the netlist, which changes nothing while the
+reset pins are low, and stops the build on a DP16KD whose reset pin is used.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``make four-state`` passed on commit ``9769579`` (19 outputs, 87,500 samples
+from 50 to 400 us). It found no unknown output, so nothing needed a fix.
+``make four-state-plant`` failed the check as it must: with ``usb_wr_n``
+forced to X at 55 us, the run reported that pin and ended with
+"18 passed, 1 failed".
 ``make four-state`` passed on commit ``21b9251`` and again on the RTL of
 ``279e65c`` (19 outputs, 87,500 samples from 50 to 400 us), and with
 ``+plant`` it failed as it must (on commit ``6eb8599``).
@@ -507,6 +799,277 @@ Each check was seen to fail on a bad input. With a model that flips one bit
 of each stream, ``truncated_frame`` failed with "block 0: 1288 bytes differ
 from the model's 1288 at byte 644". The coverage check failed at 58.7 % on
 the shell alone, and the four-state check failed on the planted X.
+
+MAC and spool cases
+~~~~~~~~~~~~~~~~~~~
+
+The tests of ``tb/top/test_mac_cases.py`` were run on commit ``8289661``,
+after main was merged, with the command below. The same seven had passed
+with the same figures on ``4ed7397`` before that merge::
+
+    python3 tb/top/run.py run --build build/top_tb/verilator --jobs 2 \
+        --tests last_ack_sweep,sdram_late_refresh,frame_buffer_overrun,slot_error_flag,last_ack_during_abort,link_loss_no_stream,rx_reset_no_stream
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16
+
+   * - Test
+     - Result
+     - Simulated (us)
+     - Wall (s)
+   * - ``frame_buffer_overrun``
+     - pass
+     - 1,019
+     - 351
+   * - ``slot_error_flag``
+     - pass
+     - 411
+     - 145
+   * - ``last_ack_during_abort``
+     - pass
+     - 1,020
+     - 337
+   * - ``last_ack_sweep``
+     - pass
+     - 363
+     - 102
+   * - ``link_loss_no_stream``
+     - pass
+     - 723
+     - 230
+   * - ``rx_reset_no_stream``
+     - pass
+     - 668
+     - 226
+   * - ``sdram_late_refresh``
+     - pass
+     - 530
+     - 166
+
+The testbench saw the overrun abort running 38.1 us into the stall, with 47
+units taken. That is the first two frames of the first 8 KB block (24 and
+23 units, 376 beats), so the third frame found 136 free beats against the
+184 it needs and was refused at its header, about 25 us of line-rate input
+after the stall began. The buffer of 2.7 full frames therefore holds two
+whole ones, and the stall that overruns it from empty is in line with the
+MAC document's figure of about 20 us. In ``last_ack_during_abort`` the
+status frame named block 0, ``in_commit`` stayed at 0x00003 and the block
+was compressed once after the host sent it again. The bisection of
+``last_ack_sweep`` ended with the block committed for a release 367 ns after
+the abort request started and dropped for one at 368 ns. Four of the twelve
+blocks were dropped and eight committed, each status frame agreed with the
+last committed block register, and ``in_commit`` moved by exactly two units
+per block. In ``slot_error_flag`` the spoilt descriptor (0x2000500) set the
+flag and no frame was sent for 40 us, and the repaired one was sent after
+the next resend. Link loss and the ``rx`` reset each gave one abort (code 7
+or 8) with the whole ring of 524,288 units in the status frame's credit,
+before the first stream and again between two streams. The late-refresh
+flag rose 61.73 us into the hold (8.04 intervals, polling included), the
+SDRAM model reported one starved refresh, and ten refreshes were issued
+within 5 us of the release, as many as were owed.
+
+On the builds of ``4ed7397`` and ``8289661`` the short set (``basic``,
+``stalls``, ``bad_fcs_last_frame``, ``reset_core_midtraffic``) gave 4
+passed, 0 failed each time, with the two new harness inputs left low.
+
+Each of these tests was seen to fail on a planted fault. Six faults were
+put together into a scratch copy of the sources of ``4ed7397``, and the
+seven tests were run on it with the same command. Every test failed, each on its own
+fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - Failure
+   * - the writer commits during the drain (``!hold`` removed)
+     - ``last_ack_during_abort``: status names block 1, expected 0.
+       ``last_ack_sweep``: every release from 800 to 1,599 ns committed,
+       only one outcome
+   * - the late flag at nine owed instead of eight
+     - ``sdram_late_refresh``: flag set after 69.39 us of hold
+   * - the slot error flag never set
+     - ``slot_error_flag``: ``STATUS`` stays 0x89 for 100 us
+   * - the buffer room check always passes
+     - ``frame_buffer_overrun``: no abort within 400 us of stall
+   * - link loss aborts only an open stream
+     - ``link_loss_no_stream``: no status frame within 400 us
+   * - an ``rx`` reset aborts only an open stream
+     - ``rx_reset_no_stream``: no status frame within 400 us
+
+Link speed, MDIO and clock-loss runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight tests of ``tb/top/test_links.py`` were run on commit ``242a2b5``,
+after the third merge of main (with a 2 ms partial-block timer in the
+build), in the build of ``make top-tb-build``, two at a time, with::
+
+    python3 tb/top/run.py run --build build/top_tb/verilator --jobs 2 --tests speed_100,mdio_registers_and_link,inband_down_wins,speed_change_midstream,speed_10,rx_clock_stop,usb_clock_stop,pll_lock_loss
+
+All eight passed, with the same figures as on ``1dc1c34`` before the first
+merge and on ``d58fd3f`` and ``c5df5fb`` after the first two. Because the
+harness gained the ``pll_unlock`` input, ``basic`` and
+``trace_capture_offload`` were run on the build of ``c5df5fb`` and passed,
+and ``make four-state`` passed there (19 outputs, 87,500 samples, the new
+input left unconnected). ``make top-tb-short`` passed (4 of 4) on
+``7730dc6``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 14 12
+
+   * - Test
+     - Result
+     - Simulated (us)
+     - Wall (s)
+   * - ``speed_100``
+     - pass
+     - 2,599
+     - 571
+   * - ``speed_10``
+     - pass
+     - 1,033
+     - 189
+   * - ``speed_change_midstream``
+     - pass
+     - 1,397
+     - 329
+   * - ``mdio_registers_and_link``
+     - pass
+     - 1,194
+     - 400
+   * - ``inband_down_wins``
+     - pass
+     - 1,195
+     - 377
+   * - ``rx_clock_stop``
+     - pass
+     - 583
+     - 168
+   * - ``usb_clock_stop``
+     - pass
+     - 480
+     - 152
+   * - ``pll_lock_loss``
+     - pass
+     - 578
+     - 186
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Payload rate limit at 100 Mb/s
+     - 11.995 MB/s (`Rate at 100 Mb/s`_)
+   * - Output at 100 Mb/s, ``speed_100``
+     - 9 intervals between full frames of one block, each 3,068 TXC cycles (1,534 byte times), 11.995 MB/s of payload, 100.00 % of the limit
+   * - Input at 100 Mb/s, ``speed_100``
+     - 10 back-to-back full frames at 11.994 MB/s (the PHY clock runs 45 ppm slow), all 13 input frames committed
+   * - TXC at 100 and 10 Mb/s
+     - 40.00 and 400.00 ns, no nibble changed before the falling edge
+   * - Speed change, ``speed_change_midstream``
+     - one abort with code 7, status frame 6.0 us after the link returned at 100 Mb/s, block 0 named as the last committed
+   * - First link poll after polling is switched on
+     - 374 and 794 us, two status reads each when the first read shows the link down
+   * - Receive clock loss seen in ``CLOCK_STATUS``
+     - 10.4 us after RXC stopped
+   * - Register reads during the receive clock stop
+     - 192 in 40 us, all answered
+   * - ``rx`` out of reset after RXC returns
+     - 21.0 us (``STABLE_CYCLES`` gives 20.0 us), status frame with code 8 2.0 us later
+   * - Bridge clock stop of 40 us
+     - 3 output frames and one checked block during the stop. The read sent when the clock returned got no answer within the testbench's 20 us, and the echo search then found the bus 20.5 us after the clock returned. ``SCRATCH`` was cleared.
+   * - PLL lock loss of 20 us
+     - 95 register reads answered during it, ``core``, ``mem`` and ``tx`` out of reset 11.8 us after the PLL model was released (0.64 us to lock, then the 10 us wait), one abort with code 9, no SDRAM model error
+
+``inband_down_wins`` failed on the MDIO master before commit ``d9d9c42``:
+the first poll read the latched link bit, ``MDIO_STATUS`` read 0x2 and
+``LINK`` 0xDD, so the link was taken as down while the PHY and the in-band
+status both said up. The second status read fixed it. The output interval
+check was seen to fail on a planted fault: with the transmit gap lengthened
+to 13 bytes in ``dfl_mac_tx``, ``speed_100`` failed with "9 of 9 output
+frame intervals differ from 3068 nibbles, first 3070".
+
+A probe with the PLL held in reset for 60 us instead of 20 us, run once and
+not kept as a test, made the SDRAM model flag "refresh starved" 1.8 us after
+the lock returned, as the 44 us limit of the specification predicts. Every
+block still matched, because the model does not lose data without refresh.
+The design does not detect such an outage.
+Trace tests
+~~~~~~~~~~~
+
+The trace tests, ``trace_lines_up`` and ``basic`` were run on the merge
+commit ``d23f2d0`` with::
+
+    python3 tb/top/run.py run --tests trace_full_rate,trace_capture_offload,trace_lines_up,offload_usb_reset_midtransfer,offload_core_reset_midtransfer,basic --build build/top_tb/verilator --results results_merged --jobs 2
+
+They gave 6 passed, 0 failed. The same five trace tests and ``basic`` had
+passed with the same figures on commit ``febd65a`` before the merge. On the
+next merge commit, ``6094e0e``, the same command gave 5 passed, 1 failed:
+every trace test and ``basic`` passed with the figures below, and
+``trace_lines_up`` failed with "engine ports not in the record:
+record_abort record_unit record_block". The engine gained those ports in
+main after the engine recorder of ``tb/top/engine_recorder.v`` was written,
+and the recorder does not take them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 12 12
+
+   * - Test
+     - Figures
+     - Simulated (us)
+     - Wall (s)
+   * - ``trace_capture_offload``
+     - trigger at record 191, start 41, 342 issued, 301 records offloaded
+       and matched, sources 1 to 4 and 8 to 11 present, ``DROPPED`` and
+       ``OVERFLOW`` 0
+     - 1,075
+     - 335
+   * - ``trace_full_rate``
+     - 12,505 records in 50,187 core cycles, input 119.0 MB/s and output
+       103.6 MB/s of payload, no credit refusal, ``DROPPED`` and
+       ``OVERFLOW`` 0, 12,505 records offloaded with 414 event records
+       matched and no fill gap
+     - 2,653
+     - 903
+   * - ``offload_usb_reset_midtransfer``
+     - reply cut after 605 words, 2,048 records equal after the reset
+     - 973
+     - 277
+   * - ``offload_core_reset_midtransfer``
+     - reply complete and equal, trace registers at reset values after it
+     - 649
+     - 219
+   * - ``trace_lines_up`` (on ``d23f2d0``)
+     - 181 engine and lane events compared over 28,051 cycles, three
+       planted faults caught
+     - 609
+     - 227
+   * - ``basic``
+     - 12 blocks, every lane used
+     - 428
+     - 144
+
+The crossing latencies seen in ``trace_capture_offload`` and
+``trace_full_rate`` were 5 and 6 core cycles for ``rx`` and ``tx`` events, 6
+for ``usb`` events and 4 and 5 for SDRAM refreshes, inside the bounds of
+:doc:`spec/trace`. Events of ``core`` carried exactly the cycle of their
+port. A copy of ``trace_full_rate`` without the capture, run once from a
+scratch folder on the RTL of commit ``58bdaf6``, measured 119.1 MB/s of
+input and 103.7 MB/s of output in the same window, so the capture cost no
+measurable throughput. The output stays below line rate in that window on
+both runs.
+
+The record check was seen to fail on a bad input. With the front end
+stamping each record at its issue instead of at the arrival of its event, in
+a copy of the RTL of ``febd65a`` built in a scratch folder,
+``trace_capture_offload`` failed with "record 43: t 19226 source 10 code 1
+data 0x1000 matches no event seen at the unit ports".
 
 Known gaps
 ----------
@@ -518,9 +1081,10 @@ Known gaps
    * - Item
      - State
    * - Line coverage
-     - 87.8 % on commit ``21b9251``, below the 90 % target. MDIO, the trace
-       offload, 10 and 100 Mb/s and most register reads are not exercised.
-       ``make top-coverage`` was not run on ``279e65c``.
+     - 91.8 % with ``register_map`` on the RTL before the merge of
+       ``da9b843`` (87.8 % on commit ``21b9251`` without it), not measured on
+       the merged design, nor with the tests of ``test_links.py``, which
+       exercise MDIO, 10 and 100 Mb/s and the clock stops.
    * - Link-down limit
      - Checked at 1,000 Mb/s only. In the run the last frame started before
        the status, so the test shows that no frame starts late but does not
@@ -539,18 +1103,34 @@ Known gaps
        zero in simulation. The tests therefore use 2.0 ns, as the SDRAM unit
        testbench does. At the earlier 5.0 ns shift, 0.5 ns worked.
    * - Netlist smoke test
-     - Not run on the full design. Yosys takes about 4.5 minutes, and the
-       Verilator build of the netlist had used more than 5 GB and 8 minutes
-       in its front end when it was stopped. The flow ran only on the shell
-       before the engine and MAC were added, where it booted and answered
-       register reads.
+     - Only ``basic`` runs on the netlist, and the build takes about half an
+       hour, most of it C++ compilation, so it stays outside CI. The DP16KD
+       model is the one written here from the Yosys mapping, and the
+       netlist carries no timing.
    * - Not covered
-     - Receive clock stop, speed changes, MDIO polling, trace offload and
-       full-length blocks other than the one in ``link_loss_frame20`` are
-       not tested here.
+     - Full-length blocks other than the one in ``link_loss_frame20`` are not
+       tested here. A speed change between frames with the link up, a lock
+       loss longer than the 44 us that keeps the SDRAM contents, and the PHY
+       interrupt pin are not tested either. The trace tests check only the
+       event codes that their traffic makes. A stream abort, a rejected
+       frame, a link change, a transmit restart, a status frame, an SDRAM
+       port wait of 1,024 core cycles, a lane's input wait over 255 cycles
+       and the end of an offload inside a capture are not provoked in them.
    * - Speed
      - ``top-tb-short`` takes about five minutes, more than the few minutes
        wanted for CI, because of the Python models.
+   * - SDRAM stalls from the harness
+     - ``frame_buffer_overrun``, ``last_ack_during_abort``,
+       ``last_ack_sweep`` and ``sdram_late_refresh`` force a signal inside
+       the SDRAM controller, because no pin can stall it. They cannot run on
+       the netlist, and they show what the MAC and the register do once such
+       a stall happens, not that one can happen.
+   * - Slot error not reported to the host
+     - A bad slot descriptor stops the output ring reader until the next
+       restart. Only bit 4 of the transmit ``STATUS`` register shows it. No
+       status frame carries it, and the host tool asks for a resend only
+       when a frame arrives out of order, so to a host the output simply
+       stops.
 
 Trace line-up
 -------------

@@ -318,6 +318,13 @@ Requests that meet
    * - MDIO_COMMAND written while a poll runs
      - the command waits for the poll to end, and busy reads 1 from the write
        on
+   * - the MDIO poll reads the link down while the in-band status shows it
+       up, or the reverse
+     - the link is down (``LINK`` bit 4), the stream aborts once with code 7
+       and the framer sends nothing until both are up again or polling is
+       switched off
+   * - a poll reads a cleared link bit
+     - register 1 is read again at once, and only the second value counts
    * - a counter read in the cycle it counts
      - the value before the count
    * - DEVICE_MAC written while a frame arrives
@@ -377,9 +384,12 @@ Trace events
      - link change as the framer sees it
      - 0 link up
 
-An abort and a commit in the same ``rx`` cycle report only the abort. Events
-cross to ``core`` in eight-entry FIFOs, and an event that finds its FIFO
-full is lost.
+Codes 5 to 10 report input frames, acknowledges, rejected frames and the
+start of output, credit and status frames; :doc:`trace` lists them with the
+rest. Two events of one side in the same cycle report only the first in
+code order, so an abort and a commit in the same ``rx`` cycle report only the
+abort. Each side registers its event in one flop and crosses to ``core`` in
+an eight-entry FIFO, and an event that finds its FIFO full is lost.
 
 Pin timing
 ----------

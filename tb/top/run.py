@@ -37,6 +37,11 @@ def full_set():
     return [name for module in test_modules() for name in tests_of(module)]
 
 
+# Tests that simulate milliseconds, started first so that the set ends sooner
+LONG_TESTS = ["link_loss_frame20", "stalled_partial_block", "credit_frame_lost", "abort_credit_restart",
+              "trace_full_rate", "speed_10", "bad_input_record", "slot_write_before_read"]
+
+
 def module_of(test):
     for module in test_modules():
         if test in tests_of(module):
@@ -66,21 +71,132 @@ def simulator_of(build_dir):
     return marker.read_text().strip() if marker.exists() else None
 
 
-# Netlist primitives that the yosys cell library lacks
-def netlist_primitives(out):
-    """Modules of the board primitive models that cells_sim.v does not define"""
-    cell_text = (YOSYS_ECP5 / "cells_sim.v").read_text()
-    for header in YOSYS_ECP5.glob("*.vh"):
-        cell_text += header.read_text()
-    defined = set(re.findall(r"^\s*module\s+\\?(\S+?)\s*[#(]", cell_text, re.M))
-    text = (ROOT / PRIMITIVES).read_text()
-    bodies = re.findall(r"^(module\s+(\w+).*?^endmodule)", text, re.M | re.S)
-    kept = [body for body, name in bodies if name not in defined]
+# Cells of the synthesized netlist
+NETLIST_CELLS = ["tb/top/netlist_cells.v", "tb/top/netlist_io.v"]
+NETLIST_PUBLIC = "tb/top/netlist_public.vlt"
+CHECKED_CELLS = ["LUT4", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4"]
+CELL_PORTS = {
+    "LUT4": ("A B C D", "Z"),
+    "CCU2C": ("CIN A0 B0 C0 D0 A1 B1 C1 D1", "S0 S1 COUT"),
+    "TRELLIS_FF": ("CLK LSR CE DI M", "Q"),
+}
+
+
+class NetlistVerilator:
+    """Verilator runner without --public-flat-rw, which keeps every net of
+    the netlist and its cells and stopped the build at 5 GB"""
+
+    def __new__(cls):
+        import cocotb_tools.runner as cocotb_runner
+
+        class Runner(cocotb_runner.Verilator):
+            def _build_command(self):
+                commands = super()._build_command()
+                commands[0] = [arg for arg in commands[0] if arg != "--public-flat-rw"]
+                return commands
+
+        cocotb_runner.MAX_PARALLEL_BUILD_JOBS = 2
+        return Runner()
+
+
+def cell_parameter_sets(netlist):
+    """Distinct parameter texts of each checked cell type in the netlist"""
+    sets = defaultdict(set)
+    pattern = re.compile(r"^  (" + "|".join(CHECKED_CELLS) + r") (?:#\((.*?)\n  \) )?\S+\s+\(", re.M | re.S)
+    for match in pattern.finditer(Path(netlist).read_text()):
+        parameters = " ".join(line.strip() for line in (match.group(2) or "").splitlines())
+        sets[match.group(1)].add(parameters)
+    return sets
+
+
+# Prove the cell models of NETLIST_CELLS equal to the library's
+def check_cells(netlist, out):
+    sets = cell_parameter_sets(netlist)
+    lines = ["module cell_check ("]
+    ports = sorted({name for inputs, _ in CELL_PORTS.values() for name in inputs.split()})
+    lines.append("    " + ", ".join(f"input wire {name}" for name in ports) + ",")
+    lines.append("    input wire [3:0] WAD, input wire [3:0] DI4, input wire WRE,")
+    lines.append("    output wire [DIFFS-1:0] diff\n);")
+    count = 0
+    body = []
+    for cell in CHECKED_CELLS:
+        for parameters in sorted(sets.get(cell, ())):
+            # Prove an unknown initial value as zero, which both models take alike
+            prefix = f"#({re.sub('x', '0', parameters)}) " if parameters else ""
+            for side in ("library", "model"):
+                name = cell if side == "library" else "model_" + cell
+                if cell == "TRELLIS_DPR16X4":
+                    # One copy per read address, so that every word is compared
+                    for address in range(16):
+                        body.append(f"    wire [3:0] {side}_{count}_{address};")
+                        body.append(f"    {name} {prefix}{side}_cell_{count}_{address} (.DI(DI4), .WAD(WAD), .WRE(WRE), "
+                                    f".WCK(CLK), .RAD(4'd{address}), .DO({side}_{count}_{address}));")
+                else:
+                    inputs, outputs = CELL_PORTS[cell]
+                    width = len(outputs.split())
+                    body.append(f"    wire [{width - 1}:0] {side}_{count};")
+                    connections = [f".{pin}({pin})" for pin in inputs.split()]
+                    connections += [f".{pin}({side}_{count}[{index}])" for index, pin in enumerate(outputs.split())]
+                    body.append(f"    {name} {prefix}{side}_cell_{count} ({', '.join(connections)});")
+            if cell == "TRELLIS_DPR16X4":
+                body.append(f"    assign diff[{count}] = " + " | ".join(
+                    f"|(library_{count}_{address} ^ model_{count}_{address})" for address in range(16)) + ";")
+            else:
+                body.append(f"    assign diff[{count}] = |(library_{count} ^ model_{count});")
+            count += 1
+    if count == 0:
+        log("build: no logic cells found in the netlist")
+        return False
+    text = "\n".join(lines).replace("DIFFS", str(count)) + "\n" + "\n".join(body) + "\nendmodule\n"
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "cell_check.v").write_text("// Generated by tb/top/run.py from the netlist\n" + text)
+    script = [f"read_verilog {ROOT / name}" for name in NETLIST_CELLS[:1]]
+    script += [f"rename {cell} model_{cell}" for cell in CHECKED_CELLS]
+    script += [f"read_verilog -I {YOSYS_ECP5} {YOSYS_ECP5 / 'common_sim.vh'} {YOSYS_ECP5 / 'ccu2c_sim.vh'}",
+               f"read_verilog {out / 'cell_check.v'}",
+               "hierarchy -top cell_check", "proc", "flatten -wb", "memory_map", "opt_clean", "async2sync",
+               "sat -tempinduct -prove diff 0 -set-init-undef -set-def-inputs -verify"]
+    (out / "cell_check.ys").write_text("\n".join(script) + "\n")
+    summary = ", ".join(f"{len(sets.get(cell, ()))} {cell}" for cell in CHECKED_CELLS)
+    log(f"build: proving the cell models equal to the library for {summary} parameter sets")
+    result = subprocess.run(["yosys", "-q", "-l", str(out / "cell_check.log"), str(out / "cell_check.ys")],
+                            stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    text = (out / "cell_check.log").read_text(errors="replace") if (out / "cell_check.log").exists() else ""
+    if result.returncode != 0 or "Induction step proven: SUCCESS!" not in text:
+        log(f"build: cell models differ from the library or the proof did not finish, see {out / 'cell_check.log'}")
+        return False
+    log("build: cell models proven equal")
+    return True
+
+
+# Give the block RAM model the reset mode it covers where the reset pins are tied off
+def block_ram_reset_mode(netlist, out):
+    """Copy of the netlist in which DP16KD cells with RSTA and RSTB tied low
+    have RESETMODE SYNC, which the model requires. With both reset pins low
+    the mode has no effect. A cell with a live reset pin stops the build."""
+    text = Path(netlist).read_text()
+    changed = 0
+    live = []
+
+    def rewrite(match):
+        nonlocal changed
+        parameters, name, ports = match.groups()
+        if 'RESETMODE("ASYNC")' not in parameters:
+            return match.group(0)
+        pins = dict(re.findall(r"\.(RST[AB])\(([^)]*)\)", ports))
+        if pins.get("RSTA") != "1'h0" or pins.get("RSTB") != "1'h0":
+            live.append(name)
+            return match.group(0)
+        changed += 1
+        return match.group(0).replace('RESETMODE("ASYNC")', 'RESETMODE("SYNC")', 1)
+
+    text = re.sub(r"^  DP16KD #\((.*?)\n  \) (\S+)\s+\((.*?)\n  \);", rewrite, text, flags=re.M | re.S)
+    if live:
+        log(f"build: DP16KD with an asynchronous reset in use, not modelled: {' '.join(live)}")
+        return None
     out.parent.mkdir(parents=True, exist_ok=True)
-    out.write_text("// Generated by tb/top/run.py from " + PRIMITIVES + "\n"
-                   "`timescale 1ns / 1ps\n\n" + "\n\n".join(kept) + "\n")
-    log(f"build: {len(kept)} primitives kept from {PRIMITIVES}, "
-        f"{len(bodies) - len(kept)} taken from the yosys cell library")
+    out.write_text(text)
+    log(f"build: {changed} DP16KD cells with tied-off resets set to RESETMODE SYNC for the model")
     return out
 
 
@@ -94,11 +210,15 @@ def build(args):
         marker.unlink()
 
     if args.netlist:
-        sources.append(str(Path(args.netlist).resolve()))
-        sources.append(str(netlist_primitives(out / "primitives.v")))
-        sources.append(str(TB / "netlist_io.v"))
-        sources.append(str(ROOT / BLOCK_RAM))
-        flags += ["-DNETLIST", "-I" + str(YOSYS_ECP5), "-v", str(YOSYS_ECP5 / "cells_sim.v"),
+        if not check_cells(args.netlist, out):
+            return 1
+        netlist = block_ram_reset_mode(args.netlist, out / "netlist.v")
+        if netlist is None:
+            return 1
+        sources.append(str(netlist))
+        sources += [str(ROOT / name) for name in NETLIST_CELLS]
+        sources.append(str(ROOT / NETLIST_PUBLIC))
+        flags += ["-DNETLIST", "-v", str(ROOT / PRIMITIVES), "-v", str(ROOT / BLOCK_RAM),
                   "-v", str(YOSYS_ECP5.parent / "simcells.v")]
     else:
         sources.append(str(TB / "engine_recorder.v"))
@@ -112,8 +232,9 @@ def build(args):
     log(f"build: {simulator} harness into {out}{' with line coverage' if args.coverage else ''}"
         f"{''.join(f', {name} {value}' for name, value in parameters.items())}")
     start = time.time()
-    runner(simulator).build(sources=sources, hdl_toplevel="harness", build_dir=str(out), build_args=flags,
-                            parameters=parameters, timescale=("1ns", "1ps"), log_file=str(out / "build.log"))
+    builder = NetlistVerilator() if args.netlist else runner(simulator)
+    builder.build(sources=sources, hdl_toplevel="harness", build_dir=str(out), build_args=flags,
+                  parameters=parameters, timescale=("1ns", "1ps"), log_file=str(out / "build.log"))
     marker.write_text(simulator + "\n")
     (out / "parameters").write_text("".join(f"{name}={value}\n" for name, value in parameters.items()))
     log(f"build: done in {time.time() - start:.0f} s")
@@ -186,7 +307,7 @@ def run(args):
     results_dir = build_dir.parent / (args.results or f"results_{args.set}")
 
     passed, failed, not_run = [], [], []
-    queue = list(names)
+    queue = sorted(names, key=lambda name: LONG_TESTS.index(name) if name in LONG_TESTS else len(LONG_TESTS))
 
     # One simulation per counterexample file
     if "formal_replay" in queue:
@@ -261,6 +382,7 @@ def coverage(args):
         log(f"coverage: no coverage.dat under {args.results}")
         return 1
     lines = defaultdict(dict)
+    spans = {}
     pattern = re.compile(r"^C '(.*)' (\d+)$")
     unparsed = 0
     for path in files:
@@ -278,6 +400,7 @@ def coverage(args):
             module = fields.get("page", "").split("/")[-1].split("__")[0] or Path(source).stem
             key = (source, fields.get("l", "0"), fields.get("n", ""), fields.get("o", ""))
             lines[module][key] = lines[module].get(key, 0) + int(match.group(2))
+            spans[key] = fields.get("S") or fields.get("l", "0")
     if unparsed:
         log(f"coverage: {unparsed} lines of coverage.dat not understood")
         return 1
@@ -306,12 +429,86 @@ def coverage(args):
             for module, count, module_hit in rows:
                 table.write(f"{module}\t{count}\t{module_hit}\t{100.0 * module_hit / count:.1f}\n")
             table.write(f"total\t{total}\t{hit}\t{percent:.1f}\n")
+    if args.gaps and not write_gaps(lines, spans, Path(args.gaps)):
+        log("0 passed, 1 failed")
+        return 1
     if percent < COVERAGE_TARGET:
         log(f"coverage: {percent:.1f}% is below the {COVERAGE_TARGET:.0f}% target")
         log("0 passed, 1 failed")
         return 1
     log("1 passed, 0 failed")
     return 0
+
+
+# Points not hit, merged into line ranges and sorted into reason classes
+REASONS = TB / "coverage_reasons.tsv"
+
+
+def read_reasons():
+    rules = []
+    for number, text in enumerate(REASONS.read_text().splitlines(), 1):
+        if not text.strip() or text.startswith("#"):
+            continue
+        fields = text.split("\t")
+        if len(fields) != 3:
+            raise ValueError(f"{REASONS.name} line {number}: expected module, pattern and reason")
+        rules.append((re.compile(fields[0] + "$"), re.compile(fields[1]), fields[2]))
+    return rules
+
+
+def write_gaps(lines, spans, out):
+    try:
+        rules = read_reasons()
+    except (OSError, ValueError, re.error) as error:
+        log(f"coverage: reason rules not usable: {error}")
+        return False
+    sources = {}
+    rows = []
+    for module in sorted(lines):
+        missed = defaultdict(list)
+        for key, count in lines[module].items():
+            if count:
+                continue
+            for span in spans[key].split(","):
+                match = re.match(r"(\d+)(?:-(\d+))?$", span)
+                if not match:
+                    log(f"coverage: line range {spans[key]!r} of {module} not understood")
+                    return False
+                first = int(match.group(1))
+                missed[key[0]].append((first, int(match.group(2) or first), key[3]))
+        for source, ranges in sorted(missed.items()):
+            name = source[source.rindex("rtl/"):]
+            if source not in sources:
+                sources[source] = (ROOT / name).read_text(errors="replace").splitlines()
+            text = sources[source]
+            merged = []
+            for first, last, kind in sorted(ranges):
+                if merged and first <= merged[-1][1] + 1:
+                    merged[-1][1] = max(merged[-1][1], last)
+                    merged[-1][2].add(kind)
+                else:
+                    merged.append([first, last, {kind}])
+            for first, last, kinds in merged:
+                body = "\n".join(text[first - 1:last])
+                reason = next((reason for module_rule, pattern, reason in rules
+                               if module_rule.match(module) and pattern.search(body)), "not classified")
+                span = f"{first}" if first == last else f"{first}-{last}"
+                rows.append((module, f"{name}:{span}", ", ".join(sorted(kinds)), reason, last - first + 1))
+
+    out.parent.mkdir(parents=True, exist_ok=True)
+    table = [".. Generated by tb/top/run.py coverage from the merged coverage data", "",
+             ".. list-table:: Lines not covered", "   :header-rows: 1", "   :widths: 22 30 16 32", "",
+             "   * - Module", "     - Lines", "     - Point kinds", "     - Reason"]
+    for module, span, kinds, reason, _ in rows:
+        table += [f"   * - ``{module}``", f"     - ``{span}``", f"     - {kinds}", f"     - {reason}"]
+    out.write_text("\n".join(table) + "\n")
+    by_reason = defaultdict(int)
+    for row in rows:
+        by_reason[row[3]] += row[4]
+    log(f"coverage: {len(rows)} uncovered ranges written to {out}")
+    for reason, count in sorted(by_reason.items(), key=lambda item: -item[1]):
+        log(f"    {count:5} lines  {reason}")
+    return True
 
 
 def main():
@@ -348,6 +545,7 @@ def main():
     command = sub.add_parser("coverage")
     command.add_argument("--results", required=True)
     command.add_argument("--record")
+    command.add_argument("--gaps", help="reStructuredText table of the points not hit, by module")
     command.set_defaults(handler=coverage)
 
     args = parser.parse_args()
