@@ -753,8 +753,9 @@ It passed once more on the second merge, ``f0c461f`` (with the partial-block
 timer at 2 ms), with the same twelve blocks and 836 SDRAM commands, on a
 netlist of 33,037 LUT4, 25,967 TRELLIS_FF, 5,019 CCU2C, 712 TRELLIS_DPR16X4
 and 129 DP16KD cells. That target took 44.2 minutes at 2.4 GB on a busier
-machine, ``basic`` 38 s. ``register_map`` passed on ``f0c461f`` in the
-plain Verilator build.
+machine, ``basic`` 38 s. ``register_map`` passed on ``f0c461f`` and on the
+third merge, ``2b211b5``, in the plain Verilator build. The netlist was not
+built again for ``2b211b5``, which changed only the ring reader of the RTL.
 
 The build had stopped in the Verilator front end. It was measured on that
 netlist with the front end alone, one run at a time while other work shared
@@ -802,8 +803,8 @@ Four-state run
 ~~~~~~~~~~~~~~
 
 ``make four-state`` passed on commit ``9769579`` and again on the merges
-``da9b843`` and ``f0c461f`` (19 outputs, 87,500 samples from 50 to 400 us
-each time). It found no unknown output, so nothing needed a fix.
+``da9b843``, ``f0c461f`` and ``2b211b5`` (19 outputs, 87,500 samples from
+50 to 400 us each time). It found no unknown output, so nothing needed a fix.
 ``make four-state-plant`` failed the check as it must: with ``usb_wr_n``
 forced to X at 55 us, the run reported that pin and ended with
 "18 passed, 1 failed".
