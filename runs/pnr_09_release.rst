@@ -72,12 +72,23 @@ The other checks of this commit: ``make sides`` found 43 same-clock signals
 between the edges and none failing, ``make mac-test`` passed (19 MAC tests),
 ``make lint`` was clean and ``make top-tb-short`` passed 4 of 4.
 
+Crossings and bitstream
+-----------------------
+
+``make bitstream`` in the same clean copy ran ``make pnr`` on the committed
+seed again, with the same figures as seed 1 above, and packed the bitstream
+with ``ecppack`` (1,356,705 bytes, not committed). Its crossing report found
+no error:
+
+.. code-block:: text
+
+   cdc: nextpnr worst posedge clk_ref -> posedge rgmii_rxc: 5.28 ns
+   cdc: 2124 crossing bits, 0 error(s)
+
 What was not run
 ----------------
 
-``make bitstream`` for this commit was started after the seeds finished and
-had not finished when this record was written. The bitstream of run 07
-(``1259be1``) was packed. The picture was drawn from seed 1 with
-``flow/placement_plot.py``. No bitstream was loaded on a board.
+The picture was drawn from seed 1 with ``flow/placement_plot.py``. No
+bitstream was loaded on a board.
 
 .. image:: pnr_09_release.png
