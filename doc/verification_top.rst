@@ -650,6 +650,17 @@ model log as not reproduced at the pins the three-unit ring, the host's
 credit count of zero in ``lost_block_credit.txt`` and the delayed write
 acknowledge in ``stale_commit.txt``.
 
+After main was merged (commit ``4a60f16``), the same command ran 27 tests,
+with those of ``test_trace.py`` and ``test_lineup.py``, and gave 24 passed,
+3 failed. ``bad_input_record`` failed because the harness now keeps the
+SDRAM model inside a board wrapper (fixed in ``3b7ca40``), ``trace_lines_up``
+because its engine recorder lacked the three bad-record outputs of the engine
+(fixed in ``da44357``), and ``trace_full_rate`` because ``DROPPED`` rose by 2
+with one credit refusal, which the trace changes merged from main
+afterwards remove. On the merge ``377a585`` these three gave 3 passed,
+0 failed (``trace_full_rate`` with no drop and 103.6 MB/s of output). The
+full set was not run again on that merge.
+
 These checks were seen to fail on a bad input. With the link-down limit set
 to -300 ns, ``output_resend_after_link`` failed on the frame that started
 285 ns before the status. ``bad_input_record`` failed on the RTL before the
