@@ -752,6 +752,22 @@ blocks (2,003, 1,808, 2,600 and 2,120 bytes), and the SDRAM model flagged
 none of its 836 commands. The netlist has 30,947 LUT4, 24,045 TRELLIS_FF,
 4,822 CCU2C, 709 TRELLIS_DPR16X4 and 129 DP16KD cells, 45 MB of Verilog.
 
+After the merge of ``main`` in ``da9b843``, which changed the MAC, the
+spool, the trace unit and the board delay of the harness (0.5 ns),
+``make netlist-smoke`` was run again from synthesis and passed in the same
+way: twelve blocks matched the model, the lanes took the same bytes, and the
+SDRAM model flagged none of 836 commands. That netlist has 32,391 LUT4,
+25,591 TRELLIS_FF, 4,999 CCU2C, 714 TRELLIS_DPR16X4 and 129 DP16KD cells.
+The whole target took 35.4 minutes with a peak of 2.4 GB, of which the
+simulator build was 29.8 minutes (Verilator 3.6 minutes) and ``basic`` 33 s.
+It passed once more on the second merge, ``f0c461f`` (with the partial-block
+timer at 2 ms), with the same twelve blocks and 836 SDRAM commands, on a
+netlist of 33,037 LUT4, 25,967 TRELLIS_FF, 5,019 CCU2C, 712 TRELLIS_DPR16X4
+and 129 DP16KD cells. That target took 44.2 minutes at 2.4 GB on a busier
+machine, ``basic`` 38 s. ``register_map`` passed on ``f0c461f`` and on the
+third merge, ``2b211b5``, in the plain Verilator build. The netlist was not
+built again for ``2b211b5``, which changed only the ring reader of the RTL.
+
 The build had stopped in the Verilator front end. It was measured on that
 netlist with the front end alone, one run at a time while other work shared
 the machine:
@@ -797,8 +813,9 @@ reset pins are low, and stops the build on a DP16KD whose reset pin is used.
 Four-state run
 ~~~~~~~~~~~~~~
 
-``make four-state`` passed on commit ``9769579`` (19 outputs, 87,500 samples
-from 50 to 400 us). It found no unknown output, so nothing needed a fix.
+``make four-state`` passed on commit ``9769579`` and again on the merges
+``da9b843``, ``f0c461f`` and ``2b211b5`` (19 outputs, 87,500 samples from
+50 to 400 us each time). It found no unknown output, so nothing needed a fix.
 ``make four-state-plant`` failed the check as it must: with ``usb_wr_n``
 forced to X at 55 us, the run reported that pin and ended with
 "18 passed, 1 failed".
@@ -1092,10 +1109,11 @@ Known gaps
    * - Item
      - State
    * - Line coverage
-     - 91.8 % with ``register_map`` on the RTL before the merge of
-       ``da9b843`` (87.8 % on commit ``21b9251`` without it), not measured on
-       the merged design, nor with the tests of ``test_links.py``, which
-       exercise MDIO, 10 and 100 Mb/s and the clock stops.
+     - 91.8 % with ``register_map`` on the RTL of ``c9fec0c`` (87.8 % without
+       it), before the merges of ``da9b843`` and ``f0c461f``. The tests of
+       ``test_links.py`` (MDIO, 10 and 100 Mb/s, clock stops),
+       ``test_trace.py`` and ``test_mac_cases.py`` came with those merges,
+       and ``make top-coverage`` has not been run with them.
    * - Link-down limit
      - Checked at 1,000 Mb/s only. In the run the last frame started before
        the status, so the test shows that no frame starts late but does not
