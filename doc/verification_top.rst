@@ -658,8 +658,10 @@ because its engine recorder lacked the three bad-record outputs of the engine
 (fixed in ``da44357``), and ``trace_full_rate`` because ``DROPPED`` rose by 2
 with one credit refusal, which the trace changes merged from main
 afterwards remove. On the merge ``377a585`` these three gave 3 passed,
-0 failed (``trace_full_rate`` with no drop and 103.6 MB/s of output). The
-full set was not run again on that merge.
+0 failed (``trace_full_rate`` with no drop and 103.6 MB/s of output). On
+the next merge, ``27a816e``, ``basic``, ``output_resend_after_link`` and
+``bad_input_record`` gave 3 passed, 0 failed. The full set was not run again
+on either merge.
 
 These checks were seen to fail on a bad input. With the link-down limit set
 to -300 ns, ``output_resend_after_link`` failed on the frame that started
