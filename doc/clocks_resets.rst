@@ -329,13 +329,18 @@ network have no routed figure.
      - two-flop synchronizers
      - ``dfl_rgmii_tx``
 
-On the committed seed of the freeze run (commit ``330ad8a``, the run record
-"Place and Route 05: Four Seeds at the Freeze") the script lists 1,931
-crossing bits into 688 registers with no error. ``make pnr`` on commit
-``e182f88`` gave 1,932 bits into 697 registers, also with no error. The tightest figures are the LUT RAM reads of the
-spool request FIFOs into ``u_sdram.u_spool.u_arbiter.req_addr`` (9.32 against
-16.0) and the Gray pointer skew of ``u_mac.u_core.u_in_free`` (0.79 against
-8.0).
+Release crossings
+~~~~~~~~~~~~~~~~~
+
+On the committed seed of the release run (commit ``3c9eae8``, run record
+"Release 1.0") the script lists 2,124 crossing bits with no error. The
+tightest timed figures are the LUT RAM reads of the trace offload request
+FIFO into ``u_sdram.u_spool.u_arbiter.req_addr`` (9.75 against 16.0). The
+table below gives every crossing of that run, grouped by clock pair, class
+and the instance that launches it. ``flow/crossing_table.py`` writes it from
+the list that ``make pnr`` leaves in ``build/flow/pnr/crossings.tsv``.
+
+.. include:: generated/crossings.inc
 
 Resets
 ------

@@ -140,6 +140,20 @@ a data port of a crossing FIFO or handshake. Before the offload flag was
 registered, the check failed on ``trace_rd_port_up``, the one signal that
 it listed with logic between.
 
+Utilization
+-----------
+
+The table gives the cells of each unit in the committed seed of the release
+run (commit ``3c9eae8``) against the plan's estimates. ``flow/utilization.py``
+gives each placed cell to a unit by its instance path, and ``make pnr``
+writes the table to ``build/flow/pnr/utilization.rst``. The match lanes, the
+encoders, the scheduler with reassembly, the MAC and the SDRAM unit are over
+their estimates and the trace unit, the bridge and the clock and reset logic
+are under theirs. The device total is 50,728 LUTs against the plan's 48,000
+(61 % of the device's 83,640), with 129 of the planned 152 block RAMs.
+
+.. include:: generated/utilization.inc
+
 State
 -----
 
@@ -148,8 +162,10 @@ script. ``make pnr`` passes it only when ``PNR_FLOORPLAN`` in ``mk/flow.mk``
 names it, and it is empty now. No drawing tried so far could be legalised,
 and none is needed at present: once the signals between the edges were
 registered and the MAC's deepest decisions split, every clock met on all
-four seeds without a floorplan (Place and Route 07), although the placer
-still puts the MAC in the middle of the die.
+four seeds without a floorplan (Place and Route 07). The release run met
+every clock on seeds 1, 2 and 3, and seed 4 missed ``mem125`` inside the
+SDRAM unit (Place and Route 09, which the release run repeated exactly). The
+placer still puts the MAC in the middle of the die.
 
 .. list-table::
    :header-rows: 1

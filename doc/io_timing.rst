@@ -376,11 +376,10 @@ cycle after the sample.
 Results
 -------
 
-The margins below come from the committed seed of the freeze run (commit
-``330ad8a``) and, for RGMII receive and MDIO, from a routed design with the
-42 taps that the RTL now sets (commit ``e182f88``), both in run record
-"Interface Timing 4". The interface timing run records give the figures of
-each run.
+The margins below come from the committed seed of the release run (commit
+``3c9eae8``, run record "Release 1.0"), where ``make io-timing`` gave 7
+budgets and none failed. The interface timing run records give the figures
+of the earlier runs.
 
 .. list-table::
    :header-rows: 1
@@ -414,8 +413,8 @@ each run.
      - 5.608
      - primary network delay (assumed)
    * - MDIO
-     - 188.5
-     - 21.9
+     - 191.3
+     - 19.0
      - nothing close
 
 Checks
@@ -430,8 +429,9 @@ It fails when a margin is negative, and also when a net, a DELAYG setting, a
 PLL parameter, an I/O standard, a clock frequency or a whole section of the
 figures file (nets, cells, device model) cannot be found. It never starts
 place and route, so a missing routed design fails too. It is a release step
-and does not run in CI. To judge the release run, you pass its routed design,
-for example ``make io-timing IO_TIMING_ROUTED=<run>/seed-1/routed.json``.
+and does not run in CI. It waits for ``make pnr`` to pass, so while a run
+misses timing you pass its routed design by hand, for example ``make
+io-timing IO_TIMING_ROUTED=<run>/seed-1/routed.json``.
 
 The unit test builds a small routed design of its own, checks the RGMII
 receive and SDRAM read margins against the hand calculation above, and plants

@@ -267,3 +267,9 @@ site, a missing ``IO_TYPE``, a wrong or missing ``FREQUENCY``, a ball moved with
 line), each of which must be caught. ``make pins`` also compares the LPF with
 the ports of the synthesized top level, so a port without a ``LOCATE`` or an
 ``IO_TYPE`` fails.
+
+The release run of commit ``3c9eae8`` placed every one of the 164 ports on
+the ball and with the standard of this plan, and nextpnr reported 164 of the
+365 I/O used. ``make pins`` on the netlist of that commit found every port of
+the top level in the LPF (CI run of commit ``bd4fa62``, which has the same
+RTL and LPF).

@@ -30,7 +30,7 @@ RULES = [
     (r"^u_engine\.", "Stream scheduler and reassembly"),
     (r"^(u_mac\.|rgmii_|phy_)", "RGMII MAC, framing and speed bridge"),
     (r"^(u_sdram\.|sdram_)", "SDRAM controller and port arbiter"),
-    (r"^u_trace\.", "Trace trigger, timestamp and capture"),
+    (r"^(u_trace\w*\.|\w+_ev_\w+)", "Trace trigger, timestamp and capture"),
     (r"^(u_usb\.|usb_)", "USB FIFO bridge and register-bus host port"),
 ]
 DEFAULT_UNIT = "Clock, reset and macro wrappers, counters"

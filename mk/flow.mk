@@ -73,6 +73,7 @@ $(FLOW_DIR)/pnr/passed: $(TOP_NETLIST) $(BUILD)/stamps/pnr.sha
 	    --lpf $(TOP_LPF) --list $(@D)/crossings.tsv || status=1; \
 	python3 flow/placement_plot.py $(@D)/routed.json $(@D)/placement.png || status=1; \
 	python3 flow/utilization.py $(@D)/routed.json --rst $(@D)/utilization.rst || status=1; \
+	python3 flow/crossing_table.py $(@D)/crossings.tsv --rst $(@D)/crossings.rst --run "the committed seed" || status=1; \
 	exit $$status
 	@touch $@
 
