@@ -13,13 +13,11 @@ Testbench design
 
 ``tb/top/harness.v`` instantiates ``dfl_top`` together with the SDRAM model
 (``tb/models/sdram_model.v``), which checks every command against the
-timing of the assumed SDRAM part and counts illegal ones. The SDRAM clock,
-command and address reach the model 2.0 ns late, the figure of the SDRAM
-unit testbench (``BOARD_DELAY_NS`` in ``mk/top_tb.mk``). DQ is not delayed,
-because Verilator does not resolve a delayed tristate net. With the 0.5 ns
-board trace of :doc:`io_timing` the controller's read capture misses its data
-at the 4.0 ns SDRAM clock shift, and every read returns zero (see
-`Known gaps`_). The harness splits the bidirectional FIFO-bridge and MDIO
+timing of the assumed SDRAM part and counts illegal ones. The model sits in
+``sdram_board``, which delays the SDRAM clock, the commands and the write data
+by the pad and board figures of :doc:`io_timing` with its 0.5 ns board trace
+(``BOARD_DELAY_NS`` in ``mk/top_tb.mk``) and counts every read beat that no
+capture edge of ``clk_mem125`` meets. The harness splits the bidirectional FIFO-bridge and MDIO
 pins into a drive value, an enable and the resolved net, so that the Python
 models can drive them. Everything else is driven from Python with cocotb:
 
@@ -531,8 +529,255 @@ interval with a credit or status frame in it is left out.
 Results
 -------
 
-The last full run is ``make top-tb-full TOP_TB_JOBS=3`` on commit
-``279e65c``, in the Verilator build without coverage, three tests at a time,
+Release run
+~~~~~~~~~~~
+
+The release run of commit ``3c9eae8`` (run record "Release 1.0") ran the
+whole set with ``make top-coverage`` in the line-coverage build, six tests
+at a time, from a clean checkout. Every one of the 43 runs passed (43
+passed, 0 failed), so the whole set passes on one commit. The runs with the
+longest simulated time started first. The two ``formal_replay`` runs are the
+spool counterexamples of ``tests/cases/formal``.
+
+.. list-table:: Top-level set, release run
+   :header-rows: 1
+   :widths: 46 10 14 12
+
+   * - Test
+     - Result
+     - Simulated (us)
+     - Wall (s)
+   * - ``speed_10``
+     - pass
+     - 1,033
+     - 263
+   * - ``bad_input_record``
+     - pass
+     - 1,018
+     - 423
+   * - ``stalled_partial_block``
+     - pass
+     - 2,164
+     - 873
+   * - ``slot_write_before_read``
+     - pass
+     - 809
+     - 297
+   * - ``basic``
+     - pass
+     - 428
+     - 142
+   * - ``trace_full_rate``
+     - pass
+     - 2,653
+     - 1,102
+   * - ``bad_fcs_last_frame``
+     - pass
+     - 442
+     - 138
+   * - ``stalls``
+     - pass
+     - 577
+     - 173
+   * - ``credit_frame_lost``
+     - pass
+     - 3,132
+     - 1,220
+   * - ``truncated_frame``
+     - pass
+     - 372
+     - 125
+   * - ``reset_core_midtraffic``
+     - pass
+     - 435
+     - 133
+   * - ``out_of_sequence_frame``
+     - pass
+     - 452
+     - 148
+   * - ``reset_tx_midtraffic``
+     - pass
+     - 410
+     - 125
+   * - ``reset_mem_midtraffic``
+     - pass
+     - 435
+     - 139
+   * - ``reset_usb_midtraffic``
+     - pass
+     - 402
+     - 125
+   * - ``reset_rx_midtraffic``
+     - pass
+     - 415
+     - 141
+   * - ``abort_credit_restart``
+     - pass
+     - 4,019
+     - 1,435
+   * - ``link_loss_frame20``
+     - pass
+     - 4,018
+     - 1,459
+   * - ``core_reset_register_access``
+     - pass
+     - 397
+     - 126
+   * - ``core_reset_between_blocks``
+     - pass
+     - 493
+     - 173
+   * - ``formal_replay stale_commit``
+     - pass
+     - 248
+     - 75
+   * - ``formal_replay lost_block_credit``
+     - pass
+     - 372
+     - 123
+   * - ``drifting_clocks``
+     - pass
+     - 452
+     - 135
+   * - ``register_map``
+     - pass
+     - 304
+     - 94
+   * - ``output_resend_after_link``
+     - pass
+     - 498
+     - 160
+   * - ``rx_clock_stop``
+     - pass
+     - 583
+     - 170
+   * - ``trace_lines_up``
+     - pass
+     - 609
+     - 250
+   * - ``speed_change_midstream``
+     - pass
+     - 1,397
+     - 324
+   * - ``usb_clock_stop``
+     - pass
+     - 480
+     - 143
+   * - ``mdio_registers_and_link``
+     - pass
+     - 1,194
+     - 364
+   * - ``pll_lock_loss``
+     - pass
+     - 578
+     - 169
+   * - ``inband_down_wins``
+     - pass
+     - 1,195
+     - 384
+   * - ``slot_error_flag``
+     - pass
+     - 411
+     - 123
+   * - ``last_ack_sweep``
+     - pass
+     - 363
+     - 109
+   * - ``speed_100``
+     - pass
+     - 2,599
+     - 544
+   * - ``link_loss_no_stream``
+     - pass
+     - 723
+     - 210
+   * - ``sdram_late_refresh``
+     - pass
+     - 530
+     - 163
+   * - ``frame_buffer_overrun``
+     - pass
+     - 1,019
+     - 336
+   * - ``rx_reset_no_stream``
+     - pass
+     - 668
+     - 203
+   * - ``last_ack_during_abort``
+     - pass
+     - 1,020
+     - 306
+   * - ``trace_capture_offload``
+     - pass
+     - 1,075
+     - 313
+   * - ``offload_core_reset_midtransfer``
+     - pass
+     - 649
+     - 195
+   * - ``offload_usb_reset_midtransfer``
+     - pass
+     - 973
+     - 287
+
+Line coverage over these 43 runs is 97.3 % (1,949 of
+2,004 points), above the 90 % target. The modules below 95 % are
+listed here, and the generated table after it gives every line that no run
+reached, with the reason class of ``tb/top/coverage_reasons.tsv``.
+
+.. list-table:: Modules below 95 %, release run
+   :header-rows: 1
+
+   * - Module
+     - Points
+     - Hit
+     - Percent
+   * - ``dfl_cdc_handshake``
+     - 18
+     - 16
+     - 88.9
+   * - ``dfl_mdio``
+     - 32
+     - 30
+     - 93.8
+   * - ``dfl_regbus_host``
+     - 56
+     - 53
+     - 94.6
+   * - ``dfl_rgmii_rx``
+     - 27
+     - 21
+     - 77.8
+   * - ``dfl_spool_port``
+     - 10
+     - 9
+     - 90.0
+   * - ``dfl_top``
+     - 12
+     - 11
+     - 91.7
+   * - ``dfl_usb_command``
+     - 81
+     - 71
+     - 87.7
+   * - ``dfl_usb_fifo``
+     - 35
+     - 33
+     - 94.3
+
+.. include:: generated/coverage_gaps.inc
+
+In the same run ``make netlist-smoke`` passed ``basic`` on the netlist that
+Yosys synthesized from the commit (428 us simulated in 29 s, after a 2,432 s
+build), and ``make four-state`` passed in Icarus with 19 outputs free of
+unknown values from 50 to 400 us (87,500 samples, no SDRAM model error).
+
+
+Earlier runs
+~~~~~~~~~~~~
+
+Before the release, the last full run without coverage was ``make
+top-tb-full TOP_TB_JOBS=3`` on commit ``279e65c``, in the Verilator build without coverage, three tests at a time,
 with a 2.0 ns board delay and the simulation settings above. All 22 runs
 passed (22 passed, 0 failed). Most tests took 1.5 to 4.5 minutes of wall time
 for 0.4 to 1.0 ms of simulated time, on a machine shared with other runs.
@@ -1128,11 +1373,6 @@ Known gaps
      - The three-unit ring of both traces, the host's credit count of zero
        and the delayed write acknowledge cannot be made at the pins and are
        logged as not reproduced.
-   * - SDRAM board delay
-     - With the 0.5 ns board trace of :doc:`io_timing` and the 4.0 ns SDRAM
-       clock shift, every SDRAM read through the access registers returns
-       zero in simulation. The tests therefore use 2.0 ns, as the SDRAM unit
-       testbench does. At the earlier 5.0 ns shift, 0.5 ns worked.
    * - Netlist smoke test
      - Only ``basic`` runs on the netlist, and the build takes about half an
        hour, most of it C++ compilation, so it stays outside CI. The DP16KD
