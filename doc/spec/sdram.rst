@@ -192,7 +192,10 @@ writing leaves the data bus idle.
 
 Every decision is taken from registered flags (a ready flag per wait
 counter, the head's open and hit flags), and the command passes through three
-registers before the pins. Write beats are popped from the port one cycle
+registers before the pins. The controller loads the head from the arbiter's
+offer register into flip-flops only, and judges it one cycle later, when it
+compares the head row with the open row of every bank and sets the open and
+hit flags. The head takes part in no decision before then. Write beats are popped from the port one cycle
 after the WRITE is decided and leave the block RAM of the port one cycle
 later, and the extra command registers make up for both.
 
@@ -227,9 +230,56 @@ a burst never stalls in the middle.
      - grants are at least three cycles apart, because the arbiter's view of
        a port is two cycles old
 
-A port that stays able to start a burst is granted within 56 grants (seven
-guard turns), whatever the other ports do. With bursts of at most about 20 cycles
-and two refreshes in that time, that bounds the wait at about 9 us.
+The arbiter decides a grant only while its offer register is empty, and it
+fills the register in the cycle after the decision. The controller empties
+it by taking the offer into its head in the same edge in which the arbiter
+clears it, so an offer is taken exactly once and a grant can never overwrite
+an offer that has not been taken. The decision reads no signal of the
+controller, because the controller's ready flag behind its state and refresh
+logic made the longest ``mem125`` path of the device.
+
+Registering that decision and the head's hit flag costs one cycle each. An
+offer that the controller takes is refilled three cycles later instead of
+two, and a new head can issue its first command two cycles after the take
+instead of one. Neither delay reaches the data bus in a stream of bursts,
+because the controller takes the next offer as soon as it issues the column
+command of the head, and the next column command cannot follow for eight
+cycles. The ACTIVE of a row miss in an idle bank still issues five cycles
+ahead of that column command, where tRCD needs three. Only a burst that meets an idle controller, or a row miss
+in the bank of the burst before it, starts up to two cycles later. The rate
+run below was repeated with the change.
+
+Wait bound
+~~~~~~~~~~
+
+A port is eligible when it has a request at its head and can start the
+burst (all eight beats in a write port, room for eight more beats in a read
+port). Eligibility does not depend on when the user works, but it never goes
+away by itself. Only the port's own grant takes beats out of a write port or
+promises room in a read port, and the user can only add beats or free room.
+The arbiter's counts lag those of the crossing by exactly as much as its own
+pop and push strobes, so the room is never overstated. A port that becomes
+eligible therefore stays eligible until it is granted or its domain is
+reset.
+
+The guard turn is every eighth grant, and its port rotates over all seven
+ports at every guard turn, whether that port takes it or not. Each port is
+therefore the guard port once in every 56 grants. This gives the bound:
+
+    From the first grant decision at which a port is eligible, at most 55
+    grants go to other ports before the port is granted.
+
+The bound holds for a port that is ready only some of the time, such as a
+write user that sends its beats in gaps or a read user that takes its beats
+slowly. The time such a user takes to make its port eligible is its own and
+is not part of the bound. With bursts of at most about 20 cycles and two
+refreshes in the 56 grants, the wait after eligibility is at most about 9 us.
+
+The arbiter checks both steps in simulation. It stops with a message if a
+port's eligibility falls without a grant of that port in the three cycles
+before, a fall of ``port_up`` or a flush, and if a port waits for more than
+55 grants to other ports, counted from the grant decisions that saw it
+eligible. Synthesis leaves the check out.
 
 When a user domain is reset, its crossing resets and ``port_up`` falls. The
 arbiter then flushes the port: it stops granting it, drops its read beats

@@ -100,6 +100,7 @@ module dfl_sdram_ctrl #(
     initial cold = 1'b1;
 
     reg [2:0]           state;
+    reg                 run;
     reg [WAIT_BITS-1:0] init_count;
     reg [3:0]           init_refreshes;
 
@@ -121,6 +122,7 @@ module dfl_sdram_ctrl #(
 
     // Head request
     reg        head_valid;
+    reg        head_known;
     reg        head_write;
     reg [2:0]  head_port;
     reg [1:0]  head_bank;
@@ -167,10 +169,9 @@ module dfl_sdram_ctrl #(
     wire all_pre_ready = (pre_ready | ~bank_open) == 4'hF;
     wire all_act_ready = act_ready == 4'hF;
 
-    wire run           = state == S_RUN;
     wire issue_pre_all = run && refresh_due && any_open && all_pre_ready;
     wire issue_refresh = run && refresh_due && !any_open && all_act_ready;
-    wire head_turn     = run && !refresh_due && head_valid;
+    wire head_turn     = run && !refresh_due && head_valid && head_known;
     wire issue_column  = head_turn && head_hit && column_ready;
     wire issue_pre     = head_turn && head_open && !head_hit && pre_ready[head_bank];
     wire issue_active  = head_turn && !head_open && act_ready[head_bank] && rrd_ready;
@@ -192,6 +193,7 @@ module dfl_sdram_ctrl #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state          <= S_POWER;
+            run            <= 1'b0;
             init_count     <= {WAIT_BITS{1'b0}};
             init_refreshes <= 4'd0;
         end else begin
@@ -225,8 +227,10 @@ module dfl_sdram_ctrl #(
                 end
                 S_SETTLE: begin
                     init_count <= init_count + 1'b1;
-                    if (init_count == {{(WAIT_BITS - 4){1'b0}}, T_MRD - 4'd2})
+                    if (init_count == {{(WAIT_BITS - 4){1'b0}}, T_MRD - 4'd2}) begin
                         state <= S_RUN;
+                        run   <= 1'b1;
+                    end
                 end
                 default: ;
             endcase
@@ -270,10 +274,24 @@ module dfl_sdram_ctrl #(
         end
     end
 
-    // Load the head request
+    // Compare the head row with every bank's open row, so that the hit flag
+    // needs no row multiplexer ahead of the compare
+    wire [3:0] row_equal;
+
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_row
+            assign row_equal[b] = bank_row[b] == head_row;
+        end
+    endgenerate
+
+    // Load the head request, then judge its bank in the next cycle. The
+    // offer register feeds only flops here, because the bank fold and the row
+    // compare behind it did not fit one cycle.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_valid  <= 1'b0;
+            head_known  <= 1'b0;
             head_write  <= 1'b0;
             head_port   <= 3'd0;
             head_bank   <= 2'd0;
@@ -284,13 +302,16 @@ module dfl_sdram_ctrl #(
         end else begin
             if (req_ready) begin
                 head_valid  <= req_valid;
+                head_known  <= 1'b0;
                 head_write  <= req_write;
                 head_port   <= req_port;
                 head_bank   <= addr_bank;
                 head_row    <= addr_row;
                 head_column <= addr_column;
-                head_open   <= bank_open[addr_bank] && !issue_pre_all;
-                head_hit    <= bank_open[addr_bank] && !issue_pre_all && bank_row[addr_bank] == addr_row;
+            end else if (!head_known) begin
+                head_known <= 1'b1;
+                head_open  <= bank_open[head_bank] && !issue_pre_all;
+                head_hit   <= bank_open[head_bank] && !issue_pre_all && row_equal[head_bank];
             end else begin
                 if (issue_active) begin
                     head_open <= 1'b1;

@@ -177,10 +177,11 @@ module dfl_spool_arbiter #(
             eligible_q <= eligible;
             choice_q   <= choice;
 
-            // Decide the grant of the next cycle, when the offer register
-            // will be empty and the spacing will have run out. The choice is
-            // not empty exactly when some port is eligible.
-            grant <= !grant && cooldown <= 2'd1 && !(req_valid && !req_ready) && eligible_q != 0;
+            // Decide the grant of the next cycle from the empty offer
+            // register and the spacing alone. Waiting for the cycle after
+            // the controller's take keeps its ready flag out of this path.
+            // The choice is not empty exactly when some port is eligible.
+            grant <= !grant && cooldown <= 2'd1 && !req_valid && eligible_q != 0;
             if (cooldown != 2'd0)
                 cooldown <= cooldown - 1'b1;
             if (req_valid && req_ready)
@@ -204,6 +205,52 @@ module dfl_spool_arbiter #(
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // Stop if a port loses its eligibility without a grant or a reset, or
+    // waits for more than 55 grants to other ports once eligible
+    localparam [6:0] WAIT_LIMIT = 7'd55;
+
+    reg [PORTS-1:0] eligible_seen;
+    reg [PORTS-1:0] eligible_at_choice;
+    reg [PORTS-1:0] popped_recently [0:2];
+    reg [6:0]       waited [0:PORTS-1];
+    integer         w;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            eligible_seen         <= {PORTS{1'b0}};
+            eligible_at_choice    <= {PORTS{1'b0}};
+            popped_recently[0]    <= {PORTS{1'b0}};
+            popped_recently[1]    <= {PORTS{1'b0}};
+            popped_recently[2]    <= {PORTS{1'b0}};
+            for (w = 0; w < PORTS; w = w + 1)
+                waited[w] <= 7'd0;
+        end else begin
+            eligible_seen      <= eligible;
+            eligible_at_choice <= eligible_q;
+            popped_recently[0] <= head_pop;
+            popped_recently[1] <= popped_recently[0];
+            popped_recently[2] <= popped_recently[1];
+            for (w = 0; w < PORTS; w = w + 1) begin
+                if (eligible_seen[w] && !eligible[w] && port_live[w] && port_up[w] && !flush[w] && !head_pop[w] &&
+                    !popped_recently[0][w] && !popped_recently[1][w] && !popped_recently[2][w]) begin
+                    $display("dfl_spool_arbiter: port %0d lost its eligibility without a grant at %0t", w, $realtime);
+                    $stop;
+                end
+                if (head_pop[w] || !eligible_at_choice[w] || !port_up[w] || flush[w])
+                    waited[w] <= 7'd0;
+                else if (head_pop != 0)
+                    waited[w] <= waited[w] + 7'd1;
+                if (waited[w] > WAIT_LIMIT) begin
+                    $display("dfl_spool_arbiter: port %0d waited for %0d grants to other ports at %0t",
+                             w, waited[w], $realtime);
+                    $stop;
+                end
+            end
+        end
+    end
+`endif
 
     // Decode the controller strobes and drop those to a flushing port
     wire [PORTS-1:0] pop_hit  = wd_pop    ? ONE << wd_port  : {PORTS{1'b0}};
