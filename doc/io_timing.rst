@@ -305,6 +305,59 @@ counts an error for every beat that no capture edge meets. ``make sdram-timing-s
 several shifts and traces and fails unless each run passes or fails exactly
 where these budgets say (run record "SDRAM Read Timing in Simulation").
 
+DQ turnaround
+~~~~~~~~~~~~~
+
+DQ changes direction when a WRITE follows a READ and when a READ follows a
+WRITE. The controller takes its spacings from the SDRAM specification: a
+WRITE issues 12 cycles after a READ and a READ 8 cycles after a WRITE, and
+``flow/io_timing.py`` reads both from the controller source (``READ_TO_WRITE``
+and ``BURST`` in ``dfl_sdram_ctrl.v``). The output enable of each DQ pin is
+the release flip-flop of its I/O cell, which changes with the write beat on the
+same edge as the command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - tHZ, clock to data out released at CAS latency 3
+     - 5.4
+     - assumed (-7 grade)
+   * - tLZ, clock to data out driven
+     - 1.0
+     - assumed (-7 grade)
+   * - PLL to DQ driven or released at the pad
+     - 0.15 + 0.763 + 0.05 + 2.113 to 2.542 = 3.076 to 3.505
+     - routed, device model (release flip-flop and PADDT to PAD)
+
+The memory drives the last beat of a READ from the edge CL + BL - 1 = 10
+cycles after the READ and releases DQ tHZ after that edge. At the FPGA pads
+that is at the latest 80 + S + 3.186 + 0.7 + 2 × 0.5 + 5.4 = S + 90.286. The
+FPGA drives the first write beat from 96 + 3.076 = 99.076, so the READ to
+WRITE margin is 8.790 - S, and 4.790 at S = 4.0. Each nanosecond of board
+trace takes 2 ns of it, so a 2.0 ns trace still leaves 1.790.
+
+The FPGA releases DQ one cycle after the last write beat, at 64 + 3.505 =
+67.505 at the latest. The memory starts to drive for a READ 8 cycles after
+the WRITE at the earliest 64 + 16 + S + 2.808 - 0.7 + 2 × 0.5 + 1.0 = S +
+84.108, which leaves S + 16.603 for the WRITE to READ turn.
+
+With a 2.0 ns trace the SDRAM unit testbench reports write data that reaches
+the chips late after a READ (run record "SDRAM Read Timing in Simulation").
+The budget above shows that the interface itself has margin there, and the
+report comes from the model. The model drives DQ as one net that stands for
+both ends of the board, and it stops driving a burst at the latest start of
+the next beat at the FPGA capture flip-flop (the late clock, tAC, the return
+path and the input setup, 9.4 ns after the edge at a 2.0 ns trace), not tHZ
+after the edge at the chips. At a 2.0 ns trace that is after the FPGA starts
+to drive, so the model sees the first write beat change when it lets go, 5.7
+ns later at the chips, and finds about 0.6 ns of setup. A model that releases DQ
+at tHZ and delays each direction by its own trace would not report it. This
+was worked out from the model source and the budget, and the model was not
+changed.
+
 USB FIFO bridge
 ---------------
 
@@ -378,8 +431,10 @@ Results
 
 The margins below come from the committed seed of the release run (commit
 ``3c9eae8``, run record "Release 1.0"), where ``make io-timing`` gave 7
-budgets and none failed. The interface timing run records give the figures
-of the earlier runs.
+budgets and none failed. The turnaround budget was added later and was
+worked out by ``flow/io_timing.py --figures`` on the figures file of that
+same run, which gave 8 budgets and none failed. The interface timing run
+records give the figures of the earlier runs.
 
 .. list-table::
    :header-rows: 1
@@ -404,6 +459,10 @@ of the earlier runs.
      - 0.927
      - 2.771
      - clock shift and output buffer delay
+   * - SDRAM DQ turnaround (READ to WRITE, WRITE to READ)
+     - 4.790
+     - 20.603
+     - tHZ (assumed) and the READ to WRITE spacing
    * - FIFO bridge input
      - 0.734
      - 0.593
@@ -434,10 +493,12 @@ misses timing you pass its routed design by hand, for example ``make
 io-timing IO_TIMING_ROUTED=<run>/seed-1/routed.json``.
 
 The unit test builds a small routed design of its own, checks the RGMII
-receive and SDRAM read margins against the hand calculation above, and plants
-faults that each must fail: a 5.0 ns SDRAM shift, the bridge without DELAYG,
-80 taps on RGMII receive, and a missing DELAYG net, clock feed, PLL phase,
-MDIO sampler, I/O standard, LPF clock or figures file section.
+receive, SDRAM read and READ to WRITE margins against the hand calculation
+above, and plants faults that each must fail: a 5.0 ns SDRAM shift, the
+bridge without DELAYG, 80 taps on RGMII receive, a READ to WRITE spacing of
+10 cycles, and a missing DELAYG net, clock feed, PLL phase, MDIO sampler, I/O
+standard, LPF clock, DQ release net, controller source or figures file
+section.
 
 Not covered
 -----------
@@ -445,8 +506,7 @@ Not covered
 - The primary network delay and the DELAYG step are assumed. Measure them on
   the board (for example by sweeping the DELAYG taps of one bridge input
   against a known pattern) before trusting the RGMII receive margins.
-- Bus turnaround on the bridge and on SDRAM DQ is not budgeted here. The SDRAM
-  specification covers the READ to WRITE spacing.
+- Bus turnaround on the bridge is not budgeted here.
 - The MDIO output enable passes a LUT, and its release during the turnaround
   bits is not budgeted.
 - Signal integrity, crosstalk and simultaneous switching are not counted.

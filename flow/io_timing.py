@@ -77,6 +77,8 @@ ASSUMED = {
     "sdram_toh": ((2.7, 2.7), "SDRAM data out hold, -7 grade"),
     "sdram_tis": ((1.5, 1.5), "SDRAM input setup, -7 grade"),
     "sdram_tih": ((0.8, 0.8), "SDRAM input hold, -7 grade"),
+    "sdram_thz": ((5.4, 5.4), "SDRAM clock to data out released at CL3, -7 grade"),
+    "sdram_tlz": ((1.0, 1.0), "SDRAM clock to data out driven, -7 grade"),
     "bridge_out": ((1.0, 7.0), "bridge clock to DATA, BE, TXE_N and RXF_N, FT601 class"),
     "bridge_setup": ((1.0, 1.0), "bridge input setup, FT601 class"),
     "bridge_hold": ((0.0, 0.0), "bridge input hold, FT601 class"),
@@ -85,6 +87,12 @@ ASSUMED = {
     "mdio_hold": ((10.0, 10.0), "PHY MDIO input hold, IEEE 802.3 clause 22"),
     "mdio_phy_out": ((0.0, 300.0), "PHY MDIO output delay after MDC, IEEE 802.3 clause 22"),
 }
+
+# The controller's column command spacings are read from its source, and the
+# mode word sets CAS latency 3
+SDRAM_CONTROLLER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "shell",
+                                "dfl_sdram_ctrl.v")
+SDRAM_CAS_LATENCY = 3
 
 # MDC is clk_mem125 divided by 64, and MDIO in is sampled one cycle before MDC rises
 MDC_DIVIDE = 64
@@ -236,6 +244,7 @@ class Budget:
         self.terms = []
         self.setup = None
         self.hold = None
+        self.labels = ("setup", "hold")
 
     def note(self, name, value):
         self.terms.append((name, value))
@@ -413,6 +422,65 @@ def sdram_read(design, clocks):
     return budget
 
 
+def controller_spacing(path=None):
+    """Burst length and READ to WRITE spacing in cycles, from the controller source"""
+    path = path or SDRAM_CONTROLLER
+    try:
+        with open(path) as handle:
+            source = handle.read()
+    except OSError:
+        raise MissingFigure(f"no controller source at {path}")
+    spacing = {}
+    for name in ("BURST", "READ_TO_WRITE"):
+        match = re.search(rf"localparam\s*\[3:0\]\s*{name}\s*=\s*4'd(\d+)\s*;", source)
+        if not match:
+            raise MissingFigure(f"no {name} spacing in {path}")
+        spacing[name] = int(match.group(1))
+    return spacing
+
+
+def sdram_turnaround(design, clocks):
+    budget = Budget("SDRAM DQ turnaround", "sdram_dq[63:0], READ to WRITE and WRITE to READ")
+    budget.labels = ("read-write", "write-read")
+    period = 1000.0 / clocks["clk_mem125"]
+    spacing = controller_spacing()
+    burst = spacing["BURST"]
+    shift, forwarded = sdram_forwarded_clock(design, clocks)
+    board = assumed("board")[0]
+    skew = assumed("net_skew")[1] + assumed("sdram_board_skew")[1]
+    release_cell = design.device["iologic"]["TSREG"]
+
+    # The memory drives the last beat of a READ from edge CL + BL - 1 and
+    # releases DQ tHZ after it. The FPGA releases one cycle after the last
+    # beat of a WRITE, and the memory drives tLZ after edge CL - 1 of the READ
+    # that follows BL cycles later. Both are counted at the FPGA pads.
+    memory_off = (SDRAM_CAS_LATENCY + burst - 1) * period + forwarded[1] + skew + 2 * board + assumed("sdram_thz")[1]
+    memory_on = (burst + SDRAM_CAS_LATENCY - 1) * period + forwarded[0] - skew + 2 * board + assumed("sdram_tlz")[0]
+    read_write, write_read, drive, release = [], [], [], []
+    for bit in range(64):
+        pad = design.pad(f"sdram_dq[{bit}]")
+        pio = design.io_type(pad)
+        _, net, into_pad = design.net_to(pad, "IOLTO")
+        register = net["driver"][0]
+        clock = design.clock(register)
+        if clock["net"] != "$glbnet$clk_mem125":
+            raise MissingFigure(f"sdram_dq[{bit}] is released on {clock['net']}")
+        enable = span_add(fixed(clock["route"]), release_cell["clock_to_out"], fixed(into_pad), pio["release"])
+        fpga_on = spacing["READ_TO_WRITE"] * period + enable[0]
+        fpga_off = burst * period + enable[1]
+        read_write.append(fpga_on - memory_off)
+        write_read.append(memory_on - fpga_off)
+        drive.append(fixed(fpga_on))
+        release.append(fixed(fpga_off))
+    budget.note("READ and WRITE spacing, cycles", fixed(spacing["READ_TO_WRITE"]))
+    budget.note("memory releases DQ after the READ", fixed(memory_off))
+    budget.note("FPGA drives DQ after the READ", widest(drive))
+    budget.note("FPGA releases DQ after the WRITE", widest(release))
+    budget.note("memory drives DQ after the WRITE", fixed(memory_on))
+    budget.setup, budget.hold = min(read_write), min(write_read)
+    return budget
+
+
 def bridge_ports():
     inputs = [f"usb_data[{bit}]" for bit in range(32)] + [f"usb_be[{bit}]" for bit in range(4)]
     return inputs + ["usb_txe_n", "usb_rxf_n"], inputs[:36] + ["usb_wr_n", "usb_rd_n", "usb_oe_n"]
@@ -498,6 +566,7 @@ def mdio(design, clocks):
 
 INTERFACES = [("RGMII receive", rgmii_receive), ("RGMII transmit", rgmii_transmit),
               ("SDRAM command and write data", sdram_command), ("SDRAM read capture", sdram_read),
+              ("SDRAM DQ turnaround", sdram_turnaround),
               ("FIFO bridge input", bridge_input), ("FIFO bridge output", bridge_output),
               ("MDIO", mdio)]
 
@@ -579,8 +648,9 @@ def main():
             continue
         verdict = "ok" if budget.setup >= 0 and budget.hold >= 0 else "FAIL"
         failures += verdict != "ok"
-        print(f"io-timing: {verdict:4} {budget.interface:30} setup {budget.setup:7.3f} ns"
-              f"  hold {budget.hold:7.3f} ns   {budget.pins}")
+        first, second = budget.labels
+        print(f"io-timing: {verdict:4} {budget.interface:30} {first} {budget.setup:7.3f} ns"
+              f"  {second} {budget.hold:7.3f} ns   {budget.pins}")
         for name, value in budget.terms:
             print(f"             {name:40} {value[0]:8.3f} .. {value[1]:8.3f}")
     print(f"io-timing: {len(INTERFACES)} budgets, {failures} failed")

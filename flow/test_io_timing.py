@@ -31,6 +31,7 @@ DEVICE = {
         "IREG": {"setup": 0.317, "hold": 0.258},
         "ODDRX1F": {"clock_to_out": [0.739, 0.743]},
         "OREG": {"clock_to_out": [1.018, 1.018]},
+        "TSREG": {"clock_to_out": [0.763, 0.763]},
     },
 }
 
@@ -115,7 +116,9 @@ def design(sdram_cphase=5, sdram_fphase=0, usb_taps=80, rgmii_taps=39):
     # SDRAM
     for port in io_timing.sdram_ports():
         if port.startswith("sdram_dq["):
-            build.input(port, "LVCMOS33", "clk_mem125", "IREG_OREG")
+            register = build.input(port, "LVCMOS33", "clk_mem125", "IREG_OREG")
+            build.net(f"{port}$release", [register, "IOLOGIC", "IOLTO"],
+                      [[f"{port}$tr_io", "TRELLIS_IO", "IOLTO", 0.05]])
         build.output(port, "LVCMOS33", "clk_mem125", "IREG_OREG")
     for port in ("sdram_clk[0]", "sdram_clk[1]"):
         build.output(port, "LVCMOS33", "clk_sdram", "IDDRX1_ODDRX1")
@@ -181,6 +184,12 @@ def main():
               - (32 + 0.15 - 0.317 - (16 + 4.0 + 0.15 + 0.743 + 0.1 + 2.193 + 0.3 + 1.0 + 5.4 + 1.02))) < 1e-6,
           f"{nominal['SDRAM read capture'].setup:.3f}")
 
+    turnaround = nominal["SDRAM DQ turnaround"]
+    check("SDRAM READ to WRITE turnaround by hand",
+          abs(turnaround.setup - ((96 + 0.15 + 0.763 + 0.05 + 2.113)
+                                  - (80 + 4.0 + 0.15 + 0.743 + 0.1 + 2.193 + 0.7 + 1.0 + 5.4))) < 1e-6,
+          f"{turnaround.setup:.3f}")
+
     # Planted faults
     late = budgets(design(sdram_cphase=5, sdram_fphase=4))["SDRAM read capture"]
     check("SDRAM clock shifted 5.0 ns misses read setup", not passed(late), f"setup {late.setup:.3f}")
@@ -192,6 +201,23 @@ def main():
     long_delay = budgets(design(rgmii_taps=80))["RGMII receive"]
     check("RGMII receive with 80 taps misses setup", not passed(long_delay), f"setup {long_delay.setup:.3f}")
 
+    with tempfile.TemporaryDirectory() as folder:
+        source = os.path.join(folder, "dfl_sdram_ctrl.v")
+        with open(io_timing.SDRAM_CONTROLLER) as handle:
+            text = handle.read()
+        with open(source, "w") as handle:
+            handle.write(text.replace("READ_TO_WRITE = 4'd12", "READ_TO_WRITE = 4'd10"))
+        kept = io_timing.SDRAM_CONTROLLER
+        io_timing.SDRAM_CONTROLLER = source
+        short = budgets(design())["SDRAM DQ turnaround"]
+        io_timing.SDRAM_CONTROLLER = os.path.join(folder, "absent.v")
+        absent = budgets(design())["SDRAM DQ turnaround"]
+        io_timing.SDRAM_CONTROLLER = kept
+    check("READ to WRITE spacing of 10 cycles misses the turnaround", not passed(short),
+          f"{getattr(short, 'setup', 0):.3f}")
+    check("missing controller source fails", hasattr(absent, "error"), getattr(absent, "error", ""))
+    missing = budgets(drop_net(design(), "sdram_dq[7]$release"))["SDRAM DQ turnaround"]
+    check("missing DQ release net fails", hasattr(missing, "error"), getattr(missing, "error", ""))
     missing = budgets(drop_net(design(), "rgmii_rxd[2]$delayed"))["RGMII receive"]
     check("missing DELAYG net fails", hasattr(missing, "error"), getattr(missing, "error", ""))
     missing = budgets(drop_net(design(), "usb_clk$TRELLIS_IO_IN$feed"))["FIFO bridge input"]
