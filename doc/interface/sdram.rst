@@ -29,7 +29,7 @@ Unit ports
    * - ``clk_sdram``
      - in
      - 1
-     - PLL output 5.0 ns behind ``mem125`` that is forwarded to the SDRAM
+     - PLL output 4.0 ns behind ``mem125`` that is forwarded to the SDRAM
    * - ``tx_rst_n``
      - in
      - 1
@@ -252,10 +252,37 @@ reset and wrap, so you measure a rate from the difference of two reads.
      - read, write
      - write 1 to read the word, 2 to write it. Read: bit 0 busy
 
-An access to any other address in 0x3000 to 0x3FFF, and any write to a
-read-only register, gets an error response. A write to the access registers
-while bit 0 of ``ACCESS_COMMAND`` is set is ignored, so you must poll it
-until it reads 0 before you take the result or start the next access.
+Bit 0 of ``ACCESS_COMMAND`` (and bit 16 of ``STATUS``) is set from the write
+that starts an access until the word has been read or the write has been
+acknowledged. Poll it until it reads 0 before you take the result or start
+the next access.
+
+Every write that the target does not carry out gets an error response and
+changes nothing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Outcome
+   * - ``ERRORS``
+     - carried out, the bits written with 1 are cleared
+   * - ``ACCESS_ADDR``, ``ACCESS_LOW``, ``ACCESS_HIGH``, ``ACCESS_COMMAND``
+       while no access is busy
+     - carried out, a command value other than 1 or 2 gets an error and
+       starts nothing
+   * - ``ACCESS_ADDR``, ``ACCESS_LOW``, ``ACCESS_HIGH``, ``ACCESS_COMMAND``
+       while an access is busy
+     - error, the registers and the running access are unchanged
+   * - a read-only register
+     - error
+   * - any other address in 0x3000 to 0x3FFF
+     - error
+
+A read of any other address in 0x3000 to 0x3FFF also gets an error
+response. A write and the access that it would start are judged in the cycle
+in which the target takes the write, so the error of a write that meets the
+end of an access depends only on which comes first.
 
 Clock-crossing library
 ----------------------

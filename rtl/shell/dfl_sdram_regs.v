@@ -80,8 +80,16 @@ module dfl_sdram_regs #(
 
     wire [11:0] offset = req_addr[11:0];
     wire        mine   = req_addr[15:12] == 4'h3;
-    wire        start  = take && mine && req_write && offset == REG_ACCESS_CMD && !busy &&
-                         req_wdata[1:0] != 2'b00;
+
+    // Refuse a write to the access registers while an access runs, and a
+    // command other than read (1) or write (2)
+    wire access_register = offset == REG_ACCESS_ADDR || offset == REG_ACCESS_LOW ||
+                           offset == REG_ACCESS_HIGH || offset == REG_ACCESS_CMD;
+    wire command_known   = req_wdata == 32'd1 || req_wdata == 32'd2;
+    wire write_done      = offset == REG_ERRORS ||
+                           (access_register && !busy && (offset != REG_ACCESS_CMD || command_known));
+    wire write_now       = take && mine && req_write && write_done;
+    wire start           = write_now && offset == REG_ACCESS_CMD;
 
     assign rb_req_ready = alive;
 
@@ -197,7 +205,7 @@ module dfl_sdram_regs #(
             error_refresh <= 1'b0;
             error_lost    <= {PORTS{1'b0}};
         end else begin
-            if (take && mine && req_write && offset == REG_ERRORS) begin
+            if (write_now && offset == REG_ERRORS) begin
                 error_refresh <= (error_refresh & ~req_wdata[0]) | refresh_late;
                 error_lost    <= (error_lost & ~req_wdata[8 +: PORTS]) | lost;
             end else begin
@@ -230,7 +238,7 @@ module dfl_sdram_regs #(
             access_write <= 1'b0;
             beat_index   <= 3'd0;
         end else begin
-            if (take && mine && req_write && !busy) begin
+            if (write_now) begin
                 if (offset == REG_ACCESS_ADDR)
                     word_addr <= req_wdata[23:0];
                 if (offset == REG_ACCESS_LOW)
@@ -278,24 +286,24 @@ module dfl_sdram_regs #(
             read_known = 1'b0;
     end
 
-    // Writable registers
-    wire write_known = offset == REG_ERRORS || offset == REG_ACCESS_ADDR ||
-                       offset == REG_ACCESS_LOW || offset == REG_ACCESS_HIGH || offset == REG_ACCESS_CMD;
-
-    // Answer one cycle after the counter read
+    // Answer one cycle after the counter read. A write is judged when it is
+    // taken, because the access it starts sets busy before the answer.
     reg answer;
+    reg refused;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             answer       <= 1'b0;
+            refused      <= 1'b0;
             rb_rsp_valid <= 1'b0;
             rb_rsp_rdata <= 32'd0;
             rb_rsp_error <= 1'b0;
         end else begin
             answer       <= take;
+            refused      <= !write_done;
             rb_rsp_valid <= answer;
             rb_rsp_rdata <= (answer && mine && !req_write && read_known) ? read_word : 32'd0;
-            rb_rsp_error <= answer && (!mine || (req_write ? !write_known : !read_known));
+            rb_rsp_error <= answer && (!mine || (req_write ? refused : !read_known));
         end
     end
 

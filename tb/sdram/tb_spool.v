@@ -343,6 +343,15 @@ module tb_spool;
         end
     endtask
 
+    // Poll ACCESS_COMMAND until the access has finished
+    task wait_access;
+        begin
+            rb_data = 32'd1;
+            while (rb_data[0])
+                rb_access(1'b0, 16'h304C, 32'd0);
+        end
+    endtask
+
     // Bookkeeping
     integer errors;
     integer mark [0:5];
@@ -609,19 +618,38 @@ module tb_spool;
         rb_access(1'b1, 16'h3044, 32'hCAFE0001);
         rb_access(1'b1, 16'h3048, 32'h5EED0002);
         rb_access(1'b1, 16'h304C, 32'd2);
-        rb_data = 32'd1;
-        while (rb_data[0])
-            rb_access(1'b0, 16'h304C, 32'd0);
+        wait_access;
         rb_access(1'b1, 16'h3044, 32'd0);
         rb_access(1'b1, 16'h3048, 32'd0);
         rb_access(1'b1, 16'h304C, 32'd1);
-        rb_data = 32'd1;
-        while (rb_data[0])
-            rb_access(1'b0, 16'h304C, 32'd0);
+        wait_access;
         rb_access(1'b0, 16'h3044, 32'd0);
         check(rb_data == 32'hCAFE0001, "register access read back the wrong low word");
         rb_access(1'b0, 16'h3048, 32'd0);
         check(rb_data == 32'h5EED0002, "register access read back the wrong high word");
+
+        // Refused writes: access registers while busy, unknown commands, read-only registers
+        $display("tb_spool: refused register writes at %0t", $realtime);
+        rb_access(1'b1, 16'h3040, 32'h00000100);
+        rb_access(1'b1, 16'h304C, 32'd1);
+        check(!rb_error, "read command answered with an error");
+        rb_access(1'b1, 16'h3040, 32'h00000200);
+        check(rb_error, "address written while busy without an error");
+        rb_access(1'b1, 16'h3048, 32'h0BAD0BAD);
+        check(rb_error, "word written while busy without an error");
+        rb_access(1'b1, 16'h304C, 32'd2);
+        check(rb_error, "command written while busy without an error");
+        wait_access;
+        rb_access(1'b0, 16'h3040, 32'd0);
+        check(rb_data == 32'h00000100, "a refused write changed the address");
+        rb_access(1'b1, 16'h304C, 32'd3);
+        check(rb_error, "command 3 answered without an error");
+        rb_access(1'b1, 16'h304C, 32'd0);
+        check(rb_error, "command 0 answered without an error");
+        rb_access(1'b0, 16'h304C, 32'd0);
+        check(!rb_error && rb_data == 32'd0, "an unknown command started an access");
+        rb_access(1'b1, 16'h3000, 32'd0);
+        check(rb_error, "STATUS written without an error");
 
         // Summary
         errors = errors + u_in_wr.errors + u_out_rd.errors + u_trace_wr.errors +
