@@ -392,9 +392,50 @@ stopped. ``hold`` stays asserted until LOCK has been high for 250 cycles of
 after any other reset. ``CLOCK_STATUS`` shows bit 0 clear and the three
 clock-stopped bits set while the lock is lost, ``RESET_STATUS`` shows the
 three domains in reset until they are released, and ``PLL_LOCK_LOSSES``
-counts each loss. The SDRAM controller restarts as after a ``mem`` reset,
-without the power-up wait, and the specification gives the longest outage
-after which the SDRAM contents are still valid (44 us).
+counts each loss.
+
+The SDRAM contents survive an outage of up to 44.45 us (the specification,
+Clocks and resets). ``dfl_reset`` counts the ``ref`` cycles for which LOCK
+stays low, and when the count reaches ``CONTENTS_CYCLES`` (1,000, 40 us) it
+sets ``sdram_cold``. Power-up and the reset pin set it as well. The flag is a
+``ref`` flip-flop, so each consumer takes it into its own domain through
+``dfl_cdc_sync``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Domain
+     - Set
+     - Cleared
+     - Taken by
+   * - ``sdram_cold``
+     - ``ref``
+     - by the ``ref`` reset, and after LOCK has been low for 40 us
+     - when ``sdram_initialized`` is seen set in ``ref``
+     - SDRAM controller (full power-up sequence), MAC receive (abort with
+       code 14, ring and credit restart), MAC transmit (no stale status
+       frame), trace unit (capture broken)
+   * - ``sdram_initialized``
+     - ``mem``
+     - when the SDRAM controller enters its running state
+     - by every ``mem`` reset
+     - ``dfl_reset``, through two flops
+
+The ``mem`` reset is asserted within four ``ref`` cycles of the fall of LOCK
+and clears ``sdram_initialized`` at once, so ``dfl_reset`` sees it clear long
+before the count ends and can never clear the new flag with a stale level.
+The controller takes ``sdram_cold`` through a synchronizer that reads as set
+during its reset, so it runs the full sequence at the next release. The
+``mem`` domain itself still leaves reset 10 us after the lock returns, and
+the register bus reaches the SDRAM target during the 200 us wait.
+``RESET_STATUS`` and ``CLOCK_STATUS`` do not show the flag, because neither a
+domain nor a clock is down then. Bit 1 of the SDRAM ``STATUS`` register shows
+it instead.
+
+The two signals add one crossing each way between ``ref`` and ``mem``. The
+crossing table of this document comes from the release run and does not list
+them yet.
 
 Reset sequence
 ~~~~~~~~~~~~~~

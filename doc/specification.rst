@@ -610,11 +610,46 @@ again. While the lock is lost, register accesses to ``core``, ``mem`` and
 those domains leave reset. The image is never reloaded.
 
 The SDRAM gets no refresh while its clock is stopped. Its contents survive
-as long as no more than eight refreshes are postponed (62.5 us). The gap is
-at most one refresh interval (7.68 us) before the loss, the outage itself,
-and about 10 us until the restart issues its refreshes, so an outage of up
-to 44 us keeps the rings. After a longer one the contents must be treated as
-lost, which the design does not detect.
+as long as no more than eight refreshes are postponed, so the gap between two
+REFRESH commands must stay within 8 × 7.8125 = 62.5 us. Around a lock loss
+that gap is made of three parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Longest
+   * - last REFRESH before the loss (one refresh interval of 960 cycles and
+       the 15 cycles in which an owed refresh is issued)
+     - 7.80 us
+   * - the outage, from the fall of LOCK to its return
+     - L
+   * - LOCK through two ``ref`` flip-flops, the 250-cycle lock wait, the
+       reset synchronizer and PRECHARGE ALL with tRP before the first
+       REFRESH of the restart
+     - 10.25 us
+
+The contents therefore survive an outage of up to 62.5 - 7.80 - 10.25 =
+44.45 us. The reset unit counts the ``ref`` cycles for which LOCK stays low,
+and an outage of 1,000 cycles (40 us) or more counts as a loss of the SDRAM
+contents. That leaves 4.45 us for the two-cycle uncertainty of the LOCK
+synchronizer and for the figures above, which are assumed from a -7 grade
+part. An outage between 40 and 44.45 us is treated as a loss although the
+contents would survive it.
+
+After a loss the reset unit sets ``sdram_cold``, and the SDRAM controller
+repeats the whole power-up sequence at its next start: the 200 us wait,
+PRECHARGE ALL, eight AUTO REFRESH commands and LOAD MODE. Power-up and the
+reset pin set ``sdram_cold`` as well, so the first start after configuration
+takes the same path. The controller reports the end of the sequence through
+``sdram_initialized``, and the reset unit then clears ``sdram_cold``. While
+``sdram_cold`` is set the rings hold nothing that can be used. MAC receive
+aborts the open stream with code 14 and restarts its rings and credits, the
+transmit side sends no status frame from before the loss, and the trace unit
+marks the capture broken. The ``mem`` domain leaves reset 10 us after the
+lock returns as before, so the register bus answers during the 200 us wait,
+and bit 1 of the SDRAM ``STATUS`` register shows the restart. The input ring
+write port stays down until the controller runs.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -629,7 +664,8 @@ lost, which the design does not detect.
    * - ``mem``
      - The SDRAM pins go to deselect with DQM high and DQ released. The
        controller restarts with PRECHARGE ALL, refresh and a mode-register
-       load. SDRAM contents survive the restart. Every spool port drops its
+       load, and with the 200 us wait before them while ``sdram_cold`` is
+       set. SDRAM contents survive the restart. Every spool port drops its
        ``port_up`` flag, and a request that was accepted but not completed
        is lost. Each port user then restarts its current operation from its
        own pointers, which live in its own domain: MAC receive aborts the
@@ -646,4 +682,5 @@ lost, which the design does not detect.
    * - ``usb``
      - The FIFO bridge strobes go inactive, and a command in flight is lost.
    * - ``ref``
-     - Only by power-up or the reset pin. All other domains reset with it.
+     - Only by power-up or the reset pin. All other domains reset with it,
+       and ``sdram_cold`` is set.

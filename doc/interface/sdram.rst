@@ -46,6 +46,17 @@ Unit ports
      - in
      - 1
      - FIFO bridge clock and reset, for trace offload
+   * - ``sdram_cold``
+     - in
+     - 1
+     - ``ref`` domain level from the reset unit, set while the SDRAM
+       contents count as lost. A start of the controller that sees it set
+       runs the full power-up sequence with the 200 us wait
+   * - ``sdram_initialized``
+     - out
+     - 1
+     - ``mem`` domain level, set when the controller has finished its start
+       sequence and cleared by every ``mem`` reset
    * - ``<port>_*``
      - 
      - 
@@ -160,8 +171,9 @@ pointers once ``port_up`` is high again. A write burst that has not started
 when its port goes down writes nothing.
 
 The input ring write port also holds ``port_up`` low until the controller has
-finished its start sequence (about 228 us after configuration, and the
-restart sequence after a ``mem`` reset). MAC receive grants no credit before
+finished its start sequence (about 228 us after configuration and after a
+PLL lock loss that counts as a loss of the contents, and the short restart
+sequence after any other ``mem`` reset). MAC receive grants no credit before
 this port is up, so that input frames never arrive while the memory cannot
 take them.
 
@@ -210,8 +222,9 @@ reset and wrap, so you measure a rate from the difference of two reads.
    * - 0x000
      - ``STATUS``
      - read
-     - bit 0 controller running, bits 14 to 8 ``port_up`` of ports 0 to 6
-       on the ``mem`` side, bit 16 access busy
+     - bit 0 controller running, bit 1 SDRAM contents lost
+       (``sdram_cold`` as the controller sees it), bits 14 to 8 ``port_up``
+       of ports 0 to 6 on the ``mem`` side, bit 16 access busy
    * - 0x004
      - ``REFRESHES``
      - read

@@ -121,9 +121,10 @@ commands and before a PRECHARGE.
    * - READ
      - WRITE
      - 12
-     - the memory releases DQ by 93.9 ns after the edge that launches the
-       READ (10 cycles, the clock shift, 2.5 ns output delay, two board
-       traces and tHZ), and the FPGA drives it from 97 ns
+     - the memory releases DQ by 94.3 ns after the edge that launches the
+       READ (10 cycles, the clock shift and its output path, the skew, two
+       board traces and tHZ), and the FPGA drives it from 99.1 ns (External
+       Interface Timing, DQ turnaround)
    * - READ
      - PRECHARGE, same bank
      - 8
@@ -138,16 +139,48 @@ Start and restart
 
 The controller leaves every ``mem`` reset with the same sequence: PRECHARGE
 ALL, eight AUTO REFRESH commands tRFC apart, and LOAD MODE with 0x033 (burst
-of 8, sequential, CAS latency 3, burst writes). Only the first start after
-configuration waits 25,000 cycles before the sequence. A flag that no reset
-clears (``cold``, set by the configuration) marks that first start. The
-sequence never assumes which banks are open, so a reset in the middle of
-traffic leaves the memory in a known state.
+of 8, sequential, CAS latency 3, burst writes). The sequence never assumes
+which banks are open, so a reset in the middle of traffic leaves the memory
+in a known state.
+
+While the SDRAM contents count as lost, the controller first waits 25,000
+cycles (200 us), which makes the sequence the full power-up sequence of the
+memory. The reset unit keeps that state in ``sdram_cold`` in the ``ref``
+domain. It sets the flag at power-up and at the reset pin, and when the PLL
+lock stays lost for 40 us or more, which is the contents limit that the
+specification derives from the refresh figures (Clocks and resets). The
+unit takes the flag into ``mem`` through a synchronizer that reads as set in
+reset, so a start always sees the flag as it was before the reset ended. The
+controller sets ``sdram_initialized`` when it enters the running state and
+clears it at every ``mem`` reset. The reset unit clears ``sdram_cold`` once it
+sees ``sdram_initialized``. A start that sees the flag clear skips the wait.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - ``sdram_cold``
+     - Sequence
+     - Time to running
+   * - power-up, reset pin
+     - set
+     - wait, PRECHARGE ALL, 8 refreshes, LOAD MODE
+     - about 201 us after the ``mem`` reset ends
+   * - PLL lock lost for 40 us or more
+     - set
+     - wait, PRECHARGE ALL, 8 refreshes, LOAD MODE
+     - about 201 us after the ``mem`` reset ends
+   * - ``mem`` reset pulse, shorter lock loss
+     - clear
+     - PRECHARGE ALL, 8 refreshes, LOAD MODE
+     - about 0.6 us
 
 The eight refreshes also make up for refreshes missed while the controller
 was in reset. SDRAM contents therefore survive a ``mem`` reset that lasts
 less than eight refresh intervals (62 us). The reset unit's pulse is far
-shorter.
+shorter, and a lock loss is judged as above. The register target keeps
+answering during the wait, with bit 0 of ``STATUS`` clear and bit 1 set, and
+the input ring write port stays down until the controller runs.
 
 The pin registers are parked by ``mem_park`` one cycle before the logic
 behind them is reset, and they are reset synchronously to deselect with DQM
@@ -479,7 +512,8 @@ Limitations
 - A transfer that a port accepts while a ``mem`` reset is still crossing to
   it (at most three cycles of the port's clock) is lost like any other
   request in flight.
-- After a loss of PLL lock the SDRAM has missed refreshes for an unknown
-  time, so its contents must be treated as lost, although the restart
-  sequence does not repeat the power-up wait.
+- A lock loss of 40 to 44.45 us is treated as a loss of the contents,
+  although the contents would survive it.
+- The PLL lock is the only sign of a stopped SDRAM clock. A clock that
+  stops while LOCK stays high is not seen.
 - The register access port moves one 64-bit word per command.

@@ -5,7 +5,8 @@
 module dfl_reset #(
     parameter POWER_ON_CYCLES = 255,
     parameter LOCK_CYCLES = 250,
-    parameter PULSE_CYCLES = 64
+    parameter PULSE_CYCLES = 64,
+    parameter CONTENTS_CYCLES = 1000
 ) (
     input  wire       clk_ref,
     input  wire       reset_pin_n,
@@ -26,6 +27,10 @@ module dfl_reset #(
     output wire [4:0] stopped,
     output wire [4:0] in_reset,
     output reg        pll_locked,
+
+    // SDRAM contents lost, until the controller has initialized the memory
+    output reg        sdram_cold,
+    input  wire       sdram_initialized,
 
     // Event toggles for the host port counters
     input  wire       rx_lost_event,
@@ -106,6 +111,37 @@ module dfl_reset #(
 
     always @(posedge clk_ref)
         pll_locked <= pll_settled;
+
+    // Time the outage of LOCK. An outage of CONTENTS_CYCLES or more
+    // postpones too many refreshes, so the SDRAM contents count as lost and
+    // the controller must repeat its power-up sequence.
+    localparam OUTAGE_BITS = $clog2(CONTENTS_CYCLES + 1);
+
+    reg [OUTAGE_BITS-1:0] outage_count;
+    reg initialized_cdc_meta;
+    reg initialized_sync;
+
+    initial begin
+        outage_count = {OUTAGE_BITS{1'b0}};
+        initialized_cdc_meta = 1'b0;
+        initialized_sync = 1'b0;
+        sdram_cold = 1'b1;
+    end
+
+    wire contents_lost = outage_count == CONTENTS_CYCLES[OUTAGE_BITS-1:0];
+
+    always @(posedge clk_ref) begin
+        initialized_cdc_meta <= sdram_initialized;
+        initialized_sync     <= initialized_cdc_meta;
+        if (lock_sync)
+            outage_count <= {OUTAGE_BITS{1'b0}};
+        else if (!contents_lost)
+            outage_count <= outage_count + 1'b1;
+        if (ref_rst_q || contents_lost)
+            sdram_cold <= 1'b1;
+        else if (initialized_sync)
+            sdram_cold <= 1'b0;
+    end
 
     // Count each loss of lock and of the receive clock
     reg settled_last;

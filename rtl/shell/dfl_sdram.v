@@ -19,6 +19,8 @@ module dfl_sdram #(
     input  wire        core_rst_n,
     input  wire        usb_clk,
     input  wire        usb_rst_n,
+    input  wire        sdram_cold,
+    output wire        sdram_initialized,
 
     output wire        in_wr_port_up,
     input  wire        in_wr_req_valid,
@@ -123,6 +125,8 @@ module dfl_sdram #(
         .core_rst_n         (core_rst_n),
         .usb_clk            (usb_clk),
         .usb_rst_n          (usb_rst_n),
+        .sdram_cold         (sdram_cold),
+        .sdram_initialized  (sdram_initialized),
         .in_wr_port_up      (in_wr_port_up),
         .in_wr_req_valid    (in_wr_req_valid),
         .in_wr_req_ready    (in_wr_req_ready),

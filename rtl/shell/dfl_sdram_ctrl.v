@@ -11,6 +11,10 @@ module dfl_sdram_ctrl #(
     input  wire        clk,
     input  wire        rst_n,
 
+    // Full power-up sequence requested, and finished
+    input  wire        cold,
+    output reg         initialized,
+
     // Request from the arbiter
     input  wire        req_valid,
     output wire        req_ready,
@@ -93,11 +97,6 @@ module dfl_sdram_ctrl #(
 
     integer i;
     integer r;
-
-    // Power-up flag, kept through a mem reset
-    reg cold;
-
-    initial cold = 1'b1;
 
     reg [2:0]           state;
     reg                 run;
@@ -194,10 +193,12 @@ module dfl_sdram_ctrl #(
         if (!rst_n) begin
             state          <= S_POWER;
             run            <= 1'b0;
+            initialized    <= 1'b0;
             init_count     <= {WAIT_BITS{1'b0}};
             init_refreshes <= 4'd0;
         end else begin
             case (state)
+                // Wait 200 us only while the contents count as lost
                 S_POWER: begin
                     init_count <= init_count + 1'b1;
                     if (!cold || init_count == INIT_WAIT[WAIT_BITS-1:0]) begin
@@ -228,18 +229,14 @@ module dfl_sdram_ctrl #(
                 S_SETTLE: begin
                     init_count <= init_count + 1'b1;
                     if (init_count == {{(WAIT_BITS - 4){1'b0}}, T_MRD - 4'd2}) begin
-                        state <= S_RUN;
-                        run   <= 1'b1;
+                        state       <= S_RUN;
+                        run         <= 1'b1;
+                        initialized <= 1'b1;
                     end
                 end
                 default: ;
             endcase
         end
-    end
-
-    always @(posedge clk) begin
-        if (state == S_PRECHARGE)
-            cold <= 1'b0;
     end
 
     // Count refresh debt

@@ -20,6 +20,7 @@ module dfl_sdram_regs #(
 
     // Status from the controller and arbiter
     input  wire             running,
+    input  wire             cold,
     input  wire [PORTS-1:0] port_up,
     input  wire             refresh_strobe,
     input  wire             refresh_late,
@@ -271,7 +272,7 @@ module dfl_sdram_regs #(
         read_word  = 32'd0;
         read_known = 1'b1;
         case (offset[6:2])
-            5'h00: read_word = {15'd0, busy, {(8 - PORTS){1'b0}}, port_up, 7'd0, running};
+            5'h00: read_word = {15'd0, busy, {(8 - PORTS){1'b0}}, port_up, 6'd0, cold, running};
             5'h01: read_word = counter_out;
             5'h02: read_word = {{(24 - PORTS){1'b0}}, error_lost, 7'd0, error_refresh};
             5'h04, 5'h05, 5'h08, 5'h09, 5'h0A, 5'h0B, 5'h0C, 5'h0D, 5'h0E:

@@ -18,6 +18,10 @@ module dfl_spool #(
     input  wire        usb_clk,
     input  wire        usb_rst_n,
 
+    // SDRAM contents lost (ref domain), full power-up sequence finished
+    input  wire        sdram_cold,
+    output wire        sdram_initialized,
+
     output wire        in_wr_port_up,
     input  wire        in_wr_req_valid,
     output wire        in_wr_req_ready,
@@ -128,6 +132,7 @@ module dfl_spool #(
     wire        ack_valid;
     wire [2:0]  ack_port;
     wire        running;
+    wire        cold;
     wire        refresh_strobe;
     wire        refresh_late;
 
@@ -418,6 +423,7 @@ module dfl_spool #(
         .rb_rsp_rdata   (rb_rsp_rdata),
         .rb_rsp_error   (rb_rsp_error),
         .running        (running),
+        .cold           (cold),
         .port_up        (mem_up),
         .refresh_strobe (refresh_strobe),
         .refresh_late   (refresh_late),
@@ -503,6 +509,15 @@ module dfl_spool #(
         end
     end
 
+    // Take the cold flag into mem. It reads as set in reset, so that the
+    // controller can never start short before the flag has arrived.
+    dfl_cdc_sync #(.RESET_VALUE(1'b1)) u_cold (
+        .clk   (mem_clk),
+        .rst_n (mem_rst_n),
+        .d     (sdram_cold),
+        .q     (cold)
+    );
+
     // Controller
     dfl_sdram_ctrl #(
         .INIT_WAIT        (INIT_WAIT),
@@ -511,6 +526,8 @@ module dfl_spool #(
     ) u_ctrl (
         .clk            (mem_clk),
         .rst_n          (mem_rst_n),
+        .cold           (cold),
+        .initialized    (sdram_initialized),
         .req_valid      (req_valid),
         .req_ready      (req_ready),
         .req_write      (req_write),

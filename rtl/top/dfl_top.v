@@ -112,6 +112,8 @@ module dfl_top #(
     wire       pll_locked;
     wire       rx_loss_toggle;
     wire       pll_loss_toggle;
+    wire       sdram_cold;
+    wire       sdram_initialized;
 
     dfl_reset u_reset (
         .clk_ref          (clk_ref),
@@ -128,6 +130,8 @@ module dfl_top #(
         .stopped          (stopped),
         .in_reset         (in_reset),
         .pll_locked       (pll_locked),
+        .sdram_cold       (sdram_cold),
+        .sdram_initialized (sdram_initialized),
         .rx_lost_event    (rx_lost_event),
         .rx_loss_toggle   (rx_loss_toggle),
         .pll_loss_toggle  (pll_loss_toggle)
@@ -413,6 +417,8 @@ module dfl_top #(
         .core_rst_n         (sdram_core_rst_n),
         .usb_clk            (clk_usb),
         .usb_rst_n          (sdram_usb_rst_n),
+        .sdram_cold         (sdram_cold),
+        .sdram_initialized  (sdram_initialized),
 
         .in_wr_port_up      (in_wr_up),
         .in_wr_req_valid    (in_wr_req_valid),

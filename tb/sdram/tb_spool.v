@@ -38,6 +38,14 @@ module tb_spool;
     reg core_rst_n = 1'b0;
     reg usb_rst_n  = 1'b0;
 
+    // Cold flag as the reset unit keeps it, cleared once the controller
+    // reports the power-up sequence done
+    reg  sdram_cold = 1'b1;
+    wire sdram_initialized;
+
+    always @(posedge sdram_initialized)
+        #200 sdram_cold = 1'b0;
+
     // Register bus
     reg         rb_req_valid = 1'b0;
     wire        rb_req_ready;
@@ -112,6 +120,8 @@ module tb_spool;
         .core_rst_n         (core_rst_n),
         .usb_clk            (usb_clk),
         .usb_rst_n          (usb_rst_n),
+        .sdram_cold         (sdram_cold),
+        .sdram_initialized  (sdram_initialized),
         .in_wr_port_up      (in_wr_port_up),
         .in_wr_req_valid    (in_wr_req_valid),
         .in_wr_req_ready    (in_wr_req_ready),
@@ -650,6 +660,31 @@ module tb_spool;
         check(!rb_error && rb_data == 32'd0, "an unknown command started an access");
         rb_access(1'b1, 16'h3000, 32'd0);
         check(rb_error, "STATUS written without an error");
+
+        // Cold restart: the whole power-up sequence, with the register bus answering
+        $display("tb_spool: restart with the contents lost at %0t", $realtime);
+        sdram_cold = 1'b1;
+        refresh_start = board.model.refreshes;
+        reset_mem;
+        time_start = $realtime;
+        rb_access(1'b0, 16'h3000, 32'd0);
+        check(!rb_error && rb_data[1:0] == 2'b10, "STATUS wrong during the power-up wait");
+        check(!sdram_initialized, "initialized before the power-up sequence");
+        wait (dut.u_spool.running);
+        $display("tb_spool: running %0.1f us after the reset, %0d refreshes",
+                 ($realtime - time_start) / 1000.0, board.model.refreshes - refresh_start);
+        check($realtime - time_start >= 8000.0, "power-up wait left out");
+        check(board.model.refreshes - refresh_start == 8, "not eight refreshes in the power-up sequence");
+        #1000;
+        rb_access(1'b0, 16'h3000, 32'd0);
+        check(!sdram_cold && rb_data[1:0] == 2'b01, "cold flag not cleared after the power-up");
+
+        // Warm restart: no wait
+        reset_mem;
+        time_start = $realtime;
+        wait (dut.u_spool.running);
+        $display("tb_spool: running %0.1f us after a warm reset", ($realtime - time_start) / 1000.0);
+        check($realtime - time_start < 1000.0, "warm restart waited");
 
         // Summary
         errors = errors + u_in_wr.errors + u_out_rd.errors + u_trace_wr.errors +
