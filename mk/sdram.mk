@@ -9,7 +9,7 @@ SDRAM_FREQ ?= 167
 SDRAM_SEED ?= 1
 SDRAM_OUT := $(BUILD)/sdram
 
-.PHONY: sdram-lint sdram-cdc sdram-tb sdram-tb-verilator sdram-ooc sdram-test sdram-plant sdram-timing-sweep
+.PHONY: sdram-lint sdram-cdc sdram-tb sdram-tb-verilator sdram-ooc sdram-ooc-seeds sdram-test sdram-plant sdram-timing-sweep
 
 test: sdram-test
 lint: sdram-lint
@@ -50,6 +50,22 @@ $(SDRAM_OUT)/ooc/report.json: $(BUILD)/stamps/sdram-ooc.sha
 
 sdram-ooc: $(SDRAM_OUT)/ooc/report.json
 	python3 flow/timing_report.py $< --target $(SDRAM_FREQ) --paths 3
+
+# Four seeds side by side, one core each, every seed reported before the verdict
+SDRAM_SEEDS ?= 1 2 3 4
+
+sdram-ooc-seeds:
+	@mkdir -p $(SDRAM_OUT)/seeds
+	@for seed in $(SDRAM_SEEDS); do \
+	    echo "sdram-ooc-seeds: starting seed $$seed"; \
+	    flow/ooc.sh dfl_spool $(SDRAM_OUT)/seeds/seed-$$seed $(SDRAM_FREQ) $$seed $(SDRAM_CORE_RTL) \
+	        > $(SDRAM_OUT)/seeds/seed-$$seed.log 2>&1 & \
+	done; wait
+	@failed=0; for seed in $(SDRAM_SEEDS); do \
+	    echo "sdram-ooc-seeds: seed $$seed"; \
+	    python3 flow/timing_report.py $(SDRAM_OUT)/seeds/seed-$$seed/report.json --target $(SDRAM_FREQ) \
+	        --paths 1 || failed=1; \
+	done; exit $$failed
 
 sdram-plant:
 	tb/sdram/plant.sh $(SDRAM_OUT)/plant

@@ -441,25 +441,26 @@ for as much as they can take, over 100 us that include 13 refreshes.
      - 125.4
    * - output ring read
      - 125
-     - 124.2
+     - 124.8
    * - trace write
      - 100
-     - 99.8
+     - 100.5
    * - input ring read
      - what is left
-     - 167.0
+     - 161.3
    * - output slot write
      - what is left
-     - 169.6
+     - 172.8
    * - trace offload read
      - what is left
-     - 83.8
+     - 90.9
    * - total
      - at least 700
-     - 769.9
+     - 775.0
 
-The total is 1,203 bursts in 100 us, counted from the READ and WRITE
-commands that the SDRAM model sees. The 23 % that is lost goes to refresh,
+The total is 1,211 bursts in 100 us on commit ``33b929f``, counted from the
+READ and WRITE commands that the SDRAM model sees (769.9 MB/s before the
+grant decision and the head were registered). The 23 % that is lost goes to refresh,
 to four idle cycles at each turn from reading to writing, to row misses in
 the bank of the burst before, and to the three cycles between grants when a
 port's batch ends. The figure comes from Icarus with the timing of the
@@ -468,11 +469,12 @@ testbench, and no full-length Verilator run of it exists.
 Resources
 ---------
 
-Placed alone, the unit without its I/O cells takes 3,371 logic cells, 2,392
-flip-flops and 6 DP16KD, and meets 167 MHz on every clock (run record "SDRAM
-Out-of-Context Timing"). No multiplier is used.
+Placed alone, the unit without its I/O cells takes 3,387 logic cells, 2,419
+flip-flops and 6 DP16KD, and meets 167 MHz on every clock on seeds 1 to 4
+(``mem_clk`` 175.5 to 180.2 MHz, run record "SDRAM Out-of-Context Timing on
+Four Seeds"). No multiplier is used.
 
-The plan gives the unit 3,000 cells and 8 block RAMs, so it is 12 % over in
+The plan gives the unit 3,000 cells and 8 block RAMs, so it is 13 % over in
 cells. The six port crossings take about 1,500 cells, because each has a
 request crossing and a data crossing with Gray pointers on both sides, and
 the plan's figure did not count them. The write beats of the three write
@@ -492,7 +494,11 @@ once with block RAM. The spool testbench runs six port users on their own
 drifting clocks against the SDRAM model: region fills, random traffic, byte
 masks, a ``mem`` reset asserted in the middle of a cycle, a reset of each user
 domain alone with the first request after each reset, a full read-back, the
-rate run and the registers. The model must report no error.
+rate run, the registers with every refused write, a restart with
+``sdram_cold`` set (the power-up wait, eight refreshes, ``STATUS`` read during
+the wait) and a warm restart. The model must report no error, and the
+arbiter's own checks of eligibility and the wait bound must not stop the
+run.
 
 ``make sdram-plant`` runs ten planted faults (a restart without PRECHARGE
 ALL, pin registers cleared asynchronously, a short tRCD, a late capture edge,
@@ -501,7 +507,8 @@ that is ignored, a late answer taken, a Gray pointer that is not decoded, and
 a refresh timer that never wraps), and each is caught.
 
 ``make sdram-tb-verilator`` runs the same spool testbench in Verilator, with
-DQ as one net and no board delays, and passes (805.1 MB/s in its rate run).
+DQ as one net and no board delays, and passes (771.2 MB/s in its rate run on
+``33b929f``).
 The model drives each byte lane of DQ through its own enable. When the model
 kept z bytes in its data variable instead, Verilator returned read data that
 mixed earlier beats, while Icarus did not.
