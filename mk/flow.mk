@@ -11,7 +11,7 @@ PNR_SEED := 1
 PNR_OTHER_SEEDS := 2 3 4
 PNR_FLOORPLAN :=
 
-.PHONY: synth pack pins sides pnr pnr-seeds bitstream check-constraints check-flow cdc-test
+.PHONY: synth pack pins sides pnr pnr-seeds bitstream check-constraints check-flow cdc-test lpf-compare utilization-growth
 
 # Synthesize
 $(eval $(call stamp,synth,$(TOP_RTL) flow/synth.sh flow/check_report.py,$(TOP_RTL)))
@@ -94,3 +94,14 @@ $(FLOW_DIR)/dfl_top.bit: $(FLOW_DIR)/pnr/passed
 	ecppack --compress $(FLOW_DIR)/pnr/dfl_top.config $@
 
 bitstream: $(FLOW_DIR)/dfl_top.bit
+
+# Pin, I/O standard and clock lines against release 1.0
+LPF_REFERENCE := 3c9eae8c0d6c5aa3f2fbf48dd5abd14e8ea99f58
+
+lpf-compare:
+	python3 flow/lpf_compare.py $(TOP_LPF) --commit $(LPF_REFERENCE)
+
+# Growth of each lane and of the trace unit over release 1.0, committed seed
+utilization-growth: $(FLOW_DIR)/pnr/passed
+	python3 flow/utilization.py $(FLOW_DIR)/pnr/routed.json --baseline flow/baseline_release_1_0.tsv \
+	    --growth-rst $(FLOW_DIR)/pnr/growth.rst

@@ -4,7 +4,7 @@
 
 RELEASE_STEPS := model unit-tb-full unit-tb-icarus unit-tb-faults lane-rate trace-tb trace-faults \
                  sdram-test sdram-plant mac-test top-rate top-coverage netlist-smoke four-state \
-                 synth sides pnr pnr-seeds io-timing bitstream
+                 synth sides pnr pnr-seeds io-timing bitstream lpf-compare utilization-growth
 RELEASE_JOBS ?= 5
 RELEASE_TOP_TB_JOBS ?= 6
 
