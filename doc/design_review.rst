@@ -258,3 +258,80 @@ Timing budget found one fault in the testbenches.
      - ``make sdram-timing-sweep`` (each shift and trace passes or fails as
        the budget says); ``sdram-tb`` and ``top-tb-short`` at the 4.0 ns
        shift
+
+Review of the later change
+--------------------------
+
+The sequenced trigger stage and the bank-conflict counters were reviewed
+before their design work by a reviewer who had no part in the change and had
+only the requirements and the plan of the change. The five faults below were
+fixed in the plan before the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The window was judged on timestamps while the sequence moved in the
+       order of issue. With a count of 1 and a window of 100 cycles, an A
+       event stamped 1,000 and issued at 1,002 followed by a queued B
+       stamped 995 and issued at 1,010 either discarded a valid A or fired
+       on a B older than A. An unrelated event stamped 1,150 and issued
+       ahead of a B stamped 1,080 closed the window early. Queue waits
+       depend on SDRAM back-pressure, so one stimulus could trigger in one
+       run and not in the next.
+     - serious
+     - The sequence follows the order of issue, like the single trigger.
+       The window is a down-counter of core cycles that starts when A
+       completes. An event stamped before the event that completed A never
+       fires B, and the comparison covers the longest queue wait. The
+       specification states that the distance between the A and B
+       timestamps can differ from the window by that wait.
+     - trace unit testbench against a model of the rules, with a B queued
+       behind A and stamped before it; top-level test ``trace_sequence``
+   * - C2
+     - A window judged on 40-bit timestamp differences, with the count of A,
+       a second comparator, a stored timestamp and the stage logic, came to
+       about 220 LUTs against the trace unit's allowance of 204, before the
+       read-back of the new registers.
+     - moderate
+     - The window is a down-counter, which removes the subtraction and the
+       stored timestamp. The specification gives every width with its range.
+     - growth table of the release run against release 1.0
+       (``make utilization-growth``)
+   * - C3
+     - The lane allowance was written as exactly a tenth (649 of 6,490
+       LUTs), which passes a check but is not under a tenth, and one average
+       lane figure served all four lanes.
+     - moderate
+     - Each lane's allowance is the largest whole number strictly below a
+       tenth of that lane's own release 1.0 figures.
+     - growth table of the release run, one row per lane
+       (``flow/baseline_release_1_0.tsv``)
+   * - C4
+     - The counters lag their cycle by one. A steal in cycle 99 sits in the
+       sample register in cycle 100, and a SNAPSHOT with CLEAR in cycle 100
+       copies the count up to cycle 98 and zeroes the counter, so the
+       pending count falls in neither period. Steals come in about one cycle
+       in five on literal data, so periodic clears lose counts often.
+     - moderate
+     - CLEAR loads each counter with its pending sample bit instead of zero.
+     - lane testbench with SNAPSHOT and CLEAR at short intervals, the sum of
+       the periods against an independent count; top-level test
+       ``conflict_counters``
+   * - C5
+     - One comparator chosen by the stage tested the event that closed the
+       window against B, not A. With A on code X, B on code Y and a window
+       of 100, X at 1,000, X at 1,200 and Y at 1,250 left the sequence in
+       stage A with a count of 0, while the rules fire on Y.
+     - moderate
+     - Each condition has its own comparator, and both are evaluated on
+       every issued event. An event issued in the cycle in which the window
+       runs out is judged as a stage-A event.
+     - trace unit testbench case with the window running out on an event
+       that matches A
