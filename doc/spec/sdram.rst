@@ -278,9 +278,18 @@ instead of one. Neither delay reaches the data bus in a stream of bursts,
 because the controller takes the next offer as soon as it issues the column
 command of the head, and the next column command cannot follow for eight
 cycles. The ACTIVE of a row miss in an idle bank still issues five cycles
-ahead of that column command, where tRCD needs three. Only a burst that meets an idle controller, or a row miss
-in the bank of the burst before it, starts up to two cycles later. The rate
-run below was repeated with the change.
+ahead of that column command, where tRCD needs three. Only a burst that
+meets an idle controller, or a row miss in the bank of the burst before it,
+starts up to two cycles later. The rate run below was repeated with the
+change.
+
+When a user domain is reset, its crossing resets and ``port_up`` falls. The
+arbiter then flushes the port: it stops granting it, drops its read beats
+and acknowledges, and masks every write beat of a burst that the port can no
+longer supply, until every burst granted to the port before the reset has
+left the controller. Only then does the port take new requests, so nothing of
+an old request reaches the restarted user. A request lost this way sets the
+port's bit in ``ERRORS``.
 
 Wait bound
 ~~~~~~~~~~
@@ -313,14 +322,6 @@ port's eligibility falls without a grant of that port in the three cycles
 before, a fall of ``port_up`` or a flush, and if a port waits for more than
 55 grants to other ports, counted from the grant decisions that saw it
 eligible. Synthesis leaves the check out.
-
-When a user domain is reset, its crossing resets and ``port_up`` falls. The
-arbiter then flushes the port: it stops granting it, drops its read beats
-and acknowledges, and masks every write beat of a burst that the port can no
-longer supply, until every burst granted to the port before the reset has
-left the controller. Only then does the port take new requests, so nothing of
-an old request reaches the restarted user. A request lost this way sets the
-port's bit in ``ERRORS``.
 
 Pins
 ----
