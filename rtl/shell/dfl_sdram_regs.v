@@ -62,19 +62,22 @@ module dfl_sdram_regs #(
     reg         req_write;
     reg  [15:0] req_addr;
     reg  [31:0] req_wdata;
+    reg         command_known;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            take      <= 1'b0;
-            req_write <= 1'b0;
-            req_addr  <= 16'd0;
-            req_wdata <= 32'd0;
+            take          <= 1'b0;
+            req_write     <= 1'b0;
+            req_addr      <= 16'd0;
+            req_wdata     <= 32'd0;
+            command_known <= 1'b0;
         end else begin
             take <= rb_req_valid && alive;
             if (rb_req_valid) begin
-                req_write <= rb_req_write;
-                req_addr  <= rb_req_addr;
-                req_wdata <= rb_req_wdata;
+                req_write     <= rb_req_write;
+                req_addr      <= rb_req_addr;
+                req_wdata     <= rb_req_wdata;
+                command_known <= rb_req_wdata == 32'd1 || rb_req_wdata == 32'd2;
             end
         end
     end
@@ -86,7 +89,6 @@ module dfl_sdram_regs #(
     // command other than read (1) or write (2)
     wire access_register = offset == REG_ACCESS_ADDR || offset == REG_ACCESS_LOW ||
                            offset == REG_ACCESS_HIGH || offset == REG_ACCESS_CMD;
-    wire command_known   = req_wdata == 32'd1 || req_wdata == 32'd2;
     wire write_done      = offset == REG_ERRORS ||
                            (access_register && !busy && (offset != REG_ACCESS_CMD || command_known));
     wire write_now       = take && mine && req_write && write_done;
@@ -264,6 +266,16 @@ module dfl_sdram_regs #(
         end
     end
 
+    // Show the port flags from a register, because they come through the
+    // crossings' reset logic from all over the unit
+    reg [PORTS-1:0] port_up_q;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            port_up_q <= {PORTS{1'b0}};
+        else
+            port_up_q <= port_up;
+
     // Select the read word
     reg [31:0] read_word;
     reg        read_known;
@@ -272,7 +284,7 @@ module dfl_sdram_regs #(
         read_word  = 32'd0;
         read_known = 1'b1;
         case (offset[6:2])
-            5'h00: read_word = {15'd0, busy, {(8 - PORTS){1'b0}}, port_up, 6'd0, cold, running};
+            5'h00: read_word = {15'd0, busy, {(8 - PORTS){1'b0}}, port_up_q, 6'd0, cold, running};
             5'h01: read_word = counter_out;
             5'h02: read_word = {{(24 - PORTS){1'b0}}, error_lost, 7'd0, error_refresh};
             5'h04, 5'h05, 5'h08, 5'h09, 5'h0A, 5'h0B, 5'h0C, 5'h0D, 5'h0E:
