@@ -41,8 +41,13 @@ Two changes take the paths apart (commit ``a391c35``):
 
 The SDRAM Spool specification (Arbiter) states what the extra cycle costs and
 why no grant is lost or doubled. The later commits of this round add the
-access-register errors and the cold restart (``33b929f``), and the last row
-below is that commit.
+access-register errors and the cold restart (``33b929f``). The access
+errors put a compare of the written command with 1 and 2 in front of the
+access start, and seeds 1 to 3 then ended there. Decoding the command when
+the request is taken moved seed 3 onto another path of the register block,
+from the ports' ``port_up`` flags through the crossings' reset logic into the
+``STATUS`` read word, where it missed at 165.5 MHz. ``d589297`` shows those
+flags from a register as well, and the last row below is that commit.
 
 Results
 -------
@@ -82,33 +87,49 @@ Results
      - 3,387
      - 2,419
      - 6
+   * - command decoded at the take, no other change (not committed)
+     - 183.1
+     - 180.8
+     - 165.5
+     - 180.3
+     - 3,384
+     - 2,420
+     - 6
+   * - ``d589297``, port flags of ``STATUS`` registered as well
+     - 171.3
+     - 181.5
+     - 181.5
+     - 181.2
+     - 3,391
+     - 2,420
+     - 6
 
 Every other clock met 167 MHz on every seed of every row (``core_clk`` 194.4
 MHz and up, ``rx_clk`` 181.4 and up, ``usb_clk`` 199.5 and up). The script
 applies 167 MHz to all four clocks, which is stricter than the own targets of
-``core`` and ``usb``. ``make sdram-ooc-seeds`` on ``33b929f`` printed, for
+``core`` and ``usb``. ``make sdram-ooc-seeds`` on ``d589297`` printed, for
 seed 1:
 
 .. code-block:: text
 
-   util: TRELLIS_COMB    3387 / 83640
-   util: TRELLIS_FF      2419 / 83640
+   util: TRELLIS_COMB    3391 / 83640
+   util: TRELLIS_FF      2420 / 83640
    util: DP16KD             6 / 208
-   fmax: core_clk                         203.62 MHz against 167.00 MHz met
-   fmax: mem_clk                          175.50 MHz against 167.00 MHz met
-   fmax: rx_clk                           233.75 MHz against 167.00 MHz met
-   fmax: usb_clk                          224.37 MHz against 167.00 MHz met
+   fmax: core_clk                         215.61 MHz against 167.00 MHz met
+   fmax: mem_clk                          171.29 MHz against 167.00 MHz met
+   fmax: rx_clk                           209.69 MHz against 167.00 MHz met
+   fmax: usb_clk                          217.77 MHz against 167.00 MHz met
    timing: 0 clock(s) missed
 
 On ``a391c35`` the worst ``mem_clk`` path of every seed was the block RAM of
 the trace write crossing into its output flip-flop, 5.44 to 5.55 ns with one
-LUT. On ``33b929f`` seeds 1 to 3 end in the register access port instead
-(5.58 to 5.70 ns, five LUTs, the compare of the written command with 1 and 2
-into the access start), and seed 4 on the block RAM again. That path is the
-next one to register if the unit has to go faster.
+LUT. On ``d589297`` seeds 2 to 4 end there again (5.51 to 5.52 ns), and seed
+1 ends in the register block's counter read (5.84 ns, five LUTs), which is the
+next path to shorten if the unit has to go faster. The register block's
+paths move with the placement, as the uncommitted row shows.
 
 The rate run of the spool testbench gave 769.3 MB/s on ``a391c35`` and 775.0
-MB/s on ``33b929f`` in Icarus (769.9 in release 1.0), and 770.6 and 771.2
+MB/s on ``33b929f`` and ``d589297`` in Icarus (769.9 in release 1.0), and 770.6 and 771.2
 MB/s in Verilator, where the release 1.0 RTL gave 789.8 MB/s on the same
 testbench when it was run again for this record. The differences between
 runs of one RTL come from the changed interleaving of the random users. The

@@ -459,10 +459,10 @@ for as much as they can take, over 100 us that include 13 refreshes.
      - at least 700
      - 775.0
 
-The total is 1,211 bursts in 100 us on commit ``33b929f``, counted from the
-READ and WRITE commands that the SDRAM model sees (769.9 MB/s before the
-grant decision and the head were registered). The 23 % that is lost goes to refresh,
-to four idle cycles at each turn from reading to writing, to row misses in
+The total is 1,211 bursts in 100 us on commits ``33b929f`` and ``d589297``,
+counted from the READ and WRITE commands that the SDRAM model sees (769.9
+MB/s before the grant decision and the head were registered). The 22 % that
+is lost goes to refresh, to four idle cycles at each turn from reading to writing, to row misses in
 the bank of the burst before, and to the three cycles between grants when a
 port's batch ends. The figure comes from Icarus with the timing of the
 testbench, and no full-length Verilator run of it exists.
@@ -470,10 +470,10 @@ testbench, and no full-length Verilator run of it exists.
 Resources
 ---------
 
-Placed alone, the unit without its I/O cells takes 3,387 logic cells, 2,419
+Placed alone, the unit without its I/O cells takes 3,391 logic cells, 2,420
 flip-flops and 6 DP16KD, and meets 167 MHz on every clock on seeds 1 to 4
-(``mem_clk`` 175.5 to 180.2 MHz, run record "SDRAM Out-of-Context Timing on
-Four Seeds"). No multiplier is used.
+(``mem_clk`` 171.3 to 181.5 MHz on commit ``d589297``, run record "SDRAM
+Out-of-Context Timing on Four Seeds"). No multiplier is used.
 
 The plan gives the unit 3,000 cells and 8 block RAMs, so it is 13 % over in
 cells. The six port crossings take about 1,500 cells, because each has a
