@@ -73,6 +73,22 @@ All signals are in the core clock domain.
      - out
      - 1
      - high from the block handshake to the end-of-block token
+   * - ``core_rst_n``, ``count_snapshot``, ``count_clear``
+     - in
+     - 1
+     - reset, copy and restart of the conflict counters
+   * - ``write_steal``, ``candidate_conflict``, ``arbiter_stall``
+     - out
+     - 32
+     - conflict counters at the last copy
+   * - ``arb_write``, ``arb_ext_request``, ``arb_first_request``,
+       ``arb_ext_grant``, ``arb_first_grant``
+     - out
+     - 1
+     - the bank arbiter's requests and grants that the counters count
+
+The conflict counter ports are described in "Match Lane
+Micro-architecture", section "Conflict counters".
 
 A lane takes a new block handshake only after the end-of-block token of the
 previous block has been accepted. The ``ceil(N / 4)`` data beats of a block

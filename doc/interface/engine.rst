@@ -108,8 +108,8 @@ Registers
 
 Offsets are from 0x1000. A read answers one cycle after the request is
 accepted, with the value before any update in the accepting cycle. A write to
-a read-only register is ignored and answers without error. Any offset not in
-the table answers with an error. The target is not ready during the core
+a read-only register changes nothing and answers with an error, like any
+access to an offset not in the table. A read of ``SNAPSHOT`` returns 0. The target is not ready during the core
 reset and for 16 cycles after it, while the counters are cleared.
 
 The counters are 32 bits wide and wrap. They share one adder, which visits
@@ -117,6 +117,14 @@ each counter at least once every 18 cycles, so a read can miss the counts of
 the last 18 cycles. They are cleared only by a core reset, so they keep
 counting across a restart of the data path and count again the blocks that
 it repeats.
+
+The conflict counters of the lanes are exact. Each lane counts three kinds of
+bank arbiter decision, defined in "Match Lane Micro-architecture", section
+"Conflict counters", and a read returns the copy made by the last write to
+``SNAPSHOT``, not the running count. The copies of all twelve counters are
+made in the same core cycle, so they describe one instant. The counters and
+their copies are 0 after a core reset, and they keep counting across a
+restart of the data path.
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +171,12 @@ it repeats.
      - ``EVENTS_LOST``
      - read
      - events replaced before they were sent
+   * - 0x024
+     - ``SNAPSHOT``
+     - write
+     - any write copies the twelve conflict counters into their read
+       registers; with bit 0 (``CLEAR``) set it also restarts the counters,
+       each loaded with its pending sample bit; other bits are ignored
    * - 0x100 + 0x10 n
      - ``LANE_BYTES``
      - read
@@ -171,6 +185,21 @@ it repeats.
      - ``LANE_BUSY_CYCLES``
      - read
      - core cycles with lane n busy
+   * - 0x200 + 0x10 n
+     - ``WRITE_STEAL``
+     - read
+     - lane n at the last ``SNAPSHOT``: cycles in which a history write took
+       the bank ports that a candidate window asked for (reset 0)
+   * - 0x204 + 0x10 n
+     - ``CANDIDATE_CONFLICT``
+     - read
+     - lane n at the last ``SNAPSHOT``: cycles in which a first window lost
+       the bank ports to an extension window (reset 0)
+   * - 0x208 + 0x10 n
+     - ``ARBITER_STALL``
+     - read
+     - lane n at the last ``SNAPSHOT``: cycles in which a candidate window
+       was ready and none issued (reset 0)
 
 The record error bit is set when a descriptor has the wrong magic value or a
 length outside 1 to 65,536. The scheduler then stops reading records until
@@ -241,3 +270,20 @@ Shared resources
    * - ``CONTROL``
      - a bus write and the hold check in one cycle
      - The check sees the old value.
+   * - conflict counters
+     - ``SNAPSHOT`` and a counter that counts in the cycle of the copy
+     - The copy takes the value before the count. Without ``CLEAR`` the
+       count stays in the counter for the next copy. With ``CLEAR`` the
+       counter is loaded with the pending count instead of zero, so the
+       count falls in the new period and is neither lost nor counted twice.
+   * - conflict counters
+     - ``SNAPSHOT`` during the core reset or the 16 cycles after it
+     - The target is not ready, so the write waits. The counters count from
+       the release of the core reset, and the copy made when the write is
+       accepted includes the cycles of the wait.
+   * - conflict counters
+     - a read of a counter and the copy of a ``SNAPSHOT``
+     - The copy is made in the cycle after the write is accepted, and the
+       target is not ready in that cycle. A read is therefore never accepted
+       in the cycle of the copy, and every read after the write returns the
+       new copy.

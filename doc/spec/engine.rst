@@ -106,7 +106,8 @@ compressed on their own, so each rewritten slot is identical to the one that
 was lost. Complete slots stay complete, because a slot counts as complete
 only when its writes are acknowledged. The register block and its counters
 are reset only by the core reset, and the counters count the repeated blocks
-again. The register bus answers during a restart of the data path, and its
+again. The conflict counters of the lanes are also reset only by the core
+reset. The register bus answers during a restart of the data path, and its
 target is not ready while the core reset is asserted and for the 16 cycles
 after it in which the counters are cleared.
 
@@ -140,6 +141,32 @@ for the spool ports to go quiet, because they stay up through it, and a read
 beat or write acknowledge that arrived after it would be taken for a new
 request. The slot overrun
 bit is a check on the slot size rule and is never expected to be set.
+
+Conflict counters
+-----------------
+
+Each lane counts the decisions of its bank arbiter in three 32-bit counters,
+``WRITE_STEAL``, ``CANDIDATE_CONFLICT`` and ``ARBITER_STALL``. Their
+definition, the sample register and the rule for a restart are in "Match
+Lane Micro-architecture", section "Conflict counters". The engine's share
+is the register access.
+
+A write to ``SNAPSHOT`` that is accepted in cycle ``t`` is registered and
+raises ``count_snapshot`` of all four lanes in cycle ``t + 1``, with
+``count_clear`` set from bit 0 of the written word. The twelve snapshot
+registers are loaded together at the end of cycle ``t + 1``. They then hold
+the decisions of every cycle up to ``t - 1``, and after a CLEAR the new
+period starts with the decisions of cycle ``t``. The register target is not
+ready in cycle ``t + 1``, so no read is accepted in the cycle of the copy,
+and a read of a counter accepted after the write returns the new copy. The
+read goes through the same registered answer as every other register. The
+copy is registered in the lane, so the engine adds only the decode, one
+flip-flop pair for the request, and the twelve inputs of the read
+multiplexer.
+
+The counters start at the release of the core reset. The register target is
+not ready for 16 cycles after it, so a SNAPSHOT written in that time waits,
+and its copy includes the cycles of the wait.
 
 Trace events
 ------------

@@ -227,6 +227,134 @@ extension's current word, then the writer. The buffer takes a beat while it
 holds fewer than 512 words from the oldest word still needed by the
 lookahead, the selector or the writer.
 
+Conflict counters
+-----------------
+
+F0 is the lane's bank arbiter. In every cycle it gives the history bank
+ports to the history writer, to an extension window or to the first window
+of the queue head, in that order of priority. An extension window from window
+2 on also needs the read port of the input buffer for its current word, and
+the lookahead has that port first. The arbiter's own request and grant
+signals are brought out of the lane, so that a testbench can count the same
+decisions independently.
+
+.. list-table:: Arbiter signals
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Lane port
+     - Signal in the RTL
+     - High in a cycle in which
+   * - ``arb_write``
+     - ``write_slot`` (``dfl_lane``)
+     - the history writer holds port B of one parity in every bank group,
+       so no read issues
+   * - ``arb_ext_request``
+     - ``ext_request`` (``dfl_lane_fetch``)
+     - an extension window is ready except for its ports: the history
+       ports, and from window 2 on the input buffer's read port
+   * - ``arb_first_request``
+     - ``pos_wanted`` (``dfl_lane_fetch``)
+     - the first window of the queue head is ready except for the history
+       ports
+   * - ``arb_ext_grant``
+     - ``issue_ext`` (``dfl_lane_fetch``)
+     - an extension window issues
+   * - ``arb_first_grant``
+     - ``issue_pos`` (``dfl_lane_fetch``)
+     - a first window issues
+
+Both requests already include the token queue check, so a lane held back by
+its encoder does not count. Each of the three counters counts the cycles in
+which its condition on these five signals holds.
+
+.. list-table:: Counters
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Counter
+     - Counts a cycle with
+     - Meaning
+   * - ``WRITE_STEAL``
+     - ``arb_write && (arb_ext_request || arb_first_request)``
+     - a history write took the ports that a window of the same cycle
+       asked for
+   * - ``CANDIDATE_CONFLICT``
+     - ``arb_ext_grant && arb_first_request``
+     - a first window lost the ports to an extension window
+   * - ``ARBITER_STALL``
+     - ``(arb_ext_request || arb_first_request) && !arb_ext_grant &&
+       !arb_first_grant``
+     - a window was ready and none issued
+
+Every cycle counted in ``WRITE_STEAL`` is also counted in ``ARBITER_STALL``.
+The other stall cycles are those in which the lookahead held the input
+buffer's read port from an extension window and no first window could issue
+in its place.
+
+A five-bit register samples the five signals in every cycle, and each
+counter adds its condition on the sampled bits one cycle later. The arbiter
+signals therefore drive only one flip-flop each more, and the lane's
+critical paths gain no logic. A decision of cycle ``t`` sits in the sample
+register in cycle ``t + 1`` and is in the counter from cycle ``t + 2``. The
+condition on the sample register is called the pending bit of the counter.
+
+The counters are 32 bits wide and wrap, which takes 86 s at 50 MHz. They,
+the sample register and the three snapshot registers are cleared by the core
+reset (``core_rst_n``) and not by the data path reset (``rst_n``). The five
+signals are low while the data path is in reset, so nothing is counted then,
+and the counters keep their counts across a restart of the data path. Counting
+starts with the decisions of the first cycle after the core reset is released.
+
+.. list-table:: Counter ports
+   :header-rows: 1
+   :widths: 25 8 8 59
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core reset, low active, synchronous; clears the counters, the sample
+       register and the snapshot registers
+   * - ``count_snapshot``
+     - in
+     - 1
+     - copy the three counters into the snapshot registers at the end of
+       this cycle
+   * - ``count_clear``
+     - in
+     - 1
+     - with ``count_snapshot``, restart the counters in the same cycle;
+       ignored without it
+   * - ``write_steal``, ``candidate_conflict``, ``arbiter_stall``
+     - out
+     - 32
+     - snapshot registers, 0 after the core reset
+   * - ``arb_write``, ``arb_ext_request``, ``arb_first_request``,
+       ``arb_ext_grant``, ``arb_first_grant``
+     - out
+     - 1
+     - the arbiter signals of the table above
+
+When ``count_snapshot`` is high in cycle ``t``, each snapshot register takes
+its counter's value of cycle ``t``, which holds the decisions of every cycle
+up to ``t - 2``. The counter adds its pending bit as usual. With
+``count_clear`` also high, the counter is loaded with its pending bit, the
+decision of cycle ``t - 1``, instead of zero. The new period therefore
+starts exactly where the copied one ends, and no decision is lost or counted
+twice, however often the counters are cleared. The copies taken with
+``count_clear`` added up, plus the copy of any later snapshot, give the count
+of the condition over every cycle from the core reset to two cycles before
+that snapshot, modulo 2^32.
+
+The counters and their snapshot registers sit in ``dfl_lane``, so they
+count in the lane's own row of the utilization table. The engine decodes
+the register bus and reads the snapshot registers (see
+"Engine Top, Scheduler and Reassembly", section "Conflict counters").
+
 Epoch, sweep and block end
 --------------------------
 
