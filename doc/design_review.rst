@@ -201,6 +201,17 @@ reviews and are fixed the same way.
        committed. The engine then restarts its data path from ``in_free``,
        and the host sends the rest again.
      - top-level test ``bad_input_record``
+   * - L2
+     - A write to a read-only engine register, for example ``STATUS`` or a
+       counter, changed nothing and answered without an error, while every
+       other target answered such a write with an error. Host software that
+       wrote a wrong offset of the engine could not tell that the write had
+       been dropped.
+     - moderate
+     - The engine answers every write that it does not carry out with an
+       error. Only ``CONTROL`` and ``SNAPSHOT`` take writes.
+     - top-level test ``register_map``, which writes a read-only register of
+       every target and expects an error
 
 Protocol model
 --------------

@@ -193,7 +193,7 @@ restart of the data path.
    * - 0x204 + 0x10 n
      - ``CANDIDATE_CONFLICT``
      - read
-     - lane n at the last ``SNAPSHOT``: cycles in which a first window lost
+     - lane n at the last ``SNAPSHOT``: cycles in which a ready first window lost
        the bank ports to an extension window (reset 0)
    * - 0x208 + 0x10 n
      - ``ARBITER_STALL``

@@ -232,9 +232,12 @@ Conflict counters
 
 F0 is the lane's bank arbiter. In every cycle it gives the history bank
 ports to the history writer, to an extension window or to the first window
-of the queue head, in that order of priority. An extension window from window
-2 on also needs the read port of the input buffer for its current word, and
-the lookahead has that port first. The arbiter's own request and grant
+of the queue head, in that order of priority. During an extension a first
+window may issue only in the cycles that the extension leaves to it (see
+`Extension`_). An extension window from window 2 on also needs the read port
+of the input buffer for its current word, and the lookahead has that port
+first. Each candidate way has its own bank port, so the eight candidates of
+one window never compete with each other. The arbiter's own request and grant
 signals are brought out of the lane, so that a testbench can count the same
 decisions independently.
 
@@ -254,9 +257,9 @@ decisions independently.
      - an extension window is ready except for its ports: the history
        ports, and from window 2 on the input buffer's read port
    * - ``arb_first_request``
-     - ``pos_wanted`` (``dfl_lane_fetch``)
+     - ``first_request`` (``dfl_lane_fetch``)
      - the first window of the queue head is ready except for the history
-       ports
+       ports and the extension's priority
    * - ``arb_ext_grant``
      - ``issue_ext`` (``dfl_lane_fetch``)
      - an extension window issues
@@ -281,16 +284,18 @@ which its condition on these five signals holds.
        asked for
    * - ``CANDIDATE_CONFLICT``
      - ``arb_ext_grant && arb_first_request``
-     - a first window lost the ports to an extension window
+     - a ready first window lost the ports to an extension window
    * - ``ARBITER_STALL``
      - ``(arb_ext_request || arb_first_request) && !arb_ext_grant &&
        !arb_first_grant``
      - a window was ready and none issued
 
 Every cycle counted in ``WRITE_STEAL`` is also counted in ``ARBITER_STALL``.
-The other stall cycles are those in which the lookahead held the input
-buffer's read port from an extension window and no first window could issue
-in its place.
+The other stall cycles are those in which an extension keeps the ports from
+a ready first window without issuing itself, for example in the cycle after
+window 1, after its last window or while it waits for the writer, and those in which the lookahead held the
+input buffer's read port from an extension window and no first window could
+issue in its place.
 
 A five-bit register samples the five signals in every cycle, and each
 counter adds its condition on the sampled bits one cycle later. The arbiter

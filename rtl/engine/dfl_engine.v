@@ -209,6 +209,9 @@ module dfl_engine #(
     wire [39:0]  enc_count;
     wire [3:0]   enc_ending;
     wire [11:0]  lane_lost;
+    wire [383:0] conflict_copy;
+    reg          count_snapshot;
+    reg          count_clear;
 
     genvar lane;
     generate
@@ -239,7 +242,19 @@ module dfl_engine #(
                 .tok_len   (tok_len),
                 .tok_dist  (tok_dist),
                 .busy       (lane_busy[lane]),
-                .port_stall (port_stall)
+                .port_stall (port_stall),
+
+                .core_rst_n         (rst_n),
+                .count_snapshot     (count_snapshot),
+                .count_clear        (count_clear),
+                .write_steal        (conflict_copy[96*lane +: 32]),
+                .candidate_conflict (conflict_copy[96*lane + 32 +: 32]),
+                .arbiter_stall      (conflict_copy[96*lane + 64 +: 32]),
+                .arb_write          (),
+                .arb_ext_request    (),
+                .arb_first_request  (),
+                .arb_ext_grant      (),
+                .arb_first_grant    ()
             );
 
             dfl_encoder encoder (
@@ -509,6 +524,8 @@ module dfl_engine #(
     end
 
     // Answer the register bus
+    // The target is not ready in the cycle in which the lanes copy their
+    // conflict counters, so no read can return a half-old copy.
     reg        rb_running;
     reg [31:0] read_value;
     reg        read_error;
@@ -516,8 +533,10 @@ module dfl_engine #(
     reg [3:0]  read_entry;
     wire [11:0] offset = rb_req_addr[11:0];
     wire        accept = rb_req_valid && rb_req_ready;
+    wire        writable = offset == 12'h004 || offset == 12'h024;
+    wire [3:0]  conflict_index = {2'd0, offset[5:4]} * 4'd3 + {2'd0, offset[3:2]};
 
-    assign rb_req_ready = rb_running && !clearing;
+    assign rb_req_ready = rb_running && !clearing && !count_snapshot;
 
     always @(*) begin
         read_error = 1'b0;
@@ -533,6 +552,10 @@ module dfl_engine #(
             12'h014: read_value = {12'd0, in_free};
             12'h018: read_value = {12'd0, out_reserve};
             12'h01C: read_value = {12'd0, out_done};
+            12'h024: read_value = 32'd0;
+            12'h200, 12'h204, 12'h208, 12'h210, 12'h214, 12'h218,
+            12'h220, 12'h224, 12'h228, 12'h230, 12'h234, 12'h238:
+                read_value = conflict_copy[32*conflict_index +: 32];
             12'h008: begin
                 read_bank  = 1'b1;
                 read_entry = BANK_DISPATCH;
@@ -557,15 +580,19 @@ module dfl_engine #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            rb_running   <= 1'b0;
-            rb_rsp_valid <= 1'b0;
-            control_hold <= 1'b0;
+            rb_running     <= 1'b0;
+            rb_rsp_valid   <= 1'b0;
+            control_hold   <= 1'b0;
+            count_snapshot <= 1'b0;
+            count_clear    <= 1'b0;
         end else begin
-            rb_running   <= 1'b1;
-            rb_rsp_valid <= accept;
+            rb_running     <= 1'b1;
+            rb_rsp_valid   <= accept;
+            count_snapshot <= accept && rb_req_write && offset == 12'h024;
             if (accept) begin
-                rb_rsp_error <= read_error;
+                rb_rsp_error <= read_error || (rb_req_write && !writable);
                 rb_rsp_rdata <= rb_req_write ? 32'd0 : read_bank ? bank_copy[read_entry] : read_value;
+                count_clear  <= rb_req_wdata[0];
                 if (rb_req_write && offset == 12'h004)
                     control_hold <= rb_req_wdata[0];
             end

@@ -25,7 +25,19 @@ module dfl_lane #(
     output wire [12:0] tok_dist,
 
     output reg         busy,
-    output wire        port_stall
+    output wire        port_stall,
+
+    input  wire        core_rst_n,
+    input  wire        count_snapshot,
+    input  wire        count_clear,
+    output reg  [31:0] write_steal,
+    output reg  [31:0] candidate_conflict,
+    output reg  [31:0] arbiter_stall,
+    output wire        arb_write,
+    output wire        arb_ext_request,
+    output wire        arb_first_request,
+    output wire        arb_ext_grant,
+    output wire        arb_first_grant
 );
 
     localparam [EPOCH_BITS-1:0] EPOCH_LAST = {EPOCH_BITS{1'b1}};
@@ -151,6 +163,7 @@ module dfl_lane #(
     end
 
     wire write_slot = writer_pipe[1];
+    assign arb_write = write_slot;
 
     // Bucket half
     wire         push;
@@ -218,7 +231,9 @@ module dfl_lane #(
         .op_limit(op_limit), .op_more(op_more), .op_cap(op_cap), .op_alive(op_alive),
         .op_rotate(op_rotate), .op_parity(op_parity), .op_offset(op_offset),
         .op_cur(op_cur), .op_word2(op_word2), .op_cur_rotate(op_cur_rotate), .op_cur_tag(op_cur_tag),
-        .port_stall(port_stall)
+        .port_stall(port_stall),
+        .arb_ext_request(arb_ext_request), .arb_first_request(arb_first_request),
+        .arb_ext_grant(arb_ext_grant), .arb_first_grant(arb_first_grant)
     );
 
     wire [255:0] even_data;
@@ -284,6 +299,44 @@ module dfl_lane #(
             if (token_pop)
                 token_read <= token_read + 4'd1;
             token_count <= token_count + {4'd0, tok_push} - {4'd0, token_pop};
+        end
+    end
+
+    // Conflict counters
+    // The arbiter signals feed only the sample register, so the counters add
+    // no logic to the issue path. A clear loads the pending bit, because that
+    // decision is not in the copy.
+    reg  [4:0] arb_sample;
+    wire       sample_write = arb_sample[0];
+    wire       sample_request = arb_sample[1] || arb_sample[2];
+    wire       sample_first_request = arb_sample[2];
+    wire       sample_ext_grant = arb_sample[3];
+    wire       sample_grant = arb_sample[3] || arb_sample[4];
+    wire [2:0] pending = {sample_request && !sample_grant,
+                          sample_ext_grant && sample_first_request,
+                          sample_write && sample_request};
+    wire       restart = count_snapshot && count_clear;
+    reg [31:0] steal_count, conflict_count, stall_count;
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            arb_sample <= 5'd0;
+            steal_count <= 32'd0;
+            conflict_count <= 32'd0;
+            stall_count <= 32'd0;
+            write_steal <= 32'd0;
+            candidate_conflict <= 32'd0;
+            arbiter_stall <= 32'd0;
+        end else begin
+            arb_sample <= {arb_first_grant, arb_ext_grant, arb_first_request, arb_ext_request, arb_write};
+            steal_count <= (restart ? 32'd0 : steal_count) + {31'd0, pending[0]};
+            conflict_count <= (restart ? 32'd0 : conflict_count) + {31'd0, pending[1]};
+            stall_count <= (restart ? 32'd0 : stall_count) + {31'd0, pending[2]};
+            if (count_snapshot) begin
+                write_steal <= steal_count;
+                candidate_conflict <= conflict_count;
+                arbiter_stall <= stall_count;
+            end
         end
     end
 

@@ -55,7 +55,11 @@ module dfl_lane_fetch (
     output reg  [1:0]    op_cur_rotate,
     output reg           op_cur_tag,
 
-    output wire          port_stall
+    output wire          port_stall,
+    output wire          arb_ext_request,
+    output wire          arb_first_request,
+    output wire          arb_ext_grant,
+    output wire          arb_first_grant
 );
 
     reg [16:0] length;
@@ -133,10 +137,13 @@ module dfl_lane_fetch (
     wire pos_allowed = !sel_extending || (interleave && ext_pending);
     wire pos_ok = head_ready && !head_covered && pos_allowed && head_bytes_ok && !write_slot && token_ok;
 
+    // Requests before the ports and the extension's priority
+    wire ext_request = sel_extending && step_ok && left_ok && words_ok && !ext_behind && token_ok;
+    wire first_request = head_ready && !head_covered && head_bytes_ok && token_ok;
+
     // Note a read that a history write holds back
-    wire ext_wanted = sel_extending && step_ok && left_ok && words_ok && !ext_behind &&
-                      (!step_started || !look_busy) && token_ok;
-    wire pos_wanted = head_ready && !head_covered && pos_allowed && head_bytes_ok && token_ok;
+    wire ext_wanted = ext_request && (!step_started || !look_busy);
+    wire pos_wanted = first_request && pos_allowed;
     assign port_stall = write_slot && (ext_wanted || pos_wanted);
 
     wire issue_ext = ext_ok;
@@ -144,6 +151,10 @@ module dfl_lane_fetch (
     wire pop = issue_pos || head_covered;
 
     assign rd_en = issue_ext || issue_pos;
+    assign arb_ext_request = ext_request;
+    assign arb_first_request = first_request;
+    assign arb_ext_grant = issue_ext;
+    assign arb_first_grant = issue_pos;
     assign cur_req = issue_ext && step_started;
     assign cur_addr = sel_origin[10:2] + {2'd0, step} + 9'd1;
 
