@@ -329,9 +329,9 @@ module dfl_lane #(
             arbiter_stall <= 32'd0;
         end else begin
             arb_sample <= {arb_first_grant, arb_ext_grant, arb_first_request, arb_ext_request, arb_write};
-            steal_count <= (restart ? 32'd0 : steal_count) + {31'd0, pending[0]};
-            conflict_count <= (restart ? 32'd0 : conflict_count) + {31'd0, pending[1]};
-            stall_count <= (restart ? 32'd0 : stall_count) + {31'd0, pending[2]};
+            steal_count <= restart ? {31'd0, pending[0]} : steal_count + {31'd0, pending[0]};
+            conflict_count <= restart ? {31'd0, pending[1]} : conflict_count + {31'd0, pending[1]};
+            stall_count <= restart ? {31'd0, pending[2]} : stall_count + {31'd0, pending[2]};
             if (count_snapshot) begin
                 write_steal <= steal_count;
                 candidate_conflict <= conflict_count;
