@@ -441,6 +441,14 @@ largest part is ``dfl_lane_match``, which rotates and compares eight
 candidates in every cycle as the plan's structure requires. The run is
 recorded in "Lane Out-of-Context Timing".
 
+The conflict counters add 111 LUT positions and 197 flip-flops and no block
+RAM to the release 1.0 lane placed in the same way (6,668 and 2,661), so the
+lane takes 6,779 LUT positions and 2,858 flip-flops out of
+context and runs at 76.1 MHz or more on seeds 1 to 4 (commit ``6be800b``,
+recorded in "Lane Out-of-Context Timing with Conflict Counters"). All of it
+is ``dfl_lane``'s own logic (48 carry cells, 8 LUT4 and 197 flip-flops). The
+table below is from the earlier run and does not include them.
+
 .. list-table:: LUTs by module, synthesized without flattening
    :header-rows: 1
 
