@@ -158,9 +158,10 @@ registers are loaded together at the end of cycle ``t + 1``. They then hold
 the decisions of every cycle up to ``t - 1``, and after a CLEAR the new
 period starts with the decisions of cycle ``t``. The register target is not
 ready in cycle ``t + 1``, so no read is accepted in the cycle of the copy,
-and a read of a counter accepted after the write returns the new copy. The
-read goes through the same registered answer as every other register. The
-copy is registered in the lane, so the engine adds only the decode, one
+and a read of a counter accepted after the write returns the new copy. Note
+that ``rb_req_ready`` falls right after the edge that accepts a SNAPSHOT, so
+a master must take the handshake at that edge and not from ``rb_req_ready``
+after it. The copy is registered in the lane, so the engine adds only the decode, one
 flip-flop pair for the request, and the twelve inputs of the read
 multiplexer.
 

@@ -292,10 +292,10 @@ which its condition on these five signals holds.
 
 Every cycle counted in ``WRITE_STEAL`` is also counted in ``ARBITER_STALL``.
 The other stall cycles are those in which an extension keeps the ports from
-a ready first window without issuing itself, for example in the cycle after
-window 1, after its last window or while it waits for the writer, and those in which the lookahead held the
-input buffer's read port from an extension window and no first window could
-issue in its place.
+a ready first window without issuing itself, for example after its last
+window or while it waits for the writer, and those in which the lookahead
+held the input buffer's read port from an extension window and no first
+window could issue in its place.
 
 A five-bit register samples the five signals in every cycle, and each
 counter adds its condition on the sampled bits one cycle later. The arbiter
