@@ -109,8 +109,10 @@ Registers
 Offsets are from 0x1000. A read answers one cycle after the request is
 accepted, with the value before any update in the accepting cycle. A write to
 a read-only register changes nothing and answers with an error, like any
-access to an offset not in the table. A read of ``SNAPSHOT`` returns 0. The target is not ready during the core
-reset and for 16 cycles after it, while the counters are cleared.
+access to an offset not in the table. A read of ``SNAPSHOT`` returns 0. The
+target is not ready during the core reset and for 16 cycles after it, while
+the counters are cleared, and in the cycle after it accepts a write to
+``SNAPSHOT``.
 
 The counters are 32 bits wide and wrap. They share one adder, which visits
 each counter at least once every 18 cycles, so a read can miss the counts of
