@@ -534,7 +534,7 @@ module dfl_engine #(
     wire [11:0] offset = rb_req_addr[11:0];
     wire        accept = rb_req_valid && rb_req_ready;
     wire        writable = offset == 12'h004 || offset == 12'h024;
-    wire [3:0]  conflict_index = {2'd0, offset[5:4]} * 4'd3 + {2'd0, offset[3:2]};
+    wire [95:0] lane_copy = conflict_copy[96*offset[5:4] +: 96];
 
     assign rb_req_ready = rb_running && !clearing && !count_snapshot;
 
@@ -553,9 +553,9 @@ module dfl_engine #(
             12'h018: read_value = {12'd0, out_reserve};
             12'h01C: read_value = {12'd0, out_done};
             12'h024: read_value = 32'd0;
-            12'h200, 12'h204, 12'h208, 12'h210, 12'h214, 12'h218,
-            12'h220, 12'h224, 12'h228, 12'h230, 12'h234, 12'h238:
-                read_value = conflict_copy[32*conflict_index +: 32];
+            12'h200, 12'h210, 12'h220, 12'h230: read_value = lane_copy[31:0];
+            12'h204, 12'h214, 12'h224, 12'h234: read_value = lane_copy[63:32];
+            12'h208, 12'h218, 12'h228, 12'h238: read_value = lane_copy[95:64];
             12'h008: begin
                 read_bank  = 1'b1;
                 read_entry = BANK_DISPATCH;
