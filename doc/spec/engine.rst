@@ -206,11 +206,11 @@ run record of the engine gives the figures of each run.
 The register access of the conflict counters is not in these figures.
 Synthesized without flattening (``synth_ecp5 -nowidelut -noflatten``), the
 engine top's own logic grows from 429 LUT4 and 278 flip-flops at release 1.0
-to 771 and 280 at commit ``09d4899``. Most of it is the read multiplexer of the
-twelve 32-bit copies, which selects a lane and then a counter, because a
-multiplexer that wide takes many LUT4 without the wide multiplexers that
-``-nowidelut`` leaves out. The counters and their copies are counted with the
-lanes.
+to 771 and 280 at commit ``09d4899``. Most of the growth is the read
+multiplexer of the twelve 32-bit copies, which selects a lane and then a
+counter. Synthesized alone, that multiplexer takes 327 LUT4, because
+``-nowidelut`` leaves out the wide multiplexer cells. The counters and their
+copies are counted with the lanes.
 
 Verification
 ------------
