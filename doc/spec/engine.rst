@@ -106,7 +106,8 @@ compressed on their own, so each rewritten slot is identical to the one that
 was lost. Complete slots stay complete, because a slot counts as complete
 only when its writes are acknowledged. The register block and its counters
 are reset only by the core reset, and the counters count the repeated blocks
-again. The register bus answers during a restart of the data path, and its
+again. The conflict counters of the lanes are also reset only by the core
+reset. The register bus answers during a restart of the data path, and its
 target is not ready while the core reset is asserted and for the 16 cycles
 after it in which the counters are cleared.
 
@@ -141,6 +142,33 @@ beat or write acknowledge that arrived after it would be taken for a new
 request. The slot overrun
 bit is a check on the slot size rule and is never expected to be set.
 
+Conflict counters
+-----------------
+
+Each lane counts the decisions of its bank arbiter in three 32-bit counters,
+``WRITE_STEAL``, ``CANDIDATE_CONFLICT`` and ``ARBITER_STALL``. Their
+definition, the sample register and the rule for a restart are in "Match
+Lane Micro-architecture", section "Conflict counters". The engine's share
+is the register access.
+
+A write to ``SNAPSHOT`` that is accepted in cycle ``t`` is registered and
+raises ``count_snapshot`` of all four lanes in cycle ``t + 1``, with
+``count_clear`` set from bit 0 of the written word. The twelve snapshot
+registers are loaded together at the end of cycle ``t + 1``. They then hold
+the decisions of every cycle up to ``t - 1``, and after a CLEAR the new
+period starts with the decisions of cycle ``t``. The register target is not
+ready in cycle ``t + 1``, so no read is accepted in the cycle of the copy,
+and a read of a counter accepted after the write returns the new copy. Note
+that ``rb_req_ready`` falls right after the edge that accepts a SNAPSHOT, so
+a master must take the handshake at that edge and not from ``rb_req_ready``
+after it. The copy is registered in the lane, so the engine adds only the decode, one
+flip-flop pair for the request, and the twelve inputs of the read
+multiplexer.
+
+The counters start at the release of the core reset. The register target is
+not ready for 16 cycles after it, so a SNAPSHOT written in that time waits,
+and its copy includes the cycles of the wait.
+
 Trace events
 ------------
 
@@ -174,6 +202,15 @@ encoder word select and descriptor beats of the slot writer. The counters
 share one adder to save about 400 LUTs. The part uses two of its eight
 block RAMs, and the four encoder buffers are counted with the encoders. The
 run record of the engine gives the figures of each run.
+
+The register access of the conflict counters is not in these figures.
+Synthesized without flattening (``synth_ecp5 -nowidelut -noflatten``), the
+engine top's own logic grows from 429 LUT4 and 278 flip-flops at release 1.0
+to 771 and 280 at commit ``09d4899``. Most of the growth is the read
+multiplexer of the twelve 32-bit copies, which selects a lane and then a
+counter. Synthesized alone, that multiplexer takes 327 LUT4, because
+``-nowidelut`` leaves out the wide multiplexer cells. The counters and their
+copies are counted with the lanes.
 
 Verification
 ------------
