@@ -13,8 +13,8 @@ Registers of the trace unit, core domain, at 0x2000.
    * - 0x000
      - ``CONTROL``
      - read, write
-     - bit 0 armed; writing 1 arms a new capture, 0 stops it. Read: bit 1
-       triggered, bit 2 done
+     - bit 0 armed; writing 1 arms a new capture, 0 stops it. Read fields
+       below
    * - 0x004
      - ``TRIGGER_VALUE``
      - read, write
@@ -51,8 +51,8 @@ Registers of the trace unit, core domain, at 0x2000.
    * - 0x024
      - ``DROPPED``
      - read
-     - events lost because their source's queue was full, one count per
-       lost event
+     - events lost because their source's queue was full, or lost in the
+       MAC or bridge crossing, one count per lost event
    * - 0x028
      - ``OVERFLOW``
      - read
@@ -70,13 +70,88 @@ Registers of the trace unit, core domain, at 0x2000.
      - read, write
      - bit 0 makes a fill record in every record slot that no source wants
        while a capture is armed
+   * - 0x038
+     - ``SEQUENCE``
+     - read, write while not armed
+     - bit 0 turns the sequenced trigger on
+   * - 0x03C
+     - ``SEQ_VALUE``
+     - read, write while not armed
+     - stage-A value compared with record bits 23 to 0
+   * - 0x040
+     - ``SEQ_MASK``
+     - read, write while not armed
+     - bits that take part in the stage-A compare
+   * - 0x044
+     - ``SEQ_COUNT``
+     - read, write while not armed
+     - bits 7 to 0 ``COUNT_A``, the stage-A matches that complete stage A
+       (0 acts as 1)
+   * - 0x048
+     - ``SEQ_WINDOW``
+     - read, write while not armed
+     - bits 15 to 0 ``WINDOW``, core cycles that stage B waits for the
+       trigger, 0 for no window
 
-Fill records (``FILL``) are described in :doc:`../spec/trace`, as is the
-outcome of a domain reset during an offload.
+Every register resets to 0. Bits that the table does not name read 0 and
+are ignored when written. Fill records (``FILL``), the sequenced trigger
+and the outcome of a domain reset during an offload are described in
+:doc:`../spec/trace`.
 
-Any other offset, and a write to a read-only register, answers with an error. A register write and a capture update
-of the same counter in one cycle cannot meet, because the counters are read
-only.
+.. list-table:: ``CONTROL`` read
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - armed
+   * - 1
+     - triggered
+   * - 2
+     - done (the post-trigger records are issued)
+   * - 3
+     - ``BROKEN``, the capture lost records to a mem reset or an SDRAM
+       contents loss
+   * - 4
+     - sequence stage, 0 for A and 1 for B
+   * - 15 to 5
+     - 0
+   * - 23 to 16
+     - count of stage-A matches reached since the arm or the last window
+       that ran out
+   * - 31 to 24
+     - 0
+
+Any other offset, and a write to a read-only register, answers with an
+error. A register write and a capture update of the same counter in one
+cycle cannot meet, because the counters are read only.
+
+.. list-table:: Requests that meet
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A write of ``SEQUENCE``, ``SEQ_VALUE``, ``SEQ_MASK``, ``SEQ_COUNT`` or
+       ``SEQ_WINDOW`` while ``CONTROL`` reads armed, triggered or done
+     - The write answers with an error and changes nothing. Write 0 to
+       ``CONTROL`` first.
+   * - A write of 1 to ``CONTROL`` while a capture is armed
+     - A new capture starts, as from a stopped one. The stage returns to A,
+       and the count, the window counter and the order compare are cleared.
+       An event issued in the cycle of the write belongs to the old capture
+       and does not move the new sequence. The sequence registers keep their
+       values.
+   * - A core reset in mid-sequence
+     - The capture stops and every register returns to 0, so ``SEQUENCE``
+       is off. Set the sequence again before you arm.
+   * - An event that meets both the stage-A condition and the trigger
+     - In stage A it counts towards ``COUNT_A`` only, and it is never the
+       trigger even when it completes A. In stage B it is the trigger. In
+       the cycle in which the window runs out it is judged as a stage-A
+       event.
+   * - A write of ``TRIGGER_VALUE`` or ``TRIGGER_MASK`` while armed
+     - Carried out as in release 1.0, in either stage. The record issued
+       in the cycle of the write is compared with the old values.
 
 Event sources
 -------------
@@ -224,7 +299,8 @@ looks like an event.
 
 Counts in lane events saturate at 65,535. Bits of ``ev_data`` that the table
 does not name are zero. On each side of the MAC only one event is kept per
-cycle, the first in table order. The engine and each lane hold one event of
+cycle, the first in table order, and the others are counted in
+``DROPPED``. The engine and each lane hold one event of
 each kind and send at most one every 16 (engine) or 40 (lane) core cycles.
 A lane sends its held kinds lowest code first. Echo commands sent back to
 back, as when the host finds its place again, come faster than the bridge's
@@ -236,7 +312,10 @@ Event crossings
 ---------------
 
 The MAC and bridge events are registered in their own domain and cross in a
-``dfl_cdc_fifo`` of eight entries, whose read side never stalls. The SDRAM
+``dfl_cdc_fifo`` of eight entries, whose read side never stalls. Each
+crossing counts the events that it loses, and sends the count through the
+same FIFO as an entry of code 0, which the front end adds to ``DROPPED``
+(see "Event losses" in :doc:`../spec/trace`). The SDRAM
 domain gives a refresh pulse, one toggle flop per port grant and one flop per
 port with a request at its head. ``dfl_trace_sdram`` takes the refresh
 through a ``dfl_cdc_pulse`` and the flags through three-stage synchronizers,
@@ -270,3 +349,8 @@ stamp is derived in :doc:`../spec/trace`.
      - ``dfl_sdram``
      - ``mem``
      - a port has a request at its head
+   * - ``src_lost`` (3)
+     - ``dfl_trace_cross``
+     - source
+     - events that the source lost in this cycle besides the one it offers,
+       0 for the bridge

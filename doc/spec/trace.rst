@@ -30,7 +30,13 @@ from the ring writer takes, and each such slot is counted in ``OVERFLOW``.
 
 Records leave in the order of their issue, which is not the order of their
 timestamps, because a source can wait up to eight slots (32 core cycles) for
-its turn. The records of one source are always in timestamp order.
+its turn. An event in a second entry waits for the first entry's turn and
+then for its own, up to 16 slots (64 core cycles). That is the longest wait
+in the queues, reached when the event arrives in the cycle in which its
+source issues and every other source holds an event for both turns. These
+waits assume that the ring writer takes a record in every slot. A slot held
+back by back-pressure lengthens every wait by four cycles or more. The
+records of one source are always in timestamp order.
 
 While the capture is armed, every record goes to the ring. Record ``i`` of a
 capture is stored at byte address ``0x400_0000 + 8 i``, modulo the 64 MiB
@@ -59,6 +65,140 @@ cycle as its timestamp. Fill records only take slots that events leave
 free, so they never delay or drop an event. A capture with ``FILL`` set
 therefore writes exactly one record per four core cycles, and a gap in the
 fill count shows a lost record. Fill records can trigger like any other.
+
+Sequenced trigger
+-----------------
+
+With ``SEQUENCE`` on, the trigger has two stages. The sequence starts in
+stage A, where it counts the events that meet the arming condition
+(``SEQ_VALUE`` under ``SEQ_MASK``, over the same bits 23 to 0 as the
+trigger). The match that brings the count to ``COUNT_A`` completes stage A,
+and the sequence moves to stage B. In stage B the first event that meets the
+trigger condition (``TRIGGER_VALUE`` under ``TRIGGER_MASK``) and is not
+stamped before the event that completed A is the trigger record. The pre-
+and post-trigger counts are taken around it as with ``SEQUENCE`` off.
+
+Each condition has its own comparator, and both are evaluated on every
+issued event. The sequence moves in the order in which events are issued as
+records, as the trigger does, and each issued event moves it by at most one
+step. The event that completes A is therefore never the trigger, even when
+it also meets the trigger condition, and in stage B an event that meets both
+conditions is the trigger. Fill records and lost events never move the
+sequence, and with ``SEQUENCE`` on a fill record is never the trigger. With
+``SEQUENCE`` off the trigger is exactly that of release 1.0, so every
+earlier capture and test stays valid.
+
+If ``WINDOW`` is not zero, a down-counter of core cycles is loaded with
+``WINDOW`` when A completes. If the completing event is issued in cycle
+``c``, the window runs out in cycle ``c + WINDOW``. The sequence then returns
+to stage A with its count cleared, and an event issued in that cycle is
+judged as a stage-A event. A trigger in stage B must therefore be issued
+less than ``WINDOW`` cycles after the event that completed A. Because
+records are issued at least four cycles apart, a ``WINDOW`` of 1 to 4 never
+lets stage B fire. A ``WINDOW`` of zero keeps the sequence in stage B until
+the trigger.
+
+The window counts issue cycles, not timestamps, so the timestamps of A and
+the trigger in a capture can differ from ``WINDOW`` by up to the longest
+queue wait, 64 core cycles. The records keep their own timestamps, so the
+capture still shows when both events happened.
+
+Issue order
+~~~~~~~~~~~
+
+An event stamped before the event that completed A never fires the trigger.
+An event ``E`` that was stamped at ``tE`` before A (stamped at ``tA``) but
+issued after it was waiting in a queue when A was issued in cycle ``c``.
+It is issued no later than cycle ``c + 60`` (the 15 slots of the rest of
+its source's two turns), and ``tE`` is at least ``c - 63``. The front end
+therefore compares the timestamps only for the 63 cycles after ``c``, and
+only over their low eight bits. In that time the difference ``tE - tA`` of
+any event lies between -62 and 126, which an eight-bit signed difference
+holds. An event issued in cycles ``c + 1`` to ``c + 63`` can fire only if
+bit 7 of ``(tE - tA) mod 256`` is zero. Any event issued later can fire
+without the compare.
+
+The bounds assume that the ring writer takes a record in every slot.
+Back-pressure from the writer holds slots back (each counted in
+``OVERFLOW``) and lengthens the waits, and an event stamped before A can
+then fire the trigger when ``OVERFLOW`` grows between A and the trigger.
+
+Arming and reset
+~~~~~~~~~~~~~~~~
+
+Arming clears the stage, the count, the window counter and the 63-cycle
+compare, whether the capture was armed before or not. The sequence
+registers (``SEQUENCE``, ``SEQ_VALUE``, ``SEQ_MASK``, ``SEQ_COUNT`` and
+``SEQ_WINDOW``) can be written only while ``CONTROL`` bit 0 (armed) is
+clear. A write while armed answers with an error and changes nothing, so a
+sequence never runs on half of a new setting. Write 0 to ``CONTROL`` first
+to change them. A core reset returns the sequence registers to their reset
+values (``SEQUENCE`` off) and clears the sequence with the rest of the
+trace unit. ``CONTROL`` reads the stage and the count reached in A.
+
+.. list-table:: Sequence widths
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Range
+   * - ``COUNT_A`` (``SEQ_COUNT``)
+     - 8
+     - 1 to 255 matches, and 0 acts as 1
+   * - count reached in A
+     - 8
+     - 0 to 255, which equals the larger of ``COUNT_A`` and 1 in stage B
+   * - ``WINDOW`` and its down-counter
+     - 16
+     - 1 to 65,535 core cycles (1.31 ms at 50 MHz), 0 for no window
+   * - stored timestamp of the completing A event, and the difference
+     - 8
+     - difference -128 to 127, of which -62 to 126 occur
+   * - compare counter
+     - 6
+     - 63 core cycles after the cycle in which A completed
+
+Event losses
+------------
+
+Every event that a source unit sends and no record carries is counted, in
+one of two registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loss
+     - Where it is counted
+     - Register
+   * - A new event on a source whose queue is full
+     - front end, ``core``
+     - ``DROPPED``
+   * - An event of the MAC or the bridge that meets a full crossing FIFO
+     - crossing, source domain
+     - ``DROPPED``
+   * - The second and later events of one MAC side in one cycle, of which
+       only the first is kept
+     - crossing, source domain (``src_lost``)
+     - ``DROPPED``
+   * - An engine or lane event that replaces a held one of its kind
+     - engine, ``core``
+     - ``EVENTS_LOST`` of the engine
+
+``dfl_trace_cross`` counts its losses in its own domain, in an eight-bit
+count. The count crosses in the event FIFO itself, as an entry with code 0
+and the count in data bits 7 to 0, and the front end adds it to ``DROPPED``
+instead of queuing it. No source uses code 0, so such an entry never stands
+for an event. The count goes into the FIFO in the first source cycle with
+room and no event. Once it reaches 128 it goes ahead of an event, which is
+then lost and counted in turn. A cycle adds at most five to the count. The
+core side reads a waiting entry in every core cycle (the MAC transmit FIFO
+in every cycle in which the receive FIFO offers none), so a full FIFO gains
+room within eight source cycles and the count stays below 168. Only receive
+events in every core cycle for a long time could hold the transmit FIFO
+full longer, and no traffic makes them. ``DROPPED`` rises once the count entry reaches ``core``,
+which is the crossing latency after the loss, or later if the FIFO stays
+full. Events lost while either side of the crossing is in reset are not
+counted.
 
 Event sources
 -------------
