@@ -677,6 +677,15 @@ module dfl_mac_core #(
                            sent_output ? {4'h8, sent_block} :
                            sent_credit ? {4'h9, report_credit[15:0]} :
                                          {4'hA, report_code, report_stream[7:0]};
+
+    // Count the events of a side that the select leaves out
+    wire [2:0]  rx_event_kinds = {2'd0, abort_pulse} + {2'd0, commit_pulse} + {2'd0, count_frame} +
+                                 {2'd0, count_ack} + {2'd0, count_fcs_error || count_drop};
+    wire [2:0]  tx_event_kinds = {2'd0, restart_done} + {2'd0, link_up != link_last} + {2'd0, sent_output} +
+                                 {2'd0, sent_credit} + {2'd0, sent_status};
+    wire [2:0]  rx_event_lost = rx_event_valid ? rx_event_kinds - 3'd1 : 3'd0;
+    wire [2:0]  tx_event_lost = tx_event_valid ? tx_event_kinds - 3'd1 : 3'd0;
+
     wire        rx_event_core_valid;
     wire [19:0] rx_event_core;
     wire        tx_event_core_valid;
@@ -686,6 +695,7 @@ module dfl_mac_core #(
         .src_clk    (clk_rx),
         .src_rst_n  (rx_rst_n),
         .src_valid  (rx_event_valid),
+        .src_lost   (rx_event_lost),
         .src_code   (rx_event[19:16]),
         .src_data   (rx_event[15:0]),
         .core_clk   (clk_core),
@@ -700,6 +710,7 @@ module dfl_mac_core #(
         .src_clk    (clk_mem125),
         .src_rst_n  (tx_rst_n),
         .src_valid  (tx_event_valid),
+        .src_lost   (tx_event_lost),
         .src_code   (tx_event[19:16]),
         .src_data   (tx_event[15:0]),
         .core_clk   (clk_core),

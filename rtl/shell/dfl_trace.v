@@ -2,7 +2,8 @@
 
 module dfl_trace #(
     parameter               SOURCES = 8,
-    parameter [SOURCES-1:0] QUEUED  = {SOURCES{1'b1}}
+    parameter [SOURCES-1:0] QUEUED  = {SOURCES{1'b1}},
+    parameter [SOURCES-1:0] CROSSED = {SOURCES{1'b0}}
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
@@ -61,15 +62,24 @@ module dfl_trace #(
     wire [SOURCES-1:0]    full = held & (queued | ~QUEUED) & ~take;
     integer               slot_source;
     reg  [31:0]           dropped;
-    reg  [3:0]            lost;
+    reg  [11:0]           lost;
+    reg  [SOURCES-1:0]    loss_entry;
     integer               source;
 
     // Count every event that finds its queue full
+    // A crossing sends the events that it lost as an entry of code 0, which
+    // no source uses for an event, so that entry is counted and never queued.
     always @(*) begin
-        lost = 4'd0;
-        for (source = 0; source < SOURCES; source = source + 1)
-            lost = lost + {3'd0, ev_valid[source] & full[source]};
+        lost = 12'd0;
+        for (source = 0; source < SOURCES; source = source + 1) begin
+            loss_entry[source] = CROSSED[source] && ev_code[4*source +: 4] == 4'd0;
+            lost = lost + {11'd0, ev_valid[source] & ~loss_entry[source] & full[source]};
+            if (ev_valid[source] && loss_entry[source])
+                lost = lost + {4'd0, ev_data[16*source +: 8]};
+        end
     end
+
+    wire [SOURCES-1:0] offered = ev_valid & ~loss_entry;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -88,7 +98,7 @@ module dfl_trace #(
                 end
 
                 // Append behind whatever stays after the take
-                if (ev_valid[slot_source] && !full[slot_source]) begin
+                if (offered[slot_source] && !full[slot_source]) begin
                     if (QUEUED[slot_source] && (take[slot_source] ? queued[slot_source] : held[slot_source])) begin
                         queued[slot_source] <= 1'b1;
                         queued_event[slot_source] <= {ev_source[4*slot_source +: 4],
@@ -104,7 +114,7 @@ module dfl_trace #(
                     end
                 end
             end
-            dropped <= dropped + {28'd0, lost};
+            dropped <= dropped + {20'd0, lost};
         end
 
     reg         armed;
@@ -165,6 +175,66 @@ module dfl_trace #(
     wire        arm_write = rb_req_valid && bus_up && rb_req_write && rb_req_addr[11:0] == 12'h000 &&
                             rb_req_wdata[0];
 
+    // Sequence ahead of the trigger
+    reg         sequence_on;
+    reg  [23:0] sequence_value;
+    reg  [23:0] sequence_mask;
+    reg  [7:0]  count_a;
+    reg  [15:0] window;
+    reg         stage;
+    reg  [7:0]  count_reached;
+    reg  [15:0] window_left;
+    reg  [7:0]  a_time;
+    reg  [5:0]  order_left;
+
+    wire        a_match = ((event_word ^ sequence_value) & sequence_mask) == 24'd0;
+    wire        window_out = stage && window_left == 16'd1;
+    wire        in_b = stage && !window_out;
+    wire [7:0]  count_next = (window_out ? 8'd0 : count_reached) + 8'd1;
+    wire        a_done = count_next == count_a || count_a == 8'd0;
+    wire        a_step = sequence_on && issue && armed && !triggered && !in_b && a_match;
+
+    // Keep an event stamped before the completing A from firing
+    // Such an event is issued within 63 cycles of A, and in those cycles any
+    // two stamps differ by -62 to 126, so eight bits of them decide the order.
+    wire [7:0]  since_a = event_time[7:0] - a_time;
+    wire        in_order = order_left == 6'd0 || !since_a[7];
+    wire        fires = sequence_on ? in_b && !fill && match && in_order : match;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            stage <= 1'b0;
+            count_reached <= 8'd0;
+            window_left <= 16'd0;
+            a_time <= 8'd0;
+            order_left <= 6'd0;
+        end else if (arm_write) begin
+            stage <= 1'b0;
+            count_reached <= 8'd0;
+            window_left <= 16'd0;
+            order_left <= 6'd0;
+        end else begin
+            if (stage && window_left != 16'd0)
+                window_left <= window_left - 16'd1;
+            if (order_left != 6'd0)
+                order_left <= order_left - 6'd1;
+            if (window_out) begin
+                stage <= 1'b0;
+                count_reached <= 8'd0;
+            end
+
+            // Count stage-A matches, and start stage B at the last
+            if (a_step) begin
+                count_reached <= count_next;
+                if (a_done) begin
+                    stage <= 1'b1;
+                    window_left <= window;
+                    a_time <= event_time[7:0];
+                    order_left <= 6'd63;
+                end
+            end
+        end
+
     // Issue records
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -197,7 +267,7 @@ module dfl_trace #(
                 issued <= issued + 23'd1;
                 if (triggered)
                     after_trigger <= after_trigger + 23'd1;
-                else if (match) begin
+                else if (fires) begin
                     triggered <= 1'b1;
                     trigger_index <= issued;
                 end
@@ -243,6 +313,11 @@ module dfl_trace #(
             rb_rsp_error <= 1'b0;
             bus_up <= 1'b0;
             fill_on <= 1'b0;
+            sequence_on <= 1'b0;
+            sequence_value <= 24'd0;
+            sequence_mask <= 24'd0;
+            count_a <= 8'd0;
+            window <= 16'd0;
         end else begin
             bus_up <= 1'b1;
             rb_rsp_valid <= rb_req_valid && bus_up;
@@ -256,11 +331,18 @@ module dfl_trace #(
                     12'h00C: pre_count <= rb_req_wdata[22:0];
                     12'h010: post_count <= rb_req_wdata[22:0];
                     12'h034: fill_on <= rb_req_wdata[0];
+
+                    // Refuse sequence settings while armed
+                    12'h038: if (armed) rb_rsp_error <= 1'b1; else sequence_on <= rb_req_wdata[0];
+                    12'h03C: if (armed) rb_rsp_error <= 1'b1; else sequence_value <= rb_req_wdata[23:0];
+                    12'h040: if (armed) rb_rsp_error <= 1'b1; else sequence_mask <= rb_req_wdata[23:0];
+                    12'h044: if (armed) rb_rsp_error <= 1'b1; else count_a <= rb_req_wdata[7:0];
+                    12'h048: if (armed) rb_rsp_error <= 1'b1; else window <= rb_req_wdata[15:0];
                     default: rb_rsp_error <= 1'b1;
                 endcase
             else if (rb_req_valid && bus_up)
                 case (rb_req_addr[11:0])
-                    12'h000: rb_rsp_rdata <= {29'd0, done, triggered, armed};
+                    12'h000: rb_rsp_rdata <= {8'd0, count_reached, 11'd0, stage, 1'b0, done, triggered, armed};
                     12'h004: rb_rsp_rdata <= {8'd0, trigger_value};
                     12'h008: rb_rsp_rdata <= {8'd0, trigger_mask};
                     12'h00C: rb_rsp_rdata <= {9'd0, pre_count};
@@ -274,6 +356,11 @@ module dfl_trace #(
                     12'h02C: rb_rsp_rdata <= time_count[31:0];
                     12'h030: rb_rsp_rdata <= {24'd0, time_count[39:32]};
                     12'h034: rb_rsp_rdata <= {31'd0, fill_on};
+                    12'h038: rb_rsp_rdata <= {31'd0, sequence_on};
+                    12'h03C: rb_rsp_rdata <= {8'd0, sequence_value};
+                    12'h040: rb_rsp_rdata <= {8'd0, sequence_mask};
+                    12'h044: rb_rsp_rdata <= {24'd0, count_a};
+                    12'h048: rb_rsp_rdata <= {16'd0, window};
                     default: rb_rsp_error <= 1'b1;
                 endcase
         end

@@ -4,7 +4,8 @@
 
 module dfl_trace_unit #(
     parameter               SOURCES = 8,
-    parameter [SOURCES-1:0] QUEUED  = {SOURCES{1'b1}}
+    parameter [SOURCES-1:0] QUEUED  = {SOURCES{1'b1}},
+    parameter [SOURCES-1:0] CROSSED = {SOURCES{1'b0}}
 ) (
     input  wire                   core_clk,
     input  wire                   core_rst_n,
@@ -46,7 +47,7 @@ module dfl_trace_unit #(
     wire        written_valid;
     wire [24:0] written_core;
 
-    dfl_trace #(.SOURCES(SOURCES), .QUEUED(QUEUED)) u_front (
+    dfl_trace #(.SOURCES(SOURCES), .QUEUED(QUEUED), .CROSSED(CROSSED)) u_front (
         .clk             (core_clk),
         .rst_n           (core_rst_n),
         .ev_valid        (ev_valid),

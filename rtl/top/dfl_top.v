@@ -322,6 +322,7 @@ module dfl_top #(
         .src_clk    (clk_usb),
         .src_rst_n  (usb_rst_n),
         .src_valid  (usb_ev_valid),
+        .src_lost   (3'd0),
         .src_code   (usb_ev_code),
         .src_data   (usb_ev_data),
         .core_clk   (clk_core),
@@ -334,7 +335,7 @@ module dfl_top #(
 
     // Only the engine, MAC and SDRAM sources can send two events closer
     // than a round of the arbiter, so only they get a second queue entry.
-    dfl_trace_unit #(.SOURCES(8), .QUEUED(8'b0000_0111)) u_trace (
+    dfl_trace_unit #(.SOURCES(8), .QUEUED(8'b0000_0111), .CROSSED(8'b0000_1010)) u_trace (
         .core_clk     (clk_core),
         .core_rst_n   (trace_core_rst_n),
         .mem_clk      (clk_mem125),
