@@ -86,7 +86,7 @@ Registers of the trace unit, core domain, at 0x2000.
      - ``SEQ_COUNT``
      - read, write while not armed
      - bits 7 to 0 ``COUNT_A``, the stage-A matches that complete stage A
-       (0 acts as 1)
+       (0 stands for 256)
    * - 0x048
      - ``SEQ_WINDOW``
      - read, write while not armed
@@ -117,8 +117,8 @@ and the outcome of a domain reset during an offload are described in
    * - 15 to 5
      - 0
    * - 23 to 16
-     - count of stage-A matches reached since the arm or the last window
-       that ran out
+     - count of stage-A matches in the current pass through stage A, 0 in
+       stage B
    * - 31 to 24
      - 0
 
@@ -137,7 +137,7 @@ cycle cannot meet, because the counters are read only.
        ``CONTROL`` first.
    * - A write of 1 to ``CONTROL`` while a capture is armed
      - A new capture starts, as from a stopped one. The stage returns to A,
-       and the count, the window counter and the order compare are cleared.
+       and the count, the window and the order compare are cleared.
        An event issued in the cycle of the write belongs to the old capture
        and does not move the new sequence. The sequence registers keep their
        values.

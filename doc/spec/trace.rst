@@ -88,11 +88,14 @@ sequence, and with ``SEQUENCE`` on a fill record is never the trigger. With
 ``SEQUENCE`` off the trigger is exactly that of release 1.0, so every
 earlier capture and test stays valid.
 
-If ``WINDOW`` is not zero, a down-counter of core cycles is loaded with
-``WINDOW`` when A completes. If the completing event is issued in cycle
-``c``, the window runs out in cycle ``c + WINDOW``. The sequence then returns
-to stage A with its count cleared, and an event issued in that cycle is
-judged as a stage-A event. A trigger in stage B must therefore be issued
+If ``WINDOW`` is not zero, a window of ``WINDOW`` core cycles starts when A
+completes. If the completing event is issued in cycle ``c``, the window runs
+out in cycle ``c + WINDOW``. The sequence then returns to stage A with its
+count at 0, and an event issued in that cycle is judged as a stage-A event.
+The window behaves as a down-counter of core cycles. The front end keeps the
+cycle in which it runs out, as the low 16 bits of the timestamp at ``c``
+plus ``WINDOW``, and compares that with the running timestamp, which costs
+less than a counter with its own load and zero detect. A trigger in stage B must therefore be issued
 less than ``WINDOW`` cycles after the event that completed A. Because
 records are issued at least four cycles apart, a ``WINDOW`` of 1 to 4 never
 lets stage B fire. A ``WINDOW`` of zero keeps the sequence in stage B until
@@ -126,8 +129,7 @@ then fire the trigger when ``OVERFLOW`` grows between A and the trigger.
 Arming and reset
 ~~~~~~~~~~~~~~~~
 
-Arming clears the stage, the count, the window counter and the 63-cycle
-compare, whether the capture was armed before or not. The sequence
+Arming clears the stage, the count, the window and the 63-cycle compare, whether the capture was armed before or not. The sequence
 registers (``SEQUENCE``, ``SEQ_VALUE``, ``SEQ_MASK``, ``SEQ_COUNT`` and
 ``SEQ_WINDOW``) can be written only while ``CONTROL`` bit 0 (armed) is
 clear. A write while armed answers with an error and changes nothing, so a
@@ -144,11 +146,11 @@ trace unit. ``CONTROL`` reads the stage and the count reached in A.
      - Range
    * - ``COUNT_A`` (``SEQ_COUNT``)
      - 8
-     - 1 to 255 matches, and 0 acts as 1
+     - 1 to 255 matches, and 0 stands for 256
    * - count reached in A
      - 8
-     - 0 to 255, which equals the larger of ``COUNT_A`` and 1 in stage B
-   * - ``WINDOW`` and its down-counter
+     - 0 to 255, and 0 again in stage B
+   * - ``WINDOW``, and the end cycle of the window
      - 16
      - 1 to 65,535 core cycles (1.31 ms at 50 MHz), 0 for no window
    * - stored timestamp of the completing A event, and the difference

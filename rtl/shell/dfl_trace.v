@@ -62,7 +62,8 @@ module dfl_trace #(
     wire [SOURCES-1:0]    full = held & (queued | ~QUEUED) & ~take;
     integer               slot_source;
     reg  [31:0]           dropped;
-    reg  [11:0]           lost;
+    reg  [3:0]            lost;
+    reg  [11:0]           lost_crossing;
     reg  [SOURCES-1:0]    loss_entry;
     integer               source;
 
@@ -70,12 +71,13 @@ module dfl_trace #(
     // A crossing sends the events that it lost as an entry of code 0, which
     // no source uses for an event, so that entry is counted and never queued.
     always @(*) begin
-        lost = 12'd0;
+        lost = 4'd0;
+        lost_crossing = 12'd0;
         for (source = 0; source < SOURCES; source = source + 1) begin
             loss_entry[source] = CROSSED[source] && ev_code[4*source +: 4] == 4'd0;
-            lost = lost + {11'd0, ev_valid[source] & ~loss_entry[source] & full[source]};
-            if (ev_valid[source] && loss_entry[source])
-                lost = lost + {4'd0, ev_data[16*source +: 8]};
+            lost = lost + {3'd0, ev_valid[source] & ~loss_entry[source] & full[source]};
+            if (CROSSED[source] && ev_valid[source] && loss_entry[source])
+                lost_crossing = lost_crossing + {4'd0, ev_data[16*source +: 8]};
         end
     end
 
@@ -114,7 +116,7 @@ module dfl_trace #(
                     end
                 end
             end
-            dropped <= dropped + {20'd0, lost};
+            dropped <= dropped + {20'd0, lost_crossing + {8'd0, lost}};
         end
 
     reg         armed;
@@ -183,15 +185,15 @@ module dfl_trace #(
     reg  [15:0] window;
     reg         stage;
     reg  [7:0]  count_reached;
-    reg  [15:0] window_left;
+    reg  [15:0] window_end;
     reg  [7:0]  a_time;
     reg  [5:0]  order_left;
 
     wire        a_match = ((event_word ^ sequence_value) & sequence_mask) == 24'd0;
-    wire        window_out = stage && window_left == 16'd1;
+    wire        window_out = stage && window != 16'd0 && time_count[15:0] == window_end;
     wire        in_b = stage && !window_out;
-    wire [7:0]  count_next = (window_out ? 8'd0 : count_reached) + 8'd1;
-    wire        a_done = count_next == count_a || count_a == 8'd0;
+    wire [7:0]  count_next = count_reached + 8'd1;
+    wire        a_done = count_next == count_a;
     wire        a_step = sequence_on && issue && armed && !triggered && !in_b && a_match;
 
     // Keep an event stamped before the completing A from firing
@@ -205,33 +207,29 @@ module dfl_trace #(
         if (!rst_n) begin
             stage <= 1'b0;
             count_reached <= 8'd0;
-            window_left <= 16'd0;
+            window_end <= 16'd0;
             a_time <= 8'd0;
             order_left <= 6'd0;
         end else if (arm_write) begin
             stage <= 1'b0;
             count_reached <= 8'd0;
-            window_left <= 16'd0;
             order_left <= 6'd0;
         end else begin
-            if (stage && window_left != 16'd0)
-                window_left <= window_left - 16'd1;
             if (order_left != 6'd0)
                 order_left <= order_left - 6'd1;
-            if (window_out) begin
+            if (window_out)
                 stage <= 1'b0;
-                count_reached <= 8'd0;
-            end
 
             // Count stage-A matches, and start stage B at the last
-            if (a_step) begin
-                count_reached <= count_next;
-                if (a_done) begin
-                    stage <= 1'b1;
-                    window_left <= window;
-                    a_time <= event_time[7:0];
-                    order_left <= 6'd63;
-                end
+            // The count restarts at 0 in stage B, so that an A event in the
+            // cycle in which the window runs out counts from 0.
+            if (a_step)
+                count_reached <= a_done ? 8'd0 : count_next;
+            if (a_step && a_done) begin
+                stage <= 1'b1;
+                window_end <= time_count[15:0] + window;
+                a_time <= event_time[7:0];
+                order_left <= 6'd63;
             end
         end
 
@@ -289,7 +287,8 @@ module dfl_trace #(
         end
 
     // Register bus target
-    wire [22:0] before_trigger = (trigger_index < pre_count) ? trigger_index : pre_count;
+    // Start at the trigger less PRE_COUNT, or at 0 when that is below zero
+    wire [23:0] start_index = {1'b0, trigger_index} - {1'b0, pre_count};
     assign rb_req_ready = bus_up;
 
     // Show only the written count of this capture
@@ -349,7 +348,7 @@ module dfl_trace #(
                     12'h010: rb_rsp_rdata <= {9'd0, post_count};
                     12'h014: rb_rsp_rdata <= {9'd0, issued};
                     12'h018: rb_rsp_rdata <= {9'd0, trigger_index};
-                    12'h01C: rb_rsp_rdata <= {9'd0, trigger_index - before_trigger};
+                    12'h01C: rb_rsp_rdata <= {9'd0, start_index[23] ? 23'd0 : start_index[22:0]};
                     12'h020: rb_rsp_rdata <= {9'd0, written_view};
                     12'h024: rb_rsp_rdata <= dropped;
                     12'h028: rb_rsp_rdata <= overflow;
