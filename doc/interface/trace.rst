@@ -132,7 +132,8 @@ cycle cannot meet, because the counters are read only.
    * - Case
      - Outcome
    * - A write of ``SEQUENCE``, ``SEQ_VALUE``, ``SEQ_MASK``, ``SEQ_COUNT`` or
-       ``SEQ_WINDOW`` while ``CONTROL`` reads armed, triggered or done
+       ``SEQ_WINDOW`` while ``CONTROL`` bit 0 (armed) is set, even after
+       the capture is done
      - The write answers with an error and changes nothing. Write 0 to
        ``CONTROL`` first.
    * - A write of 1 to ``CONTROL`` while a capture is armed
