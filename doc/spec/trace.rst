@@ -99,7 +99,7 @@ less than a counter with its own load and zero detect. A trigger in stage B must
 less than ``WINDOW`` cycles after the event that completed A. Because
 records are issued at least four cycles apart, a ``WINDOW`` of 1 to 4 never
 lets stage B fire. A ``WINDOW`` of zero keeps the sequence in stage B until
-the trigger.
+the trigger. Once the trigger has fired the sequence stays in stage B.
 
 The window counts issue cycles, not timestamps, so the timestamps of A and
 the trigger in a capture can differ from ``WINDOW`` by up to the longest

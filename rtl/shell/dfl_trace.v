@@ -190,7 +190,7 @@ module dfl_trace #(
     reg  [5:0]  order_left;
 
     wire        a_match = ((event_word ^ sequence_value) & sequence_mask) == 24'd0;
-    wire        window_out = stage && window != 16'd0 && time_count[15:0] == window_end;
+    wire        window_out = stage && !triggered && window != 16'd0 && time_count[15:0] == window_end;
     wire        in_b = stage && !window_out;
     wire [7:0]  count_next = count_reached + 8'd1;
     wire        a_done = count_next == count_a;
