@@ -40,20 +40,21 @@ module dfl_trace_cross (
     // Count lost events and send the count as an entry of code 0
     // The count waits for a cycle without an event, and goes ahead of one
     // only from 128 on, so that a loss does not cost the next event too.
+    // The entry also carries the losses of its own cycle, so the count is
+    // only ever cleared, on the flip-flops' reset input. It is cleared while
+    // the FIFO is down rather than by the reset.
     wire       fifo_up;
     wire       fifo_ready;
     reg  [7:0] lost_count;
     wire       send_count = lost_count != 8'd0 && (!event_valid || lost_count[7]);
     wire       event_dropped = event_valid && (!fifo_ready || send_count);
+    wire [7:0] lost_total = lost_count + {5'd0, event_lost} + {7'd0, event_dropped};
 
-    always @(posedge src_clk or negedge src_rst_n)
-        if (!src_rst_n)
-            lost_count <= 8'd0;
-        else if (!fifo_up)
+    always @(posedge src_clk)
+        if (!fifo_up || (send_count && fifo_ready))
             lost_count <= 8'd0;
         else
-            lost_count <= (send_count && fifo_ready ? 8'd0 : lost_count) + {5'd0, event_lost} +
-                          {7'd0, event_dropped};
+            lost_count <= lost_total;
 
     /* verilator lint_off PINCONNECTEMPTY */
     dfl_cdc_fifo #(.WIDTH(20), .DEPTH(8)) u_events (
@@ -62,7 +63,7 @@ module dfl_trace_cross (
         .wr_up    (fifo_up),
         .wr_valid (event_valid || send_count),
         .wr_ready (fifo_ready),
-        .wr_data  (send_count ? {4'h0, event_word[15:8], lost_count} : event_word),
+        .wr_data  (send_count ? {4'h0, event_word[15:8], lost_total} : event_word),
         .wr_count (),
         .rd_clk   (core_clk),
         .rd_rst_n (core_rst_n),
