@@ -1,17 +1,20 @@
 Trace Unit with the Sequenced Trigger, Timing and Size
 ======================================================
 
-The sequenced trigger and the counted crossing losses (commit ``e6096e0``)
-were timed out of context on four seeds and measured against release 1.0
-(commit ``3c9eae8``). The later change allows the trace unit at most 204 more
+The sequenced trigger and the counted crossing losses were timed out of
+context on four seeds and measured against release 1.0 (commit
+``3c9eae8``). The final RTL is that of commit ``d3f258d``. Its trace unit
+(``dfl_trace_unit`` and what it instantiates) is that of ``2a83407``, and
+its later change lies in ``dfl_trace_cross``, which the MAC and the top
+level instantiate. The later change allows the trace unit at most 204 more
 LUTs and 174 more flip-flops than the 2,047 LUTs and 1,744 flip-flops of the
 release run, and no new block RAM.
 
 Timing
 ------
 
-``flow/ooc.sh dfl_trace_unit`` ran on seeds 1 to 4 side by side for each
-commit, with the RTL exported by ``git archive``. The script constrains both
+``flow/ooc.sh dfl_trace_unit`` ran on seeds 1 to 4 side by side for
+``3c9eae8`` and ``2a83407``, with the RTL exported by ``git archive``. The script constrains both
 clocks at 167 MHz, and ``tb/trace/clock_targets.py`` then judges
 ``core_clk`` against 67 MHz and ``mem_clk`` against 167 MHz. The unit is
 synthesized with its default parameters (a second queue entry on every
@@ -22,43 +25,79 @@ source, no crossed source).
 
    * - Seed
      - ``core_clk``, 1.0 (MHz)
-     - ``core_clk``, ``e6096e0`` (MHz)
+     - ``core_clk``, ``2a83407`` (MHz)
      - ``mem_clk``, 1.0 (MHz)
-     - ``mem_clk``, ``e6096e0`` (MHz)
+     - ``mem_clk``, ``2a83407`` (MHz)
    * - 1
      - 76.72
-     - 73.95
+     - 77.48
      - 193.84
-     - 189.50
+     - 192.42
    * - 2
      - 74.47
-     - 71.04
+     - 70.32
      - 181.26
-     - 176.21
+     - 180.02
    * - 3
      - 72.44
-     - 72.35
+     - 73.24
      - 181.23
-     - 170.77
+     - 182.92
    * - 4
      - 75.28
-     - 72.46
+     - 72.50
      - 184.54
-     - 189.50
+     - 184.71
 
-Every seed meets both targets. The worst ``core_clk`` path of seed 2
-(14.08 ns of the 14.93 ns at 67 MHz) runs from the slot register through
-the round-robin pick and the event word into the trigger and sequence
-compares, and ends at the clock enable of the trigger registers. The
-sequence adds about two LUT levels to the path that release 1.0 already
-had, so ``core_clk`` lost 0.1 to 3.4 MHz. The ring writer was not changed,
-and the spread of ``mem_clk`` (170.8 to 189.5 MHz) comes from placement.
+Every seed meets both targets. The earlier commit ``e6096e0``, which
+differs by one term of the window compare, gave 71.04 to 73.95 MHz and
+170.77 to 189.50 MHz on the same seeds. The worst ``core_clk`` path of
+``e6096e0`` on seed 2 (14.08 ns of the 14.93 ns at 67 MHz) runs from the
+slot register through the round-robin pick and the event word into the
+trigger and sequence compares, and ends at the clock enable of the trigger
+registers. The sequence adds about two LUT levels to that path, which
+release 1.0 already had. The ring writer was not changed, so the spread of
+``mem_clk`` comes from placement.
 
 .. code-block:: text
 
-   clocks: core_clk      71.04 MHz against 67.00 MHz met
-   clocks: mem_clk      176.21 MHz against 167.00 MHz met
-   path: posedge core_clk -> posedge core_clk 14.08 ns
+   clocks: core_clk      70.32 MHz against 67.00 MHz met
+   clocks: mem_clk      180.02 MHz against 167.00 MHz met
+
+MAC with the loss counts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The MAC event lines gained the count of left-out events and both MAC
+crossings the loss count, so ``dfl_mac_core`` was also run out of context
+with the file list of ``make mac-ooc`` at 167 MHz, on seeds 1 to 3 of
+``d3f258d`` and seed 1 of ``3c9eae8``. Seed 3 had not finished when this
+record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``clk_rx`` (MHz)
+     - ``clk_mem125`` (MHz)
+     - ``clk_core`` (MHz)
+   * - ``3c9eae8``, seed 1
+     - 157.11
+     - 158.81
+     - 191.17
+   * - ``d3f258d``, seed 1
+     - 152.14
+     - 173.10
+     - 217.25
+   * - ``d3f258d``, seed 2
+     - 152.63
+     - 157.95
+     - 211.06
+
+Release 1.0 already misses 167 MHz here (a known issue of the MAC). In all
+three runs the worst ``rx`` path runs inside the receive side into the ring
+writer's marker block (from ``u_rx.record_first``, and from ``u_rx.h_abort``
+in release 1.0), not through the event select or a crossing.
+The full device needs 125 MHz.
 
 Size
 ----
@@ -118,17 +157,17 @@ in that run and count as trace by the ``\w+_ev_\w+`` rule.
 
    * - Instance
      - LUTs, 1.0
-     - LUTs, ``e6096e0``
+     - LUTs, ``d3f258d``
      - Flip-flops, 1.0
-     - Flip-flops, ``e6096e0``
+     - Flip-flops, ``d3f258d``
    * - ``u_trace``
      - 2,234
-     - 2,460
+     - 2,477
      - 1,627
      - 1,739
    * - ``u_trace_bridge``
      - 77
-     - 115
+     - 105
      - 81
      - 92
    * - ``u_trace_sdram``
@@ -138,55 +177,49 @@ in that run and count as trace by the ``\w+_ev_\w+`` rule.
      - 189
 
 The third measurement synthesized each module alone with the top-level
-parameters (``QUEUED`` 0000_0111, ``CROSSED`` 0000_1010 for the new
-commit), and the bridge crossing inside a wrapper that ties ``src_lost`` to
+parameters (``QUEUED`` 0000_0111, and ``CROSSED`` 0000_1010 where it
+exists), and the bridge crossing inside a wrapper that ties ``src_lost`` to
 0 as the top level does, and packed it with ``--out-of-context
 --pack-only``.
 
-.. list-table:: Each part synthesized alone
+.. list-table:: Each part synthesized alone, LUTs and flip-flops
    :header-rows: 1
 
    * - Part
-     - LUTs, 1.0
-     - LUTs, ``e6096e0``
-     - Flip-flops, 1.0
-     - Flip-flops, ``e6096e0``
-     - Block RAMs
+     - 1.0
+     - ``e6096e0``
+     - ``d3f258d``
    * - ``dfl_trace_unit``
-     - 2,318
-     - 2,445
-     - 1,627
-     - 1,739
-     - 5 and 5
+     - 2,318 and 1,627
+     - 2,445 and 1,739
+     - 2,467 and 1,739
    * - bridge ``dfl_trace_cross``
-     - 79
-     - 121
-     - 81
-     - 89
-     - 0
+     - 79 and 81
+     - 121 and 89
+     - 105 and 89
    * - ``dfl_trace_sdram``
-     - 337
-     - 337
-     - 189
-     - 189
-     - 0
-   * - Growth
+     - 337 and 189
+     - 337 and 189
+     - 337 and 189
+   * - Growth over 1.0
      -
-     - +169
-     -
-     - +120
-     - none
+     - +169 and +120
+     - +175 and +120
 
-The growth is +169 LUTs and +120 flip-flops on this measure, and +264 LUTs
-and +123 flip-flops with the hierarchy kept (where the bridge keeps the
-logic of its unused ``src_lost``). The allowance is 204 and 174, and it
-also has to hold the writer's change, which is not in these figures.
+Every part keeps its 5 block RAMs (``dfl_trace_unit``) or none. The growth
+of ``d3f258d`` is +175 LUTs and +120 flip-flops on this measure against the
+allowance of 204 and 174, which also has to hold the writer's change, not
+in these figures. With the hierarchy kept it is +271 LUTs and +123
+flip-flops (+264 and +123 for ``e6096e0``), where the bridge keeps the
+logic of its unused ``src_lost`` and ``dfl_trace`` is synthesized apart
+from the rest of the unit. That is over the allowance.
 
-The flip-flops are exact: 73 for the five sequence registers, 39 for the
-stage, the count, the window end, the stamp of A and the compare counter,
-and 8 for the bridge's loss count. The LUT figures of one RTL differ by up
-to 84 between the two synthesis contexts, which is about the accuracy of
-any of these LUT figures.
+The flip-flop figures are exact: 73 for the five sequence registers, 39
+for the stage, the count, the window end, the stamp of A and the compare counter,
+and 8 for the bridge's loss count. The LUT figures are not. The same
+module gave LUT counts up to 84 apart in the two synthesis contexts, and
+``2a83407``, which adds one input to one AND term, made
+``dfl_trace_unit`` 22 LUTs larger than ``e6096e0``.
 
 Attempts
 ~~~~~~~~
@@ -216,14 +249,17 @@ to 2,445:
 
 Without any sequence logic the unit came to 2,324 LUTs, so the sequencer
 of ``e6096e0`` costs about 121 LUTs. Before the last change the read-back
-of the new registers and ``CONTROL`` fields took 46 of them.
+of the new registers and ``CONTROL`` fields took 46 of them. The loss
+count of ``dfl_trace_cross`` was then sent together with the losses of its
+own cycle, so that it is only ever cleared (``d3f258d``), which took the
+bridge crossing from 121 to 105 LUTs.
 
 Not checked
 -----------
 
-- No run of the routed whole design was made. The lead's release run
-  measures the growth with ``flow/utilization.py`` on a routed design,
-  which gave -400 and +454 LUTs for two versions of this RTL here.
+- No run of the routed whole design was made. The release flow measures
+  the growth with ``flow/utilization.py`` on a routed design, which gave
+  -400 and +454 LUTs for two versions of this RTL here.
 - The writer's change and the ``BROKEN`` bit are not in these figures.
 - Hold was not checked apart from the timing report, and the crossing
   paths between the two clocks are not bounded against a figure here.

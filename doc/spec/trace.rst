@@ -339,12 +339,14 @@ block RAMs of the plan, and the change adds no block RAM. Each lane grows by
 about 3 % of its 6,000. The arrival times cost the most, a 40-bit time per
 queue entry.
 
-The sequenced trigger and the counted crossing losses of commit ``e6096e0``
-add 169 LUTs and 120 flip-flops to the trace unit and its bridge crossing,
+The sequenced trigger and the counted crossing losses of commit ``d3f258d``
+add 175 LUTs and 120 flip-flops to the trace unit and its bridge crossing,
 each part synthesized alone with the top-level parameters and packed by
-nextpnr, and no block RAM. The allowance of the later change is 204 LUTs
-and 174 flip-flops. The run record "Trace Unit with the Sequenced Trigger,
-Timing and Size" gives the other measurements and their spread.
+nextpnr, and no block RAM. Synthesized in the whole design with the trace
+modules kept apart, the same RTL adds 271 LUTs and 123 flip-flops. The
+allowance of the later change is 204 LUTs and 174 flip-flops. The run
+record "Trace Unit with the Sequenced Trigger, Timing and Size" gives every
+measurement and their spread.
 
 Offload
 -------
