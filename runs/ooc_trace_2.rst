@@ -70,8 +70,7 @@ MAC with the loss counts
 The MAC event lines gained the count of left-out events and both MAC
 crossings the loss count, so ``dfl_mac_core`` was also run out of context
 with the file list of ``make mac-ooc`` at 167 MHz, on seeds 1 to 3 of
-``d3f258d`` and seed 1 of ``3c9eae8``. Seed 3 had not finished when this
-record was written.
+``d3f258d`` and of ``3c9eae8``.
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +83,14 @@ record was written.
      - 157.11
      - 158.81
      - 191.17
+   * - ``3c9eae8``, seed 2
+     - 154.87
+     - 171.17
+     - 202.80
+   * - ``3c9eae8``, seed 3
+     - 145.41
+     - 171.03
+     - 215.89
    * - ``d3f258d``, seed 1
      - 152.14
      - 173.10
@@ -92,11 +99,21 @@ record was written.
      - 152.63
      - 157.95
      - 211.06
+   * - ``d3f258d``, seed 3
+     - 158.83
+     - 145.12
+     - 215.24
 
-Release 1.0 already misses 167 MHz here (a known issue of the MAC). In all
-three runs the worst ``rx`` path runs inside the receive side into the ring
+Release 1.0 already misses 167 MHz here (a known issue of the MAC). In
+every run the worst ``rx`` path runs inside the receive side into the ring
 writer's marker block (from ``u_rx.record_first``, and from ``u_rx.h_abort``
-in release 1.0), not through the event select or a crossing.
+in release 1.0), not through the event select or a crossing. The worst
+``mem125`` path of seed 3 (6.89 ns) runs inside the transmit framer, from
+``u_tx.choose_credit`` to the clock enable of ``u_tx.payload_bytes``, in
+four LUT levels and mostly routing. ``rx`` spreads over 145.4 to 157.1 MHz
+in release 1.0 and 152.1 to 158.8 MHz here, and ``mem125`` over 158.8 to
+171.2 and 145.1 to 173.1 MHz, so the loss counts show no effect on the
+MAC's timing beyond the spread of the seeds.
 The full device needs 125 MHz.
 
 Size
