@@ -111,9 +111,10 @@ in release 1.0), not through the event select or a crossing. The worst
 ``mem125`` path of seed 3 (6.89 ns) runs inside the transmit framer, from
 ``u_tx.choose_credit`` to the clock enable of ``u_tx.payload_bytes``, in
 four LUT levels and mostly routing. ``rx`` spreads over 145.4 to 157.1 MHz
-in release 1.0 and 152.1 to 158.8 MHz here, and ``mem125`` over 158.8 to
-171.2 and 145.1 to 173.1 MHz, so the loss counts show no effect on the
-MAC's timing beyond the spread of the seeds.
+in release 1.0 and 152.1 to 158.8 MHz here. ``mem125`` spreads over 158.8
+to 171.2 MHz in release 1.0 and 145.1 to 173.1 MHz here. Seed 3's worst
+``mem125`` path does not pass through the event lines, and whether their
+added flip-flops pushed the framer's placement there was not checked.
 The full device needs 125 MHz.
 
 Size
