@@ -14,7 +14,9 @@ Registers of the trace unit, core domain, at 0x2000.
      - ``CONTROL``
      - read, write
      - bit 0 armed; writing 1 arms a new capture, 0 stops it. Read: bit 1
-       triggered, bit 2 done
+       triggered, bit 2 done, bit 3 ``BROKEN`` (the ring lost records of
+       this capture to a ``mem`` reset, or the SDRAM contents are lost; 1
+       after power-up, cleared by an arm once the SDRAM has started)
    * - 0x004
      - ``TRIGGER_VALUE``
      - read, write
@@ -46,8 +48,9 @@ Registers of the trace unit, core domain, at 0x2000.
    * - 0x020
      - ``WRITTEN``
      - read
-     - records of this capture whose SDRAM write is acknowledged or that a
-       mem reset lost, never more than ``ISSUED``
+     - records 0 to ``WRITTEN`` - 1 of this capture, each in the SDRAM and
+       readable, never more than ``ISSUED``. Stops growing at a ``mem``
+       reset until the next arm
    * - 0x024
      - ``DROPPED``
      - read
@@ -71,8 +74,10 @@ Registers of the trace unit, core domain, at 0x2000.
      - bit 0 makes a fill record in every record slot that no source wants
        while a capture is armed
 
-Fill records (``FILL``) are described in :doc:`../spec/trace`, as is the
-outcome of a domain reset during an offload.
+Fill records (``FILL``), the rules of ``WRITTEN`` and ``BROKEN``, and the
+outcome of a domain reset during an offload are described in
+:doc:`../spec/trace`. An offload returns only ring positions below
+``WRITTEN`` (see :doc:`usb`).
 
 Any other offset, and a write to a read-only register, answers with an error. A register write and a capture update
 of the same counter in one cycle cannot meet, because the counters are read

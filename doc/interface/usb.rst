@@ -87,6 +87,55 @@ All signals are in the ``usb`` domain except where the table says otherwise.
 The offload port never writes. The top level ties its write request and data
 inputs of ``dfl_spool`` to zero.
 
+Trace offload outcome
+---------------------
+
+An offload command (opcode 0x03, :doc:`../spec/usb`) is checked in three
+steps before any burst is read. The range is checked first. The bridge then
+reads the trace register ``WRITTEN`` (0x2020) over the register bus, and at
+last it checks ``offload_up``. The reply always has the length that its
+granted count announces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Status
+     - Granted
+     - Data words
+   * - start address outside the ring, or a count of zero
+     - 0x06
+     - 0
+     - none
+   * - the ``WRITTEN`` read fails: ``core`` in reset, its clock stopped, or
+       no answer
+     - 0x02, 0x03 or 0x04, as the register bus answered
+     - 0
+     - none
+   * - the offload port is down at the start
+     - 0x07
+     - 0
+     - none
+   * - the offload runs
+     - 0x00
+     - the count asked for
+     - 16 per burst. A beat at a ring position at or above the ``WRITTEN``
+       value read at the start is sent as two zero words.
+   * - ``mem`` resets during the reply
+     - 0x07
+     - the count asked for
+     - the beats read before the reset, then zero words
+
+The trailer's second word counts the beats that came from the memory,
+including those sent as zero words because they lie above ``WRITTEN``. An
+offload beside an armed capture therefore returns exactly the records that
+were written when the command was taken. The position of a beat is its byte
+address less 0x400_0000, divided by eight. Only the positions from the start
+of the offload up to ``WRITTEN`` are returned, so an offload that starts at
+or above ``WRITTEN`` returns zero words only, even where its addresses wrap
+to the start of the ring. Resets of ``usb`` and ``core`` during a reply are
+described with the trace unit (:doc:`../spec/trace`, Offload).
+
 Pin timing budget
 -----------------
 

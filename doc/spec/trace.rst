@@ -151,6 +151,77 @@ the count jumps by up to eight at an acknowledge and cannot cross as a
 Gray-coded pointer. ``WRITTEN`` shows the polled count only while its capture
 tag is the current one, and never more than ``ISSUED``.
 
+Records leave the buffer in index order and the acknowledges come back in the
+order of the writes, so the end index of the last acknowledged write counts
+records 0 to ``WRITTEN`` - 1 of the capture, every one of them in the SDRAM.
+A partly filled burst counts only its records up to the last one taken. Two
+resets would break that prefix, and both are handled:
+
+- When ``core`` restarts, the writer also clears the pair that it reports to
+  capture 0 and index 0. Otherwise the count of a capture from before the
+  reset could be shown for the next capture that gets the same tag.
+- When ``mem`` resets, the poll crossing goes down in ``core``. From then on
+  ``WRITTEN`` keeps the count that it showed and ignores the poll until the
+  capture is armed again, because the writer has lost the records in flight
+  and its later acknowledges would carry the count past them.
+
+The trace write port of the spool goes down only with a ``mem`` reset, which
+also resets the writer, so the poll crossing sees every loss of records in
+the writer.
+
+Broken captures
+~~~~~~~~~~~~~~~
+
+``CONTROL`` bit 3 (``BROKEN``) tells you that the ring does not hold the whole
+capture. It is set in ``core`` in two cases:
+
+- The poll crossing to ``mem`` goes down while the capture is armed and not
+  done, or while ``WRITTEN`` is below ``ISSUED``. This is a ``mem`` reset,
+  alone or with a PLL lock loss, in mid-capture.
+- The SDRAM contents are marked lost. The reset unit's ``sdram_cold`` level
+  (``ref`` domain) is taken into ``core`` through a ``dfl_cdc_sync`` and sets
+  the bit in every cycle in which it is high.
+
+``sdram_cold`` is high from power-up, and again after a PLL lock loss longer
+than the contents limit of the specification (Clocks and resets), until the
+SDRAM controller has finished its full power-up sequence. A lock loss also
+resets ``core``, which clears ``BROKEN`` with the other trace registers. The
+controller needs more than 200 us for its sequence after ``mem`` leaves
+reset, and ``core`` leaves reset at the same time as ``mem``, so the bit is
+set again within a few cycles of the end of the ``core`` reset and stays set.
+An arm (``CONTROL`` bit 0 written with 1) clears it, unless ``sdram_cold`` is
+still high.
+
+.. list-table:: What you see after each event
+   :header-rows: 1
+
+   * - Event
+     - ``BROKEN``
+     - ``ISSUED`` and ``WRITTEN``
+   * - power-up
+     - 1 until the first arm after the SDRAM start sequence
+     - 0
+   * - ``mem`` reset in mid-capture
+     - 1 until the next arm
+     - ``ISSUED`` runs on, ``WRITTEN`` keeps the records written before the
+       reset
+   * - ``core`` reset
+     - 0
+     - 0
+   * - PLL lock loss that keeps the SDRAM contents (44 us or less)
+     - 0
+     - 0, as after a ``core`` reset
+   * - longer PLL lock loss
+     - 1 until the first arm after the SDRAM start sequence
+     - 0
+
+``BROKEN`` can also be set when no record was lost, if the last records were
+acknowledged just before the ``mem`` reset and the poll had not yet brought
+their count to ``core``. ``WRITTEN`` then stays below ``ISSUED`` although the
+records are in the SDRAM. The trigger and the counts go on after a ``mem``
+reset, and the records issued after it are written at their own indices, but
+an offload never returns them, because they lie above ``WRITTEN``.
+
 .. list-table:: Reset of one domain alone
    :header-rows: 1
 
@@ -158,12 +229,14 @@ tag is the current one, and never more than ``ISSUED``.
      - Effect on the trace unit
    * - ``core``
      - The capture stops and the timestamp restarts at 0. The record FIFO is
-       reset, and the writer drops its buffered records and ignores the
-       acknowledges of writes that it had already started.
+       reset, and the writer drops its buffered records, ignores the
+       acknowledges of writes that it had already started and clears its
+       reported count. ``ISSUED`` and ``WRITTEN`` read 0, so the records of
+       the stopped capture can no longer be offloaded.
    * - ``mem``
      - The buffered records, the partial burst and the writes in flight are
-       lost. ``WRITTEN`` passes over the lost records once later writes are
-       acknowledged.
+       lost. ``WRITTEN`` stays at the count that it showed before the reset,
+       and ``BROKEN`` is set as described above.
 
 Size
 ----
@@ -206,6 +279,33 @@ once ``WRITTEN`` has reached ``ISSUED``. The offload reads the SDRAM through
 the ``usb`` side spool port and never passes through ``core``, so it can run
 while a capture is armed and its records keep arriving.
 
+An offload never returns a record that was not written in the current
+capture. Before it requests the first burst, the bridge reads ``WRITTEN``
+over the register bus, and every beat at a ring position at or above that
+count is sent as a zero word. The bursts are still read, so the length of the
+reply and the beat count of its trailer do not change. A zero word is never a
+record, because source 0 is never used. The clip covers three cases:
+
+- the tail of a partly filled burst, whose other beats still hold records of
+  an earlier capture until the burst is completed;
+- records that are issued but not yet acknowledged, when an offload runs
+  beside an armed capture;
+- records issued after a ``mem`` reset in mid-capture (see Broken captures).
+
+An offload that meets an armed capture therefore returns the records below
+the ``WRITTEN`` value that the bridge read when it took the command. Records
+written while the reply runs come back as zero words, and a later offload
+returns them. The offload port has the lowest priority at the spool arbiter,
+so a capture at the full rate beside line-rate traffic slows the offload down
+but is never slowed by it.
+
+The clip compares ring positions, not whole indices. A capture of more than
+8,388,608 records overwrites its own oldest records, and its ``ISSUED`` and
+``WRITTEN`` counts wrap. The offload then returns only the positions below
+the wrapped ``WRITTEN``, and the records of the earlier lap above it come
+back as zero words. An offload that starts at or above ``WRITTEN`` returns no
+record, even where its addresses wrap to the start of the ring.
+
 .. list-table:: Reset of one domain during an offload
    :header-rows: 1
 
@@ -218,9 +318,10 @@ while a capture is armed and its records keep arriving.
        not change. The host finds its place with echo commands and offloads
        again, and gets the same records.
    * - ``core``
-     - The reply runs to its end with status 0x00 and the ring's records.
-       The capture stops, the trace registers return to their reset values,
-       and records not yet written are lost as described above.
+     - The reply runs to its end with status 0x00 and the records below the
+       ``WRITTEN`` value read at its start. The capture stops, the trace
+       registers return to their reset values, and records not yet written
+       are lost as described above.
    * - ``mem``
      - The rest of the reply is sent as zero words and the trailer carries
        status 0x07, as :doc:`usb` describes. The records written before the
