@@ -21,6 +21,8 @@ module dfl_trace #(
     input  wire                   written_valid,
     input  wire [1:0]             written_capture,
     input  wire [22:0]            written,
+    input  wire                   written_up,
+    input  wire                   sdram_cold,
 
     input  wire                   rb_req_valid,
     output wire                   rb_req_ready,
@@ -223,13 +225,29 @@ module dfl_trace #(
     assign rb_req_ready = bus_up;
 
     // Show only the written count of this capture
+    // While the poll crossing is down, mem is resetting and the writer loses
+    // the records in flight. The count then stays where it is until the next
+    // arm, so that later acknowledges never carry it past the lost records.
+    reg  written_held;
+    reg  broken;
+    wire cold;
+
+    dfl_cdc_sync u_cold (.clk(clk), .rst_n(rst_n), .d(sdram_cold), .q(cold));
+
     always @(posedge clk or negedge rst_n)
-        if (!rst_n)
+        if (!rst_n) begin
             written_view <= 23'd0;
-        else if (arm_write)
-            written_view <= 23'd0;
-        else if (written_valid && written_capture == capture_tag)
-            written_view <= (written > issued) ? issued : written;
+            written_held <= 1'b0;
+            broken <= 1'b0;
+        end else begin
+            if (arm_write)
+                written_view <= 23'd0;
+            else if (written_valid && written_capture == capture_tag && !written_held)
+                written_view <= (written > issued) ? issued : written;
+            written_held <= (written_held && !arm_write) || !written_up;
+            broken <= (broken && !arm_write) || cold ||
+                      (!written_up && ((armed && !done) || written_view != issued));
+        end
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -260,7 +278,7 @@ module dfl_trace #(
                 endcase
             else if (rb_req_valid && bus_up)
                 case (rb_req_addr[11:0])
-                    12'h000: rb_rsp_rdata <= {29'd0, done, triggered, armed};
+                    12'h000: rb_rsp_rdata <= {28'd0, broken, done, triggered, armed};
                     12'h004: rb_rsp_rdata <= {8'd0, trigger_value};
                     12'h008: rb_rsp_rdata <= {8'd0, trigger_mask};
                     12'h00C: rb_rsp_rdata <= {9'd0, pre_count};

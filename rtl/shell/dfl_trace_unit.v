@@ -35,6 +35,8 @@ module dfl_trace_unit #(
     output wire [7:0]             wd_mask,
     input  wire                   wr_ack,
 
+    input  wire                   sdram_cold,
+
     output wire [39:0]            timestamp
 );
 
@@ -45,6 +47,7 @@ module dfl_trace_unit #(
     wire [1:0]  rec_capture;
     wire        written_valid;
     wire [24:0] written_core;
+    wire        written_up;
 
     dfl_trace #(.SOURCES(SOURCES), .QUEUED(QUEUED)) u_front (
         .clk             (core_clk),
@@ -61,6 +64,8 @@ module dfl_trace_unit #(
         .written_valid   (written_valid),
         .written_capture (written_core[24:23]),
         .written         (written_core[22:0]),
+        .written_up      (written_up),
+        .sdram_cold      (sdram_cold),
         .rb_req_valid    (rb_req_valid),
         .rb_req_ready    (rb_req_ready),
         .rb_req_write    (rb_req_write),
@@ -127,7 +132,7 @@ module dfl_trace_unit #(
     dfl_cdc_handshake #(.REQ_WIDTH(1), .RSP_WIDTH(25)) u_written (
         .src_clk       (core_clk),
         .src_rst_n     (core_rst_n),
-        .src_up        (),
+        .src_up        (written_up),
         .src_req_valid (poll_ready),
         .src_req_ready (poll_ready),
         .src_req_data  (1'b0),

@@ -178,9 +178,13 @@ module dfl_trace_writer #(
             present_any <= 1'b0;
             pending_tail <= pending_head;
         end else begin
-            // Forget the records and acknowledges of an old core side
+            // Forget the records, acknowledges and count of an old core side
+            // The count is cleared too, because a new capture after the
+            // core reset can get the tag of the one that the count belongs to.
             if (!source_up) begin
                 pending_live <= 8'd0;
+                written_capture <= 2'd0;
+                written <= 23'd0;
                 if (!sending) begin
                     present <= 8'd0;
                     present_any <= 1'b0;
@@ -231,7 +235,7 @@ module dfl_trace_writer #(
 
             // Report the acknowledged records
             if (ack_seen && pending_head != pending_tail) begin
-                if (pending_live[pending_tail[2:0]])
+                if (pending_live[pending_tail[2:0]] && source_up)
                     {written_capture, written} <= pending_end[pending_tail[2:0]];
                 pending_tail <= pending_tail + 4'd1;
             end

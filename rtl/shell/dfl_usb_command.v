@@ -50,6 +50,8 @@ module dfl_usb_command (
     localparam [7:0] STATUS_BAD_RANGE = 8'h06;
     localparam [7:0] STATUS_MEMORY_RESET = 8'h07;
 
+    localparam [15:0] WRITTEN_ADDRESS = 16'h2020;
+
     localparam HEADER = 4'd0;
     localparam WRITE_DATA = 4'd1;
     localparam BUS_ISSUE = 4'd2;
@@ -78,6 +80,7 @@ module dfl_usb_command (
     reg        upper_half;
     reg        abandoned;
     reg [31:0] beats_read;
+    reg [22:0] shown_left;
 
     wire range_ok = rx_data[31:20] == 12'h001 && field != 16'd0;
 
@@ -89,6 +92,10 @@ module dfl_usb_command (
     wire beat_source = !abandoned && port_up;
     wire beat_sent = state == OFFLOAD_DATA && tx_valid && tx_ready && upper_half;
     wire burst_done = beat_sent && beat_source && beat_in_burst == 3'd7;
+
+    // Clip the offload at the WRITTEN count read before it
+    wire [23:0] written_ahead = {1'b0, bus_rsp_rdata[22:0]} - {1'b0, next_burst[19:0], 3'd0};
+    wire        shown = shown_left != 23'd0;
 
     // Report each command and the end of each offload
     wire command_taken = state == HEADER && rx_valid;
@@ -116,7 +123,7 @@ module dfl_usb_command (
             end
             OFFLOAD_DATA: begin
                 tx_valid = beat_source ? rd_valid : 1'b1;
-                tx_data  = !beat_source ? 32'd0 : upper_half ? rd_data[63:32] : rd_data[31:0];
+                tx_data  = !beat_source || !shown ? 32'd0 : upper_half ? rd_data[63:32] : rd_data[31:0];
                 rd_ready = beat_source && upper_half && tx_ready;
             end
             OFFLOAD_TRAILER: begin
@@ -147,6 +154,7 @@ module dfl_usb_command (
             upper_half    <= 1'b0;
             abandoned     <= 1'b0;
             beats_read    <= 32'd0;
+            shown_left    <= 23'd0;
         end else begin
             case (state)
                 // Decode a command
@@ -196,7 +204,16 @@ module dfl_usb_command (
                     end
 
                 BUS_WAIT:
-                    if (bus_rsp_valid) begin
+                    if (bus_rsp_valid && opcode == OP_OFFLOAD) begin
+                        shown_left <= written_ahead[23] ? 23'd0 : written_ahead[22:0];
+                        state      <= OFFLOAD_HEADER;
+                        if (bus_rsp_status != STATUS_OK || !port_up) begin
+                            status      <= bus_rsp_status != STATUS_OK ? bus_rsp_status : STATUS_MEMORY_RESET;
+                            bursts_left <= 16'd0;
+                            beats_left  <= 19'd0;
+                            reply_data  <= 32'd0;
+                        end
+                    end else if (bus_rsp_valid) begin
                         status     <= bus_rsp_status;
                         reply_data <= bus_rsp_rdata;
                         state      <= REPLY;
@@ -219,22 +236,20 @@ module dfl_usb_command (
                         upper_half    <= 1'b0;
                         abandoned     <= 1'b0;
                         beats_read    <= 32'd0;
+                        bursts_left   <= field;
+                        beats_left    <= {field, 3'd0};
+                        reply_data    <= {16'd0, field};
                         if (!range_ok) begin
                             status      <= STATUS_BAD_RANGE;
                             bursts_left <= 16'd0;
                             beats_left  <= 19'd0;
                             reply_data  <= 32'd0;
-                        end else if (!port_up) begin
-                            status      <= STATUS_MEMORY_RESET;
-                            bursts_left <= 16'd0;
-                            beats_left  <= 19'd0;
-                            reply_data  <= 32'd0;
+                            state       <= OFFLOAD_HEADER;
                         end else begin
-                            bursts_left <= field;
-                            beats_left  <= {field, 3'd0};
-                            reply_data  <= {16'd0, field};
+                            bus_req_addr  <= WRITTEN_ADDRESS;
+                            bus_req_valid <= 1'b1;
+                            state         <= BUS_ISSUE;
                         end
-                        state <= OFFLOAD_HEADER;
                     end
 
                 OFFLOAD_HEADER:
@@ -269,6 +284,8 @@ module dfl_usb_command (
                             if (beat_source) begin
                                 beat_in_burst <= beat_in_burst + 1'b1;
                                 beats_read    <= beats_read + 1'b1;
+                                if (shown)
+                                    shown_left <= shown_left - 1'b1;
                             end
                             if (beats_left == 19'd1)
                                 state <= OFFLOAD_TRAILER;

@@ -332,6 +332,8 @@ module dfl_top #(
         .core_data  (bridge_ev_data)
     );
 
+    wire sdram_cold = 1'b0;
+
     // Only the engine, MAC and SDRAM sources can send two events closer
     // than a round of the arbiter, so only they get a second queue entry.
     dfl_trace_unit #(.SOURCES(8), .QUEUED(8'b0000_0111)) u_trace (
@@ -360,6 +362,7 @@ module dfl_top #(
         .wd_data      (trace_wr_wd_data),
         .wd_mask      (trace_wr_wd_mask),
         .wr_ack       (trace_wr_ack),
+        .sdram_cold   (sdram_cold),
         .timestamp    (trace_timestamp)
     );
 

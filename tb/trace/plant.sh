@@ -79,6 +79,10 @@ plant no_second_entry "$rtl_dir"/dfl_trace.v \
     "s/if (QUEUED\[slot_source\] \&\& (take/if (1'b0 \&\& (take/"
 plant fill_skips_count "$rtl_dir"/dfl_trace.v \
     "s/fill_count <= fill_count + 16'd1;/fill_count <= fill_count + 16'd2;/"
+plant written_past_mem_reset "$rtl_dir"/dfl_trace.v \
+    "s/ \&\& !written_held)/)/"
+plant broken_without_cold "$rtl_dir"/dfl_trace.v \
+    "s/(broken \&\& !arm_write) || cold ||/(broken \&\& !arm_write) ||/"
 
 echo "plant: $missed fault(s) missed"
 [ "$missed" -eq 0 ]

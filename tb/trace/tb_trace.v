@@ -67,6 +67,7 @@ module tb_trace;
     // Resets
     reg core_rst_n = 1'b0;
     reg mem_rst_n  = 1'b0;
+    reg sdram_cold = 1'b0;
 
     // Event sources
     reg [SOURCES-1:0]    ev_valid = {SOURCES{1'b0}};
@@ -125,6 +126,7 @@ module tb_trace;
         .wd_data      (wd_data),
         .wd_mask      (wd_mask),
         .wr_ack       (wr_ack),
+        .sdram_cold   (sdram_cold),
         .timestamp    (timestamp)
     );
 
@@ -989,6 +991,13 @@ module tb_trace;
         read(REG_WRITTEN, value);
         if (value > issued)
             `FAIL(("tb: FAIL WRITTEN %0d above ISSUED %0d after the mem reset", value, issued))
+        advance_prefix;
+        if (value > written_prefix)
+            `FAIL(("tb: FAIL WRITTEN %0d passes the first %0d records, the ones in the ring before the gap",
+                   value, written_prefix))
+        read(REG_CONTROL, control);
+        if (control[3] !== 1'b1)
+            `FAIL(("tb: FAIL BROKEN not set after the mem reset in mid-capture"))
         loss_allowed = 1'b1;
         check_records(issued);
         loss_allowed = 1'b0;
@@ -999,10 +1008,29 @@ module tb_trace;
             `FAIL(("tb: FAIL %0d records lost, more than the writer holds", missing))
         check_end("mem reset in mid-capture");
 
+        // Lost SDRAM contents mark the capture broken until the next arm
+        check_begin;
+        arm;
+        read(REG_CONTROL, control);
+        if (control[3] !== 1'b0)
+            `FAIL(("tb: FAIL BROKEN still set after the arm"))
+        write(REG_CONTROL, 32'd0);
+        sdram_cold = 1'b1;
+        repeat (8) @(posedge core_clk);
+        sdram_cold = 1'b0;
+        repeat (8) @(posedge core_clk);
+        read(REG_CONTROL, control);
+        if (control[3] !== 1'b1)
+            `FAIL(("tb: FAIL BROKEN not held after the SDRAM contents were lost"))
+        check_end("BROKEN from lost SDRAM contents");
+
         // Capture interrupted by a core reset, with a read in the first cycle after it
         $display("tb: core reset in mid-capture");
         configure(QUIET_VALUE, QUIET_MASK, 0, 32'h7F_FFFF);
         arm;
+        read(REG_CONTROL, control);
+        if (control[3] !== 1'b0)
+            `FAIL(("tb: FAIL BROKEN still set after the arm"))
         set_traffic(3);
         repeat (1000 + draw(1000)) @(posedge core_clk);
         check_begin;
@@ -1014,8 +1042,8 @@ module tb_trace;
         bus(1'b0, REG_CONTROL, 32'd0, control, read_error);
         accept_delay = rb_accept_edge - accept_delay - 1;
         $display("tb: first read after the core reset taken %0d cycles after release", accept_delay);
-        if (read_error !== 1'b0 || control[2:0] !== 3'b000)
-            `FAIL(("tb: FAIL CONTROL reads %b, error %b, after the core reset", control[2:0], read_error))
+        if (read_error !== 1'b0 || control[3:0] !== 4'b0000)
+            `FAIL(("tb: FAIL CONTROL reads %b, error %b, after the core reset", control[3:0], read_error))
         read(REG_ISSUED, value);
         if (value !== 0)
             `FAIL(("tb: FAIL ISSUED reads %0d after the core reset", value))
