@@ -179,12 +179,11 @@ module dfl_trace_writer #(
             pending_tail <= pending_head;
         end else begin
             // Forget the records, acknowledges and count of an old core side
-            // The count is cleared too, because a new capture after the
-            // core reset can get the tag of the one that the count belongs to.
+            // The reported tag goes back to 0, which the first capture after
+            // a core reset never has, so an old count cannot pass for its own.
             if (!source_up) begin
                 pending_live <= 8'd0;
                 written_capture <= 2'd0;
-                written <= 23'd0;
                 if (!sending) begin
                     present <= 8'd0;
                     present_any <= 1'b0;
