@@ -157,13 +157,17 @@ records 0 to ``WRITTEN`` - 1 of the capture, every one of them in the SDRAM.
 A partly filled burst counts only its records up to the last one taken. Two
 resets would break that prefix, and both are handled:
 
-- When ``core`` restarts, the writer also clears the pair that it reports to
-  capture 0 and index 0. Otherwise the count of a capture from before the
-  reset could be shown for the next capture that gets the same tag.
+- When ``core`` restarts, the writer sets the capture tag that it reports to
+  0, which the first capture after the reset never has. Otherwise the count
+  of a capture from before the reset could be shown for the next capture that
+  gets the same tag.
 - When ``mem`` resets, the poll crossing goes down in ``core``. From then on
   ``WRITTEN`` keeps the count that it showed and ignores the poll until the
   capture is armed again, because the writer has lost the records in flight
-  and its later acknowledges would carry the count past them.
+  and its later acknowledges would carry the count past them. An arm while
+  the crossing is still down does not release the count, and it starts a
+  capture that is already broken, so arm only once ``RESET_STATUS`` shows
+  ``mem`` out of reset.
 
 The trace write port of the spool goes down only with a ``mem`` reset, which
 also resets the writer, so the poll crossing sees every loss of records in
@@ -230,8 +234,8 @@ an offload never returns them, because they lie above ``WRITTEN``.
    * - ``core``
      - The capture stops and the timestamp restarts at 0. The record FIFO is
        reset, and the writer drops its buffered records, ignores the
-       acknowledges of writes that it had already started and clears its
-       reported count. ``ISSUED`` and ``WRITTEN`` read 0, so the records of
+       acknowledges of writes that it had already started and sets the
+       capture tag of its reported count to 0. ``ISSUED`` and ``WRITTEN`` read 0, so the records of
        the stopped capture can no longer be offloaded.
    * - ``mem``
      - The buffered records, the partial burst and the writes in flight are
