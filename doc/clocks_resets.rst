@@ -168,6 +168,51 @@ that the LPF does not name, and a timed class whose routed delay cannot be
 found. The script also fails when the report lacks its detailed net timings
 or critical paths, or when nextpnr cannot load the routed design.
 
+Held words in simulation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The handshake data and held data classes are safe only if the source keeps
+its word still from the cycle in which the receiving side may take it until it
+has taken it. The netlist cannot show that, so the top-level testbench checks
+it. ``tb/top/held_data_check.v`` binds a ``held_word_check`` to both words of
+every ``dfl_cdc_handshake`` (the request ``src_request`` and the response
+``dst_response``). The check runs on the source clock and flags a change of
+the word while it is held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Held while
+   * - ``src_request``
+     - ``src_tag`` differs from ``dst_tag``, that is from the new request tag
+       until the destination has copied the word
+   * - ``dst_response``
+     - ``dst_ack_tag`` differs from ``src_ack_seen``, that is from the new
+       acknowledge tag until the source has passed the edge at which it copies
+       the word
+
+No check runs while either side of the crossing is in reset. Every RTL build
+of the top-level testbench includes the checks, and each test fails at its end
+when a held word has changed (``held_data_errors`` of the harness). The log
+line of the end of a test gives the number of held words taken. The test
+``held_data_planted`` flips a bit of the request word of the trace target's
+crossing while the request is in flight and passes only if the check flags
+it. It is part of ``make top-tb-short``. The checks are not run on the
+netlist, whose crossings have no module boundary left to bind to.
+
+``make held-data-list`` (a CI step) lists every crossing of the synthesized
+netlist in the two classes by the register that launches it, with the module
+of that register from its source location, and fails when a launching
+register has no bound check or a check matches no crossing. It then runs the
+list once more with the response check left out of a copy of the checker, and
+fails unless that copy is refused. On the netlist of commit ``fed4232`` it
+found 618 crossing bits in 14 groups, all launched by ``src_request`` or
+``dst_response`` of a handshake crossing, except for one. The MDIO input pin
+(``phy_mdio``) is taken as held data by the MDIO receive register, and it is
+listed as exempt because the PHY, not a register of the design, holds it
+around the clock edge.
+
 Reading the crossing table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -292,6 +292,26 @@ def classify(crossing, q_names, netlist, clocks):
     return None, "no synchronizer at the capture flop"
 
 
+def flop_crossings(netlist, clocks, name, cell):
+    """Each crossing bit into one flop, with its class, the reason for none and the LUT chain"""
+    interface = "syn_useioff" in cell.get("attributes", {})
+    domain = netlist.domain(name, "CLK")
+    q_names = [alias for bit in cell["connections"]["Q"] for alias in netlist.names.get(bit, [])]
+    asynchronous = cell.get("parameters", {}).get("SRMODE") == "ASYNC"
+    for port in ("DI", "M", "CE", "LSR"):
+        for bit in cell["connections"].get(port, []):
+            for source_domain, source, kind, luts, chain in netlist.sources(bit):
+                if source_domain == domain or source_domain is None:
+                    continue
+                if kind == "port" and interface:
+                    continue
+                crossing = {"from": source_domain, "to": domain, "source": source, "sink": name,
+                            "port": port, "kind": kind, "luts": luts, "asynchronous": asynchronous,
+                            "delay": None, "bound": 1000.0 / clocks.get(domain, 1000.0)}
+                rule, why = classify(crossing, q_names, netlist, clocks)
+                yield crossing, rule, why, chain
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="synthesized JSON")
@@ -330,35 +350,22 @@ def main():
             continue
         if cell["type"] != "TRELLIS_FF":
             continue
-        attributes = cell.get("attributes", {})
-        interface = "syn_useioff" in attributes
-        domain = netlist.domain(name, "CLK")
-        q_names = [alias for bit in cell["connections"]["Q"] for alias in netlist.names.get(bit, [])]
-        asynchronous = cell.get("parameters", {}).get("SRMODE") == "ASYNC"
-        for port in ("DI", "M", "CE", "LSR"):
-            for bit in cell["connections"].get(port, []):
-                for source_domain, source, kind, luts, chain in netlist.sources(bit):
-                    if source_domain == domain or source_domain is None:
-                        continue
-                    if kind == "port" and interface:
-                        continue
-                    crossing = {"from": source_domain, "to": domain, "source": source, "sink": name,
-                                "port": port, "kind": kind, "luts": luts, "asynchronous": asynchronous,
-                                "delay": None, "bound": 1000.0 / clocks.get(domain, 1000.0)}
-                    rule, why = classify(crossing, q_names, netlist, clocks)
+        interface = "syn_useioff" in cell.get("attributes", {})
+        for crossing, rule, why, chain in flop_crossings(netlist, clocks, name, cell):
+            source_domain = crossing["from"]
 
-                    # A FIFO word is written two receiving cycles or more before
-                    # the synchronized write pointer lets the reader see it
-                    if rule == "FIFO memory":
-                        crossing["bound"] *= 2
-                    crossing.update({"rule": rule or "UNSYNCHRONIZED", "ok": rule is not None, "why": why})
-                    if source_domain == "unknown" or str(source_domain).startswith("unnamed"):
-                        crossing["ok"], crossing["why"] = False, f"source clock not known ({source_domain})"
-                    if kind != "port":
-                        delay = path_delay(delays, source, chain, name, interface)
-                        if delay is not None:
-                            crossing["delay"] = delay + LUT_DELAY_NS * luts
-                    crossings.append(crossing)
+            # A FIFO word is written two receiving cycles or more before
+            # the synchronized write pointer lets the reader see it
+            if rule == "FIFO memory":
+                crossing["bound"] *= 2
+            crossing.update({"rule": rule or "UNSYNCHRONIZED", "ok": rule is not None, "why": why})
+            if source_domain == "unknown" or str(source_domain).startswith("unnamed"):
+                crossing["ok"], crossing["why"] = False, f"source clock not known ({source_domain})"
+            if crossing["kind"] != "port":
+                delay = path_delay(delays, crossing["source"], chain, name, interface)
+                if delay is not None:
+                    crossing["delay"] = delay + LUT_DELAY_NS * crossing["luts"]
+            crossings.append(crossing)
 
     # A first synchronizer flop that takes a crossing may feed only its second flop
     crossed = {crossing["sink"] for crossing in crossings}

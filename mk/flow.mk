@@ -11,7 +11,7 @@ PNR_SEED := 1
 PNR_OTHER_SEEDS := 2 3 4
 PNR_FLOORPLAN :=
 
-.PHONY: synth pack pins sides pnr pnr-seeds bitstream check-constraints check-flow cdc-test lpf-compare utilization-growth
+.PHONY: synth pack pins sides pnr pnr-seeds bitstream check-constraints check-flow cdc-test held-data-list lpf-compare utilization-growth
 
 # Synthesize
 $(eval $(call stamp,synth,$(TOP_RTL) flow/synth.sh flow/check_report.py,$(TOP_RTL)))
@@ -47,6 +47,20 @@ check-flow:
 
 cdc-test:
 	python3 flow/test_cdc_report.py
+
+# Held-data crossings of the netlist against the word checks of the top-level
+# testbench, then again with the response check left out, which must fail
+HELD_CHECKER := tb/top/held_data_check.v
+
+held-data-list: $(TOP_NETLIST)
+	python3 flow/held_crossings.py --netlist $(TOP_NETLIST) --lpf $(TOP_LPF) --checker $(HELD_CHECKER)
+	@mkdir -p $(FLOW_DIR)/held
+	sed '/^bind dfl_cdc_handshake held_word_check #(.WIDTH(RSP_WIDTH))/,/^);/d' $(HELD_CHECKER) > $(FLOW_DIR)/held/one_left_out.v
+	@if python3 flow/held_crossings.py --netlist $(TOP_NETLIST) --lpf $(TOP_LPF) \
+	    --checker $(FLOW_DIR)/held/one_left_out.v > $(FLOW_DIR)/held/one_left_out.log; then \
+	    echo "held-data-list: FAIL, the list passed with the response check left out"; exit 1; fi
+	@grep "ERROR" $(FLOW_DIR)/held/one_left_out.log | head -3
+	@echo "held-data-list: the list fails with the response check left out, as it must"
 
 # Check that every same-clock signal between the MAC, the SDRAM side and the
 # bridge runs register to register or through a crossing. The three units

@@ -15,7 +15,7 @@ top-smoke:
 
 # Each step must pass. A step whose target is not defined yet fails too,
 # except the top-level testbench, which is listed as not run until it lands.
-CI_STEPS := lint model-test unit-tb-short trace-tb mac-host-test top-tb-short top-smoke synth pack pins lpf-compare check-constraints check-flow cdc-test mutants
+CI_STEPS := lint model-test unit-tb-short trace-tb mac-host-test top-tb-short top-smoke synth held-data-list pack pins lpf-compare check-constraints check-flow cdc-test mutants
 
 ci:
 	@start=$$(date +%s); \

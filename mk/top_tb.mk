@@ -3,7 +3,7 @@
 TOP_TB := $(BUILD)/top_tb
 TOP_TB_RUN := python3 tb/top/run.py
 TOP_TB_RTL := $(sort $(wildcard rtl/top/*.v rtl/shell/*.v rtl/engine/*.v rtl/wrappers/fpga/*.v))
-TOP_TB_MODELS := tb/top/harness.v tb/top/engine_recorder.v tb/models/sdram_model.v tb/models/ecp5_sim.v tb/unit/dp16kd_model.v
+TOP_TB_MODELS := tb/top/harness.v tb/top/engine_recorder.v tb/top/held_data_check.v tb/models/sdram_model.v tb/models/ecp5_sim.v tb/unit/dp16kd_model.v
 TOP_TB_SOURCES := $(TOP_TB_RTL) $(TOP_TB_MODELS) tb/top/run.py
 TOP_TB_JOBS ?= 2
 

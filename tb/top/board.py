@@ -437,9 +437,22 @@ class Board:
         if errors != self.expected_sdram_errors:
             raise CheckFailure(f"SDRAM model flagged {errors} illegal commands")
 
+    def check_held_data(self):
+        if self.netlist:
+            self.log.info("board: held-data crossing checks not run on the netlist")
+            return
+        if not hasattr(self.dut, "held_data_errors"):
+            raise CheckFailure("the build has no held-data crossing checks")
+        errors = int(self.dut.held_data_errors.value)
+        if errors:
+            raise CheckFailure(f"{errors} held crossing words changed before they were taken")
+        self.log.info("board: %d held crossing words taken, none changed while held",
+                      int(self.dut.held_data_taken.value))
+
     async def finish(self):
         self.host.check()
         self.check_sdram()
+        self.check_held_data()
         if self.bridge.errors:
             raise CheckFailure(f"FIFO bridge model saw {len(self.bridge.errors)} protocol errors, "
                                f"first: {self.bridge.errors[0]}")

@@ -176,6 +176,12 @@ module harness #(
             release u_top.u_sdram.u_spool.u_ctrl.refresh_due;
 `endif
 
+    // Counts of the held-data crossing checks bound into every handshake
+`ifdef HELD_DATA_CHECK
+    integer held_data_errors = 0;
+    integer held_data_taken = 0;
+`endif
+
     // Engine boundary record for the trace line-up test, off until enabled
 `ifdef ENGINE_RECORDER
     engine_recorder u_recorder ();

@@ -20,6 +20,7 @@ SHORT = [
     "stalls",
     "bad_fcs_last_frame",
     "reset_core_midtraffic",
+    "held_data_planted",
 ]
 
 # Every test of every test module, in file order, with test_top first
@@ -221,8 +222,8 @@ def build(args):
         flags += ["-DNETLIST", "-v", str(ROOT / PRIMITIVES), "-v", str(ROOT / BLOCK_RAM),
                   "-v", str(YOSYS_ECP5.parent / "simcells.v")]
     else:
-        sources.append(str(TB / "engine_recorder.v"))
-        flags.append("-DENGINE_RECORDER")
+        sources += [str(TB / "engine_recorder.v"), str(TB / "held_data_check.v")]
+        flags += ["-DENGINE_RECORDER", "-DHELD_DATA_CHECK"]
         for library in RTL_LIBRARIES:
             flags += ["-y", str(ROOT / library)]
         flags += ["-v", str(ROOT / PRIMITIVES), "-v", str(ROOT / BLOCK_RAM)]
