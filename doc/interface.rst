@@ -392,7 +392,8 @@ write of the same burst in normal operation:
    * - trace ring
      - port 2, trace writer
      - port 5, offload
-     - The order is free, see `Trace capture and offload`_.
+     - The offload returns only positions below ``WRITTEN``, see `Trace
+       capture and offload`_.
    * - any region
      - port 6, access registers
      - any port
@@ -476,7 +477,9 @@ that the bus writes them.
      - a record issued, a trigger, an acknowledged burst
      - Writing 1 to bit 0 wins. A record issued in that cycle keeps the old
        capture's tag and index, and neither it nor a later acknowledge of
-       the old capture counts in the new one.
+       the old capture counts in the new one. The arm clears ``BROKEN``
+       unless the SDRAM contents are marked lost or the writer's poll
+       crossing is down in that cycle.
    * - trace ``TRIGGER_VALUE``, ``TRIGGER_MASK``, ``POST_COUNT``
      - compared with the record issued in that cycle
      - The record is compared with the old values.
@@ -496,20 +499,22 @@ that the bus writes them.
 Trace capture and offload
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Nothing orders an offload against the trace writer. Record ``i`` of a capture
-is written to beat ``i`` mod 8 of burst ``0x10_0000 + i / 8``, and every
-capture starts again at record 0. An offload of a burst whose records are not
-yet written, or whose write is not yet acknowledged, returns what the memory
-held before: records of an earlier capture, or the power-up contents. The
-writer flushes a partly filled burst after 255 idle cycles and writes the rest
-of it later with the other byte masks, so an offload in between returns new
-records in the first beats and old contents in the others.
+Record ``i`` of a capture is written to beat ``i`` mod 8 of burst
+``0x10_0000 + i / 8``, and every capture starts again at record 0. A burst
+whose records are not yet written, or whose write is not yet acknowledged,
+still holds what the memory held before: records of an earlier capture, or
+the power-up contents. The writer flushes a partly filled burst after 255 idle
+cycles and writes the rest of it later with the other byte masks.
 
-To offload only written records, read ``WRITTEN`` first and offload the
-records below it. Their writes were acknowledged before ``WRITTEN`` counted
-them, so an offload issued after the read returns them. This does not hold
-after a ``mem`` reset in the capture, because ``WRITTEN`` then also counts the
-records that the reset lost.
+The bridge orders each offload against the writer. Before the first burst it
+reads ``WRITTEN``, which counts only records 0 to ``WRITTEN`` - 1 of the
+current capture and only once their writes are acknowledged, and it sends
+every beat at a ring position at or above that count as zero words. An
+offload therefore returns only records of the current capture that were in
+the SDRAM when the command was taken, whether the capture is still armed or
+not, and never the old beats of a half-written burst. After a ``mem`` reset
+in mid-capture ``WRITTEN`` stops at the records written before the reset and
+``CONTROL`` bit 3 (``BROKEN``) is set, as :doc:`spec/trace` describes.
 
 The first cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
