@@ -204,9 +204,9 @@ netlist, whose crossings have no module boundary left to bind to.
 ``make held-data-list`` (a CI step) lists every crossing of the synthesized
 netlist in the two classes by the register that launches it, with the module
 of that register from its source location, and fails when a launching
-register has no bound check or a check matches no crossing. It then runs the
-list once more with the response check left out of a copy of the checker, and
-fails unless that copy is refused. On the netlist of commit ``fb66c1a`` it
+register has no bound check or a check matches no crossing. It judges the
+same list once more against a copy of the checker with the response check
+left out, and fails unless that copy is refused (about 40 s in all). On the netlist of commit ``fb66c1a`` it
 found 618 crossing bits in 14 groups, all launched by ``src_request`` or
 ``dst_response`` of a handshake crossing, except for one. The MDIO input pin
 (``phy_mdio``) is taken as held data by the MDIO receive register, and it is

@@ -49,14 +49,38 @@ def source_module(netlist, source):
     return module or None, register(source).split(".")[-1]
 
 
+def judge(groups, checked, prefix):
+    """Print each group against one set of checks and return the error count"""
+    errors = 0
+    used = set()
+    print(f"{prefix} {'from':10s} {'to':10s} {'bits':>4s}  {'verdict':8s} source")
+    for (source_domain, domain, place, module, word), members in sorted(groups.items(), key=str):
+        if module is None and members[0]["kind"] == "port":
+            verdict, note = "exempt", "a pin, held by the device outside"
+        elif (module, word) in checked:
+            verdict, note = "checked", f"{module}.{word}"
+            used.add((module, word))
+        else:
+            verdict, note = "ERROR", f"no word check bound to {module}.{word}"
+            errors += 1
+        print(f"{prefix} {source_domain:10s} {domain:10s} {len(members):4d}  {verdict:8s} {place} ({note})")
+
+    # A check that matches no crossing is out of date
+    for module, word in sorted(checked - used):
+        print(f"{prefix} ERROR the check of {module}.{word} matches no crossing of the netlist")
+        errors += 1
+    return errors
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="synthesized JSON")
     parser.add_argument("--lpf", required=True)
     parser.add_argument("--checker", required=True, help="testbench file that binds the word checks")
+    parser.add_argument("--refuse", help="a copy of the checker with a check left out, which must fail")
     args = parser.parse_args()
 
-    for path in (args.netlist, args.lpf, args.checker):
+    for path in [args.netlist, args.lpf, args.checker] + ([args.refuse] if args.refuse else []):
         if not os.path.exists(path):
             print(f"held: FAIL, {path} is missing")
             return 1
@@ -82,26 +106,17 @@ def main():
             key = (crossing["from"], crossing["to"], register(crossing["source"]), module, word)
         groups[key].append(crossing)
 
-    errors = 0
-    used = set()
-    print(f"held: {'from':10s} {'to':10s} {'bits':>4s}  {'verdict':8s} source")
-    for (source_domain, domain, place, module, word), members in sorted(groups.items(), key=str):
-        if module is None and members[0]["kind"] == "port":
-            verdict, note = "exempt", "a pin, held by the device outside"
-        elif (module, word) in checked:
-            verdict, note = "checked", f"{module}.{word}"
-            used.add((module, word))
-        else:
-            verdict, note = "ERROR", f"no word check bound to {module}.{word}"
-            errors += 1
-        print(f"held: {source_domain:10s} {domain:10s} {len(members):4d}  {verdict:8s} {place} ({note})")
-
-    # A check that matches no crossing is out of date
-    for module, word in sorted(checked - used):
-        print(f"held: ERROR the check of {module}.{word} matches no crossing of the netlist")
-        errors += 1
-
+    errors = judge(groups, checked, "held:")
     print(f"held: {len(crossings)} held-data and handshake-data bits in {len(groups)} groups, {errors} error(s)")
+
+    # Judge the copy with a check left out, which must be refused
+    if args.refuse:
+        refused = judge(groups, checked_words(args.refuse), "held: refuse:")
+        if refused == 0:
+            print(f"held: FAIL, {args.refuse} passed although it leaves a check out")
+            errors += 1
+        else:
+            print(f"held: {args.refuse} refused with {refused} error(s), as it must be")
     return 1 if errors else 0
 
 

@@ -53,14 +53,10 @@ cdc-test:
 HELD_CHECKER := tb/top/held_data_check.v
 
 held-data-list: $(TOP_NETLIST)
-	python3 flow/held_crossings.py --netlist $(TOP_NETLIST) --lpf $(TOP_LPF) --checker $(HELD_CHECKER)
 	@mkdir -p $(FLOW_DIR)/held
 	sed '/^bind dfl_cdc_handshake held_word_check #(.WIDTH(RSP_WIDTH))/,/^);/d' $(HELD_CHECKER) > $(FLOW_DIR)/held/one_left_out.v
-	@if python3 flow/held_crossings.py --netlist $(TOP_NETLIST) --lpf $(TOP_LPF) \
-	    --checker $(FLOW_DIR)/held/one_left_out.v > $(FLOW_DIR)/held/one_left_out.log; then \
-	    echo "held-data-list: FAIL, the list passed with the response check left out"; exit 1; fi
-	@grep "ERROR" $(FLOW_DIR)/held/one_left_out.log | head -3
-	@echo "held-data-list: the list fails with the response check left out, as it must"
+	python3 flow/held_crossings.py --netlist $(TOP_NETLIST) --lpf $(TOP_LPF) --checker $(HELD_CHECKER) \
+	    --refuse $(FLOW_DIR)/held/one_left_out.v
 
 # Check that every same-clock signal between the MAC, the SDRAM side and the
 # bridge runs register to register or through a crossing. The three units
