@@ -46,8 +46,9 @@ Registers of the trace unit, core domain, at 0x2000.
    * - 0x020
      - ``WRITTEN``
      - read
-     - records of this capture whose SDRAM write is acknowledged or that a
-       mem reset lost, never more than ``ISSUED``
+     - records 0 to ``WRITTEN`` - 1 of this capture, each in the SDRAM and
+       readable, never more than ``ISSUED``. Stops growing at a ``mem``
+       reset until the next arm
    * - 0x024
      - ``DROPPED``
      - read
@@ -94,9 +95,10 @@ Registers of the trace unit, core domain, at 0x2000.
        trigger, 0 for no window
 
 Every register resets to 0. Bits that the table does not name read 0 and
-are ignored when written. Fill records (``FILL``), the sequenced trigger
-and the outcome of a domain reset during an offload are described in
-:doc:`../spec/trace`.
+are ignored when written. Fill records (``FILL``), the sequenced trigger,
+the rules of ``WRITTEN`` and ``BROKEN``, and the outcome of a domain reset
+during an offload are described in :doc:`../spec/trace`. An offload returns
+only ring positions below ``WRITTEN`` (see :doc:`usb`).
 
 .. list-table:: ``CONTROL`` read
    :header-rows: 1
@@ -110,8 +112,9 @@ and the outcome of a domain reset during an offload are described in
    * - 2
      - done (the post-trigger records are issued)
    * - 3
-     - ``BROKEN``, the capture lost records to a mem reset or an SDRAM
-       contents loss
+     - ``BROKEN``, the ring lost records of this capture to a ``mem`` reset,
+       or the SDRAM contents are lost; 1 after power-up, cleared by an arm
+       once the SDRAM has started
    * - 4
      - sequence stage, 0 for A and 1 for B
    * - 15 to 5

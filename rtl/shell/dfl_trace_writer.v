@@ -178,9 +178,12 @@ module dfl_trace_writer #(
             present_any <= 1'b0;
             pending_tail <= pending_head;
         end else begin
-            // Forget the records and acknowledges of an old core side
+            // Forget the records, acknowledges and count of an old core side
+            // The reported tag goes back to 0, which the first capture after
+            // a core reset never has, so an old count cannot pass for its own.
             if (!source_up) begin
                 pending_live <= 8'd0;
+                written_capture <= 2'd0;
                 if (!sending) begin
                     present <= 8'd0;
                     present_any <= 1'b0;
@@ -231,7 +234,7 @@ module dfl_trace_writer #(
 
             // Report the acknowledged records
             if (ack_seen && pending_head != pending_tail) begin
-                if (pending_live[pending_tail[2:0]])
+                if (pending_live[pending_tail[2:0]] && source_up)
                     {written_capture, written} <= pending_end[pending_tail[2:0]];
                 pending_tail <= pending_tail + 4'd1;
             end
