@@ -337,8 +337,6 @@ module dfl_top #(
         .core_data  (bridge_ev_data)
     );
 
-    wire sdram_cold = 1'b0;
-
     // Only the engine, MAC and SDRAM sources can send two events closer
     // than a round of the arbiter, so only they get a second queue entry.
     dfl_trace_unit #(.SOURCES(8), .QUEUED(8'b0000_0111), .CROSSED(8'b0000_1010)) u_trace (
