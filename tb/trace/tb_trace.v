@@ -33,6 +33,11 @@ module tb_trace;
     localparam [11:0] REG_TIME_LOW      = 12'h02C;
     localparam [11:0] REG_TIME_HIGH     = 12'h030;
     localparam [11:0] REG_FILL          = 12'h034;
+    localparam [11:0] REG_SEQUENCE      = 12'h038;
+    localparam [11:0] REG_SEQ_VALUE     = 12'h03C;
+    localparam [11:0] REG_SEQ_MASK      = 12'h040;
+    localparam [11:0] REG_SEQ_COUNT     = 12'h044;
+    localparam [11:0] REG_SEQ_WINDOW    = 12'h048;
 
     // Code 15 is never drawn at random, so only injected events can trigger.
     // Source 15 is never drawn either, because fill records carry it.
@@ -271,6 +276,7 @@ module tb_trace;
     reg        record_taken = 1'b0;
     integer    issue_edge = -100;
     integer    spacing_errors = 0;
+    integer    last_issue_index = -1;
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -285,6 +291,7 @@ module tb_trace;
                              dut.rec_index, core_edge - issue_edge);
             end
             issue_edge = core_edge;
+            last_issue_index = dut.rec_index;
         end
         record_shown = core_rst_n && dut.rec_valid;
         record_taken = core_rst_n && dut.rec_valid && dut.rec_ready;
@@ -768,6 +775,215 @@ module tb_trace;
         end
     endtask
 
+    // Sequenced trigger widths
+    localparam SEQ_COUNT_BITS  = 16;
+    localparam SEQ_WINDOW_BITS = 16;
+    localparam [23:0] CODE_MASK = 24'h0F_0000;
+
+    // Words for the directed cases, told apart by their code
+    localparam [23:0] WORD_A       = 24'h1D_0A00;
+    localparam [23:0] WORD_B       = 24'h1E_0B00;
+    localparam [23:0] WORD_NEUTRAL = 24'h1C_0C00;
+
+    // Sequence model. It replays the records of a capture in index order,
+    // which is their issue order, with the issue time of each.
+    integer    model_trigger;
+    integer    model_stage;
+    integer    model_count;
+    integer    cover_early_b = 0;
+    integer    cover_both = 0;
+    integer    cover_window_a = 0;
+    integer    cover_expired = 0;
+    integer    cover_fill = 0;
+
+    reg        seq_on;
+    reg [23:0] seq_a_value;
+    reg [23:0] seq_a_mask;
+    integer    seq_count_a;
+    integer    seq_window;
+
+    task sequence_model(input integer count);
+        integer    i;
+        reg [63:0] word;
+        reg [39:0] a_issue;
+        reg [39:0] a_stamp;
+        reg        match_a;
+        reg        match_b;
+        begin
+            model_trigger = -1;
+            model_stage = 0;
+            model_count = 0;
+            a_issue = 0;
+            a_stamp = 0;
+            for (i = 0; i < count && i < WINDOW && model_trigger < 0; i = i + 1) begin
+                word = ring.mem_word[i];
+                match_a = ((word[23:0] ^ seq_a_value) & seq_a_mask) == 24'd0;
+                match_b = ((word[23:0] ^ trigger_value) & trigger_mask) == 24'd0;
+
+                // Let the window run out, and judge an event of that cycle in stage A
+                if (seq_on && model_stage == 1 && seq_window != 0 && issue_ts[i] >= a_issue + seq_window) begin
+                    if (issue_ts[i] == a_issue + seq_window && match_a)
+                        cover_window_a = cover_window_a + 1;
+                    cover_expired = cover_expired + 1;
+                    model_stage = 0;
+                    model_count = 0;
+                end
+
+                if (!seq_on) begin
+                    if (match_b)
+                        model_trigger = i;
+                end else if (word[23:16] == 8'hF0) begin
+                    if (match_a || match_b)
+                        cover_fill = cover_fill + 1;
+                end else if (model_stage == 0) begin
+                    if (match_a) begin
+                        model_count = model_count + 1;
+                        if (model_count == seq_count_a) begin
+                            model_stage = 1;
+                            a_issue = issue_ts[i];
+                            a_stamp = word[63:24];
+                            if (match_b)
+                                cover_both = cover_both + 1;
+                        end
+                    end
+                end else if (match_b) begin
+                    if (word[63:24] < a_stamp)
+                        cover_early_b = cover_early_b + 1;
+                    else
+                        model_trigger = i;
+                end
+            end
+        end
+    endtask
+
+    // Program the sequence and the trigger, then arm
+    task sequence_setup(input on, input [23:0] a_value, input [23:0] a_mask, input integer count_a,
+                        input integer window, input [23:0] b_value, input [23:0] b_mask, input [31:0] post);
+        begin
+            write(REG_CONTROL, 32'd0);
+            seq_on = on;
+            seq_a_value = a_value;
+            seq_a_mask = a_mask;
+            seq_count_a = count_a;
+            seq_window = window;
+            trigger_value = b_value;
+            trigger_mask = b_mask;
+            pre_count = 0;
+            post_count = post;
+            configure(b_value, b_mask, 0, post);
+            write(REG_SEQ_VALUE, a_value);
+            write(REG_SEQ_MASK, a_mask);
+            write(REG_SEQ_COUNT, count_a);
+            write(REG_SEQ_WINDOW, window);
+            write(REG_SEQUENCE, on);
+            last_issue_index = -1;
+            arm;
+        end
+    endtask
+
+    // Offer one event at the next core edge, on a source whose queue is empty
+    task inject_now(input integer p, input [23:0] word);
+        begin
+            #1;
+            inject_word[p] = word;
+            inject[p] = 1'b1;
+            @(posedge core_clk);
+            #1;
+        end
+    endtask
+
+    task wait_issue(input integer index);
+        integer waited;
+        begin
+            waited = 0;
+            while (last_issue_index < index && waited < 400) begin
+                @(posedge core_clk);
+                waited = waited + 1;
+            end
+            if (last_issue_index < index)
+                `FAIL(("tb: FAIL record %0d not issued within 400 cycles", index))
+            #1;
+        end
+    endtask
+
+    // Offer an event so that it is issued at a given time, on a quiet front end
+    integer issue_latency = 0;
+    integer window_cycles;
+
+    task inject_at(input integer p, input [23:0] word, input [39:0] target, input integer index);
+        begin
+            #1;
+            while (timestamp + 1 + issue_latency < target) begin
+                @(posedge core_clk);
+                #1;
+            end
+            inject_now(p, word);
+            wait_issue(index);
+            if (issue_ts[index] !== target)
+                `FAIL(("tb: FAIL record %0d issued at %0d, the case needs %0d", index, issue_ts[index], target))
+        end
+    endtask
+
+    task inject_measure(input integer p, input [23:0] word, input integer index);
+        reg [39:0] offered;
+        begin
+            #1;
+            offered = timestamp;
+            inject_now(p, word);
+            wait_issue(index);
+            issue_latency = issue_ts[index] - offered - 1;
+        end
+    endtask
+
+    // End a capture, wait for its records and compare the trigger with the model
+    task sequence_finish(input integer tail);
+        reg [31:0] seen;
+        integer    polls;
+        begin
+            polls = 0;
+            control = 0;
+            while (!control[2] && polls < tail / 50 + 1) begin
+                repeat (50) @(posedge core_clk);
+                read(REG_CONTROL, control);
+                polls = polls + 1;
+            end
+            quiet;
+            read(REG_CONTROL, control);
+            if (!control[2])
+                write(REG_CONTROL, 32'd0);
+            repeat (8) @(posedge core_clk);
+            read(REG_ISSUED, issued);
+            wait_written(issued, 4000, flush_cycles);
+            read(REG_TRIGGER_INDEX, trigger_index);
+            sequence_model(issued);
+            $display("tb: %0d records, model trigger %0d, RTL %0s %0d, COUNT_A %0d, WINDOW %0d",
+                     issued, model_trigger, control[1] ? "trigger" : "no trigger", trigger_index,
+                     seq_count_a, seq_window);
+            if (model_trigger < 0) begin
+                if (control[1])
+                    `FAIL(("tb: FAIL trigger at record %0d, the model has none", trigger_index))
+            end else begin
+                if (!control[1])
+                    `FAIL(("tb: FAIL no trigger, the model fires at record %0d", model_trigger))
+                else if (trigger_index !== model_trigger)
+                    `FAIL(("tb: FAIL trigger at record %0d, the model fires at record %0d", trigger_index, model_trigger))
+                else if (control[2] && issued !== model_trigger + post_count + 1)
+                    `FAIL(("tb: FAIL ISSUED %0d after the trigger at %0d with POST_COUNT %0d", issued, model_trigger,
+                           post_count))
+            end
+        end
+    endtask
+
+    // Read the stage and the count reached in A
+    task expect_stage(input integer stage, input integer count);
+        begin
+            read(REG_CONTROL, control);
+            if (control[4] !== stage[0] || (stage == 0 && control[31:16] !== count[15:0]))
+                `FAIL(("tb: FAIL CONTROL shows stage %0d count %0d, expected stage %0d count %0d",
+                       control[4], control[31:16], stage, count))
+        end
+    endtask
+
     initial begin
         $display("tb: seed %0d, mem125 half period %0.4f ns", seed, mem_half);
         loss_allowed = 1'b0;
@@ -830,9 +1046,9 @@ module tb_trace;
         check_begin;
         for (n = 0; n < 6; n = n + 1) begin
             case (n)
-                0: expected = 12'h03C;
-                1: expected = 12'h038;
-                2: expected = 12'h040;
+                0: expected = 12'h04C;
+                1: expected = 12'h050;
+                2: expected = 12'h0FC;
                 3: expected = 12'h3FC;
                 4: expected = 12'h800;
                 default: expected = 12'hFFC;
@@ -1067,6 +1283,233 @@ module tb_trace;
             `FAIL(("tb: FAIL OVERFLOW did not rise under back-pressure"))
         check_records(issued);
         check_end("records under back-pressure");
+
+        // Sequenced trigger
+        $display("tb: sequenced trigger");
+        quiet;
+        check_begin;
+        for (n = 0; n < 4; n = n + 1) begin
+            value = $random(seed);
+            write(REG_SEQUENCE, value);
+            read(REG_SEQUENCE, expected);
+            if (expected !== {31'd0, value[0]}) `FAIL(("tb: FAIL SEQUENCE reads %h, wrote %h", expected, value))
+            value = $random(seed);
+            write(REG_SEQ_VALUE, value);
+            read(REG_SEQ_VALUE, expected);
+            if (expected !== {8'd0, value[23:0]}) `FAIL(("tb: FAIL SEQ_VALUE reads %h, wrote %h", expected, value))
+            value = $random(seed);
+            write(REG_SEQ_MASK, value);
+            read(REG_SEQ_MASK, expected);
+            if (expected !== {8'd0, value[23:0]}) `FAIL(("tb: FAIL SEQ_MASK reads %h, wrote %h", expected, value))
+            value = $random(seed);
+            write(REG_SEQ_COUNT, value);
+            read(REG_SEQ_COUNT, expected);
+            if (expected !== (value & ((32'd1 << SEQ_COUNT_BITS) - 1)))
+                `FAIL(("tb: FAIL SEQ_COUNT reads %h, wrote %h", expected, value))
+            value = $random(seed);
+            write(REG_SEQ_WINDOW, value);
+            read(REG_SEQ_WINDOW, expected);
+            if (expected !== (value & ((32'd1 << SEQ_WINDOW_BITS) - 1)))
+                `FAIL(("tb: FAIL SEQ_WINDOW reads %h, wrote %h", expected, value))
+        end
+        check_end("sequence settings read back");
+
+        // Refuse every sequence write while armed
+        check_begin;
+        sequence_setup(1'b1, WORD_A, 24'hFF_FFFF, 3, 100, WORD_B, 24'hFF_FFFF, 8);
+        for (n = 0; n < 5; n = n + 1) begin
+            expected = REG_SEQUENCE + 4 * n;
+            bus(1'b1, expected[11:0], n == 0 ? 32'd0 : 32'h00FF_FF0F, value, read_error);
+            if (read_error !== 1'b1)
+                `FAIL(("tb: FAIL write of offset 0x%03h while armed gave no error", expected[11:0]))
+        end
+        read(REG_SEQUENCE, value);
+        if (value !== 32'd1) `FAIL(("tb: FAIL SEQUENCE reads %h after refused writes", value))
+        read(REG_SEQ_VALUE, value);
+        if (value !== {8'd0, WORD_A}) `FAIL(("tb: FAIL SEQ_VALUE reads %h after refused writes", value))
+        read(REG_SEQ_MASK, value);
+        if (value !== 32'h00FF_FFFF) `FAIL(("tb: FAIL SEQ_MASK reads %h after refused writes", value))
+        read(REG_SEQ_COUNT, value);
+        if (value !== 32'd3) `FAIL(("tb: FAIL SEQ_COUNT reads %h after refused writes", value))
+        read(REG_SEQ_WINDOW, value);
+        if (value !== 32'd100) `FAIL(("tb: FAIL SEQ_WINDOW reads %h after refused writes", value))
+        read(REG_CONTROL, control);
+        if (control[0] !== 1'b1)
+            `FAIL(("tb: FAIL CONTROL reads %b after refused writes", control[2:0]))
+        write(REG_CONTROL, 32'd0);
+        write(REG_SEQ_COUNT, 32'd5);
+        read(REG_SEQ_COUNT, value);
+        if (value !== 32'd5) `FAIL(("tb: FAIL SEQ_COUNT reads %h, written after the stop", value))
+        check_end("sequence writes refused while armed");
+
+        // With SEQUENCE off the stage-A settings change nothing
+        check_begin;
+        sequence_setup(1'b0, WORD_A, 24'hFF_FFFF, 2, 8, WORD_B, CODE_MASK, 4);
+        inject_now(1, WORD_NEUTRAL);
+        wait_issue(0);
+        inject_now(2, WORD_B);
+        wait_issue(1);
+        inject_now(3, WORD_A);
+        wait_issue(2);
+        for (n = 0; n < 6; n = n + 1)
+            offer(n % SOURCES, WORD_NEUTRAL);
+        sequence_finish(400);
+        if (trigger_index !== 1)
+            `FAIL(("tb: FAIL trigger at record %0d with SEQUENCE off, first match is record 1", trigger_index))
+        check_end("sequence off as in release 1.0");
+
+        // Stage and count in CONTROL, and an event that matches both conditions
+        check_begin;
+        sequence_setup(1'b1, WORD_A, CODE_MASK, 3, 0, WORD_A, 24'hFF_FFFF, 4);
+        expect_stage(0, 0);
+        inject_now(1, WORD_A);
+        wait_issue(0);
+        expect_stage(0, 1);
+        inject_now(2, WORD_B);
+        wait_issue(1);
+        inject_now(3, WORD_A);
+        wait_issue(2);
+        expect_stage(0, 2);
+        inject_now(4, WORD_A);
+        wait_issue(3);
+        expect_stage(1, 0);
+        read(REG_CONTROL, control);
+        if (control[1]) `FAIL(("tb: FAIL the event that completes A fired the trigger"))
+        repeat (200) @(posedge core_clk);
+        inject_now(5, WORD_A);
+        for (n = 0; n < 6; n = n + 1)
+            offer(n % SOURCES, WORD_NEUTRAL);
+        n = cover_both;
+        sequence_finish(400);
+        if (cover_both == n) `FAIL(("tb: FAIL no event matched both conditions when it completed A"))
+        check_end("sequence stage, count and one step");
+
+        // B queued behind A and stamped before it
+        // The neutral event sets the round robin, so that the A on the source
+        // four slots on is issued with four of the B events still behind it.
+        check_begin;
+        sequence_setup(1'b1, WORD_A, 24'hFF_FFFF, 1, 0, WORD_B, CODE_MASK, 4);
+        n = draw(SOURCES);
+        inject_now(n, WORD_NEUTRAL);
+        wait_issue(0);
+        repeat (8) @(posedge core_clk);
+        #1;
+        for (flip = 0; flip < SOURCES; flip = flip + 1)
+            if (flip != (n + 4) % SOURCES) begin
+                inject_word[flip] = WORD_B | flip;
+                inject[flip] = 1'b1;
+            end
+        @(posedge core_clk);
+        inject_now((n + 4) % SOURCES, WORD_A);
+        repeat (80) @(posedge core_clk);
+        flip = cover_early_b;
+        read(REG_CONTROL, control);
+        if (control[1]) `FAIL(("tb: FAIL a B stamped before the A that completed the stage fired the trigger"))
+        offer((n + 1) % SOURCES, WORD_B | 24'h00_00FF);
+        for (n = 0; n < 6; n = n + 1)
+            offer(n % SOURCES, WORD_NEUTRAL);
+        sequence_finish(400);
+        $display("tb: %0d B records stamped before the A ahead of them", cover_early_b - flip);
+        if (cover_early_b - flip < 4)
+            `FAIL(("tb: FAIL %0d B records stamped before A were issued after it, the case needs 4", cover_early_b - flip))
+        check_end("sequence B stamped before A");
+
+        // The window runs out on an event that matches A, one cycle either side
+        for (flip = -1; flip <= 1; flip = flip + 1) begin
+            check_begin;
+            window_cycles = 40 + 4 * draw(20);
+            sequence_setup(1'b1, WORD_A, CODE_MASK, 1, window_cycles, WORD_B, CODE_MASK, 4);
+            inject_measure(1, WORD_A, 0);
+            // Sum in integers first, since a negative flip in a 40-bit sum is taken unsigned
+            window_cycles = window_cycles + flip;
+            inject_at(2, WORD_A | 24'h00_0001, issue_ts[0] + window_cycles, 1);
+            inject_at(3, WORD_B, issue_ts[1] + 8, 2);
+            for (n = 0; n < 6; n = n + 1)
+                offer(n % SOURCES, WORD_NEUTRAL);
+            sequence_finish(400);
+            if ((model_trigger == 2) !== (flip >= 0))
+                `FAIL(("tb: FAIL the model puts the second A %0d cycles from the window end but fires at %0d",
+                       flip, model_trigger))
+            case (flip)
+                -1: check_end("sequence window end, A one cycle before");
+                0: check_end("sequence window end, A in that cycle");
+                default: check_end("sequence window end, A one cycle after");
+            endcase
+        end
+
+        // A window that runs out clears the count, and B alone then misses
+        check_begin;
+        sequence_setup(1'b1, WORD_A, CODE_MASK, 2, 60, WORD_B, CODE_MASK, 4);
+        inject_now(1, WORD_A);
+        wait_issue(0);
+        inject_now(2, WORD_A);
+        wait_issue(1);
+        expect_stage(1, 0);
+        repeat (100) @(posedge core_clk);
+        expect_stage(0, 0);
+        inject_now(3, WORD_B);
+        wait_issue(2);
+        inject_now(4, WORD_A);
+        wait_issue(3);
+        expect_stage(0, 1);
+        inject_now(5, WORD_A);
+        wait_issue(4);
+        inject_now(6, WORD_B);
+        for (n = 0; n < 6; n = n + 1)
+            offer(n % SOURCES, WORD_NEUTRAL);
+        sequence_finish(400);
+        if (model_trigger != 5)
+            `FAIL(("tb: FAIL the model fires at %0d, the case is built for record 5", model_trigger))
+        check_end("sequence window runs out");
+
+        // Fill records never count in A
+        check_begin;
+        sequence_setup(1'b1, 24'hF0_0000, 24'hFF_0000, 1, 0, WORD_B, 24'hFF_FFFF, 4);
+        write(REG_CONTROL, 32'd0);
+        write(REG_FILL, 1);
+        arm;
+        repeat (400) @(posedge core_clk);
+        expect_stage(0, 0);
+        offer(3, WORD_B);
+        repeat (100) @(posedge core_clk);
+        write(REG_FILL, 0);
+        n = cover_fill;
+        sequence_finish(100);
+        if (cover_fill == n)
+            `FAIL(("tb: FAIL no fill record met the stage-A condition"))
+        check_end("sequence ignores fill records");
+
+        // Random sequences against the model under traffic
+        check_begin;
+        for (n = 0; n < 12; n = n + 1) begin
+            marker = draw(15) << 16;
+            value = draw(4) == 0 ? marker : draw(15) << 16;
+            sequence_setup(1'b1, marker, CODE_MASK | (draw(3) == 0 ? 24'h00_0001 : 24'd0),
+                           1 + draw(5), draw(4) == 0 ? 0 : 8 + draw(300),
+                           value[23:0], CODE_MASK | (draw(3) == 0 ? 24'h00_0002 : 24'd0), 8 + draw(40));
+            set_traffic(1 + draw(3));
+            sequence_finish(3000 + draw(3000));
+        end
+        $display("tb: model cases met: %0d B stamped before A, %0d A and B in one event, %0d windows run out, %0d A at the window end",
+                 cover_early_b, cover_both, cover_expired, cover_window_a);
+        check_end("sequence random against the model");
+
+        // A core reset clears the sequence
+        check_begin;
+        sequence_setup(1'b1, WORD_A, CODE_MASK, 1, 0, WORD_B, CODE_MASK, 4);
+        inject_now(1, WORD_A);
+        wait_issue(0);
+        expect_stage(1, 0);
+        core_reset(4);
+        repeat (10) @(posedge core_clk);
+        read(REG_SEQUENCE, value);
+        if (value !== 0) `FAIL(("tb: FAIL SEQUENCE reads %h after a core reset", value))
+        read(REG_SEQ_COUNT, value);
+        if (value !== 0) `FAIL(("tb: FAIL SEQ_COUNT reads %h after a core reset", value))
+        read(REG_SEQ_WINDOW, value);
+        if (value !== 0) `FAIL(("tb: FAIL SEQ_WINDOW reads %h after a core reset", value))
+        expect_stage(0, 0);
+        check_end("sequence cleared by core reset");
 
         // Report the continuous checks
         check_begin;
