@@ -80,5 +80,16 @@ plant no_second_entry "$rtl_dir"/dfl_trace.v \
 plant fill_skips_count "$rtl_dir"/dfl_trace.v \
     "s/fill_count <= fill_count + 16'd1;/fill_count <= fill_count + 16'd2;/"
 
+plant window_one_late "$rtl_dir"/dfl_trace.v \
+    "s/window_left <= window;/window_left <= window + 16'd1;/"
+plant window_end_in_b "$rtl_dir"/dfl_trace.v \
+    "s/wire        in_b = stage \&\& !window_out;/wire        in_b = stage;/"
+plant no_order_compare "$rtl_dir"/dfl_trace.v \
+    "s/wire        in_order = order_left == 6'd0 || !since_a\[7\];/wire        in_order = 1'b1;/"
+plant completing_a_fires "$rtl_dir"/dfl_trace.v \
+    "s/wire        fires = sequence_on ? in_b \&\& /wire        fires = sequence_on ? (in_b || a_step) \&\& /"
+plant count_a_written_armed "$rtl_dir"/dfl_trace.v \
+    "s/12'h044: if (armed) rb_rsp_error <= 1'b1; else count_a/12'h044: count_a/"
+
 echo "plant: $missed fault(s) missed"
 [ "$missed" -eq 0 ]

@@ -776,7 +776,7 @@ module tb_trace;
     endtask
 
     // Sequenced trigger widths
-    localparam SEQ_COUNT_BITS  = 16;
+    localparam SEQ_COUNT_BITS  = 8;
     localparam SEQ_WINDOW_BITS = 16;
     localparam [23:0] CODE_MASK = 24'h0F_0000;
 
@@ -795,6 +795,7 @@ module tb_trace;
     integer    cover_window_a = 0;
     integer    cover_expired = 0;
     integer    cover_fill = 0;
+    integer    cover_late_b = 0;
 
     reg        seq_on;
     reg [23:0] seq_a_value;
@@ -809,6 +810,7 @@ module tb_trace;
         reg [39:0] a_stamp;
         reg        match_a;
         reg        match_b;
+        reg [7:0]  stamp_step;
         begin
             model_trigger = -1;
             model_stage = 0;
@@ -838,7 +840,7 @@ module tb_trace;
                 end else if (model_stage == 0) begin
                     if (match_a) begin
                         model_count = model_count + 1;
-                        if (model_count == seq_count_a) begin
+                        if (model_count >= seq_count_a) begin
                             model_stage = 1;
                             a_issue = issue_ts[i];
                             a_stamp = word[63:24];
@@ -847,10 +849,15 @@ module tb_trace;
                         end
                     end
                 end else if (match_b) begin
-                    if (word[63:24] < a_stamp)
+                    // Compare eight stamp bits, and only in the 63 cycles after A
+                    stamp_step = word[31:24] - a_stamp[7:0];
+                    if (issue_ts[i] <= a_issue + 63 && stamp_step[7]) begin
                         cover_early_b = cover_early_b + 1;
-                    else
+                    end else begin
+                        if (word[63:24] < a_stamp)
+                            cover_late_b = cover_late_b + 1;
                         model_trigger = i;
+                    end
                 end
             end
         end
@@ -978,7 +985,7 @@ module tb_trace;
     task expect_stage(input integer stage, input integer count);
         begin
             read(REG_CONTROL, control);
-            if (control[4] !== stage[0] || (stage == 0 && control[31:16] !== count[15:0]))
+            if (control[4] !== stage[0] || control[31:16] !== count[15:0])
                 `FAIL(("tb: FAIL CONTROL shows stage %0d count %0d, expected stage %0d count %0d",
                        control[4], control[31:16], stage, count))
         end
@@ -1372,7 +1379,7 @@ module tb_trace;
         expect_stage(0, 2);
         inject_now(4, WORD_A);
         wait_issue(3);
-        expect_stage(1, 0);
+        expect_stage(1, 3);
         read(REG_CONTROL, control);
         if (control[1]) `FAIL(("tb: FAIL the event that completes A fired the trigger"))
         repeat (200) @(posedge core_clk);
@@ -1444,7 +1451,7 @@ module tb_trace;
         wait_issue(0);
         inject_now(2, WORD_A);
         wait_issue(1);
-        expect_stage(1, 0);
+        expect_stage(1, 2);
         repeat (100) @(posedge core_clk);
         expect_stage(0, 0);
         inject_now(3, WORD_B);
@@ -1485,7 +1492,7 @@ module tb_trace;
             marker = draw(15) << 16;
             value = draw(4) == 0 ? marker : draw(15) << 16;
             sequence_setup(1'b1, marker, CODE_MASK | (draw(3) == 0 ? 24'h00_0001 : 24'd0),
-                           1 + draw(5), draw(4) == 0 ? 0 : 8 + draw(300),
+                           draw(6), draw(4) == 0 ? 0 : 8 + draw(300),
                            value[23:0], CODE_MASK | (draw(3) == 0 ? 24'h00_0002 : 24'd0), 8 + draw(40));
             set_traffic(1 + draw(3));
             sequence_finish(3000 + draw(3000));
@@ -1499,7 +1506,7 @@ module tb_trace;
         sequence_setup(1'b1, WORD_A, CODE_MASK, 1, 0, WORD_B, CODE_MASK, 4);
         inject_now(1, WORD_A);
         wait_issue(0);
-        expect_stage(1, 0);
+        expect_stage(1, 1);
         core_reset(4);
         repeat (10) @(posedge core_clk);
         read(REG_SEQUENCE, value);
