@@ -20,6 +20,14 @@ DIST_MAX = 7920
 BURST_BYTES = 81920
 BURST_STALL = 12000
 
+# Cases built for a conflict count: one must count CANDIDATE_CONFLICT, and
+# blocks too short to hash must count nothing
+COUNTER_CASES = {
+    "ci_cluster_4k.bin": "conflict_wanted",
+    "edge_block_1.bin": "counts_zero",
+    "edge_block_2.bin": "counts_zero",
+}
+
 
 class CheckError(Exception):
     pass
@@ -257,6 +265,8 @@ def run_case(build_dir, kind, case, seed, settings, dflc, work, rate=False, time
             dump.unlink()
         plusargs += [f"+stream={stream}", f"+lengths={lengths}", f"+dump={dump}"]
     plusargs += [f"+{key}={value}" for key, value in settings.items()]
+    if case.label in COUNTER_CASES:
+        plusargs.append(f"+{COUNTER_CASES[case.label]}")
     if rate:
         plusargs.append("+rate")
 

@@ -28,6 +28,17 @@ module tb_unit;
     wire [8:0] tok_len;
     wire [12:0] tok_dist;
     wire busy;
+    reg core_rst_n = 1'b0;
+    reg count_snapshot = 1'b0;
+    reg count_clear = 1'b0;
+    wire [31:0] write_steal;
+    wire [31:0] candidate_conflict;
+    wire [31:0] arbiter_stall;
+    wire arb_write;
+    wire arb_ext_request;
+    wire arb_first_request;
+    wire arb_ext_grant;
+    wire arb_first_grant;
 
     dfl_lane #(.EPOCH_BITS(EPOCH_BITS)) lane (
         .clk(clk),
@@ -44,7 +55,18 @@ module tb_unit;
         .tok_lit(tok_lit),
         .tok_len(tok_len),
         .tok_dist(tok_dist),
-        .busy(busy)
+        .busy(busy),
+        .core_rst_n(core_rst_n),
+        .count_snapshot(count_snapshot),
+        .count_clear(count_clear),
+        .write_steal(write_steal),
+        .candidate_conflict(candidate_conflict),
+        .arbiter_stall(arbiter_stall),
+        .arb_write(arb_write),
+        .arb_ext_request(arb_ext_request),
+        .arb_first_request(arb_first_request),
+        .arb_ext_grant(arb_ext_grant),
+        .arb_first_grant(arb_first_grant)
     );
 
 `ifdef WITH_ENCODER
@@ -95,6 +117,11 @@ module tb_unit;
     integer reset_cycles;
     integer timeout;
     integer show_rate;
+    integer snapshot_every;
+    reg counts_zero;
+    reg conflict_wanted;
+    reg final_due = 1'b0;
+    reg counts_closed = 1'b0;
 
     integer data_fd;
     integer tokens_fd;
@@ -163,11 +190,18 @@ module tb_unit;
     // Random stream
     reg [31:0] random_state;
 
+    function [31:0] xorshift(input [31:0] state);
+        reg [31:0] next;
+        begin
+            next = state ^ (state << 13);
+            next = next ^ (next >> 17);
+            xorshift = next ^ (next << 5);
+        end
+    endfunction
+
     task random_word(output reg [31:0] word);
         begin
-            random_state = random_state ^ (random_state << 13);
-            random_state = random_state ^ (random_state >> 17);
-            random_state = random_state ^ (random_state << 5);
+            random_state = xorshift(random_state);
             word = random_state;
         end
     endtask
@@ -388,6 +422,140 @@ module tb_unit;
         end
     endtask
 
+    // Conflict counters against an independent count of the arbiter signals
+    // Each total runs from the core reset release. A copy made in cycle t
+    // holds the decisions up to t - 2, and CLEAR starts the next period with
+    // the decision of t - 1.
+    reg [63:0] total [0:2];
+    reg [63:0] total_late [0:2];
+    reg [63:0] period_base [0:2];
+    reg [63:0] cleared_seen [0:2];
+    reg [63:0] final_total [0:2];
+    reg [31:0] expect_copy [0:2];
+    reg [31:0] copy_seen [0:2];
+    reg [31:0] snapshot_state;
+    reg [2:0] decision;
+    reg clear_due = 1'b0;
+    reg final_check = 1'b0;
+    integer snapshot_wait = 0;
+    integer snapshots = 0;
+    integer clears = 0;
+    integer k;
+
+    initial begin
+        if (!$value$plusargs("snapshot_every=%d", snapshot_every)) snapshot_every = 24;
+        counts_zero = $test$plusargs("counts_zero");
+        conflict_wanted = $test$plusargs("conflict_wanted");
+        snapshot_state = 32'h2545f491 ^ seed;
+        if (snapshot_state == 0) snapshot_state = 32'h1;
+    end
+
+    function string counter_name(input integer index);
+        counter_name = index == 0 ? "WRITE_STEAL" : index == 1 ? "CANDIDATE_CONFLICT" : "ARBITER_STALL";
+    endfunction
+
+    always @(posedge clk) begin
+        copy_seen[0] = write_steal;
+        copy_seen[1] = candidate_conflict;
+        copy_seen[2] = arbiter_stall;
+
+        if (!core_rst_n) begin
+            for (k = 0; k < 3; k = k + 1) begin
+                total[k] = 0;
+                total_late[k] = 0;
+                period_base[k] = 0;
+                cleared_seen[k] = 0;
+                expect_copy[k] = 0;
+            end
+            clear_due = 1'b0;
+        end else begin
+            // Compare the copies made in the previous cycle
+            for (k = 0; k < 3; k = k + 1)
+                if (copy_seen[k] !== expect_copy[k])
+                    fail($sformatf("%s copy %0d, the independent count gives %0d (snapshot %0d)", counter_name(k),
+                                   copy_seen[k], expect_copy[k], snapshots));
+            if (clear_due)
+                for (k = 0; k < 3; k = k + 1)
+                    cleared_seen[k] = cleared_seen[k] + copy_seen[k];
+            clear_due = 1'b0;
+
+            // Add the cleared periods and the last copy
+            if (final_check) begin
+                for (k = 0; k < 3; k = k + 1)
+                    if (cleared_seen[k] + copy_seen[k] !== final_total[k])
+                        fail($sformatf("%s periods sum to %0d, the independent count is %0d", counter_name(k),
+                                       cleared_seen[k] + copy_seen[k], final_total[k]));
+                if (counts_zero && final_total[0] + final_total[1] + final_total[2] != 0)
+                    fail("a case built without conflicts counted some");
+                if (conflict_wanted && final_total[1] == 0)
+                    fail("a case built for CANDIDATE_CONFLICT counted none");
+                $display("tb: counters WRITE_STEAL %0d CANDIDATE_CONFLICT %0d ARBITER_STALL %0d, %0d snapshots, %0d with CLEAR",
+                         final_total[0], final_total[1], final_total[2], snapshots, clears);
+                counts_closed = 1'b1;
+            end
+
+            // Check the arbiter signals: a grant needs its request, one grant at a time, as the history banks see it
+            if (rst_n) begin
+                if (arb_ext_grant && !arb_ext_request) fail("arb_ext_grant without arb_ext_request");
+                if (arb_first_grant && !arb_first_request) fail("arb_first_grant without arb_first_request");
+                if (arb_ext_grant && arb_first_grant) fail("both windows granted in one cycle");
+                if (arb_write && (arb_ext_grant || arb_first_grant)) fail("a window granted in a history write cycle");
+                if (lane.history.rd_en !== (arb_ext_grant || arb_first_grant))
+                    fail($sformatf("history read enable %b with grants %b %b", lane.history.rd_en, arb_ext_grant,
+                                   arb_first_grant));
+                if (lane.history.wr_en !== arb_write)
+                    fail($sformatf("history write enable %b with arb_write %b", lane.history.wr_en, arb_write));
+            end else if (cycle > 0 && {arb_write, arb_ext_request, arb_first_request, arb_ext_grant,
+                                       arb_first_grant} !== 5'd0) begin
+                fail("an arbiter signal is high while rst_n is low");
+            end
+
+            // Copy and restart as the lane does
+            if (count_snapshot) begin
+                snapshots = snapshots + 1;
+                for (k = 0; k < 3; k = k + 1)
+                    expect_copy[k] = total_late[k] - period_base[k];
+                if (count_clear) begin
+                    clears = clears + 1;
+                    clear_due = 1'b1;
+                    for (k = 0; k < 3; k = k + 1)
+                        period_base[k] = total_late[k];
+                end
+                if (final_due && !count_clear) begin
+                    final_check = 1'b1;
+                    for (k = 0; k < 3; k = k + 1)
+                        final_total[k] = total_late[k];
+                end
+            end
+
+            // Count this cycle's decisions
+            decision[0] = arb_write && (arb_ext_request || arb_first_request);
+            decision[1] = arb_ext_grant && arb_first_request;
+            decision[2] = (arb_ext_request || arb_first_request) && !arb_ext_grant && !arb_first_grant;
+            for (k = 0; k < 3; k = k + 1) begin
+                total_late[k] = total[k];
+                total[k] = total[k] + decision[k];
+            end
+        end
+
+        // Offer SNAPSHOT at random short intervals, half of them with CLEAR, and a last one without
+        count_snapshot <= 1'b0;
+        count_clear <= 1'b0;
+        if (core_rst_n && final_due) begin
+            if (!count_snapshot && !final_check)
+                count_snapshot <= 1'b1;
+        end else if (core_rst_n && snapshot_every > 0) begin
+            if (snapshot_wait <= 0) begin
+                snapshot_state = xorshift(snapshot_state);
+                count_snapshot <= 1'b1;
+                count_clear <= snapshot_state[31];
+                snapshot_wait = 1 + snapshot_state[15:0] % snapshot_every;
+            end else begin
+                snapshot_wait = snapshot_wait - 1;
+            end
+        end
+    end
+
     reg hit;
     reg [7:0] got_byte;
     reg [7:0] want_byte;
@@ -562,6 +730,7 @@ module tb_unit;
                 reset_left = reset_left - 1;
             end else begin
                 rst_n <= 1'b1;
+                core_rst_n <= 1'b1;
                 in_valid <= 1'b0;
                 release_cycle = cycle + 1;
                 since_sweep = 0;
@@ -637,7 +806,10 @@ module tb_unit;
         end else if (state == ST_DONE) begin
             if (oldest_open_block(0) == block_count && !token_active) begin
                 if (done_at < 0) done_at = cycle;
-                if (cycle - done_at > 64) finish_run();
+                if (cycle - done_at > 64) begin
+                    if (counts_closed) finish_run();
+                    else final_due = 1'b1;
+                end
             end
         end
     end

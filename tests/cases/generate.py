@@ -179,6 +179,20 @@ def repeats(rng, size):
     return bytes(out[:size])
 
 
+# Short-period runs, so that all eight candidates of a bucket lie within 64
+# bytes of each other and every run ends in a new match
+
+def clustered(rng, size):
+    out = bytearray()
+    while len(out) < size:
+        period = rng.between(1, 8)
+        phrase = rng.bytes(period)
+        span = rng.between(16, 96)
+        out += (phrase * (span // period + 1))[:span]
+        out += rng.bytes(rng.between(1, 3))
+    return bytes(out[:size])
+
+
 def zeros(rng, size):
     return bytes(size)
 
@@ -435,6 +449,8 @@ def ci_cases():
         Case("ci_repeat_2k.bin", 2000, "short frame, repeats", plain(repeats(rng, 2000))),
         Case("ci_mix_4k.bin", 1500, "short frames, mix in blocks of 1500",
              plain(mix(rng, 4 * KIB, 64, 1024))),
+        Case("ci_cluster_4k.bin", 4 * KIB, "short-period runs, eight candidates within 64 bytes",
+             plain(clustered(Random(201), 4 * KIB))),
     ]
 
 
