@@ -9,12 +9,13 @@ SDRAM_FREQ ?= 167
 SDRAM_SEED ?= 1
 SDRAM_OUT := $(BUILD)/sdram
 
-.PHONY: sdram-lint sdram-cdc sdram-tb sdram-tb-verilator sdram-ooc sdram-test sdram-plant sdram-timing-sweep
+.PHONY: sdram-lint sdram-cdc sdram-tb sdram-tb-verilator sdram-arbiter sdram-ooc sdram-test sdram-plant \
+	sdram-timing-sweep
 
 test: sdram-test
 lint: sdram-lint
 
-sdram-test: sdram-lint sdram-cdc sdram-tb sdram-tb-verilator
+sdram-test: sdram-lint sdram-cdc sdram-tb sdram-tb-verilator sdram-arbiter
 
 sdram-lint:
 	verilator --lint-only -Wall --timescale 1ns/1ps --top-module dfl_sdram flow/lint.vlt $(SDRAM_RTL) -v tb/models/ecp5_sim.v
@@ -42,6 +43,15 @@ sdram-tb-verilator:
 		--top-module tb_spool -Mdir $(SDRAM_OUT)/verilator flow/lint.vlt $(SDRAM_TB) $(SDRAM_RTL)
 	$(SDRAM_OUT)/verilator/Vtb_spool | tee $(SDRAM_OUT)/tb_spool_verilator.log
 	@grep -q "^tb_spool: PASS" $(SDRAM_OUT)/tb_spool_verilator.log
+
+# The arbiter alone, with two ports that are ready only some of the time
+SDRAM_ARBITER_SEED ?= 1
+
+sdram-arbiter:
+	@mkdir -p $(SDRAM_OUT)
+	iverilog -g2005 -s tb_arbiter -o $(SDRAM_OUT)/tb_arbiter tb/sdram/tb_arbiter.v rtl/shell/dfl_spool_arbiter.v
+	vvp -n $(SDRAM_OUT)/tb_arbiter +seed=$(SDRAM_ARBITER_SEED) | tee $(SDRAM_OUT)/tb_arbiter.log
+	@grep -q "^tb_arbiter: PASS" $(SDRAM_OUT)/tb_arbiter.log
 
 $(eval $(call stamp,sdram-ooc,$(SDRAM_CORE_RTL) flow/ooc.sh,$(SDRAM_FREQ) $(SDRAM_SEED)))
 
