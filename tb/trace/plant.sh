@@ -81,7 +81,7 @@ plant fill_skips_count "$rtl_dir"/dfl_trace.v \
     "s/fill_count <= fill_count + 16'd1;/fill_count <= fill_count + 16'd2;/"
 
 plant window_one_late "$rtl_dir"/dfl_trace.v \
-    "s/window_left <= window;/window_left <= window + 16'd1;/"
+    "s/window_end <= time_count\[15:0\] + window;/window_end <= time_count[15:0] + window + 16'd1;/"
 plant window_end_in_b "$rtl_dir"/dfl_trace.v \
     "s/wire        in_b = stage \&\& !window_out;/wire        in_b = stage;/"
 plant no_order_compare "$rtl_dir"/dfl_trace.v \

@@ -840,7 +840,7 @@ module tb_trace;
                 end else if (model_stage == 0) begin
                     if (match_a) begin
                         model_count = model_count + 1;
-                        if (model_count >= seq_count_a) begin
+                        if (model_count == (seq_count_a == 0 ? 256 : seq_count_a)) begin
                             model_stage = 1;
                             a_issue = issue_ts[i];
                             a_stamp = word[63:24];
@@ -1379,7 +1379,7 @@ module tb_trace;
         expect_stage(0, 2);
         inject_now(4, WORD_A);
         wait_issue(3);
-        expect_stage(1, 3);
+        expect_stage(1, 0);
         read(REG_CONTROL, control);
         if (control[1]) `FAIL(("tb: FAIL the event that completes A fired the trigger"))
         repeat (200) @(posedge core_clk);
@@ -1451,7 +1451,7 @@ module tb_trace;
         wait_issue(0);
         inject_now(2, WORD_A);
         wait_issue(1);
-        expect_stage(1, 2);
+        expect_stage(1, 0);
         repeat (100) @(posedge core_clk);
         expect_stage(0, 0);
         inject_now(3, WORD_B);
@@ -1506,7 +1506,7 @@ module tb_trace;
         sequence_setup(1'b1, WORD_A, CODE_MASK, 1, 0, WORD_B, CODE_MASK, 4);
         inject_now(1, WORD_A);
         wait_issue(0);
-        expect_stage(1, 1);
+        expect_stage(1, 0);
         core_reset(4);
         repeat (10) @(posedge core_clk);
         read(REG_SEQUENCE, value);
