@@ -9,8 +9,7 @@ SDRAM_FREQ ?= 167
 SDRAM_SEED ?= 1
 SDRAM_OUT := $(BUILD)/sdram
 
-.PHONY: sdram-lint sdram-cdc sdram-tb sdram-tb-verilator sdram-arbiter sdram-ooc sdram-test sdram-plant \
-	sdram-timing-sweep
+.PHONY: sdram-lint sdram-cdc sdram-tb sdram-tb-verilator sdram-ooc sdram-test sdram-plant sdram-timing-sweep
 
 test: sdram-test
 lint: sdram-lint
@@ -46,6 +45,8 @@ sdram-tb-verilator:
 
 # The arbiter alone, with two ports that are ready only some of the time
 SDRAM_ARBITER_SEED ?= 1
+
+.PHONY: sdram-arbiter
 
 sdram-arbiter:
 	@mkdir -p $(SDRAM_OUT)
