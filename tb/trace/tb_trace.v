@@ -796,6 +796,7 @@ module tb_trace;
     integer    cover_expired = 0;
     integer    cover_fill = 0;
     integer    cover_late_b = 0;
+    integer    early_directed = 0;
 
     reg        seq_on;
     reg [23:0] seq_a_value;
@@ -860,6 +861,33 @@ module tb_trace;
                     end
                 end
             end
+        end
+    endtask
+
+    // Offer A, B and random events on random sources in two cycles in a row
+    // The round robin then issues some events of the first cycle after
+    // those of the second, so a B can follow an A that it was stamped before.
+    task volley;
+        integer    p;
+        integer    kind;
+        reg [23:0] word;
+        begin
+            #1;
+            for (p = 0; p < 2 * SOURCES; p = p + 1) begin
+                kind = draw(3);
+                word = (draw(15) << 20) | draw(65536);
+                word[19:16] = kind == 2 ? draw(15) : 4'hF;
+                word[15] = kind == 1;
+                if (p == SOURCES) begin
+                    @(posedge core_clk);
+                    #1;
+                end
+                if (!inject[p % SOURCES] && draw(2) == 0) begin
+                    inject_word[p % SOURCES] = word;
+                    inject[p % SOURCES] = 1'b1;
+                end
+            end
+            @(posedge core_clk);
         end
     endtask
 
@@ -1488,17 +1516,25 @@ module tb_trace;
 
         // Random sequences against the model under traffic
         check_begin;
-        for (n = 0; n < 12; n = n + 1) begin
-            marker = draw(15) << 16;
-            value = draw(4) == 0 ? marker : draw(15) << 16;
-            sequence_setup(1'b1, marker, CODE_MASK | (draw(3) == 0 ? 24'h00_0001 : 24'd0),
-                           draw(6), draw(4) == 0 ? 0 : 8 + draw(300),
-                           value[23:0], CODE_MASK | (draw(3) == 0 ? 24'h00_0002 : 24'd0), 8 + draw(40));
+        early_directed = cover_early_b;
+        for (n = 0; n < 24; n = n + 1) begin
+            // Code 15 with data bit 15 clear is A and with it set is B, and
+            // a B mask without bit 15 lets an A event meet both conditions
+            sequence_setup(1'b1, 24'h0F_0000, 24'h0F_8000 | (draw(3) == 0 ? 24'h00_0001 : 24'd0),
+                           draw(8) == 0 ? 0 : 1 + draw(5), draw(4) == 0 ? 0 : 8 + draw(300),
+                           24'h0F_8000, (draw(4) == 0 ? CODE_MASK : 24'h0F_8000) | (draw(3) == 0 ? 24'h00_0002 : 24'd0),
+                           8 + draw(40));
             set_traffic(1 + draw(3));
+            for (flip = 0; flip < 24; flip = flip + 1) begin
+                repeat (20 + draw(100)) @(posedge core_clk);
+                volley;
+            end
             sequence_finish(3000 + draw(3000));
         end
         $display("tb: model cases met: %0d B stamped before A, %0d A and B in one event, %0d windows run out, %0d A at the window end",
-                 cover_early_b, cover_both, cover_expired, cover_window_a);
+                 cover_early_b - early_directed, cover_both, cover_expired, cover_window_a);
+        if (cover_early_b == early_directed)
+            `FAIL(("tb: FAIL no random case issued a B stamped before A after it"))
         check_end("sequence random against the model");
 
         // A core reset clears the sequence
