@@ -92,6 +92,16 @@ Checks
    * - Known outputs
      - In Icarus, the control outputs of the lane and the encoder must not be
        unknown at any edge after reset.
+   * - Conflict counters
+     - Every copy of ``write_steal``, ``candidate_conflict`` and
+       ``arbiter_stall`` equals the independent count of its period, and the
+       periods copied with CLEAR plus a last copy add up to the count since
+       the core reset (see `Conflict counters`_).
+   * - Arbiter signals
+     - A grant comes only with its request, never both grants or a grant
+       with ``arb_write`` in one cycle, the history read enable equals the
+       OR of the grants and its write enable equals ``arb_write``. All five
+       signals are low while ``rst_n`` is low.
 
 A run passes only if the simulator exits with status 0, prints its pass line,
 and reports as many tokens as the model has. A crash, a time-out, a missing
@@ -142,6 +152,16 @@ apply to each cycle independently.
    * - ``+timeout=``
      - 100,000
      - cycles without a transfer before the run fails
+   * - ``+snapshot_every=``
+     - 24
+     - longest gap between two ``count_snapshot`` pulses in cycles, 0 for
+       only the last one
+   * - ``+counts_zero``
+     - off
+     - the run fails if any of the three counts is not zero
+   * - ``+conflict_wanted``
+     - off
+     - the run fails if ``CANDIDATE_CONFLICT`` counts nothing
 
 After a reset the testbench restarts from the oldest block whose output is
 not complete (its end-of-block token in the lane build, its last word in the
@@ -252,6 +272,80 @@ are compared with the model on the same run. The table is written to
 ``build/unit_tb/lane_rate_table.rst``, and the last measured table is kept in
 the lane rate run record under ``runs``.
 
+Conflict counters
+-----------------
+
+The lane's conflict counters are defined in :doc:`spec/lane_rtl`, section
+"Conflict counters", on the five arbiter ports ``arb_write``,
+``arb_ext_request``, ``arb_first_request``, ``arb_ext_grant`` and
+``arb_first_grant``. The testbench counts the three conditions from these
+ports in every cycle after the release of ``core_rst_n``, in 64-bit totals,
+without looking at the lane's counters. It holds ``core_rst_n`` low only
+at power-up, together with the first ``rst_n``, so the reset runs also
+check that the counts carry on across a restart of the data path.
+
+``count_snapshot`` is raised for one cycle after a random gap of 1 to
+``+snapshot_every`` cycles, so back-to-back copies occur, and
+``count_clear`` is set with half of them at random. For a copy in cycle
+``t`` the expected value is the count of cycles ``p`` to ``t - 2``, where
+``p`` is the cycle before the last copy with CLEAR, or the core reset
+release. The testbench compares the three outputs with their expected
+values at every edge, so a copy that comes a cycle early or late, or an
+output that changes without a copy, fails the run. This is design review
+row C4.
+
+At the end of each run the testbench makes one more copy without CLEAR and
+adds up the values that it read after every copy with CLEAR and the last
+copy. Each of the three sums must equal the independent count up to two
+cycles before the last copy. The result line gives the counts, for
+example::
+
+   tb: counters WRITE_STEAL 195 CANDIDATE_CONFLICT 232 ARBITER_STALL 432, 386 snapshots, 198 with CLEAR
+
+The runner marks three cases. ``ci_cluster_4k.bin`` is made of runs with
+periods of 1 to 8 bytes, 16 to 96 bytes long, each followed by one to three
+random bytes. Every bucket then holds eight candidates within 64 bytes, so
+all of them read neighbouring words of the same banks, and each run ends in
+a new match while an extension is in flight. It must count
+``CANDIDATE_CONFLICT``. Each way has its own bank port in this lane, so
+clustered candidates never compete with each other, and a conflict is
+always a ready first window that loses to an extension window.
+``edge_block_1.bin`` and ``edge_block_2.bin`` hold blocks that are too short
+to hash and must count nothing. Every other case is checked for exact
+counts only.
+
+Each check was seen to fail on a copy of the RTL or the testbench under
+``/tmp``, with ``ci_text_100.bin``, ``ci_mix_4k.bin``, ``ci_cluster_4k.bin``
+and ``edge_block_2.bin`` in the ASIC view, seed 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - First error
+   * - CLEAR loads zero instead of the pending bit (``WRITE_STEAL``)
+     - ``WRITE_STEAL copy 4, the independent count gives 5 (snapshot 49)``
+   * - ``CANDIDATE_CONFLICT`` counts any grant with a first request
+     - ``CANDIDATE_CONFLICT copy 2, the independent count gives 0``, also on
+       ``edge_block_2.bin``
+   * - ``arb_first_grant`` also high when a covered head is dropped
+     - ``arb_first_grant without arb_first_request`` on ``ci_mix_4k.bin``
+       and ``ci_cluster_4k.bin``
+   * - the per-copy comparison removed from the testbench, with the first
+       fault planted
+     - ``WRITE_STEAL periods sum to 20, the independent count is 21``
+   * - ``+counts_zero`` given to ``ci_text_100.bin``
+     - ``a case built without conflicts counted some``
+   * - ``+conflict_wanted`` given to ``ci_text_100.bin``
+     - ``a case built for CANDIDATE_CONFLICT counted none``
+
+A first try, with ``arb_first_grant`` driven by the first window's issue
+condition before the extension's priority, passed every case. That signal
+cannot be high together with an extension grant, because a first window
+may issue during an extension only when no extension window can, so that
+change is equivalent.
+
 Planted faults
 --------------
 
@@ -291,8 +385,129 @@ both views. A row whose proof fails or cannot run counts as a failure, like
 a missed fault. The proof was seen to fail on rows 2 and 16 when they were
 marked equivalent in a copy of the table (70 unproven signals for row 16).
 
+Spool arbiter wait bound
+------------------------
+
+The SDRAM specification, section "Wait bound", states that a port which is
+eligible (a request at its head, and all eight beats in a write crossing or
+room for eight in a read crossing) is granted after at most 55 grants to
+other ports, counted from the first grant decision that sees it eligible,
+and that this holds for a port that is ready only some of the time.
+``tb/sdram/tb_arbiter.v`` checks that statement on ``dfl_spool_arbiter``
+alone. ``make sdram-arbiter`` runs it in Icarus for 400,000 ``mem125``
+cycles (set ``SDRAM_ARBITER_SEED`` for another seed), and ``make sdram-test``
+includes it.
+
+The testbench models the port crossings as beat counts and the controller
+as one burst at a time, with its eight beats two to four cycles after the
+take and a pause of 10 to 21 cycles before one burst in 20, as a refresh
+makes. Ports 0 to 4 always have a request and keep their crossings full
+(write) or empty (read), so the two other ports get a grant only at their
+guard turn:
+
+* port 5, a read user that takes one beat every 1 to 12 cycles
+* port 6, a write user that sends the eight beats of a burst 0 to 40 cycles
+  apart
+
+Each of the two asks for its next burst 3 to 802 cycles after the last one
+has moved all its beats, which spreads its requests over the 56-grant
+rotation and lets the arbiter's counts catch up first. The testbench judges
+eligibility from the request and from the beat counts of the cycle before,
+because the arbiter sees the request at once and the counts through a
+register. A pop of a port can then come two cycles after the cycle in
+which the testbench sees it eligible, and grants to other ports from that
+pop on are counted. The run fails if a slow port waits for more than 55
+grants, is granted before it is eligible, loses its eligibility without a
+grant, has fewer than 200 bursts, or never waits 51 grants or more, since
+then the bound was not approached.
+
+On the SDRAM RTL of ``5cc1e0f`` (the arbiter is unchanged in ``8d1e956``)
+seeds 1, 2 and 3 passed in about 1.5 minutes each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Port 5 bursts
+     - Port 5 longest wait
+     - Port 6 bursts
+     - Port 6 longest wait
+   * - 1
+     - 486
+     - 55
+     - 393
+     - 55
+   * - 2
+     - 477
+     - 55
+     - 389
+     - 55
+   * - 3
+     - 485
+     - 55
+     - 399
+     - 55
+
+The longest wait is exactly the bound on both ports, so the count in the
+testbench and the bound of the specification agree to the grant. The
+release 1.0 arbiter (``rtl/shell/dfl_spool_arbiter.v`` of ``3c9eae8``)
+passes too, with the same burst counts and longest waits on seed 1, since its guard port also
+rotates at every guard turn. As far as this testbench reaches, the known
+issue of release 1.0 lay in the bound that was stated, not in the logic.
+
+The check was seen to fail twice on copies under ``/tmp``. With the bound
+set to 54 in the testbench, seed 1 failed with 205 errors (``port 5 waited
+for 55 grants``). With the guard port rotated only when it takes its turn,
+and the arbiter's own simulation check left out (``-DSYNTHESIS``), seed 1
+failed with ``port 5 waited for 56 grants to other ports since cycle
+1231``, and port 6 had one burst in the whole run. With that check left
+in, the arbiter stopped itself first (``port 2 waited for 56 grants to
+other ports``).
+
 Results
 -------
+
+With the conflict counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plans were run with the testbench of this branch on an export of the
+engine RTL of commit ``3469f6c`` (``git archive`` into a folder under
+``/tmp``, passed as ``UNIT_TB_RTL``). Its lane files are the first to carry
+the counter ports, and the testbench does not build on RTL without them. The
+times include the builds, except for the short plan, which reused the
+simulators of the full plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time
+   * - ``make unit-tb-short``
+     - 164 passed, 0 failed
+     - 27 s
+   * - ``make unit-tb-full``
+     - 378 passed, 0 failed
+     - 5 min 19 s
+   * - ``make unit-tb-icarus``
+     - 28 passed, 0 failed
+     - 2 min 14 s
+   * - ``make lane-rate``
+     - 14 passed, 0 failed, lowest rate 0.7574 bytes per cycle
+     - 17 s
+
+Every run of these plans checked the counters, in both views and on every
+case of the table. The cycle counts of ``make lane-rate`` are the same in
+both views as those of the lane rate run record under ``runs``, so the
+counters cost the lane no cycle. In the ASIC view with
+seed 1 and 30 % stalls, ``ci_cluster_4k.bin`` counted 195 write steals, 232
+candidate conflicts and 432 arbiter stalls in 386 snapshots, 198 of them
+with CLEAR. ``rate_random.bin`` counted no candidate conflict, because it
+has no match to extend, and its arbiter stalls equal its write steals
+(53,452).
+
+Release 1.0
+~~~~~~~~~~~
 
 The last recorded runs used a snapshot of commit
 ``65a3ee64a9c8610d101ae646ca4dd32373763f02`` (``make unit-tb-snapshot`` and
@@ -455,3 +670,22 @@ output stalls run with seed 1 only, on one generated case, and the testbench
 sees the spare register in use only as a low ``tok_ready``. Each
 equivalence proof compares one module with the original and says nothing
 about the rest of the lane.
+
+The conflict counters are checked in the lane alone. The ``SNAPSHOT``
+register, the engine's bus hold in the cycle of the copy and the read path
+of the twelve registers belong to the top-level tests. The testbench counts
+from the lane's own arbiter ports. It checks the grants against their
+requests and against the history enables, but it cannot show that the two
+request signals hold in exactly the cycles that the specification names.
+``core_rst_n`` is low only at power-up, so its clear in mid-traffic is not
+tested, and no counter reaches its wrap at 2^32. The eight candidates of a
+window never compete with each other in this lane, so
+``CANDIDATE_CONFLICT`` only ever counts an extension window against a
+first window.
+
+The arbiter testbench drives ``dfl_spool_arbiter`` alone against a model of
+the controller and the crossings. The slow ports are the two of the lowest
+class, and a slow port among the line-rate or lane ports was not run. A
+port reset, the flush, ``beat_drop`` and ``lost`` are not exercised there.
+The bound is checked in grants, and the wait in time (about 9 us in the
+specification) is not measured.
