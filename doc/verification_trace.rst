@@ -77,6 +77,8 @@ The sequence runs once per seed.
    triggered capture with ``PRE_COUNT`` above the trigger index.
 8. Arm, hold ``req_ready`` low for 12,000 core cycles under heavy traffic,
    release it, then stop the capture by writing 0 to ``CONTROL``.
+9. Run the sequenced trigger cases of `Sequenced trigger`_, then reset core
+   in stage B and read the sequence registers back.
 
 Checks
 ------
@@ -154,6 +156,91 @@ Checks
        no data output is unknown while its valid is high. This check runs in
        Icarus only, because Verilator has two states.
 
+Sequenced trigger
+-----------------
+
+The testbench holds a model of the sequence rules of :doc:`spec/trace`,
+section "Sequenced trigger". After a capture has ended and ``WRITTEN`` has
+reached ``ISSUED``, the model replays the records of the ring in index
+order, which is their issue order, with the issue time that the testbench
+saw on the front end's record port. For each record it applies, in this
+order:
+
+#. In stage B with a ``WINDOW`` that is not zero, if the record is issued
+   ``WINDOW`` or more cycles after the event that completed A, the sequence
+   returns to stage A with its count at 0, and the record is judged in
+   stage A.
+#. A fill record moves nothing.
+#. In stage A, a record that meets ``SEQ_VALUE`` under ``SEQ_MASK`` adds one
+   to the count. The match that brings the count to ``COUNT_A`` (256 for
+   0) moves the sequence to stage B and is not judged against the trigger.
+#. In stage B, a record that meets the trigger is the trigger record unless
+   it is issued within 63 cycles of the completing A and bit 7 of the low
+   eight bits of its timestamp less that of A is set.
+
+With ``SEQUENCE`` off the model takes the first record that meets the
+trigger, fill records included. The check compares the model's trigger
+record with ``TRIGGER_INDEX`` and ``CONTROL`` bit 1, and ``ISSUED`` with the
+trigger record plus ``POST_COUNT`` plus one. A capture that the model does
+not trigger is stopped by writing 0 to ``CONTROL`` and must read not
+triggered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Case
+   * - Sequence settings read back
+     - Four random values in each of the five registers while the capture
+       is stopped. ``SEQUENCE`` reads bit 0, ``SEQ_VALUE`` and ``SEQ_MASK``
+       bits 23 to 0, ``SEQ_COUNT`` bits 7 to 0 and ``SEQ_WINDOW`` bits 15
+       to 0.
+   * - Sequence writes refused while armed
+     - A write to each of the five registers while armed answers with an
+       error, every register reads its old value, and the capture stays
+       armed. After 0 is written to ``CONTROL`` a write is taken again.
+   * - Sequence off as in release 1.0
+     - ``SEQUENCE`` off with stage A set to need two events. The first B
+       record triggers.
+   * - Sequence stage, count and one step
+     - ``COUNT_A`` 3 and the trigger set to the A word itself. ``CONTROL``
+       reads stage 0 with counts 0, 1 and 2, then stage 1 with count 0 after
+       the third A, which does not trigger. The next A triggers.
+   * - Sequence B stamped before A
+     - A neutral event on source ``n`` sets the round robin. One cycle later
+       B events arrive on the seven other sources, and one cycle after that
+       A on source ``n + 4``. A is issued fourth, and the four B events
+       behind it are stamped one cycle before it and must not trigger
+       (design review row C1). A later B triggers.
+   * - Sequence window end, A one cycle before, in that cycle, one cycle
+       after
+     - ``COUNT_A`` 1 and ``WINDOW`` 40 to 116. The testbench measures the
+       latency of a quiet source and places a second A at ``WINDOW - 1``,
+       ``WINDOW`` and ``WINDOW + 1`` cycles after the first, then a B eight
+       cycles later. Only the first placement misses the trigger (design
+       review row C5). A placement that misses its cycle fails the check.
+   * - Sequence window runs out
+     - ``COUNT_A`` 2 and ``WINDOW`` 60. ``CONTROL`` reads stage 1 after two
+       A events and stage 0 with count 0 after 100 cycles. A B then misses,
+       and A, A, B triggers.
+   * - Sequence ignores fill records
+     - ``FILL`` on and stage A set to meet every fill record. After 400
+       cycles ``CONTROL`` still reads stage 0 with count 0, and a B does not
+       trigger.
+   * - Sequence random against the model
+     - 24 captures per seed with random ``COUNT_A`` (1 to 5, or 0 in one of
+       eight), ``WINDOW`` (0 in one of four, else 8 to 307), masks with and
+       without a data bit, a trigger that an A event may also meet, and
+       ``POST_COUNT`` 8 to 47. Light random traffic runs while volleys of A,
+       B and random events arrive on random sources in two cycles in a row,
+       every 20 to 119 cycles. A and B use code 15, which the traffic never
+       draws. The check fails unless at least one B stamped before the
+       completing A is issued after it, outside the directed case.
+   * - Sequence cleared by core reset
+     - A core reset in stage B. ``SEQUENCE``, ``SEQ_COUNT`` and
+       ``SEQ_WINDOW`` read 0, and ``CONTROL`` reads stage 0 with count 0.
+
 Running the tests
 -----------------
 
@@ -185,6 +272,54 @@ Every target reads the RTL from ``rtl/shell`` unless you set
 
 Results
 -------
+
+The sequenced trigger checks were run on an export of the trace RTL of
+commit ``e6096e0`` (``git archive`` into a folder under ``/tmp``, passed as
+``TRACE_RTL_DIR``). ``make trace-tb`` ended with ``trace-tb: 145 passed, 0
+failed`` in 1 minute 41 seconds with the build on the loaded machine
+(45 seconds for the release 1.0 testbench on an idle one), and seeds 1 to 6
+with Icarus gave 253 passed, 0 failed. The sequence checks fail on the release 1.0 RTL, which has no
+sequence registers. The model met these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - B stamped before A, issued after it (random)
+     - A and B in one event
+     - Windows run out
+     - A at the window end
+   * - Verilator seed 1
+     - 2
+     - 10
+     - 8
+     - 1
+   * - Verilator seed 2
+     - 8
+     - 7
+     - 9
+     - 1
+   * - Verilator seed 3
+     - 1
+     - 3
+     - 4
+     - 1
+   * - Icarus seed 1
+     - 7
+     - 7
+     - 7
+     - 1
+
+The directed case adds four B records stamped before A on every run. Before
+the volleys, random traffic alone at three levels never issued a B stamped
+before the A ahead of it in 48 random captures, because a queue that is
+always full keeps the round robin in timestamp order. The random captures
+with ``COUNT_A`` 0 (256 matches) do not trigger, and the model agrees.
+
+On the first trace RTL with the sequence (``d512f32``), the count reached
+in A read ``COUNT_A`` in stage B and 0 acted as 1. The testbench followed
+the change of ``e6096e0``, where it reads 0 in stage B and 0 stands for 256.
+Both versions passed their checks.
 
 ``make trace-tb`` on the RTL and testbench of commit ``febd65a`` ended with
 ``trace-tb: 97 passed, 0 failed``: every check passed on seeds 1, 2 and 3 in
@@ -292,6 +427,56 @@ faults are caught.
      - ``dfl_trace.v``: the fill count steps by 2
      - fill records at the full rate
 
+The fault script of the commit that adds the sequence rows was then run on
+the trace RTL of ``e6096e0`` (14.4 minutes on the loaded machine). Thirty-six
+checks pass on the unchanged RTL with seed 1, and all sixteen faults are
+caught. The seven faults above are caught as before, and
+``post_count_plus_one``, ``trigger_without_mask`` and ``stamp_at_issue`` are
+also caught by sequence checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Fault
+     - Change in ``dfl_trace.v``
+     - Caught by
+   * - ``window_one_late``
+     - the window ends one cycle after ``c + WINDOW``
+     - sequence window end, A in that cycle
+   * - ``window_end_in_b``
+     - an event in the cycle in which the window runs out is judged in stage
+       B (design review row C5)
+     - sequence window end, A in that cycle
+   * - ``no_order_compare``
+     - a B stamped before the completing A can fire (row C1)
+     - sequence B stamped before A, sequence random against the model
+   * - ``completing_a_fires``
+     - the event that completes A can also be the trigger
+     - sequence stage, count and one step, sequence random against the
+       model
+   * - ``count_a_written_armed``
+     - ``SEQ_COUNT`` is written while armed
+     - sequence writes refused while armed
+   * - ``fill_moves_sequence``
+     - fill records count in stage A
+     - sequence ignores fill records
+   * - ``window_never_ends``
+     - the window never runs out
+     - sequence window end, A one cycle before, sequence window runs out,
+       sequence random against the model
+   * - ``count_a_reads_seven_bits``
+     - ``SEQ_COUNT`` reads back seven bits
+     - sequence settings read back
+   * - ``sequence_on_after_reset``
+     - ``SEQUENCE`` resets to on
+     - sequence cleared by core reset
+
+The model was checked the same way. With the window's end moved one cycle
+late in a copy of the testbench (``>`` for ``>=`` in the run-out test),
+seed 1 on ``e6096e0`` failed sequence window end, A in that cycle, with
+``trigger at record 2, the model has none``.
+
 A copy of the fault script with a fault whose edit matches no line stopped
 with ``plant: stale_line did not change rtl/shell/dfl_trace.v`` and a
 non-zero exit status.
@@ -341,3 +526,15 @@ What was not run
   specification does not say what ``WRITTEN`` shows once records are lost.
 - Writes to the read-only offsets, and a core reset while a register access
   is in flight, were not tested.
+- The sequence checks run on the trace unit alone. The top-level sequence
+  test in mid-traffic is not part of this testbench. The testbench was run
+  on the trace RTL of ``e6096e0`` only, not on its merge with the change to
+  the ring writer, whose front end differs.
+- A B stamped before A and issued more than 63 cycles after it may fire by
+  the specification, and only back-pressure makes such a wait. The model
+  follows that rule, but no case is built for it.
+- With ``SEQUENCE`` on a fill record is never the trigger. No case offers a
+  trigger that fill records meet in stage B, because the model tells a fill
+  record from an event only by its source and code.
+- An arm while armed with the sequence in stage B, and a write of
+  ``TRIGGER_VALUE`` while armed, were not run with the sequence on.
