@@ -316,6 +316,12 @@ before the A ahead of it in 48 random captures, because a queue that is
 always full keeps the round robin in timestamp order. The random captures
 with ``COUNT_A`` 0 (256 matches) do not trigger, and the model agrees.
 
+The trace RTL of ``96d62c7``, which holds stage B once the trigger has
+fired, gave ``trace-tb: 145 passed, 0 failed`` too. The fault script follows
+its run-out line, and ``window_never_ends`` was caught on it by the same
+three checks as on ``e6096e0``. The other fifteen faults were not run again
+on it.
+
 On the first trace RTL with the sequence (``d512f32``), the count reached
 in A read ``COUNT_A`` in stage B and 0 acted as 1. The testbench followed
 the change of ``e6096e0``, where it reads 0 in stage B and 0 stands for 256.
