@@ -220,6 +220,8 @@ triggered.
        ``WINDOW`` and ``WINDOW + 1`` cycles after the first, then a B eight
        cycles later. Only the first placement misses the trigger (design
        review row C5). A placement that misses its cycle fails the check.
+       After a trigger ``CONTROL`` must still read stage 1, although the
+       window has run out since.
    * - Sequence window runs out
      - ``COUNT_A`` 2 and ``WINDOW`` 60. ``CONTROL`` reads stage 1 after two
        A events and stage 0 with count 0 after 100 cycles. A B then misses,
@@ -317,7 +319,10 @@ always full keeps the round robin in timestamp order. The random captures
 with ``COUNT_A`` 0 (256 matches) do not trigger, and the model agrees.
 
 The trace RTL of ``96d62c7``, which holds stage B once the trigger has
-fired, gave ``trace-tb: 145 passed, 0 failed`` too. The fault script follows
+fired, gave ``trace-tb: 145 passed, 0 failed`` with the check of the stage
+after the trigger, which was added for it. On ``e6096e0`` that check fails
+in the two window-end cases that trigger (``CONTROL shows stage 0 count 0,
+expected stage 1 count 0``), as expected of the older RTL. The fault script follows
 its run-out line, and ``window_never_ends`` was caught on it by the same
 three checks as on ``e6096e0``. The other fifteen faults were not run again
 on it.

@@ -1465,6 +1465,10 @@ module tb_trace;
             if ((model_trigger == 2) !== (flip >= 0))
                 `FAIL(("tb: FAIL the model puts the second A %0d cycles from the window end but fires at %0d",
                        flip, model_trigger))
+
+            // Stay in stage B after the trigger, although the window has run out since
+            if (model_trigger >= 0)
+                expect_stage(1, 0);
             case (flip)
                 -1: check_end("sequence window end, A one cycle before");
                 0: check_end("sequence window end, A in that cycle");
