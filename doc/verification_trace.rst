@@ -322,10 +322,7 @@ The trace RTL of ``96d62c7``, which holds stage B once the trigger has
 fired, gave ``trace-tb: 145 passed, 0 failed`` with the check of the stage
 after the trigger, which was added for it. On ``e6096e0`` that check fails
 in the two window-end cases that trigger (``CONTROL shows stage 0 count 0,
-expected stage 1 count 0``), as expected of the older RTL. The fault script follows
-its run-out line, and ``window_never_ends`` was caught on it by the same
-three checks as on ``e6096e0``. The other fifteen faults were not run again
-on it.
+expected stage 1 count 0``), as expected of the older RTL.
 
 On the first trace RTL with the sequence (``d512f32``), the count reached
 in A read ``COUNT_A`` in stage B and 0 acted as 1. The testbench followed
@@ -438,10 +435,11 @@ faults are caught.
      - ``dfl_trace.v``: the fill count steps by 2
      - fill records at the full rate
 
-The fault script of the commit that adds the sequence rows was then run on
-the trace RTL of ``e6096e0`` (14.4 minutes on the loaded machine). Thirty-six
-checks pass on the unchanged RTL with seed 1, and all sixteen faults are
-caught. The seven faults above are caught as before, and
+The fault script with the sequence rows was then run with the final
+testbench on the trace RTL of ``96d62c7`` (15.1 minutes on the loaded
+machine). Thirty-six checks pass on the unchanged RTL with seed 1, and all
+sixteen faults are caught, with the same checks as on ``e6096e0``, where
+the earlier testbench also caught all sixteen. The seven faults above are caught as before, and
 ``post_count_plus_one``, ``trigger_without_mask`` and ``stamp_at_issue`` are
 also caught by sequence checks.
 

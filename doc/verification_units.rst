@@ -470,10 +470,11 @@ Results
 With the conflict counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The plans were run with the testbench of this branch on an export of the
-engine RTL of commit ``3469f6c`` (``git archive`` into a folder under
-``/tmp``, passed as ``UNIT_TB_RTL``). Its lane files are the first to carry
-the counter ports, and the testbench does not build on RTL without them. The
+The plans were run on an export of the RTL of commit ``675018a``
+(``git archive`` into a folder under ``/tmp``, passed as ``UNIT_TB_RTL``),
+whose lane, encoder, packer and wrapper files are those of ``3469f6c``.
+These lane files are the first to carry the counter ports, and the
+testbench does not build on RTL without them. The
 times include the builds, except for the short plan, which reused the
 simulators of the full plan.
 
@@ -495,6 +496,9 @@ simulators of the full plan.
    * - ``make lane-rate``
      - 14 passed, 0 failed, lowest rate 0.7574 bytes per cycle
      - 17 s
+   * - ``make unit-tb-faults``
+     - 9 caught, 0 missed, 5 proved equivalent
+     - 9 min 6 s
 
 Every run of these plans checked the counters, in both views and on every
 case of the table. The cycle counts of ``make lane-rate`` are the same in
