@@ -162,6 +162,10 @@ apply to each cycle independently.
    * - ``+conflict_wanted``
      - off
      - the run fails if ``CANDIDATE_CONFLICT`` counts nothing
+   * - ``+core_reset_percent=``
+     - 0
+     - percentage of the resets after power-up in which ``core_rst_n`` goes
+       low with ``rst_n``
 
 After a reset the testbench restarts from the oldest block whose output is
 not complete (its end-of-block token in the lane build, its last word in the
@@ -280,9 +284,12 @@ The lane's conflict counters are defined in :doc:`spec/lane_rtl`, section
 ``arb_ext_request``, ``arb_first_request``, ``arb_ext_grant`` and
 ``arb_first_grant``. The testbench counts the three conditions from these
 ports in every cycle after the release of ``core_rst_n``, in 64-bit totals,
-without looking at the lane's counters. It holds ``core_rst_n`` low only
-at power-up, together with the first ``rst_n``, so the reset runs also
-check that the counts carry on across a restart of the data path.
+without looking at the lane's counters. ``core_rst_n`` goes low at
+power-up with the first ``rst_n``. In the reset runs of the short, full
+and Icarus plans it goes low again in half of the resets at random
+(``+core_reset_percent=50``), and the totals restart with it. The other
+resets leave it high, so the counts must carry on across a restart of the
+data path.
 
 ``count_snapshot`` is raised for one cycle after a random gap of 1 to
 ``+snapshot_every`` cycles, so back-to-back copies occur, and
@@ -339,6 +346,11 @@ and ``edge_block_2.bin`` in the ASIC view, seed 1:
      - ``a case built without conflicts counted some``
    * - ``+conflict_wanted`` given to ``ci_text_100.bin``
      - ``a case built for CANDIDATE_CONFLICT counted none``
+   * - the counters cleared by ``rst_n`` instead of ``core_rst_n``, in a
+       reset run of ``ci_mix_4k.bin``
+     - ``CANDIDATE_CONFLICT copy 0, the independent count gives 3``
+   * - the testbench's totals kept over a mid-run ``core_rst_n``, same run
+     - ``CANDIDATE_CONFLICT copy 0, the independent count gives 4``
 
 A first try, with ``arb_first_grant`` driven by the first window's issue
 condition before the extension's priority, passed every case. That signal
@@ -486,22 +498,24 @@ simulators of the full plan.
      - Time
    * - ``make unit-tb-short``
      - 164 passed, 0 failed
-     - 27 s
+     - 26 s
    * - ``make unit-tb-full``
      - 378 passed, 0 failed
-     - 5 min 19 s
+     - 5 min 23 s
    * - ``make unit-tb-icarus``
      - 28 passed, 0 failed
-     - 2 min 14 s
+     - 2 min 29 s
    * - ``make lane-rate``
      - 14 passed, 0 failed, lowest rate 0.7574 bytes per cycle
      - 17 s
    * - ``make unit-tb-faults``
-     - 9 caught, 0 missed, 5 proved equivalent
+     - 9 caught, 0 missed, 5 proved equivalent (before the mid-run
+       ``core_rst_n``, which that plan does not use)
      - 9 min 6 s
 
 Every run of these plans checked the counters, in both views and on every
-case of the table. The cycle counts of ``make lane-rate`` are the same in
+case of the table. The reset runs of the full plan took ``core_rst_n`` low
+18 times after power-up. The cycle counts of ``make lane-rate`` are the same in
 both views as those of the lane rate run record under ``runs``, so the
 counters cost the lane no cycle. In the ASIC view with
 seed 1 and 30 % stalls, ``ci_cluster_4k.bin`` counted 195 write steals, 232
@@ -681,8 +695,8 @@ of the twelve registers belong to the top-level tests. The testbench counts
 from the lane's own arbiter ports. It checks the grants against their
 requests and against the history enables, but it cannot show that the two
 request signals hold in exactly the cycles that the specification names.
-``core_rst_n`` is low only at power-up, so its clear in mid-traffic is not
-tested, and no counter reaches its wrap at 2^32. The eight candidates of a
+``core_rst_n`` goes low only together with ``rst_n``, as the core reset
+does, and no counter reaches its wrap at 2^32. The eight candidates of a
 window never compete with each other in this lane, so
 ``CANDIDATE_CONFLICT`` only ever counts an extension window against a
 first window.

@@ -373,7 +373,7 @@ def plan_runs(plan, views, work_root, kind="lane", seed=1):
 
     if plan == "icarus":
         cases = [case for case, group in manifest if group == "ci"]
-        resets = dict(STRESS, reset_every=2, mid_every=3)
+        resets = dict(STRESS, reset_every=2, mid_every=3, core_reset_percent=50)
         multi_block = [case for case in cases if len(case.load()) >= 2 * case.block]
         runs = []
         for view in views:
@@ -404,8 +404,8 @@ def plan_runs(plan, views, work_root, kind="lane", seed=1):
             runs += [(lane, "lane", case, seed, STRESS, False) for seed in seeds]
             runs += [(encoder, "encoder", case, seed, STRESS, False) for seed in encoder_seeds]
 
-        # Core resets between blocks and in mid-block
-        resets = dict(STRESS, reset_every=2, mid_every=3)
+        # Core resets between blocks and in mid-block, half of them with the counters' own reset
+        resets = dict(STRESS, reset_every=2, mid_every=3, core_reset_percent=50)
         for seed in seeds:
             case = multi_block[seed % len(multi_block)]
             runs.append((lane, "lane", case, seed, resets, False))

@@ -118,6 +118,7 @@ module tb_unit;
     integer timeout;
     integer show_rate;
     integer snapshot_every;
+    integer core_reset_percent;
     reg counts_zero;
     reg conflict_wanted;
     reg final_due = 1'b0;
@@ -349,6 +350,7 @@ module tb_unit;
 
     task start_reset;
         integer block;
+        reg counters_too;
         reg [31:0] probe;
         begin
             block = oldest_open_block(0);
@@ -368,6 +370,13 @@ module tb_unit;
 `endif
             random_word(probe);
             rst_n <= 1'b0;
+            if (core_reset_percent > 0) begin
+                roll(core_reset_percent, counters_too);
+                if (counters_too) begin
+                    core_rst_n <= 1'b0;
+                    $display("tb: core_rst_n is low with reset %0d", resets);
+                end
+            end
             blk_valid <= 1'b1;
             blk_len <= length_of(block);
             in_valid <= 1'b1;
@@ -444,6 +453,7 @@ module tb_unit;
 
     initial begin
         if (!$value$plusargs("snapshot_every=%d", snapshot_every)) snapshot_every = 24;
+        if (!$value$plusargs("core_reset_percent=%d", core_reset_percent)) core_reset_percent = 0;
         counts_zero = $test$plusargs("counts_zero");
         conflict_wanted = $test$plusargs("conflict_wanted");
         snapshot_state = 32'h2545f491 ^ seed;
