@@ -14,7 +14,7 @@ SDRAM_OUT := $(BUILD)/sdram
 test: sdram-test
 lint: sdram-lint
 
-sdram-test: sdram-lint sdram-cdc sdram-tb sdram-tb-verilator
+sdram-test: sdram-lint sdram-cdc sdram-tb sdram-tb-verilator sdram-arbiter
 
 sdram-lint:
 	verilator --lint-only -Wall --timescale 1ns/1ps --top-module dfl_sdram flow/lint.vlt $(SDRAM_RTL) -v tb/models/ecp5_sim.v
@@ -42,6 +42,17 @@ sdram-tb-verilator:
 		--top-module tb_spool -Mdir $(SDRAM_OUT)/verilator flow/lint.vlt $(SDRAM_TB) $(SDRAM_RTL)
 	$(SDRAM_OUT)/verilator/Vtb_spool | tee $(SDRAM_OUT)/tb_spool_verilator.log
 	@grep -q "^tb_spool: PASS" $(SDRAM_OUT)/tb_spool_verilator.log
+
+# The arbiter alone, with two ports that are ready only some of the time
+SDRAM_ARBITER_SEED ?= 1
+
+.PHONY: sdram-arbiter
+
+sdram-arbiter:
+	@mkdir -p $(SDRAM_OUT)
+	iverilog -g2005 -s tb_arbiter -o $(SDRAM_OUT)/tb_arbiter tb/sdram/tb_arbiter.v rtl/shell/dfl_spool_arbiter.v
+	vvp -n $(SDRAM_OUT)/tb_arbiter +seed=$(SDRAM_ARBITER_SEED) | tee $(SDRAM_OUT)/tb_arbiter.log
+	@grep -q "^tb_arbiter: PASS" $(SDRAM_OUT)/tb_arbiter.log
 
 $(eval $(call stamp,sdram-ooc,$(SDRAM_CORE_RTL) flow/ooc.sh,$(SDRAM_FREQ) $(SDRAM_SEED)))
 

@@ -20,6 +20,14 @@ DIST_MAX = 7920
 BURST_BYTES = 81920
 BURST_STALL = 12000
 
+# Cases built for a conflict count: one must count CANDIDATE_CONFLICT, and
+# blocks too short to hash must count nothing
+COUNTER_CASES = {
+    "ci_cluster_4k.bin": "conflict_wanted",
+    "edge_block_1.bin": "counts_zero",
+    "edge_block_2.bin": "counts_zero",
+}
+
 
 class CheckError(Exception):
     pass
@@ -257,6 +265,8 @@ def run_case(build_dir, kind, case, seed, settings, dflc, work, rate=False, time
             dump.unlink()
         plusargs += [f"+stream={stream}", f"+lengths={lengths}", f"+dump={dump}"]
     plusargs += [f"+{key}={value}" for key, value in settings.items()]
+    if case.label in COUNTER_CASES:
+        plusargs.append(f"+{COUNTER_CASES[case.label]}")
     if rate:
         plusargs.append("+rate")
 
@@ -363,7 +373,7 @@ def plan_runs(plan, views, work_root, kind="lane", seed=1):
 
     if plan == "icarus":
         cases = [case for case, group in manifest if group == "ci"]
-        resets = dict(STRESS, reset_every=2, mid_every=3)
+        resets = dict(STRESS, reset_every=2, mid_every=3, core_reset_percent=50)
         multi_block = [case for case in cases if len(case.load()) >= 2 * case.block]
         runs = []
         for view in views:
@@ -394,8 +404,8 @@ def plan_runs(plan, views, work_root, kind="lane", seed=1):
             runs += [(lane, "lane", case, seed, STRESS, False) for seed in seeds]
             runs += [(encoder, "encoder", case, seed, STRESS, False) for seed in encoder_seeds]
 
-        # Core resets between blocks and in mid-block
-        resets = dict(STRESS, reset_every=2, mid_every=3)
+        # Core resets between blocks and in mid-block, half of them with the counters' own reset
+        resets = dict(STRESS, reset_every=2, mid_every=3, core_reset_percent=50)
         for seed in seeds:
             case = multi_block[seed % len(multi_block)]
             runs.append((lane, "lane", case, seed, resets, False))
