@@ -90,46 +90,12 @@ def assign(cells):
     return units
 
 
-def read_baseline(path):
-    """Figures of the baseline run: unit, LUTs, flip-flops, block RAMs"""
-    figures = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            if not line.strip() or line.startswith("#"):
-                continue
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != 4 or not all(field.isdigit() for field in fields[1:]):
-                raise ValueError(f"{path}:{number}: expected unit, LUTs, flip-flops and block RAMs")
-            figures[fields[0]] = tuple(int(field) for field in fields[1:])
-    missing = [unit for unit in GROWTH_UNITS if unit not in figures]
-    if missing:
-        raise ValueError(f"{path}: no figures for {', '.join(missing)}")
-    return figures
-
-
-def growth_rows(figures, baseline):
-    """Growth of each bounded unit, allowed strictly less than a tenth, no new block RAM"""
-    rows = []
-    for unit in GROWTH_UNITS:
-        base_luts, base_flops, base_rams = baseline[unit]
-        luts, flops, rams = figures[unit]
-        # Largest whole number strictly below a tenth
-        allow_luts = (base_luts - 1) // 10
-        allow_flops = (base_flops - 1) // 10
-        within = luts - base_luts <= allow_luts and flops - base_flops <= allow_flops and rams <= base_rams
-        rows.append((unit, base_luts, luts, allow_luts, base_flops, flops, allow_flops, base_rams, rams, within))
-    return rows
-
-
 def main():
     parser = argparse.ArgumentParser(description="Utilization per unit of a routed nextpnr JSON netlist.")
     parser.add_argument("routed", help="routed JSON written by nextpnr --write")
     parser.add_argument("--rst", help="write the table as a reStructuredText list-table here")
-    parser.add_argument("--baseline", help="figures of the baseline run, checked for the bounded growth")
-    parser.add_argument("--growth-rst", help="write the growth table here (needs --baseline)")
-    parser.add_argument("--write-baseline", help="write this run's figures of the bounded units here")
+    parser.add_argument("--write-baseline", help="write this run's figures of the lanes and the trace unit here")
     args = parser.parse_args()
-    baseline = read_baseline(args.baseline) if args.baseline else None
 
     print(f"utilization: reading {args.routed}", flush=True)
     with open(args.routed) as handle:
@@ -171,6 +137,11 @@ def main():
     for unit, count, plan_luts, plan_rams, luts, flops, rams in rows:
         print(f"{unit + (f' (x{count})' if count > 1 else ''):44} {plan_luts:9} {luts:7} {flops:7} "
               f"{plan_rams:9} {rams:5}")
+        if unit == "Match lane":
+            for lane in sorted(lanes):
+                used = lanes[lane]
+                print(f"{'  ' + lane:44} {'':9} {used['TRELLIS_COMB']:7} {used['TRELLIS_FF']:7} {'':9} "
+                      f"{used['DP16KD']:5}")
     plan_luts = sum(row[2] for row in rows)
     plan_rams = sum(row[3] for row in rows)
     print(f"{'total':44} {plan_luts:9} {total['TRELLIS_COMB']:7} {total['TRELLIS_FF']:7} {plan_rams:9} "
@@ -184,6 +155,11 @@ def main():
             label = f"{unit} (x{count})" if count > 1 else unit
             lines += [f"   * - {label}", f"     - {plan_unit_luts:,}", f"     - {luts:,}", f"     - {flops:,}",
                       f"     - {plan_unit_rams}", f"     - {rams}"]
+            if unit == "Match lane":
+                for lane in sorted(lanes):
+                    used = lanes[lane]
+                    lines += [f"   * - {lane}", "     -", f"     - {used['TRELLIS_COMB']:,}",
+                              f"     - {used['TRELLIS_FF']:,}", "     -", f"     - {used['DP16KD']}"]
         lines += ["   * - Total", f"     - {plan_luts:,}", f"     - {total['TRELLIS_COMB']:,}",
                   f"     - {total['TRELLIS_FF']:,}", f"     - {plan_rams}", f"     - {total['DP16KD']}"]
         with open(args.rst, "w") as table:
@@ -201,30 +177,6 @@ def main():
                          "# unit\tLUTs\tflip-flops\tblock RAMs\n")
             for unit in GROWTH_UNITS:
                 handle.write(f"{unit}\t" + "\t".join(str(value) for value in figures[unit]) + "\n")
-    if baseline is None:
-        return 0
-
-    rows = growth_rows(figures, baseline)
-    print(f"{'unit':40} {'LUT':>16} {'allowed':>8} {'FF':>16} {'allowed':>8} {'EBR':>10}  result")
-    for unit, base_luts, luts, allow_luts, base_flops, flops, allow_flops, base_rams, rams, within in rows:
-        print(f"{unit:40} {base_luts:6} to {luts:6} {luts - base_luts:+8} {base_flops:6} to {flops:6} {flops - base_flops:+8}"
-              f" {base_rams:3} to {rams:3}  {'within' if within else 'OVER'} (at most +{allow_luts} LUTs, "
-              f"+{allow_flops} FFs)")
-    if args.growth_rst:
-        lines = [".. list-table::", "   :header-rows: 1", "",
-                 "   * - Unit", "     - Release 1.0 LUTs", "     - LUTs", "     - Allowed growth",
-                 "     - Release 1.0 flip-flops", "     - Flip-flops", "     - Allowed growth",
-                 "     - Block RAMs", "     - Result"]
-        for unit, base_luts, luts, allow_luts, base_flops, flops, allow_flops, base_rams, rams, within in rows:
-            lines += [f"   * - {unit}", f"     - {base_luts:,}", f"     - {luts:,} ({luts - base_luts:+,})",
-                      f"     - {allow_luts}", f"     - {base_flops:,}", f"     - {flops:,} ({flops - base_flops:+,})",
-                      f"     - {allow_flops}", f"     - {base_rams} to {rams}",
-                      f"     - {'within' if within else 'over'}"]
-        with open(args.growth_rst, "w") as table:
-            table.write("\n".join(lines) + "\n")
-    if not all(row[-1] for row in rows):
-        print("utilization: a bounded unit grew by a tenth or more, or gained a block RAM")
-        return 1
     return 0
 
 

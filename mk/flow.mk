@@ -101,7 +101,22 @@ LPF_REFERENCE := 3c9eae8c0d6c5aa3f2fbf48dd5abd14e8ea99f58
 lpf-compare:
 	python3 flow/lpf_compare.py $(TOP_LPF) --commit $(LPF_REFERENCE)
 
-# Growth of each lane and of the trace unit over release 1.0, committed seed
-utilization-growth: $(FLOW_DIR)/pnr/passed
-	python3 flow/utilization.py $(FLOW_DIR)/pnr/routed.json --baseline flow/baseline_release_1_0.tsv \
-	    --growth-rst $(FLOW_DIR)/pnr/growth.rst
+# Growth of each lane and of the trace unit over release 1.0, both designs
+# synthesized with those units kept as modules
+GROWTH_DIR := $(BUILD)/growth
+$(eval $(call stamp,growth,$(TOP_RTL) flow/growth_synth.sh,growth))
+$(eval $(call stamp,growth-baseline,flow/growth_synth.sh,$(LPF_REFERENCE)))
+
+$(GROWTH_DIR)/current/dfl_top.json: $(BUILD)/stamps/growth.sha
+	flow/growth_synth.sh $(@D) $(TOP_RTL)
+
+$(GROWTH_DIR)/release_1_0/dfl_top.json: $(BUILD)/stamps/growth-baseline.sha
+	rm -rf $(@D)/src
+	mkdir -p $(@D)/src
+	git archive $(LPF_REFERENCE) rtl | tar -x -C $(@D)/src
+	flow/growth_synth.sh $(@D) $$(ls $(@D)/src/rtl/top/*.v $(@D)/src/rtl/shell/*.v $(@D)/src/rtl/engine/*.v \
+	    $(@D)/src/rtl/wrappers/fpga/*.v | sort)
+
+utilization-growth: $(GROWTH_DIR)/release_1_0/dfl_top.json $(GROWTH_DIR)/current/dfl_top.json
+	python3 flow/unit_growth.py $^ --label "release 1.0" --plan flow/baseline_release_1_0.tsv \
+	    --rst $(GROWTH_DIR)/growth.rst
