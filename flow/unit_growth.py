@@ -4,8 +4,8 @@
 # Both designs come from flow/growth_synth.sh, which keeps every lane and the
 # trace modules as modules of their own, so each unit is counted exactly by
 # its instance path and no optimization across its edge moves cells in or
-# out. LUTs are counted as the slice positions that the cells fill: one per
-# LUT4, two per CCU2C and four per TRELLIS_DPR16X4.
+# out. LUTs are counted as flow/check_report.py estimates them: one per
+# LUT4, two per CCU2C and six per TRELLIS_DPR16X4.
 
 import argparse
 import json
@@ -16,7 +16,7 @@ from collections import Counter
 UNITS = [(f"Match lane {lane}", rf"^u_engine\.g_lane\[{lane}\]\.match_lane$") for lane in range(4)] + [
     ("Trace trigger, timestamp and capture", r"^u_trace(_sdram|_bridge)?$"),
 ]
-LUT_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 4}
+LUT_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 6}
 
 
 def is_design(modules, kind):
