@@ -77,25 +77,27 @@ Registers of the trace unit, core domain, at 0x2000.
      - bit 0 turns the sequenced trigger on
    * - 0x03C
      - ``SEQ_VALUE``
-     - read, write while not armed
+     - write while not armed, reads 0
      - stage-A value compared with record bits 23 to 0
    * - 0x040
      - ``SEQ_MASK``
-     - read, write while not armed
+     - write while not armed, reads 0
      - bits that take part in the stage-A compare
    * - 0x044
      - ``SEQ_COUNT``
-     - read, write while not armed
+     - write while not armed, reads 0
      - bits 7 to 0 ``COUNT_A``, the stage-A matches that complete stage A
        (0 stands for 256)
    * - 0x048
      - ``SEQ_WINDOW``
-     - read, write while not armed
+     - write while not armed, reads 0
      - bits 15 to 0 ``WINDOW``, core cycles that stage B waits for the
        trigger, 0 for no window
 
 Every register resets to 0. Bits that the table does not name read 0 and
-are ignored when written. Fill records (``FILL``), the sequenced trigger,
+are ignored when written. The four stage-A settings are write only, because
+their read-back would take about 45 LUTs of the trace unit's growth
+allowance; the stage and the count reached in A are shown in ``CONTROL``. Fill records (``FILL``), the sequenced trigger,
 the rules of ``WRITTEN`` and ``BROKEN``, and the outcome of a domain reset
 during an offload are described in :doc:`../spec/trace`. An offload returns
 only ring positions below ``WRITTEN`` (see :doc:`usb`).

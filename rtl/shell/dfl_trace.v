@@ -374,10 +374,11 @@ module dfl_trace #(
                     12'h030: rb_rsp_rdata <= {24'd0, time_count[39:32]};
                     12'h034: rb_rsp_rdata <= {31'd0, fill_on};
                     12'h038: rb_rsp_rdata <= {31'd0, sequence_on};
-                    12'h03C: rb_rsp_rdata <= {8'd0, sequence_value};
-                    12'h040: rb_rsp_rdata <= {8'd0, sequence_mask};
-                    12'h044: rb_rsp_rdata <= {24'd0, count_a};
-                    12'h048: rb_rsp_rdata <= {16'd0, window};
+
+                    // Leave the stage-A settings write only
+                    // Their read-back would cost about 45 LUTs of the trace
+                    // unit's growth allowance, and the host keeps its own copy.
+                    12'h03C, 12'h040, 12'h044, 12'h048: rb_rsp_rdata <= 32'd0;
                     default: rb_rsp_error <= 1'b1;
                 endcase
         end

@@ -1356,24 +1356,14 @@ module tb_trace;
             write(REG_SEQUENCE, value);
             read(REG_SEQUENCE, expected);
             if (expected !== {31'd0, value[0]}) `FAIL(("tb: FAIL SEQUENCE reads %h, wrote %h", expected, value))
-            value = $random(seed);
-            write(REG_SEQ_VALUE, value);
-            read(REG_SEQ_VALUE, expected);
-            if (expected !== {8'd0, value[23:0]}) `FAIL(("tb: FAIL SEQ_VALUE reads %h, wrote %h", expected, value))
-            value = $random(seed);
-            write(REG_SEQ_MASK, value);
-            read(REG_SEQ_MASK, expected);
-            if (expected !== {8'd0, value[23:0]}) `FAIL(("tb: FAIL SEQ_MASK reads %h, wrote %h", expected, value))
-            value = $random(seed);
-            write(REG_SEQ_COUNT, value);
-            read(REG_SEQ_COUNT, expected);
-            if (expected !== (value & ((32'd1 << SEQ_COUNT_BITS) - 1)))
-                `FAIL(("tb: FAIL SEQ_COUNT reads %h, wrote %h", expected, value))
-            value = $random(seed);
-            write(REG_SEQ_WINDOW, value);
-            read(REG_SEQ_WINDOW, expected);
-            if (expected !== (value & ((32'd1 << SEQ_WINDOW_BITS) - 1)))
-                `FAIL(("tb: FAIL SEQ_WINDOW reads %h, wrote %h", expected, value))
+        end
+
+        // The stage-A settings are write only and read 0
+        for (n = 1; n < 5; n = n + 1) begin
+            expected = REG_SEQUENCE + 4 * n;
+            write(expected[11:0], $random(seed));
+            read(expected[11:0], value);
+            if (value !== 32'd0) `FAIL(("tb: FAIL write-only offset 0x%03h reads %h", expected[11:0], value))
         end
         check_end("sequence settings read back");
 
@@ -1388,21 +1378,24 @@ module tb_trace;
         end
         read(REG_SEQUENCE, value);
         if (value !== 32'd1) `FAIL(("tb: FAIL SEQUENCE reads %h after refused writes", value))
-        read(REG_SEQ_VALUE, value);
-        if (value !== {8'd0, WORD_A}) `FAIL(("tb: FAIL SEQ_VALUE reads %h after refused writes", value))
-        read(REG_SEQ_MASK, value);
-        if (value !== 32'h00FF_FFFF) `FAIL(("tb: FAIL SEQ_MASK reads %h after refused writes", value))
-        read(REG_SEQ_COUNT, value);
-        if (value !== 32'd3) `FAIL(("tb: FAIL SEQ_COUNT reads %h after refused writes", value))
-        read(REG_SEQ_WINDOW, value);
-        if (value !== 32'd100) `FAIL(("tb: FAIL SEQ_WINDOW reads %h after refused writes", value))
         read(REG_CONTROL, control);
         if (control[0] !== 1'b1)
             `FAIL(("tb: FAIL CONTROL reads %b after refused writes", control[2:0]))
+
+        // Run the armed capture on the settings before the refused writes
+        // Had the writes been taken, A would need other bits and fifteen
+        // matches, and the model's trigger would not fire.
+        for (n = 0; n < 3; n = n + 1) begin
+            inject_now(n + 1, WORD_A);
+            wait_issue(n);
+        end
+        inject_now(4, WORD_B);
+        for (n = 0; n < 10; n = n + 1)
+            offer(n % SOURCES, WORD_NEUTRAL);
+        sequence_finish(400);
+        if (!control[1]) `FAIL(("tb: FAIL no trigger on the settings made before the refused writes"))
         write(REG_CONTROL, 32'd0);
         write(REG_SEQ_COUNT, 32'd5);
-        read(REG_SEQ_COUNT, value);
-        if (value !== 32'd5) `FAIL(("tb: FAIL SEQ_COUNT reads %h, written after the stop", value))
         check_end("sequence writes refused while armed");
 
         // With SEQUENCE off the stage-A settings change nothing
