@@ -298,6 +298,26 @@ network have no routed figure.
      - acknowledge frames, stream reports
      - ``dfl_cdc_handshake``
      - ``dfl_mac_core``
+   * - ``tx``
+     - ``rx``
+     - transmit report (slot error count, block before ``out_done``)
+     - ``dfl_cdc_handshake``
+     - ``dfl_mac_core``
+   * - ``core``
+     - ``rx``
+     - bad-record request with its unit and block (53 bits)
+     - ``dfl_cdc_handshake``, one request per rise of the engine's flag
+     - ``dfl_mac_core``
+   * - ``ref``
+     - ``rx``, ``tx``
+     - ``sdram_cold``
+     - two-flop synchronizers
+     - ``dfl_mac_core``
+   * - pins
+     - ``tx``
+     - ``phy_int_n``
+     - two-flop synchronizer
+     - ``dfl_mac_core``
    * - ``rx``, ``tx``
      - ``core``
      - trace events

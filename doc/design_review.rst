@@ -201,6 +201,55 @@ reviews and are fixed the same way.
        committed. The engine then restarts its data path from ``in_free``,
        and the host sends the rest again.
      - top-level test ``bad_input_record``
+   * - L2
+     - A bad output slot descriptor stopped the ring reader until a restart,
+       which read the same descriptor again. Only bit 4 of the transmit
+       ``STATUS`` register showed it, no frame told the host, and output
+       stopped for good.
+     - serious
+     - The reader counts the error, the stream aborts with code 13, and
+       the status frame names the slot's block. The host submits that
+       block again and answers with a skip acknowledge that carries its
+       original length, from which the reader computes the slot size and
+       goes on.
+     - top-level test ``bad_slot_descriptor``
+   * - L3
+     - After a PLL lock loss longer than the SDRAM contents limit, both
+       rings held lost data, and the engine read the lost input records.
+       After every lock loss a status frame with the code of the abort
+       before (0 after power-up) left ahead of the code-9 one.
+     - serious
+     - On the rise of ``sdram_cold`` the receive side aborts with code 14,
+       sets ``in_commit`` and ``in_write`` to ``in_free`` at once, and the
+       transmit side moves ``out_free`` to ``out_done``. No status frame
+       leaves before the first receive report after a ``tx`` reset, nor
+       while an abort is in progress.
+     - top-level tests ``pll_lock_loss_10us`` (code 9, contents kept) and
+       ``pll_lock_loss_100us`` (code 14)
+   * - L4
+     - The bad-record flag, unit and block crossed into ``rx`` through one
+       synchronizer per bit that relied on the data settling a cycle
+       early. An ``rx`` reset after the rewind and before the engine saw it
+       ran the code-12 abort again, which could rewind blocks of the new
+       stream. After a core reset the block came from the bad descriptor.
+     - moderate
+     - The request crosses in a handshake and is kept through ``rx``
+       resets until its abort has run. After a core reset the engine names
+       no block, and the receive side takes the block before ``out_done``
+       from the transmit side.
+     - top-level tests ``bad_record_length``, ``bad_record_after_core_reset``
+       and ``bad_record_rx_reset_before_rewind``
+   * - L5
+     - With in-band status off a link loss was seen up to 10 ms late, and
+       the PHY interrupt pin did nothing. The link-down limit was derived
+       only at 1,000 Mb/s. A speed change with the link up switched the
+       transmit side in the middle of a frame.
+     - moderate
+     - A falling edge of ``phy_int_n`` starts a poll at once (131.1 us
+       bound). The limit is 546 ns at 100 Mb/s and 4,236 ns at 10 Mb/s.
+       The transmit side takes a new speed only between frames.
+     - top-level tests ``phy_interrupt``, ``link_down_limit_100``,
+       ``speed_change_link_up`` and ``rx_clock_stop_autoneg``
 
 Protocol model
 --------------

@@ -345,7 +345,8 @@ big-endian.
      - prototype to host
      - stream is the stream that the prototype accepts, length is the
        cumulative credit of that stream in 64-byte units, block is the last
-       committed block, code is the code of the last abort
+       committed block, code is the code of the last abort, offset is the
+       block of the bad output slot while that code is 13 and 0 otherwise
    * - 0x03
      - output
      - prototype to host
@@ -363,7 +364,9 @@ big-endian.
      - host to prototype
      - block is the first block that the host has not received in full; code
        bit 0 asks the prototype to resend from that block, and code bit 1
-       asks it to abort the input stream
+       asks it to abort the input stream. Code bit 2 (skip) instead names
+       the block of a bad output slot, with that block's original length in
+       the length field, and asks the prototype to step over the slot
 
 An input frame carries bytes ``offset`` to ``offset + payload length - 1`` of
 its block. Every input frame except the last of a block carries exactly 1,472
@@ -402,8 +405,8 @@ Aborts
 Any of these aborts the open stream: an input frame with a bad FCS, a
 truncated frame, a sequence gap, a frame without credit, a block number or
 offset out of order, a partial block that gets no frame for 100 ms, an abort
-request from the host, link loss, loss of the receive clock and a bad input
-record. A stream is
+request from the host, link loss, loss of the receive clock, a bad input
+record, a bad output slot and the loss of the SDRAM contents. A stream is
 open from its first input frame. A bad FCS aborts whatever the frame's type
 field says, except on an input frame of another stream, which is dropped
 because the stream check comes first, and a sequence gap, an abort request and the loss of link or
@@ -432,6 +435,20 @@ bad record are compressed and sent as usual. Once ``in_commit`` is back at
 the record and those blocks are complete, the engine restarts its data path
 as after a ``mem`` reset and reads again from ``in_free``.
 
+A bad output slot is a slot descriptor that the transmit side reads with a
+magic value other than 0xDF20 or a length outside its range. Its size cannot
+be trusted, so output stops at it and the stream aborts. The status frame
+names the slot's block, and the host submits that block's data again as a new
+block and answers with a skip acknowledge that gives the block's original
+length, from which the transmit side computes the slot size and goes on.
+
+The SDRAM contents are lost after a clock outage longer than the contents
+limit of "Clocks and resets". The stream then aborts whether or not it is
+open, the input ring is emptied back to ``in_free`` and the output ring
+forward to ``out_done``, and the status frame names the last committed
+block. Every block up to it whose output has not arrived in full is lost,
+and the host submits its data again as new blocks.
+
 The host must ask for an abort when the last committed block in the credit
 frames has not reached the last block that it sent for 200 ms and it has no
 further frame to send. Without that request, a stream whose last frames are
@@ -456,30 +473,47 @@ that edge by up to one frame time.
 
    * - Step
      - Cycles
-     - At 1,000 Mb/s
+     - 1,000 Mb/s
+     - 100 Mb/s
+     - 10 Mb/s
    * - pin registers and status register
      - 2 ``rx``
      - 16 ns
+     - 80 ns
+     - 800 ns
    * - receive report crossing: the report taken in that cycle
        finishes (6 ``mem125``, 6 ``rx``), the next one carries the status
        (6 ``mem125``)
      - 6 ``rx`` + 12 ``mem125``
      - 144 ns
+     - 336 ns
+     - 2,496 ns
    * - report register to the transmit link flag, which can start one
        more frame in the cycle it falls
      - 1 ``mem125``
      - 8 ns
-   * - frame start to TX_CTL at the pin, sampled on TXC (90 degrees)
-     - 4.25 ``mem125``
-     - 34 ns
+     - 8 ns
+     - 8 ns
+   * - frame start to the first byte taken by the pin registers, which
+       below 1,000 Mb/s waits for the byte strobe (every 10 or 100 cycles)
+     - 4, 14 or 104 ``mem125``
+     - 32 ns
+     - 112 ns
+     - 832 ns
+   * - TX_CTL at the pin to the TXC edge that samples it (the 90-degree
+       shift, or half of TXC low)
+     - 0.25, 1.25 or 12.5 ``mem125``
+     - 2 ns
+     - 10 ns
+     - 100 ns
    * - total
-     - 8 ``rx`` + 17.25 ``mem125``
+     - 8 ``rx`` + 17.25, 28.25 or 129.5 ``mem125``
      - 202 ns
+     - 546 ns
+     - 4,236 ns
 
-The crossing figures count three synchronizer stages and one cycle of
-metastability on each side. At 100 and 10 Mb/s the ``rx`` cycle is 40 and
-400 ns and the first byte also waits for the transmit nibble strobe, so the
-limit is longer. Only 1,000 Mb/s is tested.
+The ``rx`` cycle is 8, 40 and 400 ns. The crossing figures count three
+synchronizer stages and one cycle of metastability on each side.
 
 The host can also ask for a resend with the acknowledge frame's resend bit.
 An acknowledge frees slots only up to the slots already sent, and one that

@@ -58,6 +58,17 @@ Unit ports
      - 1
      - ref
      - toggles once per millisecond, synchronized inside
+   * - ``sdram_cold``
+     - in
+     - 1
+     - ref
+     - the SDRAM contents are lost and its power-up sequence has not yet
+       ended, synchronized inside into ``rx`` and ``tx``
+   * - ``phy_int_n``
+     - in
+     - 1
+     - pin
+     - PHY interrupt, low active, synchronized into ``tx``
    * - ``rgmii_rxd``, ``rgmii_rx_ctl``
      - in
      - 4, 1
@@ -104,10 +115,11 @@ Unit ports
      - in
      - 1, 20, 32
      - core
-     - the engine's bad-record abort, taken into ``rx`` through one
-       two-flop synchronizer. Unit and block must be stable from a cycle
-       before the flag rises until it falls, and ``rx`` uses them only in the
-       drain of the abort.
+     - the engine's bad-record abort. Each rise of the flag launches one
+       ``dfl_cdc_handshake`` request that carries unit and block into
+       ``rx``, so they must be stable from the cycle the flag rises until
+       it falls. Block 0xFFFF_FFFF means that the engine does not know the
+       block before the record.
    * - ``out_done_core``
      - in
      - 20
@@ -191,7 +203,7 @@ restart at 0 at an ``rx`` reset and wrap.
    * - 0x18
      - ABORT
      - read
-     - 7:0 last abort code (1 to 11, listed in the RGMII MAC and Framing
+     - 7:0 last abort code (1 to 14, listed in the RGMII MAC and Framing
        specification), 15:8 abort count
    * - 0x1C
      - FRAMES
@@ -303,7 +315,17 @@ unlisted addresses and counters. Counters restart at a ``tx`` reset.
    * - 0x34
      - MDIO_STATUS
      - read
-     - 0 link bit of the last poll, 1 a poll has completed
+     - 0 link bit of the last poll, 1 a poll has completed, 2
+       ``phy_int_n`` as synchronized (1 is released)
+   * - 0x38
+     - SLOT_ERROR
+     - read
+     - 15:0 slot errors counted since the ring reset, kept through ``tx``
+       resets
+   * - 0x3C
+     - SLOT_ERROR_BLOCK
+     - read
+     - block of the last bad slot, kept through ``tx`` resets
 
 Requests that meet
 ------------------
@@ -345,6 +367,28 @@ Requests that meet
    * - an acknowledge with both the resend bit and the abort bit
      - both are applied. The block number frees slots and the resend
        restarts output, independently of the abort of the input stream.
+   * - an acknowledge with the skip bit while the reader is stopped at a
+       bad slot, naming its block
+     - the slot is skipped with the size computed from the acknowledge's
+       length field, and output goes on with the next slot. The
+       acknowledge frees no slot.
+   * - a skip that names another block, or comes while the reader runs
+     - ignored
+   * - a skip followed by another acknowledge before the crossing takes the
+       skip
+     - the skip is kept and the later acknowledge is dropped. Acknowledges
+       are cumulative, so the next one frees the same slots.
+   * - a restart (resend, link return, read port return, ``tx`` reset)
+       while the reader is stopped at a bad slot
+     - the bad descriptor is read again, the slot error count rises again
+       and the stream aborts again with code 13 and the same error block
+   * - ``sdram_cold`` rises while an abort runs
+     - a port abort that is still draining takes code 14 instead of 9. Any
+       other abort ends first, and the code-14 abort follows as its own.
+   * - a slot error and a bad record at once
+     - both abort in turn, the bad record first. A bad record that waits
+       for the block before ``out_done`` waits until the host has skipped
+       the bad slot.
    * - an abort request or a bad frame while an abort is running
      - merged into the running abort, which sends one status frame
    * - the last write acknowledge of a block arrives in the cycle of an
@@ -356,8 +400,8 @@ Requests that meet
    * - a bad-record abort while another abort runs, or during an ``rx``
        reset
      - it waits and runs as its own abort (code 12) after the other one,
-       because it must rewind the ring. An ``rx`` reset before the engine has
-       seen the rewind runs it a second time, to the same record.
+       because it must rewind the ring. An ``rx`` reset after the rewind and
+       before the engine has seen it runs no second code-12 abort.
    * - an access in the first cycle after the target's reset
      - ``rb_req_ready`` is low in that cycle, and the access is taken one
        cycle later

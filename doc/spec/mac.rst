@@ -128,6 +128,10 @@ kept in the receive abort register.
      - abort requested by the host (acknowledge code bit 1)
    * - 12
      - bad input record, reported by the engine
+   * - 13
+     - bad output slot descriptor met by the output ring reader
+   * - 14
+     - SDRAM contents lost after a clock outage (``sdram_cold`` rose)
 
 The specification names the causes but leaves their codes to the MAC. Codes
 9 and 10 have no cause in the specification, but each stops a stream. The timeout counts the millisecond tick from the
@@ -189,8 +193,6 @@ because a burst whose request was taken must still get its eight data beats
 from the port. The data lands in the ring beyond ``in_commit`` and is
 overwritten by the next stream.
 
-A sequence gap, a bad FCS, the host's abort request, link loss, a bad input
-record and a receive reset abort whether or not the stream is open. Link loss aborts once
 The writer commits a block two cycles after its last acknowledge arrives,
 because the acknowledge count and the done flag of the block-end marker are
 both registers, and it refuses every commit from the first cycle of the
@@ -202,11 +204,37 @@ named by the status frame, so the host's next stream starts after it. In
 both cases ``in_commit``, the block in the status frame and the first block
 of the next stream agree, so no block is lost or compressed twice.
 
-A sequence gap, a bad FCS, the host's abort request, link loss and a
-receive reset abort whether or not the stream is open. Link loss aborts once
-for each loss, because a flag notes whether the link has been up since the
-last abort. A receive reset aborts every time except the first start after a
-ring reset. Port loss aborts only an open stream.
+A sequence gap, a bad FCS, the host's abort request, link loss, a bad input
+record, a bad output slot, an SDRAM contents loss and a receive reset abort
+whether or not the stream is open. Link loss aborts once for each loss,
+because a flag notes whether the link has been up since the last abort. A
+receive reset aborts every time except the first start after a ring reset.
+Port loss aborts only an open stream.
+
+Each of the causes below is taken once, by a flag of the kept registers, so
+that a receive reset can neither lose nor repeat it. It waits while another
+abort runs and then runs as an abort of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Taken when
+     - Extra step of the abort
+   * - bad input record (12)
+     - the engine's request arrives through the record handshake
+     - ``in_write``, ``in_commit`` and the last committed block are set
+       back to the record and the block before it
+   * - bad output slot (13)
+     - the transmit report shows a new slot error count
+     - none, the input ring is kept
+   * - SDRAM contents lost (14)
+     - the synchronized ``sdram_cold`` is high and was low when last taken
+     - ``in_write`` and ``in_commit`` are set to ``in_free`` at once, and
+       the last committed block is kept
+
+A contents loss merges into a port abort that is still draining (code 9
+becomes 14), because the port goes down with the same clock outage.
 
 A spool port that goes down skips step 2, because its acknowledges are lost.
 The writer then drops its buffer, and the stream closes when the port comes
@@ -254,6 +282,35 @@ These registers survive resets of ``rx`` and ``tx``. They are cleared only by
 After an ``rx`` reset the receive side waits eight cycles for its
 synchronizers, then aborts with code 8 if a stream was open.
 
+Bad input records
+~~~~~~~~~~~~~~~~~
+
+The engine holds ``record_abort_core`` high from the cycle after it meets a
+bad record until it has seen ``in_commit`` back at the record. Unit and block
+are set a cycle before the flag and held while it is high. The MAC carries
+them into ``rx`` through a ``dfl_cdc_handshake``, launched once for each rise
+of the flag, so the 53 bits arrive together with their request and no bit
+relies on settling ahead of a synchronizer. The request waits while ``rx``
+is in reset, because the handshake holds its source not ready until both
+sides are up. The receive side keeps the request, with its unit and block,
+in registers that only ``ring_rst_n`` clears, runs the code-12 abort from
+them and clears them at the rewind. An ``rx`` reset after the request has
+arrived therefore runs the code-8 abort first and the code-12 abort after
+it, and an ``rx`` reset after the rewind runs no second code-12 abort,
+although the engine's flag may still be high.
+
+A core reset drops a request that has not yet been launched, and the engine
+meets the record again after the reset. After a core reset the engine has
+dispatched no block, so it does not know the block before the record, and it
+names block 0xFFFF_FFFF instead of trusting the bad descriptor. The receive
+side then takes the block before the record from the transmit report: the
+block of the last slot before ``out_done``, which the reader knows once its
+send pointer has reached ``out_done``. Every slot before the record's block
+is complete after a core reset, and no later one can complete while the
+engine is stopped at the record, so that block is exactly the one before the
+record. The abort waits in its drain until the report gives it. A bad length
+and a bad magic value are handled alike.
+
 The ``in_free`` and ``out_done`` crossings decode their Gray code in two
 register stages (``SPLIT_DECODE``), because synthesis chained the decoder's
 XOR trees into 11 LUT levels. Each view therefore lags by one more cycle,
@@ -274,6 +331,29 @@ error flag. The next restart clears it. The slot size is the worst case of
 the specification's "Spool" section, computed without a multiplier as
 ``((8N + N) >> 3) + 2`` (or ``+ 3`` when the low three bits of ``9N`` are
 all ones) bytes.
+
+Slot errors
+~~~~~~~~~~~
+
+The reader counts the block that each slot must carry, from the first
+unacknowledged block at a restart up by one per slot sent. A slot whose
+descriptor fails the check stops the reader with that block as the error
+block, sets the slot error flag and adds one to the slot error count. Both
+the count and the error block are kept through ``tx`` resets. The count
+reaches the receive side in the transmit report, which aborts the stream with
+code 13. Status and credit frames carry the error block in their offset field
+while the last abort code is 13.
+
+The bad slot's size cannot be read from its descriptor, so the host supplies
+it. An acknowledge with code bit 2 (skip) names the error block and carries
+that block's original length in its length field. While the reader is
+stopped, a skip that names the error block makes it compute the slot size from
+that length, queue the slot as sent, clear the slot error flag and go on with
+the next slot. A skip that names any other block, or that comes while the
+reader runs, is ignored, and a skip never frees slots as an acknowledge
+does. A restart while the reader is stopped reads the bad descriptor again,
+which counts a second slot error and aborts again with the same error block,
+so the host answers each code-13 status frame with a skip.
 
 Data bursts go into a 512-beat buffer (two DP16KD). A frame is queued to the
 framer when its bursts are requested, and the framer starts it only when all
@@ -303,6 +383,26 @@ It follows a resend request, the return of the link, the return of the read
 port and every ``tx`` reset. It waits until the framer is between output
 frames and every read in flight has landed.
 
+The transmit report also carries the block of the last slot before
+``out_done``. It is valid while the send pointer equals ``out_done``, the
+reader is idle and no restart is pending.
+
+SDRAM contents loss
+~~~~~~~~~~~~~~~~~~~
+
+The output ring is lost with the SDRAM contents. A ``tx`` reset always comes
+with the clock outage, and ``sdram_cold`` stays high until the SDRAM
+controller has finished its 200 us power-up sequence, long after ``tx``
+leaves reset. While the synchronized ``sdram_cold`` is high, its last value
+taken was low, the read port is down and a receive report has arrived, the
+reader drops every slot: ``out_free`` and the send pointer move to
+``out_done``, the queues empty, and the first unacknowledged block becomes
+the last committed block of the report plus 1. The last committed block does
+not move during the outage, because the input port is down with the clocks.
+The engine has no block to compress after the outage, because the receive
+side has set ``in_commit`` to ``in_free``, so the next slot at ``out_done``
+is that block.
+
 Framer
 ~~~~~~
 
@@ -311,7 +411,8 @@ latest receive report shows link, the receive side is out of reset, and the
 synchronized ``rx_clock_lost`` is low. Between frames it picks, in this
 order:
 
-#. a status frame, after each abort and each return of the link,
+#. a status frame, after each abort and each return of the link, once the
+   receive report shows no abort in progress,
 #. a credit frame, when the credit has grown by 512 units since the last
    credit or status frame, or at a millisecond tick,
 #. the next output frame.
@@ -319,7 +420,16 @@ order:
 Credit and status frames carry the stream number, the cumulative credit,
 the last committed block and the last abort code from the receive report,
 which the receive side refreshes about every 100 ns through a handshake
-crossing. The destination MAC is the source of the last good input or
+crossing. While the last abort code is 13 their offset field holds the error
+block, and otherwise 0.
+
+No credit or status frame leaves before the first receive report after a
+``tx`` reset. A status frame that is due waits while the report shows an
+abort in progress (``STREAM`` bit 17), and the abort's end makes it due
+again, so one status frame covers both. After a PLL lock loss with an open
+stream the host therefore gets exactly one status frame, with code 9, or 14
+when the SDRAM contents were lost, and never one with the code of the abort
+before. The destination MAC is the source of the last good input or
 acknowledge frame, or the host MAC register until one has arrived or when
 the override bit is set. The register resets to broadcast. The sequence
 number of output frames counts from 0 and restarts when the stream of the
@@ -353,16 +463,38 @@ the frame that the reset cuts. The ``tx`` reset itself reaches only reset
 pins.
 
 Both directions follow the speed of the in-band status, or the forced speed
-when the in-band status is off. A PHY changes its speed only by negotiating
-the link again, so a change in mid-stream reaches the MAC as a link loss.
+when the in-band status is off. The receive side sees the in-band status only
+between frames, so a new speed applies from the next frame. The transmit
+side takes the speed of the report only while the framer is between frames,
+so an output frame never changes speed in flight. A speed change that the
+PHY reports with the link up therefore costs no abort and no reset, and
+traffic goes on at the new speed in both directions. A PHY changes its speed
+only by negotiating the link again, so a change in mid-stream normally
+reaches the MAC as a link loss.
 RX_DV falls in the middle of the frame, the in-band status shows the link
 down in the next idle cycle, and the link comes back at the new speed. The
 link loss is seen before the cut frame is judged, so the stream aborts once
 with code 7, and the cut frame is dropped with it. One status frame leaves
 at the new speed when the link returns, and the host goes on in the new
 stream. No domain is reset as long as RXC keeps running through the change.
-A PHY that stops RXC for more than 10 us while it negotiates also causes an
-``rx`` reset, which aborts the next stream with code 8.
+A PHY that stops RXC while it negotiates causes one of three outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What the host sees
+   * - link down in the in-band status, then RXC stopped for up to 10 us
+     - one status frame with code 7 when the link returns
+   * - link down in the in-band status, then RXC stopped for more than 10 us
+     - the code-7 abort, then the ``rx`` reset and, 1 ms after RXC returns,
+       the code-8 abort. The framer sends nothing while the link is down or
+       the clock is lost, so one status frame with code 8 leaves when the
+       link returns, naming a stream number two above the one before.
+   * - RXC stopped before the in-band status showed the link down
+     - the clock watchdog takes the link down after 10 us, and the ``rx``
+       reset aborts with code 8 only, because the frozen status still shows
+       the link up
 
 MDIO, PHY reset and interrupt
 -----------------------------
@@ -372,9 +504,18 @@ during a link loss. MDC is ``mem125`` divided by 64 (1.95 MHz). A register
 write starts one clause 22 read or write, and the command register shows
 busy until it ends. With polling on, the master reads register 1 of the
 configured PHY address every 10 ms. A cleared link bit (bit 2) counts as link
-down and aborts an open stream. The PHY reset pin and the interrupt pin
-belong to the top level. The reset follows the ``ref`` reset there, and the
-interrupt is not used, because polling covers link changes.
+down and aborts an open stream. The PHY reset pin belongs to the top level and follows the ``ref`` reset
+there.
+
+The PHY interrupt pin ``phy_int_n`` (low active) passes a two-flop
+synchronizer in ``tx``. While polling is on, each falling edge makes a poll
+due at once, as if the 10 ms count had run out. The poll starts when the
+access in progress ends, after a command that is already waiting. You must
+set up the PHY through ``MDIO_COMMAND`` to assert the pin on a link change,
+and the pin must be released before the next change can give an edge. The
+MAC reads only register 1, so a PHY that releases the pin only when its own
+interrupt status register is read needs that read from the host, and until
+then later changes are seen by the 10 ms poll alone.
 
 The first poll comes at the first millisecond tick after you switch polling
 on, and the next ones every 10 ms, counted only while polling is on. A poll
@@ -390,7 +531,27 @@ When the two disagree, the source that reports the link down wins.
 
 Each source can miss a loss that the other sees. The in-band status is sent
 only between frames and freezes when RXC stops, and a poll sees a change up
-to 10 ms late. A link that is wrongly taken as down costs one abort and a
+to 10 ms late, or, with the interrupt, within the bound below.
+
+.. list-table:: Link loss seen through the interrupt, in-band status off
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - pin synchronizer and poll due
+     - 3 ``mem125`` cycles
+   * - access in progress (a poll or a command)
+     - up to 32.8 us (64 MDC periods)
+   * - a command waiting for that access
+     - up to 32.8 us
+   * - read of register 1, which returns the latched 0, and the second read
+     - 65.5 us
+   * - MDIO link register to the receive link flag
+     - 4 ``rx`` cycles and 1 ``mem125`` cycle
+   * - total
+     - 131.1 us at most, after the PHY drives the pin
+
+The PHY's own delay from the loss to the pin is not included. A link that is wrongly taken as down costs one abort and a
 resend from the host. A link that is wrongly taken as up lets the framer send
 output that never arrives and keeps a stream open whose frames are lost, and
 the requirement is that a lost link aborts the stream.
@@ -449,7 +610,10 @@ follows.
 - Port loss aborts only an open stream.
 - The acknowledge frame needs no stream match.
 - Two abort codes are added (9 and 10), the host's request gets code 11,
-  and a bad input record code 12.
+  a bad input record code 12, a bad output slot code 13 and an SDRAM
+  contents loss code 14.
+- A bad output slot is skipped only on the host's word, because its size is
+  known only from the original length, which the host holds.
 - Output frames carry 0 in the code field, because a block has no status.
 - MDIO lives in the transmit registers at 0x4000, not in the receive block
   that the address map names, because the receive clock stops during a
@@ -492,6 +656,14 @@ as a PHY in RGMII-ID mode does.
    * - ``stop_clock(cut=False)``, ``start_clock()``
      - holds RXC low and starts it again. With ``cut`` set, the frame in
        flight is dropped instead of resumed.
+   * - ``int_n``, ``interrupt_enabled``
+     - the ``phy_int_n`` pin (``PhyModel(..., interrupt=True)`` drives the
+       harness signal ``phy_int_n``). With ``interrupt_enabled`` set, every
+       link change from ``link_up``, ``link_down`` or ``set_speed`` pulls
+       the pin low after ``interrupt_delay_ns`` (1,000 by default), and
+       ``clear_interrupt()`` releases it. A test calls it when the MDIO
+       model logs a read of register 1, as a PHY that clears its interrupt
+       on that read would.
    * - ``bad_frames``
      - list of transmit frames without a valid preamble or with TX_ER
    * - ``send_log``, ``receive_log``, ``cut_count``
@@ -525,6 +697,24 @@ last block sent for ``abort_wait`` seconds (0.2 by default) and no frame can
 be sent. The wait restarts with every frame sent, every change of the
 committed block and every request. ``link`` drives a board through a raw socket. That bring-up path
 has not been run here.
+
+A status frame with code 13 names the error block ``B`` in its offset field.
+The session submits the data of ``B`` again as a new block at the end of its
+queue, records the pair in ``resubmitted`` (new number, old number), marks
+``B`` as skipped so that its output is no longer awaited, and sends an
+acknowledge with the skip bit, block ``B`` and the original length of ``B``.
+It does this once per error block and answers a repeated code-13 status
+frame for the same block with the skip acknowledge only. ``poll()`` sends
+the skip acknowledge again when no output frame beyond ``B`` has arrived for
+``abort_wait`` seconds.
+
+A status frame with code 14 names the last committed block ``L``. Every
+output of a block up to ``L`` that has not arrived in full is lost with the
+SDRAM. The session submits the data of each such block again as a new block,
+records the pairs in ``resubmitted``, drops any part of their output, and
+waits for output from block ``L + 1`` on. A code-9 status frame needs nothing
+beyond the usual restart, because the contents were kept and the prototype
+sends again from the oldest unacknowledged block.
 
 .. code-block:: text
 
@@ -616,3 +806,12 @@ outstanding after 2 ms, ``bad_fcs_ack_aborts`` sees no status frame, and
 tests, a ``poll()`` that skips the wait fails
 ``test_lost_block_ends_in_abort_request``.
 The input and output timing of the RGMII pins is not checked in simulation.
+
+The slot error, the SDRAM contents loss, the bad record cases, the link-down
+limit at 100 Mb/s, the speed change with the link up, the receive clock
+stopped during negotiation and the interrupt pin are tested at the top level
+(``bad_slot_descriptor``, ``pll_lock_loss_10us``, ``pll_lock_loss_100us``,
+``bad_record_length``, ``bad_record_after_core_reset``,
+``bad_record_rx_reset_before_rewind``, ``link_down_limit_100``,
+``speed_change_link_up``, ``rx_clock_stop_autoneg`` and ``phy_interrupt``),
+as the Top-Level Testbench document lists them.
