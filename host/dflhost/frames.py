@@ -23,6 +23,10 @@ TYPE_NAMES = {
 
 ACK_RESEND = 0x01
 ACK_ABORT = 0x02
+ACK_SKIP = 0x04
+
+ABORT_SLOT = 13
+ABORT_COLD = 14
 
 PAYLOAD_MAX = 1472
 UNIT = 64
@@ -47,6 +51,8 @@ ABORT_NAMES = {
     10: "frame buffer overrun",
     11: "abort requested by the host",
     12: "bad input record",
+    13: "bad output slot",
+    14: "SDRAM contents lost",
 }
 
 
@@ -162,4 +168,6 @@ def describe(frame):
             text += " resend"
         if header.code & ACK_ABORT:
             text += " abort"
+        if header.code & ACK_SKIP:
+            text += " skip"
     return text + f" payload {len(frame.payload)}"

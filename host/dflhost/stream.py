@@ -15,6 +15,7 @@ class OutputBlock:
         self.received = 0
         self.original_length = original_length
         self.status = status
+        self.source = number
 
     @property
     def complete(self):
@@ -46,9 +47,15 @@ class HostSession:
         self.delivered = []
         self.aborts = []
         self.resend_pending = False
+        self.resubmitted = []
+        self.origin = {}
+        self.skipped = set()
+        self.skip_length = {}
+        self.skip_pending = None
+        self.skip_time = self.progress_time
         self.counters = {"input": 0, "output": 0, "duplicate": 0,
                          "credit": 0, "status": 0, "stale": 0,
-                         "abort_request": 0}
+                         "abort_request": 0, "skip": 0, "resubmitted": 0}
 
     # Submit work
     def submit(self, data):
@@ -109,6 +116,10 @@ class HostSession:
                 self.counters["stale"] += 1
                 return []
             self._restart(header.stream, header.block, header.code)
+            if header.code == fr.ABORT_COLD:
+                self._output_lost(header.block)
+            elif header.code == fr.ABORT_SLOT:
+                self._slot_lost(header.offset)
         elif header.block != self.last_committed:
             self.last_committed = header.block
             self.progress_time = self.clock()
@@ -116,7 +127,53 @@ class HostSession:
         # Keep the larger of two cumulative counts, modulo 2^32
         if ((header.length - self.credit_granted) & MASK32) < 0x80000000:
             self.credit_granted = header.length
+        # Answer every code-13 status frame, because a restart of the
+        # prototype's output stops at the same slot again
+        if header.type == fr.TYPE_STATUS and header.code == fr.ABORT_SLOT:
+            skip = self._skip_ack(header.offset)
+            return [skip] if skip else []
         return []
+
+    def _resubmit(self, number):
+        data = self.blocks.pop(number)
+        new = self.submit(data)
+        self.origin[new] = self.origin.pop(number, number)
+        self.resubmitted.append((new, number))
+        self.counters["resubmitted"] += 1
+
+    def _slot_lost(self, number):
+        """Send the block of a bad output slot again under a new number"""
+        if number in self.skipped or number not in self.blocks:
+            return
+        self.skipped.add(number)
+        self.skip_length[number] = len(self.blocks[number])
+        self._resubmit(number)
+        self.output.pop(number, None)
+        self._deliver()
+
+    def _output_lost(self, last_committed):
+        """After an SDRAM contents loss, send again every block up to the
+        last committed one whose output has not arrived in full"""
+        number = self.output_next
+        while ((last_committed - number) & MASK32) < 0x80000000:
+            block = self.output.pop(number, None)
+            if block is not None and block.complete:
+                self._finish(block)
+            elif number in self.blocks:
+                self._resubmit(number)
+            number = (number + 1) & MASK32
+        self.output_next = number
+        self.resend_pending = False
+
+    def _skip_ack(self, number):
+        length = self.skip_length.get(number)
+        if length is None:
+            return None
+        self.skip_pending = number
+        self.skip_time = self.clock()
+        self.counters["skip"] += 1
+        header = fr.Header(fr.TYPE_ACK, fr.ACK_SKIP, self.stream, 0, number, 0, length)
+        return fr.Frame(self.device_mac, self.host_mac, header, b"")
 
     def _restart(self, stream, last_committed, code):
         self.aborts.append((self.stream, code, last_committed))
@@ -133,6 +190,11 @@ class HostSession:
     def _output(self, header, payload):
         self.counters["output"] += 1
         number = header.block
+        if self.skip_pending is not None and 0 < ((number - self.skip_pending) & MASK32) < 0x80000000:
+            self.skip_pending = None
+        if number in self.skipped:
+            self.counters["duplicate"] += 1
+            return []
         behind = (number - self.output_next) & MASK32
         if behind >= 0x80000000:
             self.counters["duplicate"] += 1
@@ -156,15 +218,26 @@ class HostSession:
                 self.resend_pending = True
                 return [self.ack(resend=True)]
             return []
-        replies = []
-        while self.output_next in self.output and self.output[self.output_next].complete:
-            done = self.output.pop(self.output_next)
-            self.delivered.append(done)
-            self.blocks.pop(done.number, None)
+        return [self.ack()] if self._deliver() else []
+
+    def _finish(self, block):
+        block.source = self.origin.pop(block.number, block.number)
+        self.delivered.append(block)
+        self.blocks.pop(block.number, None)
+
+    def _deliver(self):
+        """Deliver complete blocks in order, stepping over skipped ones"""
+        moved = False
+        while True:
+            if self.output_next in self.skipped:
+                self.skipped.discard(self.output_next)
+            elif self.output_next in self.output and self.output[self.output_next].complete:
+                self._finish(self.output.pop(self.output_next))
+            else:
+                return moved
             self.output_next = (self.output_next + 1) & MASK32
             self.resend_pending = False
-            replies = [self.ack()]
-        return replies
+            moved = True
 
     def ack(self, resend=False, abort=False):
         code = (fr.ACK_RESEND if resend else 0) | (fr.ACK_ABORT if abort else 0)
@@ -183,6 +256,8 @@ class HostSession:
         out and no later frame to show a gap, so only the host can end the
         stream.
         """
+        if self.skip_pending is not None and self.clock() - self.skip_time >= self.abort_wait:
+            return self._skip_ack(self.skip_pending)
         if not self.behind() or self.clock() - self.progress_time < self.abort_wait:
             return None
         if self.pending_input() and self._next_cost() <= self.credit_available:

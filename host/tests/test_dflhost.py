@@ -299,6 +299,71 @@ class AbortRequestTests(unittest.TestCase):
         self.assertIsNone(self.session.poll())
 
 
+
+class LostOutputTests(unittest.TestCase):
+    def setUp(self):
+        self.clock = FakeClock()
+        self.session = HostSession(HOST, abort_wait=0.2, clock=self.clock)
+        self.blocks = [bytes([index]) * (100 + index) for index in range(3)]
+        for data in self.blocks:
+            self.session.submit(data)
+        self.session.handle(fr.Frame(HOST, fr.DEVICE_MAC,
+                                     fr.Header(fr.TYPE_CREDIT, 0, 0, 0, 0xFFFFFFFF, 0, 1000)))
+        while self.session.next_frame() is not None:
+            pass
+        self.deliver(0, self.blocks[0])
+
+    def deliver(self, number, data):
+        packer = zlib.compressobj(9, zlib.DEFLATED, -15, 9, zlib.Z_FIXED)
+        compressed = packer.compress(data) + packer.flush()
+        header = fr.Header(fr.TYPE_OUTPUT, 0, self.session.stream, 0, number, 0,
+                           len(compressed), len(data) - 1, len(compressed))
+        return self.session.handle(fr.Frame(HOST, fr.DEVICE_MAC, header, compressed))
+
+    def status(self, code, stream, block, offset=0):
+        header = fr.Header(fr.TYPE_STATUS, code, stream, 0, block, offset, 1000)
+        return self.session.handle(fr.Frame(HOST, fr.DEVICE_MAC, header))
+
+    def test_bad_slot_is_sent_again_and_skipped(self):
+        replies = self.status(fr.ABORT_SLOT, 1, 2, offset=1)
+        self.assertEqual(len(replies), 1)
+        skip = replies[0].header
+        self.assertEqual((skip.type, skip.code, skip.block, skip.length), (fr.TYPE_ACK, fr.ACK_SKIP, 1, 101))
+        self.assertEqual(self.session.resubmitted, [(3, 1)])
+        frame = self.session.next_frame()
+        self.assertEqual((frame.header.stream, frame.header.block, frame.payload), (1, 3, self.blocks[1]))
+
+        # Repeat the skip until output goes past the bad slot
+        self.clock.now = 0.3
+        again = self.session.poll()
+        self.assertTrue(again.header.code & fr.ACK_SKIP)
+        self.assertEqual(len(self.status(fr.ABORT_SLOT, 2, 2, offset=1)), 1)
+        self.assertEqual(self.session.resubmitted, [(3, 1)])
+        self.deliver(2, self.blocks[2])
+        self.clock.now = 0.6
+        self.assertIsNone(self.session.poll())
+        self.deliver(3, self.blocks[1])
+        self.assertEqual([(block.number, block.source) for block in self.session.delivered],
+                         [(0, 0), (2, 2), (3, 1)])
+        self.assertTrue(self.session.idle())
+
+    def test_contents_loss_sends_every_missing_block_again(self):
+        self.status(fr.ABORT_COLD, 1, 2)
+        self.assertEqual(self.session.resubmitted, [(3, 1), (4, 2)])
+        self.assertEqual(self.session.output_next, 3)
+        sent = [self.session.next_frame() for _ in range(2)]
+        self.assertEqual([(f.header.block, f.payload) for f in sent], [(3, self.blocks[1]), (4, self.blocks[2])])
+        self.deliver(3, self.blocks[1])
+        self.deliver(4, self.blocks[2])
+        self.assertEqual([block.source for block in self.session.delivered], [0, 1, 2])
+        self.assertTrue(self.session.idle())
+
+    def test_port_loss_sends_nothing_again(self):
+        self.status(9, 1, 2)
+        self.assertEqual(self.session.resubmitted, [])
+        self.assertIsNone(self.session.next_frame())
+
+
 if __name__ == "__main__":
     suite = unittest.defaultTestLoader.loadTestsFromModule(sys.modules[__name__])
     result = unittest.TextTestRunner(verbosity=2).run(suite)
