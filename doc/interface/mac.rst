@@ -397,6 +397,9 @@ Requests that meet
        and the status frame names the block before it
    * - input frame and abort in the same cycle
      - the abort wins, and the frame is dropped
+   * - an abort that starts while an input frame arrives
+     - the frame is dropped with the old stream and counted in ``DROPS``,
+       even when the abort ends before the frame does
    * - a bad-record abort while another abort runs, or during an ``rx``
        reset
      - it waits and runs as its own abort (code 12) after the other one,

@@ -188,6 +188,12 @@ An abort closes the stream in four steps:
 #. the abort count increases, which makes the transmit side send a status
    frame.
 
+A frame that is arriving when an abort starts is dropped with the old
+stream and counted in ``DROPS``, even when the abort ends before the frame
+does. An abort that comes from outside the frame (a bad record, a slot error,
+a contents loss) can end within a few cycles, and the frame's header was
+judged against the old stream.
+
 The writer keeps draining at an abort instead of dropping its buffer,
 because a burst whose request was taken must still get its eight data beats
 from the port. The data lands in the ring beyond ``in_commit`` and is
@@ -782,12 +788,28 @@ is 4 ms unless a test sets it.
    * - ``registers``
      - register reads and writes, undecoded addresses, the MAC filter and an
        MDIO read
+   * - ``slot_error_skipped``
+     - the engine stand-in writes block 1's slot with a bad magic value,
+       the stream aborts with code 13 naming block 1, the host skips the
+       slot and sends the block again as block 3, and every block is
+       restored
+   * - ``contents_loss``
+     - both ports and ``tx`` go down with ``sdram_cold`` high while two
+       blocks are committed but not compressed, and the spool contents are
+       wiped. Exactly one status frame follows, with code 14, ``in_commit``
+       is back at ``in_free``, and the host sends the lost blocks again.
+   * - ``record_abort_once``
+     - a bad record at block 1 with block 0xFFFF_FFFF (first after a
+       restart) aborts with code 12 naming block 0 from the transmit side,
+       and an ``rx`` reset while the engine's flag is still high runs the
+       code-8 abort but no second code-12 one
 
 At 100 and 10 Mb/s the PHY model also samples TXD and TX_CTL at the falling
 edge of TXC and reports a nibble that changed between the two edges.
 
-The tests do not cover the frame buffer overrun (code 10), the slot error
-flag, a resend request that meets a frame in flight, or trace events. MDIO
+The tests do not cover the frame buffer overrun (code 10), a resend request
+that meets a frame in flight, the PHY interrupt, a speed change with the link
+up, or trace events. MDIO
 polling against a PHY that answers is tested only at the top level
 (``mdio_registers_and_link`` and ``inband_down_wins``). Nor do the tests
 check that a block whose last write acknowledge arrives during an abort
@@ -804,7 +826,35 @@ four tests that came with it fail: both abort request tests end with a block
 outstanding after 2 ms, ``bad_fcs_ack_aborts`` sees no status frame, and
 ``ack_beyond_sent_ignored`` finds the two later slots freed. In the host
 tests, a ``poll()`` that skips the wait fails
-``test_lost_block_ends_in_abort_request``.
+``test_lost_block_ends_in_abort_request``, and a session that ignores code 14
+or sends no skip acknowledge fails
+``test_contents_loss_sends_every_missing_block_again`` or
+``test_bad_slot_is_sent_again_and_skipped``.
+
+Six planted faults were run with ``--replace`` against the three tests of
+the slot error, the contents loss and the bad record, and each was caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Test and failure
+   * - the bad-record request is never cleared after its rewind
+     - ``record_abort_once``: the abort repeats, and no code-12 status frame
+       leaves within 100 us
+   * - an unknown block (0xFFFF_FFFF) is used as it is
+     - ``record_abort_once``: blocks outstanding at the end
+   * - the transmit side never drops the lost output ring
+     - ``contents_loss``: a code-13 status frame follows the outage
+   * - a status frame leaves while an abort is in progress
+     - ``contents_loss``: a status frame with code 0 of the old stream
+       comes before the code-14 one
+   * - the skip acknowledge is ignored
+     - ``slot_error_skipped``: blocks outstanding at the end
+   * - a frame in arrival is kept when an abort starts
+     - ``slot_error_skipped``: the stale frame opens the new stream, and a
+       sequence gap aborts it (code 3)
+
 The input and output timing of the RGMII pins is not checked in simulation.
 
 The slot error, the SDRAM contents loss, the bad record cases, the link-down

@@ -147,6 +147,9 @@ module dfl_engine #(
     // Abort the stream at a bad input record
     // The receive side rewinds in_commit to the record and names the block
     // before it as the last committed, so the host sends the record again.
+    // With no block dispatched since the restart that block is not known here,
+    // and the bad descriptor's own number cannot be trusted, so the block is
+    // sent as all ones and the receive side takes it from the output ring.
     // The blocks already dispatched finish meanwhile. Once in_commit has
     // read back as the record for four cycles in a row, which a Gray
     // crossing in motion cannot fake, and no read or slot write is in flight, a
@@ -169,7 +172,12 @@ module dfl_engine #(
             rewind_cycles  <= 3'd0;
         end else begin
             record_restart <= 1'b0;
-            if (dispatch) begin
+
+            // Forget the last block at every data path restart, because the
+            // blocks in flight are dispatched again from in_free
+            if (!run_n) begin
+                block_known <= 1'b0;
+            end else if (dispatch) begin
                 block_known <= 1'b1;
                 block_last  <= dispatch_block;
             end
@@ -178,7 +186,7 @@ module dfl_engine #(
             if (record_error && run_n && !record_taken && !record_restart) begin
                 record_taken <= 1'b1;
                 record_unit  <= in_read;
-                record_block <= block_known ? block_last : record_desc_block - 32'd1;
+                record_block <= block_known ? block_last : 32'hFFFF_FFFF;
             end
             if (record_taken && !record_restart)
                 record_abort <= 1'b1;

@@ -17,6 +17,8 @@ module dfl_mac_core #(
     input  wire         ring_rst_n,
     input  wire         rx_clock_lost,
     input  wire         millisecond_toggle,
+    input  wire         sdram_cold,
+    input  wire         phy_int_n,
 
     // PHY pins through the I/O cells
     input  wire [4:0]   rx_rise,
@@ -168,6 +170,8 @@ module dfl_mac_core #(
     wire        ack_valid_rx;
     wire [31:0] ack_block_rx;
     wire        ack_resend_rx;
+    wire        ack_skip_rx;
+    wire [16:0] ack_length_rx;
     wire [47:0] host_mac_rx;
     wire        host_mac_known;
     wire [15:0] stream;
@@ -182,19 +186,68 @@ module dfl_mac_core #(
     wire        count_fcs_error;
     wire        count_drop;
     wire        count_ack;
-    wire        record_abort;
-    wire [19:0] record_unit;
-    wire [31:0] record_block;
+    wire        record_request;
+    wire [19:0] record_request_unit;
+    wire [31:0] record_request_block;
     wire        rewind;
+    wire [19:0] rewind_unit;
+    wire [31:0] rewind_block;
 
-    // Take the engine's bad-record abort. The unit and block settle a cycle
-    // ahead of the flag and are used only in the drain, several cycles after it.
-    dfl_cdc_sync #(.WIDTH(53)) u_record (
-        .clk   (clk_rx),
-        .rst_n (rx_rst_n),
-        .d     ({record_abort_core, record_unit_core, record_block_core}),
-        .q     ({record_abort, record_unit, record_block})
+    // Send each rise of the engine's bad-record flag once, with its unit
+    // and block, through a handshake. The request waits while rx is in reset.
+    reg         record_launched;
+    wire        record_src_ready;
+
+    always @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n)
+            record_launched <= 1'b0;
+        else if (!record_abort_core)
+            record_launched <= 1'b0;
+        else if (record_src_ready)
+            record_launched <= 1'b1;
+    end
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    dfl_cdc_handshake #(.REQ_WIDTH(52), .RSP_WIDTH(1)) u_record (
+        .src_clk       (clk_core),
+        .src_rst_n     (core_rst_n),
+        .src_up        (),
+        .src_req_valid (record_abort_core && !record_launched),
+        .src_req_ready (record_src_ready),
+        .src_req_data  ({record_unit_core, record_block_core}),
+        .src_cancel    (1'b0),
+        .src_busy      (),
+        .src_rsp_valid (),
+        .src_rsp_data  (),
+        .dst_clk       (clk_rx),
+        .dst_rst_n     (rx_rst_n),
+        .dst_up        (),
+        .dst_req_valid (record_request),
+        .dst_req_ready (1'b1),
+        .dst_req_data  ({record_request_unit, record_request_block}),
+        .dst_rsp_valid (record_request),
+        .dst_rsp_data  (1'b0)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // Take the SDRAM contents flag and the transmit report
+    wire        cold_rx;
+    reg         tx_report_valid;
+    reg  [48:0] tx_report;
+    wire        tx_report_dst_valid;
+    wire [48:0] tx_report_dst_data;
+
+    dfl_cdc_sync u_rx_cold (.clk(clk_rx), .rst_n(rx_rst_n), .d(sdram_cold), .q(cold_rx));
+
+    always @(posedge clk_rx or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+            tx_report_valid <= 1'b0;
+            tx_report       <= 49'd0;
+        end else if (tx_report_dst_valid) begin
+            tx_report_valid <= 1'b1;
+            tx_report       <= tx_report_dst_data;
+        end
+    end
 
     dfl_mac_rx #(.TIMEOUT_MS(TIMEOUT_MS)) u_rx (
         .clk              (clk_rx),
@@ -224,13 +277,22 @@ module dfl_mac_core #(
         .writer_idle      (writer_idle),
         .in_commit        (in_commit),
         .committed_block  (committed_block),
-        .record_abort     (record_abort),
-        .record_unit      (record_unit),
-        .record_block     (record_block),
+        .record_request   (record_request),
+        .record_request_unit (record_request_unit),
+        .record_request_block (record_request_block),
+        .cold             (cold_rx),
+        .tx_report_valid  (tx_report_valid),
+        .slot_errors      (tx_report[48:33]),
+        .done_valid       (tx_report[32]),
+        .done_block       (tx_report[31:0]),
         .rewind           (rewind),
+        .rewind_unit      (rewind_unit),
+        .rewind_block     (rewind_block),
         .ack_valid        (ack_valid_rx),
         .ack_block        (ack_block_rx),
         .ack_resend       (ack_resend_rx),
+        .ack_skip         (ack_skip_rx),
+        .ack_length       (ack_length_rx),
         .host_mac         (host_mac_rx),
         .host_mac_known   (host_mac_known),
         .stream           (stream),
@@ -265,8 +327,8 @@ module dfl_mac_core #(
         .frame_block_last (frame_block_last),
         .frame_block      (frame_block),
         .rewind           (rewind),
-        .rewind_unit      (record_unit),
-        .rewind_block     (record_block),
+        .rewind_unit      (rewind_unit),
+        .rewind_block     (rewind_block),
         .in_commit        (in_commit),
         .committed_block  (committed_block),
         .commit_pulse     (commit_pulse),
@@ -314,39 +376,49 @@ module dfl_mac_core #(
         .count_ack       (count_ack)
     );
 
-    // Hold the latest acknowledge until the crossing takes it
+    // Hold the latest acknowledge until the crossing takes it. A skip is
+    // never replaced, because it names a slot rather than a count; the
+    // acknowledge that it holds back is repeated by the next one.
     reg         ack_pending;
     reg  [31:0] ack_pending_block;
     reg         ack_pending_resend;
+    reg         ack_pending_skip;
+    reg  [16:0] ack_pending_length;
     wire        ack_src_ready;
     wire        ack_launch = ack_pending && ack_src_ready;
+    wire        ack_held = ack_pending && !ack_launch;
 
     always @(posedge clk_rx or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
             ack_pending        <= 1'b0;
             ack_pending_block  <= 32'd0;
             ack_pending_resend <= 1'b0;
-        end else if (ack_valid_rx) begin
+            ack_pending_skip   <= 1'b0;
+            ack_pending_length <= 17'd0;
+        end else if (ack_valid_rx && !(ack_held && ack_pending_skip)) begin
             ack_pending        <= 1'b1;
             ack_pending_block  <= ack_block_rx;
-            ack_pending_resend <= ack_resend_rx || (ack_pending && !ack_launch && ack_pending_resend);
+            ack_pending_resend <= ack_resend_rx || (ack_held && ack_pending_resend && !ack_skip_rx);
+            ack_pending_skip   <= ack_skip_rx;
+            ack_pending_length <= ack_length_rx;
         end else if (ack_launch) begin
             ack_pending        <= 1'b0;
             ack_pending_resend <= 1'b0;
+            ack_pending_skip   <= 1'b0;
         end
     end
 
     // Crossings between rx and tx
 
-    localparam REPORT_WIDTH = 196;
+    localparam REPORT_WIDTH = 197;
 
-    wire [REPORT_WIDTH-1:0] report_rx = {!link_down, rx_speed, device_mac, host_mac_known, host_mac_rx,
+    wire [REPORT_WIDTH-1:0] report_rx = {draining, !link_down, rx_speed, device_mac, host_mac_known, host_mac_rx,
                                          abort_count, abort_code, committed_block, credit_total, stream};
     wire                    report_dst_valid;
     wire [REPORT_WIDTH-1:0] report_dst_data;
     wire                    rx_alive;
     wire                    ack_dst_valid;
-    wire [32:0]             ack_dst_data;
+    wire [50:0]             ack_dst_data;
 
     /* verilator lint_off PINCONNECTEMPTY */
     dfl_cdc_handshake #(.REQ_WIDTH(REPORT_WIDTH), .RSP_WIDTH(1)) u_report (
@@ -370,13 +442,13 @@ module dfl_mac_core #(
         .dst_rsp_data  (1'b0)
     );
 
-    dfl_cdc_handshake #(.REQ_WIDTH(33), .RSP_WIDTH(1)) u_ack (
+    dfl_cdc_handshake #(.REQ_WIDTH(51), .RSP_WIDTH(1)) u_ack (
         .src_clk       (clk_rx),
         .src_rst_n     (rx_rst_n),
         .src_up        (),
         .src_req_valid (ack_pending),
         .src_req_ready (ack_src_ready),
-        .src_req_data  ({ack_pending_resend, ack_pending_block}),
+        .src_req_data  ({ack_pending_skip, ack_pending_length, ack_pending_resend, ack_pending_block}),
         .src_cancel    (1'b0),
         .src_busy      (),
         .src_rsp_valid (),
@@ -401,13 +473,14 @@ module dfl_mac_core #(
     always @(posedge clk_mem125 or negedge tx_rst_n) begin
         if (!tx_rst_n) begin
             report_valid <= 1'b0;
-            report       <= {1'b0, 2'd2, 193'd0};
+            report       <= {2'b00, 2'd2, 193'd0};
         end else if (report_dst_valid) begin
             report_valid <= 1'b1;
             report       <= report_dst_data;
         end
     end
 
+    wire        report_draining = report[196];
     wire        report_link = report[195];
     wire [1:0]  report_speed = report[194:193];
     wire [47:0] report_device_mac = report[192:145];
@@ -456,15 +529,39 @@ module dfl_mac_core #(
     wire [4:0]  phy_address;
     wire [47:0] host_mac_set;
     wire [47:0] host_mac_tx = host_override || !report_host_known ? host_mac_set : report_host_mac;
+    wire        ack_skip = ack_dst_valid && ack_dst_data[50];
     wire        restart = (ack_dst_valid && ack_dst_data[32]) || (link_up && !link_last)
                           || (out_port_up && !port_last);
+
+    // Drop the output ring once after the SDRAM contents are lost. The read
+    // port is down then, so no read is in flight, and the last committed
+    // block of the report holds still until the port returns.
+    wire        cold_tx;
+    reg         cold_taken_tx;
+    wire        cold_flush = report_valid && cold_tx && !cold_taken_tx && !out_port_up;
+
+    dfl_cdc_sync u_tx_cold (.clk(clk_mem125), .rst_n(tx_rst_n), .d(sdram_cold), .q(cold_tx));
+
+    always @(posedge clk_mem125 or negedge ring_rst_n) begin
+        if (!ring_rst_n)
+            cold_taken_tx <= 1'b1;
+        else if (cold_flush)
+            cold_taken_tx <= 1'b1;
+        else if (report_valid && !cold_tx)
+            cold_taken_tx <= 1'b0;
+    end
 
     wire [19:0]  out_done_tx;
     wire [19:0]  out_free;
     wire [31:0]  unacked_block;
     wire [19:0]  send_unit;
     wire         slot_error;
+    wire [15:0]  slot_errors;
+    wire [31:0]  error_block;
+    wire         done_valid;
+    wire [31:0]  done_block;
     wire         framer_idle;
+    wire         line_idle;
     wire         restarting;
     wire         restart_done;
     wire         frame_valid;
@@ -485,8 +582,17 @@ module dfl_mac_core #(
         .unacked_block  (unacked_block),
         .send_unit      (send_unit),
         .slot_error     (slot_error),
-        .ack_valid      (ack_dst_valid),
+        .slot_errors    (slot_errors),
+        .error_block    (error_block),
+        .done_valid     (done_valid),
+        .done_block     (done_block),
+        .ack_valid      (ack_dst_valid && !ack_dst_data[50]),
         .ack_block      (ack_dst_data[31:0]),
+        .skip_valid     (ack_skip),
+        .skip_block     (ack_dst_data[31:0]),
+        .skip_length    (ack_dst_data[49:33]),
+        .flush          (cold_flush),
+        .flush_block    (report_block + 32'd1),
         .restart        (restart),
         .framer_idle    (framer_idle),
         .restarting     (restarting),
@@ -527,6 +633,8 @@ module dfl_mac_core #(
         .report_block   (report_block),
         .report_code    (report_code),
         .report_aborts  (report_aborts),
+        .report_draining (report_draining),
+        .error_block    (error_block),
         .host_mac       (host_mac_tx),
         .device_mac     (report_device_mac),
         .frame_valid    (frame_valid),
@@ -538,6 +646,7 @@ module dfl_mac_core #(
         .release_valid  (release_valid),
         .release_bursts (release_bursts),
         .framer_idle    (framer_idle),
+        .line_idle      (line_idle),
         .byte_ready     (tx_byte_ready),
         .byte_enable    (tx_byte_enable),
         .byte_data      (tx_byte_data),
@@ -547,12 +656,22 @@ module dfl_mac_core #(
         .sent_block     (sent_block)
     );
 
+    // Take a new speed only between frames
+    reg  [1:0] tx_speed;
+
+    always @(posedge clk_mem125 or negedge tx_rst_n) begin
+        if (!tx_rst_n)
+            tx_speed <= 2'd2;
+        else if (line_idle)
+            tx_speed <= report_speed;
+    end
+
     dfl_rgmii_tx u_rgmii_tx (
         .clk          (clk_mem125),
         .rst_n        (tx_rst_n),
         .park         (tx_park),
         .clk_txc      (clk_txc),
-        .speed        (report_speed),
+        .speed        (tx_speed),
         .byte_ready   (tx_byte_ready),
         .byte_enable  (tx_byte_enable),
         .byte_data    (tx_byte_data),
@@ -574,6 +693,19 @@ module dfl_mac_core #(
     wire        mdio_link_valid;
 
     reg mdio_down_q;
+
+    // Take the PHY interrupt pin and poll on its falling edge
+    wire interrupt_pin;
+    reg  interrupt_last;
+
+    dfl_cdc_sync u_tx_interrupt (.clk(clk_mem125), .rst_n(tx_rst_n), .d(phy_int_n), .q(interrupt_pin));
+
+    always @(posedge clk_mem125 or negedge tx_rst_n) begin
+        if (!tx_rst_n)
+            interrupt_last <= 1'b0;
+        else
+            interrupt_last <= interrupt_pin;
+    end
 
     always @(posedge clk_mem125 or negedge tx_rst_n) begin
         if (!tx_rst_n)
@@ -597,6 +729,7 @@ module dfl_mac_core #(
         .read_data        (mdio_read_data),
         .poll_enable      (poll_enable),
         .tick_ms          (tick_ms_tx),
+        .interrupt        (interrupt_last && !interrupt_pin),
         .poll_link        (mdio_link),
         .poll_valid       (mdio_link_valid),
         .mdc              (phy_mdc),
@@ -628,6 +761,9 @@ module dfl_mac_core #(
         .mdio_read_data  (mdio_read_data),
         .mdio_link       (mdio_link),
         .mdio_link_valid (mdio_link_valid),
+        .interrupt_pin   (interrupt_pin),
+        .slot_errors     (slot_errors),
+        .error_block     (error_block),
         .status          ({report_speed, restarting, slot_error, out_port_up, !rx_alive, clock_lost_tx, link_up}),
         .out_free        (out_free),
         .send_unit       (send_unit),
@@ -638,6 +774,30 @@ module dfl_mac_core #(
         .count_status    (sent_status),
         .count_restart   (restart_done)
     );
+
+    // Transmit report to rx
+    /* verilator lint_off PINCONNECTEMPTY */
+    dfl_cdc_handshake #(.REQ_WIDTH(49), .RSP_WIDTH(1)) u_tx_report (
+        .src_clk       (clk_mem125),
+        .src_rst_n     (tx_rst_n),
+        .src_up        (),
+        .src_req_valid (1'b1),
+        .src_req_ready (),
+        .src_req_data  ({slot_errors, done_valid, done_block}),
+        .src_cancel    (1'b0),
+        .src_busy      (),
+        .src_rsp_valid (),
+        .src_rsp_data  (),
+        .dst_clk       (clk_rx),
+        .dst_rst_n     (rx_rst_n),
+        .dst_up        (),
+        .dst_req_valid (tx_report_dst_valid),
+        .dst_req_ready (1'b1),
+        .dst_req_data  (tx_report_dst_data),
+        .dst_rsp_valid (tx_report_dst_valid),
+        .dst_rsp_data  (1'b0)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // Ring pointers to and from core
 

@@ -36,14 +36,23 @@ module dfl_mac_rx #(
     input  wire        writer_idle,
     input  wire [19:0] in_commit,
     input  wire [31:0] committed_block,
-    input  wire        record_abort,
-    input  wire [19:0] record_unit,
-    input  wire [31:0] record_block,
+    input  wire        record_request,
+    input  wire [19:0] record_request_unit,
+    input  wire [31:0] record_request_block,
+    input  wire        cold,
+    input  wire        tx_report_valid,
+    input  wire [15:0] slot_errors,
+    input  wire        done_valid,
+    input  wire [31:0] done_block,
     output wire        rewind,
+    output wire [19:0] rewind_unit,
+    output wire [31:0] rewind_block,
 
     output reg         ack_valid,
     output reg  [31:0] ack_block,
     output reg         ack_resend,
+    output reg         ack_skip,
+    output reg  [16:0] ack_length,
     output reg  [47:0] host_mac,
     output reg         host_mac_known,
 
@@ -74,6 +83,8 @@ module dfl_mac_rx #(
     localparam [7:0] ABORT_OVERRUN = 8'd10;
     localparam [7:0] ABORT_REQUEST = 8'd11;
     localparam [7:0] ABORT_RECORD = 8'd12;
+    localparam [7:0] ABORT_SLOT = 8'd13;
+    localparam [7:0] ABORT_COLD = 8'd14;
 
     localparam [1:0] START = 2'd0;
     localparam [1:0] RUN = 2'd1;
@@ -166,6 +177,7 @@ module dfl_mac_rx #(
     wire [7:0]  h_type = header[191:184];
     wire        h_resend = header[176];
     wire        h_abort = header[177];
+    wire        h_skip = header[178];
     wire [15:0] h_stream = header[175:160];
     wire [31:0] h_sequence = header[159:128];
     wire [31:0] h_block = header[127:96];
@@ -345,8 +357,15 @@ module dfl_mac_rx #(
     // writer's registered idle flag has seen it
     reg         drain_done;
     reg         rx_started;
-    reg         record_taken;
     reg         drain_record;
+
+    // Requests kept through rx resets until their abort has run
+    reg         record_pending;
+    reg         record_known;
+    reg  [19:0] record_unit;
+    reg  [31:0] record_block;
+    reg         cold_taken;
+    reg  [15:0] slot_errors_seen;
 
     // Decide whether to abort from single flags. end_failed, frame_abort_set
     // and idle_full follow end_abort != 0, frame_abort != 0 and
@@ -355,10 +374,12 @@ module dfl_mac_rx #(
     wire        port_abort = stream_open && !port_up;
     wire        link_abort = link_down && (stream_open || link_seen);
     wire        timeout_abort = partial && idle_full;
-    wire        record_abort_now = record_abort && !record_taken;
+    wire        record_abort_now = record_pending && (record_known || done_valid);
+    wire        cold_abort = cold && !cold_taken;
+    reg         slot_abort;
     wire        abort_now = state == RUN
-                            && (end_abort_now || frame_abort_set || record_abort_now || port_abort || link_abort
-                                || timeout_abort);
+                            && (end_abort_now || frame_abort_set || record_abort_now || cold_abort || slot_abort
+                                || port_abort || link_abort || timeout_abort);
 
     always @(*) begin
         abort_request = 8'd0;
@@ -369,6 +390,10 @@ module dfl_mac_rx #(
                 abort_request = frame_abort;
             else if (record_abort_now)
                 abort_request = ABORT_RECORD;
+            else if (cold_abort)
+                abort_request = ABORT_COLD;
+            else if (slot_abort)
+                abort_request = ABORT_SLOT;
             else if (port_abort)
                 abort_request = ABORT_PORT;
             else if (link_abort)
@@ -390,11 +415,24 @@ module dfl_mac_rx #(
 
     wire        commit_now = state == RUN && end_pending && !writes_busy && end_commit;
     wire        record_first = record_abort_now && !end_abort_now && !frame_abort_set;
+    wire        cold_first = cold_abort && !record_abort_now && !end_abort_now && !frame_abort_set;
+    wire        slot_first = slot_abort && !cold_abort && !record_abort_now && !end_abort_now && !frame_abort_set;
     wire        rewinding = state == DRAIN && drain_record;
     wire [19:0] commit_view = rewinding ? record_unit : in_commit;
 
-    // Rewind the input ring to a bad record that the engine met
-    assign rewind = drain_done && drain_record;
+    // Take an SDRAM contents loss at the start of its abort, or merge it
+    // into a port abort that is still draining
+    wire        cold_merge = state == DRAIN && drain_code == ABORT_PORT && cold_abort && !drain_done;
+    wire        cold_start = (abort_now && cold_first) || cold_merge;
+
+    // Rewind the input ring to a bad record that the engine met at the end
+    // of its abort, and to in_free at once when the contents are lost, so
+    // that the engine never reads a lost record
+    wire        record_rewind = drain_done && drain_record;
+
+    assign rewind       = record_rewind || cold_start;
+    assign rewind_unit  = record_rewind ? record_unit : in_free;
+    assign rewind_block = record_rewind ? record_block : committed_block;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -411,8 +449,8 @@ module dfl_mac_rx #(
             free_units        <= 20'd0;
             drain_wait        <= 2'd0;
             drain_done        <= 1'b0;
-            record_taken      <= 1'b0;
             drain_record      <= 1'b0;
+            slot_abort        <= 1'b0;
             idle_ms           <= 8'd0;
             idle_full         <= 1'b0;
             flush_q           <= 1'b0;
@@ -461,6 +499,8 @@ module dfl_mac_rx #(
             ack_valid         <= 1'b0;
             ack_block         <= 32'd0;
             ack_resend        <= 1'b0;
+            ack_skip          <= 1'b0;
+            ack_length        <= 17'd0;
             host_mac          <= 48'hFFFF_FFFF_FFFF;
             host_mac_known    <= 1'b0;
             abort_pulse       <= 1'b0;
@@ -492,6 +532,10 @@ module dfl_mac_rx #(
                             && port_up;
             if (state != START)
                 credit_total <= credit_total + {12'd0, free_step};
+
+            // Compare the slot error count a cycle ahead; the abort it
+            // starts lasts longer than that cycle
+            slot_abort <= tx_report_valid && slot_errors != slot_errors_seen && !(abort_now && slot_first);
 
             // Note a link that has been up since the last abort, so that
             // its loss aborts once even without an open stream
@@ -608,6 +652,8 @@ module dfl_mac_rx #(
                 ack_valid      <= 1'b1;
                 ack_block      <= h_block;
                 ack_resend     <= h_resend;
+                ack_skip       <= h_skip;
+                ack_length     <= h_length[16:0];
                 host_mac       <= source_mac;
                 host_mac_known <= 1'b1;
                 count_ack      <= 1'b1;
@@ -657,10 +703,6 @@ module dfl_mac_rx #(
                     end
                 end
                 RUN: begin
-                    if (!record_abort)
-                        record_taken <= 1'b0;
-                    if (record_first)
-                        record_taken <= 1'b1;
                     if (abort_now) begin
                         frame_abort     <= 8'd0;
                         frame_abort_set <= 1'b0;
@@ -669,16 +711,22 @@ module dfl_mac_rx #(
                         drain_record <= record_first;
                         end_pending <= 1'b0;
                         accept      <= 1'b0;
+                        frame_current <= 1'b0;
                         flush_q     <= abort_request == ABORT_PORT;
                     end
                 end
                 default: begin
-                    accept      <= 1'b0;
-                    end_pending <= 1'b0;
+                    // Drop a frame in arrival with the old stream, even
+                    // when the abort ends before the frame does
+                    accept        <= 1'b0;
+                    end_pending   <= 1'b0;
+                    frame_current <= 1'b0;
                     frame_abort <= 8'd0;
                     frame_abort_set <= 1'b0;
                     if (!port_up)
                         flush_q <= 1'b1;
+                    if (cold_merge)
+                        drain_code <= ABORT_COLD;
                     if (drain_done) begin
                         state             <= RUN;
                         expected_sequence <= 32'd0;
@@ -690,6 +738,36 @@ module dfl_mac_rx #(
                     end
                 end
             endcase
+        end
+    end
+
+    // Bad-record request, contents loss and slot error count, kept through
+    // rx resets so that each runs its abort exactly once
+    always @(posedge clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            record_pending   <= 1'b0;
+            record_known     <= 1'b0;
+            record_unit      <= 20'd0;
+            record_block     <= 32'd0;
+            cold_taken       <= 1'b1;
+            slot_errors_seen <= 16'd0;
+        end else begin
+            if (record_rewind)
+                record_pending <= 1'b0;
+            if (record_request) begin
+                record_pending <= 1'b1;
+                record_known   <= record_request_block != 32'hFFFF_FFFF;
+                record_unit    <= record_request_unit;
+                record_block   <= record_request_block;
+            end else if (abort_now && record_first && !record_known) begin
+                record_block   <= done_block;
+            end
+            if (cold_start)
+                cold_taken <= 1'b1;
+            else if (!cold && (state == RUN || state == DRAIN))
+                cold_taken <= 1'b0;
+            if (abort_now && slot_first)
+                slot_errors_seen <= slot_errors;
         end
     end
 

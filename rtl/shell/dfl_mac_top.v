@@ -17,6 +17,8 @@ module dfl_mac_top #(
     input  wire         ring_rst_n,
     input  wire         rx_clock_lost,
     input  wire         millisecond_toggle,
+    input  wire         sdram_cold,
+    input  wire         phy_int_n,
 
     // PHY pins
     input  wire [3:0]   rgmii_rxd,
@@ -122,6 +124,8 @@ module dfl_mac_top #(
         .ring_rst_n         (ring_rst_n),
         .rx_clock_lost      (rx_clock_lost),
         .millisecond_toggle (millisecond_toggle),
+        .sdram_cold         (sdram_cold),
+        .phy_int_n          (phy_int_n),
         .rx_rise            (rx_rise),
         .rx_fall            (rx_fall),
         .txc_rise           (txc_rise),

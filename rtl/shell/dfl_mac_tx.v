@@ -14,6 +14,8 @@ module dfl_mac_tx (
     input  wire [31:0]  report_block,
     input  wire [7:0]   report_code,
     input  wire [7:0]   report_aborts,
+    input  wire         report_draining,
+    input  wire [31:0]  error_block,
     input  wire [47:0]  host_mac,
     input  wire [47:0]  device_mac,
 
@@ -26,6 +28,7 @@ module dfl_mac_tx (
     output reg          release_valid,
     output reg  [4:0]   release_bursts,
     output wire         framer_idle,
+    output wire         line_idle,
 
     input  wire         byte_ready,
     output reg          byte_enable,
@@ -113,15 +116,17 @@ module dfl_mac_tx (
     reg         start_output;
     wire        starting = start_status || start_credit || start_output;
     wire        free = !busy && !starting && link_up;
-    wire        choose_status = free && report_valid && status_pending;
-    wire        choose_credit = free && report_valid && !status_pending && credit_pending;
-    wire        choose_output = free && !status_pending && !credit_pending && frame_valid && data_ready;
+    wire        choose_status = free && report_valid && status_pending && !report_draining;
+    wire        status_ready = status_pending && !report_draining;
+    wire        choose_credit = free && report_valid && !status_ready && credit_pending;
+    wire        choose_output = free && !status_ready && !credit_pending && frame_valid && data_ready;
     wire [31:0] credit_growth = report_credit - credit_sent;
     wire [2:0]  byte_lane = position[2:0] - HEADER_END[2:0];
 
     assign frame_ready  = start_output;
     assign beat_address = {1'b0, beat_index};
     assign framer_idle  = busy ? kind != KIND_OUTPUT : !start_output;
+    assign line_idle    = !busy && !starting;
 
     // Sum the FCS over the byte leaving the output register, so that the
     // byte choice stays off the CRC path
@@ -220,7 +225,8 @@ module dfl_mac_tx (
                 payload_bytes  <= 11'd0;
                 bursts         <= 5'd0;
                 prefix         <= {host_mac, device_mac, 16'h88B5, start_status ? 8'h04 : 8'h02, report_code,
-                                   report_stream, 32'd0, report_block, 32'd0, report_credit, 16'd0, 16'd0};
+                                   report_stream, 32'd0, report_block, report_code == 8'd13 ? error_block : 32'd0,
+                                   report_credit, 16'd0, 16'd0};
                 credit_sent    <= report_credit;
                 credit_pending <= 1'b0;
                 credit_due     <= 1'b0;

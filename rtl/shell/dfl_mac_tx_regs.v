@@ -28,6 +28,9 @@ module dfl_mac_tx_regs (
     input  wire [15:0] mdio_read_data,
     input  wire        mdio_link,
     input  wire        mdio_link_valid,
+    input  wire        interrupt_pin,
+    input  wire [15:0] slot_errors,
+    input  wire [31:0] error_block,
 
     input  wire [7:0]  status,
     input  wire [19:0] out_free,
@@ -61,7 +64,7 @@ module dfl_mac_tx_regs (
 
     // Decode reads
     always @(*) begin
-        read_known = mine && rb_req_addr[5:2] <= 4'hD;
+        read_known = mine;
         case (rb_req_addr[5:2])
             4'h0: read_value = {24'd0, status};
             4'h1: read_value = {19'd0, phy_address, 6'd0, poll_enable, host_override};
@@ -76,7 +79,9 @@ module dfl_mac_tx_regs (
             4'hA: read_value = {12'd0, out_done};
             4'hB: read_value = unacked_block;
             4'hC: read_value = {mdio_busy, 15'd0, mdio_read_data};
-            default: read_value = {30'd0, mdio_link_valid, mdio_link};
+            4'hD: read_value = {29'd0, interrupt_pin, mdio_link_valid, mdio_link};
+            4'hE: read_value = {16'd0, slot_errors};
+            default: read_value = error_block;
         endcase
     end
 

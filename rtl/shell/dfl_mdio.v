@@ -17,6 +17,7 @@ module dfl_mdio (
 
     input  wire        poll_enable,
     input  wire        tick_ms,
+    input  wire        interrupt,
     output reg         poll_link,
     output reg         poll_valid,
 
@@ -127,6 +128,10 @@ module dfl_mdio (
                     end
                 end
             end
+
+            // Poll at once on a PHY interrupt
+            if (interrupt && poll_enable)
+                poll_due <= 1'b1;
         end
     end
 

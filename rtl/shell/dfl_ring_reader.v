@@ -14,9 +14,18 @@ module dfl_ring_reader #(
     output reg  [31:0]  unacked_block,
     output reg  [19:0]  send_unit,
     output reg          slot_error,
+    output reg  [15:0]  slot_errors,
+    output reg  [31:0]  error_block,
+    output reg          done_valid,
+    output reg  [31:0]  done_block,
 
     input  wire         ack_valid,
     input  wire [31:0]  ack_block,
+    input  wire         skip_valid,
+    input  wire [31:0]  skip_block,
+    input  wire [16:0]  skip_length,
+    input  wire         flush,
+    input  wire [31:0]  flush_block,
     input  wire         restart,
     input  wire         framer_idle,
     output wire         restarting,
@@ -51,9 +60,11 @@ module dfl_ring_reader #(
     localparam [2:0] DONE = 3'd4;
     localparam [2:0] HALT = 3'd5;
     localparam [2:0] FRAME_PREPARE = 3'd6;
+    localparam [2:0] SKIP = 3'd7;
 
     reg  [2:0]  state;
     reg         restart_pending;
+    reg  [31:0] send_block;
 
     assign restarting = restart_pending;
 
@@ -162,14 +173,15 @@ module dfl_ring_reader #(
     reg  [2:0]           prepare_count;
 
     // Pop at most every third cycle so that the comparison, registered
-    // twice, has seen the previous pop
-    wire                 ack_pop = sent_valid && ack_due && pop_last == 2'd0;
+    // twice, has seen the previous pop. Hold pops while a restart is
+    // pending, because the restart takes out_free and the first block.
+    wire                 ack_pop = sent_valid && ack_due && pop_last == 2'd0 && !restart_pending;
 
     always @(posedge clk) begin
         ack_ahead     <= ack_target - unacked_block;
         ack_due       <= ack_ahead != 32'd0 && !ack_ahead[31];
         pop_last      <= {pop_last[0], ack_pop};
-        prepare_count <= state == FRAME_PREPARE ? prepare_count + 1'b1 : 3'd0;
+        prepare_count <= state == FRAME_PREPARE || state == SKIP ? prepare_count + 1'b1 : 3'd0;
     end
 
     always @(posedge clk)
@@ -205,7 +217,8 @@ module dfl_ring_reader #(
     reg         sent_room;
     reg         tag_room;
     reg  [1:0]  idle_count;
-    wire        restart_now = restart_pending && framer_idle && (tag_count == 6'd0 || !port_up);
+    wire        restart_now = restart_pending && !flush && framer_idle && (tag_count == 6'd0 || !port_up);
+    wire        descriptor_bad = state == DESCRIPTOR && descriptor_ready && !descriptor_ok;
 
     // The slot check is registered, so a new slot is only read after two
     // cycles in IDLE, when it reflects the current send pointer
@@ -268,7 +281,10 @@ module dfl_ring_reader #(
             sent_tail        <= {(SENT_BITS + 1){1'b0}};
             sent_valid       <= 1'b0;
             send_unit        <= 20'd0;
+            send_block       <= 32'd0;
             slot_error       <= 1'b0;
+            done_valid       <= 1'b0;
+            done_block       <= 32'd0;
             ack_target       <= 32'd0;
             ack_check        <= 1'b0;
             ack_candidate    <= 32'd0;
@@ -276,8 +292,12 @@ module dfl_ring_reader #(
             sent_count       <= {(SENT_BITS + 1){1'b0}};
         end else begin
             restart_done <= 1'b0;
-            if (restart)
+            if (restart || flush)
                 restart_pending <= 1'b1;
+
+            // Name the block of the last slot before out_done
+            done_valid <= send_unit == out_done && state == IDLE && !restart_pending && !slot_error;
+            done_block <= send_block - 32'd1;
 
             // Ignore an acknowledge beyond the slots already sent. Distance
             // and count are sampled in the same cycle, so a pop in between
@@ -383,9 +403,23 @@ module dfl_ring_reader #(
                         state <= FRAME_WAIT;
                 end
                 DONE: begin
-                    sent_head <= sent_head + 1'b1;
-                    send_unit <= send_unit + {7'd0, slot_units};
-                    state     <= IDLE;
+                    sent_head  <= sent_head + 1'b1;
+                    send_unit  <= send_unit + {7'd0, slot_units};
+                    send_block <= send_block + 32'd1;
+                    state      <= IDLE;
+                end
+                HALT: begin
+                    if (skip_valid && skip_block == send_block) begin
+                        slot_original <= skip_length;
+                        state         <= SKIP;
+                    end
+                end
+                SKIP: begin
+                    // Size the bad slot from the host's length
+                    if (prepare_count == 3'd5) begin
+                        slot_error <= 1'b0;
+                        state      <= DONE;
+                    end
                 end
                 default: ;
             endcase
@@ -405,8 +439,20 @@ module dfl_ring_reader #(
                 sent_tail       <= {(SENT_BITS + 1){1'b0}};
                 sent_valid      <= 1'b0;
                 send_unit       <= out_free;
+                send_block      <= unacked_block;
                 slot_error      <= 1'b0;
             end
+        end
+    end
+
+    // Slot error count and block, kept through tx resets
+    always @(posedge clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            slot_errors <= 16'd0;
+            error_block <= 32'd0;
+        end else if (descriptor_bad) begin
+            slot_errors <= slot_errors + 16'd1;
+            error_block <= send_block;
         end
     end
 
@@ -415,6 +461,10 @@ module dfl_ring_reader #(
         if (!ring_rst_n) begin
             out_free      <= 20'd0;
             unacked_block <= 32'd0;
+        end else if (flush) begin
+            // Drop every slot of a lost output ring
+            out_free      <= out_done;
+            unacked_block <= flush_block;
         end else if (ack_pop) begin
             out_free      <= sent[sent_tail[SENT_BITS-1:0]];
             unacked_block <= unacked_block + 1'b1;

@@ -577,6 +577,7 @@ module dfl_top #(
     // RGMII MAC, framing and ring pointers
     wire phy_mdio_out;
     wire phy_mdio_enable;
+    wire sdram_cold = 1'b0;
 
     dfl_mac_top #(.TIMEOUT_MS(PARTIAL_TIMEOUT_MS)) u_mac (
         .clk_rx             (clk_rx),
@@ -590,6 +591,8 @@ module dfl_top #(
         .ring_rst_n         (ring_rst_n),
         .rx_clock_lost      (rx_lost),
         .millisecond_toggle (millisecond_toggle),
+        .sdram_cold         (sdram_cold),
+        .phy_int_n          (phy_int_n),
         .rgmii_rxd          (rgmii_rxd),
         .rgmii_rx_ctl       (rgmii_rx_ctl),
         .rgmii_txc          (rgmii_txc),

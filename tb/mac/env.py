@@ -214,6 +214,7 @@ class Engine:
         self.errors = []
         self.running = True
         self.slot_status = 0
+        self.bad_slots = set()
 
     def start(self):
         self.dut.in_free_core.value = self.in_free & POINTER_MASK
@@ -244,7 +245,8 @@ class Engine:
 
         # Write the output slot and release it
         slot = bytearray(64)
-        slot[0:8] = (0xDF20 | stream << 16 | block << 32).to_bytes(8, "little")
+        magic = 0xBAD0 if block in self.bad_slots else 0xDF20
+        slot[0:8] = (magic | stream << 16 | block << 32).to_bytes(8, "little")
         slot[8:16] = (length | len(packed) << 32).to_bytes(8, "little")
         slot[16:24] = self.slot_status.to_bytes(8, "little")
         self.memory.write(OUTPUT_BASE, self.reserve, bytes(slot) + packed)
@@ -335,7 +337,7 @@ class Host:
             self._wake.set()
 
     def _check(self, block):
-        data = self.inputs.get(block.number)
+        data = self.inputs.get(block.source)
         try:
             restored = zlib.decompress(bytes(block.data), -15)
         except zlib.error as error:
@@ -384,6 +386,11 @@ class Bench:
         dut.tx_park.value = 1
         dut.rx_clock_lost.value = 0
         dut.millisecond_toggle.value = 0
+        dut.sdram_cold.value = 0
+        dut.phy_int_n.value = 1
+        dut.record_abort_core.value = 0
+        dut.record_unit_core.value = 0
+        dut.record_block_core.value = 0
         dut.phy_mdio_in.value = 1
         for prefix in ("rb_rx_", "rb_tx_"):
             getattr(dut, prefix + "req_valid").value = 0

@@ -420,8 +420,10 @@ async def registers(dut):
     assert (high, low) == (0x0200, 0x00000001), f"device MAC {high:04X}{low:08X}"
     error, _ = await bench.access("rx", RX_BASE + 0x40)
     assert error, "undecoded receive address answered without error"
-    error, _ = await bench.access("tx", TX_BASE + 0x3C)
+    error, _ = await bench.access("tx", TX_BASE + 0x40)
     assert error, "undecoded transmit address answered without error"
+    errors = await bench.read("tx", TX_BASE + 0x38)
+    assert errors == 0, f"slot errors {errors} after reset"
 
     # Frames to another MAC are not taken
     bench.host.sources.add(bytes.fromhex("020000000009"))
@@ -448,3 +450,110 @@ async def registers(dut):
         if not value >> 31:
             break
     assert value & 0xFFFF == 0xFFFF, f"MDIO read 0x{value:08X}"
+
+
+@cocotb.test()
+async def slot_error_skipped(dut):
+    """A bad output slot aborts with code 13, the host skips it and sends its block again"""
+    bench = Bench(dut)
+    await bench.start()
+    bench.engine.bad_slots.add(1)
+    data = await run_blocks(bench, [3000, 3000, 3000], limit_us=3000)
+    slots = status_frames(bench, code=13)
+    assert slots and slots[0].offset == 1, f"status frames {status_frames(bench)}"
+    session = bench.host.session
+    assert session.resubmitted == [(3, 1)], f"resubmitted {session.resubmitted}"
+    assert [block.source for block in session.delivered] == [0, 2, 1], "delivery order"
+    assert [payload for _, _, payload in bench.engine.records] == data + [data[1]], "input records"
+    errors = await bench.read("tx", TX_BASE + 0x38)
+    error_block = await bench.read("tx", TX_BASE + 0x3C)
+    status = await bench.read("tx", TX_BASE + 0x00)
+    assert (errors, error_block, status >> 4 & 1) == (1, 1, 0), \
+        f"slot errors {errors}, block {error_block}, status 0x{status:02X}"
+    abort = await bench.read("rx", RX_BASE + 0x18)
+    assert abort & 0xFF == 13, f"abort register 0x{abort:04X}"
+
+
+@cocotb.test()
+async def contents_loss(dut):
+    """sdram_cold after an outage aborts with code 14, empties both rings and sends one status frame"""
+    bench = Bench(dut)
+    await bench.start()
+    session = bench.host.session
+    state = {}
+
+    async def outage():
+        # Hold a block committed but not compressed beside two unacknowledged
+        # slots, then lose the clocks
+        bench.engine.running = False
+        await Timer(20, "us")
+        bench.write_port.set_up(False)
+        bench.read_port.set_up(False)
+        dut.tx_park.value = 1
+        await Timer(10, "ns")
+        dut.tx_rst_n.value = 0
+        dut.sdram_cold.value = 1
+        bench.memory.units.clear()
+        state["start"] = get_sim_time("ns")
+        bench.log.info("bench: outage at %.2f us", get_sim_time("us"))
+        await Timer(10, "us")
+        await bench.release_tx()
+        await Timer(40, "us")
+        bench.write_port.set_up(True)
+        bench.read_port.set_up(True)
+        dut.sdram_cold.value = 0
+        bench.engine.running = True
+        bench.host.send_acks = True
+
+    bench.host.send_acks = False
+    start_at_frame(bench, 7, outage)
+    data = blocks([3000, 3000, 3000, 3000, 3000])
+    for block in data:
+        bench.host.submit(block)
+    await Timer(40, "us")
+    await bench.host.wait_done(4000)
+    after = [h for time, h in bench.host.frames if h.type == fr.TYPE_STATUS and time > state["start"]]
+    assert [(h.stream, h.code) for h in after] == [(1, 14)], f"status frames after the outage {after}"
+    assert sorted(block.source for block in session.delivered) == list(range(5)), "blocks delivered"
+    lost = [old for _, old in session.resubmitted]
+    assert lost and all(old <= after[0].block for old in lost), \
+        f"resubmitted {session.resubmitted}, last committed {after[0].block}"
+    in_commit = int(dut.in_commit_core.value)
+    assert in_commit == bench.engine.read_unit, f"in_commit {in_commit}, engine at {bench.engine.read_unit}"
+
+
+@cocotb.test()
+async def record_abort_once(dut):
+    """A bad record with an unknown block aborts once, also across an rx reset before the engine lets go"""
+    bench = Bench(dut)
+    await bench.start()
+    bench.engine.running = False
+    data = blocks([3000, 3000, 3000])
+    for block in data:
+        bench.host.submit(block)
+    record = fr.record_units(3000)
+    while int(dut.in_commit_core.value) != 3 * record:
+        await Timer(2, "us")
+    bench.engine._take_record()
+    while bench.host.session.output_next != 1:
+        await Timer(2, "us")
+
+    # Bad record at block 1, first after a restart, so its block is unknown
+    dut.record_unit_core.value = record
+    dut.record_block_core.value = 0xFFFFFFFF
+    await Timer(40, "ns")
+    dut.record_abort_core.value = 1
+    await bench.wait_frame(fr.TYPE_STATUS, 100, match=lambda h: h.code == 12)
+    assert int(dut.in_commit_core.value) == record, "in_commit not at the record"
+    await bench.assert_rx_reset()
+    await Timer(5, "us")
+    await bench.release_rx()
+    await Timer(30, "us")
+    dut.record_abort_core.value = 0
+    bench.engine.running = True
+    await bench.host.wait_done(3000)
+    codes = [h.code for h in status_frames(bench) if h.stream >= 1]
+    assert codes.count(12) == 1 and 8 in codes, f"status frames {status_frames(bench)}"
+    first = status_frames(bench, code=12)[0]
+    assert first.block == 0, f"code-12 status names block {first.block}"
+    assert [payload for _, _, payload in bench.engine.records] == data, "input records"
