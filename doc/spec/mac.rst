@@ -409,6 +409,35 @@ The engine has no block to compress after the outage, because the receive
 side has set ``in_commit`` to ``in_free``, so the next slot at ``out_done``
 is that block.
 
+The table shows what the host sees after a PLL lock loss, with the SDRAM
+contents limit of the specification's "Clocks and resets" section between
+the two lengths. ``L`` is the last committed block before the loss. Every
+status frame leaves once the input port is up again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lock loss
+     - Stream
+     - Status frames
+     - Then
+   * - 10 us, contents kept
+     - open
+     - one, code 9, stream + 1, block ``L``
+     - output resumes from the oldest unacknowledged block, and the host
+       sends from ``L + 1`` in the new stream
+   * - 10 us, contents kept
+     - not open
+     - one when the link returns, with the last abort code and the same
+       stream
+     - output resumes from the oldest unacknowledged block
+   * - 100 us, contents lost
+     - open or not
+     - one, code 14, stream + 1, block ``L``
+     - no output of a block up to ``L`` arrives any more. The host submits
+       again, as new blocks, every block up to ``L`` whose output it has
+       not received in full, and sends from ``L + 1``.
+
 Framer
 ~~~~~~
 
