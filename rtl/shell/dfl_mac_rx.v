@@ -533,8 +533,8 @@ module dfl_mac_rx #(
             if (state != START)
                 credit_total <= credit_total + {12'd0, free_step};
 
-            // Compare the slot error count a cycle ahead; the abort it
-            // starts lasts longer than that cycle
+            // Compare the slot error count a cycle ahead. The abort that it
+            // starts outlasts that cycle.
             slot_abort <= tx_report_valid && slot_errors != slot_errors_seen && !(abort_now && slot_first);
 
             // Note a link that has been up since the last abort, so that
