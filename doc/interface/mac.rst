@@ -315,8 +315,8 @@ unlisted addresses and counters. Counters restart at a ``tx`` reset.
    * - 0x34
      - MDIO_STATUS
      - read
-     - 0 link bit of the last poll, 1 a poll has completed, 2
-       ``phy_int_n`` as synchronized (1 is released)
+     - 0 link bit of the last poll, 1 a poll has completed. The
+       ``phy_int_n`` pin reads in the bridge's ``BOARD_STATUS``.
    * - 0x38
      - SLOT_ERROR
      - read

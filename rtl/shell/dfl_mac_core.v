@@ -761,7 +761,6 @@ module dfl_mac_core #(
         .mdio_read_data  (mdio_read_data),
         .mdio_link       (mdio_link),
         .mdio_link_valid (mdio_link_valid),
-        .interrupt_pin   (interrupt_pin),
         .slot_errors     (slot_errors),
         .error_block     (error_block),
         .status          ({report_speed, restarting, slot_error, out_port_up, !rx_alive, clock_lost_tx, link_up}),

@@ -28,7 +28,6 @@ module dfl_mac_tx_regs (
     input  wire [15:0] mdio_read_data,
     input  wire        mdio_link,
     input  wire        mdio_link_valid,
-    input  wire        interrupt_pin,
     input  wire [15:0] slot_errors,
     input  wire [31:0] error_block,
 
@@ -79,7 +78,7 @@ module dfl_mac_tx_regs (
             4'hA: read_value = {12'd0, out_done};
             4'hB: read_value = unacked_block;
             4'hC: read_value = {mdio_busy, 15'd0, mdio_read_data};
-            4'hD: read_value = {29'd0, interrupt_pin, mdio_link_valid, mdio_link};
+            4'hD: read_value = {30'd0, mdio_link_valid, mdio_link};
             4'hE: read_value = {16'd0, slot_errors};
             default: read_value = error_block;
         endcase
