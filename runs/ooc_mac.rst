@@ -352,3 +352,53 @@ Not met, not checked
   All 4,438 errors start at an input port. Out of context a port has no
   clock, so the check cannot tell them from real crossings, and the result
   is not a pass. The check on the routed top level decides.
+
+After the defect fixes of release 1.1
+-------------------------------------
+
+The MAC was timed again on commit ``59f0164``, which adds the slot error
+and skip, the SDRAM contents loss, the bad-record handshake, the transmit
+report to ``rx``, the PHY interrupt poll and the speed change between
+frames. The same flow ran on seeds 1 to 3 (``make mac-ooc`` for seed 1,
+``flow/ooc.sh`` by hand for seeds 2 and 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - Seed
+     - mem125 (MHz)
+     - rx (MHz)
+     - LUTs
+     - Flip-flops
+   * - ``82c68ef``
+     - 1 to 3
+     - 166.2 to 176.4
+     - 163.0 to 165.7
+     - 
+     - 
+   * - ``59f0164``
+     - 1
+     - 160.4
+     - 157.2
+     - 6,867
+     - 5,447
+   * - ``59f0164``
+     - 2
+     - 151.8
+     - 148.4
+     - 
+     - 
+   * - ``59f0164``
+     - 3
+     - 166.2
+     - 146.5
+     - 
+     - 
+
+Both clocks lost 6 to 17 MHz on every seed and still clear the 125 MHz of
+the device. On seed 2 the worst ``rx`` path runs inside the ring writer,
+from its buffer read pointer to the enable of the write data register,
+logic that the change did not touch, so the loss comes from placement
+around the added registers rather than from a longer decision. No attempt
+to recover it was made, and the 167 MHz target stays missed.
