@@ -598,6 +598,8 @@ module dfl_top #(
         .ring_rst_n         (ring_rst_n),
         .rx_clock_lost      (rx_lost),
         .millisecond_toggle (millisecond_toggle),
+        .sdram_cold         (sdram_cold),
+        .phy_int_n          (phy_int_n),
         .rgmii_rxd          (rgmii_rxd),
         .rgmii_rx_ctl       (rgmii_rx_ctl),
         .rgmii_txc          (rgmii_txc),
