@@ -261,6 +261,58 @@ reviews and are fixed the same way.
        error. Only ``CONTROL`` and ``SNAPSHOT`` take writes.
      - top-level test ``register_map``, which writes a read-only register of
        every target and expects an error
+   * - L7
+     - Of two MAC events of one side in one cycle only the first was kept,
+       and an event that met a full crossing FIFO was dropped. Neither loss
+       was counted, so a capture could miss events with ``DROPPED`` at 0.
+     - moderate
+     - Each crossing counts, in its source domain, the events that it drops
+       and those that the MAC drops in one cycle, and sends the count into
+       ``core`` as an entry of its own, which the front end adds to
+       ``DROPPED``.
+     - top-level test ``trace_losses``
+   * - L8
+     - ``WRITTEN`` also counted records lost at a ``mem`` reset, so an
+       offload below it could return stale records of an earlier capture,
+       and a partly filled burst completed later could be read half old.
+       Nothing showed the host that a capture had lost records.
+     - moderate
+     - ``WRITTEN`` counts only the gap-free prefix of records in the SDRAM
+       and stops at a ``mem`` reset. The bridge sends every ring position at
+       or above ``WRITTEN`` as a zero word. ``CONTROL`` bit 3 ``BROKEN``
+       shows a capture that lost records or SDRAM contents.
+     - top-level tests ``trace_offload_beside_capture`` and
+       ``trace_offload_mem_reset``
+   * - L9
+     - A write to the SDRAM access registers while ``ACCESS_COMMAND`` was
+       busy was dropped but answered success, so the host could not tell
+       that its address or data had not been taken.
+     - moderate
+     - The write answers with an error and changes nothing, as does an
+       ``ACCESS_COMMAND`` other than read or write.
+     - SDRAM unit testbench; top-level test ``register_write_errors``
+   * - L10
+     - A PLL lock loss over about 44 us postpones more than eight refreshes
+       and loses the SDRAM contents, but the restart skipped the 200 us
+       power-up wait and nothing noticed the loss.
+     - serious
+     - ``dfl_reset`` times the lock loss in ``ref`` and sets ``sdram_cold``
+       after 40 us, below the 44.45 us limit. While it is set the controller
+       repeats the whole power-up sequence, and the MAC aborts with code 14
+       and restarts the rings (row L3).
+     - SDRAM unit testbench cold restart; top-level tests
+       ``pll_lock_loss_10us`` and ``pll_lock_loss_100us``
+   * - L11
+     - Seed 4 of the release 1.0 run missed ``mem125`` at 120.9 MHz on the
+       path from the controller's ``running`` flag and the refresh strobe
+       through eight LUTs into the arbiter's request decision.
+     - moderate
+     - The arbiter's grant decision no longer uses the controller's ready
+       flag, and the controller judges a new head one cycle after loading
+       it. A burst that meets an idle controller starts up to two cycles
+       later.
+     - SDRAM unit out of context at 167 MHz on four seeds; the full device
+       on four seeds in the release run
 
 Protocol model
 --------------

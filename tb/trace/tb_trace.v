@@ -1542,7 +1542,9 @@ module tb_trace;
         // Random sequences against the model under traffic
         check_begin;
         early_directed = cover_early_b;
-        for (n = 0; n < 24; n = n + 1) begin
+
+        // Run on past 24 cases, up to 64, until a B stamped before A has been issued after it
+        for (n = 0; n < 24 || (cover_early_b == early_directed && n < 64); n = n + 1) begin
             // Code 15 with data bit 15 clear is A and with it set is B, and
             // a B mask without bit 15 lets an A event meet both conditions
             sequence_setup(1'b1, 24'h0F_0000, 24'h0F_8000 | (draw(3) == 0 ? 24'h00_0001 : 24'd0),
