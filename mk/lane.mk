@@ -7,7 +7,7 @@ LANE_FPGA := rtl/wrappers/fpga/dfl_sram_dp.v
 LANE_FREQ ?= 67
 LANE_SEED ?= 1
 
-.PHONY: lane-lint lane-smoke lane-smoke-long lane-ooc
+.PHONY: lane-lint lane-smoke lane-smoke-long lane-ooc lane-ooc-seeds
 
 lane-lint:
 	verilator --lint-only -Wall --top-module dfl_lane $(LANE_RTL) $(LANE_ASIC)
@@ -28,3 +28,9 @@ $(BUILD)/lane/ooc/report.json: $(BUILD)/stamps/lane-ooc.sha
 
 lane-ooc: $(BUILD)/lane/ooc/report.json
 	python3 flow/timing_report.py $< --target $(LANE_FREQ)
+
+# Four seeds side by side, each judged at the lane's target
+LANE_SEEDS ?= 1 2 3 4
+
+lane-ooc-seeds:
+	flow/ooc_seeds.sh dfl_lane $(BUILD)/lane/seeds $(LANE_FREQ) "$(LANE_SEEDS)" - $(LANE_RTL) $(LANE_FPGA)

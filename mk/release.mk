@@ -4,7 +4,8 @@
 
 RELEASE_STEPS := model unit-tb-full unit-tb-icarus unit-tb-faults lane-rate trace-tb trace-faults \
                  sdram-test sdram-plant mac-test top-rate top-coverage netlist-smoke four-state \
-                 synth sides pnr pnr-seeds io-timing bitstream lpf-compare utilization-growth
+                 synth sides pnr pnr-seeds io-timing bitstream lpf-compare utilization-growth \
+                 lane-ooc-seeds trace-ooc-seeds sdram-ooc-seeds
 RELEASE_JOBS ?= 5
 RELEASE_TOP_TB_JOBS ?= 6
 

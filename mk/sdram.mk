@@ -66,17 +66,7 @@ sdram-ooc: $(SDRAM_OUT)/ooc/report.json
 SDRAM_SEEDS ?= 1 2 3 4
 
 sdram-ooc-seeds:
-	@mkdir -p $(SDRAM_OUT)/seeds
-	@for seed in $(SDRAM_SEEDS); do \
-	    echo "sdram-ooc-seeds: starting seed $$seed"; \
-	    flow/ooc.sh dfl_spool $(SDRAM_OUT)/seeds/seed-$$seed $(SDRAM_FREQ) $$seed $(SDRAM_CORE_RTL) \
-	        > $(SDRAM_OUT)/seeds/seed-$$seed.log 2>&1 & \
-	done; wait
-	@failed=0; for seed in $(SDRAM_SEEDS); do \
-	    echo "sdram-ooc-seeds: seed $$seed"; \
-	    python3 flow/timing_report.py $(SDRAM_OUT)/seeds/seed-$$seed/report.json --target $(SDRAM_FREQ) \
-	        --paths 1 || failed=1; \
-	done; exit $$failed
+	flow/ooc_seeds.sh dfl_spool $(SDRAM_OUT)/seeds $(SDRAM_FREQ) "$(SDRAM_SEEDS)" - $(SDRAM_CORE_RTL)
 
 sdram-plant:
 	tb/sdram/plant.sh $(SDRAM_OUT)/plant

@@ -9,7 +9,7 @@ TRACE_CORE_FREQ ?= 67
 TRACE_MEM_FREQ ?= 167
 TRACE_OOC_SEED ?= 1
 
-.PHONY: trace-tb trace-faults trace-ooc trace-coverage trace-snapshot
+.PHONY: trace-tb trace-faults trace-ooc trace-ooc-seeds trace-coverage trace-snapshot
 
 $(eval $(call stamp,trace-tb,$(TRACE_RTL) $(TRACE_TB),verilator $(TRACE_RTL_DIR)))
 
@@ -55,6 +55,13 @@ $(TRACE_OUT)/ooc/report.json: $(BUILD)/stamps/trace-ooc.sha
 trace-ooc: $(TRACE_OUT)/ooc/report.json
 	-python3 flow/timing_report.py $< --paths 3
 	tb/trace/clock_targets.py $< core_clk=$(TRACE_CORE_FREQ) mem_clk=$(TRACE_MEM_FREQ)
+
+# Four seeds side by side, each clock judged at its own target
+TRACE_SEEDS ?= 1 2 3 4
+
+trace-ooc-seeds:
+	flow/ooc_seeds.sh dfl_trace_unit $(TRACE_OUT)/seeds $(TRACE_MEM_FREQ) "$(TRACE_SEEDS)" \
+	    "core_clk=$(TRACE_CORE_FREQ) mem_clk=$(TRACE_MEM_FREQ)" $(TRACE_RTL)
 
 # Export the committed RTL, so that a recorded run names exactly what it measured
 trace-snapshot:
