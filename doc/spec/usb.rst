@@ -224,7 +224,8 @@ Only one access is outstanding at a time.
      - bit 18 the PHY interrupt pin (low active), bits 17 and 16 the bridge
        GPIO pins, bits 15 to 0 the dropped partial words
 
-An undecoded local address answers status 0x01. The bits of
+An undecoded local address, and a write to any local register but
+``SCRATCH`` and ``RESET_CONTROL``, answers status 0x01 and changes nothing. The bits of
 ``RESET_STATUS`` and ``CLOCK_STATUS`` pass through two-flop synchronizers, so
 they follow the ``ref`` domain by three ``usb`` cycles at most. A domain also
 counts as in reset in ``RESET_STATUS`` until the register crossings of its

@@ -244,7 +244,9 @@ module dfl_regbus_host #(
                 if (local_access) begin
                     rsp_valid <= 1'b1;
                     rsp_rdata <= req_write ? 32'd0 : local_rdata;
-                    if (!local_hit)
+
+                    // Refuse a write that no register takes
+                    if (!local_hit || (req_write && req_addr[11:0] != 12'h008 && req_addr[11:0] != 12'h010))
                         rsp_status <= STATUS_NOT_DECODED;
                     if (req_write && req_addr[11:0] == 12'h008)
                         scratch <= req_wdata;
