@@ -15,7 +15,7 @@ GAP_BYTES = 12
 class PhyModel:
     """Drives RXC, RXD and RX_CTL and collects frames from TXC, TXD and TX_CTL"""
 
-    def __init__(self, dut, period_ns=8.0, speed=1000, drift_ppm=0.0, seed=1, prefix="rgmii_"):
+    def __init__(self, dut, period_ns=8.0, speed=1000, drift_ppm=0.0, seed=1, prefix="rgmii_", interrupt=False):
         self.dut = dut
         self.rxc = getattr(dut, prefix + "rxc")
         self.rxd = getattr(dut, prefix + "rxd")
@@ -46,11 +46,19 @@ class PhyModel:
         self._phase_fs = 0.0
         self._tasks = []
 
+        # Interrupt pin, pulled low after each link change while enabled
+        self.int_n = dut.phy_int_n if interrupt else None
+        self.interrupt_enabled = False
+        self.interrupt_delay_ns = 1000
+        self.interrupts = []
+
     # Control
     async def start(self):
         self.rxc.value = 0
         self.rxd.value = 0
         self.rx_ctl.value = 0
+        if self.int_n is not None:
+            self.int_n.value = 1
         self._tasks = [cocotb.start_soon(self._drive()), cocotb.start_soon(self._monitor())]
 
     def stop(self):
@@ -65,10 +73,14 @@ class PhyModel:
     def set_speed(self, speed):
         if speed not in SPEED_CODES:
             raise ValueError(f"speed {speed}")
+        if speed != self.speed:
+            self._interrupt()
         self.speed = speed
 
     async def link_down(self, cut=False):
         """Report the link down; with cut set, end the frame in flight at once"""
+        if self.link:
+            self._interrupt()
         self.link = False
         self._cut = self._cut or cut
         await self._cycles(16)
@@ -76,8 +88,24 @@ class PhyModel:
     async def link_up(self, speed=None):
         if speed is not None:
             self.set_speed(speed)
+        if not self.link:
+            self._interrupt()
         self.link = True
         await self._cycles(16)
+
+    # Interrupt pin
+    def _interrupt(self):
+        if self.int_n is not None and self.interrupt_enabled:
+            cocotb.start_soon(self._pull_interrupt())
+
+    async def _pull_interrupt(self):
+        await Timer(self.interrupt_delay_ns, "ns")
+        self.int_n.value = 0
+        self.interrupts.append(get_sim_time("ns"))
+
+    def clear_interrupt(self):
+        if self.int_n is not None:
+            self.int_n.value = 1
 
     def stop_clock(self, cut=False):
         """Hold RXC low from the next cycle on, as a PHY that lost its clock;

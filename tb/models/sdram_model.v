@@ -22,6 +22,7 @@ module sdram_model #(
     parameter real T_IH      = 0.8,
     parameter      HASH_BITS = 17,
     parameter      STOP_ON_ERROR = 0,
+    parameter real T_OUTAGE  = 1000.0,
 
     // Spread of the paths between the ports and the chips, and the read
     // capture flop of the FPGA, all zero for a model wired to its chips
@@ -75,6 +76,18 @@ module sdram_model #(
     integer    stored;
     integer    n;
 
+    // Write hook of the testbench. Once armed, the first written word whose
+    // bits under hook_mask equal hook_value is found, and the word
+    // hook_offset words further on has hook_flip applied as it is written.
+    reg        hook_armed;
+    reg [63:0] hook_mask;
+    reg [63:0] hook_value;
+    reg [63:0] hook_flip;
+    reg [2:0]  hook_offset;
+    reg        hook_found;
+    reg [23:0] hook_key;
+    integer    hook_hits;
+
     initial begin
         errors = 0;
         commands = 0;
@@ -83,6 +96,14 @@ module sdram_model #(
         stored = 0;
         for (n = 0; n < SIZE; n = n + 1)
             used[n] = 1'b0;
+        hook_armed = 1'b0;
+        hook_found = 1'b0;
+        hook_mask = 64'd0;
+        hook_value = 64'd0;
+        hook_flip = 64'd0;
+        hook_offset = 3'd0;
+        hook_key = 24'd0;
+        hook_hits = 0;
     end
 
     function integer slot_of;
@@ -119,6 +140,19 @@ module sdram_model #(
             for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1)
                 if (!mask[byte_index])
                     words[slot][8*byte_index +: 8] = value[8*byte_index +: 8];
+
+            // Apply the testbench hook
+            if (hook_armed && !hook_found && (words[slot] & hook_mask) === hook_value) begin
+                hook_found = 1'b1;
+                hook_key = key + {21'd0, hook_offset};
+            end
+            if (hook_armed && hook_found && key == hook_key) begin
+                words[slot] = words[slot] ^ hook_flip;
+                hook_armed = 1'b0;
+                hook_found = 1'b0;
+                hook_hits = hook_hits + 1;
+                $display("sdram_model: hook changed word 0x%06X to 0x%016X at %0t", key, words[slot], $realtime);
+            end
         end
     endtask
 
@@ -167,6 +201,14 @@ module sdram_model #(
     reg        ready;
     reg [12:0] mode_word;
 
+    // Clock outages and the restart after a loss of the contents
+    integer    outages;
+    integer    contents_losses;
+    real       outage_length;
+    real       power_start;
+    real       first_command;
+    integer    last_init_refreshes;
+
     // Burst state
     integer    read_cycle;
     reg [1:0]  read_bank;
@@ -210,6 +252,12 @@ module sdram_model #(
         init_refreshes = 0;
         mode_set = 1'b0;
         ready = 1'b0;
+        outages = 0;
+        contents_losses = 0;
+        outage_length = 0.0;
+        power_start = -1.0;
+        first_command = -1.0;
+        last_init_refreshes = 0;
         bank_open = 4'd0;
         read_cycle = -100;
         older_cycle = -100;
@@ -368,8 +416,34 @@ module sdram_model #(
         edge_time = now;
 
         // Clock and power-up
-        if (first_edge < 0.0)
+        if (first_edge < 0.0) begin
             first_edge = now;
+            power_start = now;
+        end
+
+        // A clock that stopped for longer than eight refresh intervals since
+        // the last refresh has lost the contents. The chips then want the
+        // whole power-up sequence again, and every word reads unknown.
+        if (last_edge >= 0.0 && now - last_edge > T_OUTAGE) begin
+            outages = outages + 1;
+            outage_length = now - last_edge;
+            $display("sdram_model: clock stopped for %0.1f ns before %0t", outage_length, $realtime);
+            if (ready && now - last_refresh > 8.0 * T_REFI) begin
+                contents_losses = contents_losses + 1;
+                for (n = 0; n < SIZE; n = n + 1)
+                    used[n] = 1'b0;
+                stored = 0;
+                powered = 1'b0;
+                precharged = 1'b0;
+                init_refreshes = 0;
+                ready = 1'b0;
+                bank_open = 4'd0;
+                first_edge = now;
+                power_start = now;
+                first_command = -1.0;
+                $display("sdram_model: contents lost, power-up sequence needed again");
+            end
+        end
         if (last_edge >= 0.0 && now - last_edge < T_CK_MIN)
             fail("clock period below tCK min");
         if (last_edge >= 0.0)
@@ -403,6 +477,8 @@ module sdram_model #(
         // Command
         if (!cs_n && command != CMD_NOP && ^{command} !== 1'bx) begin
             commands = commands + 1;
+            if (first_command < 0.0)
+                first_command = now;
             if (!powered)
                 fail("command before the power-up wait has passed");
             if (cycle - mode_cycle < T_MRD_CK)
@@ -504,6 +580,7 @@ module sdram_model #(
                     last_mode = now;
                     if (!ready && precharged && init_refreshes >= INIT_REFRESHES) begin
                         ready = 1'b1;
+                        last_init_refreshes = init_refreshes;
                         $display("sdram_model: initialized at %0t", $realtime);
                     end
                 end

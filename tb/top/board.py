@@ -48,15 +48,16 @@ DOMAINS = {"core": 0, "mem": 1, "tx": 2, "rx": 3, "usb": 4}
 # Register-bus target port of the probe in each domain, and its clock in the top level
 TARGET_PORTS = {"core": (1, "clk_core"), "mem": (2, "clk_mem125"), "tx": (3, "clk_mem125"), "rx": (4, "clk_rx")}
 
-# A writable register in each domain, the bits that read back, and a value
-# that must be written instead of the test pattern. The receive probe is the
-# device MAC, so it is written with its reset value to keep frames flowing.
+# A writable register in each domain, the bits that read back, a value that
+# must be written instead of the test pattern, and the reset value where the
+# interface documents give one. The receive probe is the device MAC, so it is
+# written with its reset value to keep frames flowing.
 PROBES = {
-    "usb": (SCRATCH, 0xFFFF_FFFF, None),
-    "core": (TRACE_TRIGGER_VALUE, 0x00FF_FFFF, None),
-    "mem": (0x3040, 0x00FF_FFFF, None),
-    "tx": (0x4008, 0x0000_FFFF, None),
-    "rx": (0x5008, 0x0000_FFFF, 0x0000_0200),
+    "usb": (SCRATCH, 0xFFFF_FFFF, None, 0),
+    "core": (TRACE_TRIGGER_VALUE, 0x00FF_FFFF, None, 0),
+    "mem": (0x3040, 0x00FF_FFFF, None, None),
+    "tx": (0x4008, 0x0000_FFFF, None, 0xFFFF),
+    "rx": (0x5008, 0x0000_FFFF, 0x0000_0200, 0x0200),
 }
 
 # Engine, SDRAM and MAC receive registers
@@ -155,9 +156,11 @@ class RegisterPort:
 class Board:
     """Clocks, reset pin, PHY and FIFO-bridge models, and register access"""
 
-    def __init__(self, dut, ref_ppm=20.0, usb_ppm=-60.0, rx_ppm=45.0, rx_wander_ppm=0.02, speed=1000):
+    def __init__(self, dut, ref_ppm=20.0, usb_ppm=-60.0, rx_ppm=45.0, rx_wander_ppm=0.02, speed=1000,
+                 phy_interrupt=False):
         self.dut = dut
         self.speed = speed
+        self.phy_interrupt = phy_interrupt
         self.log = dut._log
         self.netlist = os.environ.get("TOP_TB_NETLIST") == "1"
         self.ref_ppm = ref_ppm
@@ -193,7 +196,8 @@ class Board:
         self.registers = RegisterPort(self.bridge, dut.usb_clk, self.log)
         if phy:
             from phy import PhyModel
-            self.phy = PhyModel(dut, period_ns=RX_PERIOD_NS, speed=self.speed, drift_ppm=self.rx_wander_ppm)
+            self.phy = PhyModel(dut, period_ns=RX_PERIOD_NS, speed=self.speed, drift_ppm=self.rx_wander_ppm,
+                                interrupt=self.phy_interrupt)
             self.phy.set_ppm(self.rx_ppm)
             await self.phy.start()
         else:
@@ -302,14 +306,16 @@ class Board:
         if domain != "usb" and status != STATUS_OK:
             raise CheckFailure(f"reset control write answered status {status}")
 
-    async def access_after_reset(self, domain, pattern, limit_us=100, refused=False):
-        """Write the domain's probe register back to back until the write is taken.
+    async def access_after_reset(self, domain, pattern, limit_us=100, refused=False, read=False):
+        """Write, or with read set read, the domain's probe register back to
+        back until the access is taken.
 
         Returns the statuses seen, oldest first. Every answer must be an
-        in-reset error or OK, never a timeout, and the value must read back.
-        With refused set, the caller has already seen an access refused.
+        in-reset error or OK, never a timeout. A write must read back, and a
+        read must return the reset value where one is documented. With
+        refused set, the caller has already seen an access refused.
         """
-        address, mask, fixed = PROBES[domain]
+        address, mask, fixed, reset_value = PROBES[domain]
         pattern = pattern if fixed is None else fixed
         statuses = []
         start = get_sim_time("us")
@@ -318,19 +324,30 @@ class Board:
         if refused:
             statuses.append(refusal)
         while get_sim_time("us") - start < limit_us:
-            status = await self.write(address, pattern)
+            if read:
+                status, value = await self.read(address)
+                if status == STATUS_IN_RESET and value != 0xDEAD_0000 | address >> 12:
+                    raise CheckFailure(f"{domain} probe read in reset gave 0x{value:08X}")
+            else:
+                status = await self.write(address, pattern)
             statuses.append(status)
             if status == STATUS_OK and refusal in statuses:
                 break
             if status not in (STATUS_OK, refusal):
-                raise CheckFailure(f"{domain} probe write answered status {status}")
+                raise CheckFailure(f"{domain} probe {'read' if read else 'write'} answered status {status}")
         else:
             raise CheckFailure(f"{domain} never seen in reset and then out of it: {statuses[-8:]}")
-        value = await self.read_ok(address)
-        if value & mask != pattern & mask:
-            raise CheckFailure(f"{domain} probe 0x{address:04X} reads 0x{value:08X}, wrote 0x{pattern:08X}")
-        self.log.info("board: %s probe taken after %d refused accesses at %.1f us", domain,
-                      statuses.count(refusal), get_sim_time("us"))
+        if read:
+            self.log.info("board: %s probe 0x%04X reads 0x%08X after the reset", domain, address, value)
+            if reset_value is not None and value & mask != reset_value:
+                raise CheckFailure(f"{domain} probe 0x{address:04X} reads 0x{value:08X} after the reset, "
+                                   f"reset value 0x{reset_value:08X}")
+        else:
+            value = await self.read_ok(address)
+            if value & mask != pattern & mask:
+                raise CheckFailure(f"{domain} probe 0x{address:04X} reads 0x{value:08X}, wrote 0x{pattern:08X}")
+        self.log.info("board: %s probe %s after %d refused accesses at %.1f us", domain,
+                      "read" if read else "written", statuses.count(refusal), get_sim_time("us"))
         if self.target_watch is not None:
             cycles = await self.target_watch
             if cycles is None:
@@ -373,6 +390,45 @@ class Board:
     def hold_sdram_refresh(self, held):
         self.dut.sdram_hold_refresh.value = int(held)
         self.log.info("board: SDRAM refresh %s at %.1f us", "held" if held else "released", get_sim_time("us"))
+
+    # Board signals that only a test changes
+    async def lose_pll_lock(self, duration_us):
+        """Hold the PLL in reset for a while, which stops core, mem125 and txc"""
+        self.dut.pll_unlock.value = 1
+        self.log.info("board: PLL lock lost at %.1f us for %.1f us", get_sim_time("us"), duration_us)
+        await Timer(round(duration_us * 1000), "ns")
+        self.dut.pll_unlock.value = 0
+        self.log.info("board: PLL released at %.1f us", get_sim_time("us"))
+
+    # SDRAM model state and its write hook
+    def sdram_model(self):
+        return self.dut.u_sdram.model
+
+    def arm_sdram_hook(self, mask, value, flip, offset=0):
+        """Flip bits of the word offset words after the next written word that
+        matches value under mask, as the memory stores it"""
+        model = self.sdram_model()
+        model.hook_mask.value = mask
+        model.hook_value.value = value
+        model.hook_flip.value = flip
+        model.hook_offset.value = offset
+        model.hook_armed.value = 1
+        self.log.info("board: SDRAM write hook armed for 0x%016X under 0x%016X, word %d flipped by 0x%016X",
+                      value, mask, offset, flip)
+
+    def sdram_hook_hits(self):
+        return int(self.sdram_model().hook_hits.value)
+
+    def sdram_restarts(self):
+        """Clock outages and contents losses seen by the SDRAM model, the time from
+        the last power start to its first command and the refreshes of the
+        last initialization"""
+        model = self.sdram_model()
+        return {"outages": int(model.outages.value), "losses": int(model.contents_losses.value),
+                "power_start_ns": float(model.power_start.value),
+                "first_command_ns": float(model.first_command.value),
+                "refreshes": int(model.last_init_refreshes.value),
+                "ready": int(model.ready.value)}
 
     async def start_trace_capture(self):
         """Arm a trace capture that triggers at once and keeps writing"""

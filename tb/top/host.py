@@ -34,6 +34,8 @@ class Host:
         self.received = []
         self.received_starts = []
         self.sent = []
+        self.replaced = {}
+        self._resubmitted_seen = 0
 
         # Stimulus knobs
         self.ack_delay_ns = 0
@@ -119,11 +121,28 @@ class Host:
             except fr.FrameError as error:
                 self._fail(f"output frame rejected by the host: {error}")
                 continue
+            self._take_resubmitted()
             for block in self.session.delivered[before:]:
                 self._check_block(block)
             for reply in replies:
                 cocotb.start_soon(self._reply(reply))
             self._wake.set()
+
+    def _take_resubmitted(self):
+        """Expect the data of every block that the session submitted again under a new number"""
+        pairs = getattr(self.session, "resubmitted", [])
+        for new, old in pairs[self._resubmitted_seen:]:
+            self._resubmitted_seen += 1
+            self.inputs[new] = self.inputs[old]
+            self.expected[new] = self.expected[old]
+            self.replaced[old] = new
+            self.log.info("host: block %d submitted again as block %d", old, new)
+
+    def final_number(self, number):
+        """Number under which a block was last submitted"""
+        while number in self.replaced:
+            number = self.replaced[number]
+        return number
 
     async def _reply(self, frame):
         if self.ack_delay_ns:
