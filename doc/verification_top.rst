@@ -89,7 +89,32 @@ The core, ``mem125`` and transmit clocks come from the simulation model of
 the PLL and follow the oscillator's offset. The harness input ``pll_unlock``
 holds that model in reset while it is high, which drops LOCK and stops every
 PLL output, as a PLL that loses its reference would. A netlist build has no
-PLL instance of that name, so the input does nothing there.
+PLL instance of that name, so the input does nothing there. The board's
+``lose_pll_lock(us)`` holds it for a given time.
+
+The SDRAM model treats a stop of its clock longer than 1 us as an outage.
+When the last refresh lies more than eight refresh intervals (62.5 us) back
+at the end of an outage, the model forgets every stored word, so that a read
+returns unknown bits, and it wants the whole power-up sequence again: a
+command before its power-up wait, or an ACTIVE before PRECHARGE ALL, the
+refreshes and the mode register, counts as an illegal command. The board's
+``sdram_restarts()`` returns the outages, the contents losses, the time from
+the clock's return to the first command and the refreshes of the last
+initialization.
+
+The model also has a write hook for faults that only a damaged memory can
+cause. ``arm_sdram_hook(mask, value, flip, offset)`` waits for the next
+written word whose bits under ``mask`` equal ``value``, and flips the bits
+``flip`` of the word ``offset`` words later as it is written. A test spoils
+one output slot descriptor this way (magic value 0xDF20 and the block
+number), whatever its address. Records that are already in the SDRAM are
+changed in place, as ``bad_input_record`` does.
+
+The PHY model drives the interrupt pin ``phy_int_n`` when the board is made
+with ``phy_interrupt=True``. With ``interrupt_enabled`` set, each link or
+speed change pulls the pin low 1 us later, and the test releases it at the
+next read of the PHY's status register, as a PHY that clears its interrupt
+on that read.
 
 Scoreboard
 ~~~~~~~~~~
@@ -273,6 +298,40 @@ any other abort fails it at the end.
        host's new stream must complete every block, and a credit frame must
        give back the whole ring.
      - L1
+   * - ``bad_record_length`` (``test_records.py``)
+     - As ``bad_input_record`` with four blocks, but the length of the third
+       record is set to 65,537. A status frame with code 12 must name the
+       second block, every block must come out once, matching the model, and
+       the whole ring must come back in credit.
+     - L1, L4
+   * - ``bad_record_after_core_reset``
+     - One block completes. Three more are committed with dispatch held, the
+       magic value and bit 8 of the block number of the first of them are
+       spoiled, and ``core`` is reset, so the engine meets the bad record
+       first after the reset and its own state cannot name the block before
+       it. The status frame (code 12) must name the completed block, and the
+       three blocks must come out once each.
+     - L4
+   * - ``bad_record_rx_reset_before_rewind``
+     - A 16,384-byte incompressible block is followed by a bad record. The
+       engine waits for that block before it ends the rewind, so ``rx`` is
+       reset after the code-12 status frame while the engine ``STATUS`` still
+       shows the record error (checked before and after the reset, or the
+       test fails as not reaching its case). The host must see exactly one
+       code-12 abort, beside the code-8 abort of the reset, and every block
+       once.
+     - L4
+   * - ``bad_slot_descriptor``
+     - The write hook spoils the magic value of the slot descriptor of the
+       sixth of the twelve ``basic`` blocks as the slot writer stores it. A
+       status frame with code 13 must name that block in its offset field,
+       the abort register must count one abort with code 13, the host tool
+       must see the abort once, submit the block again and skip the slot,
+       and later credit frames of the stream must carry code 13 and the
+       block. Every block, and three more sent afterwards, must come out
+       once under the number that the host tool last gave it, the slot error
+       flag must be clear, and the whole ring must come back in credit.
+     - L2
    * - ``truncated_frame``
      - A frame with half its payload and a good FCS. Status code 2, then
        recovery.
@@ -425,14 +484,41 @@ any other abort fails it at the end.
    * - ``register_map`` (``test_cover.py``)
      - Every register of every target is read. Undecoded offsets, addresses
        outside the map and writes to read-only registers must answer status
-       1, and a refused read of a target the error word. The engine must
-       take a write to its read-only ``STATUS`` without an error. Every
+       1, and a refused read of a target the error word. Every
        writable register is written with the value it holds and read back,
        the SDRAM error flags are cleared, ``CYCLES`` must advance, a word is
        written and read in each of the three rings through the access
        registers, and an unknown opcode must answer header 0xFF with status
        5 and the opcode.
      - register map
+   * - ``register_write_errors`` (``test_cover.py``)
+     - After one block, every read-only register of the six targets (host
+       port, engine with the lanes' conflict counters, trace, SDRAM, MAC
+       transmit and receive) is written with the complement of its value.
+       Each write must answer status 1, and the registers that hold still
+       without traffic must read as before. The SDRAM access registers are
+       written while an access waits with every burst held
+       (``sdram_hold_requests``): each write must answer status 1 and change
+       nothing, and the held access must write its own word. The five trace
+       sequence registers must refuse a write while a capture is armed and
+       keep their value, and take and read back the same write when it is
+       not. A last block must come out afterwards.
+     - register map
+   * - ``first_access_after_reset`` (``test_cover.py``)
+     - In mid-traffic each of ``core``, ``mem``, ``tx``, ``rx`` and ``usb`` is
+       reset twice. After the first reset the probe register is read back
+       to back until a read is taken, which must return the documented reset
+       value (0 for ``usb`` and ``core``, 0xFFFF and 0x0200 for the MAC
+       address registers of ``tx`` and ``rx``). After the second it is
+       written back to back until the write is taken and reads back. Every
+       answer in between must be the in-reset status with the error word,
+       or for ``usb`` a lost command. The target port must accept nothing in
+       reset, and the cycle of the first request it takes is logged. Every
+       block must complete. Then the reset pin resets ``ref`` and every
+       domain: identity reads must be lost or correct until one is
+       answered, every domain must leave reset and the SDRAM must run again
+       and hold a word.
+     - S2
    * - ``speed_100``
      - The PHY runs at 100 Mb/s (RXC at 25 MHz) from power-up. Two 8 KB
        incompressible blocks and a 100-byte block. ``LINK`` and the
@@ -454,6 +540,43 @@ any other abort fails it at the end.
        the host's new stream must complete at 100 Mb/s. No receive clock loss
        may be counted.
      - R3
+   * - ``speed_change_link_up``
+     - Between two input frames of a 6,000-byte block, while output is sent,
+       the PHY's in-band status changes from 1,000 to 100 Mb/s with the link
+       up. No abort and no status frame may follow, no transmit frame may
+       break the RGMII rules, ``LINK`` and the transmit ``STATUS`` must show
+       100 Mb/s, TXC must run at 25 MHz, no receive clock loss may be
+       counted, and every block, with one more after the change, must match
+       the model.
+     - L5
+   * - ``rx_clock_stop_autoneg``
+     - 3 us into the second frame of a 6,000-byte block the PHY reports the
+       link down, stops RXC 5 us later for 30 us and comes back at
+       100 Mb/s. ``RX_CLOCK_LOSSES`` must rise by one, the abort register
+       must count two aborts ending with code 8, exactly one status frame
+       (code 8) must follow, naming a stream two above the one before, and
+       every block must complete at 100 Mb/s.
+     - L5
+   * - ``phy_interrupt``
+     - In-band status off, 1,000 Mb/s forced and MDIO polling on. In the
+       second frame of a block the PHY loses the link in its management view
+       and on the wire and pulls its interrupt pin. A read of register 1 must
+       be decoded within one MDIO frame (32.8 us) of the pin, ``LINK`` must
+       show the link down within 131.1 us of it (RGMII MAC and Framing, "Link
+       state"), and the link's return must give one status frame with code
+       7. Then, with the pin no longer used, a loss must be seen by polling
+       alone within 10 ms and 131.1 us.
+     - L5
+   * - ``link_down_limit_100``
+     - At 100 Mb/s, a 12,000-byte incompressible block is output. Five times
+       the in-band link-down status is placed at 120, 80, 40 and 0 ns before
+       and 40 ns after the time that puts the next back-to-back output
+       frame's start exactly at the limit, and the link returns 30 us later.
+       No frame may start later than 546 ns after the first receive clock
+       edge that samples the link down (specification, "Output delivery"),
+       at least one frame must start between that edge and the limit, and
+       every block must match the model after the resends.
+     - L5
    * - ``mdio_registers_and_link``
      - The MDIO PHY model answers at address 5. The host reads the PHY
        identifier, writes and reads back register 4, writes the read-only
@@ -500,6 +623,19 @@ any other abort fails it at the end.
        ``PLL_LOCK_LOSSES`` must read 1, the SDRAM model must flag no command,
        and every block must complete, with the stream aborted by code 9.
      - R3
+   * - ``pll_lock_loss_10us``, ``pll_lock_loss_100us``
+     - A capture is armed, and 4 us into the third frame of a 6,000-byte
+       block the PLL is held for 10 us or 100 us. Exactly one status frame
+       may follow, with code 9 or 14, and the host must see that one abort,
+       which the abort register must also hold. The SDRAM model must see
+       one clock outage. After 10 us it must keep its contents. After
+       100 us it must lose them once, the first command must come at least
+       200 us after the clock returns, eight refreshes must precede the mode
+       register, and the trace ``CONTROL`` must show ``BROKEN`` once ``core``
+       is back. Every block must match the model, under the number that the
+       host tool last gave it, the whole ring must come back in credit, and
+       two more blocks must complete.
+     - L3
 
 Measured first access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,9 +2,12 @@
 
 import cocotb
 from cocotb.triggers import Timer
+from cocotb.utils import get_sim_time
 
-from board import STATUS_NOT_DECODED, STATUS_OK, Board
+from board import (DOMAINS, IDENTITY, IDENTITY_VALUE, SDRAM_ACCESS_ADDR, SDRAM_ACCESS_COMMAND,
+                   SDRAM_ACCESS_HIGH, SDRAM_ACCESS_LOW, STATUS_NOT_DECODED, STATUS_OK, TRACE_CONTROL, Board)
 from host import CheckFailure
+from model import case_blocks
 
 LIMIT_MS = 10
 
@@ -22,7 +25,25 @@ READS = {0x0000: HOST_READS, 0x1000: ENGINE_READS, 0x2000: TRACE_READS, 0x3000: 
          0x4000: TX_READS, 0x5000: RX_READS}
 
 # A read-only register of each target that refuses a write
-READ_ONLY = {0x2000: 0x014, 0x3000: 0x000, 0x4000: 0x010, 0x5000: 0x010}
+READ_ONLY = {0x1000: 0x000, 0x2000: 0x014, 0x3000: 0x000, 0x4000: 0x010, 0x5000: 0x010}
+
+# Every read-only register of every target, with the conflict counters of the lanes
+READ_ONLY_ALL = {
+    0x0000: [0x000, 0x004, 0x014, 0x018, 0x01C, 0x020, 0x024, 0x028],
+    0x1000: [0x000, 0x008, 0x00C, 0x010, 0x014, 0x018, 0x01C, 0x020]
+            + [0x100 + 0x10 * lane + word for lane in range(4) for word in (0, 4)]
+            + [0x200 + 0x10 * lane + word for lane in range(4) for word in (0, 4, 8)],
+    0x2000: list(range(0x014, 0x034, 4)),
+    0x3000: [0x000, 0x004, 0x010, 0x014] + [0x020 + 4 * port for port in range(7)],
+    0x4000: [0x00] + list(range(0x10, 0x30, 4)) + [0x34],
+    0x5000: [0x00] + list(range(0x10, 0x40, 4)),
+}
+
+# Read-only registers that hold still while no traffic runs
+STILL = [0x0000, 0x0004, 0x1010, 0x1014, 0x1018, 0x101C, 0x2018, 0x201C, 0x5014, 0x502C, 0x5030, 0x4020, 0x402C]
+
+# Trace sequence registers, written only while no capture is armed
+SEQUENCE_REGISTERS = {0x2038: 0x1, 0x203C: 0x00AB_CDEF, 0x2040: 0x00FF_00FF, 0x2044: 0x3, 0x2048: 0x100}
 
 # Registers that are written with the value they hold, so traffic is not disturbed
 WRITE_BACK = [0x1004, 0x2004, 0x2008, 0x200C, 0x2010, 0x4004, 0x4008, 0x400C, 0x5004, 0x5008, 0x500C]
@@ -68,10 +89,6 @@ async def register_map(dut):
         await expect_refused(board, address, write=True)
     for base, offset in READ_ONLY.items():
         await expect_refused(board, base + offset, write=True)
-
-    # The engine ignores a write to a read-only register without an error
-    if await board.write(0x1000, 0xFFFF_FFFF) != STATUS_OK:
-        raise CheckFailure("engine STATUS write was refused")
     board.log.info("test: undecoded, unmapped and read-only accesses refused")
 
     # Write the writable registers back and read them again
@@ -125,3 +142,123 @@ async def register_map(dut):
         raise CheckFailure("identity read fails after the unknown opcode")
     board.log.info("test: unknown opcode answered 0x%08X 0x%08X", header, value)
     await board.finish()
+
+
+# Writes that a target does not carry out
+async def refused_unchanged(board, address, value, failures):
+    """A write that must be refused and leave the register as it was"""
+    status_before, before = await board.read(address)
+    status = await board.write(address, value)
+    after = await board.read_ok(address) if status_before == STATUS_OK else None
+    if status != STATUS_NOT_DECODED:
+        failures.append(f"write of 0x{value:08X} to 0x{address:04X} answered status {status}")
+    elif after is not None and address in STILL + list(SEQUENCE_REGISTERS) + SDRAM_ACCESS and after != before:
+        failures.append(f"refused write to 0x{address:04X} changed it from 0x{before:08X} to 0x{after:08X}")
+
+
+SDRAM_ACCESS = [SDRAM_ACCESS_ADDR, SDRAM_ACCESS_LOW, SDRAM_ACCESS_HIGH, SDRAM_ACCESS_COMMAND]
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def register_write_errors(dut):
+    board = await Board(dut).start()
+    host = board.host
+    host.submit_all(case_blocks("ci_mix_4k.bin"))
+    await board.wait_done(limit_us=1500)
+    failures = []
+
+    # A write to every read-only register, with the complement of its value
+    count = 0
+    for base, offsets in READ_ONLY_ALL.items():
+        for offset in offsets:
+            address = base + offset
+            _, value = await board.read(address)
+            await refused_unchanged(board, address, ~value & 0xFFFF_FFFF, failures)
+            count += 1
+    board.log.info("test: %d read-only registers written, %d answers wrong", count, len(failures))
+
+    # The access registers while an access waits for its burst
+    address, word = 0x400_0100, 0x0F1E_2D3C_4B5A_6978
+    board.hold_sdram_requests(True)
+    for register, value in ((SDRAM_ACCESS_ADDR, address >> 3), (SDRAM_ACCESS_LOW, word & 0xFFFF_FFFF),
+                            (SDRAM_ACCESS_HIGH, word >> 32), (SDRAM_ACCESS_COMMAND, 2)):
+        if await board.write(register, value) != STATUS_OK:
+            raise CheckFailure(f"SDRAM access register 0x{register:04X} refused a write while idle")
+    if not await board.read_ok(SDRAM_ACCESS_COMMAND) & 1:
+        raise CheckFailure("SDRAM access not busy while requests are held")
+    for register in SDRAM_ACCESS:
+        await refused_unchanged(board, register, 0x0000_0001 if register == SDRAM_ACCESS_COMMAND else 0x0012_3450,
+                                failures)
+    board.hold_sdram_requests(False)
+    for _ in range(100):
+        if not await board.read_ok(SDRAM_ACCESS_COMMAND) & 1:
+            break
+    else:
+        raise CheckFailure("SDRAM access still busy after 100 polls")
+    value = await board.read_memory(address)
+    if value != word:
+        failures.append(f"SDRAM word 0x{address:07X} reads 0x{value:016X}, the held write was 0x{word:016X}")
+    board.log.info("test: access registers written while busy, %d answers wrong so far", len(failures))
+
+    # The trace sequence registers while a capture is armed, then while it is not
+    await board.start_trace_capture()
+    for register, value in SEQUENCE_REGISTERS.items():
+        await refused_unchanged(board, register, value, failures)
+    if await board.write(TRACE_CONTROL, 0) != STATUS_OK:
+        raise CheckFailure("trace CONTROL write refused")
+    for register, value in SEQUENCE_REGISTERS.items():
+        status = await board.write(register, value)
+        readback = await board.read(register)
+        if status != STATUS_OK or readback != (STATUS_OK, value):
+            failures.append(f"sequence register 0x{register:04X} with no capture armed: write status {status}, "
+                            f"read {readback}")
+        await board.write(register, 0)
+    board.log.info("test: sequence registers written armed and not armed, %d answers wrong", len(failures))
+
+    # Traffic still runs after all of it
+    host.submit_all(case_blocks("ci_text_100.bin"))
+    await board.wait_done(limit_us=1500)
+    if failures:
+        raise CheckFailure(f"{len(failures)} wrong answers, first: {'; '.join(failures[:4])}")
+    await board.finish()
+
+
+@cocotb.test(timeout_time=40, timeout_unit="ms")
+async def first_access_after_reset(dut):
+    board = await Board(dut).start()
+    host = board.host
+    host.expected_aborts = {8, 9}
+    host.submit_all(case_blocks("ci_mix_4k.bin") * 2 + case_blocks("ci_records_1k.bin"))
+
+    # Each domain twice in mid-traffic, once read first and once written first
+    for domain in DOMAINS:
+        for read in (True, False):
+            await board.reset_domain(domain)
+            await board.access_after_reset(domain, 0x003C_5AA5 ^ DOMAINS[domain] << 8, read=read)
+            await board.wait_domains(limit_us=100)
+    board.log.info("test: first target cycles of the accesses %s", board.first_access_cycles)
+    await board.wait_done(limit_us=4000)
+    await board.finish()
+
+    # The reset pin resets ref and every other domain; every answer must be right or lost
+    dut.reset_n.value = 0
+    await Timer(2, "us")
+    dut.reset_n.value = 1
+    released = get_sim_time("ns")
+    answers = []
+    while get_sim_time("ns") - released < 100_000:
+        status, value = await board.read(IDENTITY)
+        answers.append(status)
+        if status is not None and (status != STATUS_OK or value != IDENTITY_VALUE):
+            raise CheckFailure(f"identity read after the reset pin gave status {status}, 0x{value:08X}")
+        if status == STATUS_OK:
+            break
+    else:
+        raise CheckFailure("no identity read answered within 100 us of the reset pin")
+    board.log.info("test: identity answered %.1f us after the reset pin, %d commands lost",
+                   (get_sim_time("ns") - released) / 1000, answers.count(None))
+    await board.wait_domains(limit_us=600)
+    await board.wait_memory(limit_us=400)
+    await board.check_memory()
+    board.log.info("test: every domain and the SDRAM back after the reset pin, %d SDRAM model errors",
+                   board.sdram_errors())

@@ -8,6 +8,7 @@ from board import (CLOCK_STATUS, IDENTITY, IDENTITY_VALUE, PARAMETERS, REF_PERIO
                    STATUS_CLOCK_STOPPED, STATUS_NOT_DECODED, STATUS_OK, Board)
 from host import CheckFailure, fr
 from model import case_blocks
+from test_top import check_full_credit, status_down, watch_starts
 
 # Registers
 RX_CLOCK_LOSSES = 0x001C
@@ -17,8 +18,11 @@ TX_STATUS = 0x4000
 TX_CONTROL = 0x4004
 MDIO_COMMAND = 0x4030
 MDIO_STATUS = 0x4034
+TRACE_CONTROL = 0x2000
 RX_LINK = 0x5000
+RX_CONTROL = 0x5004
 RX_STREAM = 0x5010
+RX_ABORT = 0x5018
 RX_FRAMES = 0x501C
 
 CORE, MEM, TX, RX, USB = range(5)
@@ -33,6 +37,21 @@ FULL_WIRE_BYTES = PREAMBLE_BYTES + FULL_FRAME_BYTES + GAP_BYTES
 
 LIMIT_MS = 20
 PHY_ADDRESS = 5
+
+# Last output frame start after the in-band link-down status at 100 Mb/s,
+# 8 rx and 28.25 mem125 cycles (specification, "Output delivery")
+LINK_DOWN_LAST_START_100_NS = 8 * 40.0 + 28.25 * 8.0
+
+# SDRAM power-up wait of the specification, 25,000 mem125 cycles
+SDRAM_POWER_UP_NS = 200_000.0
+SDRAM_INIT_REFRESHES = 8
+
+# MDIO polling interval, one clause 22 frame of 64 MDC periods, and the
+# bound from the PHY interrupt pin to the receive link flag (RGMII MAC and
+# Framing, "Link state")
+POLL_INTERVAL_US = 10_000
+MDIO_FRAME_US = 64 * 64 * 8.0 / 1000
+INTERRUPT_LINK_US = 131.1
 
 
 def now_us():
@@ -607,4 +626,285 @@ async def pll_lock_loss(dut):
     if back < 10.0:
         raise CheckFailure(f"domains left reset {back:.1f} us after the PLL restarted, before the 10 us lock wait")
     await board.wait_done(limit_us=3000)
+    await board.finish()
+
+
+# PLL lock loss against the SDRAM contents limit
+async def lock_loss_midtraffic(dut, duration_us, code, contents_lost):
+    board = await Board(dut).start()
+    host = board.host
+    host.expected_aborts = {code}
+    await board.start_trace_capture()
+    numbers = host.submit_all(case_blocks("ci_mix_4k.bin") + case_blocks("rate_text.bin", count=1, length=6000)
+                              + case_blocks("ci_text_100.bin"))
+    await frame_started(host, numbers[-2], 2, delay_us=4)
+    aborts = len(host.session.aborts)
+    memory = board.sdram_restarts()
+
+    # Lose the lock in mid-frame, then wait for the domains
+    pll_domains = 1 << CORE | 1 << MEM | 1 << TX
+    unlock = get_sim_time("ns")
+    await board.lose_pll_lock(duration_us)
+    while (await board.read_ok(RESET_STATUS)) & pll_domains:
+        await Timer(1, "us")
+    board.log.info("test: core, mem and tx out of reset %.1f us after the PLL was released",
+                   (get_sim_time("ns") - unlock) / 1000 - duration_us)
+    control = await board.read_ok(TRACE_CONTROL)
+    failures = []
+
+    # One status frame, with the new code, and no stale one ahead of it
+    header = await expect_status(board, {code}, unlock, limit_us=1500)
+    statuses = [h for when, h, _ in host.received if h is not None and h.type == fr.TYPE_STATUS and when > unlock]
+    if [h.code for h in statuses] != [code]:
+        failures.append(f"status frames after the lock loss carry codes {[h.code for h in statuses]}, "
+                        f"expected one with {code}")
+    new = aborts_since(host, aborts)
+    if [entry[1] for entry in new] != [code]:
+        failures.append(f"aborts after the lock loss {new}")
+    abort = await board.read_ok(RX_ABORT)
+    if abort & 0xFF != code:
+        failures.append(f"receive ABORT register holds code {abort & 0xFF}")
+    board.log.info("test: status frame code %d names block %d, trace CONTROL 0x%08X after the loss",
+                   header.code, header.block, control)
+
+    # What the SDRAM model saw: an outage, and a whole power-up after a contents loss
+    after = board.sdram_restarts()
+    outages = after["outages"] - memory["outages"]
+    losses = after["losses"] - memory["losses"]
+    board.log.info("test: SDRAM model saw %d clock outages and %d contents losses", outages, losses)
+    if outages != 1:
+        failures.append(f"SDRAM model saw {outages} clock outages")
+    if contents_lost:
+        if losses != 1:
+            failures.append(f"SDRAM model saw {losses} contents losses")
+        await board.wait_memory(limit_us=400)
+        after = board.sdram_restarts()
+        wait_ns = after["first_command_ns"] - after["power_start_ns"]
+        board.log.info("test: first SDRAM command %.1f us after the clock returned, %d refreshes before "
+                       "the mode register", wait_ns / 1000, after["refreshes"])
+        if after["first_command_ns"] < 0 or wait_ns < SDRAM_POWER_UP_NS:
+            failures.append(f"SDRAM restarted {wait_ns / 1000:.1f} us after the clock returned, "
+                            f"power-up wait {SDRAM_POWER_UP_NS / 1000:.0f} us")
+        if after["refreshes"] < SDRAM_INIT_REFRESHES:
+            failures.append(f"{after['refreshes']} refreshes in the power-up sequence")
+        if not control & 1 << 3:
+            failures.append(f"trace CONTROL 0x{control:08X} does not show the capture BROKEN")
+    elif losses:
+        failures.append(f"SDRAM model saw {losses} contents losses in a {duration_us} us outage")
+
+    # Traffic goes on with the rings and credits restarted
+    await board.wait_done(limit_us=3000)
+    await check_full_credit(board)
+    host.submit_all(case_blocks("ci_records_1k.bin") + case_blocks("ci_repeat_2k.bin"))
+    await board.wait_done(limit_us=1500)
+    if failures:
+        raise CheckFailure("; ".join(failures))
+    await board.finish()
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def pll_lock_loss_10us(dut):
+    await lock_loss_midtraffic(dut, 10, 9, contents_lost=False)
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def pll_lock_loss_100us(dut):
+    await lock_loss_midtraffic(dut, 100, 14, contents_lost=True)
+
+
+# Link cases
+@cocotb.test(timeout_time=40, timeout_unit="ms")
+async def link_down_limit_100(dut):
+    board = await Board(dut, speed=100).start()
+    host = board.host
+    host.expected_aborts = {7}
+    host.submit_all(case_blocks("rate_random.bin", count=1, length=12000))
+    starts = []
+    cocotb.start_soon(watch_starts(dut, starts))
+    limit = LINK_DOWN_LAST_START_100_NS
+    gap_ns = 2 * GAP_BYTES * 40.0
+    nearest = []
+    late = []
+
+    # Place the in-band link-down status so that the next back-to-back
+    # output frame would start near the limit after it
+    for offset in (-120, -80, -40, 0, 40):
+        frames = len(board.phy.receive_log)
+        while len(board.phy.receive_log) == frames:
+            await Timer(1, "us")
+        ended = board.phy.receive_log[-1][1]
+        await Timer(max(1, round(ended + gap_ns - limit + offset - get_sim_time("ns"))), "ns")
+        watch = cocotb.start_soon(status_down(dut))
+        await board.phy.link_down()
+        down = await watch
+        await Timer(30, "us")
+        up = get_sim_time("ns")
+        await board.phy.link_up()
+        after = [start - down for start in starts if down < start < up]
+        board.log.info("test: offset %+d ns, link down in band at %.3f us, starts after it at %s ns", offset,
+                       down / 1000, [round(value) for value in after])
+        nearest += [value for value in after if value <= limit]
+        late += [value for value in after if value > limit]
+        await expect_status(board, {7}, down, limit_us=600)
+
+    await board.wait_done(limit_us=8000)
+    await board.finish()
+    board.log.info("test: limit %.0f ns, starts after the status down %s", limit,
+                   [round(value) for value in sorted(nearest)])
+    if late:
+        raise CheckFailure(f"{len(late)} frames started later than {limit:.0f} ns after the in-band link-down "
+                           f"status, first {late[0]:.0f} ns")
+    if not nearest:
+        raise CheckFailure("no frame started after the in-band status showed the link down, "
+                           "so the limit was not approached")
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def speed_change_link_up(dut):
+    board = await Board(dut).start()
+    host = board.host
+    numbers = host.submit_all(case_blocks("ci_text_100.bin", count=1) + case_blocks("rate_text.bin", count=1,
+                                                                                        length=6000))
+    await frame_started(host, numbers[1], 1, delay_us=0)
+    statuses = len([1 for _, header, _ in host.received if header is not None and header.type == fr.TYPE_STATUS])
+
+    # Change the in-band speed between two input frames while output is sent
+    host.hold(True)
+    await board.phy.idle()
+    board.phy.set_speed(100)
+    board.log.info("test: in-band speed 100 Mb/s with the link up at %.1f us", now_us())
+    host.hold(False)
+    await board.wait_done(limit_us=8000)
+    await check_speed_registers(board, 100)
+    period = await txc_period_ns(board)
+    if abs(period - 40.0) > 0.1:
+        raise CheckFailure(f"TXC period {period:.2f} ns after the change to 100 Mb/s")
+    after = len([1 for _, header, _ in host.received if header is not None and header.type == fr.TYPE_STATUS])
+    if host.session.aborts or after != statuses:
+        raise CheckFailure(f"a speed change with the link up gave aborts {host.session.aborts} and "
+                           f"{after - statuses} status frames")
+    if await board.read_ok(RX_CLOCK_LOSSES) != 0:
+        raise CheckFailure("the speed change counted as a receive clock loss")
+    check_phy_frames(board)
+
+    # Traffic at the new speed
+    host.submit_all(case_blocks("ci_mix_4k.bin"))
+    await board.wait_done(limit_us=6000)
+    check_phy_frames(board)
+    await board.finish()
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def rx_clock_stop_autoneg(dut):
+    board = await Board(dut).start()
+    host = board.host
+    host.expected_aborts = {7, 8}
+    numbers = host.submit_all(case_blocks("ci_text_100.bin", count=1) + case_blocks("rate_text.bin", count=1,
+                                                                                        length=6000))
+    await frame_started(host, numbers[1], 1, delay_us=3)
+    losses = await board.read_ok(RX_CLOCK_LOSSES)
+    abort_count = (await board.read_ok(RX_ABORT)) >> 8 & 0xFF
+    stream = await board.read_ok(RX_STREAM) & 0xFFFF
+
+    # Negotiate again with RXC stopped for longer than the watchdog allows
+    down = get_sim_time("ns")
+    await board.phy.link_down(cut=True)
+    await Timer(5, "us")
+    board.phy.stop_clock()
+    board.log.info("test: receive clock stopped during negotiation at %.1f us", now_us())
+    await Timer(30, "us")
+    board.phy.set_speed(100)
+    board.phy.start_clock()
+    await Timer(5, "us")
+    await board.phy.link_up()
+    board.log.info("test: link up at 100 Mb/s at %.1f us", now_us())
+
+    # The code-7 abort, then the rx reset's code-8 abort, and one status frame
+    header = await expect_status(board, {8}, down, limit_us=1500)
+    await board.wait_done(limit_us=8000)
+    count = await board.read_ok(RX_CLOCK_LOSSES) - losses
+    abort = await board.read_ok(RX_ABORT)
+    statuses = [h for when, h, _ in host.received if h is not None and h.type == fr.TYPE_STATUS and when > down]
+    board.log.info("test: %d receive clock losses, ABORT 0x%04X, status frames %s", count, abort,
+                   [(h.stream, h.code) for h in statuses])
+    if count != 1:
+        raise CheckFailure(f"RX_CLOCK_LOSSES rose by {count}")
+    if abort & 0xFF != 8 or ((abort >> 8) - abort_count) & 0xFF != 2:
+        raise CheckFailure(f"ABORT reads 0x{abort:04X}, expected two aborts ending with code 8")
+    if len(statuses) != 1 or header.stream != (stream + 2) & 0xFFFF:
+        raise CheckFailure(f"status frames {[(h.stream, h.code) for h in statuses]}, expected one with code 8 "
+                           f"and stream {stream + 2}")
+    await check_speed_registers(board, 100)
+    host.submit_all(case_blocks("ci_records_1k.bin"))
+    await board.wait_done(limit_us=4000)
+    await board.finish()
+
+
+@cocotb.test(timeout_time=40, timeout_unit="ms")
+async def phy_interrupt(dut):
+    board = await Board(dut, phy_interrupt=True).start()
+    host = board.host
+    host.expected_aborts = {7}
+    phy = board.phy
+    mdio = await start_mdio(board)
+
+    # Release the pin at every status read, as a PHY that clears it there
+    async def clear_on_read():
+        seen = len(mdio.polls())
+        while True:
+            await Timer(1, "us")
+            if len(mdio.polls()) != seen:
+                seen = len(mdio.polls())
+                phy.clear_interrupt()
+
+    cocotb.start_soon(clear_on_read())
+
+    # In-band status off, 1,000 Mb/s forced, MDIO polling on
+    if await board.write(RX_CONTROL, 1 | SPEED_FIELD[1000] << 1) != STATUS_OK:
+        raise CheckFailure("receive CONTROL write refused")
+    enabled = get_sim_time("ns")
+    await set_mdio_control(board, PHY_ADDRESS, polling=True)
+    await wait_poll(board, mdio, enabled, limit_us=1500)
+    phy.interrupt_enabled = True
+    numbers = host.submit_all(case_blocks("ci_text_100.bin", count=1) + case_blocks("rate_text.bin", count=1,
+                                                                                        length=6000))
+    await frame_started(host, numbers[1], 1, delay_us=3)
+
+    # A link loss pulls the pin, which starts a status read at once
+    pins = len(phy.interrupts)
+    polls = len(mdio.polls())
+    mdio.link = False
+    await phy.link_down(cut=True)
+    while len(phy.interrupts) == pins:
+        await Timer(100, "ns")
+    pulled = phy.interrupts[pins]
+    while not await board.read_ok(RX_LINK) & 0x10:
+        if now_us() - pulled / 1000 > INTERRUPT_LINK_US + 5:
+            raise CheckFailure(f"link not taken as down {INTERRUPT_LINK_US + 5:.1f} us after the PHY interrupt")
+    seen_us = now_us() - pulled / 1000
+    read_us = (mdio.polls()[polls] - pulled) / 1000 if len(mdio.polls()) > polls else None
+    board.log.info("test: status read decoded %s us after the pin, link down in LINK %.1f us after it "
+                   "(bound %.1f us)", "no" if read_us is None else f"{read_us:.1f}", seen_us, INTERRUPT_LINK_US)
+    if read_us is None or read_us > MDIO_FRAME_US:
+        raise CheckFailure(f"the status read did not start at once after the pin: {read_us} us")
+
+    # The link returns with another interrupt, and the stream goes on
+    await Timer(20, "us")
+    mdio.link = True
+    returned = get_sim_time("ns")
+    await phy.link_up()
+    await expect_status(board, {7}, returned, limit_us=INTERRUPT_LINK_US + 300)
+    await board.wait_done(limit_us=3000)
+
+    # Without the pin the next poll finds a loss within one interval
+    phy.interrupt_enabled = False
+    lost = get_sim_time("ns")
+    mdio.link = False
+    while not await board.read_ok(RX_LINK) & 0x10:
+        if now_us() - lost / 1000 > POLL_INTERVAL_US + INTERRUPT_LINK_US:
+            raise CheckFailure(f"loss not seen within {POLL_INTERVAL_US + INTERRUPT_LINK_US:.0f} us "
+                               "with polling alone")
+        await Timer(20, "us")
+    board.log.info("test: loss seen by polling alone %.1f us after it happened", now_us() - lost / 1000)
+    check_mdio(mdio)
     await board.finish()

@@ -241,6 +241,26 @@ async def corrupt_sdram_word(dut, key, flip):
     return value
 
 
+async def held_records(board, blocks):
+    """Block numbers and record units of blocks committed with dispatch held"""
+    await board.hold_dispatch(True)
+    numbers = board.host.submit_all(blocks)
+    await board.wait_committed(numbers[-1], limit_us=1500)
+    units = [await board.read_ok(ENGINE_IN_READ)]
+    for block in blocks[:-1]:
+        units.append(units[-1] + 1 + (len(block) + 63) // 64)
+    return numbers, units
+
+
+async def spoil_record(board, number, unit, beat, flip):
+    """Flip bits of one beat of a held record's descriptor, return the old beat"""
+    old = await corrupt_sdram_word(board.dut, input_ring_key(unit, beat), flip)
+    board.log.info("test: record of block %d at unit 0x%05X, descriptor beat %d was 0x%016X", number, unit, beat, old)
+    if beat == 0 and old & 0xFFFF_FFFF_0000_FFFF != number << 32 | 0xDF10:
+        raise CheckFailure(f"record of block {number} at unit 0x{unit:05X} starts with 0x{old:016X}")
+    return old
+
+
 @cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
 async def bad_input_record(dut):
     board = await Board(dut).start()
@@ -251,16 +271,8 @@ async def bad_input_record(dut):
               case_blocks("edge_block_end.bin")[-1]]
 
     # Hold dispatch until every record is committed, then spoil the magic value of record 2
-    await board.hold_dispatch(True)
-    numbers = host.submit_all(blocks)
-    await board.wait_committed(numbers[-1], limit_us=1500)
-    unit = await board.read_ok(ENGINE_IN_READ)
-    for block in blocks[:2]:
-        unit += 1 + (len(block) + 63) // 64
-    old = await corrupt_sdram_word(dut, input_ring_key(unit, 0), 0x0000_0000_0000_0101)
-    board.log.info("test: record of block %d at unit 0x%05X, descriptor beat 0 was 0x%016X", numbers[2], unit, old)
-    if old & 0xFFFF != 0xDF10:
-        raise CheckFailure(f"record of block {numbers[2]} at unit 0x{unit:05X} starts with 0x{old:016X}")
+    numbers, units = await held_records(board, blocks)
+    await spoil_record(board, numbers[2], units[2], 0, 0x0000_0000_0000_0101)
     start = get_sim_time("ns")
     await board.hold_dispatch(False)
 
@@ -456,6 +468,25 @@ async def abort_credit_restart(dut):
     await board.finish()
 
 
+async def watch_starts(dut, starts):
+    """Note every frame start at the transmit pins, as TXC samples TX_CTL"""
+    last = 0
+    while True:
+        await RisingEdge(dut.rgmii_txc)
+        now = int(dut.rgmii_tx_ctl.value)
+        if now and not last:
+            starts.append(get_sim_time("ns"))
+        last = now
+
+
+async def status_down(dut):
+    """Time of the first receive clock edge that shows the link down in band"""
+    while True:
+        await RisingEdge(dut.rgmii_rxc)
+        if not int(dut.rgmii_rx_ctl.value) and not int(dut.rgmii_rxd.value) & 1:
+            return get_sim_time("ns")
+
+
 @cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
 async def output_resend_after_link(dut):
     board = await Board(dut).start()
@@ -464,32 +495,13 @@ async def output_resend_after_link(dut):
     host.submit_all(case_blocks("ci_mix_4k.bin") + case_blocks("ci_repeat_2k.bin") + case_blocks("ci_records_1k.bin"))
     while host.session.pending_input():
         await Timer(1, "us")
-
-    # Note every frame start at the transmit pins
     starts = []
+    cocotb.start_soon(watch_starts(dut, starts))
 
-    async def watch_starts():
-        last = 0
-        while True:
-            await RisingEdge(dut.rgmii_txc)
-            now = int(dut.rgmii_tx_ctl.value)
-            if now and not last:
-                starts.append(get_sim_time("ns"))
-            last = now
-
-    cocotb.start_soon(watch_starts())
-
-    # Keep the link down while the lanes finish the blocks, and take the
-    # first receive clock edge that shows the link down in band
-    async def status_down():
-        while True:
-            await RisingEdge(dut.rgmii_rxc)
-            if not int(dut.rgmii_rx_ctl.value) and not int(dut.rgmii_rxd.value) & 1:
-                return get_sim_time("ns")
-
+    # Keep the link down while the lanes finish the blocks
     await Timer(5, "us")
     called = get_sim_time("ns")
-    watch = cocotb.start_soon(status_down())
+    watch = cocotb.start_soon(status_down(dut))
     await board.phy.link_down()
     down = await watch
     await Timer(150, "us")
