@@ -506,18 +506,20 @@ any other abort fails it at the end.
      - register map
    * - ``first_access_after_reset`` (``test_cover.py``)
      - In mid-traffic each of ``core``, ``mem``, ``tx``, ``rx`` and ``usb`` is
-       reset twice. After the first reset the probe register is read back
-       to back until a read is taken, which must return the documented reset
-       value (0 for ``usb`` and ``core``, 0xFFFF and 0x0200 for the MAC
-       address registers of ``tx`` and ``rx``). After the second it is
-       written back to back until the write is taken and reads back. Every
+       reset twice. After the first reset the probe register is written
+       back to back until the write is taken and reads back. After the
+       second it is read back to back until a read is taken, which must
+       return the documented reset value, not the pattern (0 for ``usb`` and
+       ``core``, 0xFFFF and 0x0200 for the MAC address registers of ``tx``
+       and ``rx``, whose pattern is its reset value). Every
        answer in between must be the in-reset status with the error word,
        or for ``usb`` a lost command. The target port must accept nothing in
        reset, and the cycle of the first request it takes is logged. Every
        block must complete. Then the reset pin resets ``ref`` and every
        domain: identity reads must be lost or correct until one is
-       answered, every domain must leave reset and the SDRAM must run again
-       and hold a word.
+       answered, every domain must leave reset, and the SDRAM must run again
+       no earlier than its 200 us power-up wait after the pin and hold a
+       word, because the reset pin marks its contents lost.
      - S2
    * - ``speed_100``
      - The PHY runs at 100 Mb/s (RXC at 25 MHz) from power-up. Two 8 KB

@@ -60,6 +60,9 @@ PROBES = {
     "rx": (0x5008, 0x0000_FFFF, 0x0000_0200, 0x0200),
 }
 
+# SDRAM power-up wait of the specification, 25,000 mem125 cycles
+SDRAM_POWER_UP_US = 200.0
+
 # Engine, SDRAM and MAC receive registers
 ENGINE_CONTROL = 0x1004
 ENGINE_IN_READ = 0x1010

@@ -4,8 +4,8 @@ import cocotb
 from cocotb.triggers import Timer
 from cocotb.utils import get_sim_time
 
-from board import (DOMAINS, IDENTITY, IDENTITY_VALUE, SDRAM_ACCESS_ADDR, SDRAM_ACCESS_COMMAND,
-                   SDRAM_ACCESS_HIGH, SDRAM_ACCESS_LOW, STATUS_NOT_DECODED, STATUS_OK, TRACE_CONTROL, Board)
+from board import (DOMAINS, IDENTITY, IDENTITY_VALUE, SDRAM_ACCESS_ADDR, SDRAM_ACCESS_COMMAND, SDRAM_ACCESS_HIGH,
+                   SDRAM_ACCESS_LOW, SDRAM_POWER_UP_US, STATUS_NOT_DECODED, STATUS_OK, TRACE_CONTROL, Board)
 from host import CheckFailure
 from model import case_blocks
 
@@ -154,6 +154,9 @@ async def refused_unchanged(board, address, value, failures):
         failures.append(f"write of 0x{value:08X} to 0x{address:04X} answered status {status}")
     elif after is not None and address in STILL + list(SEQUENCE_REGISTERS) + SDRAM_ACCESS and after != before:
         failures.append(f"refused write to 0x{address:04X} changed it from 0x{before:08X} to 0x{after:08X}")
+    else:
+        return
+    board.log.error("test: %s", failures[-1])
 
 
 SDRAM_ACCESS = [SDRAM_ACCESS_ADDR, SDRAM_ACCESS_LOW, SDRAM_ACCESS_HIGH, SDRAM_ACCESS_COMMAND]
@@ -198,6 +201,7 @@ async def register_write_errors(dut):
     value = await board.read_memory(address)
     if value != word:
         failures.append(f"SDRAM word 0x{address:07X} reads 0x{value:016X}, the held write was 0x{word:016X}")
+        board.log.error("test: %s", failures[-1])
     board.log.info("test: access registers written while busy, %d answers wrong so far", len(failures))
 
     # The trace sequence registers while a capture is armed, then while it is not
@@ -212,6 +216,7 @@ async def register_write_errors(dut):
         if status != STATUS_OK or readback != (STATUS_OK, value):
             failures.append(f"sequence register 0x{register:04X} with no capture armed: write status {status}, "
                             f"read {readback}")
+            board.log.error("test: %s", failures[-1])
         await board.write(register, 0)
     board.log.info("test: sequence registers written armed and not armed, %d answers wrong", len(failures))
 
@@ -230,9 +235,10 @@ async def first_access_after_reset(dut):
     host.expected_aborts = {8, 9}
     host.submit_all(case_blocks("ci_mix_4k.bin") * 2 + case_blocks("ci_records_1k.bin"))
 
-    # Each domain twice in mid-traffic, once read first and once written first
+    # Each domain twice in mid-traffic, written first and then read first,
+    # so that the read must find the written pattern gone
     for domain in DOMAINS:
-        for read in (True, False):
+        for read in (False, True):
             await board.reset_domain(domain)
             await board.access_after_reset(domain, 0x003C_5AA5 ^ DOMAINS[domain] << 8, read=read)
             await board.wait_domains(limit_us=100)
@@ -259,6 +265,12 @@ async def first_access_after_reset(dut):
                    (get_sim_time("ns") - released) / 1000, answers.count(None))
     await board.wait_domains(limit_us=600)
     await board.wait_memory(limit_us=400)
+    running_us = (get_sim_time("ns") - released) / 1000
     await board.check_memory()
-    board.log.info("test: every domain and the SDRAM back after the reset pin, %d SDRAM model errors",
-                   board.sdram_errors())
+    board.log.info("test: every domain back and the SDRAM running %.1f us after the reset pin, %d SDRAM model "
+                   "errors", running_us, board.sdram_errors())
+
+    # The reset pin marks the SDRAM cold, so its whole power-up sequence must run
+    if running_us < SDRAM_POWER_UP_US:
+        raise CheckFailure(f"SDRAM running {running_us:.1f} us after the reset pin, before its "
+                           f"{SDRAM_POWER_UP_US:.0f} us power-up wait")

@@ -1,11 +1,11 @@
 # Link speed, MDIO and clock-loss tests
 
 import cocotb
-from cocotb.triggers import RisingEdge, Timer
+from cocotb.triggers import FallingEdge, RisingEdge, Timer
 from cocotb.utils import get_sim_time
 
 from board import (CLOCK_STATUS, IDENTITY, IDENTITY_VALUE, PARAMETERS, REF_PERIOD_NS, RESET_STATUS, SCRATCH,
-                   STATUS_CLOCK_STOPPED, STATUS_NOT_DECODED, STATUS_OK, Board)
+                   SDRAM_POWER_UP_US, STATUS_CLOCK_STOPPED, STATUS_NOT_DECODED, STATUS_OK, Board)
 from host import CheckFailure, fr
 from model import case_blocks
 from test_top import check_full_credit, status_down, watch_starts
@@ -42,8 +42,6 @@ PHY_ADDRESS = 5
 # 8 rx and 28.25 mem125 cycles (specification, "Output delivery")
 LINK_DOWN_LAST_START_100_NS = 8 * 40.0 + 28.25 * 8.0
 
-# SDRAM power-up wait of the specification, 25,000 mem125 cycles
-SDRAM_POWER_UP_NS = 200_000.0
 SDRAM_INIT_REFRESHES = 8
 
 # MDIO polling interval, one clause 22 frame of 64 MDC periods, and the
@@ -682,9 +680,9 @@ async def lock_loss_midtraffic(dut, duration_us, code, contents_lost):
         wait_ns = after["first_command_ns"] - after["power_start_ns"]
         board.log.info("test: first SDRAM command %.1f us after the clock returned, %d refreshes before "
                        "the mode register", wait_ns / 1000, after["refreshes"])
-        if after["first_command_ns"] < 0 or wait_ns < SDRAM_POWER_UP_NS:
+        if after["first_command_ns"] < 0 or wait_ns < SDRAM_POWER_UP_US * 1000:
             failures.append(f"SDRAM restarted {wait_ns / 1000:.1f} us after the clock returned, "
-                            f"power-up wait {SDRAM_POWER_UP_NS / 1000:.0f} us")
+                            f"power-up wait {SDRAM_POWER_UP_US:.0f} us")
         if after["refreshes"] < SDRAM_INIT_REFRESHES:
             failures.append(f"{after['refreshes']} refreshes in the power-up sequence")
         if not control & 1 << 3:
@@ -727,13 +725,21 @@ async def link_down_limit_100(dut):
     late = []
 
     # Place the in-band link-down status so that the next back-to-back
-    # output frame would start near the limit after it
+    # output frame would start near the limit after it. Only an output frame
+    # that is not its block's last is followed by another at the gap.
+    def followed(index):
+        header = host.received[index][1]
+        return (header is not None and header.type == fr.TYPE_OUTPUT
+                and header.offset + header.payload_length < header.length)
+
     for offset in (-120, -80, -40, 0, 40):
-        frames = len(board.phy.receive_log)
-        while len(board.phy.receive_log) == frames:
-            await Timer(1, "us")
-        ended = board.phy.receive_log[-1][1]
-        await Timer(max(1, round(ended + gap_ns - limit + offset - get_sim_time("ns"))), "ns")
+        while True:
+            await FallingEdge(dut.rgmii_tx_ctl)
+            ended = get_sim_time("ns")
+            await Timer(100, "ns")
+            if host.received and host.received[-1][0] >= ended and followed(len(host.received) - 1):
+                break
+        await Timer(round(ended + gap_ns - limit + offset - get_sim_time("ns")), "ns")
         watch = cocotb.start_soon(status_down(dut))
         await board.phy.link_down()
         down = await watch
