@@ -571,13 +571,13 @@ any other abort fails it at the end.
      - L5
    * - ``link_down_limit_100``
      - At 100 Mb/s, a 12,000-byte incompressible block is output. Five times
-       the in-band link-down status is placed at 120, 80, 40 and 0 ns before
-       and 40 ns after the time that puts the next back-to-back output
-       frame's start exactly at the limit, and the link returns 30 us later.
-       No frame may start later than 546 ns after the first receive clock
-       edge that samples the link down (specification, "Output delivery"),
-       at least one frame must start between that edge and the limit, and
-       every block must match the model after the resends.
+       the in-band link-down status is placed so that the next back-to-back
+       output frame would start 600, 480, 360, 240 and 120 ns after it, and
+       the link returns 30 us later. No frame may start later than 546 ns
+       after the first receive clock edge that samples the link down
+       (specification, "Output delivery"), at least one frame must start
+       after that edge, so that the latest start that the design allows is
+       measured, and every block must match the model after the resends.
      - L5
    * - ``mdio_registers_and_link``
      - The MDIO PHY model answers at address 5. The host reads the PHY

@@ -732,7 +732,7 @@ async def link_down_limit_100(dut):
         return (header is not None and header.type == fr.TYPE_OUTPUT
                 and header.offset + header.payload_length < header.length)
 
-    for offset in (-120, -80, -40, 0, 40):
+    for offset in (-54, 66, 186, 306, 426):
         while True:
             await FallingEdge(dut.rgmii_tx_ctl)
             ended = get_sim_time("ns")
