@@ -651,7 +651,11 @@ async def lock_loss_midtraffic(dut, duration_us, code, contents_lost):
     failures = []
 
     # One status frame, with the new code, and no stale one ahead of it
-    header = await expect_status(board, {code}, unlock, limit_us=1500)
+    try:
+        header = await expect_status(board, {code}, unlock, limit_us=1500)
+        board.log.info("test: status frame code %d names block %d", header.code, header.block)
+    except CheckFailure as error:
+        failures.append(str(error))
     statuses = [h for when, h, _ in host.received if h is not None and h.type == fr.TYPE_STATUS and when > unlock]
     if [h.code for h in statuses] != [code]:
         failures.append(f"status frames after the lock loss carry codes {[h.code for h in statuses]}, "
@@ -662,8 +666,7 @@ async def lock_loss_midtraffic(dut, duration_us, code, contents_lost):
     abort = await board.read_ok(RX_ABORT)
     if abort & 0xFF != code:
         failures.append(f"receive ABORT register holds code {abort & 0xFF}")
-    board.log.info("test: status frame code %d names block %d, trace CONTROL 0x%08X after the loss",
-                   header.code, header.block, control)
+    board.log.info("test: trace CONTROL 0x%08X once core is back", control)
 
     # What the SDRAM model saw: an outage, and a whole power-up after a contents loss
     after = board.sdram_restarts()
@@ -691,6 +694,8 @@ async def lock_loss_midtraffic(dut, duration_us, code, contents_lost):
         failures.append(f"SDRAM model saw {losses} contents losses in a {duration_us} us outage")
 
     # Traffic goes on with the rings and credits restarted
+    for failure in failures:
+        board.log.error("test: %s", failure)
     await board.wait_done(limit_us=3000)
     await check_full_credit(board)
     host.submit_all(case_blocks("ci_records_1k.bin") + case_blocks("ci_repeat_2k.bin"))
