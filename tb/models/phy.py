@@ -15,8 +15,14 @@ GAP_BYTES = 12
 class PhyModel:
     """Drives RXC, RXD and RX_CTL and collects frames from TXC, TXD and TX_CTL"""
 
-    def __init__(self, dut, period_ns=8.0, speed=1000, drift_ppm=0.0, seed=1, prefix="rgmii_", interrupt=False):
+    def __init__(self, dut, period_ns=8.0, speed=1000, drift_ppm=0.0, seed=1, prefix="rgmii_",
+                 interrupt=False):
         self.dut = dut
+        self.int_pin = getattr(dut, "phy_int_n") if interrupt else None
+        self.int_n = 1
+        self.interrupt_enabled = False
+        self.interrupt_delay_ns = 1000
+        self.interrupt_count = 0
         self.rxc = getattr(dut, prefix + "rxc")
         self.rxd = getattr(dut, prefix + "rxd")
         self.rx_ctl = getattr(dut, prefix + "rx_ctl")
@@ -46,19 +52,13 @@ class PhyModel:
         self._phase_fs = 0.0
         self._tasks = []
 
-        # Interrupt pin, pulled low after each link change while enabled
-        self.int_n = dut.phy_int_n if interrupt else None
-        self.interrupt_enabled = False
-        self.interrupt_delay_ns = 1000
-        self.interrupts = []
-
     # Control
     async def start(self):
         self.rxc.value = 0
         self.rxd.value = 0
         self.rx_ctl.value = 0
-        if self.int_n is not None:
-            self.int_n.value = 1
+        if self.int_pin is not None:
+            self.int_pin.value = 1
         self._tasks = [cocotb.start_soon(self._drive()), cocotb.start_soon(self._monitor())]
 
     def stop(self):
@@ -95,17 +95,21 @@ class PhyModel:
 
     # Interrupt pin
     def _interrupt(self):
-        if self.int_n is not None and self.interrupt_enabled:
-            cocotb.start_soon(self._pull_interrupt())
+        if self.interrupt_enabled:
+            self.interrupt_count += 1
+            cocotb.start_soon(self._assert_interrupt())
 
-    async def _pull_interrupt(self):
+    async def _assert_interrupt(self):
         await Timer(self.interrupt_delay_ns, "ns")
-        self.int_n.value = 0
-        self.interrupts.append(get_sim_time("ns"))
+        self.int_n = 0
+        if self.int_pin is not None:
+            self.int_pin.value = 0
 
     def clear_interrupt(self):
-        if self.int_n is not None:
-            self.int_n.value = 1
+        """Release the pin, as a read of the PHY's status does"""
+        self.int_n = 1
+        if self.int_pin is not None:
+            self.int_pin.value = 1
 
     def stop_clock(self, cut=False):
         """Hold RXC low from the next cycle on, as a PHY that lost its clock;

@@ -882,13 +882,12 @@ async def phy_interrupt(dut):
     await frame_started(host, numbers[1], 1, delay_us=3)
 
     # A link loss pulls the pin, which starts a status read at once
-    pins = len(phy.interrupts)
     polls = len(mdio.polls())
     mdio.link = False
     await phy.link_down(cut=True)
-    while len(phy.interrupts) == pins:
-        await Timer(100, "ns")
-    pulled = phy.interrupts[pins]
+    if str(dut.phy_int_n.value) != "0":
+        await FallingEdge(dut.phy_int_n)
+    pulled = get_sim_time("ns")
     while not await board.read_ok(RX_LINK) & 0x10:
         if now_us() - pulled / 1000 > INTERRUPT_LINK_US + 5:
             raise CheckFailure(f"link not taken as down {INTERRUPT_LINK_US + 5:.1f} us after the PHY interrupt")
