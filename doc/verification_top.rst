@@ -100,7 +100,10 @@ command before its power-up wait, or an ACTIVE before PRECHARGE ALL, the
 refreshes and the mode register, counts as an illegal command. The board's
 ``sdram_restarts()`` returns the outages, the contents losses, the time from
 the clock's return to the first command and the refreshes of the last
-initialization.
+initialization. A test that resets the board through the reset pin sets the
+model's ``forget`` flag, because the chips keep their power but miss their
+refreshes while the controller waits. The model then forgets its words and
+wants the initialization again, without a new power-up wait.
 
 The model also has a write hook for faults that only a damaged memory can
 cause. ``arm_sdram_hook(mask, value, flip, offset)`` waits for the next
@@ -519,7 +522,8 @@ any other abort fails it at the end.
        domain: identity reads must be lost or correct until one is
        answered, every domain must leave reset, and the SDRAM must run again
        no earlier than its 200 us power-up wait after the pin and hold a
-       word, because the reset pin marks its contents lost.
+       word, because the reset pin marks its contents lost. The SDRAM model
+       must flag no command.
      - S2
    * - ``speed_100``
      - The PHY runs at 100 Mb/s (RXC at 25 MHz) from power-up. Two 8 KB

@@ -201,7 +201,10 @@ module sdram_model #(
     reg        ready;
     reg [12:0] mode_word;
 
-    // Clock outages and the restart after a loss of the contents
+    // Clock outages and the restart after a loss of the contents. The
+    // testbench sets forget when the board resets the controller without
+    // power loss, after which the model wants the initialization again.
+    reg        forget;
     integer    outages;
     integer    contents_losses;
     real       outage_length;
@@ -252,6 +255,7 @@ module sdram_model #(
         init_refreshes = 0;
         mode_set = 1'b0;
         ready = 1'b0;
+        forget = 1'b0;
         outages = 0;
         contents_losses = 0;
         outage_length = 0.0;
@@ -443,6 +447,17 @@ module sdram_model #(
                 first_command = -1.0;
                 $display("sdram_model: contents lost, power-up sequence needed again");
             end
+        end
+        if (forget) begin
+            forget = 1'b0;
+            contents_losses = contents_losses + 1;
+            for (n = 0; n < SIZE; n = n + 1)
+                used[n] = 1'b0;
+            stored = 0;
+            precharged = 1'b0;
+            init_refreshes = 0;
+            ready = 1'b0;
+            $display("sdram_model: contents forgotten at %0t, initialization needed again", $realtime);
         end
         if (last_edge >= 0.0 && now - last_edge < T_CK_MIN)
             fail("clock period below tCK min");

@@ -246,8 +246,10 @@ async def first_access_after_reset(dut):
     await board.wait_done(limit_us=4000)
     await board.finish()
 
-    # The reset pin resets ref and every other domain; every answer must be right or lost
+    # The reset pin resets ref and every other domain; every answer must be
+    # right or lost. The SDRAM keeps its power but misses its refreshes.
     dut.reset_n.value = 0
+    board.sdram_model().forget.value = 1
     await Timer(2, "us")
     dut.reset_n.value = 1
     released = get_sim_time("ns")
@@ -267,8 +269,8 @@ async def first_access_after_reset(dut):
     await board.wait_memory(limit_us=400)
     running_us = (get_sim_time("ns") - released) / 1000
     await board.check_memory()
-    board.log.info("test: every domain back and the SDRAM running %.1f us after the reset pin, %d SDRAM model "
-                   "errors", running_us, board.sdram_errors())
+    board.log.info("test: every domain back and the SDRAM running %.1f us after the reset pin", running_us)
+    board.check_sdram()
 
     # The reset pin marks the SDRAM cold, so its whole power-up sequence must run
     if running_us < SDRAM_POWER_UP_US:
