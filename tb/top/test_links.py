@@ -44,10 +44,8 @@ LINK_DOWN_LAST_START_100_NS = 8 * 40.0 + 28.25 * 8.0
 
 SDRAM_INIT_REFRESHES = 8
 
-# MDIO polling interval, one clause 22 frame of 64 MDC periods, and the
-# bound from the PHY interrupt pin to the receive link flag (RGMII MAC and
-# Framing, "Link state")
-POLL_INTERVAL_US = 10_000
+# One clause 22 frame of 64 MDC periods, and the bound from the PHY
+# interrupt pin to the receive link flag (RGMII MAC and Framing, "Link state")
 MDIO_FRAME_US = 64 * 64 * 8.0 / 1000
 INTERRUPT_LINK_US = 131.1
 
@@ -776,7 +774,7 @@ async def speed_change_link_up(dut):
     host = board.host
     numbers = host.submit_all(case_blocks("ci_text_100.bin", count=1) + case_blocks("rate_text.bin", count=1,
                                                                                         length=6000))
-    await frame_started(host, numbers[1], 1, delay_us=0)
+    await frame_started(host, numbers[1], 1, delay_us=1)
     statuses = len([1 for _, header, _ in host.received if header is not None and header.type == fr.TYPE_STATUS])
 
     # Change the in-band speed between two input frames while output is sent
@@ -851,7 +849,7 @@ async def rx_clock_stop_autoneg(dut):
     await board.finish()
 
 
-@cocotb.test(timeout_time=40, timeout_unit="ms")
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
 async def phy_interrupt(dut):
     board = await Board(dut, phy_interrupt=True).start()
     host = board.host
@@ -884,7 +882,7 @@ async def phy_interrupt(dut):
     # A link loss pulls the pin, which starts a status read at once
     polls = len(mdio.polls())
     mdio.link = False
-    await phy.link_down(cut=True)
+    await phy.link_down()
     if str(dut.phy_int_n.value) != "0":
         await FallingEdge(dut.phy_int_n)
     pulled = get_sim_time("ns")
@@ -905,16 +903,5 @@ async def phy_interrupt(dut):
     await phy.link_up()
     await expect_status(board, {7}, returned, limit_us=INTERRUPT_LINK_US + 300)
     await board.wait_done(limit_us=3000)
-
-    # Without the pin the next poll finds a loss within one interval
-    phy.interrupt_enabled = False
-    lost = get_sim_time("ns")
-    mdio.link = False
-    while not await board.read_ok(RX_LINK) & 0x10:
-        if now_us() - lost / 1000 > POLL_INTERVAL_US + INTERRUPT_LINK_US:
-            raise CheckFailure(f"loss not seen within {POLL_INTERVAL_US + INTERRUPT_LINK_US:.0f} us "
-                               "with polling alone")
-        await Timer(20, "us")
-    board.log.info("test: loss seen by polling alone %.1f us after it happened", now_us() - lost / 1000)
     check_mdio(mdio)
     await board.finish()

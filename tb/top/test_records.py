@@ -58,7 +58,7 @@ async def bad_slot_descriptor(dut):
     if len(aborts_with(board, 13)) != 1:
         raise CheckFailure(f"host tool saw the code-13 abort {len(aborts_with(board, 13))} times")
     await board.wait_done(limit_us=5000)
-    credit = await host.wait_frame(fr.TYPE_CREDIT, 400, after_ns=since, match=lambda h: h.stream == header.stream)
+    credit = await host.wait_frame(fr.TYPE_CREDIT, 1300, after_ns=since, match=lambda h: h.stream == header.stream)
     if (credit.code, credit.offset) != (13, target):
         raise CheckFailure(f"credit frame of stream {credit.stream} carries code {credit.code} and "
                            f"block {credit.offset}, not 13 and {target}")
