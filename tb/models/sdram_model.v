@@ -285,6 +285,19 @@ module sdram_model #(
         end
     end
 
+    // Drop every word and the initialization
+    task forget_contents;
+        begin
+            contents_losses = contents_losses + 1;
+            for (n = 0; n < SIZE; n = n + 1)
+                used[n] = 1'b0;
+            stored = 0;
+            precharged = 1'b0;
+            init_refreshes = 0;
+            ready = 1'b0;
+        end
+    endtask
+
     // Setup and hold of the command, address and mask pins
     real last_change;
     real edge_time;
@@ -433,14 +446,8 @@ module sdram_model #(
             outage_length = now - last_edge;
             $display("sdram_model: clock stopped for %0.1f ns before %0t", outage_length, $realtime);
             if (ready && now - last_refresh > 8.0 * T_REFI) begin
-                contents_losses = contents_losses + 1;
-                for (n = 0; n < SIZE; n = n + 1)
-                    used[n] = 1'b0;
-                stored = 0;
+                forget_contents;
                 powered = 1'b0;
-                precharged = 1'b0;
-                init_refreshes = 0;
-                ready = 1'b0;
                 bank_open = 4'd0;
                 first_edge = now;
                 power_start = now;
@@ -450,13 +457,7 @@ module sdram_model #(
         end
         if (forget) begin
             forget = 1'b0;
-            contents_losses = contents_losses + 1;
-            for (n = 0; n < SIZE; n = n + 1)
-                used[n] = 1'b0;
-            stored = 0;
-            precharged = 1'b0;
-            init_refreshes = 0;
-            ready = 1'b0;
+            forget_contents;
             $display("sdram_model: contents forgotten at %0t, initialization needed again", $realtime);
         end
         if (last_edge >= 0.0 && now - last_edge < T_CK_MIN)
