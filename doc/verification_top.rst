@@ -1612,7 +1612,9 @@ once:
    * - the receive reset aborts with code 7 instead of 8
      - ``rx_clock_stop_autoneg``: "no status frame within 1500 us" with code 8
    * - a record length up to 131,071 taken as good
-     - ``bad_record_length``: PLANT_LENGTH
+     - ``bad_record_length``: "status names block 2 as last committed,
+       expected 1", because the record was taken and the abort came at the
+       next one
 
 Known gaps
 ----------
