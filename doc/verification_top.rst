@@ -547,13 +547,15 @@ any other abort fails it at the end.
        may be counted.
      - R3
    * - ``speed_change_link_up``
-     - Between two input frames of a 6,000-byte block, while output is sent,
+     - Once the input of a 6,000-byte and a 100-byte block has been sent,
        the PHY's in-band status changes from 1,000 to 100 Mb/s with the link
-       up. No abort and no status frame may follow, no transmit frame may
+       up, 2 us into the second output frame. The PHY model decodes a frame
+       at the speed at which it started. No abort and no status frame may
+       follow, no frame from the prototype may be dropped for its FCS or
        break the RGMII rules, ``LINK`` and the transmit ``STATUS`` must show
        100 Mb/s, TXC must run at 25 MHz, no receive clock loss may be
-       counted, and every block, with one more after the change, must match
-       the model.
+       counted, and every block, with one more sent at the new speed, must
+       match the model.
      - L5
    * - ``rx_clock_stop_autoneg``
      - 3 us into the second frame of a 6,000-byte block the PHY reports the

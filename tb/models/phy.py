@@ -258,11 +258,15 @@ class PhyModel:
             await RisingEdge(self.txc)
             quiet = 0 if int(self.tx_ctl.value) else quiet + 1
 
+        # A speed change applies from the next frame, as the MAC sends it
+        speed = self.speed
         while True:
             await RisingEdge(self.txc)
             enable = int(self.tx_ctl.value)
             rise = int(self.txd.value)
-            if self.speed == 1000:
+            if not in_frame:
+                speed = self.speed
+            if speed == 1000:
                 await FallingEdge(self.txc)
                 fall = int(self.txd.value)
                 valid_fall = int(self.tx_ctl.value)

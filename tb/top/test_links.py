@@ -772,17 +772,23 @@ async def link_down_limit_100(dut):
 async def speed_change_link_up(dut):
     board = await Board(dut).start()
     host = board.host
-    numbers = host.submit_all(case_blocks("ci_text_100.bin", count=1) + case_blocks("rate_text.bin", count=1,
-                                                                                        length=6000))
-    await frame_started(host, numbers[1], 1, delay_us=1)
-    statuses = len([1 for _, header, _ in host.received if header is not None and header.type == fr.TYPE_STATUS])
-
-    # Change the in-band speed between two input frames while output is sent
-    host.hold(True)
+    host.submit_all(case_blocks("rate_text.bin", count=1, length=6000) + case_blocks("ci_text_100.bin", count=1))
+    while host.session.pending_input():
+        await Timer(1, "us")
     await board.phy.idle()
+
+    # Change the in-band speed with the link up, 2 us into the output frame
+    # that follows the first one
+    while not any(header is not None and header.type == fr.TYPE_OUTPUT for _, header, _ in host.received):
+        await Timer(1, "us")
+    await RisingEdge(dut.rgmii_tx_ctl)
+    await Timer(2, "us")
+    if not int(dut.rgmii_tx_ctl.value):
+        raise CheckFailure("no output frame on the wire at the speed change")
+    statuses = len([1 for _, header, _ in host.received if header is not None and header.type == fr.TYPE_STATUS])
+    changed = get_sim_time("ns")
     board.phy.set_speed(100)
-    board.log.info("test: in-band speed 100 Mb/s with the link up at %.1f us", now_us())
-    host.hold(False)
+    board.log.info("test: in-band speed 100 Mb/s with the link up at %.1f us, in an output frame", now_us())
     await board.wait_done(limit_us=8000)
     await check_speed_registers(board, 100)
     period = await txc_period_ns(board)
@@ -794,9 +800,13 @@ async def speed_change_link_up(dut):
                            f"{after - statuses} status frames")
     if await board.read_ok(RX_CLOCK_LOSSES) != 0:
         raise CheckFailure("the speed change counted as a receive clock loss")
+    broken = [error for when, header, error in host.received if header is None and when > changed]
+    if broken:
+        raise CheckFailure(f"{len(broken)} frames from the prototype dropped after the speed change, first: "
+                           f"{broken[0]}")
     check_phy_frames(board)
 
-    # Traffic at the new speed
+    # Traffic in both directions at the new speed
     host.submit_all(case_blocks("ci_mix_4k.bin"))
     await board.wait_done(limit_us=6000)
     check_phy_frames(board)
