@@ -1541,7 +1541,7 @@ change and the sequencer change conflict in ``dfl_trace.v``::
      - pass (1,124 us, 346 s), one status frame with code 9
    * - ``pll_lock_loss_100us``
      - fail: status frames with codes 0, 9 and 12; the SDRAM restarted
-       without the power-up wait, and the engine read lost records
+       10.5 us after the clock returned, and the engine read lost records
      - fail: a status frame with code 14, then one with code 13 naming
        block 0, and no output afterwards. The SDRAM restart waited 210.5 us
        and gave eight refreshes before the mode register. ``BROKEN`` stayed
@@ -1555,14 +1555,13 @@ change and the sequencer change conflict in ``dfl_trace.v``::
      - fail: the engine answers a write to ``STATUS`` with status 0
      - pass (304 us, 79 s)
    * - ``first_access_after_reset``
-     - not run with its last check. An earlier run of the test without it
-       passed, and its log shows the SDRAM running 31.3 us after the reset
-       pin, which that check fails
+     - fail: the SDRAM runs 31.3 us after the reset pin, before its 200 us
+       power-up wait
      - pass (634 us, 178 s), the SDRAM running 226.5 us after the reset
        pin with no illegal command
    * - ``speed_change_link_up``
-     - RESULT_SPEED_MAIN
-     - pass (1,485 us, 351 s)
+     - fail: one output frame dropped for its FCS after the change
+     - pass (969 us, 243 s)
    * - ``rx_clock_stop_autoneg``
      - pass (1,707 us, 344 s), one status frame with code 8 naming stream 2
      - pass (1,707 us, 400 s)
@@ -1591,6 +1590,11 @@ stops sending sooner: the latest start seen was 216 ns after the status,
 and a frame due 360 ns after it did not start. The 10 ms bound of MDIO
 polling without the interrupt pin is not simulated.
 
+Two earlier versions of ``speed_change_link_up`` passed on the release 1.0
+RTL. The first changed the speed while no output frame was on the wire. The
+second changed it inside an output frame but did not check the frames that
+the host dropped, and in its run one frame of 1,621 bytes was dropped for
+its FCS. The test now fails on any dropped frame.
 Two tests failed first on the scratch build for faults of their own, which
 ``787801b`` fixed. ``bad_slot_descriptor`` waited only 400 us for a credit
 frame of the new stream, which comes at the next millisecond tick, and
