@@ -1498,8 +1498,8 @@ Defect tests
 ~~~~~~~~~~~~
 
 The tests of the slot, record, register, lock-loss and link defects were run
-twice with the command below, each test in its own simulator process. The
-first run used the RTL of release 1.0, on which they must fail where the
+twice with the command below, each test in its own simulator process and
+each build in its own folder. The first run used the RTL of release 1.0, on which they must fail where the
 known issues of that release say so. The second used a scratch build that
 added the RTL of the MAC fixes (``ed76d71``), the SDRAM fixes
 (``8d1e956``), the lane counters and engine register answers (``3469f6c``)
@@ -1578,8 +1578,8 @@ change and the sequencer change conflict in ``dfl_trace.v``::
      - pass (1,018 us, 227 s)
      - pass (1,018 us, 307 s)
 
-Wall times are those of a machine shared with other simulations. In the
-release 1.0 run, ``first_access_after_reset`` measured the first request
+Wall times are those of a machine shared with other simulations. On the
+release 1.0 RTL, ``first_access_after_reset`` measured the first request
 taken 11 ``core`` cycles after the reset for the trace target, 29 for
 ``mem``, 27 for ``tx`` and 28 for ``rx``, so the trace target took one
 earlier than the 13 cycles that the interface document gives as the lowest
@@ -1595,6 +1595,7 @@ RTL. The first changed the speed while no output frame was on the wire. The
 second changed it inside an output frame but did not check the frames that
 the host dropped, and in its run one frame of 1,621 bytes was dropped for
 its FCS. The test now fails on any dropped frame.
+
 Two tests failed first on the scratch build for faults of their own, which
 ``787801b`` fixed. ``bad_slot_descriptor`` waited only 400 us for a credit
 frame of the new stream, which comes at the next millisecond tick, and
@@ -1602,9 +1603,10 @@ frame of the new stream, which comes at the next millisecond tick, and
 aborted with code 2 before MDIO reported the loss. Both runs are in the
 table above as they were rerun.
 
-The three tests that pass on the release 1.0 RTL were seen to fail on a
-planted fault, each in a scratch build of that RTL with three faults at
-once:
+The new tests that pass on the release 1.0 RTL, and the read after a reset
+in ``first_access_after_reset``, which passed there before its SDRAM check
+was added, were seen to fail on a planted fault. The three faults were put
+together into one scratch build of that RTL:
 
 .. list-table::
    :header-rows: 1
