@@ -1590,6 +1590,15 @@ stops sending sooner: the latest start seen was 216 ns after the status,
 and a frame due 360 ns after it did not start. The 10 ms bound of MDIO
 polling without the interrupt pin is not simulated.
 
+A third build added the trace writer's change (``5f74c96``) to the MAC fixes
+of ``9e4d855`` and the SDRAM fixes of ``534c434``, without the sequencer.
+There ``pll_lock_loss_100us`` read ``CONTROL`` as 0x0000_0008 once ``core``
+was back, so ``BROKEN`` was set, and the SDRAM restart again waited 210.5 us
+with eight refreshes, but the code-13 status frame still followed the
+code-14 one, and the test was stopped there. ``pll_lock_loss_10us`` gave one
+status frame with code 9 and ``BROKEN`` clear up to the point where it was
+stopped with it.
+
 Two earlier versions of ``speed_change_link_up`` passed on the release 1.0
 RTL. The first changed the speed while no output frame was on the wire. The
 second changed it inside an output frame but did not check the frames that
@@ -1650,9 +1659,9 @@ Known gaps
        a read-only register of the host port (0x000 to 0x028) answers status
        0 and is ignored.
    * - SDRAM contents loss
-     - ``pll_lock_loss_100us`` has not passed. The trace ``BROKEN`` bit was
-       in no build that it ran on, and with the other fixes a code-13 abort
-       naming block 0 followed the code-14 one and output stopped.
+     - ``pll_lock_loss_100us`` has not passed. With the MAC and SDRAM fixes
+       a code-13 abort naming block 0 follows the code-14 one, and output
+       stops. The SDRAM restart and ``BROKEN`` were right.
    * - MDIO polling bound
      - The 10 ms bound of polling without the interrupt pin is not
        simulated, because one interval takes about 50 minutes of wall time.
