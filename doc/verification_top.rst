@@ -1595,9 +1595,9 @@ of ``9e4d855`` and the SDRAM fixes of ``534c434``, without the sequencer.
 There ``pll_lock_loss_100us`` read ``CONTROL`` as 0x0000_0008 once ``core``
 was back, so ``BROKEN`` was set, and the SDRAM restart again waited 210.5 us
 with eight refreshes, but the code-13 status frame still followed the
-code-14 one, and the test was stopped there. ``pll_lock_loss_10us`` gave one
-status frame with code 9 and ``BROKEN`` clear up to the point where it was
-stopped with it.
+code-14 one, and the test was stopped there. ``pll_lock_loss_10us`` was
+stopped at the same time, after one status frame with code 9 and with
+``BROKEN`` clear.
 
 Two earlier versions of ``speed_change_link_up`` passed on the release 1.0
 RTL. The first changed the speed while no output frame was on the wire. The
