@@ -89,7 +89,35 @@ The core, ``mem125`` and transmit clocks come from the simulation model of
 the PLL and follow the oscillator's offset. The harness input ``pll_unlock``
 holds that model in reset while it is high, which drops LOCK and stops every
 PLL output, as a PLL that loses its reference would. A netlist build has no
-PLL instance of that name, so the input does nothing there.
+PLL instance of that name, so the input does nothing there. The board's
+``lose_pll_lock(us)`` holds it for a given time.
+
+The SDRAM model treats a stop of its clock longer than 1 us as an outage.
+When the last refresh lies more than eight refresh intervals (62.5 us) back
+at the end of an outage, the model forgets every stored word, so that a read
+returns unknown bits, and it wants the whole power-up sequence again: a
+command before its power-up wait, or an ACTIVE before PRECHARGE ALL, the
+refreshes and the mode register, counts as an illegal command. The board's
+``sdram_restarts()`` returns the outages, the contents losses, the time from
+the clock's return to the first command and the refreshes of the last
+initialization. A test that resets the board through the reset pin sets the
+model's ``forget`` flag, because the chips keep their power but miss their
+refreshes while the controller waits. The model then forgets its words and
+wants the initialization again, without a new power-up wait.
+
+The model also has a write hook for faults that only a damaged memory can
+cause. ``arm_sdram_hook(mask, value, flip, offset)`` waits for the next
+written word whose bits under ``mask`` equal ``value``, and flips the bits
+``flip`` of the word ``offset`` words later as it is written. A test spoils
+one output slot descriptor this way (magic value 0xDF20 and the block
+number), whatever its address. Records that are already in the SDRAM are
+changed in place, as ``bad_input_record`` does.
+
+The PHY model drives the interrupt pin ``phy_int_n`` when the board is made
+with ``phy_interrupt=True``. With ``interrupt_enabled`` set, each link or
+speed change pulls the pin low 1 us later, and the test releases it at the
+next read of the PHY's status register, as a PHY that clears its interrupt
+on that read.
 
 Scoreboard
 ~~~~~~~~~~
@@ -273,6 +301,40 @@ any other abort fails it at the end.
        host's new stream must complete every block, and a credit frame must
        give back the whole ring.
      - L1
+   * - ``bad_record_length`` (``test_records.py``)
+     - As ``bad_input_record`` with four blocks, but the length of the third
+       record is set to 65,537. A status frame with code 12 must name the
+       second block, every block must come out once, matching the model, and
+       the whole ring must come back in credit.
+     - L1, L4
+   * - ``bad_record_after_core_reset``
+     - One block completes. Three more are committed with dispatch held, the
+       magic value and bit 8 of the block number of the first of them are
+       spoiled, and ``core`` is reset, so the engine meets the bad record
+       first after the reset and its own state cannot name the block before
+       it. The status frame (code 12) must name the completed block, and the
+       three blocks must come out once each.
+     - L4
+   * - ``bad_record_rx_reset_before_rewind``
+     - A 16,384-byte incompressible block is followed by a bad record. The
+       engine waits for that block before it ends the rewind, so ``rx`` is
+       reset after the code-12 status frame while the engine ``STATUS`` still
+       shows the record error (checked before and after the reset, or the
+       test fails as not reaching its case). The host must see exactly one
+       code-12 abort, beside the code-8 abort of the reset, and every block
+       once.
+     - L4
+   * - ``bad_slot_descriptor``
+     - The write hook spoils the magic value of the slot descriptor of the
+       sixth of the twelve ``basic`` blocks as the slot writer stores it. A
+       status frame with code 13 must name that block in its offset field,
+       the abort register must count one abort with code 13, the host tool
+       must see the abort once, submit the block again and skip the slot,
+       and later credit frames of the stream must carry code 13 and the
+       block. Every block, and three more sent afterwards, must come out
+       once under the number that the host tool last gave it, the slot error
+       flag must be clear, and the whole ring must come back in credit.
+     - L2
    * - ``truncated_frame``
      - A frame with half its payload and a good FCS. Status code 2, then
        recovery.
@@ -425,14 +487,44 @@ any other abort fails it at the end.
    * - ``register_map`` (``test_cover.py``)
      - Every register of every target is read. Undecoded offsets, addresses
        outside the map and writes to read-only registers must answer status
-       1, and a refused read of a target the error word. The engine must
-       take a write to its read-only ``STATUS`` without an error. Every
+       1, and a refused read of a target the error word. Every
        writable register is written with the value it holds and read back,
        the SDRAM error flags are cleared, ``CYCLES`` must advance, a word is
        written and read in each of the three rings through the access
        registers, and an unknown opcode must answer header 0xFF with status
        5 and the opcode.
      - register map
+   * - ``register_write_errors`` (``test_cover.py``)
+     - After one block, every read-only register of the six targets (host
+       port, engine with the lanes' conflict counters, trace, SDRAM, MAC
+       transmit and receive) is written with the complement of its value.
+       Each write must answer status 1, and the registers that hold still
+       without traffic must read as before. The SDRAM access registers are
+       written while an access waits with every burst held
+       (``sdram_hold_requests``): each write must answer status 1 and change
+       nothing, and the held access must write its own word. The five trace
+       sequence registers must refuse a write while a capture is armed and
+       keep their value, and take and read back the same write when it is
+       not. A last block must come out afterwards.
+     - register map
+   * - ``first_access_after_reset`` (``test_cover.py``)
+     - In mid-traffic each of ``core``, ``mem``, ``tx``, ``rx`` and ``usb`` is
+       reset twice. After the first reset the probe register is written
+       back to back until the write is taken and reads back. After the
+       second it is read back to back until a read is taken, which must
+       return the documented reset value, not the pattern (0 for ``usb`` and
+       ``core``, 0xFFFF and 0x0200 for the MAC address registers of ``tx``
+       and ``rx``, whose pattern is its reset value). Every
+       answer in between must be the in-reset status with the error word,
+       or for ``usb`` a lost command. The target port must accept nothing in
+       reset, and the cycle of the first request it takes is logged. Every
+       block must complete. Then the reset pin resets ``ref`` and every
+       domain: identity reads must be lost or correct until one is
+       answered, every domain must leave reset, and the SDRAM must run again
+       no earlier than its 200 us power-up wait after the pin and hold a
+       word, because the reset pin marks its contents lost. The SDRAM model
+       must flag no command.
+     - S2
    * - ``speed_100``
      - The PHY runs at 100 Mb/s (RXC at 25 MHz) from power-up. Two 8 KB
        incompressible blocks and a 100-byte block. ``LINK`` and the
@@ -454,6 +546,49 @@ any other abort fails it at the end.
        the host's new stream must complete at 100 Mb/s. No receive clock loss
        may be counted.
      - R3
+   * - ``speed_change_link_up``
+     - Once the input of a 6,000-byte and a 100-byte block has been sent,
+       the PHY's in-band status changes from 1,000 to 100 Mb/s with the link
+       up, 2 us into the second output frame. The PHY model decodes a frame
+       at the speed at which it started. No abort and no status frame may
+       follow, no frame from the prototype may be dropped for its FCS or
+       break the RGMII rules, ``LINK`` and the transmit ``STATUS`` must show
+       100 Mb/s, TXC must run at 25 MHz, no receive clock loss may be
+       counted, and every block, with one more sent at the new speed, must
+       match the model.
+     - L5
+   * - ``rx_clock_stop_autoneg``
+     - 3 us into the second frame of a 6,000-byte block the PHY reports the
+       link down, stops RXC 5 us later for 30 us and comes back at
+       100 Mb/s. ``RX_CLOCK_LOSSES`` must rise by one, the abort register
+       must count two aborts ending with code 8, exactly one status frame
+       (code 8) must follow, naming a stream two above the one before, and
+       every block must complete at 100 Mb/s.
+     - L5
+   * - ``phy_interrupt``
+     - In-band status off, 1,000 Mb/s forced and MDIO polling on. In the
+       second frame of a block the PHY loses the link in its management view
+       and on the wire, after the frame in flight, and pulls its interrupt
+       pin. A frame cut in the middle would abort with code 2 first, because
+       with in-band status off the receiver judges it before MDIO reports
+       the loss. A read of register 1 must
+       be decoded within one MDIO frame (32.8 us) of the pin, ``LINK`` must
+       show the link down within 131.1 us of it (RGMII MAC and Framing, "Link
+       state"), and the link's return must give one status frame with code
+       7 and the blocks must complete. The 10 ms bound of polling alone is
+       not simulated, because one interval takes about 50 minutes of wall
+       time.
+     - L5
+   * - ``link_down_limit_100``
+     - At 100 Mb/s, a 12,000-byte incompressible block is output. Five times
+       the in-band link-down status is placed so that the next back-to-back
+       output frame would start 600, 480, 360, 240 and 120 ns after it, and
+       the link returns 30 us later. No frame may start later than 546 ns
+       after the first receive clock edge that samples the link down
+       (specification, "Output delivery"), at least one frame must start
+       after that edge, so that the latest start that the design allows is
+       measured, and every block must match the model after the resends.
+     - L5
    * - ``mdio_registers_and_link``
      - The MDIO PHY model answers at address 5. The host reads the PHY
        identifier, writes and reads back register 4, writes the read-only
@@ -500,6 +635,19 @@ any other abort fails it at the end.
        ``PLL_LOCK_LOSSES`` must read 1, the SDRAM model must flag no command,
        and every block must complete, with the stream aborted by code 9.
      - R3
+   * - ``pll_lock_loss_10us``, ``pll_lock_loss_100us``
+     - A capture is armed, and 4 us into the third frame of a 6,000-byte
+       block the PLL is held for 10 us or 100 us. Exactly one status frame
+       may follow, with code 9 or 14, and the host must see that one abort,
+       which the abort register must also hold. The SDRAM model must see
+       one clock outage. After 10 us it must keep its contents. After
+       100 us it must lose them once, the first command must come at least
+       200 us after the clock returns, eight refreshes must precede the mode
+       register, and the trace ``CONTROL`` must show ``BROKEN`` once ``core``
+       is back. Every block must match the model, under the number that the
+       host tool last gave it, the whole ring must come back in credit, and
+       two more blocks must complete.
+     - L3
 
 Measured first access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1346,6 +1494,145 @@ a copy of the RTL of ``febd65a`` built in a scratch folder,
 ``trace_capture_offload`` failed with "record 43: t 19226 source 10 code 1
 data 0x1000 matches no event seen at the unit ports".
 
+Defect tests
+~~~~~~~~~~~~
+
+The tests of the slot, record, register, lock-loss and link defects were run
+twice with the command below, each test in its own simulator process and
+each build in its own folder. The first run used the RTL of release 1.0, on which they must fail where the
+known issues of that release say so. The second used a scratch build that
+added the RTL of the MAC fixes (``ed76d71``), the SDRAM fixes
+(``8d1e956``), the lane counters and engine register answers (``3469f6c``)
+and the sequenced trigger (``e6096e0``) to the testbench of this branch.
+The trace writer's ``BROKEN`` bit was not in that build, because its
+change and the sequencer change conflict in ``dfl_trace.v``::
+
+    python3 tb/top/run.py run --build build/top_tb/verilator --jobs 1 --timeout 3000 \
+        --tests bad_slot_descriptor,bad_record_length,bad_record_after_core_reset,\
+    bad_record_rx_reset_before_rewind,pll_lock_loss_10us,pll_lock_loss_100us,\
+    register_write_errors,register_map,first_access_after_reset,speed_change_link_up,\
+    rx_clock_stop_autoneg,phy_interrupt,link_down_limit_100,bad_input_record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Test
+     - Release 1.0 RTL
+     - Scratch build with the fixes
+   * - ``bad_slot_descriptor``
+     - fail: no status frame in 2,000 us
+     - pass (2,020 us, 674 s): status frame with code 13 naming block 6,
+       the block submitted again as block 12, the slot skipped and the
+       whole ring back in credit
+   * - ``bad_record_length``
+     - pass (1,019 us, 309 s)
+     - pass (1,019 us, 345 s)
+   * - ``bad_record_after_core_reset``
+     - fail: the status frame names block 256, taken from the spoiled
+       descriptor, instead of block 0
+     - pass (1,019 us, 319 s), the status frame names block 0
+   * - ``bad_record_rx_reset_before_rewind``
+     - fail: two code-12 aborts; the case was reached, with the engine's
+       record error still set after the ``rx`` reset
+     - pass (1,020 us, 295 s), one code-12 abort
+   * - ``pll_lock_loss_10us``
+     - fail: status frames with code 0, then 9
+     - pass (1,124 us, 346 s), one status frame with code 9
+   * - ``pll_lock_loss_100us``
+     - fail: status frames with codes 0, 9 and 12; the SDRAM restarted
+       10.5 us after the clock returned, and the engine read lost records
+     - fail: a status frame with code 14, then one with code 13 naming
+       block 0, and no output afterwards. The SDRAM restart waited 210.5 us
+       and gave eight refreshes before the mode register. ``BROKEN`` stayed
+       0, as the build lacked it.
+   * - ``register_write_errors``
+     - fail: 33 wrong answers (host port 8, engine 16, SDRAM access
+       registers 4, sequence registers 5)
+     - fail: 8 wrong answers, every one a write to a read-only host-port
+       register (0x000 to 0x028) answered with status 0
+   * - ``register_map``
+     - fail: the engine answers a write to ``STATUS`` with status 0
+     - pass (304 us, 79 s)
+   * - ``first_access_after_reset``
+     - fail: the SDRAM runs 31.3 us after the reset pin, before its 200 us
+       power-up wait
+     - pass (634 us, 178 s), the SDRAM running 226.5 us after the reset
+       pin with no illegal command
+   * - ``speed_change_link_up``
+     - fail: one output frame dropped for its FCS after the change
+     - pass (969 us, 243 s)
+   * - ``rx_clock_stop_autoneg``
+     - pass (1,707 us, 344 s), one status frame with code 8 naming stream 2
+     - pass (1,707 us, 400 s)
+   * - ``phy_interrupt``
+     - fail: the link is not taken as down 136 us after the pin
+     - pass (1,473 us, 473 s): status read decoded 23.8 us after the pin,
+       ``LINK`` down 65.9 us after it, against 131.1 us
+   * - ``link_down_limit_100``
+     - not run to its end
+     - pass (3,594 us, 790 s): frames started 84 and 216 ns after the
+       in-band status with 120 and 240 ns left to their natural start, none
+       with 360 ns or more, against the 546 ns limit
+   * - ``bad_input_record``
+     - pass (1,018 us, 227 s)
+     - pass (1,018 us, 307 s)
+
+Wall times are those of a machine shared with other simulations. On the
+release 1.0 RTL, ``first_access_after_reset`` measured the first request
+taken 11 ``core`` cycles after the reset for the trace target, 29 for
+``mem``, 27 for ``tx`` and 28 for ``rx``, so the trace target took one
+earlier than the 13 cycles that the interface document gives as the lowest
+seen.
+
+``link_down_limit_100`` cannot force a start near 546 ns, because the design
+stops sending sooner: the latest start seen was 216 ns after the status,
+and a frame due 360 ns after it did not start. The 10 ms bound of MDIO
+polling without the interrupt pin is not simulated.
+
+A third build added the trace writer's change (``5f74c96``) to the MAC fixes
+of ``9e4d855`` and the SDRAM fixes of ``534c434``, without the sequencer.
+There ``pll_lock_loss_100us`` read ``CONTROL`` as 0x0000_0008 once ``core``
+was back, so ``BROKEN`` was set, and the SDRAM restart again waited 210.5 us
+with eight refreshes, but the code-13 status frame still followed the
+code-14 one, and the test was stopped there. ``pll_lock_loss_10us`` was
+stopped at the same time, after one status frame with code 9 and with
+``BROKEN`` clear.
+
+Two earlier versions of ``speed_change_link_up`` passed on the release 1.0
+RTL. The first changed the speed while no output frame was on the wire. The
+second changed it inside an output frame but did not check the frames that
+the host dropped, and in its run one frame of 1,621 bytes was dropped for
+its FCS. The test now fails on any dropped frame.
+
+Two tests failed first on the scratch build for faults of their own, which
+``787801b`` fixed. ``bad_slot_descriptor`` waited only 400 us for a credit
+frame of the new stream, which comes at the next millisecond tick, and
+``phy_interrupt`` cut the frame in flight, which with in-band status off
+aborted with code 2 before MDIO reported the loss. Both runs are in the
+table above as they were rerun.
+
+The new tests that pass on the release 1.0 RTL, and the read after a reset
+in ``first_access_after_reset``, which passed there before its SDRAM check
+was added, were seen to fail on a planted fault. The three faults were put
+together into one scratch build of that RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Test and failure
+   * - ``SCRATCH`` not cleared by a ``usb`` reset
+     - ``first_access_after_reset``: "usb probe 0x0008 reads 0x003C5EA5
+       after the reset, reset value 0x00000000"
+   * - the receive reset aborts with code 7 instead of 8
+     - ``rx_clock_stop_autoneg``: "no status frame within 1500 us" with code 8
+   * - a record length up to 131,071 taken as good
+     - ``bad_record_length``: "status names block 2 as last committed,
+       expected 1", because the record was taken and the abort came at the
+       next one
+
 Known gaps
 ----------
 
@@ -1360,15 +1647,24 @@ Known gaps
        it), before the merges of ``da9b843`` and ``f0c461f``. The tests of
        ``test_links.py`` (MDIO, 10 and 100 Mb/s, clock stops),
        ``test_trace.py`` and ``test_mac_cases.py`` came with those merges,
-       and ``make top-coverage`` has not been run with them.
+       and ``make top-coverage`` has not been run with them or with the
+       defect tests.
    * - Link-down limit
-     - Checked at 1,000 Mb/s only. In the run the last frame started before
-       the status, so the test shows that no frame starts late but does not
-       force a start near the 202 ns limit.
-   * - Bad input record
-     - Only a bad magic value is tested. A bad length, and a bad record met
-       first after a core reset, where the block before it is taken from
-       the bad descriptor itself, are not tested.
+     - Checked at 1,000 and 100 Mb/s, not at 10 Mb/s. At 1,000 Mb/s the last
+       frame started before the status. At 100 Mb/s frames were forced to
+       start up to 216 ns after it, but the design stops sooner than the
+       546 ns limit, so no start near the limit can be made.
+   * - Host-port registers
+     - ``register_write_errors`` fails on every build run so far: a write to
+       a read-only register of the host port (0x000 to 0x028) answers status
+       0 and is ignored.
+   * - SDRAM contents loss
+     - ``pll_lock_loss_100us`` has not passed. With the MAC and SDRAM fixes
+       a code-13 abort naming block 0 follows the code-14 one, and output
+       stops. The SDRAM restart and ``BROKEN`` were right.
+   * - MDIO polling bound
+     - The 10 ms bound of polling without the interrupt pin is not
+       simulated, because one interval takes about 50 minutes of wall time.
    * - Spool replays
      - The three-unit ring of both traces, the host's credit count of zero
        and the delayed write acknowledge cannot be made at the pins and are
@@ -1380,9 +1676,7 @@ Known gaps
        netlist carries no timing.
    * - Not covered
      - Full-length blocks other than the one in ``link_loss_frame20`` are not
-       tested here. A speed change between frames with the link up, a lock
-       loss longer than the 44 us that keeps the SDRAM contents, and the PHY
-       interrupt pin are not tested either. The trace tests check only the
+       tested here. The trace tests check only the
        event codes that their traffic makes. A stream abort, a rejected
        frame, a link change, a transmit restart, a status frame, an SDRAM
        port wait of 1,024 core cycles, a lane's input wait over 255 cycles
@@ -1396,12 +1690,11 @@ Known gaps
        the SDRAM controller, because no pin can stall it. They cannot run on
        the netlist, and they show what the MAC and the register do once such
        a stall happens, not that one can happen.
-   * - Slot error not reported to the host
-     - A bad slot descriptor stops the output ring reader until the next
-       restart. Only bit 4 of the transmit ``STATUS`` register shows it. No
-       status frame carries it, and the host tool asks for a resend only
-       when a frame arrives out of order, so to a host the output simply
-       stops.
+   * - Harness hooks of the defect tests
+     - ``bad_slot_descriptor`` spoils a slot through the SDRAM model's write
+       hook, because no pin can damage the memory. The lock-loss tests hold
+       the PLL model, which a netlist build does not have, so they cannot
+       run on the netlist.
 
 Trace line-up
 -------------
