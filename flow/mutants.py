@@ -50,6 +50,7 @@ GROUPS = [
     ("rtl/engine/dfl_lane*.v", RTL_OPERATORS, "make unit-tb-short"),
     ("rtl/engine/dfl_encoder*.v", RTL_OPERATORS, "make unit-tb-short"),
     ("rtl/engine/dfl_packer*.v", RTL_OPERATORS, "make unit-tb-short"),
+    ("rtl/shell/dfl_trace.v", RTL_OPERATORS, "make trace-tb"),
     ("constraints/*.lpf", CONSTRAINT_OPERATORS, "make check-constraints"),
     ("flow/synth.sh flow/pnr.sh mk/flow.mk", FLOW_OPERATORS, "make check-flow"),
 ]
