@@ -232,7 +232,7 @@ Each kind has one holding register. A new event of a kind whose previous
 event has not been sent replaces it and counts in ``EVENTS_LOST``. Held
 events leave in turn, at most one per ``EVENT_GAP`` cycles (16).
 
-Each lane has its own event port with seven kinds, listed in
+Each lane has its own event port with five kinds, listed in
 :doc:`trace`. They follow the same rule, at most one per ``LANE_GAP``
 cycles (40), and their lost events count in ``EVENTS_LOST`` too.
 
