@@ -182,6 +182,7 @@ class Board:
         dut.pll_unlock.value = 0
         dut.sdram_hold_requests.value = 0
         dut.sdram_hold_refresh.value = 0
+        dut.trace_hold_events.value = 0
         Clock(dut.clk_ref, period_fs(REF_PERIOD_NS, self.ref_ppm), "fs").start()
 
         from fifo_bridge import FifoBridge

@@ -59,7 +59,10 @@ module harness #(
 
     // SDRAM controller hooks
     input  wire        sdram_hold_requests,
-    input  wire        sdram_hold_refresh
+    input  wire        sdram_hold_refresh,
+
+    // Trace crossing hook
+    input  wire        trace_hold_events
 );
 
     wire [1:0]  sdram_clk;
@@ -174,6 +177,17 @@ module harness #(
             force u_top.u_sdram.u_spool.u_ctrl.refresh_due = 1'b0;
         else
             release u_top.u_sdram.u_spool.u_ctrl.refresh_due;
+`endif
+
+    // Stop the core side of the MAC receive event crossing. Both MAC crossings
+    // then fill, since the transmit side waits for the receive side, which the
+    // core side never does on its own.
+`ifndef NETLIST
+    always @(trace_hold_events)
+        if (trace_hold_events)
+            force u_top.u_mac.u_core.u_rx_events.core_ready = 1'b0;
+        else
+            release u_top.u_mac.u_core.u_rx_events.core_ready;
 `endif
 
     // Engine boundary record for the trace line-up test, off until enabled

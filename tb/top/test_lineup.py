@@ -10,6 +10,7 @@ from board import Board
 from host import CheckFailure
 from model import ROOT, case_blocks
 from test_top import basic_blocks
+from test_trace_events import LANE_CODES, starve_lane
 from trace_host import TraceHost
 
 sys.path.insert(0, str(ROOT / "tb" / "lineup"))
@@ -59,6 +60,9 @@ async def trace_lines_up(dut):
     host.submit_all(case_blocks("edge_block_1.bin", count=8) + case_blocks("edge_block_2.bin", count=8))
     await board.wait_done(limit_us=3000)
 
+    # A lane starved of input long enough for the engine's wait event
+    await starve_lane(board)
+
     # Stop the record once the engine has gone quiet
     await Timer(20, "us")
     dut.u_recorder.enable.value = 0
@@ -93,6 +97,16 @@ async def trace_lines_up(dut):
     for source in sorted(engine_sources):
         dut._log.info("test: source %d: %d events", source, sum(1 for event in events if event[2] == source))
     problems += compare_logged(dut._log, "capture", *lineup.compare(events, records, engine_sources, last_cycle))
+
+    # Every lane code and the engine's input wait must be among the events
+    lane_codes = {event[3] for event in events if event[2] in lineup.lane_sources()}
+    engine_codes = {event[3] for event in events if event[2] == lineup.engine_source(record_path)}
+    dut._log.info("test: lane codes %s, engine codes %s", sorted(lane_codes), sorted(engine_codes))
+    absent = [f"lane code {code}" for code in LANE_CODES if code not in lane_codes]
+    if 3 not in engine_codes:
+        absent.append("engine code 3 (input wait)")
+    if absent:
+        problems.append("no replayed event of " + ", ".join(absent))
 
     # Each planted fault must fail the test
     dut._log.info("test: planted faults")

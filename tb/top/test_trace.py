@@ -91,7 +91,10 @@ class EventMonitor:
         while True:
             await RisingEdge(valid)
             while str(valid.value) == "1":
-                self._note(source, domain, *word())
+                code, data = word()
+                # Code 0 of a crossing carries its loss count, not an event
+                if code or domain == "core":
+                    self._note(source, domain, code, data)
                 await RisingEdge(clock)
 
     async def _watch_lanes(self):

@@ -23,6 +23,11 @@ OVERFLOW = TRACE_BASE + 0x028
 TIME_LOW = TRACE_BASE + 0x02C
 TIME_HIGH = TRACE_BASE + 0x030
 FILL = TRACE_BASE + 0x034
+SEQUENCE = TRACE_BASE + 0x038
+SEQ_VALUE = TRACE_BASE + 0x03C
+SEQ_MASK = TRACE_BASE + 0x040
+SEQ_COUNT = TRACE_BASE + 0x044
+SEQ_WINDOW = TRACE_BASE + 0x048
 
 COUNTERS = {"issued": ISSUED, "trigger_index": TRIGGER_INDEX, "start_index": START_INDEX,
             "written": WRITTEN, "dropped": DROPPED, "overflow": OVERFLOW}
@@ -124,6 +129,17 @@ class TraceHost:
         """(armed, triggered, done)"""
         value = await self.read(CONTROL)
         return bool(value & 1), bool(value & 2), bool(value & 4)
+
+    async def status(self):
+        """CONTROL read as a dictionary of its fields"""
+        value = await self.read(CONTROL)
+        return {"armed": value & 1, "triggered": value >> 1 & 1, "done": value >> 2 & 1,
+                "broken": value >> 3 & 1, "stage": value >> 4 & 1, "count": value >> 16 & 0xFF}
+
+    async def configure_sequence(self, on, value=0, mask=0, count=1, window=0):
+        for address, word in ((SEQUENCE, int(on)), (SEQ_VALUE, value), (SEQ_MASK, mask), (SEQ_COUNT, count),
+                              (SEQ_WINDOW, window)):
+            await self.write(address, word)
 
     async def counters(self):
         values = {name: await self.read(address) for name, address in COUNTERS.items()}
