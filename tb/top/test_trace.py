@@ -1,6 +1,8 @@
 # Trace tests at the top level
 
+import os
 from dataclasses import dataclass
+from pathlib import Path
 
 import cocotb
 from cocotb.triggers import RisingEdge, Timer
@@ -294,6 +296,19 @@ async def trace_capture_offload(dut):
             raise CheckFailure(f"no record of source {source} in the capture")
     if not any(th.SOURCE_LANE <= source < th.SOURCE_LANE + 4 for source in sources):
         raise CheckFailure("no lane record in the capture")
+
+    # Same stimulus, same records: against a listing of another build's run when one is given
+    listing = [f"{record.index} {record.timestamp} {record.source} {record.code} 0x{record.data:04X}"
+               for record in records]
+    Path("trace_records.txt").write_text("\n".join(listing) + "\n")
+    reference = os.environ.get("TRACE_REFERENCE")
+    if reference:
+        expected = Path(reference).read_text().splitlines()
+        first = next((index for index, (a, b) in enumerate(zip(listing, expected)) if a != b), None)
+        if first is not None or len(listing) != len(expected):
+            raise CheckFailure(f"records differ from {reference}: {len(listing)} against {len(expected)}, "
+                               f"first difference at line {first}")
+        board.log.info("test: %d records equal to those of %s", len(listing), reference)
 
     # Output frames name blocks that the host received
     received = {header.block & 0xFFFF for _, header, _ in host.received
