@@ -50,15 +50,19 @@ models can drive them. Everything else is driven from Python with cocotb:
      - oscillator, reset pin, register commands through the bridge, domain
        resets, SDRAM model checks
 
-The harness has two inputs that only the testbench uses,
+The harness has inputs that only the testbench uses,
 ``sdram_hold_requests`` and ``sdram_hold_refresh``. While one of them is
 high, the harness forces the SDRAM controller's ``req_ready`` or
 ``refresh_due`` low, so that no new burst starts or no refresh is issued.
 They stand in for stalls that the design never makes on its own and that no
 pin can cause: an input ring port stalled long enough to fill the receive
 frame buffer, write acknowledges held back until an abort has begun, and a
-refresh debt of eight intervals (see :doc:`spec/sdram`). The netlist build
-leaves them without effect.
+refresh debt of eight intervals (see :doc:`spec/sdram`). A third input,
+``trace_hold_events``, holds the core side of the MAC receive event crossing
+not ready. The transmit crossing waits while the receive crossing offers an
+event, so both fill, which the core side never causes on its own (see
+:doc:`spec/trace`, Event losses). The netlist build leaves all three without
+effect.
 
 The clocks are independent. Each has its own frequency offset, and the
 receive clock wanders in every test: the PHY model moves its offset by a
@@ -366,6 +370,78 @@ any other abort fails it at the end.
        reset the reply must complete and equal the reference, and the trace
        registers must read their reset values afterwards.
      - trace
+   * - ``trace_event_codes``
+     - One capture that triggers on its first record runs through the
+       ``basic`` blocks on all four lanes, a 16 KB block whose lane is
+       starved by holding every SDRAM request for 30 us, a bad FCS on a
+       stream's last frame followed by a frame of the aborted stream sent
+       again, a link loss of 40 us between blocks, and an offload of two
+       bursts while the capture is armed. Every record must match an event
+       seen at its unit's port, and every code of `Trace event codes`_ but
+       the fill record must be present, each lane with all five. The
+       engine's wait event must name the starved lane, that lane's input
+       wait must exceed 255 cycles, the abort and status frame records must
+       carry the codes and stream numbers of the status frames that the host
+       received, the rejected-frame records both the bad-FCS and the
+       old-stream bit, the link records down and then up, and the
+       offload-end record status 0 and the tag of the offload.
+     - trace
+   * - ``trace_losses``
+     - A capture runs while one-frame blocks of 22 to 300 payload bytes are
+       sent back to back, so that the end of each frame steps through the
+       commit of the block before it one receive cycle at a time. Then the
+       harness holds the MAC receive event crossing for 60 us while short
+       blocks flow. The testbench counts every MAC event before the
+       one-per-cycle select, from the MAC's own pulses. At least one cycle
+       must carry two events of one side, at least one event must meet a
+       full crossing FIFO, and the rise of ``DROPPED`` must equal the MAC
+       events without a record plus the events of other sources without a
+       record.
+     - trace
+   * - ``trace_offload_beside_capture``
+     - A capture of 4,096 fill records fills the ring first. A capture of
+       events alone is then armed beside traffic, and the first 1,024 ring
+       positions are offloaded every 15 us while it runs. Each offload must
+       return a prefix of the final capture, whose length lies between the
+       ``WRITTEN`` values read before and after it, and zero words from there
+       on, never a record of the earlier capture. The prefix lengths must
+       differ between offloads.
+     - trace
+   * - ``trace_offload_mem_reset``
+     - ``BROKEN`` must read 1 after power-up and 0 after the first arm. A
+       capture with ``FILL`` set runs beside traffic, and ``mem`` is reset
+       in its middle (abort code 9 expected). Afterwards ``BROKEN`` must
+       read 1, ``WRITTEN`` must stay fixed below ``ISSUED`` and at or above
+       its value before the reset, and an offload of every issued position
+       must return records exactly below ``WRITTEN``, with no gap in their
+       fill count, and zero words above it. A new capture must clear
+       ``BROKEN`` and offload whole.
+     - trace
+   * - ``trace_sequence``
+     - Three captures in mid-traffic around a marked block of three input
+       frames. Stage A is the marked block's input frame event with
+       ``COUNT_A`` 2, and the trigger its first output frame event. Every
+       sequence register must refuse a write while armed and keep its
+       value. With ``WINDOW`` 65,535 the trigger, ``START_INDEX`` and
+       ``ISSUED`` must equal what a model of the sequence rules gives from
+       the offloaded records in issue order, and ``CONTROL`` must read
+       stage B with a count of 2. With ``WINDOW`` 200, which runs out
+       between two frames, no trigger may fire, and ``CONTROL`` must read
+       stage A with a count of 1. With ``SEQUENCE`` off and the sequence
+       registers set so that they could never fire, the trigger must be the
+       first matching record, as in release 1.0.
+     - C1, C5
+   * - ``conflict_counters``
+     - During line-rate traffic of text, records, mixed and repeated blocks,
+       ``SNAPSHOT`` is written every 2 to 9 us, with ``CLEAR`` in two writes
+       of three, and all twelve counters are read through the bridge after
+       each write. The testbench counts the three conditions of every lane
+       from the lane's ``arb_*`` signals in every core cycle and applies the
+       copy and restart rules of the lane specification. Every read must
+       equal that count, after the traffic too, and the sums of the cleared
+       periods plus the last copy must equal the count from the first
+       ``CLEAR`` on. Every counter must count in at least one lane.
+     - C4
    * - ``frame_buffer_overrun``
      - After one block is committed, every SDRAM burst is held while the
        host sends four 8 KB blocks. The receive side must start an abort
@@ -525,6 +601,102 @@ consecutive full frames of one block must start exactly 2 x 1,534 TXC
 periods apart, with the TXC period taken from the oscillator's offset. Any
 longer interval would be idle time that the transmit side added. An
 interval with a credit or status frame in it is left out.
+
+Trace event codes
+~~~~~~~~~~~~~~~~~
+
+Every code of the event table in :doc:`interface/trace` is provoked by a
+top-level test, which checks its record against the event that the
+testbench saw at the unit's port. Every code can be reached from the pins,
+except that the SDRAM port wait and the lane input wait need a stall of the
+SDRAM controller, for which ``trace_event_codes`` and ``trace_lines_up`` use
+the harness input ``sdram_hold_requests``. They therefore cannot run on the
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - Source
+     - Code
+     - Event
+     - Provoked by
+   * - 1
+     - 1
+     - block dispatched to a lane
+     - ``trace_event_codes``, ``trace_lines_up``
+   * - 1
+     - 2
+     - block released to the transmit side
+     - ``trace_event_codes``, ``trace_lines_up``
+   * - 1
+     - 3
+     - lane input wait of 255 cycles
+     - ``trace_event_codes``, ``trace_lines_up`` (SDRAM requests held for 30 us)
+   * - 2
+     - 1
+     - stream aborted
+     - ``trace_event_codes`` (bad FCS, link loss)
+   * - 2
+     - 2
+     - block committed
+     - ``trace_event_codes``
+   * - 2
+     - 3
+     - transmit restart
+     - ``trace_event_codes`` (link return)
+   * - 2
+     - 4
+     - link change
+     - ``trace_event_codes`` (down, then up)
+   * - 2
+     - 5
+     - input frame accepted
+     - ``trace_event_codes``, ``trace_sequence``
+   * - 2
+     - 6
+     - acknowledge frame received
+     - ``trace_event_codes``
+   * - 2
+     - 7
+     - input frame rejected
+     - ``trace_event_codes`` (bad FCS, and a frame of the aborted stream)
+   * - 2
+     - 8
+     - output frame started
+     - ``trace_event_codes``, ``trace_sequence``
+   * - 2
+     - 9
+     - credit frame started
+     - ``trace_event_codes``
+   * - 2
+     - 10
+     - status frame started
+     - ``trace_event_codes``
+   * - 3
+     - 1
+     - refresh issued
+     - ``trace_event_codes``, ``trace_capture_offload``
+   * - 3
+     - 2
+     - spool port wait of 1,024 cycles
+     - ``trace_event_codes`` (SDRAM requests held for 30 us)
+   * - 4
+     - 1
+     - command taken
+     - ``trace_event_codes``, ``trace_capture_offload``
+   * - 4
+     - 2
+     - offload reply finished
+     - ``trace_event_codes`` (offload inside the capture)
+   * - 8 to 11
+     - 1 to 5
+     - lane block start, end, input wait, token wait, encoded length
+     - ``trace_event_codes`` (each lane), ``trace_lines_up``
+   * - 15
+     - 0
+     - fill record
+     - ``trace_full_rate``, ``trace_offload_mem_reset``
 
 Results
 -------
@@ -1443,7 +1615,10 @@ The test arms a capture that triggers on its first record and keeps writing,
 then sends the twelve ``basic`` blocks with dispatch held until all are
 committed, the blocks of ``ci_mix_4k.bin`` and ``ci_text_100.bin`` with 3 us
 between frames, and eight one-byte and eight two-byte blocks back to back.
-Once the engine has been idle for 20 us the record and the capture stop, and
+Last, it sends a 16 KB block and holds every SDRAM request for 30 us once a
+lane has the block, so that the lane waits for input and the engine sends
+its wait event (code 3). Once the engine has been idle for 20 us the record
+and the capture stop, and
 every issued record is offloaded with ``tb/top/trace_host.py`` after
 ``WRITTEN`` reaches ``ISSUED``.
 
@@ -1474,6 +1649,9 @@ every issued record is offloaded with ``tb/top/trace_host.py`` after
        equals the cycle in which the replayed engine drove the event's
        valid. No engine record may carry a later timestamp than the last
        recorded cycle, and the replay must produce at least one event.
+   * - Codes
+     - The replayed lane events must include every lane code of the event
+       table (1 to 5), and the engine events its wait event (code 3).
    * - Planted faults
      - In every run, the replay with its inputs one cycle late, the capture
        without its middle engine record, and the capture with every

@@ -179,15 +179,22 @@ module harness #(
             release u_top.u_sdram.u_spool.u_ctrl.refresh_due;
 `endif
 
-    // Stop the core side of the MAC receive event crossing. Both MAC crossings
-    // then fill, since the transmit side waits for the receive side, which the
-    // core side never does on its own.
+    // Fill both MAC event crossings. Their core sides stop taking entries and
+    // show none, because the front end takes a valid entry as a new event in
+    // every cycle. The core side never stops on its own.
 `ifndef NETLIST
     always @(trace_hold_events)
-        if (trace_hold_events)
+        if (trace_hold_events) begin
             force u_top.u_mac.u_core.u_rx_events.core_ready = 1'b0;
-        else
+            force u_top.u_mac.u_core.u_rx_events.core_valid = 1'b0;
+            force u_top.u_mac.u_core.u_tx_events.core_ready = 1'b0;
+            force u_top.u_mac.u_core.u_tx_events.core_valid = 1'b0;
+        end else begin
             release u_top.u_mac.u_core.u_rx_events.core_ready;
+            release u_top.u_mac.u_core.u_rx_events.core_valid;
+            release u_top.u_mac.u_core.u_tx_events.core_ready;
+            release u_top.u_mac.u_core.u_tx_events.core_valid;
+        end
 `endif
 
     // Engine boundary record for the trace line-up test, off until enabled

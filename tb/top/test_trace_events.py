@@ -291,8 +291,11 @@ async def trace_losses(dut):
     board.log.info("test: %d MAC events, %d records, %d lost to a crowded cycle, DROPPED rose by %d",
                    made, recorded, same_cycle, dropped)
 
-    # Events of the other sources that have no record, which DROPPED counts too
-    missed = [seen for seen in match_records(board.log, records, monitor, armed_ns, {})
+    # Events of the other sources that have no record, which DROPPED counts too.
+    # MAC records are left out here, because the entries held in the crossing
+    # are stamped when the hold ends.
+    others = [record for record in records if record.source != th.SOURCE_MAC]
+    missed = [seen for seen in match_records(board.log, others, monitor, armed_ns, {})
               if seen.source != th.SOURCE_MAC]
     for seen in missed[:6]:
         board.log.info("test: event without a record: %s", seen)

@@ -30,7 +30,7 @@ def matches(record, value, mask):
 
 
 def sequence_model(records, a_value, a_mask, count_a, b_value, b_mask, window):
-    """Trigger record index that the sequence rules give, or None.
+    """(trigger index, index of the last event that completed stage A) that the sequence rules give.
 
     Records are taken in index order, which is their issue order. The window
     counts issue cycles, which the records do not carry, so a trigger whose
@@ -40,6 +40,7 @@ def sequence_model(records, a_value, a_mask, count_a, b_value, b_mask, window):
     """
     count = 0
     completed = None
+    last_completed = None
     for record in records:
         if completed is not None:
             elapsed = record.timestamp - completed.timestamp
@@ -53,8 +54,8 @@ def sequence_model(records, a_value, a_mask, count_a, b_value, b_mask, window):
         if completed is None and matches(record, a_value, a_mask):
             count += 1
             if count == max(count_a, 1):
-                completed = record
-    return None, completed.index if completed is not None else None
+                completed = last_completed = record
+    return None, last_completed.index if last_completed is not None else None
 
 
 async def check_refused_while_armed(trace, board):
