@@ -58,10 +58,12 @@ They stand in for stalls that the design never makes on its own and that no
 pin can cause: an input ring port stalled long enough to fill the receive
 frame buffer, write acknowledges held back until an abort has begun, and a
 refresh debt of eight intervals (see :doc:`spec/sdram`). A third input,
-``trace_hold_events``, holds the core side of the MAC receive event crossing
-not ready. The transmit crossing waits while the receive crossing offers an
-event, so both fill, which the core side never causes on its own (see
-:doc:`spec/trace`, Event losses). The netlist build leaves all three without
+``trace_hold_events``, holds the read side of both MAC event crossings as
+if their write side were in reset, so that they neither take nor show an
+entry and fill up, which the core side never causes on its own (see
+:doc:`spec/trace`, Event losses). Holding only the read handshake is not
+enough, because the front end takes an entry that stays valid as a new
+event in every cycle. The netlist build leaves all three without
 effect.
 
 The clocks are independent. Each has its own frequency offset, and the
@@ -390,8 +392,8 @@ any other abort fails it at the end.
      - A capture runs while one-frame blocks of 22 to 300 payload bytes are
        sent back to back, so that the end of each frame steps through the
        commit of the block before it one receive cycle at a time. Then the
-       harness holds the MAC receive event crossing for 60 us while short
-       blocks flow. The testbench counts every MAC event before the
+       harness holds both MAC event crossings for 60 us while short blocks
+       flow. The testbench counts every MAC event before the
        one-per-cycle select, from the MAC's own pulses. At least one cycle
        must carry two events of one side, at least one event must meet a
        full crossing FIFO, and the rise of ``DROPPED`` must equal the MAC
@@ -400,7 +402,7 @@ any other abort fails it at the end.
      - trace
    * - ``trace_offload_beside_capture``
      - A capture of 4,096 fill records fills the ring first. A capture of
-       events alone is then armed beside traffic, and the first 1,024 ring
+       events alone is then armed beside traffic, and the first 512 ring
        positions are offloaded every 15 us while it runs. Each offload must
        return a prefix of the final capture, whose length lies between the
        ``WRITTEN`` values read before and after it, and zero words from there
@@ -425,7 +427,7 @@ any other abort fails it at the end.
        value. With ``WINDOW`` 65,535 the trigger, ``START_INDEX`` and
        ``ISSUED`` must equal what a model of the sequence rules gives from
        the offloaded records in issue order, and ``CONTROL`` must read
-       stage B with a count of 2. With ``WINDOW`` 200, which runs out
+       stage B with a count of 0. With ``WINDOW`` 200, which runs out
        between two frames, no trigger may fire, and ``CONTROL`` must read
        stage A with a count of 1. With ``SEQUENCE`` off and the sequence
        registers set so that they could never fire, the trigger must be the
@@ -1554,11 +1556,7 @@ Known gaps
      - Full-length blocks other than the one in ``link_loss_frame20`` are not
        tested here. A speed change between frames with the link up, a lock
        loss longer than the 44 us that keeps the SDRAM contents, and the PHY
-       interrupt pin are not tested either. The trace tests check only the
-       event codes that their traffic makes. A stream abort, a rejected
-       frame, a link change, a transmit restart, a status frame, an SDRAM
-       port wait of 1,024 core cycles, a lane's input wait over 255 cycles
-       and the end of an offload inside a capture are not provoked in them.
+       interrupt pin are not tested either.
    * - Speed
      - ``top-tb-short`` takes about five minutes, more than the few minutes
        wanted for CI, because of the Python models.

@@ -179,21 +179,17 @@ module harness #(
             release u_top.u_sdram.u_spool.u_ctrl.refresh_due;
 `endif
 
-    // Fill both MAC event crossings. Their core sides stop taking entries and
-    // show none, because the front end takes a valid entry as a new event in
-    // every cycle. The core side never stops on its own.
+    // Fill both MAC event crossings. Their read sides are held as if the
+    // write side were in reset, so that they neither take nor show an entry.
+    // The core side never stops on its own.
 `ifndef NETLIST
     always @(trace_hold_events)
         if (trace_hold_events) begin
-            force u_top.u_mac.u_core.u_rx_events.core_ready = 1'b0;
-            force u_top.u_mac.u_core.u_rx_events.core_valid = 1'b0;
-            force u_top.u_mac.u_core.u_tx_events.core_ready = 1'b0;
-            force u_top.u_mac.u_core.u_tx_events.core_valid = 1'b0;
+            force u_top.u_mac.u_core.u_rx_events.u_events.rd_up = 1'b0;
+            force u_top.u_mac.u_core.u_tx_events.u_events.rd_up = 1'b0;
         end else begin
-            release u_top.u_mac.u_core.u_rx_events.core_ready;
-            release u_top.u_mac.u_core.u_rx_events.core_valid;
-            release u_top.u_mac.u_core.u_tx_events.core_ready;
-            release u_top.u_mac.u_core.u_tx_events.core_valid;
+            release u_top.u_mac.u_core.u_rx_events.u_events.rd_up;
+            release u_top.u_mac.u_core.u_tx_events.u_events.rd_up;
         end
 `endif
 

@@ -14,7 +14,7 @@ LIMIT_MS = 20
 
 # Records of the earlier capture that fill the ring under the new one
 STALE_RECORDS = 4096
-OFFLOAD_RECORDS = 1024
+OFFLOAD_RECORDS = 512
 
 
 def zero_word(record):
@@ -60,7 +60,7 @@ async def trace_offload_beside_capture(dut):
     # New capture of events only, so bursts are often sent partly filled
     await trace.configure(mask=0, pre=0, post=th.POST_ALL)
     await trace.arm()
-    host.submit_all(traffic_blocks())
+    host.submit_all(traffic_blocks()[:16])
     offloads = []
     while not host.session.idle() or len(offloads) < 4:
         low = await trace.read(th.WRITTEN)

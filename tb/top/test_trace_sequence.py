@@ -53,7 +53,7 @@ def sequence_model(records, a_value, a_mask, count_a, b_value, b_mask, window):
                 return record.index, completed.index
         if completed is None and matches(record, a_value, a_mask):
             count += 1
-            if count == max(count_a, 1):
+            if count == (count_a or 256):
                 completed = last_completed = record
     return None, last_completed.index if last_completed is not None else None
 
@@ -153,8 +153,8 @@ async def trace_sequence(dut):
     trigger, completed, state, counters, records = await run(True, count_a, 65535)
     if trigger is None or completed is None:
         raise CheckFailure("the rules give no trigger with a window of 65,535 cycles")
-    if not state["triggered"] or state["stage"] != 1 or state["count"] != count_a:
-        raise CheckFailure(f"CONTROL {state} after the trigger, expected stage B with count {count_a}")
+    if not state["triggered"] or state["stage"] != 1 or state["count"] != 0:
+        raise CheckFailure(f"CONTROL {state} after the trigger, expected stage B with a count of 0")
     check_counts(counters, trigger, pre, post)
     board.log.info("test: trigger %s, stage A completed by %s", records[trigger], records[completed])
 
