@@ -179,6 +179,11 @@ module harness #(
             release u_top.u_sdram.u_spool.u_ctrl.refresh_due;
 `endif
 
+    // Engine boundary record for the trace line-up test, off until enabled
+`ifdef ENGINE_RECORDER
+    engine_recorder u_recorder ();
+`endif
+
     // Fill both MAC event crossings. Their read sides are held as if the
     // write side were in reset, so that they neither take nor show an entry.
     // The core side never stops on its own.
@@ -191,11 +196,6 @@ module harness #(
             release u_top.u_mac.u_core.u_rx_events.u_events.rd_up;
             release u_top.u_mac.u_core.u_tx_events.u_events.rd_up;
         end
-`endif
-
-    // Engine boundary record for the trace line-up test, off until enabled
-`ifdef ENGINE_RECORDER
-    engine_recorder u_recorder ();
 `endif
 
 endmodule
