@@ -257,8 +257,8 @@ async def trace_losses(dut):
     mac = MacEvents(dut).start()
     monitor = EventMonitor(dut).start()
     before = await trace.counters()
-    armed_ns = get_sim_time("ns")
     await capture_everything(trace)
+    armed_ns = get_sim_time("ns")
     await Timer(5, "us")
     first_stamp = int(dut.u_top.trace_timestamp.value)
 
@@ -298,7 +298,9 @@ async def trace_losses(dut):
     missed = [seen for seen in match_records(board.log, others, monitor, armed_ns, {})
               if seen.source != th.SOURCE_MAC]
     for seen in missed[:6]:
-        board.log.info("test: event without a record: %s", seen)
+        near = [str(record) for record in others if record.source == seen.source
+                and abs(record.timestamp - seen.count) < 200]
+        board.log.info("test: event without a record: %s, records of its source near it: %s", seen, near)
     if not same_cycle:
         raise CheckFailure("no cycle had two events of one MAC side, so that loss was not provoked")
     if made - recorded - same_cycle <= 0:
