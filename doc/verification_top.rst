@@ -1520,6 +1520,24 @@ a copy of the RTL of ``febd65a`` built in a scratch folder,
 ``trace_capture_offload`` failed with "record 43: t 19226 source 10 code 1
 data 0x1000 matches no event seen at the unit ports".
 
+Trace events, losses, sequence, offload and conflict counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These tests were written from the specifications of the later change and
+of the trace defect fixes, before that RTL reached ``main``. Each was run on
+the RTL of release 1.0 (``main`` at ``96bae38`` with these tests) and on
+scratch trees that merge the tests with the RTL of one change at a time,
+each built in a folder of its own with the settings of
+``make top-tb-build``. The scratch trees take the sequenced trigger and the
+loss counts from ``70665d1``, the offload against the writer from
+``362f76e`` together with the SDRAM contents flag of ``8d1e956``, which
+``BROKEN`` takes, and the conflict counters from ``3469f6c``. Every run
+used::
+
+    python3 tb/top/run.py run --tests <test> --build <build>/top_tb/verilator --jobs 1
+
+RESULTS_TABLE
+
 Known gaps
 ----------
 

@@ -257,6 +257,7 @@ async def trace_losses(dut):
     mac = MacEvents(dut).start()
     monitor = EventMonitor(dut).start()
     before = await trace.counters()
+    start_ns = get_sim_time("ns")
     await capture_everything(trace)
     armed_ns = get_sim_time("ns")
     await Timer(5, "us")
@@ -281,6 +282,8 @@ async def trace_losses(dut):
     records = await stop_and_offload(trace)
     after = await trace.counters()
     await board.finish()
+    with open("trace_records.txt", "w") as listing:
+        listing.writelines(f"{record}\n" for record in records)
 
     # Every MAC event is a record or a count in DROPPED
     made = mac.between(first_stamp, last_stamp)
@@ -295,8 +298,8 @@ async def trace_losses(dut):
     # MAC records are left out here, because the entries held in the crossing
     # are stamped when the hold ends.
     others = [record for record in records if record.source != th.SOURCE_MAC]
-    missed = [seen for seen in match_records(board.log, others, monitor, armed_ns, {})
-              if seen.source != th.SOURCE_MAC]
+    missed = [seen for seen in match_records(board.log, others, monitor, start_ns, {})
+              if seen.source != th.SOURCE_MAC and seen.time_ns >= armed_ns]
     for seen in missed[:6]:
         near = [str(record) for record in others if record.source == seen.source
                 and abs(record.timestamp - seen.count) < 200]
