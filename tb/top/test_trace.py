@@ -90,13 +90,18 @@ class EventMonitor:
         self.events.append(Seen(source, domain, int(self.timestamp.value), code, data, get_sim_time("ns")))
 
     async def _watch(self, valid, word, clock, source, domain):
+        noted_ns = None
         while True:
             await RisingEdge(valid)
             while str(valid.value) == "1":
+                # The clock edge that raised valid can still wake this loop
+                # in the same time step, so note one event per time step.
+                now = get_sim_time("ns")
                 code, data = word()
                 # Code 0 of a crossing carries its loss count, not an event
-                if code or domain == "core":
+                if now != noted_ns and (code or domain == "core"):
                     self._note(source, domain, code, data)
+                    noted_ns = now
                 await RisingEdge(clock)
 
     async def _watch_lanes(self):
