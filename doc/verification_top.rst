@@ -1536,7 +1536,131 @@ used::
 
     python3 tb/top/run.py run --tests <test> --build <build>/top_tb/verilator --jobs 1
 
-RESULTS_TABLE
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 38 8 8
+
+   * - Test
+     - RTL
+     - Result
+     - Figures
+     - Simulated (us)
+     - Wall (s)
+   * - ``trace_event_codes``
+     - release 1.0
+     - passed
+     - 407 records, every code of the table present, each lane with codes 1 to 5, SDRAM port waits on ports 2, 3 and 4
+     - 1,421
+     - 393
+   * - ``trace_event_codes``
+     - ``70665d1``
+     - passed
+     - the same 407 records
+     - 1,421
+     - 437
+   * - ``trace_losses``
+     - release 1.0
+     - failed
+     - 34 of 1,207 MAC events without a record (3 in cycles with two events of a side, 31 at a full crossing FIFO), ``DROPPED`` rose by 10
+     - 1,270
+     - 431
+   * - ``trace_losses``
+     - ``70665d1``
+     - passed
+     - 34 of 1,207 MAC events without a record, 3 of them lost in a cycle with two events of a side and 31 at a full crossing FIFO, ``DROPPED`` rose by 34, and no event of another source lacked a record
+     - 1,270
+     - 442
+   * - ``trace_offload_beside_capture``
+     - release 1.0
+     - failed
+     - the first offload returned 512 records of the earlier capture with ``WRITTEN`` at 0 before it and 11 after it
+     - 1,209
+     - 372
+   * - ``trace_offload_beside_capture``
+     - ``362f76e``, ``8d1e956``
+     - passed
+     - 8 offloads returned 0, 24, 84, 123, 140, 163, 184 and 207 of the 219 records, each equal to the stopped capture, with zero words after them
+     - 1,210
+     - 402
+   * - ``trace_offload_mem_reset``
+     - ``362f76e``, ``8d1e956``
+     - passed
+     - ``BROKEN`` 1 at power-up and 0 after the arm, then 1 after the ``mem`` reset, with ``ISSUED`` 2,020 and ``WRITTEN`` 1,360 (1,336 before the reset); 1,360 records with no fill gap and 660 zero words offloaded
+     - 680
+     - 210
+   * - ``trace_sequence``
+     - ``70665d1``
+     - passed
+     - ``WINDOW`` 65,535: stage A completed by record 27 (t 17,425), trigger record 75 (t 22,990) as the model gives, stage B with a count of 0; ``WINDOW`` 200: no trigger, stage A with a count of 1; ``SEQUENCE`` off: trigger on record 60, the first match
+     - 1,616
+     - 528
+   * - ``conflict_counters``
+     - ``3469f6c``
+     - passed
+     - 55 rounds of ``SNAPSHOT``, all reads equal to the independent count; sums of the periods per lane (steal, conflict, stall) 3,414, 927, 3,602 / 2,930, 955, 3,124 / 2,577, 838, 2,750 / 2,286, 817, 2,473
+     - 779
+     - 278
+   * - ``trace_lines_up``
+     - release 1.0
+     - passed
+     - 189 engine events over 61,832 cycles with no difference, engine codes 1 to 3, lane codes 1 to 5, three planted faults caught
+     - 1,294
+     - 319
+   * - ``trace_lines_up``
+     - ``70665d1``
+     - passed
+     - the same figures
+     - 1,294
+     - 415
+   * - ``trace_lines_up``
+     - ``3469f6c``
+     - passed
+     - the same figures
+     - 1,294
+     - 391
+   * - ``trace_capture_offload``
+     - release 1.0
+     - passed
+     - 301 records, listed for the comparison below
+     - 1,075
+     - 351
+   * - ``trace_capture_offload``
+     - ``70665d1``
+     - CAPTURE_RESULT
+     - CAPTURE_FIGURES
+     - 1,075
+     - CAPTURE_WALL
+
+The failures on release 1.0 are the defects that the changes fix, and they
+show the checks failing on a bad input. ``trace_losses`` found 34 MAC events
+without a record against a rise of 10 in ``DROPPED`` (queue-full drops of
+the front end alone), and ``trace_offload_beside_capture`` got records of
+the earlier capture back. Two checks were also seen to fail on RTL changed
+on purpose in a scratch tree. With the window never running out
+(``window_out`` tied low in ``dfl_trace.v`` of ``70665d1``),
+``trace_sequence`` failed on its second capture with "CONTROL {... 'stage':
+1, 'count': 0}, expected stage A with a count of 1 from the third frame".
+LANEBAD_TEXT ``trace_event_codes`` and the code check of ``trace_lines_up``
+were not run on a bad input.
+
+``trace_offload_mem_reset`` on ``362f76e`` alone failed its first check
+(``BROKEN`` clear after power-up), because that tree ties the SDRAM contents
+flag low until the SDRAM change provides it. With ``8d1e956`` merged it
+passed. That merge builds only after one line is removed by hand, the
+tie-off of ``sdram_cold`` in ``dfl_top.v``, which both changes declare.
+
+CAPTURE_TEXT
+
+In ``trace_event_codes`` the host received two status frames during the
+capture, and only one has a record, in both runs. The test does not read
+``DROPPED``, so whether that loss is counted was not checked.
+
+Earlier runs of this set failed because of the tests themselves, and each
+was fixed before the runs above: the crossing hold first forced only the
+ready input, and the front end took the entry that stayed valid as a new
+event in every cycle; the event monitor could note one core event twice in
+one time step, which then stood as an event without a record; and the
+sequence model forgot the completion of stage A once a window ran out.
 
 Known gaps
 ----------
