@@ -1863,11 +1863,15 @@ These parts were not run or not covered:
 
 - Only one core reset release. Events after a second release fail the test,
   because the capture stops at a core reset.
-- The engine port gave codes 1 and 2 only, with no stall event (code 3), and
-  the lanes gave codes 1 to 5 of their seven. Only 26 of the 32 slot
-  releases reached the port. The engine replaces an event whose predecessor
-  of the same kind is still held, in both views alike, so the comparison
-  cannot see such an event (``EVENTS_LOST`` was not read).
+- The engine port gave codes 1 and 2 only, with no stall event (code 3).
+  Only 26 of the 32 slot releases reached the port. The engine replaces an
+  event whose predecessor of the same kind is still held, in both views
+  alike, so the comparison cannot see such an event (``EVENTS_LOST`` was not
+  read). The test now ends with a starved lane, and its later runs (`Trace
+  events, losses, sequence, offload and conflict counters`_) gave the
+  engine's code 3 and every lane code, 189 events in all. A lane has five
+  codes in the event table of :doc:`interface/trace`, although
+  :doc:`interface/engine` speaks of seven kinds.
 - The recorder takes its values at the falling edge. An input that changed
   between the falling and the next rising edge would be missing from the
   record, and only the outputs check would show it.

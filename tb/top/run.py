@@ -39,7 +39,8 @@ def full_set():
 
 # Tests that simulate milliseconds, started first so that the set ends sooner
 LONG_TESTS = ["link_loss_frame20", "stalled_partial_block", "credit_frame_lost", "abort_credit_restart",
-              "trace_full_rate", "speed_10", "bad_input_record", "slot_write_before_read"]
+              "trace_full_rate", "speed_10", "bad_input_record", "slot_write_before_read", "trace_sequence",
+              "trace_event_codes", "trace_losses"]
 
 
 def module_of(test):
