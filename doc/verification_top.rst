@@ -1626,10 +1626,10 @@ used::
      - 351
    * - ``trace_capture_offload``
      - ``70665d1``
-     - CAPTURE_RESULT
-     - CAPTURE_FIGURES
+     - passed
+     - with ``SEQUENCE`` off, the same 301 records as release 1.0, line for line
      - 1,075
-     - CAPTURE_WALL
+     - 338
 
 The failures on release 1.0 are the defects that the changes fix, and they
 show the checks failing on a bad input. ``trace_losses`` found 34 MAC events
@@ -1640,7 +1640,11 @@ on purpose in a scratch tree. With the window never running out
 (``window_out`` tied low in ``dfl_trace.v`` of ``70665d1``),
 ``trace_sequence`` failed on its second capture with "CONTROL {... 'stage':
 1, 'count': 0}, expected stage A with a count of 1 from the third frame".
-LANEBAD_TEXT ``trace_event_codes`` and the code check of ``trace_lines_up``
+With ``CLEAR`` loading ``WRITE_STEAL`` with zero instead of its pending
+bit (``dfl_lane.v`` of ``3469f6c``, the case of design review row C4),
+``conflict_counters`` failed: reads one below the independent count, and
+sums of the periods of 3,406, 2,928, 2,575 and 2,284 steals against 3,414,
+2,930, 2,577 and 2,286 counted. ``trace_event_codes`` and the code check of ``trace_lines_up``
 were not run on a bad input.
 
 ``trace_offload_mem_reset`` on ``362f76e`` alone failed its first check
@@ -1649,7 +1653,14 @@ flag low until the SDRAM change provides it. With ``8d1e956`` merged it
 passed. That merge builds only after one line is removed by hand, the
 tie-off of ``sdram_cold`` in ``dfl_top.v``, which both changes declare.
 
-CAPTURE_TEXT
+``trace_capture_offload`` writes its records to ``trace_records.txt`` in
+its results folder, and compares them with the listing that the
+environment variable ``TRACE_REFERENCE`` names, if any. The run on
+``70665d1`` was given the listing of the release 1.0 run, so the release
+1.0 capture setting (``SEQUENCE`` off, the same stimulus) gave the same
+records, indices, timestamps and data on both RTLs. With one timestamp of that listing changed on purpose,
+the same run failed with "records differ from ...: 301 against 301, first
+difference at line 149".
 
 In ``trace_event_codes`` the host received two status frames during the
 capture, and only one has a record, in both runs. The test does not read
