@@ -386,7 +386,9 @@ any other abort fails it at the end.
        carry the codes and stream numbers of the status frames that the host
        received, the rejected-frame records both the bad-FCS and the
        old-stream bit, the link records down and then up, and the
-       offload-end record status 0 and the tag of the offload.
+       offload-end record status 0 and the tag of the offload. Status frames
+       that the host received without a record must not outnumber the rise
+       of ``DROPPED``.
      - trace
    * - ``trace_losses``
      - A capture runs while one-frame blocks of 22 to 300 payload bytes are

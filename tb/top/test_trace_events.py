@@ -87,6 +87,7 @@ async def trace_event_codes(dut):
     host = board.host
     trace = th.TraceHost(board)
     monitor = EventMonitor(dut).start()
+    dropped_before = await trace.read(th.DROPPED)
     armed_ns = get_sim_time("ns")
     await capture_everything(trace)
 
@@ -138,6 +139,7 @@ async def trace_event_codes(dut):
     offload_tag = board.registers.tag
     await Timer(20, "us")
     records = await stop_and_offload(trace)
+    dropped = await trace.read(th.DROPPED) - dropped_before
     await board.finish()
 
     # Every record stands for an event seen at a unit port
@@ -171,6 +173,11 @@ async def trace_event_codes(dut):
     for record in records_of(records, th.SOURCE_MAC, 10):
         if record.data not in status_data:
             problems.append(f"{record} names no status frame that the host received")
+    unrecorded = len(statuses) - len(records_of(records, th.SOURCE_MAC, 10))
+    board.log.info("test: %d status frames received, %d without a record, DROPPED rose by %d",
+                   len(statuses), unrecorded, dropped)
+    if unrecorded > dropped:
+        problems.append(f"{unrecorded} status frames have no record, and DROPPED rose by {dropped}")
     abort_codes = {record.data >> 8 for record in records_of(records, th.SOURCE_MAC, 1)}
     if 1 not in abort_codes or not abort_codes <= {header.code for header in statuses}:
         problems.append(f"abort records carry codes {sorted(abort_codes)}, status frames "
