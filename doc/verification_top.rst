@@ -1646,8 +1646,11 @@ With ``CLEAR`` loading ``WRITE_STEAL`` with zero instead of its pending
 bit (``dfl_lane.v`` of ``3469f6c``, the case of design review row C4),
 ``conflict_counters`` failed: reads one below the independent count, and
 sums of the periods of 3,406, 2,928, 2,575 and 2,284 steals against 3,414,
-2,930, 2,577 and 2,286 counted. ``trace_event_codes`` and the code check of ``trace_lines_up``
-were not run on a bad input.
+2,930, 2,577 and 2,286 counted. With the abort code and the stream number
+swapped in the MAC's abort event (``dfl_mac_core.v`` of release 1.0),
+``trace_event_codes`` failed with "abort records carry codes [1, 2], status
+frames [0, 1, 7]". The code check of ``trace_lines_up`` was not run on a bad
+input.
 
 ``trace_offload_mem_reset`` on ``362f76e`` alone failed its first check
 (``BROKEN`` clear after power-up), because that tree ties the SDRAM contents
