@@ -90,6 +90,7 @@ async def trace_event_codes(dut):
     dropped_before = await trace.read(th.DROPPED)
     armed_ns = get_sim_time("ns")
     await capture_everything(trace)
+    capture_ns = get_sim_time("ns")
 
     # All four lanes at once
     await board.hold_dispatch(True)
@@ -168,7 +169,7 @@ async def trace_event_codes(dut):
         problems.append(f"SDRAM port wait data {ports}")
 
     statuses = [header for when, header, _ in host.received
-                if header is not None and header.type == fr.TYPE_STATUS and when >= armed_ns]
+                if header is not None and header.type == fr.TYPE_STATUS and when >= capture_ns + 2000]
     status_data = {header.code << 8 | header.stream & 0xFF for header in statuses}
     for record in records_of(records, th.SOURCE_MAC, 10):
         if record.data not in status_data:
