@@ -1550,16 +1550,16 @@ used::
      - Wall (s)
    * - ``trace_event_codes``
      - release 1.0
-     - passed
-     - 407 records, every code of the table present, each lane with codes 1 to 5, SDRAM port waits on ports 2, 3 and 4
-     - 1,421
-     - 393
+     - failed
+     - 407 records, every code of the table present, each lane with codes 1 to 5, SDRAM port waits on ports 2, 3 and 4, but one of the 2 status frames without a record and ``DROPPED`` unchanged
+     - 1,422
+     - 425
    * - ``trace_event_codes``
      - ``70665d1``
      - passed
-     - the same 407 records
-     - 1,421
-     - 437
+     - the same 407 records, the status frame without a record counted in ``DROPPED`` (rose by 1)
+     - 1,422
+     - 422
    * - ``trace_losses``
      - release 1.0
      - failed
@@ -1636,7 +1636,8 @@ used::
 The failures on release 1.0 are the defects that the changes fix, and they
 show the checks failing on a bad input. ``trace_losses`` found 34 MAC events
 without a record against a rise of 10 in ``DROPPED`` (queue-full drops of
-the front end alone), and ``trace_offload_beside_capture`` got records of
+the front end alone), ``trace_event_codes`` a status frame whose start was
+lost without a count, and ``trace_offload_beside_capture`` got records of
 the earlier capture back. Two checks were also seen to fail on RTL changed
 on purpose in a scratch tree. With the window never running out
 (``window_out`` tied low in ``dfl_trace.v`` of ``70665d1``),
@@ -1666,10 +1667,6 @@ environment variable ``TRACE_REFERENCE`` names, if any. The run on
 records, indices, timestamps and data on both RTLs. With one timestamp of that listing changed on purpose,
 the same run failed with "records differ from ...: 301 against 301, first
 difference at line 149".
-
-In ``trace_event_codes`` the host received two status frames during the
-capture, and only one has a record, in both runs. The test does not read
-``DROPPED``, so whether that loss is counted was not checked.
 
 Earlier runs of this set failed because of the tests themselves, and each
 was fixed before the runs above: the crossing hold first forced only the
