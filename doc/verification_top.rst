@@ -1653,7 +1653,9 @@ swapped in the MAC's abort event (``dfl_mac_core.v`` of release 1.0),
 frames [0, 1, 7]". The code check of ``trace_lines_up`` was not run on a bad
 input.
 
-``trace_offload_mem_reset`` on ``362f76e`` alone failed its first check
+``trace_offload_mem_reset``, ``trace_sequence`` and ``conflict_counters``
+were not run on release 1.0, which has none of the registers that they
+use. ``trace_offload_mem_reset`` on ``362f76e`` alone failed its first check
 (``BROKEN`` clear after power-up), because that tree ties the SDRAM contents
 flag low until the SDRAM change provides it. With ``8d1e956`` merged it
 passed. That merge builds only after one line is removed by hand, the
@@ -1712,6 +1714,17 @@ Known gaps
        tested here. A speed change between frames with the link up, a lock
        loss longer than the 44 us that keeps the SDRAM contents, and the PHY
        interrupt pin are not tested either.
+   * - Trace and counter tests of the later change
+     - Run only on scratch merges of one change at a time (see `Trace
+       events, losses, sequence, offload and conflict counters`_), not on
+       one tree with every change, and not in the coverage build. The
+       sequence test judges the window only where a trigger lies more than
+       64 cycles from its end, because the records do not carry their issue
+       cycle. ``trace_losses`` fills the MAC crossings through the harness
+       input ``trace_hold_events``, and ``trace_event_codes`` and
+       ``trace_lines_up`` stall the SDRAM through ``sdram_hold_requests``,
+       so none of them can run on the netlist. The counters are read at the
+       top level in the FPGA view only.
    * - Speed
      - ``top-tb-short`` takes about five minutes, more than the few minutes
        wanted for CI, because of the Python models.
