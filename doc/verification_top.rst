@@ -611,11 +611,12 @@ Trace event codes
 
 Every code of the event table in :doc:`interface/trace` is provoked by a
 top-level test, which checks its record against the event that the
-testbench saw at the unit's port. Every code can be reached from the pins,
-except that the SDRAM port wait and the lane input wait need a stall of the
-SDRAM controller, for which ``trace_event_codes`` and ``trace_lines_up`` use
-the harness input ``sdram_hold_requests``. They therefore cannot run on the
-netlist.
+testbench saw at the unit's port. The SDRAM port wait and the lane input
+wait are provoked by a stall of the SDRAM controller through the harness
+input ``sdram_hold_requests``, so ``trace_event_codes`` and
+``trace_lines_up`` cannot run on the netlist. Whether traffic at the pins
+alone can make either wait was not tried. Every other code comes from
+traffic, link changes and register commands at the pins.
 
 .. list-table::
    :header-rows: 1
