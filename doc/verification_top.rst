@@ -1534,8 +1534,9 @@ each built in a folder of its own with the settings of
 ``make top-tb-build``. The scratch trees take the sequenced trigger and the
 loss counts from ``70665d1``, the offload against the writer from
 ``362f76e`` together with the SDRAM contents flag of ``8d1e956``, which
-``BROKEN`` takes, and the conflict counters from ``3469f6c``. Every run
-used::
+``BROKEN`` takes, and the conflict counters from ``3469f6c``.
+``trace_sequence`` and ``conflict_counters`` were run again on the later
+heads ``f5b0f1d`` and ``fe57efb``. Every run used::
 
     python3 tb/top/run.py run --tests <test> --build <build>/top_tb/verilator --jobs 1
 
@@ -1597,12 +1598,24 @@ used::
      - ``WINDOW`` 65,535: stage A completed by record 27 (t 17,425), trigger record 75 (t 22,990) as the model gives, stage B with a count of 0; ``WINDOW`` 200: no trigger, stage A with a count of 1; ``SEQUENCE`` off: trigger on record 60, the first match
      - 1,616
      - 528
+   * - ``trace_sequence``
+     - ``f5b0f1d``
+     - passed
+     - the same figures
+     - 1,616
+     - 536
    * - ``conflict_counters``
      - ``3469f6c``
      - passed
      - 55 rounds of ``SNAPSHOT``, all reads equal to the independent count; sums of the periods per lane (steal, conflict, stall) 3,414, 927, 3,602 / 2,930, 955, 3,124 / 2,577, 838, 2,750 / 2,286, 817, 2,473
      - 779
      - 278
+   * - ``conflict_counters``
+     - ``fe57efb``
+     - passed
+     - the same figures
+     - 779
+     - 241
    * - ``trace_lines_up``
      - release 1.0
      - passed
