@@ -50,15 +50,21 @@ models can drive them. Everything else is driven from Python with cocotb:
      - oscillator, reset pin, register commands through the bridge, domain
        resets, SDRAM model checks
 
-The harness has two inputs that only the testbench uses,
+The harness has inputs that only the testbench uses,
 ``sdram_hold_requests`` and ``sdram_hold_refresh``. While one of them is
 high, the harness forces the SDRAM controller's ``req_ready`` or
 ``refresh_due`` low, so that no new burst starts or no refresh is issued.
 They stand in for stalls that the design never makes on its own and that no
 pin can cause: an input ring port stalled long enough to fill the receive
 frame buffer, write acknowledges held back until an abort has begun, and a
-refresh debt of eight intervals (see :doc:`spec/sdram`). The netlist build
-leaves them without effect.
+refresh debt of eight intervals (see :doc:`spec/sdram`). A third input,
+``trace_hold_events``, holds the read side of both MAC event crossings as
+if their write side were in reset, so that they neither take nor show an
+entry and fill up, which the core side never causes on its own (see
+:doc:`spec/trace`, Event losses). Holding only the read handshake is not
+enough, because the front end takes an entry that stays valid as a new
+event in every cycle. The netlist build leaves all three without
+effect.
 
 The clocks are independent. Each has its own frequency offset, and the
 receive clock wanders in every test: the PHY model moves its offset by a
@@ -428,6 +434,80 @@ any other abort fails it at the end.
        reset the reply must complete and equal the reference, and the trace
        registers must read their reset values afterwards.
      - trace
+   * - ``trace_event_codes``
+     - One capture that triggers on its first record runs through the
+       ``basic`` blocks on all four lanes, a 16 KB block whose lane is
+       starved by holding every SDRAM request for 30 us, a bad FCS on a
+       stream's last frame followed by a frame of the aborted stream sent
+       again, a link loss of 40 us between blocks, and an offload of two
+       bursts while the capture is armed. Every record must match an event
+       seen at its unit's port, and every code of `Trace event codes`_ but
+       the fill record must be present, each lane with all five. The
+       engine's wait event must name the starved lane, that lane's input
+       wait must exceed 255 cycles, the abort and status frame records must
+       carry the codes and stream numbers of the status frames that the host
+       received, the rejected-frame records both the bad-FCS and the
+       old-stream bit, the link records down and then up, and the
+       offload-end record status 0 and the tag of the offload. Status frames
+       that the host received without a record must not outnumber the rise
+       of ``DROPPED``.
+     - trace
+   * - ``trace_losses``
+     - A capture runs while one-frame blocks of 22 to 300 payload bytes are
+       sent back to back, so that the end of each frame steps through the
+       commit of the block before it one receive cycle at a time. Then the
+       harness holds both MAC event crossings for 60 us while short blocks
+       flow. The testbench counts every MAC event before the
+       one-per-cycle select, from the MAC's own pulses. At least one cycle
+       must carry two events of one side, at least one event must meet a
+       full crossing FIFO, and the rise of ``DROPPED`` must equal the MAC
+       events without a record plus the events of other sources without a
+       record.
+     - trace
+   * - ``trace_offload_beside_capture``
+     - A capture of 4,096 fill records fills the ring first. A capture of
+       events alone is then armed beside traffic, and the first 512 ring
+       positions are offloaded every 15 us while it runs. Each offload must
+       return a prefix of the final capture, whose length lies between the
+       ``WRITTEN`` values read before and after it, and zero words from there
+       on, never a record of the earlier capture. The prefix lengths must
+       differ between offloads.
+     - trace
+   * - ``trace_offload_mem_reset``
+     - ``BROKEN`` must read 1 after power-up and 0 after the first arm. A
+       capture with ``FILL`` set runs beside traffic, and ``mem`` is reset
+       in its middle (abort code 9 expected). Afterwards ``BROKEN`` must
+       read 1, ``WRITTEN`` must stay fixed below ``ISSUED`` and at or above
+       its value before the reset, and an offload of every issued position
+       must return records exactly below ``WRITTEN``, with no gap in their
+       fill count, and zero words above it. A new capture must clear
+       ``BROKEN`` and offload whole.
+     - trace
+   * - ``trace_sequence``
+     - Three captures in mid-traffic around a marked block of three input
+       frames. Stage A is the marked block's input frame event with
+       ``COUNT_A`` 2, and the trigger its first output frame event. Every
+       sequence register must refuse a write while armed and keep its
+       value. With ``WINDOW`` 65,535 the trigger, ``START_INDEX`` and
+       ``ISSUED`` must equal what a model of the sequence rules gives from
+       the offloaded records in issue order, and ``CONTROL`` must read
+       stage B with a count of 0. With ``WINDOW`` 200, which runs out
+       between two frames, no trigger may fire, and ``CONTROL`` must read
+       stage A with a count of 1. With ``SEQUENCE`` off and the sequence
+       registers set so that they could never fire, the trigger must be the
+       first matching record, as in release 1.0.
+     - C1, C5
+   * - ``conflict_counters``
+     - During line-rate traffic of text, records, mixed and repeated blocks,
+       ``SNAPSHOT`` is written every 2 to 9 us, with ``CLEAR`` in two writes
+       of three, and all twelve counters are read through the bridge after
+       each write. The testbench counts the three conditions of every lane
+       from the lane's ``arb_*`` signals in every core cycle and applies the
+       copy and restart rules of the lane specification. Every read must
+       equal that count, after the traffic too, and the sums of the cleared
+       periods plus the last copy must equal the count from the first
+       ``CLEAR`` on. Every counter must count in at least one lane.
+     - C4
    * - ``frame_buffer_overrun``
      - After one block is committed, every SDRAM burst is held while the
        host sends four 8 KB blocks. The receive side must start an abort
@@ -673,6 +753,103 @@ consecutive full frames of one block must start exactly 2 x 1,534 TXC
 periods apart, with the TXC period taken from the oscillator's offset. Any
 longer interval would be idle time that the transmit side added. An
 interval with a credit or status frame in it is left out.
+
+Trace event codes
+~~~~~~~~~~~~~~~~~
+
+Every code of the event table in :doc:`interface/trace` is provoked by a
+top-level test, which checks its record against the event that the
+testbench saw at the unit's port. The SDRAM port wait and the lane input
+wait are provoked by a stall of the SDRAM controller through the harness
+input ``sdram_hold_requests``, so ``trace_event_codes`` and
+``trace_lines_up`` cannot run on the netlist. Whether traffic at the pins
+alone can make either wait was not tried. Every other code comes from
+traffic, link changes and register commands at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - Source
+     - Code
+     - Event
+     - Provoked by
+   * - 1
+     - 1
+     - block dispatched to a lane
+     - ``trace_event_codes``, ``trace_lines_up``
+   * - 1
+     - 2
+     - block released to the transmit side
+     - ``trace_event_codes``, ``trace_lines_up``
+   * - 1
+     - 3
+     - lane input wait of 255 cycles
+     - ``trace_event_codes``, ``trace_lines_up`` (SDRAM requests held for 30 us)
+   * - 2
+     - 1
+     - stream aborted
+     - ``trace_event_codes`` (bad FCS, link loss)
+   * - 2
+     - 2
+     - block committed
+     - ``trace_event_codes``
+   * - 2
+     - 3
+     - transmit restart
+     - ``trace_event_codes`` (link return)
+   * - 2
+     - 4
+     - link change
+     - ``trace_event_codes`` (down, then up)
+   * - 2
+     - 5
+     - input frame accepted
+     - ``trace_event_codes``, ``trace_sequence``
+   * - 2
+     - 6
+     - acknowledge frame received
+     - ``trace_event_codes``
+   * - 2
+     - 7
+     - input frame rejected
+     - ``trace_event_codes`` (bad FCS, and a frame of the aborted stream)
+   * - 2
+     - 8
+     - output frame started
+     - ``trace_event_codes``, ``trace_sequence``
+   * - 2
+     - 9
+     - credit frame started
+     - ``trace_event_codes``
+   * - 2
+     - 10
+     - status frame started
+     - ``trace_event_codes``
+   * - 3
+     - 1
+     - refresh issued
+     - ``trace_event_codes``, ``trace_capture_offload``
+   * - 3
+     - 2
+     - spool port wait of 1,024 cycles
+     - ``trace_event_codes`` (SDRAM requests held for 30 us)
+   * - 4
+     - 1
+     - command taken
+     - ``trace_event_codes``, ``trace_capture_offload``
+   * - 4
+     - 2
+     - offload reply finished
+     - ``trace_event_codes`` (offload inside the capture)
+   * - 8 to 11
+     - 1 to 5
+     - lane block start, end, input wait, token wait, encoded length
+     - ``trace_event_codes`` (each lane), ``trace_lines_up``
+   * - 15
+     - 0
+     - fill record
+     - ``trace_full_rate``, ``trace_offload_mem_reset``
 
 Results
 -------
@@ -1632,6 +1809,173 @@ together into one scratch build of that RTL:
      - ``bad_record_length``: "status names block 2 as last committed,
        expected 1", because the record was taken and the abort came at the
        next one
+Trace events, losses, sequence, offload and conflict counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These tests were written from the specifications of the later change and
+of the trace defect fixes, before that RTL reached ``main``. Each was run on
+the RTL of release 1.0 (``main`` at ``96bae38`` with these tests) and on
+scratch trees that merge the tests with the RTL of one change at a time,
+each built in a folder of its own with the settings of
+``make top-tb-build``. The scratch trees take the sequenced trigger and the
+loss counts from ``70665d1``, the offload against the writer from
+``362f76e`` together with the SDRAM contents flag of ``8d1e956``, which
+``BROKEN`` takes, and the conflict counters from ``3469f6c``.
+``trace_sequence`` and ``conflict_counters`` were run again on the later
+heads ``f5b0f1d`` and ``fe57efb``. Every run used::
+
+    python3 tb/top/run.py run --tests <test> --build <build>/top_tb/verilator --jobs 1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 38 8 8
+
+   * - Test
+     - RTL
+     - Result
+     - Figures
+     - Simulated (us)
+     - Wall (s)
+   * - ``trace_event_codes``
+     - release 1.0
+     - failed
+     - 407 records, every code of the table present, each lane with codes 1 to 5, SDRAM port waits on ports 2, 3 and 4, but one of the 2 status frames without a record and ``DROPPED`` unchanged
+     - 1,422
+     - 425
+   * - ``trace_event_codes``
+     - ``70665d1``
+     - passed
+     - the same 407 records, the status frame without a record counted in ``DROPPED`` (rose by 1)
+     - 1,422
+     - 422
+   * - ``trace_losses``
+     - release 1.0
+     - failed
+     - 34 of 1,207 MAC events without a record (3 in cycles with two events of a side, 31 at a full crossing FIFO), ``DROPPED`` rose by 10
+     - 1,270
+     - 431
+   * - ``trace_losses``
+     - ``70665d1``
+     - passed
+     - 34 of 1,207 MAC events without a record, 3 of them lost in a cycle with two events of a side and 31 at a full crossing FIFO, ``DROPPED`` rose by 34, and no event of another source lacked a record
+     - 1,270
+     - 442
+   * - ``trace_offload_beside_capture``
+     - release 1.0
+     - failed
+     - the first offload returned 512 records of the earlier capture with ``WRITTEN`` at 0 before it and 11 after it
+     - 1,209
+     - 372
+   * - ``trace_offload_beside_capture``
+     - ``362f76e``, ``8d1e956``
+     - passed
+     - 8 offloads returned 0, 24, 84, 123, 140, 163, 184 and 207 of the 219 records, each equal to the stopped capture, with zero words after them
+     - 1,210
+     - 402
+   * - ``trace_offload_mem_reset``
+     - ``362f76e``, ``8d1e956``
+     - passed
+     - ``BROKEN`` 1 at power-up and 0 after the arm, then 1 after the ``mem`` reset, with ``ISSUED`` 2,020 and ``WRITTEN`` 1,360 (1,336 before the reset); 1,360 records with no fill gap and 660 zero words offloaded
+     - 680
+     - 210
+   * - ``trace_sequence``
+     - ``70665d1``
+     - passed
+     - ``WINDOW`` 65,535: stage A completed by record 27 (t 17,425), trigger record 75 (t 22,990) as the model gives, stage B with a count of 0; ``WINDOW`` 200: no trigger, stage A with a count of 1; ``SEQUENCE`` off: trigger on record 60, the first match
+     - 1,616
+     - 528
+   * - ``trace_sequence``
+     - ``f5b0f1d``
+     - passed
+     - the same figures
+     - 1,616
+     - 536
+   * - ``conflict_counters``
+     - ``3469f6c``
+     - passed
+     - 55 rounds of ``SNAPSHOT``, all reads equal to the independent count; sums of the periods per lane (steal, conflict, stall) 3,414, 927, 3,602 / 2,930, 955, 3,124 / 2,577, 838, 2,750 / 2,286, 817, 2,473
+     - 779
+     - 278
+   * - ``conflict_counters``
+     - ``fe57efb``
+     - passed
+     - the same figures
+     - 779
+     - 241
+   * - ``trace_lines_up``
+     - release 1.0
+     - passed
+     - 189 engine events over 61,832 cycles with no difference, engine codes 1 to 3, lane codes 1 to 5, three planted faults caught
+     - 1,294
+     - 319
+   * - ``trace_lines_up``
+     - ``70665d1``
+     - passed
+     - the same figures
+     - 1,294
+     - 415
+   * - ``trace_lines_up``
+     - ``3469f6c``
+     - passed
+     - the same figures
+     - 1,294
+     - 391
+   * - ``trace_capture_offload``
+     - release 1.0
+     - passed
+     - 301 records, listed for the comparison below
+     - 1,075
+     - 351
+   * - ``trace_capture_offload``
+     - ``70665d1``
+     - passed
+     - with ``SEQUENCE`` off, the same 301 records as release 1.0, line for line
+     - 1,075
+     - 338
+
+The failures on release 1.0 are the defects that the changes fix, and they
+show the checks failing on a bad input. ``trace_losses`` found 34 MAC events
+without a record against a rise of 10 in ``DROPPED`` (queue-full drops of
+the front end alone), ``trace_event_codes`` a status frame whose start was
+lost without a count, and ``trace_offload_beside_capture`` got records of
+the earlier capture back. Two checks were also seen to fail on RTL changed
+on purpose in a scratch tree. With the window never running out
+(``window_out`` tied low in ``dfl_trace.v`` of ``70665d1``),
+``trace_sequence`` failed on its second capture with "CONTROL {... 'stage':
+1, 'count': 0}, expected stage A with a count of 1 from the third frame".
+With ``CLEAR`` loading ``WRITE_STEAL`` with zero instead of its pending
+bit (``dfl_lane.v`` of ``3469f6c``, the case of design review row C4),
+``conflict_counters`` failed: reads one below the independent count, and
+sums of the periods of 3,406, 2,928, 2,575 and 2,284 steals against 3,414,
+2,930, 2,577 and 2,286 counted. With the abort code and the stream number
+swapped in the MAC's abort event (``dfl_mac_core.v`` of release 1.0),
+``trace_event_codes`` failed with "abort records carry codes [1, 2], status
+frames [0, 1, 7]". The code check of ``trace_lines_up`` was not run on a bad
+input.
+
+``trace_offload_mem_reset``, ``trace_sequence`` and ``conflict_counters``
+were not run on release 1.0, which has none of the registers that they
+use. ``trace_offload_mem_reset`` on ``362f76e`` alone failed its first check
+(``BROKEN`` clear after power-up), because that tree ties the SDRAM contents
+flag low until the SDRAM change provides it. With ``8d1e956`` merged it
+passed. That merge builds only after one line is removed by hand, the
+tie-off of ``sdram_cold`` in ``dfl_top.v``, which both changes declare.
+
+``trace_capture_offload`` writes its records to ``trace_records.txt`` in
+its results folder, and compares them with the listing that the
+environment variable ``TRACE_REFERENCE`` names, if any. The run on
+``70665d1`` was given the listing of the release 1.0 run, so the release
+1.0 capture setting (``SEQUENCE`` off, the same stimulus) gave the same
+records, indices, timestamps and data on both RTLs. With one timestamp of that listing changed on purpose,
+the same run failed with "records differ from ...: 301 against 301, first
+difference at line 149".
+
+Earlier runs of this set failed because of the tests themselves, and each
+was fixed before the runs above: the crossing hold first forced only the
+ready input, and the front end took the entry that stayed valid as a new
+event in every cycle; the event monitor could note one core event twice in
+one time step, which then stood as an event without a record; and the
+sequence model forgot the completion of stage A once a window ran out.
 
 Known gaps
 ----------
@@ -1681,6 +2025,20 @@ Known gaps
        frame, a link change, a transmit restart, a status frame, an SDRAM
        port wait of 1,024 core cycles, a lane's input wait over 255 cycles
        and the end of an offload inside a capture are not provoked in them.
+       tested here. A speed change between frames with the link up, a lock
+       loss longer than the 44 us that keeps the SDRAM contents, and the PHY
+       interrupt pin are not tested either.
+   * - Trace and counter tests of the later change
+     - Run only on scratch merges of one change at a time (see `Trace
+       events, losses, sequence, offload and conflict counters`_), not on
+       one tree with every change, and not in the coverage build. The
+       sequence test judges the window only where a trigger lies more than
+       64 cycles from its end, because the records do not carry their issue
+       cycle. ``trace_losses`` fills the MAC crossings through the harness
+       input ``trace_hold_events``, and ``trace_event_codes`` and
+       ``trace_lines_up`` stall the SDRAM through ``sdram_hold_requests``,
+       so none of them can run on the netlist. The counters are read at the
+       top level in the FPGA view only.
    * - Speed
      - ``top-tb-short`` takes about five minutes, more than the few minutes
        wanted for CI, because of the Python models.
@@ -1736,7 +2094,10 @@ The test arms a capture that triggers on its first record and keeps writing,
 then sends the twelve ``basic`` blocks with dispatch held until all are
 committed, the blocks of ``ci_mix_4k.bin`` and ``ci_text_100.bin`` with 3 us
 between frames, and eight one-byte and eight two-byte blocks back to back.
-Once the engine has been idle for 20 us the record and the capture stop, and
+Last, it sends a 16 KB block and holds every SDRAM request for 30 us once a
+lane has the block, so that the lane waits for input and the engine sends
+its wait event (code 3). Once the engine has been idle for 20 us the record
+and the capture stop, and
 every issued record is offloaded with ``tb/top/trace_host.py`` after
 ``WRITTEN`` reaches ``ISSUED``.
 
@@ -1767,6 +2128,9 @@ every issued record is offloaded with ``tb/top/trace_host.py`` after
        equals the cycle in which the replayed engine drove the event's
        valid. No engine record may carry a later timestamp than the last
        recorded cycle, and the replay must produce at least one event.
+   * - Codes
+     - The replayed lane events must include every lane code of the event
+       table (1 to 5), and the engine events its wait event (code 3).
    * - Planted faults
      - In every run, the replay with its inputs one cycle late, the capture
        without its middle engine record, and the capture with every
@@ -1838,11 +2202,15 @@ These parts were not run or not covered:
 
 - Only one core reset release. Events after a second release fail the test,
   because the capture stops at a core reset.
-- The engine port gave codes 1 and 2 only, with no stall event (code 3), and
-  the lanes gave codes 1 to 5 of their seven. Only 26 of the 32 slot
-  releases reached the port. The engine replaces an event whose predecessor
-  of the same kind is still held, in both views alike, so the comparison
-  cannot see such an event (``EVENTS_LOST`` was not read).
+- The engine port gave codes 1 and 2 only, with no stall event (code 3).
+  Only 26 of the 32 slot releases reached the port. The engine replaces an
+  event whose predecessor of the same kind is still held, in both views
+  alike, so the comparison cannot see such an event (``EVENTS_LOST`` was not
+  read). The test now ends with a starved lane, and its later runs (`Trace
+  events, losses, sequence, offload and conflict counters`_) gave the
+  engine's code 3 and every lane code, 189 events in all. A lane has five
+  codes in the event table of :doc:`interface/trace`, although
+  :doc:`interface/engine` speaks of seven kinds.
 - The recorder takes its values at the falling edge. An input that changed
   between the falling and the next rising edge would be missing from the
   record, and only the outputs check would show it.

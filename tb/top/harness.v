@@ -59,7 +59,10 @@ module harness #(
 
     // SDRAM controller hooks
     input  wire        sdram_hold_requests,
-    input  wire        sdram_hold_refresh
+    input  wire        sdram_hold_refresh,
+
+    // Trace crossing hook
+    input  wire        trace_hold_events
 );
 
     wire [1:0]  sdram_clk;
@@ -185,6 +188,20 @@ module harness #(
     // Engine boundary record for the trace line-up test, off until enabled
 `ifdef ENGINE_RECORDER
     engine_recorder u_recorder ();
+`endif
+
+    // Fill both MAC event crossings. Their read sides are held as if the
+    // write side were in reset, so that they neither take nor show an entry.
+    // The core side never stops on its own.
+`ifndef NETLIST
+    always @(trace_hold_events)
+        if (trace_hold_events) begin
+            force u_top.u_mac.u_core.u_rx_events.u_events.rd_up = 1'b0;
+            force u_top.u_mac.u_core.u_tx_events.u_events.rd_up = 1'b0;
+        end else begin
+            release u_top.u_mac.u_core.u_rx_events.u_events.rd_up;
+            release u_top.u_mac.u_core.u_tx_events.u_events.rd_up;
+        end
 `endif
 
 endmodule
