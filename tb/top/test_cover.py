@@ -43,7 +43,8 @@ READ_ONLY_ALL = {
 STILL = [0x0000, 0x0004, 0x1010, 0x1014, 0x1018, 0x101C, 0x2018, 0x201C, 0x5014, 0x502C, 0x5030, 0x4020, 0x402C]
 
 # Trace sequence registers, written only while no capture is armed
-SEQUENCE_REGISTERS = {0x2038: 0x1, 0x203C: 0x00AB_CDEF, 0x2040: 0x00FF_00FF, 0x2044: 0x3, 0x2048: 0x100}
+TRACE_SEQUENCE = 0x2038
+SEQUENCE_REGISTERS = {TRACE_SEQUENCE: 0x1, 0x203C: 0x00AB_CDEF, 0x2040: 0x00FF_00FF, 0x2044: 0x3, 0x2048: 0x100}
 
 # Registers that are written with the value they hold, so traffic is not disturbed
 WRITE_BACK = [0x1004, 0x2004, 0x2008, 0x200C, 0x2010, 0x4004, 0x4008, 0x400C, 0x5004, 0x5008, 0x500C]
@@ -213,7 +214,9 @@ async def register_write_errors(dut):
     for register, value in SEQUENCE_REGISTERS.items():
         status = await board.write(register, value)
         readback = await board.read(register)
-        if status != STATUS_OK or readback != (STATUS_OK, value):
+        # The stage-A settings are write only and read 0
+        expected = value if register == TRACE_SEQUENCE else 0
+        if status != STATUS_OK or readback != (STATUS_OK, expected):
             failures.append(f"sequence register 0x{register:04X} with no capture armed: write status {status}, "
                             f"read {readback}")
             board.log.error("test: %s", failures[-1])
