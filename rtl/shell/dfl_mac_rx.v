@@ -635,10 +635,10 @@ module dfl_mac_rx #(
                 end
                 if (judged && frame_input && !frame_current)
                     count_drop <= 1'b1;
-                if (judged && frame_other && frame_bad)
+                if (judged && frame_other && frame_bad) begin
                     frame_abort <= frame_failed || !length_ok ? ABORT_TRUNCATED : ABORT_FCS;
-                if (judged && frame_other && frame_bad)
                     frame_abort_set <= 1'b1;
+                end
             end
 
             // Take a good acknowledge a cycle after its end, so that the

@@ -85,6 +85,16 @@ module dfl_trace #(
 
     wire [SOURCES-1:0] offered = ev_valid & ~loss_entry;
 
+    // Event word of each source as it is queued
+    wire [23:0] source_event [0:SOURCES-1];
+    genvar      word_source;
+    generate
+        for (word_source = 0; word_source < SOURCES; word_source = word_source + 1) begin : g_event
+            assign source_event[word_source] = {ev_source[4*word_source +: 4], ev_code[4*word_source +: 4],
+                                                ev_data[16*word_source +: 16]};
+        end
+    endgenerate
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             held <= {SOURCES{1'b0}};
@@ -105,15 +115,11 @@ module dfl_trace #(
                 if (offered[slot_source] && !full[slot_source]) begin
                     if (QUEUED[slot_source] && (take[slot_source] ? queued[slot_source] : held[slot_source])) begin
                         queued[slot_source] <= 1'b1;
-                        queued_event[slot_source] <= {ev_source[4*slot_source +: 4],
-                                                      ev_code[4*slot_source +: 4],
-                                                      ev_data[16*slot_source +: 16]};
+                        queued_event[slot_source] <= source_event[slot_source];
                         queued_time[slot_source] <= time_count;
                     end else begin
                         held[slot_source] <= 1'b1;
-                        held_event[slot_source] <= {ev_source[4*slot_source +: 4],
-                                                    ev_code[4*slot_source +: 4],
-                                                    ev_data[16*slot_source +: 16]};
+                        held_event[slot_source] <= source_event[slot_source];
                         held_time[slot_source] <= time_count;
                     end
                 end
