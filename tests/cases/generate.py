@@ -330,6 +330,29 @@ def copy_block(rng, size, pieces):
     return bytes(body), expected
 
 
+def run_end_block(rng, size, previous):
+    """One byte, then a run of another byte to the block end, found at
+    distance 1. The run byte differs from the previous block's, so that its
+    bytes left in the history never extend the match."""
+    run = rng.below(256)
+    while run == previous:
+        run = rng.below(256)
+    first = rng.below(256)
+    while first == run:
+        first = rng.below(256)
+    body = bytes([first]) + bytes([run]) * (size - 1)
+    return body, [(2, ("M", size - 2, 1))], run
+
+
+def run_end_blocks(rng, size, count):
+    blocks = []
+    previous = None
+    for _ in range(count):
+        body, expected, previous = run_end_block(rng, size, previous)
+        blocks.append((body, expected))
+    return blocks
+
+
 # Case list
 
 class Case:
@@ -436,6 +459,11 @@ def edge_cases():
                       "colliding triples in one bucket, found up to depth 7",
                       [collision_block(rng, 4 * KIB, [7, 8, 0, 1, 9, 6, 7, 8, 12, 3] * 8),
                        collision_block(rng, 4 * KIB, [8, 7, 2, 8, 5, 10, 7] * 12)]))
+
+    # A match that reaches the block end while the lane waits for its last words
+    cases.append(Case("edge_run_end.bin", 88,
+                      "runs to the block end at distance 1, a new run byte in each block",
+                      run_end_blocks(Random(101), 88, 256)))
     return cases
 
 
