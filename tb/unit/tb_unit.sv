@@ -749,7 +749,9 @@ module tb_unit;
                 sweep_seen = 1'b0;
                 state = ST_BLOCK;
             end
-        end else if (mid_at >= 0 && cycle >= mid_at) begin
+        // Drop a mid-block reset whose time comes after the last block is done, because
+        // with short blocks it can fall there and no block would be left to restart
+        end else if (mid_at >= 0 && cycle >= mid_at && oldest_open_block(0) < block_count) begin
             start_reset();
         end else if (state == ST_GAP) begin
             if (reset_every > 0 && feed_block % reset_every == 0 && between_done_for < feed_block) begin
