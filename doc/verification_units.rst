@@ -397,6 +397,103 @@ both views. A row whose proof fails or cannot run counts as a failure, like
 a missed fault. The proof was seen to fail on rows 2 and 16 when they were
 marked equivalent in a copy of the table (70 unproven signals for row 16).
 
+CI planted-fault table
+----------------------
+
+``make mutants`` runs ``flow/mutants.py`` on the table
+``tests/mutants.tsv``, which is separate from the fault table above. Each
+row names a line, a fault operator and the check that must catch the fault.
+For each row the runner copies the tree under the build folder, plants the
+fault in the copy and runs the check there, and the row passes only when the
+check fails. Rows are drawn with ``python3 flow/mutants.py draw`` and are
+never removed. A row shown to be equivalent keeps its place with status
+``equivalent``, is not run, and another row is drawn in its place. To run
+one row, use for example::
+
+   python3 flow/mutants.py run --build build/mtest --only M005
+
+This table has no proof step, so an ``equivalent`` row rests on the
+reasoning given for it here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 20 25
+
+   * - Row
+     - Fault
+     - Check
+     - Status
+   * - M005
+     - ``dfl_lane_fetch.v``, ``&&`` to ``||`` in the update of
+       ``ext_words_ok``
+     - ``make unit-tb-short``
+     - caught by ``edge_run_end.bin``
+   * - M006
+     - ``dfl_trace.v``, ``written_held`` set instead of cleared at reset
+     - ``make trace-tb``
+     - equivalent
+   * - M007
+     - ``dfl_trace.v``, ``||`` to ``&&`` in the update of ``broken``
+     - ``make trace-tb``
+     - caught
+
+``ext_words_ok`` tells the fetch stage that the next extension window has
+its history words. It is registered one word ahead of the window's need, so
+once the need reaches the block's last word (``need`` equal to
+``word_total``) it must also wait until the writer has written that word
+(``words_done`` equal to ``word_total``). M005 drops that wait. A window
+that compares bytes of the last word can then issue before the word is in
+the history, and it reads the bytes that the previous block left there.
+
+When the row was drawn, the short plan and the full plan (378 runs) passed
+with M005 planted. The history writer runs up to 68 words ahead of the
+selector and has normally finished the block long before the last window.
+The lane catches up with it mainly when a long extension and the bucket's
+lookahead reads take every cycle of the input buffer's read port, so that
+the writer waits for a free cycle.
+``edge_run_end.bin`` provokes this. It has 256 blocks of 88 bytes, each one
+byte followed by a run of a new byte to the block end, which the model codes
+as two literals and a match of 86 at distance 1. The run byte changes from
+block to block, so a window that reads the previous block's bytes ends the
+match early. Whether a block meets the race depends on the random input gaps
+and output stalls, and about one block in a hundred does. With M005 planted
+every lane run of the case with 30 % gaps and stalls failed, in both views
+and for each of the seeds 1 to 20, first at block 32, 44 and 64 for seeds 1,
+2 and 3::
+
+   edge_run_end.bin cycle 2918: block 32 token 2: expected M 86 1, got M 83 1
+
+The same runs passed on the unchanged RTL. Shorter blocks of 40 to 72 bytes
+met the race too rarely to catch the fault.
+
+On the tree of ``6f4ba03``, ``python3 flow/mutants.py run --build build/mtest
+--only M005`` reported the row caught after 155 s. Of the 172 runs of the
+short plan, the 12 runs of ``edge_run_end.bin`` (lane, encoder and reset
+runs in both views) failed with the error above and the other 160 passed.
+Without the fault ``make unit-tb-short`` passed 172 runs in 27.6 s on
+simulators already built, against 26.8 s for the 164 runs of the plan
+before the case.
+
+The short plan picks the case of each reset run by its seed from the cases
+of three blocks or more, so with ``edge_run_end.bin`` seed 2 now resets in
+that case and seed 3 in ``edge_distance.bin``, where they used
+``edge_distance.bin`` and ``edge_block_end.bin``. The full plan's reset runs
+are unchanged. The first reset run on the new case stopped with ``case file
+ended early in block 256``, because a mid-block reset armed for block 254
+came due after the last block was done and restarted a block that the case
+does not have. The testbench now drops a mid-block reset once every block is
+done.
+
+M006 is equivalent. Before the first arm ``issued`` is 0, so ``WRITTEN``
+reads 0 whatever ``written_held`` holds, and the first arm clears
+``written_held`` either way. No tool was run on this row.
+
+M007 turns the OR with ``cold`` into an AND, so a cold SDRAM restart no
+longer sets ``broken``, and ``broken`` holds only while ``cold`` is high. On
+the tree of ``6f4ba03`` the runner reported it caught after 81 s.
+``make trace-tb`` ended with 141 passed and 8 failed, among them ``check
+BROKEN from lost SDRAM contents``.
+
 Spool arbiter wait bound
 ------------------------
 
