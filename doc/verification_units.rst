@@ -448,9 +448,10 @@ the history, and it reads the bytes that the previous block left there.
 When the row was drawn, the short plan and the full plan (378 runs) passed
 with M005 planted. The history writer runs up to 68 words ahead of the
 selector and has normally finished the block long before the last window.
-The lane catches up with it mainly when a long extension and the bucket's
-lookahead reads take every cycle of the input buffer's read port, so that
-the writer waits for a free cycle.
+The lane catches up with it only when the input arrives barely ahead of the
+lane, and a long extension and the bucket's lookahead reads then take every
+cycle of the input buffer's read port, so that the writer waits for a free
+cycle.
 ``edge_run_end.bin`` provokes this. It has 256 blocks of 88 bytes, each one
 byte followed by a run of a new byte to the block end, which the model codes
 as two literals and a match of 86 at distance 1. The run byte changes from
@@ -464,7 +465,11 @@ and for each of the seeds 1 to 20, first at block 32, 44 and 64 for seeds 1,
    edge_run_end.bin cycle 2918: block 32 token 2: expected M 86 1, got M 83 1
 
 The same runs passed on the unchanged RTL. Shorter blocks of 40 to 72 bytes
-met the race too rarely to catch the fault.
+met the race too rarely to catch the fault. The case relies on the input
+gaps of the plans. In the ASIC view with seeds 1 to 10 and equal input gaps
+and output stalls, no run with M005 met the race at 0 or 10 %, five of ten
+did at 20 %, and every run did at 30 to 50 %, as with 30 % input gaps and
+no stalls.
 
 On the tree of ``6f4ba03``, ``python3 flow/mutants.py run --build build/mtest
 --only M005`` reported the row caught after 155 s. Of the 172 runs of the
