@@ -467,9 +467,9 @@ and for each of the seeds 1 to 20, first at block 32, 44 and 64 for seeds 1,
 The same runs passed on the unchanged RTL. Shorter blocks of 40 to 72 bytes
 met the race too rarely to catch the fault. The case relies on the input
 gaps of the plans. In the ASIC view with seeds 1 to 10 and equal input gaps
-and output stalls, no run with M005 met the race at 0 or 10 %, five of ten
-did at 20 %, and every run did at 30 to 50 %, as with 30 % input gaps and
-no stalls.
+and output stalls, no run with M005 planted failed at 0 or 10 %, five of
+ten failed at 20 %, and every run failed at 30 to 50 %, as with 30 % input
+gaps and no stalls.
 
 On the tree of ``6f4ba03``, ``python3 flow/mutants.py run --build build/mtest
 --only M005`` reported the row caught after 155 s. Of the 172 runs of the
