@@ -139,6 +139,7 @@ async def frame_buffer_overrun(dut):
 async def slot_error_flag(dut):
     board = await Board(dut).start()
     host = board.host
+    host.expected_aborts = {13}
     first = host.submit(case_blocks("ci_records_1k.bin")[0])
     await board.wait_done(limit_us=1500)
 
@@ -173,14 +174,14 @@ async def slot_error_flag(dut):
         raise CheckFailure(f"{sent} output frames sent from a slot with a bad descriptor")
     board.log.info("test: slot error flag set, no frame sent")
 
-    # Repair the descriptor, and the next restart clears the flag and sends the block
-    await board.write_memory(address, word)
+    # The code-13 abort makes the host tool skip the slot and submit its block
+    # again under a new number, which clears the flag
     host.receive_drop = None
-    await host.send_raw(fr.build(host.session.ack(resend=True)))
-    await wait_register(board, TX_STATUS, SLOT_ERROR, 0, limit_us=100)
+    await wait_register(board, TX_STATUS, SLOT_ERROR, 0, limit_us=1500, step_us=5)
     await board.wait_done(limit_us=1500)
-    if host.checked != [first, block]:
-        raise CheckFailure(f"blocks checked {host.checked}, expected {[first, block]}")
+    expected = [first, host.final_number(block)]
+    if host.checked != expected:
+        raise CheckFailure(f"blocks checked {host.checked}, expected {expected}")
     check_no_duplicates(board)
     await board.finish()
 
