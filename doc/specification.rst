@@ -679,11 +679,15 @@ takes the same path. The controller reports the end of the sequence through
 ``sdram_initialized``, and the reset unit then clears ``sdram_cold``. While
 ``sdram_cold`` is set the rings hold nothing that can be used. MAC receive
 aborts the open stream with code 14 and restarts its rings and credits, the
-transmit side sends no status frame from before the loss, and the trace unit
-marks the capture broken. The ``mem`` domain leaves reset 10 us after the
+transmit side drops the output ring before its first read and sends no
+status frame from before the loss, and the trace unit marks the capture
+broken. The ``mem`` domain leaves reset 10 us after the
 lock returns as before, so the register bus answers during the 200 us wait,
 and bit 1 of the SDRAM ``STATUS`` register shows the restart. The input ring
-write port stays down until the controller runs.
+write port stays down until the controller runs. The output ring read port
+comes up with ``mem`` and ``tx``, and a read that it takes during the wait
+is served after it from the lost contents, so the transmit side holds its
+reads back itself.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1

@@ -399,15 +399,24 @@ SDRAM contents loss
 The output ring is lost with the SDRAM contents. A ``tx`` reset always comes
 with the clock outage, and ``sdram_cold`` stays high until the SDRAM
 controller has finished its 200 us power-up sequence, long after ``tx``
-leaves reset. While the synchronized ``sdram_cold`` is high, its last value
-taken was low, the read port is down and a receive report has arrived, the
-reader drops every slot: ``out_free`` and the send pointer move to
-``out_done``, the queues empty, and the first unacknowledged block becomes
-the last committed block of the report plus 1. The last committed block does
-not move during the outage, because the input port is down with the clocks.
-The engine has no block to compress after the outage, because the receive
-side has set ``in_commit`` to ``in_free``, so the next slot at ``out_done``
-is that block.
+leaves reset. When the synchronized ``sdram_cold`` is high, its last value
+taken was low and a receive report has arrived, the reader drops every slot:
+``out_free`` and the send pointer move to ``out_done``, the queues empty,
+and the first unacknowledged block becomes the last committed block of the
+report plus 1. The last committed block does not move during the outage,
+because the input port is down with the clocks. The engine has no block to
+compress after the outage, because the receive side has set ``in_commit`` to
+``in_free``, so the next slot at ``out_done`` is that block.
+
+The read port comes up with ``mem`` and ``tx``, about 200 us before the
+power-up sequence ends. A read that the port accepts in that time waits in
+the controller and then returns a word of the lost ring. The reader
+therefore sees the port as down from a ``tx`` reset until the synchronized
+``sdram_cold`` has passed its two registers, and after that for as long as a
+contents loss waits for its drop. The first read after a contents loss is
+thus the descriptor at the new ``out_done``, which the engine writes after
+the power-up. Bit 3 of the transmit ``STATUS`` register shows the port
+itself.
 
 The table shows what the host sees after a PLL lock loss, with the SDRAM
 contents limit of the specification's "Clocks and resets" section between

@@ -533,12 +533,15 @@ module dfl_mac_core #(
     wire        restart = (ack_dst_valid && ack_dst_data[32]) || (link_up && !link_last)
                           || (out_port_up && !port_last);
 
-    // Drop the output ring once after the SDRAM contents are lost. The read
-    // port is down then, so no read is in flight, and the last committed
-    // block of the report holds still until the port returns.
+    // Drop the output ring once after the SDRAM contents are lost, with the
+    // last committed block of the report, which holds still until the input
+    // port returns
     wire        cold_tx;
+    reg  [1:0]  cold_settle;
     reg         cold_taken_tx;
-    wire        cold_flush = report_valid && cold_tx && !cold_taken_tx && !out_port_up;
+    reg         reader_port_up;
+    wire        cold_pending = cold_tx && !cold_taken_tx;
+    wire        cold_flush = report_valid && cold_pending;
 
     dfl_cdc_sync u_tx_cold (.clk(clk_mem125), .rst_n(tx_rst_n), .d(sdram_cold), .q(cold_tx));
 
@@ -547,8 +550,23 @@ module dfl_mac_core #(
             cold_taken_tx <= 1'b1;
         else if (cold_flush)
             cold_taken_tx <= 1'b1;
-        else if (report_valid && !cold_tx)
+        else if (report_valid && cold_settle[1] && !cold_tx)
             cold_taken_tx <= 1'b0;
+    end
+
+    // Show the read port down to the reader from a tx reset until the
+    // synchronized contents flag is valid, and while a contents loss waits
+    // for its flush. The port comes up with mem and tx, long before the
+    // SDRAM power-up ends, and a read that it accepts meanwhile waits in
+    // the controller and then returns a slot of the lost ring.
+    always @(posedge clk_mem125 or negedge tx_rst_n) begin
+        if (!tx_rst_n) begin
+            cold_settle    <= 2'b00;
+            reader_port_up <= 1'b0;
+        end else begin
+            cold_settle    <= {cold_settle[0], 1'b1};
+            reader_port_up <= out_rd_port_up && cold_settle[1] && !cold_pending;
+        end
     end
 
     wire [19:0]  out_done_tx;
@@ -605,7 +623,7 @@ module dfl_mac_core #(
         .beats_present  (beats_present),
         .release_valid  (release_valid),
         .release_bursts (release_bursts),
-        .port_up        (out_port_up),
+        .port_up        (reader_port_up),
         .req_valid      (out_rd_req_valid),
         .req_ready      (out_rd_req_ready),
         .req_addr       (out_rd_req_addr),
