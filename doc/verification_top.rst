@@ -521,8 +521,9 @@ any other abort fails it at the end.
        unacknowledged. Its descriptor's magic value is changed through the
        SDRAM access registers and the host asks for a resend. Bit 4 of the
        transmit ``STATUS`` register must be set and no output frame sent.
-       With the descriptor repaired, a second resend must clear the bit and
-       deliver the block.
+       The code-13 abort then makes the host tool skip the slot and submit
+       the block again under a new number, which must clear the bit and
+       deliver the block's data.
      - slot error
    * - ``last_ack_during_abort``
      - The bursts of a one-frame block are held after the frame is taken,
@@ -1999,13 +2000,18 @@ Known gaps
        start up to 216 ns after it, but the design stops sooner than the
        546 ns limit, so no start near the limit can be made.
    * - Host-port registers
-     - ``register_write_errors`` fails on every build run so far: a write to
-       a read-only register of the host port (0x000 to 0x028) answers status
-       0 and is ignored.
+     - ``register_write_errors`` found that a write to a read-only register
+       of the host port (0x000 to 0x028) answered status 0. The host port
+       now answers it with status 0x01, and the release run gives the
+       result.
    * - SDRAM contents loss
-     - ``pll_lock_loss_100us`` has not passed. With the MAC and SDRAM fixes
-       a code-13 abort naming block 0 follows the code-14 one, and output
-       stops. The SDRAM restart and ``BROKEN`` were right.
+     - ``pll_lock_loss_100us`` first failed with a code-13 abort after the
+       code-14 one: the output ring's read port came up during the SDRAM
+       power-up and the reader read a lost descriptor. The reader now sees
+       its port down until the contents flag has been judged, and the test
+       passed on ``9518b47``. If no receive report comes before the power-up
+       ends, the ring is not dropped (a weakness found by reasoning, not
+       run).
    * - MDIO polling bound
      - The 10 ms bound of polling without the interrupt pin is not
        simulated, because one interval takes about 50 minutes of wall time.
