@@ -9,6 +9,7 @@ import shutil
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -140,79 +141,88 @@ def locate(lines, row):
     return None
 
 
+def judge(row, args, work):
+    """Plant one row's fault in a copy of the tree and run its check, True when caught"""
+    copy = work / row["id"]
+    if copy.exists():
+        shutil.rmtree(copy)
+    copy.mkdir(parents=True)
+    log(f"{row['id']} copying the tree")
+    listing = subprocess.run(["git", "-C", str(ROOT), "ls-files", "-co",
+                              "--exclude-standard", "-z"], check=True,
+                             capture_output=True).stdout.decode().split("\0")
+    for name in filter(None, listing):
+        source = ROOT / name
+        if source.is_file():
+            target = copy / name
+            target.parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy2(source, target)
+    (copy / "build").mkdir()
+
+    # Plant the fault
+    path = copy / row["file"]
+    if not path.exists():
+        log(f"{row['id']} FAILED: {row['file']} is gone")
+        return False
+    lines = path.read_text().splitlines(keepends=True)
+    index = locate(lines, row)
+    if index is None:
+        log(f"{row['id']} FAILED: line '{row['original']}' is gone from {row['file']}")
+        return False
+    name, pattern, replacement = operator_table(row["operator"])[:3]
+    mutated = apply(lines[index], pattern, replacement)
+    if mutated.strip() != row["mutated"]:
+        log(f"{row['id']} FAILED: operator gives '{mutated.strip()}', table says '{row['mutated']}'")
+        return False
+    lines[index] = mutated
+    path.write_text("".join(lines))
+    log(f"{row['id']} planted {row['operator']} at {row['file']}:{index + 1}")
+
+    # Run the check, which must fail
+    start = time.time()
+    try:
+        result = subprocess.run(row["check"], shell=True, cwd=copy,
+                                capture_output=True, text=True,
+                                timeout=args.timeout)
+        code = result.returncode
+        tail = (result.stdout + result.stderr).strip().splitlines()[-3:]
+    except subprocess.TimeoutExpired:
+        code = None
+        tail = ["time-out"]
+    seconds = time.time() - start
+    caught = True
+    if code is None:
+        log(f"{row['id']} FAILED: check timed out after {seconds:.0f} s")
+        caught = False
+    elif code == 0:
+        log(f"{row['id']} FAILED: '{row['check']}' passed with the fault planted")
+        caught = False
+    else:
+        log(f"{row['id']} caught by '{row['check']}' in {seconds:.0f} s: {' | '.join(tail)}")
+    if not args.keep:
+        shutil.rmtree(copy)
+    return caught
+
+
 def run(args):
     rows = read_table()
     if not rows:
         log("table is empty")
         return 1
     work = ROOT / args.build / "mutants"
-    failures = 0
+    chosen = []
     for row in rows:
         if args.only and row["id"] not in args.only:
             continue
         if row["status"] == "equivalent":
             log(f"{row['id']} is listed as equivalent and is not run")
             continue
-        copy = work / row["id"]
-        if copy.exists():
-            shutil.rmtree(copy)
-        copy.mkdir(parents=True)
-        log(f"{row['id']} copying the tree")
-        listing = subprocess.run(["git", "-C", str(ROOT), "ls-files", "-co",
-                                  "--exclude-standard", "-z"], check=True,
-                                 capture_output=True).stdout.decode().split("\0")
-        for name in filter(None, listing):
-            source = ROOT / name
-            if source.is_file():
-                target = copy / name
-                target.parent.mkdir(parents=True, exist_ok=True)
-                shutil.copy2(source, target)
-        (copy / "build").mkdir()
+        chosen.append(row)
 
-        # Plant the fault
-        path = copy / row["file"]
-        if not path.exists():
-            log(f"{row['id']} FAILED: {row['file']} is gone")
-            failures += 1
-            continue
-        lines = path.read_text().splitlines(keepends=True)
-        index = locate(lines, row)
-        if index is None:
-            log(f"{row['id']} FAILED: line '{row['original']}' is gone from {row['file']}")
-            failures += 1
-            continue
-        name, pattern, replacement = operator_table(row["operator"])[:3]
-        mutated = apply(lines[index], pattern, replacement)
-        if mutated.strip() != row["mutated"]:
-            log(f"{row['id']} FAILED: operator gives '{mutated.strip()}', table says '{row['mutated']}'")
-            failures += 1
-            continue
-        lines[index] = mutated
-        path.write_text("".join(lines))
-        log(f"{row['id']} planted {row['operator']} at {row['file']}:{index + 1}")
-
-        # Run the check, which must fail
-        start = time.time()
-        try:
-            result = subprocess.run(row["check"], shell=True, cwd=copy,
-                                    capture_output=True, text=True,
-                                    timeout=args.timeout)
-            code = result.returncode
-            tail = (result.stdout + result.stderr).strip().splitlines()[-3:]
-        except subprocess.TimeoutExpired:
-            code = None
-            tail = ["time-out"]
-        seconds = time.time() - start
-        if code is None:
-            log(f"{row['id']} FAILED: check timed out after {seconds:.0f} s")
-            failures += 1
-        elif code == 0:
-            log(f"{row['id']} FAILED: '{row['check']}' passed with the fault planted")
-            failures += 1
-        else:
-            log(f"{row['id']} caught by '{row['check']}' in {seconds:.0f} s: {' | '.join(tail)}")
-        if not args.keep:
-            shutil.rmtree(copy)
+    # Each row works in its own copy, so rows can run side by side
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        caught = list(pool.map(lambda row: judge(row, args, work), chosen))
+    failures = caught.count(False)
     total = len([row for row in rows if not args.only or row["id"] in args.only])
     print(f"{total - failures} passed, {failures} failed")
     return 1 if failures else 0
@@ -230,6 +240,7 @@ def main():
     run_parser.add_argument("--timeout", type=int, default=900)
     run_parser.add_argument("--only", nargs="*")
     run_parser.add_argument("--keep", action="store_true")
+    run_parser.add_argument("--jobs", type=int, default=1, help="rows run side by side")
     args = parser.parse_args()
     return draw(args) if args.command == "draw" else run(args)
 

@@ -2,5 +2,8 @@
 
 .PHONY: mutants mutants-draw
 
+# Rows run side by side, each in its own copy of the tree
+MUTANT_JOBS ?= 3
+
 mutants:
-	python3 flow/mutants.py run --build $(BUILD)
+	python3 flow/mutants.py run --build $(BUILD) --jobs $(MUTANT_JOBS)

@@ -17,6 +17,9 @@ top-smoke:
 # except the top-level testbench, which is listed as not run until it lands.
 CI_STEPS := lint model-test unit-tb-short trace-tb mac-host-test top-tb-short top-smoke synth held-data-list pack pins lpf-compare check-constraints check-flow cdc-test mutants
 
+# Short top-level tests run three at a time in CI
+CI_TOP_TB_JOBS ?= 3
+
 ci:
 	@start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
@@ -24,6 +27,6 @@ ci:
 	        echo "ci: $$step FAILED, no such target"; exit 1; \
 	    fi; \
 	    echo "ci: $$step starts at $$(( $$(date +%s) - start )) s"; \
-	    $(MAKE) --no-print-directory $$step || { echo "ci: $$step FAILED"; exit 1; }; \
+	    $(MAKE) --no-print-directory TOP_TB_JOBS=$(CI_TOP_TB_JOBS) $$step || { echo "ci: $$step FAILED"; exit 1; }; \
 	done; \
 	echo "ci: all steps passed in $$(( $$(date +%s) - start )) s"
