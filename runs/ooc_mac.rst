@@ -396,9 +396,28 @@ frames. The same flow ran on seeds 1 to 3 (``make mac-ooc`` for seed 1,
      - 
      - 
 
+   * - ``d48e22a``
+     - 1 to 3
+     - 137.9 to 166.2
+     - 149.2 to 155.1
+     -
+     -
+   * - ``9518b47``
+     - 1 to 3
+     - 139.2 to 160.6
+     - 135.1 to 149.5
+     -
+     -
+
 Both clocks lost 6 to 17 MHz on every seed and still clear the 125 MHz of
 the device. On seed 2 the worst ``rx`` path runs inside the ring writer,
 from its buffer read pointer to the enable of the write data register,
 logic that the change did not touch, so the loss comes from placement
 around the added registers rather than from a longer decision. No attempt
 to recover it was made, and the 167 MHz target stays missed.
+
+``make mac-ooc`` ran again on ``d48e22a``, the integrated RTL of release 1.1
+before the output ring reader's port hold, and on ``9518b47``, which adds it.
+``rx`` is not touched by the hold, yet it came out lower on two of the three
+seeds, which points to placement. Release 1.1 carries the RTL of
+``9518b47``, and its MAC misses 167 MHz on both clocks.
