@@ -154,6 +154,36 @@ are under theirs. The device total is 50,728 LUTs against the plan's 48,000
 
 .. include:: generated/utilization.inc
 
+Growth of the later change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequenced trigger and the conflict counters may grow the trace unit and
+each lane by strictly less than a tenth of their release 1.0 figures, with
+no new block RAM. The routed table above cannot measure that growth. It
+gives cells to units by name after the whole design has been flattened and
+optimized across unit edges, so between two commits with an unchanged lane
+that lane's row moved by 287 LUTs. ``make utilization-growth`` therefore
+synthesizes release 1.0 (taken from git at ``3c9eae8``) and the checkout
+with the same script, ``flow/growth_synth.sh``, which keeps every lane and
+the trace modules (``u_trace``, ``u_trace_sdram``, ``u_trace_bridge``) as
+modules of their own. ``flow/unit_growth.py`` counts each unit by its
+instance path, a LUT4 as one LUT, a carry cell as two and a distributed RAM
+as six, as ``flow/check_report.py`` does. The allowance is the largest whole
+number strictly below a tenth of the unit's release 1.0 count, taken from
+this count and from the release 1.0 routed table (``flow/baseline_release_1_0.tsv``),
+whichever is smaller, so the trace unit may gain at most 204 LUTs and 174
+flip-flops. The four lanes are one module, so their rows are equal. The
+check fails when a unit goes over.
+
+.. include:: generated/growth.inc
+
+The counters cost each lane 85 LUTs and 197 flip-flops, most of them the
+three 32-bit counters and their snapshot registers. The trace unit gained
+156 LUTs and 127 flip-flops for the sequenced trigger, the counted crossing
+losses and the writer's ``WRITTEN`` and ``BROKEN`` changes. Its stage-A
+settings are write only, because their read-back took 44 LUTs and brought
+the growth to 220.
+
 State
 -----
 

@@ -416,14 +416,14 @@ block RAMs of the plan, and the change adds no block RAM. Each lane grows by
 about 3 % of its 6,000. The arrival times cost the most, a 40-bit time per
 queue entry.
 
-The sequenced trigger and the counted crossing losses of commit ``d3f258d``
-add 175 LUTs and 120 flip-flops to the trace unit and its bridge crossing,
-each part synthesized alone with the top-level parameters and packed by
-nextpnr, and no block RAM. Synthesized in the whole design with the trace
-modules kept apart, the same RTL adds 271 LUTs and 123 flip-flops. The
-allowance of the later change is 204 LUTs and 174 flip-flops. The run
-record "Trace Unit with the Sequenced Trigger, Timing and Size" gives every
-measurement and their spread.
+The later change is measured by ``make utilization-growth`` (Floorplan,
+Growth of the later change). In the release 1.1 run the trace unit, its
+SDRAM wait timing and the bridge's crossing grew from 2,639 to 2,795 LUTs
+(+156, at most +204 allowed) and from 1,897 to 2,024 flip-flops (+127, at
+most +174), with no new block RAM. The four stage-A settings are write only
+for that reason. The run record "Trace Unit with the Sequenced Trigger,
+Timing and Size" gives the earlier measurements of ``d3f258d`` and their
+spread.
 
 Offload
 -------
