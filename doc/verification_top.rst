@@ -858,14 +858,15 @@ Results
 Release run
 ~~~~~~~~~~~
 
-The release run of commit ``3c9eae8`` (run record "Release 1.0") ran the
-whole set with ``make top-coverage`` in the line-coverage build, six tests
-at a time, from a clean checkout. Every one of the 43 runs passed (43
-passed, 0 failed), so the whole set passes on one commit. The runs with the
+The release 1.1 run of commit ``8d380b1`` (run record "Release 1.1") ran the
+whole set with ``make top-coverage`` in the line-coverage build, nine tests
+at a time, from a clean checkout. Every one of the 62 runs passed (62
+passed, 0 failed), so the whole set passes on one commit, and the lines of
+the RTL are covered to 97.9 % (2,095 of 2,141 points). The runs with the
 longest simulated time started first. The two ``formal_replay`` runs are the
 spool counterexamples of ``tests/cases/formal``.
 
-.. list-table:: Top-level set, release run
+.. list-table:: Top-level set, release 1.1 run
    :header-rows: 1
    :widths: 46 10 14 12
 
@@ -876,182 +877,258 @@ spool counterexamples of ``tests/cases/formal``.
    * - ``speed_10``
      - pass
      - 1,033
-     - 263
+     - 246
    * - ``bad_input_record``
      - pass
      - 1,018
-     - 423
-   * - ``stalled_partial_block``
+     - 371
+   * - ``phy_interrupt``
      - pass
-     - 2,164
-     - 873
+     - 1,473
+     - 565
    * - ``slot_write_before_read``
      - pass
      - 809
-     - 297
+     - 323
+   * - ``stalled_partial_block``
+     - pass
+     - 2,169
+     - 859
+   * - ``link_down_limit_100``
+     - pass
+     - 3,594
+     - 971
    * - ``basic``
      - pass
      - 428
-     - 142
+     - 160
+   * - ``trace_sequence``
+     - pass
+     - 1,621
+     - 663
    * - ``trace_full_rate``
      - pass
-     - 2,653
-     - 1,102
-   * - ``bad_fcs_last_frame``
+     - 2,660
+     - 1,113
+   * - ``trace_losses``
      - pass
-     - 442
-     - 138
+     - 1,271
+     - 549
+   * - ``trace_event_codes``
+     - pass
+     - 1,423
+     - 579
    * - ``stalls``
      - pass
      - 577
-     - 173
-   * - ``credit_frame_lost``
-     - pass
-     - 3,132
-     - 1,220
+     - 185
    * - ``truncated_frame``
      - pass
      - 372
-     - 125
-   * - ``reset_core_midtraffic``
+     - 124
+   * - ``bad_fcs_last_frame``
      - pass
-     - 435
-     - 133
+     - 442
+     - 154
+   * - ``credit_frame_lost``
+     - pass
+     - 3,132
+     - 1,197
    * - ``out_of_sequence_frame``
      - pass
      - 452
-     - 148
+     - 138
+   * - ``reset_core_midtraffic``
+     - pass
+     - 435
+     - 132
    * - ``reset_tx_midtraffic``
      - pass
      - 410
-     - 125
+     - 119
    * - ``reset_mem_midtraffic``
      - pass
      - 435
-     - 139
-   * - ``reset_usb_midtraffic``
-     - pass
-     - 402
-     - 125
+     - 133
    * - ``reset_rx_midtraffic``
      - pass
      - 415
-     - 141
-   * - ``abort_credit_restart``
+     - 137
+   * - ``reset_usb_midtraffic``
      - pass
-     - 4,019
-     - 1,435
-   * - ``link_loss_frame20``
-     - pass
-     - 4,018
-     - 1,459
-   * - ``core_reset_register_access``
-     - pass
-     - 397
-     - 126
+     - 402
+     - 127
    * - ``core_reset_between_blocks``
      - pass
      - 493
-     - 173
-   * - ``formal_replay stale_commit``
+     - 136
+   * - ``core_reset_register_access``
+     - pass
+     - 397
+     - 108
+   * - ``formal_replay:tests/cases/formal/spool/stale_commit.txt``
      - pass
      - 248
-     - 75
-   * - ``formal_replay lost_block_credit``
+     - 72
+   * - ``formal_replay:tests/cases/formal/spool/lost_block_credit.txt``
      - pass
      - 372
-     - 123
-   * - ``drifting_clocks``
-     - pass
-     - 452
-     - 135
-   * - ``register_map``
-     - pass
-     - 304
-     - 94
+     - 104
    * - ``output_resend_after_link``
      - pass
      - 498
-     - 160
+     - 146
+   * - ``drifting_clocks``
+     - pass
+     - 452
+     - 121
+   * - ``register_map``
+     - pass
+     - 304
+     - 96
+   * - ``abort_credit_restart``
+     - pass
+     - 4,020
+     - 1,444
+   * - ``link_loss_frame20``
+     - pass
+     - 4,018
+     - 1,448
+   * - ``held_data_planted``
+     - pass
+     - 233
+     - 73
+   * - ``register_write_errors``
+     - pass
+     - 443
+     - 136
+   * - ``conflict_counters``
+     - pass
+     - 779
+     - 260
+   * - ``first_access_after_reset``
+     - pass
+     - 634
+     - 215
    * - ``rx_clock_stop``
      - pass
      - 583
-     - 170
-   * - ``trace_lines_up``
-     - pass
-     - 609
-     - 250
-   * - ``speed_change_midstream``
-     - pass
-     - 1,397
-     - 324
+     - 200
    * - ``usb_clock_stop``
      - pass
      - 480
-     - 143
-   * - ``mdio_registers_and_link``
-     - pass
-     - 1,194
-     - 364
+     - 166
    * - ``pll_lock_loss``
      - pass
      - 578
-     - 169
+     - 201
+   * - ``speed_change_midstream``
+     - pass
+     - 1,397
+     - 359
+   * - ``mdio_registers_and_link``
+     - pass
+     - 1,194
+     - 414
    * - ``inband_down_wins``
      - pass
      - 1,195
-     - 384
+     - 412
+   * - ``trace_lines_up``
+     - pass
+     - 1,294
+     - 510
+   * - ``speed_change_link_up``
+     - pass
+     - 969
+     - 268
+   * - ``pll_lock_loss_10us``
+     - pass
+     - 1,124
+     - 383
    * - ``slot_error_flag``
      - pass
-     - 411
-     - 123
-   * - ``last_ack_sweep``
-     - pass
-     - 363
-     - 109
+     - 424
+     - 152
    * - ``speed_100``
      - pass
      - 2,599
-     - 544
-   * - ``link_loss_no_stream``
+     - 619
+   * - ``last_ack_sweep``
      - pass
-     - 723
-     - 210
-   * - ``sdram_late_refresh``
+     - 363
+     - 133
+   * - ``pll_lock_loss_100us``
      - pass
-     - 530
-     - 163
+     - 1,123
+     - 387
    * - ``frame_buffer_overrun``
      - pass
      - 1,019
-     - 336
+     - 385
+   * - ``link_loss_no_stream``
+     - pass
+     - 723
+     - 259
    * - ``rx_reset_no_stream``
      - pass
      - 668
-     - 203
+     - 227
+   * - ``sdram_late_refresh``
+     - pass
+     - 530
+     - 205
    * - ``last_ack_during_abort``
      - pass
      - 1,020
-     - 306
-   * - ``trace_capture_offload``
+     - 367
+   * - ``rx_clock_stop_autoneg``
      - pass
-     - 1,075
-     - 313
+     - 1,707
+     - 467
+   * - ``bad_record_length``
+     - pass
+     - 1,019
+     - 356
+   * - ``bad_record_after_core_reset``
+     - pass
+     - 1,019
+     - 401
    * - ``offload_core_reset_midtransfer``
      - pass
-     - 649
-     - 195
+     - 650
+     - 234
+   * - ``trace_offload_mem_reset``
+     - pass
+     - 680
+     - 238
+   * - ``bad_record_rx_reset_before_rewind``
+     - pass
+     - 1,020
+     - 358
    * - ``offload_usb_reset_midtransfer``
      - pass
      - 973
-     - 287
+     - 366
+   * - ``trace_capture_offload``
+     - pass
+     - 1,077
+     - 374
+   * - ``trace_offload_beside_capture``
+     - pass
+     - 1,210
+     - 446
+   * - ``bad_slot_descriptor``
+     - pass
+     - 2,020
+     - 718
 
-Line coverage over these 43 runs is 97.3 % (1,949 of
-2,004 points), above the 90 % target. The modules below 95 % are
-listed here, and the generated table after it gives every line that no run
-reached, with the reason class of ``tb/top/coverage_reasons.tsv``.
+Line coverage over these 62 runs is 97.9 % (2,095 of 2,141 points), above
+the 90 % target. The modules below 95 % are listed here, and the generated
+table after it gives every line that no run reached, with the reason class
+of ``tb/top/coverage_reasons.tsv``.
 
-.. list-table:: Modules below 95 %, release run
+.. list-table:: Modules below 95 %, release 1.1 run
    :header-rows: 1
 
    * - Module
@@ -1063,40 +1140,31 @@ reached, with the reason class of ``tb/top/coverage_reasons.tsv``.
      - 16
      - 88.9
    * - ``dfl_mdio``
+     - 34
      - 32
-     - 30
-     - 93.8
+     - 94.1
    * - ``dfl_regbus_host``
      - 56
      - 53
      - 94.6
    * - ``dfl_rgmii_rx``
      - 27
-     - 21
-     - 77.8
+     - 25
+     - 92.6
    * - ``dfl_spool_port``
      - 10
      - 9
      - 90.0
-   * - ``dfl_top``
-     - 12
-     - 11
-     - 91.7
    * - ``dfl_usb_command``
-     - 81
-     - 71
-     - 87.7
+     - 89
+     - 77
+     - 86.5
    * - ``dfl_usb_fifo``
      - 35
      - 33
      - 94.3
 
 .. include:: generated/coverage_gaps.inc
-
-In the same run ``make netlist-smoke`` passed ``basic`` on the netlist that
-Yosys synthesized from the commit (428 us simulated in 29 s, after a 2,432 s
-build), and ``make four-state`` passed in Icarus with 19 outputs free of
-unknown values from 50 to 400 us (87,500 samples, no SDRAM model error).
 
 
 Earlier runs
