@@ -397,12 +397,16 @@ network have no routed figure.
 Release crossings
 ~~~~~~~~~~~~~~~~~
 
-On the committed seed of the release run (commit ``3c9eae8``, run record
-"Release 1.0") the script lists 2,124 crossing bits with no error. The
-tightest timed figures are the LUT RAM reads of the trace offload request
-FIFO into ``u_sdram.u_spool.u_arbiter.req_addr`` (9.75 against 16.0). The
-table below gives every crossing of that run, grouped by clock pair, class
-and the instance that launches it. ``flow/crossing_table.py`` writes it from
+On the committed seed of the release 1.1 run (commit ``8d380b1``, run
+record "Release 1.1") the script of commit ``2f87aeb`` lists 71,667 crossing
+bits with no error. The script of the release itself stopped at 1,120 of
+them, because it did not follow the carry cells into which nextpnr splits a
+long chain. The count is thirty times that of release 1.0 (2,124), because
+the counted losses carry the words of the two MAC event FIFOs through the
+front end's adders to many more flip-flops. Those are also the tightest
+figures, 30.2 ns against the 40.0 ns that a FIFO word allows. The table
+below gives every crossing of that run, grouped by clock pair, class and the
+instance that launches it. ``flow/crossing_table.py`` writes it from
 the list that ``make pnr`` leaves in ``build/flow/pnr/crossings.tsv``.
 
 .. include:: generated/crossings.inc

@@ -144,13 +144,14 @@ Utilization
 -----------
 
 The table gives the cells of each unit in the committed seed of the release
-run (commit ``3c9eae8``) against the plan's estimates. ``flow/utilization.py``
+1.1 run (commit ``8d380b1``) against the plan's estimates. ``flow/utilization.py``
 gives each placed cell to a unit by its instance path, and ``make pnr``
 writes the table to ``build/flow/pnr/utilization.rst``. The match lanes, the
 encoders, the scheduler with reassembly, the MAC and the SDRAM unit are over
 their estimates and the trace unit, the bridge and the clock and reset logic
-are under theirs. The device total is 50,728 LUTs against the plan's 48,000
-(61 % of the device's 83,640), with 129 of the planned 152 block RAMs.
+are under theirs. The device total is 52,592 LUTs against the plan's 48,000
+(63 % of the device's 83,640), with 129 of the planned 152 block RAMs.
+Release 1.0 held 50,728 LUTs.
 
 .. include:: generated/utilization.inc
 
