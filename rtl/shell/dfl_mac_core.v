@@ -556,7 +556,8 @@ module dfl_mac_core #(
 
     // Show the read port down to the reader from a tx reset until the
     // synchronized contents flag is valid, and while a contents loss waits
-    // for its flush. The port comes up with mem and tx, long before the
+    // for its flush. The port flag is taken from its register here, so that
+    // the spool's flag lands in a register of this side. The port comes up with mem and tx, long before the
     // SDRAM power-up ends, and a read that it accepts meanwhile waits in
     // the controller and then returns a slot of the lost ring.
     always @(posedge clk_mem125 or negedge tx_rst_n) begin
@@ -565,7 +566,7 @@ module dfl_mac_core #(
             reader_port_up <= 1'b0;
         end else begin
             cold_settle    <= {cold_settle[0], 1'b1};
-            reader_port_up <= out_rd_port_up && cold_settle[1] && !cold_pending;
+            reader_port_up <= out_port_up && cold_settle[1] && !cold_pending;
         end
     end
 

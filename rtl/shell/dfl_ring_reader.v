@@ -152,8 +152,12 @@ module dfl_ring_reader #(
     assign frame_valid = queue_head != queue_tail && !restart_pending;
     assign frame_info  = queue[queue_tail[1:0]];
 
+    // Write the entry at the head in every cycle of the wait, not only at the push
+    // The entry beyond the head is not yet valid, and its fields are steady
+    // through FRAME_WAIT, so the push finds it written. The space check then
+    // drives only the pointers and the state, not the wide queue enables.
     always @(posedge clk)
-        if (frame_push)
+        if (state == FRAME_WAIT && !queue_full)
             queue[queue_head[1:0]] <= {slot_stream, slot_block, frame_offset, slot_compressed,
                                        slot_original[15:0] - 16'd1, payload, payload_bursts};
 

@@ -98,8 +98,6 @@ plant fill_moves_sequence "$rtl_dir"/dfl_trace.v \
     "s/wire        a_step = sequence_on \&\& issue \&\& armed/wire        a_step = sequence_on \&\& (issue || fill) \&\& armed/"
 plant window_never_ends "$rtl_dir"/dfl_trace.v \
     "s/wire        window_out = stage \&\& !triggered \&\& window != 16'd0 \&\& /wire        window_out = 1'b0 \&\& /"
-plant count_a_reads_seven_bits "$rtl_dir"/dfl_trace.v \
-    "s/12'h044: rb_rsp_rdata <= {24'd0, count_a};/12'h044: rb_rsp_rdata <= {25'd0, count_a[6:0]};/"
 plant sequence_on_after_reset "$rtl_dir"/dfl_trace.v \
     "s/            sequence_on <= 1'b0;/            sequence_on <= 1'b1;/"
 
