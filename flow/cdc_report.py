@@ -235,11 +235,30 @@ def hop_delay(delays, start, end):
     return max(found) if found else None
 
 
-def path_delay(delays, source, chain, sink, in_io=False):
+def carry_users(delays):
+    """Carry cells that nextpnr made when it split a chain, by the cell that drives them"""
+    users = collections.defaultdict(list)
+    for (driver, user), delay in delays.items():
+        if user.startswith("$nextpnr_CCU2C"):
+            users[driver].append((user.split("$CCU2_COMB")[0], delay))
+    return users
+
+
+def path_delay(delays, source, chain, sink, in_io=False, carries=None):
     hops = [source] + list(chain) + [sink]
     total = 0.0
+    renamed = None
     for start, end in zip(hops, hops[1:]):
+        start = renamed or start
+        renamed = None
         delay = hop_delay(delays, start, end)
+
+        # nextpnr splits long carry chains into cells of its own, so a carry
+        # cell of the netlist can be reached under a new name
+        if delay is None and carries:
+            found = [entry for suffix in PACKED_SUFFIXES for entry in carries.get(start + suffix, [])]
+            if found:
+                renamed, delay = max(found, key=lambda entry: entry[1])
 
         # A flop packed into its I/O cell is named after the pad in the routed design
         if delay is None and in_io and end == sink:
@@ -334,6 +353,7 @@ def main():
     print(f"cdc: {len(netlist.cells)} cells, {reported} connections in the report, "
           f"{len(delays)} in the routed design")
 
+    carries = carry_users(delays)
     crossings = []
     errors = []
     for name, cell in sorted(netlist.cells.items()):
@@ -362,7 +382,7 @@ def main():
             if source_domain == "unknown" or str(source_domain).startswith("unnamed"):
                 crossing["ok"], crossing["why"] = False, f"source clock not known ({source_domain})"
             if crossing["kind"] != "port":
-                delay = path_delay(delays, crossing["source"], chain, name, interface)
+                delay = path_delay(delays, crossing["source"], chain, name, interface, carries)
                 if delay is not None:
                     crossing["delay"] = delay + LUT_DELAY_NS * crossing["luts"]
             crossings.append(crossing)
