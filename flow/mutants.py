@@ -141,17 +141,14 @@ def locate(lines, row):
     return None
 
 
-def judge(row, args, work):
+def judge(row, args, work, listing):
     """Plant one row's fault in a copy of the tree and run its check, True when caught"""
     copy = work / row["id"]
     if copy.exists():
         shutil.rmtree(copy)
     copy.mkdir(parents=True)
     log(f"{row['id']} copying the tree")
-    listing = subprocess.run(["git", "-C", str(ROOT), "ls-files", "-co",
-                              "--exclude-standard", "-z"], check=True,
-                             capture_output=True).stdout.decode().split("\0")
-    for name in filter(None, listing):
+    for name in listing:
         source = ROOT / name
         if source.is_file():
             target = copy / name
@@ -219,9 +216,12 @@ def run(args):
             continue
         chosen.append(row)
 
-    # Each row works in its own copy, so rows can run side by side
+    # Each row works in its own copy of the same files, so rows can run side by side
+    listing = subprocess.run(["git", "-C", str(ROOT), "ls-files", "-co", "--exclude-standard", "-z"],
+                             check=True, capture_output=True).stdout.decode().split("\0")
+    listing = [name for name in listing if name]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        caught = list(pool.map(lambda row: judge(row, args, work), chosen))
+        caught = list(pool.map(lambda row: judge(row, args, work, listing), chosen))
     failures = caught.count(False)
     total = len([row for row in rows if not args.only or row["id"] in args.only])
     print(f"{total - failures} passed, {failures} failed")
