@@ -146,7 +146,7 @@ MEMORY_INPUTS = {
 }
 
 
-def check_memory_inputs(netlist, name, cell, clocks, delays, crossings):
+def check_memory_inputs(netlist, name, cell, clocks, delays, crossings, carries):
     """Clocked inputs of RAMs and DDR cells must come from their own domain"""
     for clock, pattern in MEMORY_INPUTS[cell["type"]]:
         for port, bits in cell["connections"].items():
@@ -162,7 +162,7 @@ def check_memory_inputs(netlist, name, cell, clocks, delays, crossings):
                     crossings.append({
                         "from": source_domain, "to": domain, "source": source, "sink": name,
                         "port": port, "rule": "FIFO memory" if memory else "UNSYNCHRONIZED",
-                        "kind": kind, "luts": luts, "delay": path_delay(delays, source, chain, name),
+                        "kind": kind, "luts": luts, "delay": path_delay(delays, source, chain, name, carries=carries),
                         "bound": 1000.0 / clocks.get(domain, 1000.0), "ok": memory,
                         "why": "" if memory else "a RAM or DDR input taken straight from another domain"})
 
@@ -366,7 +366,7 @@ def main():
                     "port": "DO", "rule": "block RAM FIFO", "kind": "memory", "luts": 0, "delay": None,
                     "bound": 1000.0 / clocks.get(read_domain, 1000.0), "ok": True, "why": ""})
         if cell["type"] in MEMORY_INPUTS:
-            check_memory_inputs(netlist, name, cell, clocks, delays, crossings)
+            check_memory_inputs(netlist, name, cell, clocks, delays, crossings, carries)
             continue
         if cell["type"] != "TRELLIS_FF":
             continue

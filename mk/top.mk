@@ -13,20 +13,36 @@ lint:
 top-smoke:
 	python3 tb/top_smoke/run_smoke.py --build $(BUILD)/top_smoke
 
-# Each step must pass. A step whose target is not defined yet fails too,
-# except the top-level testbench, which is listed as not run until it lands.
-CI_STEPS := lint model-test unit-tb-short trace-tb mac-host-test top-tb-short top-smoke synth held-data-list pack pins lpf-compare check-constraints check-flow cdc-test mutants
+# Each step must pass, and a step whose target is not defined fails. The
+# steps run in two lanes side by side: the simulation steps in the
+# foreground, and the synthesis steps, which need one core, in the
+# background with their output kept in a log that is shown when they end.
+CI_STEPS := lint model-test unit-tb-short trace-tb mac-host-test top-tb-short top-smoke mutants
+CI_FLOW_STEPS := synth held-data-list pack pins lpf-compare check-constraints check-flow cdc-test
+CI_FLOW_LOG := $(BUILD)/ci-flow.log
 
-# Short top-level tests run three at a time in CI
-CI_TOP_TB_JOBS ?= 3
+# The five short top-level tests run side by side in CI
+CI_TOP_TB_JOBS ?= 5
+
+# Run the steps of one lane in order: $(call ci_lane,STEPS)
+define ci_lane
+for step in $(1); do \
+    if ! $(MAKE) -n --no-print-directory $$step >/dev/null 2>&1; then \
+        echo "ci: $$step FAILED, no such target"; exit 1; \
+    fi; \
+    echo "ci: $$step starts at $$(( $$(date +%s) - start )) s"; \
+    $(MAKE) --no-print-directory TOP_TB_JOBS=$(CI_TOP_TB_JOBS) $$step || { echo "ci: $$step FAILED"; exit 1; }; \
+done
+endef
 
 ci:
-	@start=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	    if ! $(MAKE) -n --no-print-directory $$step >/dev/null 2>&1; then \
-	        echo "ci: $$step FAILED, no such target"; exit 1; \
-	    fi; \
-	    echo "ci: $$step starts at $$(( $$(date +%s) - start )) s"; \
-	    $(MAKE) --no-print-directory TOP_TB_JOBS=$(CI_TOP_TB_JOBS) $$step || { echo "ci: $$step FAILED"; exit 1; }; \
-	done; \
+	@mkdir -p $(BUILD)
+	@start=$$(date +%s); export start; \
+	( $(call ci_lane,$(CI_FLOW_STEPS)) ) > $(CI_FLOW_LOG) 2>&1 & flow=$$!; \
+	echo "ci: synthesis lane ($(CI_FLOW_STEPS)) runs beside, log in $(CI_FLOW_LOG)"; \
+	( $(call ci_lane,$(CI_STEPS)) ); status=$$?; \
+	wait $$flow; flow_status=$$?; \
+	echo "ci: synthesis lane output follows"; cat $(CI_FLOW_LOG); \
+	if [ $$flow_status -ne 0 ]; then echo "ci: synthesis lane FAILED"; status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "ci: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; fi; \
 	echo "ci: all steps passed in $$(( $$(date +%s) - start )) s"
