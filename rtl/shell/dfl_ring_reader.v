@@ -221,7 +221,40 @@ module dfl_ring_reader #(
     reg         sent_room;
     reg         tag_room;
     reg  [1:0]  idle_count;
-    wire        restart_now = restart_pending && !flush && framer_idle && (tag_count == 6'd0 || !port_up);
+
+    // The restart's conditions are registered. While a restart is pending
+    // no read is issued and no frame is offered, so a framer found idle and
+    // a tag count found zero stay so into the next cycle; the check below
+    // stops the simulation if that ever fails.
+    reg         restart_ready;
+    wire        restart_now = restart_pending && restart_ready && !flush;
+
+    // Judge the host's skip acknowledge one cycle after it arrives, so that
+    // its 32-bit block compare drives only a flop. The skip is taken only
+    // in HALT, which it alone leaves, apart from a restart.
+    reg         skip_hit;
+    reg  [16:0] skip_taken_length;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restart_ready     <= 1'b0;
+            skip_hit          <= 1'b0;
+            skip_taken_length <= 17'd0;
+        end else begin
+            restart_ready     <= restart_pending && framer_idle && (tag_count == 6'd0 || !port_up);
+            skip_hit          <= skip_valid && state == HALT && skip_block == send_block;
+            skip_taken_length <= skip_length;
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (restart_now && !(framer_idle && (tag_count == 6'd0 || !port_up))) begin
+            $display("dfl_ring_reader: registered restart condition no longer holds");
+            $stop;
+        end
+`endif
+
     wire        descriptor_bad = state == DESCRIPTOR && descriptor_ready && !descriptor_ok;
 
     // The slot check is registered, so a new slot is only read after two
@@ -413,8 +446,8 @@ module dfl_ring_reader #(
                     state      <= IDLE;
                 end
                 HALT: begin
-                    if (skip_valid && skip_block == send_block) begin
-                        slot_original <= skip_length;
+                    if (skip_hit) begin
+                        slot_original <= skip_taken_length;
                         state         <= SKIP;
                     end
                 end

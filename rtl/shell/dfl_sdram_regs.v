@@ -46,6 +46,10 @@ module dfl_sdram_regs #(
     localparam [11:0] REG_ACCESS_LOW  = 12'h044;
     localparam [11:0] REG_ACCESS_HIGH = 12'h048;
     localparam [11:0] REG_ACCESS_CMD  = 12'h04C;
+    localparam COUNTERS = PORTS + 3;
+    localparam [3:0] REFRESH_COUNTER = PORTS;
+    localparam [3:0] CYCLE_COUNTER   = PORTS + 1;
+    localparam [3:0] BEAT_COUNTER    = PORTS + 2;
 
     integer p;
 
@@ -63,6 +67,26 @@ module dfl_sdram_regs #(
     reg  [15:0] req_addr;
     reg  [31:0] req_wdata;
     reg         command_known;
+    reg  [3:0]  host_index;
+    reg         take_counter;
+
+    // Map a register address to its counter as the request is taken, so
+    // that the decode drives only flops
+    reg  [3:0]  counter_index;
+    reg         counter_hit;
+
+    always @(*) begin
+        counter_hit   = 1'b1;
+        counter_index = {1'b0, rb_req_addr[4:2]};
+        case (rb_req_addr[11:0])
+            12'h004: counter_index = REFRESH_COUNTER;
+            12'h010: counter_index = CYCLE_COUNTER;
+            12'h014: counter_index = BEAT_COUNTER;
+            default: counter_hit = rb_req_addr[11:5] == 7'd1 && rb_req_addr[4:2] < PORTS && rb_req_addr[1:0] == 2'd0;
+        endcase
+        if (rb_req_write || rb_req_addr[15:12] != 4'h3)
+            counter_hit = 1'b0;
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -71,13 +95,17 @@ module dfl_sdram_regs #(
             req_addr      <= 16'd0;
             req_wdata     <= 32'd0;
             command_known <= 1'b0;
+            host_index    <= 4'd0;
+            take_counter  <= 1'b0;
         end else begin
-            take <= rb_req_valid && alive;
+            take         <= rb_req_valid && alive;
+            take_counter <= rb_req_valid && alive && counter_hit;
             if (rb_req_valid) begin
                 req_write     <= rb_req_write;
                 req_addr      <= rb_req_addr;
                 req_wdata     <= rb_req_wdata;
                 command_known <= rb_req_wdata == 32'd1 || rb_req_wdata == 32'd2;
+                host_index    <= counter_index;
             end
         end
     end
@@ -104,23 +132,18 @@ module dfl_sdram_regs #(
     end
 
     // Keep the event counters in distributed RAM. Each event sets a pending
-    // bit, and the lowest pending counter is picked, read and written back
-    // stepped over three cycles. Grants come at most every third cycle and a
-    // host read delays a pick by one cycle, so no count is lost. Cycles and
-    // beats are counted in units of 256 through 8-bit prescalers.
-    localparam COUNTERS = PORTS + 3;
-    localparam [3:0] REFRESH_COUNTER = PORTS;
-    localparam [3:0] CYCLE_COUNTER   = PORTS + 1;
-    localparam [3:0] BEAT_COUNTER    = PORTS + 2;
-
+    // bit one cycle later, through a register, and the lowest pending
+    // counter is picked, read and written back stepped over three cycles.
+    // Grants come at most every third cycle and a host read delays a pick by
+    // one cycle, so no count is lost. Cycles and beats are counted in units
+    // of 256 through 8-bit prescalers. The pick clears the lowest pending
+    // bit by a two's-complement mask rather than by decoding its index.
     reg  [31:0]         counter_ram [0:15];
     reg  [COUNTERS-1:0] pending;
     reg  [7:0]          cycle_low;
     reg  [7:0]          beat_low;
     reg  [4:0]          sweep;
     reg  [3:0]          serve;
-    reg  [3:0]          host_index;
-    reg                 host_counter;
     reg                 host_read;
     reg  [3:0]          host_read_index;
     reg                 picked;
@@ -131,7 +154,9 @@ module dfl_sdram_regs #(
     wire [COUNTERS-1:0] events = {beat_strobe && beat_low == 8'hFF, cycle_low == 8'hFF, refresh_strobe, granted};
     wire                sweeping = !sweep[4];
     wire [COUNTERS-1:0] one = {{(COUNTERS-1){1'b0}}, 1'b1};
-    wire                pick_now = pending != 0 && !sweeping && !(take && host_counter);
+    reg  [COUNTERS-1:0] events_q;
+    wire [COUNTERS-1:0] lowest = pending & (~pending + one);
+    wire                pick_now = pending != 0 && !sweeping && !take_counter;
     wire [3:0]          read_index = host_read ? host_read_index : pick_index;
     wire [31:0]         counter_out = counter_ram[read_index];
 
@@ -167,7 +192,7 @@ module dfl_sdram_regs #(
             stepping        <= picked;
             step_index      <= pick_index;
             step_value      <= counter_out;
-            host_read       <= take && host_counter;
+            host_read       <= take_counter;
             host_read_index <= host_index;
         end
     end
@@ -175,6 +200,7 @@ module dfl_sdram_regs #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending   <= {COUNTERS{1'b0}};
+            events_q  <= {COUNTERS{1'b0}};
             cycle_low <= 8'd0;
             beat_low  <= 8'd0;
             sweep     <= 5'd0;
@@ -184,22 +210,9 @@ module dfl_sdram_regs #(
             cycle_low <= cycle_low + 1'b1;
             if (beat_strobe)
                 beat_low <= beat_low + 1'b1;
-            pending <= (pending & ~(pick_now ? one << serve : {COUNTERS{1'b0}})) | events;
+            events_q <= events;
+            pending  <= (pending & ~(pick_now ? lowest : {COUNTERS{1'b0}})) | events_q;
         end
-    end
-
-    // Map a register address to its counter
-    always @(*) begin
-        host_counter = 1'b1;
-        host_index   = {1'b0, offset[4:2]};
-        case (offset)
-            12'h004: host_index = REFRESH_COUNTER;
-            12'h010: host_index = CYCLE_COUNTER;
-            12'h014: host_index = BEAT_COUNTER;
-            default: host_counter = offset[11:5] == 7'd1 && offset[4:2] < PORTS && offset[1:0] == 2'd0;
-        endcase
-        if (req_write || !mine)
-            host_counter = 1'b0;
     end
 
     // Keep error flags until written with 1
