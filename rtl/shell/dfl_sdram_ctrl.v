@@ -162,8 +162,14 @@ module dfl_sdram_ctrl #(
     wire [12:0] addr_row    = req_addr[20:8];
     wire [5:0]  addr_column = req_addr[5:0];
 
-    // Decide the command of this cycle from registered flags only
-    wire column_ready  = col_ready[head_bank] && (head_write ? write_ready : read_ready);
+    // Decide the command of this cycle from registered flags only. The head
+    // bank's own flags are registered a cycle ahead from the next values of
+    // the bank flags and the next head, so that no bank multiplexer lies
+    // between the head and the command.
+    reg  head_column_ok;
+    reg  head_pre_ok;
+    reg  head_active_ok;
+
     wire any_open      = bank_open != 4'd0;
     wire all_pre_ready = (pre_ready | ~bank_open) == 4'hF;
     wire all_act_ready = act_ready == 4'hF;
@@ -171,9 +177,9 @@ module dfl_sdram_ctrl #(
     wire issue_pre_all = run && refresh_due && any_open && all_pre_ready;
     wire issue_refresh = run && refresh_due && !any_open && all_act_ready;
     wire head_turn     = run && !refresh_due && head_valid && head_known;
-    wire issue_column  = head_turn && head_hit && column_ready;
-    wire issue_pre     = head_turn && head_open && !head_hit && pre_ready[head_bank];
-    wire issue_active  = head_turn && !head_open && act_ready[head_bank] && rrd_ready;
+    wire issue_column  = head_turn && head_hit && head_column_ok;
+    wire issue_pre     = head_turn && head_open && !head_hit && head_pre_ok;
+    wire issue_active  = head_turn && !head_open && head_active_ok;
     wire issue_write   = issue_column && head_write;
     wire issue_read    = issue_column && !head_write;
     wire init_pre_all  = state == S_PRECHARGE && init_count == {WAIT_BITS{1'b0}};
@@ -324,6 +330,52 @@ module dfl_sdram_ctrl #(
         end
     end
 
+    // Next values of the ready flags, each set when its counter runs out and
+    // cleared by the command that restarts the counter
+    wire [3:0] act_low;
+    wire [3:0] pre_low;
+    wire [3:0] col_low;
+    wire [3:0] head_select = 4'd1 << head_bank;
+    wire [3:0] act_ready_next = act_low & ~{4{init_pre_all || issue_pre_all || issue_refresh}}
+                                & ~({4{issue_active || issue_pre}} & head_select);
+    wire [3:0] pre_ready_next = pre_low & ~({4{issue_active || issue_column}} & head_select);
+    wire [3:0] col_ready_next = col_low & ~({4{issue_active}} & head_select);
+    wire       rrd_ready_next   = rrd_wait <= 4'd1 && !issue_active;
+    wire       read_ready_next  = read_wait <= 4'd1 && !issue_column;
+    wire       write_ready_next = write_wait <= 4'd1 && !issue_column;
+    wire [1:0] next_bank  = req_ready ? addr_bank : head_bank;
+    wire       next_write = req_ready ? req_write : head_write;
+
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_low
+            assign act_low[b] = act_wait[b] <= 4'd1;
+            assign pre_low[b] = pre_wait[b] <= 4'd1;
+            assign col_low[b] = col_wait[b] <= 4'd1;
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_column_ok <= 1'b1;
+            head_pre_ok    <= 1'b1;
+            head_active_ok <= 1'b1;
+        end else begin
+            head_column_ok <= col_ready_next[next_bank] && (next_write ? write_ready_next : read_ready_next);
+            head_pre_ok    <= pre_ready_next[next_bank];
+            head_active_ok <= act_ready_next[next_bank] && rrd_ready_next;
+        end
+    end
+
+`ifndef SYNTHESIS
+    // Stop if a flag registered ahead differs from the flags it stands for
+    always @(posedge clk)
+        if (head_column_ok != (col_ready[head_bank] && (head_write ? write_ready : read_ready))
+            || head_pre_ok != pre_ready[head_bank] || head_active_ok != (act_ready[head_bank] && rrd_ready)) begin
+            $display("dfl_sdram_ctrl: a head flag registered ahead differs from the bank flags");
+            $stop;
+        end
+`endif
+
     // Track banks and timing. A wait counter set to N - 1 allows the next
     // command N cycles later, and its flag is the registered "counter is zero".
     always @(posedge clk or negedge rst_n) begin
@@ -351,9 +403,12 @@ module dfl_sdram_ctrl #(
                 read_wait <= read_wait - 1'b1;
             if (write_wait != 4'd0)
                 write_wait <= write_wait - 1'b1;
-            rrd_ready   <= rrd_wait <= 4'd1;
-            read_ready  <= read_wait <= 4'd1;
-            write_ready <= write_wait <= 4'd1;
+            rrd_ready   <= rrd_ready_next;
+            read_ready  <= read_ready_next;
+            write_ready <= write_ready_next;
+            act_ready   <= act_ready_next;
+            pre_ready   <= pre_ready_next;
+            col_ready   <= col_ready_next;
             for (i = 0; i < 4; i = i + 1) begin
                 if (act_wait[i] != 4'd0)
                     act_wait[i] <= act_wait[i] - 1'b1;
@@ -361,9 +416,6 @@ module dfl_sdram_ctrl #(
                     pre_wait[i] <= pre_wait[i] - 1'b1;
                 if (col_wait[i] != 4'd0)
                     col_wait[i] <= col_wait[i] - 1'b1;
-                act_ready[i] <= act_wait[i] <= 4'd1;
-                pre_ready[i] <= pre_wait[i] <= 4'd1;
-                col_ready[i] <= col_wait[i] <= 4'd1;
             end
 
             // Start from idle banks after the restart sequence
@@ -371,13 +423,11 @@ module dfl_sdram_ctrl #(
                 bank_open <= 4'd0;
                 for (i = 0; i < 4; i = i + 1) begin
                     act_wait[i]  <= T_RP - 1'b1;
-                    act_ready[i] <= 1'b0;
                 end
             end
             if (issue_refresh) begin
                 for (i = 0; i < 4; i = i + 1) begin
                     act_wait[i]  <= T_RFC - 1'b1;
-                    act_ready[i] <= 1'b0;
                 end
             end
             if (issue_active) begin
@@ -386,32 +436,21 @@ module dfl_sdram_ctrl #(
                 act_wait[head_bank]  <= T_RC - 1'b1;
                 pre_wait[head_bank]  <= T_RAS - 1'b1;
                 col_wait[head_bank]  <= T_RCD - 1'b1;
-                act_ready[head_bank] <= 1'b0;
-                pre_ready[head_bank] <= 1'b0;
-                col_ready[head_bank] <= 1'b0;
                 rrd_wait             <= T_RRD - 1'b1;
-                rrd_ready            <= 1'b0;
             end
             if (issue_pre) begin
                 bank_open[head_bank] <= 1'b0;
                 act_wait[head_bank]  <= T_RP - 1'b1;
-                act_ready[head_bank] <= 1'b0;
             end
             if (issue_read) begin
                 pre_wait[head_bank]  <= READ_TO_PRECHARGE - 1'b1;
-                pre_ready[head_bank] <= 1'b0;
                 read_wait            <= BURST - 1'b1;
                 write_wait           <= READ_TO_WRITE - 1'b1;
-                read_ready           <= 1'b0;
-                write_ready          <= 1'b0;
             end
             if (issue_write) begin
                 pre_wait[head_bank]  <= WRITE_TO_PRECHARGE - 1'b1;
-                pre_ready[head_bank] <= 1'b0;
                 read_wait            <= BURST - 1'b1;
                 write_wait           <= BURST - 1'b1;
-                read_ready           <= 1'b0;
-                write_ready          <= 1'b0;
             end
         end
     end
