@@ -45,11 +45,45 @@ module dfl_trace_writer #(
     wire                 buffer_empty = head == tail;
     wire                 take;
     wire                 advance = buffer_read_valid && (!buffer_out_valid || take);
-    wire                 pop = !buffer_empty && (!buffer_read_valid || advance);
+    reg                  records_present;
+    wire                 pop = records_present && (!buffer_read_valid || advance);
 
     reg                  source_up;
+    reg                  rec_room;
 
-    assign rec_ready = !buffer_full;
+    // Offer room from a register set while two or more entries are free,
+    // since at most one record enters per cycle, so that the pointer compare
+    // feeds only a flop and not the crossing's pop and this buffer's head
+    assign rec_ready = rec_room;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            rec_room <= 1'b0;
+        else
+            rec_room <= (head - tail) < BUFFER_DEPTH[BUFFER_BITS:0] - 1'b1;
+
+    // Show a record to the read side from a register too. The flag counts
+    // the records of the cycle before less the pop of that cycle, and leaves
+    // out the record that came in then, which it shows one cycle later.
+    wire [BUFFER_BITS:0] buffer_count = head - tail;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            records_present <= 1'b0;
+        else
+            records_present <= source_up && (buffer_count > {{BUFFER_BITS{1'b0}}, 1'b1}
+                                             || (buffer_count != {(BUFFER_BITS + 1){1'b0}} && !pop));
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (rec_valid && rec_ready && buffer_full) begin
+            $display("dfl_trace_writer: record taken into a full buffer");
+            $stop;
+        end else if (pop && buffer_empty) begin
+            $display("dfl_trace_writer: record read from an empty buffer");
+            $stop;
+        end
+`endif
 
     // Take the core side's state into a register first
     always @(posedge clk or negedge rst_n)
