@@ -228,7 +228,12 @@ counter, the head's open and hit flags), and the command passes through three
 registers before the pins. The controller loads the head from the arbiter's
 offer register into flip-flops only, and judges it one cycle later, when it
 compares the head row with the open row of every bank and sets the open and
-hit flags. The head takes part in no decision before then. Write beats are popped from the port one cycle
+hit flags. The head takes part in no decision before then. The ready flags
+of the head's own bank are also kept in flip-flops of their own, loaded a
+cycle ahead from the next values of the bank flags and of the head, so that no
+bank multiplexer lies between the head and the command. A simulation check
+stops the run if these flags ever differ from the bank flags that they stand
+for. Write beats are popped from the port one cycle
 after the WRITE is decided and leave the block RAM of the port one cycle
 later, and the extra command registers make up for both.
 
