@@ -1,8 +1,8 @@
 Place and Route 10, After Release 1.1
 =====================================
 
-Release 1.1 (``8d380b1``) missed ``mem125`` on seeds 1, 2 and 3 (run record
-"Release 1.1"). On seeds 1 and 3 the worst path ran in the output ring
+The first release 1.1 run (``8d380b1``) missed ``mem125`` on seeds 1, 2 and 3 (run record
+"Release 1.1, First Run"). On seeds 1 and 3 the worst path ran in the output ring
 reader, from its registered space check through the push decision into the
 state and pointer enables, and the push also enabled the 114-bit queue
 entry. Commit ``f4f849a`` writes that entry in every cycle of

@@ -1,7 +1,7 @@
-Release 1.1
-===========
+Release 1.1, First Run
+======================
 
-The release run took commit ``8d380b1`` into a clean clone with no ``build/``
+The first release run took commit ``8d380b1`` into a clean clone with no ``build/``
 folder and ran ``make release`` there, five steps at a time and nine
 top-level tests at a time (``RELEASE_JOBS`` 5, ``RELEASE_TOP_TB_JOBS`` 9). It
 started at 04:21 UTC and ended after 4,242 s. Of its 25 steps, 18 passed.
@@ -134,7 +134,7 @@ MHz).
    routing 1.080 u_mac.u_core.u_reader.frame_fits_LUT4_D_Z_LUT4_B_Z_LUT4_Z
    routing 0.484 u_mac.u_core.u_reader.last_frame_LUT4_A_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1
 
-.. image:: release_1_1.png
+.. image:: release_1_1_first_run.png
 
 The placed design of seed 1 holds 52,592 LUTs, 27,127 flip-flops, 129 block
 RAMs, no multiplier and 164 of the 365 I/O (Floorplan, Utilization).
@@ -195,7 +195,9 @@ hold still there), so the space check drives only the pointers and the
 state. It builds the reader's port flag from the MAC's own register of the
 spool's flag, which ``make sides`` then passes (43 signals, 0 feeding
 logic). It also drops the trace plant whose line is gone. ``2f87aeb`` is
-the crossing check above. FIX_SEEDS
+the crossing check above. The seeds of ``f4f849a`` still missed ``mem125``
+on the committed seed (Place and Route 10), and the release was run again on
+later RTL (run record "Release 1.1").
 
 What was not run
 ----------------
