@@ -34,6 +34,10 @@ module dfl_trace_writer #(
     // A record is the capture tag, its index in the capture and its 64 bits.
     // The block RAM output is copied once more before any logic uses it,
     // because the RAM's clock-to-output time leaves no room for the burst mux.
+    // Reads never meet a write to the same entry, because the room and
+    // record flags keep the head and the tail apart, so synthesis is told to
+    // leave out the bypass that would give the new word (checked below)
+    (* no_rw_check *)
     reg  [88:0]          buffer [0:BUFFER_DEPTH-1];
     reg  [BUFFER_BITS:0] head;
     reg  [BUFFER_BITS:0] tail;
@@ -81,6 +85,9 @@ module dfl_trace_writer #(
             $stop;
         end else if (pop && buffer_empty) begin
             $display("dfl_trace_writer: record read from an empty buffer");
+            $stop;
+        end else if (pop && rec_valid && rec_ready && head[BUFFER_BITS-1:0] == tail[BUFFER_BITS-1:0]) begin
+            $display("dfl_trace_writer: a read meets a write to the same entry");
             $stop;
         end
 `endif
