@@ -9,7 +9,7 @@ MAC_CORE_FREQ ?= 67
 MAC_SEED ?= 1
 MAC_OUT := $(BUILD)/mac
 
-.PHONY: mac-host-test mac-lint mac-tb mac-test mac-ooc
+.PHONY: mac-host-test mac-lint mac-tb mac-test mac-ooc mac-ooc-seeds
 
 test: mac-test
 lint: mac-lint
@@ -41,3 +41,10 @@ $(MAC_OUT)/ooc/report.json: $(BUILD)/stamps/mac-ooc.sha
 
 mac-ooc: $(MAC_OUT)/ooc/report.json
 	python3 flow/timing_report.py $< --target $(MAC_FREQ) --target clk_core=$(MAC_CORE_FREQ) --paths 3
+
+# Four seeds side by side, each clock judged at its own target
+MAC_SEEDS ?= 1 2 3 4
+
+mac-ooc-seeds:
+	flow/ooc_seeds.sh dfl_mac_core $(MAC_OUT)/seeds $(MAC_FREQ) "$(MAC_SEEDS)" \
+	    "clk_rx=$(MAC_FREQ) clk_mem125=$(MAC_FREQ) clk_txc=$(MAC_FREQ) clk_core=$(MAC_CORE_FREQ)" $(MAC_OOC_RTL)
