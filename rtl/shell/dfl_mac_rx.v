@@ -430,6 +430,23 @@ module dfl_mac_rx #(
     // that the engine never reads a lost record
     wire        record_rewind = drain_done && drain_record;
 
+    // Add the first block of the next stream a cycle ahead of drain_done.
+    // In the drain committed_block holds still and only a record request
+    // moves record_block, so the sum is current when the drain ends.
+    reg  [31:0] drain_next_block;
+
+    always @(posedge clk)
+        drain_next_block <= (rewinding ? (record_request ? record_request_block : record_block)
+                                       : committed_block) + 1'b1;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (drain_done && drain_next_block != (rewinding ? record_block : committed_block) + 1'b1) begin
+            $display("dfl_mac_rx: next stream block taken before it settled");
+            $stop;
+        end
+`endif
+
     assign rewind       = record_rewind || cold_start;
     assign rewind_unit  = record_rewind ? record_unit : in_free;
     assign rewind_block = record_rewind ? record_block : committed_block;
@@ -730,7 +747,7 @@ module dfl_mac_rx #(
                     if (drain_done) begin
                         state             <= RUN;
                         expected_sequence <= 32'd0;
-                        expected_block    <= (rewinding ? record_block : committed_block) + 1'b1;
+                        expected_block    <= drain_next_block;
                         partial           <= 1'b0;
                         expected_offset   <= 17'd0;
                         credit_total      <= {12'd0, free_units};
