@@ -48,7 +48,14 @@ module dfl_trace_cross (
     reg  [7:0] lost_count;
     wire       send_count = lost_count != 8'd0 && (!event_valid || lost_count[7]);
     wire       event_dropped = event_valid && (!fifo_ready || send_count);
-    wire [7:0] lost_total = lost_count + {5'd0, event_lost} + {7'd0, event_dropped};
+
+    // Sum the count with and without this cycle's drop ahead of the FIFO's
+    // ready flag, which comes late. A count entry drops exactly the event
+    // of its own cycle, so its value does not wait for that flag at all.
+    wire [7:0] lost_kept = lost_count + {5'd0, event_lost};
+    wire [7:0] lost_more = lost_count + {5'd0, event_lost} + 8'd1;
+    wire [7:0] lost_total = event_dropped ? lost_more : lost_kept;
+    wire [7:0] lost_sent = event_valid ? lost_more : lost_kept;
 
     always @(posedge src_clk)
         if (!fifo_up || (send_count && fifo_ready))
@@ -63,7 +70,7 @@ module dfl_trace_cross (
         .wr_up    (fifo_up),
         .wr_valid (event_valid || send_count),
         .wr_ready (fifo_ready),
-        .wr_data  (send_count ? {4'h0, event_word[15:8], lost_total} : event_word),
+        .wr_data  (send_count ? {4'h0, event_word[15:8], lost_sent} : event_word),
         .wr_count (),
         .rd_clk   (core_clk),
         .rd_rst_n (core_rst_n),
