@@ -309,6 +309,11 @@ module dfl_ring_reader #(
     wire   req_take  = descriptor_request || data_request;
     wire   tag_pop   = rd_valid && beat_index == 3'd7;
 
+    // Step the burst count both ways ahead of the request decision, which
+    // comes late, so that it only selects
+    wire [5:0] tag_count_up = tag_count + 6'd1;
+    wire [5:0] tag_count_down = tag_count - 6'd1;
+
     always @(posedge clk)
         if (req_take)
             tags[tag_write] <= descriptor_request;
@@ -389,7 +394,9 @@ module dfl_ring_reader #(
                     tag_write <= tag_write + 1'b1;
                 if (tag_pop)
                     tag_read <= tag_read + 1'b1;
-                tag_count <= tag_count + (req_take ? 6'd1 : 6'd0) - (tag_pop ? 6'd1 : 6'd0);
+                tag_count <= req_take && !tag_pop ? tag_count_up
+                           : tag_pop && !req_take ? tag_count_down
+                           : tag_count;
                 if (rd_valid)
                     beat_index <= beat_index + 1'b1;
             end
