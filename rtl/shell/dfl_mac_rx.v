@@ -123,9 +123,70 @@ module dfl_mac_rx #(
     reg          ether_ok;
     reg  [47:0]  source_mac;
     reg  [191:0] header;
-    reg  [7:0]   device_byte;
+    reg  [47:0]  device_shift;
+    reg          dest_window;
+    reg          type_first;
+    reg          type_second;
     reg          source_window;
     reg          header_window;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dest_device    <= 1'b1;
+            dest_broadcast <= 1'b1;
+            ether_ok       <= 1'b1;
+            source_mac     <= 48'd0;
+            header         <= 192'd0;
+            device_shift   <= 48'd0;
+            dest_window    <= 1'b1;
+            type_first     <= 1'b0;
+            type_second    <= 1'b0;
+            source_window  <= 1'b0;
+            header_window  <= 1'b0;
+        end else if (frame_done) begin
+            dest_device    <= 1'b1;
+            dest_broadcast <= 1'b1;
+            ether_ok       <= 1'b1;
+            dest_window    <= 1'b1;
+            type_first     <= 1'b0;
+            type_second    <= 1'b0;
+            source_window  <= 1'b0;
+            header_window  <= 1'b0;
+        end else if (byte_valid) begin
+            // Open each field's window a byte ahead, so that the compares
+            // and shift enables leave flops
+            dest_window   <= position < 11'd5;
+            type_first    <= position == 11'd11;
+            type_second   <= position == 11'd12;
+            source_window <= position >= 11'd5 && position < 11'd11;
+            header_window <= position >= 11'd13 && position < 11'd37;
+            device_shift  <= {device_shift[39:0], 8'h00};
+
+            if (dest_window) begin
+                dest_device    <= dest_device && byte_data == device_shift[47:40];
+                dest_broadcast <= dest_broadcast && byte_data == 8'hFF;
+            end
+            if (source_window)
+                source_mac <= {source_mac[39:0], byte_data};
+            if (type_first)
+                ether_ok <= ether_ok && byte_data == 8'h88;
+            if (type_second)
+                ether_ok <= ether_ok && byte_data == 8'hB5;
+            if (header_window)
+                header <= {header[183:0], byte_data};
+        end else if (position == 11'd0) begin
+            // Load the address between frames, to be shifted out against
+            // the destination bytes
+            device_shift <= device_mac;
+        end
+    end
+
+`ifndef SYNTHESIS
+    // Stop if a window or the address byte differs from what it stands in
+    // for. The address is taken a cycle before the first byte, so a write
+    // of the device address in that cycle or during the destination bytes
+    // would show here.
+    reg  [7:0]   device_byte;
 
     always @(*) begin
         case (position[2:0])
@@ -138,41 +199,15 @@ module dfl_mac_rx #(
         endcase
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            dest_device    <= 1'b1;
-            dest_broadcast <= 1'b1;
-            ether_ok       <= 1'b1;
-            source_mac     <= 48'd0;
-            header         <= 192'd0;
-            source_window  <= 1'b0;
-            header_window  <= 1'b0;
-        end else if (frame_done) begin
-            dest_device    <= 1'b1;
-            dest_broadcast <= 1'b1;
-            ether_ok       <= 1'b1;
-            source_window  <= 1'b0;
-            header_window  <= 1'b0;
-        end else if (byte_valid) begin
-            // Open each field's window a byte ahead, so that the shift
-            // enables leave flops
-            source_window <= position >= 11'd5 && position < 11'd11;
-            header_window <= position >= 11'd13 && position < 11'd37;
-
-            if (position < 11'd6) begin
-                dest_device    <= dest_device && byte_data == device_byte;
-                dest_broadcast <= dest_broadcast && byte_data == 8'hFF;
-            end
-            if (source_window)
-                source_mac <= {source_mac[39:0], byte_data};
-            if (position == 11'd12)
-                ether_ok <= ether_ok && byte_data == 8'h88;
-            if (position == 11'd13)
-                ether_ok <= ether_ok && byte_data == 8'hB5;
-            if (header_window)
-                header <= {header[183:0], byte_data};
+    always @(posedge clk)
+        if (byte_valid && !frame_done
+            && (dest_window != (position < 11'd6) || type_first != (position == 11'd12)
+                || type_second != (position == 11'd13)
+                || (dest_window && device_shift[47:40] != device_byte))) begin
+            $display("dfl_mac_rx: a header window or the address byte differs from the position");
+            $stop;
         end
-    end
+`endif
 
     wire [7:0]  h_type = header[191:184];
     wire        h_resend = header[176];
