@@ -175,36 +175,19 @@ module dfl_mac_rx #(
             if (header_window)
                 header <= {header[183:0], byte_data};
         end else if (position == 11'd0) begin
-            // Load the address between frames, to be shifted out against
-            // the destination bytes
+            // Load the address between frames. A frame is judged against
+            // the address held in the cycle before its first byte.
             device_shift <= device_mac;
         end
     end
 
 `ifndef SYNTHESIS
-    // Stop if a window or the address byte differs from what it stands in
-    // for. The address is taken a cycle before the first byte, so a write
-    // of the device address in that cycle or during the destination bytes
-    // would show here.
-    reg  [7:0]   device_byte;
-
-    always @(*) begin
-        case (position[2:0])
-            3'd0: device_byte = device_mac[47:40];
-            3'd1: device_byte = device_mac[39:32];
-            3'd2: device_byte = device_mac[31:24];
-            3'd3: device_byte = device_mac[23:16];
-            3'd4: device_byte = device_mac[15:8];
-            default: device_byte = device_mac[7:0];
-        endcase
-    end
-
+    // Stop if a window differs from the position compare that it stands in for
     always @(posedge clk)
         if (byte_valid && !frame_done
             && (dest_window != (position < 11'd6) || type_first != (position == 11'd12)
-                || type_second != (position == 11'd13)
-                || (dest_window && device_shift[47:40] != device_byte))) begin
-            $display("dfl_mac_rx: a header window or the address byte differs from the position");
+                || type_second != (position == 11'd13))) begin
+            $display("dfl_mac_rx: a header window differs from the byte position");
             $stop;
         end
 `endif
