@@ -422,10 +422,11 @@ module dfl_mac_rx #(
     end
 
 `ifndef SYNTHESIS
-    // Stop if a flag differs from the compare that it stands in for
+    // Stop if a flag differs from the compare that it stands in for, or if
+    // an abort code appears without its abort
     always @(posedge clk)
         if (idle_full != (idle_ms == TIMEOUT_MS[7:0]) || end_failed != (end_abort != 8'd0)
-            || frame_abort_set != (frame_abort != 8'd0)) begin
+            || frame_abort_set != (frame_abort != 8'd0) || (abort_request != 8'd0) != abort_now) begin
             $display("dfl_mac_rx: an abort flag differs from its code or count");
             $stop;
         end
@@ -738,16 +739,19 @@ module dfl_mac_rx #(
                     end
                 end
                 RUN: begin
+                    // Follow the abort choice in every cycle of the stream,
+                    // so that its registers need no enable. abort_request is
+                    // zero without abort_now, and only the drain reads them.
+                    drain_code   <= abort_request;
+                    drain_record <= record_first;
+                    flush_q      <= abort_request == ABORT_PORT;
                     if (abort_now) begin
                         frame_abort     <= 8'd0;
                         frame_abort_set <= 1'b0;
                         state       <= DRAIN;
-                        drain_code  <= abort_request;
-                        drain_record <= record_first;
                         end_pending <= 1'b0;
                         accept      <= 1'b0;
                         frame_current <= 1'b0;
-                        flush_q     <= abort_request == ABORT_PORT;
                     end
                 end
                 default: begin
