@@ -46,7 +46,8 @@ module dfl_trace_cross (
     wire       fifo_up;
     wire       fifo_ready;
     reg  [7:0] lost_count;
-    wire       send_count = lost_count != 8'd0 && (!event_valid || lost_count[7]);
+    reg        lost_any;
+    wire       send_count = lost_any && (!event_valid || lost_count[7]);
     wire       event_dropped = event_valid && (!fifo_ready || send_count);
 
     // Sum the count with and without this cycle's drop ahead of the FIFO's
@@ -57,11 +58,23 @@ module dfl_trace_cross (
     wire [7:0] lost_total = event_dropped ? lost_more : lost_kept;
     wire [7:0] lost_sent = event_valid ? lost_more : lost_kept;
 
+    // Keep lost_count != 0 in a flop, because send_count drives the FIFO push
     always @(posedge src_clk)
-        if (!fifo_up || (send_count && fifo_ready))
+        if (!fifo_up || (send_count && fifo_ready)) begin
             lost_count <= 8'd0;
-        else
+            lost_any   <= 1'b0;
+        end else begin
             lost_count <= lost_total;
+            lost_any   <= event_dropped ? lost_more != 8'd0 : lost_kept != 8'd0;
+        end
+
+`ifndef SYNTHESIS
+    always @(posedge src_clk)
+        if (fifo_up && lost_any != (lost_count != 8'd0)) begin
+            $display("dfl_trace_cross: lost_any differs from the loss count");
+            $stop;
+        end
+`endif
 
     /* verilator lint_off PINCONNECTEMPTY */
     dfl_cdc_fifo #(.WIDTH(20), .DEPTH(8)) u_events (
