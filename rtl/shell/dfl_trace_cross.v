@@ -53,8 +53,13 @@ module dfl_trace_cross (
     // Sum the count with and without this cycle's drop ahead of the FIFO's
     // ready flag, which comes late. A count entry drops exactly the event
     // of its own cycle, so its value does not wait for that flag at all.
+    // The sum plus one is taken from one adder, with the one as a carry in
+    // the bit below.
     wire [7:0] lost_kept = lost_count + {5'd0, event_lost};
-    wire [7:0] lost_more = lost_count + {5'd0, event_lost} + 8'd1;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [8:0] lost_odd = {lost_count, 1'b1} + {5'd0, event_lost, 1'b1};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [7:0] lost_more = lost_odd[8:1];
     wire [7:0] lost_total = event_dropped ? lost_more : lost_kept;
     wire [7:0] lost_sent = event_valid ? lost_more : lost_kept;
 
