@@ -23,7 +23,11 @@ RTL with the register deliberately wrong.
 
 - The reader's descriptor fields and beat buffer took each read beat in the
   cycle it arrived, behind a lookup of its tag in a 32-entry queue. The beat,
-  its tag and its number are now registered first (``f2d996f``).
+  its tag and its number are now registered first (``f2d996f``). A slot's
+  frames are therefore offered to the framer one cycle later, which no
+  document states as a figure, and a restart still waits for every beat
+  because the registered restart condition comes a cycle after the last
+  beat's tag is counted off.
 - The reader's burst count added the request decision into a carry chain.
   Both steps are now summed ahead and the decision only selects
   (``e7f6dac``).
@@ -47,6 +51,12 @@ RTL with the register deliberately wrong.
   crossing of ``f472695`` with ``equiv_make``, ``equiv_simple``,
   ``equiv_induct`` and ``equiv_status -assert`` in yosys. A copy with a
   wrong count entry failed that proof with 8 unproven cells.
+
+The top-level tests ``basic``, ``stalls``, ``bad_slot_descriptor``,
+``slot_error_flag``, ``pll_lock_loss_100us``, ``reset_core_midtraffic``,
+``reset_mem_midtraffic``, ``credit_frame_lost``, ``bad_record_length``,
+``phy_interrupt`` and ``trace_losses`` passed on ``7fa88a0`` (``tb/top/run.py
+run --jobs 2`` after ``make top-tb-build``).
 
 Results
 -------
@@ -152,10 +162,20 @@ The worst paths of ``7fa88a0``, each 6 to 7 ns, are:
   of the 48 device address flops that ``cc112b3`` added, 1.12 ns of logic
   and 5.04 ns of routing. A flag for position zero, set by the frame end and
   cleared by a byte, would take the compare out of that path.
-- ``mem125`` on seeds 1 and 3: the framer's start flags into the 304-bit
-  prefix load, almost all routing.
+- ``mem125`` on seed 1: the framer's start flag into the enables of its
+  header registers (1.12 ns of logic, 5.19 ns of routing), and on seed 3
+  the reader's queue tail through the frame queue into the framer's
+  registers.
 - ``mem125`` on seed 2: the reader's ``frame_fits``, and on seed 4 the
   slot size compare of ``descriptor_ok`` from the registered beat.
+
+The two ``rx`` fixes named above were tried together on a copy of the
+``7fa88a0`` sources outside the repository. The copy passed the 22 MAC testbench cases and gave ``rx``
+154.63, 158.05, 163.61 and 151.75 MHz on seeds 1 to 4 (``mem125`` 181.75,
+151.88, 173.76 and 172.89 MHz, on logic that it did not touch). Its worst
+``rx`` paths moved to the header class, the payload take and the frame
+cost, again 6.1 to 6.6 ns with 65 to 83 % routing. It was not committed,
+because the top-level tests could not be run on it in the time left.
 
 Not met, not checked
 --------------------
