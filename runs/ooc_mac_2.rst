@@ -55,8 +55,12 @@ RTL with the register deliberately wrong.
 The top-level tests ``basic``, ``stalls``, ``bad_slot_descriptor``,
 ``slot_error_flag``, ``pll_lock_loss_100us``, ``reset_core_midtraffic``,
 ``reset_mem_midtraffic``, ``credit_frame_lost``, ``bad_record_length``,
-``phy_interrupt`` and ``trace_losses`` passed on ``7fa88a0`` (``tb/top/run.py
-run --jobs 2`` after ``make top-tb-build``).
+``phy_interrupt``, ``trace_losses``, ``output_resend_after_link`` and
+``link_loss_frame20`` passed on ``7fa88a0`` (``tb/top/run.py run --jobs 2``
+after ``make top-tb-build``). ``output_resend`` and
+``link_loss_and_return`` are MAC testbench cases, not top-level tests, so
+the top-level run reported them as missing, and they passed in ``make
+mac-test``.
 
 Results
 -------
