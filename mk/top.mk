@@ -14,11 +14,17 @@ top-smoke:
 	python3 tb/top_smoke/run_smoke.py --build $(BUILD)/top_smoke
 
 # Each step must pass, and a step whose target is not defined fails. The
-# steps run in two lanes side by side: the simulation steps in the
-# foreground, and the synthesis steps, which need one core, in the
-# background with their output kept in a log that is shown when they end.
-CI_STEPS := lint model-test unit-tb-short trace-tb mac-host-test top-tb-short top-smoke mutants
+# steps run in three lanes side by side: the unit simulations and the
+# planted faults in the foreground, the top-level simulations in the
+# background, and the synthesis steps, which need one core, in the
+# background too. A background lane keeps its output in a log that is shown
+# when it ends. The model binary, which the unit and top-level lanes both
+# read, is built once before the lanes start, so that no two makes build it
+# at the same time.
+CI_STEPS := model-test unit-tb-short trace-tb mac-host-test mutants
+CI_TOP_STEPS := lint top-tb-short top-smoke
 CI_FLOW_STEPS := synth held-data-list pack pins lpf-compare check-constraints check-flow cdc-test
+CI_TOP_LOG := $(BUILD)/ci-top.log
 CI_FLOW_LOG := $(BUILD)/ci-flow.log
 
 # The five short top-level tests run side by side in CI
@@ -38,9 +44,16 @@ endef
 ci:
 	@mkdir -p $(BUILD)
 	@start=$$(date +%s); export start; \
+	echo "ci: building the model binary before the lanes start"; \
+	$(MAKE) --no-print-directory $(DFLC) || { echo "ci: model binary FAILED"; exit 1; }; \
 	( $(call ci_lane,$(CI_FLOW_STEPS)) ) > $(CI_FLOW_LOG) 2>&1 & flow=$$!; \
 	echo "ci: synthesis lane ($(CI_FLOW_STEPS)) runs beside, log in $(CI_FLOW_LOG)"; \
+	( $(call ci_lane,$(CI_TOP_STEPS)) ) > $(CI_TOP_LOG) 2>&1 & top=$$!; \
+	echo "ci: top-level lane ($(CI_TOP_STEPS)) runs beside, log in $(CI_TOP_LOG)"; \
 	( $(call ci_lane,$(CI_STEPS)) ); status=$$?; \
+	wait $$top; top_status=$$?; \
+	echo "ci: top-level lane output follows"; cat $(CI_TOP_LOG); \
+	if [ $$top_status -ne 0 ]; then echo "ci: top-level lane FAILED"; status=1; fi; \
 	wait $$flow; flow_status=$$?; \
 	echo "ci: synthesis lane output follows"; cat $(CI_FLOW_LOG); \
 	if [ $$flow_status -ne 0 ]; then echo "ci: synthesis lane FAILED"; status=1; fi; \
