@@ -192,3 +192,19 @@ Not met, not checked
   top level. Its trace tests were not run here apart from
   ``trace_losses``.
 - The full device was not placed and routed with these sources.
+
+Taken out of release 1.1
+------------------------
+
+The MAC changes of this pass were merged into ``f49b873`` and placed and
+routed there on seeds 1 to 4: every seed met every clock, with ``mem125``
+at 145.62, 147.17, 130.01 and 129.60 MHz and ``rgmii_rxc`` at 144.36,
+132.91, 148.54 and 147.73 MHz. The release run of that commit (run record
+"Release 1.1, MAC Timing Pass") passed 24 of its 25 steps but failed
+``utilization-growth``: the trace unit grew by 218 LUTs against its
+allowance of 204, because the event crossing's sums, which count in the
+trace unit's row, took 21 LUTs more than on ``4ad067e``. The RTL of this
+pass was therefore taken out again, and release 1.1 is ``4ad067e``, on
+which the same step gave +197 LUTs. The pass stays in the history
+(``7fa88a0`` and the commits before it) for a later release, with the
+crossing change to be made within the trace unit's allowance.
