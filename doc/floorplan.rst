@@ -144,12 +144,12 @@ Utilization
 -----------
 
 The table gives the cells of each unit in the committed seed of the release
-1.1 run (commit ``8d380b1``) against the plan's estimates. ``flow/utilization.py``
+1.1 run (commit ``4ad067e``) against the plan's estimates. ``flow/utilization.py``
 gives each placed cell to a unit by its instance path, and ``make pnr``
 writes the table to ``build/flow/pnr/utilization.rst``. The match lanes, the
 encoders, the scheduler with reassembly, the MAC and the SDRAM unit are over
 their estimates and the trace unit, the bridge and the clock and reset logic
-are under theirs. The device total is 52,592 LUTs against the plan's 48,000
+are under theirs. The device total is 52,605 LUTs against the plan's 48,000
 (63 % of the device's 83,640), with 129 of the planned 152 block RAMs.
 Release 1.0 held 50,728 LUTs.
 
@@ -180,10 +180,17 @@ check fails when a unit goes over.
 
 The counters cost each lane 85 LUTs and 197 flip-flops, most of them the
 three 32-bit counters and their snapshot registers. The trace unit gained
-156 LUTs and 127 flip-flops for the sequenced trigger, the counted crossing
-losses and the writer's ``WRITTEN`` and ``BROKEN`` changes. Its stage-A
-settings are write only, because their read-back took 44 LUTs and brought
-the growth to 220.
+197 LUTs and 129 flip-flops in the release 1.1 run, for the sequenced
+trigger, the counted crossing losses, the writer's ``WRITTEN`` and
+``BROKEN`` changes and the writer's room and record flags in registers,
+which took it from 156 LUTs to 197. Its stage-A settings are write only,
+because their read-back took 44 LUTs. The writer's buffer is marked
+``no_rw_check``: without it, synthesis built a bypass around the block RAM
+for a read of the entry being written, which the flags never allow, and the
+trace unit grew by 284 LUTs and 319 flip-flops (run record "Release 1.1,
+Second Run"). The MAC timing pass of ``f49b873`` took the trace unit to 218
+LUTs through its event crossing's sums, over the allowance, and was taken
+out again (run record "Release 1.1, MAC Timing Pass").
 
 State
 -----
@@ -193,9 +200,9 @@ script. ``make pnr`` passes it only when ``PNR_FLOORPLAN`` in ``mk/flow.mk``
 names it, and it is empty now. No drawing tried so far could be legalised,
 and none is needed at present: once the signals between the edges were
 registered and the MAC's deepest decisions split, every clock met on all
-four seeds without a floorplan (Place and Route 07). The release run met
-every clock on seeds 1, 2 and 3, and seed 4 missed ``mem125`` inside the
-SDRAM unit (Place and Route 09, which the release run repeated exactly). The
+four seeds without a floorplan (Place and Route 07). The release 1.1 run met
+every clock on seeds 1, 2 and 3, and seed 4 missed ``rgmii_rxc`` (114.25
+MHz) in the MAC's receive header decision (Release 1.1). The
 placer still puts the MAC in the middle of the die.
 
 .. list-table::

@@ -429,11 +429,12 @@ cycle after the sample.
 Results
 -------
 
-The margins below come from the committed seed of the release run (commit
-``3c9eae8``, run record "Release 1.0"), where ``make io-timing`` gave 7
-budgets and none failed. The turnaround budget was added later and was
-worked out by ``flow/io_timing.py --figures`` on the figures file of that
-same run, which gave 8 budgets and none failed. The interface timing run
+The margins below come from the committed seed of the release 1.1 run
+(commit ``4ad067e``, run record "Release 1.1"), where ``make io-timing``
+gave 8 budgets and none failed. The margins of every budget but MDIO are
+the same as in the release 1.0 run (commit ``3c9eae8``), because the I/O
+cells, their DELAYG settings and the PLL phases did not change, and MDIO
+gave 191.3 ns setup and 19.0 ns hold there. The interface timing run
 records give the figures of the earlier runs.
 
 .. list-table::
@@ -472,8 +473,8 @@ records give the figures of the earlier runs.
      - 5.608
      - primary network delay (assumed)
    * - MDIO
-     - 191.3
-     - 19.0
+     - 194.8
+     - 15.6
      - nothing close
 
 Checks

@@ -858,11 +858,11 @@ Results
 Release run
 ~~~~~~~~~~~
 
-The release 1.1 run of commit ``8d380b1`` (run record "Release 1.1") ran the
+The release 1.1 run of commit ``4ad067e`` (run record "Release 1.1") ran the
 whole set with ``make top-coverage`` in the line-coverage build, nine tests
 at a time, from a clean checkout. Every one of the 62 runs passed (62
 passed, 0 failed), so the whole set passes on one commit, and the lines of
-the RTL are covered to 97.9 % (2,095 of 2,141 points). The runs with the
+the RTL are covered to 97.9 % (2,117 of 2,163 points). The runs with the
 longest simulated time started first. The two ``formal_replay`` runs are the
 spool counterexamples of ``tests/cases/formal``.
 
@@ -877,231 +877,231 @@ spool counterexamples of ``tests/cases/formal``.
    * - ``speed_10``
      - pass
      - 1,033
-     - 246
+     - 252
    * - ``bad_input_record``
      - pass
      - 1,018
-     - 371
+     - 423
    * - ``phy_interrupt``
      - pass
      - 1,473
-     - 565
+     - 618
    * - ``slot_write_before_read``
      - pass
      - 809
-     - 323
+     - 335
    * - ``stalled_partial_block``
      - pass
      - 2,169
-     - 859
+     - 879
    * - ``link_down_limit_100``
      - pass
      - 3,594
-     - 971
+     - 1,079
    * - ``basic``
      - pass
      - 428
-     - 160
+     - 196
    * - ``trace_sequence``
      - pass
      - 1,621
-     - 663
+     - 720
    * - ``trace_full_rate``
      - pass
-     - 2,660
-     - 1,113
+     - 2,661
+     - 1,274
    * - ``trace_losses``
      - pass
      - 1,271
-     - 549
+     - 632
    * - ``trace_event_codes``
      - pass
      - 1,423
-     - 579
+     - 683
    * - ``stalls``
      - pass
      - 577
-     - 185
+     - 345
    * - ``truncated_frame``
      - pass
      - 372
-     - 124
+     - 234
    * - ``bad_fcs_last_frame``
      - pass
      - 442
-     - 154
+     - 274
    * - ``credit_frame_lost``
      - pass
      - 3,132
-     - 1,197
+     - 1,443
    * - ``out_of_sequence_frame``
      - pass
      - 452
-     - 138
+     - 284
    * - ``reset_core_midtraffic``
      - pass
      - 435
-     - 132
+     - 295
    * - ``reset_tx_midtraffic``
      - pass
      - 410
-     - 119
+     - 274
    * - ``reset_mem_midtraffic``
      - pass
      - 435
-     - 133
+     - 289
    * - ``reset_rx_midtraffic``
      - pass
      - 415
-     - 137
+     - 276
    * - ``reset_usb_midtraffic``
      - pass
      - 402
-     - 127
+     - 267
    * - ``core_reset_between_blocks``
      - pass
      - 493
-     - 136
+     - 292
    * - ``core_reset_register_access``
      - pass
      - 397
-     - 108
+     - 256
    * - ``formal_replay:tests/cases/formal/spool/stale_commit.txt``
      - pass
      - 248
-     - 72
+     - 137
    * - ``formal_replay:tests/cases/formal/spool/lost_block_credit.txt``
      - pass
      - 372
-     - 104
+     - 194
    * - ``output_resend_after_link``
      - pass
      - 498
-     - 146
+     - 290
    * - ``drifting_clocks``
      - pass
      - 452
-     - 121
+     - 248
    * - ``register_map``
      - pass
      - 304
-     - 96
+     - 135
    * - ``abort_credit_restart``
      - pass
      - 4,020
-     - 1,444
+     - 1,915
    * - ``link_loss_frame20``
      - pass
      - 4,018
-     - 1,448
+     - 1,929
    * - ``held_data_planted``
      - pass
      - 233
-     - 73
+     - 108
    * - ``register_write_errors``
      - pass
      - 443
-     - 136
+     - 202
    * - ``conflict_counters``
      - pass
      - 779
-     - 260
+     - 394
    * - ``first_access_after_reset``
      - pass
      - 634
-     - 215
+     - 285
    * - ``rx_clock_stop``
      - pass
      - 583
-     - 200
+     - 270
    * - ``usb_clock_stop``
      - pass
      - 480
-     - 166
+     - 237
    * - ``pll_lock_loss``
      - pass
      - 578
-     - 201
+     - 280
    * - ``speed_change_midstream``
      - pass
      - 1,397
-     - 359
+     - 482
    * - ``mdio_registers_and_link``
      - pass
      - 1,194
-     - 414
+     - 549
    * - ``inband_down_wins``
      - pass
      - 1,195
-     - 412
+     - 540
    * - ``trace_lines_up``
      - pass
      - 1,294
-     - 510
+     - 677
    * - ``speed_change_link_up``
      - pass
      - 969
-     - 268
+     - 329
    * - ``pll_lock_loss_10us``
      - pass
      - 1,124
-     - 383
+     - 490
    * - ``slot_error_flag``
      - pass
      - 424
-     - 152
+     - 157
    * - ``speed_100``
      - pass
      - 2,599
-     - 619
+     - 780
    * - ``last_ack_sweep``
      - pass
      - 363
-     - 133
+     - 135
    * - ``pll_lock_loss_100us``
      - pass
      - 1,123
-     - 387
+     - 444
    * - ``frame_buffer_overrun``
      - pass
      - 1,019
-     - 385
+     - 363
    * - ``link_loss_no_stream``
      - pass
      - 723
-     - 259
+     - 225
    * - ``rx_reset_no_stream``
      - pass
      - 668
-     - 227
+     - 205
    * - ``sdram_late_refresh``
      - pass
      - 530
-     - 205
+     - 159
    * - ``last_ack_during_abort``
      - pass
      - 1,020
-     - 367
+     - 335
    * - ``rx_clock_stop_autoneg``
      - pass
      - 1,707
-     - 467
+     - 434
    * - ``bad_record_length``
      - pass
      - 1,019
-     - 356
+     - 314
    * - ``bad_record_after_core_reset``
      - pass
      - 1,019
-     - 401
+     - 326
    * - ``offload_core_reset_midtransfer``
      - pass
      - 650
-     - 234
+     - 215
    * - ``trace_offload_mem_reset``
      - pass
      - 680
-     - 238
+     - 248
    * - ``bad_record_rx_reset_before_rewind``
      - pass
      - 1,020
@@ -1109,21 +1109,21 @@ spool counterexamples of ``tests/cases/formal``.
    * - ``offload_usb_reset_midtransfer``
      - pass
      - 973
-     - 366
+     - 362
    * - ``trace_capture_offload``
      - pass
      - 1,077
-     - 374
+     - 411
    * - ``trace_offload_beside_capture``
      - pass
      - 1,210
-     - 446
+     - 464
    * - ``bad_slot_descriptor``
      - pass
      - 2,020
-     - 718
+     - 701
 
-Line coverage over these 62 runs is 97.9 % (2,095 of 2,141 points), above
+Line coverage over these 62 runs is 97.9 % (2,117 of 2,163 points), above
 the 90 % target. The modules below 95 % are listed here, and the generated
 table after it gives every line that no run reached, with the reason class
 of ``tb/top/coverage_reasons.tsv``.

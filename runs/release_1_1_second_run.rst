@@ -34,4 +34,5 @@ bitstream was packed. ``top-coverage`` passed 62 of 62 tests with line
 coverage of 97.9 % (2,117 of 2,163 points), and ``netlist-smoke``,
 ``four-state``, ``top-rate`` (credit run 518 blocks, least credit 6 units),
 the unit, trace, SDRAM and MAC testbenches, the planted faults and the three
-out-of-context seed runs passed.
+out-of-context seed runs passed. The release was run again on ``4ad067e``,
+which holds the fix (run record "Release 1.1").

@@ -417,11 +417,13 @@ about 3 % of its 6,000. The arrival times cost the most, a 40-bit time per
 queue entry.
 
 The later change is measured by ``make utilization-growth`` (Floorplan,
-Growth of the later change). In the release 1.1 run the trace unit, its
-SDRAM wait timing and the bridge's crossing grew from 2,639 to 2,795 LUTs
-(+156, at most +204 allowed) and from 1,897 to 2,024 flip-flops (+127, at
-most +174), with no new block RAM. The four stage-A settings are write only
-for that reason. The run record "Trace Unit with the Sequenced Trigger,
+Growth of the later change). In the release 1.1 run (commit ``4ad067e``) the
+trace unit, its SDRAM wait timing and the bridge's crossing grew from 2,639
+to 2,836 LUTs (+197, at most +204 allowed) and from 1,897 to 2,026
+flip-flops (+129, at most +174), with no new block RAM. The changes after
+the first release 1.1 run, chiefly the writer's room and record flags from
+registers, took 41 of those LUTs (156 in that run). The four stage-A
+settings are write only to stay within the allowance. The run record "Trace Unit with the Sequenced Trigger,
 Timing and Size" gives the earlier measurements of ``d3f258d`` and their
 spread.
 
