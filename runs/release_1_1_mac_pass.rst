@@ -24,7 +24,9 @@ modules of the row did not change and are kept as modules in this
 synthesis, so the 21 LUTs more come from the bridge's instance. The trace unit gave +197 LUTs on ``4ad067e``,
 7 below the allowance, so the pass cannot go in unchanged.
 
-Every other step passed. Place and route met every clock on all four seeds:
+Every other step passed. Place and route met every clock on all four seeds,
+with the same figures as ``make pnr-seeds`` on the branch commit
+``e25c08a``, which has the same RTL and had decided this run:
 
 .. code-block:: text
 
