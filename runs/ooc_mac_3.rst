@@ -56,3 +56,7 @@ The ``rx`` spread of this netlist, 157.4 to 163.5 MHz, is above that of
 difference comes from synthesis and placement, not from a change of logic. The fixes that
 the second pass names for ``rx`` (the free space of both views in
 registers, and a flag for byte position zero) were not made.
+
+The release run of ``8e7aef7`` missed ``rgmii_rxc`` on the committed seed
+(run record "Release 1.1, MAC Timing Pass Fitted"), so this RTL was taken
+out of ``main`` again and is not that of release 1.1.
