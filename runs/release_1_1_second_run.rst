@@ -20,8 +20,12 @@ read never meets a write to the same entry. With the flags in registers it
 could not, so it built a bypass around the block RAM that gives the newly
 written word, which took 192 flip-flops and 130 LUTs. Commit ``ef939db``
 marks the buffer ``no_rw_check``, because the flags keep the head and the
-tail apart, and adds a simulation check that stops on a read and a write of
-the same entry. The trace unit synthesized alone then takes 2,437 LUT4 and
+tail apart. It also adds a simulation check meant to stop on a read and a
+write of the same entry, but that check can never be the one to fire: with
+a depth of 1,024 the two pointers name the same entry only when the buffer
+is full or empty, and the writer's existing checks, ahead of it in the same
+``if`` chain, already stop on a write into a full buffer and a read from an
+empty one. Those two checks are what guard the attribute. The trace unit synthesized alone then takes 2,437 LUT4 and
 2,070 flip-flops against 2,422 and 2,068 before the flags.
 
 Every other step passed. The place and route steps gave the figures of
