@@ -497,6 +497,44 @@ states in no fixed order.
      - Reassembly releases a slot before its write is acknowledged
      - transmit reads an unwritten slot, 275 states
 
+Equivalence proofs
+------------------
+
+A planted fault that no test can catch is listed as equivalent only when a
+proof shows it. ``formal/equivalence.py`` builds, for each such fault, a
+miter of the unchanged module and a copy with the fault planted, both driven
+by the same inputs, and proves with SymbiYosys (``smtbmc`` with yices) that
+every output is equal in every cycle from reset. You run the proofs with::
+
+   make proofs
+
+The copy is made from the row of ``tests/mutants.tsv`` with the operator of
+``flow/mutants.py``, which follows a line that has moved, so the proof always
+uses the row's own fault. A fault planted outside that table is given by its
+line and replacement in the script. The miter is generated on each run:
+
+* The inputs of both copies are the miter's free inputs. ``rst_n`` is low in
+  the first cycle and free after it, so resets in any later cycle are
+  covered.
+* Registers without a reset start equal in both copies. This is the
+  power-up state, which no test controls either.
+* Every output is asserted equal in every cycle.
+* Every register of the module, found by Yosys after ``proc`` and
+  ``flatten``, is asserted equal from the second cycle on, except the ones
+  that the fault may set apart. For those, a short invariant file under
+  ``formal/equivalence`` states when they may differ. These assertions are
+  proved with the outputs, never assumed, and they make the property
+  inductive.
+
+The proof is a k-induction: the base case checks the first cycles from
+reset, and the step shows that any run whose assertions held so far keeps
+them in the next cycle. The run fails when SymbiYosys reports a failure, an
+unknown result, an error or a time-out (300 s for each proof).
+
+Each run also proves two controls, which are changes known not to be
+equivalent. They pass only when the solver finds a counterexample from
+reset, so ``make proofs`` shows in every run that its miters can fail.
+
 Counterexample tests
 --------------------
 

@@ -33,3 +33,9 @@ $(eval $(call stamp,formal-spool-order,formal/spool.m $(FORMAL_CHECK),$(RUMUR_VE
 
 $(FORMAL_DIR)/spool_order.pass: $(BUILD)/stamps/formal-spool-order.sha
 	MODEL_NAME=spool_order MODEL_SET="$(SPOOL_ORDER_SET)" $(FORMAL_CHECK) formal/spool.m $(FORMAL_DIR) $(SPOOL_OPTIONS)
+
+# Equivalence proofs of the faults listed as equivalent, with their controls
+.PHONY: proofs
+
+proofs:
+	python3 formal/equivalence.py --build $(FORMAL_DIR)/proofs
