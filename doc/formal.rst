@@ -239,7 +239,7 @@ replaced by the model's.
      - 2, 3
    * - Byte values
      - 256
-     - 4
+     - 3
    * - Block length
      - 1 to 65,536
      - 1 to 9 in epoch 1, 1 to 5 in later epochs
@@ -265,11 +265,30 @@ at most one younger position is in flight when an extension starts, as at
 most three are in the product, and each is covered by the shortest match
 that extends.
 
-Two reductions keep the run short. Byte values are used only through
-equality and the hash parity, so the value 3 may appear only after 0 and 2
-only after 1 (the other orders are renamings of these). Long blocks are
+Three reductions keep the run short. Byte values are used only through
+equality and the hash parity, and 1 and 2 have the same parity, so the value
+2 may appear only after 1 (the other order is a renaming). Long blocks are
 allowed only in epoch 1, which always starts from a swept epoch RAM, because
 every later epoch multiplies the block space by its own start states.
+
+The third reduction takes the byte values from 4 to 3. With 4 values the
+model had 13,399,087 states and took 133 s on the shared machine at a load
+average of about 10, and 261 s in a release run on a busier machine, too
+close to the five-minute limit. With 3 values it has 2,342,205 states and
+took 19 s under the same load (see `Runs`_). The cut is acceptable for
+these reasons:
+
+* The model compares bytes only for equality. With two ways a compare
+  relates at most three bytes at one offset (two candidates and the current
+  byte), and three values give every equality pattern of three bytes.
+* Hash collisions between windows that differ remain in every byte of the
+  window. The values 1 and 2 share a parity, so ``1 0 0`` and ``2 0 0`` land
+  in the same bucket and differ in their first byte, and with two buckets
+  half of all pairs of windows collide anyway.
+* The three planted faults of `Planted faults`_ that the lane model must
+  catch fail at the new size with the same errors: the older bypass register
+  at 3,378 states, the missing epoch sweep at 81 states and the longer writer
+  lead at 125,819 states.
 
 What the lane model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,7 +299,11 @@ What the lane model leaves out
   without an extension is never reached.
 * Three or four bank groups, the tournament levels and token back-pressure.
 * The depth of the lookahead buffer. The model keeps the whole block.
-* Blocks of 6 to 9 bytes after an epoch other than 1.
+* Blocks of 6 to 9 bytes after an epoch other than 1. Allowing them at 3
+  byte values gave 8,349,231 states in 75 s, which was judged too close to
+  the limit on a loaded machine.
+* Blocks that hold four different byte values, and so two different values
+  of the same hash parity in both parity classes at once.
 
 Spool model
 -----------
@@ -575,8 +598,10 @@ Runs
 off``, compiles it with ``-O2 -mcx16`` and runs it under a five-minute
 limit. ``make model-lane`` and ``make model-spool`` run one model. A run is
 repeated only when the model, the runner or the rumur version changes. The
-figures below are from one ``make model`` on the shared machine, about 4.7
-minutes in all.
+lane figures are from ``make model-lane`` on the commit that cut the byte
+values to 3, with the shared machine at a load average of about 10. The
+spool figures are from an earlier ``make model`` on the same machine, since
+neither spool model has changed.
 
 .. list-table::
    :header-rows: 1
@@ -586,9 +611,9 @@ minutes in all.
      - Rules fired
      - Time
    * - lane
-     - 13,399,087
-     - 21,000,463
-     - 142 s
+     - 2,342,205
+     - 3,609,149
+     - 19 s
    * - spool
      - 3,743,406
      - 20,399,648

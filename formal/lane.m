@@ -3,7 +3,7 @@
 const
   BLOCK_MAX: 9;
   LATER_MAX: 5;
-  SYMBOLS: 4;
+  SYMBOLS: 3;
   BUCKETS: 2;
   WAYS: 2;
   WORD_BYTES: 2;
@@ -376,9 +376,7 @@ ruleset beat: boolean; s0: sym_t; s1: sym_t do
     & (beat -> loaded < n)
     & (!beat -> s0 = 0 & s1 = 0)
     & (beat & loaded + 1 = n -> s1 = 0)
-    & (s0 = 3 -> seen(0))
     & (s0 = 2 -> seen(1))
-    & (s1 = 3 -> seen(0) | s0 = 0)
     & (s1 = 2 -> seen(1) | s0 = 1)
   ==>
   var
