@@ -87,6 +87,10 @@ Checks
      - In a run with long output stalls the encoder must drop ``tok_ready``
        at least once. Otherwise the run fails, because the stalls never
        reached the encoder's input register and its spare register.
+   * - Last-word race
+     - A run of ``edge_run_end.bin`` with input gaps of 30 % must meet the
+       race on the block's last history word at least once (see `CI
+       planted-fault table`_).
    * - Progress
      - A run fails if no transfer happens for 100,000 cycles.
    * - Known outputs
@@ -162,6 +166,9 @@ apply to each cycle independently.
    * - ``+conflict_wanted``
      - off
      - the run fails if ``CANDIDATE_CONFLICT`` counts nothing
+   * - ``+race_wanted``
+     - off
+     - the run fails if the last-word race is never met
    * - ``+core_reset_percent=``
      - 0
      - percentage of the resets after power-up in which ``core_rst_n`` goes
@@ -412,8 +419,10 @@ one row, use for example::
 
    python3 flow/mutants.py run --build build/mtest --only M005
 
-This table has no proof step, so an ``equivalent`` row rests on the
-reasoning given for it here.
+``make mutants`` does not run an ``equivalent`` row. Its proof is run by
+``make proofs`` instead (:doc:`formal`, section "Equivalence proofs"),
+which plants the row's fault in a copy of the module and proves every
+output equal to the original's from reset.
 
 .. list-table::
    :header-rows: 1
@@ -489,9 +498,45 @@ came due after the last block was done and restarted a block that the case
 does not have. The testbench now drops a mid-block reset once every block is
 done.
 
+Whether a run meets the race is counted by the testbench. The count looks
+into the lane's fetch stage, because no port shows the wait, and judges no
+behaviour. A race is a run of cycles in which an extension window needs
+the block's last word (``need`` equal to ``word_total``), that word is not
+yet written (``words_done`` below ``word_total``) in this cycle and in the
+one before, from which the lane registers its flag, and every other
+condition of the window's issue holds. These are exactly the cycles in
+which M005 issues the window early. Each run prints the count, for
+example::
+
+   tb: last-word races 3, the first at cycle 2914
+
+The runner passes ``+race_wanted`` to every run of ``edge_run_end.bin``
+with input gaps of 30 % or more, and the run fails when the count is 0.
+The full-speed runs of the fault plan are not marked, because they never
+meet the race. With the testbench and RTL of this change, the 12 runs of
+the case in the short plan and the 14 in the full plan passed with 2 to 6
+races each. With M005 planted the first wrong token of the ASIC lane runs
+with seeds 1, 2 and 3 came 4 to 6 cycles after the first race that the
+unchanged RTL counts (cycles 2914, 3752 and 5198, against errors at 2918,
+3758 and 5204). An earlier count without the condition that the word is
+still unwritten in the cycle of the issue also counted windows that the
+writer had just served, which M005 cannot change.
+
+The check was seen to fail on the first 24 blocks of the case (2,112 bytes)
+under the same name, where no run of seeds 1 to 3 meets the race::
+
+   tb: FAIL edge_run_end.bin cycle 2343: a case built for the last-word race never met it
+
+The case does not meet the race for every seed. In the ASIC view with seeds
+1 to 40 and 30 % gaps and stalls, the lane runs met it 0 to 9 times (mean
+4.2) and the encoder runs 1 to 8 times. Lane seed 34 never met it, so a plan
+that used that seed would fail the check, and M005 would then pass that
+run. The plans use seeds 1 to 5.
+
 M006 is equivalent. Before the first arm ``issued`` is 0, so ``WRITTEN``
 reads 0 whatever ``written_held`` holds, and the first arm clears
-``written_held`` either way. No tool was run on this row.
+``written_held`` either way. ``make proofs`` proves it (proof ``m006``),
+with that argument as an invariant that is proved along with the outputs.
 
 M007 turns the OR with ``cold`` into an AND, so a cold SDRAM restart no
 longer sets ``broken``, and ``broken`` holds only while ``cold`` is high. On

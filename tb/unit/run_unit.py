@@ -29,6 +29,12 @@ COUNTER_CASES = {
 }
 
 
+# A case built for the race on the block's last history word must meet it in
+# every run with the plans' input gaps, which it needs (at 10 % it rarely does)
+RACE_CASES = {"edge_run_end.bin"}
+RACE_GAP = 30
+
+
 class CheckError(Exception):
     pass
 
@@ -267,6 +273,8 @@ def run_case(build_dir, kind, case, seed, settings, dflc, work, rate=False, time
     plusargs += [f"+{key}={value}" for key, value in settings.items()]
     if case.label in COUNTER_CASES:
         plusargs.append(f"+{COUNTER_CASES[case.label]}")
+    if case.label in RACE_CASES and settings.get("in_gap", 0) >= RACE_GAP:
+        plusargs.append("+race_wanted")
     if rate:
         plusargs.append("+rate")
 
@@ -305,6 +313,11 @@ def run_case(build_dir, kind, case, seed, settings, dflc, work, rate=False, time
         raise CheckError(f"the testbench checked a different token count than the model's {token_count}")
 
     result = {"tokens": token_count, "seconds": time.time() - started}
+    race_lines = [re.match(r"tb: last-word races (\d+), the first at cycle (-?\d+)$", line) for line in lines
+                  if line.startswith("tb: last-word races ")]
+    if len(race_lines) != 1 or not race_lines[0]:
+        raise CheckError("the testbench printed no race count")
+    result["races"] = int(race_lines[0].group(1))
     if kind == "encoder":
         result["blocks"] = check_dump(work / "dump.txt", data, case.block, work / "lengths.txt")
     if rate:
@@ -442,6 +455,8 @@ def execute(runs, build_root, dflc, work_root, stop_first=False, outcomes=None):
                               work_root / "runs" / tag, rate=rate, echo=rate)
             results.append((build_name, case, result))
             note = f"{result['tokens']} tokens"
+            if case.label in RACE_CASES:
+                note += f", {result['races']} last-word races"
             if "blocks" in result:
                 note += f", {result['blocks']} blocks inflate"
             if rate:

@@ -409,6 +409,40 @@ module tb_unit;
         end
     endtask
 
+    // Count the last-word race
+    // An extension window whose bytes reach the block's last history word must
+    // wait until the writer has written it. The lane keeps that wait in a flag
+    // registered from the window's need and the words done, and no port shows
+    // it, so the count looks into the fetch stage. A race is a run of cycles in
+    // which the last word is still unwritten and only that wait stops the
+    // window's issue.
+    reg     last_word_wait = 1'b0;
+    reg     racing = 1'b0;
+    integer races = 0;
+    integer first_race = -1;
+    reg     race_wanted;
+    reg     race_now;
+
+    initial race_wanted = $test$plusargs("race_wanted");
+
+    always @(posedge clk) begin
+        race_now = rst_n && last_word_wait && lane.fetch.words_done < lane.fetch.word_total
+                   && lane.fetch.sel_extending && lane.fetch.step_started && lane.fetch.step_ok
+                   && lane.fetch.left_ok && !lane.fetch.ext_behind && !lane.fetch.look_busy
+                   && !lane.fetch.write_slot && lane.fetch.token_ok;
+        if (race_now && !racing) begin
+            if (races == 0)
+                first_race = cycle;
+            races = races + 1;
+        end
+        racing <= race_now;
+        if (!rst_n)
+            last_word_wait <= 1'b0;
+        else if (!lane.fetch.start)
+            last_word_wait <= lane.fetch.need == lane.fetch.word_total
+                              && lane.fetch.words_done < lane.fetch.word_total;
+    end
+
     task finish_run;
         integer c;
         begin
@@ -419,6 +453,9 @@ module tb_unit;
             if (burst_stall > 0 && pushback_cycles == 0)
                 fail($sformatf("%0d output stall bursts never held tok_ready low", bursts));
 `endif
+            $display("tb: last-word races %0d, the first at cycle %0d", races, first_race);
+            if (race_wanted && races == 0)
+                fail("a case built for the last-word race never met it");
             $display("tb: PASS %s, %0d blocks, %0d tokens, %0d core resets, %0d cycles, %0d stall bursts, %0d cycles with tok_ready low",
                      name, block_count, token_total, resets, cycle, bursts, pushback_cycles);
             if (show_rate)
