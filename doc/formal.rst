@@ -552,11 +552,84 @@ line and replacement in the script. The miter is generated on each run:
 The proof is a k-induction: the base case checks the first cycles from
 reset, and the step shows that any run whose assertions held so far keeps
 them in the next cycle. The run fails when SymbiYosys reports a failure, an
-unknown result, an error or a time-out (300 s for each proof).
+unknown result, an error or a time-out (300 s for each proof, set with
+``--timeout``).
 
 Each run also proves two controls, which are changes known not to be
 equivalent. They pass only when the solver finds a counterexample from
 reset, so ``make proofs`` shows in every run that its miters can fail.
+
+Proofs and controls
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 18 32
+
+   * - Proof
+     - Fault
+     - May differ
+     - Invariant
+   * - ``m006``
+     - row M006, ``written_held`` set instead of cleared at reset in
+       ``dfl_trace``
+     - ``written_held``
+     - while the copies differ, ``armed`` is low and ``issued`` and
+       ``written_view`` are 0
+   * - ``sdram_head_bank``
+     - ``next_bank`` taken from the current head only (``head_bank``), so
+       the head flags load from the current head's bank instead of the
+       next one, in ``dfl_sdram_ctrl``
+     - ``head_column_ok``, ``head_pre_ok``, ``head_active_ok``
+     - the three flags are equal while the head is valid and judged
+       (``head_valid`` and ``head_known``)
+   * - ``control_m007``
+     - row M007, which ``make trace-tb`` catches
+     - ``broken``
+     - none, a counterexample is expected
+   * - ``control_sdram_offer_bank``
+     - ``next_bank`` taken from the offer only (``addr_bank``)
+     - the three head flags
+     - none, a counterexample is expected
+
+Each module is proved at the parameters of its instance in ``dfl_top``:
+``dfl_trace`` with ``SOURCES`` 8, ``QUEUED`` ``8'b0000_0111`` and
+``CROSSED`` ``8'b0000_1010``, ``dfl_sdram_ctrl`` with its defaults, which the
+design uses. The SDRAM control alone sets ``INIT_REFRESHES`` to 1, so that
+the controller starts within the 24 cycles of its base case.
+
+M006 holds because a record is issued only while ``armed`` is high, and
+``armed`` is set only by the arm write, which also clears ``issued`` and
+``written_held`` in both copies. Before the first arm ``issued`` is 0, so
+``WRITTEN`` is loaded with the smaller of the acknowledged count and 0,
+whatever ``written_held`` holds. Without the invariant the induction step
+fails (unknown after 2.6 s): a state with ``written_held`` apart and
+``issued`` above 0 cannot be reached, but it agrees with every other
+assertion.
+
+The SDRAM fault was argued equivalent because a new head's bank has no
+ACTIVE pending in the cycle in which the flags load. The proof rests on a
+different fact. The flags take part in a command only while the head is
+valid and judged, and the head is judged one cycle after it loads. In that
+cycle ``req_ready`` is low, so both copies load the flags from
+``head_bank``, and in the load cycle itself the flags are not used. Note
+that the simulation check in ``dfl_sdram_ctrl``, which compares the flags
+with the bank flags in every cycle, stops ``tb_spool`` on this fault
+(``a head flag registered ahead differs from the bank flags`` at 8,956 ns in
+Icarus). The fault is equivalent at the ports of the controller, and the
+check is stricter than the ports need.
+
+These assumptions hold in every proof:
+
+* The view with ``SYNTHESIS`` defined, so simulation checks are left out.
+  The sources are read with ``read_slang``, while synthesis reads them with
+  ``read_verilog``.
+* One step is one clock edge, and the asynchronous reset is made
+  synchronous (``async2sync``). Both copies see the same reset, so a
+  reset between edges cannot set them apart.
+* Registers without a reset start equal in both copies.
+* The proof covers the module at its ports. Any design that contains it then
+  behaves the same with either copy.
 
 Counterexample tests
 --------------------

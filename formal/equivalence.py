@@ -288,7 +288,7 @@ def run_proof(name, proof, build, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/formal/proofs")
-    parser.add_argument("--timeout", type=int, default=600, help="seconds for each proof")
+    parser.add_argument("--timeout", type=int, default=300, help="seconds for each proof")
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--jobs", type=int, default=2, help="proofs run side by side")
     args = parser.parse_args()
