@@ -100,9 +100,12 @@ specification puts it at 5.0 ns, the middle of the read window, but the
 interface timing of the routed design (run record "Interface Timing 3")
 fails read setup by 0.073 ns at that shift and passes at 4.0 ns, with 0.927 ns of read
 setup and 1.147 ns of command setup. The shift is therefore 4.0 ns (CPHASE 5,
-FPHASE 0). You set it with the ``SDRAM_CPHASE`` and ``SDRAM_FPHASE``
-parameters of ``dfl_pll``. An FPHASE step is one eighth of a VCO period
-(0.25 ns).
+FPHASE 0). You set the static shift with the ``SDRAM_CPHASE`` and
+``SDRAM_FPHASE`` parameters of ``dfl_pll``. An FPHASE step is one eighth of a
+VCO period (0.25 ns). From release 1.2 the PLL has ``DPHASE_SOURCE``
+``ENABLED`` and ``dfl_knobs`` can step CLKOS at run time from that static
+shift in the same 0.25 ns steps (Run-Time Knobs). The PLL is reset only with
+``ref``, so the moved phase holds through every other reset.
 
 Crossings
 ~~~~~~~~~
@@ -445,6 +448,11 @@ SDRAM controller and trace writer, ``tx`` for the MAC transmit side.
        without a gap, or a reset pulse runs
      - the bridge clock has had no edge for 10 us
 
+``mem`` has one more cause: ``mem_hold`` of ``dfl_knobs``, which holds the
+SDRAM controller in reset while the SDRAM clock phase steps in maintenance
+and for 64 ``ref`` cycles after it, and for 64 cycles when maintenance ends
+(Run-Time Knobs).
+
 A loss of PLL lock resets ``core``, ``mem`` and ``tx``. It leaves ``rx`` and
 ``usb`` running, because their clocks come from outside and the register bus
 must keep answering so that you can read the PLL status. This narrows the
@@ -480,8 +488,10 @@ sets ``sdram_cold``. Power-up and the reset pin set it as well. The flag is a
      - Taken by
    * - ``sdram_cold``
      - ``ref``
-     - by the ``ref`` reset, and after LOCK has been low for 40 us
-     - when ``sdram_initialized`` is seen set in ``ref``
+     - by the ``ref`` reset, after LOCK has been low for 40 us, and while
+       maintenance is on or ``mem_hold`` is set
+     - when ``sdram_initialized`` is seen set in ``ref`` and neither
+       maintenance nor ``mem_hold`` is set
      - SDRAM controller (full power-up sequence), MAC receive (abort with
        code 14, ring and credit restart), MAC transmit (no stale status
        frame), trace unit (capture broken)

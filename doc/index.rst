@@ -29,6 +29,7 @@ see at its ports and registers.
    spec/sdram
    spec/trace
    spec/usb
+   spec/knobs
 
 .. toctree::
    :maxdepth: 1
@@ -39,6 +40,7 @@ see at its ports and registers.
    interface/sdram
    interface/trace
    interface/usb
+   interface/knobs
 
 .. toctree::
    :maxdepth: 1

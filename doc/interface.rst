@@ -301,6 +301,10 @@ out in turn if the late response does not come within 1,024 cycles.
    * - 0x5000 to 0x5FFF
      - MAC receive and link
      - ``rx``
+   * - 0x6000 to 0x6FFF
+     - run-time knobs: receive delay, SDRAM clock phase and capture edge,
+       maintenance mode (:doc:`interface/knobs`)
+     - ``ref``
 
 Trace events
 ------------
@@ -332,7 +336,8 @@ or resource that you can reach from the ports and registers. Where it says
 that the order is free, a testbench must accept every outcome it lists. The
 unit documents add the cases that stay inside one unit
 (:doc:`interface/engine`, :doc:`interface/mac`, :doc:`interface/sdram`,
-:doc:`interface/trace`). Each statement below was taken from the RTL.
+:doc:`interface/trace`, :doc:`spec/knobs`). Each statement below was taken
+from the RTL.
 
 SDRAM arbiter
 ~~~~~~~~~~~~~
@@ -416,6 +421,54 @@ write of the same burst in normal operation:
      - as two ports: the order is free unless the access starts after the
        other port's acknowledge, or the other port's read is issued after
        ``ACCESS_COMMAND`` bit 0 has cleared.
+
+Knobs and maintenance
+~~~~~~~~~~~~~~~~~~~~~
+
+The knob registers live in ``ref`` and change only through the bus and
+their own controllers, so they meet the data path only through the cells
+they move and through maintenance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - ``RX_DELAY`` or ``SDRAM_PHASE`` written while the knob is stepping
+     - The new target replaces the old one at once. The step in progress
+       finishes its pulse and wait, and the next step goes toward the new
+       target.
+   * - receive delay moved while a frame arrives
+     - The frame can fail its FCS or be dropped, and an open stream then
+       aborts as for a bad frame on the wire.
+   * - ``SDRAM_PHASE`` written while maintenance is off
+     - error response (status 0x01), nothing changes
+   * - ``SDRAM_PHASE`` written in maintenance
+     - ``mem`` is held in reset, the phase steps, and the controller runs
+       the full power-up sequence at the new setting. Bit 1 of
+       ``MAINTENANCE`` reads 1 until it has finished. Every such write
+       restarts the controller, even if the value is unchanged.
+   * - maintenance entered with a stream open, committed input blocks,
+       unacknowledged output slots, or a trace capture armed or stopped and
+       unread
+     - The SDRAM contents count as lost (``sdram_cold``) as after a lock loss
+       of 40 us or more: the stream aborts with code 14, the rings and
+       credits restart, and the capture is marked broken. The six spool
+       ports go down in the same way as after a ``mem`` reset and stay down
+       until the leave has finished. The SDRAM access registers keep working.
+   * - SDRAM access registers and a phase step
+     - They cannot meet. A step happens only while ``mem`` is held in reset,
+       and an access during that time gets the in-reset status (0x02).
+   * - maintenance left
+     - ``mem`` is held for 64 ``ref`` cycles, the controller runs the full
+       power-up sequence, and the spool ports come up only after
+       ``sdram_cold`` has cleared.
+   * - ``mem`` reset, PLL lock loss or a reset of any other domain during a
+       step, a scan or maintenance
+     - The knobs and their cells keep their settings (:doc:`spec/knobs`,
+       Resets). Only a ``ref`` reset returns them to 42, phase 0 and edge 0
+       and ends maintenance.
 
 Match lane banks and buckets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

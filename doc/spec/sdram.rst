@@ -187,6 +187,33 @@ behind them is reset, and they are reset synchronously to deselect with DQM
 high and DQ released. A reset can therefore never put a half-changed
 command on the pins.
 
+Maintenance mode
+----------------
+
+In maintenance (:doc:`knobs`) the SDRAM unit serves only its access
+registers. Two ``ref`` levels of ``dfl_knobs`` drive it, each taken into
+``mem125`` through two flip-flops:
+
+- ``ports_held`` holds the ``mem`` side of the six spool port crossings in
+  reset (a flip-flop ANDs it into each crossing's ``mem`` reset, so the reset
+  is asserted and released on a ``mem125`` edge). Each crossing resets both
+  of its sides, so its user sees ``port_up``, ``req_ready`` and ``wd_ready``
+  low exactly as after a ``mem`` reset, and the arbiter sees the port down.
+  The access port is not held.
+- ``capture_late`` selects the capture edge (next section).
+
+``dfl_knobs`` also holds ``mem`` itself in reset (``mem_hold``) while it
+steps the clock phase and for 64 ``ref`` cycles after, and the reset unit
+keeps ``sdram_cold`` set throughout maintenance. Every start of the
+controller in maintenance, and the start after leaving it, is therefore the
+full power-up sequence of the table above, with the 200 us wait. The
+controller never issues a command while the phase moves, and the host tells
+from bit 1 of ``MAINTENANCE`` when the sequence has finished.
+
+Entering maintenance does not restart the controller. It keeps refreshing,
+and a burst that a spool port had been granted finishes with every byte
+disabled or its read beats dropped, as for any port that goes down.
+
 Refresh
 -------
 
@@ -424,6 +451,20 @@ is therefore 4.0 ns (180 degrees), where the routed read setup margin is
      - 1.5 ns
      - 1.4 ns
 
+The shift and the capture edge are run-time knobs from release 1.2
+(:doc:`knobs`). ``SDRAM_PHASE`` moves the SDRAM clock in steps of 0.25 ns from
+the 4.0 ns above, so phase p gives S = 4.0 + 0.25 p modulo 8, and bit 8
+selects the capture edge: edge 0 is the fourth ``mem125`` edge after the
+launching edge (CAPTURE_DELAY 4, as above) and edge 1 the fifth
+(CAPTURE_DELAY 5). The controller takes the edge as its input
+``capture_late`` and shifts its read-beat strobe by one cycle for edge 1. It
+then also waits 13 cycles instead of 12 from a READ to a WRITE, because the
+memory releases DQ a cycle later in the board's round trip that edge 1 is
+meant for. The edge changes only while ``mem`` is held in reset, and an
+assertion checks in simulation that it never changes while a read is in
+flight. The windows of settings that pass and the range of board round trips
+that the knob covers are derived in External Interface Timing.
+
 The testbenches place the pads and board of the External Interface Timing
 budget between the FPGA pins and the SDRAM model, and check every read beat
 against the input flip-flop's setup and hold (run record "SDRAM Read Timing in
@@ -530,3 +571,6 @@ Limitations
 - The PLL lock is the only sign of a stopped SDRAM clock. A clock that
   stops while LOCK stays high is not seen.
 - The register access port moves one 64-bit word per command.
+- The maintenance mode holds the spool ports through their crossings' resets,
+  so a port user cannot tell a maintenance entry from a ``mem`` reset except
+  through ``sdram_cold``.

@@ -172,6 +172,13 @@ Only one access is outstanding at a time.
      - 0x5000 to 0x5FFF
      - ``rx``
      - MAC receive, link and MDIO
+   * - 6
+     - 0x6000 to 0x6FFF
+     - ``ref``
+     - run-time knobs and maintenance mode (:doc:`knobs`)
+
+Target 6 is in ``ref``, which is reset only together with every other
+domain, so the host port checks only that its crossing is up.
 
 .. list-table:: Host port registers
    :header-rows: 1
@@ -187,7 +194,9 @@ Only one access is outstanding at a time.
    * - 0x004
      - ``VERSION``
      - read
-     - 0x0001_0000
+     - bits 31 to 16 the framing version (1), bits 15 to 8 the release
+       major and bits 7 to 0 the release minor number: 0x0001_0102 for
+       release 1.2
    * - 0x008
      - ``SCRATCH``
      - read, write
@@ -223,6 +232,23 @@ Only one access is outstanding at a time.
      - read
      - bit 18 the PHY interrupt pin (low active), bits 17 and 16 the bridge
        GPIO pins, bits 15 to 0 the dropped partial words
+   * - 0x02C
+     - ``SOURCE_HASH``
+     - read
+     - the low 32 bits of the source hash of the image (below)
+
+The source hash is a SHA-256 over every file under ``rtl/`` and
+``constraints/``, taken in sorted order of the paths relative to the
+repository root. For each file the hash takes the path in UTF-8, one zero
+byte, the length of the content as 8 bytes little-endian, and the content.
+``flow/source_hash.py`` computes it and prints the low 32 bits (the last 4
+bytes of the digest read as a big-endian number) in hexadecimal, and the flow
+passes them to ``dfl_top`` as the parameter ``SOURCE_HASH`` (default 0).
+``make synth`` and the simulation builds pass the same value, so a test can
+compare the register with the script's output. A change to documents,
+testbenches or flow scripts changes neither the hash nor the netlist. The
+host tool prints ``VERSION`` and ``SOURCE_HASH`` when it connects and refuses
+an image whose framing version differs from its own.
 
 An undecoded local address, and a write to any local register but
 ``SCRATCH`` and ``RESET_CONTROL``, answers status 0x01 and changes nothing. The bits of
