@@ -17,6 +17,7 @@ see at its ports and registers.
    pins
    io_timing
    floorplan
+   host
 
 .. toctree::
    :maxdepth: 1
