@@ -34,21 +34,24 @@ Registers of the trace unit, core domain, at 0x2000.
    * - 0x014
      - ``ISSUED``
      - read
-     - records sent to the ring in this capture
+     - records sent to the ring in this capture, modulo 8,388,608, which is
+       the ring position of the next record
    * - 0x018
      - ``TRIGGER_INDEX``
      - read
-     - record index of the trigger
+     - ring position of the trigger record
    * - 0x01C
      - ``START_INDEX``
      - read
-     - record index of the capture start
+     - ring position ``TRIGGER_INDEX`` - ``PRE_COUNT``, or 0 when that is
+       below 0; right only while ``WRAPPED`` is clear
    * - 0x020
      - ``WRITTEN``
      - read
-     - records 0 to ``WRITTEN`` - 1 of this capture, each in the SDRAM and
-       readable, never more than ``ISSUED``. Stops growing at a ``mem``
-       reset until the next arm
+     - the ring position below which every record of the current lap is in
+       the SDRAM and readable. As a whole count never more than ``ISSUED``.
+       0 from the arm until the first write of the capture is acknowledged,
+       and stops growing at a ``mem`` reset until the next arm
    * - 0x024
      - ``DROPPED``
      - read
@@ -98,9 +101,10 @@ Every register resets to 0. Bits that the table does not name read 0 and
 are ignored when written. The four stage-A settings are write only, because
 their read-back would take about 45 LUTs of the trace unit's growth
 allowance; the stage and the count reached in A are shown in ``CONTROL``. Fill records (``FILL``), the sequenced trigger,
-the rules of ``WRITTEN`` and ``BROKEN``, and the outcome of a domain reset
-during an offload are described in :doc:`../spec/trace`. An offload returns
-only ring positions below ``WRITTEN`` (see :doc:`usb`).
+the rules of ``WRITTEN`` and ``BROKEN``, the ring across laps, and the
+outcome of a domain reset during an offload are described in
+:doc:`../spec/trace`. Which ring positions an offload returns is given in
+:doc:`usb`.
 
 .. list-table:: ``CONTROL`` read
    :header-rows: 1
@@ -119,7 +123,11 @@ only ring positions below ``WRITTEN`` (see :doc:`usb`).
        once the SDRAM has started
    * - 4
      - sequence stage, 0 for A and 1 for B
-   * - 15 to 5
+   * - 5
+     - ``WRAPPED``, more than 8,388,608 records issued since the arm, so the
+       ring has overwritten the oldest records of this capture; cleared by
+       an arm and by a ``core`` reset
+   * - 15 to 6
      - 0
    * - 23 to 16
      - count of stage-A matches in the current pass through stage A, 0 in
@@ -158,6 +166,12 @@ cycle cannot meet, because the counters are read only.
    * - A write of ``TRIGGER_VALUE`` or ``TRIGGER_MASK`` while armed
      - Carried out as in release 1.0, in either stage. The record issued
        in the cycle of the write is compared with the old values.
+   * - Back-pressure from the ring writer with ``SEQUENCE`` on
+     - An event issued in the 63 core cycles after a cycle in which a
+       record waited at the full record crossing moves neither stage. It is
+       recorded as usual. The window still runs out at its cycle.
+   * - A fill record that meets the trigger in stage B
+     - It is not the trigger while ``SEQUENCE`` is on.
 
 Event sources
 -------------

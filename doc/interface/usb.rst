@@ -92,9 +92,10 @@ Trace offload outcome
 
 An offload command (opcode 0x03, :doc:`../spec/usb`) is checked in three
 steps before any burst is read. The range is checked first. The bridge then
-reads the trace register ``WRITTEN`` (0x2020) over the register bus, and at
-last it checks ``offload_up``. The reply always has the length that its
-granted count announces.
+reads the trace registers ``CONTROL`` (0x2000), ``WRITTEN`` (0x2020) and
+``ISSUED`` (0x2014) over the register bus, in that order, and at last it
+checks ``offload_up``. The reply always has the length that its granted
+count announces.
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +108,10 @@ granted count announces.
      - 0x06
      - 0
      - none
-   * - the ``WRITTEN`` read fails: ``core`` in reset, its clock stopped, or
-       no answer
-     - 0x02, 0x03 or 0x04, as the register bus answered
+   * - one of the three reads fails: ``core`` in reset, its clock stopped,
+       or no answer
+     - 0x02, 0x03 or 0x04, as the register bus answered the first read
+       that failed
      - 0
      - none
    * - the offload port is down at the start
@@ -119,22 +121,43 @@ granted count announces.
    * - the offload runs
      - 0x00
      - the count asked for
-     - 16 per burst. A beat at a ring position at or above the ``WRITTEN``
-       value read at the start is sent as two zero words.
+     - 16 per burst. A beat at a position that the table below does not
+       return is sent as two zero words.
    * - ``mem`` resets during the reply
      - 0x07
      - the count asked for
      - the beats read before the reset, then zero words
 
-The trailer's second word counts the beats that came from the memory,
-including those sent as zero words because they lie above ``WRITTEN``. An
-offload beside an armed capture therefore returns exactly the records that
-were written when the command was taken. The position of a beat is its byte
-address less 0x400_0000, divided by eight. Only the positions from the start
-of the offload up to ``WRITTEN`` are returned, so an offload that starts at
-or above ``WRITTEN`` returns zero words only, even where its addresses wrap
-to the start of the ring. Resets of ``usb`` and ``core`` during a reply are
-described with the trace unit (:doc:`../spec/trace`, Offload).
+The position of a beat is its byte address less 0x400_0000, divided by
+eight, and it runs on across the end of the ring to position 0. Each beat is
+judged by its position alone, with the three values read at the start
+(``WRAPPED`` is ``CONTROL`` bit 5, armed bit 0, done bit 2):
+
+.. list-table:: Positions returned
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Capture at the ``CONTROL`` read
+     - A beat at position ``p`` is returned when
+   * - ``WRAPPED`` clear
+     - ``p`` < ``WRITTEN``
+   * - ``WRAPPED`` set, and done or not armed
+     - ``p`` is not in the run of positions from ``WRITTEN`` up to
+       ``ISSUED`` - 1, counted across the end of the ring. Every position
+       is returned when ``WRITTEN`` equals ``ISSUED``.
+   * - ``WRAPPED`` set, armed and not done
+     - ``p`` < ``WRITTEN`` and ``WRITTEN`` <= ``ISSUED``
+
+To read the last 8,388,608 records of a wrapped capture that is done or
+stopped oldest first, offload from the burst that holds position ``ISSUED``
+to the same burst one lap later, in commands of at most 65,535 bursts, and
+drop the beats of the first burst below ``ISSUED`` and those of the last
+burst from ``ISSUED`` on. The records not yet written come back as zero
+words. The trailer's
+second word counts the beats that came from the memory, including those sent
+as zero words. The bridge serves no other command while a reply runs, and
+the outcome of resets and of changes of the capture during a reply is given
+with the trace unit (:doc:`../spec/trace`, Offload).
 
 Pin timing budget
 -----------------

@@ -35,19 +35,23 @@ then for its own, up to 16 slots (64 core cycles). That is the longest wait
 in the queues, reached when the event arrives in the cycle in which its
 source issues and every other source holds an event for both turns. These
 waits assume that the ring writer takes a record in every slot. A slot held
-back by back-pressure lengthens every wait by four cycles or more. The
-records of one source are always in timestamp order.
+back by back-pressure lengthens every wait by four cycles or more, without
+limit. The records of one source are always in timestamp order.
 
 While the capture is armed, every record goes to the ring. Record ``i`` of a
-capture is stored at byte address ``0x400_0000 + 8 i``, modulo the 64 MiB
-ring. The first record whose bits 23 to 0 equal the trigger value in every
+capture is stored at ring position ``i`` mod 8,388,608, which is byte address
+``0x400_0000`` plus eight times the position. The first record whose bits 23 to 0 equal the trigger value in every
 bit set in the trigger mask is the trigger. After it the unit keeps
 ``POST_COUNT`` more records and then stops. ``PRE_COUNT`` limits how many
 records before the trigger the capture start register reports, and the ring
-holds up to 8,388,608 records in all, which is 0.67 s at the full rate.
+holds up to 8,388,608 records in all, which is 0.67 s at the full rate. A
+longer capture overwrites its own oldest records (see `Ring across laps`_).
 
-Arming a new capture restarts the record index at 0 and steps a two-bit
-capture tag that travels with every record. An event that was queued when
+Arming a new capture restarts the record index at 0. A two-bit capture tag
+travels with every record, and an arm steps it when the capture that ends
+has issued at least one record, fill records included. Arms that issue
+nothing therefore keep the tag, and any two captures whose records can meet
+in the writer have different tags. An event that was queued when
 the capture was armed goes into it with its own timestamp, so the first
 records of a capture can be up to 68 core cycles older than the arm (two
 turns of eight slots of four cycles, and the slot under way). Records of the
@@ -121,10 +125,36 @@ holds. An event issued in cycles ``c + 1`` to ``c + 63`` can fire only if
 bit 7 of ``(tE - tA) mod 256`` is zero. Any event issued later can fire
 without the compare.
 
-The bounds assume that the ring writer takes a record in every slot.
-Back-pressure from the writer holds slots back (each counted in
-``OVERFLOW``) and lengthens the waits, and an event stamped before A can
-then fire the trigger when ``OVERFLOW`` grows between A and the trigger.
+Back-pressure
+~~~~~~~~~~~~~
+
+The bounds above assume that the ring writer takes a record in every slot.
+When the writer's buffer is full, the record crossing stops taking records,
+the slot is held back (and counted in ``OVERFLOW`` while armed), and a
+queued event can wait for any length of time. The front end therefore holds
+the sequence still while waits can be long:
+
+   An event issued in the 63 core cycles after a cycle in which a record
+   waited at the full record crossing (``rec_valid`` high and ``rec_ready``
+   low at the front end) never moves the sequence. It does not count
+   towards ``COUNT_A``, does not complete A and does not fire the trigger.
+
+Such an event is still recorded with its own timestamp, and the window runs
+out at its cycle as usual. Every event that moves the sequence has then
+waited at most 64 cycles, so the eight-bit compare is exact for it, and the
+rule that an event stamped before A never fires holds for every wait that
+the design allows. The argument is short. Let ``h`` be the last cycle with a
+record held at the full crossing. From ``h + 1`` every slot is taken, so the
+events that were waiting at ``h + 1`` are issued in the next 16 slots, by
+``h + 61``, and are inside the hold. An event that arrives after ``h`` waits
+at most 64 cycles. A B stamped before A and issued more than 63 cycles
+after A was waiting at A's issue, so a slot was held back after A, and B
+falls inside the hold that followed.
+
+The hold costs triggers only under back-pressure, which a capture at the
+full rate beside line-rate traffic does not meet. ``OVERFLOW`` tells you
+whether a capture met it. With ``SEQUENCE`` off the hold has no effect, and
+arming does not clear it, because the events that waited are still queued.
 
 Arming and reset
 ~~~~~~~~~~~~~~~~
@@ -159,6 +189,10 @@ trace unit. ``CONTROL`` reads the stage and the count reached in A.
    * - compare counter
      - 6
      - 63 core cycles after the cycle in which A completed
+   * - hold counter
+     - 6
+     - 63 core cycles after the last cycle with a record held at the full
+       record crossing
 
 Event losses
 ------------
@@ -199,8 +233,20 @@ room within eight source cycles and the count stays below 168. Only receive
 events in every core cycle for a long time could hold the transmit FIFO
 full longer, and no traffic makes them. ``DROPPED`` rises once the count entry reaches ``core``,
 which is the crossing latency after the loss, or later if the FIFO stays
-full. Events lost while either side of the crossing is in reset are not
-counted.
+full.
+
+Losses while a crossing is in reset are not counted, and the rule is as
+follows. The crossing's FIFO is down from the moment either side enters
+reset until both sides have left it and seen each other, a few cycles of
+each clock. While it is down, the FIFO takes no entry and the loss count is
+held at 0. The entries that it held when it went down (at most eight), the
+loss count not yet sent (below 168), and every event offered while it is
+down are lost without a count. A ``core`` reset clears ``DROPPED`` too, so
+only a reset of the source domain alone (``rx``, ``tx`` or ``usb``) loses
+events that ``DROPPED`` then misses. The source unit is in reset for most of
+that time and offers nothing, so the uncounted loss is the FIFO's content,
+the unsent count, and whatever the unit offers in the few cycles after its
+own release before the FIFO is up.
 
 Event sources
 -------------
@@ -287,11 +333,14 @@ cycles. A burst that was sent partly filled is completed later by a second
 write with the other byte masks. Because every record carries its index, a
 mem reset loses only the records in flight and never moves a later record.
 
-The writer reports the capture tag and the end index of the last acknowledged
-write. ``core`` polls that pair through a tagged handshake crossing, because
-the count jumps by up to eight at an acknowledge and cannot cross as a
-Gray-coded pointer. ``WRITTEN`` shows the polled count only while its capture
-tag is the current one, and never more than ``ISSUED``.
+The writer reports the capture tag and the end position of the last
+acknowledged write. ``core`` polls that pair through a tagged handshake
+crossing, because the count jumps by up to eight at an acknowledge and cannot
+cross as a Gray-coded pointer. ``WRITTEN`` shows the polled count while its
+capture tag is the current one, and 0 from the arm until then. It is not
+clipped at ``ISSUED``, because both are ring positions and a clip would be
+wrong across a lap. The records are written in issue order, so ``WRITTEN``
+never passes ``ISSUED`` as a whole count.
 
 Records leave the buffer in index order and the acknowledges come back in the
 order of the writes, so the end index of the last acknowledged write counts
@@ -300,9 +349,11 @@ A partly filled burst counts only its records up to the last one taken. Two
 resets would break that prefix, and both are handled:
 
 - When ``core`` restarts, the writer sets the capture tag that it reports to
-  0, which the first capture after the reset never has. Otherwise the count
-  of a capture from before the reset could be shown for the next capture that
-  gets the same tag.
+  3 and the front end starts again at tag 0. Arms that issue nothing keep
+  tag 0, so the count of a capture from before the reset is never shown for
+  a capture after it, however often you arm. Tag 3 comes back only with the
+  fourth capture after the reset that issues records, and by then the writer
+  has reported one of them.
 - When ``mem`` resets, the poll crossing goes down in ``core``. From then on
   ``WRITTEN`` keeps the count that it showed and ignores the poll until the
   capture is armed again, because the writer has lost the records in flight
@@ -314,6 +365,15 @@ resets would break that prefix, and both are handled:
 The trace write port of the spool goes down only with a ``mem`` reset, which
 also resets the writer, so the poll crossing sees every loss of records in
 the writer.
+
+The tag has four values, so one case remains. If the writer has no write
+acknowledged during three captures in a row that each issue a record (the
+spool holds the trace port not ready, as in maintenance), the fourth capture
+has the tag of the last count that the writer reported, and ``WRITTEN`` can
+show that count, even above ``ISSUED``, until its own first write is
+acknowledged. Only maintenance holds the trace port that long, so arm at
+most three times while the SDRAM is in maintenance, or arm once more after
+it ends.
 
 Broken captures
 ~~~~~~~~~~~~~~~
@@ -361,12 +421,18 @@ still high.
      - 1 until the first arm after the SDRAM start sequence
      - 0
 
-``BROKEN`` can also be set when no record was lost, if the last records were
-acknowledged just before the ``mem`` reset and the poll had not yet brought
-their count to ``core``. ``WRITTEN`` then stays below ``ISSUED`` although the
-records are in the SDRAM. The trigger and the counts go on after a ``mem``
-reset, and the records issued after it are written at their own indices, but
-an offload never returns them, because they lie above ``WRITTEN``.
+The rule that holds is this. With ``BROKEN`` clear, every record of the
+capture is in the SDRAM once ``WRITTEN`` has reached ``ISSUED``. With
+``BROKEN`` set, the records below ``WRITTEN`` are in the SDRAM, and those
+from ``WRITTEN`` to ``ISSUED`` - 1 may be missing. ``core`` learns of an
+acknowledge only from the next poll, so a ``mem`` reset that comes after the
+last acknowledge and before the poll that would carry it sets ``BROKEN``
+with nothing lost, and ``WRITTEN`` keeps the older count. The front end
+cannot tell that case from a loss, and the records above ``WRITTEN`` are
+then in the SDRAM but never offloaded. The trigger and the counts go on
+after a ``mem`` reset, and the records issued after it are written at their
+own positions, but an offload never returns them either, because they lie
+at or above ``WRITTEN``.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -377,8 +443,9 @@ an offload never returns them, because they lie above ``WRITTEN``.
      - The capture stops and the timestamp restarts at 0. The record FIFO is
        reset, and the writer drops its buffered records, ignores the
        acknowledges of writes that it had already started and sets the
-       capture tag of its reported count to 0. ``ISSUED`` and ``WRITTEN`` read 0, so the records of
-       the stopped capture can no longer be offloaded.
+       capture tag of its reported count to 3. ``ISSUED``, ``WRITTEN`` and
+       ``WRAPPED`` read 0, so the records of the stopped capture can no
+       longer be offloaded.
    * - ``mem``
      - The buffered records, the partial burst and the writes in flight are
        lost. ``WRITTEN`` stays at the count that it showed before the reset,
@@ -431,37 +498,94 @@ Offload
 -------
 
 The host reads the ring through the offload command of the bridge (see
-:doc:`usb`), eight records per burst, from ``START_INDEX`` to ``ISSUED``
-once ``WRITTEN`` has reached ``ISSUED``. The offload reads the SDRAM through
+:doc:`usb`), eight records per burst. The offload reads the SDRAM through
 the ``usb`` side spool port and never passes through ``core``, so it can run
-while a capture is armed and its records keep arriving.
+while a capture is armed and its records keep arriving. The offload port has
+the lowest priority at the spool arbiter, so a capture at the full rate
+beside line-rate traffic slows the offload down but is never slowed by it.
 
-An offload never returns a record that was not written in the current
-capture. Before it requests the first burst, the bridge reads ``WRITTEN``
-over the register bus, and every beat at a ring position at or above that
-count is sent as a zero word. The bursts are still read, so the length of the
-reply and the beat count of its trailer do not change. A zero word is never a
-record, because source 0 is never used. The clip covers three cases:
+An offload never returns a word that is not a record of the current
+capture, and never a record older than the last 8,388,608. Before it
+requests the first burst, the bridge reads ``CONTROL``, ``WRITTEN`` and
+``ISSUED`` over the register bus, in that order, and decides from them which
+ring positions it returns. Every other beat is sent as a zero word. The
+bursts are still read, so the length of the reply and the beat count of its
+trailer do not change. A zero word is never a record, because source 0 is
+never used.
+
+.. list-table:: Positions that an offload returns
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Capture when ``CONTROL`` is read
+     - Positions returned
+     - Oldest record
+   * - not wrapped
+     - 0 to ``WRITTEN`` - 1
+     - position 0
+   * - wrapped, and done (bit 2) or stopped (bit 0 clear)
+     - every position except those from ``WRITTEN`` up to ``ISSUED`` - 1,
+       counted up and across the end of the ring
+     - position ``ISSUED``
+   * - wrapped, armed and not done
+     - 0 to ``WRITTEN`` - 1 when ``WRITTEN`` is not above ``ISSUED``, and
+       none when it is (the writer has not yet reached the lap of
+       ``ISSUED``)
+     - position 0
+
+``WRITTEN`` is read after ``CONTROL``, so it is never behind a capture that
+was done or stopped at that read, and ``ISSUED`` is read last, so that
+``WRITTEN`` is at most ``ISSUED`` as a whole count. A position is judged
+alone, so an offload that starts at or above ``WRITTEN`` in the first rule
+returns the positions below ``WRITTEN`` once its addresses wrap to the start
+of the ring.
+
+The zero words cover these cases:
 
 - the tail of a partly filled burst, whose other beats still hold records of
   an earlier capture until the burst is completed;
 - records that are issued but not yet acknowledged, when an offload runs
   beside an armed capture;
-- records issued after a ``mem`` reset in mid-capture (see Broken captures).
+- records issued after a ``mem`` reset in mid-capture (see Broken captures);
+- the earlier lap of a wrapped capture that is still armed.
 
-An offload that meets an armed capture therefore returns the records below
-the ``WRITTEN`` value that the bridge read when it took the command. Records
-written while the reply runs come back as zero words, and a later offload
-returns them. The offload port has the lowest priority at the spool arbiter,
-so a capture at the full rate beside line-rate traffic slows the offload down
-but is never slowed by it.
+While a wrapped capture is armed, the writer laps the oldest position about
+82 us after it reads as the oldest, and a starved offload would return
+records up to 0.67 s newer in its place. Only the current lap below
+``WRITTEN`` is therefore returned, as in release 1.1. The current lap can
+still be overtaken: a position ``p`` below ``WRITTEN`` is written again once
+the capture has issued 8,388,608 - ``WRITTEN`` + ``p`` more records, and an
+offload that reads it later returns the newer record. Stop the capture
+(write 0 to ``CONTROL``) before an offload that must be exact, and offload
+it whole afterwards, oldest first from position ``ISSUED``.
 
-The clip compares ring positions, not whole indices. A capture of more than
-8,388,608 records overwrites its own oldest records, and its ``ISSUED`` and
-``WRITTEN`` counts wrap. The offload then returns only the positions below
-the wrapped ``WRITTEN``, and the records of the earlier lap above it come
-back as zero words. An offload that starts at or above ``WRITTEN`` returns no
-record, even where its addresses wrap to the start of the ring.
+The decision is taken once, from the three reads at the start, and the
+reply does not follow a later change of the capture. The bridge serves no
+other command until the reply has ended, so an arm or a stop from the host
+cannot meet its own offload. The table gives the outcome of each change
+that can meet an offload of a wrapped capture.
+
+.. list-table:: Changes during an offload of a wrapped capture
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Change
+     - Outcome
+   * - the capture runs on (armed at the start)
+     - The positions below the ``WRITTEN`` value read at the start are
+       returned. Records written while the reply runs come back as zero
+       words or, at positions below that value, as the newer record if the
+       capture has reached them again.
+   * - stop (write 0 to ``CONTROL``), or the capture becomes done
+     - The reply keeps the rule of the start. An offload started while
+       armed returns only the current lap, and the next offload returns the
+       whole ring.
+   * - arm (write 1 to ``CONTROL``)
+     - The new capture starts at position 0. The reply keeps the rule of
+       the start, so a beat that the new capture has already overwritten
+       comes back as a record of the new capture. The tag and the index are
+       not in the record, so the host cannot tell it apart. It can only be
+       injected inside the bridge, as a ``core`` reset can.
 
 .. list-table:: Reset of one domain during an offload
    :header-rows: 1
@@ -475,14 +599,17 @@ record, even where its addresses wrap to the start of the ring.
        not change. The host finds its place with echo commands and offloads
        again, and gets the same records.
    * - ``core``
-     - The reply runs to its end with status 0x00 and the records below the
-       ``WRITTEN`` value read at its start. The capture stops, the trace
-       registers return to their reset values, and records not yet written
-       are lost as described above.
+     - The reply runs to its end with status 0x00 and returns the positions
+       that the reads at its start chose, the whole lap less the unwritten
+       positions for a wrapped capture that was done or stopped. The capture
+       stops, the trace registers return to their reset values (``WRAPPED``
+       too), and records not yet written are lost as described above. They
+       lie in positions that the reply already sends as zero words.
    * - ``mem``
      - The rest of the reply is sent as zero words and the trailer carries
-       status 0x07, as :doc:`usb` describes. The records written before the
-       reset stay in the SDRAM.
+       status 0x07, as :doc:`usb` describes, wrapped or not. The records
+       written before the reset stay in the SDRAM, and a capture that was
+       armed is marked broken.
 
 The bridge serves a write of ``RESET_CONTROL`` only after the reply in
 progress, so a reset that the host requests never meets its own offload. A
@@ -490,3 +617,76 @@ progress, so a reset that the host requests never meets its own offload. A
 ``usb`` too. A ``core`` reset cannot meet an offload in this design, and
 its outcome is given because the top-level test requests it by flipping the
 request toggle inside the bridge.
+
+Ring across laps
+----------------
+
+A capture that runs longer than the ring overwrites its oldest records,
+which is the normal case when a rare trigger is armed and left for minutes.
+The front end counts issued records in 24 bits and shows the low 23 bits in
+``ISSUED``. ``CONTROL`` bit 5 (``WRAPPED``) is set when a record is issued
+while bit 23 of that count is set, that is once more than 8,388,608 records
+have been issued since the arm. It stays set until the next arm, and a
+``core`` reset clears it. ``ISSUED``, ``WRITTEN``, ``TRIGGER_INDEX`` and
+``START_INDEX`` are ring positions, the whole index modulo 8,388,608.
+
+A capture that ends with exactly 8,388,608 records issued reads ``ISSUED``
+0 and ``WRAPPED`` 0, and once its last write is acknowledged ``WRITTEN``
+reads 0 too, so an offload returns none of it although the ring holds all
+of it. A done capture shows this case as ``TRIGGER_INDEX`` plus
+``POST_COUNT`` plus 1 equal to 8,388,608. Offload such a capture as a
+wrapped one, from position 0.
+
+``START_INDEX`` is ``TRIGGER_INDEX`` less ``PRE_COUNT``, or 0 when that is
+below 0, computed on positions, which is right only while the capture has
+not wrapped. A clamp to what the ring still holds would cost more LUTs than
+the trace unit has left, so the host works out the records that the ring
+holds from the registers. For a triggered capture that is done or stopped,
+with ``R`` = 8,388,608 and ``A`` = (``ISSUED`` - ``TRIGGER_INDEX`` - 1) mod
+``R`` the records issued after the trigger:
+
+.. list-table:: Records of a triggered capture in the ring
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - ``WRAPPED``
+     - Records before the trigger in the ring
+     - First of them
+   * - 0
+     - ``TRIGGER_INDEX`` - ``START_INDEX``
+     - position ``START_INDEX``
+   * - 1
+     - min(``PRE_COUNT``, ``R`` - 1 - ``A``)
+     - position (``TRIGGER_INDEX`` - that number) mod ``R``
+
+The trigger record and the ``A`` records after it are in the ring in both
+cases, because ``POST_COUNT`` is below ``R``. For a wrapped capture the
+second row is exact whether the trigger came in the first lap or later,
+because a trigger in the first lap lies more than ``R`` - 1 - ``A`` records
+after record 0. Positions from ``WRITTEN`` up to ``ISSUED`` - 1 are missing
+from an offload, as the table of positions above says, and a ``BROKEN``
+capture can miss them for good.
+
+Reaching a wrap in simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lap takes 0.67 s at the full rate, far more than a top-level simulation
+can run. For simulation the front end has a 23-bit register ``arm_index``
+that exists only when ``SYNTHESIS`` is not defined. It reads 0 unless a test
+writes it, and an arm loads the issued count with it instead of 0. A
+top-level test writes ``u_top.u_trace.u_front.arm_index`` of the harness
+(the RTL build gives every signal public access) to 8,388,608 - ``N``
+before it arms, and the capture wraps after ``N`` records. The first record
+of the capture then has index 8,388,608 - ``N`` and lands at that position,
+``WRAPPED`` is set with the record after the ``N``-th, and the writer, the
+offload rule and the host tool see a capture that is ``N`` records from its
+first wrap. Write 0 to ``arm_index`` again before any other capture.
+
+This leaves unchecked: the positions below 8,388,608 - ``N`` of the first
+lap, which the capture never writes (an offload returns what the SDRAM
+model holds there, which is not a record of the capture, so a test compares
+only the positions that the capture wrote); the carries of the low bits of
+the issued count and of the writer's burst address across a whole lap;
+0.67 s of SDRAM refresh and arbitration beside the capture; the fill count
+and ``TIME_HIGH`` over a lap; and the synthesized netlist, which has no such
+register, so a wrap test cannot run in the netlist smoke test.
