@@ -91,6 +91,7 @@ class Frame:
     source: bytes
     header: Header
     payload: bytes = b""
+    padding: bytes = b""
 
 
 def fcs(data):
@@ -121,7 +122,8 @@ def build(frame, with_fcs=True):
     body = (frame.destination + frame.source + struct.pack(">H", ETHERTYPE)
             + header.pack() + frame.payload)
     if len(body) < FRAME_MIN:
-        body += bytes(FRAME_MIN - len(body))
+        fill = frame.padding or b"\x00"
+        body += (fill * FRAME_MIN)[:FRAME_MIN - len(body)]
     return body + fcs(body) if with_fcs else body
 
 
