@@ -105,8 +105,8 @@ Exit codes
        limit passed, or the simulated clock stopped
 
 Messages go to the standard error stream, prefixed with the command name.
-Results (the window of a scan, the memory test summary, the records of an
-offload) go to the standard output.
+The lines of the scans and the memory test, and the records of an offload,
+go to the standard output.
 
 Identification
 --------------
@@ -335,16 +335,19 @@ phases, does the following:
 
 #. It writes the setting and waits until ``SDRAM_PHASE`` reads it back as
    reached, with the stepping bit clear and the edge in use.
-#. It leaves and enters maintenance again, and waits until ``MAINTENANCE``
-   bit 1 (power-up sequence running) is clear and the SDRAM ``STATUS`` bit 0
-   (controller running) is set. This repeats the power-up sequence at the
-   new setting, because commands mis-sampled at an earlier setting may have
-   changed the mode register.
+#. At the first setting, and after every setting that failed, it leaves and
+   enters maintenance again. After each change it waits 0.3 ms and then
+   until ``MAINTENANCE`` shows the new mode with bit 1 (power-up sequence
+   running) clear and the SDRAM ``STATUS`` bit 0 (controller running) is
+   set. This repeats the power-up sequence at the new setting, because
+   commands mis-sampled at a failing setting may have changed the mode
+   register. A setting that passed leaves the memory as it found it.
 #. It runs the short pattern test below through the SDRAM access registers.
 
-A setting passes when the short test reads back every word it wrote. The
-phases of one edge form a circle, so a passing run can wrap from phase 31 to
-phase 0. The scan takes the widest passing run of each edge, picks the edge
+A setting passes when the short test reads back every word it wrote. When
+the scan covers the whole period (every phase, or every n-th phase from 0),
+the phases of one edge form a circle, so a passing run can wrap from phase 31
+to phase 0, and when every phase of an edge passes, the middle is phase 0. The scan takes the widest passing run of each edge, picks the edge
 with the wider run (edge 0 when they are equal), sets the middle of that
 run, and leaves maintenance, which runs the power-up sequence once more at
 that setting. When no setting passes, it restores the setting read before

@@ -132,6 +132,40 @@ class CommandLine(unittest.TestCase):
         self.assertEqual(code, 3)
         self.assertEqual(board.maintenance_writes, [])
 
+    def test_sdram_scan_sets_the_window(self):
+        board = FakeBoard()
+        code, out, err = run_main(["sdram-scan", "--bridge", self.socket_path(board), "--edges", "0"])
+        self.assertEqual(code, 0, err)
+        self.assertIn("sdram-scan: window phases 4 to 11 on edge 0 (8 settings), set phase 7 edge 0", out)
+        self.assertEqual((board.phase, board.maintenance), (7, 0))
+
+    def test_sdram_scan_without_window_exits_1(self):
+        board = FakeBoard()
+        board.sdram_window = {0: set(), 1: set()}
+        code, out, _ = run_main(["sdram-scan", "--bridge", self.socket_path(board), "--phases", "0-7"])
+        self.assertEqual(code, 1)
+        self.assertIn("no passing setting", out)
+
+    def test_memtest_reports_a_stuck_line(self):
+        board = FakeBoard()
+        board.phase = 5
+        board.stuck_line = 63
+        code, out, _ = run_main(["memtest", "--bridge", self.socket_path(board), "--words", "16"])
+        self.assertEqual(code, 1)
+        self.assertIn("data lines 63, chips 3", out)
+
+    def test_trace_offload_writes_labeled_records(self):
+        board = FakeBoard()
+        board.values.update({reg.TRACE_CONTROL: 0x27, reg.TRACE_PRE_COUNT: 3, reg.TRACE_POST_COUNT: 2,
+                             reg.TRACE_ISSUED: 1, reg.TRACE_TRIGGER_INDEX: (1 << 23) - 2,
+                             reg.TRACE_START_INDEX: (1 << 23) - 5, reg.TRACE_WRITTEN: 1})
+        board.ring = {position % (1 << 23): 0x100_0025_0000 | position % 0x10000 for position in range(-10, 1)}
+        code, out, err = run_main(["trace-offload", "--bridge", self.socket_path(board)])
+        self.assertEqual(code, 0, err)
+        labels = [line.split()[0] for line in out.splitlines()]
+        self.assertEqual(labels, ["pre-trigger"] * 3 + ["trigger"] + ["post-trigger"] * 2)
+        self.assertIn("3 pre-trigger, 1 trigger, 2 post-trigger", err)
+
     def test_identify_over_a_character_device(self):
         path, master, slave = serve_pty(FakeDevice(FakeBoard()))
         try:
