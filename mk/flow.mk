@@ -13,11 +13,13 @@ PNR_FLOORPLAN :=
 
 .PHONY: synth pack pins sides pnr pnr-seeds bitstream check-constraints check-flow cdc-test held-data-list lpf-compare utilization-growth
 
-# Synthesize
-$(eval $(call stamp,synth,$(TOP_RTL) flow/synth.sh flow/check_report.py,$(TOP_RTL)))
+# Synthesize, redone when the sources or their hash change
+SOURCE_HASH := $(shell python3 flow/source_hash.py)
+
+$(eval $(call stamp,synth,$(TOP_RTL) flow/synth.sh flow/check_report.py flow/source_hash.py,$(TOP_RTL) hash $(SOURCE_HASH)))
 
 $(TOP_NETLIST): $(BUILD)/stamps/synth.sha
-	flow/synth.sh $(@D) $(TOP_RTL) || { rm -f $@; exit 1; }
+	SOURCE_HASH=$(SOURCE_HASH) flow/synth.sh $(@D) $(TOP_RTL) || { rm -f $@; exit 1; }
 
 synth: $(TOP_NETLIST)
 

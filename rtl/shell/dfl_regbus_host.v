@@ -3,7 +3,8 @@
 `default_nettype none
 
 module dfl_regbus_host #(
-    parameter TIMEOUT_CYCLES = 1024
+    parameter TIMEOUT_CYCLES = 1024,
+    parameter [31:0] SOURCE_HASH = 32'd0
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -30,21 +31,21 @@ module dfl_regbus_host #(
     input  wire         phy_interrupt_n,
     input  wire [15:0]  bridge_partial_words,
 
-    // Targets 1 to 5: engine, trace, SDRAM, MAC transmit, MAC receive
-    input  wire [4:0]   target_clk,
-    input  wire [4:0]   target_rst_n,
-    output wire [4:0]   target_req_valid,
-    input  wire [4:0]   target_req_ready,
-    output wire [4:0]   target_req_write,
-    output wire [79:0]  target_req_addr,
-    output wire [159:0] target_req_wdata,
-    input  wire [4:0]   target_rsp_valid,
-    input  wire [159:0] target_rsp_rdata,
-    input  wire [4:0]   target_rsp_error
+    // Targets 1 to 6: engine, trace, SDRAM, MAC transmit, MAC receive, knobs
+    input  wire [5:0]   target_clk,
+    input  wire [5:0]   target_rst_n,
+    output wire [5:0]   target_req_valid,
+    input  wire [5:0]   target_req_ready,
+    output wire [5:0]   target_req_write,
+    output wire [95:0]  target_req_addr,
+    output wire [191:0] target_req_wdata,
+    input  wire [5:0]   target_rsp_valid,
+    input  wire [191:0] target_rsp_rdata,
+    input  wire [5:0]   target_rsp_error
 );
 
     localparam [31:0] IDENTITY = 32'h4446_4C00;
-    localparam [31:0] VERSION = 32'h0001_0000;
+    localparam [31:0] VERSION = 32'h0001_0102;
 
     localparam [7:0] STATUS_OK = 8'h00;
     localparam [7:0] STATUS_NOT_DECODED = 8'h01;
@@ -100,21 +101,21 @@ module dfl_regbus_host #(
     // Decode the target
     wire [3:0] target = req_addr[15:12];
     wire local_access = target == 4'd0;
-    wire mapped = target >= 4'd1 && target <= 4'd5;
+    wire mapped = target >= 4'd1 && target <= 4'd6;
     wire [2:0] index = target[2:0] - 3'd1;
 
     // Crossings to the targets
-    wire [4:0]   src_up;
-    wire [4:0]   src_ready;
-    wire [4:0]   src_rsp_valid;
-    wire [164:0] src_rsp_data;
-    reg  [4:0]   src_valid;
-    reg  [4:0]   src_cancel;
+    wire [5:0]   src_up;
+    wire [5:0]   src_ready;
+    wire [5:0]   src_rsp_valid;
+    wire [197:0] src_rsp_data;
+    reg  [5:0]   src_valid;
+    reg  [5:0]   src_cancel;
     reg  [48:0]  request;
 
     genvar target_index;
     generate
-        for (target_index = 0; target_index < 5; target_index = target_index + 1) begin : g_target
+        for (target_index = 0; target_index < 6; target_index = target_index + 1) begin : g_target
             wire [48:0] dst_data;
 
             /* verilator lint_off PINCONNECTEMPTY */
@@ -153,17 +154,18 @@ module dfl_regbus_host #(
     wire [4:0] held = in_reset | crossing_down;
 
     // Keep the state of each target's domain in a register, one cycle late,
-    // so that the decision on a request is a short path
-    reg  [4:0] target_stopped;
-    reg  [4:0] target_down;
+    // so that the decision on a request is a short path. The knobs live in
+    // ref, which is never down while this port runs.
+    reg  [5:0] target_stopped;
+    reg  [5:0] target_down;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            target_stopped <= 5'h1F;
-            target_down    <= 5'h1F;
+            target_stopped <= 6'h3F;
+            target_down    <= 6'h3F;
         end else begin
-            target_stopped <= {stopped[3], stopped[2], stopped[1], stopped[0], stopped[0]};
-            target_down    <= {held[3], held[2], held[1], held[0], held[0]} | ~src_up;
+            target_stopped <= {1'b0, stopped[3], stopped[2], stopped[1], stopped[0], stopped[0]};
+            target_down    <= {1'b0, held[3], held[2], held[1], held[0], held[0]} | ~src_up;
         end
 
     // Local registers
@@ -187,6 +189,7 @@ module dfl_regbus_host #(
             12'h020: local_rdata = {16'd0, pll_losses};
             12'h024: local_rdata = {16'd0, timeouts};
             12'h028: local_rdata = {13'd0, phy_interrupt, gpio, bridge_partial_words};
+            12'h02C: local_rdata = SOURCE_HASH;
             default: begin
                 local_rdata = 32'd0;
                 local_hit = 1'b0;
@@ -217,8 +220,8 @@ module dfl_regbus_host #(
             busy         <= 1'b0;
             busy_index   <= 3'd0;
             timer        <= {TIMER_BITS{1'b0}};
-            src_valid    <= 5'd0;
-            src_cancel   <= 5'd0;
+            src_valid    <= 6'd0;
+            src_cancel   <= 6'd0;
             request      <= 49'd0;
             rsp_valid    <= 1'b0;
             rsp_rdata    <= 32'd0;
@@ -231,7 +234,7 @@ module dfl_regbus_host #(
         end else begin
             events_armed <= 1'b1;
             rsp_valid  <= 1'b0;
-            src_cancel <= 5'd0;
+            src_cancel <= 6'd0;
 
             if (rx_loss && rx_losses != 16'hFFFF)
                 rx_losses <= rx_losses + 1'b1;
@@ -277,7 +280,7 @@ module dfl_regbus_host #(
                     busy       <= 1'b0;
                     rsp_valid  <= 1'b1;
                     rsp_status <= STATUS_IN_RESET;
-                    src_valid  <= 5'd0;
+                    src_valid  <= 6'd0;
                 end else if (src_rsp_valid[busy_index]) begin
                     busy      <= 1'b0;
                     rsp_valid <= 1'b1;
@@ -290,7 +293,7 @@ module dfl_regbus_host #(
                     busy       <= 1'b0;
                     rsp_valid  <= 1'b1;
                     rsp_status <= STATUS_TIMEOUT;
-                    src_valid  <= 5'd0;
+                    src_valid  <= 6'd0;
                     src_cancel[busy_index] <= 1'b1;
                     if (timeouts != 16'hFFFF)
                         timeouts <= timeouts + 1'b1;

@@ -31,6 +31,11 @@ module dfl_reset #(
     // SDRAM contents lost, until the controller has initialized the memory
     output reg        sdram_cold,
     input  wire       sdram_initialized,
+    output wire       initialized_ref,
+
+    // Maintenance mode and the knobs' hold of mem
+    input  wire       maintenance,
+    input  wire       mem_hold,
 
     // Event toggles for the host port counters
     input  wire       rx_lost_event,
@@ -137,11 +142,13 @@ module dfl_reset #(
             outage_count <= {OUTAGE_BITS{1'b0}};
         else if (!contents_lost)
             outage_count <= outage_count + 1'b1;
-        if (ref_rst_q || contents_lost)
+        if (ref_rst_q || contents_lost || maintenance || mem_hold)
             sdram_cold <= 1'b1;
         else if (initialized_sync)
             sdram_cold <= 1'b0;
     end
+
+    assign initialized_ref = initialized_sync;
 
     // Count each loss of lock and of the receive clock
     reg settled_last;
@@ -205,7 +212,7 @@ module dfl_reset #(
         pulse_active[USB] || !usb_clock_stable,
         pulse_active[RX]  || !rx_clock_stable,
         pulse_active[TX]  || !pll_settled,
-        pulse_active[MEM] || !pll_settled,
+        pulse_active[MEM] || !pll_settled || mem_hold,
         pulse_active[CORE] || !pll_settled
     };
     wire [4:0] stopped_next = {usb_clock_lost, rx_clock_lost, pll_down, pll_down, pll_down};

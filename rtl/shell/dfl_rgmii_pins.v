@@ -28,15 +28,8 @@ module dfl_rgmii_pins (
     generate
         for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : capture
 `ifdef FPGA
-            wire delayed;
-
-            // Delay the data by the clock insertion so that hold is met on a
-            // centred eye. 42 taps, three more than SCLK_CENTERED gives, put
-            // the middle of the window at 1.0 ns of primary clock network
-            // delay, the middle of its assumed range (External Interface
-            // Timing, RGMII receive).
-            DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(42)) u_delay (.A(pin[bit_index]), .Z(delayed));
-            IDDRX1F u_iddr (.D(delayed), .SCLK(clk_rx), .RST(1'b0), .Q0(rx_rise[bit_index]), .Q1(rx_fall[bit_index]));
+            // The pins arrive through the DELAYF cells of dfl_rgmii_delay
+            IDDRX1F u_iddr (.D(pin[bit_index]), .SCLK(clk_rx), .RST(1'b0), .Q0(rx_rise[bit_index]), .Q1(rx_fall[bit_index]));
 `else
             reg rise_edge;
             reg fall_edge;

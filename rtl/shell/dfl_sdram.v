@@ -21,6 +21,8 @@ module dfl_sdram #(
     input  wire        usb_rst_n,
     input  wire        sdram_cold,
     output wire        sdram_initialized,
+    input  wire        ports_held,
+    input  wire        capture_late,
 
     output wire        in_wr_port_up,
     input  wire        in_wr_req_valid,
@@ -127,6 +129,8 @@ module dfl_sdram #(
         .usb_rst_n          (usb_rst_n),
         .sdram_cold         (sdram_cold),
         .sdram_initialized  (sdram_initialized),
+        .ports_held         (ports_held),
+        .capture_late       (capture_late),
         .in_wr_port_up      (in_wr_port_up),
         .in_wr_req_valid    (in_wr_req_valid),
         .in_wr_req_ready    (in_wr_req_ready),

@@ -11,6 +11,9 @@ module dfl_sdram_ctrl #(
     input  wire        clk,
     input  wire        rst_n,
 
+    // Capture read data one edge after CAPTURE_DELAY
+    input  wire        capture_late,
+
     // Full power-up sequence requested, and finished
     input  wire        cold,
     output reg         initialized,
@@ -79,8 +82,10 @@ module dfl_sdram_ctrl #(
     localparam [3:0] READ_TO_PRECHARGE  = BURST;
     localparam [3:0] WRITE_TO_PRECHARGE = BURST + 4'd1;
     // A write waits four cycles after the last read beat so that the
-    // memory has released DQ before the pins drive it
+    // memory has released DQ before the pins drive it, one more on the late
+    // capture edge
     localparam [3:0] READ_TO_WRITE = 4'd12;
+    localparam [3:0] READ_TO_WRITE_LATE = 4'd13;
 
     localparam READ_DELAY = 4 + CAPTURE_DELAY;
 
@@ -151,8 +156,8 @@ module dfl_sdram_ctrl #(
     reg [3:0]  write_beats;
     reg        write_busy;
     reg [2:0]  write_port;
-    reg [READ_DELAY-1:0] read_launch;
-    reg [2:0]  read_launch_port [0:READ_DELAY-1];
+    reg [READ_DELAY:0] read_launch;
+    reg [2:0]  read_launch_port [0:READ_DELAY];
     reg [3:0]  read_beats;
     reg [2:0]  ack_delay;
     reg [2:0]  ack_port_q [0:2];
@@ -445,7 +450,7 @@ module dfl_sdram_ctrl #(
             if (issue_read) begin
                 pre_wait[head_bank]  <= READ_TO_PRECHARGE - 1'b1;
                 read_wait            <= BURST - 1'b1;
-                write_wait           <= READ_TO_WRITE - 1'b1;
+                write_wait           <= (capture_late ? READ_TO_WRITE_LATE : READ_TO_WRITE) - 1'b1;
             end
             if (issue_write) begin
                 pre_wait[head_bank]  <= WRITE_TO_PRECHARGE - 1'b1;
@@ -571,31 +576,47 @@ module dfl_sdram_ctrl #(
     // Return read beats once CAS latency and the capture registers have passed
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_launch <= {READ_DELAY{1'b0}};
+            read_launch <= {(READ_DELAY + 1){1'b0}};
             read_beats  <= 4'd0;
             rd_push     <= 1'b0;
             rd_port     <= 3'd0;
             rd_data     <= 64'd0;
-            for (r = 0; r < READ_DELAY; r = r + 1)
+            for (r = 0; r <= READ_DELAY; r = r + 1)
                 read_launch_port[r] <= 3'd0;
         end else begin
-            read_launch         <= {read_launch[READ_DELAY-2:0], issue_read};
+            read_launch         <= {read_launch[READ_DELAY-1:0], issue_read};
             read_launch_port[0] <= head_port;
-            for (r = 1; r < READ_DELAY; r = r + 1)
+            for (r = 1; r <= READ_DELAY; r = r + 1)
                 read_launch_port[r] <= read_launch_port[r-1];
 
             rd_data <= pin_dq_in;
             rd_push <= 1'b0;
-            if (read_launch[READ_DELAY-1]) begin
+            if (read_launch[capture_late ? READ_DELAY : READ_DELAY - 1]) begin
                 read_beats <= BURST - 1'b1;
                 rd_push    <= 1'b1;
-                rd_port    <= read_launch_port[READ_DELAY-1];
+                rd_port    <= read_launch_port[capture_late ? READ_DELAY : READ_DELAY - 1];
             end else if (read_beats != 4'd0) begin
                 read_beats <= read_beats - 1'b1;
                 rd_push    <= 1'b1;
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // Stop if the capture edge changes while a read is in flight
+    reg capture_last;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            capture_last <= capture_late;
+        end else begin
+            capture_last <= capture_late;
+            if (capture_late != capture_last && (read_launch != {(READ_DELAY + 1){1'b0}} || read_beats != 4'd0)) begin
+                $display("dfl_sdram_ctrl: capture edge changed with a read in flight");
+                $stop;
+            end
+        end
+`endif
 
 endmodule
 

@@ -22,6 +22,10 @@ module dfl_spool #(
     input  wire        sdram_cold,
     output wire        sdram_initialized,
 
+    // Knobs in ref: spool ports held in maintenance, late capture edge
+    input  wire        ports_held,
+    input  wire        capture_late,
+
     output wire        in_wr_port_up,
     input  wire        in_wr_req_valid,
     output wire        in_wr_req_ready,
@@ -146,6 +150,37 @@ module dfl_spool #(
     wire unused = &{1'b0, spare_ready, spare_ack, spare_valid, spare_data};
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // Hold the spool port crossings in reset during maintenance. The flag
+    // reads as held while mem is in reset, so that the ports can never come
+    // up between a mem reset and the arrival of the flag.
+    wire ports_held_mem;
+    reg  port_mem_rst_q;
+
+    dfl_cdc_sync #(.RESET_VALUE(1'b1)) u_ports_held (
+        .clk   (mem_clk),
+        .rst_n (mem_rst_n),
+        .d     (ports_held),
+        .q     (ports_held_mem)
+    );
+
+    always @(posedge mem_clk or negedge mem_rst_n)
+        if (!mem_rst_n)
+            port_mem_rst_q <= 1'b0;
+        else
+            port_mem_rst_q <= !ports_held_mem;
+
+    wire port_mem_rst_n = port_mem_rst_q;
+
+    // Take the capture edge into mem
+    wire capture_mem;
+
+    dfl_cdc_sync u_capture_late (
+        .clk   (mem_clk),
+        .rst_n (mem_rst_n),
+        .d     (capture_late),
+        .q     (capture_mem)
+    );
+
     // Input ring write
     // Its port stays down until the controller has finished its start
     // sequence, because MAC receive grants credit once the port is up and
@@ -202,7 +237,7 @@ module dfl_spool #(
         .rd_data    (spare_data[0*64 +: 64]),
         .wr_ack     (in_wr_ack),
         .mem_clk    (mem_clk),
-        .mem_rst_n  (mem_rst_n),
+        .mem_rst_n  (port_mem_rst_n),
         .mem_up     (mem_up[0]),
         .head_valid (head_valid[0]),
         .head_write (head_write[0]),
@@ -247,7 +282,7 @@ module dfl_spool #(
         .rd_data    (out_rd_rd_data),
         .wr_ack     (spare_ack[0]),
         .mem_clk    (mem_clk),
-        .mem_rst_n  (mem_rst_n),
+        .mem_rst_n  (port_mem_rst_n),
         .mem_up     (mem_up[1]),
         .head_valid (head_valid[1]),
         .head_write (head_write[1]),
@@ -281,7 +316,7 @@ module dfl_spool #(
         .rd_data    (spare_data[1*64 +: 64]),
         .wr_ack     (trace_wr_wr_ack),
         .mem_clk    (mem_clk),
-        .mem_rst_n  (mem_rst_n),
+        .mem_rst_n  (port_mem_rst_n),
         .mem_up     (mem_up[2]),
         .head_valid (head_valid[2]),
         .head_write (head_write[2]),
@@ -315,7 +350,7 @@ module dfl_spool #(
         .rd_data    (in_rd_rd_data),
         .wr_ack     (spare_ack[1]),
         .mem_clk    (mem_clk),
-        .mem_rst_n  (mem_rst_n),
+        .mem_rst_n  (port_mem_rst_n),
         .mem_up     (mem_up[3]),
         .head_valid (head_valid[3]),
         .head_write (head_write[3]),
@@ -349,7 +384,7 @@ module dfl_spool #(
         .rd_data    (spare_data[2*64 +: 64]),
         .wr_ack     (out_wr_wr_ack),
         .mem_clk    (mem_clk),
-        .mem_rst_n  (mem_rst_n),
+        .mem_rst_n  (port_mem_rst_n),
         .mem_up     (mem_up[4]),
         .head_valid (head_valid[4]),
         .head_write (head_write[4]),
@@ -394,7 +429,7 @@ module dfl_spool #(
         .rd_data    (trace_rd_rd_data),
         .wr_ack     (spare_ack[2]),
         .mem_clk    (mem_clk),
-        .mem_rst_n  (mem_rst_n),
+        .mem_rst_n  (port_mem_rst_n),
         .mem_up     (mem_up[5]),
         .head_valid (head_valid[5]),
         .head_write (head_write[5]),
@@ -526,6 +561,7 @@ module dfl_spool #(
     ) u_ctrl (
         .clk            (mem_clk),
         .rst_n          (mem_rst_n),
+        .capture_late   (capture_mem),
         .cold           (cold),
         .initialized    (sdram_initialized),
         .req_valid      (req_valid),

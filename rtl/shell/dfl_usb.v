@@ -4,7 +4,8 @@
 
 module dfl_usb #(
     parameter DATA_DELAY = 80,
-    parameter TIMEOUT_CYCLES = 1024
+    parameter TIMEOUT_CYCLES = 1024,
+    parameter [31:0] SOURCE_HASH = 32'd0
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -28,16 +29,16 @@ module dfl_usb #(
     input  wire         pll_loss_toggle,
     output wire [4:0]   request_toggle,
 
-    input  wire [4:0]   target_clk,
-    input  wire [4:0]   target_rst_n,
-    output wire [4:0]   target_req_valid,
-    input  wire [4:0]   target_req_ready,
-    output wire [4:0]   target_req_write,
-    output wire [79:0]  target_req_addr,
-    output wire [159:0] target_req_wdata,
-    input  wire [4:0]   target_rsp_valid,
-    input  wire [159:0] target_rsp_rdata,
-    input  wire [4:0]   target_rsp_error,
+    input  wire [5:0]   target_clk,
+    input  wire [5:0]   target_rst_n,
+    output wire [5:0]   target_req_valid,
+    input  wire [5:0]   target_req_ready,
+    output wire [5:0]   target_req_write,
+    output wire [95:0]  target_req_addr,
+    output wire [191:0] target_req_wdata,
+    input  wire [5:0]   target_rsp_valid,
+    input  wire [191:0] target_rsp_rdata,
+    input  wire [5:0]   target_rsp_error,
 
     input  wire         offload_up,
     output wire         offload_req_valid,
@@ -158,7 +159,7 @@ module dfl_usb #(
         .ev_data        (ev_data)
     );
 
-    dfl_regbus_host #(.TIMEOUT_CYCLES(TIMEOUT_CYCLES)) u_host (
+    dfl_regbus_host #(.TIMEOUT_CYCLES(TIMEOUT_CYCLES), .SOURCE_HASH(SOURCE_HASH)) u_host (
         .clk                  (clk),
         .rst_n                (rst_n),
         .req_valid            (bus_req_valid),

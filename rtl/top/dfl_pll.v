@@ -8,6 +8,7 @@ module dfl_pll #(
 ) (
     input  wire clk_ref,
     input  wire reset,
+    input  wire phase_step,
     output wire clk_mem125,
     output wire clk_sdram,
     output wire clk_txc,
@@ -18,7 +19,9 @@ module dfl_pll #(
     // Multiply 25 MHz by 20 into a 500 MHz VCO. Each output divides it, and
     // one CPHASE step is one VCO period (2 ns, 90 degrees at 125 MHz). The
     // loop-filter attributes are the values the Trellis PLL calculator
-    // gives for this VCO range.
+    // gives for this VCO range. Dynamic phase steps move CLKOS alone, one
+    // eighth of a VCO period later per PHASESTEP pulse, so the feedback from
+    // CLKOP and the lock never move.
     /* verilator lint_off PINCONNECTEMPTY */
     (* FREQUENCY_PIN_CLKI = "25" *)
     (* FREQUENCY_PIN_CLKOP = "125" *)
@@ -33,7 +36,7 @@ module dfl_pll #(
         .PLLRST_ENA       ("ENABLED"),
         .INTFB_WAKE       ("DISABLED"),
         .STDBY_ENABLE     ("DISABLED"),
-        .DPHASE_SOURCE    ("DISABLED"),
+        .DPHASE_SOURCE    ("ENABLED"),
         .OUTDIVIDER_MUXA  ("DIVA"),
         .OUTDIVIDER_MUXB  ("DIVB"),
         .OUTDIVIDER_MUXC  ("DIVC"),
@@ -63,7 +66,7 @@ module dfl_pll #(
         .PHASESEL1    (1'b0),
         .PHASESEL0    (1'b0),
         .PHASEDIR     (1'b0),
-        .PHASESTEP    (1'b0),
+        .PHASESTEP    (phase_step),
         .PHASELOADREG (1'b0),
         .STDBY        (1'b0),
         .PLLWAKESYNC  (1'b0),

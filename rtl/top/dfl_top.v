@@ -2,7 +2,14 @@
 
 `default_nettype none
 
+// Simulation builds pass the source hash as a define, synthesis as the
+// parameter itself
+`ifndef DFL_SOURCE_HASH
+`define DFL_SOURCE_HASH 32'd0
+`endif
+
 module dfl_top #(
+    parameter [31:0] SOURCE_HASH = `DFL_SOURCE_HASH,
     parameter LOSS_CYCLES = 250,
     parameter STABLE_CYCLES = 25000,
     parameter PARTIAL_TIMEOUT_MS = 101,
@@ -65,10 +72,12 @@ module dfl_top #(
     wire clk_usb = usb_clk;
     wire pll_lock;
     wire pll_reset;
+    wire phase_step;
 
     dfl_pll u_pll (
         .clk_ref    (clk_ref),
         .reset      (pll_reset),
+        .phase_step (phase_step),
         .clk_mem125 (clk_mem125),
         .clk_sdram  (clk_sdram),
         .clk_txc    (clk_txc),
@@ -114,6 +123,9 @@ module dfl_top #(
     wire       pll_loss_toggle;
     wire       sdram_cold;
     wire       sdram_initialized;
+    wire       initialized_ref;
+    wire       maintenance;
+    wire       mem_hold;
 
     dfl_reset u_reset (
         .clk_ref          (clk_ref),
@@ -132,6 +144,9 @@ module dfl_top #(
         .pll_locked       (pll_locked),
         .sdram_cold       (sdram_cold),
         .sdram_initialized (sdram_initialized),
+        .initialized_ref  (initialized_ref),
+        .maintenance      (maintenance),
+        .mem_hold         (mem_hold),
         .rx_lost_event    (rx_lost_event),
         .rx_loss_toggle   (rx_loss_toggle),
         .pll_loss_toggle  (pll_loss_toggle)
@@ -194,24 +209,74 @@ module dfl_top #(
         .millisecond_toggle (millisecond_toggle)
     );
 
-    // Register-bus targets: engine, trace, SDRAM, MAC transmit, MAC receive
+    // Register-bus targets: engine, trace, SDRAM, MAC transmit, MAC receive,
+    // knobs
     localparam ENGINE_TARGET = 0;
     localparam TRACE_TARGET = 1;
     localparam SDRAM_TARGET = 2;
     localparam MAC_TX_TARGET = 3;
     localparam MAC_RX_TARGET = 4;
+    localparam KNOBS_TARGET = 5;
 
-    wire [4:0]   target_clk = {clk_rx, clk_mem125, clk_mem125, clk_core, clk_core};
-    wire [4:0]   target_rst_n = {host_rx_rst_n, host_tx_rst_n, host_mem_rst_n,
+    wire [5:0]   target_clk = {clk_ref, clk_rx, clk_mem125, clk_mem125, clk_core, clk_core};
+    wire [5:0]   target_rst_n = {!ref_rst, host_rx_rst_n, host_tx_rst_n, host_mem_rst_n,
                                  host_core_rst_n, host_core_rst_n};
-    wire [4:0]   target_req_valid;
-    wire [4:0]   target_req_ready;
-    wire [4:0]   target_req_write;
-    wire [79:0]  target_req_addr;
-    wire [159:0] target_req_wdata;
-    wire [4:0]   target_rsp_valid;
-    wire [159:0] target_rsp_rdata;
-    wire [4:0]   target_rsp_error;
+    wire [5:0]   target_req_valid;
+    wire [5:0]   target_req_ready;
+    wire [5:0]   target_req_write;
+    wire [95:0]  target_req_addr;
+    wire [191:0] target_req_wdata;
+    wire [5:0]   target_rsp_valid;
+    wire [191:0] target_rsp_rdata;
+    wire [5:0]   target_rsp_error;
+
+    // Run-time knobs in ref
+    wire delay_loadn;
+    wire delay_move;
+    wire delay_direction;
+    wire delay_flag;
+    wire capture_late;
+    wire ports_held;
+
+    dfl_knobs u_knobs (
+        .clk               (clk_ref),
+        .rst               (ref_rst),
+        .rb_req_valid      (target_req_valid[KNOBS_TARGET]),
+        .rb_req_ready      (target_req_ready[KNOBS_TARGET]),
+        .rb_req_write      (target_req_write[KNOBS_TARGET]),
+        .rb_req_addr       (target_req_addr[16*KNOBS_TARGET +: 16]),
+        .rb_req_wdata      (target_req_wdata[32*KNOBS_TARGET +: 32]),
+        .rb_rsp_valid      (target_rsp_valid[KNOBS_TARGET]),
+        .rb_rsp_rdata      (target_rsp_rdata[32*KNOBS_TARGET +: 32]),
+        .rb_rsp_error      (target_rsp_error[KNOBS_TARGET]),
+        .delay_loadn       (delay_loadn),
+        .delay_move        (delay_move),
+        .delay_direction   (delay_direction),
+        .delay_flag        (delay_flag),
+        .phase_step        (phase_step),
+        .capture_late      (capture_late),
+        .pll_locked        (pll_locked),
+        .sdram_cold        (sdram_cold),
+        .sdram_initialized (initialized_ref),
+        .maintenance       (maintenance),
+        .mem_hold          (mem_hold),
+        .ports_held        (ports_held)
+    );
+
+    // Receive delay cells between the pins and the MAC
+    wire [3:0] rxd_delayed;
+    wire       rx_ctl_delayed;
+
+    dfl_rgmii_delay u_rx_delay (
+        .rgmii_rxd      (rgmii_rxd),
+        .rgmii_rx_ctl   (rgmii_rx_ctl),
+        .rxd_delayed    (rxd_delayed),
+        .rx_ctl_delayed (rx_ctl_delayed),
+        .loadn          (delay_loadn),
+        .move           (delay_move),
+        .direction      (delay_direction),
+        .flag           (delay_flag)
+    );
 
     // Trace offload port
     wire        offload_up;
@@ -228,7 +293,7 @@ module dfl_top #(
     wire [15:0] usb_ev_data;
 
     // USB bridge and host port
-    dfl_usb #(.DATA_DELAY(USB_DATA_DELAY)) u_usb (
+    dfl_usb #(.DATA_DELAY(USB_DATA_DELAY), .SOURCE_HASH(SOURCE_HASH)) u_usb (
         .clk               (clk_usb),
         .rst_n             (usb_rst_n),
         .park              (usb_park),
@@ -421,6 +486,8 @@ module dfl_top #(
         .usb_rst_n          (sdram_usb_rst_n),
         .sdram_cold         (sdram_cold),
         .sdram_initialized  (sdram_initialized),
+        .ports_held         (ports_held),
+        .capture_late       (capture_late),
 
         .in_wr_port_up      (in_wr_up),
         .in_wr_req_valid    (in_wr_req_valid),
@@ -600,8 +667,8 @@ module dfl_top #(
         .millisecond_toggle (millisecond_toggle),
         .sdram_cold         (sdram_cold),
         .phy_int_n          (phy_int_n),
-        .rgmii_rxd          (rgmii_rxd),
-        .rgmii_rx_ctl       (rgmii_rx_ctl),
+        .rgmii_rxd          (rxd_delayed),
+        .rgmii_rx_ctl       (rx_ctl_delayed),
         .rgmii_txc          (rgmii_txc),
         .rgmii_txd          (rgmii_txd),
         .rgmii_tx_ctl       (rgmii_tx_ctl),

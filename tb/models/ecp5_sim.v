@@ -16,6 +16,93 @@ module DELAYG #(
 
 endmodule
 
+module DELAYF #(
+    parameter DEL_MODE = "USER_DEFINED",
+    parameter DEL_VALUE = 0
+) (
+    input  wire A,
+    input  wire LOADN,
+    input  wire MOVE,
+    input  wire DIRECTION,
+    output reg  Z,
+    output reg  CFLAG
+);
+
+    // Take 25 ps per tap, the nominal step of the interface budgets. The
+    // port behaviour follows the primitive description, and neither the
+    // step nor the behaviour was compared with the device.
+    localparam real TAP_NS = 0.025;
+
+    integer taps;
+    real    move_rise;
+    real    move_fall;
+
+    initial begin
+        taps = DEL_VALUE;
+        CFLAG = 1'b0;
+        Z = 1'b0;
+        move_rise = -1000.0;
+        move_fall = -1000.0;
+    end
+
+    // Reload the default while LOADN is low
+    always @(LOADN)
+        if (!LOADN) begin
+            taps = DEL_VALUE;
+            CFLAG = 1'b0;
+        end
+
+    // Step once per MOVE pulse, at its falling edge, and stop at the ends
+    always @(posedge MOVE) begin
+        if (LOADN && $realtime - move_fall < 30.0)
+            $display("DELAYF %m: ERROR MOVE low for %0.3f ns between pulses", $realtime - move_fall);
+        move_rise = $realtime;
+    end
+
+    always @(negedge MOVE) begin
+        move_fall = $realtime;
+        if (LOADN && move_rise >= 0.0 && $realtime - move_rise < 30.0)
+            $display("DELAYF %m: ERROR MOVE high for %0.3f ns", $realtime - move_rise);
+        if (LOADN && move_rise >= 0.0) begin
+            if (!DIRECTION && taps < 127)
+                taps = taps + 1;
+            else if (DIRECTION && taps > 0)
+                taps = taps - 1;
+            CFLAG = DIRECTION ? taps == 0 : taps == 127;
+        end
+    end
+
+    always @(DIRECTION)
+        if (MOVE && LOADN)
+            $display("DELAYF %m: ERROR DIRECTION changed while MOVE is high");
+
+    // Carry every edge of A with the delay of the moment it arrived
+    real    due [0:7];
+    reg     value [0:7];
+    integer head;
+    integer tail;
+
+    initial begin
+        head = 0;
+        tail = 0;
+    end
+
+    always @(A) begin
+        due[tail] = $realtime + taps * TAP_NS;
+        value[tail] = A;
+        tail = (tail + 1) % 8;
+    end
+
+    always begin
+        wait (head != tail);
+        if (due[head] > $realtime)
+            #(due[head] - $realtime);
+        Z = value[head];
+        head = (head + 1) % 8;
+    end
+
+endmodule
+
 module BB (
     input  wire I,
     input  wire T,
@@ -138,25 +225,33 @@ module ecp5_sim_pll_output #(
 ) (
     input  wire        running,
     input  wire [31:0] vco_ps,
+    input  wire [31:0] steps,
     output reg         clk
 );
 
-    real period;
-    real offset;
+    real    period;
+    real    offset;
+    real    adjust;
+    integer applied;
 
     initial clk = 1'b0;
 
-    // Start at the phase offset, then toggle each half period
+    // Start at the phase offset, then toggle each half period. A dynamic
+    // phase step lengthens or shortens the next low half by an eighth of the
+    // VCO period.
     always @(posedge running) begin
         period = vco_ps * DIV / 1000.0;
         offset = vco_ps * ((CPHASE - (DIV - 1)) + FPHASE / 8.0) / 1000.0;
+        applied = steps;
         if (offset > 0.0)
             #(offset);
         while (running) begin
             clk = 1'b1;
             #(period / 2.0);
             clk = 1'b0;
-            #(period / 2.0);
+            adjust = ($signed(steps) - applied) * vco_ps / 8000.0;
+            applied = steps;
+            #(period / 2.0 + adjust);
         end
     end
 
@@ -247,14 +342,53 @@ module EHXPLLL #(
         end
     end
 
+    // Count dynamic phase steps per output, later for PHASEDIR 0. PHASESEL
+    // 0 to 3 selects CLKOS, CLKOS2, CLKOS3 and CLKOP. RST restores the static
+    // phases.
+    reg [31:0] op_steps;
+    reg [31:0] os_steps;
+    reg [31:0] os2_steps;
+    reg [31:0] os3_steps;
+    real       step_fall;
+
+    initial begin
+        op_steps = 32'd0;
+        os_steps = 32'd0;
+        os2_steps = 32'd0;
+        os3_steps = 32'd0;
+        step_fall = -1000.0;
+    end
+
+    always @(posedge RST) begin
+        op_steps = 32'd0;
+        os_steps = 32'd0;
+        os2_steps = 32'd0;
+        os3_steps = 32'd0;
+    end
+
+    always @(negedge PHASESTEP)
+        step_fall = $realtime;
+
+    always @(posedge PHASESTEP)
+        if (DPHASE_SOURCE == "ENABLED" && !RST && step_fall >= 0.0) begin
+            if ($realtime - step_fall < 4.0 * vco_ps / 1000.0)
+                $display("EHXPLLL %m: ERROR PHASESTEP low for %0.3f ns", $realtime - step_fall);
+            case ({PHASESEL1, PHASESEL0})
+                2'd0: os_steps = PHASEDIR ? os_steps - 1 : os_steps + 1;
+                2'd1: os2_steps = PHASEDIR ? os2_steps - 1 : os2_steps + 1;
+                2'd2: os3_steps = PHASEDIR ? os3_steps - 1 : os3_steps + 1;
+                default: op_steps = PHASEDIR ? op_steps - 1 : op_steps + 1;
+            endcase
+        end
+
     ecp5_sim_pll_output #(.DIV(CLKOP_DIV), .CPHASE(CLKOP_CPHASE), .FPHASE(CLKOP_FPHASE))
-        u_op (.running(running), .vco_ps(vco_ps), .clk(CLKOP));
+        u_op (.running(running), .vco_ps(vco_ps), .steps(op_steps), .clk(CLKOP));
     ecp5_sim_pll_output #(.DIV(CLKOS_DIV), .CPHASE(CLKOS_CPHASE), .FPHASE(CLKOS_FPHASE))
-        u_os (.running(running), .vco_ps(vco_ps), .clk(CLKOS));
+        u_os (.running(running), .vco_ps(vco_ps), .steps(os_steps), .clk(CLKOS));
     ecp5_sim_pll_output #(.DIV(CLKOS2_DIV), .CPHASE(CLKOS2_CPHASE), .FPHASE(CLKOS2_FPHASE))
-        u_os2 (.running(running), .vco_ps(vco_ps), .clk(CLKOS2));
+        u_os2 (.running(running), .vco_ps(vco_ps), .steps(os2_steps), .clk(CLKOS2));
     ecp5_sim_pll_output #(.DIV(CLKOS3_DIV), .CPHASE(CLKOS3_CPHASE), .FPHASE(CLKOS3_FPHASE))
-        u_os3 (.running(running), .vco_ps(vco_ps), .clk(CLKOS3));
+        u_os3 (.running(running), .vco_ps(vco_ps), .steps(os3_steps), .clk(CLKOS3));
 
     assign INTLOCK = LOCK;
     assign REFCLK = CLKI;

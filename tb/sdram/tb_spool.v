@@ -122,6 +122,8 @@ module tb_spool;
         .usb_rst_n          (usb_rst_n),
         .sdram_cold         (sdram_cold),
         .sdram_initialized  (sdram_initialized),
+        .ports_held         (1'b0),
+        .capture_late       (1'b0),
         .in_wr_port_up      (in_wr_port_up),
         .in_wr_req_valid    (in_wr_req_valid),
         .in_wr_req_ready    (in_wr_req_ready),
