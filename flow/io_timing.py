@@ -66,7 +66,7 @@ def dump_routed_design(path):
 ASSUMED = {
     "spine": ((0.5, 1.5), "primary clock network from DCC to I/O register, not in the nextpnr model"),
     "net_skew": ((0.0, 0.3), "skew between two primary clock nets of one PLL"),
-    "tap": ((0.020, 0.030), "DELAYG step, 25 ps nominal"),
+    "tap": ((0.020, 0.030), "DELAYG and DELAYF step, 25 ps nominal"),
     "board": ((0.5, 0.5), "board trace, each way"),
     "board_skew": ((0.0, 0.1), "trace mismatch within a length-matched group"),
     "sdram_board_skew": ((0.0, 0.4), "SDRAM clock against address, command and data traces"),
@@ -93,6 +93,15 @@ ASSUMED = {
 SDRAM_CONTROLLER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "shell",
                                 "dfl_sdram_ctrl.v")
 SDRAM_CAS_LATENCY = 3
+
+# Read data is captured on the fourth mem125 edge after the READ, or on the
+# fifth with the late capture edge of the knob
+CAPTURE_DELAY = 4
+
+# Knob ranges and reset values
+RX_DELAY_TAPS = range(128)
+SDRAM_PHASE_STEPS = range(32)
+SDRAM_EDGES = (0, 1)
 
 # MDC is clk_mem125 divided by 64, and MDIO in is sampled one cycle before MDC rises
 MDC_DIVIDE = 64
@@ -187,7 +196,7 @@ class Design:
     def taps(self, iologic):
         value = self.cells.get(iologic, {}).get("DELAY.DEL_VALUE")
         if value is None:
-            raise MissingFigure(f"no DELAYG setting on {iologic}")
+            raise MissingFigure(f"no DELAYG or DELAYF setting on {iologic}")
         return int(value, 2)
 
     def clock(self, cell, port="CLK"):
@@ -219,6 +228,13 @@ class Design:
 
         vco_period = 1000.0 / (frequency * number("CLKOP_DIV"))
         return (phase(output) - phase("CLKOP")) * vco_period
+
+    def phase_step(self, frequency):
+        """Dynamic phase step, an eighth of the VCO period"""
+        plls = [cell for cell in self.cells.values() if cell["type"] == "EHXPLLL"]
+        if len(plls) != 1 or "CLKOP_DIV" not in plls[0]:
+            raise MissingFigure("no PLL with CLKOP_DIV for the phase step")
+        return 1000.0 / (frequency * int(plls[0]["CLKOP_DIV"], 2)) / 8.0
 
 
 def span_add(*spans):
@@ -254,20 +270,22 @@ class Budget:
         self.note("routed output register to pad nets", widest([fixed(route["pad"]) for route in routes]))
 
 
-def input_path(design, port, register, with_delay):
+def input_path(design, port, register, with_delay, taps=None):
     pad = design.pad(port)
     pio = design.io_type(pad)
     iologic, _, _, into_register = design.net_from(pad, "O", "PADDI")
     design.require_mode(iologic, register)
     path = span_add(pio["in"], fixed(into_register))
     routed = into_register
-    taps = 0
     if with_delay:
-        taps = design.taps(iologic)
+        reset_taps = design.taps(iologic)
+        taps = reset_taps if taps is None else taps
         indd = design.net_from(iologic, "INDD", "DI", iologic)
         routed += indd[3]
         path = span_add(path, fixed(indd[3]),
                         [taps * assumed("tap")[0], taps * assumed("tap")[1]])
+    else:
+        taps = 0
     return iologic, path, taps, routed
 
 
@@ -301,12 +319,12 @@ def spine_window(budget):
     return [max(0.0, low - budget.setup), high + budget.hold]
 
 
-def capture_on_pad_clock(budget, design, ports, clock_port, register, margins):
-    """Input flip-flops behind DELAYG on a clock that enters on a pin"""
+def capture_on_pad_clock(budget, design, ports, clock_port, register, margins, taps_setting=None):
+    """Input flip-flops behind DELAYG or DELAYF on a clock that enters on a pin"""
     model = design.device["iologic"]["IDDRX1F" if register == "IDDRX1" else register]
     setup, hold, paths, taps, clocks_in, routes, clock_routes = [], [], [], [], [], [], []
     for port in ports:
-        iologic, data, delay, routed = input_path(design, port, register, with_delay=True)
+        iologic, data, delay, routed = input_path(design, port, register, True, taps_setting)
         clock = clock_insertion(design, clock_port, iologic)
         port_setup, port_hold = margins(clock, data, model)
         setup.append(port_setup)
@@ -317,16 +335,19 @@ def capture_on_pad_clock(budget, design, ports, clock_port, register, margins):
         routes.append(fixed(routed))
         clock_routes.append(fixed(design.clock(iologic)["route"]))
     budget.setup, budget.hold = min(setup), min(hold)
-    budget.note("DELAYG taps", widest(taps))
+    budget.note("delay taps", widest(taps))
     budget.note("routed data nets", widest(routes))
-    budget.note("data pad to register, DELAYG included", widest(paths))
+    budget.note("data pad to register, delay included", widest(paths))
     budget.note("routed clock nets", widest(clock_routes))
     budget.note("clock pad to register", widest(clocks_in))
     budget.note("spine delay that still passes", spine_window(budget))
     return budget
 
 
-def rgmii_receive(design, clocks):
+RGMII_RECEIVE_PORTS = [f"rgmii_rxd[{bit}]" for bit in range(4)] + ["rgmii_rx_ctl"]
+
+
+def rgmii_receive(design, clocks, taps=None):
     budget = Budget("RGMII receive", "rgmii_rxd[3:0], rgmii_rx_ctl")
     valid = assumed("rgmii_phy_valid")[0]
     skew = assumed("board_skew")[1]
@@ -336,8 +357,7 @@ def rgmii_receive(design, clocks):
         return (clock[0] - model["setup"] - (-valid + skew + data[1]),
                 (valid - skew + data[0]) - (clock[1] + model["hold"]))
 
-    ports = [f"rgmii_rxd[{bit}]" for bit in range(4)] + ["rgmii_rx_ctl"]
-    return capture_on_pad_clock(budget, design, ports, "rgmii_rxc", "IDDRX1", margins)
+    return capture_on_pad_clock(budget, design, RGMII_RECEIVE_PORTS, "rgmii_rxc", "IDDRX1", margins, taps)
 
 
 def rgmii_transmit(design, clocks):
@@ -369,18 +389,21 @@ def sdram_ports():
     return outputs
 
 
-def sdram_forwarded_clock(design, clocks):
-    shift = design.pll_shift("CLKOS", clocks["clk_mem125"])
+def sdram_forwarded_clock(design, clocks, steps=0):
+    """Shift of the SDRAM clock, moved by dynamic phase steps of an eighth of
+    the VCO period and taken modulo one period"""
+    period = 1000.0 / clocks["clk_mem125"]
+    shift = (design.pll_shift("CLKOS", clocks["clk_mem125"]) + steps * design.phase_step(clocks["clk_mem125"])) % period
     paths = []
     for port in ("sdram_clk[0]", "sdram_clk[1]"):
         paths.append(output_path(design, port, "ODDRX1F", "$glbnet$clk_sdram")[2])
     return shift, span_add(fixed(shift), widest(paths))
 
 
-def sdram_command(design, clocks):
+def sdram_command(design, clocks, steps=0, edge=0, board=None):
     budget = Budget("SDRAM command and write data", "command, address, DQM and DQ against sdram_clk")
     period = 1000.0 / clocks["clk_mem125"]
-    shift, forwarded = sdram_forwarded_clock(design, clocks)
+    shift, forwarded = sdram_forwarded_clock(design, clocks, steps)
     skew = assumed("net_skew")[1] + assumed("sdram_board_skew")[1]
     setup, hold, paths, routes = [], [], [], []
     for port in sdram_ports():
@@ -397,11 +420,11 @@ def sdram_command(design, clocks):
     return budget
 
 
-def sdram_read(design, clocks):
+def sdram_read(design, clocks, steps=0, edge=0, board=None):
     budget = Budget("SDRAM read capture", "sdram_dq[63:0] at CL3")
     period = 1000.0 / clocks["clk_mem125"]
-    shift, forwarded = sdram_forwarded_clock(design, clocks)
-    board = assumed("board")[0]
+    shift, forwarded = sdram_forwarded_clock(design, clocks, steps)
+    board = assumed("board")[0] if board is None else board
     skew = assumed("net_skew")[1]
     model = design.device["iologic"]["IREG"]
     setup, hold, paths = [], [], []
@@ -411,12 +434,13 @@ def sdram_read(design, clocks):
         clock = design.clock(iologic)
         if clock["net"] != "$glbnet$clk_mem125":
             raise MissingFigure(f"sdram_dq[{bit}] is captured on {clock['net']}")
-        capture = 4 * period + clock["route"]
+        capture = (CAPTURE_DELAY + edge) * period + clock["route"]
         start = 2 * period + forwarded[1] + skew + 2 * board + assumed("sdram_tac")[0] + data[1]
         end = 3 * period + forwarded[0] - skew + 2 * board + assumed("sdram_toh")[0] + data[0]
         setup.append(capture - model["setup"] - start)
         hold.append(end - capture - model["hold"])
     budget.note("clock shift from the PLL", fixed(shift))
+    budget.note("capture edge after the READ", fixed(CAPTURE_DELAY + edge))
     budget.note("DQ pad to IREG", widest(paths))
     budget.setup, budget.hold = min(setup), min(hold)
     return budget
@@ -431,7 +455,7 @@ def controller_spacing(path=None):
     except OSError:
         raise MissingFigure(f"no controller source at {path}")
     spacing = {}
-    for name in ("BURST", "READ_TO_WRITE"):
+    for name in ("BURST", "READ_TO_WRITE", "READ_TO_WRITE_LATE"):
         match = re.search(rf"localparam\s*\[3:0\]\s*{name}\s*=\s*4'd(\d+)\s*;", source)
         if not match:
             raise MissingFigure(f"no {name} spacing in {path}")
@@ -439,14 +463,15 @@ def controller_spacing(path=None):
     return spacing
 
 
-def sdram_turnaround(design, clocks):
+def sdram_turnaround(design, clocks, steps=0, edge=0, board=None):
     budget = Budget("SDRAM DQ turnaround", "sdram_dq[63:0], READ to WRITE and WRITE to READ")
     budget.labels = ("read-write", "write-read")
     period = 1000.0 / clocks["clk_mem125"]
     spacing = controller_spacing()
     burst = spacing["BURST"]
-    shift, forwarded = sdram_forwarded_clock(design, clocks)
-    board = assumed("board")[0]
+    read_to_write = spacing["READ_TO_WRITE_LATE" if edge else "READ_TO_WRITE"]
+    shift, forwarded = sdram_forwarded_clock(design, clocks, steps)
+    board = assumed("board")[0] if board is None else board
     skew = assumed("net_skew")[1] + assumed("sdram_board_skew")[1]
     release_cell = design.device["iologic"]["TSREG"]
 
@@ -466,13 +491,13 @@ def sdram_turnaround(design, clocks):
         if clock["net"] != "$glbnet$clk_mem125":
             raise MissingFigure(f"sdram_dq[{bit}] is released on {clock['net']}")
         enable = span_add(fixed(clock["route"]), release_cell["clock_to_out"], fixed(into_pad), pio["release"])
-        fpga_on = spacing["READ_TO_WRITE"] * period + enable[0]
+        fpga_on = read_to_write * period + enable[0]
         fpga_off = burst * period + enable[1]
         read_write.append(fpga_on - memory_off)
         write_read.append(memory_on - fpga_off)
         drive.append(fixed(fpga_on))
         release.append(fixed(fpga_off))
-    budget.note("READ and WRITE spacing, cycles", fixed(spacing["READ_TO_WRITE"]))
+    budget.note("READ and WRITE spacing, cycles", fixed(read_to_write))
     budget.note("memory releases DQ after the READ", fixed(memory_off))
     budget.note("FPGA drives DQ after the READ", widest(drive))
     budget.note("FPGA releases DQ after the WRITE", widest(release))
@@ -571,6 +596,114 @@ INTERFACES = [("RGMII receive", rgmii_receive), ("RGMII transmit", rgmii_transmi
               ("MDIO", mdio)]
 
 
+def runs(values):
+    """Runs of consecutive values, wrapping at the end of the range when the
+    first and last runs touch"""
+    groups = []
+    for value in values:
+        if groups and value == groups[-1][-1] + 1:
+            groups[-1].append(value)
+        else:
+            groups.append([value])
+    return groups
+
+
+def sweep_receive(design, clocks):
+    """RGMII receive margins at every tap of the DELAYF"""
+    reset_taps = {design.taps(input_path(design, port, "IDDRX1", False)[0]) for port in RGMII_RECEIVE_PORTS}
+    if len(reset_taps) != 1:
+        raise MissingFigure(f"the receive inputs reset to different taps {sorted(reset_taps)}")
+    rows = []
+    for taps in RX_DELAY_TAPS:
+        budget = rgmii_receive(design, clocks, taps)
+        rows.append((taps, budget.setup, budget.hold))
+    passing = [taps for taps, setup, hold in rows if setup >= 0 and hold >= 0]
+    return {"reset": reset_taps.pop(), "rows": rows, "passing": passing}
+
+
+def sweep_sdram(design, clocks):
+    """SDRAM command, read and turnaround margins at every phase step on both
+    capture edges, and the board round trips that each setting passes"""
+    board = assumed("board")[0]
+    round_trip = 2 * board
+    rows = []
+    for edge in SDRAM_EDGES:
+        for steps in SDRAM_PHASE_STEPS:
+            command = sdram_command(design, clocks, steps, edge)
+            read = sdram_read(design, clocks, steps, edge)
+            turn = sdram_turnaround(design, clocks, steps, edge)
+            shift = sdram_forwarded_clock(design, clocks, steps)[0]
+            ok = min(command.setup, command.hold, read.setup, read.hold, turn.setup, turn.hold) >= 0
+            trips = None
+            if command.setup >= 0 and command.hold >= 0:
+                low = max(0.0, round_trip - min(read.hold, turn.hold))
+                high = round_trip + min(read.setup, turn.setup)
+                if low <= high:
+                    trips = (low, high)
+            rows.append({"edge": edge, "steps": steps, "shift": shift, "command": (command.setup, command.hold),
+                         "read": (read.setup, read.hold), "turnaround": (turn.setup, turn.hold),
+                         "passes": ok, "trips": trips})
+    covered = {}
+    for edge in SDRAM_EDGES:
+        spans = sorted(row["trips"] for row in rows if row["edge"] == edge and row["trips"])
+        merged = []
+        for low, high in spans:
+            if merged and low <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], high)
+            else:
+                merged.append([low, high])
+        covered[edge] = merged
+    return {"rows": rows, "covered": covered, "round_trip": round_trip}
+
+
+def report_sweeps(design, clocks):
+    """Print the windows of settings and judge the reset values, return the failures"""
+    failures = 0
+    try:
+        receive = sweep_receive(design, clocks)
+        sdram = sweep_sdram(design, clocks)
+    except (MissingFigure, KeyError) as error:
+        print(f"io-timing: FAIL sweep: figure not found: {error}")
+        return 1
+
+    passing = receive["passing"]
+    window = ", ".join(f"{group[0]} to {group[-1]}" for group in runs(passing)) or "none"
+    inside = receive["reset"] in passing
+    failures += not inside or not passing
+    print(f"io-timing: {'ok' if inside else 'FAIL':4} window RGMII receive taps {window} of 0 to 127,"
+          f" reset value {receive['reset']} {'inside' if inside else 'OUTSIDE'}")
+    for taps, setup, hold in receive["rows"]:
+        if taps in passing or taps + 1 in passing or taps - 1 in passing:
+            print(f"             taps {taps:3}  setup {setup:7.3f}  hold {hold:7.3f}")
+
+    for edge in SDRAM_EDGES:
+        rows = [row for row in sdram["rows"] if row["edge"] == edge]
+        good = [row["steps"] for row in rows if row["passes"]]
+        groups = runs(good)
+        if len(groups) > 1 and groups[0][0] == 0 and groups[-1][-1] == SDRAM_PHASE_STEPS[-1]:
+            groups = [groups[-1] + groups[0]] + groups[1:-1]
+        shifts = {row["steps"]: row["shift"] for row in rows}
+        window = ", ".join(f"{group[0]} to {group[-1]} (S {shifts[group[0]]:.3f} to {shifts[group[-1]]:.3f})"
+                           for group in groups) or "none"
+        print(f"io-timing: ok   window SDRAM phase, capture edge {edge} (CAPTURE_DELAY {CAPTURE_DELAY + edge}):"
+              f" {window}")
+        for row in rows:
+            print(f"             phase {row['steps']:2} edge {edge} S {row['shift']:6.3f}"
+                  f"  command {row['command'][0]:7.3f} {row['command'][1]:7.3f}"
+                  f"  read {row['read'][0]:7.3f} {row['read'][1]:7.3f}"
+                  f"  turnaround {row['turnaround'][0]:7.3f} {row['turnaround'][1]:7.3f}"
+                  f"  {'passes' if row['passes'] else ''}")
+    reset_row = next(row for row in sdram["rows"] if row["edge"] == 0 and row["steps"] == 0)
+    failures += not reset_row["passes"]
+    print(f"io-timing: {'ok' if reset_row['passes'] else 'FAIL':4} SDRAM reset setting phase 0 edge 0"
+          f" {'inside' if reset_row['passes'] else 'OUTSIDE'} its window")
+    for edge in SDRAM_EDGES:
+        spans = ", ".join(f"{low:.3f} to {high:.3f}" for low, high in sdram["covered"][edge]) or "none"
+        print(f"io-timing: ok   round trip covered on capture edge {edge}: {spans} ns"
+              f" (assumed {sdram['round_trip']:.3f})")
+    return failures
+
+
 def evaluate(figures, clocks):
     design = Design(figures)
     results = []
@@ -653,8 +786,12 @@ def main():
               f"  {second} {budget.hold:7.3f} ns   {budget.pins}")
         for name, value in budget.terms:
             print(f"             {name:40} {value[0]:8.3f} .. {value[1]:8.3f}")
-    print(f"io-timing: {len(INTERFACES)} budgets, {failures} failed")
-    return 1 if failures else 0
+    print(f"io-timing: {'ok' if not failures else 'FAIL':4} {len(INTERFACES)} budgets, {failures} failed")
+
+    # Sweep the knobs over their ranges
+    sweep_failures = report_sweeps(Design(figures), clocks)
+    print(f"io-timing: {'ok' if not sweep_failures else 'FAIL':4} knob sweeps, {sweep_failures} failed")
+    return 1 if failures or sweep_failures else 0
 
 
 if "ctx" in globals():

@@ -201,6 +201,43 @@ def main():
     long_delay = budgets(design(rgmii_taps=80))["RGMII receive"]
     check("RGMII receive with 80 taps misses setup", not passed(long_delay), f"setup {long_delay.setup:.3f}")
 
+    # Knob sweeps on the assumed figures, by hand: taps from 1.345 - 0.030 N
+    # >= 0 and 0.020 N - 0.747 >= 0, phases from S - 2.853 >= 0 and 4.927 - S
+    # >= 0 with S = 4.0 + 0.25 p modulo 8
+    clocks = {"clk_mem125": 125.0, "rgmii_rxc": 125.0, "usb_clk": 100.0}
+    centred_design = io_timing.Design(design(rgmii_taps=42))
+    receive = io_timing.sweep_receive(centred_design, clocks)
+    check("receive delay window is 38 to 44 taps", receive["passing"] == list(range(38, 45)),
+          str(receive["passing"]))
+    sdram = io_timing.sweep_sdram(centred_design, clocks)
+    edge0 = [row["steps"] for row in sdram["rows"] if row["edge"] == 0 and row["passes"]]
+    edge1 = [row["steps"] for row in sdram["rows"] if row["edge"] == 1 and row["passes"]]
+    check("SDRAM phase window on edge 0 is 28 to 3", edge0 == [0, 1, 2, 3, 28, 29, 30, 31], str(edge0))
+    check("SDRAM phase window on edge 1 is empty on the assumed figures", edge1 == [], str(edge1))
+    covered = sdram["covered"]
+    check("round trips covered are 0 to 2.927 and 3.979 to 10.927 ns",
+          len(covered[0]) == 1 and len(covered[1]) == 1
+          and abs(covered[0][0][0]) < 1e-6 and abs(covered[0][0][1] - 2.927) < 1e-6
+          and abs(covered[1][0][0] - 3.979) < 1e-6 and abs(covered[1][0][1] - 10.927) < 1e-6, str(covered))
+    late_board = io_timing.sdram_read(centred_design, clocks, 6, 1, board=2.5)
+    check("edge 1 at phase 6 reads a 5.0 ns round trip",
+          late_board.setup >= 0 and late_board.hold >= 0, f"{late_board.setup:.3f}/{late_board.hold:.3f}")
+
+    # Planted faults of the sweeps: reset values outside their windows
+    with tempfile.TemporaryDirectory() as folder:
+        lpf = os.path.join(folder, "top.lpf")
+        with open(lpf, "w") as handle:
+            handle.write(LPF)
+        for name, figures in (("receive delay reset at 60 taps", design(rgmii_taps=60)),
+                              ("SDRAM reset phase at 5.0 ns", design(sdram_cphase=5, sdram_fphase=4))):
+            path = os.path.join(folder, "figures.json")
+            with open(path, "w") as handle:
+                json.dump(figures, handle)
+            run = subprocess.run([sys.executable, os.path.join(HERE, "io_timing.py"), "--figures", path,
+                                  "--lpf", lpf], capture_output=True, text=True)
+            check(f"{name} fails the sweep", run.returncode == 1 and "OUTSIDE" in run.stdout,
+                  run.stdout.strip().splitlines()[-1])
+
     with tempfile.TemporaryDirectory() as folder:
         source = os.path.join(folder, "dfl_sdram_ctrl.v")
         with open(io_timing.SDRAM_CONTROLLER) as handle:

@@ -206,6 +206,7 @@ def build(args):
     out = Path(args.out).resolve()
     sources = [str(TB / "harness.v")] + [str(ROOT / name) for name in MODEL_FILES]
     flags = list(VERILATOR_FLAGS)
+    flags.append("-DDFL_SOURCE_HASH=32'h" + subprocess.run([sys.executable, str(ROOT / "flow" / "source_hash.py")], check=True, capture_output=True, text=True).stdout.strip())
     simulator = "verilator"
     marker = out / "simulator"
     if marker.exists():

@@ -2,6 +2,7 @@
 """Build and run the top-level smoke test in Verilator"""
 
 import argparse
+import subprocess
 import sys
 from pathlib import Path
 
@@ -25,6 +26,7 @@ def main():
     runner.build(sources=sources, hdl_toplevel="smoke_harness", build_dir=args.build,
                  timescale=("1ns", "1ps"), always=True,
                  build_args=["--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-O2", "-j", "2",
+                             "-DDFL_SOURCE_HASH=32'h" + subprocess.run([sys.executable, str(ROOT / "flow" / "source_hash.py")], check=True, capture_output=True, text=True).stdout.strip(),
                              str(ROOT / "flow" / "lint.vlt")])
     results = runner.test(hdl_toplevel="smoke_harness", test_module="test_top_smoke",
                           test_dir=str(HERE), build_dir=args.build,
