@@ -249,8 +249,10 @@ module ecp5_sim_pll_output #(
             clk = 1'b1;
             #(period / 2.0);
             clk = 1'b0;
-            adjust = ($signed(steps) - applied) * vco_ps / 8000.0;
+            adjust = running ? ($signed(steps) - applied) * vco_ps / 8000.0 : 0.0;
             applied = steps;
+            if (period / 2.0 + adjust < 0.001)
+                adjust = 0.001 - period / 2.0;
             #(period / 2.0 + adjust);
         end
     end
