@@ -81,7 +81,7 @@ no budget depends on the phase of the PLL outputs against the oscillator.
    * - skew between two primary nets of one PLL
      - 0.3
      - assumed, typical of a primary network of this size
-   * - DELAYG step
+   * - DELAYG and DELAYF step
      - 0.020 to 0.030 (25 ps nominal)
      - assumed, the nominal step usually given for ECP5 input delays with
        20 % spread
@@ -99,9 +99,12 @@ RGMII receive
 -------------
 
 The PHY runs in RGMII-ID mode, so RXD and RX_CTL arrive centred on each RXC
-edge at 125 MHz, double data rate. Each pin passes a DELAYG in
-``USER_DEFINED`` mode with 42 taps (set in ``dfl_rgmii_pins``) ahead of an
-IDDRX1F on ``rgmii_rxc``.
+edge at 125 MHz, double data rate. Each pin passes a DELAYF in
+``USER_DEFINED`` mode (``dfl_rgmii_delay``) ahead of an IDDRX1F on
+``rgmii_rxc``. The DELAYF resets to 42 taps, and the receive delay knob
+moves all five from 0 to 127 taps at run time (Run-Time Knobs). The budget
+below is given at the reset value, and `Knob settings`_ repeats it at every
+setting.
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +118,8 @@ IDDRX1F on ``rgmii_rxc``.
    * - data valid before and after each RXC edge at the PHY pins
      - 1.2 and 1.2
      - assumed, RGMII 2.0 figures for a PHY with internal delay
-   * - DELAYG taps N
-     - 42
+   * - delay taps N
+     - 42 at reset
      - RTL parameter, read back from the routed design
    * - RXC pin to IDDRX1F
      - 0.826 + 0.25 + 0.5 = 1.576 to 0.876 + 0.25 + 1.5 = 2.626
@@ -426,6 +429,85 @@ flip-flop is 2.524. The setup margin is 504 - (4.749 + 1.0 + 300 + 0.876 +
 0.6 = 16.1, because the next bit can change no earlier than the MDC rise one
 cycle after the sample.
 
+Knob settings
+-------------
+
+The receive delay and the SDRAM clock phase with its capture edge can be
+moved at run time (Run-Time Knobs), so ``flow/io_timing.py`` recomputes the
+budgets that they touch at every setting and prints the window of settings
+that passes. The figures below are those of the assumed and device-model
+figures above, with the routed nets of the committed seed. ``make io-timing``
+fails when a reset value lies outside its window.
+
+The receive budget is linear in the taps: the setup margin is 1.345 - 0.030
+N and the hold margin 0.020 N - 0.747, so it passes from 38 to 44 taps. The
+reset value 42 lies in that window, 4 taps from its upper end and 4 from its
+lower end, so the reset value is the middle of the window.
+
+.. list-table:: RGMII receive window
+   :header-rows: 1
+
+   * - Taps
+     - Setup margin
+     - Hold margin
+   * - 37
+     - 0.235
+     - -0.007
+   * - 38
+     - 0.205
+     - 0.013
+   * - 42 (reset)
+     - 0.085
+     - 0.093
+   * - 44
+     - 0.025
+     - 0.133
+   * - 45
+     - -0.005
+     - 0.153
+
+The SDRAM phase p moves the shift to S = 4.0 + 0.25 p, modulo 8. Commands
+need S - 2.853 >= 0 and 6.401 - S >= 0 at the SDRAM. Read data captured on
+edge e (CAPTURE_DELAY 4 + e) needs 4.927 + 8 e - S >= 0 for setup and S -
+1.229 - 8 e >= 0 for hold, with the assumed round trip of 1.0 (0.5 each
+way). On edge 0 the phase therefore passes from 2.853 ns (command setup) to
+4.927 ns (read setup), which on the 0.25 ns grid is S from 3.0 to 4.75,
+phases 28 to 31 and 0 to 3. The reset value, phase 0 on edge 0 (S = 4.0),
+lies in that window, 4 steps from its upper end and 4 steps from its lower
+end. Edge 1 passes no phase on the assumed figures, because its read hold
+needs S of at least 9.229, beyond the command window. The READ to WRITE
+turnaround passes at every phase on both edges (4.040 at phase 3 on edge 0,
+and 13 cycles on edge 1).
+
+A board round trip R other than the assumed 1.0 moves the read window by
+R - 1.0 and leaves the command window alone. A phase and edge that meet the
+commands pass the read budget for R from 1.0 - (read hold margin) to 1.0 +
+(read setup margin), and the turnaround bounds R from above as well. Over all
+settings the knob covers these round trips:
+
+.. list-table:: Board round trips that the SDRAM knob covers
+   :header-rows: 1
+
+   * - Capture edge
+     - Round trip R that some phase passes
+     - Phases at the ends
+   * - 0 (CAPTURE_DELAY 4)
+     - 0 to 2.927
+     - any phase of the command window at 0, 28 (S 3.0) at 2.927
+   * - 1 (CAPTURE_DELAY 5)
+     - 3.979 to 10.927
+     - 9 (S 6.25) to 28 (S 3.0)
+
+The command window (3.548 wide) and the read window (3.698 wide) together
+are shorter than the 8.0 period, so a band of round trips between 2.927 and
+3.979 passes no setting on either edge. A round trip of 3.0, 2.0 longer than
+assumed, falls in that band: on edge 0 it would need S between 2.853 and
+2.927, which lies between two phase steps, and on edge 1 it would need S of
+at least 7.229. The knob therefore covers a 2.0 ns longer round trip only if
+the board's command or read figures are better than assumed by at least
+0.074 ns. A round trip from 3.979 to 10.927 is covered on edge 1, for example
+5.0 at phase 6 (S 5.5).
+
 Results
 -------
 
@@ -504,9 +586,10 @@ section.
 Not covered
 -----------
 
-- The primary network delay and the DELAYG step are assumed. Measure them on
-  the board (for example by sweeping the DELAYG taps of one bridge input
-  against a known pattern) before trusting the RGMII receive margins.
+- The primary network delay and the DELAYG and DELAYF step are assumed.
+  The receive delay scan of the host tool measures the window on the board.
+- The SDRAM knob leaves a band of board round trips from 2.927 to 3.979 ns
+  that no setting passes on the assumed figures (`Knob settings`_).
 - Bus turnaround on the bridge is not budgeted here.
 - The MDIO output enable passes a LUT, and its release during the turnaround
   bits is not budgeted.

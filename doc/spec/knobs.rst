@@ -373,6 +373,26 @@ The controllers carry assertions that are compiled in simulation only
 - in the SDRAM controller, a change of ``capture_late`` while a read is in
   flight.
 
+Verification
+------------
+
+``make knobs-tb`` runs the controllers with the reset unit, ``dfl_pll`` and
+``dfl_rgmii_delay`` against the cell models in Icarus, with a stand-in for
+the SDRAM controller that reports ``sdram_initialized`` 2 us after each
+``mem`` reset. It checks the reset values, a receive delay move and a turn
+in mid-move with the model's delay measured at 42, 60 and 0 taps, the
+saturation flag at 0, the refused phase write, maintenance entry, a phase
+step to 3 on edge 1 and a wrap to 1 with the CLKOS shift measured against
+CLKOP, the leave with the ports held until ``sdram_cold`` clears, and the
+``ref`` reset. ``make knobs-plant`` plants three faults in ``dfl_knobs`` (a
+PHASESTEP pulse of 3 cycles, a reversed DIRECTION, and ports released at the
+leave) and fails unless the testbench catches each.
+
+The top-level tests of the knobs (scans on board models with moved windows,
+the persistence of a scanned setting through link loss, ``rx`` and ``mem``
+resets and lock loss, the maintenance case and the identification read) are
+written from this document in the top-level testbench.
+
 Limitations
 -----------
 
