@@ -70,6 +70,8 @@ through a two-flop synchronizer, so it lags a step by up to 3 cycles.
      - 4
    * - ``mem_hold`` after the last phase step, and at least from its start
      - 64
+   * - ``ports_held`` after a maintenance entry
+     - 64
    * - SDRAM power-up sequence after ``mem_hold`` (``INIT_WAIT`` 25,000
        ``mem125`` cycles, then PRECHARGE ALL, 8 refreshes, LOAD MODE)
      - about 5,030

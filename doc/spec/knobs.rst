@@ -184,7 +184,10 @@ does:
 - the trace unit marks an armed or stopped capture broken (``BROKEN`` in
   trace ``CONTROL``), so an unread capture can no longer be taken as good.
 
-In the same cycle ``dfl_knobs`` asserts ``ports_held``. The SDRAM unit takes
+64 ``ref`` cycles (2.56 us) after the entry, ``dfl_knobs`` asserts
+``ports_held``. The delay lets every port user see ``sdram_cold`` first, so
+MAC receive aborts for the lost contents (code 14) and not for a port that
+went down, even on the 2.5 MHz receive clock of 10 Mb/s. The SDRAM unit takes
 it into ``mem125`` and holds the ``mem`` side of the six spool port
 crossings (input ring write, output ring read, trace write, lane input read,
 slot write, trace offload) in reset, so each port drops ``port_up``,

@@ -54,6 +54,7 @@ module dfl_knobs #(
     wire write_delay = request && rb_req_write && hit_delay;
     wire write_phase = request && rb_req_write && hit_phase && maintenance;
     wire write_maintenance = request && rb_req_write && hit_maintenance;
+    wire enter = write_maintenance && !maintenance && rb_req_wdata[0];
     wire leave = write_maintenance && maintenance && !rb_req_wdata[0];
 
     // Receive delay: LOADN after reset, then one tap per five cycles
@@ -160,6 +161,7 @@ module dfl_knobs #(
 
     // Maintenance, the mem hold and the spool port hold
     reg [HOLD_BITS-1:0] hold_timer;
+    reg [HOLD_BITS-1:0] entry_timer;
 
     wire restart = write_phase || leave;
 
@@ -167,6 +169,7 @@ module dfl_knobs #(
         if (rst) begin
             maintenance <= 1'b0;
             hold_timer  <= {HOLD_BITS{1'b0}};
+            entry_timer <= {HOLD_BITS{1'b0}};
             mem_hold    <= 1'b0;
             ports_held  <= 1'b0;
         end else begin
@@ -179,9 +182,17 @@ module dfl_knobs #(
                 hold_timer <= hold_timer - 1'b1;
             mem_hold <= restart || phase_busy || hold_timer > 1;
 
-            // Release the ports only once the power-up sequence of a leave
-            // has finished and the reset unit has cleared sdram_cold
-            ports_held <= maintenance || (ports_held && (sdram_cold || mem_hold));
+            // Hold the ports only once every port user has had time to see
+            // sdram_cold, so that MAC receive aborts for the lost contents
+            // and not for a port that went down, even on a 2.5 MHz receive
+            // clock. Release them once the power-up sequence of a leave has
+            // finished and the reset unit has cleared sdram_cold.
+            if (enter)
+                entry_timer <= HOLD_CYCLES[HOLD_BITS-1:0];
+            else if (entry_timer != {HOLD_BITS{1'b0}})
+                entry_timer <= entry_timer - 1'b1;
+            ports_held <= (maintenance && entry_timer == {HOLD_BITS{1'b0}} && !enter)
+                          || (ports_held && (maintenance || sdram_cold || mem_hold));
         end
     end
 

@@ -257,7 +257,9 @@ module tb_knobs;
         // Maintenance entry
         access(1'b1, 16'h6008, 32'd1);
         repeat (3) @(posedge clk_ref);
-        check(sdram_cold && ports_held && !mem_hold, "entry sets sdram_cold and ports_held, mem keeps running");
+        check(sdram_cold && !ports_held && !mem_hold, "entry sets sdram_cold at once, mem keeps running");
+        repeat (64) @(posedge clk_ref);
+        check(ports_held, "ports held 64 cycles after the entry");
         access(1'b0, 16'h6008, 32'd0);
         check(answer[2:0] == 3'b101, "MAINTENANCE reads on, ports held, sequence done");
 
