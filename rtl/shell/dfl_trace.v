@@ -167,7 +167,9 @@ module dfl_trace #(
     reg  [23:0] trigger_mask;
     reg  [22:0] pre_count;
     reg  [22:0] post_count;
-    reg  [22:0] issued;
+    reg  [23:0] issued;
+    reg         issued_any;
+    reg         wrapped;
     reg  [22:0] trigger_index;
     reg  [22:0] after_trigger;
     reg  [31:0] overflow;
@@ -176,6 +178,15 @@ module dfl_trace #(
     reg         bus_up;
 
     localparam [3:0] FILL_SOURCE = 4'hF;
+
+    // Start the index near the ring's end in simulation
+    // A top-level test sets this before it arms, to reach a wrap without
+    // a whole lap. Synthesis sees a constant 0.
+`ifdef SYNTHESIS
+    wire [22:0] arm_index = 23'd0;
+`else
+    reg  [22:0] arm_index = 23'd0;
+`endif
 
     wire [23:0] event_word = fill ? {FILL_SOURCE, 4'h0, fill_count} : held_event[pick];
     wire [39:0] event_time = fill ? time_count : held_time[pick];
@@ -196,20 +207,33 @@ module dfl_trace #(
     reg  [15:0] window_end;
     reg  [7:0]  a_time;
     reg  [5:0]  order_left;
+    reg  [5:0]  hold;
 
     wire        a_match = ((event_word ^ sequence_value) & sequence_mask) == 24'd0;
     wire        window_out = stage && !triggered && window != 16'd0 && time_count[15:0] == window_end;
     wire        in_b = stage && !window_out;
     wire [7:0]  count_next = count_reached + 8'd1;
     wire        a_done = count_next == count_a;
-    wire        a_step = sequence_on && issue && armed && !triggered && !in_b && a_match;
+    wire        a_step = sequence_on && issue && armed && !triggered && !in_b && a_match && hold == 6'd0;
 
     // Keep an event stamped before the completing A from firing
     // Such an event is issued within 63 cycles of A, and in those cycles any
     // two stamps differ by -62 to 126, so eight bits of them decide the order.
     wire [7:0]  since_a = event_time[7:0] - a_time;
     wire        in_order = order_left == 6'd0 || !since_a[7];
-    wire        fires = sequence_on ? in_b && !fill && match && in_order : match;
+    wire        fires = sequence_on ? in_b && !fill && match && in_order && hold == 6'd0 : match;
+
+    // Hold the sequence after back-pressure
+    // A record held at the full crossing lets queue waits grow past what
+    // the order compare can judge. The events that waited through it are
+    // all issued within 61 cycles, so none of them moves the sequence.
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            hold <= 6'd0;
+        else if (rec_valid && !rec_ready)
+            hold <= 6'd63;
+        else if (hold != 6'd0)
+            hold <= hold - 6'd1;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -251,7 +275,9 @@ module dfl_trace #(
             rec_index <= 23'd0;
             rec_capture <= 2'd0;
             capture_tag <= 2'd0;
-            issued <= 23'd0;
+            issued <= 24'd0;
+            issued_any <= 1'b0;
+            wrapped <= 1'b0;
             triggered <= 1'b0;
             done <= 1'b0;
             trigger_index <= 23'd0;
@@ -268,14 +294,17 @@ module dfl_trace #(
             if (capture && !stopping) begin
                 rec_valid <= 1'b1;
                 rec_data <= {event_time, event_word};
-                rec_index <= issued;
+                rec_index <= issued[22:0];
                 rec_capture <= capture_tag;
-                issued <= issued + 23'd1;
+                issued <= issued + 24'd1;
+                issued_any <= 1'b1;
+                if (issued[23])
+                    wrapped <= 1'b1;
                 if (triggered)
                     after_trigger <= after_trigger + 23'd1;
                 else if (fires) begin
                     triggered <= 1'b1;
-                    trigger_index <= issued;
+                    trigger_index <= issued[22:0];
                 end
             end
             if (capture && !stopping && fill)
@@ -284,10 +313,15 @@ module dfl_trace #(
                 done <= 1'b1;
             if (slot == 2'd0 && (found || fill_on) && rec_valid && !rec_ready && armed && !done)
                 overflow <= overflow + 32'd1;
+            // Step the tag only past a capture that issued a record
+            // Arms that issue nothing then never use up the four tags, so
+            // the writer's count of an older capture cannot come back.
             if (arm_write) begin
                 fill_count <= 16'd0;
-                capture_tag <= capture_tag + 2'd1;
-                issued <= 23'd0;
+                capture_tag <= capture_tag + {1'b0, issued_any};
+                issued <= {1'b0, arm_index};
+                issued_any <= 1'b0;
+                wrapped <= 1'b0;
                 triggered <= 1'b0;
                 done <= 1'b0;
                 after_trigger <= 23'd0;
@@ -318,10 +352,10 @@ module dfl_trace #(
             if (arm_write)
                 written_view <= 23'd0;
             else if (written_valid && written_capture == capture_tag && !written_held)
-                written_view <= (written > issued) ? issued : written;
+                written_view <= written;
             written_held <= (written_held && !arm_write) || !written_up;
             broken <= (broken && !arm_write) || cold ||
-                      (!written_up && ((armed && !done) || written_view != issued));
+                      (!written_up && ((armed && !done) || written_view != issued[22:0]));
         end
 
     always @(posedge clk or negedge rst_n)
@@ -365,12 +399,12 @@ module dfl_trace #(
                 endcase
             else if (rb_req_valid && bus_up)
                 case (rb_req_addr[11:0])
-                    12'h000: rb_rsp_rdata <= {8'd0, count_reached, 11'd0, stage, broken, done, triggered, armed};
+                    12'h000: rb_rsp_rdata <= {8'd0, count_reached, 10'd0, wrapped, stage, broken, done, triggered, armed};
                     12'h004: rb_rsp_rdata <= {8'd0, trigger_value};
                     12'h008: rb_rsp_rdata <= {8'd0, trigger_mask};
                     12'h00C: rb_rsp_rdata <= {9'd0, pre_count};
                     12'h010: rb_rsp_rdata <= {9'd0, post_count};
-                    12'h014: rb_rsp_rdata <= {9'd0, issued};
+                    12'h014: rb_rsp_rdata <= {9'd0, issued[22:0]};
                     12'h018: rb_rsp_rdata <= {9'd0, trigger_index};
                     12'h01C: rb_rsp_rdata <= {9'd0, start_index[23] ? 23'd0 : start_index[22:0]};
                     12'h020: rb_rsp_rdata <= {9'd0, written_view};

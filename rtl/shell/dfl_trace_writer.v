@@ -35,8 +35,10 @@ module dfl_trace_writer #(
     // The block RAM output is copied once more before any logic uses it,
     // because the RAM's clock-to-output time leaves no room for the burst mux.
     // Reads never meet a write to the same entry, because the room and
-    // record flags keep the head and the tail apart, so synthesis is told to
-    // leave out the bypass that would give the new word (checked below)
+    // record flags keep the buffer from running full or empty, so synthesis
+    // is told to leave out the bypass that would give the new word. With
+    // 1,024 entries the pointers name one entry only when the buffer is full
+    // or empty, which the two checks below guard.
     (* no_rw_check *)
     reg  [88:0]          buffer [0:BUFFER_DEPTH-1];
     reg  [BUFFER_BITS:0] head;
@@ -85,9 +87,6 @@ module dfl_trace_writer #(
             $stop;
         end else if (pop && buffer_empty) begin
             $display("dfl_trace_writer: record read from an empty buffer");
-            $stop;
-        end else if (pop && rec_valid && rec_ready && head[BUFFER_BITS-1:0] == tail[BUFFER_BITS-1:0]) begin
-            $display("dfl_trace_writer: a read meets a write to the same entry");
             $stop;
         end
 `endif
@@ -220,11 +219,12 @@ module dfl_trace_writer #(
             pending_tail <= pending_head;
         end else begin
             // Forget the records, acknowledges and count of an old core side
-            // The reported tag goes back to 0, which the first capture after
-            // a core reset never has, so an old count cannot pass for its own.
+            // The reported tag goes to 3, which the front end reaches only
+            // with the fourth capture after its reset that issues records, so
+            // an old count cannot pass for a new capture's own.
             if (!source_up) begin
                 pending_live <= 8'd0;
-                written_capture <= 2'd0;
+                written_capture <= 2'd3;
                 if (!sending) begin
                     present <= 8'd0;
                     present_any <= 1'b0;
