@@ -50,6 +50,8 @@ module dfl_usb_command (
     localparam [7:0] STATUS_BAD_RANGE = 8'h06;
     localparam [7:0] STATUS_MEMORY_RESET = 8'h07;
 
+    localparam [15:0] CONTROL_ADDRESS = 16'h2000;
+    localparam [15:0] ISSUED_ADDRESS = 16'h2014;
     localparam [15:0] WRITTEN_ADDRESS = 16'h2020;
 
     localparam HEADER = 4'd0;
@@ -63,6 +65,8 @@ module dfl_usb_command (
     localparam OFFLOAD_COUNT = 4'd8;
     localparam OFFLOAD_DATA = 4'd9;
     localparam OFFLOAD_TRAILER = 4'd10;
+    localparam OFFLOAD_RANGE = 4'd11;
+    localparam OFFLOAD_SEGMENTS = 4'd12;
 
     reg [3:0]  state;
     reg [7:0]  opcode;
@@ -80,7 +84,24 @@ module dfl_usb_command (
     reg        upper_half;
     reg        abandoned;
     reg [31:0] beats_read;
-    reg [22:0] shown_left;
+
+    // Positions returned, as up to three runs of beats
+    // The ring positions that an offload returns form one run around the
+    // ring, and the offload covers less than a lap, so the beats go shown,
+    // hidden, shown or the reverse. seg_left counts the beats to the next
+    // change and seg_next holds the run after it.
+    reg [1:0]  read_step;
+    reg        whole_lap;
+    reg [22:0] written_position;
+    reg [22:0] issued_position;
+    reg [22:0] hidden_length;
+    reg [22:0] start_offset;
+    reg        all_hidden;
+    reg        none_hidden;
+    reg        shown;
+    reg [1:0]  seg_phase;
+    reg [22:0] seg_left;
+    reg [22:0] seg_next;
 
     wire range_ok = rx_data[31:20] == 12'h001 && field != 16'd0;
 
@@ -93,9 +114,12 @@ module dfl_usb_command (
     wire beat_sent = state == OFFLOAD_DATA && tx_valid && tx_ready && upper_half;
     wire burst_done = beat_sent && beat_source && beat_in_burst == 3'd7;
 
-    // Clip the offload at the WRITTEN count read before it
-    wire [23:0] written_ahead = {1'b0, bus_rsp_rdata[22:0]} - {1'b0, next_burst[19:0], 3'd0};
-    wire        shown = shown_left != 23'd0;
+    // Find the hidden run from the three trace registers
+    // A wrapped capture that is done or stopped hides only the positions
+    // from WRITTEN up to ISSUED. Otherwise only the positions below WRITTEN
+    // are shown, and none when the writer has not reached the lap of ISSUED.
+    wire [22:0] start_position = {next_burst[19:0], 3'd0};
+    wire        start_hidden = start_offset < hidden_length;
 
     // Report each command and the end of each offload
     wire command_taken = state == HEADER && rx_valid;
@@ -154,7 +178,18 @@ module dfl_usb_command (
             upper_half    <= 1'b0;
             abandoned     <= 1'b0;
             beats_read    <= 32'd0;
-            shown_left    <= 23'd0;
+            read_step     <= 2'd0;
+            whole_lap     <= 1'b0;
+            written_position <= 23'd0;
+            issued_position  <= 23'd0;
+            hidden_length <= 23'd0;
+            start_offset  <= 23'd0;
+            all_hidden    <= 1'b0;
+            none_hidden   <= 1'b0;
+            shown         <= 1'b0;
+            seg_phase     <= 2'd0;
+            seg_left      <= 23'd0;
+            seg_next      <= 23'd0;
         end else begin
             case (state)
                 // Decode a command
@@ -203,15 +238,35 @@ module dfl_usb_command (
                         state         <= BUS_WAIT;
                     end
 
+                // Read CONTROL, WRITTEN and ISSUED in that order
+                // WRITTEN after CONTROL is never behind a capture that was
+                // done or stopped, and ISSUED last is never below WRITTEN.
                 BUS_WAIT:
                     if (bus_rsp_valid && opcode == OP_OFFLOAD) begin
-                        shown_left <= written_ahead[23] ? 23'd0 : written_ahead[22:0];
-                        state      <= OFFLOAD_HEADER;
-                        if (bus_rsp_status != STATUS_OK || !port_up) begin
-                            status      <= bus_rsp_status != STATUS_OK ? bus_rsp_status : STATUS_MEMORY_RESET;
+                        read_step <= read_step + 2'd1;
+                        case (read_step)
+                            2'd0: begin
+                                whole_lap    <= bus_rsp_rdata[5] && (!bus_rsp_rdata[0] || bus_rsp_rdata[2]);
+                                bus_req_addr <= WRITTEN_ADDRESS;
+                            end
+                            2'd1: begin
+                                written_position <= bus_rsp_rdata[22:0];
+                                bus_req_addr     <= ISSUED_ADDRESS;
+                            end
+                            default:
+                                issued_position <= bus_rsp_rdata[22:0];
+                        endcase
+                        if (bus_rsp_status != STATUS_OK) begin
+                            status      <= bus_rsp_status;
                             bursts_left <= 16'd0;
                             beats_left  <= 19'd0;
                             reply_data  <= 32'd0;
+                            state       <= OFFLOAD_HEADER;
+                        end else if (read_step == 2'd2) begin
+                            state <= OFFLOAD_RANGE;
+                        end else begin
+                            bus_req_valid <= 1'b1;
+                            state         <= BUS_ISSUE;
                         end
                     end else if (bus_rsp_valid) begin
                         status     <= bus_rsp_status;
@@ -246,11 +301,35 @@ module dfl_usb_command (
                             reply_data  <= 32'd0;
                             state       <= OFFLOAD_HEADER;
                         end else begin
-                            bus_req_addr  <= WRITTEN_ADDRESS;
+                            bus_req_addr  <= CONTROL_ADDRESS;
                             bus_req_valid <= 1'b1;
+                            read_step     <= 2'd0;
                             state         <= BUS_ISSUE;
                         end
                     end
+
+                // Place the hidden run against the start of the offload
+                OFFLOAD_RANGE: begin
+                    hidden_length <= whole_lap ? issued_position - written_position : 23'd0 - written_position;
+                    start_offset  <= start_position - written_position;
+                    none_hidden   <= whole_lap && written_position == issued_position;
+                    all_hidden    <= !whole_lap && (written_position == 23'd0 || written_position > issued_position);
+                    state         <= OFFLOAD_SEGMENTS;
+                end
+
+                OFFLOAD_SEGMENTS: begin
+                    shown     <= !all_hidden && (none_hidden || !start_hidden);
+                    seg_phase <= (all_hidden || none_hidden) ? 2'd2 : 2'd0;
+                    seg_left  <= start_hidden ? hidden_length - start_offset : 23'd0 - start_offset;
+                    seg_next  <= start_hidden ? 23'd0 - hidden_length : hidden_length;
+                    state     <= OFFLOAD_HEADER;
+                    if (!port_up) begin
+                        status      <= STATUS_MEMORY_RESET;
+                        bursts_left <= 16'd0;
+                        beats_left  <= 19'd0;
+                        reply_data  <= 32'd0;
+                    end
+                end
 
                 OFFLOAD_HEADER:
                     if (tx_ready)
@@ -284,8 +363,14 @@ module dfl_usb_command (
                             if (beat_source) begin
                                 beat_in_burst <= beat_in_burst + 1'b1;
                                 beats_read    <= beats_read + 1'b1;
-                                if (shown)
-                                    shown_left <= shown_left - 1'b1;
+                                if (seg_phase != 2'd2) begin
+                                    if (seg_left == 23'd1) begin
+                                        shown     <= !shown;
+                                        seg_left  <= seg_next;
+                                        seg_phase <= seg_phase + 2'd1;
+                                    end else
+                                        seg_left <= seg_left - 1'b1;
+                                end
                             end
                             if (beats_left == 19'd1)
                                 state <= OFFLOAD_TRAILER;

@@ -101,5 +101,16 @@ plant window_never_ends "$rtl_dir"/dfl_trace.v \
 plant sequence_on_after_reset "$rtl_dir"/dfl_trace.v \
     "s/            sequence_on <= 1'b0;/            sequence_on <= 1'b1;/"
 
+plant hold_ignored_by_trigger "$rtl_dir"/dfl_trace.v \
+    "s/ \&\& in_order \&\& hold == 6'd0 : match;/ \&\& in_order : match;/"
+plant hold_ignored_in_a "$rtl_dir"/dfl_trace.v \
+    "s/ \&\& a_match \&\& hold == 6'd0;/ \&\& a_match;/"
+plant wrapped_at_full_lap "$rtl_dir"/dfl_trace.v \
+    "s/if (issued\[23\])/if (issued[22:0] == 23'h7F_FFFF)/"
+plant tag_steps_every_arm "$rtl_dir"/dfl_trace.v \
+    "s/capture_tag <= capture_tag + {1'b0, issued_any};/capture_tag <= capture_tag + 2'd1;/"
+plant writer_tag_not_cleared "$rtl_dir"/dfl_trace_writer.v \
+    "s/written_capture <= 2'd3;/written_capture <= written_capture;/"
+
 echo "plant: $missed fault(s) missed"
 [ "$missed" -eq 0 ]

@@ -3,7 +3,8 @@
 `timescale 1ns / 1ps
 
 module spool_responder #(
-    parameter WINDOW = 32768
+    parameter WINDOW = 32768,
+    parameter TOP    = 4096
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -22,6 +23,7 @@ module spool_responder #(
 );
 
     localparam [20:0] RING_BURST = 21'h10_0000;
+    localparam RING = 8388608;
 
     integer seed = 7;
     integer error_count = 0;
@@ -34,9 +36,15 @@ module spool_responder #(
     integer up_delay = 0;
 
     // Ring records, the core edge of each write and its acknowledge
-    reg [63:0] mem_word  [0:WINDOW-1];
-    integer    mem_edge  [0:WINDOW-1];
-    reg        mem_acked [0:WINDOW-1];
+    // Positions 0 to WINDOW-1 are kept, and the last TOP positions of the
+    // ring after them, so that a capture can be followed across a lap.
+    reg [63:0] mem_word  [0:WINDOW+TOP-1];
+    integer    mem_edge  [0:WINDOW+TOP-1];
+    reg        mem_acked [0:WINDOW+TOP-1];
+
+    function integer slot(input integer position);
+        slot = position < WINDOW ? position : position >= RING - TOP ? position - (RING - TOP) + WINDOW : -1;
+    endfunction
 
     // Accepted requests, beats and pending acknowledges
     reg [20:0] request_addr [0:63];
@@ -65,7 +73,7 @@ module spool_responder #(
     initial begin
         if ($value$plusargs("seed=%d", seed))
             seed = seed * 31 + 7;
-        for (i = 0; i < WINDOW; i = i + 1) begin
+        for (i = 0; i < WINDOW + TOP; i = i + 1) begin
             mem_word[i]  = 64'd0;
             mem_edge[i]  = -1;
             mem_acked[i] = 1'b0;
@@ -98,7 +106,7 @@ module spool_responder #(
         end else begin
             // Take a request
             if (req_valid === 1'b1 && req_ready) begin
-                if (req_addr < RING_BURST || (req_addr - RING_BURST) * 8 + 7 >= WINDOW) begin
+                if (req_addr < RING_BURST || slot((req_addr - RING_BURST) * 8) < 0) begin
                     error_count = error_count + 1;
                     $display("tb: FAIL request to burst 0x%06h outside the modelled trace ring", req_addr);
                 end
@@ -129,8 +137,8 @@ module spool_responder #(
                 base = (request_addr[request_head % 64] - RING_BURST) * 8;
                 used_beats = 8'd0;
                 for (beat = 0; beat < 8; beat = beat + 1) begin
-                    word = base + beat;
-                    if (word >= 0 && word < WINDOW && beat_mask[(beat_head + beat) % 512] != 8'h00) begin
+                    word = slot(base + beat);
+                    if (word >= 0 && beat_mask[(beat_head + beat) % 512] != 8'h00) begin
                         for (i = 0; i < 8; i = i + 1)
                             if (beat_mask[(beat_head + beat) % 512][i])
                                 mem_word[word][8*i +: 8] = beat_data[(beat_head + beat) % 512][8*i +: 8];
@@ -156,7 +164,7 @@ module spool_responder #(
                 acks = acks + 1;
                 for (beat = 0; beat < 8; beat = beat + 1)
                     if (ack_beats[ack_head % 64][beat])
-                        mem_acked[ack_base[ack_head % 64] + beat] = 1'b1;
+                        mem_acked[slot(ack_base[ack_head % 64] + beat)] = 1'b1;
                 ack_head <= ack_head + 1;
             end
 

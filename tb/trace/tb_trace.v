@@ -18,6 +18,8 @@ module tb_trace;
     localparam ARM_MARGIN   = 100;
     localparam FLUSH_LIMIT  = 400;
     localparam [15:0] TRACE_BASE = 16'h2000;
+    localparam RING         = 8388608;
+    localparam TOP          = 4096;
 
     localparam [11:0] REG_CONTROL       = 12'h000;
     localparam [11:0] REG_TRIGGER_VALUE = 12'h004;
@@ -135,7 +137,7 @@ module tb_trace;
         .timestamp    (timestamp)
     );
 
-    spool_responder #(.WINDOW(WINDOW)) ring (
+    spool_responder #(.WINDOW(WINDOW), .TOP(TOP)) ring (
         .clk       (mem_clk),
         .rst_n     (mem_rst_n),
         .core_edge (core_edge),
@@ -273,19 +275,26 @@ module tb_trace;
     // Issue times, seen on the front end's record port
     // A record is issued one cycle before it first shows on the port. The
     // records carry arrival times, so this is the only view of the issue.
+    // A record issued in the 63 cycles after a cycle in which one waited at
+    // the full record crossing is marked, because the sequence holds then.
     reg [39:0] issue_ts [0:WINDOW-1];
+    reg        issue_held [0:WINDOW-1];
     reg        record_shown = 1'b0;
     reg        record_taken = 1'b0;
     integer    issue_edge = -100;
     integer    spacing_errors = 0;
     integer    last_issue_index = -1;
+    integer    last_hold_ts = -1000;
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
             issue_edge = -100;
+            last_hold_ts = -1000;
         end else if (dut.rec_valid && (!record_shown || record_taken)) begin
-            if (dut.rec_index < WINDOW)
+            if (dut.rec_index < WINDOW) begin
                 issue_ts[dut.rec_index] = timestamp - 1;
+                issue_held[dut.rec_index] = timestamp - 1 - last_hold_ts <= 63;
+            end
             if (core_edge - issue_edge < 4) begin
                 spacing_errors = spacing_errors + 1;
                 if (spacing_errors <= 4)
@@ -295,9 +304,33 @@ module tb_trace;
             issue_edge = core_edge;
             last_issue_index = dut.rec_index;
         end
+        if (core_rst_n && dut.rec_valid && !dut.rec_ready)
+            last_hold_ts = timestamp;
         record_shown = core_rst_n && dut.rec_valid;
         record_taken = core_rst_n && dut.rec_valid && dut.rec_ready;
     end
+
+    // Hold records at the front end, as a full ring writer does
+    // Forcing the crossing's registered ready flag keeps its push and the
+    // front end's view of it in step.
+    task hold_records(input integer cycles);
+        begin
+            #1 force dut.u_records.wr_ready_q = 1'b0;
+            repeat (cycles) @(posedge core_clk);
+            #1 release dut.u_records.wr_ready_q;
+        end
+    endtask
+
+    // Reset mem right after the next acknowledge, before the poll can carry it
+    reg reset_on_ack = 1'b0;
+
+    always @(posedge mem_clk)
+        if (reset_on_ack && wr_ack === 1'b1) begin
+            reset_on_ack = 1'b0;
+            #1 mem_rst_n = 1'b0;
+            repeat (20) @(posedge mem_clk);
+            #1 mem_rst_n = 1'b1;
+        end
 
     // Random sources with bursts, and single injected events
     reg         traffic = 1'b0;
@@ -717,6 +750,7 @@ module tb_trace;
     integer    expected_trigger;
     integer    n;
     integer    flip;
+    integer    k_slot;
 
     // Set up a trigger that only the marker meets, and arm
     task trigger_setup(input [31:0] pre, input [31:0] post);
@@ -799,6 +833,9 @@ module tb_trace;
     integer    cover_fill = 0;
     integer    cover_late_b = 0;
     integer    early_directed = 0;
+    integer    cover_held = 0;
+    integer    cover_held_early_b = 0;
+    integer    cover_fill_b = 0;
 
     reg        seq_on;
     reg [23:0] seq_a_value;
@@ -840,6 +877,14 @@ module tb_trace;
                 end else if (word[23:16] == 8'hF0) begin
                     if (match_a || match_b)
                         cover_fill = cover_fill + 1;
+                    if (model_stage == 1 && match_b)
+                        cover_fill_b = cover_fill_b + 1;
+                end else if (issue_held[i]) begin
+                    // Issued in the hold after back-pressure, so it moves nothing
+                    if (match_a || match_b)
+                        cover_held = cover_held + 1;
+                    if (model_stage == 1 && match_b && word[63:24] < a_stamp && issue_ts[i] > a_issue + 63)
+                        cover_held_early_b = cover_held_early_b + 1;
                 end else if (model_stage == 0) begin
                     if (match_a) begin
                         model_count = model_count + 1;
@@ -1580,6 +1625,228 @@ module tb_trace;
         if (value !== 0) `FAIL(("tb: FAIL SEQ_WINDOW reads %h after a core reset", value))
         expect_stage(0, 0);
         check_end("sequence cleared by core reset");
+
+        // Fill records meet the trigger in stage B, then back-pressure
+        // Neither the fill records nor a B issued in the hold after the
+        // held records may fire. A B well after the hold fires.
+        $display("tb: sequence under back-pressure");
+        check_begin;
+        sequence_setup(1'b1, WORD_A, 24'hFF_FFFF, 1, 0, 24'h00_0000, CODE_MASK, 4);
+        write(REG_CONTROL, 32'd0);
+        write(REG_FILL, 1);
+        arm;
+        last_issue_index = -1;
+        repeat (100) @(posedge core_clk);
+        offer(1, WORD_A);
+        repeat (200) @(posedge core_clk);
+        expect_stage(1, 0);
+        n = cover_fill_b;
+        flip = cover_held;
+        #1 force dut.u_records.wr_ready_q = 1'b0;
+        repeat (20) @(posedge core_clk);
+        inject_now(2, 24'h10_00B0);
+        repeat (100) @(posedge core_clk);
+        #1 release dut.u_records.wr_ready_q;
+        repeat (200) @(posedge core_clk);
+        read(REG_CONTROL, control);
+        if (control[1])
+            `FAIL(("tb: FAIL a fill record or a B in the hold after back-pressure fired the trigger"))
+        inject_now(3, 24'h10_00B1);
+        repeat (100) @(posedge core_clk);
+        sequence_finish(400);
+        write(REG_FILL, 0);
+        if (model_trigger < 0 || ring.mem_word[model_trigger][23:0] !== 24'h10_00B1)
+            `FAIL(("tb: FAIL the model fires at %0d, the case is built for the B after the hold", model_trigger))
+        if (cover_fill_b == n)
+            `FAIL(("tb: FAIL no fill record met the trigger in stage B"))
+        if (cover_held == flip)
+            `FAIL(("tb: FAIL no B was issued in the hold"))
+        check_end("sequence fill and hold in stage B");
+
+        // B stamped before A and issued more than 63 cycles after it
+        // As in the directed case four B events wait behind A, and the held
+        // records keep three of them queued well past the order compare.
+        check_begin;
+        sequence_setup(1'b1, WORD_A, 24'hFF_FFFF, 1, 0, WORD_B, CODE_MASK, 4);
+        n = draw(SOURCES);
+        inject_now(n, WORD_NEUTRAL);
+        wait_issue(0);
+        repeat (8) @(posedge core_clk);
+        #1;
+        for (flip = 0; flip < SOURCES; flip = flip + 1)
+            if (flip != (n + 4) % SOURCES) begin
+                inject_word[flip] = WORD_B | flip;
+                inject[flip] = 1'b1;
+            end
+        @(posedge core_clk);
+        inject_now((n + 4) % SOURCES, WORD_A);
+        wait_issue(4);
+        flip = cover_held_early_b;
+        hold_records(120);
+        repeat (200) @(posedge core_clk);
+        read(REG_CONTROL, control);
+        if (control[1])
+            `FAIL(("tb: FAIL a B stamped before A and issued after the hold fired the trigger"))
+        offer((n + 1) % SOURCES, WORD_B | 24'h00_00FF);
+        for (n = 0; n < 6; n = n + 1)
+            offer(n % SOURCES, WORD_NEUTRAL);
+        sequence_finish(400);
+        $display("tb: %0d B records stamped before A issued more than 63 cycles after it", cover_held_early_b - flip);
+        if (cover_held_early_b - flip < 1)
+            `FAIL(("tb: FAIL no B stamped before A was issued more than 63 cycles after it"))
+        if (model_trigger < 0 || ring.mem_word[model_trigger][23:0] !== (WORD_B | 24'h00_00FF))
+            `FAIL(("tb: FAIL the model fires at %0d, the case is built for the last B", model_trigger))
+        check_end("sequence B stamped before A, issued late");
+
+        // Arm again in stage B while records are held
+        // The A that the new capture issues in the hold does not count.
+        check_begin;
+        sequence_setup(1'b1, WORD_A, 24'hFF_FFFF, 1, 0, WORD_B, CODE_MASK, 4);
+        inject_now(1, WORD_A);
+        wait_issue(0);
+        expect_stage(1, 0);
+        #1 force dut.u_records.wr_ready_q = 1'b0;
+        repeat (10) @(posedge core_clk);
+        inject_now(2, WORD_NEUTRAL);
+        repeat (10) @(posedge core_clk);
+        arm;
+        last_issue_index = -1;
+        expect_stage(0, 0);
+        inject_now(3, WORD_A);
+        repeat (60) @(posedge core_clk);
+        #1 release dut.u_records.wr_ready_q;
+        repeat (40) @(posedge core_clk);
+        expect_stage(0, 0);
+        repeat (100) @(posedge core_clk);
+        inject_now(4, WORD_A);
+        wait_issue(1);
+        expect_stage(1, 0);
+        inject_now(5, WORD_B);
+        for (n = 0; n < 6; n = n + 1)
+            offer(n % SOURCES, WORD_NEUTRAL);
+        sequence_finish(400);
+        if (model_trigger != 2)
+            `FAIL(("tb: FAIL the model fires at %0d, the case is built for record 2", model_trigger))
+        check_end("sequence armed again in stage B, held");
+        write(REG_CONTROL, 32'd0);
+        write(REG_SEQUENCE, 32'd0);
+
+        // The writer's count from before a core reset never shows again
+        // After the reset four arms issue nothing, then a capture issues
+        // records that the held write port keeps unacknowledged.
+        $display("tb: written count across a core reset");
+        check_begin;
+        core_reset(4);
+        repeat (10) @(posedge core_clk);
+        configure(QUIET_VALUE, QUIET_MASK, 0, 32'h7F_FFFF);
+        arm;
+        for (n = 0; n < 12; n = n + 1)
+            offer(n % SOURCES, {4'd6, 4'd1, 16'h0900 + n[15:0]});
+        repeat (RECORD_WAIT) @(posedge core_clk);
+        wait_written(12, FLUSH_LIMIT, flush_cycles);
+        write(REG_CONTROL, 32'd0);
+        core_reset(4);
+        repeat (10) @(posedge core_clk);
+        configure(QUIET_VALUE, QUIET_MASK, 0, 32'h7F_FFFF);
+        for (n = 0; n < 4; n = n + 1) begin
+            arm;
+            repeat (40) @(posedge core_clk);
+            read(REG_WRITTEN, value);
+            if (value !== 0)
+                `FAIL(("tb: FAIL WRITTEN reads %0d after arm %0d with nothing issued", value, n + 1))
+        end
+        #1 stall = 1'b1;
+        for (n = 0; n < 6; n = n + 1)
+            offer(n % SOURCES, {4'd6, 4'd2, 16'h0A00 + n[15:0]});
+        repeat (300) @(posedge core_clk);
+        read(REG_ISSUED, issued);
+        read(REG_WRITTEN, value);
+        if (issued !== 6 || value !== 0)
+            `FAIL(("tb: FAIL ISSUED %0d and WRITTEN %0d with no write acknowledged, expected 6 and 0", issued, value))
+        #1 stall = 1'b0;
+        wait_written(6, FLUSH_LIMIT, flush_cycles);
+        check_records(6);
+        check_end("WRITTEN across a core reset");
+
+        // A mem reset between the last acknowledge and its poll
+        // BROKEN is set although every record is in the ring.
+        check_begin;
+        arm;
+        for (n = 0; n < 7; n = n + 1)
+            offer(n % SOURCES, {4'd7, 4'd1, 16'h0B00 + n[15:0]});
+        reset_on_ack = 1'b1;
+        offer(7, {4'd7, 4'd1, 16'h0B07});
+        repeat (400) @(posedge core_clk);
+        if (reset_on_ack)
+            `FAIL(("tb: FAIL no acknowledge came for the full burst"))
+        reset_on_ack = 1'b0;
+        read(REG_CONTROL, control);
+        read(REG_ISSUED, issued);
+        read(REG_WRITTEN, value);
+        advance_prefix;
+        $display("tb: BROKEN %b, ISSUED %0d, WRITTEN %0d, %0d records acknowledged", control[3], issued, value,
+                 written_prefix);
+        if (control[3] !== 1'b1)
+            `FAIL(("tb: FAIL BROKEN clear after a mem reset with records not yet polled"))
+        if (value >= issued || written_prefix < issued)
+            `FAIL(("tb: FAIL the case needs every record acknowledged and WRITTEN below ISSUED"))
+        check_records(issued);
+        check_end("BROKEN with nothing lost");
+
+        // Wrap the ring, starting the capture near its end through the hook
+        // The first capture ends with exactly 8,388,608 records counted, the
+        // second with one more, which is the first that sets WRAPPED.
+        $display("tb: capture across the end of the ring");
+        check_begin;
+        write(REG_CONTROL, 32'd0);
+        write(REG_FILL, 1);
+        for (flip = 0; flip < 2; flip = flip + 1) begin
+            n = 400 + 8 * draw(40) + draw(8);
+            configure(24'hF0_0000, 24'hFF_FFFF, 5, n - 1 + flip);
+            dut.u_front.arm_index = RING - n;
+            arm;
+            read(REG_CONTROL, control);
+            if (control[5] !== 1'b0)
+                `FAIL(("tb: FAIL WRAPPED set right after the arm"))
+            expected = 0;
+            while (!control[2] && expected < n + 100) begin
+                repeat (50) @(posedge core_clk);
+                read(REG_CONTROL, control);
+                expected = expected + 12;
+            end
+            repeat (800) @(posedge core_clk);
+            read(REG_ISSUED, issued);
+            read(REG_TRIGGER_INDEX, trigger_index);
+            read(REG_START_INDEX, start_index);
+            read(REG_WRITTEN, value);
+            $display("tb: %0d records from position %0d: CONTROL %h, ISSUED %0d, WRITTEN %0d, TRIGGER_INDEX %0d",
+                     n + flip, RING - n, control, issued, value, trigger_index);
+            if (control[2] !== 1'b1 || control[5] !== flip[0])
+                `FAIL(("tb: FAIL CONTROL reads %h after %0d records from the arm, WRAPPED should be %0d",
+                       control, n + flip, flip))
+            if (issued !== flip || value !== flip)
+                `FAIL(("tb: FAIL ISSUED %0d and WRITTEN %0d, expected %0d", issued, value, flip))
+            if (trigger_index !== RING - n || start_index !== RING - n - 5)
+                `FAIL(("tb: FAIL TRIGGER_INDEX %0d and START_INDEX %0d, expected %0d and %0d", trigger_index,
+                       start_index, RING - n, RING - n - 5))
+
+            // Fill counts run on across the end of the ring
+            for (expected = 0; expected < n + flip; expected = expected + 1) begin
+                k_slot = ring.slot((RING - n + expected) % RING);
+                if (ring.mem_edge[k_slot] < arm_edge || ring.mem_word[k_slot][23:0] !== {8'hF0, expected[15:0]})
+                    `FAIL(("tb: FAIL position %0d holds %h, expected fill record %0d of the capture",
+                           (RING - n + expected) % RING, ring.mem_word[k_slot], expected))
+            end
+            write(REG_CONTROL, 32'd0);
+        end
+        dut.u_front.arm_index = 0;
+        write(REG_FILL, 0);
+        arm;
+        read(REG_CONTROL, control);
+        if (control[5] !== 1'b0)
+            `FAIL(("tb: FAIL WRAPPED still set after the next arm"))
+        write(REG_CONTROL, 32'd0);
+        check_end("WRAPPED at the end of the lap");
 
         // Report the continuous checks
         check_begin;
