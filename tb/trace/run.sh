@@ -51,5 +51,35 @@ else
     failed=$((failed + 1))
 fi
 
+# Run the bridge's offload rule on its own, each seed
+echo "run: Icarus, offload of the bridge"
+if iverilog -g2012 -s tb_offload -o "$out/tb_offload.vvp" tb/trace/tb_offload.v "$rtl_dir/dfl_usb_command.v" \
+        > "$out/offload_build.log" 2>&1; then
+    for seed in $seeds; do
+        echo "run: offload, seed $seed"
+        timeout 300 vvp -n "$out/tb_offload.vvp" +seed="$seed" > "$out/offload_$seed.log" 2>&1
+        tally "$out/offload_$seed.log"
+    done
+else
+    echo "run: Icarus cannot build the offload testbench:"
+    grep -v "timescale" "$out/offload_build.log" | head -5 | sed 's/^/run:   /'
+    failed=$((failed + 1))
+fi
+
+# Run the bridge's event crossing across resets, each seed
+echo "run: Icarus, event crossing"
+if iverilog -g2012 -s tb_cross -o "$out/tb_cross.vvp" tb/trace/tb_cross.v "$rtl_dir/dfl_trace_cross.v" \
+        $(ls $rtl_dir/dfl_cdc_*.v) > "$out/cross_build.log" 2>&1; then
+    for seed in $seeds; do
+        echo "run: crossing, seed $seed"
+        timeout 300 vvp -n "$out/tb_cross.vvp" +seed="$seed" > "$out/cross_$seed.log" 2>&1
+        tally "$out/cross_$seed.log"
+    done
+else
+    echo "run: Icarus cannot build the crossing testbench:"
+    grep -v "timescale" "$out/cross_build.log" | head -5 | sed 's/^/run:   /'
+    failed=$((failed + 1))
+fi
+
 echo "trace-tb: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
