@@ -408,8 +408,8 @@ write of the same burst in normal operation:
    * - trace ring
      - port 2, trace writer
      - port 5, offload
-     - The offload returns only positions below ``WRITTEN``, see `Trace
-       capture and offload`_.
+     - The offload returns only positions that the capture holds, see
+       `Trace capture and offload`_.
    * - any region
      - port 6, access registers
      - any port
@@ -523,12 +523,14 @@ the power-up contents. The writer flushes a partly filled burst after 255 idle
 cycles and writes the rest of it later with the other byte masks.
 
 The bridge orders each offload against the writer. Before the first burst it
-reads ``WRITTEN``, which counts only records 0 to ``WRITTEN`` - 1 of the
-current capture and only once their writes are acknowledged, and it sends
-every beat at a ring position at or above that count as zero words. An
-offload therefore returns only records of the current capture that were in
-the SDRAM when the command was taken, whether the capture is still armed or
-not, and never the old beats of a half-written burst. After a ``mem`` reset
+reads ``CONTROL``, ``WRITTEN`` and ``ISSUED``. ``WRITTEN`` counts only
+records of the current capture whose writes are acknowledged, and the bridge
+sends every beat at a ring position that the capture does not hold as zero
+words (USB Bridge Interface, Trace offload outcome). An offload therefore
+returns only records of the current capture that were in the SDRAM when the
+command was taken, whether the capture is still armed or not, and never the
+old beats of a half-written burst. A capture that has wrapped the ring is
+returned whole only once it is done or stopped. After a ``mem`` reset
 in mid-capture ``WRITTEN`` stops at the records written before the reset and
 ``CONTROL`` bit 3 (``BROKEN``) is set, as :doc:`spec/trace` describes.
 

@@ -14,7 +14,12 @@ Testbench design
 
 ``tb/trace/tb_trace.v`` holds the clocks, the event sources, the register-bus
 driver, the checks and the test sequence. ``tb/trace/spool_responder.v`` is
-the trace write port of the spool and a model of the trace ring.
+the trace write port of the spool and a model of the trace ring. Two small
+testbenches beside it check the parts of the trace path that sit in the
+bridge: ``tb/trace/tb_offload.v`` runs the offload command of
+``dfl_usb_command`` alone, and ``tb/trace/tb_cross.v`` runs the bridge's
+event crossing ``dfl_trace_cross`` (see `Bridge offload and event
+crossing`_).
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +42,8 @@ the trace write port of the spool and a model of the trace ring.
      - Raises ``req_ready`` and ``wd_ready`` at random (70 % of cycles),
        takes write beats independently of requests, and pairs them in
        request order. Each beat's enabled bytes are written into a model of
-       the first 32,768 records of the trace ring, and a write to any other
-       burst fails. ``wr_ack`` is pulsed 1 to 12 cycles after a burst's last
+       the first 32,768 and the last 4,096 positions of the trace ring, and
+       a write to any other burst fails. ``wr_ack`` is pulsed 1 to 12 cycles after a burst's last
        beat, in request order.
    * - Register driver
      - Makes one access at a time at ``0x2000`` plus the offset and waits for
@@ -78,7 +83,19 @@ The sequence runs once per seed.
 8. Arm, hold ``req_ready`` low for 12,000 core cycles under heavy traffic,
    release it, then stop the capture by writing 0 to ``CONTROL``.
 9. Run the sequenced trigger cases of `Sequenced trigger`_, then reset core
-   in stage B and read the sequence registers back.
+   in stage B and read the sequence registers back, then the cases under
+   back-pressure.
+10. Reset core after a capture with records, arm four times without a
+    record, and run a capture with the write port held.
+11. Reset mem right after the acknowledge of a full burst.
+12. Start two captures near the end of the ring through ``arm_index``, one
+    that ends with exactly 8,388,608 records counted and one with one more.
+
+Back-pressure in the sequence cases is made by forcing the record
+crossing's registered ready flag (``u_records.wr_ready_q``) low, which is
+what a full writer buffer shows the front end. The force keeps the
+crossing's push and the front end's view in step, and it gives the exact
+timing that a case needs, which the write port stall of step 8 cannot.
 
 Checks
 ------
@@ -123,6 +140,8 @@ Checks
        than 100 core cycles after the arm.
    * - ``WRITTEN``
      - Never above ``ISSUED`` or above the records acknowledged from index 0.
+       After a core reset and four arms without a record it reads 0, and
+       with the write port held it stays 0 while ``ISSUED`` reads 6.
        It reaches ``ISSUED`` within 4,000 core cycles after the traffic
        stops (8,000 after back-pressure). After single events it must reach
        ``ISSUED`` within 400 core cycles, which covers the 255 idle
@@ -147,6 +166,16 @@ Checks
      - ``rb_req_ready`` is low in every cycle of a core reset. The read
        offered in the first cycle after the release is answered without
        error, and ``CONTROL`` and ``ISSUED`` then read 0.
+   * - ``BROKEN`` with nothing lost
+     - A mem reset that comes one ``mem125`` cycle after the acknowledge of
+       the capture's only burst sets ``BROKEN``, ``WRITTEN`` stays below
+       ``ISSUED``, and every record is in the ring.
+   * - ``WRAPPED``
+     - Clear right after the arm and after exactly 8,388,608 records counted
+       (``ISSUED`` and ``WRITTEN`` 0), set after one more (``ISSUED`` and
+       ``WRITTEN`` 1), clear again after the next arm. ``TRIGGER_INDEX`` and
+       ``START_INDEX`` are positions near the ring's end, and the fill counts
+       run on from position 8,388,608 - ``N`` across the end to position 0.
    * - Back-pressure and stop
      - ``OVERFLOW`` rises. Events held through the stall are recorded up
        to 16,000 cycles late, and all other record rules hold. After 0 is
@@ -171,6 +200,9 @@ order:
    returns to stage A with its count at 0, and the record is judged in
    stage A.
 #. A fill record moves nothing.
+#. A record issued in the 63 cycles after a cycle in which the testbench saw
+   a record at the front end's port not taken (``rec_valid`` high and
+   ``rec_ready`` low) moves nothing.
 #. In stage A, a record that meets ``SEQ_VALUE`` under ``SEQ_MASK`` adds one
    to the count. The match that brings the count to ``COUNT_A`` (256 for
    0) moves the sequence to stage B and is not judged against the trigger.
@@ -242,6 +274,49 @@ triggered.
    * - Sequence cleared by core reset
      - A core reset in stage B. ``SEQUENCE``, ``SEQ_COUNT`` and
        ``SEQ_WINDOW`` read 0, and ``CONTROL`` reads stage 0 with count 0.
+   * - Sequence fill and hold in stage B
+     - ``FILL`` on, and the trigger set to code 0, which every fill record
+       meets. After A the fill records run in stage B for 200 cycles, then
+       records are held for 120 cycles while a B on code 0 arrives. Neither
+       fires. A B 300 cycles after the hold fires, as the model says.
+   * - Sequence B stamped before A, issued late
+     - The directed order case, with records held for 120 cycles right after
+       A is issued, so that three of the B events stamped before A are issued
+       more than 63 cycles after it. None fires, and a later B does. The
+       release 1.1 rule would fire on the first of them.
+   * - Sequence armed again in stage B, held
+     - Stage B, then records held, and an arm while they are. The A that the
+       new capture issues right after the hold does not count (stage 0,
+       count 0), an A 100 cycles later completes the stage, and the B after
+       it fires at record 2.
+
+Bridge offload and event crossing
+---------------------------------
+
+``tb_offload.v`` drives ``dfl_usb_command`` with offload commands and
+answers its three register reads with values that the case chooses. Its
+offload port returns in each beat a word that names the beat's ring
+position, so every returned word can be checked. Each seed runs 400
+offloads of 1 to 12 bursts. ``CONTROL`` has random armed and done bits,
+and five cases in six are wrapped, with ``WRITTEN`` equal to ``ISSUED``,
+just below it, anywhere in the ring, just above it (the writer behind the
+lap) or 0. The start burst lies near ``WRITTEN``, near ``ISSUED``, near the
+end of the ring, or anywhere. The check computes the rule of the table in
+:doc:`interface/usb` (Positions returned) for each beat from integers, apart
+from the RTL's runs, and compares the word. It also checks the order of the
+three reads, the header and the trailer. A second check fails one of the
+three reads in turn and expects its status with no data words.
+
+``tb_cross.v`` drives ``dfl_trace_cross`` with a 125 MHz source at four
+event rates and a 50 MHz core side that takes an entry in seven cycles of
+eight. Same-cycle losses (``src_lost``) come with one event in ten. While
+the crossing stays up, every event must be delivered or counted by a count
+entry. Six resets of the source domain alone follow, in mid-traffic at the
+full rate. Each may lose no more than the events in flight when the reset
+began plus those offered while the FIFO was down, and after it nothing may
+be lost again. The crossing is built with its default parameters, so the
+check holds for both settings of a ``COUNT_AHEAD`` parameter that leaves
+the default logic alone.
 
 Running the tests
 -----------------
@@ -251,7 +326,8 @@ Running the tests
 1, 2 and 3, about 0.4 s each. Verilator is the main simulator because it
 builds the unchanged RTL and makes several seeds cheap. The target then
 builds the same testbench in Icarus 13 and runs seed 1 in four states (about
-15 s) for the unknown-output check. Each run lists its failing checks, and
+15 s) for the unknown-output check, and then the offload and crossing
+testbenches in Icarus on every seed (about 4 s each). Each run lists its failing checks, and
 the target ends with ``trace-tb: N passed, M failed`` and a non-zero exit
 status when M is not zero. A run that stops without a verdict and a build
 that fails each count as one failure. Set ``TRACE_SEEDS`` to choose other

@@ -490,7 +490,17 @@ to 2,836 LUTs (+197, at most +204 allowed) and from 1,897 to 2,026
 flip-flops (+129, at most +174), with no new block RAM. The changes after
 the first release 1.1 run, chiefly the writer's room and record flags from
 registers, took 41 of those LUTs (156 in that run). The four stage-A
-settings are write only to stay within the allowance. The run record "Trace Unit with the Sequenced Trigger,
+settings are write only to stay within the allowance.
+
+Release 1.2 pays for its additions inside the unit. ``make
+utilization-growth`` on commit ``8bbcc9d`` gave 2,803 LUTs (+164) and 2,035
+flip-flops (+138), no new block RAM. The 23-bit clip of ``WRITTEN`` at
+``ISSUED`` (a compare and a multiplexer), which was wrong across a lap and
+guarded only the stale count that the new tag rule removes, is gone. The
+24th bit of the issued count, ``WRAPPED``, the tag step, the 6-bit hold
+counter and its two gates took part of what that freed. The offload rule
+sits in the bridge's command decoder, which is not part of the bounded
+row. The run record "Trace Unit with the Sequenced Trigger,
 Timing and Size" gives the earlier measurements of ``d3f258d`` and their
 spread.
 

@@ -92,12 +92,12 @@ An offload reads bursts from the trace ring only, burst addresses 0x10_0000 to
 0x1F_FFFF (byte addresses 0x400_0000 to 0x7FF_FFFF). Trace record ``i`` is at
 byte 0x400_0000 + 8i, so it is beat ``i`` mod 8 of burst 0x10_0000 + ``i`` div 8. The address wraps within
 the ring. A start address outside the ring, or a count of zero, gets status
-0x06 and no data words. Before the first burst the bridge reads ``WRITTEN``
-of the trace unit over the register bus, and sends every beat at a ring
-position at or above it as zero words, so that no record of an earlier
-capture, and no beat of a burst that is still half written, reaches the host.
-If that read fails, the reply carries its status (0x02 to 0x04) and no data
-words. If the ``mem`` domain resets during an offload, the requests in flight
+0x06 and no data words. Before the first burst the bridge reads ``CONTROL``,
+``WRITTEN`` and ``ISSUED`` of the trace unit over the register bus, and sends
+every beat at a ring position that the current capture does not hold as
+zero words, so that no record of an earlier capture or lap, and no beat of a
+burst that is still half written, reaches the host. If one of the reads
+fails, the reply carries its status (0x02 to 0x04) and no data words. If the ``mem`` domain resets during an offload, the requests in flight
 are lost, the remaining data words are sent as zero to keep the announced
 length, and the trailer carries status 0x07 and the number of beats that
 really came from the memory. The outcome of each case is listed in the
