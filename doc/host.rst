@@ -468,12 +468,14 @@ offloaded, counted back from E, is:
    * - Capture
      - Records held (A)
    * - finished, not wrapped
-     - E, or R when E is 0 and the capture has triggered
+     - E
    * - finished, wrapped
      - R, the last R records of the capture
    * - still armed
      - E, only the current lap below ``WRITTEN``, because the bridge returns
-       the earlier lap as zero words while the writer can overtake the offload
+       the earlier lap as zero words while the writer can overtake the offload,
+       and none while a wrapped capture's ``WRITTEN`` is still above
+       ``ISSUED``
 
 Counted back from the newest record at E - 1 (distance 0), the trigger is at
 distance t = ``ISSUED`` - 1 - ``TRIGGER_INDEX`` - (``ISSUED`` - ``WRITTEN``),
@@ -495,6 +497,11 @@ but not yet written. Every record at distance b below A gets one label:
      - outside the capture, not offloaded
    * - any, capture without a trigger
      - ``untriggered``
+
+A triggered capture that ends with exactly R records reads ``ISSUED``,
+``WRITTEN`` and ``WRAPPED`` as 0. The ring holds all of it, but the bridge
+returns none of it, so the tool reports the case and exits with code 1
+without offloading.
 
 The tool offloads the records from distance min(A - 1, t + ``PRE_COUNT``)
 down to 0, so a pre-trigger label is given only to a record that the ring

@@ -164,6 +164,8 @@ def command_trace_offload(args, clock):
     counts = ", ".join(f"{count} {name}" for name, count in plan.counts().items())
     note("trace-offload", f"offloading {max(plan.count, 0)} records from ring position "
                           f"{plan.first_position}: {counts or 'none'}")
+    if not plan.readable:
+        return EXIT_CHECK
     output = open(args.output, "w") if args.output else sys.stdout
     missing = 0
     for distance, word in trace.records(bridge, plan, args.chunk):

@@ -51,6 +51,7 @@ class OffloadPlan:
     trigger: object
     oldest: int
     notes: list = field(default_factory=list)
+    readable: bool = True
 
     @property
     def count(self):
@@ -92,16 +93,24 @@ def plan_offload(state):
     """Which records the ring holds, counted back from WRITTEN, and how far back the trigger is"""
     end = state.written & MASK
     notes = []
+    readable = True
     if not state.finished:
         held = end
         if state.wrapped:
             notes.append("the capture is still armed and has wrapped, so only the current lap below "
                          "WRITTEN can be offloaded")
+            if end > state.issued & MASK:
+                held = 0
+                notes.append("the writer has not yet reached the current lap")
     elif state.wrapped:
         held = RING
     elif end == 0 and state.triggered:
-        # Exactly one full ring issued: ISSUED is back at 0 but nothing is overwritten yet
+        # Exactly one ring issued: the ring holds all of it, but with WRAPPED clear and
+        # WRITTEN at 0 the bridge returns none of it
         held = RING
+        readable = False
+        notes.append("the capture ended with exactly 8,388,608 records and WRAPPED clear, "
+                     "which the bridge does not offload")
     else:
         held = end
 
@@ -122,8 +131,7 @@ def plan_offload(state):
             expected = (state.trigger_index - min(state.pre_count, state.trigger_index)) & MASK
             if held == end and expected != state.start_index & MASK:
                 notes.append(f"START_INDEX reads {state.start_index} where the tool starts at {expected}")
-    plan = OffloadPlan(state, end, held, trigger, oldest, notes)
-    return plan
+    return OffloadPlan(state, end, held, trigger, oldest, notes, readable)
 
 
 def decode(word):

@@ -77,6 +77,13 @@ class Plans(unittest.TestCase):
         plan = trace.plan_offload(capture)
         self.assertEqual(plan.held, R)
         self.assertEqual(plan.counts()["pre-trigger"], R - 11)
+        self.assertFalse(plan.readable)
+
+    def test_armed_writer_behind_the_lap(self):
+        capture = state(ARMED | TRIGGERED | WRAPPED, 10, 5000, 3, 1, written=R - 4)
+        plan = trace.plan_offload(capture)
+        self.assertEqual(plan.count, 0)
+        self.assertEqual(plan.counts(), {})
 
     def test_stopped_without_trigger(self):
         capture = state(0, 10, 10, 500, 0)
