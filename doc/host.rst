@@ -51,6 +51,15 @@ Commands
    * - ``memtest``
      - ``--bridge``
      - runs the full SDRAM pattern set once at the setting in use
+   * - ``trace-arm``
+     - ``--bridge``
+     - stops the capture, sets ``TRIGGER_VALUE`` (``--value``), ``TRIGGER_MASK``
+       (``--mask``), ``PRE_COUNT`` (``--pre``, 0), ``POST_COUNT`` (``--post``,
+       8,388,607) and ``FILL`` (``--fill``), and arms a new capture. Value and
+       mask default to 0, so the first record is the trigger
+   * - ``trace-stop``
+     - ``--bridge``
+     - stops the capture
    * - ``trace-offload``
      - ``--bridge``
      - offloads the trace capture and writes every record with its label
@@ -76,7 +85,9 @@ Options follow the command. These are common to the commands that use them:
        the command (300, 0 turns the check off)
 
 Every command that opens the bridge identifies the image first and stops if
-the image is refused.
+the image is refused. If ``sdram-scan`` or ``memtest`` stops on an error or
+an interrupt, the tool writes 0 to ``MAINTENANCE`` before it exits, so that
+the spool ports come up again.
 
 Exit codes
 ~~~~~~~~~~
@@ -91,8 +102,9 @@ Exit codes
      - the command ran and its check passed
    * - 1
      - the command ran and its check failed: a block differs or is missing, a
-       scan found no passing setting, the memory test found a mismatch, or an
-       offload returned a zero word where a record was due
+       scan found no passing setting, the memory test found a mismatch, an
+       offload returned a zero word where a record was due or cannot return
+       the capture, or a capture was armed with ``BROKEN`` still set
    * - 2
      - the command line is wrong
    * - 3

@@ -1,6 +1,7 @@
 """Command line of the host tool"""
 
 import argparse
+import contextlib
 import sys
 
 from . import bench
@@ -134,18 +135,52 @@ def phase_list(text):
     return [int(item) for item in text.split(",")]
 
 
+def drive_in_maintenance(bridge, clock, generator):
+    try:
+        return bench.drive(generator, Executor(bridge, clock))
+    except BaseException:
+        # Leave maintenance on any way out, or the spool ports stay held
+        with contextlib.suppress(Exception):
+            bridge.write(reg.MAINTENANCE, 0)
+        raise
+
+
 def command_sdram_scan(args, clock):
     bridge = connect(args, clock)
     scan = bench.sdram_scan(edges=[int(edge) for edge in args.edges.split(",")],
                             phases=phase_list(args.phases), log=scan_log)
-    result = bench.drive(scan, Executor(bridge, clock))
+    result = drive_in_maintenance(bridge, clock, scan)
     return EXIT_OK if result.window else EXIT_CHECK
 
 
 def command_memtest(args, clock):
     bridge = connect(args, clock)
-    result = bench.drive(bench.memtest(words=args.words, log=scan_log), Executor(bridge, clock))
+    result = drive_in_maintenance(bridge, clock, bench.memtest(words=args.words, log=scan_log))
     return EXIT_OK if result.passed else EXIT_CHECK
+
+
+def command_trace_arm(args, clock):
+    bridge = connect(args, clock)
+    bridge.write(reg.TRACE_CONTROL, 0)
+    for address, value in ((reg.TRACE_TRIGGER_VALUE, args.value), (reg.TRACE_TRIGGER_MASK, args.mask),
+                           (reg.TRACE_PRE_COUNT, args.pre), (reg.TRACE_POST_COUNT, args.post),
+                           (reg.TRACE_FILL, int(args.fill))):
+        bridge.write(address, value)
+    bridge.write(reg.TRACE_CONTROL, 1)
+    control = bridge.read(reg.TRACE_CONTROL)
+    note("trace-arm", f"armed with trigger value 0x{args.value:06X} mask 0x{args.mask:06X}, "
+                      f"PRE_COUNT {args.pre}, POST_COUNT {args.post}, CONTROL 0x{control:08X}")
+    if control & 8:
+        note("trace-arm", "BROKEN is still set, the SDRAM has not finished its power-up sequence")
+        return EXIT_CHECK
+    return EXIT_OK
+
+
+def command_trace_stop(args, clock):
+    bridge = connect(args, clock)
+    bridge.write(reg.TRACE_CONTROL, 0)
+    note("trace-stop", f"stopped, CONTROL 0x{bridge.read(reg.TRACE_CONTROL):08X}")
+    return EXIT_OK
 
 
 def command_trace_offload(args, clock):
@@ -230,6 +265,17 @@ def parser():
     memtest.add_argument("--words", type=int, default=4096)
     memtest.set_defaults(handler=command_memtest)
 
+    arm = sub.add_parser("trace-arm", parents=[common], help="set the trigger and arm a trace capture")
+    arm.add_argument("--value", type=lambda text: int(text, 0), default=0, help="trigger value, bits 23 to 0")
+    arm.add_argument("--mask", type=lambda text: int(text, 0), default=0, help="trigger mask, bits 23 to 0")
+    arm.add_argument("--pre", type=int, default=0)
+    arm.add_argument("--post", type=int, default=trace.RING - 1)
+    arm.add_argument("--fill", action="store_true", help="fill records in idle record slots")
+    arm.set_defaults(handler=command_trace_arm)
+
+    stop = sub.add_parser("trace-stop", parents=[common], help="stop the trace capture")
+    stop.set_defaults(handler=command_trace_stop)
+
     offload = sub.add_parser("trace-offload", parents=[common], help="offload and label the trace capture")
     offload.add_argument("--output", metavar="FILE")
     offload.add_argument("--chunk", type=int, default=4096, help="bursts per offload command")
@@ -254,6 +300,10 @@ def check(top, args):
             top.error("--edges takes 0 and 1, --phases takes 0 to 31")
     if args.command == "trace-offload" and not 1 <= args.chunk <= 0xFFFF:
         top.error("--chunk must be 1 to 65535")
+    if args.command == "trace-arm":
+        if not (0 <= args.value < 1 << 24 and 0 <= args.mask < 1 << 24
+                and 0 <= args.pre < trace.RING and 0 <= args.post < trace.RING):
+            top.error("--value and --mask take 24 bits, --pre and --post 0 to 8388607")
     if args.command == "memtest" and args.words < 1:
         top.error("--words must be 1 or more")
 

@@ -98,8 +98,11 @@ class FakeBoard:
             self.access["high"] = value
         elif address == reg.SDRAM_ACCESS_COMMAND:
             self._memory_access(value)
-        elif address in (reg.SCRATCH,):
+        elif address in (reg.SCRATCH, reg.TRACE_TRIGGER_VALUE, reg.TRACE_TRIGGER_MASK, reg.TRACE_PRE_COUNT,
+                         reg.TRACE_POST_COUNT, reg.TRACE_FILL):
             self.values[address] = value
+        elif address == reg.TRACE_CONTROL:
+            self.values[address] = value & 1
         else:
             return 1
         return 0

@@ -14,7 +14,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dflhost import bridge as br  # noqa: E402
 from dflhost import registers as reg  # noqa: E402
-from dflhost.__main__ import main  # noqa: E402
+from dflhost import bench  # noqa: E402
+from dflhost.__main__ import drive_in_maintenance, main  # noqa: E402
 from dflhost.clock import Clock  # noqa: E402
 from fake_board import FakeBoard, FakeChannel, FakeDevice, serve_pty, serve_socket  # noqa: E402
 
@@ -165,6 +166,31 @@ class CommandLine(unittest.TestCase):
         labels = [line.split()[0] for line in out.splitlines()]
         self.assertEqual(labels, ["pre-trigger"] * 3 + ["trigger"] + ["post-trigger"] * 2)
         self.assertIn("3 pre-trigger, 1 trigger, 2 post-trigger", err)
+
+    def test_trace_arm_sets_the_capture(self):
+        board = FakeBoard()
+        code, _, err = run_main(["trace-arm", "--bridge", self.socket_path(board), "--value", "0x210000",
+                                 "--mask", "0xFF0000", "--pre", "100", "--post", "2000"])
+        self.assertEqual(code, 0, err)
+        self.assertEqual([board.values[address] for address in (reg.TRACE_TRIGGER_VALUE, reg.TRACE_TRIGGER_MASK,
+                                                                 reg.TRACE_PRE_COUNT, reg.TRACE_POST_COUNT,
+                                                                 reg.TRACE_CONTROL)],
+                         [0x210000, 0xFF0000, 100, 2000, 1])
+
+    def test_interrupted_scan_leaves_maintenance(self):
+        board = FakeBoard()
+        original = board.read
+
+        def read(address):
+            if address == reg.SDRAM_ACCESS_HIGH and board.phase == 9:
+                raise KeyboardInterrupt
+            return original(address)
+        board.read = read
+        bridge, _ = fake_bridge(board)
+        with self.assertRaises(KeyboardInterrupt):
+            drive_in_maintenance(bridge, Clock(), bench.sdram_scan(log=lambda text: None))
+        self.assertEqual(board.maintenance_writes[-1], 0)
+        self.assertEqual(board.maintenance, 0)
 
     def test_identify_over_a_character_device(self):
         path, master, slave = serve_pty(FakeDevice(FakeBoard()))
