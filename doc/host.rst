@@ -75,8 +75,8 @@ Options follow the command. These are common to the commands that use them:
    * - ``--bridge PATH``
      - the bridge transport, a Unix-domain stream socket or a character device
    * - ``--interface NAME``
-     - the network interface of the raw socket (``rx-scan``); ``run`` takes
-       it as its first argument
+     - the network interface of the raw socket for ``rx-scan`` (``run`` takes
+       it as its first argument)
    * - ``--sim-clock PATH``
      - take every time from a simulated clock file instead of
        ``time.monotonic`` (see Clock source)
@@ -101,17 +101,17 @@ Exit codes
    * - 0
      - the command ran and its check passed
    * - 1
-     - the command ran and its check failed: a block differs or is missing, a
+     - the command ran and its check failed. A block differs or is missing, a
        scan found no passing setting, the memory test found a mismatch, an
        offload returned a zero word where a record was due or cannot return
        the capture, or a capture was armed with ``BROKEN`` still set
    * - 2
      - the command line is wrong
    * - 3
-     - the image was refused: ``IDENTITY`` is not 0x4446_4C00, or the framing
+     - the image was refused, because ``IDENTITY`` is not 0x4446_4C00 or the framing
        version in ``VERSION`` differs from the tool's own (1)
    * - 4
-     - the transport failed: the bridge or the interface cannot be opened, a
+     - the transport failed. The bridge or the interface cannot be opened, a
        reply did not come in time, a reply is malformed, a register access
        answered an error status that the command does not expect, the run
        limit passed, or the simulated clock stopped
@@ -250,19 +250,19 @@ Time-outs
      - 0.1 s
      - ``--resend``
      - ``run``
-   * - abort wait: sent blocks stay uncommitted and nothing can be sent
+   * - abort wait, while sent blocks stay uncommitted and nothing can be sent
      - 0.2 s
      - ``--abort-wait``
      - ``run``
-   * - bridge reply: no word of the reply arrived
+   * - bridge reply, while no word of the reply arrives
      - 1.0 s
      - ``--reply-timeout``
      - every bridge command
-   * - knob controller: setting reached, stepping bit clear
+   * - knob controller, until the setting is reached with the stepping bit clear
      - 0.1 s
      - none
      - both scans
-   * - receive settle: link up and earlier frames drained after a step
+   * - receive settle after a step, for the link to come up and earlier frames to drain
      - 2 ms
      - ``--settle``
      - ``rx-scan``
@@ -270,15 +270,15 @@ Time-outs
      - 10 ms
      - ``--answer-wait``
      - ``rx-scan``
-   * - SDRAM restart: power-up sequence done after maintenance changes
+   * - SDRAM restart, until the power-up sequence is done after a change of maintenance
      - 0.1 s
      - none
      - ``sdram-scan``, ``memtest``
-   * - SDRAM access: ``ACCESS_COMMAND`` busy clears
+   * - SDRAM access, until the busy bit of ``ACCESS_COMMAND`` clears
      - 10 ms
      - none
      - ``sdram-scan``, ``memtest``
-   * - trace: ``WRITTEN`` reaches ``ISSUED`` of a finished capture
+   * - trace, until ``WRITTEN`` reaches ``ISSUED`` of a finished capture
      - 1.0 s
      - none
      - ``trace-offload``
@@ -569,7 +569,7 @@ command line runs, with the testbench's own bridge and PHY models behind it.
      -
    * - ``Receive(timeout)``
      - the next received ``frames.Frame``, or ``None`` after ``timeout``
-       seconds; frames that do not parse are dropped
+       seconds. Frames that do not parse are dropped
      -
 
 The generators are ``rx_scan``, ``sdram_scan`` and ``memtest``. Each takes
