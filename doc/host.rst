@@ -223,8 +223,11 @@ after each pause. The pauses only bound the work of the bench computer, and
 no decision rests on them. With a simulated clock the defaults below
 therefore mean simulated time, the board defaults stay unchanged, and the
 simulated run takes exactly the code path of the bench. Because the
-simulation runs about twenty thousand times slower than the board, the
-options of the scans let you shorten the waits and the scan ranges there.
+simulation runs about twenty thousand times slower than the board, a bridge
+reply time-out of 1 s of simulated time is about five hours of wall time.
+Shorten it there with ``--reply-timeout`` (1 ms of simulated time is still
+a hundred times the register bus's own time-out), and shorten the waits and
+the ranges of the scans with their options.
 
 A simulated clock that does not move for ``--sim-clock-stall`` seconds of
 wall time (300) means that the harness has stopped, and the command ends with
