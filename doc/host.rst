@@ -36,6 +36,12 @@ Commands
    * - ``identify``
      - ``--bridge``
      - reads and prints the image identification (see below)
+   * - ``read ADDRESS...``
+     - ``--bridge``
+     - reads registers and prints each value, or its error status
+   * - ``write ADDRESS VALUE``
+     - ``--bridge``
+     - writes a register and prints the status
    * - ``run INTERFACE FILE...``
      - raw socket, ``--bridge`` optional
      - compresses the files in blocks of ``--block`` bytes (65,536) on the
@@ -104,7 +110,8 @@ Exit codes
      - the command ran and its check failed. A block differs or is missing, a
        scan found no passing setting, the memory test found a mismatch, an
        offload returned a zero word where a record was due or cannot return
-       the capture, or a capture was armed with ``BROKEN`` still set
+       the capture, a capture was armed with ``BROKEN`` still set, or a
+       ``read`` or ``write`` answered an error status
    * - 2
      - the command line is wrong
    * - 3

@@ -97,6 +97,27 @@ def command_identify(args, clock):
     return EXIT_OK
 
 
+def command_read(args, clock):
+    bridge = connect(args, clock)
+    failed = 0
+    for address in args.addresses:
+        status, value = bridge.try_read(address)
+        if status == reg.STATUS_OK:
+            print(f"0x{address:04X} 0x{value:08X}")
+        else:
+            failed += 1
+            print(f"0x{address:04X} status 0x{status:02X} ({reg.STATUS_NAMES.get(status, 'unknown')})")
+    return EXIT_CHECK if failed else EXIT_OK
+
+
+def command_write(args, clock):
+    bridge = connect(args, clock)
+    status = bridge.try_write(args.address, args.value)
+    print(f"0x{args.address:04X} written 0x{args.value:08X}, status 0x{status:02X} "
+          f"({reg.STATUS_NAMES.get(status, 'unknown')})")
+    return EXIT_OK if status == reg.STATUS_OK else EXIT_CHECK
+
+
 def command_run(args, clock):
     from . import link
     if args.bridge:
@@ -237,6 +258,16 @@ def parser():
     identify_parser = sub.add_parser("identify", parents=[common], help="print the image identification")
     identify_parser.set_defaults(handler=command_identify)
 
+    number = lambda text: int(text, 0)  # noqa: E731
+    read = sub.add_parser("read", parents=[common], help="read registers")
+    read.add_argument("addresses", nargs="+", type=number)
+    read.set_defaults(handler=command_read)
+
+    write = sub.add_parser("write", parents=[common], help="write a register")
+    write.add_argument("address", type=number)
+    write.add_argument("value", type=number)
+    write.set_defaults(handler=command_write)
+
     run = sub.add_parser("run", parents=[common], help="compress files on a board over a raw socket")
     run.add_argument("interface")
     run.add_argument("files", nargs="+")
@@ -300,6 +331,10 @@ def check(top, args):
             top.error("--edges takes 0 and 1, --phases takes 0 to 31")
     if args.command == "trace-offload" and not 1 <= args.chunk <= 0xFFFF:
         top.error("--chunk must be 1 to 65535")
+    if args.command == "read" and any(not 0 <= address <= 0xFFFF for address in args.addresses):
+        top.error("register addresses are 0 to 0xFFFF")
+    if args.command == "write" and not (0 <= args.address <= 0xFFFF and 0 <= args.value <= 0xFFFF_FFFF):
+        top.error("the address is 0 to 0xFFFF and the value 32 bits")
     if args.command == "trace-arm":
         if not (0 <= args.value < 1 << 24 and 0 <= args.mask < 1 << 24
                 and 0 <= args.pre < trace.RING and 0 <= args.post < trace.RING):

@@ -192,6 +192,19 @@ class CommandLine(unittest.TestCase):
         self.assertEqual(board.maintenance_writes[-1], 0)
         self.assertEqual(board.maintenance, 0)
 
+    def test_read_and_write_commands(self):
+        board = FakeBoard()
+        path = self.socket_path(board)
+        code, out, err = run_main(["write", "--bridge", path, "0x008", "0xABCD"])
+        self.assertEqual(code, 0, err)
+        self.assertEqual(board.values[reg.SCRATCH], 0xABCD)
+
+    def test_read_reports_each_status(self):
+        code, out, _ = run_main(["read", "--bridge", self.socket_path(FakeBoard()), "0x0", "0x0FF0"])
+        self.assertEqual(code, 1)
+        self.assertEqual(out.splitlines(), ["0x0000 0x44464C00",
+                                            "0x0FF0 status 0x01 (address not decoded or refused)"])
+
     def test_identify_over_a_character_device(self):
         path, master, slave = serve_pty(FakeDevice(FakeBoard()))
         try:
