@@ -280,7 +280,7 @@ Time-outs
      - 10 ms
      - ``--answer-wait``
      - ``rx-scan``
-   * - SDRAM restart, until the power-up sequence is done after a change of maintenance
+   * - SDRAM restart, until the power-up sequence is done after a phase write or a change of maintenance
      - 0.1 s
      - none
      - ``sdram-scan``, ``memtest``
@@ -352,28 +352,32 @@ contents lost: open streams abort with code 14, the rings and credits
 restart and a trace capture is marked broken. Offload a capture that you
 still need before you scan.
 
-The scan enters maintenance and then, for each edge and each of the 32
-phases, does the following:
+The scan enters maintenance and waits until ``MAINTENANCE`` reads 0x5
+(maintenance on, spool ports held, no power-up sequence running). Then, for
+each edge and each of the 32 phases, it does the following:
 
 #. It writes the setting and waits until ``SDRAM_PHASE`` reads it back as
    reached, with the stepping bit clear and the edge in use.
-#. At the first setting, and after every setting that failed, it leaves and
-   enters maintenance again. After each change it waits 0.3 ms and then
-   until ``MAINTENANCE`` shows the new mode with bit 1 (power-up sequence
-   running) clear and the SDRAM ``STATUS`` bit 0 (controller running) is
-   set. This repeats the power-up sequence at the new setting, because
-   commands mis-sampled at a failing setting may have changed the mode
-   register. A setting that passed leaves the memory as it found it.
+#. It waits until ``MAINTENANCE`` reads 0x5 again and the SDRAM ``STATUS``
+   bit 0 (controller running) is set. Every phase write restarts the SDRAM
+   controller with the full power-up sequence at the new setting (about 201
+   us), so a setting never inherits a mode register or contents that
+   commands mis-sampled at an earlier setting have changed.
 #. It runs the short pattern test below through the SDRAM access registers.
+#. It reads ``MAINTENANCE`` and ``RESET_STATUS``. When the power-up sequence
+   is running again or ``mem`` is in reset, the controller restarted under
+   the test, and the setting is tested once more from step 1.
 
 A setting passes when the short test reads back every word it wrote. When
 the scan covers the whole period (every phase, or every n-th phase from 0),
 the phases of one edge form a circle, so a passing run can wrap from phase 31
-to phase 0, and when every phase of an edge passes, the middle is phase 0. The scan takes the widest passing run of each edge, picks the edge
-with the wider run (edge 0 when they are equal), sets the middle of that
-run, and leaves maintenance, which runs the power-up sequence once more at
-that setting. When no setting passes, it restores the setting read before
-the scan, leaves maintenance and exits with code 1. Options ``--edges``
+to phase 0, and when every phase of an edge passes, the middle is phase 0.
+The scan takes the widest passing run of each edge, picks the edge with the
+wider run (edge 0 when they are equal), sets the middle of that run, and
+leaves maintenance. It waits until ``MAINTENANCE`` reads 0, which happens
+once the power-up sequence has run again at that setting and the spool
+ports are up. When no setting passes, it restores the setting read before
+the scan, leaves maintenance in the same way and exits with code 1. Options ``--edges``
 (``0,1``) and ``--phases`` (``0-31``) limit the scan for simulation.
 
 Short pattern test
@@ -417,7 +421,8 @@ Memory test
 -----------
 
 ``memtest`` enters maintenance, runs the full pattern set once at the
-setting in use, and leaves maintenance. It does not move the knob.
+setting in use, and leaves maintenance, with the waits of the scan. It does
+not move the knob.
 
 .. list-table::
    :header-rows: 1
@@ -570,9 +575,6 @@ command line runs, with the testbench's own bridge and PHY models behind it.
      - as ``Read``
    * - ``Now()``
      - the time in seconds, from the test's own clock
-     -
-   * - ``Pause(seconds)``
-     - ``None``, after that time has passed
      -
    * - ``Send(frame)``
      - ``None``, after the frame (a ``frames.Frame``) is on its way

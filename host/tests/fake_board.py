@@ -17,7 +17,7 @@ class FakeBoard:
     """Registers, capture knobs, SDRAM access and the MAC's answers to probes"""
 
     def __init__(self, version=0x0001_0102, source_hash=0x1F2E3D4C, identity=reg.IDENTITY_VALUE):
-        self.values = {reg.IDENTITY: identity, reg.VERSION: version, reg.SCRATCH: 0}
+        self.values = {reg.IDENTITY: identity, reg.VERSION: version, reg.SCRATCH: 0, reg.RESET_STATUS: 0}
         if source_hash is not None:
             self.values[reg.SOURCE_HASH] = source_hash
         self.time = 0.0
@@ -37,6 +37,9 @@ class FakeBoard:
         self.edge = 0
         self.maintenance = 0
         self.maintenance_writes = []
+        self.phase_writes = 0
+        self.powering = 0
+        self.restart_in_test = set()
         self.sdram_window = {0: set(range(4, 12)), 1: set()}
         self.memory = {}
         self.access = {"addr": 0, "low": 0, "high": 0}
@@ -64,7 +67,10 @@ class FakeBoard:
         if address == reg.SDRAM_PHASE:
             return 0, self.phase | self.edge << 8 | self.phase << 16
         if address == reg.MAINTENANCE:
-            return 0, self.maintenance | self.maintenance << 2
+            held = self.maintenance or self.powering
+            value = self.maintenance | (2 if self.powering else 0) | (4 if held else 0)
+            self.powering = max(0, self.powering - 1)
+            return 0, value
         if address == reg.SDRAM_STATUS:
             return 0, 1
         if address == reg.SDRAM_ACCESS_COMMAND:
@@ -87,7 +93,12 @@ class FakeBoard:
             if not self.maintenance:
                 return 1
             self.phase, self.edge = value & 0x1F, value >> 8 & 1
+            self.phase_writes += 1
+            self.powering = 3
+            self.memory.clear()
         elif address == reg.MAINTENANCE:
+            if self.maintenance and not value & 1:
+                self.powering = 3
             self.maintenance = value & 1
             self.maintenance_writes.append(value & 1)
         elif address == reg.SDRAM_ACCESS_ADDR:
@@ -111,11 +122,16 @@ class FakeBoard:
         address = self.access["addr"]
         if self.alias_bit is not None:
             address &= ~(1 << self.alias_bit)
+        if (self.phase, self.edge) in self.restart_in_test:
+            # A mem reset under the test: the controller starts again and the contents go
+            self.restart_in_test.discard((self.phase, self.edge))
+            self.powering = 3
+            self.memory.clear()
         if command == 2:
             self.memory[address] = self.access["high"] << 32 | self.access["low"]
         elif command == 1:
             word = self.memory.get(address, 0)
-            if self.phase not in self.sdram_window.get(self.edge, ()):
+            if self.phase not in self.sdram_window.get(self.edge, ()) or self.powering:
                 word ^= 0x0000_0100_0000_0001
             if self.stuck_line is not None:
                 word |= 1 << self.stuck_line
@@ -172,9 +188,6 @@ class FakeExecutor:
             return None
         if isinstance(operation, bench.Now):
             return board.time
-        if isinstance(operation, bench.Pause):
-            board.time += operation.seconds
-            return None
         if isinstance(operation, bench.Send):
             board.send(operation.frame)
             return None

@@ -183,12 +183,22 @@ class SdramScan(unittest.TestCase):
         self.assertIsNone(result.window)
         self.assertEqual((board.phase, board.edge, board.maintenance), (3, 1, 0))
 
-    def test_restart_after_each_failed_setting(self):
+    def test_each_setting_waits_for_the_power_up(self):
         board = FakeBoard()
-        self.scan(board, edges=(0,))
-        # Enter, one restart at the first setting and one after each failing setting but the last, leave
-        restarts = (len(board.maintenance_writes) - 2) // 2
-        self.assertEqual(restarts, 1 + 23)
+        result = self.scan(board, edges=(0,))
+        # One phase write per setting and one for the choice, one entry and one leave
+        self.assertEqual(board.phase_writes, 33)
+        self.assertEqual(board.maintenance_writes, [1, 0])
+        self.assertEqual(sum(r.passed for r in result.results), 8)
+
+    def test_restart_under_the_test_repeats_the_setting(self):
+        board = FakeBoard()
+        board.restart_in_test = {(6, 0)}
+        lines = []
+        result = self.scan(board, edges=(0,), log=lines.append)
+        self.assertTrue(result.results[6].passed)
+        self.assertEqual(board.phase_writes, 34)
+        self.assertTrue(any("restarted during the test" in line for line in lines))
 
     def test_refused_phase_write_leaves_maintenance(self):
         board = FakeBoard()
