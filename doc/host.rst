@@ -36,6 +36,12 @@ Commands
    * - ``identify``
      - ``--bridge``
      - reads and prints the image identification (see below)
+   * - ``read ADDRESS...``
+     - ``--bridge``
+     - reads registers and prints each value, or its error status
+   * - ``write ADDRESS VALUE``
+     - ``--bridge``
+     - writes a register and prints the status
    * - ``run INTERFACE FILE...``
      - raw socket, ``--bridge`` optional
      - compresses the files in blocks of ``--block`` bytes (65,536) on the
@@ -51,6 +57,15 @@ Commands
    * - ``memtest``
      - ``--bridge``
      - runs the full SDRAM pattern set once at the setting in use
+   * - ``trace-arm``
+     - ``--bridge``
+     - stops the capture, sets ``TRIGGER_VALUE`` (``--value``), ``TRIGGER_MASK``
+       (``--mask``), ``PRE_COUNT`` (``--pre``, 0), ``POST_COUNT`` (``--post``,
+       8,388,607) and ``FILL`` (``--fill``), and arms a new capture. Value and
+       mask default to 0, so the first record is the trigger
+   * - ``trace-stop``
+     - ``--bridge``
+     - stops the capture
    * - ``trace-offload``
      - ``--bridge``
      - offloads the trace capture and writes every record with its label
@@ -66,8 +81,8 @@ Options follow the command. These are common to the commands that use them:
    * - ``--bridge PATH``
      - the bridge transport, a Unix-domain stream socket or a character device
    * - ``--interface NAME``
-     - the network interface of the raw socket (``rx-scan``); ``run`` takes
-       it as its first argument
+     - the network interface of the raw socket for ``rx-scan`` (``run`` takes
+       it as its first argument)
    * - ``--sim-clock PATH``
      - take every time from a simulated clock file instead of
        ``time.monotonic`` (see Clock source)
@@ -76,7 +91,9 @@ Options follow the command. These are common to the commands that use them:
        the command (300, 0 turns the check off)
 
 Every command that opens the bridge identifies the image first and stops if
-the image is refused.
+the image is refused. If ``sdram-scan`` or ``memtest`` stops on an error or
+an interrupt, the tool writes 0 to ``MAINTENANCE`` before it exits, so that
+the spool ports come up again.
 
 Exit codes
 ~~~~~~~~~~
@@ -90,16 +107,18 @@ Exit codes
    * - 0
      - the command ran and its check passed
    * - 1
-     - the command ran and its check failed: a block differs or is missing, a
-       scan found no passing setting, the memory test found a mismatch, or an
-       offload returned a zero word where a record was due
+     - the command ran and its check failed. A block differs or is missing, a
+       scan found no passing setting, the memory test found a mismatch, an
+       offload returned a zero word where a record was due or cannot return
+       the capture, a capture was armed with ``BROKEN`` still set, or a
+       ``read`` or ``write`` answered an error status
    * - 2
      - the command line is wrong
    * - 3
-     - the image was refused: ``IDENTITY`` is not 0x4446_4C00, or the framing
+     - the image was refused, because ``IDENTITY`` is not 0x4446_4C00 or the framing
        version in ``VERSION`` differs from the tool's own (1)
    * - 4
-     - the transport failed: the bridge or the interface cannot be opened, a
+     - the transport failed. The bridge or the interface cannot be opened, a
        reply did not come in time, a reply is malformed, a register access
        answered an error status that the command does not expect, the run
        limit passed, or the simulated clock stopped
@@ -211,8 +230,11 @@ after each pause. The pauses only bound the work of the bench computer, and
 no decision rests on them. With a simulated clock the defaults below
 therefore mean simulated time, the board defaults stay unchanged, and the
 simulated run takes exactly the code path of the bench. Because the
-simulation runs about twenty thousand times slower than the board, the
-options of the scans let you shorten the waits and the scan ranges there.
+simulation runs about twenty thousand times slower than the board, a bridge
+reply time-out of 1 s of simulated time is about five hours of wall time.
+Shorten it there with ``--reply-timeout`` (1 ms of simulated time is still
+a hundred times the register bus's own time-out), and shorten the waits and
+the ranges of the scans with their options.
 
 A simulated clock that does not move for ``--sim-clock-stall`` seconds of
 wall time (300) means that the harness has stopped, and the command ends with
@@ -238,19 +260,19 @@ Time-outs
      - 0.1 s
      - ``--resend``
      - ``run``
-   * - abort wait: sent blocks stay uncommitted and nothing can be sent
+   * - abort wait, while sent blocks stay uncommitted and nothing can be sent
      - 0.2 s
      - ``--abort-wait``
      - ``run``
-   * - bridge reply: no word of the reply arrived
+   * - bridge reply, while no word of the reply arrives
      - 1.0 s
      - ``--reply-timeout``
      - every bridge command
-   * - knob controller: setting reached, stepping bit clear
+   * - knob controller, until the setting is reached with the stepping bit clear
      - 0.1 s
      - none
      - both scans
-   * - receive settle: link up and earlier frames drained after a step
+   * - receive settle after a step, for the link to come up and earlier frames to drain
      - 2 ms
      - ``--settle``
      - ``rx-scan``
@@ -258,15 +280,15 @@ Time-outs
      - 10 ms
      - ``--answer-wait``
      - ``rx-scan``
-   * - SDRAM restart: power-up sequence done after maintenance changes
+   * - SDRAM restart, until the power-up sequence is done after a phase write or a change of maintenance
      - 0.1 s
      - none
      - ``sdram-scan``, ``memtest``
-   * - SDRAM access: ``ACCESS_COMMAND`` busy clears
+   * - SDRAM access, until the busy bit of ``ACCESS_COMMAND`` clears
      - 10 ms
      - none
      - ``sdram-scan``, ``memtest``
-   * - trace: ``WRITTEN`` reaches ``ISSUED`` of a finished capture
+   * - trace, until ``WRITTEN`` reaches ``ISSUED`` of a finished capture
      - 1.0 s
      - none
      - ``trace-offload``
@@ -330,28 +352,32 @@ contents lost: open streams abort with code 14, the rings and credits
 restart and a trace capture is marked broken. Offload a capture that you
 still need before you scan.
 
-The scan enters maintenance and then, for each edge and each of the 32
-phases, does the following:
+The scan enters maintenance and waits until ``MAINTENANCE`` reads 0x5
+(maintenance on, spool ports held, no power-up sequence running). Then, for
+each edge and each of the 32 phases, it does the following:
 
 #. It writes the setting and waits until ``SDRAM_PHASE`` reads it back as
    reached, with the stepping bit clear and the edge in use.
-#. At the first setting, and after every setting that failed, it leaves and
-   enters maintenance again. After each change it waits 0.3 ms and then
-   until ``MAINTENANCE`` shows the new mode with bit 1 (power-up sequence
-   running) clear and the SDRAM ``STATUS`` bit 0 (controller running) is
-   set. This repeats the power-up sequence at the new setting, because
-   commands mis-sampled at a failing setting may have changed the mode
-   register. A setting that passed leaves the memory as it found it.
+#. It waits until ``MAINTENANCE`` reads 0x5 again and the SDRAM ``STATUS``
+   bit 0 (controller running) is set. Every phase write restarts the SDRAM
+   controller with the full power-up sequence at the new setting (about 201
+   us), so a setting never inherits a mode register or contents that
+   commands mis-sampled at an earlier setting have changed.
 #. It runs the short pattern test below through the SDRAM access registers.
+#. It reads ``MAINTENANCE`` and ``RESET_STATUS``. When the power-up sequence
+   is running again or ``mem`` is in reset, the controller restarted under
+   the test, and the setting is tested once more from step 1.
 
 A setting passes when the short test reads back every word it wrote. When
 the scan covers the whole period (every phase, or every n-th phase from 0),
 the phases of one edge form a circle, so a passing run can wrap from phase 31
-to phase 0, and when every phase of an edge passes, the middle is phase 0. The scan takes the widest passing run of each edge, picks the edge
-with the wider run (edge 0 when they are equal), sets the middle of that
-run, and leaves maintenance, which runs the power-up sequence once more at
-that setting. When no setting passes, it restores the setting read before
-the scan, leaves maintenance and exits with code 1. Options ``--edges``
+to phase 0, and when every phase of an edge passes, the middle is phase 0.
+The scan takes the widest passing run of each edge, picks the edge with the
+wider run (edge 0 when they are equal), sets the middle of that run, and
+leaves maintenance. It waits until ``MAINTENANCE`` reads 0, which happens
+once the power-up sequence has run again at that setting and the spool
+ports are up. When no setting passes, it restores the setting read before
+the scan, leaves maintenance in the same way and exits with code 1. Options ``--edges``
 (``0,1``) and ``--phases`` (``0-31``) limit the scan for simulation.
 
 Short pattern test
@@ -395,7 +421,8 @@ Memory test
 -----------
 
 ``memtest`` enters maintenance, runs the full pattern set once at the
-setting in use, and leaves maintenance. It does not move the knob.
+setting in use, and leaves maintenance, with the waits of the scan. It does
+not move the knob.
 
 .. list-table::
    :header-rows: 1
@@ -468,12 +495,14 @@ offloaded, counted back from E, is:
    * - Capture
      - Records held (A)
    * - finished, not wrapped
-     - E, or R when E is 0 and the capture has triggered
+     - E
    * - finished, wrapped
      - R, the last R records of the capture
    * - still armed
      - E, only the current lap below ``WRITTEN``, because the bridge returns
-       the earlier lap as zero words while the writer can overtake the offload
+       the earlier lap as zero words while the writer can overtake the offload,
+       and none while a wrapped capture's ``WRITTEN`` is still above
+       ``ISSUED``
 
 Counted back from the newest record at E - 1 (distance 0), the trigger is at
 distance t = ``ISSUED`` - 1 - ``TRIGGER_INDEX`` - (``ISSUED`` - ``WRITTEN``),
@@ -495,6 +524,11 @@ but not yet written. Every record at distance b below A gets one label:
      - outside the capture, not offloaded
    * - any, capture without a trigger
      - ``untriggered``
+
+A triggered capture that ends with exactly R records reads ``ISSUED``,
+``WRITTEN`` and ``WRAPPED`` as 0. The ring holds all of it, but the bridge
+returns none of it, so the tool reports the case and exits with code 1
+without offloading.
 
 The tool offloads the records from distance min(A - 1, t + ``PRE_COUNT``)
 down to 0, so a pre-trigger label is given only to a record that the ring
@@ -542,15 +576,12 @@ command line runs, with the testbench's own bridge and PHY models behind it.
    * - ``Now()``
      - the time in seconds, from the test's own clock
      -
-   * - ``Pause(seconds)``
-     - ``None``, after that time has passed
-     -
    * - ``Send(frame)``
      - ``None``, after the frame (a ``frames.Frame``) is on its way
      -
    * - ``Receive(timeout)``
      - the next received ``frames.Frame``, or ``None`` after ``timeout``
-       seconds; frames that do not parse are dropped
+       seconds. Frames that do not parse are dropped
      -
 
 The generators are ``rx_scan``, ``sdram_scan`` and ``memtest``. Each takes
