@@ -67,6 +67,9 @@ PROOFS = {
     },
 }
 
+# Cycles from reset in which a failed proof looks for a differing output
+SEARCH_DEPTH = 12
+
 FLOP_TYPES = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe",
               "$sdffce", "$dffsr", "$dffsre"}
 
@@ -146,7 +149,7 @@ def design_facts(proof, work):
     return ports, registers, memories
 
 
-def write_miter(proof, work, ports, registers, memories):
+def write_miter(proof, work, ports, registers, memories, outputs_only=False):
     """Miter of the original and the faulty copy from the same inputs"""
     differ_bits = set()
     for name in proof["differ"]:
@@ -204,10 +207,12 @@ def write_miter(proof, work, ports, registers, memories):
     lines += [f"            assume (gold.{name} == gate.{name});" for name in equal]
     lines += ["        end", ""]
     lines += [f"        assert (gold_{port} == gate_{port});" for port, _ in outputs]
-    lines += ["        if (started) begin"]
-    lines += [f"            assert (gold.{name} == gate.{name});" for name in equal]
-    lines += ["        end", "    end", ""]
-    if proof["invariant"]:
+    if not outputs_only:
+        lines += ["        if (started) begin"]
+        lines += [f"            assert (gold.{name} == gate.{name});" for name in equal]
+        lines += ["        end"]
+    lines += ["    end", ""]
+    if proof["invariant"] and not outputs_only:
         lines.append(f"    `include \"{Path(proof['invariant']).name}\"")
         lines.append("")
     lines.append("endmodule")
@@ -215,15 +220,15 @@ def write_miter(proof, work, ports, registers, memories):
     return equal
 
 
-def write_sby(proof, work, gate, timeout):
+def write_sby(proof, work, gate, timeout, mode="prove", depth=None):
     sources = [ROOT / name for name in proof["sources"]]
     files = [str(path) for path in sources] + [str(gate), str(work / "miter.sv")]
-    if proof["invariant"]:
+    if proof["invariant"] and mode == "prove":
         files.append(str(ROOT / proof["invariant"]))
     read = " ".join(Path(name).name for name in files if name.endswith(".v")) + " miter.sv"
     text = f"""[options]
-mode prove
-depth {proof['depth']}
+mode {mode}
+depth {depth or proof['depth']}
 timeout {timeout}
 
 [engines]
@@ -240,6 +245,31 @@ opt -fast
     (work / "proof.sby").write_text(text)
 
 
+def run_sby(work, timeout):
+    """Run SymbiYosys in a folder, return its status, its output and the seconds taken"""
+    start = time.time()
+    try:
+        result = subprocess.run(["sby", "-f", "proof.sby"], cwd=work, capture_output=True,
+                                text=True, timeout=timeout + 60)
+        output = result.stdout + result.stderr
+    except subprocess.TimeoutExpired:
+        output = "time-out"
+    (work / "sby.log").write_text(output)
+    status = re.search(r"DONE \((\w+), rc=\d+\)", output)
+    return (status.group(1) if status else "ERROR"), output, time.time() - start
+
+
+def failed_output(work, output):
+    """The miter line of the first failed assertion and its step"""
+    trace = re.search(r"failed assertion \S+ at miter\.sv:(\d+)\S* step (\d+)", output) \
+        or re.search(r"failed assertion \S+ at miter\.sv:(\d+)", output)
+    if not trace:
+        return "no output named"
+    text = (work / "miter.sv").read_text().splitlines()[int(trace.group(1)) - 1].strip()
+    step = f" in step {trace.group(2)}" if trace.lastindex == 2 else ""
+    return f"{text}{step}"
+
+
 def run_proof(name, proof, build, timeout):
     work = build / name
     if work.exists():
@@ -251,35 +281,35 @@ def run_proof(name, proof, build, timeout):
     equal = write_miter(proof, work, ports, registers, memories)
     log(name, f"{len(equal)} registers and words asserted equal, {len(proof['differ'])} may differ")
     write_sby(proof, work, gate, timeout)
-
-    start = time.time()
-    try:
-        result = subprocess.run(["sby", "-f", "proof.sby"], cwd=work, capture_output=True,
-                                text=True, timeout=timeout + 60)
-        output = result.stdout + result.stderr
-    except subprocess.TimeoutExpired:
-        output = "time-out"
-    seconds = time.time() - start
-    (work / "sby.log").write_text(output)
-    status = re.search(r"DONE \((\w+), rc=\d+\)", output)
-    status = status.group(1) if status else "ERROR"
-    basecase_failed = "returned FAIL for basecase" in output
+    status, output, seconds = run_sby(work, timeout)
     expect = proof.get("expect", "pass")
+
     if expect == "pass":
         if status == "PASS":
             log(name, f"PASS, equivalent from reset, {seconds:.1f} s")
             return True
         log(name, f"FAILED, sby says {status} after {seconds:.1f} s, see {work}/proof")
         for line_text in output.splitlines():
-            if "failed assertion" in line_text or "counterexample" in line_text or "ERROR" in line_text:
+            if "failed assertion" in line_text or "ERROR" in line_text:
                 log(name, line_text.split("summary: ")[-1].strip())
+
+        # Look for a difference at the outputs, to tell a fault from a weak invariant
+        search = work / "search"
+        search.mkdir()
+        shutil.copy(gate, search / gate.name)
+        write_miter(proof, search, ports, registers, memories, outputs_only=True)
+        write_sby(proof, search, search / gate.name, timeout, mode="bmc", depth=SEARCH_DEPTH)
+        status, output, seconds = run_sby(search, timeout)
+        if status == "FAIL":
+            log(name, f"NOT EQUIVALENT, counterexample from reset: {failed_output(search, output)}, "
+                      f"trace in {search}/proof/engine_0/trace.vcd")
+        else:
+            log(name, f"no output differs within {SEARCH_DEPTH} cycles of reset ({status}), the proof is undecided")
         return False
-    if status == "FAIL" and basecase_failed:
-        where = ""
-        trace = re.search(r"failed assertion \S+ at miter\.sv:(\d+)", output)
-        if trace:
-            where = ", " + (work / "miter.sv").read_text().splitlines()[int(trace.group(1)) - 1].strip()
-        log(name, f"control failed as it must, counterexample from reset{where}, {seconds:.1f} s")
+
+    if status == "FAIL" and "returned FAIL for basecase" in output:
+        log(name, f"control failed as it must, counterexample from reset: {failed_output(work, output)}, "
+                  f"{seconds:.1f} s")
         return True
     log(name, f"FAILED, the control gave {status} where a counterexample from reset was expected")
     return False
