@@ -555,6 +555,12 @@ them in the next cycle. The run fails when SymbiYosys reports a failure, an
 unknown result, an error or a time-out (300 s for each proof, set with
 ``--timeout``).
 
+When a proof fails, the script builds a second miter with only the outputs
+asserted and searches the first 12 cycles from reset for a difference. A
+difference means that the fault is not equivalent, and the script names the
+output, the cycle and the trace. If none is found, the invariant may be too
+weak, and the proof counts as undecided. Either way the run fails.
+
 Each run also proves two controls, which are changes known not to be
 equivalent. They pass only when the solver finds a counterexample from
 reset, so ``make proofs`` shows in every run that its miters can fail.
@@ -598,14 +604,51 @@ Each module is proved at the parameters of its instance in ``dfl_top``:
 design uses. The SDRAM control alone sets ``INIT_REFRESHES`` to 1, so that
 the controller starts within the 24 cycles of its base case.
 
-M006 holds because a record is issued only while ``armed`` is high, and
-``armed`` is set only by the arm write, which also clears ``issued`` and
-``written_held`` in both copies. Before the first arm ``issued`` is 0, so
-``WRITTEN`` is loaded with the smaller of the acknowledged count and 0,
-whatever ``written_held`` holds. Without the invariant the induction step
-fails (unknown after 2.6 s): a state with ``written_held`` apart and
-``issued`` above 0 cannot be reached, but it agrees with every other
-assertion.
+On the trace RTL of release 1.1, M006 holds because a record is issued only
+while ``armed`` is high, and ``armed`` is set only by the arm write, which
+also clears ``issued`` and ``written_held`` in both copies. Before the first
+arm ``issued`` is 0, and ``WRITTEN`` was then loaded with the smaller of the
+acknowledged count and ``issued``, so with 0 whatever ``written_held``
+held. Without the invariant the induction step fails (unknown after 2.6 s):
+a state with ``written_held`` apart and ``issued`` above 0 cannot be
+reached, but it agrees with every other assertion.
+
+Commit ``8bbcc9d`` loads ``WRITTEN`` with the acknowledged count unclipped,
+because the clip was wrong across a lap of the ring, and on that RTL M006 is
+not equivalent. The search finds this difference from reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Inputs
+     - Original
+     - With M006
+   * - 0
+     - ``rst_n`` low
+     - ``written_held`` 0
+     - ``written_held`` 1
+   * - 1
+     - ``written_valid`` with capture 0 and count 1, ``written_up`` low
+     - ``written_view`` takes 1
+     - ``written_view`` stays 0
+   * - 2
+     - read of ``WRITTEN`` (0x020)
+     -
+     -
+   * - 3
+     -
+     - ``rb_rsp_rdata`` 1
+     - ``rb_rsp_rdata`` 0
+
+Inside the trace unit the writer reports tag 3 after a core reset, so an old
+count of tag 0 reaches a front end that has not yet been armed only when the
+writer missed that core reset. By reading the writer, that happens when the
+core reset comes and goes while the writer's SDRAM port is down, because the
+writer's branch for a port that is down comes ahead of its branch for a
+core side that is down (found by reading, not run). ``make trace-tb``
+passed all 185 runs with M006 planted on the merged tree of ``8dea919``, so
+M006 is now a fault that its check misses.
 
 The SDRAM fault was argued equivalent because a new head's bank has no
 ACTIVE pending in the cycle in which the flags load. The proof rests on a
@@ -618,6 +661,43 @@ with the bank flags in every cycle, stops ``tb_spool`` on this fault
 (``a head flag registered ahead differs from the bank flags`` at 8,956 ns in
 Icarus). The fault is equivalent at the ports of the controller, and the
 check is stricter than the ports need.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 24 16
+
+   * - Proof
+     - RTL
+     - Result
+     - Time
+   * - ``m006``
+     - ``1584f48`` (trace RTL of release 1.1)
+     - proved, induction depth 1
+     - 32 s
+   * - ``m006``
+     - ``8dea919`` (trace RTL of ``8bbcc9d``)
+     - not equivalent, ``rb_rsp_rdata`` differs in cycle 3
+     - 3 s and the search
+   * - ``sdram_head_bank``
+     - ``1584f48``, and ``8dea919`` with the capture edge input
+       ``capture_late`` free
+     - proved, induction depth 1
+     - 2 to 4 s
+   * - ``control_m007``
+     - ``1584f48`` and ``8dea919``
+     - counterexample, ``rb_rsp_rdata`` (cycle 5 on ``7d05bd6``)
+     - 10 to 29 s
+   * - ``control_sdram_offer_bank``
+     - ``1584f48`` and ``8dea919``
+     - counterexample, ``req_ready`` (cycle 20 on ``7d05bd6``)
+     - 19 to 34 s
+
+``make proofs`` runs two proofs side by side. It took 36 s on ``1584f48``
+(4 passed) and 33 s on ``7d05bd6`` (3 passed, ``m006`` failed) at a load
+average of 25 on the shared 15-core machine. The times depend on the load.
 
 These assumptions hold in every proof:
 

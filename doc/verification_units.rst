@@ -440,9 +440,15 @@ output equal to the original's from reset.
    * - M006
      - ``dfl_trace.v``, ``written_held`` set instead of cleared at reset
      - ``make trace-tb``
-     - equivalent
+     - listed as equivalent; proved on the trace RTL of release 1.1, not
+       equivalent since ``8bbcc9d`` and missed by its check
    * - M007
      - ``dfl_trace.v``, ``||`` to ``&&`` in the update of ``broken``
+     - ``make trace-tb``
+     - caught
+   * - M008
+     - ``dfl_trace.v``, the condition of the sequence hold's count-down
+       inverted
      - ``make trace-tb``
      - caught
 
@@ -533,10 +539,27 @@ The case does not meet the race for every seed. In the ASIC view with seeds
 that used that seed would fail the check, and M005 would then pass that
 run. The plans use seeds 1 to 5.
 
-M006 is equivalent. Before the first arm ``issued`` is 0, so ``WRITTEN``
-reads 0 whatever ``written_held`` holds, and the first arm clears
-``written_held`` either way. ``make proofs`` proves it (proof ``m006``),
-with that argument as an invariant that is proved along with the outputs.
+M006 was marked equivalent because before the first arm ``issued`` is 0,
+so ``WRITTEN`` read 0 whatever ``written_held`` held, and the first arm
+clears ``written_held`` either way. ``make proofs`` proved it on the trace
+RTL of release 1.1 (:doc:`formal`, section "Equivalence proofs"). Since
+``8bbcc9d`` the front end loads ``WRITTEN`` with the acknowledged count
+without the clip at ``issued``, and the proof finds a difference: a count of
+tag 0 that arrives before the first arm is shown by the original and not by
+the faulty copy. With M006 planted on the tree of ``8dea919``, ``make
+trace-tb`` passed all 185 runs, so the fault is missed. The row keeps its
+status, because ``make mutants`` would otherwise fail on it, and ``make
+proofs`` fails on it instead. A trace unit test that reads ``WRITTEN`` after
+a core reset during which the writer's SDRAM port is down, before the next
+arm, is what the row needs.
+
+M008 was drawn when the M006 proof failed, with ``python3 flow/mutants.py
+draw --seed 8 --group rtl/shell/dfl_trace.v``, and the table was committed
+before it was run. It inverts the condition of the count-down of the
+sequence hold (``else if (hold != 6'd0)``), so the hold is loaded again as
+soon as it reaches 0 and the sequence never moves. On ``7d05bd6`` the
+runner reported it caught after 122 s, with ``make trace-tb`` at 141 passed
+and 44 failed.
 
 M007 turns the OR with ``cold`` into an AND, so a cold SDRAM restart no
 longer sets ``broken``, and ``broken`` holds only while ``cold`` is high. On
