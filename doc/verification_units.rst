@@ -567,6 +567,22 @@ the tree of ``6f4ba03`` the runner reported it caught after 81 s.
 ``make trace-tb`` ended with 141 passed and 8 failed, among them ``check
 BROKEN from lost SDRAM contents``.
 
+SDRAM head flags
+----------------
+
+The SDRAM controller registers the column, precharge and activate flags of
+its head a cycle ahead, from the next head's bank (``next_bank``). A fault
+that loads them from the current head's bank instead (``next_bank`` set to
+``head_bank``) was argued equivalent, and ``make proofs`` now proves it at
+the ports of ``dfl_sdram_ctrl`` (proof ``sdram_head_bank``, :doc:`formal`,
+section "Equivalence proofs"). It was never a row of ``make sdram-plant``.
+Planted in a copy under ``/tmp`` on the tree of ``cc35e4e``, it stopped
+``tb_spool`` in Icarus at 8,956 ns through the controller's own flag check
+(``a head flag registered ahead differs from the bank flags``), which
+compares the flags with the bank flags in every cycle, including the cycle
+after a head loads, in which no decision uses them. The planted-fault
+runner would count that run as giving no verdict.
+
 Spool arbiter wait bound
 ------------------------
 
