@@ -696,8 +696,9 @@ Results
      - 19 to 34 s
 
 ``make proofs`` runs two proofs side by side. It took 36 s on ``1584f48``
-(4 passed) and 33 s on ``7d05bd6`` (3 passed, ``m006`` failed) at a load
-average of 25 on the shared 15-core machine. The times depend on the load.
+(4 passed) at a load average of about 10, and 33 s on ``7d05bd6`` (3
+passed, ``m006`` failed) at a load average of 25, on the shared 15-core
+machine.
 
 These assumptions hold in every proof:
 
