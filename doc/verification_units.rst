@@ -516,10 +516,11 @@ example::
 
    tb: last-word races 3, the first at cycle 2914
 
-The runner passes ``+race_wanted`` to every run of ``edge_run_end.bin``
-with input gaps of 30 % or more, and the run fails when the count is 0.
-The full-speed runs of the fault plan are not marked, because they never
-meet the race. With the testbench and RTL of this change, the 12 runs of
+In the short and full plans, the runner passes ``+race_wanted`` to every
+run of ``edge_run_end.bin`` with input gaps of 30 % or more, and the run
+fails when the count is 0. The fault plan of ``make unit-tb-faults`` leaves
+it out, because there a fault that only moves the lane's timing would count
+as caught. With the testbench and RTL of this change, the 12 runs of
 the case in the short plan and the 14 in the full plan passed with 2 to 6
 races each. With M005 planted the first wrong token of the ASIC lane runs
 with seeds 1, 2 and 3 came 4 to 6 cycles after the first race that the

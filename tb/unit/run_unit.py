@@ -30,9 +30,17 @@ COUNTER_CASES = {
 
 
 # A case built for the race on the block's last history word must meet it in
-# every run with the plans' input gaps, which it needs (at 10 % it rarely does)
+# every run of the short and full plans with their input gaps, which it needs
+# (at 10 % it rarely does). The fault plan leaves the demand out, because a
+# fault that only moves the lane's timing would count as caught.
 RACE_CASES = {"edge_run_end.bin"}
 RACE_GAP = 30
+
+
+def race_settings(case, settings):
+    if case.label in RACE_CASES and settings.get("in_gap", 0) >= RACE_GAP:
+        return dict(settings, race_wanted=1)
+    return settings
 
 
 class CheckError(Exception):
@@ -273,8 +281,6 @@ def run_case(build_dir, kind, case, seed, settings, dflc, work, rate=False, time
     plusargs += [f"+{key}={value}" for key, value in settings.items()]
     if case.label in COUNTER_CASES:
         plusargs.append(f"+{COUNTER_CASES[case.label]}")
-    if case.label in RACE_CASES and settings.get("in_gap", 0) >= RACE_GAP:
-        plusargs.append("+race_wanted")
     if rate:
         plusargs.append("+rate")
 
@@ -414,15 +420,15 @@ def plan_runs(plan, views, work_root, kind="lane", seed=1):
     for view in views:
         lane, encoder, epoch = f"{view}_lane", f"{view}_encoder", f"{view}_lane_epoch2"
         for case in cases + counterexamples:
-            runs += [(lane, "lane", case, seed, STRESS, False) for seed in seeds]
-            runs += [(encoder, "encoder", case, seed, STRESS, False) for seed in encoder_seeds]
+            runs += [(lane, "lane", case, seed, race_settings(case, STRESS), False) for seed in seeds]
+            runs += [(encoder, "encoder", case, seed, race_settings(case, STRESS), False) for seed in encoder_seeds]
 
         # Core resets between blocks and in mid-block, half of them with the counters' own reset
         resets = dict(STRESS, reset_every=2, mid_every=3, core_reset_percent=50)
         for seed in seeds:
             case = multi_block[seed % len(multi_block)]
-            runs.append((lane, "lane", case, seed, resets, False))
-            runs.append((encoder, "encoder", case, seed, resets, False))
+            runs.append((lane, "lane", case, seed, race_settings(case, resets), False))
+            runs.append((encoder, "encoder", case, seed, race_settings(case, resets), False))
 
         # Output stalls long enough to fill the encoder output buffer
         runs.append((lane, "lane", burst, 1, BURSTS, False))
