@@ -5,10 +5,11 @@ The unit testbench drives one match lane, or one lane with its encoder and
 bit packer, from the files in ``tests/cases`` and compares what comes out
 with the bit-exact model. It is written from :doc:`specification` and
 :doc:`interface` alone and sees the RTL only through the ports of
-``dfl_lane`` and ``dfl_encoder``. The same testbench (``tb/unit/tb_unit.sv``)
-runs in Verilator and in Icarus, and ``tb/unit/run_unit.py`` builds it,
-prepares the model's output for each case, runs the simulations and prints
-the result of each run.
+``dfl_lane`` and ``dfl_encoder``, except for the history bank enables and
+the count of the last-word race, which look inside the lane. The same
+testbench (``tb/unit/tb_unit.sv``) runs in Verilator and in Icarus, and
+``tb/unit/run_unit.py`` builds it, prepares the model's output for each
+case, runs the simulations and prints the result of each run.
 
 How a run works
 ---------------
