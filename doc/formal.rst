@@ -752,10 +752,9 @@ Runs
 off``, compiles it with ``-O2 -mcx16`` and runs it under a five-minute
 limit. ``make model-lane`` and ``make model-spool`` run one model. A run is
 repeated only when the model, the runner or the rumur version changes. The
-lane figures are from ``make model-lane`` on the commit that cut the byte
-values to 3, with the shared machine at a load average of about 10. The
-spool figures are from an earlier ``make model`` on the same machine, since
-neither spool model has changed.
+figures below are from one ``make model`` on ``d1088ef``, with the shared machine
+at a load average of about 18, 2 minutes 39 seconds in all. Before the lane
+model was cut to 3 byte values, the same target took about 4.7 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -767,12 +766,12 @@ neither spool model has changed.
    * - lane
      - 2,342,205
      - 3,609,149
-     - 19 s
+     - 18 s
    * - spool
      - 3,743,406
      - 20,399,648
-     - 39 s
+     - 38 s
    * - spool_order (safety only)
      - 13,801,030
      - 77,436,394
-     - 74 s
+     - 83 s
