@@ -275,7 +275,7 @@ The third reduction takes the byte values from 4 to 3. With 4 values the
 model had 13,399,087 states and took 133 s on the shared machine at a load
 average of about 10, and 261 s in a release run on a busier machine, too
 close to the five-minute limit. With 3 values it has 2,342,205 states and
-took 19 s under the same load (see `Runs`_). The cut is acceptable for
+took 19 s under the same load, and 18 s in the run of `Runs`_. The cut is acceptable for
 these reasons:
 
 * The model compares bytes only for equality. With two ways a compare
