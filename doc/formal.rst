@@ -533,8 +533,10 @@ every output is equal in every cycle from reset. You run the proofs with::
 
 The copy is made from the row of ``tests/mutants.tsv`` with the operator of
 ``flow/mutants.py``, which follows a line that has moved, so the proof always
-uses the row's own fault. A fault planted outside that table is given by its
-line and replacement in the script. The miter is generated on each run:
+uses the row's own fault. Every row listed as equivalent must have a proof,
+or the run fails before it starts. A fault planted outside that table is
+given by its line and replacement in the script, and a line that is gone
+fails its proof. The miter is generated on each run:
 
 * The inputs of both copies are the miter's free inputs. ``rst_n`` is low in
   the first cycle and free after it, so resets in any later cycle are

@@ -332,6 +332,15 @@ def main():
         print("proofs: FAIL, no proof selected")
         return 1
 
+    # Every row listed as equivalent needs its proof
+    proved_rows = {proof["row"] for proof in PROOFS.values()
+                   if "row" in proof and proof.get("expect", "pass") == "pass"}
+    unproved = [row["id"] for row in mutants.read_table()
+                if row["status"] == "equivalent" and row["id"] not in proved_rows]
+    if unproved:
+        print(f"proofs: FAIL, rows listed as equivalent without a proof: {' '.join(unproved)}")
+        return 1
+
     def judge(name):
         try:
             return run_proof(name, PROOFS[name], build, args.timeout)
