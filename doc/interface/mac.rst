@@ -350,8 +350,8 @@ Requests that meet
    * - a counter read in the cycle it counts
      - the value before the count
    * - DEVICE_MAC written while a frame arrives
-     - the frame is judged against a mix of old and new bytes, so it may be
-       taken or not. Later frames see the new MAC.
+     - the frame is judged against the MAC held in the cycle before its
+       first byte. Later frames see the new MAC.
    * - HOST_MAC or CONTROL written while a frame is sent
      - the frame keeps the MAC it started with
    * - an acknowledge with the resend bit and one without, in quick

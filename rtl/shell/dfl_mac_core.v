@@ -869,7 +869,7 @@ module dfl_mac_core #(
     wire        tx_event_core_valid;
     wire [19:0] tx_event_core;
 
-    dfl_trace_cross u_rx_events (
+    dfl_trace_cross #(.COUNT_AHEAD(1)) u_rx_events (
         .src_clk    (clk_rx),
         .src_rst_n  (rx_rst_n),
         .src_valid  (rx_event_valid),
@@ -884,7 +884,7 @@ module dfl_mac_core #(
         .core_data  (rx_event_core[15:0])
     );
 
-    dfl_trace_cross u_tx_events (
+    dfl_trace_cross #(.COUNT_AHEAD(1)) u_tx_events (
         .src_clk    (clk_mem125),
         .src_rst_n  (tx_rst_n),
         .src_valid  (tx_event_valid),

@@ -123,20 +123,12 @@ module dfl_mac_rx #(
     reg          ether_ok;
     reg  [47:0]  source_mac;
     reg  [191:0] header;
-    reg  [7:0]   device_byte;
+    reg  [47:0]  device_shift;
+    reg          dest_window;
+    reg          type_first;
+    reg          type_second;
     reg          source_window;
     reg          header_window;
-
-    always @(*) begin
-        case (position[2:0])
-            3'd0: device_byte = device_mac[47:40];
-            3'd1: device_byte = device_mac[39:32];
-            3'd2: device_byte = device_mac[31:24];
-            3'd3: device_byte = device_mac[23:16];
-            3'd4: device_byte = device_mac[15:8];
-            default: device_byte = device_mac[7:0];
-        endcase
-    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -145,34 +137,60 @@ module dfl_mac_rx #(
             ether_ok       <= 1'b1;
             source_mac     <= 48'd0;
             header         <= 192'd0;
+            device_shift   <= 48'd0;
+            dest_window    <= 1'b1;
+            type_first     <= 1'b0;
+            type_second    <= 1'b0;
             source_window  <= 1'b0;
             header_window  <= 1'b0;
         end else if (frame_done) begin
             dest_device    <= 1'b1;
             dest_broadcast <= 1'b1;
             ether_ok       <= 1'b1;
+            dest_window    <= 1'b1;
+            type_first     <= 1'b0;
+            type_second    <= 1'b0;
             source_window  <= 1'b0;
             header_window  <= 1'b0;
         end else if (byte_valid) begin
-            // Open each field's window a byte ahead, so that the shift
-            // enables leave flops
+            // Open each field's window a byte ahead, so that the compares
+            // and shift enables leave flops
+            dest_window   <= position < 11'd5;
+            type_first    <= position == 11'd11;
+            type_second   <= position == 11'd12;
             source_window <= position >= 11'd5 && position < 11'd11;
             header_window <= position >= 11'd13 && position < 11'd37;
+            device_shift  <= {device_shift[39:0], 8'h00};
 
-            if (position < 11'd6) begin
-                dest_device    <= dest_device && byte_data == device_byte;
+            if (dest_window) begin
+                dest_device    <= dest_device && byte_data == device_shift[47:40];
                 dest_broadcast <= dest_broadcast && byte_data == 8'hFF;
             end
             if (source_window)
                 source_mac <= {source_mac[39:0], byte_data};
-            if (position == 11'd12)
+            if (type_first)
                 ether_ok <= ether_ok && byte_data == 8'h88;
-            if (position == 11'd13)
+            if (type_second)
                 ether_ok <= ether_ok && byte_data == 8'hB5;
             if (header_window)
                 header <= {header[183:0], byte_data};
+        end else if (position == 11'd0) begin
+            // Load the address between frames. A frame is judged against
+            // the address held in the cycle before its first byte.
+            device_shift <= device_mac;
         end
     end
+
+`ifndef SYNTHESIS
+    // Stop if a window differs from the position compare that it stands in for
+    always @(posedge clk)
+        if (byte_valid && !frame_done
+            && (dest_window != (position < 11'd6) || type_first != (position == 11'd12)
+                || type_second != (position == 11'd13))) begin
+            $display("dfl_mac_rx: a header window differs from the byte position");
+            $stop;
+        end
+`endif
 
     wire [7:0]  h_type = header[191:184];
     wire        h_resend = header[176];
@@ -404,10 +422,11 @@ module dfl_mac_rx #(
     end
 
 `ifndef SYNTHESIS
-    // Stop if a flag differs from the compare that it stands in for
+    // Stop if a flag differs from the compare that it stands in for, or if
+    // an abort code appears without its abort
     always @(posedge clk)
         if (idle_full != (idle_ms == TIMEOUT_MS[7:0]) || end_failed != (end_abort != 8'd0)
-            || frame_abort_set != (frame_abort != 8'd0)) begin
+            || frame_abort_set != (frame_abort != 8'd0) || (abort_request != 8'd0) != abort_now) begin
             $display("dfl_mac_rx: an abort flag differs from its code or count");
             $stop;
         end
@@ -429,6 +448,23 @@ module dfl_mac_rx #(
     // of its abort, and to in_free at once when the contents are lost, so
     // that the engine never reads a lost record
     wire        record_rewind = drain_done && drain_record;
+
+    // Add the first block of the next stream a cycle ahead of drain_done.
+    // In the drain committed_block holds still and only a record request
+    // moves record_block, so the sum is current when the drain ends.
+    reg  [31:0] drain_next_block;
+
+    always @(posedge clk)
+        drain_next_block <= (rewinding ? (record_request ? record_request_block : record_block)
+                                       : committed_block) + 1'b1;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (drain_done && drain_next_block != (rewinding ? record_block : committed_block) + 1'b1) begin
+            $display("dfl_mac_rx: next stream block taken before it settled");
+            $stop;
+        end
+`endif
 
     assign rewind       = record_rewind || cold_start;
     assign rewind_unit  = record_rewind ? record_unit : in_free;
@@ -703,16 +739,19 @@ module dfl_mac_rx #(
                     end
                 end
                 RUN: begin
+                    // Follow the abort choice in every cycle of the stream,
+                    // so that its registers need no enable. abort_request is
+                    // zero without abort_now, and only the drain reads them.
+                    drain_code   <= abort_request;
+                    drain_record <= record_first;
+                    flush_q      <= abort_request == ABORT_PORT;
                     if (abort_now) begin
                         frame_abort     <= 8'd0;
                         frame_abort_set <= 1'b0;
                         state       <= DRAIN;
-                        drain_code  <= abort_request;
-                        drain_record <= record_first;
                         end_pending <= 1'b0;
                         accept      <= 1'b0;
                         frame_current <= 1'b0;
-                        flush_q     <= abort_request == ABORT_PORT;
                     end
                 end
                 default: begin
@@ -730,7 +769,7 @@ module dfl_mac_rx #(
                     if (drain_done) begin
                         state             <= RUN;
                         expected_sequence <= 32'd0;
-                        expected_block    <= (rewinding ? record_block : committed_block) + 1'b1;
+                        expected_block    <= drain_next_block;
                         partial           <= 1'b0;
                         expected_offset   <= 17'd0;
                         credit_total      <= {12'd0, free_units};

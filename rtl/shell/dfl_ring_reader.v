@@ -99,9 +99,29 @@ module dfl_ring_reader #(
 
     assign rd_ready = 1'b1;
 
+    // Register each read beat with its tag on arrival, so that the tag
+    // lookup ends at a flop rather than at the wide field enables
+    reg         beat_valid;
+    reg         beat_descriptor;
+    reg  [2:0]  beat_number;
+    reg  [63:0] beat_word;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            beat_valid <= 1'b0;
+        else
+            beat_valid <= rd_valid && port_up;
+    end
+
+    always @(posedge clk) begin
+        beat_descriptor <= beat_is_descriptor;
+        beat_number     <= beat_index;
+        beat_word       <= rd_data;
+    end
+
     always @(posedge clk)
-        if (rd_valid && !beat_is_descriptor)
-            buffer[write_pointer[8:0]] <= rd_data;
+        if (beat_valid && !beat_descriptor)
+            buffer[write_pointer[8:0]] <= beat_word;
 
     // Slot descriptor fields
     reg  [15:0] slot_stream;
@@ -248,11 +268,16 @@ module dfl_ring_reader #(
     end
 
 `ifndef SYNTHESIS
-    always @(posedge clk)
+    always @(posedge clk) begin
         if (restart_now && !(framer_idle && (tag_count == 6'd0 || !port_up))) begin
             $display("dfl_ring_reader: registered restart condition no longer holds");
             $stop;
         end
+        if (restart_now && beat_valid) begin
+            $display("dfl_ring_reader: a registered read beat meets the restart");
+            $stop;
+        end
+    end
 `endif
 
     wire        descriptor_bad = state == DESCRIPTOR && descriptor_ready && !descriptor_ok;
@@ -283,6 +308,11 @@ module dfl_ring_reader #(
         last_frame <= frame_offset + PAYLOAD_MAX >= slot_compressed;
     wire   req_take  = descriptor_request || data_request;
     wire   tag_pop   = rd_valid && beat_index == 3'd7;
+
+    // Step the burst count both ways ahead of the request decision, which
+    // comes late, so that it only selects
+    wire [5:0] tag_count_up = tag_count + 6'd1;
+    wire [5:0] tag_count_down = tag_count - 6'd1;
 
     always @(posedge clk)
         if (req_take)
@@ -364,24 +394,26 @@ module dfl_ring_reader #(
                     tag_write <= tag_write + 1'b1;
                 if (tag_pop)
                     tag_read <= tag_read + 1'b1;
-                tag_count <= tag_count + (req_take ? 6'd1 : 6'd0) - (tag_pop ? 6'd1 : 6'd0);
+                tag_count <= req_take && !tag_pop ? tag_count_up
+                           : tag_pop && !req_take ? tag_count_down
+                           : tag_count;
                 if (rd_valid)
                     beat_index <= beat_index + 1'b1;
             end
 
-            // Take descriptor beats and data beats
-            if (rd_valid && port_up) begin
-                if (beat_is_descriptor) begin
-                    if (beat_index == 3'd0) begin
-                        slot_magic  <= rd_data[15:0];
-                        slot_stream <= rd_data[31:16];
-                        slot_block  <= rd_data[63:32];
+            // Take descriptor beats and data beats a cycle after they land
+            if (beat_valid) begin
+                if (beat_descriptor) begin
+                    if (beat_number == 3'd0) begin
+                        slot_magic  <= beat_word[15:0];
+                        slot_stream <= beat_word[31:16];
+                        slot_block  <= beat_word[63:32];
                     end
-                    if (beat_index == 3'd1) begin
-                        slot_original   <= rd_data[16:0];
-                        slot_compressed <= rd_data[48:32];
+                    if (beat_number == 3'd1) begin
+                        slot_original   <= beat_word[16:0];
+                        slot_compressed <= beat_word[48:32];
                     end
-                    if (beat_index == 3'd7)
+                    if (beat_number == 3'd7)
                         descriptor_ready <= 1'b1;
                 end else begin
                     write_pointer <= write_pointer + 1'b1;
