@@ -63,7 +63,8 @@ Unit ports
      - 1
      - ref
      - the SDRAM contents are lost and its power-up sequence has not yet
-       ended, synchronized inside into ``rx`` and ``tx``
+       ended, synchronized inside into ``tx`` and ``core``. Each rise while
+       ``tx`` runs is one contents loss.
    * - ``phy_int_n``
      - in
      - 1
@@ -372,19 +373,30 @@ Requests that meet
      - the slot is skipped with the size computed from the acknowledge's
        length field, and output goes on with the next slot. The
        acknowledge frees no slot.
-   * - a skip that names another block, or comes while the reader runs
+   * - a skip that names the bad slot's block while a restart runs, before
+       the reader has stopped at the slot again
+     - the skip is held and taken when the reader stops there
+   * - a skip that names another block, or comes while no slot error is
+       open
      - ignored
-   * - a skip followed by another acknowledge before the crossing takes the
-       skip
-     - the skip is kept and the later acknowledge is dropped. Acknowledges
-       are cumulative, so the next one frees the same slots.
+   * - a skip and another acknowledge before the crossing takes the first
+     - both cross, the skip first. A later skip replaces a waiting skip,
+       and a later acknowledge a waiting acknowledge.
    * - a restart (resend, link return, read port return, ``tx`` reset)
        while the reader is stopped at a bad slot
-     - the bad descriptor is read again, the slot error count rises again
-       and the stream aborts again with code 13 and the same error block
+     - the slots before the bad one are sent again and the reader stops at
+       it again. ``SLOT_ERROR`` does not rise and the stream is not
+       aborted. A link return or ``tx`` reset sends its status frame, which
+       repeats code 13 and the error block.
    * - ``sdram_cold`` rises while an abort runs
-     - a port abort that is still draining takes code 14 instead of 9. Any
-       other abort ends first, and the code-14 abort follows as its own.
+     - the abort takes code 14, ``in_write`` and ``in_commit`` move to
+       ``in_free`` at once, and one status frame with code 14 follows
+   * - ``sdram_cold`` rises and falls while the receive clock is stopped
+     - ``in_commit_core`` shows ``in_free_core`` until the receive side has
+       rewound, the reader reads nothing until then, and one code-14 status
+       frame follows when the receive clock returns
+   * - several contents losses while the receive clock is stopped
+     - one code-14 abort
    * - a slot error and a bad record at once
      - both abort in turn, the bad record first. A bad record that waits
        for the block before ``out_done`` waits until the host has skipped

@@ -235,12 +235,19 @@ abort runs and then runs as an abort of its own.
      - the transmit report shows a new slot error count
      - none, the input ring is kept
    * - SDRAM contents lost (14)
-     - the synchronized ``sdram_cold`` is high and was low when last taken
+     - the transmit report shows a loss count other than the last one taken
      - ``in_write`` and ``in_commit`` are set to ``in_free`` at once, and
        the last committed block is kept
 
-A contents loss merges into a port abort that is still draining (code 9
-becomes 14), because the port goes down with the same clock outage.
+A contents loss that is taken while another abort drains merges into it.
+The drain's code becomes 14, ``in_write`` and ``in_commit`` are set to
+``in_free`` in the cycle the loss is taken, a bad-record rewind that the
+drain would have made is dropped with its request, and the drain runs four
+more cycles before it ends. The host therefore gets one status frame with
+code 14 and the stream number raised by one, whatever abort was running
+(code 8 after an ``rx`` reset with an open stream, code 9 after a port loss,
+or any other). The rewind cannot wait for the drain to end, because the
+engine could read the lost ring in the meantime.
 
 A spool port that goes down skips step 2, because its acknowledges are lost.
 The writer then drops its buffer, and the stream closes when the port comes
@@ -281,6 +288,17 @@ These registers survive resets of ``rx`` and ``tx``. They are cleared only by
    * - ``out_free``, first unacknowledged block
      - tx
      - transmission resumes from the oldest unacknowledged slot
+   * - slot error count, error block, open error flag, held skip
+     - tx
+     - a restart must neither count a known bad slot again nor lose the
+       host's skip
+   * - contents loss count, flush owed
+     - tx
+     - every loss is dropped from the output ring and reported to ``rx``
+       once
+   * - last contents loss taken
+     - rx
+     - every loss runs exactly one abort, also after an ``rx`` reset
    * - the four pointer crossings
      - both sides
      - a domain reset never shows the other side a pointer of zero
@@ -344,22 +362,96 @@ Slot errors
 The reader counts the block that each slot must carry, from the first
 unacknowledged block at a restart up by one per slot sent. A slot whose
 descriptor fails the check stops the reader with that block as the error
-block, sets the slot error flag and adds one to the slot error count. Both
-the count and the error block are kept through ``tx`` resets. The count
-reaches the receive side in the transmit report, which aborts the stream with
-code 13. Status and credit frames carry the error block in their offset field
+block and sets the slot error flag. When no error is open, the failure also
+adds one to the slot error count and opens the error. The count, the error
+block and the open flag are kept through ``tx`` resets. The count reaches
+the receive side in the transmit report, which aborts the stream with code
+13. Status and credit frames carry the error block in their offset field
 while the last abort code is 13.
+
+An error stays open until its slot is skipped or a contents loss drops the
+output ring. A restart (a resend request, the return of the link or of the
+read port, a ``tx`` reset) while the reader is stopped clears the slot error
+flag and sends the slots from the first unacknowledged block again. When the
+reader meets the open error block again and its descriptor still fails, it
+stops there without counting, so the stream that the host opened after the
+code-13 status frame is not aborted again. A failure at any other block is a
+new error: the count rises, the error block changes and the stream aborts
+with code 13 again.
 
 The bad slot's size cannot be read from its descriptor, so the host supplies
 it. An acknowledge with code bit 2 (skip) names the error block and carries
-that block's original length in its length field. While the reader is
-stopped, a skip that names the error block makes it compute the slot size from
-that length, queue the slot as sent, clear the slot error flag and go on with
-the next slot. A skip that names any other block, or that comes while the
-reader runs, is ignored, and a skip never frees slots as an acknowledge
-does. A restart while the reader is stopped reads the bad descriptor again,
-which counts a second slot error and aborts again with the same error block,
-so the host answers each code-13 status frame with a skip.
+that block's original length in its length field. A skip that names the
+open error block is held by the reader, through ``tx`` resets too, until the
+reader is stopped at that block, and is then taken: the reader computes the
+slot size from the length, queues the slot as sent, clears the slot error
+flag, closes the error and goes on with the next slot. A skip that arrives
+while a restart runs is therefore kept, not lost. A repeated skip of the
+same block replaces the held one. A skip that names another block, or that
+arrives while no error is open, is ignored, and a skip never frees slots as
+an acknowledge does.
+
+The receive side holds acknowledges until the acknowledge crossing takes
+them, in two holders, one for a skip and one for an ordinary acknowledge. A
+later skip replaces a waiting skip, and a later acknowledge replaces a
+waiting one with the resend bits ORed. When both wait, the skip crosses
+first. No acknowledge of one kind is dropped for one of the other.
+
+.. list-table:: Slot error cases
+   :header-rows: 1
+
+   * - Case
+     - ``SLOT_ERROR``
+     - Abort
+     - What the host sees
+   * - a bad slot at block ``E``, no error open
+     - +1, block ``E``
+     - code 13, stream + 1
+     - one status frame, code 13, offset ``E``. Output stops after block
+       ``E - 1``.
+   * - restart while stopped at ``E``
+     - unchanged
+     - none
+     - output frames of every unacknowledged block before ``E`` again, then
+       nothing. A return of the link or a ``tx`` reset also sends the status
+       frame of a link return, which repeats code 13, offset ``E`` and the
+       current stream.
+   * - skip of ``E`` while stopped at ``E``, or during a restart
+     - unchanged
+     - none
+     - output goes on with block ``E + 1``. No output of ``E`` arrives.
+   * - skip of another block, or with no error open
+     - unchanged
+     - none
+     - nothing
+   * - skip followed by an acknowledge before the crossing takes the skip
+     - unchanged
+     - none
+     - the skip is taken, then the acknowledge frees its slots
+   * - a second bad slot at block ``F``, not ``E``
+     - +1, block ``F``
+     - code 13, stream + 1
+     - one status frame, code 13, offset ``F``
+
+Recovery steps
+~~~~~~~~~~~~~~
+
+A host recovers from a bad output slot as follows.
+
+#. On a status frame with code 13, take the error block ``E`` from its
+   offset field and look up the original length of block ``E`` in the
+   host's own record of the blocks it sent.
+#. Send an acknowledge with the skip bit, block ``E`` and that length in
+   its length field. Output goes on with block ``E + 1``.
+#. Send the input of block ``E`` again as a new block of the open stream,
+   because no output of block ``E`` will arrive.
+#. When no output of a block after ``E`` arrives within the resend time-out,
+   send the same skip again. A skip is ignored once its slot has been
+   skipped, so it can be repeated as often as needed. This covers a skip
+   that was lost with its frame or in a ``tx`` reset.
+#. Answer a status frame that repeats code 13 with the same block ``E``
+   (after a return of the link or a ``tx`` reset) in the same way. A status
+   frame with code 13 and another block names a new bad slot.
 
 Data bursts go into a 512-beat buffer (two DP16KD). A frame is queued to the
 framer when its bursts are requested, and the framer starts it only when all
@@ -396,27 +488,52 @@ reader is idle and no restart is pending.
 SDRAM contents loss
 ~~~~~~~~~~~~~~~~~~~
 
-The output ring is lost with the SDRAM contents. A ``tx`` reset always comes
-with the clock outage, and ``sdram_cold`` stays high until the SDRAM
-controller has finished its 200 us power-up sequence, long after ``tx``
-leaves reset. When the synchronized ``sdram_cold`` is high, its last value
-taken was low and a receive report has arrived, the reader drops every slot:
-``out_free`` and the send pointer move to ``out_done``, the queues empty,
-and the first unacknowledged block becomes the last committed block of the
-report plus 1. The last committed block does not move during the outage,
-because the input port is down with the clocks. The engine has no block to
-compress after the outage, because the receive side has set ``in_commit`` to
-``in_free``, so the next slot at ``out_done`` is that block.
+A contents loss is noted on the transmit side, whose clock comes from the
+PLL. ``tx`` leaves reset with ``mem``, about 200 us before the SDRAM
+power-up sequence ends, and ``sdram_cold`` stays high until then, so ``tx``
+sees every loss whether or not the receive clock runs. The receive side
+does not sample ``sdram_cold`` itself, because its synchronizer runs on the
+receive clock, which can be stopped for as long as the flag is high. When
+the synchronized ``sdram_cold`` is high, ``tx`` has been out of reset for two
+cycles and the flag was low when it was last taken, the transmit side adds
+one to its loss count (8 bits) and notes a flush as owed. Both are kept
+through ``tx`` resets and clear only with ``ring_rst_n``. The high level of
+the power-up after a ring reset is not a loss.
 
-The read port comes up with ``mem`` and ``tx``, about 200 us before the
-power-up sequence ends. A read that the port accepts in that time waits in
-the controller and then returns a word of the lost ring. The reader
-therefore sees the port as down from a ``tx`` reset until the synchronized
-``sdram_cold`` has passed its two registers, and after that for as long as a
-contents loss waits for its drop. The first read after a contents loss is
-thus the descriptor at the new ``out_done``, which the engine writes after
-the power-up. Bit 3 of the transmit ``STATUS`` register shows the port
-itself.
+The loss count goes to the receive side in the transmit report. The receive
+side keeps the count of the last loss that it has taken, takes a loss
+whenever a report shows another count, and echoes its own count in the
+receive report. Any number of losses while the receive clock is stopped or
+``rx`` is in reset therefore runs exactly one abort, with code 14, when
+``rx`` runs again.
+
+While a flush is owed, the reader sees the read port as down. The flush
+waits for a receive report that echoes the transmit side's loss count, so
+that the report's last committed block is the one that the receive side
+kept when it took the loss. The reader then drops every slot: ``out_free``
+and the send pointer move to ``out_done``, the queues empty, and the first
+unacknowledged block becomes that last committed block plus 1. An open slot
+error is closed and a held skip dropped, and the slot error count does not
+change. From a ``tx`` reset until the synchronized flag has passed its two
+registers, the reader also sees the port as down, because a read that the
+port accepts then would wait in the controller and return a word of the
+lost ring. The last committed block does not move during the outage, because
+the input port is down with the clocks or held not ready, and the engine
+has no block to compress after it, because the receive side has set
+``in_commit`` to ``in_free``. The first read after a contents loss is
+therefore the descriptor at the new ``out_done``, which the engine writes
+after the power-up. Bit 3 of the transmit ``STATUS`` register shows the
+port itself.
+
+The engine must not read the lost input ring between the end of the
+power-up and the receive side's rewind, which with a stopped receive clock
+can come at any time later. The flush-owed flag is therefore also taken into
+``core`` through a synchronizer that reads as set in reset, and while it is
+high, and for four ``core`` cycles after it falls, ``in_commit_core`` shows
+``in_free_core``, so the engine sees an empty input ring. The flag falls at
+least one ``rx`` cycle, three ``tx`` cycles and two ``core`` cycles after the
+rewind, and with the four cycles this exceeds the two ``core`` cycles and
+the bounded skew in which the rewound ``in_commit`` crosses.
 
 The table shows what the host sees after a PLL lock loss, with the SDRAM
 contents limit of the specification's "Clocks and resets" section between
@@ -446,6 +563,19 @@ status frame leaves once the input port is up again.
      - no output of a block up to ``L`` arrives any more. The host submits
        again, as new blocks, every block up to ``L`` whose output it has
        not received in full, and sends from ``L + 1``.
+   * - 100 us, contents lost, receive clock stopped until after the
+       power-up
+     - open or not
+     - one when the receive clock returns, code 14, stream + 1, block ``L``
+     - as above. No output frame and no code-13 status frame comes before
+       it.
+
+Entering the maintenance mode of the knobs raises ``sdram_cold`` in the same
+way and gives the same outcome as the contents-lost rows, one status frame
+with code 14 for each rise of the flag. The counters of the receive
+``ABORT`` register rise by one for each status frame of this table,
+``IN_WRITE`` and ``IN_COMMIT`` read the same value after a code-14 abort,
+and ``RESTARTS`` counts the restart of each flush.
 
 Framer
 ~~~~~~
