@@ -412,8 +412,20 @@ module dfl_mac_core #(
 
     localparam REPORT_WIDTH = 197;
 
-    wire [REPORT_WIDTH-1:0] report_rx = {draining, !link_down, rx_speed, device_mac, host_mac_known, host_mac_rx,
-                                         abort_count, abort_code, committed_block, credit_total, stream};
+    wire [REPORT_WIDTH-1:0] report_fields = {draining, !link_down, rx_speed, device_mac, host_mac_known, host_mac_rx,
+                                             abort_count, abort_code, committed_block, credit_total, stream};
+    reg  [REPORT_WIDTH-1:0] report_rx;
+
+    // Copy the report into flops beside its crossing every cycle. The
+    // fields come from the register block and the receive side, which the
+    // placer spreads apart, and the crossing's load enable fans out to every
+    // bit, so a direct path missed rgmii_rxc on the full device.
+    always @(posedge clk_rx or negedge rx_rst_n) begin
+        if (!rx_rst_n)
+            report_rx <= {REPORT_WIDTH{1'b0}};
+        else
+            report_rx <= report_fields;
+    end
     wire                    report_dst_valid;
     wire [REPORT_WIDTH-1:0] report_dst_data;
     wire                    rx_alive;
