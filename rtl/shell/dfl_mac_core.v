@@ -230,19 +230,18 @@ module dfl_mac_core #(
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // Take the SDRAM contents flag and the transmit report
-    wire        cold_rx;
+    // Take the transmit report. It carries the contents loss count, because
+    // the receive clock can be stopped for as long as sdram_cold is high.
     reg         tx_report_valid;
-    reg  [48:0] tx_report;
+    reg  [56:0] tx_report;
     wire        tx_report_dst_valid;
-    wire [48:0] tx_report_dst_data;
-
-    dfl_cdc_sync u_rx_cold (.clk(clk_rx), .rst_n(rx_rst_n), .d(sdram_cold), .q(cold_rx));
+    wire [56:0] tx_report_dst_data;
+    wire [7:0]  loss_seen;
 
     always @(posedge clk_rx or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
             tx_report_valid <= 1'b0;
-            tx_report       <= 49'd0;
+            tx_report       <= 57'd0;
         end else if (tx_report_dst_valid) begin
             tx_report_valid <= 1'b1;
             tx_report       <= tx_report_dst_data;
@@ -280,7 +279,8 @@ module dfl_mac_core #(
         .record_request   (record_request),
         .record_request_unit (record_request_unit),
         .record_request_block (record_request_block),
-        .cold             (cold_rx),
+        .loss_count       (tx_report[56:49]),
+        .loss_seen        (loss_seen),
         .tx_report_valid  (tx_report_valid),
         .slot_errors      (tx_report[48:33]),
         .done_valid       (tx_report[32]),
@@ -376,43 +376,61 @@ module dfl_mac_core #(
         .count_ack       (count_ack)
     );
 
-    // Hold the latest acknowledge until the crossing takes it. A skip is
-    // never replaced, because it names a slot rather than a count; the
-    // acknowledge that it holds back is repeated by the next one.
+    // Hold the latest skip and the latest acknowledge until the crossing
+    // takes them, each in its own holder, so that neither drops the other.
+    // A waiting skip crosses first.
+    reg         skip_pending;
+    reg  [31:0] skip_pending_block;
+    reg         skip_pending_resend;
+    reg  [16:0] skip_pending_length;
     reg         ack_pending;
     reg  [31:0] ack_pending_block;
     reg         ack_pending_resend;
-    reg         ack_pending_skip;
-    reg  [16:0] ack_pending_length;
     wire        ack_src_ready;
-    wire        ack_launch = ack_pending && ack_src_ready;
-    wire        ack_held = ack_pending && !ack_launch;
+    wire        skip_launch = skip_pending && ack_src_ready;
+    wire        ack_launch = ack_pending && !skip_pending && ack_src_ready;
+    wire        skip_arrival = ack_valid_rx && ack_skip_rx;
+    wire        ack_arrival = ack_valid_rx && !ack_skip_rx;
 
     always @(posedge clk_rx or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
-            ack_pending        <= 1'b0;
-            ack_pending_block  <= 32'd0;
-            ack_pending_resend <= 1'b0;
-            ack_pending_skip   <= 1'b0;
-            ack_pending_length <= 17'd0;
-        end else if (ack_valid_rx && !(ack_held && ack_pending_skip)) begin
-            ack_pending        <= 1'b1;
-            ack_pending_block  <= ack_block_rx;
-            ack_pending_resend <= ack_resend_rx || (ack_held && ack_pending_resend && !ack_skip_rx);
-            ack_pending_skip   <= ack_skip_rx;
-            ack_pending_length <= ack_length_rx;
-        end else if (ack_launch) begin
-            ack_pending        <= 1'b0;
-            ack_pending_resend <= 1'b0;
-            ack_pending_skip   <= 1'b0;
+            skip_pending        <= 1'b0;
+            skip_pending_block  <= 32'd0;
+            skip_pending_resend <= 1'b0;
+            skip_pending_length <= 17'd0;
+            ack_pending         <= 1'b0;
+            ack_pending_block   <= 32'd0;
+            ack_pending_resend  <= 1'b0;
+        end else begin
+            if (skip_arrival) begin
+                skip_pending        <= 1'b1;
+                skip_pending_block  <= ack_block_rx;
+                skip_pending_resend <= ack_resend_rx || (skip_pending && !skip_launch && skip_pending_resend);
+                skip_pending_length <= ack_length_rx;
+            end else if (skip_launch) begin
+                skip_pending        <= 1'b0;
+                skip_pending_resend <= 1'b0;
+            end
+
+            if (ack_arrival) begin
+                ack_pending        <= 1'b1;
+                ack_pending_block  <= ack_block_rx;
+                ack_pending_resend <= ack_resend_rx || (ack_pending && !ack_launch && ack_pending_resend);
+            end else if (ack_launch) begin
+                ack_pending        <= 1'b0;
+                ack_pending_resend <= 1'b0;
+            end
         end
     end
 
+    wire [50:0] ack_request = skip_pending ? {1'b1, skip_pending_length, skip_pending_resend, skip_pending_block}
+                                           : {1'b0, 17'd0, ack_pending_resend, ack_pending_block};
+
     // Crossings between rx and tx
 
-    localparam REPORT_WIDTH = 197;
+    localparam REPORT_WIDTH = 205;
 
-    wire [REPORT_WIDTH-1:0] report_fields = {draining, !link_down, rx_speed, device_mac, host_mac_known, host_mac_rx,
+    wire [REPORT_WIDTH-1:0] report_fields = {loss_seen, draining, !link_down, rx_speed, device_mac, host_mac_known, host_mac_rx,
                                              abort_count, abort_code, committed_block, credit_total, stream};
     reg  [REPORT_WIDTH-1:0] report_rx;
 
@@ -458,9 +476,9 @@ module dfl_mac_core #(
         .src_clk       (clk_rx),
         .src_rst_n     (rx_rst_n),
         .src_up        (),
-        .src_req_valid (ack_pending),
+        .src_req_valid (skip_pending || ack_pending),
         .src_req_ready (ack_src_ready),
-        .src_req_data  ({ack_pending_skip, ack_pending_length, ack_pending_resend, ack_pending_block}),
+        .src_req_data  (ack_request),
         .src_cancel    (1'b0),
         .src_busy      (),
         .src_rsp_valid (),
@@ -485,13 +503,14 @@ module dfl_mac_core #(
     always @(posedge clk_mem125 or negedge tx_rst_n) begin
         if (!tx_rst_n) begin
             report_valid <= 1'b0;
-            report       <= {2'b00, 2'd2, 193'd0};
+            report       <= {8'd0, 2'b00, 2'd2, 193'd0};
         end else if (report_dst_valid) begin
             report_valid <= 1'b1;
             report       <= report_dst_data;
         end
     end
 
+    wire [7:0]  report_loss = report[204:197];
     wire        report_draining = report[196];
     wire        report_link = report[195];
     wire [1:0]  report_speed = report[194:193];
@@ -545,40 +564,57 @@ module dfl_mac_core #(
     wire        restart = (ack_dst_valid && ack_dst_data[32]) || (link_up && !link_last)
                           || (out_port_up && !port_last);
 
-    // Drop the output ring once after the SDRAM contents are lost, with the
-    // last committed block of the report, which holds still until the input
-    // port returns
+    // Count each SDRAM contents loss and drop the output ring once for it.
+    // The drop waits for a receive report that echoes the count, because
+    // the report's last committed block is final only once rx has taken the
+    // loss. Count and owed flag are kept through tx resets.
     wire        cold_tx;
     reg  [1:0]  cold_settle;
     reg         cold_taken_tx;
+    reg  [7:0]  loss_count;
+    reg         flush_owed;
+    reg         loss_echoed;
     reg         reader_port_up;
-    wire        cold_pending = cold_tx && !cold_taken_tx;
-    wire        cold_flush = report_valid && cold_pending;
+    wire        loss_new = cold_settle[1] && cold_tx && !cold_taken_tx;
+    wire        cold_flush = report_valid && flush_owed && loss_echoed;
 
     dfl_cdc_sync u_tx_cold (.clk(clk_mem125), .rst_n(tx_rst_n), .d(sdram_cold), .q(cold_tx));
 
     always @(posedge clk_mem125 or negedge ring_rst_n) begin
-        if (!ring_rst_n)
+        if (!ring_rst_n) begin
             cold_taken_tx <= 1'b1;
-        else if (cold_flush)
-            cold_taken_tx <= 1'b1;
-        else if (report_valid && cold_settle[1] && !cold_tx)
-            cold_taken_tx <= 1'b0;
+            loss_count    <= 8'd0;
+            flush_owed    <= 1'b0;
+        end else begin
+            if (loss_new) begin
+                cold_taken_tx <= 1'b1;
+                loss_count    <= loss_count + 8'd1;
+            end else if (cold_settle[1] && !cold_tx) begin
+                cold_taken_tx <= 1'b0;
+            end
+
+            if (loss_new)
+                flush_owed <= 1'b1;
+            else if (cold_flush)
+                flush_owed <= 1'b0;
+        end
     end
 
     // Show the read port down to the reader from a tx reset until the
-    // synchronized contents flag is valid, and while a contents loss waits
-    // for its flush. The port flag is taken from its register here, so that
-    // the spool's flag lands in a register of this side. The port comes up with mem and tx, long before the
-    // SDRAM power-up ends, and a read that it accepts meanwhile waits in
-    // the controller and then returns a slot of the lost ring.
+    // synchronized contents flag is valid, and while a drop is owed. The
+    // port comes up with mem and tx, long before the SDRAM power-up ends,
+    // and a read that it accepts meanwhile waits in the controller and then
+    // returns a slot of the lost ring. The port flag is taken from its
+    // register here, so that the spool's flag lands in a register.
     always @(posedge clk_mem125 or negedge tx_rst_n) begin
         if (!tx_rst_n) begin
             cold_settle    <= 2'b00;
+            loss_echoed    <= 1'b0;
             reader_port_up <= 1'b0;
         end else begin
             cold_settle    <= {cold_settle[0], 1'b1};
-            reader_port_up <= out_port_up && cold_settle[1] && !cold_pending;
+            loss_echoed    <= report_loss == loss_count && !loss_new;
+            reader_port_up <= out_port_up && cold_settle[1] && !flush_owed && !loss_new;
         end
     end
 
@@ -807,13 +843,13 @@ module dfl_mac_core #(
 
     // Transmit report to rx
     /* verilator lint_off PINCONNECTEMPTY */
-    dfl_cdc_handshake #(.REQ_WIDTH(49), .RSP_WIDTH(1)) u_tx_report (
+    dfl_cdc_handshake #(.REQ_WIDTH(57), .RSP_WIDTH(1)) u_tx_report (
         .src_clk       (clk_mem125),
         .src_rst_n     (tx_rst_n),
         .src_up        (),
         .src_req_valid (1'b1),
         .src_req_ready (),
-        .src_req_data  ({slot_errors, done_valid, done_block}),
+        .src_req_data  ({loss_count, slot_errors, done_valid, done_block}),
         .src_cancel    (1'b0),
         .src_busy      (),
         .src_rsp_valid (),
@@ -833,10 +869,41 @@ module dfl_mac_core #(
 
     // The pointer crossings reset only with the rings, so that a domain
     // reset on either side never shows the other side a pointer of zero
+    wire [19:0] in_commit_crossed;
+
     dfl_cdc_gray #(.WIDTH(20)) u_in_commit (
         .src_clk (clk_rx), .src_rst_n (ring_rst_n), .src_value (in_commit),
-        .dst_clk (clk_core), .dst_rst_n (ring_rst_n), .dst_value (in_commit_core)
+        .dst_clk (clk_core), .dst_rst_n (ring_rst_n), .dst_value (in_commit_crossed)
     );
+
+    // Show the engine an empty input ring while a contents loss waits for
+    // the receive side's rewind, which a stopped receive clock can put off
+    // past the end of the SDRAM power-up. The owed flag falls at least one
+    // rx, three tx and two core cycles after the rewind, and four more core
+    // cycles cover the Gray crossing of the rewound in_commit.
+    wire       flush_owed_core;
+    reg        commit_hold;
+    reg  [2:0] hold_count;
+
+    dfl_cdc_sync #(.RESET_VALUE(1'b1)) u_core_owed (
+        .clk (clk_core), .rst_n (core_rst_n), .d (flush_owed), .q (flush_owed_core)
+    );
+
+    always @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            commit_hold <= 1'b1;
+            hold_count  <= 3'd0;
+        end else if (flush_owed_core) begin
+            commit_hold <= 1'b1;
+            hold_count  <= 3'd0;
+        end else if (hold_count != 3'd4) begin
+            hold_count  <= hold_count + 3'd1;
+        end else begin
+            commit_hold <= 1'b0;
+        end
+    end
+
+    assign in_commit_core = commit_hold ? in_free_core : in_commit_crossed;
     dfl_cdc_gray #(.WIDTH(20), .SPLIT_DECODE(1)) u_in_free (
         .src_clk (clk_core), .src_rst_n (ring_rst_n), .src_value (in_free_core),
         .dst_clk (clk_rx), .dst_rst_n (ring_rst_n), .dst_value (in_free_rx)

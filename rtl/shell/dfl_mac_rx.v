@@ -39,7 +39,8 @@ module dfl_mac_rx #(
     input  wire        record_request,
     input  wire [19:0] record_request_unit,
     input  wire [31:0] record_request_block,
-    input  wire        cold,
+    input  wire [7:0]  loss_count,
+    output reg  [7:0]  loss_seen,
     input  wire        tx_report_valid,
     input  wire [15:0] slot_errors,
     input  wire        done_valid,
@@ -382,7 +383,7 @@ module dfl_mac_rx #(
     reg         record_known;
     reg  [19:0] record_unit;
     reg  [31:0] record_block;
-    reg         cold_taken;
+    reg         cold_abort;
     reg  [15:0] slot_errors_seen;
 
     // Decide whether to abort from single flags. end_failed, frame_abort_set
@@ -393,7 +394,6 @@ module dfl_mac_rx #(
     wire        link_abort = link_down && (stream_open || link_seen);
     wire        timeout_abort = partial && idle_full;
     wire        record_abort_now = record_pending && (record_known || done_valid);
-    wire        cold_abort = cold && !cold_taken;
     reg         slot_abort;
     wire        abort_now = state == RUN
                             && (end_abort_now || frame_abort_set || record_abort_now || cold_abort || slot_abort
@@ -440,8 +440,9 @@ module dfl_mac_rx #(
     wire [19:0] commit_view = rewinding ? record_unit : in_commit;
 
     // Take an SDRAM contents loss at the start of its abort, or merge it
-    // into a port abort that is still draining
-    wire        cold_merge = state == DRAIN && drain_code == ABORT_PORT && cold_abort && !drain_done;
+    // into any abort that is still draining, so that the ring is rewound at
+    // once and the engine never reads the lost ring in the meantime
+    wire        cold_merge = state == DRAIN && cold_abort && !drain_done;
     wire        cold_start = (abort_now && cold_first) || cold_merge;
 
     // Rewind the input ring to a bad record that the engine met at the end
@@ -487,6 +488,7 @@ module dfl_mac_rx #(
             drain_done        <= 1'b0;
             drain_record      <= 1'b0;
             slot_abort        <= 1'b0;
+            cold_abort        <= 1'b0;
             idle_ms           <= 8'd0;
             idle_full         <= 1'b0;
             flush_q           <= 1'b0;
@@ -562,16 +564,17 @@ module dfl_mac_rx #(
             in_free_last <= in_free;
             free_step    <= in_free - in_free_last;
             free_units   <= 20'h80000 - (commit_view - in_free);
-            drain_wait   <= state == DRAIN && drain_wait != 2'd3 ? drain_wait + 1'b1
-                          : state == DRAIN ? drain_wait : 2'd0;
+            drain_wait   <= state == DRAIN && !cold_merge && drain_wait != 2'd3 ? drain_wait + 1'b1
+                          : state == DRAIN && !cold_merge ? drain_wait : 2'd0;
             drain_done   <= state == DRAIN && drain_wait == 2'd3 && writer_idle && !flush_q && !drain_done
-                            && port_up;
+                            && port_up && !cold_merge;
             if (state != START)
                 credit_total <= credit_total + {12'd0, free_step};
 
-            // Compare the slot error count a cycle ahead. The abort that it
-            // starts outlasts that cycle.
+            // Compare the slot error and contents loss counts a cycle ahead.
+            // The abort that each starts outlasts that cycle.
             slot_abort <= tx_report_valid && slot_errors != slot_errors_seen && !(abort_now && slot_first);
+            cold_abort <= tx_report_valid && loss_count != loss_seen && !cold_start;
 
             // Note a link that has been up since the last abort, so that
             // its loss aborts once even without an open stream
@@ -764,8 +767,10 @@ module dfl_mac_rx #(
                     frame_abort_set <= 1'b0;
                     if (!port_up)
                         flush_q <= 1'b1;
-                    if (cold_merge)
-                        drain_code <= ABORT_COLD;
+                    if (cold_merge) begin
+                        drain_code   <= ABORT_COLD;
+                        drain_record <= 1'b0;
+                    end
                     if (drain_done) begin
                         state             <= RUN;
                         expected_sequence <= 32'd0;
@@ -788,10 +793,11 @@ module dfl_mac_rx #(
             record_known     <= 1'b0;
             record_unit      <= 20'd0;
             record_block     <= 32'd0;
-            cold_taken       <= 1'b1;
+            loss_seen        <= 8'd0;
             slot_errors_seen <= 16'd0;
         end else begin
-            if (record_rewind)
+            // A contents loss drops a bad record, which lies in the lost ring
+            if (record_rewind || cold_start)
                 record_pending <= 1'b0;
             if (record_request) begin
                 record_pending <= 1'b1;
@@ -802,9 +808,7 @@ module dfl_mac_rx #(
                 record_block   <= done_block;
             end
             if (cold_start)
-                cold_taken <= 1'b1;
-            else if (!cold && (state == RUN || state == DRAIN))
-                cold_taken <= 1'b0;
+                loss_seen <= loss_count;
             if (abort_now && slot_first)
                 slot_errors_seen <= slot_errors;
         end

@@ -250,10 +250,14 @@ module dfl_ring_reader #(
     wire        restart_now = restart_pending && restart_ready && !flush;
 
     // Judge the host's skip acknowledge one cycle after it arrives, so that
-    // its 32-bit block compare drives only a flop. The skip is taken only
-    // in HALT, which it alone leaves, apart from a restart.
+    // its 32-bit block compare drives only a flop. A skip of the open error
+    // block is held until the reader stops there, which a restart can delay.
     reg         skip_hit;
     reg  [16:0] skip_taken_length;
+    reg         at_error;
+    reg         error_open;
+    reg         skip_held;
+    reg  [16:0] skip_held_length;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -262,10 +266,18 @@ module dfl_ring_reader #(
             skip_taken_length <= 17'd0;
         end else begin
             restart_ready     <= restart_pending && framer_idle && (tag_count == 6'd0 || !port_up);
-            skip_hit          <= skip_valid && state == HALT && skip_block == send_block;
+            skip_hit          <= skip_valid && skip_block == error_block;
             skip_taken_length <= skip_length;
         end
     end
+
+    // Compare the slot's block with the error block while its descriptor
+    // is read, so that the verdict only selects
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            at_error <= 1'b0;
+        else
+            at_error <= send_block == error_block;
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
@@ -281,6 +293,8 @@ module dfl_ring_reader #(
 `endif
 
     wire        descriptor_bad = state == DESCRIPTOR && descriptor_ready && !descriptor_ok;
+    wire        error_again = error_open && at_error;
+    wire        slot_passed = state == DONE && at_error;
 
     // The slot check is registered, so a new slot is only read after two
     // cycles in IDLE, when it reflects the current send pointer
@@ -478,8 +492,8 @@ module dfl_ring_reader #(
                     state      <= IDLE;
                 end
                 HALT: begin
-                    if (skip_hit) begin
-                        slot_original <= skip_taken_length;
+                    if (skip_held) begin
+                        slot_original <= skip_held_length;
                         state         <= SKIP;
                     end
                 end
@@ -514,16 +528,47 @@ module dfl_ring_reader #(
         end
     end
 
-    // Slot error count and block, kept through tx resets
+    // Slot error count, block and open flag, and the held skip, kept
+    // through tx resets. A bad slot that is already open stops the reader
+    // again without a count, so a restart never aborts a second stream.
     always @(posedge clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
-            slot_errors <= 16'd0;
-            error_block <= 32'd0;
-        end else if (descriptor_bad) begin
-            slot_errors <= slot_errors + 16'd1;
-            error_block <= send_block;
+            slot_errors      <= 16'd0;
+            error_block      <= 32'd0;
+            error_open       <= 1'b0;
+            skip_held        <= 1'b0;
+            skip_held_length <= 17'd0;
+        end else begin
+            if (descriptor_bad && !error_again) begin
+                slot_errors <= slot_errors + 16'd1;
+                error_block <= send_block;
+                skip_held   <= 1'b0;
+            end
+            if (descriptor_bad)
+                error_open <= 1'b1;
+            else if (flush || slot_passed)
+                error_open <= 1'b0;
+
+            // Hold a skip of the open error block until its slot is passed.
+            // A restart in the middle of the skip leaves it held, so the
+            // reader takes it again when it stops at the block.
+            if (flush || slot_passed) begin
+                skip_held <= 1'b0;
+            end else if (skip_hit && error_open && !(descriptor_bad && !error_again)) begin
+                skip_held        <= 1'b1;
+                skip_held_length <= skip_taken_length;
+            end
         end
     end
+
+`ifndef SYNTHESIS
+    // Stop if the reader halts anywhere but at the error block
+    always @(posedge clk)
+        if (state == HALT && send_block != error_block) begin
+            $display("dfl_ring_reader: halted at a block other than the error block");
+            $stop;
+        end
+`endif
 
     // Acknowledged pointer and block, kept through tx resets
     always @(posedge clk or negedge ring_rst_n) begin
