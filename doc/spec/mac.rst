@@ -966,6 +966,17 @@ is 4 ms unless a test sets it.
        blocks are committed but not compressed, and the spool contents are
        wiped. Exactly one status frame follows, with code 14, ``in_commit``
        is back at ``in_free``, and the host sends the lost blocks again.
+   * - ``slot_error_restart``
+     - the host holds back its skip of the bad slot at block 1 and the
+       bench resets ``tx``, so that the reader restarts while it is stopped.
+       ``SLOT_ERROR`` stays 1, every code-13 status frame names stream 1,
+       the receive ``ABORT`` register reads one abort (0x010D), and every
+       block is restored
+   * - ``contents_loss_rx_stopped``
+     - the receive clock stops before a contents loss and returns 40 us
+       after the power-up has ended. Until it returns ``in_commit_core``
+       equals the engine's read position, no slot error is counted, and
+       exactly one status frame follows, with code 14
    * - ``record_abort_once``
      - a bad record at block 1 with block 0xFFFF_FFFF (first after a
        restart) aborts with code 12 naming block 0 from the transmit side,
@@ -1022,6 +1033,15 @@ the slot error, the contents loss and the bad record, and each was caught:
    * - a frame in arrival is kept when an abort starts
      - ``slot_error_skipped``: the stale frame opens the new stream, and a
        sequence gap aborts it (code 3)
+
+Both tests fail on the RTL before the fix (``tb/mac/run.py --replace`` with
+the three files of the receive side, the reader and the core): in
+``slot_error_restart`` the restart counts the slot again and a second
+code-13 abort opens stream 2, and in ``contents_loss_rx_stopped`` the engine
+stand-in reads a descriptor of zeros from the lost ring. The case of a skip
+that waits beside an ordinary acknowledge needs the acknowledge crossing
+held, which only a ``tx`` reset does in this testbench, and the restart that
+follows makes the acknowledge void, so no test shows it.
 
 The input and output timing of the RGMII pins is not checked in simulation.
 

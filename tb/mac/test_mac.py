@@ -557,3 +557,99 @@ async def record_abort_once(dut):
     first = status_frames(bench, code=12)[0]
     assert first.block == 0, f"code-12 status names block {first.block}"
     assert [payload for _, _, payload in bench.engine.records] == data, "input records"
+
+
+@cocotb.test()
+async def slot_error_restart(dut):
+    """A tx reset while the reader is stopped at a bad slot neither counts it again nor aborts again"""
+    bench = Bench(dut)
+    await bench.start()
+    bench.engine.bad_slots.add(1)
+    state = {"reset": False}
+
+    async def reset_while_stopped():
+        # Hold the skip back, so the reader is still stopped at the reset
+        await Timer(2, "us")
+        bench.log.info("bench: tx reset while the reader is stopped")
+        await bench.reset_tx()
+        bench.host.send_acks = True
+
+    def first_code_13(frame):
+        if frame.header.type == fr.TYPE_STATUS and frame.header.code == 13 and not state["reset"]:
+            state["reset"] = True
+            bench.host.send_acks = False
+            cocotb.start_soon(reset_while_stopped())
+        return True
+
+    bench.host.receive_filter = first_code_13
+    bench.host.allow_cut = True
+    data = await run_blocks(bench, [3000, 3000, 3000], limit_us=3000)
+    assert state["reset"], "no code-13 status frame"
+    streams = {h.stream for h in status_frames(bench, code=13)}
+    assert streams == {1}, f"code-13 status frames {status_frames(bench, code=13)}"
+    errors = await bench.read("tx", TX_BASE + 0x38)
+    error_block = await bench.read("tx", TX_BASE + 0x3C)
+    assert (errors, error_block) == (1, 1), f"slot errors {errors}, block {error_block}"
+    abort = await bench.read("rx", RX_BASE + 0x18)
+    assert abort == 0x010D, f"abort register 0x{abort:04X}"
+    assert [payload for _, _, payload in bench.engine.records] == data + [data[1]], "input records"
+
+
+@cocotb.test()
+async def contents_loss_rx_stopped(dut):
+    """A contents loss that ends while the receive clock is stopped aborts with code 14 when it returns"""
+    bench = Bench(dut)
+    await bench.start()
+    session = bench.host.session
+    state = {}
+
+    async def outage():
+        bench.engine.running = False
+        await Timer(20, "us")
+
+        # Stop the receive clock first, then lose the clocks and the contents
+        bench.phy.stop_clock()
+        dut.rx_clock_lost.value = 1
+        await Timer(1, "us")
+        await bench.assert_rx_reset()
+        bench.write_port.set_up(False)
+        bench.read_port.set_up(False)
+        dut.tx_park.value = 1
+        await Timer(10, "ns")
+        dut.tx_rst_n.value = 0
+        dut.sdram_cold.value = 1
+        bench.memory.units.clear()
+        state["start"] = get_sim_time("ns")
+        bench.log.info("bench: outage at %.2f us", get_sim_time("us"))
+        await Timer(10, "us")
+        await bench.release_tx()
+        await Timer(40, "us")
+        bench.write_port.set_up(True)
+        bench.read_port.set_up(True)
+        dut.sdram_cold.value = 0
+        bench.engine.running = True
+
+        # The power-up has ended and the receive clock is still stopped
+        await Timer(40, "us")
+        state["held_commit"] = int(dut.in_commit_core.value)
+        state["held_read"] = bench.engine.read_unit
+        bench.phy.start_clock()
+        await Timer(5, "us")
+        dut.rx_clock_lost.value = 0
+        await bench.release_rx()
+        bench.host.send_acks = True
+
+    bench.host.send_acks = False
+    start_at_frame(bench, 7, outage)
+    data = blocks([3000, 3000, 3000, 3000, 3000])
+    for block in data:
+        bench.host.submit(block)
+    await Timer(40, "us")
+    await bench.host.wait_done(4000)
+    after = [h for time, h in bench.host.frames if h.type == fr.TYPE_STATUS and time > state["start"]]
+    assert [(h.stream, h.code) for h in after] == [(1, 14)], f"status frames after the outage {after}"
+    assert state["held_commit"] == state["held_read"], \
+        f"in_commit_core {state['held_commit']} shown beside engine unit {state['held_read']} before rx returned"
+    assert sorted(block.source for block in session.delivered) == list(range(5)), "blocks delivered"
+    errors = await bench.read("tx", TX_BASE + 0x38)
+    assert errors == 0, f"slot errors {errors}"
