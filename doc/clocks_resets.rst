@@ -345,7 +345,8 @@ network have no routed figure.
      - ``dfl_mac_core``
    * - ``tx``
      - ``rx``
-     - transmit report (slot error count, block before ``out_done``)
+     - transmit report (slot error count, contents loss count, block
+       before ``out_done``)
      - ``dfl_cdc_handshake``
      - ``dfl_mac_core``
    * - ``core``
@@ -354,9 +355,14 @@ network have no routed figure.
      - ``dfl_cdc_handshake``, one request per rise of the engine's flag
      - ``dfl_mac_core``
    * - ``ref``
-     - ``rx``, ``tx``
+     - ``tx``
      - ``sdram_cold``
-     - two-flop synchronizers
+     - two-flop synchronizer
+     - ``dfl_mac_core``
+   * - ``tx``
+     - ``core``
+     - contents loss drop owed
+     - two-flop synchronizer, set in reset
      - ``dfl_mac_core``
    * - pins
      - ``tx``
