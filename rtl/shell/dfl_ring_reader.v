@@ -296,6 +296,22 @@ module dfl_ring_reader #(
     wire        error_again = error_open && at_error;
     wire        slot_passed = state == DONE && at_error;
 
+    // Take the bad descriptor into the kept error registers a cycle later,
+    // so that the descriptor verdict drives only two flops. The reader is
+    // then in HALT, and send_block still names the slot.
+    reg         bad_any;
+    reg         bad_new;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bad_any <= 1'b0;
+            bad_new <= 1'b0;
+        end else begin
+            bad_any <= descriptor_bad;
+            bad_new <= descriptor_bad && !error_again;
+        end
+    end
+
     // The slot check is registered, so a new slot is only read after two
     // cycles in IDLE, when it reflects the current send pointer
     wire descriptor_request = state == IDLE && idle_count == 2'd3 && !restart_pending && slot_waiting
@@ -539,12 +555,12 @@ module dfl_ring_reader #(
             skip_held        <= 1'b0;
             skip_held_length <= 17'd0;
         end else begin
-            if (descriptor_bad && !error_again) begin
+            if (bad_new) begin
                 slot_errors <= slot_errors + 16'd1;
                 error_block <= send_block;
                 skip_held   <= 1'b0;
             end
-            if (descriptor_bad)
+            if (bad_any)
                 error_open <= 1'b1;
             else if (flush || slot_passed)
                 error_open <= 1'b0;
@@ -554,7 +570,7 @@ module dfl_ring_reader #(
             // reader takes it again when it stops at the block.
             if (flush || slot_passed) begin
                 skip_held <= 1'b0;
-            end else if (skip_hit && error_open && !(descriptor_bad && !error_again)) begin
+            end else if (skip_hit && error_open && !bad_new) begin
                 skip_held        <= 1'b1;
                 skip_held_length <= skip_taken_length;
             end
@@ -564,7 +580,7 @@ module dfl_ring_reader #(
 `ifndef SYNTHESIS
     // Stop if the reader halts anywhere but at the error block
     always @(posedge clk)
-        if (state == HALT && send_block != error_block) begin
+        if (state == HALT && !bad_any && send_block != error_block) begin
             $display("dfl_ring_reader: halted at a block other than the error block");
             $stop;
         end
