@@ -258,6 +258,119 @@ owns the bus. MDIO has the board pull-up, so it must never be X either.
 ``make four-state-plant`` runs the same simulation with ``usb_wr_n`` forced
 to X at 55 us, and fails unless the check reports that pin.
 
+Line-rate runs
+--------------
+
+Three release steps run the whole top level in Verilator at line rate, from
+``tb/rate``, with every output block compared byte for byte with the stream
+of ``dflc compress``. The harness, the clocks and the undisturbed runs are
+described in the run record "Top-Level Line-Rate Runs", and the runs below
+are recorded in "Top-Level Line-Rate Runs with Disturbances".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``make top-rate``
+     - the rate corpus, the worst-case literals and the held-dispatch runs,
+       10 ms of host input each, undisturbed
+   * - ``make top-rate-disturb``
+     - one disturbance in mid-run each, 10 ms of host input, three at a time
+   * - ``make top-rate-drain``
+     - the credit run, followed by the drain of the whole spool
+
+The disturbed runs take their host side from the host tool itself.
+``tb/rate/host_link.py`` runs a ``HostSession`` of ``host/dflhost`` with its
+clock set to the simulated time, and the simulator passes every frame between
+the session and the RGMII pins. After an abort the session therefore recovers
+exactly as the host tool does on the bench: it restarts from the block after
+the last committed one in the new stream, submits again the blocks whose
+output a contents loss has taken (code 14), skips a bad slot (code 13), and
+asks for an abort when sent blocks stay uncommitted for 200 ms. Each block
+that the session delivers is compared with the model's stream of the block
+whose data it carries, so a block sent again under a new number is checked
+against its own data.
+
+Every disturbed run uses ``rate_text.bin`` in 64 KiB blocks. The disturbance
+starts 5 ms after the host starts sending, which is in the middle of a block
+and with every lane busy. The host keeps sending until 10 ms and then waits
+until every block that it submitted has come back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - Disturbance at 5 ms
+     - What must follow
+   * - ``link_loss``
+     - the in-band status shows the link down for 100 us, and the input frame
+       in flight is cut
+     - one abort with code 7, a status frame when the link returns, output
+       sent again from the oldest unacknowledged block
+   * - ``rx_clock_loss``
+     - the receive clock stops for 50 us in the middle of an input frame
+     - one abort with code 8 once ``rx`` leaves reset
+   * - ``reset_rx``
+     - ``RESET_CONTROL`` bit 3
+     - one abort with code 8
+   * - ``reset_tx``
+     - ``RESET_CONTROL`` bit 2
+     - no abort, the output frame in flight is cut (one bad frame at the
+       host), output sent again from the oldest unacknowledged block
+   * - ``reset_mem``
+     - ``RESET_CONTROL`` bit 1
+     - one abort with code 9, the output frame in flight may be cut, the
+       engine compresses its blocks in flight again
+   * - ``reset_core``
+     - ``RESET_CONTROL`` bit 0
+     - no abort, the engine compresses its blocks in flight again
+   * - ``reset_usb``
+     - ``RESET_CONTROL`` bit 4, whose reply may be lost
+     - no abort, the register bus answers again once ``RESET_STATUS`` is
+       clear
+   * - ``lock_loss_short``
+     - the harness input ``pll_unlock`` for 20 us, below the SDRAM contents
+       limit
+     - one abort with code 9, contents kept
+   * - ``lock_loss_long``
+     - ``pll_unlock`` for 100 us, beyond the contents limit
+     - one abort with code 14, and the host submits again every block up to
+       the last committed one whose output it has not received in full
+   * - ``clock_drift``
+     - from the start, the receive clock swings between -100 and +100 ppm
+       against the reference in a triangle of 4 ms, and the bridge clock
+       between +100 and -100 ppm in one of 6 ms
+     - no abort
+   * - ``credit_drain``
+     - dispatch held until the input ring is full and the host has waited
+       1 ms for credit, then 5 ms more of input, then no more input
+     - no abort, and every committed block comes out equal to the model
+
+The specification gives no frequency tolerance for the receive and bridge
+clocks. The drift run takes +/-100 ppm, the range of the PHY model, which
+is also the transmit clock tolerance of 1000BASE-T (IEEE 802.3, clause 40).
+
+A run fails on any of these:
+
+- an abort whose code differs from the one in the table, an abort in a run
+  that expects none, an expected abort that does not come, and a new stream
+  that the host first learns of from a frame with code 0,
+- a block that differs from the model, a block that never comes back, or
+  output of a block that the host did not submit,
+- a frame from the device with a bad FCS or a short length, except in the
+  100 us after a ``tx`` or ``mem`` reset, where one cut frame is allowed,
+- a register access without its reply, except the write that resets ``usb``,
+- an illegal command at the SDRAM model, except the one starved refresh of
+  ``lock_loss_long``,
+- any output still missing when 40 ms of simulated time have passed after
+  the end of input.
+
+Each run's record gives the simulated time, the time of the disturbance,
+every abort with its code and the time of its status frame, the blocks
+sent, submitted again and checked, and the bad frames that the host saw.
+
 Tests
 -----
 
