@@ -19,7 +19,7 @@ RATE_VERILATOR := verilator --cc --exe --build --timing -Wno-fatal -Wno-lint -Wn
 	$(foreach library,rtl/top rtl/shell rtl/engine rtl/wrappers/fpga,-y $(CURDIR)/$(library)) \
 	-v $(CURDIR)/tb/models/ecp5_sim.v -v $(CURDIR)/tb/unit/dp16kd_model.v
 
-.PHONY: top-rate top-rate-build
+.PHONY: top-rate top-rate-disturb top-rate-drain top-rate-build
 
 $(eval $(call stamp,top-rate,$(RATE_SOURCES),$(RATE_VERILATOR)))
 
@@ -33,4 +33,9 @@ $(RATE)/obj/rate_sim: $(BUILD)/stamps/top-rate.sha
 top-rate-build: $(RATE)/obj/rate_sim
 
 top-rate: $(DFLC) $(RATE)/obj/rate_sim
-	python3 tb/rate/run.py --build $(RATE) --dflc $(DFLC) --jobs $(RATE_JOBS) --record $(RATE)/top_rate.rst
+	python3 tb/rate/run.py --set corpus --build $(RATE) --dflc $(DFLC) --jobs $(RATE_JOBS) --record $(RATE)/top_rate.rst
+
+# One run on one core, about 560 ms of simulated time, because filling the
+# 32 MiB input ring takes 280 ms of line rate and draining it about as long
+top-rate-drain: $(DFLC) $(RATE)/obj/rate_sim
+	python3 tb/rate/run.py --set drain --build $(RATE) --dflc $(DFLC) --jobs 1 --record $(RATE)/top_rate_drain.rst

@@ -338,6 +338,12 @@ class Run {
     uint64_t starved_since = 0, first_starved = 0, starved_total = 0;
     uint64_t first_check_time = 0, last_window_check_time = 0, first_check_bytes = 0;
     uint64_t original_in_window = 0;
+    uint64_t input_closed_time = 0, last_check_time = 0;
+
+    void close_input() {
+        input_closed = true;
+        input_closed_time = now;
+    }
 
     const std::vector<uint8_t>& block_data(uint32_t number) { return job.data[number % job.data.size()]; }
     const std::vector<uint8_t>& block_expected(uint32_t number) { return job.expected[number % job.expected.size()]; }
@@ -392,7 +398,7 @@ class Run {
         if (send_offset == data.size()) {
             send_offset = 0;
             next_block++;
-            if (now >= window_end) input_closed = true;
+            if (now >= window_end) close_input();
         }
     }
 
@@ -507,6 +513,7 @@ class Run {
         } else {
             checked++;
             checked_bytes += data.size();
+            last_check_time = now;
             if (!first_check_time) {
                 first_check_time = now;
                 first_check_bytes = checked_bytes;
@@ -727,7 +734,7 @@ int Run::main() {
                 reg(OP_WRITE, ENGINE_CONTROL, 0, nullptr);
                 fprintf(stderr, "rate: dispatch released at %.1f us\n", double(now) / US);
             }
-            if (now >= window_end && !input_closed && send_offset == 0) input_closed = true;
+            if (now >= window_end && !input_closed && send_offset == 0) close_input();
             bool drained = output_next == next_block && !out_open;
             bool committed = last_committed == next_block - 1;
             if (input_closed && (drained || (o.no_drain && committed))) {
@@ -798,6 +805,8 @@ int Run::main() {
         {"first_check_us", double(first_check_time) / US},
         {"first_check_bytes", double(first_check_bytes)},
         {"last_window_check_us", double(last_window_check_time) / US},
+        {"input_closed_us", double(input_closed_time) / US},
+        {"last_check_us", double(last_check_time) / US},
         {"window_checked_bytes", double(window_checked_bytes)},
         {"credit_frames", double(credit_frames)},
         {"status_frames", double(status_frames)},

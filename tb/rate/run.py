@@ -24,21 +24,22 @@ HOLD_US = 4000.0
 CORPUS = ["zero", "repeat", "text", "records", "random", "mix_coarse", "mix_fine"]
 BLOCK_SIZES = [512, 4096, 65536]
 WORST = "worst_literals.bin"
-CREDIT_RUN = "credit_text"
+CREDIT_RUN = "credit_drain"
 
 
 def log(message):
     print(message, flush=True)
 
 
-def runs():
+def runs(kind="corpus"):
     """(name, case file, block size, dispatch hold in us, extra simulator arguments)"""
     # Dispatch held until the input ring is full and the host has waited 1 ms
-    # for credit, then 5 ms more of input. Blocks left in the spool at the end
-    # are committed but not compressed. It runs longest, so it starts first.
-    table = [(CREDIT_RUN, "rate_text.bin", 65536, 1e6,
-              ["--release-on-starve", "--no-drain", "--window-us", "400000", "--sample-us", "200"])]
-    table += [(f"rate_{kind}", f"rate_{kind}.bin", 65536, 0.0, []) for kind in CORPUS]
+    # for credit, then 5 ms more of input, and then every block in the spool
+    # drained and checked
+    if kind == "drain":
+        return [(CREDIT_RUN, "rate_text.bin", 65536, 1e6,
+                 ["--release-on-starve", "--window-us", "400000", "--drain-us", "400000", "--sample-us", "200"])]
+    table = [(f"rate_{kind}", f"rate_{kind}.bin", 65536, 0.0, []) for kind in CORPUS]
     table += [("worst_literals", WORST, 65536, 0.0, [])]
     table += [(f"held_text_{size}", "rate_text.bin", size, HOLD_US, []) for size in BLOCK_SIZES]
     return table
@@ -301,10 +302,12 @@ def record(rows, args, wall):
         start = number("host_start_us")
         text.append(list_table(
             ["Run", "Simulated ms", "Credit ran out at ms", "Host waited ms", "Dispatch released at ms",
-             "Peak input ring MiB", "Least credit units", "Blocks sent, committed, checked", "Result"],
+             "Peak input ring MiB", "Least credit units", "Input ended at ms", "Last block checked at ms",
+             "Blocks sent, committed, checked", "Result"],
             [[f"``{row['name']}``", f"{row['simulated_ms']:.2f}", f"{(number('first_starved_us') - start) / 1000:.2f}",
               f"{number('starved_us') / 1000:.2f}", f"{(number('hold_released_us') - start) / 1000:.2f}",
               f"{number('peak_input_units') * 64 / 2**20:.2f}", f"{number('min_credit_units'):.0f}",
+              f"{(number('input_closed_us') - start) / 1000:.2f}", f"{(number('last_check_us') - start) / 1000:.2f}",
               f"{int(number('blocks_sent'))}, {int(number('blocks_committed'))}, {row['checked']}",
               "FAILED" if row["failures"] else "passed"]]))
     text.append(list_table(
@@ -371,12 +374,14 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--window-us", type=float, default=10000.0)
     parser.add_argument("--drain-us", type=float, default=25000.0)
-    parser.add_argument("--runs", help="comma-separated run names, all by default")
+    parser.add_argument("--set", choices=["corpus", "disturb", "drain"], default="corpus",
+                        help="undisturbed runs, runs with a disturbance, or the credit run with its drain")
+    parser.add_argument("--runs", help="comma-separated run names of the set, all by default")
     parser.add_argument("--record", help="write the record tables here")
     parser.add_argument("--record-only", action="store_true", help="make the record from the runs already in --build")
     args = parser.parse_args()
 
-    table = runs()
+    table = runs(args.set)
     if args.runs:
         wanted = args.runs.split(",")
         unknown = [name for name in wanted if name not in {row[0] for row in table}]
