@@ -35,6 +35,9 @@ top-rate-build: $(RATE)/obj/rate_sim
 top-rate: $(DFLC) $(RATE)/obj/rate_sim
 	python3 tb/rate/run.py --set corpus --build $(RATE) --dflc $(DFLC) --jobs $(RATE_JOBS) --record $(RATE)/top_rate.rst
 
+top-rate-disturb: $(DFLC) $(RATE)/obj/rate_sim
+	python3 tb/rate/run.py --set disturb --build $(RATE) --dflc $(DFLC) --jobs $(RATE_JOBS) --record $(RATE)/top_rate_disturb.rst
+
 # One run on one core, about 560 ms of simulated time, because filling the
 # 32 MiB input ring takes 280 ms of line rate and draining it about as long
 top-rate-drain: $(DFLC) $(RATE)/obj/rate_sim

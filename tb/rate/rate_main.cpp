@@ -1,6 +1,7 @@
 // Line-rate run driver
 
 #include <algorithm>
+#include <cmath>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -13,6 +14,8 @@
 #include <string>
 #include <vector>
 
+#include <sys/wait.h>
+#include <unistd.h>
 #include <zlib.h>
 
 #include "Vrate_top.h"
@@ -26,8 +29,14 @@ constexpr uint64_t US = 1000ULL * NS;
 
 // Board clocks with the offsets of the cocotb board
 constexpr uint64_t REF_HALF = 20000400ULL;  // 25 MHz +20 ppm
-constexpr uint64_t RX_HALF = 4000180ULL;    // 125 MHz +45 ppm
-constexpr uint64_t USB_HALF = 4999700ULL;   // 100 MHz -60 ppm
+constexpr double REF_PPM = 20.0;
+constexpr double RX_PPM = 45.0;
+constexpr double USB_PPM = -60.0;
+
+// Drift run: offsets against the reference swing in triangles
+constexpr double DRIFT_PPM = 100.0;
+constexpr double RX_SWEEP_US = 4000.0;
+constexpr double USB_SWEEP_US = 6000.0;
 
 // Framing
 constexpr uint8_t TYPE_INPUT = 0x01;
@@ -46,6 +55,7 @@ const uint8_t HOST_MAC[6] = {0x02, 0, 0, 0, 0, 0x02};
 // Registers
 constexpr uint32_t IDENTITY = 0x0000;
 constexpr uint32_t IDENTITY_VALUE = 0x44464C00;
+constexpr uint32_t RESET_CONTROL = 0x0010;
 constexpr uint32_t RESET_STATUS = 0x0014;
 constexpr uint32_t ENGINE_STATUS = 0x1000;
 constexpr uint32_t ENGINE_CONTROL = 0x1004;
@@ -84,6 +94,12 @@ struct Options {
     bool fill = true;
     bool release_on_starve = false;
     bool no_drain = false;
+    std::string host_tool;
+    std::string disturb;
+    double at_us = 5000.0;
+    double for_us = 0.0;
+    int expect_code = 0;
+    int sdram_errors_allowed = 0;
 };
 
 struct Header {
@@ -183,10 +199,14 @@ class Run {
     bool rx_busy = false;
     uint8_t rx_byte = 0xDD;
     bool rx_valid = false;
+    bool link_down = false;
 
     void rx_next_byte() {
-        if (!rx_busy && rx_gap >= GAP_BYTES) {
-            if (rx_queue.empty()) host_send();
+        if (!rx_busy && rx_gap >= GAP_BYTES && !link_down) {
+            if (rx_queue.empty()) {
+                if (tool_in) tool_send();
+                else host_send();
+            }
             if (!rx_queue.empty()) {
                 rx_frame = std::move(rx_queue.front());
                 rx_queue.pop_front();
@@ -202,11 +222,22 @@ class Run {
                 rx_gap = 0;
             }
         } else {
-            // In-band status between frames: full duplex, 1000 Mb/s, link up
-            rx_byte = 0xDD;
+            // In-band status between frames: full duplex, 1000 Mb/s, link up or down
+            rx_byte = link_down ? 0xCC : 0xDD;
             rx_valid = false;
             rx_gap++;
         }
+    }
+
+    // End the frame in flight at once and lose what the host has queued
+    void cut_input() {
+        if (rx_busy) {
+            rx_busy = false;
+            rx_gap = 0;
+            cut_frames++;
+        }
+        lost_frames += rx_queue.size();
+        rx_queue.clear();
     }
 
     // Transmit wire from the device
@@ -245,6 +276,7 @@ class Run {
     struct Command {
         uint32_t opcode, address, data;
         std::function<void(uint32_t, uint32_t)> done;
+        bool lossy;
     };
     std::deque<Command> commands;
     bool command_open = false;
@@ -252,8 +284,9 @@ class Run {
     uint64_t command_sent = 0;
     uint64_t usb_words_in = 0, usb_words_out = 0;
 
-    void reg(uint32_t opcode, uint32_t address, uint32_t data, std::function<void(uint32_t, uint32_t)> done) {
-        commands.push_back({opcode, address, data, std::move(done)});
+    void reg(uint32_t opcode, uint32_t address, uint32_t data, std::function<void(uint32_t, uint32_t)> done,
+             bool lossy = false) {
+        commands.push_back({opcode, address, data, std::move(done), lossy});
     }
 
     void usb_service() {
@@ -278,6 +311,14 @@ class Run {
                 return;
             }
             if (c.done) c.done(header >> 8 & 0xFF, value);
+        } else if (command_open && commands.front().lossy && now - command_sent > 30 * US) {
+            // The reply to a write that resets usb can be lost, so wait, then
+            // drop whatever came back
+            Command c = commands.front();
+            commands.pop_front();
+            command_open = false;
+            usb_from_fpga.clear();
+            if (c.done) c.done(0xFF, 0);
         } else if (command_open && now - command_sent > 50 * US) {
             char text[64];
             snprintf(text, sizeof text, "no reply to command at 0x%04X", commands.front().address);
@@ -307,6 +348,54 @@ class Run {
         top->usb_txe_n = 0;
         top->usb_rxf_n = usb_to_fpga.empty();
         top->usb_data_drive = usb_to_fpga.empty() ? 0 : usb_to_fpga.front();
+    }
+
+    // Disturbance
+    bool disturbance = !o.disturb.empty() && o.disturb != "clock_drift";
+    uint64_t disturb_at = 0, disturb_time = 0, disturb_end = 0, reset_cleared_time = 0;
+    bool disturb_over = false, reset_seen = false;
+
+    static double triangle(uint64_t time, double period_us, double start) {
+        double phase = std::fmod(double(time) / (period_us * US), 1.0);
+        return start * (1.0 - 2.0 * (phase < 0.5 ? 2.0 * phase : 2.0 - 2.0 * phase));
+    }
+
+    uint64_t rx_half() const {
+        double ppm = o.disturb == "clock_drift" ? REF_PPM + triangle(now, RX_SWEEP_US, -DRIFT_PPM) : RX_PPM;
+        return uint64_t(std::llround(4.0e6 * (1.0 + ppm * 1e-6)));
+    }
+
+    uint64_t usb_half() const {
+        double ppm = o.disturb == "clock_drift" ? REF_PPM + triangle(now, USB_SWEEP_US, DRIFT_PPM) : USB_PPM;
+        return uint64_t(std::llround(5.0e6 * (1.0 + ppm * 1e-6)));
+    }
+
+    // Pulse one domain's reset, then wait for RESET_STATUS to clear
+    std::function<void(uint32_t, uint32_t)> reset_poll;
+
+    void reset_domain() {
+        static const std::map<std::string, int> bits = {
+            {"reset_core", 0}, {"reset_mem", 1}, {"reset_tx", 2}, {"reset_rx", 3}, {"reset_usb", 4}};
+        auto found = bits.find(o.disturb);
+        if (found == bits.end()) {
+            fail("no disturbance named " + o.disturb);
+            return;
+        }
+        int bit = found->second;
+        reset_poll = [this, bit](uint32_t status, uint32_t value) {
+            if (status == 0 && (value & (1u << bit))) reset_seen = true;
+            bool over = reset_seen || bit == 4 || now - disturb_time > 20 * US;
+            if (status == 0 && !(value & (1u << bit)) && over) {
+                reset_cleared_time = now;
+                fprintf(stderr, "rate: RESET_STATUS clear at %.3f us\n", double(now) / US);
+                return;
+            }
+            reg(OP_READ, RESET_STATUS, 0, reset_poll);
+        };
+        reg(OP_WRITE, RESET_CONTROL, 1u << bit, [this, bit](uint32_t status, uint32_t) {
+            if (status != 0 && bit != 4) fail("RESET_CONTROL write refused");
+            reg(OP_READ, RESET_STATUS, 0, reset_poll);
+        }, bit == 4);
     }
 
     // Host state
@@ -402,15 +491,244 @@ class Run {
         }
     }
 
+    // Host tool session in a child process, one command a line
+    FILE* tool_in = nullptr;
+    FILE* tool_out = nullptr;
+    pid_t tool_pid = 0;
+    bool tool_fresh = true, tool_waiting = false, tool_idle = false;
+    uint64_t tool_asked = 0;
+    std::map<std::string, double> tool_results;
+
+    struct Abort {
+        uint32_t old_stream, stream, code, block;
+        std::string kind;
+        uint64_t time, status_time;
+    };
+    std::vector<Abort> aborts;
+    uint64_t cut_frames = 0, lost_frames = 0, bad_frames = 0, host_requests = 0;
+    uint64_t bad_allowed_from = 0, bad_allowed_until = 0;
+    int bad_allowed = 0;
+
+    void tool_start(const std::string& script, const std::string& job_dir) {
+        int down[2], up[2];
+        if (pipe(down) || pipe(up)) {
+            fprintf(stderr, "rate: no pipe for the host tool\n");
+            exit(2);
+        }
+        tool_pid = fork();
+        if (tool_pid == 0) {
+            dup2(down[0], 0);
+            dup2(up[1], 1);
+            close(down[0]);
+            close(down[1]);
+            close(up[0]);
+            close(up[1]);
+            execlp("python3", "python3", script.c_str(), "--job", job_dir.c_str(), (char*)nullptr);
+            _exit(127);
+        }
+        close(down[0]);
+        close(up[1]);
+        tool_in = fdopen(down[1], "w");
+        tool_out = fdopen(up[0], "r");
+    }
+
+    void tool_call(const std::string& command) {
+        if (!tool_out) return;
+        fprintf(tool_in, "%s\n", command.c_str());
+        fflush(tool_in);
+        char* line = nullptr;
+        size_t capacity = 0;
+        ssize_t length;
+        while ((length = getline(&line, &capacity, tool_out)) > 0) {
+            std::string reply(line, length);
+            while (!reply.empty() && (reply.back() == '\n' || reply.back() == '\r')) reply.pop_back();
+            if (reply == ".") break;
+            tool_reply(reply);
+        }
+        free(line);
+        if (length <= 0) {
+            fail("the host tool session ended");
+            fclose(tool_out);
+            tool_out = nullptr;
+        }
+    }
+
+    std::string stamp() const { return std::to_string(now / 1000); }
+
+    void bad_frame(const std::string& reason) {
+        bad_frames++;
+        bool allowed = now >= bad_allowed_from && now <= bad_allowed_until && bad_allowed > 0;
+        fprintf(stderr, "rate: bad frame from the device at %.3f us: %s%s\n", double(now) / US, reason.c_str(),
+                allowed ? " (cut by the disturbance)" : "");
+        if (allowed) bad_allowed--;
+        else fail("bad frame from the device: " + reason);
+    }
+
+    void tool_reply(const std::string& reply) {
+        char kind = reply[0];
+        std::string rest = reply.size() > 2 ? reply.substr(2) : "";
+        if (kind == 'f') {
+            std::vector<uint8_t> wire(8, 0x55);
+            wire[7] = 0xD5;
+            for (size_t i = 0; i + 1 < rest.size(); i += 2) wire.push_back(uint8_t(std::stoul(rest.substr(i, 2), nullptr, 16)));
+            const uint8_t* p = wire.data() + 8 + MAC_HEADER_BYTES;
+            size_t payload = get16(p + 22);
+            if (p[0] == TYPE_INPUT) {
+                input_frames++;
+                input_payload += payload;
+                if (now < window_end) window_input += payload;
+            } else if (p[0] == TYPE_ACK) {
+                ack_frames++;
+            }
+            rx_queue.push_back(std::move(wire));
+        } else if (kind == 'k') {
+            unsigned long number, source, length, compressed;
+            sscanf(rest.c_str(), "%lu %lu %lu %lu", &number, &source, &length, &compressed);
+            checked++;
+            checked_bytes += length;
+            last_check_time = now;
+            if (!first_check_time) {
+                first_check_time = now;
+                first_check_bytes = checked_bytes;
+            }
+            if (now < window_end) {
+                window_checked_bytes = checked_bytes;
+                last_window_check_time = now;
+            }
+        } else if (kind == 'x') {
+            fail(rest);
+        } else if (kind == 'a') {
+            Abort abort;
+            char name[16] = "";
+            sscanf(rest.c_str(), "%u %u %u %u %15s", &abort.old_stream, &abort.stream, &abort.code, &abort.block, name);
+            abort.kind = name;
+            abort.time = now;
+            abort.status_time = 0;
+            aborts.push_back(abort);
+            fprintf(stderr, "rate: abort seen at %.3f us in a %s frame: stream %u to %u, code %u, last committed block %u\n",
+                    double(now) / US, name, abort.old_stream, abort.stream, abort.code, abort.block);
+            char text[128];
+            if (abort.code == 0) {
+                snprintf(text, sizeof text, "stream %u first seen in a %s frame with code 0", abort.stream, name);
+                fail(text);
+            } else if (o.expect_code == 0) {
+                snprintf(text, sizeof text, "abort with code %u where none is expected", abort.code);
+                fail(text);
+            } else if (int(abort.code) != o.expect_code) {
+                snprintf(text, sizeof text, "abort with code %u where code %d is expected", abort.code, o.expect_code);
+                fail(text);
+            } else if (aborts.size() > 1) {
+                snprintf(text, sizeof text, "abort %zu with code %u, one expected", aborts.size(), abort.code);
+                fail(text);
+            } else if (uint16_t(abort.old_stream + 1) != abort.stream) {
+                snprintf(text, sizeof text, "stream %u follows stream %u, so an abort went unreported", abort.stream,
+                         abort.old_stream);
+                fail(text);
+            }
+        } else if (kind == 's') {
+            unsigned stream, code, block;
+            sscanf(rest.c_str(), "%u %u %u", &stream, &code, &block);
+            status_frames++;
+            for (Abort& abort : aborts)
+                if (abort.stream == stream && !abort.status_time) {
+                    abort.status_time = now;
+                    if (code != abort.code) {
+                        char text[128];
+                        snprintf(text, sizeof text, "status frame of stream %u with code %u after an abort with code %u",
+                                 stream, code, abort.code);
+                        fail(text);
+                    }
+                }
+            if (code) fprintf(stderr, "rate: status frame at %.3f us: stream %u code %u block %u\n", double(now) / US,
+                              stream, code, block);
+        } else if (kind == 'b') {
+            bad_frame(rest);
+        } else if (kind == 'r') {
+            host_requests++;
+            fprintf(stderr, "rate: host tool at %.3f us: %s\n", double(now) / US, rest.c_str());
+        } else if (kind == 'w') {
+            tool_waiting = true;
+        } else if (kind == 'i') {
+            tool_idle = true;
+        } else if (kind == 'z') {
+            char name[64];
+            double value;
+            if (sscanf(rest.c_str(), "%63s %lf", name, &value) == 2) tool_results[name] = value;
+        } else {
+            fail("host tool reply not understood: " + reply);
+        }
+    }
+
+    // Ask the session for frames at a frame boundary, at once after any
+    // change and otherwise every 2 us
+    void tool_send() {
+        if (!tool_fresh && now - tool_asked < 2 * US) return;
+        tool_asked = now;
+        size_t before = rx_queue.size();
+        tool_waiting = false;
+        tool_call("n " + stamp() + " 2");
+        tool_fresh = rx_queue.size() > before;
+        if (tool_waiting && sending && !input_closed) {
+            if (!starved_since) starved_since = now;
+            if (!first_starved) first_starved = now;
+        } else if (tool_fresh && starved_since) {
+            starved_total += now - starved_since;
+            starved_since = 0;
+        }
+    }
+
+    void tool_receive(const uint8_t* frame, size_t length) {
+        if (length >= MAC_HEADER_BYTES + HEADER_BYTES) {
+            const uint8_t* p = frame + MAC_HEADER_BYTES;
+            uint64_t wire_bytes = std::max<size_t>(length, FRAME_MIN + 4) + 8 + GAP_BYTES;
+            size_t payload = get16(p + 22);
+            if (p[0] == TYPE_OUTPUT) {
+                if (!output_frames) first_output_time = now;
+                output_frames++;
+                output_payload += payload;
+                output_wire += wire_bytes;
+                if (now < window_end) {
+                    window_output += payload;
+                    window_output_wire += wire_bytes;
+                }
+            } else if (p[0] == TYPE_CREDIT) {
+                credit_frames++;
+            }
+        }
+        std::string command = "r " + stamp() + " ";
+        static const char digits[] = "0123456789abcdef";
+        for (size_t i = 0; i < length; i++) {
+            command += digits[frame[i] >> 4];
+            command += digits[frame[i] & 15];
+        }
+        tool_call(command);
+        tool_fresh = true;
+    }
+
+    void tool_finish() {
+        if (!tool_out) return;
+        tool_call("q " + stamp());
+        fclose(tool_in);
+        fclose(tool_out);
+        tool_out = nullptr;
+        int status = 0;
+        waitpid(tool_pid, &status, 0);
+    }
+
     void host_receive(const std::vector<uint8_t>& wire) {
         size_t start = 0;
         while (start < wire.size() && wire[start] == 0x55) start++;
         if (start == wire.size() || wire[start] != 0xD5) {
-            fail("transmit frame without a preamble");
+            if (tool_in) bad_frame("transmit frame without a preamble");
+            else fail("transmit frame without a preamble");
             return;
         }
         const uint8_t* frame = wire.data() + start + 1;
         size_t length = wire.size() - start - 1;
+        if (tool_in) {
+            tool_receive(frame, length);
+            return;
+        }
         if (length < FRAME_MIN + 4) {
             fail("runt frame from the device");
             return;
@@ -577,6 +895,7 @@ int Run::main() {
 
     top->clk_ref = 0;
     top->reset_n = 0;
+    top->pll_unlock = 0;
     top->rgmii_rxc = 0;
     top->rgmii_rxd = 0xD;
     top->rgmii_rx_ctl = 0;
@@ -588,7 +907,8 @@ int Run::main() {
     context->time(0);
     eval();
 
-    uint64_t next_ref = REF_HALF, next_rx = RX_HALF, next_usb = USB_HALF;
+    if (!o.host_tool.empty()) tool_start(o.host_tool, o.job);
+    uint64_t next_ref = REF_HALF, next_rx = rx_half(), next_usb = usb_half();
     uint64_t next_sample = 0;
     uint64_t next_progress = 1000 * US;
     uint64_t reset_release = 2 * US;
@@ -629,11 +949,11 @@ int Run::main() {
         }
         if (rx_edge) {
             top->rgmii_rxc = !top->rgmii_rxc;
-            next_rx += RX_HALF;
+            next_rx += rx_half();
         }
         if (usb_edge) {
             top->usb_clk = !top->usb_clk;
-            next_usb += USB_HALF;
+            next_usb += usb_half();
         }
         if (!released && now >= reset_release) {
             top->reset_n = 1;
@@ -654,6 +974,44 @@ int Run::main() {
         }
         if (usb_edge && top->usb_clk) usb_after_rise();
         top->usb_data_oe = !top->usb_oe_n;
+
+        // Disturbance in mid-run
+        if (disturbance && phase >= RUNNING && !disturb_time && now >= disturb_at) {
+            if (o.disturb == "rx_clock_loss") {
+                // Stop the receive clock low, at its next falling edge
+                if (rx_edge && !top->rgmii_rxc) {
+                    disturb_time = now;
+                    disturb_end = now + uint64_t(o.for_us * US);
+                    next_rx = disturb_end;
+                    cut_input();
+                }
+            } else {
+                disturb_time = now;
+                disturb_end = now + uint64_t(o.for_us * US);
+                if (o.disturb == "link_loss") {
+                    link_down = true;
+                    cut_input();
+                } else if (o.disturb.rfind("lock_loss", 0) == 0) {
+                    top->pll_unlock = 1;
+                } else {
+                    reset_domain();
+                }
+                if (o.disturb == "reset_tx" || o.disturb == "reset_mem" || o.disturb.rfind("lock_loss", 0) == 0) {
+                    bad_allowed_from = now;
+                    bad_allowed_until = disturb_end + 100 * US;
+                    bad_allowed = 1;
+                }
+            }
+            if (disturb_time)
+                fprintf(stderr, "rate: %s at %.3f us, %.3f us after the host started\n", o.disturb.c_str(),
+                        double(now) / US, double(now - window_start) / US);
+        }
+        if (disturb_time && !disturb_over && now >= disturb_end) {
+            disturb_over = true;
+            link_down = false;
+            top->pll_unlock = 0;
+            if (o.for_us > 0.0) fprintf(stderr, "rate: %s ends at %.3f us\n", o.disturb.c_str(), double(now) / US);
+        }
 
         if (!ack_due && usb_edge) ack_check();
         if (now >= next_progress) {
@@ -715,6 +1073,7 @@ int Run::main() {
                             window_end = now + uint64_t(o.window_us * US);
                             end_time = window_end + uint64_t(o.drain_us * US);
                             fprintf(stderr, "rate: host starts at %.1f us\n", double(now) / US);
+                            disturb_at = now + uint64_t(o.at_us * US);
                         });
                     }
                 });
@@ -734,8 +1093,13 @@ int Run::main() {
                 reg(OP_WRITE, ENGINE_CONTROL, 0, nullptr);
                 fprintf(stderr, "rate: dispatch released at %.1f us\n", double(now) / US);
             }
-            if (now >= window_end && !input_closed && send_offset == 0) close_input();
-            bool drained = output_next == next_block && !out_open;
+            if (tool_in && now >= window_end && !input_closed) {
+                tool_call("c " + stamp());
+                close_input();
+                tool_fresh = true;
+            }
+            if (!tool_in && now >= window_end && !input_closed && send_offset == 0) close_input();
+            bool drained = tool_in ? tool_idle : output_next == next_block && !out_open;
             bool committed = last_committed == next_block - 1;
             if (input_closed && (drained || (o.no_drain && committed))) {
                 if (output_next != acked) ack_due = true;
@@ -761,7 +1125,11 @@ int Run::main() {
                 }
             } else if (now > end_time) {
                 char text[96];
-                snprintf(text, sizeof text, "%u blocks sent, %u checked when the drain time ran out", next_block, output_next);
+                if (tool_in)
+                    snprintf(text, sizeof text, "%lu blocks checked, %.0f outstanding when the drain time ran out",
+                             (unsigned long)checked, tool_results.count("host_outstanding") ? tool_results["host_outstanding"] : -1.0);
+                else
+                    snprintf(text, sizeof text, "%u blocks sent, %u checked when the drain time ran out", next_block, output_next);
                 fail(text);
                 phase = DONE;
             }
@@ -779,6 +1147,21 @@ int Run::main() {
         }
     }
     sample();
+    tool_finish();
+
+    // Expected abort and its status frame
+    if (o.expect_code && aborts.empty() && failures.empty()) {
+        char text[64];
+        snprintf(text, sizeof text, "no abort where code %d is expected", o.expect_code);
+        fail(text);
+    }
+    for (const Abort& abort : aborts)
+        if (!abort.status_time) {
+            char text[96];
+            snprintf(text, sizeof text, "no status frame for stream %u after its abort", abort.stream);
+            fail(text);
+        }
+    if (disturbance && !disturb_time) fail("the disturbance never started");
 
     // Summary for run.py
     double sim_s = double(now - window_start) * 1e-15;
@@ -825,7 +1208,23 @@ int Run::main() {
     };
     for (auto& [name, value] : figures) printf("result %s %.1f\n", name, value);
     for (auto& [name, value] : final_registers) printf("result %s %u\n", name.c_str(), value);
-    if (top->sdram_errors) fail("SDRAM model flagged illegal commands");
+    if (!o.disturb.empty()) {
+        printf("result disturbance %s\n", o.disturb.c_str());
+        printf("result disturb_us %.3f\n", disturb_time ? double(disturb_time - window_start) / US : -1.0);
+        printf("result disturb_end_us %.3f\n", disturb_over ? double(disturb_end - window_start) / US : -1.0);
+        printf("result reset_cleared_us %.3f\n", reset_cleared_time ? double(reset_cleared_time - window_start) / US : -1.0);
+    }
+    for (auto& [name, value] : tool_results) printf("result %s %.0f\n", name.c_str(), value);
+    printf("result bad_frames %lu\n", (unsigned long)bad_frames);
+    printf("result cut_frames %lu\n", (unsigned long)cut_frames);
+    printf("result lost_frames %lu\n", (unsigned long)lost_frames);
+    printf("result host_requests %lu\n", (unsigned long)host_requests);
+    printf("result aborts %zu\n", aborts.size());
+    for (size_t i = 0; i < aborts.size(); i++)
+        printf("result abort_%zu %u %u %u %.3f %.3f %s\n", i, aborts[i].code, aborts[i].stream, aborts[i].block,
+               double(aborts[i].time - window_start) / US,
+               aborts[i].status_time ? double(aborts[i].status_time - window_start) / US : -1.0, aborts[i].kind.c_str());
+    if (top->sdram_errors > uint32_t(o.sdram_errors_allowed)) fail("SDRAM model flagged illegal commands");
     printf("result failures %zu\n", failures.size());
     for (auto& message : failures) printf("failure %s\n", message.c_str());
     return failures.empty() ? 0 : 1;
@@ -854,6 +1253,12 @@ Options parse(int argc, char** argv) {
         else if (arg == "--no-fill") o.fill = false;
         else if (arg == "--release-on-starve") o.release_on_starve = true;
         else if (arg == "--no-drain") o.no_drain = true;
+        else if (arg == "--host-tool") o.host_tool = value();
+        else if (arg == "--disturb") o.disturb = value();
+        else if (arg == "--at-us") o.at_us = std::stod(value());
+        else if (arg == "--for-us") o.for_us = std::stod(value());
+        else if (arg == "--expect-code") o.expect_code = std::stoi(value());
+        else if (arg == "--sdram-errors-allowed") o.sdram_errors_allowed = std::stoi(value());
         else if (arg.rfind("+", 0) == 0) continue;
         else {
             fprintf(stderr, "rate: unknown argument %s\n", arg.c_str());

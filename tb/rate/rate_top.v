@@ -10,6 +10,7 @@ module rate_top #(
 ) (
     input  wire        clk_ref,
     input  wire        reset_n,
+    input  wire        pll_unlock,
 
     // RGMII PHY
     output wire        rgmii_txc,
@@ -82,7 +83,7 @@ module rate_top #(
         .usb_reset_n    (),
         .usb_wakeup_n   (),
         .usb_gpio       (2'b00),
-        .pll_unlock     (1'b0),
+        .pll_unlock     (pll_unlock),
         .sdram_cke      (),
         .sdram_cs_n     (),
         .sdram_dqm      (),

@@ -25,6 +25,23 @@ CORPUS = ["zero", "repeat", "text", "records", "random", "mix_coarse", "mix_fine
 BLOCK_SIZES = [512, 4096, 65536]
 WORST = "worst_literals.bin"
 CREDIT_RUN = "credit_drain"
+HOST_LINK = ROOT / "tb" / "rate" / "host_link.py"
+
+# Disturbed runs: name, simulator arguments, expected abort code (0 for none),
+# SDRAM model errors allowed, and what the record says was done
+DISTURB_AT_US = 5000.0
+DISTURBANCES = [
+    ("lock_loss_long", ["--disturb", "lock_loss_long", "--for-us", "100"], 14, 1, "PLL lock lost for 100 us"),
+    ("lock_loss_short", ["--disturb", "lock_loss_short", "--for-us", "20"], 9, 0, "PLL lock lost for 20 us"),
+    ("link_loss", ["--disturb", "link_loss", "--for-us", "100"], 7, 0, "link down for 100 us, input frame cut"),
+    ("rx_clock_loss", ["--disturb", "rx_clock_loss", "--for-us", "50"], 8, 0, "receive clock stopped for 50 us"),
+    ("reset_rx", ["--disturb", "reset_rx"], 8, 0, "``rx`` reset"),
+    ("reset_tx", ["--disturb", "reset_tx"], 0, 0, "``tx`` reset"),
+    ("reset_mem", ["--disturb", "reset_mem"], 9, 0, "``mem`` reset"),
+    ("reset_core", ["--disturb", "reset_core"], 0, 0, "``core`` reset"),
+    ("reset_usb", ["--disturb", "reset_usb"], 0, 0, "``usb`` reset"),
+    ("clock_drift", ["--disturb", "clock_drift"], 0, 0, "receive and bridge clocks swept over +/-100 ppm"),
+]
 
 
 def log(message):
@@ -39,6 +56,11 @@ def runs(kind="corpus"):
     if kind == "drain":
         return [(CREDIT_RUN, "rate_text.bin", 65536, 1e6,
                  ["--release-on-starve", "--window-us", "400000", "--drain-us", "400000", "--sample-us", "200"])]
+    if kind == "disturb":
+        return [(name, "rate_text.bin", 65536, 0.0,
+                 ["--host-tool", str(HOST_LINK), "--at-us", str(DISTURB_AT_US), "--drain-us", "40000",
+                  "--expect-code", str(code), "--sdram-errors-allowed", str(errors)] + arguments)
+                for name, arguments, code, errors, _text in DISTURBANCES]
     table = [(f"rate_{kind}", f"rate_{kind}.bin", 65536, 0.0, []) for kind in CORPUS]
     table += [("worst_literals", WORST, 65536, 0.0, [])]
     table += [(f"held_text_{size}", "rate_text.bin", size, HOLD_US, []) for size in BLOCK_SIZES]
@@ -169,7 +191,7 @@ def figures(name, size, hold, results, rows, window_us):
     row["output_wire"] = number("window_output_wire") / flowing_s / 1e6 / LINE_RATE if flowing_s > 0 else 0.0
     row["carried"] = row["output"] * number("checked_bytes") / number("output_bytes") if number("output_bytes") else 0.0
     row["first_output_ms"] = (number("first_output_us") - number("host_start_us")) / 1000.0
-    row["sent"] = int(number("blocks_sent"))
+    row["sent"] = int(number("host_submitted" if "host_submitted" in results else "blocks_sent"))
     row["checked"] = int(number("blocks_checked"))
     beats = 8 * (number("window_sdram_reads") + number("window_sdram_writes"))
     row["sdram"] = beats * 8 / window_s / 1e6
@@ -273,12 +295,20 @@ def list_table(header, rows):
 
 
 def record(rows, args, wall):
-    text = [f"Made by ``make top-rate`` on commit ``{commit()}``, {len(rows)} runs of "
+    target = {"corpus": "top-rate", "disturb": "top-rate-disturb", "drain": "top-rate-drain"}[args.set]
+    text = [f"Made by ``make {target}`` on commit ``{commit()}``, {len(rows)} runs of "
             f"{args.window_us / 1000:.0f} ms of host input each, {args.jobs} at a time, "
             f"{wall / 60:.1f} minutes of wall time.", ""]
-    corpus = [row for row in rows if not row["hold"]]
+    named = {name: text for name, _arguments, _code, _errors, text in DISTURBANCES}
+    disturbed = [row for row in rows if row["name"] in named]
+    corpus = [row for row in rows if not row["hold"] and row["name"] not in named]
     held = [row for row in rows if row["hold"] and row["name"] != CREDIT_RUN]
     credit = [row for row in rows if row["name"] == CREDIT_RUN]
+    if disturbed:
+        text.append(list_table(
+            ["Run", "Disturbance", "From ms", "To ms", "Aborts: code, stream, last committed block, status frame ms",
+             "Blocks submitted (again), checked", "Bad frames", "Simulated ms", "Input MB/s", "Result"],
+            [disturbed_cells(row, named[row["name"]]) for row in disturbed]))
     if corpus:
         text.append(list_table(
             ["Run", "Simulated ms", "Input MB/s (wire limit)", "Output MB/s from its first frame (wire busy)", "Blocks checked",
@@ -323,6 +353,27 @@ def record(rows, args, wall):
     return "\n".join(text) + "\n"
 
 
+def disturbed_cells(row, text):
+    results = row["results"]
+    number = lambda key: float(results.get(key, -1))
+    moment = lambda key: "" if number(key) < 0 else f"{number(key) / 1000:.3f}"
+    start, end = moment("disturb_us"), moment("disturb_end_us")
+    if row["name"] == "clock_drift":
+        start, end = "0", "end"
+    if number("reset_cleared_us") >= 0:
+        end = f"{moment('reset_cleared_us')} (``RESET_STATUS`` clear)"
+    aborts = []
+    for index in range(int(number("aborts"))):
+        code, stream, block, _seen, status, _kind = results.get(f"abort_{index}", ["?"] * 6)
+        aborts.append(f"{code}, {stream}, {block}, "
+                      + (f"{float(status) / 1000:.3f}" if float(status) >= 0 else "no status frame"))
+    again = int(number("host_resubmitted")) if number("host_resubmitted") > 0 else 0
+    return [f"``{row['name']}``", text, start or "none", end or "",
+            "; ".join(aborts) or "none", f"{row['sent']} ({again}), {row['checked']}",
+            f"{int(number('bad_frames'))}", f"{row['simulated_ms']:.2f}", f"{row['input']:.2f}",
+            "FAILED" if row["failures"] else "passed"]
+
+
 def occupancy(rows, name, step_us):
     """Spool occupancy and credit of one run, every step_us"""
     row = next((row for row in rows if row["name"] == name), None)
@@ -343,6 +394,8 @@ def occupancy(rows, name, step_us):
 
 # Planted fault: one byte of one model stream flipped, which must fail the run
 def spoiled_check(args):
+    if args.set == "disturb":
+        return tool_checks(args)
     build = Path(args.build).resolve()
     source = build / "jobs" / "rate_text_65536"
     prepare("spoiled_text", "rate_text.bin", 65536, Path(args.dflc).resolve(), source)
@@ -365,6 +418,45 @@ def spoiled_check(args):
     caught = result.returncode == 1 and any("differs from the model at byte 100" in line for line in failures)
     log(f"rate: spoiled_text {'caught' if caught else 'NOT CAUGHT'}: {failures[0] if failures else 'no failure reported'}")
     return caught
+
+
+# Planted faults of the disturbed runs, run side by side: a flipped model
+# byte behind the host tool, and a reset_rx that expects code 9
+def tool_checks(args):
+    build = Path(args.build).resolve()
+    source = build / "jobs" / "rate_text_65536"
+    prepare("spoiled_tool", "rate_text.bin", 65536, Path(args.dflc).resolve(), source)
+    folder = build / "jobs" / "spoiled_tool"
+    folder.mkdir(parents=True, exist_ok=True)
+    for path in source.iterdir():
+        (folder / path.name).write_bytes(path.read_bytes())
+    stream = bytearray((folder / "stream.0.bin").read_bytes())
+    stream[100] ^= 0x01
+    (folder / "stream.0.bin").write_bytes(bytes(stream))
+    simulator = str(build / "obj" / "rate_sim")
+    checks = [
+        ("spoiled_tool", folder, ["--window-us", "200", "--drain-us", "4000"],
+         "differs from the model at byte 100", "byte 100 of the model stream of block 0 flipped"),
+        ("wrong_code", source, ["--window-us", "300", "--drain-us", "4000", "--disturb", "reset_rx", "--at-us", "100",
+                                "--expect-code", "9"],
+         "abort with code 8 where code 9 is expected", "reset_rx expecting code 9"),
+    ]
+    running = []
+    for name, job, extra, _expected, text in checks:
+        out = build / "runs" / name
+        out.mkdir(parents=True, exist_ok=True)
+        command = [simulator, "--job", str(job), "--samples", str(out / "samples.csv"),
+                   "--host-tool", str(HOST_LINK)] + extra
+        log(f"rate: {name} starts ({text}, must fail)")
+        running.append(subprocess.Popen(command, stdout=open(out / "out.txt", "w"), stderr=open(out / "log.txt", "w")))
+    caught_all = True
+    for (name, _job, _extra, expected, _text), process in zip(checks, running):
+        process.wait()
+        _, failures = parse(build / "runs" / name / "out.txt")
+        caught = process.returncode == 1 and any(expected in line for line in failures)
+        caught_all &= caught
+        log(f"rate: {name} {'caught' if caught else 'NOT CAUGHT'}: {failures[0] if failures else 'no failure reported'}")
+    return caught_all
 
 
 def main():
