@@ -293,9 +293,11 @@ whose data it carries, so a block sent again under a new number is checked
 against its own data.
 
 Every disturbed run uses ``rate_text.bin`` in 64 KiB blocks. The disturbance
-starts 5 ms after the host starts sending, which is in the middle of a block
-and with every lane busy. The host keeps sending until 10 ms and then waits
-until every block that it submitted has come back.
+starts at the first moment 5 ms or more after the host starts sending at
+which a frame is on the wire in each direction, so that it cuts an input
+frame in the middle of a block and meets an output frame in flight, with
+every lane busy. The host keeps sending until 10 ms and then waits until
+every block that it submitted has come back.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +335,8 @@ until every block that it submitted has come back.
    * - ``lock_loss_short``
      - the harness input ``pll_unlock`` for 20 us, below the SDRAM contents
        limit
-     - one abort with code 9, contents kept
+     - one abort with code 9, contents kept, the output frame in flight may
+       be cut
    * - ``lock_loss_long``
      - ``pll_unlock`` for 100 us, beyond the contents limit
      - one abort with code 14, and the host submits again every block up to
@@ -360,10 +363,12 @@ A run fails on any of these:
 - a block that differs from the model, a block that never comes back, or
   output of a block that the host did not submit,
 - a frame from the device with a bad FCS or a short length, except in the
-  100 us after a ``tx`` or ``mem`` reset, where one cut frame is allowed,
+  100 us after a ``tx`` or ``mem`` reset or a lock loss, where one cut frame
+  is allowed,
 - a register access without its reply, except the write that resets ``usb``,
-- an illegal command at the SDRAM model, except the one starved refresh of
-  ``lock_loss_long``,
+- an error of the SDRAM model, except at a lock loss the one read beat that
+  it judges at the first edge after its clock stopped (the beat ended before
+  the stop, so no FPGA edge could capture it),
 - any output still missing when 40 ms of simulated time have passed after
   the end of input.
 

@@ -2,12 +2,15 @@
 
 .PHONY: release release-steps
 
-RELEASE_STEPS := model unit-tb-full unit-tb-icarus unit-tb-faults lane-rate trace-tb trace-faults \
-                 sdram-test sdram-plant mac-test top-rate top-coverage netlist-smoke four-state \
+RELEASE_STEPS := top-rate-drain model unit-tb-full unit-tb-icarus unit-tb-faults lane-rate trace-tb trace-faults \
+                 sdram-test sdram-plant mac-test top-rate top-rate-disturb top-coverage netlist-smoke four-state \
                  synth sides pnr pnr-seeds io-timing bitstream lpf-compare utilization-growth \
                  lane-ooc-seeds trace-ooc-seeds sdram-ooc-seeds
 RELEASE_JOBS ?= 5
 RELEASE_TOP_TB_JOBS ?= 6
+
+# The drain of the whole spool is one simulation of about 560 ms on one
+# core, the longest step, so it is listed first to start first.
 
 # Run every step as a prerequisite of one make, so that a build product that
 # two steps share is made once. The run keeps going after a failed step, so

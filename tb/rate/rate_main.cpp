@@ -281,7 +281,7 @@ class Run {
     std::deque<Command> commands;
     bool command_open = false;
     uint8_t tag = 0;
-    uint64_t command_sent = 0;
+    uint64_t command_sent = 0, lost_replies = 0;
     uint64_t usb_words_in = 0, usb_words_out = 0;
 
     void reg(uint32_t opcode, uint32_t address, uint32_t data, std::function<void(uint32_t, uint32_t)> done,
@@ -318,6 +318,7 @@ class Run {
             commands.pop_front();
             command_open = false;
             usb_from_fpga.clear();
+            lost_replies++;
             if (c.done) c.done(0xFF, 0);
         } else if (command_open && now - command_sent > 50 * US) {
             char text[64];
@@ -390,11 +391,14 @@ class Run {
                 fprintf(stderr, "rate: RESET_STATUS clear at %.3f us\n", double(now) / US);
                 return;
             }
-            reg(OP_READ, RESET_STATUS, 0, reset_poll);
+            reg(OP_READ, RESET_STATUS, 0, reset_poll, bit == 4);
         };
+
+        // A usb reset loses the command in flight, so its write and the
+        // reads that follow it are sent again after a time-out
         reg(OP_WRITE, RESET_CONTROL, 1u << bit, [this, bit](uint32_t status, uint32_t) {
             if (status != 0 && bit != 4) fail("RESET_CONTROL write refused");
-            reg(OP_READ, RESET_STATUS, 0, reset_poll);
+            reg(OP_READ, RESET_STATUS, 0, reset_poll, bit == 4);
         }, bit == 4);
     }
 
@@ -975,8 +979,8 @@ int Run::main() {
         if (usb_edge && top->usb_clk) usb_after_rise();
         top->usb_data_oe = !top->usb_oe_n;
 
-        // Disturbance in mid-run
-        if (disturbance && phase >= RUNNING && !disturb_time && now >= disturb_at) {
+        // Disturbance in mid-run, once a frame is on the wire each way
+        if (disturbance && phase >= RUNNING && !disturb_time && now >= disturb_at && rx_busy && tx_in_frame) {
             if (o.disturb == "rx_clock_loss") {
                 // Stop the receive clock low, at its next falling edge
                 if (rx_edge && !top->rgmii_rxc) {
@@ -1219,6 +1223,7 @@ int Run::main() {
     printf("result cut_frames %lu\n", (unsigned long)cut_frames);
     printf("result lost_frames %lu\n", (unsigned long)lost_frames);
     printf("result host_requests %lu\n", (unsigned long)host_requests);
+    printf("result lost_replies %lu\n", (unsigned long)lost_replies);
     printf("result aborts %zu\n", aborts.size());
     for (size_t i = 0; i < aborts.size(); i++)
         printf("result abort_%zu %u %u %u %.3f %.3f %s\n", i, aborts[i].code, aborts[i].stream, aborts[i].block,

@@ -32,7 +32,7 @@ HOST_LINK = ROOT / "tb" / "rate" / "host_link.py"
 DISTURB_AT_US = 5000.0
 DISTURBANCES = [
     ("lock_loss_long", ["--disturb", "lock_loss_long", "--for-us", "100"], 14, 1, "PLL lock lost for 100 us"),
-    ("lock_loss_short", ["--disturb", "lock_loss_short", "--for-us", "20"], 9, 0, "PLL lock lost for 20 us"),
+    ("lock_loss_short", ["--disturb", "lock_loss_short", "--for-us", "20"], 9, 1, "PLL lock lost for 20 us"),
     ("link_loss", ["--disturb", "link_loss", "--for-us", "100"], 7, 0, "link down for 100 us, input frame cut"),
     ("rx_clock_loss", ["--disturb", "rx_clock_loss", "--for-us", "50"], 8, 0, "receive clock stopped for 50 us"),
     ("reset_rx", ["--disturb", "reset_rx"], 8, 0, "``rx`` reset"),
@@ -137,12 +137,23 @@ def prepare(name, case, size, dflc, folder):
 
 def parse(out_file):
     results, failures = {}, []
+    stopped = set()
     for line in out_file.read_text(errors="replace").splitlines():
         words = line.split()
         if len(words) >= 3 and words[0] == "result":
             results[words[1]] = words[2:] if len(words) > 3 else words[2]
         elif line.startswith("failure "):
             failures.append(line[8:])
+
+        # The SDRAM model judges the last read beat before a stop of its
+        # clock at the first edge after it, which no FPGA edge can meet, so
+        # only that one error is allowed
+        elif line.startswith("sdram_model: clock stopped"):
+            stopped.add(words[-1])
+        elif line.startswith("sdram_model: ERROR"):
+            at = words[3].rstrip(":")
+            if not (at in stopped and "read beat misses the capture window" in line):
+                failures.append(f"SDRAM model: {line[len('sdram_model: '):]}")
     return results, failures
 
 
@@ -307,7 +318,8 @@ def record(rows, args, wall):
     if disturbed:
         text.append(list_table(
             ["Run", "Disturbance", "From ms", "To ms", "Aborts: code, stream, last committed block, status frame ms",
-             "Blocks submitted (again), checked", "Bad frames", "Simulated ms", "Input MB/s", "Result"],
+             "Blocks submitted (again), checked", "Bad frames, output frames seen twice", "Simulated ms",
+             "Input MB/s", "Result"],
             [disturbed_cells(row, named[row["name"]]) for row in disturbed]))
     if corpus:
         text.append(list_table(
@@ -370,7 +382,8 @@ def disturbed_cells(row, text):
     again = int(number("host_resubmitted")) if number("host_resubmitted") > 0 else 0
     return [f"``{row['name']}``", text, start or "none", end or "",
             "; ".join(aborts) or "none", f"{row['sent']} ({again}), {row['checked']}",
-            f"{int(number('bad_frames'))}", f"{row['simulated_ms']:.2f}", f"{row['input']:.2f}",
+            f"{int(number('bad_frames'))}, {max(int(number('host_duplicate')), 0)}", f"{row['simulated_ms']:.2f}",
+            f"{row['input']:.2f}",
             "FAILED" if row["failures"] else "passed"]
 
 
