@@ -221,6 +221,8 @@ def figures(name, size, hold, results, rows, window_us):
     return row
 
 
+# Each set prepares its blocks in its own folder, so that sets can run side
+# by side in a release
 def simulate(args, table):
     build = Path(args.build).resolve()
     simulator = build / "obj" / "rate_sim"
@@ -237,9 +239,9 @@ def simulate(args, table):
         while queue and len(running) < args.jobs:
             name, case, size, hold, extra = queue.pop(0)
             folder = build / "runs" / name
-            prepare(name, case, size, dflc, build / "jobs" / f"{Path(case).stem}_{size}")
+            prepare(name, case, size, dflc, build / f"jobs_{args.set}" / f"{Path(case).stem}_{size}")
             folder.mkdir(parents=True, exist_ok=True)
-            command = [str(simulator), "--job", str(build / "jobs" / f"{Path(case).stem}_{size}"),
+            command = [str(simulator), "--job", str(build / f"jobs_{args.set}" / f"{Path(case).stem}_{size}"),
                        "--samples", str(folder / "samples.csv"), "--window-us", str(args.window_us),
                        "--drain-us", str(args.drain_us), "--hold-us", str(hold)] + extra
             log(f"rate: {name} starts ({size}-byte blocks of {case}"
@@ -410,26 +412,27 @@ def spoiled_check(args):
     if args.set == "disturb":
         return tool_checks(args)
     build = Path(args.build).resolve()
-    source = build / "jobs" / "rate_text_65536"
+    source = build / f"jobs_{args.set}" / "rate_text_65536"
     prepare("spoiled_text", "rate_text.bin", 65536, Path(args.dflc).resolve(), source)
-    folder = build / "jobs" / "spoiled_text"
+    folder = build / f"jobs_{args.set}" / "spoiled_text"
     folder.mkdir(parents=True, exist_ok=True)
     for path in source.iterdir():
         (folder / path.name).write_bytes(path.read_bytes())
     stream = bytearray((folder / "stream.0.bin").read_bytes())
     stream[100] ^= 0x01
     (folder / "stream.0.bin").write_bytes(bytes(stream))
-    out = build / "runs" / "spoiled_text"
+    name = "spoiled_text" if args.set == "corpus" else f"spoiled_{args.set}"
+    out = build / "runs" / name
     out.mkdir(parents=True, exist_ok=True)
     command = [str(build / "obj" / "rate_sim"), "--job", str(folder), "--samples", str(out / "samples.csv"),
                "--window-us", "200", "--drain-us", "4000"]
-    log("rate: spoiled_text starts (byte 100 of the model stream of block 0 flipped, must fail)")
+    log(f"rate: {name} starts (byte 100 of the model stream of block 0 flipped, must fail)")
     result = subprocess.run(command, capture_output=True, text=True)
     (out / "out.txt").write_text(result.stdout)
     (out / "log.txt").write_text(result.stderr)
     _, failures = parse(out / "out.txt")
     caught = result.returncode == 1 and any("differs from the model at byte 100" in line for line in failures)
-    log(f"rate: spoiled_text {'caught' if caught else 'NOT CAUGHT'}: {failures[0] if failures else 'no failure reported'}")
+    log(f"rate: {name} {'caught' if caught else 'NOT CAUGHT'}: {failures[0] if failures else 'no failure reported'}")
     return caught
 
 
@@ -437,9 +440,9 @@ def spoiled_check(args):
 # byte behind the host tool, and a reset_rx that expects code 9
 def tool_checks(args):
     build = Path(args.build).resolve()
-    source = build / "jobs" / "rate_text_65536"
+    source = build / f"jobs_{args.set}" / "rate_text_65536"
     prepare("spoiled_tool", "rate_text.bin", 65536, Path(args.dflc).resolve(), source)
-    folder = build / "jobs" / "spoiled_tool"
+    folder = build / f"jobs_{args.set}" / "spoiled_tool"
     folder.mkdir(parents=True, exist_ok=True)
     for path in source.iterdir():
         (folder / path.name).write_bytes(path.read_bytes())
