@@ -513,7 +513,10 @@ class Run {
     uint64_t bad_allowed_from = 0, bad_allowed_until = 0;
     int bad_allowed = 0;
 
+    bool tool_in_used = false;
+
     void tool_start(const std::string& script, const std::string& job_dir) {
+        tool_in_used = true;
         int down[2], up[2];
         if (pipe(down) || pipe(up)) {
             fprintf(stderr, "rate: no pipe for the host tool\n");
@@ -1166,6 +1169,17 @@ int Run::main() {
             fail(text);
         }
     if (disturbance && !disturb_time) fail("the disturbance never started");
+
+    // The receive abort register counts every abort and keeps the last code
+    if (tool_in_used && final_registers.count("rx_abort")) {
+        uint32_t expected = o.expect_code ? 0x100u | uint32_t(o.expect_code) : 0u;
+        if ((final_registers["rx_abort"] & 0xFFFF) != expected) {
+            char text[96];
+            snprintf(text, sizeof text, "receive ABORT register reads 0x%04X, 0x%04X expected",
+                     final_registers["rx_abort"] & 0xFFFF, expected);
+            fail(text);
+        }
+    }
 
     // Summary for run.py
     double sim_s = double(now - window_start) * 1e-15;
