@@ -24,21 +24,44 @@ HOLD_US = 4000.0
 CORPUS = ["zero", "repeat", "text", "records", "random", "mix_coarse", "mix_fine"]
 BLOCK_SIZES = [512, 4096, 65536]
 WORST = "worst_literals.bin"
-CREDIT_RUN = "credit_text"
+CREDIT_RUN = "credit_drain"
+HOST_LINK = ROOT / "tb" / "rate" / "host_link.py"
+
+# Disturbed runs: name, simulator arguments, expected abort code (0 for none),
+# SDRAM model errors allowed, and what the record says was done
+DISTURB_AT_US = 5000.0
+DISTURBANCES = [
+    ("lock_loss_long", ["--disturb", "lock_loss_long", "--for-us", "100"], 14, 1, "PLL lock lost for 100 us"),
+    ("lock_loss_short", ["--disturb", "lock_loss_short", "--for-us", "20"], 9, 1, "PLL lock lost for 20 us"),
+    ("link_loss", ["--disturb", "link_loss", "--for-us", "100"], 7, 0, "link down for 100 us, input frame cut"),
+    ("rx_clock_loss", ["--disturb", "rx_clock_loss", "--for-us", "50"], 8, 0, "receive clock stopped for 50 us"),
+    ("reset_rx", ["--disturb", "reset_rx"], 8, 0, "``rx`` reset"),
+    ("reset_tx", ["--disturb", "reset_tx"], 0, 0, "``tx`` reset"),
+    ("reset_mem", ["--disturb", "reset_mem"], 9, 0, "``mem`` reset"),
+    ("reset_core", ["--disturb", "reset_core"], 0, 0, "``core`` reset"),
+    ("reset_usb", ["--disturb", "reset_usb"], 0, 0, "``usb`` reset"),
+    ("clock_drift", ["--disturb", "clock_drift"], 0, 0, "receive and bridge clocks swept over +/-100 ppm"),
+]
 
 
 def log(message):
     print(message, flush=True)
 
 
-def runs():
+def runs(kind="corpus"):
     """(name, case file, block size, dispatch hold in us, extra simulator arguments)"""
     # Dispatch held until the input ring is full and the host has waited 1 ms
-    # for credit, then 5 ms more of input. Blocks left in the spool at the end
-    # are committed but not compressed. It runs longest, so it starts first.
-    table = [(CREDIT_RUN, "rate_text.bin", 65536, 1e6,
-              ["--release-on-starve", "--no-drain", "--window-us", "400000", "--sample-us", "200"])]
-    table += [(f"rate_{kind}", f"rate_{kind}.bin", 65536, 0.0, []) for kind in CORPUS]
+    # for credit, then 5 ms more of input, and then every block in the spool
+    # drained and checked
+    if kind == "drain":
+        return [(CREDIT_RUN, "rate_text.bin", 65536, 1e6,
+                 ["--release-on-starve", "--window-us", "400000", "--drain-us", "400000", "--sample-us", "200"])]
+    if kind == "disturb":
+        return [(name, "rate_text.bin", 65536, 0.0,
+                 ["--host-tool", str(HOST_LINK), "--at-us", str(DISTURB_AT_US), "--drain-us", "40000",
+                  "--expect-code", str(code), "--sdram-errors-allowed", str(errors)] + arguments)
+                for name, arguments, code, errors, _text in DISTURBANCES]
+    table = [(f"rate_{kind}", f"rate_{kind}.bin", 65536, 0.0, []) for kind in CORPUS]
     table += [("worst_literals", WORST, 65536, 0.0, [])]
     table += [(f"held_text_{size}", "rate_text.bin", size, HOLD_US, []) for size in BLOCK_SIZES]
     return table
@@ -114,12 +137,23 @@ def prepare(name, case, size, dflc, folder):
 
 def parse(out_file):
     results, failures = {}, []
+    stopped = set()
     for line in out_file.read_text(errors="replace").splitlines():
         words = line.split()
         if len(words) >= 3 and words[0] == "result":
             results[words[1]] = words[2:] if len(words) > 3 else words[2]
         elif line.startswith("failure "):
             failures.append(line[8:])
+
+        # The SDRAM model judges the last read beat before a stop of its
+        # clock at the first edge after it, which no FPGA edge can meet, so
+        # only that one error is allowed
+        elif line.startswith("sdram_model: clock stopped"):
+            stopped.add(words[-1])
+        elif line.startswith("sdram_model: ERROR"):
+            at = words[3].rstrip(":")
+            if not (at in stopped and "read beat misses the capture window" in line):
+                failures.append(f"SDRAM model: {line[len('sdram_model: '):]}")
     return results, failures
 
 
@@ -168,7 +202,7 @@ def figures(name, size, hold, results, rows, window_us):
     row["output_wire"] = number("window_output_wire") / flowing_s / 1e6 / LINE_RATE if flowing_s > 0 else 0.0
     row["carried"] = row["output"] * number("checked_bytes") / number("output_bytes") if number("output_bytes") else 0.0
     row["first_output_ms"] = (number("first_output_us") - number("host_start_us")) / 1000.0
-    row["sent"] = int(number("blocks_sent"))
+    row["sent"] = int(number("host_submitted" if "host_submitted" in results else "blocks_sent"))
     row["checked"] = int(number("blocks_checked"))
     beats = 8 * (number("window_sdram_reads") + number("window_sdram_writes"))
     row["sdram"] = beats * 8 / window_s / 1e6
@@ -187,6 +221,8 @@ def figures(name, size, hold, results, rows, window_us):
     return row
 
 
+# Each set prepares its blocks in its own folder, so that sets can run side
+# by side in a release
 def simulate(args, table):
     build = Path(args.build).resolve()
     simulator = build / "obj" / "rate_sim"
@@ -203,9 +239,9 @@ def simulate(args, table):
         while queue and len(running) < args.jobs:
             name, case, size, hold, extra = queue.pop(0)
             folder = build / "runs" / name
-            prepare(name, case, size, dflc, build / "jobs" / f"{Path(case).stem}_{size}")
+            prepare(name, case, size, dflc, build / f"jobs_{args.set}" / f"{Path(case).stem}_{size}")
             folder.mkdir(parents=True, exist_ok=True)
-            command = [str(simulator), "--job", str(build / "jobs" / f"{Path(case).stem}_{size}"),
+            command = [str(simulator), "--job", str(build / f"jobs_{args.set}" / f"{Path(case).stem}_{size}"),
                        "--samples", str(folder / "samples.csv"), "--window-us", str(args.window_us),
                        "--drain-us", str(args.drain_us), "--hold-us", str(hold)] + extra
             log(f"rate: {name} starts ({size}-byte blocks of {case}"
@@ -272,12 +308,21 @@ def list_table(header, rows):
 
 
 def record(rows, args, wall):
-    text = [f"Made by ``make top-rate`` on commit ``{commit()}``, {len(rows)} runs of "
+    target = {"corpus": "top-rate", "disturb": "top-rate-disturb", "drain": "top-rate-drain"}[args.set]
+    text = [f"Made by ``make {target}`` on commit ``{commit()}``, {len(rows)} runs of "
             f"{args.window_us / 1000:.0f} ms of host input each, {args.jobs} at a time, "
             f"{wall / 60:.1f} minutes of wall time.", ""]
-    corpus = [row for row in rows if not row["hold"]]
+    named = {name: text for name, _arguments, _code, _errors, text in DISTURBANCES}
+    disturbed = [row for row in rows if row["name"] in named]
+    corpus = [row for row in rows if not row["hold"] and row["name"] not in named]
     held = [row for row in rows if row["hold"] and row["name"] != CREDIT_RUN]
     credit = [row for row in rows if row["name"] == CREDIT_RUN]
+    if disturbed:
+        text.append(list_table(
+            ["Run", "Disturbance", "From ms", "To ms", "Aborts: code, stream, last committed block, status frame ms",
+             "Blocks submitted (again), checked", "Bad frames, output frames seen twice", "Simulated ms",
+             "Input MB/s", "Result"],
+            [disturbed_cells(row, named[row["name"]]) for row in disturbed]))
     if corpus:
         text.append(list_table(
             ["Run", "Simulated ms", "Input MB/s (wire limit)", "Output MB/s from its first frame (wire busy)", "Blocks checked",
@@ -301,10 +346,12 @@ def record(rows, args, wall):
         start = number("host_start_us")
         text.append(list_table(
             ["Run", "Simulated ms", "Credit ran out at ms", "Host waited ms", "Dispatch released at ms",
-             "Peak input ring MiB", "Least credit units", "Blocks sent, committed, checked", "Result"],
+             "Peak input ring MiB", "Least credit units", "Input ended at ms", "Last block checked at ms",
+             "Blocks sent, committed, checked", "Result"],
             [[f"``{row['name']}``", f"{row['simulated_ms']:.2f}", f"{(number('first_starved_us') - start) / 1000:.2f}",
               f"{number('starved_us') / 1000:.2f}", f"{(number('hold_released_us') - start) / 1000:.2f}",
               f"{number('peak_input_units') * 64 / 2**20:.2f}", f"{number('min_credit_units'):.0f}",
+              f"{(number('input_closed_us') - start) / 1000:.2f}", f"{(number('last_check_us') - start) / 1000:.2f}",
               f"{int(number('blocks_sent'))}, {int(number('blocks_committed'))}, {row['checked']}",
               "FAILED" if row["failures"] else "passed"]]))
     text.append(list_table(
@@ -318,6 +365,28 @@ def record(rows, args, wall):
         for failure in row["failures"][:5]:
             text.append(f"- ``{row['name']}``: {failure}")
     return "\n".join(text) + "\n"
+
+
+def disturbed_cells(row, text):
+    results = row["results"]
+    number = lambda key: float(results.get(key, -1))
+    moment = lambda key: "" if number(key) < 0 else f"{number(key) / 1000:.3f}"
+    start, end = moment("disturb_us"), moment("disturb_end_us")
+    if row["name"] == "clock_drift":
+        start, end = "0", "end"
+    if number("reset_cleared_us") >= 0:
+        end = f"{moment('reset_cleared_us')} (``RESET_STATUS`` clear)"
+    aborts = []
+    for index in range(int(number("aborts"))):
+        code, stream, block, _seen, status, _kind = results.get(f"abort_{index}", ["?"] * 6)
+        aborts.append(f"{code}, {stream}, {block}, "
+                      + (f"{float(status) / 1000:.3f}" if float(status) >= 0 else "no status frame"))
+    again = int(number("host_resubmitted")) if number("host_resubmitted") > 0 else 0
+    return [f"``{row['name']}``", text, start or "none", end or "",
+            "; ".join(aborts) or "none", f"{row['sent']} ({again}), {row['checked']}",
+            f"{int(number('bad_frames'))}, {max(int(number('host_duplicate')), 0)}", f"{row['simulated_ms']:.2f}",
+            f"{row['input']:.2f}",
+            "FAILED" if row["failures"] else "passed"]
 
 
 def occupancy(rows, name, step_us):
@@ -340,28 +409,70 @@ def occupancy(rows, name, step_us):
 
 # Planted fault: one byte of one model stream flipped, which must fail the run
 def spoiled_check(args):
+    if args.set == "disturb":
+        return tool_checks(args)
     build = Path(args.build).resolve()
-    source = build / "jobs" / "rate_text_65536"
+    source = build / f"jobs_{args.set}" / "rate_text_65536"
     prepare("spoiled_text", "rate_text.bin", 65536, Path(args.dflc).resolve(), source)
-    folder = build / "jobs" / "spoiled_text"
+    folder = build / f"jobs_{args.set}" / "spoiled_text"
     folder.mkdir(parents=True, exist_ok=True)
     for path in source.iterdir():
         (folder / path.name).write_bytes(path.read_bytes())
     stream = bytearray((folder / "stream.0.bin").read_bytes())
     stream[100] ^= 0x01
     (folder / "stream.0.bin").write_bytes(bytes(stream))
-    out = build / "runs" / "spoiled_text"
+    name = "spoiled_text" if args.set == "corpus" else f"spoiled_{args.set}"
+    out = build / "runs" / name
     out.mkdir(parents=True, exist_ok=True)
     command = [str(build / "obj" / "rate_sim"), "--job", str(folder), "--samples", str(out / "samples.csv"),
                "--window-us", "200", "--drain-us", "4000"]
-    log("rate: spoiled_text starts (byte 100 of the model stream of block 0 flipped, must fail)")
+    log(f"rate: {name} starts (byte 100 of the model stream of block 0 flipped, must fail)")
     result = subprocess.run(command, capture_output=True, text=True)
     (out / "out.txt").write_text(result.stdout)
     (out / "log.txt").write_text(result.stderr)
     _, failures = parse(out / "out.txt")
     caught = result.returncode == 1 and any("differs from the model at byte 100" in line for line in failures)
-    log(f"rate: spoiled_text {'caught' if caught else 'NOT CAUGHT'}: {failures[0] if failures else 'no failure reported'}")
+    log(f"rate: {name} {'caught' if caught else 'NOT CAUGHT'}: {failures[0] if failures else 'no failure reported'}")
     return caught
+
+
+# Planted faults of the disturbed runs, run side by side: a flipped model
+# byte behind the host tool, and a reset_rx that expects code 9
+def tool_checks(args):
+    build = Path(args.build).resolve()
+    source = build / f"jobs_{args.set}" / "rate_text_65536"
+    prepare("spoiled_tool", "rate_text.bin", 65536, Path(args.dflc).resolve(), source)
+    folder = build / f"jobs_{args.set}" / "spoiled_tool"
+    folder.mkdir(parents=True, exist_ok=True)
+    for path in source.iterdir():
+        (folder / path.name).write_bytes(path.read_bytes())
+    stream = bytearray((folder / "stream.0.bin").read_bytes())
+    stream[100] ^= 0x01
+    (folder / "stream.0.bin").write_bytes(bytes(stream))
+    simulator = str(build / "obj" / "rate_sim")
+    checks = [
+        ("spoiled_tool", folder, ["--window-us", "200", "--drain-us", "4000"],
+         "differs from the model at byte 100", "byte 100 of the model stream of block 0 flipped"),
+        ("wrong_code", source, ["--window-us", "300", "--drain-us", "4000", "--disturb", "reset_rx", "--at-us", "100",
+                                "--expect-code", "9"],
+         "abort with code 8 where code 9 is expected", "reset_rx expecting code 9"),
+    ]
+    running = []
+    for name, job, extra, _expected, text in checks:
+        out = build / "runs" / name
+        out.mkdir(parents=True, exist_ok=True)
+        command = [simulator, "--job", str(job), "--samples", str(out / "samples.csv"),
+                   "--host-tool", str(HOST_LINK)] + extra
+        log(f"rate: {name} starts ({text}, must fail)")
+        running.append(subprocess.Popen(command, stdout=open(out / "out.txt", "w"), stderr=open(out / "log.txt", "w")))
+    caught_all = True
+    for (name, _job, _extra, expected, _text), process in zip(checks, running):
+        process.wait()
+        _, failures = parse(build / "runs" / name / "out.txt")
+        caught = process.returncode == 1 and any(expected in line for line in failures)
+        caught_all &= caught
+        log(f"rate: {name} {'caught' if caught else 'NOT CAUGHT'}: {failures[0] if failures else 'no failure reported'}")
+    return caught_all
 
 
 def main():
@@ -371,12 +482,14 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--window-us", type=float, default=10000.0)
     parser.add_argument("--drain-us", type=float, default=25000.0)
-    parser.add_argument("--runs", help="comma-separated run names, all by default")
+    parser.add_argument("--set", choices=["corpus", "disturb", "drain"], default="corpus",
+                        help="undisturbed runs, runs with a disturbance, or the credit run with its drain")
+    parser.add_argument("--runs", help="comma-separated run names of the set, all by default")
     parser.add_argument("--record", help="write the record tables here")
     parser.add_argument("--record-only", action="store_true", help="make the record from the runs already in --build")
     args = parser.parse_args()
 
-    table = runs()
+    table = runs(args.set)
     if args.runs:
         wanted = args.runs.split(",")
         unknown = [name for name in wanted if name not in {row[0] for row in table}]
