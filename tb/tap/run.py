@@ -1,0 +1,433 @@
+#!/usr/bin/env python3
+# Host tool over a TAP device against the Verilator top level
+
+import argparse
+import importlib.util
+import os
+import shutil
+import struct
+import subprocess
+import sys
+import threading
+import time
+import zlib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests" / "cases"
+HOST = ROOT / "host"
+
+TAP_NAME = "dfltap0"
+BLOCK = 65536
+DEVICE_MAC = bytes.fromhex("020000000001")
+ETHERTYPE = 0x88B5
+TYPE_OUTPUT = 0x03
+HEADER = struct.Struct(">BBHIIIIHH")
+
+
+def log(message):
+    print(message, flush=True)
+
+
+def rate_corpus():
+    """Corpus files of the line-rate runs, taken from their runner"""
+    spec = importlib.util.spec_from_file_location("rate_run", ROOT / "tb" / "rate" / "run.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return [CASES / f"rate_{kind}.bin" for kind in module.CORPUS]
+
+
+class Step:
+    def __init__(self, name):
+        self.name = name
+        self.failure = None
+        self.detail = ""
+        self.wall = 0.0
+        self.simulated_us = None
+
+    @property
+    def passed(self):
+        return self.failure is None and self.detail != "not run"
+
+
+class Harness:
+    """The simulator process, its progress lines and its summary"""
+
+    def __init__(self, build, simulator, limit_ms):
+        self.folder = build / "run"
+        self.bridge = self.folder / "bridge.sock"
+        self.clock = self.folder / "sim_clock"
+        self.pcap = self.folder / "frames.pcap"
+        self.out = self.folder / "harness.out"
+        self.log_path = self.folder / "harness.log"
+        self.simulator = simulator
+        self.limit_ms = limit_ms
+        self.ready = threading.Event()
+        self.attach_error = None
+        self.process = None
+
+    def start(self):
+        self.folder.mkdir(parents=True, exist_ok=True)
+        for path in (self.bridge, self.clock, self.pcap):
+            path.unlink(missing_ok=True)
+        command = [str(self.simulator), "--tap", TAP_NAME, "--bridge", str(self.bridge), "--sim-clock", str(self.clock),
+                   "--pcap", str(self.pcap), "--limit-ms", str(self.limit_ms)]
+        self.process = subprocess.Popen(command, stdin=subprocess.PIPE, stdout=open(self.out, "w"),
+                                        stderr=subprocess.PIPE, text=True)
+        threading.Thread(target=self._follow, daemon=True).start()
+        while not self.ready.wait(0.2):
+            if self.process.poll() is not None:
+                self.ready.wait(1.0)
+                break
+        return self.process.poll() is None and self.attach_error is None
+
+    def _follow(self):
+        with open(self.log_path, "w") as saved:
+            for line in self.process.stderr:
+                saved.write(line)
+                saved.flush()
+                line = line.rstrip()
+                if line.startswith("tap: attached"):
+                    self.ready.set()
+                elif line.startswith("tap: cannot"):
+                    self.attach_error = line[5:]
+                    self.ready.set()
+                log(f"  {line}")
+
+    def simulated_us(self):
+        try:
+            return struct.unpack("<Q", self.clock.read_bytes()[:8])[0] / 1e6
+        except (OSError, struct.error):
+            return None
+
+    def stop(self):
+        if self.process is None:
+            return {}, ["harness never started"]
+        if self.process.poll() is None:
+            self.process.stdin.close()
+            try:
+                self.process.wait(timeout=60)
+            except subprocess.TimeoutExpired:
+                self.process.kill()
+                self.process.wait()
+        results, failures = {}, []
+        for line in self.out.read_text(errors="replace").splitlines():
+            words = line.split()
+            if len(words) == 3 and words[0] == "result":
+                results[words[1]] = float(words[2])
+            elif line.startswith("failure "):
+                failures.append(line[8:])
+        if "failures" not in results:
+            failures.append(f"no summary from the harness (exit status {self.process.returncode}), see {self.log_path}")
+        elif self.process.returncode != 0 and not failures:
+            failures.append(f"harness exit status {self.process.returncode}")
+        return results, failures
+
+
+def host_tool(arguments, step, harness, timeout):
+    """Run python3 -m dflhost with its output shown as it comes"""
+    environment = dict(os.environ, PYTHONPATH=str(HOST) + os.pathsep + os.environ.get("PYTHONPATH", ""))
+    command = [sys.executable, "-m", "dflhost"] + arguments
+    log(f"tap: {step.name}: dflhost {' '.join(arguments)}")
+    start = time.time()
+    begin_us = harness.simulated_us()
+    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=ROOT,
+                               env=environment)
+    lines = []
+
+    def follow():
+        for line in process.stdout:
+            lines.append(line.rstrip())
+            log(f"  host: {line.rstrip()}")
+
+    reader = threading.Thread(target=follow, daemon=True)
+    reader.start()
+    try:
+        process.wait(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        process.kill()
+        process.wait()
+        step.failure = f"no result within {timeout:.0f} s of wall time"
+    reader.join(5)
+    step.wall = time.time() - start
+    end_us = harness.simulated_us()
+    if begin_us is not None and end_us is not None:
+        step.simulated_us = end_us - begin_us
+    if step.failure is None and process.returncode != 0:
+        tail = next((line for line in reversed(lines) if line.strip()), "no output")
+        step.failure = f"exit status {process.returncode}: {tail}"
+    return lines
+
+
+# Namespace and TAP device
+def enter_namespace(args):
+    """Run this script again in a new user and network namespace"""
+    if shutil.which("unshare") is None:
+        log("tap: FAIL: unshare is not installed, so no network namespace can be made")
+        return 1
+    namespace = ["unshare", "--user", "--map-root-user", "--net"]
+    probe = subprocess.run(namespace + ["true"], capture_output=True, text=True)
+    if probe.returncode != 0:
+        log(f"tap: FAIL: the machine refuses a user and network namespace: "
+            f"{probe.stderr.strip() or 'exit status ' + str(probe.returncode)}")
+        return 1
+    log(f"tap: entering a new user and network namespace ({' '.join(namespace)})")
+    return subprocess.call(namespace + ["--", sys.executable, str(Path(__file__).resolve()), "--inside"] + sys.argv[1:])
+
+
+def make_tap():
+    """Create and bring up the TAP device, or give the reason it failed"""
+    commands = [["ip", "tuntap", "add", "dev", TAP_NAME, "mode", "tap"],
+                ["ip", "link", "set", "dev", TAP_NAME, "txqueuelen", "10000"],
+                ["ip", "link", "set", "dev", TAP_NAME, "up"]]
+    if not Path("/dev/net/tun").exists():
+        return "/dev/net/tun does not exist"
+    for command in commands:
+        result = subprocess.run(command, capture_output=True, text=True)
+        if result.returncode != 0:
+            return f"{' '.join(command)}: {result.stderr.strip() or 'exit status ' + str(result.returncode)}"
+    return None
+
+
+# Device output from the frame capture, checked against the model and zlib
+def read_pcap(path):
+    data = path.read_bytes()
+    magic = struct.unpack("<I", data[:4])[0]
+    if magic != 0xA1B23C4D:
+        raise ValueError(f"{path} is not a nanosecond pcap file")
+    frames = []
+    at = 24
+    while at + 16 <= len(data):
+        seconds, nanoseconds, length, _ = struct.unpack("<IIII", data[at:at + 16])
+        frames.append((seconds * 1e9 + nanoseconds, data[at + 16:at + 16 + length]))
+        at += 16 + length
+    if at != len(data):
+        raise ValueError(f"{path} ends inside a frame record")
+    return frames
+
+
+def device_output(frames):
+    """Compressed blocks of the output frames, keyed by block number"""
+    blocks, problems = {}, []
+    for _, frame in frames:
+        if frame[6:12] != DEVICE_MAC or struct.unpack(">H", frame[12:14])[0] != ETHERTYPE:
+            continue
+        kind, code, _stream, _sequence, number, offset, length, extra, payload_length = HEADER.unpack(frame[14:38])
+        if kind != TYPE_OUTPUT:
+            continue
+        payload = frame[38:38 + payload_length]
+        block = blocks.setdefault(number, {"data": bytearray(length), "filled": set(), "original": extra + 1,
+                                           "code": code})
+        if len(block["data"]) != length or offset + len(payload) > length:
+            problems.append(f"block {number}: frame at {offset} of {len(payload)} bytes against length {length}")
+            continue
+        if offset in block["filled"]:
+            if block["data"][offset:offset + len(payload)] != payload:
+                problems.append(f"block {number}: frame at {offset} sent again with other bytes")
+            continue
+        block["data"][offset:offset + len(payload)] = payload
+        block["filled"].add(offset)
+    return blocks, problems
+
+
+def model_streams(dflc, files, folder):
+    """(input, model stream) of each block in the order that the host tool numbers them"""
+    folder.mkdir(parents=True, exist_ok=True)
+    pairs = []
+    for path in files:
+        data = path.read_bytes()
+        prefix = folder / path.stem
+        result = subprocess.run([str(dflc), "compress", str(path), "--block", str(BLOCK), "--out", str(prefix)],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            raise RuntimeError(f"dflc failed on {path.name}: {result.stderr.strip()}")
+        for number, start in enumerate(range(0, len(data), BLOCK)):
+            stream = Path(f"{prefix}.{number}.bin")
+            if not stream.exists():
+                raise RuntimeError(f"dflc wrote no stream for block {number} of {path.name}")
+            pairs.append((f"{path.name} block {number}", data[start:start + BLOCK], stream.read_bytes()))
+    return pairs
+
+
+def check_output(pcap, pairs, step):
+    blocks, problems = device_output(read_pcap(pcap))
+    checked = 0
+    for number, (name, original, expected) in enumerate(pairs):
+        block = blocks.get(number)
+        if block is None:
+            problems.append(f"block {number} ({name}): no output on the wire")
+            continue
+        data = bytes(block["data"])
+        covered = sum(min(1472, len(data) - offset) for offset in block["filled"])
+        if covered != len(data):
+            problems.append(f"block {number} ({name}): {covered} of {len(data)} bytes on the wire")
+            continue
+        if block["code"] != 0 or block["original"] != len(original):
+            problems.append(f"block {number} ({name}): status {block['code']}, original length {block['original']}")
+        if data != expected:
+            at = next((i for i, (a, b) in enumerate(zip(data, expected)) if a != b), min(len(data), len(expected)))
+            problems.append(f"block {number} ({name}): differs from the model at byte {at}")
+            continue
+        try:
+            inflated = zlib.decompress(data, -15)
+        except zlib.error as error:
+            problems.append(f"block {number} ({name}): zlib refuses it: {error}")
+            continue
+        if inflated != original:
+            problems.append(f"block {number} ({name}): zlib restores other bytes")
+            continue
+        checked += 1
+    extra = sorted(set(blocks) - set(range(len(pairs))))
+    if extra:
+        problems.append(f"output for blocks that were never sent: {extra[:5]}")
+    step.detail = f"{checked} of {len(pairs)} blocks equal to the model and restored by zlib"
+    if problems:
+        step.failure = "; ".join(problems[:4]) + (f" and {len(problems) - 4} more" if len(problems) > 4 else "")
+    return checked
+
+
+def inside(args):
+    start = time.time()
+    build = Path(args.build).resolve()
+    simulator = build / "obj" / "tap_sim"
+    dflc = Path(args.dflc).resolve()
+    files = rate_corpus()[:args.files]
+    steps = [Step(name) for name in ("namespace", "harness", "connect", "arm", "stream", "model", "offload")]
+    step = {s.name: s for s in steps}
+    for each in steps:
+        each.detail = "not run"
+    harness = None
+    results = {}
+
+    def run_steps():
+        nonlocal harness
+        reason = make_tap()
+        step["namespace"].detail = f"TAP device {TAP_NAME} up in a new user and network namespace"
+        if reason:
+            step["namespace"].failure = reason
+            return None
+        for path in [simulator, dflc] + files:
+            if not path.exists():
+                step["harness"].failure = f"{path} is missing"
+                return None
+        log(f"tap: preparing the model streams of {len(files)} files")
+        pairs = model_streams(dflc, files, build / "model")
+
+        harness = Harness(build, simulator, args.limit_ms)
+        log(f"tap: starting {simulator.name} on {TAP_NAME}")
+        step["harness"].detail = ""
+        if not harness.start():
+            step["harness"].failure = harness.attach_error or "harness exited before it attached"
+            return None
+        bridge = ["--bridge", str(harness.bridge), "--sim-clock", str(harness.clock)]
+
+        # Identify the image through the bridge
+        current = step["connect"]
+        current.detail = ""
+        lines = host_tool(["connect"] + bridge, current, harness, args.step_timeout)
+        current.detail = next((line for line in lines if "release" in line.lower()), "")
+
+        # Arm a trace capture
+        current = step["arm"]
+        current.detail = ""
+        host_tool(["trace", "arm", "--post", str(args.trace_records)] + bridge, current, harness, args.step_timeout)
+
+        # Stream the corpus over the raw socket
+        current = step["stream"]
+        clock = [] if args.wall_clock else ["--sim-clock", str(harness.clock)]
+        lines = host_tool(["run", TAP_NAME] + [str(path) for path in files] + ["--block", str(BLOCK)] + clock,
+                          current, harness, args.stream_timeout)
+        current.detail = next((line for line in reversed(lines) if line.startswith("run:")), "no summary line")
+        if current.failure is None and f"run: {len(pairs)} blocks returned, 0 differ" not in lines:
+            current.failure = f"expected {len(pairs)} blocks returned and none differing"
+
+        # Offload the capture
+        current = step["offload"]
+        current.detail = ""
+        host_tool(["trace", "offload", "--out", str(harness.folder / "trace.bin")] + bridge, current, harness,
+                  args.step_timeout)
+        return pairs
+
+    try:
+        pairs = run_steps()
+    finally:
+        if harness is not None:
+            results, failures = harness.stop()
+            step["harness"].detail = (f"{results.get('frames_in', 0):.0f} frames in, "
+                                      f"{results.get('frames_out', 0):.0f} out, "
+                                      f"{results.get('bridge_words_in', 0):.0f} bridge words in, "
+                                      f"{results.get('bridge_words_out', 0):.0f} out")
+            if failures:
+                step["harness"].failure = "; ".join(failures[:4])
+
+    # Every block on the wire against the model and zlib
+    checked = 0
+    if pairs is not None:
+        try:
+            checked = check_output(harness.pcap, pairs, step["model"])
+        except (OSError, ValueError) as error:
+            step["model"].failure = str(error)
+    wall = time.time() - start
+
+    log("")
+    log("tap: summary")
+    for each in steps:
+        state = "FAILED" if each.failure or each.detail == "not run" else "passed"
+        figures = f" ({each.simulated_us / 1000:.3f} ms simulated, {each.wall:.0f} s)" if each.simulated_us else ""
+        log(f"  {each.name:10s} {state}{figures}: {each.failure or each.detail}")
+    simulated_ms = results.get("simulated_us", 0) / 1000
+    log(f"tap: {simulated_ms:.3f} ms simulated, {checked} blocks checked against the model and zlib, "
+        f"{wall:.0f} s of wall time ({wall / simulated_ms if simulated_ms else 0:.1f} s per simulated ms)")
+    if args.record:
+        write_record(Path(args.record), steps, results, checked, wall, files)
+        log(f"tap: record in {args.record}")
+    failed = [each.name for each in steps if each.failure or each.detail == "not run"]
+    log(f"{len(steps) - len(failed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+def commit():
+    head = subprocess.run(["git", "rev-parse", "--short=10", "HEAD"], cwd=ROOT, capture_output=True, text=True)
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "rtl", "tb", "host"],
+                           cwd=ROOT, capture_output=True, text=True).stdout.strip()
+    return head.stdout.strip() + (" with uncommitted changes" if dirty else "")
+
+
+def write_record(path, steps, results, checked, wall, files):
+    lines = [f"Made by ``make host-tap`` on commit ``{commit()}``: {len(files)} files of the rate corpus in "
+             f"{BLOCK}-byte blocks, {results.get('simulated_us', 0) / 1000:.3f} ms simulated, {checked} blocks "
+             f"checked, {wall:.0f} s of wall time.", "",
+             ".. list-table::", "   :header-rows: 1", "",
+             "   * - Step", "     - Simulated ms", "     - Wall s", "     - Result"]
+    for each in steps:
+        state = "FAILED: " + each.failure if each.failure else ("not run" if each.detail == "not run" else each.detail)
+        lines += [f"   * - {each.name}",
+                  f"     - {each.simulated_us / 1000:.3f}" if each.simulated_us else "     - ",
+                  f"     - {each.wall:.0f}" if each.wall else "     - ",
+                  f"     - {state}"]
+    lines += ["", "Harness figures::", ""]
+    lines += [f"    {name} {value:.0f}" for name, value in results.items()]
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Host tool over a TAP device against dfl_top in Verilator")
+    parser.add_argument("--build", default=str(ROOT / "build" / "tap"))
+    parser.add_argument("--dflc", default=str(ROOT / "build" / "model" / "dflc"))
+    parser.add_argument("--files", type=int, default=7, help="how many files of the rate corpus to send")
+    parser.add_argument("--trace-records", type=int, default=4096)
+    parser.add_argument("--limit-ms", type=float, default=40.0, help="simulated time after which the harness fails")
+    parser.add_argument("--step-timeout", type=float, default=120.0, help="wall seconds for each bridge step")
+    parser.add_argument("--stream-timeout", type=float, default=720.0, help="wall seconds for the stream")
+    parser.add_argument("--wall-clock", action="store_true", help="run the stream without --sim-clock")
+    parser.add_argument("--record", help="write the record tables here")
+    parser.add_argument("--inside", action="store_true", help=argparse.SUPPRESS)
+    args = parser.parse_args()
+    if not args.inside:
+        return enter_namespace(args)
+    return inside(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
