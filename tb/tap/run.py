@@ -5,6 +5,7 @@ import argparse
 import importlib.util
 import os
 import shutil
+import stat
 import struct
 import subprocess
 import sys
@@ -185,7 +186,11 @@ def make_tap():
     for command in commands:
         result = subprocess.run(command, capture_output=True, text=True)
         if result.returncode != 0:
-            return f"{' '.join(command)}: {result.stderr.strip() or 'exit status ' + str(result.returncode)}"
+            reason = f"{' '.join(command)}: {result.stderr.strip() or 'exit status ' + str(result.returncode)}"
+            if "Permission denied" in result.stderr and not os.access("/dev/net/tun", os.R_OK | os.W_OK):
+                mode = stat.filemode(os.stat("/dev/net/tun").st_mode)
+                reason += f" (/dev/net/tun is {mode}, and this user must be able to read and write it)"
+            return reason
     return None
 
 
@@ -360,11 +365,22 @@ def inside(args):
             if failures:
                 step["harness"].failure = "; ".join(failures[:4])
 
-    # Every block on the wire against the model and zlib
+    # Every block on the wire against the model and zlib, then once with a
+    # byte of one model stream flipped, which the check must catch
     checked = 0
     if pairs is not None:
         try:
             checked = check_output(harness.pcap, pairs, step["model"])
+            planted = Step("planted")
+            name, original, stream = pairs[-1]
+            spoiled = pairs[:-1] + [(name, original, stream[:100] + bytes([stream[100] ^ 1]) + stream[101:])]
+            check_output(harness.pcap, spoiled, planted)
+            caught = planted.failure is not None and "differs from the model at byte 100" in planted.failure
+            log(f"tap: planted fault in the model stream of {name} {'caught' if caught else 'NOT CAUGHT'}")
+            if not caught and step["model"].failure is None:
+                step["model"].failure = "a model stream with byte 100 flipped was not caught"
+            elif caught:
+                step["model"].detail += ", planted fault caught"
         except (OSError, ValueError) as error:
             step["model"].failure = str(error)
     wall = time.time() - start
