@@ -254,8 +254,11 @@ def model_streams(dflc, files, folder):
     return pairs
 
 
-def check_output(pcap, pairs, step):
-    blocks, problems = device_output(read_pcap(pcap))
+def check_output(pcap, pairs, step, until_us=None):
+    frames = read_pcap(pcap)
+    if until_us is not None:
+        frames = [(stamp, frame) for stamp, frame in frames if stamp <= until_us * 1000]
+    blocks, problems = device_output(frames)
     checked = 0
     for number, (name, original, expected) in enumerate(pairs):
         block = blocks.get(number)
@@ -297,12 +300,13 @@ def inside(args):
     simulator = build / "obj" / "tap_sim"
     dflc = Path(args.dflc).resolve()
     files = rate_corpus()[:args.files]
-    steps = [Step(name) for name in ("namespace", "harness", "connect", "arm", "stream", "model", "offload")]
+    steps = [Step(name) for name in ("namespace", "harness", "connect", "arm", "stream", "model", "offload", "again")]
     step = {s.name: s for s in steps}
     for each in steps:
         each.detail = "not run"
     harness = None
     results = {}
+    stream_end_us = [None]
 
     def run_steps():
         nonlocal harness
@@ -340,17 +344,30 @@ def inside(args):
         # Stream the corpus over the raw socket
         current = step["stream"]
         clock = [] if args.wall_clock else ["--sim-clock", str(harness.clock)]
-        lines = host_tool(["run", TAP_NAME] + [str(path) for path in files] + ["--block", str(BLOCK)] + clock,
+        lines = host_tool(["run", TAP_NAME] + [str(path) for path in files]
+                          + ["--block", str(BLOCK), "--timeout", str(args.stream_limit)] + clock,
                           current, harness, args.stream_timeout)
         current.detail = next((line for line in reversed(lines) if line.startswith("run:")), "no summary line")
         if current.failure is None and f"run: {len(pairs)} blocks returned, 0 differ" not in lines:
             current.failure = f"expected {len(pairs)} blocks returned and none differing"
+        stream_end_us[0] = harness.simulated_us()
 
         # Offload the capture
         current = step["offload"]
         current.detail = ""
         host_tool(["trace", "offload", "--out", str(harness.folder / "trace.bin")] + bridge, current, harness,
                   args.step_timeout)
+
+        # Start a second host session on the same device, as a bench user
+        # does with a second command
+        current = step["again"]
+        again = files[2 % len(files)]
+        blocks = (again.stat().st_size + BLOCK - 1) // BLOCK
+        lines = host_tool(["run", TAP_NAME, str(again), "--block", str(BLOCK), "--timeout", str(args.again_limit)] + clock,
+                          current, harness, args.stream_timeout)
+        current.detail = next((line for line in reversed(lines) if line.startswith("run:")), "no summary line")
+        if current.failure is None and f"run: {blocks} blocks returned, 0 differ" not in lines:
+            current.failure = f"expected {blocks} blocks returned and none differing"
         return pairs
 
     try:
@@ -370,11 +387,11 @@ def inside(args):
     checked = 0
     if pairs is not None:
         try:
-            checked = check_output(harness.pcap, pairs, step["model"])
+            checked = check_output(harness.pcap, pairs, step["model"], stream_end_us[0])
             planted = Step("planted")
             name, original, stream = pairs[-1]
             spoiled = pairs[:-1] + [(name, original, stream[:100] + bytes([stream[100] ^ 1]) + stream[101:])]
-            check_output(harness.pcap, spoiled, planted)
+            check_output(harness.pcap, spoiled, planted, stream_end_us[0])
             caught = planted.failure is not None and "differs from the model at byte 100" in planted.failure
             log(f"tap: planted fault in the model stream of {name} {'caught' if caught else 'NOT CAUGHT'}")
             if not caught and step["model"].failure is None:
@@ -433,9 +450,13 @@ def main():
     parser.add_argument("--dflc", default=str(ROOT / "build" / "model" / "dflc"))
     parser.add_argument("--files", type=int, default=7, help="how many files of the rate corpus to send")
     parser.add_argument("--trace-records", type=int, default=4096)
-    parser.add_argument("--limit-ms", type=float, default=40.0, help="simulated time after which the harness fails")
+    parser.add_argument("--limit-ms", type=float, default=50.0, help="simulated time after which the harness fails")
     parser.add_argument("--step-timeout", type=float, default=120.0, help="wall seconds for each bridge step")
     parser.add_argument("--stream-timeout", type=float, default=720.0, help="wall seconds for the stream")
+    parser.add_argument("--stream-limit", type=float, default=0.035,
+                        help="run limit of the stream, in simulated seconds")
+    parser.add_argument("--again-limit", type=float, default=0.008,
+                        help="run limit of the second session, in simulated seconds")
     parser.add_argument("--wall-clock", action="store_true", help="run the stream without --sim-clock")
     parser.add_argument("--record", help="write the record tables here")
     parser.add_argument("--inside", action="store_true", help=argparse.SUPPRESS)
