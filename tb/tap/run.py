@@ -160,6 +160,73 @@ def host_tool(arguments, step, harness, timeout):
     return lines
 
 
+# Trace capture through the tool's own bridge module, because the tool has no
+# command that arms a capture
+TRACE_CONTROL = 0x2000
+TRACE_VALUE = 0x2004
+TRACE_MASK = 0x2008
+TRACE_PRE = 0x200C
+TRACE_POST = 0x2010
+TRACE_FILL = 0x2034
+RESET_STATUS = 0x0014
+SDRAM_STATUS = 0x3000
+
+
+def arm_capture(harness, step, records, timeout):
+    log(f"tap: {step.name}: waiting for the resets and the SDRAM, then arming a capture of {records} records")
+    start = time.time()
+    begin_us = harness.simulated_us()
+    sys.path.insert(0, str(HOST))
+    try:
+        from dflhost.bridge import open_bridge
+        from dflhost.clock import make_clock
+        clock = make_clock(str(harness.clock), timeout)
+        bridge = open_bridge(str(harness.bridge), clock, 1.0)
+        try:
+            # Wait as a bench user waits for the board to come up
+            deadline = clock.now() + 0.002
+            while (bridge.read(RESET_STATUS) & 0x1F) or not (bridge.read(SDRAM_STATUS) & 1):
+                if clock.now() > deadline:
+                    raise TimeoutError("the resets and the SDRAM were not up within 2 ms")
+                clock.sleep(10e-6)
+            up_us = clock.now() * 1e6
+            for address, value in ((TRACE_MASK, 0), (TRACE_VALUE, 0), (TRACE_PRE, 0), (TRACE_POST, records - 1),
+                                   (TRACE_FILL, 0), (TRACE_CONTROL, 1)):
+                bridge.write(address, value)
+            control = bridge.read(TRACE_CONTROL)
+        finally:
+            bridge.close()
+        step.detail = (f"SDRAM up at {up_us:.1f} us, capture armed with trigger mask 0, PRE_COUNT 0, "
+                       f"POST_COUNT {records - 1}, CONTROL 0x{control:08X}")
+        if not control & 1 or control & 0x8:
+            step.failure = f"CONTROL reads 0x{control:08X} after the arm (armed bit clear or BROKEN set)"
+    except Exception as error:  # every failure of the tool's module is this step's failure
+        step.failure = f"{type(error).__name__}: {error}"
+    step.wall = time.time() - start
+    end_us = harness.simulated_us()
+    if begin_us is not None and end_us is not None:
+        step.simulated_us = end_us - begin_us
+    log(f"tap: {step.name}: {step.failure or step.detail}")
+
+
+def check_offload(lines, path, records, step):
+    """Labels of the offloaded records: a whole capture, no record missing"""
+    state = next((line for line in lines if "CONTROL 0x" in line), "no capture state printed")
+    if not path.exists():
+        step.failure = step.failure or f"no record file {path.name}"
+        step.detail = state
+        return
+    labels = {}
+    for line in path.read_text().splitlines():
+        label = line.split()[0] if line.split() else ""
+        labels[label] = labels.get(label, 0) + 1
+    counts = ", ".join(f"{count} {label}" for label, count in sorted(labels.items()))
+    step.detail = f"{sum(labels.values())} records ({counts or 'none'}); {state.split(': ', 1)[-1]}"
+    expected = {"trigger": 1, "post-trigger": records - 1}
+    if step.failure is None and labels != expected:
+        step.failure = f"expected 1 trigger and {records - 1} post-trigger records, got {counts or 'none'}"
+
+
 # Namespace and TAP device
 def enter_namespace(args):
     """Run this script again in a new user and network namespace"""
@@ -300,7 +367,7 @@ def inside(args):
     simulator = build / "obj" / "tap_sim"
     dflc = Path(args.dflc).resolve()
     files = rate_corpus()[:args.files]
-    steps = [Step(name) for name in ("namespace", "harness", "connect", "arm", "stream", "model", "offload", "again")]
+    steps = [Step(name) for name in ("namespace", "harness", "identify", "arm", "stream", "model", "offload", "again")]
     step = {s.name: s for s in steps}
     for each in steps:
         each.detail = "not run"
@@ -331,21 +398,23 @@ def inside(args):
         bridge = ["--bridge", str(harness.bridge), "--sim-clock", str(harness.clock)]
 
         # Identify the image through the bridge
-        current = step["connect"]
+        current = step["identify"]
         current.detail = ""
-        lines = host_tool(["connect"] + bridge, current, harness, args.step_timeout)
-        current.detail = next((line for line in lines if "release" in line.lower()), "")
+        lines = host_tool(["identify"] + bridge, current, harness, args.step_timeout)
+        current.detail = next((line for line in lines if "release" in line), "no identification line")
+        if current.failure is None and "release" not in current.detail:
+            current.failure = "the tool printed no release"
 
         # Arm a trace capture
         current = step["arm"]
-        current.detail = ""
-        host_tool(["trace", "arm", "--post", str(args.trace_records)] + bridge, current, harness, args.step_timeout)
+        arm_capture(harness, current, args.trace_records, args.step_timeout)
 
         # Stream the corpus over the raw socket
         current = step["stream"]
         clock = [] if args.wall_clock else ["--sim-clock", str(harness.clock)]
+        limit = [] if args.wall_clock else ["--timeout", str(args.stream_limit)]
         lines = host_tool(["run", TAP_NAME] + [str(path) for path in files]
-                          + ["--block", str(BLOCK), "--timeout", str(args.stream_limit)] + clock,
+                          + ["--block", str(BLOCK), "--bridge", str(harness.bridge)] + limit + clock,
                           current, harness, args.stream_timeout)
         current.detail = next((line for line in reversed(lines) if line.startswith("run:")), "no summary line")
         if current.failure is None and f"run: {len(pairs)} blocks returned, 0 differ" not in lines:
@@ -355,15 +424,18 @@ def inside(args):
         # Offload the capture
         current = step["offload"]
         current.detail = ""
-        host_tool(["trace", "offload", "--out", str(harness.folder / "trace.bin")] + bridge, current, harness,
-                  args.step_timeout)
+        records = harness.folder / "trace.txt"
+        records.unlink(missing_ok=True)
+        lines = host_tool(["trace-offload", "--output", str(records)] + bridge, current, harness, args.step_timeout)
+        check_offload(lines, records, args.trace_records, current)
 
         # Start a second host session on the same device, as a bench user
         # does with a second command
         current = step["again"]
         again = files[2 % len(files)]
         blocks = (again.stat().st_size + BLOCK - 1) // BLOCK
-        lines = host_tool(["run", TAP_NAME, str(again), "--block", str(BLOCK), "--timeout", str(args.again_limit)] + clock,
+        limit = [] if args.wall_clock else ["--timeout", str(args.again_limit)]
+        lines = host_tool(["run", TAP_NAME, str(again), "--block", str(BLOCK)] + limit + clock,
                           current, harness, args.stream_timeout)
         current.detail = next((line for line in reversed(lines) if line.startswith("run:")), "no summary line")
         if current.failure is None and f"run: {blocks} blocks returned, 0 differ" not in lines:
@@ -449,7 +521,7 @@ def main():
     parser.add_argument("--build", default=str(ROOT / "build" / "tap"))
     parser.add_argument("--dflc", default=str(ROOT / "build" / "model" / "dflc"))
     parser.add_argument("--files", type=int, default=7, help="how many files of the rate corpus to send")
-    parser.add_argument("--trace-records", type=int, default=4096)
+    parser.add_argument("--trace-records", type=int, default=2048, help="records of the capture, trigger included")
     parser.add_argument("--limit-ms", type=float, default=50.0, help="simulated time after which the harness fails")
     parser.add_argument("--step-timeout", type=float, default=120.0, help="wall seconds for each bridge step")
     parser.add_argument("--stream-timeout", type=float, default=720.0, help="wall seconds for the stream")
@@ -457,7 +529,8 @@ def main():
                         help="run limit of the stream, in simulated seconds")
     parser.add_argument("--again-limit", type=float, default=0.008,
                         help="run limit of the second session, in simulated seconds")
-    parser.add_argument("--wall-clock", action="store_true", help="run the stream without --sim-clock")
+    parser.add_argument("--wall-clock", action="store_true",
+                        help="run both streams on the wall-clock defaults of the tool")
     parser.add_argument("--record", help="write the record tables here")
     parser.add_argument("--inside", action="store_true", help=argparse.SUPPRESS)
     args = parser.parse_args()
