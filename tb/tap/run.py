@@ -169,6 +169,7 @@ TRACE_PRE = 0x200C
 TRACE_POST = 0x2010
 TRACE_FILL = 0x2034
 RESET_STATUS = 0x0014
+CORE_MHZ = 50
 SDRAM_STATUS = 0x3000
 
 
@@ -209,22 +210,31 @@ def arm_capture(harness, step, records, timeout):
     log(f"tap: {step.name}: {step.failure or step.detail}")
 
 
-def check_offload(lines, path, records, step):
+def check_offload(lines, path, records, step, until_us):
     """Labels of the offloaded records: a whole capture, no record missing"""
+    until_cycles = (until_us or 0) * CORE_MHZ
     state = next((line for line in lines if "CONTROL 0x" in line), "no capture state printed")
     if not path.exists():
         step.failure = step.failure or f"no record file {path.name}"
         step.detail = state
         return
-    labels = {}
+    labels, positions, late = {}, [], 0
     for line in path.read_text().splitlines():
-        label = line.split()[0] if line.split() else ""
+        words = line.split()
+        label = words[0] if words else ""
         labels[label] = labels.get(label, 0) + 1
+        if len(words) >= 5 and words[3] == "t":
+            positions.append(int(words[2]))
+            late += int(words[4]) > until_cycles
     counts = ", ".join(f"{count} {label}" for label, count in sorted(labels.items()))
     step.detail = f"{sum(labels.values())} records ({counts or 'none'}); {state.split(': ', 1)[-1]}"
     expected = {"trigger": 1, "post-trigger": records - 1}
     if step.failure is None and labels != expected:
         step.failure = f"expected 1 trigger and {records - 1} post-trigger records, got {counts or 'none'}"
+    elif step.failure is None and positions != list(range(positions[0] if positions else 0, len(positions))):
+        step.failure = "the records are not at consecutive ring positions"
+    elif step.failure is None and late:
+        step.failure = f"{late} records stamped after the simulated time of the offload"
 
 
 # Namespace and TAP device
@@ -427,7 +437,7 @@ def inside(args):
         records = harness.folder / "trace.txt"
         records.unlink(missing_ok=True)
         lines = host_tool(["trace-offload", "--output", str(records)] + bridge, current, harness, args.step_timeout)
-        check_offload(lines, records, args.trace_records, current)
+        check_offload(lines, records, args.trace_records, current, harness.simulated_us())
 
         # Start a second host session on the same device, as a bench user
         # does with a second command
@@ -521,13 +531,13 @@ def main():
     parser.add_argument("--build", default=str(ROOT / "build" / "tap"))
     parser.add_argument("--dflc", default=str(ROOT / "build" / "model" / "dflc"))
     parser.add_argument("--files", type=int, default=7, help="how many files of the rate corpus to send")
-    parser.add_argument("--trace-records", type=int, default=2048, help="records of the capture, trigger included")
+    parser.add_argument("--trace-records", type=int, default=1024, help="records of the capture, trigger included")
     parser.add_argument("--limit-ms", type=float, default=50.0, help="simulated time after which the harness fails")
     parser.add_argument("--step-timeout", type=float, default=120.0, help="wall seconds for each bridge step")
     parser.add_argument("--stream-timeout", type=float, default=720.0, help="wall seconds for the stream")
     parser.add_argument("--stream-limit", type=float, default=0.035,
                         help="run limit of the stream, in simulated seconds")
-    parser.add_argument("--again-limit", type=float, default=0.008,
+    parser.add_argument("--again-limit", type=float, default=0.006,
                         help="run limit of the second session, in simulated seconds")
     parser.add_argument("--wall-clock", action="store_true",
                         help="run both streams on the wall-clock defaults of the tool")
