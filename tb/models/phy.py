@@ -52,6 +52,12 @@ class PhyModel:
         self._phase_fs = 0.0
         self._tasks = []
 
+        # Receive window of the board. When set, eye() is asked at the start
+        # of every frame whether the design's capture point lies inside the
+        # data eye, and a frame outside it goes out mis-sampled.
+        self.eye = None
+        self.missampled = 0
+
     # Control
     async def start(self):
         self.rxc.value = 0
@@ -150,6 +156,12 @@ class PhyModel:
             self._idle_event.clear()
             await self._idle_event.wait()
 
+    def _missample(self, data):
+        """Frame as a capture outside the eye takes it: the preamble and SFD
+        survive, every later nibble has its low bit wrong, so the FCS fails"""
+        self.missampled += 1
+        return data[:len(PREAMBLE)] + bytes(byte ^ 0x11 for byte in data[len(PREAMBLE):])
+
     # Receive clock and data toward the device
     def _period_fs(self):
         if self.drift_ppm:
@@ -200,6 +212,8 @@ class PhyModel:
             # Pick the nibbles of this cycle
             if pending is None and gap >= GAP_BYTES and self.transmit and self.link:
                 data, error_at, done = self.transmit[0]
+                if self.eye is not None and not self.eye():
+                    data = self._missample(data)
                 pending = (data, error_at, done, 0, 0)
                 self.send_log.append((get_sim_time("ns"), None, len(data)))
             if pending is not None:

@@ -180,6 +180,34 @@ module sdram_model #(
 
     wire [3:0] command = {cs_n, ras_n, cas_n, we_n};
 
+    // Board trace added at run time to both directions of every path, in ps.
+    // A test sets it before the clocks start, so that one build covers
+    // several boards.
+    integer    board_extra_ps;
+    real       board_extra;
+
+    initial begin
+        board_extra_ps = 0;
+        if (!$value$plusargs("sdram_board_extra_ps=%d", board_extra_ps))
+            board_extra_ps = 0;
+    end
+
+    always @(board_extra_ps)
+        board_extra = board_extra_ps / 1000.0;
+
+    // Command, address and write data as sampled. A setup violation
+    // inverts some of the sampled bits, as a real chip may take any value,
+    // so that a pattern test sees a phase outside the window.
+    reg  [12:0] sampled_a;
+    reg  [1:0]  sampled_ba;
+    reg         data_garbled;
+    integer     garbled;
+
+    initial begin
+        garbled = 0;
+        data_garbled = 1'b0;
+    end
+
     // Device state
     real       first_edge;
     real       last_edge;
@@ -326,7 +354,7 @@ module sdram_model #(
     end
 
     always @(dq)
-        dq_chip <= #(T_WRITE_DATA) dq;
+        dq_chip <= #(T_WRITE_DATA + board_extra) dq;
 
     always @(dq_chip) begin
         last_data_change = $realtime;
@@ -395,9 +423,28 @@ module sdram_model #(
             for (lane = 0; lane < 8; lane = lane + 1)
                 if (dqm[lane] === 1'b0 && ^dq_chip[8*lane +: 8] === 1'bx)
                     fail("unknown write data under a low DQM");
-            if (now - T_CLOCK_EARLY - last_data_change < T_IS)
+            data_garbled = now - T_CLOCK_EARLY - last_data_change < T_IS;
+            if (data_garbled) begin
                 fail("setup violation on write data");
+                garbled = garbled + 1;
+            end
             write_edge = now;
+        end
+    endtask
+
+    // Drive a beat after a delay longer than a cycle. Verilator drops a
+    // delayed assignment when its statement runs again before it lands, so a
+    // long round trip takes a process of its own per beat.
+    task automatic drive_later;
+        input real    wait_ns;
+        input         with_bytes;
+        input [63:0]  value;
+        input [7:0]   bytes;
+        begin
+            #(wait_ns);
+            dq_out = value;
+            if (with_bytes)
+                dq_drive = bytes;
         end
     endtask
 
@@ -409,8 +456,10 @@ module sdram_model #(
     // Read beat window at the FPGA capture flop, counted from the edges
     // seen here. The late start takes the late clock and the slow return,
     // the early end the early clock and the fast return.
-    localparam real BEAT_START = T_CLOCK_LATE + T_AC + T_RETURN_MAX + T_CAPTURE_SETUP;
-    localparam real BEAT_END = T_OH - T_CLOCK_EARLY + T_RETURN_MIN - T_CAPTURE_HOLD;
+    localparam real BEAT_START_BASE = T_CLOCK_LATE + T_AC + T_RETURN_MAX + T_CAPTURE_SETUP;
+    localparam real BEAT_END_BASE = T_OH - T_CLOCK_EARLY + T_RETURN_MIN - T_CAPTURE_HOLD;
+    real    beat_start;
+    real    beat_end;
     real    period;
     real    beat_open;
     real    check_open;
@@ -431,6 +480,10 @@ module sdram_model #(
     always @(posedge clk) begin
         now = $realtime;
         edge_time = now;
+        beat_start = BEAT_START_BASE + board_extra;
+        beat_end = BEAT_END_BASE + board_extra;
+        sampled_a = a;
+        sampled_ba = ba;
 
         // Clock and power-up
         if (first_edge < 0.0) begin
@@ -468,8 +521,12 @@ module sdram_model #(
         if (!powered && now - first_edge >= T_POWER)
             powered = 1'b1;
 
-        if (now - T_CLOCK_EARLY - last_change < T_IS && last_change > first_edge)
+        if (now - T_CLOCK_EARLY - last_change < T_IS && last_change > first_edge) begin
             fail("setup violation on command, address or DQM pins");
+            sampled_a = a ^ 13'h0155;
+            sampled_ba = ba ^ 2'b10;
+            garbled = garbled + 1;
+        end
         if (cke !== 1'b1)
             fail("CKE low or unknown, power-down is not used by this design");
         if (^{cs_n} === 1'bx || (!cs_n && ^{ras_n, cas_n, we_n} === 1'bx))
@@ -486,7 +543,8 @@ module sdram_model #(
             if (^dqm === 1'bx)
                 fail("unknown DQM during a write");
             beat_column = write_column[2:0] + beat[2:0];
-            write_word({write_bank, write_row, write_column[8:3], beat_column}, dq_chip, dqm);
+            write_word({write_bank, write_row, write_column[8:3], beat_column},
+                       data_garbled ? ~dq_chip : dq_chip, dqm);
             last_write_data[write_bank] = now;
         end
 
@@ -503,51 +561,52 @@ module sdram_model #(
                 CMD_ACTIVE: begin
                     if (!ready)
                         fail("ACTIVE before the initialization sequence");
-                    if (bank_open[ba])
+                    if (bank_open[sampled_ba])
                         fail("ACTIVE to an open bank");
-                    if (now - last_precharge[ba] < T_RP)
+                    if (now - last_precharge[sampled_ba] < T_RP)
                         fail("ACTIVE before tRP");
-                    if (now - last_active[ba] < T_RC)
+                    if (now - last_active[sampled_ba] < T_RC)
                         fail("ACTIVE before tRC");
                     if (now - last_active_any < T_RRD)
                         fail("ACTIVE before tRRD");
                     if (now - last_refresh < T_RFC)
                         fail("ACTIVE before tRFC");
-                    bank_open[ba] = 1'b1;
-                    bank_row[ba] = a;
-                    last_active[ba] = now;
+                    bank_open[sampled_ba] = 1'b1;
+                    bank_row[sampled_ba] = sampled_a;
+                    last_active[sampled_ba] = now;
                     last_active_any = now;
                 end
                 CMD_READ: begin
-                    check_column(ba, now);
+                    check_column(sampled_ba, now);
                     columns = columns + 1;
                     older_cycle = read_cycle;
                     older_bank = read_bank;
                     older_row = read_row;
                     older_column = read_column;
                     read_cycle = cycle;
-                    read_bank = ba;
-                    read_row = bank_row[ba];
-                    read_column = a[8:0];
+                    read_bank = sampled_ba;
+                    read_row = bank_row[sampled_ba];
+                    read_column = sampled_a[8:0];
                     column_cycle = cycle;
-                    last_read_cycle[ba] = cycle;
+                    last_read_cycle[sampled_ba] = cycle;
                 end
                 CMD_WRITE: begin
-                    check_column(ba, now);
+                    check_column(sampled_ba, now);
                     columns = columns + 1;
                     if (cycle - read_cycle < CL + BL)
                         fail("WRITE while read data is on DQ");
                     write_cycle = cycle;
-                    write_bank = ba;
-                    write_row = bank_row[ba];
-                    write_column = a[8:0];
+                    write_bank = sampled_ba;
+                    write_row = bank_row[sampled_ba];
+                    write_column = sampled_a[8:0];
                     column_cycle = cycle;
                     check_write_data(now);
-                    write_word({ba, bank_row[ba], a[8:3], a[2:0]}, dq_chip, dqm);
-                    last_write_data[ba] = now;
+                    write_word({sampled_ba, bank_row[sampled_ba], sampled_a[8:3], sampled_a[2:0]},
+                               data_garbled ? ~dq_chip : dq_chip, dqm);
+                    last_write_data[sampled_ba] = now;
                 end
                 CMD_PRECHARGE: begin
-                    if (a[10]) begin
+                    if (sampled_a[10]) begin
                         for (k = 0; k < 4; k = k + 1)
                             check_precharge(k, now);
                         for (k = 0; k < 4; k = k + 1)
@@ -555,8 +614,8 @@ module sdram_model #(
                         if (!ready)
                             precharged = 1'b1;
                     end else begin
-                        check_precharge(ba, now);
-                        last_precharge[ba] = now;
+                        check_precharge(sampled_ba, now);
+                        last_precharge[sampled_ba] = now;
                     end
                 end
                 CMD_REFRESH: begin
@@ -587,11 +646,11 @@ module sdram_model #(
                             fail("LOAD MODE before tRP");
                     if (now - last_refresh < T_RFC)
                         fail("LOAD MODE before tRFC");
-                    if (a !== MODE_EXPECTED || ba !== 2'b00)
+                    if (sampled_a !== MODE_EXPECTED || sampled_ba !== 2'b00)
                         fail("mode word other than burst 8, CAS latency 3");
                     if (!ready && init_refreshes < INIT_REFRESHES)
                         fail("LOAD MODE before the initial refreshes");
-                    mode_word = a;
+                    mode_word = sampled_a;
                     mode_cycle = cycle;
                     last_mode = now;
                     if (!ready && precharged && init_refreshes >= INIT_REFRESHES) begin
@@ -642,19 +701,26 @@ module sdram_model #(
         end
         check_due = beat_ends && beat_driven;
         check_open = beat_open;
-        check_close = now + BEAT_END;
+        check_close = now + beat_end;
 
         // Hold the old beat until its end and show the next one from its
         // start. A beat whose window is empty is shown as unknown.
-        if (beat_ends)
-            dq_out <= #(BEAT_END) {64{1'bx}};
-        if (next_valid && BEAT_START < period + BEAT_END)
-            dq_out <= #(BEAT_START) next_beat;
-        else
-            dq_out <= #(BEAT_START) {64{1'bx}};
-        dq_drive <= #(BEAT_START) next_bytes;
+        if (beat_start < 7.5) begin
+            if (beat_ends)
+                dq_out <= #(beat_end) {64{1'bx}};
+            if (next_valid && beat_start < period + beat_end)
+                dq_out <= #(beat_start) next_beat;
+            else
+                dq_out <= #(beat_start) {64{1'bx}};
+            dq_drive <= #(beat_start) next_bytes;
+        end else begin
+            if (beat_ends)
+                fork drive_later(beat_end, 1'b0, {64{1'bx}}, 8'd0); join_none
+            fork drive_later(beat_start, 1'b1, next_valid && beat_start < period + beat_end ? next_beat : {64{1'bx}},
+                             next_bytes); join_none
+        end
         beat_driven = next_bytes != 8'd0;
-        beat_open = now + BEAT_START;
+        beat_open = now + beat_start;
     end
 
 endmodule
@@ -703,19 +769,40 @@ module sdram_board #(
 
     // Deliver the earliest clock and the latest inputs
     reg         chip_clk = 1'b0;
-    wire        chip_cke;
-    wire [3:0]  chip_command;
-    wire [1:0]  chip_ba;
-    wire [12:0] chip_a;
-    wire [7:0]  chip_dqm;
+    reg         chip_cke = 1'b0;
+    reg  [3:0]  chip_command = 4'b1111;
+    reg  [1:0]  chip_ba = 2'b00;
+    reg  [12:0] chip_a = 13'd0;
+    reg  [7:0]  chip_dqm = 8'hFF;
 
-    always @(sdram_clk)
-        chip_clk <= #(CLOCK_MIN) sdram_clk;
-    assign #(INPUT_MAX) chip_cke = cke;
-    assign #(INPUT_MAX) chip_command = {cs_n, ras_n, cas_n, we_n};
-    assign #(INPUT_MAX) chip_ba = ba;
-    assign #(INPUT_MAX) chip_a = a;
-    assign #(INPUT_MAX) chip_dqm = dqm;
+    task automatic clock_later;
+        input real wait_ns;
+        input      value;
+        begin
+            #(wait_ns);
+            chip_clk = value;
+        end
+    endtask
+
+    // A clock delay beyond half a period takes a process per edge, as in
+    // the model's beat drive
+    always begin
+        @(sdram_clk);
+        if (CLOCK_MIN + model.board_extra < 3.9)
+            chip_clk <= #(CLOCK_MIN + model.board_extra) sdram_clk;
+        else
+            fork clock_later(CLOCK_MIN + model.board_extra, sdram_clk); join_none
+    end
+    always @(cke)
+        chip_cke <= #(INPUT_MAX + model.board_extra) cke;
+    always @(cs_n or ras_n or cas_n or we_n)
+        chip_command <= #(INPUT_MAX + model.board_extra) {cs_n, ras_n, cas_n, we_n};
+    always @(ba)
+        chip_ba <= #(INPUT_MAX + model.board_extra) ba;
+    always @(a)
+        chip_a <= #(INPUT_MAX + model.board_extra) a;
+    always @(dqm)
+        chip_dqm <= #(INPUT_MAX + model.board_extra) dqm;
 
     // DQ stays one net, and the model delays both directions itself, because
     // a delayed tristate net is not resolved in Verilator

@@ -1,5 +1,6 @@
 # Board around the top level
 
+import math
 import os
 import sys
 from pathlib import Path
@@ -87,6 +88,35 @@ DUMP = [
     (0x401C, "tx restarts"), (0x4020, "out_free"), (0x4024, "tx send"), (0x4028, "tx out_done"),
 ]
 
+# RGMII receive window in delay taps on the assumed figures of the interface
+# budget, at the middle of each range: data valid 1.2 ns either side of the
+# RXC edge at the PHY pins, 0.025 ns a tap, RXC pin to IDDRX1F 2.101 ns, data
+# pin to IDDRX1F 1.001 ns plus the taps, IDDRX1F setup 0.305 and hold 0.197
+TAP_NS = 0.025
+RX_VALID_NS = 1.2
+RX_CLOCK_NS = 2.101
+RX_DATA_NS = 1.001
+RX_SETUP_NS = 0.305
+RX_HOLD_NS = 0.197
+
+
+def rx_window(shift_ns=0.0):
+    """(first, last) tap count whose capture lies in the eye, with the
+    clock shift_ns later against the data than the budget assumes"""
+    clock = RX_CLOCK_NS + shift_ns
+    first = (clock + RX_HOLD_NS - RX_VALID_NS - RX_DATA_NS) / TAP_NS
+    last = (clock - RX_SETUP_NS + RX_VALID_NS - RX_DATA_NS) / TAP_NS
+    return max(0, math.ceil(first)), min(127, math.floor(last))
+
+
+# Places where the receive delay cell keeps its tap count, newest first
+RX_TAP_PATHS = [
+    "u_top.u_knobs.rx_reached",
+    "u_top.u_knobs.u_rx_delay.reached",
+    "u_top.u_mac.u_pins.taps",
+]
+
+
 OP_ECHO = 0x00
 OP_READ = 0x01
 OP_WRITE = 0x02
@@ -160,7 +190,7 @@ class Board:
     """Clocks, reset pin, PHY and FIFO-bridge models, and register access"""
 
     def __init__(self, dut, ref_ppm=20.0, usb_ppm=-60.0, rx_ppm=45.0, rx_wander_ppm=0.02, speed=1000,
-                 phy_interrupt=False):
+                 phy_interrupt=False, rx_shift_ns=None, sdram_extra_ns=0.0):
         self.dut = dut
         self.speed = speed
         self.phy_interrupt = phy_interrupt
@@ -176,6 +206,9 @@ class Board:
         self.expected_sdram_errors = 0
         self.target_watch = None
         self.first_access_cycles = {}
+        self.rx_shift_ns = rx_shift_ns
+        self.sdram_extra_ns = sdram_extra_ns
+        self.rx_tap_handle = None
 
     # Power-up
     async def start(self, link=True, phy=True, memory=True):
@@ -189,6 +222,10 @@ class Board:
         dut.sdram_hold_requests.value = 0
         dut.sdram_hold_refresh.value = 0
         dut.trace_hold_events.value = 0
+        if self.sdram_extra_ns:
+            self.sdram_model().board_extra_ps.value = round(self.sdram_extra_ns * 1000)
+            self.log.info("board: SDRAM traces %.3f ns longer each way than the budget assumes",
+                          self.sdram_extra_ns)
         Clock(dut.clk_ref, period_fs(REF_PERIOD_NS, self.ref_ppm), "fs").start()
 
         from fifo_bridge import FifoBridge
@@ -203,6 +240,11 @@ class Board:
             self.phy = PhyModel(dut, period_ns=RX_PERIOD_NS, speed=self.speed, drift_ppm=self.rx_wander_ppm,
                                 interrupt=self.phy_interrupt)
             self.phy.set_ppm(self.rx_ppm)
+            if self.rx_shift_ns is not None:
+                self.phy.eye = self.rx_eye
+                first, last = rx_window(self.rx_shift_ns)
+                self.log.info("board: RXC %.3f ns later against the data than the budget assumes, "
+                              "receive window %d to %d taps", self.rx_shift_ns, first, last)
             await self.phy.start()
         else:
             dut.rgmii_rxd.value = 0
@@ -224,6 +266,29 @@ class Board:
         if link and phy:
             self.host.start()
         return self
+
+    # Receive window of the board
+    def rx_taps(self):
+        """Tap count that the receive delay cell holds now"""
+        if self.rx_tap_handle is None:
+            for path in RX_TAP_PATHS:
+                handle = self.dut
+                try:
+                    for name in path.split("."):
+                        handle = getattr(handle, name)
+                except AttributeError:
+                    continue
+                self.rx_tap_handle = handle
+                self.log.info("board: receive delay taps read from %s", path)
+                break
+            else:
+                raise CheckFailure("board: no tap count of the receive delay cell is visible, "
+                                   f"tried {', '.join(RX_TAP_PATHS)}")
+        return int(self.rx_tap_handle.value) & 0x7F
+
+    def rx_eye(self):
+        first, last = rx_window(self.rx_shift_ns)
+        return first <= self.rx_taps() <= last
 
     # Registers
     async def read(self, address):

@@ -1,0 +1,170 @@
+# Run-time knobs, maintenance and identification
+
+from cocotb.triggers import Timer
+from cocotb.utils import get_sim_time
+
+from board import STATUS_NOT_DECODED, STATUS_OK
+from host import CheckFailure
+
+# Host port, usb domain
+VERSION = 0x0004
+SOURCE_HASH = 0x002C
+VERSION_EXPECTED = 0x0001_0102
+
+# Knob target, ref domain
+RX_DELAY = 0x6000
+SDRAM_PHASE = 0x6004
+MAINTENANCE = 0x6008
+
+RX_DELAY_RESET = 42
+RX_TAPS = 128
+PHASE_STEPS = 32
+EDGES = 2
+
+# Error response of the host port
+STATUS_ERROR = STATUS_NOT_DECODED
+
+
+def rx_fields(value):
+    return {"reached": value & 0x7F, "stepping": value >> 8 & 1, "saturated": value >> 9 & 1,
+            "target": value >> 16 & 0x7F}
+
+
+def phase_fields(value):
+    return {"reached": value & 0x1F, "stepping": value >> 7 & 1, "edge": value >> 8 & 1,
+            "target": value >> 16 & 0x1F}
+
+
+def maintenance_fields(value):
+    return {"on": value & 1, "powering": value >> 1 & 1, "held": value >> 2 & 1}
+
+
+class Knobs:
+    """Receive delay, SDRAM phase and maintenance registers of a started Board"""
+
+    def __init__(self, board):
+        self.board = board
+        self.log = board.log
+
+    # Receive delay
+    async def rx_delay(self):
+        return rx_fields(await self.board.read_ok(RX_DELAY))
+
+    async def set_rx_delay(self, taps, wait=True, limit_us=400):
+        status = await self.board.write(RX_DELAY, taps)
+        if status != STATUS_OK:
+            raise CheckFailure(f"RX_DELAY write of {taps} answered status {status}")
+        if wait:
+            return await self.wait_rx_delay(taps, limit_us)
+        return None
+
+    async def wait_rx_delay(self, taps, limit_us=400):
+        deadline = get_sim_time("us") + limit_us
+        while True:
+            fields = await self.rx_delay()
+            if fields["reached"] == taps and not fields["stepping"]:
+                return fields
+            if get_sim_time("us") > deadline:
+                raise CheckFailure(f"RX_DELAY {fields} {limit_us} us after a write of {taps}")
+            await Timer(2, "us")
+
+    # SDRAM phase and capture edge
+    async def sdram_phase(self):
+        return phase_fields(await self.board.read_ok(SDRAM_PHASE))
+
+    async def write_sdram_phase(self, phase, edge):
+        return await self.board.write(SDRAM_PHASE, edge << 8 | phase & 0x1F)
+
+    async def set_sdram_phase(self, phase, edge, limit_us=400):
+        status = await self.write_sdram_phase(phase, edge)
+        if status != STATUS_OK:
+            raise CheckFailure(f"SDRAM_PHASE write of phase {phase}, edge {edge} answered status {status}")
+        deadline = get_sim_time("us") + limit_us
+        while True:
+            fields = await self.sdram_phase()
+            if fields["reached"] == phase and fields["edge"] == edge and not fields["stepping"]:
+                return fields
+            if get_sim_time("us") > deadline:
+                raise CheckFailure(f"SDRAM_PHASE {fields} {limit_us} us after a write of phase {phase}, "
+                                   f"edge {edge}")
+            await Timer(2, "us")
+
+    # Maintenance
+    async def maintenance(self):
+        return maintenance_fields(await self.board.read_ok(MAINTENANCE))
+
+    async def enter_maintenance(self, limit_us=200):
+        if await self.board.write(MAINTENANCE, 1) != STATUS_OK:
+            raise CheckFailure("MAINTENANCE write of 1 refused")
+        deadline = get_sim_time("us") + limit_us
+        while True:
+            fields = await self.maintenance()
+            if fields["on"] and fields["held"]:
+                self.log.info("knobs: maintenance on at %.1f us, %s", get_sim_time("us"), fields)
+                return fields
+            if get_sim_time("us") > deadline:
+                raise CheckFailure(f"MAINTENANCE {fields} {limit_us} us after the write of 1")
+            await Timer(2, "us")
+
+    async def leave_maintenance(self, limit_us=600):
+        """Leave, and wait until the power-up sequence has ended and the ports are up"""
+        if await self.board.write(MAINTENANCE, 0) != STATUS_OK:
+            raise CheckFailure("MAINTENANCE write of 0 refused")
+        start = get_sim_time("us")
+        seen_powering = False
+        while True:
+            fields = await self.maintenance()
+            seen_powering = seen_powering or bool(fields["powering"])
+            if not fields["on"] and not fields["powering"] and not fields["held"]:
+                self.log.info("knobs: maintenance left, ports up %.1f us after the write", get_sim_time("us") - start)
+                return seen_powering
+            if get_sim_time("us") - start > limit_us:
+                raise CheckFailure(f"MAINTENANCE {fields} {limit_us} us after the write of 0")
+            await Timer(5, "us")
+
+
+# SDRAM pattern test through the access registers, short enough to run at
+# every phase: two data patterns that toggle every data line both ways, and
+# one word per address line and bank bit at the top of the input ring
+DATA_PATTERNS = [0x5555_AAAA_33CC_0FF0, 0xAAAA_5555_CC33_F00F]
+ADDRESS_BITS = 24
+
+
+def address_words():
+    """(byte address, word) pairs: the base and one per word-address bit"""
+    base = 0
+    pairs = [(base, 0x0123_4567_89AB_CDEF)]
+    for bit in range(ADDRESS_BITS):
+        pairs.append((base | 8 << bit, (0xA5A5_0000_0000_0000 | bit << 32 | (~bit & 0xFFFF_FFFF))
+                      & 0xFFFF_FFFF_FFFF_FFFF))
+    return pairs
+
+
+async def pattern_test(board, full=False):
+    """Number of words that read back wrong"""
+    wrong = 0
+    for pattern in DATA_PATTERNS:
+        await board.write_memory(0x40, pattern)
+        if await board.read_memory(0x40) != pattern:
+            wrong += 1
+    pairs = address_words() if full else address_words()[::4] + address_words()[-2:]
+    for address, word in pairs:
+        await board.write_memory(address, word)
+    for address, word in pairs:
+        if await board.read_memory(address) != word:
+            wrong += 1
+    return wrong
+
+
+def widest_run(passing):
+    """(first, last) of the widest run of True, or None"""
+    best = None
+    start = None
+    for index, good in enumerate(list(passing) + [False]):
+        if good and start is None:
+            start = index
+        if not good and start is not None:
+            if best is None or index - start > best[1] - best[0] + 1:
+                best = (start, index - 1)
+            start = None
+    return best
