@@ -58,6 +58,11 @@ class PhyModel:
         self.eye = None
         self.missampled = 0
 
+        # Time from each data change to the next RXC edge, a quarter period
+        # unless set. A lead of 3.5 ns at 1000 Mb/s lets every delay tap
+        # take the right nibble, so that eye() alone decides the window.
+        self.data_lead_ns = None
+
     # Control
     async def start(self):
         self.rxc.value = 0
@@ -169,9 +174,9 @@ class PhyModel:
         scale = {1000: 1, 100: 5, 10: 50}[self.speed]
         return self.base_period_fs * scale * (1.0 + self.ppm * 1e-6)
 
-    async def _quarter(self, period_fs):
+    async def _quarter(self, period_fs, fraction=0.25):
         # Keep the fraction of a femtosecond so that the mean period is exact
-        self._phase_fs += period_fs / 4.0
+        self._phase_fs += period_fs * fraction
         step = int(self._phase_fs)
         self._phase_fs -= step
         await Timer(step, "fs")
@@ -246,16 +251,19 @@ class PhyModel:
                 self._odd_idle = not self._odd_idle
 
             # Centre the data on each edge, as the PHY does with its receive delay
+            lead = 0.25
+            if self.data_lead_ns is not None and self.speed == 1000:
+                lead = self.data_lead_ns * 1e6 / period
             self.rxd.value = rise
             self.rx_ctl.value = control_rise
-            await self._quarter(period)
+            await self._quarter(period, lead)
             self.rxc.value = 1
-            await self._quarter(period)
+            await self._quarter(period, 0.5 - lead)
             self.rxd.value = fall
             self.rx_ctl.value = control_fall
-            await self._quarter(period)
+            await self._quarter(period, lead)
             self.rxc.value = 0
-            await self._quarter(period)
+            await self._quarter(period, 0.5 - lead)
 
     _odd_idle = False
 

@@ -209,6 +209,7 @@ class Board:
         self.rx_shift_ns = rx_shift_ns
         self.sdram_extra_ns = sdram_extra_ns
         self.rx_tap_handle = None
+        self.bench_frames = []
 
     # Power-up
     async def start(self, link=True, phy=True, memory=True):
@@ -242,6 +243,7 @@ class Board:
             self.phy.set_ppm(self.rx_ppm)
             if self.rx_shift_ns is not None:
                 self.phy.eye = self.rx_eye
+                self.phy.data_lead_ns = 3.5
                 first, last = rx_window(self.rx_shift_ns)
                 self.log.info("board: RXC %.3f ns later against the data than the budget assumes, "
                               "receive window %d to %d taps", self.rx_shift_ns, first, last)

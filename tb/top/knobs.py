@@ -123,48 +123,52 @@ class Knobs:
             await Timer(5, "us")
 
 
-# SDRAM pattern test through the access registers, short enough to run at
-# every phase: two data patterns that toggle every data line both ways, and
-# one word per address line and bank bit at the top of the input ring
-DATA_PATTERNS = [0x5555_AAAA_33CC_0FF0, 0xAAAA_5555_CC33_F00F]
-ADDRESS_BITS = 24
+# Host-tool bench generators against the board
+def bench_module():
+    try:
+        from dflhost import bench
+    except ImportError as error:
+        raise CheckFailure(f"the host tool has no bench scans to drive: {error}")
+    return bench
 
 
-def address_words():
-    """(byte address, word) pairs: the base and one per word-address bit"""
-    base = 0
-    pairs = [(base, 0x0123_4567_89AB_CDEF)]
-    for bit in range(ADDRESS_BITS):
-        pairs.append((base | 8 << bit, (0xA5A5_0000_0000_0000 | bit << 32 | (~bit & 0xFFFF_FFFF))
-                      & 0xFFFF_FFFF_FFFF_FFFF))
-    return pairs
+async def drive_bench(board, generator):
+    """Run one of the host tool's scan generators against the board's own models"""
+    bench = bench_module()
+    from dflhost import frames as fr
 
+    async def execute(operation):
+        if isinstance(operation, bench.Read):
+            status, data = await board.read(operation.address)
+            if status != STATUS_OK:
+                raise bench.RegisterError(operation.address, status)
+            return data
+        if isinstance(operation, bench.Write):
+            status = await board.write(operation.address, operation.value)
+            if status != STATUS_OK:
+                raise bench.RegisterError(operation.address, status)
+            return None
+        if isinstance(operation, bench.Now):
+            return get_sim_time("ns") / 1e9
+        if isinstance(operation, bench.Pause):
+            await Timer(max(1, round(operation.seconds * 1e9)), "ns")
+            return None
+        if isinstance(operation, bench.Send):
+            await board.phy.send(fr.build(operation.frame))
+            return None
+        if isinstance(operation, bench.Receive):
+            deadline = get_sim_time("ns") + operation.timeout * 1e9
+            while True:
+                while board.phy.received:
+                    try:
+                        frame = fr.parse(board.phy.received.popleft())
+                    except fr.FrameError:
+                        continue
+                    board.bench_frames.append(frame)
+                    return frame
+                if get_sim_time("ns") >= deadline:
+                    return None
+                await Timer(200, "ns")
+        raise CheckFailure(f"unknown bench operation {operation!r}")
 
-async def pattern_test(board, full=False):
-    """Number of words that read back wrong"""
-    wrong = 0
-    for pattern in DATA_PATTERNS:
-        await board.write_memory(0x40, pattern)
-        if await board.read_memory(0x40) != pattern:
-            wrong += 1
-    pairs = address_words() if full else address_words()[::4] + address_words()[-2:]
-    for address, word in pairs:
-        await board.write_memory(address, word)
-    for address, word in pairs:
-        if await board.read_memory(address) != word:
-            wrong += 1
-    return wrong
-
-
-def widest_run(passing):
-    """(first, last) of the widest run of True, or None"""
-    best = None
-    start = None
-    for index, good in enumerate(list(passing) + [False]):
-        if good and start is None:
-            start = index
-        if not good and start is not None:
-            if best is None or index - start > best[1] - best[0] + 1:
-                best = (start, index - 1)
-            start = None
-    return best
+    return await bench.drive_async(generator, execute)
