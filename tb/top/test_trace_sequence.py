@@ -29,20 +29,52 @@ def matches(record, value, mask):
     return record.source != th.SOURCE_FILL and (record.event ^ value) & mask == 0
 
 
-def sequence_model(records, a_value, a_mask, count_a, b_value, b_mask, window):
+# Cycles after the completing A event in which a B is judged by its stamp
+COMPARE_CYCLES = 63
+
+
+def issue_cycles(records):
+    """Issue cycle of every record of a capture with FILL set.
+
+    Such a capture issues one record every four core cycles, and a fill
+    record is stamped with its issue cycle, so each fill record fixes the
+    issue cycle of every other. A held slot breaks the spacing and raises.
+    """
+    fills = [record for record in records if record.source == th.SOURCE_FILL]
+    if not fills:
+        raise CheckFailure("no fill record to take the issue cycles from")
+    base = fills[0].timestamp - 4 * fills[0].index
+    for record in fills:
+        if record.timestamp != base + 4 * record.index:
+            raise CheckFailure(f"{record} is not 4 cycles a record after fill record {fills[0]}, so a slot was "
+                               "held and the issue cycles are not known")
+    return {record.index: base + 4 * record.index for record in records}
+
+
+def sequence_model(records, a_value, a_mask, count_a, b_value, b_mask, window, issue=None):
     """(trigger index, index of the last event that completed stage A) that the sequence rules give.
 
     Records are taken in index order, which is their issue order. The window
-    counts issue cycles, which the records do not carry, so a trigger whose
-    timestamp lies within QUEUE_WAIT cycles of the window's end cannot be
-    judged and raises. The trigger must not be stamped before the event that
-    completed stage A.
+    counts issue cycles. With issue, the issue cycle of each record, the
+    window runs out in the cycle WINDOW after the completing A event, and a
+    B issued in that cycle or later is judged as a stage-A event. In the 63
+    cycles after A a B fires only if bit 7 of the low eight bits of its stamp
+    less A's is clear. Without issue cycles a trigger whose timestamp lies
+    within QUEUE_WAIT cycles of the window's end cannot be judged and raises.
     """
     count = 0
     completed = None
     last_completed = None
     for record in records:
-        if completed is not None:
+        if completed is not None and issue is not None:
+            elapsed = issue[record.index] - issue[completed.index]
+            if window and elapsed >= window:
+                count, completed = 0, None
+            elif matches(record, b_value, b_mask):
+                stamped_after = (record.timestamp - completed.timestamp) & 0x80 == 0
+                if elapsed > COMPARE_CYCLES or stamped_after:
+                    return record.index, completed.index
+        elif completed is not None:
             elapsed = record.timestamp - completed.timestamp
             if window and elapsed >= window + QUEUE_WAIT:
                 count, completed = 0, None
@@ -175,4 +207,66 @@ async def trace_sequence(dut):
     board.log.info("test: with SEQUENCE off the trigger is record %d, the first match", trigger)
 
     await board.wait_done(limit_us=3000)
+    await board.finish()
+
+
+# Stage A on the first frame of a block, stage B on its next frame, with windows around their distance
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def trace_sequence_window_end(dut):
+    board = await Board(dut).start()
+    host = board.host
+    trace = th.TraceHost(board)
+    pre, post = 16, 16
+    marked = case_blocks("edge_codes.bin", count=1, length=MARKED_LENGTH)[0]
+
+    async def run(window):
+        host.hold(True)
+        number = host.submit(marked)
+        value = event(th.SOURCE_MAC, 5, number & 0xFFFF)
+        await trace.stop()
+        await trace.configure(value=value, mask=FULL_MASK, pre=pre, post=post, fill=True)
+        await trace.configure_sequence(True, value=value, mask=FULL_MASK, count=1, window=window)
+        overflow = await trace.read(th.OVERFLOW)
+        await trace.arm()
+        host.hold(False)
+        await board.wait_done(limit_us=3000)
+        await Timer(5, "us")
+        state = await trace.status()
+        if not state["triggered"]:
+            await trace.stop()
+        else:
+            await trace.wait_done(limit_us=200)
+        await trace.write(th.FILL, 0)
+        records = await offload_all(trace)
+        if await trace.read(th.OVERFLOW) != overflow:
+            raise CheckFailure("a record slot was held in the capture, so its issue cycles are not known")
+        issue = issue_cycles(records)
+        trigger, completed = sequence_model(records, value, FULL_MASK, 1, value, FULL_MASK, window, issue)
+        frames = [record for record in records if matches(record, value, FULL_MASK)]
+        distances = [issue[b.index] - issue[a.index] for a, b in zip(frames, frames[1:])]
+        board.log.info("test: WINDOW %d: frame records at issue distances %s, the rules give trigger %s, "
+                       "CONTROL %s", window, distances, trigger, state)
+        counters = await trace.counters()
+        if trigger is None:
+            if state["triggered"]:
+                raise CheckFailure(f"WINDOW {window}: the capture triggered at record {counters['trigger_index']}, "
+                                   f"the rules give none (frames {distances} cycles apart)")
+        else:
+            if not state["triggered"] or counters["trigger_index"] != trigger:
+                raise CheckFailure(f"WINDOW {window}: CONTROL {state}, TRIGGER_INDEX {counters['trigger_index']}, "
+                                   f"the rules give record {trigger} (frames {distances} cycles apart)")
+            check_counts(counters, trigger, pre, post)
+        return distances
+
+    # Learn the distance of the frames with no window, then judge windows around it
+    distances = await run(0)
+    if len(distances) < 2:
+        raise CheckFailure(f"the marked block gave frame records {distances} cycles apart")
+    gap = distances[0]
+    near = 0
+    for window in (gap, gap + 1, gap - 4, gap + 4):
+        seen = await run(window)
+        near += any(abs(distance - window) <= QUEUE_WAIT for distance in seen)
+    if not near:
+        raise CheckFailure("no capture had a stage-B event within 64 cycles of the window's end")
     await board.finish()
