@@ -119,6 +119,44 @@ one output slot descriptor this way (magic value 0xDF20 and the block
 number), whatever its address. Records that are already in the SDRAM are
 changed in place, as ``bad_input_record`` does.
 
+Moved board windows
+~~~~~~~~~~~~~~~~~~~
+
+Two captures of the design rest on board figures that the release 1.2 knobs
+let you move (see :doc:`spec/knobs`). A test sets the board that it runs on
+when it makes the ``Board``, so that one Verilator build serves every board
+and no second build is needed.
+
+``Board(sdram_extra_ns=E)`` makes every SDRAM trace ``E`` ns longer in both
+directions than the External Interface Timing budget assumes, so the round
+trip grows by ``2E``. The board writes the model's ``board_extra_ps`` before
+the clocks start. The model then delays the forwarded clock, the commands,
+the write data and the read data by that much more. Delays beyond a cycle
+(half a cycle for the clock) run in a process per edge or beat, because
+Verilator drops a delayed assignment whose statement runs again before it
+lands. A command, address or mask that misses its setup time at the chips
+is taken with some bits inverted (a new pattern each time), and write data
+that misses its setup time is stored inverted, as a real chip may take any
+value. A pattern test therefore fails at a setting where the budget fails,
+and the model still counts every violation as an error.
+``sdram_scan_moved_window`` uses ``E`` = 1.0, the round trip 2.0 ns longer
+of design-review row B4.
+
+``Board(rx_shift_ns=S)`` moves the RGMII receive clock ``S`` ns later
+against the data than the budget assumes. The window of tap counts that
+pass is taken from the figures of the budget at the middle of each range
+(data valid 1.2 ns either side of the RXC edge, RXC pin to IDDRX1F 2.101 ns,
+data pin to IDDRX1F 1.001 ns plus 0.025 ns a tap, IDDRX1F setup 0.305 ns
+and hold 0.197 ns), which gives 4 to 79 taps on the assumed board and 48 to
+123 taps with ``S`` = 1.1. At the start of every frame the PHY model reads
+the tap count that the DELAYF models hold, and a frame that starts outside
+the window is sent with the low bit of every nibble after the SFD
+inverted, so that its FCS fails. The PHY model then also changes its data
+3.5 ns before each RXC edge instead of 2 ns, so that its own timing passes
+at every tap and the window alone decides. The in-band status between
+frames is not corrupted, and the window edges are sharp, so a tap either
+always passes or always fails.
+
 The PHY model drives the interrupt pin ``phy_int_n`` when the board is made
 with ``phy_interrupt=True``. With ``interrupt_enabled`` set, each link or
 speed change pulls the pin low 1 us later, and the test releases it at the
@@ -754,6 +792,50 @@ consecutive full frames of one block must start exactly 2 x 1,534 TXC
 periods apart, with the TXC period taken from the oscillator's offset. Any
 longer interval would be idle time that the transmit side added. An
 interval with a credit or status frame in it is left out.
+
+Release 1.2 tests
+~~~~~~~~~~~~~~~~~
+
+The tests below check the knobs, the maintenance mode, the image
+identification, the trace ring across laps and the recovery cases of
+release 1.2 from their specifications. The scans are those of the host tool:
+``tb/top/knobs.py`` runs the generators of ``dflhost.bench`` (Host Tool,
+Driving the scans from a testbench) with the board's own bridge and PHY
+models behind them, so the scan logic, its pass criteria and its window
+choice are exactly what the command line runs. The scans are limited for
+simulation, the receive scan to every fourth tap with two probes per setting
+and the SDRAM scan to every fourth phase on both edges.
+
+A trace lap of 8,388,608 records takes 0.67 s at the full rate, which the top
+level cannot simulate. The wrap tests therefore write the front end's
+simulation-only ``arm_index`` register before they arm (Trace Unit, Reaching a
+wrap in simulation), so that the capture starts 3,000 records before the end
+of the ring and wraps within about 240 us with ``FILL`` set. The tests compare
+only the positions that the capture wrote. This leaves unchecked the first
+lap below that start, the carries of the issued count and of the writer's
+burst address over a whole lap, a lap of refresh and arbitration beside the
+capture, the fill count and ``TIME_HIGH`` over a lap, and the netlist, which
+has no such register.
+
+The sequence model of ``test_trace_sequence.py`` judged only triggers more
+than 64 cycles from the end of the window, because records carry their
+stamps and the window counts issue cycles. With ``FILL`` set every slot
+issues a record and a fill record is stamped with its issue cycle, so the
+issue cycle of every record follows from the fill records, and the model now
+applies the window by issue cycle and the 63-cycle stamp compare of the trace
+specification. It fails when a slot was held (``OVERFLOW`` rose), because the
+issue cycles are then unknown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 16 12
+
+   * - Test
+     - What it checks
+     - Specification
+     - Result
+
+RELEASE_ROWS
 
 Trace event codes
 ~~~~~~~~~~~~~~~~~

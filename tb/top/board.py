@@ -223,6 +223,8 @@ class Board:
         dut.sdram_hold_requests.value = 0
         dut.sdram_hold_refresh.value = 0
         dut.trace_hold_events.value = 0
+        if hasattr(dut, "ack_hold"):
+            dut.ack_hold.value = 0
         if self.sdram_extra_ns:
             self.sdram_model().board_extra_ps.value = round(self.sdram_extra_ns * 1000)
             self.log.info("board: SDRAM traces %.3f ns longer each way than the budget assumes",

@@ -62,7 +62,10 @@ module harness #(
     input  wire        sdram_hold_refresh,
 
     // Trace crossing hook
-    input  wire        trace_hold_events
+    input  wire        trace_hold_events,
+
+    // Acknowledge crossing hook
+    input  wire        ack_hold
 );
 
     wire [1:0]  sdram_clk;
@@ -202,6 +205,17 @@ module harness #(
             release u_top.u_mac.u_core.u_rx_events.u_events.rd_up;
             release u_top.u_mac.u_core.u_tx_events.u_events.rd_up;
         end
+`endif
+
+    // Hold the receive side of the acknowledge crossing not ready, so that
+    // acknowledges wait in the receive side's holders. Frames cannot arrive
+    // close enough together for two to wait on their own.
+`ifndef NETLIST
+    always @(ack_hold)
+        if (ack_hold === 1'b1)
+            force u_top.u_mac.u_core.u_ack.src_req_ready = 1'b0;
+        else
+            release u_top.u_mac.u_core.u_ack.src_req_ready;
 `endif
 
 endmodule

@@ -260,7 +260,7 @@ async def trace_sequence_window_end(dut):
 
     # Learn the distance of the frames with no window, then judge windows around it
     distances = await run(0)
-    if len(distances) < 2:
+    if not distances:
         raise CheckFailure(f"the marked block gave frame records {distances} cycles apart")
     gap = distances[0]
     near = 0
