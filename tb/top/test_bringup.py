@@ -21,10 +21,15 @@ LIMIT_MS = 30
 RX_SHIFT_NS = 1.1
 RX_SCAN_STEP = 4
 
-# Board of the SDRAM test: each SDRAM trace 1.0 ns longer than the budget
-# assumes, a round trip 2.0 ns longer (design review row B4)
-SDRAM_EXTRA_NS = 1.0
-SDRAM_SCAN_PHASES = range(0, 32, 4)
+# Boards of the SDRAM tests. A round trip 2.0 ns longer than the budget
+# assumes (design review row B4, 1.0 ns each way) lies in the band of 2.927
+# to 3.979 ns that no setting passes (External Interface Timing), so the scan
+# must find nothing. A round trip 4.0 ns longer (5.0 ns) passes on edge 1 at
+# phases 5 to 9.
+SDRAM_BAND_EXTRA_NS = 1.0
+SDRAM_EXTRA_NS = 2.0
+SDRAM_WINDOW = range(5, 10)
+SDRAM_SCAN_PHASES = range(0, 32, 8)
 
 ACCESS_LIMIT_S = 50e-6
 
@@ -201,34 +206,63 @@ async def check_phase(board, knobs, chosen, label):
         raise CheckFailure(f"SDRAM_PHASE {fields} after {label}, the scan set phase {chosen[0]} edge {chosen[1]}")
 
 
-# SDRAM round trip 2.0 ns longer, found by the host tool's scan through maintenance
-@cocotb.test(timeout_time=60, timeout_unit="ms")
-async def sdram_scan_moved_window(dut):
+async def sdram_reset_fails(board, label):
+    """The host tool's short pattern test at the reset setting, which must fail"""
     bench = bench_module()
-    board = await Board(dut, sdram_extra_ns=SDRAM_EXTRA_NS).start(memory=False)
-    knobs = Knobs(board)
-    host = board.host
-    host.expected_aborts = {9, 14}
-
-    # The short pattern test of the host tool fails at the reset setting
     await board.wait_memory(limit_us=400)
     reset = await drive_bench(board, bench.run_groups(bench.short_groups(), ACCESS_LIMIT_S))
     board.log.info("test: at phase 0 edge 0: %s, SDRAM model errors %d", reset.summary(), board.sdram_errors())
     if reset.passed:
-        raise CheckFailure("the short pattern test passes at phase 0 edge 0 with a round trip 2.0 ns longer")
+        raise CheckFailure(f"the short pattern test passes at phase 0 edge 0 with {label}")
 
-    # The scan, each setting restarted through maintenance
+
+async def sdram_scan(board):
+    bench = bench_module()
     scan = bench.sdram_scan(edges=(0, 1), phases=SDRAM_SCAN_PHASES, step_limit=100e-6, restart_pause=0,
                             restart_limit=1e-3, access_limit=ACCESS_LIMIT_S, log=board.log.info)
-    result = await drive_bench(board, scan)
+    return await drive_bench(board, scan)
+
+
+# SDRAM round trip 2.0 ns longer (row B4): no setting passes, as the budget says
+@cocotb.test(timeout_time=60, timeout_unit="ms")
+async def sdram_round_trip_band(dut):
+    board = await Board(dut, sdram_extra_ns=SDRAM_BAND_EXTRA_NS).start(memory=False)
+    knobs = Knobs(board)
+    board.host.expected_aborts = {14}
+    await sdram_reset_fails(board, "a round trip 2.0 ns longer")
+    result = await sdram_scan(board)
+    passing = [r.setting for r in result.results if r.passed]
+    board.log.info("test: SDRAM scan on a round trip 2.0 ns longer: passing settings %s, window %s", passing,
+                   result.window)
+    if passing or result.window is not None:
+        raise CheckFailure(f"settings {passing} pass with a round trip 2.0 ns longer, in the band that the "
+                           "budget says no setting covers")
+    await check_phase(board, knobs, (0, 0), "a scan that found nothing")
+    state = await knobs.maintenance()
+    if state["on"] or state["held"]:
+        raise CheckFailure(f"MAINTENANCE {state} after a scan that found nothing")
+
+
+# SDRAM round trip 4.0 ns longer, found by the host tool's scan on edge 1 through maintenance
+@cocotb.test(timeout_time=60, timeout_unit="ms")
+async def sdram_scan_moved_window(dut):
+    board = await Board(dut, sdram_extra_ns=SDRAM_EXTRA_NS).start(memory=False)
+    knobs = Knobs(board)
+    host = board.host
+    host.expected_aborts = {9, 14}
+    await sdram_reset_fails(board, "a round trip 4.0 ns longer")
+
+    # The scan, each setting restarted through maintenance
+    result = await sdram_scan(board)
     if result.window is None:
         raise CheckFailure("the SDRAM scan found no passing setting")
     board.log.info("test: SDRAM scan set phase %d edge %d", *result.chosen)
-    edge0 = [r for r in result.results if r.setting[1] == 0 and r.passed]
-    if edge0:
-        raise CheckFailure(f"phase {edge0[0].setting[0]} passes on edge 0 with a round trip 2.0 ns longer")
-    if result.chosen[1] != 1:
-        raise CheckFailure(f"the scan chose edge {result.chosen[1]}")
+    wrong = [r.setting for r in result.results if r.passed != (r.setting[1] == 1 and r.setting[0] in SDRAM_WINDOW)]
+    if wrong:
+        raise CheckFailure(f"settings {wrong} pass or fail against the budget's window of phases "
+                           f"{SDRAM_WINDOW.start} to {SDRAM_WINDOW.stop - 1} on edge 1")
+    if result.chosen[1] != 1 or result.chosen[0] not in SDRAM_WINDOW:
+        raise CheckFailure(f"the scan chose phase {result.chosen[0]} on edge {result.chosen[1]}")
     await check_phase(board, knobs, result.chosen, "the scan")
     state = await knobs.maintenance()
     if state["on"] or state["powering"] or state["held"]:
