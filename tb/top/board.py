@@ -2,6 +2,7 @@
 
 import math
 import os
+import re
 import sys
 from pathlib import Path
 
@@ -111,9 +112,7 @@ def rx_window(shift_ns=0.0):
 
 # Places where the receive delay cell keeps its tap count, newest first
 RX_TAP_PATHS = [
-    "u_top.u_knobs.rx_reached",
-    "u_top.u_knobs.u_rx_delay.reached",
-    "u_top.u_mac.u_pins.taps",
+    "u_top.u_rx_delay.g_delay[0].u_delay.taps",
 ]
 
 
@@ -278,9 +277,11 @@ class Board:
             for path in RX_TAP_PATHS:
                 handle = self.dut
                 try:
-                    for name in path.split("."):
+                    for name, index in re.findall(r"(\w+)(?:\[(\d+)\])?", path):
                         handle = getattr(handle, name)
-                except AttributeError:
+                        if index:
+                            handle = handle[int(index)]
+                except (AttributeError, IndexError, KeyError):
                     continue
                 self.rx_tap_handle = handle
                 self.log.info("board: receive delay taps read from %s", path)
