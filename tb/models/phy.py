@@ -52,6 +52,17 @@ class PhyModel:
         self._phase_fs = 0.0
         self._tasks = []
 
+        # Receive window of the board. When set, eye() is asked at the start
+        # of every frame whether the design's capture point lies inside the
+        # data eye, and a frame outside it goes out mis-sampled.
+        self.eye = None
+        self.missampled = 0
+
+        # Time from each data change to the next RXC edge, a quarter period
+        # unless set. A lead of 3.5 ns at 1000 Mb/s lets every delay tap
+        # take the right nibble, so that eye() alone decides the window.
+        self.data_lead_ns = None
+
     # Control
     async def start(self):
         self.rxc.value = 0
@@ -150,6 +161,12 @@ class PhyModel:
             self._idle_event.clear()
             await self._idle_event.wait()
 
+    def _missample(self, data):
+        """Frame as a capture outside the eye takes it: the preamble and SFD
+        survive, every later nibble has its low bit wrong, so the FCS fails"""
+        self.missampled += 1
+        return data[:len(PREAMBLE)] + bytes(byte ^ 0x11 for byte in data[len(PREAMBLE):])
+
     # Receive clock and data toward the device
     def _period_fs(self):
         if self.drift_ppm:
@@ -157,9 +174,9 @@ class PhyModel:
         scale = {1000: 1, 100: 5, 10: 50}[self.speed]
         return self.base_period_fs * scale * (1.0 + self.ppm * 1e-6)
 
-    async def _quarter(self, period_fs):
+    async def _quarter(self, period_fs, fraction=0.25):
         # Keep the fraction of a femtosecond so that the mean period is exact
-        self._phase_fs += period_fs / 4.0
+        self._phase_fs += period_fs * fraction
         step = int(self._phase_fs)
         self._phase_fs -= step
         await Timer(step, "fs")
@@ -200,6 +217,8 @@ class PhyModel:
             # Pick the nibbles of this cycle
             if pending is None and gap >= GAP_BYTES and self.transmit and self.link:
                 data, error_at, done = self.transmit[0]
+                if self.eye is not None and not self.eye():
+                    data = self._missample(data)
                 pending = (data, error_at, done, 0, 0)
                 self.send_log.append((get_sim_time("ns"), None, len(data)))
             if pending is not None:
@@ -232,16 +251,19 @@ class PhyModel:
                 self._odd_idle = not self._odd_idle
 
             # Centre the data on each edge, as the PHY does with its receive delay
+            lead = 0.25
+            if self.data_lead_ns is not None and self.speed == 1000:
+                lead = self.data_lead_ns * 1e6 / period
             self.rxd.value = rise
             self.rx_ctl.value = control_rise
-            await self._quarter(period)
+            await self._quarter(period, lead)
             self.rxc.value = 1
-            await self._quarter(period)
+            await self._quarter(period, 0.5 - lead)
             self.rxd.value = fall
             self.rx_ctl.value = control_fall
-            await self._quarter(period)
+            await self._quarter(period, lead)
             self.rxc.value = 0
-            await self._quarter(period)
+            await self._quarter(period, 0.5 - lead)
 
     _odd_idle = False
 
