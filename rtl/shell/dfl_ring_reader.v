@@ -99,9 +99,29 @@ module dfl_ring_reader #(
 
     assign rd_ready = 1'b1;
 
+    // Register each read beat with its tag on arrival, so that the tag
+    // lookup ends at a flop rather than at the wide field enables
+    reg         beat_valid;
+    reg         beat_descriptor;
+    reg  [2:0]  beat_number;
+    reg  [63:0] beat_word;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            beat_valid <= 1'b0;
+        else
+            beat_valid <= rd_valid && port_up;
+    end
+
+    always @(posedge clk) begin
+        beat_descriptor <= beat_is_descriptor;
+        beat_number     <= beat_index;
+        beat_word       <= rd_data;
+    end
+
     always @(posedge clk)
-        if (rd_valid && !beat_is_descriptor)
-            buffer[write_pointer[8:0]] <= rd_data;
+        if (beat_valid && !beat_descriptor)
+            buffer[write_pointer[8:0]] <= beat_word;
 
     // Slot descriptor fields
     reg  [15:0] slot_stream;
@@ -230,10 +250,14 @@ module dfl_ring_reader #(
     wire        restart_now = restart_pending && restart_ready && !flush;
 
     // Judge the host's skip acknowledge one cycle after it arrives, so that
-    // its 32-bit block compare drives only a flop. The skip is taken only
-    // in HALT, which it alone leaves, apart from a restart.
+    // its 32-bit block compare drives only a flop. A skip of the open error
+    // block is held until the reader stops there, which a restart can delay.
     reg         skip_hit;
     reg  [16:0] skip_taken_length;
+    reg         at_error;
+    reg         error_open;
+    reg         skip_held;
+    reg  [16:0] skip_held_length;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -242,20 +266,51 @@ module dfl_ring_reader #(
             skip_taken_length <= 17'd0;
         end else begin
             restart_ready     <= restart_pending && framer_idle && (tag_count == 6'd0 || !port_up);
-            skip_hit          <= skip_valid && state == HALT && skip_block == send_block;
+            skip_hit          <= skip_valid && skip_block == error_block;
             skip_taken_length <= skip_length;
         end
     end
 
+    // Compare the slot's block with the error block while its descriptor
+    // is read, so that the verdict only selects
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            at_error <= 1'b0;
+        else
+            at_error <= send_block == error_block;
+
 `ifndef SYNTHESIS
-    always @(posedge clk)
+    always @(posedge clk) begin
         if (restart_now && !(framer_idle && (tag_count == 6'd0 || !port_up))) begin
             $display("dfl_ring_reader: registered restart condition no longer holds");
             $stop;
         end
+        if (restart_now && beat_valid) begin
+            $display("dfl_ring_reader: a registered read beat meets the restart");
+            $stop;
+        end
+    end
 `endif
 
     wire        descriptor_bad = state == DESCRIPTOR && descriptor_ready && !descriptor_ok;
+    wire        error_again = error_open && at_error;
+    wire        slot_passed = state == DONE && at_error;
+
+    // Take the bad descriptor into the kept error registers a cycle later,
+    // so that the descriptor verdict drives only two flops. The reader is
+    // then in HALT, and send_block still names the slot.
+    reg         bad_any;
+    reg         bad_new;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bad_any <= 1'b0;
+            bad_new <= 1'b0;
+        end else begin
+            bad_any <= descriptor_bad;
+            bad_new <= descriptor_bad && !error_again;
+        end
+    end
 
     // The slot check is registered, so a new slot is only read after two
     // cycles in IDLE, when it reflects the current send pointer
@@ -283,6 +338,11 @@ module dfl_ring_reader #(
         last_frame <= frame_offset + PAYLOAD_MAX >= slot_compressed;
     wire   req_take  = descriptor_request || data_request;
     wire   tag_pop   = rd_valid && beat_index == 3'd7;
+
+    // Step the burst count both ways ahead of the request decision, which
+    // comes late, so that it only selects
+    wire [5:0] tag_count_up = tag_count + 6'd1;
+    wire [5:0] tag_count_down = tag_count - 6'd1;
 
     always @(posedge clk)
         if (req_take)
@@ -364,24 +424,26 @@ module dfl_ring_reader #(
                     tag_write <= tag_write + 1'b1;
                 if (tag_pop)
                     tag_read <= tag_read + 1'b1;
-                tag_count <= tag_count + (req_take ? 6'd1 : 6'd0) - (tag_pop ? 6'd1 : 6'd0);
+                tag_count <= req_take && !tag_pop ? tag_count_up
+                           : tag_pop && !req_take ? tag_count_down
+                           : tag_count;
                 if (rd_valid)
                     beat_index <= beat_index + 1'b1;
             end
 
-            // Take descriptor beats and data beats
-            if (rd_valid && port_up) begin
-                if (beat_is_descriptor) begin
-                    if (beat_index == 3'd0) begin
-                        slot_magic  <= rd_data[15:0];
-                        slot_stream <= rd_data[31:16];
-                        slot_block  <= rd_data[63:32];
+            // Take descriptor beats and data beats a cycle after they land
+            if (beat_valid) begin
+                if (beat_descriptor) begin
+                    if (beat_number == 3'd0) begin
+                        slot_magic  <= beat_word[15:0];
+                        slot_stream <= beat_word[31:16];
+                        slot_block  <= beat_word[63:32];
                     end
-                    if (beat_index == 3'd1) begin
-                        slot_original   <= rd_data[16:0];
-                        slot_compressed <= rd_data[48:32];
+                    if (beat_number == 3'd1) begin
+                        slot_original   <= beat_word[16:0];
+                        slot_compressed <= beat_word[48:32];
                     end
-                    if (beat_index == 3'd7)
+                    if (beat_number == 3'd7)
                         descriptor_ready <= 1'b1;
                 end else begin
                     write_pointer <= write_pointer + 1'b1;
@@ -446,8 +508,8 @@ module dfl_ring_reader #(
                     state      <= IDLE;
                 end
                 HALT: begin
-                    if (skip_hit) begin
-                        slot_original <= skip_taken_length;
+                    if (skip_held) begin
+                        slot_original <= skip_held_length;
                         state         <= SKIP;
                     end
                 end
@@ -482,16 +544,47 @@ module dfl_ring_reader #(
         end
     end
 
-    // Slot error count and block, kept through tx resets
+    // Slot error count, block and open flag, and the held skip, kept
+    // through tx resets. A bad slot that is already open stops the reader
+    // again without a count, so a restart never aborts a second stream.
     always @(posedge clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
-            slot_errors <= 16'd0;
-            error_block <= 32'd0;
-        end else if (descriptor_bad) begin
-            slot_errors <= slot_errors + 16'd1;
-            error_block <= send_block;
+            slot_errors      <= 16'd0;
+            error_block      <= 32'd0;
+            error_open       <= 1'b0;
+            skip_held        <= 1'b0;
+            skip_held_length <= 17'd0;
+        end else begin
+            if (bad_new) begin
+                slot_errors <= slot_errors + 16'd1;
+                error_block <= send_block;
+                skip_held   <= 1'b0;
+            end
+            if (bad_any)
+                error_open <= 1'b1;
+            else if (flush || slot_passed)
+                error_open <= 1'b0;
+
+            // Hold a skip of the open error block until its slot is passed.
+            // A restart in the middle of the skip leaves it held, so the
+            // reader takes it again when it stops at the block.
+            if (flush || slot_passed) begin
+                skip_held <= 1'b0;
+            end else if (skip_hit && error_open && !bad_new) begin
+                skip_held        <= 1'b1;
+                skip_held_length <= skip_taken_length;
+            end
         end
     end
+
+`ifndef SYNTHESIS
+    // Stop if the reader halts anywhere but at the error block
+    always @(posedge clk)
+        if (state == HALT && !bad_any && send_block != error_block) begin
+            $display("dfl_ring_reader: halted at a block other than the error block");
+            $stop;
+        end
+`endif
 
     // Acknowledged pointer and block, kept through tx resets
     always @(posedge clk or negedge ring_rst_n) begin
