@@ -667,6 +667,35 @@ other ports``).
 Results
 -------
 
+With the last-word race count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plans were run from the working tree with the engine RTL of release
+1.1, which the merges of this change left untouched. The short and full
+plans reused simulators already built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Commit
+     - Result
+     - Time
+   * - ``make unit-tb-short``
+     - ``5753364``
+     - 172 passed, 0 failed
+     - 13 s
+   * - ``make unit-tb-full``
+     - ``d1088ef``
+     - 392 passed, 0 failed
+     - 2 min 22 s
+   * - ``make unit-tb-icarus``
+     - ``e1ad855``
+     - 28 passed, 0 failed
+     - not taken
+
+``make unit-tb-faults`` was not run with the count.
+
 With the conflict counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
