@@ -694,7 +694,8 @@ plans reused simulators already built.
      - 28 passed, 0 failed
      - not taken
 
-``make unit-tb-faults`` was not run with the count.
+``make unit-tb-faults`` on ``dc03159`` gave 9 caught, 0 missed and 5 proved
+equivalent in 5 min 59 s, builds included, as before the count.
 
 With the conflict counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
