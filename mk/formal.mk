@@ -1,4 +1,4 @@
-# Murphi protocol models, run outside CI
+# Murphi protocol models and equivalence proofs, run outside CI
 
 FORMAL_DIR := $(BUILD)/formal
 FORMAL_CHECK := formal/check-model
