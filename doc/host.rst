@@ -576,6 +576,9 @@ command line runs, with the testbench's own bridge and PHY models behind it.
    * - ``Now()``
      - the time in seconds, from the test's own clock
      -
+   * - ``Pause(seconds)``
+     - ``None``, after that time has passed
+     -
    * - ``Send(frame)``
      - ``None``, after the frame (a ``frames.Frame``) is on its way
      -
@@ -586,7 +589,10 @@ command line runs, with the testbench's own bridge and PHY models behind it.
 
 The generators are ``rx_scan``, ``sdram_scan`` and ``memtest``. Each takes
 its settings and waits as keyword arguments with the board defaults, and a
-``log`` callable for its progress lines, and returns its result as the
+``log`` callable for its progress lines. ``sdram_scan`` and ``memtest`` also
+take ``restart_pause`` (0), a ``Pause`` ahead of each wait for the power-up
+sequence, for a transport that should not poll the registers back to back.
+Each generator returns its result as the
 generator's value: a ``ScanResult`` (the settings, the result of each, the
 window and the setting chosen) or a ``MemtestResult``. ``bench.drive(gen,
 execute)`` runs a generator with a plain function, and

@@ -83,6 +83,8 @@ class Executor:
             return self.bridge.write(operation.address, operation.value)
         if isinstance(operation, bench.Now):
             return self.clock.now()
+        if isinstance(operation, bench.Pause):
+            return self.clock.sleep(operation.seconds)
         if isinstance(operation, bench.Send):
             return self.link.send(operation.frame)
         if isinstance(operation, bench.Receive):

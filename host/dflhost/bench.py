@@ -27,6 +27,10 @@ class Now(NamedTuple):
     pass
 
 
+class Pause(NamedTuple):
+    seconds: float
+
+
 class Send(NamedTuple):
     frame: fr.Frame
 
@@ -384,22 +388,24 @@ POWER_UP = 2
 PORTS_HELD = 4
 
 
-def sdram_ready(restart_limit, expected):
+def sdram_ready(restart_limit, expected, restart_pause=0.0):
     """Wait until MAINTENANCE reads the expected mode with the power-up sequence ended"""
+    if restart_pause:
+        yield Pause(restart_pause)
     yield from wait_until(reg.MAINTENANCE, lambda value: value & 7 == expected, restart_limit,
                           f"MAINTENANCE 0x{expected:X}")
     yield from wait_until(reg.SDRAM_STATUS, lambda value: value & 1, restart_limit, "SDRAM controller running")
 
 
-def enter_maintenance(restart_limit):
+def enter_maintenance(restart_limit, restart_pause=0.0):
     yield Write(reg.MAINTENANCE, 1)
-    yield from sdram_ready(restart_limit, MAINTENANCE_ON | PORTS_HELD)
+    yield from sdram_ready(restart_limit, MAINTENANCE_ON | PORTS_HELD, restart_pause)
 
 
-def leave_maintenance(restart_limit):
+def leave_maintenance(restart_limit, restart_pause=0.0):
     # The spool ports come up only after the power-up sequence at the setting in use
     yield Write(reg.MAINTENANCE, 0)
-    yield from sdram_ready(restart_limit, 0)
+    yield from sdram_ready(restart_limit, 0, restart_pause)
 
 
 def set_sdram_phase(phase, edge, limit):
@@ -415,12 +421,12 @@ def _circle(phases):
             and phases == list(range(0, reg.SDRAM_PHASES, step)))
 
 
-def check_setting(phase, edge, step_limit, restart_limit, access_limit, log):
+def check_setting(phase, edge, step_limit, restart_limit, access_limit, log, restart_pause=0.0):
     """Short pattern test at one setting, repeated once if the controller restarted under it"""
     for attempt in range(2):
         # Every phase write restarts the controller with its power-up sequence
         yield from set_sdram_phase(phase, edge, step_limit)
-        yield from sdram_ready(restart_limit, MAINTENANCE_ON | PORTS_HELD)
+        yield from sdram_ready(restart_limit, MAINTENANCE_ON | PORTS_HELD, restart_pause)
         outcome = yield from run_groups(short_groups(), access_limit)
         if (yield Read(reg.MAINTENANCE)) & POWER_UP == 0 and (yield Read(reg.RESET_STATUS)) & 2 == 0:
             return outcome
@@ -429,7 +435,7 @@ def check_setting(phase, edge, step_limit, restart_limit, access_limit, log):
 
 
 def sdram_scan(edges=(0, 1), phases=range(reg.SDRAM_PHASES), step_limit=0.1, restart_limit=0.1,
-               access_limit=0.01, log=print):
+               access_limit=0.01, restart_pause=0.0, log=print):
     edges = list(edges)
     phases = list(phases)
     circular = _circle(phases)
@@ -437,12 +443,13 @@ def sdram_scan(edges=(0, 1), phases=range(reg.SDRAM_PHASES), step_limit=0.1, res
     before = (value & 0x1F, value >> 8 & 1)
     log(f"sdram-scan: phases {phases[0]} to {phases[-1]} on edges {edges}, in use phase {before[0]} "
         f"edge {before[1]}; entering maintenance, the SDRAM contents are lost")
-    yield from enter_maintenance(restart_limit)
+    yield from enter_maintenance(restart_limit, restart_pause)
     try:
         settings, results = [], []
         for edge in edges:
             for phase in phases:
-                outcome = yield from check_setting(phase, edge, step_limit, restart_limit, access_limit, log)
+                outcome = yield from check_setting(phase, edge, step_limit, restart_limit, access_limit, log,
+                                                   restart_pause)
                 passed = outcome.passed
                 detail = outcome.summary()
                 settings.append((phase, edge))
@@ -458,13 +465,13 @@ def sdram_scan(edges=(0, 1), phases=range(reg.SDRAM_PHASES), step_limit=0.1, res
         if not found:
             log(f"sdram-scan: no passing setting, back to phase {before[0]} edge {before[1]}")
             yield from set_sdram_phase(before[0], before[1], step_limit)
-            yield from leave_maintenance(restart_limit)
+            yield from leave_maintenance(restart_limit, restart_pause)
             return ScanResult(settings, results, None, before, windows)
         _, edge = min(found)
         window = windows[edge]
         chosen = (phases[window.middle], edge)
         yield from set_sdram_phase(chosen[0], edge, step_limit)
-        yield from leave_maintenance(restart_limit)
+        yield from leave_maintenance(restart_limit, restart_pause)
     except Exception:
         yield Write(reg.MAINTENANCE, 0)
         raise
@@ -479,14 +486,14 @@ def sdram_scan(edges=(0, 1), phases=range(reg.SDRAM_PHASES), step_limit=0.1, res
     return ScanResult(settings, results, window, chosen, windows)
 
 
-def memtest(words=4096, restart_limit=0.1, access_limit=0.01, log=print):
+def memtest(words=4096, restart_limit=0.1, access_limit=0.01, restart_pause=0.0, log=print):
     value = yield Read(reg.SDRAM_PHASE)
     log(f"memtest: phase {value & 0x1F} edge {value >> 8 & 1}; entering maintenance, "
         "the SDRAM contents are lost")
-    yield from enter_maintenance(restart_limit)
+    yield from enter_maintenance(restart_limit, restart_pause)
     try:
         result = yield from run_groups(full_groups(words), access_limit, log)
-        yield from leave_maintenance(restart_limit)
+        yield from leave_maintenance(restart_limit, restart_pause)
     except Exception:
         yield Write(reg.MAINTENANCE, 0)
         raise

@@ -188,6 +188,9 @@ class FakeExecutor:
             return None
         if isinstance(operation, bench.Now):
             return board.time
+        if isinstance(operation, bench.Pause):
+            board.time += operation.seconds
+            return None
         if isinstance(operation, bench.Send):
             board.send(operation.frame)
             return None

@@ -191,6 +191,13 @@ class SdramScan(unittest.TestCase):
         self.assertEqual(board.maintenance_writes, [1, 0])
         self.assertEqual(sum(r.passed for r in result.results), 8)
 
+    def test_pause_before_each_power_up_wait(self):
+        board = FakeBoard()
+        start = board.time
+        self.scan(board, edges=(0,), phases=range(4), restart_pause=0.5)
+        # Entry, four settings and the leave
+        self.assertGreaterEqual(board.time - start, 6 * 0.5)
+
     def test_restart_under_the_test_repeats_the_setting(self):
         board = FakeBoard()
         board.restart_in_test = {(6, 0)}
