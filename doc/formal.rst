@@ -239,7 +239,7 @@ replaced by the model's.
      - 2, 3
    * - Byte values
      - 256
-     - 4
+     - 3
    * - Block length
      - 1 to 65,536
      - 1 to 9 in epoch 1, 1 to 5 in later epochs
@@ -265,11 +265,30 @@ at most one younger position is in flight when an extension starts, as at
 most three are in the product, and each is covered by the shortest match
 that extends.
 
-Two reductions keep the run short. Byte values are used only through
-equality and the hash parity, so the value 3 may appear only after 0 and 2
-only after 1 (the other orders are renamings of these). Long blocks are
+Three reductions keep the run short. Byte values are used only through
+equality and the hash parity, and 1 and 2 have the same parity, so the value
+2 may appear only after 1 (the other order is a renaming). Long blocks are
 allowed only in epoch 1, which always starts from a swept epoch RAM, because
 every later epoch multiplies the block space by its own start states.
+
+The third reduction takes the byte values from 4 to 3. With 4 values the
+model had 13,399,087 states and took 133 s on the shared machine at a load
+average of about 10, and 261 s in a release run on a busier machine, too
+close to the five-minute limit. With 3 values it has 2,342,205 states and
+took 19 s under the same load (see `Runs`_). The cut is acceptable for
+these reasons:
+
+* The model compares bytes only for equality. With two ways a compare
+  relates at most three bytes at one offset (two candidates and the current
+  byte), and three values give every equality pattern of three bytes.
+* Hash collisions between windows that differ remain in every byte of the
+  window. The values 1 and 2 share a parity, so ``1 0 0`` and ``2 0 0`` land
+  in the same bucket and differ in their first byte, and with two buckets
+  half of all pairs of windows collide anyway.
+* The three planted faults of `Planted faults`_ that the lane model must
+  catch fail at the new size with the same errors: the older bypass register
+  at 3,378 states, the missing epoch sweep at 81 states and the longer writer
+  lead at 125,819 states.
 
 What the lane model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,7 +299,11 @@ What the lane model leaves out
   without an extension is never reached.
 * Three or four bank groups, the tournament levels and token back-pressure.
 * The depth of the lookahead buffer. The model keeps the whole block.
-* Blocks of 6 to 9 bytes after an epoch other than 1.
+* Blocks of 6 to 9 bytes after an epoch other than 1. Allowing them at 3
+  byte values gave 8,349,231 states in 75 s, which was judged too close to
+  the limit on a loaded machine.
+* Blocks that hold four different byte values, and so two different values
+  of the same hash parity in both parity classes at once.
 
 Spool model
 -----------
@@ -497,6 +520,117 @@ states in no fixed order.
      - Reassembly releases a slot before its write is acknowledged
      - transmit reads an unwritten slot, 275 states
 
+Equivalence proofs
+------------------
+
+A planted fault that no test can catch is listed as equivalent only when a
+proof shows it. ``formal/equivalence.py`` builds, for each such fault, a
+miter of the unchanged module and a copy with the fault planted, both driven
+by the same inputs, and proves with SymbiYosys (``smtbmc`` with yices) that
+every output is equal in every cycle from reset. You run the proofs with::
+
+   make proofs
+
+The copy is made from the row of ``tests/mutants.tsv`` with the operator of
+``flow/mutants.py``, which follows a line that has moved, so the proof always
+uses the row's own fault. A fault planted outside that table is given by its
+line and replacement in the script. The miter is generated on each run:
+
+* The inputs of both copies are the miter's free inputs. ``rst_n`` is low in
+  the first cycle and free after it, so resets in any later cycle are
+  covered.
+* Registers without a reset start equal in both copies. This is the
+  power-up state, which no test controls either.
+* Every output is asserted equal in every cycle.
+* Every register of the module, found by Yosys after ``proc`` and
+  ``flatten``, is asserted equal from the second cycle on, except the ones
+  that the fault may set apart. For those, a short invariant file under
+  ``formal/equivalence`` states when they may differ. These assertions are
+  proved with the outputs, never assumed, and they make the property
+  inductive.
+
+The proof is a k-induction: the base case checks the first cycles from
+reset, and the step shows that any run whose assertions held so far keeps
+them in the next cycle. The run fails when SymbiYosys reports a failure, an
+unknown result, an error or a time-out (300 s for each proof, set with
+``--timeout``).
+
+Each run also proves two controls, which are changes known not to be
+equivalent. They pass only when the solver finds a counterexample from
+reset, so ``make proofs`` shows in every run that its miters can fail.
+
+Proofs and controls
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 18 32
+
+   * - Proof
+     - Fault
+     - May differ
+     - Invariant
+   * - ``m006``
+     - row M006, ``written_held`` set instead of cleared at reset in
+       ``dfl_trace``
+     - ``written_held``
+     - while the copies differ, ``armed`` is low and ``issued`` and
+       ``written_view`` are 0
+   * - ``sdram_head_bank``
+     - ``next_bank`` taken from the current head only (``head_bank``), so
+       the head flags load from the current head's bank instead of the
+       next one, in ``dfl_sdram_ctrl``
+     - ``head_column_ok``, ``head_pre_ok``, ``head_active_ok``
+     - the three flags are equal while the head is valid and judged
+       (``head_valid`` and ``head_known``)
+   * - ``control_m007``
+     - row M007, which ``make trace-tb`` catches
+     - ``broken``
+     - none, a counterexample is expected
+   * - ``control_sdram_offer_bank``
+     - ``next_bank`` taken from the offer only (``addr_bank``)
+     - the three head flags
+     - none, a counterexample is expected
+
+Each module is proved at the parameters of its instance in ``dfl_top``:
+``dfl_trace`` with ``SOURCES`` 8, ``QUEUED`` ``8'b0000_0111`` and
+``CROSSED`` ``8'b0000_1010``, ``dfl_sdram_ctrl`` with its defaults, which the
+design uses. The SDRAM control alone sets ``INIT_REFRESHES`` to 1, so that
+the controller starts within the 24 cycles of its base case.
+
+M006 holds because a record is issued only while ``armed`` is high, and
+``armed`` is set only by the arm write, which also clears ``issued`` and
+``written_held`` in both copies. Before the first arm ``issued`` is 0, so
+``WRITTEN`` is loaded with the smaller of the acknowledged count and 0,
+whatever ``written_held`` holds. Without the invariant the induction step
+fails (unknown after 2.6 s): a state with ``written_held`` apart and
+``issued`` above 0 cannot be reached, but it agrees with every other
+assertion.
+
+The SDRAM fault was argued equivalent because a new head's bank has no
+ACTIVE pending in the cycle in which the flags load. The proof rests on a
+different fact. The flags take part in a command only while the head is
+valid and judged, and the head is judged one cycle after it loads. In that
+cycle ``req_ready`` is low, so both copies load the flags from
+``head_bank``, and in the load cycle itself the flags are not used. Note
+that the simulation check in ``dfl_sdram_ctrl``, which compares the flags
+with the bank flags in every cycle, stops ``tb_spool`` on this fault
+(``a head flag registered ahead differs from the bank flags`` at 8,956 ns in
+Icarus). The fault is equivalent at the ports of the controller, and the
+check is stricter than the ports need.
+
+These assumptions hold in every proof:
+
+* The view with ``SYNTHESIS`` defined, so simulation checks are left out.
+  The sources are read with ``read_slang``, while synthesis reads them with
+  ``read_verilog``.
+* One step is one clock edge, and the asynchronous reset is made
+  synchronous (``async2sync``). Both copies see the same reset, so a
+  reset between edges cannot set them apart.
+* Registers without a reset start equal in both copies.
+* The proof covers the module at its ports. Any design that contains it then
+  behaves the same with either copy.
+
 Counterexample tests
 --------------------
 
@@ -537,8 +671,10 @@ Runs
 off``, compiles it with ``-O2 -mcx16`` and runs it under a five-minute
 limit. ``make model-lane`` and ``make model-spool`` run one model. A run is
 repeated only when the model, the runner or the rumur version changes. The
-figures below are from one ``make model`` on the shared machine, about 4.7
-minutes in all.
+lane figures are from ``make model-lane`` on the commit that cut the byte
+values to 3, with the shared machine at a load average of about 10. The
+spool figures are from an earlier ``make model`` on the same machine, since
+neither spool model has changed.
 
 .. list-table::
    :header-rows: 1
@@ -548,9 +684,9 @@ minutes in all.
      - Rules fired
      - Time
    * - lane
-     - 13,399,087
-     - 21,000,463
-     - 142 s
+     - 2,342,205
+     - 3,609,149
+     - 19 s
    * - spool
      - 3,743,406
      - 20,399,648

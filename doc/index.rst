@@ -30,6 +30,7 @@ see at its ports and registers.
    spec/sdram
    spec/trace
    spec/usb
+   spec/knobs
 
 .. toctree::
    :maxdepth: 1
@@ -40,6 +41,7 @@ see at its ports and registers.
    interface/sdram
    interface/trace
    interface/usb
+   interface/knobs
 
 .. toctree::
    :maxdepth: 1
