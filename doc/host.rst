@@ -635,6 +635,16 @@ refusal, the clock source and the time-outs, the bridge commands and the
 resynchronization, the window choice (a window at the edge of the range, two
 windows, no window, a run that wraps) and the scans and the memory test
 against a fake device behind the bridge transport, and the labeling of a
-wrapped capture with ``PRE_COUNT`` plus ``POST_COUNT`` above the ring. The
-top-level tests that drive the scans against the design are described in the
-Top-Level Testbench document.
+wrapped capture with ``PRE_COUNT`` plus ``POST_COUNT`` above the ring. On
+commit ``c5812e0`` all 100 tests passed. Each of six faults planted by hand
+in a copy of the tool made its tests fail: no framing version check (3
+tests), pre-trigger records not limited to what the ring holds (4), no
+circular run of phases (2), the simulated clock ignored (5), no wait for the
+power-up sequence after a phase write (7) and no repeat of a setting whose
+test met a restart (1).
+
+The fake device is the tool's own reading of the specifications, so these
+tests show that the tool follows that reading, not that the design does.
+The top-level tests that drive the scans against the design are described in
+the Top-Level Testbench document. ``rx-scan`` on the command line needs a raw
+socket and has not been run in the unit tests.
