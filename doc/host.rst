@@ -638,9 +638,9 @@ against a fake device behind the bridge transport, and the labeling of a
 wrapped capture with ``PRE_COUNT`` plus ``POST_COUNT`` above the ring. On
 commit ``c5812e0`` all 100 tests passed. Each of six faults planted by hand
 in a copy of the tool made its tests fail: no framing version check (3
-tests), pre-trigger records not limited to what the ring holds (4), no
+tests), pre-trigger records not limited to what the ring holds (5), no
 circular run of phases (2), the simulated clock ignored (5), no wait for the
-power-up sequence after a phase write (7) and no repeat of a setting whose
+power-up sequence after a phase write (8) and no repeat of a setting whose
 test met a restart (1).
 
 The fake device is the tool's own reading of the specifications, so these
