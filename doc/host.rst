@@ -90,6 +90,12 @@ Options follow the command. These are common to the commands that use them:
      - wall time after which a simulated clock that has stopped moving ends
        the command (300, 0 turns the check off)
 
+A ``run`` starts a new host session. Before it sends its first input frame
+it takes the stream number and the last committed block from the first
+credit or status frame, and numbers its blocks from the block after that,
+because block numbers continue across sessions. You can therefore run
+``run`` again on a prototype that has served an earlier session.
+
 Every command that opens the bridge identifies the image first and stops if
 the image is refused. If ``sdram-scan`` or ``memtest`` stops on an error or
 an interrupt, the tool writes 0 to ``MAINTENANCE`` before it exits, so that

@@ -53,6 +53,7 @@ class HostSession:
         self.skip_length = {}
         self.skip_pending = None
         self.skip_time = self.progress_time
+        self.adopted = False
         self.counters = {"input": 0, "output": 0, "duplicate": 0,
                          "credit": 0, "status": 0, "stale": 0,
                          "abort_request": 0, "skip": 0, "resubmitted": 0}
@@ -108,9 +109,35 @@ class HostSession:
         self.counters["stale"] += 1
         return []
 
+    def _adopt(self, header):
+        """Take the prototype's stream and block numbering before the first input frame
+
+        A prototype that served an earlier session has moved its stream number and
+        expects the block after its last committed one, so queued blocks are
+        numbered again from there.
+        """
+        self.adopted = True
+        self.stream = header.stream
+        self.last_committed = header.block
+        self.sent_through = header.block
+        first = (header.block + 1) & MASK32
+        if first == self.send_block:
+            return
+        queued = list(self.blocks.items())
+        self.blocks.clear()
+        self.next_block = self.send_block = self.output_next = first
+        self.send_offset = 0
+        for old, data in queued:
+            new = self.submit(data)
+            self.origin[new] = self.origin.pop(old, old)
+            self.resubmitted.append((new, old))
+            self.counters["resubmitted"] += 1
+
     def _credit(self, header):
         kind = "status" if header.type == fr.TYPE_STATUS else "credit"
         self.counters[kind] += 1
+        if not self.adopted and self.counters["input"] == 0:
+            self._adopt(header)
         if header.stream != self.stream:
             if ((header.stream - self.stream) & 0xFFFF) >= 0x8000:
                 self.counters["stale"] += 1

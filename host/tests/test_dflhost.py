@@ -137,6 +137,11 @@ class FrameTests(unittest.TestCase):
         self.assertEqual(total, fr.record_units(65536))
 
 
+def fixed_deflate(data):
+    packer = zlib.compressobj(9, zlib.DEFLATED, -15, 9, zlib.Z_FIXED)
+    return packer.compress(data) + packer.flush()
+
+
 class SessionTests(unittest.TestCase):
     def test_sends_only_against_credit(self):
         session = HostSession(HOST)
@@ -158,10 +163,28 @@ class SessionTests(unittest.TestCase):
 
     def test_stale_credit_is_ignored(self):
         session = HostSession(HOST)
-        session.stream = 5
+        session.handle(fr.Frame(HOST, fr.DEVICE_MAC,
+                                fr.Header(fr.TYPE_CREDIT, 0, 5, 0, 0xFFFFFFFF, 0, 0)))
         session.handle(fr.Frame(HOST, fr.DEVICE_MAC,
                                 fr.Header(fr.TYPE_CREDIT, 0, 4, 0, 0, 0, 900)))
         self.assertEqual((session.stream, session.credit_granted), (5, 0))
+
+    def test_second_session_takes_the_numbering_of_the_first(self):
+        # The prototype served a first session: stream 3, blocks up to 27 committed
+        session = HostSession(HOST)
+        numbers = [session.submit(bytes([i]) * 100) for i in range(3)]
+        self.assertEqual(numbers, [0, 1, 2])
+        session.handle(fr.Frame(HOST, fr.DEVICE_MAC, fr.Header(fr.TYPE_CREDIT, 0, 3, 0, 27, 0, 100)))
+        sent = [session.next_frame() for _ in range(3)]
+        self.assertEqual([(f.header.stream, f.header.sequence, f.header.block) for f in sent],
+                         [(3, 0, 28), (3, 1, 29), (3, 2, 30)])
+        self.assertEqual(session.resubmitted, [(28, 0), (29, 1), (30, 2)])
+        for frame in sent:
+            compressed = fixed_deflate(frame.payload)
+            header = fr.Header(fr.TYPE_OUTPUT, 0, 3, 0, frame.header.block, 0, len(compressed), 99)
+            session.handle(fr.Frame(HOST, fr.DEVICE_MAC, header, compressed))
+        self.assertEqual([block.source for block in session.delivered], [0, 1, 2])
+        self.assertTrue(session.idle())
 
     def test_restart_after_abort(self):
         session = HostSession(HOST)
