@@ -117,6 +117,8 @@ class HostSession:
         numbered again from there.
         """
         self.adopted = True
+        if header.stream != self.stream:
+            self.aborts.append((self.stream, header.code, header.block))
         self.stream = header.stream
         self.last_committed = header.block
         self.sent_through = header.block
