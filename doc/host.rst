@@ -624,9 +624,12 @@ cocotb test uses:
 The window choice is the function ``bench.choose_window(passes, circular,
 preferred)``. It takes the pass flags of the settings in scan order and
 returns the widest run of passing settings, with its first and last
-setting and its middle (the lower of the two middle settings of an even run).
-Of two runs of equal width it takes the one whose middle is nearest the
-preferred setting (the reset value), and the lower one when that ties too.
+setting and its middle. Of the two middle settings of an even run it takes
+the one nearer the preferred setting (the reset value), and the lower one
+when both are as near. Of two runs of equal width it takes the one whose
+middle is nearest the preferred setting, and the lower one when that ties
+too. The window of the SDRAM budget on the assumed figures, phases 28 to 3
+on edge 0, therefore gives phase 0, the reset value.
 ``at_edge`` is set when a linear run touches the first or last setting, so
 that the true window may extend past the range, and the command prints a
 warning. The trace labels come from ``trace.plan_offload`` and

@@ -118,7 +118,9 @@ def choose_window(passes, circular=False, preferred=None):
 
     best = None
     for start, width in runs:
-        middle = (start + (width - 1) // 2) % count
+        # Of the two middles of an even run, take the one nearer the preferred setting
+        middle = min(((start + (width - 1) // 2) % count, (start + width // 2) % count),
+                     key=lambda index: (distance(index), index != (start + (width - 1) // 2) % count))
         key = (-width, distance(middle), start)
         if best is None or key < best[0]:
             best = (key, start, width, middle)

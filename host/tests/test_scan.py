@@ -56,9 +56,17 @@ class WindowChoice(unittest.TestCase):
         self.assertEqual(window.first, 4)
 
     def test_circular_run_wraps(self):
-        window = bench.choose_window(flags(32, {28, 29, 30, 31, 0, 1, 2, 3, 10}), circular=True, preferred=0)
+        window = bench.choose_window(flags(32, {28, 29, 30, 31, 0, 1, 2, 3, 10}), circular=True, preferred=16)
         self.assertEqual((window.first, window.last, window.width, window.middle, window.at_edge),
                          (28, 3, 8, 31, False))
+
+    def test_even_run_takes_the_middle_nearer_the_reset_value(self):
+        window = bench.choose_window(flags(32, {28, 29, 30, 31, 0, 1, 2, 3}), circular=True, preferred=0)
+        self.assertEqual(window.middle, 0)
+        window = bench.choose_window(flags(128, range(40, 50)), preferred=0)
+        self.assertEqual(window.middle, 44)
+        window = bench.choose_window(flags(128, range(40, 50)), preferred=100)
+        self.assertEqual(window.middle, 45)
 
     def test_linear_run_does_not_wrap(self):
         window = bench.choose_window(flags(32, {28, 29, 30, 31, 0, 1, 2}), preferred=0)
