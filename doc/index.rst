@@ -18,6 +18,7 @@ see at its ports and registers.
    io_timing
    floorplan
    host
+   bringup
 
 .. toctree::
    :maxdepth: 1

@@ -1,0 +1,340 @@
+Bench Bring-Up
+==============
+
+This guide takes you from a configured FPGA to a checked stream and an
+offloaded trace on the bench. The bench has the prototype board with its
+PHY cabled to a gigabit port of the bench computer, the USB FIFO bridge
+connected to the same computer, and a JTAG cable. Every command of the host
+tool is described in the Host Tool guide, and you run it from the repository
+as ``PYTHONPATH=host python3 -m dflhost``, written ``dflhost`` below. The
+examples use ``eth1`` for the bench computer's port and ``/dev/ft60x0`` for
+the bridge's character device, so put your own names in their place.
+
+No command of this guide has been run on a board. A command marked
+*(simulation)* has been run against the Verilator top level, and one marked
+*(fake device)* only in the host tool's unit tests, against a fake device
+behind the bridge transport. The commands that no test has run against the
+design are listed at the end.
+
+Loading the image
+-----------------
+
+Build the bitstream of the committed seed, then load it into the FPGA's
+configuration SRAM over JTAG:
+
+.. code-block:: text
+
+   make bitstream
+   openFPGALoader --cable <cable> build/flow/dfl_top.bit
+
+``make bitstream`` stops before it packs if the routed design misses timing.
+Write the SPI flash instead by adding ``-f`` to ``openFPGALoader``. Neither
+command has been run on the RTL of this release.
+
+LEDs
+----
+
+After configuration the LEDs show the clocks and resets (Clock and Reset
+Plan, Board outputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - LED
+     - Lit when
+     - If it stays dark
+   * - ``led[0]``
+     - the PLL is locked
+     - check the 25 MHz oscillator and the reset pin. Nothing else can run.
+   * - ``led[1]``
+     - the PHY's receive clock has run for 1 ms
+     - check the cable and the PHY's link LED. The MAC aborts streams with
+       code 7 or 8 until it is lit.
+   * - ``led[2]``
+     - the bridge clock has run for 1 ms
+     - check the USB cable and the bridge chip's driver. The host tool
+       cannot reach the registers.
+   * - ``led[3]``
+     - ``core`` is out of reset
+     - ``led[0]`` must be lit first
+   * - ``led[4]``
+     - ``rx`` is out of reset
+     - ``led[1]`` must be lit first
+   * - ``led[5]``
+     - blinks at 1 Hz
+     - the ``ref`` domain is not running
+
+If ``led[2]`` is lit, the bridge answers even while every other domain is
+in reset, so you can read the clock and reset state at once:
+
+.. code-block:: text
+
+   dflhost read --bridge /dev/ft60x0 0x014 0x018 0x01C 0x020
+
+*(fake device)*
+
+``RESET_STATUS`` (0x014) must read 0 once every domain is up, and
+``CLOCK_STATUS`` (0x018) must read 0x7 (PLL locked, receive clock running
+and stable). ``RX_CLOCK_LOSSES`` (0x01C) and ``PLL_LOCK_LOSSES`` (0x020)
+count the losses since the last ``usb`` reset.
+
+Identification
+--------------
+
+Check that the image is the one you built:
+
+.. code-block:: text
+
+   dflhost identify --bridge /dev/ft60x0
+
+*(simulation)*
+
+The tool prints the release and the source hash, for example
+``identify: image release 1.2, framing version 1, source hash 0x1c76e9d0``
+(the image of commit ``3427986``). The hash is the low 32 bits of the
+SHA-256 of the RTL and constraint sources, and it must equal what
+``python3 flow/source_hash.py`` prints in the checkout that you built from.
+An image of another framing version is refused with exit code 3, and every
+later command refuses it in the same way.
+
+Receive delay
+-------------
+
+The RGMII receive capture rests on an assumed clock insertion delay, so
+find its window on your board before you send streams:
+
+.. code-block:: text
+
+   dflhost rx-scan --bridge /dev/ft60x0 --interface eth1
+
+*(fake device, and its scan logic in part in simulation)*
+
+The scan steps ``RX_DELAY`` over its 128 taps, sends 16 abort requests at
+each and counts the status frames that answer them and the receive FCS
+errors. It prints one line per tap and sets the middle of the widest run of
+taps where every probe was answered without an FCS error. On the assumed
+board figures the budget passes 38 to 44 taps (External Interface Timing,
+Knob settings), around the reset value 42. A warning that the window reaches the
+end of the range means that the true window may lie partly outside the
+delay's reach. No passing tap leaves the delay where it was and exits with
+code 1. Then check the cable, the PHY's RGMII-ID mode and its speed.
+
+Every probe aborts the stream with code 11, so run the scan before streams.
+
+SDRAM phase and memory test
+---------------------------
+
+The SDRAM read capture and command timing rest on assumed board figures as
+well. Scan the SDRAM clock phase and the capture edge, then run the full
+memory test at the setting that the scan chose:
+
+.. code-block:: text
+
+   dflhost sdram-scan --bridge /dev/ft60x0
+   dflhost memtest --bridge /dev/ft60x0
+
+*(fake device, and the scan logic of the first in simulation)*
+
+Both run in maintenance mode, which declares the SDRAM contents lost. Open
+streams abort with code 14 and a trace capture is marked broken, so offload
+a capture that you need first. The scan tests each of the 32 phases on both
+capture edges with the short pattern test, sets the middle of the widest
+passing run and leaves maintenance. On the assumed board figures the budget
+passes phases 28 to 3 on edge 0, around the reset value, phase 0. The memory test prints a summary such as
+``memtest: 8386 words, 0 mismatches, pass``. A mismatch names the data lines
+and the chips (0 to 3, 16 data lines each) that read wrong. A single line
+points to the board or a solder joint, and every line of one or two chips to
+their supply or their SDRAM clock output.
+
+First stream
+------------
+
+Compress a file and check every block against its input:
+
+.. code-block:: text
+
+   dflhost run eth1 FILE --bridge /dev/ft60x0
+
+*(simulation)*
+
+The tool splits the file into blocks of 64 KiB, sends them against credit,
+inflates every compressed block it gets back with Python's ``zlib`` (raw
+Deflate) and compares it with the block that it sent. It prints
+``run: N blocks returned, 0 differ`` and exits with 0 when every block came
+back equal. The stream recovers from aborts by itself, as the table of
+status codes below describes, so an abort during a run is no failure unless
+a block is missing at the end.
+
+Trace capture
+-------------
+
+Arm a capture, run traffic, and offload the records with their labels:
+
+.. code-block:: text
+
+   dflhost trace-arm --bridge /dev/ft60x0 --value 0x210000 --mask 0xFF0000 --pre 1000 --post 100000
+   dflhost run eth1 FILE
+   dflhost trace-offload --bridge /dev/ft60x0 --output capture.txt
+
+*(fake device for the first, simulation for the other two)*
+
+The example triggers on the first MAC event of code 1 (a stream abort) and
+keeps 1,000 records before it and 100,000 after. Each line of the output
+names the record's label (``pre-trigger``, ``trigger`` or ``post-trigger``),
+its distance from the trigger, its ring position and its fields. A capture
+left armed for more than 0.67 s at the full record rate wraps the ring. The
+tool then works out which records the ring still holds, and it reports the
+requested pre-trigger records that were overwritten instead of labelling
+later records as pre-trigger. ``BROKEN`` set means that an SDRAM contents
+loss or a ``mem`` reset lost records of the capture.
+
+Status codes
+------------
+
+The prototype reports an abort of the input stream with a status frame and
+in the receive ``ABORT`` register (0x5018, bits 7 to 0 the last code, bits
+15 to 8 the count). The host tool's session restarts the stream from the
+block after the last committed one by itself, and sends the blocks that
+need it again, so the action below is only what you do when a code keeps
+coming back.
+
+.. list-table:: Abort codes
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Code
+     - Cause
+     - Host action
+   * - 1
+     - bad FCS
+     - Run ``rx-scan``. Check the cable and the PHY's receive mode.
+   * - 2
+     - truncated frame (RX_ER, short, or longer than 1,522 bytes)
+     - As for code 1. Check that no jumbo frames reach the port.
+   * - 3
+     - sequence gap
+     - A frame was lost between the host and the MAC. Check the bench
+       computer's receive and transmit drop counters (``ip -s link``).
+   * - 4
+     - frame without credit
+     - The host sent beyond its credit. The host tool never does, so check
+       for a second program that sends on the port.
+   * - 5
+     - block number, offset or length out of order
+     - As for code 4.
+   * - 6
+     - partial block without a frame for 100 ms
+     - The sender paused in mid-block. Keep the bench computer from
+       stalling the sender.
+   * - 7
+     - link down
+     - Check the cable and the PHY. Output resumes from the oldest
+       unacknowledged block when the link returns.
+   * - 8
+     - receive reset (receive clock lost or ``rx`` reset)
+     - Check ``led[1]`` and ``RX_CLOCK_LOSSES``.
+   * - 9
+     - input ring write port down (``mem`` reset)
+     - None. The contents are kept. Read ``RESET_STATUS`` if it repeats.
+   * - 10
+     - frame buffer overrun
+     - The SDRAM held the input ring port for more than about 20 us. Run
+       ``memtest``, and offload trace captures while no stream runs.
+   * - 11
+     - abort requested by the host
+     - None. The session asks for it when its sent blocks stay uncommitted
+       for 0.2 s with nothing left to send, and ``rx-scan`` asks for it on
+       purpose.
+   * - 12
+     - bad input record
+     - The SDRAM returned a damaged descriptor. Run ``sdram-scan`` and
+       ``memtest``.
+   * - 13
+     - bad output slot
+     - As for code 12. The session sends the block again and skips the slot.
+   * - 14
+     - SDRAM contents lost
+     - Expected after maintenance (``sdram-scan``, ``memtest``). Otherwise
+       the PLL lost lock for 40 us or more, so check ``led[0]`` and
+       ``PLL_LOCK_LOSSES``. The session sends every lost block again. The
+       run record "Host Tool over a Virtual Network Device" saw one such
+       frame with no stream open when the SDRAM power-up ended, which
+       needs no action.
+
+A register access or offload through the bridge answers a status in its
+reply header:
+
+.. list-table:: Bridge status codes
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Code
+     - Meaning
+     - Host action
+   * - 0x00
+     - done
+     - none
+   * - 0x01
+     - the address is not decoded, or the write was refused
+     - Check the address. ``SDRAM_PHASE`` refuses writes outside
+       maintenance, and the SDRAM access registers refuse them while an
+       access is busy.
+   * - 0x02
+     - the target domain is in reset
+     - Wait until ``RESET_STATUS`` clears and repeat the access.
+   * - 0x03
+     - the target domain's clock has stopped
+     - Read ``CLOCK_STATUS``. A stopped ``rx`` clock means the PHY, a stopped
+       ``core``, ``mem`` or ``tx`` clock the PLL.
+   * - 0x04
+     - no response within 1,024 ``usb`` cycles
+     - Repeat the access. ``TIMEOUTS`` (0x024) counts these. If the target
+       stays silent, reset its domain through ``RESET_CONTROL``, for example
+       ``dflhost write --bridge /dev/ft60x0 0x010 0x1`` for ``core``
+       *(fake device)*.
+   * - 0x05
+     - unknown opcode
+     - The host lost its place in the word stream. The host tool finds it
+       again with echo commands and ends the command with exit code 4, so
+       run the command again.
+   * - 0x06
+     - offload range outside the trace ring
+     - A host error. ``trace-offload`` never asks for one.
+   * - 0x07
+     - the memory reset during an offload, or was in reset at its start
+     - Wait until ``RESET_STATUS`` shows ``mem`` out of reset and offload
+       again. Check ``BROKEN`` in the trace ``CONTROL``.
+
+What was run
+------------
+
+The simulation runs behind the marks above are these. The run record "Host
+Tool over a Virtual Network Device" ran ``identify``, ``run`` with
+``--bridge`` and ``--sim-clock``, and ``trace-offload`` against the line-rate
+top level in Verilator through a TAP device (commit ``3427986``). Its capture
+was armed through the tool's bridge module, because ``trace-arm`` did not
+exist yet, and it was neither wrapped nor had pre-trigger records. The
+top-level tests ``rx_scan_moved_window`` and ``sdram_scan_moved_window`` drive
+the generators of ``dflhost.bench`` through the testbench's bridge and PHY
+models (Host Tool, Driving the scans from a testbench). On commit
+``8b51d37`` the receive test probed only the reset tap, which failed as the
+moved board window requires (0 of 2 probes answered, 2 FCS errors), and then
+stopped on a check of its own on the result text, so the receive scan over
+the range did not run. The SDRAM test scanned every eighth phase on both
+edges, found phases 8 to 16 on edge 1 and set phase 8, and then failed
+because phase 16 passed the short pattern test where the budget says it
+fails. At that phase the SDRAM model flagged 408 hold violations on the
+command, address and mask pins and 38 on write data, but wrote and read
+every word as sent, so the short pattern test cannot see such a violation in
+simulation.
+
+Commands that no test has run against the design:
+
+- ``make bitstream`` on the RTL of release 1.2
+- ``openFPGALoader --cable <cable> build/flow/dfl_top.bit``
+- ``dflhost read --bridge /dev/ft60x0 0x014 0x018 0x01C 0x020``
+- ``dflhost rx-scan --bridge /dev/ft60x0 --interface eth1``
+- ``dflhost sdram-scan --bridge /dev/ft60x0`` (its scan logic ran, see above)
+- ``dflhost memtest --bridge /dev/ft60x0``
+- ``dflhost trace-arm --bridge /dev/ft60x0 --value 0x210000 --mask 0xFF0000 --pre 1000 --post 100000``
+- ``dflhost write --bridge /dev/ft60x0 0x010 0x1``
