@@ -10,11 +10,11 @@ as ``PYTHONPATH=host python3 -m dflhost``, written ``dflhost`` below. The
 examples use ``eth1`` for the bench computer's port and ``/dev/ft60x0`` for
 the bridge's character device, so put your own names in their place.
 
-No command of this guide has been run on a board. A command marked
-*(simulation)* has been run against the Verilator top level, and one marked
-*(fake device)* only in the host tool's unit tests, against a fake device
-behind the bridge transport. The commands that no test has run against the
-design are listed at the end.
+No command of this guide has been run on a board. Every command marked
+*(simulation)* has been run against the Verilator top level through a TAP
+device and the bridge socket, with ``--sim-clock`` and shorter scans (see
+What was run at the end). The commands that no test has run are listed at
+the end.
 
 Loading the image
 -----------------
@@ -71,7 +71,7 @@ in reset, so you can read the clock and reset state at once:
 
    dflhost read --bridge /dev/ft60x0 0x014 0x018 0x01C 0x020
 
-*(fake device)*
+*(simulation)*
 
 ``RESET_STATUS`` (0x014) must read 0 once every domain is up, and
 ``CLOCK_STATUS`` (0x018) must read 0x7 (PLL locked, receive clock running
@@ -107,7 +107,7 @@ find its window on your board before you send streams:
 
    dflhost rx-scan --bridge /dev/ft60x0 --interface eth1
 
-*(fake device, and its scan logic in part in simulation)*
+*(simulation)*
 
 The scan steps ``RX_DELAY`` over its 128 taps, sends 16 abort requests at
 each and counts the status frames that answer them and the receive FCS
@@ -133,7 +133,7 @@ memory test at the setting that the scan chose:
    dflhost sdram-scan --bridge /dev/ft60x0
    dflhost memtest --bridge /dev/ft60x0
 
-*(fake device, and the scan logic of the first in simulation)*
+*(simulation)*
 
 Both run in maintenance mode, which declares the SDRAM contents lost. Open
 streams abort with code 14 and a trace capture is marked broken, so offload
@@ -176,7 +176,7 @@ Arm a capture, run traffic, and offload the records with their labels:
    dflhost run eth1 FILE
    dflhost trace-offload --bridge /dev/ft60x0 --output capture.txt
 
-*(fake device for the first, simulation for the other two)*
+*(simulation)*
 
 The example triggers on the first MAC event of code 1 (a stream abort) and
 keeps 1,000 records before it and 100,000 after. Each line of the output
@@ -291,7 +291,7 @@ reply header:
      - Repeat the access. ``TIMEOUTS`` (0x024) counts these. If the target
        stays silent, reset its domain through ``RESET_CONTROL``, for example
        ``dflhost write --bridge /dev/ft60x0 0x010 0x1`` for ``core``
-       *(fake device)*.
+       *(simulation)*.
    * - 0x05
      - unknown opcode
      - The host lost its place in the word stream. The host tool finds it
@@ -308,33 +308,77 @@ reply header:
 What was run
 ------------
 
-The simulation runs behind the marks above are these. The run record "Host
-Tool over a Virtual Network Device" ran ``identify``, ``run`` with
-``--bridge`` and ``--sim-clock``, and ``trace-offload`` against the line-rate
-top level in Verilator through a TAP device (commit ``3427986``). Its capture
-was armed through the tool's bridge module, because ``trace-arm`` did not
-exist yet, and it was neither wrapped nor had pre-trigger records. The
-top-level tests ``rx_scan_moved_window`` and ``sdram_scan_moved_window`` drive
-the generators of ``dflhost.bench`` through the testbench's bridge and PHY
-models (Host Tool, Driving the scans from a testbench). On commit
-``8b51d37`` the receive test probed only the reset tap, which failed as the
-moved board window requires (0 of 2 probes answered, 2 FCS errors), and then
-stopped on a check of its own on the result text, so the receive scan over
-the range did not run. The SDRAM test scanned every eighth phase on both
-edges, found phases 8 to 16 on edge 1 and set phase 8, and then failed
+Every ``dflhost`` command of this guide ran in one sequence on commit
+``3f81b86`` against the line-rate top level in Verilator, through the TAP
+device and bridge socket of ``tb/tap/tap_main.cpp`` in a network namespace,
+with ``--sim-clock`` and ``--reply-timeout 0.001``. The harness was built
+without the source hash, so the image reported 0x00000000. Each command
+exited with 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Command, with the options of the run
+     - Simulated
+     - Result
+   * - ``identify``
+     - 0.15 ms
+     - release 1.2, framing version 1
+   * - ``read 0x014 0x018 0x01C 0x020 0x6000 0x6004 0x6008``
+     - 0.09 ms
+     - 0, 0x7, 0, 0, 0x002A_002A, 0, 0x2 (the SDRAM power-up still running)
+   * - ``rx-scan --first 38 --last 46 --step 2 --frames 2 --settle 0.00002
+       --answer-wait 0.0002``
+     - 0.20 ms
+     - every tap passed (the harness has no pin delays), window 38 to 46,
+       set 42, with the warning that the window reaches the range's end
+   * - ``sdram-scan --edges 0 --phases 0,8,16,24``
+     - 1.77 ms
+     - phase 0 passed and 8, 16 and 24 failed, as the budget's window of
+       28 to 3 says, set phase 0
+   * - ``memtest --words 16``
+     - 1.23 ms
+     - 226 words, 0 mismatches
+   * - ``trace-arm --value 0x250000 --mask 0xFF0000 --pre 20 --post 20``
+     - 0.07 ms
+     - ``CONTROL`` 0x1
+   * - ``run dfltap0 tests/cases/ci_text_100.bin --block 4096 --timeout 0.004``
+     - 0.56 ms
+     - 1 block returned, 0 differ, after the scans had moved the stream
+   * - ``trace-offload``
+     - 0.08 ms
+     - done capture, 20 pre-trigger records, the trigger (the input frame
+       of block 0) and 20 post-trigger records, none missing
+   * - ``write 0x010 0x1``, then ``read 0x014 0x2000``
+     - 0.16 ms
+     - status 0x00, then ``RESET_STATUS`` 0 and trace ``CONTROL`` 0 after
+       the ``core`` reset
+
+The harness's SDRAM model reported CKE low at every clock throughout, the
+fault of the model that the run record "Host Tool over a Virtual Network
+Device" describes, so the harness itself ended with a failure. That record
+also ran ``identify``, ``run`` and ``trace-offload`` on commit ``3427986``.
+Neither run wrapped the trace ring, scanned the whole range of either knob,
+or ran the memory test with its default block of 4,096 words.
+
+The top-level tests ``rx_scan_moved_window`` and ``sdram_scan_moved_window``
+drive the scan generators through the testbench's own models, with a board
+whose window lies away from the reset value. On commit ``8b51d37`` the
+receive test probed only the reset tap, which failed as the moved window
+requires (0 of 2 probes answered, 2 FCS errors), and then stopped on a check
+of its own on the result text. The SDRAM test scanned every eighth phase on
+both edges, found phases 8 to 16 on edge 1 and set phase 8, and then failed
 because phase 16 passed the short pattern test where the budget says it
 fails. At that phase the SDRAM model flagged 408 hold violations on the
 command, address and mask pins and 38 on write data, but wrote and read
 every word as sent, so the short pattern test cannot see such a violation in
 simulation.
 
-Commands that no test has run against the design:
+Commands that no test has run:
 
 - ``make bitstream`` on the RTL of release 1.2
 - ``openFPGALoader --cable <cable> build/flow/dfl_top.bit``
-- ``dflhost read --bridge /dev/ft60x0 0x014 0x018 0x01C 0x020``
-- ``dflhost rx-scan --bridge /dev/ft60x0 --interface eth1``
-- ``dflhost sdram-scan --bridge /dev/ft60x0`` (its scan logic ran, see above)
-- ``dflhost memtest --bridge /dev/ft60x0``
-- ``dflhost trace-arm --bridge /dev/ft60x0 --value 0x210000 --mask 0xFF0000 --pre 1000 --post 100000``
-- ``dflhost write --bridge /dev/ft60x0 0x010 0x1``
+- ``dflhost rx-scan`` and ``dflhost sdram-scan`` over their whole ranges
+  with the board defaults
+- ``dflhost memtest`` with its default block of 4,096 words
