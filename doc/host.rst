@@ -656,4 +656,6 @@ The fake device is the tool's own reading of the specifications, so these
 tests show that the tool follows that reading, not that the design does.
 The top-level tests that drive the scans against the design are described in
 the Top-Level Testbench document. ``rx-scan`` on the command line needs a raw
-socket and has not been run in the unit tests.
+socket and is not run by the unit tests. Every command of the tool but
+``split`` and ``parse`` has been run against the Verilator top level through
+a TAP device, with shortened scans (Bench Bring-Up, What was run).
