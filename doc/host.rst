@@ -340,7 +340,7 @@ move. The scan prints one line per setting and then the window, for
 example::
 
    rx-scan: tap 44: 16 of 16 answered, 0 FCS errors, pass
-   rx-scan: window 31 to 58 (28 taps), set 44
+   rx-scan: window 31 to 58 (28 settings), set 44
 
 Note that every probe aborts the stream, so run the scan before you start
 streams, and expect the stream number to have moved by the number of

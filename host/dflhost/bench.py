@@ -245,7 +245,7 @@ def rx_scan(host_mac, settings=range(reg.RX_DELAY_TAPS), frames=16, settle=0.002
     chosen = settings[window.middle]
     yield from set_rx_delay(chosen, step_limit)
     log(f"rx-scan: window {settings[window.first]} to {settings[window.last]} "
-        f"({window.width} taps), set {chosen}")
+        f"({window.width} settings), set {chosen}")
     if window.at_edge:
         log("rx-scan: warning, the window reaches the end of the scanned range, "
             "so the true window may extend beyond it")
