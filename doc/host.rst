@@ -89,6 +89,9 @@ Options follow the command. These are common to the commands that use them:
    * - ``--sim-clock-stall SECONDS``
      - wall time after which a simulated clock that has stopped moving ends
        the command (300, 0 turns the check off)
+   * - ``--reply-timeout SECONDS``
+     - time without a word of an expected bridge reply before the tool finds
+       its place again and fails the command (1.0)
 
 A ``run`` starts a new host session. Before it sends its first input frame
 it takes the stream number and the last committed block from the first
