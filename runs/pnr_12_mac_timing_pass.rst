@@ -66,8 +66,9 @@ in the SDRAM controller (``initialized`` into the DQM pin registers, 6.4 to
 
 The crossing check (``flow/cdc_report.py`` on the routed design of seed 1)
 listed 71,719 crossing bits with 0 errors, the new synchronizer of the
-contents-loss flag into ``core`` among them. The picture shows seed 1
-(``runs/pnr_12_mac_timing_pass.png``).
+contents-loss flag into ``core`` among them.
+
+The placement of seed 1:
 
 .. image:: pnr_12_mac_timing_pass.png
 
