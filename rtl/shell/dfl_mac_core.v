@@ -570,27 +570,30 @@ module dfl_mac_core #(
     // loss. Count and owed flag are kept through tx resets.
     wire        cold_tx;
     reg  [1:0]  cold_settle;
-    reg         cold_taken_tx;
+    reg         cold_armed;
     reg  [7:0]  loss_count;
     reg         flush_owed;
     reg         loss_echoed;
     reg         reader_port_up;
-    wire        loss_new = cold_settle[1] && cold_tx && !cold_taken_tx;
+    wire        loss_new = cold_settle[1] && cold_tx && cold_armed;
     wire        cold_flush = report_valid && flush_owed && loss_echoed;
 
     dfl_cdc_sync u_tx_cold (.clk(clk_mem125), .rst_n(tx_rst_n), .d(sdram_cold), .q(cold_tx));
 
+    // Arm only once the flag has been seen low, and clear every kept
+    // register to 0, because mem125 may not run while ring_rst_n is low, and
+    // the flops then start at their power-up value of 0
     always @(posedge clk_mem125 or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
-            cold_taken_tx <= 1'b1;
-            loss_count    <= 8'd0;
-            flush_owed    <= 1'b0;
+            cold_armed <= 1'b0;
+            loss_count <= 8'd0;
+            flush_owed <= 1'b0;
         end else begin
             if (loss_new) begin
-                cold_taken_tx <= 1'b1;
-                loss_count    <= loss_count + 8'd1;
+                cold_armed <= 1'b0;
+                loss_count <= loss_count + 8'd1;
             end else if (cold_settle[1] && !cold_tx) begin
-                cold_taken_tx <= 1'b0;
+                cold_armed <= 1'b1;
             end
 
             if (loss_new)
