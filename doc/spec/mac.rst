@@ -500,9 +500,9 @@ one to its loss count (8 bits) and notes a flush as owed. Both are kept
 through ``tx`` resets and clear only with ``ring_rst_n``. The detection is
 armed only once ``tx`` has seen the flag low, so the high level of the
 power-up after a ring reset is not a loss. Every kept register of the
-transmit side clears to 0, because ``mem125`` does not run while
-``ring_rst_n`` is low at power-up, and its flops then start at 0 whatever
-their reset value.
+transmit side clears to 0. ``ring_rst_n`` starts low at power-up while
+``mem125`` can still be stopped, and in simulation the asynchronous reset
+then meets no edge, so the flops start at 0 whatever their reset value.
 
 The loss count goes to the receive side in the transmit report. The receive
 side keeps the count of the last loss that it has taken, takes a loss

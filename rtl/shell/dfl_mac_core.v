@@ -581,8 +581,8 @@ module dfl_mac_core #(
     dfl_cdc_sync u_tx_cold (.clk(clk_mem125), .rst_n(tx_rst_n), .d(sdram_cold), .q(cold_tx));
 
     // Arm only once the flag has been seen low, and clear every kept
-    // register to 0, because mem125 may not run while ring_rst_n is low, and
-    // the flops then start at their power-up value of 0
+    // register to 0. ring_rst_n starts low while mem125 can still be
+    // stopped, and the flops then start at 0 whatever their reset value.
     always @(posedge clk_mem125 or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             cold_armed <= 1'b0;
