@@ -112,3 +112,10 @@ wider than the change between the runs, so the drop of ``mem125`` on
 the spread of the earlier passes did. The paths left were not worked on.
 The full device met every clock on all four seeds with ``d117843`` (run
 record "Place and Route 12: MAC Timing Pass Back").
+
+``d7fc028`` later arms the transmit side's contents-loss detection from a
+kept flag that clears to 0, because every top-level test of the merge of
+``main`` opened with a code-14 abort (``mem125`` does not run while
+``ring_rst_n`` is low at power-up in the top-level testbench, so the old
+flag started at 0 instead of its reset value of 1). It changes one flag and
+was not timed out of context.

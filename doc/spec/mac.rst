@@ -304,7 +304,12 @@ These registers survive resets of ``rx`` and ``tx``. They are cleared only by
      - a domain reset never shows the other side a pointer of zero
 
 After an ``rx`` reset the receive side waits eight cycles for its
-synchronizers, then aborts with code 8 if a stream was open.
+synchronizers, for the input port and for the first transmit report, then
+aborts with code 8 if it has run before. A contents loss that the report
+shows merges into that abort at once, so the host gets one status frame with
+code 14. While the receive side waits, the receive report shows the coming
+abort as in progress, so the framer sends no status frame of the old stream
+ahead of it.
 
 Bad input records
 ~~~~~~~~~~~~~~~~~

@@ -182,6 +182,7 @@ module dfl_mac_core #(
     wire [7:0]  abort_count;
     wire        abort_pulse;
     wire        draining;
+    wire        abort_ahead;
     wire        count_frame;
     wire        count_fcs_error;
     wire        count_drop;
@@ -303,6 +304,7 @@ module dfl_mac_core #(
         .abort_count      (abort_count),
         .abort_pulse      (abort_pulse),
         .draining         (draining),
+        .abort_ahead      (abort_ahead),
         .count_frame      (count_frame),
         .count_fcs_error  (count_fcs_error),
         .count_drop       (count_drop),
@@ -430,7 +432,7 @@ module dfl_mac_core #(
 
     localparam REPORT_WIDTH = 205;
 
-    wire [REPORT_WIDTH-1:0] report_fields = {loss_seen, draining, !link_down, rx_speed, device_mac, host_mac_known, host_mac_rx,
+    wire [REPORT_WIDTH-1:0] report_fields = {loss_seen, abort_ahead, !link_down, rx_speed, device_mac, host_mac_known, host_mac_rx,
                                              abort_count, abort_code, committed_block, credit_total, stream};
     reg  [REPORT_WIDTH-1:0] report_rx;
 

@@ -65,6 +65,7 @@ module dfl_mac_rx #(
     output reg  [7:0]  abort_count,
     output reg         abort_pulse,
     output wire        draining,
+    output wire        abort_ahead,
 
     output reg         count_frame,
     output reg         count_fcs_error,
@@ -219,6 +220,10 @@ module dfl_mac_rx #(
     reg         flush_q;
 
     assign draining = state == DRAIN;
+
+    // Show an abort that the start will run as in progress, so that the
+    // framer sends no status frame of the old stream ahead of it
+    assign abort_ahead = draining || (state == START && (stream_open || rx_started || cold_abort || slot_abort));
     assign writer_flush = flush_q;
 
     // Classify the frame
@@ -728,8 +733,11 @@ module dfl_mac_rx #(
                 START: begin
                     if (settle != SETTLE_CYCLES[3:0]) begin
                         settle <= settle + 1'b1;
-                    end else if (!port_up) begin
-                        // Grant no credit before the input ring can be written
+                    end else if (!port_up || !tx_report_valid) begin
+                        // Grant no credit before the input ring can be
+                        // written, and start only once the transmit report
+                        // has shown a contents loss or slot error that waits,
+                        // so that it merges into the reset abort
                         state <= START;
                     end else if (stream_open || rx_started) begin
                         state        <= DRAIN;
