@@ -19,6 +19,7 @@ COMBINATIONAL = {
     "PFUMX": (["ALUT", "BLUT", "C0"], ["Z"]),
     "L6MUX21": (["D0", "D1", "SD"], ["Z"]),
     "DELAYG": (["A"], ["Z"]),
+    "DELAYF": (["A"], ["Z"]),
 }
 
 
@@ -121,7 +122,7 @@ class Netlist:
                         found.add(source[:3] + (source[3] + 1, source[4] + (cell,)))
             elif kind in ("IDDRX1F",):
                 found.add((self.domain(cell, "SCLK"), cell, "register", 0, ()))
-            elif kind == "EHXPLLL":
+            elif kind == "EHXPLLL" or (kind == "DELAYF" and port == "CFLAG"):
                 found.add(("async", f"{cell}.{port}", "port", 0, ()))
             elif kind == "TRELLIS_IO":
                 found.add(("async", f"pad {cell}", "port", 0, ()))
@@ -130,7 +131,7 @@ class Netlist:
                 for name in inputs:
                     for input_bit in self.cells[cell]["connections"].get(name, []):
                         for source in self.sources(input_bit, depth + 1):
-                            luts = source[3] + (1 if kind != "DELAYG" else 0)
+                            luts = source[3] + (1 if kind not in ("DELAYG", "DELAYF") else 0)
                             found.add(source[:3] + (luts, source[4] + (cell,)))
             else:
                 found.add(("unknown", f"{cell} ({kind})", "logic", 0, ()))

@@ -101,8 +101,8 @@ Module ports
      - LOADN, MOVE and DIRECTION of the five receive DELAYF cells
    * - ``delay_flag``
      - in
-     - 1
-     - OR of the five CFLAG outputs, asynchronous
+     - 5
+     - the CFLAG outputs of the five cells, asynchronous
    * - ``phase_step``
      - out
      - 1
@@ -162,7 +162,7 @@ sees maintenance only as ``sdram_cold``.
    * - ``dfl_pll``: ``phase_step`` in
      - PHASESTEP, with ``DPHASE_SOURCE`` ``ENABLED``
    * - ``dfl_rgmii_delay`` (new): ``loadn``, ``move``, ``direction`` in,
-       ``flag`` out
+       ``flag`` (5) out
      - the five DELAYF cells between the receive pins and the MAC. The MAC
        takes the delayed inputs at its ``rgmii_rxd`` and ``rgmii_rx_ctl``
        ports, and ``dfl_rgmii_pins`` no longer has a delay cell of its own.

@@ -91,8 +91,9 @@ move can fail its FCS or be dropped, which has the same effect as a bad frame
 on the wire (an open stream aborts, see :doc:`../specification`, Aborts). The
 host should therefore move the delay only between streams or during a scan.
 
-The saturation flags (CFLAG) of the five cells are combined by OR and pass a
-two-flop synchronizer into ``ref``. Bit 9 of ``RX_DELAY`` shows the result.
+The saturation flags (CFLAG) of the five cells each pass a two-flop
+synchronizer into ``ref`` and are then combined by OR. Bit 9 of ``RX_DELAY``
+shows the result.
 The controller never steps below 0 or above 127, so the flag is expected
 only at the ends of the range.
 

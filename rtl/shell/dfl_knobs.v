@@ -22,7 +22,7 @@ module dfl_knobs #(
     output reg         delay_loadn,
     output reg         delay_move,
     output reg         delay_direction,
-    input  wire        delay_flag,
+    input  wire [4:0]  delay_flag,
 
     // PLL dynamic phase and the SDRAM capture edge
     output reg         phase_step,
@@ -39,10 +39,12 @@ module dfl_knobs #(
 
     localparam HOLD_BITS = $clog2(HOLD_CYCLES + 1);
 
-    // Take the saturation flag into ref
-    wire flag;
+    // Take the saturation flags into ref, each on its own
+    wire [4:0] flags;
 
-    dfl_cdc_sync u_flag_sync (.clk(clk), .rst_n(!rst), .d(delay_flag), .q(flag));
+    dfl_cdc_sync #(.WIDTH(5)) u_flag_sync (.clk(clk), .rst_n(!rst), .d(delay_flag), .q(flags));
+
+    wire flag = |flags;
 
     // Decode the bus
     wire       request = rb_req_valid && rb_req_ready;

@@ -13,12 +13,11 @@ module dfl_rgmii_delay #(
     input  wire       loadn,
     input  wire       move,
     input  wire       direction,
-    output wire       flag
+    output wire [4:0] flag
 );
 
     wire [4:0] pin = {rgmii_rx_ctl, rgmii_rxd};
     wire [4:0] delayed;
-    wire [4:0] saturated;
 
     // Delay every input by one shared setting, which the knobs step in ref.
     // 42 taps put the middle of the window at 1.0 ns of primary clock
@@ -33,14 +32,13 @@ module dfl_rgmii_delay #(
                 .MOVE      (move),
                 .DIRECTION (direction),
                 .Z         (delayed[bit_index]),
-                .CFLAG     (saturated[bit_index])
+                .CFLAG     (flag[bit_index])
             );
         end
     endgenerate
 
     assign rxd_delayed = delayed[3:0];
     assign rx_ctl_delayed = delayed[4];
-    assign flag = |saturated;
 
 endmodule
 

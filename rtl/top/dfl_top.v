@@ -234,8 +234,8 @@ module dfl_top #(
     wire delay_loadn;
     wire delay_move;
     wire delay_direction;
-    wire delay_flag;
-    wire capture_late;
+    wire [4:0] delay_flag;
+    wire       capture_late;
     wire ports_held;
 
     dfl_knobs u_knobs (

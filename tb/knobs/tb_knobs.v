@@ -76,7 +76,7 @@ module tb_knobs;
     wire       delay_loadn;
     wire       delay_move;
     wire       delay_direction;
-    wire       delay_flag;
+    wire [4:0] delay_flag;
 
     dfl_rgmii_delay u_delay (
         .rgmii_rxd      (rxd),
