@@ -28,8 +28,10 @@ module dfl_reset #(
     output wire [4:0] in_reset,
     output reg        pll_locked,
 
-    // SDRAM contents lost, until the controller has initialized the memory
+    // SDRAM contents lost, until the controller has initialized the memory,
+    // and the power-up wait that the controller's next start must include
     output reg        sdram_cold,
+    output reg        power_wait,
     input  wire       sdram_initialized,
     output wire       initialized_ref,
 
@@ -131,6 +133,7 @@ module dfl_reset #(
         initialized_cdc_meta = 1'b0;
         initialized_sync = 1'b0;
         sdram_cold = 1'b1;
+        power_wait = 1'b1;
     end
 
     wire contents_lost = outage_count == CONTENTS_CYCLES[OUTAGE_BITS-1:0];
@@ -146,6 +149,14 @@ module dfl_reset #(
             sdram_cold <= 1'b1;
         else if (initialized_sync)
             sdram_cold <= 1'b0;
+
+        // A knob restart in maintenance skips the wait, so that no refresh is
+        // postponed and no row stays open past tRAS max. The leave, which
+        // holds mem with maintenance already off, takes the whole sequence.
+        if (ref_rst_q || contents_lost || (mem_hold && !maintenance))
+            power_wait <= 1'b1;
+        else if (initialized_sync)
+            power_wait <= 1'b0;
     end
 
     assign initialized_ref = initialized_sync;

@@ -122,6 +122,7 @@ module dfl_top #(
     wire       rx_loss_toggle;
     wire       pll_loss_toggle;
     wire       sdram_cold;
+    wire       power_wait;
     wire       sdram_initialized;
     wire       initialized_ref;
     wire       maintenance;
@@ -143,6 +144,7 @@ module dfl_top #(
         .in_reset         (in_reset),
         .pll_locked       (pll_locked),
         .sdram_cold       (sdram_cold),
+        .power_wait       (power_wait),
         .sdram_initialized (sdram_initialized),
         .initialized_ref  (initialized_ref),
         .maintenance      (maintenance),
@@ -484,7 +486,7 @@ module dfl_top #(
         .core_rst_n         (sdram_core_rst_n),
         .usb_clk            (clk_usb),
         .usb_rst_n          (sdram_usb_rst_n),
-        .sdram_cold         (sdram_cold),
+        .sdram_cold         (power_wait),
         .sdram_initialized  (sdram_initialized),
         .ports_held         (ports_held),
         .capture_late       (capture_late),

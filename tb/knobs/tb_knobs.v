@@ -24,6 +24,8 @@ module tb_knobs;
     wire       mem_hold;
     reg        sdram_initialized;
 
+    wire       power_wait;
+
     /* verilator lint_off PINCONNECTEMPTY */
     dfl_reset #(.POWER_ON_CYCLES(20), .LOCK_CYCLES(20), .PULSE_CYCLES(8), .CONTENTS_CYCLES(100)) u_reset (
         .clk_ref           (clk_ref),
@@ -41,6 +43,7 @@ module tb_knobs;
         .in_reset          (in_reset),
         .pll_locked        (pll_locked),
         .sdram_cold        (sdram_cold),
+        .power_wait        (power_wait),
         .sdram_initialized (sdram_initialized),
         .initialized_ref   (initialized_ref),
         .maintenance       (maintenance),
@@ -268,6 +271,7 @@ module tb_knobs;
         check(!refused, "SDRAM_PHASE write in maintenance taken");
         repeat (2) @(posedge clk_ref);
         check(mem_hold && hold[1], "write holds mem in reset");
+        check(!power_wait, "a knob restart in maintenance skips the power-up wait");
         access(1'b0, 16'h6008, 32'd0);
         check(answer[1], "MAINTENANCE bit 1 set while the sequence runs");
         wait (!mem_hold);
@@ -294,7 +298,7 @@ module tb_knobs;
         // Leave: ports come up only after the sequence
         access(1'b1, 16'h6008, 32'd0);
         repeat (2) @(posedge clk_ref);
-        check(mem_hold && ports_held && sdram_cold, "leave holds mem and the ports");
+        check(mem_hold && ports_held && sdram_cold && power_wait, "leave holds mem and the ports, with the power-up wait");
         wait (!mem_hold);
         repeat (4) @(posedge clk_ref);
         check(ports_held && sdram_cold, "ports held during the power-up sequence");
