@@ -492,9 +492,15 @@ sets ``sdram_cold``. Power-up and the reset pin set it as well. The flag is a
        maintenance is on or ``mem_hold`` is set
      - when ``sdram_initialized`` is seen set in ``ref`` and neither
        maintenance nor ``mem_hold`` is set
-     - SDRAM controller (full power-up sequence), MAC receive (abort with
-       code 14, ring and credit restart), MAC transmit (no stale status
-       frame), trace unit (capture broken)
+     - MAC receive (abort with code 14, ring and credit restart), MAC
+       transmit (no stale status frame), trace unit (capture broken)
+   * - ``power_wait``
+     - ``ref``
+     - by the ``ref`` reset, after LOCK has been low for 40 us, and while
+       ``mem_hold`` is set with maintenance off (the leave)
+     - when ``sdram_initialized`` is seen set in ``ref``
+     - SDRAM controller (the 200 us wait of the power-up sequence), in place
+       of ``sdram_cold``
    * - ``sdram_initialized``
      - ``mem``
      - when the SDRAM controller enters its running state

@@ -72,8 +72,11 @@ through a two-flop synchronizer, so it lags a step by up to 3 cycles.
      - 64
    * - ``ports_held`` after a maintenance entry
      - 64
-   * - SDRAM power-up sequence after ``mem_hold`` (``INIT_WAIT`` 25,000
-       ``mem125`` cycles, then PRECHARGE ALL, 8 refreshes, LOAD MODE)
+   * - controller start after ``mem_hold`` for a knob change (PRECHARGE ALL,
+       8 refreshes, LOAD MODE)
+     - about 15
+   * - controller start after ``mem_hold`` for a leave (``INIT_WAIT``
+       25,000 ``mem125`` cycles, then the same)
      - about 5,030
 
 Module ports
@@ -150,13 +153,17 @@ sees maintenance only as ``sdram_cold``.
 
    * - Unit, port
      - Meaning
-   * - ``dfl_reset``: ``maintenance``, ``mem_hold`` in, ``initialized_ref``
-       out
+   * - ``dfl_reset``: ``maintenance``, ``mem_hold`` in, ``power_wait``,
+       ``initialized_ref`` out
      - ``sdram_cold`` is set while either input is set. ``mem_hold`` is a
-       cause of the ``mem`` reset. ``initialized_ref`` is
-       ``sdram_initialized`` after the reset unit's synchronizer.
+       cause of the ``mem`` reset. ``power_wait`` asks the controller for the
+       200 us wait, and goes to the ``sdram_cold`` input of ``dfl_sdram``
+       (below). ``initialized_ref`` is ``sdram_initialized`` after the reset
+       unit's synchronizer.
    * - ``dfl_sdram``, ``dfl_spool``: ``ports_held``, ``capture_late`` in
      - ``ref`` levels, each taken into ``mem125`` through two flip-flops.
+       The ``sdram_cold`` input of ``dfl_sdram`` is driven by
+       ``power_wait``, which equals ``sdram_cold`` outside maintenance.
    * - ``dfl_sdram_ctrl``: ``capture_late`` in
      - replaces the parameter ``CAPTURE_DELAY``
    * - ``dfl_pll``: ``phase_step`` in

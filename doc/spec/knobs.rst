@@ -215,19 +215,28 @@ edge and restarts the controller, whether or not the value changed:
 #. The phase steps to its target, one step every 840 ns.
 #. The hold lasts until the last step's wait has ended and for 64 ``ref``
    cycles (2.56 us) after that, and at least 64 cycles in all.
-#. ``mem`` leaves reset. Because ``sdram_cold`` is set, the controller runs
-   the full power-up sequence at the new setting: the 200 us wait, PRECHARGE
-   ALL, eight AUTO REFRESH commands and LOAD MODE.
+#. ``mem`` leaves reset, and the controller runs its start sequence at the
+   new setting: PRECHARGE ALL, eight AUTO REFRESH commands and LOAD MODE,
+   without the 200 us wait.
 
 Bit 1 of ``MAINTENANCE`` reads 1 from the write until the controller has
-finished that sequence (about 201 us plus the steps). Every knob change in
-maintenance therefore re-runs the initialization, and a pattern test that
-starts after bit 1 has cleared starts from a memory that has just been
-initialized at the setting under test. The phase never steps while the
+finished that sequence (about 0.6 us after the hold ends, so at most about
+30 us after the write). Every knob change in maintenance therefore re-runs
+the initialization, and a pattern test that starts after bit 1 has cleared
+starts from a memory whose banks, refresh state and mode register have just
+been set at the setting under test. The phase never steps while the
 controller issues commands, so a command is mis-sampled only through the
 setting itself, never through a step in the middle of a command. Contents
-written before the write are not kept (the memory got no refresh during the
-hold and was run at another phase before).
+written before the write are not kept, because the memory was run at
+another phase before.
+
+The 200 us wait is left out on purpose. The memory keeps its supply and
+clock, and the wait would postpone 25 refreshes and keep a row that the
+access registers opened past tRAS max (100 us). The reset unit therefore
+keeps the controller's own wait flag (``power_wait``) apart from
+``sdram_cold``: it is set by the ``ref`` reset, by a lock loss of 40 us or
+more and by a leave of maintenance, but not by a knob change, and it is
+cleared, as ``sdram_cold`` is, once ``sdram_initialized`` is seen.
 
 A write to ``SDRAM_PHASE`` while maintenance is off answers with the error
 response (host status 0x01) and changes neither the target nor the edge.
@@ -236,9 +245,14 @@ Leaving
 ~~~~~~~
 
 Writing 0 to bit 0 leaves maintenance in the next ``ref`` cycle. The
-controller is restarted as for a knob change: ``mem_hold`` for 64 ``ref``
-cycles (longer if the phase is still stepping), then the full power-up
-sequence at the setting reached. ``sdram_cold`` stays set throughout, and the
+controller is restarted as for a knob change, ``mem_hold`` for 64 ``ref``
+cycles (longer if the phase is still stepping), but then runs the whole
+power-up sequence at the setting reached, with the 200 us wait
+(``power_wait`` is set because maintenance is already off). The wait
+postpones refresh, so the SDRAM model reports one starved refresh per leave,
+and a row that the access registers opened less than one refresh interval
+(7.7 us) before the leave stays open past tRAS max. Both only cost contents,
+which count as lost. ``sdram_cold`` stays set throughout, and the
 reset unit clears it once it sees ``sdram_initialized`` again. ``ports_held``
 stays set until ``sdram_cold`` has cleared, so the spool ports come up only
 after the power-up sequence has finished at the chosen setting. The rings and
@@ -262,9 +276,9 @@ knob registers before it trusts a step of its scan.
      - No effect on the knobs, the cells or the maintenance state.
    * - ``mem``
      - No effect on the knobs, the cells or the maintenance state. In
-       maintenance the controller restarts with the full power-up sequence,
-       because ``sdram_cold`` is set, and bit 1 of ``MAINTENANCE`` reads 1
-       until it has finished. A ``mem`` reset pulse that overlaps
+       maintenance the controller restarts with PRECHARGE ALL, refresh and
+       LOAD MODE and without the 200 us wait, as outside maintenance, and
+       bit 1 of ``MAINTENANCE`` reads 1 until it has finished. A ``mem`` reset pulse that overlaps
        ``mem_hold`` ends with the later of the two. Outside maintenance the
        ``mem`` reset acts as before (Clocks and resets).
    * - ``tx``, ``rx``, ``usb``
@@ -277,9 +291,10 @@ knob registers before it trusts a step of its scan.
        targets and counts and the receive delay keeps stepping. A phase step
        that has begun finishes its pulse and wait, and the next step waits
        for the lock to settle. The PLL keeps its dynamic phase (assumed). In
-       maintenance ``sdram_cold`` is already set, so a lock loss changes
-       nothing else; the controller runs the full power-up sequence when
-       ``mem`` leaves reset.
+       maintenance ``sdram_cold`` is already set. A lock loss of 40 us or
+       more sets ``power_wait`` and the controller runs the whole power-up
+       sequence when ``mem`` leaves reset, and a shorter one restarts it
+       without the wait.
    * - ``ref`` (power-up or the reset pin)
      - Every domain resets. The PLL returns to its static phase and the
        DELAYF to 42 through RST and LOADN, and the knobs restart at phase 0,
@@ -327,8 +342,7 @@ knob registers before it trusts a step of its scan.
        the leave the host sends the lost blocks again as new blocks.
    * - ``mem`` reset or PLL lock loss in maintenance
      - See the table above. Maintenance stays on, the ports stay held, and
-       the controller comes back at the setting reached after the full
-       power-up sequence.
+       the controller comes back at the setting reached.
 
 Cell models
 -----------

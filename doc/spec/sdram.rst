@@ -203,12 +203,15 @@ registers. Two ``ref`` levels of ``dfl_knobs`` drive it, each taken into
 - ``capture_late`` selects the capture edge (next section).
 
 ``dfl_knobs`` also holds ``mem`` itself in reset (``mem_hold``) while it
-steps the clock phase and for 64 ``ref`` cycles after, and the reset unit
-keeps ``sdram_cold`` set throughout maintenance. Every start of the
-controller in maintenance, and the start after leaving it, is therefore the
-full power-up sequence of the table above, with the 200 us wait. The
-controller never issues a command while the phase moves, and the host tells
-from bit 1 of ``MAINTENANCE`` when the sequence has finished.
+steps the clock phase and for 64 ``ref`` cycles after. The reset unit keeps
+``sdram_cold`` set throughout maintenance, but the controller's own flag
+(its ``sdram_cold`` input, driven by the reset unit's ``power_wait``) is set
+only by the events of the table above and by the leave. A restart after a
+knob change therefore runs PRECHARGE ALL, eight refreshes and LOAD MODE
+without the 200 us wait, and the start after leaving is the full power-up
+sequence. The controller never issues a command while the phase moves, and
+the host tells from bit 1 of ``MAINTENANCE`` when the sequence has
+finished.
 
 Entering maintenance does not restart the controller. It keeps refreshing,
 and a burst that a spool port had been granted finishes with every byte
