@@ -446,7 +446,8 @@ they move and through maintenance.
      - error response (status 0x01), nothing changes
    * - ``SDRAM_PHASE`` written in maintenance
      - ``mem`` is held in reset, the phase steps, and the controller runs
-       the full power-up sequence at the new setting. Bit 1 of
+       PRECHARGE ALL, eight refreshes and LOAD MODE at the new setting,
+       without the 200 us wait. Bit 1 of
        ``MAINTENANCE`` reads 1 until it has finished. Every such write
        restarts the controller, even if the value is unchanged.
    * - maintenance entered with a stream open, committed input blocks,
@@ -454,16 +455,16 @@ they move and through maintenance.
        unread
      - The SDRAM contents count as lost (``sdram_cold``) as after a lock loss
        of 40 us or more: the stream aborts with code 14, the rings and
-       credits restart, and the capture is marked broken. The six spool
-       ports go down in the same way as after a ``mem`` reset and stay down
-       until the leave has finished. The SDRAM access registers keep working.
+       credits restart, and the capture is marked broken. 64 ``ref`` cycles
+       later the six spool ports go down in the same way as after a ``mem``
+       reset, and they stay down until the leave has finished. The SDRAM access registers keep working.
    * - SDRAM access registers and a phase step
      - They cannot meet. A step happens only while ``mem`` is held in reset,
        and an access during that time gets the in-reset status (0x02).
    * - maintenance left
-     - ``mem`` is held for 64 ``ref`` cycles, the controller runs the full
-       power-up sequence, and the spool ports come up only after
-       ``sdram_cold`` has cleared.
+     - ``mem`` is held for 64 ``ref`` cycles, the controller runs the whole
+       power-up sequence with the 200 us wait, and the spool ports come up
+       only after ``sdram_cold`` has cleared.
    * - ``mem`` reset, PLL lock loss or a reset of any other domain during a
        step, a scan or maintenance
      - The knobs and their cells keep their settings (:doc:`spec/knobs`,
