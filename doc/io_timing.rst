@@ -69,7 +69,7 @@ no budget depends on the phase of the PLL outputs against the oscillator.
    * - DCC to an I/O register
      - 0 (not modelled)
      - routed
-   * - pad to I/O register, and DELAYG output to register
+   * - pad to I/O register, and DELAYG or DELAYF output to register
      - 0.05 and 0.10
      - routed
    * - output register to pad
@@ -146,7 +146,7 @@ passes for any primary network delay from 0.5 - (1.345 - 0.030 N) to 1.5 +
 (0.020 N - 0.747), and the taps are chosen to put the middle of that range
 at 1.0, the middle of the assumed 0.5 to 1.5.
 
-.. list-table:: RGMII receive against the DELAYG taps
+.. list-table:: RGMII receive against the delay taps
    :header-rows: 1
 
    * - Taps
@@ -179,7 +179,7 @@ At 42 taps the smaller margin is largest and the window is centred on the
 assumed range to within 4 ps. The ``SCLK_CENTERED`` mode, which nextpnr
 writes as 39 taps, left only 0.033 of hold and sat 0.07 early. The margins
 stay small because the assumed 1.0 spread of the primary network takes most
-of the 2.4 window that the PHY leaves. The DELAYG step of 20 to 30 ps is the
+of the 2.4 window that the PHY leaves. The delay step of 20 to 30 ps is the
 figure usually given for ECP5 input delays. The ECP5 data sheet was not found
 in the reference material, so the step was not checked against it.
 
@@ -565,9 +565,13 @@ Checks
 ``make io-timing`` runs ``flow/test_io_timing.py`` and then
 ``flow/io_timing.py`` on ``build/flow/pnr/routed.json``. The script loads the
 routed design into nextpnr, reads the delay of every net at an I/O cell, the
-DELAYG setting of each I/O cell and the PLL phases, adds the device model from
-the installed Trellis database, and recomputes every budget of this document.
-It fails when a margin is negative, and also when a net, a DELAYG setting, a
+DELAYG or DELAYF setting of each I/O cell and the PLL phases, adds the device
+model from the installed Trellis database, and recomputes every budget of this
+document, then the receive and SDRAM budgets at every knob setting (`Knob
+settings`_). It fails when a margin at the reset values is negative, when a
+reset value lies outside its window, when the report lacks one of its lines
+(each budget, each window, the reset setting and each round-trip line), and
+also when a net, a delay setting, a
 PLL parameter, an I/O standard, a clock frequency or a whole section of the
 figures file (nets, cells, device model) cannot be found. It never starts
 place and route, so a missing routed design fails too. It is a release step
@@ -581,7 +585,10 @@ above, and plants faults that each must fail: a 5.0 ns SDRAM shift, the
 bridge without DELAYG, 80 taps on RGMII receive, a READ to WRITE spacing of
 10 cycles, and a missing DELAYG net, clock feed, PLL phase, MDIO sampler, I/O
 standard, LPF clock, DQ release net, controller source or figures file
-section.
+section. It also checks the knob windows against the hand calculation of
+`Knob settings`_ (38 to 44 taps, phases 28 to 3 on edge 0, none on edge 1, the
+two round-trip ranges) and plants reset values outside their windows (60
+taps, a 5.0 ns phase), each of which must fail the sweep.
 
 Not covered
 -----------
