@@ -249,10 +249,11 @@ controller is restarted as for a knob change, ``mem_hold`` for 64 ``ref``
 cycles (longer if the phase is still stepping), but then runs the whole
 power-up sequence at the setting reached, with the 200 us wait
 (``power_wait`` is set because maintenance is already off). The wait
-postpones refresh, so the SDRAM model reports one starved refresh per leave,
-and a row that the access registers opened less than one refresh interval
-(7.7 us) before the leave stays open past tRAS max. Both only cost contents,
-which count as lost. ``sdram_cold`` stays set throughout, and the
+postpones refresh, so the SDRAM model reports a starved refresh for every
+62.5 us of it (three per leave), and a row that the access registers opened
+less than one refresh interval (7.7 us) before the leave stays open past
+tRAS max and is reported once. Both only cost contents, which count as lost.
+To avoid the second report, leave at least 8 us after the last access. ``sdram_cold`` stays set throughout, and the
 reset unit clears it once it sees ``sdram_initialized`` again. ``ports_held``
 stays set until ``sdram_cold`` has cleared, so the spool ports come up only
 after the power-up sequence has finished at the chosen setting. The rings and
