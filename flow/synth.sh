@@ -16,7 +16,11 @@ if ! [[ "${SOURCE_HASH:-}" =~ ^[0-9a-f]{8}$ ]]; then
     exit 1
 fi
 
-echo "synth: $# source files, source hash $SOURCE_HASH, log in $out/synth.log"
-yosys -q -l "$out/synth.log" -p "read_verilog -DFPGA $*; chparam -set SOURCE_HASH 32'h$SOURCE_HASH dfl_top; synth_ecp5 -nowidelut -top dfl_top -json $out/dfl_top.json; tee -q -o $out/stat.txt stat"
+# Read the hash first, as the define that the parameter takes by default
+printf '`define DFL_SOURCE_HASH 32'"'"'h%s\n' "$SOURCE_HASH" > "$out/source_hash.v"
+set -- "$out/source_hash.v" "$@"
+
+echo "synth: $(( $# - 1 )) source files, source hash $SOURCE_HASH, log in $out/synth.log"
+yosys -q -l "$out/synth.log" -p "read_verilog -DFPGA $*; synth_ecp5 -nowidelut -top dfl_top -json $out/dfl_top.json; tee -q -o $out/stat.txt stat"
 
 python3 "$(dirname "$0")/check_report.py" --stat "$out/stat.txt"

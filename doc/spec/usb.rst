@@ -242,10 +242,12 @@ The source hash is a SHA-256 over every file under ``rtl/`` and
 repository root. For each file the hash takes the path in UTF-8, one zero
 byte, the length of the content as 8 bytes little-endian, and the content.
 ``flow/source_hash.py`` computes it and prints the low 32 bits (the last 4
-bytes of the digest read as a big-endian number) in hexadecimal, and the flow
-passes them to ``dfl_top`` as the parameter ``SOURCE_HASH`` (default 0).
-``make synth`` and the simulation builds pass the same value, so a test can
-compare the register with the script's output. A change to documents,
+bytes of the digest read as a big-endian number) in hexadecimal. ``make
+synth`` and the simulation builds define ``DFL_SOURCE_HASH`` to that value,
+and the parameter ``SOURCE_HASH`` of ``dfl_top`` takes it as its default (0
+without the define), so a test can compare the register with the script's
+output. ``make synth`` is redone when the hash changes, so a change to the
+constraints alone also gives a new netlist. A change to documents,
 testbenches or flow scripts changes neither the hash nor the netlist. The
 host tool prints ``VERSION`` and ``SOURCE_HASH`` when it connects and refuses
 an image whose framing version differs from its own.

@@ -2,8 +2,8 @@
 
 `default_nettype none
 
-// Simulation builds pass the source hash as a define, synthesis as the
-// parameter itself
+// The synthesis flow and the simulation builds define the source hash,
+// which becomes the default of the parameter
 `ifndef DFL_SOURCE_HASH
 `define DFL_SOURCE_HASH 32'd0
 `endif
