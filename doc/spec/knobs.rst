@@ -392,6 +392,20 @@ The controllers carry assertions that are compiled in simulation only
 - in the SDRAM controller, a change of ``capture_late`` while a read is in
   flight.
 
+Resources
+---------
+
+Synthesis of commit ``cc7a794`` gives ``dfl_knobs`` alone 112 LUT4, 25
+CCU2C and 93 flip-flops. The whole design grows from 48,990 to 49,281 LUTs in
+the synthesis estimate (+291, of which LUT4 +233 and CCU2C +29) and from
+27,491 to 27,701 flip-flops (+210) against the ``main`` branch at
+``cc35e4e``. The rest of the growth is the sixth handshake crossing of the
+host port, the synchronizers and port reset flip-flops of the spool, and the
+capture edge of the controller. In the utilization table the knobs and the
+DELAYF cells count in the row "Clock, reset and macro wrappers, counters",
+the crossing in the USB bridge row and the spool changes in the SDRAM row.
+No block RAM is added, and neither the lanes nor the trace unit change.
+
 Verification
 ------------
 
