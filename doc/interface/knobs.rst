@@ -49,7 +49,7 @@ that of ``ref``.
        0x0000_0002 (the controller starts after the ``ref`` reset).
 
 The capture edge in use (``SDRAM_PHASE`` bit 8) is the edge presented to the
-SDRAM controller. It follows a write 4 ``ref`` cycles after the write, while
+SDRAM controller. It follows a write 5 ``ref`` cycles after the write, while
 the controller is held in reset. Bit 9 of ``RX_DELAY`` follows the cells
 through a two-flop synchronizer, so it lags a step by up to 3 cycles.
 
@@ -67,7 +67,7 @@ through a two-flop synchronizer, so it lags a step by up to 3 cycles.
      - 4 + 17 = 21
    * - ``mem_hold`` after an ``SDRAM_PHASE`` write or a leave, before the
        edge changes and steps may start
-     - 4
+     - 5
    * - ``mem_hold`` after the last phase step, and at least from its start
      - 64
    * - ``ports_held`` after a maintenance entry

@@ -156,7 +156,7 @@ because the data that it then waits for comes back a cycle later and DQ is
 released that much later too.
 
 ``dfl_knobs`` drives the edge from a register that changes only while the
-controller holds ``mem`` in reset, at least 4 ``ref`` cycles after the hold
+controller holds ``mem`` in reset, at least 5 ``ref`` cycles after the hold
 began, and the SDRAM unit takes it into ``mem125`` through a two-flop
 synchronizer. The controller therefore never sees the edge change while a
 read is in flight.
@@ -210,7 +210,7 @@ edge and restarts the controller, whether or not the value changed:
 #. ``dfl_knobs`` raises ``mem_hold``, which the reset unit adds to the
    causes of the ``mem`` reset. The SDRAM pins are parked at deselect with DQM
    high and DQ released within 5 ``mem125`` cycles.
-#. 4 ``ref`` cycles after the hold began, the new edge is presented to
+#. 5 ``ref`` cycles after the hold began, the new edge is presented to
    ``mem`` and phase steps may start.
 #. The phase steps to its target, one step every 840 ns.
 #. The hold lasts until the last step's wait has ended and for 64 ``ref``
@@ -317,8 +317,9 @@ knob registers before it trusts a step of its scan.
    * - ``SDRAM_PHASE`` written in maintenance while the phase is stepping
      - The new target and edge replace the old ones at once. The step in
        progress finishes, the hold is extended, and the edge presented to
-       ``mem`` changes in the next cycle (the hold has lasted 4 cycles by
-       then). The controller restarts once, after the last step.
+       ``mem`` changes in the cycle after the write, or once the hold has
+       lasted 5 cycles if it began less than 5 cycles before. The
+       controller restarts once, after the last step.
    * - ``SDRAM_PHASE`` written while maintenance is off, or in the cycle in
        which it is left
      - error response (status 0x01), nothing changes. A write and a
