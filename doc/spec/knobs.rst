@@ -425,7 +425,20 @@ leave) and fails unless the testbench catches each.
 The top-level tests of the knobs (scans on board models with moved windows,
 the persistence of a scanned setting through link loss, ``rx`` and ``mem``
 resets and lock loss, the maintenance case and the identification read) are
-written from this document in the top-level testbench.
+written from this document in the top-level testbench. On commit ``1d79030``
+``identification`` passed, and ``phase_write_outside_maintenance``,
+``maintenance_drops_spool``, ``knob_write_while_stepping``,
+``rx_scan_moved_window`` and ``sdram_scan_moved_window`` failed. The first
+failed on a code-14 status frame right after the SDRAM power-up, which
+``basic`` shows on that commit too, the third because the test writes
+``SDRAM_PHASE`` after the leave, which this document refuses, and the fourth
+and fifth on the host tool's interface (no ``Pause`` in ``dflhost.bench``,
+and ``sdram_scan`` takes no ``restart_pause``). The second timed out waiting
+for its trace capture before it entered maintenance. Before that merge, a
+trial of the same flow (identification, the refused phase write, entry with
+blocks in flight, pattern tests at phases 0, 2, 8, 28 and 3 on edge 1, and
+the leave) passed, with read misses reported by the SDRAM model exactly at
+phase 8 and at phase 3 on edge 1, where the budget fails.
 
 Limitations
 -----------
