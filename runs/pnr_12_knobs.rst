@@ -64,35 +64,78 @@ passed every budget and every sweep:
    io-timing: ok   round trip covered on capture edge 1: 3.979 to 10.927 ns (assumed 1.000)
    io-timing: ok   knob sweeps, 0 failed
 
+Run 12b, commit ``1d79030``
+---------------------------
+
+Run 12b is ``make bitstream`` on the branch after ``main`` was merged into
+it, so it carries the MAC, trace and bridge changes of the other release 1.2
+work as well as the knobs (``make synth`` gave 49,688 LUTs in its estimate
+and 28,319 flip-flops). It met every clock on the committed seed and the
+bitstream packed:
+
+.. code-block:: text
+
+   fmax: $glbnet$clk_core                  69.72 MHz against 50.00 MHz met
+   fmax: $glbnet$clk_mem125               142.73 MHz against 125.00 MHz met
+   fmax: $glbnet$clk_ref$TRELLIS_IO_IN    143.06 MHz against 25.00 MHz met
+   fmax: $glbnet$clk_txc                  232.56 MHz against 125.00 MHz met
+   fmax: $glbnet$rgmii_rxc$TRELLIS_IO_IN   134.57 MHz against 125.00 MHz met
+   fmax: $glbnet$usb_clk$TRELLIS_IO_IN    126.82 MHz against 100.00 MHz met
+   log: 0 hold violation line(s)
+   cdc: 71770 crossing bits, 0 error(s)
+   ecppack --compress build/flow/pnr/dfl_top.config build/flow/dfl_top.bit
+
+``make io-timing`` on its routed design passed all 8 budgets and every knob
+sweep, with the same windows as run 12a (38 to 44 taps, phases 28 to 3 on
+edge 0, none on edge 1) and MDIO at 195.423 ns setup and 14.897 ns hold.
+
+The placement of run 12b:
+
+.. image:: pnr_12_knobs.png
+
 .. list-table:: Utilization against the release 1.1 run (seed 1)
    :header-rows: 1
 
    * - Unit
      - LUTs, release 1.1
-     - LUTs, run 12a
+     - LUTs, 12a
+     - LUTs, 12b
      - Flip-flops, release 1.1
-     - Flip-flops, run 12a
+     - Flip-flops, 12a
+     - Flip-flops, 12b
    * - SDRAM controller and port arbiter
      - 3,437
      - 3,400
+     - 3,514
      - 2,467
      - 2,455
+     - 2,460
    * - USB FIFO bridge and register-bus host port
      - 1,318
      - 1,423
+     - 1,630
      - 1,285
      - 1,402
+     - 1,504
    * - Clock, reset and macro wrappers, counters
      - 462
      - 642
+     - 628
      - 237
      - 343
+     - 344
    * - Total
      - 52,605
      - 52,926
+     - 53,373
      - 27,158
      - 27,368
+     - 27,986
 
 The table assigns unnamed packed cells to units by their nets, so rows that
-did not change move by some tens of LUTs between runs. Synthesis gives the
-cost of the change more exactly (Run-Time Knobs, Resources).
+did not change move by some tens of LUTs between runs, and run 12b also
+holds the bridge's offload changes in the USB row. Synthesis gives the cost
+of the knobs more exactly (Run-Time Knobs, Resources).
+
+Not run: the three other seeds, ``make utilization-growth`` (the lanes and
+the trace unit are not touched by the knobs), and the bitstream on a board.
