@@ -2,8 +2,8 @@
 
 `default_nettype none
 
-// Simulation builds pass the source hash as a define, synthesis as the
-// parameter itself
+// The synthesis flow and the simulation builds define the source hash,
+// which becomes the default of the parameter
 `ifndef DFL_SOURCE_HASH
 `define DFL_SOURCE_HASH 32'd0
 `endif
@@ -122,6 +122,7 @@ module dfl_top #(
     wire       rx_loss_toggle;
     wire       pll_loss_toggle;
     wire       sdram_cold;
+    wire       power_wait;
     wire       sdram_initialized;
     wire       initialized_ref;
     wire       maintenance;
@@ -143,6 +144,7 @@ module dfl_top #(
         .in_reset         (in_reset),
         .pll_locked       (pll_locked),
         .sdram_cold       (sdram_cold),
+        .power_wait       (power_wait),
         .sdram_initialized (sdram_initialized),
         .initialized_ref  (initialized_ref),
         .maintenance      (maintenance),
@@ -234,8 +236,8 @@ module dfl_top #(
     wire delay_loadn;
     wire delay_move;
     wire delay_direction;
-    wire delay_flag;
-    wire capture_late;
+    wire [4:0] delay_flag;
+    wire       capture_late;
     wire ports_held;
 
     dfl_knobs u_knobs (
@@ -484,7 +486,7 @@ module dfl_top #(
         .core_rst_n         (sdram_core_rst_n),
         .usb_clk            (clk_usb),
         .usb_rst_n          (sdram_usb_rst_n),
-        .sdram_cold         (sdram_cold),
+        .sdram_cold         (power_wait),
         .sdram_initialized  (sdram_initialized),
         .ports_held         (ports_held),
         .capture_late       (capture_late),
