@@ -1,4 +1,4 @@
-Place and Route 12: Run-Time Knobs
+Place and Route 14: Run-Time Knobs
 ==================================
 
 The knobs of release 1.2 put a DELAYF with dynamic control on the five RGMII
@@ -21,7 +21,7 @@ PHASESEL, PHASEDIR and PHASELOADREG tied to ground:
        {'DELAY.DEL_VALUE': '...101010', 'MODE': 'IDDRX1_ODDRX1'}
    delay_move 31, delay_loadn 19, delay_direction 50 routing entries
 
-Run 12a, commit ``cc7a794``
+Run 14a, commit ``cc7a794``
 ---------------------------
 
 The crossing report of the first run, on ``36e74ff``, listed the CFLAG
@@ -29,7 +29,7 @@ outputs of the five DELAYF cells as of unknown clock, because it did not
 know the cell, and as logic ahead of a synchronizer, because they were
 combined by OR before it. ``0c77af8`` synchronizes each flag on its own and
 teaches the report that CFLAG is an asynchronous flag and that DELAYF passes
-A to Z. That run met every clock. Run 12a, on the commit that also adds the
+A to Z. That run met every clock. Run 14a, on the commit that also adds the
 knob restart without the power-up wait, then gave:
 
 .. code-block:: text
@@ -49,7 +49,7 @@ that seed 4 of the release 1.1 run missed. The knobs add no logic on the
 ``rx`` clock, so this is the placement spread of a MAC path that the known
 issues already list.
 
-``make io-timing`` on the routed design of run 12a (by hand, with
+``make io-timing`` on the routed design of run 14a (by hand, with
 ``IO_TIMING_ROUTED``) read the DELAYF setting from the routed cells and
 passed every budget and every sweep:
 
@@ -64,10 +64,10 @@ passed every budget and every sweep:
    io-timing: ok   round trip covered on capture edge 1: 3.979 to 10.927 ns (assumed 1.000)
    io-timing: ok   knob sweeps, 0 failed
 
-Run 12b, commit ``1d79030``
+Run 14b, commit ``1d79030``
 ---------------------------
 
-Run 12b is ``make bitstream`` on the branch after ``main`` was merged into
+Run 14b is ``make bitstream`` on the branch after ``main`` was merged into
 it, so it carries the MAC, trace and bridge changes of the other release 1.2
 work as well as the knobs (``make synth`` gave 49,688 LUTs in its estimate
 and 28,319 flip-flops). It met every clock on the committed seed and the
@@ -86,20 +86,20 @@ bitstream packed:
    ecppack --compress build/flow/pnr/dfl_top.config build/flow/dfl_top.bit
 
 ``make io-timing`` on its routed design passed all 8 budgets and every knob
-sweep, with the same windows as run 12a (38 to 44 taps, phases 28 to 3 on
+sweep, with the same windows as run 14a (38 to 44 taps, phases 28 to 3 on
 edge 0, none on edge 1) and MDIO at 195.423 ns setup and 14.897 ns hold.
 
-The placement of run 12b:
+The placement of run 14b:
 
-.. image:: pnr_12_knobs.png
+.. image:: pnr_14_knobs.png
 
 .. list-table:: Utilization against the release 1.1 run (seed 1)
    :header-rows: 1
 
    * - Unit
      - LUTs, release 1.1
-     - LUTs, 12a
-     - LUTs, 12b
+     - LUTs, 14a
+     - LUTs, 14b
      - Flip-flops, release 1.1
      - Flip-flops, 12a
      - Flip-flops, 12b
@@ -133,7 +133,7 @@ The placement of run 12b:
      - 27,986
 
 The table assigns unnamed packed cells to units by their nets, so rows that
-did not change move by some tens of LUTs between runs, and run 12b also
+did not change move by some tens of LUTs between runs, and run 14b also
 holds the bridge's offload changes in the USB row. Synthesis gives the cost
 of the knobs more exactly (Run-Time Knobs, Resources).
 
