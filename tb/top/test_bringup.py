@@ -106,18 +106,18 @@ async def receive_scan(board, knobs):
         raise CheckFailure(f"RX_DELAY {fields} after power-up")
 
     # At 42 every probe comes in mis-sampled and fails its FCS, so the design does not answer
-    probe = bench.rx_scan(HOST_MAC, settings=[RX_DELAY_RESET], frames=2, settle=2e-6, answer_wait=20e-6,
+    probe = bench.rx_scan(HOST_MAC, settings=[RX_DELAY_RESET], frames=2, settle=2e-6, answer_wait=8e-6,
                           step_limit=50e-6, log=board.log.info)
     reset = await drive_bench(board, probe)
     board.log.info("test: at the reset value: %s", reset.results[0].detail)
-    if reset.results[0].passed or reset.window is not None or " 0 of " not in reset.results[0].detail:
+    if reset.results[0].passed or reset.window is not None or not reset.results[0].detail.startswith("0 of"):
         raise CheckFailure(f"tap {RX_DELAY_RESET} passes on a board whose window is {first} to {last}")
     if board.phy.missampled == 0:
         raise CheckFailure("the PHY model mis-sampled no frame at the reset value")
 
     # The scan over the whole range
     scan = bench.rx_scan(HOST_MAC, settings=range(0, 128, RX_SCAN_STEP), frames=2, settle=2e-6,
-                         answer_wait=20e-6, step_limit=100e-6, log=board.log.info)
+                         answer_wait=8e-6, step_limit=100e-6, log=board.log.info)
     result = await drive_bench(board, scan)
     if result.window is None:
         raise CheckFailure(f"the receive scan found no window, the board's is {first} to {last}")

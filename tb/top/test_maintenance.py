@@ -56,9 +56,10 @@ async def maintenance_drops_spool(dut):
     host.expected_aborts = {14}
 
     # A small capture that is done and never offloaded
-    await trace.configure(mask=0, pre=0, post=200)
+    await trace.configure(mask=0, pre=0, post=200, fill=True)
     await trace.arm()
     await trace.wait_done(limit_us=300)
+    await trace.write(th.FILL, 0)
 
     # Output slots that the host leaves unacknowledged
     host.ack_delay_ns = 10**9
