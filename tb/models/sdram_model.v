@@ -233,6 +233,8 @@ module sdram_model #(
     // testbench sets forget when the board resets the controller without
     // power loss, after which the model wants the initialization again.
     reg        forget;
+    reg        contents_declared_lost;
+    integer    starvations;
     integer    outages;
     integer    contents_losses;
     real       outage_length;
@@ -284,6 +286,8 @@ module sdram_model #(
         mode_set = 1'b0;
         ready = 1'b0;
         forget = 1'b0;
+        contents_declared_lost = 1'b0;
+        starvations = 0;
         outages = 0;
         contents_losses = 0;
         outage_length = 0.0;
@@ -664,9 +668,18 @@ module sdram_model #(
             endcase
         end
 
-        // Refresh starvation while idle
+        // Refresh starvation while idle. While the design declares the
+        // contents lost (maintenance, a knob restart) it stops refreshing on
+        // purpose, so the model takes that as the loss and wants the
+        // initialization again.
         if (ready && now - last_refresh > 8.0 * T_REFI + 1000.0 && last_refresh > 0.0) begin
-            fail("refresh starved");
+            if (contents_declared_lost) begin
+                forget_contents;
+                starvations = starvations + 1;
+                $display("sdram_model: refresh stopped while the contents count as lost, forgotten at %0t",
+                         $realtime);
+            end else
+                fail("refresh starved");
             last_refresh = now;
         end
 

@@ -265,6 +265,8 @@ class Board:
             await self.wait_memory(limit_us=400)
             await self.check_memory()
 
+        if not self.netlist:
+            cocotb.start_soon(self._mirror_cold())
         self.host = Host(self.phy, self.log)
         if link and phy:
             self.host.start()
@@ -473,6 +475,14 @@ class Board:
         await Timer(round(duration_us * 1000), "ns")
         self.dut.pll_unlock.value = 0
         self.log.info("board: PLL released at %.1f us", get_sim_time("us"))
+
+    async def _mirror_cold(self):
+        """Tell the SDRAM model while the design counts its contents as lost"""
+        cold = self.dut.u_top.sdram_cold
+        model = self.sdram_model()
+        while True:
+            model.contents_declared_lost.value = int(str(cold.value) == "1")
+            await cold.value_change
 
     # SDRAM model state and its write hook
     def sdram_model(self):

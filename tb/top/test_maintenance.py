@@ -245,7 +245,12 @@ async def knob_write_while_stepping(dut):
     status = await board.write(SDRAM_PHASE, 4)
     if status != STATUS_ERROR:
         failures.append(f"SDRAM_PHASE write after the leave answered {status}")
-    await knobs.set_sdram_phase(0, 0, limit_us=100)
+    deadline = get_sim_time("us") + 100
+    while (fields := await knobs.sdram_phase())["stepping"] or fields["reached"] != 0:
+        if get_sim_time("us") > deadline:
+            failures.append(f"SDRAM_PHASE {fields} 100 us after the leave")
+            break
+        await Timer(2, "us")
     deadline = get_sim_time("us") + 600
     while (await knobs.maintenance())["held"] or (await knobs.maintenance())["powering"]:
         if get_sim_time("us") > deadline:
