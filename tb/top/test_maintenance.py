@@ -73,7 +73,7 @@ async def maintenance_drops_spool(dut):
 
     # Committed input blocks that the engine has not taken
     await board.hold_dispatch(True)
-    second = host.submit_all(case_blocks("ci_text_100.bin")[:3])
+    second = host.submit_all(case_blocks("ci_text_100.bin") + case_blocks("ci_records_1k.bin") + case_blocks("ci_random_300.bin"))
     await board.wait_committed(second[-1], limit_us=1000)
     last = await board.read_ok(RX_LAST_BLOCK)
     stream = await board.read_ok(0x5010) & 0xFFFF

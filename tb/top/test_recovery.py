@@ -257,7 +257,7 @@ async def contents_loss_rx_stopped(dut):
     host.submit_all(case_blocks("ci_mix_4k.bin"))
     await board.wait_done(limit_us=2000)
     await board.hold_dispatch(True)
-    numbers = host.submit_all(case_blocks("ci_text_100.bin")[:3])
+    numbers = host.submit_all(case_blocks("ci_text_100.bin") + case_blocks("ci_records_1k.bin") + case_blocks("ci_random_300.bin"))
     await board.wait_committed(numbers[-1], limit_us=1000)
     last = await board.read_ok(RX_LAST_BLOCK)
     stream = await board.read_ok(RX_STREAM) & 0xFFFF
@@ -391,7 +391,7 @@ async def in_commit_rewind(dut):
     host.submit_all(case_blocks("ci_mix_4k.bin"))
     await board.wait_done(limit_us=2000)
     await board.hold_dispatch(True)
-    numbers = host.submit_all(case_blocks("ci_text_100.bin")[:3])
+    numbers = host.submit_all(case_blocks("ci_text_100.bin") + case_blocks("ci_records_1k.bin") + case_blocks("ci_random_300.bin"))
     await board.wait_committed(numbers[-1], limit_us=1000)
     host.hold(True)
     in_commit, in_free = await board.read_ok(RX_IN_COMMIT), await board.read_ok(ENGINE_IN_FREE)
