@@ -153,8 +153,8 @@ async def skip_then_ack_in_crossing(dut):
 
     # Two blocks sent and left unacknowledged ahead of the bad slot
     held_acks = hold_replies(host, 0)
-    first = host.submit_all(case_blocks("ci_text_100.bin")[:2])
-    await board.wait_checked(len(host.checked) + 2, limit_us=1500)
+    first = host.submit_all(case_blocks("ci_text_100.bin") + case_blocks("ci_random_300.bin"))
+    await board.wait_checked(len(first), limit_us=1500)
     release_replies(host)
     block, held = await open_slot_error_after(board, first)
     unacked = await board.read_ok(TX_UNACKED_BLOCK)
