@@ -139,12 +139,16 @@ is taken with some bits inverted (a new pattern each time), and write data
 that misses its setup time is stored inverted, as a real chip may take any
 value. A pattern test therefore fails at a setting where the budget fails,
 and the model still counts every violation as an error.
-``sdram_scan_moved_window`` uses ``E`` = 1.0, the round trip 2.0 ns longer
-of design-review row B4.
+``sdram_round_trip_band`` uses ``E`` = 1.0, the round trip 2.0 ns longer of
+design-review row B4, which External Interface Timing places in the band of
+round trips that no setting passes, and ``sdram_scan_moved_window`` uses
+``E`` = 2.0, which passes on capture edge 1 only.
 
 ``Board(rx_shift_ns=S)`` moves the RGMII receive clock ``S`` ns later
-against the data than the budget assumes. The window of tap counts that
-pass is taken from the figures of the budget at the middle of each range
+against the data than the budget assumes. The budget's window of 38 to 44
+taps covers the whole assumed range of the primary clock network delay, but
+one board has one delay, so the board model takes the window of tap counts
+that pass from the figures of the budget at the middle of each range
 (data valid 1.2 ns either side of the RXC edge, RXC pin to IDDRX1F 2.101 ns,
 data pin to IDDRX1F 1.001 ns plus 0.025 ns a tap, IDDRX1F setup 0.305 ns
 and hold 0.197 ns), which gives 4 to 79 taps on the assumed board and 48 to
@@ -804,7 +808,7 @@ Driving the scans from a testbench) with the board's own bridge and PHY
 models behind them, so the scan logic, its pass criteria and its window
 choice are exactly what the command line runs. The scans are limited for
 simulation, the receive scan to every fourth tap with two probes per setting
-and the SDRAM scan to every fourth phase on both edges.
+and the SDRAM scan to every eighth phase on both edges.
 
 A trace lap of 8,388,608 records takes 0.67 s at the full rate, which the top
 level cannot simulate. The wrap tests therefore write the front end's
@@ -834,8 +838,169 @@ issue cycles are then unknown.
      - What it checks
      - Specification
      - Result
+   * - ``identification`` (``test_bringup.py``)
+     - IDENTITY, VERSION 0x0001_0102 and SOURCE_HASH through the bridge.
+       ``flow/source_hash.py`` must print the value that the specification's
+       rule gives for the checkout (SHA-256 over path, zero byte, length and
+       content of every file under ``rtl`` and ``constraints``), the register
+       must equal it, and a write to it must be refused.
+     - USB Bridge, Host port registers
+     - not run
+   * - ``rx_scan_moved_window`` (``test_bringup.py``)
+     - Receive window moved to 48 to 123 taps (``rx_shift_ns`` 1.1). At the
+       reset value 42 two probes of the host tool's scan must get no answer and
+       the PHY model must have mis-sampled them. The host tool's ``rx_scan``
+       over every fourth tap must find a window within four taps of the board's
+       at both ends and set a tap within four of its middle, which ``RX_DELAY``
+       must read as target and reached. Traffic must then match the model.
+     - Run-Time Knobs, Receive delay; Host Tool, Receive delay scan
+     - not run
+   * - ``rx_delay_survives_resets`` (``test_bringup.py``)
+     - The same scan, then a link and receive clock loss of 40 us, an ``rx``
+       reset, a ``mem`` reset and a 10 us PLL lock loss. After each,
+       ``RX_DELAY`` must read the scanned setting as target and reached, not
+       stepping, the DELAYF models must hold a tap inside the board's window,
+       and traffic must match the model (design-review row B1).
+     - Run-Time Knobs, Resets and requests that meet
+     - not run
+   * - ``sdram_round_trip_band`` (``test_bringup.py``)
+     - SDRAM traces 1.0 ns longer each way, a round trip 2.0 ns longer (row
+       B4), which lies in the band of 2.927 to 3.979 ns that the budget says no
+       setting covers. The host tool's short pattern test must fail at phase 0
+       on edge 0, and its ``sdram_scan`` over every eighth phase on both edges,
+       through maintenance, must find no passing setting, put back phase 0 on
+       edge 0 and leave maintenance.
+     - Run-Time Knobs, Maintenance mode; External Interface Timing, SDRAM knob;
+       Host Tool, SDRAM phase scan
+     - not run
+   * - ``sdram_scan_moved_window`` (``test_bringup.py``)
+     - SDRAM traces 2.0 ns longer each way, a round trip of 5.0 ns, which the
+       budget passes on edge 1 at phases 5 to 9 only. The short pattern test
+       must fail at phase 0 on edge 0. The host tool's ``sdram_scan`` over
+       every eighth phase on both edges must pass exactly the scanned settings
+       in that window, choose one of them on edge 1 and leave maintenance.
+       Traffic must then match the model with no new SDRAM model error, and the
+       setting must survive a ``mem`` reset and a 10 us lock loss (row B1),
+       with traffic after each.
+     - Run-Time Knobs, SDRAM clock phase, Capture edge, Maintenance mode; Host
+       Tool, SDRAM phase scan
+     - not run
+   * - ``maintenance_drops_spool`` (``test_maintenance.py``)
+     - Maintenance entered with three slots unacknowledged, three committed
+       blocks held from the engine and a done capture never offloaded (row B2).
+       ``ABORT`` must read code 14, the capture ``BROKEN``, spool ports 0 to 5
+       down with the access port up. Two phase steps (2 and back to 0) must
+       each restart the SDRAM model and pass the host tool's short pattern
+       test, with no spool port up. After the leave the ports must come up, the
+       capture still read broken, exactly one status frame with code 14 must
+       name the last committed block with the stream raised by one, the whole
+       ring must come back in credit and every block, the lost ones submitted
+       again, must match the model.
+     - Run-Time Knobs, Maintenance mode; MAC, SDRAM contents loss
+     - not run
+   * - ``phase_write_outside_maintenance`` (``test_maintenance.py``)
+     - Four ``SDRAM_PHASE`` writes outside maintenance during traffic must each
+       answer status 0x01 and change nothing, maintenance must stay off, the
+       controller must not restart, and the traffic must match the model.
+     - Run-Time Knobs interface, Registers
+     - not run
+   * - ``knob_write_while_stepping`` (``test_maintenance.py``)
+     - ``RX_DELAY`` written with 60 while it steps from 42 to 100 past 70: the
+       target must read 60 at once, the delay must turn round without going
+       more than two taps beyond the value read before the write, and the cells
+       must end at 60. In maintenance, ``SDRAM_PHASE`` written with phase 8 on
+       edge 1 while it steps to 20: the target and the edge in use must follow
+       at once and the phase must settle at 8. ``MAINTENANCE`` written with 0
+       while the phase steps back to 0: maintenance must end at once with the
+       ports still held, a later phase write must be refused, and the ports
+       must come up after the steps and the power-up. Traffic and the short
+       pattern test must pass afterwards.
+     - Run-Time Knobs, Resets and requests that meet
+     - not run
+   * - ``trace_wrap_late_trigger`` (``test_wrap.py``)
+     - A capture with ``FILL`` set starts 3,000 records before the end of the
+       ring beside traffic and triggers on the output frame of a block sent
+       after ``WRAPPED`` was read (rows B3, B5). Once done, ``WRAPPED`` must be
+       set, the trigger must lie at a position after the wrap with
+       ``POST_COUNT`` records after it, every written position from the start
+       across the end of the ring must be a record, the fill count must run on
+       without a gap, every record must match an event seen at the unit ports
+       and every event of the span must have a record unless ``DROPPED`` rose.
+       The host tool's labels from the registers must mark exactly the
+       ``PRE_COUNT`` records before the trigger as pre-trigger.
+     - Trace Unit, Ring across laps; USB Bridge, trace offload
+     - not run
+   * - ``trace_wrap_offload_armed`` (``test_wrap.py``)
+     - A wrapped capture with ``FILL`` set is offloaded while armed beside
+       line-rate traffic that is still running when the offload ends (row B3).
+       The earlier lap must come back as zero words, the current lap as records
+       up to a clip between the ``WRITTEN`` values read before and after, and
+       zero words above it. Once stopped, every written position must be a
+       record, the fill count must run on, and the armed offload must equal the
+       stopped one below its clip.
+     - Trace Unit, Offload; USB Bridge, trace offload
+     - not run
+   * - ``trace_sequence_window_end`` (``test_trace_sequence.py``)
+     - Stage A on the first input frame of a three-frame block and stage B on
+       its next, with ``FILL`` set. The distance of the frames in issue cycles
+       is taken from a capture without a window, then captures with ``WINDOW``
+       at that distance, one above it and four either side must each trigger
+       where the sequence model, applying the window by issue cycle, says, or
+       not at all. At least one capture must have a stage-B event within 64
+       cycles of the window's end.
+     - Trace Unit, Sequenced trigger
+     - not run
+   * - ``slot_restart_while_stopped`` (``test_recovery.py``)
+     - A slot error is opened at a block whose output the host dropped, with
+       the host's skips held back. A resend request and then a ``tx`` reset
+       while the reader is stopped there must neither count the error again nor
+       abort the stream, the reader must stop at the same block, no output of
+       that block may leave, and any status frame must repeat code 13 with that
+       block. The skip then lets output go on, and every block must match the
+       model.
+     - MAC, Slot errors
+     - not run
+   * - ``skip_then_ack_in_crossing`` (``test_recovery.py``)
+     - Two blocks left unacknowledged ahead of a bad slot. With the acknowledge
+       crossing held through the harness input ``ack_hold``, a skip of the
+       error block and an acknowledge naming it are sent and then released
+       together. The skip must be taken (slot error flag clear, no output of
+       the block) and then the acknowledge must free the two slots
+       (``UNACKED_BLOCK`` reads the error block), with no abort and no new slot
+       error.
+     - MAC, Slot errors
+     - not run
+   * - ``contents_loss_rx_stopped`` (``test_recovery.py``)
+     - Three blocks committed and held, the receive clock stopped, then a 100
+       us lock loss. For 60 us after the SDRAM power-up with the clock still
+       stopped no output frame may leave and the engine may dispatch nothing,
+       and from then on the engine's ``in_commit_core`` must equal
+       ``in_free_core`` in every core cycle until the receive side has rewound.
+       When the clock returns exactly one status frame must follow, code 14
+       with the stream raised by one and the last committed block, the abort
+       count must rise by one, ``in_write`` and ``in_commit`` must equal
+       ``in_free``, and every block must complete with the whole ring back in
+       credit.
+     - MAC, SDRAM contents loss
+     - not run
+   * - ``contents_loss_during_drain`` (``test_recovery.py``)
+     - A receive buffer overrun (code 10) is held draining by stalling every
+       SDRAM burst, and maintenance is entered. ``in_write`` and ``in_commit``
+       must be set to ``in_free`` while the drain still waits, and after the
+       leave the host must see one status frame, code 14 with the stream raised
+       by one, and one abort in all.
+     - MAC, Aborts (contents loss merged into a drain)
+     - not run
+   * - ``in_commit_rewind`` (``test_recovery.py``)
+     - Three committed blocks held from the engine when maintenance is entered.
+       ``in_write`` and ``in_commit`` must equal ``in_free`` and the last
+       committed block must stay, the engine's ``in_commit_core`` must equal
+       ``in_free_core`` in every core cycle from the entry until 20 us after
+       the leave, the engine must dispatch none of the lost blocks, and every
+       block must complete.
+     - MAC, SDRAM contents loss
+     - not run
 
-RELEASE_ROWS
 
 Trace event codes
 ~~~~~~~~~~~~~~~~~
