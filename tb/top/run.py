@@ -41,7 +41,10 @@ def full_set():
 # Tests that simulate milliseconds, started first so that the set ends sooner
 LONG_TESTS = ["phy_interrupt", "link_down_limit_100", "link_loss_frame20", "stalled_partial_block",
               "credit_frame_lost", "abort_credit_restart", "trace_full_rate", "speed_10", "bad_input_record",
-              "slot_write_before_read", "trace_sequence", "trace_event_codes", "trace_losses"]
+              "slot_write_before_read", "trace_sequence", "trace_event_codes", "trace_losses",
+              "sdram_scan_moved_window", "sdram_round_trip_band", "rx_delay_survives_resets", "rx_scan_moved_window",
+              "maintenance_drops_spool", "trace_sequence_window_end", "contents_loss_rx_stopped",
+              "knob_write_while_stepping", "trace_wrap_late_trigger"]
 
 
 def module_of(test):
