@@ -150,7 +150,7 @@ async def drive_bench(board, generator):
             return None
         if isinstance(operation, bench.Now):
             return get_sim_time("ns") / 1e9
-        if isinstance(operation, bench.Pause):
+        if hasattr(bench, "Pause") and isinstance(operation, bench.Pause):
             await Timer(max(1, round(operation.seconds * 1e9)), "ns")
             return None
         if isinstance(operation, bench.Send):
