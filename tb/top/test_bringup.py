@@ -219,7 +219,7 @@ async def sdram_reset_fails(board, label):
 async def sdram_scan(board):
     bench = bench_module()
     scan = bench.sdram_scan(edges=(0, 1), phases=SDRAM_SCAN_PHASES, step_limit=100e-6, restart_limit=1e-3,
-                             access_limit=ACCESS_LIMIT_S, log=board.log.info)
+                            access_limit=ACCESS_LIMIT_S, log=board.log.info)
     return await drive_bench(board, scan)
 
 
