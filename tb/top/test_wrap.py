@@ -176,7 +176,7 @@ async def trace_wrap_offload_armed(dut):
     set_arm_index(board, start)
     await trace.configure(value=NEVER, mask=FULL_MASK, pre=0, post=th.POST_ALL, fill=True)
     await trace.arm()
-    host.submit_all(traffic_blocks() + traffic_blocks())
+    host.submit_all(traffic_blocks() * 3)
     await board.wait_checked(2, limit_us=1500)
     await wait_wrapped(trace, limit_us=LAP_RECORDS / 10 + 200)
     set_arm_index(board, 0)
