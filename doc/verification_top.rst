@@ -134,10 +134,11 @@ the clocks start. The model then delays the forwarded clock, the commands,
 the write data and the read data by that much more. Delays beyond a cycle
 (half a cycle for the clock) run in a process per edge or beat, because
 Verilator drops a delayed assignment whose statement runs again before it
-lands. A command, address or mask that misses its setup time at the chips
-is taken with some bits inverted (a new pattern each time), and write data
-that misses its setup time is stored inverted, as a real chip may take any
-value. A pattern test therefore fails at a setting where the budget fails,
+lands. A command, address or mask that misses its setup time at the chips,
+or whose next change is already launched at the FPGA pins and will land
+inside the hold window, is taken with some address and bank bits inverted (a
+new pattern each time, A10 left alone), and write data that misses its setup
+time is stored inverted, as a real chip may take any value. A pattern test therefore fails at a setting where the budget fails,
 and the model still counts every violation as an error.
 ``sdram_round_trip_band`` uses ``E`` = 1.0, the round trip 2.0 ns longer of
 design-review row B4, which External Interface Timing places in the band of

@@ -33,9 +33,14 @@ module sdram_model #(
     parameter real T_RETURN_MIN    = 0.0,
     parameter real T_RETURN_MAX    = 0.0,
     parameter real T_CAPTURE_SETUP = 0.0,
-    parameter real T_CAPTURE_HOLD  = 0.0
+    parameter real T_CAPTURE_HOLD  = 0.0,
+
+    // Latest delay from the FPGA's command pins to the chips, so that a
+    // hold violation is known at the edge that it spoils
+    parameter real T_INPUT_LATE    = 0.0
 ) (
     input  wire        clk,
+    input  wire [31:0] launches,
     input  wire        capture_clk,
     input  wire        cke,
     input  wire        cs_n,
@@ -202,11 +207,24 @@ module sdram_model #(
     reg  [1:0]  sampled_ba;
     reg         data_garbled;
     integer     garbled;
+    reg [15:0]  garble_state;
 
     initial begin
         garbled = 0;
         data_garbled = 1'b0;
+        garble_state = 16'hACE1;
     end
+
+    // A new pattern for every spoilt edge, never touching A10, so that a
+    // read and a write of one address are spoilt differently
+    function [12:0] garble_mask;
+        input dummy;
+        begin
+            garble_state = {garble_state[14:0], garble_state[15] ^ garble_state[13] ^ garble_state[12]
+                            ^ garble_state[10]};
+            garble_mask = (garble_state[12:0] | 13'h0001) & ~13'h0400;
+        end
+    endfunction
 
     // Device state
     real       first_edge;
@@ -338,6 +356,14 @@ module sdram_model #(
         last_change = -1.0e9;
         edge_time = -1.0e9;
     end
+
+    // Launches of command, address and mask changes at the FPGA pins
+    real last_launch;
+
+    initial last_launch = -1.0e9;
+
+    always @(launches)
+        last_launch = $realtime;
 
     // The ports see the earliest clock and the latest input, so a hold check
     // adds the late clock and the early input to tIH.
@@ -527,8 +553,18 @@ module sdram_model #(
 
         if (now - T_CLOCK_EARLY - last_change < T_IS && last_change > first_edge) begin
             fail("setup violation on command, address or DQM pins");
-            sampled_a = a ^ 13'h0155;
+            sampled_a = a ^ garble_mask(1'b0);
             sampled_ba = ba ^ 2'b10;
+            garbled = garbled + 1;
+        end
+
+        // A change already launched that lands inside the hold window spoils
+        // this edge too. The hold check below still counts the error.
+        if (T_INPUT_LATE > 0.0 && last_launch + T_INPUT_LATE + board_extra > now
+            && last_launch + T_INPUT_LATE + board_extra - now < T_IH + T_CLOCK_LATE + T_INPUT_EARLY
+            && last_change > first_edge) begin
+            sampled_a = a ^ garble_mask(1'b0);
+            sampled_ba = ba ^ 2'b01;
             garbled = garbled + 1;
         end
         if (cke !== 1'b1)
@@ -787,6 +823,10 @@ module sdram_board #(
     reg  [1:0]  chip_ba = 2'b00;
     reg  [12:0] chip_a = 13'd0;
     reg  [7:0]  chip_dqm = 8'hFF;
+    reg  [31:0] launches = 32'd0;
+
+    always @(cke or cs_n or ras_n or cas_n or we_n or ba or a or dqm)
+        launches = launches + 32'd1;
 
     task automatic clock_later;
         input real wait_ns;
@@ -829,9 +869,11 @@ module sdram_board #(
         .T_RETURN_MIN    (BOARD + PAD_IN_MIN + IN_ROUTE),
         .T_RETURN_MAX    (BOARD + PAD_IN_MAX + IN_ROUTE),
         .T_CAPTURE_SETUP (IREG_SETUP),
-        .T_CAPTURE_HOLD  (IREG_HOLD)
+        .T_CAPTURE_HOLD  (IREG_HOLD),
+        .T_INPUT_LATE    (INPUT_MAX)
     ) model (
         .clk         (chip_clk),
+        .launches    (launches),
         .capture_clk (capture_clk),
         .cke         (chip_cke),
         .cs_n        (chip_command[3]),
