@@ -2446,6 +2446,34 @@ Known gaps
        passed on ``9518b47``. If no receive report comes before the power-up
        ends, the ring is not dropped (a weakness found by reasoning, not
        run).
+   * - Contents loss at power-up
+     - On the merged RTL every test whose host runs from power-up sees a
+       status frame with code 14 and stream 1 at about 232 us (``basic``
+       fails on it). ``ring_rst_n`` is low from time 0 and rises before the
+       PLL starts ``clk_mem125``, so in simulation the asynchronous reset of
+       the MAC's ``cold_taken_tx`` never runs. The flag keeps its initial 0,
+       and the transmit side counts a contents loss 23 us after power-up
+       (``loss_count`` 1, ``flush_owed`` 1). The defect lies in the RTL, not
+       in the tests, and is reported, not fixed here.
+   * - Receive window model
+     - The PHY model judges each frame once, at its start, from the tap count
+       of the DELAYF models, and mis-samples every data nibble of a frame
+       outside the window. It leaves the in-band status alone and has sharp
+       window edges, so the scans never meet a tap that passes some frames
+       and fails others. The window comes from the middle of each assumed
+       range, not from the budget's worst case of 38 to 44 taps.
+   * - SDRAM board model
+     - A command, address or mask that misses setup or hold at the chips is
+       taken with inverted address and bank bits, and write data that misses
+       setup is stored inverted. A missed write-data hold and a missed
+       command bit other than address and bank are counted as errors but
+       do not change what is stored. The first scans on main ran before the
+       hold case was modelled and passed phase 16 on edge 1, where the budget
+       fails.
+   * - Scan resolution
+     - The receive scan steps four taps with two probes, and the SDRAM scan
+       eight phases, to keep the tests near 1 ms and 3 ms of simulated time,
+       so the scan's window is checked only to within its step.
    * - MDIO polling bound
      - The 10 ms bound of polling without the interrupt pin is not
        simulated, because one interval takes about 50 minutes of wall time.
