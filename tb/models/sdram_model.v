@@ -415,7 +415,9 @@ module sdram_model #(
             if (bank_open[bank]) begin
                 if (now - last_active[bank] < T_RAS)
                     fail("PRECHARGE before tRAS");
-                if (now - last_active[bank] > T_RAS_MAX)
+                // A knob restart leaves rows open through its power-up wait
+                // while the contents count as lost, which loses only them
+                if (now - last_active[bank] > T_RAS_MAX && !contents_declared_lost)
                     fail("row open longer than tRAS max");
                 if (now - last_write_data[bank] < T_WR)
                     fail("PRECHARGE before tWR after write data");
