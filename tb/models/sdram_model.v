@@ -357,13 +357,14 @@ module sdram_model #(
         edge_time = -1.0e9;
     end
 
-    // Launches of command, address and mask changes at the FPGA pins
+    // Last change of the command, address and mask pins at the FPGA. A
+    // blocking write of the time here was lost in Verilator 5.046.
     real last_launch;
 
     initial last_launch = -1.0e9;
 
     always @(launches)
-        last_launch = $realtime;
+        last_launch <= $realtime;
 
     // The ports see the earliest clock and the latest input, so a hold check
     // adds the late clock and the early input to tIH.
@@ -828,7 +829,7 @@ module sdram_board #(
     reg  [31:0] launches = 32'd0;
 
     always @(cke or cs_n or ras_n or cas_n or we_n or ba or a or dqm)
-        launches = launches + 32'd1;
+        launches <= launches + 32'd1;
 
     task automatic clock_later;
         input real wait_ns;
