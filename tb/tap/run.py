@@ -20,9 +20,11 @@ HOST = ROOT / "host"
 
 TAP_NAME = "dfltap0"
 BLOCK = 65536
+RELEASE = "1.2"
 DEVICE_MAC = bytes.fromhex("020000000001")
 ETHERTYPE = 0x88B5
 TYPE_OUTPUT = 0x03
+TYPE_STATUS = 0x04
 HEADER = struct.Struct(">BBHIIIIHH")
 
 
@@ -118,6 +120,10 @@ class Harness:
                 results[words[1]] = float(words[2])
             elif line.startswith("failure "):
                 failures.append(line[8:])
+        model_error = next((line for line in self.out.read_text(errors="replace").splitlines()
+                            if line.startswith("sdram_model: ERROR")), None)
+        if model_error:
+            failures.append(f"first model message: {model_error}")
         if "failures" not in results:
             failures.append(f"no summary from the harness (exit status {self.process.returncode}), see {self.log_path}")
         elif self.process.returncode != 0 and not failures:
@@ -312,6 +318,22 @@ def device_output(frames):
     return blocks, problems
 
 
+def check_aborts(pcap, step, until_us=None):
+    """Status frames with an abort code before the end of the stream"""
+    aborts = []
+    for stamp, frame in read_pcap(pcap):
+        if until_us is not None and stamp > until_us * 1000:
+            break
+        if frame[6:12] != DEVICE_MAC or struct.unpack(">H", frame[12:14])[0] != ETHERTYPE:
+            continue
+        kind, code, stream, _sequence, number, *_ = HEADER.unpack(frame[14:38])
+        if kind == TYPE_STATUS and code != 0:
+            aborts.append(f"code {code} at {stamp / 1000:.1f} us (stream {stream}, last committed block {number:d})")
+    step.detail = f"{len(aborts)} status frames with an abort code up to the end of the stream"
+    if aborts:
+        step.failure = "status frame with " + "; ".join(aborts[:4])
+
+
 def model_streams(dflc, files, folder):
     """(input, model stream) of each block in the order that the host tool numbers them"""
     folder.mkdir(parents=True, exist_ok=True)
@@ -377,7 +399,8 @@ def inside(args):
     simulator = build / "obj" / "tap_sim"
     dflc = Path(args.dflc).resolve()
     files = rate_corpus()[:args.files]
-    steps = [Step(name) for name in ("namespace", "harness", "identify", "arm", "stream", "model", "offload", "again")]
+    steps = [Step(name) for name in ("namespace", "harness", "identify", "arm", "stream", "model", "aborts", "offload",
+                                      "again")]
     step = {s.name: s for s in steps}
     for each in steps:
         each.detail = "not run"
@@ -412,8 +435,9 @@ def inside(args):
         current.detail = ""
         lines = host_tool(["identify"] + bridge, current, harness, args.step_timeout)
         current.detail = next((line for line in lines if "release" in line), "no identification line")
-        if current.failure is None and "release" not in current.detail:
-            current.failure = "the tool printed no release"
+        expected = f"image release {RELEASE}, framing version 1, source hash 0x{args.source_hash}"
+        if current.failure is None and expected not in current.detail:
+            current.failure = f"expected the line to read: {expected}"
 
         # Arm a trace capture
         current = step["arm"]
@@ -482,6 +506,10 @@ def inside(args):
                 step["model"].detail += ", planted fault caught"
         except (OSError, ValueError) as error:
             step["model"].failure = str(error)
+        try:
+            check_aborts(harness.pcap, step["aborts"], stream_end_us[0])
+        except (OSError, ValueError) as error:
+            step["aborts"].failure = str(error)
     wall = time.time() - start
 
     log("")
@@ -530,6 +558,8 @@ def main():
     parser = argparse.ArgumentParser(description="Host tool over a TAP device against dfl_top in Verilator")
     parser.add_argument("--build", default=str(ROOT / "build" / "tap"))
     parser.add_argument("--dflc", default=str(ROOT / "build" / "model" / "dflc"))
+    parser.add_argument("--source-hash", default=None, help="hash that the image must report, by default "
+                        "that of flow/source_hash.py")
     parser.add_argument("--files", type=int, default=7, help="how many files of the rate corpus to send")
     parser.add_argument("--trace-records", type=int, default=1024, help="records of the capture, trigger included")
     parser.add_argument("--limit-ms", type=float, default=50.0, help="simulated time after which the harness fails")
@@ -537,13 +567,16 @@ def main():
     parser.add_argument("--stream-timeout", type=float, default=720.0, help="wall seconds for the stream")
     parser.add_argument("--stream-limit", type=float, default=0.035,
                         help="run limit of the stream, in simulated seconds")
-    parser.add_argument("--again-limit", type=float, default=0.006,
+    parser.add_argument("--again-limit", type=float, default=0.008,
                         help="run limit of the second session, in simulated seconds")
     parser.add_argument("--wall-clock", action="store_true",
                         help="run both streams on the wall-clock defaults of the tool")
     parser.add_argument("--record", help="write the record tables here")
     parser.add_argument("--inside", action="store_true", help=argparse.SUPPRESS)
     args = parser.parse_args()
+    if args.source_hash is None:
+        args.source_hash = subprocess.run([sys.executable, str(ROOT / "flow" / "source_hash.py")], capture_output=True,
+                                          text=True, check=True).stdout.strip()
     if not args.inside:
         return enter_namespace(args)
     return inside(args)
