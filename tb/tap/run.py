@@ -318,10 +318,12 @@ def device_output(frames):
     return blocks, problems
 
 
-def check_aborts(pcap, step, until_us=None):
-    """Status frames with an abort code before the end of the stream"""
+def status_codes(pcap, since_us=None, until_us=None):
+    """Status frames with an abort code between two simulated times"""
     aborts = []
     for stamp, frame in read_pcap(pcap):
+        if since_us is not None and stamp < since_us * 1000:
+            continue
         if until_us is not None and stamp > until_us * 1000:
             break
         if frame[6:12] != DEVICE_MAC or struct.unpack(">H", frame[12:14])[0] != ETHERTYPE:
@@ -329,6 +331,11 @@ def check_aborts(pcap, step, until_us=None):
         kind, code, stream, _sequence, number, *_ = HEADER.unpack(frame[14:38])
         if kind == TYPE_STATUS and code != 0:
             aborts.append(f"code {code} at {stamp / 1000:.1f} us (stream {stream}, last committed block {number:d})")
+    return aborts
+
+
+def check_aborts(pcap, step, until_us=None):
+    aborts = status_codes(pcap, None, until_us)
     step.detail = f"{len(aborts)} status frames with an abort code up to the end of the stream"
     if aborts:
         step.failure = "status frame with " + "; ".join(aborts[:4])
@@ -407,6 +414,7 @@ def inside(args):
     harness = None
     results = {}
     stream_end_us = [None]
+    again_window = []
 
     def run_steps():
         nonlocal harness
@@ -466,6 +474,7 @@ def inside(args):
         # Start a second host session on the same device, as a bench user
         # does with a second command
         current = step["again"]
+        again_start = harness.simulated_us()
         again = files[2 % len(files)]
         blocks = (again.stat().st_size + BLOCK - 1) // BLOCK
         limit = [] if args.wall_clock else ["--timeout", str(args.again_limit)]
@@ -474,6 +483,7 @@ def inside(args):
         current.detail = next((line for line in reversed(lines) if line.startswith("run:")), "no summary line")
         if current.failure is None and f"run: {blocks} blocks returned, 0 differ" not in lines:
             current.failure = f"expected {blocks} blocks returned and none differing"
+        again_window[:] = [again_start, harness.simulated_us()]
         return pairs
 
     try:
@@ -508,6 +518,9 @@ def inside(args):
             step["model"].failure = str(error)
         try:
             check_aborts(harness.pcap, step["aborts"], stream_end_us[0])
+            if again_window:
+                aborts = status_codes(harness.pcap, *again_window)
+                step["again"].detail += f", after {len(aborts)} aborts" + (f": {'; '.join(aborts[:3])}" if aborts else "")
         except (OSError, ValueError) as error:
             step["aborts"].failure = str(error)
     wall = time.time() - start
