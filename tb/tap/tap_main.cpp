@@ -118,7 +118,6 @@ class TapDevice {
         return queue.size();
     }
 
-    uint64_t read_frames = 0, read_errors = 0;
     size_t peak_queue = 0;
 
   private:
@@ -134,13 +133,9 @@ class TapDevice {
             struct pollfd entry = {fd, POLLIN, 0};
             if (poll(&entry, 1, 100) <= 0) continue;
             ssize_t length = ::read(fd, buffer.data(), buffer.size());
-            if (length <= 0) {
-                read_errors++;
-                continue;
-            }
+            if (length <= 0) continue;
             std::lock_guard<std::mutex> lock(mutex);
             queue.emplace_back(buffer.begin(), buffer.begin() + length);
-            read_frames++;
             peak_queue = std::max(peak_queue, queue.size());
             waiting = queue.size();
         }
