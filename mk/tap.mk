@@ -10,12 +10,19 @@ TAP_SOURCES := $(RATE_RTL) tb/top/harness.v tb/models/sdram_model.v tb/models/ec
 # source hash that a synthesized image of the same sources carries
 TAP_DEFINES := "+define+DFL_SOURCE_HASH=32'h$(SOURCE_HASH)"
 
-$(eval $(call stamp,host-tap,$(TAP_SOURCES),$(RATE_VERILATOR) -LDFLAGS -pthread hash $(SOURCE_HASH)))
+# Let initial values raise edge events, as an event-driven simulator does.
+# Without it a flop whose asynchronous reset is low from time 0 and ends
+# before its clock starts keeps its initial value (the MAC's cold_taken_tx
+# under ring_rst_n), which the device never does, and the MAC then reports
+# a contents loss at power-up.
+TAP_OPTIONS := --x-initial-edge -LDFLAGS -pthread
+
+$(eval $(call stamp,host-tap,$(TAP_SOURCES),$(RATE_VERILATOR) $(TAP_OPTIONS) hash $(SOURCE_HASH)))
 
 $(TAP)/obj/tap_sim: $(BUILD)/stamps/host-tap.sha
 	@mkdir -p $(TAP)
 	@echo "host-tap: building the Verilator model, log in $(TAP)/build.log"
-	cd $(TAP) && $(RATE_VERILATOR) -LDFLAGS -pthread $(TAP_DEFINES) -Mdir obj -o tap_sim \
+	cd $(TAP) && $(RATE_VERILATOR) $(TAP_OPTIONS) $(TAP_DEFINES) -Mdir obj -o tap_sim \
 		$(addprefix $(CURDIR)/,tb/rate/rate_top.v tb/top/harness.v tb/models/sdram_model.v tb/tap/tap_main.cpp) \
 		> build.log 2>&1 || { tail -n 20 build.log; exit 1; }
 
