@@ -12,7 +12,9 @@ Harness
 
 ``tb/tap/tap_main.cpp`` drives the line-rate top level ``tb/rate/rate_top.v``
 with the clocks, reset and SDRAM model of the line-rate runs, and connects
-its two host interfaces to the operating system.
+its two host interfaces to the operating system. It is built with the
+Verilator options of the line-rate runs, ``--x-initial-edge`` (see below)
+and the source hash of ``flow/source_hash.py`` as ``DFL_SOURCE_HASH``.
 
 .. list-table::
    :header-rows: 1
@@ -36,10 +38,13 @@ its two host interfaces to the operating system.
        directions
 
 The harness runs until it receives SIGINT or SIGTERM, or until its standard
-input ends. ``tb/tap/run.py`` makes a user and network namespace with
+input ends, and fails when it reaches ``--limit-ms`` of simulated time.
+``tb/tap/run.py`` makes a user and network namespace with
 ``unshare --user --map-root-user --net``, creates ``dfltap0`` there, starts the
 harness and runs each step as a separate ``python3 -m dflhost`` command with
-``--sim-clock``. It checks every output block that the design put on the
+``--sim-clock``. The tool has no command that arms a capture, so the runner
+arms it through the tool's own bridge module once ``RESET_STATUS`` is clear
+and the SDRAM runs. It checks every output block that the design put on the
 wire against the stream of ``dflc compress`` and against zlib, from the pcap
 file and apart from the tool's own zlib check, and it fails the run if a
 byte flipped in one model stream is not caught. Run it with::
@@ -49,11 +54,11 @@ byte flipped in one model stream is not caught. Run it with::
 Results
 -------
 
-Run on commit ``3427986`` (the merge of the host tool, the knobs, the trace
-and the MAC changes of release 1.2) on a machine shared with seven other
-jobs. The build took about 1.5 minutes and the run 397 s of wall time for
-25.45 ms of simulated time (15.6 s per simulated ms), so ``make host-tap``
-stays under 8 minutes.
+Run on commit ``ae978e1`` (release 1.2 with the host tool, the knobs, the
+trace and the MAC changes merged) on a machine shared with seven other jobs.
+The build took about 75 s and the run 346 s of wall time for 26.36 ms of
+simulated time (13.1 s per simulated ms), so ``make host-tap`` took
+7.0 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -68,12 +73,12 @@ stays under 8 minutes.
      - passed: image release 1.2, framing version 1, source hash 0x1c76e9d0,
        equal to ``flow/source_hash.py``
    * - arm a capture of 1,024 records (trigger mask 0)
-     - 0.199
+     - 0.201
      - 2
-     - passed: SDRAM up at 230.7 us, ``CONTROL`` 0x3
+     - passed: SDRAM up at 233.1 us, ``CONTROL`` 0x3
    * - ``run`` of the seven files of the rate corpus in 64 KiB blocks
-     - 18.02
-     - 285
+     - 18.03
+     - 232
      - passed: 28 blocks returned, 0 differ
    * - model and zlib check of the wire
      -
@@ -82,16 +87,16 @@ stays under 8 minutes.
    * - no abort up to the end of the stream
      -
      -
-     - FAILED: status frame with code 14 at 225.1 us
+     - passed
    * - ``trace-offload``
-     - 0.081
+     - 0.082
      - 1
      - passed: 1 trigger and 1,023 post-trigger records at consecutive ring
        positions, ``CONTROL`` 0x7 (done), none missing
    * - second ``run`` of ``rate_text.bin`` as a new session
-     - 7.12
-     - 99
-     - passed: 4 blocks returned, after one abort with code 3
+     - 8.02
+     - 104
+     - FAILED: run limit of 0.008 s passed with 4 blocks outstanding
    * - harness
      -
      -
@@ -104,49 +109,61 @@ the wire, because the tool sends against the whole credit at once.
 Before and after
 ----------------
 
-Both rows below ran on the release 1.1 RTL of commit ``cc35e4e``.
+The first two rows ran on the release 1.1 RTL of commit ``cc35e4e``, the
+last two on the merged release 1.2 RTL.
 
 .. list-table::
    :header-rows: 1
 
-   * - Host tool timers
+   * - Change
      - Simulated ms
-     - Result of ``run`` on ``rate_zero.bin``
-   * - wall clock (release 1.1 tool, commit ``cc35e4e``)
+     - Result
+   * - release 1.1 tool, timers on the wall clock, ``rate_zero.bin``
      - 1.1
      - ``TimeoutError: 4 blocks outstanding`` after the 10 s run limit, with 42
        abort requests sent, about one per 0.2 s of wall time
-   * - ``--sim-clock`` (release 1.2 tool of commit ``673ab79``)
+   * - release 1.2 tool (commit ``673ab79``) with ``--sim-clock``,
+       ``rate_zero.bin``
      - 4.3
      - 4 blocks returned, 0 differ
+   * - model built without ``--x-initial-edge`` (commit ``3427986``)
+     - 25.45
+     - status frame with code 14 at 225.1 us, stream 1, no stream open
+   * - model built with ``--x-initial-edge`` (commit ``ae978e1``)
+     - 26.36
+     - no status frame with an abort code
+
+The code 14 came from the simulator, not from the design. ``ring_rst_n``
+starts low from its initial value and rises at 12.3 us, before
+``clk_mem125`` starts, so the asynchronous reset of the MAC's
+``cold_taken_tx`` saw neither an edge of the reset nor a clock edge and kept
+its initial value 0. The power-up level of ``sdram_cold`` then counted as a
+loss (``loss_count`` 1 at 23.08 us in a probe build). A device holds such a
+flop at its reset value for as long as the reset is low.
+``--x-initial-edge`` lets the initial values raise edge events as an
+event-driven simulator does, and the probe then shows ``cold_taken_tx`` 1 at
+time 0 and no loss. The line-rate runs build the model without that option.
 
 Failures
 --------
 
-The SDRAM model reports CKE low or unknown at every SDRAM clock, 3,179,962
+The second session fails because of the host tool. A new ``HostSession``
+starts at stream 0, sequence 0 and block 0. The device's stream was still
+the first one, with block 27 committed, so the first input frame of the new
+session caused a sequence-gap abort (code 3 at 19,026.7 us, stream 1). The
+restart then wants block 28, which the new session does not hold, so it
+sends nothing more and ``run`` ends at its run limit. While the spurious code
+14 above was present, the session resubmitted its blocks under the numbers
+28 to 31 on that status and so passed by chance after the code-3 abort.
+
+The SDRAM model reports CKE low or unknown at every SDRAM clock, 3,293,761
 times in this run, while the data path works. In the board model of
 ``tb/models/sdram_model.v`` the delayed copy ``chip_cke`` is a variable
-initialized to 0 and updated only by ``always @(cke)``. Under Verilator
-``cke`` is 1 from time 0 and never changes, and the one update scheduled at
-time 0 never lands: a probe in a scratch copy of the model shows ``cke`` 1
-and ``chip_cke`` 0 at 5 ns and at 12.7 us. The line-rate runs build the same
-model with the same Verilator options.
-
-The design sends a status frame with code 14 (SDRAM contents lost) and
-stream 1 at 225.1 us, when the SDRAM power-up sequence ends, with no stream
-open. The MAC specification says that the power-up after a ring reset is not
-a loss. The same harness on the release 1.1 RTL (commit ``cc35e4e``) sent
-only the status frame of the link coming up, with code 0.
-
-The second session passes only by chance. A new ``HostSession`` starts at
-stream 0, sequence 0 and block 0. On the release 1.1 RTL the device's stream
-was still 0 with block 3 committed, so the first input frame caused a
-sequence-gap abort (code 3), and the restart then wanted block 4, which the
-new session does not have. No frame was sent again and ``run`` ended at its
-run limit with 4 blocks outstanding (tool of commit ``673ab79``, 6 ms
-limit). On the release 1.2 RTL the spurious code 14 above makes the session
-resubmit its blocks under the numbers 28 to 31, which the device then
-expects.
+initialized to 0 and updated only by ``always @(cke)``. The design's CKE is
+1 from time 0 and never changes, and under Verilator that block never runs.
+A 30-line reproduction gives the delayed copy 0 at 10 ns with a constant
+delay as well, with or without ``--x-initial-edge``, and a block that
+assigns once before it first waits on ``cke`` gives 1.
 
 What was not checked
 --------------------
@@ -160,7 +177,7 @@ wrapped and had no pre-trigger records, so the tool's labeling across laps
 was not exercised. The RGMII and bridge pins carry zero-delay data, so no
 pin timing is checked, and the bridge chip never withholds words (TXE_N is
 raised only when 1 MiB waits for the socket). The SDRAM model's CKE check
-was wrong throughout, so CKE was not checked. The namespace was made as
+was wrong throughout, so CKE was not checked. These runs were made by
 root. As an ordinary user on this machine ``ip tuntap add`` fails with
 ``open: Permission denied`` because ``/dev/net/tun`` is ``crw-------``, and the
 runner then fails with that reason.
