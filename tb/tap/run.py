@@ -136,6 +136,9 @@ def host_tool(arguments, step, harness, timeout):
     environment = dict(os.environ, PYTHONPATH=str(HOST) + os.pathsep + os.environ.get("PYTHONPATH", ""))
     command = [sys.executable, "-m", "dflhost"] + arguments
     log(f"tap: {step.name}: dflhost {' '.join(arguments)}")
+    if harness.process.poll() is not None:
+        step.failure = f"the harness stopped before this step (exit status {harness.process.returncode})"
+        return []
     start = time.time()
     begin_us = harness.simulated_us()
     process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=ROOT,
@@ -181,6 +184,9 @@ SDRAM_STATUS = 0x3000
 
 def arm_capture(harness, step, records, timeout):
     log(f"tap: {step.name}: waiting for the resets and the SDRAM, then arming a capture of {records} records")
+    if harness.process.poll() is not None:
+        step.failure = f"the harness stopped before this step (exit status {harness.process.returncode})"
+        return
     start = time.time()
     begin_us = harness.simulated_us()
     sys.path.insert(0, str(HOST))
@@ -528,7 +534,7 @@ def inside(args):
     log("")
     log("tap: summary")
     for each in steps:
-        state = "FAILED" if each.failure or each.detail == "not run" else "passed"
+        state = "passed" if each.passed else "FAILED"
         figures = f" ({each.simulated_us / 1000:.3f} ms simulated, {each.wall:.0f} s)" if each.simulated_us else ""
         log(f"  {each.name:10s} {state}{figures}: {each.failure or each.detail}")
     simulated_ms = results.get("simulated_us", 0) / 1000
@@ -537,7 +543,7 @@ def inside(args):
     if args.record:
         write_record(Path(args.record), steps, results, checked, wall, files)
         log(f"tap: record in {args.record}")
-    failed = [each.name for each in steps if each.failure or each.detail == "not run"]
+    failed = [each.name for each in steps if not each.passed]
     log(f"{len(steps) - len(failed)} passed, {len(failed)} failed")
     return 1 if failed else 0
 
