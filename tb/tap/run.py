@@ -169,57 +169,40 @@ def host_tool(arguments, step, harness, timeout):
     return lines
 
 
-# Trace capture through the tool's own bridge module, because the tool has no
-# command that arms a capture
-TRACE_CONTROL = 0x2000
-TRACE_VALUE = 0x2004
-TRACE_MASK = 0x2008
-TRACE_PRE = 0x200C
-TRACE_POST = 0x2010
-TRACE_FILL = 0x2034
+# Board bring-up and trace capture through the tool's register commands
 RESET_STATUS = 0x0014
-CORE_MHZ = 50
 SDRAM_STATUS = 0x3000
+CORE_MHZ = 50
 
 
-def arm_capture(harness, step, records, timeout):
-    log(f"tap: {step.name}: waiting for the resets and the SDRAM, then arming a capture of {records} records")
-    if harness.process.poll() is not None:
-        step.failure = f"the harness stopped before this step (exit status {harness.process.returncode})"
-        return
+def wait_bring_up(harness, step, bridge, timeout):
+    """Read RESET_STATUS and the SDRAM STATUS until every domain is out of
+    reset and the SDRAM runs, as a bench user does before arming a capture"""
     start = time.time()
     begin_us = harness.simulated_us()
-    sys.path.insert(0, str(HOST))
-    try:
-        from dflhost.bridge import open_bridge
-        from dflhost.clock import make_clock
-        clock = make_clock(str(harness.clock), timeout)
-        bridge = open_bridge(str(harness.bridge), clock, 1.0)
-        try:
-            # Wait as a bench user waits for the board to come up
-            deadline = clock.now() + 0.002
-            while (bridge.read(RESET_STATUS) & 0x1F) or not (bridge.read(SDRAM_STATUS) & 1):
-                if clock.now() > deadline:
-                    raise TimeoutError("the resets and the SDRAM were not up within 2 ms")
-                clock.sleep(10e-6)
-            up_us = clock.now() * 1e6
-            for address, value in ((TRACE_MASK, 0), (TRACE_VALUE, 0), (TRACE_PRE, 0), (TRACE_POST, records - 1),
-                                   (TRACE_FILL, 0), (TRACE_CONTROL, 1)):
-                bridge.write(address, value)
-            control = bridge.read(TRACE_CONTROL)
-        finally:
-            bridge.close()
-        step.detail = (f"SDRAM up at {up_us:.1f} us, capture armed with trigger mask 0, PRE_COUNT 0, "
-                       f"POST_COUNT {records - 1}, CONTROL 0x{control:08X}")
-        if not control & 1 or control & 0x8:
-            step.failure = f"CONTROL reads 0x{control:08X} after the arm (armed bit clear or BROKEN set)"
-    except Exception as error:  # every failure of the tool's module is this step's failure
-        step.failure = f"{type(error).__name__}: {error}"
+    limit_us = (begin_us or 0) + 2000
+    while step.failure is None:
+        probe = Step(step.name)
+        lines = host_tool(["read", f"0x{RESET_STATUS:04X}", f"0x{SDRAM_STATUS:04X}"] + bridge, probe, harness,
+                          timeout)
+        values = {}
+        for line in lines:
+            words = line.split()
+            if len(words) == 2 and words[0].startswith("0x") and words[1].startswith("0x"):
+                values[int(words[0], 16)] = int(words[1], 16)
+        if RESET_STATUS not in values:
+            step.failure = probe.failure or "no RESET_STATUS value printed"
+        elif not values[RESET_STATUS] & 0x1F and values.get(SDRAM_STATUS, 0) & 1:
+            step.detail = f"every domain out of reset and the SDRAM running at {harness.simulated_us():.1f} us"
+        elif (harness.simulated_us() or 0) > limit_us:
+            step.failure = "the resets and the SDRAM were not up within 2 ms"
+        else:
+            continue
+        break
     step.wall = time.time() - start
     end_us = harness.simulated_us()
     if begin_us is not None and end_us is not None:
         step.simulated_us = end_us - begin_us
-    log(f"tap: {step.name}: {step.failure or step.detail}")
 
 
 def check_offload(lines, path, records, step, until_us):
@@ -412,8 +395,8 @@ def inside(args):
     simulator = build / "obj" / "tap_sim"
     dflc = Path(args.dflc).resolve()
     files = rate_corpus()[:args.files]
-    steps = [Step(name) for name in ("namespace", "harness", "identify", "arm", "stream", "model", "aborts", "offload",
-                                      "again")]
+    names = ("namespace", "harness", "identify", "bring-up", "arm", "stream", "model", "aborts", "offload", "again")
+    steps = [Step(name) for name in names]
     step = {s.name: s for s in steps}
     for each in steps:
         each.detail = "not run"
@@ -453,9 +436,13 @@ def inside(args):
         if current.failure is None and expected not in current.detail:
             current.failure = f"expected the line to read: {expected}"
 
-        # Arm a trace capture
+        # Wait for the board, then arm a trace capture
+        current = step["bring-up"]
+        wait_bring_up(harness, current, bridge, args.step_timeout)
         current = step["arm"]
-        arm_capture(harness, current, args.trace_records, args.step_timeout)
+        lines = host_tool(["trace-arm", "--mask", "0", "--value", "0", "--pre", "0",
+                           "--post", str(args.trace_records - 1)] + bridge, current, harness, args.step_timeout)
+        current.detail = next((line for line in lines if "armed with" in line), "no arm line")
 
         # Stream the corpus over the raw socket
         current = step["stream"]
@@ -526,7 +513,8 @@ def inside(args):
             check_aborts(harness.pcap, step["aborts"], stream_end_us[0])
             if again_window:
                 aborts = status_codes(harness.pcap, *again_window)
-                step["again"].detail += f", after {len(aborts)} aborts" + (f": {'; '.join(aborts[:3])}" if aborts else "")
+                listed = f": {'; '.join(aborts[:3])}" if aborts else ""
+                step["again"].detail += f", after {len(aborts)} aborts{listed}"
         except (OSError, ValueError) as error:
             step["aborts"].failure = str(error)
     wall = time.time() - start
