@@ -42,9 +42,9 @@ input ends, and fails when it reaches ``--limit-ms`` of simulated time.
 ``tb/tap/run.py`` makes a user and network namespace with
 ``unshare --user --map-root-user --net``, creates ``dfltap0`` there, starts the
 harness and runs each step as a separate ``python3 -m dflhost`` command with
-``--sim-clock``. The tool has no command that arms a capture, so the runner
-arms it through the tool's own bridge module once ``RESET_STATUS`` is clear
-and the SDRAM runs. It checks every output block that the design put on the
+``--sim-clock``, in the order of the bring-up guide. It arms the capture
+only once ``RESET_STATUS`` is clear and the SDRAM runs, because an arm before
+the SDRAM has started leaves ``BROKEN`` set. It checks every output block that the design put on the
 wire against the stream of ``dflc compress`` and against zlib, from the pcap
 file and apart from the tool's own zlib check, and it fails the run if a
 byte flipped in one model stream is not caught. Run it with::
@@ -54,11 +54,11 @@ byte flipped in one model stream is not caught. Run it with::
 Results
 -------
 
-Run on commit ``ae978e1`` (release 1.2 with the host tool, the knobs, the
+Run on commit ``283e7b7`` (release 1.2 with the host tool, the knobs, the
 trace and the MAC changes merged) on a machine shared with seven other jobs.
-The build took about 75 s and the run 346 s of wall time for 26.36 ms of
-simulated time (13.1 s per simulated ms), so ``make host-tap`` took
-7.0 minutes.
+The model was already built for that RTL (about 75 s when it is not), and
+the run took 404 s of wall time for 25.45 ms of simulated time (15.9 s per
+simulated ms), so ``make host-tap`` took 6.7 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -68,17 +68,21 @@ simulated time (13.1 s per simulated ms), so ``make host-tap`` took
      - Wall s
      - Result
    * - ``identify``
-     - 0.035
+     - 0.042
      - 0
      - passed: image release 1.2, framing version 1, source hash 0x1c76e9d0,
        equal to ``flow/source_hash.py``
-   * - arm a capture of 1,024 records (trigger mask 0)
-     - 0.201
+   * - ``read`` of ``RESET_STATUS`` and the SDRAM ``STATUS`` until both are up
+     - 0.190
      - 2
-     - passed: SDRAM up at 233.1 us, ``CONTROL`` 0x3
+     - passed: SDRAM running at 231.9 us
+   * - ``trace-arm`` with trigger mask 0, ``PRE_COUNT`` 0, ``POST_COUNT`` 1,023
+     - 0.026
+     - 0
+     - passed: ``CONTROL`` 0x3
    * - ``run`` of the seven files of the rate corpus in 64 KiB blocks
-     - 18.03
-     - 232
+     - 18.00
+     - 287
      - passed: 28 blocks returned, 0 differ
    * - model and zlib check of the wire
      -
@@ -89,14 +93,14 @@ simulated time (13.1 s per simulated ms), so ``make host-tap`` took
      -
      - passed
    * - ``trace-offload``
-     - 0.082
+     - 0.089
      - 1
      - passed: 1 trigger and 1,023 post-trigger records at consecutive ring
        positions, ``CONTROL`` 0x7 (done), none missing
    * - second ``run`` of ``rate_text.bin`` as a new session
-     - 8.02
+     - 7.10
      - 104
-     - FAILED: run limit of 0.008 s passed with 4 blocks outstanding
+     - passed: 4 blocks returned, 0 differ, after one abort with code 3
    * - harness
      -
      -
@@ -147,16 +151,7 @@ time 0 and no loss. The line-rate runs build the model without that option.
 Failures
 --------
 
-The second session fails because of the host tool. A new ``HostSession``
-starts at stream 0, sequence 0 and block 0. The device's stream was still
-the first one, with block 27 committed, so the first input frame of the new
-session caused a sequence-gap abort (code 3 at 19,026.7 us, stream 1). The
-restart then wants block 28, which the new session does not hold, so it
-sends nothing more and ``run`` ends at its run limit. While the spurious code
-14 above was present, the session resubmitted its blocks under the numbers
-28 to 31 on that status and so passed by chance after the code-3 abort.
-
-The SDRAM model reports CKE low or unknown at every SDRAM clock, 3,293,761
+The SDRAM model reports CKE low or unknown at every SDRAM clock, 3,178,991
 times in this run, while the data path works. In the board model of
 ``tb/models/sdram_model.v`` the delayed copy ``chip_cke`` is a variable
 initialized to 0 and updated only by ``always @(cke)``. The design's CKE is
@@ -164,6 +159,15 @@ initialized to 0 and updated only by ``always @(cke)``. The design's CKE is
 A 30-line reproduction gives the delayed copy 0 at 10 ns with a constant
 delay as well, with or without ``--x-initial-edge``, and a block that
 assigns once before it first waits on ``cke`` gives 1.
+
+A second session on the same device used to fail. A new ``HostSession``
+started at stream 0, sequence 0 and block 0, the device's stream still held
+block 27 as committed, and the restart after the resulting sequence-gap
+abort wanted block 28, which the session did not hold. ``run`` then ended at
+its run limit with 4 blocks outstanding (commit ``ae978e1``, 8 ms limit). The
+tool now takes the stream and block numbers of the first credit frame before
+it sends. Its sequence still starts at 0, so every new session costs one
+abort with code 3 (at 19,026.6 us here) before its blocks are taken.
 
 What was not checked
 --------------------
