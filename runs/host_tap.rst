@@ -54,11 +54,11 @@ byte flipped in one model stream is not caught. Run it with::
 Results
 -------
 
-Run on commit ``283e7b7`` (release 1.2 with the host tool, the knobs, the
+Run on commit ``f2a7655`` (release 1.2 with the host tool, the knobs, the
 trace and the MAC changes merged) on a machine shared with seven other jobs.
-The model was already built for that RTL (about 75 s when it is not), and
-the run took 404 s of wall time for 25.45 ms of simulated time (15.9 s per
-simulated ms), so ``make host-tap`` took 6.7 minutes.
+The build took about 60 s and the run 309 s of wall time for 25.44 ms of
+simulated time (12.1 s per simulated ms), so ``make host-tap`` took
+6.2 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -68,21 +68,21 @@ simulated ms), so ``make host-tap`` took 6.7 minutes.
      - Wall s
      - Result
    * - ``identify``
-     - 0.042
+     - 0.035
      - 0
-     - passed: image release 1.2, framing version 1, source hash 0x1c76e9d0,
+     - passed: image release 1.2, framing version 1, source hash 0xd0bd7b21,
        equal to ``flow/source_hash.py``
    * - ``read`` of ``RESET_STATUS`` and the SDRAM ``STATUS`` until both are up
-     - 0.190
-     - 2
-     - passed: SDRAM running at 231.9 us
+     - 0.214
+     - 3
+     - passed: SDRAM running at 248.9 us
    * - ``trace-arm`` with trigger mask 0, ``PRE_COUNT`` 0, ``POST_COUNT`` 1,023
-     - 0.026
+     - 0.024
      - 0
      - passed: ``CONTROL`` 0x3
    * - ``run`` of the seven files of the rate corpus in 64 KiB blocks
-     - 18.00
-     - 287
+     - 17.99
+     - 222
      - passed: 28 blocks returned, 0 differ
    * - model and zlib check of the wire
      -
@@ -93,13 +93,13 @@ simulated ms), so ``make host-tap`` took 6.7 minutes.
      -
      - passed
    * - ``trace-offload``
-     - 0.089
+     - 0.085
      - 1
      - passed: 1 trigger and 1,023 post-trigger records at consecutive ring
        positions, ``CONTROL`` 0x7 (done), none missing
    * - second ``run`` of ``rate_text.bin`` as a new session
-     - 7.10
-     - 104
+     - 7.09
+     - 75
      - passed: 4 blocks returned, 0 differ, after one abort with code 3
    * - harness
      -
@@ -147,11 +147,14 @@ flop at its reset value for as long as the reset is low.
 ``--x-initial-edge`` lets the initial values raise edge events as an
 event-driven simulator does, and the probe then shows ``cold_taken_tx`` 1 at
 time 0 and no loss. The line-rate runs build the model without that option.
+The MAC has since armed its loss detection only after ``tx`` has seen
+``sdram_cold`` low (commit ``d7fc028``), which commit ``f2a7655`` contains, so
+the option no longer decides this case.
 
 Failures
 --------
 
-The SDRAM model reports CKE low or unknown at every SDRAM clock, 3,178,991
+The SDRAM model reports CKE low or unknown at every SDRAM clock, 3,178,740
 times in this run, while the data path works. In the board model of
 ``tb/models/sdram_model.v`` the delayed copy ``chip_cke`` is a variable
 initialized to 0 and updated only by ``always @(cke)``. The design's CKE is
