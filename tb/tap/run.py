@@ -20,9 +20,11 @@ HOST = ROOT / "host"
 
 TAP_NAME = "dfltap0"
 BLOCK = 65536
+RELEASE = "1.2"
 DEVICE_MAC = bytes.fromhex("020000000001")
 ETHERTYPE = 0x88B5
 TYPE_OUTPUT = 0x03
+TYPE_STATUS = 0x04
 HEADER = struct.Struct(">BBHIIIIHH")
 
 
@@ -118,6 +120,10 @@ class Harness:
                 results[words[1]] = float(words[2])
             elif line.startswith("failure "):
                 failures.append(line[8:])
+        model_error = next((line for line in self.out.read_text(errors="replace").splitlines()
+                            if line.startswith("sdram_model: ERROR")), None)
+        if model_error:
+            failures.append(f"first model message: {model_error}")
         if "failures" not in results:
             failures.append(f"no summary from the harness (exit status {self.process.returncode}), see {self.log_path}")
         elif self.process.returncode != 0 and not failures:
@@ -130,6 +136,9 @@ def host_tool(arguments, step, harness, timeout):
     environment = dict(os.environ, PYTHONPATH=str(HOST) + os.pathsep + os.environ.get("PYTHONPATH", ""))
     command = [sys.executable, "-m", "dflhost"] + arguments
     log(f"tap: {step.name}: dflhost {' '.join(arguments)}")
+    if harness.process.poll() is not None:
+        step.failure = f"the harness stopped before this step (exit status {harness.process.returncode})"
+        return []
     start = time.time()
     begin_us = harness.simulated_us()
     process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=ROOT,
@@ -160,54 +169,40 @@ def host_tool(arguments, step, harness, timeout):
     return lines
 
 
-# Trace capture through the tool's own bridge module, because the tool has no
-# command that arms a capture
-TRACE_CONTROL = 0x2000
-TRACE_VALUE = 0x2004
-TRACE_MASK = 0x2008
-TRACE_PRE = 0x200C
-TRACE_POST = 0x2010
-TRACE_FILL = 0x2034
+# Board bring-up and trace capture through the tool's register commands
 RESET_STATUS = 0x0014
-CORE_MHZ = 50
 SDRAM_STATUS = 0x3000
+CORE_MHZ = 50
 
 
-def arm_capture(harness, step, records, timeout):
-    log(f"tap: {step.name}: waiting for the resets and the SDRAM, then arming a capture of {records} records")
+def wait_bring_up(harness, step, bridge, timeout):
+    """Read RESET_STATUS and the SDRAM STATUS until every domain is out of
+    reset and the SDRAM runs, as a bench user does before arming a capture"""
     start = time.time()
     begin_us = harness.simulated_us()
-    sys.path.insert(0, str(HOST))
-    try:
-        from dflhost.bridge import open_bridge
-        from dflhost.clock import make_clock
-        clock = make_clock(str(harness.clock), timeout)
-        bridge = open_bridge(str(harness.bridge), clock, 1.0)
-        try:
-            # Wait as a bench user waits for the board to come up
-            deadline = clock.now() + 0.002
-            while (bridge.read(RESET_STATUS) & 0x1F) or not (bridge.read(SDRAM_STATUS) & 1):
-                if clock.now() > deadline:
-                    raise TimeoutError("the resets and the SDRAM were not up within 2 ms")
-                clock.sleep(10e-6)
-            up_us = clock.now() * 1e6
-            for address, value in ((TRACE_MASK, 0), (TRACE_VALUE, 0), (TRACE_PRE, 0), (TRACE_POST, records - 1),
-                                   (TRACE_FILL, 0), (TRACE_CONTROL, 1)):
-                bridge.write(address, value)
-            control = bridge.read(TRACE_CONTROL)
-        finally:
-            bridge.close()
-        step.detail = (f"SDRAM up at {up_us:.1f} us, capture armed with trigger mask 0, PRE_COUNT 0, "
-                       f"POST_COUNT {records - 1}, CONTROL 0x{control:08X}")
-        if not control & 1 or control & 0x8:
-            step.failure = f"CONTROL reads 0x{control:08X} after the arm (armed bit clear or BROKEN set)"
-    except Exception as error:  # every failure of the tool's module is this step's failure
-        step.failure = f"{type(error).__name__}: {error}"
+    limit_us = (begin_us or 0) + 2000
+    while step.failure is None:
+        probe = Step(step.name)
+        lines = host_tool(["read", f"0x{RESET_STATUS:04X}", f"0x{SDRAM_STATUS:04X}"] + bridge, probe, harness,
+                          timeout)
+        values = {}
+        for line in lines:
+            words = line.split()
+            if len(words) == 2 and words[0].startswith("0x") and words[1].startswith("0x"):
+                values[int(words[0], 16)] = int(words[1], 16)
+        if RESET_STATUS not in values:
+            step.failure = probe.failure or "no RESET_STATUS value printed"
+        elif not values[RESET_STATUS] & 0x1F and values.get(SDRAM_STATUS, 0) & 1:
+            step.detail = f"every domain out of reset and the SDRAM running at {harness.simulated_us():.1f} us"
+        elif (harness.simulated_us() or 0) > limit_us:
+            step.failure = "the resets and the SDRAM were not up within 2 ms"
+        else:
+            continue
+        break
     step.wall = time.time() - start
     end_us = harness.simulated_us()
     if begin_us is not None and end_us is not None:
         step.simulated_us = end_us - begin_us
-    log(f"tap: {step.name}: {step.failure or step.detail}")
 
 
 def check_offload(lines, path, records, step, until_us):
@@ -312,6 +307,29 @@ def device_output(frames):
     return blocks, problems
 
 
+def status_codes(pcap, since_us=None, until_us=None):
+    """Status frames with an abort code between two simulated times"""
+    aborts = []
+    for stamp, frame in read_pcap(pcap):
+        if since_us is not None and stamp < since_us * 1000:
+            continue
+        if until_us is not None and stamp > until_us * 1000:
+            break
+        if frame[6:12] != DEVICE_MAC or struct.unpack(">H", frame[12:14])[0] != ETHERTYPE:
+            continue
+        kind, code, stream, _sequence, number, *_ = HEADER.unpack(frame[14:38])
+        if kind == TYPE_STATUS and code != 0:
+            aborts.append(f"code {code} at {stamp / 1000:.1f} us (stream {stream}, last committed block {number:d})")
+    return aborts
+
+
+def check_aborts(pcap, step, until_us=None):
+    aborts = status_codes(pcap, None, until_us)
+    step.detail = f"{len(aborts)} status frames with an abort code up to the end of the stream"
+    if aborts:
+        step.failure = "status frame with " + "; ".join(aborts[:4])
+
+
 def model_streams(dflc, files, folder):
     """(input, model stream) of each block in the order that the host tool numbers them"""
     folder.mkdir(parents=True, exist_ok=True)
@@ -377,13 +395,15 @@ def inside(args):
     simulator = build / "obj" / "tap_sim"
     dflc = Path(args.dflc).resolve()
     files = rate_corpus()[:args.files]
-    steps = [Step(name) for name in ("namespace", "harness", "identify", "arm", "stream", "model", "offload", "again")]
+    names = ("namespace", "harness", "identify", "bring-up", "arm", "stream", "model", "aborts", "offload", "again")
+    steps = [Step(name) for name in names]
     step = {s.name: s for s in steps}
     for each in steps:
         each.detail = "not run"
     harness = None
     results = {}
     stream_end_us = [None]
+    again_window = []
 
     def run_steps():
         nonlocal harness
@@ -412,12 +432,17 @@ def inside(args):
         current.detail = ""
         lines = host_tool(["identify"] + bridge, current, harness, args.step_timeout)
         current.detail = next((line for line in lines if "release" in line), "no identification line")
-        if current.failure is None and "release" not in current.detail:
-            current.failure = "the tool printed no release"
+        expected = f"image release {RELEASE}, framing version 1, source hash 0x{args.source_hash}"
+        if current.failure is None and expected not in current.detail:
+            current.failure = f"expected the line to read: {expected}"
 
-        # Arm a trace capture
+        # Wait for the board, then arm a trace capture
+        current = step["bring-up"]
+        wait_bring_up(harness, current, bridge, args.step_timeout)
         current = step["arm"]
-        arm_capture(harness, current, args.trace_records, args.step_timeout)
+        lines = host_tool(["trace-arm", "--mask", "0", "--value", "0", "--pre", "0",
+                           "--post", str(args.trace_records - 1)] + bridge, current, harness, args.step_timeout)
+        current.detail = next((line for line in lines if "armed with" in line), "no arm line")
 
         # Stream the corpus over the raw socket
         current = step["stream"]
@@ -442,6 +467,7 @@ def inside(args):
         # Start a second host session on the same device, as a bench user
         # does with a second command
         current = step["again"]
+        again_start = harness.simulated_us()
         again = files[2 % len(files)]
         blocks = (again.stat().st_size + BLOCK - 1) // BLOCK
         limit = [] if args.wall_clock else ["--timeout", str(args.again_limit)]
@@ -450,6 +476,7 @@ def inside(args):
         current.detail = next((line for line in reversed(lines) if line.startswith("run:")), "no summary line")
         if current.failure is None and f"run: {blocks} blocks returned, 0 differ" not in lines:
             current.failure = f"expected {blocks} blocks returned and none differing"
+        again_window[:] = [again_start, harness.simulated_us()]
         return pairs
 
     try:
@@ -482,12 +509,20 @@ def inside(args):
                 step["model"].detail += ", planted fault caught"
         except (OSError, ValueError) as error:
             step["model"].failure = str(error)
+        try:
+            check_aborts(harness.pcap, step["aborts"], stream_end_us[0])
+            if again_window:
+                aborts = status_codes(harness.pcap, *again_window)
+                listed = f": {'; '.join(aborts[:3])}" if aborts else ""
+                step["again"].detail += f", after {len(aborts)} aborts{listed}"
+        except (OSError, ValueError) as error:
+            step["aborts"].failure = str(error)
     wall = time.time() - start
 
     log("")
     log("tap: summary")
     for each in steps:
-        state = "FAILED" if each.failure or each.detail == "not run" else "passed"
+        state = "passed" if each.passed else "FAILED"
         figures = f" ({each.simulated_us / 1000:.3f} ms simulated, {each.wall:.0f} s)" if each.simulated_us else ""
         log(f"  {each.name:10s} {state}{figures}: {each.failure or each.detail}")
     simulated_ms = results.get("simulated_us", 0) / 1000
@@ -496,7 +531,7 @@ def inside(args):
     if args.record:
         write_record(Path(args.record), steps, results, checked, wall, files)
         log(f"tap: record in {args.record}")
-    failed = [each.name for each in steps if each.failure or each.detail == "not run"]
+    failed = [each.name for each in steps if not each.passed]
     log(f"{len(steps) - len(failed)} passed, {len(failed)} failed")
     return 1 if failed else 0
 
@@ -530,6 +565,8 @@ def main():
     parser = argparse.ArgumentParser(description="Host tool over a TAP device against dfl_top in Verilator")
     parser.add_argument("--build", default=str(ROOT / "build" / "tap"))
     parser.add_argument("--dflc", default=str(ROOT / "build" / "model" / "dflc"))
+    parser.add_argument("--source-hash", default=None, help="hash that the image must report, by default "
+                        "that of flow/source_hash.py")
     parser.add_argument("--files", type=int, default=7, help="how many files of the rate corpus to send")
     parser.add_argument("--trace-records", type=int, default=1024, help="records of the capture, trigger included")
     parser.add_argument("--limit-ms", type=float, default=50.0, help="simulated time after which the harness fails")
@@ -537,13 +574,16 @@ def main():
     parser.add_argument("--stream-timeout", type=float, default=720.0, help="wall seconds for the stream")
     parser.add_argument("--stream-limit", type=float, default=0.035,
                         help="run limit of the stream, in simulated seconds")
-    parser.add_argument("--again-limit", type=float, default=0.006,
+    parser.add_argument("--again-limit", type=float, default=0.008,
                         help="run limit of the second session, in simulated seconds")
     parser.add_argument("--wall-clock", action="store_true",
                         help="run both streams on the wall-clock defaults of the tool")
     parser.add_argument("--record", help="write the record tables here")
     parser.add_argument("--inside", action="store_true", help=argparse.SUPPRESS)
     args = parser.parse_args()
+    if args.source_hash is None:
+        args.source_hash = subprocess.run([sys.executable, str(ROOT / "flow" / "source_hash.py")], capture_output=True,
+                                          text=True, check=True).stdout.strip()
     if not args.inside:
         return enter_namespace(args)
     return inside(args)

@@ -56,9 +56,10 @@ async def maintenance_drops_spool(dut):
     host.expected_aborts = {14}
 
     # A small capture that is done and never offloaded
-    await trace.configure(mask=0, pre=0, post=200)
+    await trace.configure(mask=0, pre=0, post=200, fill=True)
     await trace.arm()
     await trace.wait_done(limit_us=300)
+    await trace.write(th.FILL, 0)
 
     # Output slots that the host leaves unacknowledged
     host.ack_delay_ns = 10**9
@@ -72,7 +73,7 @@ async def maintenance_drops_spool(dut):
 
     # Committed input blocks that the engine has not taken
     await board.hold_dispatch(True)
-    second = host.submit_all(case_blocks("ci_text_100.bin")[:3])
+    second = host.submit_all(case_blocks("ci_text_100.bin") + case_blocks("ci_records_1k.bin") + case_blocks("ci_random_300.bin"))
     await board.wait_committed(second[-1], limit_us=1000)
     last = await board.read_ok(RX_LAST_BLOCK)
     stream = await board.read_ok(0x5010) & 0xFFFF
@@ -244,7 +245,12 @@ async def knob_write_while_stepping(dut):
     status = await board.write(SDRAM_PHASE, 4)
     if status != STATUS_ERROR:
         failures.append(f"SDRAM_PHASE write after the leave answered {status}")
-    await knobs.set_sdram_phase(0, 0, limit_us=100)
+    deadline = get_sim_time("us") + 100
+    while (fields := await knobs.sdram_phase())["stepping"] or fields["reached"] != 0:
+        if get_sim_time("us") > deadline:
+            failures.append(f"SDRAM_PHASE {fields} 100 us after the leave")
+            break
+        await Timer(2, "us")
     deadline = get_sim_time("us") + 600
     while (await knobs.maintenance())["held"] or (await knobs.maintenance())["powering"]:
         if get_sim_time("us") > deadline:
