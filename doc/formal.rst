@@ -698,9 +698,10 @@ Results
      - 19 to 34 s
 
 ``make proofs`` runs two proofs side by side. It took 36 s on ``1584f48``
-(4 passed) at a load average of about 10, and 33 s on ``7d05bd6`` (3
-passed, ``m006`` failed) at a load average of 25, on the shared 15-core
-machine.
+(4 passed) at a load average of about 10, 33 s on ``7d05bd6`` (3 passed,
+``m006`` failed) at a load average of 25, and 25 s on ``7e14fea``, the last
+merge of the integration branch, with the same results at a load average of
+10, on the shared 15-core machine.
 
 These assumptions hold in every proof:
 
