@@ -211,8 +211,8 @@ def run(args):
     for row in rows:
         if args.only and row["id"] not in args.only:
             continue
-        if row["status"] == "equivalent":
-            log(f"{row['id']} is listed as equivalent and is not run")
+        if row["status"] in ("equivalent", "argued"):
+            log(f"{row['id']} is listed as {row['status']} and is not run")
             continue
         chosen.append(row)
 

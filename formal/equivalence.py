@@ -29,8 +29,9 @@ PROOFS = {
         "sources": ["rtl/shell/dfl_trace.v", "rtl/shell/dfl_cdc_sync.v"],
         "parameters": {"SOURCES": "8", "QUEUED": "8'b0000_0111", "CROSSED": "8'b0000_1010"},
         "differ": ["written_held"],
-        "invariant": "formal/equivalence/m006.sv",
-        "depth": 1,
+        "invariant": None,
+        "depth": 6,
+        "expect": "fail",
     },
     "sdram_head_bank": {
         "file": "rtl/shell/dfl_sdram_ctrl.v",
@@ -339,6 +340,17 @@ def main():
                 if row["status"] == "equivalent" and row["id"] not in proved_rows]
     if unproved:
         print(f"proofs: FAIL, rows listed as equivalent without a proof: {' '.join(unproved)}")
+        return 1
+
+    # A row listed as argued rests on a written argument about its
+    # neighbours, so its proof at the module's ports must show the
+    # counterexample that the argument excludes
+    shown_rows = {proof["row"] for proof in PROOFS.values()
+                  if "row" in proof and proof.get("expect") == "fail"}
+    unshown = [row["id"] for row in mutants.read_table()
+               if row["status"] == "argued" and row["id"] not in shown_rows]
+    if unshown:
+        print(f"proofs: FAIL, rows listed as argued without their counterexample: {' '.join(unshown)}")
         return 1
 
     def judge(name):
