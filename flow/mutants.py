@@ -52,6 +52,7 @@ GROUPS = [
     ("rtl/engine/dfl_encoder*.v", RTL_OPERATORS, "make unit-tb-short"),
     ("rtl/engine/dfl_packer*.v", RTL_OPERATORS, "make unit-tb-short"),
     ("rtl/shell/dfl_trace.v", RTL_OPERATORS, "make trace-tb"),
+    ("rtl/shell/dfl_knobs.v", RTL_OPERATORS, "make knobs-tb"),
     ("constraints/*.lpf", CONSTRAINT_OPERATORS, "make check-constraints"),
     ("flow/synth.sh flow/pnr.sh mk/flow.mk", FLOW_OPERATORS, "make check-flow"),
 ]
