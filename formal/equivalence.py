@@ -33,6 +33,17 @@ PROOFS = {
         "depth": 6,
         "expect": "fail",
     },
+    "m009": {
+        "row": "M009",
+        "top": "dfl_knobs",
+        "sources": ["rtl/shell/dfl_knobs.v", "rtl/shell/dfl_cdc_sync.v"],
+        "parameters": {},
+        "differ": ["entry_timer"],
+        "invariant": "formal/equivalence/m009.sv",
+        "depth": 1,
+        "reset": "rst",
+        "reset_high": True,
+    },
     "sdram_head_bank": {
         "file": "rtl/shell/dfl_sdram_ctrl.v",
         "original": "wire [1:0] next_bank  = req_ready ? addr_bank : head_bank;",
@@ -173,9 +184,10 @@ def write_miter(proof, work, ports, registers, memories, outputs_only=False):
     outputs = [(port, width) for port, (direction, width) in ports.items() if direction == "output"]
     if not any(port == "clk" for port, _ in inputs):
         raise ProofError(f"{proof['top']} has no port clk")
-    reset = "rst_n"
+    reset = proof.get("reset", "rst_n")
     if not any(port == reset for port, _ in inputs):
         raise ProofError(f"{proof['top']} has no port {reset}")
+    asserted = f"{reset}" if proof.get("reset_high") else f"!{reset}"
 
     def width_text(width):
         return f"[{width - 1}:0] " if width > 1 else ""
@@ -203,7 +215,7 @@ def write_miter(proof, work, ports, registers, memories, outputs_only=False):
         "",
         "    always @* begin",
         "        if (!started) begin",
-        f"            assume (!{reset});",
+        f"            assume ({asserted});",
     ]
     lines += [f"            assume (gold.{name} == gate.{name});" for name in equal]
     lines += ["        end", ""]
