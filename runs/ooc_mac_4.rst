@@ -113,9 +113,23 @@ the spread of the earlier passes did. The paths left were not worked on.
 The full device met every clock on all four seeds with ``d117843`` (run
 record "Place and Route 12: MAC Timing Pass Back").
 
-``d7fc028`` later arms the transmit side's contents-loss detection from a
-kept flag that clears to 0, because every top-level test of the merge of
-``main`` opened with a code-14 abort (``mem125`` does not run while
-``ring_rst_n`` is low at power-up in the top-level testbench, so the old
-flag started at 0 instead of its reset value of 1). It changes one flag and
-was not timed out of context.
+Three fixes followed, found by the top-level tests on the merge of
+``main``. ``d7fc028`` arms the transmit side's contents-loss detection from
+a kept flag that clears to 0, because every top-level test opened with a
+code-14 abort (``ring_rst_n`` starts low while ``mem125`` is still stopped,
+so the old flag started at 0 instead of its reset value of 1). ``6816426``
+starts the receive side after an ``rx`` reset only once the transmit report
+has arrived and shows the coming abort in the receive report, so that a
+contents loss merges into the reset abort and no status frame of the old
+stream goes ahead of it. The last commit of the branch also sets
+``in_write`` to ``in_free`` when the loss is taken. ``6816426`` was timed
+the same way:
+
+.. code-block:: text
+
+   6816426   seed 1   seed 2   seed 3   seed 4
+   rx        164.15   158.78   159.54   156.89
+   mem125    178.41   165.67   170.74   171.32
+
+with 7,210 LUT4 and 5,974 flip-flops. ``mem125`` misses 167 MHz on seed 2
+only, and ``rx`` on every seed. The last commit was not timed.

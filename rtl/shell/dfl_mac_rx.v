@@ -840,6 +840,11 @@ module dfl_mac_rx #(
                 in_write    <= in_write + {15'd0, frame_cost};
                 stream_open <= 1'b1;
             end
+
+            // Take in_write back to in_free with in_commit when the contents
+            // are lost, so that neither names the lost ring while the drain runs
+            if (cold_start)
+                in_write <= in_free;
             if (drain_done) begin
                 in_write    <= commit_view;
                 stream      <= stream + 1'b1;
