@@ -75,4 +75,6 @@ The placement of seed 1:
 The run was made before ``main`` was merged into the branch, so it does not
 contain the knob controllers and the trace changes of release 1.2.
 ``make pnr`` (the committed seed with its crossing table), ``io-timing`` and
-``bitstream`` were not run.
+``bitstream`` were not run. The three MAC fixes after this run (``d7fc028``,
+``6816426`` and ``0b61ee4``, run record "Out-of-Context Timing of the MAC,
+Timing Pass Back") were not placed and routed on the full device.
