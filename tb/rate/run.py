@@ -309,7 +309,7 @@ def list_table(header, rows):
 
 def record(rows, args, wall):
     target = {"corpus": "top-rate", "disturb": "top-rate-disturb", "drain": "top-rate-drain"}[args.set]
-    text = [f"Made by ``make {target}`` on commit ``{commit()}``, {len(rows)} runs of "
+    text = [f"Made by ``make {target}`` on commit ``{args.commit}``, {len(rows)} runs of "
             f"{args.window_us / 1000:.0f} ms of host input each, {args.jobs} at a time, "
             f"{wall / 60:.1f} minutes of wall time.", ""]
     named = {name: text for name, _arguments, _code, _errors, text in DISTURBANCES}
@@ -488,6 +488,9 @@ def main():
     parser.add_argument("--record", help="write the record tables here")
     parser.add_argument("--record-only", action="store_true", help="make the record from the runs already in --build")
     args = parser.parse_args()
+
+    # Name the commit that the runs start from, not the one at their end
+    args.commit = commit()
 
     table = runs(args.set)
     if args.runs:
