@@ -90,7 +90,9 @@ module rate_top #(
         .sdram_errors   (sdram_errors),
         .sdram_commands (sdram_commands),
         .sdram_hold_requests (1'b0),
-        .sdram_hold_refresh  (1'b0)
+        .sdram_hold_refresh  (1'b0),
+        .trace_hold_events   (1'b0),
+        .ack_hold            (1'b0)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
