@@ -191,6 +191,15 @@ class Run {
         failures.push_back(message);
     }
 
+    // A failure that leaves the run going, so that the disturbance after it
+    // is still judged
+    size_t lasting_failures = 0;
+
+    void fail_and_go_on(const std::string& message) {
+        fail(message);
+        lasting_failures++;
+    }
+
     // Receive wire toward the device
     std::deque<std::vector<uint8_t>> rx_queue;
     std::vector<uint8_t> rx_frame;
@@ -508,7 +517,7 @@ class Run {
         std::string kind;
         uint64_t time, status_time;
     };
-    std::vector<Abort> aborts;
+    std::vector<Abort> aborts, early_aborts;
     uint64_t cut_frames = 0, lost_frames = 0, bad_frames = 0, host_requests = 0;
     uint64_t bad_allowed_from = 0, bad_allowed_until = 0;
     int bad_allowed = 0;
@@ -611,10 +620,17 @@ class Run {
             abort.kind = name;
             abort.time = now;
             abort.status_time = 0;
-            aborts.push_back(abort);
             fprintf(stderr, "rate: abort seen at %.3f us in a %s frame: stream %u to %u, code %u, last committed block %u\n",
                     double(now) / US, name, abort.old_stream, abort.stream, abort.code, abort.block);
-            char text[128];
+            char text[160];
+            if (!sending) {
+                early_aborts.push_back(abort);
+                snprintf(text, sizeof text, "abort before the host started: stream %u to %u, code %u, last committed block %u",
+                         abort.old_stream, abort.stream, abort.code, abort.block);
+                fail_and_go_on(text);
+                return;
+            }
+            aborts.push_back(abort);
             if (abort.code == 0) {
                 snprintf(text, sizeof text, "stream %u first seen in a %s frame with code 0", abort.stream, name);
                 fail(text);
@@ -1032,7 +1048,7 @@ int Run::main() {
         }
 
         // Phases
-        if (!failures.empty() && phase != FINISHING) {
+        if (failures.size() > lasting_failures && phase != FINISHING) {
             fprintf(stderr, "rate: stopping after the first failure\n");
             break;
         }
@@ -1157,7 +1173,7 @@ int Run::main() {
     tool_finish();
 
     // Expected abort and its status frame
-    if (o.expect_code && aborts.empty() && failures.empty()) {
+    if (o.expect_code && aborts.empty() && failures.size() == lasting_failures) {
         char text[64];
         snprintf(text, sizeof text, "no abort where code %d is expected", o.expect_code);
         fail(text);
@@ -1172,7 +1188,9 @@ int Run::main() {
 
     // The receive abort register counts every abort and keeps the last code
     if (tool_in_used && final_registers.count("rx_abort")) {
-        uint32_t expected = o.expect_code ? 0x100u | uint32_t(o.expect_code) : 0u;
+        uint32_t count = uint32_t(early_aborts.size()) + (o.expect_code ? 1u : 0u);
+        uint32_t code = o.expect_code ? uint32_t(o.expect_code) : early_aborts.empty() ? 0u : early_aborts.back().code;
+        uint32_t expected = count << 8 | code;
         if ((final_registers["rx_abort"] & 0xFFFF) != expected) {
             char text[96];
             snprintf(text, sizeof text, "receive ABORT register reads 0x%04X, 0x%04X expected",
@@ -1239,6 +1257,10 @@ int Run::main() {
     printf("result host_requests %lu\n", (unsigned long)host_requests);
     printf("result lost_replies %lu\n", (unsigned long)lost_replies);
     printf("result aborts %zu\n", aborts.size());
+    printf("result early_aborts %zu\n", early_aborts.size());
+    for (size_t i = 0; i < early_aborts.size(); i++)
+        printf("result early_abort_%zu %u %u %u %.3f\n", i, early_aborts[i].code, early_aborts[i].stream,
+               early_aborts[i].block, double(early_aborts[i].time) / US);
     for (size_t i = 0; i < aborts.size(); i++)
         printf("result abort_%zu %u %u %u %.3f %.3f %s\n", i, aborts[i].code, aborts[i].stream, aborts[i].block,
                double(aborts[i].time - window_start) / US,

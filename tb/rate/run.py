@@ -377,6 +377,9 @@ def disturbed_cells(row, text):
     if number("reset_cleared_us") >= 0:
         end = f"{moment('reset_cleared_us')} (``RESET_STATUS`` clear)"
     aborts = []
+    for index in range(int(number("early_aborts"))):
+        code, stream, block, seen = results.get(f"early_abort_{index}", ["?"] * 4)
+        aborts.append(f"before the host started: {code}, {stream}, {int(block):#x} at {float(seen) / 1000:.3f}")
     for index in range(int(number("aborts"))):
         code, stream, block, _seen, status, _kind = results.get(f"abort_{index}", ["?"] * 6)
         aborts.append(f"{code}, {stream}, {block}, "
