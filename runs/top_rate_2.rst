@@ -46,7 +46,165 @@ the drain. Each set starts with its planted faults. Run them with::
 Results
 -------
 
-RESULTS
+The disturbed set ran with ``make top-rate-disturb`` on commit ``1406548``,
+after main was merged, three runs at a time. The runs took 13.7 minutes
+and the whole target about 16.5 minutes of wall time on the shared
+machine, with the build and the planted faults. Both planted faults were
+caught: with a model byte flipped the host tool's check reported "block 0
+(data of block 0) differs from the model at byte 100", and a ``reset_rx``
+run told to expect code 9 reported "abort with code 8 where code 9 is
+expected".
+
+Every run failed, each on the same single point: before the host sent
+anything, the prototype sent a status frame of stream 1 with code 14 and
+last committed block 0xFFFF_FFFF, 1.4 us after the SDRAM model reported
+its initialization::
+
+   sdram_model: initialized at 223699410400
+   rate: abort seen at 225.106 us in a status frame: stream 0 to 1, code 14, last committed block 4294967295
+   failure abort before the host started: stream 0 to 1, code 14, last committed block 4294967295
+
+The RGMII MAC and Framing specification, SDRAM contents loss, says that the
+high level of ``sdram_cold`` at the power-up after a ring reset is not a
+loss, so this is a defect of the merged design, not of the harness. It is
+kept as a listed miss and was not fixed here. The same point appears in
+every build of the merged tree, so ``make top-rate`` and ``make
+top-rate-drain`` fail on it too. The runs record it and go on, so that the
+disturbance after it is still judged. Apart from it, every run did what
+the table of the test guide requires: the expected abort with its status
+frame and code and no other, every submitted block back and equal to the
+model, and the receive ``ABORT`` register at two aborts with the code of the
+last (one abort, code 14, in the runs that expect none). The times are
+from the host's start, 229.6 us after the reset pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Disturbance
+     - From ms
+     - To ms
+     - Aborts: code, stream, last committed block, status frame ms
+     - Blocks submitted (again), checked
+     - Bad frames, output frames seen twice
+     - Simulated ms
+     - Input MB/s
+     - Result
+   * - ``lock_loss_long``
+     - PLL lock lost for 100 us
+     - 5.023
+     - 5.123
+     - before the host started: 14, 1, 0xffffffff at 0.225; 14, 2, 8, 5.335
+     - 19 (4), 15
+     - 1, 0
+     - 12.87
+     - 119.80
+     - FAILED
+   * - ``lock_loss_short``
+     - PLL lock lost for 20 us
+     - 5.023
+     - 5.043
+     - before the host started: 14, 1, 0xffffffff at 0.225; 9, 2, 8, 5.055
+     - 19 (0), 19
+     - 1, 0
+     - 12.60
+     - 119.73
+     - FAILED
+   * - ``link_loss``
+     - link down for 100 us, input frame cut
+     - 5.023
+     - 5.123
+     - before the host started: 14, 1, 0xffffffff at 0.225; 7, 2, 8, 5.136
+     - 19 (0), 19
+     - 0, 0
+     - 12.67
+     - 118.62
+     - FAILED
+   * - ``rx_clock_loss``
+     - receive clock stopped for 50 us
+     - 5.023
+     - 5.073
+     - before the host started: 14, 1, 0xffffffff at 0.225; 8, 2, 8, 5.106
+     - 19 (0), 19
+     - 0, 2
+     - 12.65
+     - 119.21
+     - FAILED
+   * - ``reset_rx``
+     - ``rx`` reset
+     - 5.023
+     - 5.026 (``RESET_STATUS`` clear)
+     - before the host started: 14, 1, 0xffffffff at 0.225; 8, 2, 8, 5.029
+     - 20 (0), 20
+     - 0, 0
+     - 13.13
+     - 119.73
+     - FAILED
+   * - ``reset_tx``
+     - ``tx`` reset
+     - 5.023
+     - 5.026 (``RESET_STATUS`` clear)
+     - before the host started: 14, 1, 0xffffffff at 0.225
+     - 20 (0), 20
+     - 1, 0
+     - 13.02
+     - 119.73
+     - FAILED
+   * - ``reset_mem``
+     - ``mem`` reset
+     - 5.023
+     - 5.026 (``RESET_STATUS`` clear)
+     - before the host started: 14, 1, 0xffffffff at 0.225; 9, 2, 8, 5.027
+     - 20 (0), 20
+     - 0, 0
+     - 13.10
+     - 119.73
+     - FAILED
+   * - ``reset_core``
+     - ``core`` reset
+     - 5.023
+     - 5.026 (``RESET_STATUS`` clear)
+     - before the host started: 14, 1, 0xffffffff at 0.225
+     - 20 (0), 20
+     - 0, 0
+     - 13.02
+     - 119.73
+     - FAILED
+   * - ``reset_usb``
+     - ``usb`` reset
+     - 5.023
+     - 5.054 (``RESET_STATUS`` clear)
+     - before the host started: 14, 1, 0xffffffff at 0.225
+     - 20 (0), 20
+     - 0, 0
+     - 13.02
+     - 119.73
+     - FAILED
+   * - ``clock_drift``
+     - receive and bridge clocks swept over +/-100 ppm
+     - 0
+     - end
+     - before the host started: 14, 1, 0xffffffff at 0.225
+     - 20 (0), 20
+     - 0, 0
+     - 13.02
+     - 119.73
+     - FAILED
+
+The lock losses each cut the output frame in flight, which the host saw as
+a frame without a preamble 0.36 us after the lock returned. In
+``lock_loss_long`` the host submitted again the 4 blocks up to block 8
+whose output it had not received, and all 15 distinct blocks came back.
+``reset_tx`` cut an output frame after 26 bytes. The ``usb`` reset lost the
+reply to its write, which the harness sent again 30 us later, as the USB
+bridge specification allows. After ``rx_clock_loss`` the host saw two
+output frames twice, because transmission restarted from the oldest
+unacknowledged block. The SDRAM model saw no error in any run of this set.
+The trace unit's ``DROPPED`` count ended between 0 and 16 (16 in
+``reset_mem``), and between 0 and 14 in the trial runs before the merge.
+These runs do not offload or check the capture.
+
+PREMERGE
 
 Drain of the spool
 ------------------
@@ -130,4 +288,28 @@ each direction. With that change the ``tx`` reset cut an output frame after
 What was not run
 ----------------
 
-GAPS
+These points were not run or not checked:
+
+- Each run has one disturbance and 10 ms of input, not hours of traffic,
+  and all use ``rate_text.bin`` in 64 KiB blocks. No run repeats a
+  disturbance or combines two.
+- The specification gives no frequency tolerance for the receive and bridge
+  clocks, so the drift run takes +/-100 ppm from the PHY model and the
+  1000BASE-T clock tolerance. The reference and the PLL clocks keep their
+  +20 ppm and do not drift.
+- The host side is the host tool's ``HostSession`` with the time-outs of
+  its bench loop (0.1 s resend, 0.2 s abort request), copied into
+  ``host_link.py``, and not the raw-socket loop itself. No run needed
+  either time-out.
+- The runs do not show that the engine compressed the blocks in flight
+  again after the ``core`` and ``mem`` resets, only that every block came
+  back equal to the model.
+- The drain ran once, on commit ``8715c2e`` before the merge, and takes
+  81 minutes on one core. It was not repeated on the merged tree, where it
+  would fail on the power-up abort. A ``credit_drain`` that starts from a
+  saved simulator state after the fill would take about half as long, and
+  was not built.
+- The trace capture that runs beside the traffic is neither offloaded nor
+  checked.
+- ``make top-rate`` was not run on the merged tree. Its runs take the same
+  point as a failure and go on.
