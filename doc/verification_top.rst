@@ -414,6 +414,117 @@ Each run's record gives the simulated time, the time of the disturbance,
 every abort with its code and the time of its status frame, the blocks
 sent, submitted again and checked, and the bad frames that the host saw.
 
+Results
+~~~~~~~
+
+The disturbed set ran on commit ``1406548``, after the merge of the MAC
+fixes and the knobs, and on commit ``c1a5d34`` just before it. The drain
+ran on ``8715c2e``, before the merge. The run record "Top-Level Line-Rate
+Runs with Disturbances" gives every figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 16 16 20
+
+   * - Run
+     - Abort at ``1406548`` (code, status frame ms after the host started)
+     - Blocks checked
+     - ``1406548``
+     - ``c1a5d34``
+   * - ``lock_loss_long``
+     - 14, 5.335, and 4 blocks submitted again
+     - 15 of 15
+     - failed, power-up abort
+     - passed (14, 5.315)
+   * - ``lock_loss_short``
+     - 9, 5.055
+     - 19 of 19
+     - failed, power-up abort
+     - passed (9, 5.035)
+   * - ``link_loss``
+     - 7, 5.136
+     - 19 of 19
+     - failed, power-up abort
+     - passed (7, 5.116)
+   * - ``rx_clock_loss``
+     - 8, 5.106
+     - 19 of 19
+     - failed, power-up abort
+     - passed (8, 5.086)
+   * - ``reset_rx``
+     - 8, 5.029
+     - 20 of 20
+     - failed, power-up abort
+     - passed (8, 5.017)
+   * - ``reset_tx``
+     - none
+     - 20 of 20
+     - failed, power-up abort
+     - passed (none)
+   * - ``reset_mem``
+     - 9, 5.027
+     - 20 of 20
+     - failed, power-up abort
+     - passed (9, 5.016)
+   * - ``reset_core``
+     - none
+     - 20 of 20
+     - failed, power-up abort
+     - passed (none)
+   * - ``reset_usb``
+     - none
+     - 20 of 20
+     - failed, power-up abort
+     - passed (none)
+   * - ``clock_drift``
+     - none
+     - 20 of 20
+     - failed, power-up abort
+     - passed (none)
+   * - ``credit_drain``
+     - none
+     - 518 of 518
+     - not run
+     - passed on ``8715c2e``
+
+On ``c1a5d34`` every run passed. On ``1406548`` every run failed on one
+point alone. At power-up, 1.4 us
+after the SDRAM finished its initialization and before the host sent
+anything, the prototype sent a status frame of stream 1 with code 14 and
+last committed block 0xFFFF_FFFF, which the RGMII MAC and Framing
+specification rules out (SDRAM contents loss). This is a listed miss of the
+merged design. Every disturbance after it was followed by what the table of
+runs requires.
+
+In ``credit_drain`` the host filled the input ring to 523,775 of its
+524,288 units and waited 2.72 ms for credit. After input stopped, the engine
+drained the 510 blocks left in the ring in 218.7 ms, at 152.8 MB/s of input,
+and all 518 blocks matched the model.
+
+.. list-table:: Wall time of the rate targets
+   :header-rows: 1
+
+   * - Target
+     - Simulations at once
+     - Wall time
+   * - ``make top-rate``
+     - 2
+     - 13.0 minutes (``d51b4d2``, 11 runs, not timed three at a time)
+   * - ``make top-rate-disturb``
+     - 3
+     - 16.5 minutes with the build (``1406548``), 9.7 minutes for the runs
+       alone (``c1a5d34``)
+   * - ``make top-rate-drain``
+     - 1
+     - 81 minutes (``8715c2e``)
+
+The disturbed set fits the 30 minutes that a release step should take, on
+three cores. The drain does not. It needs 280 ms of simulated line rate to
+fill the 32 MiB input ring and as long again to empty it, about 505 ms in
+all, and it runs on one core for the whole release. It replaces the credit
+run that ``make top-rate`` held before (53 minutes alone), so the release
+gains about 30 minutes of one core from it.
+
 Tests
 -----
 

@@ -204,7 +204,71 @@ The trace unit's ``DROPPED`` count ended between 0 and 16 (16 in
 ``reset_mem``), and between 0 and 14 in the trial runs before the merge.
 These runs do not offload or check the capture.
 
-PREMERGE
+The same set ran from an export of commit ``c1a5d34``, the last commit
+before the merge, in its own build folder, three at a time. The runs took
+9.7 minutes, and all ten passed, with no power-up abort. Each abort came
+with its status frame and code, and every block came back equal to the
+model. The record file names no commit, because the export has no
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Abort: code, status frame ms after the host started
+     - Blocks submitted (again), checked
+     - Bad frames
+     - Result
+   * - ``lock_loss_long``
+     - 14, 5.315
+     - 19 (4), 15
+     - 1
+     - passed
+   * - ``lock_loss_short``
+     - 9, 5.035
+     - 20 (0), 20
+     - 1
+     - passed
+   * - ``link_loss``
+     - 7, 5.116
+     - 19 (0), 19
+     - 0
+     - passed
+   * - ``rx_clock_loss``
+     - 8, 5.086
+     - 19 (0), 19
+     - 0
+     - passed
+   * - ``reset_rx``
+     - 8, 5.017
+     - 20 (0), 20
+     - 0
+     - passed
+   * - ``reset_tx``
+     - none
+     - 20 (0), 20
+     - 1
+     - passed
+   * - ``reset_mem``
+     - 9, 5.016
+     - 20 (0), 20
+     - 0
+     - passed
+   * - ``reset_core``
+     - none
+     - 20 (0), 20
+     - 0
+     - passed
+   * - ``reset_usb``
+     - none
+     - 20 (0), 20
+     - 0
+     - passed
+   * - ``clock_drift``
+     - none
+     - 20 (0), 20
+     - 0
+     - passed
 
 Drain of the spool
 ------------------
@@ -249,6 +313,16 @@ it (0.250 per core cycle) with none dropped and no overflow, and the SDRAM
 model saw no error. The ring's write pointer wrapped during the 5 ms of
 input after the release, so the last blocks were read across the end of
 the ring.
+
+Undisturbed runs
+----------------
+
+``make top-rate`` no longer holds the credit run. Its other 11 runs were
+run again on the simulator of commit ``d51b4d2``, before the merge, two at
+a time in 13.0 minutes, after the harness gained the disturbances. All
+passed with the figures of the first record to the last digit (for example
+``rate_text`` 119.88 MB/s of input, 70.81 MB/s of output and 444.7 MB/s at
+the SDRAM), so the additions leave the undisturbed path as it was.
 
 Failures and fixes
 ------------------
@@ -311,5 +385,7 @@ These points were not run or not checked:
   was not built.
 - The trace capture that runs beside the traffic is neither offloaded nor
   checked.
-- ``make top-rate`` was not run on the merged tree. Its runs take the same
-  point as a failure and go on.
+- ``make top-rate`` was not run on the merged tree. Its host now takes up
+  a stream that an abort before the start has opened, fails the run at its
+  end and goes on. A run of 0.5 ms of input on ``1406548`` with that
+  change sent and checked one block and failed on the power-up abort alone.

@@ -786,8 +786,23 @@ class Run {
 
         if (h.type == TYPE_CREDIT || h.type == TYPE_STATUS) {
             (h.type == TYPE_CREDIT ? credit_frames : status_frames)++;
+
+            // Take up a stream that an abort before the start has opened,
+            // and fail the run at its end
+            bool taken_up = !sending && h.stream != stream;
+            if (taken_up) {
+                char text[128];
+                snprintf(text, sizeof text, "abort before the host started: stream %u to %u, code %u, last committed block %u",
+                         stream, h.stream, h.code, h.block);
+                fail_and_go_on(text);
+                stream = h.stream;
+                sequence = 0;
+                credit_granted = 0;
+                credit_used = 0;
+            }
+
             // A status frame also comes when the link returns, with the same stream
-            if (h.stream != stream || (h.type == TYPE_STATUS && h.code != 0)) {
+            if (h.stream != stream || (h.type == TYPE_STATUS && h.code != 0 && !taken_up && sending)) {
                 char text[96];
                 snprintf(text, sizeof text, "abort reported: stream %u code %u last block %u", h.stream, h.code, h.block);
                 fail(text);

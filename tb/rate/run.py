@@ -472,9 +472,11 @@ def tool_checks(args):
     for (name, _job, _extra, expected, _text), process in zip(checks, running):
         process.wait()
         _, failures = parse(build / "runs" / name / "out.txt")
-        caught = process.returncode == 1 and any(expected in line for line in failures)
+        matching = [line for line in failures if expected in line]
+        caught = process.returncode == 1 and bool(matching)
         caught_all &= caught
-        log(f"rate: {name} {'caught' if caught else 'NOT CAUGHT'}: {failures[0] if failures else 'no failure reported'}")
+        log(f"rate: {name} {'caught' if caught else 'NOT CAUGHT'}: "
+            f"{(matching or failures or ['no failure reported'])[0]}")
     return caught_all
 
 
