@@ -396,8 +396,13 @@ is also the transmit clock tolerance of 1000BASE-T (IEEE 802.3, clause 40).
 A run fails on any of these:
 
 - an abort whose code differs from the one in the table, an abort in a run
-  that expects none, an expected abort that does not come, and a new stream
-  that the host first learns of from a frame with code 0,
+  that expects none, an expected abort that does not come, a new stream
+  that the host first learns of from a frame with code 0, a stream number
+  that rises by more than one, an abort without a status frame of its new
+  stream, and a receive ``ABORT`` register at the end whose count and code
+  disagree with the aborts seen,
+- an abort before the host starts, which fails the run at its end and lets
+  it go on,
 - a block that differs from the model, a block that never comes back, or
   output of a block that the host did not submit,
 - a frame from the device with a bad FCS or a short length, except in the
@@ -512,8 +517,8 @@ and all 518 blocks matched the model.
      - 13.0 minutes (``d51b4d2``, 11 runs, not timed three at a time)
    * - ``make top-rate-disturb``
      - 3
-     - 16.5 minutes with the build (``1406548``), 9.7 minutes for the runs
-       alone (``c1a5d34``)
+     - 14.6 minutes (``1406548``, the simulator built before in about
+       80 s), 9.7 minutes for the runs alone (``c1a5d34``)
    * - ``make top-rate-drain``
      - 1
      - 81 minutes (``8715c2e``)

@@ -13,7 +13,7 @@ follow each are listed in the Top-Level Testbench document, Line-rate runs.
 Harness
 -------
 
-The harness is that of the first record, with three additions.
+The harness is that of the first record, with these additions.
 
 ``tb/rate/host_link.py`` runs a ``HostSession`` of the host tool in a child
 process of the simulator, with its clock set to the simulated time, and the
@@ -37,6 +37,14 @@ brings out. In the drift run the receive clock's offset against the
 reference swings from -100 to +100 ppm and back every 4 ms, and the bridge
 clock's from +100 to -100 ppm every 6 ms, from time 0 to the end.
 
+After the merge of main, ``tb/rate/rate_top.v`` also copies the first
+level of CKE to the SDRAM chips at 1 ns, and ties the harness's new
+acknowledge hook low. The board model passes CKE on only when it changes,
+and the merged I/O flop model starts CKE high with no change, so without
+the copy the SDRAM model saw CKE low from its first clock edge
+("CKE low or unknown, power-down is not used by this design", at 12.6 us,
+in both planted-fault runs of the first try).
+
 ``tb/rate/run.py --set disturb`` runs the disturbed set and ``--set drain``
 the drain. Each set starts with its planted faults. Run them with::
 
@@ -48,8 +56,8 @@ Results
 
 The disturbed set ran with ``make top-rate-disturb`` on commit ``1406548``,
 after main was merged, three runs at a time. The runs took 13.7 minutes
-and the whole target about 16.5 minutes of wall time on the shared
-machine, with the build and the planted faults. Both planted faults were
+and the whole target 14.6 minutes of wall time on the shared machine with
+the planted faults, the simulator having been built before (about 80 s). Both planted faults were
 caught: with a model byte flipped the host tool's check reported "block 0
 (data of block 0) differs from the model at byte 100", and a ``reset_rx``
 run told to expect code 9 reported "abort with code 8 where code 9 is
@@ -67,15 +75,16 @@ its initialization::
 The RGMII MAC and Framing specification, SDRAM contents loss, says that the
 high level of ``sdram_cold`` at the power-up after a ring reset is not a
 loss, so this is a defect of the merged design, not of the harness. It is
-kept as a listed miss and was not fixed here. The same point appears in
-every build of the merged tree, so ``make top-rate`` and ``make
-top-rate-drain`` fail on it too. The runs record it and go on, so that the
+kept as a listed miss and was not fixed here. It came in every run of the
+merged tree here, so ``make top-rate`` and ``make top-rate-drain`` will
+fail on it too. The runs record it and go on, so that the
 disturbance after it is still judged. Apart from it, every run did what
 the table of the test guide requires: the expected abort with its status
 frame and code and no other, every submitted block back and equal to the
 model, and the receive ``ABORT`` register at two aborts with the code of the
-last (one abort, code 14, in the runs that expect none). The times are
-from the host's start, 229.6 us after the reset pin.
+last (one abort, code 14, in the runs that expect none). The power-up abort
+is timed from the start of the simulation, and every other time from the
+host's start, 229.6 us later.
 
 .. list-table::
    :header-rows: 1
