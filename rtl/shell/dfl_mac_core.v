@@ -182,6 +182,7 @@ module dfl_mac_core #(
     wire [7:0]  abort_count;
     wire        abort_pulse;
     wire        draining;
+    wire        abort_ahead;
     wire        count_frame;
     wire        count_fcs_error;
     wire        count_drop;
@@ -303,6 +304,7 @@ module dfl_mac_core #(
         .abort_count      (abort_count),
         .abort_pulse      (abort_pulse),
         .draining         (draining),
+        .abort_ahead      (abort_ahead),
         .count_frame      (count_frame),
         .count_fcs_error  (count_fcs_error),
         .count_drop       (count_drop),
@@ -430,7 +432,7 @@ module dfl_mac_core #(
 
     localparam REPORT_WIDTH = 205;
 
-    wire [REPORT_WIDTH-1:0] report_fields = {loss_seen, draining, !link_down, rx_speed, device_mac, host_mac_known, host_mac_rx,
+    wire [REPORT_WIDTH-1:0] report_fields = {loss_seen, abort_ahead, !link_down, rx_speed, device_mac, host_mac_known, host_mac_rx,
                                              abort_count, abort_code, committed_block, credit_total, stream};
     reg  [REPORT_WIDTH-1:0] report_rx;
 
@@ -570,27 +572,30 @@ module dfl_mac_core #(
     // loss. Count and owed flag are kept through tx resets.
     wire        cold_tx;
     reg  [1:0]  cold_settle;
-    reg         cold_taken_tx;
+    reg         cold_armed;
     reg  [7:0]  loss_count;
     reg         flush_owed;
     reg         loss_echoed;
     reg         reader_port_up;
-    wire        loss_new = cold_settle[1] && cold_tx && !cold_taken_tx;
+    wire        loss_new = cold_settle[1] && cold_tx && cold_armed;
     wire        cold_flush = report_valid && flush_owed && loss_echoed;
 
     dfl_cdc_sync u_tx_cold (.clk(clk_mem125), .rst_n(tx_rst_n), .d(sdram_cold), .q(cold_tx));
 
+    // Arm only once the flag has been seen low, and clear every kept
+    // register to 0. ring_rst_n starts low while mem125 can still be
+    // stopped, and the flops then start at 0 whatever their reset value.
     always @(posedge clk_mem125 or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
-            cold_taken_tx <= 1'b1;
-            loss_count    <= 8'd0;
-            flush_owed    <= 1'b0;
+            cold_armed <= 1'b0;
+            loss_count <= 8'd0;
+            flush_owed <= 1'b0;
         end else begin
             if (loss_new) begin
-                cold_taken_tx <= 1'b1;
-                loss_count    <= loss_count + 8'd1;
+                cold_armed <= 1'b0;
+                loss_count <= loss_count + 8'd1;
             end else if (cold_settle[1] && !cold_tx) begin
-                cold_taken_tx <= 1'b0;
+                cold_armed <= 1'b1;
             end
 
             if (loss_new)
