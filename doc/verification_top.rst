@@ -422,84 +422,95 @@ sent, submitted again and checked, and the bad frames that the host saw.
 Results
 ~~~~~~~
 
-The disturbed set ran on commit ``1406548``, after the merge of the MAC
-fixes and the knobs, and on commit ``c1a5d34`` just before it. The drain
-ran on ``8715c2e``, before the merge. The run record "Top-Level Line-Rate
-Runs with Disturbances" gives every figure.
+The disturbed set ran on commit ``9e9a79a``, after the second merge of the
+MAC fixes and the knobs, and before that on ``1406548`` and ``c1a5d34``.
+The drain ran on ``8715c2e``, before the merges. The run record "Top-Level
+Line-Rate Runs with Disturbances" gives every figure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 16 16 20
+   :widths: 18 30 14 12 14 12
 
    * - Run
-     - Abort at ``1406548`` (code, status frame ms after the host started)
+     - Abort at ``9e9a79a`` (code, status frame ms after the host started)
      - Blocks checked
+     - ``9e9a79a``
      - ``1406548``
      - ``c1a5d34``
    * - ``lock_loss_long``
-     - 14, 5.335, and 4 blocks submitted again
+     - 14, 5.315, and 4 blocks submitted again
      - 15 of 15
+     - passed
      - failed, power-up abort
-     - passed (14, 5.315)
+     - passed
    * - ``lock_loss_short``
-     - 9, 5.055
-     - 19 of 19
-     - failed, power-up abort
-     - passed (9, 5.035)
-   * - ``link_loss``
-     - 7, 5.136
-     - 19 of 19
-     - failed, power-up abort
-     - passed (7, 5.116)
-   * - ``rx_clock_loss``
-     - 8, 5.106
-     - 19 of 19
-     - failed, power-up abort
-     - passed (8, 5.086)
-   * - ``reset_rx``
-     - 8, 5.029
+     - 9, 5.035
      - 20 of 20
+     - passed
      - failed, power-up abort
-     - passed (8, 5.017)
+     - passed
+   * - ``link_loss``
+     - 7, 5.116
+     - 19 of 19
+     - passed
+     - failed, power-up abort
+     - passed
+   * - ``rx_clock_loss``
+     - 8, 5.086
+     - 19 of 19
+     - passed
+     - failed, power-up abort
+     - passed
+   * - ``reset_rx``
+     - 8, 5.017
+     - 20 of 20
+     - passed
+     - failed, power-up abort
+     - passed
    * - ``reset_tx``
      - none
      - 20 of 20
+     - passed
      - failed, power-up abort
-     - passed (none)
+     - passed
    * - ``reset_mem``
-     - 9, 5.027
+     - 9, 5.016
      - 20 of 20
+     - passed
      - failed, power-up abort
-     - passed (9, 5.016)
+     - passed
    * - ``reset_core``
      - none
      - 20 of 20
+     - passed
      - failed, power-up abort
-     - passed (none)
+     - passed
    * - ``reset_usb``
      - none
      - 20 of 20
+     - passed
      - failed, power-up abort
-     - passed (none)
+     - passed
    * - ``clock_drift``
      - none
      - 20 of 20
+     - passed
      - failed, power-up abort
-     - passed (none)
+     - passed
    * - ``credit_drain``
      - none
      - 518 of 518
      - not run
+     - not run
      - passed on ``8715c2e``
 
-On ``c1a5d34`` every run passed. On ``1406548`` every run failed on one
-point alone. At power-up, 1.4 us
+On ``1406548`` every run failed on one point alone. At power-up, 1.4 us
 after the SDRAM finished its initialization and before the host sent
 anything, the prototype sent a status frame of stream 1 with code 14 and
 last committed block 0xFFFF_FFFF, which the RGMII MAC and Framing
-specification rules out (SDRAM contents loss). This is a listed miss of the
-merged design. Every disturbance after it was followed by what the table of
-runs requires.
+specification rules out (SDRAM contents loss). Every disturbance after it
+was followed by what the table of runs requires. The MAC change of the
+second merge removed that abort.
 
 In ``credit_drain`` the host filled the input ring to 523,775 of its
 524,288 units and waited 2.72 ms for credit. After input stopped, the engine
@@ -517,8 +528,8 @@ and all 518 blocks matched the model.
      - 13.0 minutes (``d51b4d2``, 11 runs, not timed three at a time)
    * - ``make top-rate-disturb``
      - 3
-     - 14.6 minutes (``1406548``, the simulator built before in about
-       80 s), 9.7 minutes for the runs alone (``c1a5d34``)
+     - about 12 minutes (``9e9a79a``, the simulator built before in
+       about 80 s), 9.7 to 13.7 minutes for the runs alone
    * - ``make top-rate-drain``
      - 1
      - 81 minutes (``8715c2e``)

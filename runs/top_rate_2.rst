@@ -54,16 +54,152 @@ the drain. Each set starts with its planted faults. Run them with::
 Results
 -------
 
-The disturbed set ran with ``make top-rate-disturb`` on commit ``1406548``,
-after main was merged, three runs at a time. The runs took 13.7 minutes
-and the whole target 14.6 minutes of wall time on the shared machine with
-the planted faults, the simulator having been built before (about 80 s). Both planted faults were
-caught: with a model byte flipped the host tool's check reported "block 0
-(data of block 0) differs from the model at byte 100", and a ``reset_rx``
-run told to expect code 9 reported "abort with code 8 where code 9 is
-expected".
+The final disturbed set ran with ``make top-rate-disturb`` on commit
+``9e9a79a``, after the second merge of main, three runs at a time. The runs
+took 11.6 minutes and the target about 12 minutes of wall time on the
+shared machine with the planted faults, the simulator having been built
+before (about 80 s). Both planted faults were caught: with a model byte
+flipped the host tool's check reported "block 0 (data of block 0) differs
+from the model at byte 100", and a ``reset_rx`` run told to expect code 9
+reported "abort with code 8 where code 9 is expected".
 
-Every run failed, each on the same single point: before the host sent
+All ten runs passed. Each disturbance was followed by what the table of
+the test guide requires: the expected abort with its status frame and code
+and no other, every submitted block back and equal to the model, and the
+receive ``ABORT`` register at one abort with that code, or at none. The
+SDRAM model saw no error. Times are from the host's start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Disturbance
+     - From ms
+     - To ms
+     - Aborts: code, stream, last committed block, status frame ms
+     - Blocks submitted (again), checked
+     - Bad frames, output frames seen twice
+     - Simulated ms
+     - Input MB/s
+     - Result
+   * - ``lock_loss_long``
+     - PLL lock lost for 100 us
+     - 5.003
+     - 5.103
+     - 14, 1, 8, 5.315
+     - 19 (4), 15
+     - 1, 0
+     - 12.85
+     - 119.80
+     - passed
+   * - ``lock_loss_short``
+     - PLL lock lost for 20 us
+     - 5.003
+     - 5.023
+     - 9, 1, 8, 5.035
+     - 20 (0), 20
+     - 1, 0
+     - 13.13
+     - 119.73
+     - passed
+   * - ``link_loss``
+     - link down for 100 us, input frame cut
+     - 5.003
+     - 5.103
+     - 7, 1, 8, 5.116
+     - 19 (0), 19
+     - 0, 1
+     - 12.65
+     - 118.62
+     - passed
+   * - ``rx_clock_loss``
+     - receive clock stopped for 50 us
+     - 5.003
+     - 5.053
+     - 8, 1, 8, 5.086
+     - 19 (0), 19
+     - 0, 2
+     - 12.63
+     - 119.21
+     - passed
+   * - ``reset_rx``
+     - ``rx`` reset
+     - 5.003
+     - 5.006 (``RESET_STATUS`` clear)
+     - 8, 1, 8, 5.017
+     - 20 (0), 20
+     - 0, 1
+     - 13.10
+     - 119.73
+     - passed
+   * - ``reset_tx``
+     - ``tx`` reset
+     - 5.003
+     - 5.006 (``RESET_STATUS`` clear)
+     - none
+     - 20 (0), 20
+     - 1, 0
+     - 12.99
+     - 119.73
+     - passed
+   * - ``reset_mem``
+     - ``mem`` reset
+     - 5.003
+     - 5.006 (``RESET_STATUS`` clear)
+     - 9, 1, 8, 5.016
+     - 20 (0), 20
+     - 0, 1
+     - 13.10
+     - 119.73
+     - passed
+   * - ``reset_core``
+     - ``core`` reset
+     - 5.003
+     - 5.006 (``RESET_STATUS`` clear)
+     - none
+     - 20 (0), 20
+     - 0, 0
+     - 12.99
+     - 119.73
+     - passed
+   * - ``reset_usb``
+     - ``usb`` reset
+     - 5.003
+     - 5.033 (``RESET_STATUS`` clear)
+     - none
+     - 20 (0), 20
+     - 0, 0
+     - 12.99
+     - 119.73
+     - passed
+   * - ``clock_drift``
+     - receive and bridge clocks swept over +/-100 ppm
+     - 0
+     - end
+     - none
+     - 20 (0), 20
+     - 0, 0
+     - 12.99
+     - 119.73
+     - passed
+
+The lock losses each cut the output frame in flight, which the host saw as
+a frame without a preamble once the lock returned. In ``lock_loss_long``
+the host submitted again the 4 blocks up to block 8 whose output it had
+not received, and all 15 distinct blocks came back. ``reset_tx`` cut an
+output frame, and transmission restarted from the oldest unacknowledged
+block. The ``usb`` reset lost the reply to its write, which the harness
+sent again 30 us later, as the USB bridge specification allows. The trace
+unit's ``DROPPED`` count ended between 0 and 17 (17 in ``reset_mem``, 0
+after the ``core`` reset, which clears it). These runs do not offload or
+check the capture.
+
+Power-up abort after the first merge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same set ran before on commit ``1406548``, after the first merge of
+main, in 13.7 minutes of runs. Every run failed, each on the same single
+point: before the host sent
 anything, the prototype sent a status frame of stream 1 with code 14 and
 last committed block 0xFFFF_FFFF, 1.4 us after the SDRAM model reported
 its initialization::
@@ -74,11 +210,11 @@ its initialization::
 
 The RGMII MAC and Framing specification, SDRAM contents loss, says that the
 high level of ``sdram_cold`` at the power-up after a ring reset is not a
-loss, so this is a defect of the merged design, not of the harness. It is
-kept as a listed miss and was not fixed here. It came in every run of the
-merged tree here, so ``make top-rate`` and ``make top-rate-drain`` will
-fail on it too. The runs record it and go on, so that the
-disturbance after it is still judged. Apart from it, every run did what
+loss, so this was a defect of that merged design, not of the harness. It
+was not fixed here. The runs record such an abort and go on, so that the
+disturbance after it is still judged. The second merge brought the MAC
+change that arms the contents-loss detection only once ``tx`` has seen
+``sdram_cold`` low, and no run of ``9e9a79a`` showed the abort. Apart from it, every run did what
 the table of the test guide requires: the expected abort with its status
 frame and code and no other, every submitted block back and equal to the
 model, and the receive ``ABORT`` register at two aborts with the code of the
@@ -200,18 +336,6 @@ host's start, 229.6 us later.
      - 119.73
      - FAILED
 
-The lock losses each cut the output frame in flight, which the host saw as
-a frame without a preamble 0.36 us after the lock returned. In
-``lock_loss_long`` the host submitted again the 4 blocks up to block 8
-whose output it had not received, and all 15 distinct blocks came back.
-``reset_tx`` cut an output frame after 26 bytes. The ``usb`` reset lost the
-reply to its write, which the harness sent again 30 us later, as the USB
-bridge specification allows. After ``rx_clock_loss`` the host saw two
-output frames twice, because transmission restarted from the oldest
-unacknowledged block. The SDRAM model saw no error in any run of this set.
-The trace unit's ``DROPPED`` count ended between 0 and 16 (16 in
-``reset_mem``), and between 0 and 14 in the trial runs before the merge.
-These runs do not offload or check the capture.
 
 The same set ran from an export of commit ``c1a5d34``, the last commit
 before the merge, in its own build folder, three at a time. The runs took
@@ -388,8 +512,7 @@ These points were not run or not checked:
   again after the ``core`` and ``mem`` resets, only that every block came
   back equal to the model.
 - The drain ran once, on commit ``8715c2e`` before the merge, and takes
-  81 minutes on one core. It was not repeated on the merged tree, where it
-  would fail on the power-up abort. A ``credit_drain`` that starts from a
+  81 minutes on one core. It was not repeated on the merged tree. A ``credit_drain`` that starts from a
   saved simulator state after the fill would take about half as long, and
   was not built.
 - The trace capture that runs beside the traffic is neither offloaded nor
@@ -398,3 +521,6 @@ These points were not run or not checked:
   a stream that an abort before the start has opened, fails the run at its
   end and goes on. A run of 0.5 ms of input on ``1406548`` with that
   change sent and checked one block and failed on the power-up abort alone.
+- ``lock_loss_short`` and ``lock_loss_long`` drive ``pll_unlock`` of the
+  harness, which stops the PLL model. No run scans a knob or enters the
+  maintenance mode.
