@@ -199,10 +199,9 @@ Power-up abort after the first merge
 
 The same set ran before on commit ``1406548``, after the first merge of
 main, in 13.7 minutes of runs. Every run failed, each on the same single
-point: before the host sent
-anything, the prototype sent a status frame of stream 1 with code 14 and
-last committed block 0xFFFF_FFFF, 1.4 us after the SDRAM model reported
-its initialization::
+point: before the host sent anything, the prototype sent a status frame of
+stream 1 with code 14 and last committed block 0xFFFF_FFFF, 1.4 us after
+the SDRAM model reported its initialization::
 
    sdram_model: initialized at 223699410400
    rate: abort seen at 225.106 us in a status frame: stream 0 to 1, code 14, last committed block 4294967295
@@ -212,15 +211,16 @@ The RGMII MAC and Framing specification, SDRAM contents loss, says that the
 high level of ``sdram_cold`` at the power-up after a ring reset is not a
 loss, so this was a defect of that merged design, not of the harness. It
 was not fixed here. The runs record such an abort and go on, so that the
-disturbance after it is still judged. The second merge brought the MAC
-change that arms the contents-loss detection only once ``tx`` has seen
-``sdram_cold`` low, and no run of ``9e9a79a`` showed the abort. Apart from it, every run did what
-the table of the test guide requires: the expected abort with its status
-frame and code and no other, every submitted block back and equal to the
-model, and the receive ``ABORT`` register at two aborts with the code of the
-last (one abort, code 14, in the runs that expect none). The power-up abort
-is timed from the start of the simulation, and every other time from the
-host's start, 229.6 us later.
+disturbance after it is still judged. Apart from it, every run of
+``1406548`` did what the table of the test guide requires: the expected
+abort with its status frame and code and no other, every submitted block
+back and equal to the model, and the receive ``ABORT`` register at two
+aborts with the code of the last (one abort, code 14, in the runs that
+expect none). The second merge brought the MAC change that arms the
+contents-loss detection only once ``tx`` has seen ``sdram_cold`` low, and
+no run of ``9e9a79a`` showed the abort. In the table below the power-up
+abort is timed from the start of the simulation, and every other time from
+the host's start, 229.6 us later.
 
 .. list-table::
    :header-rows: 1
