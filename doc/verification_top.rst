@@ -509,8 +509,8 @@ after the SDRAM finished its initialization and before the host sent
 anything, the prototype sent a status frame of stream 1 with code 14 and
 last committed block 0xFFFF_FFFF, which the RGMII MAC and Framing
 specification rules out (SDRAM contents loss). Every disturbance after it
-was followed by what the table of runs requires. The MAC change of the
-second merge removed that abort.
+was followed by what the table of runs requires. The MAC change
+``d7fc028`` of the second merge removed that abort.
 
 In ``credit_drain`` the host filled the input ring to 523,775 of its
 524,288 units and waited 2.72 ms for credit. After input stopped, the engine

@@ -216,9 +216,9 @@ disturbance after it is still judged. Apart from it, every run of
 abort with its status frame and code and no other, every submitted block
 back and equal to the model, and the receive ``ABORT`` register at two
 aborts with the code of the last (one abort, code 14, in the runs that
-expect none). The second merge brought the MAC change that arms the
-contents-loss detection only once ``tx`` has seen ``sdram_cold`` low, and
-no run of ``9e9a79a`` showed the abort. In the table below the power-up
+expect none). The second merge brought the MAC change ``d7fc028``, which
+arms the contents-loss detection only once ``tx`` has seen ``sdram_cold``
+low, and no run of ``9e9a79a`` showed the abort. In the table below the power-up
 abort is timed from the start of the simulation, and every other time from
 the host's start, 229.6 us later.
 
