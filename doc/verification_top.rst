@@ -401,8 +401,13 @@ is also the transmit clock tolerance of 1000BASE-T (IEEE 802.3, clause 40).
 A run fails on any of these:
 
 - an abort whose code differs from the one in the table, an abort in a run
-  that expects none, an expected abort that does not come, and a new stream
-  that the host first learns of from a frame with code 0,
+  that expects none, an expected abort that does not come, a new stream
+  that the host first learns of from a frame with code 0, a stream number
+  that rises by more than one, an abort without a status frame of its new
+  stream, and a receive ``ABORT`` register at the end whose count and code
+  disagree with the aborts seen,
+- an abort before the host starts, which fails the run at its end and lets
+  it go on,
 - a block that differs from the model, a block that never comes back, or
   output of a block that the host did not submit,
 - a frame from the device with a bad FCS or a short length, except in the
@@ -418,6 +423,128 @@ A run fails on any of these:
 Each run's record gives the simulated time, the time of the disturbance,
 every abort with its code and the time of its status frame, the blocks
 sent, submitted again and checked, and the bad frames that the host saw.
+
+Results
+~~~~~~~
+
+The disturbed set ran on commit ``9e9a79a``, after the second merge of the
+MAC fixes and the knobs, and before that on ``1406548`` and ``c1a5d34``.
+The drain ran on ``8715c2e``, before the merges. The run record "Top-Level
+Line-Rate Runs with Disturbances" gives every figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 14 12 14 12
+
+   * - Run
+     - Abort at ``9e9a79a`` (code, status frame ms after the host started)
+     - Blocks checked
+     - ``9e9a79a``
+     - ``1406548``
+     - ``c1a5d34``
+   * - ``lock_loss_long``
+     - 14, 5.315, and 4 blocks submitted again
+     - 15 of 15
+     - passed
+     - failed, power-up abort
+     - passed
+   * - ``lock_loss_short``
+     - 9, 5.035
+     - 20 of 20
+     - passed
+     - failed, power-up abort
+     - passed
+   * - ``link_loss``
+     - 7, 5.116
+     - 19 of 19
+     - passed
+     - failed, power-up abort
+     - passed
+   * - ``rx_clock_loss``
+     - 8, 5.086
+     - 19 of 19
+     - passed
+     - failed, power-up abort
+     - passed
+   * - ``reset_rx``
+     - 8, 5.017
+     - 20 of 20
+     - passed
+     - failed, power-up abort
+     - passed
+   * - ``reset_tx``
+     - none
+     - 20 of 20
+     - passed
+     - failed, power-up abort
+     - passed
+   * - ``reset_mem``
+     - 9, 5.016
+     - 20 of 20
+     - passed
+     - failed, power-up abort
+     - passed
+   * - ``reset_core``
+     - none
+     - 20 of 20
+     - passed
+     - failed, power-up abort
+     - passed
+   * - ``reset_usb``
+     - none
+     - 20 of 20
+     - passed
+     - failed, power-up abort
+     - passed
+   * - ``clock_drift``
+     - none
+     - 20 of 20
+     - passed
+     - failed, power-up abort
+     - passed
+   * - ``credit_drain``
+     - none
+     - 518 of 518
+     - not run
+     - not run
+     - passed on ``8715c2e``
+
+On ``1406548`` every run failed on one point alone. At power-up, 1.4 us
+after the SDRAM finished its initialization and before the host sent
+anything, the prototype sent a status frame of stream 1 with code 14 and
+last committed block 0xFFFF_FFFF, which the RGMII MAC and Framing
+specification rules out (SDRAM contents loss). Every disturbance after it
+was followed by what the table of runs requires. The MAC change
+``d7fc028`` of the second merge removed that abort.
+
+In ``credit_drain`` the host filled the input ring to 523,775 of its
+524,288 units and waited 2.72 ms for credit. After input stopped, the engine
+drained the 510 blocks left in the ring in 218.7 ms, at 152.8 MB/s of input,
+and all 518 blocks matched the model.
+
+.. list-table:: Wall time of the rate targets
+   :header-rows: 1
+
+   * - Target
+     - Simulations at once
+     - Wall time
+   * - ``make top-rate``
+     - 2
+     - 13.0 minutes (``d51b4d2``, 11 runs, not timed three at a time)
+   * - ``make top-rate-disturb``
+     - 3
+     - about 12 minutes (``9e9a79a``, the simulator built before in
+       about 80 s), 9.7 to 13.7 minutes for the runs alone
+   * - ``make top-rate-drain``
+     - 1
+     - 81 minutes (``8715c2e``)
+
+The disturbed set fits the 30 minutes that a release step should take, on
+three cores. The drain does not. It needs 280 ms of simulated line rate to
+fill the 32 MiB input ring and as long again to empty it, about 505 ms in
+all, and it runs on one core for the whole release. It replaces the credit
+run that ``make top-rate`` held before (53 minutes alone), so the release
+gains about 30 minutes of one core from it.
 
 Tests
 -----

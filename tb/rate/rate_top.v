@@ -90,9 +90,16 @@ module rate_top #(
         .sdram_errors   (sdram_errors),
         .sdram_commands (sdram_commands),
         .sdram_hold_requests (1'b0),
-        .sdram_hold_refresh  (1'b0)
+        .sdram_hold_refresh  (1'b0),
+        .trace_hold_events   (1'b0),
+        .ack_hold            (1'b0)
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // Copy the first CKE level to the chips once. The board model passes
+    // CKE on only when it changes, and the I/O flop model starts it high
+    // with no change, so the chips would see it low for the whole run.
+    initial #1 u_harness.u_sdram.chip_cke = u_harness.u_sdram.cke;
 
     // Observe the model's own pins and the core ring pointers
     assign sdram_model_clk = u_harness.u_sdram.model.clk;

@@ -309,7 +309,7 @@ def list_table(header, rows):
 
 def record(rows, args, wall):
     target = {"corpus": "top-rate", "disturb": "top-rate-disturb", "drain": "top-rate-drain"}[args.set]
-    text = [f"Made by ``make {target}`` on commit ``{commit()}``, {len(rows)} runs of "
+    text = [f"Made by ``make {target}`` on commit ``{args.commit}``, {len(rows)} runs of "
             f"{args.window_us / 1000:.0f} ms of host input each, {args.jobs} at a time, "
             f"{wall / 60:.1f} minutes of wall time.", ""]
     named = {name: text for name, _arguments, _code, _errors, text in DISTURBANCES}
@@ -377,6 +377,9 @@ def disturbed_cells(row, text):
     if number("reset_cleared_us") >= 0:
         end = f"{moment('reset_cleared_us')} (``RESET_STATUS`` clear)"
     aborts = []
+    for index in range(int(number("early_aborts"))):
+        code, stream, block, seen = results.get(f"early_abort_{index}", ["?"] * 4)
+        aborts.append(f"before the host started: {code}, {stream}, {int(block):#x} at {float(seen) / 1000:.3f}")
     for index in range(int(number("aborts"))):
         code, stream, block, _seen, status, _kind = results.get(f"abort_{index}", ["?"] * 6)
         aborts.append(f"{code}, {stream}, {block}, "
@@ -469,9 +472,11 @@ def tool_checks(args):
     for (name, _job, _extra, expected, _text), process in zip(checks, running):
         process.wait()
         _, failures = parse(build / "runs" / name / "out.txt")
-        caught = process.returncode == 1 and any(expected in line for line in failures)
+        matching = [line for line in failures if expected in line]
+        caught = process.returncode == 1 and bool(matching)
         caught_all &= caught
-        log(f"rate: {name} {'caught' if caught else 'NOT CAUGHT'}: {failures[0] if failures else 'no failure reported'}")
+        log(f"rate: {name} {'caught' if caught else 'NOT CAUGHT'}: "
+            f"{(matching or failures or ['no failure reported'])[0]}")
     return caught_all
 
 
@@ -488,6 +493,9 @@ def main():
     parser.add_argument("--record", help="write the record tables here")
     parser.add_argument("--record-only", action="store_true", help="make the record from the runs already in --build")
     args = parser.parse_args()
+
+    # Name the commit that the runs start from, not the one at their end
+    args.commit = commit()
 
     table = runs(args.set)
     if args.runs:
