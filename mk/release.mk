@@ -5,7 +5,8 @@
 RELEASE_STEPS := top-rate-drain model unit-tb-full unit-tb-icarus unit-tb-faults lane-rate trace-tb trace-faults \
                  sdram-test sdram-plant mac-test top-rate top-rate-disturb top-coverage netlist-smoke four-state \
                  synth sides pnr pnr-seeds io-timing bitstream lpf-compare utilization-growth \
-                 lane-ooc-seeds trace-ooc-seeds sdram-ooc-seeds
+                 lane-ooc-seeds trace-ooc-seeds sdram-ooc-seeds mac-ooc-seeds usb-ooc-seeds \
+                 knobs-tb knobs-plant io-timing-test proofs mutants mac-host-test host-tap
 RELEASE_JOBS ?= 5
 RELEASE_TOP_TB_JOBS ?= 6
 
