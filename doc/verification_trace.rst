@@ -599,9 +599,10 @@ What was not run
   the other units and their crossings are checked only by the top-level
   trace tests (see :doc:`verification_top`).
 - The timestamp was never run past 2^32 cycles, so ``TIME_HIGH`` was only
-  seen at 0. The ring model covers the first 32,768 records, so the wrap of
-  the ring at 8,388,608 records, and a ``START_INDEX`` limited by the ring,
-  were not exercised.
+  seen at 0. The wrap of the ring was reached only through ``arm_index``,
+  a few hundred records before the end of the ring, never over a whole lap.
+  A wrapped capture whose ``START_INDEX`` is clipped at 0 was not run, and
+  the host's count of the records that the ring holds is not checked here.
 - The idle flush is only bounded by 400 core cycles. Its 255-cycle figure
   is not measured exactly.
 - ``DROPPED`` is compared with the lost events only in a capture without a
@@ -615,11 +616,15 @@ What was not run
   test in mid-traffic is not part of this testbench. The testbench was run
   on the trace RTL of ``e6096e0`` only, not on its merge with the change to
   the ring writer, whose front end differs.
-- A B stamped before A and issued more than 63 cycles after it may fire by
-  the specification, and only back-pressure makes such a wait. The model
-  follows that rule, but no case is built for it.
-- With ``SEQUENCE`` on a fill record is never the trigger. No case offers a
-  trigger that fill records meet in stage B, because the model tells a fill
-  record from an event only by its source and code.
-- An arm while armed with the sequence in stage B, and a write of
-  ``TRIGGER_VALUE`` while armed, were not run with the sequence on.
+- The back-pressure of the sequence cases is made by forcing the record
+  crossing's ready flag, not by a full writer buffer. The write port stall
+  of step 8 fills the buffer but runs with ``SEQUENCE`` off, and the random
+  sequence captures meet no back-pressure.
+- A write of ``TRIGGER_VALUE`` while armed was not run with the sequence on.
+- The stale count that a fourth capture can show when the writer has
+  acknowledged nothing during three captures with records (maintenance) is
+  stated in the specification but not run.
+- The offload testbench drives the command decoder alone, with register
+  values that it chooses. An offload of a wrapped capture through the whole
+  bridge, the spool and the SDRAM is left to the top-level wrap tests. The
+  crossing testbench resets the source domain only, never ``core``.
