@@ -17,6 +17,7 @@ see at its ports and registers.
    pins
    io_timing
    floorplan
+   host
 
 .. toctree::
    :maxdepth: 1
@@ -29,6 +30,7 @@ see at its ports and registers.
    spec/sdram
    spec/trace
    spec/usb
+   spec/knobs
 
 .. toctree::
    :maxdepth: 1
@@ -39,6 +41,7 @@ see at its ports and registers.
    interface/sdram
    interface/trace
    interface/usb
+   interface/knobs
 
 .. toctree::
    :maxdepth: 1
