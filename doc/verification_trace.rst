@@ -351,6 +351,26 @@ Every target reads the RTL from ``rtl/shell`` unless you set
 Results
 -------
 
+``make trace-tb`` on the merge commit ``1e6921d`` ended with ``trace-tb: 185
+passed, 0 failed``: 43 checks on each of seeds 1 to 3 in Verilator, 44 on
+seed 1 in the four-state Icarus run, and the two offload and two crossing
+checks on each of seeds 1 to 3. On seed 1 the case of the B stamped before
+A saw three B records issued more than 63 cycles after A inside the hold,
+the mem reset after the last acknowledge left ``BROKEN`` set with ``ISSUED``
+8, ``WRITTEN`` 0 and all 8 records acknowledged, and the wrap captures ran
+434 and 707 records from positions 8,388,174 and 8,387,902. The offload
+testbench returned 9,098 beats and sent 11,022 as zero words over 400
+offloads, 334 of them of wrapped captures. Across the six source resets of seed 1 the
+crossing left 30 to 143 events uncounted, each time no more than the
+events in flight plus those offered while its FIFO was down.
+
+Each new check was seen to fail on a bad input. The release 1.1 command
+decoder fails both offload checks (one register read instead of three, and
+5,879 wrong beats), a copy that ignores the done bit fails the position
+check with 1,463 errors, and a crossing copy that clears its loss count at
+every push fails both crossing checks. The trace unit cases fail on the
+planted faults below.
+
 The sequenced trigger checks were run on an export of the trace RTL of
 commit ``e6096e0`` (``git archive`` into a folder under ``/tmp``, passed as
 ``TRACE_RTL_DIR``). ``make trace-tb`` ended with ``trace-tb: 145 passed, 0
@@ -557,6 +577,41 @@ also caught by sequence checks.
      - ``SEQUENCE`` resets to on
      - sequence cleared by core reset
 
+The fault script with the release 1.2 rows was run on the trace RTL of
+``8bbcc9d`` with the testbench of ``5f13176`` (21 minutes, beside other
+jobs). Forty-three checks pass on the unchanged RTL with seed 1, and all
+twenty-three faults are caught. The five new faults and the checks that
+catch them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Fault
+     - Change
+     - Caught by
+   * - ``hold_ignored_by_trigger``
+     - ``dfl_trace.v``: the trigger fires in the hold after back-pressure
+     - sequence fill and hold in stage B, sequence B stamped before A,
+       issued late
+   * - ``hold_ignored_in_a``
+     - ``dfl_trace.v``: stage A counts in the hold
+     - sequence armed again in stage B, held
+   * - ``wrapped_at_full_lap``
+     - ``dfl_trace.v``: ``WRAPPED`` is set with the 8,388,608th record
+       instead of the one after it
+     - ``WRAPPED`` at the end of the lap
+   * - ``tag_steps_every_arm``
+     - ``dfl_trace.v``: every arm steps the capture tag, as in release 1.1
+     - ``WRITTEN`` across a core reset
+   * - ``writer_tag_not_cleared``
+     - ``dfl_trace_writer.v``: the writer keeps the reported tag when
+       ``core`` restarts
+     - ``WRITTEN`` across a core reset
+
+``fill_skips_count`` and ``sequence_on_after_reset`` are now also caught by
+the check of ``WRAPPED``, and ``no_order_compare`` by the late B case.
+
 The model was checked the same way. With the window's end moved one cycle
 late in a copy of the testbench (``>`` for ``>=`` in the run-out test),
 seed 1 on ``e6096e0`` failed sequence window end, A in that cycle, with
@@ -568,6 +623,11 @@ non-zero exit status.
 
 Out-of-context timing
 ---------------------
+
+``make trace-ooc-seeds`` on the trace sources of ``8bbcc9d`` met both clocks
+on seeds 1 to 4: ``core_clk`` 71.98, 72.41, 72.02 and 73.47 MHz against
+67 MHz, ``mem_clk`` 193.20, 196.23, 187.62 and 188.93 MHz against 167 MHz
+(run record "Trace Unit Across Laps, Out of Context").
 
 ``make trace-ooc`` on the merge commit ``6094e0e`` placed and routed the
 unit, with all eight sources given a second queue entry, at seed 1:
