@@ -49,7 +49,8 @@ Registers of the trace unit, core domain, at 0x2000.
      - ``WRITTEN``
      - read
      - the ring position below which every record of the current lap is in
-       the SDRAM and readable. As a whole count never more than ``ISSUED``.
+       the SDRAM and readable. As a whole count never more than ``ISSUED``,
+       but for the stale count of the specification (Ring writer).
        0 from the arm until the first write of the capture is acknowledged,
        and stops growing at a ``mem`` reset until the next arm
    * - 0x024
@@ -151,7 +152,9 @@ cycle cannot meet, because the counters are read only.
        ``CONTROL`` first.
    * - A write of 1 to ``CONTROL`` while a capture is armed
      - A new capture starts, as from a stopped one. The stage returns to A,
-       and the count, the window and the order compare are cleared.
+       and the count, the window and the order compare are cleared. The
+       hold after back-pressure is not, because the events that waited
+       through it are still queued.
        An event issued in the cycle of the write belongs to the old capture
        and does not move the new sequence. The sequence registers keep their
        values.

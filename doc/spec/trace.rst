@@ -159,7 +159,9 @@ arming does not clear it, because the events that waited are still queued.
 Arming and reset
 ~~~~~~~~~~~~~~~~
 
-Arming clears the stage, the count, the window and the 63-cycle compare, whether the capture was armed before or not. The sequence
+Arming clears the stage, the count, the window and the 63-cycle compare,
+whether the capture was armed before or not, and leaves the hold after
+back-pressure running. The sequence
 registers (``SEQUENCE``, ``SEQ_VALUE``, ``SEQ_MASK``, ``SEQ_COUNT`` and
 ``SEQ_WINDOW``) can be written only while ``CONTROL`` bit 0 (armed) is
 clear. A write while armed answers with an error and changes nothing, so a
