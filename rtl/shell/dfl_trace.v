@@ -315,10 +315,11 @@ module dfl_trace #(
                 overflow <= overflow + 32'd1;
             // Step the tag only past a capture that issued a record
             // Arms that issue nothing then never use up the four tags, so
-            // the writer's count of an older capture cannot come back.
+            // the writer's count of an older capture cannot come back. A
+            // record issued in the cycle of the arm counts for the old one.
             if (arm_write) begin
                 fill_count <= 16'd0;
-                capture_tag <= capture_tag + {1'b0, issued_any};
+                capture_tag <= capture_tag + {1'b0, issued_any || (capture && !stopping)};
                 issued <= {1'b0, arm_index};
                 issued_any <= 1'b0;
                 wrapped <= 1'b0;
