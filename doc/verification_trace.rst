@@ -351,8 +351,9 @@ Every target reads the RTL from ``rtl/shell`` unless you set
 Results
 -------
 
-``make trace-tb`` on the merge commit ``1e6921d`` ended with ``trace-tb: 185
-passed, 0 failed``: 43 checks on each of seeds 1 to 3 in Verilator, 44 on
+``make trace-tb`` on the merge commit ``1e6921d``, and again on ``ff7523e``,
+whose tag steps also for a record issued in the cycle of the arm, ended with
+``trace-tb: 185 passed, 0 failed``: 43 checks on each of seeds 1 to 3 in Verilator, 44 on
 seed 1 in the four-state Icarus run, and the two offload and two crossing
 checks on each of seeds 1 to 3. On seed 1 the case of the B stamped before
 A saw three B records issued more than 63 cycles after A inside the hold,
@@ -624,9 +625,9 @@ non-zero exit status.
 Out-of-context timing
 ---------------------
 
-``make trace-ooc-seeds`` on the trace sources of ``8bbcc9d`` met both clocks
-on seeds 1 to 4: ``core_clk`` 71.98, 72.41, 72.02 and 73.47 MHz against
-67 MHz, ``mem_clk`` 193.20, 196.23, 187.62 and 188.93 MHz against 167 MHz
+``make trace-ooc-seeds`` on the trace sources of ``ff7523e`` met both clocks
+on seeds 1 to 4: ``core_clk`` 72.68, 70.71, 71.48 and 71.04 MHz against
+67 MHz, ``mem_clk`` 193.84, 189.68, 191.94 and 192.01 MHz against 167 MHz
 (run record "Trace Unit Across Laps, Out of Context").
 
 ``make trace-ooc`` on the merge commit ``6094e0e`` placed and routed the

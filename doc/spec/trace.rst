@@ -495,8 +495,11 @@ registers, took 41 of those LUTs (156 in that run). The four stage-A
 settings are write only to stay within the allowance.
 
 Release 1.2 pays for its additions inside the unit. ``make
-utilization-growth`` on commit ``8bbcc9d`` gave 2,803 LUTs (+164) and 2,035
-flip-flops (+138), no new block RAM. The 23-bit clip of ``WRITTEN`` at
+utilization-growth`` on commit ``ff7523e`` gave 2,818 LUTs (+179, at most
++204) and 2,035 flip-flops (+138, at most +174), no new block RAM. On
+``8bbcc9d``, before the tag also stepped for a record issued in the cycle of
+the arm, it gave 2,803 LUTs. That one term cost 15 LUTs in the mapping,
+which was not looked into. The 23-bit clip of ``WRITTEN`` at
 ``ISSUED`` (a compare and a multiplexer), which was wrong across a lap and
 guarded only the stale count that the new tag rule removes, is gone. The
 24th bit of the issued count, ``WRAPPED``, the tag step, the 6-bit hold
