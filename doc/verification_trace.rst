@@ -580,8 +580,8 @@ also caught by sequence checks.
 
 The fault script with the release 1.2 rows was run on the trace RTL of
 ``8bbcc9d`` with the testbench of ``5f13176`` (21 minutes, beside other
-jobs). Forty-three checks pass on the unchanged RTL with seed 1, and all
-twenty-three faults are caught. The five new faults and the checks that
+jobs), and again on ``ff7523e``. Both times forty-three checks pass on the
+unchanged RTL with seed 1, and all twenty-three faults are caught. The five new faults and the checks that
 catch them:
 
 .. list-table::
