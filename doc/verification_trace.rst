@@ -86,7 +86,8 @@ The sequence runs once per seed.
    in stage B and read the sequence registers back, then the cases under
    back-pressure.
 10. Reset core after a capture with records, arm four times without a
-    record, and run a capture with the write port held.
+    record, and run a capture with the write port held. Then arm in the
+    cycle in which the capture before issues its first record.
 11. Reset mem right after the acknowledge of a full burst.
 12. Start two captures near the end of the ring through ``arm_index``, one
     that ends with exactly 8,388,608 records counted and one with one more.
@@ -166,6 +167,12 @@ Checks
      - ``rb_req_ready`` is low in every cycle of a core reset. The read
        offered in the first cycle after the release is answered without
        error, and ``CONTROL`` and ``ISSUED`` then read 0.
+   * - Arm in the cycle of a first record
+     - The record that the old capture issues in the cycle of the arm keeps
+       its tag, and the next record, the new capture's first, has another.
+       The case measures the issue latency of a quiet source and places the
+       event so that it is issued in the arm cycle, and it fails if it
+       misses that cycle.
    * - ``BROKEN`` with nothing lost
      - A mem reset that comes one ``mem125`` cycle after the acknowledge of
        the capture's only burst sets ``BROKEN``, ``WRITTEN`` stays below
@@ -353,9 +360,12 @@ Results
 
 ``make trace-tb`` on the merge commit ``1e6921d``, and again on ``ff7523e``,
 whose tag steps also for a record issued in the cycle of the arm, ended with
-``trace-tb: 185 passed, 0 failed``: 43 checks on each of seeds 1 to 3 in Verilator, 44 on
-seed 1 in the four-state Icarus run, and the two offload and two crossing
-checks on each of seeds 1 to 3. On seed 1 the case of the B stamped before
+``trace-tb: 185 passed, 0 failed``. These were 43 checks on each of seeds 1
+to 3 in Verilator, 44 on seed 1 in the four-state Icarus run, and the two
+offload and two crossing checks on each of seeds 1 to 3. The case of the arm
+in the cycle of a first record, added after that run, brings the count to
+189 passed, 0 failed, one more check in each run of the unit testbench. It
+fails on the tag rule of ``8bbcc9d``, where both records carry tag 2. On seed 1 the case of the B stamped before
 A saw three B records issued more than 63 cycles after A inside the hold,
 the mem reset after the last acknowledge left ``BROKEN`` set with ``ISSUED``
 8, ``WRITTEN`` 0 and all 8 records acknowledged, and the wrap captures ran

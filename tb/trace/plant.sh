@@ -109,6 +109,8 @@ plant wrapped_at_full_lap "$rtl_dir"/dfl_trace.v \
     "s/if (issued\[23\])/if (issued[22:0] == 23'h7F_FFFF)/"
 plant tag_steps_every_arm "$rtl_dir"/dfl_trace.v \
     "s/capture_tag <= capture_tag + {1'b0, issued_any || (capture \&\& !stopping)};/capture_tag <= capture_tag + 2'd1;/"
+plant tag_skips_arm_cycle_record "$rtl_dir"/dfl_trace.v \
+    "s/{1'b0, issued_any || (capture \&\& !stopping)}/{1'b0, issued_any}/"
 plant writer_tag_not_cleared "$rtl_dir"/dfl_trace_writer.v \
     "s/written_capture <= 2'd3;/written_capture <= written_capture;/"
 

@@ -751,6 +751,7 @@ module tb_trace;
     integer    n;
     integer    flip;
     integer    k_slot;
+    reg [39:0] target_ts;
 
     // Set up a trigger that only the marker meets, and arm
     task trigger_setup(input [31:0] pre, input [31:0] post);
@@ -1767,6 +1768,45 @@ module tb_trace;
         wait_written(6, FLUSH_LIMIT, flush_cycles);
         check_records(6);
         check_end("WRITTEN across a core reset");
+
+        // Arm again in the cycle in which the old capture issues its first record
+        // That record keeps the old tag, and the new capture must step past it.
+        check_begin;
+        arm;
+        last_issue_index = -1;
+        inject_measure(1, {4'd6, 4'd3, 16'h0C00}, 0);
+        write(REG_CONTROL, 32'd0);
+        arm;
+        last_issue_index = -1;
+        #1;
+        target_ts = timestamp + 12;
+        while (timestamp + 1 + issue_latency < target_ts) begin
+            @(posedge core_clk);
+            #1;
+        end
+        inject_now(2, {4'd6, 4'd3, 16'h0C01});
+        while (timestamp < target_ts) begin
+            @(posedge core_clk);
+            #1;
+        end
+        write(REG_CONTROL, 32'd1);
+        arm_edge = rb_accept_edge;
+        arm_ts = rb_accept_ts;
+        written_prefix = 0;
+        repeat (4) @(posedge core_clk);
+        flip = dut.rec_capture;
+        target_ts = issue_ts[0];
+        last_issue_index = -1;
+        inject_now(3, {4'd6, 4'd3, 16'h0C02});
+        wait_issue(0);
+        $display("tb: record issued at %0d with the arm at %0d, tags %0d then %0d", target_ts, arm_ts,
+                 flip, dut.rec_capture);
+        if (target_ts !== arm_ts)
+            `FAIL(("tb: FAIL the record was issued at %0d, the case needs the arm cycle %0d", target_ts, arm_ts))
+        if (dut.rec_capture === flip[1:0])
+            `FAIL(("tb: FAIL the capture armed in the cycle of the old capture's first record has its tag %0d", flip))
+        write(REG_CONTROL, 32'd0);
+        check_end("arm in the cycle of a first record");
 
         // A mem reset between the last acknowledge and its poll
         // BROKEN is set although every record is in the ring.
