@@ -89,6 +89,15 @@ Options follow the command. These are common to the commands that use them:
    * - ``--sim-clock-stall SECONDS``
      - wall time after which a simulated clock that has stopped moving ends
        the command (300, 0 turns the check off)
+   * - ``--reply-timeout SECONDS``
+     - time without a word of an expected bridge reply before the tool finds
+       its place again and fails the command (1.0)
+
+A ``run`` starts a new host session. Before it sends its first input frame
+it takes the stream number and the last committed block from the first
+credit or status frame, and numbers its blocks from the block after that,
+because block numbers continue across sessions. You can therefore run
+``run`` again on a prototype that has served an earlier session.
 
 Every command that opens the bridge identifies the image first and stops if
 the image is refused. If ``sdram-scan`` or ``memtest`` stops on an error or
@@ -334,7 +343,7 @@ move. The scan prints one line per setting and then the window, for
 example::
 
    rx-scan: tap 44: 16 of 16 answered, 0 FCS errors, pass
-   rx-scan: window 31 to 58 (28 taps), set 44
+   rx-scan: window 31 to 58 (28 settings), set 44
 
 Note that every probe aborts the stream, so run the scan before you start
 streams, and expect the stream number to have moved by the number of
@@ -576,6 +585,9 @@ command line runs, with the testbench's own bridge and PHY models behind it.
    * - ``Now()``
      - the time in seconds, from the test's own clock
      -
+   * - ``Pause(seconds)``
+     - ``None``, after that time has passed
+     -
    * - ``Send(frame)``
      - ``None``, after the frame (a ``frames.Frame``) is on its way
      -
@@ -586,7 +598,10 @@ command line runs, with the testbench's own bridge and PHY models behind it.
 
 The generators are ``rx_scan``, ``sdram_scan`` and ``memtest``. Each takes
 its settings and waits as keyword arguments with the board defaults, and a
-``log`` callable for its progress lines, and returns its result as the
+``log`` callable for its progress lines. ``sdram_scan`` and ``memtest`` also
+take ``restart_pause`` (0), a ``Pause`` ahead of each wait for the power-up
+sequence, for a transport that should not poll the registers back to back.
+Each generator returns its result as the
 generator's value: a ``ScanResult`` (the settings, the result of each, the
 window and the setting chosen) or a ``MemtestResult``. ``bench.drive(gen,
 execute)`` runs a generator with a plain function, and
@@ -612,9 +627,12 @@ cocotb test uses:
 The window choice is the function ``bench.choose_window(passes, circular,
 preferred)``. It takes the pass flags of the settings in scan order and
 returns the widest run of passing settings, with its first and last
-setting and its middle (the lower of the two middle settings of an even run).
-Of two runs of equal width it takes the one whose middle is nearest the
-preferred setting (the reset value), and the lower one when that ties too.
+setting and its middle. Of the two middle settings of an even run it takes
+the one nearer the preferred setting (the reset value), and the lower one
+when both are as near. Of two runs of equal width it takes the one whose
+middle is nearest the preferred setting, and the lower one when that ties
+too. The window of the SDRAM budget on the assumed figures, phases 28 to 3
+on edge 0, therefore gives phase 0, the reset value.
 ``at_edge`` is set when a linear run touches the first or last setting, so
 that the true window may extend past the range, and the command prints a
 warning. The trace labels come from ``trace.plan_offload`` and
@@ -629,6 +647,18 @@ refusal, the clock source and the time-outs, the bridge commands and the
 resynchronization, the window choice (a window at the edge of the range, two
 windows, no window, a run that wraps) and the scans and the memory test
 against a fake device behind the bridge transport, and the labeling of a
-wrapped capture with ``PRE_COUNT`` plus ``POST_COUNT`` above the ring. The
-top-level tests that drive the scans against the design are described in the
-Top-Level Testbench document.
+wrapped capture with ``PRE_COUNT`` plus ``POST_COUNT`` above the ring. On
+commit ``c5812e0`` all 100 tests passed. Each of six faults planted by hand
+in a copy of the tool made its tests fail: no framing version check (3
+tests), pre-trigger records not limited to what the ring holds (5), no
+circular run of phases (2), the simulated clock ignored (5), no wait for the
+power-up sequence after a phase write (8) and no repeat of a setting whose
+test met a restart (1).
+
+The fake device is the tool's own reading of the specifications, so these
+tests show that the tool follows that reading, not that the design does.
+The top-level tests that drive the scans against the design are described in
+the Top-Level Testbench document. ``rx-scan`` on the command line needs a raw
+socket and is not run by the unit tests. Every command of the tool but
+``split`` and ``parse`` has been run against the Verilator top level through
+a TAP device, with shortened scans (Bench Bring-Up, What was run).

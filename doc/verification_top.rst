@@ -119,6 +119,44 @@ one output slot descriptor this way (magic value 0xDF20 and the block
 number), whatever its address. Records that are already in the SDRAM are
 changed in place, as ``bad_input_record`` does.
 
+Moved board windows
+~~~~~~~~~~~~~~~~~~~
+
+Two captures of the design rest on board figures that the release 1.2 knobs
+let you move (see :doc:`spec/knobs`). A test sets the board that it runs on
+when it makes the ``Board``, so that one Verilator build serves every board
+and no second build is needed.
+
+``Board(sdram_extra_ns=E)`` makes every SDRAM trace ``E`` ns longer in both
+directions than the External Interface Timing budget assumes, so the round
+trip grows by ``2E``. The board writes the model's ``board_extra_ps`` before
+the clocks start. The model then delays the forwarded clock, the commands,
+the write data and the read data by that much more. Delays beyond a cycle
+(half a cycle for the clock) run in a process per edge or beat, because
+Verilator drops a delayed assignment whose statement runs again before it
+lands. A command, address or mask that misses its setup time at the chips
+is taken with some bits inverted (a new pattern each time), and write data
+that misses its setup time is stored inverted, as a real chip may take any
+value. A pattern test therefore fails at a setting where the budget fails,
+and the model still counts every violation as an error.
+``sdram_scan_moved_window`` uses ``E`` = 1.0, the round trip 2.0 ns longer
+of design-review row B4.
+
+``Board(rx_shift_ns=S)`` moves the RGMII receive clock ``S`` ns later
+against the data than the budget assumes. The window of tap counts that
+pass is taken from the figures of the budget at the middle of each range
+(data valid 1.2 ns either side of the RXC edge, RXC pin to IDDRX1F 2.101 ns,
+data pin to IDDRX1F 1.001 ns plus 0.025 ns a tap, IDDRX1F setup 0.305 ns
+and hold 0.197 ns), which gives 4 to 79 taps on the assumed board and 48 to
+123 taps with ``S`` = 1.1. At the start of every frame the PHY model reads
+the tap count that the DELAYF models hold, and a frame that starts outside
+the window is sent with the low bit of every nibble after the SFD
+inverted, so that its FCS fails. The PHY model then also changes its data
+3.5 ns before each RXC edge instead of 2 ns, so that its own timing passes
+at every tap and the window alone decides. The in-band status between
+frames is not corrupted, and the window edges are sharp, so a tap either
+always passes or always fails.
+
 The PHY model drives the interrupt pin ``phy_int_n`` when the board is made
 with ``phy_interrupt=True``. With ``interrupt_enabled`` set, each link or
 speed change pulls the pin low 1 us later, and the test releases it at the
@@ -257,6 +295,124 @@ The bridge byte enables are checked only while OE_N is high, when the FPGA
 owns the bus. MDIO has the board pull-up, so it must never be X either.
 ``make four-state-plant`` runs the same simulation with ``usb_wr_n`` forced
 to X at 55 us, and fails unless the check reports that pin.
+
+Line-rate runs
+--------------
+
+Three release steps run the whole top level in Verilator at line rate, from
+``tb/rate``, with every output block compared byte for byte with the stream
+of ``dflc compress``. The harness, the clocks and the undisturbed runs are
+described in the run record "Top-Level Line-Rate Runs", and the runs below
+are recorded in "Top-Level Line-Rate Runs with Disturbances".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``make top-rate``
+     - the rate corpus, the worst-case literals and the held-dispatch runs,
+       10 ms of host input each, undisturbed
+   * - ``make top-rate-disturb``
+     - one disturbance in mid-run each, 10 ms of host input, three at a time
+   * - ``make top-rate-drain``
+     - the credit run, followed by the drain of the whole spool
+
+The disturbed runs take their host side from the host tool itself.
+``tb/rate/host_link.py`` runs a ``HostSession`` of ``host/dflhost`` with its
+clock set to the simulated time, and the simulator passes every frame between
+the session and the RGMII pins. After an abort the session therefore recovers
+exactly as the host tool does on the bench: it restarts from the block after
+the last committed one in the new stream, submits again the blocks whose
+output a contents loss has taken (code 14), skips a bad slot (code 13), and
+asks for an abort when sent blocks stay uncommitted for 200 ms. Each block
+that the session delivers is compared with the model's stream of the block
+whose data it carries, so a block sent again under a new number is checked
+against its own data.
+
+Every disturbed run uses ``rate_text.bin`` in 64 KiB blocks. The disturbance
+starts at the first moment 5 ms or more after the host starts sending at
+which a frame is on the wire in each direction, so that it cuts an input
+frame in the middle of a block and meets an output frame in flight, with
+every lane busy. The host keeps sending until 10 ms and then waits until
+every block that it submitted has come back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - Disturbance at 5 ms
+     - What must follow
+   * - ``link_loss``
+     - the in-band status shows the link down for 100 us, and the input frame
+       in flight is cut
+     - one abort with code 7, a status frame when the link returns, output
+       sent again from the oldest unacknowledged block
+   * - ``rx_clock_loss``
+     - the receive clock stops for 50 us in the middle of an input frame
+     - one abort with code 8 once ``rx`` leaves reset
+   * - ``reset_rx``
+     - ``RESET_CONTROL`` bit 3
+     - one abort with code 8
+   * - ``reset_tx``
+     - ``RESET_CONTROL`` bit 2
+     - no abort, the output frame in flight is cut (one bad frame at the
+       host), output sent again from the oldest unacknowledged block
+   * - ``reset_mem``
+     - ``RESET_CONTROL`` bit 1
+     - one abort with code 9, the output frame in flight may be cut, the
+       engine compresses its blocks in flight again
+   * - ``reset_core``
+     - ``RESET_CONTROL`` bit 0
+     - no abort, the engine compresses its blocks in flight again
+   * - ``reset_usb``
+     - ``RESET_CONTROL`` bit 4, whose reply may be lost
+     - no abort, the register bus answers again once ``RESET_STATUS`` is
+       clear
+   * - ``lock_loss_short``
+     - the harness input ``pll_unlock`` for 20 us, below the SDRAM contents
+       limit
+     - one abort with code 9, contents kept, the output frame in flight may
+       be cut
+   * - ``lock_loss_long``
+     - ``pll_unlock`` for 100 us, beyond the contents limit
+     - one abort with code 14, and the host submits again every block up to
+       the last committed one whose output it has not received in full
+   * - ``clock_drift``
+     - from the start, the receive clock swings between -100 and +100 ppm
+       against the reference in a triangle of 4 ms, and the bridge clock
+       between +100 and -100 ppm in one of 6 ms
+     - no abort
+   * - ``credit_drain``
+     - dispatch held until the input ring is full and the host has waited
+       1 ms for credit, then 5 ms more of input, then no more input
+     - no abort, and every committed block comes out equal to the model
+
+The specification gives no frequency tolerance for the receive and bridge
+clocks. The drift run takes +/-100 ppm, the range of the PHY model, which
+is also the transmit clock tolerance of 1000BASE-T (IEEE 802.3, clause 40).
+
+A run fails on any of these:
+
+- an abort whose code differs from the one in the table, an abort in a run
+  that expects none, an expected abort that does not come, and a new stream
+  that the host first learns of from a frame with code 0,
+- a block that differs from the model, a block that never comes back, or
+  output of a block that the host did not submit,
+- a frame from the device with a bad FCS or a short length, except in the
+  100 us after a ``tx`` or ``mem`` reset or a lock loss, where one cut frame
+  is allowed,
+- a register access without its reply, except the write that resets ``usb``,
+- an error of the SDRAM model, except at a lock loss the one read beat that
+  it judges at the first edge after its clock stopped (the beat ended before
+  the stop, so no FPGA edge could capture it),
+- any output still missing when 40 ms of simulated time have passed after
+  the end of input.
+
+Each run's record gives the simulated time, the time of the disturbance,
+every abort with its code and the time of its status frame, the blocks
+sent, submitted again and checked, and the bad frames that the host saw.
 
 Tests
 -----
@@ -754,6 +910,50 @@ consecutive full frames of one block must start exactly 2 x 1,534 TXC
 periods apart, with the TXC period taken from the oscillator's offset. Any
 longer interval would be idle time that the transmit side added. An
 interval with a credit or status frame in it is left out.
+
+Release 1.2 tests
+~~~~~~~~~~~~~~~~~
+
+The tests below check the knobs, the maintenance mode, the image
+identification, the trace ring across laps and the recovery cases of
+release 1.2 from their specifications. The scans are those of the host tool:
+``tb/top/knobs.py`` runs the generators of ``dflhost.bench`` (Host Tool,
+Driving the scans from a testbench) with the board's own bridge and PHY
+models behind them, so the scan logic, its pass criteria and its window
+choice are exactly what the command line runs. The scans are limited for
+simulation, the receive scan to every fourth tap with two probes per setting
+and the SDRAM scan to every fourth phase on both edges.
+
+A trace lap of 8,388,608 records takes 0.67 s at the full rate, which the top
+level cannot simulate. The wrap tests therefore write the front end's
+simulation-only ``arm_index`` register before they arm (Trace Unit, Reaching a
+wrap in simulation), so that the capture starts 3,000 records before the end
+of the ring and wraps within about 240 us with ``FILL`` set. The tests compare
+only the positions that the capture wrote. This leaves unchecked the first
+lap below that start, the carries of the issued count and of the writer's
+burst address over a whole lap, a lap of refresh and arbitration beside the
+capture, the fill count and ``TIME_HIGH`` over a lap, and the netlist, which
+has no such register.
+
+The sequence model of ``test_trace_sequence.py`` judged only triggers more
+than 64 cycles from the end of the window, because records carry their
+stamps and the window counts issue cycles. With ``FILL`` set every slot
+issues a record and a fill record is stamped with its issue cycle, so the
+issue cycle of every record follows from the fill records, and the model now
+applies the window by issue cycle and the 63-cycle stamp compare of the trace
+specification. It fails when a slot was held (``OVERFLOW`` rose), because the
+issue cycles are then unknown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 16 12
+
+   * - Test
+     - What it checks
+     - Specification
+     - Result
+
+RELEASE_ROWS
 
 Trace event codes
 ~~~~~~~~~~~~~~~~~

@@ -56,9 +56,17 @@ class WindowChoice(unittest.TestCase):
         self.assertEqual(window.first, 4)
 
     def test_circular_run_wraps(self):
-        window = bench.choose_window(flags(32, {28, 29, 30, 31, 0, 1, 2, 3, 10}), circular=True, preferred=0)
+        window = bench.choose_window(flags(32, {28, 29, 30, 31, 0, 1, 2, 3, 10}), circular=True, preferred=16)
         self.assertEqual((window.first, window.last, window.width, window.middle, window.at_edge),
                          (28, 3, 8, 31, False))
+
+    def test_even_run_takes_the_middle_nearer_the_reset_value(self):
+        window = bench.choose_window(flags(32, {28, 29, 30, 31, 0, 1, 2, 3}), circular=True, preferred=0)
+        self.assertEqual(window.middle, 0)
+        window = bench.choose_window(flags(128, range(40, 50)), preferred=0)
+        self.assertEqual(window.middle, 44)
+        window = bench.choose_window(flags(128, range(40, 50)), preferred=100)
+        self.assertEqual(window.middle, 45)
 
     def test_linear_run_does_not_wrap(self):
         window = bench.choose_window(flags(32, {28, 29, 30, 31, 0, 1, 2}), preferred=0)
@@ -190,6 +198,13 @@ class SdramScan(unittest.TestCase):
         self.assertEqual(board.phase_writes, 33)
         self.assertEqual(board.maintenance_writes, [1, 0])
         self.assertEqual(sum(r.passed for r in result.results), 8)
+
+    def test_pause_before_each_power_up_wait(self):
+        board = FakeBoard()
+        start = board.time
+        self.scan(board, edges=(0,), phases=range(4), restart_pause=0.5)
+        # Entry, four settings and the leave
+        self.assertGreaterEqual(board.time - start, 6 * 0.5)
 
     def test_restart_under_the_test_repeats_the_setting(self):
         board = FakeBoard()
