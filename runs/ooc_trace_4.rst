@@ -46,4 +46,5 @@ every seed.
 ``make utilization-growth`` gave the trace unit 2,803 LUTs (+164) on
 ``1e6921d``, the merge of ``8bbcc9d``, and 2,818 LUTs (+179, at most +204)
 on ``ff7523e``, with 2,035 flip-flops (+138, at most +174) and no new block
-RAM on both. The full device was not placed and routed with these changes.
+RAM on both. The merge ``b0dbb20``, with the event crossing's
+``COUNT_AHEAD`` parameter at its default, gave 2,814 LUTs (+175). The full device was not placed and routed with these changes.

@@ -499,7 +499,9 @@ utilization-growth`` on commit ``ff7523e`` gave 2,818 LUTs (+179, at most
 +204) and 2,035 flip-flops (+138, at most +174), no new block RAM. On
 ``8bbcc9d``, before the tag also stepped for a record issued in the cycle of
 the arm, it gave 2,803 LUTs. That one term cost 15 LUTs in the mapping,
-which was not looked into. The 23-bit clip of ``WRITTEN`` at
+which was not looked into. The merge ``b0dbb20``, which brings the
+``COUNT_AHEAD`` parameter of ``dfl_trace_cross`` at its default of 0, gave
+2,814 LUTs (+175) and 2,035 flip-flops (+138). The 23-bit clip of ``WRITTEN`` at
 ``ISSUED`` (a compare and a multiplexer), which was wrong across a lap and
 guarded only the stale count that the new tag rule removes, is gone. The
 24th bit of the issued count, ``WRAPPED``, the tag step, the 6-bit hold
