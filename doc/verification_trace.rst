@@ -591,8 +591,10 @@ also caught by sequence checks.
 The fault script with the release 1.2 rows was run on the trace RTL of
 ``8bbcc9d`` with the testbench of ``5f13176`` (21 minutes, beside other
 jobs), and again on ``ff7523e``. Both times forty-three checks pass on the
-unchanged RTL with seed 1, and all twenty-three faults are caught. The five new faults and the checks that
-catch them:
+unchanged RTL with seed 1, and all twenty-three faults are caught. With the
+case of the arm in the cycle of a first record and its fault, the run on
+``a5f625e`` had forty-four checks passing unchanged and caught all
+twenty-four faults. The six new faults and the checks that catch them:
 
 .. list-table::
    :header-rows: 1
@@ -619,6 +621,10 @@ catch them:
      - ``dfl_trace_writer.v``: the writer keeps the reported tag when
        ``core`` restarts
      - ``WRITTEN`` across a core reset
+   * - ``tag_skips_arm_cycle_record``
+     - ``dfl_trace.v``: a record issued in the cycle of the arm does not
+       step the tag
+     - arm in the cycle of a first record
 
 ``fill_skips_count`` and ``sequence_on_after_reset`` are now also caught by
 the check of ``WRAPPED``, and ``no_order_compare`` by the late B case.
