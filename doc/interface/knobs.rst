@@ -49,7 +49,7 @@ that of ``ref``.
        0x0000_0002 (the controller starts after the ``ref`` reset).
 
 The capture edge in use (``SDRAM_PHASE`` bit 8) is the edge presented to the
-SDRAM controller. It follows a write 4 ``ref`` cycles after the write, while
+SDRAM controller. It follows a write 5 ``ref`` cycles after the write, while
 the controller is held in reset. Bit 9 of ``RX_DELAY`` follows the cells
 through a two-flop synchronizer, so it lags a step by up to 3 cycles.
 
@@ -67,13 +67,16 @@ through a two-flop synchronizer, so it lags a step by up to 3 cycles.
      - 4 + 17 = 21
    * - ``mem_hold`` after an ``SDRAM_PHASE`` write or a leave, before the
        edge changes and steps may start
-     - 4
+     - 5
    * - ``mem_hold`` after the last phase step, and at least from its start
      - 64
    * - ``ports_held`` after a maintenance entry
      - 64
-   * - SDRAM power-up sequence after ``mem_hold`` (``INIT_WAIT`` 25,000
-       ``mem125`` cycles, then PRECHARGE ALL, 8 refreshes, LOAD MODE)
+   * - controller start after ``mem_hold`` for a knob change (PRECHARGE ALL,
+       8 refreshes, LOAD MODE)
+     - about 15
+   * - controller start after ``mem_hold`` for a leave (``INIT_WAIT``
+       25,000 ``mem125`` cycles, then the same)
      - about 5,030
 
 Module ports
@@ -101,8 +104,8 @@ Module ports
      - LOADN, MOVE and DIRECTION of the five receive DELAYF cells
    * - ``delay_flag``
      - in
-     - 1
-     - OR of the five CFLAG outputs, asynchronous
+     - 5
+     - the CFLAG outputs of the five cells, asynchronous
    * - ``phase_step``
      - out
      - 1
@@ -150,19 +153,23 @@ sees maintenance only as ``sdram_cold``.
 
    * - Unit, port
      - Meaning
-   * - ``dfl_reset``: ``maintenance``, ``mem_hold`` in, ``initialized_ref``
-       out
+   * - ``dfl_reset``: ``maintenance``, ``mem_hold`` in, ``power_wait``,
+       ``initialized_ref`` out
      - ``sdram_cold`` is set while either input is set. ``mem_hold`` is a
-       cause of the ``mem`` reset. ``initialized_ref`` is
-       ``sdram_initialized`` after the reset unit's synchronizer.
+       cause of the ``mem`` reset. ``power_wait`` asks the controller for the
+       200 us wait, and goes to the ``sdram_cold`` input of ``dfl_sdram``
+       (below). ``initialized_ref`` is ``sdram_initialized`` after the reset
+       unit's synchronizer.
    * - ``dfl_sdram``, ``dfl_spool``: ``ports_held``, ``capture_late`` in
      - ``ref`` levels, each taken into ``mem125`` through two flip-flops.
+       The ``sdram_cold`` input of ``dfl_sdram`` is driven by
+       ``power_wait``, which equals ``sdram_cold`` outside maintenance.
    * - ``dfl_sdram_ctrl``: ``capture_late`` in
      - replaces the parameter ``CAPTURE_DELAY``
    * - ``dfl_pll``: ``phase_step`` in
      - PHASESTEP, with ``DPHASE_SOURCE`` ``ENABLED``
    * - ``dfl_rgmii_delay`` (new): ``loadn``, ``move``, ``direction`` in,
-       ``flag`` out
+       ``flag`` (5) out
      - the five DELAYF cells between the receive pins and the MAC. The MAC
        takes the delayed inputs at its ``rgmii_rxd`` and ``rgmii_rx_ctl``
        ports, and ``dfl_rgmii_pins`` no longer has a delay cell of its own.

@@ -91,8 +91,9 @@ move can fail its FCS or be dropped, which has the same effect as a bad frame
 on the wire (an open stream aborts, see :doc:`../specification`, Aborts). The
 host should therefore move the delay only between streams or during a scan.
 
-The saturation flags (CFLAG) of the five cells are combined by OR and pass a
-two-flop synchronizer into ``ref``. Bit 9 of ``RX_DELAY`` shows the result.
+The saturation flags (CFLAG) of the five cells each pass a two-flop
+synchronizer into ``ref`` and are then combined by OR. Bit 9 of ``RX_DELAY``
+shows the result.
 The controller never steps below 0 or above 127, so the flag is expected
 only at the ends of the range.
 
@@ -155,7 +156,7 @@ because the data that it then waits for comes back a cycle later and DQ is
 released that much later too.
 
 ``dfl_knobs`` drives the edge from a register that changes only while the
-controller holds ``mem`` in reset, at least 4 ``ref`` cycles after the hold
+controller holds ``mem`` in reset, at least 5 ``ref`` cycles after the hold
 began, and the SDRAM unit takes it into ``mem125`` through a two-flop
 synchronizer. The controller therefore never sees the edge change while a
 read is in flight.
@@ -209,24 +210,33 @@ edge and restarts the controller, whether or not the value changed:
 #. ``dfl_knobs`` raises ``mem_hold``, which the reset unit adds to the
    causes of the ``mem`` reset. The SDRAM pins are parked at deselect with DQM
    high and DQ released within 5 ``mem125`` cycles.
-#. 4 ``ref`` cycles after the hold began, the new edge is presented to
+#. 5 ``ref`` cycles after the hold began, the new edge is presented to
    ``mem`` and phase steps may start.
 #. The phase steps to its target, one step every 840 ns.
 #. The hold lasts until the last step's wait has ended and for 64 ``ref``
    cycles (2.56 us) after that, and at least 64 cycles in all.
-#. ``mem`` leaves reset. Because ``sdram_cold`` is set, the controller runs
-   the full power-up sequence at the new setting: the 200 us wait, PRECHARGE
-   ALL, eight AUTO REFRESH commands and LOAD MODE.
+#. ``mem`` leaves reset, and the controller runs its start sequence at the
+   new setting: PRECHARGE ALL, eight AUTO REFRESH commands and LOAD MODE,
+   without the 200 us wait.
 
 Bit 1 of ``MAINTENANCE`` reads 1 from the write until the controller has
-finished that sequence (about 201 us plus the steps). Every knob change in
-maintenance therefore re-runs the initialization, and a pattern test that
-starts after bit 1 has cleared starts from a memory that has just been
-initialized at the setting under test. The phase never steps while the
+finished that sequence (about 0.6 us after the hold ends, so at most about
+30 us after the write). Every knob change in maintenance therefore re-runs
+the initialization, and a pattern test that starts after bit 1 has cleared
+starts from a memory whose banks, refresh state and mode register have just
+been set at the setting under test. The phase never steps while the
 controller issues commands, so a command is mis-sampled only through the
 setting itself, never through a step in the middle of a command. Contents
-written before the write are not kept (the memory got no refresh during the
-hold and was run at another phase before).
+written before the write are not kept, because the memory was run at
+another phase before.
+
+The 200 us wait is left out on purpose. The memory keeps its supply and
+clock, and the wait would postpone 25 refreshes and keep a row that the
+access registers opened past tRAS max (100 us). The reset unit therefore
+keeps the controller's own wait flag (``power_wait``) apart from
+``sdram_cold``: it is set by the ``ref`` reset, by a lock loss of 40 us or
+more and by a leave of maintenance, but not by a knob change, and it is
+cleared, as ``sdram_cold`` is, once ``sdram_initialized`` is seen.
 
 A write to ``SDRAM_PHASE`` while maintenance is off answers with the error
 response (host status 0x01) and changes neither the target nor the edge.
@@ -235,9 +245,15 @@ Leaving
 ~~~~~~~
 
 Writing 0 to bit 0 leaves maintenance in the next ``ref`` cycle. The
-controller is restarted as for a knob change: ``mem_hold`` for 64 ``ref``
-cycles (longer if the phase is still stepping), then the full power-up
-sequence at the setting reached. ``sdram_cold`` stays set throughout, and the
+controller is restarted as for a knob change, ``mem_hold`` for 64 ``ref``
+cycles (longer if the phase is still stepping), but then runs the whole
+power-up sequence at the setting reached, with the 200 us wait
+(``power_wait`` is set because maintenance is already off). The wait
+postpones refresh, so the SDRAM model reports a starved refresh for every
+62.5 us of it (three per leave), and a row that the access registers opened
+less than one refresh interval (7.7 us) before the leave stays open past
+tRAS max and is reported once. Both only cost contents, which count as lost.
+To avoid the second report, leave at least 8 us after the last access. ``sdram_cold`` stays set throughout, and the
 reset unit clears it once it sees ``sdram_initialized`` again. ``ports_held``
 stays set until ``sdram_cold`` has cleared, so the spool ports come up only
 after the power-up sequence has finished at the chosen setting. The rings and
@@ -261,9 +277,9 @@ knob registers before it trusts a step of its scan.
      - No effect on the knobs, the cells or the maintenance state.
    * - ``mem``
      - No effect on the knobs, the cells or the maintenance state. In
-       maintenance the controller restarts with the full power-up sequence,
-       because ``sdram_cold`` is set, and bit 1 of ``MAINTENANCE`` reads 1
-       until it has finished. A ``mem`` reset pulse that overlaps
+       maintenance the controller restarts with PRECHARGE ALL, refresh and
+       LOAD MODE and without the 200 us wait, as outside maintenance, and
+       bit 1 of ``MAINTENANCE`` reads 1 until it has finished. A ``mem`` reset pulse that overlaps
        ``mem_hold`` ends with the later of the two. Outside maintenance the
        ``mem`` reset acts as before (Clocks and resets).
    * - ``tx``, ``rx``, ``usb``
@@ -276,9 +292,10 @@ knob registers before it trusts a step of its scan.
        targets and counts and the receive delay keeps stepping. A phase step
        that has begun finishes its pulse and wait, and the next step waits
        for the lock to settle. The PLL keeps its dynamic phase (assumed). In
-       maintenance ``sdram_cold`` is already set, so a lock loss changes
-       nothing else; the controller runs the full power-up sequence when
-       ``mem`` leaves reset.
+       maintenance ``sdram_cold`` is already set. A lock loss of 40 us or
+       more sets ``power_wait`` and the controller runs the whole power-up
+       sequence when ``mem`` leaves reset, and a shorter one restarts it
+       without the wait.
    * - ``ref`` (power-up or the reset pin)
      - Every domain resets. The PLL returns to its static phase and the
        DELAYF to 42 through RST and LOADN, and the knobs restart at phase 0,
@@ -300,8 +317,9 @@ knob registers before it trusts a step of its scan.
    * - ``SDRAM_PHASE`` written in maintenance while the phase is stepping
      - The new target and edge replace the old ones at once. The step in
        progress finishes, the hold is extended, and the edge presented to
-       ``mem`` changes in the next cycle (the hold has lasted 4 cycles by
-       then). The controller restarts once, after the last step.
+       ``mem`` changes in the cycle after the write, or once the hold has
+       lasted 5 cycles if it began less than 5 cycles before. The
+       controller restarts once, after the last step.
    * - ``SDRAM_PHASE`` written while maintenance is off, or in the cycle in
        which it is left
      - error response (status 0x01), nothing changes. A write and a
@@ -326,8 +344,7 @@ knob registers before it trusts a step of its scan.
        the leave the host sends the lost blocks again as new blocks.
    * - ``mem`` reset or PLL lock loss in maintenance
      - See the table above. Maintenance stays on, the ports stay held, and
-       the controller comes back at the setting reached after the full
-       power-up sequence.
+       the controller comes back at the setting reached.
 
 Cell models
 -----------
@@ -376,6 +393,20 @@ The controllers carry assertions that are compiled in simulation only
 - in the SDRAM controller, a change of ``capture_late`` while a read is in
   flight.
 
+Resources
+---------
+
+Synthesis of commit ``cc7a794`` gives ``dfl_knobs`` alone 112 LUT4, 25
+CCU2C and 93 flip-flops. The whole design grows from 48,990 to 49,281 LUTs in
+the synthesis estimate (+291, of which LUT4 +233 and CCU2C +29) and from
+27,491 to 27,701 flip-flops (+210) against the ``main`` branch at
+``cc35e4e``. The rest of the growth is the sixth handshake crossing of the
+host port, the synchronizers and port reset flip-flops of the spool, and the
+capture edge of the controller. In the utilization table the knobs and the
+DELAYF cells count in the row "Clock, reset and macro wrappers, counters",
+the crossing in the USB bridge row and the spool changes in the SDRAM row.
+No block RAM is added, and neither the lanes nor the trace unit change.
+
 Verification
 ------------
 
@@ -394,7 +425,20 @@ leave) and fails unless the testbench catches each.
 The top-level tests of the knobs (scans on board models with moved windows,
 the persistence of a scanned setting through link loss, ``rx`` and ``mem``
 resets and lock loss, the maintenance case and the identification read) are
-written from this document in the top-level testbench.
+written from this document in the top-level testbench. On commit ``1d79030``
+``identification`` passed, and ``phase_write_outside_maintenance``,
+``maintenance_drops_spool``, ``knob_write_while_stepping``,
+``rx_scan_moved_window`` and ``sdram_scan_moved_window`` failed. The first
+failed on a code-14 status frame right after the SDRAM power-up, which
+``basic`` shows on that commit too, the third because the test writes
+``SDRAM_PHASE`` after the leave, which this document refuses, and the fourth
+and fifth on the host tool's interface (no ``Pause`` in ``dflhost.bench``,
+and ``sdram_scan`` takes no ``restart_pause``). The second timed out waiting
+for its trace capture before it entered maintenance. Before that merge, a
+trial of the same flow (identification, the refused phase write, entry with
+blocks in flight, pattern tests at phases 0, 2, 8, 28 and 3 on edge 1, and
+the leave) passed, with read misses reported by the SDRAM model exactly at
+phase 8 and at phase 3 on edge 1, where the budget fails.
 
 Limitations
 -----------

@@ -304,7 +304,12 @@ These registers survive resets of ``rx`` and ``tx``. They are cleared only by
      - a domain reset never shows the other side a pointer of zero
 
 After an ``rx`` reset the receive side waits eight cycles for its
-synchronizers, then aborts with code 8 if a stream was open.
+synchronizers, for the input port and for the first transmit report, then
+aborts with code 8 if it has run before. A contents loss that the report
+shows merges into that abort at once, so the host gets one status frame with
+code 14. While the receive side waits, the receive report shows the coming
+abort as in progress, so the framer sends no status frame of the old stream
+ahead of it.
 
 Bad input records
 ~~~~~~~~~~~~~~~~~
@@ -497,8 +502,12 @@ receive clock, which can be stopped for as long as the flag is high. When
 the synchronized ``sdram_cold`` is high, ``tx`` has been out of reset for two
 cycles and the flag was low when it was last taken, the transmit side adds
 one to its loss count (8 bits) and notes a flush as owed. Both are kept
-through ``tx`` resets and clear only with ``ring_rst_n``. The high level of
-the power-up after a ring reset is not a loss.
+through ``tx`` resets and clear only with ``ring_rst_n``. The detection is
+armed only once ``tx`` has seen the flag low, so the high level of the
+power-up after a ring reset is not a loss. Every kept register of the
+transmit side clears to 0. ``ring_rst_n`` starts low at power-up while
+``mem125`` can still be stopped, and in simulation the asynchronous reset
+then meets no edge, so the flops start at 0 whatever their reset value.
 
 The loss count goes to the receive side in the transmit report. The receive
 side keeps the count of the last loss that it has taken, takes a loss
