@@ -86,7 +86,8 @@ The sequence runs once per seed.
    in stage B and read the sequence registers back, then the cases under
    back-pressure.
 10. Reset core after a capture with records, arm four times without a
-    record, and run a capture with the write port held.
+    record, and run a capture with the write port held. Then arm in the
+    cycle in which the capture before issues its first record.
 11. Reset mem right after the acknowledge of a full burst.
 12. Start two captures near the end of the ring through ``arm_index``, one
     that ends with exactly 8,388,608 records counted and one with one more.
@@ -166,6 +167,12 @@ Checks
      - ``rb_req_ready`` is low in every cycle of a core reset. The read
        offered in the first cycle after the release is answered without
        error, and ``CONTROL`` and ``ISSUED`` then read 0.
+   * - Arm in the cycle of a first record
+     - The record that the old capture issues in the cycle of the arm keeps
+       its tag, and the next record, the new capture's first, has another.
+       The case measures the issue latency of a quiet source and places the
+       event so that it is issued in the arm cycle, and it fails if it
+       misses that cycle.
    * - ``BROKEN`` with nothing lost
      - A mem reset that comes one ``mem125`` cycle after the acknowledge of
        the capture's only burst sets ``BROKEN``, ``WRITTEN`` stays below
@@ -350,6 +357,30 @@ Every target reads the RTL from ``rtl/shell`` unless you set
 
 Results
 -------
+
+``make trace-tb`` on the merge commit ``1e6921d``, and again on ``ff7523e``,
+whose tag steps also for a record issued in the cycle of the arm, ended with
+``trace-tb: 185 passed, 0 failed``. These were 43 checks on each of seeds 1
+to 3 in Verilator, 44 on seed 1 in the four-state Icarus run, and the two
+offload and two crossing checks on each of seeds 1 to 3. The case of the arm
+in the cycle of a first record, added after that run, brings the count to
+189 passed, 0 failed, one more check in each run of the unit testbench. It
+fails on the tag rule of ``8bbcc9d``, where both records carry tag 2. On seed 1 the case of the B stamped before
+A saw three B records issued more than 63 cycles after A inside the hold,
+the mem reset after the last acknowledge left ``BROKEN`` set with ``ISSUED``
+8, ``WRITTEN`` 0 and all 8 records acknowledged, and the wrap captures ran
+434 and 707 records from positions 8,388,174 and 8,387,902. The offload
+testbench returned 9,098 beats and sent 11,022 as zero words over 400
+offloads, 334 of them of wrapped captures. Across the six source resets of seed 1 the
+crossing left 30 to 143 events uncounted, each time no more than the
+events in flight plus those offered while its FIFO was down.
+
+Each new check was seen to fail on a bad input. The release 1.1 command
+decoder fails both offload checks (one register read instead of three, and
+5,879 wrong beats), a copy that ignores the done bit fails the position
+check with 1,463 errors, and a crossing copy that clears its loss count at
+every push fails both crossing checks. The trace unit cases fail on the
+planted faults below.
 
 The sequenced trigger checks were run on an export of the trace RTL of
 commit ``e6096e0`` (``git archive`` into a folder under ``/tmp``, passed as
@@ -557,6 +588,47 @@ also caught by sequence checks.
      - ``SEQUENCE`` resets to on
      - sequence cleared by core reset
 
+The fault script with the release 1.2 rows was run on the trace RTL of
+``8bbcc9d`` with the testbench of ``5f13176`` (21 minutes, beside other
+jobs), and again on ``ff7523e``. Both times forty-three checks pass on the
+unchanged RTL with seed 1, and all twenty-three faults are caught. With the
+case of the arm in the cycle of a first record and its fault, the run on
+``a5f625e`` had forty-four checks passing unchanged and caught all
+twenty-four faults. The six new faults and the checks that catch them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Fault
+     - Change
+     - Caught by
+   * - ``hold_ignored_by_trigger``
+     - ``dfl_trace.v``: the trigger fires in the hold after back-pressure
+     - sequence fill and hold in stage B, sequence B stamped before A,
+       issued late
+   * - ``hold_ignored_in_a``
+     - ``dfl_trace.v``: stage A counts in the hold
+     - sequence armed again in stage B, held
+   * - ``wrapped_at_full_lap``
+     - ``dfl_trace.v``: ``WRAPPED`` is set with the 8,388,608th record
+       instead of the one after it
+     - ``WRAPPED`` at the end of the lap
+   * - ``tag_steps_every_arm``
+     - ``dfl_trace.v``: every arm steps the capture tag, as in release 1.1
+     - ``WRITTEN`` across a core reset
+   * - ``writer_tag_not_cleared``
+     - ``dfl_trace_writer.v``: the writer keeps the reported tag when
+       ``core`` restarts
+     - ``WRITTEN`` across a core reset
+   * - ``tag_skips_arm_cycle_record``
+     - ``dfl_trace.v``: a record issued in the cycle of the arm does not
+       step the tag
+     - arm in the cycle of a first record
+
+``fill_skips_count`` and ``sequence_on_after_reset`` are now also caught by
+the check of ``WRAPPED``, and ``no_order_compare`` by the late B case.
+
 The model was checked the same way. With the window's end moved one cycle
 late in a copy of the testbench (``>`` for ``>=`` in the run-out test),
 seed 1 on ``e6096e0`` failed sequence window end, A in that cycle, with
@@ -568,6 +640,11 @@ non-zero exit status.
 
 Out-of-context timing
 ---------------------
+
+``make trace-ooc-seeds`` on the trace sources of ``ff7523e`` met both clocks
+on seeds 1 to 4: ``core_clk`` 72.68, 70.71, 71.48 and 71.04 MHz against
+67 MHz, ``mem_clk`` 193.84, 189.68, 191.94 and 192.01 MHz against 167 MHz
+(run record "Trace Unit Across Laps, Out of Context").
 
 ``make trace-ooc`` on the merge commit ``6094e0e`` placed and routed the
 unit, with all eight sources given a second queue entry, at seed 1:
@@ -599,9 +676,10 @@ What was not run
   the other units and their crossings are checked only by the top-level
   trace tests (see :doc:`verification_top`).
 - The timestamp was never run past 2^32 cycles, so ``TIME_HIGH`` was only
-  seen at 0. The ring model covers the first 32,768 records, so the wrap of
-  the ring at 8,388,608 records, and a ``START_INDEX`` limited by the ring,
-  were not exercised.
+  seen at 0. The wrap of the ring was reached only through ``arm_index``,
+  a few hundred records before the end of the ring, never over a whole lap.
+  A wrapped capture whose ``START_INDEX`` is clipped at 0 was not run, and
+  the host's count of the records that the ring holds is not checked here.
 - The idle flush is only bounded by 400 core cycles. Its 255-cycle figure
   is not measured exactly.
 - ``DROPPED`` is compared with the lost events only in a capture without a
@@ -615,11 +693,15 @@ What was not run
   test in mid-traffic is not part of this testbench. The testbench was run
   on the trace RTL of ``e6096e0`` only, not on its merge with the change to
   the ring writer, whose front end differs.
-- A B stamped before A and issued more than 63 cycles after it may fire by
-  the specification, and only back-pressure makes such a wait. The model
-  follows that rule, but no case is built for it.
-- With ``SEQUENCE`` on a fill record is never the trigger. No case offers a
-  trigger that fill records meet in stage B, because the model tells a fill
-  record from an event only by its source and code.
-- An arm while armed with the sequence in stage B, and a write of
-  ``TRIGGER_VALUE`` while armed, were not run with the sequence on.
+- The back-pressure of the sequence cases is made by forcing the record
+  crossing's ready flag, not by a full writer buffer. The write port stall
+  of step 8 fills the buffer but runs with ``SEQUENCE`` off, and the random
+  sequence captures meet no back-pressure.
+- A write of ``TRIGGER_VALUE`` while armed was not run with the sequence on.
+- The stale count that a fourth capture can show when the writer has
+  acknowledged nothing during three captures with records (maintenance) is
+  stated in the specification but not run.
+- The offload testbench drives the command decoder alone, with register
+  values that it chooses. An offload of a wrapped capture through the whole
+  bridge, the spool and the SDRAM is left to the top-level wrap tests. The
+  crossing testbench resets the source domain only, never ``core``.
