@@ -82,8 +82,11 @@ module spool_responder #(
         show_writes = $test$plusargs("show_writes");
     end
 
-    // Raise port_up up_delay cycles after the release, as a controller restart can
-    assign port_up   = rst_n && cycle - released_at >= up_delay;
+    // Raise port_up up_delay cycles after the release, as a controller restart can,
+    // and drop it while held, as maintenance holds the port crossings in reset
+    reg held = 1'b0;
+
+    assign port_up   = rst_n && !held && cycle - released_at >= up_delay;
     assign req_ready = port_up & req_open & ~stall;
     assign wd_ready  = port_up & wd_open;
 

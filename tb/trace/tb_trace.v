@@ -1769,6 +1769,43 @@ module tb_trace;
         check_records(6);
         check_end("WRITTEN across a core reset");
 
+        // A core reset while the write port is held down, as in maintenance
+        // The writer sees the core side go down only through its port, so the
+        // count of the capture before the reset must not come back for tag 0.
+        $display("tb: written count across a core reset with the port held");
+        check_begin;
+        configure(QUIET_VALUE, QUIET_MASK, 0, 32'h7F_FFFF);
+        arm;
+        for (n = 0; n < 12; n = n + 1)
+            offer(n % SOURCES, {4'd6, 4'd1, 16'h0D00 + n[15:0]});
+        repeat (RECORD_WAIT) @(posedge core_clk);
+        wait_written(12, FLUSH_LIMIT, flush_cycles);
+        write(REG_CONTROL, 32'd0);
+        @(posedge mem_clk);
+        #1 ring.held = 1'b1;
+        repeat (20) @(posedge mem_clk);
+        core_reset(4);
+        repeat (40) @(posedge core_clk);
+        @(posedge mem_clk);
+        #1 ring.held = 1'b0;
+        repeat (200) @(posedge core_clk);
+        read(REG_WRITTEN, value);
+        $display("tb: WRITTEN %0d after the port came back, before any arm", value);
+        if (value !== 0)
+            `FAIL(("tb: FAIL WRITTEN reads %0d after a core reset with the port held, expected 0", value))
+        configure(QUIET_VALUE, QUIET_MASK, 0, 32'h7F_FFFF);
+        arm;
+        repeat (200) @(posedge core_clk);
+        read(REG_WRITTEN, value);
+        if (value !== 0)
+            `FAIL(("tb: FAIL WRITTEN reads %0d after the first arm with nothing issued, expected 0", value))
+        for (n = 0; n < 4; n = n + 1)
+            offer(n % SOURCES, {4'd6, 4'd2, 16'h0E00 + n[15:0]});
+        wait_written(4, FLUSH_LIMIT, flush_cycles);
+        check_records(4);
+        write(REG_CONTROL, 32'd0);
+        check_end("WRITTEN across a core reset with the port held");
+
         // Arm again in the cycle in which the old capture issues its first record
         // That record keeps the old tag, and the new capture must step past it.
         check_begin;
