@@ -447,3 +447,194 @@ fixed in the plan before the specification was written.
        runs out is judged as a stage-A event.
      - trace unit testbench case with the window running out on an event
        that matches A
+
+Review of release 1.2
+---------------------
+
+The adjustable captures, the maintenance mode, the identification
+register, the trace ring across laps and the host tool's bench commands were
+reviewed before their design work by a reviewer who had no part in the
+change. The reviewer had the requirements, the whole plan and the design at
+release 1.1, and worked cases through the plan of release 1.2 against the
+rest of the design and its budgets. The six faults below were fixed in the
+plan before the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A scan sets the receive delay to 60 taps on a board where 42 fails.
+       A renegotiation stops the receive clock for more than 10 us, so
+       ``rx`` is held in reset. A controller reset with ``rx`` either loads
+       42 into the cell, and every later frame fails its FCS, or keeps
+       counting from 42 while the cell holds 60, so a later write of 60
+       moves the cell to 78. A phase controller reset by ``mem`` or a lock
+       loss reports the static phase while the PLL keeps the moved one, so
+       writing the scan's setting back lands 0.75 ns further, past read
+       setup. A reset that cuts a MOVE or PHASESTEP pulse leaves an
+       uncounted step.
+     - serious
+     - The controllers, their targets and their counts sit in ``ref`` and
+       share the reset of the cell that they track. No reset cuts a step
+       pulse. On its own reset a controller loads the cell's reset value.
+     - top-level ``rx_scan_moved_window`` and ``rx_delay_survives_resets``
+       (link loss, ``rx`` reset, ``mem`` reset and lock loss after the scan);
+       ``make knobs-tb`` (reset values, step pulses, the ``ref`` reset) with
+       ``make knobs-plant``
+   * - B2
+     - A scan was allowed whenever no stream was open and no capture was
+       armed. After a link loss, committed input blocks and up to 31
+       unacknowledged output slots are still in the SDRAM, and a stopped
+       capture can be unread. The scan's address-line test writes into the
+       rings and into trace record 0, and at 18 of 32 phase steps the
+       controller's own bursts and refreshes are mis-sampled. The engine
+       then compresses overwritten input into valid Deflate, the reader
+       resends overwritten slots, and an offload returns pattern words as
+       records with ``BROKEN`` clear.
+     - serious
+     - The SDRAM knob moves only in a maintenance mode. Entering it declares
+       the contents lost as a long lock loss does: streams abort with code
+       14, the rings and credits restart, the capture is marked broken, and
+       every spool port is held not ready. Leaving it repeats the power-up
+       sequence.
+     - top-level ``maintenance_drops_spool``,
+       ``phase_write_outside_maintenance`` and ``knob_write_while_stepping``
+   * - B3
+     - A wrapped capture that is still armed was offloaded oldest first. The
+       oldest position is where the writer goes next, about 82 us later,
+       and the offload has the lowest priority, so while the lanes drain
+       the writer overtakes the read pointer. The reply then carries
+       records up to 0.67 s newer in place of the oldest, with good status
+       and no zero words.
+     - serious
+     - Earlier-lap positions are returned only for a capture that is done or
+       stopped. While a capture is armed, an offload returns the current
+       lap below ``WRITTEN``, as in release 1.1.
+     - top-level ``trace_wrap_late_trigger`` and
+       ``trace_wrap_offload_armed``; the bridge offload testbench in ``make
+       trace-tb``
+   * - B4
+     - On the assumed figures the SDRAM phase passes from 2.853 ns (command
+       setup) to 4.927 ns (read setup). A board round trip 2.0 ns longer
+       than assumed leaves no passing phase on the fixed capture edge, so
+       the image would have to be rebuilt.
+     - minor
+     - The capture edge (``CAPTURE_DELAY`` 4 or 5) is part of the knob, and
+       the budget states the range of board trace delays that the knob
+       covers.
+     - ``make io-timing`` over every knob setting; top-level
+       ``sdram_round_trip_band`` and ``sdram_scan_moved_window``
+   * - B5
+     - PRE_COUNT 6,000,000 with POST_COUNT 4,000,000 is legal, but a wrapped
+       ring keeps only 4,388,607 records before the trigger, so an offload
+       from ``START_INDEX`` labels 1,611,393 post-trigger records as
+       pre-trigger. A clamp in the trace unit would cost about 35 LUTs
+       against the 7 left.
+     - minor
+     - ``START_INDEX`` and ``TRIGGER_INDEX`` are ring positions. The host
+       tool works out which records the ring still holds and never labels
+       one as pre-trigger that is not.
+     - host tool tests ``test_wrapped_capture_above_the_ring`` and
+       ``test_pre_trigger_never_older_than_held`` (``make mac-host-test``)
+   * - B6
+     - The top level simulates about 17.5 s of wall time per millisecond.
+       The host tool's 10 s run limit, 0.1 s resend and 0.2 s abort timers
+       fire long before one 64 KiB block has crossed, so a raw-socket run
+       against the simulation aborts its own stream.
+     - minor
+     - Every timer of the host tool takes its time from one clock source,
+       which the harness sets to simulation time. The board defaults are
+       unchanged.
+     - ``make host-tap``, the host tool against the Verilator top level
+       through a TAP device on simulated time
+
+Findings for unattended runs
+----------------------------
+
+These faults were listed among the known issues of release 1.1, found by
+reasoning about long runs on real traffic, and are fixed or bounded by a
+stated rule in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The rule that an event stamped before the completing A never fires B
+       compared eight timestamp bits, which holds only for queue waits of up
+       to 64 cycles. When the ring writer holds record slots back, a queued
+       event waits longer, so a B stamped before A could fire the trigger.
+     - moderate
+     - An event issued in the 63 core cycles after a cycle in which a record
+       waited at the full record crossing never moves the sequence. Every
+       event that moves it has then waited at most 64 cycles, so the compare
+       is exact. ``OVERFLOW`` shows whether a capture met the hold.
+     - trace unit testbench cases "sequence fill and hold in stage B",
+       "sequence B stamped before A, issued late" and "sequence armed again
+       in stage B, held"; top-level ``trace_sequence`` judges triggers near
+       the window's end
+   * - U2
+     - A restart (resend request, link return, ``tx`` reset) while the reader
+       was stopped at a bad output slot counted a second slot error and
+       aborted the stream that the host had opened after the first code-13
+       status frame.
+     - moderate
+     - The error stays open through restarts and ``tx`` resets, and the
+       reader stops again at the same block without counting. A skip of that
+       block is held until the reader stops there.
+     - top-level ``slot_restart_while_stopped``; MAC testbench
+       ``slot_error_restart``
+   * - U3
+     - A skip acknowledge that waited in the acknowledge crossing was replaced
+       by a later ordinary acknowledge, so the skip was lost and the reader
+       stayed stopped.
+     - moderate
+     - Skips and ordinary acknowledges wait in separate holders, and a
+       waiting skip crosses first.
+     - top-level ``skip_then_ack_in_crossing``
+   * - U4
+     - The receive clock stopped until the SDRAM power-up had ended. The
+       receive side's synchronizer of ``sdram_cold`` runs on that clock, so
+       it never saw the loss, and the reader read the lost ring.
+     - serious
+     - The transmit side counts every contents loss and carries the count to
+       the receive side in the transmit report. A loss merges into any abort
+       that is draining, ``in_write`` rewinds to ``in_free`` at once, and
+       ``core`` shows the engine an empty input ring until the receive side
+       has rewound.
+     - top-level ``contents_loss_rx_stopped``, ``contents_loss_during_drain``
+       and ``in_commit_rewind``; MAC testbench ``contents_loss_rx_stopped``
+   * - U5
+     - After a core reset, four arms that issued nothing reused capture tag 0
+       while the writer still reported its old count for tag 0, so
+       ``WRITTEN`` could show records of a capture from before the reset.
+     - moderate
+     - The writer reports tag 3 after a core reset, and the capture tag
+       steps only past a capture that issued a record, including a record
+       issued in the cycle of the arm. One case remains and is stated: three
+       captures in a row with no write acknowledged, which only maintenance
+       causes.
+     - trace unit testbench cases "WRITTEN across a core reset", "WRITTEN
+       across a core reset with the port held" and "arm in the cycle of a
+       first record"
+   * - U6
+     - ``BROKEN`` was set with nothing lost when the last acknowledges had
+       arrived but not been polled into ``core`` before a ``mem`` reset, and
+       losses while a crossing was in reset were not counted.
+     - minor
+     - Both are kept as stated rules in the trace specification, because a
+       fix costs more LUTs than the trace unit has left. ``BROKEN`` set means
+       that the ring may not hold every record below ``WRITTEN``.
+     - trace unit testbench case "BROKEN with nothing lost" and the crossing
+       testbench in ``make trace-tb``
