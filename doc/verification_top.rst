@@ -949,6 +949,11 @@ applies the window by issue cycle and the 63-cycle stamp compare of the trace
 specification. It fails when a slot was held (``OVERFLOW`` rose), because the
 issue cycles are then unknown.
 
+Each result below names the commit that ran it, with its wall time on a
+machine shared with other simulations and its simulated time. Every one of
+these commits carries the RTL of ``main`` as merged in ``fefb6d9``, and the
+later ones change only the testbench and its board models.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 50 16 12
@@ -964,7 +969,7 @@ issue cycles are then unknown.
        content of every file under ``rtl`` and ``constraints``), the register
        must equal it, and a write to it must be refused.
      - USB Bridge, Host port registers
-     - not run
+     - pass on ``e8c6890`` (11 s, 39 us)
    * - ``rx_scan_moved_window`` (``test_bringup.py``)
      - Receive window moved to 48 to 123 taps (``rx_shift_ns`` 1.1). At the
        reset value 42 two probes of the host tool's scan must get no answer and
@@ -973,7 +978,7 @@ issue cycles are then unknown.
        at both ends and set a tap within four of its middle, which ``RX_DELAY``
        must read as target and reached. Traffic must then match the model.
      - Run-Time Knobs, Receive delay; Host Tool, Receive delay scan
-     - not run
+     - pass on ``e8c6890`` (260 s, 781 us)
    * - ``rx_delay_survives_resets`` (``test_bringup.py``)
      - The same scan, then a link and receive clock loss of 40 us, an ``rx``
        reset, a ``mem`` reset and a 10 us PLL lock loss. After each,
@@ -981,7 +986,7 @@ issue cycles are then unknown.
        stepping, the DELAYF models must hold a tap inside the board's window,
        and traffic must match the model (design-review row B1).
      - Run-Time Knobs, Resets and requests that meet
-     - not run
+     - pass on ``e8c6890`` (384 s, 1,257 us)
    * - ``sdram_round_trip_band`` (``test_bringup.py``)
      - SDRAM traces 1.0 ns longer each way, a round trip 2.0 ns longer (row
        B4), which lies in the band of 2.927 to 3.979 ns that the budget says no
@@ -1016,13 +1021,14 @@ issue cycles are then unknown.
        ring must come back in credit and every block, the lost ones submitted
        again, must match the model.
      - Run-Time Knobs, Maintenance mode; MAC, SDRAM contents loss
-     - not run
+     - pass on ``1439f54`` (573 s, 2,020 us)
    * - ``phase_write_outside_maintenance`` (``test_maintenance.py``)
      - Four ``SDRAM_PHASE`` writes outside maintenance during traffic must each
        answer status 0x01 and change nothing, maintenance must stay off, the
        controller must not restart, and the traffic must match the model.
      - Run-Time Knobs interface, Registers
-     - not run
+     - fail on ``e8c6890`` (90 s, 322 us): every check of the test passed, then
+       the code-14 abort at power-up (Known gaps)
    * - ``knob_write_while_stepping`` (``test_maintenance.py``)
      - ``RX_DELAY`` written with 60 while it steps from 42 to 100 past 70: the
        target must read 60 at once, the delay must turn round without going
@@ -1035,7 +1041,7 @@ issue cycles are then unknown.
        must come up after the steps and the power-up. Traffic and the short
        pattern test must pass afterwards.
      - Run-Time Knobs, Resets and requests that meet
-     - not run
+     - pass on ``1439f54`` (252 s, 897 us)
    * - ``trace_wrap_late_trigger`` (``test_wrap.py``)
      - A capture with ``FILL`` set starts 3,000 records before the end of the
        ring beside traffic and triggers on the output frame of a block sent
@@ -1101,7 +1107,8 @@ issue cycles are then unknown.
        ``in_free``, and every block must complete with the whole ring back in
        credit.
      - MAC, SDRAM contents loss
-     - not run
+     - fail on ``e8c6890`` (269 s, 1,018 us): two status frames, code 14 on
+       stream 1 and then code 14 on stream 2, where one is expected
    * - ``contents_loss_during_drain`` (``test_recovery.py``)
      - A receive buffer overrun (code 10) is held draining by stalling every
        SDRAM burst, and maintenance is entered. ``in_write`` and ``in_commit``
