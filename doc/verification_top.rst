@@ -2454,14 +2454,15 @@ Known gaps
        ends, the ring is not dropped (a weakness found by reasoning, not
        run).
    * - Contents loss at power-up
-     - On the merged RTL every test whose host runs from power-up sees a
-       status frame with code 14 and stream 1 at about 232 us (``basic``
-       fails on it). ``ring_rst_n`` is low from time 0 and rises before the
+     - On the RTL of ``fefb6d9`` every test whose host runs from power-up
+       saw a status frame with code 14 and stream 1 at about 232 us
+       (``basic`` failed on it). On the RTL merged in ``94d4cfd`` that frame
+       carries code 0. ``ring_rst_n`` is low from time 0 and rises before the
        PLL starts ``clk_mem125``, so in simulation the asynchronous reset of
        the MAC's ``cold_taken_tx`` never runs. The flag keeps its initial 0,
        and the transmit side counts a contents loss 23 us after power-up
-       (``loss_count`` 1, ``flush_owed`` 1). The defect lies in the RTL, not
-       in the tests, and is reported, not fixed here.
+       (``loss_count`` 1, ``flush_owed`` 1). The RTL of ``94d4cfd`` no
+       longer has that flag.
    * - Receive window model
      - The PHY model judges each frame once, at its start, from the tap count
        of the DELAYF models, and mis-samples every data nibble of a frame
