@@ -188,6 +188,7 @@ async def rx_delay_survives_resets(dut):
 
     for domain in ("rx", "mem"):
         await board.reset_domain(domain)
+        await Timer(10, "us")
         await board.wait_domains(limit_us=400)
         await check_rx_delay(board, knobs, chosen, f"an {domain} reset")
         await send_traffic(board, f"after the {domain} reset")
@@ -278,6 +279,7 @@ async def sdram_scan_moved_window(dut):
 
     # The phase through a mem reset and a lock loss that keeps the contents
     await board.reset_domain("mem")
+    await Timer(10, "us")
     await board.wait_domains(limit_us=400)
     await board.wait_memory(limit_us=400)
     await check_phase(board, knobs, result.chosen, "a mem reset")

@@ -1,5 +1,7 @@
 # Slot-error recovery and SDRAM contents loss
 
+from dataclasses import replace
+
 import cocotb
 from cocotb.triggers import RisingEdge, Timer
 from cocotb.utils import get_sim_time
@@ -221,8 +223,11 @@ async def open_slot_error_after(board, first):
         raise CheckFailure(f"descriptor at 0x{address:07X} reads 0x{word:016X}, expected block {block}")
     word = await board.read_memory(address)
     await board.write_memory(address, word ^ 0x1)
+    # The resend names the first held block, so that it frees no slot
     since = get_sim_time("ns")
-    await host.send_raw(fr.build(host.session.ack(resend=True)))
+    resend = host.session.ack(resend=True)
+    resend = replace(resend, header=resend.header.with_fields(block=first[0]))
+    await host.send_raw(fr.build(resend))
     await wait_register(board, TX_STATUS, SLOT_ERROR, SLOT_ERROR, limit_us=300)
     await host.wait_frame(fr.TYPE_STATUS, 300, after_ns=since, match=lambda header: header.code == 13)
     await Timer(5, "us")
