@@ -950,9 +950,10 @@ specification. It fails when a slot was held (``OVERFLOW`` rose), because the
 issue cycles are then unknown.
 
 Each result below names the commit that ran it, with its wall time on a
-machine shared with other simulations and its simulated time. Every one of
-these commits carries the RTL of ``main`` as merged in ``fefb6d9``, and the
-later ones change only the testbench and its board models.
+machine shared with other simulations and its simulated time. The commits
+up to ``1439f54`` carry the RTL of ``main`` as merged in ``fefb6d9`` and
+differ only in the testbench and its board models. ``94d4cfd`` and later
+carry the RTL merged in ``94d4cfd``.
 
 .. list-table::
    :header-rows: 1
@@ -996,7 +997,7 @@ later ones change only the testbench and its board models.
        edge 0 and leave maintenance.
      - Run-Time Knobs, Maintenance mode; External Interface Timing, SDRAM knob;
        Host Tool, SDRAM phase scan
-     - not run
+     - pass on ``07502c3`` (843 s, 3,123 us)
    * - ``sdram_scan_moved_window`` (``test_bringup.py``)
      - SDRAM traces 2.0 ns longer each way, a round trip of 5.0 ns, which the
        budget passes on edge 1 at phases 5 to 9 only. The short pattern test
@@ -1008,7 +1009,10 @@ later ones change only the testbench and its board models.
        with traffic after each.
      - Run-Time Knobs, SDRAM clock phase, Capture edge, Maintenance mode; Host
        Tool, SDRAM phase scan
-     - not run
+     - fail on ``07502c3`` (879 s, 3,229 us): the scan passed phase 8 on edge 1
+       alone, chose it and traffic matched, then the SDRAM status read after
+       the ``mem`` reset answered status 2, because the test did not wait for
+       the reset to start. Fixed in ``387735a``, not run again
    * - ``maintenance_drops_spool`` (``test_maintenance.py``)
      - Maintenance entered with three slots unacknowledged, three committed
        blocks held from the engine and a done capture never offloaded (row B2).
@@ -1027,8 +1031,8 @@ later ones change only the testbench and its board models.
        answer status 0x01 and change nothing, maintenance must stay off, the
        controller must not restart, and the traffic must match the model.
      - Run-Time Knobs interface, Registers
-     - fail on ``e8c6890`` (90 s, 322 us): every check of the test passed, then
-       the code-14 abort at power-up (Known gaps)
+     - fail on ``e8c6890`` (90 s, 322 us): the power-up abort of ``fefb6d9``
+       (Known gaps), every check of the test passed
    * - ``knob_write_while_stepping`` (``test_maintenance.py``)
      - ``RX_DELAY`` written with 60 while it steps from 42 to 100 past 70: the
        target must read 60 at once, the delay must turn round without going
@@ -1054,7 +1058,7 @@ later ones change only the testbench and its board models.
        The host tool's labels from the registers must mark exactly the
        ``PRE_COUNT`` records before the trigger as pre-trigger.
      - Trace Unit, Ring across laps; USB Bridge, trace offload
-     - not run
+     - not run on ``main``
    * - ``trace_wrap_offload_armed`` (``test_wrap.py``)
      - A wrapped capture with ``FILL`` set is offloaded while armed beside
        line-rate traffic that is still running when the offload ends (row B3).
@@ -1064,7 +1068,7 @@ later ones change only the testbench and its board models.
        record, the fill count must run on, and the armed offload must equal the
        stopped one below its clip.
      - Trace Unit, Offload; USB Bridge, trace offload
-     - not run
+     - not run on ``main``
    * - ``trace_sequence_window_end`` (``test_trace_sequence.py``)
      - Stage A on the first input frame of a three-frame block and stage B on
        its next, with ``FILL`` set. The distance of the frames in issue cycles
@@ -1074,7 +1078,8 @@ later ones change only the testbench and its board models.
        not at all. At least one capture must have a stage-B event within 64
        cycles of the window's end.
      - Trace Unit, Sequenced trigger
-     - not run
+     - pass on ``bd4a0a8`` with the trace RTL of release 1.1 (324 s, 1,170 us),
+       not run on ``main``
    * - ``slot_restart_while_stopped`` (``test_recovery.py``)
      - A slot error is opened at a block whose output the host dropped, with
        the host's skips held back. A resend request and then a ``tx`` reset
@@ -1084,7 +1089,7 @@ later ones change only the testbench and its board models.
        block. The skip then lets output go on, and every block must match the
        model.
      - MAC, Slot errors
-     - not run
+     - not run on ``main``
    * - ``skip_then_ack_in_crossing`` (``test_recovery.py``)
      - Two blocks left unacknowledged ahead of a bad slot. With the acknowledge
        crossing held through the harness input ``ack_hold``, a skip of the
@@ -1094,7 +1099,9 @@ later ones change only the testbench and its board models.
        (``UNACKED_BLOCK`` reads the error block), with no abort and no new slot
        error.
      - MAC, Slot errors
-     - not run
+     - fail on ``94d4cfd`` (88 s, 335 us): the resend that opened the slot
+       error acknowledged the two blocks ahead of it (``UNACKED_BLOCK`` 2), a
+       fault of the test, fixed in ``387735a``
    * - ``contents_loss_rx_stopped`` (``test_recovery.py``)
      - Three blocks committed and held, the receive clock stopped, then a 100
        us lock loss. For 60 us after the SDRAM power-up with the clock still
@@ -1107,8 +1114,8 @@ later ones change only the testbench and its board models.
        ``in_free``, and every block must complete with the whole ring back in
        credit.
      - MAC, SDRAM contents loss
-     - fail on ``e8c6890`` (269 s, 1,018 us): two status frames, code 14 on
-       stream 1 and then code 14 on stream 2, where one is expected
+     - pass on ``94d4cfd`` (238 s, 1,018 us). On ``e8c6890`` it failed with two
+       status frames, code 14 on stream 1 and then on stream 2
    * - ``contents_loss_during_drain`` (``test_recovery.py``)
      - A receive buffer overrun (code 10) is held draining by stalling every
        SDRAM burst, and maintenance is entered. ``in_write`` and ``in_commit``
@@ -1116,7 +1123,7 @@ later ones change only the testbench and its board models.
        leave the host must see one status frame, code 14 with the stream raised
        by one, and one abort in all.
      - MAC, Aborts (contents loss merged into a drain)
-     - not run
+     - not run on ``main``
    * - ``in_commit_rewind`` (``test_recovery.py``)
      - Three committed blocks held from the engine when maintenance is entered.
        ``in_write`` and ``in_commit`` must equal ``in_free`` and the last
@@ -1125,7 +1132,7 @@ later ones change only the testbench and its board models.
        the leave, the engine must dispatch none of the lost blocks, and every
        block must complete.
      - MAC, SDRAM contents loss
-     - not run
+     - not run on ``main``
 
 
 Trace event codes
