@@ -1031,8 +1031,8 @@ carry the RTL merged in ``94d4cfd``.
        answer status 0x01 and change nothing, maintenance must stay off, the
        controller must not restart, and the traffic must match the model.
      - Run-Time Knobs interface, Registers
-     - fail on ``e8c6890`` (90 s, 322 us): the power-up abort of ``fefb6d9``
-       (Known gaps), every check of the test passed
+     - pass on ``94d4cfd`` (87 s, 322 us). On ``e8c6890`` it failed on the
+       power-up abort of ``fefb6d9`` alone (Known gaps)
    * - ``knob_write_while_stepping`` (``test_maintenance.py``)
      - ``RX_DELAY`` written with 60 while it steps from 42 to 100 past 70: the
        target must read 60 at once, the delay must turn round without going
@@ -1058,7 +1058,7 @@ carry the RTL merged in ``94d4cfd``.
        The host tool's labels from the registers must mark exactly the
        ``PRE_COUNT`` records before the trigger as pre-trigger.
      - Trace Unit, Ring across laps; USB Bridge, trace offload
-     - not run on ``main``
+     - pass on ``94d4cfd`` (201 s, 720 us)
    * - ``trace_wrap_offload_armed`` (``test_wrap.py``)
      - A wrapped capture with ``FILL`` set is offloaded while armed beside
        line-rate traffic that is still running when the offload ends (row B3).
@@ -1068,7 +1068,7 @@ carry the RTL merged in ``94d4cfd``.
        record, the fill count must run on, and the armed offload must equal the
        stopped one below its clip.
      - Trace Unit, Offload; USB Bridge, trace offload
-     - not run on ``main``
+     - pass on ``94d4cfd`` (315 s, 998 us)
    * - ``trace_sequence_window_end`` (``test_trace_sequence.py``)
      - Stage A on the first input frame of a three-frame block and stage B on
        its next, with ``FILL`` set. The distance of the frames in issue cycles
@@ -1089,7 +1089,7 @@ carry the RTL merged in ``94d4cfd``.
        block. The skip then lets output go on, and every block must match the
        model.
      - MAC, Slot errors
-     - not run on ``main``
+     - pass on ``94d4cfd`` (150 s, 511 us)
    * - ``skip_then_ack_in_crossing`` (``test_recovery.py``)
      - Two blocks left unacknowledged ahead of a bad slot. With the acknowledge
        crossing held through the harness input ``ack_hold``, a skip of the
@@ -1132,7 +1132,7 @@ carry the RTL merged in ``94d4cfd``.
        the leave, the engine must dispatch none of the lost blocks, and every
        block must complete.
      - MAC, SDRAM contents loss
-     - not run on ``main``
+     - pass on ``94d4cfd`` (282 s, 1,018 us)
 
 
 Trace event codes
