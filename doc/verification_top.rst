@@ -1078,8 +1078,7 @@ carry the RTL merged in ``94d4cfd``.
        not at all. At least one capture must have a stage-B event within 64
        cycles of the window's end.
      - Trace Unit, Sequenced trigger
-     - pass on ``bd4a0a8`` with the trace RTL of release 1.1 (324 s, 1,170 us),
-       not run on ``main``
+     - pass on ``727eef6`` (302 s, 1,172 us)
    * - ``slot_restart_while_stopped`` (``test_recovery.py``)
      - A slot error is opened at a block whose output the host dropped, with
        the host's skips held back. A resend request and then a ``tx`` reset
@@ -1123,7 +1122,10 @@ carry the RTL merged in ``94d4cfd``.
        leave the host must see one status frame, code 14 with the stream raised
        by one, and one abort in all.
      - MAC, Aborts (contents loss merged into a drain)
-     - not run on ``main``
+     - fail on ``94d4cfd`` (521 s, 2,019 us): 20 us after the entry, with the
+       drain held, ``in_write`` read 0x00032 against ``in_free`` 0x00000
+       (``in_commit`` 0x00000). The end was as specified, one status frame with
+       code 14 and one abort
    * - ``in_commit_rewind`` (``test_recovery.py``)
      - Three committed blocks held from the engine when maintenance is entered.
        ``in_write`` and ``in_commit`` must equal ``in_free`` and the last
