@@ -1098,9 +1098,10 @@ carry the RTL merged in ``94d4cfd``.
        (``UNACKED_BLOCK`` reads the error block), with no abort and no new slot
        error.
      - MAC, Slot errors
-     - fail on ``94d4cfd`` (88 s, 335 us): the resend that opened the slot
-       error acknowledged the two blocks ahead of it (``UNACKED_BLOCK`` 2), a
-       fault of the test, fixed in ``387735a``
+     - fail on ``6b72cf1`` (115 s, 402 us): the skip was taken and the
+       acknowledge freed the two slots with no abort, then the duplicate check
+       failed on the two blocks that the test's own resend sent again. That
+       check is taken out in the next commit, which was not run
    * - ``contents_loss_rx_stopped`` (``test_recovery.py``)
      - Three blocks committed and held, the receive clock stopped, then a 100
        us lock loss. For 60 us after the SDRAM power-up with the clock still
