@@ -1076,6 +1076,12 @@ applies the window by issue cycle and the 63-cycle stamp compare of the trace
 specification. It fails when a slot was held (``OVERFLOW`` rose), because the
 issue cycles are then unknown.
 
+Each result below names the commit that ran it, with its wall time on a
+machine shared with other simulations and its simulated time. The commits
+up to ``1439f54`` carry the RTL of ``main`` as merged in ``fefb6d9`` and
+differ only in the testbench and its board models. ``94d4cfd`` and later
+carry the RTL merged in ``94d4cfd``.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 50 16 12
@@ -1091,7 +1097,7 @@ issue cycles are then unknown.
        content of every file under ``rtl`` and ``constraints``), the register
        must equal it, and a write to it must be refused.
      - USB Bridge, Host port registers
-     - not run
+     - pass on ``e8c6890`` (11 s, 39 us)
    * - ``rx_scan_moved_window`` (``test_bringup.py``)
      - Receive window moved to 48 to 123 taps (``rx_shift_ns`` 1.1). At the
        reset value 42 two probes of the host tool's scan must get no answer and
@@ -1100,7 +1106,7 @@ issue cycles are then unknown.
        at both ends and set a tap within four of its middle, which ``RX_DELAY``
        must read as target and reached. Traffic must then match the model.
      - Run-Time Knobs, Receive delay; Host Tool, Receive delay scan
-     - not run
+     - pass on ``e8c6890`` (260 s, 781 us)
    * - ``rx_delay_survives_resets`` (``test_bringup.py``)
      - The same scan, then a link and receive clock loss of 40 us, an ``rx``
        reset, a ``mem`` reset and a 10 us PLL lock loss. After each,
@@ -1108,7 +1114,7 @@ issue cycles are then unknown.
        stepping, the DELAYF models must hold a tap inside the board's window,
        and traffic must match the model (design-review row B1).
      - Run-Time Knobs, Resets and requests that meet
-     - not run
+     - pass on ``e8c6890`` (384 s, 1,257 us)
    * - ``sdram_round_trip_band`` (``test_bringup.py``)
      - SDRAM traces 1.0 ns longer each way, a round trip 2.0 ns longer (row
        B4), which lies in the band of 2.927 to 3.979 ns that the budget says no
@@ -1118,7 +1124,7 @@ issue cycles are then unknown.
        edge 0 and leave maintenance.
      - Run-Time Knobs, Maintenance mode; External Interface Timing, SDRAM knob;
        Host Tool, SDRAM phase scan
-     - not run
+     - pass on ``07502c3`` (843 s, 3,123 us)
    * - ``sdram_scan_moved_window`` (``test_bringup.py``)
      - SDRAM traces 2.0 ns longer each way, a round trip of 5.0 ns, which the
        budget passes on edge 1 at phases 5 to 9 only. The short pattern test
@@ -1130,7 +1136,10 @@ issue cycles are then unknown.
        with traffic after each.
      - Run-Time Knobs, SDRAM clock phase, Capture edge, Maintenance mode; Host
        Tool, SDRAM phase scan
-     - not run
+     - fail on ``07502c3`` (879 s, 3,229 us): the scan passed phase 8 on edge 1
+       alone, chose it and traffic matched, then the SDRAM status read after
+       the ``mem`` reset answered status 2, because the test did not wait for
+       the reset to start. Fixed in ``387735a``, not run again
    * - ``maintenance_drops_spool`` (``test_maintenance.py``)
      - Maintenance entered with three slots unacknowledged, three committed
        blocks held from the engine and a done capture never offloaded (row B2).
@@ -1143,13 +1152,14 @@ issue cycles are then unknown.
        ring must come back in credit and every block, the lost ones submitted
        again, must match the model.
      - Run-Time Knobs, Maintenance mode; MAC, SDRAM contents loss
-     - not run
+     - pass on ``1439f54`` (573 s, 2,020 us)
    * - ``phase_write_outside_maintenance`` (``test_maintenance.py``)
      - Four ``SDRAM_PHASE`` writes outside maintenance during traffic must each
        answer status 0x01 and change nothing, maintenance must stay off, the
        controller must not restart, and the traffic must match the model.
      - Run-Time Knobs interface, Registers
-     - not run
+     - pass on ``94d4cfd`` (87 s, 322 us). On ``e8c6890`` it failed on the
+       power-up abort of ``fefb6d9`` alone (Known gaps)
    * - ``knob_write_while_stepping`` (``test_maintenance.py``)
      - ``RX_DELAY`` written with 60 while it steps from 42 to 100 past 70: the
        target must read 60 at once, the delay must turn round without going
@@ -1162,7 +1172,7 @@ issue cycles are then unknown.
        must come up after the steps and the power-up. Traffic and the short
        pattern test must pass afterwards.
      - Run-Time Knobs, Resets and requests that meet
-     - not run
+     - pass on ``1439f54`` (252 s, 897 us)
    * - ``trace_wrap_late_trigger`` (``test_wrap.py``)
      - A capture with ``FILL`` set starts 3,000 records before the end of the
        ring beside traffic and triggers on the output frame of a block sent
@@ -1175,7 +1185,7 @@ issue cycles are then unknown.
        The host tool's labels from the registers must mark exactly the
        ``PRE_COUNT`` records before the trigger as pre-trigger.
      - Trace Unit, Ring across laps; USB Bridge, trace offload
-     - not run
+     - pass on ``94d4cfd`` (201 s, 720 us)
    * - ``trace_wrap_offload_armed`` (``test_wrap.py``)
      - A wrapped capture with ``FILL`` set is offloaded while armed beside
        line-rate traffic that is still running when the offload ends (row B3).
@@ -1185,7 +1195,7 @@ issue cycles are then unknown.
        record, the fill count must run on, and the armed offload must equal the
        stopped one below its clip.
      - Trace Unit, Offload; USB Bridge, trace offload
-     - not run
+     - pass on ``94d4cfd`` (315 s, 998 us)
    * - ``trace_sequence_window_end`` (``test_trace_sequence.py``)
      - Stage A on the first input frame of a three-frame block and stage B on
        its next, with ``FILL`` set. The distance of the frames in issue cycles
@@ -1195,7 +1205,7 @@ issue cycles are then unknown.
        not at all. At least one capture must have a stage-B event within 64
        cycles of the window's end.
      - Trace Unit, Sequenced trigger
-     - not run
+     - pass on ``727eef6`` (302 s, 1,172 us)
    * - ``slot_restart_while_stopped`` (``test_recovery.py``)
      - A slot error is opened at a block whose output the host dropped, with
        the host's skips held back. A resend request and then a ``tx`` reset
@@ -1205,7 +1215,7 @@ issue cycles are then unknown.
        block. The skip then lets output go on, and every block must match the
        model.
      - MAC, Slot errors
-     - not run
+     - pass on ``94d4cfd`` (150 s, 511 us)
    * - ``skip_then_ack_in_crossing`` (``test_recovery.py``)
      - Two blocks left unacknowledged ahead of a bad slot. With the acknowledge
        crossing held through the harness input ``ack_hold``, a skip of the
@@ -1215,7 +1225,10 @@ issue cycles are then unknown.
        (``UNACKED_BLOCK`` reads the error block), with no abort and no new slot
        error.
      - MAC, Slot errors
-     - not run
+     - fail on ``6b72cf1`` (115 s, 402 us): the skip was taken and the
+       acknowledge freed the two slots with no abort, then the duplicate check
+       failed on the two blocks that the test's own resend sent again. That
+       check is taken out in the next commit, which was not run
    * - ``contents_loss_rx_stopped`` (``test_recovery.py``)
      - Three blocks committed and held, the receive clock stopped, then a 100
        us lock loss. For 60 us after the SDRAM power-up with the clock still
@@ -1228,7 +1241,8 @@ issue cycles are then unknown.
        ``in_free``, and every block must complete with the whole ring back in
        credit.
      - MAC, SDRAM contents loss
-     - not run
+     - pass on ``94d4cfd`` (238 s, 1,018 us). On ``e8c6890`` it failed with two
+       status frames, code 14 on stream 1 and then on stream 2
    * - ``contents_loss_during_drain`` (``test_recovery.py``)
      - A receive buffer overrun (code 10) is held draining by stalling every
        SDRAM burst, and maintenance is entered. ``in_write`` and ``in_commit``
@@ -1236,7 +1250,10 @@ issue cycles are then unknown.
        leave the host must see one status frame, code 14 with the stream raised
        by one, and one abort in all.
      - MAC, Aborts (contents loss merged into a drain)
-     - not run
+     - fail on ``94d4cfd`` (521 s, 2,019 us): 20 us after the entry, with the
+       drain held, ``in_write`` read 0x00032 against ``in_free`` 0x00000
+       (``in_commit`` 0x00000). The end was as specified, one status frame with
+       code 14 and one abort
    * - ``in_commit_rewind`` (``test_recovery.py``)
      - Three committed blocks held from the engine when maintenance is entered.
        ``in_write`` and ``in_commit`` must equal ``in_free`` and the last
@@ -1245,7 +1262,7 @@ issue cycles are then unknown.
        the leave, the engine must dispatch none of the lost blocks, and every
        block must complete.
      - MAC, SDRAM contents loss
-     - not run
+     - pass on ``94d4cfd`` (282 s, 1,018 us)
 
 
 Trace event codes
@@ -2574,14 +2591,15 @@ Known gaps
        ends, the ring is not dropped (a weakness found by reasoning, not
        run).
    * - Contents loss at power-up
-     - On the merged RTL every test whose host runs from power-up sees a
-       status frame with code 14 and stream 1 at about 232 us (``basic``
-       fails on it). ``ring_rst_n`` is low from time 0 and rises before the
+     - On the RTL of ``fefb6d9`` every test whose host runs from power-up
+       saw a status frame with code 14 and stream 1 at about 232 us
+       (``basic`` failed on it). On the RTL merged in ``94d4cfd`` that frame
+       carries code 0. ``ring_rst_n`` is low from time 0 and rises before the
        PLL starts ``clk_mem125``, so in simulation the asynchronous reset of
        the MAC's ``cold_taken_tx`` never runs. The flag keeps its initial 0,
        and the transmit side counts a contents loss 23 us after power-up
-       (``loss_count`` 1, ``flush_owed`` 1). The defect lies in the RTL, not
-       in the tests, and is reported, not fixed here.
+       (``loss_count`` 1, ``flush_owed`` 1). The RTL of ``94d4cfd`` no
+       longer has that flag.
    * - Receive window model
      - The PHY model judges each frame once, at its start, from the tap count
        of the DELAYF models, and mis-samples every data nibble of a frame
