@@ -851,6 +851,13 @@ module sdram_board #(
     end
     always @(cke)
         chip_cke <= #(INPUT_MAX + model.board_extra) cke;
+
+    // Copy the first level too, because a CKE that is high from time 0 and
+    // never changes raises no event in Verilator
+    initial begin
+        #(INPUT_MAX);
+        chip_cke = cke;
+    end
     always @(cs_n or ras_n or cas_n or we_n)
         chip_command <= #(INPUT_MAX + model.board_extra) {cs_n, ras_n, cas_n, we_n};
     always @(ba)

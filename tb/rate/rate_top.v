@@ -96,11 +96,6 @@ module rate_top #(
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // Copy the first CKE level to the chips once. The board model passes
-    // CKE on only when it changes, and the I/O flop model starts it high
-    // with no change, so the chips would see it low for the whole run.
-    initial #1 u_harness.u_sdram.chip_cke = u_harness.u_sdram.cke;
-
     // Observe the model's own pins and the core ring pointers
     assign sdram_model_clk = u_harness.u_sdram.model.clk;
     assign sdram_model_command = {u_harness.u_sdram.model.cs_n, u_harness.u_sdram.model.ras_n,
