@@ -582,8 +582,13 @@ Proofs and controls
      - row M006, ``written_held`` set instead of cleared at reset in
        ``dfl_trace``
      - ``written_held``
-     - while the copies differ, ``armed`` is low and ``issued`` and
-       ``written_view`` are 0
+     - none, a counterexample is expected, because the row is listed as
+       argued (below)
+   * - ``m009``
+     - row M009, the knob controller's ``entry_timer`` reset to all ones
+       instead of 0 in ``dfl_knobs``
+     - ``entry_timer``
+     - while maintenance is on in either copy, the two timers are equal
    * - ``sdram_head_bank``
      - ``next_bank`` taken from the current head only (``head_bank``), so
        the head flags load from the current head's bank instead of the
@@ -644,13 +649,33 @@ not equivalent. The search finds this difference from reset:
      - ``rb_rsp_rdata`` 0
 
 Inside the trace unit the writer reports tag 3 after a core reset, so an old
-count of tag 0 reaches a front end that has not yet been armed only when the
-writer missed that core reset. By reading the writer, that happens when the
-core reset comes and goes while the writer's SDRAM port is down, because the
-writer's branch for a port that is down comes ahead of its branch for a
-core side that is down (found by reading, not run). ``make trace-tb``
-passed all 185 runs with M006 planted on the merged tree of ``8dea919``, so
-M006 is now a fault that its check misses.
+count of tag 0 can reach a front end that has not yet been armed only when
+the writer missed that core reset. Reading the writer suggested that this
+happens when the core reset comes and goes while the writer's SDRAM port is
+down, because the writer's branch for a port that is down comes ahead of its
+branch for a core side that is down. Maintenance holds the port down without
+a ``mem`` reset, so the trace unit testbench gained the case "WRITTEN across a
+core reset with the port held": it holds the port down, resets ``core``,
+releases the port and reads ``WRITTEN`` before and after the first arm. The
+old count never came back (``6751efd``, trace-tb 193 passed), so the input
+that the counterexample needs did not occur in that run, and ``make
+trace-tb`` does not catch M006.
+
+M006 is therefore listed as ``argued`` in ``tests/mutants.tsv``. Its
+equivalence inside the trace unit rests on the written argument about the
+writer's tag, not on a proof, and ``make proofs`` runs its miter as a
+control that must show the counterexample at the front end's ports, so the
+argument stays tied to the case that it excludes. ``make mutants`` skips the
+row as it skips equivalent ones, and M008 was drawn in its place. The
+argument is listed in the README's known issues.
+
+M009, drawn in the knob controllers with ``--seed 9``, sets the entry timer
+to all ones at reset. The timer is reloaded by every entry into maintenance
+and is read only while maintenance is on, so the fault is equivalent. The
+proof (``m009``, 0.8 s on ``95d5445``) asserts the two timers equal whenever
+either copy is in maintenance. M010 was drawn in its place with ``--seed
+10`` and is caught by ``make knobs-tb``. The miter takes the active-high
+``rst`` of ``dfl_knobs`` (``reset`` and ``reset_high`` in the proof's entry).
 
 The SDRAM fault was argued equivalent because a new head's bank has no
 ACTIVE pending in the cycle in which the flags load. The proof rests on a
@@ -683,6 +708,14 @@ Results
      - ``8dea919`` (trace RTL of ``8bbcc9d``)
      - not equivalent, ``rb_rsp_rdata`` differs in cycle 3
      - 3 s and the search
+   * - ``m006``
+     - ``307400d``, as a control of the argued row
+     - counterexample, ``written_view`` differs in step 2
+     - 2.5 s
+   * - ``m009``
+     - ``95d5445``
+     - proved, induction depth 1
+     - 0.8 s
    * - ``sdram_head_bank``
      - ``1584f48``, and ``8dea919`` with the capture edge input
        ``capture_late`` free

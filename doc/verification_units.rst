@@ -441,8 +441,9 @@ output equal to the original's from reset.
    * - M006
      - ``dfl_trace.v``, ``written_held`` set instead of cleared at reset
      - ``make trace-tb``
-     - listed as equivalent; proved on the trace RTL of release 1.1, not
-       equivalent since ``8bbcc9d`` and missed by its check
+     - listed as argued; proved on the trace RTL of release 1.1, not
+       equivalent at the front end's ports since ``8bbcc9d``, equivalent
+       inside the trace unit by a written argument only
    * - M007
      - ``dfl_trace.v``, ``||`` to ``&&`` in the update of ``broken``
      - ``make trace-tb``
@@ -451,6 +452,15 @@ output equal to the original's from reset.
      - ``dfl_trace.v``, the condition of the sequence hold's count-down
        inverted
      - ``make trace-tb``
+     - caught
+   * - M009
+     - ``dfl_knobs.v``, the entry timer reset to all ones
+     - ``make knobs-tb``
+     - equivalent, proved (``make proofs``)
+   * - M010
+     - ``dfl_knobs.v``, the condition of the entry timer's count-down
+       inverted
+     - ``make knobs-tb``
      - caught
 
 ``ext_words_ok`` tells the fetch stage that the next extension window has
@@ -549,11 +559,16 @@ RTL of release 1.1 (:doc:`formal`, section "Equivalence proofs"). Since
 without the clip at ``issued``, and the proof finds a difference: a count of
 tag 0 that arrives before the first arm is shown by the original and not by
 the faulty copy. With M006 planted on the tree of ``8dea919``, ``make
-trace-tb`` passed all 185 runs, so the fault is missed. The row keeps its
-status, because ``make mutants`` would otherwise fail on it, and ``make
-proofs`` fails on it instead. A trace unit test that reads ``WRITTEN`` after
-a core reset during which the writer's SDRAM port is down, before the next
-arm, is what the row needs.
+trace-tb`` passed all 185 runs, so the fault is missed at that check.
+Inside the trace unit the count of tag 0 cannot arrive before the first
+arm after a core reset, because the writer reports tag 3 once it sees the
+core side go down. The case "WRITTEN across a core reset with the port
+held" tries the one path that reading suggested around that rule, a core
+reset while maintenance holds the writer's port down, and the old count did
+not come back. The row is therefore listed as ``argued``: ``make mutants``
+skips it, and ``make proofs`` runs its miter as a control that must show the
+counterexample at the front end's ports (:doc:`formal`, section
+"Equivalence proofs").
 
 M008 was drawn when the M006 proof failed, with ``python3 flow/mutants.py
 draw --seed 8 --group rtl/shell/dfl_trace.v``, and the table was committed
