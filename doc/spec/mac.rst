@@ -17,7 +17,8 @@ because the I/O cells need pads.
      - Job
    * - ``dfl_rgmii_pins``
      - rx, mem125, txc
-     - DELAYG and IDDRX1F on RXD and RX_CTL, ODDRX1F on TXD, TX_CTL and TXC
+     - IDDRX1F on RXD and RX_CTL behind the knob's DELAYF cells
+       (``dfl_rgmii_delay``), ODDRX1F on TXD, TX_CTL and TXC
    * - ``dfl_rgmii_rx``
      - rx
      - byte assembly, nibble pairing at 10 and 100 Mb/s, start-of-frame hunt,
@@ -52,8 +53,8 @@ Receive path
 ------------
 
 The PHY runs in RGMII-ID mode on receive, so data arrives centred on RXC.
-Each data pin passes a DELAYG in ``SCLK_CENTERED`` mode, which adds the
-primary-clock insertion delay to the data, and is captured by an IDDRX1F. At
+Each data pin passes a DELAYF, whose setting is the receive delay knob
+(:doc:`knobs`, 42 taps after reset), and is captured by an IDDRX1F. At
 1000 Mb/s the rising-edge nibble is bits 3 to 0 of a byte and the
 falling-edge nibble bits 7 to 4. At 100 and 10 Mb/s only the rising-edge
 nibble is used, and two clocks make a byte, low nibble first. The start of
@@ -878,8 +879,10 @@ is missing. ``HostSession.poll()`` returns an acknowledge with the abort bit
 when the last committed block of the credit frames has stayed behind the
 last block sent for ``abort_wait`` seconds (0.2 by default) and no frame can
 be sent. The wait restarts with every frame sent, every change of the
-committed block and every request. ``link`` drives a board through a raw socket. That bring-up path
-has not been run here.
+committed block and every request. ``link`` drives a board through a raw
+socket. ``make host-tap`` runs that path against the Verilator top level
+through a TAP device. The bench commands, the bridge transport and the
+simulated clock are described in the host tool guide (:doc:`../host`).
 
 A status frame with code 13 names the error block ``B`` in its offset field.
 The session submits the data of ``B`` again as a new block at the end of its
