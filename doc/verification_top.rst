@@ -546,6 +546,33 @@ all, and it runs on one core for the whole release. It replaces the credit
 run that ``make top-rate`` held before (53 minutes alone), so the release
 gains about 30 minutes of one core from it.
 
+Host tool over a TAP device
+---------------------------
+
+``make host-tap`` runs the host tool as a bench user would, against the
+whole top level in Verilator. The harness in ``tb/tap`` drives the line-rate
+top level of ``tb/rate``. It connects the RGMII side to a TAP device, adding
+or checking preamble and FCS as a PHY does, and the bridge to a Unix-domain
+socket that carries its 32-bit words little-endian. It rewrites an 8-byte
+file of simulated picoseconds that the tool reads through ``--sim-clock``,
+so every time-out of the tool runs on simulated time (design review row
+B6). The runner makes a user and network namespace with ``unshare``,
+creates ``dfltap0`` there and runs ``identify``, ``read`` until the SDRAM is
+up, ``trace-arm``, ``run`` of the seven rate corpus files in 64 KiB blocks,
+``trace-offload``, and a second ``run`` as a new session. It checks every
+output block on the wire against ``dflc`` and zlib and fails on any abort
+status during the stream. The identification must show release 1.2 and the
+hash that ``flow/source_hash.py`` gives. A namespace or TAP device that the
+machine refuses fails the run with its reason.
+
+On ``225a87e`` the run passed all ten steps: 25.4 ms simulated, 28 blocks
+checked against the model and zlib, 252 s of wall time. The second session
+costs one abort with code 3, because a new session starts its frame
+sequence at 0. The run covers none of the disturbances of the line-rate
+runs, no bridge back-pressure and no wrapped capture, and it was made as
+root; as an ordinary user the TAP device is refused (run record "Host Tool
+over a Virtual Network Device").
+
 Tests
 -----
 
