@@ -172,6 +172,15 @@ tool now takes the stream and block numbers of the first credit frame before
 it sends. Its sequence still starts at 0, so every new session costs one
 abort with code 3 (at 19,026.6 us here) before its blocks are taken.
 
+The board model now copies the first CKE level to the chips as well
+(``225a87e``), and the line-rate top's own copy of it was removed. On that
+commit ``make host-tap`` passed all ten steps, with no SDRAM model error:
+
+.. code-block:: text
+
+   tap: 25.441 ms simulated, 28 blocks checked against the model and zlib, 252 s of wall time (9.9 s per simulated ms)
+   10 passed, 0 failed
+
 What was not checked
 --------------------
 
@@ -183,8 +192,8 @@ and the memory test were not run through the harness. The capture was not
 wrapped and had no pre-trigger records, so the tool's labeling across laps
 was not exercised. The RGMII and bridge pins carry zero-delay data, so no
 pin timing is checked, and the bridge chip never withholds words (TXE_N is
-raised only when 1 MiB waits for the socket). The SDRAM model's CKE check
-was wrong throughout, so CKE was not checked. These runs were made by
+raised only when 1 MiB waits for the socket). In the runs before ``225a87e`` the
+SDRAM model's CKE check was wrong throughout, so CKE was not checked. These runs were made by
 root. As an ordinary user on this machine ``ip tuntap add`` fails with
 ``open: Permission denied`` because ``/dev/net/tun`` is ``crw-------``, and the
 runner then fails with that reason.
