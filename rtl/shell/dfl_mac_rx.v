@@ -221,9 +221,6 @@ module dfl_mac_rx #(
 
     assign draining = state == DRAIN;
 
-    // Show an abort that the start will run as in progress, so that the
-    // framer sends no status frame of the old stream ahead of it
-    assign abort_ahead = draining || (state == START && (stream_open || rx_started || cold_abort || slot_abort));
     assign writer_flush = flush_q;
 
     // Classify the frame
@@ -403,6 +400,10 @@ module dfl_mac_rx #(
     wire        abort_now = state == RUN
                             && (end_abort_now || frame_abort_set || record_abort_now || cold_abort || slot_abort
                                 || port_abort || link_abort || timeout_abort);
+
+    // Show an abort that the start will run as in progress, so that the
+    // framer sends no status frame of the old stream ahead of it
+    assign abort_ahead = draining || (state == START && (stream_open || rx_started || cold_abort || slot_abort));
 
     always @(*) begin
         abort_request = 8'd0;
