@@ -722,3 +722,45 @@ reads back itself.
    * - ``ref``
      - Only by power-up or the reset pin. All other domains reset with it,
        and ``sdram_cold`` is set.
+
+A reset of ``ref`` also returns both knobs to their reset values (below).
+No other reset touches them.
+
+Bench knobs and maintenance
+---------------------------
+
+Two captures rest on board figures that no run can measure, so each has a
+knob that the host moves at run time through register target 6 in the
+``ref`` domain (:doc:`spec/knobs`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Knob
+     - Range
+     - Reset value
+   * - RGMII receive delay, one DELAYF setting on RXD 3 to 0 and RX_CTL
+     - 0 to 127 taps
+     - 42 taps
+   * - SDRAM clock phase (dynamic phase of the PLL output that forwards the
+       SDRAM clock) and the read capture edge
+     - 32 steps of 0.25 ns on capture edge 0 or 1 (``CAPTURE_DELAY`` 4 or
+       5)
+     - phase 0 on edge 0
+
+The receive delay can be moved at any time. Frames received during a move
+can fail their FCS. The SDRAM knob moves only in maintenance. Entering
+maintenance declares the SDRAM contents lost exactly as a long lock loss
+does: the open stream aborts with code 14, the rings and credits restart,
+an armed or unread capture is marked broken, and every spool port is held
+not ready, so that only the SDRAM access registers reach the memory.
+Leaving maintenance repeats the power-up sequence at the chosen setting
+before the ports come up. The windows of both knobs on the assumed board
+figures are in :doc:`io_timing`, and the host tool's scans that find them on
+a board are in :doc:`host` and :doc:`bringup`.
+
+The host port's ``VERSION`` register gives the framing version and the
+release, and ``SOURCE_HASH`` a hash of the RTL and constraint sources
+(:doc:`spec/usb`). A trace capture that runs longer than the ring sets
+``WRAPPED``, and an offload of a wrapped capture that is done or stopped
+returns the last 8,388,608 records, oldest first (:doc:`spec/trace`).
