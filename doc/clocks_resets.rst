@@ -406,15 +406,16 @@ network have no routed figure.
 Release crossings
 ~~~~~~~~~~~~~~~~~
 
-On the committed seed of the release 1.1 run (commit ``4ad067e``, run
-record "Release 1.1") the crossing check lists 71,667 crossing bits with no
-error. The first release 1.1 run had stopped at 1,120 of them, because its
-script did not follow the carry cells into which nextpnr splits a long
-chain (run record "Release 1.1, First Run"). The count is thirty times that of release 1.0 (2,124), because
-the counted losses carry the words of the two MAC event FIFOs through the
-front end's adders to many more flip-flops. Those are also the tightest
-figures, 29.9 ns against the 40.0 ns that a FIFO word allows. The table
-below gives every crossing of that run, grouped by clock pair, class and the
+On the committed seed of the release 1.2 run (commit ``2bff542``, run
+record "Release 1.2") the crossing check lists 71,770 crossing bits with no
+error, 103 more than the 71,667 of release 1.1, among them the knob
+controllers' saturation flags and the new register target in ``ref``. The
+first release 1.1 run had stopped at 1,120 of them, because its script did
+not follow the carry cells into which nextpnr splits a long chain (run
+record "Release 1.1, First Run"). The count is thirty times that of release
+1.0 (2,124), because the counted losses carry the words of the two MAC
+event FIFOs through the front end's adders to many more flip-flops. The table
+below gives every crossing of the release 1.2 run, grouped by clock pair, class and the
 instance that launches it. ``flow/crossing_table.py`` writes it from
 the list that ``make pnr`` leaves in ``build/flow/pnr/crossings.tsv``.
 
