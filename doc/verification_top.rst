@@ -1395,15 +1395,19 @@ Results
 Release run
 ~~~~~~~~~~~
 
-The release 1.1 run of commit ``4ad067e`` (run record "Release 1.1") ran the
+The release 1.2 run of commit ``2bff542`` (run record "Release 1.2") ran the
 whole set with ``make top-coverage`` in the line-coverage build, nine tests
-at a time, from a clean checkout. Every one of the 62 runs passed (62
-passed, 0 failed), so the whole set passes on one commit, and the lines of
-the RTL are covered to 97.9 % (2,117 of 2,163 points). The runs with the
-longest simulated time started first. The two ``formal_replay`` runs are the
-spool counterexamples of ``tests/cases/formal``.
+at a time, from a clean checkout. Of the 78 runs, 76 passed and 2 failed
+(``maintenance_drops_spool`` and ``sdram_scan_moved_window``), and the lines
+of the RTL are covered to 98.2 % (2,275 of 2,316 points). Both failures are
+in the testbench: the first compared SDRAM model figures that a restart
+without the power-up wait does not change, and the second emulated a lock
+loss by resetting the PLL model, which cleared its dynamic phase (see
+"Fixes after the release run" below). The runs with the longest simulated
+time started first. The two ``formal_replay`` runs are the spool
+counterexamples of ``tests/cases/formal``.
 
-.. list-table:: Top-level set, release 1.1 run
+.. list-table:: Top-level set, release 1.2 run
    :header-rows: 1
    :widths: 46 10 14 12
 
@@ -1414,258 +1418,322 @@ spool counterexamples of ``tests/cases/formal``.
    * - ``speed_10``
      - pass
      - 1,033
-     - 252
+     - 193
    * - ``bad_input_record``
      - pass
      - 1,018
-     - 423
+     - 297
    * - ``phy_interrupt``
      - pass
      - 1,473
-     - 618
+     - 424
    * - ``slot_write_before_read``
      - pass
      - 809
-     - 335
+     - 256
    * - ``stalled_partial_block``
      - pass
      - 2,169
-     - 879
+     - 661
    * - ``link_down_limit_100``
      - pass
-     - 3,594
-     - 1,079
-   * - ``basic``
-     - pass
-     - 428
-     - 196
+     - 3,686
+     - 869
    * - ``trace_sequence``
      - pass
-     - 1,621
-     - 720
-   * - ``trace_full_rate``
-     - pass
-     - 2,661
-     - 1,274
-   * - ``trace_losses``
-     - pass
-     - 1,271
-     - 632
+     - 1,624
+     - 642
    * - ``trace_event_codes``
      - pass
-     - 1,423
-     - 683
-   * - ``stalls``
+     - 1,421
+     - 568
+   * - ``trace_losses``
      - pass
-     - 577
-     - 345
-   * - ``truncated_frame``
-     - pass
-     - 372
-     - 234
-   * - ``bad_fcs_last_frame``
-     - pass
-     - 442
-     - 274
+     - 1,272
+     - 560
    * - ``credit_frame_lost``
      - pass
      - 3,132
-     - 1,443
-   * - ``out_of_sequence_frame``
+     - 1,056
+   * - ``trace_full_rate``
      - pass
-     - 452
-     - 284
-   * - ``reset_core_midtraffic``
+     - 2,668
+     - 1,087
+   * - ``rx_scan_moved_window``
      - pass
-     - 435
-     - 295
-   * - ``reset_tx_midtraffic``
-     - pass
-     - 410
-     - 274
-   * - ``reset_mem_midtraffic``
-     - pass
-     - 435
-     - 289
-   * - ``reset_rx_midtraffic``
-     - pass
-     - 415
-     - 276
-   * - ``reset_usb_midtraffic``
-     - pass
-     - 402
-     - 267
-   * - ``core_reset_between_blocks``
-     - pass
-     - 493
-     - 292
-   * - ``core_reset_register_access``
-     - pass
-     - 397
-     - 256
-   * - ``formal_replay:tests/cases/formal/spool/stale_commit.txt``
-     - pass
-     - 248
-     - 137
-   * - ``formal_replay:tests/cases/formal/spool/lost_block_credit.txt``
-     - pass
-     - 372
-     - 194
-   * - ``output_resend_after_link``
-     - pass
-     - 498
-     - 290
-   * - ``drifting_clocks``
-     - pass
-     - 452
-     - 248
-   * - ``register_map``
-     - pass
-     - 304
-     - 135
+     - 781
+     - 223
    * - ``abort_credit_restart``
      - pass
      - 4,020
-     - 1,915
+     - 1,293
+   * - ``maintenance_drops_spool``
+     - FAIL
+     - 1,019
+     - 294
+   * - ``contents_loss_rx_stopped``
+     - pass
+     - 1,018
+     - 228
+   * - ``rx_delay_survives_resets``
+     - pass
+     - 1,269
+     - 399
    * - ``link_loss_frame20``
      - pass
      - 4,018
-     - 1,929
+     - 1,352
+   * - ``sdram_round_trip_band``
+     - pass
+     - 1,525
+     - 487
+   * - ``trace_sequence_window_end``
+     - pass
+     - 1,172
+     - 362
+   * - ``knob_write_while_stepping``
+     - pass
+     - 695
+     - 219
+   * - ``basic``
+     - pass
+     - 428
+     - 140
+   * - ``truncated_frame``
+     - pass
+     - 372
+     - 120
+   * - ``bad_fcs_last_frame``
+     - pass
+     - 442
+     - 145
+   * - ``out_of_sequence_frame``
+     - pass
+     - 452
+     - 141
+   * - ``stalls``
+     - pass
+     - 577
+     - 187
+   * - ``trace_wrap_late_trigger``
+     - pass
+     - 720
+     - 238
+   * - ``reset_core_midtraffic``
+     - pass
+     - 435
+     - 132
+   * - ``reset_tx_midtraffic``
+     - pass
+     - 410
+     - 121
+   * - ``reset_mem_midtraffic``
+     - pass
+     - 435
+     - 137
+   * - ``reset_rx_midtraffic``
+     - pass
+     - 415
+     - 127
+   * - ``reset_usb_midtraffic``
+     - pass
+     - 402
+     - 117
+   * - ``identification``
+     - pass
+     - 39
+     - 14
+   * - ``core_reset_register_access``
+     - pass
+     - 397
+     - 114
+   * - ``core_reset_between_blocks``
+     - pass
+     - 493
+     - 150
+   * - ``formal_replay:tests/cases/formal/spool/stale_commit.txt``
+     - pass
+     - 248
+     - 76
+   * - ``formal_replay:tests/cases/formal/spool/lost_block_credit.txt``
+     - pass
+     - 372
+     - 115
+   * - ``output_resend_after_link``
+     - pass
+     - 498
+     - 152
+   * - ``drifting_clocks``
+     - pass
+     - 452
+     - 141
+   * - ``register_map``
+     - pass
+     - 306
+     - 98
    * - ``held_data_planted``
      - pass
      - 233
-     - 108
+     - 74
    * - ``register_write_errors``
      - pass
-     - 443
-     - 202
+     - 444
+     - 142
+   * - ``first_access_after_reset``
+     - pass
+     - 649
+     - 201
    * - ``conflict_counters``
      - pass
      - 779
-     - 394
-   * - ``first_access_after_reset``
-     - pass
-     - 634
-     - 285
+     - 267
    * - ``rx_clock_stop``
      - pass
      - 583
-     - 270
+     - 164
    * - ``usb_clock_stop``
      - pass
      - 480
-     - 237
-   * - ``pll_lock_loss``
-     - pass
-     - 578
-     - 280
+     - 131
    * - ``speed_change_midstream``
      - pass
      - 1,397
-     - 482
+     - 315
+   * - ``pll_lock_loss``
+     - pass
+     - 578
+     - 158
    * - ``mdio_registers_and_link``
      - pass
      - 1,194
-     - 549
+     - 322
    * - ``inband_down_wins``
      - pass
      - 1,195
-     - 540
+     - 329
    * - ``trace_lines_up``
      - pass
      - 1,294
-     - 677
-   * - ``speed_change_link_up``
-     - pass
-     - 969
-     - 329
-   * - ``pll_lock_loss_10us``
-     - pass
-     - 1,124
-     - 490
+     - 405
    * - ``slot_error_flag``
      - pass
-     - 424
-     - 157
+     - 429
+     - 123
    * - ``speed_100``
      - pass
      - 2,599
-     - 780
+     - 516
+   * - ``speed_change_link_up``
+     - pass
+     - 969
+     - 231
+   * - ``pll_lock_loss_10us``
+     - pass
+     - 1,124
+     - 327
    * - ``last_ack_sweep``
      - pass
      - 363
-     - 135
+     - 97
+   * - ``sdram_scan_moved_window``
+     - FAIL
+     - 4,768
+     - 1,626
    * - ``pll_lock_loss_100us``
      - pass
      - 1,123
-     - 444
+     - 312
    * - ``frame_buffer_overrun``
      - pass
      - 1,019
-     - 363
-   * - ``link_loss_no_stream``
+     - 295
+   * - ``phase_write_outside_maintenance``
      - pass
-     - 723
-     - 225
-   * - ``rx_reset_no_stream``
-     - pass
-     - 668
-     - 205
-   * - ``sdram_late_refresh``
-     - pass
-     - 530
-     - 159
+     - 322
+     - 82
    * - ``last_ack_during_abort``
      - pass
      - 1,020
-     - 335
+     - 276
    * - ``rx_clock_stop_autoneg``
      - pass
      - 1,707
-     - 434
+     - 342
+   * - ``link_loss_no_stream``
+     - pass
+     - 723
+     - 190
+   * - ``sdram_late_refresh``
+     - pass
+     - 530
+     - 140
+   * - ``rx_reset_no_stream``
+     - pass
+     - 668
+     - 164
+   * - ``skip_then_ack_in_crossing``
+     - pass
+     - 402
+     - 94
+   * - ``slot_restart_while_stopped``
+     - pass
+     - 511
+     - 123
    * - ``bad_record_length``
      - pass
      - 1,019
-     - 314
+     - 256
    * - ``bad_record_after_core_reset``
      - pass
      - 1,019
-     - 326
-   * - ``offload_core_reset_midtransfer``
-     - pass
-     - 650
-     - 215
-   * - ``trace_offload_mem_reset``
-     - pass
-     - 680
-     - 248
+     - 249
    * - ``bad_record_rx_reset_before_rewind``
      - pass
      - 1,020
-     - 358
-   * - ``offload_usb_reset_midtransfer``
+     - 267
+   * - ``in_commit_rewind``
      - pass
-     - 973
-     - 362
+     - 1,018
+     - 251
+   * - ``offload_core_reset_midtransfer``
+     - pass
+     - 651
+     - 169
    * - ``trace_capture_offload``
      - pass
-     - 1,077
-     - 411
-   * - ``trace_offload_beside_capture``
+     - 1,078
+     - 286
+   * - ``offload_usb_reset_midtransfer``
      - pass
-     - 1,210
-     - 464
+     - 975
+     - 250
+   * - ``trace_offload_mem_reset``
+     - pass
+     - 681
+     - 183
    * - ``bad_slot_descriptor``
      - pass
      - 2,020
-     - 701
+     - 507
+   * - ``trace_offload_beside_capture``
+     - pass
+     - 1,215
+     - 359
+   * - ``contents_loss_during_drain``
+     - pass
+     - 2,019
+     - 563
+   * - ``trace_wrap_offload_armed``
+     - pass
+     - 998
+     - 336
 
-Line coverage over these 62 runs is 97.9 % (2,117 of 2,163 points), above
+Line coverage over these 78 runs is 98.2 % (2,275 of 2,316 points), above
 the 90 % target. The modules below 95 % are listed here, and the generated
 table after it gives every line that no run reached, with the reason class
 of ``tb/top/coverage_reasons.tsv``.
 
-.. list-table:: Modules below 95 %, release 1.1 run
+.. list-table:: Modules below 95 %, release 1.2 run
    :header-rows: 1
 
    * - Module
@@ -1681,9 +1749,9 @@ of ``tb/top/coverage_reasons.tsv``.
      - 32
      - 94.1
    * - ``dfl_regbus_host``
-     - 56
-     - 53
-     - 94.6
+     - 57
+     - 54
+     - 94.7
    * - ``dfl_rgmii_rx``
      - 27
      - 25
@@ -1693,9 +1761,9 @@ of ``tb/top/coverage_reasons.tsv``.
      - 9
      - 90.0
    * - ``dfl_usb_command``
-     - 89
-     - 77
-     - 86.5
+     - 103
+     - 93
+     - 90.3
    * - ``dfl_usb_fifo``
      - 35
      - 33
@@ -2415,6 +2483,7 @@ together into one scratch build of that RTL:
      - ``bad_record_length``: "status names block 2 as last committed,
        expected 1", because the record was taken and the abort came at the
        next one
+
 Trace events, losses, sequence, offload and conflict counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
