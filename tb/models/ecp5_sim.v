@@ -326,8 +326,12 @@ module EHXPLLL #(
         vco_ps = 32'd0;
     end
 
-    always @(posedge CLKI or posedge RST) begin
-        if (RST) begin
+    // Let a testbench drop the lock without RST, as a disturbed input clock
+    // does, so that the dynamic phase steps are kept
+    wire unlock = 1'b0;
+
+    always @(posedge CLKI or posedge RST or posedge unlock) begin
+        if (RST || unlock) begin
             edges = 0;
             last_edge = -1.0;
             running = 1'b0;

@@ -259,6 +259,7 @@ module sdram_model #(
     real       power_start;
     real       first_command;
     integer    last_init_refreshes;
+    integer    mode_loads;
 
     // Burst state
     integer    read_cycle;
@@ -312,6 +313,7 @@ module sdram_model #(
         power_start = -1.0;
         first_command = -1.0;
         last_init_refreshes = 0;
+        mode_loads = 0;
         bank_open = 4'd0;
         read_cycle = -100;
         older_cycle = -100;
@@ -694,6 +696,7 @@ module sdram_model #(
                     if (!ready && init_refreshes < INIT_REFRESHES)
                         fail("LOAD MODE before the initial refreshes");
                     mode_word = sampled_a;
+                    mode_loads = mode_loads + 1;
                     mode_cycle = cycle;
                     last_mode = now;
                     if (!ready && precharged && init_refreshes >= INIT_REFRESHES) begin

@@ -512,6 +512,7 @@ class Board:
                 "power_start_ns": float(model.power_start.value),
                 "first_command_ns": float(model.first_command.value),
                 "refreshes": int(model.last_init_refreshes.value),
+                "mode_loads": int(model.mode_loads.value),
                 "ready": int(model.ready.value)}
 
     async def start_trace_capture(self):

@@ -136,14 +136,15 @@ module harness #(
         .usb_gpio     (usb_gpio)
     );
 
-    // Hold the PLL in reset while pll_unlock is high, which drops its lock
-    // and stops its outputs. A netlist has no PLL instance of that name.
+    // Drop the PLL's lock and stop its outputs while pll_unlock is high,
+    // without its RST, so that its dynamic phase is kept as the knob
+    // controller assumes. A netlist has no PLL instance of that name.
 `ifndef NETLIST
     always @(pll_unlock)
         if (pll_unlock === 1'b1)
-            force u_top.u_pll.u_pll.RST = 1'b1;
+            force u_top.u_pll.u_pll.unlock = 1'b1;
         else
-            release u_top.u_pll.u_pll.RST;
+            release u_top.u_pll.u_pll.unlock;
 `endif
 
     // Pads and board trace from the interface budget, with the read capture
