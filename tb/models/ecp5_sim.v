@@ -242,6 +242,15 @@ module ecp5_sim_pll_output #(
     always @(posedge running) begin
         period = vco_ps * DIV / 1000.0;
         offset = vco_ps * ((CPHASE - (DIV - 1)) + FPHASE / 8.0) / 1000.0;
+
+        // Start with the dynamic steps taken so far, which a lock loss keeps
+        if ($signed(steps) != 0) begin
+            offset = offset + $signed(steps) * vco_ps / 8000.0;
+            while (offset >= period)
+                offset = offset - period;
+            while (offset < 0.0)
+                offset = offset + period;
+        end
         applied = steps;
         if (offset > 0.0)
             #(offset);
