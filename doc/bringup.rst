@@ -28,8 +28,9 @@ configuration SRAM over JTAG:
    openFPGALoader --cable <cable> build/flow/dfl_top.bit
 
 ``make bitstream`` stops before it packs if the routed design misses timing.
-Write the SPI flash instead by adding ``-f`` to ``openFPGALoader``. Neither
-command has been run on the RTL of this release.
+Write the SPI flash instead by adding ``-f`` to ``openFPGALoader``. ``make
+bitstream`` ran in the release 1.2 run and packed the image. The loader has
+never been run, because no board was at hand.
 
 LEDs
 ----
@@ -355,29 +356,29 @@ exited with 0.
      - status 0x00, then ``RESET_STATUS`` 0 and trace ``CONTROL`` 0 after
        the ``core`` reset
 
-The harness's SDRAM model reported CKE low at every clock throughout, the
-fault of the model that the run record "Host Tool over a Virtual Network
-Device" describes, so the harness itself ended with a failure. That record
-also ran ``identify``, ``run`` and ``trace-offload`` on commit ``3427986``.
-Neither run wrapped the trace ring, scanned the whole range of either knob,
-or ran the memory test with its default block of 4,096 words.
+In that run the harness's SDRAM model reported CKE low at every clock, a
+fault of the board model that ``225a87e`` mended. ``make host-tap`` then
+passed all ten of its steps on that commit and again in the release 1.2 run:
+``identify``, ``read`` until the SDRAM runs, ``trace-arm``, ``run`` of the
+seven rate corpus files (28 blocks checked against the model and zlib),
+``trace-offload`` and a second ``run`` (run record "Host Tool over a
+Virtual Network Device"). Neither run wrapped the trace ring, scanned the
+whole range of either knob, or ran the memory test with its default block
+of 4,096 words.
 
-The top-level tests ``rx_scan_moved_window`` and ``sdram_scan_moved_window``
-drive the scan generators through the testbench's own models, with a board
-whose window lies away from the reset value. On commit ``8b51d37`` the
-receive test probed only the reset tap, which failed as the moved window
-requires (0 of 2 probes answered, 2 FCS errors), and then stopped on a check
-of its own on the result text. The SDRAM test scanned every eighth phase on
-both edges, found phases 8 to 16 on edge 1 and set phase 8, and then failed
-because phase 16 passed the short pattern test where the budget says it
-fails. At that phase the SDRAM model flagged 408 hold violations on the
-command, address and mask pins and 38 on write data, but wrote and read
-every word as sent, so the short pattern test cannot see such a violation in
-simulation.
+The top-level tests drive the scan generators of ``dflhost.bench`` through
+the testbench's own models, with a board whose window lies away from the
+reset value (Top-Level Testbench). ``rx_scan_moved_window`` showed the reset
+tap failing and found the moved window, and ``rx_delay_survives_resets``
+kept the scanned tap through a link loss, an ``rx`` reset, a ``mem`` reset
+and a lock loss. ``sdram_scan_moved_window``
+showed the reset setting failing on a board whose round trip is 4.0 ns
+longer than assumed, found phase 8 on edge 1 in maintenance, and kept it
+through a ``mem`` reset and a lock loss (passed on ``9444d1d``). To keep the tests short the receive scan
+steps 4 taps and the SDRAM scan 8 phases.
 
 Commands that no test has run:
 
-- ``make bitstream`` on the RTL of release 1.2
 - ``openFPGALoader --cable <cable> build/flow/dfl_top.bit``
 - ``dflhost rx-scan`` and ``dflhost sdram-scan`` over their whole ranges
   with the board defaults

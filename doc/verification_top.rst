@@ -1728,6 +1728,31 @@ counterexamples of ``tests/cases/formal``.
      - 998
      - 336
 
+Fixes after the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both failures of the release run were faults of the testbench, and
+``7e03fd2`` and ``9444d1d`` fixed them:
+
+- The harness emulated a PLL lock loss by forcing the PLL model's RST,
+  which also cleared the model's dynamic phase steps, while the knob
+  controller keeps its count through a lock loss as the design assumes. After
+  the lock loss of ``sdram_scan_moved_window`` the SDRAM clock was back at
+  the static phase on a board that needs phase 8 on edge 1, every read beat
+  missed the capture window, and the stream aborted again and again with
+  code 12. The harness now forces a model-only ``unlock`` net, which drops
+  the lock and stops the outputs without RST, and the model's restarted
+  outputs start at the phase that they had reached.
+- ``maintenance_drops_spool`` took a knob restart in maintenance to be seen
+  by the SDRAM model's power-up figures, which a restart without the 200 us
+  wait leaves unchanged. The model now counts mode-register loads, and the
+  test sees one per restart.
+
+On ``7e03fd2`` ``maintenance_drops_spool`` (264 s), ``pll_lock_loss_10us``
+(296 s) and ``rx_delay_survives_resets`` (327 s) passed, and on
+``9444d1d`` ``sdram_scan_moved_window`` (500 s) passed with those two
+again. The rest of the set was not run again on those commits.
+
 Line coverage over these 78 runs is 98.2 % (2,275 of 2,316 points), above
 the 90 % target. The modules below 95 % are listed here, and the generated
 table after it gives every line that no run reached, with the reason class
