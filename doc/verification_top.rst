@@ -429,7 +429,8 @@ Results
 
 The disturbed set ran on commit ``9e9a79a``, after the second merge of the
 MAC fixes and the knobs, and before that on ``1406548`` and ``c1a5d34``.
-The drain ran on ``8715c2e``, before the merges. The run record "Top-Level
+The drain ran on ``8715c2e``, before the merges, and passed again in the
+release 1.2 run of ``2bff542`` (518 blocks, 504.7 ms simulated). The run record "Top-Level
 Line-Rate Runs with Disturbances" gives every figure.
 
 .. list-table::
@@ -507,7 +508,7 @@ Line-Rate Runs with Disturbances" gives every figure.
      - 518 of 518
      - not run
      - not run
-     - passed on ``8715c2e``
+     - passed on ``8715c2e`` and ``2bff542``
 
 On ``1406548`` every run failed on one point alone. At power-up, 1.4 us
 after the SDRAM finished its initialization and before the host sent

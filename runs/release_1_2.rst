@@ -7,9 +7,10 @@ steps at a time and nine top-level tests at a time (``RELEASE_JOBS`` 5,
 ``RELEASE_TOP_TB_JOBS`` 9). It started at 16:39 UTC on 2026-12-21 on the
 15-core machine, beside a clean-checkout CI run of ``b6cfb28`` and, later,
 the reruns named below, so its wall times are those of a shared machine.
-When this record was written every step but one had ended: 31 passed
-and 4 failed. The drain of the whole spool, one simulation on one core, was
-still running after two hours (it took 81 minutes alone on ``8715c2e``).
+The run ended after 7,533 s ("release: FAILED or not run: sdram-test
+top-coverage four-state mac-ooc-seeds"): 32 of its 36 steps passed and 4
+failed. The drain of the whole spool, one simulation on one core, was the
+last step to end.
 
 The commit adds the bench bring-up of the plan: the receive delay and the
 SDRAM clock phase as run-time knobs with a maintenance mode, the
@@ -80,10 +81,11 @@ the MAC timing pass with the receive report copied into flops.
        long lock loss, and clock drift; every block checked, 15 to 20 per
        run
    * - ``top-rate-drain``
-     - not ended
-     - still running when this record was written; on ``8715c2e`` it
-       passed with 518 blocks sent, committed and checked, 505 ms simulated
-       (run record "Top-Level Line-Rate Runs with Disturbances")
+     - pass
+     - the input ring filled to 31.97 MiB under credit (least credit 6
+       units, the host waited 2.72 ms), then the whole spool drained: 518
+       blocks sent, committed and checked against the model in 504.7 ms
+       simulated, 104 minutes of wall time
    * - ``host-tap``
      - pass
      - 10 of 10 steps, 25.4 ms simulated, 28 blocks checked against the

@@ -511,8 +511,11 @@ These points were not run or not checked:
 - The runs do not show that the engine compressed the blocks in flight
   again after the ``core`` and ``mem`` resets, only that every block came
   back equal to the model.
-- The drain ran once, on commit ``8715c2e`` before the merge, and takes
-  81 minutes on one core. It was not repeated on the merged tree. A ``credit_drain`` that starts from a
+- The drain ran on commit ``8715c2e`` before the merge (81 minutes on one
+  core) and again in the release 1.2 run of ``2bff542``, where it passed
+  with 518 blocks sent, committed and checked in 504.7 ms simulated and
+  104 minutes of wall time on a loaded machine (run record "Release
+  1.2"). A ``credit_drain`` that starts from a
   saved simulator state after the fill would take about half as long, and
   was not built.
 - The trace capture that runs beside the traffic is neither offloaded nor
