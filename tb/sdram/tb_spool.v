@@ -340,16 +340,22 @@ module tb_spool;
         input [31:0] wdata;
         begin
             @(posedge mem_clk);
-            rb_req_valid <= 1'b1;
-            rb_req_write <= write;
-            rb_req_addr  <= addr;
-            rb_req_wdata <= wdata;
+            #0.1;
+            rb_req_valid = 1'b1;
+            rb_req_write = write;
+            rb_req_addr  = addr;
+            rb_req_wdata = wdata;
             @(posedge mem_clk);
-            while (!rb_req_ready)
+            #0.1;
+            while (!rb_req_ready) begin
                 @(posedge mem_clk);
-            rb_req_valid <= 1'b0;
-            while (!rb_rsp_valid)
+                #0.1;
+            end
+            rb_req_valid = 1'b0;
+            while (!rb_rsp_valid) begin
                 @(posedge mem_clk);
+                #0.1;
+            end
             rb_data  = rb_rsp_rdata;
             rb_error = rb_rsp_error;
         end
