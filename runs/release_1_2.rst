@@ -61,11 +61,8 @@ the MAC timing pass with the receive report copied into flops.
      - the Icarus spool testbench, the crossing and arbiter testbenches
        passed, but the spool testbench in Verilator failed: every register
        read after the rate check returned the value of the read before it
-       (``port 1 counts 453 requests, 494 granted``). The same testbench
-       passes at ``36e74ff`` and fails from ``7c9928c``, the commit that
-       gave the SDRAM board model its run-time trace delay, so the cause
-       lies in the board model's scheduling under Verilator, not in the
-       RTL. It was not traced further.
+       (``port 1 counts 453 requests, 494 granted``), a race of the
+       testbench with its clock edge (below)
    * - ``sdram-plant``, ``mac-test``
      - pass
      - every planted SDRAM fault caught; 24 MAC testbench tests
@@ -235,10 +232,12 @@ not identical, and it was not placed and routed.
 register checks on, every register read returned the value of the read
 before it. The Icarus run of the same testbench passed, and the Verilator
 run passes at ``36e74ff`` and fails from ``7c9928c``, which gave the SDRAM
-board model its run-time trace delay and setup checks, so the cause lies in
-the model's event scheduling under Verilator, not in the RTL. Delaying the
-testbench's sampling by 0.1 ns did not change it. It was not traced
-further and is listed.
+board model its run-time trace delay and setup checks. The testbench drove
+and sampled its register port on the clock edge, and under Verilator the
+model's new delayed processes changed which side of the edge it saw.
+Delaying only the sampling by 0.1 ns did not change it. ``847d575`` drives
+and samples the port 0.1 ns after the edge, and there ``make sdram-test``
+passed and ``make sdram-plant`` caught every planted fault.
 
 ``top-coverage`` failed on two testbench faults. The harness emulated a
 lock loss by forcing the PLL model's RST, which cleared the dynamic phase
