@@ -410,20 +410,27 @@ def occupancy(rows, name, step_us):
     return "\n".join(lines) + "\n"
 
 
-# Planted fault: one byte of one model stream flipped, which must fail the run
-def spoiled_check(args):
-    if args.set == "disturb":
-        return tool_checks(args)
+# Copy the text job with byte 100 of block 0's model stream flipped
+def spoiled_copy(args, name):
     build = Path(args.build).resolve()
     source = build / f"jobs_{args.set}" / "rate_text_65536"
-    prepare("spoiled_text", "rate_text.bin", 65536, Path(args.dflc).resolve(), source)
-    folder = build / f"jobs_{args.set}" / "spoiled_text"
+    prepare(name, "rate_text.bin", 65536, Path(args.dflc).resolve(), source)
+    folder = build / f"jobs_{args.set}" / name
     folder.mkdir(parents=True, exist_ok=True)
     for path in source.iterdir():
         (folder / path.name).write_bytes(path.read_bytes())
     stream = bytearray((folder / "stream.0.bin").read_bytes())
     stream[100] ^= 0x01
     (folder / "stream.0.bin").write_bytes(bytes(stream))
+    return source, folder
+
+
+# Planted fault: one byte of one model stream flipped, which must fail the run
+def spoiled_check(args):
+    if args.set == "disturb":
+        return tool_checks(args)
+    build = Path(args.build).resolve()
+    folder = spoiled_copy(args, "spoiled_text")[1]
     name = "spoiled_text" if args.set == "corpus" else f"spoiled_{args.set}"
     out = build / "runs" / name
     out.mkdir(parents=True, exist_ok=True)
@@ -443,15 +450,7 @@ def spoiled_check(args):
 # byte behind the host tool, and a reset_rx that expects code 9
 def tool_checks(args):
     build = Path(args.build).resolve()
-    source = build / f"jobs_{args.set}" / "rate_text_65536"
-    prepare("spoiled_tool", "rate_text.bin", 65536, Path(args.dflc).resolve(), source)
-    folder = build / f"jobs_{args.set}" / "spoiled_tool"
-    folder.mkdir(parents=True, exist_ok=True)
-    for path in source.iterdir():
-        (folder / path.name).write_bytes(path.read_bytes())
-    stream = bytearray((folder / "stream.0.bin").read_bytes())
-    stream[100] ^= 0x01
-    (folder / "stream.0.bin").write_bytes(bytes(stream))
+    source, folder = spoiled_copy(args, "spoiled_tool")
     simulator = str(build / "obj" / "rate_sim")
     checks = [
         ("spoiled_tool", folder, ["--window-us", "200", "--drain-us", "4000"],
