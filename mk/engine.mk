@@ -5,10 +5,14 @@ ENGINE_FPGA_WRAPPERS := $(sort $(wildcard rtl/wrappers/fpga/*.v))
 ENGINE_FREQ ?= 67
 ENGINE_SEED ?= 1
 
-.PHONY: engine-smoke engine-smoke-long engine-smoke-fpga engine-ooc engine-ooc-parts
+.PHONY: engine-smoke engine-smoke-long engine-smoke-fpga engine-rewind engine-ooc engine-ooc-parts
 
 engine-smoke: $(BUILD)/model/dflc
 	python3 tb/encoder_smoke/run_engine.py --dflc $(BUILD)/model/dflc --out $(BUILD)/engine/smoke
+
+# Bad-record rewind swept against the return of the spool ports, in Verilator
+engine-rewind: $(BUILD)/model/dflc
+	python3 tb/encoder_smoke/run_engine.py --rewind-sweep --dflc $(BUILD)/model/dflc --out $(BUILD)/engine/rewind
 
 engine-smoke-long: $(BUILD)/model/dflc
 	python3 tb/encoder_smoke/run_engine.py --long --dflc $(BUILD)/model/dflc --out $(BUILD)/engine/smoke

@@ -247,6 +247,24 @@ both views.
        the slots of records 0 to 19 with the record error bit set (the
        testbench does not rewind ``in_commit``, so the engine waits)
 
+The spool memory of the testbench checks three rules of "Errors" in every
+run: no read is taken while ``pointers_valid`` is low, nothing is in flight
+on either port (read, slot write or write acknowledge) in a cycle in which
+the data path restarts with the ports up, and no unit is read again while its
+first request is still in flight.
+
+``make engine-rewind`` builds the same testbench with Verilator and sweeps a
+bad record's rewind against a return of the spool ports, as a ``mem`` reset
+or a maintenance entry makes it. Each trial lays three blocks, a bad record
+and one block after it at the current ``in_commit`` and commits them. Both
+ports go down 3 cycles after ``record_abort`` rises, for 6 to 35 cycles, and
+``in_commit`` is rewound to ``record_unit`` from 8 cycles before to 12
+cycles after the ports return, 630 trials in all. Once ``record_abort``
+falls the testbench mends the record in memory and commits it again, as the
+host's resend would land it. Every trial must end within 100,000 cycles with
+its five slots equal to ``dflc compress``, and the sweep stops at the first
+trial that does not.
+
 ``make engine-smoke-long`` adds a 64 KiB block, which keeps one lane busy for
 about 100,000 cycles while the other blocks wait for it in the release
 order. The test does not reset the shell side of the spool ports and does not

@@ -75,10 +75,15 @@ def build_records(blocks, in_start, out_start, bad=None):
 
 
 def check_slots(dump, blocks, expected, out_start):
-    problems = []
     words = [int(line, 16) for line in dump.read_text().split()]
     if len(words) != 32768:
         return [f"dump has {len(words)} words"]
+    return check_slot_words(words, blocks, expected, out_start)
+
+
+def check_slot_words(words, blocks, expected, out_start):
+    """Problems with the slots of blocks from out_start in the output ring image words"""
+    problems = []
     slot = out_start
     for number, (stream, data) in enumerate(blocks):
         base = (slot & 0xFFF) * 8
@@ -110,6 +115,107 @@ def check_slots(dump, blocks, expected, out_start):
     return problems
 
 
+def sweep_trials(dump, blocks, expected, count):
+    """Check every trial of a rewind sweep dump, return the problems"""
+    problems = []
+    trials = 0
+    lines = dump.read_text().split("\n") if dump.exists() else []
+    size = 8 * sum(slot_units(len(data)) for _, data in blocks)
+    index = 0
+    while index < len(lines) and lines[index].startswith("trial "):
+        _, offset, down, base = lines[index].split()
+        body = lines[index + 1:index + 1 + size]
+        index += 1 + size
+        if len(body) != size:
+            problems.append(f"trial at offset {offset}, down {down}: {len(body)} of {size} slot words dumped")
+            break
+        base = int(base, 16)
+        words = [0] * 32768
+        for number, line in enumerate(body):
+            words[((base + number // 8) & 0xFFF) * 8 + number % 8] = int(line, 16)
+        problems += [f"offset {offset}, down {down}: {problem}"
+                     for problem in check_slot_words(words, blocks, expected, base)]
+        trials += 1
+    if index < len(lines) and lines[index].strip():
+        problems.append(f"unparsed dump line {index + 1}: {lines[index][:60]}")
+    if trials != count:
+        problems.append(f"{trials} of {count} trials finished")
+    return problems
+
+
+def rewind_sweep(args, out, dflc):
+    """Sweep a bad-record rewind against the return of the spool ports"""
+    offsets = [int(text) for text in args.offsets.split(":")]
+    downs = [int(text) for text in args.downs.split(":")]
+    count = (offsets[1] - offsets[0] + 1) * (downs[1] - downs[0] + 1)
+
+    # Three blocks in flight, the bad record, one block after it
+    pieces = [("ci_mix_4k.bin", 0, 700), ("ci_repeat_2k.bin", 0, 600), ("edge_length.bin", 0, 800),
+              ("ci_records_1k.bin", 0, 300), ("ci_text_100.bin", 0, 100)]
+    blocks, expected = [], []
+    for name, start, length in pieces:
+        path = ROOT / "tests/cases" / name
+        if not path.exists():
+            print(f"engine rewind: FAIL, {path.relative_to(ROOT)} missing")
+            return 1
+        data = path.read_bytes()[start:start + length]
+        piece = out / f"{name}.{length}"
+        piece.write_bytes(data)
+        subprocess.run([str(dflc), "compress", str(piece), "--block", str(length), "--out", str(piece) + ".z"],
+                       check=True, capture_output=True)
+        blocks.append((0, data))
+        expected.append(pathlib.Path(f"{piece}.z.0.bin").read_bytes())
+    if args.break_expected:
+        expected[1] = bytes([expected[1][0] ^ 1]) + expected[1][1:]
+    bad = 3
+
+    in_start = RING_UNITS - 37
+    out_start = (RING_UNITS - 53) | RING_UNITS
+    memory, ends, slot_ends = build_records(blocks, in_start, out_start, bad)
+    memory_path = out / "memory.rewind.hex"
+    with memory_path.open("w") as handle:
+        for index in range(65536):
+            handle.write(f"{memory.get(index, 0):016x}\n")
+    records_path = out / "records.rewind.txt"
+    with records_path.open("w") as handle:
+        handle.write(f"{in_start:05x} {out_start:05x} {slot_ends[-1]:05x} {len(ends)}\n")
+        for end in ends:
+            handle.write(f"{end:05x}\n")
+
+    # Verilator, because the sweep runs about a thousand times longer than a smoke run
+    sources = [HERE / "tb_engine.v"] + sorted((ROOT / "rtl/engine").glob("*.v")) + \
+        sorted((ROOT / "rtl/wrappers/asic").glob("*.v"))
+    print(f"engine rewind: building the engine testbench with Verilator, {count} trials of "
+          f"{len(blocks)} blocks", flush=True)
+    build = subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint",
+                            "-Wno-style", "--top-module", "tb_engine", "-Mdir", str(out / "obj"), "-o", "tb_engine"]
+                           + [str(source) for source in sources], capture_output=True, text=True)
+    if build.returncode != 0:
+        print(build.stdout[-2000:] + build.stderr[-2000:])
+        print("engine rewind: FAIL, the testbench did not build")
+        return 1
+
+    dump = out / "slots.rewind.txt"
+    dump.unlink(missing_ok=True)
+    command = [str(out / "obj" / "tb_engine"), f"+memory={memory_path}", f"+records={records_path}",
+               f"+dump={dump}", "+seed=5", "+stall=10", "+sweep=1", f"+bad={bad}",
+               f"+offset_first={offsets[0]}", f"+offset_last={offsets[1]}",
+               f"+down_first={downs[0]}", f"+down_last={downs[1]}"]
+    log = []
+    with subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True) as process:
+        for line in process.stdout:
+            log.append(line)
+            if line.startswith("tb_engine:"):
+                print("    " + line.rstrip(), flush=True)
+    (out / "run.rewind.log").write_text("".join(log))
+    problems = [] if any(line.startswith("tb_engine: PASS") for line in log) else ["testbench did not pass"]
+    problems += sweep_trials(dump, blocks, expected, count)
+    for problem in problems[:12]:
+        print(f"    {problem}")
+    print(f"engine rewind: {'FAIL' if problems else 'ok'}, {count} trials asked", flush=True)
+    return 1 if problems else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dflc", default=str(ROOT / "build/model/dflc"))
@@ -120,6 +226,10 @@ def main():
                         help="wrapper view; fpga uses the DP16KD model of the unit testbench")
     parser.add_argument("--break-expected", action="store_true",
                         help="change one expected byte to show that the check fails")
+    parser.add_argument("--rewind-sweep", action="store_true",
+                        help="sweep a bad-record rewind against the return of the spool ports instead")
+    parser.add_argument("--offsets", default="-8:12", help="first:last cycle of the rewind against the return")
+    parser.add_argument("--downs", default="6:35", help="first:last port-down time in cycles")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)
@@ -128,6 +238,8 @@ def main():
     if not dflc.exists():
         print(f"engine smoke: FAIL, {dflc} missing (make model-bin)")
         return 1
+    if args.rewind_sweep:
+        return rewind_sweep(args, out, dflc)
 
     # Split the case files into blocks of two streams
     blocks, expected = [], []

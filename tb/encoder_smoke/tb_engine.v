@@ -27,6 +27,9 @@ module tb_engine;
     reg  [19:0] out_done_start;
     wire [19:0] out_done;
     wire        pointers_valid;
+    wire        record_abort;
+    wire [19:0] record_unit;
+    wire [31:0] record_block;
 
     reg         port_up = 1'b0;
     wire        in_req_valid;
@@ -73,6 +76,9 @@ module tb_engine;
         .out_done_start (out_done_start),
         .out_done       (out_done),
         .pointers_valid (pointers_valid),
+        .record_abort   (record_abort),
+        .record_unit    (record_unit),
+        .record_block   (record_block),
         .in_port_up     (port_up),
         .in_req_valid   (in_req_valid),
         .in_req_ready   (in_req_ready),
@@ -121,6 +127,8 @@ module tb_engine;
     integer file;
     integer status;
     integer events_seen;
+    integer sweep;
+    integer data_run;
     reg [19:0] record_end [0:4095];
     reg [19:0] in_start;
     reg [19:0] out_start;
@@ -139,6 +147,7 @@ module tb_engine;
         errors = 0;
         cycle = 0;
         events_seen = 0;
+        data_run = 0;
         if (!$value$plusargs("memory=%s", path)) begin
             $display("tb_engine: FAIL, no +memory= given");
             $finish;
@@ -176,6 +185,8 @@ module tb_engine;
             out_space = 4000;
         if (!$value$plusargs("max_cycles=%d", max_cycles))
             max_cycles = 400000;
+        if (!$value$plusargs("sweep=%d", sweep))
+            sweep = 0;
 
         in_commit      = in_start;
         in_free_start  = in_start;
@@ -227,25 +238,51 @@ module tb_engine;
 
     // Input ring read port
     reg [20:0] read_queue [0:15];
+    integer    read_run [0:15];
     integer    read_count = 0;
     integer    read_beat = 0;
     integer    read_delay = 0;
     integer    k;
+    reg        port_was_up = 1'b0;
 
     // A reset or a port drop loses the requests in flight, as in the shell
     always @(posedge clk) begin
+        port_was_up <= port_up;
         if (!rst_n || !port_up) begin
             read_count   = 0;
             read_beat    = 0;
             in_rd_valid  <= 1'b0;
             in_req_ready <= 1'b0;
         end else begin
+
+            // Check that a restart with the ports up finds no read in flight
+            if (port_was_up && !pointers_valid) begin
+                if (read_count != 0) begin
+                    $display("tb_engine: data path restarted with %0d reads in flight at cycle %0d",
+                             read_count, cycle);
+                    errors = errors + 1;
+                end
+                data_run = data_run + 1;
+            end
+
             if (in_req_valid && in_req_ready) begin
                 if (in_req_write) begin
                     $display("tb_engine: write request on the input port at cycle %0d", cycle);
                     errors = errors + 1;
                 end
+                if (!pointers_valid) begin
+                    $display("tb_engine: read of unit %h taken while the data path is in reset at cycle %0d",
+                             in_req_addr, cycle);
+                    errors = errors + 1;
+                end
+                for (k = 0; k < read_count; k = k + 1)
+                    if (read_queue[k] == in_req_addr) begin
+                        $display("tb_engine: read of unit %h issued again while its first request is in flight at cycle %0d",
+                                 in_req_addr, cycle);
+                        errors = errors + 1;
+                    end
                 read_queue[read_count] = in_req_addr;
+                read_run[read_count] = data_run;
                 read_count = read_count + 1;
                 if (read_count == 1)
                     read_delay = 8 + $unsigned($random(seed)) % 24;
@@ -253,11 +290,18 @@ module tb_engine;
             in_req_ready <= read_count < 15 && !chance(stall);
 
             if (in_rd_valid && in_rd_ready) begin
+                if (read_run[0] != data_run) begin
+                    $display("tb_engine: read beat of unit %h, requested before the restart, taken at cycle %0d",
+                             read_queue[0], cycle);
+                    errors = errors + 1;
+                end
                 read_beat = read_beat + 1;
                 if (read_beat == 8) begin
                     read_beat = 0;
-                    for (k = 0; k < 15; k = k + 1)
+                    for (k = 0; k < 15; k = k + 1) begin
                         read_queue[k] = read_queue[k + 1];
+                        read_run[k]   = read_run[k + 1];
+                    end
                     read_count = read_count - 1;
                     read_delay = $unsigned($random(seed)) % 6;
                 end
@@ -290,6 +334,11 @@ module tb_engine;
             out_wr_ack    <= 1'b0;
         end else begin
             out_wr_ack <= 1'b0;
+            if (port_was_up && !pointers_valid && (write_count != 0 || write_beat != 0 || ack_pending != 0)) begin
+                $display("tb_engine: data path restarted with %0d slot writes and %0d acknowledges in flight at cycle %0d",
+                         write_count, ack_pending, cycle);
+                errors = errors + 1;
+            end
             if (out_req_valid && out_req_ready) begin
                 if (!out_req_write) begin
                     $display("tb_engine: read request on the slot port at cycle %0d", cycle);
@@ -412,9 +461,168 @@ module tb_engine;
         end
     endtask
 
+    // Bad record rewind against a return of the spool ports
+    // Each trial lays the same records, the bad one among them, at the
+    // current in_commit, commits them, drops both ports a few cycles after
+    // record_abort rises and rewinds in_commit to record_unit a given number
+    // of cycles before or after the ports return. Once record_abort falls the
+    // bad record is mended in memory and committed again, as the host's
+    // resend would land it, and the trial ends when its last slot is done.
+    integer    bad;
+    integer    offset;
+    integer    offset_first;
+    integer    offset_last;
+    integer    down;
+    integer    down_first;
+    integer    down_last;
+    integer    trials;
+    integer    since;
+    integer    word;
+    integer    total_units;
+    integer    slot_total;
+    reg [19:0] base_in;
+    reg [19:0] base_out;
+    reg [19:0] slot_unit;
+    reg [19:0] record_at;
+    reg [63:0] template [0:32767];
+    reg        stopped;
+
+    task run_trial;
+        begin
+
+            // Lay the records and clear the slots
+            for (word = 0; word < 8 * total_units; word = word + 1) begin
+                record_at = base_in + word[22:3];
+                memory[memory_index({2'b00, record_at[18:0]}, word[2:0])] = template[word];
+            end
+            for (word = 0; word < 8 * slot_total; word = word + 1) begin
+                slot_unit = base_out + word[22:3];
+                memory[memory_index({2'b01, slot_unit[18:0]}, word[2:0])] = 64'd0;
+            end
+            @(posedge clk);
+            in_commit <= base_in + total_units[19:0];
+
+            // Wait for the abort
+            since = 0;
+            while (!record_abort && since < 20000) begin
+                @(posedge clk);
+                since = since + 1;
+            end
+            if (!record_abort) begin
+                $display("tb_engine: offset %0d, down %0d: no record_abort within 20000 cycles", offset, down);
+                errors = errors + 1;
+                stopped = 1'b1;
+            end else if (record_unit != base_in + record_end[bad - 1] - in_start) begin
+                $display("tb_engine: offset %0d, down %0d: record_unit %h, bad record at %h", offset, down,
+                         record_unit, base_in + record_end[bad - 1] - in_start);
+                errors = errors + 1;
+            end
+
+            // Drop the ports three cycles later and rewind around their return
+            since = 0;
+            while (!stopped && (since <= 3 + down || since <= 3 + down + offset)) begin
+                if (since == 3)
+                    port_up <= 1'b0;
+                if (since == 3 + down)
+                    port_up <= 1'b1;
+                if (since == 3 + down + offset)
+                    in_commit <= record_unit;
+                @(posedge clk);
+                since = since + 1;
+            end
+
+            // Send the record again once the engine has restarted
+            since = 0;
+            while (!stopped && record_abort && since < 20000) begin
+                @(posedge clk);
+                since = since + 1;
+            end
+            if (!stopped && record_abort) begin
+                $display("tb_engine: offset %0d, down %0d: record_abort still high 20000 cycles after the rewind",
+                         offset, down);
+                errors = errors + 1;
+                stopped = 1'b1;
+            end
+            if (!stopped) begin
+                repeat (20) @(posedge clk);
+                memory[memory_index({2'b00, record_unit[18:0]}, 3'd0)] =
+                    memory[memory_index({2'b00, record_unit[18:0]}, 3'd0)] ^ 64'h0100;
+                in_commit <= base_in + total_units[19:0];
+            end
+
+            // Wait for the last slot
+            since = 0;
+            while (!stopped && !(pointers_valid && out_done == base_out + slot_total[19:0]) && since < 100000) begin
+                @(posedge clk);
+                since = since + 1;
+            end
+            if (!stopped && since == 100000) begin
+                $display("tb_engine: offset %0d, down %0d: blocks stopped, out_done %h after 100000 cycles, expected %h",
+                         offset, down, out_done, base_out + slot_total[19:0]);
+                errors = errors + 1;
+                stopped = 1'b1;
+            end
+
+            // Dump the slots of the trial
+            if (!stopped) begin
+                repeat (20) @(posedge clk);
+                $fdisplay(file, "trial %0d %0d %05x", offset, down, base_out);
+                for (word = 0; word < 8 * slot_total; word = word + 1) begin
+                    slot_unit = base_out + word[22:3];
+                    $fdisplay(file, "%016x", memory[memory_index({2'b01, slot_unit[18:0]}, word[2:0])]);
+                end
+                base_in  = base_in + total_units[19:0];
+                base_out = base_out + slot_total[19:0];
+                trials   = trials + 1;
+            end
+        end
+    endtask
+
+    initial begin
+        wait (rst_n);
+        if (sweep) begin
+            if (!$value$plusargs("bad=%d", bad))
+                bad = 1;
+            if (!$value$plusargs("offset_first=%d", offset_first))
+                offset_first = -8;
+            if (!$value$plusargs("offset_last=%d", offset_last))
+                offset_last = 12;
+            if (!$value$plusargs("down_first=%d", down_first))
+                down_first = 6;
+            if (!$value$plusargs("down_last=%d", down_last))
+                down_last = 35;
+            total_units = record_end[record_count - 1] - in_start;
+            slot_total  = out_final - out_start;
+            for (word = 0; word < 8 * total_units; word = word + 1) begin
+                record_at = in_start + word[22:3];
+                template[word] = memory[memory_index({2'b00, record_at[18:0]}, word[2:0])];
+            end
+            base_in  = in_start;
+            base_out = out_start;
+            trials   = 0;
+            stopped  = 1'b0;
+            file = $fopen(dump_path, "w");
+            $display("tb_engine: sweep of offsets %0d to %0d and port-down times %0d to %0d, record %0d bad",
+                     offset_first, offset_last, down_first, down_last, bad);
+            for (offset = offset_first; offset <= offset_last && !stopped; offset = offset + 1) begin
+                for (down = down_first; down <= down_last && !stopped; down = down + 1)
+                    run_trial;
+                $display("tb_engine: offset %0d done, %0d trials, %0d errors, cycle %0d", offset, trials, errors, cycle);
+            end
+            $fclose(file);
+            $display("tb_engine: %0d trials, in_free %h, out_done %h, %0d cycles", trials, in_free, out_done, cycle);
+            if (errors == 0 && !stopped)
+                $display("tb_engine: PASS");
+            else
+                $display("tb_engine: FAIL with %0d errors", errors);
+            $finish;
+        end
+    end
+
     // Finish when the last slot is complete
     initial begin
         wait (rst_n);
+        wait (!sweep);
 
         // Hold dispatch for a while if asked
         if (hold_cycles > 0) begin
