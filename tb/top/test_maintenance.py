@@ -1,11 +1,11 @@
 # Maintenance mode and knob writes that meet
 
 import cocotb
-from cocotb.triggers import Timer
+from cocotb.triggers import ReadOnly, RisingEdge, Timer
 from cocotb.utils import get_sim_time
 
 import trace_host as th
-from board import RX_LAST_BLOCK, SDRAM_STATUS, STATUS_OK, Board
+from board import ENGINE_IN_READ, RX_LAST_BLOCK, RX_STREAM, SDRAM_STATUS, STATUS_OK, Board
 from host import CheckFailure, fr
 from knobs import (MAINTENANCE, RX_DELAY, RX_DELAY_RESET, SDRAM_PHASE, STATUS_ERROR, Knobs, bench_module,
                    drive_bench)
@@ -18,6 +18,8 @@ TX_OUT_FREE = 0x4020
 TX_OUT_DONE = 0x4028
 RX_ABORT = 0x5018
 IN_COMMIT = 0x5030
+ENGINE_IN_FREE = 0x1014
+RING_MASK = (1 << 19) - 1
 
 # Spool ports 0 to 5 go down in maintenance, port 6 (register access) stays up
 SPOOL_PORTS = 0x3F << 8
@@ -147,6 +149,87 @@ async def maintenance_drops_spool(dut):
     await check_full_credit(board)
     if failures:
         raise CheckFailure("; ".join(failures))
+    await board.finish()
+
+
+async def watch_engine_reads(board, overreads):
+    """Note every input ring read that the engine issues at or beyond in_commit"""
+    top = board.dut.u_top
+    try:
+        clock, engine = top.clk_core, top.u_engine
+        valid, ready, address, commit = engine.in_req_valid, engine.in_req_ready, engine.in_req_addr, engine.in_commit
+    except AttributeError:
+        raise CheckFailure("the engine's input read port is not visible in this build")
+    while True:
+        await RisingEdge(clock)
+        await ReadOnly()
+        if str(valid.value) != "1" or str(ready.value) != "1":
+            continue
+        unit = int(address.value) & RING_MASK
+        ahead = (unit - int(commit.value)) & RING_MASK
+        if ahead < 1 << 17:
+            overreads.append((get_sim_time("ns"), unit, int(commit.value)))
+
+
+# Maintenance entered while the engine has blocks dispatched beyond in_free
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def maintenance_blocks_in_flight(dut):
+    board = await Board(dut).start()
+    knobs = Knobs(board)
+    host = board.host
+    host.expected_aborts = {14}
+    overreads = []
+    cocotb.start_soon(watch_engine_reads(board, overreads))
+
+    # Twelve blocks back to back, held after 100 us
+    blocks = case_blocks("edge_codes.bin", count=6, length=3000) + case_blocks("ci_mix_4k.bin") + \
+        case_blocks("ci_repeat_2k.bin") + case_blocks("ci_records_1k.bin") + case_blocks("ci_text_100.bin")
+    numbers = host.submit_all(blocks)
+    await Timer(100, "us")
+    host.hold(True)
+    await Timer(5, "us")
+    last = await board.read_ok(RX_LAST_BLOCK)
+    stream = await board.read_ok(RX_STREAM) & 0xFFFF
+    in_read, in_free = await board.read_ok(ENGINE_IN_READ), await board.read_ok(ENGINE_IN_FREE)
+    board.log.info("test: %d blocks from %d sent, last committed %d, stream %d, engine IN_READ 0x%05X, "
+                   "IN_FREE 0x%05X", len(numbers), numbers[0], last, stream, in_read, in_free)
+    if in_read == in_free:
+        raise CheckFailure("the engine had no block dispatched beyond in_free before the entry")
+
+    # Enter and leave
+    entered = get_sim_time("ns")
+    await knobs.enter_maintenance()
+    await Timer(30, "us")
+    await knobs.leave_maintenance()
+    host.hold(False)
+
+    # Knob specification, "Requests that meet": the stream aborts with code 14
+    # and the status frame names the last committed block
+    failures = []
+    await host.wait_frame(fr.TYPE_STATUS, 400, after_ns=entered)
+    await Timer(20, "us")
+
+    def statuses():
+        return [(h.code, h.stream, h.block) for when, h, _ in host.received
+                if h is not None and h.type == fr.TYPE_STATUS and when > entered]
+
+    board.log.info("test: status frames since the entry %s", statuses())
+    if statuses() != [(14, (stream + 1) & 0xFFFF, last)]:
+        failures.append(f"status frames since the entry {statuses()}, expected one with code 14, "
+                        f"stream {stream + 1}, block {last}")
+    for when, unit, commit in overreads[:4]:
+        failures.append(f"the engine read unit 0x{unit:05X} at {when / 1000:.3f} us with in_commit 0x{commit:05X}")
+    for failure in failures:
+        board.log.error("test: %s", failure)
+    if failures:
+        raise CheckFailure(f"{len(failures)} problems, first: {failures[0]}")
+
+    # Every block whose output had not arrived comes back
+    await board.wait_done(limit_us=1500)
+    board.log.info("test: %d blocks sent again, status frames %s", host.session.counters["resubmitted"], statuses())
+    if len(statuses()) != 1 or overreads:
+        raise CheckFailure(f"status frames {statuses()}, {len(overreads)} reads at or beyond in_commit")
+    await check_full_credit(board)
     await board.finish()
 
 
