@@ -1293,6 +1293,107 @@ carry the RTL merged in ``94d4cfd``.
      - pass on ``94d4cfd`` (282 s, 1,018 us)
 
 
+Ring pointer and restart tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three tests below check at the pins, the registers and the engine's
+ports that the ring pointers restart with a reset of ``ref``, that the engine
+reads nothing beyond the committed ring at a contents loss, and that a
+bad-record restart waits for the spool ports to go quiet. The third runs in
+the engine testbench, because the pins cannot place a rewind a given number
+of cycles before the spool ports return. You run it with
+``make engine-rewind`` (Engine, "Verification"), and CI runs it too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 16 12
+
+   * - Test
+     - What it checks
+     - Specification
+     - Result
+   * - ``reset_pin_ring_pointers`` (``test_reset_pin.py``)
+     - A stream of four blocks of 500 to 3,500 bytes is compressed and
+       acknowledged, and the reset pin is then held low for 1 us, for 13 us
+       on the second round and for 30 us on the third. After power-up and
+       after each press, once the domains and the SDRAM run again, the
+       engine's ``IN_READ``, ``IN_FREE``, ``OUT_RESERVE`` and ``OUT_DONE``
+       and the MAC's ``IN_WRITE``, ``IN_COMMIT``, ``OUT_FREE`` and
+       ``OUT_DONE`` must read 0, the last committed block 0xFFFF_FFFF, and
+       the first credit frame must grant the whole ring of 2^19 units. A new
+       host session sends the next stream, whose blocks must match the model.
+     - Clocks and resets; Clock and Reset Plan, Ring pointers
+     - fails on the RTL of the base commit
+   * - ``maintenance_blocks_in_flight`` (``test_maintenance.py``)
+     - Twelve blocks of 100 to 3,000 bytes are sent back to back, the host
+       holds its input 100 us later, and maintenance is entered while the
+       engine's ``IN_READ`` lies beyond ``IN_FREE``, then left 30 us later.
+       The host must get exactly one status frame, with code 14, the stream
+       raised by one and the last committed block. The engine must take no
+       read of a unit at or beyond its ``in_commit`` input, which the test
+       watches in every core cycle. Every block whose output had not arrived
+       must come back after the host sends it again, and the whole ring must
+       come back in credit.
+     - Knobs, Resets and requests that meet; MAC, Streams and aborts
+     - fails on the RTL of the base commit
+   * - ``make engine-rewind``
+     - 630 trials, each with three blocks in flight, a bad record and one
+       block after it. Both spool ports go down for 6 to 35 cycles after
+       ``record_abort`` rises, and ``in_commit`` is rewound to
+       ``record_unit`` from 8 cycles before to 12 cycles after they return.
+       No read may be taken while ``pointers_valid`` is low, nothing may be
+       in flight on either port when the data path restarts, no unit may be
+       read again while its first request is in flight, and every trial must
+       end within 100,000 cycles with slots equal to ``dflc compress``.
+     - Engine, Errors
+     - fails on the RTL of the base commit
+
+The three were run on the RTL of ``316e693``, with the results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Test
+     - How it failed
+     - When
+   * - ``reset_pin_ring_pointers``
+     - Every check after power-up passed. After the press of 1 us the
+       engine's ``IN_READ`` and ``IN_FREE`` read 0x0007C and its
+       ``OUT_RESERVE`` and ``OUT_DONE`` 0x0008C, as before the press, the
+       MAC's ``OUT_DONE`` read 0x0008C and the first credit frame granted
+       524,412 units. A status frame with code 13 had come 6 us before the
+       reads.
+     - 655.5 us simulated, 213 s
+   * - ``maintenance_blocks_in_flight``
+     - The entry was made with ``IN_READ`` at 0x00090 and ``IN_FREE`` at
+       0x00030. The engine then read unit 0x00090 while its ``in_commit``
+       was 0x00030, then units 0x000C0, 0x00091 and 0x00092. The host got two
+       status frames, code 12 on stream 2 naming block 3 and code 12 on
+       stream 3 naming block 2, and none with code 14.
+     - 599.4 us simulated, 218 s
+   * - ``make engine-rewind``
+     - 120 trials passed (offsets -8 to -5, and -4 with the ports down for
+       6 cycles). At offset -4 with 7 cycles down the read of unit 0x01599
+       was taken while ``pointers_valid`` was low, the data path restarted
+       with it in flight, the unit was read again 3 cycles later, the old
+       request's beats arrived after the restart, and no slot completed in
+       the next 100,000 cycles. A sweep of offsets -2 to 12 alone passed all
+       450 of its trials, and one of offset -3 alone failed at its first
+       trial.
+     - cycle 248,034, 28 s with the Verilator build
+
+The checks of ``maintenance_blocks_in_flight`` were also run on that RTL in an
+uncommitted copy of the test that holds dispatch through the engine's
+``CONTROL`` register, so that no block is in flight at the entry. The copy
+passed (1,018 us simulated, 345 s): one status frame with code 14 on stream 1
+naming block 2, no read at or beyond ``in_commit``, three blocks sent again
+and the whole ring back in credit. No test here presses the reset pin during
+the PLL relock of an earlier press, or enters maintenance at more than one
+point of a stream, and the rewind sweep runs in the ASIC wrapper view only,
+with one seed and 10 % random stalls.
+
+
 Trace event codes
 ~~~~~~~~~~~~~~~~~
 
