@@ -138,7 +138,9 @@ memory test at the setting that the scan chose:
 
 Both run in maintenance mode, which declares the SDRAM contents lost. Open
 streams abort with code 14 and a trace capture is marked broken, so offload
-a capture that you need first. The scan tests each of the 32 phases on both
+a capture that you need first. Send no input while maintenance is on. Input
+frames are dropped and counted in ``DROPS`` until the leave has finished,
+whatever the credit of the entry's status frame. The scan tests each of the 32 phases on both
 capture edges with the short pattern test, sets the middle of the widest
 passing run and leaves maintenance. On the assumed board figures the budget
 passes phases 28 to 3 on edge 0, around the reset value, phase 0. The memory test prints a summary such as

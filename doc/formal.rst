@@ -470,8 +470,8 @@ Decisions taken for the spool
      - Stream number (another stream is dropped), then sequence, block,
        offset and credit (each aborts), then the writes, then the FCS.
    * - Bad FCS
-     - Aborts the open stream whatever the type field says, because the
-       type cannot be trusted.
+     - Aborts the open stream whatever the frame's block type says,
+       because the type byte cannot be trusted.
    * - Sequence gap before the stream is open
      - Aborts too. Without this the first lost frame of a new stream would
        leave the prototype waiting for sequence 0 forever.

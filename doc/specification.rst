@@ -407,8 +407,8 @@ truncated frame, a sequence gap, a frame without credit, a block number or
 offset out of order, a partial block that gets no frame for 100 ms, an abort
 request from the host, link loss, loss of the receive clock, a bad input
 record, a bad output slot and the loss of the SDRAM contents. A stream is
-open from its first input frame. A bad FCS aborts whatever the frame's type
-field says, except on an input frame of another stream, which is dropped
+open from its first input frame. A bad FCS aborts whatever the frame's block
+type says, except on an input frame of another stream, which is dropped
 because the stream check comes first, and a sequence gap, an abort request and the loss of link or
 clock abort even when the stream is not open. The checks of an input frame
 run in this order: the stream number (a frame of another stream is dropped),

@@ -56,8 +56,8 @@ follows "Trace events". Ring pointers count 64-byte units and have 20 bits.
    * - ``record_block``
      - out
      - 32
-     - block before the bad record, the new last committed block, stable
-       like ``record_unit``
+     - the block of the last dispatch since the data path last restarted,
+       or 0xFFFF_FFFF without one; stable like ``record_unit``
 
 .. list-table:: Spool ports
    :header-rows: 1
@@ -69,7 +69,11 @@ follows "Trace events". Ring pointers count 64-byte units and have 20 bits.
    * - ``in_port_up``, ``out_port_up``
      - in
      - 1
-     - ``port_up`` of the input ring read port and of the slot write port
+     - ``port_up`` of the input ring read port and of the slot write port.
+       The two ports must go down together, the second within three
+       cycles of the first, as a ``mem`` or ``core`` reset takes them. One
+       port down alone while the other has transfers in flight is not
+       supported.
    * - ``in_req_*``, ``in_rd_*``
      - 
      - 
@@ -109,7 +113,7 @@ Registers
 Offsets are from 0x1000. A read answers one cycle after the request is
 accepted, with the value before any update in the accepting cycle. A write to
 a read-only register changes nothing and answers with an error, like any
-access to an offset not in the table. A read of ``SNAPSHOT`` returns 0. The
+access to an offset not in the table. A read of ``SNAPSHOT`` returns 0 without an error. The
 target is not ready during the core reset and for 16 cycles after it, while
 the counters are cleared, and in the cycle after it accepts a write to
 ``SNAPSHOT``.

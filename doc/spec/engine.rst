@@ -121,9 +121,8 @@ already dispatched go on. The engine then asks the receive side to abort the
 stream and rewind the input ring:
 
 #. One cycle after the error, ``record_unit`` takes ``IN_READ`` (the start
-   of the bad record) and ``record_block`` the block number of the last
-   dispatch since the core reset. Without one, it takes the bad
-   descriptor's block number minus 1.
+   of the bad record) and ``record_block`` the block of the last dispatch
+   since the data path last restarted, or 0xFFFF_FFFF without one.
 #. One cycle later ``record_abort`` rises and stays high. The receive side
    aborts the stream with code 12, sets ``in_write`` and ``in_commit`` to
    ``record_unit`` and the last committed block to ``record_block``.

@@ -198,6 +198,10 @@ every byte disabled or its read beats dropped, as for any port that goes
 down. Only the SDRAM access registers (``ACCESS_ADDR`` to
 ``ACCESS_COMMAND`` of the SDRAM target) still reach the memory.
 
+Send no input while maintenance is on. Input frames are dropped and counted
+in ``DROPS`` until the leave has finished, whatever the credit of the entry's
+status frame.
+
 Entering does not restart the controller. It keeps refreshing at the phase
 and edge in use, and the access registers can be used at once.
 

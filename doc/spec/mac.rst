@@ -88,9 +88,10 @@ for a bad FCS. A good frame is committed, and a failed one aborts the
 stream. An input frame of another stream is dropped before any of these
 checks, even with a bad FCS.
 
-A frame for this device of any other type also aborts the stream when it
-ends with a bad FCS (code 1) or a receive error or bad length (code 2),
-because its type field may be the damaged byte. A good acknowledge with code
+A frame of EtherType 0x88B5 for this device with a block type other than
+input also aborts the stream when it ends with a bad FCS (code 1) or a
+receive error or bad length (code 2), because its type byte may be the
+damaged one. A frame of another EtherType is ignored, whatever its FCS. A good acknowledge with code
 bit 1 set aborts with code 11 after its block number has been taken.
 
 Abort codes
@@ -617,7 +618,8 @@ before. The destination MAC is the source of the last good input or
 acknowledge frame, or the host MAC register until one has arrived or when
 the override bit is set. The register resets to broadcast. The sequence
 number of output frames counts from 0 and restarts when the stream of the
-slot changes. Frames sent again after a restart keep counting.
+slot changes. A ``tx`` reset restarts the count at 0. Every other restart
+keeps counting.
 
 Every byte passes one output register ahead of the pin registers. The FCS
 is summed over the byte leaving that register, which keeps the byte
@@ -702,8 +704,10 @@ interrupt status register is read needs that read from the host, and until
 then later changes are seen by the 10 ms poll alone.
 
 The first poll comes at the first millisecond tick after you switch polling
-on, and the next ones every 10 ms, counted only while polling is on. A poll
-takes 64 MDC periods (33 us).
+on, and the next ones every 10 ms. The count of millisecond ticks pauses
+while polling is off, so only the first switch-on after a ``tx`` reset polls
+at the next tick, and a later one goes on with the count. A poll takes 64
+MDC periods (33 us).
 
 Link state
 ~~~~~~~~~~

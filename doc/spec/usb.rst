@@ -125,8 +125,9 @@ interface document (USB Bridge Interface, Trace offload outcome).
    * - 0x07
      - the memory reset during an offload, or was in reset at its start
 
-For status 0x01 to 0x04 from the register bus, the read data is 0xDEAD_0000
-plus the target number, as the interface document requires.
+For status 0x01 to 0x04 from the register bus, the second word of a read or
+write reply is 0xDEAD_0000 plus the target number. A local access answered
+with status 0x01 returns 0.
 
 A host that has lost its place, for example after sending a write header
 without its data word, sends echo commands with a fresh tag until the reply to
