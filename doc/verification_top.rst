@@ -1373,7 +1373,7 @@ The three were run on the RTL of ``316e693``, with the results below.
        stream 3 naming block 2, and none with code 14.
      - 599.4 us simulated, 218 s
    * - ``make engine-rewind``
-     - 120 trials passed (offsets -8 to -5, and -4 with the ports down for
+     - 121 trials passed (offsets -8 to -5, and -4 with the ports down for
        6 cycles). At offset -4 with 7 cycles down the read of unit 0x01599
        was taken while ``pointers_valid`` was low, the data path restarted
        with it in flight, the unit was read again 3 cycles later, the old

@@ -255,7 +255,7 @@ module tb_engine;
             in_req_ready <= 1'b0;
         end else begin
 
-            // Check that a restart with the ports up finds no read in flight
+            // Engine, "Errors": the restart waits until no input read or slot write is in flight
             if (port_was_up && !pointers_valid) begin
                 if (read_count != 0) begin
                     $display("tb_engine: data path restarted with %0d reads in flight at cycle %0d",
