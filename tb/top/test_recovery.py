@@ -50,6 +50,33 @@ def status_frames(host, since_ns):
             if header is not None and header.type == fr.TYPE_STATUS and when > since_ns]
 
 
+def raise_failures(board, failures):
+    for failure in failures:
+        board.log.error("test: %s", failure)
+    if failures:
+        raise CheckFailure("; ".join(failures))
+
+
+def output_arrivals(host):
+    """Count of every (block, offset) output frame received"""
+    counts = {}
+    for _, header, _ in host.received:
+        if header is not None and header.type == fr.TYPE_OUTPUT:
+            key = (header.block, header.offset)
+            counts[key] = counts.get(key, 0) + 1
+    return counts
+
+
+def arrival_failures(host, again=()):
+    """No output frame may arrive twice, and those of the blocks in again at most twice"""
+    extra = sorted(key for key, count in output_arrivals(host).items() if count > (2 if key[0] in again else 1))
+    host.log.info("test: output frames (block, offset) over their allowed arrivals %s, blocks allowed twice %s",
+                  extra, sorted(again))
+    if extra:
+        return [f"output frames (block, offset) arrived more often than allowed: {extra[:8]}"]
+    return []
+
+
 def frames_of(host, block, since_ns):
     return [header for when, header, _ in host.received
             if header is not None and header.type == fr.TYPE_OUTPUT and header.block == block and when > since_ns]
@@ -194,11 +221,20 @@ async def skip_then_ack_in_crossing(dut):
     if after[3] != before[3] or await board.read_ok(TX_SLOT_ERRORS) != count:
         failures.append(f"abort or slot error counted: {before} -> {after}")
     await board.wait_done(limit_us=2000)
-    for failure in failures:
-        board.log.error("test: %s", failure)
-    # The resend that opened the error sent the two unacknowledged blocks again
-    if failures:
-        raise CheckFailure("; ".join(failures))
+
+    # Nothing more from the release to the end
+    frames = [(header.code, header.stream, header.offset) for header in status_frames(host, released)]
+    final = await abort_state(board)
+    errors = await board.read_ok(TX_SLOT_ERRORS)
+    board.log.info("test: from the release to the end: status frames %s, abort state %s -> %s, SLOT_ERROR %d -> %d",
+                   frames, before, final, count, errors)
+    if frames:
+        failures.append(f"status frames (code, stream, offset) after the release: {frames}")
+    if final[3] != before[3] or final[0] != before[0] or errors != count:
+        failures.append(f"by the end, abort state {before} -> {final} and SLOT_ERROR {count} -> {errors}")
+
+    # The resend that opened the error sends the two held blocks again
+    raise_failures(board, failures + arrival_failures(host, set(first)))
     await board.finish()
 
 
