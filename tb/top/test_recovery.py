@@ -13,6 +13,7 @@ from model import case_blocks
 from test_mac_cases import (ABORT_RUNNING, OUTPUT_RING, RX_ABORT, RX_IN_COMMIT, RX_IN_WRITE, RX_LAST_BLOCK,
                             RX_STREAM, SLOT_ERROR, TX_OUTPUT_FRAMES, TX_RESTARTS, TX_STATUS, TX_UNACKED_BLOCK,
                             abort_state, check_no_duplicates, wait_register)
+from test_records import SLOT_MAGIC
 from test_top import check_full_credit
 
 LIMIT_MS = 20
@@ -20,6 +21,10 @@ TX_SLOT_ERRORS = 0x4038
 TX_SLOT_ERROR_BLOCK = 0x403C
 ENGINE_DISPATCHED = 0x1008
 ENGINE_IN_FREE = 0x1014
+
+# Rounds of the rx reset test, each a stream of six 4 KB blocks reset this long after its start
+RESET_DELAYS_US = (40, 90, 140)
+CREDIT_GROWTH = 512
 
 
 def hold_replies(host, kinds):
@@ -50,11 +55,52 @@ def status_frames(host, since_ns):
             if header is not None and header.type == fr.TYPE_STATUS and when > since_ns]
 
 
+def credit_failures(host):
+    """Credit frames whose credit lies below an earlier credit or status frame of the same stream"""
+    highest = {}
+    falls = []
+    for when, header, _ in host.received:
+        if header is None or header.type not in (fr.TYPE_CREDIT, fr.TYPE_STATUS):
+            continue
+        top = highest.get(header.stream, 0)
+        if header.type == fr.TYPE_CREDIT and header.length < top:
+            falls.append((round(when / 1000, 1), header.stream, header.length, top))
+        highest[header.stream] = max(top, header.length)
+    host.log.info("test: credit frames below an earlier credit of their stream (us, stream, credit, earlier) %s",
+                  falls)
+    if falls:
+        return [f"credit frames below an earlier credit of their stream (us, stream, credit, earlier): {falls}"]
+    return []
+
+
 def raise_failures(board, failures):
     for failure in failures:
         board.log.error("test: %s", failure)
     if failures:
         raise CheckFailure("; ".join(failures))
+
+
+def tick_frames(host):
+    """Arrival times of credit frames that a millisecond tick sent while no output frame was on the wire
+
+    A credit frame whose credit grew by less than 512 units since the last
+    credit or status frame can only come from the tick.
+    """
+    last = {}
+    output_end = 0
+    ticks = []
+    for when, header, _ in host.received:
+        if header is None:
+            continue
+        if header.type == fr.TYPE_OUTPUT:
+            output_end = when
+        if header.type not in (fr.TYPE_CREDIT, fr.TYPE_STATUS):
+            continue
+        grown = header.length - last.get(header.stream, -CREDIT_GROWTH)
+        if header.type == fr.TYPE_CREDIT and grown < CREDIT_GROWTH and when - output_end > 15_000:
+            ticks.append(when)
+        last[header.stream] = header.length
+    return ticks
 
 
 def output_arrivals(host):
@@ -471,3 +517,268 @@ async def in_commit_rewind(dut):
     if failures:
         raise CheckFailure("; ".join(failures))
     await board.finish()
+
+
+async def rx_reset_round(board, delay_us, start_ns=None):
+    """Reset rx delay_us into a stream of six blocks, starting the stream at start_ns if given.
+
+    Returns the time of the reset write and the status frames from then on,
+    after the host has finished the stream.
+    """
+    host = board.host
+    before = await abort_state(board)
+    if start_ns is not None:
+        await Timer(max(round((start_ns - get_sim_time("ns")) * 1000), 1), "ps")
+    host.submit_all(case_blocks("rate_text.bin", count=6, length=4096))
+    await Timer(delay_us, "us")
+    since = get_sim_time("ns")
+    await board.reset_domain("rx")
+    await board.wait_domains(limit_us=100)
+    await host.wait_frame(fr.TYPE_STATUS, 300, after_ns=since, match=lambda header: header.code == 8)
+    await board.wait_done(limit_us=3000)
+    frames = [(round((when - since) / 1000, 1), header.code, header.stream, header.block, header.length)
+              for when, header, _ in host.received
+              if header is not None and header.type == fr.TYPE_STATUS and when > since]
+    board.log.info("test: rx reset %d us into the stream of stream %d, status frames (us after the reset, code, "
+                   "stream, block, credit) %s", delay_us, before[0], frames)
+    expected = (8, (before[0] + 1) & 0xFFFF)
+    if [frame[1:3] for frame in frames] != [expected]:
+        return since, [f"rx reset {delay_us} us into stream {before[0]}: status frames {frames}, expected one "
+                       f"with code 8 and stream {expected[1]}"], frames
+    return since, [], frames
+
+
+def check_rx_reset_frames(board, failures):
+    """Raise with the failures of the rounds and any fall of a stream's credit"""
+    raise_failures(board, failures + credit_failures(board.host))
+    check_no_duplicates(board)
+
+
+# Only the abort's status frame after an rx reset, and no credit frame of the old stream falls
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def rx_reset_status_order(dut):
+    board = await Board(dut).start()
+    board.host.expected_aborts = {8}
+    failures = []
+    for delay_us in RESET_DELAYS_US:
+        _, found, _ = await rx_reset_round(board, delay_us)
+        failures += found
+    check_rx_reset_frames(board, failures)
+    await board.finish()
+
+
+# The same with a millisecond tick just before the link returns
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def rx_reset_at_tick(dut):
+    board = await Board(dut).start()
+    host = board.host
+    host.expected_aborts = {8}
+
+    # Time the link's return from a first reset, and the tick from an idle credit frame
+    _, failures, frames = await rx_reset_round(board, 90)
+    if not frames:
+        raise CheckFailure("no status frame after the first rx reset")
+    span = frames[0][0] * 1000
+    deadline = get_sim_time("us") + 1100
+    while not tick_frames(host):
+        if get_sim_time("us") > deadline:
+            raise CheckFailure("no credit frame of a millisecond tick within 1100 us")
+        await Timer(5, "us")
+    tick = tick_frames(host)[-1]
+
+    # Aim the next tick just before the link returns
+    period_ns = 1e6 / (1 + board.ref_ppm * 1e-6)
+    reset_at = tick - span
+    while reset_at - 90_000 < get_sim_time("ns") + 20_000:
+        reset_at += period_ns
+    board.log.info("test: tick credit frame at %.1f us, first status frame %.1f us after a reset write, reset at "
+                   "%.1f us", tick / 1000, span / 1000, reset_at / 1000)
+    _, found, _ = await rx_reset_round(board, 90, start_ns=reset_at - 90_000)
+    check_rx_reset_frames(board, failures + found)
+    await board.finish()
+
+
+async def rx_stopped_contents_loss(dut, maintenance):
+    """Stop the receive clock in mid-stream, lose the SDRAM contents, start the clock again, and expect one
+    code-14 status frame"""
+    board = await Board(dut).start()
+    knobs = Knobs(board)
+    host = board.host
+    host.expected_aborts = {14}
+    failures = []
+
+    # Stop the receive clock 90 us into a stream
+    before = await abort_state(board)
+    host.submit_all(case_blocks("rate_text.bin", count=6, length=4096))
+    await Timer(90, "us")
+    board.phy.stop_clock()
+    stopped = get_sim_time("ns")
+    await Timer(15, "us")
+
+    # Lose the contents through maintenance or a lock loss
+    if maintenance:
+        await knobs.enter_maintenance()
+        await knobs.leave_maintenance()
+    else:
+        await board.lose_pll_lock(100)
+        await board.wait_domains(limit_us=600, mask=0x17)
+        await board.wait_memory(limit_us=600)
+    board.phy.start_clock()
+    back = get_sim_time("ns")
+    board.log.info("test: receive clock stopped for %.1f us around the %s", (back - stopped) / 1000,
+                   "maintenance" if maintenance else "lock loss")
+
+    # Exactly the code-14 frame of the new stream
+    try:
+        await host.wait_frame(fr.TYPE_STATUS, 600, after_ns=back, match=lambda header: header.code == 14)
+    except CheckFailure as error:
+        failures.append(str(error))
+    await Timer(40, "us")
+    frames = [(round((when - back) / 1000, 1), header.code, header.stream, header.block, header.length)
+              for when, header, _ in host.received
+              if header is not None and header.type == fr.TYPE_STATUS and when > stopped]
+    board.log.info("test: status frames (us after the clock's return, code, stream, block, credit) %s", frames)
+    if [frame[1:3] for frame in frames] != [(14, (before[0] + 1) & 0xFFFF)]:
+        failures.append(f"status frames {frames}, expected one with code 14 and stream {before[0] + 1}")
+    after = await abort_state(board)
+    if (after[3] - before[3]) & 0xFF != 1 or after[2] != 14:
+        failures.append(f"abort state {before} -> {after}, expected one abort with code 14")
+    raise_failures(board, failures + credit_failures(host))
+    await board.wait_done(limit_us=3000)
+    await board.finish()
+
+
+# One code-14 status frame when the receive clock returns after a contents loss
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def lock_loss_rx_stopped_status(dut):
+    await rx_stopped_contents_loss(dut, maintenance=False)
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def maintenance_rx_stopped_status(dut):
+    await rx_stopped_contents_loss(dut, maintenance=True)
+
+
+async def skipped_slot_open(board):
+    """Eight blocks of 939 bytes with the slot descriptor of the fourth spoilt, up to the code-13 status frame.
+
+    Every acknowledge of the host is held from the start. Returns the error
+    block and the host's skip of it, held back.
+    """
+    host = board.host
+    host.expected_aborts = {13}
+    held = hold_replies(host, 0)
+    before = await abort_state(board)
+    numbers = host.submit_all(case_blocks("rate_text.bin", count=8, length=939))
+    error_block = numbers[3]
+    board.arm_sdram_hook(0xFFFF_FFFF_0000_FFFF, error_block << 32 | SLOT_MAGIC, 0x1)
+    header = await host.wait_frame(fr.TYPE_STATUS, 1500, match=lambda header: header.code == 13)
+    count = await board.read_ok(TX_SLOT_ERRORS)
+    board.log.info("test: status frame code 13, stream %d, offset %d at %.1f us, SLOT_ERROR %d, RESTARTS %d",
+                   header.stream, header.offset, get_sim_time("us"), count, await board.read_ok(TX_RESTARTS))
+    if (header.stream, header.offset, count) != ((before[0] + 1) & 0xFFFF, error_block, 1):
+        raise CheckFailure(f"status frame of stream {header.stream} names block {header.offset} with SLOT_ERROR "
+                           f"{count}, expected stream {before[0] + 1}, block {error_block} and 1")
+    skips = [frame for frame in held if frame.header.code & fr.ACK_SKIP and frame.header.block == error_block]
+    if not skips or skips[-1].header.length != 939:
+        raise CheckFailure(f"the host held no skip of block {error_block} with length 939: "
+                           f"{[fr.describe(frame) for frame in held]}")
+    return error_block, skips[-1]
+
+
+async def check_step_over(board, error_block, since, state, limit_us=100):
+    """After a restart, output of the block after a skipped slot must come again with no new error or abort"""
+    host = board.host
+    failures = []
+    try:
+        await host.wait_frame(fr.TYPE_OUTPUT, limit_us, after_ns=since,
+                              match=lambda header: header.block == error_block + 1)
+    except CheckFailure:
+        failures.append(f"no output of block {error_block + 1} within {limit_us} us of the restart")
+    await Timer(20, "us")
+    count = await board.read_ok(TX_SLOT_ERRORS)
+    after = await abort_state(board)
+    frames = [(header.code, header.stream, header.offset) for header in status_frames(host, since)]
+    board.log.info("test: after the restart SLOT_ERROR %d, TX STATUS 0x%08X, RESTARTS %d, abort state %s -> %s, "
+                   "status frames (code, stream, offset) %s", count, await board.read_ok(TX_STATUS),
+                   await board.read_ok(TX_RESTARTS), state, after, frames)
+    if count != 1:
+        failures.append(f"SLOT_ERROR {count} after the restart, expected 1")
+    if after[3] != state[3] or after[0] != state[0]:
+        failures.append(f"the restart after the skip aborted the stream: {state} -> {after}")
+    if frames:
+        failures.append(f"status frames after the restart: {frames}")
+    if frames_of(host, error_block, since):
+        failures.append(f"output of the skipped block {error_block} sent after the restart")
+    return failures
+
+
+def sent_before(host, until_ns):
+    """Blocks with output that arrived before a restart, which it may send again"""
+    return {header.block for when, header, _ in host.received
+            if header is not None and header.type == fr.TYPE_OUTPUT and when < until_ns}
+
+
+async def finish_after_skip(board, failures, again):
+    """Let the host acknowledge again and complete every block, unless a check has failed"""
+    host = board.host
+    raise_failures(board, failures)
+    release_replies(host)
+    await host.send_raw(fr.build(host.session.ack()))
+    await board.wait_done(limit_us=2000)
+    failures = arrival_failures(host, again)
+    if failures:
+        raise CheckFailure(failures[0])
+    await board.finish()
+
+
+# A resend after the host has skipped a bad slot steps over it again
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def skip_then_resend(dut):
+    board = await Board(dut).start()
+    host = board.host
+    error_block, skip = await skipped_slot_open(board)
+
+    # Skip, then wait for the output of the block after it
+    skipped = get_sim_time("ns")
+    await host.send_raw(fr.build(skip))
+    await host.wait_frame(fr.TYPE_OUTPUT, 200, after_ns=skipped, match=lambda h: h.block == error_block + 1)
+    board.log.info("test: skip of block %d taken, output of block %d in at %.1f us", error_block, error_block + 1,
+                   get_sim_time("us"))
+
+    # Resend from the skipped block before any acknowledge frees its slot
+    state = await abort_state(board)
+    if await board.read_ok(TX_UNACKED_BLOCK) > error_block:
+        raise CheckFailure("the slot of the skipped block was freed before the resend")
+    since = get_sim_time("ns")
+    resend = host.session.ack(resend=True)
+    await host.send_raw(fr.build(replace(resend, header=resend.header.with_fields(block=error_block))))
+    failures = await check_step_over(board, error_block, since, state)
+    await finish_after_skip(board, failures, sent_before(host, since + 2000))
+
+
+# A resend, the skip and an acknowledge sent back to back
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def resend_skip_ack_back_to_back(dut):
+    if not hasattr(dut, "ack_hold"):
+        raise CheckFailure("the harness has no ack_hold input to hold the acknowledge crossing")
+    board = await Board(dut).start()
+    host = board.host
+    error_block, skip = await skipped_slot_open(board)
+
+    # Resend naming the bad slot's block, the skip and an acknowledge of the
+    # same block, held at the crossing so that the skip crosses first
+    state = await abort_state(board)
+    since = get_sim_time("ns")
+    resend = host.session.ack(resend=True)
+    ack = host.session.ack()
+    dut.ack_hold.value = 1
+    for frame in (replace(resend, header=resend.header.with_fields(block=error_block)), skip,
+                  replace(ack, header=ack.header.with_fields(block=error_block))):
+        await host.send_raw(fr.build(frame))
+    await Timer(2, "us")
+    dut.ack_hold.value = 0
+    board.log.info("test: resend, skip and acknowledge of block %d sent back to back, released at %.1f us",
+                   error_block, get_sim_time("us"))
+    failures = await check_step_over(board, error_block, since, state)
+    await finish_after_skip(board, failures, sent_before(host, since + 2000))
