@@ -1292,6 +1292,36 @@ carry the RTL merged in ``94d4cfd``.
      - MAC, SDRAM contents loss
      - pass on ``94d4cfd`` (282 s, 1,018 us)
 
+Receive resets and restarts after a skip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tests below check two rules of the MAC specification at the pins and
+registers. After an ``rx`` reset, "the receive report shows the coming abort
+as in progress, so the framer sends no status frame of the old stream ahead
+of it" (Kept registers), "one status frame covers both" (Framer), and the
+length of a credit frame "is the cumulative credit of that stream"
+(Specification, Framing). The slot error registers are kept because "a
+restart must neither count a known bad slot again nor lose the host's skip"
+(Kept registers), and the stream that the host opened after the code-13
+status frame "is not aborted again" (Slot errors).
+
+The rx reset tests count a credit frame as failing when its credit lies
+below that of an earlier credit or status frame of the same stream.
+``rx_reset_at_tick`` finds the millisecond tick from a credit frame whose
+credit grew by less than 512 units and that arrived more than 15 us after
+the last output frame, because only the tick sends such a frame. The slot
+tests hold every acknowledge of the host from the start, so that no
+acknowledge frees the bad slot before the test's own frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 16 12
+
+   * - Test
+     - What it checks
+     - Specification
+     - Result
+RESULT_ROWS
 
 Trace event codes
 ~~~~~~~~~~~~~~~~~
