@@ -567,18 +567,26 @@ async def rx_reset_status_order(dut):
     await board.finish()
 
 
-# The same with a millisecond tick just before the link returns
+# The same with a millisecond tick just after the first status frame of the reset
 @cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
 async def rx_reset_at_tick(dut):
     board = await Board(dut).start()
     host = board.host
     host.expected_aborts = {8}
 
-    # Time the link's return from a first reset, and the tick from an idle credit frame
-    _, failures, frames = await rx_reset_round(board, 90)
-    if not frames:
-        raise CheckFailure("no status frame after the first rx reset")
-    span = frames[0][0] * 1000
+    # Time the first status frame after an rx reset with no stream open
+    since = get_sim_time("ns")
+    await board.reset_domain("rx")
+    await host.wait_frame(fr.TYPE_STATUS, 100, after_ns=since)
+    await Timer(20, "us")
+    first = [(round((when - since) / 1000, 1), header.code, header.stream) for when, header, _ in host.received
+             if header is not None and header.type == fr.TYPE_STATUS and when > since]
+    span = first[0][0] * 1000
+    board.log.info("test: rx reset with no stream open, status frames (us after the reset, code, stream) %s", first)
+    failures = [] if [frame[1:] for frame in first] == [(8, 1)] else [
+        f"rx reset with no stream open: status frames {first}, expected one with code 8 and stream 1"]
+
+    # Time the tick from an idle credit frame
     deadline = get_sim_time("us") + 1100
     while not tick_frames(host):
         if get_sim_time("us") > deadline:
@@ -586,21 +594,22 @@ async def rx_reset_at_tick(dut):
         await Timer(5, "us")
     tick = tick_frames(host)[-1]
 
-    # Aim the next tick just before the link returns
+    # Aim the next tick 0.5 us after the first status frame ends, taking
+    # 0.8 us from a tick to the end of its credit frame
     period_ns = 1e6 / (1 + board.ref_ppm * 1e-6)
-    reset_at = tick - span
-    while reset_at - 90_000 < get_sim_time("ns") + 20_000:
+    reset_at = tick - span - 1300
+    while reset_at - 140_000 < get_sim_time("ns") + 20_000:
         reset_at += period_ns
     board.log.info("test: tick credit frame at %.1f us, first status frame %.1f us after a reset write, reset at "
                    "%.1f us", tick / 1000, span / 1000, reset_at / 1000)
-    _, found, _ = await rx_reset_round(board, 90, start_ns=reset_at - 90_000)
+    _, found, _ = await rx_reset_round(board, 140, start_ns=reset_at - 140_000)
     check_rx_reset_frames(board, failures + found)
     await board.finish()
 
 
-async def rx_stopped_contents_loss(dut, maintenance):
+async def rx_stopped_contents_loss(dut, maintenance, held=False):
     """Stop the receive clock in mid-stream, lose the SDRAM contents, start the clock again, and expect one
-    code-14 status frame"""
+    code-14 status frame. With held set, the engine takes no block until the status frame is in."""
     board = await Board(dut).start()
     knobs = Knobs(board)
     host = board.host
@@ -609,6 +618,8 @@ async def rx_stopped_contents_loss(dut, maintenance):
 
     # Stop the receive clock 90 us into a stream
     before = await abort_state(board)
+    if held:
+        await board.hold_dispatch(True)
     host.submit_all(case_blocks("rate_text.bin", count=6, length=4096))
     await Timer(90, "us")
     board.phy.stop_clock()
@@ -644,6 +655,8 @@ async def rx_stopped_contents_loss(dut, maintenance):
     if (after[3] - before[3]) & 0xFF != 1 or after[2] != 14:
         failures.append(f"abort state {before} -> {after}, expected one abort with code 14")
     raise_failures(board, failures + credit_failures(host))
+    if held:
+        await board.hold_dispatch(False)
     await board.wait_done(limit_us=3000)
     await board.finish()
 
@@ -657,6 +670,11 @@ async def lock_loss_rx_stopped_status(dut):
 @cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
 async def maintenance_rx_stopped_status(dut):
     await rx_stopped_contents_loss(dut, maintenance=True)
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def maintenance_rx_stopped_held(dut):
+    await rx_stopped_contents_loss(dut, maintenance=True, held=True)
 
 
 async def skipped_slot_open(board):
