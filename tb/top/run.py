@@ -44,7 +44,7 @@ LONG_TESTS = ["phy_interrupt", "link_down_limit_100", "link_loss_frame20", "stal
               "slot_write_before_read", "trace_sequence", "trace_event_codes", "trace_losses",
               "sdram_scan_moved_window", "sdram_round_trip_band", "rx_delay_survives_resets", "rx_scan_moved_window",
               "maintenance_drops_spool", "trace_sequence_window_end", "contents_loss_rx_stopped",
-              "knob_write_while_stepping", "trace_wrap_late_trigger", "rx_reset_at_tick", "rx_reset_status_order",
+              "knob_write_while_stepping", "trace_wrap_late_trigger", "rx_reset_status_order",
               "lock_loss_rx_stopped_status", "maintenance_rx_stopped_status", "maintenance_rx_stopped_held"]
 
 

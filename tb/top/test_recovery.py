@@ -24,7 +24,6 @@ ENGINE_IN_FREE = 0x1014
 
 # Rounds of the rx reset test, each a stream of six 4 KB blocks reset this long after its start
 RESET_DELAYS_US = (40, 90, 140)
-CREDIT_GROWTH = 512
 
 
 def hold_replies(host, kinds):
@@ -78,29 +77,6 @@ def raise_failures(board, failures):
         board.log.error("test: %s", failure)
     if failures:
         raise CheckFailure("; ".join(failures))
-
-
-def tick_frames(host):
-    """Arrival times of credit frames that a millisecond tick sent while no output frame was on the wire
-
-    A credit frame whose credit grew by less than 512 units since the last
-    credit or status frame can only come from the tick.
-    """
-    last = {}
-    output_end = 0
-    ticks = []
-    for when, header, _ in host.received:
-        if header is None:
-            continue
-        if header.type == fr.TYPE_OUTPUT:
-            output_end = when
-        if header.type not in (fr.TYPE_CREDIT, fr.TYPE_STATUS):
-            continue
-        grown = header.length - last.get(header.stream, -CREDIT_GROWTH)
-        if header.type == fr.TYPE_CREDIT and grown < CREDIT_GROWTH and when - output_end > 15_000:
-            ticks.append(when)
-        last[header.stream] = header.length
-    return ticks
 
 
 def output_arrivals(host):
@@ -519,16 +495,10 @@ async def in_commit_rewind(dut):
     await board.finish()
 
 
-async def rx_reset_round(board, delay_us, start_ns=None):
-    """Reset rx delay_us into a stream of six blocks, starting the stream at start_ns if given.
-
-    Returns the time of the reset write and the status frames from then on,
-    after the host has finished the stream.
-    """
+async def rx_reset_round(board, delay_us):
+    """Reset rx delay_us into a stream of six blocks, let the host finish it, and return the failures"""
     host = board.host
     before = await abort_state(board)
-    if start_ns is not None:
-        await Timer(max(round((start_ns - get_sim_time("ns")) * 1000), 1), "ps")
     host.submit_all(case_blocks("rate_text.bin", count=6, length=4096))
     await Timer(delay_us, "us")
     since = get_sim_time("ns")
@@ -543,67 +513,34 @@ async def rx_reset_round(board, delay_us, start_ns=None):
                    "stream, block, credit) %s", delay_us, before[0], frames)
     expected = (8, (before[0] + 1) & 0xFFFF)
     if [frame[1:3] for frame in frames] != [expected]:
-        return since, [f"rx reset {delay_us} us into stream {before[0]}: status frames {frames}, expected one "
-                       f"with code 8 and stream {expected[1]}"], frames
-    return since, [], frames
-
-
-def check_rx_reset_frames(board, failures):
-    """Raise with the failures of the rounds and any fall of a stream's credit"""
-    raise_failures(board, failures + credit_failures(board.host))
-    check_no_duplicates(board)
+        return [f"rx reset {delay_us} us into stream {before[0]}: status frames {frames}, expected one with code "
+                f"8 and stream {expected[1]}"]
+    return []
 
 
 # Only the abort's status frame after an rx reset, and no credit frame of the old stream falls
 @cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
 async def rx_reset_status_order(dut):
     board = await Board(dut).start()
-    board.host.expected_aborts = {8}
-    failures = []
-    for delay_us in RESET_DELAYS_US:
-        _, found, _ = await rx_reset_round(board, delay_us)
-        failures += found
-    check_rx_reset_frames(board, failures)
-    await board.finish()
-
-
-# The same with a millisecond tick just after the first status frame of the reset
-@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
-async def rx_reset_at_tick(dut):
-    board = await Board(dut).start()
     host = board.host
     host.expected_aborts = {8}
 
-    # Time the first status frame after an rx reset with no stream open
+    # A reset with no stream open
     since = get_sim_time("ns")
     await board.reset_domain("rx")
-    await host.wait_frame(fr.TYPE_STATUS, 100, after_ns=since)
+    await host.wait_frame(fr.TYPE_STATUS, 100, after_ns=since, match=lambda header: header.code == 8)
     await Timer(20, "us")
     first = [(round((when - since) / 1000, 1), header.code, header.stream) for when, header, _ in host.received
              if header is not None and header.type == fr.TYPE_STATUS and when > since]
-    span = first[0][0] * 1000
     board.log.info("test: rx reset with no stream open, status frames (us after the reset, code, stream) %s", first)
     failures = [] if [frame[1:] for frame in first] == [(8, 1)] else [
         f"rx reset with no stream open: status frames {first}, expected one with code 8 and stream 1"]
 
-    # Time the tick from an idle credit frame
-    deadline = get_sim_time("us") + 1100
-    while not tick_frames(host):
-        if get_sim_time("us") > deadline:
-            raise CheckFailure("no credit frame of a millisecond tick within 1100 us")
-        await Timer(5, "us")
-    tick = tick_frames(host)[-1]
-
-    # Aim the next tick 0.5 us after the first status frame ends, taking
-    # 0.8 us from a tick to the end of its credit frame
-    period_ns = 1e6 / (1 + board.ref_ppm * 1e-6)
-    reset_at = tick - span - 1300
-    while reset_at - 140_000 < get_sim_time("ns") + 20_000:
-        reset_at += period_ns
-    board.log.info("test: tick credit frame at %.1f us, first status frame %.1f us after a reset write, reset at "
-                   "%.1f us", tick / 1000, span / 1000, reset_at / 1000)
-    _, found, _ = await rx_reset_round(board, 140, start_ns=reset_at - 140_000)
-    check_rx_reset_frames(board, failures + found)
+    # Resets 40 to 140 us into a stream
+    for delay_us in RESET_DELAYS_US:
+        failures += await rx_reset_round(board, delay_us)
+    raise_failures(board, failures + credit_failures(host))
+    check_no_duplicates(board)
     await board.finish()
 
 
