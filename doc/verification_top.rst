@@ -1251,12 +1251,15 @@ carry the RTL merged in ``94d4cfd``.
        together. The skip must be taken (slot error flag clear, no output of
        the block) and then the acknowledge must free the two slots
        (``UNACKED_BLOCK`` reads the error block), with no abort and no new slot
-       error.
+       error. From the release to the end of the test no status frame may
+       leave, and the abort count, the stream and ``TX_SLOT_ERRORS`` must not
+       change. No output frame may arrive twice, except those of the two
+       blocks that the resend opening the error sends again, which may arrive
+       twice.
      - MAC, Slot errors
-     - fail on ``6b72cf1`` (115 s, 402 us): the skip was taken and the
-       acknowledge freed the two slots with no abort, then the duplicate check
-       failed on the two blocks that the test's own resend sent again. That
-       check is taken out in the next commit, which was not run
+     - pass on ``0334a14`` (107 s, 403 us): no status frame after the
+       release, abort count and ``TX_SLOT_ERRORS`` unchanged at 1, and only
+       the two resent blocks arrived twice
    * - ``contents_loss_rx_stopped`` (``test_recovery.py``)
      - Three blocks committed and held, the receive clock stopped, then a 100
        us lock loss. For 60 us after the SDRAM power-up with the clock still
@@ -1305,13 +1308,20 @@ restart must neither count a known bad slot again nor lose the host's skip"
 (Kept registers), and the stream that the host opened after the code-13
 status frame "is not aborted again" (Slot errors).
 
-The rx reset tests count a credit frame as failing when its credit lies
-below that of an earlier credit or status frame of the same stream.
-``rx_reset_at_tick`` finds the millisecond tick from a credit frame whose
-credit grew by less than 512 units and that arrived more than 15 us after
-the last output frame, because only the tick sends such a frame. The slot
-tests hold every acknowledge of the host from the start, so that no
-acknowledge frees the bad slot before the test's own frames.
+The ``rx`` reset tests count a credit frame as failing when its credit lies
+below that of an earlier credit or status frame of the same stream. No run
+on the RTL of the base commit (``316e693``) has sent such a frame. A
+millisecond tick aimed 0.5 us after the first status frame of a reset gave
+no credit frame during the abort's wait, and the case in which a credit
+frame of the old stream leaves was not found. The check was seen to fail on
+a made-up frame list with credit 0 after 524,288 on one stream.
+
+The slot tests hold every acknowledge of the host from the start, so that no
+acknowledge frees the bad slot before the test's own frames. Every test here
+runs in ``make top-tb-full``, and the four that stop the receive clock or
+reset ``rx`` in three streams start first, with the other long tests. You
+can run one alone with ``--tests``, for example
+``--tests skip_then_resend``.
 
 .. list-table::
    :header-rows: 1
@@ -1321,7 +1331,77 @@ acknowledge frees the bad slot before the test's own frames.
      - What it checks
      - Specification
      - Result
-RESULT_ROWS
+   * - ``rx_reset_status_order`` (``test_recovery.py``)
+     - An ``rx`` reset with no stream open, then three streams of six 4 KB
+       blocks with an ``rx`` reset 40, 90 and 140 us after the start of each,
+       each stream completed before the next. After each reset the only
+       status frame must carry code 8 and the stream raised by one. No credit
+       frame of the run may carry less credit than an earlier credit or
+       status frame of its stream.
+     - MAC, Kept registers and Framer; Framing
+     - fails on the RTL of the base commit. On ``a98071c`` (548 s, 1,379 us)
+       every one of the four resets was followed 3.5 us after the write by a
+       status frame of the old stream (code 0 and stream 0 after the first,
+       code 8 of the previous abort after the others), and the code-8 frame
+       of the new stream came 0.7 to 6.5 us after it. No credit frame fell.
+   * - ``lock_loss_rx_stopped_status`` (``test_recovery.py``)
+     - A stream of six 4 KB blocks, the receive clock stopped 90 us into it
+       and a 100 us PLL lock loss that loses the SDRAM contents. When the
+       clock returns exactly one status frame may follow, code 14 with the
+       stream raised by one, the abort count must rise by one, no credit
+       frame may fall, and every block must complete.
+     - MAC, SDRAM contents loss and Kept registers
+     - pass on ``0334a14`` (334 s, 1,038 us), the RTL of the base commit,
+       which shows the checks passing where the ``tx`` reset of the lock
+       loss drops the old receive report
+   * - ``maintenance_rx_stopped_status`` (``test_recovery.py``)
+     - The same, with the contents lost by entering and leaving maintenance
+       while the receive clock is stopped, which resets no domain, and with
+       the engine free to take blocks throughout.
+     - MAC, SDRAM contents loss and Kept registers
+     - fails on the RTL of the base commit. On ``0334a14`` (367 s, 1,189 us)
+       a status frame with code 0 and stream 0 left 20.9 us after the
+       clock's return, then one with code 12 and stream 3 at 25.7 us. The
+       abort count rose by three and no code-14 frame came. The code-12
+       abort was not examined. It resembles the outcome of
+       ``maintenance_blocks_in_flight``, a maintenance entry while the engine
+       reads the input ring.
+   * - ``maintenance_rx_stopped_held`` (``test_recovery.py``)
+     - The same, with dispatch held from before the stream until the status
+       frame is in, so that the engine reads nothing of the lost ring.
+     - MAC, SDRAM contents loss and Kept registers
+     - fails on the RTL of the base commit. On ``4235663`` (200 s, 616 us)
+       a status frame with code 0 and stream 0 left 20.9 us after the
+       clock's return, then the code-14 frame of stream 1 at 25.7 us, with
+       one abort
+   * - ``skip_then_resend`` (``test_recovery.py``)
+     - Eight blocks of 939 bytes, the slot descriptor of block 3 spoilt as it
+       is written and every acknowledge of the host held. The status frame
+       must carry code 13, the stream raised by one and offset 3, with
+       ``TX_SLOT_ERRORS`` at 1. The host's skip of block 3 (length 939) is
+       sent, and once the output of block 4 is in, a resend naming block 3.
+       Within 100 us the output of block 4 must come again, and
+       ``TX_SLOT_ERRORS``, the stream and the abort count must not change,
+       with no status frame and no output of block 3. With the acknowledges
+       released every block must then complete, and no output frame may
+       arrive twice except those that had arrived before the resend.
+     - MAC, Kept registers and Slot errors
+     - fails on the RTL of the base commit. On ``0334a14`` (131 s, 435 us)
+       ``TX_SLOT_ERRORS`` read 2 at 435.4 us, a status frame with code 13,
+       stream 2 and offset 3 had left, the abort count was 2, and no output
+       of block 4 followed the resend
+   * - ``resend_skip_ack_back_to_back`` (``test_recovery.py``)
+     - The same slot error. A resend naming block 3, the skip and an
+       acknowledge naming block 3 are sent back to back while the harness
+       input ``ack_hold`` holds the acknowledge crossing, and released 2 us
+       later, so that the skip crosses first. The checks are those of
+       ``skip_then_resend``.
+     - MAC, Kept registers and Slot errors
+     - fails on the RTL of the base commit. On ``8770448`` (154 s, 438 us)
+       ``TX_SLOT_ERRORS`` read 2, a status frame with code 13, stream 2 and
+       offset 3 had left, and no output of block 4 followed. Sent without
+       the hold, the resend crossed ahead of the skip and the slot checks
+       passed.
 
 Trace event codes
 ~~~~~~~~~~~~~~~~~
@@ -1702,7 +1782,8 @@ counterexamples of ``tests/cases/formal``.
      - pass
      - 668
      - 164
-   * - ``skip_then_ack_in_crossing``
+   * - ``skip_then_ack_in_crossing`` (before the checks from the release of
+       the skip to the end were added, see `Release 1.2 tests`_)
      - pass
      - 402
      - 94
