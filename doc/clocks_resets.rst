@@ -576,6 +576,18 @@ after a ``core`` reset. They are flops on ``clk_core`` that take the engine's
 pointers whenever ``pointers_valid`` is high, and they clear only with
 ``ring_rst_n``.
 
+The pin stops ``clk_core`` and ``clk_mem125`` with the PLL, and ``ring_rst_n``
+is released before the PLL locks again. A register that the ring reset
+clears on those clocks must therefore not load, at the first edge of the
+restarted clock, from a register that only that clock resets, which still
+holds its value from before the press. The shell's resets are all
+asynchronous and are asserted while the clock is stopped, so only the
+engine's synchronously reset pointers are such a source. The engine holds
+``pointers_valid`` low from the moment its core reset is asserted, and shows
+the copies in place of its pointers while it is low. The copies and the
+``in_free`` and ``out_done`` crossings of the MAC therefore load 0 at that
+edge, and the data path restarts from 0.
+
 Clock-loss watchdogs
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -29,7 +29,8 @@ follows "Trace events". Ring pointers count 64-byte units and have 20 bits.
    * - ``in_free``
      - out
      - 20
-     - end of the oldest record whose output slot is complete
+     - end of the oldest record whose output slot is complete;
+       ``in_free_start`` while ``pointers_valid`` is low
    * - ``out_free``
      - in
      - 20
@@ -37,12 +38,13 @@ follows "Trace events". Ring pointers count 64-byte units and have 20 bits.
    * - ``out_done``
      - out
      - 20
-     - end of the last complete slot in block order
+     - end of the last complete slot in block order; ``out_done_start``
+       while ``pointers_valid`` is low
    * - ``pointers_valid``
      - out
      - 1
-     - ``in_free`` and ``out_done`` are valid; low in reset and while a
-       spool port is down
+     - ``in_free`` and ``out_done`` are valid; low while ``rst_n`` is low,
+       without waiting for a clock edge, and while the data path is in reset
    * - ``record_abort``
      - out
      - 1

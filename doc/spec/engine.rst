@@ -97,8 +97,19 @@ in reset, the scheduler and the reassembly load ``in_free_start`` into
 ``IN_READ`` and ``in_free``, and ``out_done_start`` into ``OUT_RESERVE``
 and ``out_done``. The shell must hold these inputs at the last valid
 ``in_free`` and ``out_done``. ``pointers_valid`` is low while the data path
-is in reset and goes high in the first cycle after it, and the shell should
+is in reset and goes high in the first cycle after it, and the shell must
 update its copies only while it is high.
+
+``pointers_valid`` also falls as soon as the core reset is asserted, before
+any clock edge. The engine's registers are reset synchronously, so a reset
+that stops the clock (the reset pin, a lock loss) leaves them at their old
+values until the clock runs again, and the shell must not copy them at the
+first edge. While ``pointers_valid`` is low, the ``in_free`` and ``out_done``
+outputs show ``in_free_start`` and ``out_done_start``. After the reset pin
+both therefore read 0, the value to which the shell's copies are cleared,
+from before the first edge of the restarted clock. A pointer update made in
+the last cycle before a restart is dropped, and the block is compressed
+again, but no pointer ever steps back outside the reset pin.
 
 After the restart the scheduler reads again every record from ``in_free``
 on, and the reassembly rewrites their slots from ``out_done`` on. Blocks are

@@ -74,7 +74,17 @@ module dfl_engine #(
     always @(posedge clk)
         run_n <= rst_n && in_port_up && out_port_up && !record_restart;
 
-    assign pointers_valid = run_n;
+    // Show the restart copies while the pointers are not valid
+    // pointers_valid takes rst_n directly, because a reset that stops the
+    // clock never reaches run_n, and the shell must not copy stale pointers
+    // at the first edge after it. Showing the copies keeps a pointer from
+    // stepping back when the last update before a restart is dropped.
+    wire [19:0] slot_in_free;
+    wire [19:0] slot_out_done;
+
+    assign pointers_valid = run_n && rst_n;
+    assign in_free        = pointers_valid ? slot_in_free : in_free_start;
+    assign out_done       = pointers_valid ? slot_out_done : out_done_start;
     assign in_req_write   = 1'b0;
     assign out_req_write  = 1'b1;
 
@@ -340,8 +350,8 @@ module dfl_engine #(
         .wd_data           (out_wd_data),
         .wd_mask           (out_wd_mask),
         .wr_ack            (out_wr_ack),
-        .in_free           (in_free),
-        .out_done          (out_done),
+        .in_free           (slot_in_free),
+        .out_done          (slot_out_done),
         .released          (released),
         .released_lane     (released_lane),
         .released_block    (released_block),
