@@ -49,7 +49,9 @@ follows "Trace events". Ring pointers count 64-byte units and have 20 bits.
      - out
      - 1
      - a bad input record was met; high until ``in_commit`` has equalled
-       ``record_unit`` for four cycles and no spool access is in flight
+       ``record_unit`` for four cycles and no spool access is in flight or
+       issued, and the data path is in reset in the first cycle in which it
+       is low
    * - ``record_unit``
      - out
      - 20

@@ -140,9 +140,10 @@ stream and rewind the input ring:
    ``record_unit`` and the last committed block to ``record_block``.
 #. Blocks dispatched before the bad record finish meanwhile. Once
    ``in_commit`` has equalled ``record_unit`` for four cycles in a row, and
-   as soon as no input read or slot write is in flight, ``record_abort`` falls and the
-   data path is reset for one cycle. It then reads again from ``in_free``,
-   which has reached the bad record by then.
+   as soon as no input read or slot write is in flight, ``record_abort``
+   falls and the data path is reset in the same cycle, for one cycle. It
+   then reads again from ``in_free``, which has reached the bad record by
+   then.
 
 The host sends the bad block and every later block again in the new stream,
 and they land where the bad record was. The check of four cycles keeps a
@@ -150,8 +151,14 @@ Gray crossing that is still moving from ending the wait early, because
 ``in_commit`` can equal the record only after the rewind. The restart waits
 for the spool ports to go quiet, because they stay up through it, and a read
 beat or write acknowledge that arrived after it would be taken for a new
-request. The slot overrun
-bit is a check on the slot size rule and is never expected to be set.
+request. A read that the scheduler issues in the cycle of the check counts
+as in flight, and a request issued in the next cycle is cleared by the reset
+before the port can take it. This matters when the spool ports go down while
+``record_abort`` is high. Their restart of the data path clears the record
+error, so the scheduler reads from ``in_free`` again as soon as the ports
+return, and the restart after the rewind then waits until that read has
+been answered. The slot overrun bit is a check on the slot size rule and is
+never expected to be set.
 
 Conflict counters
 -----------------

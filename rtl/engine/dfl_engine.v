@@ -68,8 +68,8 @@ module dfl_engine #(
     // A drop of either port flag or a bad input record resets lanes,
     // encoders, scheduler and reassembly like a core reset. Registers and
     // counters keep running.
-    reg run_n;
-    reg record_restart;
+    reg  run_n;
+    wire record_restart;
 
     always @(posedge clk)
         run_n <= rst_n && in_port_up && out_port_up && !record_restart;
@@ -173,16 +173,18 @@ module dfl_engine #(
     reg [31:0] block_last;
     reg [2:0]  rewind_cycles;
 
+    // Restart in the cycle after the idle flags are seen, so that a
+    // request loaded in that cycle is cleared before the port sees it.
+    // reads_idle covers a request loaded in the cycle of the decision.
+    assign record_restart = record_abort && rewind_cycles == 3'd4 && reads_idle && writes_idle;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            record_taken   <= 1'b0;
-            record_abort   <= 1'b0;
-            record_restart <= 1'b0;
-            block_known    <= 1'b0;
-            rewind_cycles  <= 3'd0;
+            record_taken  <= 1'b0;
+            record_abort  <= 1'b0;
+            block_known   <= 1'b0;
+            rewind_cycles <= 3'd0;
         end else begin
-            record_restart <= 1'b0;
-
             // Forget the last block at every data path restart, because the
             // blocks in flight are dispatched again from in_free
             if (!run_n) begin
@@ -193,12 +195,12 @@ module dfl_engine #(
             end
 
             // Take the record and the block before it
-            if (record_error && run_n && !record_taken && !record_restart) begin
+            if (record_error && run_n && !record_taken) begin
                 record_taken <= 1'b1;
                 record_unit  <= in_read;
                 record_block <= block_known ? block_last : 32'hFFFF_FFFF;
             end
-            if (record_taken && !record_restart)
+            if (record_taken)
                 record_abort <= 1'b1;
 
             // Wait for the rewind, then restart. The count holds at 4,
@@ -208,10 +210,9 @@ module dfl_engine #(
                 rewind_cycles <= 3'd0;
             else if (rewind_cycles != 3'd4)
                 rewind_cycles <= in_commit == record_unit ? rewind_cycles + 3'd1 : 3'd0;
-            if (rewind_cycles == 3'd4 && reads_idle && writes_idle) begin
-                record_taken   <= 1'b0;
-                record_abort   <= 1'b0;
-                record_restart <= 1'b1;
+            if (record_restart) begin
+                record_taken <= 1'b0;
+                record_abort <= 1'b0;
             end
         end
     end

@@ -152,7 +152,7 @@ module dfl_sched (
     assign req_valid = request_pending;
     assign req_addr  = request_addr;
 
-    assign reads_idle = tags_used == 4'd0 && !request_pending;
+    assign reads_idle = tags_used == 4'd0 && !request_pending && !load_desc && !load_data;
 
     // Tag each request with its destination
     reg  [5:0] tag_fifo [0:TAGS-1];
