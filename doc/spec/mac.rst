@@ -310,7 +310,11 @@ aborts with code 8 if it has run before. A contents loss that the report
 shows merges into that abort at once, so the host gets one status frame with
 code 14. While the receive side waits, the receive report shows the coming
 abort as in progress, so the framer sends no status frame of the old stream
-ahead of it.
+ahead of it. The transmit side drops its last receive report while the report
+crossing is down, so that the link cannot return on a report from before the
+reset. The report of the wait carries the old stream number with a credit
+count that the reset has cleared, and the framer sends no credit frame from
+it.
 
 Bad input records
 ~~~~~~~~~~~~~~~~~
@@ -592,7 +596,8 @@ Framer
 
 The framer sends nothing while the link is down. The link is up when the
 latest receive report shows link, the receive side is out of reset, and the
-synchronized ``rx_clock_lost`` is low. Between frames it picks, in this
+synchronized ``rx_clock_lost`` is low. Only a report that has arrived since
+the report crossing last came up counts. Between frames it picks, in this
 order:
 
 #. a status frame, after each abort and each return of the link, once the
@@ -608,10 +613,12 @@ crossing. While the last abort code is 13 their offset field holds the error
 block, and otherwise 0.
 
 No credit or status frame leaves before the first receive report after a
-``tx`` reset. A status frame that is due waits while the report shows an
-abort in progress (``STREAM`` bit 17), and the abort's end makes it due
-again, so one status frame covers both. After a PLL lock loss with an open
-stream the host therefore gets exactly one status frame, with code 9, or 14
+``tx`` reset. A status or credit frame that is due waits while the report
+shows an abort in progress (``STREAM`` bit 17), and the abort's end makes a
+status frame due again, so one status frame covers both. The status frame
+goes first, from the cycle in which the report shows the new abort count or
+the link returns, so no credit frame of the new stream leaves ahead of it.
+After a PLL lock loss with an open stream the host therefore gets exactly one status frame, with code 9, or 14
 when the SDRAM contents were lost, and never one with the code of the abort
 before. The destination MAC is the source of the last good input or
 acknowledge frame, or the host MAC register until one has arrived or when

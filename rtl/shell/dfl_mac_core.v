@@ -498,7 +498,9 @@ module dfl_mac_core #(
 
     // Transmit domain
 
-    // Latch the receive report
+    // Latch the receive report. Drop it while the crossing is down, so
+    // that after an rx reset the link returns only on a report that shows
+    // the coming abort.
     reg                     report_valid;
     reg  [REPORT_WIDTH-1:0] report;
 
@@ -506,6 +508,8 @@ module dfl_mac_core #(
         if (!tx_rst_n) begin
             report_valid <= 1'b0;
             report       <= {8'd0, 2'b00, 2'd2, 193'd0};
+        end else if (!rx_alive) begin
+            report_valid <= 1'b0;
         end else if (report_dst_valid) begin
             report_valid <= 1'b1;
             report       <= report_dst_data;

@@ -116,10 +116,12 @@ module dfl_mac_tx (
     reg         start_output;
     wire        starting = start_status || start_credit || start_output;
     wire        free = !busy && !starting && link_up;
-    wire        choose_status = free && report_valid && status_pending && !report_draining;
-    wire        status_ready = status_pending && !report_draining;
-    wire        choose_credit = free && report_valid && !status_ready && credit_pending;
-    wire        choose_output = free && !status_ready && !credit_pending && frame_valid && data_ready;
+    wire        status_new = (report_valid && report_aborts != aborts_seen) || (link_up && !link_seen);
+    wire        status_ready = (status_pending || status_new) && !report_draining;
+    wire        credit_ready = credit_pending && !report_draining;
+    wire        choose_status = free && report_valid && status_ready;
+    wire        choose_credit = free && report_valid && !status_ready && credit_ready;
+    wire        choose_output = free && !status_ready && !credit_ready && frame_valid && data_ready;
     wire [31:0] credit_growth = report_credit - credit_sent;
     wire [2:0]  byte_lane = position[2:0] - HEADER_END[2:0];
 
