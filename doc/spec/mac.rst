@@ -289,7 +289,7 @@ These registers survive resets of ``rx`` and ``tx``. They are cleared only by
    * - ``out_free``, first unacknowledged block
      - tx
      - transmission resumes from the oldest unacknowledged slot
-   * - slot error count, error block, open error flag, held skip
+   * - slot error count, error block, open error flag, kept skips
      - tx
      - a restart must neither count a known bad slot again nor lose the
        host's skip
@@ -371,35 +371,39 @@ Slot errors
 
 The reader counts the block that each slot must carry, from the first
 unacknowledged block at a restart up by one per slot sent. A slot whose
-descriptor fails the check stops the reader with that block as the error
-block and sets the slot error flag. When no error is open, the failure also
-adds one to the slot error count and opens the error. The count, the error
-block and the open flag are kept through ``tx`` resets. The count reaches
+descriptor fails the check stops the reader and sets the slot error flag.
+Unless the block is the open error block or has a kept skip (see below), the
+failure also adds one to the slot error count, makes the block the error
+block and opens the error. The count, the error block and the open flag are
+kept through ``tx`` resets. The count reaches
 the receive side in the transmit report, which aborts the stream with code
 13. Status and credit frames carry the error block in their offset field
 while the last abort code is 13.
 
-An error stays open until its slot is skipped or a contents loss drops the
-output ring. A restart (a resend request, the return of the link or of the
-read port, a ``tx`` reset) while the reader is stopped clears the slot error
-flag and sends the slots from the first unacknowledged block again. When the
-reader meets the open error block again and its descriptor still fails, it
-stops there without counting, so the stream that the host opened after the
-code-13 status frame is not aborted again. A failure at any other block is a
-new error: the count rises, the error block changes and the stream aborts
-with code 13 again.
+An error stays open until an acknowledge frees its slot or a contents loss
+drops the output ring. A restart (a resend request, the return of the link or
+of the read port, a ``tx`` reset) clears the slot error flag and sends the
+slots from the first unacknowledged block again. When the reader meets the
+open error block again and its descriptor still fails, it stops there without
+counting, so the stream that the host opened after the code-13 status frame
+is not aborted again. A failure at any other block is a new error. The count
+rises, the error block changes and the stream aborts with code 13 again.
 
 The bad slot's size cannot be read from its descriptor, so the host supplies
 it. An acknowledge with code bit 2 (skip) names the error block and carries
 that block's original length in its length field. A skip that names the
-open error block is held by the reader, through ``tx`` resets too, until the
-reader is stopped at that block, and is then taken: the reader computes the
+open error block is kept by the reader, through ``tx`` resets too, until an
+acknowledge frees that block's slot or a contents loss drops the output
+ring. Whenever the reader stops at a block with a kept skip, it computes the
 slot size from the length, queues the slot as sent, clears the slot error
-flag, closes the error and goes on with the next slot. A skip that arrives
-while a restart runs is therefore kept, not lost. A repeated skip of the
-same block replaces the held one. A skip that names another block, or that
-arrives while no error is open, is ignored, and a skip never frees slots as
-an acknowledge does.
+flag and goes on with the next slot. A skip that arrives while a restart
+runs is therefore not lost, and a restart after the skip steps over the slot
+again without counting it. The skips are kept in a table of 32 entries
+indexed by the low five bits of the block number, which no two
+unacknowledged blocks share. A second error therefore leaves the skip of the
+first in place. A repeated skip of the same block replaces the kept one. A
+skip that names another block, or that arrives while no error is open, is
+ignored, and a skip never frees slots as an acknowledge does.
 
 The receive side holds acknowledges until the acknowledge crossing takes
 them, in two holders, one for a skip and one for an ordinary acknowledge. A
@@ -430,6 +434,11 @@ first. No acknowledge of one kind is dropped for one of the other.
      - unchanged
      - none
      - output goes on with block ``E + 1``. No output of ``E`` arrives.
+   * - restart after the skip of ``E``, before an acknowledge frees ``E``
+     - unchanged
+     - none
+     - output frames of every unacknowledged block again, except ``E``,
+       which the reader steps over
    * - skip of another block, or with no error open
      - unchanged
      - none
@@ -456,9 +465,9 @@ A host recovers from a bad output slot as follows.
 #. Send the input of block ``E`` again as a new block of the open stream,
    because no output of block ``E`` will arrive.
 #. When no output of a block after ``E`` arrives within the resend time-out,
-   send the same skip again. A skip is ignored once its slot has been
-   skipped, so it can be repeated as often as needed. This covers a skip
-   that was lost with its frame or in a ``tx`` reset.
+   send the same skip again. A repeated skip changes nothing once its slot
+   has been skipped, so it can be sent as often as needed. This covers a
+   skip that was lost with its frame or in a ``tx`` reset.
 #. Answer a status frame that repeats code 13 with the same block ``E``
    (after a return of the link or a ``tx`` reset) in the same way. A status
    frame with code 13 and another block names a new bad slot.
@@ -527,7 +536,7 @@ that the report's last committed block is the one that the receive side
 kept when it took the loss. The reader then drops every slot: ``out_free``
 and the send pointer move to ``out_done``, the queues empty, and the first
 unacknowledged block becomes that last committed block plus 1. An open slot
-error is closed and a held skip dropped, and the slot error count does not
+error is closed and every kept skip dropped, and the slot error count does not
 change. From a ``tx`` reset until the synchronized flag has passed its two
 registers, the reader also sees the port as down, because a read that the
 port accepts then would wait in the controller and return a word of the

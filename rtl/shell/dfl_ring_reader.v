@@ -250,14 +250,11 @@ module dfl_ring_reader #(
     wire        restart_now = restart_pending && restart_ready && !flush;
 
     // Judge the host's skip acknowledge one cycle after it arrives, so that
-    // its 32-bit block compare drives only a flop. A skip of the open error
-    // block is held until the reader stops there, which a restart can delay.
+    // its 32-bit block compare drives only a flop
     reg         skip_hit;
     reg  [16:0] skip_taken_length;
     reg         at_error;
     reg         error_open;
-    reg         skip_held;
-    reg  [16:0] skip_held_length;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -271,13 +268,31 @@ module dfl_ring_reader #(
         end
     end
 
-    // Compare the slot's block with the error block while its descriptor
-    // is read, so that the verdict only selects
+    // Skips kept per unacknowledged block, indexed by the low block bits.
+    // At most 31 slots are unacknowledged, and a block's entry is cleared
+    // when its slot is freed, so no two live blocks share an entry.
+    reg  [SENT_DEPTH-1:0] skip_kept;
+    reg  [16:0]           skip_lengths [0:SENT_DEPTH-1];
+    reg                   skip_here;
+    reg  [16:0]           skip_here_length;
+    wire                  skip_take = skip_hit && error_open;
+
+    always @(posedge clk)
+        if (skip_take)
+            skip_lengths[error_block[SENT_BITS-1:0]] <= skip_taken_length;
+
+    // Compare the slot's block with the error block and look up its skip
+    // while its descriptor is read, so that the verdict only selects
     always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            at_error <= 1'b0;
-        else
-            at_error <= send_block == error_block;
+        if (!rst_n) begin
+            at_error         <= 1'b0;
+            skip_here        <= 1'b0;
+            skip_here_length <= 17'd0;
+        end else begin
+            at_error         <= send_block == error_block;
+            skip_here        <= skip_kept[send_block[SENT_BITS-1:0]];
+            skip_here_length <= skip_lengths[send_block[SENT_BITS-1:0]];
+        end
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
@@ -293,8 +308,20 @@ module dfl_ring_reader #(
 `endif
 
     wire        descriptor_bad = state == DESCRIPTOR && descriptor_ready && !descriptor_ok;
-    wire        error_again = error_open && at_error;
-    wire        slot_passed = state == DONE && at_error;
+    wire        error_again = (error_open && at_error) || skip_here;
+
+    // Compare the first unacknowledged block with the error block a cycle
+    // ahead. Pops come at most every third cycle, so the compare is current
+    // at each of them.
+    reg         error_unacked;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            error_unacked <= 1'b0;
+        else
+            error_unacked <= unacked_block == error_block;
+
+    wire        error_freed = ack_pop && error_unacked;
 
     // Take the bad descriptor into the kept error registers a cycle later,
     // so that the descriptor verdict drives only two flops. The reader is
@@ -508,8 +535,8 @@ module dfl_ring_reader #(
                     state      <= IDLE;
                 end
                 HALT: begin
-                    if (skip_held) begin
-                        slot_original <= skip_held_length;
+                    if (skip_here) begin
+                        slot_original <= skip_here_length;
                         state         <= SKIP;
                     end
                 end
@@ -544,43 +571,41 @@ module dfl_ring_reader #(
         end
     end
 
-    // Slot error count, block and open flag, and the held skip, kept
-    // through tx resets. A bad slot that is already open stops the reader
-    // again without a count, so a restart never aborts a second stream.
+    // Slot error count, block and open flag, and the kept skips, all kept
+    // through tx resets. A bad slot that is already open or skipped stops
+    // the reader again without a count, so a restart never aborts a second
+    // stream. The error and each skip stay until their slot is freed,
+    // because a restart before then reads the slot again.
     always @(posedge clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
-            slot_errors      <= 16'd0;
-            error_block      <= 32'd0;
-            error_open       <= 1'b0;
-            skip_held        <= 1'b0;
-            skip_held_length <= 17'd0;
+            slot_errors <= 16'd0;
+            error_block <= 32'd0;
+            error_open  <= 1'b0;
+            skip_kept   <= {SENT_DEPTH{1'b0}};
         end else begin
             if (bad_new) begin
                 slot_errors <= slot_errors + 16'd1;
                 error_block <= send_block;
-                skip_held   <= 1'b0;
             end
             if (bad_any)
                 error_open <= 1'b1;
-            else if (flush || slot_passed)
+            else if (flush || error_freed)
                 error_open <= 1'b0;
 
-            // Hold a skip of the open error block until its slot is passed.
-            // A restart in the middle of the skip leaves it held, so the
-            // reader takes it again when it stops at the block.
-            if (flush || slot_passed) begin
-                skip_held <= 1'b0;
-            end else if (skip_hit && error_open && !bad_new) begin
-                skip_held        <= 1'b1;
-                skip_held_length <= skip_taken_length;
-            end
+            // Keep a skip of the open error block, drop the freed block's
+            if (skip_take)
+                skip_kept[error_block[SENT_BITS-1:0]] <= 1'b1;
+            if (ack_pop)
+                skip_kept[unacked_block[SENT_BITS-1:0]] <= 1'b0;
+            if (flush)
+                skip_kept <= {SENT_DEPTH{1'b0}};
         end
     end
 
 `ifndef SYNTHESIS
-    // Stop if the reader halts anywhere but at the error block
+    // Stop if the reader halts anywhere but at the error block or a skipped one
     always @(posedge clk)
-        if (state == HALT && !bad_any && send_block != error_block) begin
+        if (state == HALT && !bad_any && send_block != error_block && !skip_here) begin
             $display("dfl_ring_reader: halted at a block other than the error block");
             $stop;
         end
