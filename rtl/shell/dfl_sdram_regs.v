@@ -24,7 +24,7 @@ module dfl_sdram_regs #(
     input  wire [PORTS-1:0] port_up,
     input  wire             refresh_strobe,
     input  wire             refresh_late,
-    input  wire             beat_strobe,
+    input  wire [1:0]       beats,
     input  wire [PORTS-1:0] granted,
     input  wire [PORTS-1:0] lost,
 
@@ -151,7 +151,8 @@ module dfl_sdram_regs #(
     reg                 stepping;
     reg  [3:0]          step_index;
     reg  [31:0]         step_value;
-    wire [COUNTERS-1:0] events = {beat_strobe && beat_low == 8'hFF, cycle_low == 8'hFF, refresh_strobe, granted};
+    wire [8:0]          beat_sum = {1'b0, beat_low} + {7'd0, beats};
+    wire [COUNTERS-1:0] events = {beat_sum[8], cycle_low == 8'hFF, refresh_strobe, granted};
     wire                sweeping = !sweep[4];
     wire [COUNTERS-1:0] one = {{(COUNTERS-1){1'b0}}, 1'b1};
     reg  [COUNTERS-1:0] events_q;
@@ -208,8 +209,7 @@ module dfl_sdram_regs #(
             if (sweeping)
                 sweep <= sweep + 1'b1;
             cycle_low <= cycle_low + 1'b1;
-            if (beat_strobe)
-                beat_low <= beat_low + 1'b1;
+            beat_low <= beat_sum[7:0];
             events_q <= events;
             pending  <= (pending & ~(pick_now ? lowest : {COUNTERS{1'b0}})) | events_q;
         end

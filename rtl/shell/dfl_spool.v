@@ -445,6 +445,10 @@ module dfl_spool #(
         .ack        (ack[5])
     );
 
+    // Count both beats of a cycle in which a write beat leaves and a read
+    // beat arrives
+    wire [1:0] beats = {1'b0, wd_pop} + {1'b0, rd_push};
+
     // Register access port
     dfl_sdram_regs #(.PORTS(PORTS)) u_regs (
         .clk            (mem_clk),
@@ -462,7 +466,7 @@ module dfl_spool #(
         .port_up        (mem_up),
         .refresh_strobe (refresh_strobe),
         .refresh_late   (refresh_late),
-        .beat_strobe    (wd_pop || rd_push),
+        .beats          (beats),
         .granted        (granted),
         .lost           (lost),
         .access_valid   (head_valid[6]),
