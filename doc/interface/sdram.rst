@@ -50,8 +50,9 @@ Unit ports
      - in
      - 1
      - ``ref`` domain level from the reset unit, set while the SDRAM
-       contents count as lost. A start of the controller that sees it set
-       runs the full power-up sequence with the 200 us wait
+       contents count as lost. The first start after the image is loaded
+       waits 200 us if it is set. Every later start issues PRECHARGE ALL at
+       once
    * - ``sdram_initialized``
      - out
      - 1

@@ -143,35 +143,47 @@ of 8, sequential, CAS latency 3, burst writes). The sequence never assumes
 which banks are open, so a reset in the middle of traffic leaves the memory
 in a known state.
 
-While the SDRAM contents count as lost, the controller first waits 25,000
-cycles (200 us), which makes the sequence the full power-up sequence of the
-memory. The reset unit keeps that state in ``sdram_cold`` in the ``ref``
-domain. It sets the flag at power-up and at the reset pin, and when the PLL
-lock stays lost for 40 us or more, which is the contents limit that the
-specification derives from the refresh figures (Clocks and resets). The
-unit takes the flag into ``mem`` through a synchronizer that reads as set in
-reset, so a start always sees the flag as it was before the reset ended. The
-controller sets ``sdram_initialized`` when it enters the running state and
-clears it at every ``mem`` reset. The reset unit clears ``sdram_cold`` once it
-sees ``sdram_initialized``. A start that sees the flag clear skips the wait.
+Only the first start after the image is loaded waits 25,000 cycles (200 us)
+before the sequence, which makes it the full power-up sequence of the
+memory. The controller keeps a flip-flop that no reset clears and that the
+image loads as 0 (``powered``). It is set once the wait is over. Every later
+start meets a memory that keeps its supply and its mode register and may
+have a row open, so it issues PRECHARGE ALL in its first cycles. A row that
+was open when the reset came is therefore closed within tRAS max (100 us) of
+its ACTIVE, unless the reset itself lasts longer.
+
+The reset unit marks the SDRAM contents as lost with ``sdram_cold`` in the
+``ref`` domain. It sets the flag at power-up and at the reset pin, when the
+PLL lock stays lost for 40 us or more, which is the contents limit that the
+specification derives from the refresh figures (Clocks and resets), and in
+maintenance. The unit takes the flag into ``mem`` through a synchronizer
+that reads as set in reset, so a start always sees the flag as it was before
+the reset ended. In the top level the unit's ``sdram_cold`` input is the
+reset unit's ``power_wait``, which follows ``sdram_cold`` except that a knob
+restart in maintenance does not set it. The controller sets
+``sdram_initialized`` when it enters the
+running state and clears it at every ``mem`` reset. The reset unit clears
+``sdram_cold`` once it sees ``sdram_initialized``. The controller waits only
+when its ``sdram_cold`` input is set and ``powered`` is clear.
 
 .. list-table::
    :header-rows: 1
 
    * - Start
-     - ``sdram_cold``
+     - Contents
      - Sequence
      - Time to running
-   * - power-up, reset pin
-     - set
+   * - first start after the image is loaded
+     - lost
      - wait, PRECHARGE ALL, 8 refreshes, LOAD MODE
      - about 201 us after the ``mem`` reset ends
-   * - PLL lock lost for 40 us or more
-     - set
-     - wait, PRECHARGE ALL, 8 refreshes, LOAD MODE
-     - about 201 us after the ``mem`` reset ends
+   * - reset pin, PLL lock lost for 40 us or more, knob restart or leave in
+       maintenance
+     - lost
+     - PRECHARGE ALL, 8 refreshes, LOAD MODE
+     - about 0.6 us
    * - ``mem`` reset pulse, shorter lock loss
-     - clear
+     - kept
      - PRECHARGE ALL, 8 refreshes, LOAD MODE
      - about 0.6 us
 
@@ -179,8 +191,9 @@ The eight refreshes also make up for refreshes missed while the controller
 was in reset. SDRAM contents therefore survive a ``mem`` reset that lasts
 less than eight refresh intervals (62 us). The reset unit's pulse is far
 shorter, and a lock loss is judged as above. The register target keeps
-answering during the wait, with bit 0 of ``STATUS`` clear and bit 1 set, and
-the input ring write port stays down until the controller runs.
+answering during the sequence, with bit 0 of ``STATUS`` clear and bit 1 set
+while the contents count as lost, and the input ring write port stays down
+until the controller runs.
 
 The pin registers are parked by ``mem_park`` one cycle before the logic
 behind them is reset, and they are reset synchronously to deselect with DQM
@@ -204,14 +217,14 @@ registers. Two ``ref`` levels of ``dfl_knobs`` drive it, each taken into
 
 ``dfl_knobs`` also holds ``mem`` itself in reset (``mem_hold``) while it
 steps the clock phase and for 64 ``ref`` cycles after. The reset unit keeps
-``sdram_cold`` set throughout maintenance, but the controller's own flag
-(its ``sdram_cold`` input, driven by the reset unit's ``power_wait``) is set
-only by the events of the table above and by the leave. A restart after a
-knob change therefore runs PRECHARGE ALL, eight refreshes and LOAD MODE
-without the 200 us wait, and the start after leaving is the full power-up
-sequence. The controller never issues a command while the phase moves, and
-the host tells from bit 1 of ``MAINTENANCE`` when the sequence has
-finished.
+``sdram_cold`` set throughout maintenance. A restart after a knob change and
+the start after leaving both run PRECHARGE ALL, eight refreshes and LOAD
+MODE without the 200 us wait, as every start after the first does, so a row
+that the access registers opened is closed at once. The start after leaving
+runs at the chosen setting and loads the mode register again, which also
+undoes a LOAD MODE that the memory took from a mis-sampled command during the
+scan. The controller never issues a command while the phase moves, and the
+host tells from bit 1 of ``MAINTENANCE`` when the sequence has finished.
 
 Entering maintenance does not restart the controller. It keeps refreshing,
 and a burst that a spool port had been granted finishes with every byte
@@ -545,8 +558,8 @@ drifting clocks against the SDRAM model: region fills, random traffic, byte
 masks, a ``mem`` reset asserted in the middle of a cycle, a reset of each user
 domain alone with the first request after each reset, a full read-back, the
 rate run, the registers with every refused write, a restart with
-``sdram_cold`` set (the power-up wait, eight refreshes, ``STATUS`` read during
-the wait) and a warm restart. The model must report no error, and the
+``sdram_cold`` set (no wait, eight refreshes, ``STATUS`` read during the
+sequence) and a warm restart. The first start must take the power-up wait. The model must report no error, and the
 arbiter's own checks of eligibility and the wait bound must not stop the
 run.
 
@@ -574,6 +587,8 @@ Limitations
 - The PLL lock is the only sign of a stopped SDRAM clock. A clock that
   stops while LOCK stays high is not seen.
 - The register access port moves one 64-bit word per command.
+- A reload of the image while the memory keeps its supply takes the 200 us
+  wait again, and a row that was open then stays open past tRAS max.
 - The maintenance mode holds the spool ports through their crossings' resets,
   so a port user cannot tell a maintenance entry from a ``mem`` reset except
   through ``sdram_cold``.

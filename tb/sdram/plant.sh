@@ -39,7 +39,7 @@ plant() {
 }
 
 plant restart_without_precharge tb_spool rtl/shell/dfl_sdram_ctrl.v \
-    "s/if (init_count == {WAIT_BITS{1'b0}}) begin/if (cold \&\& init_count == {WAIT_BITS{1'b0}}) begin/"
+    "s/if (init_count == {WAIT_BITS{1'b0}}) begin/if (!powered \&\& init_count == {WAIT_BITS{1'b0}}) begin/"
 plant pins_reset_async tb_spool tb/models/ecp5_sim.v \
     "s/    always @(posedge SCLK)$/    always @(posedge SCLK or posedge LSR)/"
 plant short_trcd tb_spool rtl/shell/dfl_sdram_ctrl.v \

@@ -501,8 +501,10 @@ module tb_spool;
         @(posedge usb_clk) usb_rst_n <= 1'b1;
         @(posedge mem_clk) mem_park <= 1'b0;
         @(posedge mem_clk) begin mem_rst_n <= 1'b1; tx_rst_n <= 1'b1; end
+        time_start = $realtime;
         wait (dut.u_spool.running);
         $display("tb_spool: controller running at %0t", $realtime);
+        check($realtime - time_start >= 8000.0, "power-up wait left out at the first start");
 
         // Fill the regions that are read first
         $display("tb_spool: filling regions");
@@ -669,20 +671,21 @@ module tb_spool;
         rb_access(1'b1, 16'h3000, 32'd0);
         check(rb_error, "STATUS written without an error");
 
-        // Cold restart: the whole power-up sequence, with the register bus answering
+        // Restart with the contents lost: the memory has had its power-up
+        // wait, so the sequence starts at once, with the register bus answering
         $display("tb_spool: restart with the contents lost at %0t", $realtime);
         sdram_cold = 1'b1;
         refresh_start = board.model.refreshes;
         reset_mem;
         time_start = $realtime;
         rb_access(1'b0, 16'h3000, 32'd0);
-        check(!rb_error && rb_data[1:0] == 2'b10, "STATUS wrong during the power-up wait");
-        check(!sdram_initialized, "initialized before the power-up sequence");
+        check(!rb_error && rb_data[1:0] == 2'b10, "STATUS wrong during the start sequence");
+        check(!sdram_initialized, "initialized before the start sequence");
         wait (dut.u_spool.running);
         $display("tb_spool: running %0.1f us after the reset, %0d refreshes",
                  ($realtime - time_start) / 1000.0, board.model.refreshes - refresh_start);
-        check($realtime - time_start >= 8000.0, "power-up wait left out");
-        check(board.model.refreshes - refresh_start == 8, "not eight refreshes in the power-up sequence");
+        check($realtime - time_start < 1000.0, "restart of a running memory waited");
+        check(board.model.refreshes - refresh_start == 8, "not eight refreshes in the start sequence");
         #1000;
         rb_access(1'b0, 16'h3000, 32'd0);
         check(!sdram_cold && rb_data[1:0] == 2'b01, "cold flag not cleared after the power-up");
