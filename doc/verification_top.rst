@@ -111,6 +111,19 @@ model's ``forget`` flag, because the chips keep their power but miss their
 refreshes while the controller waits. The model then forgets its words and
 wants the initialization again, without a new power-up wait.
 
+The model checks tRAS (42 ns to 100 us) on every bank. The upper bound is
+checked at every clock edge, so a row that stays open is reported 100 us
+after its ACTIVE whether it is closed later or not, once per ACTIVE. It
+applies while the contents count as lost too, because the chips keep their
+rows open for as long as they are powered. Only an outage that the model
+takes as a power loss closes the rows. The model keeps ``rows_closed``, the
+rows closed by a PRECHARGE, and ``longest_row``, the longest time in ns that
+any row has been open. A test that checks tRAS reads both and fails if the
+model lacks them or has closed no row. ``make sdram-model`` runs the model
+alone (``tb/sdram/tb_model_ras.v``) on a row closed after 24 ns, one closed
+after 60 us and one left open for 143 us, and ``make sdram-plant`` removes
+each bound in turn and must see that testbench fail.
+
 The model also has a write hook for faults that only a damaged memory can
 cause. ``arm_sdram_hook(mask, value, flip, offset)`` waits for the next
 written word whose bits under ``mask`` equal ``value``, and flips the bits

@@ -9,12 +9,12 @@ SDRAM_FREQ ?= 167
 SDRAM_SEED ?= 1
 SDRAM_OUT := $(BUILD)/sdram
 
-.PHONY: sdram-lint sdram-cdc sdram-tb sdram-tb-verilator sdram-ooc sdram-ooc-seeds sdram-test sdram-plant sdram-timing-sweep
+.PHONY: sdram-lint sdram-cdc sdram-tb sdram-tb-verilator sdram-model sdram-ooc sdram-ooc-seeds sdram-test sdram-plant sdram-timing-sweep
 
 test: sdram-test
 lint: sdram-lint
 
-sdram-test: sdram-lint sdram-cdc sdram-tb sdram-tb-verilator sdram-arbiter
+sdram-test: sdram-lint sdram-cdc sdram-tb sdram-tb-verilator sdram-arbiter sdram-model
 
 sdram-lint:
 	verilator --lint-only -Wall --timescale 1ns/1ps --top-module dfl_sdram flow/lint.vlt $(SDRAM_RTL) -v tb/models/ecp5_sim.v
@@ -42,6 +42,13 @@ sdram-tb-verilator:
 		--top-module tb_spool -Mdir $(SDRAM_OUT)/verilator flow/lint.vlt $(SDRAM_TB) $(SDRAM_RTL)
 	$(SDRAM_OUT)/verilator/Vtb_spool | tee $(SDRAM_OUT)/tb_spool_verilator.log
 	@grep -q "^tb_spool: PASS" $(SDRAM_OUT)/tb_spool_verilator.log
+
+# The SDRAM model's own tRAS checks on commands that break them
+sdram-model:
+	@mkdir -p $(SDRAM_OUT)
+	iverilog -g2005-sv -s tb_model_ras -o $(SDRAM_OUT)/tb_model_ras tb/sdram/tb_model_ras.v tb/models/sdram_model.v
+	vvp -n $(SDRAM_OUT)/tb_model_ras | tee $(SDRAM_OUT)/tb_model_ras.log
+	@grep -q "^tb_model_ras: PASS" $(SDRAM_OUT)/tb_model_ras.log
 
 # The arbiter alone, with two ports that are ready only some of the time
 SDRAM_ARBITER_SEED ?= 1

@@ -537,7 +537,8 @@ Verification
 ------------
 
 ``make sdram-test`` lints the unit with Verilator, runs two testbenches in
-Icarus and the spool testbench once more in Verilator. The crossing
+Icarus and the spool testbench once more in Verilator, and checks the SDRAM
+model's own tRAS bounds on commands that break them. The crossing
 testbench checks the FIFO order under random stalls, resets of each side alone (also for one cycle), and the tagged handshake with
 answers that come after the source has given up, once with distributed and
 once with block RAM. The spool testbench runs six port users on their own
@@ -550,11 +551,12 @@ the wait) and a warm restart. The model must report no error, and the
 arbiter's own checks of eligibility and the wait bound must not stop the
 run.
 
-``make sdram-plant`` runs ten planted faults (a restart without PRECHARGE
+``make sdram-plant`` runs twelve planted faults (a restart without PRECHARGE
 ALL, pin registers cleared asynchronously, a short tRCD, a late capture edge,
 no flush of a reset port, a short reset that the far side misses, a far reset
-that is ignored, a late answer taken, a Gray pointer that is not decoded, and
-a refresh timer that never wraps), and each is caught.
+that is ignored, a late answer taken, a Gray pointer that is not decoded, a
+refresh timer that never wraps, and a model without its upper or its lower
+tRAS bound), and each is caught.
 
 ``make sdram-tb-verilator`` runs the same spool testbench in Verilator, with
 DQ as one net and no board delays, and passes (771.2 MB/s in its rate run on

@@ -261,6 +261,12 @@ module sdram_model #(
     integer    last_init_refreshes;
     integer    mode_loads;
 
+    // Row lifetimes against tRAS, read by the testbench
+    reg [3:0]  row_overdue;
+    real       row_open;
+    real       longest_row;
+    integer    rows_closed;
+
     // Burst state
     integer    read_cycle;
     reg [1:0]  read_bank;
@@ -314,6 +320,10 @@ module sdram_model #(
         first_command = -1.0;
         last_init_refreshes = 0;
         mode_loads = 0;
+        row_overdue = 4'd0;
+        row_open = 0.0;
+        longest_row = 0.0;
+        rows_closed = 0;
         bank_open = 4'd0;
         read_cycle = -100;
         older_cycle = -100;
@@ -418,10 +428,9 @@ module sdram_model #(
             if (bank_open[bank]) begin
                 if (now - last_active[bank] < T_RAS)
                     fail("PRECHARGE before tRAS");
-                // A knob restart leaves rows open through its power-up wait
-                // while the contents count as lost, which loses only them
-                if (now - last_active[bank] > T_RAS_MAX && !contents_declared_lost)
-                    fail("row open longer than tRAS max");
+                rows_closed = rows_closed + 1;
+                if (now - last_active[bank] > longest_row)
+                    longest_row = now - last_active[bank];
                 if (now - last_write_data[bank] < T_WR)
                     fail("PRECHARGE before tWR after write data");
                 if (cycle - last_read_cycle[bank] < BL)
@@ -593,6 +602,23 @@ module sdram_model #(
             last_write_data[write_bank] = now;
         end
 
+        // Rows open past tRAS max, once per ACTIVE. The check runs at every
+        // edge, so a row that is never closed is reported too, and a loss of
+        // the contents does not excuse it, because the chips keep their rows
+        // open for as long as they are powered.
+        for (k = 0; k < 4; k = k + 1)
+            if (bank_open[k]) begin
+                row_open = now - last_active[k];
+                if (row_open > longest_row)
+                    longest_row = row_open;
+                if (row_open > T_RAS_MAX && !row_overdue[k]) begin
+                    row_overdue[k] = 1'b1;
+                    $display("sdram_model: bank %0d row 0x%04X opened at %0.3f us is still open at %0.3f us",
+                             k, bank_row[k], last_active[k] / 1000.0, now / 1000.0);
+                    fail("row open longer than tRAS max");
+                end
+            end
+
         // Command
         if (!cs_n && command != CMD_NOP && ^{command} !== 1'bx) begin
             commands = commands + 1;
@@ -617,6 +643,7 @@ module sdram_model #(
                     if (now - last_refresh < T_RFC)
                         fail("ACTIVE before tRFC");
                     bank_open[sampled_ba] = 1'b1;
+                    row_overdue[sampled_ba] = 1'b0;
                     bank_row[sampled_ba] = sampled_a;
                     last_active[sampled_ba] = now;
                     last_active_any = now;
