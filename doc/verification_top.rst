@@ -2691,6 +2691,73 @@ event in every cycle; the event monitor could note one core event twice in
 one time step, which then stood as an event without a record; and the
 sequence model forgot the completion of stage A once a window ran out.
 
+SDRAM row lifetime and beat count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tests of ``tb/top/test_spool_rules.py`` check two rules at the pins and
+registers. The row tests take the row record of the SDRAM model (Testbench
+design) and also note the first time in the run at which a row has been open
+longer than 100 us. The beat test compares ``BEATS`` with the READ and WRITE
+commands that the model saw, read when no burst has started for 10 us, and
+allows one unit for the prescaler of the counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 16 12
+
+   * - Test
+     - What it checks
+     - Specification
+     - Result
+   * - ``reset_pin_closes_rows``
+     - The reset pin is pressed in mid-traffic while a row is open, and a row
+       must still be open 1 us into the press. Every row must be closed within
+       100 us of its ACTIVE and none before 42 ns, before and after the press,
+       and the SDRAM must run again and hold a word.
+     - SDRAM Spool, SDRAM timing (tRAS)
+     - fails on the RTL of the base commit
+   * - ``maintenance_leave_closes_rows``
+     - After traffic, maintenance is entered, a word is written through the
+       access registers right after a refresh, and maintenance is left with
+       that row open and no refresh between. The same row rule must hold, and
+       a block must pass through the ports afterwards.
+     - SDRAM Spool, SDRAM timing (tRAS); Run-Time Knobs, Leaving
+     - fails on the RTL of the base commit
+   * - ``beats_under_mixed_traffic``
+     - Three blocks are written to the input ring with dispatch held, so
+       that only input writes move. Then eleven more follow with dispatch
+       free (fourteen blocks of 3,072 to 5,742 bytes of
+       ``rate_mix_fine.bin``), so that input writes, engine reads, slot writes
+       and transmit reads interleave. In both parts ``BEATS`` must move by the
+       bursts times 8 over 256, within one unit, and every block must match
+       the model.
+     - SDRAM Spool and Clock Crossings, Registers; Interfaces, Registers
+       against the data path
+     - fails on the RTL of the base commit
+
+The runs on the RTL of the base commit failed as follows.
+
+- ``reset_pin_closes_rows``: the pin was pressed at 302.3 us with bank 1
+  open, on a row opened at 302.423 us. The model reported "row open longer
+  than tRAS max" at 402.4 us, and the test ended at 534.9 us with "after the
+  reset pin: a row stayed open for 223.1 us, first seen beyond tRAS max at
+  403.2 us". Before the press 42 rows had closed, the longest after 7.5 us.
+- ``maintenance_leave_closes_rows``: the leave came 2.5 us after a refresh
+  with bank 0 open (row opened at 332.375 us). The model reported the row at
+  432.4 us, and the test ended at 541.2 us with "after the leave: a row
+  stayed open for 203.9 us". After the traffic 53 rows had closed, the
+  longest after 7.6 us.
+- ``beats_under_mixed_traffic``: with input writes alone ``BEATS`` moved 6
+  units for 211 bursts (6.6 units), which passed at 369.1 us. With the
+  traffic mixed it moved 89 units for 3,011 bursts (94.1 units), and the
+  test failed at 949.8 us with "mixed traffic: BEATS moved 89 units for
+  3011 bursts at the pins, 94.1 units". The count is 5.4 % low.
+
+The row rule could be seen to hold only in the parts of the runs before the
+restart, because every restart of the base RTL that meets an open row keeps
+it open. The model's row check itself was seen to fail on bad input through
+``make sdram-model`` and its two planted faults.
+
 Known gaps
 ----------
 
