@@ -145,9 +145,9 @@ async def maintenance_leave_closes_rows(dut):
     # Ports up again, and traffic through them
     await wait_powered(knobs)
     board.log.info("test: SDRAM running %.1f us after the leave", now_us() - refreshed)
-    check_rows(board, "after the leave", seen)
     host.submit_all(case_blocks("ci_text_100.bin"))
     await board.wait_done(limit_us=2000)
+    check_rows(board, "after the leave and a block", seen)
     await board.finish()
 
 
