@@ -50,7 +50,7 @@ module tb_model_ras;
             ba = bank;
             a = address;
             @(negedge clk);
-            {cs_n, ras_n, cas_n, we_n} = 4'b0111;
+            {cs_n, ras_n, cas_n, we_n} = model.CMD_NOP;
         end
     endtask
 
@@ -75,47 +75,42 @@ module tb_model_ras;
         end
     endtask
 
-    localparam [3:0] ACTIVE    = 4'b0011;
-    localparam [3:0] PRECHARGE = 4'b0010;
-    localparam [3:0] REFRESH   = 4'b0001;
-    localparam [3:0] MODE      = 4'b0000;
-
     initial begin
         // Power-up sequence
         idle(200);
-        command(PRECHARGE, 2'd0, 13'h400);
+        command(model.CMD_PRECHARGE, 2'd0, 13'h400);
         idle(4);
-        command(REFRESH, 2'd0, 13'h000);
+        command(model.CMD_REFRESH, 2'd0, 13'h000);
         idle(10);
-        command(REFRESH, 2'd0, 13'h000);
+        command(model.CMD_REFRESH, 2'd0, 13'h000);
         idle(10);
-        command(MODE, 2'd0, 13'h033);
+        command(model.CMD_MODE, 2'd0, 13'h033);
         idle(4);
         expect_errors(0, "power-up");
 
         // Closed too early: 3 cycles against 42 ns
-        command(ACTIVE, 2'd0, 13'h0011);
+        command(model.CMD_ACTIVE, 2'd0, 13'h0011);
         idle(2);
-        command(PRECHARGE, 2'd0, 13'h000);
+        command(model.CMD_PRECHARGE, 2'd0, 13'h000);
         idle(4);
         expect_errors(1, "PRECHARGE 24 ns after ACTIVE");
 
         // Closed in time after 60 us
-        command(ACTIVE, 2'd1, 13'h0022);
+        command(model.CMD_ACTIVE, 2'd1, 13'h0022);
         idle(7500);
-        command(PRECHARGE, 2'd1, 13'h000);
+        command(model.CMD_PRECHARGE, 2'd1, 13'h000);
         idle(4);
         expect_errors(0, "PRECHARGE 60 us after ACTIVE");
 
         // Left open through a power-up wait while the contents count as lost
         model.contents_declared_lost = 1'b1;
-        command(ACTIVE, 2'd2, 13'h0033);
+        command(model.CMD_ACTIVE, 2'd2, 13'h0033);
         idle(12400);
         expect_errors(0, "row open for 99 us");
         idle(500);
         expect_errors(1, "row open for 103 us");
         idle(5000);
-        command(PRECHARGE, 2'd0, 13'h400);
+        command(model.CMD_PRECHARGE, 2'd0, 13'h400);
         idle(4);
         expect_errors(0, "PRECHARGE ALL after 143 us, reported before");
 
