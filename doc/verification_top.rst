@@ -2845,14 +2845,29 @@ The runs on the RTL of the base commit failed as follows.
   403.2 us". Before the press 42 rows had closed, the longest after 7.5 us.
 - ``maintenance_leave_closes_rows``: the leave came 2.5 us after a refresh
   with bank 0 open (row opened at 332.375 us). The model reported the row at
-  432.4 us, and the test ended at 541.2 us with "after the leave: a row
-  stayed open for 203.9 us". After the traffic 53 rows had closed, the
-  longest after 7.6 us.
+  432.4 us. The SDRAM ran again 209.9 us after the leave and the block after
+  it matched the model, and the test ended at 556.2 us with "after the leave
+  and a block: a row stayed open for 203.9 us". After the traffic before the
+  entry 53 rows had closed, the longest after 7.6 us.
 - ``beats_under_mixed_traffic``: with input writes alone ``BEATS`` moved 6
   units for 211 bursts (6.6 units), which passed at 369.1 us. With the
   traffic mixed it moved 89 units for 3,011 bursts (94.1 units), and the
   test failed at 949.8 us with "mixed traffic: BEATS moved 89 units for
   3011 bursts at the pins, 94.1 units". The count is 5.4 % low.
+
+The row check of the model applies to every test. Of the existing tests
+that stop the refresh or restart the SDRAM, ``maintenance_drops_spool``
+(three rows, the pattern test's, open through the leave) and
+``contents_loss_during_drain`` (one row) now fail on it, while
+``sdram_scan_moved_window``, ``sdram_round_trip_band``,
+``rx_delay_survives_resets``, ``knob_write_while_stepping``,
+``contents_loss_rx_stopped``, ``in_commit_rewind``,
+``trace_offload_mem_reset``, ``first_access_after_reset``,
+``pll_lock_loss_100us`` and ``sdram_late_refresh`` pass.
+``reset_pin_ring_pointers`` and ``maintenance_blocks_in_flight`` fail on
+their own checks with no row reported. The rest of the full set was not run
+with the check, because every other test keeps the refresh running, which
+closes every row within 7.68 us.
 
 The row rule could be seen to hold only in the parts of the runs before the
 restart, because every restart of the base RTL that meets an open row keeps
