@@ -2947,7 +2947,8 @@ allows one unit for the prescaler of the counter.
        against the data path
      - fails on the RTL of the base commit
 
-The runs on the RTL of the base commit failed as follows.
+The runs on the RTL of the base commit failed as follows, with the same
+figures on ``53b60f4`` and on ``a869455``, after a merge with main.
 
 - ``reset_pin_closes_rows``: the pin was pressed at 302.3 us with bank 1
   open, on a row opened at 302.423 us. The model reported "row open longer
@@ -2969,14 +2970,17 @@ The runs on the RTL of the base commit failed as follows.
 The row check of the model applies to every test. Of the existing tests
 that stop the refresh or restart the SDRAM, ``maintenance_drops_spool``
 (three rows, the pattern test's, open through the leave) and
-``contents_loss_during_drain`` (one row) now fail on it, while
-``sdram_scan_moved_window``, ``sdram_round_trip_band``,
+``contents_loss_during_drain`` (one row) now fail on it, and
+``maintenance_rx_stopped_status``, which fails on its own checks as well,
+reports three rows. ``sdram_scan_moved_window``, ``sdram_round_trip_band``,
 ``rx_delay_survives_resets``, ``knob_write_while_stepping``,
 ``contents_loss_rx_stopped``, ``in_commit_rewind``,
 ``trace_offload_mem_reset``, ``first_access_after_reset``,
-``pll_lock_loss_100us`` and ``sdram_late_refresh`` pass.
-``reset_pin_ring_pointers`` and ``maintenance_blocks_in_flight`` fail on
-their own checks with no row reported. The rest of the full set was not run
+``pll_lock_loss_100us``, ``sdram_late_refresh`` and
+``lock_loss_rx_stopped_status`` pass.
+``reset_pin_ring_pointers``, ``maintenance_blocks_in_flight`` and
+``maintenance_rx_stopped_held`` fail on their own checks with no row
+reported. The rest of the full set was not run
 with the check, because every other test keeps the refresh running, which
 closes every row within 7.68 us.
 
