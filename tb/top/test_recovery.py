@@ -674,6 +674,13 @@ def sent_before(host, until_ns):
             if header is not None and header.type == fr.TYPE_OUTPUT and when < until_ns}
 
 
+def restart_seen(host, block, since_ns):
+    """Arrival of the first output of block after since_ns, where a restart's output begins"""
+    times = [when for when, header, _ in host.received
+             if header is not None and header.type == fr.TYPE_OUTPUT and header.block == block and when > since_ns]
+    return min(times) if times else since_ns
+
+
 async def finish_after_skip(board, failures, again):
     """Let the host acknowledge again and complete every block, unless a check has failed"""
     host = board.host
@@ -709,7 +716,9 @@ async def skip_then_resend(dut):
     resend = host.session.ack(resend=True)
     await host.send_raw(fr.build(replace(resend, header=resend.header.with_fields(block=error_block))))
     failures = await check_step_over(board, error_block, since, state)
-    await finish_after_skip(board, failures, sent_before(host, since + 2000))
+
+    # A block whose output was on the wire when the resend took effect comes again
+    await finish_after_skip(board, failures, sent_before(host, restart_seen(host, error_block + 1, since)))
 
 
 # A resend, the skip and an acknowledge sent back to back
