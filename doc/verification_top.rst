@@ -111,6 +111,19 @@ model's ``forget`` flag, because the chips keep their power but miss their
 refreshes while the controller waits. The model then forgets its words and
 wants the initialization again, without a new power-up wait.
 
+The model checks tRAS (42 ns to 100 us) on every bank. The upper bound is
+checked at every clock edge, so a row that stays open is reported 100 us
+after its ACTIVE whether it is closed later or not, once per ACTIVE. It
+applies while the contents count as lost too, because the chips keep their
+rows open for as long as they are powered. Only an outage that the model
+takes as a power loss closes the rows. The model keeps ``rows_closed``, the
+rows closed by a PRECHARGE, and ``longest_row``, the longest time in ns that
+any row has been open. A test that checks tRAS reads both and fails if the
+model lacks them or has closed no row. ``make sdram-model`` runs the model
+alone (``tb/sdram/tb_model_ras.v``) on a row closed after 24 ns, one closed
+after 60 us and one left open for 143 us, and ``make sdram-plant`` removes
+each bound in turn and must see that testbench fail.
+
 The model also has a write hook for faults that only a damaged memory can
 cause. ``arm_sdram_hook(mask, value, flip, offset)`` waits for the next
 written word whose bits under ``mask`` equal ``value``, and flips the bits
@@ -2889,6 +2902,92 @@ ready input, and the front end took the entry that stayed valid as a new
 event in every cycle; the event monitor could note one core event twice in
 one time step, which then stood as an event without a record; and the
 sequence model forgot the completion of stage A once a window ran out.
+
+SDRAM row lifetime and beat count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tests of ``tb/top/test_spool_rules.py`` check two rules at the pins and
+registers. The row tests take the row record of the SDRAM model (Testbench
+design) and also note the first time in the run at which a row has been open
+longer than 100 us. The beat test compares ``BEATS`` with the READ and WRITE
+commands that the model saw, read when no burst has started for 10 us, and
+allows one unit for the prescaler of the counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 16 12
+
+   * - Test
+     - What it checks
+     - Specification
+     - Result
+   * - ``reset_pin_closes_rows``
+     - The reset pin is pressed in mid-traffic while a row is open, and a row
+       must still be open 1 us into the press. Every row must be closed within
+       100 us of its ACTIVE and none before 42 ns, before and after the press,
+       and the SDRAM must run again and hold a word.
+     - SDRAM Spool, SDRAM timing (tRAS)
+     - fails on the RTL of the base commit
+   * - ``maintenance_leave_closes_rows``
+     - After traffic, maintenance is entered, a word is written through the
+       access registers right after a refresh, and maintenance is left with
+       that row open and no refresh between. The same row rule must hold, and
+       a block must pass through the ports afterwards.
+     - SDRAM Spool, SDRAM timing (tRAS); Run-Time Knobs, Leaving
+     - fails on the RTL of the base commit
+   * - ``beats_under_mixed_traffic``
+     - Three blocks are written to the input ring with dispatch held, so
+       that only input writes move. Then eleven more follow with dispatch
+       free (fourteen blocks of 3,072 to 5,742 bytes of
+       ``rate_mix_fine.bin``), so that input writes, engine reads, slot writes
+       and transmit reads interleave. In both parts ``BEATS`` must move by the
+       bursts times 8 over 256, within one unit, and every block must match
+       the model.
+     - SDRAM Spool and Clock Crossings, Registers; Interfaces, Registers
+       against the data path
+     - fails on the RTL of the base commit
+
+The runs on the RTL of the base commit failed as follows, with the same
+figures on ``53b60f4`` and on ``a869455``, after a merge with main.
+
+- ``reset_pin_closes_rows``: the pin was pressed at 302.3 us with bank 1
+  open, on a row opened at 302.423 us. The model reported "row open longer
+  than tRAS max" at 402.4 us, and the test ended at 534.9 us with "after the
+  reset pin: a row stayed open for 223.1 us, first seen beyond tRAS max at
+  403.2 us". Before the press 42 rows had closed, the longest after 7.5 us.
+- ``maintenance_leave_closes_rows``: the leave came 2.5 us after a refresh
+  with bank 0 open (row opened at 332.375 us). The model reported the row at
+  432.4 us. The SDRAM ran again 209.9 us after the leave and the block after
+  it matched the model, and the test ended at 556.2 us with "after the leave
+  and a block: a row stayed open for 203.9 us". After the traffic before the
+  entry 53 rows had closed, the longest after 7.6 us.
+- ``beats_under_mixed_traffic``: with input writes alone ``BEATS`` moved 6
+  units for 211 bursts (6.6 units), which passed at 369.1 us. With the
+  traffic mixed it moved 89 units for 3,011 bursts (94.1 units), and the
+  test failed at 949.8 us with "mixed traffic: BEATS moved 89 units for
+  3011 bursts at the pins, 94.1 units". The count is 5.4 % low.
+
+The row check of the model applies to every test. Of the existing tests
+that stop the refresh or restart the SDRAM, ``maintenance_drops_spool``
+(three rows, the pattern test's, open through the leave) and
+``contents_loss_during_drain`` (one row) now fail on it, and
+``maintenance_rx_stopped_status``, which fails on its own checks as well,
+reports three rows. ``sdram_scan_moved_window``, ``sdram_round_trip_band``,
+``rx_delay_survives_resets``, ``knob_write_while_stepping``,
+``contents_loss_rx_stopped``, ``in_commit_rewind``,
+``trace_offload_mem_reset``, ``first_access_after_reset``,
+``pll_lock_loss_100us``, ``sdram_late_refresh`` and
+``lock_loss_rx_stopped_status`` pass.
+``reset_pin_ring_pointers``, ``maintenance_blocks_in_flight`` and
+``maintenance_rx_stopped_held`` fail on their own checks with no row
+reported. The rest of the full set was not run
+with the check, because every other test keeps the refresh running, which
+closes every row within 7.68 us.
+
+The row rule could be seen to hold only in the parts of the runs before the
+restart, because every restart of the base RTL that meets an open row keeps
+it open. The model's row check itself was seen to fail on bad input through
+``make sdram-model`` and its two planted faults.
 
 Known gaps
 ----------
