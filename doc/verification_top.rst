@@ -111,6 +111,19 @@ model's ``forget`` flag, because the chips keep their power but miss their
 refreshes while the controller waits. The model then forgets its words and
 wants the initialization again, without a new power-up wait.
 
+The model checks tRAS (42 ns to 100 us) on every bank. The upper bound is
+checked at every clock edge, so a row that stays open is reported 100 us
+after its ACTIVE whether it is closed later or not, once per ACTIVE. It
+applies while the contents count as lost too, because the chips keep their
+rows open for as long as they are powered. Only an outage that the model
+takes as a power loss closes the rows. The model keeps ``rows_closed``, the
+rows closed by a PRECHARGE, and ``longest_row``, the longest time in ns that
+any row has been open. A test that checks tRAS reads both and fails if the
+model lacks them or has closed no row. ``make sdram-model`` runs the model
+alone (``tb/sdram/tb_model_ras.v``) on a row closed after 24 ns, one closed
+after 60 us and one left open for 143 us, and ``make sdram-plant`` removes
+each bound in turn and must see that testbench fail.
+
 The model also has a write hook for faults that only a damaged memory can
 cause. ``arm_sdram_hook(mask, value, flip, offset)`` waits for the next
 written word whose bits under ``mask`` equal ``value``, and flips the bits
@@ -1119,7 +1132,7 @@ carry the RTL merged in ``94d4cfd``.
      - Specification
      - Result
    * - ``identification`` (``test_bringup.py``)
-     - IDENTITY, VERSION 0x0001_0102 and SOURCE_HASH through the bridge.
+     - IDENTITY, VERSION 0x0001_0103 and SOURCE_HASH through the bridge.
        ``flow/source_hash.py`` must print the value that the specification's
        rule gives for the checkout (SHA-256 over path, zero byte, length and
        content of every file under ``rtl`` and ``constraints``), the register
@@ -1251,12 +1264,15 @@ carry the RTL merged in ``94d4cfd``.
        together. The skip must be taken (slot error flag clear, no output of
        the block) and then the acknowledge must free the two slots
        (``UNACKED_BLOCK`` reads the error block), with no abort and no new slot
-       error.
+       error. From the release to the end of the test no status frame may
+       leave, and the abort count, the stream and ``TX_SLOT_ERRORS`` must not
+       change. No output frame may arrive twice, except those of the two
+       blocks that the resend opening the error sends again, which may arrive
+       twice.
      - MAC, Slot errors
-     - fail on ``6b72cf1`` (115 s, 402 us): the skip was taken and the
-       acknowledge freed the two slots with no abort, then the duplicate check
-       failed on the two blocks that the test's own resend sent again. That
-       check is taken out in the next commit, which was not run
+     - pass on ``0334a14`` (107 s, 403 us): no status frame after the
+       release, abort count and ``TX_SLOT_ERRORS`` unchanged at 1, and only
+       the two resent blocks arrived twice
    * - ``contents_loss_rx_stopped`` (``test_recovery.py``)
      - Three blocks committed and held, the receive clock stopped, then a 100
        us lock loss. For 60 us after the SDRAM power-up with the clock still
@@ -1291,6 +1307,214 @@ carry the RTL merged in ``94d4cfd``.
        block must complete.
      - MAC, SDRAM contents loss
      - pass on ``94d4cfd`` (282 s, 1,018 us)
+
+Receive resets and restarts after a skip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tests below check two rules of the MAC specification at the pins and
+registers. After an ``rx`` reset, "the receive report shows the coming abort
+as in progress, so the framer sends no status frame of the old stream ahead
+of it" (Kept registers), "one status frame covers both" (Framer), and the
+length of a credit frame "is the cumulative credit of that stream"
+(Specification, Framing). The slot error registers are kept because "a
+restart must neither count a known bad slot again nor lose the host's skip"
+(Kept registers), and the stream that the host opened after the code-13
+status frame "is not aborted again" (Slot errors).
+
+The ``rx`` reset tests count a credit frame as failing when its credit lies
+below that of an earlier credit or status frame of the same stream. No run
+on the RTL of the base commit (``316e693``) has sent such a frame. A
+millisecond tick aimed 0.5 us after the first status frame of a reset gave
+no credit frame during the abort's wait, and the case in which a credit
+frame of the old stream leaves was not found. The check was seen to fail on
+a made-up frame list with credit 0 after 524,288 on one stream.
+
+The slot tests hold every acknowledge of the host from the start, so that no
+acknowledge frees the bad slot before the test's own frames. Every test here
+runs in ``make top-tb-full``, and the four that stop the receive clock or
+reset ``rx`` in three streams start first, with the other long tests. You
+can run one alone with ``--tests``, for example
+``--tests skip_then_resend``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 16 12
+
+   * - Test
+     - What it checks
+     - Specification
+     - Result
+   * - ``rx_reset_status_order`` (``test_recovery.py``)
+     - An ``rx`` reset with no stream open, then three streams of six 4 KB
+       blocks with an ``rx`` reset 40, 90 and 140 us after the start of each,
+       each stream completed before the next. After each reset the only
+       status frame must carry code 8 and the stream raised by one. No credit
+       frame of the run may carry less credit than an earlier credit or
+       status frame of its stream.
+     - MAC, Kept registers and Framer; Framing
+     - fails on the RTL of the base commit. On ``a98071c`` (548 s, 1,379 us)
+       every one of the four resets was followed 3.5 us after the write by a
+       status frame of the old stream (code 0 and stream 0 after the first,
+       code 8 of the previous abort after the others), and the code-8 frame
+       of the new stream came 0.7 to 6.5 us after it. No credit frame fell.
+   * - ``lock_loss_rx_stopped_status`` (``test_recovery.py``)
+     - A stream of six 4 KB blocks, the receive clock stopped 90 us into it
+       and a 100 us PLL lock loss that loses the SDRAM contents. When the
+       clock returns exactly one status frame may follow, code 14 with the
+       stream raised by one, the abort count must rise by one, no credit
+       frame may fall, and every block must complete.
+     - MAC, SDRAM contents loss and Kept registers
+     - pass on ``0334a14`` (334 s, 1,038 us), the RTL of the base commit,
+       which shows the checks passing where the ``tx`` reset of the lock
+       loss drops the old receive report
+   * - ``maintenance_rx_stopped_status`` (``test_recovery.py``)
+     - The same, with the contents lost by entering and leaving maintenance
+       while the receive clock is stopped, which resets no domain, and with
+       the engine free to take blocks throughout.
+     - MAC, SDRAM contents loss and Kept registers
+     - fails on the RTL of the base commit. On ``0334a14`` (367 s, 1,189 us)
+       a status frame with code 0 and stream 0 left 20.9 us after the
+       clock's return, then one with code 12 and stream 3 at 25.7 us. The
+       abort count rose by three and no code-14 frame came. The code-12
+       abort was not examined. It resembles the outcome of
+       ``maintenance_blocks_in_flight``, a maintenance entry while the engine
+       reads the input ring.
+   * - ``maintenance_rx_stopped_held`` (``test_recovery.py``)
+     - The same, with dispatch held from before the stream until the status
+       frame is in, so that the engine reads nothing of the lost ring.
+     - MAC, SDRAM contents loss and Kept registers
+     - fails on the RTL of the base commit. On ``4235663`` (200 s, 616 us)
+       a status frame with code 0 and stream 0 left 20.9 us after the
+       clock's return, then the code-14 frame of stream 1 at 25.7 us, with
+       one abort
+   * - ``skip_then_resend`` (``test_recovery.py``)
+     - Eight blocks of 939 bytes, the slot descriptor of block 3 spoilt as it
+       is written and every acknowledge of the host held. The status frame
+       must carry code 13, the stream raised by one and offset 3, with
+       ``TX_SLOT_ERRORS`` at 1. The host's skip of block 3 (length 939) is
+       sent, and once the output of block 4 is in, a resend naming block 3.
+       Within 100 us the output of block 4 must come again, and
+       ``TX_SLOT_ERRORS``, the stream and the abort count must not change,
+       with no status frame and no output of block 3. With the acknowledges
+       released every block must then complete, and no output frame may
+       arrive twice except those that had arrived before the resend.
+     - MAC, Kept registers and Slot errors
+     - fails on the RTL of the base commit. On ``0334a14`` (131 s, 435 us)
+       ``TX_SLOT_ERRORS`` read 2 at 435.4 us, a status frame with code 13,
+       stream 2 and offset 3 had left, the abort count was 2, and no output
+       of block 4 followed the resend
+   * - ``resend_skip_ack_back_to_back`` (``test_recovery.py``)
+     - The same slot error. A resend naming block 3, the skip and an
+       acknowledge naming block 3 are sent back to back while the harness
+       input ``ack_hold`` holds the acknowledge crossing, and released 2 us
+       later, so that the skip crosses first. The checks are those of
+       ``skip_then_resend``.
+     - MAC, Kept registers and Slot errors
+     - fails on the RTL of the base commit. On ``8770448`` (154 s, 438 us)
+       ``TX_SLOT_ERRORS`` read 2, a status frame with code 13, stream 2 and
+       offset 3 had left, and no output of block 4 followed. Sent without
+       the hold, the resend crossed ahead of the skip and the slot checks
+       passed.
+
+Ring pointer and restart tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three tests below check at the pins, the registers and the engine's
+ports that the ring pointers restart with a reset of ``ref``, that the engine
+reads nothing beyond the committed ring at a contents loss, and that a
+bad-record restart waits for the spool ports to go quiet. The third runs in
+the engine testbench, because the pins cannot place a rewind a given number
+of cycles before the spool ports return. You run it with
+``make engine-rewind`` (Engine, "Verification"), and CI runs it too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 16 12
+
+   * - Test
+     - What it checks
+     - Specification
+     - Result
+   * - ``reset_pin_ring_pointers`` (``test_reset_pin.py``)
+     - A stream of four blocks of 500 to 3,500 bytes is compressed and
+       acknowledged, and the reset pin is then held low for 1 us, for 13 us
+       on the second round and for 30 us on the third. After power-up and
+       after each press, once the domains and the SDRAM run again, the
+       engine's ``IN_READ``, ``IN_FREE``, ``OUT_RESERVE`` and ``OUT_DONE``
+       and the MAC's ``IN_WRITE``, ``IN_COMMIT``, ``OUT_FREE`` and
+       ``OUT_DONE`` must read 0, the last committed block 0xFFFF_FFFF, and
+       the first credit frame must grant the whole ring of 2^19 units. A new
+       host session sends the next stream, whose blocks must match the model.
+     - Clocks and resets; Clock and Reset Plan, Ring pointers
+     - fails on the RTL of the base commit
+   * - ``maintenance_blocks_in_flight`` (``test_maintenance.py``)
+     - Twelve blocks of 100 to 3,000 bytes are sent back to back, the host
+       holds its input 100 us later, and maintenance is entered while the
+       engine's ``IN_READ`` lies beyond ``IN_FREE``, then left 30 us later.
+       The host must get exactly one status frame, with code 14, the stream
+       raised by one and the last committed block. The engine must take no
+       read of a unit at or beyond its ``in_commit`` input, which the test
+       watches in every core cycle. Every block whose output had not arrived
+       must come back after the host sends it again, and the whole ring must
+       come back in credit.
+     - Knobs, Resets and requests that meet; MAC, Streams and aborts
+     - fails on the RTL of the base commit
+   * - ``make engine-rewind``
+     - 630 trials, each with three blocks in flight, a bad record and one
+       block after it. Both spool ports go down for 6 to 35 cycles after
+       ``record_abort`` rises, and ``in_commit`` is rewound to
+       ``record_unit`` from 8 cycles before to 12 cycles after they return.
+       No read may be taken while ``pointers_valid`` is low, nothing may be
+       in flight on either port when the data path restarts, no unit may be
+       read again while its first request is in flight, and every trial must
+       end within 100,000 cycles with slots equal to ``dflc compress``.
+     - Engine, Errors
+     - fails on the RTL of the base commit
+
+The three were run on the RTL of ``316e693``, with the results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Test
+     - How it failed
+     - When
+   * - ``reset_pin_ring_pointers``
+     - Every check after power-up passed. After the press of 1 us the
+       engine's ``IN_READ`` and ``IN_FREE`` read 0x0007C and its
+       ``OUT_RESERVE`` and ``OUT_DONE`` 0x0008C, as before the press, the
+       MAC's ``OUT_DONE`` read 0x0008C and the first credit frame granted
+       524,412 units. A status frame with code 13 had come 6 us before the
+       reads.
+     - 655.5 us simulated, 213 s
+   * - ``maintenance_blocks_in_flight``
+     - The entry was made with ``IN_READ`` at 0x00090 and ``IN_FREE`` at
+       0x00030. The engine then read unit 0x00090 while its ``in_commit``
+       was 0x00030, then units 0x000C0, 0x00091 and 0x00092. The host got two
+       status frames, code 12 on stream 2 naming block 3 and code 12 on
+       stream 3 naming block 2, and none with code 14.
+     - 599.4 us simulated, 218 s
+   * - ``make engine-rewind``
+     - 121 trials passed (offsets -8 to -5, and -4 with the ports down for
+       6 cycles). At offset -4 with 7 cycles down the read of unit 0x01599
+       was taken while ``pointers_valid`` was low, the data path restarted
+       with it in flight, the unit was read again 3 cycles later, the old
+       request's beats arrived after the restart, and no slot completed in
+       the next 100,000 cycles. A sweep of offsets -2 to 12 alone passed all
+       450 of its trials, and one of offset -3 alone failed at its first
+       trial.
+     - cycle 248,034, 28 s with the Verilator build
+
+The checks of ``maintenance_blocks_in_flight`` were also run on that RTL in an
+uncommitted copy of the test that holds dispatch through the engine's
+``CONTROL`` register, so that no block is in flight at the entry. The copy
+passed (1,018 us simulated, 345 s): one status frame with code 14 on stream 1
+naming block 2, no read at or beyond ``in_commit``, three blocks sent again
+and the whole ring back in credit. No test here presses the reset pin during
+the PLL relock of an earlier press, or enters maintenance at more than one
+point of a stream, and the rewind sweep runs in the ASIC wrapper view only,
+with one seed and 10 % random stalls.
 
 
 Trace event codes
@@ -1672,7 +1896,8 @@ counterexamples of ``tests/cases/formal``.
      - pass
      - 668
      - 164
-   * - ``skip_then_ack_in_crossing``
+   * - ``skip_then_ack_in_crossing`` (before the checks from the release of
+       the skip to the end were added, see `Release 1.2 tests`_)
      - pass
      - 402
      - 94
@@ -2677,6 +2902,92 @@ ready input, and the front end took the entry that stayed valid as a new
 event in every cycle; the event monitor could note one core event twice in
 one time step, which then stood as an event without a record; and the
 sequence model forgot the completion of stage A once a window ran out.
+
+SDRAM row lifetime and beat count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tests of ``tb/top/test_spool_rules.py`` check two rules at the pins and
+registers. The row tests take the row record of the SDRAM model (Testbench
+design) and also note the first time in the run at which a row has been open
+longer than 100 us. The beat test compares ``BEATS`` with the READ and WRITE
+commands that the model saw, read when no burst has started for 10 us, and
+allows one unit for the prescaler of the counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 16 12
+
+   * - Test
+     - What it checks
+     - Specification
+     - Result
+   * - ``reset_pin_closes_rows``
+     - The reset pin is pressed in mid-traffic while a row is open, and a row
+       must still be open 1 us into the press. Every row must be closed within
+       100 us of its ACTIVE and none before 42 ns, before and after the press,
+       and the SDRAM must run again and hold a word.
+     - SDRAM Spool, SDRAM timing (tRAS)
+     - fails on the RTL of the base commit
+   * - ``maintenance_leave_closes_rows``
+     - After traffic, maintenance is entered, a word is written through the
+       access registers right after a refresh, and maintenance is left with
+       that row open and no refresh between. The same row rule must hold, and
+       a block must pass through the ports afterwards.
+     - SDRAM Spool, SDRAM timing (tRAS); Run-Time Knobs, Leaving
+     - fails on the RTL of the base commit
+   * - ``beats_under_mixed_traffic``
+     - Three blocks are written to the input ring with dispatch held, so
+       that only input writes move. Then eleven more follow with dispatch
+       free (fourteen blocks of 3,072 to 5,742 bytes of
+       ``rate_mix_fine.bin``), so that input writes, engine reads, slot writes
+       and transmit reads interleave. In both parts ``BEATS`` must move by the
+       bursts times 8 over 256, within one unit, and every block must match
+       the model.
+     - SDRAM Spool and Clock Crossings, Registers; Interfaces, Registers
+       against the data path
+     - fails on the RTL of the base commit
+
+The runs on the RTL of the base commit failed as follows, with the same
+figures on ``53b60f4`` and on ``a869455``, after a merge with main.
+
+- ``reset_pin_closes_rows``: the pin was pressed at 302.3 us with bank 1
+  open, on a row opened at 302.423 us. The model reported "row open longer
+  than tRAS max" at 402.4 us, and the test ended at 534.9 us with "after the
+  reset pin: a row stayed open for 223.1 us, first seen beyond tRAS max at
+  403.2 us". Before the press 42 rows had closed, the longest after 7.5 us.
+- ``maintenance_leave_closes_rows``: the leave came 2.5 us after a refresh
+  with bank 0 open (row opened at 332.375 us). The model reported the row at
+  432.4 us. The SDRAM ran again 209.9 us after the leave and the block after
+  it matched the model, and the test ended at 556.2 us with "after the leave
+  and a block: a row stayed open for 203.9 us". After the traffic before the
+  entry 53 rows had closed, the longest after 7.6 us.
+- ``beats_under_mixed_traffic``: with input writes alone ``BEATS`` moved 6
+  units for 211 bursts (6.6 units), which passed at 369.1 us. With the
+  traffic mixed it moved 89 units for 3,011 bursts (94.1 units), and the
+  test failed at 949.8 us with "mixed traffic: BEATS moved 89 units for
+  3011 bursts at the pins, 94.1 units". The count is 5.4 % low.
+
+The row check of the model applies to every test. Of the existing tests
+that stop the refresh or restart the SDRAM, ``maintenance_drops_spool``
+(three rows, the pattern test's, open through the leave) and
+``contents_loss_during_drain`` (one row) now fail on it, and
+``maintenance_rx_stopped_status``, which fails on its own checks as well,
+reports three rows. ``sdram_scan_moved_window``, ``sdram_round_trip_band``,
+``rx_delay_survives_resets``, ``knob_write_while_stepping``,
+``contents_loss_rx_stopped``, ``in_commit_rewind``,
+``trace_offload_mem_reset``, ``first_access_after_reset``,
+``pll_lock_loss_100us``, ``sdram_late_refresh`` and
+``lock_loss_rx_stopped_status`` pass.
+``reset_pin_ring_pointers``, ``maintenance_blocks_in_flight`` and
+``maintenance_rx_stopped_held`` fail on their own checks with no row
+reported. The rest of the full set was not run
+with the check, because every other test keeps the refresh running, which
+closes every row within 7.68 us.
+
+The row rule could be seen to hold only in the parts of the runs before the
+restart, because every restart of the base RTL that meets an open row keeps
+it open. The model's row check itself was seen to fail on bad input through
+``make sdram-model`` and its two planted faults.
 
 Known gaps
 ----------

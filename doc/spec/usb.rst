@@ -125,8 +125,9 @@ interface document (USB Bridge Interface, Trace offload outcome).
    * - 0x07
      - the memory reset during an offload, or was in reset at its start
 
-For status 0x01 to 0x04 from the register bus, the read data is 0xDEAD_0000
-plus the target number, as the interface document requires.
+For status 0x01 to 0x04 from the register bus, the second word of a read or
+write reply is 0xDEAD_0000 plus the target number. A local access answered
+with status 0x01 returns 0.
 
 A host that has lost its place, for example after sending a write header
 without its data word, sends echo commands with a fresh tag until the reply to
@@ -195,8 +196,8 @@ domain, so the host port checks only that its crossing is up.
      - ``VERSION``
      - read
      - bits 31 to 16 the framing version (1), bits 15 to 8 the release
-       major and bits 7 to 0 the release minor number: 0x0001_0102 for
-       release 1.2
+       major and bits 7 to 0 the release minor number: 0x0001_0103 for
+       release 1.3
    * - 0x008
      - ``SCRATCH``
      - read, write
