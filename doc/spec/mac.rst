@@ -625,9 +625,9 @@ block, and otherwise 0.
 No credit or status frame leaves before the first receive report after a
 ``tx`` reset. A status or credit frame that is due waits while the report
 shows an abort in progress (``STREAM`` bit 17), and the abort's end makes a
-status frame due again, so one status frame covers both. The status frame
-goes first, from the cycle in which the report shows the new abort count or
-the link returns, so no credit frame of the new stream leaves ahead of it.
+status frame due again, so one status frame covers both. A credit frame
+also waits in the cycle in which a report arrives and in the first cycle of
+the link, so that a status frame made due by either leaves ahead of it.
 After a PLL lock loss with an open stream the host therefore gets exactly one status frame, with code 9, or 14
 when the SDRAM contents were lost, and never one with the code of the abort
 before. The destination MAC is the source of the last good input or

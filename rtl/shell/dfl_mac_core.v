@@ -503,16 +503,22 @@ module dfl_mac_core #(
     // the coming abort.
     reg                     report_valid;
     reg  [REPORT_WIDTH-1:0] report;
+    reg                     report_fresh;
 
     always @(posedge clk_mem125 or negedge tx_rst_n) begin
         if (!tx_rst_n) begin
             report_valid <= 1'b0;
             report       <= {8'd0, 2'b00, 2'd2, 193'd0};
+            report_fresh <= 1'b0;
         end else if (!rx_alive) begin
             report_valid <= 1'b0;
-        end else if (report_dst_valid) begin
-            report_valid <= 1'b1;
-            report       <= report_dst_data;
+            report_fresh <= 1'b0;
+        end else begin
+            report_fresh <= report_dst_valid;
+            if (report_dst_valid) begin
+                report_valid <= 1'b1;
+                report       <= report_dst_data;
+            end
         end
     end
 
@@ -710,6 +716,7 @@ module dfl_mac_core #(
         .report_code    (report_code),
         .report_aborts  (report_aborts),
         .report_draining (report_draining),
+        .report_fresh   (report_fresh),
         .error_block    (error_block),
         .host_mac       (host_mac_tx),
         .device_mac     (report_device_mac),

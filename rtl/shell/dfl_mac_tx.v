@@ -15,6 +15,7 @@ module dfl_mac_tx (
     input  wire [7:0]   report_code,
     input  wire [7:0]   report_aborts,
     input  wire         report_draining,
+    input  wire         report_fresh,
     input  wire [31:0]  error_block,
     input  wire [47:0]  host_mac,
     input  wire [47:0]  device_mac,
@@ -116,9 +117,12 @@ module dfl_mac_tx (
     reg         start_output;
     wire        starting = start_status || start_credit || start_output;
     wire        free = !busy && !starting && link_up;
-    wire        status_new = (report_valid && report_aborts != aborts_seen) || (link_up && !link_seen);
-    wire        status_ready = (status_pending || status_new) && !report_draining;
-    wire        credit_ready = credit_pending && !report_draining;
+    wire        status_ready = status_pending && !report_draining;
+
+    // Hold a credit frame in the cycle in which a report arrives and in the
+    // first cycle of the link, because a status frame that either makes due
+    // is only pending a cycle later and must leave first
+    wire        credit_ready = credit_pending && !report_draining && !report_fresh && link_seen;
     wire        choose_status = free && report_valid && status_ready;
     wire        choose_credit = free && report_valid && !status_ready && credit_ready;
     wire        choose_output = free && !status_ready && !credit_ready && frame_valid && data_ready;
