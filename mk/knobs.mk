@@ -19,7 +19,8 @@ knobs-plant:
 	@missed=0; \
 	for plant in "phase_cycle == 5'd4) begin/phase_cycle == 5'd3) begin" \
 	             "delay_direction <= delay_target < delay_reached;/delay_direction <= delay_target > delay_reached;" \
-	             "|| (ports_held \&\& (maintenance || sdram_cold || mem_hold));/|| (ports_held \&\& maintenance);"; do \
+	             "|| (ports_held \&\& (maintenance || sdram_cold || mem_hold));/|| (ports_held \&\& maintenance);" \
+	             "sdram_cold_late <= sdram_cold \&\& cold_timer == {HOLD_BITS{1'b0}};/sdram_cold_late <= sdram_cold;"; do \
 	    sed "s/$$plant/" rtl/shell/dfl_knobs.v > $(KNOBS_OUT)/plant/dfl_knobs.v; \
 	    if cmp -s rtl/shell/dfl_knobs.v $(KNOBS_OUT)/plant/dfl_knobs.v; then echo "knobs-plant: '$$plant' not applied"; missed=1; continue; fi; \
 	    iverilog -g2012 -o $(KNOBS_OUT)/plant/tb_knobs $(KNOBS_TB) $(KNOBS_OUT)/plant/dfl_knobs.v \

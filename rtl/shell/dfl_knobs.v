@@ -29,11 +29,12 @@ module dfl_knobs #(
     output reg         capture_late,
     input  wire        pll_locked,
 
-    // Maintenance
+    // Maintenance and the order of a contents loss
     input  wire        sdram_cold,
     input  wire        sdram_initialized,
     output reg         maintenance,
     output reg         mem_hold,
+    output reg         sdram_cold_late,
     output reg         ports_held
 );
 
@@ -161,8 +162,10 @@ module dfl_knobs #(
         end
     end
 
-    // Maintenance, the mem hold and the spool port hold
+    // Maintenance, the mem hold, the MAC's view of a loss and the spool
+    // port hold
     reg [HOLD_BITS-1:0] hold_timer;
+    reg [HOLD_BITS-1:0] cold_timer;
     reg [HOLD_BITS-1:0] entry_timer;
 
     wire restart = write_phase || leave;
@@ -171,9 +174,11 @@ module dfl_knobs #(
         if (rst) begin
             maintenance <= 1'b0;
             hold_timer  <= {HOLD_BITS{1'b0}};
+            cold_timer  <= {HOLD_BITS{1'b0}};
             entry_timer <= {HOLD_BITS{1'b0}};
             mem_hold    <= 1'b0;
             ports_held  <= 1'b0;
+            sdram_cold_late <= 1'b1;
         end else begin
             if (write_maintenance)
                 maintenance <= rb_req_wdata[0];
@@ -184,16 +189,27 @@ module dfl_knobs #(
                 hold_timer <= hold_timer - 1'b1;
             mem_hold <= restart || phase_busy || hold_timer > 1;
 
-            // Hold the ports only once every port user has had time to see
-            // sdram_cold, so that MAC receive aborts for the lost contents
-            // and not for a port that went down, even on a 2.5 MHz receive
-            // clock. Release them once the power-up sequence of a leave has
-            // finished and the reset unit has cleared sdram_cold.
-            if (enter)
+            // Tell the MAC of a contents loss only 64 cycles after
+            // sdram_cold rises. The engine's spool ports go down on
+            // sdram_cold itself, so by then the engine has stopped and its
+            // last in_free has reached the receive side, even on a 2.5 MHz
+            // receive clock, before the MAC rewinds in_commit to in_free.
+            if (!sdram_cold)
+                cold_timer <= HOLD_CYCLES[HOLD_BITS-1:0];
+            else if (cold_timer != {HOLD_BITS{1'b0}})
+                cold_timer <= cold_timer - 1'b1;
+            sdram_cold_late <= sdram_cold && cold_timer == {HOLD_BITS{1'b0}};
+
+            // Hold the other ports 64 cycles after both the entry and the
+            // MAC's view of the loss, so that MAC receive aborts for the
+            // lost contents and not for a port that went down. Release them
+            // once the power-up sequence of a leave has finished and the
+            // reset unit has cleared sdram_cold.
+            if (enter || !sdram_cold_late)
                 entry_timer <= HOLD_CYCLES[HOLD_BITS-1:0];
             else if (entry_timer != {HOLD_BITS{1'b0}})
                 entry_timer <= entry_timer - 1'b1;
-            ports_held <= (maintenance && entry_timer == {HOLD_BITS{1'b0}} && !enter)
+            ports_held <= (maintenance && entry_timer == {HOLD_BITS{1'b0}})
                           || (ports_held && (maintenance || sdram_cold || mem_hold));
         end
     end
@@ -230,7 +246,8 @@ module dfl_knobs #(
     end
 
 `ifndef SYNTHESIS
-    // Stop on a cut or misplaced step pulse or a count out of range
+    // Stop on a cut or misplaced step pulse, a count out of range or a
+    // contents loss too short for the MAC to see
     reg [2:0] move_high;
     reg [2:0] step_low;
 
@@ -259,6 +276,10 @@ module dfl_knobs #(
             end
             if (!phase_step && !mem_hold) begin
                 $display("dfl_knobs: phase step while mem is not held");
+                $stop;
+            end
+            if (!sdram_cold && cold_timer != HOLD_CYCLES[HOLD_BITS-1:0] && cold_timer != {HOLD_BITS{1'b0}}) begin
+                $display("dfl_knobs: sdram_cold fell before the MAC was told of the loss");
                 $stop;
             end
         end

@@ -238,6 +238,7 @@ module dfl_top #(
     wire delay_direction;
     wire [4:0] delay_flag;
     wire       capture_late;
+    wire       sdram_cold_late;
     wire ports_held;
 
     dfl_knobs u_knobs (
@@ -262,6 +263,7 @@ module dfl_top #(
         .sdram_initialized (initialized_ref),
         .maintenance       (maintenance),
         .mem_hold          (mem_hold),
+        .sdram_cold_late   (sdram_cold_late),
         .ports_held        (ports_held)
     );
 
@@ -473,6 +475,20 @@ module dfl_top #(
     wire [7:0]  out_wr_wd_mask;
     wire        out_wr_ack;
 
+    // Hold the engine's two spool ports down while the SDRAM contents are
+    // lost. One flop resets the core side of both, so they go down in the
+    // same cycle and the engine's data path restarts from in_free. The MAC
+    // sees the loss only through sdram_cold_late, 65 ref cycles later, so
+    // the engine never runs while its view of in_commit falls back. The
+    // synchronizer reads as set in the core reset, which it thereby passes on.
+    wire cold_core;
+
+    dfl_cdc_sync #(.RESET_VALUE(1'b1)) u_cold_core (
+        .clk (clk_core), .rst_n (sdram_core_rst_n), .d (sdram_cold), .q (cold_core)
+    );
+
+    wire engine_ports_rst_n = !cold_core;
+
     // SDRAM controller and spool ports
     dfl_sdram u_sdram (
         .mem_clk            (clk_mem125),
@@ -483,7 +499,7 @@ module dfl_top #(
         .rx_clk             (clk_rx),
         .rx_rst_n           (sdram_rx_rst_n),
         .core_clk           (clk_core),
-        .core_rst_n         (sdram_core_rst_n),
+        .core_rst_n         (engine_ports_rst_n),
         .usb_clk            (clk_usb),
         .usb_rst_n          (sdram_usb_rst_n),
         .sdram_cold         (power_wait),
@@ -667,7 +683,7 @@ module dfl_top #(
         .ring_rst_n         (ring_rst_n),
         .rx_clock_lost      (rx_lost),
         .millisecond_toggle (millisecond_toggle),
-        .sdram_cold         (sdram_cold),
+        .sdram_cold         (sdram_cold_late),
         .phy_int_n          (phy_int_n),
         .rgmii_rxd          (rxd_delayed),
         .rgmii_rx_ctl       (rx_ctl_delayed),
@@ -723,6 +739,29 @@ module dfl_top #(
     );
 
     assign phy_mdio = phy_mdio_enable ? phy_mdio_out : 1'bz;
+
+`ifndef SYNTHESIS
+    // Stop if the engine's view of in_commit falls back while its data path
+    // runs, other than to a bad record that the engine itself reported.
+    // pointers_valid has no asynchronous reset and keeps its last value
+    // while the core clock is stopped, so the core reset is checked too.
+    reg [19:0] commit_last;
+    reg        running_last;
+
+    initial running_last = 1'b0;
+
+    wire [19:0] commit_step = in_commit_core - commit_last;
+
+    always @(posedge clk_core) begin
+        commit_last  <= in_commit_core;
+        running_last <= pointers_valid;
+        if (engine_rst_n && running_last && pointers_valid && !record_abort && commit_step[19]) begin
+            $display("dfl_top: in_commit_core fell from 0x%05X to 0x%05X while the engine ran", commit_last,
+                     in_commit_core);
+            $stop;
+        end
+    end
+`endif
 
     // Board outputs in ref
     reg [5:0] led_q;

@@ -120,6 +120,7 @@ module tb_knobs;
     wire [31:0] rb_rsp_rdata;
     wire        rb_rsp_error;
     wire        capture_late;
+    wire        sdram_cold_late;
     wire        ports_held;
 
     dfl_knobs u_knobs (
@@ -144,8 +145,31 @@ module tb_knobs;
         .sdram_initialized (initialized_ref),
         .maintenance       (maintenance),
         .mem_hold          (mem_hold),
+        .sdram_cold_late   (sdram_cold_late),
         .ports_held        (ports_held)
     );
+
+    // Note the ref cycle of each rise of the contents-loss flags
+    integer ref_cycle = 0;
+    integer cold_rise = 0;
+    integer late_rise = 0;
+    integer held_rise = 0;
+    reg     cold_last = 1'b1;
+    reg     late_last = 1'b1;
+    reg     held_last = 1'b0;
+
+    always @(posedge clk_ref) begin
+        ref_cycle = ref_cycle + 1;
+        if (sdram_cold && !cold_last)
+            cold_rise = ref_cycle;
+        if (sdram_cold_late && !late_last)
+            late_rise = ref_cycle;
+        if (ports_held && !held_last)
+            held_rise = ref_cycle;
+        cold_last = sdram_cold;
+        late_last = sdram_cold_late;
+        held_last = ports_held;
+    end
 
     // Checks
     integer failures = 0;
@@ -219,6 +243,7 @@ module tb_knobs;
         repeat (20) @(posedge clk_ref);
 
         // Reset values
+        check(sdram_cold && sdram_cold_late, "the MAC sees the power-up's sdram_cold from the start");
         access(1'b0, 16'h6000, 32'd0);
         check(answer == 32'h002A_002A, "RX_DELAY reads 0x002A_002A after reset");
         measure_delay;
@@ -257,12 +282,19 @@ module tb_knobs;
         access(1'b0, 16'h6004, 32'd0);
         check(answer == 32'd0, "SDRAM_PHASE unchanged by the refused write");
 
-        // Maintenance entry
+        // Maintenance entry: sdram_cold at once, then the MAC's view of the
+        // loss, then the ports
+        wait (!sdram_cold);
+        repeat (2) @(posedge clk_ref);
+        check(!sdram_cold_late, "the MAC's view of the loss clears with sdram_cold");
         access(1'b1, 16'h6008, 32'd1);
         repeat (3) @(posedge clk_ref);
-        check(sdram_cold && !ports_held && !mem_hold, "entry sets sdram_cold at once, mem keeps running");
-        repeat (64) @(posedge clk_ref);
-        check(ports_held, "ports held 64 cycles after the entry");
+        check(sdram_cold && !sdram_cold_late && !ports_held && !mem_hold,
+              "entry sets sdram_cold at once, mem keeps running");
+        wait (ports_held);
+        @(posedge clk_ref);
+        check(late_rise - cold_rise == 65, "the MAC sees the loss 65 cycles after sdram_cold");
+        check(held_rise - late_rise == 65, "ports held 65 cycles after the MAC sees the loss");
         access(1'b0, 16'h6008, 32'd0);
         check(answer[2:0] == 3'b101, "MAINTENANCE reads on, ports held, sequence done");
 
@@ -304,6 +336,7 @@ module tb_knobs;
         check(ports_held && sdram_cold, "ports held during the power-up sequence");
         wait (!ports_held);
         check(!sdram_cold && sdram_initialized, "ports released once sdram_cold has cleared");
+        check(!sdram_cold_late, "the MAC's view of the loss cleared with sdram_cold");
         access(1'b0, 16'h6008, 32'd0);
         check(answer[2:0] == 3'b000, "MAINTENANCE reads off");
 
