@@ -499,8 +499,15 @@ sets ``sdram_cold``. Power-up and the reset pin set it as well. The flag is a
        maintenance is on or ``mem_hold`` is set
      - when ``sdram_initialized`` is seen set in ``ref`` and neither
        maintenance nor ``mem_hold`` is set
+     - the engine's two spool ports (held down), trace unit (capture
+       broken), ``dfl_knobs``
+   * - ``sdram_cold_late``
+     - ``ref``
+     - 65 ``ref`` cycles after ``sdram_cold`` rises, and by the ``ref``
+       reset
+     - with ``sdram_cold``
      - MAC receive (abort with code 14, ring and credit restart), MAC
-       transmit (no stale status frame), trace unit (capture broken)
+       transmit (no stale status frame)
    * - ``power_wait``
      - ``ref``
      - by the ``ref`` reset, after LOCK has been low for 40 us, and while

@@ -454,10 +454,12 @@ they move and through maintenance.
        unacknowledged output slots, or a trace capture armed or stopped and
        unread
      - The SDRAM contents count as lost (``sdram_cold``) as after a lock loss
-       of 40 us or more: the stream aborts with code 14, the rings and
-       credits restart, and the capture is marked broken. 64 ``ref`` cycles
-       later the six spool ports go down in the same way as after a ``mem``
-       reset, and they stay down until the leave has finished. The SDRAM access registers keep working.
+       of 40 us or more: the engine's two spool ports go down at once, the
+       stream aborts with code 14, the rings and credits restart, and the
+       capture is marked broken. 130 ``ref`` cycles after ``sdram_cold``
+       rises the other four spool ports go down in the same way as after a ``mem``
+       reset, and all six stay down until the leave has finished. The SDRAM
+       access registers keep working.
    * - SDRAM access registers and a phase step
      - They cannot meet. A step happens only while ``mem`` is held in reset,
        and an access during that time gets the in-reset status (0x02).

@@ -677,7 +677,9 @@ PRECHARGE ALL, eight AUTO REFRESH commands and LOAD MODE. Power-up and the
 reset pin set ``sdram_cold`` as well, so the first start after configuration
 takes the same path. The controller reports the end of the sequence through
 ``sdram_initialized``, and the reset unit then clears ``sdram_cold``. While
-``sdram_cold`` is set the rings hold nothing that can be used. MAC receive
+``sdram_cold`` is set the rings hold nothing that can be used. The engine's
+two spool ports are held down, so the engine restarts from ``in_free`` and
+``out_done`` before the MAC takes the loss. MAC receive
 aborts the open stream with code 14 and restarts its rings and credits, the
 transmit side drops the output ring before its first read and sends no
 status frame from before the loss, and the trace unit marks the capture

@@ -70,8 +70,11 @@ through a two-flop synchronizer, so it lags a step by up to 3 cycles.
      - 5
    * - ``mem_hold`` after the last phase step, and at least from its start
      - 64
-   * - ``ports_held`` after a maintenance entry
-     - 64
+   * - ``sdram_cold_late`` after the rise of ``sdram_cold``
+     - 65
+   * - ``ports_held`` after the rise of ``sdram_cold_late`` in maintenance,
+       and at least after the entry
+     - 65
    * - controller start after ``mem_hold`` for a knob change (PRECHARGE ALL,
        8 refreshes, LOAD MODE)
      - about 15
@@ -135,6 +138,11 @@ Module ports
      - 1
      - adds a cause to the ``mem`` reset in ``dfl_reset``, and holds
        ``sdram_cold`` set while it is set
+   * - ``sdram_cold_late``
+     - out
+     - 1
+     - ``sdram_cold`` with its rise delayed, the MAC's view of a contents
+       loss (``ref`` level, set during the ``ref`` reset)
    * - ``ports_held``
      - out
      - 1
@@ -145,7 +153,8 @@ Other units
 -----------
 
 The knobs add these ports elsewhere. No MAC file changes, because the MAC
-sees maintenance only as ``sdram_cold``.
+sees maintenance only as a contents loss on its ``sdram_cold`` input, which
+``dfl_top`` drives from ``sdram_cold_late``.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +177,11 @@ sees maintenance only as ``sdram_cold``.
      - replaces the parameter ``CAPTURE_DELAY``
    * - ``dfl_pll``: ``phase_step`` in
      - PHASESTEP, with ``DPHASE_SOURCE`` ``ENABLED``
+   * - ``dfl_top``: the ``core_rst_n`` input of ``dfl_sdram``
+     - the ``core`` reset, and also held while ``sdram_cold`` is set, taken
+       into ``core`` through two flip-flops. It resets the core side of the
+       lane input read and slot write port crossings, so both engine ports
+       go down in the same cycle at every contents loss.
    * - ``dfl_rgmii_delay`` (new): ``loadn``, ``move``, ``direction`` in,
        ``flag`` (5) out
      - the five DELAYF cells between the receive pins and the MAC. The MAC

@@ -64,7 +64,9 @@ Unit ports
      - ref
      - the SDRAM contents are lost and its power-up sequence has not yet
        ended, synchronized inside into ``tx`` and ``core``. Each rise while
-       ``tx`` runs is one contents loss.
+       ``tx`` runs is one contents loss. ``dfl_top`` drives it from
+       ``sdram_cold_late`` of ``dfl_knobs``, which rises 65 ``ref`` cycles
+       after ``sdram_cold``, once the engine's spool ports are down.
    * - ``phy_int_n``
      - in
      - 1

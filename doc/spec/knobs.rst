@@ -178,6 +178,8 @@ unit then holds ``sdram_cold`` set for as long as maintenance lasts, which
 declares the SDRAM contents lost exactly as a lock loss of 40 us or more
 does:
 
+- the engine's two spool ports (lane input read and slot write) go down at
+  once, so its data path restarts from ``in_free`` and ``out_done``,
 - MAC receive aborts the open stream with code 14 and restarts its rings and
   credits, whether a stream is open or not,
 - the transmit side drops the output ring before its next read and sends no
@@ -185,12 +187,32 @@ does:
 - the trace unit marks an armed or stopped capture broken (``BROKEN`` in
   trace ``CONTROL``), so an unread capture can no longer be taken as good.
 
-64 ``ref`` cycles (2.56 us) after the entry, ``dfl_knobs`` asserts
-``ports_held``. The delay lets every port user see ``sdram_cold`` first, so
-MAC receive aborts for the lost contents (code 14) and not for a port that
-went down, even on the 2.5 MHz receive clock of 10 Mb/s. The SDRAM unit takes
-it into ``mem125`` and holds the ``mem`` side of the six spool port
-crossings (input ring write, output ring read, trace write, lane input read,
+The three steps of the loss follow each other in a fixed order, timed in
+``ref`` cycles from the rise of ``sdram_cold``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - ``dfl_top`` takes ``sdram_cold`` into ``core`` and holds the core side
+       of the engine's two port crossings in reset. Both ports drop
+       ``port_up`` in the same ``core`` cycle.
+   * - 65
+     - ``dfl_knobs`` raises ``sdram_cold_late``, the only view of the loss
+       that the MAC has. The engine has stopped within four ``core``
+       cycles of cycle 0, and its last ``in_free`` reaches the receive side
+       within five receive clocks, which is 2 us on the 2.5 MHz clock of
+       10 Mb/s.
+   * - 130
+     - In maintenance, ``dfl_knobs`` asserts ``ports_held``. The delay lets
+       MAC receive take the loss first, so it aborts for the lost contents
+       (code 14) and not for a port that went down, even at 10 Mb/s.
+
+``sdram_cold_late`` falls with ``sdram_cold``. The SDRAM unit takes
+``ports_held`` into ``mem125`` and holds the ``mem`` side of the six spool
+port crossings (input ring write, output ring read, trace write, lane input read,
 slot write, trace offload) in reset, so each port drops ``port_up``,
 ``req_ready`` and ``wd_ready`` and its user acts as after a ``mem`` reset. A
 burst that the arbiter granted before the port went down is finished with
@@ -339,9 +361,15 @@ knob registers before it trusts a step of its scan.
        unread
      - The stream aborts with code 14 and the status frame names the last
        committed block. The input ring is emptied back to ``in_free`` and the
-       output ring forward to ``out_done``, as for a lock loss. The capture is
-       marked broken and an offload returns nothing of it as good. After
-       the leave the host sends the lost blocks again as new blocks.
+       output ring forward to ``out_done``, as for a lock loss. Blocks that
+       the engine had dispatched are dropped with its data path, which
+       restarts before the ring is emptied, so the engine reads nothing
+       beyond ``in_commit``. The capture is marked broken and an offload
+       returns nothing of it as good. After the leave the host sends the
+       lost blocks again as new blocks. The host must hold its input from
+       the entry until bit 2 of ``MAINTENANCE`` has cleared after the leave,
+       because a frame sent in between is dropped at the held port or lands
+       in a ring that the scan overwrites.
    * - ``mem`` reset or PLL lock loss in maintenance
      - See the table above. Maintenance stays on, the ports stay held, and
        the controller comes back at the setting reached.
@@ -418,9 +446,11 @@ in mid-move with the model's delay measured at 42, 60 and 0 taps, the
 saturation flag at 0, the refused phase write, maintenance entry, a phase
 step to 3 on edge 1 and a wrap to 1 with the CLKOS shift measured against
 CLKOP, the leave with the ports held until ``sdram_cold`` clears, and the
-``ref`` reset. ``make knobs-plant`` plants three faults in ``dfl_knobs`` (a
-PHASESTEP pulse of 3 cycles, a reversed DIRECTION, and ports released at the
-leave) and fails unless the testbench catches each.
+``ref`` reset. It times ``sdram_cold_late`` and ``ports_held`` from the
+rise of ``sdram_cold`` at the entry. ``make knobs-plant`` plants four faults
+in ``dfl_knobs`` (a PHASESTEP pulse of 3 cycles, a reversed DIRECTION, ports
+released at the leave, and ``sdram_cold_late`` without its delay) and fails
+unless the testbench catches each.
 
 The top-level tests of the knobs (scans on board models with moved windows,
 the persistence of a scanned setting through link loss, ``rx`` and ``mem``

@@ -247,8 +247,20 @@ drain would have made is dropped with its request, and the drain runs four
 more cycles before it ends. The host therefore gets one status frame with
 code 14 and the stream number raised by one, whatever abort was running
 (code 8 after an ``rx`` reset with an open stream, code 9 after a port loss,
-or any other). The rewind cannot wait for the drain to end, because the
-engine could read the lost ring in the meantime.
+or any other). The rewind does not wait for the drain to end, which after
+a port loss lasts until the port is back.
+
+At every contents loss the engine's data path restarts before the receive
+side rewinds, so the engine never reads beyond ``in_commit``. The top level
+holds the engine's two spool ports down while ``sdram_cold`` is set, which
+restarts the data path from ``in_free`` and ``out_done`` (a lock loss resets
+``core`` as well), and the MAC's own ``sdram_cold`` input is
+``sdram_cold_late``, which rises 65 ``ref`` cycles after ``sdram_cold``
+(:doc:`knobs`, section Entering). By then the engine's last ``in_free`` has
+reached the receive side, so ``in_commit`` is set to exactly the ``in_free``
+from which the engine restarts, and ``in_free`` and ``out_done`` hold still
+until the power-up has ended. This holds for every source of the loss: a
+lock loss of 40 us or more, maintenance, and the ``ref`` reset.
 
 A spool port that goes down skips step 2, because its acknowledges are lost.
 The writer then drops its buffer, and the stream closes when the port comes
@@ -495,9 +507,10 @@ SDRAM contents loss
 ~~~~~~~~~~~~~~~~~~~
 
 A contents loss is noted on the transmit side, whose clock comes from the
-PLL. ``tx`` leaves reset with ``mem``, about 200 us before the SDRAM
-power-up sequence ends, and ``sdram_cold`` stays high until then, so ``tx``
-sees every loss whether or not the receive clock runs. The receive side
+PLL. The MAC's ``sdram_cold`` input is driven by ``sdram_cold_late``
+(Streams and aborts), which rises later but falls with it. ``tx`` leaves
+reset with ``mem``, about 200 us before the SDRAM power-up sequence ends,
+and ``sdram_cold`` stays high until then, so ``tx`` sees every loss whether or not the receive clock runs. The receive side
 does not sample ``sdram_cold`` itself, because its synchronizer runs on the
 receive clock, which can be stopped for as long as the flag is high. When
 the synchronized ``sdram_cold`` is high, ``tx`` has been out of reset for two
@@ -527,13 +540,13 @@ error is closed and a held skip dropped, and the slot error count does not
 change. From a ``tx`` reset until the synchronized flag has passed its two
 registers, the reader also sees the port as down, because a read that the
 port accepts then would wait in the controller and return a word of the
-lost ring. The last committed block does not move during the outage, because
-the input port is down with the clocks or held not ready, and the engine
-has no block to compress after it, because the receive side has set
-``in_commit`` to ``in_free``. The first read after a contents loss is
-therefore the descriptor at the new ``out_done``, which the engine writes
-after the power-up. Bit 3 of the transmit ``STATUS`` register shows the
-port itself.
+lost ring. The last committed block does not move once the loss is taken,
+because the stream aborts and the input port is then down with the clocks
+or held not ready, and the engine has no block to compress after it,
+because its data path restarted before the rewind (Streams and aborts).
+The first read after a contents loss is therefore the descriptor at the
+new ``out_done``, which the engine writes after the power-up. Bit 3 of the
+transmit ``STATUS`` register shows the port itself.
 
 The engine must not read the lost input ring between the end of the
 power-up and the receive side's rewind, which with a stopped receive clock
