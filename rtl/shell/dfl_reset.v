@@ -6,7 +6,8 @@ module dfl_reset #(
     parameter POWER_ON_CYCLES = 255,
     parameter LOCK_CYCLES = 250,
     parameter PULSE_CYCLES = 64,
-    parameter CONTENTS_CYCLES = 1000
+    parameter CONTENTS_CYCLES = 1000,
+    parameter POWER_WAIT_CYCLES = 1365
 ) (
     input  wire       clk_ref,
     input  wire       reset_pin_n,
@@ -120,9 +121,12 @@ module dfl_reset #(
         pll_locked <= pll_settled;
 
     // Time the outage of LOCK. An outage of CONTENTS_CYCLES or more
-    // postpones too many refreshes, so the SDRAM contents count as lost and
-    // the controller must repeat its power-up sequence.
-    localparam OUTAGE_BITS = $clog2(CONTENTS_CYCLES + 1);
+    // postpones too many refreshes, so the SDRAM contents count as lost. An
+    // outage of POWER_WAIT_CYCLES or more stops the SDRAM clock for eight
+    // refresh intervals after the last refresh, and the controller then
+    // repeats its power-up wait. The reset pin stops LOCK too, so its
+    // outage is timed the same way.
+    localparam OUTAGE_BITS = $clog2(POWER_WAIT_CYCLES + 1);
 
     reg [OUTAGE_BITS-1:0] outage_count;
     reg initialized_cdc_meta;
@@ -136,24 +140,25 @@ module dfl_reset #(
         power_wait = 1'b1;
     end
 
-    wire contents_lost = outage_count == CONTENTS_CYCLES[OUTAGE_BITS-1:0];
+    wire contents_lost = outage_count >= CONTENTS_CYCLES[OUTAGE_BITS-1:0];
+    wire clock_stopped_long = outage_count == POWER_WAIT_CYCLES[OUTAGE_BITS-1:0];
 
     always @(posedge clk_ref) begin
         initialized_cdc_meta <= sdram_initialized;
         initialized_sync     <= initialized_cdc_meta;
         if (lock_sync)
             outage_count <= {OUTAGE_BITS{1'b0}};
-        else if (!contents_lost)
+        else if (!clock_stopped_long)
             outage_count <= outage_count + 1'b1;
         if (ref_rst_q || contents_lost || maintenance || mem_hold)
             sdram_cold <= 1'b1;
         else if (initialized_sync)
             sdram_cold <= 1'b0;
 
-        // A knob restart in maintenance skips the wait, so that no refresh is
-        // postponed and no row stays open past tRAS max. The leave, which
-        // holds mem with maintenance already off, takes the whole sequence.
-        if (ref_rst_q || contents_lost || (mem_hold && !maintenance))
+        // Every other start meets a memory that is still initialized and may
+        // have a row open, so it skips the wait to close the row within
+        // tRAS max
+        if (clock_stopped_long)
             power_wait <= 1'b1;
         else if (initialized_sync)
             power_wait <= 1'b0;

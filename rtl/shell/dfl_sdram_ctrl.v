@@ -14,7 +14,7 @@ module dfl_sdram_ctrl #(
     // Capture read data one edge after CAPTURE_DELAY
     input  wire        capture_late,
 
-    // Contents lost, and start sequence finished
+    // Full power-up sequence requested, and finished
     input  wire        cold,
     output reg         initialized,
 
@@ -199,17 +199,6 @@ module dfl_sdram_ctrl #(
     assign wd_port  = write_port;
     assign data_port = take_port;
 
-    // Remember that the memory has had its power-up wait. The flag is kept
-    // out of every reset, because a later start meets a memory that may have
-    // a row open and must precharge it within tRAS max.
-    reg powered;
-
-    initial powered = 1'b0;
-
-    always @(posedge clk)
-        if (state == S_PRECHARGE)
-            powered <= 1'b1;
-
     // Sequence power-up, restart and refresh
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -220,10 +209,10 @@ module dfl_sdram_ctrl #(
             init_refreshes <= 4'd0;
         end else begin
             case (state)
-                // Wait 200 us only at the first start after the image loads
+                // Wait 200 us only while the contents count as lost
                 S_POWER: begin
                     init_count <= init_count + 1'b1;
-                    if (!cold || powered || init_count == INIT_WAIT[WAIT_BITS-1:0]) begin
+                    if (!cold || init_count == INIT_WAIT[WAIT_BITS-1:0]) begin
                         init_count <= {WAIT_BITS{1'b0}};
                         state      <= S_PRECHARGE;
                     end

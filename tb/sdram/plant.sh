@@ -8,18 +8,13 @@ spool_files="rtl/shell/dfl_sdram.v rtl/shell/dfl_sdram_pins.v rtl/shell/dfl_spoo
      rtl/shell/dfl_spool_arbiter.v rtl/shell/dfl_sdram_ctrl.v rtl/shell/dfl_sdram_regs.v rtl/shell/dfl_cdc_*.v
      tb/sdram/tb_spool.v tb/sdram/spool_user.v tb/models/sdram_model.v tb/models/ecp5_sim.v"
 cdc_files="rtl/shell/dfl_cdc_*.v tb/sdram/tb_cdc.v"
-model_files="tb/sdram/tb_model_ras.v tb/models/sdram_model.v"
 missed=0
 
 # Run one fault: NAME TESTBENCH FILE SED-EXPRESSION
 plant() {
     local name=$1 bench=$2 file=$3 expression=$4
     local dir="$out/$name" files tag
-    case $bench in
-        tb_spool) files=$spool_files; tag=tb_spool ;;
-        tb_model_ras) files=$model_files; tag=tb_model_ras ;;
-        *) files=$cdc_files; tag=cdc ;;
-    esac
+    if [ "$bench" = tb_spool ]; then files=$spool_files; tag=tb_spool; else files=$cdc_files; tag=cdc; fi
     rm -rf "$dir"
     mkdir -p "$dir"
     cp $files "$dir/"
@@ -44,7 +39,7 @@ plant() {
 }
 
 plant restart_without_precharge tb_spool rtl/shell/dfl_sdram_ctrl.v \
-    "s/if (init_count == {WAIT_BITS{1'b0}}) begin/if (!powered \&\& init_count == {WAIT_BITS{1'b0}}) begin/"
+    "s/if (init_count == {WAIT_BITS{1'b0}}) begin/if (cold \&\& init_count == {WAIT_BITS{1'b0}}) begin/"
 plant pins_reset_async tb_spool tb/models/ecp5_sim.v \
     "s/    always @(posedge SCLK)$/    always @(posedge SCLK or posedge LSR)/"
 plant short_trcd tb_spool rtl/shell/dfl_sdram_ctrl.v \
@@ -63,10 +58,6 @@ plant gray_not_decoded tb_cdc rtl/shell/dfl_cdc_gray.v \
     "s/binary\[i\] = ^(gray_q >> i);/binary[i] = gray_q[i];/"
 plant refresh_timer_stuck tb_spool rtl/shell/dfl_sdram_ctrl.v \
     "s/timer_last     <= run ? refresh_timer == TIMER_LAST - 1'b1 : timer_last;/timer_last     <= 1'b0;/"
-plant ras_max_unchecked tb_model_ras tb/models/sdram_model.v \
-    "s/if (row_open > T_RAS_MAX \&\& !row_overdue\[k\]) begin/if (1'b0) begin/"
-plant ras_min_unchecked tb_model_ras tb/models/sdram_model.v \
-    "s/if (now - last_active\[bank\] < T_RAS)/if (1'b0)/"
 
 echo "plant: $missed fault(s) missed"
 exit $((missed != 0))

@@ -671,21 +671,20 @@ module tb_spool;
         rb_access(1'b1, 16'h3000, 32'd0);
         check(rb_error, "STATUS written without an error");
 
-        // Restart with the contents lost: the memory has had its power-up
-        // wait, so the sequence starts at once, with the register bus answering
+        // Cold restart: the whole power-up sequence, with the register bus answering
         $display("tb_spool: restart with the contents lost at %0t", $realtime);
         sdram_cold = 1'b1;
         refresh_start = board.model.refreshes;
         reset_mem;
         time_start = $realtime;
         rb_access(1'b0, 16'h3000, 32'd0);
-        check(!rb_error && rb_data[1:0] == 2'b10, "STATUS wrong during the start sequence");
-        check(!sdram_initialized, "initialized before the start sequence");
+        check(!rb_error && rb_data[1:0] == 2'b10, "STATUS wrong during the power-up wait");
+        check(!sdram_initialized, "initialized before the power-up sequence");
         wait (dut.u_spool.running);
         $display("tb_spool: running %0.1f us after the reset, %0d refreshes",
                  ($realtime - time_start) / 1000.0, board.model.refreshes - refresh_start);
-        check($realtime - time_start < 1000.0, "restart of a running memory waited");
-        check(board.model.refreshes - refresh_start == 8, "not eight refreshes in the start sequence");
+        check($realtime - time_start >= 8000.0, "power-up wait left out");
+        check(board.model.refreshes - refresh_start == 8, "not eight refreshes in the power-up sequence");
         #1000;
         rb_access(1'b0, 16'h3000, 32'd0);
         check(!sdram_cold && rb_data[1:0] == 2'b01, "cold flag not cleared after the power-up");

@@ -276,7 +276,8 @@ async def first_access_after_reset(dut):
     board.log.info("test: every domain back and the SDRAM running %.1f us after the reset pin", running_us)
     board.check_sdram()
 
-    # The reset pin marks the SDRAM cold, so its whole power-up sequence must run
-    if running_us < SDRAM_POWER_UP_US:
-        raise CheckFailure(f"SDRAM running {running_us:.1f} us after the reset pin, before its "
-                           f"{SDRAM_POWER_UP_US:.0f} us power-up wait")
+    # A press this short stops the SDRAM clock for less than eight refresh
+    # intervals, so the restart closes the rows at once, without the power-up wait
+    if running_us >= SDRAM_POWER_UP_US:
+        raise CheckFailure(f"SDRAM running {running_us:.1f} us after the reset pin, after a "
+                           f"{SDRAM_POWER_UP_US:.0f} us power-up wait that a short press must not take")
