@@ -478,12 +478,15 @@ clock-stopped bits set while the lock is lost, ``RESET_STATUS`` shows the
 three domains in reset until they are released, and ``PLL_LOCK_LOSSES``
 counts each loss.
 
-The SDRAM contents survive an outage of up to 44.45 us (the specification,
+The SDRAM contents survive an outage of up to 44.45 us, and an outage
+shorter than 54.7 us never needs the power-up wait (the specification,
 Clocks and resets). ``dfl_reset`` counts the ``ref`` cycles for which LOCK
-stays low, and when the count reaches ``CONTENTS_CYCLES`` (1,000, 40 us) it
-sets ``sdram_cold``. Power-up and the reset pin set it as well. The flag is a
-``ref`` flip-flop, so each consumer takes it into its own domain through
-``dfl_cdc_sync``.
+stays low, whether a lock loss or the reset pin stopped it. When the count
+reaches ``CONTENTS_CYCLES`` (1,000, 40 us) it sets ``sdram_cold``, and when
+it reaches ``POWER_WAIT_CYCLES`` (1,365, 54.6 us) it sets ``power_wait``.
+Power-up and the reset pin set ``sdram_cold`` as well, and the image loads
+``power_wait`` set. Both flags are ``ref`` flip-flops, so each consumer takes
+them into its own domain through ``dfl_cdc_sync``.
 
 .. list-table::
    :header-rows: 1
@@ -510,11 +513,10 @@ sets ``sdram_cold``. Power-up and the reset pin set it as well. The flag is a
        transmit (no stale status frame)
    * - ``power_wait``
      - ``ref``
-     - by the ``ref`` reset, after LOCK has been low for 40 us, and while
-       ``mem_hold`` is set with maintenance off (the leave)
+     - when the image is loaded, and after LOCK has been low for 54.6 us
      - when ``sdram_initialized`` is seen set in ``ref``
-     - SDRAM controller (the 200 us wait of the power-up sequence), in place
-       of ``sdram_cold``
+     - SDRAM controller (the 200 us wait before its start sequence), in
+       place of ``sdram_cold``
    * - ``sdram_initialized``
      - ``mem``
      - when the SDRAM controller enters its running state
@@ -523,14 +525,14 @@ sets ``sdram_cold``. Power-up and the reset pin set it as well. The flag is a
 
 The ``mem`` reset is asserted within four ``ref`` cycles of the fall of LOCK
 and clears ``sdram_initialized`` at once, so ``dfl_reset`` sees it clear long
-before the count ends and can never clear the new flag with a stale level.
-The controller takes ``sdram_cold`` through a synchronizer that reads as set
-during its reset, so it runs the full sequence at the next release. The
-``mem`` domain itself still leaves reset 10 us after the lock returns, and
-the register bus reaches the SDRAM target during the 200 us wait.
-``RESET_STATUS`` and ``CLOCK_STATUS`` do not show the flag, because neither a
-domain nor a clock is down then. Bit 1 of the SDRAM ``STATUS`` register shows
-it instead.
+before the count ends and can never clear either flag with a stale level.
+The controller takes ``power_wait`` through a synchronizer that reads as set
+during its reset, so it waits at the next release. The ``mem`` domain itself
+still leaves reset 10 us after the lock returns, and the register bus
+reaches the SDRAM target during the 200 us wait. ``RESET_STATUS`` and
+``CLOCK_STATUS`` do not show either flag, because neither a domain nor a
+clock is down then. Bit 1 of the SDRAM ``STATUS`` register shows
+``power_wait``.
 
 The two signals add one crossing each way between ``ref`` and ``mem``. The
 crossing table of this document comes from the release run and does not list

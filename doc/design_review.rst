@@ -297,9 +297,9 @@ reviews and are fixed the same way.
        power-up wait and nothing noticed the loss.
      - serious
      - ``dfl_reset`` times the lock loss in ``ref`` and sets ``sdram_cold``
-       after 40 us, below the 44.45 us limit. While it is set the controller
-       repeats the whole power-up sequence, and the MAC aborts with code 14
-       and restarts the rings (row L3).
+       after 40 us, below the 44.45 us limit. The MAC then aborts with code
+       14 and restarts the rings (row L3). The controller repeats its
+       power-up wait after an outage of 54.6 us or more.
      - SDRAM unit testbench cold restart; top-level tests
        ``pll_lock_loss_10us`` and ``pll_lock_loss_100us``
    * - L11
@@ -501,8 +501,8 @@ plan before the specification was written.
      - The SDRAM knob moves only in a maintenance mode. Entering it declares
        the contents lost as a long lock loss does: streams abort with code
        14, the rings and credits restart, the capture is marked broken, and
-       every spool port is held not ready. Leaving it repeats the power-up
-       sequence.
+       every spool port is held not ready. Leaving it restarts the
+       controller at the chosen setting.
      - top-level ``maintenance_drops_spool``,
        ``phase_write_outside_maintenance`` and ``knob_write_while_stepping``
    * - B3

@@ -289,7 +289,7 @@ Time-outs
      - 10 ms
      - ``--answer-wait``
      - ``rx-scan``
-   * - SDRAM restart, until the power-up sequence is done after a phase write or a change of maintenance
+   * - SDRAM restart, until the start sequence is done after a phase write or a change of maintenance
      - 0.1 s
      - none
      - ``sdram-scan``, ``memtest``
@@ -362,18 +362,18 @@ restart and a trace capture is marked broken. Offload a capture that you
 still need before you scan.
 
 The scan enters maintenance and waits until ``MAINTENANCE`` reads 0x5
-(maintenance on, spool ports held, no power-up sequence running). Then, for
+(maintenance on, spool ports held, no start sequence running). Then, for
 each edge and each of the 32 phases, it does the following:
 
 #. It writes the setting and waits until ``SDRAM_PHASE`` reads it back as
    reached, with the stepping bit clear and the edge in use.
 #. It waits until ``MAINTENANCE`` reads 0x5 again and the SDRAM ``STATUS``
    bit 0 (controller running) is set. Every phase write restarts the SDRAM
-   controller with the full power-up sequence at the new setting (about 201
-   us), so a setting never inherits a mode register or contents that
+   controller with PRECHARGE ALL, eight refreshes and LOAD MODE at the new
+   setting, so a setting never inherits a mode register or contents that
    commands mis-sampled at an earlier setting have changed.
 #. It runs the short pattern test below through the SDRAM access registers.
-#. It reads ``MAINTENANCE`` and ``RESET_STATUS``. When the power-up sequence
+#. It reads ``MAINTENANCE`` and ``RESET_STATUS``. When the start sequence
    is running again or ``mem`` is in reset, the controller restarted under
    the test, and the setting is tested once more from step 1.
 
@@ -384,7 +384,7 @@ to phase 0, and when every phase of an edge passes, the middle is phase 0.
 The scan takes the widest passing run of each edge, picks the edge with the
 wider run (edge 0 when they are equal), sets the middle of that run, and
 leaves maintenance. It waits until ``MAINTENANCE`` reads 0, which happens
-once the power-up sequence has run again at that setting and the spool
+once the start sequence has run again at that setting and the spool
 ports are up. When no setting passes, it restores the setting read before
 the scan, leaves maintenance in the same way and exits with code 1. Options ``--edges``
 (``0,1``) and ``--phases`` (``0-31``) limit the scan for simulation.
@@ -599,7 +599,7 @@ command line runs, with the testbench's own bridge and PHY models behind it.
 The generators are ``rx_scan``, ``sdram_scan`` and ``memtest``. Each takes
 its settings and waits as keyword arguments with the board defaults, and a
 ``log`` callable for its progress lines. ``sdram_scan`` and ``memtest`` also
-take ``restart_pause`` (0), a ``Pause`` ahead of each wait for the power-up
+take ``restart_pause`` (0), a ``Pause`` ahead of each wait for the start
 sequence, for a transport that should not poll the registers back to back.
 Each generator returns its result as the
 generator's value: a ``ScanResult`` (the settings, the result of each, the
@@ -652,7 +652,7 @@ commit ``c5812e0`` all 100 tests passed. Each of six faults planted by hand
 in a copy of the tool made its tests fail: no framing version check (3
 tests), pre-trigger records not limited to what the ring holds (5), no
 circular run of phases (2), the simulated clock ignored (5), no wait for the
-power-up sequence after a phase write (8) and no repeat of a setting whose
+start sequence after a phase write (8) and no repeat of a setting whose
 test met a restart (1).
 
 The fake device is the tool's own reading of the specifications, so these

@@ -464,9 +464,9 @@ they move and through maintenance.
      - They cannot meet. A step happens only while ``mem`` is held in reset,
        and an access during that time gets the in-reset status (0x02).
    * - maintenance left
-     - ``mem`` is held for 64 ``ref`` cycles, the controller runs the whole
-       power-up sequence with the 200 us wait, and the spool ports come up
-       only after ``sdram_cold`` has cleared.
+     - ``mem`` is held for 64 ``ref`` cycles, the controller runs PRECHARGE
+       ALL, eight refreshes and LOAD MODE without the 200 us wait, and the
+       spool ports come up only after ``sdram_cold`` has cleared.
    * - ``mem`` reset, PLL lock loss or a reset of any other domain during a
        step, a scan or maintenance
      - The knobs and their cells keep their settings (:doc:`spec/knobs`,

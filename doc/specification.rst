@@ -671,25 +671,46 @@ synchronizer and for the figures above, which are assumed from a -7 grade
 part. An outage between 40 and 44.45 us is treated as a loss although the
 contents would survive it.
 
-After a loss the reset unit sets ``sdram_cold``, and the SDRAM controller
-repeats the whole power-up sequence at its next start: the 200 us wait,
-PRECHARGE ALL, eight AUTO REFRESH commands and LOAD MODE. Power-up and the
-reset pin set ``sdram_cold`` as well, so the first start after configuration
-takes the same path. The controller reports the end of the sequence through
-``sdram_initialized``, and the reset unit then clears ``sdram_cold``. While
-``sdram_cold`` is set the rings hold nothing that can be used. The engine's
-two spool ports are held down, so the engine restarts from ``in_free`` and
-``out_done`` before the MAC takes the loss. MAC receive
-aborts the open stream with code 14 and restarts its rings and credits, the
-transmit side drops the output ring before its first read and sends no
-status frame from before the loss, and the trace unit marks the capture
-broken. The ``mem`` domain leaves reset 10 us after the
-lock returns as before, so the register bus answers during the 200 us wait,
-and bit 1 of the SDRAM ``STATUS`` register shows the restart. The input ring
-write port stays down until the controller runs. The output ring read port
-comes up with ``mem`` and ``tx``, and a read that it takes during the wait
-is served after it from the lost contents, so the transmit side holds its
-reads back itself.
+A stop of the clock can also leave the chips wanting their whole power-up
+sequence again. This is assumed to happen when an outage leaves them without
+a refresh for more than eight refresh intervals (62.5 us), and the SDRAM
+board model acts on the same rule. The last REFRESH comes at most
+7.80 us before the outage begins (table above), so an outage shorter than
+62.5 - 7.80 = 54.7 us never needs the power-up wait. The reset unit repeats
+the wait after an outage of 1,365 cycles (54.6 us) or more. It times every
+outage of LOCK in the same way, whether a lock loss or the reset pin caused
+it. The pin holds the PLL in reset for the press and the 255-cycle stretch of
+the ``ref`` reset (10.2 us), and LOCK returns after the relock.
+
+Every start of the SDRAM controller issues PRECHARGE ALL, eight AUTO REFRESH
+commands and LOAD MODE, about 0.6 us in all. The 200 us wait comes before
+them only at the first start after configuration and after an outage of
+54.6 us or more, which makes that start the full power-up sequence. Every
+other start (a reset-pin press with a shorter outage, a ``mem`` reset pulse,
+a shorter lock loss, a knob restart in maintenance, the leave of
+maintenance) meets a memory that is still initialized and may have a row
+open. Its PRECHARGE ALL at once closes that row within tRAS max (100 us) of
+its ACTIVE, unless the clock stop itself lasts longer. After an outage of
+54.6 us or more the memory's clock has stopped with any open row still open,
+and the row is closed only after the 200 us wait, past tRAS max. The contents
+count as lost then, so no data depends on that row.
+
+After a contents loss the reset unit sets ``sdram_cold``. Power-up, the
+reset pin and maintenance set it as well. The controller reports the end of
+its next start sequence through ``sdram_initialized``, and the reset unit
+then clears ``sdram_cold``. While ``sdram_cold`` is set the rings hold
+nothing that can be used. The engine's two spool ports are held down, so
+the engine restarts from ``in_free`` and ``out_done`` before the MAC takes
+the loss. MAC receive aborts the open stream with code 14 and restarts its
+rings and credits, the transmit side drops the output ring before its first
+read and sends no status frame from before the loss, and the trace unit
+marks the capture broken. The ``mem`` domain leaves reset 10 us after the
+lock returns as before, so the register bus answers during the start
+sequence, and bit 1 of the SDRAM ``STATUS`` register is set during a 200 us
+wait. The input ring write port stays down until the controller runs. The
+output ring read port comes up with ``mem`` and ``tx``, and a read that it
+takes during the start sequence is served after it from the lost contents,
+so the transmit side holds its reads back itself.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -704,11 +725,11 @@ reads back itself.
    * - ``mem``
      - The SDRAM pins go to deselect with DQM high and DQ released. The
        controller restarts with PRECHARGE ALL, refresh and a mode-register
-       load, and with the 200 us wait before them while ``sdram_cold`` is
-       set. SDRAM contents survive the restart. Every spool port drops its
-       ``port_up`` flag, and a request that was accepted but not completed
-       is lost. Each port user then restarts its current operation from its
-       own pointers, which live in its own domain: MAC receive aborts the
+       load, without the 200 us wait unless a wait from power-up or a long
+       outage is still owed. SDRAM contents survive the restart. Every
+       spool port drops its ``port_up`` flag, and a request that was
+       accepted but not completed is lost. Each port user then restarts its
+       current operation from its own pointers, which live in its own domain: MAC receive aborts the
        open stream, the engine restarts as after a core reset (the trace
        timestamp runs on), MAC transmit cuts the frame in flight and resends
        from the oldest unacknowledged block, and the trace writer drops the
@@ -756,10 +777,11 @@ maintenance declares the SDRAM contents lost exactly as a long lock loss
 does: the open stream aborts with code 14, the rings and credits restart,
 an armed or unread capture is marked broken, and every spool port is held
 not ready, so that only the SDRAM access registers reach the memory.
-Leaving maintenance repeats the power-up sequence at the chosen setting
-before the ports come up. The windows of both knobs on the assumed board
-figures are in :doc:`io_timing`, and the host tool's scans that find them on
-a board are in :doc:`host` and :doc:`bringup`.
+Leaving maintenance restarts the SDRAM controller at the chosen setting,
+without the 200 us wait, before the ports come up. The windows of both
+knobs on the assumed board figures are in :doc:`io_timing`, and the host
+tool's scans that find them on a board are in :doc:`host` and
+:doc:`bringup`.
 
 The host port's ``VERSION`` register gives the framing version and the
 release, and ``SOURCE_HASH`` a hash of the RTL and constraint sources

@@ -107,9 +107,10 @@ refreshes and the mode register, counts as an illegal command. The board's
 ``sdram_restarts()`` returns the outages, the contents losses, the time from
 the clock's return to the first command and the refreshes of the last
 initialization. A test that resets the board through the reset pin sets the
-model's ``forget`` flag, because the chips keep their power but miss their
-refreshes while the controller waits. The model then forgets its words and
-wants the initialization again, without a new power-up wait.
+model's ``forget`` flag, because the design counts the contents as lost at
+every press. The model then forgets its words, so that a read of a word
+from before the press returns unknown bits, and wants the initialization
+again, without a new power-up wait.
 
 The model checks tRAS (42 ns to 100 us) on every bank. The upper bound is
 checked at every clock edge, so a row that stays open is reported 100 us
@@ -931,9 +932,9 @@ any other abort fails it at the end.
        block must complete. Then the reset pin resets ``ref`` and every
        domain: identity reads must be lost or correct until one is
        answered, every domain must leave reset, and the SDRAM must run again
-       no earlier than its 200 us power-up wait after the pin and hold a
-       word, because the reset pin marks its contents lost. The SDRAM model
-       must flag no command.
+       and hold a word. The 2 us press keeps the LOCK outage far below
+       54.6 us, so the SDRAM must run within 200 us of the pin, without the
+       power-up wait. The SDRAM model must flag no command.
      - S2
    * - ``speed_100``
      - The PHY runs at 100 Mb/s (RXC at 25 MHz) from power-up. Two 8 KB

@@ -43,7 +43,7 @@ that of ``ref``.
      - ``MAINTENANCE``
      - read, write
      - Write: bit 0 = 1 enters maintenance, 0 leaves it. Read: bit 0
-       maintenance on, bit 1 SDRAM power-up sequence running (``mem`` held
+       maintenance on, bit 1 SDRAM start sequence running (``mem`` held
        by the knob, or the controller has not finished its start sequence
        since its last reset), bit 2 spool ports held not ready. Reset value
        0x0000_0002 (the controller starts after the ``ref`` reset).
@@ -167,12 +167,13 @@ sees maintenance only as a contents loss on its ``sdram_cold`` input, which
      - ``sdram_cold`` is set while either input is set. ``mem_hold`` is a
        cause of the ``mem`` reset. ``power_wait`` asks the controller for the
        200 us wait, and goes to the ``sdram_cold`` input of ``dfl_sdram``
-       (below). ``initialized_ref`` is ``sdram_initialized`` after the reset
-       unit's synchronizer.
+       (below). Neither input sets it. ``initialized_ref`` is
+       ``sdram_initialized`` after the reset unit's synchronizer.
    * - ``dfl_sdram``, ``dfl_spool``: ``ports_held``, ``capture_late`` in
      - ``ref`` levels, each taken into ``mem125`` through two flip-flops.
        The ``sdram_cold`` input of ``dfl_sdram`` is driven by
-       ``power_wait``, which equals ``sdram_cold`` outside maintenance.
+       ``power_wait``, which is set only when the image is loaded and after
+       a LOCK outage of 54.6 us or more.
    * - ``dfl_sdram_ctrl``: ``capture_late`` in
      - replaces the parameter ``CAPTURE_DELAY``
    * - ``dfl_pll``: ``phase_step`` in

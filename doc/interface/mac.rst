@@ -62,7 +62,7 @@ Unit ports
      - in
      - 1
      - ref
-     - the SDRAM contents are lost and its power-up sequence has not yet
+     - the SDRAM contents are lost and its start sequence has not yet
        ended, synchronized inside into ``tx`` and ``core``. Each rise while
        ``tx`` runs is one contents loss. ``dfl_top`` drives it from
        ``sdram_cold_late`` of ``dfl_knobs``, which rises 65 ``ref`` cycles

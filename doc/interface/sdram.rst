@@ -49,10 +49,9 @@ Unit ports
    * - ``sdram_cold``
      - in
      - 1
-     - ``ref`` domain level from the reset unit, set while the SDRAM
-       contents count as lost. The first start after the image is loaded
-       waits 200 us if it is set. Every later start issues PRECHARGE ALL at
-       once
+     - ``ref`` domain level, set to ask for the 200 us power-up wait
+       before the next start (the reset unit's ``power_wait`` in the top
+       level). A start that sees it clear issues PRECHARGE ALL at once
    * - ``sdram_initialized``
      - out
      - 1
@@ -172,8 +171,8 @@ pointers once ``port_up`` is high again. A write burst that has not started
 when its port goes down writes nothing.
 
 The input ring write port also holds ``port_up`` low until the controller has
-finished its start sequence (about 228 us after configuration and after a
-PLL lock loss that counts as a loss of the contents, and the short restart
+finished its start sequence (about 228 us after configuration, more than
+200 us after a LOCK outage of 54.6 us or more, and the short restart
 sequence after any other ``mem`` reset). MAC receive grants no credit before
 this port is up, so that input frames never arrive while the memory cannot
 take them.
@@ -223,7 +222,7 @@ reset and wrap, so you measure a rate from the difference of two reads.
    * - 0x000
      - ``STATUS``
      - read
-     - bit 0 controller running, bit 1 SDRAM contents lost
+     - bit 0 controller running, bit 1 power-up wait asked for
        (``sdram_cold`` as the controller sees it), bits 14 to 8 ``port_up``
        of ports 0 to 6 on the ``mem`` side, bit 16 access busy
    * - 0x004

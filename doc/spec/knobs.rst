@@ -258,11 +258,9 @@ another phase before.
 
 The 200 us wait is left out on purpose. The memory keeps its supply and
 clock, and the wait would postpone 25 refreshes and keep a row that the
-access registers opened past tRAS max (100 us). The reset unit therefore
-keeps the controller's own wait flag (``power_wait``) apart from
-``sdram_cold``: it is set by the ``ref`` reset, by a lock loss of 40 us or
-more and by a leave of maintenance, but not by a knob change, and it is
-cleared, as ``sdram_cold`` is, once ``sdram_initialized`` is seen.
+access registers opened past tRAS max (100 us). The controller's own wait
+flag (``power_wait``) is kept apart from ``sdram_cold`` for this reason, and
+maintenance never sets it (Clocks and resets).
 
 A write to ``SDRAM_PHASE`` while maintenance is off answers with the error
 response (host status 0x01) and changes neither the target nor the edge.
@@ -271,19 +269,15 @@ Leaving
 ~~~~~~~
 
 Writing 0 to bit 0 leaves maintenance in the next ``ref`` cycle. The
-controller is restarted as for a knob change, ``mem_hold`` for 64 ``ref``
-cycles (longer if the phase is still stepping), but then runs the whole
-power-up sequence at the setting reached, with the 200 us wait
-(``power_wait`` is set because maintenance is already off). The wait
-postpones refresh, so the SDRAM model reports a starved refresh for every
-62.5 us of it (three per leave), and a row that the access registers opened
-less than one refresh interval (7.7 us) before the leave stays open past
-tRAS max and is reported once. Both only cost contents, which count as lost.
-To avoid the second report, leave at least 8 us after the last access. ``sdram_cold`` stays set throughout, and the
-reset unit clears it once it sees ``sdram_initialized`` again. ``ports_held``
-stays set until ``sdram_cold`` has cleared, so the spool ports come up only
-after the power-up sequence has finished at the chosen setting. The rings and
-credits then start empty, as after a long lock loss.
+controller is restarted as for a knob change, with ``mem_hold`` for 64
+``ref`` cycles (longer if the phase is still stepping), and runs PRECHARGE
+ALL, eight refreshes and LOAD MODE at the setting reached, without the
+200 us wait, so a row that the access registers opened is closed at once.
+``sdram_cold`` stays set throughout, and the reset unit clears it once it
+sees ``sdram_initialized`` again. ``ports_held`` stays set until
+``sdram_cold`` has cleared, so the spool ports come up only after the start
+sequence has finished at the chosen setting. The rings and credits then
+start empty, as after a long lock loss.
 
 Resets and requests that meet
 -----------------------------
@@ -318,10 +312,10 @@ knob registers before it trusts a step of its scan.
        targets and counts and the receive delay keeps stepping. A phase step
        that has begun finishes its pulse and wait, and the next step waits
        for the lock to settle. The PLL keeps its dynamic phase (assumed). In
-       maintenance ``sdram_cold`` is already set. A lock loss of 40 us or
-       more sets ``power_wait`` and the controller runs the whole power-up
-       sequence when ``mem`` leaves reset, and a shorter one restarts it
-       without the wait.
+       maintenance ``sdram_cold`` is already set. A lock loss of 54.6 us
+       or more sets ``power_wait`` and the controller runs the whole
+       power-up sequence when ``mem`` leaves reset, and a shorter one
+       restarts it without the wait.
    * - ``ref`` (power-up or the reset pin)
      - Every domain resets. The PLL returns to its static phase and the
        DELAYF to 42 through RST and LOADN, and the knobs restart at phase 0,
@@ -353,7 +347,7 @@ knob registers before it trusts a step of its scan.
        has one access outstanding.
    * - ``MAINTENANCE`` bit 0 written 1 while on, or 0 while off
      - nothing changes, and the controller is not restarted
-   * - ``MAINTENANCE`` bit 0 written 1 while the power-up sequence of a
+   * - ``MAINTENANCE`` bit 0 written 1 while the start sequence of a
        leave is still running
      - Maintenance is on again, ``ports_held`` stays set and the sequence in
        progress runs to its end. The ports never come up in between.

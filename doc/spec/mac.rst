@@ -260,8 +260,8 @@ restarts the data path from ``in_free`` and ``out_done`` (a lock loss resets
 (:doc:`knobs`, section Entering). By then the engine's last ``in_free`` has
 reached the receive side, so ``in_commit`` is set to exactly the ``in_free``
 from which the engine restarts, and ``in_free`` and ``out_done`` hold still
-until the power-up has ended. This holds for every source of the loss: a
-lock loss of 40 us or more, maintenance, and the ``ref`` reset.
+until the SDRAM start sequence has ended. This holds for every source of
+the loss: a lock loss of 40 us or more, maintenance, and the ``ref`` reset.
 
 A spool port that goes down skips step 2, because its acknowledges are lost.
 The writer then drops its buffer, and the stream closes when the port comes
@@ -523,10 +523,12 @@ SDRAM contents loss
 A contents loss is noted on the transmit side, whose clock comes from the
 PLL. The MAC's ``sdram_cold`` input is driven by ``sdram_cold_late``
 (Streams and aborts), which rises later but falls with it. ``tx`` leaves
-reset with ``mem``, about 200 us before the SDRAM power-up sequence ends,
-and ``sdram_cold`` stays high until then, so ``tx`` sees every loss whether or not the receive clock runs. The receive side
-does not sample ``sdram_cold`` itself, because its synchronizer runs on the
-receive clock, which can be stopped for as long as the flag is high. When
+reset with ``mem``, about 0.6 us before the SDRAM start sequence ends
+(more than 200 us after a long outage), and ``sdram_cold`` stays high until
+then, so ``tx`` sees every loss whether or not the receive clock runs. The
+receive side does not sample ``sdram_cold`` itself, because its
+synchronizer runs on the receive clock, which can be stopped for as long as
+the flag is high. When
 the synchronized ``sdram_cold`` is high, ``tx`` has been out of reset for two
 cycles and the flag was low when it was last taken, the transmit side adds
 one to its loss count (8 bits) and notes a flush as owed. Both are kept
@@ -559,11 +561,11 @@ because the stream aborts and the input port is then down with the clocks
 or held not ready, and the engine has no block to compress after it,
 because its data path restarted before the rewind (Streams and aborts).
 The first read after a contents loss is therefore the descriptor at the
-new ``out_done``, which the engine writes after the power-up. Bit 3 of the
-transmit ``STATUS`` register shows the port itself.
+new ``out_done``, which the engine writes after the SDRAM restart. Bit 3 of
+the transmit ``STATUS`` register shows the port itself.
 
 The engine must not read the lost input ring between the end of the
-power-up and the receive side's rewind, which with a stopped receive clock
+SDRAM restart and the receive side's rewind, which with a stopped receive clock
 can come at any time later. The flush-owed flag is therefore also taken into
 ``core`` through a synchronizer that reads as set in reset, and while it is
 high, and for four ``core`` cycles after it falls, ``in_commit_core`` shows

@@ -143,28 +143,31 @@ of 8, sequential, CAS latency 3, burst writes). The sequence never assumes
 which banks are open, so a reset in the middle of traffic leaves the memory
 in a known state.
 
-Only the first start after the image is loaded waits 25,000 cycles (200 us)
-before the sequence, which makes it the full power-up sequence of the
-memory. The controller keeps a flip-flop that no reset clears and that the
-image loads as 0 (``powered``). It is set once the wait is over. Every later
-start meets a memory that keeps its supply and its mode register and may
-have a row open, so it issues PRECHARGE ALL in its first cycles. A row that
-was open when the reset came is therefore closed within tRAS max (100 us) of
-its ACTIVE, unless the reset itself lasts longer.
+The controller waits 25,000 cycles (200 us) before the sequence when its
+``sdram_cold`` input is set, which makes the start the full power-up
+sequence of the memory. In the top level that input is the reset unit's
+``power_wait``. It is set when the image is loaded and after an outage of
+the PLL's LOCK of 1,365 ``ref`` cycles (54.6 us) or more, whether a lock
+loss or the reset pin caused it, and it is cleared once the reset unit sees
+``sdram_initialized``. The specification derives the limit (Clocks and
+resets). Every other start meets a memory that keeps its supply and its
+mode register and may have a row open, so it issues PRECHARGE ALL in its
+first cycles. A row that was open when the reset came is therefore closed
+within tRAS max (100 us) of its ACTIVE, unless the clock stop itself lasts
+longer.
 
-The reset unit marks the SDRAM contents as lost with ``sdram_cold`` in the
-``ref`` domain. It sets the flag at power-up and at the reset pin, when the
-PLL lock stays lost for 40 us or more, which is the contents limit that the
-specification derives from the refresh figures (Clocks and resets), and in
-maintenance. The unit takes the flag into ``mem`` through a synchronizer
-that reads as set in reset, so a start always sees the flag as it was before
-the reset ended. In the top level the unit's ``sdram_cold`` input is the
-reset unit's ``power_wait``, which follows ``sdram_cold`` except that a knob
-restart in maintenance does not set it. The controller sets
-``sdram_initialized`` when it enters the
-running state and clears it at every ``mem`` reset. The reset unit clears
-``sdram_cold`` once it sees ``sdram_initialized``. The controller waits only
-when its ``sdram_cold`` input is set and ``powered`` is clear.
+The reset unit marks the SDRAM contents as lost with a flag of its own,
+also named ``sdram_cold``, in the ``ref`` domain. It sets the flag at
+power-up and at the reset pin, when the PLL lock stays lost for 40 us or
+more, which is the contents limit of the specification (Clocks and resets),
+and in maintenance, and clears it once it sees ``sdram_initialized`` with
+maintenance off. The engine, the MAC, the trace unit and the knobs take
+that flag. The controller does not, so a loss of the contents alone never
+makes it wait. The unit takes its ``sdram_cold`` input into ``mem`` through
+a synchronizer that reads as set in reset, so a start always sees the input
+as it was before the reset ended. The controller sets
+``sdram_initialized`` when it enters the running state and clears it at
+every ``mem`` reset.
 
 .. list-table::
    :header-rows: 1
@@ -173,16 +176,17 @@ when its ``sdram_cold`` input is set and ``powered`` is clear.
      - Contents
      - Sequence
      - Time to running
-   * - first start after the image is loaded
+   * - first start after the image is loaded, LOCK outage of 54.6 us or
+       more (lock loss or reset pin)
      - lost
      - wait, PRECHARGE ALL, 8 refreshes, LOAD MODE
      - about 201 us after the ``mem`` reset ends
-   * - reset pin, PLL lock lost for 40 us or more, knob restart or leave in
-       maintenance
+   * - reset pin with a shorter outage, lock lost for 40 to 54.6 us, knob
+       restart or leave in maintenance
      - lost
      - PRECHARGE ALL, 8 refreshes, LOAD MODE
      - about 0.6 us
-   * - ``mem`` reset pulse, shorter lock loss
+   * - ``mem`` reset pulse, lock lost for less than 40 us
      - kept
      - PRECHARGE ALL, 8 refreshes, LOAD MODE
      - about 0.6 us
@@ -192,8 +196,8 @@ was in reset. SDRAM contents therefore survive a ``mem`` reset that lasts
 less than eight refresh intervals (62 us). The reset unit's pulse is far
 shorter, and a lock loss is judged as above. The register target keeps
 answering during the sequence, with bit 0 of ``STATUS`` clear and bit 1 set
-while the contents count as lost, and the input ring write port stays down
-until the controller runs.
+during the wait, and the input ring write port stays down until the
+controller runs.
 
 The pin registers are parked by ``mem_park`` one cycle before the logic
 behind them is reset, and they are reset synchronously to deselect with DQM
@@ -217,14 +221,15 @@ registers. Two ``ref`` levels of ``dfl_knobs`` drive it, each taken into
 
 ``dfl_knobs`` also holds ``mem`` itself in reset (``mem_hold``) while it
 steps the clock phase and for 64 ``ref`` cycles after. The reset unit keeps
-``sdram_cold`` set throughout maintenance. A restart after a knob change and
-the start after leaving both run PRECHARGE ALL, eight refreshes and LOAD
-MODE without the 200 us wait, as every start after the first does, so a row
-that the access registers opened is closed at once. The start after leaving
-runs at the chosen setting and loads the mode register again, which also
-undoes a LOAD MODE that the memory took from a mis-sampled command during the
-scan. The controller never issues a command while the phase moves, and the
-host tells from bit 1 of ``MAINTENANCE`` when the sequence has finished.
+``sdram_cold`` set throughout maintenance, but maintenance never sets
+``power_wait``. A restart after a knob change and the start after leaving
+therefore run PRECHARGE ALL, eight refreshes and LOAD MODE without the
+200 us wait, so a row that the access registers opened is closed at once.
+The start after leaving runs at the chosen setting and loads the mode
+register again, which also undoes a LOAD MODE that the memory took from a
+mis-sampled command during the scan. The controller never issues a command
+while the phase moves, and the host tells from bit 1 of ``MAINTENANCE`` when
+the sequence has finished.
 
 Entering maintenance does not restart the controller. It keeps refreshing,
 and a burst that a spool port had been granted finishes with every byte
@@ -559,10 +564,10 @@ drifting clocks against the SDRAM model: region fills, random traffic, byte
 masks, a ``mem`` reset asserted in the middle of a cycle, a reset of each user
 domain alone with the first request after each reset, a full read-back, the
 rate run, the registers with every refused write, a restart with
-``sdram_cold`` set (no wait, eight refreshes, ``STATUS`` read during the
-sequence) and a warm restart. The first start must take the power-up wait. The model must report no error, and the
-arbiter's own checks of eligibility and the wait bound must not stop the
-run.
+``sdram_cold`` set (the power-up wait, eight refreshes, ``STATUS`` read
+during the wait) and a warm restart. The first start must take the wait as
+well. The model must report no error, and the arbiter's own checks of
+eligibility and the wait bound must not stop the run.
 
 ``make sdram-plant`` runs twelve planted faults (a restart without PRECHARGE
 ALL, pin registers cleared asynchronously, a short tRCD, a late capture edge,
@@ -589,8 +594,11 @@ Limitations
 - The PLL lock is the only sign of a stopped SDRAM clock. A clock that
   stops while LOCK stays high is not seen.
 - The register access port moves one 64-bit word per command.
-- A reload of the image while the memory keeps its supply takes the 200 us
-  wait again, and a row that was open then stays open past tRAS max.
+- After a LOCK outage of 54.6 us or more the memory's clock has stopped
+  with any open row still open, and the row is closed only after the 200 us
+  wait, past tRAS max. The contents count as lost then, so no data depends
+  on that row. A reload of the image while the memory keeps its supply
+  acts in the same way.
 - The maintenance mode holds the spool ports through their crossings' resets,
   so a port user cannot tell a maintenance entry from a ``mem`` reset except
   through ``sdram_cold``.

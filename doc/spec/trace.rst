@@ -392,11 +392,12 @@ capture. It is set in ``core`` in two cases:
 
 ``sdram_cold`` is high from power-up, and again after a PLL lock loss longer
 than the contents limit of the specification (Clocks and resets), until the
-SDRAM controller has finished its full power-up sequence. A lock loss also
-resets ``core``, which clears ``BROKEN`` with the other trace registers. The
-controller needs more than 200 us for its sequence after ``mem`` leaves
-reset, and ``core`` leaves reset at the same time as ``mem``, so the bit is
-set again within a few cycles of the end of the ``core`` reset and stays set.
+SDRAM controller has finished its start sequence. A lock loss also resets
+``core``, which clears ``BROKEN`` with the other trace registers. The
+controller needs about 0.6 us for its sequence after ``mem`` leaves reset,
+or more than 200 us after a long outage, and ``core`` leaves reset at the
+same time as ``mem``, so the bit is set again within a few cycles of the
+end of the ``core`` reset and stays set.
 An arm (``CONTROL`` bit 0 written with 1) clears it, unless ``sdram_cold`` is
 still high.
 
@@ -416,7 +417,7 @@ still high.
    * - ``core`` reset
      - 0
      - 0
-   * - PLL lock loss that keeps the SDRAM contents (44 us or less)
+   * - PLL lock loss that keeps the SDRAM contents (under 40 us)
      - 0
      - 0, as after a ``core`` reset
    * - longer PLL lock loss
