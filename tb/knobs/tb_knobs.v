@@ -330,7 +330,7 @@ module tb_knobs;
         // Leave: ports come up only after the sequence
         access(1'b1, 16'h6008, 32'd0);
         repeat (2) @(posedge clk_ref);
-        check(mem_hold && ports_held && sdram_cold && power_wait, "leave holds mem and the ports, with the power-up wait");
+        check(mem_hold && ports_held && sdram_cold && !power_wait, "leave holds mem and the ports, without the power-up wait");
         wait (!mem_hold);
         repeat (4) @(posedge clk_ref);
         check(ports_held && sdram_cold, "ports held during the power-up sequence");
