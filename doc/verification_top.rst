@@ -1445,7 +1445,9 @@ of cycles before the spool ports return. You run it with
        and the MAC's ``IN_WRITE``, ``IN_COMMIT``, ``OUT_FREE`` and
        ``OUT_DONE`` must read 0, the last committed block 0xFFFF_FFFF, and
        the first credit frame must grant the whole ring of 2^19 units. A new
-       host session sends the next stream, whose blocks must match the model.
+       host session, begun at the release of the pin so that it takes that
+       first credit frame, sends the next stream, whose blocks must match the
+       model.
      - Clocks and resets; Clock and Reset Plan, Ring pointers
      - fails on the RTL of the base commit
    * - ``maintenance_blocks_in_flight`` (``test_maintenance.py``)

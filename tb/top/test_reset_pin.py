@@ -51,7 +51,8 @@ async def check_ring_start(board, label, since_ns):
 
 
 async def press_reset(board, length_us):
-    """Hold the reset pin low, and wait until the domains and the SDRAM run again"""
+    """Hold the reset pin low, start a new host session at the release, and
+    wait until the domains and the SDRAM run again"""
     dut = board.dut
     dut.reset_n.value = 0
     board.sdram_model().forget.value = 1
@@ -59,6 +60,12 @@ async def press_reset(board, length_us):
     await Timer(round(length_us * 1000), "ns")
     dut.reset_n.value = 1
     released = get_sim_time("ns")
+
+    # Start the session while the board still sends nothing. The SDRAM runs
+    # without its power-up wait after a short press, so the first credit
+    # frame can come before the registers answer again, and a session begun
+    # later would wait for the next credit frame, up to 1 ms.
+    board.host.session = HostSession(HOST_MAC)
     await board.wait_registers()
     await board.wait_domains(limit_us=1500)
     await board.wait_memory(limit_us=400)
@@ -89,7 +96,6 @@ async def reset_pin_ring_pointers(dut):
         # Specification, "Clocks and resets": ref resets only by power-up or
         # the reset pin, and every other domain resets with it
         released = await press_reset(board, length_us)
-        host.session = HostSession(HOST_MAC)
         problems = await check_ring_start(board, f"after a press of {length_us:.0f} us", released)
     for problem in problems:
         board.log.error("test: %s", problem)
