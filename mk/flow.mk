@@ -7,8 +7,8 @@ TOP_NETLIST := $(FLOW_DIR)/synth/dfl_top.json
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8
 
 # The committed seed, the three others run beside it, and the floorplan script
-PNR_SEED := 1
-PNR_OTHER_SEEDS := 2 3 4
+PNR_SEED := 3
+PNR_OTHER_SEEDS := 1 2 4
 PNR_FLOORPLAN :=
 
 .PHONY: synth pack pins sides pnr pnr-seeds bitstream check-constraints check-flow cdc-test held-data-list lpf-compare utilization-growth
