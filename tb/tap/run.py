@@ -4,6 +4,7 @@
 import argparse
 import importlib.util
 import os
+import re
 import shutil
 import stat
 import struct
@@ -20,7 +21,19 @@ HOST = ROOT / "host"
 
 TAP_NAME = "dfltap0"
 BLOCK = 65536
-RELEASE = "1.2"
+
+
+def image_release():
+    """Release number of the VERSION register, as the host tool prints it"""
+    text = (ROOT / "rtl" / "shell" / "dfl_regbus_host.v").read_text()
+    match = re.search(r"localparam \[31:0\] VERSION = 32'h([0-9A-Fa-f_]+);", text)
+    if not match:
+        raise SystemExit("tap: VERSION not found in dfl_regbus_host.v")
+    version = int(match.group(1).replace("_", ""), 16)
+    return f"{version >> 8 & 0xFF}.{version & 0xFF}"
+
+
+RELEASE = image_release()
 DEVICE_MAC = bytes.fromhex("020000000001")
 ETHERTYPE = 0x88B5
 TYPE_OUTPUT = 0x03
