@@ -1323,12 +1323,10 @@ restart must neither count a known bad slot again nor lose the host's skip"
 status frame "is not aborted again" (Slot errors).
 
 The ``rx`` reset tests count a credit frame as failing when its credit lies
-below that of an earlier credit or status frame of the same stream. No run
-on the RTL of the base commit (``316e693``) has sent such a frame. A
-millisecond tick aimed 0.5 us after the first status frame of a reset gave
-no credit frame during the abort's wait, and the case in which a credit
-frame of the old stream leaves was not found. The check was seen to fail on
-a made-up frame list with credit 0 after 524,288 on one stream.
+below that of an earlier credit or status frame of the same stream. No test
+provokes a credit frame of the old stream during the abort's wait, so that
+check was seen to fail only on a made-up frame list with credit 0 after
+524,288 on one stream.
 
 The slot tests hold every acknowledge of the host from the start, so that no
 acknowledge frees the bad slot before the test's own frames. Every test here
@@ -1474,51 +1472,11 @@ of cycles before the spool ports return. You run it with
      - Engine, Errors
      - fails on the RTL of the base commit
 
-The three were run on the RTL of ``316e693``, with the results below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 58 20
-
-   * - Test
-     - How it failed
-     - When
-   * - ``reset_pin_ring_pointers``
-     - Every check after power-up passed. After the press of 1 us the
-       engine's ``IN_READ`` and ``IN_FREE`` read 0x0007C and its
-       ``OUT_RESERVE`` and ``OUT_DONE`` 0x0008C, as before the press, the
-       MAC's ``OUT_DONE`` read 0x0008C and the first credit frame granted
-       524,412 units. A status frame with code 13 had come 6 us before the
-       reads.
-     - 655.5 us simulated, 213 s
-   * - ``maintenance_blocks_in_flight``
-     - The entry was made with ``IN_READ`` at 0x00090 and ``IN_FREE`` at
-       0x00030. The engine then read unit 0x00090 while its ``in_commit``
-       was 0x00030, then units 0x000C0, 0x00091 and 0x00092. The host got two
-       status frames, code 12 on stream 2 naming block 3 and code 12 on
-       stream 3 naming block 2, and none with code 14.
-     - 599.4 us simulated, 218 s
-   * - ``make engine-rewind``
-     - 121 trials passed (offsets -8 to -5, and -4 with the ports down for
-       6 cycles). At offset -4 with 7 cycles down the read of unit 0x01599
-       was taken while ``pointers_valid`` was low, the data path restarted
-       with it in flight, the unit was read again 3 cycles later, the old
-       request's beats arrived after the restart, and no slot completed in
-       the next 100,000 cycles. A sweep of offsets -2 to 12 alone passed all
-       450 of its trials, and one of offset -3 alone failed at its first
-       trial.
-     - cycle 248,034, 28 s with the Verilator build
-
-The checks of ``maintenance_blocks_in_flight`` were also run on that RTL in an
-uncommitted copy of the test that holds dispatch through the engine's
-``CONTROL`` register, so that no block is in flight at the entry. The copy
-passed (1,018 us simulated, 345 s): one status frame with code 14 on stream 1
-naming block 2, no read at or beyond ``in_commit``, three blocks sent again
-and the whole ring back in credit. No test here presses the reset pin during
-the PLL relock of an earlier press, or enters maintenance at more than one
-point of a stream, and the rewind sweep runs in the ASIC wrapper view only,
-with one seed and 10 % random stalls.
-
+How each test failed on the RTL of release 1.2 is in the run record
+"Defects of Release 1.2 and Their Tests". No test here presses the reset pin
+during the PLL relock of an earlier press, or enters maintenance at more than
+one point of a stream, and the rewind sweep runs in the ASIC wrapper view
+only, with one seed and 10 % random stalls.
 
 Trace event codes
 ~~~~~~~~~~~~~~~~~
@@ -2950,47 +2908,10 @@ allows one unit for the prescaler of the counter.
        against the data path
      - fails on the RTL of the base commit
 
-The runs on the RTL of the base commit failed as follows, with the same
-figures on ``53b60f4`` and on ``a869455``, after a merge with main.
-
-- ``reset_pin_closes_rows``: the pin was pressed at 302.3 us with bank 1
-  open, on a row opened at 302.423 us. The model reported "row open longer
-  than tRAS max" at 402.4 us, and the test ended at 534.9 us with "after the
-  reset pin: a row stayed open for 223.1 us, first seen beyond tRAS max at
-  403.2 us". Before the press 42 rows had closed, the longest after 7.5 us.
-- ``maintenance_leave_closes_rows``: the leave came 2.5 us after a refresh
-  with bank 0 open (row opened at 332.375 us). The model reported the row at
-  432.4 us. The SDRAM ran again 209.9 us after the leave and the block after
-  it matched the model, and the test ended at 556.2 us with "after the leave
-  and a block: a row stayed open for 203.9 us". After the traffic before the
-  entry 53 rows had closed, the longest after 7.6 us.
-- ``beats_under_mixed_traffic``: with input writes alone ``BEATS`` moved 6
-  units for 211 bursts (6.6 units), which passed at 369.1 us. With the
-  traffic mixed it moved 89 units for 3,011 bursts (94.1 units), and the
-  test failed at 949.8 us with "mixed traffic: BEATS moved 89 units for
-  3011 bursts at the pins, 94.1 units". The count is 5.4 % low.
-
-The row check of the model applies to every test. Of the existing tests
-that stop the refresh or restart the SDRAM, ``maintenance_drops_spool``
-(three rows, the pattern test's, open through the leave) and
-``contents_loss_during_drain`` (one row) now fail on it, and
-``maintenance_rx_stopped_status``, which fails on its own checks as well,
-reports three rows. ``sdram_scan_moved_window``, ``sdram_round_trip_band``,
-``rx_delay_survives_resets``, ``knob_write_while_stepping``,
-``contents_loss_rx_stopped``, ``in_commit_rewind``,
-``trace_offload_mem_reset``, ``first_access_after_reset``,
-``pll_lock_loss_100us``, ``sdram_late_refresh`` and
-``lock_loss_rx_stopped_status`` pass.
-``reset_pin_ring_pointers``, ``maintenance_blocks_in_flight`` and
-``maintenance_rx_stopped_held`` fail on their own checks with no row
-reported. The rest of the full set was not run
-with the check, because every other test keeps the refresh running, which
-closes every row within 7.68 us.
-
-The row rule could be seen to hold only in the parts of the runs before the
-restart, because every restart of the base RTL that meets an open row keeps
-it open. The model's row check itself was seen to fail on bad input through
-``make sdram-model`` and its two planted faults.
+The row check of the model applies to every test. It was seen to fail on
+bad input through ``make sdram-model`` and its two planted faults, and how
+these tests failed on the RTL of release 1.2 is in the run record "Defects
+of Release 1.2 and Their Tests".
 
 Known gaps
 ----------
