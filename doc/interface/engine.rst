@@ -45,13 +45,18 @@ follows "Trace events". Ring pointers count 64-byte units and have 20 bits.
      - 1
      - ``in_free`` and ``out_done`` are valid; low while ``rst_n`` is low,
        without waiting for a clock edge, and while the data path is in reset
+   * - ``ring_lost``
+     - in
+     - 1
+     - the SDRAM contents count as lost and both spool ports are held down;
+       clears ``record_abort`` in the next cycle and keeps it low while high
    * - ``record_abort``
      - out
      - 1
      - a bad input record was met; high until ``in_commit`` has equalled
        ``record_unit`` for four cycles and no spool access is in flight or
        issued, and the data path is in reset in the first cycle in which it
-       is low
+       is low, or until ``ring_lost`` rises
    * - ``record_unit``
      - out
      - 20

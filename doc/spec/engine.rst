@@ -159,6 +159,21 @@ return, and the restart after the rewind then waits until that read has
 been answered. The slot overrun bit is a check on the slot size rule and is
 never expected to be set.
 
+A contents loss drops a waiting record abort. The receive side then drops
+its bad-record request and sets ``in_commit`` to ``in_free`` in place of the
+record, so the four-cycle check would end the wait only if the records that
+the host sends again happened to end at ``record_unit``, and until then the
+engine would take no new bad record. The shell therefore raises
+``ring_lost`` while the contents count as lost, which it does with both
+spool ports held down. ``record_abort`` falls in the next cycle and stays
+low while ``ring_lost`` is high, and the record error bit of ``STATUS``
+clears with it, because the scheduler restarts with the ports.
+``record_unit`` and ``record_block`` keep their values. The data path
+restarts from ``in_free`` when the ports return, and the next bad record is
+taken as a new one. A ``mem``
+reset that keeps the contents takes the ports down without ``ring_lost``,
+and the abort waits for its rewind as before.
+
 Conflict counters
 -----------------
 

@@ -358,6 +358,19 @@ engine is stopped at the record, so that block is exactly the one before the
 record. The abort waits in its drain until the report gives it. A bad length
 and a bad magic value are handled alike.
 
+A contents loss ends a waiting bad-record abort on both sides. The top level
+drives the engine's ``ring_lost`` from the same ``core`` flop that holds its
+spool ports down, so the engine drops its flag before the receive side can
+take the loss, and a request that has not been launched is never launched.
+A request in flight was launched before the loss, so it reaches ``rx``
+ahead of the transmit report that carries the loss, even when the receive
+clock stops in between. A request that has arrived is dropped when the
+receive side takes the loss, whether it was waiting or draining (Streams and
+aborts). The receive side
+then rewinds to ``in_free``, the host gets the one code-14 status frame and
+sends the bad block again with the lost ones, and a later bad record runs
+its own code-12 abort.
+
 The ``in_free`` and ``out_done`` crossings decode their Gray code in two
 register stages (``SPLIT_DECODE``), because synthesis chained the decoder's
 XOR trees into 11 LUT levels. Each view therefore lags by one more cycle,

@@ -15,6 +15,7 @@ module dfl_engine #(
     input  wire [19:0]  out_done_start,
     output wire [19:0]  out_done,
     output wire         pointers_valid,
+    input  wire         ring_lost,
     output reg          record_abort,
     output reg  [19:0]  record_unit,
     output reg  [31:0]  record_block,
@@ -213,6 +214,15 @@ module dfl_engine #(
             if (record_restart) begin
                 record_taken <= 1'b0;
                 record_abort <= 1'b0;
+            end
+
+            // Drop the abort with the lost ring
+            // The receive side drops its request and rewinds in_commit to
+            // in_free instead, so the record would never be seen again.
+            if (ring_lost) begin
+                record_taken  <= 1'b0;
+                record_abort  <= 1'b0;
+                rewind_cycles <= 3'd0;
             end
         end
     end

@@ -477,7 +477,8 @@ module dfl_top #(
 
     // Hold the engine's two spool ports down while the SDRAM contents are
     // lost. One flop resets the core side of both, so they go down in the
-    // same cycle and the engine's data path restarts from in_free. The MAC
+    // same cycle and the engine's data path restarts from in_free. The same
+    // flop drops a waiting record abort, whose rewind the loss replaces. The MAC
     // sees the loss only through sdram_cold_late, 65 ref cycles later, so
     // the engine never runs while its view of in_commit falls back. The
     // synchronizer reads as set in the core reset, which it thereby passes on.
@@ -632,6 +633,7 @@ module dfl_top #(
         .out_done_start (out_done_held),
         .out_done       (out_done_core),
         .pointers_valid (pointers_valid),
+        .ring_lost      (cold_core),
         .in_port_up     (in_rd_up),
         .in_req_valid   (in_rd_req_valid),
         .in_req_ready   (in_rd_req_ready),

@@ -32,6 +32,7 @@ module tb_engine;
     wire [31:0] record_block;
 
     reg         port_up = 1'b0;
+    reg         ring_lost = 1'b0;
     wire        in_req_valid;
     reg         in_req_ready = 1'b0;
     wire        in_req_write;
@@ -76,6 +77,7 @@ module tb_engine;
         .out_done_start (out_done_start),
         .out_done       (out_done),
         .pointers_valid (pointers_valid),
+        .ring_lost      (ring_lost),
         .record_abort   (record_abort),
         .record_unit    (record_unit),
         .record_block   (record_block),

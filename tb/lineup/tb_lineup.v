@@ -4,7 +4,7 @@
 
 module tb_lineup;
 
-    localparam INPUT_BITS = 202;
+    localparam INPUT_BITS = 203;
     localparam DELAY_MAX = 8;
     localparam SHOWN_MAX = 12;
     localparam PORTS = 27;
@@ -18,6 +18,7 @@ module tb_lineup;
     reg  [19:0] in_free_start = 20'd0;
     reg  [19:0] out_free = 20'd0;
     reg  [19:0] out_done_start = 20'd0;
+    reg         ring_lost = 1'b0;
     reg         in_port_up = 1'b0;
     reg         in_req_ready = 1'b0;
     reg         in_rd_valid = 1'b0;
@@ -69,6 +70,7 @@ module tb_lineup;
         .out_done_start (out_done_start),
         .out_done       (out_done),
         .pointers_valid (pointers_valid),
+        .ring_lost      (ring_lost),
         .record_abort   (record_abort),
         .record_unit    (record_unit),
         .record_block   (record_block),
@@ -113,6 +115,7 @@ module tb_lineup;
     reg  [19:0] r_in_free_start;
     reg  [19:0] r_out_free;
     reg  [19:0] r_out_done_start;
+    reg         r_ring_lost;
     reg         r_in_port_up;
     reg         r_in_req_ready;
     reg         r_in_rd_valid;
@@ -236,8 +239,8 @@ module tb_lineup;
             fields = $fgets(text, record_file);
             if (fields > 0) begin
                 line_number = line_number + 1;
-                fields = $sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
-                    r_rst_n, r_in_commit, r_in_free_start, r_out_free, r_out_done_start, r_in_port_up,
+                fields = $sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+                    r_rst_n, r_in_commit, r_in_free_start, r_out_free, r_out_done_start, r_ring_lost, r_in_port_up,
                     r_in_req_ready, r_in_rd_valid, r_in_rd_data, r_out_port_up, r_out_req_ready,
                     r_out_wd_ready, r_out_wr_ack, r_rb_req_valid, r_rb_req_write, r_rb_req_addr,
                     r_rb_req_wdata,
@@ -247,12 +250,12 @@ module tb_lineup;
                     r_out_wd_valid, r_out_wd_data, r_out_wd_mask, r_rb_req_ready, r_rb_rsp_valid,
                     r_rb_rsp_rdata, r_rb_rsp_error, r_ev_valid, r_ev_source, r_ev_code, r_ev_data,
                     r_lane_ev_valid, r_lane_ev_code, r_lane_ev_data, r_trace_rst_n, r_timestamp);
-                if (fields != 46) begin
-                    $display("replay: line %0d has %0d fields, not 46", line_number, fields);
+                if (fields != 47) begin
+                    $display("replay: line %0d has %0d fields, not 47", line_number, fields);
                     broken = 1'b1;
                 end
             end
-            if (fields == 46) begin
+            if (fields == 47) begin
 
                 // Count cycles from the recorded core reset release
                 if (r_rst_n && !last_rst_n) begin
@@ -278,7 +281,7 @@ module tb_lineup;
                 for (index = DELAY_MAX; index > 0; index = index - 1)
                     input_line[index] = input_line[index - 1];
                 input_line[0] = {r_rst_n, r_in_commit, r_in_free_start, r_out_free, r_out_done_start,
-                                 r_in_port_up, r_in_req_ready, r_in_rd_valid, r_in_rd_data, r_out_port_up,
+                                 r_ring_lost, r_in_port_up, r_in_req_ready, r_in_rd_valid, r_in_rd_data, r_out_port_up,
                                  r_out_req_ready, r_out_wd_ready, r_out_wr_ack, r_rb_req_valid,
                                  r_rb_req_write, r_rb_req_addr, r_rb_req_wdata};
                 if (line_number == 1)
@@ -288,7 +291,7 @@ module tb_lineup;
                 // Drive the inputs of this cycle
                 @(posedge clk);
                 #1;
-                {rst_n, in_commit, in_free_start, out_free, out_done_start, in_port_up, in_req_ready,
+                {rst_n, in_commit, in_free_start, out_free, out_done_start, ring_lost, in_port_up, in_req_ready,
                  in_rd_valid, in_rd_data, out_port_up, out_req_ready, out_wd_ready, out_wr_ack,
                  rb_req_valid, rb_req_write, rb_req_addr, rb_req_wdata} = input_line[delay];
 

@@ -19,16 +19,17 @@ module engine_recorder;
         if (enable && !open) begin
             file = $fopen("engine_record.txt", "w");
             open = 1'b1;
-            $fwrite(file, "# inputs rst_n in_commit in_free_start out_free out_done_start in_port_up in_req_ready in_rd_valid in_rd_data out_port_up out_req_ready out_wd_ready out_wr_ack rb_req_valid rb_req_write rb_req_addr rb_req_wdata outputs in_free out_done pointers_valid record_abort record_unit record_block in_req_valid in_req_write in_req_addr in_rd_ready out_req_valid out_req_write out_req_addr out_wd_valid out_wd_data out_wd_mask rb_req_ready rb_rsp_valid rb_rsp_rdata rb_rsp_error ev_valid ev_source ev_code ev_data lane_ev_valid lane_ev_code lane_ev_data trace trace_rst_n timestamp\n");
+            $fwrite(file, "# inputs rst_n in_commit in_free_start out_free out_done_start ring_lost in_port_up in_req_ready in_rd_valid in_rd_data out_port_up out_req_ready out_wd_ready out_wr_ack rb_req_valid rb_req_write rb_req_addr rb_req_wdata outputs in_free out_done pointers_valid record_abort record_unit record_block in_req_valid in_req_write in_req_addr in_rd_ready out_req_valid out_req_write out_req_addr out_wd_valid out_wd_data out_wd_mask rb_req_ready rb_rsp_valid rb_rsp_rdata rb_rsp_error ev_valid ev_source ev_code ev_data lane_ev_valid lane_ev_code lane_ev_data trace trace_rst_n timestamp\n");
         end
 
         if (enable)
-            $fwrite(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+            $fwrite(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
                 harness.u_top.u_engine.rst_n,
                 harness.u_top.u_engine.in_commit,
                 harness.u_top.u_engine.in_free_start,
                 harness.u_top.u_engine.out_free,
                 harness.u_top.u_engine.out_done_start,
+                harness.u_top.u_engine.ring_lost,
                 harness.u_top.u_engine.in_port_up,
                 harness.u_top.u_engine.in_req_ready,
                 harness.u_top.u_engine.in_rd_valid,
