@@ -1421,7 +1421,8 @@ Ring pointer and restart tests
 The three tests below check at the pins, the registers and the engine's
 ports that the ring pointers restart with a reset of ``ref``, that the engine
 reads nothing beyond the committed ring at a contents loss, and that a
-bad-record restart waits for the spool ports to go quiet. The third runs in
+bad-record restart waits for the spool ports to go quiet and is dropped by a
+contents loss. The third runs in
 the engine testbench, because the pins cannot place a rewind a given number
 of cycles before the spool ports return. You run it with
 ``make engine-rewind`` (Engine, "Verification"), and CI runs it too.
@@ -1469,8 +1470,14 @@ of cycles before the spool ports return. You run it with
        in flight on either port when the data path restarts, no unit may be
        read again while its first request is in flight, and every trial must
        end within 100,000 cycles with slots equal to ``dflc compress``.
+       Then 540 trials drop both ports with ``ring_lost`` high 1 to 1,600
+       cycles after ``record_abort`` rises, for 6 to 35 cycles, and lay the
+       records again from ``in_free``. ``record_abort`` must be low from the
+       cycle after ``ring_lost`` rises, the slots must equal the model, and
+       a later bad record must raise ``record_abort`` again at its own unit.
      - Engine, Errors
-     - fails on the RTL of the base commit
+     - fails on the RTL of the base commit, and the contents-loss trials fail
+       with ``ring_lost`` held low
 
 How each test failed on the RTL of release 1.2 is in the run record
 "Defects of Release 1.2 and Their Tests". No test here presses the reset pin

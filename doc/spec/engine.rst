@@ -297,6 +297,63 @@ host's resend would land it. Every trial must end within 100,000 cycles with
 its five slots equal to ``dflc compress``, and the sweep stops at the first
 trial that does not.
 
+The same run then sweeps a contents loss against a waiting abort, in 540
+trials of the same records. Both ports go down with ``ring_lost`` high 1 to
+1,600 cycles after ``record_abort`` rises (18 delays) and stay down for 6 to
+35 cycles. When they return, ``ring_lost`` falls and the testbench sets
+``in_commit`` to ``in_free``. It overwrites the input ring from ``in_free``
+and the incomplete slots with a fill pattern, and some cycles later lays the
+records from ``in_free`` again, with the bad record mended and the last
+record spoiled, and commits them. Each trial checks that:
+
+- ``record_abort`` is low in every cycle that follows a cycle with
+  ``ring_lost`` high,
+- no input read is requested with the ports down once ``pointers_valid``
+  has been low for a cycle,
+- after the return, the record error bit of ``STATUS`` is clear,
+  ``record_unit`` and ``record_block`` hold their values, and no read is
+  taken while ``in_commit`` equals ``in_free``,
+- the spoiled record raises ``record_abort`` again, with its own
+  ``record_unit`` and the mended record's block, and its rewind to
+  ``record_unit`` ends the abort,
+- all five slots equal ``dflc compress`` within 100,000 cycles.
+
+The scheduler is reset through the registered run flag, so a read request
+raised just before the drop can stay valid for two cycles after
+``port_up`` falls. It is never taken, because ``in_req_ready`` is low while
+the port is down, and the request check therefore starts one cycle later.
+In 388 trials the blocks dispatched ahead of the bad record had not all
+finished when the ports went down, and in 152 they had. The run fails
+unless both cases occur.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trials
+     - Count
+     - Cycles
+   * - rewind against the port return
+     - 630
+     - 1,305,645
+   * - contents loss during the abort
+     - 540
+     - 1,683,487
+
+The whole target took 25 s, of which the simulation took 11.1 s and the
+Verilator build most of the rest. You can hold ``ring_lost`` low in the
+contents-loss trials, as a ``mem`` reset leaves it, with
+``run_engine.py --rewind-sweep --lost-only --ring-lost-off``, to see their
+checks fail. With the loss 100 cycles after ``record_abort`` (``--delays 100``), before the
+blocks ahead had finished, the first trial found ``record_abort`` high in all
+six cycles of the loss and ``STATUS`` at 0x7 after it, and 20,000 cycles
+after the resend ``record_abort`` was still high for the first bad record at
+unit 0x80000 while ``in_free`` had reached the spoiled one at 0x80006, so the
+sweep stopped. With the loss 1,400 cycles after ``record_abort`` (``--delays 1400``), when
+``in_free`` had reached the bad record, the four-cycle check ended the abort
+because ``in_free`` happened to equal ``record_unit``. Every one of the 30
+trials then finished with correct slots, but each still failed the abort and
+``STATUS`` checks (60 errors).
+
 ``make engine-smoke-long`` adds a 64 KiB block, which keeps one lane busy for
 about 100,000 cycles while the other blocks wait for it in the release
 order. The test does not reset the shell side of the spool ports and does not

@@ -5,6 +5,7 @@ import argparse
 import pathlib
 import subprocess
 import sys
+import time
 import zlib
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
@@ -115,39 +116,47 @@ def check_slot_words(words, blocks, expected, out_start):
     return problems
 
 
-def sweep_trials(dump, blocks, expected, count):
+def sweep_trials(dump, blocks, expected, counts):
     """Check every trial of a rewind sweep dump, return the problems"""
     problems = []
-    trials = 0
+    trials = {kind: 0 for kind in counts}
+    labels = {"trial": ("offset", "down"), "lost": ("delay", "lost")}
     lines = dump.read_text().split("\n") if dump.exists() else []
     size = 8 * sum(slot_units(len(data)) for _, data in blocks)
     index = 0
-    while index < len(lines) and lines[index].startswith("trial "):
-        _, offset, down, base = lines[index].split()
+    while index < len(lines) and lines[index].split()[:1] in (["trial"], ["lost"]):
+        kind, first, second, base = lines[index].split()
+        name = f"{labels[kind][0]} {first}, {labels[kind][1]} {second}"
         body = lines[index + 1:index + 1 + size]
         index += 1 + size
         if len(body) != size:
-            problems.append(f"trial at offset {offset}, down {down}: {len(body)} of {size} slot words dumped")
+            problems.append(f"{name}: {len(body)} of {size} slot words dumped")
             break
         base = int(base, 16)
         words = [0] * 32768
         for number, line in enumerate(body):
             words[((base + number // 8) & 0xFFF) * 8 + number % 8] = int(line, 16)
-        problems += [f"offset {offset}, down {down}: {problem}"
-                     for problem in check_slot_words(words, blocks, expected, base)]
-        trials += 1
+        problems += [f"{name}: {problem}" for problem in check_slot_words(words, blocks, expected, base)]
+        trials[kind] += 1
     if index < len(lines) and lines[index].strip():
         problems.append(f"unparsed dump line {index + 1}: {lines[index][:60]}")
-    if trials != count:
-        problems.append(f"{trials} of {count} trials finished")
+    for kind, count in counts.items():
+        if trials[kind] != count:
+            problems.append(f"{trials[kind]} of {count} {kind} trials finished")
     return problems
 
 
 def rewind_sweep(args, out, dflc):
     """Sweep a bad-record rewind against the return of the spool ports"""
-    offsets = [int(text) for text in args.offsets.split(":")]
+    offsets = [1, 0] if args.lost_only else [int(text) for text in args.offsets.split(":")]
     downs = [int(text) for text in args.downs.split(":")]
     count = (offsets[1] - offsets[0] + 1) * (downs[1] - downs[0] + 1)
+    delays = [int(text) for text in args.delays.split(",")]
+    losses = [int(text) for text in args.losses.split(":")]
+    lost_count = len(delays) * (losses[1] - losses[0] + 1)
+    if min(delays) < 1 or len(delays) > 64:
+        print("engine rewind: FAIL, delays must be 1 cycle or more, at most 64 of them")
+        return 1
 
     # Three blocks in flight, the bad record, one block after it
     pieces = [("ci_mix_4k.bin", 0, 700), ("ci_repeat_2k.bin", 0, 600), ("edge_length.bin", 0, 800),
@@ -185,8 +194,10 @@ def rewind_sweep(args, out, dflc):
     # Verilator, because the sweep runs about a thousand times longer than a smoke run
     sources = [HERE / "tb_engine.v"] + sorted((ROOT / "rtl/engine").glob("*.v")) + \
         sorted((ROOT / "rtl/wrappers/asic").glob("*.v"))
-    print(f"engine rewind: building the engine testbench with Verilator, {count} trials of "
-          f"{len(blocks)} blocks", flush=True)
+    delays_path = out / "delays.rewind.txt"
+    delays_path.write_text("".join(f"{delay}\n" for delay in delays))
+    print(f"engine rewind: building the engine testbench with Verilator, {count} rewind and "
+          f"{lost_count} ring-loss trials of {len(blocks)} blocks", flush=True)
     build = subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint",
                             "-Wno-style", "--top-module", "tb_engine", "-Mdir", str(out / "obj"), "-o", "tb_engine"]
                            + [str(source) for source in sources], capture_output=True, text=True)
@@ -200,7 +211,11 @@ def rewind_sweep(args, out, dflc):
     command = [str(out / "obj" / "tb_engine"), f"+memory={memory_path}", f"+records={records_path}",
                f"+dump={dump}", "+seed=5", "+stall=10", "+sweep=1", f"+bad={bad}",
                f"+offset_first={offsets[0]}", f"+offset_last={offsets[1]}",
-               f"+down_first={downs[0]}", f"+down_last={downs[1]}"]
+               f"+down_first={downs[0]}", f"+down_last={downs[1]}",
+               f"+lost={delays_path}", f"+lost_first={losses[0]}", f"+lost_last={losses[1]}"]
+    if args.ring_lost_off:
+        command.append("+ring_lost_off=1")
+    start = time.monotonic()
     log = []
     with subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True) as process:
         for line in process.stdout:
@@ -209,10 +224,18 @@ def rewind_sweep(args, out, dflc):
                 print("    " + line.rstrip(), flush=True)
     (out / "run.rewind.log").write_text("".join(log))
     problems = [] if any(line.startswith("tb_engine: PASS") for line in log) else ["testbench did not pass"]
-    problems += sweep_trials(dump, blocks, expected, count)
+    seconds = time.monotonic() - start
+    problems += sweep_trials(dump, blocks, expected, {"trial": count, "lost": lost_count})
+    lost_lines = [line.split() for line in log if line.startswith("tb_engine:") and " lost trials, " in line]
+    if lost_count and lost_lines:
+        early, late = int(lost_lines[-1][4]), int(lost_lines[-1][7])
+        if early == 0 or late == 0:
+            problems.append(f"ring losses met the blocks ahead unfinished in {early} trials "
+                            f"and finished in {late}, both must occur")
     for problem in problems[:12]:
         print(f"    {problem}")
-    print(f"engine rewind: {'FAIL' if problems else 'ok'}, {count} trials asked", flush=True)
+    print(f"engine rewind: {'FAIL' if problems else 'ok'}, {count} rewind and {lost_count} ring-loss trials asked, "
+          f"simulation {seconds:.1f} s", flush=True)
     return 1 if problems else 0
 
 
@@ -230,6 +253,12 @@ def main():
                         help="sweep a bad-record rewind against the return of the spool ports instead")
     parser.add_argument("--offsets", default="-8:12", help="first:last cycle of the rewind against the return")
     parser.add_argument("--downs", default="6:35", help="first:last port-down time in cycles")
+    parser.add_argument("--delays", default="1,2,3,5,10,30,100,300,700,800,900,950,1000,1050,1100,1200,1400,1600",
+                        help="cycles from record_abort to a ring loss, comma separated")
+    parser.add_argument("--losses", default="6:35", help="first:last ring loss time in cycles")
+    parser.add_argument("--lost-only", action="store_true", help="run the ring-loss trials alone")
+    parser.add_argument("--ring-lost-off", action="store_true",
+                        help="hold ring_lost low in the ring-loss trials to show that their checks fail")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)

@@ -489,10 +489,9 @@ module tb_engine;
     reg [63:0] template [0:32767];
     reg        stopped;
 
-    task run_trial;
+    // Lay the records of a trial and clear its slots
+    task lay_trial;
         begin
-
-            // Lay the records and clear the slots
             for (word = 0; word < 8 * total_units; word = word + 1) begin
                 record_at = base_in + word[22:3];
                 memory[memory_index({2'b00, record_at[18:0]}, word[2:0])] = template[word];
@@ -501,6 +500,32 @@ module tb_engine;
                 slot_unit = base_out + word[22:3];
                 memory[memory_index({2'b01, slot_unit[18:0]}, word[2:0])] = 64'd0;
             end
+        end
+    endtask
+
+    // Write the slots of a finished trial to the dump
+    task dump_trial;
+        input         lost;
+        input integer first;
+        input integer second;
+        begin
+            repeat (20) @(posedge clk);
+            if (lost)
+                $fdisplay(file, "lost %0d %0d %05x", first, second, base_out);
+            else
+                $fdisplay(file, "trial %0d %0d %05x", first, second, base_out);
+            for (word = 0; word < 8 * slot_total; word = word + 1) begin
+                slot_unit = base_out + word[22:3];
+                $fdisplay(file, "%016x", memory[memory_index({2'b01, slot_unit[18:0]}, word[2:0])]);
+            end
+            base_in  = base_in + total_units[19:0];
+            base_out = base_out + slot_total[19:0];
+        end
+    endtask
+
+    task run_trial;
+        begin
+            lay_trial;
             @(posedge clk);
             in_commit <= base_in + total_units[19:0];
 
@@ -567,15 +592,226 @@ module tb_engine;
 
             // Dump the slots of the trial
             if (!stopped) begin
-                repeat (20) @(posedge clk);
-                $fdisplay(file, "trial %0d %0d %05x", offset, down, base_out);
-                for (word = 0; word < 8 * slot_total; word = word + 1) begin
-                    slot_unit = base_out + word[22:3];
-                    $fdisplay(file, "%016x", memory[memory_index({2'b01, slot_unit[18:0]}, word[2:0])]);
+                dump_trial(1'b0, offset, down);
+                trials = trials + 1;
+            end
+        end
+    endtask
+
+    // Contents loss during a waiting abort
+    // The records are laid again from in_free after the loss with the last
+    // one spoiled, so that a second abort must follow the first. Set
+    // +ring_lost_off=1 to keep ring_lost low, as a mem reset leaves it.
+    reg        loss = 1'b0;
+    reg        loss_before = 1'b0;
+    reg        pointers_before = 1'b0;
+    reg        abort_before = 1'b0;
+    integer    abort_lost_cycles = 0;
+    integer    down_requests = 0;
+    integer    abort_rises = 0;
+    integer    reads_taken = 0;
+    integer    ring_lost_off;
+    integer    delay;
+    integer    delay_count;
+    integer    delay_index;
+    integer    delay_file;
+    integer    lost_delay [0:63];
+    integer    lost_cycles;
+    integer    lost_first;
+    integer    lost_last;
+    integer    lost_trials;
+    integer    lost_early;
+    integer    lost_late;
+    integer    lost_start;
+    integer    rises_seen;
+    integer    reads_seen;
+    reg [19:0] first_unit;
+    reg [31:0] first_block;
+    reg [19:0] lost_unit;
+    reg [19:0] lost_slot;
+    reg [19:0] lost_offset;
+    reg [19:0] second_unit;
+    reg [8*256-1:0] lost_path;
+
+    // Count aborts, reads and requests with the ports down
+    always @(posedge clk) begin
+        if (loss_before && record_abort)
+            abort_lost_cycles = abort_lost_cycles + 1;
+
+        // Allow a request raised before the drop until the reset of the
+        // data path, which follows port_up through the registered run flag
+        if (!port_up && !pointers_before && in_req_valid)
+            down_requests = down_requests + 1;
+
+        if (record_abort && !abort_before)
+            abort_rises = abort_rises + 1;
+        if (in_req_valid && in_req_ready)
+            reads_taken = reads_taken + 1;
+        loss_before     <= loss;
+        pointers_before <= pointers_valid;
+        abort_before    <= record_abort;
+    end
+
+    task run_lost_trial;
+        begin
+            lay_trial;
+            @(posedge clk);
+            in_commit <= base_in + total_units[19:0];
+            abort_lost_cycles = 0;
+            down_requests = 0;
+
+            // Wait for the first abort
+            since = 0;
+            while (!record_abort && since < 20000) begin
+                @(posedge clk);
+                since = since + 1;
+            end
+            first_unit  = base_in + record_end[bad - 1] - in_start;
+            first_block = record_block;
+            if (!record_abort) begin
+                $display("tb_engine: lost delay %0d, %0d cycles: no record_abort within 20000 cycles",
+                         delay, lost_cycles);
+                errors = errors + 1;
+                stopped = 1'b1;
+            end else if (record_unit != first_unit || record_block != bad - 1) begin
+                $display("tb_engine: lost delay %0d, %0d cycles: record_unit %h, record_block %h, expected %h and %0d",
+                         delay, lost_cycles, record_unit, record_block, first_unit, bad - 1);
+                errors = errors + 1;
+            end
+
+            // Lose the ring a given time after the abort
+            if (!stopped) begin
+                repeat (delay) @(posedge clk);
+                rises_seen = abort_rises;
+                if (in_free == first_unit)
+                    lost_late = lost_late + 1;
+                else
+                    lost_early = lost_early + 1;
+                port_up   <= 1'b0;
+                loss      <= 1'b1;
+                ring_lost <= !ring_lost_off;
+                repeat (lost_cycles) @(posedge clk);
+
+                // Return the ports and rewind to in_free over a scrambled ring
+                lost_unit = in_free;
+                lost_slot = out_done;
+                port_up   <= 1'b1;
+                loss      <= 1'b0;
+                ring_lost <= 1'b0;
+                in_commit <= lost_unit;
+                lost_offset = lost_unit - base_in;
+                for (word = 8 * lost_offset; word < 8 * total_units; word = word + 1) begin
+                    record_at = base_in + word[22:3];
+                    memory[memory_index({2'b00, record_at[18:0]}, word[2:0])] = {2{32'hDEAD_BEEF ^ word}};
                 end
-                base_in  = base_in + total_units[19:0];
-                base_out = base_out + slot_total[19:0];
-                trials   = trials + 1;
+                lost_offset = lost_slot - base_out;
+                for (word = 8 * lost_offset; word < 8 * slot_total; word = word + 1) begin
+                    slot_unit = base_out + word[22:3];
+                    memory[memory_index({2'b01, slot_unit[18:0]}, word[2:0])] = {2{32'hBAD0_5107 ^ word}};
+                end
+                reads_seen = reads_taken;
+                @(posedge clk);
+
+                // Check the abort, the error bit and the kept record
+                read_register(16'h1000);
+                repeat (10) @(posedge clk);
+                if (abort_lost_cycles != 0) begin
+                    $display("tb_engine: lost delay %0d, %0d cycles: record_abort high in %0d cycles of the ring loss",
+                             delay, lost_cycles, abort_lost_cycles);
+                    errors = errors + 1;
+                end
+                if (down_requests != 0) begin
+                    $display("tb_engine: lost delay %0d, %0d cycles: input read requested in %0d cycles with the ports down",
+                             delay, lost_cycles, down_requests);
+                    errors = errors + 1;
+                end
+                if (register_value[2]) begin
+                    $display("tb_engine: lost delay %0d, %0d cycles: record error bit set after the loss, STATUS %h",
+                             delay, lost_cycles, register_value);
+                    errors = errors + 1;
+                end
+                if (reads_taken != reads_seen) begin
+                    $display("tb_engine: lost delay %0d, %0d cycles: %0d reads taken with in_commit at in_free %h",
+                             delay, lost_cycles, reads_taken - reads_seen, lost_unit);
+                    errors = errors + 1;
+                end
+                if (record_unit != first_unit || record_block != first_block) begin
+                    $display("tb_engine: lost delay %0d, %0d cycles: record_unit %h, record_block %h changed by the loss",
+                             delay, lost_cycles, record_unit, record_block);
+                    errors = errors + 1;
+                end
+
+                // Send the records again, the bad one mended and the last one spoiled
+                lost_offset = lost_unit - base_in;
+                for (word = 8 * lost_offset; word < 8 * total_units; word = word + 1) begin
+                    record_at = base_in + word[22:3];
+                    memory[memory_index({2'b00, record_at[18:0]}, word[2:0])] = template[word];
+                end
+                memory[memory_index({2'b00, first_unit[18:0]}, 3'd0)] =
+                    memory[memory_index({2'b00, first_unit[18:0]}, 3'd0)] ^ 64'h0100;
+                second_unit = base_in + record_end[bad] - in_start;
+                memory[memory_index({2'b00, second_unit[18:0]}, 3'd0)] =
+                    memory[memory_index({2'b00, second_unit[18:0]}, 3'd0)] ^ 64'h0100;
+                in_commit <= base_in + total_units[19:0];
+
+                // Wait for the second record to be taken as a new one
+                since = 0;
+                while (!(record_abort && abort_rises != rises_seen) && since < 20000) begin
+                    @(posedge clk);
+                    since = since + 1;
+                end
+                if (since == 20000) begin
+                    $display("tb_engine: lost delay %0d, %0d cycles: second bad record not taken, record_abort %b, record_unit %h, in_free %h",
+                             delay, lost_cycles, record_abort, record_unit, in_free);
+                    errors = errors + 1;
+                    stopped = 1'b1;
+                end else if (record_unit != second_unit || record_block != bad) begin
+                    $display("tb_engine: lost delay %0d, %0d cycles: second abort names unit %h, block %h, expected %h and %0d",
+                             delay, lost_cycles, record_unit, record_block, second_unit, bad);
+                    errors = errors + 1;
+                    stopped = 1'b1;
+                end
+            end
+
+            // Rewind to the second record and send it again
+            if (!stopped) begin
+                repeat (3) @(posedge clk);
+                in_commit <= second_unit;
+                since = 0;
+                while (record_abort && since < 20000) begin
+                    @(posedge clk);
+                    since = since + 1;
+                end
+                if (record_abort) begin
+                    $display("tb_engine: lost delay %0d, %0d cycles: record_abort still high 20000 cycles after the second rewind",
+                             delay, lost_cycles);
+                    errors = errors + 1;
+                    stopped = 1'b1;
+                end
+            end
+            if (!stopped) begin
+                repeat (20) @(posedge clk);
+                memory[memory_index({2'b00, second_unit[18:0]}, 3'd0)] =
+                    memory[memory_index({2'b00, second_unit[18:0]}, 3'd0)] ^ 64'h0100;
+                in_commit <= base_in + total_units[19:0];
+            end
+
+            // Wait for the last slot
+            since = 0;
+            while (!stopped && !(pointers_valid && out_done == base_out + slot_total[19:0]) && since < 100000) begin
+                @(posedge clk);
+                since = since + 1;
+            end
+            if (!stopped && since == 100000) begin
+                $display("tb_engine: lost delay %0d, %0d cycles: blocks stopped, out_done %h after 100000 cycles, expected %h",
+                         delay, lost_cycles, out_done, base_out + slot_total[19:0]);
+                errors = errors + 1;
+                stopped = 1'b1;
+            end
+
+            if (!stopped) begin
+                dump_trial(1'b1, delay, lost_cycles);
+                lost_trials = lost_trials + 1;
             end
         end
     endtask
@@ -611,8 +847,40 @@ module tb_engine;
                     run_trial;
                 $display("tb_engine: offset %0d done, %0d trials, %0d errors, cycle %0d", offset, trials, errors, cycle);
             end
-            $fclose(file);
             $display("tb_engine: %0d trials, in_free %h, out_done %h, %0d cycles", trials, in_free, out_done, cycle);
+
+            // Sweep the ring loss against the abort
+            lost_trials = 0;
+            lost_early  = 0;
+            lost_late   = 0;
+            delay_count = 0;
+            if ($value$plusargs("lost=%s", lost_path)) begin
+                if (!$value$plusargs("lost_first=%d", lost_first))
+                    lost_first = 6;
+                if (!$value$plusargs("lost_last=%d", lost_last))
+                    lost_last = 35;
+                if (!$value$plusargs("ring_lost_off=%d", ring_lost_off))
+                    ring_lost_off = 0;
+                lost_start = cycle;
+                delay_file = $fopen(lost_path, "r");
+                while (delay_count < 64 && $fscanf(delay_file, "%d", lost_delay[delay_count]) == 1)
+                    delay_count = delay_count + 1;
+                $fclose(delay_file);
+                $display("tb_engine: lost sweep of %0d delays after record_abort and ring losses of %0d to %0d cycles",
+                         delay_count, lost_first, lost_last);
+                if (ring_lost_off)
+                    $display("tb_engine: ring_lost held low, as a mem reset leaves it");
+                for (delay_index = 0; delay_index < delay_count && !stopped; delay_index = delay_index + 1) begin
+                    delay = lost_delay[delay_index];
+                    for (lost_cycles = lost_first; lost_cycles <= lost_last && !stopped; lost_cycles = lost_cycles + 1)
+                        run_lost_trial;
+                    $display("tb_engine: lost delay %0d done, %0d trials, %0d before and %0d after the blocks ahead finished, %0d errors, cycle %0d",
+                             delay, lost_trials, lost_early, lost_late, errors, cycle);
+                end
+                $display("tb_engine: %0d lost trials, %0d before and %0d after the blocks ahead finished, %0d cycles",
+                         lost_trials, lost_early, lost_late, cycle - lost_start);
+            end
+            $fclose(file);
             if (errors == 0 && !stopped)
                 $display("tb_engine: PASS");
             else
