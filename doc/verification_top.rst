@@ -1418,10 +1418,11 @@ can run one alone with ``--tests``, for example
 Ring pointer and restart tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The three tests below check at the pins, the registers and the engine's
-ports that the ring pointers restart with a reset of ``ref``, that the engine
-reads nothing beyond the committed ring at a contents loss, and that a
-bad-record restart waits for the spool ports to go quiet. The third runs in
+The tests below check at the pins, the registers and the engine's ports
+that the ring pointers restart with a reset of ``ref``, that the engine reads
+nothing beyond the committed ring at a contents loss, that a bad-record
+restart waits for the spool ports to go quiet, and that a contents loss
+leaves no bad-record abort waiting in the engine. The rewind sweep runs in
 the engine testbench, because the pins cannot place a rewind a given number
 of cycles before the spool ports return. You run it with
 ``make engine-rewind`` (Engine, "Verification"), and CI runs it too.
@@ -1471,12 +1472,52 @@ of cycles before the spool ports return. You run it with
        end within 100,000 cycles with slots equal to ``dflc compress``.
      - Engine, Errors
      - fails on the RTL of the base commit
+   * - ``record_abort_contents_loss`` (``test_recovery.py``)
+     - Four blocks of 100, 3,000, 3,000 and 300 bytes are sent, and one bit
+       of the magic value of the fourth descriptor is flipped as it is
+       written. The receive clock stops as the engine's read of that
+       descriptor is taken, so the receive side cannot take the code-12
+       abort. Maintenance is entered 10 us after bit 2 of the engine's
+       ``STATUS`` sets and left 20 us after the entry, and the host sends
+       nothing in between. When the clock returns, exactly one status frame
+       must follow, with code 14, the stream raised by one and the fourth
+       block, and ``STATUS`` bit 2 must be clear when it is in. The host then
+       sends the lost blocks again and four more, the second of them spoilt
+       the same way. Within 1 ms exactly one code-12 status frame must name
+       the first of the four on the next stream, the host must see no other
+       abort, and every block must match the model.
+     - Engine, Errors; Knobs, Resets and requests that meet; MAC, Streams
+       and aborts
+     - fails on the RTL of the base commit
+   * - ``record_abort_contents_loss_rx_reset`` (``test_recovery.py``)
+     - The same, with the receive clock running and ``rx`` held in reset
+       instead. The four blocks are committed with dispatch held. A write to
+       ``RESET_CONTROL`` every microsecond then restarts the ``rx`` reset
+       pulse before dispatch is released, and the writes stop where the
+       clock would return. The test fails as not reached if the MAC's
+       ``rx`` reset is released while it is held.
+     - Engine, Errors; Knobs, Resets and requests that meet; MAC, Streams
+       and aborts
+     - fails on the RTL of the base commit
 
-How each test failed on the RTL of release 1.2 is in the run record
-"Defects of Release 1.2 and Their Tests". No test here presses the reset pin
-during the PLL relock of an earlier press, or enters maintenance at more than
-one point of a stream, and the rewind sweep runs in the ASIC wrapper view
-only, with one seed and 10 % random stalls.
+Both ``record_abort_contents_loss`` tests reach their case by design, not by
+chance. The host drops every output frame of the first four blocks, so after
+the loss it sends all four again, although the first is complete and
+``in_free`` lies beyond its record. The resent records therefore lie as far
+beyond the old ones as ``in_free`` lies beyond the start of the first
+record, and with these sizes none ends at ``record_unit``, where the
+four-cycle check of the rewind would end the engine's wait. The test
+computes where each resent record ends from ``IN_COMMIT`` after the loss and
+watches ``in_commit_core`` in every core cycle from the entry on. It fails
+with the case not reached if a record ends at ``record_unit`` or
+``in_commit_core`` rests there for four cycles. It logs ``record_unit``,
+``record_block``, ``in_commit_core`` and ``in_free_core`` at the entry.
+
+How the first three tests failed on the RTL of release 1.2 is in the run
+record "Defects of Release 1.2 and Their Tests". No test here presses the
+reset pin during the PLL relock of an earlier press, or enters maintenance
+at more than one point of a stream, and the rewind sweep runs in the ASIC
+wrapper view only, with one seed and 10 % random stalls.
 
 Trace event codes
 ~~~~~~~~~~~~~~~~~
@@ -3022,7 +3063,9 @@ Known gaps
      - ``bad_slot_descriptor`` spoils a slot through the SDRAM model's write
        hook, because no pin can damage the memory. The lock-loss tests hold
        the PLL model, which a netlist build does not have, so they cannot
-       run on the netlist.
+       run on the netlist. The ``record_abort_contents_loss`` tests spoil a
+       descriptor through the same hook and watch the engine's ports in the
+       hierarchy, so they cannot run on the netlist either.
 
 Trace line-up
 -------------

@@ -46,7 +46,8 @@ LONG_TESTS = ["phy_interrupt", "link_down_limit_100", "link_loss_frame20", "stal
               "maintenance_drops_spool", "trace_sequence_window_end", "contents_loss_rx_stopped",
               "knob_write_while_stepping", "trace_wrap_late_trigger", "reset_pin_ring_pointers",
               "maintenance_blocks_in_flight", "rx_reset_status_order", "lock_loss_rx_stopped_status",
-              "maintenance_rx_stopped_status", "maintenance_rx_stopped_held"]
+              "maintenance_rx_stopped_status", "maintenance_rx_stopped_held", "record_abort_contents_loss",
+              "record_abort_contents_loss_rx_reset"]
 
 
 def module_of(test):

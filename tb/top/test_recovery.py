@@ -6,14 +6,14 @@ import cocotb
 from cocotb.triggers import RisingEdge, Timer
 from cocotb.utils import get_sim_time
 
-from board import ENGINE_IN_READ, Board
+from board import DOMAINS, ENGINE_IN_READ, RESET_CONTROL, RESET_STATUS, Board
 from host import CheckFailure, fr
 from knobs import Knobs
 from model import case_blocks
 from test_mac_cases import (ABORT_RUNNING, OUTPUT_RING, RX_ABORT, RX_IN_COMMIT, RX_IN_WRITE, RX_LAST_BLOCK,
                             RX_STREAM, SLOT_ERROR, TX_OUTPUT_FRAMES, TX_RESTARTS, TX_STATUS, TX_UNACKED_BLOCK,
                             abort_state, check_no_duplicates, wait_register)
-from test_records import SLOT_MAGIC
+from test_records import ENGINE_STATUS, RECORD_ERROR, SLOT_MAGIC, check_each_once
 from test_top import check_full_credit
 
 LIMIT_MS = 20
@@ -24,6 +24,12 @@ ENGINE_IN_FREE = 0x1014
 
 # Rounds of the rx reset test, each a stream of six 4 KB blocks reset this long after its start
 RESET_DELAYS_US = (40, 90, 140)
+
+# Bad-record abort met before a contents loss
+RECORD_MAGIC = 0xDF10
+ENTRY_DELAY_US = 10
+MAINTENANCE_US = 20
+RELEASE_CYCLES = 4
 
 
 def hold_replies(host, kinds):
@@ -746,3 +752,238 @@ async def resend_skip_ack_back_to_back(dut):
                    error_block, get_sim_time("us"))
     failures = await check_step_over(board, error_block, since, state)
     await finish_after_skip(board, failures, sent_before(host, since + 2000))
+
+
+def record_units(length):
+    return 1 + (length + 63) // 64
+
+
+async def watch_record_abort(board, state):
+    """Follow the engine's record abort and in_commit_core in every core cycle.
+
+    With stop_unit set, the receive clock stops as the engine's read request
+    for that unit is taken. Once unit is set, the longest run of cycles in
+    which in_commit_core rests at it is kept.
+    """
+    top = board.dut.u_top
+    run = 0
+    while not state["done"]:
+        await RisingEdge(top.clk_core)
+        try:
+            abort = int(top.record_abort.value)
+            commit = int(top.in_commit_core.value)
+            request = int(top.in_rd_req_valid.value) and int(top.in_rd_req_ready.value)
+            address = int(top.in_rd_req_addr.value) if request else None
+        except ValueError:
+            continue
+        now = get_sim_time("ns")
+        if request and state["stop_unit"] is not None and address & 0x7FFFF == state["stop_unit"]:
+            board.phy.stop_clock()
+            state["stopped_ns"] = now
+            state["stop_unit"] = None
+            board.log.info("test: receive clock stopped at %.3f us, read of unit 0x%05X taken", now / 1000, address)
+        if abort and state["raised_ns"] is None:
+            state["raised_ns"] = now
+            state["raised_unit"] = int(top.record_unit.value)
+        if state["unit"] is not None:
+            run = run + 1 if commit == state["unit"] else 0
+            state["longest"] = max(state["longest"], run)
+            if run == RELEASE_CYCLES and state["rest_ns"] is None:
+                state["rest_ns"] = now
+            if not abort and state["fell_ns"] is None:
+                state["fell_ns"] = now
+
+
+async def hold_rx_in_reset(board, state):
+    """Restart the rx reset pulse every microsecond while state["hold"] is set,
+    and note every change of the MAC's rx reset meanwhile"""
+    top = board.dut.u_top
+
+    async def changes():
+        while state["hold"]:
+            await top.mac_rx_rst_n.value_change
+            state["changes"].append((get_sim_time("ns"), str(top.mac_rx_rst_n.value)))
+
+    cocotb.start_soon(changes())
+    while state["hold"]:
+        await board.write(RESET_CONTROL, 1 << DOMAINS["rx"])
+        await Timer(1, "us")
+
+
+def engine_values(board):
+    top = board.dut.u_top
+    return {name: int(getattr(top, name).value) for name in
+            ("record_abort", "record_unit", "record_block", "in_commit_core", "in_free_core")}
+
+
+async def record_abort_after_loss(dut, rx_reset):
+    """A bad record met while the receive side cannot take its abort, then an
+    SDRAM contents loss, then a second bad record in the next stream"""
+    board = await Board(dut).start()
+    knobs = Knobs(board)
+    host = board.host
+    host.expected_aborts = {12, 14}
+    failures = []
+
+    # Send four blocks, with one bit of the last one's magic value flipped as it is written
+    blocks = (case_blocks("ci_text_100.bin") + case_blocks("rate_text.bin", count=2, length=3000)
+              + case_blocks("ci_random_300.bin"))
+    start = await board.read_ok(ENGINE_IN_READ)
+    record_unit = (start + sum(record_units(len(block)) for block in blocks[:3])) & 0xFFFFF
+    first = list(range(host.session.next_block, host.session.next_block + len(blocks)))
+    board.arm_sdram_hook(0xFFFF_FFFF_0000_FFFF, first[3] << 32 | RECORD_MAGIC, 0x1)
+
+    # Drop their output at the host, so that all four are sent again after
+    # the loss although the first one is done. The resent records then start
+    # at in_free beyond the first record and none ends at the bad one.
+    host.receive_drop = lambda frame: frame.header.type == fr.TYPE_OUTPUT and frame.header.block in first
+    before = await abort_state(board)
+    watch = {"done": False, "stop_unit": None, "stopped_ns": None, "raised_ns": None, "raised_unit": None,
+             "unit": None, "longest": 0, "rest_ns": None, "fell_ns": None}
+    reset = {"hold": False, "changes": []}
+    cocotb.start_soon(watch_record_abort(board, watch))
+
+    # Meet the bad record while the receive side cannot take its abort
+    if rx_reset:
+        await board.hold_dispatch(True)
+        numbers = host.submit_all(blocks)
+        await board.wait_committed(numbers[-1], limit_us=1000)
+        reset["hold"] = True
+        cocotb.start_soon(hold_rx_in_reset(board, reset))
+        rx_bit = 1 << DOMAINS["rx"]
+        await wait_register(board, RESET_STATUS, rx_bit, rx_bit, limit_us=20)
+        held = get_sim_time("ns")
+        board.log.info("test: rx held in reset from %.1f us, receive clock running", held / 1000)
+        await board.hold_dispatch(False)
+    else:
+        watch["stop_unit"] = record_unit
+        numbers = host.submit_all(blocks)
+    await wait_register(board, ENGINE_STATUS, RECORD_ERROR, RECORD_ERROR, limit_us=1000, step_us=2)
+    met = get_sim_time("ns")
+    board.log.info("test: engine STATUS bit 2 set at %.1f us, record_abort rose at %s us for unit %s", met / 1000,
+                   watch["raised_ns"] and watch["raised_ns"] / 1000,
+                   watch["raised_unit"] is not None and hex(watch["raised_unit"]))
+    if board.sdram_hook_hits() != 1:
+        raise CheckFailure(f"write hook changed {board.sdram_hook_hits()} words, expected descriptor of block "
+                           f"{first[3]}")
+    if watch["raised_unit"] != record_unit:
+        raise CheckFailure(f"record_unit 0x{watch['raised_unit'] or 0:05X}, bad record at 0x{record_unit:05X}")
+    if not rx_reset and (watch["stopped_ns"] is None or watch["stopped_ns"] > watch["raised_ns"]):
+        raise CheckFailure("the receive clock was not stopped before record_abort rose")
+
+    # Enter and leave maintenance while the abort waits
+    await Timer(ENTRY_DELAY_US, "us")
+    host.hold(True)
+    entry = engine_values(board)
+    status = await board.read_ok(ENGINE_STATUS)
+    board.log.info("test: at the entry, %.1f us after the record error: engine STATUS 0x%08X, record_unit 0x%05X, "
+                   "record_block 0x%08X, in_commit_core 0x%05X, in_free_core 0x%05X", (get_sim_time("ns") - met) / 1000,
+                   status, entry["record_unit"], entry["record_block"], entry["in_commit_core"], entry["in_free_core"])
+    watch["unit"] = record_unit
+    entered = get_sim_time("ns")
+    await knobs.enter_maintenance()
+    await Timer(max(1, round(entered + MAINTENANCE_US * 1000 - get_sim_time("ns"))), "ns")
+    await knobs.leave_maintenance()
+    host.hold(False)
+
+    # Bring the receive side back, expect one code-14 status frame and no waiting abort
+    if rx_reset:
+        reset["hold"] = False
+    else:
+        board.phy.start_clock()
+    back = get_sim_time("ns")
+    await board.wait_domains(limit_us=600)
+    try:
+        await host.wait_frame(fr.TYPE_STATUS, 600, after_ns=back)
+    except CheckFailure as error:
+        failures.append(f"after the loss: {error}")
+    status = await board.read_ok(ENGINE_STATUS)
+    pointers = [await board.read_ok(address) for address in (ENGINE_IN_READ, ENGINE_IN_FREE, RX_IN_COMMIT)]
+    await Timer(20, "us")
+    frames = [(round((when - back) / 1000, 1), header.code, header.stream, header.block)
+              for when, header, _ in host.received
+              if header is not None and header.type == fr.TYPE_STATUS and when > met]
+    board.log.info("test: receive side back at %.1f us, status frames (us after, code, stream, block) %s; engine "
+                   "STATUS 0x%08X at the first, then IN_READ 0x%05X, IN_FREE 0x%05X, IN_COMMIT 0x%05X, "
+                   "record_abort %d, abort state %s", back / 1000, frames, status, *pointers,
+                   int(dut.u_top.record_abort.value), await abort_state(board))
+    if [frame[1:] for frame in frames] != [(14, (before[0] + 1) & 0xFFFF, first[3])]:
+        failures.append(f"status frames (us after, code, stream, block) {frames}, expected one with code 14, stream "
+                        f"{before[0] + 1} and block {first[3]}")
+    if status & RECORD_ERROR:
+        failures.append(f"engine STATUS 0x{status:08X} after the code-14 status frame, the abort for unit "
+                        f"0x{record_unit:05X} still waits")
+    if rx_reset:
+        releases = [when for when, value in reset["changes"] if held < when < back and value == "1"]
+        board.log.info("test: MAC rx reset changes (ns, level) %s, released %d times while held",
+                       reset["changes"], len(releases))
+        if releases:
+            failures.append(f"rx left reset at {releases[0] / 1000:.1f} us while it was held, the case was not "
+                            "reached")
+    if not [frame for frame in frames if frame[1] == 14]:
+        watch["done"] = True
+        await board.dump_registers()
+        raise_failures(board, failures)
+
+    # Send the lost blocks again, then four more with the second one spoilt
+    resent = sorted(new for old, new in host.replaced.items() if old in first)
+    more = (case_blocks("ci_records_1k.bin")[:1] + case_blocks("ci_repeat_2k.bin")[:1]
+            + case_blocks("ci_mix_4k.bin")[:1] + case_blocks("ci_text_100.bin"))
+    submitted = get_sim_time("ns")
+    later = host.submit_all(more)
+    board.arm_sdram_hook(0xFFFF_FFFF_0000_FFFF, later[1] << 32 | RECORD_MAGIC, 0x1)
+    ends = []
+    for number in resent + later:
+        ends.append(((ends[-1] if ends else pointers[2]) + record_units(len(host.inputs[number]))) & 0xFFFFF)
+    board.log.info("test: blocks %s sent again as %s from unit 0x%05X, then %s, records ending at %s, bad record "
+                   "at 0x%05X", first, resent, pointers[2], later, [hex(end) for end in ends], record_unit)
+    if record_unit in ends or pointers[2] == record_unit:
+        failures.append(f"a resent record ends at the bad record's unit 0x{record_unit:05X}, the case was not reached")
+
+    # Expect one code-12 status frame on the next stream
+    try:
+        header = await host.wait_frame(fr.TYPE_STATUS, 1000, after_ns=submitted, match=lambda h: h.code == 12)
+    except CheckFailure as error:
+        failures.append(f"second bad record: {error}")
+        header = None
+    watch["done"] = True
+    board.log.info("test: in_commit_core rested at 0x%05X for at most %d core cycles after the entry, "
+                   "record_abort fell at %s us", record_unit, watch["longest"],
+                   watch["fell_ns"] and watch["fell_ns"] / 1000)
+    if watch["longest"] >= RELEASE_CYCLES:
+        failures.append(f"in_commit_core rested at 0x{record_unit:05X} for {watch['longest']} cycles from "
+                        f"{watch['rest_ns'] / 1000:.1f} us, the case was not reached")
+    if header is None:
+        status = await board.read_ok(ENGINE_STATUS)
+        board.log.info("test: engine STATUS 0x%08X, %d of %d blocks checked", status, len(host.checked),
+                       len(numbers) + len(later))
+        await board.dump_registers()
+        raise_failures(board, failures)
+    board.log.info("test: code-12 status frame of stream %d names block %d", header.stream, header.block)
+    if (header.stream, header.block) != ((before[0] + 2) & 0xFFFF, later[0]):
+        failures.append(f"code-12 status frame of stream {header.stream} names block {header.block}, expected "
+                        f"stream {before[0] + 2} and block {later[0]}")
+
+    # Check every block and every abort
+    await board.wait_done(limit_us=3000)
+    after = await abort_state(board)
+    codes = [code for _, code, _ in host.session.aborts]
+    board.log.info("test: aborts seen by the host %s, abort state %s -> %s", host.session.aborts, before, after)
+    if codes != [14, 12] or (after[3] - before[3]) & 0xFF != 2:
+        failures.append(f"aborts {host.session.aborts}, abort count {before[3]} -> {after[3]}, expected code 14 "
+                        f"and then code 12")
+    raise_failures(board, failures)
+    check_each_once(board, numbers + later)
+    await check_full_credit(board)
+    await board.finish()
+
+
+# A record abort that a contents loss has dropped must not outlive it
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def record_abort_contents_loss(dut):
+    await record_abort_after_loss(dut, rx_reset=False)
+
+
+@cocotb.test(timeout_time=LIMIT_MS, timeout_unit="ms")
+async def record_abort_contents_loss_rx_reset(dut):
+    await record_abort_after_loss(dut, rx_reset=True)
