@@ -340,19 +340,13 @@ unless both cases occur.
      - 1,683,487
 
 The whole target took 25 s, of which the simulation took 11.1 s and the
-Verilator build most of the rest. You can hold ``ring_lost`` low in the
-contents-loss trials, as a ``mem`` reset leaves it, with
-``run_engine.py --rewind-sweep --lost-only --ring-lost-off``, to see their
-checks fail. With the loss 100 cycles after ``record_abort`` (``--delays 100``), before the
-blocks ahead had finished, the first trial found ``record_abort`` high in all
-six cycles of the loss and ``STATUS`` at 0x7 after it, and 20,000 cycles
-after the resend ``record_abort`` was still high for the first bad record at
-unit 0x80000 while ``in_free`` had reached the spoiled one at 0x80006, so the
-sweep stopped. With the loss 1,400 cycles after ``record_abort`` (``--delays 1400``), when
-``in_free`` had reached the bad record, the four-cycle check ended the abort
-because ``in_free`` happened to equal ``record_unit``. Every one of the 30
-trials then finished with correct slots, but each still failed the abort and
-``STATUS`` checks (60 errors).
+Verilator build most of the rest. To see the contents-loss checks fail, hold
+``ring_lost`` low in those trials, as a ``mem`` reset leaves it, with
+``run_engine.py --rewind-sweep --lost-only --ring-lost-off``. With the loss
+100 cycles after ``record_abort`` (``--delays 100``) the first abort never
+ends and the second bad record is not taken. With the loss at 1,400 cycles
+the abort ends only because ``in_free`` has reached ``record_unit``, and the
+abort and ``STATUS`` checks of every trial fail.
 
 ``make engine-smoke-long`` adds a 64 KiB block, which keeps one lane busy for
 about 100,000 cycles while the other blocks wait for it in the release
