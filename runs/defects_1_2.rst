@@ -149,7 +149,9 @@ Weaknesses found and not mended
 
 - ``record_taken`` and ``record_abort`` clear only at the core reset and the
   record restart. A contents loss while a bad-record abort waits therefore
-  keeps the flag through the data-path restart. Found by reading, not run.
+  keeps the flag through the data-path restart. Found by reading, not run
+  here, and mended later (run record "A Waiting Bad-Record Abort at a
+  Contents Loss").
 - ``pointers_valid`` now falls with the core reset itself. The reset is
   asserted without the clock only when the PLL is down, as every domain
   reset assumes. If the core clock still ran then, the held pointer copies
