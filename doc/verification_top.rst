@@ -443,8 +443,10 @@ Results
 
 The disturbed set ran on commit ``9e9a79a``, after the second merge of the
 MAC fixes and the knobs, and before that on ``1406548`` and ``c1a5d34``.
-The drain ran on ``8715c2e``, before the merges, and passed again in the
-release 1.2 run of ``2bff542`` (518 blocks, 504.7 ms simulated). The run record "Top-Level
+The drain ran on ``8715c2e``, before the merges, passed again in the
+release 1.2 run of ``2bff542`` (518 blocks, 504.7 ms simulated), and in the
+release 1.3 run of ``f606009`` (518 blocks, 504.68 ms simulated, 72
+minutes). The run record "Top-Level
 Line-Rate Runs with Disturbances" gives every figure.
 
 .. list-table::
@@ -576,8 +578,9 @@ creates ``dfltap0`` there and runs ``identify``, ``read`` until the SDRAM is
 up, ``trace-arm``, ``run`` of the seven rate corpus files in 64 KiB blocks,
 ``trace-offload``, and a second ``run`` as a new session. It checks every
 output block on the wire against ``dflc`` and zlib and fails on any abort
-status during the stream. The identification must show release 1.2 and the
-hash that ``flow/source_hash.py`` gives. A namespace or TAP device that the
+status during the stream. The identification must show the release that the
+``VERSION`` localparam of ``dfl_regbus_host`` gives and the hash that
+``flow/source_hash.py`` gives. A namespace or TAP device that the
 machine refuses fails the run with its reason.
 
 On ``225a87e`` the run passed all ten steps: 25.4 ms simulated, 28 blocks
@@ -1271,9 +1274,7 @@ carry the RTL merged in ``94d4cfd``.
        blocks that the resend opening the error sends again, which may arrive
        twice.
      - MAC, Slot errors
-     - pass on ``0334a14`` (107 s, 403 us): no status frame after the
-       release, abort count and ``TX_SLOT_ERRORS`` unchanged at 1, and only
-       the two resent blocks arrived twice
+     - pass in the release 1.3 run (84 s, 403 us)
    * - ``contents_loss_rx_stopped`` (``test_recovery.py``)
      - Three blocks committed and held, the receive clock stopped, then a 100
        us lock loss. For 60 us after the SDRAM power-up with the clock still
@@ -1351,11 +1352,7 @@ can run one alone with ``--tests``, for example
        frame of the run may carry less credit than an earlier credit or
        status frame of its stream.
      - MAC, Kept registers and Framer; Framing
-     - fails on the RTL of the base commit. On ``a98071c`` (548 s, 1,379 us)
-       every one of the four resets was followed 3.5 us after the write by a
-       status frame of the old stream (code 0 and stream 0 after the first,
-       code 8 of the previous abort after the others), and the code-8 frame
-       of the new stream came 0.7 to 6.5 us after it. No credit frame fell.
+     - pass in the release 1.3 run (373 s, 1,377 us)
    * - ``lock_loss_rx_stopped_status`` (``test_recovery.py``)
      - A stream of six 4 KB blocks, the receive clock stopped 90 us into it
        and a 100 us PLL lock loss that loses the SDRAM contents. When the
@@ -1363,29 +1360,18 @@ can run one alone with ``--tests``, for example
        stream raised by one, the abort count must rise by one, no credit
        frame may fall, and every block must complete.
      - MAC, SDRAM contents loss and Kept registers
-     - pass on ``0334a14`` (334 s, 1,038 us), the RTL of the base commit,
-       which shows the checks passing where the ``tx`` reset of the lock
-       loss drops the old receive report
+     - pass in the release 1.3 run (223 s, 1,038 us)
    * - ``maintenance_rx_stopped_status`` (``test_recovery.py``)
      - The same, with the contents lost by entering and leaving maintenance
        while the receive clock is stopped, which resets no domain, and with
        the engine free to take blocks throughout.
      - MAC, SDRAM contents loss and Kept registers
-     - fails on the RTL of the base commit. On ``0334a14`` (367 s, 1,189 us)
-       a status frame with code 0 and stream 0 left 20.9 us after the
-       clock's return, then one with code 12 and stream 3 at 25.7 us. The
-       abort count rose by three and no code-14 frame came. The code-12
-       abort was not examined. It resembles the outcome of
-       ``maintenance_blocks_in_flight``, a maintenance entry while the engine
-       reads the input ring.
+     - pass in the release 1.3 run (197 s, 731 us)
    * - ``maintenance_rx_stopped_held`` (``test_recovery.py``)
      - The same, with dispatch held from before the stream until the status
        frame is in, so that the engine reads nothing of the lost ring.
      - MAC, SDRAM contents loss and Kept registers
-     - fails on the RTL of the base commit. On ``4235663`` (200 s, 616 us)
-       a status frame with code 0 and stream 0 left 20.9 us after the
-       clock's return, then the code-14 frame of stream 1 at 25.7 us, with
-       one abort
+     - pass in the release 1.3 run (186 s, 732 us)
    * - ``skip_then_resend`` (``test_recovery.py``)
      - Eight blocks of 939 bytes, the slot descriptor of block 3 spoilt as it
        is written and every acknowledge of the host held. The status frame
@@ -1398,10 +1384,7 @@ can run one alone with ``--tests``, for example
        released every block must then complete, and no output frame may
        arrive twice except those that had arrived before the resend.
      - MAC, Kept registers and Slot errors
-     - fails on the RTL of the base commit. On ``0334a14`` (131 s, 435 us)
-       ``TX_SLOT_ERRORS`` read 2 at 435.4 us, a status frame with code 13,
-       stream 2 and offset 3 had left, the abort count was 2, and no output
-       of block 4 followed the resend
+     - pass in the release 1.3 run (81 s, 373 us)
    * - ``resend_skip_ack_back_to_back`` (``test_recovery.py``)
      - The same slot error. A resend naming block 3, the skip and an
        acknowledge naming block 3 are sent back to back while the harness
@@ -1409,11 +1392,7 @@ can run one alone with ``--tests``, for example
        later, so that the skip crosses first. The checks are those of
        ``skip_then_resend``.
      - MAC, Kept registers and Slot errors
-     - fails on the RTL of the base commit. On ``8770448`` (154 s, 438 us)
-       ``TX_SLOT_ERRORS`` read 2, a status frame with code 13, stream 2 and
-       offset 3 had left, and no output of block 4 followed. Sent without
-       the hold, the resend crossed ahead of the skip and the slot checks
-       passed.
+     - pass in the release 1.3 run (77 s, 372 us)
 
 Ring pointer and restart tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1448,7 +1427,7 @@ of cycles before the spool ports return. You run it with
        first credit frame, sends the next stream, whose blocks must match the
        model.
      - Clocks and resets; Clock and Reset Plan, Ring pointers
-     - fails on the RTL of the base commit
+     - pass in the release 1.3 run (288 s, 1,138 us)
    * - ``maintenance_blocks_in_flight`` (``test_maintenance.py``)
      - Twelve blocks of 100 to 3,000 bytes are sent back to back, the host
        holds its input 100 us later, and maintenance is entered while the
@@ -1460,7 +1439,7 @@ of cycles before the spool ports return. You run it with
        must come back after the host sends it again, and the whole ring must
        come back in credit.
      - Knobs, Resets and requests that meet; MAC, Streams and aborts
-     - fails on the RTL of the base commit
+     - pass in the release 1.3 run (256 s, 1,020 us)
    * - ``make engine-rewind``
      - 630 trials, each with three blocks in flight, a bad record and one
        block after it. Both spool ports go down for 6 to 35 cycles after
@@ -1476,8 +1455,8 @@ of cycles before the spool ports return. You run it with
        cycle after ``ring_lost`` rises, the slots must equal the model, and
        a later bad record must raise ``record_abort`` again at its own unit.
      - Engine, Errors
-     - fails on the RTL of the base commit, and the contents-loss trials fail
-       with ``ring_lost`` held low
+     - pass in the release 1.3 run (1,170 trials, 12.4 s of simulation);
+       the contents-loss trials fail with ``ring_lost`` held low
    * - ``record_abort_contents_loss`` (``test_recovery.py``)
      - Four blocks of 100, 3,000, 3,000 and 300 bytes are sent, and one bit
        of the magic value of the fourth descriptor is flipped as it is
@@ -1494,7 +1473,7 @@ of cycles before the spool ports return. You run it with
        abort, and every block must match the model.
      - Engine, Errors; Knobs, Resets and requests that meet; MAC, Streams
        and aborts
-     - fails on the RTL of the base commit
+     - pass in the release 1.3 run (245 s, 1,020 us)
    * - ``record_abort_contents_loss_rx_reset`` (``test_recovery.py``)
      - The same, with the receive clock running and ``rx`` held in reset
        instead. The four blocks are committed with dispatch held. A write to
@@ -1504,7 +1483,7 @@ of cycles before the spool ports return. You run it with
        ``rx`` reset is released while it is held.
      - Engine, Errors; Knobs, Resets and requests that meet; MAC, Streams
        and aborts
-     - fails on the RTL of the base commit
+     - pass in the release 1.3 run (252 s, 1,019 us)
 
 Both ``record_abort_contents_loss`` tests reach their case by design, not by
 chance. The host drops every output frame of the first four blocks, so after
@@ -1520,7 +1499,10 @@ with the case not reached if a record ends at ``record_unit`` or
 ``record_block``, ``in_commit_core`` and ``in_free_core`` at the entry.
 
 How the first three tests failed on the RTL of release 1.2 is in the run
-record "Defects of Release 1.2 and Their Tests". No test here presses the
+record "Defects of Release 1.2 and Their Tests", and how the two
+``record_abort_contents_loss`` tests and the contents-loss trials failed
+before the engine took ``ring_lost`` is in the run record "A Waiting
+Bad-Record Abort at a Contents Loss". No test here presses the
 reset pin during the PLL relock of an earlier press, or enters maintenance
 at more than one point of a stream, and the rewind sweep runs in the ASIC
 wrapper view only, with one seed and 10 % random stalls.
@@ -1628,19 +1610,14 @@ Results
 Release run
 ~~~~~~~~~~~
 
-The release 1.2 run of commit ``2bff542`` (run record "Release 1.2") ran the
+The release 1.3 run of commit ``f606009`` (run record "Release 1.3") ran the
 whole set with ``make top-coverage`` in the line-coverage build, nine tests
-at a time, from a clean checkout. Of the 78 runs, 76 passed and 2 failed
-(``maintenance_drops_spool`` and ``sdram_scan_moved_window``), and the lines
-of the RTL are covered to 98.2 % (2,275 of 2,316 points). Both failures are
-in the testbench: the first compared SDRAM model figures that a restart
-without the power-up wait does not change, and the second emulated a lock
-loss by resetting the PLL model, which cleared its dynamic phase (see
-"Fixes after the release run" below). The runs with the longest simulated
-time started first. The two ``formal_replay`` runs are the spool
+at a time, from a clean checkout. All 91 runs passed, and the lines of the
+RTL are covered to 98.3 % (2,298 of 2,338 points). The runs with the longest
+simulated time started first. The two ``formal_replay`` runs are the spool
 counterexamples of ``tests/cases/formal``.
 
-.. list-table:: Top-level set, release 1.2 run
+.. list-table:: Top-level set, release 1.3 run
    :header-rows: 1
    :widths: 46 10 14 12
 
@@ -1651,348 +1628,374 @@ counterexamples of ``tests/cases/formal``.
    * - ``speed_10``
      - pass
      - 1,033
-     - 193
+     - 166
    * - ``bad_input_record``
      - pass
      - 1,018
-     - 297
+     - 275
    * - ``phy_interrupt``
      - pass
      - 1,473
-     - 424
+     - 396
    * - ``slot_write_before_read``
      - pass
      - 809
-     - 256
+     - 243
    * - ``stalled_partial_block``
      - pass
      - 2,169
-     - 661
+     - 560
    * - ``link_down_limit_100``
      - pass
      - 3,686
-     - 869
+     - 678
    * - ``trace_sequence``
      - pass
      - 1,624
-     - 642
-   * - ``trace_event_codes``
-     - pass
-     - 1,421
-     - 568
+     - 439
    * - ``trace_losses``
      - pass
      - 1,272
-     - 560
+     - 354
+   * - ``trace_event_codes``
+     - pass
+     - 1,421
+     - 368
    * - ``credit_frame_lost``
      - pass
      - 3,132
-     - 1,056
+     - 805
    * - ``trace_full_rate``
      - pass
      - 2,668
-     - 1,087
+     - 846
    * - ``rx_scan_moved_window``
      - pass
      - 781
-     - 223
-   * - ``abort_credit_restart``
+     - 202
+   * - ``sdram_scan_moved_window``
      - pass
-     - 4,020
-     - 1,293
+     - 1,658
+     - 454
+   * - ``sdram_round_trip_band``
+     - pass
+     - 1,327
+     - 349
    * - ``maintenance_drops_spool``
-     - FAIL
-     - 1,019
-     - 294
-   * - ``contents_loss_rx_stopped``
      - pass
-     - 1,018
-     - 228
-   * - ``rx_delay_survives_resets``
-     - pass
-     - 1,269
-     - 399
+     - 1,020
+     - 272
    * - ``link_loss_frame20``
      - pass
      - 4,018
-     - 1,352
-   * - ``sdram_round_trip_band``
+     - 1,055
+   * - ``abort_credit_restart``
      - pass
-     - 1,525
-     - 487
+     - 4,020
+     - 1,056
+   * - ``contents_loss_rx_stopped``
+     - pass
+     - 1,018
+     - 215
+   * - ``rx_delay_survives_resets``
+     - pass
+     - 1,269
+     - 351
+   * - ``knob_write_while_stepping``
+     - pass
+     - 497
+     - 130
    * - ``trace_sequence_window_end``
      - pass
      - 1,172
-     - 362
-   * - ``knob_write_while_stepping``
-     - pass
-     - 695
-     - 219
-   * - ``basic``
-     - pass
-     - 428
-     - 140
-   * - ``truncated_frame``
-     - pass
-     - 372
-     - 120
-   * - ``bad_fcs_last_frame``
-     - pass
-     - 442
-     - 145
-   * - ``out_of_sequence_frame``
-     - pass
-     - 452
-     - 141
-   * - ``stalls``
-     - pass
-     - 577
-     - 187
+     - 307
    * - ``trace_wrap_late_trigger``
      - pass
      - 720
-     - 238
+     - 200
+   * - ``maintenance_rx_stopped_held``
+     - pass
+     - 732
+     - 186
+   * - ``maintenance_rx_stopped_status``
+     - pass
+     - 731
+     - 197
+   * - ``lock_loss_rx_stopped_status``
+     - pass
+     - 1,038
+     - 223
+   * - ``maintenance_blocks_in_flight``
+     - pass
+     - 1,020
+     - 256
+   * - ``basic``
+     - pass
+     - 428
+     - 99
+   * - ``reset_pin_ring_pointers``
+     - pass
+     - 1,138
+     - 288
+   * - ``record_abort_contents_loss``
+     - pass
+     - 1,020
+     - 245
+   * - ``record_abort_contents_loss_rx_reset``
+     - pass
+     - 1,019
+     - 252
+   * - ``truncated_frame``
+     - pass
+     - 372
+     - 87
+   * - ``bad_fcs_last_frame``
+     - pass
+     - 442
+     - 114
+   * - ``out_of_sequence_frame``
+     - pass
+     - 452
+     - 108
+   * - ``stalls``
+     - pass
+     - 577
+     - 150
    * - ``reset_core_midtraffic``
      - pass
      - 435
-     - 132
-   * - ``reset_tx_midtraffic``
-     - pass
-     - 410
-     - 121
+     - 104
    * - ``reset_mem_midtraffic``
      - pass
      - 435
-     - 137
-   * - ``reset_rx_midtraffic``
+     - 107
+   * - ``rx_reset_status_order``
      - pass
-     - 415
-     - 127
-   * - ``reset_usb_midtraffic``
+     - 1,377
+     - 373
+   * - ``reset_tx_midtraffic``
      - pass
-     - 402
-     - 117
+     - 410
+     - 100
    * - ``identification``
      - pass
      - 39
-     - 14
-   * - ``core_reset_register_access``
+     - 8
+   * - ``reset_rx_midtraffic``
      - pass
-     - 397
-     - 114
-   * - ``core_reset_between_blocks``
+     - 415
+     - 101
+   * - ``reset_usb_midtraffic``
      - pass
-     - 493
-     - 150
+     - 402
+     - 102
    * - ``formal_replay:tests/cases/formal/spool/stale_commit.txt``
      - pass
      - 248
-     - 76
+     - 55
+   * - ``core_reset_between_blocks``
+     - pass
+     - 493
+     - 113
+   * - ``core_reset_register_access``
+     - pass
+     - 397
+     - 97
    * - ``formal_replay:tests/cases/formal/spool/lost_block_credit.txt``
      - pass
      - 372
-     - 115
+     - 89
    * - ``output_resend_after_link``
      - pass
      - 498
-     - 152
+     - 125
    * - ``drifting_clocks``
      - pass
      - 452
-     - 141
+     - 110
    * - ``register_map``
      - pass
      - 306
-     - 98
+     - 69
    * - ``held_data_planted``
      - pass
      - 233
-     - 74
+     - 49
    * - ``register_write_errors``
      - pass
      - 444
-     - 142
+     - 105
    * - ``first_access_after_reset``
      - pass
-     - 649
-     - 201
+     - 454
+     - 104
    * - ``conflict_counters``
      - pass
      - 779
-     - 267
+     - 197
    * - ``rx_clock_stop``
      - pass
      - 583
-     - 164
+     - 133
    * - ``usb_clock_stop``
      - pass
      - 480
-     - 131
-   * - ``speed_change_midstream``
-     - pass
-     - 1,397
-     - 315
+     - 102
    * - ``pll_lock_loss``
      - pass
      - 578
-     - 158
+     - 133
+   * - ``speed_change_midstream``
+     - pass
+     - 1,397
+     - 228
    * - ``mdio_registers_and_link``
      - pass
      - 1,194
-     - 322
+     - 255
    * - ``inband_down_wins``
      - pass
      - 1,195
-     - 329
+     - 251
    * - ``trace_lines_up``
      - pass
      - 1,294
-     - 405
-   * - ``slot_error_flag``
-     - pass
-     - 429
-     - 123
-   * - ``speed_100``
-     - pass
-     - 2,599
-     - 516
+     - 300
    * - ``speed_change_link_up``
      - pass
      - 969
-     - 231
-   * - ``pll_lock_loss_10us``
+     - 172
+   * - ``slot_error_flag``
      - pass
-     - 1,124
-     - 327
+     - 429
+     - 88
    * - ``last_ack_sweep``
      - pass
      - 363
-     - 97
-   * - ``sdram_scan_moved_window``
-     - FAIL
-     - 4,768
-     - 1,626
+     - 77
+   * - ``pll_lock_loss_10us``
+     - pass
+     - 1,124
+     - 233
    * - ``pll_lock_loss_100us``
      - pass
      - 1,123
-     - 312
-   * - ``frame_buffer_overrun``
+     - 217
+   * - ``speed_100``
      - pass
-     - 1,019
-     - 295
+     - 2,599
+     - 388
    * - ``phase_write_outside_maintenance``
      - pass
      - 322
-     - 82
-   * - ``last_ack_during_abort``
+     - 70
+   * - ``frame_buffer_overrun``
      - pass
-     - 1,020
-     - 276
+     - 1,019
+     - 218
    * - ``rx_clock_stop_autoneg``
      - pass
      - 1,707
-     - 342
-   * - ``link_loss_no_stream``
-     - pass
-     - 723
-     - 190
+     - 259
    * - ``sdram_late_refresh``
      - pass
      - 530
-     - 140
+     - 110
+   * - ``last_ack_during_abort``
+     - pass
+     - 1,020
+     - 205
+   * - ``link_loss_no_stream``
+     - pass
+     - 723
+     - 152
    * - ``rx_reset_no_stream``
      - pass
      - 668
-     - 164
-   * - ``skip_then_ack_in_crossing`` (before the checks from the release of
-       the skip to the end were added, see `Release 1.2 tests`_)
+     - 139
+   * - ``skip_then_ack_in_crossing``
      - pass
-     - 402
-     - 94
+     - 403
+     - 84
    * - ``slot_restart_while_stopped``
      - pass
      - 511
-     - 123
+     - 104
+   * - ``skip_then_resend``
+     - pass
+     - 373
+     - 81
    * - ``bad_record_length``
      - pass
      - 1,019
-     - 256
+     - 206
+   * - ``resend_skip_ack_back_to_back``
+     - pass
+     - 372
+     - 77
+   * - ``reset_pin_closes_rows``
+     - pass
+     - 340
+     - 74
    * - ``bad_record_after_core_reset``
      - pass
      - 1,019
-     - 249
+     - 210
+   * - ``maintenance_leave_closes_rows``
+     - pass
+     - 363
+     - 84
    * - ``bad_record_rx_reset_before_rewind``
      - pass
      - 1,020
-     - 267
+     - 223
    * - ``in_commit_rewind``
      - pass
-     - 1,018
-     - 251
+     - 1,019
+     - 214
+   * - ``contents_loss_during_drain``
+     - pass
+     - 1,019
+     - 229
    * - ``offload_core_reset_midtransfer``
      - pass
      - 651
-     - 169
-   * - ``trace_capture_offload``
-     - pass
-     - 1,078
-     - 286
-   * - ``offload_usb_reset_midtransfer``
-     - pass
-     - 975
-     - 250
-   * - ``trace_offload_mem_reset``
-     - pass
-     - 681
-     - 183
+     - 147
    * - ``bad_slot_descriptor``
      - pass
      - 2,020
-     - 507
+     - 429
+   * - ``beats_under_mixed_traffic``
+     - pass
+     - 950
+     - 221
+   * - ``trace_offload_mem_reset``
+     - pass
+     - 681
+     - 154
+   * - ``offload_usb_reset_midtransfer``
+     - pass
+     - 975
+     - 212
+   * - ``trace_capture_offload``
+     - pass
+     - 1,078
+     - 247
    * - ``trace_offload_beside_capture``
      - pass
      - 1,215
-     - 359
-   * - ``contents_loss_during_drain``
-     - pass
-     - 2,019
-     - 563
+     - 264
    * - ``trace_wrap_offload_armed``
      - pass
-     - 998
-     - 336
+     - 1,001
+     - 229
 
-Fixes after the release run
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Line coverage over these 91 runs is above the 90 % target. The modules below
+95 % are listed here, and the generated table after it gives every line
+that no run reached, with the reason class of
+``tb/top/coverage_reasons.tsv``.
 
-Both failures of the release run were faults of the testbench, and
-``7e03fd2`` and ``9444d1d`` fixed them:
-
-- The harness emulated a PLL lock loss by forcing the PLL model's RST,
-  which also cleared the model's dynamic phase steps, while the knob
-  controller keeps its count through a lock loss as the design assumes. After
-  the lock loss of ``sdram_scan_moved_window`` the SDRAM clock was back at
-  the static phase on a board that needs phase 8 on edge 1, every read beat
-  missed the capture window, and the stream aborted again and again with
-  code 12. The harness now forces a model-only ``unlock`` net, which drops
-  the lock and stops the outputs without RST, and the model's restarted
-  outputs start at the phase that they had reached.
-- ``maintenance_drops_spool`` took a knob restart in maintenance to be seen
-  by the SDRAM model's power-up figures, which a restart without the 200 us
-  wait leaves unchanged. The model now counts mode-register loads, and the
-  test sees one per restart.
-
-On ``7e03fd2`` ``maintenance_drops_spool`` (264 s), ``pll_lock_loss_10us``
-(296 s) and ``rx_delay_survives_resets`` (327 s) passed, and on
-``9444d1d`` ``sdram_scan_moved_window`` (500 s) passed with those two
-again. The rest of the set was not run again on those commits.
-
-Line coverage over these 78 runs is 98.2 % (2,275 of 2,316 points), above
-the 90 % target. The modules below 95 % are listed here, and the generated
-table after it gives every line that no run reached, with the reason class
-of ``tb/top/coverage_reasons.tsv``.
-
-.. list-table:: Modules below 95 %, release 1.2 run
+.. list-table:: Modules below 95 %, release 1.3 run
    :header-rows: 1
 
    * - Module
@@ -2935,14 +2938,14 @@ allows one unit for the prescaler of the counter.
        100 us of its ACTIVE and none before 42 ns, before and after the press,
        and the SDRAM must run again and hold a word.
      - SDRAM Spool, SDRAM timing (tRAS)
-     - fails on the RTL of the base commit
+     - pass in the release 1.3 run (74 s, 340 us)
    * - ``maintenance_leave_closes_rows``
      - After traffic, maintenance is entered, a word is written through the
        access registers right after a refresh, and maintenance is left with
        that row open and no refresh between. The same row rule must hold, and
        a block must pass through the ports afterwards.
      - SDRAM Spool, SDRAM timing (tRAS); Run-Time Knobs, Leaving
-     - fails on the RTL of the base commit
+     - pass in the release 1.3 run (84 s, 363 us)
    * - ``beats_under_mixed_traffic``
      - Three blocks are written to the input ring with dispatch held, so
        that only input writes move. Then eleven more follow with dispatch
@@ -2953,7 +2956,7 @@ allows one unit for the prescaler of the counter.
        the model.
      - SDRAM Spool and Clock Crossings, Registers; Interfaces, Registers
        against the data path
-     - fails on the RTL of the base commit
+     - pass in the release 1.3 run (221 s, 950 us)
 
 The row check of the model applies to every test. It was seen to fail on
 bad input through ``make sdram-model`` and its two planted faults, and how
