@@ -478,6 +478,7 @@ module tb_engine;
     integer    down_first;
     integer    down_last;
     integer    trials;
+    integer    lost_trials;
     integer    since;
     integer    word;
     integer    total_units;
@@ -503,23 +504,78 @@ module tb_engine;
         end
     endtask
 
-    // Write the slots of a finished trial to the dump
-    task dump_trial;
+    // Begin a message with the name of the trial
+    task show_trial;
+        input         lost;
+        input integer first;
+        input integer second;
+        if (lost)
+            $write("tb_engine: lost delay %0d, %0d cycles: ", first, second);
+        else
+            $write("tb_engine: offset %0d, down %0d: ", first, second);
+    endtask
+
+    // Wait for the end of the abort, then send the record again mended
+    task resend_record;
         input         lost;
         input integer first;
         input integer second;
         begin
-            repeat (20) @(posedge clk);
-            if (lost)
-                $fdisplay(file, "lost %0d %0d %05x", first, second, base_out);
-            else
-                $fdisplay(file, "trial %0d %0d %05x", first, second, base_out);
-            for (word = 0; word < 8 * slot_total; word = word + 1) begin
-                slot_unit = base_out + word[22:3];
-                $fdisplay(file, "%016x", memory[memory_index({2'b01, slot_unit[18:0]}, word[2:0])]);
+            since = 0;
+            while (!stopped && record_abort && since < 20000) begin
+                @(posedge clk);
+                since = since + 1;
             end
-            base_in  = base_in + total_units[19:0];
-            base_out = base_out + slot_total[19:0];
+            if (!stopped && record_abort) begin
+                show_trial(lost, first, second);
+                $display("record_abort still high 20000 cycles after the rewind");
+                errors = errors + 1;
+                stopped = 1'b1;
+            end
+            if (!stopped) begin
+                repeat (20) @(posedge clk);
+                memory[memory_index({2'b00, record_unit[18:0]}, 3'd0)] =
+                    memory[memory_index({2'b00, record_unit[18:0]}, 3'd0)] ^ 64'h0100;
+                in_commit <= base_in + total_units[19:0];
+            end
+        end
+    endtask
+
+    // Wait for the last slot, then write the slots of the trial to the dump
+    task finish_trial;
+        input         lost;
+        input integer first;
+        input integer second;
+        begin
+            since = 0;
+            while (!stopped && !(pointers_valid && out_done == base_out + slot_total[19:0]) && since < 100000) begin
+                @(posedge clk);
+                since = since + 1;
+            end
+            if (!stopped && since == 100000) begin
+                show_trial(lost, first, second);
+                $display("blocks stopped, out_done %h after 100000 cycles, expected %h",
+                         out_done, base_out + slot_total[19:0]);
+                errors = errors + 1;
+                stopped = 1'b1;
+            end
+            if (!stopped) begin
+                repeat (20) @(posedge clk);
+                if (lost)
+                    $fdisplay(file, "lost %0d %0d %05x", first, second, base_out);
+                else
+                    $fdisplay(file, "trial %0d %0d %05x", first, second, base_out);
+                for (word = 0; word < 8 * slot_total; word = word + 1) begin
+                    slot_unit = base_out + word[22:3];
+                    $fdisplay(file, "%016x", memory[memory_index({2'b01, slot_unit[18:0]}, word[2:0])]);
+                end
+                base_in  = base_in + total_units[19:0];
+                base_out = base_out + slot_total[19:0];
+                if (lost)
+                    lost_trials = lost_trials + 1;
+                else
+                    trials = trials + 1;
+            end
         end
     endtask
 
@@ -559,42 +615,8 @@ module tb_engine;
             end
 
             // Send the record again once the engine has restarted
-            since = 0;
-            while (!stopped && record_abort && since < 20000) begin
-                @(posedge clk);
-                since = since + 1;
-            end
-            if (!stopped && record_abort) begin
-                $display("tb_engine: offset %0d, down %0d: record_abort still high 20000 cycles after the rewind",
-                         offset, down);
-                errors = errors + 1;
-                stopped = 1'b1;
-            end
-            if (!stopped) begin
-                repeat (20) @(posedge clk);
-                memory[memory_index({2'b00, record_unit[18:0]}, 3'd0)] =
-                    memory[memory_index({2'b00, record_unit[18:0]}, 3'd0)] ^ 64'h0100;
-                in_commit <= base_in + total_units[19:0];
-            end
-
-            // Wait for the last slot
-            since = 0;
-            while (!stopped && !(pointers_valid && out_done == base_out + slot_total[19:0]) && since < 100000) begin
-                @(posedge clk);
-                since = since + 1;
-            end
-            if (!stopped && since == 100000) begin
-                $display("tb_engine: offset %0d, down %0d: blocks stopped, out_done %h after 100000 cycles, expected %h",
-                         offset, down, out_done, base_out + slot_total[19:0]);
-                errors = errors + 1;
-                stopped = 1'b1;
-            end
-
-            // Dump the slots of the trial
-            if (!stopped) begin
-                dump_trial(1'b0, offset, down);
-                trials = trials + 1;
-            end
+            resend_record(1'b0, offset, down);
+            finish_trial(1'b0, offset, down);
         end
     endtask
 
@@ -619,7 +641,6 @@ module tb_engine;
     integer    lost_cycles;
     integer    lost_first;
     integer    lost_last;
-    integer    lost_trials;
     integer    lost_early;
     integer    lost_late;
     integer    lost_start;
@@ -773,46 +794,13 @@ module tb_engine;
                 end
             end
 
-            // Rewind to the second record and send it again
+            // Rewind to the second record, whose unit record_unit holds, and send it again
             if (!stopped) begin
                 repeat (3) @(posedge clk);
                 in_commit <= second_unit;
-                since = 0;
-                while (record_abort && since < 20000) begin
-                    @(posedge clk);
-                    since = since + 1;
-                end
-                if (record_abort) begin
-                    $display("tb_engine: lost delay %0d, %0d cycles: record_abort still high 20000 cycles after the second rewind",
-                             delay, lost_cycles);
-                    errors = errors + 1;
-                    stopped = 1'b1;
-                end
             end
-            if (!stopped) begin
-                repeat (20) @(posedge clk);
-                memory[memory_index({2'b00, second_unit[18:0]}, 3'd0)] =
-                    memory[memory_index({2'b00, second_unit[18:0]}, 3'd0)] ^ 64'h0100;
-                in_commit <= base_in + total_units[19:0];
-            end
-
-            // Wait for the last slot
-            since = 0;
-            while (!stopped && !(pointers_valid && out_done == base_out + slot_total[19:0]) && since < 100000) begin
-                @(posedge clk);
-                since = since + 1;
-            end
-            if (!stopped && since == 100000) begin
-                $display("tb_engine: lost delay %0d, %0d cycles: blocks stopped, out_done %h after 100000 cycles, expected %h",
-                         delay, lost_cycles, out_done, base_out + slot_total[19:0]);
-                errors = errors + 1;
-                stopped = 1'b1;
-            end
-
-            if (!stopped) begin
-                dump_trial(1'b1, delay, lost_cycles);
-                lost_trials = lost_trials + 1;
-            end
+            resend_record(1'b1, delay, lost_cycles);
+            finish_trial(1'b1, delay, lost_cycles);
         end
     endtask
 
