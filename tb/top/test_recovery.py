@@ -754,10 +754,6 @@ async def resend_skip_ack_back_to_back(dut):
     await finish_after_skip(board, failures, sent_before(host, since + 2000))
 
 
-def record_units(length):
-    return 1 + (length + 63) // 64
-
-
 async def watch_record_abort(board, state):
     """Follow the engine's record abort and in_commit_core in every core cycle.
 
@@ -829,7 +825,7 @@ async def record_abort_after_loss(dut, rx_reset):
     blocks = (case_blocks("ci_text_100.bin") + case_blocks("rate_text.bin", count=2, length=3000)
               + case_blocks("ci_random_300.bin"))
     start = await board.read_ok(ENGINE_IN_READ)
-    record_unit = (start + sum(record_units(len(block)) for block in blocks[:3])) & 0xFFFFF
+    record_unit = (start + sum(fr.record_units(len(block)) for block in blocks[:3])) & 0xFFFFF
     first = list(range(host.session.next_block, host.session.next_block + len(blocks)))
     board.arm_sdram_hook(0xFFFF_FFFF_0000_FFFF, first[3] << 32 | RECORD_MAGIC, 0x1)
 
@@ -934,7 +930,7 @@ async def record_abort_after_loss(dut, rx_reset):
     board.arm_sdram_hook(0xFFFF_FFFF_0000_FFFF, later[1] << 32 | RECORD_MAGIC, 0x1)
     ends = []
     for number in resent + later:
-        ends.append(((ends[-1] if ends else pointers[2]) + record_units(len(host.inputs[number]))) & 0xFFFFF)
+        ends.append(((ends[-1] if ends else pointers[2]) + fr.record_units(len(host.inputs[number]))) & 0xFFFFF)
     board.log.info("test: blocks %s sent again as %s from unit 0x%05X, then %s, records ending at %s, bad record "
                    "at 0x%05X", first, resent, pointers[2], later, [hex(end) for end in ends], record_unit)
     if record_unit in ends or pointers[2] == record_unit:

@@ -248,7 +248,7 @@ async def held_records(board, blocks):
     await board.wait_committed(numbers[-1], limit_us=1500)
     units = [await board.read_ok(ENGINE_IN_READ)]
     for block in blocks[:-1]:
-        units.append(units[-1] + 1 + (len(block) + 63) // 64)
+        units.append(units[-1] + fr.record_units(len(block)))
     return numbers, units
 
 
