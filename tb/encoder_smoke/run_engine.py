@@ -227,7 +227,9 @@ def rewind_sweep(args, out, dflc):
     seconds = time.monotonic() - start
     problems += sweep_trials(dump, blocks, expected, {"trial": count, "lost": lost_count})
     lost_lines = [line.split() for line in log if line.startswith("tb_engine:") and " lost trials, " in line]
-    if lost_count and lost_lines:
+    if lost_count and not lost_lines:
+        problems.append("the testbench printed no summary of the ring-loss trials")
+    elif lost_count:
         early, late = int(lost_lines[-1][4]), int(lost_lines[-1][7])
         if early == 0 or late == 0:
             problems.append(f"ring losses met the blocks ahead unfinished in {early} trials "
