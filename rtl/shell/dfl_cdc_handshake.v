@@ -68,7 +68,6 @@ module dfl_cdc_handshake #(
             src_tag         <= 1'b0;
             src_outstanding <= 1'b0;
             src_stale       <= 1'b0;
-            src_request     <= {REQ_WIDTH{1'b0}};
             src_ack_seen    <= 1'b0;
             src_rsp_valid   <= 1'b0;
             response_cdc_data <= {RSP_WIDTH{1'b0}};
@@ -76,7 +75,6 @@ module dfl_cdc_handshake #(
             src_rsp_valid <= 1'b0;
             src_ack_seen  <= src_ack_tag;
             if (src_req_valid && src_req_ready) begin
-                src_request     <= src_req_data;
                 src_tag         <= ~src_tag;
                 src_outstanding <= 1'b1;
             end else if (src_outstanding && src_ack_tag != src_ack_seen && src_ack_tag == src_tag) begin
@@ -96,6 +94,19 @@ module dfl_cdc_handshake #(
         end
     end
 
+    // Keep both held words through a reset. The other side follows into
+    // reset only after its view synchronizer, and in those cycles it can
+    // still take a tag that had arrived, so the word must stay the one that
+    // was sent with it. The tags take one stage more than the view, so a
+    // tag that the reset itself changes never arrives.
+    always @(posedge src_clk)
+        if (src_req_valid && src_req_ready)
+            src_request <= src_req_data;
+
+    always @(posedge dst_clk)
+        if (dst_rsp_valid && (dst_waiting || (dst_pending && dst_req_ready)))
+            dst_response <= dst_rsp_data;
+
     dfl_cdc_sync #(.STAGES(3)) u_req_tag (.clk(dst_clk), .rst_n(dst_rst_all_n), .d(src_tag), .q(dst_req_tag));
     dfl_cdc_sync #(.STAGES(3)) u_ack_tag (.clk(src_clk), .rst_n(src_rst_all_n), .d(dst_ack_tag), .q(src_ack_tag));
 
@@ -109,7 +120,6 @@ module dfl_cdc_handshake #(
             dst_pending      <= 1'b0;
             dst_waiting      <= 1'b0;
             request_cdc_data <= {REQ_WIDTH{1'b0}};
-            dst_response     <= {RSP_WIDTH{1'b0}};
             dst_ack_tag      <= 1'b0;
         end else begin
             if (!dst_pending && !dst_waiting && dst_up && dst_req_tag != dst_tag) begin
@@ -123,7 +133,6 @@ module dfl_cdc_handshake #(
             end
             if (dst_rsp_valid && (dst_waiting || (dst_pending && dst_req_ready))) begin
                 dst_waiting  <= 1'b0;
-                dst_response <= dst_rsp_data;
                 dst_ack_tag  <= dst_tag;
             end
         end

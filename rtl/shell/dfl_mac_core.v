@@ -194,42 +194,92 @@ module dfl_mac_core #(
     wire [19:0] rewind_unit;
     wire [31:0] rewind_block;
 
-    // Send each rise of the engine's bad-record flag once, with its unit
-    // and block, through a handshake. The request waits while rx is in reset.
-    reg         record_launched;
+    // Send each rise of the engine's bad-record flag with its unit and
+    // block through a handshake. The request waits while rx is in reset.
+    // A reset of either side drops a request that has not been
+    // acknowledged, so it is sent again once the crossing is back up. Each
+    // rise carries a new serial bit, and rx ignores a request whose serial
+    // it has already taken, because the acknowledge of a request that did
+    // arrive can still be lost in the reset.
+    reg         record_numbered;
+    reg         record_number_now;
+    reg         record_sent;
+    reg         record_delivered;
+    reg         record_serial;
+    wire        record_src_up;
     wire        record_src_ready;
+    wire        record_src_answer;
+    wire        record_send = record_abort_core && record_numbered && !record_number_now && !record_sent;
 
     always @(posedge clk_core or negedge core_rst_n) begin
-        if (!core_rst_n)
-            record_launched <= 1'b0;
-        else if (!record_abort_core)
-            record_launched <= 1'b0;
-        else if (record_src_ready)
-            record_launched <= 1'b1;
+        if (!core_rst_n) begin
+            record_numbered   <= 1'b0;
+            record_number_now <= 1'b0;
+            record_sent       <= 1'b0;
+            record_delivered  <= 1'b0;
+        end else if (!record_abort_core) begin
+            record_numbered   <= 1'b0;
+            record_number_now <= 1'b0;
+            record_sent       <= 1'b0;
+            record_delivered  <= 1'b0;
+        end else begin
+            record_numbered   <= 1'b1;
+            record_number_now <= !record_numbered;
+            if (record_src_answer)
+                record_delivered <= 1'b1;
+            if (record_send && record_src_ready)
+                record_sent <= 1'b1;
+            else if (!record_src_up && !record_delivered)
+                record_sent <= 1'b0;
+        end
     end
 
+    // Number each rise. The serial survives core and rx resets, and it
+    // toggles only from a flop that the core reset clears, so that the
+    // first edge after a reset-pin press cannot move it.
+    always @(posedge clk_core or negedge ring_rst_n) begin
+        if (!ring_rst_n)
+            record_serial <= 1'b0;
+        else if (record_number_now)
+            record_serial <= !record_serial;
+    end
+
+    wire        record_arrived;
+    wire        record_request_serial;
+    reg         record_serial_rx;
+
     /* verilator lint_off PINCONNECTEMPTY */
-    dfl_cdc_handshake #(.REQ_WIDTH(52), .RSP_WIDTH(1)) u_record (
+    dfl_cdc_handshake #(.REQ_WIDTH(53), .RSP_WIDTH(1)) u_record (
         .src_clk       (clk_core),
         .src_rst_n     (core_rst_n),
-        .src_up        (),
-        .src_req_valid (record_abort_core && !record_launched),
+        .src_up        (record_src_up),
+        .src_req_valid (record_send),
         .src_req_ready (record_src_ready),
-        .src_req_data  ({record_unit_core, record_block_core}),
+        .src_req_data  ({record_serial, record_unit_core, record_block_core}),
         .src_cancel    (1'b0),
         .src_busy      (),
-        .src_rsp_valid (),
+        .src_rsp_valid (record_src_answer),
         .src_rsp_data  (),
         .dst_clk       (clk_rx),
         .dst_rst_n     (rx_rst_n),
         .dst_up        (),
-        .dst_req_valid (record_request),
+        .dst_req_valid (record_arrived),
         .dst_req_ready (1'b1),
-        .dst_req_data  ({record_request_unit, record_request_block}),
-        .dst_rsp_valid (record_request),
+        .dst_req_data  ({record_request_serial, record_request_unit, record_request_block}),
+        .dst_rsp_valid (record_arrived),
         .dst_rsp_data  (1'b0)
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // Drop a request sent again after rx had taken it
+    always @(posedge clk_rx or negedge ring_rst_n) begin
+        if (!ring_rst_n)
+            record_serial_rx <= 1'b0;
+        else if (record_arrived)
+            record_serial_rx <= record_request_serial;
+    end
+
+    assign record_request = record_arrived && record_request_serial != record_serial_rx;
 
     // Take the transmit report. It carries the contents loss count, because
     // the receive clock can be stopped for as long as sdram_cold is high.
