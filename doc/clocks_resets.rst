@@ -571,7 +571,13 @@ No register bit holds a reset, so a domain can never lock itself out.
 
 Crossing FIFOs and handshakes take both resets. Each resets both of its sides
 whenever either side is in reset and holds both sides not ready until both
-have left reset.
+have left reset. The side that did not reset follows two of its own cycles
+later, after its view synchronizer, and in those cycles it can still take a
+request or an acknowledge whose tag had arrived. The handshake therefore
+keeps its request and response words through a reset, so that such a
+transfer copies the word that was sent with the tag. Its tags pass three
+stages against the view's two, so a tag that the reset itself changes never
+reaches the other side before that side is in reset.
 
 Ring pointers
 ~~~~~~~~~~~~~

@@ -283,8 +283,8 @@ port's up flag through the same two registers.
 Kept registers
 ~~~~~~~~~~~~~~
 
-These registers survive resets of ``rx`` and ``tx``. They are cleared only by
-``ring_rst_n``.
+These registers survive resets of ``rx``, ``tx`` and ``core``. They are
+cleared only by ``ring_rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +313,9 @@ These registers survive resets of ``rx`` and ``tx``. They are cleared only by
    * - last contents loss taken
      - rx
      - every loss runs exactly one abort, also after an ``rx`` reset
+   * - bad-record serial, last bad-record serial taken
+     - core, rx
+     - a bad-record request sent again after a reset runs no second abort
    * - the four pointer crossings
      - both sides
      - a domain reset never shows the other side a pointer of zero
@@ -335,15 +338,27 @@ Bad input records
 The engine holds ``record_abort_core`` high from the cycle after it meets a
 bad record until it has seen ``in_commit`` back at the record. Unit and block
 are set a cycle before the flag and held while it is high. The MAC carries
-them into ``rx`` through a ``dfl_cdc_handshake``, launched once for each rise
-of the flag, so the 53 bits arrive together with their request and no bit
-relies on settling ahead of a synchronizer. The request waits while ``rx``
-is in reset, because the handshake holds its source not ready until both
-sides are up. The receive side keeps the request, with its unit and block,
-in registers that only ``ring_rst_n`` clears, runs the code-12 abort from
-them and clears them at the rewind. An ``rx`` reset after the request has
-arrived therefore runs the code-8 abort first and the code-12 abort after
-it, and an ``rx`` reset after the rewind runs no second code-12 abort,
+them into ``rx`` through a ``dfl_cdc_handshake`` together with a serial bit
+that changes at each rise of the flag, so the request and its 53 bits arrive
+together and no bit relies on settling ahead of a synchronizer. The request
+waits while ``rx`` is in reset, because the handshake holds its source not
+ready until both sides are up.
+
+A reset of either side of the crossing drops a request that ``rx`` has not
+yet acknowledged, and the MAC sends it again once both sides are back up.
+This includes a request launched while the receive clock is stopped, which
+cannot arrive before the clock loss resets ``rx``. The acknowledge of a
+request that did arrive can be lost in the same reset, so ``rx`` keeps the
+serial of the last request that it took and ignores a request that carries
+the same serial. Both serials are cleared only by ``ring_rst_n``, and the
+MAC's serial changes only when a flop that the ``core`` reset clears sees a
+new rise, so every rise of the flag is taken by ``rx`` exactly once.
+
+The receive side keeps the request, with its unit and block, in registers
+that only ``ring_rst_n`` clears, runs the code-12 abort from them and clears
+them at the rewind. An ``rx`` reset while the request is in flight or after
+it has arrived therefore runs the code-8 abort first and the code-12 abort
+after it, and an ``rx`` reset after the rewind runs no second code-12 abort,
 although the engine's flag may still be high.
 
 A core reset drops a request that has not yet been launched, and the engine
