@@ -339,20 +339,28 @@ The engine holds ``record_abort_core`` high from the cycle after it meets a
 bad record until it has seen ``in_commit`` back at the record. Unit and block
 are set a cycle before the flag and held while it is high. The MAC carries
 them into ``rx`` through a ``dfl_cdc_handshake`` together with a serial bit
-that changes at each rise of the flag, so the request and its 53 bits arrive
-together and no bit relies on settling ahead of a synchronizer. The request
+(below), so the request and its 53 bits arrive together and no bit relies on settling ahead of a synchronizer. The request
 waits while ``rx`` is in reset, because the handshake holds its source not
 ready until both sides are up.
 
-A reset of either side of the crossing drops a request that ``rx`` has not
-yet acknowledged, and the MAC sends it again once both sides are back up.
-This includes a request launched while the receive clock is stopped, which
-cannot arrive before the clock loss resets ``rx``. The acknowledge of a
-request that did arrive can be lost in the same reset, so ``rx`` keeps the
-serial of the last request that it took and ignores a request that carries
-the same serial. Both serials are cleared only by ``ring_rst_n``, and the
-MAC's serial changes only when a flop that the ``core`` reset clears sees a
-new rise, so every rise of the flag is taken by ``rx`` exactly once.
+A reset of either side of the crossing drops a request that has not yet
+arrived, and the MAC sends it again once both sides are back up. This
+includes a request launched while the receive clock is stopped, which cannot
+arrive before the clock loss resets ``rx``. The receive side keeps the serial
+of the last request that it took, and the MAC reads it back through a
+synchronizer. The MAC stops sending a rise again as soon as that serial shows
+it taken, and ``rx`` ignores a request that carries the serial it already
+holds, because the read-back can lag behind a reset. Each rise takes the
+serial that ``rx`` does not hold. It is chosen only while the crossing is
+idle, so no request of an earlier rise can still arrive and change what
+``rx`` holds. A rise that ended before its request arrived, at a contents
+loss or a ``core`` reset, therefore leaves its serial free for the next one.
+A ``core`` reset can still let a request in flight arrive in the two ``rx``
+cycles before the crossing's receive side follows it into reset, and the
+engine takes far longer than that to meet a record again.
+Both serials are cleared only by ``ring_rst_n``, and the MAC's serial loads
+only from a flop that the ``core`` reset clears, so every rise of the flag
+is taken by ``rx`` exactly once.
 
 The receive side keeps the request, with its unit and block, in registers
 that only ``ring_rst_n`` clears, runs the code-12 abort from them and clears

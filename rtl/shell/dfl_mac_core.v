@@ -196,52 +196,53 @@ module dfl_mac_core #(
 
     // Send each rise of the engine's bad-record flag with its unit and
     // block through a handshake. The request waits while rx is in reset.
-    // A reset of either side drops a request that has not been
-    // acknowledged, so it is sent again once the crossing is back up. Each
-    // rise carries a new serial bit, and rx ignores a request whose serial
-    // it has already taken, because the acknowledge of a request that did
-    // arrive can still be lost in the reset.
+    // A reset of either side drops a request that has not arrived, so it is
+    // sent again once the crossing is back up, until rx shows that it has
+    // taken the rise's serial. rx keeps the serial of the last request that
+    // it took and ignores a request that carries it again.
     reg         record_numbered;
     reg         record_number_now;
     reg         record_sent;
-    reg         record_delivered;
     reg         record_serial;
+    wire        record_serial_seen;
     wire        record_src_up;
     wire        record_src_ready;
-    wire        record_src_answer;
-    wire        record_send = record_abort_core && record_numbered && !record_number_now && !record_sent;
+    wire        record_src_busy;
+    wire        record_delivered = record_serial_seen == record_serial;
+    wire        record_send = record_abort_core && record_numbered && !record_number_now && !record_sent
+                              && !record_delivered;
 
+    // Number a rise only with the crossing idle, so that no request of an
+    // earlier rise can still reach rx and change the serial it has taken.
     always @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
             record_numbered   <= 1'b0;
             record_number_now <= 1'b0;
             record_sent       <= 1'b0;
-            record_delivered  <= 1'b0;
         end else if (!record_abort_core) begin
             record_numbered   <= 1'b0;
             record_number_now <= 1'b0;
             record_sent       <= 1'b0;
-            record_delivered  <= 1'b0;
         end else begin
-            record_numbered   <= 1'b1;
-            record_number_now <= !record_numbered;
-            if (record_src_answer)
-                record_delivered <= 1'b1;
+            record_number_now <= !record_numbered && !record_src_busy;
+            if (!record_src_busy)
+                record_numbered <= 1'b1;
             if (record_send && record_src_ready)
                 record_sent <= 1'b1;
-            else if (!record_src_up && !record_delivered)
+            else if (!record_src_up)
                 record_sent <= 1'b0;
         end
     end
 
-    // Number each rise. The serial survives core and rx resets, and it
-    // toggles only from a flop that the core reset clears, so that the
-    // first edge after a reset-pin press cannot move it.
+    // Give each rise the serial that rx has not taken last. The serial
+    // survives core and rx resets, and it loads only from a flop that the
+    // core reset clears, so that the first edge after a reset-pin press
+    // cannot move it.
     always @(posedge clk_core or negedge ring_rst_n) begin
         if (!ring_rst_n)
             record_serial <= 1'b0;
         else if (record_number_now)
-            record_serial <= !record_serial;
+            record_serial <= !record_serial_seen;
     end
 
     wire        record_arrived;
@@ -257,8 +258,8 @@ module dfl_mac_core #(
         .src_req_ready (record_src_ready),
         .src_req_data  ({record_serial, record_unit_core, record_block_core}),
         .src_cancel    (1'b0),
-        .src_busy      (),
-        .src_rsp_valid (record_src_answer),
+        .src_busy      (record_src_busy),
+        .src_rsp_valid (),
         .src_rsp_data  (),
         .dst_clk       (clk_rx),
         .dst_rst_n     (rx_rst_n),
@@ -280,6 +281,8 @@ module dfl_mac_core #(
     end
 
     assign record_request = record_arrived && record_request_serial != record_serial_rx;
+
+    dfl_cdc_sync u_record_seen (.clk(clk_core), .rst_n(ring_rst_n), .d(record_serial_rx), .q(record_serial_seen));
 
     // Take the transmit report. It carries the contents loss count, because
     // the receive clock can be stopped for as long as sdram_cold is high.
