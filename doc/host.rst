@@ -142,7 +142,7 @@ Identification
 When it connects, the tool reads three host port registers and prints one
 line such as::
 
-   identify: image release 1.3, framing version 1, source hash 0x1f2e3d4c
+   identify: image release 1.4, framing version 1, source hash 0x1f2e3d4c
 
 .. list-table::
    :header-rows: 1

@@ -1136,7 +1136,7 @@ carry the RTL merged in ``94d4cfd``.
      - Specification
      - Result
    * - ``identification`` (``test_bringup.py``)
-     - IDENTITY, VERSION 0x0001_0103 and SOURCE_HASH through the bridge.
+     - IDENTITY, VERSION 0x0001_0104 and SOURCE_HASH through the bridge.
        ``flow/source_hash.py`` must print the value that the specification's
        rule gives for the checkout (SHA-256 over path, zero byte, length and
        content of every file under ``rtl`` and ``constraints``), the register

@@ -196,8 +196,8 @@ domain, so the host port checks only that its crossing is up.
      - ``VERSION``
      - read
      - bits 31 to 16 the framing version (1), bits 15 to 8 the release
-       major and bits 7 to 0 the release minor number: 0x0001_0103 for
-       release 1.3
+       major and bits 7 to 0 the release minor number: 0x0001_0104 for
+       release 1.4
    * - 0x008
      - ``SCRATCH``
      - read, write

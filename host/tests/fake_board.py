@@ -16,7 +16,7 @@ MASK64 = (1 << 64) - 1
 class FakeBoard:
     """Registers, capture knobs, SDRAM access and the MAC's answers to probes"""
 
-    def __init__(self, version=0x0001_0103, source_hash=0x1F2E3D4C, identity=reg.IDENTITY_VALUE):
+    def __init__(self, version=0x0001_0104, source_hash=0x1F2E3D4C, identity=reg.IDENTITY_VALUE):
         self.values = {reg.IDENTITY: identity, reg.VERSION: version, reg.SCRATCH: 0, reg.RESET_STATUS: 0}
         if source_hash is not None:
             self.values[reg.SOURCE_HASH] = source_hash

@@ -92,7 +92,7 @@ class Identification(unittest.TestCase):
     def test_release_and_hash(self):
         bridge, _ = fake_bridge()
         image = br.identify(bridge)
-        self.assertEqual(image.describe(), "image release 1.3, framing version 1, source hash 0x1f2e3d4c")
+        self.assertEqual(image.describe(), "image release 1.4, framing version 1, source hash 0x1f2e3d4c")
 
     def test_earlier_image_without_hash(self):
         bridge, _ = fake_bridge(FakeBoard(version=0x0001_0000, source_hash=None))
@@ -120,7 +120,7 @@ class CommandLine(unittest.TestCase):
     def test_identify_over_a_socket(self):
         code, _, err = run_main(["identify", "--bridge", self.socket_path(FakeBoard())])
         self.assertEqual(code, 0, err)
-        self.assertIn("image release 1.3, framing version 1, source hash 0x1f2e3d4c", err)
+        self.assertIn("image release 1.4, framing version 1, source hash 0x1f2e3d4c", err)
 
     def test_refusal_exits_3(self):
         code, _, err = run_main(["identify", "--bridge", self.socket_path(FakeBoard(version=0x0002_0102))])
@@ -213,7 +213,7 @@ class CommandLine(unittest.TestCase):
             os.close(slave)
             os.close(master)
         self.assertEqual(code, 0, err)
-        self.assertIn("release 1.3", err)
+        self.assertIn("release 1.4", err)
 
     def test_missing_bridge_exits_4(self):
         code, _, err = run_main(["identify", "--bridge", "/nonexistent/bridge"])

@@ -45,7 +45,7 @@ module dfl_regbus_host #(
 );
 
     localparam [31:0] IDENTITY = 32'h4446_4C00;
-    localparam [31:0] VERSION = 32'h0001_0103;
+    localparam [31:0] VERSION = 32'h0001_0104;
 
     localparam [7:0] STATUS_OK = 8'h00;
     localparam [7:0] STATUS_NOT_DECODED = 8'h01;

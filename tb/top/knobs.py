@@ -9,7 +9,7 @@ from host import CheckFailure
 # Host port, usb domain
 VERSION = 0x0004
 SOURCE_HASH = 0x002C
-VERSION_EXPECTED = 0x0001_0103
+VERSION_EXPECTED = 0x0001_0104
 
 # Knob target, ref domain
 RX_DELAY = 0x6000

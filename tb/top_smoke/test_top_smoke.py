@@ -81,7 +81,7 @@ async def top_smoke(dut):
     status, identity = await host.read(0x0000)
     check(status == OK and identity == 0x44464C00, f"identity reads 0x{identity:08x}")
     status, version = await host.read(0x0004)
-    check(status == OK and version == 0x00010103, "version reads framing 1, release 1.3")
+    check(status == OK and version == 0x00010104, "version reads framing 1, release 1.4")
 
     # Write and read the scratch register
     check(await host.write(0x0008, 0x12345678) == OK, "scratch write answers")
