@@ -47,7 +47,8 @@ LONG_TESTS = ["phy_interrupt", "link_down_limit_100", "link_loss_frame20", "stal
               "knob_write_while_stepping", "trace_wrap_late_trigger", "reset_pin_ring_pointers",
               "maintenance_blocks_in_flight", "rx_reset_status_order", "lock_loss_rx_stopped_status",
               "maintenance_rx_stopped_status", "maintenance_rx_stopped_held", "record_abort_contents_loss",
-              "record_abort_contents_loss_rx_reset"]
+              "record_abort_contents_loss_rx_reset", "tx_reset_report_zeros_loss", "tx_reset_report_zeros_slot",
+              "record_request_rx_clock_loss"]
 
 
 def module_of(test):
