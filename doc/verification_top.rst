@@ -1498,6 +1498,71 @@ with the case not reached if a record ends at ``record_unit`` or
 ``in_commit_core`` rests there for four cycles. It logs ``record_unit``,
 ``record_block``, ``in_commit_core`` and ``in_free_core`` at the entry.
 
+Crossing reset tests
+~~~~~~~~~~~~~~~~~~~~
+
+The tests below reset one side of a handshake crossing while a request of
+that crossing is in flight, and check that nothing is lost or taken twice.
+Each watches the crossing's launch, take and reset flags through the
+simulator and fails as not reached unless a reset met a request in flight.
+The transmit report crosses every few ``rx`` cycles, so a ``tx`` reset lands
+on one in flight only about once in ten, and both report tests go on
+resetting ``tx`` until three have landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 16 12
+
+   * - Test
+     - What it checks
+     - Specification
+     - Result
+   * - ``record_request_rx_clock_loss`` (``test_crossing_resets.py``)
+     - Three trials of four blocks of 1 to 3,000 bytes, the magic value of
+       the fourth record spoilt as it is written. The receive clock stops at
+       the SDRAM read of that record and stays stopped 14 us, then 45 us,
+       past the 10 us loss limit. In the third trial ``rx`` is reset
+       through ``RESET_CONTROL`` while the clock is stopped. The host holds
+       its input until a status frame comes. A code-8 frame followed by a
+       code-12 frame, or the code-12 frame alone, must name the block before
+       the record two streams on, the abort count must rise by two,
+       ``STATUS`` bit 2 must clear, and every block, the bad one sent again,
+       must match the model once, with the whole ring back in credit. A
+       trial fails as not reached unless the record crossing was reset
+       between the launch of the request and its take.
+     - MAC, Bad input records; Clock and Reset Plan
+     - pass on the RTL of the release 1.4 run (246 s, 1,020 us)
+   * - ``tx_reset_report_zeros_slot`` (``test_crossing_resets.py``)
+     - Ten blocks of 1 to 2,000 bytes, the slot descriptor of the fourth
+       spoilt as it is written. After the code-13 status frame the host
+       holds its skip, and ``tx`` is reset through ``RESET_CONTROL`` at drawn
+       gaps, up to 60 times, until three resets have met a transmit report
+       in flight. After each, no new abort may run, ``SLOT_ERROR`` must stay
+       1, and any status frame must repeat code 13 for the same block on the
+       same stream. The skip is then sent, and every block must come back
+       with one abort in all.
+     - MAC, Kept registers and Slot errors
+     - pass on the RTL of the release 1.4 run (256 s, 1,020 us)
+   * - ``tx_reset_report_zeros_loss`` (``test_crossing_resets.py``)
+     - Maintenance entered and left with nothing in flight gives one code-14
+       frame. Streams of 40 blocks of 1 to 4,000 bytes then run with ``tx``
+       reset every 12 to 40 us, up to 80 times, until three resets have met
+       a transmit report in flight. No abort may follow the code-14 one,
+       every block must come back, and the whole ring must come back in
+       credit. The top level's check that ``in_commit_core`` never falls
+       while the engine runs also stops the run.
+     - MAC, Kept registers and Streams and aborts
+     - pass on the RTL of the release 1.4 run (520 s, 2,019 us)
+
+On commit ``b887265`` (the RTL of release 1.3) all three failed. The record
+test got one code-8 frame naming the bad block, with ``STATUS`` still 0x7
+and no code-12 frame within 300 us. The slot test saw the first landed
+report carry a loss count and a slot error count of 0, and two new code-13
+aborts followed. In the loss test the 22nd ``tx`` reset landed and the top
+level stopped the run with ``in_commit_core fell from 0x0049a to 0x003c8
+while the engine ran``.
+
+
 How the first three tests failed on the RTL of release 1.2 is in the run
 record "Defects of Release 1.2 and Their Tests", and how the two
 ``record_abort_contents_loss`` tests and the contents-loss trials failed
