@@ -559,7 +559,15 @@ Icarus and the spool testbench once more in Verilator, and checks the SDRAM
 model's own tRAS bounds on commands that break them. The crossing
 testbench checks the FIFO order under random stalls, resets of each side alone (also for one cycle), and the tagged handshake with
 answers that come after the source has given up, once with distributed and
-once with block RAM. The spool testbench runs six port users on their own
+once with block RAM. It then resets one side of the handshake 1,600 times,
+zero to five cycles after a request is issued or an answer is given, for one
+cycle or for up to 30. Every request and answer that is taken must be exactly
+the word that was issued with it, and a side must never take one that was not
+issued or that both resets dropped. The run fails unless at least 20 requests
+were taken after the source went down and 20 answers after the destination
+went down, which is the case in which the other side can still copy a word.
+
+The spool testbench runs six port users on their own
 drifting clocks against the SDRAM model: region fills, random traffic, byte
 masks, a ``mem`` reset asserted in the middle of a cycle, a reset of each user
 domain alone with the first request after each reset, a full read-back, the
@@ -572,9 +580,10 @@ eligibility and the wait bound must not stop the run.
 ``make sdram-plant`` runs twelve planted faults (a restart without PRECHARGE
 ALL, pin registers cleared asynchronously, a short tRCD, a late capture edge,
 no flush of a reset port, a short reset that the far side misses, a far reset
-that is ignored, a late answer taken, a Gray pointer that is not decoded, a
-refresh timer that never wraps, and a model without its upper or its lower
-tRAS bound), and each is caught.
+that is ignored, a late answer taken, a request word cleared by the source's
+reset, a destination that follows a source reset only after the tag that the
+reset changed has arrived, a Gray pointer that is not decoded and a refresh timer that never wraps), and
+each is caught.
 
 ``make sdram-tb-verilator`` runs the same spool testbench in Verilator, with
 DQ as one net and no board delays, and passes (771.2 MB/s in its rate run on

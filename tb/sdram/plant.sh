@@ -54,6 +54,10 @@ plant far_reset_ignored tb_cdc rtl/shell/dfl_cdc_pair.v \
     "s/assign a_rst_all_n = a_alive \&\& a_view;/assign a_rst_all_n = a_alive;/"
 plant late_answer_taken tb_cdc rtl/shell/dfl_cdc_handshake.v \
     "s/if (!src_stale \&\& !src_cancel) begin/if (1) begin/"
+plant request_word_cleared tb_cdc rtl/shell/dfl_cdc_handshake.v \
+    "s/^            src_ack_seen    <= 1'b0;/&\\n            src_request     <= {REQ_WIDTH{1'b0}};/"
+plant reset_tag_seen tb_cdc rtl/shell/dfl_cdc_pair.v \
+    "s/dfl_cdc_sync u_b_view/dfl_cdc_sync #(.STAGES(4)) u_b_view/"
 plant gray_not_decoded tb_cdc rtl/shell/dfl_cdc_gray.v \
     "s/binary\[i\] = ^(gray_q >> i);/binary[i] = gray_q[i];/"
 plant refresh_timer_stuck tb_spool rtl/shell/dfl_sdram_ctrl.v \

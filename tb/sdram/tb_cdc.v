@@ -101,7 +101,8 @@ module tb_cdc;
 
     // Tagged handshake: answers carry the request plus one, and the source
     // gives up on some requests before the answer comes, also on several in
-    // a row
+    // a row. Each side also takes resets of its own at random moments while
+    // a request or an answer crosses.
     reg         hs_src_valid = 0;
     reg  [15:0] hs_src_data = 0;
     reg         hs_cancel = 0;
@@ -123,16 +124,37 @@ module tb_cdc;
     integer     hs_cancels = 0;
     reg         hs_holding = 0;
     reg         hs_gave_up = 0;
+    reg         hs_src_reset = 0;
+    reg         hs_dst_reset = 0;
 
     dfl_cdc_handshake #(.REQ_WIDTH(16), .RSP_WIDTH(16)) handshake (
-        .src_clk (wr_clk), .src_rst_n (wr_rst_n), .src_up (hs_src_up),
+        .src_clk (wr_clk), .src_rst_n (wr_rst_n && !hs_src_reset), .src_up (hs_src_up),
         .src_req_valid (hs_src_valid), .src_req_ready (hs_src_ready), .src_req_data (hs_src_data),
         .src_cancel (hs_cancel), .src_busy (hs_src_busy),
         .src_rsp_valid (hs_rsp_valid), .src_rsp_data (hs_rsp_data),
-        .dst_clk (rd_clk), .dst_rst_n (rd_rst_n), .dst_up (hs_dst_up),
+        .dst_clk (rd_clk), .dst_rst_n (rd_rst_n && !hs_dst_reset), .dst_up (hs_dst_up),
         .dst_req_valid (hs_dst_valid), .dst_req_ready (hs_dst_ready), .dst_req_data (hs_dst_data),
         .dst_rsp_valid (hs_dst_rsp), .dst_rsp_data (hs_dst_answer)
     );
+
+    // Words as they were issued, kept through every reset. A request or an
+    // answer is dropped once both sides have been down together, and until
+    // then the side that did not reset may still take it.
+    integer     epoch = 0;
+    integer     request_serial = 0;
+    integer     request_epoch = 0;
+    reg  [15:0] request_word = 0;
+    integer     request_taken = 0;
+    integer     answer_serial = 0;
+    integer     answer_epoch = 0;
+    reg  [15:0] answer_word = 0;
+    integer     answer_taken = 0;
+    integer     answers_given = 0;
+    integer     late_requests = 0;
+    integer     late_answers = 0;
+
+    always @(posedge (!hs_src_up && !hs_dst_up))
+        epoch = epoch + 1;
 
     // Issue requests, cancel some after a short wait, and check each answer
     always @(posedge wr_clk) begin
@@ -142,23 +164,37 @@ module tb_cdc;
             hs_outstanding <= hs_src_data;
             hs_wait = 0;
             hs_gave_up = 1'b0;
+            request_serial <= request_serial + 1;
+            request_word <= hs_src_data;
+            request_epoch <= epoch;
         end else if (!hs_src_valid && hs_src_ready && hs_src_up && ($random(seed) & 3) == 0) begin
             hs_src_valid <= 1'b1;
             hs_src_data <= $random(seed);
         end
         if (hs_src_busy) begin
             hs_wait = hs_wait + 1;
-            if (hs_wait == 12 && !hs_gave_up && ($random(seed) & 3) == 0) begin
+            if (hs_wait == 12 && !hs_cancel && !hs_gave_up && ($random(seed) & 3) == 0) begin
                 hs_cancel <= 1'b1;
-                hs_gave_up = 1'b1;
                 hs_cancels = hs_cancels + 1;
             end
         end
         if (hs_rsp_valid) begin
             hs_answers = hs_answers + 1;
+            if (!hs_dst_up)
+                late_answers = late_answers + 1;
+            if (answer_serial != request_serial || answer_taken == answer_serial || answer_epoch != epoch) begin
+                $display("cdc: FAIL handshake answer %h taken at %0t, but none was given for the request in flight",
+                         hs_rsp_data, $time);
+                errors = errors + 1;
+            end else if (hs_rsp_data !== answer_word) begin
+                $display("cdc: FAIL handshake answer %h taken at %0t, but %h was given", hs_rsp_data, $time,
+                         answer_word);
+                errors = errors + 1;
+            end
+            answer_taken <= answer_serial;
             if (hs_gave_up) begin
-                $display("cdc: FAIL handshake answer %h for request %h, which was given up", hs_rsp_data,
-                         hs_outstanding);
+                $display("cdc: FAIL handshake answer %h for request %h at %0t, which was given up", hs_rsp_data,
+                         hs_outstanding, $time);
                 errors = errors + 1;
             end
             if (hs_rsp_data !== hs_outstanding + 16'd1) begin
@@ -166,15 +202,38 @@ module tb_cdc;
                 errors = errors + 1;
             end
         end
+
+        // Give up from the edge at which the crossing sees the cancel, since
+        // an answer taken at the edge before still comes out
+        if (hs_cancel)
+            hs_gave_up = 1'b1;
         if (!hs_src_up)
             hs_src_valid <= 1'b0;
     end
 
-    // Answer after a random delay of up to 15 cycles
+    // Take each request against the issued word, and answer after a random
+    // delay of up to 31 cycles
     always @(posedge rd_clk) begin
         hs_dst_rsp <= 1'b0;
         hs_dst_ready <= 1'b0;
+        if (hs_dst_rsp && hs_dst_up) begin
+            answer_serial <= request_taken;
+            answer_word <= hs_dst_answer;
+            answer_epoch <= epoch;
+            answers_given = answers_given + 1;
+        end
         if (hs_dst_valid && !hs_holding && !hs_dst_ready) begin
+            if (!hs_src_up)
+                late_requests = late_requests + 1;
+            if (request_taken == request_serial || request_epoch != epoch) begin
+                $display("cdc: FAIL handshake request %h taken at %0t, but none was issued", hs_dst_data, $time);
+                errors = errors + 1;
+            end else if (hs_dst_data !== request_word) begin
+                $display("cdc: FAIL handshake request %h taken at %0t, but %h was issued", hs_dst_data, $time,
+                         request_word);
+                errors = errors + 1;
+            end
+            request_taken <= request_serial;
             hs_dst_ready <= 1'b1;
             hs_holding = 1'b1;
             hs_delay = $random(seed) & 31;
@@ -189,6 +248,100 @@ module tb_cdc;
         if (!hs_dst_up)
             hs_holding = 1'b0;
     end
+
+    // Reset one side of the handshake a few cycles after a request is issued
+    // or an answer given, for one cycle or for up to 30
+    localparam HS_RESETS = 1600;
+
+    integer trial;
+    integer choice;
+    integer count;
+    integer mark;
+    integer resets_in_flight = 0;
+    integer one_cycle_resets = 0;
+
+    task reset_handshake_side;
+        input source;
+        begin
+            if (source)
+                @(posedge wr_clk);
+            else
+                @(posedge rd_clk);
+            count = $random(seed) & 7;
+            if (count > 5)
+                count = 0;
+            repeat (count)
+                if (source)
+                    @(posedge wr_clk);
+                else
+                    @(posedge rd_clk);
+
+            // Count a word still crossing as the reset lands
+            if ((request_serial != request_taken && request_epoch == epoch) ||
+                (answer_serial == request_serial && answer_serial != answer_taken && answer_epoch == epoch))
+                resets_in_flight = resets_in_flight + 1;
+
+            // Assert at once for one cycle, or at a random phase for longer
+            if ($random(seed) & 1) begin
+                one_cycle_resets = one_cycle_resets + 1;
+                if (source) begin
+                    hs_src_reset = 1;
+                    @(posedge wr_clk) hs_src_reset = 0;
+                end else begin
+                    hs_dst_reset = 1;
+                    @(posedge rd_clk) hs_dst_reset = 0;
+                end
+            end else begin
+                #(($random(seed) & 32'h7fff) % 7000 / 1000.0);
+                count = 2 + ($random(seed) & 32'h7fff) % 29;
+                if (source) begin
+                    hs_src_reset = 1;
+                    repeat (count) @(posedge wr_clk);
+                    hs_src_reset = 0;
+                end else begin
+                    hs_dst_reset = 1;
+                    repeat (count) @(posedge rd_clk);
+                    hs_dst_reset = 0;
+                end
+            end
+
+            // Wait until both sides are up again
+            count = 0;
+            while (!(hs_src_up && hs_dst_up) && count < 200) begin
+                @(posedge wr_clk);
+                count = count + 1;
+            end
+            if (count == 200) begin
+                $display("cdc: FAIL handshake still down 200 cycles after a reset at %0t", $time);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task handshake_resets;
+        begin
+            for (trial = 0; trial < HS_RESETS; trial = trial + 1) begin
+                choice = $random(seed) & 3;
+
+                // Wait for a new request (0 and 1) or a new answer (2 and 3)
+                count = 0;
+                mark = choice < 2 ? request_serial : answers_given;
+                while ((choice < 2 ? request_serial : answers_given) == mark && count < 2000) begin
+                    @(posedge wr_clk);
+                    count = count + 1;
+                end
+                if (count == 2000) begin
+                    $display("cdc: FAIL no handshake traffic to reset into at %0t", $time);
+                    errors = errors + 1;
+                end
+
+                // Reset the source or the destination
+                reset_handshake_side(choice == 0 || choice == 3);
+                if (trial % 400 == 399)
+                    $display("cdc: %0d handshake resets, %0d with a word in flight", trial + 1, resets_in_flight);
+            end
+        end
+    endtask
 
     initial begin
         $display("cdc: FIFO order and handshake answers with random stalls");
@@ -211,6 +364,16 @@ module tb_cdc;
         @(posedge rd_clk) rd_rst_n = 0;
         @(posedge rd_clk) rd_rst_n = 1;
         #20000;
+        $display("cdc: %0d words received, resetting the handshake sides with words in flight", received);
+        handshake_resets;
+        $display("cdc: %0d handshake resets, %0d of one cycle, %0d with a word in flight", HS_RESETS,
+                 one_cycle_resets, resets_in_flight);
+        $display("cdc: %0d requests taken after the source went down, %0d answers after the destination went down",
+                 late_requests, late_answers);
+        if (late_requests < 20 || late_answers < 20) begin
+            $display("cdc: FAIL too few words taken after the other side went down");
+            errors = errors + 1;
+        end
         $display("cdc: %0d words received", received);
         $display("cdc: %0d handshake answers, %0d requests given up", hs_answers, hs_cancels);
         if (hs_answers < 200) begin
