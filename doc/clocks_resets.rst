@@ -195,20 +195,51 @@ the word while it is held:
        acknowledge tag until the source has passed the edge at which it copies
        the word
 
-No check runs while either side of the crossing is in reset. Every RTL build
-of the top-level testbench includes the checks, and each test fails at its end
-when a held word has changed (``held_data_errors`` of the harness). The log
-line of the end of a test gives the number of held words taken. The test
+No word check runs while either side of the crossing is in reset. The side
+that did not reset can still take a word in the cycles before it follows, so
+a second check, ``held_transfer_check``, is bound to both directions of every
+handshake and runs through resets. It keeps a record of the last word issued
+and its tag, which no reset clears, and compares every take with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Issued
+     - Taken
+   * - request
+     - ``src_req_data`` when the source accepts it, with the new ``src_tag``
+     - ``src_request`` when the destination copies it, with ``dst_req_tag``
+   * - response
+     - ``dst_rsp_data`` when the destination accepts it, with ``dst_tag``
+     - ``dst_response`` when the source copies it, with ``src_ack_tag``,
+       and every acknowledge of a cancelled request without its word
+
+A take is an error when its tag is not the one issued, when its word differs
+from the word issued, or when no word is outstanding. A word is outstanding
+from its issue until it is taken or until both sides have been in reset at the
+same time.
+
+Every RTL build of the top-level testbench includes the checks, and each test
+fails at its end when a held word has changed (``held_data_errors`` of the
+harness) or a take was wrong (``held_transfer_errors``). The log line of the
+end of a test gives the number of held words and transfers taken, and the
+number of nonzero words taken after the issuing side had gone down, which is
+the case in which a word cleared by that reset would show. The test
 ``held_data_planted`` flips a bit of the request word of the trace target's
-crossing while the request is in flight and passes only if the check flags
-it. It is part of ``make top-tb-short``. The checks are not run on the
+crossing while the request is in flight and passes only if both checks flag
+it. It is part of ``make top-tb-short``. The test
+``held_transfer_tx_resets`` resets ``tx`` 24 times, 10 to 22 us apart, while
+blocks are sent, so that transmit reports are crossing to ``rx`` when the
+resets land. It fails as not reached unless ``rx`` took at least three
+nonzero reports after ``tx`` went down. The checks are not run on the
 netlist, whose crossings have no module boundary left to bind to.
 
 ``make held-data-list`` (a CI step) lists every crossing of the synthesized
 netlist in the two classes by the register that launches it, with the module
 of that register from its source location, and fails when a launching
 register has no bound check or a check matches no crossing. It judges the
-same list once more against a copy of the checker with the response check
+same list once more against a copy of the checker with both response checks
 left out, and fails unless that copy is refused (about 40 s in all). On the netlist of commit ``fb66c1a`` it
 found 618 crossing bits in 14 groups, all launched by ``src_request`` or
 ``dst_response`` of a handshake crossing, except for one. The MDIO input pin

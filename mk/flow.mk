@@ -51,12 +51,12 @@ cdc-test:
 	python3 flow/test_cdc_report.py
 
 # Held-data crossings of the netlist against the word checks of the top-level
-# testbench, then again with the response check left out, which must fail
+# testbench, then again with the response checks left out, which must fail
 HELD_CHECKER := tb/top/held_data_check.v
 
 held-data-list: $(TOP_NETLIST)
 	@mkdir -p $(FLOW_DIR)/held
-	sed '/^bind dfl_cdc_handshake held_word_check #(.WIDTH(RSP_WIDTH))/,/^);/d' $(HELD_CHECKER) > $(FLOW_DIR)/held/one_left_out.v
+	sed '/^bind dfl_cdc_handshake [a-z_]* #(.WIDTH(RSP_WIDTH))/,/^);/d' $(HELD_CHECKER) > $(FLOW_DIR)/held/one_left_out.v
 	python3 flow/held_crossings.py --netlist $(TOP_NETLIST) --lpf $(TOP_LPF) --checker $(HELD_CHECKER) \
 	    --refuse $(FLOW_DIR)/held/one_left_out.v
 

@@ -589,6 +589,11 @@ class Board:
             raise CheckFailure(f"{errors} held crossing words changed before they were taken")
         self.log.info("board: %d held crossing words taken, none changed while held",
                       int(self.dut.held_data_taken.value))
+        errors = int(self.dut.held_transfer_errors.value)
+        if errors:
+            raise CheckFailure(f"{errors} handshake words or tags taken that were not issued with their tag")
+        self.log.info("board: %d handshake transfers taken as issued, %d words after the issuing side went down",
+                      int(self.dut.held_transfer_taken.value), int(self.dut.held_transfer_late.value))
 
     async def finish(self):
         self.host.check()

@@ -187,6 +187,9 @@ module harness #(
 `ifdef HELD_DATA_CHECK
     integer held_data_errors = 0;
     integer held_data_taken = 0;
+    integer held_transfer_errors = 0;
+    integer held_transfer_taken = 0;
+    integer held_transfer_late = 0;
 `endif
 
     // Engine boundary record for the trace line-up test, off until enabled
