@@ -29,7 +29,7 @@ configuration SRAM over JTAG:
 
 ``make bitstream`` stops before it packs if the routed design misses timing.
 Write the SPI flash instead by adding ``-f`` to ``openFPGALoader``. ``make
-bitstream`` ran in the release 1.3 run and packed the image. The loader has
+bitstream`` ran in the release 1.4 run and packed the image. The loader has
 never been run, because no board was at hand.
 
 LEDs
@@ -91,8 +91,8 @@ Check that the image is the one you built:
 *(simulation)*
 
 The tool prints the release and the source hash, for example
-``identify: image release 1.3, framing version 1, source hash 0xb9fc8483``
-(the image of commit ``f606009``). The hash is the low 32 bits of the
+``identify: image release 1.4, framing version 1, source hash 0xcbd80593``
+(the image of commit ``4a5ff50``). The hash is the low 32 bits of the
 SHA-256 of the RTL and constraint sources, and it must equal what
 ``python3 flow/source_hash.py`` prints in the checkout that you built from.
 An image of another framing version is refused with exit code 3, and every
@@ -360,8 +360,8 @@ exited with 0.
 
 In that run the harness's SDRAM model reported CKE low at every clock, a
 fault of the board model that ``225a87e`` mended. ``make host-tap`` then
-passed all ten of its steps on that commit and again in the release 1.2 and
-1.3 runs:
+passed all ten of its steps on that commit and again in the release 1.2,
+1.3 and 1.4 runs:
 ``identify``, ``read`` until the SDRAM runs, ``trace-arm``, ``run`` of the
 seven rate corpus files (28 blocks checked against the model and zlib),
 ``trace-offload`` and a second ``run`` (run record "Host Tool over a

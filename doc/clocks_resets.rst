@@ -437,9 +437,9 @@ network have no routed figure.
 Release crossings
 ~~~~~~~~~~~~~~~~~
 
-On the committed seed of the release 1.3 run (commit ``f606009``, seed 3,
-run record "Release 1.3") the crossing check lists 71,785 crossing bits with
-no error. Release 1.2 had 71,770 and release 1.1 71,667, and the knob
+On the committed seed of the release 1.4 run (commit ``4a5ff50``, seed 3,
+run record "Release 1.4") the crossing check lists 71,791 crossing bits with
+no error. Release 1.3 had 71,785, release 1.2 71,770 and release 1.1 71,667, and the knob
 controllers' saturation flags and their register target in ``ref`` came
 with release 1.2. The
 first release 1.1 run had stopped at 1,120 of them, because its script did
@@ -447,7 +447,7 @@ not follow the carry cells into which nextpnr splits a long chain (run
 record "Release 1.1, First Run"). The count is thirty times that of release
 1.0 (2,124), because the counted losses carry the words of the two MAC
 event FIFOs through the front end's adders to many more flip-flops. The table
-below gives every crossing of the release 1.3 run, grouped by clock pair, class and the
+below gives every crossing of the release 1.4 run, grouped by clock pair, class and the
 instance that launches it. ``flow/crossing_table.py`` writes it from
 the list that ``make pnr`` leaves in ``build/flow/pnr/crossings.tsv``.
 

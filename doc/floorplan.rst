@@ -144,7 +144,7 @@ Utilization
 -----------
 
 The table gives the cells of each unit in the committed seed of the release
-1.3 run (commit ``f606009``, seed 3) against the plan's estimates. ``flow/utilization.py``
+1.4 run (commit ``4a5ff50``, seed 3) against the plan's estimates. ``flow/utilization.py``
 gives each placed cell to a unit by its instance path, and ``make pnr``
 writes the table to ``build/flow/pnr/utilization.rst``. The match lanes, the
 encoders, the scheduler with reassembly, the MAC and the SDRAM unit are over
@@ -179,8 +179,10 @@ check fails when a unit goes over.
 .. include:: generated/growth.inc
 
 The counters cost each lane 85 LUTs and 197 flip-flops, most of them the
-three 32-bit counters and their snapshot registers. In the release 1.3 run,
-as in release 1.2, the trace unit stands at +175 LUTs and +138 flip-flops: the wrap flag, the
+three 32-bit counters and their snapshot registers. In the release 1.4 run
+the trace unit stands at +200 LUTs and +138 flip-flops, 25 LUTs more than in
+releases 1.2 and 1.3, after the request and response words of its
+written-count handshake lost their reset. At +175 LUTs the wrap flag, the
 back-pressure hold and the new tag rule were paid for by dropping the clip
 of ``WRITTEN`` at ``ISSUED``, which was wrong across a lap (Trace Unit
 Specification). The trace unit had gained 197 LUTs and 129 flip-flops in
@@ -208,10 +210,10 @@ four seeds without a floorplan (Place and Route 07). The release 1.1 run met
 every clock on seeds 1, 2 and 3, and seed 4 missed ``rgmii_rxc`` (114.25
 MHz) in the MAC's receive header decision (Release 1.1). With the MAC
 timing pass back, the release 1.2 run met every clock on all four seeds
-(Release 1.2), and so did the release 1.3 run (Release 1.3), although the
-first run of release 1.3 missed ``clk_mem125`` on seed 1 (Release 1.3,
-First Run). In seed 3 of the release 1.3 run the placer puts the MAC in
-the middle rows of the die's right half.
+(Release 1.2), and so did the release 1.3 and 1.4 runs (Release 1.3,
+Release 1.4), although the first run of release 1.3 missed ``clk_mem125``
+on seed 1 (Release 1.3, First Run). In seed 3 of the release 1.4 run the
+placer puts the MAC in the middle rows of the die's right half.
 
 .. list-table::
    :header-rows: 1

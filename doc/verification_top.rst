@@ -1274,7 +1274,7 @@ carry the RTL merged in ``94d4cfd``.
        blocks that the resend opening the error sends again, which may arrive
        twice.
      - MAC, Slot errors
-     - pass in the release 1.3 run (84 s, 403 us)
+     - pass in the release 1.4 run (79 s, 403 us)
    * - ``contents_loss_rx_stopped`` (``test_recovery.py``)
      - Three blocks committed and held, the receive clock stopped, then a 100
        us lock loss. For 60 us after the SDRAM power-up with the clock still
@@ -1352,7 +1352,7 @@ can run one alone with ``--tests``, for example
        frame of the run may carry less credit than an earlier credit or
        status frame of its stream.
      - MAC, Kept registers and Framer; Framing
-     - pass in the release 1.3 run (373 s, 1,377 us)
+     - pass in the release 1.4 run (326 s, 1,377 us)
    * - ``lock_loss_rx_stopped_status`` (``test_recovery.py``)
      - A stream of six 4 KB blocks, the receive clock stopped 90 us into it
        and a 100 us PLL lock loss that loses the SDRAM contents. When the
@@ -1360,18 +1360,18 @@ can run one alone with ``--tests``, for example
        stream raised by one, the abort count must rise by one, no credit
        frame may fall, and every block must complete.
      - MAC, SDRAM contents loss and Kept registers
-     - pass in the release 1.3 run (223 s, 1,038 us)
+     - pass in the release 1.4 run (191 s, 1,038 us)
    * - ``maintenance_rx_stopped_status`` (``test_recovery.py``)
      - The same, with the contents lost by entering and leaving maintenance
        while the receive clock is stopped, which resets no domain, and with
        the engine free to take blocks throughout.
      - MAC, SDRAM contents loss and Kept registers
-     - pass in the release 1.3 run (197 s, 731 us)
+     - pass in the release 1.4 run (161 s, 731 us)
    * - ``maintenance_rx_stopped_held`` (``test_recovery.py``)
      - The same, with dispatch held from before the stream until the status
        frame is in, so that the engine reads nothing of the lost ring.
      - MAC, SDRAM contents loss and Kept registers
-     - pass in the release 1.3 run (186 s, 732 us)
+     - pass in the release 1.4 run (162 s, 732 us)
    * - ``skip_then_resend`` (``test_recovery.py``)
      - Eight blocks of 939 bytes, the slot descriptor of block 3 spoilt as it
        is written and every acknowledge of the host held. The status frame
@@ -1384,7 +1384,7 @@ can run one alone with ``--tests``, for example
        released every block must then complete, and no output frame may
        arrive twice except those that had arrived before the resend.
      - MAC, Kept registers and Slot errors
-     - pass in the release 1.3 run (81 s, 373 us)
+     - pass in the release 1.4 run (85 s, 373 us)
    * - ``resend_skip_ack_back_to_back`` (``test_recovery.py``)
      - The same slot error. A resend naming block 3, the skip and an
        acknowledge naming block 3 are sent back to back while the harness
@@ -1392,7 +1392,7 @@ can run one alone with ``--tests``, for example
        later, so that the skip crosses first. The checks are those of
        ``skip_then_resend``.
      - MAC, Kept registers and Slot errors
-     - pass in the release 1.3 run (77 s, 372 us)
+     - pass in the release 1.4 run (80 s, 372 us)
 
 Ring pointer and restart tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1427,7 +1427,7 @@ of cycles before the spool ports return. You run it with
        first credit frame, sends the next stream, whose blocks must match the
        model.
      - Clocks and resets; Clock and Reset Plan, Ring pointers
-     - pass in the release 1.3 run (288 s, 1,138 us)
+     - pass in the release 1.4 run (231 s, 1,138 us)
    * - ``maintenance_blocks_in_flight`` (``test_maintenance.py``)
      - Twelve blocks of 100 to 3,000 bytes are sent back to back, the host
        holds its input 100 us later, and maintenance is entered while the
@@ -1439,7 +1439,7 @@ of cycles before the spool ports return. You run it with
        must come back after the host sends it again, and the whole ring must
        come back in credit.
      - Knobs, Resets and requests that meet; MAC, Streams and aborts
-     - pass in the release 1.3 run (256 s, 1,020 us)
+     - pass in the release 1.4 run (226 s, 1,020 us)
    * - ``make engine-rewind``
      - 630 trials, each with three blocks in flight, a bad record and one
        block after it. Both spool ports go down for 6 to 35 cycles after
@@ -1455,7 +1455,7 @@ of cycles before the spool ports return. You run it with
        cycle after ``ring_lost`` rises, the slots must equal the model, and
        a later bad record must raise ``record_abort`` again at its own unit.
      - Engine, Errors
-     - pass in the release 1.3 run (1,170 trials, 12.4 s of simulation);
+     - pass in the release 1.4 run (1,170 trials, 12.4 s of simulation);
        the contents-loss trials fail with ``ring_lost`` held low
    * - ``record_abort_contents_loss`` (``test_recovery.py``)
      - Four blocks of 100, 3,000, 3,000 and 300 bytes are sent, and one bit
@@ -1473,7 +1473,7 @@ of cycles before the spool ports return. You run it with
        abort, and every block must match the model.
      - Engine, Errors; Knobs, Resets and requests that meet; MAC, Streams
        and aborts
-     - pass in the release 1.3 run (245 s, 1,020 us)
+     - pass in the release 1.4 run (219 s, 1,020 us)
    * - ``record_abort_contents_loss_rx_reset`` (``test_recovery.py``)
      - The same, with the receive clock running and ``rx`` held in reset
        instead. The four blocks are committed with dispatch held. A write to
@@ -1483,7 +1483,7 @@ of cycles before the spool ports return. You run it with
        ``rx`` reset is released while it is held.
      - Engine, Errors; Knobs, Resets and requests that meet; MAC, Streams
        and aborts
-     - pass in the release 1.3 run (252 s, 1,019 us)
+     - pass in the release 1.4 run (232 s, 1,019 us)
 
 Both ``record_abort_contents_loss`` tests reach their case by design, not by
 chance. The host drops every output frame of the first four blocks, so after
@@ -1675,14 +1675,14 @@ Results
 Release run
 ~~~~~~~~~~~
 
-The release 1.3 run of commit ``f606009`` (run record "Release 1.3") ran the
-whole set with ``make top-coverage`` in the line-coverage build, nine tests
+The release 1.4 run of commit ``4a5ff50`` (run record "Release 1.4") ran the
+whole set with ``make top-coverage`` in the line-coverage build, seven tests
 at a time, from a clean checkout. All 91 runs passed, and the lines of the
-RTL are covered to 98.3 % (2,298 of 2,338 points). The runs with the longest
+RTL are covered to 98.3 % (2,316 of 2,356 points). The runs with the longest
 simulated time started first. The two ``formal_replay`` runs are the spool
 counterexamples of ``tests/cases/formal``.
 
-.. list-table:: Top-level set, release 1.3 run
+.. list-table:: Top-level set, release 1.4 run
    :header-rows: 1
    :widths: 46 10 14 12
 
@@ -1690,377 +1690,377 @@ counterexamples of ``tests/cases/formal``.
      - Result
      - Simulated (us)
      - Wall (s)
-   * - ``speed_10``
-     - pass
-     - 1,033
-     - 166
-   * - ``bad_input_record``
-     - pass
-     - 1,018
-     - 275
    * - ``phy_interrupt``
      - pass
      - 1,473
-     - 396
-   * - ``slot_write_before_read``
+     - 618
+   * - ``speed_10``
      - pass
-     - 809
-     - 243
+     - 1,033
+     - 177
    * - ``stalled_partial_block``
      - pass
      - 2,169
-     - 560
+     - 810
    * - ``link_down_limit_100``
      - pass
      - 3,686
-     - 678
-   * - ``trace_sequence``
+     - 915
+   * - ``slot_write_before_read``
      - pass
-     - 1,624
-     - 439
-   * - ``trace_losses``
-     - pass
-     - 1,272
-     - 354
-   * - ``trace_event_codes``
-     - pass
-     - 1,421
-     - 368
-   * - ``credit_frame_lost``
-     - pass
-     - 3,132
-     - 805
+     - 809
+     - 224
    * - ``trace_full_rate``
      - pass
      - 2,668
-     - 846
-   * - ``rx_scan_moved_window``
+     - 1,043
+   * - ``credit_frame_lost``
      - pass
-     - 781
-     - 202
-   * - ``sdram_scan_moved_window``
+     - 3,132
+     - 1,059
+   * - ``bad_input_record``
      - pass
-     - 1,658
-     - 454
-   * - ``sdram_round_trip_band``
-     - pass
-     - 1,327
-     - 349
-   * - ``maintenance_drops_spool``
-     - pass
-     - 1,020
-     - 272
-   * - ``link_loss_frame20``
-     - pass
-     - 4,018
-     - 1,055
+     - 1,018
+     - 280
    * - ``abort_credit_restart``
      - pass
      - 4,020
-     - 1,056
-   * - ``contents_loss_rx_stopped``
+     - 1,287
+   * - ``link_loss_frame20``
      - pass
-     - 1,018
-     - 215
-   * - ``rx_delay_survives_resets``
+     - 4,018
+     - 1,291
+   * - ``trace_sequence``
      - pass
-     - 1,269
-     - 351
+     - 1,624
+     - 411
+   * - ``trace_losses``
+     - pass
+     - 1,272
+     - 317
+   * - ``sdram_round_trip_band``
+     - pass
+     - 1,327
+     - 295
+   * - ``trace_event_codes``
+     - pass
+     - 1,421
+     - 343
+   * - ``sdram_scan_moved_window``
+     - pass
+     - 1,658
+     - 377
+   * - ``rx_scan_moved_window``
+     - pass
+     - 781
+     - 186
    * - ``knob_write_while_stepping``
      - pass
      - 497
-     - 130
-   * - ``trace_sequence_window_end``
+     - 117
+   * - ``contents_loss_rx_stopped``
      - pass
-     - 1,172
-     - 307
+     - 1,018
+     - 192
+   * - ``maintenance_drops_spool``
+     - pass
+     - 1,020
+     - 239
+   * - ``rx_delay_survives_resets``
+     - pass
+     - 1,269
+     - 297
    * - ``trace_wrap_late_trigger``
      - pass
      - 720
-     - 200
-   * - ``maintenance_rx_stopped_held``
+     - 164
+   * - ``trace_sequence_window_end``
      - pass
-     - 732
-     - 186
-   * - ``maintenance_rx_stopped_status``
-     - pass
-     - 731
-     - 197
-   * - ``lock_loss_rx_stopped_status``
-     - pass
-     - 1,038
-     - 223
-   * - ``maintenance_blocks_in_flight``
-     - pass
-     - 1,020
-     - 256
-   * - ``basic``
-     - pass
-     - 428
-     - 99
+     - 1,172
+     - 260
    * - ``reset_pin_ring_pointers``
      - pass
      - 1,138
-     - 288
+     - 231
+   * - ``maintenance_blocks_in_flight``
+     - pass
+     - 1,020
+     - 226
+   * - ``maintenance_rx_stopped_status``
+     - pass
+     - 731
+     - 161
+   * - ``lock_loss_rx_stopped_status``
+     - pass
+     - 1,038
+     - 191
+   * - ``maintenance_rx_stopped_held``
+     - pass
+     - 732
+     - 162
+   * - ``basic``
+     - pass
+     - 428
+     - 92
    * - ``record_abort_contents_loss``
      - pass
      - 1,020
-     - 245
-   * - ``record_abort_contents_loss_rx_reset``
-     - pass
-     - 1,019
-     - 252
+     - 219
    * - ``truncated_frame``
      - pass
      - 372
-     - 87
+     - 79
    * - ``bad_fcs_last_frame``
      - pass
      - 442
-     - 114
-   * - ``out_of_sequence_frame``
-     - pass
-     - 452
-     - 108
+     - 100
    * - ``stalls``
      - pass
      - 577
-     - 150
-   * - ``reset_core_midtraffic``
-     - pass
-     - 435
-     - 104
-   * - ``reset_mem_midtraffic``
-     - pass
-     - 435
-     - 107
+     - 130
    * - ``rx_reset_status_order``
      - pass
      - 1,377
-     - 373
+     - 326
+   * - ``out_of_sequence_frame``
+     - pass
+     - 452
+     - 109
+   * - ``reset_core_midtraffic``
+     - pass
+     - 435
+     - 99
+   * - ``record_abort_contents_loss_rx_reset``
+     - pass
+     - 1,019
+     - 232
+   * - ``reset_mem_midtraffic``
+     - pass
+     - 435
+     - 104
    * - ``reset_tx_midtraffic``
      - pass
      - 410
-     - 100
+     - 95
+   * - ``reset_rx_midtraffic``
+     - pass
+     - 415
+     - 93
+   * - ``reset_usb_midtraffic``
+     - pass
+     - 402
+     - 90
    * - ``identification``
      - pass
      - 39
      - 8
-   * - ``reset_rx_midtraffic``
-     - pass
-     - 415
-     - 101
-   * - ``reset_usb_midtraffic``
-     - pass
-     - 402
-     - 102
    * - ``formal_replay:tests/cases/formal/spool/stale_commit.txt``
      - pass
      - 248
-     - 55
-   * - ``core_reset_between_blocks``
-     - pass
-     - 493
-     - 113
+     - 50
    * - ``core_reset_register_access``
      - pass
      - 397
-     - 97
+     - 86
+   * - ``core_reset_between_blocks``
+     - pass
+     - 493
+     - 107
    * - ``formal_replay:tests/cases/formal/spool/lost_block_credit.txt``
      - pass
      - 372
-     - 89
+     - 77
    * - ``output_resend_after_link``
      - pass
      - 498
-     - 125
+     - 108
    * - ``drifting_clocks``
      - pass
      - 452
-     - 110
-   * - ``register_map``
-     - pass
-     - 306
-     - 69
+     - 103
    * - ``held_data_planted``
      - pass
      - 233
-     - 49
+     - 45
+   * - ``register_map``
+     - pass
+     - 306
+     - 58
    * - ``register_write_errors``
      - pass
      - 444
-     - 105
+     - 87
    * - ``first_access_after_reset``
      - pass
      - 454
-     - 104
+     - 94
    * - ``conflict_counters``
      - pass
      - 779
-     - 197
+     - 175
    * - ``rx_clock_stop``
      - pass
      - 583
-     - 133
+     - 115
    * - ``usb_clock_stop``
      - pass
      - 480
-     - 102
-   * - ``pll_lock_loss``
-     - pass
-     - 578
-     - 133
+     - 103
    * - ``speed_change_midstream``
      - pass
      - 1,397
-     - 228
+     - 224
    * - ``mdio_registers_and_link``
      - pass
      - 1,194
-     - 255
-   * - ``inband_down_wins``
-     - pass
-     - 1,195
-     - 251
+     - 240
    * - ``trace_lines_up``
      - pass
      - 1,294
-     - 300
-   * - ``speed_change_link_up``
+     - 285
+   * - ``inband_down_wins``
      - pass
-     - 969
-     - 172
+     - 1,195
+     - 237
+   * - ``pll_lock_loss``
+     - pass
+     - 578
+     - 116
+   * - ``speed_100``
+     - pass
+     - 2,599
+     - 378
    * - ``slot_error_flag``
      - pass
      - 429
      - 88
-   * - ``last_ack_sweep``
+   * - ``speed_change_link_up``
      - pass
-     - 363
-     - 77
+     - 969
+     - 167
    * - ``pll_lock_loss_10us``
      - pass
      - 1,124
-     - 233
+     - 234
+   * - ``last_ack_sweep``
+     - pass
+     - 363
+     - 68
    * - ``pll_lock_loss_100us``
      - pass
      - 1,123
-     - 217
-   * - ``speed_100``
-     - pass
-     - 2,599
-     - 388
-   * - ``phase_write_outside_maintenance``
-     - pass
-     - 322
-     - 70
+     - 221
    * - ``frame_buffer_overrun``
      - pass
      - 1,019
-     - 218
+     - 220
+   * - ``phase_write_outside_maintenance``
+     - pass
+     - 322
+     - 61
    * - ``rx_clock_stop_autoneg``
      - pass
      - 1,707
-     - 259
+     - 251
    * - ``sdram_late_refresh``
      - pass
      - 530
-     - 110
+     - 101
    * - ``last_ack_during_abort``
      - pass
      - 1,020
-     - 205
+     - 197
    * - ``link_loss_no_stream``
      - pass
      - 723
-     - 152
+     - 140
    * - ``rx_reset_no_stream``
      - pass
      - 668
-     - 139
+     - 134
    * - ``skip_then_ack_in_crossing``
      - pass
      - 403
-     - 84
+     - 79
    * - ``slot_restart_while_stopped``
      - pass
      - 511
-     - 104
-   * - ``skip_then_resend``
-     - pass
-     - 373
-     - 81
-   * - ``bad_record_length``
-     - pass
-     - 1,019
-     - 206
-   * - ``resend_skip_ack_back_to_back``
-     - pass
-     - 372
-     - 77
-   * - ``reset_pin_closes_rows``
-     - pass
-     - 340
-     - 74
+     - 102
    * - ``bad_record_after_core_reset``
      - pass
      - 1,019
-     - 210
-   * - ``maintenance_leave_closes_rows``
+     - 205
+   * - ``bad_record_length``
      - pass
-     - 363
-     - 84
+     - 1,019
+     - 212
+   * - ``skip_then_resend``
+     - pass
+     - 373
+     - 85
    * - ``bad_record_rx_reset_before_rewind``
      - pass
      - 1,020
-     - 223
-   * - ``in_commit_rewind``
-     - pass
-     - 1,019
-     - 214
+     - 217
    * - ``contents_loss_during_drain``
      - pass
      - 1,019
-     - 229
-   * - ``offload_core_reset_midtransfer``
+     - 221
+   * - ``reset_pin_closes_rows``
      - pass
-     - 651
-     - 147
+     - 340
+     - 71
+   * - ``resend_skip_ack_back_to_back``
+     - pass
+     - 372
+     - 80
+   * - ``maintenance_leave_closes_rows``
+     - pass
+     - 363
+     - 78
+   * - ``in_commit_rewind``
+     - pass
+     - 1,019
+     - 222
    * - ``bad_slot_descriptor``
      - pass
      - 2,020
-     - 429
+     - 425
+   * - ``offload_core_reset_midtransfer``
+     - pass
+     - 651
+     - 157
    * - ``beats_under_mixed_traffic``
      - pass
      - 950
-     - 221
-   * - ``trace_offload_mem_reset``
-     - pass
-     - 681
-     - 154
+     - 228
    * - ``offload_usb_reset_midtransfer``
      - pass
      - 975
-     - 212
+     - 226
+   * - ``trace_offload_mem_reset``
+     - pass
+     - 681
+     - 166
    * - ``trace_capture_offload``
      - pass
      - 1,078
-     - 247
+     - 261
    * - ``trace_offload_beside_capture``
      - pass
      - 1,215
-     - 264
+     - 286
    * - ``trace_wrap_offload_armed``
      - pass
      - 1,001
-     - 229
+     - 270
 
 Line coverage over these 91 runs is above the 90 % target. The modules below
 95 % are listed here, and the generated table after it gives every line
 that no run reached, with the reason class of
 ``tb/top/coverage_reasons.tsv``.
 
-.. list-table:: Modules below 95 %, release 1.3 run
+.. list-table:: Modules below 95 %, release 1.4 run
    :header-rows: 1
 
    * - Module
@@ -2068,9 +2068,9 @@ that no run reached, with the reason class of
      - Hit
      - Percent
    * - ``dfl_cdc_handshake``
-     - 18
-     - 16
-     - 88.9
+     - 24
+     - 22
+     - 91.7
    * - ``dfl_mdio``
      - 34
      - 32
@@ -3003,14 +3003,14 @@ allows one unit for the prescaler of the counter.
        100 us of its ACTIVE and none before 42 ns, before and after the press,
        and the SDRAM must run again and hold a word.
      - SDRAM Spool, SDRAM timing (tRAS)
-     - pass in the release 1.3 run (74 s, 340 us)
+     - pass in the release 1.4 run (71 s, 340 us)
    * - ``maintenance_leave_closes_rows``
      - After traffic, maintenance is entered, a word is written through the
        access registers right after a refresh, and maintenance is left with
        that row open and no refresh between. The same row rule must hold, and
        a block must pass through the ports afterwards.
      - SDRAM Spool, SDRAM timing (tRAS); Run-Time Knobs, Leaving
-     - pass in the release 1.3 run (84 s, 363 us)
+     - pass in the release 1.4 run (78 s, 363 us)
    * - ``beats_under_mixed_traffic``
      - Three blocks are written to the input ring with dispatch held, so
        that only input writes move. Then eleven more follow with dispatch
@@ -3021,7 +3021,7 @@ allows one unit for the prescaler of the counter.
        the model.
      - SDRAM Spool and Clock Crossings, Registers; Interfaces, Registers
        against the data path
-     - pass in the release 1.3 run (221 s, 950 us)
+     - pass in the release 1.4 run (228 s, 950 us)
 
 The row check of the model applies to every test. It was seen to fail on
 bad input through ``make sdram-model`` and its two planted faults, and how
