@@ -240,8 +240,9 @@ netlist in the two classes by the register that launches it, with the module
 of that register from its source location, and fails when a launching
 register has no bound check or a check matches no crossing. It judges the
 same list once more against a copy of the checker with both response checks
-left out, and fails unless that copy is refused (about 40 s in all). On the netlist of commit ``fb66c1a`` it
-found 618 crossing bits in 14 groups, all launched by ``src_request`` or
+left out, and fails unless that copy is refused (about 40 s in all). In the
+CI run of commit ``a2c2fd5``, whose RTL is that of release 1.4, it found 794
+crossing bits in 18 groups, all launched by ``src_request`` or
 ``dst_response`` of a handshake crossing, except for one. The MDIO input pin
 (``phy_mdio``) is taken as held data by the MDIO receive register, and it is
 listed as exempt because the PHY, not a register of the design, holds it
@@ -385,8 +386,14 @@ network have no routed figure.
      - ``dfl_mac_core``
    * - ``core``
      - ``rx``
-     - bad-record request with its unit and block (53 bits)
-     - ``dfl_cdc_handshake``, one request per rise of the engine's flag
+     - bad-record request with its serial, unit and block (53 bits)
+     - ``dfl_cdc_handshake``, sent again after a reset until ``rx`` holds
+       its serial
+     - ``dfl_mac_core``
+   * - ``rx``
+     - ``core``
+     - last bad-record serial taken
+     - two-flop synchronizer, reset by ``ring_rst_n``
      - ``dfl_mac_core``
    * - ``ref``
      - ``tx``

@@ -446,7 +446,8 @@ MAC fixes and the knobs, and before that on ``1406548`` and ``c1a5d34``.
 The drain ran on ``8715c2e``, before the merges, passed again in the
 release 1.2 run of ``2bff542`` (518 blocks, 504.7 ms simulated), and in the
 release 1.3 run of ``f606009`` (518 blocks, 504.68 ms simulated, 72
-minutes). The run record "Top-Level
+minutes) and in the release 1.4 run of ``4a5ff50`` (518 blocks, 504.68 ms
+simulated, 77 minutes). The run record "Top-Level
 Line-Rate Runs with Disturbances" gives every figure.
 
 .. list-table::
