@@ -118,10 +118,10 @@ Unit ports
      - in
      - 1, 20, 32
      - core
-     - the engine's bad-record abort. Each rise of the flag launches one
+     - the engine's bad-record abort. Each rise of the flag launches a
        ``dfl_cdc_handshake`` request that carries unit and block into
-       ``rx``, so they must be stable from the cycle the flag rises until
-       it falls. Block 0xFFFF_FFFF means that the engine does not know the
+       ``rx``, launched again if a reset of the crossing drops it, so they
+       must be stable from the cycle the flag rises until it falls. Block 0xFFFF_FFFF means that the engine does not know the
        block before the record.
    * - ``out_done_core``
      - in
@@ -417,8 +417,10 @@ Requests that meet
    * - a bad-record abort while another abort runs, or during an ``rx``
        reset
      - it waits and runs as its own abort (code 12) after the other one,
-       because it must rewind the ring. An ``rx`` reset after the rewind and
-       before the engine has seen it runs no second code-12 abort.
+       because it must rewind the ring. A request that the ``rx`` reset
+       drops, also while the receive clock is stopped, is sent again after
+       the reset. An ``rx`` reset after the rewind and before the engine has
+       seen it runs no second code-12 abort.
    * - an access in the first cycle after the target's reset
      - ``rb_req_ready`` is low in that cycle, and the access is taken one
        cycle later

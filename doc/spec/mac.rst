@@ -359,8 +359,9 @@ A ``core`` reset can still let a request in flight arrive in the two ``rx``
 cycles before the crossing's receive side follows it into reset, and the
 engine takes far longer than that to meet a record again.
 Both serials are cleared only by ``ring_rst_n``, and the MAC's serial loads
-only from a flop that the ``core`` reset clears, so every rise of the flag
-is taken by ``rx`` exactly once.
+only from a flop that the ``core`` reset clears. So ``rx`` takes no rise
+twice, and it takes every rise whose flag stays high once both sides of the
+crossing are up.
 
 The receive side keeps the request, with its unit and block, in registers
 that only ``ring_rst_n`` clears, runs the code-12 abort from them and clears
