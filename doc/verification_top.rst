@@ -1683,6 +1683,12 @@ RTL are covered to 98.3 % (2,316 of 2,356 points). The runs with the longest
 simulated time started first. The two ``formal_replay`` runs are the spool
 counterexamples of ``tests/cases/formal``.
 
+The three crossing reset tests, ``held_transfer_tx_resets`` and the transfer
+check were committed after the release commit, so this set does not hold
+them. The whole set of 95 tests with them ran on the release RTL with the
+testbench of commit ``8240072``, in the plain Verilator build, seven tests at
+a time, and all 95 passed. Its line coverage was not measured.
+
 .. list-table:: Top-level set, release 1.4 run
    :header-rows: 1
    :widths: 46 10 14 12
