@@ -1685,9 +1685,11 @@ counterexamples of ``tests/cases/formal``.
 
 The three crossing reset tests, ``held_transfer_tx_resets`` and the transfer
 check were committed after the release commit, so this set does not hold
-them. The whole set of 95 tests with them ran on the release RTL with the
-testbench of commit ``8240072``, in the plain Verilator build, seven tests at
-a time, and all 95 passed. Its line coverage was not measured.
+them. The whole set of 95 tests with them ran twice on the release RTL: with
+the testbench of commit ``8240072`` in the plain Verilator build, and with
+``make top-coverage`` from a clean checkout of ``c0f357d`` in 1,772 s,
+thirteen tests at a time. All 95 passed both times, and the coverage run
+reached the same 98.3 % (2,316 of 2,356 points).
 
 .. list-table:: Top-level set, release 1.4 run
    :header-rows: 1

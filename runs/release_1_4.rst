@@ -213,7 +213,10 @@ and documents to this commit, passed every step with an empty ``HOME`` in
 385 s (``make ci`` 378 s).
 
 The whole top-level set with the crossing tests and the transfer check, 95
-tests, ran outside the release on the release RTL with the testbench of
-``8240072``, seven at a time in the plain Verilator build: 95 passed.
+tests, ran outside the release on the release RTL, first with the testbench
+of ``8240072`` in the plain Verilator build and then with ``make
+top-coverage`` from a clean checkout of ``c0f357d`` (1,772 s, thirteen at a
+time). All 95 passed both times, and line coverage stayed at 98.3 % (2,316
+of 2,356 points).
 
 Nothing was loaded on a board.
