@@ -231,8 +231,9 @@ crossing while the request is in flight and passes only if both checks flag
 it. It is part of ``make top-tb-short``. The test
 ``held_transfer_tx_resets`` resets ``tx`` 24 times, 10 to 22 us apart, while
 blocks are sent, so that transmit reports are crossing to ``rx`` when the
-resets land. It fails as not reached unless ``rx`` took at least three
-nonzero reports after ``tx`` went down. The checks are not run on the
+resets land. It fails as not reached unless at least three nonzero words of
+any handshake were taken after their issuing side went down. In the coverage
+run of ``c0f357d`` all seven such words were transmit reports. The checks are not run on the
 netlist, whose crossings have no module boundary left to bind to.
 
 ``make held-data-list`` (a CI step) lists every crossing of the synthesized
