@@ -51,6 +51,7 @@ GROUPS = [
     ("rtl/engine/dfl_lane*.v", RTL_OPERATORS, "make unit-tb-short"),
     ("rtl/engine/dfl_encoder*.v", RTL_OPERATORS, "make unit-tb-short"),
     ("rtl/engine/dfl_packer*.v", RTL_OPERATORS, "make unit-tb-short"),
+    ("rtl/engine/dfl_trace_lane.v", RTL_OPERATORS, "make engine-smoke"),
     ("rtl/shell/dfl_trace.v", RTL_OPERATORS, "make trace-tb"),
     ("rtl/shell/dfl_knobs.v", RTL_OPERATORS, "make knobs-tb"),
     ("constraints/*.lpf", CONSTRAINT_OPERATORS, "make check-constraints"),

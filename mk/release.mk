@@ -6,7 +6,8 @@ RELEASE_STEPS := top-rate-drain model unit-tb-full unit-tb-icarus unit-tb-faults
                  sdram-test sdram-plant mac-test top-rate top-rate-disturb top-coverage netlist-smoke four-state \
                  synth sides pnr pnr-seeds io-timing bitstream lpf-compare utilization-growth \
                  lane-ooc-seeds trace-ooc-seeds sdram-ooc-seeds mac-ooc-seeds usb-ooc-seeds \
-                 knobs-tb knobs-plant io-timing-test proofs mutants mac-host-test host-tap engine-rewind
+                 knobs-tb knobs-plant io-timing-test proofs mutants mac-host-test host-tap engine-smoke \
+                 engine-lane-plant engine-rewind
 RELEASE_JOBS ?= 5
 RELEASE_TOP_TB_JOBS ?= 6
 

@@ -21,7 +21,8 @@ top-smoke:
 # when it ends. The model binary, which the unit and top-level lanes both
 # read, is built once before the lanes start, so that no two makes build it
 # at the same time.
-CI_STEPS := model-test unit-tb-short trace-tb knobs-tb knobs-plant io-timing-test mac-host-test engine-rewind proofs mutants
+CI_STEPS := model-test unit-tb-short trace-tb knobs-tb knobs-plant io-timing-test mac-host-test engine-smoke \
+            engine-lane-plant engine-rewind proofs mutants
 CI_TOP_STEPS := lint top-tb-short top-smoke
 CI_FLOW_STEPS := synth held-data-list pack pins lpf-compare check-constraints check-flow cdc-test
 CI_TOP_LOG := $(BUILD)/ci-top.log

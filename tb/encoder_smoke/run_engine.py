@@ -7,6 +7,7 @@ import subprocess
 import sys
 import time
 import zlib
+from concurrent.futures import ThreadPoolExecutor
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = pathlib.Path(__file__).resolve().parent
@@ -29,14 +30,24 @@ CASES = [
 
 LONG_CASES = [("edge_block_64k.bin", 65536)]
 
-# name, extra plusargs
+# Blocks of 1,000 bytes or more, each far longer than the five lane event gaps
+LANE_CASES = [
+    ("ci_mix_4k.bin", 1500),
+    ("ci_records_1k.bin", 1024),
+    ("ci_repeat_2k.bin", 1000),
+    ("edge_length.bin", 1024),
+    ("edge_distance.bin", 4096),
+]
+
+# name, memory image, extra plusargs
 RUNS = [
-    ("plain", []),
-    ("stalls", ["+stall=40", "+commit_gap=400", "+hold_cycles=3000"]),
-    ("tight", ["+out_space=300", "+stall=20"]),
-    ("reset", ["+reset_at=6000", "+stall=20"]),
-    ("ports", ["+drop_at=9000", "+stall=20"]),
-    ("badrecord", ["+stall=20", "+expect_error=1"]),
+    ("plain", "good", ["+lane_check=1"]),
+    ("stalls", "good", ["+stall=40", "+commit_gap=400", "+hold_cycles=3000", "+lane_check=1"]),
+    ("tight", "good", ["+out_space=300", "+stall=20", "+lane_check=1"]),
+    ("reset", "good", ["+reset_at=6000", "+stall=20"]),
+    ("ports", "good", ["+drop_at=9000", "+stall=20"]),
+    ("badrecord", "bad", ["+stall=20", "+expect_error=1"]),
+    ("lanes", "lanes", ["+stall=20", "+lane_check=2"]),
 ]
 
 # Record whose magic value the badrecord run spoils
@@ -113,6 +124,39 @@ def check_slot_words(words, blocks, expected, out_start):
         if len(problems) > 8:
             problems.append("further blocks not listed")
             break
+    return problems
+
+
+def check_lane_events(log, blocks, expected, strict):
+    """Problems with the lane event data that the testbench printed"""
+    events = []
+    for line in log.splitlines():
+        if line.startswith("lane_event:"):
+            lane, code, index, data = (int(field) for field in line.split()[1:])
+            events.append((lane, code, index, data))
+    if not events:
+        return ["no lane event printed"]
+    lengths = sorted(len(data) & 0xFFFF for _, data in blocks)
+    packed = sorted(len(stream) & 0xFFFF for stream in expected)
+    problems = []
+    if strict:
+        # Pair the block start and the packed length of each block of a lane
+        starts = {(lane, index): data for lane, code, index, data in events if code == 1}
+        ends = {(lane, index): data for lane, code, index, data in events if code == 5}
+        pairs = sorted((starts.get(key), ends.get(key)) for key in set(starts) | set(ends))
+        wanted = sorted(zip((len(data) & 0xFFFF for _, data in blocks),
+                            (len(stream) & 0xFFFF for stream in expected)))
+        if pairs != wanted:
+            missing = [pair for pair in wanted if pair not in pairs]
+            extra = [pair for pair in pairs if pair not in wanted]
+            problems.append(f"{len(pairs)} lane blocks of (length, packed length), {len(wanted)} expected, "
+                            f"missing {missing[:4]}, unexpected {extra[:4]}")
+    else:
+        for lane, code, index, data in events:
+            if code == 1 and data not in lengths:
+                problems.append(f"lane {lane} block start of {data} bytes, no block has that length")
+            if code == 5 and data not in packed:
+                problems.append(f"lane {lane} packed length {data}, no block has that length")
     return problems
 
 
@@ -246,7 +290,10 @@ def main():
     parser.add_argument("--dflc", default=str(ROOT / "build/model/dflc"))
     parser.add_argument("--out", default=str(ROOT / "build/engine/smoke"))
     parser.add_argument("--long", action="store_true", help="add a 64 KiB block")
-    parser.add_argument("--runs", default=",".join(name for name, _ in RUNS))
+    parser.add_argument("--runs", default=",".join(name for name, _, _ in RUNS))
+    parser.add_argument("--jobs", type=int, default=4, help="runs side by side")
+    parser.add_argument("--engine-rtl", default=str(ROOT / "rtl/engine"),
+                        help="folder of the engine sources, for planted faults")
     parser.add_argument("--view", choices=["asic", "fpga"], default="asic",
                         help="wrapper view; fpga uses the DP16KD model of the unit testbench")
     parser.add_argument("--break-expected", action="store_true",
@@ -273,28 +320,33 @@ def main():
         return rewind_sweep(args, out, dflc)
 
     # Split the case files into blocks of two streams
-    blocks, expected = [], []
-    for case_index, (name, block) in enumerate(CASES + (LONG_CASES if args.long else [])):
-        path = ROOT / "tests/cases" / name
-        if not path.exists():
-            print(f"engine smoke: FAIL, {path.relative_to(ROOT)} missing")
-            return 1
-        data = path.read_bytes()
-        prefix = out / f"{name}.z"
-        subprocess.run([str(dflc), "compress", str(path), "--block", str(block), "--out", str(prefix)],
-                       check=True, capture_output=True)
-        for index, start in enumerate(range(0, len(data), block)):
-            blocks.append((case_index // 4, data[start:start + block]))
-            expected.append(pathlib.Path(f"{prefix}.{index}.bin").read_bytes())
-    if args.break_expected:
-        expected[3] = bytes([expected[3][0] ^ 1]) + expected[3][1:]
-    print(f"engine smoke: {len(blocks)} blocks, {sum(len(d) for _, d in blocks)} bytes", flush=True)
+    sets = {}
+    for set_name, cases in (("smoke", CASES + (LONG_CASES if args.long else [])), ("lanes", LANE_CASES)):
+        blocks, expected = [], []
+        for case_index, (name, block) in enumerate(cases):
+            path = ROOT / "tests/cases" / name
+            if not path.exists():
+                print(f"engine smoke: FAIL, {path.relative_to(ROOT)} missing")
+                return 1
+            data = path.read_bytes()
+            prefix = out / f"{name}.{block}.z"
+            subprocess.run([str(dflc), "compress", str(path), "--block", str(block), "--out", str(prefix)],
+                           check=True, capture_output=True)
+            for index, start in enumerate(range(0, len(data), block)):
+                blocks.append((case_index // 4, data[start:start + block]))
+                expected.append(pathlib.Path(f"{prefix}.{index}.bin").read_bytes())
+        if args.break_expected:
+            expected[3] = bytes([expected[3][0] ^ 1]) + expected[3][1:]
+        print(f"engine smoke: {set_name} set of {len(blocks)} blocks, {sum(len(d) for _, d in blocks)} bytes",
+              flush=True)
+        sets[set_name] = (blocks, expected)
 
     # Start both rings close to their ends so that they wrap
     in_start = RING_UNITS - 37
     out_start = (RING_UNITS - 53) | RING_UNITS
     images = {}
-    for image, bad in (("good", None), ("bad", BAD_RECORD)):
+    for image, set_name, bad in (("good", "smoke", None), ("bad", "smoke", BAD_RECORD), ("lanes", "lanes", None)):
+        blocks = sets[set_name][0]
         memory, ends, slot_ends = build_records(blocks, in_start, out_start, bad)
         out_final = slot_ends[-1] if bad is None else slot_ends[bad - 1]
         memory_path = out / f"memory.{image}.hex"
@@ -308,7 +360,7 @@ def main():
                 handle.write(f"{end:05x}\n")
         images[image] = (memory_path, records_path)
 
-    sources = [HERE / "tb_engine.v"] + sorted((ROOT / "rtl/engine").glob("*.v")) + \
+    sources = [HERE / "tb_engine.v"] + sorted(pathlib.Path(args.engine_rtl).glob("*.v")) + \
         sorted((ROOT / "rtl/wrappers" / args.view).glob("*.v"))
     if args.view == "fpga":
         sources.append(ROOT / "tb/unit/dp16kd_model.v")
@@ -316,24 +368,41 @@ def main():
     subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", "tb_engine"] +
                    [str(s) for s in sources], check=True)
 
-    failures = 0
+    # Run the simulations side by side and judge them in order
     chosen = [run for run in RUNS if run[0] in args.runs.split(",")]
-    for number, (name, plusargs) in enumerate(chosen):
+    if not chosen:
+        print(f"engine smoke: FAIL, no run named in {args.runs}")
+        return 1
+    numbers = {name: number for number, (name, _, _) in enumerate(RUNS)}
+
+    def simulate(run):
+        name, image, plusargs = run
         dump = out / f"slots.{name}.hex"
         dump.unlink(missing_ok=True)
-        print(f"engine smoke: run {name}", flush=True)
-        memory_path, records_path = images["bad" if name == "badrecord" else "good"]
-        checked = blocks[:BAD_RECORD] if name == "badrecord" else blocks
+        memory_path, records_path = images[image]
         result = subprocess.run(["vvp", "-n", str(binary), f"+memory={memory_path}",
                                  f"+records={records_path}", f"+dump={dump}",
-                                 f"+seed={11 + number}"] + plusargs,
+                                 f"+seed={11 + numbers[name]}"] + plusargs,
                                 capture_output=True, text=True)
-        log = result.stdout + result.stderr
+        return result.stdout + result.stderr
+
+    print(f"engine smoke: {len(chosen)} runs, {args.jobs} side by side", flush=True)
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        logs = list(pool.map(simulate, chosen))
+
+    failures = 0
+    for (name, image, plusargs), log in zip(chosen, logs):
+        dump = out / f"slots.{name}.hex"
+        print(f"engine smoke: run {name}", flush=True)
+        blocks, expected = sets["lanes" if image == "lanes" else "smoke"]
+        checked = blocks[:BAD_RECORD] if image == "bad" else blocks
         (out / f"run.{name}.log").write_text(log)
         for line in log.splitlines():
             if line.startswith("tb_engine:"):
                 print("    " + line)
         problems = []
+        if "+lane_check=1" in plusargs or "+lane_check=2" in plusargs:
+            problems += check_lane_events(log, checked, expected, "+lane_check=2" in plusargs)
         lane_bytes = [int(line.split()[-1]) for line in log.splitlines()
                       if line.startswith("tb_engine: lane") and " bytes " in line]
         restarted = any(arg.startswith(("+reset_at", "+drop_at")) for arg in plusargs)

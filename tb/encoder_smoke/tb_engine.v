@@ -64,6 +64,9 @@ module tb_engine;
     wire [3:0]  ev_source;
     wire [3:0]  ev_code;
     wire [15:0] ev_data;
+    wire [3:0]  lane_ev_valid;
+    wire [15:0] lane_ev_code;
+    wire [63:0] lane_ev_data;
 
     dfl_engine #(
         .EPOCH_BITS (16)
@@ -110,7 +113,10 @@ module tb_engine;
         .ev_valid       (ev_valid),
         .ev_source      (ev_source),
         .ev_code        (ev_code),
-        .ev_data        (ev_data)
+        .ev_data        (ev_data),
+        .lane_ev_valid  (lane_ev_valid),
+        .lane_ev_code   (lane_ev_code),
+        .lane_ev_data   (lane_ev_data)
     );
 
     // Settings
@@ -129,6 +135,8 @@ module tb_engine;
     integer file;
     integer status;
     integer events_seen;
+    integer engine_seen [0:3];
+    integer kind;
     integer sweep;
     integer data_run;
     reg [19:0] record_end [0:4095];
@@ -149,6 +157,8 @@ module tb_engine;
         errors = 0;
         cycle = 0;
         events_seen = 0;
+        for (kind = 0; kind < 4; kind = kind + 1)
+            engine_seen[kind] = 0;
         data_run = 0;
         if (!$value$plusargs("memory=%s", path)) begin
             $display("tb_engine: FAIL, no +memory= given");
@@ -404,6 +414,8 @@ module tb_engine;
             if (ev_code < 4'd1 || ev_code > 4'd3) begin
                 $display("tb_engine: unknown event code %0d", ev_code);
                 errors = errors + 1;
+            end else begin
+                engine_seen[ev_code] = engine_seen[ev_code] + 1;
             end
         end
         if (rst_n && pointers_valid && (^in_free === 1'bx || ^out_done === 1'bx)) begin
@@ -414,6 +426,131 @@ module tb_engine;
             $display("tb_engine: cycle %0d, committed %0d of %0d, out_done %h", cycle, committed,
                      record_count, out_done);
     end
+
+    // Lane events
+    // With +lane_check=1 events can be lost to replacement, so only their
+    // spacing, codes and loss count are checked. With +lane_check=2 every
+    // block is long enough that no lane event is replaced, so the five kinds
+    // of a lane pair up block by block.
+    localparam LANE_GAP    = 40;
+    localparam LANE_BLOCKS = 256;
+
+    integer    lane_check;
+    integer    lane;
+    integer    lane_code;
+    integer    lane_index;
+    integer    lane_total;
+    integer    lane_last  [0:3];
+    integer    lane_bytes [0:3];
+    integer    lane_count [0:19];
+    integer    lane_begin [0:4*LANE_BLOCKS-1];
+    integer    lane_end   [0:4*LANE_BLOCKS-1];
+    reg [15:0] lane_data;
+
+    initial begin
+        if (!$value$plusargs("lane_check=%d", lane_check))
+            lane_check = 0;
+        lane_total = 0;
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            lane_last[lane]  = -1;
+            lane_bytes[lane] = 0;
+        end
+        for (lane = 0; lane < 20; lane = lane + 1)
+            lane_count[lane] = 0;
+    end
+
+    always @(posedge clk) begin
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            if (lane_check != 0 && lane_ev_valid[lane] === 1'b1) begin
+                lane_code  = lane_ev_code[4*lane +: 4];
+                lane_data  = lane_ev_data[16*lane +: 16];
+                lane_total = lane_total + 1;
+                $display("lane_event: %0d %0d %0d %0d", lane, lane_code,
+                         lane_code >= 1 && lane_code <= 5 ? lane_count[5*lane + lane_code - 1] : -1, lane_data);
+
+                // Keep each lane to one event per LANE_GAP cycles
+                if (lane_last[lane] >= 0 && cycle - lane_last[lane] < LANE_GAP) begin
+                    $display("tb_engine: lane %0d event %0d cycles after the one before it at cycle %0d",
+                             lane, cycle - lane_last[lane], cycle);
+                    errors = errors + 1;
+                end
+                lane_last[lane] = cycle;
+
+                if (lane_code < 1 || lane_code > 5) begin
+                    $display("tb_engine: lane %0d event code %0d at cycle %0d", lane, lane_code, cycle);
+                    errors = errors + 1;
+                end else begin
+                    lane_index = lane_count[5*lane + lane_code - 1];
+                    lane_count[5*lane + lane_code - 1] = lane_index + 1;
+                    if (lane_code == 1)
+                        lane_bytes[lane] = lane_bytes[lane] + lane_data;
+                end
+
+                // Check the order and the counts of each block
+                // Code 1 is the lowest held kind, so it leaves at most one
+                // gap after the block start, and the counts of codes 2 to 4
+                // cover no more cycles than the block took.
+                if (lane_check == 2 && lane_code >= 1 && lane_code <= 5 && lane_index >= LANE_BLOCKS) begin
+                    $display("tb_engine: lane %0d has more than %0d blocks", lane, LANE_BLOCKS);
+                    errors = errors + 1;
+                end else if (lane_check == 2 && lane_code >= 2 && lane_code <= 5) begin
+                    if (lane_index >= lane_count[5*lane + lane_code - 2]) begin
+                        $display("tb_engine: lane %0d code %0d of block %0d before its code %0d at cycle %0d",
+                                 lane, lane_code, lane_index, lane_code - 1, cycle);
+                        errors = errors + 1;
+                    end else if (lane_code <= 4) begin
+                        if (lane_code == 2)
+                            lane_end[LANE_BLOCKS*lane + lane_index] = cycle;
+                        if (lane_data > lane_end[LANE_BLOCKS*lane + lane_index]
+                                        - lane_begin[LANE_BLOCKS*lane + lane_index] + LANE_GAP + 4) begin
+                            $display("tb_engine: lane %0d code %0d of block %0d counts %0d cycles in a block of at most %0d",
+                                     lane, lane_code, lane_index, lane_data,
+                                     lane_end[LANE_BLOCKS*lane + lane_index]
+                                     - lane_begin[LANE_BLOCKS*lane + lane_index] + LANE_GAP + 4);
+                            errors = errors + 1;
+                        end
+                    end
+                end else if (lane_check == 2 && lane_code == 1) begin
+                    lane_begin[LANE_BLOCKS*lane + lane_index] = cycle;
+                end
+            end
+        end
+    end
+
+    // Account for every lane event that did not leave
+    // Each block gives five lane events and two engine events (dispatch and
+    // release), so EVENTS_LOST covers at least the ones not seen.
+    task check_lane_events;
+        input [31:0] events_lost;
+        integer      needed;
+        integer      counted;
+        begin
+            needed  = 7 * record_count - lane_total - engine_seen[1] - engine_seen[2];
+            counted = events_lost;
+            $display("tb_engine: %0d lane events, %0d dispatch and %0d release events for %0d blocks, EVENTS_LOST %0d",
+                     lane_total, engine_seen[1], engine_seen[2], record_count, events_lost);
+            if (counted < needed) begin
+                $display("tb_engine: %0d events neither seen nor counted in EVENTS_LOST", needed - counted);
+                errors = errors + 1;
+            end
+            if (lane_total > 5 * record_count) begin
+                $display("tb_engine: %0d lane events, more than five per block", lane_total);
+                errors = errors + 1;
+            end
+            if (lane_check == 2 && lane_total != 5 * record_count) begin
+                $display("tb_engine: %0d lane events, expected %0d with every block long", lane_total,
+                         5 * record_count);
+                errors = errors + 1;
+            end
+            for (lane = 0; lane < 4; lane = lane + 1)
+                for (kind = 1; kind < 5 && lane_check == 2; kind = kind + 1)
+                    if (lane_count[5*lane + kind] != lane_count[5*lane]) begin
+                        $display("tb_engine: lane %0d sent %0d events of code %0d and %0d of code 1",
+                                 lane, lane_count[5*lane + kind], kind + 1, lane_count[5*lane]);
+                        errors = errors + 1;
+                    end
+        end
+    endtask
 
     // Read one register over the bus
     reg [31:0] register_value;
@@ -434,6 +571,10 @@ module tb_engine;
             register_value = rb_rsp_rdata;
             if (rb_rsp_error) begin
                 $display("tb_engine: register %h answered with an error", address);
+                errors = errors + 1;
+            end
+            if (^rb_rsp_rdata === 1'bx) begin
+                $display("tb_engine: register %h answered with unknown bits %b", address, rb_rsp_rdata);
                 errors = errors + 1;
             end
         end
@@ -904,7 +1045,9 @@ module tb_engine;
 
         while (!(committed == record_count && pointers_valid && out_done == out_final) && cycle < max_cycles)
             @(posedge clk);
-        repeat (50) @(posedge clk);
+
+        // Wait until the lanes have sent all five kinds they can hold
+        repeat (50 + 5 * LANE_GAP) @(posedge clk);
 
         file = $fopen(dump_path, "w");
         for (k = 32768; k < 65536; k = k + 1)
@@ -921,9 +1064,15 @@ module tb_engine;
         $display("tb_engine: BLOCKS_DONE %0d", register_value);
         read_register(16'h1020);
         $display("tb_engine: EVENTS_LOST %0d", register_value);
+        if (lane_check != 0)
+            check_lane_events(register_value);
         for (k = 0; k < 4; k = k + 1) begin
             read_register(16'h1100 + 16 * k);
             $display("tb_engine: lane %0d bytes %0d", k, register_value);
+            if (lane_check == 2 && register_value != lane_bytes[k]) begin
+                $display("tb_engine: lane %0d block start events add up to %0d bytes", k, lane_bytes[k]);
+                errors = errors + 1;
+            end
             read_register(16'h1104 + 16 * k);
             $display("tb_engine: lane %0d busy cycles %0d", k, register_value);
         end
