@@ -415,7 +415,9 @@ For each row the runner copies the tree under the build folder, plants the
 fault in the copy and runs the check there, and the row passes only when the
 check fails. Rows are drawn with ``python3 flow/mutants.py draw`` and are
 never removed. A row shown to be equivalent keeps its place with status
-``equivalent``, is not run, and another row is drawn in its place. To run
+``equivalent``, is not run, and another row is drawn in its place. A fault
+that passed CI when found outside the table is added as a row with status
+``reported`` and runs like a drawn one. To run
 one row, use for example::
 
    python3 flow/mutants.py run --build build/mtest --only M005
@@ -462,6 +464,11 @@ output equal to the original's from reset.
        inverted
      - ``make knobs-tb``
      - caught
+   * - M011
+     - ``dfl_trace_lane.v``, the condition of the event gap's count-down
+       inverted, so no lane event leaves after the first cycle out of reset
+     - ``make engine-smoke``
+     - reported; caught by the lane event checks (Engine, "Verification")
 
 ``ext_words_ok`` tells the fetch stage that the next extension window has
 its history words. It is registered one word ahead of the window's need, so

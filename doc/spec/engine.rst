@@ -253,10 +253,11 @@ spool memory with random latency and random ready signals. Both rings start
 a few dozen units before their ends, so both wrap. The test compares every
 slot, descriptor and compressed stream with ``dflc compress``, inflates
 every stream with Python's zlib and checks the final ``out_done``, the
-register values and the event codes. Its runs are listed below. Run them
-with ``make engine-smoke``, and with the FPGA wrappers and the DP16KD model
-of the unit testbench with ``make engine-smoke-fpga``. All six runs pass in
-both views.
+register values, the event codes and the lane events (see below). Its runs
+are listed below. Run them with ``make engine-smoke``, and with the FPGA
+wrappers and the DP16KD model of the unit testbench with ``make
+engine-smoke-fpga``. The runs are independent and run seven side by side.
+All seven runs pass in both views, and CI runs ``make engine-smoke``.
 
 .. list-table::
    :header-rows: 1
@@ -278,12 +279,61 @@ both views.
      - the magic value of record 20 spoiled, so the engine must stop after
        the slots of records 0 to 19 with the record error bit set (the
        testbench does not rewind ``in_commit``, so the engine waits)
+   * - lanes
+     - 18 blocks of 1,000 to 4,096 bytes with 20 % random stalls; a lane
+       takes about 1.3 cycles per byte, far more than the 200 cycles in
+       which it sends a block's five events, so no lane event is replaced
 
 The spool memory of the testbench checks three rules of "Errors" in every
 run: no read is taken while ``pointers_valid`` is low, nothing is in flight
 on either port (read, slot write or write acknowledge) in a cycle in which
 the data path restarts with the ports up, and no unit is read again while its
 first request is still in flight.
+
+The lane events are checked at ``lane_ev_valid``, ``lane_ev_code`` and
+``lane_ev_data`` in the runs without a restart (plain, stalls, tight and
+lanes). In each of them every lane sends at most one event per 40 cycles,
+every code is 1 to 5, a block start carries the length of some block of the
+run and a packed length the ``dflc`` length of some block. The testbench
+waits 250 cycles after the last slot, long enough for a lane to send all
+five kinds it holds, and then requires ``EVENTS_LOST`` to cover every event
+not seen. Each block gives five lane events and two engine events (dispatch
+and release), so the count must be at least seven per block less the lane
+events and the dispatch and release events seen. The lanes run has no
+replaced lane event, so it checks more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check in the lanes run
+     - Rule
+   * - count
+     - exactly five lane events per block, the same number of each code on
+       each lane
+   * - order
+     - on each lane the n-th event of code c comes after the n-th event of
+       code c − 1, for c from 2 to 5
+   * - block data
+     - the (block length, packed length) pairs formed by the n-th code 1
+       and the n-th code 5 of each lane equal those of the blocks, as a set
+       over all lanes
+   * - lane bytes
+     - the block starts of each lane add up to its ``LANE_BYTES``
+   * - counts of codes 2 to 4
+     - each at most the cycles from the block's code 1 to its code 2 plus
+       44, because code 1 leaves within one 40-cycle gap of the block start
+       and the counts stop at the end-of-block token
+
+The counts of codes 2 to 4 are bounded from above only, and their exact
+values are not checked here. ``make engine-lane-plant`` plants six faults in
+``dfl_trace_lane.v`` and requires each to fail the plain or the lanes run
+with the expected message: the inverted count-down of the event gap, a gap
+one cycle short, the highest held kind sent first, counts not restarted at a
+block start, the packed length shifted by one bit, and replaced events left
+uncounted. All six are caught, and CI runs the target. Planted fault M011
+of the CI table is the first of them. The testbench also fails any register
+read that returns unknown bits, since an unknown ``EVENTS_LOST`` would
+otherwise pass the loss check.
 
 ``make engine-rewind`` builds the same testbench with Verilator and sweeps a
 bad record's rewind against a return of the spool ports, as a ``mem`` reset
