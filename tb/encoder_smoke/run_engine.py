@@ -136,22 +136,21 @@ def check_lane_events(log, blocks, expected, strict):
             events.append((lane, code, index, data))
     if not events:
         return ["no lane event printed"]
-    lengths = sorted(len(data) & 0xFFFF for _, data in blocks)
-    packed = sorted(len(stream) & 0xFFFF for stream in expected)
+    wanted = sorted((len(data) & 0xFFFF, len(stream) & 0xFFFF) for (_, data), stream in zip(blocks, expected))
     problems = []
     if strict:
         # Pair the block start and the packed length of each block of a lane
         starts = {(lane, index): data for lane, code, index, data in events if code == 1}
         ends = {(lane, index): data for lane, code, index, data in events if code == 5}
         pairs = sorted((starts.get(key), ends.get(key)) for key in set(starts) | set(ends))
-        wanted = sorted(zip((len(data) & 0xFFFF for _, data in blocks),
-                            (len(stream) & 0xFFFF for stream in expected)))
         if pairs != wanted:
             missing = [pair for pair in wanted if pair not in pairs]
             extra = [pair for pair in pairs if pair not in wanted]
             problems.append(f"{len(pairs)} lane blocks of (length, packed length), {len(wanted)} expected, "
                             f"missing {missing[:4]}, unexpected {extra[:4]}")
     else:
+        lengths = {length for length, _ in wanted}
+        packed = {length for _, length in wanted}
         for lane, code, index, data in events:
             if code == 1 and data not in lengths:
                 problems.append(f"lane {lane} block start of {data} bytes, no block has that length")
@@ -358,7 +357,7 @@ def main():
             handle.write(f"{in_start:05x} {out_start:05x} {out_final:05x} {len(ends)}\n")
             for end in ends:
                 handle.write(f"{end:05x}\n")
-        images[image] = (memory_path, records_path)
+        images[image] = (memory_path, records_path, set_name)
 
     sources = [HERE / "tb_engine.v"] + sorted(pathlib.Path(args.engine_rtl).glob("*.v")) + \
         sorted((ROOT / "rtl/wrappers" / args.view).glob("*.v"))
@@ -379,7 +378,7 @@ def main():
         name, image, plusargs = run
         dump = out / f"slots.{name}.hex"
         dump.unlink(missing_ok=True)
-        memory_path, records_path = images[image]
+        memory_path, records_path, _ = images[image]
         result = subprocess.run(["vvp", "-n", str(binary), f"+memory={memory_path}",
                                  f"+records={records_path}", f"+dump={dump}",
                                  f"+seed={11 + numbers[name]}"] + plusargs,
@@ -394,7 +393,7 @@ def main():
     for (name, image, plusargs), log in zip(chosen, logs):
         dump = out / f"slots.{name}.hex"
         print(f"engine smoke: run {name}", flush=True)
-        blocks, expected = sets["lanes" if image == "lanes" else "smoke"]
+        blocks, expected = sets[images[image][2]]
         checked = blocks[:BAD_RECORD] if image == "bad" else blocks
         (out / f"run.{name}.log").write_text(log)
         for line in log.splitlines():

@@ -542,13 +542,14 @@ module tb_engine;
                          5 * record_count);
                 errors = errors + 1;
             end
-            for (lane = 0; lane < 4; lane = lane + 1)
-                for (kind = 1; kind < 5 && lane_check == 2; kind = kind + 1)
-                    if (lane_count[5*lane + kind] != lane_count[5*lane]) begin
-                        $display("tb_engine: lane %0d sent %0d events of code %0d and %0d of code 1",
-                                 lane, lane_count[5*lane + kind], kind + 1, lane_count[5*lane]);
-                        errors = errors + 1;
-                    end
+            if (lane_check == 2)
+                for (lane = 0; lane < 4; lane = lane + 1)
+                    for (kind = 1; kind < 5; kind = kind + 1)
+                        if (lane_count[5*lane + kind] != lane_count[5*lane]) begin
+                            $display("tb_engine: lane %0d sent %0d events of code %0d and %0d of code 1",
+                                     lane, lane_count[5*lane + kind], kind + 1, lane_count[5*lane]);
+                            errors = errors + 1;
+                        end
         end
     endtask
 
